@@ -1,0 +1,124 @@
+Map engine prototype: interfaces
+================================
+
+This document gives every port and register of the engine and of the shell,
+and the outcome wherever requests can meet on one address or resource. Field
+encodings (operations, status codes, descriptors, word formats) are in
+``specification.rst``.
+
+Engine ports
+------------
+
+``map_engine`` runs on ``clk_eng`` (50 MHz). Its reset ``rst_n`` is asserted
+asynchronously and released synchronously by the shell. Port vectors are packed
+arrays indexed by port number.
+
+.. list-table:: Request and result ports (one set per port, 16 ports)
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Width
+     - Meaning
+   * - ``req_valid``
+     - in
+     - 1
+     - call offered
+   * - ``req_ready``
+     - out
+     - 1
+     - call accepted in a cycle with both high
+   * - ``req_call``
+     - in
+     - 264
+     - ``call_t``: op, map, key, operand, compare
+   * - ``rsp_valid``
+     - out
+     - 1
+     - result offered, held until taken
+   * - ``rsp_ready``
+     - in
+     - 1
+     - result taken in a cycle with both high
+   * - ``rsp_status``
+     - out
+     - 3
+     - status code
+   * - ``rsp_value``
+     - out
+     - 64
+     - value
+
+A port accepts at most one call a cycle. ``req_ready`` is low while the
+engine is in reset, while the banks clear after a reset, and while the port
+has 16 calls outstanding. ``req_ready`` never depends on ``req_valid`` in the
+same cycle. Results leave each port in issue order, and ``rsp_ready`` may be
+held low for any time without losing a result.
+
+.. list-table:: Other engine ports
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Width
+     - Meaning
+   * - ``bus_req``, ``bus_write``, ``bus_addr``, ``bus_wdata``
+     - in
+     - 1, 1, 8, 32
+     - register access, ``bus_addr`` a byte address in the engine block,
+       held until acknowledged
+   * - ``bus_ack``, ``bus_rdata``
+     - out
+     - 1, 32
+     - access done, read data valid with ``bus_ack``
+   * - ``bus_phase``
+     - out
+     - 1
+     - high in the ``clk_eng`` cycle that ends with an edge of the divided
+       register clock. ``bus_ack`` is sampled only when ``bus_phase`` is high
+   * - ``ready``
+     - out
+     - 1
+     - bank clear finished
+   * - ``lane_valid``, ``lane_result``
+     - out
+     - 4, 4 x 107
+     - results on the four return lanes (``result_t``), for the trace window
+   * - ``accept_valid``, ``accept_event``
+     - out
+     - 8, 8 x 21
+     - bank acceptance events (``bank_event_t``), for the testbench
+   * - ``commit_valid``, ``commit_event``
+     - out
+     - 8, 8 x 21
+     - bank execute events, for the testbench
+
+Where calls meet
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two ports call one bucket
+     - The calls take effect in the order the bank accepts them. The order is
+       free. Every result equals the result of some serial order that keeps
+       each port's issue order.
+   * - One port calls one bucket twice
+     - Issue order.
+   * - One port calls two buckets
+     - Free. A host that needs order waits for the first result.
+   * - An LPM walk overlaps a trie word write
+     - The walk reads each word wholly before or wholly after the write.
+   * - Host links a new trie node
+     - The host issues the link only after the results of every write of
+       the child node have returned, because writes to different buckets can
+       take effect in any order.
+   * - Host reuses an unlinked trie node
+     - The host issues a fence on the trie after the unlink's result has
+       returned, and reuses the node after the fence's result has returned.
+       Walks that started before the fence may still read the old node.
+   * - A port writes a trie word and then looks up through it
+     - The lookup sees the write, because a walk waits for every older call
+       of its own port in the bank.
