@@ -119,6 +119,11 @@ Where calls meet
      - The host issues a fence on the trie after the unlink's result has
        returned, and reuses the node after the fence's result has returned.
        Walks that started before the fence may still read the old node.
+   * - Host applies a second trie change that reuses nodes freed by the
+       first
+     - The host waits for every write result of the first change, issues a
+       fence, waits for its result, and only then writes the second change.
+       A node freed by one change is never reused within that change.
    * - A port writes a trie word and then looks up through it
      - The lookup sees the write, because a walk waits for every older call
        of its own port in the bank.

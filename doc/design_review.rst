@@ -1,0 +1,144 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and
+were given only the requirements and the plan. They worked concrete cases
+through it and reported faults they could show. A second set of cases was
+taken from a later reading of the plan. Each row gives the failing case, its
+severity, the fix and the test or run that covers it. The status column says
+whether that test has run on the design as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - An LPM lookup made four dependent node reads through the crossbar,
+       each at least six cycles, so an uncontended lookup took 32 cycles or
+       more against the 24-cycle bound.
+     - serious
+     - Each trie lives in one bank. A walker beside banks 0 and 4 chains
+       node reads at two cycles a level, 21 cycles in all.
+     - Engine testbench latency tests of a four-way hash miss and a
+       four-level LPM lookup, each at most 24 cycles.
+     - open
+   * - R2
+     - A one-sided reset cleared a Gray write pointer while the reader ran,
+       so the reader sampled a mixed pointer and read stale descriptors,
+       counting frames twice.
+     - serious
+     - Bridge pointers stay out of the clock-loss reset. Every other FIFO
+       carries a one-sided reset to its far side (see row S1).
+     - Top-level testbench, each domain reset alone in mid-traffic with an
+       access in the first cycle after it ends.
+     - open
+   * - R3
+     - The host unlinked a prefix and reused its node for another prefix.
+       A walk that had read the old link then read the reused node and
+       returned a route that no trie state held.
+     - serious
+     - A fence on a trie completes when every earlier walk of its walker
+       has finished. The host reuses an unlinked node only after a fence.
+     - Murphi counterexample without the fence, and an engine testbench
+       case that deletes and reuses a node under lookup traffic.
+     - open
+   * - R4
+     - An SDRAM-only reset in the middle of a full-page write left the
+       device writing the released bus until precharge, destroying stored
+       records.
+     - serious
+     - Fixed bursts of eight with auto-precharge. The reset drives DQM high
+       and the first command after release precharges all banks.
+     - SDRAM-domain reset in mid-burst under trace traffic, with the SDRAM
+       model flagging any write after the reset.
+     - open
+   * - R5
+     - The window takes four 96-bit records a cycle, which needs 11 block
+       RAMs, while the trace unit was given 8 in all.
+     - serious
+     - The trace unit is budgeted at 16 block RAMs, 150 in the design.
+     - Full-size resource report, and a window test at four records a cycle
+       that loses none.
+     - open
+   * - R6
+     - With the hot key in way 2 each atomic read both ports for two cycles,
+       so the hot entry took about 0.4 atomics a cycle rather than one.
+     - minor
+     - A call behind a same-key call takes the word from the write-back
+       register and skips its reads, so atomics on one entry run one a
+       cycle.
+     - Engine testbench, back-to-back fetch-adds on one entry committing in
+       consecutive cycles, and the hot-key rate run.
+     - open
+   * - R7
+     - A port wrote a root entry and then looked up below it. The walk,
+       entering the bank separately, could win over the waiting write and
+       return the old route.
+     - minor
+     - A walk waits until no older call of its own port holds a slot in
+       the bank.
+     - Engine testbench, write then lookup from one port with the bank held
+       busy.
+     - open
+   * - R8
+     - Sixteen bridge descriptors last 537 cycles at minimum frames, while
+       clearing a bank on one port takes 1,024 cycles.
+     - minor
+     - 32 descriptors (1,075 cycles) and a clear on both ports (512 cycles).
+     - Engine reset in mid-traffic at minimum frames, drops counted against
+       the specification.
+     - open
+   * - S1
+     - The trace FIFO holds read pointer 10 and write pointer 14 when the
+       engine alone is reset. Reloading the write pointer from the
+       synchronized read pointer (10) while the reader has reached 12 makes
+       the reader see 510 entries and write old records again. The jump
+       also changes two Gray bits at once.
+     - serious
+     - A one-sided reset is carried to the far side by a four-phase
+       handshake. Both ports halt, both pointers clear while halted, then
+       both reopen. A write pointer never moves back under a running reader.
+     - Async FIFO unit test with each side reset alone in mid-traffic, and
+       the top-level reset tests.
+     - open
+   * - S2
+     - Port 5 issues two fetch-adds to one key. A hazard-queue fault executes
+       them in reverse. Replaying the bank's own commit order into the model
+       predicts the same wrong results, so the check passes.
+     - serious
+     - The testbench records each bank's acceptance order at its input,
+       checks that it keeps each port's issue order and that commits to each
+       bucket follow it, then replays. A planted bug swaps two parked calls.
+     - Engine testbench acceptance-order checks, and the planted-bug table.
+     - open
+   * - S3
+     - The host writes two child words in one bucket and links them from a
+       parent in another bucket without waiting. The link passes the parked
+       child write, and a walk reads the new link and the old child. A fence
+       can likewise pass a parked unlink.
+     - serious
+     - The interface requires the host to link only after the child's write
+       results have returned, and to fence only after the unlink's result.
+       A walk and a fence also wait for every older call of their own port
+       in the bank.
+     - Murphi message model with each host rule switched off, and the
+       interface document.
+     - open
+   * - S4
+     - Read data captured on the shifted SDRAM clock and used on the
+       controller clock is a crossing that was neither listed nor timed. A
+       routed path that meets each clock alone can miss the reduced window
+       between the two phases.
+     - serious
+     - The SDRAM timing budget fixes the capture scheme. Any transfer
+       between the two PLL phases is listed as a synchronous crossing and
+       its routed maximum and minimum delays are checked against the phase
+       difference.
+     - Routed-delay check of the SDRAM read path in the full-size flow.
+     - open
