@@ -1,0 +1,181 @@
+Sequencer registers
+-------------------
+
+Sequencer ``i`` answers at ``0x1000 + 0x100 * i`` on the register bus and
+drives request port ``4 + i``. Its behaviour is described under *Port
+sequencers*. Offsets are byte offsets of 32-bit registers. Setting registers
+are write-only and read as zero. An offset not listed reads as zero and
+ignores writes.
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk_eng``, ``eng_rst_n``
+     - in
+     - 1, 1
+     - engine clock and reset, asserted asynchronously
+   * - ``req_valid``, ``req_ready``, ``req_call``
+     - out, in, out
+     - 1, 1, 264
+     - call to the engine port, held until accepted
+   * - ``rsp_valid``, ``rsp_ready``, ``rsp_status``, ``rsp_value``
+     - in, out, in, in
+     - 1, 1, 3, 64
+     - result from the engine port. ``rsp_ready`` is high in generate mode
+       and follows ``host_result_ready`` in host mode
+   * - ``bus_sel``, ``bus_write``, ``bus_addr``, ``bus_wdata``
+     - in
+     - 1, 1, 8, 32
+     - register access, held until acknowledged
+   * - ``bus_ack``, ``bus_rdata``
+     - out
+     - 1, 32
+     - access done one cycle after ``bus_sel`` rises, read data valid with
+       it
+   * - ``host_call_valid``, ``host_call_ready``, ``host_call``
+     - in, out, in
+     - 1, 1, 264
+     - host-mode call. ``host_call_ready`` is low outside host mode and
+       while a mode change is pending
+   * - ``host_result_valid``, ``host_result_ready``, ``host_result_status``,
+       ``host_result_value``
+     - out, in, out, out
+     - 1, 1, 3, 64
+     - host-mode result, taken from the port without a register
+
+Register map
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x00
+     - ``ID``
+     - R
+     - ``0x534551nn``
+     - ``nn`` is the sequencer index
+   * - 0x04
+     - ``CONTROL``
+     - R/W
+     - 0
+     - bit 0 ``START`` and bit 1 ``STOP`` (write 1, read 0), bit 8 host mode
+       requested
+   * - 0x08
+     - ``STATUS``
+     - R
+     - 0
+     - bit 0 running, bit 1 done, bit 2 host mode in force, bit 3 mode change
+       pending, bits 12:8 results outstanding
+   * - 0x0C
+     - ``SEED``
+     - W
+     - 0
+     - generator seed, 0 is loaded as 1
+   * - 0x10
+     - ``CALL_COUNT``
+     - W
+     - 0
+     - calls in a run, 0 for a run until ``STOP``
+   * - 0x14
+     - ``RATE``
+     - W
+     - 256
+     - bits 8:0, calls in every 256 cycles, 256 and above for every cycle
+   * - 0x18
+     - ``KEY_SPACE``
+     - W
+     - 0
+     - bits 5:0, log2 of the index range, 32 and above for every index
+   * - 0x1C
+     - ``INDEX_BASE``
+     - W
+     - 0
+     - added to the random index
+   * - 0x20
+     - ``HOT_SHARE``
+     - W
+     - 0
+     - bits 8:0, hot calls out of 256
+   * - 0x24
+     - ``HOT_INDEX``
+     - W
+     - 0
+     - index of every hot call
+   * - 0x28
+     - ``MAPS``
+     - W
+     - 0
+     - map ids for map select 0 to 3 in bits 3:0, 11:8, 19:16 and 27:24
+   * - 0x30, 0x34
+     - ``OPERAND_LO``, ``OPERAND_HI``
+     - W
+     - 0
+     - operand bits 31:0 and 63:32
+   * - 0x38, 0x3C
+     - ``COMPARE_LO``, ``COMPARE_HI``
+     - W
+     - 0
+     - compare bits 31:0 and 63:32
+   * - 0x40
+     - ``TABLE_INDEX``
+     - R/W
+     - 0
+     - bits 5:0, table slot for the next ``TABLE_DATA`` access
+   * - 0x44
+     - ``TABLE_DATA``
+     - R/W
+     - none
+     - bits 8:0, table entry at ``TABLE_INDEX``. Every access moves
+       ``TABLE_INDEX`` on by one (64 wraps to 0)
+   * - 0x50
+     - ``SIGNATURE``
+     - R
+     - ``0xFFFFFFFF``
+     - result signature of the current or last run
+   * - 0x54
+     - ``RESULTS``
+     - R
+     - 0
+     - results taken in generate mode
+   * - 0x58
+     - ``ISSUED``
+     - R
+     - 0
+     - calls accepted by the port in generate mode
+   * - 0x5C
+     - ``ERRORS``
+     - R
+     - 0
+     - bits 15:0 order errors, bits 31:16 unexpected results, each
+       saturating
+
+``START`` clears ``SIGNATURE``, ``RESULTS``, ``ISSUED`` and ``ERRORS``. Note
+that every ``CONTROL`` write also sets the mode request from bit 8, so a host
+in host mode that writes ``START`` without bit 8 asks for generate mode (and
+the ``START`` itself is ignored).
+
+``TABLE_DATA`` reads return the entry only while no run is active, because
+the generator uses the table's read port during a run. Writes are taken at
+any time. A reset leaves the table's contents alone.
+
+Host sequence for one run
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+#. Write ``TABLE_INDEX`` with 0 and the 64 entries to ``TABLE_DATA``.
+#. Write the settings and ``CALL_COUNT``.
+#. Write ``CONTROL`` with ``START``.
+#. Poll ``STATUS`` until done is set (after ``STOP`` for an unlimited run).
+#. Read ``ISSUED``, ``SIGNATURE`` and ``ERRORS`` and compare them with
+   ``run_sequencer`` for ``ISSUED`` calls.

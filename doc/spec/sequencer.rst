@@ -1,0 +1,344 @@
+Port sequencers
+---------------
+
+Twelve port sequencers stand in for the filter cores that are not on this
+image. Sequencer ``i`` (``port_sequencer`` with ``INDEX = i``) drives request
+port ``4 + i``. The host loads a call table and a few settings over the
+register bus, starts a run, and later reads a signature of every result,
+which it compares with the output of the sequencer model in ``model/``. In
+host mode the sequencer passes calls from the host bridge through to its
+port instead. Ports and registers are listed under *Sequencer registers*.
+
+Call generation
+~~~~~~~~~~~~~~~
+
+A run issues up to one call a cycle. Each call goes through three registers:
+
+- draw: two steps of the random generator give the index and the table slot,
+- assembly: the table entry read in the draw cycle and the index make the
+  call, which is written to the output register,
+- output: ``req_valid`` is raised once the rate credit allows it and the call
+  is held until ``req_ready``.
+
+The stages advance together whenever the output register is empty or is
+being emptied, so a stall of the engine port never skips or repeats a draw.
+The ``n``-th call at the port is therefore always the ``n``-th call of the
+model stream, whatever the back-pressure.
+
+Random numbers
+^^^^^^^^^^^^^^
+
+The generator is a 32-bit xorshift with shifts 13, 17 and 5:
+
+::
+
+   x ^= x << 13
+   x ^= x >> 17
+   x ^= x << 5
+
+``START`` loads the state from ``SEED`` (a seed of 0 is loaded as 1, because
+zero is a fixed point). Every call takes two steps. The first output ``a``
+gives the index and the second output ``b`` gives the table slot
+(``b[5:0]``) and the hot-key byte (``b[15:8]``). ``b`` becomes the state for
+the next call.
+
+Index and key
+^^^^^^^^^^^^^
+
+A call is hot when ``b[15:8] < HOT_SHARE``, so a share of 64 makes a quarter
+of all calls hot and 256 makes every call hot. The index is then
+
+::
+
+   hot:   index = HOT_INDEX
+   other: index = INDEX_BASE + (a & mask),  mask = 2^KEY_SPACE - 1
+
+where a ``KEY_SPACE`` of 32 or more takes every bit of ``a``. Sums are modulo
+2^32. The table entry picks one of four key forms.
+
+.. list-table:: Key forms
+   :header-rows: 1
+
+   * - Form
+     - Key
+     - Use
+   * - 0
+     - ``key_from_index(index)``, the sequencer key function of the reference
+       model
+     - hash maps
+   * - 1
+     - index in key bits 31:0, the rest zero
+     - array maps
+   * - 2
+     - index as an IPv4 address, bits 31:24 in key byte 0 (``lpm_key``)
+     - LPM maps
+   * - 3
+     - all zero
+     - fences
+
+The key is masked to the map's key length by the engine, as for any call.
+
+Call table
+^^^^^^^^^^
+
+The table holds 64 entries of 9 bits in one block RAM. The host writes it
+through ``TABLE_INDEX`` and ``TABLE_DATA``. The mix of a run is simply the
+share of each entry in the table, since every call picks one of the 64 slots
+with equal chance.
+
+.. list-table:: Table entry
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 3:0
+     - op
+     - call code of ``engine_pkg``, codes 9 to 15 included
+   * - 5:4
+     - map select
+     - which of the four map ids in ``MAPS`` the call uses
+   * - 7:6
+     - key form
+     - as in the key form table
+   * - 8
+     - operand from index
+     - operand is ``OPERAND ^ index`` (index zero-extended) instead of
+       ``OPERAND``
+
+The compare field is always ``COMPARE``.
+
+Rate
+^^^^
+
+A credit counter sets the pace. ``START`` sets it to 256. Every cycle it
+grows by ``RATE`` (values above 256 count as 256) and an issued call takes
+256 from it. It never exceeds 256, and a generated call is offered only while
+it is at 256. No 256 consecutive cycles therefore ever carry more than
+``RATE`` calls, even right after the engine has held the port off, and the
+long-run rate is ``RATE / 256`` calls a cycle when the engine keeps up. A
+``RATE`` of 0 issues the first call only. The rate does not apply in host
+mode.
+
+Runs
+~~~~
+
+``START`` is taken only when the sequencer is in generate mode with generate
+mode requested, no run is active, the output register is empty and no result
+is outstanding. It then clears the signature, the counts and the error
+counts, loads the generator and the credit, and begins a run. A ``START`` at
+any other time is ignored, so the host waits for ``done`` (or for the end of
+a stopped run) first.
+
+- With ``CALL_COUNT`` nonzero the run ends after that many calls have been
+  written to the output register. Each of them is then issued.
+- With ``CALL_COUNT`` zero the run goes on until ``STOP``.
+- ``STOP`` ends the run at once. A call already offered to the port is still
+  issued, and a call that is still waiting for rate credit is dropped.
+  ``ISSUED`` then gives the length of the run for the model.
+- Requesting host mode ends a run as ``STOP`` does.
+
+``done`` is high when a run has been started since reset, no run is active,
+the output register is empty, no result is outstanding and the sequencer is
+in generate mode.
+
+Settings are read by the generator as it runs. The call stream matches the
+model only when ``SEED``, ``KEY_SPACE``, ``INDEX_BASE``, ``HOT_SHARE``,
+``HOT_INDEX``, ``MAPS``, ``OPERAND``, ``COMPARE`` and the table are left alone
+during a run. ``CALL_COUNT`` is taken at ``START``, and ``RATE`` may be changed
+at any time.
+
+Results
+~~~~~~~
+
+In generate mode ``rsp_ready`` is always high, so the sequencer takes one
+result a cycle and never holds up the engine's reorder buffer.
+
+Signature
+^^^^^^^^^
+
+Each result taken in generate mode updates the 32-bit signature register
+``s``, which ``START`` sets to ``0xFFFFFFFF``:
+
+::
+
+   fold = value[31:0] ^ rotl(value[63:32], 8) ^ status
+   s    = (s << 1) ^ (s[31] ? 0x04C11DB7 : 0) ^ fold
+
+This is a multiple-input signature register on the CRC-32 polynomial. It
+depends on the order of the results, and a single wrong result changes it
+unless its error cancels in the fold. We chose it over a CRC-32 of the nine bytes of each result
+because a 67-bit parallel CRC costs about 400 LUTs in each sequencer (a
+measured difference of 395 LUT4), which the budget cannot carry twelve times.
+Two errors in one result that flip bits ``n`` of the low half and
+``n - 8`` (mod 32) of the high half cancel. We accept this for a test
+signature.
+
+Checks
+^^^^^^
+
+The sequencer keeps the op of every call it has issued (16 deep, one per
+reorder slot of the port) and checks each result against the op at the head.
+
+.. list-table:: Statuses accepted for each op
+   :header-rows: 1
+
+   * - Op
+     - Accepted statuses
+   * - lookup, replace, delete, fetch-add, LPM lookup
+     - ok, not found, bad call
+   * - update
+     - ok, bucket full, bad call
+   * - insert
+     - ok, exists, bucket full, bad call
+   * - compare-exchange
+     - ok, not found, compare failed, bad call
+   * - fence
+     - ok, bad call
+   * - codes 9 to 15
+     - bad call
+
+A not-found, bucket-full or bad-call result must also carry the value 0. A
+result that fails either rule counts as an order error, because a result of
+another call is the usual way to break it. A result taken while no call is
+outstanding counts as unexpected, in either mode. Both counts saturate at
+65,535. The checks cannot see two results of the same kind swapped, and the
+signature is what catches those.
+
+Host mode
+~~~~~~~~~
+
+In host mode the generator is idle. A host call is loaded into the output
+register when ``host_call_valid`` and ``host_call_ready`` are both high and is
+offered on the port in the next cycle. ``host_call_ready`` follows the output
+register's room (it depends on ``req_ready`` but never on
+``host_call_valid``). Results go straight to ``host_result_*`` and
+``rsp_ready`` follows ``host_result_ready``, so results leave in issue order.
+Host-mode results change neither the signature nor ``RESULTS`` and
+``ISSUED``.
+
+The mode bit of ``CONTROL`` is a request. The mode in force changes only in
+a cycle in which no run is active, the output register is empty and no
+result is outstanding. While a change is pending, no new call is taken from
+either side. A host call that was accepted before the request is still issued
+and its result still goes to the host, and the generator's last results still
+go into the signature. No call is lost, duplicated or answered to the wrong
+side. A host that keeps ``host_call_valid`` high across a change to generate
+mode simply waits, because ``host_call_ready`` stays low until host mode is
+back.
+
+Reset and clock gate
+~~~~~~~~~~~~~~~~~~~~
+
+The sequencer runs on ``clk_eng`` and is reset with the engine by
+``eng_rst_n``. A reset ends any run, discards any call in the output register
+and any outstanding result, and returns every register to its reset value.
+The call table is not cleared, so a table loaded before the reset is used by
+the next run. The first bus access after the reset is served normally.
+
+All flops and the table sit behind one ``clock_gate``. Its enable is the bus
+select, the acknowledge and any activity of the port: an active run, a full
+output register or draw stage, an outstanding result, a pending mode change,
+``rsp_valid`` and ``host_call_valid``. The last term matters because
+``host_call_ready`` does not look at the gate, so without it a host call
+accepted while the sequencer is otherwise idle would be lost.
+
+Sequencer model
+~~~~~~~~~~~~~~~
+
+``model/include/sequencer_model.h`` adds the sequencer to the reference
+model library.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Use
+   * - ``SequencerSettings``
+     - the registers that decide the stream (seed, key space, index base, hot
+       share and index, maps, operand, compare, table)
+   * - ``sequencer_entry``
+     - packs a table entry
+   * - ``SequencerStream``
+     - yields the calls of a run in issue order
+   * - ``run_sequencer``
+     - applies the first ``n`` calls of a run to an ``Engine`` and returns the
+       calls, results, signature and order errors
+   * - ``sequencer_signature``, ``sequencer_result_allowed``
+     - one signature step and the result check
+
+``run_sequencer`` gives the signature that the RTL reports when the maps that
+the run writes are written by no other port during the run. Calls of one
+port take effect in issue order wherever they touch the same bucket, so the
+model's serial order is exact for a single port. ``ISSUED`` is the ``n`` to
+pass.
+
+Resources and timing
+~~~~~~~~~~~~~~~~~~~~
+
+One sequencer synthesizes (``make -f tb/seq/seq.mk seq-synth``, Yosys
+``synth_ecp5 -nowidelut`` with ``FPGA_MACROS``) to the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+   * - LUT4
+     - 1,222
+   * - CCU2C
+     - 208
+   * - DP16KD
+     - 1
+   * - TRELLIS_DPR16X4
+     - 1
+   * - TRELLIS_FF
+     - 878
+
+nextpnr places this as 1,722 logic cells (``TRELLIS_COMB``), against about
+700 in the budget, so twelve sequencers take about 20,700 LUTs instead of
+8,400. The main shares, measured by taking each part out in turn, are the
+output path with the key function and the host multiplexer (about 530 LUT4
+and 110 CCU2C), the draw stage with the two xorshift steps, index mask, base
+adder and hot selection (about 310 LUT4 and 50 CCU2C), and the counters and
+read multiplexer. The setting registers are write-only to save about 230
+LUT4 of read multiplexer. Out of context (``nextpnr-ecp5 --85k --package
+CABGA381 --speed 8 --out-of-context --freq 66.7 --seed 1`` on
+``build/seq/port_sequencer.json``) the routed design reaches 104.9 MHz.
+
+Verification
+~~~~~~~~~~~~
+
+``make -f tb/seq/seq.mk seq-test`` runs the checks below. The unit test is a
+Verilator testbench (``tb/seq/seq_test.cpp``) in which a port stand-in
+executes each accepted call on ``mapmodel::Engine`` at once and returns the
+result after a random delay of up to 60 cycles, in order, with random
+``req_ready`` and at most 16 calls outstanding. It is built twice, with the
+ASIC clock gate model (latch and gated clock) and with the FPGA clock enable,
+and run on three testbench seeds each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it shows
+   * - ``seq-lint``
+     - Verilator ``-Wall`` clean, with and without ``FPGA_MACROS``
+   * - ``seq-icarus``
+     - Icarus ``-g2012 -Wall`` compiles without a message
+   * - ``seq-synth``
+     - the synthesis figures above, and that the table is one EBR
+   * - ``seq-sim``
+     - register and table readback, an access in the first cycle after
+       reset, a 3,000-call hash and array run with a quarter hot calls, an
+       LPM run with fences and seed 0, a full-rate run (1,000 calls in 1,000
+       cycles), ``RATE`` 37 (at most 37 calls in any 256 cycles, 36.6 on
+       average), ``RATE`` 0 with a stop, an unlimited run ended by ``STOP``,
+       changes to host mode and back with calls outstanding, 300 cycles of
+       host calls, a corrupted result and an unexpected one, and a reset in
+       mid-run. Every call at the port equals the model stream and every
+       signature equals the model's
+   * - ``seq-plant``
+     - the test fails on each of three planted faults: a wrong key
+       constant, a gate enable without ``host_call_valid`` and a mode change
+       that does not wait for an empty port

@@ -1,0 +1,61 @@
+#ifndef SEQUENCER_MODEL_H
+#define SEQUENCER_MODEL_H
+
+#include <cstdint>
+#include <vector>
+
+#include "mapmodel.h"
+
+namespace mapmodel {
+
+// CALL TABLE ENTRY
+constexpr unsigned SEQ_TABLE_ENTRIES = 64;
+constexpr unsigned SEQ_ENTRY_BITS = 9;
+constexpr unsigned SEQ_KEY_HASHED = 0;                  // key_from_index(index)
+constexpr unsigned SEQ_KEY_INDEX = 1;                   // index in key bits 31:0
+constexpr unsigned SEQ_KEY_ADDRESS = 2;                 // lpm_key(index)
+constexpr unsigned SEQ_KEY_ZERO = 3;
+
+uint16_t sequencer_entry(unsigned op, unsigned map_select, unsigned key_form, bool operand_index = false);
+
+// Register settings that decide the call stream. Rate and call count only decide when and how many.
+struct SequencerSettings {
+  uint32_t seed = 0;
+  uint32_t key_space = 0;                               // log2 of the index range
+  uint32_t index_base = 0;
+  uint32_t hot_share = 0;                               // out of 256
+  uint32_t hot_index = 0;
+  uint8_t maps[4] = {0, 0, 0, 0};
+  uint64_t operand = 0;
+  uint64_t compare = 0;
+  uint16_t table[SEQ_TABLE_ENTRIES] = {};
+};
+
+class SequencerStream {
+public:
+  explicit SequencerStream(const SequencerSettings& settings);
+  Call next();
+
+private:
+  SequencerSettings settings_;
+  uint32_t state_;
+};
+
+// SIGNATURE AND CHECKS
+constexpr uint32_t SEQ_SIGNATURE_START = 0xFFFFFFFFu;
+constexpr uint32_t SEQ_SIGNATURE_POLY = 0x04C11DB7u;
+uint32_t sequencer_signature(uint32_t signature, const Result& result);
+bool sequencer_result_allowed(unsigned op, const Result& result);
+
+struct SequencerRun {
+  std::vector<Call> calls;
+  std::vector<Result> results;
+  uint32_t signature = SEQ_SIGNATURE_START;
+  uint32_t order_errors = 0;
+};
+
+SequencerRun run_sequencer(Engine& engine, const SequencerSettings& settings, uint32_t count);
+
+}
+
+#endif

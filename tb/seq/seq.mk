@@ -1,0 +1,83 @@
+SEQ_BUILD := build/seq
+SEQ_RTL := rtl/engine/engine_pkg.sv rtl/lib/clock_gate.sv rtl/shell/port_sequencer.sv
+SEQ_MODEL := $(wildcard model/src/*.cpp)
+SEQ_MODEL_HEADERS := model/include/mapmodel.h model/include/sequencer_model.h
+SEQ_SEEDS := 1 2 3
+SEQ_VERILATOR_FLAGS := --cc --exe --build -j 4 -Wno-fatal --top-module port_sequencer -GINDEX=5 \
+	-CFLAGS "-O1 -std=c++17 -I$(CURDIR)/model/include" -LDFLAGS "-O1"
+
+.PHONY: seq-test seq-lint seq-icarus seq-synth seq-sim
+
+seq-test: seq-lint seq-icarus seq-synth seq-sim seq-plant
+
+# LINT
+seq-lint: $(SEQ_RTL)
+	@mkdir -p $(SEQ_BUILD)
+	verilator --lint-only -Wall flow/lint.vlt --top-module port_sequencer $(SEQ_RTL) || { echo "FAIL seq-lint"; exit 1; }
+	verilator --lint-only -Wall -DFPGA_MACROS flow/lint.vlt --top-module port_sequencer $(SEQ_RTL) || { echo "FAIL seq-lint"; exit 1; }
+	@echo "PASS seq-lint"
+
+seq-icarus: $(SEQ_RTL)
+	@mkdir -p $(SEQ_BUILD)
+	iverilog -g2012 -Wall -Wno-timescale -s port_sequencer -o $(SEQ_BUILD)/icarus.vvp $(SEQ_RTL) 2> $(SEQ_BUILD)/icarus.log
+	iverilog -g2012 -Wall -Wno-timescale -DFPGA_MACROS -s port_sequencer -o $(SEQ_BUILD)/icarus_fpga.vvp $(SEQ_RTL) 2>> $(SEQ_BUILD)/icarus.log
+	@if [ -s $(SEQ_BUILD)/icarus.log ]; then cat $(SEQ_BUILD)/icarus.log; echo "FAIL seq-icarus"; exit 1; fi
+	@echo "PASS seq-icarus"
+
+# SYNTHESIS
+$(SEQ_BUILD)/stat.txt: $(SEQ_RTL)
+	@mkdir -p $(SEQ_BUILD)
+	TMPDIR=/tmp yosys -q -l $(SEQ_BUILD)/synth.log -p "read_slang -DFPGA_MACROS --top port_sequencer $(SEQ_RTL); \
+		synth_ecp5 -nowidelut -top port_sequencer -json $(SEQ_BUILD)/port_sequencer.json; tee -o $@ stat" \
+		|| { echo "FAIL seq-synth"; exit 1; }
+
+seq-synth: $(SEQ_BUILD)/stat.txt
+	@grep -E "LUT4|CCU2C|DP16KD|TRELLIS_DPR16X4|TRELLIS_FF" $<
+	@if [ "$$(awk '/DP16KD/ {print $$1}' $<)" != 1 ]; then echo "FAIL seq-synth: the call table is not one EBR"; exit 1; fi
+	@echo "PASS seq-synth"
+
+# SIMULATION
+# One build keeps the ASIC clock gate model (latch and gated clock), the other
+# the FPGA clock enable, so a missing term in the gate enable fails either way.
+$(SEQ_BUILD)/asic/Vport_sequencer: $(SEQ_RTL) tb/seq/seq_test.cpp $(SEQ_MODEL) $(SEQ_MODEL_HEADERS)
+	verilator $(SEQ_VERILATOR_FLAGS) -Mdir $(SEQ_BUILD)/asic $(SEQ_RTL) tb/seq/seq_test.cpp $(addprefix $(CURDIR)/,$(SEQ_MODEL)) > $(SEQ_BUILD)/asic.log \
+		|| { echo "FAIL seq-sim: asic build"; exit 1; }
+
+$(SEQ_BUILD)/fpga/Vport_sequencer: $(SEQ_RTL) tb/seq/seq_test.cpp $(SEQ_MODEL) $(SEQ_MODEL_HEADERS)
+	verilator $(SEQ_VERILATOR_FLAGS) -DFPGA_MACROS -Mdir $(SEQ_BUILD)/fpga $(SEQ_RTL) tb/seq/seq_test.cpp $(addprefix $(CURDIR)/,$(SEQ_MODEL)) > $(SEQ_BUILD)/fpga.log \
+		|| { echo "FAIL seq-sim: fpga build"; exit 1; }
+
+seq-sim: $(SEQ_BUILD)/asic/Vport_sequencer $(SEQ_BUILD)/fpga/Vport_sequencer
+	@status=0; for gate in asic fpga; do for seed in $(SEQ_SEEDS); do \
+		if $(SEQ_BUILD)/$$gate/Vport_sequencer $$seed > $(SEQ_BUILD)/$$gate-$$seed.log; then \
+			echo "PASS seq-sim $$gate seed $$seed"; \
+		else \
+			grep -E "^(BAD|FAIL)" $(SEQ_BUILD)/$$gate-$$seed.log | head -20 | sed "s/^/    /"; \
+			echo "FAIL seq-sim $$gate seed $$seed"; status=1; \
+		fi; done; done; exit $$status
+
+# PLANTED BUGS
+# Each copy of the sequencer carries one fault, and the check passes only if the
+# test fails on it: a wrong key constant, a clock gate enable that misses
+# host calls, and a mode change that does not wait for an empty port.
+SEQ_PLANTS := key_offset gate_enable mode_switch
+SEQ_PLANT_key_offset := s/32'h85A308D3/32'h85A308D2/
+SEQ_PLANT_gate_enable := s/|| rsp_valid || host_call_valid/|| rsp_valid/
+SEQ_PLANT_mode_switch := s/gated_enable \&\& mode_pending \&\& idle/gated_enable \&\& mode_pending/
+
+.PHONY: seq-plant $(addprefix seq-plant-,$(SEQ_PLANTS))
+
+seq-plant: $(addprefix seq-plant-,$(SEQ_PLANTS))
+
+$(addprefix seq-plant-,$(SEQ_PLANTS)): seq-plant-%: $(SEQ_RTL) tb/seq/seq_test.cpp $(SEQ_MODEL) $(SEQ_MODEL_HEADERS)
+	@mkdir -p $(SEQ_BUILD)/plant/$*
+	sed -e "$(SEQ_PLANT_$*)" rtl/shell/port_sequencer.sv > $(SEQ_BUILD)/plant/$*/port_sequencer.sv
+	@if cmp -s rtl/shell/port_sequencer.sv $(SEQ_BUILD)/plant/$*/port_sequencer.sv; then \
+		echo "FAIL seq-plant $*: the fault was not planted"; exit 1; fi
+	verilator $(SEQ_VERILATOR_FLAGS) -Mdir $(SEQ_BUILD)/plant/$*/obj rtl/engine/engine_pkg.sv rtl/lib/clock_gate.sv \
+		$(SEQ_BUILD)/plant/$*/port_sequencer.sv tb/seq/seq_test.cpp $(addprefix $(CURDIR)/,$(SEQ_MODEL)) > $(SEQ_BUILD)/plant/$*/build.log \
+		|| { echo "FAIL seq-plant $*: build"; exit 1; }
+	@if $(SEQ_BUILD)/plant/$*/obj/Vport_sequencer 1 > $(SEQ_BUILD)/plant/$*/run.log; then \
+		echo "FAIL seq-plant $*: the test passed on a planted fault"; exit 1; fi
+	@grep -m 3 -E "^(BAD|FAIL)" $(SEQ_BUILD)/plant/$*/run.log | sed "s/^/    /"
+	@echo "PASS seq-plant $*"

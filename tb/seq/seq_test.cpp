@@ -1,0 +1,757 @@
+#include <cinttypes>
+#include <cstdio>
+#include <cstdlib>
+#include <deque>
+#include <memory>
+#include <random>
+#include <string>
+#include <vector>
+
+#include "Vport_sequencer.h"
+#include "verilated.h"
+
+#include "mapmodel.h"
+#include "sequencer_model.h"
+
+using namespace mapmodel;
+
+namespace {
+
+// REGISTERS
+constexpr uint8_t REG_ID = 0x00;
+constexpr uint8_t REG_CONTROL = 0x04;
+constexpr uint8_t REG_STATUS = 0x08;
+constexpr uint8_t REG_SEED = 0x0C;
+constexpr uint8_t REG_CALL_COUNT = 0x10;
+constexpr uint8_t REG_RATE = 0x14;
+constexpr uint8_t REG_KEY_SPACE = 0x18;
+constexpr uint8_t REG_INDEX_BASE = 0x1C;
+constexpr uint8_t REG_HOT_SHARE = 0x20;
+constexpr uint8_t REG_HOT_INDEX = 0x24;
+constexpr uint8_t REG_MAPS = 0x28;
+constexpr uint8_t REG_OPERAND_LO = 0x30;
+constexpr uint8_t REG_OPERAND_HI = 0x34;
+constexpr uint8_t REG_COMPARE_LO = 0x38;
+constexpr uint8_t REG_COMPARE_HI = 0x3C;
+constexpr uint8_t REG_TABLE_INDEX = 0x40;
+constexpr uint8_t REG_TABLE_DATA = 0x44;
+constexpr uint8_t REG_SIGNATURE = 0x50;
+constexpr uint8_t REG_RESULTS = 0x54;
+constexpr uint8_t REG_ISSUED = 0x58;
+constexpr uint8_t REG_ERRORS = 0x5C;
+
+constexpr uint32_t CONTROL_START = 1u << 0;
+constexpr uint32_t CONTROL_STOP = 1u << 1;
+constexpr uint32_t CONTROL_HOST = 1u << 8;
+
+constexpr uint32_t STATUS_RUNNING = 1u << 0;
+constexpr uint32_t STATUS_DONE = 1u << 1;
+constexpr uint32_t STATUS_HOST = 1u << 2;
+constexpr uint32_t STATUS_PENDING = 1u << 3;
+
+constexpr unsigned SEQUENCER_INDEX = 5;
+
+// MAPS
+constexpr unsigned MAP_FLOWS = 1;        // hash, 16-byte keys, 64 buckets a bank
+constexpr unsigned MAP_TINY = 2;         // hash, 4-byte keys, one bucket a bank
+constexpr unsigned MAP_COUNTERS = 3;     // array, 1024 elements
+constexpr unsigned MAP_ROUTES = 4;       // LPM, walker of bank 0
+constexpr unsigned MAP_TRIE_WORDS = 5;   // array over the trie words
+constexpr unsigned MAP_UNUSED = 7;
+constexpr unsigned TRIE_BASE = 768;
+
+// CALL FIELDS
+constexpr unsigned CALL_COMPARE = 0;
+constexpr unsigned CALL_OPERAND = 64;
+constexpr unsigned CALL_KEY = 128;
+constexpr unsigned CALL_MAP = 256;
+constexpr unsigned CALL_OP = 260;
+
+uint64_t get_field(const uint32_t* words, unsigned lsb, unsigned width)
+{
+  uint64_t value = 0;
+  for (unsigned i = 0; i < width; i++)
+    value |= uint64_t((words[(lsb + i) / 32] >> ((lsb + i) % 32)) & 1) << i;
+  return value;
+}
+
+void set_field(uint32_t* words, unsigned lsb, unsigned width, uint64_t value)
+{
+  for (unsigned i = 0; i < width; i++) {
+    uint32_t mask = 1u << ((lsb + i) % 32);
+    if ((value >> i) & 1)
+      words[(lsb + i) / 32] |= mask;
+    else
+      words[(lsb + i) / 32] &= ~mask;
+  }
+}
+
+Call unpack_call(const uint32_t* words)
+{
+  Call call{};
+  call.op = uint8_t(get_field(words, CALL_OP, 4));
+  call.map = uint8_t(get_field(words, CALL_MAP, 4));
+  for (unsigned i = 0; i < 16; i++)
+    call.key.bytes[i] = uint8_t(get_field(words, CALL_KEY + 8 * i, 8));
+  call.operand = get_field(words, CALL_OPERAND, 64);
+  call.compare = get_field(words, CALL_COMPARE, 64);
+  return call;
+}
+
+void pack_call(uint32_t* words, const Call& call)
+{
+  set_field(words, CALL_OP, 4, call.op);
+  set_field(words, CALL_MAP, 4, call.map);
+  for (unsigned i = 0; i < 16; i++)
+    set_field(words, CALL_KEY + 8 * i, 8, call.key.bytes[i]);
+  set_field(words, CALL_OPERAND, 64, call.operand);
+  set_field(words, CALL_COMPARE, 64, call.compare);
+}
+
+bool same_call(const Call& a, const Call& b)
+{
+  return a.op == b.op && a.map == b.map && a.key == b.key && a.operand == b.operand && a.compare == b.compare;
+}
+
+std::string describe(const Call& call)
+{
+  char text[160];
+  std::snprintf(text, sizeof text, "%s map %u key %02x%02x%02x%02x.. operand %#" PRIx64 " compare %#" PRIx64,
+                op_name(call.op), call.map, call.key.bytes[3], call.key.bytes[2], call.key.bytes[1],
+                call.key.bytes[0], call.operand, call.compare);
+  return text;
+}
+
+Key array_key(uint32_t index)
+{
+  Key key{};
+  for (unsigned i = 0; i < 4; i++)
+    key.bytes[i] = uint8_t(index >> (8 * i));
+  return key;
+}
+
+struct Answer {
+  Result result;
+  uint64_t ready_cycle;
+  bool host;
+};
+
+class Bench {
+public:
+  explicit Bench(uint64_t seed) : rng_(seed)
+  {
+    context_ = std::make_unique<VerilatedContext>();
+    top_ = std::make_unique<Vport_sequencer>(context_.get());
+  }
+
+  // CLOCK
+  void step()
+  {
+    drive();
+    top_->clk_eng = 0;
+    top_->eval();
+    sample();
+    top_->clk_eng = 1;
+    top_->eval();
+    cycle++;
+  }
+
+  void run(uint64_t cycles)
+  {
+    for (uint64_t n = 0; n < cycles; n++)
+      step();
+  }
+
+  // Reset is taken high first, because the asynchronous reset needs a falling edge.
+  void reset(unsigned cycles)
+  {
+    top_->clk_eng = 0;
+    top_->eng_rst_n = 1;
+    top_->eval();
+    top_->eng_rst_n = 0;
+    top_->eval();
+    answers_.clear();
+    outstanding_ = 0;
+    offering_host_ = false;
+    for (unsigned n = 0; n < cycles; n++)
+      step();
+    top_->eng_rst_n = 1;
+  }
+
+  // REGISTER BUS
+  uint32_t access(bool write, uint8_t address, uint32_t data)
+  {
+    bus_pending_ = true;
+    bus_write_ = write;
+    bus_address_ = address;
+    bus_data_ = data;
+    for (unsigned n = 0; n < 100 && bus_pending_; n++)
+      step();
+    if (bus_pending_)
+      fail("bus access to " + std::to_string(address) + " was never acknowledged");
+    bus_pending_ = false;
+    return bus_read_data_;
+  }
+
+  uint32_t read(uint8_t address) { return access(false, address, 0); }
+  void write(uint8_t address, uint32_t data) { access(true, address, data); }
+
+  bool wait_status(uint32_t mask, uint32_t value, uint64_t limit)
+  {
+    for (uint64_t n = 0; n < limit; n += 20) {
+      if ((read(REG_STATUS) & mask) == value)
+        return true;
+      run(16);
+    }
+    return false;
+  }
+
+  // FAILURE
+  void fail(const std::string& reason)
+  {
+    failures++;
+    std::printf("FAIL cycle %" PRIu64 ": %s\n", cycle, reason.c_str());
+  }
+
+  void expect(bool condition, const std::string& what)
+  {
+    std::printf("%-4s %s\n", condition ? "ok" : "BAD", what.c_str());
+    if (!condition)
+      failures++;
+  }
+
+  double uniform() { return std::uniform_real_distribution<double>(0.0, 1.0)(rng_); }
+  unsigned below(unsigned n) { return unsigned(rng_() % n); }
+
+  // PORT STAND-IN SETTINGS
+  Engine engine;
+  double ready_probability = 1.0;
+  unsigned max_delay = 1;
+  double host_offer_probability = 1.0;
+  double host_ready_probability = 1.0;
+  int corrupt_lookup = -1;                  // turns the nth generated lookup result into exists
+  bool spurious_result = false;             // offers one result with no call outstanding
+
+  // RECORDS
+  std::vector<Call> generated_calls;
+  std::vector<uint64_t> generated_cycles;
+  std::deque<Call> host_queue;
+  std::vector<Result> host_expected;        // stand-in answers to host-mode calls
+  std::vector<Result> host_received;
+  unsigned host_sent = 0;
+  bool host_mode_calls = false;             // calls at the port come from the host path
+  uint64_t cycle = 0;
+  int failures = 0;
+
+private:
+  void drive()
+  {
+    Vport_sequencer& t = *top_;
+
+    t.req_ready = outstanding_ < 16 && uniform() < ready_probability;
+
+    bool offer = !answers_.empty() && answers_.front().ready_cycle <= cycle;
+    if (spurious_result && answers_.empty() && outstanding_ == 0) {
+      answers_.push_back({{EXISTS, 0x5A5A}, cycle, false});
+      spurious_result = false;
+      offer = true;
+    }
+    t.rsp_valid = offer;
+    t.rsp_status = offer ? answers_.front().result.status : 0;
+    t.rsp_value = offer ? answers_.front().result.value : 0;
+
+    if (!offering_host_ && !host_queue.empty() && uniform() < host_offer_probability)
+      offering_host_ = true;
+    t.host_call_valid = offering_host_;
+    uint32_t words[9] = {};
+    if (offering_host_)
+      pack_call(words, host_queue.front());
+    for (unsigned w = 0; w < 9; w++)
+      t.host_call[w] = words[w];
+    t.host_result_ready = uniform() < host_ready_probability;
+
+    t.bus_sel = bus_pending_;
+    t.bus_write = bus_write_;
+    t.bus_addr = bus_address_;
+    t.bus_wdata = bus_data_;
+  }
+
+  void sample()
+  {
+    Vport_sequencer& t = *top_;
+
+    if (t.bus_ack && bus_pending_) {
+      bus_read_data_ = t.bus_rdata;
+      bus_pending_ = false;
+    }
+
+    if (t.host_call_valid && t.host_call_ready) {
+      host_queue.pop_front();
+      host_sent++;
+      offering_host_ = false;
+    }
+
+    if (t.rsp_valid && t.rsp_ready) {
+      Answer answer = answers_.front();
+      answers_.pop_front();
+      if (outstanding_ > 0)
+        outstanding_--;
+      if (answer.host)
+        host_received.push_back({t.host_result_status, t.host_result_value});
+      if (t.host_result_valid != (answer.host ? 1 : 0))
+        fail("result routed to the wrong side");
+    }
+
+    if (t.req_valid && t.req_ready) {
+      if (outstanding_ >= 16)
+        fail("call accepted with 16 outstanding");
+      uint32_t words[9];
+      for (unsigned w = 0; w < 9; w++)
+        words[w] = t.req_call[w];
+      Call call = unpack_call(words);
+      Result result = engine.execute(call);
+      if (host_mode_calls) {
+        host_expected.push_back(result);
+      } else {
+        generated_calls.push_back(call);
+        generated_cycles.push_back(cycle);
+        if (call.op == LOOKUP && corrupt_lookup >= 0 && corrupt_lookup-- == 0)
+          result.status = EXISTS;
+      }
+      uint64_t ready = cycle + 1 + below(max_delay);
+      if (!answers_.empty() && answers_.back().ready_cycle > ready)
+        ready = answers_.back().ready_cycle;
+      answers_.push_back({result, ready, host_mode_calls});
+      outstanding_++;
+    }
+  }
+
+  std::mt19937_64 rng_;
+  std::unique_ptr<VerilatedContext> context_;
+  std::unique_ptr<Vport_sequencer> top_;
+  std::deque<Answer> answers_;
+  unsigned outstanding_ = 0;
+  bool offering_host_ = false;
+  bool bus_pending_ = false;
+  bool bus_write_ = false;
+  uint8_t bus_address_ = 0;
+  uint32_t bus_data_ = 0;
+  uint32_t bus_read_data_ = 0;
+};
+
+// SET-UP
+void load_maps(Bench& bench)
+{
+  Engine& engine = bench.engine;
+  engine.set_descriptor(MAP_FLOWS, make_descriptor(MAP_HASH, 15, 6, 0));
+  engine.set_descriptor(MAP_TINY, make_descriptor(MAP_HASH, 3, 0, 256));
+  engine.set_descriptor(MAP_COUNTERS, make_descriptor(MAP_ARRAY, 0, 6, 320));
+  engine.set_descriptor(MAP_ROUTES, make_descriptor(MAP_LPM, 0, 0, TRIE_BASE));
+  engine.set_descriptor(MAP_TRIE_WORDS, make_descriptor(MAP_ARRAY, 0, 8, TRIE_BASE));
+
+  TrieBuilder trie(TRIE_BASE, 8);
+  trie.add(0x0A000000, 8, 1);
+  trie.add(0x0A008000, 17, 2);
+  trie.add(0x0A000000, 20, 3);
+  trie.add(0x0A000500, 24, 4);
+  trie.add(0x0A000709, 32, 5);
+  for (const TrieBuilder::LaneWrite& write : trie.build()) {
+    uint32_t index = ((write.word - TRIE_BASE) * 2 + write.lane) * 8;
+    engine.execute(Call{UPDATE, MAP_TRIE_WORDS, array_key(index), write.value, 0});
+  }
+}
+
+struct TablePart {
+  unsigned count;
+  uint16_t entry;
+};
+
+void fill_table(SequencerSettings& settings, const std::vector<TablePart>& parts)
+{
+  unsigned slot = 0;
+  for (const TablePart& part : parts)
+    for (unsigned n = 0; n < part.count && slot < SEQ_TABLE_ENTRIES; n++)
+      settings.table[slot++] = part.entry;
+  while (slot < SEQ_TABLE_ENTRIES)
+    settings.table[slot++] = sequencer_entry(LOOKUP, 0, SEQ_KEY_HASHED);
+}
+
+void program(Bench& bench, const SequencerSettings& settings, uint32_t count, uint32_t rate)
+{
+  bench.write(REG_SEED, settings.seed);
+  bench.write(REG_CALL_COUNT, count);
+  bench.write(REG_RATE, rate);
+  bench.write(REG_KEY_SPACE, settings.key_space);
+  bench.write(REG_INDEX_BASE, settings.index_base);
+  bench.write(REG_HOT_SHARE, settings.hot_share);
+  bench.write(REG_HOT_INDEX, settings.hot_index);
+  bench.write(REG_MAPS, uint32_t(settings.maps[0]) | uint32_t(settings.maps[1]) << 8 |
+                            uint32_t(settings.maps[2]) << 16 | uint32_t(settings.maps[3]) << 24);
+  bench.write(REG_OPERAND_LO, uint32_t(settings.operand));
+  bench.write(REG_OPERAND_HI, uint32_t(settings.operand >> 32));
+  bench.write(REG_COMPARE_LO, uint32_t(settings.compare));
+  bench.write(REG_COMPARE_HI, uint32_t(settings.compare >> 32));
+  bench.write(REG_TABLE_INDEX, 0);
+  for (unsigned slot = 0; slot < SEQ_TABLE_ENTRIES; slot++)
+    bench.write(REG_TABLE_DATA, settings.table[slot]);
+}
+
+// Compares the calls that reached the port and the registers with the model, from the
+// engine state that held when the run started.
+void check_run(Bench& bench, const std::string& name, const Engine& before, const SequencerSettings& settings,
+               size_t first_call, uint32_t expected_errors = 0, bool signature_should_match = true)
+{
+  uint32_t issued = bench.read(REG_ISSUED);
+  uint32_t results = bench.read(REG_RESULTS);
+  uint32_t signature = bench.read(REG_SIGNATURE);
+  uint32_t errors = bench.read(REG_ERRORS);
+
+  Engine replay = before;
+  SequencerRun model = run_sequencer(replay, settings, issued);
+
+  size_t seen = bench.generated_calls.size() - first_call;
+  bool calls_match = seen == issued;
+  for (size_t n = 0; calls_match && n < seen; n++)
+    if (!same_call(bench.generated_calls[first_call + n], model.calls[n])) {
+      calls_match = false;
+      std::printf("     call %zu: port saw %s\n", n, describe(bench.generated_calls[first_call + n]).c_str());
+      std::printf("     call %zu: model has %s\n", n, describe(model.calls[n]).c_str());
+    }
+
+  char text[200];
+  std::snprintf(text, sizeof text, "%s: %u calls at the port match the model stream", name.c_str(), issued);
+  bench.expect(calls_match, text);
+  std::snprintf(text, sizeof text, "%s: results %u equal issued %u", name.c_str(), results, issued);
+  bench.expect(results == issued, text);
+  std::snprintf(text, sizeof text, "%s: signature %08x, model %08x", name.c_str(), signature, model.signature);
+  bench.expect((signature == model.signature) == signature_should_match, text);
+  std::snprintf(text, sizeof text, "%s: errors register %08x, expected %08x", name.c_str(), errors,
+                expected_errors);
+  bench.expect(errors == expected_errors, text);
+}
+
+uint32_t start_run(Bench& bench)
+{
+  bench.write(REG_CONTROL, CONTROL_START);
+  return bench.read(REG_STATUS);
+}
+
+// TESTS
+void test_reset_and_registers(Bench& bench)
+{
+  bench.reset(4);
+  uint32_t id = bench.read(REG_ID);
+  bench.expect(id == (0x53455100u | SEQUENCER_INDEX), "identity read in the first cycle after reset");
+  bench.expect(bench.read(REG_STATUS) == 0, "status is zero after reset");
+  bench.expect(bench.read(REG_SIGNATURE) == SEQ_SIGNATURE_START && bench.read(REG_ISSUED) == 0,
+               "signature and counts at their reset values");
+
+  std::vector<uint16_t> entries(SEQ_TABLE_ENTRIES);
+  bench.write(REG_TABLE_INDEX, 0);
+  for (unsigned slot = 0; slot < SEQ_TABLE_ENTRIES; slot++) {
+    entries[slot] = uint16_t(bench.below(1u << SEQ_ENTRY_BITS));
+    bench.write(REG_TABLE_DATA, entries[slot]);
+  }
+  bench.expect(bench.read(REG_TABLE_INDEX) == 0, "table index wraps after 64 entries");
+  bool match = true;
+  for (unsigned slot = 0; slot < SEQ_TABLE_ENTRIES; slot++)
+    match = match && bench.read(REG_TABLE_DATA) == entries[slot];
+  bench.expect(match, "call table reads back");
+}
+
+SequencerSettings hash_and_array_settings(uint32_t seed)
+{
+  SequencerSettings settings;
+  settings.seed = seed;
+  settings.key_space = 10;
+  settings.hot_share = 64;
+  settings.hot_index = 5;
+  settings.maps[0] = MAP_FLOWS;
+  settings.maps[1] = MAP_TINY;
+  settings.maps[2] = MAP_COUNTERS;
+  settings.maps[3] = MAP_UNUSED;
+  settings.operand = 0x0000000100000000ull;
+  settings.compare = 0;
+  fill_table(settings, {
+      {8, sequencer_entry(LOOKUP, 0, SEQ_KEY_HASHED)},
+      {5, sequencer_entry(UPDATE, 0, SEQ_KEY_HASHED, true)},
+      {5, sequencer_entry(INSERT, 0, SEQ_KEY_HASHED, true)},
+      {3, sequencer_entry(REPLACE, 0, SEQ_KEY_HASHED, true)},
+      {4, sequencer_entry(DELETE, 0, SEQ_KEY_HASHED)},
+      {6, sequencer_entry(FETCH_ADD, 0, SEQ_KEY_HASHED)},
+      {3, sequencer_entry(CMPXCHG, 0, SEQ_KEY_HASHED, true)},
+      {4, sequencer_entry(INSERT, 1, SEQ_KEY_HASHED, true)},
+      {3, sequencer_entry(LOOKUP, 1, SEQ_KEY_HASHED)},
+      {2, sequencer_entry(DELETE, 1, SEQ_KEY_HASHED)},
+      {6, sequencer_entry(FETCH_ADD, 2, SEQ_KEY_INDEX)},
+      {3, sequencer_entry(LOOKUP, 2, SEQ_KEY_INDEX)},
+      {2, sequencer_entry(UPDATE, 2, SEQ_KEY_INDEX, true)},
+      {2, sequencer_entry(CMPXCHG, 2, SEQ_KEY_INDEX, true)},
+      {1, sequencer_entry(FETCH_XOR, 0, SEQ_KEY_HASHED)},
+      {1, sequencer_entry(LOOKUP, 3, SEQ_KEY_HASHED)},
+      {1, sequencer_entry(LOOKUP, 0, SEQ_KEY_ZERO)},
+  });
+  return settings;
+}
+
+void test_counted_run(Bench& bench)
+{
+  SequencerSettings settings = hash_and_array_settings(0x1234ABCD);
+  program(bench, settings, 3000, 256);
+  bench.ready_probability = 0.7;
+  bench.max_delay = 40;
+
+  Engine before = bench.engine;
+  size_t first = bench.generated_calls.size();
+  start_run(bench);
+  bool done = bench.wait_status(STATUS_DONE | STATUS_RUNNING, STATUS_DONE, 40000);
+  bench.expect(done, "counted run reaches done");
+  check_run(bench, "counted run", before, settings, first);
+}
+
+void test_lpm_run(Bench& bench)
+{
+  SequencerSettings settings;
+  settings.seed = 0;
+  settings.key_space = 16;
+  settings.index_base = 0x0A000000;
+  settings.hot_share = 256;
+  settings.hot_index = 0x0A000709;
+  settings.maps[0] = MAP_ROUTES;
+  settings.maps[1] = MAP_FLOWS;
+  fill_table(settings, {
+      {40, sequencer_entry(LPM_LOOKUP, 0, SEQ_KEY_ADDRESS)},
+      {4, sequencer_entry(FENCE, 0, SEQ_KEY_ZERO)},
+      {20, sequencer_entry(FETCH_ADD, 1, SEQ_KEY_HASHED, true)},
+  });
+  program(bench, settings, 600, 256);
+  bench.write(REG_HOT_SHARE, 100);
+  settings.hot_share = 100;
+  bench.ready_probability = 0.9;
+  bench.max_delay = 8;
+
+  Engine before = bench.engine;
+  size_t first = bench.generated_calls.size();
+  start_run(bench);
+  bench.expect(bench.wait_status(STATUS_DONE, STATUS_DONE, 20000), "LPM run reaches done");
+  check_run(bench, "LPM run with seed 0", before, settings, first);
+}
+
+void test_full_rate(Bench& bench)
+{
+  SequencerSettings settings = hash_and_array_settings(0xFACE);
+  program(bench, settings, 1000, 256);
+  bench.ready_probability = 1.0;
+  bench.max_delay = 1;
+
+  Engine before = bench.engine;
+  size_t first = bench.generated_calls.size();
+  start_run(bench);
+  bench.expect(bench.wait_status(STATUS_DONE, STATUS_DONE, 20000), "full-rate run reaches done");
+  check_run(bench, "full rate", before, settings, first);
+  uint64_t span = bench.generated_cycles.back() - bench.generated_cycles[first];
+  bench.expect(span == 999, "full rate: 1000 calls in " + std::to_string(span + 1) + " cycles");
+}
+
+void test_rate(Bench& bench)
+{
+  const uint32_t rate = 37;
+  SequencerSettings settings = hash_and_array_settings(77);
+  program(bench, settings, 400, rate);
+  bench.ready_probability = 1.0;
+  bench.max_delay = 4;
+
+  Engine before = bench.engine;
+  size_t first = bench.generated_calls.size();
+  start_run(bench);
+  bench.expect(bench.wait_status(STATUS_DONE, STATUS_DONE, 20000), "rate-limited run reaches done");
+  check_run(bench, "rate 37", before, settings, first);
+
+  const std::vector<uint64_t>& at = bench.generated_cycles;
+  size_t most = 0;
+  for (size_t n = first, m = first; n < at.size(); n++) {
+    while (at[n] - at[m] >= 256)
+      m++;
+    most = std::max(most, n - m + 1);
+  }
+  double span = double(at.back() - at[first]);
+  double per_window = double(at.size() - first - 1) * 256.0 / span;
+  char text[160];
+  std::snprintf(text, sizeof text, "rate 37: at most %zu calls in any 256 cycles, %.2f on average", most,
+                per_window);
+  bench.expect(most <= rate && per_window > rate - 1.0, text);
+
+  program(bench, settings, 0, 0);
+  before = bench.engine;
+  first = bench.generated_calls.size();
+  start_run(bench);
+  bench.run(500);
+  bench.expect(bench.read(REG_ISSUED) == 1, "rate 0: only the first call, on the start credit");
+  bench.write(REG_CONTROL, CONTROL_STOP);
+  bench.expect(bench.wait_status(STATUS_DONE | STATUS_RUNNING, STATUS_DONE, 200),
+               "rate 0: stop drops the waiting call and reaches done");
+  check_run(bench, "rate 0", before, settings, first);
+}
+
+void test_stop(Bench& bench)
+{
+  SequencerSettings settings = hash_and_array_settings(0xC0FFEE);
+  program(bench, settings, 0, 256);
+  bench.ready_probability = 0.5;
+  bench.max_delay = 20;
+
+  Engine before = bench.engine;
+  size_t first = bench.generated_calls.size();
+  start_run(bench);
+  bench.run(1500);
+  bench.expect((bench.read(REG_STATUS) & STATUS_RUNNING) != 0, "unlimited run still running");
+  bench.write(REG_CONTROL, CONTROL_STOP);
+  bench.expect(bench.wait_status(STATUS_DONE | STATUS_RUNNING, STATUS_DONE, 5000), "stopped run reaches done");
+  check_run(bench, "stopped run", before, settings, first);
+}
+
+void test_host_mode(Bench& bench)
+{
+  SequencerSettings settings = hash_and_array_settings(0x5EED);
+  program(bench, settings, 0, 256);
+  bench.ready_probability = 0.3;
+  bench.max_delay = 60;
+
+  Engine before = bench.engine;
+  size_t first = bench.generated_calls.size();
+  start_run(bench);
+  bench.run(600);
+
+  bench.write(REG_CONTROL, CONTROL_HOST);
+  uint32_t status = bench.read(REG_STATUS);
+  bench.expect((status & STATUS_PENDING) && !(status & STATUS_HOST) && (status >> 8 & 0x1F) != 0,
+               "host mode waits while generated calls are outstanding");
+  bool switched = bench.wait_status(STATUS_HOST | STATUS_PENDING, STATUS_HOST, 5000);
+  bench.expect(switched, "host mode in force once the port is empty");
+  check_run(bench, "run ended by host mode", before, settings, first);
+
+  uint32_t issued = bench.read(REG_ISSUED);
+  uint32_t signature = bench.read(REG_SIGNATURE);
+  bench.write(REG_CONTROL, CONTROL_HOST | CONTROL_START);
+  bench.expect((bench.read(REG_STATUS) & STATUS_RUNNING) == 0, "start ignored in host mode");
+
+  // HOST CALLS
+  bench.host_mode_calls = true;
+  bench.host_offer_probability = 0.6;
+  bench.host_ready_probability = 0.5;
+  bench.ready_probability = 0.7;
+  for (unsigned n = 0; n < 400; n++) {
+    Call call{};
+    call.op = uint8_t(n % 3 == 0 ? FETCH_ADD : n % 3 == 1 ? LOOKUP : INSERT);
+    call.map = uint8_t(n % 2 ? MAP_FLOWS : MAP_COUNTERS);
+    if (call.map == MAP_FLOWS)
+      key_from_index(n % 50, call.key);
+    else
+      call.key = array_key(n % 50);
+    call.operand = n;
+    bench.host_queue.push_back(call);
+  }
+  bench.run(300);
+
+  bench.write(REG_CONTROL, 0);
+  status = bench.read(REG_STATUS);
+  bench.expect((status & STATUS_PENDING) && (status & STATUS_HOST) && (status >> 8 & 0x1F) != 0,
+               "generate mode waits while host calls are outstanding");
+  bench.expect(bench.wait_status(STATUS_HOST | STATUS_PENDING, 0, 5000), "generate mode back in force");
+  bench.host_mode_calls = false;
+  size_t expected = bench.host_expected.size();
+  bool match = bench.host_received.size() == expected && bench.host_sent == expected && expected > 0;
+  for (size_t n = 0; match && n < expected; n++)
+    match = bench.host_received[n] == bench.host_expected[n];
+  char text[160];
+  std::snprintf(text, sizeof text, "%zu host calls each issued once and answered in order, %zu left queued",
+                expected, bench.host_queue.size());
+  bench.expect(match && !bench.host_queue.empty(), text);
+  bench.expect(bench.read(REG_ISSUED) == issued && bench.read(REG_SIGNATURE) == signature,
+               "host calls leave the generator's counts and signature alone");
+  bench.host_queue.clear();
+
+  // GENERATE AGAIN
+  settings.seed = 99;
+  program(bench, settings, 700, 200);
+  before = bench.engine;
+  first = bench.generated_calls.size();
+  start_run(bench);
+  bench.expect(bench.wait_status(STATUS_DONE, STATUS_DONE, 20000), "run after host mode reaches done");
+  check_run(bench, "run after host mode", before, settings, first);
+}
+
+void test_errors(Bench& bench)
+{
+  SequencerSettings settings = hash_and_array_settings(4242);
+  program(bench, settings, 500, 256);
+  bench.ready_probability = 0.8;
+  bench.max_delay = 10;
+  bench.corrupt_lookup = 3;
+
+  Engine before = bench.engine;
+  size_t first = bench.generated_calls.size();
+  start_run(bench);
+  bench.expect(bench.wait_status(STATUS_DONE, STATUS_DONE, 20000), "run with a corrupted result reaches done");
+  check_run(bench, "lookup answered exists", before, settings, first, 0x00000001, false);
+
+  bench.spurious_result = true;
+  bench.run(10);
+  uint32_t errors = bench.read(REG_ERRORS);
+  bench.expect(errors == 0x00010001, "result with no call outstanding counted as unexpected");
+  bench.corrupt_lookup = -1;
+}
+
+void test_reset_in_run(Bench& bench)
+{
+  SequencerSettings settings = hash_and_array_settings(31337);
+  program(bench, settings, 0, 256);
+  bench.ready_probability = 0.6;
+  bench.max_delay = 30;
+  start_run(bench);
+  bench.run(300);
+
+  // The engine resets with the sequencer, so the stand-in drops its answers too.
+  bench.reset(3);
+  uint32_t status = bench.read(REG_STATUS);
+  bench.expect(status == 0, "reset in mid-run leaves the sequencer idle, status read in the first cycle");
+
+  // Settings return to their reset values and the call table keeps its entries.
+  settings.seed = 8;
+  bench.write(REG_SEED, settings.seed);
+  bench.write(REG_KEY_SPACE, settings.key_space);
+  bench.write(REG_HOT_SHARE, settings.hot_share);
+  bench.write(REG_HOT_INDEX, settings.hot_index);
+  bench.write(REG_MAPS, MAP_FLOWS | MAP_TINY << 8 | MAP_COUNTERS << 16 | MAP_UNUSED << 24);
+  bench.write(REG_OPERAND_HI, 1);
+  bench.write(REG_CALL_COUNT, 900);
+
+  Engine before = bench.engine;
+  size_t first = bench.generated_calls.size();
+  start_run(bench);
+  bench.expect(bench.wait_status(STATUS_DONE, STATUS_DONE, 20000), "run after reset reaches done");
+  check_run(bench, "run after reset", before, settings, first);
+}
+
+}
+
+int main(int argc, char** argv)
+{
+  uint64_t seed = argc > 1 ? std::strtoull(argv[1], nullptr, 0) : 1;
+  Bench bench(seed);
+  load_maps(bench);
+
+  test_reset_and_registers(bench);
+  test_counted_run(bench);
+  test_lpm_run(bench);
+  test_full_rate(bench);
+  test_rate(bench);
+  test_stop(bench);
+  test_host_mode(bench);
+  test_errors(bench);
+  test_reset_in_run(bench);
+
+  std::printf("%s sequencer test, seed %" PRIu64 ", %" PRIu64 " cycles, %d failures\n",
+              bench.failures ? "FAIL" : "PASS", seed, bench.cycle, bench.failures);
+  return bench.failures ? 1 : 0;
+}
