@@ -1,0 +1,339 @@
+Engine testbench
+----------------
+
+The engine testbench drives all sixteen request ports of ``map_engine`` in
+Verilator and checks every result against the C++ reference model. The model
+is fed the calls in the order in which the banks executed them, so the check
+is exact even though the order between ports is free. The testbench is C++
+(``tb/engine/bench.cpp`` and ``tests.cpp``), links ``libmapmodel.a`` and
+takes a test name, a seed and a length on its command line. Every run prints
+one line, ``PASS <name>`` or ``FAIL <name>: <reason>``, and a failing run
+exits non-zero.
+
+Driving the engine
+~~~~~~~~~~~~~~~~~~
+
+Each port holds a call on ``req_valid`` until it is accepted and takes a new
+one only after a random gap. ``rsp_ready`` is drawn per port and cycle. Inputs
+change after the rising edge of ``clk`` and outputs are sampled before the
+next one. The maps are set up through the register bus, and each descriptor
+is read back. Most tests use this layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Map
+     - Type
+     - Key bytes
+     - Size
+     - Words
+   * - 0
+     - hash
+     - 16
+     - 64 buckets a bank
+     - 0 to 255
+   * - 1
+     - array
+     -
+     - 512 elements
+     - 256 to 287
+   * - 2
+     - LPM, walker of bank 0
+     -
+     - 8 nodes
+     - 512 to 767
+   * - 3
+     - array over both tries
+     -
+     - 8,192 elements
+     - 512 to 1023
+   * - 4
+     - hash
+     - 4
+     - 4 buckets a bank
+     - 288 to 303
+   * - 5
+     - LPM, walker of bank 4
+     -
+     - 8 nodes
+     - 768 to 1023
+   * - 6
+     - hash
+     - 8
+     - 16 buckets a bank
+     - 320 to 383
+   * - 7
+     - none
+     -
+     -
+     -
+
+Key bytes past a map's key length carry random noise, which must not change
+any result. Tries are built with the model's ``TrieBuilder`` and written as
+array updates through map 3. Leaf words are streamed, and a word that holds a
+child link is issued only after every earlier write of the port has returned.
+
+Scoreboard
+~~~~~~~~~~
+
+A call is known by its port and reorder slot. We take the slot of the n-th
+call accepted at a port since the last engine reset to be n modulo 16. The
+specification reserves a slot at issue and releases results in issue order,
+so a ring is the only allocation that fits, but it does not say so outright.
+
+Every cycle the testbench handles, in this order:
+
+- Port handshakes. A new call is recorded with its model route. A port that
+  accepts with 16 calls outstanding fails.
+- Accept events. The call must be the one in that slot, at the bank and bucket
+  that the model routes it to, with its op. Each bank must accept the calls of
+  one port in issue order. Hash and array calls that are not bad join a queue
+  of their bank and bucket.
+- Commit events. The call must have been accepted at that bank. A hash or
+  array call must be the oldest accepted call of its bucket. A commit with
+  ``forwarded`` set must follow a commit of the same entry (same map and key,
+  or the same array word) in the cycle before. Then the call is executed on the
+  model, which gives its expected result.
+- Lane results. Each must be for a committed call, on lane ``port % 4``, once,
+  with the call's op, map and digest and the expected status and value.
+- Port results. Results must arrive in issue order, for committed calls, and
+  equal the expected result and the lane result bit for bit. A result offered
+  and not taken must stay unchanged until it is taken.
+
+Bad calls, LPM lookups and fences are left out of the bucket queues. A call
+still outstanding 6,000 cycles after issue fails the test, as does a test that
+does not drain within its limit. In engine reset, ``req_ready``, ``rsp_valid``,
+``ready`` and every event must be low, and ``req_ready`` must stay low until
+``ready`` rises.
+
+The acceptance checks make commit-order replay sound. If a bank
+executed two parked calls of one bucket in the wrong order, replaying its
+commits would predict the same wrong results, so the order is checked against
+the acceptance order before the model sees it.
+
+Walks that overlap trie writes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Where trie words are rewritten under lookup traffic, a walk may see each write
+or not, so its result cannot be taken from one point in the replay. For these
+tests an LPM lookup is checked against a set. The set holds the model's walk
+at acceptance and again after every commit to that bank until the walk itself
+commits. The result must be one of them, so it must be the route that some
+trie state held while the walk ran.
+
+Unknown values
+~~~~~~~~~~~~~~
+
+The engine is built with ``--x-assign unique --x-initial unique``. The CI set
+runs ``mixed`` three times, starting from all zeros, all ones
+(``+verilator+rand+reset+1``) and random values (``+verilator+rand+reset+2``),
+writes every valid output of every cycle to a file and compares the files. A
+flop that reaches an output before it is written shows up as a difference.
+Data fields are compared only where their valid is high. Power-up drives a
+falling edge on both resets while the clock is low, because an asynchronous
+reset acts only on its edge.
+
+Tests
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 60 22
+
+   * - Test
+     - What it shows
+     - CI length
+   * - ``regs``
+     - ID, STATUS, descriptor read-back, CYCLE against elapsed cycles, CALLS
+       against results delivered, descriptors kept by an engine reset and
+       cleared by a device reset
+     - 300 calls
+   * - ``hash_vectors``
+     - Bank, bucket and digest of every key in ``tests/cases/hash_vectors.txt``
+       as the engine routes it. A missing or empty table fails
+     - all vectors
+   * - ``uniform``
+     - Hash calls on 1,024 keys, 30 % fetch-add and compare-exchange
+     - 200,000
+   * - ``hotkey``
+     - As ``uniform`` with a quarter of the calls on one key
+     - 200,000
+   * - ``array``
+     - Array calls, some past the end of the array, one in eight on the
+       two lanes of the first word of each bank
+     - 50,000
+   * - ``lpm``
+     - Lookups and fences on two random tries, also checked against the
+       builder's own longest-prefix search
+     - 50,000
+   * - ``badcall``
+     - One call in three is bad: codes 9 to 15, LPM calls on hash maps, hash
+       calls on LPM maps, map type none, array delete, index out of range
+     - 50,000
+   * - ``mixed``
+     - Three hash maps, the array, both tries, trie-word reads, fences and bad
+       calls together
+     - 100,000, two seeds
+   * - ``r1_latency``
+     - Cycles from the accepting cycle to the first ``rsp_valid`` for a
+       four-way hash miss (a full bucket) and a four-level walk on each
+       walker, at most 24
+     -
+   * - ``r6_forward``
+     - Sixteen ports add to one entry. The commits form runs one a cycle with
+       ``forwarded`` set, at least eight long, and the final value is the sum
+     - 8 rounds
+   * - ``r7_write_lookup``
+     - One port writes a trie word and looks up through it in the next call
+       while the other ports keep bank 0 busy. Every lookup sees its write
+     - 100 rounds
+   * - ``r3_reuse``
+     - Prefixes are unlinked, fenced and their nodes reused for other
+       prefixes under lookups from fifteen ports. Every walk returns a route
+       that some trie state held. The test fails if no node was reused
+     - 20 rounds
+   * - ``bucket_full``
+     - Five keys in one bucket of four ways, a freed way taken again, and six
+       ports racing for four ways (exactly two find the bucket full)
+     -
+   * - ``reset``
+     - Engine resets in mixed traffic. A call offered during the reset is
+       accepted when ``req_ready`` first rises and misses a key written before
+       it, and the descriptors survive
+     - 30,000
+   * - ``rate_uniform``, ``rate_hotkey``
+     - Rate runs, see below. In CI they check results and print the figure
+     - 100,000
+
+``r3_nofence`` is the R3 case with the fence left out. It is not part of the
+CI set. In this RTL it passes as well, because a walk reads its next level as
+soon as the last one decodes, while a reused node is written at least one
+round trip after the unlink's result. The fence guards a walk that is delayed
+between levels, which the RTL never does. The Murphi message model covers
+that order.
+
+Where one bank is saturated (R3 and R7), the packet ports offer at 0.09 calls
+a cycle, about their share at minimum frames. A packet port wins its hash
+pipeline outright, so a packet port that offers in every cycle into a full
+bank starves the three sequencer ports of its group. We saw no acceptance
+for 6,000 cycles in a first R3 run that loaded every port alike.
+
+Rate runs
+~~~~~~~~~
+
+All sixteen ports offer a call in every cycle and ``rsp_ready`` stays high.
+Map 0 is a hash map of 256 buckets a bank with 16-byte keys, and keys are
+drawn from 4,096. After a warm-up of a tenth of the run (at least 2,000
+results) we count results over a window of the given length and divide by its
+cycles. The scoreboard stays on, so the run also checks every result. The
+full-length runs use 1,000,000 calls and fail below the targets of 0.9 calls
+a cycle for uniform keys with 30 % atomics and 0.5 with a quarter of the
+calls on one key. They print one line in this form.
+
+::
+
+   RATE uniform calls=1000000 cycles=N rate=R target=0.90
+
+Wrapper equivalence
+~~~~~~~~~~~~~~~~~~~
+
+``make engine-equiv`` builds the engine twice, with the ASIC wrapper models
+and with ``-DFPGA_MACROS``, runs ``mixed`` and ``reset`` with the same seed
+on both, and compares every valid output cycle for cycle. The Yosys
+installation gives ``DP16KD`` only as a blackbox and has no ``PDPW16KD``
+model, so the FPGA build uses our own behavioural models of both primitives
+(``tb/engine/ecp5_ebr_sim.sv``). They cover the shapes the wrappers use,
+1024 x 18 and 512 x 36, with the write modes, chip selects, byte enables and
+output register of the primitive, and stop the run on any other shape.
+
+Make targets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Runs
+   * - ``engine-test``
+     - the CI set above and the random-initialization comparison
+   * - ``engine-rates``
+     - both rate runs at 1,000,000 calls with the targets enforced
+   * - ``engine-equiv``
+     - the ASIC and FPGA builds side by side
+
+Results
+~~~~~~~
+
+These figures come from ``make engine-test``, ``make engine-rates`` and
+``make engine-equiv`` on the RTL as it stands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - CI set (17 runs, three initialization runs)
+     - all pass in under a minute
+   * - R1 four-way hash miss
+     - 17 cycles (bound 24)
+   * - R1 four-level walk, both walkers
+     - 20 cycles (bound 24)
+   * - R6 fetch-adds on one entry
+     - 128 commits, 127 forwarded, one run of 128 cycles
+   * - R7 write then lookup
+     - 100 of 100 lookups saw their write, 7.0 calls in bank 0 on average
+   * - R3 node reuse
+     - 20 rounds, a node reused in each, 12,761 walks, 67 with more than one
+       allowed route
+   * - Engine reset
+     - ready 513 cycles after release, the waiting call accepted in the
+       first cycle after
+   * - Uniform keys, 30 % atomics, 1,000,000 calls
+     - 2.796 calls a cycle (target 0.9)
+   * - A quarter of calls on one key, 1,000,000 calls
+     - 2.033 calls a cycle (target 0.5)
+   * - ASIC and FPGA builds
+     - ``mixed`` 11,582 cycles and ``reset`` 8,717 cycles identical
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+Each check was run once against a copy of the RTL with one fault planted
+(under ``build/`` only, never committed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Planted fault
+     - Caught by
+   * - fetch-add writes one more than the sum
+     - replay, in ``uniform``, ``hotkey`` and ``r6_forward``
+   * - a same-key call parked behind a parked call is linked to that call's
+       predecessor, so the two can swap
+     - acceptance-order check, in ``hotkey`` and ``uniform``
+   * - a call on a busy bucket with another key goes straight to the reader
+     - replay and the bank's own simulation checks
+   * - walks that end at level 2 flip bit 0 of the route
+     - R3 set check
+   * - the FPGA SRAM wrapper writes only the low byte on port B
+     - ``engine-equiv`` comparison
+   * - ``ready`` loses its reset
+     - zero against all-one initialization, and the reset rule
+
+Contract notes
+~~~~~~~~~~~~~~
+
+- The reorder slot of a call is taken to be its issue count modulo 16 since
+  the last engine reset. Every run agrees with this.
+- A bad call is accepted and committed at bank 0, as the model routes it. The
+  specification does not name the bank.
+- ``interface.rst`` gives ``lane_result`` as 4 x 107 bits, but ``result_t``
+  in ``engine_pkg`` is 99 bits. The testbench follows the package and checks
+  the port widths of the Verilated model at compile time.
+- A call counts as outstanding from its handshake until its result is taken,
+  and a port must not accept a seventeenth.
+- ``forwarded`` is checked for hash and array calls only. On a walk or a bad
+  call the flag is ignored.
+- The specification states no bound on how long a sequencer port can wait
+  behind its packet port. The tests keep packet ports at their line-rate
+  share where a bank is saturated.

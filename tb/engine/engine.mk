@@ -1,0 +1,67 @@
+ENGINE_TB := build/engine_tb
+ENGINE_RTL = rtl/engine/engine_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) \
+	$(filter-out rtl/engine/engine_pkg.sv,$(sort $(wildcard rtl/engine/*.sv)))
+ENGINE_TB_SOURCES := tb/engine/bench.cpp tb/engine/tests.cpp
+ENGINE_TB_DEPENDS = $(ENGINE_RTL) $(ENGINE_TB_SOURCES) tb/engine/bench.h tb/engine/engine.mk build/model/libmapmodel.a
+
+# Verilator's own warnings are left to the lint target, so they do not stop the testbench build.
+ENGINE_VERILATOR = verilator --cc --exe --build -j 8 --top-module map_engine -Wno-fatal \
+	--x-assign unique --x-initial unique -o Vmap_engine \
+	-CFLAGS "-O2 -std=c++17 -I$(abspath model/include) -I$(abspath tb/engine)" \
+	-MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2"
+
+ENGINE_ASIC_BIN := $(ENGINE_TB)/asic/Vmap_engine
+ENGINE_FPGA_BIN := $(ENGINE_TB)/fpga/Vmap_engine
+
+.PHONY: engine-tb engine-test engine-rates engine-equiv
+
+engine-tb: $(ENGINE_ASIC_BIN)
+
+# BUILDS
+$(ENGINE_ASIC_BIN): $(ENGINE_TB_DEPENDS)
+	@mkdir -p $(@D)
+	$(ENGINE_VERILATOR) --Mdir $(ENGINE_TB)/asic $(ENGINE_RTL) $(ENGINE_TB_SOURCES) $(abspath build/model/libmapmodel.a)
+
+# The installed Yosys gives only blackboxes for DP16KD and PDPW16KD, so the FPGA side runs on our own models.
+$(ENGINE_FPGA_BIN): $(ENGINE_TB_DEPENDS) tb/engine/ecp5_ebr_sim.sv
+	@mkdir -p $(@D)
+	$(ENGINE_VERILATOR) -DFPGA_MACROS --Mdir $(ENGINE_TB)/fpga tb/engine/ecp5_ebr_sim.sv $(ENGINE_RTL) \
+		$(ENGINE_TB_SOURCES) $(abspath build/model/libmapmodel.a)
+
+# CI SET
+# Each run is test/seed/length. The rate runs here only print their figure. The last runs start the engine
+# from all-zero, all-one and random state, and any difference in the valid outputs fails.
+ENGINE_CI_RUNS := regs/1/300 hash_vectors/1/0 uniform/1/200000 hotkey/2/200000 array/3/50000 lpm/4/50000 \
+	badcall/5/50000 mixed/6/100000 mixed/16/100000 r1_latency/1/0 r6_forward/1/8 r7_write_lookup/1/100 \
+	r3_reuse/1/20 bucket_full/1/0 reset/7/30000 rate_uniform/1/100000 rate_hotkey/1/100000
+
+engine-test: $(ENGINE_ASIC_BIN)
+	@status=0; \
+	for run in $(ENGINE_CI_RUNS); do \
+	  set -- $$(echo $$run | tr / ' '); \
+	  $(ENGINE_ASIC_BIN) $$1 $$2 $$3 || status=1; \
+	done; \
+	for init in 0 1 2; do \
+	  $(ENGINE_ASIC_BIN) mixed 8 20000 --dump $(ENGINE_TB)/xinit_$$init.txt +verilator+rand+reset+$$init +verilator+seed+11 \
+	    || status=1; \
+	done; \
+	$(ENGINE_ASIC_BIN) compare $(ENGINE_TB)/xinit_0.txt $(ENGINE_TB)/xinit_1.txt || status=1; \
+	$(ENGINE_ASIC_BIN) compare $(ENGINE_TB)/xinit_0.txt $(ENGINE_TB)/xinit_2.txt || status=1; \
+	exit $$status
+
+# FULL-LENGTH RATES
+engine-rates: $(ENGINE_ASIC_BIN)
+	@status=0; \
+	$(ENGINE_ASIC_BIN) rate_uniform 1 1000000 --target || status=1; \
+	$(ENGINE_ASIC_BIN) rate_hotkey 1 1000000 --target || status=1; \
+	exit $$status
+
+# WRAPPER EQUIVALENCE
+engine-equiv: $(ENGINE_ASIC_BIN) $(ENGINE_FPGA_BIN)
+	@status=0; \
+	for test in mixed reset; do \
+	  $(ENGINE_ASIC_BIN) $$test 9 20000 --dump $(ENGINE_TB)/equiv_asic_$$test.txt || status=1; \
+	  $(ENGINE_FPGA_BIN) $$test 9 20000 --dump $(ENGINE_TB)/equiv_fpga_$$test.txt || status=1; \
+	  $(ENGINE_ASIC_BIN) compare $(ENGINE_TB)/equiv_asic_$$test.txt $(ENGINE_TB)/equiv_fpga_$$test.txt || status=1; \
+	done; \
+	exit $$status

@@ -1,0 +1,884 @@
+#include <algorithm>
+#include <cinttypes>
+#include <cstdlib>
+#include <cstring>
+#include <fstream>
+#include <set>
+#include <sstream>
+
+#include "bench.h"
+
+using namespace bench;
+using mapmodel::Call;
+using mapmodel::Key;
+using mapmodel::Result;
+
+namespace {
+
+// MAP LAYOUT
+enum : unsigned {
+  kMapHash = 0,       // 16-byte keys, 64 buckets a bank, words 0 to 255
+  kMapArray = 1,      // 512 elements, words 256 to 287
+  kMapTrie0 = 2,      // walker of bank 0, nodes from word 512
+  kMapTrieArray = 3,  // array over words 512 to 1023, writes both tries
+  kMapSmall = 4,      // 4-byte keys, 4 buckets a bank, words 288 to 303
+  kMapTrie4 = 5,      // walker of bank 4, nodes from word 768
+  kMapMid = 6,        // 8-byte keys, 16 buckets a bank, words 320 to 383
+  kMapNone = 7,
+};
+
+constexpr unsigned kTrieBase0 = 512;
+constexpr unsigned kTrieBase4 = 768;
+constexpr unsigned kTrieNodes = 8;
+constexpr unsigned kTrieArrayBase = 512;
+constexpr unsigned kArrayElements = 512;
+constexpr unsigned kLatencyBound = 24;
+constexpr unsigned kPacketPorts = 4;
+
+uint32_t descriptor(unsigned type, unsigned key_length_minus_one, unsigned size, unsigned base) {
+  return type | key_length_minus_one << 4 | size << 8 | base << 16;
+}
+
+void standard_maps(Bench& bench) {
+  bench.set_descriptor(kMapHash, descriptor(mapmodel::MAP_HASH, 15, 6, 0));
+  bench.set_descriptor(kMapArray, descriptor(mapmodel::MAP_ARRAY, 0, 5, 256));
+  bench.set_descriptor(kMapSmall, descriptor(mapmodel::MAP_HASH, 3, 2, 288));
+  bench.set_descriptor(kMapMid, descriptor(mapmodel::MAP_HASH, 7, 4, 320));
+  bench.set_descriptor(kMapTrie0, descriptor(mapmodel::MAP_LPM, 0, 0, kTrieBase0));
+  bench.set_descriptor(kMapTrie4, descriptor(mapmodel::MAP_LPM, 0, 1, kTrieBase4));
+  bench.set_descriptor(kMapTrieArray, descriptor(mapmodel::MAP_ARRAY, 0, 9, kTrieArrayBase));
+}
+
+Key address_key(uint32_t address) {
+  Key key;
+  std::memset(key.bytes, 0, sizeof key.bytes);
+  for (unsigned i = 0; i < 4; i++) key.bytes[i] = uint8_t(address >> (24 - 8 * i));
+  return key;
+}
+
+// Bytes past the key length carry noise, which the engine must ignore.
+Key noisy(Bench& bench, Key key, unsigned length) {
+  for (unsigned i = length; i < 16; i++) key.bytes[i] = uint8_t(bench.random());
+  return key;
+}
+
+uint32_t ip(unsigned a, unsigned b, unsigned c, unsigned d) { return a << 24 | b << 16 | c << 8 | d; }
+
+// TRAFFIC
+Call hash_call(Bench& bench, unsigned map, const Key& key) {
+  unsigned pick = bench.below(100);
+  uint64_t operand = bench.below(8);
+  if (pick < 35) return make_call(mapmodel::LOOKUP, map, key);
+  if (pick < 45) return make_call(mapmodel::UPDATE, map, key, operand);
+  if (pick < 57) return make_call(mapmodel::INSERT, map, key, operand);
+  if (pick < 62) return make_call(mapmodel::REPLACE, map, key, operand);
+  if (pick < 70) return make_call(mapmodel::DELETE, map, key);
+  if (pick < 85) {
+    uint64_t add = bench.below(16) == 0 ? bench.random() : operand + 1;
+    return make_call(mapmodel::FETCH_ADD, map, key, add);
+  }
+  uint64_t compare = bench.below(8);
+  if (bench.below(2)) compare = bench.model.execute(make_call(mapmodel::LOOKUP, map, key)).value;
+  return make_call(mapmodel::CMPXCHG, map, key, operand, compare);
+}
+
+Call array_call(Bench& bench, unsigned map, unsigned elements) {
+  uint32_t index = bench.below(elements + elements / 32);
+  Key key = noisy(bench, word_key(index), 4);
+  static const uint8_t ops[] = {mapmodel::LOOKUP, mapmodel::LOOKUP, mapmodel::UPDATE, mapmodel::INSERT,
+                                mapmodel::REPLACE, mapmodel::DELETE, mapmodel::FETCH_ADD, mapmodel::FETCH_ADD,
+                                mapmodel::CMPXCHG};
+  unsigned op = ops[bench.below(sizeof ops)];
+  uint64_t operand = bench.below(4) == 0 ? bench.random() : bench.below(8);
+  uint64_t compare = bench.below(2) ? bench.model.execute(make_call(mapmodel::LOOKUP, map, key)).value : bench.below(8);
+  return make_call(op, map, key, operand, compare);
+}
+
+Call bad_call(Bench& bench) {
+  Key key = index_key(bench.below(64));
+  switch (bench.below(6)) {
+    case 0: return make_call(9 + bench.below(7), kMapHash, key, 1);
+    case 1: return make_call(mapmodel::LPM_LOOKUP + bench.below(2), kMapHash, key);
+    case 2: return make_call(bench.below(7), bench.below(2) ? kMapTrie0 : kMapTrie4, key, 3);
+    case 3: return make_call(bench.below(9), kMapNone, key, 5);
+    case 4: return make_call(mapmodel::DELETE, kMapArray, word_key(bench.below(kArrayElements)));
+    default: return make_call(mapmodel::UPDATE, kMapArray, word_key(kArrayElements + bench.below(1000)), 9);
+  }
+}
+
+bool run_traffic(Bench& bench, uint64_t calls, const std::function<Call(unsigned)>& make) {
+  uint64_t made = 0;
+  bench.source = [&](unsigned port, Call& call) {
+    if (made >= calls) return false;
+    call = make(port);
+    made++;
+    return true;
+  };
+  while (!bench.failed() && made < calls) bench.step();
+  return bench.drain(60000);
+}
+
+// TRIES
+struct Prefix {
+  uint32_t prefix;
+  unsigned length;
+  uint16_t route;
+};
+
+std::vector<Prefix> random_prefixes(Bench& bench, unsigned count, unsigned max_nodes) {
+  static const unsigned firsts[] = {10, 20, 172, 192};
+  static const unsigned lengths[] = {4, 8, 8, 12, 16, 16, 20, 24, 24, 28, 32};
+  std::set<uint64_t> nodes = {0};
+  std::vector<Prefix> prefixes;
+  for (unsigned attempt = 0; attempt < 50 * count && prefixes.size() < count; attempt++) {
+    unsigned length = lengths[bench.below(sizeof lengths / sizeof lengths[0])];
+    uint32_t address = firsts[bench.below(4)] << 24 | (bench.below(3) << 16) | (bench.below(3) << 8) | bench.below(256);
+    uint32_t prefix = length == 32 ? address : address & ~(0xFFFFFFFFu >> length);
+    std::set<uint64_t> grown = nodes;
+    for (unsigned level = 1; level < 4; level++)
+      if (length > 8 * level) grown.insert(uint64_t(level) << 32 | prefix >> (32 - 8 * level));
+    if (grown.size() > max_nodes) continue;
+    nodes = grown;
+    prefixes.push_back({prefix, length, uint16_t(1 + bench.below(32000))});
+  }
+  return prefixes;
+}
+
+unsigned lane_lsb(unsigned lane) { return lane ? mapmodel::WORD_LANE1_LSB : 0; }
+
+uint32_t trie_element(unsigned word, unsigned lane, unsigned bank) {
+  return ((word - kTrieArrayBase) * 2 + lane) * 8 + bank;
+}
+
+bool has_link(uint64_t lane) {
+  for (unsigned e = 0; e < 4; e++)
+    if ((lane >> (16 * e + 15)) & 1u) return true;
+  return false;
+}
+
+// Leaf words stream out back to back. A word that holds a link waits until every earlier write has returned,
+// because writes to different buckets can take effect in any order.
+bool write_trie(Bench& bench, unsigned port, unsigned bank, unsigned base,
+                const std::vector<mapmodel::TrieBuilder::LaneWrite>& writes) {
+  for (const auto& write : writes) {
+    if (write.word < base || write.word >= base + kTrieNodes * 32 || write.lane > 1) {
+      bench.fail("trie builder wrote outside its trie (word " + std::to_string(write.word) + ")");
+      return false;
+    }
+    if (has_link(write.value) && !bench.settle(port, 20000)) return false;
+    bench.queue(port, make_call(mapmodel::UPDATE, kMapTrieArray, word_key(trie_element(write.word, write.lane, bank)),
+                                write.value));
+  }
+  return bench.settle(port, 60000);
+}
+
+Call lpm_lookup(Bench& bench, unsigned map, const std::vector<Prefix>& prefixes) {
+  uint32_t address = uint32_t(bench.random());
+  if (!prefixes.empty() && bench.below(10) < 7) {
+    const Prefix& p = prefixes[bench.below(unsigned(prefixes.size()))];
+    uint32_t host = p.length == 32 ? 0 : uint32_t(bench.random()) & (0xFFFFFFFFu >> p.length);
+    address = p.prefix | host;
+  }
+  return make_call(mapmodel::LPM_LOOKUP, map, address_key(address));
+}
+
+uint32_t call_address(const Call& call) {
+  return uint32_t(call.key.bytes[0]) << 24 | uint32_t(call.key.bytes[1]) << 16 | uint32_t(call.key.bytes[2]) << 8 |
+         call.key.bytes[3];
+}
+
+// Keys of one map that share a bank and bucket.
+std::vector<uint32_t> bucket_mates(Bench& bench, unsigned map, unsigned count, unsigned skip,
+                                   const std::function<Key(uint32_t)>& key_of) {
+  std::map<std::pair<unsigned, unsigned>, std::vector<uint32_t>> groups;
+  for (uint32_t i = 0; i < 100000; i++) {
+    mapmodel::Route route = bench.model.route(make_call(mapmodel::LOOKUP, map, key_of(i)));
+    auto& group = groups[{route.bank, route.word}];
+    group.push_back(i);
+    if (group.size() == count) {
+      if (skip == 0) return group;
+      skip--;
+    }
+  }
+  return {};
+}
+
+// Packet ports win their pipeline outright, so where one bank is saturated they offer at about their line-rate
+// share (0.09 calls a cycle) to keep the sequencer ports of their group from starving.
+void packet_load(Bench& bench) {
+  for (unsigned p = 0; p < kPacketPorts; p++) bench.ports[p].offer_probability = 0.09;
+}
+
+struct TestContext {
+  Bench& bench;
+  uint64_t length;
+  bool target;
+  double offer;       // background offer rate where a test lets it be set
+  std::string note;
+};
+
+// TESTS
+bool test_regs(TestContext& t) {
+  Bench& bench = t.bench;
+  char text[128];
+  uint32_t id = bench.bus_read(kRegId);
+  if (id != kEngineId) {
+    std::snprintf(text, sizeof text, "ID reads %08x", id);
+    bench.fail(text);
+  }
+  if ((bench.bus_read(kRegStatus) & 1u) != 1u) bench.fail("STATUS ready bit low after the clear");
+
+  // descriptors
+  uint32_t written[kMaps];
+  for (unsigned m = 0; m < kMaps; m++) {
+    written[m] = uint32_t(bench.random()) & 0x03FF0FF3u;
+    bench.bus_write(uint8_t(kRegDescriptor + 4 * m), written[m]);
+  }
+  for (unsigned m = 0; m < kMaps && !bench.failed(); m++) {
+    uint32_t back = bench.bus_read(uint8_t(kRegDescriptor + 4 * m));
+    if (back != written[m]) {
+      std::snprintf(text, sizeof text, "descriptor %u reads %08x after writing %08x", m, back, written[m]);
+      bench.fail(text);
+    }
+  }
+
+  // cycle counter
+  uint32_t first = bench.bus_read(kRegCycle);
+  uint64_t start = bench.cycle;
+  bench.run(100);
+  uint32_t second = bench.bus_read(kRegCycle);
+  uint64_t elapsed = bench.cycle - start;  // both reads take the same number of cycles
+  if (uint64_t(second - first) + 4 < elapsed || uint64_t(second - first) > elapsed + 4) {
+    std::snprintf(text, sizeof text, "CYCLE advanced %u over %" PRIu64 " cycles", second - first, elapsed);
+    bench.fail(text);
+  }
+
+  // call counter
+  for (unsigned m = 0; m < kMaps; m++) bench.set_descriptor(m, 0);
+  standard_maps(bench);
+  uint32_t calls_before = bench.bus_read(kRegCalls);
+  uint64_t completed_before = bench.completed;
+  run_traffic(bench, 300 + t.length, [&](unsigned) { return hash_call(bench, kMapHash, index_key(bench.below(64))); });
+  uint32_t calls_after = bench.bus_read(kRegCalls);
+  if (uint64_t(calls_after - calls_before) != bench.completed - completed_before) {
+    std::snprintf(text, sizeof text, "CALLS advanced %u for %" PRIu64 " results", calls_after - calls_before,
+                  bench.completed - completed_before);
+    bench.fail(text);
+  }
+
+  // device reset clears descriptors, engine reset keeps them
+  bench.engine_reset(4);
+  if (bench.bus_read(kRegDescriptor) != bench.model.descriptor(0)) bench.fail("engine reset changed a descriptor");
+  bench.device_reset(4);
+  for (unsigned m = 0; m < kMaps && !bench.failed(); m++) {
+    if (bench.bus_read(uint8_t(kRegDescriptor + 4 * m)) != 0) bench.fail("device reset left descriptor " + std::to_string(m));
+  }
+  return !bench.failed();
+}
+
+bool test_hash_vectors(TestContext& t) {
+  Bench& bench = t.bench;
+  const char* path = "tests/cases/hash_vectors.txt";
+  std::ifstream file(path);
+  if (!file) {
+    bench.fail(std::string("cannot read ") + path);
+    return false;
+  }
+  unsigned checked = 0;
+  std::string line;
+  while (std::getline(file, line) && !bench.failed()) {
+    if (line.empty() || line[0] == '#') continue;
+    std::istringstream fields(line);
+    unsigned map, length, size, base, bank, word, bucket;
+    std::string key_text, masked_text, hash_text, digest_text;
+    if (!(fields >> map >> length >> size >> base >> key_text >> masked_text >> hash_text >> bank >> word >> bucket >> digest_text) ||
+        key_text.size() != 32 || map >= kMaps || length > 15 || size > 8 || base > 1023) {
+      bench.fail("malformed vector: " + line);
+      break;
+    }
+    uint32_t hash = uint32_t(std::strtoul(hash_text.c_str(), nullptr, 16));
+    unsigned digest = unsigned(std::strtoul(digest_text.c_str(), nullptr, 16));
+    unsigned expected_word = ((base & ~3u) + 4 * ((hash >> 3) & ((1u << size) - 1))) & 1023u;
+    if (bank != (hash & 7u) || word != expected_word || bucket != (word >> 2) || digest != hash >> 16) {
+      bench.fail("vector inconsistent with its own hash: " + line);
+      break;
+    }
+    Key key;
+    for (unsigned i = 0; i < 16; i++) key.bytes[i] = uint8_t(std::strtoul(key_text.substr(2 * (15 - i), 2).c_str(), nullptr, 16));
+
+    bench.set_descriptor(map, descriptor(mapmodel::MAP_HASH, length, size, base));
+    PendingRef call = bench.call_and_wait(unsigned(checked % kPorts), make_call(mapmodel::LOOKUP, map, key));
+    if (bench.failed()) break;
+    if (call->accept_bank != int(bank) || call->accept_bucket != (bucket & 0xFFu) || call->lane_digest != digest) {
+      char text[160];
+      std::snprintf(text, sizeof text, "vector %u (map %u key %s): engine bank %d bucket %u digest %04x, table %u %u %04x",
+                    checked, map, key_text.c_str(), call->accept_bank, call->accept_bucket, call->lane_digest, bank,
+                    bucket, digest);
+      bench.fail(text);
+    }
+    checked++;
+  }
+  if (!bench.failed() && checked == 0) bench.fail(std::string("no vectors in ") + path);
+  t.note = std::to_string(checked) + " vectors";
+  return !bench.failed();
+}
+
+bool test_uniform(TestContext& t) {
+  Bench& bench = t.bench;
+  standard_maps(bench);
+  bench.set_offer_probability(0.75);
+  bench.set_ready_probability(0.6);
+  return run_traffic(bench, t.length, [&](unsigned) { return hash_call(bench, kMapHash, index_key(bench.below(1024))); });
+}
+
+bool test_hotkey(TestContext& t) {
+  Bench& bench = t.bench;
+  standard_maps(bench);
+  bench.set_offer_probability(0.8);
+  bench.set_ready_probability(0.7);
+  return run_traffic(bench, t.length, [&](unsigned) {
+    uint32_t index = bench.uniform() < 0.25 ? 0 : 1 + bench.below(1023);
+    return hash_call(bench, kMapHash, index_key(index));
+  });
+}
+
+bool test_array(TestContext& t) {
+  Bench& bench = t.bench;
+  standard_maps(bench);
+  bench.set_offer_probability(0.7);
+  bench.set_ready_probability(0.6);
+  return run_traffic(bench, t.length, [&](unsigned) {
+    return bench.below(8) == 0 ? array_call(bench, kMapArray, 16) : array_call(bench, kMapArray, kArrayElements);
+  });
+}
+
+struct Tries {
+  mapmodel::TrieBuilder bank0{kTrieBase0, kTrieNodes};
+  mapmodel::TrieBuilder bank4{kTrieBase4, kTrieNodes};
+  std::vector<Prefix> prefixes0, prefixes4;
+};
+
+bool build_tries(Bench& bench, Tries& tries, unsigned count) {
+  tries.prefixes0 = random_prefixes(bench, count, kTrieNodes);
+  tries.prefixes4 = random_prefixes(bench, count, kTrieNodes);
+  for (const auto& p : tries.prefixes0) tries.bank0.add(p.prefix, p.length, p.route);
+  for (const auto& p : tries.prefixes4) tries.bank4.add(p.prefix, p.length, p.route);
+  return write_trie(bench, 15, 0, kTrieBase0, tries.bank0.build()) &&
+         write_trie(bench, 15, 4, kTrieBase4, tries.bank4.build());
+}
+
+// The builder's own longest-prefix search checks the walk independently of the model.
+void check_routes(Bench& bench, Tries& tries) {
+  bench.on_complete = [&bench, &tries](const PendingRef& call) {
+    if (call->call.op != mapmodel::LPM_LOOKUP || call->route.bad) return;
+    const auto& builder = call->call.map == kMapTrie0 ? tries.bank0 : tries.bank4;
+    uint16_t route = builder.reference_lookup(call_address(call->call));
+    bool right = route ? call->actual.status == mapmodel::OK && call->actual.value == route
+                       : call->actual.status == mapmodel::NOT_FOUND && call->actual.value == 0;
+    if (!right)
+      bench.fail("LPM lookup " + describe(call->call) + " returned " + describe(call->actual) +
+                 ", longest prefix gives route " + std::to_string(route));
+  };
+}
+
+bool test_lpm(TestContext& t) {
+  Bench& bench = t.bench;
+  standard_maps(bench);
+  Tries tries;
+  if (!build_tries(bench, tries, 40)) return false;
+  check_routes(bench, tries);
+  bench.set_offer_probability(0.8);
+  bench.set_ready_probability(0.7);
+  return run_traffic(bench, t.length, [&](unsigned) {
+    unsigned pick = bench.below(50);
+    if (pick == 0) return make_call(mapmodel::FENCE, bench.below(2) ? kMapTrie0 : kMapTrie4, index_key(pick));
+    if (pick < 25) return lpm_lookup(bench, kMapTrie0, tries.prefixes0);
+    return lpm_lookup(bench, kMapTrie4, tries.prefixes4);
+  });
+}
+
+bool test_badcall(TestContext& t) {
+  Bench& bench = t.bench;
+  standard_maps(bench);
+  bench.set_offer_probability(0.7);
+  bench.set_ready_probability(0.7);
+  return run_traffic(bench, t.length, [&](unsigned) {
+    if (bench.below(3) == 0) return bad_call(bench);
+    return hash_call(bench, kMapHash, index_key(bench.below(256)));
+  });
+}
+
+Call mixed_call(Bench& bench, const Tries& tries) {
+  unsigned pick = bench.below(100);
+  if (pick < 30) return hash_call(bench, kMapHash, index_key(bench.below(1024)));
+  if (pick < 40) return hash_call(bench, kMapSmall, noisy(bench, word_key(bench.below(40)), 4));
+  if (pick < 50) return hash_call(bench, kMapMid, noisy(bench, index_key(bench.below(200)), 8));
+  if (pick < 65) return array_call(bench, kMapArray, kArrayElements);
+  if (pick < 73) return lpm_lookup(bench, kMapTrie0, tries.prefixes0);
+  if (pick < 81) return lpm_lookup(bench, kMapTrie4, tries.prefixes4);
+  if (pick < 83) return make_call(mapmodel::FENCE, bench.below(2) ? kMapTrie0 : kMapTrie4, index_key(pick));
+  if (pick < 88) {
+    uint32_t element = trie_element(kTrieBase0 + bench.below(512), bench.below(2), bench.below(8));
+    return make_call(mapmodel::LOOKUP, kMapTrieArray, word_key(element));
+  }
+  return bad_call(bench);
+}
+
+bool test_mixed(TestContext& t) {
+  Bench& bench = t.bench;
+  standard_maps(bench);
+  Tries tries;
+  if (!build_tries(bench, tries, 30)) return false;
+  check_routes(bench, tries);
+  bench.set_offer_probability(0.8);
+  bench.set_ready_probability(0.75);
+  return run_traffic(bench, t.length, [&](unsigned) { return mixed_call(bench, tries); });
+}
+
+// R1
+bool test_latency(TestContext& t) {
+  Bench& bench = t.bench;
+  standard_maps(bench);
+  char text[200];
+
+  // four-way miss
+  std::vector<uint32_t> keys = bucket_mates(bench, kMapHash, 5, 0, index_key);
+  if (keys.size() != 5) {
+    bench.fail("no five keys share a bucket");
+    return false;
+  }
+  for (unsigned i = 0; i < 4; i++) bench.call_and_wait(3, make_call(mapmodel::INSERT, kMapHash, index_key(keys[i]), i + 1));
+  int64_t hash_worst = 0;
+  for (unsigned port : {0u, 5u, 10u, 15u}) {
+    bench.run(40);
+    PendingRef call = bench.call_and_wait(port, make_call(mapmodel::LOOKUP, kMapHash, index_key(keys[4])));
+    if (bench.failed()) return false;
+    if (call->actual.status != mapmodel::NOT_FOUND) bench.fail("the miss lookup returned " + describe(call->actual));
+    hash_worst = std::max(hash_worst, call->first_valid_cycle - int64_t(call->issue_cycle));
+  }
+
+  // four-level walk on each walker
+  int64_t lpm_worst = 0;
+  const uint32_t address = ip(10, 1, 2, 3);
+  for (unsigned bank : {0u, 4u}) {
+    unsigned base = bank == 0 ? kTrieBase0 : kTrieBase4;
+    unsigned map = bank == 0 ? kMapTrie0 : kMapTrie4;
+    mapmodel::TrieBuilder builder(base, kTrieNodes);
+    builder.add(ip(10, 0, 0, 0), 8, 5);
+    builder.add(address, 32, 77);
+    if (!write_trie(bench, 15, bank, base, builder.build())) return false;
+    for (unsigned port : {1u, 7u}) {
+      bench.run(40);
+      PendingRef call = bench.call_and_wait(port, make_call(mapmodel::LPM_LOOKUP, map, address_key(address)));
+      if (bench.failed()) return false;
+      if (call->actual.status != mapmodel::OK || call->actual.value != 77)
+        bench.fail("the four-level walk returned " + describe(call->actual));
+      lpm_worst = std::max(lpm_worst, call->first_valid_cycle - int64_t(call->issue_cycle));
+    }
+  }
+  std::snprintf(text, sizeof text, "R1 hash_miss_latency=%" PRId64 " lpm_latency=%" PRId64 " bound=%u", hash_worst,
+                lpm_worst, kLatencyBound);
+  std::printf("%s\n", text);
+  if (hash_worst > kLatencyBound || lpm_worst > kLatencyBound) bench.fail(text);
+  return !bench.failed();
+}
+
+// R6
+bool test_forward(TestContext& t) {
+  Bench& bench = t.bench;
+  standard_maps(bench);
+  const Key hot = index_key(7);
+  const uint64_t start_value = 1000;
+  bench.call_and_wait(0, make_call(mapmodel::UPDATE, kMapHash, hot, start_value));
+  unsigned bank = bench.model.route(make_call(mapmodel::LOOKUP, kMapHash, hot)).bank;
+
+  bench.log_commits = true;
+  uint64_t sum = 0;
+  unsigned rounds = unsigned(std::max<uint64_t>(t.length, 4));
+  for (unsigned r = 0; r < rounds; r++) {
+    for (unsigned p = 0; p < kPorts; p++) {
+      bench.queue(p, make_call(mapmodel::FETCH_ADD, kMapHash, hot, p + 1));
+      sum += p + 1;
+    }
+  }
+  if (!bench.drain(20000)) return false;
+  bench.log_commits = false;
+
+  unsigned run = 0, longest = 0, forwarded = 0, total = 0;
+  uint64_t previous = 0;
+  for (const auto& commit : bench.commits) {
+    if (commit.bank != bank || commit.call->call.op != mapmodel::FETCH_ADD) continue;
+    total++;
+    forwarded += commit.forwarded;
+    run = (commit.forwarded && run && commit.cycle == previous + 1) ? run + 1 : 1;
+    longest = std::max(longest, run);
+    previous = commit.cycle;
+  }
+  PendingRef final_value = bench.call_and_wait(0, make_call(mapmodel::LOOKUP, kMapHash, hot));
+  if (final_value->actual.status != mapmodel::OK || final_value->actual.value != start_value + sum)
+    bench.fail("hot entry holds " + describe(final_value->actual) + " after " + std::to_string(total) + " fetch-adds");
+  char text[160];
+  std::snprintf(text, sizeof text, "R6 fetch_adds=%u forwarded=%u longest_run=%u", total, forwarded, longest);
+  std::printf("%s\n", text);
+  if (longest < 8) bench.fail(std::string(text) + ", expected a run of at least 8 one a cycle");
+  return !bench.failed();
+}
+
+// R7
+bool test_write_lookup(TestContext& t) {
+  Bench& bench = t.bench;
+  standard_maps(bench);
+  const unsigned host = 9;
+  mapmodel::TrieBuilder builder(kTrieBase0, kTrieNodes);
+  builder.add(ip(10, 0, 0, 0), 8, 1);
+  builder.add(ip(10, 1, 0, 0), 16, 2);
+  builder.add(ip(20, 0, 0, 0), 8, 3);
+  if (!write_trie(bench, host, 0, kTrieBase0, builder.build())) return false;
+
+  // the child node that 10.x.x.x leads to
+  const unsigned root_word = kTrieBase0 + (10 >> 3);
+  uint64_t root_lane = mapmodel::get_bits(bench.model.word(0, root_word), lane_lsb((10 >> 2) & 1), 64);
+  unsigned entry = unsigned(root_lane >> (16 * (10 & 3))) & 0xFFFFu;
+  if (!(entry >> 15)) {
+    bench.fail("root entry of 10 is not a child link");
+    return false;
+  }
+  const unsigned child_word = kTrieBase0 + 32 * (entry & 31u) + (5 >> 3);
+  const unsigned child_lane = (5 >> 2) & 1;
+  const unsigned child_entry = 5 & 3;
+
+  // other ports keep bank 0 busy
+  std::vector<uint32_t> bank0_keys;
+  for (uint32_t i = 0; bank0_keys.size() < 64; i++)
+    if (bench.model.route(make_call(mapmodel::LOOKUP, kMapHash, index_key(i))).bank == 0) bank0_keys.push_back(i);
+  bench.source = [&](unsigned port, Call& call) {
+    if (port == host) return false;
+    call = hash_call(bench, kMapHash, index_key(bank0_keys[bench.below(64)]));
+    return true;
+  };
+  packet_load(bench);
+
+  unsigned rounds = unsigned(std::max<uint64_t>(t.length, 4)), seen = 0;
+  uint64_t load = 0;
+  for (unsigned r = 0; r < rounds && !bench.failed(); r++) {
+    uint16_t route = uint16_t(100 + r);
+    uint64_t lane = mapmodel::get_bits(bench.model.word(0, child_word), lane_lsb(child_lane), 64);
+    lane = (lane & ~(uint64_t(0xFFFF) << (16 * child_entry))) | uint64_t(route) << (16 * child_entry);
+    Call write = make_call(mapmodel::UPDATE, kMapTrieArray, word_key(trie_element(child_word, child_lane, 0)), lane);
+    bench.queue(host, write);
+    PendingRef lookup = bench.call_and_wait(host, make_call(mapmodel::LPM_LOOKUP, kMapTrie0, address_key(ip(10, 5, 1, 1))));
+    if (bench.failed()) break;
+    if (lookup->actual.status != mapmodel::OK || lookup->actual.value != route)
+      bench.fail("lookup after writing route " + std::to_string(route) + " returned " + describe(lookup->actual));
+    seen++;
+    load += lookup->bank_load;
+  }
+  bench.drain(20000);
+  char text[160];
+  std::snprintf(text, sizeof text, "R7 writes=%u seen=%u mean_bank0_load=%.1f", rounds, seen,
+                seen ? double(load) / seen : 0.0);
+  std::printf("%s\n", text);
+  if (!bench.failed() && load < seen) bench.fail(std::string(text) + ", bank 0 was not kept busy");
+  return !bench.failed();
+}
+
+// R3
+std::set<unsigned> linked_nodes(const mapmodel::TrieBuilder& builder) {
+  std::set<unsigned> nodes;
+  const auto& image = builder.image();
+  for (uint64_t lane : image)
+    for (unsigned e = 0; e < 4; e++) {
+      unsigned entry = unsigned(lane >> (16 * e)) & 0xFFFFu;
+      if (entry >> 15) nodes.insert(entry & 31u);
+    }
+  return nodes;
+}
+
+bool test_reuse(TestContext& t, bool fence) {
+  Bench& bench = t.bench;
+  standard_maps(bench);
+  const unsigned host = 15;
+  mapmodel::TrieBuilder builder(kTrieBase0, kTrieNodes);
+  std::vector<Prefix> group_a = {{ip(10, 1, 2, 0), 24, 3}, {ip(10, 1, 2, 128), 25, 4}};
+  std::vector<Prefix> group_b = {{ip(20, 2, 3, 0), 24, 7}, {ip(20, 2, 3, 128), 25, 8}};
+  builder.add(ip(10, 0, 0, 0), 8, 1);
+  builder.add(ip(10, 1, 0, 0), 16, 2);
+  builder.add(ip(20, 0, 0, 0), 8, 6);
+  builder.add(ip(30, 0, 0, 0), 8, 5);
+  for (const auto& p : group_a) builder.add(p.prefix, p.length, p.route);
+  if (!write_trie(bench, host, 0, kTrieBase0, builder.build())) return false;
+
+  // lookups from every other port
+  static const uint32_t targets[] = {ip(10, 1, 2, 3), ip(10, 1, 2, 200), ip(10, 1, 7, 7), ip(20, 2, 3, 4),
+                                     ip(20, 2, 3, 200), ip(20, 9, 9, 9), ip(30, 1, 1, 1), ip(10, 200, 1, 1)};
+  bench.lpm_window = true;
+  bench.set_offer_probability(t.offer);
+  bench.set_ready_probability(0.8);
+  packet_load(bench);
+  bench.ports[host].offer_probability = 1.0;
+  bench.source = [&](unsigned port, Call& call) {
+    if (port == host) return false;
+    uint32_t address = targets[bench.below(8)] ^ bench.below(2);
+    call = make_call(mapmodel::LPM_LOOKUP, kMapTrie0, address_key(address));
+    return true;
+  };
+  unsigned walks = 0, overlapped = 0;
+  bench.on_complete = [&](const PendingRef& call) {
+    if (!call->windowed) return;
+    walks++;
+    std::set<std::pair<unsigned, uint64_t>> distinct;
+    for (const auto& r : call->allowed) distinct.insert({r.status, r.value});
+    overlapped += distinct.size() > 1;
+  };
+  bench.run(200);
+
+  unsigned rounds = unsigned(std::max<uint64_t>(t.length, 2)), reused = 0;
+  for (unsigned r = 0; r < rounds && !bench.failed(); r++) {
+    const auto& leaving = r % 2 == 0 ? group_a : group_b;
+    const auto& arriving = r % 2 == 0 ? group_b : group_a;
+
+    // unlink
+    std::set<unsigned> before = linked_nodes(builder);
+    for (const auto& p : leaving) builder.remove(p.prefix, p.length);
+    if (!write_trie(bench, host, 0, kTrieBase0, builder.build())) break;
+    std::set<unsigned> after = linked_nodes(builder);
+
+    // fence, then reuse
+    if (fence) {
+      PendingRef done = bench.call_and_wait(host, make_call(mapmodel::FENCE, kMapTrie0, index_key(0)));
+      if (done->actual.status != mapmodel::OK) bench.fail("fence returned " + describe(done->actual));
+    }
+    for (const auto& p : arriving) builder.add(p.prefix, p.length, p.route);
+    auto writes = builder.build();
+    for (const auto& write : writes) {
+      unsigned node = (write.word - kTrieBase0) / 32;
+      if (before.count(node) && !after.count(node)) {
+        reused++;
+        break;
+      }
+    }
+    if (!write_trie(bench, host, 0, kTrieBase0, writes)) break;
+    bench.run(100);
+  }
+
+  bench.drain(20000);
+  char text[160];
+  std::snprintf(text, sizeof text, "R3 rounds=%u reused=%u walks=%u overlapping_walks=%u", rounds, reused, walks,
+                overlapped);
+  std::printf("%s\n", text);
+  if (!bench.failed() && reused == 0) bench.fail("the trie builder never reused an unlinked node, so the case did not run");
+  return !bench.failed();
+}
+
+bool test_bucket_full(TestContext& t) {
+  Bench& bench = t.bench;
+  standard_maps(bench);
+  auto small_key = [&](uint32_t i) { return word_key(i); };
+  std::vector<uint32_t> keys = bucket_mates(bench, kMapSmall, 5, 0, small_key);
+  std::vector<uint32_t> crowd = bucket_mates(bench, kMapMid, 6, 0, index_key);
+  if (keys.size() != 5 || crowd.size() != 6) {
+    bench.fail("no keys share a bucket");
+    return false;
+  }
+  auto expect = [&](const PendingRef& call, uint8_t status, uint64_t value) {
+    if (!bench.failed() && (call->actual.status != status || call->actual.value != value))
+      bench.fail(describe(call->call) + " returned " + describe(call->actual) + ", expected " +
+                 describe(Result{status, value}));
+  };
+  auto key = [&](uint32_t i) { return noisy(bench, word_key(i), 4); };
+
+  // serial fill
+  for (unsigned i = 0; i < 5; i++) {
+    PendingRef call = bench.call_and_wait(2, make_call(mapmodel::INSERT, kMapSmall, key(keys[i]), 10 + i));
+    expect(call, i < 4 ? mapmodel::OK : mapmodel::BUCKET_FULL, 0);
+  }
+  expect(bench.call_and_wait(2, make_call(mapmodel::UPDATE, kMapSmall, key(keys[4]), 99)), mapmodel::BUCKET_FULL, 0);
+  for (unsigned i = 0; i < 5; i++) {
+    PendingRef call = bench.call_and_wait(6, make_call(mapmodel::LOOKUP, kMapSmall, key(keys[i])));
+    expect(call, i < 4 ? mapmodel::OK : mapmodel::NOT_FOUND, i < 4 ? 10 + i : 0);
+  }
+
+  // a freed way is taken again
+  expect(bench.call_and_wait(2, make_call(mapmodel::DELETE, kMapSmall, key(keys[1]))), mapmodel::OK, 11);
+  expect(bench.call_and_wait(2, make_call(mapmodel::INSERT, kMapSmall, key(keys[4]), 14)), mapmodel::OK, 0);
+  expect(bench.call_and_wait(6, make_call(mapmodel::LOOKUP, kMapSmall, key(keys[4]))), mapmodel::OK, 14);
+  expect(bench.call_and_wait(6, make_call(mapmodel::LOOKUP, kMapSmall, key(keys[1]))), mapmodel::NOT_FOUND, 0);
+
+  // six ports race for four ways
+  for (unsigned i = 0; i < 6; i++)
+    bench.queue(4 + i, make_call(mapmodel::INSERT, kMapMid, noisy(bench, index_key(crowd[i]), 8), i));
+  unsigned full = 0;
+  bench.on_complete = [&](const PendingRef& call) { full += call->actual.status == mapmodel::BUCKET_FULL; };
+  bench.drain(5000);
+  if (!bench.failed() && full != 2) bench.fail(std::to_string(full) + " of six racing inserts found the bucket full");
+  return !bench.failed();
+}
+
+bool test_reset(TestContext& t) {
+  Bench& bench = t.bench;
+  standard_maps(bench);
+  Tries tries;
+  if (!build_tries(bench, tries, 20)) return false;
+  bench.set_offer_probability(0.8);
+  bench.set_ready_probability(0.7);
+  const Key marker = index_key(0xABCDE);
+  const unsigned rounds = 3;
+  uint64_t calls = std::max<uint64_t>(t.length / (rounds + 1), 200);
+  unsigned worst_clear = 0, worst_first = 0;
+  for (unsigned r = 0; r < rounds && !bench.failed(); r++) {
+    bench.call_and_wait(2, make_call(mapmodel::UPDATE, kMapHash, marker, 55 + r));
+    bench.source = [&](unsigned port, Call& call) {
+      if (port == 2) return false;
+      call = mixed_call(bench, tries);
+      return true;
+    };
+    bench.run(calls / 8);
+
+    // reset in mid-traffic, port 2 offering from inside the reset
+    bench.queue(2, make_call(mapmodel::LOOKUP, kMapHash, marker));
+    bench.ports[2].offer_probability = 1.0;
+    if (!bench.engine_reset(1 + bench.below(6))) break;
+    worst_clear = std::max(worst_clear, unsigned(bench.clear_cycles));
+    uint64_t ready_cycle = bench.cycle;
+    while (!bench.failed() && !bench.ports[2].last_issued && bench.cycle - ready_cycle < 200) bench.step();
+    if (!bench.ports[2].last_issued) {
+      bench.fail("port 2 accepted nothing after the reset");
+      break;
+    }
+    worst_first = std::max(worst_first, unsigned(bench.ports[2].last_issued->issue_cycle - ready_cycle));
+    PendingRef first = bench.ports[2].last_issued;
+    while (!bench.failed() && !first->done) bench.step();
+    if (!bench.failed() && first->actual.status != mapmodel::NOT_FOUND)
+      bench.fail("marker key survived the reset: " + describe(first->actual));
+    for (unsigned m = 0; m < 8 && !bench.failed(); m++)
+      if (bench.bus_read(uint8_t(kRegDescriptor + 4 * m)) != bench.model.descriptor(m))
+        bench.fail("descriptor " + std::to_string(m) + " changed across the engine reset");
+    bench.drain(20000);
+  }
+  if (!bench.failed()) run_traffic(bench, calls, [&](unsigned) { return mixed_call(bench, tries); });
+  std::printf("RESET rounds=%u clear_cycles=%u first_accept_after_ready=%u\n", rounds, worst_clear, worst_first);
+  return !bench.failed();
+}
+
+// RATES
+bool test_rate(TestContext& t, bool hot) {
+  Bench& bench = t.bench;
+  bench.set_descriptor(0, descriptor(mapmodel::MAP_HASH, 15, 8, 0));
+  bench.set_offer_probability(1.0);
+  bench.set_ready_probability(1.0);
+  const uint32_t keys = 4096;
+  uint64_t warm = std::max<uint64_t>(t.length / 10, 2000);
+  uint64_t window_start_cycle = 0, window_end_cycle = 0, start_count = 0;
+  bench.source = [&](unsigned, Call& call) {
+    uint32_t index = hot && bench.uniform() < 0.25 ? 0 : bench.below(keys);
+    call = hash_call(bench, 0, index_key(index));
+    return true;
+  };
+  while (!bench.failed() && bench.completed < warm) bench.step();
+  window_start_cycle = bench.cycle;
+  start_count = bench.completed;
+  while (!bench.failed() && bench.completed - start_count < t.length) bench.step();
+  window_end_cycle = bench.cycle;
+  bench.drain(20000);
+  double rate = double(bench.completed - start_count) / double(window_end_cycle - window_start_cycle);
+  double target = hot ? 0.5 : 0.9;
+  char text[200];
+  std::snprintf(text, sizeof text, "RATE %s calls=%" PRIu64 " cycles=%" PRIu64 " rate=%.3f target=%.2f",
+                hot ? "hotkey" : "uniform", t.length, window_end_cycle - window_start_cycle, rate, target);
+  std::printf("%s\n", text);
+  if (t.target && rate < target) bench.fail(std::string(text) + " below target");
+  return !bench.failed();
+}
+
+// DUMP COMPARISON
+int compare_dumps(const char* first, const char* second) {
+  std::ifstream a(first), b(second);
+  if (!a || !b) {
+    std::printf("FAIL compare: cannot read %s or %s\n", first, second);
+    return 1;
+  }
+  std::string line_a, line_b;
+  uint64_t lines = 0;
+  while (true) {
+    bool more_a = bool(std::getline(a, line_a));
+    bool more_b = bool(std::getline(b, line_b));
+    if (!more_a && !more_b) break;
+    if (more_a != more_b || line_a != line_b) {
+      std::printf("FAIL compare: outputs differ at line %" PRIu64 "\n  %s\n  %s\n", lines + 1,
+                  more_a ? line_a.substr(0, 300).c_str() : "(end)", more_b ? line_b.substr(0, 300).c_str() : "(end)");
+      return 1;
+    }
+    lines++;
+  }
+  if (lines < 1000) {
+    std::printf("FAIL compare: only %" PRIu64 " cycles recorded\n", lines);
+    return 1;
+  }
+  std::printf("PASS compare: %" PRIu64 " cycles identical\n", lines);
+  return 0;
+}
+
+}
+
+int main(int argc, char** argv) {
+  if (argc >= 4 && std::string(argv[1]) == "compare") return compare_dumps(argv[2], argv[3]);
+  if (argc < 4) {
+    std::fprintf(stderr, "usage: %s TEST SEED LENGTH [--target] [--dump FILE] [--timeout CYCLES] [--offer P] [+verilator+...]\n", argv[0]);
+    return 2;
+  }
+  std::string name = argv[1];
+  uint64_t seed = std::strtoull(argv[2], nullptr, 0);
+  uint64_t length = std::strtoull(argv[3], nullptr, 0);
+  bool target = false;
+  std::string dump;
+  uint64_t timeout = 6000;
+  double offer = 0.02;   // fourteen lookup ports near the walker's 0.25 walks a cycle
+  for (int i = 4; i < argc; i++) {
+    if (std::string(argv[i]) == "--target") target = true;
+    if (std::string(argv[i]) == "--dump" && i + 1 < argc) dump = argv[++i];
+    if (std::string(argv[i]) == "--timeout" && i + 1 < argc) timeout = std::strtoull(argv[++i], nullptr, 0);
+    if (std::string(argv[i]) == "--offer" && i + 1 < argc) offer = std::strtod(argv[++i], nullptr);
+  }
+
+  static const std::map<std::string, std::function<bool(TestContext&)>> tests = {
+      {"regs", test_regs},
+      {"hash_vectors", test_hash_vectors},
+      {"uniform", test_uniform},
+      {"hotkey", test_hotkey},
+      {"array", test_array},
+      {"lpm", test_lpm},
+      {"badcall", test_badcall},
+      {"mixed", test_mixed},
+      {"r1_latency", test_latency},
+      {"r6_forward", test_forward},
+      {"r7_write_lookup", test_write_lookup},
+      {"r3_reuse", [](TestContext& t) { return test_reuse(t, true); }},
+      {"r3_nofence", [](TestContext& t) { return test_reuse(t, false); }},
+      {"bucket_full", test_bucket_full},
+      {"reset", test_reset},
+      {"rate_uniform", [](TestContext& t) { return test_rate(t, false); }},
+      {"rate_hotkey", [](TestContext& t) { return test_rate(t, true); }},
+  };
+  auto test = tests.find(name);
+  if (test == tests.end()) {
+    std::printf("FAIL %s: no such test\n", name.c_str());
+    return 1;
+  }
+
+  Bench bench(argc, argv, seed);
+  if (!dump.empty()) bench.open_dump(dump);
+  bench.timeout = timeout;
+  TestContext context{bench, length, target, offer, ""};
+  if (bench.power_up()) test->second(context);
+  if (!bench.failed()) {
+    for (const auto& port : bench.ports)
+      if (!port.outstanding.empty()) bench.fail("calls left outstanding at the end");
+  }
+  if (bench.failed()) {
+    std::printf("FAIL %s: %s\n", name.c_str(), bench.failure().c_str());
+    return 1;
+  }
+  std::printf("PASS %s%s%s (%" PRIu64 " calls, %" PRIu64 " cycles)\n", name.c_str(), context.note.empty() ? "" : ", ",
+              context.note.c_str(), bench.completed, bench.cycle);
+  return 0;
+}
