@@ -1,0 +1,324 @@
+Data path
+---------
+
+A call is accepted at its request port and waits in the port's input register
+until its hash pipeline takes it. The pipeline hashes and routes it in three
+stages and hands it to the request crossbar, which loads it into the input
+register of its bank. The result leaves the bank's output queue through a
+return queue and a lane register to the reorder buffer of the port's group,
+which releases every port's results in issue order. Outside the banks every
+unit moves at most one call a cycle per pipeline, bank or lane, and whether a
+port or unit can take a call is decided from registered state only.
+
+Stages and latency
+~~~~~~~~~~~~~~~~~~
+
+Cycles are counted from the cycle in which the port accepts the call (cycle
+0). ``B`` is the bank latency, from the cycle in which the bank takes the call
+(``in_valid`` and ``in_ready``) to the first cycle with its ``out_valid``
+high, as given in the bank section.
+
+.. list-table:: Stages of an uncontended call
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Work
+     - Register loaded at the end
+   * - 0
+     - request port
+     - handshake, reorder slot taken
+     - port input register
+   * - 1
+     - arbitration
+     - packet port first, then round robin over the sequencer ports
+     - select register
+   * - 2
+     - hash 1
+     - descriptor read, key mask, first half of the hash
+     - mix register
+   * - 3
+     - hash 2
+     - second half of the hash, bank, bucket, lane, digest, bad-call check
+     - route register
+   * - 4
+     - hash 3
+     - word address
+     - pipeline output register
+   * - 5
+     - request crossbar
+     - round robin over pipelines per bank
+     - bank input register
+   * - 6 to 5 + B
+     - bank
+     - as the bank section
+     - bank output queue
+   * - 6 + B
+     - return crossbar
+     - bank output queue to return queue
+     - return queue
+   * - 7 + B
+     - return crossbar
+     - round robin over banks per lane
+     - lane register
+   * - 8 + B
+     - reorder buffer
+     - result written, slot marked done
+     - result store
+   * - 9 + B
+     - reorder buffer
+     - release, store read
+     - none (store read data)
+   * - 10 + B
+     - port output
+     - result to the port
+     - port output register
+
+``rsp_valid`` is high from cycle ``11 + B``, so the latency of an uncontended
+call is ``11 + B`` cycles.
+
+.. list-table:: Latency by call type
+   :header-rows: 1
+
+   * - Call
+     - B
+     - Latency
+     - Bound
+   * - hash lookup, miss in all four ways
+     - 6
+     - 17
+     - 24
+   * - array lookup
+     - at most 6
+     - at most 17
+     - 24
+   * - LPM lookup, four levels
+     - 9
+     - 20
+     - 24
+
+This is one cycle less than the engine's stage table in the specification,
+because the word address is added in the cycle that loads the pipeline
+output register rather than in a stage of its own. Wrappers add no cycle. The
+bound leaves seven cycles for hash and array lookups and four for LPM
+lookups.
+
+Request ports
+~~~~~~~~~~~~~
+
+Each port has an input register, a four-bit slot counter and a five-bit
+count of outstanding calls. A call is outstanding from its acceptance until
+its result is taken at the port. ``req_ready`` is high when the engine is
+ready, the input register is empty and fewer than 16 calls are outstanding.
+It is formed from registers only, so it never depends on ``req_valid`` or on
+the arbitration. A port that always offers a call therefore gets at most one
+call every second cycle, which still keeps its pipeline busy when two or more
+of the group's ports offer.
+
+Slots are taken in issue order, and the port's results are released in slot
+order. The outstanding count keeps a new call from reusing a slot whose
+result has not yet been taken.
+
+Sixteen slots cover the latency. At one call every second cycle and 17
+cycles of latency, an uncontended port holds about nine calls at once.
+
+Hash pipelines
+~~~~~~~~~~~~~~
+
+Pipeline ``g`` serves ports ``g``, ``4+g``, ``8+g`` and ``12+g``. The packet
+port ``g`` wins whenever its input register holds a call, so a sequencer
+call never takes a cycle that a packet call could use. The three sequencer ports
+share the remaining cycles in round robin, and the pointer moves only when a
+sequencer port wins.
+
+The stages move together. Behind the output register sits one spare
+register, and the stages advance while the spare is empty. A call that
+arrives while the output register waits on its bank goes to the spare, and
+only then does the pipeline stop. Its four ports then stop being granted, and
+their input registers stay full.
+
+The key is masked to the map's key length and hashed only for hash maps. The
+hash is split after ``c = a + rotl(b, 5) + map``, which leaves the two carry
+chains of that sum in the first stage and the third in the second. In simulation the pipeline compares its split result with
+``key_hash`` of ``engine_pkg`` for every hash call.
+
+.. list-table:: Routing by map type
+   :header-rows: 1
+
+   * - Map type
+     - Bank
+     - Word
+     - Lane
+     - Digest
+     - Operations taken
+   * - hash
+     - ``h[2:0]``
+     - ``base`` with bits 1:0 cleared, plus 4 times the bucket
+     - 0
+     - ``h[31:16]``
+     - 0 to 6
+   * - array
+     - ``i[2:0]``
+     - ``base + i[13:4]``
+     - ``i[3]``
+     - key bits 15:0
+     - 0 to 3, 5 and 6, with ``i`` below ``2^(size + 4)``
+   * - LPM
+     - 0, or 4 when size bit 0 is set
+     - ``base`` with bits 4:0 cleared
+     - 0
+     - key bits 15:0
+     - 7 and 8
+   * - none
+     - 0
+     - 0
+     - 0
+     - key bits 15:0
+     - none
+
+A call whose operation is not taken by its map type, including codes 9 to 15,
+is a bad call. It is sent to bank 0 with word 0 and lane 0 and the ``bad``
+bit set, so its accept event shows bucket 0. Its port, slot, operation, map
+and digest are kept.
+
+The specification leaves three points open, and we settled them as follows:
+
+- A hash size above 8 is taken as 8 and an array size above 10 as 10. Larger
+  regions would not fit a bank, and clamping keeps such a descriptor usable.
+- The key reaches the bank masked for hash maps and unchanged for array and
+  LPM maps, which use only key bits 31:0.
+- The digest of a call to a map of type none is key bits 15:0.
+
+Each pipeline has its own clock gate, enabled while any of its four ports
+holds a call or any of its registers holds one.
+
+Request crossbar
+~~~~~~~~~~~~~~~~
+
+The crossbar has one column per bank. A column takes a call from the
+pipeline output registers addressed to its bank, in round robin over the
+pipelines, whenever its bank input register is empty or the bank takes the
+register's call in the same cycle. The grant empties the pipeline output
+register, or moves the spare into it. A column takes one call a cycle, so a
+bank that takes a call every cycle (a chain of atomics on one entry) is fed at
+full rate.
+
+A pipeline whose output waits on a busy bank holds the calls behind it. Each
+pipeline can still compute one more call into its spare, and the banks' call
+tables absorb short bursts, so this is rare at the specified loads.
+
+Return crossbar
+~~~~~~~~~~~~~~~
+
+Each bank output queue drains into a two-entry return queue of the crossbar.
+The bank sees ``out_ready`` high while its return queue holds fewer than two
+results, which is a function of the queue count alone, so the lane
+arbitration never reaches back to the bank in the same cycle. Each lane takes
+the head of one return queue a cycle, in round robin over the banks whose
+head result belongs to the lane (result port bits 1:0). A bank's results for
+one lane leave in the order of its output queue.
+
+The lane register always loads, because every result has a reserved slot in
+its reorder buffer. The lane registers also drive ``lane_valid`` and
+``lane_result``.
+
+Reorder buffers
+~~~~~~~~~~~~~~~
+
+Each lane has a reorder buffer for its four ports, with a 512 x 72 result
+store (status in bits 66:64, value in bits 63:0, address ``{port[3:2],
+slot}``) and a done bit for each of its 64 slots. A result from the lane
+register is written to the store and marks its slot done.
+
+Every cycle the buffer releases at most one result. A port is eligible when
+the slot at its head is done and its output can hold everything already on
+the way. Eligible ports are served in round robin. The store is read, the
+slot is cleared and the port's head moves on, and in the next cycle the read
+data goes to the port's output register or to the spare register behind it.
+The port output register drives ``rsp_valid``, ``rsp_status`` and
+``rsp_value``.
+
+A release is started only when the output register and spare together have
+room for it, counting a read still in flight for that port. ``rsp_ready`` is
+not known a cycle ahead, so this rule costs rate on a port that takes a
+result every cycle. Such a port gets two results every three cycles, and a
+lane still releases one result a cycle when two or more of its ports have
+results waiting.
+
+Back-pressure
+~~~~~~~~~~~~~
+
+- A port whose ``rsp_ready`` stays low keeps its results in the reorder
+  buffer. Once 16 calls are outstanding its ``req_ready`` falls. No other
+  port is held, because the lane and the store never refuse a result.
+- A bank that does not take calls holds its bank input register and, through
+  the crossbar, the output register and spare of every pipeline with a call
+  for it.
+- A return queue that is full holds its bank's output queue, which the bank
+  accounts for when it accepts calls.
+
+Resets and clocks
+~~~~~~~~~~~~~~~~~
+
+The engine reset clears every valid bit, slot counter, outstanding count,
+done bit and round-robin pointer, and the calls and results in flight are
+lost. ``ready`` is the registered AND of the banks' ``clear_done``, and every
+``req_ready`` is low until it is set. The descriptors are cleared only by the
+device reset. The request ports, crossbars and reorder buffers run on
+``clk_eng`` without a gate.
+
+Resources
+~~~~~~~~~
+
+The data path outside the banks uses 8 EBR, two PDPW16KD for the result
+store of each reorder buffer. The store is 72 bits by 512 words, of which 64
+words are used.
+
+Its LUTs are set mainly by the multiplexers, which take about three LUT4 per
+bit for four inputs and seven for eight inputs, since wide LUTs are not used.
+
+- Each request crossbar column selects a 305-bit bank call from four
+  pipelines, so eight columns take about 7,300 LUTs.
+- Each hash pipeline selects a 268-bit call and slot from four ports (about
+  800 LUTs) and has a 305-bit spare in front of its output register (about
+  300).
+- Each lane of the return crossbar selects a 99-bit result from eight
+  return queues, so four lanes take about 2,800 LUTs.
+
+.. list-table:: Synthesis of each unit alone (synth_ecp5 -nowidelut)
+   :header-rows: 1
+
+   * - Unit
+     - Count
+     - LUT4 each
+     - Flip-flops each
+     - EBR each
+   * - hash_pipeline
+     - 4
+     - 1,830
+     - 1,514
+     - 0
+   * - request_crossbar
+     - 1
+     - 7,523
+     - 2,464
+     - 0
+   * - return_crossbar
+     - 1
+     - 3,121
+     - 2,012
+     - 0
+   * - reorder_buffer
+     - 4
+     - 634
+     - 771
+     - 2
+   * - engine_regs
+     - 1
+     - 398
+     - 419
+     - 0
+
+With the request ports the data path takes about 21,100 LUT4 and 18,500
+flip-flops. The commands and the timing of these units are in the engine's
+out-of-context run record.

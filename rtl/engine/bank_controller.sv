@@ -1,0 +1,819 @@
+// Map bank with its call table, hazard chains, atomic ALU and three SRAM macros.
+module bank_controller
+  import engine_pkg::*;
+#(
+  parameter int BANK = 0
+) (
+  input  logic        clk,            // ungated clk_eng
+  input  logic        rst_n,          // engine reset, async assert, sync release
+  input  logic        in_valid,
+  output logic        in_ready,       // must not depend on in_valid in the same cycle
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  bank_call_t  in_call,        // the bank field is this bank's own number
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic        out_valid,
+  input  logic        out_ready,
+  output result_t     out_result,
+  output logic        clear_done,     // low from reset until the 512-cycle clear ends
+  output logic        accept_valid,   // a call was accepted this cycle
+  output bank_event_t accept_event,
+  output logic        commit_valid,   // a call executed (hash/array/bad) or a walk/fence finished this cycle
+  output bank_event_t commit_event
+);
+
+  localparam bit HAS_WALKER = BANK == 0 || BANK == 4;
+
+  // SLOT STATES
+  localparam logic [2:0] SLOT_FREE       = 3'd0;
+  localparam logic [2:0] SLOT_READ_WAIT  = 3'd1;   // waits for the reader
+  localparam logic [2:0] SLOT_PIPE       = 3'd2;   // reader, capture or select
+  localparam logic [2:0] SLOT_PARK_SAME  = 3'd3;   // same entry as its predecessor
+  localparam logic [2:0] SLOT_PARK_OTHER = 3'd4;   // other entry of its predecessor's bucket
+  localparam logic [2:0] SLOT_FOLLOW     = 3'd5;   // executes this cycle from write-back
+  localparam logic [2:0] SLOT_BAD_WAIT   = 3'd6;
+  localparam logic [2:0] SLOT_WALK       = 3'd7;
+
+  // CALL KINDS
+  localparam logic [1:0] KIND_HASH  = 2'd0;
+  localparam logic [1:0] KIND_ARRAY = 2'd1;
+  localparam logic [1:0] KIND_BAD   = 2'd2;
+  localparam logic [1:0] KIND_WALK  = 2'd3;
+
+  // What execute knows of a bucket or array word
+  typedef struct packed {
+    logic             hit;
+    logic [1:0]       way;
+    logic [3:0]       valid;
+    logic [3:0][18:0] spare;   // bits 215:200 and 71:69 of each way
+    logic [215:0]     word;    // array word, or the hash value in 63:0
+  } view_t;
+
+  // What execute needs of a call
+  typedef struct packed {
+    logic [1:0]   kind;
+    logic [3:0]   op;
+    logic         lane;
+    logic [3:0]   map;
+    logic [9:0]   word;
+    logic [127:0] key;
+    logic [63:0]  operand;
+    logic [63:0]  compare;
+  } exec_call_t;
+
+  typedef struct packed {
+    logic [3:0]  port;
+    logic [3:0]  slot;
+    logic [15:0] digest;
+  } call_tag_t;
+
+  function automatic logic [2:0] first_one(input logic [7:0] bits);
+    first_one = 3'd0;
+    for (int i = 7; i >= 0; i--)
+      if (bits[i])
+        first_one = 3'(i);
+  endfunction
+
+  function automatic logic [1:0] first_one4(input logic [3:0] bits);
+    first_one4 = 2'd0;
+    for (int i = 3; i >= 0; i--)
+      if (bits[i])
+        first_one4 = 2'(i);
+  endfunction
+
+  function automatic logic [7:0] bucket_of(input logic [9:0] word);
+    bucket_of = 8'(word >> 2);
+  endfunction
+
+  function automatic logic [3:0] count_ones(input logic [7:0] bits);
+    count_ones = 4'd0;
+    for (int i = 0; i < 8; i++)
+      count_ones = count_ones + {3'd0, bits[i]};
+  endfunction
+
+  // One-hot oldest of the candidates, older[s][j] set when j came before s
+  function automatic logic [7:0] oldest_of(input logic [7:0] candidates, input logic [7:0][7:0] older);
+    for (int s = 0; s < 8; s++)
+      oldest_of[s] = candidates[s] && (older[s] & candidates) == 8'd0;
+  endfunction
+
+  // STATE DECLARATIONS
+  logic [7:0][2:0] slot_state;
+  logic [7:0][1:0] slot_kind;
+  logic [7:0][2:0] slot_pred;
+  logic [7:0]      slot_tail;        // youngest call of its bucket
+  logic [7:0][9:0] slot_word;
+  logic [7:0][3:0] slot_map;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [7:0][3:0] slot_port;        // read by the walker's start rule only
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [7:0][7:0] slot_older;
+
+  logic [127:0] call_key     [BANK_SLOTS];
+  logic [63:0]  call_operand [BANK_SLOTS];
+  logic [63:0]  call_compare [BANK_SLOTS];
+  logic [3:0]   call_op      [BANK_SLOTS];
+  logic         call_lane    [BANK_SLOTS];
+  call_tag_t    call_tag     [BANK_SLOTS];
+
+  logic         clearing;
+  logic [8:0]   clear_count;
+
+  logic         reader_active;
+  logic [2:0]   reader_slot;
+  logic [1:0]   reader_next;
+
+  logic         arrive_valid, arrive_last, arrive_a, arrive_b;
+  logic [2:0]   arrive_slot;
+  logic [1:0]   arrive_a_index, arrive_b_index;
+
+  logic             capture_valid, capture_complete;
+  logic [2:0]       capture_slot;
+  logic [215:0]     capture_word [4];
+
+  logic         select_valid;
+  logic [2:0]   select_slot;
+  view_t        select_view;
+  exec_call_t   select_call;
+
+  logic         follow_any;        // a follower executes in this cycle
+  logic [2:0]   follow_slot;
+  exec_call_t   follow_call;
+
+  logic         wb_valid, wb_write;
+  logic [2:0]   wb_slot;
+  logic [9:0]   wb_addr;
+  view_t        wb_view;
+
+  result_t      queue_mem [BANK_OUT_DEPTH];
+  logic [3:0]   queue_rd, queue_wr;
+  logic [4:0]   queue_count;
+
+  logic [215:0] rdata_a, rdata_b;
+
+  // CLOCK GATE
+  logic bank_clk, bank_enable;
+  logic [7:0] used;
+
+  clock_gate gate (
+    .clk          (clk),
+    .enable       (in_valid || clearing || used != 8'd0 || queue_count != 5'd0 || wb_valid),
+    .gated_clk    (bank_clk),
+    .gated_enable (bank_enable)
+  );
+
+  // SLOT DECODE
+  logic [7:0] read_wait, park_same, bad_wait;
+
+  always_comb
+    for (int s = 0; s < 8; s++) begin
+      used[s]      = slot_state[s] != SLOT_FREE;
+      read_wait[s] = slot_state[s] == SLOT_READ_WAIT;
+      park_same[s] = slot_state[s] == SLOT_PARK_SAME;
+      bad_wait[s]  = slot_state[s] == SLOT_BAD_WAIT;
+    end
+
+
+  // CALL FIELDS
+  logic [3:0]   in_op, in_map;
+  logic [1:0]   in_map_type;
+  logic         in_bad;
+  logic [9:0]   in_word;
+  logic [7:0]   in_bucket;
+  logic [127:0] in_key;
+
+  assign in_op       = in_call.op;
+  assign in_map      = in_call.map;
+  assign in_map_type = in_call.map_type;
+  assign in_bad      = in_call.bad;
+  assign in_word     = in_call.word;
+  assign in_bucket   = in_call.word[9:2];
+  assign in_key      = in_call.key;
+
+  // EXECUTE SOURCE
+  // A follower takes execute ahead of the select register, so the write-back register still holds its tail
+  logic       exec_valid, exec_forwarded;
+  logic [2:0] exec_slot;
+  view_t      exec_view;
+
+  assign exec_valid     = follow_any || select_valid;
+  assign exec_forwarded = follow_any;
+  assign exec_slot      = follow_any ? follow_slot : select_slot;
+  assign exec_view      = follow_any ? wb_view : select_view;
+
+  // ACCEPT AND HAZARD CHECK
+  logic       walker_stalled, walker_grant;
+  logic [1:0] in_kind;
+  logic       in_chain, chained, same_key, accept, accept_follow;
+  logic [7:0] chain_match;
+  logic [2:0] free_slot, tail;
+  logic [2:0] accept_state;
+
+  always_comb begin
+    in_kind = KIND_BAD;
+    if (!in_bad)
+      case (in_map_type)
+        MAP_HASH:  if (in_op <= OP_CMPXCHG) in_kind = KIND_HASH;
+        MAP_ARRAY: if (in_op <= OP_CMPXCHG && in_op != OP_DELETE) in_kind = KIND_ARRAY;
+        MAP_LPM:   if (HAS_WALKER && (in_op == OP_LPM_LOOKUP || in_op == OP_FENCE)) in_kind = KIND_WALK;
+        default:   in_kind = KIND_BAD;
+      endcase
+    in_chain = in_kind == KIND_HASH || in_kind == KIND_ARRAY;
+
+    for (int s = 0; s < 8; s++)
+      chain_match[s] = slot_tail[s] && used[s] && bucket_of(slot_word[s]) == in_bucket;
+    chained = in_chain && chain_match != 8'd0;
+    tail    = first_one(chain_match);
+    same_key = slot_kind[tail] == in_kind && slot_map[tail] == in_map
+               && (in_kind == KIND_ARRAY ? slot_word[tail] == in_word : call_key[tail] == in_key);
+
+    free_slot = first_one(~used);
+    in_ready  = !clearing && used != 8'hFF
+                && {1'b0, queue_count} + {2'd0, count_ones(used)} < 6'(BANK_OUT_DEPTH)
+                && !(select_valid && follow_any) && !walker_stalled;
+    accept = in_valid && in_ready;
+
+    if (in_kind == KIND_BAD)
+      accept_state = SLOT_BAD_WAIT;
+    else if (in_kind == KIND_WALK)
+      accept_state = SLOT_WALK;
+    else if (!chained)
+      accept_state = SLOT_READ_WAIT;
+    else if (!same_key)
+      accept_state = SLOT_PARK_OTHER;
+    else if (exec_valid && exec_slot == tail)
+      accept_state = SLOT_FOLLOW;
+    else
+      accept_state = SLOT_PARK_SAME;
+    accept_follow = accept && accept_state == SLOT_FOLLOW;
+  end
+
+  // NEXT FOLLOWER
+  // The follower of the call in execute is known one cycle ahead, so its call fields are registered
+  logic [7:0] successor_match;
+  logic       follow_next;
+  logic [2:0] successor_slot, follow_next_slot;
+  exec_call_t exec_call, successor_call;
+
+  always_comb
+    for (int s = 0; s < 8; s++)
+      successor_match[s] = park_same[s] && slot_pred[s] == exec_slot && exec_valid;
+
+  assign successor_slot   = first_one(successor_match);
+  assign follow_next      = successor_match != 8'd0 || accept_follow;
+  assign follow_next_slot = accept_follow ? free_slot : successor_slot;
+  assign exec_call        = follow_any ? follow_call : select_call;
+
+  // A follower shares kind, map, word and key with the call ahead of it
+  assign successor_call = accept_follow
+    ? {exec_call.kind, in_call.op, in_call.lane, exec_call.map, exec_call.word, exec_call.key, in_call.operand, in_call.compare}
+    : {exec_call.kind, call_op[successor_slot], call_lane[successor_slot], exec_call.map, exec_call.word, exec_call.key,
+       call_operand[successor_slot], call_compare[successor_slot]};
+
+  // READER
+  // A new call starts reading only when the capture registers will be free by the time its first words land.
+  // The call that holds them then must be complete and must find the select register free.
+  logic [7:0] pick_onehot;
+  logic       capture_move, bad_load, select_held, follow_soon, start_ok;
+  logic       port_a_free, port_b_free, walker_read, walker_forwarded;
+  logic [9:0] walker_addr;
+  logic       issue_valid, issue_array, issue_first, issue_second, issue_last;
+  logic [2:0] issue_slot, words_left;
+  logic [1:0] issue_index;
+  logic       read_a, read_b;
+  logic [1:0] read_a_index, read_b_index;
+  logic [9:0] read_a_addr, read_b_addr;
+
+  always_comb begin
+    follow_soon = 1'b0;
+    for (int s = 0; s < 8; s++)
+      if (park_same[s] && slot_pred[s] == exec_slot)
+        follow_soon = exec_valid;
+    if (accept && in_chain && exec_valid && slot_tail[exec_slot]
+        && bucket_of(slot_word[exec_slot]) == in_bucket)
+      follow_soon = 1'b1;
+
+    select_held = capture_move || (select_valid && follow_any) || bad_load;
+    if (arrive_valid)
+      start_ok = arrive_last && (!select_held || !follow_soon);
+    else if (capture_valid && !capture_move)
+      start_ok = capture_complete && (!select_held || !follow_soon);
+    else
+      start_ok = 1'b1;
+
+    pick_onehot = oldest_of(read_wait, slot_older);
+    port_a_free = !wb_write;
+    port_b_free = !walker_read;
+
+    issue_valid  = reader_active || (read_wait != 8'd0 && start_ok);
+    issue_slot   = reader_active ? reader_slot : first_one(pick_onehot);
+    issue_index  = reader_active ? reader_next : 2'd0;
+    issue_array  = slot_kind[issue_slot] == KIND_ARRAY;
+    words_left = issue_array ? 3'd1 : 3'd4 - {1'b0, issue_index};
+
+    issue_first  = issue_valid && (port_a_free || port_b_free);
+    issue_second = issue_first && port_a_free && port_b_free && words_left >= 3'd2;
+    issue_last   = words_left == (issue_second ? 3'd2 : 3'd1);
+
+    read_a       = issue_first && port_a_free;
+    read_b       = issue_second || (issue_first && !port_a_free);
+    read_a_index = issue_index;
+    read_b_index = issue_second ? issue_index + 2'd1 : issue_index;
+    read_a_addr  = issue_array ? slot_word[issue_slot] : {bucket_of(slot_word[issue_slot]), read_a_index};
+    read_b_addr  = issue_array ? slot_word[issue_slot] : {bucket_of(slot_word[issue_slot]), read_b_index};
+  end
+
+  // COMPARE AND SELECT
+  logic [127:0]     capture_key;
+  logic [3:0]       capture_match, capture_valid_bits;
+  logic [3:0][18:0] capture_spare;
+  logic [3:0][63:0] capture_value;
+  logic [1:0]       capture_way;
+  view_t            capture_view;
+
+  for (genvar i = 0; i < 4; i++) begin : g_way
+    logic [215:0] way_word;
+
+    assign way_word          = capture_word[i];
+    assign capture_valid_bits[i] = way_word[WORD_VALID_BIT];
+    assign capture_match[i]      = way_word[WORD_VALID_BIT] && way_word[WORD_MAP_LSB +: 4] == slot_map[capture_slot]
+                               && way_word[WORD_KEY_LSB +: KEY_W] == capture_key;
+    assign capture_spare[i]      = {way_word[215:200], way_word[71:69]};
+    assign capture_value[i]      = way_word[63:0];
+  end
+
+  always_comb begin
+    capture_key = call_key[capture_slot];
+    capture_way = first_one4(capture_match);
+    capture_view = {capture_match != 4'd0, capture_way, capture_valid_bits, capture_spare,
+                slot_kind[capture_slot] == KIND_ARRAY ? capture_word[0] : {152'd0, capture_value[capture_way]}};
+
+    capture_move = capture_valid && capture_complete && (!select_valid || !follow_any);
+    bad_load = bad_wait != 8'd0 && (!select_valid || !follow_any) && !capture_move;
+  end
+
+  // ATOMIC ALU
+  logic             exec_hit;
+  logic [1:0]       exec_way;
+  logic [3:0]       exec_valid_bits;
+  logic [3:0][18:0] exec_spare;
+  logic [63:0]      exec_lane0, exec_lane1;
+  logic [151:0]     exec_above_lane0;
+  logic [79:0]      exec_above_lane1;
+  logic [7:0]       exec_between;
+  logic [18:0]      target_spare;
+  logic [215:0]     hash_word;
+
+  assign exec_hit         = exec_view.hit;
+  assign exec_way         = exec_view.way;
+  assign exec_valid_bits  = exec_view.valid;
+  assign exec_spare       = exec_view.spare;
+  assign exec_lane0       = exec_view.word[63:0];
+  assign exec_lane1       = exec_view.word[135:72];
+  assign exec_above_lane0 = exec_view.word[215:64];
+  assign exec_above_lane1 = exec_view.word[215:136];
+  assign exec_between     = exec_view.word[71:64];
+
+  logic [1:0]   exec_kind;
+  logic [3:0]   exec_op, exec_map;
+  logic         exec_lane;
+  logic [9:0]   exec_word;
+  logic [127:0] exec_key;
+  logic [63:0]  exec_operand, exec_compare;
+
+  assign {exec_kind, exec_op, exec_lane, exec_map, exec_word, exec_key, exec_operand, exec_compare} = exec_call;
+  logic [63:0]  current, sum, new_value, exec_value;
+  logic [2:0]   exec_status;
+  logic         exec_write, new_valid, found, full, insert;
+  logic [1:0]   free_way, target_way;
+  logic [215:0] new_word;
+  logic [9:0]   exec_addr;
+  logic [3:0]   next_valid_bits;
+  view_t        next_view;
+
+  always_comb begin
+    current  = (exec_kind == KIND_ARRAY && exec_lane) ? exec_lane1 : exec_lane0;
+    sum      = current + exec_operand;
+    found    = exec_hit;
+    full     = exec_valid_bits == 4'hF;
+    free_way = first_one4(~exec_valid_bits);
+
+    exec_status = ST_BAD_CALL;
+    exec_value  = 64'd0;
+    exec_write  = 1'b0;
+    insert      = 1'b0;
+    new_value   = current;
+    new_valid   = 1'b1;
+
+    // hash entry
+    if (exec_kind == KIND_HASH)
+      case (exec_op)
+        OP_LOOKUP: begin
+          exec_status = found ? ST_OK : ST_NOT_FOUND;
+          exec_value  = found ? current : 64'd0;
+        end
+        OP_UPDATE, OP_INSERT: begin
+          if (found && exec_op == OP_INSERT) begin
+            exec_status = ST_EXISTS;
+            exec_value  = current;
+          end else if (found) begin
+            exec_status = ST_OK;
+            exec_value  = current;
+            exec_write  = 1'b1;
+            new_value   = exec_operand;
+          end else if (!full) begin
+            exec_status = ST_OK;
+            insert      = 1'b1;
+            new_value   = exec_operand;
+          end else begin
+            exec_status = ST_BUCKET_FULL;
+          end
+        end
+        OP_REPLACE, OP_DELETE, OP_FETCH_ADD, OP_CMPXCHG: begin
+          exec_status = found ? ST_OK : ST_NOT_FOUND;
+          exec_value  = found ? current : 64'd0;
+          exec_write  = found;
+          case (exec_op)
+            OP_REPLACE:   new_value = exec_operand;
+            OP_DELETE:    new_valid = 1'b0;
+            OP_FETCH_ADD: new_value = sum;
+            default:
+              if (current == exec_compare)
+                new_value = exec_operand;
+              else if (found) begin
+                exec_status = ST_CMP_FAILED;
+                exec_write  = 1'b0;
+              end
+          endcase
+        end
+        default: ;
+      endcase
+
+    // array word
+    if (exec_kind == KIND_ARRAY) begin
+      exec_status = ST_OK;
+      exec_value  = current;
+      case (exec_op)
+        OP_LOOKUP: ;
+        OP_UPDATE, OP_REPLACE: begin
+          exec_write = 1'b1;
+          new_value  = exec_operand;
+        end
+        OP_INSERT:
+          exec_status = ST_EXISTS;
+        OP_FETCH_ADD: begin
+          exec_write = 1'b1;
+          new_value  = sum;
+        end
+        OP_CMPXCHG:
+          if (current == exec_compare) begin
+            exec_write = 1'b1;
+            new_value  = exec_operand;
+          end else
+            exec_status = ST_CMP_FAILED;
+        default: begin
+          exec_status = ST_BAD_CALL;
+          exec_value  = 64'd0;
+        end
+      endcase
+    end
+
+    target_way   = insert ? free_way : exec_way;
+    exec_write = exec_valid && (exec_write || insert);
+
+  end
+
+  assign target_spare = exec_spare[target_way];
+  assign hash_word    = {target_spare[18:3], exec_key, target_spare[2:0], exec_map, new_valid, new_value};
+
+  // new word and the view a follower will see
+  always_comb begin
+    next_view       = exec_view;
+    next_valid_bits = exec_valid_bits;
+    if (exec_kind == KIND_ARRAY) begin
+      new_word  = exec_lane ? {exec_above_lane1, new_value, exec_between, exec_lane0}
+                            : {exec_above_lane0, new_value};
+      exec_addr = exec_word;
+    end else begin
+      new_word  = hash_word;
+      exec_addr = {bucket_of(exec_word), target_way};
+      if (exec_write) begin
+        next_view.hit               = new_valid;
+        next_view.way               = target_way;
+        next_valid_bits[target_way] = new_valid;
+        next_view.valid             = next_valid_bits;
+      end
+    end
+    // Without a write new_word still carries the old value and lanes, so the word skips the write decision
+    next_view.word = new_word;
+  end
+
+  // WALKER
+  logic [2:0]   walker_slot, walker_status;
+  logic         walker_valid;
+  logic [14:0]  walker_route;
+
+  if (HAS_WALKER) begin : g_walker
+    logic       head_clear, in_fence;
+    logic [2:0] head_slot;
+    logic [7:0] head_older;
+    logic [4:0] head_base;
+
+    assign in_fence = in_op == OP_FENCE;
+
+    // Start rule: no older call of the head's port holds a slot
+    always_comb begin
+      head_older = slot_older[head_slot];
+      head_base  = 5'(slot_word[head_slot] >> 5);
+      head_clear = 1'b1;
+      for (int j = 0; j < 8; j++)
+        if (head_older[j] && used[j] && slot_port[j] == slot_port[head_slot])
+          head_clear = 1'b0;
+    end
+
+    lpm_walker walker (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .push           (accept && in_kind == KIND_WALK),
+      .push_slot      (free_slot),
+      .push_fence     (in_fence),
+      .head_slot      (head_slot),
+      .head_clear     (head_clear),
+      .head_address   (call_key[head_slot][31:0]),
+      .head_base      (head_base),
+      .read_valid     (walker_read),
+      .read_addr      (walker_addr),
+      .read_forwarded (walker_forwarded),
+      .write_valid    (wb_write),
+      .write_addr     (wb_addr),
+      .write_lanes    ({wb_view.word[135:72], wb_view.word[63:0]}),
+      .read_lanes     ({rdata_b[135:72], rdata_b[63:0]}),
+      .result_valid   (walker_valid),
+      .result_slot    (walker_slot),
+      .result_status  (walker_status),
+      .result_route   (walker_route),
+      .result_grant   (walker_grant),
+      .result_stalled (walker_stalled)
+    );
+  end else begin : g_no_walker
+    assign walker_read      = 1'b0;
+    assign walker_addr      = 10'd0;
+    assign walker_forwarded = 1'b0;
+    assign walker_valid     = 1'b0;
+    assign walker_slot      = 3'd0;
+    assign walker_status    = ST_OK;
+    assign walker_route     = 15'd0;
+    assign walker_stalled   = 1'b0;
+  end
+
+  // Execute owns the output queue write, a walk result takes the cycles it leaves
+  assign walker_grant = walker_valid && !exec_valid;
+
+  // CALL TABLE
+  always_ff @(posedge bank_clk or negedge rst_n)
+    if (!rst_n) begin
+      slot_state <= '0;
+      slot_kind  <= '0;
+      slot_pred  <= '0;
+      slot_tail  <= '0;
+      slot_word  <= '0;
+      slot_map   <= '0;
+      slot_port  <= '0;
+      slot_older <= '0;
+    end else if (bank_enable) begin
+      for (int s = 0; s < 8; s++) begin
+        case (slot_state[s])
+          SLOT_READ_WAIT:
+            if (issue_first && !reader_active && pick_onehot[s])
+              slot_state[s] <= SLOT_PIPE;
+          SLOT_PARK_SAME:
+            if (exec_valid && exec_slot == slot_pred[s])
+              slot_state[s] <= SLOT_FOLLOW;
+          SLOT_PARK_OTHER:
+            if (wb_valid && wb_slot == slot_pred[s])
+              slot_state[s] <= SLOT_READ_WAIT;
+          SLOT_BAD_WAIT:
+            if (bad_load && oldest_of(bad_wait, slot_older) == 8'(1 << s))
+              slot_state[s] <= SLOT_PIPE;
+          SLOT_WALK:
+            if (walker_grant && walker_slot == 3'(s))
+              slot_state[s] <= SLOT_FREE;
+          default: ;
+        endcase
+        if (exec_valid && exec_slot == 3'(s)) begin
+          slot_state[s] <= SLOT_FREE;
+          slot_tail[s]  <= 1'b0;
+        end
+      end
+
+      if (accept) begin
+        slot_state[free_slot] <= accept_state;
+        slot_kind[free_slot]  <= in_kind;
+        slot_pred[free_slot]  <= tail;
+        slot_tail[free_slot]  <= in_chain;
+        slot_word[free_slot]  <= in_call.word;
+        slot_map[free_slot]   <= in_call.map;
+        slot_port[free_slot]  <= in_call.port;
+        if (chained)
+          slot_tail[tail] <= 1'b0;
+        for (int s = 0; s < 8; s++)
+          slot_older[s] <= s == int'(free_slot) ? used : slot_older[s] & ~(8'd1 << free_slot);
+      end
+    end
+
+  always_ff @(posedge bank_clk)
+    if (bank_enable && accept) begin
+      call_key[free_slot]     <= in_call.key;
+      call_operand[free_slot] <= in_call.operand;
+      call_compare[free_slot] <= in_call.compare;
+      call_op[free_slot]      <= in_call.op;
+      call_lane[free_slot]    <= in_call.lane;
+      call_tag[free_slot]     <= {in_call.port, in_call.slot, in_call.digest};
+    end
+
+  // READER, CAPTURE AND SELECT REGISTERS
+  always_ff @(posedge bank_clk or negedge rst_n)
+    if (!rst_n) begin
+      reader_active    <= 1'b0;
+      reader_slot      <= '0;
+      reader_next      <= '0;
+      arrive_valid    <= 1'b0;
+      arrive_last     <= 1'b0;
+      arrive_a        <= 1'b0;
+      arrive_b        <= 1'b0;
+      arrive_slot     <= '0;
+      arrive_a_index  <= '0;
+      arrive_b_index  <= '0;
+      capture_valid    <= 1'b0;
+      capture_complete <= 1'b0;
+      capture_slot     <= '0;
+      select_valid    <= 1'b0;
+      select_slot     <= '0;
+      follow_any   <= 1'b0;
+      follow_slot  <= '0;
+    end else if (bank_enable) begin
+      follow_any  <= follow_next;
+      follow_slot <= follow_next_slot;
+
+      if (issue_first) begin
+        reader_active <= !issue_last;
+        reader_slot   <= issue_slot;
+        reader_next   <= issue_index + (issue_second ? 2'd2 : 2'd1);
+      end
+
+      arrive_valid   <= issue_first;
+      arrive_last    <= issue_last;
+      arrive_slot    <= issue_slot;
+      arrive_a       <= read_a;
+      arrive_b       <= read_b;
+      arrive_a_index <= read_a_index;
+      arrive_b_index <= read_b_index;
+
+      if (arrive_valid) begin
+        capture_valid    <= 1'b1;
+        capture_slot     <= arrive_slot;
+        capture_complete <= arrive_last;
+      end else if (capture_move)
+        capture_valid <= 1'b0;
+
+      if (capture_move) begin
+        select_valid <= 1'b1;
+        select_slot  <= capture_slot;
+      end else if (bad_load) begin
+        select_valid <= 1'b1;
+        select_slot  <= first_one(oldest_of(bad_wait, slot_older));
+      end else if (!follow_any)
+        select_valid <= 1'b0;
+    end
+
+  always_ff @(posedge bank_clk)
+    if (bank_enable) begin
+      if (arrive_valid && arrive_a)
+        capture_word[arrive_a_index] <= rdata_a;
+      if (arrive_valid && arrive_b)
+        capture_word[arrive_b_index] <= rdata_b;
+      if (capture_move)
+        select_view <= capture_view;
+      if (capture_move || bad_load)
+        select_call <= {bad_load ? KIND_BAD : slot_kind[capture_slot], call_op[capture_slot], call_lane[capture_slot],
+                     slot_map[capture_slot], slot_word[capture_slot], capture_key, call_operand[capture_slot], call_compare[capture_slot]};
+      if (follow_next)
+        follow_call <= successor_call;
+    end
+
+  // WRITE-BACK REGISTER
+  always_ff @(posedge bank_clk or negedge rst_n)
+    if (!rst_n) begin
+      wb_valid <= 1'b0;
+      wb_write <= 1'b0;
+      wb_slot  <= '0;
+    end else if (bank_enable) begin
+      wb_valid <= exec_valid;
+      wb_write <= exec_write;
+      wb_slot  <= exec_slot;
+    end
+
+  always_ff @(posedge bank_clk)
+    if (bank_enable && exec_valid) begin
+      wb_addr <= exec_addr;
+      wb_view <= next_view;
+    end
+
+  // CLEAR
+  always_ff @(posedge bank_clk or negedge rst_n)
+    if (!rst_n) begin
+      clearing    <= 1'b1;
+      clear_count <= '0;
+    end else if (bank_enable && clearing) begin
+      clear_count <= clear_count + 9'd1;
+      if (clear_count == 9'(CLEAR_CYCLES - 1))
+        clearing <= 1'b0;
+    end
+
+  assign clear_done = !clearing;
+
+  // SRAM MACROS
+  logic         a_enable, a_write, b_enable, b_write;
+  logic [9:0]   a_addr, b_addr;
+  logic [215:0] a_wdata;
+
+  assign a_wdata = clearing ? 216'd0 : wb_view.word;
+
+  always_comb begin
+    a_enable = bank_enable && (clearing || wb_write || read_a);
+    a_write  = clearing || wb_write;
+    a_addr   = clearing ? {clear_count, 1'b0} : wb_write ? wb_addr : read_a_addr;
+    b_enable = bank_enable && (clearing || (walker_read && !walker_forwarded) || read_b);
+    b_write  = clearing;
+    b_addr   = clearing ? {clear_count, 1'b1} : walker_read ? walker_addr : read_b_addr;
+  end
+
+  for (genvar m = 0; m < 3; m++) begin : g_macro
+    sram_dp_1024x72 macro (
+      .clk      (bank_clk),
+      .a_enable (a_enable),
+      .a_write  (a_write),
+      .a_addr   (a_addr),
+      .a_wdata  (a_wdata[72*m +: 72]),
+      .a_rdata  (rdata_a[72*m +: 72]),
+      .b_enable (b_enable),
+      .b_write  (b_write),
+      .b_addr   (b_addr),
+      .b_wdata  (72'd0),
+      .b_rdata  (rdata_b[72*m +: 72])
+    );
+  end
+
+  // OUTPUT QUEUE
+  logic       push;
+  logic [2:0] commit_slot;
+  call_tag_t  commit_tag;
+  logic [3:0] commit_op;
+  result_t    push_result;
+
+  assign push        = exec_valid || walker_grant;
+  assign commit_slot = exec_valid ? exec_slot : walker_slot;
+  assign commit_tag  = call_tag[commit_slot];
+  assign commit_op   = call_op[commit_slot];
+  assign push_result = {commit_tag.port, commit_tag.slot, exec_valid ? exec_status : walker_status,
+                        exec_valid ? exec_value : {49'd0, walker_route}, commit_op, slot_map[commit_slot],
+                        commit_tag.digest};
+
+  always_ff @(posedge bank_clk or negedge rst_n)
+    if (!rst_n) begin
+      queue_rd    <= '0;
+      queue_wr    <= '0;
+      queue_count <= '0;
+    end else if (bank_enable) begin
+      if (push)
+        queue_wr <= queue_wr + 4'd1;
+      if (out_valid && out_ready)
+        queue_rd <= queue_rd + 4'd1;
+      queue_count <= queue_count + {4'd0, push} - {4'd0, out_valid && out_ready};
+    end
+
+  always_ff @(posedge bank_clk)
+    if (bank_enable && push)
+      queue_mem[queue_wr] <= push_result;
+
+  assign out_valid  = queue_count != 5'd0;
+  assign out_result = queue_mem[queue_rd];
+
+  // EVENTS
+  assign accept_valid = accept;
+  assign accept_event = {in_call.port, in_call.slot, in_op, in_bucket, 1'b0};
+  assign commit_valid = push;
+  assign commit_event = {commit_tag.port, commit_tag.slot, commit_op, bucket_of(slot_word[commit_slot]),
+                         exec_valid && exec_forwarded};
+
+  // SIMULATION CHECKS
+`ifndef SYNTHESIS
+  always @(posedge bank_clk)
+    if (bank_enable) begin
+      if (arrive_valid && capture_valid && capture_complete && !capture_move && arrive_slot != capture_slot)
+        $error("bank %0d: read data landed on a held capture", BANK);
+      if (push && !(out_valid && out_ready) && queue_count == 5'(BANK_OUT_DEPTH))
+        $error("bank %0d: output queue overflow", BANK);
+    end
+`endif
+
+endmodule

@@ -1,0 +1,106 @@
+// Engine register block on the divided register clock.
+module engine_regs
+  import engine_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              cfg_rst_n,
+  input  logic              bus_req,
+  input  logic              bus_write,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [7:0]        bus_addr,      // word aligned, bits 1:0 ignored
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [31:0]       bus_wdata,
+  output logic              bus_ack,
+  output logic [31:0]       bus_rdata,
+  output logic              bus_phase,
+  input  logic              ready,
+  input  logic [15:0]       delivered,     // results taken at each port this cycle
+  output logic [NUM_MAPS-1:0][31:0] descriptors
+);
+
+  localparam logic [31:0] ENGINE_ID = 32'h4D41_5045;
+
+  logic div_clk, div_enable;
+
+  clock_div2 divider (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .div_clk    (div_clk),
+    .div_enable (div_enable),
+    .phase      (bus_phase)
+  );
+
+  // EVENT COUNTERS
+  logic [31:0] cycle_count, call_count;
+  logic [4:0]  delivered_count;
+
+  always_comb begin
+    delivered_count = '0;
+    for (int p = 0; p < NUM_PORTS; p++)
+      delivered_count = delivered_count + {4'd0, delivered[p]};
+  end
+
+  // The counters see every engine cycle, so they stay on clk rather than the divided clock.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      cycle_count <= '0;
+      call_count  <= '0;
+    end else begin
+      cycle_count <= cycle_count + 32'd1;
+      call_count  <= call_count + {27'd0, delivered_count};
+    end
+
+  // READ MUX
+  logic [1:0]  register_page;
+  logic [3:0]  register_index;
+  logic [31:0] status_value, read_value;
+
+  assign register_page  = bus_addr[7:6];
+  assign register_index = bus_addr[5:2];
+  assign status_value   = {31'd0, ready};
+
+  always_comb begin
+    read_value = '0;
+    case (register_page)
+      2'b00:
+        case (register_index)
+          4'h0: read_value = ENGINE_ID;
+          4'h1: read_value = status_value;
+          4'h2: read_value = cycle_count;
+          4'h3: read_value = call_count;
+          default: ;
+        endcase
+      2'b01: read_value = descriptors[register_index];
+      default: ;
+    endcase
+  end
+
+  // BUS ACCESS
+  logic running;   // first divided cycle after reset has passed
+  logic access;
+
+  assign access = running && bus_req && !bus_ack;
+
+  always_ff @(posedge div_clk or negedge rst_n)
+    if (!rst_n) begin
+      running   <= 1'b0;
+      bus_ack   <= 1'b0;
+      bus_rdata <= '0;
+    end else if (div_enable) begin
+      running <= 1'b1;
+      bus_ack <= access;
+      if (access && !bus_write)
+        bus_rdata <= read_value;
+    end
+
+  // DESCRIPTORS
+  localparam logic [31:0] DESCRIPTOR_FIELDS = 32'h03FF_0FF3;   // reserved bits read as zero
+
+  always_ff @(posedge div_clk or negedge cfg_rst_n)
+    if (!cfg_rst_n)
+      descriptors <= '0;
+    else if (div_enable && access && bus_write && register_page == 2'b01)
+      descriptors[register_index] <= bus_wdata & DESCRIPTOR_FIELDS;
+
+endmodule

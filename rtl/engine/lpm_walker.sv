@@ -1,0 +1,209 @@
+// LPM trie walker that runs up to two walks on its bank's port B.
+module lpm_walker
+  import engine_pkg::*;
+(
+  input  logic         clk,             // ungated clk_eng
+  input  logic         rst_n,
+
+  // walker queue
+  input  logic         push,
+  input  logic [2:0]   push_slot,
+  input  logic         push_fence,
+  output logic [2:0]   head_slot,
+  input  logic         head_clear,      // no older call of the head's port holds a slot
+  input  logic [31:0]  head_address,
+  input  logic [4:0]   head_base,       // root word bits 9:5
+
+  // node reads
+  output logic         read_valid,
+  output logic [9:0]   read_addr,
+  output logic         read_forwarded,  // read taken from the write below, keep the macro idle
+  input  logic         write_valid,
+  input  logic [9:0]   write_addr,
+  input  logic [127:0] write_lanes,     // lane 1 and lane 0 of the word being written
+  input  logic [127:0] read_lanes,
+
+  // results
+  output logic         result_valid,
+  output logic [2:0]   result_slot,
+  output logic [2:0]   result_status,
+  output logic [14:0]  result_route,
+  input  logic         result_grant,
+  output logic         result_stalled   // a result was refused in the last cycle
+);
+
+  localparam logic [1:0] WALK_IDLE = 2'd0;
+  localparam logic [1:0] WALK_READ = 2'd1;
+  localparam logic [1:0] WALK_WAIT = 2'd2;
+  localparam logic [1:0] WALK_DONE = 2'd3;
+
+  function automatic logic [7:0] octet_at(input logic [31:0] address, input logic [1:0] level);
+    octet_at = 8'(address >> (8 * level));
+  endfunction
+
+  function automatic logic [15:0] entry_at(input logic [63:0] lane0, input logic [63:0] lane1,
+                                           input logic [2:0] position);
+    entry_at = 16'((position >= 3'd4 ? lane1 : lane0) >> {position & 3'd3, 4'd0});
+  endfunction
+
+  // CLOCK GATE
+  logic walk_clk, walk_enable, busy;
+
+  clock_gate gate (
+    .clk          (clk),
+    .enable       (busy || push),
+    .gated_clk    (walk_clk),
+    .gated_enable (walk_enable)
+  );
+
+  // WALKER QUEUE
+  logic [BANK_SLOTS-1:0][2:0] queue_slot;
+  logic [BANK_SLOTS-1:0]      queue_fence;
+  logic [2:0]                 queue_head, queue_tail;
+  logic [3:0]                 queue_count;
+  logic                       head_valid, pop;
+
+  assign head_valid = queue_count != 4'd0;
+  assign head_slot  = queue_slot[queue_head];
+
+  always_ff @(posedge walk_clk or negedge rst_n)
+    if (!rst_n) begin
+      queue_slot  <= '0;
+      queue_fence <= '0;
+      queue_head  <= '0;
+      queue_tail  <= '0;
+      queue_count <= '0;
+    end else if (walk_enable) begin
+      if (push) begin
+        queue_slot[queue_tail]  <= push_slot;
+        queue_fence[queue_tail] <= push_fence;
+        queue_tail              <= queue_tail + 3'd1;
+      end
+      if (pop)
+        queue_head <= queue_head + 3'd1;
+      queue_count <= queue_count + {3'd0, push} - {3'd0, pop};
+    end
+
+  // WALK STATE
+  logic [1:0][1:0]  walk_state;
+  logic [1:0][2:0]  walk_slot;
+  logic [1:0][31:0] walk_address;
+  logic [1:0][4:0]  walk_base;       // base bits 9:5
+  logic [1:0][1:0]  walk_level;
+  logic [1:0][4:0]  walk_node;
+  logic [1:0][2:0]  walk_position;   // lane and entry of the word being read
+  logic [1:0]       walk_forwarded;
+  logic [1:0][15:0] walk_forward_entry;
+  logic [1:0][2:0]  walk_status;
+  logic [1:0][14:0] walk_route;
+
+  // READ SCHEDULE
+  logic [1:0] idle, reading;
+  logic       start, start_engine, fence_done, head_fence, read_engine;
+  logic [7:0] read_octet;
+
+  assign head_fence   = queue_fence[queue_head];
+  assign idle[0]      = walk_state[0] == WALK_IDLE;
+  assign idle[1]      = walk_state[1] == WALK_IDLE;
+  assign reading[0]   = walk_state[0] == WALK_READ;
+  assign reading[1]   = walk_state[1] == WALK_READ && !reading[0];
+  assign read_engine  = reading[1];
+  assign start_engine = !idle[0];
+  assign start        = head_valid && !head_fence && head_clear && reading == 2'b00 && idle != 2'b00;
+  assign fence_done   = head_valid && head_fence && head_clear && idle == 2'b11;
+
+  assign read_valid     = reading != 2'b00 || start;
+  assign read_octet     = start ? head_address[7:0] : octet_at(walk_address[read_engine], walk_level[read_engine]);
+  assign read_addr      = {start ? head_base : walk_base[read_engine] + walk_node[read_engine], read_octet[7:3]};
+  assign read_forwarded = read_valid && write_valid && write_addr == read_addr;
+
+  // ENTRY DECODE
+  // At most one walk waits for data in a cycle, because reads are issued one a cycle
+  logic        decoding, decode_engine, decode_child, decode_done;
+  logic [15:0] entry;
+  logic [2:0]  decode_status;
+  logic [14:0] decode_route;
+
+  assign decode_engine = walk_state[1] == WALK_WAIT;
+  assign decoding      = walk_state[0] == WALK_WAIT || decode_engine;
+  assign entry         = walk_forwarded[decode_engine] ? walk_forward_entry[decode_engine]
+                         : entry_at(read_lanes[63:0], read_lanes[127:64], walk_position[decode_engine]);
+  assign decode_child  = entry[LPM_CHILD_BIT];
+  assign decode_done   = decoding && (!decode_child || walk_level[decode_engine] == 2'd3);
+  assign decode_route  = decode_child ? 15'd0 : entry[14:0];
+  assign decode_status = decode_route == 15'd0 ? ST_NOT_FOUND : ST_OK;
+
+  // RESULT SELECT
+  // A held result goes first, then a walk that ends now, then a fence
+  logic present_held, present_decode, present_fence, held_engine;
+
+  assign held_engine    = walk_state[0] != WALK_DONE;
+  assign present_held   = walk_state[0] == WALK_DONE || walk_state[1] == WALK_DONE;
+  assign present_decode = !present_held && decode_done;
+  assign present_fence  = !present_held && !decode_done && fence_done;
+
+  assign result_valid  = present_held || present_decode || present_fence;
+  // The slot does not wait for the read data, a fence never meets a decoding walk
+  assign result_slot   = present_held ? walk_slot[held_engine] : decoding ? walk_slot[decode_engine] : head_slot;
+  assign result_status = present_held ? walk_status[held_engine] : present_decode ? decode_status : ST_OK;
+  assign result_route  = present_held ? walk_route[held_engine] : present_decode ? decode_route : 15'd0;
+
+  assign pop  = start || (present_fence && result_grant);
+  assign busy = head_valid || idle != 2'b11 || result_stalled;
+
+  // WALK ENGINES
+  always_ff @(posedge walk_clk or negedge rst_n)
+    if (!rst_n) begin
+      walk_state         <= '0;
+      walk_slot          <= '0;
+      walk_address       <= '0;
+      walk_base          <= '0;
+      walk_level         <= '0;
+      walk_node          <= '0;
+      walk_position      <= '0;
+      walk_forwarded     <= '0;
+      walk_forward_entry <= '0;
+      walk_status        <= '0;
+      walk_route         <= '0;
+      result_stalled     <= 1'b0;
+    end else if (walk_enable) begin
+      result_stalled <= result_valid && !result_grant;
+
+      for (int e = 0; e < 2; e++) begin
+        // issue
+        if (reading[e] || (start && start_engine == e[0])) begin
+          walk_state[e]         <= WALK_WAIT;
+          walk_position[e]      <= read_octet[2:0];
+          walk_forwarded[e]     <= read_forwarded;
+          walk_forward_entry[e] <= entry_at(write_lanes[63:0], write_lanes[127:64], read_octet[2:0]);
+        end
+        if (start && start_engine == e[0]) begin
+          walk_slot[e]    <= head_slot;
+          walk_address[e] <= head_address;
+          walk_base[e]    <= head_base;
+          walk_level[e]   <= 2'd0;
+          walk_node[e]    <= 5'd0;
+        end
+
+        // decode
+        if (walk_state[e] == WALK_WAIT) begin
+          if (!decode_done) begin
+            walk_state[e] <= WALK_READ;
+            walk_node[e]  <= entry[LPM_NODE_W-1:0];
+            walk_level[e] <= walk_level[e] + 2'd1;
+          end else if (present_decode && result_grant) begin
+            walk_state[e] <= WALK_IDLE;
+          end else begin
+            walk_state[e]  <= WALK_DONE;
+            walk_status[e] <= decode_status;
+            walk_route[e]  <= decode_route;
+          end
+        end
+
+        // held result
+        if (walk_state[e] == WALK_DONE && present_held && held_engine == e[0] && result_grant)
+          walk_state[e] <= WALK_IDLE;
+      end
+    end
+
+endmodule

@@ -1,0 +1,209 @@
+// Map engine with sixteen request ports, eight banks and the engine registers.
+module map_engine
+  import engine_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               cfg_rst_n,    // device reset, keeps descriptors over an engine reset
+  input  logic [15:0]        req_valid,
+  output logic [15:0]        req_ready,
+  input  call_t [15:0]       req_call,
+  output logic [15:0]        rsp_valid,
+  input  logic [15:0]        rsp_ready,
+  output logic [15:0][2:0]   rsp_status,
+  output logic [15:0][63:0]  rsp_value,
+  input  logic               bus_req,
+  input  logic               bus_write,
+  input  logic [7:0]         bus_addr,
+  input  logic [31:0]        bus_wdata,
+  output logic               bus_ack,
+  output logic [31:0]        bus_rdata,
+  output logic               bus_phase,
+  output logic               ready,
+  output logic [3:0]         lane_valid,
+  output result_t [3:0]      lane_result,
+  output logic [7:0]         accept_valid,
+  output bank_event_t [7:0]  accept_event,
+  output logic [7:0]         commit_valid,
+  output bank_event_t [7:0]  commit_event
+);
+
+  // BANK CLEAR STATUS
+  logic [7:0] clear_done;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      ready <= 1'b0;
+    else
+      ready <= &clear_done;
+
+  // REQUEST PORTS
+  logic [15:0]      port_valid;
+  call_t [15:0]     port_call;
+  logic [15:0][3:0] port_slot;
+  logic [15:0]      port_grant;
+  logic [15:0]      delivered;
+
+  assign delivered = rsp_valid & rsp_ready;
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : request_port
+    logic       held;
+    call_t      call;
+    logic [3:0] slot;
+    logic [3:0] tail;          // reorder slot of the next call
+    logic [4:0] outstanding;   // accepted and not yet taken at the result port
+    logic       accept;
+
+    assign req_ready[p] = ready && !held && outstanding != 5'(ROB_SLOTS);
+    assign accept       = req_valid[p] && req_ready[p];
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) begin
+        held        <= 1'b0;
+        tail        <= '0;
+        outstanding <= '0;
+      end else begin
+        if (accept) begin
+          held <= 1'b1;
+          tail <= tail + 4'd1;
+        end else if (port_grant[p]) begin
+          held <= 1'b0;
+        end
+        outstanding <= outstanding + {4'd0, accept} - {4'd0, delivered[p]};
+      end
+
+    always_ff @(posedge clk)
+      if (accept) begin
+        call <= req_call[p];
+        slot <= tail;
+      end
+
+    assign port_valid[p] = held;
+    assign port_call[p]  = call;
+    assign port_slot[p]  = slot;
+  end
+
+  // ENGINE REGISTERS
+  logic [15:0][31:0] descriptors;
+
+  engine_regs registers (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .cfg_rst_n   (cfg_rst_n),
+    .bus_req     (bus_req),
+    .bus_write   (bus_write),
+    .bus_addr    (bus_addr),
+    .bus_wdata   (bus_wdata),
+    .bus_ack     (bus_ack),
+    .bus_rdata   (bus_rdata),
+    .bus_phase   (bus_phase),
+    .ready       (ready),
+    .delivered   (delivered),
+    .descriptors (descriptors)
+  );
+
+  // HASH PIPELINES
+  logic [3:0]       hash_valid, hash_ready;
+  bank_call_t [3:0] hash_call;
+
+  for (genvar g = 0; g < NUM_GROUPS; g++) begin : group
+    logic [3:0]      valid;
+    call_t [3:0]     call;
+    logic [3:0][3:0] slot;
+    logic [3:0]      grant;
+
+    for (genvar j = 0; j < PORTS_PER_GROUP; j++) begin : member
+      assign valid[j]                     = port_valid[NUM_GROUPS*j + g];
+      assign call[j]                      = port_call[NUM_GROUPS*j + g];
+      assign slot[j]                      = port_slot[NUM_GROUPS*j + g];
+      assign port_grant[NUM_GROUPS*j + g] = grant[j];
+    end
+
+    hash_pipeline #(.GROUP(g)) pipeline (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .port_valid  (valid),
+      .port_call   (call),
+      .port_slot   (slot),
+      .port_grant  (grant),
+      .descriptors (descriptors),
+      .out_valid   (hash_valid[g]),
+      .out_ready   (hash_ready[g]),
+      .out_call    (hash_call[g])
+    );
+  end
+
+  // REQUEST CROSSBAR
+  logic [7:0]       bank_in_valid, bank_in_ready;
+  bank_call_t [7:0] bank_in_call;
+
+  request_crossbar request_switch (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (hash_valid),
+    .in_ready  (hash_ready),
+    .in_call   (hash_call),
+    .out_valid (bank_in_valid),
+    .out_ready (bank_in_ready),
+    .out_call  (bank_in_call)
+  );
+
+  // BANKS
+  logic [7:0]    bank_out_valid, bank_out_ready;
+  result_t [7:0] bank_out_result;
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : bank
+    bank_controller #(.BANK(b)) controller (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .in_valid     (bank_in_valid[b]),
+      .in_ready     (bank_in_ready[b]),
+      .in_call      (bank_in_call[b]),
+      .out_valid    (bank_out_valid[b]),
+      .out_ready    (bank_out_ready[b]),
+      .out_result   (bank_out_result[b]),
+      .clear_done   (clear_done[b]),
+      .accept_valid (accept_valid[b]),
+      .accept_event (accept_event[b]),
+      .commit_valid (commit_valid[b]),
+      .commit_event (commit_event[b])
+    );
+  end
+
+  // RETURN CROSSBAR
+  return_crossbar return_switch (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .in_valid   (bank_out_valid),
+    .in_ready   (bank_out_ready),
+    .in_result  (bank_out_result),
+    .out_valid  (lane_valid),
+    .out_result (lane_result)
+  );
+
+  // REORDER BUFFERS
+  for (genvar l = 0; l < NUM_GROUPS; l++) begin : lane
+    logic [3:0]       valid, taken;
+    logic [3:0][2:0]  status;
+    logic [3:0][63:0] value;
+
+    reorder_buffer reorder (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .in_valid   (lane_valid[l]),
+      .in_result  (lane_result[l]),
+      .rsp_valid  (valid),
+      .rsp_ready  (taken),
+      .rsp_status (status),
+      .rsp_value  (value)
+    );
+
+    for (genvar j = 0; j < PORTS_PER_GROUP; j++) begin : member
+      assign rsp_valid[NUM_GROUPS*j + l]  = valid[j];
+      assign taken[j]                     = rsp_ready[NUM_GROUPS*j + l];
+      assign rsp_status[NUM_GROUPS*j + l] = status[j];
+      assign rsp_value[NUM_GROUPS*j + l]  = value[j];
+    end
+  end
+
+endmodule

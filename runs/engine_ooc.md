@@ -1,0 +1,60 @@
+# Engine data path, out-of-context runs
+
+We placed and routed two parts of the engine data path on their own at 66.7 MHz, a third above the 50 MHz engine clock: one hash pipeline, and the request crossbar with the return crossbar and the four reorder buffers. Both pass. The second part was built from a wrapper that instantiates `request_crossbar`, `return_crossbar` and four `reorder_buffer` and brings every other signal out to its own ports. It lives in the build folder and is not committed.
+
+Commands (Yosys 0.69 with read_slang, nextpnr-ecp5, seed 1):
+
+```
+yosys -p "read_slang -DFPGA_MACROS -DSYNTHESIS --top hash_pipeline rtl/engine/engine_pkg.sv rtl/lib/clock_gate.sv rtl/engine/hash_pipeline.sv; synth_ecp5 -nowidelut -top hash_pipeline -json hash_pipeline.json"
+yosys -p "read_slang -DFPGA_MACROS -DSYNTHESIS --top xbar_ooc_top /usr/local/share/yosys/ecp5/cells_bb.v rtl/engine/engine_pkg.sv rtl/lib/sram_1r1w_512x72.sv rtl/engine/request_crossbar.sv rtl/engine/return_crossbar.sv rtl/engine/reorder_buffer.sv xbar_ooc_top.sv; synth_ecp5 -nowidelut -top xbar_ooc_top -json xbar_ooc_top.json"
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --json <unit>.json --freq 66.7 --seed 1 --report <unit>_report.json --log <unit>_pnr.log
+```
+
+The cell library is given to read_slang as a source file, because a library read with read_verilog beforehand loses the parameters of PDPW16KD.
+
+## Results
+
+| Unit | TRELLIS_COMB | TRELLIS_FF | EBR | Fmax after routing |
+|---|---|---|---|---|
+| hash_pipeline | 1,907 | 1,514 | 0 | 108.80 MHz |
+| request and return crossbars, four reorder buffers | 12,196 | 6,504 | 8 (PDPW16KD) | 83.61 MHz |
+
+Worst path of the hash pipeline, 9.19 ns (2.82 ns logic, 6.37 ns routing), from the map field of the select register through the descriptor multiplexer, the key mask and the carry chains of `a + rotl(b, 5) + map` into the mix register:
+
+```
+Info:   clk-to-q  0.40  0.40 Source select_call_TRELLIS_FF_Q_5.Q
+Info:      logic  0.29  9.07 Source mix_c_CCU2C_S1_15$CCU2_COMB1.F
+Info:      setup  0.00  9.19 Source mix_sum_TRELLIS_FF_Q_31.DI
+Info: Max frequency for clock 'clk': 108.80 MHz (PASS at 66.70 MHz)
+```
+
+Worst path of the crossbars, 11.96 ns (2.38 ns logic, 9.59 ns routing), from a return queue count through the eight-way round robin of a lane to the clock enable of another return queue:
+
+```
+Info:   clk-to-q  0.40  0.40 Source bank_out_ready_LUT4_Z_3_D_TRELLIS_FF_Q_1.Q
+Info:      logic  0.18  1.25 Source return_switch.lane[2].winner_LUT4_Z_2_D_LUT4_Z_C_LUT4_Z_D_LUT4_Z_D_LUT4_Z_D_LUT4_Z_1_D_LUT4_Z_1.F
+Info:      setup  0.00 11.96 Source return_switch.bank_queue[5].second_TRELLIS_FF_Q_72.CE
+Info: Max frequency for clock 'clk': 83.61 MHz (PASS at 66.70 MHz)
+```
+
+The round robin is a priority chain of eight LUT levels. It is the first thing to shorten if the full image puts the return queues far from the lanes.
+
+## Request crossbar rework
+
+The first request crossbar kept a two-entry queue in every bank column ahead of the bank input register, so that its grant never depended on the bank. Synthesis of the units alone showed that this queue, with its own input multiplexer, cost a LUT and two flip-flops per bit in each of eight columns. We moved the decoupling to the pipelines instead. Each pipeline now has one spare register behind its output register, and a column loads its bank input register straight from the pipeline outputs. The spare keeps the pipeline's stall independent of the bank, and the crossbar keeps its two register stages (pipeline output register and bank input register). An uncontended call also got one cycle faster.
+
+| Synthesis (synth_ecp5 -nowidelut) | Before | After |
+|---|---|---|
+| request_crossbar LUT4 | 10,017 | 7,523 |
+| request_crossbar TRELLIS_FF | 7,360 | 2,464 |
+| hash_pipeline LUT4, each of four | 1,523 | 1,830 |
+| hash_pipeline TRELLIS_FF, each of four | 1,210 | 1,514 |
+| hash lookup latency with a six-cycle bank | 18 | 17 |
+
+The other units synthesized alone give `return_crossbar` 3,121 LUT4 and 2,012 TRELLIS_FF, each `reorder_buffer` 634 LUT4 and 771 TRELLIS_FF, and `engine_regs` 398 LUT4 and 419 TRELLIS_FF.
+
+## Whole engine
+
+`map_engine` with the bank controllers present at the time of the run synthesizes (read_slang with -DFPGA_MACROS, synth_ecp5 -nowidelut) to 60,103 LUT4, 1,312 TRELLIS_DPR16X4, 566 CCU2C, 32,633 TRELLIS_FF, 96 DP16KD and 8 PDPW16KD. About 21,100 LUT4 of this is the data path described here, and the rest is the eight banks. The cell library's blackbox file has no DP16KD, which the bank SRAM wrapper instantiates, so for this run we gave read_slang a blackbox declaration of DP16KD taken from the simulation library into the build folder. The whole engine was not placed and routed in this run.
+
+Not checked here: hold timing (out-of-context runs have no I/O), the crossbar against the real positions of the bank EBR columns, and the seeds other than seed 1.
