@@ -1,0 +1,405 @@
+// One RGMII port: receive MAC, parser, speed bridge, test-frame transmitter and its registers.
+module packet_port import engine_pkg::*; #(parameter int PORT = 0) (
+  input  logic        rx_clk,
+  input  logic        rx_rst_n,
+  input  logic        clk_tx,
+  input  logic        tx_rst_n,
+  input  logic        clk_eng,
+  input  logic        eng_rst_n,
+  input  logic        bridge_rst_n,
+  input  logic        rx_clock_lost,
+  // RGMII pins
+  input  logic [3:0]  rgmii_rxd,
+  input  logic        rgmii_rx_ctl,
+  output logic [3:0]  rgmii_txd,
+  output logic        rgmii_tx_ctl,
+  output logic        rgmii_tx_clk,
+  output logic        phy_reset_n,
+  output logic        mdc,
+  // engine request port
+  output logic        req_valid,
+  input  logic        req_ready,
+  output call_t       req_call,
+  input  logic        rsp_valid,
+  output logic        rsp_ready,
+  input  logic [2:0]  rsp_status,
+  input  logic [63:0] rsp_value,
+  // trace records
+  output logic        trace_valid,
+  output logic [95:0] trace_record,
+  // register bus slave
+  input  logic        bus_sel, bus_write,
+  input  logic [7:0]  bus_addr,
+  input  logic [31:0] bus_wdata,
+  output logic        bus_ack,
+  output logic [31:0] bus_rdata
+);
+
+  localparam int NUM_EVENTS   = 8;     // counted on the receive side
+  localparam int NUM_COUNTERS = 10;
+
+  // counter numbers, register offset 0x20 + 4 * number
+  localparam int CNT_GOOD         = 0;
+  localparam int CNT_CALLS        = 1;
+  localparam int CNT_BAD_FCS      = 2;
+  localparam int CNT_RUNT         = 3;
+  localparam int CNT_OVERSIZE     = 4;
+  localparam int CNT_NON_IPV4     = 5;
+  localparam int CNT_RX_ERROR     = 6;
+  localparam int CNT_BRIDGE_FULL  = 7;
+  localparam int CNT_PARTIAL      = 8;
+  localparam int CNT_CLOCK_LOSS   = 9;
+
+  // DEVICE RESET IN EACH DOMAIN
+  logic rx_bridge_rst_n;
+  logic config_rst_n;
+
+  reset_sync cdc_rx_bridge_reset (
+    .clk(rx_clk), .async_rst_n(bridge_rst_n), .sync_rst_n(rx_bridge_rst_n));
+
+  reset_sync cdc_config_reset (
+    .clk(clk_eng), .async_rst_n(bridge_rst_n), .sync_rst_n(config_rst_n));
+
+  // RECEIVE MAC AND PARSER
+  logic        byte_valid;
+  logic [7:0]  byte_data;
+  logic        frame_start;
+  logic        frame_end;
+  logic        frame_error;
+  logic        fcs_good;
+  logic [10:0] frame_length;
+
+  rgmii_rx mac_rx (
+    .rx_clk, .rx_rst_n, .rgmii_rxd, .rgmii_rx_ctl,
+    .byte_valid, .byte_data, .frame_end, .frame_error, .fcs_good, .frame_length, .frame_start);
+
+  logic        good_ipv4;
+  logic        drop_rx_error;
+  logic        drop_runt;
+  logic        drop_oversize;
+  logic        drop_bad_fcs;
+  logic        drop_non_ipv4;
+  logic [31:0] source_address;
+  logic [31:0] destination_address;
+  logic [15:0] source_port;
+  logic [15:0] destination_port;
+  logic [7:0]  protocol;
+  logic [1:0]  traffic_class;
+  logic [10:0] length;
+
+  frame_parser parser (
+    .rx_clk, .rx_rst_n, .byte_valid, .byte_data, .frame_end, .frame_error, .fcs_good, .frame_length,
+    .good_ipv4, .drop_rx_error, .drop_runt, .drop_oversize, .drop_bad_fcs, .drop_non_ipv4,
+    .source_address, .destination_address, .source_port, .destination_port, .protocol,
+    .traffic_class, .length);
+
+  // SPEED BRIDGE
+  logic [3:0] flow_map;
+  logic [3:0] counter_map;
+  logic [3:0] lpm_map;
+  logic       frame_written;
+  logic       frame_dropped;
+  logic       call_issued;
+
+  speed_bridge #(.PORT(PORT)) bridge (
+    .rx_clk, .rx_bridge_rst_n, .frame_good(good_ipv4),
+    .source_address, .destination_address, .source_port, .destination_port, .protocol,
+    .traffic_class, .frame_length(length), .frame_written, .frame_dropped,
+    .clk_eng, .eng_rst_n, .eng_bridge_rst_n(config_rst_n), .flow_map, .counter_map, .lpm_map,
+    .req_valid, .req_ready, .req_call, .rsp_valid, .rsp_ready, .rsp_status, .rsp_value,
+    .call_issued, .trace_valid, .trace_record);
+
+  // PARTIAL FRAMES
+  // The receive logic loses its state in the clock-loss reset, so a frame in
+  // progress is tracked here on the device reset and counted once the reset
+  // is seen, which is after the clock has returned.
+  logic rx_running;
+  logic frame_open;
+  logic partial_frame;
+
+  sync_bit cdc_rx_running (
+    .clk(rx_clk), .rst_n(rx_bridge_rst_n), .d(rx_rst_n), .q(rx_running));
+
+  always_ff @(posedge rx_clk or negedge rx_bridge_rst_n) begin
+    if (!rx_bridge_rst_n) begin
+      frame_open    <= 1'b0;
+      partial_frame <= 1'b0;
+    end else begin
+      partial_frame <= 1'b0;
+      if (!rx_running) begin
+        partial_frame <= frame_open;
+        frame_open    <= 1'b0;
+      end else if (frame_start) begin
+        frame_open <= 1'b1;
+      end else if (frame_end) begin
+        frame_open <= 1'b0;
+      end
+    end
+  end
+
+  // RECEIVE EVENT COUNTS
+  // Three-bit Gray counts on the device reset cross to the engine clock,
+  // which adds their steps to the full counters.
+  logic [NUM_EVENTS-1:0]      rx_event;
+  logic [NUM_EVENTS-1:0][2:0] event_binary;
+  logic [NUM_EVENTS-1:0][2:0] event_gray;
+  logic [NUM_EVENTS-1:0][2:0] event_gray_seen;
+  logic [NUM_EVENTS-1:0][2:0] event_now;
+
+  assign rx_event = {partial_frame, frame_dropped, drop_rx_error, drop_non_ipv4,
+                     drop_oversize, drop_runt, drop_bad_fcs, frame_written};
+
+  for (genvar e = 0; e < NUM_EVENTS; e++) begin : gen_event_count
+    logic [2:0] binary_next;
+
+    assign binary_next = event_binary[e] + 1'b1;
+
+    always_ff @(posedge rx_clk or negedge rx_bridge_rst_n) begin
+      if (!rx_bridge_rst_n) begin
+        event_binary[e] <= '0;
+        event_gray[e]   <= '0;
+      end else if (rx_event[e]) begin
+        event_binary[e] <= binary_next;
+        event_gray[e]   <= binary_next ^ (binary_next >> 1);
+      end
+    end
+
+    assign event_now[e] = {event_gray_seen[e][2], ^event_gray_seen[e][2:1], ^event_gray_seen[e]};
+  end
+
+  sync_bit #(.WIDTH(3 * NUM_EVENTS)) cdc_event_counts (
+    .clk(clk_eng), .rst_n(config_rst_n), .d(event_gray), .q(event_gray_seen));
+
+  // ENGINE-SIDE COUNTERS
+  logic                           clock_lost_seen;
+  logic                           clock_lost_last;
+  logic [NUM_EVENTS-1:0][2:0]     event_last;
+  logic [NUM_COUNTERS-1:0][31:0]  counters;
+  logic [NUM_COUNTERS-1:0][2:0]   counter_step;
+  logic                           counter_clear;
+
+  sync_bit #(.RESET_VALUE(1'b1)) cdc_clock_lost (
+    .clk(clk_eng), .rst_n(config_rst_n), .d(rx_clock_lost), .q(clock_lost_seen));
+
+  always_comb begin
+    counter_step                  = '0;
+    counter_step[CNT_GOOD]        = event_now[0] - event_last[0];
+    counter_step[CNT_BAD_FCS]     = event_now[1] - event_last[1];
+    counter_step[CNT_RUNT]        = event_now[2] - event_last[2];
+    counter_step[CNT_OVERSIZE]    = event_now[3] - event_last[3];
+    counter_step[CNT_NON_IPV4]    = event_now[4] - event_last[4];
+    counter_step[CNT_RX_ERROR]    = event_now[5] - event_last[5];
+    counter_step[CNT_BRIDGE_FULL] = event_now[6] - event_last[6];
+    counter_step[CNT_PARTIAL]     = event_now[7] - event_last[7];
+    counter_step[CNT_CALLS]       = {2'd0, call_issued};
+    counter_step[CNT_CLOCK_LOSS]  = {2'd0, clock_lost_seen && !clock_lost_last};
+  end
+
+  always_ff @(posedge clk_eng or negedge config_rst_n) begin
+    if (!config_rst_n) begin
+      event_last      <= '0;
+      clock_lost_last <= 1'b1;
+    end else begin
+      event_last      <= event_now;
+      clock_lost_last <= clock_lost_seen;
+    end
+  end
+
+  // The counters take the device reset synchronously so that it shares the
+  // flop's set/reset input with the clear register.
+  for (genvar c = 0; c < NUM_COUNTERS; c++) begin : gen_counter
+    always_ff @(posedge clk_eng) begin
+      if (!config_rst_n || counter_clear)
+        counters[c] <= '0;
+      else
+        counters[c] <= counters[c] + {29'd0, counter_step[c]};
+    end
+  end
+
+  // REGISTER BUS
+  localparam logic [7:0] REG_FLOW_MAP      = 8'h00;
+  localparam logic [7:0] REG_COUNTER_MAP   = 8'h04;
+  localparam logic [7:0] REG_LPM_MAP       = 8'h08;
+  localparam logic [7:0] REG_PHY_CONTROL   = 8'h0C;
+  localparam logic [7:0] REG_STATUS        = 8'h10;
+  localparam logic [7:0] REG_COUNTER_CLEAR = 8'h14;
+  localparam logic [7:0] REG_TX_CONTROL    = 8'h50;
+  localparam logic [7:0] REG_TX_LENGTH     = 8'h54;
+  localparam logic [7:0] REG_TX_GAP        = 8'h58;
+  localparam logic [7:0] REG_TX_COUNT      = 8'h5C;
+  localparam logic [7:0] REG_TX_FIELD      = 8'h60;
+
+  logic        bus_open;
+  logic        bus_access;
+  logic        bus_store;
+  logic        phy_reset;
+  logic        tx_run;
+  logic [10:0] tx_length;
+  logic [15:0] tx_gap;
+  logic [31:0] tx_count;
+  logic        tx_field_enable;
+  logic [6:0]  tx_field_offset;
+  logic [15:0] tx_field_start;
+  logic        tx_busy_seen;
+  logic [31:0] read_value;
+  logic [4:0]  counter_index;
+
+  assign bus_access    = bus_open && bus_sel && !bus_ack;
+  assign bus_store     = bus_access && bus_write;
+  assign counter_clear = bus_store && bus_addr == REG_COUNTER_CLEAR && bus_wdata[0];
+
+  always_ff @(posedge clk_eng or negedge eng_rst_n) begin
+    if (!eng_rst_n) begin
+      bus_open  <= 1'b0;
+      bus_ack   <= 1'b0;
+      bus_rdata <= '0;
+    end else begin
+      bus_open <= 1'b1;
+      bus_ack  <= bus_access;
+      if (bus_access)
+        bus_rdata <= bus_write ? 32'd0 : read_value;
+    end
+  end
+
+  always_ff @(posedge clk_eng or negedge config_rst_n) begin
+    if (!config_rst_n) begin
+      flow_map        <= '0;
+      counter_map     <= '0;
+      lpm_map         <= '0;
+      phy_reset       <= 1'b0;
+      tx_run          <= 1'b0;
+      tx_length       <= 11'd60;
+      tx_gap          <= 16'd12;
+      tx_count        <= '0;
+      tx_field_enable <= 1'b0;
+      tx_field_offset <= '0;
+      tx_field_start  <= '0;
+    end else if (bus_store) begin
+      case (bus_addr)
+        REG_FLOW_MAP:    flow_map    <= bus_wdata[3:0];
+        REG_COUNTER_MAP: counter_map <= bus_wdata[3:0];
+        REG_LPM_MAP:     lpm_map     <= bus_wdata[3:0];
+        REG_PHY_CONTROL: phy_reset   <= bus_wdata[0];
+        REG_TX_CONTROL:  tx_run      <= bus_wdata[0];
+        REG_TX_LENGTH:   tx_length   <= bus_wdata[10:0];
+        REG_TX_GAP:      tx_gap      <= bus_wdata[15:0];
+        REG_TX_COUNT:    tx_count    <= bus_wdata;
+        REG_TX_FIELD: begin
+          tx_field_offset <= bus_wdata[6:0];
+          tx_field_enable <= bus_wdata[8];
+          tx_field_start  <= bus_wdata[31:16];
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  assign counter_index = bus_addr[6:2] - 5'd8;
+
+  always_comb begin
+    read_value = '0;
+    case (bus_addr)
+      REG_FLOW_MAP:    read_value[3:0]  = flow_map;
+      REG_COUNTER_MAP: read_value[3:0]  = counter_map;
+      REG_LPM_MAP:     read_value[3:0]  = lpm_map;
+      REG_PHY_CONTROL: read_value[0]    = phy_reset;
+      REG_STATUS:      read_value[1:0]  = {tx_busy_seen, clock_lost_seen};
+      REG_TX_CONTROL:  read_value[0]    = tx_run;
+      REG_TX_LENGTH:   read_value[10:0] = tx_length;
+      REG_TX_GAP:      read_value[15:0] = tx_gap;
+      REG_TX_COUNT:    read_value       = tx_count;
+      REG_TX_FIELD:    read_value       = {tx_field_start, 7'd0, tx_field_enable, 1'b0, tx_field_offset};
+      default: begin
+        if (bus_addr >= 8'h20 && bus_addr < 8'h20 + 8'(4 * NUM_COUNTERS))
+          read_value = counters[counter_index];
+      end
+    endcase
+  end
+
+  assign phy_reset_n = config_rst_n && !phy_reset;
+  assign mdc         = 1'b0;
+
+  // TRANSMIT LAUNCH
+  // Settings are copied into the launch set a cycle before the request rises
+  // and stay put until the acknowledge has fallen again.
+  logic        launch_pending;
+  logic        launch_loaded;
+  logic        launch_request;
+  logic        launch_ack;
+  logic        launch_ack_seen;
+  logic        launch_run;
+  logic [10:0] launch_length;
+  logic [15:0] launch_gap;
+  logic [31:0] launch_count;
+  logic        launch_field_enable;
+  logic [6:0]  launch_field_offset;
+  logic [15:0] launch_field_start;
+  logic        tx_busy;
+
+  sync_bit cdc_launch_ack (
+    .clk(clk_eng), .rst_n(config_rst_n), .d(launch_ack), .q(launch_ack_seen));
+
+  sync_bit cdc_tx_busy (
+    .clk(clk_eng), .rst_n(config_rst_n), .d(tx_busy), .q(tx_busy_seen));
+
+  always_ff @(posedge clk_eng or negedge config_rst_n) begin
+    if (!config_rst_n) begin
+      launch_pending      <= 1'b0;
+      launch_loaded       <= 1'b0;
+      launch_request      <= 1'b0;
+      launch_run          <= 1'b0;
+      launch_length       <= '0;
+      launch_gap          <= '0;
+      launch_count        <= '0;
+      launch_field_enable <= 1'b0;
+      launch_field_offset <= '0;
+      launch_field_start  <= '0;
+    end else begin
+      if (bus_store && bus_addr == REG_TX_CONTROL)
+        launch_pending <= 1'b1;
+
+      if (launch_loaded) begin
+        launch_loaded  <= 1'b0;
+        launch_request <= 1'b1;
+      end else if (launch_request) begin
+        if (launch_ack_seen)
+          launch_request <= 1'b0;
+      end else if (launch_pending && !launch_ack_seen && !(bus_store && bus_addr == REG_TX_CONTROL)) begin
+        launch_pending      <= 1'b0;
+        launch_loaded       <= 1'b1;
+        launch_run          <= tx_run;
+        launch_length       <= tx_length;
+        launch_gap          <= tx_gap;
+        launch_count        <= tx_count;
+        launch_field_enable <= tx_field_enable;
+        launch_field_offset <= tx_field_offset;
+        launch_field_start  <= tx_field_start;
+      end
+    end
+  end
+
+  // TEMPLATE
+  // Written on the engine clock and read on the transmit clock. The host
+  // loads it only while the transmitter is stopped.
+  logic [31:0] template_words [32];
+  logic [4:0]  template_address;
+  logic [31:0] template_word;
+
+  always_ff @(posedge clk_eng) begin
+    if (bus_store && bus_addr[7])
+      template_words[bus_addr[6:2]] <= bus_wdata;
+  end
+
+  always_ff @(posedge clk_tx) begin
+    template_word <= template_words[template_address];
+  end
+
+  // TRANSMITTER
+  rgmii_tx mac_tx (
+    .clk_tx, .tx_rst_n,
+    .launch_request, .launch_ack, .launch_run, .launch_length, .launch_gap, .launch_count,
+    .launch_field_enable, .launch_field_offset, .launch_field_start,
+    .template_address, .template_word, .busy(tx_busy),
+    .rgmii_txd, .rgmii_tx_ctl, .rgmii_tx_clk);
+
+endmodule

@@ -1,0 +1,150 @@
+// RGMII receive MAC: DDR capture, preamble strip, FCS check and frame length.
+module rgmii_rx (
+  input  logic        rx_clk,
+  input  logic        rx_rst_n,
+  input  logic [3:0]  rgmii_rxd,
+  input  logic        rgmii_rx_ctl,
+  output logic        byte_valid,      // frame byte after the SFD, FCS included
+  output logic [7:0]  byte_data,
+  output logic        frame_end,       // one cycle after the last byte
+  output logic        frame_error,     // RX_ER seen in the frame, with frame_end
+  output logic        fcs_good,        // with frame_end
+  output logic [10:0] frame_length,    // bytes with FCS, saturating, with frame_end
+  output logic        frame_start      // SFD seen
+);
+
+  localparam logic [31:0] CRC_RESIDUE = 32'hDEBB20E3;
+
+  function automatic logic [31:0] crc_next(input logic [31:0] crc, input logic [7:0] data);
+    logic [31:0] c;
+    c = crc ^ {24'd0, data};
+    for (int i = 0; i < 8; i++)
+      c = (c >> 1) ^ (c[0] ? 32'hEDB88320 : 32'd0);
+    crc_next = c;
+  endfunction
+
+  // DDR CAPTURE
+  logic [3:0] rise_data;
+  logic [3:0] fall_data;
+  logic       rise_ctl;
+  logic       fall_ctl;
+
+`ifdef FPGA_MACROS
+  for (genvar i = 0; i < 4; i++) begin : gen_data_iddr
+    IDDRX1F data_iddr (
+      .D(rgmii_rxd[i]), .SCLK(rx_clk), .RST(1'b0), .Q0(rise_data[i]), .Q1(fall_data[i]));
+  end
+
+  IDDRX1F ctl_iddr (
+    .D(rgmii_rx_ctl), .SCLK(rx_clk), .RST(1'b0), .Q0(rise_ctl), .Q1(fall_ctl));
+`else
+  logic [3:0] rise_data_pin;
+  logic [3:0] fall_data_pin;
+  logic       rise_ctl_pin;
+  logic       fall_ctl_pin;
+
+  always_ff @(posedge rx_clk) begin
+    rise_data_pin <= rgmii_rxd;
+    rise_ctl_pin  <= rgmii_rx_ctl;
+  end
+
+  always_ff @(negedge rx_clk) begin
+    fall_data_pin <= rgmii_rxd;
+    fall_ctl_pin  <= rgmii_rx_ctl;
+  end
+
+  always_ff @(posedge rx_clk) begin
+    rise_data <= rise_data_pin;
+    fall_data <= fall_data_pin;
+    rise_ctl  <= rise_ctl_pin;
+    fall_ctl  <= fall_ctl_pin;
+  end
+`endif
+
+  // LINE DECODE
+  logic       line_valid;
+  logic       line_error;
+  logic [7:0] line_byte;
+
+  always_ff @(posedge rx_clk or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
+      line_valid <= 1'b0;
+      line_error <= 1'b0;
+      line_byte  <= '0;
+    end else begin
+      line_valid <= rise_ctl;
+      line_error <= rise_ctl ^ fall_ctl;
+      line_byte  <= {fall_data, rise_data};
+    end
+  end
+
+  // FRAME STATE
+  localparam logic [1:0] IDLE     = 2'd0;
+  localparam logic [1:0] PREAMBLE = 2'd1;
+  localparam logic [1:0] FRAME    = 2'd2;
+  localparam logic [1:0] DISCARD  = 2'd3;
+
+  logic [1:0]  state;
+  logic [31:0] crc;
+  logic        error_seen;
+
+  always_ff @(posedge rx_clk or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
+      state        <= IDLE;
+      crc          <= '1;
+      error_seen   <= 1'b0;
+      byte_valid   <= 1'b0;
+      byte_data    <= '0;
+      frame_end    <= 1'b0;
+      frame_error  <= 1'b0;
+      fcs_good     <= 1'b0;
+      frame_length <= '0;
+      frame_start  <= 1'b0;
+    end else begin
+      byte_valid  <= 1'b0;
+      frame_end   <= 1'b0;
+      frame_start <= 1'b0;
+
+      case (state)
+        IDLE, PREAMBLE: begin
+          error_seen <= (state == PREAMBLE && error_seen) || (line_valid && line_error);
+          crc        <= '1;
+          if (!line_valid)
+            state <= IDLE;
+          else if (line_byte == 8'hD5)
+            state <= FRAME;
+          else if (line_byte == 8'h55)
+            state <= PREAMBLE;
+          else
+            state <= DISCARD;
+          if (line_valid && line_byte == 8'hD5) begin
+            frame_length <= '0;
+            frame_start  <= 1'b1;
+          end
+        end
+
+        FRAME: begin
+          if (line_valid) begin
+            byte_valid <= 1'b1;
+            byte_data  <= line_byte;
+            crc        <= crc_next(crc, line_byte);
+            error_seen <= error_seen || line_error;
+            if (frame_length != '1)
+              frame_length <= frame_length + 1'b1;
+          end else begin
+            frame_end    <= 1'b1;
+            frame_error  <= error_seen;
+            fcs_good     <= crc == CRC_RESIDUE;
+            state        <= IDLE;
+          end
+        end
+
+        default: begin
+          if (!line_valid)
+            state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+endmodule

@@ -1,0 +1,245 @@
+// Test-frame transmitter: sends the host template with a stepping field and a fresh FCS.
+module rgmii_tx (
+  input  logic        clk_tx,
+  input  logic        tx_rst_n,
+  // settings from the engine side, stable while launch_request is high
+  input  logic        launch_request,
+  output logic        launch_ack,
+  input  logic        launch_run,
+  input  logic [10:0] launch_length,     // bytes before the FCS
+  input  logic [15:0] launch_gap,        // idle bytes between frames, at least 12
+  input  logic [31:0] launch_count,      // frames to send, 0 for no limit
+  input  logic        launch_field_enable,
+  input  logic [6:0]  launch_field_offset,
+  input  logic [15:0] launch_field_start,
+  // template, written on the engine clock while stopped
+  output logic [4:0]  template_address,
+  input  logic [31:0] template_word,
+  output logic        busy,
+  // pins
+  output logic [3:0]  rgmii_txd,
+  output logic        rgmii_tx_ctl,
+  output logic        rgmii_tx_clk
+);
+
+  localparam logic [15:0] MIN_GAP = 16'd12;
+
+  function automatic logic [31:0] crc_next(input logic [31:0] crc, input logic [7:0] data);
+    logic [31:0] c;
+    c = crc ^ {24'd0, data};
+    for (int i = 0; i < 8; i++)
+      c = (c >> 1) ^ (c[0] ? 32'hEDB88320 : 32'd0);
+    crc_next = c;
+  endfunction
+
+  // LAUNCH CAPTURE
+  logic        request_seen;
+  logic        run;
+  logic        continuous;
+  logic [10:0] length;
+  logic [15:0] gap_last;
+  logic        field_enable;
+  logic [6:0]  field_offset;
+  logic        restart;
+
+  sync_bit cdc_launch_request (
+    .clk(clk_tx), .rst_n(tx_rst_n), .d(launch_request), .q(request_seen));
+
+  always_ff @(posedge clk_tx or negedge tx_rst_n) begin
+    if (!tx_rst_n) begin
+      launch_ack   <= 1'b0;
+      run          <= 1'b0;
+      continuous   <= 1'b0;
+      length       <= '0;
+      gap_last     <= MIN_GAP - 1'b1;
+      field_enable <= 1'b0;
+      field_offset <= '0;
+      restart      <= 1'b0;
+    end else begin
+      restart <= 1'b0;
+      if (request_seen && !launch_ack) begin
+        launch_ack   <= 1'b1;
+        run          <= launch_run;
+        continuous   <= launch_count == '0;
+        length       <= launch_length;
+        gap_last     <= (launch_gap < MIN_GAP ? MIN_GAP : launch_gap) - 1'b1;
+        field_enable <= launch_field_enable;
+        field_offset <= launch_field_offset;
+        restart      <= 1'b1;
+      end else if (!request_seen) begin
+        launch_ack <= 1'b0;
+      end
+    end
+  end
+
+  // FRAME SEQUENCER
+  localparam logic [2:0] IDLE     = 3'd0;
+  localparam logic [2:0] PREAMBLE = 3'd1;
+  localparam logic [2:0] DATA     = 3'd2;
+  localparam logic [2:0] FCS      = 3'd3;
+  localparam logic [2:0] GAP      = 3'd4;
+
+  logic [2:0]  phase;
+  logic [15:0] remaining;          // bytes left in this phase, minus one
+  logic [10:0] position;           // data byte number
+  logic [31:0] frames_left;
+  logic [15:0] field_value;
+  logic [10:0] frame_length;
+  logic        frame_field_enable;
+  logic [7:0]  frame_field_first;
+  logic [7:0]  frame_field_second;
+  logic        more_frames;
+  logic        frame_begins;
+
+  assign more_frames  = run && (continuous || frames_left != '0);
+  assign frame_begins = more_frames && (phase == IDLE || (phase == GAP && remaining == '0));
+
+  always_ff @(posedge clk_tx or negedge tx_rst_n) begin
+    if (!tx_rst_n) begin
+      phase              <= IDLE;
+      remaining          <= '0;
+      position           <= '0;
+      frames_left        <= '0;
+      field_value        <= '0;
+      frame_length       <= '0;
+      frame_field_enable <= 1'b0;
+      frame_field_first  <= '0;
+      frame_field_second <= '0;
+      busy               <= 1'b0;
+    end else begin
+      busy      <= phase != IDLE || more_frames;
+      remaining <= remaining - 1'b1;
+
+      case (phase)
+        PREAMBLE: if (remaining == '0) begin
+          phase     <= frame_length == '0 ? FCS : DATA;
+          remaining <= frame_length == '0 ? 16'd3 : {5'd0, frame_length} - 1'b1;
+          position  <= '0;
+        end
+        DATA: begin
+          position <= position + 1'b1;
+          if (remaining == '0) begin
+            phase     <= FCS;
+            remaining <= 16'd3;
+          end
+        end
+        FCS: if (remaining == '0) begin
+          phase       <= GAP;
+          remaining   <= gap_last;
+          field_value <= field_value + 1'b1;
+          if (!continuous)
+            frames_left <= frames_left - 1'b1;
+        end
+        GAP: if (remaining == '0)
+          phase <= IDLE;
+        default: remaining <= '0;
+      endcase
+
+      // New settings take effect at the next frame start.
+      if (frame_begins) begin
+        phase              <= PREAMBLE;
+        remaining          <= 16'd7;
+        frame_length       <= length;
+        frame_field_enable <= field_enable;
+        frame_field_first  <= {1'b0, field_offset};
+        frame_field_second <= {1'b0, field_offset} + 1'b1;
+      end
+
+      if (restart) begin
+        frames_left <= launch_count;
+        field_value <= launch_field_start;
+      end
+    end
+  end
+
+  // BYTE SELECT
+  logic [2:0]  byte_phase;
+  logic [10:0] byte_position;
+  logic        byte_last;
+  logic [7:0]  template_byte;
+  logic [7:0]  data_byte;
+  logic [31:0] crc;
+  logic        line_enable;
+  logic [7:0]  line_byte;
+
+  assign template_address = position[6:2];
+
+  always_ff @(posedge clk_tx or negedge tx_rst_n) begin
+    if (!tx_rst_n) begin
+      byte_phase    <= IDLE;
+      byte_position <= '0;
+      byte_last     <= 1'b0;
+    end else begin
+      byte_phase    <= phase;
+      byte_position <= position;
+      byte_last     <= remaining == '0;
+    end
+  end
+
+  assign template_byte = template_word[8 * byte_position[1:0] +: 8];
+
+  always_comb begin
+    data_byte = byte_position[10:7] == '0 ? template_byte : 8'd0;
+    if (frame_field_enable && byte_position == {3'd0, frame_field_first})
+      data_byte = field_value[15:8];
+    else if (frame_field_enable && byte_position == {3'd0, frame_field_second})
+      data_byte = field_value[7:0];
+  end
+
+  always_ff @(posedge clk_tx or negedge tx_rst_n) begin
+    if (!tx_rst_n) begin
+      crc         <= '1;
+      line_enable <= 1'b0;
+      line_byte   <= '0;
+    end else begin
+      line_enable <= byte_phase == PREAMBLE || byte_phase == DATA || byte_phase == FCS;
+      case (byte_phase)
+        PREAMBLE: begin
+          line_byte <= byte_last ? 8'hD5 : 8'h55;
+          crc       <= '1;
+        end
+        DATA: begin
+          line_byte <= data_byte;
+          crc       <= crc_next(crc, data_byte);
+        end
+        FCS: begin
+          line_byte <= ~crc[7:0];
+          crc       <= {8'hFF, crc[31:8]};
+        end
+        default: line_byte <= '0;
+      endcase
+    end
+  end
+
+  // DDR OUTPUT
+  // The clock leaves through its own output register with the data so that
+  // both see the same I/O delay. The PHY adds the RGMII clock skew.
+`ifdef FPGA_MACROS
+  for (genvar i = 0; i < 4; i++) begin : gen_data_oddr
+    ODDRX1F data_oddr (
+      .SCLK(clk_tx), .RST(1'b0), .D0(line_byte[i]), .D1(line_byte[4 + i]), .Q(rgmii_txd[i]));
+  end
+
+  ODDRX1F ctl_oddr (
+    .SCLK(clk_tx), .RST(1'b0), .D0(line_enable), .D1(line_enable), .Q(rgmii_tx_ctl));
+
+  ODDRX1F clock_oddr (
+    .SCLK(clk_tx), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(rgmii_tx_clk));
+`else
+  logic [5:0] rise_out;
+  logic [5:0] fall_hold;
+  logic [5:0] fall_out;
+
+  always_ff @(posedge clk_tx) begin
+    rise_out  <= {1'b1, line_enable, line_byte[3:0]};
+    fall_hold <= {1'b0, line_enable, line_byte[7:4]};
+  end
+
+  always_ff @(negedge clk_tx) begin
+    fall_out <= fall_hold;
+  end
+
+  assign {rgmii_tx_clk, rgmii_tx_ctl, rgmii_txd} = clk_tx ? rise_out : fall_out;
+`endif
+
+endmodule

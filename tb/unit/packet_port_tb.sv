@@ -1,0 +1,565 @@
+// Testbench of packet_port with an RGMII frame source, an engine model and a clock-loss monitor.
+`timescale 1ns/1ps
+
+module packet_port_tb;
+  import engine_pkg::*;
+
+  localparam int PORT = 2;
+
+  // CLOCKS
+  logic clk_osc = 1'b0;
+  logic clk_eng = 1'b0;
+  logic clk_tx = 1'b0;
+  logic source_clk = 1'b0;
+  logic source_stopped = 1'b0;
+  logic loopback = 1'b0;
+  real  source_drift = 0.0;
+
+  always #20.0 clk_osc = ~clk_osc;
+  always #10.0 clk_eng = ~clk_eng;
+  always #4.0  clk_tx  = ~clk_tx;
+
+  // The PHY receive clock runs 100 ppm fast and wobbles, and can be stopped.
+  always begin
+    if (source_stopped) begin
+      source_clk = 1'b0;
+      wait (!source_stopped);
+    end
+    source_drift = source_drift + 0.021;
+    #(3.9996 * (1.0 + 0.01 * $sin(source_drift)));
+    source_clk = ~source_clk;
+  end
+
+  // RESETS
+  logic device_rst_n = 1'b0;
+  logic eng_hold_n = 1'b1;
+  logic rx_clk;
+  logic rx_rst_n;
+  logic tx_rst_n;
+  logic eng_rst_n;
+  logic osc_rst_n;
+  logic rx_clock_lost;
+  logic [15:0] loss_count;
+
+  reset_sync osc_reset (.clk(clk_osc), .async_rst_n(device_rst_n), .sync_rst_n(osc_rst_n));
+  reset_sync tx_reset  (.clk(clk_tx), .async_rst_n(device_rst_n), .sync_rst_n(tx_rst_n));
+  reset_sync eng_reset (.clk(clk_eng), .async_rst_n(device_rst_n && eng_hold_n), .sync_rst_n(eng_rst_n));
+  reset_sync rx_reset  (.clk(rx_clk), .async_rst_n(device_rst_n && !rx_clock_lost), .sync_rst_n(rx_rst_n));
+
+  clock_monitor monitor (
+    .clk_osc, .osc_rst_n, .monitored_clk(rx_clk), .clock_lost(rx_clock_lost), .loss_count);
+
+  // RGMII SOURCE AND LOOPBACK
+  logic [3:0] source_rxd = 4'd0;
+  logic       source_ctl = 1'b0;
+  logic [3:0] rgmii_rxd;
+  logic       rgmii_rx_ctl;
+  logic [3:0] rgmii_txd;
+  logic       rgmii_tx_ctl;
+  logic       rgmii_tx_clk;
+  logic       delayed_tx_clk;
+
+  // In loopback the clock gets the 2 ns RGMII skew that a PHY would add.
+  assign #2.0 delayed_tx_clk = rgmii_tx_clk;
+  assign rx_clk       = loopback ? delayed_tx_clk : source_clk;
+  assign rgmii_rxd    = loopback ? rgmii_txd : source_rxd;
+  assign rgmii_rx_ctl = loopback ? rgmii_tx_ctl : source_ctl;
+
+  // DUT
+  logic        req_valid;
+  logic        req_ready = 1'b0;
+  call_t       req_call;
+  logic        rsp_valid = 1'b0;
+  logic        rsp_ready;
+  logic [2:0]  rsp_status = '0;
+  logic [63:0] rsp_value = '0;
+  logic        trace_valid;
+  logic [95:0] trace_record;
+  logic        bus_sel = 1'b0;
+  logic        bus_write = 1'b0;
+  logic [7:0]  bus_addr = '0;
+  logic [31:0] bus_wdata = '0;
+  logic        bus_ack;
+  logic [31:0] bus_rdata;
+  logic        phy_reset_n;
+  logic        mdc;
+
+  packet_port #(.PORT(PORT)) dut (
+    .rx_clk, .rx_rst_n, .clk_tx, .tx_rst_n, .clk_eng, .eng_rst_n,
+    .bridge_rst_n(device_rst_n), .rx_clock_lost,
+    .rgmii_rxd, .rgmii_rx_ctl, .rgmii_txd, .rgmii_tx_ctl, .rgmii_tx_clk, .phy_reset_n, .mdc,
+    .req_valid, .req_ready, .req_call, .rsp_valid, .rsp_ready, .rsp_status, .rsp_value,
+    .trace_valid, .trace_record,
+    .bus_sel, .bus_write, .bus_addr, .bus_wdata, .bus_ack, .bus_rdata);
+
+  // CHECK BOOKKEEPING
+  int errors = 0;
+  int calls_accepted = 0;
+  int frames_called = 0;
+  int frames_skipped = 0;
+  int traces_seen = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 20)
+      $display("ERROR %0t: %s", $time, message);
+  endtask
+
+  // FRAME BUILDER
+  // expected frame: source, destination, source port, destination port, protocol, length
+  typedef logic [114:0] frame_fields_t;
+
+  logic [7:0]    frame_bytes [0:2047];
+  int            frame_size;
+  frame_fields_t expected [$];
+
+  function automatic logic [31:0] crc_next(input logic [31:0] crc, input logic [7:0] data);
+    logic [31:0] c;
+    c = crc ^ {24'd0, data};
+    for (int i = 0; i < 8; i++)
+      c = (c >> 1) ^ (c[0] ? 32'hEDB88320 : 32'd0);
+    return c;
+  endfunction
+
+  task automatic append_fcs(input bit corrupt);
+    logic [31:0] crc;
+    crc = '1;
+    for (int i = 0; i < frame_size; i++)
+      crc = crc_next(crc, frame_bytes[i]);
+    crc = ~crc;
+    if (corrupt)
+      crc[5] = ~crc[5];
+    for (int i = 0; i < 4; i++)
+      frame_bytes[frame_size + i] = crc[8 * i +: 8];
+    frame_size += 4;
+  endtask
+
+  // Ethernet II frame of the given length with FCS. Payload bytes past the
+  // headers are random.
+  task automatic build_frame(input int length, input logic [15:0] ethertype, input logic [7:0] version_words,
+                             input logic [7:0] protocol, input logic [31:0] source, input logic [31:0] destination,
+                             input logic [15:0] source_port, input logic [15:0] destination_port,
+                             input logic [12:0] fragment);
+    int l4;
+    frame_size = length - 4;
+    for (int i = 0; i < frame_size; i++)
+      frame_bytes[i] = 8'($urandom);
+    frame_bytes[12] = ethertype[15:8];
+    frame_bytes[13] = ethertype[7:0];
+    frame_bytes[14] = version_words;
+    frame_bytes[20] = {3'b000, fragment[12:8]};
+    frame_bytes[21] = fragment[7:0];
+    frame_bytes[23] = protocol;
+    for (int i = 0; i < 4; i++) begin
+      frame_bytes[26 + i] = source[31 - 8 * i -: 8];
+      frame_bytes[30 + i] = destination[31 - 8 * i -: 8];
+    end
+    l4 = 14 + 4 * int'(version_words[3:0]);
+    if (l4 + 4 <= frame_size) begin
+      frame_bytes[l4]     = source_port[15:8];
+      frame_bytes[l4 + 1] = source_port[7:0];
+      frame_bytes[l4 + 2] = destination_port[15:8];
+      frame_bytes[l4 + 3] = destination_port[7:0];
+    end
+  endtask
+
+  function automatic frame_fields_t fields(input logic [31:0] source, input logic [31:0] destination,
+                                           input logic [15:0] source_port, input logic [15:0] destination_port,
+                                           input logic [7:0] protocol, input int length);
+    return {source, destination, source_port, destination_port, protocol, 11'(length)};
+  endfunction
+
+  // RGMII DRIVE
+  // The low nibble is set up half a period before the rising edge and the
+  // high nibble before the falling edge, as a PHY with internal delay does.
+  task automatic drive_byte(input logic [7:0] data, input bit valid, input bit error);
+    @(negedge source_clk);
+    #1 source_rxd = data[3:0];
+    source_ctl = valid;
+    @(posedge source_clk);
+    #1 source_rxd = data[7:4];
+    source_ctl = valid ^ error;
+  endtask
+
+  task automatic send_frame(input int error_at, input int stop_at);
+    for (int i = 0; i < 7; i++)
+      drive_byte(8'h55, 1'b1, 1'b0);
+    drive_byte(8'hD5, 1'b1, 1'b0);
+    for (int i = 0; i < frame_size; i++) begin
+      if (i == stop_at) begin
+        source_stopped = 1'b1;
+        #6000;
+        source_rxd = 4'd0;
+        source_ctl = 1'b0;
+        source_stopped = 1'b0;
+        return;
+      end
+      drive_byte(frame_bytes[i], 1'b1, i == error_at);
+    end
+    for (int i = 0; i < 12; i++)
+      drive_byte(8'h00, 1'b0, 1'b0);
+  endtask
+
+  task automatic send_ipv4(input int length, input logic [7:0] protocol, input int header_words);
+    logic [31:0] source;
+    logic [31:0] destination;
+    logic [15:0] source_port;
+    logic [15:0] destination_port;
+    bit          has_ports;
+    source           = $urandom;
+    destination      = $urandom;
+    source_port      = 16'($urandom);
+    destination_port = 16'($urandom);
+    build_frame(length, 16'h0800, {4'd4, 4'(header_words)}, protocol, source, destination,
+                source_port, destination_port, 13'd0);
+    append_fcs(1'b0);
+    has_ports = protocol == 8'd6 || protocol == 8'd17;
+    expected.push_back(fields(source, destination, has_ports ? source_port : 16'd0,
+                              has_ports ? destination_port : 16'd0, protocol, length));
+    send_frame(-1, -1);
+  endtask
+
+  // ENGINE MODEL
+  int          ready_percent = 70;
+  int          clear_cycles = 0;
+  int          call_kind = 0;
+  int          result_kind = 0;
+  logic [66:0] pending [$];      // status and value of each accepted call
+  logic [68:0] traced [$];       // kind, status and value of each result
+  call_t       wanted;
+
+  function automatic call_t expected_call(input frame_fields_t frame, input int kind);
+    logic [31:0]  source;
+    logic [31:0]  destination;
+    logic [15:0]  source_port;
+    logic [15:0]  destination_port;
+    logic [7:0]   protocol;
+    logic [10:0]  length;
+    logic [1:0]   traffic_class;
+    logic [3:0]   op;
+    logic [3:0]   map;
+    logic [127:0] key;
+    logic [63:0]  operand;
+    {source, destination, source_port, destination_port, protocol, length} = frame;
+    traffic_class = protocol == 8'd6 ? 2'd0 : protocol == 8'd17 ? 2'd1 : protocol == 8'd1 ? 2'd2 : 2'd3;
+    key     = '0;
+    operand = '0;
+    case (kind)
+      0: begin
+        op  = OP_LOOKUP;
+        map = 4'd3;
+        for (int i = 0; i < 4; i++) begin
+          key[8 * i +: 8]      = source[31 - 8 * i -: 8];
+          key[32 + 8 * i +: 8] = destination[31 - 8 * i -: 8];
+        end
+        key[71:64]  = source_port[15:8];
+        key[79:72]  = source_port[7:0];
+        key[87:80]  = destination_port[15:8];
+        key[95:88]  = destination_port[7:0];
+        key[103:96] = protocol;
+      end
+      1: begin
+        op            = OP_FETCH_ADD;
+        map           = 4'd5;
+        key[31:0]     = 32'(4 * PORT) + 32'(traffic_class);
+        operand[10:0] = length;
+      end
+      default: begin
+        op  = OP_LPM_LOOKUP;
+        map = 4'd7;
+        for (int i = 0; i < 4; i++)
+          key[8 * i +: 8] = destination[31 - 8 * i -: 8];
+      end
+    endcase
+    return {op, map, key, operand, 64'd0};
+  endfunction
+
+  always @(posedge clk_eng) begin
+    if (!eng_rst_n) begin
+      req_ready   <= 1'b0;
+      rsp_valid   <= 1'b0;
+      call_kind   = 0;
+      result_kind = 0;
+      pending.delete();
+      clear_cycles = 40;
+    end else begin
+      // calls, matched against the frames sent; a frame whose first call
+      // never comes was dropped by a full bridge
+      if (req_valid && req_ready) begin
+        calls_accepted++;
+        if (call_kind == 0) begin
+          while (expected.size() > 0 && expected_call(expected[0], 0) != req_call) begin
+            void'(expected.pop_front());
+            frames_skipped++;
+          end
+        end
+        if (expected.size() == 0) begin
+          fail($sformatf("call with no frame pending: op %0d key %h", req_call.op, req_call.key));
+        end else begin
+          wanted = expected_call(expected[0], call_kind);
+          if (req_call != wanted)
+            fail($sformatf("call %0d: got op %0d map %0d key %h operand %0d, expected op %0d map %0d key %h operand %0d",
+                           call_kind, req_call.op, req_call.map, req_call.key, req_call.operand,
+                           wanted.op, wanted.map, wanted.key, wanted.operand));
+        end
+        pending.push_back({3'($urandom_range(1)), req_call.key[47:0], 12'd0, req_call.op});
+        call_kind++;
+        if (call_kind == 3) begin
+          call_kind = 0;
+          frames_called++;
+          if (expected.size() > 0)
+            void'(expected.pop_front());
+        end
+      end
+      if (clear_cycles > 0)
+        clear_cycles--;
+      req_ready <= clear_cycles == 0 && $urandom_range(99) < ready_percent;
+
+      // results, never held back
+      if (rsp_valid && !rsp_ready)
+        fail("rsp_ready low outside reset");
+      if (rsp_valid) begin
+        traced.push_back({2'(result_kind), rsp_status, rsp_value});
+        result_kind = (result_kind + 1) % 3;
+      end
+      if (pending.size() > 0 && $urandom_range(99) < 40) begin
+        rsp_valid <= 1'b1;
+        {rsp_status, rsp_value} <= pending.pop_front();
+      end else begin
+        rsp_valid <= 1'b0;
+      end
+    end
+  end
+
+  // TRACE CHECK
+  logic [8:0]  frame_number;
+  logic [68:0] result;
+  logic [8:0] previous_number = '0;
+  bit         first_record = 1'b1;
+
+  always @(posedge clk_eng) begin
+    if (!eng_rst_n) begin
+      traced.delete();
+      first_record = 1'b1;
+    end else if (trace_valid) begin
+      traces_seen++;
+      if (traced.size() == 0) begin
+        fail("trace record without a result");
+      end else begin
+        result = traced[0];
+        if (trace_record[68:0] != result)
+          fail($sformatf("trace record %h, expected kind %0d status %0d value %h",
+                         trace_record, result[68:67], result[66:64], result[63:0]));
+        if (trace_record[70:69] != 2'(PORT))
+          fail("trace record port");
+        frame_number = trace_record[79:71];
+        if (result[68:67] == 2'd0 && frame_number == previous_number && !first_record)
+          fail("frame number repeated");
+        if (result[68:67] != 2'd0 && frame_number != previous_number)
+          fail("frame number changed inside a frame");
+        previous_number = frame_number;
+        first_record    = 1'b0;
+        void'(traced.pop_front());
+      end
+    end
+  end
+
+  // REGISTER BUS
+  task automatic bus_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                            output logic [31:0] result);
+    @(posedge clk_eng);
+    bus_sel   <= 1'b1;
+    bus_write <= write;
+    bus_addr  <= address;
+    bus_wdata <= data;
+    do
+      @(posedge clk_eng);
+    while (!bus_ack);
+    result = bus_rdata;
+    bus_sel <= 1'b0;
+  endtask
+
+  task automatic write_register(input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    bus_access(1'b1, address, data, ignored);
+  endtask
+
+  task automatic expect_register(input string name, input logic [7:0] address, input int value);
+    logic [31:0] result;
+    bus_access(1'b0, address, 32'd0, result);
+    if (result != 32'(value))
+      fail($sformatf("%s = %0d, expected %0d", name, result, value));
+    else
+      $display("  %-16s %0d", name, result);
+  endtask
+
+  task automatic wait_idle();
+    int quiet;
+    quiet = 0;
+    while (quiet < 200) begin
+      @(posedge clk_eng);
+      quiet = (req_valid || rsp_valid || pending.size() != 0) ? 0 : quiet + 1;
+    end
+  endtask
+
+  // TRANSMIT TEMPLATE
+  task automatic load_template(input logic [31:0] source, input logic [31:0] destination,
+                               input logic [15:0] destination_port);
+    build_frame(64, 16'h0800, 8'h45, 8'd17, source, destination, 16'd0, destination_port, 13'd0);
+    for (int w = 0; w < 15; w++)
+      write_register(8'h80 + 8'(4 * w), {frame_bytes[4 * w + 3], frame_bytes[4 * w + 2],
+                                          frame_bytes[4 * w + 1], frame_bytes[4 * w]});
+  endtask
+
+  // SEQUENCE
+  int good_frames = 0;
+  int skipped_before;
+  int loss_frames;
+
+  initial begin
+    if (!$value$plusargs("loss_frames=%d", loss_frames))
+      loss_frames = 1;
+
+    #200 device_rst_n = 1'b1;
+    wait (!rx_clock_lost);
+    $display("%0t: receive clock accepted", $time);
+
+    write_register(8'h00, 32'd3);
+    write_register(8'h04, 32'd5);
+    write_register(8'h08, 32'd7);
+
+    // good frames of every class, with options and a range of lengths
+    for (int n = 0; n < 24; n++) begin
+      case (n % 4)
+        0: send_ipv4($urandom_range(64, 200), 8'd6, 5);
+        1: send_ipv4($urandom_range(64, 200), 8'd17, 5 + n % 3);
+        2: send_ipv4(64, 8'd1, 5);
+        default: send_ipv4($urandom_range(64, 1522), 8'($urandom_range(18, 250)), 5);
+      endcase
+      good_frames++;
+    end
+
+    // bad FCS, runt, oversize, ARP, IP version 6 and RX error
+    build_frame(100, 16'h0800, 8'h45, 8'd6, 32'h0A000001, 32'h0A000002, 16'd1, 16'd2, 13'd0);
+    append_fcs(1'b1);
+    send_frame(-1, -1);
+    build_frame(60, 16'h0800, 8'h45, 8'd6, 32'h0A000001, 32'h0A000002, 16'd1, 16'd2, 13'd0);
+    append_fcs(1'b0);
+    send_frame(-1, -1);
+    build_frame(1530, 16'h0800, 8'h45, 8'd6, 32'h0A000001, 32'h0A000002, 16'd1, 16'd2, 13'd0);
+    append_fcs(1'b0);
+    send_frame(-1, -1);
+    build_frame(80, 16'h0806, 8'h45, 8'd6, 32'h0A000001, 32'h0A000002, 16'd1, 16'd2, 13'd0);
+    append_fcs(1'b0);
+    send_frame(-1, -1);
+    build_frame(80, 16'h0800, 8'h65, 8'd6, 32'h0A000001, 32'h0A000002, 16'd1, 16'd2, 13'd0);
+    append_fcs(1'b0);
+    send_frame(-1, -1);
+    build_frame(90, 16'h0800, 8'h45, 8'd6, 32'h0A000001, 32'h0A000002, 16'd1, 16'd2, 13'd0);
+    append_fcs(1'b0);
+    send_frame(40, -1);
+
+    // a later fragment carries no ports
+    build_frame(90, 16'h0800, 8'h45, 8'd17, 32'h0A000003, 32'h0A000004, 16'd9, 16'd10, 13'd185);
+    append_fcs(1'b0);
+    expected.push_back(fields(32'h0A000003, 32'h0A000004, 16'd0, 16'd0, 8'd17, 90));
+    send_frame(-1, -1);
+    good_frames++;
+    wait_idle();
+
+    // receive clock stops in the middle of a frame
+    for (int n = 0; n < loss_frames; n++) begin
+      build_frame(200, 16'h0800, 8'h45, 8'd6, 32'h0B000001, 32'h0B000002, 16'd1, 16'd2, 13'd0);
+      append_fcs(1'b0);
+      send_frame(-1, 50);
+      wait (rx_clock_lost);
+      wait (!rx_clock_lost);
+      repeat (20) @(posedge source_clk);
+    end
+    $display("%0t: receive clock back", $time);
+    for (int n = 0; n < 8; n++) begin
+      send_ipv4(64, 8'd17, 5);
+      good_frames++;
+    end
+    wait_idle();
+
+    // engine reset while minimum frames arrive at line rate
+    skipped_before = frames_skipped;
+    fork
+      for (int n = 0; n < 40; n++) begin
+        send_ipv4(64, 8'd6, 5);
+        good_frames++;
+      end
+      begin
+        repeat (300) @(posedge clk_eng);
+        eng_hold_n = 1'b0;
+        repeat (20) @(posedge clk_eng);
+        eng_hold_n = 1'b1;
+        @(posedge eng_rst_n);
+        clear_cycles = 512;
+      end
+    join
+    wait_idle();
+    if (frames_skipped != skipped_before)
+      fail("frames dropped across the engine reset");
+
+    // a bridge that is never served fills up and drops
+    ready_percent = 0;
+    for (int n = 0; n < 40; n++) begin
+      send_ipv4(64, 8'd6, 5);
+      good_frames++;
+    end
+    ready_percent = 70;
+    wait_idle();
+    frames_skipped += expected.size();
+    expected.delete();
+
+    $display("%0t: counters", $time);
+    expect_register("GOOD_FRAMES",    8'h20, good_frames - frames_skipped);
+    expect_register("CALLS_ISSUED",   8'h24, calls_accepted);
+    expect_register("BAD_FCS",        8'h28, 1);
+    expect_register("RUNTS",          8'h2C, 1);
+    expect_register("OVERSIZE",       8'h30, 1);
+    expect_register("NON_IPV4",       8'h34, 2);
+    expect_register("RX_ERRORS",      8'h38, 1);
+    expect_register("BRIDGE_FULL",    8'h3C, frames_skipped);
+    expect_register("PARTIAL_FRAMES", 8'h40, loss_frames);
+    expect_register("CLOCK_LOSSES",   8'h44, loss_frames);
+    if (frames_skipped == 0)
+      fail("the full bridge dropped nothing");
+    if (frames_called != good_frames - frames_skipped)
+      fail($sformatf("%0d frames called, expected %0d", frames_called, good_frames - frames_skipped));
+
+    // transmitter looped back into the receiver
+    loopback = 1'b1;
+    #2000;
+    load_template(32'h0A0A0001, 32'hC0A80105, 16'd4789);
+    write_register(8'h54, 32'd60);
+    write_register(8'h58, 32'd12);
+    write_register(8'h5C, 32'd5);
+    write_register(8'h60, {16'd1000, 7'd0, 1'b1, 1'b0, 7'd34});
+    for (int n = 0; n < 5; n++)
+      expected.push_back(fields(32'h0A0A0001, 32'hC0A80105, 16'(1000 + n), 16'd4789, 8'd17, 64));
+    write_register(8'h50, 32'd1);
+    repeat (400) @(posedge clk_eng);
+    wait_idle();
+    expect_register("GOOD_FRAMES",    8'h20, good_frames - frames_skipped + 5);
+    if (expected.size() != 0)
+      fail($sformatf("%0d looped-back frames made no call", expected.size()));
+
+    $display("packet_port_tb: frames called %0d, skipped %0d, calls %0d, traces %0d, errors %0d",
+             frames_called, frames_skipped, calls_accepted, traces_seen, errors);
+    if (errors == 0)
+      $display("PASS");
+    else
+      $display("FAIL");
+    $finish;
+  end
+
+  initial begin
+    #20_000_000;
+    $display("FAIL: timeout");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,60 @@
+# Unit checks of the packet path and the clock-crossing library.
+# Included from the top Makefile; every path is relative to the repository root.
+
+UNIT_BUILD   := build/unit
+PACKET_BUILD := build/packet
+
+UNIT_CROSSING_RTL := rtl/shell/sync_bit.sv rtl/shell/reset_sync.sv rtl/shell/async_fifo.sv \
+                     rtl/shell/clock_monitor.sv
+UNIT_PACKET_RTL   := rtl/engine/engine_pkg.sv $(UNIT_CROSSING_RTL) rtl/shell/rgmii_rx.sv \
+                     rtl/shell/frame_parser.sv rtl/shell/speed_bridge.sv rtl/shell/rgmii_tx.sv \
+                     rtl/shell/packet_port.sv
+UNIT_WAIVERS      := tb/unit/waivers.vlt
+UNIT_CLOCK_PAIRS  := 8:20 20:8 16.6:10 8:8.1
+
+.PHONY: unit-test unit-lint unit-synth unit-planted
+
+unit-lint:
+	mkdir -p $(UNIT_BUILD)
+	for top in packet_port async_fifo clock_monitor reset_sync sync_bit; do \
+	  verilator --lint-only -Wall $(UNIT_WAIVERS) $(UNIT_PACKET_RTL) --top-module $$top || exit 1; \
+	done
+	iverilog -g2012 -o $(UNIT_BUILD)/rtl_compile.vvp $(UNIT_PACKET_RTL)
+
+unit-test: unit-lint
+	iverilog -g2012 -o $(UNIT_BUILD)/async_fifo_tb.vvp $(UNIT_CROSSING_RTL) tb/unit/async_fifo_tb.sv
+	for pair in $(UNIT_CLOCK_PAIRS); do \
+	  vvp -n $(UNIT_BUILD)/async_fifo_tb.vvp +write_period=$${pair%%:*} +read_period=$${pair##*:} \
+	    > $(UNIT_BUILD)/async_fifo_$$pair.log; \
+	  tail -3 $(UNIT_BUILD)/async_fifo_$$pair.log; \
+	  grep -qx PASS $(UNIT_BUILD)/async_fifo_$$pair.log || exit 1; \
+	done
+	iverilog -g2012 -o $(UNIT_BUILD)/packet_port_tb.vvp $(UNIT_PACKET_RTL) tb/unit/packet_port_tb.sv
+	vvp -n $(UNIT_BUILD)/packet_port_tb.vvp +loss_frames=2 > $(UNIT_BUILD)/packet_port.log
+	tail -16 $(UNIT_BUILD)/packet_port.log
+	grep -qx PASS $(UNIT_BUILD)/packet_port.log
+
+# Two broken FIFOs that the FIFO testbench must reject: a write pointer that
+# clears on its own reset, and one reloaded from the synchronized read pointer.
+unit-planted:
+	mkdir -p $(UNIT_BUILD)/planted
+	sed 's/flush_request && flush_ack_seen;/flush_request;/' rtl/shell/async_fifo.sv \
+	  > $(UNIT_BUILD)/planted/async_fifo_clear.sv
+	! cmp -s rtl/shell/async_fifo.sv $(UNIT_BUILD)/planted/async_fifo_clear.sv
+	python3 tb/unit/plant_reload.py rtl/shell/async_fifo.sv $(UNIT_BUILD)/planted/async_fifo_reload.sv
+	for bug in clear reload; do \
+	  iverilog -g2012 -o $(UNIT_BUILD)/planted/$$bug.vvp rtl/shell/sync_bit.sv \
+	    $(UNIT_BUILD)/planted/async_fifo_$$bug.sv tb/unit/async_fifo_tb.sv || exit 1; \
+	  vvp -n $(UNIT_BUILD)/planted/$$bug.vvp +rounds=40 > $(UNIT_BUILD)/planted/$$bug.log; \
+	  grep -m1 ERROR $(UNIT_BUILD)/planted/$$bug.log; \
+	  grep -qx FAIL $(UNIT_BUILD)/planted/$$bug.log || exit 1; \
+	done
+
+unit-synth:
+	mkdir -p $(PACKET_BUILD)
+	TMPDIR=/tmp yosys -q -l $(PACKET_BUILD)/synth.log -p "\
+	  read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v; \
+	  read_slang -DFPGA_MACROS $(filter-out rtl/shell/clock_monitor.sv,$(UNIT_PACKET_RTL)) --top packet_port; \
+	  synth_ecp5 -nowidelut -top packet_port -json $(PACKET_BUILD)/packet_port.json; \
+	  tee -o $(PACKET_BUILD)/stat.txt stat"
+	grep -E "LUT4|CCU2C|DPR16X4|TRELLIS_FF|DP16KD" $(PACKET_BUILD)/stat.txt
