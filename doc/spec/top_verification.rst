@@ -1,0 +1,353 @@
+Top-level testbench
+-------------------
+
+The top-level testbench runs the whole image in Verilator and touches it only
+at its pins. Four RGMII PHY models, an FT232H pin model and the SDRAM model
+surround ``top``, and the host side of the testbench configures the image,
+loads its tables and reads results, counters and the trace exactly as a host
+would, through framed commands on the USB link. Every packet-path call is
+predicted with ``mapmodel::Engine`` and checked through the trace records read
+back from the SDRAM. The testbench is C++ (``tb/top/bench.cpp``,
+``frames.cpp`` and ``tests.cpp``) around a SystemVerilog harness
+(``tb/top/top_harness.sv``). A second, short run in Icarus
+(``tb/top/xcheck_tb.sv``) looks for unknown control values after reset.
+
+Board
+~~~~~
+
+The C++ side owns simulated time in picoseconds. Each clock source keeps its
+next edge as a double, so a ppm offset accumulates exactly. Verilator's
+``--timing`` scheduler runs the behavioural PLL, and the testbench steps to
+whichever comes first, its own next edge or the next delayed event of the
+model.
+
+.. list-table:: Clocks driven by the testbench
+   :header-rows: 1
+
+   * - Pin
+     - Nominal
+     - Offset
+     - Wander
+   * - ``clk_osc``
+     - 25 MHz
+     - -20 ppm
+     - none
+   * - ``rgmii{p}_rxc``
+     - 125 MHz
+     - -50 + 30 p ppm (+100 ppm in ``min_rate``)
+     - 25 ppm sine, period 23 to 44 us
+   * - ``usb_clkout``
+     - 60 MHz
+     - +35 ppm
+     - 20 ppm sine, period 37 us
+
+The PLL model follows the measured oscillator period, so the engine, SDRAM
+and transmit clocks drift with the oscillator.
+
+- A PHY model sends frames built in C++ (``frames.cpp``) with preamble, SFD
+  and a 12-byte gap, one byte per receive clock. The low nibble and
+  ``RX_DV`` are set up after a falling edge and the high nibble and
+  ``RX_DV ^ RX_ER`` after a rising edge, as a PHY that adds the RGMII clock
+  delay would. It can stop its clock, abandon the frame on the wire and hold
+  its next frame until its receive side leaves reset.
+- The FT232H pin model is C++. It follows the rules of
+  ``tb/models/ft232h_model.sv`` and flags the same five errors, but its clock
+  is one of the drifting sources above. The SystemVerilog model makes its own
+  fixed-period clock, so the Verilator run cannot use it. The Icarus run does.
+- ``tb/models/sdram_model.sv`` sits in the harness on the controller clock,
+  with a 256K-word store so that the long runs do not alias.
+
+Frames
+~~~~~~
+
+``make_frame`` builds Ethernet II frames with a correct FCS, and IPv4
+headers with a correct checksum, from a pool of 24 five-tuples.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Content
+     - Outcome
+   * - TCP, UDP
+     - ports set, some TCP frames with one to three option words
+     - three calls
+   * - ICMP, other IPv4 (protocol 47)
+     - ports taken as zero
+     - three calls
+   * - non-IPv4
+     - ARP or IPv6 ethertype
+     - counted
+   * - bad FCS
+     - last FCS byte inverted in four bits
+     - counted
+   * - runt
+     - 60 bytes with a good FCS
+     - counted
+   * - oversize
+     - 1,530 bytes with a good FCS
+     - counted
+   * - RX error
+     - ``RX_ER`` in one byte in the middle
+     - counted
+
+Map layout
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Map
+     - Type
+     - Use
+     - Words
+   * - 0
+     - hash, 13-byte keys, 16 buckets a bank
+     - flow lookups. The host inserts two thirds of the tuples for TCP and UDP
+     - 0 to 63
+   * - 1
+     - array, 16 elements
+     - counters, index ``4 p + class``, preloaded with ``100000 * index``
+     - 64
+   * - 2
+     - LPM, walker of bank 0, 12 nodes
+     - seven prefixes from /8 to /32, built with ``TrieBuilder``
+     - 128 to 511
+   * - 3
+     - array over the trie
+     - trie writes by the host
+     - 128 to 639
+   * - 4
+     - hash, 16-byte keys, 8 buckets a bank
+     - written by sequencer 1 only
+     - 640 to 671
+   * - 5
+     - array, 64 elements
+     - written by sequencer 1 only
+     - 672 to 675
+
+Host calls go through sequencer 0 in host mode (request port 4). The host
+sends up to 12 calls ahead, applies each to the model as its result returns
+and compares the two.
+
+Scoreboard
+~~~~~~~~~~
+
+A good frame gives a flow lookup, a counter fetch-add of the frame length and
+an LPM lookup on its port, in that order. Packet calls of different ports meet
+only at the counter array, where their indices differ, and at read-only maps,
+so the expected results do not depend on how the ports interleave. The
+testbench applies each port's calls to the model in frame order and builds
+the records that the port must give: kind, status, value and frame number
+(the count of good IPv4 frames modulo 512). At the end of a test the host
+stops the trace, waits for the record count to settle and reads every record
+back from the SDRAM.
+
+- Exact check. Each port's records must equal the expected list, with no
+  record missing, repeated or added. A frame that a reset may or may not have
+  cut is marked optional, and each combination of optional frames is tried.
+  The model keeps the combination that matches.
+- In-order check, where the specification lets records go (after an engine
+  or SDRAM reset). Each record must equal the expected record of its frame
+  number and kind, and the records of a port must follow the expected order.
+- The counter array is read through host lookups and compared with the model.
+- The packet-port counters (good frames, calls, bad FCS, runts, oversize,
+  non-IPv4, RX errors, bridge full, partial frames, clock losses) are read
+  before and after the traffic, and their differences must equal the frames
+  sent of each kind.
+
+The harness adds checks on internal signals, reported to the C++ side through
+a DPI call. No request port of the engine may take a call while the engine is
+in reset or its banks are clearing, no result and no trace record may be
+offered in engine reset, and no sequencer may take a host call in engine
+reset. A checker bound to every ``async_fifo`` fails a transfer on either side
+while that side is in reset, or once the far side has been in reset for three
+cycles of the near clock, which is as long as its synchronizers need to see
+it.
+
+Tests
+~~~~~
+
+Every run prints ``PASS <name>`` or ``FAIL <name>: <reason>``, and the
+program ends with ``N passed, N failed`` and exits non-zero on a failure. A
+run is named ``test/seed/length``, where the length is in frames per port,
+or in calls for ``host_sequencer``. Every test also fails on a host link
+fault, an FT232H or SDRAM model error and a reset-rule fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Test
+     - What it shows
+     - CI length
+   * - ``frames``
+     - frames of 64 to 160 bytes and every kind at line rate on all four
+       ports, one oversize frame each. Exact trace, counters and counter array
+     - 60
+   * - ``min_rate``
+     - 64-byte frames at line rate with every sender 100 ppm fast. No frame
+       dropped, exact trace
+     - 200
+   * - ``clock_stop``
+     - port 2 loses its clock 40 bytes into a frame for 6 us. The loss is
+       flagged, port 0 keeps receiving during the stop, the partial frame is
+       counted once, the clock-loss counters rise by one, and port 2 resumes
+       once its receive side leaves reset. Exact trace
+     - 60
+   * - ``reset_rx0`` to ``reset_rx3``
+     - a soft-reset pulse of one receive side in the middle of traffic. The
+       sender finishes the frame on the wire, waits and starts its next frame
+       in the first byte time after the release. At most one partial frame,
+       exact trace with the cut frame optional
+     - 60
+   * - ``reset_tx``
+     - port 0 transmits minimum test frames while the transmit domain is
+       pulsed. The transmitter stops and sends again after the next
+       ``TX_CONTROL`` write. Receive traffic and exact trace unaffected
+     - 60
+   * - ``reset_usb``
+     - the USB domain is pulsed and an echo is queued as soon as the reset is
+       seen, so its bytes wait for the first cycle after the release. The echo
+       must come back whole, preceded by nothing but the write's own response
+       or a truncated-frame error, and the domain must reset once only.
+       Exact trace
+     - 60
+   * - ``r8_engine_reset``
+     - an engine reset in traffic of minimum frames. No frame is dropped at
+       a bridge, the first packet call is taken within one cycle of
+       ``ready``, the counter array matches exactly the frames from one bridge
+       head onwards on each port, and the records after the reset match the
+       cleared model in order, with no more gaps than ``DROP_COUNT``
+     - 150
+   * - ``r4_sdram_reset``
+     - the SDRAM domain is held in reset for 2 us while a write burst is
+       running (repeated until one lands in a burst). The model flags any
+       beat written after the reset and any first command other than
+       PRECHARGE ALL. After re-initialization the new run is read back and
+       matched in order
+     - 60
+   * - ``host_sequencer``
+     - sequencer 1 writes maps 4 and 5 with every hash op and array
+       fetch-adds, sequencer 2 reads the flow map and the trie and issues
+       fences, host calls and packet traffic go on meanwhile. ``ISSUED``,
+       ``RESULTS``, ``ERRORS`` and ``SIGNATURE`` of both runs match
+       ``run_sequencer``, and the writer's maps are read back
+     - 1,500 calls
+   * - ``top-xcheck`` (Icarus)
+     - from reset, with three UDP frames on each port and an echo on the host
+       link. No pin output, no request port valid or ready, no bus select or
+       acknowledge and no reset is unknown once checking starts (2 us after
+       ``ready``), and port 0 counts its three frames
+     -
+
+``make top-test`` runs the CI set and ``make top-full`` the same tests at
+greater lengths (400 frames a port, 2,000 at minimum size, 20,000 sequencer
+calls). ``make top-xcheck`` compiles and runs the Icarus bench. Outputs are in
+``build/top_tb/``.
+
+Power-up in simulation
+~~~~~~~~~~~~~~~~~~~~~~
+
+Flops start at zero in the Verilator run. The behavioural PLL holds the
+device reset low from time zero, so no async reset sees an edge, and the
+engine would leave reset with its clear never started. The testbench
+therefore lets the PLL lock for 2 us and then presses the reset button for
+1 us, which resets every domain by an edge. Before that press the flops hold
+zero rather than their reset values, so the SDRAM model receives its clock
+only from the press on. Icarus starts from unknown values, where the reset
+asserted at time zero is an edge, so the four-state run needs no such step.
+
+Deviations from the models as documented
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The pads hold CKE low through the controller reset and for one cycle after
+  it. The SDRAM model flags every cycle with CKE low, so the harness shows it
+  CKE high until the pad flops run again. A CKE low at any other time is
+  still flagged.
+- After a controller reset the harness returns the SDRAM model to its
+  uninitialized state. The specification takes the contents as lost and the
+  controller runs the whole power-up sequence again, and the model would
+  otherwise count the refreshes missed during the 200 us wait as errors.
+- Reads of words past the end of the trace return the model's unwritten
+  pattern and count as unknown reads, because a readout fetches whole
+  bursts. The count is not checked. The records delivered to the host are.
+
+Results
+~~~~~~~
+
+The figures below come from ``make top-test``, ``make top-full`` and
+``make top-xcheck``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - CI set, 13 runs
+     - all pass, about 75 s wall clock, of which 30 s is the build
+   * - full set, 13 runs
+     - all pass, 2 min 55 s wall clock
+   * - ``min_rate``, 2,000 frames a port at +100 ppm (full set)
+     - 1.488 Mframe/s a port, no bridge drops, every record exact
+   * - ``r8_engine_reset``
+     - first packet call 0 cycles after ``ready``, every port resumes at
+       frame 75 of 150 (its bridge head), no record dropped
+   * - ``reset_usb``
+     - first read of the waiting echo 2 cycles after the release
+   * - ``r4_sdram_reset``
+     - reset landed in a burst on the first attempt, 6 beats masked
+   * - ``host_sequencer``
+     - both signatures equal the model's, 1,500 and 20,000 calls
+   * - ``top-xcheck``
+     - no unknown value
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+Each was run once on a copy of the RTL under ``build/top_tb/plant/`` with one
+fault planted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Planted fault
+     - Caught by
+   * - the counter fetch-add adds the frame length plus one
+     - ``frames``, exact trace on every port and the counter array
+   * - ``req_ready`` of the engine ignores ``ready``, so calls are taken
+       during the bank clear
+     - ``r8_engine_reset``, engine-port reset rule
+   * - ``req_valid`` of the speed bridge loses its reset
+     - ``top-xcheck``, unknown ``req_valid`` and ``req_ready``
+
+Contract notes
+~~~~~~~~~~~~~~
+
+- After a transmit-domain reset the test-frame generator stays stopped until
+  the host writes ``TX_CONTROL`` again, because the settings reach the
+  transmit side only with that write. We read "restart from their registers"
+  in the clock and reset plan in this sense, and ``reset_tx`` checks it.
+- ``LOSS_COUNT`` of the shell status block counts the lost flag that every
+  receive clock shows after the button reset, while ``CLOCK_LOSSES`` of the
+  packet port counts only later rising edges. Both follow their own tables,
+  so the tests compare differences taken after set-up.
+- A write that pulses the engine or USB domain may get no response. The
+  tests send it without waiting and resynchronize as the host protocol
+  describes.
+
+Limits
+~~~~~~
+
+- The transmit pins are counted, not decoded, so the test frames' FCS and
+  stepping field are not checked at the top level.
+- The trace window is not read. Packet results are checked through the SDRAM
+  store only.
+- The engine's accept and commit events are left unconnected in ``top``, so
+  the top-level run does not replay commits. This is exact here because no
+  two ports write one map entry.
+- After an engine reset the test cannot tell which calls of the frame at a
+  bridge head took effect before the reset, because the clear erases them.
+  It checks that the counters equal the frames from one bridge head onwards.
+- The Icarus run covers about 28 us and sends three frames a port. It does
+  not cover the SDRAM after its 200 us power-up wait.

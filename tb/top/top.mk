@@ -1,0 +1,53 @@
+TOP_TB := build/top_tb
+TOP_TB_RTL = $(RTL_FILES)
+TOP_TB_SOURCES := tb/top/bench.cpp tb/top/frames.cpp tb/top/tests.cpp
+TOP_TB_DEPENDS = $(TOP_TB_RTL) tb/top/top_harness.sv tb/models/sdram_model.sv $(TOP_TB_SOURCES) \
+	tb/top/bench.h tb/top/frames.h tb/top/top.mk build/model/libmapmodel.a
+TOP_TB_BIN := $(TOP_TB)/obj/Vtop_harness
+
+# Verilator's own warnings are left to the lint target. The behavioural PLL
+# needs --timing, and the harness checks reach into the top by hierarchical names.
+TOP_VERILATOR = verilator --cc --exe --build -j 8 --timing --timescale 1ns/1ps --top-module top_harness \
+	-Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique -o Vtop_harness \
+	-CFLAGS "-O2 -std=c++17 -I$(abspath model/include) -I$(abspath tb/top)" \
+	-MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2"
+
+.PHONY: top-tb top-test top-full top-xcheck
+
+# RUNS
+# Each run is test/seed/length, with length in frames per port, or in calls
+# for host_sequencer.
+TOP_CI_RUNS := frames/1/60 frames/21/60 min_rate/2/200 clock_stop/3/60 reset_rx0/4/60 reset_rx1/14/60 \
+	reset_rx2/24/60 reset_rx3/34/60 reset_tx/5/60 reset_usb/6/60 r8_engine_reset/7/150 r4_sdram_reset/8/60 \
+	host_sequencer/9/1500
+TOP_FULL_RUNS := frames/101/400 frames/102/400 min_rate/103/2000 clock_stop/104/400 reset_rx0/105/300 \
+	reset_rx1/106/300 reset_rx2/107/300 reset_rx3/108/300 reset_tx/109/300 reset_usb/110/300 \
+	r8_engine_reset/111/600 r4_sdram_reset/112/400 host_sequencer/113/20000
+
+top-tb: $(TOP_TB_BIN)
+
+$(TOP_TB_BIN): $(TOP_TB_DEPENDS)
+	@mkdir -p $(@D)
+	$(TOP_VERILATOR) --Mdir $(TOP_TB)/obj $(TOP_TB_RTL) tb/models/sdram_model.sv tb/top/top_harness.sv \
+		$(TOP_TB_SOURCES) $(abspath build/model/libmapmodel.a)
+
+top-test: $(TOP_TB_BIN)
+	@$(TOP_TB_BIN) $(TOP_CI_RUNS) > $(TOP_TB)/top_test.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|  |RATE|R4|R8|SEQ|USB|TX)' $(TOP_TB)/top_test.log; tail -1 $(TOP_TB)/top_test.log; exit $$status
+
+top-full: $(TOP_TB_BIN)
+	@$(TOP_TB_BIN) $(TOP_FULL_RUNS) > $(TOP_TB)/top_full.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|  |RATE|R4|R8|SEQ|USB|TX)' $(TOP_TB)/top_full.log; tail -1 $(TOP_TB)/top_full.log; exit $$status
+
+# FOUR-STATE RUN
+# Icarus reports every constant select inside an always_comb as a "sorry"
+# note, so the compile messages go to a log and only errors are shown.
+$(TOP_TB)/xcheck.vvp: $(TOP_TB_RTL) tb/top/xcheck_tb.sv tb/models/ft232h_model.sv tb/models/sdram_model.sv
+	@mkdir -p $(@D)
+	@iverilog -g2012 -Wno-timescale -o $@ -s xcheck_tb $(TOP_TB_RTL) tb/models/ft232h_model.sv \
+		tb/models/sdram_model.sv tb/top/xcheck_tb.sv 2> $(TOP_TB)/xcheck_build.log \
+		|| { grep -v sorry $(TOP_TB)/xcheck_build.log; echo "FAIL top-xcheck: Icarus compile"; exit 1; }
+
+top-xcheck: $(TOP_TB)/xcheck.vvp
+	@vvp -n $< > $(TOP_TB)/xcheck.log 2>&1; grep -E '^(PASS|FAIL) |unknown' $(TOP_TB)/xcheck.log | head -20
+	@grep -q '^PASS top-xcheck' $(TOP_TB)/xcheck.log
