@@ -1,0 +1,286 @@
+Host bridge
+-----------
+
+The host bridge joins the FT232H to the register bus and to the host-mode
+request ports. Its USB side runs on the chip's 60 MHz ``CLKOUT``
+(``clk_usb``) and handles the pins and the framing. Its engine side runs on
+``clk_eng`` and checks, executes and answers the commands. Two async FIFOs of
+512 nine-bit symbols carry bytes between the sides, one EBR each. The frame
+format and the commands are given in *Host protocol*.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Work
+   * - ``host_ft245``
+     - ``clk_usb``
+     - FT232H pins, bus direction, four-byte receive skid buffer
+   * - ``host_usb_framer``
+     - ``clk_usb``
+     - finds command frames, builds response frames, adds trace readout
+       words and the check byte
+   * - ``host_command``
+     - ``clk_eng``
+     - parses and checks commands, register bus master and decoder, host
+       call order queue, response writer
+
+FT232H pins
+~~~~~~~~~~~
+
+All pin outputs are registered and all pin inputs are sampled at the rising
+edge of ``clk_usb``. A byte is received at an edge where ``RD#`` (as driven
+in the cycle before) and ``RXF#`` are both low, and sent at an edge where
+``WR#`` and ``TXE#`` are both low.
+
+- Reading: ``OE#`` goes low one cycle before ``RD#``. ``RD#`` stays low while
+  ``RXF#`` is low and the skid buffer can take the byte of the next edge.
+  The buffer keeps a free entry for it, because ``RD#`` rises one edge after
+  the decision to stop.
+- Writing: the byte waits in the output register and ``WR#`` is driven low
+  only in the cycle after ``TXE#`` was seen low. A byte that was not taken is
+  held and offered again.
+- Turnaround: ``OE#`` is high and ``usb_data_oe`` is low for at least one
+  cycle between directions, so the chip and the FPGA never drive ``D``
+  together.
+- Fairness: a direction keeps the bus for at most 64 bytes while the other
+  has work, and writing gives way at once when ``TXE#`` is high and a byte
+  waits to be read.
+- ``SIWU#`` is pulsed low for one cycle after the last byte of a response
+  frame has left with nothing queued behind it, so short responses go out
+  without waiting for the chip's latency timer.
+
+Framing on the USB side
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The receive framer drops bytes until ``0xA5``, then passes code, tag, length,
+payload and check byte into the command FIFO, with bit 8 of the symbol set on
+the code byte. It counts the payload from the length so that a ``0xA5``
+inside a payload is never taken as a sync byte. A length over 64 passes only
+the header. The engine side rejects it, and the framer goes back to hunting
+for ``0xA5``.
+
+The transmit framer waits for a symbol with bit 8 set, sends ``0x5A`` and the
+header, then the payload from the response FIFO, and ends with the check
+byte, which it computes itself. For a trace read response it takes the
+payload from the readout stream of the trace store instead. When the engine side is reset under a
+frame, the rest of that frame is lost with the response FIFO. The framer
+sees this either from the engine reset, brought over by a synchronizer, or
+from a symbol with bit 8 set inside the frame. It then pads the frame with
+zeros to its length and sends the inverted check byte, so the host never
+waits for bytes that will not come.
+
+Engine side
+~~~~~~~~~~~
+
+The parser takes one symbol a cycle. A symbol with bit 8 set always starts a
+frame, and one that arrives inside a frame ends that frame with reason 4
+(truncated) before it is used. Payload bytes shift into a 34-byte register,
+and the length and check byte are tested before anything runs. A command
+then runs to completion before the next frame is parsed, except a host call,
+which only waits until its sequencer port takes it.
+
+Register bus
+^^^^^^^^^^^^
+
+The master drives ``bus_req``, ``bus_write``, ``bus_addr`` and ``bus_wdata``
+from registers and raises exactly one select, decoded from the address when
+the access starts. Selects and request drop in the cycle after the
+acknowledge. The engine's acknowledge counts only in a cycle with
+``engine_phase`` high, because the engine register block runs on the
+divided clock. An unmapped address is acknowledged by the decoder in the
+next cycle with ``0xDEADBEEF``. A slave that does not acknowledge within
+4,096 cycles ends the access with an error response. The slave may still
+finish the access later, so the host should treat the target register as
+unknown after that error.
+
+.. list-table:: Decoder
+   :header-rows: 1
+
+   * - Address
+     - Select
+   * - ``0x0000`` to ``0x00FF``
+     - ``engine_sel``
+   * - ``0x1000`` to ``0x1BFF``
+     - ``sequencer_sel[addr[11:8]]``
+   * - ``0x2000`` to ``0x23FF``
+     - ``packet_sel[addr[9:8]]``
+   * - ``0x3000`` to ``0x30FF``
+     - ``trace_sel``
+   * - ``0x4000`` to ``0x40FF``
+     - ``status_sel``
+   * - others
+     - none, read data ``0xDEADBEEF``
+
+Host calls
+^^^^^^^^^^
+
+``host_call`` is shared by the twelve sequencer ports and ``host_call_valid``
+is raised on the port's own bit. When the port takes the call, its sequencer
+index and tag enter a 16-entry order queue. Only the sequencer at the head of
+that queue gets ``host_result_ready``, so results leave in command order even
+though ports answer at different speeds. The response writer loads a result
+in the cycle it is taken and streams it into the response FIFO.
+
+Two timeouts keep a call from blocking the bridge. A port that does not take
+a call within 4,096 cycles, as a sequencer outside host mode never does, ends
+the command with an error. A head entry whose result has not come after
+65,536 cycles is answered with an error and dropped from the queue. Without
+them a single call could hold back every later command, including the
+register write that would put the sequencer into host mode.
+
+Resets
+~~~~~~
+
+``usb_rst_n`` and ``eng_rst_n`` reach the bridge already synchronized. Each
+FIFO carries a reset of either side to the other through its handshake and
+discards its contents, and neither port is ready while that runs. The effect
+seen by the host is tabled in *Host protocol*. In short, a USB reset alone
+never makes a command run again, because command bytes cross only once and a
+partly received frame is rejected, and it leaves the engine side and the
+register bus untouched. An engine reset alone drops every unanswered command
+without a response.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Instance
+     - Kind
+   * - ``clk_usb``
+     - ``clk_eng``
+     - ``cdc_command_fifo``
+     - ``async_fifo``, 9 bits, 512 deep
+   * - ``clk_eng``
+     - ``clk_usb``
+     - ``cdc_response_fifo``
+     - ``async_fifo``, 9 bits, 512 deep
+
+   * - ``clk_eng``
+     - ``clk_usb``
+     - ``framer.cdc_engine_reset``
+     - ``sync_bit`` of the engine reset, which cuts a response frame
+
+The trace readout stream arrives in ``clk_usb`` from the trace store, so it
+does not cross here. In the out-of-context run of ``make host-pnr`` the worst
+cross-domain paths are 1.38 ns from ``clk_eng`` to ``clk_usb`` and 1.16 ns
+the other way, far inside the 16.7 ns bound.
+
+Pin timing
+~~~~~~~~~~
+
+The FT232H figures below are assumed for this budget and are not taken from a
+checked device datasheet. The 60 MHz period is 16.67 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Figure (assumed)
+     - Budget
+   * - chip output valid after ``CLKOUT``
+     - 7.2 ns max, 1.0 ns min
+     - leaves 9.5 ns for the pad, the ``CLKOUT`` global clock insertion and
+       setup at the FPGA input register
+   * - chip input setup and hold
+     - 8.0 ns and 0 ns
+     - the FPGA output (clock insertion plus register to pad) must stay
+       under 8.7 ns
+   * - bus release after ``OE#`` high
+     - within one period
+     - one idle cycle before ``usb_data_oe`` rises
+
+``CLKOUT`` clocks every USB-side register through a global clock, so the
+insertion delay appears in both the input and the output path. The top-level
+flow must place the data, strobe and flag registers in the I/O cells and check
+the two budgets above against the routed delays.
+
+Resources and timing
+~~~~~~~~~~~~~~~~~~~~
+
+The figures come from ``make host-pnr``, which synthesizes the bridge alone
+with ``synth_ecp5 -nowidelut`` and places and routes it out of context with
+``clk_eng`` at 66.7 MHz and ``clk_usb`` at 60 MHz (seed 1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+     - Budget
+   * - LUT4 (nextpnr total, carry and RAM included)
+     - 2,206
+     - 1,500
+   * - flip-flops
+     - 976
+     -
+   * - EBR
+     - 2
+     - 2
+   * - ``clk_usb`` Fmax after routing
+     - 98.0 MHz
+     - 60 MHz
+   * - ``clk_eng`` Fmax after routing
+     - 99.4 MHz
+     - 66.7 MHz
+
+The bridge is about 700 LUT4 over its estimate. Most of it is spent in two
+one-hot read multiplexers: the host results (12 ports of 67 bits, about 700
+LUT4) and the register read data (16 sequencer and packet slaves of 32 bits,
+about 360 LUT4). We measured both by tying the inputs off in a copy of
+``host_command``. Without wide-function multiplexers each source bit costs
+close to one LUT4. If every slave drove zero read data outside its
+acknowledge and every sequencer drove zero result fields while
+``host_result_valid`` is low, both would become plain OR trees of about a
+third of the size. That is a change of the slave contract and has not been
+made.
+
+Verification
+~~~~~~~~~~~~
+
+``make host-test`` runs ``tb/host/host_bridge_tb.sv`` with the FT232H model
+(10 % random flag stalls), stand-in register slaves, an engine stand-in on the
+divided clock and twelve call ports with different latencies.
+
+.. list-table:: Last run (``make host-test``)
+   :header-rows: 1
+
+   * - Case
+     - Result
+   * - echo, register write and read-back on all five slave ranges, three
+       unmapped addresses
+     - pass
+   * - 24 pipelined host calls on ports with latencies from 10 to 87 cycles,
+       with a register read among them
+     - pass, all in command order
+   * - bad check, unknown code, bad length, bad port, unaligned address,
+       oversized frame
+     - pass, each answered with its reason and none written
+   * - trace read of 10 words, and of 5 words with only 3 available
+     - pass, the short one padded with a valid count of 3
+   * - USB reset in the middle of a register write
+     - pass, the cut write never runs and no command runs twice
+   * - engine reset with four calls in flight
+     - pass, echo and a new call are answered afterwards
+   * - call to a port that takes none, and to a port that never answers,
+       followed by a call and a register read
+     - pass, both answered with reason 7 and the later commands answered
+   * - engine reset while a response waits half sent (``TXE#`` held high)
+     - pass, exactly one frame fails its check and the next echo is
+       answered
+   * - control outputs after reset (Icarus, four-state)
+     - none unknown
+   * - FT232H protocol checks of the model
+     - no error
+
+The run made 135 checks with no failure, and the testbench also passes under
+Verilator 5.046 with ``make host-test-verilator``, which is not part of
+``make host-test``. With the check byte test removed
+from ``host_command`` (a copy under ``build/host/planted``) the same
+testbench fails four checks, among them the bad-check case, which is answered
+``0x81`` instead of ``0xE0``.

@@ -1,0 +1,612 @@
+// Trace store with record merge, SDRAM path, host readout and on-chip window.
+module trace_store import engine_pkg::*; #(
+  parameter int STORE_WORDS_LOG2 = 24,     // 64 MB of 32-bit words
+  parameter int SDRAM_INIT_CYCLES = 20000
+) (
+  input  logic        clk_eng,
+  input  logic        eng_rst_n,
+  input  logic        clk_sdram,
+  input  logic        sdram_rst_n,
+  input  logic        clk_usb,
+  input  logic        usb_rst_n,
+  // packet-path records (clk_eng)
+  input  logic [3:0]  record_valid,
+  input  logic [3:0][95:0] record_data,
+  // return-lane taps for the window (clk_eng)
+  input  logic [3:0]  lane_valid,
+  input  result_t [3:0] lane_result,
+  // register bus slave (clk_eng)
+  input  logic        bus_sel, bus_write,
+  input  logic [7:0]  bus_addr,
+  input  logic [31:0] bus_wdata,
+  output logic        bus_ack,
+  output logic [31:0] bus_rdata,
+  // readout stream (clk_usb)
+  output logic        readout_valid,
+  input  logic        readout_ready,
+  output logic [31:0] readout_data,
+  // SDRAM pins (clk_sdram)
+  output logic        sdram_cke,
+  output logic        sdram_cs_n,
+  output logic        sdram_ras_n,
+  output logic        sdram_cas_n,
+  output logic        sdram_we_n,
+  output logic [1:0]  sdram_ba,
+  output logic [12:0] sdram_a,
+  output logic [3:0]  sdram_dqm,
+  output logic [31:0] sdram_dq_out,
+  output logic        sdram_dq_oe,
+  input  logic [31:0] sdram_dq_in
+);
+
+  localparam int AW = STORE_WORDS_LOG2;
+
+  // REGISTER OFFSETS
+  localparam logic [7:0] REG_CONTROL         = 8'h00;
+  localparam logic [7:0] REG_STATUS          = 8'h04;
+  localparam logic [7:0] REG_WRITE_POINTER   = 8'h08;
+  localparam logic [7:0] REG_RECORD_COUNT    = 8'h0C;
+  localparam logic [7:0] REG_DROP_COUNT      = 8'h10;
+  localparam logic [7:0] REG_READOUT_ADDRESS = 8'h14;
+  localparam logic [7:0] REG_READOUT_LENGTH  = 8'h18;
+  localparam logic [7:0] REG_WINDOW_CONTROL  = 8'h20;
+  localparam logic [7:0] REG_WINDOW_STATUS   = 8'h24;
+  localparam logic [7:0] REG_PRETRIGGER      = 8'h28;
+  localparam logic [7:0] REG_MATCH           = 8'h2C;
+  localparam logic [7:0] REG_MASK            = 8'h30;
+  localparam logic [7:0] REG_TRIGGER_ROW     = 8'h34;
+  localparam logic [7:0] REG_WRITE_ROW       = 8'h38;
+  localparam logic [7:0] REG_FILL            = 8'h3C;
+  localparam logic [7:0] REG_WINDOW_ADDRESS  = 8'h40;
+  localparam logic [7:0] REG_WINDOW_DATA     = 8'h44;   // 13 words to 0x74
+
+  // ENGINE SIDE
+
+  logic        trace_enable;
+  logic        ring_mode;
+  logic [AW-1:0] readout_address;
+  logic [AW-1:0] readout_length;
+  logic        readout_load;
+  logic        readout_load_busy;
+  logic        readout_pending;
+
+  // MERGE QUEUES
+  // Each port has a 16-entry queue and one queue drains a cycle into the
+  // write FIFO. A record that finds its queue full is dropped and counted.
+  // Sixteen entries cost no more distributed RAM than four.
+  logic [3:0][95:0] queue_head;
+  logic [3:0][3:0] queue_write;
+  logic [3:0][3:0] queue_read;
+  logic [3:0][4:0] queue_count;
+  logic [3:0]      queue_push;
+  logic [3:0]      queue_pop;
+  logic [3:0]      queue_drop;
+  logic [1:0]      drain_port;
+  logic            drain_found;
+  logic [1:0]      last_port;
+  logic            fifo_in_valid;
+  logic            fifo_in_ready;
+  logic [95:0]     fifo_in_data;
+  logic            stage_load;
+  logic [31:0]     engine_drops;
+  logic            run_start;          // enable written from 0 to 1
+
+  assign stage_load = !fifo_in_valid || fifo_in_ready;
+
+  always_comb begin
+    drain_found = 1'b0;
+    drain_port  = last_port;
+    for (int k = 1; k <= 4; k++) begin
+      if (!drain_found && queue_count[2'(last_port + k)] != 5'd0) begin
+        drain_found = 1'b1;
+        drain_port  = 2'(last_port + k);
+      end
+    end
+  end
+
+  always_comb begin
+    queue_pop = '0;
+    if (drain_found && stage_load)
+      queue_pop[drain_port] = 1'b1;
+    for (int p = 0; p < 4; p++) begin
+      queue_push[p] = trace_enable && record_valid[p] && (queue_count[p] != 5'd16 || queue_pop[p]);
+      queue_drop[p] = trace_enable && record_valid[p] && !queue_push[p];
+    end
+  end
+
+  always_ff @(posedge clk_eng or negedge eng_rst_n) begin
+    if (!eng_rst_n) begin
+      queue_write   <= '0;
+      queue_read    <= '0;
+      queue_count   <= '0;
+      last_port     <= '0;
+      fifo_in_valid <= 1'b0;
+      engine_drops  <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        if (queue_push[p])
+          queue_write[p] <= queue_write[p] + 1'b1;
+        if (queue_pop[p])
+          queue_read[p] <= queue_read[p] + 1'b1;
+        queue_count[p] <= queue_count[p] + {4'd0, queue_push[p]} - {4'd0, queue_pop[p]};
+      end
+      if (stage_load) begin
+        fifo_in_valid <= drain_found;
+        if (drain_found)
+          last_port <= drain_port;
+      end
+      if (run_start)
+        engine_drops <= '0;
+      else
+        engine_drops <= engine_drops + 32'({1'b0, queue_drop[0]} + {1'b0, queue_drop[1]}) +
+                        32'({1'b0, queue_drop[2]} + {1'b0, queue_drop[3]});
+    end
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : port_queue
+    logic [95:0] entries [16];
+
+    always_ff @(posedge clk_eng) begin
+      if (queue_push[p])
+        entries[queue_write[p]] <= record_data[p];
+    end
+
+    assign queue_head[p] = entries[queue_read[p]];
+  end
+
+  always_ff @(posedge clk_eng) begin
+    if (stage_load && drain_found)
+      fifo_in_data <= queue_head[drain_port];
+  end
+
+  // STATUS FROM THE SDRAM SIDE
+  logic          status_valid;
+  logic [91:0]   status_word;
+  logic [AW-1:0] seen_write_pointer;
+  logic [31:0]   seen_records;
+  logic [31:0]   seen_sdram_drops;
+  logic [3:0]    seen_flags;             // {readout busy, wrapped, full, ready}
+
+  always_ff @(posedge clk_eng or negedge eng_rst_n) begin
+    if (!eng_rst_n) begin
+      seen_write_pointer <= '0;
+      seen_records       <= '0;
+      seen_sdram_drops   <= '0;
+      seen_flags         <= '0;
+    end else if (status_valid) begin
+      seen_write_pointer <= status_word[AW-1:0];
+      seen_records       <= status_word[55:24];
+      seen_sdram_drops   <= status_word[87:56];
+      seen_flags         <= status_word[91:88];
+    end
+  end
+
+  // WINDOW
+  logic         window_arm_write;
+  logic [8:0]   window_pretrigger;
+  logic [31:0]  window_match;
+  logic [31:0]  window_mask;
+  logic [8:0]   window_address;
+  logic         window_armed, window_triggered, window_done;
+  logic [8:0]   window_trigger_row, window_write_row;
+  logic [9:0]   window_fill;
+  logic [395:0] window_data;
+
+  trace_window window (
+    .clk_eng, .eng_rst_n,
+    .lane_valid, .lane_result,
+    .arm_write  (window_arm_write),
+    .arm_value  (bus_wdata[0]),
+    .pretrigger (window_pretrigger),
+    .match      (window_match),
+    .mask       (window_mask),
+    .read_row   (window_address),
+    .armed      (window_armed),
+    .triggered  (window_triggered),
+    .done       (window_done),
+    .trigger_row(window_trigger_row),
+    .write_row  (window_write_row),
+    .fill       (window_fill),
+    .read_data  (window_data)
+  );
+
+  // REGISTER BUS
+  logic        access;
+  logic [3:0]  data_word;
+  logic [31:0] window_word;
+
+  assign access           = bus_sel && !bus_ack;
+  assign run_start        = access && bus_write && bus_addr == REG_CONTROL && bus_wdata[0] && !trace_enable;
+  assign window_arm_write = access && bus_write && bus_addr == REG_WINDOW_CONTROL;
+  assign data_word        = 4'((bus_addr - REG_WINDOW_DATA) >> 2);
+
+  always_comb begin
+    window_word = 32'd0;
+    for (int w = 0; w < 12; w++)
+      if (data_word == 4'(w))
+        window_word = window_data[32*w +: 32];
+    if (data_word == 4'd12)
+      window_word = {20'd0, window_data[395:384]};
+  end
+
+  always_ff @(posedge clk_eng or negedge eng_rst_n) begin
+    if (!eng_rst_n) begin
+      bus_ack           <= 1'b0;
+      bus_rdata         <= '0;
+      trace_enable      <= 1'b0;
+      ring_mode         <= 1'b0;
+      readout_address   <= '0;
+      readout_length    <= '0;
+      readout_pending   <= 1'b0;
+      window_pretrigger <= '0;
+      window_match      <= '0;
+      window_mask       <= '0;
+      window_address    <= '0;
+    end else begin
+      bus_ack <= access;
+
+      if (readout_load)
+        readout_pending <= 1'b0;
+
+      if (access && bus_write) begin
+        case (bus_addr)
+          REG_CONTROL: begin
+            trace_enable <= bus_wdata[0];
+            ring_mode    <= bus_wdata[1];
+          end
+          REG_READOUT_ADDRESS: readout_address <= bus_wdata[AW-1:0];
+          REG_READOUT_LENGTH: begin
+            readout_length  <= bus_wdata[AW-1:0];
+            readout_pending <= 1'b1;
+          end
+          REG_PRETRIGGER:     window_pretrigger <= bus_wdata[8:0];
+          REG_MATCH:          window_match      <= bus_wdata;
+          REG_MASK:           window_mask       <= bus_wdata;
+          REG_WINDOW_ADDRESS: window_address    <= bus_wdata[8:0];
+          default: ;
+        endcase
+      end
+
+      if (access) begin
+        case (bus_addr)
+          REG_CONTROL:         bus_rdata <= {30'd0, ring_mode, trace_enable};
+          REG_STATUS:          bus_rdata <= {28'd0, seen_flags[3], seen_flags[2], seen_flags[1], seen_flags[0]};
+          REG_WRITE_POINTER:   bus_rdata <= 32'(seen_write_pointer);
+          REG_RECORD_COUNT:    bus_rdata <= seen_records;
+          REG_DROP_COUNT:      bus_rdata <= engine_drops + seen_sdram_drops;
+          REG_READOUT_ADDRESS: bus_rdata <= 32'(readout_address);
+          REG_READOUT_LENGTH:  bus_rdata <= 32'(readout_length);
+          REG_WINDOW_CONTROL:  bus_rdata <= {31'd0, window_armed};
+          REG_WINDOW_STATUS:   bus_rdata <= {29'd0, window_done, window_triggered, window_armed};
+          REG_PRETRIGGER:      bus_rdata <= {23'd0, window_pretrigger};
+          REG_MATCH:           bus_rdata <= window_match;
+          REG_MASK:            bus_rdata <= window_mask;
+          REG_TRIGGER_ROW:     bus_rdata <= {23'd0, window_trigger_row};
+          REG_WRITE_ROW:       bus_rdata <= {23'd0, window_write_row};
+          REG_FILL:            bus_rdata <= {22'd0, window_fill};
+          REG_WINDOW_ADDRESS:  bus_rdata <= {23'd0, window_address};
+          default:
+            bus_rdata <= bus_addr >= REG_WINDOW_DATA && bus_addr <= 8'h74 ? window_word : 32'd0;
+        endcase
+      end
+    end
+  end
+
+  assign readout_load = readout_pending && !readout_load_busy;
+
+  // CROSSINGS
+
+  logic          sdram_enable;
+  logic          sdram_ring;
+  logic          request_valid;
+  logic [2*AW-1:0] request_word;
+  // verilator lint_off UNUSEDSIGNAL
+  logic          status_load_busy;       // status is offered every cycle, so busy only delays it
+  // verilator lint_on UNUSEDSIGNAL
+  logic [91:0]   status_source;
+
+  sync_bit cdc_trace_enable (.clk(clk_sdram), .rst_n(sdram_rst_n), .d(trace_enable), .q(sdram_enable));
+  sync_bit cdc_ring_mode    (.clk(clk_sdram), .rst_n(sdram_rst_n), .d(ring_mode),    .q(sdram_ring));
+
+  trace_handshake #(.WIDTH(2 * AW)) cdc_readout_request (
+    .source_clk  (clk_eng),
+    .source_rst_n(eng_rst_n),
+    .source_load (readout_load),
+    .source_busy (readout_load_busy),
+    .source_data ({readout_length, readout_address}),
+    .dest_clk    (clk_sdram),
+    .dest_rst_n  (sdram_rst_n),
+    .dest_valid  (request_valid),
+    .dest_data   (request_word)
+  );
+
+  trace_handshake #(.WIDTH(92)) cdc_status (
+    .source_clk  (clk_sdram),
+    .source_rst_n(sdram_rst_n),
+    .source_load (1'b1),
+    .source_busy (status_load_busy),
+    .source_data (status_source),
+    .dest_clk    (clk_eng),
+    .dest_rst_n  (eng_rst_n),
+    .dest_valid  (status_valid),
+    .dest_data   (status_word)
+  );
+
+  logic        record_valid_s;
+  logic        record_ready_s;
+  logic [95:0] record_data_s;
+
+  async_fifo #(.WIDTH(96), .DEPTH_LOG2(9)) cdc_write_fifo (
+    .write_clk  (clk_eng),
+    .write_rst_n(eng_rst_n),
+    .write_valid(fifo_in_valid),
+    .write_ready(fifo_in_ready),
+    .write_data (fifo_in_data),
+    .read_clk   (clk_sdram),
+    .read_rst_n (sdram_rst_n),
+    .read_valid (record_valid_s),
+    .read_ready (record_ready_s),
+    .read_data  (record_data_s)
+  );
+
+  logic        landing_valid;
+  logic        landing_ready;
+  logic [31:0] landing_head;
+
+  async_fifo #(.WIDTH(32), .DEPTH_LOG2(10)) cdc_readout_fifo (
+    .write_clk  (clk_sdram),
+    .write_rst_n(sdram_rst_n),
+    .write_valid(landing_valid),
+    .write_ready(landing_ready),
+    .write_data (landing_head),
+    .read_clk   (clk_usb),
+    .read_rst_n (usb_rst_n),
+    .read_valid (readout_valid),
+    .read_ready (readout_ready),
+    .read_data  (readout_data)
+  );
+
+  // SDRAM SIDE
+
+  logic          init_done;
+  logic          write_request, write_accept, write_pop;
+  logic [20:0]   write_burst;
+  logic [3:0]    write_beats;
+  logic [31:0]   write_word;
+  logic          read_request, read_accept, read_beat_valid;
+  logic [20:0]   read_burst;
+  logic [31:0]   read_beat_data;
+
+  // RUN CONTROL
+  // A rising enable starts a new run at word 0 once the words of the last
+  // run have left, and no record is taken until then.
+  logic          enable_seen;
+  logic          restart_pending;
+  logic          store_full;
+  logic          wrapped;
+  logic [AW-1:0] write_pointer;
+  logic [AW:0]   accepted_words;
+  logic [31:0]   record_count;
+  logic [31:0]   sdram_drops;
+  logic [3:0]    idle_count;
+
+  // WORD QUEUE
+  // The head record is copied out of the FIFO whole, so a flush of the FIFO
+  // by a reset on the engine side can never splice two records.
+  logic [31:0]   words [16];
+  logic [3:0]    word_write;
+  logic [3:0]    word_read;
+  logic [4:0]    word_count;
+  logic [4:0]    word_reserved;
+  logic [4:0]    word_free;
+  logic [95:0]   hold_record;
+  logic          hold_valid;
+  logic [1:0]    phase;
+  logic          word_push;
+  logic          hold_last;
+  logic          record_take;
+  logic          record_keep;
+  logic          store_room;       // three more words fit in stop mode
+  logic          flush_now;
+
+  assign word_free   = word_count - word_reserved;
+  assign word_push   = hold_valid && word_count != 5'd16;
+  assign hold_last   = word_push && phase == 2'd2;
+  assign record_keep = sdram_ring || store_room;
+  assign record_take = init_done && record_valid_s && !restart_pending && (!hold_valid || hold_last);
+  assign record_ready_s = record_take;
+
+  assign flush_now = !hold_valid && word_free != 5'd0 && word_free < 5'd8 &&
+                     (restart_pending || store_full || (!sdram_enable && idle_count == 4'hF));
+
+  assign write_request = init_done && (word_free >= 5'd8 || flush_now);
+  assign write_beats   = word_free >= 5'd8 ? 4'd8 : word_free[3:0];
+  assign write_burst   = 21'(write_pointer >> 3);
+  assign write_word    = words[word_read];
+
+  always_ff @(posedge clk_sdram) begin
+    if (word_push)
+      words[word_write] <= hold_record[32*phase +: 32];
+    if (record_take && record_keep)
+      hold_record <= record_data_s;
+  end
+
+  always_ff @(posedge clk_sdram or negedge sdram_rst_n) begin
+    if (!sdram_rst_n) begin
+      enable_seen     <= 1'b0;
+      restart_pending <= 1'b0;
+      store_full      <= 1'b0;
+      wrapped         <= 1'b0;
+      write_pointer   <= '0;
+      accepted_words  <= '0;
+      record_count    <= '0;
+      sdram_drops     <= '0;
+      idle_count      <= '0;
+      word_write      <= '0;
+      word_read       <= '0;
+      word_count      <= '0;
+      word_reserved   <= '0;
+      hold_valid      <= 1'b0;
+      phase           <= '0;
+      store_room      <= 1'b1;
+    end else begin
+      enable_seen <= sdram_enable;
+
+      // Registered to keep the compare out of the take path. Takes are at
+      // least three cycles apart, so the flag is current at every take.
+      store_room <= accepted_words + (AW + 1)'(3) <= (AW + 1)'(1 << AW);
+      if (sdram_enable && !enable_seen)
+        restart_pending <= 1'b1;
+
+      if (record_valid_s || hold_valid)
+        idle_count <= '0;
+      else if (idle_count != 4'hF)
+        idle_count <= idle_count + 1'b1;
+
+      // word queue
+      if (word_push) begin
+        word_write <= word_write + 1'b1;
+        phase      <= phase == 2'd2 ? 2'd0 : phase + 1'b1;
+      end
+      if (write_pop)
+        word_read <= word_read + 1'b1;
+      word_count    <= word_count + {4'd0, word_push} - {4'd0, write_pop};
+      word_reserved <= word_reserved + (write_accept ? {1'b0, write_beats} : 5'd0) - {4'd0, write_pop};
+
+      // records
+      if (hold_last)
+        hold_valid <= 1'b0;
+      if (record_take && record_keep) begin
+        hold_valid     <= 1'b1;
+        accepted_words <= accepted_words + (AW + 1)'(3);
+        record_count   <= record_count + 1'b1;
+      end
+      if (record_take && !record_keep) begin
+        sdram_drops <= sdram_drops + 1'b1;
+        store_full  <= 1'b1;
+      end
+
+      // bursts
+      if (write_accept) begin
+        write_pointer <= write_pointer + AW'(8);
+        if (sdram_ring && write_pointer >= AW'((1 << AW) - 8))
+          wrapped <= 1'b1;
+      end
+
+      if (restart_pending && word_count == 5'd0 && !hold_valid) begin
+        restart_pending <= 1'b0;
+        store_room      <= 1'b1;
+        store_full      <= 1'b0;
+        wrapped         <= 1'b0;
+        write_pointer   <= '0;
+        accepted_words  <= '0;
+        record_count    <= '0;
+      end
+    end
+  end
+
+  // READOUT
+  logic [20:0]   fetch_burst;
+  logic [AW:0]   fetch_left;       // words still to be covered by bursts
+  logic [2:0]    skip_left;
+  logic [AW-1:0] deliver_left;
+  logic          read_in_flight;
+  logic [2:0]    beats_seen;
+  logic          request_held;
+  logic [2*AW-1:0] request_copy;
+  logic          readout_abort;
+
+  // A reset of the USB side ends the readout, whose words the readout FIFO
+  // has just discarded.
+  sync_bit cdc_usb_reset (.clk(clk_sdram), .rst_n(sdram_rst_n), .d(!usb_rst_n), .q(readout_abort));
+
+  logic [31:0]   landing [16];
+  logic [3:0]    landing_write;
+  logic [3:0]    landing_read;
+  logic [4:0]    landing_count;
+  logic          landing_push;
+
+  assign read_request  = fetch_left != '0 && !read_in_flight && landing_count <= 5'd8 && !request_held;
+  assign read_burst    = fetch_burst;
+  assign landing_push  = read_beat_valid && skip_left == 3'd0 && deliver_left != '0 && !readout_abort;
+  assign landing_valid = landing_count != 5'd0;
+  assign landing_head  = landing[landing_read];
+
+  always_ff @(posedge clk_sdram) begin
+    if (landing_push)
+      landing[landing_write] <= read_beat_data;
+  end
+
+  always_ff @(posedge clk_sdram or negedge sdram_rst_n) begin
+    if (!sdram_rst_n) begin
+      fetch_burst    <= '0;
+      fetch_left     <= '0;
+      skip_left      <= '0;
+      deliver_left   <= '0;
+      read_in_flight <= 1'b0;
+      beats_seen     <= '0;
+      request_held   <= 1'b0;
+      request_copy   <= '0;
+      landing_write  <= '0;
+      landing_read   <= '0;
+      landing_count  <= '0;
+    end else begin
+      if (request_valid) begin
+        request_held <= 1'b1;
+        request_copy <= request_word;
+      end
+
+      // a new request replaces the old one between bursts
+      if (readout_abort) begin
+        fetch_left   <= '0;
+        skip_left    <= '0;
+        deliver_left <= '0;
+      end else if (request_held && !read_in_flight && !read_accept) begin
+        request_held <= request_valid;
+        fetch_burst  <= 21'(request_copy[AW-1:0] >> 3);
+        skip_left    <= request_copy[2:0];
+        fetch_left   <= {1'b0, request_copy[2*AW-1:AW]} + (AW + 1)'(request_copy[2:0]);
+        deliver_left <= request_copy[2*AW-1:AW];
+      end else begin
+        if (read_accept) begin
+          read_in_flight <= 1'b1;
+          fetch_burst    <= fetch_burst + 1'b1;
+          fetch_left     <= fetch_left > (AW + 1)'(8) ? fetch_left - (AW + 1)'(8) : '0;
+        end
+        if (read_beat_valid) begin
+          beats_seen <= beats_seen + 1'b1;
+          if (beats_seen == 3'd7)
+            read_in_flight <= 1'b0;
+          if (skip_left != 3'd0)
+            skip_left <= skip_left - 1'b1;
+          else if (deliver_left != '0)
+            deliver_left <= deliver_left - 1'b1;
+        end
+      end
+
+      if (readout_abort) begin
+        landing_read  <= landing_write;
+        landing_count <= '0;
+      end else begin
+        if (landing_push)
+          landing_write <= landing_write + 1'b1;
+        if (landing_valid && landing_ready)
+          landing_read <= landing_read + 1'b1;
+        landing_count <= landing_count + {4'd0, landing_push} - {4'd0, landing_valid && landing_ready};
+      end
+    end
+  end
+
+  // STATUS TO THE ENGINE SIDE
+  assign status_source = {deliver_left != '0, wrapped, store_full, init_done,
+                          sdram_drops, record_count, 24'(write_pointer)};
+
+  sdram_ctrl #(.INIT_CYCLES(SDRAM_INIT_CYCLES)) controller (
+    .clk_sdram, .sdram_rst_n, .init_done,
+    .write_request, .write_burst, .write_beats, .write_accept, .write_pop, .write_word,
+    .read_request, .read_burst, .read_accept, .read_beat_valid, .read_beat_data,
+    .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
+    .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq_out, .sdram_dq_oe, .sdram_dq_in
+  );
+
+endmodule

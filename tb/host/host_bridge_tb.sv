@@ -1,0 +1,485 @@
+// Host bridge testbench with the FT232H model and stand-in slaves.
+`timescale 1ns/1ps
+module host_bridge_tb;
+  import engine_pkg::*;
+  import host_pkg::*;
+
+  // CLOCKS AND RESETS
+  logic clk_eng = 1'b0;
+  logic usb_rst_n = 1'b1;
+  logic eng_rst_n = 1'b1;
+  logic clk_usb;
+
+  always #10 clk_eng = ~clk_eng;
+
+  // PINS
+  logic [7:0] usb_data_in, usb_data_out;
+  logic       usb_data_oe, usb_rxf_n, usb_txe_n, usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n;
+  int         model_errors, siwu_pulses;
+
+  ft232h_model #(.STALL_PERCENT(10), .SEED(7)) ft232h (
+    .clkout        (clk_usb),
+    .data_to_fpga  (usb_data_in),
+    .data_from_fpga(usb_data_out),
+    .fpga_drives   (usb_data_oe),
+    .rxf_n         (usb_rxf_n),
+    .txe_n         (usb_txe_n),
+    .rd_n          (usb_rd_n),
+    .wr_n          (usb_wr_n),
+    .oe_n          (usb_oe_n),
+    .siwu_n        (usb_siwu_n),
+    .error_count   (model_errors),
+    .siwu_pulses   (siwu_pulses)
+  );
+
+  // BUS
+  logic        bus_req, bus_write;
+  logic [15:0] bus_addr;
+  logic [31:0] bus_wdata;
+  logic        engine_sel, engine_ack, engine_phase;
+  logic [31:0] engine_rdata;
+  logic [11:0] sequencer_sel, sequencer_ack;
+  logic [11:0][31:0] sequencer_rdata;
+  logic [3:0]  packet_sel, packet_ack;
+  logic [3:0][31:0] packet_rdata;
+  logic        trace_sel, trace_ack, status_sel, status_ack;
+  logic [31:0] trace_rdata, status_rdata;
+
+  // HOST CALL PORTS
+  logic [11:0] host_call_valid, host_call_ready, host_result_valid, host_result_ready;
+  call_t       host_call;
+  logic [11:0][2:0]  host_result_status;
+  logic [11:0][63:0] host_result_value;
+
+  // READOUT SOURCE
+  logic        readout_valid, readout_ready;
+  logic [31:0] readout_data;
+  int          readout_limit = 0;
+  int          readout_index = 0;
+
+  assign readout_valid = readout_index < readout_limit;
+  assign readout_data  = 32'hC0DE_0000 + 32'(readout_index);
+
+  always @(posedge clk_usb)
+    if (readout_valid && readout_ready)
+      readout_index <= readout_index + 1;
+
+  host_bridge dut (.*);
+
+  // ENGINE STAND-IN ON THE DIVIDED CLOCK
+  logic [31:0] engine_words [64];
+  int          engine_writes [64];
+
+  initial
+    for (int i = 0; i < 64; i++) begin
+      engine_words[i]  = 32'hE000_0000 | 32'(i);
+      engine_writes[i] = 0;
+    end
+
+  always @(posedge clk_eng or negedge eng_rst_n)
+    if (!eng_rst_n) begin
+      engine_phase <= 1'b0;
+      engine_ack   <= 1'b0;
+      engine_rdata <= '0;
+    end else begin
+      engine_phase <= ~engine_phase;
+      if (engine_phase) begin
+        engine_ack <= engine_sel && !engine_ack;
+        if (engine_sel && !engine_ack) begin
+          engine_rdata <= engine_words[bus_addr[7:2]];
+          if (bus_write) begin
+            engine_words[bus_addr[7:2]]  <= bus_wdata;
+            engine_writes[bus_addr[7:2]] <= engine_writes[bus_addr[7:2]] + 1;
+          end
+        end
+      end
+    end
+
+  // OTHER SLAVES
+  for (genvar i = 0; i < 12; i++) begin : sequencer_slave
+    tb_bus_slave #(.DELAY(1 + i % 3), .PATTERN(32'h1000_0000 | (i << 16))) slave (
+      .clk(clk_eng), .rst_n(eng_rst_n), .bus_sel(sequencer_sel[i]), .bus_write,
+      .bus_addr(bus_addr[7:0]), .bus_wdata, .bus_ack(sequencer_ack[i]), .bus_rdata(sequencer_rdata[i]));
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : packet_slave
+    tb_bus_slave #(.DELAY(2), .PATTERN(32'h2000_0000 | (p << 16))) slave (
+      .clk(clk_eng), .rst_n(eng_rst_n), .bus_sel(packet_sel[p]), .bus_write,
+      .bus_addr(bus_addr[7:0]), .bus_wdata, .bus_ack(packet_ack[p]), .bus_rdata(packet_rdata[p]));
+  end
+
+  tb_bus_slave #(.DELAY(1), .PATTERN(32'h3000_0000)) trace_slave (
+    .clk(clk_eng), .rst_n(eng_rst_n), .bus_sel(trace_sel), .bus_write,
+    .bus_addr(bus_addr[7:0]), .bus_wdata, .bus_ack(trace_ack), .bus_rdata(trace_rdata));
+
+  tb_bus_slave #(.DELAY(3), .PATTERN(32'h4000_0000)) status_slave (
+    .clk(clk_eng), .rst_n(eng_rst_n), .bus_sel(status_sel), .bus_write,
+    .bus_addr(bus_addr[7:0]), .bus_wdata, .bus_ack(status_ack), .bus_rdata(status_rdata));
+
+  // SEQUENCER CALL PORTS
+  // Each port answers in its own order after its own latency, so calls to
+  // different ports finish out of command order.
+  logic [66:0] pending [12][16];
+  longint      pending_due [12][16];
+  int          pending_head [12], pending_tail [12];
+  longint      eng_cycle = 0;
+  int          call_seed = 5;
+  logic        refuse_calls = 1'b0;   // port 15 takes no call
+  logic        drop_results = 1'b0;   // port 14 takes calls and never answers
+
+  always @(posedge clk_eng) eng_cycle <= eng_cycle + 1;
+
+  initial
+    for (int i = 0; i < 12; i++) begin
+      pending_head[i] = 0;
+      pending_tail[i] = 0;
+    end
+
+  always @(posedge clk_eng) begin
+    for (int i = 0; i < 12; i++) begin
+      if (host_call_valid[i] && host_call_ready[i] && !(drop_results && i == 10)) begin
+        pending[i][pending_tail[i] % 16] = {host_call.key[63:0] + host_call.operand + 64'(i + 4), host_call.op[2:0]};
+        pending_due[i][pending_tail[i] % 16] = eng_cycle + 10 + 7 * (11 - i);
+        pending_tail[i]++;
+      end
+      if (host_result_valid[i] && host_result_ready[i])
+        pending_head[i]++;
+      call_seed = call_seed * 1103515245 + 12345;
+      host_call_ready[i] <= eng_rst_n && ((call_seed >>> 16) & 3) != 0 && pending_tail[i] - pending_head[i] < 15 &&
+                            !(refuse_calls && i == 11);
+    end
+  end
+
+  always_comb
+    for (int i = 0; i < 12; i++) begin
+      host_result_valid[i]  = eng_rst_n && pending_head[i] != pending_tail[i] &&
+                              pending_due[i][pending_head[i] % 16] <= eng_cycle;
+      host_result_status[i] = pending[i][pending_head[i] % 16][2:0];
+      host_result_value[i]  = pending[i][pending_head[i] % 16][66:3];
+    end
+
+  // HOST SIDE
+  int   failures = 0;
+  int   checks = 0;
+  logic [7:0] frame [0:127];
+  logic [7:0] reply [0:70000];
+  int   reply_length;
+  logic [7:0] reply_code, reply_tag;
+  logic       reply_check_ok;
+  int   bad_frames = 0;
+
+  task check(input logic condition, input string message);
+    checks++;
+    if (!condition) begin
+      failures++;
+      $display("%t FAIL: %s", $time, message);
+    end
+  endtask
+
+  task send_frame(input logic [7:0] code, input logic [7:0] tag, input int length,
+                            input logic corrupt);
+    logic [7:0] crc;
+    crc = 8'd0;
+    ft232h.host_send(SYNC_COMMAND);
+    ft232h.host_send(code);
+    ft232h.host_send(tag);
+    ft232h.host_send(8'(length));
+    ft232h.host_send(8'(length >> 8));
+    crc = crc8_step(crc, code);
+    crc = crc8_step(crc, tag);
+    crc = crc8_step(crc, 8'(length));
+    crc = crc8_step(crc, 8'(length >> 8));
+    for (int i = 0; i < length && i < 128; i++) begin
+      ft232h.host_send(frame[i]);
+      crc = crc8_step(crc, frame[i]);
+    end
+    ft232h.host_send(corrupt ? ~crc : crc);
+  endtask
+
+  task next_byte(output logic [7:0] value);
+    int waited;
+    waited = 0;
+    while (ft232h.host_available() == 0 && waited < 200000) begin
+      @(posedge clk_usb);
+      waited++;
+    end
+    if (waited >= 200000) begin
+      $display("%t FAIL: no response byte", $time);
+      $finish;
+    end
+    ft232h.host_receive(value);
+  endtask
+
+  // Reads one response frame, skipping bytes until the sync byte.
+  task get_reply();
+    logic [7:0] value, crc;
+    do next_byte(value); while (value != SYNC_RESPONSE);
+    next_byte(reply_code);
+    next_byte(reply_tag);
+    next_byte(value);
+    reply_length = value;
+    next_byte(value);
+    reply_length = reply_length | (int'(value) << 8);
+    crc = crc8_step(crc8_step(crc8_step(crc8_step(8'd0, reply_code), reply_tag), 8'(reply_length)), 8'(reply_length >> 8));
+    for (int i = 0; i < reply_length; i++) begin
+      next_byte(reply[i]);
+      crc = crc8_step(crc, reply[i]);
+    end
+    next_byte(value);
+    reply_check_ok = value == crc;
+  endtask
+
+  // Reads responses until one carries the tag, counting frames that fail their check.
+  task expect_reply(input logic [7:0] code, input logic [7:0] tag, input string what);
+    int tries;
+    tries = 0;
+    do begin
+      get_reply();
+      if (!reply_check_ok)
+        bad_frames++;
+      tries++;
+    end while ((!reply_check_ok || reply_tag != tag) && tries < 8);
+    check(reply_check_ok && reply_tag == tag && reply_code == code,
+          $sformatf("%s: code %h tag %h, expected %h %h (payload %h %h)", what, reply_code, reply_tag, code, tag, reply[0], reply[1]));
+  endtask
+
+  function automatic logic [31:0] reply_word(input int offset);
+    reply_word = {reply[offset + 3], reply[offset + 2], reply[offset + 1], reply[offset]};
+  endfunction
+
+  task reg_write(input logic [15:0] address, input logic [31:0] value, input logic [7:0] tag);
+    frame[0] = address[7:0];  frame[1] = address[15:8];
+    frame[2] = value[7:0];    frame[3] = value[15:8];
+    frame[4] = value[23:16];  frame[5] = value[31:24];
+    send_frame(CMD_REG_WRITE, tag, LEN_REG_WRITE, 1'b0);
+  endtask
+
+  task reg_read(input logic [15:0] address, input logic [7:0] tag);
+    frame[0] = address[7:0];  frame[1] = address[15:8];
+    send_frame(CMD_REG_READ, tag, LEN_REG_READ, 1'b0);
+  endtask
+
+  task host_call_send(input int port, input logic [3:0] op, input logic [3:0] map,
+                                input logic [127:0] key, input logic [63:0] operand, input logic [7:0] tag);
+    frame[0] = 8'(port);
+    frame[1] = {map, op};
+    for (int i = 0; i < 16; i++) frame[2 + i]  = key[8*i +: 8];
+    for (int i = 0; i < 8; i++)  frame[18 + i] = operand[8*i +: 8];
+    for (int i = 0; i < 8; i++)  frame[26 + i] = 8'(i);
+    send_frame(CMD_HOST_CALL, tag, LEN_HOST_CALL, 1'b0);
+  endtask
+
+  task expect_read(input logic [15:0] address, input logic [31:0] value, input logic [7:0] tag);
+    reg_read(address, tag);
+    expect_reply(CMD_REG_READ | RSP_FLAG, tag, $sformatf("read %h", address));
+    check(reply_length == 4 && reply_word(0) == value,
+          $sformatf("read %h gave %h, expected %h", address, reply_word(0), value));
+  endtask
+
+  // TEST SEQUENCE
+  logic [15:0] addresses [8];
+  logic [127:0] call_key [24];
+  logic [63:0]  call_operand [24];
+  int           call_port [24];
+  logic [3:0]   call_op [24];
+
+  initial begin
+    if ($test$plusargs("vcd")) begin
+      $dumpfile("host_bridge_tb.vcd");
+      $dumpvars(0, host_bridge_tb);
+    end
+    #1;
+    usb_rst_n = 1'b0;
+    eng_rst_n = 1'b0;
+    repeat (5) @(posedge clk_eng);
+    eng_rst_n = 1'b1;
+    @(posedge clk_usb);
+    usb_rst_n = 1'b1;
+    repeat (20) @(posedge clk_eng);
+    check(!$isunknown({usb_data_oe, usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n, bus_req, engine_sel,
+                       sequencer_sel, packet_sel, trace_sel, status_sel, host_call_valid,
+                       host_result_ready, readout_ready}), "control outputs known after reset");
+
+    // echo
+    frame[0] = 8'h11; frame[1] = 8'h22; frame[2] = 8'h33; frame[3] = 8'h44;
+    send_frame(CMD_ECHO, 8'h01, LEN_ECHO, 1'b0);
+    expect_reply(CMD_ECHO | RSP_FLAG, 8'h01, "echo");
+    check(reply_word(0) == 32'h44332211, "echo payload");
+
+    // register write and read on every slave
+    addresses[0] = 16'h0010; addresses[1] = 16'h0FC;  addresses[2] = 16'h1304; addresses[3] = 16'h1B08;
+    addresses[4] = 16'h2208; addresses[5] = 16'h3010; addresses[6] = 16'h4000; addresses[7] = 16'h23FC;
+    for (int i = 0; i < 8; i++)
+      reg_write(addresses[i], 32'hA500_0000 | 32'(i), 8'(16 + i));
+    for (int i = 0; i < 8; i++)
+      expect_reply(CMD_REG_WRITE | RSP_FLAG, 8'(16 + i), "register write");
+    for (int i = 0; i < 8; i++)
+      expect_read(addresses[i], 32'hA500_0000 | 32'(i), 8'(32 + i));
+    check(engine_writes[4] == 1, "engine register written once");
+
+    // unmapped addresses
+    expect_read(16'h5000, 32'hDEADBEEF, 8'h30);
+    expect_read(16'h1C00, 32'hDEADBEEF, 8'h31);
+    expect_read(16'h2400, 32'hDEADBEEF, 8'h32);
+    reg_write(16'h0800, 32'h1, 8'h33);
+    expect_reply(CMD_REG_WRITE | RSP_FLAG, 8'h33, "unmapped write");
+
+    // pipelined host calls; ports with the longest latency go first
+    for (int c = 0; c < 24; c++) begin
+      call_port[c]    = 4 + (c * 5) % 12;
+      call_op[c]      = 4'(c % 7);
+      call_key[c]     = {64'(c * 3), 64'h0123_4567_0000_0000 + 64'(c)};
+      call_operand[c] = 64'(c * 1000);
+      host_call_send(call_port[c], call_op[c], 4'(c % 16), call_key[c], call_operand[c], 8'(64 + c));
+      if (c == 10)
+        reg_read(16'h1304, 8'h5A);
+    end
+    for (int c = 0; c < 24; c++) begin
+      expect_reply(CMD_HOST_CALL | RSP_FLAG, 8'(64 + c), $sformatf("call %0d", c));
+      check(reply_length == 9 && reply[0] == 8'(call_op[c][2:0]) &&
+            {reply_word(5), reply_word(1)} == call_key[c][63:0] + call_operand[c] + 64'(call_port[c]),
+            $sformatf("call %0d result", c));
+      if (c == 10) begin
+        expect_reply(CMD_REG_READ | RSP_FLAG, 8'h5A, "read between calls");
+        check(reply_word(0) == 32'hA5000002, "read between calls value");
+      end
+    end
+
+    // malformed commands are answered with an error and never run
+    reg_write(16'h0020, 32'h0BAD_0001, 8'h70);
+    frame[0] = 8'h20; frame[1] = 8'h00; frame[2] = 8'h01; frame[3] = 8'h00; frame[4] = 8'hAD; frame[5] = 8'h0B;
+    send_frame(CMD_REG_WRITE, 8'h71, LEN_REG_WRITE, 1'b1);
+    expect_reply(CMD_REG_WRITE | RSP_FLAG, 8'h70, "good write");
+    expect_reply(RSP_ERROR, 8'h71, "bad check");
+    check(reply[1] == ERR_BAD_CHECK, "bad check reason");
+    send_frame(8'h09, 8'h72, 4, 1'b0);
+    expect_reply(RSP_ERROR, 8'h72, "unknown code");
+    check(reply[1] == ERR_UNKNOWN_CODE, "unknown code reason");
+    send_frame(CMD_REG_WRITE, 8'h73, 5, 1'b0);
+    expect_reply(RSP_ERROR, 8'h73, "bad length");
+    check(reply[1] == ERR_BAD_LENGTH, "bad length reason");
+    host_call_send(2, 4'd0, 4'd0, 128'd5, 64'd0, 8'h74);
+    expect_reply(RSP_ERROR, 8'h74, "bad port");
+    check(reply[1] == ERR_BAD_ARGUMENT, "bad port reason");
+    reg_write(16'h0022, 32'h0BAD_0002, 8'h75);
+    expect_reply(RSP_ERROR, 8'h75, "unaligned address");
+    send_frame(CMD_ECHO, 8'h76, 200, 1'b0);
+    expect_reply(RSP_ERROR, 8'h76, "oversized frame");
+    check(reply[1] == ERR_BAD_LENGTH, "oversized reason");
+    frame[0] = 8'h5A; frame[1] = 8'hA5; frame[2] = 8'h00; frame[3] = 8'h01;
+    send_frame(CMD_ECHO, 8'h77, LEN_ECHO, 1'b0);
+    expect_reply(CMD_ECHO | RSP_FLAG, 8'h77, "echo after errors");
+    expect_read(16'h0020, 32'h0BAD_0001, 8'h78);
+    check(engine_writes[8] == 1, "bad frames did not write");
+
+    // trace readout
+    readout_limit = 10;
+    frame[0] = 8'd10; frame[1] = 8'd0;
+    send_frame(CMD_TRACE_READ, 8'h80, LEN_TRACE_READ, 1'b0);
+    expect_reply(RSP_TRACE_READ, 8'h80, "trace read");
+    check(reply_length == 42, "trace read length");
+    for (int w = 0; w < 10; w++)
+      check(reply_word(4 * w) == 32'hC0DE_0000 + 32'(w), $sformatf("trace word %0d", w));
+    check(reply[40] == 8'd10 && reply[41] == 8'd0, "trace valid count");
+
+    // a readout that runs dry is padded after the timeout
+    readout_limit = 13;
+    frame[0] = 8'd5; frame[1] = 8'd0;
+    send_frame(CMD_TRACE_READ, 8'h81, LEN_TRACE_READ, 1'b0);
+    expect_reply(RSP_TRACE_READ, 8'h81, "short trace read");
+    check(reply_word(8) == 32'hC0DE_000C && reply_word(12) == 32'h0 && reply[20] == 8'd3,
+          "short trace read padding");
+
+    // USB reset in the middle of a command
+    frame[0] = 8'h30; frame[1] = 8'h00; frame[2] = 8'hEE; frame[3] = 8'hEE; frame[4] = 8'hEE; frame[5] = 8'hEE;
+    ft232h.host_send(SYNC_COMMAND);
+    ft232h.host_send(CMD_REG_WRITE);
+    ft232h.host_send(8'h90);
+    ft232h.host_send(8'd6);
+    ft232h.host_send(8'd0);
+    ft232h.host_send(8'h30);
+    ft232h.host_send(8'h00);
+    repeat (200) @(posedge clk_usb);
+    usb_rst_n = 1'b0;
+    repeat (7) @(posedge clk_usb);
+    usb_rst_n = 1'b1;
+    while (ft232h.host_available() != 0) begin
+      logic [7:0] discard;
+      ft232h.host_receive(discard);
+    end
+    reg_write(16'h0034, 32'h600D_0003, 8'h91);
+    expect_reply(CMD_REG_WRITE | RSP_FLAG, 8'h91, "write after USB reset");
+    expect_read(16'h0030, 32'hE000_000C, 8'h92);
+    expect_read(16'h0034, 32'h600D_0003, 8'h93);
+    check(engine_writes[4] == 1 && engine_writes[8] == 1 && engine_writes[13] == 1,
+          "no command ran twice across the USB reset");
+
+    // engine reset with calls in flight: they are dropped without a response
+    for (int c = 0; c < 4; c++)
+      host_call_send(4, 4'd1, 4'd0, 128'(c), 64'd0, 8'(160 + c));
+    repeat (60) @(posedge clk_eng);
+    eng_rst_n = 1'b0;
+    repeat (3) @(posedge clk_eng);
+    eng_rst_n = 1'b1;
+    repeat (40) @(posedge clk_eng);
+    frame[0] = 8'h01; frame[1] = 8'h02; frame[2] = 8'h03; frame[3] = 8'h04;
+    send_frame(CMD_ECHO, 8'hB0, LEN_ECHO, 1'b0);
+    expect_reply(CMD_ECHO | RSP_FLAG, 8'hB0, "echo after engine reset");
+    host_call_send(9, 4'd2, 4'd3, 128'h77, 64'h1, 8'hB1);
+    expect_reply(CMD_HOST_CALL | RSP_FLAG, 8'hB1, "call after engine reset");
+
+    // engine reset while a response waits half sent: the frame is padded and fails its check
+    force usb_txe_n = 1'b1;
+    for (int e = 0; e < 4; e++) begin
+      frame[0] = 8'(e); frame[1] = 8'h00; frame[2] = 8'h00; frame[3] = 8'h00;
+      send_frame(CMD_ECHO, 8'(200 + e), LEN_ECHO, 1'b0);
+    end
+    repeat (400) @(posedge clk_usb);
+    eng_rst_n = 1'b0;
+    repeat (3) @(posedge clk_eng);
+    eng_rst_n = 1'b1;
+    repeat (20) @(posedge clk_usb);
+    release usb_txe_n;
+    begin
+      int bad_before;
+      bad_before = bad_frames;
+      frame[0] = 8'h0A; frame[1] = 8'h0B; frame[2] = 8'h0C; frame[3] = 8'h0D;
+      send_frame(CMD_ECHO, 8'hC0, LEN_ECHO, 1'b0);
+      expect_reply(CMD_ECHO | RSP_FLAG, 8'hC0, "echo after a cut response");
+      check(bad_frames == bad_before + 1, "the cut response failed its check");
+    end
+
+    // a port that takes no call, and one that never answers, end in an error
+    refuse_calls = 1'b1;
+    host_call_send(15, 4'd0, 4'd0, 128'd1, 64'd0, 8'hD0);
+    expect_reply(RSP_ERROR, 8'hD0, "call to a port that takes none");
+    check(reply[0] == CMD_HOST_CALL && reply[1] == ERR_CALL_TIMEOUT, "refused call reason");
+    refuse_calls = 1'b0;
+    drop_results = 1'b1;
+    host_call_send(14, 4'd0, 4'd0, 128'd2, 64'd0, 8'hD1);
+    host_call_send(5, 4'd1, 4'd0, 128'd3, 64'd4, 8'hD2);
+    expect_reply(RSP_ERROR, 8'hD1, "call that is never answered");
+    check(reply[1] == ERR_CALL_TIMEOUT, "unanswered call reason");
+    expect_reply(CMD_HOST_CALL | RSP_FLAG, 8'hD2, "call after the unanswered one");
+    check({reply_word(5), reply_word(1)} == 64'd3 + 64'd4 + 64'd5, "call after the unanswered one value");
+    drop_results = 1'b0;
+    expect_read(16'h0034, 32'h600D_0003, 8'hD3);
+
+    repeat (100) @(posedge clk_usb);
+    check(model_errors == 0, $sformatf("FT232H model flagged %0d protocol errors", model_errors));
+    $display("host_bridge_tb: %0d checks, %0d failures, %0d frames failed their check byte, %0d send-immediate pulses",
+             checks, failures, bad_frames, siwu_pulses);
+    if (failures == 0)
+      $display("PASS host_bridge_tb");
+    else
+      $display("FAIL host_bridge_tb");
+    $finish;
+  end
+
+  initial begin
+    #20ms;
+    $display("FAIL host_bridge_tb: timeout");
+    $finish;
+  end
+
+endmodule

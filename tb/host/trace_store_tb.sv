@@ -1,0 +1,499 @@
+// Trace store testbench with the SDRAM model.
+`timescale 1ns/1ps
+module trace_store_tb;
+  import engine_pkg::*;
+
+  localparam int INIT_CYCLES = 2000;
+
+  // CLOCKS AND RESETS
+  logic clk_eng = 1'b0, clk_sdram = 1'b0, clk_usb = 1'b0;
+  logic eng_rst_n = 1'b1, sdram_rst_n = 1'b1, usb_rst_n = 1'b1;
+
+  always #10    clk_eng   = ~clk_eng;
+  always #5     clk_sdram = ~clk_sdram;
+  always #8.333 clk_usb   = ~clk_usb;
+
+  // DUT
+  logic [3:0]       record_valid;
+  logic [3:0][95:0] record_data;
+  logic [3:0]       lane_valid;
+  result_t [3:0]    lane_result;
+  logic             bus_sel, bus_write, bus_ack;
+  logic [7:0]       bus_addr;
+  logic [31:0]      bus_wdata, bus_rdata;
+  logic             readout_valid, readout_ready;
+  logic [31:0]      readout_data;
+  logic             sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_dq_oe;
+  logic [1:0]       sdram_ba;
+  logic [12:0]      sdram_a;
+  logic [3:0]       sdram_dqm;
+  logic [31:0]      sdram_dq_out, sdram_dq_in;
+
+  trace_store #(.STORE_WORDS_LOG2(15), .SDRAM_INIT_CYCLES(INIT_CYCLES)) dut (.*);
+
+  // I/O REGISTERS OF THE TOP
+  // The I/O registers come up as DESELECT with DQM high, as the top sets them.
+  logic        pin_cke = 1'b1, pin_cs_n = 1'b1, pin_ras_n = 1'b1, pin_cas_n = 1'b1, pin_we_n = 1'b1;
+  logic        pin_dq_oe = 1'b0, pin_rst_n = 1'b0;
+  logic [1:0]  pin_ba;
+  logic [12:0] pin_a;
+  logic [3:0]  pin_dqm = 4'hF;
+  logic [31:0] pin_dq, model_dq;
+  logic        model_drives;
+  int          model_errors, model_writes, model_reads, model_unknown, model_refreshes;
+  logic        model_ready;
+
+  always @(posedge clk_sdram) begin
+    {pin_cke, pin_cs_n, pin_ras_n, pin_cas_n, pin_we_n} <= {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n};
+    {pin_ba, pin_a, pin_dqm, pin_dq, pin_dq_oe} <= {sdram_ba, sdram_a, sdram_dqm, sdram_dq_out, sdram_dq_oe};
+    pin_rst_n   <= sdram_rst_n;
+    sdram_dq_in <= model_dq;
+  end
+
+  sdram_model #(.POWER_UP_CYCLES(INIT_CYCLES - 200)) sdram (
+    .clk(clk_sdram), .ctrl_rst_n(pin_rst_n),
+    .cke(pin_cke), .cs_n(pin_cs_n), .ras_n(pin_ras_n), .cas_n(pin_cas_n), .we_n(pin_we_n),
+    .ba(pin_ba), .a(pin_a), .dqm(pin_dqm), .dq_in(pin_dq), .dq_in_drive(pin_dq_oe),
+    .dq_out(model_dq), .dq_out_drive(model_drives),
+    .error_count(model_errors), .write_words(model_writes), .read_words(model_reads),
+    .unknown_reads(model_unknown), .refresh_count(model_refreshes), .initialized(model_ready));
+
+  // CHECKS
+  int failures = 0;
+  int checks = 0;
+
+  task check(input logic condition, input string message);
+    checks++;
+    if (!condition) begin
+      failures++;
+      $display("%t FAIL: %s", $time, message);
+    end
+  endtask
+
+  // REGISTER ACCESS
+  task bus_access(input logic write, input logic [7:0] address, input logic [31:0] data, output logic [31:0] value);
+    @(negedge clk_eng);
+    bus_sel   = 1'b1;
+    bus_write = write;
+    bus_addr  = address;
+    bus_wdata = data;
+    do @(posedge clk_eng); while (!bus_ack);
+    value = bus_rdata;
+    @(negedge clk_eng);
+    bus_sel = 1'b0;
+  endtask
+
+  logic [31:0] scratch;
+
+  task reg_write(input logic [7:0] address, input logic [31:0] data);
+    bus_access(1'b1, address, data, scratch);
+  endtask
+
+  task reg_read(input logic [7:0] address, output logic [31:0] value);
+    bus_access(1'b0, address, 32'd0, value);
+  endtask
+
+  // RECORD SOURCE
+  // Every port starts a frame every 30 to 37 cycles and gives its three
+  // records within a few cycles, which is 0.36 records a cycle in all.
+  logic        source_on = 1'b0;
+  logic        source_saturate = 1'b0;  // every port every cycle
+  int          sequence_number [4];
+  int          next_frame [4];
+  int          frame_left [4];
+  int          source_seed = 11;
+  longint      eng_cycle = 0;
+  int          generated = 0;
+
+  function logic [95:0] make_record(input int port, input int number);
+    logic [31:0] mix;
+    mix = 32'(number) * 32'h9E37_79B9 ^ 32'(port) * 32'h85EB_CA6B;
+    make_record = {mix, 32'(number), 8'hA5, 8'(port), 16'(number)};
+  endfunction
+
+  initial
+    for (int p = 0; p < 4; p++) begin
+      sequence_number[p] = 0;
+      next_frame[p] = p * 7;
+      frame_left[p] = 0;
+    end
+
+  always @(posedge clk_eng) begin
+    eng_cycle <= eng_cycle + 1;
+    for (int p = 0; p < 4; p++) begin
+      record_valid[p] <= 1'b0;
+      if (source_on) begin
+        source_seed = source_seed * 1103515245 + 12345;
+        if (eng_cycle >= next_frame[p] && frame_left[p] == 0) begin
+          frame_left[p] = 3;
+          next_frame[p] = int'(eng_cycle) + 30 + ((source_seed >>> 16) & 7);
+        end
+        if (source_saturate || (frame_left[p] != 0 && ((source_seed >>> 20) & 3) != 0)) begin
+          record_valid[p]   <= 1'b1;
+          record_data[p]    <= make_record(p, sequence_number[p]);
+          sequence_number[p] = sequence_number[p] + 1;
+          if (frame_left[p] != 0)
+            frame_left[p]    = frame_left[p] - 1;
+          generated          = generated + 1;
+        end
+      end
+    end
+  end
+
+  // READOUT SINK
+  logic [31:0] words [0:131071];
+  int          word_count = 0;
+  int          sink_seed = 3;
+  logic        sink_on = 1'b1;
+
+  always @(posedge clk_usb) begin
+    if (readout_valid && readout_ready) begin
+      words[word_count] = readout_data;
+      word_count++;
+    end
+    sink_seed = sink_seed * 1103515245 + 12345;
+    readout_ready <= sink_on && ((sink_seed >>> 16) & 7) != 0;
+  end
+
+  task read_back(input int address, input int length);
+    int waited;
+    word_count = 0;
+    reg_write(8'h14, 32'(address));
+    reg_write(8'h18, 32'(length));
+    waited = 0;
+    while (word_count < length && waited < 400000) begin
+      @(posedge clk_usb);
+      waited++;
+    end
+    check(word_count == length, $sformatf("readback of %0d words gave %0d", length, word_count));
+  endtask
+
+  // Checks that the words hold whole records, each port in order without a gap.
+  task check_records(input int count, input logic gaps_allowed, input string what);
+    int expected [4];
+    int bad;
+    bad = 0;
+    for (int p = 0; p < 4; p++)
+      expected[p] = -1;
+    for (int r = 0; r < count; r++) begin
+      logic [95:0] record;
+      int port, number;
+      record = {words[3 * r + 2], words[3 * r + 1], words[3 * r]};
+      port   = int'(record[23:16]);
+      number = int'(record[63:32]);
+      if (port > 3 || record != make_record(port, number)) begin
+        if (bad < 5)
+          $display("%t %s: record %0d corrupt: %h", $time, what, r, record);
+        bad++;
+      end else begin
+        if (expected[port] >= 0 && (gaps_allowed ? number <= expected[port] - 1 : number != expected[port])) begin
+          if (bad < 5)
+            $display("%t %s: record %0d port %0d number %0d, expected %0d", $time, what, r, port, number, expected[port]);
+          bad++;
+        end
+        expected[port] = number + 1;
+      end
+    end
+    check(bad == 0, $sformatf("%s: %0d bad records of %0d", what, bad, count));
+  endtask
+
+  // WINDOW SOURCE
+  logic window_on = 1'b0;
+  int   window_count = 0;
+  int   trigger_at = -1;
+
+  always @(posedge clk_eng)
+    if (window_on)
+      window_count <= window_count + 1;
+
+  for (genvar l = 0; l < 4; l++) begin : lane_source
+    always @(posedge clk_eng) begin
+      lane_valid[l]         <= window_on;
+      lane_result[l].port   <= 4'(l + 4 * (window_count % 3));
+      lane_result[l].slot   <= 4'(window_count);
+      lane_result[l].status <= 3'd0;
+      lane_result[l].value  <= 64'(window_count * 4 + l);
+      lane_result[l].op     <= window_count == trigger_at && l == 2 ? OP_FETCH_ADD : OP_LOOKUP;
+      lane_result[l].map    <= 4'd3;
+      lane_result[l].digest <= 16'(window_count);
+    end
+  end
+
+  // TEST SEQUENCE
+  logic [31:0] value, records, drops, pointer, status;
+  int          burst_waits;
+
+  initial begin
+    bus_sel = 1'b0;
+    bus_write = 1'b0;
+    bus_addr = '0;
+    bus_wdata = '0;
+    record_valid = '0;
+    #1;
+    eng_rst_n = 1'b0;
+    sdram_rst_n = 1'b0;
+    usb_rst_n = 1'b0;
+    #100;
+    eng_rst_n = 1'b1;
+    sdram_rst_n = 1'b1;
+    usb_rst_n = 1'b1;
+
+    // no unknown control output after reset
+    repeat (3) @(posedge clk_sdram);
+    check(!$isunknown({sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_dqm, sdram_dq_oe,
+                       bus_ack, readout_valid}), "control outputs known after reset");
+
+    // wait for the power-up sequence
+    do reg_read(8'h04, status); while (!status[0]);
+    check(model_ready, "model initialized");
+
+    // full-rate run in stop mode
+    reg_write(8'h00, 32'h1);
+    repeat (20) @(posedge clk_eng);
+    source_on = 1'b1;
+    repeat (20000) @(posedge clk_eng);
+    source_on = 1'b0;
+    repeat (10) @(posedge clk_eng);
+    reg_write(8'h00, 32'h0);
+    repeat (200) @(posedge clk_eng);
+    reg_read(8'h0C, records);
+    reg_read(8'h10, drops);
+    reg_read(8'h08, pointer);
+    $display("full-rate run: %0d records generated, %0d stored, %0d dropped, write pointer %0d, %0d refreshes",
+             generated, records, drops, pointer, model_refreshes);
+    check(records == 32'(generated) && drops == 0, "every record stored at the full rate");
+    check(pointer == ((3 * records + 7) / 8) * 8, "write pointer after the final flush");
+
+    read_back(0, 3 * int'(records));
+    check_records(int'(records), 1'b0, "full-rate readback");
+
+    // bursts of four records a cycle: 20 cycles fit the merge queues, 100 do not
+    for (int length = 20; length <= 100; length += 80) begin
+      generated = 0;
+      reg_write(8'h00, 32'h1);
+      repeat (20) @(posedge clk_eng);
+      @(negedge clk_eng);
+      source_saturate = 1'b1;
+      source_on = 1'b1;
+      repeat (length) @(negedge clk_eng);
+      source_on = 1'b0;
+      source_saturate = 1'b0;
+      repeat (300) @(posedge clk_eng);
+      reg_write(8'h00, 32'h0);
+      repeat (200) @(posedge clk_eng);
+      reg_read(8'h0C, records);
+      reg_read(8'h10, drops);
+      $display("burst of %0d cycles at four records a cycle: %0d generated, %0d stored, %0d dropped",
+               length, generated, records, drops);
+      check(records + drops == 32'(generated) && (length > 20 || drops == 0),
+            $sformatf("burst of %0d cycles accounted for", length));
+      read_back(0, 3 * int'(records));
+      check_records(int'(records), length > 20, $sformatf("burst of %0d cycles", length));
+    end
+
+    // readout from an unaligned word
+    begin
+      logic [31:0] reference [0:63];
+      for (int i = 0; i < 64; i++)
+        reference[i] = words[i];
+      read_back(5, 27);
+      for (int i = 0; i < 27; i++)
+        check(words[i] == reference[5 + i], $sformatf("unaligned readout word %0d", i));
+    end
+
+    // readout while tracing at the full rate
+    generated = 0;
+    reg_write(8'h00, 32'h1);
+    source_on = 1'b1;
+    repeat (10000) @(posedge clk_eng);
+    read_back(0, 6000);
+    check_records(2000, 1'b0, "readout during tracing");
+    repeat (2000) @(posedge clk_eng);
+    source_on = 1'b0;
+    repeat (10) @(posedge clk_eng);
+    reg_write(8'h00, 32'h0);
+    repeat (200) @(posedge clk_eng);
+    reg_read(8'h0C, records);
+    reg_read(8'h10, drops);
+    $display("tracing with a readout: %0d generated, %0d stored, %0d dropped", generated, records, drops);
+    check(records == 32'(generated) && drops == 0, "no record lost while reading out");
+
+    // write bandwidth with the store saturated, refresh included
+    begin
+      int  writes_before;
+      real megabytes;
+      reg_write(8'h00, 32'h3);
+      source_saturate = 1'b1;
+      source_on = 1'b1;
+      repeat (2000) @(posedge clk_sdram);
+      writes_before = model_writes;
+      repeat (20000) @(posedge clk_sdram);
+      megabytes = 4.0 * (model_writes - writes_before) / (20000 * 10.0e-9) / 1.0e6;
+      source_on = 1'b0;
+      source_saturate = 1'b0;
+      $display("saturated write rate: %0d words in 20000 SDRAM cycles, %0.1f MB/s", model_writes - writes_before, megabytes);
+      check(megabytes >= 215.0, "saturated write rate covers 215 MB/s");
+      source_saturate = 1'b1;
+      source_on = 1'b1;
+      repeat (14000) @(posedge clk_sdram);
+      source_on = 1'b0;
+      source_saturate = 1'b0;
+      repeat (10) @(posedge clk_eng);
+      reg_write(8'h00, 32'h0);
+      repeat (200) @(posedge clk_eng);
+      reg_read(8'h04, status);
+      check(status[2], "ring mode wrapped");
+    end
+
+    // stop mode stops when the store is full and counts the rest
+    reg_write(8'h00, 32'h1);
+    source_saturate = 1'b1;
+    source_on = 1'b1;
+    repeat (40000) @(posedge clk_sdram);
+    source_on = 1'b0;
+    source_saturate = 1'b0;
+    repeat (10) @(posedge clk_eng);
+    reg_write(8'h00, 32'h0);
+    repeat (200) @(posedge clk_eng);
+    reg_read(8'h04, status);
+    reg_read(8'h0C, records);
+    reg_read(8'h10, drops);
+    $display("stop mode: %0d records stored, %0d dropped, status %b", records, drops, status[3:0]);
+    check(status[2:1] == 2'b01 && records == 32'((1 << 15) / 3) && drops != 0,
+          "stop mode holds a full store, counts drops and never wraps");
+    read_back(3 * (int'(records) - 50), 150);
+    check_records(50, 1'b1, "last records of the full store");
+
+    // SDRAM reset in the middle of a write burst
+    generated = 0;
+    reg_write(8'h00, 32'h1);
+    source_on = 1'b1;
+    repeat (3000) @(posedge clk_eng);
+    burst_waits = 0;
+    while (!(sdram_dq_oe && pin_dq_oe) && burst_waits < 10000) begin
+      @(posedge clk_sdram);
+      burst_waits++;
+    end
+    repeat (3) @(posedge clk_sdram);
+    #2;
+    sdram_rst_n = 1'b0;
+    repeat (2000) @(posedge clk_sdram);
+    #2;
+    sdram_rst_n = 1'b1;
+    repeat (6000) @(posedge clk_eng);
+    source_on = 1'b0;
+    repeat (10) @(posedge clk_eng);
+    reg_write(8'h00, 32'h0);
+    repeat (200) @(posedge clk_eng);
+    reg_read(8'h0C, records);
+    reg_read(8'h10, drops);
+    $display("run with an SDRAM reset: %0d generated, %0d stored in the new run, %0d dropped", generated, records, drops);
+    check(drops != 0, "records offered while the FIFO was full or halted are counted as dropped");
+    check(records + drops <= 32'(generated) && records + drops + 32'd1100 >= 32'(generated),
+          "records stored and dropped account for all but the old run and the flushed FIFO");
+    read_back(0, 3 * int'(records));
+    check_records(int'(records), 1'b1, "readback after the SDRAM reset");
+
+    // engine reset in mid-traffic, register access in the first cycle after it
+    reg_write(8'h00, 32'h1);
+    source_on = 1'b1;
+    repeat (2000) @(posedge clk_eng);
+    @(negedge clk_eng);
+    eng_rst_n = 1'b0;
+    repeat (4) @(negedge clk_eng);
+    eng_rst_n = 1'b1;
+    bus_sel   = 1'b1;
+    bus_write = 1'b0;
+    bus_addr  = 8'h00;
+    do @(posedge clk_eng); while (!bus_ack);
+    value = bus_rdata;
+    @(negedge clk_eng);
+    bus_sel = 1'b0;
+    check(value == 32'h0, "trace disabled by the engine reset, read in its first cycle");
+    repeat (300) @(posedge clk_eng);
+    generated = 0;
+    reg_write(8'h00, 32'h1);
+    repeat (3000) @(posedge clk_eng);
+    source_on = 1'b0;
+    repeat (10) @(posedge clk_eng);
+    reg_write(8'h00, 32'h0);
+    repeat (200) @(posedge clk_eng);
+    reg_read(8'h0C, records);
+    reg_read(8'h10, drops);
+    $display("run after an engine reset: %0d records stored, %0d dropped", records, drops);
+    check(records != 0 && drops == 0, "run after the engine reset stores every record");
+    read_back(0, 3 * int'(records));
+    check_records(int'(records), 1'b0, "readback after the engine reset");
+
+    // USB reset with a readout in progress
+    begin
+      logic [31:0] reference [0:29];
+      for (int i = 0; i < 30; i++)
+        reference[i] = words[i];
+      sink_on = 1'b0;
+      word_count = 0;
+      reg_write(8'h14, 32'd0);
+      reg_write(8'h18, 32'd3000);
+      repeat (3000) @(posedge clk_sdram);
+      @(negedge clk_usb);
+      usb_rst_n = 1'b0;
+      repeat (3) @(negedge clk_usb);
+      usb_rst_n = 1'b1;
+      sink_on = 1'b1;
+      repeat (200) @(posedge clk_eng);
+      reg_read(8'h04, status);
+      check(!status[3] && word_count == 0, "USB reset ends the readout and discards its words");
+      read_back(0, 30);
+      for (int i = 0; i < 30; i++)
+        check(words[i] == reference[i], $sformatf("readout word %0d after the USB reset", i));
+    end
+
+    // window at four results a cycle
+    reg_write(8'h28, 32'd100);                       // pre-trigger rows
+    reg_write(8'h2C, {16'd0, 3'd0, 4'd0, OP_FETCH_ADD, 4'd0, 1'b0});
+    reg_write(8'h30, {16'd0, 3'd0, 4'd0, 4'hF, 4'd0, 1'b0});
+    reg_write(8'h20, 32'h1);
+    trigger_at = 300;
+    window_on = 1'b1;
+    repeat (900) @(posedge clk_eng);
+    window_on = 1'b0;
+    repeat (5) @(posedge clk_eng);
+    reg_read(8'h24, status);
+    check(status[2:0] == 3'b110, $sformatf("window triggered and done, status %b", status[2:0]));
+    reg_read(8'h34, value);
+    begin
+      int first_row, bad;
+      logic [31:0] word0, value_low;
+      bad = 0;
+      first_row = (int'(value) - 100) & 511;
+      for (int r = 0; r < 512; r++) begin
+        reg_write(8'h40, 32'((first_row + r) & 511));
+        for (int l = 0; l < 4; l++) begin
+          reg_read(8'h44 + 8'(12 * l), word0);
+          reg_read(8'h48 + 8'(12 * l), value_low);
+          if (!word0[0] || value_low != 32'((trigger_at - 100 + r) * 4 + l))
+            bad++;
+          if (r == 100 && l == 2 && word0[8:5] != OP_FETCH_ADD)
+            bad++;
+        end
+      end
+      check(bad == 0, $sformatf("window rows hold every result around the trigger (%0d bad)", bad));
+    end
+
+    check(model_errors == 0, $sformatf("SDRAM model flagged %0d errors", model_errors));
+    $display("trace_store_tb: %0d checks, %0d failures, model wrote %0d words and read %0d",
+             checks, failures, model_writes, model_reads);
+    if (failures == 0)
+      $display("PASS trace_store_tb");
+    else
+      $display("FAIL trace_store_tb");
+    $finish;
+  end
+
+  initial begin
+    #40ms;
+    $display("FAIL trace_store_tb: timeout");
+    $finish;
+  end
+
+endmodule
