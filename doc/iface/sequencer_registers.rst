@@ -87,7 +87,7 @@ Register map
      - ``CALL_COUNT``
      - W
      - 0
-     - calls in a run, 0 for a run until ``STOP``
+     - calls in a run, 0 for a run until ``STOP``, read during the run
    * - 0x14
      - ``RATE``
      - W
@@ -97,12 +97,14 @@ Register map
      - ``KEY_SPACE``
      - W
      - 0
-     - bits 5:0, log2 of the index range, 32 and above for every index
+     - bits 5:0, log2 of the index range, 32 and above for every index. The
+       mask is complete 32 cycles after the write at most, and a run waits
+       for it
    * - 0x1C
      - ``INDEX_BASE``
      - W
      - 0
-     - added to the random index
+     - combined with the random index by exclusive or
    * - 0x20
      - ``HOT_SHARE``
      - W
@@ -123,11 +125,6 @@ Register map
      - W
      - 0
      - operand bits 31:0 and 63:32
-   * - 0x38, 0x3C
-     - ``COMPARE_LO``, ``COMPARE_HI``
-     - W
-     - 0
-     - compare bits 31:0 and 63:32
    * - 0x40
      - ``TABLE_INDEX``
      - R/W
@@ -160,6 +157,8 @@ Register map
      - 0
      - bits 15:0 order errors, bits 31:16 unexpected results, each
        saturating
+
+There is no compare setting, and generated calls carry a zero compare.
 
 ``START`` clears ``SIGNATURE``, ``RESULTS``, ``ISSUED`` and ``ERRORS``. Note
 that every ``CONTROL`` write also sets the mode request from bit 8, so a host

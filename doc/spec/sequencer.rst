@@ -12,18 +12,44 @@ port instead. Ports and registers are listed under *Sequencer registers*.
 Call generation
 ~~~~~~~~~~~~~~~
 
-A run issues up to one call a cycle. Each call goes through three registers:
+A run issues at most one call every four cycles. The generator works in
+rounds of four steps, and each round builds one call in the output register
+while it draws the next one:
 
-- draw: two steps of the random generator give the index and the table slot,
-- assembly: the table entry read in the draw cycle and the index make the
-  call, which is written to the output register,
-- output: ``req_valid`` is raised once the rate credit allows it and the call
-  is held until ``req_ready``.
+.. list-table:: Generator steps
+   :header-rows: 1
 
-The stages advance together whenever the output register is empty or is
-being emptied, so a stall of the engine port never skips or repeats a draw.
-The ``n``-th call at the port is therefore always the ``n``-th call of the
-model stream, whatever the back-pressure.
+   * - Step
+     - Output register
+     - Draw of the next call
+   * - 0
+     - op, map and operand load, key word 0 is written
+     - first xorshift step (``a``)
+   * - 1
+     - key word 1
+     - second xorshift step (``b``), ``a`` is masked to the key space and
+       the hot test is made on ``b``
+   * - 2
+     - key word 2
+     - next index, table read at slot ``b[5:0]``
+   * - 3
+     - key word 3, the call is complete
+     - index, key form and operand index of the next call are loaded
+
+Each key word is written to the top of the key field while the words below
+shift down by one, so word 0 ends in key bits 31:0. One 32-bit key path
+with two adders makes the words one at a time. Step 0 waits until the output
+register is empty or is being emptied, and the other steps follow without a
+stall. With ``req_ready`` high and full credit the port therefore sees a
+call every fourth cycle (1,000 calls take 3,997 cycles). The first round of
+a run only draws, so the first call reaches the port nine cycles after
+``START``. A stall of the engine port never skips or repeats a draw, and the
+``n``-th call at the port is always the ``n``-th call of the model stream,
+whatever the back-pressure.
+
+Twelve sequencers at this rate still offer three calls a cycle to the
+engine, far above what it serves. The engine's own rate targets are measured
+by the engine testbench on its bare ports.
 
 Random numbers
 ^^^^^^^^^^^^^^
@@ -51,10 +77,19 @@ of all calls hot and 256 makes every call hot. The index is then
 ::
 
    hot:   index = HOT_INDEX
-   other: index = INDEX_BASE + (a & mask),  mask = 2^KEY_SPACE - 1
+   other: index = INDEX_BASE ^ (a & mask),  mask = 2^KEY_SPACE - 1
 
-where a ``KEY_SPACE`` of 32 or more takes every bit of ``a``. Sums are modulo
-2^32. The table entry picks one of four key forms.
+where a ``KEY_SPACE`` of 32 or more takes every bit of ``a``. The base is
+combined by exclusive or rather than added, because the 32-bit adder cost a
+carry chain in each sequencer. The two agree whenever ``INDEX_BASE`` is a
+multiple of ``2^KEY_SPACE``, which is the usual way to place a key range, and
+the range always holds ``2^KEY_SPACE`` distinct indices.
+
+The mask is not decoded from ``KEY_SPACE``. A write of ``KEY_SPACE`` sets all
+32 mask bits to closed and then opens one bit a cycle from bit 0, so the mask
+is complete at most 32 cycles after the write. The generator does not take a
+step while the mask is still filling, so a ``START`` straight after the write
+is safe. The table entry picks one of four key forms.
 
 .. list-table:: Key forms
    :header-rows: 1
@@ -106,7 +141,10 @@ with equal chance.
      - operand is ``OPERAND ^ index`` (index zero-extended) instead of
        ``OPERAND``
 
-The compare field is always ``COMPARE``.
+The compare field of a generated call is always zero. There is no compare
+setting, because no test uses another value and its 64-bit multiplexer into
+the output register would cost about 78 cells. A compare-exchange
+from the sequencer therefore succeeds only on an element that holds zero.
 
 Rate
 ^^^^
@@ -116,9 +154,10 @@ grows by ``RATE`` (values above 256 count as 256) and an issued call takes
 256 from it. It never exceeds 256, and a generated call is offered only while
 it is at 256. No 256 consecutive cycles therefore ever carry more than
 ``RATE`` calls, even right after the engine has held the port off, and the
-long-run rate is ``RATE / 256`` calls a cycle when the engine keeps up. A
-``RATE`` of 0 issues the first call only. The rate does not apply in host
-mode.
+long-run rate is ``RATE / 256`` calls a cycle when the engine keeps up and
+``RATE`` is at most 64. Any ``RATE`` of 64 or more gives the generator's own
+limit of one call every four cycles. A ``RATE`` of 0 issues the first call
+only. The rate does not apply in host mode.
 
 Runs
 ~~~~
@@ -131,11 +170,13 @@ any other time is ignored, so the host waits for ``done`` (or for the end of
 a stopped run) first.
 
 - With ``CALL_COUNT`` nonzero the run ends after that many calls have been
-  written to the output register. Each of them is then issued.
+  written to the output register. Each of them is then issued. The count is
+  compared with ``ISSUED`` as each call is completed, so ``CALL_COUNT`` must
+  not change during a run.
 - With ``CALL_COUNT`` zero the run goes on until ``STOP``.
 - ``STOP`` ends the run at once. A call already offered to the port is still
-  issued, and a call that is still waiting for rate credit is dropped.
-  ``ISSUED`` then gives the length of the run for the model.
+  issued, and a call that is still waiting for rate credit or is only partly
+  built is dropped. ``ISSUED`` then gives the length of the run for the model.
 - Requesting host mode ends a run as ``STOP`` does.
 
 ``done`` is high when a run has been started since reset, no run is active,
@@ -143,10 +184,9 @@ the output register is empty, no result is outstanding and the sequencer is
 in generate mode.
 
 Settings are read by the generator as it runs. The call stream matches the
-model only when ``SEED``, ``KEY_SPACE``, ``INDEX_BASE``, ``HOT_SHARE``,
-``HOT_INDEX``, ``MAPS``, ``OPERAND``, ``COMPARE`` and the table are left alone
-during a run. ``CALL_COUNT`` is taken at ``START``, and ``RATE`` may be changed
-at any time.
+model only when ``SEED``, ``CALL_COUNT``, ``KEY_SPACE``, ``INDEX_BASE``,
+``HOT_SHARE``, ``HOT_INDEX``, ``MAPS``, ``OPERAND`` and the table are left
+alone during a run. ``RATE`` may be changed at any time.
 
 Results
 ~~~~~~~
@@ -236,10 +276,21 @@ and any outstanding result, and returns every register to its reset value.
 The call table is not cleared, so a table loaded before the reset is used by
 the next run. The first bus access after the reset is served normally.
 
+The signature, ``RESULTS``, ``ISSUED``, ``ERRORS`` and the rate credit have
+no asynchronous reset. They are cleared through the flops' synchronous reset,
+both at ``START`` and while a flag (``clear_counts``) is set. The flag is set
+asynchronously by the reset and falls at the first clock edge after it. It
+keeps the clock gate open, so the counts are cleared on the edges during the
+reset. This relies on the reset spanning at least one clock edge, which the
+engine's reset synchronizer guarantees (it releases two edges after
+assertion). The synchronous clear saves about 110 LUTs of clear multiplexers
+against the asynchronous form.
+
 All flops and the table sit behind one ``clock_gate``. Its enable is the bus
 select, the acknowledge and any activity of the port: an active run, a full
-output register or draw stage, an outstanding result, a pending mode change,
-``rsp_valid`` and ``host_call_valid``. The last term matters because
+output register, an outstanding result, a pending mode change, a key-space
+mask that is still filling, ``clear_counts``, ``rsp_valid`` and
+``host_call_valid``. The ``host_call_valid`` term matters because
 ``host_call_ready`` does not look at the gate, so without it a host call
 accepted while the sequencer is otherwise idle would be lost.
 
@@ -256,7 +307,8 @@ model library.
      - Use
    * - ``SequencerSettings``
      - the registers that decide the stream (seed, key space, index base, hot
-       share and index, maps, operand, compare, table)
+       share and index, maps, operand, table). Its ``compare`` member is
+       kept for existing callers and is not used
    * - ``sequencer_entry``
      - packs a table entry
    * - ``SequencerStream``
@@ -285,26 +337,35 @@ One sequencer synthesizes (``make -f tb/seq/seq.mk seq-synth``, Yosys
    * - Cell
      - Count
    * - LUT4
-     - 1,222
+     - 840
    * - CCU2C
-     - 208
+     - 97
    * - DP16KD
      - 1
    * - TRELLIS_DPR16X4
      - 1
    * - TRELLIS_FF
-     - 878
+     - 915
 
-nextpnr places this as 1,722 logic cells (``TRELLIS_COMB``), against about
-700 in the budget, so twelve sequencers take about 20,700 LUTs instead of
-8,400. The main shares, measured by taking each part out in turn, are the
-output path with the key function and the host multiplexer (about 530 LUT4
-and 110 CCU2C), the draw stage with the two xorshift steps, index mask, base
-adder and hot selection (about 310 LUT4 and 50 CCU2C), and the counters and
-read multiplexer. The setting registers are write-only to save about 230
-LUT4 of read multiplexer. Out of context (``nextpnr-ecp5 --85k --package
-CABGA381 --speed 8 --out-of-context --freq 66.7 --seed 1`` on
-``build/seq/port_sequencer.json``) the routed design reaches 104.9 MHz.
+nextpnr places this as 1,090 logic cells (``TRELLIS_COMB``), against about
+700 in the budget, so twelve sequencers take about 13,100 LUTs instead of
+8,400. The largest remaining shares, measured by taking each part out in
+turn, are the host multiplexer into the output register (about 170 cells),
+the key path (about 125), the index draw with the hot test (about 110) and
+the counts with the read multiplexer (about 350 together). Out of context
+(``nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq
+66.7 --seed 1`` on ``build/seq/port_sequencer.json``) the routed design
+reaches 120.8 MHz. How the area was cut is recorded in
+``runs/sequencer_area.md``.
+
+The setting registers are write-only to save the read multiplexer. Three
+structures are unusual and rely on the flops' synchronous reset:
+
+- the counts clear at ``START`` and after reset, as described above,
+- each bit of the masked draw ``a & mask`` has its own synchronous clear,
+  driven by its bit of the mask, so the mask costs no LUTs,
+- the compare field, the operand index of an entry without bit 8, and a key
+  word that must be zero are cleared rather than selected.
 
 Verification
 ~~~~~~~~~~~~
@@ -331,14 +392,17 @@ and run on three testbench seeds each.
    * - ``seq-sim``
      - register and table readback, an access in the first cycle after
        reset, a 3,000-call hash and array run with a quarter hot calls, an
-       LPM run with fences and seed 0, a full-rate run (1,000 calls in 1,000
-       cycles), ``RATE`` 37 (at most 37 calls in any 256 cycles, 36.6 on
-       average), ``RATE`` 0 with a stop, an unlimited run ended by ``STOP``,
-       changes to host mode and back with calls outstanding, 300 cycles of
-       host calls, a corrupted result and an unexpected one, and a reset in
-       mid-run. Every call at the port equals the model stream and every
-       signature equals the model's
+       LPM run with fences and seed 0 started right after a ``KEY_SPACE``
+       write, a full-rate run (1,000 calls in 3,997 cycles), ``RATE`` 37 (at
+       most 37 calls in any 256 cycles, 36.6 on average), ``RATE`` 0 with a
+       stop, an unlimited run ended by ``STOP``, changes to host mode and
+       back with calls outstanding, 300 cycles of host calls, a corrupted
+       result and an unexpected one, and a reset in mid-run followed by a
+       read of ``SIGNATURE`` in the first cycle and of the counts. Every call
+       at the port equals the model stream and every signature equals the
+       model's
    * - ``seq-plant``
-     - the test fails on each of three planted faults: a wrong key
-       constant, a gate enable without ``host_call_valid`` and a mode change
-       that does not wait for an empty port
+     - the test fails on each of five planted faults: a wrong key constant,
+       a gate enable without ``host_call_valid``, a mode change that does
+       not wait for an empty port, a generator that does not wait for the
+       key-space mask, and a gate enable without ``clear_counts``

@@ -27,7 +27,7 @@ struct SequencerSettings {
   uint32_t hot_index = 0;
   uint8_t maps[4] = {0, 0, 0, 0};
   uint64_t operand = 0;
-  uint64_t compare = 0;
+  uint64_t compare = 0;                                 // not used, generated calls carry compare 0
   uint16_t table[SEQ_TABLE_ENTRIES] = {};
 };
 

@@ -34,7 +34,7 @@ Call SequencerStream::next()
   unsigned key_space = settings_.key_space & 0x3F;
   uint32_t mask = key_space >= 32 ? 0xFFFFFFFFu : (uint32_t(1) << key_space) - 1;
   bool hot = ((choice_random >> 8) & 0xFF) < (settings_.hot_share & 0x1FF);
-  uint32_t index = hot ? settings_.hot_index : settings_.index_base + (index_random & mask);
+  uint32_t index = hot ? settings_.hot_index : settings_.index_base ^ (index_random & mask);
 
   unsigned entry = settings_.table[choice_random & 0x3F] & ((1u << SEQ_ENTRY_BITS) - 1);
 
@@ -56,7 +56,6 @@ Call SequencerStream::next()
     break;
   }
   call.operand = settings_.operand ^ ((entry >> 8) & 1 ? uint64_t(index) : 0);
-  call.compare = settings_.compare;
   return call;
 }
 

@@ -45,8 +45,6 @@ module port_sequencer
   localparam logic [7:0] REG_MAPS        = 8'h28;
   localparam logic [7:0] REG_OPERAND_LO  = 8'h30;
   localparam logic [7:0] REG_OPERAND_HI  = 8'h34;
-  localparam logic [7:0] REG_COMPARE_LO  = 8'h38;
-  localparam logic [7:0] REG_COMPARE_HI  = 8'h3C;
   localparam logic [7:0] REG_TABLE_INDEX = 8'h40;
   localparam logic [7:0] REG_TABLE_DATA  = 8'h44;
   localparam logic [7:0] REG_SIGNATURE   = 8'h50;
@@ -65,8 +63,8 @@ module port_sequencer
   localparam int ENTRY_W = 9;
 
   localparam logic [1:0] KEY_HASHED  = 2'd0;
-  localparam logic [1:0] KEY_INDEX   = 2'd1;
   localparam logic [1:0] KEY_ADDRESS = 2'd2;
+  localparam logic [1:0] KEY_ZERO    = 2'd3;
 
   localparam logic [127:0] KEY_OFFSETS = {32'h03707344, 32'h13198A2E, 32'h85A308D3, 32'h243F6A88};
 
@@ -76,16 +74,6 @@ module port_sequencer
     y = x ^ (x << 13);
     y = y ^ (y >> 17);
     xorshift = y ^ (y << 5);
-  endfunction
-
-  function automatic logic [127:0] index_key(input logic [31:0] index);
-    logic [31:0] u, v, w;
-    for (int j = 0; j < 4; j++) begin
-      u = index + KEY_OFFSETS[32*j +: 32];
-      v = u ^ (u >> 13);
-      w = v + (v << 8);
-      index_key[32*j +: 32] = w ^ (w >> 11);
-    end
   endfunction
 
   // Statuses that a call of this op may return on some map type, one bit per status code.
@@ -112,6 +100,18 @@ module port_sequencer
     .gated_enable (gated_enable)
   );
 
+  // COUNT CLEAR
+  // The counts have no asynchronous reset, so their clear at START rides on
+  // the flops' synchronous reset instead of a LUT a bit. clear_counts keeps the
+  // gate open through reset so the counts are cleared before reset ends.
+  logic clear_counts;
+
+  always_ff @(posedge gated_clk or negedge eng_rst_n)
+    if (!eng_rst_n)
+      clear_counts <= 1'b1;
+    else if (gated_enable)
+      clear_counts <= 1'b0;
+
   // BUS ACCESS
   logic access, write_access, read_access;
 
@@ -129,13 +129,11 @@ module port_sequencer
   logic [31:0]     seed;
   logic [31:0]     call_count;
   logic [8:0]      rate;
-  logic [5:0]      key_space;
   logic [31:0]     index_base;
   logic [8:0]      hot_share;
   logic [31:0]     hot_index;
   logic [3:0][3:0] map_ids;
   logic [63:0]     operand;
-  logic [63:0]     compare;
   logic [5:0]      table_index;
   logic            host_request;     // mode asked for by the host
 
@@ -147,13 +145,11 @@ module port_sequencer
       seed         <= '0;
       call_count   <= '0;
       rate         <= 9'd256;
-      key_space    <= '0;
       index_base   <= '0;
       hot_share    <= '0;
       hot_index    <= '0;
       map_ids      <= '0;
       operand      <= '0;
-      compare      <= '0;
       table_index  <= '0;
       host_request <= 1'b0;
     end else if (gated_enable) begin
@@ -163,21 +159,42 @@ module port_sequencer
           REG_SEED:        seed             <= bus_wdata;
           REG_CALL_COUNT:  call_count       <= bus_wdata;
           REG_RATE:        rate             <= bus_wdata[8:0];
-          REG_KEY_SPACE:   key_space        <= bus_wdata[5:0];
           REG_INDEX_BASE:  index_base       <= bus_wdata;
           REG_HOT_SHARE:   hot_share        <= bus_wdata[8:0];
           REG_HOT_INDEX:   hot_index        <= bus_wdata;
           REG_MAPS:        map_ids          <= {bus_wdata[27:24], bus_wdata[19:16], bus_wdata[11:8], bus_wdata[3:0]};
           REG_OPERAND_LO:  operand[31:0]    <= bus_wdata;
           REG_OPERAND_HI:  operand[63:32]   <= bus_wdata;
-          REG_COMPARE_LO:  compare[31:0]    <= bus_wdata;
-          REG_COMPARE_HI:  compare[63:32]   <= bus_wdata;
           REG_TABLE_INDEX: table_index      <= bus_wdata[5:0];
           default: ;
         endcase
 
       if (table_access)
         table_index <= table_index + 6'd1;
+    end
+
+  // INDEX MASK
+  // KEY_SPACE is kept as the set of index bits to clear, which empties at one
+  // bit a cycle after the write. This is far cheaper than a 6-to-32 decoder,
+  // and the generator waits for it, so a START right after the write is safe.
+  logic [31:0] index_clear;
+  logic [5:0]  mask_fill;         // bits still to open
+  logic        mask_ready;
+
+  assign mask_ready = mask_fill == 6'd0;
+
+  always_ff @(posedge gated_clk or negedge eng_rst_n)
+    if (!eng_rst_n) begin
+      index_clear <= '1;
+      mask_fill   <= '0;
+    end else if (gated_enable) begin
+      if (write_access && bus_addr == REG_KEY_SPACE) begin
+        index_clear <= '1;
+        mask_fill   <= bus_wdata[5] ? 6'd32 : {1'b0, bus_wdata[4:0]};
+      end else if (!mask_ready) begin
+        index_clear <= {index_clear[30:0], 1'b0};
+        mask_fill   <= mask_fill - 6'd1;
+      end
     end
 
   // PORT STATE
@@ -207,108 +224,145 @@ module port_sequencer
                  && !host_request && !host_mode && idle;
   assign stop  = (write_access && bus_addr == REG_CONTROL && bus_wdata[CONTROL_STOP]) || host_request;
 
+  // GENERATOR STEPS
+  // A call is built over four steps, one key word a step, while the next
+  // call is drawn. The first round of a run only draws (priming).
+  logic [1:0] step;
+  logic       priming;
+  logic       output_free;
+  logic       advance;
+  logic       build_first, build_last;
+
+  assign output_free = !call_full || issue;
+  assign advance     = running && !stop && mask_ready && (step != 2'd0 || output_free);
+  assign build_first = advance && step == 2'd0;
+  assign build_last  = advance && step == 2'd3;
+
   // CALL TABLE
   // One read port serves both the generator and the host's readback, so the
   // table fits a single EBR. Readback is valid only while no run is active.
   (* syn_ramstyle = "block_ram" *)
   logic [ENTRY_W-1:0] call_table [64];
   logic [ENTRY_W-1:0] entry;
-  logic [5:0]         draw_slot;
-  logic               draw;
+  logic [31:0]        random_state;
 
   always_ff @(posedge gated_clk)
     if (gated_enable && table_access && bus_write)
       call_table[table_index] <= bus_wdata[ENTRY_W-1:0];
 
   always_ff @(posedge gated_clk)
-    if (gated_enable && (draw || !running))
-      entry <= call_table[running ? draw_slot : table_index];
+    if (gated_enable && (!running || (advance && step == 2'd2)))
+      entry <= call_table[running ? random_state[5:0] : table_index];
 
   // RANDOM DRAW
-  // Each call takes two xorshift outputs: the first picks the index and the
-  // second the table slot (bits 5:0) and the hot-key byte (bits 15:8).
-  logic [31:0] random_state;
-  logic [31:0] index_random, choice_random;
-  logic [31:0] index_mask;
-  logic [31:0] drawn_index;
-  logic        hot;
+  // Steps 0 and 1 each advance the xorshift once. In step 1 the state holds
+  // the index draw a and the generator output is the choice draw b. The next
+  // index is made in step 2, when the table is also read with b.
+  logic [31:0] random_next;
+  logic [31:0] random_low;       // a with the bits outside the key space cleared
+  logic        drawn_hot;
+  logic [31:0] next_index;
 
-  assign index_random  = xorshift(random_state);
-  assign choice_random = xorshift(index_random);
-  assign draw_slot     = choice_random[5:0];
-  assign hot           = {1'b0, choice_random[15:8]} < hot_share;
-  assign index_mask    = key_space[5] ? 32'hFFFFFFFF : ~(32'hFFFFFFFF << key_space[4:0]);
-  assign drawn_index   = hot ? hot_index : index_base + (index_random & index_mask);
+  assign random_next = xorshift(random_state);
 
-  // GENERATOR PIPELINE
-  logic        drawn_valid;
+  always_ff @(posedge gated_clk or negedge eng_rst_n)
+    if (!eng_rst_n)
+      random_state <= '0;
+    else if (gated_enable) begin
+      if (start)
+        random_state <= (seed == 32'd0) ? 32'd1 : seed;
+      else if (advance && !step[1])
+        random_state <= random_next;
+    end
+
+  // Each bit of random_low has its own clear, so the key-space mask costs no
+  // LUTs. The clear bits hold still during a run.
+  always_ff @(posedge gated_clk)
+    for (int i = 0; i < 32; i++)
+      if (index_clear[i])
+        random_low[i] <= 1'b0;
+      else if (gated_enable && advance && step == 2'd1)
+        random_low[i] <= random_state[i];
+
+  always_ff @(posedge gated_clk) begin
+    if (gated_enable && advance && step == 2'd1)
+      drawn_hot <= {1'b0, random_next[15:8]} < hot_share;
+
+    if (gated_enable && advance && step == 2'd2)
+      next_index <= drawn_hot ? hot_index : index_base ^ random_low;
+  end
+
+  // CALL FIELDS
+  // The entry of the next call is in hand from step 3, when its index is
+  // loaded. An address key takes the index byte-swapped here, so the key
+  // path only has to pass the index through for both plain forms.
   logic [31:0] index;
-  logic        load_generated, load_host, output_free;
-  logic [31:0] remaining;
-  logic        unlimited;
+  logic [31:0] operand_index;    // index for the operand, zero unless the entry asks for it
+  logic [1:0]  key_form;
 
-  assign output_free    = !call_full || issue;
-  assign load_generated = running && !stop && drawn_valid && output_free;
-  assign draw           = running && (!drawn_valid || load_generated);
-  assign load_host      = host_call_valid && host_call_ready;
+  always_ff @(posedge gated_clk)
+    if (gated_enable && build_last) begin
+      index    <= (entry[7:6] == KEY_ADDRESS) ? {next_index[7:0], next_index[15:8], next_index[23:16], next_index[31:24]}
+                                               : next_index;
+      key_form <= entry[7:6];
+    end
+
+  always_ff @(posedge gated_clk)
+    if (gated_enable && build_last && !entry[8])
+      operand_index <= '0;
+    else if (gated_enable && build_last)
+      operand_index <= next_index;
+
+  // RUN CONTROL
+  logic [31:0] issued;
+  logic [31:0] issued_next;
+  logic        last_call;
+
+  assign issued_next = issued + 32'd1;
+  assign last_call   = call_count != 32'd0 && issued_next == call_count;
 
   always_ff @(posedge gated_clk or negedge eng_rst_n)
     if (!eng_rst_n) begin
-      random_state <= '0;
-      drawn_valid  <= 1'b0;
-      index        <= '0;
-      running      <= 1'b0;
-      started      <= 1'b0;
-      remaining    <= '0;
-      unlimited    <= 1'b0;
+      step    <= '0;
+      priming <= 1'b0;
+      running <= 1'b0;
+      started <= 1'b0;
     end else if (gated_enable) begin
       if (start) begin
-        random_state <= (seed == 32'd0) ? 32'd1 : seed;
-        running      <= 1'b1;
-        started      <= 1'b1;
-        remaining    <= call_count;
-        unlimited    <= call_count == 32'd0;
+        step    <= '0;
+        priming <= 1'b1;
+        running <= 1'b1;
+        started <= 1'b1;
       end else begin
-        if (draw) begin
-          random_state <= choice_random;
-          index        <= drawn_index;
-        end
+        if (advance)
+          step <= step + 2'd1;
 
-        if (load_generated && !unlimited) begin
-          remaining <= remaining - 32'd1;
-          if (remaining == 32'd1)
-            running <= 1'b0;
-        end
+        if (build_last)
+          priming <= 1'b0;
 
-        if (stop)
+        if (stop || (build_last && !priming && last_call)) begin
           running <= 1'b0;
+          step    <= '0;
+        end
       end
-
-      if (!running || start)
-        drawn_valid <= 1'b0;
-      else if (draw)
-        drawn_valid <= 1'b1;
-      else if (load_generated)
-        drawn_valid <= 1'b0;
     end
 
-  // CALL ASSEMBLY
-  call_t        generated;
-  logic [127:0] hashed_key;
-  logic [31:0]  address_key;
-  logic [31:0]  operand_index;
+  // KEY WORD
+  // The plain forms bypass every mixing step, so the path yields the index
+  // itself, and a word that must be zero is cleared in the register.
+  logic        bypass;
+  logic        zero_word;
+  logic [31:0] offset;
+  logic [31:0] mix_u, mix_v, mix_w;
+  logic [31:0] key_word;
 
-  assign hashed_key    = index_key(index);
-  assign address_key   = {index[7:0], index[15:8], index[23:16], index[31:24]};
-  assign operand_index = index & {32{entry[8]}};
-
-  assign generated.op      = entry[3:0];
-  assign generated.map     = map_ids[entry[5:4]];
-  assign generated.key     = (entry[7:6] == KEY_HASHED)  ? hashed_key :
-                             (entry[7:6] == KEY_INDEX)   ? {96'd0, index} :
-                             (entry[7:6] == KEY_ADDRESS) ? {96'd0, address_key} : 128'd0;
-  assign generated.operand = operand ^ {32'd0, operand_index};
-  assign generated.compare = compare;
+  assign bypass    = key_form != KEY_HASHED;
+  assign zero_word = key_form == KEY_ZERO || (bypass && step != 2'd0);
+  assign offset    = bypass ? 32'd0 : KEY_OFFSETS[32*step +: 32];
+  assign mix_u     = index + offset;
+  assign mix_v     = mix_u ^ ((mix_u >> 13) & {32{!bypass}});
+  assign mix_w     = mix_v + ((mix_v << 8) & {32{!bypass}});
+  assign key_word  = mix_w ^ ((mix_w >> 11) & {32{!bypass}});
 
   // RATE CREDIT
   // Credit is capped at one call, so no 256 consecutive cycles ever see more
@@ -320,19 +374,27 @@ module port_sequencer
   assign rate_step  = rate[8] ? 9'd256 : rate;
   assign credit_sum = {1'b0, issue ? 9'd0 : credit} + {1'b0, rate_step};
 
-  always_ff @(posedge gated_clk or negedge eng_rst_n)
-    if (!eng_rst_n)
-      credit <= '0;
-    else if (gated_enable) begin
-      if (start)
-        credit <= 9'd256;
-      else
-        credit <= (credit_sum > 10'd256) ? 9'd256 : credit_sum[8:0];
-    end
+  always_ff @(posedge gated_clk)
+    if (clear_counts || start)
+      credit <= 9'd256;
+    else if (gated_enable)
+      credit <= (credit_sum > 10'd256) ? 9'd256 : credit_sum[8:0];
 
   // OUTPUT REGISTER
+  // Host calls load the whole register at once. A generated call is built in
+  // place: the key shifts down a word a step and the other fields load on the
+  // first step, so the 264-bit register never chooses between two full calls.
+  logic         load_host;
+  logic [3:0]   call_op;
+  logic [3:0]   call_map;
+  logic [31:0]  call_key_top;     // word that the key path writes
+  logic [95:0]  call_key_low;
+  logic [63:0]  call_operand;
+  logic [63:0]  call_compare;
+
   assign req_valid       = call_full && (host_mode || credit[8]);
   assign host_call_ready = host_mode && !mode_pending && output_free;
+  assign load_host       = host_call_valid && host_call_ready;
 
   // A stop drops a generated call that is still waiting for credit, because
   // with a low or zero rate it could otherwise hold the port for good.
@@ -340,15 +402,44 @@ module port_sequencer
     if (!eng_rst_n)
       call_full <= 1'b0;
     else if (gated_enable) begin
-      if (load_generated || load_host)
+      if (load_host || (build_last && !priming))
         call_full <= 1'b1;
       else if (issue || (stop && !host_mode && !req_valid))
         call_full <= 1'b0;
     end
 
   always_ff @(posedge gated_clk)
-    if (gated_enable && (load_generated || load_host))
-      req_call <= host_mode ? host_call : generated;
+    if (gated_enable && load_host) begin
+      call_op      <= host_call.op;
+      call_map     <= host_call.map;
+      call_operand <= host_call.operand;
+    end else if (gated_enable && build_first) begin
+      call_op      <= entry[3:0];
+      call_map     <= map_ids[entry[5:4]];
+      call_operand <= operand ^ {32'd0, operand_index};
+    end
+
+  always_ff @(posedge gated_clk)
+    if (gated_enable && load_host)
+      call_key_low <= host_call.key[95:0];
+    else if (gated_enable && advance)
+      call_key_low <= {call_key_top, call_key_low[95:32]};
+
+  // Generated calls carry a zero compare, and the zero and the cleared key
+  // words come from the flops' synchronous reset, not from a multiplexer.
+  always_ff @(posedge gated_clk)
+    if (gated_enable && build_first)
+      call_compare <= '0;
+    else if (gated_enable && load_host)
+      call_compare <= host_call.compare;
+
+  always_ff @(posedge gated_clk)
+    if (gated_enable && advance && zero_word)
+      call_key_top <= '0;
+    else if (gated_enable && (load_host || advance))
+      call_key_top <= load_host ? host_call.key[127:96] : key_word;
+
+  assign req_call = {call_op, call_map, call_key_top, call_key_low, call_operand, call_compare};
 
   // RESULT ROUTING
   assign rsp_ready          = host_mode ? host_result_ready : 1'b1;
@@ -373,7 +464,7 @@ module port_sequencer
 
   always_ff @(posedge gated_clk)
     if (gated_enable && issue)
-      issued_ops[issue_pointer] <= req_call.op;
+      issued_ops[issue_pointer] <= call_op;
 
   assign head_op = issued_ops[result_pointer];
 
@@ -415,46 +506,37 @@ module port_sequencer
   assign result_fold = rsp_value[31:0] ^ rotl32(rsp_value[63:32], 8) ^ {29'd0, rsp_status};
 
   logic [31:0] results;
-  logic [31:0] issued;
   logic [15:0] order_errors;
   logic [15:0] unexpected_results;
 
-  always_ff @(posedge gated_clk or negedge eng_rst_n)
-    if (!eng_rst_n) begin
+  always_ff @(posedge gated_clk)
+    if (clear_counts || start) begin
       signature          <= SIGNATURE_START;
       results            <= '0;
       issued             <= '0;
       order_errors       <= '0;
       unexpected_results <= '0;
     end else if (gated_enable) begin
-      if (start) begin
-        signature          <= SIGNATURE_START;
-        results            <= '0;
-        issued             <= '0;
-        order_errors       <= '0;
-        unexpected_results <= '0;
-      end else begin
-        if (generated_result) begin
-          signature <= {signature[30:0], 1'b0} ^ (SIGNATURE_POLY & {32{signature[31]}}) ^ result_fold;
-          results <= results + 32'd1;
-        end
-
-        if (issue && !host_mode)
-          issued <= issued + 32'd1;
-
-        if (order_error && order_errors != 16'hFFFF)
-          order_errors <= order_errors + 16'd1;
-
-        if (unexpected && unexpected_results != 16'hFFFF)
-          unexpected_results <= unexpected_results + 16'd1;
+      if (generated_result) begin
+        signature <= {signature[30:0], 1'b0} ^ (SIGNATURE_POLY & {32{signature[31]}}) ^ result_fold;
+        results <= results + 32'd1;
       end
+
+      if (issue && !host_mode)
+        issued <= issued_next;
+
+      if (order_error && order_errors != 16'hFFFF)
+        order_errors <= order_errors + 16'd1;
+
+      if (unexpected && unexpected_results != 16'hFFFF)
+        unexpected_results <= unexpected_results + 16'd1;
     end
 
   // ACTIVITY
   // host_call_ready does not look at the gate, so host_call_valid must open it
   // or a call taken while the port is idle would never reach the register.
-  assign busy = running || call_full || drawn_valid || outstanding != 5'd0 || mode_pending
-                || rsp_valid || host_call_valid;
+  assign busy = running || call_full || !mask_ready || outstanding != 5'd0 || mode_pending
+                || rsp_valid || host_call_valid || clear_counts;
 
   // READ DATA
   logic [31:0] status_word;
@@ -463,10 +545,8 @@ module port_sequencer
   assign done        = started && idle && !host_mode;
   assign status_word = {19'd0, outstanding, 4'd0, mode_pending, host_mode, done, running};
 
-  always_ff @(posedge gated_clk or negedge eng_rst_n)
-    if (!eng_rst_n)
-      bus_rdata <= '0;
-    else if (gated_enable && read_access)
+  always_ff @(posedge gated_clk)
+    if (gated_enable && read_access)
       case (bus_addr)
         REG_ID:          bus_rdata <= SEQUENCER_ID;
         REG_CONTROL:     bus_rdata <= 32'(host_request) << CONTROL_HOST;

@@ -59,11 +59,15 @@ seq-sim: $(SEQ_BUILD)/asic/Vport_sequencer $(SEQ_BUILD)/fpga/Vport_sequencer
 # PLANTED BUGS
 # Each copy of the sequencer carries one fault, and the check passes only if the
 # test fails on it: a wrong key constant, a clock gate enable that misses
-# host calls, and a mode change that does not wait for an empty port.
-SEQ_PLANTS := key_offset gate_enable mode_switch
+# host calls, a mode change that does not wait for an empty port, a generator
+# that does not wait for the key-space mask to fill, and a gate that stays
+# shut through reset, so the counts keep their old values.
+SEQ_PLANTS := key_offset gate_enable mode_switch mask_wait count_clear
 SEQ_PLANT_key_offset := s/32'h85A308D3/32'h85A308D2/
 SEQ_PLANT_gate_enable := s/|| rsp_valid || host_call_valid/|| rsp_valid/
 SEQ_PLANT_mode_switch := s/gated_enable \&\& mode_pending \&\& idle/gated_enable \&\& mode_pending/
+SEQ_PLANT_mask_wait := s/mask_ready \&\& (step/(step/
+SEQ_PLANT_count_clear := s/ || clear_counts;/;/
 
 .PHONY: seq-plant $(addprefix seq-plant-,$(SEQ_PLANTS))
 

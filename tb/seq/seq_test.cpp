@@ -31,8 +31,6 @@ constexpr uint8_t REG_HOT_INDEX = 0x24;
 constexpr uint8_t REG_MAPS = 0x28;
 constexpr uint8_t REG_OPERAND_LO = 0x30;
 constexpr uint8_t REG_OPERAND_HI = 0x34;
-constexpr uint8_t REG_COMPARE_LO = 0x38;
-constexpr uint8_t REG_COMPARE_HI = 0x3C;
 constexpr uint8_t REG_TABLE_INDEX = 0x40;
 constexpr uint8_t REG_TABLE_DATA = 0x44;
 constexpr uint8_t REG_SIGNATURE = 0x50;
@@ -50,6 +48,7 @@ constexpr uint32_t STATUS_HOST = 1u << 2;
 constexpr uint32_t STATUS_PENDING = 1u << 3;
 
 constexpr unsigned SEQUENCER_INDEX = 5;
+constexpr uint64_t SEQ_ISSUE_INTERVAL = 4;     // cycles between generated calls at full rate
 
 // MAPS
 constexpr unsigned MAP_FLOWS = 1;        // hash, 16-byte keys, 64 buckets a bank
@@ -389,8 +388,6 @@ void program(Bench& bench, const SequencerSettings& settings, uint32_t count, ui
                             uint32_t(settings.maps[2]) << 16 | uint32_t(settings.maps[3]) << 24);
   bench.write(REG_OPERAND_LO, uint32_t(settings.operand));
   bench.write(REG_OPERAND_HI, uint32_t(settings.operand >> 32));
-  bench.write(REG_COMPARE_LO, uint32_t(settings.compare));
-  bench.write(REG_COMPARE_HI, uint32_t(settings.compare >> 32));
   bench.write(REG_TABLE_INDEX, 0);
   for (unsigned slot = 0; slot < SEQ_TABLE_ENTRIES; slot++)
     bench.write(REG_TABLE_DATA, settings.table[slot]);
@@ -471,7 +468,6 @@ SequencerSettings hash_and_array_settings(uint32_t seed)
   settings.maps[2] = MAP_COUNTERS;
   settings.maps[3] = MAP_UNUSED;
   settings.operand = 0x0000000100000000ull;
-  settings.compare = 0;
   fill_table(settings, {
       {8, sequencer_entry(LOOKUP, 0, SEQ_KEY_HASHED)},
       {5, sequencer_entry(UPDATE, 0, SEQ_KEY_HASHED, true)},
@@ -527,6 +523,7 @@ void test_lpm_run(Bench& bench)
   program(bench, settings, 600, 256);
   bench.write(REG_HOT_SHARE, 100);
   settings.hot_share = 100;
+  bench.write(REG_KEY_SPACE, settings.key_space);
   bench.ready_probability = 0.9;
   bench.max_delay = 8;
 
@@ -550,7 +547,9 @@ void test_full_rate(Bench& bench)
   bench.expect(bench.wait_status(STATUS_DONE, STATUS_DONE, 20000), "full-rate run reaches done");
   check_run(bench, "full rate", before, settings, first);
   uint64_t span = bench.generated_cycles.back() - bench.generated_cycles[first];
-  bench.expect(span == 999, "full rate: 1000 calls in " + std::to_string(span + 1) + " cycles");
+  bench.expect(span == 999 * SEQ_ISSUE_INTERVAL,
+               "full rate: 1000 calls in " + std::to_string(span + 1) + " cycles, one every " +
+                   std::to_string(SEQ_ISSUE_INTERVAL));
 }
 
 void test_rate(Bench& bench)
@@ -713,8 +712,11 @@ void test_reset_in_run(Bench& bench)
 
   // The engine resets with the sequencer, so the stand-in drops its answers too.
   bench.reset(3);
-  uint32_t status = bench.read(REG_STATUS);
-  bench.expect(status == 0, "reset in mid-run leaves the sequencer idle, status read in the first cycle");
+  uint32_t signature = bench.read(REG_SIGNATURE);
+  bench.expect(signature == SEQ_SIGNATURE_START, "reset in mid-run clears the signature, read in the first cycle");
+  bench.expect(bench.read(REG_STATUS) == 0, "reset in mid-run leaves the sequencer idle");
+  bench.expect(bench.read(REG_ISSUED) == 0 && bench.read(REG_RESULTS) == 0 && bench.read(REG_ERRORS) == 0,
+               "reset in mid-run clears the counts");
 
   // Settings return to their reset values and the call table keeps its entries.
   settings.seed = 8;
