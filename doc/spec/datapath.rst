@@ -3,12 +3,14 @@ Data path
 
 A call is accepted at its request port and waits in the port's input register
 until its hash pipeline takes it. The pipeline hashes and routes it in three
-stages and hands it to the request crossbar, which loads it into the input
-register of its bank. The result leaves the bank's output queue through a
-return queue and a lane register to the reorder buffer of the port's group,
-which releases every port's results in issue order. Outside the banks every
-unit moves at most one call a cycle per pipeline, bank or lane, and whether a
-port or unit can take a call is decided from registered state only.
+stages and hands it to the request crossbar, which holds it for its pair of
+banks and then loads it into the input register of its bank. The result
+leaves the bank's output queue through a return queue and a lane register to
+the reorder buffer of the port's group, which releases every port's results
+in issue order. Outside the banks every unit moves at most one call a cycle
+per pipeline, bank or lane. Whether a request port can take a call is decided
+from registered state only. A hash pipeline stalls on the crossbar grant of
+the same cycle, which follows the banks' ``in_ready``.
 
 Stages and latency
 ~~~~~~~~~~~~~~~~~~
@@ -31,23 +33,24 @@ high, as given in the bank section.
      - port input register
    * - 1
      - arbitration
-     - packet port first, then round robin over the sequencer ports
-     - select register
+     - packet port first, then round robin over the sequencer ports,
+       descriptor read
+     - select registers
    * - 2
      - hash 1
-     - descriptor read, key mask, first half of the hash
+     - port merge, key mask, first half of the hash
      - mix register
    * - 3
      - hash 2
      - second half of the hash, bank, bucket, lane, digest, bad-call check
      - route register
    * - 4
-     - hash 3
-     - word address
-     - pipeline output register
+     - request crossbar
+     - word address, round robin over pipelines per bank pair
+     - holding register
    * - 5
      - request crossbar
-     - round robin over pipelines per bank
+     - holding register to its bank
      - bank input register
    * - 6 to 5 + B
      - bank
@@ -98,8 +101,8 @@ call is ``11 + B`` cycles.
      - 24
 
 This is one cycle less than the engine's stage table in the specification,
-because the word address is added in the cycle that loads the pipeline
-output register rather than in a stage of its own. Wrappers add no cycle. The
+because the word address is added in the cycle that loads the crossbar's
+holding register rather than in a stage of its own. Wrappers add no cycle. The
 bound leaves seven cycles for hash and array lookups and four for LPM
 lookups.
 
@@ -131,11 +134,17 @@ call never takes a cycle that a packet call could use. The three sequencer ports
 share the remaining cycles in round robin, and the pointer moves only when a
 sequencer port wins.
 
-The stages move together. Behind the output register sits one spare
-register, and the stages advance while the spare is empty. A call that
-arrives while the output register waits on its bank goes to the spare, and
-only then does the pipeline stop. Its four ports then stop being granted, and
-their input registers stay full.
+The stages move together. The route register empties straight into the
+crossbar, and the stages advance whenever it is empty or the crossbar grants
+its call in the same cycle. A pipeline whose route register waits on its
+bank pair stops at once. Its four ports then stop being granted, and their
+input registers stay full.
+
+The arbitration cycle reads the winner's descriptor, so only the map field
+is selected from the four ports before the select stage. Each port has its
+own select register, loaded with its call when it wins and cleared
+otherwise. The first hash stage merges the four with an OR and masks the key
+there.
 
 The key is masked to the map's key length and hashed only for hash maps. The
 hash is split after ``c = a + rotl(b, 5) + map``, which leaves the two carry
@@ -195,17 +204,27 @@ holds a call or any of its registers holds one.
 Request crossbar
 ~~~~~~~~~~~~~~~~
 
-The crossbar has one column per bank. A column takes a call from the
-pipeline output registers addressed to its bank, in round robin over the
-pipelines, whenever its bank input register is empty or the bank takes the
-register's call in the same cycle. The grant empties the pipeline output
-register, or moves the spare into it. A column takes one call a cycle, so a
-bank that takes a call every cycle (a chain of atomics on one entry) is fed at
+Banks ``2q`` and ``2q+1`` form pair ``q``. Every pipeline has one holding
+register for each pair, and at most one of a pair's four holding registers
+holds a call at a time. An empty holding register is kept at zero, so the
+pair's call is the OR of its four holding registers and needs no multiplexer.
+
+A pair is open when none of its holding registers is full, or when the held
+call moves into its bank input register in the same cycle. The call moves
+when that bank input register is empty or the bank takes the register's call.
+An open pair grants one of the route registers addressed to it, in round
+robin over the pipelines, and the granted pipeline loads its holding register
+with the call and its word address. A pair passes one call a cycle, so a bank
+that takes a call every cycle (a chain of atomics on one entry) is fed at
 full rate.
 
-A pipeline whose output waits on a busy bank holds the calls behind it. Each
-pipeline can still compute one more call into its spare, and the banks' call
-tables absorb short bursts, so this is rare at the specified loads.
+A call held for a busy bank also holds back the calls for the other bank of
+its pair, and a pipeline whose route register waits on a closed pair holds
+the calls behind it. The banks' call tables absorb short bursts, so this is
+rare at the specified loads. At full offer on every port it costs about a
+tenth of the rate (``make engine-rates`` gives 2.57 calls a cycle on uniform
+keys and 1.91 with the hot key, against 2.80 and 2.03 with one column per
+bank).
 
 Return crossbar
 ~~~~~~~~~~~~~~~
@@ -252,8 +271,8 @@ Back-pressure
   buffer. Once 16 calls are outstanding its ``req_ready`` falls. No other
   port is held, because the lane and the store never refuse a result.
 - A bank that does not take calls holds its bank input register and, through
-  the crossbar, the output register and spare of every pipeline with a call
-  for it.
+  the crossbar, the holding register of its pair and the route register of
+  every pipeline with a call for that pair.
 - A return queue that is full holds its bank's output queue, which the bank
   accounts for when it accepts calls.
 
@@ -274,14 +293,19 @@ The data path outside the banks uses 8 EBR, two PDPW16KD for the result
 store of each reorder buffer. The store is 72 bits by 512 words, of which 64
 words are used.
 
-Its LUTs are set mainly by the multiplexers, which take about three LUT4 per
-bit for four inputs and seven for eight inputs, since wide LUTs are not used.
+Its LUTs are set mainly by the multiplexers. Without wide LUTs a multiplexer
+takes about three LUT4 per bit for four inputs and seven for eight inputs,
+while an OR of four registers that are zero unless chosen takes one. We
+therefore keep wide calls in such registers wherever only one of a group can
+be chosen at a time, and pay for it in flip-flops, which the device has to
+spare.
 
-- Each request crossbar column selects a 305-bit bank call from four
-  pipelines, so eight columns take about 7,300 LUTs.
-- Each hash pipeline selects a 268-bit call and slot from four ports (about
-  800 LUTs) and has a 305-bit spare in front of its output register (about
-  300).
+- The crossbar merges the four holding registers of a pair with one LUT4 a
+  bit, so four pairs of 305 bits take about 1,200 LUTs. The 16 holding
+  registers take 4,880 flip-flops.
+- Each hash pipeline merges its four select registers in the same way (about
+  270 LUTs for 268 bits) and masks the key with another 128. Only the 4-bit
+  map is multiplexed before the select registers.
 - Each lane of the return crossbar selects a 99-bit result from eight
   return queues, so four lanes take about 2,800 LUTs.
 
@@ -291,34 +315,40 @@ bit for four inputs and seven for eight inputs, since wide LUTs are not used.
    * - Unit
      - Count
      - LUT4 each
+     - CCU2C each
      - Flip-flops each
      - EBR each
    * - hash_pipeline
      - 4
-     - 1,830
-     - 1,514
+     - 934
+     - 34
+     - 1,741
      - 0
    * - request_crossbar
      - 1
-     - 7,523
-     - 2,464
+     - 1,435
+     - 0
+     - 7,352
      - 0
    * - return_crossbar
      - 1
      - 3,121
+     - 0
      - 2,012
      - 0
    * - reorder_buffer
      - 4
-     - 634
-     - 771
+     - 561
+     - 0
+     - 629
      - 2
    * - engine_regs
      - 1
      - 398
+     - 32
      - 419
      - 0
 
-With the request ports the data path takes about 21,100 LUT4 and 18,500
-flip-flops. The commands and the timing of these units are in the engine's
-out-of-context run record.
+With the request ports the data path takes 11,593 logic cells (LUT4 plus
+two for each CCU2C) and 23,692 flip-flops. The commands and the timing of
+these units are in the engine's out-of-context run record.

@@ -11,28 +11,28 @@ module hash_pipeline
   input  logic [3:0][3:0]   port_slot,
   output logic [3:0]        port_grant,
   input  logic [15:0][31:0] descriptors,
-  output logic              out_valid,
-  input  logic              out_ready,
+  output logic              out_valid,      // route register holds a call
+  input  logic              out_ready,      // crossbar takes out_call this cycle
   output bank_call_t        out_call
 );
 
   localparam int CALL_W = $bits(call_t);
 
   // CLOCK GATE
-  logic select_valid, mix_valid, route_valid, spare_valid;
+  logic select_valid, mix_valid, route_valid;
   logic gated_clk, gated_enable;
 
   clock_gate gate (
     .clk          (clk),
-    .enable       ((|port_valid) | select_valid | mix_valid | route_valid | out_valid | spare_valid),
+    .enable       ((|port_valid) | select_valid | mix_valid | route_valid),
     .gated_clk    (gated_clk),
     .gated_enable (gated_enable)
   );
 
-  // Every stage moves together. The output register has a spare entry behind it,
-  // so the stages stop only once a blocked output has also filled the spare.
+  // Every stage moves together, and the route register empties straight into the
+  // crossbar. The stall therefore follows the crossbar grant in the same cycle.
   logic advance;
-  assign advance = !spare_valid;
+  assign advance = !route_valid || out_ready;
 
   // PORT ARBITRATION
   logic [1:0] last_sequencer;   // local index 1 to 3
@@ -67,22 +67,43 @@ module hash_pipeline
       port_grant[winner] = 1'b1;
   end
 
-  logic [CALL_W-1:0] winner_call;
-  logic [3:0]        winner_slot;
+  // The map is the only field needed before the select registers.
+  logic [3:0] winner_map;
 
   always_comb begin
-    winner_call = '0;
-    winner_slot = '0;
-    for (int j = 0; j < 4; j++) begin
-      winner_call = winner_call | (port_call[j] & {CALL_W{winner == 2'(j)}});
-      winner_slot = winner_slot | (port_slot[j] & {4{winner == 2'(j)}});
-    end
+    winner_map = '0;
+    for (int j = 0; j < 4; j++)
+      winner_map = winner_map | (port_call[j].map & {4{winner == 2'(j)}});
   end
 
-  // SELECT REGISTER
-  call_t      select_call;
-  logic [3:0] select_port;
-  logic [3:0] select_slot;
+  // DESCRIPTOR
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] winner_descriptor;   // reserved bits unused
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0]  winner_type;
+  logic [3:0]  winner_key_length;
+  logic [15:0] byte_enable;
+
+  assign winner_descriptor = descriptors[winner_map];
+  assign winner_type       = winner_descriptor[DESC_TYPE_LSB +: 2];
+  assign winner_key_length = winner_descriptor[DESC_KEYLEN_LSB +: 4];
+
+  // Only hash maps mask their key, the other types pass it unchanged.
+  always_comb
+    for (int i = 0; i < 16; i++)
+      byte_enable[i] = winner_type != MAP_HASH || 4'(i) <= winner_key_length;
+
+  // SELECT REGISTERS
+  // Each port has its own select register, cleared unless the port won. The mix
+  // stage merges the four with a plain OR, which saves the port multiplexer for the
+  // price of the flip-flops.
+  logic [3:0][CALL_W-1:0] chosen_call;
+  logic [3:0][3:0]        chosen_slot;
+  logic [1:0]             select_winner;
+  logic [1:0]             select_type;
+  logic [3:0]             select_size;
+  logic [9:0]             select_base;
+  logic [15:0]            select_enable;
 
   always_ff @(posedge gated_clk or negedge rst_n)
     if (!rst_n) begin
@@ -96,28 +117,55 @@ module hash_pipeline
 
   always_ff @(posedge gated_clk)
     if (gated_enable && advance) begin
-      select_call <= winner_call;
-      select_port <= {winner, 2'(GROUP)};
-      select_slot <= winner_slot;
+      select_winner <= winner;
+      select_type   <= winner_type;
+      select_size   <= winner_descriptor[DESC_SIZE_LSB +: 4];
+      select_base   <= winner_descriptor[DESC_BASE_LSB +: 10];
+      select_enable <= byte_enable;
     end
 
-  // KEY MASK AND FIRST HASH HALF
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0]  select_descriptor;   // reserved bits unused
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [1:0]   select_type;
-  logic [3:0]   select_key_length, select_size;
-  logic [9:0]   select_base;
-  logic [127:0] masked_key;
-  logic [31:0]  k0, k1, k2, k3, mix_a, mix_b, mix_c;
+  for (genvar j = 0; j < 4; j++) begin : chosen
+    always_ff @(posedge gated_clk)
+      if (gated_enable && advance) begin
+        if (port_grant[j]) begin
+          chosen_call[j] <= port_call[j];
+          chosen_slot[j] <= port_slot[j];
+        end else begin
+          chosen_call[j] <= '0;
+          chosen_slot[j] <= '0;
+        end
+      end
+  end
 
-  assign select_descriptor = descriptors[select_call.map];
-  assign select_type       = select_descriptor[DESC_TYPE_LSB +: 2];
-  assign select_key_length = select_descriptor[DESC_KEYLEN_LSB +: 4];
-  assign select_size       = select_descriptor[DESC_SIZE_LSB +: 4];
-  assign select_base       = select_descriptor[DESC_BASE_LSB +: 10];
-  assign masked_key = key_mask(select_call.key, select_key_length);
-  assign {k3, k2, k1, k0} = masked_key;
+  // PORT MERGE AND KEY MASK
+  logic [CALL_W-1:0] merged_call;
+  call_t             select_call;
+  logic [3:0]        select_slot;
+  logic [127:0]      select_key;
+
+  always_comb begin
+    merged_call = '0;
+    select_slot = '0;
+    for (int j = 0; j < 4; j++) begin
+      merged_call = merged_call | chosen_call[j];
+      select_slot = select_slot | chosen_slot[j];
+    end
+  end
+
+  assign select_call = merged_call;
+
+  logic [127:0] key_enable;
+
+  always_comb
+    for (int i = 0; i < 16; i++)
+      key_enable[8*i +: 8] = {8{select_enable[i]}};
+
+  assign select_key = select_call.key & key_enable;
+
+  // FIRST HASH HALF
+  logic [31:0] k0, k1, k2, k3, mix_a, mix_b, mix_c;
+
+  assign {k3, k2, k1, k0} = select_key;
   assign mix_a = k0 ^ rotl32(k1, 8) ^ rotl32(k2, 16) ^ rotl32(k3, 24);
   assign mix_b = k1 ^ k3 ^ 32'h9E3779B9;
   assign mix_c = mix_a + rotl32(mix_b, 5) + {28'd0, select_call.map};
@@ -144,9 +192,9 @@ module hash_pipeline
       mix_sum     <= mix_c;
       mix_op      <= select_call.op;
       mix_map     <= select_call.map;
-      mix_port    <= select_port;
+      mix_port    <= {select_winner, 2'(GROUP)};
       mix_slot    <= select_slot;
-      mix_key     <= (select_type == MAP_HASH) ? masked_key : select_call.key;
+      mix_key     <= select_key;
       mix_operand <= select_call.operand;
       mix_compare <= select_call.compare;
     end
@@ -218,42 +266,15 @@ module hash_pipeline
       route_offset        <= op_ok ? region_offset : 10'd0;
     end
 
-  // OUTPUT REGISTER AND SPARE
-  bank_call_t arriving, spare_call;
-  logic       take;
-
+  // WORD ADDRESS
   assign route_base = route_call.word;
 
   always_comb begin
-    arriving      = route_call;
-    arriving.word = route_base + route_offset;
+    out_call      = route_call;
+    out_call.word = route_base + route_offset;
   end
 
-  assign take = out_valid && out_ready;
-
-  always_ff @(posedge gated_clk or negedge rst_n)
-    if (!rst_n) begin
-      out_valid   <= 1'b0;
-      spare_valid <= 1'b0;
-      out_call    <= '0;
-    end else if (gated_enable) begin
-      if (spare_valid) begin
-        if (take) begin
-          out_call    <= spare_call;
-          spare_valid <= 1'b0;
-        end
-      end else if (take || !out_valid) begin
-        out_valid <= route_valid;
-        if (route_valid)
-          out_call <= arriving;
-      end else if (route_valid) begin
-        spare_valid <= 1'b1;
-      end
-    end
-
-  always_ff @(posedge gated_clk)
-    if (gated_enable && !spare_valid && out_valid && !take && route_valid)
-      spare_call <= arriving;
+  assign out_valid = route_valid;
 
 `ifndef SYNTHESIS
   // SPLIT HASH CHECK

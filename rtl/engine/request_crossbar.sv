@@ -1,11 +1,11 @@
-// Crossbar from the four hash pipeline outputs to the eight bank input registers.
+// Crossbar from the four hash pipeline route registers to the eight bank input registers.
 module request_crossbar
   import engine_pkg::*;
 (
   input  logic             clk,
   input  logic             rst_n,
   input  logic [3:0]       in_valid,
-  output logic [3:0]       in_ready,
+  output logic [3:0]       in_ready,     // depends on in_valid, in_call and out_ready
   input  bank_call_t [3:0] in_call,
   output logic [7:0]       out_valid,
   input  logic [7:0]       out_ready,
@@ -14,26 +14,36 @@ module request_crossbar
 
   localparam int CALL_W = $bits(bank_call_t);
 
-  logic [7:0][3:0] grant;
+  logic [3:0][3:0] grant;          // [pair][pipeline]
+  logic [7:0]      input_valid;
+  logic [7:0]      bank_free;      // bank input register can load this cycle
+
+  assign bank_free = ~input_valid | out_ready;
 
   always_comb begin
     in_ready = '0;
-    for (int b = 0; b < 8; b++)
-      in_ready = in_ready | grant[b];
+    for (int q = 0; q < 4; q++)
+      in_ready = in_ready | grant[q];
   end
 
-  for (genvar b = 0; b < 8; b++) begin : bank_column
+  // Banks 2q and 2q+1 form pair q. Each pipeline has one holding register per pair,
+  // and at most one of the four for a pair holds a call at a time. An empty holding
+  // register is kept at zero, so the pair's call is a plain OR of the four and the
+  // zeroing costs only the flip-flops' own synchronous clear.
+  bank_call_t [3:0] pair_call;
+  logic [3:0]       pair_move;
+
+  for (genvar q = 0; q < 4; q++) begin : pair
 
     // ROUND ROBIN OVER PIPELINES
     logic [3:0] request;
     logic [1:0] last;
     logic [1:0] winner;
     logic       winner_valid;
-    logic       input_valid;
-    logic       load;
+    logic       open;
 
     for (genvar g = 0; g < 4; g++) begin : source
-      assign request[g] = in_valid[g] && in_call[g].bank == 3'(b);
+      assign request[g] = in_valid[g] && in_call[g].bank[2:1] == 2'(q);
     end
 
     always_comb begin
@@ -50,39 +60,73 @@ module request_crossbar
       end
     end
 
-    assign load = !input_valid || out_ready[b];
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        last <= 2'd3;
+      else if (open && winner_valid)
+        last <= winner;
+
+    // HOLDING REGISTERS
+    logic [3:0]             holding;
+    logic [3:0][CALL_W-1:0] held_call;
+    logic [CALL_W-1:0]      merged;
+    bank_call_t             leaving;
 
     always_comb begin
-      grant[b] = '0;
-      if (load && winner_valid)
-        grant[b][winner] = 1'b1;
-    end
-
-    logic [CALL_W-1:0] selected;
-
-    always_comb begin
-      selected = '0;
+      merged = '0;
       for (int g = 0; g < 4; g++)
-        selected = selected | (in_call[g] & {CALL_W{winner == 2'(g)}});
+        merged = merged | held_call[g];
     end
 
-    // BANK INPUT REGISTER
+    assign leaving      = merged;
+    assign pair_call[q] = leaving;
+    assign pair_move[q] = (|holding) && (leaving.bank[0] ? bank_free[2*q + 1] : bank_free[2*q]);
+    assign open         = !(|holding) || pair_move[q];
+
+    always_comb begin
+      grant[q] = '0;
+      if (open && winner_valid)
+        grant[q][winner] = 1'b1;
+    end
+
+    for (genvar g = 0; g < 4; g++) begin : holder
+      always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
+          holding[g] <= 1'b0;
+        else if (grant[q][g])
+          holding[g] <= 1'b1;
+        else if (pair_move[q])
+          holding[g] <= 1'b0;
+
+      // No reset on the data. An empty register clears itself on every clock, which
+      // also covers the first edge after reset before any call can arrive.
+      always_ff @(posedge clk)
+        if (grant[q][g])
+          held_call[g] <= in_call[g];
+        else if (!holding[g] || pair_move[q])
+          held_call[g] <= '0;
+    end
+  end
+
+  // BANK INPUT REGISTERS
+  for (genvar b = 0; b < 8; b++) begin : bank_column
+    logic       load;
     bank_call_t input_call;
+
+    assign load = pair_move[b / 2] && pair_call[b / 2].bank[0] == 1'(b % 2);
 
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n) begin
-        input_valid <= 1'b0;
-        input_call  <= '0;
-        last        <= 2'd3;
+        input_valid[b] <= 1'b0;
+        input_call     <= '0;
       end else if (load) begin
-        input_valid <= winner_valid;
-        if (winner_valid) begin
-          input_call <= selected;
-          last       <= winner;
-        end
+        input_valid[b] <= 1'b1;
+        input_call     <= pair_call[b / 2];
+      end else if (out_ready[b]) begin
+        input_valid[b] <= 1'b0;
       end
 
-    assign out_valid[b] = input_valid;
+    assign out_valid[b] = input_valid[b];
     assign out_call[b]  = input_call;
   end
 

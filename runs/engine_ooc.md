@@ -58,3 +58,59 @@ The other units synthesized alone give `return_crossbar` 3,121 LUT4 and 2,012 TR
 `map_engine` with the bank controllers present at the time of the run synthesizes (read_slang with -DFPGA_MACROS, synth_ecp5 -nowidelut) to 60,103 LUT4, 1,312 TRELLIS_DPR16X4, 566 CCU2C, 32,633 TRELLIS_FF, 96 DP16KD and 8 PDPW16KD. About 21,100 LUT4 of this is the data path described here, and the rest is the eight banks. The cell library's blackbox file has no DP16KD, which the bank SRAM wrapper instantiates, so for this run we gave read_slang a blackbox declaration of DP16KD taken from the simulation library into the build folder. The whole engine was not placed and routed in this run.
 
 Not checked here: hold timing (out-of-context runs have no I/O), the crossbar against the real positions of the bank EBR columns, and the seeds other than seed 1.
+
+## Area cut of the data path
+
+The data path outside the banks was about 21,200 logic cells against a budget of about 12,600, and most of it was multiplexers. Two changes remove almost all of the wide ones.
+
+- The request crossbar no longer selects a 305-bit call for each of eight banks from four pipelines. Banks pair up, and each pipeline has one holding register per pair. At most one holding register of a pair is full at a time and an empty one is kept at zero by the flip-flops' own synchronous clear, so the pair's call is an OR of four registers. The holding registers replace the pipeline output registers and their spares, and a pipeline now stalls on the grant of the same cycle.
+- Each hash pipeline keeps one select register per port, cleared unless its port won, and merges them with an OR in the first hash stage. Only the map is multiplexed in the arbitration cycle, to read the descriptor one cycle earlier, and the key mask moves behind the merge.
+
+The return crossbar and the reorder buffers are unchanged. A one-hot AND-OR in the return lanes was tried and came out 48 LUT4 larger alone, so it was dropped.
+
+Commands (Yosys 0.69 with read_slang, synth_ecp5 -nowidelut). For the whole data path the banks are black boxes (read_slang `--blackboxed-module bank_controller`, with their parameters removed before `synth_ecp5`):
+
+```
+yosys -p "read_slang -DFPGA_MACROS -DSYNTHESIS --top <unit> <cells> rtl/engine/engine_pkg.sv rtl/lib/*.sv <unit files>; synth_ecp5 -nowidelut -top <unit> -json <unit>.json; stat"
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --json <unit>.json --freq 66.7 --seed 1 --report <unit>_report.json --log <unit>_pnr.log
+```
+
+Logic cells are LUT4 plus two for each CCU2C.
+
+| Synthesis | Before | After |
+|---|---|---|
+| hash_pipeline logic cells, each of four | 1,893 | 1,002 |
+| hash_pipeline TRELLIS_FF, each of four | 1,514 | 1,741 |
+| request_crossbar logic cells | 7,523 | 1,435 |
+| request_crossbar TRELLIS_FF | 2,464 | 7,352 |
+| return_crossbar logic cells | 3,121 | 3,121 |
+| reorder_buffer logic cells, each of four | 561 | 561 |
+| engine_regs logic cells | 462 | 462 |
+| map_engine without banks, logic cells | 21,192 | 11,593 |
+| map_engine without banks, TRELLIS_FF | 17,919 | 23,692 |
+
+The data path now takes 5,800 more flip-flops and 9,600 fewer logic cells.
+
+| Testbench (Verilator) | Before | After |
+|---|---|---|
+| hash lookup latency, four-way miss (r1_latency) | 17 | 17 |
+| LPM lookup latency, four levels (r1_latency) | 20 | 20 |
+| longest one-a-cycle run of forwarded fetch-adds (r6_forward) | 128 | 128 |
+| rate_uniform, 1,000,000 calls (make engine-rates) | 2.796 | 2.572 |
+| rate_hotkey, 1,000,000 calls (make engine-rates) | 2.033 | 1.907 |
+
+The rates fall by about a tenth because a call held for a busy bank also holds back calls for the other bank of its pair. Both stay well above the targets of 0.9 and 0.5.
+
+Out of context at 66.7 MHz, seed 1, the hash pipeline reaches 105.13 MHz and the wrapper of the two crossbars and four reorder buffers 82.61 MHz, both after routing. The worst path of the wrapper is still the return crossbar's round robin into a return queue enable (12.10 ns, 2.19 ns logic). The pipeline's stall now follows the crossbar grant in the same cycle, and that path lies in neither unit. We therefore also placed the four pipelines with the request crossbar, with the bank ready signals registered inside the wrapper, and this run misses by a hair:
+
+```
+Info:   clk-to-q  0.40  0.40 Source group[1].pipeline.route_call_TRELLIS_FF_Q_14.Q
+Info:      logic  0.18  7.26 Source request_switch.grant_LUT4_Z_9.F
+Info:    routing  3.56 14.76 Net group[0].pipeline.mix_valid_LUT4_C_Z_LUT4_A_2_Z (66,45) -> (98,3)
+Info:      setup  0.29 15.04 Source group[0].pipeline.chosen_call_TRELLIS_FF_Q_90.LSR
+ERROR: Max frequency for clock 'clk': 66.47 MHz (FAIL at 66.70 MHz)
+```
+
+The path runs from a route register's bank bits through the pair round robin (eight LUT levels) to the grant, and from there through the stage enable to the synchronous clear of a select register at the far side of the die (6.4 ns of routing on the last two nets). The 4,300 port inputs of this wrapper spread the pipelines over the whole device, so the figure is pessimistic, but it is the first path to shorten. Registering the pair's open state, or a one-hot round robin with fewer levels, would take it out. It has 5 ns of slack at the 50 MHz engine clock.
+
+Not checked here: hold timing, seeds other than seed 1, the full image, and the banks being reworked at the same time (the testbench runs used the committed bank controller).
