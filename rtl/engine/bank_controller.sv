@@ -200,10 +200,22 @@ module bank_controller
   assign exec_slot      = follow_any ? follow_slot : select_slot;
   assign exec_view      = follow_any ? wb_view : select_view;
 
+  exec_call_t   exec_call;
+  logic [1:0]   exec_kind;
+  logic [3:0]   exec_op, exec_map;
+  logic         exec_lane;
+  logic [9:0]   exec_word;
+  logic [127:0] exec_key;
+  logic [63:0]  exec_operand, exec_compare;
+
+  assign {exec_kind, exec_op, exec_lane, exec_map, exec_word, exec_key, exec_operand, exec_compare} = exec_call;
+
+  assign exec_call = follow_any ? follow_call : select_call;
+
   // ACCEPT AND HAZARD CHECK
   logic       walker_stalled, walker_grant;
   logic [1:0] in_kind;
-  logic       in_chain, chained, same_key, accept, accept_follow;
+  logic       in_chain, chained, same_key, follow_here, accept, accept_follow;
   logic [7:0] chain_match;
   logic [2:0] free_slot, tail;
   logic [2:0] accept_state;
@@ -226,6 +238,11 @@ module bank_controller
     same_key = slot_kind[tail] == in_kind && slot_map[tail] == in_map
                && (in_kind == KIND_ARRAY ? slot_word[tail] == in_word : call_key[tail] == in_key);
 
+    // A call behind the executing call compares with its registered fields rather than the call table
+    follow_here = in_chain && exec_valid && slot_tail[exec_slot] && bucket_of(exec_word) == in_bucket
+                  && exec_kind == in_kind && exec_map == in_map
+                  && (in_kind == KIND_ARRAY ? exec_word == in_word : exec_key == in_key);
+
     free_slot = first_one(~used);
     in_ready  = !clearing && used != 8'hFF
                 && {1'b0, queue_count} + {2'd0, count_ones(used)} < 6'(BANK_OUT_DEPTH)
@@ -236,15 +253,15 @@ module bank_controller
       accept_state = SLOT_BAD_WAIT;
     else if (in_kind == KIND_WALK)
       accept_state = SLOT_WALK;
+    else if (follow_here)
+      accept_state = SLOT_FOLLOW;
     else if (!chained)
       accept_state = SLOT_READ_WAIT;
     else if (!same_key)
       accept_state = SLOT_PARK_OTHER;
-    else if (exec_valid && exec_slot == tail)
-      accept_state = SLOT_FOLLOW;
     else
       accept_state = SLOT_PARK_SAME;
-    accept_follow = accept && accept_state == SLOT_FOLLOW;
+    accept_follow = accept && follow_here;
   end
 
   // NEXT FOLLOWER
@@ -252,29 +269,31 @@ module bank_controller
   logic [7:0] successor_match;
   logic       follow_next;
   logic [2:0] successor_slot, follow_next_slot;
-  exec_call_t exec_call, successor_call;
+  exec_call_t successor_call;
 
   always_comb
     for (int s = 0; s < 8; s++)
       successor_match[s] = park_same[s] && slot_pred[s] == exec_slot && exec_valid;
 
+  // Without a parked follower the only possible follower is the call being accepted. Choosing on that keeps the
+  // key compare of the hazard check out of the follower registers.
   assign successor_slot   = first_one(successor_match);
   assign follow_next      = successor_match != 8'd0 || accept_follow;
-  assign follow_next_slot = accept_follow ? free_slot : successor_slot;
-  assign exec_call        = follow_any ? follow_call : select_call;
+  assign follow_next_slot = successor_match != 8'd0 ? successor_slot : free_slot;
 
   // A follower shares kind, map, word and key with the call ahead of it
-  assign successor_call = accept_follow
+  assign successor_call = successor_match == 8'd0
     ? {exec_call.kind, in_call.op, in_call.lane, exec_call.map, exec_call.word, exec_call.key, in_call.operand, in_call.compare}
     : {exec_call.kind, call_op[successor_slot], call_lane[successor_slot], exec_call.map, exec_call.word, exec_call.key,
        call_operand[successor_slot], call_compare[successor_slot]};
 
   // READER
+  // Port B is left to the walker whenever it may start a walk, so the start rule stays off the reader's path.
   // A new call starts reading only when the capture registers will be free by the time its first words land.
   // The call that holds them then must be complete and must find the select register free.
   logic [7:0] pick_onehot;
   logic       capture_move, bad_load, select_held, follow_soon, start_ok;
-  logic       port_a_free, port_b_free, walker_read, walker_forwarded;
+  logic       port_a_free, port_b_free, walker_read, walker_claim, walker_forwarded;
   logic [9:0] walker_addr;
   logic       issue_valid, issue_array, issue_first, issue_second, issue_last;
   logic [2:0] issue_slot, words_left;
@@ -302,7 +321,7 @@ module bank_controller
 
     pick_onehot = oldest_of(read_wait, slot_older);
     port_a_free = !wb_write;
-    port_b_free = !walker_read;
+    port_b_free = !walker_claim;
 
     issue_valid  = reader_active || (read_wait != 8'd0 && start_ok);
     issue_slot   = reader_active ? reader_slot : first_one(pick_onehot);
@@ -373,14 +392,6 @@ module bank_controller
   assign exec_above_lane1 = exec_view.word[215:136];
   assign exec_between     = exec_view.word[71:64];
 
-  logic [1:0]   exec_kind;
-  logic [3:0]   exec_op, exec_map;
-  logic         exec_lane;
-  logic [9:0]   exec_word;
-  logic [127:0] exec_key;
-  logic [63:0]  exec_operand, exec_compare;
-
-  assign {exec_kind, exec_op, exec_lane, exec_map, exec_word, exec_key, exec_operand, exec_compare} = exec_call;
   logic [63:0]  current, sum, new_value, exec_value;
   logic [2:0]   exec_status;
   logic         exec_write, new_valid, found, full, insert;
@@ -543,6 +554,7 @@ module bank_controller
       .read_valid     (walker_read),
       .read_addr      (walker_addr),
       .read_forwarded (walker_forwarded),
+      .read_claim     (walker_claim),
       .write_valid    (wb_write),
       .write_addr     (wb_addr),
       .write_lanes    ({wb_view.word[135:72], wb_view.word[63:0]}),
@@ -556,6 +568,7 @@ module bank_controller
     );
   end else begin : g_no_walker
     assign walker_read      = 1'b0;
+    assign walker_claim     = 1'b0;
     assign walker_addr      = 10'd0;
     assign walker_forwarded = 1'b0;
     assign walker_valid     = 1'b0;
@@ -696,8 +709,7 @@ module bank_controller
       if (capture_move || bad_load)
         select_call <= {bad_load ? KIND_BAD : slot_kind[capture_slot], call_op[capture_slot], call_lane[capture_slot],
                      slot_map[capture_slot], slot_word[capture_slot], capture_key, call_operand[capture_slot], call_compare[capture_slot]};
-      if (follow_next)
-        follow_call <= successor_call;
+      follow_call <= successor_call;
     end
 
   // WRITE-BACK REGISTER

@@ -18,6 +18,7 @@ module lpm_walker
   output logic         read_valid,
   output logic [9:0]   read_addr,
   output logic         read_forwarded,  // read taken from the write below, keep the macro idle
+  output logic         read_claim,      // port B may be used this cycle, from registers only
   input  logic         write_valid,
   input  logic [9:0]   write_addr,
   input  logic [127:0] write_lanes,     // lane 1 and lane 0 of the word being written
@@ -113,6 +114,7 @@ module lpm_walker
   assign fence_done   = head_valid && head_fence && head_clear && idle == 2'b11;
 
   assign read_valid     = reading != 2'b00 || start;
+  assign read_claim     = reading != 2'b00 || (head_valid && !head_fence && idle != 2'b00);
   assign read_octet     = start ? head_address[7:0] : octet_at(walk_address[read_engine], walk_level[read_engine]);
   assign read_addr      = {start ? head_base : walk_base[read_engine] + walk_node[read_engine], read_octet[7:3]};
   assign read_forwarded = read_valid && write_valid && write_addr == read_addr;

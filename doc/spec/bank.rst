@@ -1,0 +1,262 @@
+Bank pipeline
+-------------
+
+Each ``bank_controller`` holds eight call slots, the hazard chains, a reader,
+the capture and select registers, the atomic ALU, a write-back register and a
+16-entry output queue in front of three ``sram_dp_1024x72`` macros. Banks 0
+and 4 also contain an ``lpm_walker``. Every flop runs behind the bank's own
+clock gate, which is enabled while the clear runs, while a call is offered or
+held, while the output queue is not empty and while the write-back register
+is full.
+
+SRAM port A serves write-back and reads, port B serves walker reads and
+reads. A bank word is the same address in all three macros, so each port
+reads or writes 216 bits in one cycle.
+
+Stages
+~~~~~~
+
+An uncontended hash call moves through the bank as follows. Cycle 0 is the
+cycle in which ``in_valid`` and ``in_ready`` are both high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - accept
+     - hazard check against every held slot, call written into a free slot
+   * - 1
+     - read 1
+     - reader issues words 0 and 1 of the bucket on ports A and B
+   * - 2
+     - read 2
+     - words 2 and 3 issued, words 0 and 1 registered in capture
+   * - 3
+     - capture
+     - words 2 and 3 registered in capture
+   * - 4
+     - compare and select
+     - four ways compared with map and key, matched value, valid and spare
+       bits registered in select
+   * - 5
+     - execute
+     - ALU result written into the output queue, new word into the
+       write-back register, slot freed
+   * - 6
+     - write-back
+     - word written on port A, ``out_valid`` high
+
+An array call reads one word, so it reaches execute in cycle 4. The result
+value, status, op, map and digest leave in ``out_result`` in the order of the
+output queue, which is the execute order.
+
+Call slots
+~~~~~~~~~~
+
+A call holds its slot from acceptance until its result enters the output
+queue. The hazard check sorts each call into a kind (hash, array, walk or
+bad) and a first state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Meaning
+     - Leaves when
+   * - read wait
+     - no in-flight call of its bucket, or released from a chain
+     - the reader picks it (oldest first)
+   * - pipe
+     - in the reader, capture or select register
+     - it executes from select
+   * - park same
+     - same map and key (array: same word) as its chain predecessor
+     - the predecessor executes, then it becomes follow
+   * - park other
+     - other entry of its predecessor's bucket
+     - the predecessor is in write-back, then it becomes read wait
+   * - follow
+     - executes in this cycle from the write-back register
+     - always, in the same cycle
+   * - bad wait
+     - bad call, waits for the select register
+     - it is loaded into select (oldest first)
+   * - walk
+     - in the walker queue or a walk
+     - its result enters the output queue
+
+Each slot also keeps its predecessor, a tail flag that marks the youngest call
+of its bucket, and an age row (the slots accepted before it). A call is a bad
+call when ``bad`` is set, when the map type is none, when the op is not valid
+for the map type (array delete included), when the code is 9 or more, or when
+an LPM call reaches a bank without a walker.
+
+Chains
+~~~~~~
+
+The bucket (``word[9:2]``) is the unit of every hazard. A new hash or array
+call whose bucket matches a held tail is placed behind that tail. Bad calls,
+LPM lookups and fences never join a chain.
+
+- A follower (park same) executes in the cycle after its predecessor and
+  takes the predecessor's word, way, valid bits and spare bits from the
+  write-back register. It reads nothing and its commit event has
+  ``forwarded`` set. Back-to-back atomics on one entry therefore execute one
+  a cycle.
+- If the predecessor executes in the cycle in which the follower is
+  accepted, the follower is written straight into the follow state and
+  executes in the next cycle.
+- A call with another key (park other) becomes ready to read in the cycle
+  after its predecessor's write-back cycle, so its first read is issued at
+  least one cycle after the write. The reader never meets a write of its own
+  bucket in the same cycle and needs no forwarding path.
+- A follower takes execute ahead of the call in the select register. While
+  the select register waits, ``in_ready`` is low, so the chain in front of it
+  is finite.
+
+A new call matches only slots that have not reached write-back. A call in
+write-back has freed its slot already, and its write lands in the same cycle,
+so a new call of that bucket reads after it.
+
+Port slots
+~~~~~~~~~~
+
+Each cycle has two port slots, which are given out in this order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Priority
+     - User
+     - Ports
+   * - 1
+     - clear after reset
+     - A and B, writes of words ``2n`` and ``2n + 1``
+   * - 2
+     - write-back, never delayed
+     - A
+   * - 3
+     - walker node read
+     - B
+   * - 4
+     - reader
+     - whatever is left, the bucket's words in order, two a cycle when both
+       ports are free
+
+Port B is withheld from the reader in every cycle in which the walker reads
+or may start a walk (a lookup at the head of its queue and a free walk), even
+when the start rule then holds the walk back. This keeps the start rule out
+of the reader's timing path at the cost of a few reader slots.
+
+A walker read of the word that write-back writes in the same cycle is not
+sent to the macro. The walker takes the entry from the write data instead,
+so the macro never sees a read and a write of one address in one cycle.
+
+The reader holds one call at a time and starts the next one in the cycle
+after the last word of the previous one is issued. Because SRAM read data is
+valid only in the cycle after the read, a new call may start only when the
+capture registers are free by the time its first words land. The call that
+will hold capture in the next cycle (the one whose data lands now, else the
+one held there) must then be complete and must find the select register free
+in the next cycle. The select register counts as free unless it will hold a
+call and a follower may execute in the next cycle. A follower is assumed
+possible when a parked follower of the executing call exists, or when a call
+of the executing call's bucket is accepted while the executing call is a
+tail. The check is conservative on the second case and costs at most a cycle
+of reading.
+
+Acceptance and output queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``in_ready`` depends only on registered state. It is high when all of the
+following hold:
+
+- the clear has finished,
+- a slot is free,
+- the output queue count plus the held slots is below 16, so every held call
+  has room for its result and execute never waits for the return crossbar,
+- the select register is not waiting behind a follower,
+- no walker result was refused in the previous cycle.
+
+The output queue takes one result a cycle. Execute writes it first, and a
+walk or fence result takes a cycle in which nothing executes. A refused walk
+result stays in its walk and stops acceptance, so the calls ahead of it drain
+in at most eight cycles.
+
+Atomic ALU
+~~~~~~~~~~
+
+Execute follows the operation table of the specification. A hash insert
+takes the lowest free way and writes the call's key, map id, valid bit and
+value while keeping the spare bits (215:200 and 71:69) of that way. Delete
+clears only the valid bit. A successful insert (update of an absent key, or
+insert) returns ok with value 0. Array calls write only their lane and keep
+the rest of the word. Fetch-add wraps modulo 2^64. Only calls that change a
+word take the write-back slot. The ALU loop from the write-back register
+through the follower's execute back into the write-back register is the only
+single-cycle path through the ALU.
+
+Execute takes its call fields (op, operand, compare, key, map, lane, word)
+from registers. The select register is loaded with them together with the
+bucket. A follower is known one cycle before it executes, either as the
+parked follower of the call in execute or as the call being accepted behind
+it, so its fields are registered in that cycle. Neither the call table nor
+the hazard check's key compare lies on the ALU loop.
+
+Trie walker
+~~~~~~~~~~~
+
+LPM lookups and fences enter the walker queue (eight entries, acceptance
+order). The call at the head starts only when no older call of its own port
+holds a slot. Because a call in write-back has freed its slot, a trie write
+followed by a lookup from the same port always lets the walk read the
+written word. The same rule keeps two walks of one port in order.
+
+The walker runs two walks. It issues at most one read a cycle, so two walks
+interleave on port B. A walk reads level ``L`` of node ``n`` at word
+``{base[9:5] + n, octet[7:3]}`` and decodes entry ``octet[2:0]`` in the next
+cycle. A child entry below level 3 leads to the next read one cycle later. A
+leaf, or a child entry at level 3, ends the walk with ok and the route, or
+not found. The first read is issued in the cycle in which the walk starts.
+
+A fence at the head completes once no walk is active or holding a result,
+which covers every walk that started before it. Walks behind the fence wait
+until it has left the queue. A fence returns ok with value 0.
+
+Clear
+~~~~~
+
+After reset ``clear_done`` is low and both ports write zero, two words a
+cycle, for 512 cycles. ``in_ready`` stays low until ``clear_done`` rises.
+
+Latency
+~~~~~~~
+
+Latency is counted from the accepting cycle to the first cycle with
+``out_valid`` high for that result, with the bank otherwise idle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Call
+     - Cycles
+   * - hash call (four-way bucket read)
+     - 6
+   * - array call
+     - 5
+   * - bad call
+     - 3
+   * - follower accepted while its predecessor executes
+     - 2
+   * - LPM walk ending at level ``L`` (0 to 3)
+     - 3 + 2L, so 9 for four levels
+   * - fence
+     - 2
+
+A four-level walk spends 8 cycles on its reads and enters the output queue
+from its last decode without passing through execute. It therefore adds 3
+cycles to the 18 of a hash lookup, which gives the 21 cycles of the
+specification.
