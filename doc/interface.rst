@@ -127,3 +127,13 @@ Where calls meet
    * - A port writes a trie word and then looks up through it
      - The lookup sees the write, because a walk waits for every older call
        of its own port in the bank.
+
+.. include:: iface/engine_registers.rst
+
+.. include:: iface/sequencer_registers.rst
+
+.. include:: iface/packet_registers.rst
+
+.. include:: iface/trace_registers.rst
+
+.. include:: iface/host_protocol.rst

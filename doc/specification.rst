@@ -368,3 +368,27 @@ The SRAM wrapper's ASIC model is a 1024 x 72 array read in one cycle on both
 ports. Its FPGA side instantiates four DP16KD as 1024 x 18 true dual port,
 without output registers. Both sides flag a read and a write of one address
 in one cycle.
+
+.. include:: spec/datapath.rst
+
+.. include:: spec/bank.rst
+
+.. include:: spec/sequencer.rst
+
+.. include:: spec/packet_path.rst
+
+.. include:: spec/host_bridge.rst
+
+.. include:: spec/trace.rst
+
+.. include:: spec/sdram_timing.rst
+
+.. include:: spec/crossings.rst
+
+.. include:: spec/model.rst
+
+.. include:: spec/verification.rst
+
+.. include:: spec/verification_models.rst
+
+.. include:: spec/top_verification.rst

@@ -1,5 +1,5 @@
 Packet port registers and trace records
-=======================================
+---------------------------------------
 
 Each RGMII port has a ``packet_port`` slave on the register bus at
 ``0x2000 + 0x100 * p``. Offsets below are byte offsets within that window.
@@ -8,7 +8,7 @@ seen, and no access is acknowledged while ``eng_rst_n`` is asserted. Offsets
 that are not listed read as zero and ignore writes.
 
 Registers
----------
+~~~~~~~~~
 
 The configuration registers and the counters are cleared only by the device
 reset (``bridge_rst_n``), so a host keeps its settings and its counts through
@@ -166,7 +166,7 @@ packet path specification. The receive-side counts reach these registers
 about four ``clk_eng`` cycles after the frame ends.
 
 Transmitter settings
-~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^
 
 TX_LENGTH, TX_GAP, TX_COUNT and TX_FIELD are held in the engine domain and
 reach the transmitter only when TX_CONTROL is written. A launch with run set
@@ -178,7 +178,7 @@ written while STATUS bit 1 is clear, because it is read on the transmit clock
 without synchronization.
 
 Trace records
--------------
+~~~~~~~~~~~~~
 
 Every result of a packet-path call produces one record on ``trace_valid`` and
 ``trace_record`` in the cycle after the result is taken. Records are never

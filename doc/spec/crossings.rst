@@ -1,5 +1,5 @@
 Clock crossings of the packet path and the crossing library
-============================================================
+------------------------------------------------------------
 
 Every signal that leaves one clock for another passes through one of three
 structures: an ``async_fifo`` with Gray pointers, a four-phase handshake that
@@ -8,7 +8,7 @@ two-flop synchronizer on a quasi-static level or a Gray-coded count. Resets
 are asserted asynchronously and released through ``reset_sync``.
 
 Library
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +44,7 @@ domain stays in reset until its clock has run steadily for 20 us after power
 on. That first release is not counted in ``loss_count``.
 
 FIFO reset handshake
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 A reset on one side of an ``async_fifo`` never clears a Gray pointer on its
 own. The pointers have no reset at all and are cleared only inside the
@@ -77,7 +77,7 @@ write pointer is 14, a write reset leaves the write pointer at 14 until the
 reader has stopped and cleared its own pointer, and only then sets it to 0.
 
 Crossings
----------
+~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -151,7 +151,7 @@ are crossings in every FIFO of the design, and the other units' FIFOs add
 their own rows to this table.
 
 Routed-delay rule
------------------
+~~~~~~~~~~~~~~~~~
 
 The first flop of every synchronizer is fed directly by one register in the
 source domain, with no logic between them. The routed delay of every path
@@ -176,7 +176,7 @@ synchronizer. A disturbed first count only delays the first toggle, so that
 release path is exempt from the rule.
 
 Out-of-context figures
-~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^
 
 One ``packet_port`` placed and routed on its own (behavioural DDR, all
 clocks constrained at 125 MHz) gave these worst cross-domain delays, all well

@@ -1,5 +1,5 @@
 Packet path
-===========
+-----------
 
 Each of the four RGMII ports is one ``packet_port``. Its receive side runs on
 the PHY's receive clock (``rx_clk``, 125 MHz) and consists of the MAC
@@ -12,7 +12,7 @@ format are in the packet register interface document, and every clock
 crossing is in the crossings document.
 
 Receive MAC
------------
+~~~~~~~~~~~
 
 The five receive pins are captured on both clock edges, by IDDRX1F under
 ``FPGA_MACROS`` and by a behavioural model otherwise. We take ``Q0`` as the
@@ -31,7 +31,7 @@ FCS and saturates at 2,047. An RX_ER at any point from the preamble to the
 end marks the frame as an RX error.
 
 Parser
-------
+~~~~~~
 
 The parser reads Ethernet II frames without VLAN tags. A tagged frame is
 counted as non-IPv4. A frame is IPv4 when the ethertype is 0x0800, the
@@ -96,7 +96,7 @@ A frame that is cut off by a reset of the receive side, clock loss included,
 has no end and is counted in PARTIAL_FRAMES instead.
 
 Speed bridge
-------------
+~~~~~~~~~~~~
 
 The descriptor holds the five-tuple, the class, the frame length and a 9-bit
 frame number (126 bits). It is written into a 32-entry ``async_fifo`` in the
@@ -146,7 +146,7 @@ after the bank clear. No count is doubled, because the engine reset has
 cleared every map.
 
 Bridge depth
-~~~~~~~~~~~~
+^^^^^^^^^^^^
 
 A minimum frame occupies 84 byte times (64 bytes, 8 of preamble, 12 of gap),
 which is 672 ns or 33.6 engine cycles. The bridge must hold every frame that
@@ -158,7 +158,7 @@ at line rate, with a margin of two. Because packet ports win arbitration at
 their hash pipeline, sequencer load does not add to this time.
 
 Drop rules
-~~~~~~~~~~
+^^^^^^^^^^
 
 - A good IPv4 frame that meets a full bridge is dropped and counted in
   BRIDGE_FULL. Frames already in the bridge are kept.
@@ -169,7 +169,7 @@ Drop rules
   frames are counted as bridge drops.
 
 Clock loss
-----------
+~~~~~~~~~~
 
 ``clock_monitor`` runs on ``clk_osc`` and watches bit 3 of a free-running
 divider on the receive clock. Each level of that bit lasts 64 ns, longer than
@@ -186,7 +186,7 @@ PARTIAL_FRAMES. Its partial descriptor was never written. The engine side,
 the bridge contents and the other ports keep running throughout.
 
 Resets of one domain
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -209,7 +209,7 @@ Resets of one domain
        are cleared and the PHY is held in reset
 
 Transmitter
------------
+~~~~~~~~~~~
 
 The transmitter sends frames built from a template of up to 128 bytes. A
 frame is 7 bytes of 0x55, the SFD, TX_LENGTH data bytes (template bytes,
@@ -229,7 +229,7 @@ field bytes can already carry the new start value. Its FCS still covers the
 bytes sent, and it counts toward the new TX_COUNT.
 
 Verification
-------------
+~~~~~~~~~~~~
 
 The unit checks run with ``make unit-test`` (the Makefile includes
 ``tb/unit/unit.mk``). The FIFO testbench runs four clock pairs with the write
@@ -283,7 +283,7 @@ constrained at 125 MHz the receive clock reaches 185 MHz, the transmit clock
 154 MHz and ``clk_eng`` 145 MHz.
 
 Not checked
-~~~~~~~~~~~
+^^^^^^^^^^^
 
 - The IDDRX1F and ODDRX1F edge order is taken from the primitive
   descriptions and has not been tried on a board or in a vendor model.

@@ -1,0 +1,110 @@
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+
+# DESIGN FILES
+# Packages come first because the other files import them.
+RTL_PACKAGES := $(sort $(wildcard rtl/*/*_pkg.sv))
+RTL_FILES    := $(RTL_PACKAGES) \
+                $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/lib/*.sv rtl/engine/*.sv rtl/shell/*.sv))) \
+                rtl/top.sv
+LPF          := constraints/top.lpf
+TRELLIS_DB   ?= /usr/local/share/trellis/database/ECP5/LFE5U-85F
+export TRELLIS_DB
+
+# Slang must read the primitive black boxes as source to know their
+# parameters. DP16KD is declared in the simulation library rather than with
+# the other black boxes, so its declaration is taken from there. The
+# parameterless I/O flops and buffers come from Yosys's own library.
+YOSYS_ECP5   := $(shell yosys-config --datdir)/ecp5
+ECP5_CELLS   := build/cells/ecp5_blackboxes.v
+export ECP5_CELLS
+
+$(ECP5_CELLS): $(YOSYS_ECP5)/cells_sim.v $(YOSYS_ECP5)/cells_bb.v
+	@mkdir -p $(@D)
+	@awk '/^\(\* blackbox \*\)/ { keep = 1 } keep { print } /^endmodule/ { keep = 0 }' $< > $@
+	@cat $(YOSYS_ECP5)/cells_bb.v >> $@
+
+export TMPDIR := /tmp
+
+# FRAGMENTS OF THE UNIT CHECKS
+FRAGMENTS := model/model.mk model/murphi/murphi.mk tests/model/model_tests.mk \
+             tb/engine/engine.mk tb/unit/unit.mk tb/host/host.mk tb/seq/seq.mk tb/top/top.mk
+include $(wildcard $(FRAGMENTS))
+
+.PHONY: all ci lint pins synth pack pnr pnr-all bitstream planted-bugs clean
+
+all: lint pins synth pack
+
+# LINT
+lint: $(ECP5_CELLS)
+	@flow/lint.sh $(RTL_FILES) && echo "PASS lint" || { echo "FAIL lint"; exit 1; }
+
+# PINS
+pins:
+	@python3 flow/check_pins.py --lpf $(LPF) --top rtl/top.sv --iodb $(TRELLIS_DB)/iodb.json \
+	    --doc doc/pin_plan.rst && echo "PASS pins" || { echo "FAIL pins"; exit 1; }
+
+# SYNTHESIS
+# The netlist is rebuilt only when the content of a design file, the file
+# list or the synthesis script changes, never because of a newer date.
+build/synth/inputs.sha: $(ECP5_CELLS) FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(RTL_FILES) $(ECP5_CELLS) > $(@D)/files.f
+	@cat $(@D)/files.f $(RTL_FILES) $(ECP5_CELLS) flow/synth.ys | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+build/synth/top.json: build/synth/inputs.sha
+	@flow/synth.sh || { echo "FAIL synth"; exit 1; }
+
+synth: build/synth/top.json
+	@cat build/synth/report.txt
+	@echo "PASS synth"
+
+# PACK
+pack: build/synth/top.json
+	@mkdir -p build/pack
+	@flow/pack.sh $(LPF) && echo "PASS pack" || { echo "FAIL pack"; exit 1; }
+
+# PLACE AND ROUTE
+SEED        ?= $(shell cat flow/seed.txt)
+OTHER_SEEDS := $(filter-out $(SEED),2 3 4 5)
+PNR_SEEDS   := $(SEED) $(wordlist 1,3,$(OTHER_SEEDS))
+
+build/pnr/seed%/timing.txt: build/synth/top.json $(LPF) flow/pnr.sh flow/timing_report.py
+	flow/pnr.sh $* $(LPF)
+
+pnr: build/pnr/seed$(SEED)/timing.txt
+	@grep -q "^RESULT PASS" $< && echo "PASS pnr seed $(SEED)" || { echo "FAIL pnr seed $(SEED)"; exit 1; }
+
+pnr-all:
+	-@$(MAKE) --no-print-directory -k -j4 $(foreach s,$(PNR_SEEDS),build/pnr/seed$(s)/timing.txt)
+	@python3 flow/timing_report.py --summary $(SEED) $(foreach s,$(PNR_SEEDS),build/pnr/seed$(s))
+
+bitstream: pnr
+	@mkdir -p build/bitstream
+	ecppack --compress build/pnr/seed$(SEED)/top.config build/bitstream/top.bit
+
+# PLANTED BUGS
+planted-bugs:
+	@python3 verif/plant.py run
+
+# CONTINUOUS INTEGRATION
+CI_CHECKS := lint pins synth pack \
+             $(if $(wildcard tests/model/model_tests.mk),model-test) \
+             $(if $(wildcard tb/engine/engine.mk),engine-test) \
+             $(if $(wildcard tb/unit/unit.mk),unit-test) \
+             $(if $(wildcard tb/host/host.mk),host-test) \
+             $(if $(wildcard tb/seq/seq.mk),seq-test) \
+             $(if $(wildcard tb/top/top.mk),top-test top-xcheck) \
+             planted-bugs
+MISSING_FRAGMENTS := $(filter-out $(wildcard $(FRAGMENTS)),$(filter-out model/murphi/murphi.mk,$(FRAGMENTS)))
+
+ci:
+	@$(foreach f,$(MISSING_FRAGMENTS),echo "FAIL fragment: $(f) is missing";) true
+	@$(MAKE) --no-print-directory -k $(CI_CHECKS)
+	@test -z "$(MISSING_FRAGMENTS)"
+
+clean:
+	rm -rf build/lint build/synth build/pack build/pnr build/bitstream
+
+FORCE:

@@ -1,0 +1,306 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import os
+import re
+import sys
+
+# CLOCK PLAN
+# Planned frequency and the net names under which nextpnr may report it.
+CLOCKS = [
+    ("clk_osc", 25.0, ["clk_osc"]),
+    ("clk_tx", 125.0, ["clk_tx", "pll.feedback"]),
+    ("clk_sdram", 100.0, ["clk_sdram"]),
+    ("clk_eng", 50.0, ["clk_eng"]),
+    ("clk_sdram_shift", 100.0, ["clk_sdram_shift"]),
+    ("rgmii0_rxc", 125.0, ["rgmii0_rxc", "rx_clk[0]"]),
+    ("rgmii1_rxc", 125.0, ["rgmii1_rxc", "rx_clk[1]"]),
+    ("rgmii2_rxc", 125.0, ["rgmii2_rxc", "rx_clk[2]"]),
+    ("rgmii3_rxc", 125.0, ["rgmii3_rxc", "rx_clk[3]"]),
+    ("usb_clkout", 60.0, ["usb_clkout", "clk_usb"]),
+]
+
+SDRAM_PRESET = re.compile(r"^sdram_(cs_n|ras_n|cas_n|we_n|dqm\[\d+\])$")
+SDRAM_SHIFT_NS = 5.75
+VCO_NS = 2.0
+
+
+def plain(name):
+    return name.replace("$glbnet$", "").replace("$TRELLIS_IO_IN", "")
+
+
+def planned_clock(name):
+    for clock, mhz, aliases in CLOCKS:
+        if plain(name) in aliases:
+            return clock, mhz
+    return None, None
+
+
+def final_block(log_text):
+    # Figures after routing follow the router's last message.
+    marker = log_text.rfind("Routing complete")
+    return log_text[marker:] if marker >= 0 else ""
+
+
+class Report:
+    def __init__(self):
+        self.lines = []
+        self.failures = []
+
+    def section(self, title):
+        self.lines += ["", title.upper(), ""]
+
+    def add(self, text):
+        self.lines.append(text)
+
+    def fail(self, text):
+        self.failures.append(text)
+        self.lines.append("FAIL " + text)
+
+
+def clock_section(report, block):
+    report.section("Clocks")
+    found = {}
+    for name, fmax, verdict, target in re.findall(
+            r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)", block):
+        found[plain(name)] = (float(fmax), float(target))
+    idle = {plain(n) for n in re.findall(r"Clock '([^']+)' has no interior paths", block)}
+    if not found:
+        report.fail("no Fmax lines after routing")
+        return
+
+    report.add(f"{'clock':<18}{'Fmax MHz':>10}{'target':>8}  result")
+    seen = set()
+    for clock, mhz, aliases in CLOCKS:
+        names = [a for a in aliases if a in found]
+        if names:
+            fmax, target = found[names[0]]
+            seen.add(names[0])
+            ok = fmax >= mhz and abs(target - mhz) < 0.01
+            report.add(f"{clock:<18}{fmax:>10.2f}{target:>8.1f}  {'PASS' if ok else 'FAIL'}")
+            if not ok:
+                report.fail(f"{clock}: {fmax:.2f} MHz against {mhz} MHz planned (constraint {target} MHz)")
+        elif any(a in idle for a in aliases):
+            seen.update(a for a in aliases if a in idle)
+            report.add(f"{clock:<18}{'-':>10}{mhz:>8.1f}  no paths inside the domain")
+        else:
+            report.fail(f"{clock}: not reported by nextpnr")
+    for name in sorted(set(found) | idle):
+        if name not in seen and planned_clock(name)[0] is None:
+            report.fail(f"clock '{name}' is not in the clock plan")
+
+
+def hold_section(report, block):
+    report.section("Hold")
+    violations = re.findall(r"(\d+) Hold/min time violations", block)
+    if violations:
+        report.fail(f"{violations[-1]} hold violations after routing")
+    else:
+        report.add("nextpnr reported no hold/min-delay violation after routing")
+
+
+def path_summary(path):
+    delay = sum(step["delay"] for step in path["path"])
+    start = path["path"][0]["from"]["cell"] if path["path"] else "?"
+    end = path["path"][-1]["to"]["cell"] if path["path"] else "?"
+    return delay, start, end
+
+
+def worst_paths_section(report, timing):
+    report.section("Worst paths")
+    paths = [p for p in timing.get("critical_paths", []) if p["from"] == p["to"]]
+    if not paths:
+        report.fail("no critical path in the timing report")
+        return
+    for path in sorted(paths, key=lambda p: -path_summary(p)[0]):
+        delay, start, end = path_summary(path)
+        clock = plain(path["from"].split()[-1])
+        report.add(f"{clock}: {delay:.2f} ns, {len(path['path'])} steps")
+        report.add(f"    from {start}")
+        report.add(f"    to   {end}")
+
+
+def utilization_section(report, timing):
+    report.section("Utilization")
+    use = timing.get("utilization", {})
+    if not use:
+        report.fail("no utilization in the timing report")
+        return
+    for kind in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "EHXPLLL",
+                 "TRELLIS_IO", "IOLOGIC", "SIOLOGIC", "DCCA"):
+        if kind in use:
+            used, available = use[kind]["used"], use[kind]["available"]
+            report.add(f"{kind:<14}{used:>8} / {available:<8}{100 * used / available:>5.1f} %")
+
+
+def crossing_section(report, block, timing, crossings_doc):
+    report.section("Clock crossings")
+    pairs = re.findall(r"Max delay (\S+ \S+|<async>)\s*-> (\S+ \S+|<async>)\s*: ([\d.]+) ns", block)
+    if not os.path.exists(crossings_doc):
+        report.fail(f"{crossings_doc} is missing, so no crossing can be checked against its bound")
+    details = {}
+    for path in timing.get("critical_paths", []):
+        if path["from"] != path["to"]:
+            details[(path["from"], path["to"])] = path_summary(path)
+    for start, end, delay in pairs:
+        start_clock = planned_clock(start.split()[-1])
+        end_clock = planned_clock(end.split()[-1])
+        delay = float(delay)
+        names = f"{plain(start)} -> {plain(end)}"
+        if "<async>" in (start, end):
+            report.add(f"{names}: {delay:.2f} ns, asynchronous endpoint, not bounded")
+            continue
+        if start_clock[1] is None or end_clock[1] is None:
+            report.fail(f"{names}: clock not in the clock plan")
+            continue
+        bound = 1000.0 / max(start_clock[1], end_clock[1])
+        verdict = "PASS" if delay < bound else "FAIL"
+        report.add(f"{names}: {delay:.2f} ns against {bound:.2f} ns  {verdict}")
+        if (start, end) in details:
+            _, first, last = details[(start, end)]
+            report.add(f"    from {first}")
+            report.add(f"    to   {last}")
+        if verdict == "FAIL":
+            report.fail(f"crossing {names} takes {delay:.2f} ns, bound {bound:.2f} ns")
+    if not pairs:
+        report.add("no path between different clocks was reported")
+
+
+def read_sites(lpf_path, iodb_path):
+    database = json.load(open(iodb_path))
+    package = database["packages"]["CABGA381"]
+    sites = {}
+    for line in open(lpf_path):
+        match = re.match(r'\s*LOCATE\s+COMP\s+"([^"]+)"\s+SITE\s+"([^"]+)"', line)
+        if match and match.group(2) in package:
+            place = package[match.group(2)]
+            sites[match.group(1)] = (place["col"], place["row"], place["pio"])
+    return sites
+
+
+def sdram_section(report, routed, sites):
+    report.section("SDRAM pads")
+    cells = routed["modules"]["top"]["cells"]
+    netnames = routed["modules"]["top"]["netnames"]
+    logic = {}
+    for name, cell in cells.items():
+        if cell["type"] in ("IOLOGIC", "SIOLOGIC"):
+            match = re.match(r"X(\d+)/Y(\d+)/S?IOLOGIC([A-D])", cell["attributes"].get("NEXTPNR_BEL", ""))
+            if match:
+                logic[(int(match.group(1)), int(match.group(2)), match.group(3))] = cell
+
+    shift_bits = set()
+    for name, net in netnames.items():
+        if plain(name) == "clk_sdram_shift":
+            shift_bits.update(net["bits"])
+
+    pins = sorted(p for p in sites if p.startswith("sdram_"))
+    registered = 0
+    for pin in pins:
+        cell = logic.get(sites[pin])
+        if cell is None:
+            report.fail(f"{pin}: no I/O logic at its pad")
+            continue
+        mode = cell["parameters"].get("MODE", "")
+        params = cell["parameters"]
+        if pin == "sdram_clk":
+            if "ODDRX1" not in mode or not set(cell["connections"].get("CLK", [])) & shift_bits:
+                report.fail(f"sdram_clk: pad logic is {mode or 'empty'}, not an ODDRX1F on clk_sdram_shift")
+            continue
+        if "OREG" not in mode:
+            report.fail(f"{pin}: output flop not in the I/O cell ({mode or 'no mode'})")
+            continue
+        registered += 1
+        preset = SDRAM_PRESET.match(pin)
+        if preset and params.get("OUTREG.REGSET") != "SET":
+            report.fail(f"{pin}: output flop does not come up high")
+        if pin.startswith("sdram_dq["):
+            if "IREG" not in mode:
+                report.fail(f"{pin}: input flop not in the I/O cell")
+            if params.get("TSREG.REGSET") != "SET":
+                report.fail(f"{pin}: output enable does not come up off")
+    report.add(f"{registered} of {len(pins) - 1} SDRAM pins have their flops in the I/O cell")
+
+    others = []
+    for name, cell in cells.items():
+        for port in ("CLK", "SCLK"):
+            if set(cell["connections"].get(port, [])) & shift_bits and cell["type"] not in ("IOLOGIC", "SIOLOGIC"):
+                others.append(name)
+    if others:
+        report.fail(f"clk_sdram_shift also clocks {len(others)} other cells, e.g. {others[0]}")
+
+    plls = [c for c in cells.values() if c["type"] == "EHXPLLL"]
+    if len(plls) != 1:
+        report.fail(f"{len(plls)} PLLs in the design, one planned")
+        return
+    params = plls[0]["parameters"]
+    number = lambda key: int(params.get(key, "0"), 2) if re.fullmatch(r"[01]+", str(params.get(key, "0"))) \
+        else int(params.get(key, 0))
+    shift = (number("CLKOS3_CPHASE") - number("CLKOS_CPHASE")) * VCO_NS + \
+            (number("CLKOS3_FPHASE") - number("CLKOS_FPHASE")) * VCO_NS / 8
+    report.add(f"CLKOS3 lags CLKOS by {shift:.2f} ns")
+    if abs(shift - SDRAM_SHIFT_NS) > 0.01:
+        report.fail(f"CLKOS3 lags CLKOS by {shift:.2f} ns, {SDRAM_SHIFT_NS} ns planned")
+
+
+def summary(committed, folders):
+    passed = {}
+    for folder in folders:
+        path = os.path.join(folder, "timing.txt")
+        seed = folder.rstrip("/").split("seed")[-1]
+        result = "missing"
+        if os.path.exists(path):
+            text = open(path).read()
+            result = "PASS" if "RESULT PASS" in text else "FAIL"
+        passed[seed] = result == "PASS"
+        print(f"seed {seed}: {result}")
+    others = [seed for seed in passed if seed != str(committed)]
+    ok = passed.get(str(committed), False) and any(passed[s] for s in others)
+    print(f"RESULT {'PASS' if ok else 'FAIL'}: committed seed {committed} "
+          f"{'meets' if passed.get(str(committed)) else 'misses'} timing, "
+          f"{sum(passed[s] for s in others)} of {len(others)} other seeds meet it")
+    return 0 if ok else 1
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Summarize a nextpnr run and check it against the clock plan.")
+    parser.add_argument("--log")
+    parser.add_argument("--report")
+    parser.add_argument("--routed")
+    parser.add_argument("--lpf")
+    parser.add_argument("--iodb")
+    parser.add_argument("--crossings")
+    parser.add_argument("--summary", nargs="+", metavar=("SEED", "FOLDER"))
+    args = parser.parse_args()
+
+    if args.summary:
+        sys.exit(summary(args.summary[0], args.summary[1:]))
+
+    report = Report()
+    log_text = open(args.log).read()
+    block = final_block(log_text)
+    if not block:
+        report.fail("the log has no routed timing section")
+    if "Device utilisation" not in log_text:
+        report.fail("the log has no utilization section")
+    timing = json.load(open(args.report))
+    routed = json.load(open(args.routed))
+
+    clock_section(report, block)
+    hold_section(report, block)
+    worst_paths_section(report, timing)
+    crossing_section(report, block, timing, args.crossings)
+    sdram_section(report, routed, read_sites(args.lpf, args.iodb))
+    utilization_section(report, timing)
+
+    report.section("Result")
+    if report.failures:
+        report.add(f"RESULT FAIL ({len(report.failures)} failures)")
+    else:
+        report.add("RESULT PASS")
+    print("\n".join(report.lines).lstrip("\n"))
+    sys.exit(1 if report.failures else 0)
+
+
+if __name__ == "__main__":
+    main()

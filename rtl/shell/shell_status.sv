@@ -1,0 +1,157 @@
+// Shell status and soft-reset registers at 0x4000 on the register bus.
+module shell_status #(
+  parameter int PULSE_CYCLES = 64    // clk_eng cycles of a soft-reset pulse
+) (
+  input  logic        clk_eng,
+  input  logic        cfg_rst_n,       // device reset only
+  // register bus slave
+  input  logic        bus_sel,
+  input  logic        bus_write,
+  input  logic [7:0]  bus_addr,
+  input  logic [31:0] bus_wdata,
+  output logic        bus_ack,
+  output logic [31:0] bus_rdata,
+  input  logic        engine_ready,    // bank clear finished
+  // asynchronous status
+  input  logic        pll_locked,
+  input  logic [3:0]  rx_clock_lost,   // clk_osc flops
+  input  logic [7:0]  domain_rst_n,    // each domain's own released reset
+  input  logic [3:0]  mdio_level,
+  // soft resets, one bit per domain
+  output logic [7:0]  soft_reset
+);
+
+  // REGISTER OFFSETS
+  localparam logic [7:0] REG_ID          = 8'h00;
+  localparam logic [7:0] REG_STATUS      = 8'h04;
+  localparam logic [7:0] REG_RESET_STATE = 8'h08;
+  localparam logic [7:0] REG_RESET_HOLD  = 8'h0C;
+  localparam logic [7:0] REG_RESET_PULSE = 8'h10;
+  localparam logic [7:0] REG_PINS        = 8'h14;
+  localparam logic [7:0] REG_LOSS_COUNT  = 8'h20;   // 0x20 to 0x2C, one per receive clock
+
+  localparam logic [31:0] SHELL_ID = 32'h5348_454C;
+
+  // Holding the engine or USB domain would cut the host off its own bus, so
+  // those two domains can only be pulsed.
+  localparam logic [7:0] HOLD_MASK = 8'b1111_1010;
+
+  // SYNCHRONIZERS
+  logic       locked_sync;
+  logic [3:0] lost_sync;
+  logic [7:0] domain_rst_sync;
+  logic [3:0] mdio_sync;
+
+  sync_bit #(.RESET_VALUE(1'b0)) cdc_locked (
+    .clk   (clk_eng),
+    .rst_n (cfg_rst_n),
+    .d     (pll_locked),
+    .q     (locked_sync)
+  );
+
+  for (genvar p = 0; p < 4; p++) begin : rx_sync
+    sync_bit #(.RESET_VALUE(1'b0)) cdc_lost (
+      .clk   (clk_eng),
+      .rst_n (cfg_rst_n),
+      .d     (rx_clock_lost[p]),
+      .q     (lost_sync[p])
+    );
+
+    sync_bit #(.RESET_VALUE(1'b1)) cdc_mdio (
+      .clk   (clk_eng),
+      .rst_n (cfg_rst_n),
+      .d     (mdio_level[p]),
+      .q     (mdio_sync[p])
+    );
+  end
+
+  for (genvar d = 0; d < 8; d++) begin : domain_sync
+    sync_bit #(.RESET_VALUE(1'b0)) cdc_reset_state (
+      .clk   (clk_eng),
+      .rst_n (cfg_rst_n),
+      .d     (domain_rst_n[d]),
+      .q     (domain_rst_sync[d])
+    );
+  end
+
+  // BUS ACCESS
+  logic access;
+  assign access = bus_sel && !bus_ack;
+
+  always_ff @(posedge clk_eng or negedge cfg_rst_n)
+    if (!cfg_rst_n)
+      bus_ack <= 1'b0;
+    else
+      bus_ack <= access;
+
+  // LOSS COUNTERS
+  // A loss event is a rising edge of the synchronized lost flag. The flag
+  // stays set for at least 20 us, far longer than a clk_eng cycle, so no
+  // event is missed.
+  logic [3:0]       lost_last;
+  logic [3:0][31:0] loss_count;
+
+  always_ff @(posedge clk_eng or negedge cfg_rst_n)
+    if (!cfg_rst_n) begin
+      lost_last  <= '0;
+      loss_count <= '0;
+    end else begin
+      lost_last <= lost_sync;
+      for (int p = 0; p < 4; p++)
+        if (lost_sync[p] && !lost_last[p])
+          loss_count[p] <= loss_count[p] + 32'd1;
+    end
+
+  // SOFT RESETS
+  localparam int PULSE_W = $clog2(PULSE_CYCLES + 1);
+
+  logic [7:0]         reset_hold;
+  logic [7:0]         pulse_mask;
+  logic [PULSE_W-1:0] pulse_left;
+
+  always_ff @(posedge clk_eng or negedge cfg_rst_n)
+    if (!cfg_rst_n) begin
+      reset_hold <= '0;
+      pulse_mask <= '0;
+      pulse_left <= '0;
+    end else begin
+      if (access && bus_write && bus_addr == REG_RESET_HOLD)
+        reset_hold <= bus_wdata[7:0] & HOLD_MASK;
+
+      if (access && bus_write && bus_addr == REG_RESET_PULSE && bus_wdata[7:0] != 8'd0) begin
+        pulse_mask <= pulse_mask | bus_wdata[7:0];
+        pulse_left <= PULSE_W'(PULSE_CYCLES);
+      end else if (pulse_left != '0) begin
+        pulse_left <= pulse_left - 1'b1;
+        if (pulse_left == PULSE_W'(1))
+          pulse_mask <= '0;
+      end
+    end
+
+  always_ff @(posedge clk_eng or negedge cfg_rst_n)
+    if (!cfg_rst_n)
+      soft_reset <= '0;
+    else
+      soft_reset <= reset_hold | pulse_mask;
+
+  // READ DATA
+  always_ff @(posedge clk_eng or negedge cfg_rst_n)
+    if (!cfg_rst_n)
+      bus_rdata <= '0;
+    else if (access) begin
+      bus_rdata <= '0;
+      case (bus_addr)
+        REG_ID:          bus_rdata <= SHELL_ID;
+        REG_STATUS:      bus_rdata <= {24'd0, lost_sync, 2'd0, engine_ready, locked_sync};
+        REG_RESET_STATE: bus_rdata <= {24'd0, ~domain_rst_sync};
+        REG_RESET_HOLD:  bus_rdata <= {24'd0, reset_hold};
+        REG_PINS:        bus_rdata <= {28'd0, mdio_sync};
+        REG_LOSS_COUNT,
+        REG_LOSS_COUNT + 8'h04,
+        REG_LOSS_COUNT + 8'h08,
+        REG_LOSS_COUNT + 8'h0C: bus_rdata <= loss_count[bus_addr[3:2]];
+        default:         bus_rdata <= '0;
+      endcase
+    end
+
+endmodule
