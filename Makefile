@@ -29,9 +29,9 @@ export TMPDIR := /tmp
 # FRAGMENTS OF THE UNIT CHECKS
 FRAGMENTS := model/model.mk model/murphi/murphi.mk tests/model/model_tests.mk \
              tb/engine/engine.mk tb/unit/unit.mk tb/host/host.mk tb/seq/seq.mk tb/top/top.mk
-include $(wildcard $(FRAGMENTS))
+include $(FRAGMENTS)
 
-.PHONY: all ci lint pins synth pack pnr pnr-all bitstream planted-bugs clean
+.PHONY: all ci ci-prep docs lint pins synth pack pnr pnr-all bitstream planted-bugs full clean
 
 all: lint pins synth pack
 
@@ -88,21 +88,29 @@ bitstream: pnr
 planted-bugs:
 	@python3 verif/plant.py run
 
-# CONTINUOUS INTEGRATION
-CI_CHECKS := lint pins synth pack \
-             $(if $(wildcard tests/model/model_tests.mk),model-test) \
-             $(if $(wildcard tb/engine/engine.mk),engine-test) \
-             $(if $(wildcard tb/unit/unit.mk),unit-test) \
-             $(if $(wildcard tb/host/host.mk),host-test) \
-             $(if $(wildcard tb/seq/seq.mk),seq-test) \
-             $(if $(wildcard tb/top/top.mk),top-test top-xcheck) \
-             planted-bugs
-MISSING_FRAGMENTS := $(filter-out $(wildcard $(FRAGMENTS)),$(filter-out model/murphi/murphi.mk,$(FRAGMENTS)))
+# DOCUMENTS
+docs:
+	@for f in doc/*.rst; do python3 -m docutils --halt=warning $$f /dev/null || exit 1; done \
+	    && echo "PASS docs" || { echo "FAIL docs"; exit 1; }
 
-ci:
-	@$(foreach f,$(MISSING_FRAGMENTS),echo "FAIL fragment: $(f) is missing";) true
-	@$(MAKE) --no-print-directory -k $(CI_CHECKS)
-	@test -z "$(MISSING_FRAGMENTS)"
+# CONTINUOUS INTEGRATION
+# Synthesis runs beside the simulations, and each check prints its own
+# PASS or FAIL line for the tally in .ci/run.
+CI_CHECKS := lint pins docs model-test engine-test unit-test host-test seq-test \
+             top-test top-xcheck pack planted-bugs
+
+ci: $(addprefix ci-,$(CI_CHECKS))
+
+# Shared products are built once before the checks run side by side.
+ci-prep: $(ECP5_CELLS)
+	@mkdir -p build
+	@$(MAKE) --no-print-directory model-lib > build/ci-prep.log 2>&1 || { tail -20 build/ci-prep.log; echo "FAIL make model-lib"; exit 1; }
+
+ci-%: ci-prep
+	@$(MAKE) --no-print-directory $* > build/ci-$*.log 2>&1; status=$$?; \
+	    grep -E '^(PASS|FAIL) ' build/ci-$*.log; \
+	    if [ $$status = 0 ]; then echo "PASS make $*"; \
+	    else tail -20 build/ci-$*.log | sed 's/^/  | /'; echo "FAIL make $*"; exit 1; fi
 
 clean:
 	rm -rf build/lint build/synth build/pack build/pnr build/bitstream

@@ -249,15 +249,13 @@ sequencer ports 0 to 11. Hash pipeline ``g`` serves ports ``g``, ``4+g``,
    * - request port
      - 1
      - input register, reorder slot reserved
-   * - arbitration
-     - 1
-     - packet port first, then round robin over the three sequencers
-   * - hash pipeline
+   * - arbitration and hash pipeline
      - 3
-     - key mask and hash, descriptor, bank and word
+     - packet port first, then round robin over the three sequencers,
+       descriptor, key mask and hash, bank and word
    * - request crossbar
      - 2
-     - pipeline output register, bank input register
+     - pair holding register, bank input register
    * - bank
      - 6
      - accept and hazard check, two read cycles, capture, compare and
@@ -272,11 +270,12 @@ sequencer ports 0 to 11. Hash pipeline ``g`` serves ports ``g``, ``4+g``,
      - 1
      - result register
    * - total
-     - 18
+     - 17
      - bound 24
 
-An LPM lookup replaces the two read cycles, capture and select with four
-levels of two cycles, which gives 21 cycles. Wrappers add no cycle, because
+An LPM lookup replaces the two read cycles, capture, select and execute with
+four levels of two cycles and a decode, which gives 20 cycles. The stage
+detail and the latency of every call type are in the data path section. Wrappers add no cycle, because
 each SRAM macro is read in one cycle on both sides.
 
 Bank controller

@@ -100,10 +100,9 @@ call is ``11 + B`` cycles.
      - 20
      - 24
 
-This is one cycle less than the engine's stage table in the specification,
-because the word address is added in the cycle that loads the crossbar's
-holding register rather than in a stage of its own. Wrappers add no cycle. The
-bound leaves seven cycles for hash and array lookups and four for LPM
+The word address is added in the cycle that loads the crossbar's holding
+register rather than in a stage of its own. Wrappers add no cycle. The bound
+leaves seven cycles for hash and array lookups and four for LPM
 lookups.
 
 Request ports
