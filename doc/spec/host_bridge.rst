@@ -95,6 +95,16 @@ next cycle with ``0xDEADBEEF``. A slave that does not acknowledge within
 finish the access later, so the host should treat the target register as
 unknown after that error.
 
+Every slave drives ``bus_rdata`` to zero in every cycle in which it does not
+assert ``bus_ack``. The engine's read data is nonzero only while its own
+``bus_ack`` is high, which covers the ``clk_eng`` cycle in which
+``engine_phase`` samples it. The executor therefore merges the read data of
+all nineteen slaves and the ``0xDEADBEEF`` of an unmapped access with a
+plain OR and needs no select. A slave that breaks this rule corrupts the
+read of another slave, so the bridge carries a simulation-only check (left
+out under ``SYNTHESIS``) that stops the run when any slave presents nonzero
+read data without its acknowledge.
+
 .. list-table:: Decoder
    :header-rows: 1
 
@@ -122,6 +132,17 @@ index and tag enter a 16-entry order queue. Only the sequencer at the head of
 that queue gets ``host_result_ready``, so results leave in command order even
 though ports answer at different speeds. The response writer loads a result
 in the cycle it is taken and streams it into the response FIFO.
+
+The result fields are taken through a one-hot select by the head entry's
+port, not through a plain OR. Several ports can hold a result at the same
+time (pipelined calls to different ports, or a late result after a timeout),
+and only the head may be taken, so a plain OR of the ports would mix results
+even if every port drove zero while ``host_result_valid`` is low. Zeroing
+in the sequencer would also cost about 59 LUT4 per port (708 in all),
+because ``host_result_value`` is the engine's ``rsp_value`` passed straight
+through, while the OR would save less than that in the bridge. We therefore
+kept the result contract as it was. A sequencer's result fields are
+undefined while its ``host_result_valid`` is low.
 
 Two timeouts keep a call from blocking the bridge. A port that does not take
 a call within 4,096 cycles, as a sequencer outside host mode never does, ends
@@ -168,7 +189,7 @@ Crossings
 
 The trace readout stream arrives in ``clk_usb`` from the trace store, so it
 does not cross here. In the out-of-context run of ``make host-pnr`` the worst
-cross-domain paths are 1.38 ns from ``clk_eng`` to ``clk_usb`` and 1.16 ns
+cross-domain paths are 1.39 ns from ``clk_eng`` to ``clk_usb`` and 1.14 ns
 the other way, far inside the 16.7 ns bound.
 
 Pin timing
@@ -214,7 +235,7 @@ with ``synth_ecp5 -nowidelut`` and places and routes it out of context with
      - Result
      - Budget
    * - LUT4 (nextpnr total, carry and RAM included)
-     - 2,206
+     - 1,990
      - 1,500
    * - flip-flops
      - 976
@@ -223,22 +244,16 @@ with ``synth_ecp5 -nowidelut`` and places and routes it out of context with
      - 2
      - 2
    * - ``clk_usb`` Fmax after routing
-     - 98.0 MHz
+     - 92.5 MHz
      - 60 MHz
    * - ``clk_eng`` Fmax after routing
-     - 99.4 MHz
+     - 99.9 MHz
      - 66.7 MHz
 
-The bridge is about 700 LUT4 over its estimate. Most of it is spent in two
-one-hot read multiplexers: the host results (12 ports of 67 bits, about 700
-LUT4) and the register read data (16 sequencer and packet slaves of 32 bits,
-about 360 LUT4). We measured both by tying the inputs off in a copy of
-``host_command``. Without wide-function multiplexers each source bit costs
-close to one LUT4. If every slave drove zero read data outside its
-acknowledge and every sequencer drove zero result fields while
-``host_result_valid`` is low, both would become plain OR trees of about a
-third of the size. That is a change of the slave contract and has not been
-made.
+The bridge is still about 500 LUT4 over its estimate. The OR of the register
+read data took 216 LUT4 out of the synthesized bridge (1,964 to 1,748 LUT4
+in ``stat``). Most of the rest is the one-hot select of the host results
+(12 ports of 67 bits), which stays for the reasons given under *Host calls*.
 
 Verification
 ~~~~~~~~~~~~
@@ -275,6 +290,8 @@ divided clock and twelve call ports with different latencies.
        answered
    * - control outputs after reset (Icarus, four-state)
      - none unknown
+   * - read data of every slave outside its acknowledge
+     - always zero
    * - FT232H protocol checks of the model
      - no error
 
@@ -283,4 +300,6 @@ Verilator 5.046 with ``make host-test-verilator``, which is not part of
 ``make host-test``. With the check byte test removed
 from ``host_command`` (a copy under ``build/host/planted``) the same
 testbench fails four checks, among them the bad-check case, which is answered
-``0x81`` instead of ``0xE0``.
+``0x81`` instead of ``0xE0``. With a stand-in slave that keeps its read
+data after the acknowledge, the read data check stops the run at the first
+stale word (sequencer 3 holding ``0x10030001``).

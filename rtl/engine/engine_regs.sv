@@ -77,6 +77,8 @@ module engine_regs
   end
 
   // BUS ACCESS
+  // The read data is zero whenever bus_ack is low, because the host bridge
+  // ORs the read data of every slave.
   logic running;   // first divided cycle after reset has passed
   logic access;
 
@@ -89,9 +91,8 @@ module engine_regs
       bus_rdata <= '0;
     end else if (div_enable) begin
       running <= 1'b1;
-      bus_ack <= access;
-      if (access && !bus_write)
-        bus_rdata <= read_value;
+      bus_ack   <= access;
+      bus_rdata <= access && !bus_write ? read_value : 32'd0;
     end
 
   // DESCRIPTORS

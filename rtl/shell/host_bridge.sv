@@ -132,4 +132,33 @@ module host_bridge import engine_pkg::*; (
     .host_result_valid, .host_result_ready, .host_result_status, .host_result_value
   );
 
+`ifndef SYNTHESIS
+  // READ DATA CHECK
+  // The executor ORs the read data of all slaves, so a slave that leaves data
+  // on its bus outside its acknowledge corrupts another slave's read.
+  logic check_running;
+
+  always @(posedge clk_eng or negedge eng_rst_n)
+    if (!eng_rst_n)
+      check_running <= 1'b0;
+    else
+      check_running <= 1'b1;
+
+  always @(posedge clk_eng)
+    if (check_running) begin
+      if (!engine_ack && engine_rdata != 32'd0)
+        $fatal(1, "host_bridge: engine read data %h without acknowledge", engine_rdata);
+      if (!trace_ack && trace_rdata != 32'd0)
+        $fatal(1, "host_bridge: trace read data %h without acknowledge", trace_rdata);
+      if (!status_ack && status_rdata != 32'd0)
+        $fatal(1, "host_bridge: status read data %h without acknowledge", status_rdata);
+      for (int i = 0; i < 12; i++)
+        if (!sequencer_ack[i] && sequencer_rdata[i] != 32'd0)
+          $fatal(1, "host_bridge: sequencer %0d read data %h without acknowledge", i, sequencer_rdata[i]);
+      for (int p = 0; p < 4; p++)
+        if (!packet_ack[p] && packet_rdata[p] != 32'd0)
+          $fatal(1, "host_bridge: packet port %0d read data %h without acknowledge", p, packet_rdata[p]);
+    end
+`endif
+
 endmodule

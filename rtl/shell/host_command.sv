@@ -260,8 +260,9 @@ module host_command import engine_pkg::*; import host_pkg::*; #(
     decode_status = access_address[15:8] == 8'h40;
   end
 
-  // ACKNOWLEDGE SELECT
-  // Selects are one-hot, so the read data is an and-or of the slaves.
+  // ACKNOWLEDGE AND READ DATA
+  // Every slave holds its read data at zero outside its acknowledge, so the
+  // read data is a plain OR of all slaves and needs no select.
   logic        slave_ack;
   logic [31:0] slave_rdata;
   logic        unmapped;
@@ -270,12 +271,11 @@ module host_command import engine_pkg::*; import host_pkg::*; #(
     slave_ack   = (engine_sel && engine_ack && engine_phase) || (trace_sel && trace_ack) ||
                   (status_sel && status_ack) || |(sequencer_sel & sequencer_ack) ||
                   |(packet_sel & packet_ack) || unmapped;
-    slave_rdata = ({32{engine_sel}} & engine_rdata) | ({32{trace_sel}} & trace_rdata) |
-                  ({32{status_sel}} & status_rdata) | ({32{unmapped}} & 32'hDEADBEEF);
+    slave_rdata = engine_rdata | trace_rdata | status_rdata | ({32{unmapped}} & 32'hDEADBEEF);
     for (int i = 0; i < 12; i++)
-      slave_rdata = slave_rdata | ({32{sequencer_sel[i]}} & sequencer_rdata[i]);
+      slave_rdata = slave_rdata | sequencer_rdata[i];
     for (int p = 0; p < 4; p++)
-      slave_rdata = slave_rdata | ({32{packet_sel[p]}} & packet_rdata[p]);
+      slave_rdata = slave_rdata | packet_rdata[p];
   end
 
   // PARSER AND EXECUTOR

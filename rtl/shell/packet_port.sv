@@ -171,48 +171,88 @@ module packet_port import engine_pkg::*; #(parameter int PORT = 0) (
     .clk(clk_eng), .rst_n(config_rst_n), .d(event_gray), .q(event_gray_seen));
 
   // ENGINE-SIDE COUNTERS
+  // The ten counters live in LUT RAM and share one adder. Each cycle the
+  // adder folds the pending steps of one counter into its word, so a step
+  // waits a few cycles instead of having a 32-bit adder of its own.
   logic                           clock_lost_seen;
   logic                           clock_lost_last;
   logic [NUM_EVENTS-1:0][2:0]     event_last;
-  logic [NUM_COUNTERS-1:0][31:0]  counters;
-  logic [NUM_COUNTERS-1:0][2:0]   counter_step;
+  logic [4:0]                     calls_pending;       // calls not yet in CALLS_ISSUED
+  logic                           loss_pending;
+  logic [NUM_COUNTERS-1:0]        counter_zero;        // cleared and not yet written
+  logic [NUM_COUNTERS-1:0]        counter_due;
+  logic [NUM_COUNTERS-1:0][4:0]   counter_step;
   logic                           counter_clear;
+  logic                           counter_read;
+  logic                           update_valid;
+  logic [3:0]                     update_index;
+  logic [4:0]                     update_step;
+  logic [3:0]                     ram_address;
+  logic [31:0]                    ram_word;
+  logic [31:0]                    counter_ram [16];
 
   sync_bit #(.RESET_VALUE(1'b1)) cdc_clock_lost (
     .clk(clk_eng), .rst_n(config_rst_n), .d(rx_clock_lost), .q(clock_lost_seen));
 
   always_comb begin
     counter_step                  = '0;
-    counter_step[CNT_GOOD]        = event_now[0] - event_last[0];
-    counter_step[CNT_BAD_FCS]     = event_now[1] - event_last[1];
-    counter_step[CNT_RUNT]        = event_now[2] - event_last[2];
-    counter_step[CNT_OVERSIZE]    = event_now[3] - event_last[3];
-    counter_step[CNT_NON_IPV4]    = event_now[4] - event_last[4];
-    counter_step[CNT_RX_ERROR]    = event_now[5] - event_last[5];
-    counter_step[CNT_BRIDGE_FULL] = event_now[6] - event_last[6];
-    counter_step[CNT_PARTIAL]     = event_now[7] - event_last[7];
-    counter_step[CNT_CALLS]       = {2'd0, call_issued};
-    counter_step[CNT_CLOCK_LOSS]  = {2'd0, clock_lost_seen && !clock_lost_last};
+    counter_step[CNT_GOOD]        = {2'd0, event_now[0] - event_last[0]};
+    counter_step[CNT_BAD_FCS]     = {2'd0, event_now[1] - event_last[1]};
+    counter_step[CNT_RUNT]        = {2'd0, event_now[2] - event_last[2]};
+    counter_step[CNT_OVERSIZE]    = {2'd0, event_now[3] - event_last[3]};
+    counter_step[CNT_NON_IPV4]    = {2'd0, event_now[4] - event_last[4]};
+    counter_step[CNT_RX_ERROR]    = {2'd0, event_now[5] - event_last[5]};
+    counter_step[CNT_BRIDGE_FULL] = {2'd0, event_now[6] - event_last[6]};
+    counter_step[CNT_PARTIAL]     = {2'd0, event_now[7] - event_last[7]};
+    counter_step[CNT_CALLS]       = calls_pending;
+    counter_step[CNT_CLOCK_LOSS]  = {4'd0, loss_pending};
+    for (int c = 0; c < NUM_COUNTERS; c++)
+      counter_due[c] = counter_step[c] != 5'd0;
   end
 
+  // Calls come last, so a burst of calls never holds back a receive count.
+  // A receive event repeats at most once a frame and every other counter
+  // is served in one cycle, so calls_pending stays far below 31.
+  always_comb begin
+    update_valid = !counter_read && |counter_due;
+    update_index = 4'(CNT_CALLS);
+    for (int c = NUM_COUNTERS - 1; c >= 0; c--)
+      if (c != CNT_CALLS && counter_due[c])
+        update_index = 4'(c);
+    update_step = counter_step[update_index];
+  end
+
+  // A clear drops the steps still pending, as the clear of a register
+  // counter drops the step of its own cycle.
   always_ff @(posedge clk_eng or negedge config_rst_n) begin
     if (!config_rst_n) begin
       event_last      <= '0;
       clock_lost_last <= 1'b1;
+      calls_pending   <= '0;
+      loss_pending    <= 1'b0;
+      counter_zero    <= '1;
     end else begin
-      event_last      <= event_now;
       clock_lost_last <= clock_lost_seen;
-    end
-  end
-
-  // The counters take the device reset synchronously so that it shares the
-  // flop's set/reset input with the clear register.
-  for (genvar c = 0; c < NUM_COUNTERS; c++) begin : gen_counter
-    always_ff @(posedge clk_eng) begin
-      if (!config_rst_n || counter_clear)
-        counters[c] <= '0;
-      else
-        counters[c] <= counters[c] + {29'd0, counter_step[c]};
+      if (counter_clear) begin
+        event_last    <= event_now;
+        calls_pending <= '0;
+        loss_pending  <= 1'b0;
+        counter_zero  <= '1;
+      end else begin
+        for (int e = 0; e < NUM_EVENTS; e++)
+          if (update_valid && update_index == 4'(e == 0 ? CNT_GOOD : e + 1))
+            event_last[e] <= event_now[e];
+        if (update_valid && update_index == 4'(CNT_CALLS))
+          calls_pending <= {4'd0, call_issued};
+        else
+          calls_pending <= calls_pending + {4'd0, call_issued};
+        if (clock_lost_seen && !clock_lost_last)
+          loss_pending <= 1'b1;
+        else if (update_valid && update_index == 4'(CNT_CLOCK_LOSS))
+          loss_pending <= 1'b0;
+        if (update_valid)
+          counter_zero[update_index] <= 1'b0;
+      end
     end
   end
 
@@ -242,7 +282,7 @@ module packet_port import engine_pkg::*; #(parameter int PORT = 0) (
   logic [15:0] tx_field_start;
   logic        tx_busy_seen;
   logic [31:0] read_value;
-  logic [4:0]  counter_index;
+  logic [3:0]  counter_index;
 
   assign bus_access    = bus_open && bus_sel && !bus_ack;
   assign bus_store     = bus_access && bus_write;
@@ -250,16 +290,21 @@ module packet_port import engine_pkg::*; #(parameter int PORT = 0) (
 
   always_ff @(posedge clk_eng or negedge eng_rst_n) begin
     if (!eng_rst_n) begin
-      bus_open  <= 1'b0;
-      bus_ack   <= 1'b0;
-      bus_rdata <= '0;
+      bus_open <= 1'b0;
+      bus_ack  <= 1'b0;
     end else begin
       bus_open <= 1'b1;
       bus_ack  <= bus_access;
-      if (bus_access)
-        bus_rdata <= bus_write ? 32'd0 : read_value;
     end
   end
+
+  // The read data is zero whenever bus_ack is low, because the host bridge
+  // ORs the read data of every slave.
+  always_ff @(posedge clk_eng or negedge eng_rst_n)
+    if (!eng_rst_n)
+      bus_rdata <= 32'd0;
+    else
+      bus_rdata <= bus_access && !bus_write ? read_value : 32'd0;
 
   always_ff @(posedge clk_eng or negedge config_rst_n) begin
     if (!config_rst_n) begin
@@ -294,7 +339,18 @@ module packet_port import engine_pkg::*; #(parameter int PORT = 0) (
     end
   end
 
-  assign counter_index = bus_addr[6:2] - 5'd8;
+  assign counter_index = bus_addr[5:2] - 4'd8;
+
+  // COUNTER RAM
+  // The RAM has one read port. A bus read takes it for its cycle and the
+  // update waits one cycle.
+  assign counter_read = bus_access && !bus_write && bus_addr >= 8'h20 && bus_addr < 8'h20 + 8'(4 * NUM_COUNTERS);
+  assign ram_address  = counter_read ? counter_index : update_index;
+  assign ram_word     = counter_zero[ram_address] ? 32'd0 : counter_ram[ram_address];
+
+  always_ff @(posedge clk_eng)
+    if (update_valid)
+      counter_ram[update_index] <= ram_word + {27'd0, update_step};
 
   always_comb begin
     read_value = '0;
@@ -310,8 +366,8 @@ module packet_port import engine_pkg::*; #(parameter int PORT = 0) (
       REG_TX_COUNT:    read_value       = tx_count;
       REG_TX_FIELD:    read_value       = {tx_field_start, 7'd0, tx_field_enable, 1'b0, tx_field_offset};
       default: begin
-        if (bus_addr >= 8'h20 && bus_addr < 8'h20 + 8'(4 * NUM_COUNTERS))
-          read_value = counters[counter_index];
+        if (counter_read)
+          read_value = ram_word;
       end
     endcase
   end

@@ -545,8 +545,12 @@ module port_sequencer
   assign done        = started && idle && !host_mode;
   assign status_word = {19'd0, outstanding, 4'd0, mode_pending, host_mode, done, running};
 
+  // Read data is cleared in every cycle without a read, so it is zero
+  // whenever bus_ack is low, as the host bridge's OR of slaves needs.
   always_ff @(posedge gated_clk)
-    if (gated_enable && read_access)
+    if (gated_enable && !read_access)
+      bus_rdata <= '0;
+    else if (gated_enable)
       case (bus_addr)
         REG_ID:          bus_rdata <= SEQUENCER_ID;
         REG_CONTROL:     bus_rdata <= 32'(host_request) << CONTROL_HOST;

@@ -135,11 +135,14 @@ module shell_status #(
       soft_reset <= reset_hold | pulse_mask;
 
   // READ DATA
+  // The read data is zero whenever bus_ack is low, because the host bridge
+  // ORs the read data of every slave.
   always_ff @(posedge clk_eng or negedge cfg_rst_n)
     if (!cfg_rst_n)
       bus_rdata <= '0;
-    else if (access) begin
+    else if (!access)
       bus_rdata <= '0;
+    else begin
       case (bus_addr)
         REG_ID:          bus_rdata <= SHELL_ID;
         REG_STATUS:      bus_rdata <= {24'd0, lost_sync, 2'd0, engine_ready, locked_sync};

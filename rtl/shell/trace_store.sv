@@ -232,7 +232,6 @@ module trace_store import engine_pkg::*; #(
   always_ff @(posedge clk_eng or negedge eng_rst_n) begin
     if (!eng_rst_n) begin
       bus_ack           <= 1'b0;
-      bus_rdata         <= '0;
       trace_enable      <= 1'b0;
       ring_mode         <= 1'b0;
       readout_address   <= '0;
@@ -266,31 +265,37 @@ module trace_store import engine_pkg::*; #(
           default: ;
         endcase
       end
-
-      if (access) begin
-        case (bus_addr)
-          REG_CONTROL:         bus_rdata <= {30'd0, ring_mode, trace_enable};
-          REG_STATUS:          bus_rdata <= {28'd0, seen_flags[3], seen_flags[2], seen_flags[1], seen_flags[0]};
-          REG_WRITE_POINTER:   bus_rdata <= 32'(seen_write_pointer);
-          REG_RECORD_COUNT:    bus_rdata <= seen_records;
-          REG_DROP_COUNT:      bus_rdata <= engine_drops + seen_sdram_drops;
-          REG_READOUT_ADDRESS: bus_rdata <= 32'(readout_address);
-          REG_READOUT_LENGTH:  bus_rdata <= 32'(readout_length);
-          REG_WINDOW_CONTROL:  bus_rdata <= {31'd0, window_armed};
-          REG_WINDOW_STATUS:   bus_rdata <= {29'd0, window_done, window_triggered, window_armed};
-          REG_PRETRIGGER:      bus_rdata <= {23'd0, window_pretrigger};
-          REG_MATCH:           bus_rdata <= window_match;
-          REG_MASK:            bus_rdata <= window_mask;
-          REG_TRIGGER_ROW:     bus_rdata <= {23'd0, window_trigger_row};
-          REG_WRITE_ROW:       bus_rdata <= {23'd0, window_write_row};
-          REG_FILL:            bus_rdata <= {22'd0, window_fill};
-          REG_WINDOW_ADDRESS:  bus_rdata <= {23'd0, window_address};
-          default:
-            bus_rdata <= bus_addr >= REG_WINDOW_DATA && bus_addr <= 8'h74 ? window_word : 32'd0;
-        endcase
-      end
     end
   end
+
+  // The read data is zero whenever bus_ack is low, because the host bridge
+  // ORs the read data of every slave.
+  always_ff @(posedge clk_eng or negedge eng_rst_n)
+    if (!eng_rst_n)
+      bus_rdata <= 32'd0;
+    else if (!access)
+      bus_rdata <= 32'd0;
+    else
+      case (bus_addr)
+        REG_CONTROL:         bus_rdata <= {30'd0, ring_mode, trace_enable};
+        REG_STATUS:          bus_rdata <= {28'd0, seen_flags[3], seen_flags[2], seen_flags[1], seen_flags[0]};
+        REG_WRITE_POINTER:   bus_rdata <= 32'(seen_write_pointer);
+        REG_RECORD_COUNT:    bus_rdata <= seen_records;
+        REG_DROP_COUNT:      bus_rdata <= engine_drops + seen_sdram_drops;
+        REG_READOUT_ADDRESS: bus_rdata <= 32'(readout_address);
+        REG_READOUT_LENGTH:  bus_rdata <= 32'(readout_length);
+        REG_WINDOW_CONTROL:  bus_rdata <= {31'd0, window_armed};
+        REG_WINDOW_STATUS:   bus_rdata <= {29'd0, window_done, window_triggered, window_armed};
+        REG_PRETRIGGER:      bus_rdata <= {23'd0, window_pretrigger};
+        REG_MATCH:           bus_rdata <= window_match;
+        REG_MASK:            bus_rdata <= window_mask;
+        REG_TRIGGER_ROW:     bus_rdata <= {23'd0, window_trigger_row};
+        REG_WRITE_ROW:       bus_rdata <= {23'd0, window_write_row};
+        REG_FILL:            bus_rdata <= {22'd0, window_fill};
+        REG_WINDOW_ADDRESS:  bus_rdata <= {23'd0, window_address};
+        default:
+          bus_rdata <= bus_addr >= REG_WINDOW_DATA && bus_addr <= 8'h74 ? window_word : 32'd0;
+      endcase
 
   assign readout_load = readout_pending && !readout_load_busy;
 

@@ -84,7 +84,8 @@ module host_bridge_tb;
     end else begin
       engine_phase <= ~engine_phase;
       if (engine_phase) begin
-        engine_ack <= engine_sel && !engine_ack;
+        engine_ack   <= engine_sel && !engine_ack;
+        engine_rdata <= '0;
         if (engine_sel && !engine_ack) begin
           engine_rdata <= engine_words[bus_addr[7:2]];
           if (bus_write) begin

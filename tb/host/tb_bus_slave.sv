@@ -30,7 +30,8 @@ module tb_bus_slave #(
       bus_rdata  <= 32'h0;
       wait_count <= 0;
     end else begin
-      bus_ack <= 1'b0;
+      bus_ack   <= 1'b0;
+      bus_rdata <= 32'h0;
       if (bus_sel && !bus_ack) begin
         if (wait_count == DELAY - 1) begin
           wait_count <= 0;
