@@ -11,7 +11,7 @@ import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TABLE = os.path.join(ROOT, "tests", "cases", "planted_bugs.tsv")
-FIELDS = ["id", "file", "line", "operator", "original", "mutated", "check"]
+FIELDS = ["id", "file", "line", "operator", "original", "mutated", "check", "equivalent"]
 
 # OPERATORS
 # Each takes one line and returns the mutated line, or None where it does not apply.
@@ -134,7 +134,7 @@ def draw(args):
     number, name, original, mutated = random_source.choice(candidates)
     next_id = 1 + max([int(row["id"]) for row in rows] or [0])
     row = {"id": str(next_id), "file": args.file, "line": str(number), "operator": name,
-           "original": original, "mutated": mutated, "check": args.check}
+           "original": original, "mutated": mutated, "check": args.check, "equivalent": ""}
     rows.append(row)
     write_table(rows)
     print(f"drew {next_id}: {args.file}:{number} {name}")
@@ -166,6 +166,9 @@ def run(args):
         if args.only and row["id"] not in args.only:
             continue
         name = f"planted-bug-{row['id']}"
+        if row.get("equivalent"):
+            print(f"NOTE {name}: equivalent mutant, listed and not run ({row['equivalent']})")
+            continue
         number = locate(row)
         if number is None:
             print(f"FAIL {name}: line gone from {row['file']}, retire the row")
