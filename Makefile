@@ -112,6 +112,11 @@ ci-%: ci-prep
 	    if [ $$status = 0 ]; then echo "PASS make $*"; \
 	    else tail -20 build/ci-$*.log | sed 's/^/  | /'; echo "FAIL make $*"; exit 1; fi
 
+# FULL-SIZE RUNS
+# Everything that is too long for CI, rebuilt from committed files.
+full:
+	@$(MAKE) --no-print-directory -k engine-rates engine-equiv top-full model pnr-all bitstream
+
 clean:
 	rm -rf build/lint build/synth build/pack build/pnr build/bitstream
 

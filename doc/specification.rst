@@ -306,7 +306,11 @@ to return its status.
 
 Execute takes one call a cycle. A follower has priority over the call in the
 select register, and while that call waits the bank accepts no new call, so a
-chain cannot starve it. The execute-to-execute loop through the write-back
+chain cannot starve it. The reader starts a call only when the capture and
+select registers will be free by the time its words land, so read data never
+arrives behind a waiting select register. Without this stall a select
+register can wait two cycles in a row with read data landing behind it,
+which needs at least six slots and three buckets (see the protocol models). The execute-to-execute loop through the write-back
 register is the only single-cycle path through the ALU and must stay local.
 
 Each cycle gives two SRAM port-slots. Write-back takes one and is never
@@ -385,6 +389,8 @@ in one cycle.
 .. include:: spec/crossings.rst
 
 .. include:: spec/model.rst
+
+.. include:: spec/protocol_models.rst
 
 .. include:: spec/verification.rst
 

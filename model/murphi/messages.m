@@ -6,7 +6,7 @@ const
   WALK_WAITS_OWN_PORT: true;   -- walker start rule of the bank
 
 -- SIZES
-  HASH_CALLS: 2;               -- per port
+  HASH_CALLS: 1;               -- per port
   WALKS: 2;                    -- packet port only
   HOST_STEPS: 8;
   ROB_SLOTS: 2;
