@@ -1,5 +1,5 @@
 Protocol models
-===============
+---------------
 
 The hazard check, the forwarding path, the reorder buffers and the trie
 update rules are checked in two Murphi models under ``model/murphi``. The
@@ -9,7 +9,7 @@ Both are run with rumur by ``make model``, outside CI, and each run must end
 within five minutes.
 
 Message model
--------------
+~~~~~~~~~~~~~
 
 ``messages.m`` holds two request ports, two banks and the return path. Port 0
 stands for a packet port and issues hash calls and LPM lookups. Port 1 is the
@@ -87,7 +87,7 @@ publish is known from this program. Version 1 starts when step 2 takes
 effect, version 2 with step 3 and version 3 with step 7.
 
 Checks
-~~~~~~
+^^^^^^
 
 .. list-table::
    :header-rows: 1
@@ -125,7 +125,7 @@ a result for a free or filled reorder slot, an acceptance without a free call
 slot and a result that overflows the output queue.
 
 Switches
-~~~~~~~~
+^^^^^^^^
 
 .. list-table::
    :header-rows: 1
@@ -144,7 +144,7 @@ Switches
      - the walker start rule of the bank (no older call of the same port)
 
 Bank pipeline model
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 ``bank_pipeline.m`` is one bank stepped once a cycle. One input register
 offers a fetch-add or a lookup on one of three keys in any cycle. K0 is in
@@ -188,7 +188,7 @@ held call that is not in write-back. Acceptance needs a free slot and is
 held off while the select register waits behind a follower.
 
 Checks
-~~~~~~
+^^^^^^
 
 .. list-table::
    :header-rows: 1
@@ -213,7 +213,7 @@ Checks
        cycles in a row
 
 Switches
-~~~~~~~~
+^^^^^^^^
 
 .. list-table::
    :header-rows: 1
@@ -228,7 +228,7 @@ Switches
      - the walker's port-slot
 
 Results
--------
+~~~~~~~
 
 All figures come from ``make model`` (rumur 2025.02.02, verifiers built with
 ``cc -O2 -mcx16``, 15 threads). The state counts of runs that stop on an error
@@ -298,7 +298,7 @@ We also ran the message model with one host rule off at a time, through
      - 193 s
 
 Counterexamples
----------------
+~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -334,7 +334,7 @@ Counterexamples
      - ``tests/cases/murphi_accept_stall.txt``
 
 Decisions
----------
+~~~~~~~~~
 
 Writing the models forced the following choices. Where the bank RTL chose
 differently, it is noted.
@@ -384,7 +384,7 @@ reader's next call until capture and select will be free, which closes the
 gap, and the specification should state that stall.
 
 What the models leave out
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Bucket ways are fixed. Inserts, deletes, bucket full and compare-exchange
   are not modelled, and neither are bad calls or array lanes.
