@@ -29,3 +29,8 @@ lint_off -rule SYNCASYNCNET -file "*rtl/shell/reset_sync.sv" -match "*'top.*.sta
 
 // The FIFO's storage style reaches Yosys only through an attribute.
 lint_off -rule UNUSEDPARAM -file "*rtl/shell/async_fifo.sv" -match "*'RAM_STYLE'*"
+
+// The engine and USB reset levels are also read as status through a two-flop
+// synchronizer in the host bridge and the trace store.
+lint_off -rule SYNCASYNCNET -file "*" -match "*'eng_rst_n'*"
+lint_off -rule SYNCASYNCNET -file "*" -match "*'usb_rst_n'*"

@@ -112,9 +112,11 @@ module host_usb_framer import host_pkg::*; #(
 
   // A reset of the engine side cuts the frame being sent, because the rest
   // of it is discarded with the response FIFO.
-  logic engine_in_reset;
+  logic engine_in_reset, engine_running;
 
-  sync_bit cdc_engine_reset (.clk(clk_usb), .rst_n(usb_rst_n), .d(!eng_rst_n), .q(engine_in_reset));
+  sync_bit #(.RESET_VALUE(1'b1)) cdc_engine_reset (.clk(clk_usb), .rst_n(usb_rst_n), .d(eng_rst_n), .q(engine_running));
+
+  assign engine_in_reset = !engine_running;
 
   assign out_free     = !tx_valid || tx_ready;
   assign symbol_start = response_data[8];

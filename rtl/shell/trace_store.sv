@@ -519,11 +519,13 @@ module trace_store import engine_pkg::*; #(
   logic [2:0]    beats_seen;
   logic          request_held;
   logic [2*AW-1:0] request_copy;
-  logic          readout_abort;
+  logic          readout_abort, usb_running;
 
   // A reset of the USB side ends the readout, whose words the readout FIFO
   // has just discarded.
-  sync_bit cdc_usb_reset (.clk(clk_sdram), .rst_n(sdram_rst_n), .d(!usb_rst_n), .q(readout_abort));
+  sync_bit #(.RESET_VALUE(1'b1)) cdc_usb_reset (.clk(clk_sdram), .rst_n(sdram_rst_n), .d(usb_rst_n), .q(usb_running));
+
+  assign readout_abort = !usb_running;
 
   logic [31:0]   landing [16];
   logic [3:0]    landing_write;
