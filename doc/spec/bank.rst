@@ -2,7 +2,7 @@ Bank pipeline
 -------------
 
 Each ``bank_controller`` holds eight call slots, the hazard chains, a reader,
-the capture and select registers, the atomic ALU, a write-back register and a
+the capture and select views, the atomic ALU, a write-back register and a
 16-entry output queue in front of three ``sram_dp_1024x72`` macros. Banks 0
 and 4 also contain an ``lpm_walker``. Every flop runs behind the bank's own
 clock gate, which is enabled while the clear runs, while a call is offered or
@@ -27,20 +27,21 @@ cycle in which ``in_valid`` and ``in_ready`` are both high.
      - Work
    * - 0
      - accept
-     - hazard check against every held slot, call written into a free slot
+     - bucket check against every held slot, call written into a free slot
    * - 1
      - read 1
-     - reader issues words 0 and 1 of the bucket on ports A and B
+     - reader issues words 0 and 1 of the bucket on ports A and B, and
+       registers the call's key and fields
    * - 2
      - read 2
-     - words 2 and 3 issued, words 0 and 1 registered in capture
+     - words 2 and 3 issued, words 0 and 1 compared with map and key as they
+       leave the macros and folded into the capture view
    * - 3
      - capture
-     - words 2 and 3 registered in capture
+     - words 2 and 3 compared and folded, capture view complete
    * - 4
-     - compare and select
-     - four ways compared with map and key, matched value, valid and spare
-       bits registered in select
+     - select
+     - capture view and call fields registered in select
    * - 5
      - execute
      - ALU result written into the output queue, new word into the
@@ -49,7 +50,12 @@ cycle in which ``in_valid`` and ``in_ready`` are both high.
      - write-back
      - word written on port A, ``out_valid`` high
 
-An array call reads one word, so it reaches execute in cycle 4. The result
+The capture view holds the valid and spare bits of all four ways, the hit
+flag and way, and one word. For a hash call the word carries the value of
+the first hit way in bits 63:0 and the call's own key and map in their
+fields, so the key reaches execute and write-back without a separate path.
+For an array call the word is the array word as read. An array call reads
+one word, so it reaches execute in cycle 4. The result
 value, status, op, map and digest leave in ``out_result`` in the order of the
 output queue, which is the execute order.
 
@@ -70,17 +76,17 @@ bad) and a first state.
      - no in-flight call of its bucket, or released from a chain
      - the reader picks it (oldest first)
    * - pipe
-     - in the reader, capture or select register
-     - it executes from select
+     - in the reader, capture or select register, or a follower
+     - it executes
+   * - park new
+     - chained in the last cycle, entry compare pending
+     - always, after one cycle, as park same or park other
    * - park same
      - same map and key (array: same word) as its chain predecessor
-     - the predecessor executes, then it becomes follow
+     - the predecessor executes, then it becomes pipe as a follower
    * - park other
      - other entry of its predecessor's bucket
      - the predecessor is in write-back, then it becomes read wait
-   * - follow
-     - executes in this cycle from the write-back register
-     - always, in the same cycle
    * - bad wait
      - bad call, waits for the select register
      - it is loaded into select (oldest first)
@@ -101,14 +107,23 @@ The bucket (``word[9:2]``) is the unit of every hazard. A new hash or array
 call whose bucket matches a held tail is placed behind that tail. Bad calls,
 LPM lookups and fences never join a chain.
 
+A chained call is parked as new in the accept cycle, and only the bucket
+compare lies in that cycle. In the next cycle its map and key (array: its
+word) are compared with those of its predecessor, read from the call table,
+and it becomes park same or park other. If the predecessor executes in that
+same cycle and the entry is the same, the call becomes a follower at once.
+If the predecessor is in write-back and the entry differs, it becomes read
+wait at once. Acceptance is one call a cycle, so at most one call is parked
+as new.
+
 - A follower (park same) executes in the cycle after its predecessor and
   takes the predecessor's word, way, valid bits and spare bits from the
   write-back register. It reads nothing and its commit event has
   ``forwarded`` set. Back-to-back atomics on one entry therefore execute one
   a cycle.
 - If the predecessor executes in the cycle in which the follower is
-  accepted, the follower is written straight into the follow state and
-  executes in the next cycle.
+  accepted, the follower is compared with the registered execute fields,
+  written straight into the pipe state and executes in the next cycle.
 - A call with another key (park other) becomes ready to read in the cycle
   after its predecessor's write-back cycle, so its first read is issued at
   least one cycle after the write. The reader never meets a write of its own
@@ -156,16 +171,21 @@ sent to the macro. The walker takes the entry from the write data instead,
 so the macro never sees a read and a write of one address in one cycle.
 
 The reader holds one call at a time and starts the next one in the cycle
-after the last word of the previous one is issued. Because SRAM read data is
+after the last word of the previous one is issued. When it starts a call it
+registers the call's key, op, lane, map, word, operand and compare, which
+then move with the call into capture and select. The op, lane, operand and
+compare fields of the call table have a single read port, shared with the
+next follower. The reader therefore starts no call in a cycle in which a
+parked call (park same or park new) of the executing call exists. Because SRAM read data is
 valid only in the cycle after the read, a new call may start only when the
 capture registers are free by the time its first words land. The call that
 will hold capture in the next cycle (the one whose data lands now, else the
 one held there) must then be complete and must find the select register free
 in the next cycle. The select register counts as free unless it will hold a
 call and a follower may execute in the next cycle. A follower is assumed
-possible when a parked follower of the executing call exists, or when a call
-of the executing call's bucket is accepted while the executing call is a
-tail. The check is conservative on the second case and costs at most a cycle
+possible when a parked call (park same or park new) of the executing call
+exists, or when a call of the executing call's bucket is accepted while the
+executing call is a tail. The check is conservative on the second case and costs at most a cycle
 of reading.
 
 Acceptance and output queue
@@ -199,12 +219,17 @@ word take the write-back slot. The ALU loop from the write-back register
 through the follower's execute back into the write-back register is the only
 single-cycle path through the ALU.
 
-Execute takes its call fields (op, operand, compare, key, map, lane, word)
-from registers. The select register is loaded with them together with the
-bucket. A follower is known one cycle before it executes, either as the
-parked follower of the call in execute or as the call being accepted behind
-it, so its fields are registered in that cycle. Neither the call table nor
-the hazard check's key compare lies on the ALU loop.
+Execute takes its call fields (op, operand, compare, map, lane, word) from
+registers, and the key of a hash call from the view's word. The select
+register is loaded with them together with the view. A follower is known one
+cycle before it executes, either as the parked follower of the call in
+execute or as the call being accepted behind it, so its fields are
+registered in that cycle. Neither the call table nor the hazard check's key
+compares lie on the ALU loop.
+
+A hash write takes the word in the view and sets its value and valid bit.
+Its spare bits are taken from the target way's entry in the view, because an
+insert may take another way than the word was read from.
 
 Trie walker
 ~~~~~~~~~~~
@@ -230,7 +255,8 @@ Clear
 ~~~~~
 
 After reset ``clear_done`` is low and both ports write zero, two words a
-cycle, for 512 cycles. ``in_ready`` stays low until ``clear_done`` rises.
+cycle, for 512 cycles. Port A takes its zeros from the write-back register,
+which is reset and is not loaded before the first call. ``in_ready`` stays low until ``clear_done`` rises.
 
 Latency
 ~~~~~~~

@@ -26,10 +26,10 @@ module bank_controller
   // SLOT STATES
   localparam logic [2:0] SLOT_FREE       = 3'd0;
   localparam logic [2:0] SLOT_READ_WAIT  = 3'd1;   // waits for the reader
-  localparam logic [2:0] SLOT_PIPE       = 3'd2;   // reader, capture or select
+  localparam logic [2:0] SLOT_PIPE       = 3'd2;   // reader, capture, select or follower register
   localparam logic [2:0] SLOT_PARK_SAME  = 3'd3;   // same entry as its predecessor
   localparam logic [2:0] SLOT_PARK_OTHER = 3'd4;   // other entry of its predecessor's bucket
-  localparam logic [2:0] SLOT_FOLLOW     = 3'd5;   // executes this cycle from write-back
+  localparam logic [2:0] SLOT_PARK_NEW   = 3'd5;   // chained in the last cycle, entry compare pending
   localparam logic [2:0] SLOT_BAD_WAIT   = 3'd6;
   localparam logic [2:0] SLOT_WALK       = 3'd7;
 
@@ -39,23 +39,23 @@ module bank_controller
   localparam logic [1:0] KIND_BAD   = 2'd2;
   localparam logic [1:0] KIND_WALK  = 2'd3;
 
-  // What execute knows of a bucket or array word
+  // What execute knows of a bucket or array word. A hash view keeps the call's key and map in the word
+  // fields, and the value of the hit way in 63:0.
   typedef struct packed {
     logic             hit;
     logic [1:0]       way;
     logic [3:0]       valid;
     logic [3:0][18:0] spare;   // bits 215:200 and 71:69 of each way
-    logic [215:0]     word;    // array word, or the hash value in 63:0
+    logic [215:0]     word;
   } view_t;
 
-  // What execute needs of a call
+  // What execute needs of a call besides its view
   typedef struct packed {
     logic [1:0]   kind;
     logic [3:0]   op;
     logic         lane;
     logic [3:0]   map;
     logic [9:0]   word;
-    logic [127:0] key;
     logic [63:0]  operand;
     logic [63:0]  compare;
   } exec_call_t;
@@ -115,20 +115,34 @@ module bank_controller
   logic         call_lane    [BANK_SLOTS];
   call_tag_t    call_tag     [BANK_SLOTS];
 
+  logic [2:0]   pending_pred;      // fields of the last accepted call, for its entry compare
+  logic [1:0]   pending_kind;
+  logic [3:0]   pending_map;
+  logic [9:0]   pending_word;
+  logic [127:0] pending_key;
+
   logic         clearing;
   logic [8:0]   clear_count;
 
   logic         reader_active;
-  logic [2:0]   reader_slot;
+  logic [2:0]   reader_slot, issue_slot;
   logic [1:0]   reader_next;
+  logic [127:0] reader_key;
+  exec_call_t   reader_call;       // fields of the call being read, taken when it starts
 
-  logic         arrive_valid, arrive_last, arrive_a, arrive_b;
+  logic         arrive_valid, arrive_first, arrive_last, arrive_a, arrive_b;
   logic [2:0]   arrive_slot;
   logic [1:0]   arrive_a_index, arrive_b_index;
 
   logic             capture_valid, capture_complete;
   logic [2:0]       capture_slot;
-  logic [215:0]     capture_word [4];
+  logic             capture_hit;
+  logic [1:0]       capture_way;
+  logic [3:0]       capture_valid_bits;
+  logic [3:0][18:0] capture_spare;
+  logic [215:0]     capture_word;
+  view_t            capture_view;
+  exec_call_t   capture_call;
 
   logic         select_valid;
   logic [2:0]   select_slot;
@@ -162,16 +176,16 @@ module bank_controller
   );
 
   // SLOT DECODE
-  logic [7:0] read_wait, park_same, bad_wait;
+  logic [7:0] read_wait, park_same, park_new, bad_wait;
 
   always_comb
     for (int s = 0; s < 8; s++) begin
       used[s]      = slot_state[s] != SLOT_FREE;
       read_wait[s] = slot_state[s] == SLOT_READ_WAIT;
       park_same[s] = slot_state[s] == SLOT_PARK_SAME;
+      park_new[s]  = slot_state[s] == SLOT_PARK_NEW;
       bad_wait[s]  = slot_state[s] == SLOT_BAD_WAIT;
     end
-
 
   // CALL FIELDS
   logic [3:0]   in_op, in_map;
@@ -205,17 +219,19 @@ module bank_controller
   logic [3:0]   exec_op, exec_map;
   logic         exec_lane;
   logic [9:0]   exec_word;
-  logic [127:0] exec_key;
   logic [63:0]  exec_operand, exec_compare;
-
-  assign {exec_kind, exec_op, exec_lane, exec_map, exec_word, exec_key, exec_operand, exec_compare} = exec_call;
+  logic [127:0] exec_key;
 
   assign exec_call = follow_any ? follow_call : select_call;
+  assign {exec_kind, exec_op, exec_lane, exec_map, exec_word, exec_operand, exec_compare} = exec_call;
+  assign exec_key  = exec_view.word[WORD_KEY_LSB +: KEY_W];
 
   // ACCEPT AND HAZARD CHECK
+  // A chained call is parked as new and sorted into same or other entry in the next cycle, which keeps the
+  // call table read and the key compare out of the accept cycle.
   logic       walker_stalled, walker_grant;
   logic [1:0] in_kind;
-  logic       in_chain, chained, same_key, follow_here, accept, accept_follow;
+  logic       in_chain, chained, follow_here, accept, accept_follow;
   logic [7:0] chain_match;
   logic [2:0] free_slot, tail;
   logic [2:0] accept_state;
@@ -235,8 +251,6 @@ module bank_controller
       chain_match[s] = slot_tail[s] && used[s] && bucket_of(slot_word[s]) == in_bucket;
     chained = in_chain && chain_match != 8'd0;
     tail    = first_one(chain_match);
-    same_key = slot_kind[tail] == in_kind && slot_map[tail] == in_map
-               && (in_kind == KIND_ARRAY ? slot_word[tail] == in_word : call_key[tail] == in_key);
 
     // A call behind the executing call compares with its registered fields rather than the call table
     follow_here = in_chain && exec_valid && slot_tail[exec_slot] && bucket_of(exec_word) == in_bucket
@@ -254,38 +268,64 @@ module bank_controller
     else if (in_kind == KIND_WALK)
       accept_state = SLOT_WALK;
     else if (follow_here)
-      accept_state = SLOT_FOLLOW;
+      accept_state = SLOT_PIPE;
     else if (!chained)
       accept_state = SLOT_READ_WAIT;
-    else if (!same_key)
-      accept_state = SLOT_PARK_OTHER;
     else
-      accept_state = SLOT_PARK_SAME;
+      accept_state = SLOT_PARK_NEW;
     accept_follow = accept && follow_here;
   end
 
+  // ENTRY COMPARE OF A NEW CHAINED CALL
+  logic pending_same;
+
+  always_comb
+    pending_same = slot_kind[pending_pred] == pending_kind && slot_map[pending_pred] == pending_map
+                   && (pending_kind == KIND_ARRAY ? slot_word[pending_pred] == pending_word
+                                                  : call_key[pending_pred] == pending_key);
+
+  always_ff @(posedge bank_clk)
+    if (bank_enable && accept) begin
+      pending_pred <= tail;
+      pending_kind <= in_kind;
+      pending_map  <= in_map;
+      pending_word <= in_word;
+      pending_key  <= in_key;
+    end
+
   // NEXT FOLLOWER
-  // The follower of the call in execute is known one cycle ahead, so its call fields are registered
-  logic [7:0] successor_match;
-  logic       follow_next;
-  logic [2:0] successor_slot, follow_next_slot;
+  // The follower of the call in execute is known one cycle ahead, so its call fields are registered. Only the
+  // follow flag waits for the entry compare of a new chained call, the slot and fields never do.
+  logic [7:0] successor_candidate;
+  logic       successor_any, successor_same, follow_next;
+  logic [2:0] successor_slot, follow_next_slot, field_slot;
+  logic [3:0] table_op;
+  logic       table_lane;
+  logic [63:0] table_operand, table_compare;
   exec_call_t successor_call;
 
   always_comb
     for (int s = 0; s < 8; s++)
-      successor_match[s] = park_same[s] && slot_pred[s] == exec_slot && exec_valid;
+      successor_candidate[s] = (park_same[s] || park_new[s]) && slot_pred[s] == exec_slot && exec_valid;
 
-  // Without a parked follower the only possible follower is the call being accepted. Choosing on that keeps the
-  // key compare of the hazard check out of the follower registers.
-  assign successor_slot   = first_one(successor_match);
-  assign follow_next      = successor_match != 8'd0 || accept_follow;
-  assign follow_next_slot = successor_match != 8'd0 ? successor_slot : free_slot;
+  // Without a parked follower the only possible follower is the call being accepted
+  assign successor_any    = successor_candidate != 8'd0;
+  assign successor_slot   = first_one(successor_candidate);
+  assign successor_same   = park_same[successor_slot] || pending_same;
+  assign follow_next      = (successor_any && successor_same) || accept_follow;
+  assign follow_next_slot = successor_any ? successor_slot : free_slot;
 
-  // A follower shares kind, map, word and key with the call ahead of it
-  assign successor_call = successor_match == 8'd0
-    ? {exec_call.kind, in_call.op, in_call.lane, exec_call.map, exec_call.word, exec_call.key, in_call.operand, in_call.compare}
-    : {exec_call.kind, call_op[successor_slot], call_lane[successor_slot], exec_call.map, exec_call.word, exec_call.key,
-       call_operand[successor_slot], call_compare[successor_slot]};
+  // The field port is shared with the reader, which starts no call while a parked follower may be next
+  assign field_slot    = successor_any ? successor_slot : issue_slot;
+  assign table_op      = call_op[field_slot];
+  assign table_lane    = call_lane[field_slot];
+  assign table_operand = call_operand[field_slot];
+  assign table_compare = call_compare[field_slot];
+
+  // A follower shares kind, map and word with the call ahead of it
+  assign successor_call = successor_any
+    ? {exec_call.kind, table_op, table_lane, exec_call.map, exec_call.word, table_operand, table_compare}
+    : {exec_call.kind, in_call.op, in_call.lane, exec_call.map, exec_call.word, in_call.operand, in_call.compare};
 
   // READER
   // Port B is left to the walker whenever it may start a walk, so the start rule stays off the reader's path.
@@ -295,8 +335,8 @@ module bank_controller
   logic       capture_move, bad_load, select_held, follow_soon, start_ok;
   logic       port_a_free, port_b_free, walker_read, walker_claim, walker_forwarded;
   logic [9:0] walker_addr;
-  logic       issue_valid, issue_array, issue_first, issue_second, issue_last;
-  logic [2:0] issue_slot, words_left;
+  logic       issue_valid, issue_start, issue_array, issue_first, issue_second, issue_last;
+  logic [2:0] words_left;
   logic [1:0] issue_index;
   logic       read_a, read_b;
   logic [1:0] read_a_index, read_b_index;
@@ -305,7 +345,7 @@ module bank_controller
   always_comb begin
     follow_soon = 1'b0;
     for (int s = 0; s < 8; s++)
-      if (park_same[s] && slot_pred[s] == exec_slot)
+      if ((park_same[s] || park_new[s]) && slot_pred[s] == exec_slot)
         follow_soon = exec_valid;
     if (accept && in_chain && exec_valid && slot_tail[exec_slot]
         && bucket_of(slot_word[exec_slot]) == in_bucket)
@@ -323,7 +363,7 @@ module bank_controller
     port_a_free = !wb_write;
     port_b_free = !walker_claim;
 
-    issue_valid  = reader_active || (read_wait != 8'd0 && start_ok);
+    issue_valid  = reader_active || (read_wait != 8'd0 && start_ok && !successor_any);
     issue_slot   = reader_active ? reader_slot : first_one(pick_onehot);
     issue_index  = reader_active ? reader_next : 2'd0;
     issue_array  = slot_kind[issue_slot] == KIND_ARRAY;
@@ -332,69 +372,58 @@ module bank_controller
     issue_first  = issue_valid && (port_a_free || port_b_free);
     issue_second = issue_first && port_a_free && port_b_free && words_left >= 3'd2;
     issue_last   = words_left == (issue_second ? 3'd2 : 3'd1);
+    issue_start  = issue_first && !reader_active;
 
     read_a       = issue_first && port_a_free;
     read_b       = issue_second || (issue_first && !port_a_free);
     read_a_index = issue_index;
     read_b_index = issue_second ? issue_index + 2'd1 : issue_index;
     read_a_addr  = issue_array ? slot_word[issue_slot] : {bucket_of(slot_word[issue_slot]), read_a_index};
-    read_b_addr  = issue_array ? slot_word[issue_slot] : {bucket_of(slot_word[issue_slot]), read_b_index};
+
+    // Port B's address assumes the reader issues, so the start rule stays off the macro address
+    read_b_addr  = issue_array ? slot_word[issue_slot]
+                 : {bucket_of(slot_word[issue_slot]), port_a_free && words_left >= 3'd2 ? issue_index + 2'd1 : issue_index};
   end
 
-  // COMPARE AND SELECT
-  logic [127:0]     capture_key;
-  logic [3:0]       capture_match, capture_valid_bits;
-  logic [3:0][18:0] capture_spare;
-  logic [3:0][63:0] capture_value;
-  logic [1:0]       capture_way;
-  view_t            capture_view;
+  // COMPARE ON ARRIVAL
+  // Each word is compared as it leaves the macro, so capture keeps one view instead of four words. Port A
+  // always carries the lower way when both ports land, so a hit on A wins.
+  logic reader_array, hit_a, hit_b, hit_new, take_word, take_a;
 
-  for (genvar i = 0; i < 4; i++) begin : g_way
-    logic [215:0] way_word;
+  assign reader_array = reader_call.kind == KIND_ARRAY;
+  assign hit_a = arrive_a && !reader_array && rdata_a[WORD_VALID_BIT] && rdata_a[WORD_MAP_LSB +: 4] == reader_call.map
+                 && rdata_a[WORD_KEY_LSB +: KEY_W] == reader_key;
+  assign hit_b = arrive_b && !reader_array && rdata_b[WORD_VALID_BIT] && rdata_b[WORD_MAP_LSB +: 4] == reader_call.map
+                 && rdata_b[WORD_KEY_LSB +: KEY_W] == reader_key;
+  assign hit_new   = (hit_a || hit_b) && (arrive_first || !capture_hit);
+  assign take_word = arrive_valid && (reader_array || hit_new);
+  assign take_a    = reader_array ? arrive_a : hit_a;
 
-    assign way_word          = capture_word[i];
-    assign capture_valid_bits[i] = way_word[WORD_VALID_BIT];
-    assign capture_match[i]      = way_word[WORD_VALID_BIT] && way_word[WORD_MAP_LSB +: 4] == slot_map[capture_slot]
-                               && way_word[WORD_KEY_LSB +: KEY_W] == capture_key;
-    assign capture_spare[i]      = {way_word[215:200], way_word[71:69]};
-    assign capture_value[i]      = way_word[63:0];
-  end
-
-  always_comb begin
-    capture_key = call_key[capture_slot];
-    capture_way = first_one4(capture_match);
-    capture_view = {capture_match != 4'd0, capture_way, capture_valid_bits, capture_spare,
-                slot_kind[capture_slot] == KIND_ARRAY ? capture_word[0] : {152'd0, capture_value[capture_way]}};
-
-    capture_move = capture_valid && capture_complete && (!select_valid || !follow_any);
-    bad_load = bad_wait != 8'd0 && (!select_valid || !follow_any) && !capture_move;
-  end
+  assign capture_move = capture_valid && capture_complete && (!select_valid || !follow_any);
+  assign bad_load     = bad_wait != 8'd0 && (!select_valid || !follow_any) && !capture_move;
 
   // ATOMIC ALU
   logic             exec_hit;
   logic [1:0]       exec_way;
   logic [3:0]       exec_valid_bits;
   logic [3:0][18:0] exec_spare;
+  logic [215:0]     exec_data;
   logic [63:0]      exec_lane0, exec_lane1;
-  logic [151:0]     exec_above_lane0;
-  logic [79:0]      exec_above_lane1;
-  logic [7:0]       exec_between;
   logic [18:0]      target_spare;
-  logic [215:0]     hash_word;
+  logic [15:0]      target_spare_high;
+  logic [2:0]       target_spare_low;
 
-  assign exec_hit         = exec_view.hit;
-  assign exec_way         = exec_view.way;
-  assign exec_valid_bits  = exec_view.valid;
-  assign exec_spare       = exec_view.spare;
-  assign exec_lane0       = exec_view.word[63:0];
-  assign exec_lane1       = exec_view.word[135:72];
-  assign exec_above_lane0 = exec_view.word[215:64];
-  assign exec_above_lane1 = exec_view.word[215:136];
-  assign exec_between     = exec_view.word[71:64];
+  assign exec_hit        = exec_view.hit;
+  assign exec_way        = exec_view.way;
+  assign exec_valid_bits = exec_view.valid;
+  assign exec_spare      = exec_view.spare;
+  assign exec_data       = exec_view.word;
+  assign exec_lane0      = exec_data[63:0];
+  assign exec_lane1      = exec_data[135:72];
 
   logic [63:0]  current, sum, new_value, exec_value;
   logic [2:0]   exec_status;
-  logic         exec_write, new_valid, found, full, insert;
+  logic         exec_write, new_valid, found, full, insert, array_exec, lane1_exec;
   logic [1:0]   free_way, target_way;
   logic [215:0] new_word;
   logic [9:0]   exec_addr;
@@ -402,7 +431,9 @@ module bank_controller
   view_t        next_view;
 
   always_comb begin
-    current  = (exec_kind == KIND_ARRAY && exec_lane) ? exec_lane1 : exec_lane0;
+    array_exec = exec_kind == KIND_ARRAY;
+    lane1_exec = array_exec && exec_lane;
+    current  = lane1_exec ? exec_lane1 : exec_lane0;
     sum      = current + exec_operand;
     found    = exec_hit;
     full     = exec_valid_bits == 4'hF;
@@ -460,7 +491,7 @@ module bank_controller
       endcase
 
     // array word
-    if (exec_kind == KIND_ARRAY) begin
+    if (array_exec) begin
       exec_status = ST_OK;
       exec_value  = current;
       case (exec_op)
@@ -488,24 +519,33 @@ module bank_controller
       endcase
     end
 
-    target_way   = insert ? free_way : exec_way;
+    target_way = insert ? free_way : exec_way;
     exec_write = exec_valid && (exec_write || insert);
-
   end
 
-  assign target_spare = exec_spare[target_way];
-  assign hash_word    = {target_spare[18:3], exec_key, target_spare[2:0], exec_map, new_valid, new_value};
+  assign target_spare      = exec_spare[target_way];
+  assign target_spare_high = target_spare[18:3];
+  assign target_spare_low  = target_spare[2:0];
 
   // new word and the view a follower will see
+  // The key and map of a hash entry already sit in the view's word, so only the value, the valid bit and the
+  // target way's spare bits change. Without a write the word still carries the old lanes, so it skips the
+  // write decision.
   always_comb begin
+    new_word         = exec_data;
+    new_word[63:0]   = lane1_exec ? exec_lane0 : new_value;
+    new_word[135:72] = lane1_exec ? new_value : exec_lane1;
+    if (!array_exec) begin
+      new_word[WORD_VALID_BIT] = new_valid;
+      new_word[71:69]          = target_spare_low;
+      new_word[215:200]        = target_spare_high;
+    end
+
     next_view       = exec_view;
     next_valid_bits = exec_valid_bits;
-    if (exec_kind == KIND_ARRAY) begin
-      new_word  = exec_lane ? {exec_above_lane1, new_value, exec_between, exec_lane0}
-                            : {exec_above_lane0, new_value};
+    if (array_exec)
       exec_addr = exec_word;
-    end else begin
-      new_word  = hash_word;
+    else begin
       exec_addr = {bucket_of(exec_word), target_way};
       if (exec_write) begin
         next_view.hit               = new_valid;
@@ -514,7 +554,6 @@ module bank_controller
         next_view.valid             = next_valid_bits;
       end
     end
-    // Without a write new_word still carries the old value and lanes, so the word skips the write decision
     next_view.word = new_word;
   end
 
@@ -596,14 +635,19 @@ module bank_controller
       for (int s = 0; s < 8; s++) begin
         case (slot_state[s])
           SLOT_READ_WAIT:
-            if (issue_first && !reader_active && pick_onehot[s])
+            if (issue_start && pick_onehot[s])
               slot_state[s] <= SLOT_PIPE;
           SLOT_PARK_SAME:
             if (exec_valid && exec_slot == slot_pred[s])
-              slot_state[s] <= SLOT_FOLLOW;
+              slot_state[s] <= SLOT_PIPE;
           SLOT_PARK_OTHER:
             if (wb_valid && wb_slot == slot_pred[s])
               slot_state[s] <= SLOT_READ_WAIT;
+          SLOT_PARK_NEW:
+            if (pending_same)
+              slot_state[s] <= exec_valid && exec_slot == slot_pred[s] ? SLOT_PIPE : SLOT_PARK_SAME;
+            else
+              slot_state[s] <= wb_valid && wb_slot == slot_pred[s] ? SLOT_READ_WAIT : SLOT_PARK_OTHER;
           SLOT_BAD_WAIT:
             if (bad_load && oldest_of(bad_wait, slot_older) == 8'(1 << s))
               slot_state[s] <= SLOT_PIPE;
@@ -649,20 +693,21 @@ module bank_controller
       reader_active    <= 1'b0;
       reader_slot      <= '0;
       reader_next      <= '0;
-      arrive_valid    <= 1'b0;
-      arrive_last     <= 1'b0;
-      arrive_a        <= 1'b0;
-      arrive_b        <= 1'b0;
-      arrive_slot     <= '0;
-      arrive_a_index  <= '0;
-      arrive_b_index  <= '0;
+      arrive_valid     <= 1'b0;
+      arrive_first     <= 1'b0;
+      arrive_last      <= 1'b0;
+      arrive_a         <= 1'b0;
+      arrive_b         <= 1'b0;
+      arrive_slot      <= '0;
+      arrive_a_index   <= '0;
+      arrive_b_index   <= '0;
       capture_valid    <= 1'b0;
       capture_complete <= 1'b0;
       capture_slot     <= '0;
-      select_valid    <= 1'b0;
-      select_slot     <= '0;
-      follow_any   <= 1'b0;
-      follow_slot  <= '0;
+      select_valid     <= 1'b0;
+      select_slot      <= '0;
+      follow_any       <= 1'b0;
+      follow_slot      <= '0;
     end else if (bank_enable) begin
       follow_any  <= follow_next;
       follow_slot <= follow_next_slot;
@@ -674,6 +719,7 @@ module bank_controller
       end
 
       arrive_valid   <= issue_first;
+      arrive_first   <= issue_start;
       arrive_last    <= issue_last;
       arrive_slot    <= issue_slot;
       arrive_a       <= read_a;
@@ -698,36 +744,85 @@ module bank_controller
         select_valid <= 1'b0;
     end
 
+  // The reader's call is held until its last words have landed, because the next call starts at the earliest
+  // in the cycle after its last issue
+  always_ff @(posedge bank_clk)
+    if (bank_enable && issue_start) begin
+      reader_key  <= call_key[issue_slot];
+      reader_call <= {slot_kind[issue_slot], table_op, table_lane, slot_map[issue_slot], slot_word[issue_slot],
+                      table_operand, table_compare};
+    end
+
+  // Capture view: valid and spare bits of every way, the first hit way's value, the call's key and map
+  assign capture_view = {capture_hit, capture_way, capture_valid_bits, capture_spare, capture_word};
+
+  for (genvar i = 0; i < 4; i++) begin : g_way
+    always_ff @(posedge bank_clk)
+      if (bank_enable && arrive_valid) begin
+        if (arrive_a && arrive_a_index == 2'(i)) begin
+          capture_valid_bits[i] <= rdata_a[WORD_VALID_BIT];
+          capture_spare[i]      <= {rdata_a[215:200], rdata_a[71:69]};
+        end else if (arrive_b && arrive_b_index == 2'(i)) begin
+          capture_valid_bits[i] <= rdata_b[WORD_VALID_BIT];
+          capture_spare[i]      <= {rdata_b[215:200], rdata_b[71:69]};
+        end
+      end
+  end
+
+  always_ff @(posedge bank_clk)
+    if (bank_enable && arrive_valid) begin
+      if (arrive_first)
+        capture_hit <= hit_a || hit_b;
+      else if (hit_a || hit_b)
+        capture_hit <= 1'b1;
+      if (hit_new)
+        capture_way <= hit_a ? arrive_a_index : arrive_b_index;
+
+      if (take_word)
+        capture_word[63:0] <= take_a ? rdata_a[63:0] : rdata_b[63:0];
+
+      // An array has only a first arrival. Above the value a hash view holds the call's own key and map, so
+      // these bits never wait for the compare.
+      if (arrive_first) begin
+        capture_word[215:64] <= arrive_a ? rdata_a[215:64] : rdata_b[215:64];
+        if (!reader_array) begin
+          capture_word[WORD_KEY_LSB +: KEY_W] <= reader_key;
+          capture_word[WORD_MAP_LSB +: 4]     <= reader_call.map;
+        end
+      end
+    end
+
+  always_ff @(posedge bank_clk)
+    if (bank_enable && arrive_valid && arrive_first)
+      capture_call <= reader_call;
+
   always_ff @(posedge bank_clk)
     if (bank_enable) begin
-      if (arrive_valid && arrive_a)
-        capture_word[arrive_a_index] <= rdata_a;
-      if (arrive_valid && arrive_b)
-        capture_word[arrive_b_index] <= rdata_b;
       if (capture_move)
         select_view <= capture_view;
       if (capture_move || bad_load)
-        select_call <= {bad_load ? KIND_BAD : slot_kind[capture_slot], call_op[capture_slot], call_lane[capture_slot],
-                     slot_map[capture_slot], slot_word[capture_slot], capture_key, call_operand[capture_slot], call_compare[capture_slot]};
+        select_call <= {bad_load ? KIND_BAD : capture_call.kind, capture_call.op, capture_call.lane, capture_call.map,
+                        capture_call.word, capture_call.operand, capture_call.compare};
       follow_call <= successor_call;
     end
 
   // WRITE-BACK REGISTER
+  // The view is reset so that port A writes zero while the clear runs
   always_ff @(posedge bank_clk or negedge rst_n)
     if (!rst_n) begin
       wb_valid <= 1'b0;
       wb_write <= 1'b0;
       wb_slot  <= '0;
+      wb_addr  <= '0;
+      wb_view  <= '0;
     end else if (bank_enable) begin
       wb_valid <= exec_valid;
       wb_write <= exec_write;
       wb_slot  <= exec_slot;
-    end
-
-  always_ff @(posedge bank_clk)
-    if (bank_enable && exec_valid) begin
-      wb_addr <= exec_addr;
-      wb_view <= next_view;
+      if (exec_valid) begin
+        wb_addr <= exec_addr;
+        wb_view <= next_view;
+      end
     end
 
   // CLEAR
@@ -746,9 +841,6 @@ module bank_controller
   // SRAM MACROS
   logic         a_enable, a_write, b_enable, b_write;
   logic [9:0]   a_addr, b_addr;
-  logic [215:0] a_wdata;
-
-  assign a_wdata = clearing ? 216'd0 : wb_view.word;
 
   always_comb begin
     a_enable = bank_enable && (clearing || wb_write || read_a);
@@ -765,7 +857,7 @@ module bank_controller
       .a_enable (a_enable),
       .a_write  (a_write),
       .a_addr   (a_addr),
-      .a_wdata  (a_wdata[72*m +: 72]),
+      .a_wdata  (wb_view.word[72*m +: 72]),
       .a_rdata  (rdata_a[72*m +: 72]),
       .b_enable (b_enable),
       .b_write  (b_write),

@@ -1,6 +1,6 @@
 # Bank controller, out-of-context runs
 
-We synthesized one `bank_controller` with the FPGA macros and placed and routed it on its own at 66.7 MHz, a third above the 50 MHz engine clock. Bank 0 carries the trie walker and bank 1 does not. The committed RTL meets 66.7 MHz on bank 1 but not on bank 0, which stops at 59.21 MHz. The bank is also well above its LUT budget. Both are open.
+We synthesized one `bank_controller` with the FPGA macros and placed and routed it on its own at 66.7 MHz, a third above the 50 MHz engine clock. Bank 0 carries the trie walker and bank 1 does not. Before the area rework the RTL met 66.7 MHz on bank 1 but not on bank 0, which stopped at 59.21 MHz. The last section has the runs of the reworked RTL, which meets 66.7 MHz on both banks. The bank is still above its LUT budget.
 
 Commands (Yosys with read_slang, nextpnr-ecp5, seed 1, `B` is 0 or 1):
 
@@ -59,3 +59,39 @@ Info: Max frequency for clock 'clk': 70.19 MHz (PASS at 66.70 MHz)
 - The same-key decision of the hazard check still reads the tail's key from the call table in the accept cycle. The next step is to keep the park-same or park-other choice out of the accept cycle (park the call as chained and resolve it one cycle later from a registered compare), then run bank 0 and bank 1 again.
 - Only seed 1 was run. The release asks for the committed seed and one of three others.
 - The LUT count has not been worked on.
+
+## After the area rework
+
+The bank was rebuilt to cut its area (see the bank area record). The entry compare of a chained call now runs in the cycle after acceptance from registered fields, so the path that limited bank 0 is gone. The same commands were run on the committed RTL with seeds 1 to 4.
+
+| Seed | Bank 0 | Bank 1 |
+|---|---|---|
+| 1 | 67.77 MHz | 75.49 MHz |
+| 2 | 66.72 MHz | 67.26 MHz |
+| 3 | 70.15 MHz | 70.95 MHz |
+| 4 | 67.49 MHz | 72.91 MHz |
+
+Both banks meet 66.7 MHz on all four seeds, bank 0 on seed 2 by 0.01 ns only. An earlier netlist of the same logic failed bank 0 on three of four seeds (64.00, 63.65, 67.71 and 62.03 MHz), so the margin is thin and depends on the netlist as much as on the seed.
+
+Bank 0 on seed 1 is limited by the path from the input side of the accept logic into the port B clock enable (3.35 ns logic, 11.40 ns routing):
+
+```
+Info:   clk-to-q  0.40  0.40 Source in_ready_LUT4_Z_D_LUT4_C_B_LUT4_B_Z_LUT4_Z_D_TRELLIS_FF_Q.Q
+Info:      setup  0.26 14.76 Source g_macro[2].macro.g_ebr[2].ebr.CEB
+Info: Max frequency for clock 'clk': 67.77 MHz (PASS at 66.70 MHz)
+```
+
+Bank 1 on seed 1 is limited by an EBR output through the key compare into the enable of the capture view's value bits (6.08 ns logic, 7.17 ns routing):
+
+```
+Info:   clk-to-q  4.10  4.10 Source g_macro[2].macro.g_ebr[1].ebr.DOA16
+Info:      setup  0.00 13.25 Source capture_word_TRELLIS_FF_Q_52.CE
+Info: Max frequency for clock 'clk': 75.49 MHz (PASS at 66.70 MHz)
+```
+
+| Bank | Logic cells before | Logic cells after |
+|---|---|---|
+| 0 | 6,850 | 5,258 |
+| 1 | 6,109 | 4,617 |
+
+The LUT count is still above the budget, as the bank area record states.
