@@ -9,9 +9,10 @@ clock gate, which is enabled while the clear runs, while a call is offered or
 held, while the output queue is not empty and while the write-back register
 is full.
 
-SRAM port A serves write-back and reads, port B serves walker reads and
-reads. A bank word is the same address in all three macros, so each port
-reads or writes 216 bits in one cycle.
+Port B of the SRAM serves walker reads, and write-back whenever the walker
+leaves it. Port A serves write-back while port B is held for the walker. The
+reader takes the rest. A bank word is the same address in all three macros, so each
+port reads or writes 216 bits in one cycle.
 
 Stages
 ~~~~~~
@@ -48,7 +49,8 @@ cycle in which ``in_valid`` and ``in_ready`` are both high.
        write-back register, slot freed
    * - 6
      - write-back
-     - word written on port A, ``out_valid`` high
+     - word written on port B (port A while B is held for the walker),
+       ``out_valid`` high
 
 The capture view holds the valid and spare bits of all four ways, the hit
 flag and way, and one word. For a hash call the word carries the value of
@@ -151,15 +153,20 @@ Each cycle has two port slots, which are given out in this order.
      - clear after reset
      - A and B, writes of words ``2n`` and ``2n + 1``
    * - 2
-     - write-back, never delayed
-     - A
-   * - 3
      - walker node read
      - B
+   * - 3
+     - write-back, never delayed
+     - B, or A while B is held for the walker
    * - 4
      - reader
      - whatever is left, the bucket's words in order, two a cycle when both
        ports are free
+
+A single free slot is therefore always port A. The first word of every read
+cycle and every array word arrive on port A, and only the second word of a
+bucket read uses port B. This keeps a port select out of the capture view
+above the value bits.
 
 Port B is withheld from the reader in every cycle in which the walker reads
 or may start a walk (a lookup at the head of its queue and a free walk), even
@@ -205,6 +212,15 @@ The output queue takes one result a cycle. Execute writes it first, and a
 walk or fence result takes a cycle in which nothing executes. A refused walk
 result stays in its walk and stops acceptance, so the calls ahead of it drain
 in at most eight cycles.
+
+The queue entries are kept in block RAM, one ``sram_1r1w_512x72`` for bits
+71:0 of the result and one ``sram_1r1w_512x36`` for bits 98:72. Only the
+lowest 16 addresses are used. The store is read one entry ahead, so its
+output holds the head of the queue. A result written into an empty queue
+cannot be read from the store in the next cycle, so it is also written into
+a bypass register, which drives ``out_result`` in that cycle. ``out_valid``
+therefore rises in the cycle after the result is written, as the latency
+table assumes.
 
 Atomic ALU
 ~~~~~~~~~~
@@ -255,8 +271,8 @@ Clear
 ~~~~~
 
 After reset ``clear_done`` is low and both ports write zero, two words a
-cycle, for 512 cycles. Port A takes its zeros from the write-back register,
-which is reset and is not loaded before the first call. ``in_ready`` stays low until ``clear_done`` rises.
+cycle, for 512 cycles. Both ports take their zeros from the write-back
+register, which is reset and is not loaded before the first call. ``in_ready`` stays low until ``clear_done`` rises.
 
 Latency
 ~~~~~~~

@@ -130,9 +130,9 @@ module bank_controller
   logic [127:0] reader_key;
   exec_call_t   reader_call;       // fields of the call being read, taken when it starts
 
-  logic         arrive_valid, arrive_first, arrive_last, arrive_a, arrive_b;
+  logic         arrive_valid, arrive_first, arrive_last, arrive_b;
   logic [2:0]   arrive_slot;
-  logic [1:0]   arrive_a_index, arrive_b_index;
+  logic [1:0]   arrive_index, arrive_b_index;   // words on port A and port B
 
   logic             capture_valid, capture_complete;
   logic [2:0]       capture_slot;
@@ -158,7 +158,6 @@ module bank_controller
   logic [9:0]   wb_addr;
   view_t        wb_view;
 
-  result_t      queue_mem [BANK_OUT_DEPTH];
   logic [3:0]   queue_rd, queue_wr;
   logic [4:0]   queue_count;
 
@@ -333,13 +332,11 @@ module bank_controller
   // The call that holds them then must be complete and must find the select register free.
   logic [7:0] pick_onehot;
   logic       capture_move, bad_load, select_held, follow_soon, start_ok;
-  logic       port_a_free, port_b_free, walker_read, walker_claim, walker_forwarded;
+  logic       port_a_free, port_b_free, walker_read, walker_claim, walker_forwarded, wb_on_b;
   logic [9:0] walker_addr;
   logic       issue_valid, issue_start, issue_array, issue_first, issue_second, issue_last;
   logic [2:0] words_left;
   logic [1:0] issue_index;
-  logic       read_a, read_b;
-  logic [1:0] read_a_index, read_b_index;
   logic [9:0] read_a_addr, read_b_addr;
 
   always_comb begin
@@ -360,30 +357,29 @@ module bank_controller
       start_ok = 1'b1;
 
     pick_onehot = oldest_of(read_wait, slot_older);
-    port_a_free = !wb_write;
-    port_b_free = !walker_claim;
+    issue_valid = reader_active || (read_wait != 8'd0 && start_ok && !successor_any);
+    issue_slot  = reader_active ? reader_slot : first_one(pick_onehot);
+    issue_index = reader_active ? reader_next : 2'd0;
+    issue_array = slot_kind[issue_slot] == KIND_ARRAY;
 
-    issue_valid  = reader_active || (read_wait != 8'd0 && start_ok && !successor_any);
-    issue_slot   = reader_active ? reader_slot : first_one(pick_onehot);
-    issue_index  = reader_active ? reader_next : 2'd0;
-    issue_array  = slot_kind[issue_slot] == KIND_ARRAY;
+    // Write-back takes port B whenever the walker leaves it, so a single free slot is always port A. The first
+    // word of a call and every array word then arrive on port A, and capture needs no port select above the value.
+    wb_on_b     = wb_write && !walker_claim;
+    port_a_free = !wb_write || !walker_claim;
+    port_b_free = !wb_write && !walker_claim;
+
     words_left = issue_array ? 3'd1 : 3'd4 - {1'b0, issue_index};
 
-    issue_first  = issue_valid && (port_a_free || port_b_free);
-    issue_second = issue_first && port_a_free && port_b_free && words_left >= 3'd2;
+    issue_first  = issue_valid && port_a_free;
+    issue_second = issue_first && port_b_free && words_left >= 3'd2;
     issue_last   = words_left == (issue_second ? 3'd2 : 3'd1);
     issue_start  = issue_first && !reader_active;
 
-    read_a       = issue_first && port_a_free;
-    read_b       = issue_second || (issue_first && !port_a_free);
-    read_a_index = issue_index;
-    read_b_index = issue_second ? issue_index + 2'd1 : issue_index;
-    read_a_addr  = issue_array ? slot_word[issue_slot] : {bucket_of(slot_word[issue_slot]), read_a_index};
-
-    // Port B's address assumes the reader issues, so the start rule stays off the macro address
-    read_b_addr  = issue_array ? slot_word[issue_slot]
-                 : {bucket_of(slot_word[issue_slot]), port_a_free && words_left >= 3'd2 ? issue_index + 2'd1 : issue_index};
+    read_a_addr  = issue_array ? slot_word[issue_slot] : {bucket_of(slot_word[issue_slot]), issue_index};
+    read_b_addr  = {bucket_of(slot_word[issue_slot]), issue_index + 2'd1};
   end
+
+  assign arrive_b_index = arrive_index + 2'd1;
 
   // COMPARE ON ARRIVAL
   // Each word is compared as it leaves the macro, so capture keeps one view instead of four words. Port A
@@ -391,13 +387,13 @@ module bank_controller
   logic reader_array, hit_a, hit_b, hit_new, take_word, take_a;
 
   assign reader_array = reader_call.kind == KIND_ARRAY;
-  assign hit_a = arrive_a && !reader_array && rdata_a[WORD_VALID_BIT] && rdata_a[WORD_MAP_LSB +: 4] == reader_call.map
+  assign hit_a = arrive_valid && !reader_array && rdata_a[WORD_VALID_BIT] && rdata_a[WORD_MAP_LSB +: 4] == reader_call.map
                  && rdata_a[WORD_KEY_LSB +: KEY_W] == reader_key;
   assign hit_b = arrive_b && !reader_array && rdata_b[WORD_VALID_BIT] && rdata_b[WORD_MAP_LSB +: 4] == reader_call.map
                  && rdata_b[WORD_KEY_LSB +: KEY_W] == reader_key;
   assign hit_new   = (hit_a || hit_b) && (arrive_first || !capture_hit);
   assign take_word = arrive_valid && (reader_array || hit_new);
-  assign take_a    = reader_array ? arrive_a : hit_a;
+  assign take_a    = reader_array || hit_a;
 
   assign capture_move = capture_valid && capture_complete && (!select_valid || !follow_any);
   assign bad_load     = bad_wait != 8'd0 && (!select_valid || !follow_any) && !capture_move;
@@ -696,11 +692,9 @@ module bank_controller
       arrive_valid     <= 1'b0;
       arrive_first     <= 1'b0;
       arrive_last      <= 1'b0;
-      arrive_a         <= 1'b0;
       arrive_b         <= 1'b0;
       arrive_slot      <= '0;
-      arrive_a_index   <= '0;
-      arrive_b_index   <= '0;
+      arrive_index     <= '0;
       capture_valid    <= 1'b0;
       capture_complete <= 1'b0;
       capture_slot     <= '0;
@@ -722,10 +716,8 @@ module bank_controller
       arrive_first   <= issue_start;
       arrive_last    <= issue_last;
       arrive_slot    <= issue_slot;
-      arrive_a       <= read_a;
-      arrive_b       <= read_b;
-      arrive_a_index <= read_a_index;
-      arrive_b_index <= read_b_index;
+      arrive_b       <= issue_second;
+      arrive_index   <= issue_index;
 
       if (arrive_valid) begin
         capture_valid    <= 1'b1;
@@ -759,7 +751,7 @@ module bank_controller
   for (genvar i = 0; i < 4; i++) begin : g_way
     always_ff @(posedge bank_clk)
       if (bank_enable && arrive_valid) begin
-        if (arrive_a && arrive_a_index == 2'(i)) begin
+        if (arrive_index == 2'(i)) begin
           capture_valid_bits[i] <= rdata_a[WORD_VALID_BIT];
           capture_spare[i]      <= {rdata_a[215:200], rdata_a[71:69]};
         end else if (arrive_b && arrive_b_index == 2'(i)) begin
@@ -776,7 +768,7 @@ module bank_controller
       else if (hit_a || hit_b)
         capture_hit <= 1'b1;
       if (hit_new)
-        capture_way <= hit_a ? arrive_a_index : arrive_b_index;
+        capture_way <= hit_a ? arrive_index : arrive_b_index;
 
       if (take_word)
         capture_word[63:0] <= take_a ? rdata_a[63:0] : rdata_b[63:0];
@@ -784,7 +776,7 @@ module bank_controller
       // An array has only a first arrival. Above the value a hash view holds the call's own key and map, so
       // these bits never wait for the compare.
       if (arrive_first) begin
-        capture_word[215:64] <= arrive_a ? rdata_a[215:64] : rdata_b[215:64];
+        capture_word[215:64] <= rdata_a[215:64];
         if (!reader_array) begin
           capture_word[WORD_KEY_LSB +: KEY_W] <= reader_key;
           capture_word[WORD_MAP_LSB +: 4]     <= reader_call.map;
@@ -807,7 +799,7 @@ module bank_controller
     end
 
   // WRITE-BACK REGISTER
-  // The view is reset so that port A writes zero while the clear runs
+  // The view is reset so that both ports write zero while the clear runs
   always_ff @(posedge bank_clk or negedge rst_n)
     if (!rst_n) begin
       wb_valid <= 1'b0;
@@ -843,12 +835,12 @@ module bank_controller
   logic [9:0]   a_addr, b_addr;
 
   always_comb begin
-    a_enable = bank_enable && (clearing || wb_write || read_a);
-    a_write  = clearing || wb_write;
-    a_addr   = clearing ? {clear_count, 1'b0} : wb_write ? wb_addr : read_a_addr;
-    b_enable = bank_enable && (clearing || (walker_read && !walker_forwarded) || read_b);
-    b_write  = clearing;
-    b_addr   = clearing ? {clear_count, 1'b1} : walker_read ? walker_addr : read_b_addr;
+    a_enable = bank_enable && (clearing || (wb_write && walker_claim) || issue_first);
+    a_write  = clearing || (wb_write && walker_claim);
+    a_addr   = clearing ? {clear_count, 1'b0} : wb_write && walker_claim ? wb_addr : read_a_addr;
+    b_enable = bank_enable && (clearing || wb_on_b || (walker_read && !walker_forwarded) || issue_second);
+    b_write  = clearing || wb_on_b;
+    b_addr   = clearing ? {clear_count, 1'b1} : walker_read ? walker_addr : wb_on_b ? wb_addr : read_b_addr;
   end
 
   for (genvar m = 0; m < 3; m++) begin : g_macro
@@ -862,7 +854,7 @@ module bank_controller
       .b_enable (b_enable),
       .b_write  (b_write),
       .b_addr   (b_addr),
-      .b_wdata  (72'd0),
+      .b_wdata  (wb_view.word[72*m +: 72]),
       .b_rdata  (rdata_b[72*m +: 72])
     );
   end
@@ -882,25 +874,64 @@ module bank_controller
                         exec_valid ? exec_value : {49'd0, walker_route}, commit_op, slot_map[commit_slot],
                         commit_tag.digest};
 
+  logic         pop, queue_read, queue_bypass;
+  logic [3:0]   queue_next;
+  logic [4:0]   queue_left;
+  result_t      bypass_result;
+  logic [107:0] queue_wdata;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [107:0] queue_rdata;     // bits 107:99 are spare
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign pop        = out_valid && out_ready;
+  assign queue_left = queue_count - {4'd0, pop};
+  assign queue_next = queue_rd + {3'd0, pop};
+  assign queue_read = bank_enable && queue_left != 5'd0;
+
   always_ff @(posedge bank_clk or negedge rst_n)
     if (!rst_n) begin
-      queue_rd    <= '0;
-      queue_wr    <= '0;
-      queue_count <= '0;
+      queue_rd     <= '0;
+      queue_wr     <= '0;
+      queue_count  <= '0;
+      queue_bypass <= 1'b0;
     end else if (bank_enable) begin
       if (push)
         queue_wr <= queue_wr + 4'd1;
-      if (out_valid && out_ready)
-        queue_rd <= queue_rd + 4'd1;
-      queue_count <= queue_count + {4'd0, push} - {4'd0, out_valid && out_ready};
+      queue_rd     <= queue_next;
+      queue_count  <= queue_left + {4'd0, push};
+      queue_bypass <= push && queue_left == 5'd0;
     end
 
+  // The store reads the next head one cycle ahead. A result pushed into an empty queue is not readable
+  // in the next cycle, so it leaves through the bypass register instead, to keep the bank latency.
   always_ff @(posedge bank_clk)
     if (bank_enable && push)
-      queue_mem[queue_wr] <= push_result;
+      bypass_result <= push_result;
+
+  assign queue_wdata = {9'd0, push_result};
+
+  sram_1r1w_512x72 queue_low (
+    .clk          (bank_clk),
+    .write_enable (bank_enable && push),
+    .write_addr   ({5'd0, queue_wr}),
+    .write_data   (queue_wdata[71:0]),
+    .read_enable  (queue_read),
+    .read_addr    ({5'd0, queue_next}),
+    .read_data    (queue_rdata[71:0])
+  );
+
+  sram_1r1w_512x36 queue_high (
+    .clk          (bank_clk),
+    .write_enable (bank_enable && push),
+    .write_addr   ({5'd0, queue_wr}),
+    .write_data   (queue_wdata[107:72]),
+    .read_enable  (queue_read),
+    .read_addr    ({5'd0, queue_next}),
+    .read_data    (queue_rdata[107:72])
+  );
 
   assign out_valid  = queue_count != 5'd0;
-  assign out_result = queue_mem[queue_rd];
+  assign out_result = queue_bypass ? bypass_result : queue_rdata[98:0];
 
   // EVENTS
   assign accept_valid = accept;

@@ -92,9 +92,6 @@ module lpm_walker
   logic [1:0][4:0]  walk_base;       // base bits 9:5
   logic [1:0][1:0]  walk_level;
   logic [1:0][4:0]  walk_node;
-  logic [1:0][2:0]  walk_position;   // lane and entry of the word being read
-  logic [1:0]       walk_forwarded;
-  logic [1:0][15:0] walk_forward_entry;
   logic [1:0][2:0]  walk_status;
   logic [1:0][14:0] walk_route;
 
@@ -120,7 +117,11 @@ module lpm_walker
   assign read_forwarded = read_valid && write_valid && write_addr == read_addr;
 
   // ENTRY DECODE
-  // At most one walk waits for data in a cycle, because reads are issued one a cycle
+  // At most one walk waits for data in a cycle, because reads are issued one a cycle, so the position and
+  // forwarded entry of the word in flight are kept once for both walks.
+  logic [2:0]  wait_position;        // lane and entry of the word being read
+  logic        wait_forwarded;
+  logic [15:0] wait_forward_entry;
   logic        decoding, decode_engine, decode_child, decode_done;
   logic [15:0] entry;
   logic [2:0]  decode_status;
@@ -128,8 +129,8 @@ module lpm_walker
 
   assign decode_engine = walk_state[1] == WALK_WAIT;
   assign decoding      = walk_state[0] == WALK_WAIT || decode_engine;
-  assign entry         = walk_forwarded[decode_engine] ? walk_forward_entry[decode_engine]
-                         : entry_at(read_lanes[63:0], read_lanes[127:64], walk_position[decode_engine]);
+  assign entry         = wait_forwarded ? wait_forward_entry
+                         : entry_at(read_lanes[63:0], read_lanes[127:64], wait_position);
   assign decode_child  = entry[LPM_CHILD_BIT];
   assign decode_done   = decoding && (!decode_child || walk_level[decode_engine] == 2'd3);
   assign decode_route  = decode_child ? 15'd0 : entry[14:0];
@@ -162,23 +163,25 @@ module lpm_walker
       walk_base          <= '0;
       walk_level         <= '0;
       walk_node          <= '0;
-      walk_position      <= '0;
-      walk_forwarded     <= '0;
-      walk_forward_entry <= '0;
       walk_status        <= '0;
+      wait_position      <= '0;
+      wait_forwarded     <= 1'b0;
+      wait_forward_entry <= '0;
       walk_route         <= '0;
       result_stalled     <= 1'b0;
     end else if (walk_enable) begin
       result_stalled <= result_valid && !result_grant;
 
+      if (read_valid) begin
+        wait_position      <= read_octet[2:0];
+        wait_forwarded     <= read_forwarded;
+        wait_forward_entry <= entry_at(write_lanes[63:0], write_lanes[127:64], read_octet[2:0]);
+      end
+
       for (int e = 0; e < 2; e++) begin
         // issue
-        if (reading[e] || (start && start_engine == e[0])) begin
-          walk_state[e]         <= WALK_WAIT;
-          walk_position[e]      <= read_octet[2:0];
-          walk_forwarded[e]     <= read_forwarded;
-          walk_forward_entry[e] <= entry_at(write_lanes[63:0], write_lanes[127:64], read_octet[2:0]);
-        end
+        if (reading[e] || (start && start_engine == e[0]))
+          walk_state[e] <= WALK_WAIT;
         if (start && start_engine == e[0]) begin
           walk_slot[e]    <= head_slot;
           walk_address[e] <= head_address;

@@ -68,3 +68,35 @@ The engine testbench passes on the committed RTL. `make engine-test` passes all 
 
 - Bank 1 is 1,117 cells above 3,500 and bank 0 is 1,358 above 3,900. Stubs on the intermediate RTL with the shared key port (bank 1, 3,690 LUT4) put the remaining large items at 361 LUT4 for the two compares on arrival, 300 for the follower and entry key compares, 298 for the call field select in front of execute, 249 for the view select, 221 for the capture word's port select and 291 for the adder path of the ALU. The walker alone is 473 LUT4. The LUT-RAM is 130 `TRELLIS_DPR16X4` (780 cells), 25 of them for the output queue.
 - Steps we judged next but did not try: reading array words on port A only (about 150 LUT4, but it changes the reader's port use), the output queue in block RAM with a read one entry ahead (150 cells a bank, 3 more EBR a bank), and fewer result selects in the walker.
+
+## Second round
+
+We took three further steps and measured each with the commands above, with `rtl/lib/sram_1r1w_512x72.sv` and `rtl/lib/sram_1r1w_512x36.sv` added to the file list. Logic cells are again the `TRELLIS_COMB` count of nextpnr.
+
+- The output queue moved from LUT-RAM into block RAM, one `sram_1r1w_512x72` for result bits 71:0 and a new `sram_1r1w_512x36` for bits 98:72 (three PDPW16KD a bank). The store is read one entry ahead. A result pushed into an empty queue is not readable from the store in the next cycle, so it also goes into a bypass register that drives `out_result` while it is the head. The bank latency is unchanged.
+- Write-back now takes port B whenever the walker leaves it, and port A only while port B is held for the walker. A single free port slot is then always port A, so an array word and the first word of a bucket read always arrive on port A and the capture view loses its port select above the value bits. The reader still takes whatever the write-back and the walker leave, so the specified port rules hold.
+- The walker keeps the position, forwarded flag and forwarded entry of the word in flight once instead of once per walk, because at most one walk waits for data in a cycle.
+
+| RTL | Bank | LUT4 | CCU2C | DPR16X4 | FF | PDPW16KD | Logic cells |
+|---|---|---|---|---|---|---|---|
+| committed before this round | 0 | 4,316 | 46 | 138 | 2,340 | 0 | 5,258 |
+| committed before this round | 1 | 3,733 | 43 | 130 | 2,095 | 0 | 4,617 |
+| output queue in block RAM | 0 | 4,301 | 49 | 113 | 2,440 | 3 | 5,103 |
+| output queue in block RAM | 1 | 3,830 | 46 | 105 | 2,195 | 3 | 4,574 |
+| array words on port A, write-back on B for an array read | 0 | 4,238 | 49 | 113 | 2,440 | 3 | 5,040 |
+| array words on port A, write-back on B for an array read | 1 | 3,674 | 46 | 105 | 2,195 | 3 | 4,418 |
+| walker wait registers shared | 0 | 4,141 | 49 | 113 | 2,420 | 3 | 4,943 |
+| write-back on B whenever the walker leaves it (final) | 0 | 4,050 | 49 | 113 | 2,417 | 3 | 4,852 |
+| write-back on B whenever the walker leaves it (final) | 1 | 3,712 | 46 | 105 | 2,192 | 3 | 4,456 |
+
+The queue saved 25 `TRELLIS_DPR16X4` (150 cells) but the bypass select costs one LUT4 a result bit, so bank 1 gained only 43 cells. The first form of the port change moved write-back to port B only when the reader's next call was an array. That put the reader's pick logic on the port A address, and bank 0 failed seeds 2 and 3 (65.60 and 65.38 MHz) with its worst path ending at `ADA6` of an EBR. Giving write-back port B on every cycle that the walker leaves it takes the decision from registers only, and it also removed the port select of the first word. The walker step is measured on bank 0 only, since bank 1 has no walker. The same logic moves by about 40 cells from one netlist to the next (bank 1 went from 4,418 to 4,456 in the final step, which does not touch its logic), so single steps below that size are not resolved.
+
+The final RTL is 406 cells smaller on bank 0 and 161 on bank 1. Across the eight banks that is about 36,440 cells against 38,200, for 24 more block RAMs (34 of the 58 spare are left). The goal of about 600 cells a bank is not reached.
+
+The engine testbench passes on the final RTL. `make ENGINE_TB=build/bank_area2/engine_tb engine-test` passes all 22 checks with the same latencies (hash miss 17 cycles, four-level walk 20) and the same 100,000-call rates (2.571 uniform, 1.864 hot key). `engine-equiv` finds `mixed` (12,095 cycles) and `reset` (8,808 cycles) identical, and `engine-rates` gives 2.569 and 1.869 calls a cycle, the figures of the previous RTL. With the bypass register disabled the testbench fails `r1_latency` and `mixed` (lane event for a slot that holds no call), so the checks see a broken queue.
+
+Items we did not reach:
+
+- Bank 1 is still about 960 cells above 3,500 and bank 0 about 950 above 3,900.
+- The walker result selects themselves (route and status of a held walk against the decoding walk, and the walk value select in front of the output queue) were not changed. Deriving the status from the route would save a few flops and at most a few LUT4.
+- The 99-bit bypass select in front of `out_result` remains and is the largest single cost of the new queue.

@@ -95,3 +95,45 @@ Info: Max frequency for clock 'clk': 75.49 MHz (PASS at 66.70 MHz)
 | 1 | 6,109 | 4,617 |
 
 The LUT count is still above the budget, as the bank area record states.
+
+## Second area round
+
+The same commands were run on each step of the second area round (see the bank area record), with `rtl/lib/sram_1r1w_512x72.sv` and `rtl/lib/sram_1r1w_512x36.sv` added to the Yosys file list and seeds 1 to 4 run side by side.
+
+| RTL | Bank | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| output queue in block RAM | 0 | 65.54 MHz | 70.78 MHz | 66.40 MHz | 68.41 MHz |
+| output queue in block RAM | 1 | 70.65 MHz | 70.95 MHz | 73.69 MHz | 67.99 MHz |
+| write-back on B for an array read | 0 | 67.62 MHz | 65.60 MHz | 65.38 MHz | 71.02 MHz |
+| write-back on B for an array read | 1 | 72.46 MHz | 75.35 MHz | 75.51 MHz | 77.85 MHz |
+| walker wait registers shared | 0 | 65.09 MHz | 67.09 MHz | 67.66 MHz | 66.58 MHz |
+| write-back on B whenever the walker leaves it (final) | 0 | 70.02 MHz | 71.32 MHz | 66.84 MHz | 66.62 MHz |
+| write-back on B whenever the walker leaves it (final) | 1 | 72.89 MHz | 67.60 MHz | 66.23 MHz | 69.40 MHz |
+
+The final RTL meets 66.7 MHz on seeds 1, 2 and 3 of bank 0 and on seeds 1, 2 and 4 of bank 1. Bank 0 fails seed 4 by 0.02 ns and bank 1 fails seed 3 by 0.11 ns. Before this round both banks passed all four seeds, so the margin is thinner than it was.
+
+The intermediate failures of bank 0 had two causes. With the queue alone, seed 1 was limited by the ALU loop from the execute fields through the view into `wb_view`, a path the queue does not touch, so we took it for placement noise. With write-back moved to port B only for an array read, the reader's pick logic reached the port A address:
+
+```
+Info:   clk-to-q  0.40  0.40 Source arrive_last_LUT4_A_Z_LUT4_Z_1_C_LUT4_Z_C_LUT4_Z_D_TRELLIS_FF_Q_1.Q
+Info:      logic  0.18  6.65 Source issue_slot_LUT4_Z_2.F
+Info:      setup  0.20  15.24 Source g_macro[2].macro.g_ebr[3].ebr.ADA6
+Info: 3.12 ns logic, 12.13 ns routing
+ERROR: Max frequency for clock 'clk': 65.60 MHz (FAIL at 66.70 MHz)
+```
+
+The final form decides the write-back port from `wb_write` and the walker's claim, both registered, and that path is gone. Seed 1 of both banks is now limited by an EBR output through the compare on arrival into the enable of the capture word:
+
+```
+Info:   clk-to-q  4.26  4.26 Source g_macro[1].macro.g_ebr[3].ebr.DOB13
+Info:      setup  0.00  14.28 Source capture_word_TRELLIS_FF_Q_63.CE
+Info: 6.06 ns logic, 8.22 ns routing
+Info: Max frequency for clock 'clk': 70.02 MHz (PASS at 66.70 MHz)
+```
+
+The failing seeds end at the port B clock enable of bank 0 (from the walker's head slot, 3.35 ns logic and 11.66 ns routing) and at the capture word enable of bank 1 (6.08 ns logic, 9.02 ns routing).
+
+| Bank | Logic cells before | Logic cells after |
+|---|---|---|
+| 0 | 5,258 | 4,852 |
+| 1 | 4,617 | 4,456 |
