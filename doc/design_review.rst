@@ -3,8 +3,12 @@ Design review
 
 The plan was reviewed before design work by readers who had no part in it and
 were given only the requirements and the plan. They worked concrete cases
-through it and reported faults they could show. A second set of cases was
-taken from a later reading of the plan. Each row gives the failing case, its
+through it and reported faults they could show. A second set of cases (S1 to
+S4) was taken from a later reading of the plan. The parts changed during the
+work (paired request crossbar, earlier descriptor read, sequencer issue rate,
+SDRAM clock scheme, bank parking, trace drops, host-call timeouts) were
+reviewed again in the same way, given only the requirements and the
+documents, which gave rows C1 to C5. Each row gives the failing case, its
 severity, the fix and the test or run that covers it. The status column says
 whether that test has run on the design as it stands.
 
@@ -27,7 +31,7 @@ whether that test has run on the design as it stands.
        node reads at two cycles a level, 21 cycles in all.
      - Engine testbench latency tests of a four-way hash miss and a
        four-level LPM lookup, each at most 24 cycles.
-     - open
+     - passes, ``make engine-test`` (17 and 20 cycles)
    * - R2
      - A one-sided reset cleared a Gray write pointer while the reader ran,
        so the reader sampled a mixed pointer and read stale descriptors,
@@ -37,7 +41,7 @@ whether that test has run on the design as it stands.
        carries a one-sided reset to its far side (see row S1).
      - Top-level testbench, each domain reset alone in mid-traffic with an
        access in the first cycle after it ends.
-     - open
+     - passes, ``make unit-test`` and ``make top-test``
    * - R3
      - The host unlinked a prefix and reused its node for another prefix.
        A walk that had read the old link then read the reused node and
@@ -47,7 +51,7 @@ whether that test has run on the design as it stands.
        has finished. The host reuses an unlinked node only after a fence.
      - Murphi counterexample without the fence, and an engine testbench
        case that deletes and reuses a node under lookup traffic.
-     - open
+     - passes, ``make model`` and ``make engine-test``. The test without the fence does not fail on the RTL, see the known issues
    * - R4
      - An SDRAM-only reset in the middle of a full-page write left the
        device writing the released bus until precharge, destroying stored
@@ -57,7 +61,7 @@ whether that test has run on the design as it stands.
        and the first command after release precharges all banks.
      - SDRAM-domain reset in mid-burst under trace traffic, with the SDRAM
        model flagging any write after the reset.
-     - open
+     - passes, ``make host-test`` and ``make top-test``
    * - R5
      - The window takes four 96-bit records a cycle, which needs 11 block
        RAMs, while the trace unit was given 8 in all.
@@ -65,7 +69,7 @@ whether that test has run on the design as it stands.
      - The trace unit is budgeted at 16 block RAMs, 150 in the design.
      - Full-size resource report, and a window test at four records a cycle
        that loses none.
-     - open
+     - passes, ``make synth`` (150 block RAMs) and ``make host-test``
    * - R6
      - With the hot key in way 2 each atomic read both ports for two cycles,
        so the hot entry took about 0.4 atomics a cycle rather than one.
@@ -75,7 +79,7 @@ whether that test has run on the design as it stands.
        cycle.
      - Engine testbench, back-to-back fetch-adds on one entry committing in
        consecutive cycles, and the hot-key rate run.
-     - open
+     - passes, ``make engine-test`` (127 forwarded commits in 128 cycles)
    * - R7
      - A port wrote a root entry and then looked up below it. The walk,
        entering the bank separately, could win over the waiting write and
@@ -85,7 +89,7 @@ whether that test has run on the design as it stands.
        the bank.
      - Engine testbench, write then lookup from one port with the bank held
        busy.
-     - open
+     - passes, ``make engine-test``
    * - R8
      - Sixteen bridge descriptors last 537 cycles at minimum frames, while
        clearing a bank on one port takes 1,024 cycles.
@@ -93,7 +97,7 @@ whether that test has run on the design as it stands.
      - 32 descriptors (1,075 cycles) and a clear on both ports (512 cycles).
      - Engine reset in mid-traffic at minimum frames, drops counted against
        the specification.
-     - open
+     - passes, ``make top-test``
    * - S1
      - The trace FIFO holds read pointer 10 and write pointer 14 when the
        engine alone is reset. Reloading the write pointer from the
@@ -106,7 +110,7 @@ whether that test has run on the design as it stands.
        both reopen. A write pointer never moves back under a running reader.
      - Async FIFO unit test with each side reset alone in mid-traffic, and
        the top-level reset tests.
-     - open
+     - fixed, ``make unit-test`` catches both pointer faults
    * - S2
      - Port 5 issues two fetch-adds to one key. A hazard-queue fault executes
        them in reverse. Replaying the bank's own commit order into the model
@@ -116,7 +120,7 @@ whether that test has run on the design as it stands.
        checks that it keeps each port's issue order and that commits to each
        bucket follow it, then replays. A planted bug swaps two parked calls.
      - Engine testbench acceptance-order checks, and the planted-bug table.
-     - open
+     - fixed, ``make engine-test``. The swap was planted once in a copy and caught
    * - S3
      - The host writes two child words in one bucket and links them from a
        parent in another bucket without waiting. The link passes the parked
@@ -129,7 +133,7 @@ whether that test has run on the design as it stands.
        in the bank.
      - Murphi message model with each host rule switched off, and the
        interface document.
-     - open
+     - fixed in the interface rules, ``make model`` fails with each rule off
    * - S4
      - Read data captured on the shifted SDRAM clock and used on the
        controller clock is a crossing that was neither listed nor timed. A
@@ -141,4 +145,50 @@ whether that test has run on the design as it stands.
        its routed maximum and minimum delays are checked against the phase
        difference.
      - Routed-delay check of the SDRAM read path in the full-size flow.
-     - open
+     - fixed by design. Read data is captured on the controller clock and the SDRAM clock pin is driven from the shifted clock, so no internal crossing remains. The routed I/O check waits for a routed image
+   * - C1
+     - A stream of same-key fetch-adds at one a cycle keeps a parked
+       successor behind every executing call, and the reader starts no call
+       while one exists. A lookup to another bucket of the bank waits until
+       six or seven such calls are held, about 450 cycles at packet-port
+       rates, and its port stalls at 16 outstanding.
+     - serious
+     - Bound the reader's wait: a call that has waited for the reader too
+       long stops acceptance until it starts.
+     - Engine test of a same-key stream with one lookup to another bucket
+       of the bank, answered within a bound.
+     - BANK_C1
+   * - C2
+     - Twelve sequencers issuing LPM lookups on walker 0 give each pipeline
+       a pair-0 grant about every 16 cycles. Every sequencer call then
+       blocks the pipeline's route register, and a packet port gets about
+       0.059 calls a cycle against 0.089 at minimum frames, so its bridge
+       fills in about 3,100 cycles and frames are dropped.
+     - serious
+     - A pipeline parks a sequencer call whose pair is closed and keeps
+       moving, so packet calls overtake it.
+     - Engine test ``packet_priority``, sequencers flooding walker 0 with
+       packet ports at minimum-frame rate.
+     - DP_C2
+   * - C3
+     - The sequencer's rate credit is capped at 256, so the period is
+       ceil(256 / RATE) cycles. RATE 51 gives 42.7 calls per 256 cycles.
+     - minor
+     - None in this release. The register table states the period.
+     - ``make seq-test`` (RATE 37)
+     - open, listed in the known issues
+   * - C4
+     - A host call that times out leaves its result outstanding, and the
+       next call to that port takes it, so later results of that port are
+       off by one until an engine reset.
+     - minor
+     - None in this release. A per-port discard count would fix it.
+     - none
+     - open, listed in the known issues
+   * - C5
+     - The bank note gave 21 cycles for an LPM lookup and the rate table
+       gave figures from before the paired crossbar.
+     - minor
+     - Figures brought up to date from the runs on the design as built.
+     - ``make engine-rates``
+     - fixed

@@ -7,7 +7,12 @@ verilator --lint-only --quiet-stats -Wall --timing --timescale 1ns/1ps --top-mod
 
 # Icarus warns about modules without a time unit. Only pll_main carries one,
 # because it is the only design file with delays.
-iverilog -g2012 -Wall -Wno-timescale -s top -o build/lint/top.vvp "$@" 2> build/lint/iverilog.log || true
+# Icarus 13 answers a constant part-select inside an always_* block with a
+# "sorry" and makes the block sensitive to the whole vector, which changes no
+# result, so only those lines are dropped.
+iverilog -g2012 -Wall -Wno-timescale -s top -o build/lint/top.vvp "$@" 2> build/lint/iverilog.raw || true
+grep -v "sorry: constant selects in always_\* processes are not fully supported" \
+    build/lint/iverilog.raw > build/lint/iverilog.log || true
 if [ -s build/lint/iverilog.log ] || [ ! -f build/lint/top.vvp ]; then
     cat build/lint/iverilog.log
     exit 1
