@@ -10,7 +10,9 @@ the reorder buffer of the port's group, which releases every port's results
 in issue order. Outside the banks every unit moves at most one call a cycle
 per pipeline, bank or lane. Whether a request port can take a call is decided
 from registered state only. A hash pipeline stalls on the crossbar grant of
-the same cycle, which follows the banks' ``in_ready``.
+the same cycle, which follows the banks' ``in_ready``, but only for a packet
+call. A sequencer call that is not granted steps aside into the pipeline's
+park register.
 
 Stages and latency
 ~~~~~~~~~~~~~~~~~~
@@ -133,11 +135,38 @@ call never takes a cycle that a packet call could use. The three sequencer ports
 share the remaining cycles in round robin, and the pointer moves only when a
 sequencer port wins.
 
-The stages move together. The route register empties straight into the
-crossbar, and the stages advance whenever it is empty or the crossbar grants
-its call in the same cycle. A pipeline whose route register waits on its
-bank pair stops at once. Its four ports then stop being granted, and their
-input registers stay full.
+The select and mix stages move together. The route register empties straight
+into the crossbar, and the stages behind it advance whenever the mix stage is
+empty, the route register is empty, the crossbar grants its call in the same
+cycle, or it holds a sequencer call. A pipeline whose route register holds a
+packet call that waits on its bank pair stops at once. Its four ports then
+stop being granted, and their input registers stay full.
+
+Park register
+~~~~~~~~~~~~~
+
+Each pipeline has one park register for a sequencer call. A sequencer call
+in the route register that is not granted while a call waits behind it in
+the mix stage moves into the park register in that cycle, and the mix call
+takes its place. The parked call keeps its word address. It goes back into
+the route register in a cycle in which the mix stage is empty and the route
+register is empty or granted, so a packet call always goes ahead of it. With
+the mix stage empty, an ungranted sequencer call simply stays in the route
+register.
+
+A pipeline lets only one sequencer call in at a time. The three sequencer
+ports take no part in the arbitration from the cycle after one of them wins
+until the crossbar grants that call. The call can therefore never find the
+park register full, and the rule keeps the order of each port, since a
+port's next call cannot enter while its previous call is parked. Packet
+calls never park, so they leave in their own order, and calls of different
+ports need no order between them.
+
+The gate caps a pipeline at one sequencer call every fourth cycle, which is
+the cost of the park. Twelve sequencer ports together still get up to one
+call a cycle. With all twelve offering LPM lookups on walker 0 in every
+cycle, bank 0 takes about 0.25 calls a cycle and each packet port keeps its
+full 3 calls per 33.6 cycles (see the ``packet_priority`` test).
 
 The arbitration cycle reads the winner's descriptor, so only the map field
 is selected from the four ports before the select stage. Each port has its
@@ -198,7 +227,7 @@ The specification leaves three points open, and we settled them as follows:
 - The digest of a call to a map of type none is key bits 15:0.
 
 Each pipeline has its own clock gate, enabled while any of its four ports
-holds a call or any of its registers holds one.
+holds a call or any of its registers, the park register included, holds one.
 
 Request crossbar
 ~~~~~~~~~~~~~~~~
@@ -213,17 +242,23 @@ call moves into its bank input register in the same cycle. The call moves
 when that bank input register is empty or the bank takes the register's call.
 An open pair grants one of the route registers addressed to it, in round
 robin over the pipelines, and the granted pipeline loads its holding register
-with the call and its word address. A pair passes one call a cycle, so a bank
+with the call and its word address. Each pair keeps two flags of its own, set
+on a grant, that say whether a holding register is full and which bank of the
+pair its call is for. They duplicate the holding registers so that the open
+state and the bank column load need no OR over them. The round robin forms a
+one-hot grant for each pipeline directly from the four requests and the
+pointer. A pair passes one call a cycle, so a bank
 that takes a call every cycle (a chain of atomics on one entry) is fed at
 full rate.
 
 A call held for a busy bank also holds back the calls for the other bank of
-its pair, and a pipeline whose route register waits on a closed pair holds
-the calls behind it. The banks' call tables absorb short bursts, so this is
-rare at the specified loads. At full offer on every port it costs about a
-tenth of the rate (``make engine-rates`` gives 2.57 calls a cycle on uniform
-keys and 1.91 with the hot key, against 2.80 and 2.03 with one column per
-bank).
+its pair, and a pipeline whose route register holds a packet call for a
+closed pair holds the calls behind it. The banks' call tables absorb short
+bursts, so this is rare at the specified loads. At full offer on every port,
+``make engine-rates`` gives 2.48 calls a cycle on uniform keys and 1.87 with
+the hot key. Without the park register and its sequencer gate the same bank
+RTL gave 2.57 and 1.87. We put the difference down to the cap of one
+sequencer call every fourth cycle per pipeline.
 
 Return crossbar
 ~~~~~~~~~~~~~~~
@@ -271,7 +306,8 @@ Back-pressure
   port is held, because the lane and the store never refuse a result.
 - A bank that does not take calls holds its bank input register and, through
   the crossbar, the holding register of its pair and the route register of
-  every pipeline with a call for that pair.
+  every pipeline with a call for that pair. A sequencer call among them moves
+  into its pipeline's park register once a call waits behind it.
 - A return queue that is full holds its bank's output queue, which the bank
   accounts for when it accepts calls.
 
@@ -305,6 +341,9 @@ spare.
 - Each hash pipeline merges its four select registers in the same way (about
   270 LUTs for 268 bits) and masks the key with another 128. Only the 4-bit
   map is multiplexed before the select registers.
+- The route register of each pipeline loads either from the mix stage or from
+  the park register, a two-way multiplexer of about 300 LUTs. The park
+  register itself is about 300 flip-flops.
 - Each lane of the return crossbar selects a 99-bit result from eight
   return queues, so four lanes take about 2,800 LUTs.
 
@@ -319,15 +358,15 @@ spare.
      - EBR each
    * - hash_pipeline
      - 4
-     - 934
+     - 1,257
      - 34
-     - 1,741
+     - 2,050
      - 0
    * - request_crossbar
      - 1
-     - 1,435
+     - 1,413
      - 0
-     - 7,352
+     - 7,368
      - 0
    * - return_crossbar
      - 1
@@ -348,6 +387,7 @@ spare.
      - 419
      - 0
 
-With the request ports the data path takes 11,593 logic cells (LUT4 plus
-two for each CCU2C) and 23,692 flip-flops. The commands and the timing of
-these units are in the engine's out-of-context run record.
+With the request ports the data path took 11,593 logic cells (LUT4 plus
+two for each CCU2C) and 23,692 flip-flops before the park registers, which
+add about 1,270 LUT4 and 1,250 flip-flops (the sum of the unit runs above). The commands and
+the timing of these units are in the engine's out-of-context run record.

@@ -19,25 +19,37 @@ module hash_pipeline
   localparam int CALL_W = $bits(call_t);
 
   // CLOCK GATE
-  logic select_valid, mix_valid, route_valid;
+  logic select_valid, mix_valid, route_valid, park_valid;
   logic gated_clk, gated_enable;
 
   clock_gate gate (
     .clk          (clk),
-    .enable       ((|port_valid) | select_valid | mix_valid | route_valid),
+    .enable       ((|port_valid) | select_valid | mix_valid | route_valid | park_valid),
     .gated_clk    (gated_clk),
     .gated_enable (gated_enable)
   );
 
-  // Every stage moves together, and the route register empties straight into the
-  // crossbar. The stall therefore follows the crossbar grant in the same cycle.
-  logic advance;
-  assign advance = !route_valid || out_ready;
+  // STAGE CONTROL
+  // A sequencer call that waits in the route register with a call behind it steps
+  // aside into the park register, so only a packet call can stop the pipeline. It
+  // goes back into the route register when the mix stage is empty.
+  bank_call_t route_call, park_call;
+  logic       route_sequencer;
+  logic       advance;           // select and mix stages move
+  logic       route_load;        // route register takes the mix stage or the park register
+  logic       park_load, park_return;
+
+  assign route_sequencer = route_call.port[3:2] != 2'd0;
+  assign advance         = !mix_valid || !route_valid || route_sequencer || out_ready;
+  assign park_load       = mix_valid && route_valid && route_sequencer && !out_ready;
+  assign park_return     = park_valid && !mix_valid && (!route_valid || out_ready);
+  assign route_load      = mix_valid ? advance : park_return;
 
   // PORT ARBITRATION
   logic [1:0] last_sequencer;   // local index 1 to 3
   logic [1:0] winner;
   logic       winner_valid;
+  logic       sequencer_busy;   // a sequencer call is between select and crossbar
 
   function automatic logic [1:0] next_sequencer(input logic [1:0] index);
     next_sequencer = (index == 2'd3) ? 2'd1 : index + 2'd1;
@@ -53,7 +65,7 @@ module hash_pipeline
     winner_valid = packet_valid;
     candidate    = next_sequencer(last_sequencer);
     for (int step = 0; step < 3; step++) begin
-      if (!winner_valid && port_valid[candidate]) begin
+      if (!winner_valid && !sequencer_busy && port_valid[candidate]) begin
         winner       = candidate;
         winner_valid = 1'b1;
       end
@@ -113,6 +125,18 @@ module hash_pipeline
       select_valid <= winner_valid;
       if (winner_valid && winner != 2'd0)
         last_sequencer <= winner;
+    end
+
+  // Only one sequencer call of the group is in flight at a time. It therefore never
+  // finds the park register full, and the next call of its port cannot pass it.
+  always_ff @(posedge gated_clk or negedge rst_n)
+    if (!rst_n)
+      sequencer_busy <= 1'b0;
+    else if (gated_enable) begin
+      if (advance && winner_valid && winner != 2'd0)
+        sequencer_busy <= 1'b1;
+      else if (route_valid && route_sequencer && out_ready)
+        sequencer_busy <= 1'b0;
     end
 
   always_ff @(posedge gated_clk)
@@ -238,18 +262,22 @@ module hash_pipeline
   assign lane          = is_array && index[3];
   assign digest        = is_hash ? hash[31:16] : mix_key[15:0];
 
-  bank_call_t route_call;
   logic [9:0] route_base, route_offset;
 
   always_ff @(posedge gated_clk or negedge rst_n)
     if (!rst_n)
       route_valid <= 1'b0;
-    else if (gated_enable && advance)
-      route_valid <= mix_valid;
+    else if (gated_enable) begin
+      if (route_load)
+        route_valid <= 1'b1;
+      else if (out_ready)
+        route_valid <= 1'b0;
+    end
 
-  // Bad calls go to bank 0 at word 0 and carry their digest unchanged.
+  // Bad calls go to bank 0 at word 0 and carry their digest unchanged. The source is
+  // chosen by the registered mix valid, so the crossbar grant reaches only the enable.
   always_ff @(posedge gated_clk)
-    if (gated_enable && advance) begin
+    if (gated_enable && route_load && mix_valid) begin
       route_call.port     <= mix_port;
       route_call.slot     <= mix_slot;
       route_call.op       <= mix_op;
@@ -264,6 +292,9 @@ module hash_pipeline
       route_call.lane     <= op_ok && lane;
       route_call.digest   <= digest;
       route_offset        <= op_ok ? region_offset : 10'd0;
+    end else if (gated_enable && route_load) begin
+      route_call   <= park_call;
+      route_offset <= 10'd0;
     end
 
   // WORD ADDRESS
@@ -276,11 +307,32 @@ module hash_pipeline
 
   assign out_valid = route_valid;
 
+  // PARK REGISTER
+  always_ff @(posedge gated_clk or negedge rst_n)
+    if (!rst_n)
+      park_valid <= 1'b0;
+    else if (gated_enable) begin
+      if (park_load)
+        park_valid <= 1'b1;
+      else if (park_return)
+        park_valid <= 1'b0;
+    end
+
+  // The word address is already added, which is why a returning call clears the offset.
+  always_ff @(posedge gated_clk)
+    if (gated_enable && park_load)
+      park_call <= out_call;
+
 `ifndef SYNTHESIS
   // SPLIT HASH CHECK
   always @(posedge clk)
     if (mix_valid && mix_type == MAP_HASH && hash != key_hash(mix_key, mix_map))
       $error("hash_pipeline %0d: split hash differs from key_hash", GROUP);
+
+  // PARK CHECK
+  always @(posedge clk)
+    if (park_load && park_valid)
+      $error("hash_pipeline %0d: sequencer call parked over a full park register", GROUP);
 `endif
 
 endmodule

@@ -32,38 +32,48 @@ module request_crossbar
   // zeroing costs only the flip-flops' own synchronous clear.
   bank_call_t [3:0] pair_call;
   logic [3:0]       pair_move;
+  logic [3:0]       pair_high;
 
   for (genvar q = 0; q < 4; q++) begin : pair
 
     // ROUND ROBIN OVER PIPELINES
     logic [3:0] request;
+    logic [3:0] pick;           // one-hot winner
     logic [1:0] last;
     logic [1:0] winner;
-    logic       winner_valid;
     logic       open;
 
     for (genvar g = 0; g < 4; g++) begin : source
       assign request[g] = in_valid[g] && in_call[g].bank[2:1] == 2'(q);
     end
 
+    // Each pick is a flat function of the four requests and the pointer rather than a
+    // chain of steps, to keep the grant shallow.
     always_comb begin
-      logic [1:0] candidate;
-      winner       = 2'd0;
-      winner_valid = 1'b0;
-      candidate    = last + 2'd1;
-      for (int step = 0; step < 4; step++) begin
-        if (!winner_valid && request[candidate]) begin
-          winner       = candidate;
-          winner_valid = 1'b1;
+      logic passed;
+      for (int g = 0; g < 4; g++) begin
+        pick[g] = request[g];
+        passed  = 1'b0;
+        for (int k = 1; k < 4; k++) begin
+          if (2'(g - k) == last)
+            passed = 1'b1;
+          if (!passed && request[2'(g - k)])
+            pick[g] = 1'b0;
         end
-        candidate = candidate + 2'd1;
       end
+    end
+
+    always_comb begin
+      winner = 2'd0;
+      for (int g = 0; g < 4; g++)
+        if (pick[g])
+          winner = 2'(g);
     end
 
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n)
         last <= 2'd3;
-      else if (open && winner_valid)
+      else if (open && (|request))
         last <= winner;
 
     // HOLDING REGISTERS
@@ -71,6 +81,8 @@ module request_crossbar
     logic [3:0][CALL_W-1:0] held_call;
     logic [CALL_W-1:0]      merged;
     bank_call_t             leaving;
+    logic                   full;        // copy of |holding
+    logic                   high;        // held call is for bank 2q+1
 
     always_comb begin
       merged = '0;
@@ -80,14 +92,23 @@ module request_crossbar
 
     assign leaving      = merged;
     assign pair_call[q] = leaving;
-    assign pair_move[q] = (|holding) && (leaving.bank[0] ? bank_free[2*q + 1] : bank_free[2*q]);
-    assign open         = !(|holding) || pair_move[q];
+    assign pair_high[q] = high;
 
-    always_comb begin
-      grant[q] = '0;
-      if (open && winner_valid)
-        grant[q][winner] = 1'b1;
-    end
+    // The pair's own full and bank flags keep the OR of the holding registers off the grant path.
+    assign pair_move[q] = full && (high ? bank_free[2*q + 1] : bank_free[2*q]);
+    assign open         = !full || pair_move[q];
+    assign grant[q]     = pick & {4{open}};
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) begin
+        full <= 1'b0;
+        high <= 1'b0;
+      end else if (|grant[q]) begin
+        full <= 1'b1;
+        high <= in_call[winner].bank[0];
+      end else if (pair_move[q]) begin
+        full <= 1'b0;
+      end
 
     for (genvar g = 0; g < 4; g++) begin : holder
       always_ff @(posedge clk or negedge rst_n)
@@ -106,6 +127,13 @@ module request_crossbar
         else if (!holding[g] || pair_move[q])
           held_call[g] <= '0;
     end
+
+`ifndef SYNTHESIS
+    // FLAG CHECK
+    always @(posedge clk)
+      if (full != (|holding) || (full && high != leaving.bank[0]))
+        $error("request_crossbar pair %0d: full or bank flag differs from the holding registers", q);
+`endif
   end
 
   // BANK INPUT REGISTERS
@@ -113,7 +141,7 @@ module request_crossbar
     logic       load;
     bank_call_t input_call;
 
-    assign load = pair_move[b / 2] && pair_call[b / 2].bank[0] == 1'(b % 2);
+    assign load = pair_move[b / 2] && pair_high[b / 2] == 1'(b % 2);
 
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n) begin

@@ -114,3 +114,14 @@ ERROR: Max frequency for clock 'clk': 66.47 MHz (FAIL at 66.70 MHz)
 The path runs from a route register's bank bits through the pair round robin (eight LUT levels) to the grant, and from there through the stage enable to the synchronous clear of a select register at the far side of the die (6.4 ns of routing on the last two nets). The 4,300 port inputs of this wrapper spread the pipelines over the whole device, so the figure is pessimistic, but it is the first path to shorten. Registering the pair's open state, or a one-hot round robin with fewer levels, would take it out. It has 5 ns of slack at the 50 MHz engine clock.
 
 Not checked here: hold timing, seeds other than seed 1, the full image, and the banks being reworked at the same time (the testbench runs used the committed bank controller).
+
+## Park register
+
+The four pipelines with the request crossbar were placed again after each pipeline got a park register for sequencer calls and the crossbar's round robin was flattened (the packet priority run record has the change and its commands). The grant is now three LUT levels from the route registers instead of eight, but the wrapper loses 3 to 5 MHz, because the pipeline's stage control after the grant grew and its route register enable fans out over the die.
+
+| Wrapper of four pipelines and the request crossbar | Before | After |
+|---|---|---|
+| Fmax, seed 1 | 66.47 MHz | 63.21 MHz |
+| Fmax, seed 2 | 67.90 MHz | 62.67 MHz |
+
+Both still leave more than 4 ns of slack at the 50 MHz engine clock.
