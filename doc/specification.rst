@@ -313,6 +313,14 @@ register can wait two cycles in a row with read data landing behind it,
 which needs at least six slots and three buckets (see the protocol models). The execute-to-execute loop through the write-back
 register is the only single-cycle path through the ALU and must stay local.
 
+The reader starts no call while a follower of the executing call is parked,
+because the follower needs the call table's field port. A same-key chain fed
+one call a cycle would then hold back every call that waits for the reader. A
+bank therefore counts the cycles in which a call waits and the reader starts
+none, and after eight such cycles it accepts no new call until the reader has
+started one. The chain drains in at most seven cycles, so the oldest waiting
+call is started within 17 cycles of entering the wait.
+
 Each cycle gives two SRAM port-slots. Write-back takes one and is never
 delayed. The walker takes one for each node read. The reader takes what is
 left and issues the bucket's words in order, two a cycle where both slots are

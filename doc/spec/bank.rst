@@ -133,6 +133,9 @@ as new.
 - A follower takes execute ahead of the call in the select register. While
   the select register waits, ``in_ready`` is low, so the chain in front of it
   is finite.
+- The reader starts nothing while a follower of the executing call is parked.
+  A call that waits for the reader is protected by the reader wait limit
+  below, which also stops acceptance until the chain has drained.
 
 A new call matches only slots that have not reached write-back. A call in
 write-back has freed its slot already, and its write lands in the same cycle,
@@ -195,6 +198,43 @@ exists, or when a call of the executing call's bucket is accepted while the
 executing call is a tail. The check is conservative on the second case and costs at most a cycle
 of reading.
 
+Reader wait limit
+~~~~~~~~~~~~~~~~~
+
+A same-key chain fed one call a cycle keeps a parked follower behind every
+executing call, and the reader would then never start. The bank counts the
+cycles since the reader last started a call in which some slot is in read
+wait (``reader_wait_count``). The count is cleared in the cycle after the
+reader starts a call and whenever no slot waits. When it reaches eight,
+``reader_overdue`` is set
+and ``in_ready`` falls until the reader starts its next call. The chain then
+drains one follower a cycle, at most seven of them, and the reader takes the
+oldest waiting call.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Width
+     - Meaning
+   * - ``reader_wait_count``
+     - 4
+     - waiting cycles since the last start, held at 8
+   * - ``reader_overdue``
+     - 1
+     - acceptance stopped until the next start
+
+Both are registers, so the accept logic gains one flop input and the reader
+gains none. The count is cleared by the registered start (``arrive_first``)
+to keep the reader's pick logic out of it.
+
+Eight cycles is above the start interval of an ordinary load (a bucket read
+takes four cycles on port A alone, plus a cycle or two for the start rule),
+so the limit does not act on uniform traffic. It is small against the lookup
+bound. The oldest waiting call is started within 17 cycles of entering read
+wait. Eight are for the count, one for the flag, one because the count is
+cleared late and seven for the chain.
+
 Acceptance and output queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -206,7 +246,8 @@ following hold:
 - the output queue count plus the held slots is below 16, so every held call
   has room for its result and execute never waits for the return crossbar,
 - the select register is not waiting behind a follower,
-- no walker result was refused in the previous cycle.
+- no walker result was refused in the previous cycle,
+- ``reader_overdue`` is low.
 
 The output queue takes one result a cycle. Execute writes it first, and a
 walk or fence result takes a cycle in which nothing executes. A refused walk
@@ -252,9 +293,10 @@ Trie walker
 
 LPM lookups and fences enter the walker queue (eight entries, acceptance
 order). The call at the head starts only when no older call of its own port
-holds a slot. Because a call in write-back has freed its slot, a trie write
-followed by a lookup from the same port always lets the walk read the
-written word. The same rule keeps two walks of one port in order.
+holds a slot. Each slot keeps a row of the older slots of its port, written
+at acceptance, so the start rule compares no port numbers. Because a call in
+write-back has freed its slot, a trie write followed by a lookup from the
+same port always lets the walk read the written word. The same rule keeps two walks of one port in order.
 
 The walker runs two walks. It issues at most one read a cycle, so two walks
 interleave on port B. A walk reads level ``L`` of node ``n`` at word

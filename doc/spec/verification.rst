@@ -204,6 +204,10 @@ Tests
    * - ``rate_uniform``, ``rate_hotkey``
      - Rate runs, see below. In CI they check results and print the figure
      - 100,000
+   * - ``packet_priority``
+     - Packet ports at minimum frames against twelve sequencer ports that
+       saturate walker 0, see below
+     - 588 frames
 
 ``r3_nofence`` is the R3 case with the fence left out. It is not part of the
 CI set. In this RTL it passes as well, because a walk reads its next level as
@@ -217,6 +221,28 @@ a cycle, about their share at minimum frames. A packet port wins its hash
 pipeline outright, so a packet port that offers in every cycle into a full
 bank starves the three sequencer ports of its group. We saw no acceptance
 for 6,000 cycles in a first R3 run that loaded every port alike.
+
+Packet priority
+~~~~~~~~~~~~~~~
+
+Both tries hold host routes under 10.1.2.0/24, so every lookup there walks
+four levels. The twelve sequencer ports offer such lookups on walker 0 in
+every cycle, which holds bank 0 at about 0.25 calls a cycle. Each packet
+port receives a frame every 33.6 cycles and queues its three calls (a lookup
+on the 16-byte hash map, a fetch-add on the array and a lookup on walker 4)
+in a queue of its own in the testbench. The queue stands in for the speed
+bridge and records its worst backlog, counting the call on offer. After
+2,000 cycles of sequencer load alone we run a whole number of frames and end
+the window where the next frame would arrive.
+
+The test fails when a packet port's backlog ever exceeds 96 calls (32 frames,
+the depth of the bridge) or when it accepts fewer than 0.089 calls a cycle
+over the window. It prints one line per port and one for the sequencers.
+
+::
+
+   PRIORITY port=0 worst_backlog=2 limit=96 rate=0.0893 floor=0.089
+   PRIORITY frames=588 cycles=19756 sequencer_rate=0.247
 
 Rate runs
 ~~~~~~~~~
@@ -265,14 +291,15 @@ Results
 ~~~~~~~
 
 These figures come from ``make engine-test``, ``make engine-rates`` and
-``make engine-equiv`` on the RTL as it stands.
+``make engine-equiv`` (with ``ENGINE_TB=build/f2/engine_tb``) on the RTL as it
+stands.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Figure
-   * - CI set (17 runs, three initialization runs)
+   * - CI set (18 runs, three initialization runs)
      - all pass in under a minute
    * - R1 four-way hash miss
      - 17 cycles (bound 24)
@@ -283,17 +310,20 @@ These figures come from ``make engine-test``, ``make engine-rates`` and
    * - R7 write then lookup
      - 100 of 100 lookups saw their write, 7.0 calls in bank 0 on average
    * - R3 node reuse
-     - 20 rounds, a node reused in each, 12,761 walks, 67 with more than one
+     - 20 rounds, a node reused in each, 16,012 walks, 63 with more than one
        allowed route
    * - Engine reset
      - ready 513 cycles after release, the waiting call accepted in the
        first cycle after
    * - Uniform keys, 30 % atomics, 1,000,000 calls
-     - 2.796 calls a cycle (target 0.9)
+     - 2.480 calls a cycle (target 0.9)
    * - A quarter of calls on one key, 1,000,000 calls
-     - 2.033 calls a cycle (target 0.5)
+     - 1.869 calls a cycle (target 0.5)
+   * - Packet ports against saturated walker 0, 19,756 cycles
+     - worst backlog 2 calls (limit 96), 0.0893 calls a cycle on every
+       packet port (floor 0.089), sequencers 0.247 calls a cycle
    * - ASIC and FPGA builds
-     - ``mixed`` 11,582 cycles and ``reset`` 8,717 cycles identical
+     - ``mixed`` 14,062 cycles and ``reset`` 10,558 cycles identical
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
@@ -319,6 +349,13 @@ Each check was run once against a copy of the RTL with one fault planted
      - ``engine-equiv`` comparison
    * - ``ready`` loses its reset
      - zero against all-one initialization, and the reset rule
+   * - the hash pipelines and request crossbar before the park register
+     - ``packet_priority`` (backlog up to 186 calls and 0.0884 calls a cycle
+       in 200,000-cycle runs, 0.0882 in the CI length)
+   * - sequencer ports arbitrated while a sequencer call is in flight
+     - the pipeline's park check, in ``packet_priority`` and ``mixed``
+   * - a pair's bank flag stuck at the lower bank
+     - the crossbar's flag check, in ``packet_priority`` and ``mixed``
 
 Contract notes
 ~~~~~~~~~~~~~~

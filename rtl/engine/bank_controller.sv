@@ -103,10 +103,11 @@ module bank_controller
   logic [7:0]      slot_tail;        // youngest call of its bucket
   logic [7:0][9:0] slot_word;
   logic [7:0][3:0] slot_map;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [7:0][3:0] slot_port;        // read by the walker's start rule only
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [7:0][3:0] slot_port;
   logic [7:0][7:0] slot_older;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [7:0][7:0] slot_port_older;  // older slots of the same port, read by the walker's start rule only
+  /* verilator lint_on UNUSEDSIGNAL */
 
   logic [127:0] call_key     [BANK_SLOTS];
   logic [63:0]  call_operand [BANK_SLOTS];
@@ -125,6 +126,8 @@ module bank_controller
   logic [8:0]   clear_count;
 
   logic         reader_active;
+  logic [3:0]   reader_wait_count; // waiting cycles since the reader last started a call
+  logic         reader_overdue;    // acceptance held until the reader starts its next call
   logic [2:0]   reader_slot, issue_slot;
   logic [1:0]   reader_next;
   logic [127:0] reader_key;
@@ -259,7 +262,7 @@ module bank_controller
     free_slot = first_one(~used);
     in_ready  = !clearing && used != 8'hFF
                 && {1'b0, queue_count} + {2'd0, count_ones(used)} < 6'(BANK_OUT_DEPTH)
-                && !(select_valid && follow_any) && !walker_stalled;
+                && !(select_valid && follow_any) && !walker_stalled && !reader_overdue;
     accept = in_valid && in_ready;
 
     if (in_kind == KIND_BAD)
@@ -274,6 +277,14 @@ module bank_controller
       accept_state = SLOT_PARK_NEW;
     accept_follow = accept && follow_here;
   end
+
+  // PORT ROWS
+  // The walker's start rule reads its port match from registered rows, so the port compares sit in the accept cycle
+  logic [7:0] same_port;
+
+  always_comb
+    for (int s = 0; s < 8; s++)
+      same_port[s] = slot_port[s] == in_call.port;
 
   // ENTRY COMPARE OF A NEW CHAINED CALL
   logic pending_same;
@@ -380,6 +391,29 @@ module bank_controller
   end
 
   assign arrive_b_index = arrive_index + 2'd1;
+
+  // READER WAIT LIMIT
+  // A same-key chain arriving one call a cycle keeps a parked follower behind every executing call, and the
+  // reader starts nothing while one exists. Once a call has waited READER_WAIT_LIMIT cycles, acceptance stops
+  // until the reader starts, so the chain drains. The count is cleared by the start a cycle late (arrive_first),
+  // which keeps the reader's pick logic out of it, and in_ready sees only the registered flag.
+  localparam logic [3:0] READER_WAIT_LIMIT = 4'd8;
+
+  always_ff @(posedge bank_clk or negedge rst_n)
+    if (!rst_n) begin
+      reader_wait_count <= '0;
+      reader_overdue    <= 1'b0;
+    end else if (bank_enable) begin
+      if (arrive_first || read_wait == 8'd0) begin
+        reader_wait_count <= '0;
+        reader_overdue    <= 1'b0;
+      end else begin
+        if (!reader_overdue)
+          reader_wait_count <= reader_wait_count + 4'd1;
+        if (reader_wait_count == READER_WAIT_LIMIT - 4'd1)
+          reader_overdue <= 1'b1;
+      end
+    end
 
   // COMPARE ON ARRIVAL
   // Each word is compared as it leaves the macro, so capture keeps one view instead of four words. Port A
@@ -568,12 +602,9 @@ module bank_controller
 
     // Start rule: no older call of the head's port holds a slot
     always_comb begin
-      head_older = slot_older[head_slot];
+      head_older = slot_port_older[head_slot];
       head_base  = 5'(slot_word[head_slot] >> 5);
-      head_clear = 1'b1;
-      for (int j = 0; j < 8; j++)
-        if (head_older[j] && used[j] && slot_port[j] == slot_port[head_slot])
-          head_clear = 1'b0;
+      head_clear = (head_older & used) == 8'd0;
     end
 
     lpm_walker walker (
@@ -625,8 +656,9 @@ module bank_controller
       slot_tail  <= '0;
       slot_word  <= '0;
       slot_map   <= '0;
-      slot_port  <= '0;
-      slot_older <= '0;
+      slot_port       <= '0;
+      slot_older      <= '0;
+      slot_port_older <= '0;
     end else if (bank_enable) begin
       for (int s = 0; s < 8; s++) begin
         case (slot_state[s])
@@ -668,8 +700,10 @@ module bank_controller
         slot_port[free_slot]  <= in_call.port;
         if (chained)
           slot_tail[tail] <= 1'b0;
-        for (int s = 0; s < 8; s++)
-          slot_older[s] <= s == int'(free_slot) ? used : slot_older[s] & ~(8'd1 << free_slot);
+        for (int s = 0; s < 8; s++) begin
+          slot_older[s]      <= s == int'(free_slot) ? used : slot_older[s] & ~(8'd1 << free_slot);
+          slot_port_older[s] <= s == int'(free_slot) ? used & same_port : slot_port_older[s] & ~(8'd1 << free_slot);
+        end
       end
     end
 

@@ -33,6 +33,12 @@ constexpr unsigned kTrieNodes = 8;
 constexpr unsigned kTrieArrayBase = 512;
 constexpr unsigned kArrayElements = 512;
 constexpr unsigned kLatencyBound = 24;
+constexpr unsigned kReaderWaitLimit = 8;   // READER_WAIT_LIMIT of the bank
+// Behind a same-key chain a lookup adds the wait limit, a cycle for the registered flag, a cycle for the late clear
+// of the count and up to seven followers that drain ahead of its read. From the port, 24 cycles leave 7 over the
+// uncontended 17 for arbitration against the stream. From bank acceptance the uncontended figure is 11 cycles.
+constexpr unsigned kReaderWaitBound = kLatencyBound + kReaderWaitLimit + 9;
+constexpr unsigned kReaderWaitBankBound = 11 + kReaderWaitLimit + 9;
 constexpr unsigned kPacketPorts = 4;
 
 uint32_t descriptor(unsigned type, unsigned key_length_minus_one, unsigned size, unsigned base) {
@@ -524,6 +530,76 @@ bool test_forward(TestContext& t) {
   return !bench.failed();
 }
 
+// A stream of fetch-adds on one key keeps a parked follower behind every executing call, which blocks the
+// bank's reader. A lookup of another bucket of that bank must still be read within the reader wait limit.
+bool test_reader_wait(TestContext& t) {
+  Bench& bench = t.bench;
+  standard_maps(bench);
+  const unsigned lookup_port = 9;
+  const Key hot = index_key(7);
+  const uint64_t start_value = 500;
+  bench.call_and_wait(lookup_port, make_call(mapmodel::UPDATE, kMapHash, hot, start_value));
+  mapmodel::Route hot_route = bench.model.route(make_call(mapmodel::LOOKUP, kMapHash, hot));
+
+  // lookup keys on other buckets of the hot bank, every second one present
+  std::vector<Key> others;
+  for (uint32_t i = 1000; others.size() < 8; i++) {
+    mapmodel::Route route = bench.model.route(make_call(mapmodel::LOOKUP, kMapHash, index_key(i)));
+    if (route.bank == hot_route.bank && route.bucket != hot_route.bucket) others.push_back(index_key(i));
+  }
+  for (unsigned i = 0; i < others.size(); i += 2)
+    bench.call_and_wait(lookup_port, make_call(mapmodel::INSERT, kMapHash, others[i], 7000 + i));
+  if (bench.failed()) return false;
+
+  // back-to-back fetch-adds on the hot key from every other sequencer port
+  bench.set_offer_probability(1.0);
+  bench.set_ready_probability(1.0);
+  bool streaming = true;
+  uint64_t adds = 0, sum = 0;
+  bench.source = [&](unsigned port, Call& call) {
+    if (port < kPacketPorts || port == lookup_port || !streaming) return false;
+    uint64_t operand = 1 + adds % 5;
+    call = make_call(mapmodel::FETCH_ADD, kMapHash, hot, operand);
+    sum += operand;
+    adds++;
+    return true;
+  };
+
+  int64_t worst = 0, worst_bank = 0;
+  unsigned answered = 0;
+  bench.on_complete = [&](const PendingRef& call) {
+    if (call->port != lookup_port) return;
+    worst = std::max(worst, call->first_valid_cycle - int64_t(call->issue_cycle));
+    worst_bank = std::max(worst_bank, call->first_valid_cycle - call->accept_cycle);
+    answered++;
+  };
+
+  // one lookup every 40 cycles once the chain has formed
+  bench.run(100);
+  unsigned lookups = unsigned(std::max<uint64_t>(t.length, 10));
+  for (unsigned k = 0; k < lookups && !bench.failed(); k++) {
+    bench.queue(lookup_port, make_call(mapmodel::LOOKUP, kMapHash, others[k % others.size()]));
+    bench.run(40);
+  }
+  streaming = false;
+  if (!bench.drain(20000)) return false;
+  bench.on_complete = nullptr;
+  bench.source = nullptr;
+
+  PendingRef final_value = bench.call_and_wait(lookup_port, make_call(mapmodel::LOOKUP, kMapHash, hot));
+  if (final_value->actual.status != mapmodel::OK || final_value->actual.value != start_value + sum)
+    bench.fail("hot entry holds " + describe(final_value->actual) + " after " + std::to_string(adds) + " fetch-adds");
+
+  char text[200];
+  std::snprintf(text, sizeof text, "READER fetch_adds=%" PRIu64 " lookups=%u worst_wait=%" PRId64
+                " bound=%u from_bank=%" PRId64 " bound=%u", adds, answered, worst, kReaderWaitBound, worst_bank,
+                kReaderWaitBankBound);
+  std::printf("%s\n", text);
+  if (answered != lookups) bench.fail(std::string(text) + ", lookups lost");
+  if (worst > int64_t(kReaderWaitBound) || worst_bank > int64_t(kReaderWaitBankBound)) bench.fail(text);
+  return !bench.failed();
+}
+
 // R7
 bool test_write_lookup(TestContext& t) {
   Bench& bench = t.bench;
@@ -760,6 +836,104 @@ bool test_reset(TestContext& t) {
   return !bench.failed();
 }
 
+// PACKET PRIORITY
+// Frames of each packet port arrive 33.6 cycles apart, three calls each, into a queue of the port's own. The
+// window ends where the next frame would arrive, so a port that keeps up has no backlog left at its end.
+bool test_packet_priority(TestContext& t) {
+  Bench& bench = t.bench;
+  standard_maps(bench);
+
+  // Both tries hold host routes under 10.1.2.0/24, so every lookup there walks all four levels.
+  Tries tries;
+  for (auto* builder : {&tries.bank0, &tries.bank4}) {
+    builder->add(ip(10, 0, 0, 0), 8, 5);
+    builder->add(ip(10, 1, 2, 0), 24, 6);
+    for (unsigned host = 0; host < 16; host++) builder->add(ip(10, 1, 2, 16 * host + 1), 32, uint16_t(100 + host));
+  }
+  if (!write_trie(bench, 15, 0, kTrieBase0, tries.bank0.build()) ||
+      !write_trie(bench, 15, 4, kTrieBase4, tries.bank4.build()))
+    return false;
+  check_routes(bench, tries);
+  auto deep_lookup = [&](unsigned map) {
+    return make_call(mapmodel::LPM_LOOKUP, map, address_key(ip(10, 1, 2, bench.below(256))));
+  };
+  bench.set_ready_probability(1.0);
+  bench.set_offer_probability(1.0);
+
+  const double frame_cycles = 33.6;
+  const unsigned calls_per_frame = 3;
+  const size_t backlog_limit = 32 * calls_per_frame;
+  const double rate_floor = 0.089;
+
+  std::deque<Call> queues[kPacketPorts];
+  size_t worst[kPacketPorts] = {};
+  bool sequencers_on = true;
+  bench.source = [&](unsigned port, Call& call) {
+    if (port >= kPacketPorts) {
+      if (!sequencers_on) return false;
+      call = deep_lookup(kMapTrie0);
+      return true;
+    }
+    if (queues[port].empty()) return false;
+    call = queues[port].front();
+    queues[port].pop_front();
+    return true;
+  };
+
+  // warm up the sequencer load
+  bench.run(2000);
+
+  uint64_t start = bench.cycle;
+  uint64_t accepted_start[kPorts];
+  for (unsigned p = 0; p < kPorts; p++) accepted_start[p] = bench.ports[p].next_seq;
+  uint64_t frames = std::max<uint64_t>(t.length / 34, 100);
+  uint64_t window = uint64_t(double(frames) * frame_cycles);
+  uint64_t next_frame = 0;
+
+  while (!bench.failed() && bench.cycle - start < window) {
+    uint64_t elapsed = bench.cycle - start;
+    while (next_frame < frames && uint64_t(double(next_frame) * frame_cycles) <= elapsed) {
+      for (unsigned p = 0; p < kPacketPorts; p++) {
+        uint32_t flow = uint32_t(bench.random());
+        queues[p].push_back(make_call(mapmodel::LOOKUP, kMapHash, index_key(flow & 0xFFFFFu)));
+        queues[p].push_back(make_call(mapmodel::FETCH_ADD, kMapArray, word_key(bench.below(kArrayElements)), 1));
+        queues[p].push_back(deep_lookup(kMapTrie4));
+      }
+      next_frame++;
+    }
+    bench.step();
+    for (unsigned p = 0; p < kPacketPorts; p++)
+      worst[p] = std::max(worst[p], queues[p].size() + (bench.ports[p].offering ? 1 : 0));
+  }
+
+  // rates over the window
+  double rate[kPacketPorts];
+  uint64_t sequencer_calls = 0;
+  for (unsigned p = 0; p < kPacketPorts; p++) rate[p] = double(bench.ports[p].next_seq - accepted_start[p]) / double(window);
+  for (unsigned p = kPacketPorts; p < kPorts; p++) sequencer_calls += bench.ports[p].next_seq - accepted_start[p];
+
+  sequencers_on = false;
+  for (unsigned p = 0; p < kPacketPorts; p++) queues[p].clear();
+  bench.drain(60000);
+
+  std::string summary;
+  bool short_port = false;
+  for (unsigned p = 0; p < kPacketPorts; p++) {
+    char text[120];
+    std::snprintf(text, sizeof text, "PRIORITY port=%u worst_backlog=%zu limit=%zu rate=%.4f floor=%.3f", p, worst[p],
+                  backlog_limit, rate[p], rate_floor);
+    std::printf("%s\n", text);
+    if (worst[p] > backlog_limit || rate[p] < rate_floor) {
+      if (!short_port) summary = text;
+      short_port = true;
+    }
+  }
+  std::printf("PRIORITY frames=%" PRIu64 " cycles=%" PRIu64 " sequencer_rate=%.3f\n", frames, window,
+              double(sequencer_calls) / double(window));
+  if (!bench.failed() && short_port) bench.fail(summary);
+  return !bench.failed();
+}
+
 // RATES
 bool test_rate(TestContext& t, bool hot) {
   Bench& bench = t.bench;
@@ -858,6 +1032,8 @@ int main(int argc, char** argv) {
       {"reset", test_reset},
       {"rate_uniform", [](TestContext& t) { return test_rate(t, false); }},
       {"rate_hotkey", [](TestContext& t) { return test_rate(t, true); }},
+      {"packet_priority", test_packet_priority},
+      {"reader_wait", test_reader_wait},
   };
   auto test = tests.find(name);
   if (test == tests.end()) {
