@@ -275,16 +275,13 @@ module port_sequencer
         random_state <= random_next;
     end
 
-  // Each bit of random_low has its own clear, so the key-space mask costs no
-  // LUTs. The clear bits hold still during a run.
-  always_ff @(posedge gated_clk)
-    for (int i = 0; i < 32; i++)
-      if (index_clear[i])
-        random_low[i] <= 1'b0;
-      else if (gated_enable && advance && step == 2'd1)
-        random_low[i] <= random_state[i];
-
+  // The mask is applied in logic rather than by a clear on each bit, because
+  // 32 flops with 32 different resets cannot share slices and left the
+  // placer unable to legalize the full image.
   always_ff @(posedge gated_clk) begin
+    if (gated_enable && advance && step == 2'd1)
+      random_low <= random_state & ~index_clear;
+
     if (gated_enable && advance && step == 2'd1)
       drawn_hot <= {1'b0, random_next[15:8]} < hot_share;
 

@@ -210,8 +210,8 @@ module xcheck_tb;
       $display("FAIL top-xcheck: echo over the host link came back wrong");
       unknowns++;
     end
-    if (dut.packet[0].port.counters[0] !== 32'd3) begin
-      $display("FAIL top-xcheck: port 0 counted %0d good frames, expected 3", dut.packet[0].port.counters[0]);
+    if (dut.packet[0].port.counter_ram[0] !== 32'd3) begin
+      $display("FAIL top-xcheck: port 0 counted %0d good frames, expected 3", dut.packet[0].port.counter_ram[0]);
       unknowns++;
     end
 
