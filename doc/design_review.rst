@@ -69,7 +69,7 @@ whether that test has run on the design as it stands.
      - The trace unit is budgeted at 16 block RAMs, 150 in the design.
      - Full-size resource report, and a window test at four records a cycle
        that loses none.
-     - passes, ``make synth`` (150 block RAMs) and ``make host-test``
+     - passes, ``make host-test``. ``make synth`` gives 16 block RAMs for the trace store, 174 in the image
    * - R6
      - With the hot key in way 2 each atomic read both ports for two cycles,
        so the hot entry took about 0.4 atomics a cycle rather than one.
@@ -157,7 +157,7 @@ whether that test has run on the design as it stands.
        long stops acceptance until it starts.
      - Engine test of a same-key stream with one lookup to another bucket
        of the bank, answered within a bound.
-     - BANK_C1
+     - fixed, ``make engine-test`` (``reader_wait``: 227 cycles before, 36 after, bound 41)
    * - C2
      - Twelve sequencers issuing LPM lookups on walker 0 give each pipeline
        a pair-0 grant about every 16 cycles. Every sequencer call then
@@ -169,7 +169,7 @@ whether that test has run on the design as it stands.
        moving, so packet calls overtake it.
      - Engine test ``packet_priority``, sequencers flooding walker 0 with
        packet ports at minimum-frame rate.
-     - DP_C2
+     - fixed, ``make engine-test`` (``packet_priority``: worst backlog 186 calls before, 2 after)
    * - C3
      - The sequencer's rate credit is capped at 256, so the period is
        ceil(256 / RATE) cycles. RATE 51 gives 42.7 calls per 256 cycles.
