@@ -1,0 +1,45 @@
+# First full-size place and route
+
+## Result
+
+At commit 403e63f the whole image synthesizes and packs for the LFE5U-85F, but no placement of it finished in the time we had, so there is no routed image and no Fmax, hold or crossing figure from one. The placer's legalizer is where it stops. The command is `make synth pack` followed by `make pnr SEED=1` (`--placer static`) and the same netlist with the default placer on other seeds, run by hand with the same options.
+
+```
+Info:     Total LUT4s:     72048/83640    86%
+Info: 	              DP16KD:     174/    208    83%
+Info: 	          TRELLIS_FF:   61173/  83640    73%
+Info: 	        TRELLIS_COMB:   73462/  83640    87%
+Info: 	        TRELLIS_RAMW:    1083/  10455    10%
+```
+
+Eight runs of this netlist were started side by side (static and HeAP placers, seeds 1 to 4, one static run without timing-driven placement). None had finished placement when this record was written, about 15 minutes in for the later ones and 60 for the first.
+
+## Runs that decided something
+
+| Netlist | LUT cells | Placer and router | Outcome |
+|---|---|---|---|
+| 14:56, before the area work | 86,563 (103 %) | static | larger than the device, stopped in strict legalization |
+| reduced: stand-in banks and sequencers, old crossbar | 35,285 (42 %) | static or HeAP, router1 or router2 | placed in about 8 minutes; router1 still had 107,742 of 171,552 arcs after 24 minutes; router2 went from 60,198 to 27,719 overused wires in five iterations; stopped |
+| 15:37, after the first area round | 73,111 (87 %) | static, HeAP, static without timing, HeAP with router2 | static in strict legalization for over 60 minutes; HeAP without a first iteration after 60 minutes |
+| same | same | HeAP, 10,000 attempts a cell | `ERROR: Unable to find legal placement for cell 'sequencer[9].seq.random_low_TRELLIS_FF_Q_4'` |
+| 16:57, commit 403e63f | 73,462 (87 %) | HeAP, 10,000 attempts a cell | `ERROR: Unable to find legal placement for cell 'engine.request_switch.pair[1].held_call_TRELLIS_FF_Q_784'` |
+| same | same | static and HeAP on seeds 1 to 4 | no placement finished (see above) |
+
+## Causes and fixes
+
+The reduced design would not route because of the request crossbar as it was then. Router2's congestion report put the select nets of its 4-to-1 multiplexers (`engine.request_switch.bank_column[0].selected...`) at the top of the congested nets, just behind the engine reset. The crossbar has since been rebuilt from cleared holding registers whose outputs are merged by OR, which took it from 7,523 to 1,435 logic cells (`runs/engine_ooc.md`).
+
+The full image then stopped in legalization. The first limited run named a sequencer flop: each sequencer masked its random index with a separate synchronous clear on each of 32 flops, so the twelve sequencers brought 384 flops that could share a slice with nothing. We mask in logic now, and single-flop control sets fell from 731 to 354 (2,001 to 1,649 control sets in all). The next limited run named a flop of the crossbar's holding registers. Each of the sixteen holding registers is one control set of 305 flops, loaded from the pipelines and read at the banks, and at 87 % of the logic cells the legalizer did not find room for all of them near the middle of the die.
+
+| | Control sets | Single-flop sets | Flip-flops | Logic cells |
+|---|---|---|---|---|
+| 15:37 netlist | 2,001 | 731 | 59,133 | 73,111 |
+| commit 403e63f | 1,649 | 354 | 61,293 | 73,462 |
+
+We also timed the first HeAP iteration on two part-stubbed copies of the image, one with stand-in banks (44 % of the logic cells) and one with stand-in sequencers. They took 379 s and 264 s, against 7 s for the reduced design of the same size with the old crossbar, so the legalizer's trouble does not come from one unit alone.
+
+## Not done or not checked
+
+- No routed image, so `flow/timing_report.py`, the crossing check and the SDRAM pad check have not run on this design, no bitstream was packed, and the four-seed release runs were not made.
+- The placement picture `runs/reduced_placement.png` is of the reduced design, not of the full image.
+- The next step is to bring the image well below 87 % of the logic cells (the banks are still about twice their budget) and to give the crossbar's holding registers room, for example by placing the pipelines and the crossbar in a region of their own, before another full run.
