@@ -31,7 +31,7 @@ FRAGMENTS := model/model.mk model/murphi/murphi.mk tests/model/model_tests.mk \
              tb/engine/engine.mk tb/unit/unit.mk tb/host/host.mk tb/seq/seq.mk tb/top/top.mk
 include $(FRAGMENTS)
 
-.PHONY: all ci ci-prep docs lint pins synth pack pnr pnr-all bitstream planted-bugs full clean
+.PHONY: all ci ci-prep deps docs lint pins synth pack pnr pnr-all bitstream planted-bugs full clean
 
 all: lint pins synth pack
 
@@ -114,8 +114,12 @@ ci-%: ci-prep
 
 # FULL-SIZE RUNS
 # Everything that is too long for CI, rebuilt from committed files.
-full:
+full: deps
 	@$(MAKE) --no-print-directory -k engine-rates engine-equiv top-full model pnr-all bitstream
+
+# The Murphi models need Debian's rumur, which the machine image lacks.
+deps:
+	@command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 
 clean:
 	rm -rf build/lint build/synth build/pack build/pnr build/bitstream

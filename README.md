@@ -79,7 +79,13 @@ The full-size place-and-route record is in `runs/first_pnr.md`.
 - Out-of-context timing at 66.7 MHz of a bank (`runs/bank_ooc.md`), the
   crossbars with the reorder buffers and a hash pipeline
   (`runs/engine_ooc.md`) and a sequencer (`runs/sequencer_area.md`).
-- The planted-bug table (`make planted-bugs`, `tests/cases/planted_bugs.tsv`).
+- The planted-bug table (`make planted-bugs`, `tests/cases/planted_bugs.tsv`):
+  a pin constraint, the async FIFO's reset handshake and the hash
+  pipeline's arbitration are each caught by the check named in their row.
+  A fault drawn into the reorder buffer's release pointer is equivalent
+  (the pointer then steps the other way) and stays listed.
+- `bash .ci/run` in a fresh clone with an empty HOME at commit ad38e6c:
+  101 passed, 0 failed, in about nine minutes on this machine.
 
 ### Resources
 
