@@ -36,7 +36,7 @@ The full image then stopped in legalization. The first limited run named a seque
 | 15:37 netlist | 2,001 | 731 | 59,133 | 73,111 |
 | commit 403e63f | 1,649 | 354 | 61,293 | 73,462 |
 
-The arithmetic of the slice rules explains why 87 % is too full for this netlist. In an ECP5 logic tile the two flops of a slice share clock, reset and clock enable, and two slices share the clock and reset lines, so a group of flops with its own reset takes whole half-tiles (two slices, four LUTs, four flops). Grouping the 61,293 flops of commit 403e63f by clock and reset (173 groups) and then by clock enable needs at least 31,028 slices, or 15,556 of the device's 20,910 half-tiles (74 %), while the 73,462 logic cells need 18,366 half-tiles (88 %). Both fit on their own, but a flop fed by a LUT of its own slice ties that LUT's site to the flop's group, and with 12 % of the half-tiles free the legalizer runs out of sites that satisfy both. The script that counted this is not committed; it grouped the flops of `build/synth/top.json` by their `CLK`, `LSR`, `CE` and mode parameters.
+The arithmetic of the slice rules explains why 87 % is too full for this netlist. In an ECP5 logic tile the two flops of a slice share clock, reset and clock enable, and two slices share the clock and reset lines, so a group of flops with its own reset takes whole half-tiles (two slices, four LUTs, four flops). Grouping the 61,293 flops of commit 403e63f by clock and reset (173 groups) and then by clock enable needs at least 31,028 slices, or 15,556 of the device's 20,910 half-tiles (74 %), while the 73,462 logic cells need 18,366 half-tiles (88 %). Both fit on their own, but a flop fed by a LUT of its own slice ties that LUT's site to the flop's group, and with 12 % of the half-tiles free the legalizer runs out of sites that satisfy both. The counts come from `python3 flow/control_sets.py build/synth/top.json` after `make synth` at that commit.
 
 We also timed the first HeAP iteration on two part-stubbed copies of the image, one with stand-in banks (44 % of the logic cells) and one with stand-in sequencers. They took 379 s and 264 s, against 7 s for the reduced design of the same size with the old crossbar, so the legalizer's trouble does not come from one unit alone.
 
