@@ -29,12 +29,12 @@ Eight runs of this netlist were started side by side (static and HeAP placers, s
 
 The reduced design would not route because of the request crossbar as it was then. Router2's congestion report put the select nets of its 4-to-1 multiplexers (`engine.request_switch.bank_column[0].selected...`) at the top of the congested nets, just behind the engine reset. The crossbar has since been rebuilt from cleared holding registers whose outputs are merged by OR, which took it from 7,523 to 1,435 logic cells (`runs/engine_ooc.md`).
 
-The full image then stopped in legalization. The first limited run named a sequencer flop: each sequencer masked its random index with a separate synchronous clear on each of 32 flops, so the twelve sequencers brought 384 flops that could share a slice with nothing. We mask in logic now, and single-flop control sets fell from 731 to 354 (2,001 to 1,649 control sets in all). The next limited run named a flop of the crossbar's holding registers. Each of the sixteen holding registers is one control set of 305 flops, loaded from the pipelines and read at the banks, and at 87 % of the logic cells the legalizer did not find room for all of them near the middle of the die.
+The full image then stopped in legalization. The first limited run named a sequencer flop: each sequencer masked its random index with a separate synchronous clear on each of 32 flops, so the twelve sequencers brought 384 flops that could share a slice with nothing. We mask in logic now, and single-flop control sets fell from 658 to 278 (1,897 to 1,543 control sets in all, counted by `flow/control_sets.py`). The next limited run named a flop of the crossbar's holding registers. Each of the sixteen holding registers is one control set of 305 flops, loaded from the pipelines and read at the banks, and at 87 % of the logic cells the legalizer did not find room for all of them near the middle of the die.
 
 | | Control sets | Single-flop sets | Flip-flops | Logic cells |
 |---|---|---|---|---|
-| 15:37 netlist | 2,001 | 731 | 59,133 | 73,111 |
-| commit 403e63f | 1,649 | 354 | 61,293 | 73,462 |
+| 15:37 netlist | 1,897 | 658 | 59,133 | 73,111 |
+| commit 403e63f | 1,543 | 278 | 61,293 | 73,462 |
 
 The arithmetic of the slice rules explains why 87 % is too full for this netlist. In an ECP5 logic tile the two flops of a slice share clock, reset and clock enable, and two slices share the clock and reset lines, so a group of flops with its own reset takes whole half-tiles (two slices, four LUTs, four flops). Grouping the 61,293 flops of commit 403e63f by clock and reset (173 groups) and then by clock enable needs at least 31,028 slices, or 15,556 of the device's 20,910 half-tiles (74 %), while the 73,462 logic cells need 18,366 half-tiles (88 %). Both fit on their own, but a flop fed by a LUT of its own slice ties that LUT's site to the flop's group, and with 12 % of the half-tiles free the legalizer runs out of sites that satisfy both. The counts come from `python3 flow/control_sets.py build/synth/top.json` after `make synth` at that commit.
 
