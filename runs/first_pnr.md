@@ -18,11 +18,11 @@ Eight runs of this netlist were started side by side (static and HeAP placers, s
 
 | Netlist | LUT cells | Placer and router | Outcome |
 |---|---|---|---|
-| 14:56, before the area work | 86,563 (103 %) | static | larger than the device, stopped in strict legalization |
+| uncommitted tree of 14:56, before the area work | 86,563 (103 %) | static | larger than the device, stopped in strict legalization |
 | reduced: stand-in banks and sequencers, old crossbar | 35,285 (42 %) | static or HeAP, router1 or router2 | placed in about 8 minutes; router1 still had 107,742 of 171,552 arcs after 24 minutes; router2 went from 60,198 to 27,719 overused wires in five iterations; stopped |
-| 15:37, after the first area round | 73,111 (87 %) | static, HeAP, static without timing, HeAP with router2 | static in strict legalization for over 60 minutes; HeAP without a first iteration after 60 minutes |
+| commit bb9a5be, after the first bank area round | 73,111 (87 %) | static, HeAP, static without timing, HeAP with router2 | static in strict legalization for over 60 minutes; HeAP without a first iteration after 60 minutes |
 | same | same | HeAP, 10,000 attempts a cell | `ERROR: Unable to find legal placement for cell 'sequencer[9].seq.random_low_TRELLIS_FF_Q_4'` |
-| 16:57, commit 403e63f | 73,462 (87 %) | HeAP, 10,000 attempts a cell | `ERROR: Unable to find legal placement for cell 'engine.request_switch.pair[1].held_call_TRELLIS_FF_Q_784'` |
+| commit 403e63f | 73,462 (87 %) | HeAP, 10,000 attempts a cell | `ERROR: Unable to find legal placement for cell 'engine.request_switch.pair[1].held_call_TRELLIS_FF_Q_784'` |
 | same | same | static and HeAP on seeds 1 to 4 | no placement finished (see above) |
 
 ## Causes and fixes
@@ -33,7 +33,7 @@ The full image then stopped in legalization. The first limited run named a seque
 
 | | Control sets | Single-flop sets | Flip-flops | Logic cells |
 |---|---|---|---|---|
-| 15:37 netlist | 1,897 | 658 | 59,133 | 73,111 |
+| commit bb9a5be | 1,897 | 658 | 59,133 | 73,111 |
 | commit 403e63f | 1,543 | 278 | 61,293 | 73,462 |
 
 The arithmetic of the slice rules explains why 87 % is too full for this netlist. In an ECP5 logic tile the two flops of a slice share clock, reset and clock enable, and two slices share the clock and reset lines, so a group of flops with its own reset takes whole half-tiles (two slices, four LUTs, four flops). Grouping the 61,293 flops of commit 403e63f by clock and reset (173 groups) and then by clock enable needs at least 31,028 slices, or 15,556 of the device's 20,910 half-tiles (74 %), while the 73,462 logic cells need 18,366 half-tiles (88 %). Both fit on their own, but a flop fed by a LUT of its own slice ties that LUT's site to the flop's group, and with 12 % of the half-tiles free the legalizer runs out of sites that satisfy both. The counts come from `python3 flow/control_sets.py build/synth/top.json` after `make synth` at that commit.
