@@ -54,7 +54,7 @@ The full-size place-and-route record is in `runs/first_pnr.md`.
 | Uniform hash keys, 30 % atomics, at least 0.9 calls a cycle | 2.480 calls a cycle | `make engine-rates` (1,000,000 calls) | yes |
 | A quarter of all calls on one key, at least 0.5 calls a cycle | 1.846 calls a cycle | `make engine-rates` (1,000,000 calls) | yes |
 | Uncontended lookup within 24 cycles | hash miss 17, four-level LPM 20 | `make engine-test` (R1) | yes |
-| Results in issue order, bit for bit against the model | no mismatch in 22 engine runs and 13 top-level runs | `make engine-test`, `make top-test` | yes, in simulation |
+| Results in issue order, bit for bit against the model | no mismatch in 22 engine runs and 13 top-level runs at commit ad38e6c | `make engine-test`, `make top-test` | yes, in simulation |
 | No frame dropped at minimum size | 1.488 Mframe/s a port on four ports, senders 100 ppm fast, no bridge drop | `make top-test`, `make top-full` | yes, in simulation |
 | Closed at full size on the device, every clock met | the image packs at 87 % of the logic cells, but no placement finished | `make pnr SEED=1`, `runs/first_pnr.md` | no |
 
@@ -66,8 +66,8 @@ The full-size place-and-route record is in `runs/first_pnr.md`.
   (`make model-test`).
 - The engine testbench: random traffic on all sixteen ports with random
   back-pressure, commit-order replay after the acceptance-order checks, and
-  the directed tests R1, R3, R6, R7, bucket full and engine reset
-  (`make engine-test`); the wrapper equivalence of the ASIC and FPGA sides
+  the directed tests R1, R3, R6, R7, bucket full, engine reset,
+  `packet_priority` and `reader_wait` (`make engine-test`); the wrapper equivalence of the ASIC and FPGA sides
   (`make engine-equiv`).
 - Unit tests of the async FIFO and a packet port, the host bridge and trace
   store, and a sequencer (`make unit-test host-test seq-test`).
@@ -115,7 +115,7 @@ Each item is a missed target, a part not built, a check not run, or a
 weakness found by a test, a model or by reading. The reason is given with
 each.
 
-Closure and size
+### Closure and size
 
 - The image is not closed. It synthesizes and packs at 87 % of the logic
   cells and 73 % of the flip-flops, but no placement of it finished: the
@@ -136,7 +136,7 @@ Closure and size
 - The four-seed release runs, line coverage, the netlist smoke test and the
   bitstream of a routed image have not run, because no image has routed.
 
-Engine
+### Engine
 
 - The key hash depends on the key only through two 32-bit XOR folds, so
   structured key sets can collide (the all-ones key hashes like the all-zeros
@@ -156,7 +156,7 @@ Engine
   of DP16KD and PDPW16KD written for the testbench, because Yosys ships
   both only as black boxes.
 
-Shell
+### Shell
 
 - The SDRAM interface timing budget rests on assumed device, board and I/O
   figures, with 0.65 ns of margin, and is not checked against a routed
@@ -169,19 +169,26 @@ Shell
   arrive for more than about 20 cycles, as after an engine reset when the
   bridges empty. A 100-cycle burst stored 163 and dropped 237.
 - A host call times out after 65,536 cycles without a result, and a result
-  arriving later is taken by the next call to that port.
+  arriving later is taken by the next call to that port, so that port's
+  later results are off by one until an engine reset (review row C4).
 - The readout FIFO is not flushed between trace readouts, so a timed-out
   readout leaves words for the next one.
 - The sequencer signature folds each 67-bit result to 32 bits before the
   signature register, so some two-bit errors within one result cancel.
-- A sequencer issues at most one generated call every four cycles.
+- A sequencer issues at most one generated call every four cycles, and its
+  rate credit is capped at 256, so the issue period is ceil(256 / RATE)
+  cycles: RATE 51 gives 42.7 calls per 256 cycles rather than 51 (review
+  row C3).
+- Parking a blocked sequencer call in each hash pipeline lets one sequencer
+  call per pipeline be in flight, which caps the twelve sequencers at one
+  call a cycle in all and cost 3.5 % of the uniform rate.
 - In a packet port, a receive reset asserted while the clock runs can meet a
   bridge write asynchronously, and a reset in a frame's last cycle can count
   that frame as partial.
 - The crossing check uses the worst routed path of each clock pair. It does
   not check that every synchronizer's first flop is fed by a register.
 
-Verification
+### Verification
 
 - The top-level testbench counts the transmit pins' activity but does not
   decode the frames, does not read the trace window, and does not replay the
