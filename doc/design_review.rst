@@ -28,7 +28,8 @@ whether that test has run on the design as it stands.
        more against the 24-cycle bound.
      - serious
      - Each trie lives in one bank. A walker beside banks 0 and 4 chains
-       node reads at two cycles a level, 21 cycles in all.
+       node reads at two cycles a level, 21 cycles in the plan and 20 as
+       built.
      - Engine testbench latency tests of a four-way hash miss and a
        four-level LPM lookup, each at most 24 cycles.
      - passes, ``make engine-test`` (17 and 20 cycles)
@@ -66,7 +67,8 @@ whether that test has run on the design as it stands.
      - The window takes four 96-bit records a cycle, which needs 11 block
        RAMs, while the trace unit was given 8 in all.
      - serious
-     - The trace unit is budgeted at 16 block RAMs, 150 in the design.
+     - The trace unit is budgeted at 16 block RAMs, 150 in the design as
+       planned. The image now holds 174, with the banks' output queues.
      - Full-size resource report, and a window test at four records a cycle
        that loses none.
      - passes, ``make host-test``. ``make synth`` gives 16 block RAMs for the trace store, 174 in the image

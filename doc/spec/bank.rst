@@ -342,5 +342,5 @@ Latency is counted from the accepting cycle to the first cycle with
 
 A four-level walk spends 8 cycles on its reads and enters the output queue
 from its last decode without passing through execute. It therefore adds 3
-cycles to the 18 of a hash lookup, which gives the 21 cycles of the
+cycles to the 17 of a hash lookup, which gives the 20 cycles of the
 specification.
