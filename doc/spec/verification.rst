@@ -291,15 +291,14 @@ Results
 ~~~~~~~
 
 These figures come from ``make engine-test``, ``make engine-rates`` and
-``make engine-equiv`` (with ``ENGINE_TB=build/f2/engine_tb``) on the RTL as it
-stands.
+``make engine-equiv`` at commit 403e63f.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Figure
-   * - CI set (18 runs, three initialization runs)
+   * - CI set (19 runs, three initialization runs)
      - all pass in under a minute
    * - R1 four-way hash miss
      - 17 cycles (bound 24)
@@ -318,7 +317,9 @@ stands.
    * - Uniform keys, 30 % atomics, 1,000,000 calls
      - 2.480 calls a cycle (target 0.9)
    * - A quarter of calls on one key, 1,000,000 calls
-     - 1.869 calls a cycle (target 0.5)
+     - 1.846 calls a cycle (target 0.5)
+   * - Reader wait behind a same-key stream
+     - 36 cycles from the port (bound 41)
    * - Packet ports against saturated walker 0, 19,756 cycles
      - worst backlog 2 calls (limit 96), 0.0893 calls a cycle on every
        packet port (floor 0.089), sequencers 0.247 calls a cycle
