@@ -121,9 +121,14 @@ each.
   cells and 73 % of the flip-flops, but no placement of it finished: the
   static placer stays in strict legalization and the default placer with a
   limit of 10,000 attempts a cell finds no site for a flop of the request
-  crossbar's holding registers (`runs/first_pnr.md`). So no clock has a
-  routed Fmax, hold and the crossing bounds are unchecked on the routed
-  design, and no bitstream exists.
+  crossbar's holding registers (`runs/first_pnr.md`). A copy with stand-in
+  sequencers at 72 % failed the same way on the hash pipeline's port select
+  registers. Both are the OR-merge structures that replaced wide selects to
+  save area, and each is a group of about 300 flops with its own synchronous
+  clear. They need a different design for the FPGA, and the image needs to
+  come down to about 75 % of the logic cells. So no clock has a routed Fmax,
+  hold and the crossing bounds are unchecked on the routed design, and no
+  bitstream exists.
 - The image is well over the requirement's size of about 55,000 LUTs. The
   banks are about 4,600 logic cells each (bank 0 with its walker about
   5,300) against 2,200, mostly in the capture compares, the follower and
