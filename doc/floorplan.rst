@@ -57,8 +57,10 @@ owns most of its cells.
 What nextpnr did
 ----------------
 
-No full-size design has been placed yet, because the design is larger than
-the device (``runs/first_pnr.md``). The picture in
+No full-size design has been placed yet (``runs/first_pnr.md``). The image
+now fits the device at 87 % of the logic cells, but the legalizer finds no
+site for flops of the hash pipelines' port select registers and the
+crossbar's holding registers. The picture in
 ``runs/reduced_placement.png`` comes from a copy in which the bank
 controllers and the sequencers were replaced by small stand-ins with the same
 block RAMs, placed with ``nextpnr-ecp5 --placer static --no-route`` on seed 1.
@@ -77,6 +79,8 @@ From it:
   placement constraints (a pre-place script that fixes each bank's RAMs to
   a run of sites) if their logic is to stay local.
 
-The reduced design did not route in reasonable time at 42 % of the LUTs, so
-the congestion seen there must be understood before the floorplan is
-judged on the full design.
+The reduced design did not route in reasonable time at 42 % of the LUTs.
+Its congestion came from the request crossbar of the time, whose 4-to-1
+selects led the list of congested nets. That crossbar has since been
+replaced, but the design that replaced it is what the legalizer now fails
+on.
