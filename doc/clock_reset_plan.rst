@@ -1,5 +1,5 @@
 Clock and reset plan
-====================
+--------------------
 
 The image has ten clocks. One PLL makes the four internal clocks from the
 25 MHz oscillator, and the five others arrive on their own pins from the PHYs
@@ -9,7 +9,7 @@ between domains is an async FIFO, a handshake or a two-flop synchronizer of a
 quasi-static signal.
 
 Clocks
-------
+~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +66,7 @@ the measured oscillator period. It uses delays, so Verilator needs
 ``--timing`` for it.
 
 Clock crossings and timing
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 nextpnr treats the PLL outputs as unrelated clocks, as it does the pin
 clocks, so it times every path inside a domain and reports paths between
@@ -76,7 +76,7 @@ delay is not below one period of the faster clock. ``set_false_path`` has no
 effect in nextpnr, so no exception is written.
 
 Resets
-------
+~~~~~~
 
 The button and the PLL lock together make the device reset. The button is
 released through a ``reset_sync`` on ``clk_osc``, and the device reset is
@@ -128,7 +128,7 @@ the speed bridge pointers alone, and the soft-reset pulse that asserts it
 lives in a block that it does not reset.
 
 What a reset of one domain does
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The outcome of each reset alone is specified by its units. In short:
 
@@ -156,7 +156,7 @@ button reset, so a receive side leaves reset 20 us after its clock is
 running.
 
 Soft resets and shell status
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The shell status block answers at 0x4000 on the register bus, on
 ``clk_eng`` and ``cfg_rst_n``. Bits of the reset registers are numbered as

@@ -380,6 +380,8 @@ ports. Its FPGA side instantiates four DP16KD as 1024 x 18 true dual port,
 without output registers. Both sides flag a read and a write of one address
 in one cycle.
 
+.. include:: clock_reset_plan.rst
+
 .. include:: spec/datapath.rst
 
 .. include:: spec/bank.rst
