@@ -51,11 +51,11 @@ The full-size place-and-route record is in `runs/first_pnr.md`.
 
 | Target | Measured | Run | Met |
 |---|---|---|---|
-| Uniform hash keys, 30 % atomics, at least 0.9 calls a cycle | 2.480 calls a cycle | `make engine-rates` (1,000,000 calls) | yes |
-| A quarter of all calls on one key, at least 0.5 calls a cycle | 1.846 calls a cycle | `make engine-rates` (1,000,000 calls) | yes |
-| Uncontended lookup within 24 cycles | hash miss 17, four-level LPM 20 | `make engine-test` (R1) | yes |
+| Uniform hash keys, 30 % atomics, at least 0.9 calls a cycle | 2.480 calls a cycle | `make engine-rates` (1,000,000 calls) | yes, in simulation |
+| A quarter of all calls on one key, at least 0.5 calls a cycle | 1.846 calls a cycle | `make engine-rates` (1,000,000 calls) | yes, in simulation |
+| Uncontended lookup within 24 cycles | hash miss 17, four-level LPM 20 | `make engine-test` (R1) | yes, in simulation |
 | Results in issue order, bit for bit against the model | no mismatch in 22 engine runs and 13 top-level runs at commit ad38e6c | `make engine-test`, `make top-test` | yes, in simulation |
-| No frame dropped at minimum size | 1.488 Mframe/s a port on four ports, senders 100 ppm fast, no bridge drop | `make top-test`, `make top-full` | yes, in simulation |
+| No frame dropped at minimum size | 1.488 Mframe/s a port on four ports, senders 100 ppm fast, no bridge drop | `make top-test`, `make top-full` (2,000 frames a port) | yes, in simulation |
 | Closed at full size on the device, every clock met | the image packs at 87 % of the logic cells, but no placement finished | `make pnr SEED=1`, `runs/first_pnr.md` | no |
 
 ### What has run
