@@ -124,9 +124,11 @@ each.
   crossbar's holding registers (`runs/first_pnr.md`). A copy with stand-in
   sequencers at 72 % failed the same way on the hash pipeline's port select
   registers. Both are the OR-merge structures that replaced wide selects to
-  save area, and each is a group of about 300 flops with its own synchronous
-  clear. They need a different design for the FPGA, and the image needs to
-  come down to about 75 % of the logic cells. So no clock has a routed Fmax,
+  save area. They put about 5,800 more flops into the engine's front end,
+  which already copies each call through several register stages, and the
+  legalizer finds no free flop sites near them. They need a design with far
+  fewer flops, and the image needs to come down to about 75 % of the logic
+  cells. So no clock has a routed Fmax,
   hold and the crossing bounds are unchecked on the routed design, and no
   bitstream exists.
 - The image is well over the requirement's size of about 55,000 LUTs. The

@@ -25,6 +25,7 @@ Eight runs of this netlist were started side by side (static and HeAP placers, s
 | commit 403e63f | 73,462 (87 %) | HeAP, 10,000 attempts a cell | `ERROR: Unable to find legal placement for cell 'engine.request_switch.pair[1].held_call_TRELLIS_FF_Q_784'` |
 | same | same | static and HeAP on seeds 1 to 4 | no placement finished (see above) |
 | stand-in sequencers, real banks | 60,329 (72 %) | HeAP, 10,000 attempts a cell | `ERROR: Unable to find legal placement for cell 'engine.group[1].pipeline.chosen_call_TRELLIS_FF_Q_310'` |
+| commit 403e63f with the OR merges gated in LUTs, no clears | 76,941 (91 %) | HeAP, 10,000 attempts a cell | `ERROR: Unable to find legal placement for cell 'engine.group[0].pipeline.chosen_call_TRELLIS_FF_Q_472'` |
 
 ## Causes and fixes
 
@@ -39,7 +40,7 @@ The full image then stopped in legalization. The first limited run named a seque
 
 The arithmetic of the slice rules explains why 87 % is too full for this netlist. In an ECP5 logic tile the two flops of a slice share clock, reset and clock enable, and two slices share the clock and reset lines, so a group of flops with its own reset takes whole half-tiles (two slices, four LUTs, four flops). Grouping the 61,293 flops of commit 403e63f by clock and reset (173 groups) and then by clock enable needs at least 31,028 slices, or 15,556 of the device's 20,910 half-tiles (74 %), while the 73,462 logic cells need 18,366 half-tiles (88 %). Both fit on their own, but a flop fed by a LUT of its own slice ties that LUT's site to the flop's group, and with 12 % of the half-tiles free the legalizer runs out of sites that satisfy both. The counts come from `python3 flow/control_sets.py build/synth/top.json` after `make synth` at that commit.
 
-Utilization is not the whole story. A copy of the image with stand-in sequencers (60,329 logic cells, 72 %) failed the same way under the same 10,000-attempt limit, on `engine.group[1].pipeline.chosen_call_TRELLIS_FF_Q_310`. Both flops that the legalizer could not place belong to the two structures that merge calls by OR: the hash pipeline's per-port select registers and the crossbar's holding registers. Each is a group of 264 or 305 flops with its own synchronous clear, loaded together and read together, which the analytic placer pulls into one spot and the legalizer then has to spread over whole half-tiles of their own. Replacing the clear by gating in LUTs would cost about two LUTs a bit (about 4,500 in all), so these two structures need a different design for the FPGA rather than a flag.
+Utilization is not the whole story. A copy of the image with stand-in sequencers (60,329 logic cells, 72 %) failed the same way under the same 10,000-attempt limit, on `engine.group[1].pipeline.chosen_call_TRELLIS_FF_Q_310`. Both flops that the legalizer could not place belong to the two structures that merge calls by OR: the hash pipeline's per-port select registers and the crossbar's holding registers. Each is a group of 264 or 305 flops loaded together and read together. To test whether their synchronous clears were the cause, we built a copy of commit 403e63f in which both structures load without a clear and gate the OR in LUTs instead (an experiment, not committed). It packed at 76,941 logic cells (91 %) with 141 clock and reset groups instead of 173, and failed the same way on `engine.group[0].pipeline.chosen_call_TRELLIS_FF_Q_472`. So the clear is not the cause. The front end of the engine carries each 264-bit call through a port register, four select registers, the mix and route registers, sixteen holding registers and the bank input registers, about 22,600 flops in all against about 12,000 LUTs, and the analytic placer puts them close to the ports. The legalizer then has no free flop sites near them. The OR merge traded about 9,000 LUTs for about 5,800 flops in exactly that region, so these two structures need a design with fewer flops (one shared select register per pipeline, and one holding register per pair) rather than a flag.
 
 We also timed the first HeAP iteration on two part-stubbed copies of the image, one with stand-in banks (44 % of the logic cells) and one with stand-in sequencers. They took 379 s and 264 s, against 7 s for the reduced design of the same size with the old crossbar, so the legalizer's trouble does not come from one unit alone.
 
@@ -47,4 +48,4 @@ We also timed the first HeAP iteration on two part-stubbed copies of the image, 
 
 - No routed image, so `flow/timing_report.py`, the crossing check and the SDRAM pad check have not run on this design, no bitstream was packed, and the four-seed release runs were not made.
 - The placement picture `runs/reduced_placement.png` is of the reduced design, not of the full image.
-- The next step is to redesign the two OR-merge structures (hash pipeline port selects and crossbar holding registers) so that they do not form large flop groups with their own synchronous clear, and to bring the image to about 75 % of the logic cells or less (the banks are still about twice their budget), before another full run.
+- The next step is to redesign the two OR-merge structures (hash pipeline port selects and crossbar holding registers) with far fewer flops, and to bring the image to about 75 % of the logic cells or less (the banks are still about twice their budget), before another full run.
