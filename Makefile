@@ -14,7 +14,8 @@ export TRELLIS_DB
 # Slang must read the primitive black boxes as source to know their
 # parameters. DP16KD is declared in the simulation library rather than with
 # the other black boxes, so its declaration is taken from there. The
-# parameterless I/O flops and buffers come from Yosys's own library.
+# parameterless I/O flops and buffers come from Yosys's own library. LUT4,
+# PFUMX and L6MUX21 have simulation models only, so they are declared here.
 YOSYS_ECP5   := $(shell yosys-config --datdir)/ecp5
 ECP5_CELLS   := build/cells/ecp5_blackboxes.v
 export ECP5_CELLS
@@ -23,6 +24,9 @@ $(ECP5_CELLS): $(YOSYS_ECP5)/cells_sim.v $(YOSYS_ECP5)/cells_bb.v
 	@mkdir -p $(@D)
 	@awk '/^\(\* blackbox \*\)/ { keep = 1 } keep { print } /^endmodule/ { keep = 0 }' $< > $@
 	@cat $(YOSYS_ECP5)/cells_bb.v >> $@
+	@printf '%s\n' '(* blackbox *) module LUT4 (input A, B, C, D, output Z); parameter [15:0] INIT = 16'"'"'h0000; endmodule' \
+	  '(* blackbox *) module PFUMX (input ALUT, BLUT, C0, output Z); endmodule' \
+	  '(* blackbox *) module L6MUX21 (input D0, D1, SD, output Z); endmodule' >> $@
 
 export TMPDIR := /tmp
 

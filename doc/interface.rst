@@ -52,7 +52,11 @@ arrays indexed by port number.
 A port accepts at most one call a cycle. ``req_ready`` is low while the
 engine is in reset, while the banks clear after a reset, and while the port
 has 16 calls outstanding. ``req_ready`` never depends on ``req_valid`` in the
-same cycle. Results leave each port in issue order, and ``rsp_ready`` may be
+same cycle. The engine has no input register at a port, so a caller must hold
+``req_valid`` high and ``req_call`` unchanged from the first cycle it offers a
+call until the call is accepted. The engine selects a call one cycle before
+it accepts it. A withdrawn or changed call is an error, which a simulation
+check in the hash pipeline reports. Results leave each port in issue order, and ``rsp_ready`` may be
 held low for any time without losing a result.
 
 .. list-table:: Other engine ports

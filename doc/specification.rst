@@ -380,6 +380,14 @@ ports. Its FPGA side instantiates four DP16KD as 1024 x 18 true dual port,
 without output registers. Both sides flag a read and a write of one address
 in one cycle.
 
+The wide selects of the data path (``mux4`` and ``mux8``) are wrappers too.
+The ASIC model is a plain multiplexer. Synthesis for the FPGA runs without wide
+LUTs, because wide LUTs cost more logic cells over the whole image, and then a
+four-way select takes three LUT4 a bit. The FPGA side therefore instantiates
+the slice's own multiplexers, two LUT4 and a PFUMX a bit for four inputs and
+four LUT4, two PFUMX and an L6MUX21 for eight. The engine equivalence run
+compares the two sides cycle for cycle.
+
 .. include:: clock_reset_plan.rst
 
 .. include:: spec/datapath.rst

@@ -1,15 +1,15 @@
 Data path
 ---------
 
-A call is accepted at its request port and waits in the port's input register
-until its hash pipeline takes it. The pipeline hashes and routes it in three
-stages and hands it to the request crossbar, which holds it for its pair of
+A call waits in the caller's own output register until its hash pipeline
+takes it, and the port accepts it in that cycle. The pipeline selects it one
+cycle ahead, then hashes and routes it in two further stages and hands it to the request crossbar, which holds it for its pair of
 banks and then loads it into the input register of its bank. The result
 leaves the bank's output queue through a return queue and a lane register to
 the reorder buffer of the port's group, which releases every port's results
 in issue order. Outside the banks every unit moves at most one call a cycle
-per pipeline, bank or lane. Whether a request port can take a call is decided
-from registered state only. A hash pipeline stalls on the crossbar grant of
+per pipeline, bank or lane. ``req_ready`` never depends on ``req_valid`` in
+the same cycle. A hash pipeline stalls on the crossbar grant of
 the same cycle, which follows the banks' ``in_ready``, but only for a packet
 call. A sequencer call that is not granted steps aside into the pipeline's
 park register.
@@ -18,7 +18,7 @@ Stages and latency
 ~~~~~~~~~~~~~~~~~~
 
 Cycles are counted from the cycle in which the port accepts the call (cycle
-0). ``B`` is the bank latency, from the cycle in which the bank takes the call
+0). The call is offered and selected in the cycle before, cycle -1. ``B`` is the bank latency, from the cycle in which the bank takes the call
 (``in_valid`` and ``in_ready``) to the first cycle with its ``out_valid``
 high, as given in the bank section.
 
@@ -29,58 +29,56 @@ high, as given in the bank section.
      - Stage
      - Work
      - Register loaded at the end
-   * - 0
-     - request port
-     - handshake, reorder slot taken
-     - port input register
-   * - 1
+   * - -1
      - arbitration
      - packet port first, then round robin over the sequencer ports,
        descriptor read
-     - select registers
-   * - 2
+     - select registers (winner and descriptor fields)
+   * - 0
      - hash 1
-     - port merge, key mask, first half of the hash
+     - handshake, reorder slot taken, port select, key mask, first half of
+       the hash
      - mix register
-   * - 3
+   * - 1
      - hash 2
      - second half of the hash, bank, bucket, lane, digest, bad-call check
      - route register
-   * - 4
+   * - 2
      - request crossbar
      - word address, round robin over pipelines per bank pair
      - holding register
-   * - 5
+   * - 3
      - request crossbar
      - holding register to its bank
      - bank input register
-   * - 6 to 5 + B
+   * - 4 to 3 + B
      - bank
      - as the bank section
      - bank output queue
-   * - 6 + B
+   * - 4 + B
      - return crossbar
      - bank output queue to return queue
      - return queue
-   * - 7 + B
+   * - 5 + B
      - return crossbar
      - round robin over banks per lane
      - lane register
-   * - 8 + B
+   * - 6 + B
      - reorder buffer
      - result written, slot marked done
      - result store
-   * - 9 + B
+   * - 7 + B
      - reorder buffer
      - release, store read
      - none (store read data)
-   * - 10 + B
+   * - 8 + B
      - port output
      - result to the port
      - port output register
 
-``rsp_valid`` is high from cycle ``11 + B``, so the latency of an uncontended
-call is ``11 + B`` cycles.
+``rsp_valid`` is high from cycle ``9 + B``, so the latency of an uncontended
+call is ``9 + B`` cycles from its acceptance, and ``10 + B`` from the first
+cycle in which it is offered to an idle pipeline.
 
 .. list-table:: Latency by call type
    :header-rows: 1
@@ -91,46 +89,50 @@ call is ``11 + B`` cycles.
      - Bound
    * - hash lookup, miss in all four ways
      - 6
-     - 17
+     - 15
      - 24
    * - array lookup
      - at most 6
-     - at most 17
+     - at most 15
      - 24
    * - LPM lookup, four levels
      - 9
-     - 20
+     - 18
      - 24
 
 The word address is added in the cycle that loads the crossbar's holding
 register rather than in a stage of its own. Wrappers add no cycle. The bound
-leaves seven cycles for hash and array lookups and four for LPM
-lookups.
+leaves nine cycles for hash and array lookups and six for LPM lookups, or one
+fewer each when counted from the first offer.
 
 Request ports
 ~~~~~~~~~~~~~
 
-Each port has an input register, a four-bit slot counter and a five-bit
-count of outstanding calls. A call is outstanding from its acceptance until
-its result is taken at the port. ``req_ready`` is high when the engine is
-ready, the input register is empty and fewer than 16 calls are outstanding.
-It is formed from registers only, so it never depends on ``req_valid`` or on
-the arbitration. A port that always offers a call therefore gets at most one
-call every second cycle, which still keeps its pipeline busy when two or more
-of the group's ports offer.
+A port has no register for the call. The caller's output register holds it,
+and the caller must keep ``req_valid`` high and ``req_call`` unchanged until
+``req_ready`` is high, because the pipeline selects the call a cycle before
+it takes it. Each port has a four-bit slot counter and a five-bit count of
+outstanding calls. A call is outstanding from its acceptance until its result
+is taken at the port. The port offers its call to the arbitration while the
+engine is ready and fewer than 16 calls are outstanding. ``req_ready`` is high
+in the cycle in which the mix stage takes the port's selected call. It
+depends on the select registers and the pipeline's stall only, never on
+``req_valid``. A port is not eligible while its own call waits in the select
+stage, so it gets at most one call every second cycle, which still keeps its
+pipeline busy when two or more of the group's ports offer.
 
 Slots are taken in issue order, and the port's results are released in slot
 order. The outstanding count keeps a new call from reusing a slot whose
 result has not yet been taken.
 
-Sixteen slots cover the latency. At one call every second cycle and 17
-cycles of latency, an uncontended port holds about nine calls at once.
+Sixteen slots cover the latency. At one call every second cycle and 15
+cycles of latency, an uncontended port holds about eight calls at once.
 
 Hash pipelines
 ~~~~~~~~~~~~~~
 
 Pipeline ``g`` serves ports ``g``, ``4+g``, ``8+g`` and ``12+g``. The packet
-port ``g`` wins whenever its input register holds a call, so a sequencer
+port ``g`` wins whenever it offers an eligible call, so a sequencer
 call never takes a cycle that a packet call could use. The three sequencer ports
 share the remaining cycles in round robin, and the pointer moves only when a
 sequencer port wins.
@@ -140,7 +142,7 @@ into the crossbar, and the stages behind it advance whenever the mix stage is
 empty, the route register is empty, the crossbar grants its call in the same
 cycle, or it holds a sequencer call. A pipeline whose route register holds a
 packet call that waits on its bank pair stops at once. Its four ports then
-stop being granted, and their input registers stay full.
+stop being granted, and their callers keep their calls.
 
 Park register
 ~~~~~~~~~~~~~
@@ -169,10 +171,10 @@ cycle, bank 0 takes about 0.25 calls a cycle and each packet port keeps its
 full 3 calls per 33.6 cycles (see the ``packet_priority`` test).
 
 The arbitration cycle reads the winner's descriptor, so only the map field
-is selected from the four ports before the select stage. Each port has its
-own select register, loaded with its call when it wins and cleared
-otherwise. The first hash stage merges the four with an OR and masks the key
-there.
+is selected from the four ports before the select stage. The select
+registers hold the winner, its slot-free descriptor fields and the key's byte
+enables, not the call. The first hash stage selects the winner's call from
+the four port inputs and masks the key.
 
 The key is masked to the map's key length and hashed only for hash maps. The
 hash is split after ``c = a + rotl(b, 5) + map``, which leaves the two carry
@@ -227,27 +229,25 @@ The specification leaves three points open, and we settled them as follows:
 - The digest of a call to a map of type none is key bits 15:0.
 
 Each pipeline has its own clock gate, enabled while any of its four ports
-holds a call or any of its registers, the park register included, holds one.
+offers a call or any of its registers, the park register included, holds one.
 
 Request crossbar
 ~~~~~~~~~~~~~~~~
 
-Banks ``2q`` and ``2q+1`` form pair ``q``. Every pipeline has one holding
-register for each pair, and at most one of a pair's four holding registers
-holds a call at a time. An empty holding register is kept at zero, so the
-pair's call is the OR of its four holding registers and needs no multiplexer.
+Banks ``2q`` and ``2q+1`` form pair ``q``. Each pair has one holding
+register, loaded with the call of the pipeline that wins the pair.
 
-A pair is open when none of its holding registers is full, or when the held
+A pair is open when its holding register is empty, or when the held
 call moves into its bank input register in the same cycle. The call moves
 when that bank input register is empty or the bank takes the register's call.
 An open pair grants one of the route registers addressed to it, in round
-robin over the pipelines, and the granted pipeline loads its holding register
-with the call and its word address. Each pair keeps two flags of its own, set
-on a grant, that say whether a holding register is full and which bank of the
-pair its call is for. They duplicate the holding registers so that the open
-state and the bank column load need no OR over them. The round robin forms a
-one-hot grant for each pipeline directly from the four requests and the
-pointer. A pair passes one call a cycle, so a bank
+robin over the pipelines, and the holding register loads the winner's call
+and its word address. Each pair keeps two flags, set on a grant, that say
+whether the holding register is full and which bank of the pair its call is
+for, so the open state and the bank column load never wait for the held
+call. The round robin forms a one-hot grant for each pipeline directly from
+the four requests and the pointer, and the holding register's select is
+taken from the requests, so the bank flags reach only its load enable. A pair passes one call a cycle, so a bank
 that takes a call every cycle (a chain of atomics on one entry) is fed at
 full rate.
 
@@ -328,24 +328,24 @@ The data path outside the banks uses 8 EBR, two PDPW16KD for the result
 store of each reorder buffer. The store is 72 bits by 512 words, of which 64
 words are used.
 
-Its LUTs are set mainly by the multiplexers. Without wide LUTs a multiplexer
-takes about three LUT4 per bit for four inputs and seven for eight inputs,
-while an OR of four registers that are zero unless chosen takes one. We
-therefore keep wide calls in such registers wherever only one of a group can
-be chosen at a time, and pay for it in flip-flops, which the device has to
-spare.
+Its LUTs are set mainly by the multiplexers, and its flip-flops by the
+registers that carry a whole call. An earlier form kept a call in one of four
+registers that were zero unless chosen and merged them with an OR, which
+saves multiplexer LUTs but needs four times the flip-flops. With about 11,000
+more flip-flops in the front end, nextpnr could not legalize a placement of
+the whole image (``runs/first_pnr.md``). The data path now keeps one register
+per call position and selects with the ``mux4`` and ``mux8`` wrappers.
 
-- The crossbar merges the four holding registers of a pair with one LUT4 a
-  bit, so four pairs of 305 bits take about 1,200 LUTs. The 16 holding
-  registers take 4,880 flip-flops.
-- Each hash pipeline merges its four select registers in the same way (about
-  270 LUTs for 268 bits) and masks the key with another 128. Only the 4-bit
-  map is multiplexed before the select registers.
+- The request ports have no call register. The hash pipeline selects the
+  winner's call from the four callers' output registers (268 bits with the
+  slot), two LUT4 a bit.
+- Each bank pair of the crossbar has one 305-bit holding register, loaded
+  through a four-way select of the route registers (about 610 LUT4 a pair).
 - The route register of each pipeline loads either from the mix stage or from
   the park register, a two-way multiplexer of about 300 LUTs. The park
   register itself is about 300 flip-flops.
-- Each lane of the return crossbar selects a 99-bit result from eight
-  return queues, so four lanes take about 2,800 LUTs.
+- Each lane of the return crossbar selects a 99-bit result from eight return
+  queues, four LUT4 a bit.
 
 .. list-table:: Synthesis of each unit alone (synth_ecp5 -nowidelut)
    :header-rows: 1
@@ -353,24 +353,28 @@ spare.
    * - Unit
      - Count
      - LUT4 each
+     - PFUMX each
      - CCU2C each
      - Flip-flops each
      - EBR each
    * - hash_pipeline
      - 4
-     - 1,257
+     - 1,528
+     - 268
      - 34
-     - 2,050
+     - 978
      - 0
    * - request_crossbar
      - 1
-     - 1,413
+     - 2,571
+     - 1,220
      - 0
-     - 7,368
+     - 3,684
      - 0
    * - return_crossbar
      - 1
-     - 3,121
+     - 2,743
+     - 792
      - 0
      - 2,012
      - 0
@@ -378,16 +382,21 @@ spare.
      - 4
      - 561
      - 0
+     - 0
      - 629
      - 2
    * - engine_regs
      - 1
      - 398
+     - 0
      - 32
      - 419
      - 0
 
-With the request ports the data path took 11,593 logic cells (LUT4 plus
-two for each CCU2C) and 23,692 flip-flops before the park registers, which
-add about 1,270 LUT4 and 1,250 flip-flops (the sum of the unit runs above). The commands and
-the timing of these units are in the engine's out-of-context run record.
+The return crossbar also has 396 L6MUX21. The units add up to about 14,070
+LUT4 and 12,540 flip-flops, against about 12,360 LUT4 and 24,290 flip-flops for the
+form with merged registers and port input registers. Each unit was read with
+``read_slang -DFPGA_MACROS -DSYNTHESIS`` together with the primitive
+declarations of ``build/cells/ecp5_blackboxes.v`` and synthesized with
+``synth_ecp5 -nowidelut``. The timing of these units is in the engine's
+out-of-context run record.

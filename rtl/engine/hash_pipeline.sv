@@ -16,8 +16,6 @@ module hash_pipeline
   output bank_call_t        out_call
 );
 
-  localparam int CALL_W = $bits(call_t);
-
   // CLOCK GATE
   logic select_valid, mix_valid, route_valid, park_valid;
   logic gated_clk, gated_enable;
@@ -49,15 +47,23 @@ module hash_pipeline
   logic [1:0] last_sequencer;   // local index 1 to 3
   logic [1:0] winner;
   logic       winner_valid;
+  logic [1:0] select_winner;
   logic       sequencer_busy;   // a sequencer call is between select and crossbar
 
   function automatic logic [1:0] next_sequencer(input logic [1:0] index);
     next_sequencer = (index == 2'd3) ? 2'd1 : index + 2'd1;
   endfunction
 
-  logic packet_valid;
+  // A call stays in its port's own register until the mix stage takes it, so the
+  // port whose call sits in the select stage is not eligible again.
+  logic [3:0] eligible;
+  logic       packet_valid;
 
-  assign packet_valid = port_valid[0];
+  always_comb
+    for (int j = 0; j < 4; j++)
+      eligible[j] = port_valid[j] && !(select_valid && select_winner == 2'(j));
+
+  assign packet_valid = eligible[0];
 
   always_comb begin
     logic [1:0] candidate;
@@ -65,7 +71,7 @@ module hash_pipeline
     winner_valid = packet_valid;
     candidate    = next_sequencer(last_sequencer);
     for (int step = 0; step < 3; step++) begin
-      if (!winner_valid && !sequencer_busy && port_valid[candidate]) begin
+      if (!winner_valid && !sequencer_busy && eligible[candidate]) begin
         winner       = candidate;
         winner_valid = 1'b1;
       end
@@ -73,10 +79,14 @@ module hash_pipeline
     end
   end
 
+  logic select_take;   // the mix stage takes the selected call from its port
+
+  assign select_take = advance && select_valid;
+
   always_comb begin
     port_grant = '0;
-    if (advance && winner_valid)
-      port_grant[winner] = 1'b1;
+    if (select_take)
+      port_grant[select_winner] = 1'b1;
   end
 
   // The map is the only field needed before the select registers.
@@ -106,16 +116,12 @@ module hash_pipeline
       byte_enable[i] = winner_type != MAP_HASH || 4'(i) <= winner_key_length;
 
   // SELECT REGISTERS
-  // Each port has its own select register, cleared unless the port won. The mix
-  // stage merges the four with a plain OR, which saves the port multiplexer for the
-  // price of the flip-flops.
-  logic [3:0][CALL_W-1:0] chosen_call;
-  logic [3:0][3:0]        chosen_slot;
-  logic [1:0]             select_winner;
-  logic [1:0]             select_type;
-  logic [3:0]             select_size;
-  logic [9:0]             select_base;
-  logic [15:0]            select_enable;
+  // The select stage holds only the winner and its descriptor fields. The call
+  // itself is read from the port register when the mix stage takes it.
+  logic [1:0]  select_type;
+  logic [3:0]  select_size;
+  logic [9:0]  select_base;
+  logic [15:0] select_enable;
 
   always_ff @(posedge gated_clk or negedge rst_n)
     if (!rst_n) begin
@@ -148,35 +154,17 @@ module hash_pipeline
       select_enable <= byte_enable;
     end
 
-  for (genvar j = 0; j < 4; j++) begin : chosen
-    always_ff @(posedge gated_clk)
-      if (gated_enable && advance) begin
-        if (port_grant[j]) begin
-          chosen_call[j] <= port_call[j];
-          chosen_slot[j] <= port_slot[j];
-        end else begin
-          chosen_call[j] <= '0;
-          chosen_slot[j] <= '0;
-        end
-      end
-  end
+  // PORT SELECT AND KEY MASK
+  call_t        select_call;
+  logic [3:0]   select_slot;
+  logic [127:0] select_key;
 
-  // PORT MERGE AND KEY MASK
-  logic [CALL_W-1:0] merged_call;
-  call_t             select_call;
-  logic [3:0]        select_slot;
-  logic [127:0]      select_key;
-
-  always_comb begin
-    merged_call = '0;
-    select_slot = '0;
-    for (int j = 0; j < 4; j++) begin
-      merged_call = merged_call | chosen_call[j];
-      select_slot = select_slot | chosen_slot[j];
-    end
-  end
-
-  assign select_call = merged_call;
+  mux4 #(.WIDTH($bits(call_t) + 4)) port_select (
+    .data_in  ({{port_call[3], port_slot[3]}, {port_call[2], port_slot[2]},
+                {port_call[1], port_slot[1]}, {port_call[0], port_slot[0]}}),
+    .select   (select_winner),
+    .data_out ({select_call, select_slot})
+  );
 
   logic [127:0] key_enable;
 
@@ -328,6 +316,17 @@ module hash_pipeline
   always @(posedge clk)
     if (mix_valid && mix_type == MAP_HASH && hash != key_hash(mix_key, mix_map))
       $error("hash_pipeline %0d: split hash differs from key_hash", GROUP);
+
+  // PORT HOLD CHECK
+  call_t selected_copy;
+
+  always @(posedge clk)
+    if (advance && winner_valid)
+      selected_copy <= port_call[winner];
+
+  always @(posedge clk)
+    if (rst_n && select_take && (!port_valid[select_winner] || select_call != selected_copy))
+      $error("hash_pipeline %0d: port %0d withdrew or changed a selected call", GROUP, select_winner);
 
   // PARK CHECK
   always @(posedge clk)

@@ -46,41 +46,29 @@ module map_engine
 
   assign delivered = rsp_valid & rsp_ready;
 
+  // The caller's own output register holds a call until the hash pipeline takes it,
+  // so the port has no register of its own and req_ready is the pipeline's grant.
   for (genvar p = 0; p < NUM_PORTS; p++) begin : request_port
-    logic       held;
-    call_t      call;
-    logic [3:0] slot;
     logic [3:0] tail;          // reorder slot of the next call
     logic [4:0] outstanding;   // accepted and not yet taken at the result port
     logic       accept;
 
-    assign req_ready[p] = ready && !held && outstanding != 5'(ROB_SLOTS);
-    assign accept       = req_valid[p] && req_ready[p];
+    assign port_valid[p] = req_valid[p] && ready && outstanding != 5'(ROB_SLOTS);
+    assign req_ready[p]  = port_grant[p];
+    assign accept        = port_grant[p];
 
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n) begin
-        held        <= 1'b0;
         tail        <= '0;
         outstanding <= '0;
       end else begin
-        if (accept) begin
-          held <= 1'b1;
+        if (accept)
           tail <= tail + 4'd1;
-        end else if (port_grant[p]) begin
-          held <= 1'b0;
-        end
         outstanding <= outstanding + {4'd0, accept} - {4'd0, delivered[p]};
       end
 
-    always_ff @(posedge clk)
-      if (accept) begin
-        call <= req_call[p];
-        slot <= tail;
-      end
-
-    assign port_valid[p] = held;
-    assign port_call[p]  = call;
-    assign port_slot[p]  = slot;
+    assign port_call[p] = req_call[p];
+    assign port_slot[p] = tail;
   end
 
   // ENGINE REGISTERS

@@ -12,8 +12,6 @@ module request_crossbar
   output bank_call_t [7:0] out_call
 );
 
-  localparam int CALL_W = $bits(bank_call_t);
-
   logic [3:0][3:0] grant;          // [pair][pipeline]
   logic [7:0]      input_valid;
   logic [7:0]      bank_free;      // bank input register can load this cycle
@@ -26,10 +24,8 @@ module request_crossbar
       in_ready = in_ready | grant[q];
   end
 
-  // Banks 2q and 2q+1 form pair q. Each pipeline has one holding register per pair,
-  // and at most one of the four for a pair holds a call at a time. An empty holding
-  // register is kept at zero, so the pair's call is a plain OR of the four and the
-  // zeroing costs only the flip-flops' own synchronous clear.
+  // Banks 2q and 2q+1 form pair q. Each pair has one holding register, loaded from
+  // the pipeline that wins the pair.
   bank_call_t [3:0] pair_call;
   logic [3:0]       pair_move;
   logic [3:0]       pair_high;
@@ -76,25 +72,15 @@ module request_crossbar
       else if (open && (|request))
         last <= winner;
 
-    // HOLDING REGISTERS
-    logic [3:0]             holding;
-    logic [3:0][CALL_W-1:0] held_call;
-    logic [CALL_W-1:0]      merged;
-    bank_call_t             leaving;
-    logic                   full;        // copy of |holding
-    logic                   high;        // held call is for bank 2q+1
+    // HOLDING REGISTER
+    bank_call_t held_call;
+    logic       full;
+    logic       high;        // held call is for bank 2q+1
 
-    always_comb begin
-      merged = '0;
-      for (int g = 0; g < 4; g++)
-        merged = merged | held_call[g];
-    end
-
-    assign leaving      = merged;
-    assign pair_call[q] = leaving;
+    assign pair_call[q] = held_call;
     assign pair_high[q] = high;
 
-    // The pair's own full and bank flags keep the OR of the holding registers off the grant path.
+    // The pair's own full and bank flags keep the holding register off the grant path.
     assign pair_move[q] = full && (high ? bank_free[2*q + 1] : bank_free[2*q]);
     assign open         = !full || pair_move[q];
     assign grant[q]     = pick & {4{open}};
@@ -110,29 +96,24 @@ module request_crossbar
         full <= 1'b0;
       end
 
-    for (genvar g = 0; g < 4; g++) begin : holder
-      always_ff @(posedge clk or negedge rst_n)
-        if (!rst_n)
-          holding[g] <= 1'b0;
-        else if (grant[q][g])
-          holding[g] <= 1'b1;
-        else if (pair_move[q])
-          holding[g] <= 1'b0;
+    // The select uses the pick, not the grant, so the bank flags reach only the enable.
+    bank_call_t incoming;
 
-      // No reset on the data. An empty register clears itself on every clock, which
-      // also covers the first edge after reset before any call can arrive.
-      always_ff @(posedge clk)
-        if (grant[q][g])
-          held_call[g] <= in_call[g];
-        else if (!holding[g] || pair_move[q])
-          held_call[g] <= '0;
-    end
+    mux4 #(.WIDTH($bits(bank_call_t))) source_select (
+      .data_in  (in_call),
+      .select   (winner),
+      .data_out (incoming)
+    );
+
+    always_ff @(posedge clk)
+      if (|grant[q])
+        held_call <= incoming;
 
 `ifndef SYNTHESIS
     // FLAG CHECK
     always @(posedge clk)
-      if (full != (|holding) || (full && high != leaving.bank[0]))
-        $error("request_crossbar pair %0d: full or bank flag differs from the holding registers", q);
+      if (full && high != held_call.bank[0])
+        $error("request_crossbar pair %0d: bank flag differs from the holding register", q);
 `endif
   end
 

@@ -11,8 +11,6 @@ module return_crossbar
   output result_t [3:0] out_result
 );
 
-  localparam int RESULT_W = $bits(result_t);
-
   // RETURN QUEUES
   logic [7:0]    queue_valid;
   result_t [7:0] queue_head;
@@ -83,13 +81,13 @@ module return_crossbar
         grant[l][winner] = 1'b1;
     end
 
-    logic [RESULT_W-1:0] selected;
+    result_t selected;
 
-    always_comb begin
-      selected = '0;
-      for (int b = 0; b < 8; b++)
-        selected = selected | (queue_head[b] & {RESULT_W{winner == 3'(b)}});
-    end
+    mux8 #(.WIDTH($bits(result_t))) bank_select (
+      .data_in  (queue_head),
+      .select   (winner),
+      .data_out (selected)
+    );
 
     // LANE REGISTER
     logic    lane_valid;

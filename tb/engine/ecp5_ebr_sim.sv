@@ -1,6 +1,6 @@
-// Behavioural models of the ECP5 block RAM primitives for the FPGA-side simulation of the engine.
+// Behavioural models of the ECP5 block RAM and slice primitives for the FPGA-side simulation of the engine.
 
-// The string parameters are compared with literals of other lengths, and the file holds two primitives.
+// The string parameters are compared with literals of other lengths, and the file holds several primitives.
 /* verilator lint_off WIDTHEXPAND */
 /* verilator lint_off DECLFILENAME */
 
@@ -168,4 +168,28 @@ module PDPW16KD (
 
   assign {DO35, DO34, DO33, DO32, DO31, DO30, DO29, DO28, DO27, DO26, DO25, DO24, DO23, DO22, DO21, DO20, DO19, DO18, DO17, DO16, DO15, DO14, DO13, DO12, DO11, DO10, DO9, DO8, DO7, DO6, DO5, DO4, DO3, DO2, DO1, DO0} = REGMODE == "OUTREG" ? out : latch;
 
+endmodule
+
+// SLICE PRIMITIVES
+module LUT4 #(
+  parameter logic [15:0] INIT = 16'h0000
+) (
+  input  logic A, B, C, D,
+  output logic Z
+);
+  assign Z = INIT[{D, C, B, A}];
+endmodule
+
+module PFUMX (
+  input  logic ALUT, BLUT, C0,
+  output logic Z
+);
+  assign Z = C0 ? ALUT : BLUT;
+endmodule
+
+module L6MUX21 (
+  input  logic D0, D1, SD,
+  output logic Z
+);
+  assign Z = SD ? D1 : D0;
 endmodule
