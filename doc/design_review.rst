@@ -8,7 +8,11 @@ S4) was taken from a later reading of the plan. The parts changed during the
 work (paired request crossbar, earlier descriptor read, sequencer issue rate,
 SDRAM clock scheme, bank parking, trace drops, host-call timeouts) were
 reviewed again in the same way, given only the requirements and the
-documents, which gave rows C1 to C5. Each row gives the failing case, its
+documents, which gave rows C1 to C5. The front end was changed again to
+carry one copy of each call (no port input registers, one holding register per
+crossbar pair, wide selects on the slice multiplexers) and reviewed in the
+same way, given the requirements, the changed documents and the change, which
+gave rows D1 to D4. Each row gives the failing case, its
 severity, the fix and the test or run that covers it. The status column says
 whether that test has run on the design as it stands.
 
@@ -194,3 +198,42 @@ whether that test has run on the design as it stands.
      - Figures brought up to date from the runs on the design as built.
      - ``make engine-rates``
      - fixed
+   * - D1
+     - A speed bridge drops ``req_valid`` for a cycle after each acceptance,
+       so with the selection a cycle ahead it offers a call every third
+       cycle, while the engine testbench's packet driver offered one every
+       second cycle. The minimum-frame test under sequencer load therefore
+       ran with a faster caller than the real one.
+     - medium
+     - The driver of ``packet_priority`` now idles one cycle after each
+       acceptance, as the bridge does. A port needs 3 calls per 33.6 cycles,
+       so one every third cycle leaves a factor of 3.7.
+     - ``make engine-test`` (``packet_priority``)
+     - fixed, worst backlog 4 calls against 96
+   * - D2
+     - Four hash pipelines take about 6,380 logic cells against 3,600 LUTs in
+       the requirements' table, 1,080 more than with the merged registers.
+     - medium
+     - None in this change, which trades these LUTs for about 11,000
+       flip-flops so that the image places. Listed with the other size
+       overruns.
+     - ``make synth``
+     - open, listed in the known issues
+   * - D3
+     - The interface said the engine selects a call exactly one cycle before
+       it accepts it and made no exception for a reset. Under a stall the
+       gap is longer, and both callers drop ``req_valid`` in an engine reset.
+     - minor
+     - The interface says at least one cycle and that an engine reset
+       releases the caller, because it also clears the selection.
+     - ``make engine-test`` (``reset``), ``make top-test`` (``r8_engine_reset``)
+     - fixed
+   * - D4
+     - Latencies, rates and two widths in the documents predated the change
+       (17 and 20 cycles, 2.48 and 1.87 calls a cycle, a 107-bit lane result).
+     - minor
+     - Latencies are now given from acceptance (15 and 18) and from the
+       first offer (16 and 19). Rates and widths were brought up to date.
+     - ``make engine-test``, ``make engine-rates``
+     - fixed
+

@@ -54,9 +54,10 @@ engine is in reset, while the banks clear after a reset, and while the port
 has 16 calls outstanding. ``req_ready`` never depends on ``req_valid`` in the
 same cycle. The engine has no input register at a port, so a caller must hold
 ``req_valid`` high and ``req_call`` unchanged from the first cycle it offers a
-call until the call is accepted. The engine selects a call one cycle before
-it accepts it. A withdrawn or changed call is an error, which a simulation
-check in the hash pipeline reports. Results leave each port in issue order, and ``rsp_ready`` may be
+call until the call is accepted. The engine selects a call at least one cycle
+before it accepts it. A withdrawn or changed call is an error, which a
+simulation check in the hash pipeline reports. An engine reset releases the
+caller from this rule, because it also clears the selection. Results leave each port in issue order, and ``rsp_ready`` may be
 held low for any time without losing a result.
 
 .. list-table:: Other engine ports
@@ -86,7 +87,7 @@ held low for any time without losing a result.
      - bank clear finished
    * - ``lane_valid``, ``lane_result``
      - out
-     - 4, 4 x 107
+     - 4, 4 x 99
      - results on the four return lanes (``result_t``), for the trace window
    * - ``accept_valid``, ``accept_event``
      - out

@@ -246,13 +246,11 @@ sequencer ports 0 to 11. Hash pipeline ``g`` serves ports ``g``, ``4+g``,
    * - Stage
      - Cycles
      - Work
-   * - request port
-     - 1
-     - input register, reorder slot reserved
    * - arbitration and hash pipeline
-     - 3
-     - packet port first, then round robin over the three sequencers,
-       descriptor, key mask and hash, bank and word
+     - 2
+     - selected in the cycle before acceptance (packet port first, then
+       round robin over the three sequencers, descriptor), then accepted
+       with its reorder slot, key mask and hash, bank and word
    * - request crossbar
      - 2
      - pair holding register, bank input register
@@ -270,11 +268,13 @@ sequencer ports 0 to 11. Hash pipeline ``g`` serves ports ``g``, ``4+g``,
      - 1
      - result register
    * - total
-     - 17
-     - bound 24
+     - 15
+     - bound 24, counted from acceptance
 
 An LPM lookup replaces the two read cycles, capture, select and execute with
-four levels of two cycles and a decode, which gives 20 cycles. The stage
+four levels of two cycles and a decode, which gives 18 cycles. A call offered
+to an idle pipeline is selected one cycle before it is accepted, so from its
+first offer the two figures are 16 and 19. The stage
 detail and the latency of every call type are in the data path section. Wrappers add no cycle, because
 each SRAM macro is read in one cycle on both sides.
 
@@ -313,8 +313,10 @@ register can wait two cycles in a row with read data landing behind it,
 which needs at least six slots and three buckets (see the protocol models). The execute-to-execute loop through the write-back
 register is the only single-cycle path through the ALU and must stay local.
 
-The reader starts no call while a follower of the executing call is parked,
-because the follower needs the call table's field port. A same-key chain fed
+The reader starts no call while a follower of the executing call is parked.
+The rule came from a call-table read port that the follower and the reader
+once shared. That port is no longer shared, but the issue order and the
+measured latencies and rates assume the rule, so it stays. A same-key chain fed
 one call a cycle would then hold back every call that waits for the reader. A
 bank therefore counts the cycles in which a call waits and the reader starts
 none, and after eight such cycles it accepts no new call until the reader has

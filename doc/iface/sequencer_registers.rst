@@ -38,7 +38,8 @@ Ports
      - out
      - 1, 32
      - access done one cycle after ``bus_sel`` rises, read data valid with
-       it
+       it and zero in every other cycle. The read data is formed without a
+       register in the acknowledge cycle
    * - ``host_call_valid``, ``host_call_ready``, ``host_call``
      - in, out, in
      - 1, 1, 264
@@ -81,7 +82,7 @@ Register map
    * - 0x0C
      - ``SEED``
      - W
-     - 0
+     - none
      - generator seed, 0 is loaded as 1
    * - 0x10
      - ``CALL_COUNT``
@@ -103,7 +104,7 @@ Register map
    * - 0x1C
      - ``INDEX_BASE``
      - W
-     - 0
+     - none
      - combined with the random index by exclusive or
    * - 0x20
      - ``HOT_SHARE``
@@ -113,7 +114,7 @@ Register map
    * - 0x24
      - ``HOT_INDEX``
      - W
-     - 0
+     - none
      - index of every hot call
    * - 0x28
      - ``MAPS``
@@ -123,7 +124,7 @@ Register map
    * - 0x30, 0x34
      - ``OPERAND_LO``, ``OPERAND_HI``
      - W
-     - 0
+     - none
      - operand bits 31:0 and 63:32
    * - 0x40
      - ``TABLE_INDEX``
@@ -145,7 +146,8 @@ Register map
      - ``RESULTS``
      - R
      - 0
-     - results taken in generate mode
+     - results taken for generated calls, read as ``ISSUED`` less the
+       generated calls outstanding
    * - 0x58
      - ``ISSUED``
      - R
@@ -160,7 +162,14 @@ Register map
 
 There is no compare setting, and generated calls carry a zero compare.
 
-``START`` clears ``SIGNATURE``, ``RESULTS``, ``ISSUED`` and ``ERRORS``. Note
+``SEED``, ``INDEX_BASE``, ``HOT_INDEX``, ``OPERAND_LO`` and ``OPERAND_HI``
+are held in the call table's block RAM. Like the table they are not
+cleared by a reset and keep their last written values through one, and
+they are undefined until first written.
+
+``START`` clears ``SIGNATURE``, ``ISSUED`` and ``ERRORS``, and with them
+``RESULTS``. A result that arrives with no call outstanding is counted in
+``ERRORS`` but not in ``RESULTS``. Note
 that every ``CONTROL`` write also sets the mode request from bit 8, so a host
 in host mode that writes ``START`` without bit 8 asks for generate mode (and
 the ``START`` itself is ignored).

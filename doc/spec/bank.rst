@@ -32,11 +32,12 @@ cycle in which ``in_valid`` and ``in_ready`` are both high.
    * - 1
      - read 1
      - reader issues words 0 and 1 of the bucket on ports A and B, and
-       registers the call's key and fields
+       registers the call's kind, map and word
    * - 2
      - read 2
      - words 2 and 3 issued, words 0 and 1 compared with map and key as they
-       leave the macros and folded into the capture view
+       leave the macros and folded into the capture view, key read from the
+       call table
    * - 3
      - capture
      - words 2 and 3 compared and folded, capture view complete
@@ -52,8 +53,8 @@ cycle in which ``in_valid`` and ``in_ready`` are both high.
      - word written on port B (port A while B is held for the walker),
        ``out_valid`` high
 
-The capture view holds the valid and spare bits of all four ways, the hit
-flag and way, and one word. For a hash call the word carries the value of
+The capture view holds the valid bits of all four ways, the hit flag and way,
+and one word. For a hash call the word carries the value of
 the first hit way in bits 63:0 and the call's own key and map in their
 fields, so the key reaches execute and write-back without a separate path.
 For an array call the word is the array word as read. An array call reads
@@ -119,8 +120,8 @@ wait at once. Acceptance is one call a cycle, so at most one call is parked
 as new.
 
 - A follower (park same) executes in the cycle after its predecessor and
-  takes the predecessor's word, way, valid bits and spare bits from the
-  write-back register. It reads nothing and its commit event has
+  takes the predecessor's word, way and valid bits from the write-back
+  register. It reads nothing and its commit event has
   ``forwarded`` set. Back-to-back atomics on one entry therefore execute one
   a cycle.
 - If the predecessor executes in the cycle in which the follower is
@@ -182,11 +183,13 @@ so the macro never sees a read and a write of one address in one cycle.
 
 The reader holds one call at a time and starts the next one in the cycle
 after the last word of the previous one is issued. When it starts a call it
-registers the call's key, op, lane, map, word, operand and compare, which
-then move with the call into capture and select. The op, lane, operand and
-compare fields of the call table have a single read port, shared with the
-next follower. The reader therefore starts no call in a cycle in which a
-parked call (park same or park new) of the executing call exists. Because SRAM read data is
+registers the call's kind, map and word, which then move with the call into
+capture and select. The key that the words are compared with is read from
+the call table at the slot whose words land, so no stage holds a copy of it.
+The reader starts no call in a cycle in which a parked call (park same or
+park new) of the executing call exists. No read port requires this, but the
+issue order, the reader wait limit and the measured latencies and rates all
+assume it, so the rule stays. Because SRAM read data is
 valid only in the cycle after the read, a new call may start only when the
 capture registers are free by the time its first words land. The call that
 will hold capture in the next cycle (the one whose data lands now, else the
@@ -268,7 +271,7 @@ Atomic ALU
 
 Execute follows the operation table of the specification. A hash insert
 takes the lowest free way and writes the call's key, map id, valid bit and
-value while keeping the spare bits (215:200 and 71:69) of that way. Delete
+value. Delete
 clears only the valid bit. A successful insert (update of an absent key, or
 insert) returns ok with value 0. Array calls write only their lane and keep
 the rest of the word. Fetch-add wraps modulo 2^64. Only calls that change a
@@ -276,32 +279,42 @@ word take the write-back slot. The ALU loop from the write-back register
 through the follower's execute back into the write-back register is the only
 single-cycle path through the ALU.
 
-Execute takes its call fields (op, operand, compare, map, lane, word) from
-registers, and the key of a hash call from the view's word. The select
-register is loaded with them together with the view. A follower is known one
-cycle before it executes, either as the parked follower of the call in
-execute or as the call being accepted behind it, so its fields are
-registered in that cycle. Neither the call table nor the hazard check's key
-compares lie on the ALU loop.
+Execute takes the kind, map and word of its call from registers that move
+with the view, and the key of a hash call from the view's word. Op, lane,
+operand and compare are read from the call table at the executing slot,
+whose address comes from registers only. A follower is known one cycle
+before it executes, either as the parked follower of the call in execute or
+as the call being accepted behind it, so its slot is registered in that
+cycle. A follower accepted in that cycle has its fields written into the
+table at the same clock edge, in time for the read. The hazard check's key
+compares do not lie on the ALU loop.
 
 A hash write takes the word in the view and sets its value and valid bit.
-Its spare bits are taken from the target way's entry in the view, because an
-insert may take another way than the word was read from.
+Bits 215:200 and 71:69 of a hash entry are written as zero. The clear zeroes
+them and no write of either format sets them, so they are unchanged as the
+word format requires, and the view needs no copy of them for each way. A
+change that lets any write set these bits needs the spare bits of every way
+in the view again, because an insert may take another way than the word was
+read from.
 
 Trie walker
 ~~~~~~~~~~~
 
 LPM lookups and fences enter the walker queue (eight entries, acceptance
 order). The call at the head starts only when no older call of its own port
-holds a slot. Each slot keeps a row of the older slots of its port, written
-at acceptance, so the start rule compares no port numbers. Because a call in
+holds a slot. Each slot keeps a row of the slots of its port, written at
+acceptance, so the start rule compares no port numbers. The rule masks the
+row with the slot's age row and the used slots, so a slot freed or taken
+again since then never counts. Because a call in
 write-back has freed its slot, a trie write followed by a lookup from the
 same port always lets the walk read the written word. The same rule keeps two walks of one port in order.
 
 The walker runs two walks. It issues at most one read a cycle, so two walks
 interleave on port B. A walk reads level ``L`` of node ``n`` at word
 ``{base[9:5] + n, octet[7:3]}`` and decodes entry ``octet[2:0]`` in the next
-cycle. A child entry below level 3 leads to the next read one cycle later. A
+cycle. The octet is read from the call table at the walk's slot, which the
+walk holds until its result leaves, so a walk keeps no copy of the
+address. A child entry below level 3 leads to the next read one cycle later. A
 leaf, or a child entry at level 3, ends the walk with ok and the route, or
 not found. The first read is issued in the cycle in which the walk starts.
 
@@ -342,5 +355,5 @@ Latency is counted from the accepting cycle to the first cycle with
 
 A four-level walk spends 8 cycles on its reads and enters the output queue
 from its last decode without passing through execute. It therefore adds 3
-cycles to the 17 of a hash lookup, which gives the 20 cycles of the
-specification.
+cycles to the 15 of a hash lookup, which gives the 18 cycles of the
+specification (both counted from acceptance at the port).

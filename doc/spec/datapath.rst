@@ -255,8 +255,8 @@ A call held for a busy bank also holds back the calls for the other bank of
 its pair, and a pipeline whose route register holds a packet call for a
 closed pair holds the calls behind it. The banks' call tables absorb short
 bursts, so this is rare at the specified loads. At full offer on every port,
-``make engine-rates`` gives 2.48 calls a cycle on uniform keys and 1.87 with
-the hot key. Without the park register and its sequencer gate the same bank
+``make engine-rates`` gives 2.47 calls a cycle on uniform keys and 1.85 with
+the hot key. Without the park register and its sequencer gate an earlier bank
 RTL gave 2.57 and 1.87. We put the difference down to the cap of one
 sequencer call every fourth cycle per pipeline.
 
@@ -394,7 +394,7 @@ per call position and selects with the ``mux4`` and ``mux8`` wrappers.
      - 0
 
 The return crossbar also has 396 L6MUX21. The units add up to about 14,070
-LUT4 and 12,540 flip-flops, against about 12,360 LUT4 and 24,290 flip-flops for the
+LUT4 and 12,540 flip-flops, against about 12,360 LUT4 and 24,820 flip-flops for the
 form with merged registers and port input registers. Each unit was read with
 ``read_slang -DFPGA_MACROS -DSYNTHESIS`` together with the primitive
 declarations of ``build/cells/ecp5_blackboxes.v`` and synthesized with

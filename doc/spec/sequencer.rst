@@ -22,30 +22,39 @@ while it draws the next one:
    * - Step
      - Output register
      - Draw of the next call
+     - Settings store read
    * - 0
-     - op, map and operand load, key word 0 is written
+     - op, map and operand bits 31:0 load, key word 0 is written
      - first xorshift step (``a``)
+     - ``OPERAND_HI``
    * - 1
-     - key word 1
-     - second xorshift step (``b``), ``a`` is masked to the key space and
-       the hot test is made on ``b``
+     - operand bits 63:32 load, key word 1
+     - hot test on ``b``
+     - ``HOT_INDEX`` if hot, else ``INDEX_BASE``
    * - 2
      - key word 2
-     - next index, table read at slot ``b[5:0]``
+     - next index, second xorshift step (``b`` becomes the state)
+     - table slot ``b[5:0]``
    * - 3
      - key word 3, the call is complete
-     - index, key form and operand index of the next call are loaded
+     - index, key form, op and map select of the next call are loaded
+     - ``OPERAND_LO``
+
+The store is read in every step and its data is used in the step after,
+so each row's read serves the next row (the ``OPERAND_LO`` read of step 3
+serves step 0 of the following round).
 
 Each key word is written to the top of the key field while the words below
 shift down by one, so word 0 ends in key bits 31:0. One 32-bit key path
 with two adders makes the words one at a time. Step 0 waits until the output
 register is empty or is being emptied, and the other steps follow without a
 stall. With ``req_ready`` high and full credit the port therefore sees a
-call every fourth cycle (1,000 calls take 3,997 cycles). The first round of
-a run only draws, so the first call reaches the port nine cycles after
-``START``. A stall of the engine port never skips or repeats a draw, and the
-``n``-th call at the port is always the ``n``-th call of the model stream,
-whatever the back-pressure.
+call every fourth cycle (1,000 calls take 3,997 cycles). A run begins with
+one seeding cycle, in which the state is loaded from ``SEED``, and a first
+round that only draws, so the first call reaches the port ten cycles after
+the cycle in which the ``START`` write is selected. A stall of the engine
+port never skips or repeats a draw, and the ``n``-th call at the port is
+always the ``n``-th call of the model stream, whatever the back-pressure.
 
 Twelve sequencers at this rate still offer three calls a cycle to the
 engine, far above what it serves. The engine's own rate targets are measured
@@ -62,11 +71,11 @@ The generator is a 32-bit xorshift with shifts 13, 17 and 5:
    x ^= x >> 17
    x ^= x << 5
 
-``START`` loads the state from ``SEED`` (a seed of 0 is loaded as 1, because
-zero is a fixed point). Every call takes two steps. The first output ``a``
-gives the index and the second output ``b`` gives the table slot
-(``b[5:0]``) and the hot-key byte (``b[15:8]``). ``b`` becomes the state for
-the next call.
+The seeding cycle after ``START`` loads the state from ``SEED`` (a seed of
+0 is loaded as 1, because zero is a fixed point). Every call takes two
+steps. The first output ``a`` gives the index and the second output ``b``
+gives the table slot (``b[5:0]``) and the hot-key byte (``b[15:8]``). ``b``
+becomes the state for the next call.
 
 Index and key
 ^^^^^^^^^^^^^
@@ -116,10 +125,10 @@ The key is masked to the map's key length by the engine, as for any call.
 Call table
 ^^^^^^^^^^
 
-The table holds 64 entries of 9 bits in one block RAM. The host writes it
-through ``TABLE_INDEX`` and ``TABLE_DATA``. The mix of a run is simply the
-share of each entry in the table, since every call picks one of the 64 slots
-with equal chance.
+The table holds 64 entries of 9 bits in the settings store. The host
+writes it through ``TABLE_INDEX`` and ``TABLE_DATA``. The mix of a run is
+simply the share of each entry in the table, since every call picks one of
+the 64 slots with equal chance.
 
 .. list-table:: Table entry
    :header-rows: 1
@@ -140,6 +149,49 @@ with equal chance.
      - operand from index
      - operand is ``OPERAND ^ index`` (index zero-extended) instead of
        ``OPERAND``
+
+Settings store
+^^^^^^^^^^^^^^
+
+The call table and the five wide settings that the generator reads once a
+call share one block RAM of 128 words of 32 bits, with one write port for
+the register bus and one read port. This keeps 160 setting bits out of
+flops. A bus write to an offset below ``0x40`` writes word ``offset / 4``
+and a ``TABLE_DATA`` write writes word ``64 + TABLE_INDEX``. Only the words
+below are read, so the other offsets below ``0x40`` land in words that
+nothing reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Contents
+   * - 3
+     - ``SEED``
+   * - 7
+     - ``INDEX_BASE``
+   * - 9
+     - ``HOT_INDEX``
+   * - 12, 13
+     - ``OPERAND_LO``, ``OPERAND_HI``
+   * - 64 to 127
+     - call table, entry in bits 8:0
+
+During a run the read port follows the slots of the generator steps. While
+no run is active it reads the table slot of a ``TABLE_DATA`` access, and
+``SEED`` in every other cycle, so the seeding cycle finds the seed in the
+read data. ``CALL_COUNT``, ``RATE``, ``KEY_SPACE``, ``HOT_SHARE`` and
+``MAPS`` stay in flops, because they are needed outside those slots.
+
+The block RAM is not cleared by a reset, so the five settings in it keep
+their values through a reset, as the table does. Yosys is told with
+``no_rw_check`` that a read and a write of the same word in one cycle need
+no defined result. That happens only when the host writes a setting that a
+run is reading, which already breaks the match with the model. Without the
+attribute Yosys adds 73 flops of collision logic.
+
+Call fields
+^^^^^^^^^^^
 
 The compare field of a generated call is always zero. There is no compare
 setting, because no test uses another value and its 64-bit multiplexer into
@@ -193,6 +245,13 @@ Results
 
 In generate mode ``rsp_ready`` is always high, so the sequencer takes one
 result a cycle and never holds up the engine's reorder buffer.
+
+``RESULTS`` has no counter of its own. It reads as ``ISSUED`` less the
+generated calls still outstanding, through the subtractor that also serves
+``ISSUED`` reads, so it counts the results taken for generated calls. In
+host mode nothing is subtracted, because a mode change waits for an empty
+port. A result that arrives with no call outstanding is counted in
+``ERRORS`` only (it still enters the signature in generate mode).
 
 Signature
 ^^^^^^^^^
@@ -272,19 +331,25 @@ Reset and clock gate
 
 The sequencer runs on ``clk_eng`` and is reset with the engine by
 ``eng_rst_n``. A reset ends any run, discards any call in the output register
-and any outstanding result, and returns every register to its reset value.
-The call table is not cleared, so a table loaded before the reset is used by
-the next run. The first bus access after the reset is served normally.
+and any outstanding result, and returns every register held in flops to its
+reset value. The settings store is not cleared, so the call table, ``SEED``,
+``INDEX_BASE``, ``HOT_INDEX`` and ``OPERAND`` loaded before the reset are
+used by the next run. The first bus access after the reset is served
+normally.
 
-The signature, ``RESULTS``, ``ISSUED``, ``ERRORS`` and the rate credit have
-no asynchronous reset. They are cleared through the flops' synchronous reset,
+The signature, ``ISSUED``, ``ERRORS``, the rate credit and the key-space
+mask have no asynchronous reset. They are cleared through the flops'
+synchronous reset or set,
 both at ``START`` and while a flag (``clear_counts``) is set. The flag is set
 asynchronously by the reset and falls at the first clock edge after it. It
 keeps the clock gate open, so the counts are cleared on the edges during the
 reset. This relies on the reset spanning at least one clock edge, which the
 engine's reset synchronizer guarantees (it releases two edges after
 assertion). The synchronous clear saves about 110 LUTs of clear multiplexers
-against the asynchronous form.
+against the asynchronous form. A bus access opens the gate by itself, so
+read data never shows counts that missed the clear. The ``clear_counts``
+term still matters for a result that arrives before any bus access, which
+would otherwise be lost to the late clear.
 
 All flops and the table sit behind one ``clock_gate``. Its enable is the bus
 select, the acknowledge and any activity of the port: an active run, a full
@@ -325,6 +390,17 @@ port take effect in issue order wherever they touch the same bucket, so the
 model's serial order is exact for a single port. ``ISSUED`` is the ``n`` to
 pass.
 
+Register reads
+~~~~~~~~~~~~~~
+
+Read data is formed from the registers in the acknowledge cycle, while
+``bus_addr`` and ``bus_write`` are still held, and is zero in every other
+cycle. There is no read data register. The read multiplexer and the
+``ISSUED`` subtractor therefore sit on a path that ends in the host
+bridge's read register in the same engine cycle. A count read is the value
+in the acknowledge cycle, one cycle later than a registered read would
+give.
+
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -337,35 +413,39 @@ One sequencer synthesizes (``make -f tb/seq/seq.mk seq-synth``, Yosys
    * - Cell
      - Count
    * - LUT4
-     - 840
+     - 777
    * - CCU2C
-     - 97
+     - 99
    * - DP16KD
      - 1
    * - TRELLIS_DPR16X4
      - 1
    * - TRELLIS_FF
-     - 915
+     - 607
 
-nextpnr places this as 1,090 logic cells (``TRELLIS_COMB``), against about
-700 in the budget, so twelve sequencers take about 13,100 LUTs instead of
-8,400. The largest remaining shares, measured by taking each part out in
-turn, are the host multiplexer into the output register (about 170 cells),
-the key path (about 125), the index draw with the hot test (about 110) and
-the counts with the read multiplexer (about 350 together). Out of context
-(``nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq
-66.7 --seed 1`` on ``build/seq/port_sequencer.json``) the routed design
-reaches 120.8 MHz. How the area was cut is recorded in
-``runs/sequencer_area.md``.
+nextpnr places this as 1,031 logic cells (``TRELLIS_COMB``), against about
+700 in the budget, so twelve sequencers take about 12,400 logic cells
+instead of 8,400. The flops need 309 slices by ``flow/control_sets.py``.
+The largest shares, measured by taking each part out in turn, are the host
+multiplexer into the output register (about 165 cells), the key path (about
+120), the result check with its order count (about 70) and the two error
+counts (about 55). Out of context (``nextpnr-ecp5 --85k --package CABGA381
+--speed 8 --out-of-context --freq 66.7`` on
+``build/seq/port_sequencer.json``) the routed design reaches 117.9 MHz on
+seed 1, 120.7 MHz on seed 2 and 117.1 MHz on seed 3. How the area was cut is
+recorded in ``runs/sequencer_area.md``.
 
-The setting registers are write-only to save the read multiplexer. Three
+The setting registers are write-only to save the read multiplexer. Four
 structures are unusual and rely on the flops' synchronous reset:
 
 - the counts clear at ``START`` and after reset, as described above,
-- each bit of the masked draw ``a & mask`` has its own synchronous clear,
-  driven by its bit of the mask, so the mask costs no LUTs,
-- the compare field, the operand index of an entry without bit 8, and a key
-  word that must be zero are cleared rather than selected.
+- the key-space mask closes at a ``KEY_SPACE`` write and after reset
+  through a synchronous set, so its shift needs no LUT a bit,
+- the compare field and a key word that must be zero are cleared rather
+  than selected,
+- the next index is cleared in step 3 unless the entry asks for the index
+  in the operand, so in step 0 it is the operand index and the operand
+  needs no select.
 
 Verification
 ~~~~~~~~~~~~
@@ -396,13 +476,22 @@ and run on three testbench seeds each.
        write, a full-rate run (1,000 calls in 3,997 cycles), ``RATE`` 37 (at
        most 37 calls in any 256 cycles, 36.6 on average), ``RATE`` 0 with a
        stop, an unlimited run ended by ``STOP``, changes to host mode and
-       back with calls outstanding, 300 cycles of host calls, a corrupted
-       result and an unexpected one, and a reset in mid-run followed by a
-       read of ``SIGNATURE`` in the first cycle and of the counts. Every call
-       at the port equals the model stream and every signature equals the
-       model's
+       back with calls outstanding, 300 cycles of host calls, ``RESULTS``
+       read while host calls are outstanding, a corrupted result and an
+       unexpected one, the unexpected count held at 65,535, a reset in
+       mid-run followed by a read of ``SIGNATURE`` in the first cycle and of
+       the counts, an unexpected result in the third cycle after a reset,
+       and a run after reset that relies on ``HOT_INDEX`` and ``OPERAND``
+       kept through it and on ``KEY_SPACE`` back at 0. The first call of the full-rate run comes exactly
+       ten cycles after the ``START`` access, read data is zero in every
+       cycle without an acknowledge, every call at the port equals the
+       model stream and every signature equals the model's
    * - ``seq-plant``
-     - the test fails on each of five planted faults: a wrong key constant,
+     - the test fails on each of eleven planted faults: a wrong key constant,
        a gate enable without ``host_call_valid``, a mode change that does
        not wait for an empty port, a generator that does not wait for the
-       key-space mask, and a gate enable without ``clear_counts``
+       key-space mask, a gate enable without ``clear_counts``, the operand
+       words read in each other's slot, an operand index that is never
+       cleared, ``RESULTS`` that subtracts host calls, read data outside the
+       acknowledge, an unexpected count that wraps, and a key-space mask
+       that a reset leaves open

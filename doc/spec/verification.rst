@@ -301,9 +301,9 @@ These figures come from ``make engine-test``, ``make engine-rates`` and
    * - CI set (19 runs, three initialization runs)
      - all pass in under a minute
    * - R1 four-way hash miss
-     - 17 cycles (bound 24)
+     - 15 cycles from acceptance (bound 24)
    * - R1 four-level walk, both walkers
-     - 20 cycles (bound 24)
+     - 18 cycles from acceptance (bound 24)
    * - R6 fetch-adds on one entry
      - 128 commits, 127 forwarded, one run of 128 cycles
    * - R7 write then lookup
@@ -315,9 +315,9 @@ These figures come from ``make engine-test``, ``make engine-rates`` and
      - ready 513 cycles after release, the waiting call accepted in the
        first cycle after
    * - Uniform keys, 30 % atomics, 1,000,000 calls
-     - 2.480 calls a cycle (target 0.9)
+     - 2.472 calls a cycle (target 0.9)
    * - A quarter of calls on one key, 1,000,000 calls
-     - 1.846 calls a cycle (target 0.5)
+     - 1.845 calls a cycle (target 0.5)
    * - Reader wait behind a same-key stream
      - 36 cycles from the port (bound 41)
    * - Packet ports against saturated walker 0, 19,756 cycles

@@ -45,19 +45,14 @@ module bank_controller
     logic             hit;
     logic [1:0]       way;
     logic [3:0]       valid;
-    logic [3:0][18:0] spare;   // bits 215:200 and 71:69 of each way
     logic [215:0]     word;
   } view_t;
 
-  // What execute needs of a call besides its view
+  // Call fields that move with the view. Op, lane, operand and compare are read from the call table in execute.
   typedef struct packed {
     logic [1:0]   kind;
-    logic [3:0]   op;
-    logic         lane;
     logic [3:0]   map;
     logic [9:0]   word;
-    logic [63:0]  operand;
-    logic [63:0]  compare;
   } exec_call_t;
 
   typedef struct packed {
@@ -106,7 +101,7 @@ module bank_controller
   logic [7:0][3:0] slot_port;
   logic [7:0][7:0] slot_older;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [7:0][7:0] slot_port_older;  // older slots of the same port, read by the walker's start rule only
+  logic [7:0][7:0] slot_same_port;   // slots of the same port at acceptance, read by the walker's start rule only
   /* verilator lint_on UNUSEDSIGNAL */
 
   logic [127:0] call_key     [BANK_SLOTS];
@@ -119,7 +114,7 @@ module bank_controller
   logic [2:0]   pending_pred;      // fields of the last accepted call, for its entry compare
   logic [1:0]   pending_kind;
   logic [3:0]   pending_map;
-  logic [9:0]   pending_word;
+  logic [1:0]   pending_word_low;
   logic [127:0] pending_key;
 
   logic         clearing;
@@ -130,8 +125,8 @@ module bank_controller
   logic         reader_overdue;    // acceptance held until the reader starts its next call
   logic [2:0]   reader_slot, issue_slot;
   logic [1:0]   reader_next;
-  logic [127:0] reader_key;
   exec_call_t   reader_call;       // fields of the call being read, taken when it starts
+  logic [127:0] reader_key;        // key of the call whose words land
 
   logic         arrive_valid, arrive_first, arrive_last, arrive_b;
   logic [2:0]   arrive_slot;
@@ -142,7 +137,6 @@ module bank_controller
   logic             capture_hit;
   logic [1:0]       capture_way;
   logic [3:0]       capture_valid_bits;
-  logic [3:0][18:0] capture_spare;
   logic [215:0]     capture_word;
   view_t            capture_view;
   exec_call_t   capture_call;
@@ -193,7 +187,7 @@ module bank_controller
   logic [3:0]   in_op, in_map;
   logic [1:0]   in_map_type;
   logic         in_bad;
-  logic [9:0]   in_word;
+  logic [1:0]   in_word_low;
   logic [7:0]   in_bucket;
   logic [127:0] in_key;
 
@@ -201,7 +195,7 @@ module bank_controller
   assign in_map      = in_call.map;
   assign in_map_type = in_call.map_type;
   assign in_bad      = in_call.bad;
-  assign in_word     = in_call.word;
+  assign in_word_low = in_call.word[1:0];
   assign in_bucket   = in_call.word[9:2];
   assign in_key      = in_call.key;
 
@@ -225,7 +219,11 @@ module bank_controller
   logic [127:0] exec_key;
 
   assign exec_call = follow_any ? follow_call : select_call;
-  assign {exec_kind, exec_op, exec_lane, exec_map, exec_word, exec_operand, exec_compare} = exec_call;
+  assign {exec_kind, exec_map, exec_word} = exec_call;
+  assign exec_op      = call_op[exec_slot];
+  assign exec_lane    = call_lane[exec_slot];
+  assign exec_operand = call_operand[exec_slot];
+  assign exec_compare = call_compare[exec_slot];
   assign exec_key  = exec_view.word[WORD_KEY_LSB +: KEY_W];
 
   // ACCEPT AND HAZARD CHECK
@@ -257,7 +255,7 @@ module bank_controller
     // A call behind the executing call compares with its registered fields rather than the call table
     follow_here = in_chain && exec_valid && slot_tail[exec_slot] && bucket_of(exec_word) == in_bucket
                   && exec_kind == in_kind && exec_map == in_map
-                  && (in_kind == KIND_ARRAY ? exec_word == in_word : exec_key == in_key);
+                  && (in_kind == KIND_ARRAY ? exec_word[1:0] == in_word_low : exec_key == in_key);
 
     free_slot = first_one(~used);
     in_ready  = !clearing && used != 8'hFF
@@ -279,7 +277,8 @@ module bank_controller
   end
 
   // PORT ROWS
-  // The walker's start rule reads its port match from registered rows, so the port compares sit in the accept cycle
+  // The walker's start rule reads its port match from registered rows, so the port compares sit in the accept
+  // cycle. A row bit of a slot that has since been freed or taken again is masked by the age row.
   logic [7:0] same_port;
 
   always_comb
@@ -287,32 +286,32 @@ module bank_controller
       same_port[s] = slot_port[s] == in_call.port;
 
   // ENTRY COMPARE OF A NEW CHAINED CALL
-  logic pending_same;
+  // The call and its predecessor share the bucket, so two array words differ at most in bits 1:0
+  logic       pending_same;
+  logic [1:0] pred_word_low;
 
-  always_comb
-    pending_same = slot_kind[pending_pred] == pending_kind && slot_map[pending_pred] == pending_map
-                   && (pending_kind == KIND_ARRAY ? slot_word[pending_pred] == pending_word
-                                                  : call_key[pending_pred] == pending_key);
+  always_comb begin
+    pred_word_low = 2'(slot_word[pending_pred]);
+    pending_same  = slot_kind[pending_pred] == pending_kind && slot_map[pending_pred] == pending_map
+                    && (pending_kind == KIND_ARRAY ? pred_word_low == pending_word_low
+                                                   : call_key[pending_pred] == pending_key);
+  end
 
   always_ff @(posedge bank_clk)
     if (bank_enable && accept) begin
       pending_pred <= tail;
       pending_kind <= in_kind;
       pending_map  <= in_map;
-      pending_word <= in_word;
+      pending_word_low <= in_word_low;
       pending_key  <= in_key;
     end
 
   // NEXT FOLLOWER
-  // The follower of the call in execute is known one cycle ahead, so its call fields are registered. Only the
-  // follow flag waits for the entry compare of a new chained call, the slot and fields never do.
+  // The follower of the call in execute is known one cycle ahead. Only the follow flag waits for the entry
+  // compare of a new chained call, the slot never does.
   logic [7:0] successor_candidate;
   logic       successor_any, successor_same, follow_next;
-  logic [2:0] successor_slot, follow_next_slot, field_slot;
-  logic [3:0] table_op;
-  logic       table_lane;
-  logic [63:0] table_operand, table_compare;
-  exec_call_t successor_call;
+  logic [2:0] successor_slot, follow_next_slot;
 
   always_comb
     for (int s = 0; s < 8; s++)
@@ -324,18 +323,6 @@ module bank_controller
   assign successor_same   = park_same[successor_slot] || pending_same;
   assign follow_next      = (successor_any && successor_same) || accept_follow;
   assign follow_next_slot = successor_any ? successor_slot : free_slot;
-
-  // The field port is shared with the reader, which starts no call while a parked follower may be next
-  assign field_slot    = successor_any ? successor_slot : issue_slot;
-  assign table_op      = call_op[field_slot];
-  assign table_lane    = call_lane[field_slot];
-  assign table_operand = call_operand[field_slot];
-  assign table_compare = call_compare[field_slot];
-
-  // A follower shares kind, map and word with the call ahead of it
-  assign successor_call = successor_any
-    ? {exec_call.kind, table_op, table_lane, exec_call.map, exec_call.word, table_operand, table_compare}
-    : {exec_call.kind, in_call.op, in_call.lane, exec_call.map, exec_call.word, in_call.operand, in_call.compare};
 
   // READER
   // Port B is left to the walker whenever it may start a walk, so the start rule stays off the reader's path.
@@ -355,8 +342,7 @@ module bank_controller
     for (int s = 0; s < 8; s++)
       if ((park_same[s] || park_new[s]) && slot_pred[s] == exec_slot)
         follow_soon = exec_valid;
-    if (accept && in_chain && exec_valid && slot_tail[exec_slot]
-        && bucket_of(slot_word[exec_slot]) == in_bucket)
+    if (accept && in_chain && exec_valid && slot_tail[exec_slot] && bucket_of(exec_word) == in_bucket)
       follow_soon = 1'b1;
 
     select_held = capture_move || (select_valid && follow_any) || bad_load;
@@ -436,24 +422,20 @@ module bank_controller
   logic             exec_hit;
   logic [1:0]       exec_way;
   logic [3:0]       exec_valid_bits;
-  logic [3:0][18:0] exec_spare;
   logic [215:0]     exec_data;
   logic [63:0]      exec_lane0, exec_lane1;
-  logic [18:0]      target_spare;
-  logic [15:0]      target_spare_high;
-  logic [2:0]       target_spare_low;
 
   assign exec_hit        = exec_view.hit;
   assign exec_way        = exec_view.way;
   assign exec_valid_bits = exec_view.valid;
-  assign exec_spare      = exec_view.spare;
   assign exec_data       = exec_view.word;
   assign exec_lane0      = exec_data[63:0];
   assign exec_lane1      = exec_data[135:72];
 
   logic [63:0]  current, sum, new_value, exec_value;
+  logic         take_operand, take_sum;   // the lane gets a new value
   logic [2:0]   exec_status;
-  logic         exec_write, new_valid, found, full, insert, array_exec, lane1_exec;
+  logic         exec_write, new_valid, found, full, insert, array_exec, lane1_exec, value_shown;
   logic [1:0]   free_way, target_way;
   logic [215:0] new_word;
   logic [9:0]   exec_addr;
@@ -469,48 +451,49 @@ module bank_controller
     full     = exec_valid_bits == 4'hF;
     free_way = first_one4(~exec_valid_bits);
 
-    exec_status = ST_BAD_CALL;
-    exec_value  = 64'd0;
-    exec_write  = 1'b0;
-    insert      = 1'b0;
-    new_value   = current;
-    new_valid   = 1'b1;
+    exec_status  = ST_BAD_CALL;
+    value_shown  = 1'b0;
+    exec_write   = 1'b0;
+    insert       = 1'b0;
+    take_operand = 1'b0;
+    take_sum     = 1'b0;
+    new_valid    = 1'b1;
 
     // hash entry
     if (exec_kind == KIND_HASH)
       case (exec_op)
         OP_LOOKUP: begin
           exec_status = found ? ST_OK : ST_NOT_FOUND;
-          exec_value  = found ? current : 64'd0;
+          value_shown = found;
         end
         OP_UPDATE, OP_INSERT: begin
           if (found && exec_op == OP_INSERT) begin
             exec_status = ST_EXISTS;
-            exec_value  = current;
+            value_shown = 1'b1;
           end else if (found) begin
             exec_status = ST_OK;
-            exec_value  = current;
+            value_shown = 1'b1;
             exec_write  = 1'b1;
-            new_value   = exec_operand;
+            take_operand = 1'b1;
           end else if (!full) begin
             exec_status = ST_OK;
             insert      = 1'b1;
-            new_value   = exec_operand;
+            take_operand = 1'b1;
           end else begin
             exec_status = ST_BUCKET_FULL;
           end
         end
         OP_REPLACE, OP_DELETE, OP_FETCH_ADD, OP_CMPXCHG: begin
           exec_status = found ? ST_OK : ST_NOT_FOUND;
-          exec_value  = found ? current : 64'd0;
+          value_shown = found;
           exec_write  = found;
           case (exec_op)
-            OP_REPLACE:   new_value = exec_operand;
+            OP_REPLACE:   take_operand = 1'b1;
             OP_DELETE:    new_valid = 1'b0;
-            OP_FETCH_ADD: new_value = sum;
+            OP_FETCH_ADD: take_sum = 1'b1;
             default:
               if (current == exec_compare)
-                new_value = exec_operand;
+                take_operand = 1'b1;
               else if (found) begin
                 exec_status = ST_CMP_FAILED;
                 exec_write  = 1'b0;
@@ -523,52 +506,56 @@ module bank_controller
     // array word
     if (array_exec) begin
       exec_status = ST_OK;
-      exec_value  = current;
+      value_shown = 1'b1;
       case (exec_op)
         OP_LOOKUP: ;
         OP_UPDATE, OP_REPLACE: begin
           exec_write = 1'b1;
-          new_value  = exec_operand;
+          take_operand = 1'b1;
         end
         OP_INSERT:
           exec_status = ST_EXISTS;
         OP_FETCH_ADD: begin
           exec_write = 1'b1;
-          new_value  = sum;
+          take_sum = 1'b1;
         end
         OP_CMPXCHG:
           if (current == exec_compare) begin
             exec_write = 1'b1;
-            new_value  = exec_operand;
+            take_operand = 1'b1;
           end else
             exec_status = ST_CMP_FAILED;
         default: begin
           exec_status = ST_BAD_CALL;
-          exec_value  = 64'd0;
+          value_shown = 1'b0;
         end
       endcase
     end
 
     target_way = insert ? free_way : exec_way;
     exec_write = exec_valid && (exec_write || insert);
+    exec_value = exec_valid && value_shown ? current : 64'd0;
   end
 
-  assign target_spare      = exec_spare[target_way];
-  assign target_spare_high = target_spare[18:3];
-  assign target_spare_low  = target_spare[2:0];
-
   // new word and the view a follower will see
-  // The key and map of a hash entry already sit in the view's word, so only the value, the valid bit and the
-  // target way's spare bits change. Without a write the word still carries the old lanes, so it skips the
-  // write decision.
+  logic take_new;
+
+  assign take_new  = take_operand || take_sum;
+  assign new_value = take_sum ? sum : exec_operand;
+
+  // The key and map of a hash entry already sit in the view's word, so only the value and the valid bit
+  // change. Bits 215:200 and 71:69 of a hash entry are written as zero. No write ever sets them and the clear
+  // zeroes them, so this keeps them unchanged without carrying them for every way. The lanes do not wait for
+  // the write decision. A hash call that finds no entry may leave a new value in the view, which nothing
+  // reads because the view then has no hit.
   always_comb begin
     new_word         = exec_data;
-    new_word[63:0]   = lane1_exec ? exec_lane0 : new_value;
-    new_word[135:72] = lane1_exec ? new_value : exec_lane1;
+    new_word[63:0]   = take_new && !lane1_exec ? new_value : exec_lane0;
+    new_word[135:72] = take_new && lane1_exec ? new_value : exec_lane1;
     if (!array_exec) begin
       new_word[WORD_VALID_BIT] = new_valid;
-      new_word[71:69]          = target_spare_low;
-      new_word[215:200]        = target_spare_high;
+      new_word[71:69]          = 3'd0;
+      new_word[215:200]        = 16'd0;
     end
 
     next_view       = exec_view;
@@ -597,12 +584,13 @@ module bank_controller
     logic [2:0] head_slot;
     logic [7:0] head_older;
     logic [4:0] head_base;
+    logic [2:0] key_slot;
 
     assign in_fence = in_op == OP_FENCE;
 
     // Start rule: no older call of the head's port holds a slot
     always_comb begin
-      head_older = slot_port_older[head_slot];
+      head_older = slot_same_port[head_slot] & slot_older[head_slot];
       head_base  = 5'(slot_word[head_slot] >> 5);
       head_clear = (head_older & used) == 8'd0;
     end
@@ -615,7 +603,8 @@ module bank_controller
       .push_fence     (in_fence),
       .head_slot      (head_slot),
       .head_clear     (head_clear),
-      .head_address   (call_key[head_slot][31:0]),
+      .key_slot       (key_slot),
+      .key_address    (call_key[key_slot][31:0]),
       .head_base      (head_base),
       .read_valid     (walker_read),
       .read_addr      (walker_addr),
@@ -658,7 +647,7 @@ module bank_controller
       slot_map   <= '0;
       slot_port       <= '0;
       slot_older      <= '0;
-      slot_port_older <= '0;
+      slot_same_port  <= '0;
     end else if (bank_enable) begin
       for (int s = 0; s < 8; s++) begin
         case (slot_state[s])
@@ -698,11 +687,11 @@ module bank_controller
         slot_word[free_slot]  <= in_call.word;
         slot_map[free_slot]   <= in_call.map;
         slot_port[free_slot]  <= in_call.port;
+        slot_same_port[free_slot] <= same_port;
         if (chained)
           slot_tail[tail] <= 1'b0;
         for (int s = 0; s < 8; s++) begin
-          slot_older[s]      <= s == int'(free_slot) ? used : slot_older[s] & ~(8'd1 << free_slot);
-          slot_port_older[s] <= s == int'(free_slot) ? used & same_port : slot_port_older[s] & ~(8'd1 << free_slot);
+          slot_older[s] <= s == int'(free_slot) ? used : slot_older[s] & ~(8'd1 << free_slot);
         end
       end
     end
@@ -773,25 +762,21 @@ module bank_controller
   // The reader's call is held until its last words have landed, because the next call starts at the earliest
   // in the cycle after its last issue
   always_ff @(posedge bank_clk)
-    if (bank_enable && issue_start) begin
-      reader_key  <= call_key[issue_slot];
-      reader_call <= {slot_kind[issue_slot], table_op, table_lane, slot_map[issue_slot], slot_word[issue_slot],
-                      table_operand, table_compare};
-    end
+    if (bank_enable && issue_start)
+      reader_call <= {slot_kind[issue_slot], slot_map[issue_slot], slot_word[issue_slot]};
 
-  // Capture view: valid and spare bits of every way, the first hit way's value, the call's key and map
-  assign capture_view = {capture_hit, capture_way, capture_valid_bits, capture_spare, capture_word};
+  assign reader_key = call_key[arrive_slot];
+
+  // Capture view: valid bits of every way, the first hit way's value, the call's key and map
+  assign capture_view = {capture_hit, capture_way, capture_valid_bits, capture_word};
 
   for (genvar i = 0; i < 4; i++) begin : g_way
     always_ff @(posedge bank_clk)
       if (bank_enable && arrive_valid) begin
-        if (arrive_index == 2'(i)) begin
+        if (arrive_index == 2'(i))
           capture_valid_bits[i] <= rdata_a[WORD_VALID_BIT];
-          capture_spare[i]      <= {rdata_a[215:200], rdata_a[71:69]};
-        end else if (arrive_b && arrive_b_index == 2'(i)) begin
+        else if (arrive_b && arrive_b_index == 2'(i))
           capture_valid_bits[i] <= rdata_b[WORD_VALID_BIT];
-          capture_spare[i]      <= {rdata_b[215:200], rdata_b[71:69]};
-        end
       end
   end
 
@@ -827,9 +812,8 @@ module bank_controller
       if (capture_move)
         select_view <= capture_view;
       if (capture_move || bad_load)
-        select_call <= {bad_load ? KIND_BAD : capture_call.kind, capture_call.op, capture_call.lane, capture_call.map,
-                        capture_call.word, capture_call.operand, capture_call.compare};
-      follow_call <= successor_call;
+        select_call <= {bad_load ? KIND_BAD : capture_call.kind, capture_call.map, capture_call.word};
+      follow_call <= exec_call;
     end
 
   // WRITE-BACK REGISTER
@@ -900,13 +884,18 @@ module bank_controller
   logic [3:0] commit_op;
   result_t    push_result;
 
+  // Without a walker only execute commits, so the commit reads share the execute address. The value is zero
+  // outside execute, which leaves only the route bits to select.
+  logic walk_commit;
+
+  assign walk_commit = HAS_WALKER && !exec_valid;
   assign push        = exec_valid || walker_grant;
-  assign commit_slot = exec_valid ? exec_slot : walker_slot;
+  assign commit_slot = walk_commit ? walker_slot : exec_slot;
   assign commit_tag  = call_tag[commit_slot];
   assign commit_op   = call_op[commit_slot];
-  assign push_result = {commit_tag.port, commit_tag.slot, exec_valid ? exec_status : walker_status,
-                        exec_valid ? exec_value : {49'd0, walker_route}, commit_op, slot_map[commit_slot],
-                        commit_tag.digest};
+  assign push_result = {commit_tag.port, commit_tag.slot, walk_commit ? walker_status : exec_status,
+                        exec_value | {49'd0, walk_commit ? walker_route : 15'd0}, commit_op,
+                        slot_map[commit_slot], commit_tag.digest};
 
   logic         pop, queue_read, queue_bypass;
   logic [3:0]   queue_next;

@@ -11,8 +11,11 @@ module lpm_walker
   input  logic         push_fence,
   output logic [2:0]   head_slot,
   input  logic         head_clear,      // no older call of the head's port holds a slot
-  input  logic [31:0]  head_address,
   input  logic [4:0]   head_base,       // root word bits 9:5
+
+  // lookup address, read from the call table
+  output logic [2:0]   key_slot,
+  input  logic [31:0]  key_address,
 
   // node reads
   output logic         read_valid,
@@ -88,7 +91,6 @@ module lpm_walker
   // WALK STATE
   logic [1:0][1:0]  walk_state;
   logic [1:0][2:0]  walk_slot;
-  logic [1:0][31:0] walk_address;
   logic [1:0][4:0]  walk_base;       // base bits 9:5
   logic [1:0][1:0]  walk_level;
   logic [1:0][4:0]  walk_node;
@@ -96,8 +98,11 @@ module lpm_walker
   logic [1:0][14:0] walk_route;
 
   // READ SCHEDULE
+  // The address octet and node of a read are taken from the reading walk, else from the head, so the start
+  // rule reaches only the read enable and not the call table or the address.
   logic [1:0] idle, reading;
-  logic       start, start_engine, fence_done, head_fence, read_engine;
+  logic       start, start_engine, fence_done, head_fence, read_engine, read_walk;
+  logic [1:0] read_level;
   logic [7:0] read_octet;
 
   assign head_fence   = queue_fence[queue_head];
@@ -110,10 +115,13 @@ module lpm_walker
   assign start        = head_valid && !head_fence && head_clear && reading == 2'b00 && idle != 2'b00;
   assign fence_done   = head_valid && head_fence && head_clear && idle == 2'b11;
 
-  assign read_valid     = reading != 2'b00 || start;
-  assign read_claim     = reading != 2'b00 || (head_valid && !head_fence && idle != 2'b00);
-  assign read_octet     = start ? head_address[7:0] : octet_at(walk_address[read_engine], walk_level[read_engine]);
-  assign read_addr      = {start ? head_base : walk_base[read_engine] + walk_node[read_engine], read_octet[7:3]};
+  assign read_walk      = reading != 2'b00;
+  assign read_valid     = read_walk || start;
+  assign read_claim     = read_walk || (head_valid && !head_fence && idle != 2'b00);
+  assign key_slot       = read_walk ? walk_slot[read_engine] : head_slot;
+  assign read_level     = read_walk ? walk_level[read_engine] : 2'd0;
+  assign read_octet     = octet_at(key_address, read_level);
+  assign read_addr      = {read_walk ? walk_base[read_engine] + walk_node[read_engine] : head_base, read_octet[7:3]};
   assign read_forwarded = read_valid && write_valid && write_addr == read_addr;
 
   // ENTRY DECODE
@@ -159,7 +167,6 @@ module lpm_walker
     if (!rst_n) begin
       walk_state         <= '0;
       walk_slot          <= '0;
-      walk_address       <= '0;
       walk_base          <= '0;
       walk_level         <= '0;
       walk_node          <= '0;
@@ -184,7 +191,6 @@ module lpm_walker
           walk_state[e] <= WALK_WAIT;
         if (start && start_engine == e[0]) begin
           walk_slot[e]    <= head_slot;
-          walk_address[e] <= head_address;
           walk_base[e]    <= head_base;
           walk_level[e]   <= 2'd0;
           walk_node[e]    <= 5'd0;

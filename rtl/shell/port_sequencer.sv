@@ -113,11 +113,10 @@ module port_sequencer
       clear_counts <= 1'b0;
 
   // BUS ACCESS
-  logic access, write_access, read_access;
+  logic access, write_access;
 
   assign access       = bus_sel && !bus_ack;
   assign write_access = access && bus_write;
-  assign read_access  = access && !bus_write;
 
   always_ff @(posedge gated_clk or negedge eng_rst_n)
     if (!eng_rst_n)
@@ -126,14 +125,12 @@ module port_sequencer
       bus_ack <= access;
 
   // SETTINGS
-  logic [31:0]     seed;
+  // The wide settings live in the settings store below, so only the fields
+  // read outside the generator's fixed read slots are kept in flops.
   logic [31:0]     call_count;
   logic [8:0]      rate;
-  logic [31:0]     index_base;
   logic [8:0]      hot_share;
-  logic [31:0]     hot_index;
   logic [3:0][3:0] map_ids;
-  logic [63:0]     operand;
   logic [5:0]      table_index;
   logic            host_request;     // mode asked for by the host
 
@@ -142,30 +139,21 @@ module port_sequencer
 
   always_ff @(posedge gated_clk or negedge eng_rst_n)
     if (!eng_rst_n) begin
-      seed         <= '0;
       call_count   <= '0;
       rate         <= 9'd256;
-      index_base   <= '0;
       hot_share    <= '0;
-      hot_index    <= '0;
       map_ids      <= '0;
-      operand      <= '0;
       table_index  <= '0;
       host_request <= 1'b0;
     end else if (gated_enable) begin
       if (write_access)
         case (bus_addr)
-          REG_CONTROL:     host_request     <= bus_wdata[CONTROL_HOST];
-          REG_SEED:        seed             <= bus_wdata;
-          REG_CALL_COUNT:  call_count       <= bus_wdata;
-          REG_RATE:        rate             <= bus_wdata[8:0];
-          REG_INDEX_BASE:  index_base       <= bus_wdata;
-          REG_HOT_SHARE:   hot_share        <= bus_wdata[8:0];
-          REG_HOT_INDEX:   hot_index        <= bus_wdata;
-          REG_MAPS:        map_ids          <= {bus_wdata[27:24], bus_wdata[19:16], bus_wdata[11:8], bus_wdata[3:0]};
-          REG_OPERAND_LO:  operand[31:0]    <= bus_wdata;
-          REG_OPERAND_HI:  operand[63:32]   <= bus_wdata;
-          REG_TABLE_INDEX: table_index      <= bus_wdata[5:0];
+          REG_CONTROL:     host_request <= bus_wdata[CONTROL_HOST];
+          REG_CALL_COUNT:  call_count   <= bus_wdata;
+          REG_RATE:        rate         <= bus_wdata[8:0];
+          REG_HOT_SHARE:   hot_share    <= bus_wdata[8:0];
+          REG_MAPS:        map_ids      <= {bus_wdata[27:24], bus_wdata[19:16], bus_wdata[11:8], bus_wdata[3:0]};
+          REG_TABLE_INDEX: table_index  <= bus_wdata[5:0];
           default: ;
         endcase
 
@@ -180,22 +168,27 @@ module port_sequencer
   logic [31:0] index_clear;
   logic [5:0]  mask_fill;         // bits still to open
   logic        mask_ready;
+  logic        key_space_write;
 
-  assign mask_ready = mask_fill == 6'd0;
+  assign mask_ready      = mask_fill == 6'd0;
+  assign key_space_write = write_access && bus_addr == REG_KEY_SPACE;
 
   always_ff @(posedge gated_clk or negedge eng_rst_n)
-    if (!eng_rst_n) begin
+    if (!eng_rst_n)
+      mask_fill <= '0;
+    else if (gated_enable && key_space_write)
+      mask_fill <= bus_wdata[5] ? 6'd32 : {1'b0, bus_wdata[4:0]};
+    else if (gated_enable && !mask_ready)
+      mask_fill <= mask_fill - 6'd1;
+
+  // The mask closes through the flops' synchronous set, at a write and while
+  // clear_counts is high, so the shift needs no LUT a bit. An asynchronous
+  // reset would take the one set/reset input of each flop.
+  always_ff @(posedge gated_clk)
+    if (clear_counts || (gated_enable && key_space_write))
       index_clear <= '1;
-      mask_fill   <= '0;
-    end else if (gated_enable) begin
-      if (write_access && bus_addr == REG_KEY_SPACE) begin
-        index_clear <= '1;
-        mask_fill   <= bus_wdata[5] ? 6'd32 : {1'b0, bus_wdata[4:0]};
-      end else if (!mask_ready) begin
-        index_clear <= {index_clear[30:0], 1'b0};
-        mask_fill   <= mask_fill - 6'd1;
-      end
-    end
+    else if (gated_enable && !mask_ready)
+      index_clear <= {index_clear[30:0], 1'b0};
 
   // PORT STATE
   logic       host_mode;      // mode in force
@@ -226,8 +219,10 @@ module port_sequencer
 
   // GENERATOR STEPS
   // A call is built over four steps, one key word a step, while the next
-  // call is drawn. The first round of a run only draws (priming).
+  // call is drawn. A run begins with a seeding cycle, counted as step 3,
+  // and a first round that only draws (priming).
   logic [1:0] step;
+  logic       seeding;
   logic       priming;
   logic       output_free;
   logic       advance;
@@ -238,77 +233,93 @@ module port_sequencer
   assign build_first = advance && step == 2'd0;
   assign build_last  = advance && step == 2'd3;
 
-  // CALL TABLE
-  // One read port serves both the generator and the host's readback, so the
-  // table fits a single EBR. Readback is valid only while no run is active.
-  (* syn_ramstyle = "block_ram" *)
-  logic [ENTRY_W-1:0] call_table [64];
-  logic [ENTRY_W-1:0] entry;
-  logic [31:0]        random_state;
+  // SETTINGS STORE
+  // The call table and the wide settings share one block RAM with a single
+  // read port. While a run is active every step owns the read slot below,
+  // and the data arrives one step later:
+  //   step 0: OPERAND_HI, step 1: HOT_INDEX or INDEX_BASE,
+  //   step 2: table slot of the next call, step 3: OPERAND_LO.
+  // While no run is active the port reads the table for the host, or SEED
+  // for a START.
+  localparam logic [6:0] WORD_SEED       = 7'(REG_SEED >> 2);
+  localparam logic [6:0] WORD_INDEX_BASE = 7'(REG_INDEX_BASE >> 2);
+  localparam logic [6:0] WORD_HOT_INDEX  = 7'(REG_HOT_INDEX >> 2);
+  localparam logic [6:0] WORD_OPERAND_LO = 7'(REG_OPERAND_LO >> 2);
+  localparam logic [6:0] WORD_OPERAND_HI = 7'(REG_OPERAND_HI >> 2);
+
+  (* syn_ramstyle = "block_ram", no_rw_check *)
+  logic [31:0] store [128];
+  logic [31:0] store_data;
+  logic [6:0]  write_word, read_word;
+  logic        store_write;
+
+  // Offsets below 0x40 map to words 0 to 15, and table slots to words 64 to
+  // 127. Settings that are not read from the store are written there too.
+  assign store_write = write_access && (bus_addr[7:6] == 2'b00 || bus_addr == REG_TABLE_DATA);
+  assign write_word  = bus_addr[6] ? {1'b1, table_index} : {3'b000, bus_addr[5:2]};
 
   always_ff @(posedge gated_clk)
-    if (gated_enable && table_access && bus_write)
-      call_table[table_index] <= bus_wdata[ENTRY_W-1:0];
+    if (gated_enable && store_write)
+      store[write_word] <= bus_wdata;
+
+  logic [31:0] random_state;
+  logic [31:0] random_next;
+  logic [5:0]  table_slot;
+  logic        hot;
+
+  always_comb
+    if (!running)
+      read_word = table_access ? {1'b1, table_index} : WORD_SEED;
+    else
+      case (step)
+        2'd0:    read_word = WORD_OPERAND_HI;
+        2'd1:    read_word = hot ? WORD_HOT_INDEX : WORD_INDEX_BASE;
+        2'd2:    read_word = {1'b1, table_slot};
+        default: read_word = WORD_OPERAND_LO;
+      endcase
 
   always_ff @(posedge gated_clk)
-    if (gated_enable && (!running || (advance && step == 2'd2)))
-      entry <= call_table[running ? random_state[5:0] : table_index];
+    if (gated_enable && (!running || advance))
+      store_data <= store[read_word];
 
   // RANDOM DRAW
-  // Steps 0 and 1 each advance the xorshift once. In step 1 the state holds
-  // the index draw a and the generator output is the choice draw b. The next
-  // index is made in step 2, when the table is also read with b.
-  logic [31:0] random_next;
-  logic [31:0] random_low;       // a with the bits outside the key space cleared
-  logic        drawn_hot;
-  logic [31:0] next_index;
-
+  // Steps 0 and 2 each advance the xorshift. In steps 1 and 2 the state
+  // holds the index draw a and the generator output is the choice draw b,
+  // which picks the hot test and the table slot.
   assign random_next = xorshift(random_state);
+  assign table_slot  = random_next[5:0];
+  assign hot         = {1'b0, random_next[15:8]} < hot_share;
 
-  always_ff @(posedge gated_clk or negedge eng_rst_n)
-    if (!eng_rst_n)
-      random_state <= '0;
-    else if (gated_enable) begin
-      if (start)
-        random_state <= (seed == 32'd0) ? 32'd1 : seed;
-      else if (advance && !step[1])
-        random_state <= random_next;
-    end
-
-  // The mask is applied in logic rather than by a clear on each bit, because
-  // 32 flops with 32 different resets cannot share slices and left the
-  // placer unable to legalize the full image.
-  always_ff @(posedge gated_clk) begin
-    if (gated_enable && advance && step == 2'd1)
-      random_low <= random_state & ~index_clear;
-
-    if (gated_enable && advance && step == 2'd1)
-      drawn_hot <= {1'b0, random_next[15:8]} < hot_share;
-
-    if (gated_enable && advance && step == 2'd2)
-      next_index <= drawn_hot ? hot_index : index_base ^ random_low;
-  end
+  always_ff @(posedge gated_clk)
+    if (gated_enable && advance && seeding)
+      random_state <= store_data | {31'd0, store_data == 32'd0};
+    else if (gated_enable && advance && !step[0])
+      random_state <= random_next;
 
   // CALL FIELDS
-  // The entry of the next call is in hand from step 3, when its index is
-  // loaded. An address key takes the index byte-swapped here, so the key
-  // path only has to pass the index through for both plain forms.
+  // next_index is made in step 2. In step 3 it is copied to index, byte-swapped
+  // for an address key, and then cleared unless the entry asks for the index in
+  // the operand, so it serves as the operand index in the next step 0.
+  logic [31:0] next_index;
   logic [31:0] index;
-  logic [31:0] operand_index;    // index for the operand, zero unless the entry asks for it
+  logic [3:0]  entry_op;
+  logic [1:0]  entry_map;
   logic [1:0]  key_form;
 
   always_ff @(posedge gated_clk)
-    if (gated_enable && build_last) begin
-      index    <= (entry[7:6] == KEY_ADDRESS) ? {next_index[7:0], next_index[15:8], next_index[23:16], next_index[31:24]}
-                                               : next_index;
-      key_form <= entry[7:6];
-    end
+    if (gated_enable && build_last && !store_data[8])
+      next_index <= '0;
+    else if (gated_enable && advance && step == 2'd2)
+      next_index <= store_data ^ (random_state & ~index_clear & {32{!hot}});
 
   always_ff @(posedge gated_clk)
-    if (gated_enable && build_last && !entry[8])
-      operand_index <= '0;
-    else if (gated_enable && build_last)
-      operand_index <= next_index;
+    if (gated_enable && build_last) begin
+      index     <= (store_data[7:6] == KEY_ADDRESS) ? {next_index[7:0], next_index[15:8], next_index[23:16], next_index[31:24]}
+                                                    : next_index;
+      key_form  <= store_data[7:6];
+      entry_map <= store_data[5:4];
+      entry_op  <= store_data[3:0];
+    end
 
   // RUN CONTROL
   logic [31:0] issued;
@@ -321,20 +332,24 @@ module port_sequencer
   always_ff @(posedge gated_clk or negedge eng_rst_n)
     if (!eng_rst_n) begin
       step    <= '0;
+      seeding <= 1'b0;
       priming <= 1'b0;
       running <= 1'b0;
       started <= 1'b0;
     end else if (gated_enable) begin
       if (start) begin
-        step    <= '0;
+        step    <= 2'd3;
+        seeding <= 1'b1;
         priming <= 1'b1;
         running <= 1'b1;
         started <= 1'b1;
       end else begin
-        if (advance)
-          step <= step + 2'd1;
+        if (advance) begin
+          step    <= step + 2'd1;
+          seeding <= 1'b0;
+        end
 
-        if (build_last)
+        if (build_last && !seeding)
           priming <= 1'b0;
 
         if (stop || (build_last && !priming && last_call)) begin
@@ -379,14 +394,15 @@ module port_sequencer
 
   // OUTPUT REGISTER
   // Host calls load the whole register at once. A generated call is built in
-  // place: the key shifts down a word a step and the other fields load on the
-  // first step, so the 264-bit register never chooses between two full calls.
+  // place: the key shifts down a word a step and the other fields load in the
+  // step that reads them, so the 264-bit register never chooses between two
+  // full calls.
   logic         load_host;
   logic [3:0]   call_op;
   logic [3:0]   call_map;
   logic [31:0]  call_key_top;     // word that the key path writes
   logic [95:0]  call_key_low;
-  logic [63:0]  call_operand;
+  logic [31:0]  call_operand_low, call_operand_high;
   logic [63:0]  call_compare;
 
   assign req_valid       = call_full && (host_mode || credit[8]);
@@ -407,14 +423,20 @@ module port_sequencer
 
   always_ff @(posedge gated_clk)
     if (gated_enable && load_host) begin
-      call_op      <= host_call.op;
-      call_map     <= host_call.map;
-      call_operand <= host_call.operand;
+      call_op          <= host_call.op;
+      call_map         <= host_call.map;
+      call_operand_low <= host_call.operand[31:0];
     end else if (gated_enable && build_first) begin
-      call_op      <= entry[3:0];
-      call_map     <= map_ids[entry[5:4]];
-      call_operand <= operand ^ {32'd0, operand_index};
+      call_op          <= entry_op;
+      call_map         <= map_ids[entry_map];
+      call_operand_low <= store_data ^ next_index;
     end
+
+  always_ff @(posedge gated_clk)
+    if (gated_enable && load_host)
+      call_operand_high <= host_call.operand[63:32];
+    else if (gated_enable && advance && step == 2'd1)
+      call_operand_high <= store_data;
 
   always_ff @(posedge gated_clk)
     if (gated_enable && load_host)
@@ -436,7 +458,7 @@ module port_sequencer
     else if (gated_enable && (load_host || advance))
       call_key_top <= load_host ? host_call.key[127:96] : key_word;
 
-  assign req_call = {call_op, call_map, call_key_top, call_key_low, call_operand, call_compare};
+  assign req_call = {call_op, call_map, call_key_top, call_key_low, call_operand_high, call_operand_low, call_compare};
 
   // RESULT ROUTING
   assign rsp_ready          = host_mode ? host_result_ready : 1'b1;
@@ -502,32 +524,42 @@ module port_sequencer
 
   assign result_fold = rsp_value[31:0] ^ rotl32(rsp_value[63:32], 8) ^ {29'd0, rsp_status};
 
-  logic [31:0] results;
+  // Each error count saturates on its own incrementer's carry.
   logic [15:0] order_errors;
   logic [15:0] unexpected_results;
+  logic [16:0] order_errors_next, unexpected_next;
+
+  assign order_errors_next = {1'b0, order_errors} + 17'd1;
+  assign unexpected_next   = {1'b0, unexpected_results} + 17'd1;
 
   always_ff @(posedge gated_clk)
     if (clear_counts || start) begin
       signature          <= SIGNATURE_START;
-      results            <= '0;
       issued             <= '0;
       order_errors       <= '0;
       unexpected_results <= '0;
     end else if (gated_enable) begin
-      if (generated_result) begin
+      if (generated_result)
         signature <= {signature[30:0], 1'b0} ^ (SIGNATURE_POLY & {32{signature[31]}}) ^ result_fold;
-        results <= results + 32'd1;
-      end
 
       if (issue && !host_mode)
         issued <= issued_next;
 
-      if (order_error && order_errors != 16'hFFFF)
-        order_errors <= order_errors + 16'd1;
+      if (order_error && !order_errors_next[16])
+        order_errors <= order_errors_next[15:0];
 
-      if (unexpected && unexpected_results != 16'hFFFF)
-        unexpected_results <= unexpected_results + 16'd1;
+      if (unexpected && !unexpected_next[16])
+        unexpected_results <= unexpected_next[15:0];
     end
+
+  // RESULTS is derived from ISSUED instead of counted, and both are read
+  // through the one subtractor. A mode change waits for an empty port, so in
+  // host mode no generated call is outstanding.
+  logic [31:0] issued_read;
+  logic        results_read;
+
+  assign results_read = bus_addr == REG_RESULTS && !host_mode;
+  assign issued_read  = issued - {27'd0, outstanding & {5{results_read}}};
 
   // ACTIVITY
   // host_call_ready does not look at the gate, so host_call_valid must open it
@@ -536,29 +568,32 @@ module port_sequencer
                 || rsp_valid || host_call_valid || clear_counts;
 
   // READ DATA
+  // Read data is formed from the registers in the acknowledge cycle, with
+  // bus_addr still held, and is zero in every other cycle, as the host
+  // bridge's OR of slaves needs.
   logic [31:0] status_word;
+  logic [31:0] entry_word;
   logic        done;
 
   assign done        = started && idle && !host_mode;
   assign status_word = {19'd0, outstanding, 4'd0, mode_pending, host_mode, done, running};
+  assign entry_word  = {{(32-ENTRY_W){1'b0}}, store_data[ENTRY_W-1:0]};
 
-  // Read data is cleared in every cycle without a read, so it is zero
-  // whenever bus_ack is low, as the host bridge's OR of slaves needs.
-  always_ff @(posedge gated_clk)
-    if (gated_enable && !read_access)
-      bus_rdata <= '0;
-    else if (gated_enable)
+  always_comb
+    if (!bus_ack || bus_write)
+      bus_rdata = '0;
+    else
       case (bus_addr)
-        REG_ID:          bus_rdata <= SEQUENCER_ID;
-        REG_CONTROL:     bus_rdata <= 32'(host_request) << CONTROL_HOST;
-        REG_STATUS:      bus_rdata <= status_word;
-        REG_TABLE_INDEX: bus_rdata <= {26'd0, table_index};
-        REG_TABLE_DATA:  bus_rdata <= {{(32-ENTRY_W){1'b0}}, entry};
-        REG_SIGNATURE:   bus_rdata <= signature;
-        REG_RESULTS:     bus_rdata <= results;
-        REG_ISSUED:      bus_rdata <= issued;
-        REG_ERRORS:      bus_rdata <= {unexpected_results, order_errors};
-        default:         bus_rdata <= '0;
+        REG_ID:          bus_rdata = SEQUENCER_ID;
+        REG_CONTROL:     bus_rdata = 32'(host_request) << CONTROL_HOST;
+        REG_STATUS:      bus_rdata = status_word;
+        REG_TABLE_INDEX: bus_rdata = {26'd0, table_index};
+        REG_TABLE_DATA:  bus_rdata = entry_word;
+        REG_SIGNATURE:   bus_rdata = signature;
+        REG_RESULTS,
+        REG_ISSUED:      bus_rdata = issued_read;
+        REG_ERRORS:      bus_rdata = {unexpected_results, order_errors};
+        default:         bus_rdata = '0;
       endcase
 
 endmodule

@@ -168,7 +168,9 @@ void Bench::drive() {
   uint32_t* call_words = top->req_call.data();
   for (unsigned p = 0; p < kPorts; p++) {
     PortState& port = ports[p];
-    if (!port.offering && (port.offer_probability >= 1.0 || uniform() < port.offer_probability)) {
+    if (!port.offering && port.idle > 0) {
+      port.idle--;
+    } else if (!port.offering && (port.offer_probability >= 1.0 || uniform() < port.offer_probability)) {
       if (!port.script.empty()) {
         port.offer = port.script.front();
         port.script.pop_front();
@@ -250,6 +252,7 @@ void Bench::take_requests(uint16_t valid, uint16_t ready) {
     port.outstanding.push_back(call);
     port.last_issued = call;
     port.offering = false;
+    port.idle = port.idle_after_accept;
     issued++;
   }
 }

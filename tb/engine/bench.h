@@ -113,6 +113,8 @@ struct PortState {
   PendingRef slots[kSlots];
   uint64_t next_seq = 0;
   double offer_probability = 1.0;
+  unsigned idle_after_accept = 0;  // cycles without an offer after each acceptance
+  unsigned idle = 0;
   double ready_probability = 1.0;
   bool holding = false;          // result offered last cycle and not taken
   uint8_t held_status = 0;

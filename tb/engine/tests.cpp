@@ -35,8 +35,8 @@ constexpr unsigned kArrayElements = 512;
 constexpr unsigned kLatencyBound = 24;
 constexpr unsigned kReaderWaitLimit = 8;   // READER_WAIT_LIMIT of the bank
 // Behind a same-key chain a lookup adds the wait limit, a cycle for the registered flag, a cycle for the late clear
-// of the count and up to seven followers that drain ahead of its read. From the port, 24 cycles leave 7 over the
-// uncontended 17 for arbitration against the stream. From bank acceptance the uncontended figure is 11 cycles.
+// of the count and up to seven followers that drain ahead of its read. From the port, 24 cycles leave 9 over the
+// uncontended 15 for arbitration against the stream. From bank acceptance the uncontended figure is 11 cycles.
 constexpr unsigned kReaderWaitBound = kLatencyBound + kReaderWaitLimit + 9;
 constexpr unsigned kReaderWaitBankBound = 11 + kReaderWaitLimit + 9;
 constexpr unsigned kPacketPorts = 4;
@@ -859,6 +859,9 @@ bool test_packet_priority(TestContext& t) {
   };
   bench.set_ready_probability(1.0);
   bench.set_offer_probability(1.0);
+
+  // A speed bridge drops req_valid for one cycle after each acceptance.
+  for (unsigned p = 0; p < kPacketPorts; p++) bench.ports[p].idle_after_accept = 1;
 
   const double frame_cycles = 33.6;
   const unsigned calls_per_frame = 3;

@@ -60,14 +60,25 @@ seq-sim: $(SEQ_BUILD)/asic/Vport_sequencer $(SEQ_BUILD)/fpga/Vport_sequencer
 # Each copy of the sequencer carries one fault, and the check passes only if the
 # test fails on it: a wrong key constant, a clock gate enable that misses
 # host calls, a mode change that does not wait for an empty port, a generator
-# that does not wait for the key-space mask to fill, and a gate that stays
-# shut through reset, so the counts keep their old values.
-SEQ_PLANTS := key_offset gate_enable mode_switch mask_wait count_clear
+# that does not wait for the key-space mask to fill, a gate that stays shut
+# through reset, so the counts keep their old values, the two operand words
+# read in each other's slot, an operand index that is never cleared, RESULTS
+# that counts host calls as outstanding, read data left on the bus outside
+# the acknowledge, an unexpected count that wraps, and a key-space mask that
+# a reset leaves open.
+SEQ_PLANTS := key_offset gate_enable mode_switch mask_wait count_clear \
+	operand_slot operand_index results_mode read_idle error_wrap mask_reset
 SEQ_PLANT_key_offset := s/32'h85A308D3/32'h85A308D2/
 SEQ_PLANT_gate_enable := s/|| rsp_valid || host_call_valid/|| rsp_valid/
 SEQ_PLANT_mode_switch := s/gated_enable \&\& mode_pending \&\& idle/gated_enable \&\& mode_pending/
 SEQ_PLANT_mask_wait := s/mask_ready \&\& (step/(step/
 SEQ_PLANT_count_clear := s/ || clear_counts;/;/
+SEQ_PLANT_operand_slot := s/7'(REG_OPERAND_LO >> 2)/7'(REG_OPERAND_HI >> 2)/
+SEQ_PLANT_operand_index := s/build_last \&\& !store_data\[8\])/build_last \&\& 1'b0)/
+SEQ_PLANT_results_mode := s/REG_RESULTS \&\& !host_mode;/REG_RESULTS;/
+SEQ_PLANT_read_idle := s/if (!bus_ack || bus_write)/if (bus_write)/
+SEQ_PLANT_error_wrap := s/unexpected \&\& !unexpected_next\[16\])/unexpected)/
+SEQ_PLANT_mask_reset := s/if (clear_counts || (gated_enable \&\& key_space_write))/if (gated_enable \&\& key_space_write)/
 
 .PHONY: seq-plant $(addprefix seq-plant-,$(SEQ_PLANTS))
 

@@ -49,6 +49,7 @@ constexpr uint32_t STATUS_PENDING = 1u << 3;
 
 constexpr unsigned SEQUENCER_INDEX = 5;
 constexpr uint64_t SEQ_ISSUE_INTERVAL = 4;     // cycles between generated calls at full rate
+constexpr uint64_t SEQ_FIRST_CALL = 10;        // cycles from the START access to the first call
 
 // MAPS
 constexpr unsigned MAP_FLOWS = 1;        // hash, 16-byte keys, 64 buckets a bank
@@ -229,7 +230,7 @@ public:
   double host_offer_probability = 1.0;
   double host_ready_probability = 1.0;
   int corrupt_lookup = -1;                  // turns the nth generated lookup result into exists
-  bool spurious_result = false;             // offers one result with no call outstanding
+  unsigned spurious_results = 0;            // results still to offer with no call outstanding
 
   // RECORDS
   std::vector<Call> generated_calls;
@@ -240,6 +241,7 @@ public:
   unsigned host_sent = 0;
   bool host_mode_calls = false;             // calls at the port come from the host path
   uint64_t cycle = 0;
+  uint64_t access_cycle = 0;                // select cycle of the last acknowledged access
   int failures = 0;
 
 private:
@@ -250,9 +252,9 @@ private:
     t.req_ready = outstanding_ < 16 && uniform() < ready_probability;
 
     bool offer = !answers_.empty() && answers_.front().ready_cycle <= cycle;
-    if (spurious_result && answers_.empty() && outstanding_ == 0) {
+    if (spurious_results > 0 && answers_.empty() && outstanding_ == 0) {
       answers_.push_back({{EXISTS, 0x5A5A}, cycle, false});
-      spurious_result = false;
+      spurious_results--;
       offer = true;
     }
     t.rsp_valid = offer;
@@ -282,6 +284,11 @@ private:
     if (t.bus_ack && bus_pending_) {
       bus_read_data_ = t.bus_rdata;
       bus_pending_ = false;
+      access_cycle = cycle - 1;
+    }
+    if (!t.bus_ack && t.bus_rdata != 0 && !read_data_fault_) {
+      fail("read data outside an acknowledge");
+      read_data_fault_ = true;
     }
 
     if (t.host_call_valid && t.host_call_ready) {
@@ -332,6 +339,7 @@ private:
   unsigned outstanding_ = 0;
   bool offering_host_ = false;
   bool bus_pending_ = false;
+  bool read_data_fault_ = false;
   bool bus_write_ = false;
   uint8_t bus_address_ = 0;
   uint32_t bus_data_ = 0;
@@ -467,7 +475,7 @@ SequencerSettings hash_and_array_settings(uint32_t seed)
   settings.maps[1] = MAP_TINY;
   settings.maps[2] = MAP_COUNTERS;
   settings.maps[3] = MAP_UNUSED;
-  settings.operand = 0x0000000100000000ull;
+  settings.operand = 0x0000000100000300ull;
   fill_table(settings, {
       {8, sequencer_entry(LOOKUP, 0, SEQ_KEY_HASHED)},
       {5, sequencer_entry(UPDATE, 0, SEQ_KEY_HASHED, true)},
@@ -543,9 +551,13 @@ void test_full_rate(Bench& bench)
 
   Engine before = bench.engine;
   size_t first = bench.generated_calls.size();
-  start_run(bench);
+  bench.write(REG_CONTROL, CONTROL_START);
+  uint64_t start_cycle = bench.access_cycle;
   bench.expect(bench.wait_status(STATUS_DONE, STATUS_DONE, 20000), "full-rate run reaches done");
   check_run(bench, "full rate", before, settings, first);
+  uint64_t latency = bench.generated_cycles[first] - start_cycle;
+  bench.expect(latency == SEQ_FIRST_CALL, "full rate: first call " + std::to_string(latency) +
+                                              " cycles after the START access");
   uint64_t span = bench.generated_cycles.back() - bench.generated_cycles[first];
   bench.expect(span == 999 * SEQ_ISSUE_INTERVAL,
                "full rate: 1000 calls in " + std::to_string(span + 1) + " cycles, one every " +
@@ -652,10 +664,14 @@ void test_host_mode(Bench& bench)
   }
   bench.run(300);
 
+  // No call is taken while the change is pending, so host calls still outstanding
+  // at the STATUS read were outstanding at the RESULTS read before it.
   bench.write(REG_CONTROL, 0);
+  uint32_t results = bench.read(REG_RESULTS);
   status = bench.read(REG_STATUS);
   bench.expect((status & STATUS_PENDING) && (status & STATUS_HOST) && (status >> 8 & 0x1F) != 0,
                "generate mode waits while host calls are outstanding");
+  bench.expect(results == issued, "host calls outstanding leave RESULTS alone");
   bench.expect(bench.wait_status(STATUS_HOST | STATUS_PENDING, 0, 5000), "generate mode back in force");
   bench.host_mode_calls = false;
   size_t expected = bench.host_expected.size();
@@ -694,16 +710,25 @@ void test_errors(Bench& bench)
   bench.expect(bench.wait_status(STATUS_DONE, STATUS_DONE, 20000), "run with a corrupted result reaches done");
   check_run(bench, "lookup answered exists", before, settings, first, 0x00000001, false);
 
-  bench.spurious_result = true;
+  bench.spurious_results = 1;
   bench.run(10);
   uint32_t errors = bench.read(REG_ERRORS);
   bench.expect(errors == 0x00010001, "result with no call outstanding counted as unexpected");
+
+  bench.spurious_results = 0x10004;
+  bench.run(0x10010);
+  errors = bench.read(REG_ERRORS);
+  char text[80];
+  std::snprintf(text, sizeof text, "unexpected count saturates at 65535, errors register %08x", errors);
+  bench.expect(errors == 0xFFFF0001 && bench.spurious_results == 0, text);
   bench.corrupt_lookup = -1;
 }
 
 void test_reset_in_run(Bench& bench)
 {
   SequencerSettings settings = hash_and_array_settings(31337);
+  settings.hot_index = 0x35;
+  settings.operand = 0x0000000200000077ull;
   program(bench, settings, 0, 256);
   bench.ready_probability = 0.6;
   bench.max_delay = 30;
@@ -718,14 +743,23 @@ void test_reset_in_run(Bench& bench)
   bench.expect(bench.read(REG_ISSUED) == 0 && bench.read(REG_RESULTS) == 0 && bench.read(REG_ERRORS) == 0,
                "reset in mid-run clears the counts");
 
-  // Settings return to their reset values and the call table keeps its entries.
+  // A result in the third cycle after reset, before any bus access, is counted.
+  // Read data is formed in the acknowledge cycle, so only a count that opens
+  // the gate itself shows whether the clear ended with the reset.
+  bench.reset(3);
+  bench.run(2);
+  bench.spurious_results = 1;
+  bench.run(4);
+  bench.expect(bench.read(REG_ERRORS) == 0x00010000, "unexpected result right after reset is counted");
+
+  // Settings held in flops return to their reset values, KEY_SPACE to 0 here.
+  // The call table and the settings kept in its block RAM (HOT_INDEX and
+  // OPERAND here) keep theirs.
   settings.seed = 8;
+  settings.key_space = 0;
   bench.write(REG_SEED, settings.seed);
-  bench.write(REG_KEY_SPACE, settings.key_space);
   bench.write(REG_HOT_SHARE, settings.hot_share);
-  bench.write(REG_HOT_INDEX, settings.hot_index);
   bench.write(REG_MAPS, MAP_FLOWS | MAP_TINY << 8 | MAP_COUNTERS << 16 | MAP_UNUSED << 24);
-  bench.write(REG_OPERAND_HI, 1);
   bench.write(REG_CALL_COUNT, 900);
 
   Engine before = bench.engine;

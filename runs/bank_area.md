@@ -100,3 +100,55 @@ Items we did not reach:
 - Bank 1 is still about 960 cells above 3,500 and bank 0 about 950 above 3,900.
 - The walker result selects themselves (route and status of a held walk against the decoding walk, and the walk value select in front of the output queue) were not changed. Deriving the status from the route would save a few flops and at most a few LUT4.
 - The 99-bit bypass select in front of `out_result` remains and is the largest single cost of the new queue.
+
+## Third round
+
+The whole image packs but does not place, and a netlist of it showed the bank's flip-flops in copies of the same fields. The key and the call fields were registered by the reader and carried through capture, select and the follower register, and the pending key of the entry compare was a fifth copy. The call table in LUT-RAM already holds all of them. We took seven steps, each measured with the commands above (with the two output queue macros in the file list), and each checked cycle for cycle against the committed RTL.
+
+We first measured the committed RTL again. Bank 0 came out at 4,181 LUT4, 2,486 flip-flops and 4,983 cells, and bank 1 at 3,664, 2,197 and 4,408. These differ from the last row of the second round by up to 131 cells, and they are the reference below.
+
+- Execute reads op, lane, operand and compare from the call table at the executing slot, which comes from registers only. The field port moves from the follower and reader to execute, so the LUT-RAM count is unchanged. Kind, map and word (16 bits) still move with the view, and the follower register takes them from the call in execute.
+- The reader no longer registers the key. The arrival compare and the capture word read `call_key` at `arrive_slot`, which is a register, so the reader's port moves from the issue cycle to the arrival cycles.
+- The view no longer carries the spare bits (215:200 and 71:69) of every way. A hash write sets them to zero. The clear zeroes them and no write of either format sets them, so the words in the macros are the same as before.
+- The result value is zero outside execute, so the walker route needs only a 15-bit select. Without a walker the commit reads use the execute slot, which shares the op read with execute and takes one `TRELLIS_DPR16X4` away from bank 1.
+- The walker reads its address octet from the call table at the walk's slot (or the head's) instead of keeping a 32-bit copy in each walk. The octet and node select follow the reading walk, so the start rule reaches only the read enable. In the same step the reader's follower check takes the bucket from the registered execute word rather than from the slot table.
+- The entry compare of a chained array call and the array follow check compare word bits 1:0 only, since the bucket bits match by the chain rule.
+- The ALU picks the new lane value with two select bits (operand or sum) instead of assigning a value in every case branch.
+- The walker's port rows are written once at acceptance and masked with the age row at the start rule, so no column is cleared in them.
+
+| RTL | Bank | LUT4 | CCU2C | DPR16X4 | FF | Logic cells | Seed 1 |
+|---|---|---|---|---|---|---|---|
+| committed before this round | 0 | 4,181 | 49 | 113 | 2,486 | 4,983 | 67.70 MHz |
+| committed before this round | 1 | 3,664 | 46 | 105 | 2,197 | 4,408 | 74.68 MHz |
+| call fields read in execute, key read on arrival | 0 | 3,945 | 49 | 113 | 1,826 | 4,747 | 68.01 MHz |
+| call fields read in execute, key read on arrival | 1 | 3,456 | 46 | 105 | 1,537 | 4,200 | 69.69 MHz |
+| no spare bits in the view | 0 | 3,751 | 49 | 113 | 1,598 | 4,553 | 68.89 MHz |
+| no spare bits in the view | 1 | 3,222 | 46 | 105 | 1,309 | 3,966 | 72.20 MHz |
+| value zero outside execute, commit reads at the execute slot | 0 | 3,756 | 49 | 113 | 1,598 | 4,558 | 69.07 MHz |
+| value zero outside execute, commit reads at the execute slot | 1 | 3,196 | 46 | 104 | 1,309 | 3,934 | 75.92 MHz |
+| walker octet from the call table | 0 | 3,708 | 49 | 113 | 1,534 | 4,510 | 73.91 MHz |
+| walker octet from the call table | 1 | 3,176 | 46 | 104 | 1,309 | 3,914 | 70.80 MHz |
+| array entry compare on bits 1:0 | 0 | 3,767 | 49 | 113 | 1,526 | 4,569 | 70.42 MHz |
+| array entry compare on bits 1:0 | 1 | 3,136 | 46 | 104 | 1,301 | 3,874 | 69.14 MHz |
+| new lane value from two select bits | 0 | 3,356 | 49 | 113 | 1,526 | 4,158 | 74.96 MHz |
+| new lane value from two select bits | 1 | 2,574 | 46 | 104 | 1,301 | 3,312 | 74.22 MHz |
+| port rows masked by the age row (final) | 0 | 3,219 | 49 | 113 | 1,526 | 4,021 | 75.27 MHz |
+| port rows masked by the age row (final) | 1 | 2,548 | 46 | 104 | 1,301 | 3,286 | 77.18 MHz |
+
+The final RTL meets 66.7 MHz out of context on seeds 1, 2 and 3 for both banks (bank 0 at 75.27, 71.03 and 70.57 MHz, bank 1 at 77.18, 73.22 and 73.28 MHz). On both banks the worst path is still the arrival compare, from an EBR output through the key compare to the enable of the capture value bits. The committed RTL gave 67.70, 69.45 and 71.25 MHz on bank 0 and 74.68, 68.10 and 74.67 MHz on bank 1 on the same seeds.
+
+The flip-flops fall by 960 on bank 0 (39 %) and 896 on bank 1 (41 %). Logic cells fall by 962 on bank 0 (19 %) and 1,122 on bank 1 (25 %). Across the eight banks that is about 27,760 cells and 10,860 flip-flops, against 36,410 and 18,150 before.
+
+The select-bit step saved far more than its size suggests. With the new value assigned in every case branch, ABC folded the op decode and the compare-and-swap result into the logic of each lane bit, and about 1,000 LUT4 of bank 1 carried names of the write-back view. With two select bits the lane logic is a few LUT4 a bit. Because the step is so large, we checked it formally as well. Yosys read both versions of bank 1 (`proc; flatten; memory -nomap; memory_map`, macro outputs cut to inputs and macro inputs exposed), then ran `equiv_make`, `equiv_simple -seq 1`, `equiv_induct -seq 1` and `equiv_status`. Every register and output was proven equal, and only the 64 bits of the internal `new_value`, whose meaning the step changes, were left unproven.
+
+Single steps move the count by up to about 60 cells in either direction for reasons outside the step. The entry compare on bits 1:0 removes logic, yet bank 0 grew by 59 cells. Port rows masked by the age row changed nothing on their own (3,756 LUT4 on bank 0 before and after), but saved 137 LUT4 on top of the select-bit step. Taken together with the walker octet step, before the select-bit step, they cost 91 LUT4, so we measured the two steps apart and applied the port rows last.
+
+The engine testbench passes on the final RTL. `make engine-test` prints 24 PASS lines and no FAIL, with the same latencies (hash miss 17 cycles, four-level walk 20) and the same 100,000-call rates of the CI set (2.489 uniform, 1.842 hot key) as the committed RTL on this tree. `make engine-equiv` finds `mixed` (14,062 cycles) and `reset` (10,558 cycles) identical, and `make engine-rates` gives 2.480 calls a cycle on uniform keys and 1.846 with a hot key, in the same number of cycles as the committed RTL. We also ran eleven tests (`mixed` on two seeds, `reset`, `hotkey`, `uniform`, `array`, `lpm`, `badcall`, `reader_wait`, `r6_forward` and 20,000 calls of `rate_hotkey`) with `--dump` on the committed RTL and on every step, and the dumps were byte for byte the same. The same comparison reports a difference in nine of the eleven runs when the reader may start a call while a parked call of the executing call exists.
+
+That rule no longer protects a shared port, and we kept it so that the behaviour stays cycle for cycle. Without it the 100,000-call hot-key rate rises to 1.896 and the worst reader wait in `reader_wait` falls from 36 to 30 cycles. We did not synthesize that variant.
+
+Items we did not reach or did not check:
+
+- Bank 1 is still 348 LUT4 above the budget of about 2,200. The two key read ports of the call table (64 `TRELLIS_DPR16X4`, 384 cells), the 128-bit pending key, the 99-bit bypass select in front of `out_result`, the view select in front of execute and the walker's forwarded entry select (bank 0 only, an 8-to-1 select of 16 bits) are the largest items left.
+- The spare bits of a hash entry are now written as zero. No test can tell this apart from the old behaviour, since no call returns those bits, so the step rests on the argument that nothing ever sets them. A new writer of bank words must revisit it.
+- We did not place the whole image with the new banks, so whether it now places is open.
