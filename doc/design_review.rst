@@ -188,9 +188,12 @@ whether that test has run on the design as it stands.
        next call to that port takes it, so later results of that port are
        off by one until an engine reset.
      - minor
-     - None in this release. A per-port discard count would fix it.
-     - none
-     - open, listed in the known issues
+     - The bridge counts, per port, the results owed for timed-out calls
+       and drops that many results of the port before it answers a later
+       call. The engine reset clears the counts.
+     - ``make host-test`` (a result held past the timeout, then a new call
+       to the same port)
+     - fixed
    * - C5
      - The bank note gave 21 cycles for an LPM lookup and the rate table
        gave figures from before the paired crossbar.

@@ -151,9 +151,8 @@ or 0 when the frame ended before its tag.
      - call timeout
      - the port did not take the call within 4,096 engine cycles (it is
        not in host mode), or the result did not come within 65,536 engine
-       cycles (1.3 ms). A result that arrives after its timeout is taken as
-       the result of the next call to that port, so the host resets the
-       engine before it trusts that port again
+       cycles (1.3 ms). A result that arrives after its timeout is dropped,
+       and the port's later calls get their own results
 
 Between frames the bridge discards every byte until the next ``0xA5``.
 

@@ -151,6 +151,15 @@ the command with an error. A head entry whose result has not come after
 them a single call could hold back every later command, including the
 register write that would put the sequencer into host mode.
 
+The engine answers every call it accepts unless it is reset, so the result of
+a call that timed out still comes. A port answers in issue order, so that
+result arrives ahead of the result of any later call to the port. The bridge
+keeps a count for each port of the results owed for timed-out calls (five
+bits, because a port holds at most 16 calls). While a port's count is not
+zero, its result is taken and dropped and the count falls by one, and the
+port does not count as answering the head entry. The counts are cleared by
+the engine reset, which also ends every call in flight.
+
 Resets
 ~~~~~~
 

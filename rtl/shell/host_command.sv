@@ -116,13 +116,15 @@ module host_command import engine_pkg::*; import host_pkg::*; #(
   logic        head_valid;
   logic [11:0] head_select;
   logic [66:0] head_result;
+  logic [11:0] late;          // port still owes the result of a timed-out call
+  logic [11:0] late_take;
 
   assign order_push  = state == PARSE_CALL && |(host_call_valid & host_call_ready);
   assign order_empty = order_write == order_read;
   assign order_full  = order_write == {~order_read[ORDER_DEPTH_LOG2], order_read[ORDER_DEPTH_LOG2-1:0]};
   assign head_select = order_empty ? 12'd0 : order_entry[order_read[ORDER_DEPTH_LOG2-1:0]][11:0];
   assign head_tag    = order_entry[order_read[ORDER_DEPTH_LOG2-1:0]][19:12];
-  assign head_valid  = |(head_select & host_result_valid);
+  assign head_valid  = |(head_select & host_result_valid & ~late);
 
   always_ff @(posedge clk_eng or negedge eng_rst_n) begin
     if (!eng_rst_n) begin
@@ -166,6 +168,25 @@ module host_command import engine_pkg::*; import host_pkg::*; #(
   assign writer_load_timeout = !writer_busy && !order_empty && !head_valid && &result_wait;
   assign order_pop           = writer_load_result || writer_load_timeout;
 
+  // LATE RESULTS
+  // A port answers in issue order, so the results owed for its timed-out calls
+  // arrive ahead of any later call's result. They are taken and dropped. A port
+  // holds at most 16 calls, which bounds the count.
+  logic [11:0][4:0] late_count;
+
+  always_comb
+    for (int i = 0; i < 12; i++)
+      late[i] = late_count[i] != 5'd0;
+
+  assign late_take = host_result_valid & late;
+
+  always_ff @(posedge clk_eng or negedge eng_rst_n)
+    if (!eng_rst_n)
+      late_count <= '0;
+    else
+      for (int i = 0; i < 12; i++)
+        late_count[i] <= late_count[i] + {4'd0, writer_load_timeout && head_select[i]} - {4'd0, late_take[i]};
+
   always_ff @(posedge clk_eng or negedge eng_rst_n) begin
     if (!eng_rst_n)
       result_wait <= '0;
@@ -182,7 +203,7 @@ module host_command import engine_pkg::*; import host_pkg::*; #(
       head_result = head_result | ({67{head_select[i]}} & {host_result_value[i], host_result_status[i]});
   end
 
-  assign host_result_ready = writer_load_result ? head_select : 12'd0;
+  assign host_result_ready = (writer_load_result ? head_select : 12'd0) | late_take;
 
   always_comb begin
     case (writer_index)

@@ -127,6 +127,7 @@ module host_bridge_tb;
   int          call_seed = 5;
   logic        refuse_calls = 1'b0;   // port 15 takes no call
   logic        drop_results = 1'b0;   // port 14 takes calls and never answers
+  logic        late_results = 1'b0;   // port 14 answers after the bridge's timeout
 
   always @(posedge clk_eng) eng_cycle <= eng_cycle + 1;
 
@@ -140,7 +141,8 @@ module host_bridge_tb;
     for (int i = 0; i < 12; i++) begin
       if (host_call_valid[i] && host_call_ready[i] && !(drop_results && i == 10)) begin
         pending[i][pending_tail[i] % 16] = {host_call.key[63:0] + host_call.operand + 64'(i + 4), host_call.op[2:0]};
-        pending_due[i][pending_tail[i] % 16] = eng_cycle + 10 + 7 * (11 - i);
+        pending_due[i][pending_tail[i] % 16] = (late_results && i == 10) ? eng_cycle + 70000
+                                                                         : eng_cycle + 10 + 7 * (11 - i);
         pending_tail[i]++;
       end
       if (host_result_valid[i] && host_result_ready[i])
@@ -450,7 +452,21 @@ module host_bridge_tb;
       check(bad_frames == bad_before + 1, "the cut response failed its check");
     end
 
-    // a port that takes no call, and one that never answers, end in an error
+    // a result that arrives after its call timed out is dropped, and the
+    // port's next call gets its own result
+    late_results = 1'b1;
+    host_call_send(14, 4'd0, 4'd0, 128'd6, 64'd7, 8'hD4);
+    expect_reply(RSP_ERROR, 8'hD4, "call answered after the timeout");
+    check(reply[1] == ERR_CALL_TIMEOUT, "late call reason");
+    late_results = 1'b0;
+    repeat (6000) @(posedge clk_eng);
+    check(pending_head[10] == pending_tail[10], "late result taken");
+    host_call_send(14, 4'd2, 4'd0, 128'd20, 64'd30, 8'hD5);
+    expect_reply(CMD_HOST_CALL | RSP_FLAG, 8'hD5, "call after a late result");
+    check({reply_word(5), reply_word(1)} == 64'd20 + 64'd30 + 64'd14, "call after a late result value");
+
+    // a port that takes no call, and one that never answers, end in an error;
+    // the engine never loses a result outside a reset, so this runs last
     refuse_calls = 1'b1;
     host_call_send(15, 4'd0, 4'd0, 128'd1, 64'd0, 8'hD0);
     expect_reply(RSP_ERROR, 8'hD0, "call to a port that takes none");

@@ -175,9 +175,6 @@ each.
 - The trace store drops (and counts) records when four records a cycle
   arrive for more than about 20 cycles, as after an engine reset when the
   bridges empty. A 100-cycle burst stored 163 and dropped 237.
-- A host call times out after 65,536 cycles without a result, and a result
-  arriving later is taken by the next call to that port, so that port's
-  later results are off by one until an engine reset (review row C4).
 - The readout FIFO is not flushed between trace readouts, so a timed-out
   readout leaves words for the next one.
 - The sequencer signature folds each 67-bit result to 32 bits before the
