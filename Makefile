@@ -32,7 +32,8 @@ export TMPDIR := /tmp
 
 # FRAGMENTS OF THE UNIT CHECKS
 FRAGMENTS := model/model.mk model/murphi/murphi.mk tests/model/model_tests.mk \
-             tb/engine/engine.mk tb/unit/unit.mk tb/host/host.mk tb/seq/seq.mk tb/top/top.mk
+             tb/engine/engine.mk tb/unit/unit.mk tb/host/host.mk tb/seq/seq.mk tb/top/top.mk \
+             tb/coverage.mk
 include $(FRAGMENTS)
 
 .PHONY: all ci ci-prep deps docs lint pins synth pack pnr pnr-all bitstream planted-bugs full clean

@@ -291,7 +291,7 @@ Results
 ~~~~~~~
 
 These figures come from ``make engine-test``, ``make engine-rates`` and
-``make engine-equiv`` at commit 403e63f.
+``make engine-equiv`` at commit 52079cc.
 
 .. list-table::
    :header-rows: 1
@@ -309,7 +309,7 @@ These figures come from ``make engine-test``, ``make engine-rates`` and
    * - R7 write then lookup
      - 100 of 100 lookups saw their write, 7.0 calls in bank 0 on average
    * - R3 node reuse
-     - 20 rounds, a node reused in each, 16,012 walks, 63 with more than one
+     - 20 rounds, a node reused in each, 11,789 walks, 59 with more than one
        allowed route
    * - Engine reset
      - ready 513 cycles after release, the waiting call accepted in the
@@ -319,12 +319,12 @@ These figures come from ``make engine-test``, ``make engine-rates`` and
    * - A quarter of calls on one key, 1,000,000 calls
      - 1.845 calls a cycle (target 0.5)
    * - Reader wait behind a same-key stream
-     - 36 cycles from the port (bound 41)
+     - 27 cycles from the port (bound 41), 23 from the bank (bound 28)
    * - Packet ports against saturated walker 0, 19,756 cycles
-     - worst backlog 2 calls (limit 96), 0.0893 calls a cycle on every
-       packet port (floor 0.089), sequencers 0.247 calls a cycle
+     - worst backlog 4 calls (limit 96), 0.0893 calls a cycle on every
+       packet port (floor 0.089), sequencers 0.246 calls a cycle
    * - ASIC and FPGA builds
-     - ``mixed`` 14,062 cycles and ``reset`` 10,558 cycles identical
+     - ``mixed`` 14,090 cycles and ``reset`` 10,577 cycles identical
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
@@ -375,3 +375,187 @@ Contract notes
 - The specification states no bound on how long a sequencer port can wait
   behind its packet port. The tests keep packet ports at their line-rate
   share where a bank is saturated.
+
+Coverage
+--------
+
+Line coverage is measured with Verilator's ``--coverage-line`` over the CI
+runs of every testbench that runs in Verilator. Each testbench is built a
+second time with coverage on, under ``build/coverage/``, so the CI builds
+and their run times do not change. The counts of every run are merged with
+``verilator_coverage`` into a per-file table and an annotated copy of the
+sources.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Testbench
+     - Runs merged
+   * - ``tb/engine``
+     - the 19 runs of ``engine-test`` and its three initialization runs
+   * - ``tb/top``
+     - the 13 runs of ``top-test``
+   * - ``tb/host``
+     - ``host_bridge_tb`` and ``trace_store_tb``, built as in
+       ``host-test-verilator``
+   * - ``tb/seq``
+     - seeds 1 to 3 on the ASIC and the FPGA build, as in ``seq-sim``
+
+A line counts as coverable when Verilator places a line point on it. These
+are the statements of procedural blocks, branch arms and functions declared
+in a module. Continuous assignments, instances and functions in a package
+carry no points, so ``engine_pkg``, ``host_pkg``, ``mux4``, ``mux8`` and
+``host_bridge`` (apart from its simulation checks) show no coverable lines.
+A line reached in any instance of any build counts as covered.
+
+What is left out, and why:
+
+- Lines on the simulation side of ```ifndef SYNTHESIS``. These are the
+  ``$error`` checks, which never fire in a passing run. The summary drops
+  them and lists how many per file (34 in all).
+- The ``FPGA_MACROS`` sides of the SRAM and mux wrappers, the RGMII I/O
+  cells, ``pll_main`` and ``top``. No simulation of the set compiles them
+  (``engine-equiv`` runs the engine's), and a line that no coverage build
+  compiles is not counted. The
+  FPGA side of ``clock_gate`` is counted, because the sequencer's FPGA build
+  runs it.
+- ``tb/unit`` (``async_fifo_tb`` and ``packet_port_tb``) and the four-state
+  run of ``top-xcheck``. They run only in Icarus.
+- ``engine-rates``, ``engine-equiv`` and ``top-full``, which are not CI runs.
+
+The engine, top-level and sequencer testbenches never write the counts
+themselves, and they delete the model right after ``final()``. The coverage
+builds therefore bind ``verif/coverage/coverage_dump.sv`` into the top module,
+whose final block writes the counts through a DPI call. The sequencer
+testbench never calls ``final()``, so its coverage build renames the model and
+``verif/coverage/Vport_sequencer.h`` calls it from the destructor. The host
+testbenches run on Verilator's own ``main``, which writes the counts.
+
+Command and checks
+~~~~~~~~~~~~~~~~~~
+
+``make coverage`` builds, runs and writes ``build/coverage/summary.txt``,
+the merged counts (``merged.dat``, and ``merged.info`` in lcov form) and the
+annotated sources in ``build/coverage/annotated/``, where ``%000000`` marks a
+line that never ran. It takes three minutes with ``-j4`` from a clean build
+folder, most of it in the two large Verilator builds. It is not part of CI.
+
+The target fails when any run fails, when a run leaves no count file or an
+unknown file is found among them, and when the total is below 90 %, which is
+the release rule. ``make coverage COVERAGE_MIN=0`` only reports.
+``make coverage-report`` merges and checks the counts already in
+``build/coverage/data/`` without running anything.
+
+Results
+~~~~~~~
+
+These figures come from ``make -j4 coverage`` at the commit that added the
+target. Every file not listed is at 100 %.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Covered
+     - Coverable
+     - Percent
+   * - ``pll_main``
+     - 28
+     - 36
+     - 77.8
+   * - ``packet_port``
+     - 152
+     - 165
+     - 92.1
+   * - ``shell_status``
+     - 43
+     - 46
+     - 93.5
+   * - ``host_command``
+     - 268
+     - 280
+     - 95.7
+   * - ``trace_window``
+     - 45
+     - 47
+     - 95.7
+   * - ``host_usb_framer``
+     - 145
+     - 151
+     - 96.0
+   * - ``rgmii_tx``
+     - 108
+     - 112
+     - 96.4
+   * - ``async_fifo``
+     - 58
+     - 59
+     - 98.3
+   * - ``host_ft245``
+     - 75
+     - 76
+     - 98.7
+   * - ``port_sequencer``
+     - 206
+     - 208
+     - 99.0
+   * - ``trace_store``
+     - 227
+     - 229
+     - 99.1
+   * - total, 38 files
+     - 2,610
+     - 2,664
+     - 98.0
+
+The top-level testbench alone covers 93.5 % (2,491 lines). The engine
+testbench alone covers 802 of the 803 lines it compiles. The one it misses is
+the read of an unused index among the engine's own registers, which the
+top-level runs make.
+
+The lines that never ran:
+
+- ``pll_main``. The eight lines open the three ``initial`` blocks of the
+  behavioural PLL, and they do run. Verilator counts a block where it ends,
+  and these blocks end in a ``forever`` loop. This file is the ASIC-side
+  model of ``EHXPLLL`` and is not synthesized.
+- ``packet_port`` and ``rgmii_tx``. No test writes ``PHY_CONTROL``,
+  ``TX_GAP``, ``TX_FIELD`` or the transmit template, clears the counters or
+  sends a counted burst, so the field insertion and the frame count of the
+  generator are untested.
+- ``shell_status``, ``trace_store`` and ``port_sequencer``. A few registers
+  are never read (``ID``, ``RESET_STATE`` and ``PINS`` of the shell,
+  ``WRITE_ROW`` and ``FILL`` of the trace store, ``CONTROL`` of a
+  sequencer).
+- ``host_command``. The error paths for a command cut short by a new start
+  symbol (``ERR_TRUNCATED``, in the header and in the arguments) and for a
+  trace read of zero or too many words (``ERR_BAD_ARGUMENT``).
+- ``host_usb_framer``. An engine reset while a response payload is being
+  sent, which cuts the response.
+- ``trace_window``. A trigger with the pretrigger at 511 rows, which ends the
+  capture at once.
+- ``async_fifo``. A second flush round, asked for when a read-side reset
+  cuts the flush handshake short.
+- The ``default`` arms of the state machines in ``host_command``,
+  ``host_usb_framer``, ``host_ft245`` and of the sequencer's register read.
+  Every state is named, so these are unreachable.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+Each was run once on a good build folder and then put back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Result
+   * - ``runs_5.dat`` of the top-level runs removed
+     - ``make coverage-report`` names the file and fails
+   * - a stray ``.dat`` file among the counts
+     - ``make coverage-report`` fails
+   * - an unknown engine test in the run list
+       (``ENGINE_CI_RUNS="regs/1/300 nosuch/1/1"``)
+     - ``FAIL coverage-engine``, and the report then fails on the missing files
+   * - ``COVERAGE_MIN=99``
+     - ``FAIL coverage: 98.0 % of the RTL lines covered, below 99 %``
