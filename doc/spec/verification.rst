@@ -449,8 +449,7 @@ the release rule. ``make coverage COVERAGE_MIN=0`` only reports.
 Results
 ~~~~~~~
 
-These figures come from ``make -j4 coverage`` at the commit that added the
-target. Every file not listed is at 100 %.
+These figures come from ``make -j4 coverage`` at commit 9da070a. Every file not listed is at 100 %.
 
 .. list-table::
    :header-rows: 1
