@@ -234,22 +234,25 @@ offers a call or any of its registers, the park register included, holds one.
 Request crossbar
 ~~~~~~~~~~~~~~~~
 
-Banks ``2q`` and ``2q+1`` form pair ``q``. Each pair has one holding
-register, loaded with the call of the pipeline that wins the pair.
+Banks ``2q`` and ``2q+1`` form pair ``q``. Each pair has two holding
+registers, used in turn, loaded with the call of the pipeline that wins the
+pair.
 
-A pair is open when its holding register is empty, or when the held
-call moves into its bank input register in the same cycle. The call moves
-when that bank input register is empty or the bank takes the register's call.
-An open pair grants one of the route registers addressed to it, in round
-robin over the pipelines, and the holding register loads the winner's call
-and its word address. Each pair keeps two flags, set on a grant, that say
-whether the holding register is full and which bank of the pair its call is
-for, so the open state and the bank column load never wait for the held
-call. The round robin forms a one-hot grant for each pipeline directly from
-the four requests and the pointer, and the holding register's select is
-taken from the requests, so the bank flags reach only its load enable. A pair passes one call a cycle, so a bank
-that takes a call every cycle (a chain of atomics on one entry) is fed at
-full rate.
+A pair is open when the holding register that takes the next call is empty
+at the start of the cycle. The open state is therefore a register, and a
+bank's ``in_ready`` never reaches the pipelines' stall or a port's
+``req_ready``. The oldest held call moves into its bank input register when
+that register is empty or the bank takes the register's call. An open pair
+grants one of the route registers addressed to it, in round robin over the
+pipelines, and the holding register loads the winner's call and its word
+address. Each holding register has two flags, set on a grant, that say
+whether it is full and which bank of the pair its call is for, so the bank
+column load never waits for the held call. The round robin forms a one-hot
+grant for each pipeline directly from the four requests and the pointer, and
+the holding register's select is taken from the requests, so the pair state
+reaches only its load enable. A pair passes one call a cycle, so a bank that
+takes a call every cycle (a chain of atomics on one entry) is fed at full
+rate. The bank input register's call has no reset, only its valid bit.
 
 A call held for a busy bank also holds back the calls for the other bank of
 its pair, and a pipeline whose route register holds a packet call for a
@@ -339,8 +342,9 @@ per call position and selects with the ``mux4`` and ``mux8`` wrappers.
 - The request ports have no call register. The hash pipeline selects the
   winner's call from the four callers' output registers (268 bits with the
   slot), two LUT4 a bit.
-- Each bank pair of the crossbar has one 305-bit holding register, loaded
-  through a four-way select of the route registers (about 610 LUT4 a pair).
+- Each bank pair of the crossbar has two 305-bit holding registers, loaded
+  through a four-way select of the route registers (about 610 LUT4 a pair),
+  and a two-way select in front of its bank input registers.
 - The route register of each pipeline loads either from the mix stage or from
   the park register, a two-way multiplexer of about 300 LUTs. The park
   register itself is about 300 flip-flops.

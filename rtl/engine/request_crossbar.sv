@@ -72,33 +72,42 @@ module request_crossbar
       else if (open && (|request))
         last <= winner;
 
-    // HOLDING REGISTER
-    bank_call_t held_call;
-    logic       full;
-    logic       high;        // held call is for bank 2q+1
+    // HOLDING REGISTERS
+    // Two entries, so the pair is open whenever one is free at the start of the
+    // cycle. The grant then never waits for a bank's in_ready, which keeps the
+    // banks out of the pipelines' stall and the ports' req_ready.
+    bank_call_t [1:0] held_call;
+    logic [1:0]       held;
+    logic [1:0]       high;        // entry's call is for bank 2q+1
+    logic             write_entry, read_entry;
+    bank_call_t       incoming;
 
-    assign pair_call[q] = held_call;
-    assign pair_high[q] = high;
+    assign pair_call[q] = held_call[read_entry];
+    assign pair_high[q] = high[read_entry];
 
-    // The pair's own full and bank flags keep the holding register off the grant path.
-    assign pair_move[q] = full && (high ? bank_free[2*q + 1] : bank_free[2*q]);
-    assign open         = !full || pair_move[q];
+    assign pair_move[q] = held[read_entry] && (high[read_entry] ? bank_free[2*q + 1] : bank_free[2*q]);
+    assign open         = !held[write_entry];
     assign grant[q]     = pick & {4{open}};
 
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n) begin
-        full <= 1'b0;
-        high <= 1'b0;
-      end else if (|grant[q]) begin
-        full <= 1'b1;
-        high <= in_call[winner].bank[0];
-      end else if (pair_move[q]) begin
-        full <= 1'b0;
+        held        <= '0;
+        high        <= '0;
+        write_entry <= 1'b0;
+        read_entry  <= 1'b0;
+      end else begin
+        if (|grant[q]) begin
+          held[write_entry] <= 1'b1;
+          high[write_entry] <= in_call[winner].bank[0];
+          write_entry       <= !write_entry;
+        end
+        if (pair_move[q]) begin
+          held[read_entry] <= 1'b0;
+          read_entry       <= !read_entry;
+        end
       end
 
-    // The select uses the pick, not the grant, so the bank flags reach only the enable.
-    bank_call_t incoming;
-
+    // The select uses the pick, not the grant, so the pair state reaches only the enable.
     mux4 #(.WIDTH($bits(bank_call_t))) source_select (
       .data_in  (in_call),
       .select   (winner),
@@ -107,13 +116,14 @@ module request_crossbar
 
     always_ff @(posedge clk)
       if (|grant[q])
-        held_call <= incoming;
+        held_call[write_entry] <= incoming;
 
 `ifndef SYNTHESIS
     // FLAG CHECK
     always @(posedge clk)
-      if (full && high != held_call.bank[0])
-        $error("request_crossbar pair %0d: bank flag differs from the holding register", q);
+      for (int k = 0; k < 2; k++)
+        if (held[k] && high[k] != held_call[k].bank[0])
+          $error("request_crossbar pair %0d: bank flag differs from holding register %0d", q, k);
 `endif
   end
 
@@ -125,15 +135,17 @@ module request_crossbar
     assign load = pair_move[b / 2] && pair_high[b / 2] == 1'(b % 2);
 
     always_ff @(posedge clk or negedge rst_n)
-      if (!rst_n) begin
+      if (!rst_n)
         input_valid[b] <= 1'b0;
-        input_call     <= '0;
-      end else if (load) begin
+      else if (load)
         input_valid[b] <= 1'b1;
-        input_call     <= pair_call[b / 2];
-      end else if (out_ready[b]) begin
+      else if (out_ready[b])
         input_valid[b] <= 1'b0;
-      end
+
+    // The call has no reset, which keeps 305 flops a bank off the engine reset net.
+    always_ff @(posedge clk)
+      if (load)
+        input_call <= pair_call[b / 2];
 
     assign out_valid[b] = input_valid[b];
     assign out_call[b]  = input_call;
