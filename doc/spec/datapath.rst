@@ -370,10 +370,10 @@ per call position and selects with the ``mux4`` and ``mux8`` wrappers.
      - 0
    * - request_crossbar
      - 1
-     - 2,571
+     - 3,824
      - 1,220
      - 0
-     - 3,684
+     - 4,920
      - 0
    * - return_crossbar
      - 1
@@ -397,8 +397,8 @@ per call position and selects with the ``mux4`` and ``mux8`` wrappers.
      - 419
      - 0
 
-The return crossbar also has 396 L6MUX21. The units add up to about 14,070
-LUT4 and 12,540 flip-flops, against about 12,360 LUT4 and 24,820 flip-flops for the
+The return crossbar also has 396 L6MUX21. The units add up to about 15,320
+LUT4 and 13,780 flip-flops, against about 12,360 LUT4 and 24,820 flip-flops for the
 form with merged registers and port input registers. Each unit was read with
 ``read_slang -DFPGA_MACROS -DSYNTHESIS`` together with the primitive
 declarations of ``build/cells/ecp5_blackboxes.v`` and synthesized with
