@@ -33,4 +33,6 @@ lint_off -rule UNUSEDPARAM -file "*rtl/shell/async_fifo.sv" -match "*'RAM_STYLE'
 // The engine and USB reset levels are also read as status through a two-flop
 // synchronizer in the host bridge and the trace store.
 lint_off -rule SYNCASYNCNET -file "*" -match "*'eng_rst_n'*"
+lint_off -rule SYNCASYNCNET -file "*rtl/top.sv" -match "*'top.bridge_eng_rst_n'*"
+lint_off -rule SYNCASYNCNET -file "*rtl/top.sv" -match "*'top.trace_eng_rst_n'*"
 lint_off -rule SYNCASYNCNET -file "*" -match "*'usb_rst_n'*"

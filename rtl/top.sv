@@ -247,13 +247,17 @@ module top
   assign rgmii_rx_ctl = {rgmii3_rx_ctl, rgmii2_rx_ctl, rgmii1_rx_ctl, rgmii0_rx_ctl};
 
   for (genvar p = 0; p < 4; p++) begin : packet
+    logic packet_eng_rst_n;
+
+    reset_stage packet_reset (.clk(clk_eng), .rst_n(eng_rst_n), .stage_rst_n(packet_eng_rst_n));
+
     packet_port #(.PORT(p)) port (
       .rx_clk        (rx_clk[p]),
       .rx_rst_n      (rx_rst_n[p]),
       .clk_tx        (clk_tx),
       .tx_rst_n      (tx_rst_n),
       .clk_eng       (clk_eng),
-      .eng_rst_n     (eng_rst_n),
+      .eng_rst_n     (packet_eng_rst_n),
       .bridge_rst_n  (cfg_rst_n),
       .rx_clock_lost (rx_clock_lost[p]),
       .rgmii_rxd     (rgmii_rxd[p]),
@@ -315,9 +319,13 @@ module top
   logic [11:0][63:0] host_result_value;
 
   for (genvar i = 0; i < 12; i++) begin : sequencer
+    logic sequencer_rst_n;
+
+    reset_stage sequencer_reset (.clk(clk_eng), .rst_n(eng_rst_n), .stage_rst_n(sequencer_rst_n));
+
     port_sequencer #(.INDEX(i)) seq (
       .clk_eng            (clk_eng),
-      .eng_rst_n          (eng_rst_n),
+      .eng_rst_n          (sequencer_rst_n),
       .req_valid          (req_valid[4 + i]),
       .req_ready          (req_ready[4 + i]),
       .req_call           (req_call[4 + i]),
@@ -352,11 +360,15 @@ module top
   assign usb_data    = usb_data_oe ? usb_data_out : 8'hzz;
   assign usb_data_in = usb_data;
 
+  logic bridge_eng_rst_n;
+
+  reset_stage bridge_reset (.clk(clk_eng), .rst_n(eng_rst_n), .stage_rst_n(bridge_eng_rst_n));
+
   host_bridge bridge (
     .clk_usb            (clk_usb),
     .usb_rst_n          (usb_rst_n),
     .clk_eng            (clk_eng),
-    .eng_rst_n          (eng_rst_n),
+    .eng_rst_n          (bridge_eng_rst_n),
     .usb_data_in        (usb_data_in),
     .usb_data_out       (usb_data_out),
     .usb_data_oe        (usb_data_oe),
@@ -411,9 +423,13 @@ module top
   logic        sdram_dq_oe;
   logic [31:0] sdram_dq_in;
 
+  logic trace_eng_rst_n;
+
+  reset_stage trace_reset (.clk(clk_eng), .rst_n(eng_rst_n), .stage_rst_n(trace_eng_rst_n));
+
   trace_store trace (
     .clk_eng       (clk_eng),
-    .eng_rst_n     (eng_rst_n),
+    .eng_rst_n     (trace_eng_rst_n),
     .clk_sdram     (clk_sdram),
     .sdram_rst_n   (sdram_rst_n),
     .clk_usb       (clk_usb),

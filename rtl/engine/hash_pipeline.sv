@@ -325,7 +325,7 @@ module hash_pipeline
       selected_copy <= port_call[winner];
 
   always @(posedge clk)
-    if (rst_n && select_take && (!port_valid[select_winner] || select_call != selected_copy))
+    if (select_take && (!port_valid[select_winner] || select_call != selected_copy))
       $error("hash_pipeline %0d: port %0d withdrew or changed a selected call", GROUP, select_winner);
 
   // PARK CHECK

@@ -28,11 +28,30 @@ module map_engine
   output bank_event_t [7:0]  commit_event
 );
 
+  // RESET COPIES
+  // Every unit is released in the same cycle, one after rst_n.
+  logic       port_rst_n, request_rst_n, return_rst_n;
+  logic [3:0] pipeline_rst_n, lane_rst_n;
+  logic [7:0] bank_rst_n;
+
+  reset_stage port_reset    (.clk, .rst_n, .stage_rst_n(port_rst_n));
+  reset_stage request_reset (.clk, .rst_n, .stage_rst_n(request_rst_n));
+  reset_stage return_reset  (.clk, .rst_n, .stage_rst_n(return_rst_n));
+
+  for (genvar g = 0; g < NUM_GROUPS; g++) begin : group_reset
+    reset_stage pipeline_reset (.clk, .rst_n, .stage_rst_n(pipeline_rst_n[g]));
+    reset_stage lane_reset     (.clk, .rst_n, .stage_rst_n(lane_rst_n[g]));
+  end
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : bank_reset
+    reset_stage stage (.clk, .rst_n, .stage_rst_n(bank_rst_n[b]));
+  end
+
   // BANK CLEAR STATUS
   logic [7:0] clear_done;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
+  always_ff @(posedge clk or negedge port_rst_n)
+    if (!port_rst_n)
       ready <= 1'b0;
     else
       ready <= &clear_done;
@@ -57,8 +76,8 @@ module map_engine
     assign req_ready[p]  = port_grant[p];
     assign accept        = port_grant[p];
 
-    always_ff @(posedge clk or negedge rst_n)
-      if (!rst_n) begin
+    always_ff @(posedge clk or negedge port_rst_n)
+      if (!port_rst_n) begin
         tail        <= '0;
         outstanding <= '0;
       end else begin
@@ -76,7 +95,7 @@ module map_engine
 
   engine_regs registers (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (port_rst_n),
     .cfg_rst_n   (cfg_rst_n),
     .bus_req     (bus_req),
     .bus_write   (bus_write),
@@ -109,7 +128,7 @@ module map_engine
 
     hash_pipeline #(.GROUP(g)) pipeline (
       .clk         (clk),
-      .rst_n       (rst_n),
+      .rst_n       (pipeline_rst_n[g]),
       .port_valid  (valid),
       .port_call   (call),
       .port_slot   (slot),
@@ -127,7 +146,7 @@ module map_engine
 
   request_crossbar request_switch (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (request_rst_n),
     .in_valid  (hash_valid),
     .in_ready  (hash_ready),
     .in_call   (hash_call),
@@ -143,7 +162,7 @@ module map_engine
   for (genvar b = 0; b < NUM_BANKS; b++) begin : bank
     bank_controller #(.BANK(b)) controller (
       .clk          (clk),
-      .rst_n        (rst_n),
+      .rst_n        (bank_rst_n[b]),
       .in_valid     (bank_in_valid[b]),
       .in_ready     (bank_in_ready[b]),
       .in_call      (bank_in_call[b]),
@@ -161,7 +180,7 @@ module map_engine
   // RETURN CROSSBAR
   return_crossbar return_switch (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (return_rst_n),
     .in_valid   (bank_out_valid),
     .in_ready   (bank_out_ready),
     .in_result  (bank_out_result),
@@ -177,7 +196,7 @@ module map_engine
 
     reorder_buffer reorder (
       .clk        (clk),
-      .rst_n      (rst_n),
+      .rst_n      (lane_rst_n[l]),
       .in_valid   (lane_valid[l]),
       .in_result  (lane_result[l]),
       .rsp_valid  (valid),
