@@ -43,8 +43,11 @@ Ports
    * - ``host_call_valid``, ``host_call_ready``, ``host_call``
      - in, out, in
      - 1, 1, 264
-     - host-mode call. ``host_call_ready`` is low outside host mode and
-       while a mode change is pending
+     - host-mode call, held stable while ``host_call_valid`` is high. The
+       key is loaded a word a cycle, and ``host_call_ready`` rises with the
+       fourth word, at the earliest in the fourth cycle of
+       ``host_call_valid``. It is low outside host mode and while a mode
+       change is pending
    * - ``host_result_valid``, ``host_result_ready``, ``host_result_status``,
        ``host_result_value``
      - out, in, out, out
@@ -157,8 +160,8 @@ Register map
      - ``ERRORS``
      - R
      - 0
-     - bits 15:0 order errors, bits 31:16 unexpected results, each
-       saturating
+     - bits 7:0 order errors, bits 23:16 unexpected results, each
+       saturating at 255. The other bits read as zero
 
 There is no compare setting, and generated calls carry a zero compare.
 

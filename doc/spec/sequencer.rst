@@ -205,11 +205,17 @@ A credit counter sets the pace. ``START`` sets it to 256. Every cycle it
 grows by ``RATE`` (values above 256 count as 256) and an issued call takes
 256 from it. It never exceeds 256, and a generated call is offered only while
 it is at 256. No 256 consecutive cycles therefore ever carry more than
-``RATE`` calls, even right after the engine has held the port off, and the
-long-run rate is ``RATE / 256`` calls a cycle when the engine keeps up and
-``RATE`` is at most 64. Any ``RATE`` of 64 or more gives the generator's own
-limit of one call every four cycles. A ``RATE`` of 0 issues the first call
-only. The rate does not apply in host mode.
+``RATE`` calls, even right after the engine has held the port off. When the
+engine keeps up, the calls come every ``ceil(256 / RATE)`` cycles (every 7
+cycles for a ``RATE`` of 37), so any ``RATE`` of 64 or more gives the
+generator's own limit of one call every four cycles. A ``RATE`` of 0 issues
+the first call only. The rate does not apply in host mode.
+
+The credit is kept as a full flag and the eight bits below it. The bits
+below are cleared whenever the flag is set, so an issue starts the credit
+again at ``RATE`` without a select, and the cap is the flops' synchronous
+clear. A ``RATE`` write of 256 or more clears the low bits of the setting
+in the same way, so the credit adds the setting as it stands.
 
 Runs
 ~~~~
@@ -297,24 +303,41 @@ reorder slot of the port) and checks each result against the op at the head.
    * - codes 9 to 15
      - bad call
 
-A not-found, bucket-full or bad-call result must also carry the value 0. A
-result that fails either rule counts as an order error, because a result of
-another call is the usual way to break it. A result taken while no call is
-outstanding counts as unexpected, in either mode. Both counts saturate at
-65,535. The checks cannot see two results of the same kind swapped, and the
-signature is what catches those.
+A result with a status that its op may not return counts as an order error,
+because a result of another call is the usual way to break the rule. The
+value is not checked. Its 64-bit zero test cost 23 LUT4 in each sequencer,
+and a wrong value already changes the signature. A result taken
+while no call is outstanding counts as unexpected, in either mode. Both
+counts are 8 bits wide and saturate at 255. The checks cannot see two results
+of the same kind swapped, and the signature is what catches those.
 
 Host mode
 ~~~~~~~~~
 
-In host mode the generator is idle. A host call is loaded into the output
-register when ``host_call_valid`` and ``host_call_ready`` are both high and is
-offered on the port in the next cycle. ``host_call_ready`` follows the output
-register's room (it depends on ``req_ready`` but never on
-``host_call_valid``). Results go straight to ``host_result_*`` and
-``rsp_ready`` follows ``host_result_ready``, so results leave in issue order.
-Host-mode results change neither the signature nor ``RESULTS`` and
-``ISSUED``.
+In host mode the generator is idle, and the host call is built in the output
+register in the same way as a generated one. While ``host_call_valid`` is high
+and the output register is empty or being emptied, one key word a cycle
+enters the top of the key field, word 0 first, and the generator's step count
+picks the word. ``host_call_ready`` is high in the cycle of the fourth word,
+when op, map, operand and compare load in parallel, and the call is offered
+on the port in the next cycle. A host call therefore takes four cycles from
+``host_call_valid`` to the handshake when the port is free. The three lower
+key words then need no choice between a host word and the shifted word
+(96 LUTs), at the cost of a four-way word choice in the top word, and the
+load saves 22 LUT4 in all against a parallel load of the key.
+
+``host_call_ready`` follows the step count and the output register's room
+(it depends on ``req_ready`` but never on ``host_call_valid``). The host
+bridge keeps the call stable while ``host_call_valid`` is high, as it does for
+any handshake. A call withdrawn before its handshake (the bridge's timeout)
+sets the step count back to 0 in the first cycle with ``host_call_valid``
+low, so the next call starts with its word 0. The valid must therefore stay
+low for at least one cycle after a withdrawal, which the bridge does. The
+clock gate stays open until the count is back at 0.
+
+Results go straight to ``host_result_*`` and ``rsp_ready`` follows
+``host_result_ready``, so results leave in issue order. Host-mode results
+change neither the signature nor ``RESULTS`` and ``ISSUED``.
 
 The mode bit of ``CONTROL`` is a request. The mode in force changes only in
 a cycle in which no run is active, the output register is empty and no
@@ -354,10 +377,12 @@ would otherwise be lost to the late clear.
 All flops and the table sit behind one ``clock_gate``. Its enable is the bus
 select, the acknowledge and any activity of the port: an active run, a full
 output register, an outstanding result, a pending mode change, a key-space
-mask that is still filling, ``clear_counts``, ``rsp_valid`` and
-``host_call_valid``. The ``host_call_valid`` term matters because
-``host_call_ready`` does not look at the gate, so without it a host call
-accepted while the sequencer is otherwise idle would be lost.
+mask that is still filling, ``clear_counts``, ``rsp_valid``,
+``host_call_valid`` and a host key that is partly loaded. The
+``host_call_valid`` term matters because ``host_call_ready`` does not look at
+the gate, so without it a host call accepted while the sequencer is otherwise
+idle would be lost. The last term lets a withdrawn host call return the step
+count to 0 before the next call arrives.
 
 Sequencer model
 ~~~~~~~~~~~~~~~
@@ -413,29 +438,29 @@ One sequencer synthesizes (``make -f tb/seq/seq.mk seq-synth``, Yosys
    * - Cell
      - Count
    * - LUT4
-     - 777
+     - 703
    * - CCU2C
-     - 99
+     - 75
    * - DP16KD
      - 1
    * - TRELLIS_DPR16X4
      - 1
    * - TRELLIS_FF
-     - 607
+     - 588
 
-nextpnr places this as 1,031 logic cells (``TRELLIS_COMB``), against about
-700 in the budget, so twelve sequencers take about 12,400 logic cells
-instead of 8,400. The flops need 309 slices by ``flow/control_sets.py``.
-The largest shares, measured by taking each part out in turn, are the host
-multiplexer into the output register (about 165 cells), the key path (about
-120), the result check with its order count (about 70) and the two error
-counts (about 55). Out of context (``nextpnr-ecp5 --85k --package CABGA381
+nextpnr places this as 893 logic cells (``TRELLIS_COMB``), against about 700
+in the budget, so twelve sequencers take about 10,700 logic cells instead of
+8,400. nextpnr adds two carry cells at the ends of every carry chain, which
+is why the table and port pointers and the error counts step through gates
+instead. The host path costs about 160 cells of the total (measured by
+never entering host mode), the key path about 120 and the read multiplexer
+about 100. Out of context (``nextpnr-ecp5 --85k --package CABGA381
 --speed 8 --out-of-context --freq 66.7`` on
-``build/seq/port_sequencer.json``) the routed design reaches 117.9 MHz on
-seed 1, 120.7 MHz on seed 2 and 117.1 MHz on seed 3. How the area was cut is
+``build/seq/port_sequencer.json``) the routed design reaches 122.7 MHz on
+seed 1, 119.7 MHz on seed 2 and 114.9 MHz on seed 3. How the area was cut is
 recorded in ``runs/sequencer_area.md``.
 
-The setting registers are write-only to save the read multiplexer. Four
+The setting registers are write-only to save the read multiplexer. Five
 structures are unusual and rely on the flops' synchronous reset:
 
 - the counts clear at ``START`` and after reset, as described above,
@@ -446,6 +471,8 @@ structures are unusual and rely on the flops' synchronous reset:
 - the next index is cleared in step 3 unless the entry asks for the index
   in the operand, so in step 0 it is the operand index and the operand
   needs no select.
+- the low bits of the rate credit clear when it reaches a full call, and
+  the low bits of ``RATE`` clear at a write of 256 or more.
 
 Verification
 ~~~~~~~~~~~~
@@ -474,24 +501,31 @@ and run on three testbench seeds each.
        reset, a 3,000-call hash and array run with a quarter hot calls, an
        LPM run with fences and seed 0 started right after a ``KEY_SPACE``
        write, a full-rate run (1,000 calls in 3,997 cycles), ``RATE`` 37 (at
-       most 37 calls in any 256 cycles, 36.6 on average), ``RATE`` 0 with a
-       stop, an unlimited run ended by ``STOP``, changes to host mode and
-       back with calls outstanding, 300 cycles of host calls, ``RESULTS``
-       read while host calls are outstanding, a corrupted result and an
-       unexpected one, the unexpected count held at 65,535, a reset in
-       mid-run followed by a read of ``SIGNATURE`` in the first cycle and of
-       the counts, an unexpected result in the third cycle after a reset,
-       and a run after reset that relies on ``HOT_INDEX`` and ``OPERAND``
-       kept through it and on ``KEY_SPACE`` back at 0. The first call of the full-rate run comes exactly
-       ten cycles after the ``START`` access, read data is zero in every
-       cycle without an acknowledge, every call at the port equals the
-       model stream and every signature equals the model's
+       most 37 calls in any 256 cycles and one call every 7 cycles),
+       ``RATE`` 0 with a stop, an unlimited run ended by ``STOP``, changes to
+       host mode and back with calls outstanding, a host call withdrawn after
+       two key words while the port is idle, 300 cycles of host calls with
+       some withdrawn, ``RESULTS`` read while host calls are outstanding, a
+       corrupted result and an unexpected one, the unexpected count held at
+       255, a run with every lookup corrupted that holds the order count at
+       255, a reset in mid-run followed by a read of ``SIGNATURE`` in the
+       first cycle and of the counts, an unexpected result in the third
+       cycle after a reset, and a run after reset that relies on
+       ``HOT_INDEX`` and ``OPERAND`` kept through it and on ``KEY_SPACE``
+       back at 0. The first call of the full-rate run comes exactly ten
+       cycles after the ``START`` access, read data is zero in every cycle
+       without an acknowledge, every call at the port equals the model
+       stream, every host call at the port equals the call taken, and every
+       signature equals the model's
    * - ``seq-plant``
-     - the test fails on each of eleven planted faults: a wrong key constant,
-       a gate enable without ``host_call_valid``, a mode change that does
-       not wait for an empty port, a generator that does not wait for the
-       key-space mask, a gate enable without ``clear_counts``, the operand
-       words read in each other's slot, an operand index that is never
-       cleared, ``RESULTS`` that subtracts host calls, read data outside the
-       acknowledge, an unexpected count that wraps, and a key-space mask
-       that a reset leaves open
+     - the test fails on each of sixteen planted faults: a wrong key
+       constant, a gate enable without ``host_call_valid``, a mode change
+       that does not wait for an empty port, a generator that does not wait
+       for the key-space mask, a gate enable without ``clear_counts``, the
+       operand words read in each other's slot, an operand index that is
+       never cleared, ``RESULTS`` that subtracts host calls, read data
+       outside the acknowledge, an unexpected count that wraps, a key-space
+       mask that a reset leaves open, an order count that wraps, host key
+       words taken in the wrong order, a withdrawn host call that leaves the
+       step count behind, a gate that closes on a partly loaded host key,
+       and a rate credit that keeps its low bits at a full call

@@ -94,8 +94,7 @@ bool sequencer_result_allowed(unsigned op, const Result& result)
     allowed = 1u << BAD_CALL;
     break;
   }
-  bool carries_value = result.status == OK || result.status == EXISTS || result.status == CMP_FAILED;
-  return (allowed >> result.status & 1) && (carries_value || result.value == 0);
+  return allowed >> result.status & 1;
 }
 
 // RUN

@@ -89,6 +89,22 @@ module port_sequencer
     endcase
   endfunction
 
+  function automatic logic [31:0] select_word(input logic selected, input logic [31:0] value);
+    select_word = selected ? value : 32'd0;
+  endfunction
+
+  // The short counts step through gates instead of a carry chain. nextpnr
+  // adds two carry cells at the ends of every chain, which costs more than a
+  // short count saves.
+  function automatic logic [8:0] count_up(input logic [8:0] value);
+    logic carry;
+    carry = 1'b1;
+    for (int i = 0; i < 9; i++) begin
+      count_up[i] = value[i] ^ carry;
+      carry       = carry & value[i];
+    end
+  endfunction
+
   // CLOCK GATE
   logic gated_clk, gated_enable;
   logic busy;
@@ -128,7 +144,8 @@ module port_sequencer
   // The wide settings live in the settings store below, so only the fields
   // read outside the generator's fixed read slots are kept in flops.
   logic [31:0]     call_count;
-  logic [8:0]      rate;
+  logic            rate_full;        // RATE of 256 or more
+  logic [7:0]      rate_part;
   logic [8:0]      hot_share;
   logic [3:0][3:0] map_ids;
   logic [5:0]      table_index;
@@ -140,7 +157,7 @@ module port_sequencer
   always_ff @(posedge gated_clk or negedge eng_rst_n)
     if (!eng_rst_n) begin
       call_count   <= '0;
-      rate         <= 9'd256;
+      rate_full    <= 1'b1;
       hot_share    <= '0;
       map_ids      <= '0;
       table_index  <= '0;
@@ -150,7 +167,7 @@ module port_sequencer
         case (bus_addr)
           REG_CONTROL:     host_request <= bus_wdata[CONTROL_HOST];
           REG_CALL_COUNT:  call_count   <= bus_wdata;
-          REG_RATE:        rate         <= bus_wdata[8:0];
+          REG_RATE:        rate_full    <= bus_wdata[8];
           REG_HOT_SHARE:   hot_share    <= bus_wdata[8:0];
           REG_MAPS:        map_ids      <= {bus_wdata[27:24], bus_wdata[19:16], bus_wdata[11:8], bus_wdata[3:0]};
           REG_TABLE_INDEX: table_index  <= bus_wdata[5:0];
@@ -158,8 +175,16 @@ module port_sequencer
         endcase
 
       if (table_access)
-        table_index <= table_index + 6'd1;
+        table_index <= 6'(count_up({3'd0, table_index}));
     end
+
+  // A RATE of 256 or more clears the low bits, so the credit adds the
+  // register as it stands. The clear rides on the flops' synchronous reset.
+  always_ff @(posedge gated_clk)
+    if (clear_counts || (gated_enable && write_access && bus_addr == REG_RATE && bus_wdata[8]))
+      rate_part <= '0;
+    else if (gated_enable && write_access && bus_addr == REG_RATE)
+      rate_part <= bus_wdata[7:0];
 
   // INDEX MASK
   // KEY_SPACE is kept as the set of index bits to clear, which empties at one
@@ -220,13 +245,15 @@ module port_sequencer
   // GENERATOR STEPS
   // A call is built over four steps, one key word a step, while the next
   // call is drawn. A run begins with a seeding cycle, counted as step 3,
-  // and a first round that only draws (priming).
+  // and a first round that only draws (priming). In host mode the same
+  // count selects the host key word.
   logic [1:0] step;
   logic       seeding;
   logic       priming;
   logic       output_free;
   logic       advance;
   logic       build_first, build_last;
+  logic       host_word;
 
   assign output_free = !call_full || issue;
   assign advance     = running && !stop && mask_ready && (step != 2'd0 || output_free);
@@ -344,7 +371,7 @@ module port_sequencer
         running <= 1'b1;
         started <= 1'b1;
       end else begin
-        if (advance) begin
+        if (advance || host_word) begin
           step    <= step + 2'd1;
           seeding <= 1'b0;
         end
@@ -352,16 +379,19 @@ module port_sequencer
         if (build_last && !seeding)
           priming <= 1'b0;
 
-        if (stop || (build_last && !priming && last_call)) begin
+        if (stop || (build_last && !priming && last_call))
           running <= 1'b0;
-          step    <= '0;
-        end
+
+        // In host mode stop is high, so this also drops a host call that was
+        // withdrawn part way through its key.
+        if ((stop && !host_word) || (build_last && !priming && last_call))
+          step <= '0;
       end
     end
 
   // KEY WORD
-  // The plain forms bypass every mixing step, so the path yields the index
-  // itself, and a word that must be zero is cleared in the register.
+  // The plain forms take the index at the output of the path, and a word
+  // that must be zero is cleared in the register.
   logic        bypass;
   logic        zero_word;
   logic [31:0] offset;
@@ -370,33 +400,42 @@ module port_sequencer
 
   assign bypass    = key_form != KEY_HASHED;
   assign zero_word = key_form == KEY_ZERO || (bypass && step != 2'd0);
-  assign offset    = bypass ? 32'd0 : KEY_OFFSETS[32*step +: 32];
+  assign offset    = KEY_OFFSETS[32*step +: 32];
   assign mix_u     = index + offset;
-  assign mix_v     = mix_u ^ ((mix_u >> 13) & {32{!bypass}});
-  assign mix_w     = mix_v + ((mix_v << 8) & {32{!bypass}});
-  assign key_word  = mix_w ^ ((mix_w >> 11) & {32{!bypass}});
+  assign mix_v     = mix_u ^ (mix_u >> 13);
+  assign mix_w     = mix_v + (mix_v << 8);
+  assign key_word  = bypass ? index : mix_w ^ (mix_w >> 11);
 
   // RATE CREDIT
-  // Credit is capped at one call, so no 256 consecutive cycles ever see more
-  // than RATE calls, even after the engine has held the port off.
-  logic [8:0] credit;
-  logic [8:0] rate_step;
-  logic [9:0] credit_sum;
+  // The credit is held as a full flag (256) and the part below it, which is
+  // zero while the flag is set. An issue therefore restarts the credit at
+  // RATE without a select, and the cap at one call is a synchronous clear.
+  logic       credit_full;
+  logic [7:0] credit_part;
+  logic [8:0] credit_sum;
+  logic       credit_update;
 
-  assign rate_step  = rate[8] ? 9'd256 : rate;
-  assign credit_sum = {1'b0, issue ? 9'd0 : credit} + {1'b0, rate_step};
+  assign credit_sum    = {1'b0, credit_part} + {rate_full, rate_part};
+  assign credit_update = gated_enable && (!credit_full || issue);
 
   always_ff @(posedge gated_clk)
     if (clear_counts || start)
-      credit <= 9'd256;
-    else if (gated_enable)
-      credit <= (credit_sum > 10'd256) ? 9'd256 : credit_sum[8:0];
+      credit_full <= 1'b1;
+    else if (credit_update)
+      credit_full <= credit_sum[8];
+
+  always_ff @(posedge gated_clk)
+    if (clear_counts || start || (credit_update && credit_sum[8]))
+      credit_part <= '0;
+    else if (credit_update)
+      credit_part <= credit_sum[7:0];
 
   // OUTPUT REGISTER
-  // Host calls load the whole register at once. A generated call is built in
-  // place: the key shifts down a word a step and the other fields load in the
-  // step that reads them, so the 264-bit register never chooses between two
-  // full calls.
+  // Both kinds of call are built in place. The key enters a word a cycle at
+  // the top and the words below shift down, so only the top word chooses
+  // between a host word and the key path. A host call takes four cycles,
+  // one key word each, and is accepted with its last word, when the other
+  // fields load in parallel.
   logic         load_host;
   logic [3:0]   call_op;
   logic [3:0]   call_map;
@@ -404,9 +443,12 @@ module port_sequencer
   logic [95:0]  call_key_low;
   logic [31:0]  call_operand_low, call_operand_high;
   logic [63:0]  call_compare;
+  logic [3:0][31:0] host_key_words;
+  logic [31:0]      host_key_word;
 
-  assign req_valid       = call_full && (host_mode || credit[8]);
-  assign host_call_ready = host_mode && !mode_pending && output_free;
+  assign req_valid       = call_full && (host_mode || credit_full);
+  assign host_word       = host_mode && !mode_pending && host_call_valid && output_free;
+  assign host_call_ready = host_mode && !mode_pending && output_free && step == 2'd3;
   assign load_host       = host_call_valid && host_call_ready;
 
   // A stop drops a generated call that is still waiting for credit, because
@@ -439,9 +481,7 @@ module port_sequencer
       call_operand_high <= store_data;
 
   always_ff @(posedge gated_clk)
-    if (gated_enable && load_host)
-      call_key_low <= host_call.key[95:0];
-    else if (gated_enable && advance)
+    if (gated_enable && (advance || host_word))
       call_key_low <= {call_key_top, call_key_low[95:32]};
 
   // Generated calls carry a zero compare, and the zero and the cleared key
@@ -452,11 +492,14 @@ module port_sequencer
     else if (gated_enable && load_host)
       call_compare <= host_call.compare;
 
+  assign host_key_words = host_call.key;
+  assign host_key_word  = host_key_words[step];
+
   always_ff @(posedge gated_clk)
     if (gated_enable && advance && zero_word)
       call_key_top <= '0;
-    else if (gated_enable && (load_host || advance))
-      call_key_top <= load_host ? host_call.key[127:96] : key_word;
+    else if (gated_enable && (advance || host_word))
+      call_key_top <= host_mode ? host_key_word : key_word;
 
   assign req_call = {call_op, call_map, call_key_top, call_key_low, call_operand_high, call_operand_low, call_compare};
 
@@ -466,26 +509,18 @@ module port_sequencer
   assign host_result_status = rsp_status;
   assign host_result_value  = rsp_value;
 
-  always_ff @(posedge gated_clk or negedge eng_rst_n)
-    if (!eng_rst_n)
-      outstanding <= '0;
-    else if (gated_enable) begin
-      if (issue && !(respond && outstanding != 5'd0))
-        outstanding <= outstanding + 5'd1;
-      else if (!issue && respond && outstanding != 5'd0)
-        outstanding <= outstanding - 5'd1;
-    end
-
   // ISSUED OPS
   logic [3:0] issued_ops [16];
-  logic [3:0] issue_pointer, result_pointer;
+  logic [4:0] issue_pointer, result_pointer;
   logic [3:0] head_op;
 
   always_ff @(posedge gated_clk)
     if (gated_enable && issue)
-      issued_ops[issue_pointer] <= call_op;
+      issued_ops[issue_pointer[3:0]] <= call_op;
 
-  assign head_op = issued_ops[result_pointer];
+  // The pointers carry a fifth bit, so their difference counts all 16.
+  assign head_op     = issued_ops[result_pointer[3:0]];
+  assign outstanding = issue_pointer - result_pointer;
 
   always_ff @(posedge gated_clk or negedge eng_rst_n)
     if (!eng_rst_n) begin
@@ -493,23 +528,21 @@ module port_sequencer
       result_pointer <= '0;
     end else if (gated_enable) begin
       if (issue)
-        issue_pointer <= issue_pointer + 4'd1;
+        issue_pointer <= 5'(count_up({4'd0, issue_pointer}));
       if (respond && outstanding != 5'd0)
-        result_pointer <= result_pointer + 4'd1;
+        result_pointer <= 5'(count_up({4'd0, result_pointer}));
     end
 
   // RESULT CHECK
   logic [5:0] head_allowed;
-  logic       status_allowed, value_allowed;
+  logic       status_allowed;
   logic       order_error, unexpected;
   logic       generated_result;
 
   assign head_allowed     = allowed_statuses(head_op);
   assign status_allowed   = rsp_status < 3'd6 && head_allowed[rsp_status];
-  assign value_allowed    = rsp_value == 64'd0 || rsp_status == ST_OK || rsp_status == ST_EXISTS
-                            || rsp_status == ST_CMP_FAILED;
   assign unexpected       = respond && outstanding == 5'd0;
-  assign order_error      = respond && !host_mode && outstanding != 5'd0 && !(status_allowed && value_allowed);
+  assign order_error      = respond && !host_mode && outstanding != 5'd0 && !status_allowed;
   assign generated_result = respond && !host_mode;
 
   // SIGNATURE AND COUNTS
@@ -525,12 +558,12 @@ module port_sequencer
   assign result_fold = rsp_value[31:0] ^ rotl32(rsp_value[63:32], 8) ^ {29'd0, rsp_status};
 
   // Each error count saturates on its own incrementer's carry.
-  logic [15:0] order_errors;
-  logic [15:0] unexpected_results;
-  logic [16:0] order_errors_next, unexpected_next;
+  logic [7:0] order_errors;
+  logic [7:0] unexpected_results;
+  logic [8:0] order_errors_next, unexpected_next;
 
-  assign order_errors_next = {1'b0, order_errors} + 17'd1;
-  assign unexpected_next   = {1'b0, unexpected_results} + 17'd1;
+  assign order_errors_next = count_up({1'b0, order_errors});
+  assign unexpected_next   = count_up({1'b0, unexpected_results});
 
   always_ff @(posedge gated_clk)
     if (clear_counts || start) begin
@@ -545,11 +578,11 @@ module port_sequencer
       if (issue && !host_mode)
         issued <= issued_next;
 
-      if (order_error && !order_errors_next[16])
-        order_errors <= order_errors_next[15:0];
+      if (order_error && !order_errors_next[8])
+        order_errors <= order_errors_next[7:0];
 
-      if (unexpected && !unexpected_next[16])
-        unexpected_results <= unexpected_next[15:0];
+      if (unexpected && !unexpected_next[8])
+        unexpected_results <= unexpected_next[7:0];
     end
 
   // RESULTS is derived from ISSUED instead of counted, and both are read
@@ -564,36 +597,34 @@ module port_sequencer
   // ACTIVITY
   // host_call_ready does not look at the gate, so host_call_valid must open it
   // or a call taken while the port is idle would never reach the register.
+  // A host call withdrawn part way through its key leaves the step count
+  // behind, and the gate stays open until the count is back at 0.
   assign busy = running || call_full || !mask_ready || outstanding != 5'd0 || mode_pending
-                || rsp_valid || host_call_valid || clear_counts;
+                || (host_mode && step != 2'd0) || rsp_valid || host_call_valid || clear_counts;
 
   // READ DATA
   // Read data is formed from the registers in the acknowledge cycle, with
   // bus_addr still held, and is zero in every other cycle, as the host
-  // bridge's OR of slaves needs.
+  // bridge's OR of slaves needs. It is an and-or of one-hot selects, which
+  // folds the acknowledge into the selects instead of a gate a bit.
   logic [31:0] status_word;
   logic [31:0] entry_word;
   logic        done;
+  logic        read_ack;
 
   assign done        = started && idle && !host_mode;
   assign status_word = {19'd0, outstanding, 4'd0, mode_pending, host_mode, done, running};
   assign entry_word  = {{(32-ENTRY_W){1'b0}}, store_data[ENTRY_W-1:0]};
+  assign read_ack    = bus_ack && !bus_write;
 
-  always_comb
-    if (!bus_ack || bus_write)
-      bus_rdata = '0;
-    else
-      case (bus_addr)
-        REG_ID:          bus_rdata = SEQUENCER_ID;
-        REG_CONTROL:     bus_rdata = 32'(host_request) << CONTROL_HOST;
-        REG_STATUS:      bus_rdata = status_word;
-        REG_TABLE_INDEX: bus_rdata = {26'd0, table_index};
-        REG_TABLE_DATA:  bus_rdata = entry_word;
-        REG_SIGNATURE:   bus_rdata = signature;
-        REG_RESULTS,
-        REG_ISSUED:      bus_rdata = issued_read;
-        REG_ERRORS:      bus_rdata = {unexpected_results, order_errors};
-        default:         bus_rdata = '0;
-      endcase
+  assign bus_rdata = select_word(read_ack && bus_addr == REG_ID, SEQUENCER_ID)
+                   | select_word(read_ack && bus_addr == REG_CONTROL, 32'(host_request) << CONTROL_HOST)
+                   | select_word(read_ack && bus_addr == REG_STATUS, status_word)
+                   | select_word(read_ack && bus_addr == REG_TABLE_INDEX, {26'd0, table_index})
+                   | select_word(read_ack && bus_addr == REG_TABLE_DATA, entry_word)
+                   | select_word(read_ack && bus_addr == REG_SIGNATURE, signature)
+                   | select_word(read_ack && (bus_addr == REG_RESULTS || bus_addr == REG_ISSUED), issued_read)
+                   | select_word(read_ack && bus_addr == REG_ERRORS,
+                                 {8'd0, unexpected_results, 8'd0, order_errors});
 
 endmodule

@@ -64,10 +64,14 @@ seq-sim: $(SEQ_BUILD)/asic/Vport_sequencer $(SEQ_BUILD)/fpga/Vport_sequencer
 # through reset, so the counts keep their old values, the two operand words
 # read in each other's slot, an operand index that is never cleared, RESULTS
 # that counts host calls as outstanding, read data left on the bus outside
-# the acknowledge, an unexpected count that wraps, and a key-space mask that
-# a reset leaves open.
+# the acknowledge, an unexpected count that wraps, a key-space mask that a
+# reset leaves open, an order count that wraps, host key words taken in the
+# wrong order, a withdrawn host call that leaves its key half loaded, a gate
+# that closes on a half loaded host key, and a rate credit that keeps its
+# part when it reaches a full call.
 SEQ_PLANTS := key_offset gate_enable mode_switch mask_wait count_clear \
-	operand_slot operand_index results_mode read_idle error_wrap mask_reset
+	operand_slot operand_index results_mode read_idle error_wrap mask_reset \
+	order_wrap host_word_order host_withdraw host_step_gate credit_cap
 SEQ_PLANT_key_offset := s/32'h85A308D3/32'h85A308D2/
 SEQ_PLANT_gate_enable := s/|| rsp_valid || host_call_valid/|| rsp_valid/
 SEQ_PLANT_mode_switch := s/gated_enable \&\& mode_pending \&\& idle/gated_enable \&\& mode_pending/
@@ -76,9 +80,14 @@ SEQ_PLANT_count_clear := s/ || clear_counts;/;/
 SEQ_PLANT_operand_slot := s/7'(REG_OPERAND_LO >> 2)/7'(REG_OPERAND_HI >> 2)/
 SEQ_PLANT_operand_index := s/build_last \&\& !store_data\[8\])/build_last \&\& 1'b0)/
 SEQ_PLANT_results_mode := s/REG_RESULTS \&\& !host_mode;/REG_RESULTS;/
-SEQ_PLANT_read_idle := s/if (!bus_ack || bus_write)/if (bus_write)/
-SEQ_PLANT_error_wrap := s/unexpected \&\& !unexpected_next\[16\])/unexpected)/
+SEQ_PLANT_read_idle := s/assign read_ack    = bus_ack \&\& !bus_write;/assign read_ack    = !bus_write;/
+SEQ_PLANT_error_wrap := s/unexpected \&\& !unexpected_next\[8\])/unexpected)/
 SEQ_PLANT_mask_reset := s/if (clear_counts || (gated_enable \&\& key_space_write))/if (gated_enable \&\& key_space_write)/
+SEQ_PLANT_order_wrap := s/order_error \&\& !order_errors_next\[8\])/order_error)/
+SEQ_PLANT_host_word_order := s/host_key_words\[step\]/host_key_words[~step]/
+SEQ_PLANT_host_withdraw := s/(stop \&\& !host_word)/(stop \&\& !host_mode \&\& !host_word)/
+SEQ_PLANT_host_step_gate := s/ || (host_mode \&\& step != 2'd0)//
+SEQ_PLANT_credit_cap := s/ || (credit_update \&\& credit_sum\[8\]))/)/
 
 .PHONY: seq-plant $(addprefix seq-plant-,$(SEQ_PLANTS))
 

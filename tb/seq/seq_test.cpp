@@ -228,14 +228,20 @@ public:
   double ready_probability = 1.0;
   unsigned max_delay = 1;
   double host_offer_probability = 1.0;
+  double host_withdraw_probability = 0.0;   // an offered host call is dropped before it is taken
+  unsigned host_withdraw_after = 0;         // cycles of offer before the call is dropped, 0 for never
   double host_ready_probability = 1.0;
   int corrupt_lookup = -1;                  // turns the nth generated lookup result into exists
+  bool corrupt_every_lookup = false;
   unsigned spurious_results = 0;            // results still to offer with no call outstanding
 
   // RECORDS
   std::vector<Call> generated_calls;
   std::vector<uint64_t> generated_cycles;
   std::deque<Call> host_queue;
+  std::vector<Call> host_taken;             // host calls in the order of their handshake
+  std::vector<Call> host_issued;            // host-mode calls at the port
+  unsigned host_withdrawn = 0;
   std::vector<Result> host_expected;        // stand-in answers to host-mode calls
   std::vector<Result> host_received;
   unsigned host_sent = 0;
@@ -261,8 +267,19 @@ private:
     t.rsp_status = offer ? answers_.front().result.status : 0;
     t.rsp_value = offer ? answers_.front().result.value : 0;
 
-    if (!offering_host_ && !host_queue.empty() && uniform() < host_offer_probability)
+    // A withdrawn call leaves valid low for a cycle, as the host bridge does after a timeout.
+    if (offering_host_)
+      offer_cycles_++;
+    bool withdraw = offering_host_ && (uniform() < host_withdraw_probability ||
+                                       (host_withdraw_after > 0 && offer_cycles_ >= host_withdraw_after));
+    if (withdraw) {
+      offering_host_ = false;
+      host_queue.pop_front();
+      host_withdrawn++;
+    } else if (!offering_host_ && !host_queue.empty() && uniform() < host_offer_probability) {
       offering_host_ = true;
+      offer_cycles_ = 0;
+    }
     t.host_call_valid = offering_host_;
     uint32_t words[9] = {};
     if (offering_host_)
@@ -292,6 +309,7 @@ private:
     }
 
     if (t.host_call_valid && t.host_call_ready) {
+      host_taken.push_back(host_queue.front());
       host_queue.pop_front();
       host_sent++;
       offering_host_ = false;
@@ -317,11 +335,12 @@ private:
       Call call = unpack_call(words);
       Result result = engine.execute(call);
       if (host_mode_calls) {
+        host_issued.push_back(call);
         host_expected.push_back(result);
       } else {
         generated_calls.push_back(call);
         generated_cycles.push_back(cycle);
-        if (call.op == LOOKUP && corrupt_lookup >= 0 && corrupt_lookup-- == 0)
+        if (call.op == LOOKUP && (corrupt_every_lookup || (corrupt_lookup >= 0 && corrupt_lookup-- == 0)))
           result.status = EXISTS;
       }
       uint64_t ready = cycle + 1 + below(max_delay);
@@ -338,6 +357,7 @@ private:
   std::deque<Answer> answers_;
   unsigned outstanding_ = 0;
   bool offering_host_ = false;
+  unsigned offer_cycles_ = 0;
   bool bus_pending_ = false;
   bool read_data_fault_ = false;
   bool bus_write_ = false;
@@ -592,6 +612,13 @@ void test_rate(Bench& bench)
                 per_window);
   bench.expect(most <= rate && per_window > rate - 1.0, text);
 
+  // The cap drops the credit above one call, so the calls come exactly every
+  // ceil(256 / 37) = 7 cycles rather than at 37 in every 256.
+  bool steady = true;
+  for (size_t n = first + 1; n < at.size(); n++)
+    steady = steady && at[n] - at[n - 1] == 7;
+  bench.expect(steady, "rate 37: one call every 7 cycles");
+
   program(bench, settings, 0, 0);
   before = bench.engine;
   first = bench.generated_calls.size();
@@ -647,8 +674,28 @@ void test_host_mode(Bench& bench)
   bench.expect((bench.read(REG_STATUS) & STATUS_RUNNING) == 0, "start ignored in host mode");
 
   // HOST CALLS
+  // The first call is withdrawn after two of its key words while the port is
+  // otherwise idle, so only the load keeps the clock gate open.
   bench.host_mode_calls = true;
+  for (unsigned n = 0; n < 2; n++) {
+    Call call{};
+    call.op = LOOKUP;
+    call.map = MAP_FLOWS;
+    key_from_index(1000 + n, call.key);
+    bench.host_queue.push_back(call);
+  }
+  bench.host_offer_probability = 1.0;
+  bench.host_withdraw_after = 2;
+  bench.run(3);
+  bench.host_offer_probability = 0.0;
+  bench.host_withdraw_after = 0;
+  bench.run(20);
+  bench.expect(bench.host_withdrawn == 1 && bench.host_sent == 0, "host call withdrawn after two key words");
+  bench.host_offer_probability = 1.0;
+  bench.run(20);
+
   bench.host_offer_probability = 0.6;
+  bench.host_withdraw_probability = 0.05;
   bench.host_ready_probability = 0.5;
   bench.ready_probability = 0.7;
   for (unsigned n = 0; n < 400; n++) {
@@ -678,10 +725,21 @@ void test_host_mode(Bench& bench)
   bool match = bench.host_received.size() == expected && bench.host_sent == expected && expected > 0;
   for (size_t n = 0; match && n < expected; n++)
     match = bench.host_received[n] == bench.host_expected[n];
+  bool calls_match = bench.host_issued.size() == bench.host_taken.size();
+  for (size_t n = 0; calls_match && n < bench.host_issued.size(); n++)
+    if (!same_call(bench.host_issued[n], bench.host_taken[n])) {
+      calls_match = false;
+      std::printf("     host call %zu: port saw %s\n", n, describe(bench.host_issued[n]).c_str());
+      std::printf("     host call %zu: offered %s\n", n, describe(bench.host_taken[n]).c_str());
+    }
   char text[160];
   std::snprintf(text, sizeof text, "%zu host calls each issued once and answered in order, %zu left queued",
                 expected, bench.host_queue.size());
   bench.expect(match && !bench.host_queue.empty(), text);
+  std::snprintf(text, sizeof text, "host calls at the port equal the calls taken, %u withdrawn before they were taken",
+                bench.host_withdrawn);
+  bench.expect(calls_match && bench.host_withdrawn > 0, text);
+  bench.host_withdraw_probability = 0.0;
   bench.expect(bench.read(REG_ISSUED) == issued && bench.read(REG_SIGNATURE) == signature,
                "host calls leave the generator's counts and signature alone");
   bench.host_queue.clear();
@@ -715,13 +773,23 @@ void test_errors(Bench& bench)
   uint32_t errors = bench.read(REG_ERRORS);
   bench.expect(errors == 0x00010001, "result with no call outstanding counted as unexpected");
 
-  bench.spurious_results = 0x10004;
-  bench.run(0x10010);
+  bench.spurious_results = 0x104;
+  bench.run(0x120);
   errors = bench.read(REG_ERRORS);
   char text[80];
-  std::snprintf(text, sizeof text, "unexpected count saturates at 65535, errors register %08x", errors);
-  bench.expect(errors == 0xFFFF0001 && bench.spurious_results == 0, text);
+  std::snprintf(text, sizeof text, "unexpected count saturates at 255, errors register %08x", errors);
+  bench.expect(errors == 0x00FF0001 && bench.spurious_results == 0, text);
   bench.corrupt_lookup = -1;
+
+  // Every lookup answered exists, about 490 of them, so the order count saturates.
+  program(bench, settings, 1500, 256);
+  bench.corrupt_every_lookup = true;
+  before = bench.engine;
+  first = bench.generated_calls.size();
+  start_run(bench);
+  bench.expect(bench.wait_status(STATUS_DONE, STATUS_DONE, 20000), "run with every lookup corrupted reaches done");
+  check_run(bench, "order count saturates at 255", before, settings, first, 0x000000FF, false);
+  bench.corrupt_every_lookup = false;
 }
 
 void test_reset_in_run(Bench& bench)

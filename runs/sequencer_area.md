@@ -163,3 +163,97 @@ Four smaller changes were tried and dropped: a rate credit saturated on its top 
 - The saturation of the order error count is not simulated. It uses the same carry as the unexpected count, which is.
 - The top-level testbench writes every setting before each run and reads `RESULTS` only after a run is done, so it does not exercise the settings kept through a reset or `RESULTS` during a run. The unit test does.
 - In a four-state simulation the five settings in the store read as unknown until first written.
+
+## Third round
+
+With the flops down, the image packs at 81 % of the logic cells but does not route. The twelve sequencers bring about 12,400 of those cells against 8,400 in the budget, so this round went after LUTs. We made three changes to the register map and the host interface: the result check keeps only its status test, the two error counts are 8 bits each, and a host call is loaded through the in-place build path a word a cycle. `CALL_COUNT` stays in flops. Moving it into the settings store needs a fifth step, and its compare with `ISSUED` would remain, so it would save flops only, and the flops are already within their budget.
+
+Commands, run before and after each step (seeds 2 and 3 side by side with seed 1):
+
+```
+make -f tb/seq/seq.mk seq-synth
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --json build/seq/port_sequencer.json --freq 66.7 --seed 1
+make -f tb/seq/seq.mk seq-test
+make model-test
+make top-test
+```
+
+### Results
+
+| Figure | Before | After |
+|---|---|---|
+| LUT4 | 777 | 703 |
+| CCU2C | 99 | 75 |
+| LUT4 + 2 x CCU2C | 975 | 853 |
+| TRELLIS_COMB in nextpnr | 1,031 | 893 |
+| TRELLIS_FF | 607 | 588 |
+| DP16KD | 1 | 1 |
+| TRELLIS_DPR16X4 | 1 | 1 |
+| Fmax after routing, seeds 1, 2, 3 | 117.91, 120.71, 117.14 MHz | 122.74, 119.72, 114.89 MHz |
+| Host call, valid to handshake on a free port | 1 cycle | 4 cycles |
+
+The worst path at seed 1 now runs from the issue pointer through the outstanding count and the issue into the synchronous clear of the rate credit:
+
+```
+Info:   clk-to-q  0.40  0.40 Source issue_pointer_TRELLIS_FF_Q_2.Q
+Info:      setup  0.29  8.15 Source credit_part_TRELLIS_FF_Q_3.LSR
+Info: 2.59 ns logic, 5.56 ns routing
+Info: Max frequency for clock 'clk_eng': 122.74 MHz (PASS at 66.70 MHz)
+```
+
+The sequencer is still over the 800 cells aimed for, by 53 in LUT4 + 2 x CCU2C and by 93 in nextpnr's count, and about 190 cells over the budget of 700. Twelve of them now take about 10,700 logic cells.
+
+`make -f tb/seq/seq.mk seq-test` passes from an empty `build/seq` in 86 s (lint, Icarus, synthesis, three seeds with each clock gate model, sixteen planted faults). `make model-test` passes (30 passed, 0 failed). `make top-test` passes (13 passed, 0 failed, `host_sequencer/9/1500` matching the model on both runs) and so does `make top-xcheck`. The unit test now also drives the order count to saturation and compares every host call at the port with the call taken.
+
+### Steps
+
+| Step | LUT4 | CCU2C | FF | LUT4 + 2 x CCU2C | TRELLIS_COMB |
+|---|---|---|---|---|---|
+| before | 777 | 99 | 607 | 975 | 1,031 |
+| result check on the status only | 754 | 99 | 607 | 952 | 1,008 |
+| error counts of 8 bits | 744 | 91 | 591 | 926 | 982 |
+| key path bypassed at its output | 734 | 91 | 591 | 916 | 972 |
+| read data as an and-or of selects | 723 | 91 | 591 | 905 | not placed |
+| rate credit as a full flag and a part | 709 | 91 | 591 | 891 | not placed |
+| host key loaded a word a cycle | 687 | 91 | 591 | 869 | not placed |
+| outstanding count from the pointers | 672 | 94 | 588 | 860 | not placed |
+| host word chosen from a packed array (Icarus rejects the indexed part-select) | 677 | 94 | 588 | 865 | 925 |
+| short counts through gates | 702 | 75 | 588 | 852 | 892 |
+| gate held open for a partly loaded host key | 703 | 75 | 588 | 853 | 893 |
+
+- The value test was a 64-bit zero test on every result. A status that the op may not return still counts as an order error, and the planted lookup answered "exists" is still caught.
+- The plain key forms used to mask three mixing terms. They now take the index at the end of the path, so the second adder takes the shifted word straight from the first mixing step.
+- The read data was a case on `bus_addr` gated by the acknowledge. As an and-or of one-hot selects, the acknowledge folds into the selects.
+- The rate credit keeps the part below one call at zero while the full flag is set, so an issue starts it again at `RATE` without a select. A `RATE` write of 256 or more clears the low bits of the setting, so no clip is needed before the adder.
+- The host key shifts in at the top of the key field as a generated key does, which removes the choice in the three lower words. The four-way choice of the host word in the top word takes back most of the gain, and this step saved 22 LUT4 where we expected about 32. Writing the choice as an and-or or forcing the LUT boundaries with `keep` gave 8 to 18 LUT4 more.
+- The port keeps 5-bit issue and result pointers, and the outstanding count is their difference.
+- nextpnr adds two carry cells at the ends of every carry chain, so a short count costs 4 cells more in placement than in synthesis. The table index, the two pointers and the two error counts now step through gates. This adds 25 LUT4 and removes 19 CCU2C, which is 13 cells in synthesis and 33 in placement.
+
+The last step fixes a fault that the new host load brought. A host call withdrawn after some of its key words left the step count behind when the clock gate closed, and the next call then started at the wrong word. The ASIC gate model showed it in a planted-fault build whose timing differed. The gate now stays open while the count is away from 0 in host mode, and a directed test withdraws a call after two words with the port otherwise idle.
+
+Tried and dropped: the byte swap moved into the key word (1 LUT4 less), the key-space fill count, the hot test and the outstanding difference through gates (no gain in placement, up to 2 cells more), and the `CALL_COUNT` zero test left out (4 LUT4 less, and a run without a count would end after 2^32 calls).
+
+### Where the area is
+
+Each share was measured on the final design by taking one part out and placing again (seed 1), so the shares overlap a little. The read multiplexer is counted instead, as the LUTs whose outputs reach only `bus_rdata`.
+
+| Part | TRELLIS_COMB |
+|---|---|
+| host mode, measured by never entering it | 154 |
+| key path | 124 |
+| read multiplexer | 95 |
+| xorshift | 61 |
+| signature | 40 |
+| `ISSUED` subtractor for `RESULTS` | 38 |
+| `CALL_COUNT` compare | 32 |
+| byte swap of an address key | 29 |
+| result check with its order count | 29 |
+
+Host mode is the largest share that the function does not need in every sequencer. The top-level testbench only sends host calls through sequencer 0, and one host-mode port is enough to build the LPM tries. Without host mode a sequencer places as 739 cells, so host mode in sequencer 0 alone would bring the twelve to about 9,000 cells. That changes the host protocol for ports 5 to 15, so we left it for a decision.
+
+### Not checked
+
+- The full image was not synthesized or placed with the new sequencer.
+- A host call now waits four cycles for its handshake. The top-level testbench sends its host calls through the real host bridge and passes, but host-call throughput was not measured. The bridge sends one call per USB command, so four cycles should not show.
+- The host load relies on the host bridge holding `host_call` stable while `host_call_valid` is high, which `host_command` does. A source that changed the call under a high valid would get a mixed key.
+- The steps marked "not placed" were only synthesized.
