@@ -41,11 +41,12 @@ high, as given in the bank section.
      - mix register
    * - 1
      - hash 2
-     - second half of the hash, bank, bucket, lane, digest, bad-call check
+     - second half of the hash, bank, bucket, word address, lane, digest,
+       bad-call check
      - route register
    * - 2
      - request crossbar
-     - word address, round robin over pipelines per bank pair
+     - round robin over pipelines per bank pair
      - holding register
    * - 3
      - request crossbar
@@ -100,8 +101,8 @@ cycle in which it is offered to an idle pipeline.
      - 18
      - 24
 
-The word address is added in the cycle that loads the crossbar's holding
-register rather than in a stage of its own. Wrappers add no cycle. The bound
+The word address is added in the second hash stage, so the route register
+holds the final address and the crossbar only selects. Wrappers add no cycle. The bound
 leaves nine cycles for hash and array lookups and six for LPM lookups, or one
 fewer each when counted from the first offer.
 
@@ -171,10 +172,12 @@ cycle, bank 0 takes about 0.25 calls a cycle and each packet port keeps its
 full 3 calls per 33.6 cycles (see the ``packet_priority`` test).
 
 The arbitration cycle reads the winner's descriptor, so only the map field
-is selected from the four ports before the select stage. The select
-registers hold the winner, its slot-free descriptor fields and the key's byte
-enables, not the call. The first hash stage selects the winner's call from
-the four port inputs and masks the key.
+is selected from the four ports before the select stage. Of the descriptor
+only type, key length, size and base (20 bits) are read. The select
+registers hold the winner, these fields and the key's byte enables, not the
+call. The first hash stage selects the winner's call from the four port
+inputs, and the key select clears the bytes past the key length in the same
+LUTs.
 
 The key is masked to the map's key length and hashed only for hash maps. The
 hash is split after ``c = a + rotl(b, 5) + map``, which leaves the two carry
@@ -341,7 +344,10 @@ per call position and selects with the ``mux4`` and ``mux8`` wrappers.
 
 - The request ports have no call register. The hash pipeline selects the
   winner's call from the four callers' output registers (268 bits with the
-  slot), two LUT4 a bit.
+  slot), two LUT4 a bit. The key bits use ``mux4_masked``, whose fourth LUT
+  input clears a byte past the key length, so the key mask costs no LUT.
+- The descriptor read of each pipeline is a sixteen-way select of 20 bits,
+  built from two ``mux8`` and a two-way select (nine LUT4 a bit).
 - Each bank pair of the crossbar has two 305-bit holding registers, loaded
   through a four-way select of the route registers (about 610 LUT4 a pair),
   and a two-way select in front of its bank input registers.
@@ -363,10 +369,10 @@ per call position and selects with the ``mux4`` and ``mux8`` wrappers.
      - EBR each
    * - hash_pipeline
      - 4
-     - 1,528
-     - 268
+     - 1,284
+     - 348
      - 34
-     - 978
+     - 968
      - 0
    * - request_crossbar
      - 1
@@ -397,10 +403,12 @@ per call position and selects with the ``mux4`` and ``mux8`` wrappers.
      - 419
      - 0
 
-The return crossbar also has 396 L6MUX21. The units add up to about 15,320
-LUT4 and 13,780 flip-flops, against about 12,360 LUT4 and 24,820 flip-flops for the
-form with merged registers and port input registers. Each unit was read with
-``read_slang -DFPGA_MACROS -DSYNTHESIS`` together with the primitive
-declarations of ``build/cells/ecp5_blackboxes.v`` and synthesized with
-``synth_ecp5 -nowidelut``. The timing of these units is in the engine's
-out-of-context run record.
+The return crossbar also has 396 L6MUX21 and each hash pipeline 40. The
+units add up to about 14,350 LUT4 and 13,740 flip-flops, against about
+12,360 LUT4 and 24,820 flip-flops for the form with merged registers and
+port input registers. Each unit was read with ``read_slang -DFPGA_MACROS
+-DSYNTHESIS`` together with the primitive declarations of
+``build/cells/ecp5_blackboxes.v`` and synthesized with ``synth_ecp5
+-nowidelut``. The hash pipeline row comes from its area run record
+(``runs/hash_area.md``), which gives the commit and commands. The timing of
+these units is in the engine's out-of-context run record.

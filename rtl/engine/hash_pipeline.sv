@@ -99,16 +99,31 @@ module hash_pipeline
   end
 
   // DESCRIPTOR
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0] winner_descriptor;   // reserved bits unused
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [1:0]  winner_type;
-  logic [3:0]  winner_key_length;
-  logic [15:0] byte_enable;
+  // Only the type, key length, size and base fields are read, through two eight-way
+  // selects and a final two-way select.
+  logic [15:0][19:0] map_fields;
+  logic [1:0][19:0]  half_fields;
+  logic [19:0]       winner_fields;
+  logic [1:0]        winner_type;
+  logic [3:0]        winner_key_length, winner_size;
+  logic [9:0]        winner_base;
+  logic [15:0]       byte_enable;
 
-  assign winner_descriptor = descriptors[winner_map];
-  assign winner_type       = winner_descriptor[DESC_TYPE_LSB +: 2];
-  assign winner_key_length = winner_descriptor[DESC_KEYLEN_LSB +: 4];
+  for (genvar m = 0; m < 16; m++) begin : map_field
+    assign map_fields[m] = {descriptors[m][DESC_BASE_LSB +: 10], descriptors[m][DESC_SIZE_LSB +: 4],
+                            descriptors[m][DESC_KEYLEN_LSB +: 4], descriptors[m][DESC_TYPE_LSB +: 2]};
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : descriptor_half
+    mux8 #(.WIDTH(20)) map_select (
+      .data_in  (map_fields[8*h +: 8]),
+      .select   (winner_map[2:0]),
+      .data_out (half_fields[h])
+    );
+  end
+
+  assign winner_fields = half_fields[winner_map[3]];
+  assign {winner_base, winner_size, winner_key_length, winner_type} = winner_fields;
 
   // Only hash maps mask their key, the other types pass it unchanged.
   always_comb
@@ -149,30 +164,36 @@ module hash_pipeline
     if (gated_enable && advance) begin
       select_winner <= winner;
       select_type   <= winner_type;
-      select_size   <= winner_descriptor[DESC_SIZE_LSB +: 4];
-      select_base   <= winner_descriptor[DESC_BASE_LSB +: 10];
+      select_size   <= winner_size;
+      select_base   <= winner_base;
       select_enable <= byte_enable;
     end
 
   // PORT SELECT AND KEY MASK
-  call_t        select_call;
-  logic [3:0]   select_slot;
-  logic [127:0] select_key;
-
-  mux4 #(.WIDTH($bits(call_t) + 4)) port_select (
-    .data_in  ({{port_call[3], port_slot[3]}, {port_call[2], port_slot[2]},
-                {port_call[1], port_slot[1]}, {port_call[0], port_slot[0]}}),
-    .select   (select_winner),
-    .data_out ({select_call, select_slot})
-  );
-
-  logic [127:0] key_enable;
+  logic [127:0] key_enable, select_key;
+  logic [3:0]   select_op, select_map, select_slot;
+  logic [63:0]  select_operand, select_compare;
 
   always_comb
     for (int i = 0; i < 16; i++)
       key_enable[8*i +: 8] = {8{select_enable[i]}};
 
-  assign select_key = select_call.key & key_enable;
+  // The mask takes the spare LUT input of the key select rather than a LUT of its own.
+  mux4_masked #(.WIDTH(128)) key_select (
+    .data_in  ({port_call[3].key, port_call[2].key, port_call[1].key, port_call[0].key}),
+    .select   (select_winner),
+    .enable   (key_enable),
+    .data_out (select_key)
+  );
+
+  mux4 #(.WIDTH(140)) field_select (
+    .data_in  ({{port_call[3].op, port_call[3].map, port_call[3].operand, port_call[3].compare, port_slot[3]},
+                {port_call[2].op, port_call[2].map, port_call[2].operand, port_call[2].compare, port_slot[2]},
+                {port_call[1].op, port_call[1].map, port_call[1].operand, port_call[1].compare, port_slot[1]},
+                {port_call[0].op, port_call[0].map, port_call[0].operand, port_call[0].compare, port_slot[0]}}),
+    .select   (select_winner),
+    .data_out ({select_op, select_map, select_operand, select_compare, select_slot})
+  );
 
   // FIRST HASH HALF
   logic [31:0] k0, k1, k2, k3, mix_a, mix_b, mix_c;
@@ -180,7 +201,7 @@ module hash_pipeline
   assign {k3, k2, k1, k0} = select_key;
   assign mix_a = k0 ^ rotl32(k1, 8) ^ rotl32(k2, 16) ^ rotl32(k3, 24);
   assign mix_b = k1 ^ k3 ^ 32'h9E3779B9;
-  assign mix_c = mix_a + rotl32(mix_b, 5) + {28'd0, select_call.map};
+  assign mix_c = mix_a + rotl32(mix_b, 5) + {28'd0, select_map};
 
   logic [1:0]   mix_type;
   logic [3:0]   mix_size;
@@ -202,13 +223,13 @@ module hash_pipeline
       mix_size    <= select_size;
       mix_base    <= select_base;
       mix_sum     <= mix_c;
-      mix_op      <= select_call.op;
-      mix_map     <= select_call.map;
+      mix_op      <= select_op;
+      mix_map     <= select_map;
       mix_port    <= {select_winner, 2'(GROUP)};
       mix_slot    <= select_slot;
       mix_key     <= select_key;
-      mix_operand <= select_call.operand;
-      mix_compare <= select_call.compare;
+      mix_operand <= select_operand;
+      mix_compare <= select_compare;
     end
 
   // SECOND HASH HALF AND ROUTE
@@ -218,7 +239,7 @@ module hash_pipeline
   logic [7:0]  bucket;
   logic        in_range, op_ok;
   logic [2:0]  bank;
-  logic [9:0]  region_base, region_offset;
+  logic [9:0]  region_base, region_offset, word;
   logic        lane;
   logic [15:0] digest;
 
@@ -249,8 +270,7 @@ module hash_pipeline
   assign region_offset = is_hash ? {bucket, 2'b00} : is_array ? index[13:4] : 10'd0;
   assign lane          = is_array && index[3];
   assign digest        = is_hash ? hash[31:16] : mix_key[15:0];
-
-  logic [9:0] route_base, route_offset;
+  assign word          = region_base + region_offset;
 
   always_ff @(posedge gated_clk or negedge rst_n)
     if (!rst_n)
@@ -276,23 +296,13 @@ module hash_pipeline
       route_call.operand  <= mix_operand;
       route_call.compare  <= mix_compare;
       route_call.bank     <= op_ok ? bank : 3'd0;
-      route_call.word     <= op_ok ? region_base : 10'd0;
+      route_call.word     <= op_ok ? word : 10'd0;
       route_call.lane     <= op_ok && lane;
       route_call.digest   <= digest;
-      route_offset        <= op_ok ? region_offset : 10'd0;
-    end else if (gated_enable && route_load) begin
-      route_call   <= park_call;
-      route_offset <= 10'd0;
-    end
+    end else if (gated_enable && route_load)
+      route_call <= park_call;
 
-  // WORD ADDRESS
-  assign route_base = route_call.word;
-
-  always_comb begin
-    out_call      = route_call;
-    out_call.word = route_base + route_offset;
-  end
-
+  assign out_call  = route_call;
   assign out_valid = route_valid;
 
   // PARK REGISTER
@@ -306,10 +316,9 @@ module hash_pipeline
         park_valid <= 1'b0;
     end
 
-  // The word address is already added, which is why a returning call clears the offset.
   always_ff @(posedge gated_clk)
     if (gated_enable && park_load)
-      park_call <= out_call;
+      park_call <= route_call;
 
 `ifndef SYNTHESIS
   // SPLIT HASH CHECK
@@ -325,7 +334,7 @@ module hash_pipeline
       selected_copy <= port_call[winner];
 
   always @(posedge clk)
-    if (select_take && (!port_valid[select_winner] || select_call != selected_copy))
+    if (select_take && (!port_valid[select_winner] || port_call[select_winner] != selected_copy))
       $error("hash_pipeline %0d: port %0d withdrew or changed a selected call", GROUP, select_winner);
 
   // PARK CHECK

@@ -1,0 +1,59 @@
+# Hash pipeline area
+
+One `hash_pipeline` was 1,596 logic cells, and the four of them about 6,380 against the 3,600 LUTs of the resource table. We aim for about 900 cells a pipeline. We measured where the logic went, then took the key mask into the port select, narrowed the descriptor read and moved the word address into the second hash stage. Every step keeps the pipeline cycle for cycle as before.
+
+Commands (Yosys 0.69 with read_slang, nextpnr-ecp5 0.11, `S` is the seed):
+
+```
+yosys -p "read_slang -DFPGA_MACROS -DSYNTHESIS --top hash_pipeline build/cells/ecp5_blackboxes.v rtl/engine/engine_pkg.sv rtl/lib/clock_gate.sv rtl/lib/mux4.sv rtl/lib/mux4_masked.sv rtl/lib/mux8.sv rtl/engine/hash_pipeline.sv; hierarchy -top hash_pipeline; synth_ecp5 -nowidelut -top hash_pipeline -json hash_pipeline.json; stat"
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --json hash_pipeline.json --freq 66.7 --seed S --placer static --report report.json --log pnr.log
+```
+
+Logic cells are LUT4 plus two for each CCU2C, as in the synthesis report of the whole image. PFUMX and L6MUX21 sit in the slices beside their LUTs and are not counted. `TRELLIS_COMB` is the count of nextpnr after packing.
+
+## Where the logic went
+
+We synthesized the committed RTL (1703409) with one structure stubbed at a time. The port select is counted from the netlist instead, because its LUT4 are instantiated and survive a constant select.
+
+| Structure | Logic cells |
+|---|---|
+| port select of the call and slot (268 bits, `mux4`) | 536 |
+| route register source select (mix stage or park register) | 312 |
+| descriptor read, a sixteen-way select by the winner's map | 289 |
+| key hash, both halves | 256 |
+| key mask to the key length | 213 |
+| word address adder at the output | 51 |
+| bad-call check | 44 |
+| array range check | 19 |
+
+The rows overlap, since a stub lets Yosys drop logic that two structures share. The port select and the route source select are 2 and 1 LUT4 a bit of the call and cannot shrink while a call is taken from four ports and can be parked. The mask was a LUT4 a key bit in front of the hash, and the descriptor read spent about 14 LUT4 a bit on 20 bits.
+
+## Changes
+
+- The key select is a new wrapper, `mux4_masked`, which uses the fourth LUT input that `mux4` ties low to clear a bit. The byte enables already sit in the select registers, so the mask costs nothing and the path is no longer.
+- Only the type, key length, size and base fields (20 of 32 bits) are read from the descriptors, through two `mux8` and a two-way select on map bit 3.
+- The word address is added in the second hash stage. The route register and the park register hold the final address, the separate offset register is gone, and the adder no longer lies between the route register and the crossbar's holding registers.
+
+## Results
+
+| RTL | LUT4 | CCU2C | PFUMX | L6MUX21 | FF | Logic cells | TRELLIS_COMB | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|---|---|---|---|
+| committed (1703409) | 1,528 | 34 | 268 | 0 | 978 | 1,596 | 1,610 | 91.48 MHz | 98.07 MHz |
+| key mask in the key select | 1,374 | 34 | 268 | 0 | 978 | 1,442 | | | |
+| 20-bit descriptor read through `mux8` | 1,283 | 34 | 348 | 40 | 978 | 1,351 | | | |
+| word address in the second hash stage | 1,284 | 34 | 348 | 40 | 968 | 1,352 | 1,366 | 103.04 MHz | 103.61 MHz |
+
+The four pipelines fall from 6,384 to 5,408 logic cells. The worst path after routing is now in the arbitration cycle, from the select winner through the eligibility, the winner's map and the descriptor read to a byte enable (9.70 ns, 2.86 ns logic):
+
+```
+Info: 2.86 ns logic, 6.84 ns routing
+Info: Max frequency for clock 'clk': 103.04 MHz (PASS at 66.70 MHz)
+```
+
+Before, it ran from the select winner through the port select, the key mask and the carry chain of the first hash half.
+
+## Checks
+
+`make lint`, `make engine-test` (24 PASS lines), `make engine-equiv` (`mixed` 14,075 and `reset` 10,533 cycles identical between the ASIC and FPGA models, which runs the new wrapper's LUT4 on the FPGA side) and `make unit-test` pass. We also ran fifteen engine tests with `--dump` on the committed RTL and on the new one (`mixed` on seeds 6 and 16, `reset`, `hotkey`, `uniform`, `array`, `lpm`, `badcall`, `reader_wait`, `r6_forward` with 40 calls, `packet_priority`, `rate_hotkey` at 20,000 calls, `r1_latency`, `r7_write_lookup` and `r3_reuse`), and `compare` found every dump identical.
+
+Not checked here: hold timing, the four pipelines placed with the request crossbar, and the whole image.
