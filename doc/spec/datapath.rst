@@ -346,8 +346,8 @@ per call position and selects with the ``mux4`` and ``mux8`` wrappers.
   winner's call from the four callers' output registers (268 bits with the
   slot), two LUT4 a bit. The key bits use ``mux4_masked``, whose fourth LUT
   input clears a byte past the key length, so the key mask costs no LUT.
-- The descriptor read of each pipeline is a sixteen-way select of 20 bits,
-  built from two ``mux8`` and a two-way select (nine LUT4 a bit).
+- The descriptor read of each pipeline is a sixteen-way select of 20 bits
+  (``mux16``, eight LUT4 a bit).
 - Each bank pair of the crossbar has two 305-bit holding registers, loaded
   through a four-way select of the route registers (about 610 LUT4 a pair),
   and a two-way select in front of its bank input registers.
@@ -369,7 +369,7 @@ per call position and selects with the ``mux4`` and ``mux8`` wrappers.
      - EBR each
    * - hash_pipeline
      - 4
-     - 1,284
+     - 1,263
      - 348
      - 34
      - 968
@@ -403,8 +403,8 @@ per call position and selects with the ``mux4`` and ``mux8`` wrappers.
      - 419
      - 0
 
-The return crossbar also has 396 L6MUX21 and each hash pipeline 40. The
-units add up to about 14,350 LUT4 and 13,740 flip-flops, against about
+The return crossbar also has 396 L6MUX21 and each hash pipeline 60. The
+units add up to about 14,260 LUT4 and 13,740 flip-flops, against about
 12,360 LUT4 and 24,820 flip-flops for the form with merged registers and
 port input registers. Each unit was read with ``read_slang -DFPGA_MACROS
 -DSYNTHESIS`` together with the primitive declarations of

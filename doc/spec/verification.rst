@@ -405,8 +405,8 @@ A line counts as coverable when Verilator places a line point on it. These
 are the statements of procedural blocks, branch arms and functions declared
 in a module. Continuous assignments, instances and functions in a package
 carry no points, so ``engine_pkg``, ``host_pkg``, ``mux4``, ``mux4_masked``,
-``mux8`` and ``host_bridge`` (apart from its simulation checks) show no
-coverable lines.
+``mux8``, ``mux16`` and ``host_bridge`` (apart from its simulation checks)
+show no coverable lines.
 A line reached in any instance of any build counts as covered.
 
 What is left out, and why:

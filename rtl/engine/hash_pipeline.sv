@@ -99,10 +99,8 @@ module hash_pipeline
   end
 
   // DESCRIPTOR
-  // Only the type, key length, size and base fields are read, through two eight-way
-  // selects and a final two-way select.
+  // Only the type, key length, size and base fields are read.
   logic [15:0][19:0] map_fields;
-  logic [1:0][19:0]  half_fields;
   logic [19:0]       winner_fields;
   logic [1:0]        winner_type;
   logic [3:0]        winner_key_length, winner_size;
@@ -114,15 +112,12 @@ module hash_pipeline
                             descriptors[m][DESC_KEYLEN_LSB +: 4], descriptors[m][DESC_TYPE_LSB +: 2]};
   end
 
-  for (genvar h = 0; h < 2; h++) begin : descriptor_half
-    mux8 #(.WIDTH(20)) map_select (
-      .data_in  (map_fields[8*h +: 8]),
-      .select   (winner_map[2:0]),
-      .data_out (half_fields[h])
-    );
-  end
+  mux16 #(.WIDTH(20)) descriptor_select (
+    .data_in  (map_fields),
+    .select   (winner_map),
+    .data_out (winner_fields)
+  );
 
-  assign winner_fields = half_fields[winner_map[3]];
   assign {winner_base, winner_size, winner_key_length, winner_type} = winner_fields;
 
   // Only hash maps mask their key, the other types pass it unchanged.

@@ -1,11 +1,11 @@
 # Hash pipeline area
 
-One `hash_pipeline` was 1,596 logic cells, and the four of them about 6,380 against the 3,600 LUTs of the resource table. We aim for about 900 cells a pipeline. We measured where the logic went, then took the key mask into the port select, narrowed the descriptor read and moved the word address into the second hash stage. Every step keeps the pipeline cycle for cycle as before.
+One `hash_pipeline` was 1,596 logic cells, and the four of them about 6,380 against the 3,600 LUTs of the resource table. We aim for about 900 cells a pipeline. We measured where the logic went, then took the key mask into the port select, narrowed the descriptor read and moved the word address into the second hash stage. Every step keeps the pipeline cycle for cycle as before. The pipeline is now 1,331 cells, and the goal is not reached.
 
 Commands (Yosys 0.69 with read_slang, nextpnr-ecp5 0.11, `S` is the seed):
 
 ```
-yosys -p "read_slang -DFPGA_MACROS -DSYNTHESIS --top hash_pipeline build/cells/ecp5_blackboxes.v rtl/engine/engine_pkg.sv rtl/lib/clock_gate.sv rtl/lib/mux4.sv rtl/lib/mux4_masked.sv rtl/lib/mux8.sv rtl/engine/hash_pipeline.sv; hierarchy -top hash_pipeline; synth_ecp5 -nowidelut -top hash_pipeline -json hash_pipeline.json; stat"
+yosys -p "read_slang -DFPGA_MACROS -DSYNTHESIS --top hash_pipeline build/cells/ecp5_blackboxes.v rtl/engine/engine_pkg.sv rtl/lib/clock_gate.sv rtl/lib/mux4.sv rtl/lib/mux4_masked.sv rtl/lib/mux8.sv rtl/lib/mux16.sv rtl/engine/hash_pipeline.sv; hierarchy -top hash_pipeline; synth_ecp5 -nowidelut -top hash_pipeline -json hash_pipeline.json; stat"
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --json hash_pipeline.json --freq 66.7 --seed S --placer static --report report.json --log pnr.log
 ```
 
@@ -31,7 +31,7 @@ The rows overlap, since a stub lets Yosys drop logic that two structures share. 
 ## Changes
 
 - The key select is a new wrapper, `mux4_masked`, which uses the fourth LUT input that `mux4` ties low to clear a bit. The byte enables already sit in the select registers, so the mask costs nothing and the path is no longer.
-- Only the type, key length, size and base fields (20 of 32 bits) are read from the descriptors, through two `mux8` and a two-way select on map bit 3.
+- Only the type, key length, size and base fields (20 of 32 bits) are read from the descriptors. A first version used two `mux8` and a two-way select on map bit 3 (nine LUT4 a bit). A new `mux16` wrapper then joins the two halves with a third L6MUX21, as a seven-input LUT does, and takes eight LUT4 a bit.
 - The word address is added in the second hash stage. The route register and the park register hold the final address, the separate offset register is gone, and the adder no longer lies between the route register and the crossbar's holding registers.
 
 ## Results
@@ -42,18 +42,24 @@ The rows overlap, since a stub lets Yosys drop logic that two structures share. 
 | key mask in the key select | 1,374 | 34 | 268 | 0 | 978 | 1,442 | | | |
 | 20-bit descriptor read through `mux8` | 1,283 | 34 | 348 | 40 | 978 | 1,351 | | | |
 | word address in the second hash stage | 1,284 | 34 | 348 | 40 | 968 | 1,352 | 1,366 | 103.04 MHz | 103.61 MHz |
+| descriptor read through `mux16` | 1,263 | 34 | 348 | 60 | 968 | 1,331 | 1,345 | 106.51 MHz | 109.90 MHz |
 
-The four pipelines fall from 6,384 to 5,408 logic cells. The worst path after routing is now in the arbitration cycle, from the select winner through the eligibility, the winner's map and the descriptor read to a byte enable (9.70 ns, 2.86 ns logic):
+The four pipelines fall from 6,384 to 5,324 logic cells. The worst path after routing is now in the arbitration cycle, from the select winner through the eligibility, the winner's map and the descriptor read to a byte enable (9.39 ns, 2.68 ns logic):
 
 ```
-Info: 2.86 ns logic, 6.84 ns routing
-Info: Max frequency for clock 'clk': 103.04 MHz (PASS at 66.70 MHz)
+Info:   clk-to-q  0.40  0.40 Source select_winner_TRELLIS_FF_Q.Q
+Info:      logic  0.18  5.37 Source descriptor_select.select_LUT4_Z_C_LUT4_Z_1.F
+Info:      logic  0.18  7.60 Source descriptor_select.bit_slice[5].first_level[5].pair_lut.OFX
+Info:      setup  0.00  9.39 Source select_enable_TRELLIS_FF_Q_8.DI
+Info: Max frequency for clock 'clk': 106.51 MHz (PASS at 66.70 MHz)
 ```
 
 Before, it ran from the select winner through the port select, the key mask and the carry chain of the first hash half.
 
 ## Checks
 
-`make lint`, `make engine-test` (24 PASS lines), `make engine-equiv` (`mixed` 14,075 and `reset` 10,533 cycles identical between the ASIC and FPGA models, which runs the new wrapper's LUT4 on the FPGA side) and `make unit-test` pass. We also ran fifteen engine tests with `--dump` on the committed RTL and on the new one (`mixed` on seeds 6 and 16, `reset`, `hotkey`, `uniform`, `array`, `lpm`, `badcall`, `reader_wait`, `r6_forward` with 40 calls, `packet_priority`, `rate_hotkey` at 20,000 calls, `r1_latency`, `r7_write_lookup` and `r3_reuse`), and `compare` found every dump identical.
+Each step passed `make lint`, `make engine-test` (24 PASS lines), `make engine-equiv` and `make unit-test`. `engine-equiv` found `mixed` (14,075 cycles) and `reset` (10,533 cycles) identical between the ASIC and FPGA builds, and the FPGA build runs the LUT4, PFUMX and L6MUX21 of the new wrappers on the testbench's own primitive models. We also ran fifteen engine tests with `--dump` on the committed RTL and on every step (`mixed` on seeds 6 and 16, `reset`, `hotkey`, `uniform`, `array`, `lpm`, `badcall`, `reader_wait`, `r6_forward` with 40 calls, `packet_priority`, `rate_hotkey` at 20,000 calls, `r1_latency`, `r7_write_lookup` and `r3_reuse`), and `compare` found every dump identical. Latencies and rates are therefore those of the committed RTL.
+
+With the clear left out of the upper LUT of `mux4_masked` (ports 2 and 3 unmasked on the FPGA side only), `engine-equiv` fails both tests, first at cycle 4,457 of `mixed` with a call routed to the wrong bank, so the equivalence run sees a broken wrapper.
 
 Not checked here: hold timing, the four pipelines placed with the request crossbar, and the whole image.
