@@ -174,10 +174,9 @@ full 3 calls per 33.6 cycles (see the ``packet_priority`` test).
 The arbitration cycle reads the winner's descriptor, so only the map field
 is selected from the four ports before the select stage. Of the descriptor
 only type, key length, size and base (20 bits) are read. The select
-registers hold the winner, these fields and the key's byte enables, not the
-call. The first hash stage selects the winner's call from the four port
-inputs, and the key select clears the bytes past the key length in the same
-LUTs.
+registers hold the winner and these fields, not the call. The first hash
+stage selects the winner's call from the four port inputs, and the key
+select clears the bytes past the key length in the same LUTs.
 
 The key is masked to the map's key length and hashed only for hash maps. The
 hash is split after ``c = a + rotl(b, 5) + map``, which leaves the two carry
@@ -369,10 +368,10 @@ per call position and selects with the ``mux4`` and ``mux8`` wrappers.
      - EBR each
    * - hash_pipeline
      - 4
-     - 1,263
+     - 1,262
      - 348
      - 34
-     - 968
+     - 957
      - 0
    * - request_crossbar
      - 1
@@ -404,7 +403,7 @@ per call position and selects with the ``mux4`` and ``mux8`` wrappers.
      - 0
 
 The return crossbar also has 396 L6MUX21 and each hash pipeline 60. The
-units add up to about 14,260 LUT4 and 13,740 flip-flops, against about
+units add up to about 14,260 LUT4 and 13,700 flip-flops, against about
 12,360 LUT4 and 24,820 flip-flops for the form with merged registers and
 port input registers. Each unit was read with ``read_slang -DFPGA_MACROS
 -DSYNTHESIS`` together with the primitive declarations of

@@ -105,7 +105,6 @@ module hash_pipeline
   logic [1:0]        winner_type;
   logic [3:0]        winner_key_length, winner_size;
   logic [9:0]        winner_base;
-  logic [15:0]       byte_enable;
 
   for (genvar m = 0; m < 16; m++) begin : map_field
     assign map_fields[m] = {descriptors[m][DESC_BASE_LSB +: 10], descriptors[m][DESC_SIZE_LSB +: 4],
@@ -120,18 +119,12 @@ module hash_pipeline
 
   assign {winner_base, winner_size, winner_key_length, winner_type} = winner_fields;
 
-  // Only hash maps mask their key, the other types pass it unchanged.
-  always_comb
-    for (int i = 0; i < 16; i++)
-      byte_enable[i] = winner_type != MAP_HASH || 4'(i) <= winner_key_length;
-
   // SELECT REGISTERS
   // The select stage holds only the winner and its descriptor fields. The call
   // itself is read from the port register when the mix stage takes it.
-  logic [1:0]  select_type;
-  logic [3:0]  select_size;
-  logic [9:0]  select_base;
-  logic [15:0] select_enable;
+  logic [1:0] select_type;
+  logic [3:0] select_key_length, select_size;
+  logic [9:0] select_base;
 
   always_ff @(posedge gated_clk or negedge rst_n)
     if (!rst_n) begin
@@ -157,11 +150,11 @@ module hash_pipeline
 
   always_ff @(posedge gated_clk)
     if (gated_enable && advance) begin
-      select_winner <= winner;
-      select_type   <= winner_type;
-      select_size   <= winner_size;
-      select_base   <= winner_base;
-      select_enable <= byte_enable;
+      select_winner     <= winner;
+      select_type       <= winner_type;
+      select_key_length <= winner_key_length;
+      select_size       <= winner_size;
+      select_base       <= winner_base;
     end
 
   // PORT SELECT AND KEY MASK
@@ -169,9 +162,10 @@ module hash_pipeline
   logic [3:0]   select_op, select_map, select_slot;
   logic [63:0]  select_operand, select_compare;
 
+  // Only hash maps mask their key, the other types pass it unchanged.
   always_comb
     for (int i = 0; i < 16; i++)
-      key_enable[8*i +: 8] = {8{select_enable[i]}};
+      key_enable[8*i +: 8] = {8{select_type != MAP_HASH || 4'(i) <= select_key_length}};
 
   // The mask takes the spare LUT input of the key select rather than a LUT of its own.
   mux4_masked #(.WIDTH(128)) key_select (

@@ -1,6 +1,6 @@
 # Hash pipeline area
 
-One `hash_pipeline` was 1,596 logic cells, and the four of them about 6,380 against the 3,600 LUTs of the resource table. We aim for about 900 cells a pipeline. We measured where the logic went, then took the key mask into the port select, narrowed the descriptor read and moved the word address into the second hash stage. Every step keeps the pipeline cycle for cycle as before. The pipeline is now 1,331 cells, and the goal is not reached.
+One `hash_pipeline` was 1,596 logic cells, and the four of them about 6,380 against the 3,600 LUTs of the resource table. We aim for about 900 cells a pipeline. We measured where the logic went, then took the key mask into the port select, narrowed the descriptor read and moved the word address into the second hash stage. Every step keeps the pipeline cycle for cycle as before. The pipeline is now 1,330 cells, and the goal is not reached.
 
 Commands (Yosys 0.69 with read_slang, nextpnr-ecp5 0.11, `S` is the seed):
 
@@ -30,8 +30,9 @@ The rows overlap, since a stub lets Yosys drop logic that two structures share. 
 
 ## Changes
 
-- The key select is a new wrapper, `mux4_masked`, which uses the fourth LUT input that `mux4` ties low to clear a bit. The byte enables already sit in the select registers, so the mask costs nothing and the path is no longer.
+- The key select is a new wrapper, `mux4_masked`, which uses the fourth LUT input that `mux4` ties low to clear a bit. The mask then costs no LUT of its own.
 - Only the type, key length, size and base fields (20 of 32 bits) are read from the descriptors. A first version used two `mux8` and a two-way select on map bit 3 (nine LUT4 a bit). A new `mux16` wrapper then joins the two halves with a third L6MUX21, as a seven-input LUT does, and takes eight LUT4 a bit.
+- The key length is registered in the select stage instead of the sixteen byte enables, which are now decoded in front of the key select. This takes one LUT level out of the arbitration cycle and eleven flip-flops out of the pipeline.
 - The word address is added in the second hash stage. The route register and the park register hold the final address, the separate offset register is gone, and the adder no longer lies between the route register and the crossbar's holding registers.
 
 ## Results
@@ -43,18 +44,35 @@ The rows overlap, since a stub lets Yosys drop logic that two structures share. 
 | 20-bit descriptor read through `mux8` | 1,283 | 34 | 348 | 40 | 978 | 1,351 | | | |
 | word address in the second hash stage | 1,284 | 34 | 348 | 40 | 968 | 1,352 | 1,366 | 103.04 MHz | 103.61 MHz |
 | descriptor read through `mux16` | 1,263 | 34 | 348 | 60 | 968 | 1,331 | 1,345 | 106.51 MHz | 109.90 MHz |
+| key length registered, byte enables decoded in the first hash stage | 1,262 | 34 | 348 | 60 | 957 | 1,330 | 1,344 | 116.44 MHz | 115.19 MHz |
 
-The four pipelines fall from 6,384 to 5,324 logic cells. The worst path after routing is now in the arbitration cycle, from the select winner through the eligibility, the winner's map and the descriptor read to a byte enable (9.39 ns, 2.68 ns logic):
+The four pipelines fall from 6,384 to 5,320 logic cells and from 3,912 to 3,828 flip-flops. The worst path after routing stays in the arbitration cycle, from the select winner through the eligibility, the winner's map and the descriptor read into the select registers. It is 8.59 ns (2.32 ns logic) against 10.93 ns (2.56 ns logic) for the committed RTL, which ended in the byte enables:
 
 ```
 Info:   clk-to-q  0.40  0.40 Source select_winner_TRELLIS_FF_Q.Q
-Info:      logic  0.18  5.37 Source descriptor_select.select_LUT4_Z_C_LUT4_Z_1.F
-Info:      logic  0.18  7.60 Source descriptor_select.bit_slice[5].first_level[5].pair_lut.OFX
-Info:      setup  0.00  9.39 Source select_enable_TRELLIS_FF_Q_8.DI
-Info: Max frequency for clock 'clk': 106.51 MHz (PASS at 66.70 MHz)
+Info:      logic  0.18  6.21 Source descriptor_select.select_LUT4_Z.F
+Info:      logic  0.18  7.65 Source descriptor_select.bit_slice[5].first_level[5].pair_lut.OFX
+Info:      setup  0.00  8.59 Source select_key_length_TRELLIS_FF_Q_3.M
+Info: Max frequency for clock 'clk': 116.44 MHz (PASS at 66.70 MHz)
 ```
 
-Before, it ran from the select winner through the port select, the key mask and the carry chain of the first hash half.
+## Four pipelines with the request crossbar
+
+We also placed the four pipelines with the request crossbar, from a wrapper that registers the banks' ready inputs and brings every other signal to a port (`pipes_ooc_top`, in the build folder and not committed). The commands are those above with `--top pipes_ooc_top` and `rtl/engine/request_crossbar.sv` and the wrapper added to the file list.
+
+| Wrapper | Committed (1703409) | Final |
+|---|---|---|
+| LUT4 | 9,859 | 8,854 |
+| TRELLIS_FF | 8,840 | 8,756 |
+| TRELLIS_COMB | 10,181 | 9,176 |
+| Fmax, seed 1 | 81.39 MHz | 98.25 MHz |
+| Fmax, seed 2 | 77.39 MHz | 94.38 MHz |
+
+On seed 1 the worst path of the final RTL is the arbitration cycle of pipeline 1 (10.18 ns, 7.86 ns routing). On seed 2 it runs from a route register through the crossbar's grant to the route register enable of another pipeline (10.60 ns, 8.94 ns routing), the path that the packet priority run record describes. These runs used `--placer static`, as the earlier runs of the pipelines with the crossbar did not, and the two sets of figures should not be compared.
+
+## Whole image
+
+`make synth` gives 64,936 LUT (the report's count) and 40,400 flip-flops at 1703409, and 63,859 LUT and 40,360 flip-flops with the first two steps above (266331a). The units of the report move by several hundred LUT each between these runs, also where no file changed, because the netlist is flat and the LUTs are assigned to units by name. Only the total is a fair comparison.
 
 ## Checks
 
