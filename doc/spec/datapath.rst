@@ -102,9 +102,9 @@ cycle in which it is offered to an idle pipeline.
      - 24
 
 The word address is added in the second hash stage, so the route register
-holds the final address and the crossbar only selects. Wrappers add no cycle. The bound
-leaves nine cycles for hash and array lookups and six for LPM lookups, or one
-fewer each when counted from the first offer.
+holds the final address and the crossbar only selects. Wrappers add no
+cycle. The bound leaves nine cycles for hash and array lookups and six for
+LPM lookups, or one fewer each when counted from the first offer.
 
 Request ports
 ~~~~~~~~~~~~~
@@ -334,12 +334,13 @@ store of each reorder buffer. The store is 72 bits by 512 words, of which 64
 words are used.
 
 Its LUTs are set mainly by the multiplexers, and its flip-flops by the
-registers that carry a whole call. An earlier form kept a call in one of four
-registers that were zero unless chosen and merged them with an OR, which
-saves multiplexer LUTs but needs four times the flip-flops. With about 11,000
-more flip-flops in the front end, nextpnr could not legalize a placement of
-the whole image (``runs/first_pnr.md``). The data path now keeps one register
-per call position and selects with the ``mux4`` and ``mux8`` wrappers.
+registers that carry a whole call. An earlier form kept a call in one of
+four registers that were zero unless chosen and merged them with an OR,
+which saves multiplexer LUTs but needs four times the flip-flops. With about
+11,000 more flip-flops in the front end, nextpnr could not legalize a
+placement of the whole image (``runs/first_pnr.md``). The data path now
+keeps one register per call position and selects with the ``mux4``,
+``mux4_masked``, ``mux8`` and ``mux16`` wrappers.
 
 - The request ports have no call register. The hash pipeline selects the
   winner's call from the four callers' output registers (268 bits with the

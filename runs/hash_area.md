@@ -1,6 +1,6 @@
 # Hash pipeline area
 
-One `hash_pipeline` was 1,596 logic cells, and the four of them about 6,380 against the 3,600 LUTs of the resource table. We aim for about 900 cells a pipeline. We measured where the logic went, then took the key mask into the port select, narrowed the descriptor read and moved the word address into the second hash stage. Every step keeps the pipeline cycle for cycle as before. The pipeline is now 1,330 cells, and the goal is not reached.
+One `hash_pipeline` was 1,596 logic cells, and the four of them about 6,380 against the 3,600 LUTs of the resource table. We aim for about 900 cells a pipeline. We measured where the logic went, then took the key mask into the port select, narrowed the descriptor read, registered the key length instead of the byte enables and moved the word address into the second hash stage. Every step keeps the pipeline cycle for cycle as before. The pipeline is now 1,330 cells, and the goal is not reached.
 
 Commands (Yosys 0.69 with read_slang, nextpnr-ecp5 0.11, `S` is the seed):
 
@@ -72,7 +72,31 @@ On seed 1 the worst path of the final RTL is the arbitration cycle of pipeline 1
 
 ## Whole image
 
-`make synth` gives 64,936 LUT (the report's count) and 40,400 flip-flops at 1703409, and 63,859 LUT and 40,360 flip-flops with the first two steps above (266331a). The units of the report move by several hundred LUT each between these runs, also where no file changed, because the netlist is flat and the LUTs are assigned to units by name. Only the total is a fair comparison.
+`make synth` gives 64,936 LUT (the report's count) and 40,400 flip-flops at 1703409, and 63,869 LUT and 40,316 flip-flops at d661c7d, 1,067 LUT fewer. The four pipelines account for 1,064 of them. The units of the report move by up to about 800 LUT between these runs, also where no file changed, because the netlist is flat and its LUTs are assigned to units by name. Only the total is a fair comparison.
+
+## Tried and dropped
+
+- Packet calls in the route register and sequencer calls always in the park register, with the crossbar offered the route register whenever it holds a call. By the stage rules the offered call would be the same in every cycle (we did not simulate it), but the select between the two registers only moves to the output. The pipeline gained 8 LUT4 and lost 4 flip-flops, and the change was dropped.
+- The mix stage carrying decoded type flags (hash, array, trie) instead of decoding the two type bits in the second hash stage. It came out 6 LUT4 larger.
+- The two carry chains of the hash with their XOR inputs folded into the carry cells. A CCU2C computes its propagate with a four-input LUT, and its generate is the same LUT with the upper two inputs low, so `(x0 ^ x1) + (y0 ^ y1)` fits one cell a bit when the generate input pair is one operand. For `a + rotl(b, 5)` the two key words of `b` take inputs A and B, with the constant in the LUT contents, and `a` takes input C. For `d + (d << 7)` the four words of `c` that make up both operands take all four inputs. Synthesized from a copy in the build folder, the pipeline came out at 1,183 LUT4 and 53 CCU2C, 1,289 logic cells against 1,331, and placed at 102.97 MHz on seed 1. The adder of the map then becomes a carry chain of its own. An Icarus run of 20,000 random words against `(x0 ^ x1 ^ K) + (y0 ^ y1)` with the CCU2C model of Yosys passed, and failed with the generate nibble changed. It was not committed, because the cell declarations that lint and synthesis read have no CCU2C, and the FPGA build of the engine testbench has no model of it.
+
+## What is left
+
+The pipeline is 1,330 cells against the aim of about 900. Most of it moves a call rather than computes on it:
+
+| Part | Logic cells |
+|---|---|
+| port select of the call (268 bits, two LUT4 a bit) | 536 |
+| route register source select (mix stage or park register, about 305 bits) | about 305 |
+| descriptor read (20 bits, eight LUT4 a bit) | 160 |
+| first hash half with the map added | 127 |
+| second hash half, bucket, word address, range and bad-call checks | about 100 |
+| arbitration, stage control, byte enables | about 100 |
+
+The first three rows are counted from the netlist, the hash half from the unit alone, and the last two rows are estimates. The first two rows alone are 841 cells. The port select is fixed by the rule that the caller holds its call and the pipeline pops it at mix load. The source select is fixed by the park register, because any pipeline that lets a packet call pass a waiting sequencer call needs two places for a call in front of the crossbar and a select in front of or behind one of them. We found no form inside this unit that removes either. The next cuts lie outside it:
+
+- A descriptor copy in LUT RAM in each pipeline, written by the register block, would read the 20 bits with five TRELLIS_DPR16X4 (30 cells) instead of 160. It needs a write port from `engine_regs`.
+- The carry-cell hash adders above save 42 cells a pipeline once CCU2C is declared for lint and synthesis and modelled for the FPGA testbench.
 
 ## Checks
 
@@ -80,4 +104,6 @@ Each step passed `make lint`, `make engine-test` (24 PASS lines), `make engine-e
 
 With the clear left out of the upper LUT of `mux4_masked` (ports 2 and 3 unmasked on the FPGA side only), `engine-equiv` fails both tests, first at cycle 4,457 of `mixed` with a call routed to the wrong bank, so the equivalence run sees a broken wrapper.
 
-Not checked here: hold timing, the four pipelines placed with the request crossbar, and the whole image.
+On the final RTL (d661c7d) `make engine-rates` gives 1,100,073 calls in 445,584 cycles on uniform keys (2.469 calls a cycle) and 1,100,055 calls in 597,094 cycles with the hot key (1.842), the same cycle counts as the committed RTL. `make top-test` passes all 13 runs on 266331a and on d661c7d. `verif/plant.py run --only 4` still finds its line in the pipeline and catches the planted fault with `make engine-test`.
+
+Not checked here: hold timing, seeds other than 1 and 2, the request crossbar with the pipelines in the whole image placed and routed, and the netlist smoke and four-state runs.
