@@ -46,7 +46,7 @@ The rows overlap, since a stub lets Yosys drop logic that two structures share. 
 | descriptor read through `mux16` | 1,263 | 34 | 348 | 60 | 968 | 1,331 | 1,345 | 106.51 MHz | 109.90 MHz |
 | key length registered, byte enables decoded in the first hash stage | 1,262 | 34 | 348 | 60 | 957 | 1,330 | 1,344 | 116.44 MHz | 115.19 MHz |
 
-The four pipelines fall from 6,384 to 5,320 logic cells and from 3,912 to 3,828 flip-flops. The worst path after routing stays in the arbitration cycle, from the select winner through the eligibility, the winner's map and the descriptor read into the select registers. It is 8.59 ns (2.32 ns logic) against 10.93 ns (2.56 ns logic) for the committed RTL, which ended in the byte enables:
+The four pipelines fall from 6,384 to 5,320 logic cells and from 3,912 to 3,828 flip-flops. With nextpnr's default placer instead of `--placer static`, seed 1 gives 91.70 MHz for the committed RTL and 120.82 MHz for the last step. The worst path after routing stays in the arbitration cycle, from the select winner through the eligibility, the winner's map and the descriptor read into the select registers. It is 8.59 ns (2.32 ns logic) against 10.93 ns (2.56 ns logic) for the committed RTL, which ended in the byte enables:
 
 ```
 Info:   clk-to-q  0.40  0.40 Source select_winner_TRELLIS_FF_Q.Q
