@@ -40,11 +40,11 @@ The rows overlap, since a stub lets Yosys drop logic that two structures share. 
 | RTL | LUT4 | CCU2C | PFUMX | L6MUX21 | FF | Logic cells | TRELLIS_COMB | Seed 1 | Seed 2 |
 |---|---|---|---|---|---|---|---|---|---|
 | committed (1703409) | 1,528 | 34 | 268 | 0 | 978 | 1,596 | 1,610 | 91.48 MHz | 98.07 MHz |
-| key mask in the key select | 1,374 | 34 | 268 | 0 | 978 | 1,442 | | | |
-| 20-bit descriptor read through `mux8` | 1,283 | 34 | 348 | 40 | 978 | 1,351 | | | |
-| word address in the second hash stage | 1,284 | 34 | 348 | 40 | 968 | 1,352 | 1,366 | 103.04 MHz | 103.61 MHz |
-| descriptor read through `mux16` | 1,263 | 34 | 348 | 60 | 968 | 1,331 | 1,345 | 106.51 MHz | 109.90 MHz |
-| key length registered, byte enables decoded in the first hash stage | 1,262 | 34 | 348 | 60 | 957 | 1,330 | 1,344 | 116.44 MHz | 115.19 MHz |
+| key mask in the key select (step within 6561314) | 1,374 | 34 | 268 | 0 | 978 | 1,442 | | | |
+| 20-bit descriptor read through `mux8` (step within 6561314) | 1,283 | 34 | 348 | 40 | 978 | 1,351 | | | |
+| word address in the second hash stage (6561314) | 1,284 | 34 | 348 | 40 | 968 | 1,352 | 1,366 | 103.04 MHz | 103.61 MHz |
+| descriptor read through `mux16` (266331a) | 1,263 | 34 | 348 | 60 | 968 | 1,331 | 1,345 | 106.51 MHz | 109.90 MHz |
+| key length registered, byte enables decoded in the first hash stage (d661c7d) | 1,262 | 34 | 348 | 60 | 957 | 1,330 | 1,344 | 116.44 MHz | 115.19 MHz |
 
 The four pipelines fall from 6,384 to 5,320 logic cells and from 3,912 to 3,828 flip-flops. With nextpnr's default placer instead of `--placer static`, seed 1 gives 91.70 MHz for the committed RTL and 120.82 MHz for the last step. The worst path after routing stays in the arbitration cycle, from the select winner through the eligibility, the winner's map and the descriptor read into the select registers. It is 8.59 ns (2.32 ns logic) against 10.93 ns (2.56 ns logic) for the committed RTL, which ended in the byte enables:
 
@@ -60,7 +60,7 @@ Info: Max frequency for clock 'clk': 116.44 MHz (PASS at 66.70 MHz)
 
 We also placed the four pipelines with the request crossbar, from a wrapper that registers the banks' ready inputs and brings every other signal to a port (`pipes_ooc_top`, in the build folder and not committed). The commands are those above with `--top pipes_ooc_top` and `rtl/engine/request_crossbar.sv` and the wrapper added to the file list.
 
-| Wrapper | Committed (1703409) | Final |
+| Wrapper | Committed (1703409) | Final (d661c7d) |
 |---|---|---|
 | LUT4 | 9,859 | 8,854 |
 | TRELLIS_FF | 8,840 | 8,756 |
@@ -78,7 +78,7 @@ On seed 1 the worst path of the final RTL is the arbitration cycle of pipeline 1
 
 - Packet calls in the route register and sequencer calls always in the park register, with the crossbar offered the route register whenever it holds a call. By the stage rules the offered call would be the same in every cycle (we did not simulate it), but the select between the two registers only moves to the output. The pipeline gained 8 LUT4 and lost 4 flip-flops, and the change was dropped.
 - The mix stage carrying decoded type flags (hash, array, trie) instead of decoding the two type bits in the second hash stage. It came out 6 LUT4 larger.
-- The two carry chains of the hash with their XOR inputs folded into the carry cells. A CCU2C computes its propagate with a four-input LUT, and its generate is the same LUT with the upper two inputs low, so `(x0 ^ x1) + (y0 ^ y1)` fits one cell a bit when the generate input pair is one operand. For `a + rotl(b, 5)` the two key words of `b` take inputs A and B, with the constant in the LUT contents, and `a` takes input C. For `d + (d << 7)` the four words of `c` that make up both operands take all four inputs. Synthesized from a copy in the build folder, the pipeline came out at 1,183 LUT4 and 53 CCU2C, 1,289 logic cells against 1,331, and placed at 102.97 MHz on seed 1. The adder of the map then becomes a carry chain of its own. An Icarus run of 20,000 random words against `(x0 ^ x1 ^ K) + (y0 ^ y1)` with the CCU2C model of Yosys passed, and failed with the generate nibble changed. It was not committed, because the cell declarations that lint and synthesis read have no CCU2C, and the FPGA build of the engine testbench has no model of it.
+- The two carry chains of the hash with their XOR inputs folded into the carry cells. A CCU2C computes its propagate with a four-input LUT, and its generate is the same LUT with the upper two inputs low, so `(x0 ^ x1) + (y0 ^ y1)` fits one cell a bit when the generate input pair is one operand. For `a + rotl(b, 5)` the two key words of `b` take inputs A and B, with the constant in the LUT contents, and `a` takes input C. For `d + (d << 7)` the four words of `c` that make up both operands take all four inputs. Synthesized from a copy of 266331a in the build folder, the pipeline came out at 1,183 LUT4 and 53 CCU2C, 1,289 logic cells against 1,331, and placed at 102.97 MHz on seed 1. The adder of the map then becomes a carry chain of its own. An Icarus run of 20,000 random words against `(x0 ^ x1 ^ K) + (y0 ^ y1)` with the CCU2C model of Yosys passed, and failed with the generate nibble changed. It was not committed, because the cell declarations that lint and synthesis read have no CCU2C, and the FPGA build of the engine testbench has no model of it.
 
 ## What is left
 
