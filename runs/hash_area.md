@@ -46,7 +46,7 @@ The rows overlap, since a stub lets Yosys drop logic that two structures share. 
 | descriptor read through `mux16` (266331a) | 1,263 | 34 | 348 | 60 | 968 | 1,331 | 1,345 | 106.51 MHz | 109.90 MHz |
 | key length registered, byte enables decoded in the first hash stage (d661c7d) | 1,262 | 34 | 348 | 60 | 957 | 1,330 | 1,344 | 116.44 MHz | 115.19 MHz |
 
-The four pipelines fall from 6,384 to 5,320 logic cells and from 3,912 to 3,828 flip-flops. With nextpnr's default placer instead of `--placer static`, seed 1 gives 91.70 MHz for the committed RTL and 120.82 MHz for the last step. The worst path after routing stays in the arbitration cycle, from the select winner through the eligibility, the winner's map and the descriptor read into the select registers. It is 8.59 ns (2.32 ns logic) against 10.93 ns (2.56 ns logic) for the committed RTL, which ended in the byte enables:
+The four pipelines fall from 6,384 to 5,320 logic cells and from 3,912 to 3,828 flip-flops. Seeds 3 and 4 give 94.04 and 94.28 MHz for the committed RTL and 119.29 and 113.73 MHz for the last step. With nextpnr's default placer instead of `--placer static`, seed 1 gives 91.70 MHz for the committed RTL and 120.82 MHz for the last step. The worst path after routing stays in the arbitration cycle, from the select winner through the eligibility, the winner's map and the descriptor read into the select registers. It is 8.59 ns (2.32 ns logic) against 10.93 ns (2.56 ns logic) for the committed RTL, which ended in the byte enables:
 
 ```
 Info:   clk-to-q  0.40  0.40 Source select_winner_TRELLIS_FF_Q.Q
@@ -67,6 +67,7 @@ We also placed the four pipelines with the request crossbar, from a wrapper that
 | TRELLIS_COMB | 10,181 | 9,176 |
 | Fmax, seed 1 | 81.39 MHz | 98.25 MHz |
 | Fmax, seed 2 | 77.39 MHz | 94.38 MHz |
+| Fmax, seed 3 | 80.47 MHz | 96.95 MHz |
 
 On seed 1 the worst path of the final RTL is the arbitration cycle of pipeline 1 (10.18 ns, 7.86 ns routing). On seed 2 it runs from a route register through the crossbar's grant to the route register enable of another pipeline (10.60 ns, 8.94 ns routing), the path that the packet priority run record describes. These runs used `--placer static`, as the earlier runs of the pipelines with the crossbar did not, and the two sets of figures should not be compared.
 
@@ -106,4 +107,4 @@ With the clear left out of the upper LUT of `mux4_masked` (ports 2 and 3 unmaske
 
 On the final RTL (d661c7d) `make engine-rates` gives 1,100,073 calls in 445,584 cycles on uniform keys (2.469 calls a cycle) and 1,100,055 calls in 597,094 cycles with the hot key (1.842), the same cycle counts as the committed RTL. `make top-test` passes all 13 runs on 266331a and on d661c7d. `verif/plant.py run --only 4` still finds its line in the pipeline and catches the planted fault with `make engine-test`.
 
-Not checked here: hold timing, seeds other than 1 and 2, the request crossbar with the pipelines in the whole image placed and routed, and the netlist smoke and four-state runs.
+Not checked here: hold timing, seeds past 4 (past 3 for the wrapper), the request crossbar with the pipelines in the whole image placed and routed, and the netlist smoke and four-state runs.
