@@ -73,7 +73,7 @@ On seed 1 the worst path of the final RTL is the arbitration cycle of pipeline 1
 
 ## Whole image
 
-`make synth` gives 64,936 LUT (the report's count) and 40,400 flip-flops at 1703409, and 63,869 LUT and 40,316 flip-flops at d661c7d, 1,067 LUT fewer. The four pipelines account for 1,064 of them. The units of the report move by up to about 800 LUT between these runs, also where no file changed, because the netlist is flat and its LUTs are assigned to units by name. Only the total is a fair comparison.
+`make synth` gives 64,936 LUT (the report's count) and 40,400 flip-flops at 1703409, and 63,869 LUT and 40,316 flip-flops at d661c7d, 1,067 LUT fewer. The four pipelines account for 1,064 of them. The units of the report move by up to about 800 LUT between these runs, also where no file changed, because the netlist is flat and its LUTs are assigned to units by name. Only the total is a fair comparison. `make pack` passes on both, with 66,206 `TRELLIS_COMB` (79 % of the device) at 1703409 and 65,139 (77 %) at d661c7d.
 
 ## Tried and dropped
 
