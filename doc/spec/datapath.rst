@@ -179,9 +179,10 @@ stage selects the winner's call from the four port inputs, and the key
 select clears the bytes past the key length in the same LUTs.
 
 The key is masked to the map's key length and hashed only for hash maps. The
-hash is split after ``c = a + rotl(b, 5) + map``, which leaves the two carry
-chains of that sum in the first stage and the third in the second. In simulation the pipeline compares its split result with
-``key_hash`` of ``engine_pkg`` for every hash call.
+hash is split after ``c = a + rotl(b, 5) + map``, which leaves the two
+additions of that sum in the first stage, and the third with the word
+address adder in the second. In simulation the pipeline compares its split
+result with ``key_hash`` of ``engine_pkg`` for every hash call.
 
 .. list-table:: Routing by map type
    :header-rows: 1
