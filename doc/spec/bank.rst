@@ -98,10 +98,63 @@ bad) and a first state.
      - its result enters the output queue
 
 Each slot also keeps its predecessor, a tail flag that marks the youngest call
-of its bucket, and an age row (the slots accepted before it). A call is a bad
+of its bucket, and its age against every other slot. A call is a bad
 call when ``bad`` is set, when the map type is none, when the op is not valid
 for the map type (array delete included), when the code is 9 or more, or when
 an LPM call reaches a bank without a walker.
+
+The age of each pair of slots is one register bit (28 in all). A new call is
+written as younger than every other slot, so the bit of a pair with a free
+slot is simply rewritten when that slot is taken. Every use of the ages looks
+at held slots only, so a bit left over from a freed slot never counts.
+
+Call table
+~~~~~~~~~~
+
+The state, predecessor, tail flag, bucket and port of each slot are
+registers, because the hazard check and the slot states look at all eight
+slots at once. Every other field is written at acceptance into LUT-RAM tables
+indexed by slot. Each user reads its own copy at one slot, which costs 1.5
+LUT4 a bit (a ``TRELLIS_DPR16X4`` holds four bits in six), against up to seven
+LUT4 a bit for a select across eight registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Fields
+     - Read at
+   * - reader key
+     - key
+     - slot whose words land
+   * - entry key
+     - key
+     - predecessor of the call parked as new
+   * - entry
+     - kind, map, word bits 1:0
+     - predecessor of the call parked as new
+   * - fields
+     - kind, map, word
+     - slot that the reader issues
+   * - execute
+     - op, lane, operand, compare
+     - executing slot
+   * - tag
+     - port, reorder slot, digest, map, bucket
+     - committing slot
+   * - head (banks 0 and 4)
+     - port row, root base bits 9:5
+     - walker queue head
+   * - address (banks 0 and 4)
+     - key bits 31:0
+     - reading walk, else the walker queue head
+   * - commit op (banks 0 and 4)
+     - op
+     - committing slot
+
+In a bank without a walker the committing slot is the executing slot, so the
+tag and execute copies share their address and the commit op is the op that
+execute reads.
 
 Chains
 ~~~~~~
@@ -182,7 +235,8 @@ sent to the macro. The walker takes the entry from the write data instead,
 so the macro never sees a read and a write of one address in one cycle.
 
 The reader holds one call at a time and starts the next one in the cycle
-after the last word of the previous one is issued. When it starts a call it
+after the last word of the previous one is issued. It takes the addresses of
+its words from the fields copy at the issuing slot. When it starts a call it
 registers the call's kind, map and word, which then move with the call into
 capture and select. The key that the words are compared with is read from
 the call table at the slot whose words land, so no stage holds a copy of it.
@@ -290,22 +344,26 @@ table at the same clock edge, in time for the read. The hazard check's key
 compares do not lie on the ALU loop.
 
 A hash write takes the word in the view and sets its value and valid bit.
-Bits 215:200 and 71:69 of a hash entry are written as zero. The clear zeroes
-them and no write of either format sets them, so they are unchanged as the
-word format requires, and the view needs no copy of them for each way. A
-change that lets any write set these bits needs the spare bits of every way
-in the view again, because an insert may take another way than the word was
-read from.
+Bits 215:200 and 71:69 of a hash entry are copied from the first word of the
+bucket, as it was read. The clear zeroes them and no write of either format
+sets them, so they are unchanged as the word format requires, and the view
+needs no copy of them for each way. A change that lets any write set these
+bits needs the spare bits of every way in the view again, because an insert
+may take another way than the word was read from.
+
+A follower has the kind, map and word of its predecessor and changes only the
+lanes and the valid bit. The write-back register therefore loads its other
+word bits from the select register alone, and a follower keeps them.
 
 Trie walker
 ~~~~~~~~~~~
 
 LPM lookups and fences enter the walker queue (eight entries, acceptance
 order). The call at the head starts only when no older call of its own port
-holds a slot. Each slot keeps a row of the slots of its port, written at
-acceptance, so the start rule compares no port numbers. The rule masks the
-row with the slot's age row and the used slots, so a slot freed or taken
-again since then never counts. Because a call in
+holds a slot. Each slot keeps a row of the slots of its port in the head copy
+of the call table, written at acceptance, so the start rule compares no port
+numbers. The rule masks the row with the slots older than the head and the
+used slots, so a slot freed or taken again since then never counts. Because a call in
 write-back has freed its slot, a trie write followed by a lookup from the
 same port always lets the walk read the written word. The same rule keeps two walks of one port in order.
 

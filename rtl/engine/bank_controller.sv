@@ -59,7 +59,15 @@ module bank_controller
     logic [3:0]  port;
     logic [3:0]  slot;
     logic [15:0] digest;
+    logic [3:0]  map;
+    logic [7:0]  bucket;
   } call_tag_t;
+
+  typedef struct packed {
+    logic [1:0]  kind;
+    logic [3:0]  map;
+    logic [1:0]  word_low;
+  } call_entry_t;
 
   function automatic logic [2:0] first_one(input logic [7:0] bits);
     first_one = 3'd0;
@@ -93,16 +101,12 @@ module bank_controller
 
   // STATE DECLARATIONS
   logic [7:0][2:0] slot_state;
-  logic [7:0][1:0] slot_kind;
   logic [7:0][2:0] slot_pred;
   logic [7:0]      slot_tail;        // youngest call of its bucket
-  logic [7:0][9:0] slot_word;
-  logic [7:0][3:0] slot_map;
+  logic [7:0][7:0] slot_bucket;
   logic [7:0][3:0] slot_port;
-  logic [7:0][7:0] slot_older;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [7:0][7:0] slot_same_port;   // slots of the same port at acceptance, read by the walker's start rule only
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [7:0][7:0] slot_older;       // [s][j] set when j was accepted before s, valid for held pairs
+  logic [7:0][7:0] accepted_before;  // [a][b] for a < b only, set when a was accepted before b
 
   logic [127:0] call_key     [BANK_SLOTS];
   logic [63:0]  call_operand [BANK_SLOTS];
@@ -110,6 +114,8 @@ module bank_controller
   logic [3:0]   call_op      [BANK_SLOTS];
   logic         call_lane    [BANK_SLOTS];
   call_tag_t    call_tag     [BANK_SLOTS];
+  exec_call_t   call_fields  [BANK_SLOTS];  // read by the reader
+  call_entry_t  call_entry   [BANK_SLOTS];  // read by the entry compare
 
   logic [2:0]   pending_pred;      // fields of the last accepted call, for its entry compare
   logic [1:0]   pending_kind;
@@ -248,7 +254,7 @@ module bank_controller
     in_chain = in_kind == KIND_HASH || in_kind == KIND_ARRAY;
 
     for (int s = 0; s < 8; s++)
-      chain_match[s] = slot_tail[s] && used[s] && bucket_of(slot_word[s]) == in_bucket;
+      chain_match[s] = slot_tail[s] && used[s] && slot_bucket[s] == in_bucket;
     chained = in_chain && chain_match != 8'd0;
     tail    = first_one(chain_match);
 
@@ -277,24 +283,28 @@ module bank_controller
   end
 
   // PORT ROWS
-  // The walker's start rule reads its port match from registered rows, so the port compares sit in the accept
-  // cycle. A row bit of a slot that has since been freed or taken again is masked by the age row.
+  // The walker's start rule reads its port match from rows written at acceptance, so the port compares sit in
+  // the accept cycle. A row bit of a slot that has since been freed or taken again is masked by the age row.
   logic [7:0] same_port;
 
   always_comb
     for (int s = 0; s < 8; s++)
       same_port[s] = slot_port[s] == in_call.port;
 
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [12:0] call_head [BANK_SLOTS];   // port row and root base bits 9:5, read by the walker's start rule only
+  /* verilator lint_on UNUSEDSIGNAL */
+
   // ENTRY COMPARE OF A NEW CHAINED CALL
   // The call and its predecessor share the bucket, so two array words differ at most in bits 1:0
-  logic       pending_same;
-  logic [1:0] pred_word_low;
+  logic        pending_same;
+  call_entry_t pred_entry;
 
   always_comb begin
-    pred_word_low = 2'(slot_word[pending_pred]);
-    pending_same  = slot_kind[pending_pred] == pending_kind && slot_map[pending_pred] == pending_map
-                    && (pending_kind == KIND_ARRAY ? pred_word_low == pending_word_low
-                                                   : call_key[pending_pred] == pending_key);
+    pred_entry   = call_entry[pending_pred];
+    pending_same = pred_entry.kind == pending_kind && pred_entry.map == pending_map
+                   && (pending_kind == KIND_ARRAY ? pred_entry.word_low == pending_word_low
+                                                  : call_key[pending_pred] == pending_key);
   end
 
   always_ff @(posedge bank_clk)
@@ -336,6 +346,7 @@ module bank_controller
   logic [2:0] words_left;
   logic [1:0] issue_index;
   logic [9:0] read_a_addr, read_b_addr;
+  exec_call_t issue_call;
 
   always_comb begin
     follow_soon = 1'b0;
@@ -357,7 +368,8 @@ module bank_controller
     issue_valid = reader_active || (read_wait != 8'd0 && start_ok && !successor_any);
     issue_slot  = reader_active ? reader_slot : first_one(pick_onehot);
     issue_index = reader_active ? reader_next : 2'd0;
-    issue_array = slot_kind[issue_slot] == KIND_ARRAY;
+    issue_call  = call_fields[issue_slot];
+    issue_array = issue_call.kind == KIND_ARRAY;
 
     // Write-back takes port B whenever the walker leaves it, so a single free slot is always port A. The first
     // word of a call and every array word then arrive on port A, and capture needs no port select above the value.
@@ -372,8 +384,8 @@ module bank_controller
     issue_last   = words_left == (issue_second ? 3'd2 : 3'd1);
     issue_start  = issue_first && !reader_active;
 
-    read_a_addr  = issue_array ? slot_word[issue_slot] : {bucket_of(slot_word[issue_slot]), issue_index};
-    read_b_addr  = {bucket_of(slot_word[issue_slot]), issue_index + 2'd1};
+    read_a_addr  = issue_array ? issue_call.word : {bucket_of(issue_call.word), issue_index};
+    read_b_addr  = {bucket_of(issue_call.word), issue_index + 2'd1};
   end
 
   assign arrive_b_index = arrive_index + 2'd1;
@@ -544,18 +556,16 @@ module bank_controller
   assign new_value = take_sum ? sum : exec_operand;
 
   // The key and map of a hash entry already sit in the view's word, so only the value and the valid bit
-  // change. Bits 215:200 and 71:69 of a hash entry are written as zero. No write ever sets them and the clear
-  // zeroes them, so this keeps them unchanged without carrying them for every way. The lanes do not wait for
-  // the write decision. A hash call that finds no entry may leave a new value in the view, which nothing
-  // reads because the view then has no hit.
+  // change. Bits 215:200 and 71:69 of a hash entry are copied from the first word of the bucket. No write
+  // ever sets them and the clear zeroes them, so this keeps them unchanged without carrying them for every
+  // way. The lanes do not wait for the write decision. A hash call that finds no entry may leave a new value
+  // in the view, which nothing reads because the view then has no hit.
   always_comb begin
     new_word         = exec_data;
     new_word[63:0]   = take_new && !lane1_exec ? new_value : exec_lane0;
     new_word[135:72] = take_new && lane1_exec ? new_value : exec_lane1;
     if (!array_exec) begin
       new_word[WORD_VALID_BIT] = new_valid;
-      new_word[71:69]          = 3'd0;
-      new_word[215:200]        = 16'd0;
     end
 
     next_view       = exec_view;
@@ -582,7 +592,7 @@ module bank_controller
   if (HAS_WALKER) begin : g_walker
     logic       head_clear, in_fence;
     logic [2:0] head_slot;
-    logic [7:0] head_older;
+    logic [7:0] head_row, head_older;
     logic [4:0] head_base;
     logic [2:0] key_slot;
 
@@ -590,8 +600,8 @@ module bank_controller
 
     // Start rule: no older call of the head's port holds a slot
     always_comb begin
-      head_older = slot_same_port[head_slot] & slot_older[head_slot];
-      head_base  = 5'(slot_word[head_slot] >> 5);
+      {head_row, head_base} = call_head[head_slot];
+      head_older = head_row & slot_older[head_slot];
       head_clear = (head_older & used) == 8'd0;
     end
 
@@ -637,17 +647,22 @@ module bank_controller
   assign walker_grant = walker_valid && !exec_valid;
 
   // CALL TABLE
+  // The age of a pair is kept once. A new call is younger than every held call, and the bit of a pair with a
+  // free slot is rewritten when that slot is taken, so no column needs clearing.
+  for (genvar s = 0; s < 8; s++) begin : g_age
+    for (genvar j = 0; j < 8; j++) begin : g_pair
+      assign slot_older[s][j] = j < s ? accepted_before[j][s] : j > s && !accepted_before[s][j];
+    end
+  end
+
   always_ff @(posedge bank_clk or negedge rst_n)
     if (!rst_n) begin
-      slot_state <= '0;
-      slot_kind  <= '0;
-      slot_pred  <= '0;
-      slot_tail  <= '0;
-      slot_word  <= '0;
-      slot_map   <= '0;
+      slot_state      <= '0;
+      slot_pred       <= '0;
+      slot_tail       <= '0;
+      slot_bucket     <= '0;
       slot_port       <= '0;
-      slot_older      <= '0;
-      slot_same_port  <= '0;
+      accepted_before <= '0;
     end else if (bank_enable) begin
       for (int s = 0; s < 8; s++) begin
         case (slot_state[s])
@@ -680,19 +695,18 @@ module bank_controller
       end
 
       if (accept) begin
-        slot_state[free_slot] <= accept_state;
-        slot_kind[free_slot]  <= in_kind;
-        slot_pred[free_slot]  <= tail;
-        slot_tail[free_slot]  <= in_chain;
-        slot_word[free_slot]  <= in_call.word;
-        slot_map[free_slot]   <= in_call.map;
-        slot_port[free_slot]  <= in_call.port;
-        slot_same_port[free_slot] <= same_port;
+        slot_state[free_slot]  <= accept_state;
+        slot_pred[free_slot]   <= tail;
+        slot_tail[free_slot]   <= in_chain;
+        slot_bucket[free_slot] <= in_bucket;
+        slot_port[free_slot]   <= in_call.port;
         if (chained)
           slot_tail[tail] <= 1'b0;
-        for (int s = 0; s < 8; s++) begin
-          slot_older[s] <= s == int'(free_slot) ? used : slot_older[s] & ~(8'd1 << free_slot);
-        end
+        for (int a = 0; a < 8; a++)
+          if (int'(free_slot) == a)
+            accepted_before[a] <= '0;
+          else if (int'(free_slot) > a)
+            accepted_before[a] <= accepted_before[a] | (8'd1 << free_slot);
       end
     end
 
@@ -703,7 +717,10 @@ module bank_controller
       call_compare[free_slot] <= in_call.compare;
       call_op[free_slot]      <= in_call.op;
       call_lane[free_slot]    <= in_call.lane;
-      call_tag[free_slot]     <= {in_call.port, in_call.slot, in_call.digest};
+      call_tag[free_slot]     <= {in_call.port, in_call.slot, in_call.digest, in_call.map, in_bucket};
+      call_fields[free_slot]  <= {in_kind, in_call.map, in_call.word};
+      call_entry[free_slot]   <= {in_kind, in_call.map, in_word_low};
+      call_head[free_slot]    <= {same_port, in_call.word[9:5]};
     end
 
   // READER, CAPTURE AND SELECT REGISTERS
@@ -763,7 +780,7 @@ module bank_controller
   // in the cycle after its last issue
   always_ff @(posedge bank_clk)
     if (bank_enable && issue_start)
-      reader_call <= {slot_kind[issue_slot], slot_map[issue_slot], slot_word[issue_slot]};
+      reader_call <= issue_call;
 
   assign reader_key = call_key[arrive_slot];
 
@@ -817,7 +834,10 @@ module bank_controller
     end
 
   // WRITE-BACK REGISTER
-  // The view is reset so that both ports write zero while the clear runs
+  // The view is reset so that both ports write zero while the clear runs. A follower has the kind, map and
+  // word of the call before it and changes only the lanes and the valid bit, so the other word bits are
+  // loaded from the select register alone and a follower keeps them. This keeps the execute view select off
+  // them.
   always_ff @(posedge bank_clk or negedge rst_n)
     if (!rst_n) begin
       wb_valid <= 1'b0;
@@ -830,8 +850,16 @@ module bank_controller
       wb_write <= exec_write;
       wb_slot  <= exec_slot;
       if (exec_valid) begin
-        wb_addr <= exec_addr;
-        wb_view <= next_view;
+        wb_addr                 <= exec_addr;
+        wb_view.hit             <= next_view.hit;
+        wb_view.way             <= next_view.way;
+        wb_view.valid           <= next_view.valid;
+        wb_view.word[64:0]      <= next_view.word[64:0];
+        wb_view.word[135:72]    <= next_view.word[135:72];
+      end
+      if (exec_valid && !follow_any) begin
+        wb_view.word[71:65]     <= select_view.word[71:65];
+        wb_view.word[215:136]   <= select_view.word[215:136];
       end
     end
 
@@ -895,7 +923,7 @@ module bank_controller
   assign commit_op   = call_op[commit_slot];
   assign push_result = {commit_tag.port, commit_tag.slot, walk_commit ? walker_status : exec_status,
                         exec_value | {49'd0, walk_commit ? walker_route : 15'd0}, commit_op,
-                        slot_map[commit_slot], commit_tag.digest};
+                        commit_tag.map, commit_tag.digest};
 
   logic         pop, queue_read, queue_bypass;
   logic [3:0]   queue_next;
@@ -960,7 +988,7 @@ module bank_controller
   assign accept_valid = accept;
   assign accept_event = {in_call.port, in_call.slot, in_op, in_bucket, 1'b0};
   assign commit_valid = push;
-  assign commit_event = {commit_tag.port, commit_tag.slot, commit_op, bucket_of(slot_word[commit_slot]),
+  assign commit_event = {commit_tag.port, commit_tag.slot, commit_op, commit_tag.bucket,
                          exec_valid && exec_forwarded};
 
   // SIMULATION CHECKS
