@@ -301,7 +301,8 @@ following hold:
 - the clear has finished,
 - a slot is free,
 - the output queue count plus the held slots is below 16, so every held call
-  has room for its result and execute never waits for the return crossbar,
+  has room for its result and execute never waits for the return crossbar
+  (a register counts accepted calls whose results have not left the queue),
 - the select register is not waiting behind a follower,
 - no walker result was refused in the previous cycle,
 - ``reader_overdue`` is low.
@@ -313,7 +314,11 @@ in at most eight cycles.
 
 The queue entries are kept in block RAM, one ``sram_1r1w_512x72`` for bits
 71:0 of the result and one ``sram_1r1w_512x36`` for bits 98:72. Only the
-lowest 16 addresses are used. The store is read one entry ahead, so its
+lowest 16 addresses are used. The value is written as execute reads it, with
+two flags in bits 100:99 that tell whether value bits 63:15 and 14:0 belong
+to the result (a walk sets only the second, for its route). The output
+select applies them, and the bypass register clears the hidden bits as it
+loads. The store is read one entry ahead, so its
 output holds the head of the queue. A result written into an empty queue
 cannot be read from the store in the next cycle, so it is also written into
 a bypass register, which drives ``out_result`` in that cycle. ``out_valid``

@@ -87,12 +87,6 @@ module bank_controller
     bucket_of = 8'(word >> 2);
   endfunction
 
-  function automatic logic [3:0] count_ones(input logic [7:0] bits);
-    count_ones = 4'd0;
-    for (int i = 0; i < 8; i++)
-      count_ones = count_ones + {3'd0, bits[i]};
-  endfunction
-
   // One-hot oldest of the candidates, older[s][j] set when j came before s
   function automatic logic [7:0] oldest_of(input logic [7:0] candidates, input logic [7:0][7:0] older);
     for (int s = 0; s < 8; s++)
@@ -163,6 +157,7 @@ module bank_controller
 
   logic [3:0]   queue_rd, queue_wr;
   logic [4:0]   queue_count;
+  logic [4:0]   held_count;        // held slots plus queued results, every call not yet popped
 
   logic [215:0] rdata_a, rdata_b;
 
@@ -236,11 +231,17 @@ module bank_controller
   // A chained call is parked as new and sorted into same or other entry in the next cycle, which keeps the
   // call table read and the key compare out of the accept cycle.
   logic       walker_stalled, walker_grant;
+  (* keep *) logic [7:0] follow_part;
   logic [1:0] in_kind;
   logic       in_chain, chained, follow_here, accept, accept_follow;
   logic [7:0] chain_match;
   logic [2:0] free_slot, tail;
   logic [2:0] accept_state;
+
+  // Key compare in kept 16-bit parts, as on arrival
+  for (genvar i = 0; i < 8; i++) begin : g_follow_part
+    assign follow_part[i] = exec_key[16 * i +: 16] == in_key[16 * i +: 16];
+  end
 
   always_comb begin
     in_kind = KIND_BAD;
@@ -261,11 +262,11 @@ module bank_controller
     // A call behind the executing call compares with its registered fields rather than the call table
     follow_here = in_chain && exec_valid && slot_tail[exec_slot] && bucket_of(exec_word) == in_bucket
                   && exec_kind == in_kind && exec_map == in_map
-                  && (in_kind == KIND_ARRAY ? exec_word[1:0] == in_word_low : exec_key == in_key);
+                  && (in_kind == KIND_ARRAY ? exec_word[1:0] == in_word_low : follow_part == 8'hFF);
 
     free_slot = first_one(~used);
     in_ready  = !clearing && used != 8'hFF
-                && {1'b0, queue_count} + {2'd0, count_ones(used)} < 6'(BANK_OUT_DEPTH)
+                && held_count < 5'(BANK_OUT_DEPTH)
                 && !(select_valid && follow_any) && !walker_stalled && !reader_overdue;
     accept = in_valid && in_ready;
 
@@ -297,14 +298,23 @@ module bank_controller
 
   // ENTRY COMPARE OF A NEW CHAINED CALL
   // The call and its predecessor share the bucket, so two array words differ at most in bits 1:0
-  logic        pending_same;
-  call_entry_t pred_entry;
+  logic         pending_same;
+  call_entry_t  pred_entry;
+  logic [127:0] pred_key;
+  (* keep *) logic [7:0] pending_part;
+
+  assign pred_key = call_key[pending_pred];
+
+  // Key compare in kept 16-bit parts, as on arrival
+  for (genvar i = 0; i < 8; i++) begin : g_pending_part
+    assign pending_part[i] = pred_key[16 * i +: 16] == pending_key[16 * i +: 16];
+  end
 
   always_comb begin
     pred_entry   = call_entry[pending_pred];
     pending_same = pred_entry.kind == pending_kind && pred_entry.map == pending_map
                    && (pending_kind == KIND_ARRAY ? pred_entry.word_low == pending_word_low
-                                                  : call_key[pending_pred] == pending_key);
+                                                  : pending_part == 8'hFF);
   end
 
   always_ff @(posedge bank_clk)
@@ -419,10 +429,20 @@ module bank_controller
   logic reader_array, hit_a, hit_b, hit_new, take_word, take_a;
 
   assign reader_array = reader_call.kind == KIND_ARRAY;
+  // The key compares are kept in 16-bit parts. Left whole, synthesis folds each compare into the logic behind
+  // it and builds a deep and wide cone, on the slowest path of the bank (block RAM output to the enable of
+  // the capture value bits) and about 140 LUT4 larger.
+  (* keep *) logic [7:0] key_part_a, key_part_b;
+
+  for (genvar i = 0; i < 8; i++) begin : g_key_part
+    assign key_part_a[i] = rdata_a[WORD_KEY_LSB + 16 * i +: 16] == reader_key[16 * i +: 16];
+    assign key_part_b[i] = rdata_b[WORD_KEY_LSB + 16 * i +: 16] == reader_key[16 * i +: 16];
+  end
+
   assign hit_a = arrive_valid && !reader_array && rdata_a[WORD_VALID_BIT] && rdata_a[WORD_MAP_LSB +: 4] == reader_call.map
-                 && rdata_a[WORD_KEY_LSB +: KEY_W] == reader_key;
+                 && key_part_a == 8'hFF;
   assign hit_b = arrive_b && !reader_array && rdata_b[WORD_VALID_BIT] && rdata_b[WORD_MAP_LSB +: 4] == reader_call.map
-                 && rdata_b[WORD_KEY_LSB +: KEY_W] == reader_key;
+                 && key_part_b == 8'hFF;
   assign hit_new   = (hit_a || hit_b) && (arrive_first || !capture_hit);
   assign take_word = arrive_valid && (reader_array || hit_new);
   assign take_a    = reader_array || hit_a;
@@ -444,7 +464,7 @@ module bank_controller
   assign exec_lane0      = exec_data[63:0];
   assign exec_lane1      = exec_data[135:72];
 
-  logic [63:0]  current, sum, new_value, exec_value;
+  logic [63:0]  current, sum, new_value;
   logic         take_operand, take_sum;   // the lane gets a new value
   logic [2:0]   exec_status;
   logic         exec_write, new_valid, found, full, insert, array_exec, lane1_exec, value_shown;
@@ -546,7 +566,6 @@ module bank_controller
 
     target_way = insert ? free_way : exec_way;
     exec_write = exec_valid && (exec_write || insert);
-    exec_value = exec_valid && value_shown ? current : 64'd0;
   end
 
   // new word and the view a follower will see
@@ -912,26 +931,31 @@ module bank_controller
   logic [3:0] commit_op;
   result_t    push_result;
 
-  // Without a walker only execute commits, so the commit reads share the execute address. The value is zero
-  // outside execute, which leaves only the route bits to select.
-  logic walk_commit;
+  // Without a walker only execute commits, so the commit reads share the execute address. The value enters
+  // the queue unmasked with a flag for bits 63:15 and one for bits 14:0, which a walk result shares with its
+  // route. The mask is then the bypass register's reset and one more input of the output select, so it needs
+  // no gate of its own.
+  logic        walk_commit, shown_high, shown_low;
+  logic [63:0] push_value;
 
   assign walk_commit = HAS_WALKER && !exec_valid;
   assign push        = exec_valid || walker_grant;
   assign commit_slot = walk_commit ? walker_slot : exec_slot;
   assign commit_tag  = call_tag[commit_slot];
   assign commit_op   = call_op[commit_slot];
-  assign push_result = {commit_tag.port, commit_tag.slot, walk_commit ? walker_status : exec_status,
-                        exec_value | {49'd0, walk_commit ? walker_route : 15'd0}, commit_op,
-                        commit_tag.map, commit_tag.digest};
+  assign shown_high  = exec_valid && value_shown;
+  assign shown_low   = shown_high || walk_commit;
+  assign push_value  = {current[63:15], walk_commit ? walker_route : current[14:0]};
+  assign push_result = {commit_tag.port, commit_tag.slot, walk_commit ? walker_status : exec_status, push_value,
+                        commit_op, commit_tag.map, commit_tag.digest};
 
   logic         pop, queue_read, queue_bypass;
   logic [3:0]   queue_next;
   logic [4:0]   queue_left;
-  result_t      bypass_result;
+  result_t      bypass_result, queue_result;
   logic [107:0] queue_wdata;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [107:0] queue_rdata;     // bits 107:99 are spare
+  logic [107:0] queue_rdata;     // bits 107:101 are spare
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign pop        = out_valid && out_ready;
@@ -944,22 +968,26 @@ module bank_controller
       queue_rd     <= '0;
       queue_wr     <= '0;
       queue_count  <= '0;
+      held_count   <= '0;
       queue_bypass <= 1'b0;
     end else if (bank_enable) begin
       if (push)
         queue_wr <= queue_wr + 4'd1;
       queue_rd     <= queue_next;
       queue_count  <= queue_left + {4'd0, push};
+      held_count   <= held_count + {4'd0, accept} - {4'd0, pop};
       queue_bypass <= push && queue_left == 5'd0;
     end
 
   // The store reads the next head one cycle ahead. A result pushed into an empty queue is not readable
   // in the next cycle, so it leaves through the bypass register instead, to keep the bank latency.
   always_ff @(posedge bank_clk)
-    if (bank_enable && push)
-      bypass_result <= push_result;
+    if (bank_enable && push) begin
+      bypass_result       <= push_result;
+      bypass_result.value <= {shown_high ? push_value[63:15] : 49'd0, shown_low ? push_value[14:0] : 15'd0};
+    end
 
-  assign queue_wdata = {9'd0, push_result};
+  assign queue_wdata = {7'd0, shown_low, shown_high, push_result};
 
   sram_1r1w_512x72 queue_low (
     .clk          (bank_clk),
@@ -981,8 +1009,13 @@ module bank_controller
     .read_data    (queue_rdata[107:72])
   );
 
+  always_comb begin
+    queue_result       = queue_rdata[98:0];
+    queue_result.value = queue_result.value & {{49{queue_rdata[99]}}, {15{queue_rdata[100]}}};
+  end
+
   assign out_valid  = queue_count != 5'd0;
-  assign out_result = queue_bypass ? bypass_result : queue_rdata[98:0];
+  assign out_result = queue_bypass ? bypass_result : queue_result;
 
   // EVENTS
   assign accept_valid = accept;

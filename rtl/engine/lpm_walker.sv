@@ -61,28 +61,27 @@ module lpm_walker
   );
 
   // WALKER QUEUE
-  logic [BANK_SLOTS-1:0][2:0] queue_slot;
-  logic [BANK_SLOTS-1:0]      queue_fence;
-  logic [2:0]                 queue_head, queue_tail;
-  logic [3:0]                 queue_count;
-  logic                       head_valid, pop;
+  // Entries sit in LUT-RAM, which has no reset, so the head is read only while the queue holds a call
+  logic [3:0] queue_entry [BANK_SLOTS];   // fence flag and slot
+  logic [2:0] queue_head, queue_tail;
+  logic [3:0] queue_count;
+  logic       head_valid, head_fence, pop;
 
-  assign head_valid = queue_count != 4'd0;
-  assign head_slot  = queue_slot[queue_head];
+  assign head_valid              = queue_count != 4'd0;
+  assign {head_fence, head_slot} = queue_entry[queue_head];
+
+  always_ff @(posedge walk_clk)
+    if (walk_enable && push)
+      queue_entry[queue_tail] <= {push_fence, push_slot};
 
   always_ff @(posedge walk_clk or negedge rst_n)
     if (!rst_n) begin
-      queue_slot  <= '0;
-      queue_fence <= '0;
       queue_head  <= '0;
       queue_tail  <= '0;
       queue_count <= '0;
     end else if (walk_enable) begin
-      if (push) begin
-        queue_slot[queue_tail]  <= push_slot;
-        queue_fence[queue_tail] <= push_fence;
-        queue_tail              <= queue_tail + 3'd1;
-      end
+      if (push)
+        queue_tail <= queue_tail + 3'd1;
       if (pop)
         queue_head <= queue_head + 3'd1;
       queue_count <= queue_count + {3'd0, push} - {3'd0, pop};
@@ -101,11 +100,10 @@ module lpm_walker
   // The address octet and node of a read are taken from the reading walk, else from the head, so the start
   // rule reaches only the read enable and not the call table or the address.
   logic [1:0] idle, reading;
-  logic       start, start_engine, fence_done, head_fence, read_engine, read_walk;
+  logic       start, start_engine, fence_done, read_engine, read_walk;
   logic [1:0] read_level;
   logic [7:0] read_octet;
 
-  assign head_fence   = queue_fence[queue_head];
   assign idle[0]      = walk_state[0] == WALK_IDLE;
   assign idle[1]      = walk_state[1] == WALK_IDLE;
   assign reading[0]   = walk_state[0] == WALK_READ;
