@@ -12,7 +12,10 @@ is full.
 Port B of the SRAM serves walker reads, and write-back whenever the walker
 leaves it. Port A serves write-back while port B is held for the walker. The
 reader takes the rest. A bank word is the same address in all three macros, so each
-port reads or writes 216 bits in one cycle.
+port reads 216 bits in one cycle. A hash write enables all three macros. An
+array write enables only the macro of its lane (bits 71:0 for lane 0, bits
+143:72 for lane 1), and the other macros keep the word as it was read,
+because no other write reaches the word between its read and its write.
 
 Stages
 ~~~~~~
@@ -57,7 +60,8 @@ The capture view holds the valid bits of all four ways, the hit flag and way,
 and one word. For a hash call the word carries the value of
 the first hit way in bits 63:0 and the call's own key and map in their
 fields, so the key reaches execute and write-back without a separate path.
-For an array call the word is the array word as read. An array call reads
+For an array call bits 143:0 are the array word as read. Bits 199:144 hold
+key bits for both kinds, since an array write leaves that macro alone. An array call reads
 one word, so it reaches execute in cycle 4. The result
 value, status, op, map and digest leave in ``out_result`` in the order of the
 output queue, which is the execute order.
@@ -179,7 +183,13 @@ as new.
   a cycle.
 - If the predecessor executes in the cycle in which the follower is
   accepted, the follower is compared with the registered execute fields,
-  written straight into the pipe state and executes in the next cycle.
+  written straight into the pipe state and executes in the next cycle. The
+  key for this compare is taken from the select register even when the
+  predecessor is itself a follower. A call is accepted only while the select
+  register does not wait behind a follower, so a follower that executes in
+  an accept cycle runs with the select register empty, and the register
+  still holds the view of the call that began the chain. A simulation check
+  stops the testbench if the two keys ever differ.
 - A call with another key (park other) becomes ready to read in the cycle
   after its predecessor's write-back cycle, so its first read is issued at
   least one cycle after the write. The reader never meets a write of its own

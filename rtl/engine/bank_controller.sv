@@ -151,6 +151,7 @@ module bank_controller
   exec_call_t   follow_call;
 
   logic         wb_valid, wb_write;
+  logic [2:0]   wb_macros;         // macros that the write changes
   logic [2:0]   wb_slot;
   logic [9:0]   wb_addr;
   view_t        wb_view;
@@ -217,7 +218,6 @@ module bank_controller
   logic         exec_lane;
   logic [9:0]   exec_word;
   logic [63:0]  exec_operand, exec_compare;
-  logic [127:0] exec_key;
 
   assign exec_call = follow_any ? follow_call : select_call;
   assign {exec_kind, exec_map, exec_word} = exec_call;
@@ -225,7 +225,6 @@ module bank_controller
   assign exec_lane    = call_lane[exec_slot];
   assign exec_operand = call_operand[exec_slot];
   assign exec_compare = call_compare[exec_slot];
-  assign exec_key  = exec_view.word[WORD_KEY_LSB +: KEY_W];
 
   // ACCEPT AND HAZARD CHECK
   // A chained call is parked as new and sorted into same or other entry in the next cycle, which keeps the
@@ -238,9 +237,13 @@ module bank_controller
   logic [2:0] free_slot, tail;
   logic [2:0] accept_state;
 
-  // Key compare in kept 16-bit parts, as on arrival
+  // The key of the executing call is taken from the select register even when a follower executes. A call
+  // is accepted only while the select register does not wait behind a follower, so a follower then runs
+  // with the select register empty, and that register still holds the view of the call that began the
+  // chain, whose key every follower shares. This keeps the execute view select off the compare, which is
+  // built from kept 16-bit parts as on arrival.
   for (genvar i = 0; i < 8; i++) begin : g_follow_part
-    assign follow_part[i] = exec_key[16 * i +: 16] == in_key[16 * i +: 16];
+    assign follow_part[i] = select_view.word[WORD_KEY_LSB + 16 * i +: 16] == in_key[16 * i +: 16];
   end
 
   always_comb begin
@@ -830,11 +833,14 @@ module bank_controller
 
       // An array has only a first arrival. Above the value a hash view holds the call's own key and map, so
       // these bits never wait for the compare.
+      // An array write changes only the macro of its lane, so an array view needs no bits above 143 and
+      // these take the key without a select
       if (arrive_first) begin
-        capture_word[215:64] <= rdata_a[215:64];
+        capture_word[215:64]  <= rdata_a[215:64];
+        capture_word[199:144] <= reader_key[127:72];
         if (!reader_array) begin
-          capture_word[WORD_KEY_LSB +: KEY_W] <= reader_key;
-          capture_word[WORD_MAP_LSB +: 4]     <= reader_call.map;
+          capture_word[143:72]            <= reader_key[71:0];
+          capture_word[WORD_MAP_LSB +: 4] <= reader_call.map;
         end
       end
     end
@@ -861,12 +867,14 @@ module bank_controller
     if (!rst_n) begin
       wb_valid <= 1'b0;
       wb_write <= 1'b0;
+      wb_macros <= '0;
       wb_slot  <= '0;
       wb_addr  <= '0;
       wb_view  <= '0;
     end else if (bank_enable) begin
       wb_valid <= exec_valid;
       wb_write <= exec_write;
+      wb_macros <= !array_exec ? 3'b111 : exec_lane ? 3'b010 : 3'b001;
       wb_slot  <= exec_slot;
       if (exec_valid) begin
         wb_addr                 <= exec_addr;
@@ -896,27 +904,36 @@ module bank_controller
   assign clear_done = !clearing;
 
   // SRAM MACROS
-  logic         a_enable, a_write, b_enable, b_write;
+  // A write enables only the macros that it changes. The word bits in the others are as read, because no
+  // other write reaches the word between the read and the write.
+  logic         a_write, b_write, a_wb, b_wb, a_read, b_read;
+  logic [2:0]   a_enable, b_enable;
   logic [9:0]   a_addr, b_addr;
 
   always_comb begin
-    a_enable = bank_enable && (clearing || (wb_write && walker_claim) || issue_first);
-    a_write  = clearing || (wb_write && walker_claim);
-    a_addr   = clearing ? {clear_count, 1'b0} : wb_write && walker_claim ? wb_addr : read_a_addr;
-    b_enable = bank_enable && (clearing || wb_on_b || (walker_read && !walker_forwarded) || issue_second);
-    b_write  = clearing || wb_on_b;
-    b_addr   = clearing ? {clear_count, 1'b1} : walker_read ? walker_addr : wb_on_b ? wb_addr : read_b_addr;
+    a_wb     = wb_write && walker_claim;
+    a_read   = issue_first;
+    a_write  = clearing || a_wb;
+    a_addr   = clearing ? {clear_count, 1'b0} : a_wb ? wb_addr : read_a_addr;
+    b_wb     = wb_on_b;
+    b_read   = (walker_read && !walker_forwarded) || issue_second;
+    b_write  = clearing || b_wb;
+    b_addr   = clearing ? {clear_count, 1'b1} : walker_read ? walker_addr : b_wb ? wb_addr : read_b_addr;
+    for (int m = 0; m < 3; m++) begin
+      a_enable[m] = bank_enable && (clearing || (a_wb && wb_macros[m]) || a_read);
+      b_enable[m] = bank_enable && (clearing || (b_wb && wb_macros[m]) || b_read);
+    end
   end
 
   for (genvar m = 0; m < 3; m++) begin : g_macro
     sram_dp_1024x72 macro (
       .clk      (bank_clk),
-      .a_enable (a_enable),
+      .a_enable (a_enable[m]),
       .a_write  (a_write),
       .a_addr   (a_addr),
       .a_wdata  (wb_view.word[72*m +: 72]),
       .a_rdata  (rdata_a[72*m +: 72]),
-      .b_enable (b_enable),
+      .b_enable (b_enable[m]),
       .b_write  (b_write),
       .b_addr   (b_addr),
       .b_wdata  (wb_view.word[72*m +: 72]),
@@ -1032,6 +1049,9 @@ module bank_controller
         $error("bank %0d: read data landed on a held capture", BANK);
       if (push && !(out_valid && out_ready) && queue_count == 5'(BANK_OUT_DEPTH))
         $error("bank %0d: output queue overflow", BANK);
+      if (accept && follow_any && exec_kind == KIND_HASH
+          && (select_valid || select_view.word[WORD_KEY_LSB +: KEY_W] != wb_view.word[WORD_KEY_LSB +: KEY_W]))
+        $error("bank %0d: select register does not hold the key of the executing follower", BANK);
     end
 `endif
 
