@@ -86,7 +86,7 @@ bad) and a first state.
      - in the reader, capture or select register, or a follower
      - it executes
    * - park new
-     - chained in the last cycle, entry compare pending
+     - chained in the last cycle, entry compare registered
      - always, after one cycle, as park same or park other
    * - park same
      - same map and key (array: same word) as its chain predecessor
@@ -133,10 +133,10 @@ LUT4 a bit for a select across eight registers.
      - slot whose words land
    * - entry key
      - key
-     - predecessor of the call parked as new
+     - tail of the new call's bucket, in the accept cycle
    * - entry
      - kind, map, word bits 1:0
-     - predecessor of the call parked as new
+     - tail of the new call's bucket, in the accept cycle
    * - fields
      - kind, map, word
      - slot that the reader issues
@@ -167,14 +167,15 @@ The bucket (``word[9:2]``) is the unit of every hazard. A new hash or array
 call whose bucket matches a held tail is placed behind that tail. Bad calls,
 LPM lookups and fences never join a chain.
 
-A chained call is parked as new in the accept cycle, and only the bucket
-compare lies in that cycle. In the next cycle its map and key (array: its
-word) are compared with those of its predecessor, read from the call table,
-and it becomes park same or park other. If the predecessor executes in that
-same cycle and the entry is the same, the call becomes a follower at once.
-If the predecessor is in write-back and the entry differs, it becomes read
-wait at once. Acceptance is one call a cycle, so at most one call is parked
-as new.
+In the accept cycle the kind, map and key (array: word bits 1:0) of a
+chained call are compared with those of its predecessor, read from the entry
+copy of the call table at the tail that the bucket compare found. Unless it
+follows at once (below), the call is parked as new with the result
+registered, and in the next cycle it becomes park same or park other. If the
+predecessor executes in that cycle and the entry is the same, the call
+becomes a follower at once. If the predecessor is in write-back and the entry
+differs, it becomes read wait at once. Acceptance is one call a cycle, so at
+most one call is parked as new.
 
 - A follower (park same) executes in the cycle after its predecessor and
   takes the predecessor's word, way and valid bits from the write-back
@@ -182,14 +183,8 @@ as new.
   ``forwarded`` set. Back-to-back atomics on one entry therefore execute one
   a cycle.
 - If the predecessor executes in the cycle in which the follower is
-  accepted, the follower is compared with the registered execute fields,
-  written straight into the pipe state and executes in the next cycle. The
-  key for this compare is taken from the select register even when the
-  predecessor is itself a follower. A call is accepted only while the select
-  register does not wait behind a follower, so a follower that executes in
-  an accept cycle runs with the select register empty, and the register
-  still holds the view of the call that began the chain. A simulation check
-  stops the testbench if the two keys ever differ.
+  accepted and the entry compare finds the same entry, the follower is
+  written straight into the pipe state and executes in the next cycle.
 - A call with another key (park other) becomes ready to read in the cycle
   after its predecessor's write-back cycle, so its first read is issued at
   least one cycle after the write. The reader never meets a write of its own
@@ -333,7 +328,9 @@ output holds the head of the queue. A result written into an empty queue
 cannot be read from the store in the next cycle, so it is also written into
 a bypass register, which drives ``out_result`` in that cycle. ``out_valid``
 therefore rises in the cycle after the result is written, as the latency
-table assumes.
+table assumes. The bypass register loads the push data in every cycle, since
+it is read only in the cycle after a push, so the push decision is not on its
+enable.
 
 Atomic ALU
 ~~~~~~~~~~
@@ -373,8 +370,8 @@ word bits from the select register alone, and a follower keeps them.
 Trie walker
 ~~~~~~~~~~~
 
-LPM lookups and fences enter the walker queue (eight entries, acceptance
-order). The call at the head starts only when no older call of its own port
+LPM lookups and fences enter the walker queue (eight entries in LUT-RAM,
+acceptance order). The call at the head starts only when no older call of its own port
 holds a slot. Each slot keeps a row of the slots of its port in the head copy
 of the call table, written at acceptance, so the start rule compares no port
 numbers. The rule masks the row with the slots older than the head and the

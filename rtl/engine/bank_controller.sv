@@ -111,11 +111,6 @@ module bank_controller
   exec_call_t   call_fields  [BANK_SLOTS];  // read by the reader
   call_entry_t  call_entry   [BANK_SLOTS];  // read by the entry compare
 
-  logic [2:0]   pending_pred;      // fields of the last accepted call, for its entry compare
-  logic [1:0]   pending_kind;
-  logic [3:0]   pending_map;
-  logic [1:0]   pending_word_low;
-  logic [127:0] pending_key;
 
   logic         clearing;
   logic [8:0]   clear_count;
@@ -214,36 +209,40 @@ module bank_controller
 
   exec_call_t   exec_call;
   logic [1:0]   exec_kind;
-  logic [3:0]   exec_op, exec_map;
+  logic [3:0]   exec_op;
   logic         exec_lane;
   logic [9:0]   exec_word;
   logic [63:0]  exec_operand, exec_compare;
 
   assign exec_call = follow_any ? follow_call : select_call;
-  assign {exec_kind, exec_map, exec_word} = exec_call;
+  assign exec_kind    = exec_call.kind;
+  assign exec_word    = exec_call.word;
   assign exec_op      = call_op[exec_slot];
   assign exec_lane    = call_lane[exec_slot];
   assign exec_operand = call_operand[exec_slot];
   assign exec_compare = call_compare[exec_slot];
 
   // ACCEPT AND HAZARD CHECK
-  // A chained call is parked as new and sorted into same or other entry in the next cycle, which keeps the
-  // call table read and the key compare out of the accept cycle.
-  logic       walker_stalled, walker_grant;
-  (* keep *) logic [7:0] follow_part;
-  logic [1:0] in_kind;
-  logic       in_chain, chained, follow_here, accept, accept_follow;
-  logic [7:0] chain_match;
-  logic [2:0] free_slot, tail;
-  logic [2:0] accept_state;
+  // A new call is compared with its chain predecessor in the accept cycle, with the fields read from the
+  // entry copy of the call table at the tail. The same compare serves a call accepted behind the executing
+  // call. A chained call that does not follow at once is still parked as new for one cycle, with the result
+  // registered.
+  logic         walker_stalled, walker_grant;
+  logic [1:0]   in_kind;
+  logic         in_chain, chained, follow_here, accept, accept_follow, entry_same;
+  logic [7:0]   chain_match;
+  logic [2:0]   free_slot, tail;
+  logic [2:0]   accept_state;
+  call_entry_t  pred_entry;
+  logic [127:0] pred_key;
+  (* keep *) logic [7:0] entry_part;
 
-  // The key of the executing call is taken from the select register even when a follower executes. A call
-  // is accepted only while the select register does not wait behind a follower, so a follower then runs
-  // with the select register empty, and that register still holds the view of the call that began the
-  // chain, whose key every follower shares. This keeps the execute view select off the compare, which is
-  // built from kept 16-bit parts as on arrival.
-  for (genvar i = 0; i < 8; i++) begin : g_follow_part
-    assign follow_part[i] = select_view.word[WORD_KEY_LSB + 16 * i +: 16] == in_key[16 * i +: 16];
+  assign pred_entry = call_entry[tail];
+  assign pred_key   = call_key[tail];
+
+  // Key compare in kept 16-bit parts, as on arrival
+  for (genvar i = 0; i < 8; i++) begin : g_entry_part
+    assign entry_part[i] = pred_key[16 * i +: 16] == in_key[16 * i +: 16];
   end
 
   always_comb begin
@@ -262,10 +261,10 @@ module bank_controller
     chained = in_chain && chain_match != 8'd0;
     tail    = first_one(chain_match);
 
-    // A call behind the executing call compares with its registered fields rather than the call table
-    follow_here = in_chain && exec_valid && slot_tail[exec_slot] && bucket_of(exec_word) == in_bucket
-                  && exec_kind == in_kind && exec_map == in_map
-                  && (in_kind == KIND_ARRAY ? exec_word[1:0] == in_word_low : follow_part == 8'hFF);
+    // The call and its predecessor share the bucket, so two array words differ at most in bits 1:0
+    entry_same  = pred_entry.kind == in_kind && pred_entry.map == in_map
+                  && (in_kind == KIND_ARRAY ? pred_entry.word_low == in_word_low : entry_part == 8'hFF);
+    follow_here = chained && exec_valid && tail == exec_slot && entry_same;
 
     free_slot = first_one(~used);
     in_ready  = !clearing && used != 8'hFF
@@ -299,35 +298,12 @@ module bank_controller
   logic [12:0] call_head [BANK_SLOTS];   // port row and root base bits 9:5, read by the walker's start rule only
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // ENTRY COMPARE OF A NEW CHAINED CALL
-  // The call and its predecessor share the bucket, so two array words differ at most in bits 1:0
-  logic         pending_same;
-  call_entry_t  pred_entry;
-  logic [127:0] pred_key;
-  (* keep *) logic [7:0] pending_part;
-
-  assign pred_key = call_key[pending_pred];
-
-  // Key compare in kept 16-bit parts, as on arrival
-  for (genvar i = 0; i < 8; i++) begin : g_pending_part
-    assign pending_part[i] = pred_key[16 * i +: 16] == pending_key[16 * i +: 16];
-  end
-
-  always_comb begin
-    pred_entry   = call_entry[pending_pred];
-    pending_same = pred_entry.kind == pending_kind && pred_entry.map == pending_map
-                   && (pending_kind == KIND_ARRAY ? pred_entry.word_low == pending_word_low
-                                                  : pending_part == 8'hFF);
-  end
+  // ENTRY COMPARE RESULT OF THE CALL PARKED AS NEW
+  logic pending_same;
 
   always_ff @(posedge bank_clk)
-    if (bank_enable && accept) begin
-      pending_pred <= tail;
-      pending_kind <= in_kind;
-      pending_map  <= in_map;
-      pending_word_low <= in_word_low;
-      pending_key  <= in_key;
-    end
+    if (bank_enable && accept)
+      pending_same <= entry_same;
 
   // NEXT FOLLOWER
   // The follower of the call in execute is known one cycle ahead. Only the follow flag waits for the entry
@@ -705,15 +681,16 @@ module bank_controller
           SLOT_BAD_WAIT:
             if (bad_load && oldest_of(bad_wait, slot_older) == 8'(1 << s))
               slot_state[s] <= SLOT_PIPE;
-          SLOT_WALK:
-            if (walker_grant && walker_slot == 3'(s))
-              slot_state[s] <= SLOT_FREE;
           default: ;
         endcase
         if (exec_valid && exec_slot == 3'(s)) begin
           slot_state[s] <= SLOT_FREE;
           slot_tail[s]  <= 1'b0;
         end
+
+        // A walk result leaves late in the cycle, behind the node decode, so its free is the last select
+        if (walker_grant && walker_slot == 3'(s))
+          slot_state[s] <= SLOT_FREE;
       end
 
       if (accept) begin
@@ -997,9 +974,11 @@ module bank_controller
     end
 
   // The store reads the next head one cycle ahead. A result pushed into an empty queue is not readable
-  // in the next cycle, so it leaves through the bypass register instead, to keep the bank latency.
+  // in the next cycle, so it leaves through the bypass register instead, to keep the bank latency. The
+  // register is read only in the cycle after a push, so it loads in every cycle, which keeps the push
+  // decision (and the walker's decode behind it) off its enable and reset.
   always_ff @(posedge bank_clk)
-    if (bank_enable && push) begin
+    if (bank_enable) begin
       bypass_result       <= push_result;
       bypass_result.value <= {shown_high ? push_value[63:15] : 49'd0, shown_low ? push_value[14:0] : 15'd0};
     end
@@ -1049,9 +1028,6 @@ module bank_controller
         $error("bank %0d: read data landed on a held capture", BANK);
       if (push && !(out_valid && out_ready) && queue_count == 5'(BANK_OUT_DEPTH))
         $error("bank %0d: output queue overflow", BANK);
-      if (accept && follow_any && exec_kind == KIND_HASH
-          && (select_valid || select_view.word[WORD_KEY_LSB +: KEY_W] != wb_view.word[WORD_KEY_LSB +: KEY_W]))
-        $error("bank %0d: select register does not hold the key of the executing follower", BANK);
     end
 `endif
 
