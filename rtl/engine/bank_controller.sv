@@ -29,7 +29,7 @@ module bank_controller
   localparam logic [2:0] SLOT_PIPE       = 3'd2;   // reader, capture, select or follower register
   localparam logic [2:0] SLOT_PARK_SAME  = 3'd3;   // same entry as its predecessor
   localparam logic [2:0] SLOT_PARK_OTHER = 3'd4;   // other entry of its predecessor's bucket
-  localparam logic [2:0] SLOT_PARK_NEW   = 3'd5;   // chained in the last cycle, entry compare pending
+  localparam logic [2:0] SLOT_PARK_NEW   = 3'd5;   // chained in the last cycle, entry compare registered
   localparam logic [2:0] SLOT_BAD_WAIT   = 3'd6;
   localparam logic [2:0] SLOT_WALK       = 3'd7;
 

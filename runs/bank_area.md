@@ -152,3 +152,99 @@ Items we did not reach or did not check:
 - Bank 1 is still 348 LUT4 above the budget of about 2,200. The two key read ports of the call table (64 `TRELLIS_DPR16X4`, 384 cells), the 128-bit pending key, the 99-bit bypass select in front of `out_result`, the view select in front of execute and the walker's forwarded entry select (bank 0 only, an 8-to-1 select of 16 bits) are the largest items left.
 - The spare bits of a hash entry are now written as zero. No test can tell this apart from the old behaviour, since no call returns those bits, so the step rests on the argument that nothing ever sets them. A new writer of bank words must revisit it.
 - We did not place the whole image with the new banks, so whether it now places is open.
+
+## Fourth round
+
+The whole image came to 64,936 LUTs by the synthesis report's count (LUT4, plus two for each `CCU2C` and six for each `TRELLIS_DPR16X4`), and the banks were the largest excess. We measured each bank with the commands of the first round plus the two output queue macros, and placed with `--placer static` as the flow does:
+
+```
+yosys -p "read_verilog -lib +/ecp5/cells_ff.vh +/ecp5/cells_io.vh; read_slang -DFPGA_MACROS -DSYNTHESIS -GBANK=B --top bank_controller rtl/engine/engine_pkg.sv rtl/lib/clock_gate.sv rtl/lib/sram_dp_1024x72.sv rtl/lib/sram_1r1w_512x72.sv rtl/lib/sram_1r1w_512x36.sv rtl/engine/lpm_walker.sv rtl/engine/bank_controller.sv build/cells/ecp5_blackboxes.v; hierarchy -top bank_controller; synth_ecp5 -nowidelut -top bank_controller -json bankB.json; stat"
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --json bankB.json --freq 66.7 --seed S --placer static --report pnrB.json --log pnrB.log
+```
+
+The count column below is LUT4 + 2 CCU2C + 6 DPR16X4, the unit of the requirements' table. Cells are the `TRELLIS_COMB` count of nextpnr. Every step was checked cycle for cycle (the first row together with the second): sixteen engine tests (`mixed` on two seeds, `reset`, `hotkey`, `uniform`, `array`, `lpm`, `badcall`, `reader_wait`, `r6_forward`, 20,000 calls of `rate_hotkey`, `r1_latency`, `r7_write_lookup`, `r3_reuse`, `bucket_full`, `packet_priority`) were run with `--dump` on the committed RTL of commit 1703409 and on every step, and the dumps were byte for byte the same. The same comparison reports eight differing dumps, and the testbench eight failing tests, when the walk route flag of the output queue is dropped.
+
+### What was left
+
+Stubbing parts of bank 1 showed that the remaining cost sat less in the listed structures than in how they were built:
+
+- Every field that a stage reads at one slot (kind, map and word for the reader, kind and map for the entry compare, map and bucket for the commit event, the walker's root base and port row) was a select across eight registers. With four-input LUTs and no wide multiplexers that is up to seven LUT4 a bit, against 1.5 for a LUT-RAM copy.
+- The two arrival compares cost about 310 LUT4, not the 170 of two 128-bit compares. Synthesis folded each compare into the capture enable and the way select behind it.
+- The age matrix was cleared by column at every acceptance.
+
+The two key copies of the call table (64 `TRELLIS_DPR16X4`) and the execute copy (34) are needed for the behaviour that the specification fixes. The entry compare must be decided by the cycle after acceptance while the reader may compare arriving words in the same cycle, and a follower accepted behind the executing call must be known in the accept cycle. Sharing a key copy changes the park timing or needs a 128-bit select that costs nearly what it saves, so we kept all three.
+
+### Changes
+
+- Each user of a call field reads its own LUT-RAM copy at one slot: the reader (kind, map, word), the entry compare (kind, map, word bits 1:0), the commit path (map and bucket, added to the tag copy) and the walker's start rule (root base and port row). The slot registers keep only what the hazard check compares across all slots (state, predecessor, tail, bucket, port).
+- The age of each pair of slots is one register bit. A new call is written as younger than every slot, so no column is cleared.
+- The write-back register loads the word bits that a follower never changes (map, spare and bits 215:136) from the select register only. Hash spare bits are copied from the first word read, which is zero like every spare bit.
+- The walker queue sits in LUT-RAM, and a register counts the calls not yet popped for `in_ready`.
+- The result value enters the output queue unmasked with two flags. The output select applies them and the bypass register clears hidden bits with its reset, so the value mask needs no gate of its own.
+- The 128-bit key compares are built from eight kept 16-bit parts (`(* keep *)`).
+- An array write enables only the macro of its lane, so capture loads bits 199:144 from the call's key for both kinds.
+- The key compare of a call accepted behind the executing call read the select register instead of the execute view select. A call is accepted only while the select register does not wait behind a follower, so a follower in an accept cycle runs with the select register still holding its chain's first view. A `$error` check stopped the testbench if the keys ever differed (seen to fire when its condition was inverted, never on the tests). The next step made the compare and the check unnecessary.
+- The entry compare moved into the accept cycle. It reads the predecessor's kind, map and key from the entry copy at the tail that the bucket compare finds, and its result is registered for the cycle in which the call is parked as new, so the park states keep their timing. The same compare serves a call accepted behind the executing call, so the follower compare and the 128-bit pending key are gone.
+- The bypass register loads in every cycle, because it is read only in the cycle after a push, and a walk's slot is freed by the last select of the slot state. Both keep the walker's decode, which starts at an EBR output, off long paths into the bypass register's reset and the slot states.
+
+### Results
+
+| RTL | Bank | LUT4 | CCU2C | DPR16X4 | FF | Count | Cells | Seed 1 |
+|---|---|---|---|---|---|---|---|---|
+| committed before this round (1703409) | 0 | 3,219 | 49 | 113 | 1,526 | 3,995 | 4,021 | 70.66 MHz |
+| committed before this round (1703409) | 1 | 2,548 | 46 | 104 | 1,301 | 3,264 | 3,286 | 76.66 MHz |
+| ages per pair | 0 | 3,172 | 49 | 113 | 1,482 | 3,948 | | |
+| ages per pair | 1 | 2,523 | 46 | 104 | 1,265 | 3,239 | | |
+| LUT-RAM copies, bucket registers only | 0 | 2,863 | 49 | 126 | 1,362 | 3,717 | 3,743 | 66.94 MHz |
+| LUT-RAM copies, bucket registers only | 1 | 2,236 | 46 | 113 | 1,201 | 3,006 | 3,028 | 72.10 MHz |
+| write-back keeps follower bits (4031d88) | 0 | 2,819 | 49 | 126 | 1,362 | 3,673 | 3,699 | 71.37 MHz |
+| write-back keeps follower bits (4031d88) | 1 | 2,261 | 46 | 113 | 1,201 | 3,031 | 3,053 | 73.79 MHz |
+| walker queue in LUT-RAM, held count | 0 | 2,775 | 49 | 127 | 1,335 | 3,635 | | |
+| walker queue in LUT-RAM, held count | 1 | 2,249 | 46 | 113 | 1,206 | 3,019 | | |
+| value flags at the queue output | 0 | 2,773 | 49 | 127 | 1,335 | 3,633 | 3,659 | 66.16 MHz (fails) |
+| value flags at the queue output | 1 | 2,204 | 46 | 113 | 1,206 | 2,974 | 2,996 | 71.83 MHz |
+| arrival compares in kept parts | 0 | 2,628 | 49 | 127 | 1,335 | 3,488 | 3,514 | 69.78 MHz |
+| arrival compares in kept parts | 1 | 2,062 | 46 | 113 | 1,206 | 2,832 | 2,854 | 71.28 MHz |
+| entry and follower compares in kept parts (aceed5f) | 0 | 2,546 | 49 | 127 | 1,335 | 3,406 | 3,432 | 73.68 MHz |
+| entry and follower compares in kept parts (aceed5f) | 1 | 2,012 | 46 | 113 | 1,206 | 2,782 | 2,804 | 71.22 MHz |
+| array writes on their lane's macro | 0 | 2,523 | 49 | 127 | 1,338 | 3,383 | | |
+| array writes on their lane's macro | 1 | 1,978 | 46 | 113 | 1,209 | 2,748 | | |
+| follower key from select (a77d284) | 0 | 2,458 | 49 | 127 | 1,338 | 3,318 | 3,344 | 72.01 MHz |
+| follower key from select (a77d284) | 1 | 1,918 | 46 | 113 | 1,209 | 2,688 | 2,710 | 70.77 MHz |
+| entry compare in the accept cycle | 0 | 2,346 | 49 | 127 | 1,185 | 3,206 | 3,232 | 66.42 MHz (fails) |
+| entry compare in the accept cycle | 1 | 1,818 | 46 | 113 | 1,056 | 2,588 | 2,610 | 72.05 MHz |
+| bypass register loads every cycle | 0 | 2,357 | 49 | 127 | 1,185 | 3,217 | 3,243 | 68.75 MHz |
+| bypass register loads every cycle | 1 | 1,826 | 46 | 113 | 1,056 | 2,596 | 2,618 | 69.66 MHz |
+| walk slot freed last (d5da281) | 0 | 2,365 | 49 | 127 | 1,185 | 3,225 | 3,251 | 70.94 MHz |
+| walk slot freed last (d5da281) | 1 | 1,828 | 46 | 113 | 1,056 | 2,598 | 2,620 | 70.49 MHz |
+
+Commit d5da281 meets 66.7 MHz out of context on seeds 1, 2 and 3 for both banks (bank 0 at 70.94, 68.54 and 68.65 MHz, bank 1 at 70.49, 70.37 and 75.90 MHz). Commit a77d284 gave 72.01, 71.99 and 69.56 MHz on bank 0 and 70.77, 70.82 and 70.70 MHz on bank 1, and commit aceed5f 73.68, 72.46 and 70.94 MHz on bank 0 and 71.22, 69.80 and 72.06 MHz on bank 1. Across the eight banks the count falls from 27,574 to 22,038 (two banks with a walker and six without), 20 % less, against 20,600 for eight banks and two walkers in the requirements' table. Bank 0 is now below its share of about 3,700, and bank 1 is 398 above its 2,200. The LUT-RAM grows by 9 `TRELLIS_DPR16X4` on bank 1 and 14 on bank 0, the flip-flops fall by 245 and 341, and the EBR use is unchanged at 15 a bank.
+
+We also synthesized the whole image with `make synth` on commit d5da281, and with the same flow on commit 1703409 with only the two bank files replaced. The report's bank line falls from 27,329 to 21,799 LUTs and the total from 64,936 to 59,404, with 174 EBR in both. The other units moved as well (the host bridge from 2,530 to 3,470, the sequencers from 11,207 to 10,580) although their RTL is the same, so whole-image figures for one unit carry a noise of several hundred LUTs.
+
+| Image | Banks | Total | FF | EBR |
+|---|---|---|---|---|
+| commit 1703409 | 27,329 | 64,936 | 40,400 | 174 |
+| commit d5da281 | 21,799 | 59,404 | 38,248 | 174 |
+
+Two steps failed timing on bank 0 on their own. The value flags step failed seed 1 at 66.16 MHz. Its worst path was the known one, from an EBR output through the arrival key compare to the enable of the capture value bits, with seven LUTs in the compare alone:
+
+```
+Info:   clk-to-q  4.10  4.10 Source g_macro[1].macro.g_ebr[2].ebr.DOA5
+Info:      setup  0.00  15.12 Source capture_word_TRELLIS_FF_Q_31.CE
+Info: 6.08 ns logic, 9.04 ns routing
+```
+
+Keeping the compare in 16-bit parts cut both the depth and about 140 LUT4, and bank 0 rose to 69.78 MHz on the same seed. The entry compare step failed seed 1 at 66.42 MHz with a path from an EBR output through the walker's decode, the result push and the enable and reset of the bypass register. Loading the bypass register in every cycle passed seed 1 (68.75 MHz) but failed seed 2 at 65.42 MHz, now from the walker's decode through the walk's slot free into the slot states. Freeing the walk's slot in the last select of the slot state passed all three seeds. We take these paths to arise because synthesis treats every input of a cone as arriving at the clock edge, while an EBR output arrives 4.1 to 4.3 ns after it, so a late input can end up deep in a cone.
+
+Single steps are hard to resolve. Adding one unused declaration to bank 1 moved it by up to 53 LUT4, and the step that moved the walker's port row into LUT-RAM, which leaves bank 1's logic as it was, moved bank 1 by 97. We therefore also synthesized each step with one such declaration added and took the mean of the two. On that measure the steps gave -48 and -78 (ages), -228 and -181 (copies and bucket registers), -51 and -24 (write-back), -61 and +18 (walker queue and held count), +20 and -60 (value flags), -232 and -192 (kept parts), -70 and -86 (array macro writes and follower key from select) and -112 and -88 (entry compare, bypass and walk free) on banks 0 and 1. The walker queue and held count step is not resolved on bank 1, and the value flags step not on bank 0.
+
+Tried and dropped: the first form of the write-back step, which still wrote hash spare bits as zero, grew bank 1 by 12 LUT4. Keeping `hit_a` and `hit_b` whole, the ALU compare in 16-bit parts, and keeping `chain_match`, `successor_candidate`, `current`, the execute lanes, `new_value` or the walker's decoded entry each changed the count by less than the noise or raised it.
+
+The engine testbench passes on commit d5da281. `make engine-test` prints 24 PASS lines and no FAIL, with hash miss 15 cycles and four-level walk 18 from the port (R1), 127 of 128 fetch-adds forwarded (R6), and 100,000-call CI rates of 2.474 (uniform) and 1.834 (hot key), the figures of commit 1703409. `make engine-equiv` finds `mixed` (14,075 cycles) and `reset` (10,533 cycles) identical. The two rate runs on commit 1703409 give the same rates in the same number of cycles. `make lint` and `make unit-test` pass, and so do `make top-test` (13 runs) and `make top-xcheck`.
+
+Items we did not reach or did not check:
+
+- Bank 1 is still 398 above its share. The key and execute copies of the call table are 98 `TRELLIS_DPR16X4` (588 of the count), and we estimate the ALU with its lane selects at about 400 LUT4 (six a value bit). Moving the digest, which only passes through the bank, to the reorder side would save four `TRELLIS_DPR16X4` a bank, and sharing a key copy would save 32 if the entry compare may take a second cycle. Both change other units or the specified timing and were not tried.
+- The step that writes an array word only into its lane's macro rests on the argument that no other write reaches the word between its read and its write, as the chain rules ensure. The engine tests cannot tell a wrong macro content apart in words that no later call reads.
+- We did not run `make engine-rates` (full length), nor place the whole image, so whether it now converges is open.
