@@ -433,30 +433,30 @@ module bank_controller
   logic             exec_hit;
   logic [1:0]       exec_way;
   logic [3:0]       exec_valid_bits;
-  logic [215:0]     exec_data;
-  logic [63:0]      exec_lane0, exec_lane1;
-
-  assign exec_hit        = exec_view.hit;
-  assign exec_way        = exec_view.way;
-  assign exec_valid_bits = exec_view.valid;
-  assign exec_data       = exec_view.word;
-  assign exec_lane0      = exec_data[63:0];
-  assign exec_lane1      = exec_data[135:72];
-
   logic [63:0]  current, sum, new_value;
   logic         take_operand, take_sum;   // the lane gets a new value
   logic [2:0]   exec_status;
   logic         exec_write, new_valid, found, full, insert, array_exec, lane1_exec, value_shown;
   logic [1:0]   free_way, target_way;
-  logic [215:0] new_word;
   logic [9:0]   exec_addr;
   logic [3:0]   next_valid_bits;
   view_t        next_view;
 
+  assign exec_hit        = exec_view.hit;
+  assign exec_way        = exec_view.way;
+  assign exec_valid_bits = exec_view.valid;
+  assign array_exec      = exec_kind == KIND_ARRAY;
+  assign lane1_exec      = array_exec && exec_lane;
+
+  // The lane of a follower comes from the write-back register, else from the select register. The four-way
+  // select uses the slice multiplexer, and the write-back register takes its lanes without this select.
+  mux4 #(.WIDTH(64)) current_select (
+    .data_in  ({wb_view.word[135:72], select_view.word[135:72], wb_view.word[63:0], select_view.word[63:0]}),
+    .select   ({lane1_exec, follow_any}),
+    .data_out (current)
+  );
+
   always_comb begin
-    array_exec = exec_kind == KIND_ARRAY;
-    lane1_exec = array_exec && exec_lane;
-    current  = lane1_exec ? exec_lane1 : exec_lane0;
     sum      = current + exec_operand;
     found    = exec_hit;
     full     = exec_valid_bits == 4'hF;
@@ -548,10 +548,12 @@ module bank_controller
   end
 
   // new word and the view a follower will see
-  logic take_new;
+  logic take_new, take_lane0, take_lane1;
 
-  assign take_new  = take_operand || take_sum;
-  assign new_value = take_sum ? sum : exec_operand;
+  assign take_new   = take_operand || take_sum;
+  assign take_lane0 = take_new && !lane1_exec;
+  assign take_lane1 = take_new && lane1_exec;
+  assign new_value  = take_sum ? sum : exec_operand;
 
   // The key and map of a hash entry already sit in the view's word, so only the value and the valid bit
   // change. Bits 215:200 and 71:69 of a hash entry are copied from the first word of the bucket. No write
@@ -559,14 +561,9 @@ module bank_controller
   // way. The lanes do not wait for the write decision. A hash call that finds no entry may leave a new value
   // in the view, which nothing reads because the view then has no hit.
   always_comb begin
-    new_word         = exec_data;
-    new_word[63:0]   = take_new && !lane1_exec ? new_value : exec_lane0;
-    new_word[135:72] = take_new && lane1_exec ? new_value : exec_lane1;
-    if (!array_exec) begin
-      new_word[WORD_VALID_BIT] = new_valid;
-    end
-
     next_view       = exec_view;
+    if (!array_exec)
+      next_view.word[WORD_VALID_BIT] = new_valid;
     next_valid_bits = exec_valid_bits;
     if (array_exec)
       exec_addr = exec_word;
@@ -579,7 +576,6 @@ module bank_controller
         next_view.valid             = next_valid_bits;
       end
     end
-    next_view.word = new_word;
   end
 
   // WALKER
@@ -590,16 +586,18 @@ module bank_controller
   if (HAS_WALKER) begin : g_walker
     logic       head_clear, in_fence;
     logic [2:0] head_slot;
-    logic [7:0] head_row, head_older;
+    logic [7:0] head_row, head_age, head_older;
     logic [4:0] head_base;
     logic [2:0] key_slot;
 
     assign in_fence = in_op == OP_FENCE;
 
     // Start rule: no older call of the head's port holds a slot
+    mux8 #(.WIDTH(8)) head_age_select (.data_in(slot_older), .select(head_slot), .data_out(head_age));
+
     always_comb begin
       {head_row, head_base} = call_head[head_slot];
-      head_older = head_row & slot_older[head_slot];
+      head_older = head_row & head_age;
       head_clear = (head_older & used) == 8'd0;
     end
 
@@ -837,9 +835,9 @@ module bank_controller
 
   // WRITE-BACK REGISTER
   // The view is reset so that both ports write zero while the clear runs. A follower has the kind, map and
-  // word of the call before it and changes only the lanes and the valid bit, so the other word bits are
-  // loaded from the select register alone and a follower keeps them. This keeps the execute view select off
-  // them.
+  // word of the call before it and changes only its lane and the valid bit, so the word bits are loaded from
+  // the select register or the new value, and a follower keeps the rest. This keeps the execute view select
+  // off them.
   always_ff @(posedge bank_clk or negedge rst_n)
     if (!rst_n) begin
       wb_valid <= 1'b0;
@@ -858,9 +856,12 @@ module bank_controller
         wb_view.hit             <= next_view.hit;
         wb_view.way             <= next_view.way;
         wb_view.valid           <= next_view.valid;
-        wb_view.word[64:0]      <= next_view.word[64:0];
-        wb_view.word[135:72]    <= next_view.word[135:72];
+        wb_view.word[64]        <= next_view.word[64];
       end
+      if (exec_valid && (!follow_any || take_lane0))
+        wb_view.word[63:0]      <= take_lane0 ? new_value : select_view.word[63:0];
+      if (exec_valid && (!follow_any || take_lane1))
+        wb_view.word[135:72]    <= take_lane1 ? new_value : select_view.word[135:72];
       if (exec_valid && !follow_any) begin
         wb_view.word[71:65]     <= select_view.word[71:65];
         wb_view.word[215:136]   <= select_view.word[215:136];

@@ -41,15 +41,6 @@ module lpm_walker
   localparam logic [1:0] WALK_WAIT = 2'd2;
   localparam logic [1:0] WALK_DONE = 2'd3;
 
-  function automatic logic [7:0] octet_at(input logic [31:0] address, input logic [1:0] level);
-    octet_at = 8'(address >> (8 * level));
-  endfunction
-
-  function automatic logic [15:0] entry_at(input logic [63:0] lane0, input logic [63:0] lane1,
-                                           input logic [2:0] position);
-    entry_at = 16'((position >= 3'd4 ? lane1 : lane0) >> {position & 3'd3, 4'd0});
-  endfunction
-
   // CLOCK GATE
   logic walk_clk, walk_enable, busy;
 
@@ -104,6 +95,8 @@ module lpm_walker
   logic [1:0] read_level;
   logic [7:0] read_octet;
 
+  mux4 #(.WIDTH(8)) octet_select (.data_in(key_address), .select(read_level), .data_out(read_octet));
+
   assign idle[0]      = walk_state[0] == WALK_IDLE;
   assign idle[1]      = walk_state[1] == WALK_IDLE;
   assign reading[0]   = walk_state[0] == WALK_READ;
@@ -118,7 +111,6 @@ module lpm_walker
   assign read_claim     = read_walk || (head_valid && !head_fence && idle != 2'b00);
   assign key_slot       = read_walk ? walk_slot[read_engine] : head_slot;
   assign read_level     = read_walk ? walk_level[read_engine] : 2'd0;
-  assign read_octet     = octet_at(key_address, read_level);
   assign read_addr      = {read_walk ? walk_base[read_engine] + walk_node[read_engine] : head_base, read_octet[7:3]};
   assign read_forwarded = read_valid && write_valid && write_addr == read_addr;
 
@@ -129,14 +121,18 @@ module lpm_walker
   logic        wait_forwarded;
   logic [15:0] wait_forward_entry;
   logic        decoding, decode_engine, decode_child, decode_done;
-  logic [15:0] entry;
+  logic [15:0] entry, read_entry, forward_entry;
   logic [2:0]  decode_status;
   logic [14:0] decode_route;
 
+  // Entry e of a word sits in bits 16e + 15:16e of {lane 1, lane 0}
+  mux8 #(.WIDTH(16)) read_entry_select (.data_in(read_lanes), .select(wait_position), .data_out(read_entry));
+  mux8 #(.WIDTH(16)) forward_entry_select (.data_in(write_lanes), .select(read_octet[2:0]),
+                                           .data_out(forward_entry));
+
   assign decode_engine = walk_state[1] == WALK_WAIT;
   assign decoding      = walk_state[0] == WALK_WAIT || decode_engine;
-  assign entry         = wait_forwarded ? wait_forward_entry
-                         : entry_at(read_lanes[63:0], read_lanes[127:64], wait_position);
+  assign entry         = wait_forwarded ? wait_forward_entry : read_entry;
   assign decode_child  = entry[LPM_CHILD_BIT];
   assign decode_done   = decoding && (!decode_child || walk_level[decode_engine] == 2'd3);
   assign decode_route  = decode_child ? 15'd0 : entry[14:0];
@@ -180,7 +176,7 @@ module lpm_walker
       if (read_valid) begin
         wait_position      <= read_octet[2:0];
         wait_forwarded     <= read_forwarded;
-        wait_forward_entry <= entry_at(write_lanes[63:0], write_lanes[127:64], read_octet[2:0]);
+        wait_forward_entry <= forward_entry;
       end
 
       for (int e = 0; e < 2; e++) begin
