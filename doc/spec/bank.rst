@@ -363,9 +363,11 @@ needs no copy of them for each way. A change that lets any write set these
 bits needs the spare bits of every way in the view again, because an insert
 may take another way than the word was read from.
 
-A follower has the kind, map and word of its predecessor and changes only the
-lanes and the valid bit. The write-back register therefore loads its other
-word bits from the select register alone, and a follower keeps them.
+A follower has the kind, map and word of its predecessor and changes only its
+lane and the valid bit. The write-back register therefore loads each word bit
+from the select register or, for the lane that execute changes, the new
+value, and a follower keeps every other bit. Execute reads the addressed lane
+through one four-way select of the write-back and select lanes.
 
 Trie walker
 ~~~~~~~~~~~

@@ -155,14 +155,14 @@ Items we did not reach or did not check:
 
 ## Fourth round
 
-The whole image came to 64,936 LUTs by the synthesis report's count (LUT4, plus two for each `CCU2C` and six for each `TRELLIS_DPR16X4`), and the banks were the largest excess. We measured each bank with the commands of the first round plus the two output queue macros, and placed with `--placer static` as the flow does:
+The whole image came to 64,936 LUTs by the synthesis report's count (LUT4, plus two for each `CCU2C` and six for each `TRELLIS_DPR16X4`), and the banks were the largest excess. We measured each bank with the commands of the first round plus the two output queue macros and the two select macros, and placed with `--placer static` as the flow does:
 
 ```
-yosys -p "read_verilog -lib +/ecp5/cells_ff.vh +/ecp5/cells_io.vh; read_slang -DFPGA_MACROS -DSYNTHESIS -GBANK=B --top bank_controller rtl/engine/engine_pkg.sv rtl/lib/clock_gate.sv rtl/lib/sram_dp_1024x72.sv rtl/lib/sram_1r1w_512x72.sv rtl/lib/sram_1r1w_512x36.sv rtl/engine/lpm_walker.sv rtl/engine/bank_controller.sv build/cells/ecp5_blackboxes.v; hierarchy -top bank_controller; synth_ecp5 -nowidelut -top bank_controller -json bankB.json; stat"
+yosys -p "read_verilog -lib +/ecp5/cells_ff.vh +/ecp5/cells_io.vh; read_slang -DFPGA_MACROS -DSYNTHESIS -GBANK=B --top bank_controller rtl/engine/engine_pkg.sv rtl/lib/clock_gate.sv rtl/lib/sram_dp_1024x72.sv rtl/lib/sram_1r1w_512x72.sv rtl/lib/sram_1r1w_512x36.sv rtl/lib/mux4.sv rtl/lib/mux8.sv rtl/engine/lpm_walker.sv rtl/engine/bank_controller.sv build/cells/ecp5_blackboxes.v; hierarchy -top bank_controller; synth_ecp5 -nowidelut -top bank_controller -json bankB.json; stat"
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --json bankB.json --freq 66.7 --seed S --placer static --report pnrB.json --log pnrB.log
 ```
 
-The count column below is LUT4 + 2 CCU2C + 6 DPR16X4, the unit of the requirements' table. Cells are the `TRELLIS_COMB` count of nextpnr. Every step was checked cycle for cycle (the first row together with the second): sixteen engine tests (`mixed` on two seeds, `reset`, `hotkey`, `uniform`, `array`, `lpm`, `badcall`, `reader_wait`, `r6_forward`, 20,000 calls of `rate_hotkey`, `r1_latency`, `r7_write_lookup`, `r3_reuse`, `bucket_full`, `packet_priority`) were run with `--dump` on the committed RTL of commit 1703409 and on every step, and the dumps were byte for byte the same. The same comparison reports eight differing dumps, and the testbench eight failing tests, when the walk route flag of the output queue is dropped.
+The count column below is LUT4 + 2 CCU2C + 6 DPR16X4, the unit of the requirements' table. Cells are the `TRELLIS_COMB` count of nextpnr. Every step was checked cycle for cycle (the ages step together with the copies step): sixteen engine tests (`mixed` on two seeds, `reset`, `hotkey`, `uniform`, `array`, `lpm`, `badcall`, `reader_wait`, `r6_forward`, 20,000 calls of `rate_hotkey`, `r1_latency`, `r7_write_lookup`, `r3_reuse`, `bucket_full`, `packet_priority`) were run with `--dump` on the committed RTL of commit 1703409 and on every step, and the dumps were byte for byte the same. The same comparison reports eight differing dumps, and the testbench eight failing tests, when the walk route flag of the output queue is dropped.
 
 ### What was left
 
@@ -186,6 +186,7 @@ The two key copies of the call table (64 `TRELLIS_DPR16X4`) and the execute copy
 - The key compare of a call accepted behind the executing call read the select register instead of the execute view select. A call is accepted only while the select register does not wait behind a follower, so a follower in an accept cycle runs with the select register still holding its chain's first view. A `$error` check stopped the testbench if the keys ever differed (seen to fire when its condition was inverted, never on the tests). The next step made the compare and the check unnecessary.
 - The entry compare moved into the accept cycle. It reads the predecessor's kind, map and key from the entry copy at the tail that the bucket compare finds, and its result is registered for the cycle in which the call is parked as new, so the park states keep their timing. The same compare serves a call accepted behind the executing call, so the follower compare and the 128-bit pending key are gone.
 - The bypass register loads in every cycle, because it is read only in the cycle after a push, and a walk's slot is freed by the last select of the slot state. Both keep the walker's decode, which starts at an EBR output, off long paths into the bypass register's reset and the slot states.
+- The walker's two entry selects (8 to 1, 16 bits), its octet select and the start rule's age row use the project's `mux8` and `mux4`, which put the upper select levels into the slice multiplexers (`PFUMX`, `L6MUX21`) that synthesis does not use with `-nowidelut`. The ALU takes the addressed lane through a `mux4` of the write-back and select lanes, and the write-back register loads each lane from the new value or the select register and keeps a follower's other lane, so the execute view select is gone from the lanes.
 
 ### Results
 
@@ -217,15 +218,19 @@ The two key copies of the call table (64 `TRELLIS_DPR16X4`) and the execute copy
 | bypass register loads every cycle | 1 | 1,826 | 46 | 113 | 1,056 | 2,596 | 2,618 | 69.66 MHz |
 | walk slot freed last (d5da281) | 0 | 2,365 | 49 | 127 | 1,185 | 3,225 | 3,251 | 70.94 MHz |
 | walk slot freed last (d5da281) | 1 | 1,828 | 46 | 113 | 1,056 | 2,598 | 2,620 | 70.49 MHz |
+| walker selects in slice multiplexers | 0 | 2,285 | 49 | 127 | 1,185 | 3,145 | | |
+| ALU lane through `mux4` (eb6f662) | 0 | 2,246 | 49 | 127 | 1,185 | 3,106 | 3,132 | 68.30 MHz |
+| ALU lane through `mux4` (eb6f662) | 1 | 1,754 | 46 | 113 | 1,056 | 2,524 | 2,546 | 72.18 MHz |
 
-Commit d5da281 meets 66.7 MHz out of context on seeds 1, 2 and 3 for both banks (bank 0 at 70.94, 68.54 and 68.65 MHz, bank 1 at 70.49, 70.37 and 75.90 MHz). Commit a77d284 gave 72.01, 71.99 and 69.56 MHz on bank 0 and 70.77, 70.82 and 70.70 MHz on bank 1, and commit aceed5f 73.68, 72.46 and 70.94 MHz on bank 0 and 71.22, 69.80 and 72.06 MHz on bank 1. Across the eight banks the count falls from 27,574 to 22,038 (two banks with a walker and six without), 20 % less, against 20,600 for eight banks and two walkers in the requirements' table. Bank 0 is now below its share of about 3,700, and bank 1 is 398 above its 2,200. The LUT-RAM grows by 9 `TRELLIS_DPR16X4` on bank 1 and 14 on bank 0, the flip-flops fall by 245 and 341, and the EBR use is unchanged at 15 a bank.
+Commit eb6f662 meets 66.7 MHz out of context on seeds 1, 2 and 3 for both banks (bank 0 at 68.30, 67.56 and 74.25 MHz, bank 1 at 72.18, 74.24 and 71.24 MHz). The `PFUMX` and `L6MUX21` cells (88 and 40 on bank 0) are packed with the LUT4s and do not add to the cell count. Commit d5da281 gave 70.94, 68.54 and 68.65 MHz on bank 0 and 70.49, 70.37 and 75.90 MHz on bank 1, commit a77d284 gave 72.01, 71.99 and 69.56 MHz on bank 0 and 70.77, 70.82 and 70.70 MHz on bank 1, and commit aceed5f 73.68, 72.46 and 70.94 MHz on bank 0 and 71.22, 69.80 and 72.06 MHz on bank 1. Across the eight banks the count falls from 27,574 to 21,356 (two banks with a walker and six without), 23 % less, against 20,600 for eight banks and two walkers in the requirements' table. Bank 0 is now 594 below its share of about 3,700, and bank 1 is 324 above its 2,200. The LUT-RAM grows by 9 `TRELLIS_DPR16X4` on bank 1 and 14 on bank 0, the flip-flops fall by 245 and 341, and the EBR use is unchanged at 15 a bank.
 
-We also synthesized the whole image with `make synth` on commit d5da281, and with the same flow on commit 1703409 with only the two bank files replaced. The report's bank line falls from 27,329 to 21,799 LUTs and the total from 64,936 to 59,404, with 174 EBR in both. The other units moved as well (the host bridge from 2,530 to 3,470, the sequencers from 11,207 to 10,580) although their RTL is the same, so whole-image figures for one unit carry a noise of several hundred LUTs.
+We also synthesized the whole image with `make synth` on commits d5da281 and eb6f662, and with the same flow on commit 1703409 with only the two bank files replaced. The report's bank line falls from 27,329 to 21,198 LUTs and the total from 64,936 to 58,742, with 174 EBR throughout. The other units moved as well (the host bridge from 2,530 to 3,470 and back to 2,610, the sequencers from 11,207 to 10,580 and 11,440) although their RTL is the same, so whole-image figures for one unit carry a noise of several hundred LUTs.
 
 | Image | Banks | Total | FF | EBR |
 |---|---|---|---|---|
 | commit 1703409 | 27,329 | 64,936 | 40,400 | 174 |
 | commit d5da281 | 21,799 | 59,404 | 38,248 | 174 |
+| commit eb6f662 | 21,198 | 58,742 | 38,248 | 174 |
 
 Two steps failed timing on bank 0 on their own. The value flags step failed seed 1 at 66.16 MHz. Its worst path was the known one, from an EBR output through the arrival key compare to the enable of the capture value bits, with seven LUTs in the compare alone:
 
@@ -237,14 +242,14 @@ Info: 6.08 ns logic, 9.04 ns routing
 
 Keeping the compare in 16-bit parts cut both the depth and about 140 LUT4, and bank 0 rose to 69.78 MHz on the same seed. The entry compare step failed seed 1 at 66.42 MHz with a path from an EBR output through the walker's decode, the result push and the enable and reset of the bypass register. Loading the bypass register in every cycle passed seed 1 (68.75 MHz) but failed seed 2 at 65.42 MHz, now from the walker's decode through the walk's slot free into the slot states. Freeing the walk's slot in the last select of the slot state passed all three seeds. We take these paths to arise because synthesis treats every input of a cone as arriving at the clock edge, while an EBR output arrives 4.1 to 4.3 ns after it, so a late input can end up deep in a cone.
 
-Single steps are hard to resolve. Adding one unused declaration to bank 1 moved it by up to 53 LUT4, and the step that moved the walker's port row into LUT-RAM, which leaves bank 1's logic as it was, moved bank 1 by 97. We therefore also synthesized each step with one such declaration added and took the mean of the two. On that measure the steps gave -48 and -78 (ages), -228 and -181 (copies and bucket registers), -51 and -24 (write-back), -61 and +18 (walker queue and held count), +20 and -60 (value flags), -232 and -192 (kept parts), -70 and -86 (array macro writes and follower key from select) and -112 and -88 (entry compare, bypass and walk free) on banks 0 and 1. The walker queue and held count step is not resolved on bank 1, and the value flags step not on bank 0.
+Single steps are hard to resolve. Adding one unused declaration to bank 1 moved it by up to 53 LUT4, and the step that moved the walker's port row into LUT-RAM, which leaves bank 1's logic as it was, moved bank 1 by 97. We therefore also synthesized each step with one such declaration added and took the mean of the two. On that measure the steps gave -48 and -78 (ages), -228 and -181 (copies and bucket registers), -51 and -24 (write-back), -61 and +18 (walker queue and held count), +20 and -60 (value flags), -232 and -192 (kept parts), -70 and -86 (array macro writes and follower key from select) -112 and -88 (entry compare, bypass and walk free) and -104 and -72 (slice multiplexers) on banks 0 and 1. The walker queue and held count step is not resolved on bank 1, and the value flags step not on bank 0.
 
 Tried and dropped: the first form of the write-back step, which still wrote hash spare bits as zero, grew bank 1 by 12 LUT4. Keeping `hit_a` and `hit_b` whole, the ALU compare in 16-bit parts, and keeping `chain_match`, `successor_candidate`, `current`, the execute lanes, `new_value` or the walker's decoded entry each changed the count by less than the noise or raised it.
 
-The engine testbench passes on commit d5da281. `make engine-test` prints 24 PASS lines and no FAIL, with hash miss 15 cycles and four-level walk 18 from the port (R1), 127 of 128 fetch-adds forwarded (R6), and 100,000-call CI rates of 2.474 (uniform) and 1.834 (hot key), the figures of commit 1703409. `make engine-equiv` finds `mixed` (14,075 cycles) and `reset` (10,533 cycles) identical. The two rate runs on commit 1703409 give the same rates in the same number of cycles. `make lint` and `make unit-test` pass, and so do `make top-test` (13 runs) and `make top-xcheck`.
+The engine testbench passes on commit eb6f662. `make engine-test` prints 24 PASS lines and no FAIL, with hash miss 15 cycles and four-level walk 18 from the port (R1), 127 of 128 fetch-adds forwarded (R6), and 100,000-call CI rates of 2.474 (uniform) and 1.834 (hot key), the figures of commit 1703409. `make engine-equiv` finds `mixed` (14,075 cycles) and `reset` (10,533 cycles) identical, which also runs the FPGA side of `mux4` and `mux8`. The two rate runs on commit 1703409 give the same rates in the same number of cycles. On commits d5da281 and eb6f662 `make engine-rates` gives 2.472 calls a cycle on uniform keys and 1.845 with a hot key over 1,000,000 calls, in 404,519 and 541,974 cycles, the same as commit 1703409. `make lint` and `make unit-test` pass, and so do `make top-test` (13 runs) and `make top-xcheck`, on commit eb6f662 as on d5da281.
 
 Items we did not reach or did not check:
 
-- Bank 1 is still 398 above its share. The key and execute copies of the call table are 98 `TRELLIS_DPR16X4` (588 of the count), and we estimate the ALU with its lane selects at about 400 LUT4 (six a value bit). Moving the digest, which only passes through the bank, to the reorder side would save four `TRELLIS_DPR16X4` a bank, and sharing a key copy would save 32 if the entry compare may take a second cycle. Both change other units or the specified timing and were not tried.
+- Bank 1 is still 324 above its share. The key and execute copies of the call table are 98 `TRELLIS_DPR16X4` (588 of the count), and we estimate the ALU with its lane selects at about 330 LUT4 (five a value bit). Moving the digest, which only passes through the bank, to the reorder side would save four `TRELLIS_DPR16X4` a bank, and sharing a key copy would save 32 if the entry compare may take a second cycle. Both change other units or the specified timing and were not tried.
 - The step that writes an array word only into its lane's macro rests on the argument that no other write reaches the word between its read and its write, as the chain rules ensure. The engine tests cannot tell a wrong macro content apart in words that no later call reads.
-- We did not run `make engine-rates` (full length), nor place the whole image, so whether it now converges is open.
+- We did not place the whole image, so whether it now converges is open.
