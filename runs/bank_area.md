@@ -162,7 +162,7 @@ yosys -p "read_verilog -lib +/ecp5/cells_ff.vh +/ecp5/cells_io.vh; read_slang -D
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --json bankB.json --freq 66.7 --seed S --placer static --report pnrB.json --log pnrB.log
 ```
 
-The count column below is LUT4 + 2 CCU2C + 6 DPR16X4, the unit of the requirements' table. Cells are the `TRELLIS_COMB` count of nextpnr. Every step was checked cycle for cycle (the ages step together with the copies step): sixteen engine tests (`mixed` on two seeds, `reset`, `hotkey`, `uniform`, `array`, `lpm`, `badcall`, `reader_wait`, `r6_forward`, 20,000 calls of `rate_hotkey`, `r1_latency`, `r7_write_lookup`, `r3_reuse`, `bucket_full`, `packet_priority`) were run with `--dump` on the committed RTL of commit 1703409 and on every step, and the dumps were byte for byte the same. The same comparison reports eight differing dumps, and the testbench eight failing tests, when the walk route flag of the output queue is dropped.
+The count column below is LUT4 + 2 CCU2C + 6 DPR16X4, the unit of the requirements' table. Cells are the `TRELLIS_COMB` count of nextpnr. Every step was checked cycle for cycle (the ages step together with the copies step): sixteen engine tests (`mixed` on two seeds, `reset`, `hotkey`, `uniform`, `array`, `lpm`, `badcall`, `reader_wait`, `r6_forward`, 20,000 calls of `rate_hotkey`, `r1_latency`, `r7_write_lookup`, `r3_reuse`, `bucket_full`, `packet_priority`) were run with `--dump` on the committed RTL of commit 1703409 and on every step, and the dumps were byte for byte the same. The same comparison reports eight differing dumps, and the testbench eight failing tests, when the walk route flag of the output queue is dropped. On the final commit (eb6f662) 33 further runs on other seeds (`mixed` on ten, `hotkey`, `lpm`, `reset` and `array` on four each, and `badcall`, `r3_reuse`, `r7_write_lookup`, `reader_wait`, `r6_forward`, `bucket_full` and `uniform` once) also gave dumps identical to commit 1703409.
 
 ### What was left
 
