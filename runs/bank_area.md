@@ -244,7 +244,7 @@ Keeping the compare in 16-bit parts cut both the depth and about 140 LUT4, and b
 
 Single steps are hard to resolve. Adding one unused declaration to bank 1 moved it by up to 53 LUT4, and the step that moved the walker's port row into LUT-RAM, which leaves bank 1's logic as it was, moved bank 1 by 97. We therefore also synthesized each step with one such declaration added and took the mean of the two. On that measure the steps gave -48 and -78 (ages), -228 and -181 (copies and bucket registers), -51 and -24 (write-back), -61 and +18 (walker queue and held count), +20 and -60 (value flags), -232 and -192 (kept parts), -70 and -86 (array macro writes and follower key from select) -112 and -88 (entry compare, bypass and walk free) and -104 and -72 (slice multiplexers) on banks 0 and 1. The walker queue and held count step is not resolved on bank 1, and the value flags step not on bank 0.
 
-Tried and dropped: the first form of the write-back step, which still wrote hash spare bits as zero, grew bank 1 by 12 LUT4. Keeping `hit_a` and `hit_b` whole, the ALU compare in 16-bit parts, and keeping `chain_match`, `successor_candidate`, `current`, the execute lanes, `new_value` or the walker's decoded entry each changed the count by less than the noise or raised it.
+Tried and dropped: the first form of the write-back step, which still wrote hash spare bits as zero, grew bank 1 by 12 LUT4. Keeping `hit_a` and `hit_b` whole, the ALU compare in 16-bit parts, and keeping `chain_match`, `successor_candidate`, `current`, the execute lanes, `new_value` or the walker's decoded entry each changed the count by less than the noise or raised it. So did four other encodings of the slot states (-7 to +26 on bank 1) and the write-back lane step without the four-way lane select (-3).
 
 The engine testbench passes on commit eb6f662. `make engine-test` prints 24 PASS lines and no FAIL, with hash miss 15 cycles and four-level walk 18 from the port (R1), 127 of 128 fetch-adds forwarded (R6), and 100,000-call CI rates of 2.474 (uniform) and 1.834 (hot key), the figures of commit 1703409. `make engine-equiv` finds `mixed` (14,075 cycles) and `reset` (10,533 cycles) identical, which also runs the FPGA side of `mux4` and `mux8`. The two rate runs on commit 1703409 give the same rates in the same number of cycles. On commits d5da281 and eb6f662 `make engine-rates` gives 2.472 calls a cycle on uniform keys and 1.845 with a hot key over 1,000,000 calls, in 404,519 and 541,974 cycles, the same as commit 1703409. `make lint` and `make unit-test` pass, and so do `make top-test` (13 runs) and `make top-xcheck`, on commit eb6f662 as on d5da281.
 
