@@ -12,7 +12,10 @@ is full.
 Port B of the SRAM serves walker reads, and write-back whenever the walker
 leaves it. Port A serves write-back while port B is held for the walker. The
 reader takes the rest. A bank word is the same address in all three macros, so each
-port reads or writes 216 bits in one cycle.
+port reads 216 bits in one cycle. A hash write enables all three macros. An
+array write enables only the macro of its lane (bits 71:0 for lane 0, bits
+143:72 for lane 1), and the other macros keep the word as it was read,
+because no other write reaches the word between its read and its write.
 
 Stages
 ~~~~~~
@@ -57,7 +60,8 @@ The capture view holds the valid bits of all four ways, the hit flag and way,
 and one word. For a hash call the word carries the value of
 the first hit way in bits 63:0 and the call's own key and map in their
 fields, so the key reaches execute and write-back without a separate path.
-For an array call the word is the array word as read. An array call reads
+For an array call bits 143:0 are the array word as read. Bits 199:144 hold
+key bits for both kinds, since an array write leaves that macro alone. An array call reads
 one word, so it reaches execute in cycle 4. The result
 value, status, op, map and digest leave in ``out_result`` in the order of the
 output queue, which is the execute order.
@@ -82,7 +86,7 @@ bad) and a first state.
      - in the reader, capture or select register, or a follower
      - it executes
    * - park new
-     - chained in the last cycle, entry compare pending
+     - chained in the last cycle, entry compare registered
      - always, after one cycle, as park same or park other
    * - park same
      - same map and key (array: same word) as its chain predecessor
@@ -98,10 +102,63 @@ bad) and a first state.
      - its result enters the output queue
 
 Each slot also keeps its predecessor, a tail flag that marks the youngest call
-of its bucket, and an age row (the slots accepted before it). A call is a bad
+of its bucket, and its age against every other slot. A call is a bad
 call when ``bad`` is set, when the map type is none, when the op is not valid
 for the map type (array delete included), when the code is 9 or more, or when
 an LPM call reaches a bank without a walker.
+
+The age of each pair of slots is one register bit (28 in all). A new call is
+written as younger than every other slot, so the bit of a pair with a free
+slot is simply rewritten when that slot is taken. Every use of the ages looks
+at held slots only, so a bit left over from a freed slot never counts.
+
+Call table
+~~~~~~~~~~
+
+The state, predecessor, tail flag, bucket and port of each slot are
+registers, because the hazard check and the slot states look at all eight
+slots at once. Every other field is written at acceptance into LUT-RAM tables
+indexed by slot. Each user reads its own copy at one slot, which costs 1.5
+LUT4 a bit (a ``TRELLIS_DPR16X4`` holds four bits in six), against up to seven
+LUT4 a bit for a select across eight registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Fields
+     - Read at
+   * - reader key
+     - key
+     - slot whose words land
+   * - entry key
+     - key
+     - tail of the new call's bucket, in the accept cycle
+   * - entry
+     - kind, map, word bits 1:0
+     - tail of the new call's bucket, in the accept cycle
+   * - fields
+     - kind, map, word
+     - slot that the reader issues
+   * - execute
+     - op, lane, operand, compare
+     - executing slot
+   * - tag
+     - port, reorder slot, digest, map, bucket
+     - committing slot
+   * - head (banks 0 and 4)
+     - port row, root base bits 9:5
+     - walker queue head
+   * - address (banks 0 and 4)
+     - key bits 31:0
+     - reading walk, else the walker queue head
+   * - commit op (banks 0 and 4)
+     - op
+     - committing slot
+
+In a bank without a walker the committing slot is the executing slot, so the
+tag and execute copies share their address and the commit op is the op that
+execute reads.
 
 Chains
 ~~~~~~
@@ -110,14 +167,15 @@ The bucket (``word[9:2]``) is the unit of every hazard. A new hash or array
 call whose bucket matches a held tail is placed behind that tail. Bad calls,
 LPM lookups and fences never join a chain.
 
-A chained call is parked as new in the accept cycle, and only the bucket
-compare lies in that cycle. In the next cycle its map and key (array: its
-word) are compared with those of its predecessor, read from the call table,
-and it becomes park same or park other. If the predecessor executes in that
-same cycle and the entry is the same, the call becomes a follower at once.
-If the predecessor is in write-back and the entry differs, it becomes read
-wait at once. Acceptance is one call a cycle, so at most one call is parked
-as new.
+In the accept cycle the kind, map and key (array: word bits 1:0) of a
+chained call are compared with those of its predecessor, read from the entry
+copy of the call table at the tail that the bucket compare found. Unless it
+follows at once (below), the call is parked as new with the result
+registered, and in the next cycle it becomes park same or park other. If the
+predecessor executes in that cycle and the entry is the same, the call
+becomes a follower at once. If the predecessor is in write-back and the entry
+differs, it becomes read wait at once. Acceptance is one call a cycle, so at
+most one call is parked as new.
 
 - A follower (park same) executes in the cycle after its predecessor and
   takes the predecessor's word, way and valid bits from the write-back
@@ -125,7 +183,7 @@ as new.
   ``forwarded`` set. Back-to-back atomics on one entry therefore execute one
   a cycle.
 - If the predecessor executes in the cycle in which the follower is
-  accepted, the follower is compared with the registered execute fields,
+  accepted and the entry compare finds the same entry, the follower is
   written straight into the pipe state and executes in the next cycle.
 - A call with another key (park other) becomes ready to read in the cycle
   after its predecessor's write-back cycle, so its first read is issued at
@@ -182,7 +240,8 @@ sent to the macro. The walker takes the entry from the write data instead,
 so the macro never sees a read and a write of one address in one cycle.
 
 The reader holds one call at a time and starts the next one in the cycle
-after the last word of the previous one is issued. When it starts a call it
+after the last word of the previous one is issued. It takes the addresses of
+its words from the fields copy at the issuing slot. When it starts a call it
 registers the call's kind, map and word, which then move with the call into
 capture and select. The key that the words are compared with is read from
 the call table at the slot whose words land, so no stage holds a copy of it.
@@ -247,7 +306,8 @@ following hold:
 - the clear has finished,
 - a slot is free,
 - the output queue count plus the held slots is below 16, so every held call
-  has room for its result and execute never waits for the return crossbar,
+  has room for its result and execute never waits for the return crossbar
+  (a register counts accepted calls whose results have not left the queue),
 - the select register is not waiting behind a follower,
 - no walker result was refused in the previous cycle,
 - ``reader_overdue`` is low.
@@ -259,12 +319,18 @@ in at most eight cycles.
 
 The queue entries are kept in block RAM, one ``sram_1r1w_512x72`` for bits
 71:0 of the result and one ``sram_1r1w_512x36`` for bits 98:72. Only the
-lowest 16 addresses are used. The store is read one entry ahead, so its
+lowest 16 addresses are used. The value is written as execute reads it, with
+two flags in bits 100:99 that tell whether value bits 63:15 and 14:0 belong
+to the result (a walk sets only the second, for its route). The output
+select applies them, and the bypass register clears the hidden bits as it
+loads. The store is read one entry ahead, so its
 output holds the head of the queue. A result written into an empty queue
 cannot be read from the store in the next cycle, so it is also written into
 a bypass register, which drives ``out_result`` in that cycle. ``out_valid``
 therefore rises in the cycle after the result is written, as the latency
-table assumes.
+table assumes. The bypass register loads the push data in every cycle, since
+it is read only in the cycle after a push, so the push decision is not on its
+enable.
 
 Atomic ALU
 ~~~~~~~~~~
@@ -290,22 +356,28 @@ table at the same clock edge, in time for the read. The hazard check's key
 compares do not lie on the ALU loop.
 
 A hash write takes the word in the view and sets its value and valid bit.
-Bits 215:200 and 71:69 of a hash entry are written as zero. The clear zeroes
-them and no write of either format sets them, so they are unchanged as the
-word format requires, and the view needs no copy of them for each way. A
-change that lets any write set these bits needs the spare bits of every way
-in the view again, because an insert may take another way than the word was
-read from.
+Bits 215:200 and 71:69 of a hash entry are copied from the first word of the
+bucket, as it was read. The clear zeroes them and no write of either format
+sets them, so they are unchanged as the word format requires, and the view
+needs no copy of them for each way. A change that lets any write set these
+bits needs the spare bits of every way in the view again, because an insert
+may take another way than the word was read from.
+
+A follower has the kind, map and word of its predecessor and changes only its
+lane and the valid bit. The write-back register therefore loads each word bit
+from the select register or, for the lane that execute changes, the new
+value, and a follower keeps every other bit. Execute reads the addressed lane
+through one four-way select of the write-back and select lanes.
 
 Trie walker
 ~~~~~~~~~~~
 
-LPM lookups and fences enter the walker queue (eight entries, acceptance
-order). The call at the head starts only when no older call of its own port
-holds a slot. Each slot keeps a row of the slots of its port, written at
-acceptance, so the start rule compares no port numbers. The rule masks the
-row with the slot's age row and the used slots, so a slot freed or taken
-again since then never counts. Because a call in
+LPM lookups and fences enter the walker queue (eight entries in LUT-RAM,
+acceptance order). The call at the head starts only when no older call of its own port
+holds a slot. Each slot keeps a row of the slots of its port in the head copy
+of the call table, written at acceptance, so the start rule compares no port
+numbers. The rule masks the row with the slots older than the head and the
+used slots, so a slot freed or taken again since then never counts. Because a call in
 write-back has freed its slot, a trie write followed by a lookup from the
 same port always lets the walk read the written word. The same rule keeps two walks of one port in order.
 

@@ -29,7 +29,7 @@ module bank_controller
   localparam logic [2:0] SLOT_PIPE       = 3'd2;   // reader, capture, select or follower register
   localparam logic [2:0] SLOT_PARK_SAME  = 3'd3;   // same entry as its predecessor
   localparam logic [2:0] SLOT_PARK_OTHER = 3'd4;   // other entry of its predecessor's bucket
-  localparam logic [2:0] SLOT_PARK_NEW   = 3'd5;   // chained in the last cycle, entry compare pending
+  localparam logic [2:0] SLOT_PARK_NEW   = 3'd5;   // chained in the last cycle, entry compare registered
   localparam logic [2:0] SLOT_BAD_WAIT   = 3'd6;
   localparam logic [2:0] SLOT_WALK       = 3'd7;
 
@@ -59,7 +59,15 @@ module bank_controller
     logic [3:0]  port;
     logic [3:0]  slot;
     logic [15:0] digest;
+    logic [3:0]  map;
+    logic [7:0]  bucket;
   } call_tag_t;
+
+  typedef struct packed {
+    logic [1:0]  kind;
+    logic [3:0]  map;
+    logic [1:0]  word_low;
+  } call_entry_t;
 
   function automatic logic [2:0] first_one(input logic [7:0] bits);
     first_one = 3'd0;
@@ -79,12 +87,6 @@ module bank_controller
     bucket_of = 8'(word >> 2);
   endfunction
 
-  function automatic logic [3:0] count_ones(input logic [7:0] bits);
-    count_ones = 4'd0;
-    for (int i = 0; i < 8; i++)
-      count_ones = count_ones + {3'd0, bits[i]};
-  endfunction
-
   // One-hot oldest of the candidates, older[s][j] set when j came before s
   function automatic logic [7:0] oldest_of(input logic [7:0] candidates, input logic [7:0][7:0] older);
     for (int s = 0; s < 8; s++)
@@ -93,16 +95,12 @@ module bank_controller
 
   // STATE DECLARATIONS
   logic [7:0][2:0] slot_state;
-  logic [7:0][1:0] slot_kind;
   logic [7:0][2:0] slot_pred;
   logic [7:0]      slot_tail;        // youngest call of its bucket
-  logic [7:0][9:0] slot_word;
-  logic [7:0][3:0] slot_map;
+  logic [7:0][7:0] slot_bucket;
   logic [7:0][3:0] slot_port;
-  logic [7:0][7:0] slot_older;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [7:0][7:0] slot_same_port;   // slots of the same port at acceptance, read by the walker's start rule only
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [7:0][7:0] slot_older;       // [s][j] set when j was accepted before s, valid for held pairs
+  logic [7:0][7:0] accepted_before;  // [a][b] for a < b only, set when a was accepted before b
 
   logic [127:0] call_key     [BANK_SLOTS];
   logic [63:0]  call_operand [BANK_SLOTS];
@@ -110,12 +108,9 @@ module bank_controller
   logic [3:0]   call_op      [BANK_SLOTS];
   logic         call_lane    [BANK_SLOTS];
   call_tag_t    call_tag     [BANK_SLOTS];
+  exec_call_t   call_fields  [BANK_SLOTS];  // read by the reader
+  call_entry_t  call_entry   [BANK_SLOTS];  // read by the entry compare
 
-  logic [2:0]   pending_pred;      // fields of the last accepted call, for its entry compare
-  logic [1:0]   pending_kind;
-  logic [3:0]   pending_map;
-  logic [1:0]   pending_word_low;
-  logic [127:0] pending_key;
 
   logic         clearing;
   logic [8:0]   clear_count;
@@ -151,12 +146,14 @@ module bank_controller
   exec_call_t   follow_call;
 
   logic         wb_valid, wb_write;
+  logic [2:0]   wb_macros;         // macros that the write changes
   logic [2:0]   wb_slot;
   logic [9:0]   wb_addr;
   view_t        wb_view;
 
   logic [3:0]   queue_rd, queue_wr;
   logic [4:0]   queue_count;
+  logic [4:0]   held_count;        // held slots plus queued results, every call not yet popped
 
   logic [215:0] rdata_a, rdata_b;
 
@@ -212,29 +209,41 @@ module bank_controller
 
   exec_call_t   exec_call;
   logic [1:0]   exec_kind;
-  logic [3:0]   exec_op, exec_map;
+  logic [3:0]   exec_op;
   logic         exec_lane;
   logic [9:0]   exec_word;
   logic [63:0]  exec_operand, exec_compare;
-  logic [127:0] exec_key;
 
   assign exec_call = follow_any ? follow_call : select_call;
-  assign {exec_kind, exec_map, exec_word} = exec_call;
+  assign exec_kind    = exec_call.kind;
+  assign exec_word    = exec_call.word;
   assign exec_op      = call_op[exec_slot];
   assign exec_lane    = call_lane[exec_slot];
   assign exec_operand = call_operand[exec_slot];
   assign exec_compare = call_compare[exec_slot];
-  assign exec_key  = exec_view.word[WORD_KEY_LSB +: KEY_W];
 
   // ACCEPT AND HAZARD CHECK
-  // A chained call is parked as new and sorted into same or other entry in the next cycle, which keeps the
-  // call table read and the key compare out of the accept cycle.
-  logic       walker_stalled, walker_grant;
-  logic [1:0] in_kind;
-  logic       in_chain, chained, follow_here, accept, accept_follow;
-  logic [7:0] chain_match;
-  logic [2:0] free_slot, tail;
-  logic [2:0] accept_state;
+  // A new call is compared with its chain predecessor in the accept cycle, with the fields read from the
+  // entry copy of the call table at the tail. The same compare serves a call accepted behind the executing
+  // call. A chained call that does not follow at once is still parked as new for one cycle, with the result
+  // registered.
+  logic         walker_stalled, walker_grant;
+  logic [1:0]   in_kind;
+  logic         in_chain, chained, follow_here, accept, accept_follow, entry_same;
+  logic [7:0]   chain_match;
+  logic [2:0]   free_slot, tail;
+  logic [2:0]   accept_state;
+  call_entry_t  pred_entry;
+  logic [127:0] pred_key;
+  (* keep *) logic [7:0] entry_part;
+
+  assign pred_entry = call_entry[tail];
+  assign pred_key   = call_key[tail];
+
+  // Key compare in kept 16-bit parts, as on arrival
+  for (genvar i = 0; i < 8; i++) begin : g_entry_part
+    assign entry_part[i] = pred_key[16 * i +: 16] == in_key[16 * i +: 16];
+  end
 
   always_comb begin
     in_kind = KIND_BAD;
@@ -248,18 +257,18 @@ module bank_controller
     in_chain = in_kind == KIND_HASH || in_kind == KIND_ARRAY;
 
     for (int s = 0; s < 8; s++)
-      chain_match[s] = slot_tail[s] && used[s] && bucket_of(slot_word[s]) == in_bucket;
+      chain_match[s] = slot_tail[s] && used[s] && slot_bucket[s] == in_bucket;
     chained = in_chain && chain_match != 8'd0;
     tail    = first_one(chain_match);
 
-    // A call behind the executing call compares with its registered fields rather than the call table
-    follow_here = in_chain && exec_valid && slot_tail[exec_slot] && bucket_of(exec_word) == in_bucket
-                  && exec_kind == in_kind && exec_map == in_map
-                  && (in_kind == KIND_ARRAY ? exec_word[1:0] == in_word_low : exec_key == in_key);
+    // The call and its predecessor share the bucket, so two array words differ at most in bits 1:0
+    entry_same  = pred_entry.kind == in_kind && pred_entry.map == in_map
+                  && (in_kind == KIND_ARRAY ? pred_entry.word_low == in_word_low : entry_part == 8'hFF);
+    follow_here = chained && exec_valid && tail == exec_slot && entry_same;
 
     free_slot = first_one(~used);
     in_ready  = !clearing && used != 8'hFF
-                && {1'b0, queue_count} + {2'd0, count_ones(used)} < 6'(BANK_OUT_DEPTH)
+                && held_count < 5'(BANK_OUT_DEPTH)
                 && !(select_valid && follow_any) && !walker_stalled && !reader_overdue;
     accept = in_valid && in_ready;
 
@@ -277,34 +286,24 @@ module bank_controller
   end
 
   // PORT ROWS
-  // The walker's start rule reads its port match from registered rows, so the port compares sit in the accept
-  // cycle. A row bit of a slot that has since been freed or taken again is masked by the age row.
+  // The walker's start rule reads its port match from rows written at acceptance, so the port compares sit in
+  // the accept cycle. A row bit of a slot that has since been freed or taken again is masked by the age row.
   logic [7:0] same_port;
 
   always_comb
     for (int s = 0; s < 8; s++)
       same_port[s] = slot_port[s] == in_call.port;
 
-  // ENTRY COMPARE OF A NEW CHAINED CALL
-  // The call and its predecessor share the bucket, so two array words differ at most in bits 1:0
-  logic       pending_same;
-  logic [1:0] pred_word_low;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [12:0] call_head [BANK_SLOTS];   // port row and root base bits 9:5, read by the walker's start rule only
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  always_comb begin
-    pred_word_low = 2'(slot_word[pending_pred]);
-    pending_same  = slot_kind[pending_pred] == pending_kind && slot_map[pending_pred] == pending_map
-                    && (pending_kind == KIND_ARRAY ? pred_word_low == pending_word_low
-                                                   : call_key[pending_pred] == pending_key);
-  end
+  // ENTRY COMPARE RESULT OF THE CALL PARKED AS NEW
+  logic pending_same;
 
   always_ff @(posedge bank_clk)
-    if (bank_enable && accept) begin
-      pending_pred <= tail;
-      pending_kind <= in_kind;
-      pending_map  <= in_map;
-      pending_word_low <= in_word_low;
-      pending_key  <= in_key;
-    end
+    if (bank_enable && accept)
+      pending_same <= entry_same;
 
   // NEXT FOLLOWER
   // The follower of the call in execute is known one cycle ahead. Only the follow flag waits for the entry
@@ -336,6 +335,7 @@ module bank_controller
   logic [2:0] words_left;
   logic [1:0] issue_index;
   logic [9:0] read_a_addr, read_b_addr;
+  exec_call_t issue_call;
 
   always_comb begin
     follow_soon = 1'b0;
@@ -357,7 +357,8 @@ module bank_controller
     issue_valid = reader_active || (read_wait != 8'd0 && start_ok && !successor_any);
     issue_slot  = reader_active ? reader_slot : first_one(pick_onehot);
     issue_index = reader_active ? reader_next : 2'd0;
-    issue_array = slot_kind[issue_slot] == KIND_ARRAY;
+    issue_call  = call_fields[issue_slot];
+    issue_array = issue_call.kind == KIND_ARRAY;
 
     // Write-back takes port B whenever the walker leaves it, so a single free slot is always port A. The first
     // word of a call and every array word then arrive on port A, and capture needs no port select above the value.
@@ -372,8 +373,8 @@ module bank_controller
     issue_last   = words_left == (issue_second ? 3'd2 : 3'd1);
     issue_start  = issue_first && !reader_active;
 
-    read_a_addr  = issue_array ? slot_word[issue_slot] : {bucket_of(slot_word[issue_slot]), issue_index};
-    read_b_addr  = {bucket_of(slot_word[issue_slot]), issue_index + 2'd1};
+    read_a_addr  = issue_array ? issue_call.word : {bucket_of(issue_call.word), issue_index};
+    read_b_addr  = {bucket_of(issue_call.word), issue_index + 2'd1};
   end
 
   assign arrive_b_index = arrive_index + 2'd1;
@@ -407,10 +408,20 @@ module bank_controller
   logic reader_array, hit_a, hit_b, hit_new, take_word, take_a;
 
   assign reader_array = reader_call.kind == KIND_ARRAY;
+  // The key compares are kept in 16-bit parts. Left whole, synthesis folds each compare into the logic behind
+  // it and builds a deep and wide cone, on the slowest path of the bank (block RAM output to the enable of
+  // the capture value bits) and about 140 LUT4 larger.
+  (* keep *) logic [7:0] key_part_a, key_part_b;
+
+  for (genvar i = 0; i < 8; i++) begin : g_key_part
+    assign key_part_a[i] = rdata_a[WORD_KEY_LSB + 16 * i +: 16] == reader_key[16 * i +: 16];
+    assign key_part_b[i] = rdata_b[WORD_KEY_LSB + 16 * i +: 16] == reader_key[16 * i +: 16];
+  end
+
   assign hit_a = arrive_valid && !reader_array && rdata_a[WORD_VALID_BIT] && rdata_a[WORD_MAP_LSB +: 4] == reader_call.map
-                 && rdata_a[WORD_KEY_LSB +: KEY_W] == reader_key;
+                 && key_part_a == 8'hFF;
   assign hit_b = arrive_b && !reader_array && rdata_b[WORD_VALID_BIT] && rdata_b[WORD_MAP_LSB +: 4] == reader_call.map
-                 && rdata_b[WORD_KEY_LSB +: KEY_W] == reader_key;
+                 && key_part_b == 8'hFF;
   assign hit_new   = (hit_a || hit_b) && (arrive_first || !capture_hit);
   assign take_word = arrive_valid && (reader_array || hit_new);
   assign take_a    = reader_array || hit_a;
@@ -422,30 +433,30 @@ module bank_controller
   logic             exec_hit;
   logic [1:0]       exec_way;
   logic [3:0]       exec_valid_bits;
-  logic [215:0]     exec_data;
-  logic [63:0]      exec_lane0, exec_lane1;
-
-  assign exec_hit        = exec_view.hit;
-  assign exec_way        = exec_view.way;
-  assign exec_valid_bits = exec_view.valid;
-  assign exec_data       = exec_view.word;
-  assign exec_lane0      = exec_data[63:0];
-  assign exec_lane1      = exec_data[135:72];
-
-  logic [63:0]  current, sum, new_value, exec_value;
+  logic [63:0]  current, sum, new_value;
   logic         take_operand, take_sum;   // the lane gets a new value
   logic [2:0]   exec_status;
   logic         exec_write, new_valid, found, full, insert, array_exec, lane1_exec, value_shown;
   logic [1:0]   free_way, target_way;
-  logic [215:0] new_word;
   logic [9:0]   exec_addr;
   logic [3:0]   next_valid_bits;
   view_t        next_view;
 
+  assign exec_hit        = exec_view.hit;
+  assign exec_way        = exec_view.way;
+  assign exec_valid_bits = exec_view.valid;
+  assign array_exec      = exec_kind == KIND_ARRAY;
+  assign lane1_exec      = array_exec && exec_lane;
+
+  // The lane of a follower comes from the write-back register, else from the select register. The four-way
+  // select uses the slice multiplexer, and the write-back register takes its lanes without this select.
+  mux4 #(.WIDTH(64)) current_select (
+    .data_in  ({wb_view.word[135:72], select_view.word[135:72], wb_view.word[63:0], select_view.word[63:0]}),
+    .select   ({lane1_exec, follow_any}),
+    .data_out (current)
+  );
+
   always_comb begin
-    array_exec = exec_kind == KIND_ARRAY;
-    lane1_exec = array_exec && exec_lane;
-    current  = lane1_exec ? exec_lane1 : exec_lane0;
     sum      = current + exec_operand;
     found    = exec_hit;
     full     = exec_valid_bits == 4'hF;
@@ -534,31 +545,25 @@ module bank_controller
 
     target_way = insert ? free_way : exec_way;
     exec_write = exec_valid && (exec_write || insert);
-    exec_value = exec_valid && value_shown ? current : 64'd0;
   end
 
   // new word and the view a follower will see
-  logic take_new;
+  logic take_new, take_lane0, take_lane1;
 
-  assign take_new  = take_operand || take_sum;
-  assign new_value = take_sum ? sum : exec_operand;
+  assign take_new   = take_operand || take_sum;
+  assign take_lane0 = take_new && !lane1_exec;
+  assign take_lane1 = take_new && lane1_exec;
+  assign new_value  = take_sum ? sum : exec_operand;
 
   // The key and map of a hash entry already sit in the view's word, so only the value and the valid bit
-  // change. Bits 215:200 and 71:69 of a hash entry are written as zero. No write ever sets them and the clear
-  // zeroes them, so this keeps them unchanged without carrying them for every way. The lanes do not wait for
-  // the write decision. A hash call that finds no entry may leave a new value in the view, which nothing
-  // reads because the view then has no hit.
+  // change. Bits 215:200 and 71:69 of a hash entry are copied from the first word of the bucket. No write
+  // ever sets them and the clear zeroes them, so this keeps them unchanged without carrying them for every
+  // way. The lanes do not wait for the write decision. A hash call that finds no entry may leave a new value
+  // in the view, which nothing reads because the view then has no hit.
   always_comb begin
-    new_word         = exec_data;
-    new_word[63:0]   = take_new && !lane1_exec ? new_value : exec_lane0;
-    new_word[135:72] = take_new && lane1_exec ? new_value : exec_lane1;
-    if (!array_exec) begin
-      new_word[WORD_VALID_BIT] = new_valid;
-      new_word[71:69]          = 3'd0;
-      new_word[215:200]        = 16'd0;
-    end
-
     next_view       = exec_view;
+    if (!array_exec)
+      next_view.word[WORD_VALID_BIT] = new_valid;
     next_valid_bits = exec_valid_bits;
     if (array_exec)
       exec_addr = exec_word;
@@ -571,7 +576,6 @@ module bank_controller
         next_view.valid             = next_valid_bits;
       end
     end
-    next_view.word = new_word;
   end
 
   // WALKER
@@ -582,16 +586,18 @@ module bank_controller
   if (HAS_WALKER) begin : g_walker
     logic       head_clear, in_fence;
     logic [2:0] head_slot;
-    logic [7:0] head_older;
+    logic [7:0] head_row, head_age, head_older;
     logic [4:0] head_base;
     logic [2:0] key_slot;
 
     assign in_fence = in_op == OP_FENCE;
 
     // Start rule: no older call of the head's port holds a slot
+    mux8 #(.WIDTH(8)) head_age_select (.data_in(slot_older), .select(head_slot), .data_out(head_age));
+
     always_comb begin
-      head_older = slot_same_port[head_slot] & slot_older[head_slot];
-      head_base  = 5'(slot_word[head_slot] >> 5);
+      {head_row, head_base} = call_head[head_slot];
+      head_older = head_row & head_age;
       head_clear = (head_older & used) == 8'd0;
     end
 
@@ -637,17 +643,22 @@ module bank_controller
   assign walker_grant = walker_valid && !exec_valid;
 
   // CALL TABLE
+  // The age of a pair is kept once. A new call is younger than every held call, and the bit of a pair with a
+  // free slot is rewritten when that slot is taken, so no column needs clearing.
+  for (genvar s = 0; s < 8; s++) begin : g_age
+    for (genvar j = 0; j < 8; j++) begin : g_pair
+      assign slot_older[s][j] = j < s ? accepted_before[j][s] : j > s && !accepted_before[s][j];
+    end
+  end
+
   always_ff @(posedge bank_clk or negedge rst_n)
     if (!rst_n) begin
-      slot_state <= '0;
-      slot_kind  <= '0;
-      slot_pred  <= '0;
-      slot_tail  <= '0;
-      slot_word  <= '0;
-      slot_map   <= '0;
+      slot_state      <= '0;
+      slot_pred       <= '0;
+      slot_tail       <= '0;
+      slot_bucket     <= '0;
       slot_port       <= '0;
-      slot_older      <= '0;
-      slot_same_port  <= '0;
+      accepted_before <= '0;
     end else if (bank_enable) begin
       for (int s = 0; s < 8; s++) begin
         case (slot_state[s])
@@ -668,31 +679,31 @@ module bank_controller
           SLOT_BAD_WAIT:
             if (bad_load && oldest_of(bad_wait, slot_older) == 8'(1 << s))
               slot_state[s] <= SLOT_PIPE;
-          SLOT_WALK:
-            if (walker_grant && walker_slot == 3'(s))
-              slot_state[s] <= SLOT_FREE;
           default: ;
         endcase
         if (exec_valid && exec_slot == 3'(s)) begin
           slot_state[s] <= SLOT_FREE;
           slot_tail[s]  <= 1'b0;
         end
+
+        // A walk result leaves late in the cycle, behind the node decode, so its free is the last select
+        if (walker_grant && walker_slot == 3'(s))
+          slot_state[s] <= SLOT_FREE;
       end
 
       if (accept) begin
-        slot_state[free_slot] <= accept_state;
-        slot_kind[free_slot]  <= in_kind;
-        slot_pred[free_slot]  <= tail;
-        slot_tail[free_slot]  <= in_chain;
-        slot_word[free_slot]  <= in_call.word;
-        slot_map[free_slot]   <= in_call.map;
-        slot_port[free_slot]  <= in_call.port;
-        slot_same_port[free_slot] <= same_port;
+        slot_state[free_slot]  <= accept_state;
+        slot_pred[free_slot]   <= tail;
+        slot_tail[free_slot]   <= in_chain;
+        slot_bucket[free_slot] <= in_bucket;
+        slot_port[free_slot]   <= in_call.port;
         if (chained)
           slot_tail[tail] <= 1'b0;
-        for (int s = 0; s < 8; s++) begin
-          slot_older[s] <= s == int'(free_slot) ? used : slot_older[s] & ~(8'd1 << free_slot);
-        end
+        for (int a = 0; a < 8; a++)
+          if (int'(free_slot) == a)
+            accepted_before[a] <= '0;
+          else if (int'(free_slot) > a)
+            accepted_before[a] <= accepted_before[a] | (8'd1 << free_slot);
       end
     end
 
@@ -703,7 +714,10 @@ module bank_controller
       call_compare[free_slot] <= in_call.compare;
       call_op[free_slot]      <= in_call.op;
       call_lane[free_slot]    <= in_call.lane;
-      call_tag[free_slot]     <= {in_call.port, in_call.slot, in_call.digest};
+      call_tag[free_slot]     <= {in_call.port, in_call.slot, in_call.digest, in_call.map, in_bucket};
+      call_fields[free_slot]  <= {in_kind, in_call.map, in_call.word};
+      call_entry[free_slot]   <= {in_kind, in_call.map, in_word_low};
+      call_head[free_slot]    <= {same_port, in_call.word[9:5]};
     end
 
   // READER, CAPTURE AND SELECT REGISTERS
@@ -763,7 +777,7 @@ module bank_controller
   // in the cycle after its last issue
   always_ff @(posedge bank_clk)
     if (bank_enable && issue_start)
-      reader_call <= {slot_kind[issue_slot], slot_map[issue_slot], slot_word[issue_slot]};
+      reader_call <= issue_call;
 
   assign reader_key = call_key[arrive_slot];
 
@@ -794,11 +808,14 @@ module bank_controller
 
       // An array has only a first arrival. Above the value a hash view holds the call's own key and map, so
       // these bits never wait for the compare.
+      // An array write changes only the macro of its lane, so an array view needs no bits above 143 and
+      // these take the key without a select
       if (arrive_first) begin
-        capture_word[215:64] <= rdata_a[215:64];
+        capture_word[215:64]  <= rdata_a[215:64];
+        capture_word[199:144] <= reader_key[127:72];
         if (!reader_array) begin
-          capture_word[WORD_KEY_LSB +: KEY_W] <= reader_key;
-          capture_word[WORD_MAP_LSB +: 4]     <= reader_call.map;
+          capture_word[143:72]            <= reader_key[71:0];
+          capture_word[WORD_MAP_LSB +: 4] <= reader_call.map;
         end
       end
     end
@@ -817,21 +834,37 @@ module bank_controller
     end
 
   // WRITE-BACK REGISTER
-  // The view is reset so that both ports write zero while the clear runs
+  // The view is reset so that both ports write zero while the clear runs. A follower has the kind, map and
+  // word of the call before it and changes only its lane and the valid bit, so the word bits are loaded from
+  // the select register or the new value, and a follower keeps the rest. This keeps the execute view select
+  // off them.
   always_ff @(posedge bank_clk or negedge rst_n)
     if (!rst_n) begin
       wb_valid <= 1'b0;
       wb_write <= 1'b0;
+      wb_macros <= '0;
       wb_slot  <= '0;
       wb_addr  <= '0;
       wb_view  <= '0;
     end else if (bank_enable) begin
       wb_valid <= exec_valid;
       wb_write <= exec_write;
+      wb_macros <= !array_exec ? 3'b111 : exec_lane ? 3'b010 : 3'b001;
       wb_slot  <= exec_slot;
       if (exec_valid) begin
-        wb_addr <= exec_addr;
-        wb_view <= next_view;
+        wb_addr                 <= exec_addr;
+        wb_view.hit             <= next_view.hit;
+        wb_view.way             <= next_view.way;
+        wb_view.valid           <= next_view.valid;
+        wb_view.word[64]        <= next_view.word[64];
+      end
+      if (exec_valid && (!follow_any || take_lane0))
+        wb_view.word[63:0]      <= take_lane0 ? new_value : select_view.word[63:0];
+      if (exec_valid && (!follow_any || take_lane1))
+        wb_view.word[135:72]    <= take_lane1 ? new_value : select_view.word[135:72];
+      if (exec_valid && !follow_any) begin
+        wb_view.word[71:65]     <= select_view.word[71:65];
+        wb_view.word[215:136]   <= select_view.word[215:136];
       end
     end
 
@@ -849,27 +882,36 @@ module bank_controller
   assign clear_done = !clearing;
 
   // SRAM MACROS
-  logic         a_enable, a_write, b_enable, b_write;
+  // A write enables only the macros that it changes. The word bits in the others are as read, because no
+  // other write reaches the word between the read and the write.
+  logic         a_write, b_write, a_wb, b_wb, a_read, b_read;
+  logic [2:0]   a_enable, b_enable;
   logic [9:0]   a_addr, b_addr;
 
   always_comb begin
-    a_enable = bank_enable && (clearing || (wb_write && walker_claim) || issue_first);
-    a_write  = clearing || (wb_write && walker_claim);
-    a_addr   = clearing ? {clear_count, 1'b0} : wb_write && walker_claim ? wb_addr : read_a_addr;
-    b_enable = bank_enable && (clearing || wb_on_b || (walker_read && !walker_forwarded) || issue_second);
-    b_write  = clearing || wb_on_b;
-    b_addr   = clearing ? {clear_count, 1'b1} : walker_read ? walker_addr : wb_on_b ? wb_addr : read_b_addr;
+    a_wb     = wb_write && walker_claim;
+    a_read   = issue_first;
+    a_write  = clearing || a_wb;
+    a_addr   = clearing ? {clear_count, 1'b0} : a_wb ? wb_addr : read_a_addr;
+    b_wb     = wb_on_b;
+    b_read   = (walker_read && !walker_forwarded) || issue_second;
+    b_write  = clearing || b_wb;
+    b_addr   = clearing ? {clear_count, 1'b1} : walker_read ? walker_addr : b_wb ? wb_addr : read_b_addr;
+    for (int m = 0; m < 3; m++) begin
+      a_enable[m] = bank_enable && (clearing || (a_wb && wb_macros[m]) || a_read);
+      b_enable[m] = bank_enable && (clearing || (b_wb && wb_macros[m]) || b_read);
+    end
   end
 
   for (genvar m = 0; m < 3; m++) begin : g_macro
     sram_dp_1024x72 macro (
       .clk      (bank_clk),
-      .a_enable (a_enable),
+      .a_enable (a_enable[m]),
       .a_write  (a_write),
       .a_addr   (a_addr),
       .a_wdata  (wb_view.word[72*m +: 72]),
       .a_rdata  (rdata_a[72*m +: 72]),
-      .b_enable (b_enable),
+      .b_enable (b_enable[m]),
       .b_write  (b_write),
       .b_addr   (b_addr),
       .b_wdata  (wb_view.word[72*m +: 72]),
@@ -884,26 +926,31 @@ module bank_controller
   logic [3:0] commit_op;
   result_t    push_result;
 
-  // Without a walker only execute commits, so the commit reads share the execute address. The value is zero
-  // outside execute, which leaves only the route bits to select.
-  logic walk_commit;
+  // Without a walker only execute commits, so the commit reads share the execute address. The value enters
+  // the queue unmasked with a flag for bits 63:15 and one for bits 14:0, which a walk result shares with its
+  // route. The mask is then the bypass register's reset and one more input of the output select, so it needs
+  // no gate of its own.
+  logic        walk_commit, shown_high, shown_low;
+  logic [63:0] push_value;
 
   assign walk_commit = HAS_WALKER && !exec_valid;
   assign push        = exec_valid || walker_grant;
   assign commit_slot = walk_commit ? walker_slot : exec_slot;
   assign commit_tag  = call_tag[commit_slot];
   assign commit_op   = call_op[commit_slot];
-  assign push_result = {commit_tag.port, commit_tag.slot, walk_commit ? walker_status : exec_status,
-                        exec_value | {49'd0, walk_commit ? walker_route : 15'd0}, commit_op,
-                        slot_map[commit_slot], commit_tag.digest};
+  assign shown_high  = exec_valid && value_shown;
+  assign shown_low   = shown_high || walk_commit;
+  assign push_value  = {current[63:15], walk_commit ? walker_route : current[14:0]};
+  assign push_result = {commit_tag.port, commit_tag.slot, walk_commit ? walker_status : exec_status, push_value,
+                        commit_op, commit_tag.map, commit_tag.digest};
 
   logic         pop, queue_read, queue_bypass;
   logic [3:0]   queue_next;
   logic [4:0]   queue_left;
-  result_t      bypass_result;
+  result_t      bypass_result, queue_result;
   logic [107:0] queue_wdata;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [107:0] queue_rdata;     // bits 107:99 are spare
+  logic [107:0] queue_rdata;     // bits 107:101 are spare
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign pop        = out_valid && out_ready;
@@ -916,22 +963,28 @@ module bank_controller
       queue_rd     <= '0;
       queue_wr     <= '0;
       queue_count  <= '0;
+      held_count   <= '0;
       queue_bypass <= 1'b0;
     end else if (bank_enable) begin
       if (push)
         queue_wr <= queue_wr + 4'd1;
       queue_rd     <= queue_next;
       queue_count  <= queue_left + {4'd0, push};
+      held_count   <= held_count + {4'd0, accept} - {4'd0, pop};
       queue_bypass <= push && queue_left == 5'd0;
     end
 
   // The store reads the next head one cycle ahead. A result pushed into an empty queue is not readable
-  // in the next cycle, so it leaves through the bypass register instead, to keep the bank latency.
+  // in the next cycle, so it leaves through the bypass register instead, to keep the bank latency. The
+  // register is read only in the cycle after a push, so it loads in every cycle, which keeps the push
+  // decision (and the walker's decode behind it) off its enable and reset.
   always_ff @(posedge bank_clk)
-    if (bank_enable && push)
-      bypass_result <= push_result;
+    if (bank_enable) begin
+      bypass_result       <= push_result;
+      bypass_result.value <= {shown_high ? push_value[63:15] : 49'd0, shown_low ? push_value[14:0] : 15'd0};
+    end
 
-  assign queue_wdata = {9'd0, push_result};
+  assign queue_wdata = {7'd0, shown_low, shown_high, push_result};
 
   sram_1r1w_512x72 queue_low (
     .clk          (bank_clk),
@@ -953,14 +1006,19 @@ module bank_controller
     .read_data    (queue_rdata[107:72])
   );
 
+  always_comb begin
+    queue_result       = queue_rdata[98:0];
+    queue_result.value = queue_result.value & {{49{queue_rdata[99]}}, {15{queue_rdata[100]}}};
+  end
+
   assign out_valid  = queue_count != 5'd0;
-  assign out_result = queue_bypass ? bypass_result : queue_rdata[98:0];
+  assign out_result = queue_bypass ? bypass_result : queue_result;
 
   // EVENTS
   assign accept_valid = accept;
   assign accept_event = {in_call.port, in_call.slot, in_op, in_bucket, 1'b0};
   assign commit_valid = push;
-  assign commit_event = {commit_tag.port, commit_tag.slot, commit_op, bucket_of(slot_word[commit_slot]),
+  assign commit_event = {commit_tag.port, commit_tag.slot, commit_op, commit_tag.bucket,
                          exec_valid && exec_forwarded};
 
   // SIMULATION CHECKS
