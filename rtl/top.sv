@@ -310,20 +310,35 @@ module top
 `endif
 
   // SEQUENCERS
-  logic [11:0]       host_call_valid;
-  logic [11:0]       host_call_ready;
+  // Only sequencer 0 (request port 4) is built with host mode. The others
+  // never take a host call, so their host outputs are left open.
+  logic              host_call_valid;
+  logic              host_call_ready;
   call_t             host_call;
-  logic [11:0]       host_result_valid;
-  logic [11:0]       host_result_ready;
-  logic [11:0][2:0]  host_result_status;
-  logic [11:0][63:0] host_result_value;
+  logic              host_result_valid;
+  logic              host_result_ready;
+  logic [2:0]        host_result_status;
+  logic [63:0]       host_result_value;
 
   for (genvar i = 0; i < 12; i++) begin : sequencer
-    logic sequencer_rst_n;
+    logic        sequencer_rst_n;
+    logic        call_valid;
+    logic        result_ready;
+
+    assign call_valid   = i == 0 && host_call_valid;
+    assign result_ready = i == 0 && host_result_ready;
+
+    // Read from sequencer 0 only
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic        call_ready;
+    logic        result_valid;
+    logic [2:0]  result_status;
+    logic [63:0] result_value;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     reset_stage sequencer_reset (.clk(clk_eng), .rst_n(eng_rst_n), .stage_rst_n(sequencer_rst_n));
 
-    port_sequencer #(.INDEX(i)) seq (
+    port_sequencer #(.INDEX(i), .HOST_CALLS(i == 0)) seq (
       .clk_eng            (clk_eng),
       .eng_rst_n          (sequencer_rst_n),
       .req_valid          (req_valid[4 + i]),
@@ -339,15 +354,20 @@ module top
       .bus_wdata          (bus_wdata),
       .bus_ack            (sequencer_ack[i]),
       .bus_rdata          (sequencer_rdata[i]),
-      .host_call_valid    (host_call_valid[i]),
-      .host_call_ready    (host_call_ready[i]),
+      .host_call_valid    (call_valid),
+      .host_call_ready    (call_ready),
       .host_call          (host_call),
-      .host_result_valid  (host_result_valid[i]),
-      .host_result_ready  (host_result_ready[i]),
-      .host_result_status (host_result_status[i]),
-      .host_result_value  (host_result_value[i])
+      .host_result_valid  (result_valid),
+      .host_result_ready  (result_ready),
+      .host_result_status (result_status),
+      .host_result_value  (result_value)
     );
   end
+
+  assign host_call_ready    = sequencer[0].call_ready;
+  assign host_result_valid  = sequencer[0].result_valid;
+  assign host_result_status = sequencer[0].result_status;
+  assign host_result_value  = sequencer[0].result_value;
 
   // HOST BRIDGE
   logic [7:0]  usb_data_in;

@@ -89,7 +89,7 @@ address outside them reads ``0xDEADBEEF`` and ignores writes.
    * - Bytes
      - Field
    * - 0
-     - request port, 4 to 15 (sequencer ``port - 4`` in host mode)
+     - request port, which must be 4 (sequencer 0 in host mode)
    * - 1
      - operation in bits 3:0, map id in bits 7:4
    * - 2 to 17
@@ -142,8 +142,8 @@ or 0 when the frame ended before its tag.
      - the frame was cut by a reset of the USB side (see below)
    * - 5
      - bad argument
-     - port outside 4 to 15, unaligned register address, or a trace word
-       count of 0 or over 16,383
+     - a host call to a port other than 4, an unaligned register address,
+       or a trace word count of 0 or over 16,383
    * - 6
      - bus timeout
      - the register slave did not acknowledge within 4,096 engine cycles
@@ -156,17 +156,19 @@ or 0 when the frame ended before its tag.
 
 Between frames the bridge discards every byte until the next ``0xA5``.
 
+Only sequencer 0 is built with host mode, so request port 4 is the only
+port that takes host calls. A host call to any other port, 5 to 15
+included, never reaches a sequencer and is answered with reason 5.
+
 Ordering
 ~~~~~~~~
 
 Commands run in the order they arrive and their responses leave in the same
-order. Host calls are pipelined, and up to 16 may be outstanding across all
-ports. Their results are taken from the sequencer of the oldest call first,
-so results from different ports still leave in command order. A register
+order. Host calls are pipelined, and up to 16 may be outstanding. Port 4
+answers in issue order, so their results leave in command order. A register
 access, echo, trace read or error response waits until every earlier call
-has returned. Calls of one command stream to one port follow the ordering
-rules of the engine, so a call that must see an earlier one on another port
-is sent only after that call's response has been read.
+has returned. Host calls follow the ordering rules of the engine, so a call
+that another port must see is sent only after its response has been read.
 
 Resets
 ~~~~~~

@@ -2,15 +2,28 @@ Sequencer registers
 -------------------
 
 Sequencer ``i`` answers at ``0x1000 + 0x100 * i`` on the register bus and
-drives request port ``4 + i``. Its behaviour is described under *Port
-sequencers*. Offsets are byte offsets of 32-bit registers. Setting registers
+drives request port ``4 + i``. Only sequencer 0 has host mode. Its
+behaviour is described under *Port sequencers*. Offsets are byte offsets of 32-bit registers. Setting registers
 are write-only and read as zero. An offset not listed reads as zero and
 ignores writes.
 
 Ports
 ~~~~~
 
-.. list-table::
+.. list-table:: Parameters
+   :header-rows: 1
+
+   * - Name
+     - Default
+     - Meaning
+   * - ``INDEX``
+     - 0
+     - sequencer index, read in ``ID``
+   * - ``HOST_CALLS``
+     - 1
+     - host mode built in. The image sets it for sequencer 0 only
+
+.. list-table:: Signals
    :header-rows: 1
 
    * - Signal
@@ -46,13 +59,14 @@ Ports
      - host-mode call, held stable while ``host_call_valid`` is high. The
        key is loaded a word a cycle, and ``host_call_ready`` rises with the
        fourth word, at the earliest in the fourth cycle of
-       ``host_call_valid``. It is low outside host mode and while a mode
-       change is pending
+       ``host_call_valid``. It is low outside host mode, while a mode
+       change is pending and always with ``HOST_CALLS = 0``
    * - ``host_result_valid``, ``host_result_ready``, ``host_result_status``,
        ``host_result_value``
      - out, in, out, out
      - 1, 1, 3, 64
-     - host-mode result, taken from the port without a register
+     - host-mode result, taken from the port without a register.
+       ``host_result_valid`` is always low with ``HOST_CALLS = 0``
 
 Register map
 ~~~~~~~~~~~~
@@ -75,13 +89,14 @@ Register map
      - R/W
      - 0
      - bit 0 ``START`` and bit 1 ``STOP`` (write 1, read 0), bit 8 host mode
-       requested
+       requested (ignored and read as 0 without host mode)
    * - 0x08
      - ``STATUS``
      - R
      - 0
      - bit 0 running, bit 1 done, bit 2 host mode in force, bit 3 mode change
-       pending, bits 12:8 results outstanding
+       pending (bits 2 and 3 always 0 without host mode), bits 12:8 results
+       outstanding
    * - 0x0C
      - ``SEED``
      - W
@@ -175,7 +190,8 @@ they are undefined until first written.
 ``ERRORS`` but not in ``RESULTS``. Note
 that every ``CONTROL`` write also sets the mode request from bit 8, so a host
 in host mode that writes ``START`` without bit 8 asks for generate mode (and
-the ``START`` itself is ignored).
+the ``START`` itself is ignored). In sequencers 1 to 11 bit 8 has no effect,
+and a ``START`` written with it set starts a run.
 
 ``TABLE_DATA`` reads return the entry only while no run is active, because
 the generator uses the table's read port during a run. Writes are taken at

@@ -2,7 +2,7 @@ Host bridge
 -----------
 
 The host bridge joins the FT232H to the register bus and to the host-mode
-request ports. Its USB side runs on the chip's 60 MHz ``CLKOUT``
+request port of sequencer 0. Its USB side runs on the chip's 60 MHz ``CLKOUT``
 (``clk_usb``) and handles the pins and the framing. Its engine side runs on
 ``clk_eng`` and checks, executes and answers the commands. Two async FIFOs of
 512 nine-bit symbols carry bytes between the sides, one EBR each. The frame
@@ -24,7 +24,7 @@ format and the commands are given in *Host protocol*.
    * - ``host_command``
      - ``clk_eng``
      - parses and checks commands, register bus master and decoder, host
-       call order queue, response writer
+       call tag queue, response writer
 
 FT232H pins
 ~~~~~~~~~~~
@@ -126,39 +126,34 @@ read data without its acknowledge.
 Host calls
 ^^^^^^^^^^
 
-``host_call`` is shared by the twelve sequencer ports and ``host_call_valid``
-is raised on the port's own bit. When the port takes the call, its sequencer
-index and tag enter a 16-entry order queue. Only the sequencer at the head of
-that queue gets ``host_result_ready``, so results leave in command order even
-though ports answer at different speeds. The response writer loads a result
-in the cycle it is taken and streams it into the response FIFO.
+Host calls go to sequencer 0 only, on request port 4, because it is the one
+sequencer built with host mode. A call whose port byte is not 4 is answered
+with reason 5 (bad argument) in the execute step and never raises
+``host_call_valid``. Giving up the other eleven ports removed the bridge's
+per-port result select and late-result counts, and host mode from eleven
+sequencers.
 
-The result fields are taken through a one-hot select by the head entry's
-port, not through a plain OR. Several ports can hold a result at the same
-time (pipelined calls to different ports, or a late result after a timeout),
-and only the head may be taken, so a plain OR of the ports would mix results
-even if every port drove zero while ``host_result_valid`` is low. Zeroing
-in the sequencer would also cost about 59 LUT4 per port (708 in all),
-because ``host_result_value`` is the engine's ``rsp_value`` passed straight
-through, while the OR would save less than that in the bridge. We therefore
-kept the result contract as it was. A sequencer's result fields are
-undefined while its ``host_result_valid`` is low.
+When the port takes a call, its tag enters a 16-entry queue. The port
+answers in issue order, so the head tag always belongs to the next result,
+and the response writer loads that result in the cycle it is taken and
+streams it into the response FIFO. A sequencer's result fields are undefined
+while its ``host_result_valid`` is low, and the writer samples them only in
+the cycle of the handshake.
 
 Two timeouts keep a call from blocking the bridge. A port that does not take
-a call within 4,096 cycles, as a sequencer outside host mode never does, ends
-the command with an error. A head entry whose result has not come after
+a call within 4,096 cycles, as sequencer 0 outside host mode never does,
+ends the command with an error. A head entry whose result has not come after
 65,536 cycles is answered with an error and dropped from the queue. Without
 them a single call could hold back every later command, including the
 register write that would put the sequencer into host mode.
 
 The engine answers every call it accepts unless it is reset, so the result of
-a call that timed out still comes. A port answers in issue order, so that
-result arrives ahead of the result of any later call to the port. The bridge
-keeps a count for each port of the results owed for timed-out calls (five
-bits, because a port holds at most 16 calls). While a port's count is not
-zero, its result is taken and dropped and the count falls by one, and the
-port does not count as answering the head entry. The counts are cleared by
-the engine reset, which also ends every call in flight.
+a call that timed out still comes, ahead of the result of any later call.
+The bridge counts the results owed for timed-out calls (five bits, because
+the port holds at most 16 calls). While the count is not zero, a result is
+taken and dropped and the count falls by one, and the result does not
+answer the head entry. The count is cleared by the engine reset, which also
+ends every call in flight.
 
 Resets
 ~~~~~~
@@ -198,7 +193,7 @@ Crossings
 
 The trace readout stream arrives in ``clk_usb`` from the trace store, so it
 does not cross here. In the out-of-context run of ``make host-pnr`` the worst
-cross-domain paths are 1.39 ns from ``clk_eng`` to ``clk_usb`` and 1.14 ns
+cross-domain paths are 1.17 ns from ``clk_eng`` to ``clk_usb`` and 1.13 ns
 the other way, far inside the 16.7 ns bound.
 
 Pin timing
@@ -235,7 +230,8 @@ Resources and timing
 
 The figures come from ``make host-pnr``, which synthesizes the bridge alone
 with ``synth_ecp5 -nowidelut`` and places and routes it out of context with
-``clk_eng`` at 66.7 MHz and ``clk_usb`` at 60 MHz (seed 1).
+``clk_eng`` at 66.7 MHz and ``clk_usb`` at 80 MHz, a third above their
+clocks (seed 1, static placer).
 
 .. list-table::
    :header-rows: 1
@@ -244,32 +240,38 @@ with ``synth_ecp5 -nowidelut`` and places and routes it out of context with
      - Result
      - Budget
    * - LUT4 (nextpnr total, carry and RAM included)
-     - 1,990
+     - 1,398
      - 1,500
+   * - logic cells placed (``TRELLIS_COMB``)
+     - 1,472
+     -
    * - flip-flops
-     - 976
+     - 970
      -
    * - EBR
      - 2
      - 2
    * - ``clk_usb`` Fmax after routing
-     - 92.5 MHz
-     - 60 MHz
+     - 92.3 MHz
+     - 80 MHz
    * - ``clk_eng`` Fmax after routing
-     - 99.9 MHz
+     - 105.3 MHz
      - 66.7 MHz
 
-The bridge is still about 500 LUT4 over its estimate. The OR of the register
-read data took 216 LUT4 out of the synthesized bridge (1,964 to 1,748 LUT4
-in ``stat``). Most of the rest is the one-hot select of the host results
-(12 ports of 67 bits), which stays for the reasons given under *Host calls*.
+The OR of the register read data took 216 LUT4 out of the synthesized
+bridge (1,964 to 1,748 LUT4 in ``stat``), and the cut to one host port a
+further 765 of the count above (2,163 to 1,398). Synthesized with the
+hierarchy kept (``read_slang --keep-hierarchy``, ``synth_ecp5 -noflatten``),
+the engine side (``host_command``) counts 838, the USB framer 368, each
+async FIFO 82 and the pin interface 70.
 
 Verification
 ~~~~~~~~~~~~
 
 ``make host-test`` runs ``tb/host/host_bridge_tb.sv`` with the FT232H model
 (10 % random flag stalls), stand-in register slaves, an engine stand-in on the
-divided clock and twelve call ports with different latencies.
+divided clock and a stand-in for port 4 that answers each call in issue order
+after 10 to 87 cycles.
 
 .. list-table:: Last run (``make host-test``)
    :header-rows: 1
@@ -279,21 +281,26 @@ divided clock and twelve call ports with different latencies.
    * - echo, register write and read-back on all five slave ranges, three
        unmapped addresses
      - pass
-   * - 24 pipelined host calls on ports with latencies from 10 to 87 cycles,
-       with a register read among them
+   * - 24 pipelined host calls, with a register read among them
      - pass, all in command order
-   * - bad check, unknown code, bad length, bad port, unaligned address,
+   * - bad check, unknown code, bad length, port 2, unaligned address,
        oversized frame
      - pass, each answered with its reason and none written
+   * - host calls to ports 5 and 15, then a call to port 4
+     - pass, the first two answered with reason 5 and never offered to the
+       port, the third answered with its result
    * - trace read of 10 words, and of 5 words with only 3 available
      - pass, the short one padded with a valid count of 3
    * - USB reset in the middle of a register write
      - pass, the cut write never runs and no command runs twice
    * - engine reset with four calls in flight
      - pass, echo and a new call are answered afterwards
-   * - call to a port that takes none, and to a port that never answers,
-       followed by a call and a register read
-     - pass, both answered with reason 7 and the later commands answered
+   * - a result held past the result timeout, then a new call
+     - pass, the first answered with reason 7, its late result dropped and
+       the new call answered with its own result
+   * - port 4 taking no call, then taking a call and never answering it,
+       followed by a register read
+     - pass, both calls answered with reason 7 and the read answered
    * - engine reset while a response waits half sent (``TXE#`` held high)
      - pass, exactly one frame fails its check and the next echo is
        answered
@@ -304,11 +311,13 @@ divided clock and twelve call ports with different latencies.
    * - FT232H protocol checks of the model
      - no error
 
-The run made 135 checks with no failure, and the testbench also passes under
+The run made 146 checks with no failure, and the testbench also passes under
 Verilator 5.046 with ``make host-test-verilator``, which is not part of
 ``make host-test``. With the check byte test removed
 from ``host_command`` (a copy under ``build/host/planted``) the same
 testbench fails four checks, among them the bad-check case, which is answered
 ``0x81`` instead of ``0xE0``. With a stand-in slave that keeps its read
 data after the acknowledge, the read data check stops the run at the first
-stale word (sequencer 3 holding ``0x10030001``).
+stale word (sequencer 3 holding ``0x10030001``). With the earlier port test
+(4 to 15) in a copy of ``host_command``, the calls to ports 5 and 15 are
+answered ``0x83`` and the testbench fails five checks.

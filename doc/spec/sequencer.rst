@@ -5,9 +5,12 @@ Twelve port sequencers stand in for the filter cores that are not on this
 image. Sequencer ``i`` (``port_sequencer`` with ``INDEX = i``) drives request
 port ``4 + i``. The host loads a call table and a few settings over the
 register bus, starts a run, and later reads a signature of every result,
-which it compares with the output of the sequencer model in ``model/``. In
-host mode the sequencer passes calls from the host bridge through to its
-port instead. Ports and registers are listed under *Sequencer registers*.
+which it compares with the output of the sequencer model in ``model/``.
+Sequencer 0 can also be put in host mode, in which it passes calls from the
+host bridge through to request port 4. The other eleven are built without
+host mode (``HOST_CALLS = 0``). One host-mode port is enough to build the
+LPM tries, and host mode costs about 150 logic cells in every sequencer that
+has it. Ports and registers are listed under *Sequencer registers*.
 
 Call generation
 ~~~~~~~~~~~~~~~
@@ -314,7 +317,8 @@ of the same kind swapped, and the signature is what catches those.
 Host mode
 ~~~~~~~~~
 
-In host mode the generator is idle, and the host call is built in the output
+Host mode exists only in a sequencer built with ``HOST_CALLS = 1``, which
+is sequencer 0 in the image. In host mode the generator is idle, and the host call is built in the output
 register in the same way as a generated one. While ``host_call_valid`` is high
 and the output register is empty or being emptied, one key word a cycle
 enters the top of the key field, word 0 first, and the generator's step count
@@ -349,6 +353,24 @@ side. A host that keeps ``host_call_valid`` high across a change to generate
 mode simply waits, because ``host_call_ready`` stays low until host mode is
 back.
 
+Sequencers without host mode
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+With ``HOST_CALLS = 0`` the mode request is never stored, so the sequencer
+stays in generate mode for good. Synthesis then removes the host key load,
+the host word choice and the result routing.
+
+- The host mode bit of ``CONTROL`` is ignored on a write and reads as 0.
+  ``STATUS`` bits 2 and 3 stay 0.
+- A ``CONTROL`` write with ``START`` and the host mode bit both set starts a
+  run, because the request that would have blocked it is not stored.
+- ``host_call_ready`` and ``host_result_valid`` stay low, and
+  ``host_call_valid`` neither loads a call nor opens the clock gate.
+  ``rsp_ready`` is always high.
+
+The host bridge refuses a host call to any port other than 4 before it
+reaches a sequencer (reason 5, bad argument, in *Host protocol*).
+
 Reset and clock gate
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -378,7 +400,8 @@ All flops and the table sit behind one ``clock_gate``. Its enable is the bus
 select, the acknowledge and any activity of the port: an active run, a full
 output register, an outstanding result, a pending mode change, a key-space
 mask that is still filling, ``clear_counts``, ``rsp_valid``,
-``host_call_valid`` and a host key that is partly loaded. The
+``host_call_valid`` (with host mode built in) and a host key that is
+partly loaded. The
 ``host_call_valid`` term matters because ``host_call_ready`` does not look at
 the gate, so without it a host call accepted while the sequencer is otherwise
 idle would be lost. The last term lets a withdrawn host call return the step
@@ -429,36 +452,64 @@ give.
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
 
-One sequencer synthesizes (``make -f tb/seq/seq.mk seq-synth``, Yosys
-``synth_ecp5 -nowidelut`` with ``FPGA_MACROS``) to the following.
+``make -f tb/seq/seq.mk seq-synth`` synthesizes one sequencer of each kind
+(Yosys ``synth_ecp5 -nowidelut`` with ``FPGA_MACROS``). The image has one
+with host mode and eleven without.
 
 .. list-table::
    :header-rows: 1
 
    * - Cell
-     - Count
+     - ``HOST_CALLS = 1``
+     - ``HOST_CALLS = 0``
    * - LUT4
-     - 703
+     - 706
+     - 547
    * - CCU2C
+     - 75
      - 75
    * - DP16KD
      - 1
+     - 1
    * - TRELLIS_DPR16X4
+     - 1
      - 1
    * - TRELLIS_FF
      - 588
+     - 522
+   * - LUT4 + 2 x CCU2C + 6 x DPR16X4
+     - 862
+     - 703
+   * - logic cells placed (``TRELLIS_COMB``)
+     - 896
+     - 737
 
-nextpnr places this as 893 logic cells (``TRELLIS_COMB``), against about 700
-in the budget, so twelve sequencers take about 10,700 logic cells instead of
-8,400. nextpnr adds two carry cells at the ends of every carry chain, which
-is why the table and port pointers and the error counts step through gates
-instead. The host path costs about 160 cells of the total (measured by
-never entering host mode), the key path about 120 and the read multiplexer
-about 100. Out of context (``nextpnr-ecp5 --85k --package CABGA381
---speed 8 --out-of-context --freq 66.7`` on
-``build/seq/port_sequencer.json``) the routed design reaches 122.7 MHz on
-seed 1, 119.7 MHz on seed 2 and 114.9 MHz on seed 3. How the area was cut is
-recorded in ``runs/sequencer_area.md``.
+The twelve sequencers therefore take about 9,000 logic cells against 8,400
+in the budget. nextpnr adds two carry cells at the ends of every carry
+chain, which is why the table and port pointers and the error counts step
+through gates instead. Apart from host mode, the key path costs about 120
+cells and the read multiplexer about 100. Out of context (``nextpnr-ecp5
+--85k --package CABGA381 --speed 8 --out-of-context --freq 66.7 --placer
+static`` on the two netlists of ``seq-synth``) the routed designs reach the
+clock rates below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - ``HOST_CALLS = 1``
+     - ``HOST_CALLS = 0``
+   * - 1
+     - 125.0 MHz
+     - 127.3 MHz
+   * - 2
+     - 127.3 MHz
+     - 136.8 MHz
+   * - 3
+     - 126.3 MHz
+     - 122.8 MHz
+
+How the area was cut is recorded in ``runs/sequencer_area.md``.
 
 The setting registers are write-only to save the read multiplexer. Five
 structures are unusual and rely on the flops' synchronous reset:
@@ -481,9 +532,11 @@ Verification
 Verilator testbench (``tb/seq/seq_test.cpp``) in which a port stand-in
 executes each accepted call on ``mapmodel::Engine`` at once and returns the
 result after a random delay of up to 60 cycles, in order, with random
-``req_ready`` and at most 16 calls outstanding. It is built twice, with the
-ASIC clock gate model (latch and gated clock) and with the FPGA clock enable,
-and run on three testbench seeds each.
+``req_ready`` and at most 16 calls outstanding. With host mode it is built
+twice, with the ASIC clock gate model (latch and gated clock) and with the
+FPGA clock enable. A third build has ``HOST_CALLS = 0`` and the ASIC gate
+model, and runs its own shorter set. Each build runs on three testbench
+seeds.
 
 .. list-table::
    :header-rows: 1
@@ -495,7 +548,8 @@ and run on three testbench seeds each.
    * - ``seq-icarus``
      - Icarus ``-g2012 -Wall`` compiles without a message
    * - ``seq-synth``
-     - the synthesis figures above, and that the table is one EBR
+     - the synthesis figures above, and that the table is one EBR in both
+       kinds
    * - ``seq-sim``
      - register and table readback, an access in the first cycle after
        reset, a 3,000-call hash and array run with a quarter hot calls, an
@@ -517,8 +571,15 @@ and run on three testbench seeds each.
        without an acknowledge, every call at the port equals the model
        stream, every host call at the port equals the call taken, and every
        signature equals the model's
+   * - ``seq-sim``, without host mode
+     - a host mode request that reads back as 0 and leaves ``STATUS`` bits 2
+       and 3 at 0, host calls offered for 200 idle cycles and through a run
+       without ``host_call_ready`` ever rising, a run started by a
+       ``CONTROL`` write with both ``START`` and the host bit, a 3,000-call
+       run, the full-rate run and the reset in mid-run, all matching the
+       model
    * - ``seq-plant``
-     - the test fails on each of sixteen planted faults: a wrong key
+     - the test fails on each of seventeen planted faults: a wrong key
        constant, a gate enable without ``host_call_valid``, a mode change
        that does not wait for an empty port, a generator that does not wait
        for the key-space mask, a gate enable without ``clear_counts``, the
@@ -528,4 +589,6 @@ and run on three testbench seeds each.
        mask that a reset leaves open, an order count that wraps, host key
        words taken in the wrong order, a withdrawn host call that leaves the
        step count behind, a gate that closes on a partly loaded host key,
-       and a rate credit that keeps its low bits at a full call
+       a rate credit that keeps its low bits at a full call, and a
+       sequencer without host mode that still stores the mode request (run
+       on the build without host mode)

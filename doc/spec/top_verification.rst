@@ -232,7 +232,9 @@ fault, an FT232H or SDRAM model error and a reset-rule fault.
        fetch-adds, sequencer 2 reads the flow map and the trie and issues
        fences, host calls and packet traffic go on meanwhile. ``ISSUED``,
        ``RESULTS``, ``ERRORS`` and ``SIGNATURE`` of both runs match
-       ``run_sequencer``, and the writer's maps are read back
+       ``run_sequencer``, and the writer's maps are read back. Before the
+       runs, sequencer 3 must read a host mode request as 0 and a host call
+       to port 7 must be answered with reason 5
      - 1,500 calls
    * - ``top-xcheck`` (Icarus)
      - from reset, with three UDP frames on each port and an echo on the host

@@ -1,4 +1,4 @@
-// Host bridge between the FT232H, the register bus and the host-mode request ports.
+// Host bridge between the FT232H, the register bus and the host-mode request port.
 module host_bridge import engine_pkg::*; (
   input  logic        clk_usb,
   input  logic        usb_rst_n,
@@ -35,14 +35,14 @@ module host_bridge import engine_pkg::*; (
   output logic        status_sel,
   input  logic        status_ack,
   input  logic [31:0] status_rdata,
-  // host calls
-  output logic [11:0] host_call_valid,
-  input  logic [11:0] host_call_ready,
+  // host calls, to sequencer 0 only
+  output logic        host_call_valid,
+  input  logic        host_call_ready,
   output call_t       host_call,
-  input  logic [11:0] host_result_valid,
-  output logic [11:0] host_result_ready,
-  input  logic [11:0][2:0]  host_result_status,
-  input  logic [11:0][63:0] host_result_value,
+  input  logic        host_result_valid,
+  output logic        host_result_ready,
+  input  logic [2:0]  host_result_status,
+  input  logic [63:0] host_result_value,
   // trace readout stream
   input  logic        readout_valid,
   output logic        readout_ready,

@@ -39,15 +39,17 @@ module host_command import engine_pkg::*; import host_pkg::*; #(
   input  logic        status_ack,
   input  logic [31:0] status_rdata,
 
-  // host calls
-  output logic [11:0] host_call_valid,
-  input  logic [11:0] host_call_ready,
+  // host calls, to the one host-mode port
+  output logic        host_call_valid,
+  input  logic        host_call_ready,
   output call_t       host_call,
-  input  logic [11:0] host_result_valid,
-  output logic [11:0] host_result_ready,
-  input  logic [11:0][2:0]  host_result_status,
-  input  logic [11:0][63:0] host_result_value
+  input  logic        host_result_valid,
+  output logic        host_result_ready,
+  input  logic [2:0]  host_result_status,
+  input  logic [63:0] host_result_value
 );
+
+  localparam logic [7:0] HOST_PORT = 8'd4;   // request port of sequencer 0
 
   localparam int PAYLOAD_BYTES = LEN_HOST_CALL;
 
@@ -99,13 +101,11 @@ module host_command import engine_pkg::*; import host_pkg::*; #(
   endfunction
 
   // CALL ORDER QUEUE
-  // Results are taken only from the port of the oldest call, so calls to
-  // different ports still answer in command order. Each entry keeps its
-  // port as a one-hot select, so the result select is an and-or of the
-  // ports instead of a twelve-way multiplexer.
+  // The port answers in issue order, so the queue only keeps the tag of
+  // each call in flight.
   localparam int ORDER_DEPTH = 1 << ORDER_DEPTH_LOG2;
 
-  logic [19:0] order_entry [ORDER_DEPTH];   // {tag, one-hot sequencer}
+  logic [7:0]  order_tag [ORDER_DEPTH];
   logic [ORDER_DEPTH_LOG2:0] order_write;
   logic [ORDER_DEPTH_LOG2:0] order_read;
   logic        order_empty;
@@ -114,17 +114,14 @@ module host_command import engine_pkg::*; import host_pkg::*; #(
   logic        order_pop;
   logic [7:0]  head_tag;
   logic        head_valid;
-  logic [11:0] head_select;
-  logic [66:0] head_result;
-  logic [11:0] late;          // port still owes the result of a timed-out call
-  logic [11:0] late_take;
+  logic        late;          // the port still owes the result of a timed-out call
+  logic        late_take;
 
-  assign order_push  = state == PARSE_CALL && |(host_call_valid & host_call_ready);
+  assign order_push  = state == PARSE_CALL && host_call_valid && host_call_ready;
   assign order_empty = order_write == order_read;
   assign order_full  = order_write == {~order_read[ORDER_DEPTH_LOG2], order_read[ORDER_DEPTH_LOG2-1:0]};
-  assign head_select = order_empty ? 12'd0 : order_entry[order_read[ORDER_DEPTH_LOG2-1:0]][11:0];
-  assign head_tag    = order_entry[order_read[ORDER_DEPTH_LOG2-1:0]][19:12];
-  assign head_valid  = |(head_select & host_result_valid & ~late);
+  assign head_tag    = order_tag[order_read[ORDER_DEPTH_LOG2-1:0]];
+  assign head_valid  = !order_empty && host_result_valid && !late;
 
   always_ff @(posedge clk_eng or negedge eng_rst_n) begin
     if (!eng_rst_n) begin
@@ -140,7 +137,7 @@ module host_command import engine_pkg::*; import host_pkg::*; #(
 
   always_ff @(posedge clk_eng) begin
     if (order_push)
-      order_entry[order_write[ORDER_DEPTH_LOG2-1:0]] <= {tag, host_call_valid};
+      order_tag[order_write[ORDER_DEPTH_LOG2-1:0]] <= tag;
   end
 
   // RESPONSE WRITER
@@ -169,23 +166,19 @@ module host_command import engine_pkg::*; import host_pkg::*; #(
   assign order_pop           = writer_load_result || writer_load_timeout;
 
   // LATE RESULTS
-  // A port answers in issue order, so the results owed for its timed-out calls
-  // arrive ahead of any later call's result. They are taken and dropped. A port
-  // holds at most 16 calls, which bounds the count.
-  logic [11:0][4:0] late_count;
+  // The port answers in issue order, so the results owed for timed-out calls
+  // arrive ahead of any later call's result. They are taken and dropped. The
+  // port holds at most 16 calls, which bounds the count.
+  logic [4:0] late_count;
 
-  always_comb
-    for (int i = 0; i < 12; i++)
-      late[i] = late_count[i] != 5'd0;
-
-  assign late_take = host_result_valid & late;
+  assign late      = late_count != 5'd0;
+  assign late_take = host_result_valid && late;
 
   always_ff @(posedge clk_eng or negedge eng_rst_n)
     if (!eng_rst_n)
       late_count <= '0;
     else
-      for (int i = 0; i < 12; i++)
-        late_count[i] <= late_count[i] + {4'd0, writer_load_timeout && head_select[i]} - {4'd0, late_take[i]};
+      late_count <= late_count + {4'd0, writer_load_timeout} - {4'd0, late_take};
 
   always_ff @(posedge clk_eng or negedge eng_rst_n) begin
     if (!eng_rst_n)
@@ -197,13 +190,7 @@ module host_command import engine_pkg::*; import host_pkg::*; #(
   end
   assign writer_load_command = !writer_busy && order_empty && state == PARSE_RESPOND;
 
-  always_comb begin
-    head_result = '0;
-    for (int i = 0; i < 12; i++)
-      head_result = head_result | ({67{head_select[i]}} & {host_result_value[i], host_result_status[i]});
-  end
-
-  assign host_result_ready = (writer_load_result ? head_select : 12'd0) | late_take;
+  assign host_result_ready = writer_load_result || late_take;
 
   always_comb begin
     case (writer_index)
@@ -234,7 +221,7 @@ module host_command import engine_pkg::*; import host_pkg::*; #(
       writer_code    <= CMD_HOST_CALL | RSP_FLAG;
       writer_tag     <= head_tag;
       writer_length  <= 16'd9;
-      writer_payload <= {head_result[66:3], 5'd0, head_result[2:0]};
+      writer_payload <= {host_result_value, 5'd0, host_result_status};
     end else if (writer_load_timeout) begin
       writer_busy    <= 1'b1;
       writer_index   <= '0;
@@ -370,7 +357,7 @@ module host_command import engine_pkg::*; import host_pkg::*; #(
       status_sel      <= 1'b0;
       unmapped        <= 1'b0;
       bus_wait        <= '0;
-      host_call_valid <= '0;
+      host_call_valid <= 1'b0;
     end else begin
       case (state)
         PARSE_HUNT:
@@ -464,14 +451,14 @@ module host_command import engine_pkg::*; import host_pkg::*; #(
               end
 
             CMD_HOST_CALL:
-              if (call_port < 8'd4 || call_port > 8'd15) begin
+              if (call_port != HOST_PORT) begin
                 state         <= PARSE_RESPOND;
                 error_pending <= 1'b1;
                 error_reason  <= ERR_BAD_ARGUMENT;
               end else if (!order_full) begin
                 state    <= PARSE_CALL;
                 bus_wait <= '0;
-                host_call_valid[4'(call_port - 8'd4)] <= 1'b1;
+                host_call_valid <= 1'b1;
               end
 
             CMD_TRACE_READ:
@@ -506,12 +493,12 @@ module host_command import engine_pkg::*; import host_pkg::*; #(
 
         PARSE_CALL: begin
           bus_wait <= bus_wait + 1'b1;
-          if (|(host_call_valid & host_call_ready)) begin
-            host_call_valid <= '0;
+          if (host_call_valid && host_call_ready) begin
+            host_call_valid <= 1'b0;
             state           <= PARSE_HUNT;
           end else if (&bus_wait) begin
             // a port outside host mode never takes the call
-            host_call_valid <= '0;
+            host_call_valid <= 1'b0;
             state           <= PARSE_RESPOND;
             error_pending   <= 1'b1;
             error_reason    <= ERR_CALL_TIMEOUT;

@@ -1,8 +1,9 @@
-// Host-programmed call generator on one engine request port, with a host-mode pass-through.
+// Host-programmed call generator on one engine request port, with an optional host-mode pass-through.
 module port_sequencer
   import engine_pkg::*;
 #(
-  parameter int INDEX = 0
+  parameter int INDEX      = 0,
+  parameter bit HOST_CALLS = 1'b1    // host mode built in
 ) (
   input  logic        clk_eng,
   input  logic        eng_rst_n,
@@ -165,7 +166,7 @@ module port_sequencer
     end else if (gated_enable) begin
       if (write_access)
         case (bus_addr)
-          REG_CONTROL:     host_request <= bus_wdata[CONTROL_HOST];
+          REG_CONTROL:     host_request <= HOST_CALLS && bus_wdata[CONTROL_HOST];
           REG_CALL_COUNT:  call_count   <= bus_wdata;
           REG_RATE:        rate_full    <= bus_wdata[8];
           REG_HOT_SHARE:   hot_share    <= bus_wdata[8:0];
@@ -600,7 +601,7 @@ module port_sequencer
   // A host call withdrawn part way through its key leaves the step count
   // behind, and the gate stays open until the count is back at 0.
   assign busy = running || call_full || !mask_ready || outstanding != 5'd0 || mode_pending
-                || (host_mode && step != 2'd0) || rsp_valid || host_call_valid || clear_counts;
+                || (host_mode && step != 2'd0) || rsp_valid || (HOST_CALLS && host_call_valid) || clear_counts;
 
   // READ DATA
   // Read data is formed from the registers in the acknowledge cycle, with

@@ -45,11 +45,11 @@ module host_bridge_tb;
   logic        trace_sel, trace_ack, status_sel, status_ack;
   logic [31:0] trace_rdata, status_rdata;
 
-  // HOST CALL PORTS
-  logic [11:0] host_call_valid, host_call_ready, host_result_valid, host_result_ready;
+  // HOST CALL PORT
+  logic        host_call_valid, host_call_ready, host_result_valid, host_result_ready;
   call_t       host_call;
-  logic [11:0][2:0]  host_result_status;
-  logic [11:0][63:0] host_result_value;
+  logic [2:0]  host_result_status;
+  logic [63:0] host_result_value;
 
   // READOUT SOURCE
   logic        readout_valid, readout_ready;
@@ -117,49 +117,49 @@ module host_bridge_tb;
     .clk(clk_eng), .rst_n(eng_rst_n), .bus_sel(status_sel), .bus_write,
     .bus_addr(bus_addr[7:0]), .bus_wdata, .bus_ack(status_ack), .bus_rdata(status_rdata));
 
-  // SEQUENCER CALL PORTS
-  // Each port answers in its own order after its own latency, so calls to
-  // different ports finish out of command order.
-  logic [66:0] pending [12][16];
-  longint      pending_due [12][16];
-  int          pending_head [12], pending_tail [12];
+  // SEQUENCER CALL PORT
+  // The port of sequencer 0 answers in issue order, each call after its own
+  // latency of 10 to 87 cycles.
+  logic [66:0] pending [16];
+  longint      pending_due [16];
+  int          pending_head = 0, pending_tail = 0;
   longint      eng_cycle = 0;
+  longint      last_due = 0;
   int          call_seed = 5;
-  logic        refuse_calls = 1'b0;   // port 15 takes no call
-  logic        drop_results = 1'b0;   // port 14 takes calls and never answers
-  logic        late_results = 1'b0;   // port 14 answers after the bridge's timeout
+  int          calls_taken = 0;
+  logic        refuse_calls = 1'b0;   // the port takes no call
+  logic        drop_results = 1'b0;   // the port takes calls and never answers
+  logic        late_results = 1'b0;   // the port answers after the bridge's timeout
 
   always @(posedge clk_eng) eng_cycle <= eng_cycle + 1;
 
-  initial
-    for (int i = 0; i < 12; i++) begin
-      pending_head[i] = 0;
-      pending_tail[i] = 0;
-    end
-
+  // An engine reset drops every result still owed, as the engine does. The
+  // queue moves by nonblocking updates, so the bridge samples the result of
+  // the handshake cycle whatever order the simulator runs the blocks in.
   always @(posedge clk_eng) begin
-    for (int i = 0; i < 12; i++) begin
-      if (host_call_valid[i] && host_call_ready[i] && !(drop_results && i == 10)) begin
-        pending[i][pending_tail[i] % 16] = {host_call.key[63:0] + host_call.operand + 64'(i + 4), host_call.op[2:0]};
-        pending_due[i][pending_tail[i] % 16] = (late_results && i == 10) ? eng_cycle + 70000
-                                                                         : eng_cycle + 10 + 7 * (11 - i);
-        pending_tail[i]++;
+    call_seed = call_seed * 1103515245 + 12345;
+    if (host_call_valid && host_call_ready) begin
+      calls_taken <= calls_taken + 1;
+      if (!drop_results) begin
+        last_due = late_results ? eng_cycle + 70000 : eng_cycle + 10 + ((call_seed >>> 16) & 32'h7FFF) % 78;
+        if (pending_head != pending_tail && last_due < pending_due[(pending_tail + 15) % 16])
+          last_due = pending_due[(pending_tail + 15) % 16];
+        pending[pending_tail % 16]     <= {host_call.key[63:0] + host_call.operand + 64'd4, host_call.op[2:0]};
+        pending_due[pending_tail % 16] <= last_due;
+        pending_tail                   <= pending_tail + 1;
       end
-      if (host_result_valid[i] && host_result_ready[i])
-        pending_head[i]++;
-      call_seed = call_seed * 1103515245 + 12345;
-      host_call_ready[i] <= eng_rst_n && ((call_seed >>> 16) & 3) != 0 && pending_tail[i] - pending_head[i] < 15 &&
-                            !(refuse_calls && i == 11);
     end
+    if (!eng_rst_n)
+      pending_head <= pending_tail;
+    else if (host_result_valid && host_result_ready)
+      pending_head <= pending_head + 1;
+    call_seed = call_seed * 1103515245 + 12345;
+    host_call_ready <= eng_rst_n && ((call_seed >>> 16) & 3) != 0 && pending_tail - pending_head < 15 && !refuse_calls;
   end
 
-  always_comb
-    for (int i = 0; i < 12; i++) begin
-      host_result_valid[i]  = eng_rst_n && pending_head[i] != pending_tail[i] &&
-                              pending_due[i][pending_head[i] % 16] <= eng_cycle;
-      host_result_status[i] = pending[i][pending_head[i] % 16][2:0];
-      host_result_value[i]  = pending[i][pending_head[i] % 16][66:3];
-    end
+  assign host_result_valid  = eng_rst_n && pending_head != pending_tail && pending_due[pending_head % 16] <= eng_cycle;
+  assign host_result_status = pending[pending_head % 16][2:0];
+  assign host_result_value  = pending[pending_head % 16][66:3];
 
   // HOST SIDE
   int   failures = 0;
@@ -283,8 +283,8 @@ module host_bridge_tb;
   logic [15:0] addresses [8];
   logic [127:0] call_key [24];
   logic [63:0]  call_operand [24];
-  int           call_port [24];
   logic [3:0]   call_op [24];
+  int           taken_before;
 
   initial begin
     if ($test$plusargs("vcd")) begin
@@ -327,20 +327,19 @@ module host_bridge_tb;
     reg_write(16'h0800, 32'h1, 8'h33);
     expect_reply(CMD_REG_WRITE | RSP_FLAG, 8'h33, "unmapped write");
 
-    // pipelined host calls; ports with the longest latency go first
+    // pipelined host calls
     for (int c = 0; c < 24; c++) begin
-      call_port[c]    = 4 + (c * 5) % 12;
       call_op[c]      = 4'(c % 7);
       call_key[c]     = {64'(c * 3), 64'h0123_4567_0000_0000 + 64'(c)};
       call_operand[c] = 64'(c * 1000);
-      host_call_send(call_port[c], call_op[c], 4'(c % 16), call_key[c], call_operand[c], 8'(64 + c));
+      host_call_send(4, call_op[c], 4'(c % 16), call_key[c], call_operand[c], 8'(64 + c));
       if (c == 10)
         reg_read(16'h1304, 8'h5A);
     end
     for (int c = 0; c < 24; c++) begin
       expect_reply(CMD_HOST_CALL | RSP_FLAG, 8'(64 + c), $sformatf("call %0d", c));
       check(reply_length == 9 && reply[0] == 8'(call_op[c][2:0]) &&
-            {reply_word(5), reply_word(1)} == call_key[c][63:0] + call_operand[c] + 64'(call_port[c]),
+            {reply_word(5), reply_word(1)} == call_key[c][63:0] + call_operand[c] + 64'd4,
             $sformatf("call %0d result", c));
       if (c == 10) begin
         expect_reply(CMD_REG_READ | RSP_FLAG, 8'h5A, "read between calls");
@@ -364,6 +363,19 @@ module host_bridge_tb;
     host_call_send(2, 4'd0, 4'd0, 128'd5, 64'd0, 8'h74);
     expect_reply(RSP_ERROR, 8'h74, "bad port");
     check(reply[1] == ERR_BAD_ARGUMENT, "bad port reason");
+
+    // ports 5 to 15 have no host mode, so their calls are refused at once
+    taken_before = calls_taken;
+    host_call_send(5, 4'd0, 4'd0, 128'd5, 64'd0, 8'h7A);
+    host_call_send(15, 4'd0, 4'd0, 128'd5, 64'd0, 8'h7B);
+    host_call_send(4, 4'd2, 4'd0, 128'd8, 64'd9, 8'h7C);
+    expect_reply(RSP_ERROR, 8'h7A, "call to port 5");
+    check(reply_length == 2 && reply[0] == CMD_HOST_CALL && reply[1] == ERR_BAD_ARGUMENT, "call to port 5 reason");
+    expect_reply(RSP_ERROR, 8'h7B, "call to port 15");
+    check(reply_length == 2 && reply[0] == CMD_HOST_CALL && reply[1] == ERR_BAD_ARGUMENT, "call to port 15 reason");
+    expect_reply(CMD_HOST_CALL | RSP_FLAG, 8'h7C, "call to port 4 after refused calls");
+    check({reply_word(5), reply_word(1)} == 64'd8 + 64'd9 + 64'd4, "call to port 4 after refused calls value");
+    check(calls_taken == taken_before + 1, "refused calls never reach the port");
     reg_write(16'h0022, 32'h0BAD_0002, 8'h75);
     expect_reply(RSP_ERROR, 8'h75, "unaligned address");
     send_frame(CMD_ECHO, 8'h76, 200, 1'b0);
@@ -428,8 +440,9 @@ module host_bridge_tb;
     frame[0] = 8'h01; frame[1] = 8'h02; frame[2] = 8'h03; frame[3] = 8'h04;
     send_frame(CMD_ECHO, 8'hB0, LEN_ECHO, 1'b0);
     expect_reply(CMD_ECHO | RSP_FLAG, 8'hB0, "echo after engine reset");
-    host_call_send(9, 4'd2, 4'd3, 128'h77, 64'h1, 8'hB1);
+    host_call_send(4, 4'd2, 4'd3, 128'h77, 64'h1, 8'hB1);
     expect_reply(CMD_HOST_CALL | RSP_FLAG, 8'hB1, "call after engine reset");
+    check({reply_word(5), reply_word(1)} == 64'h77 + 64'h1 + 64'd4, "call after engine reset value");
 
     // engine reset while a response waits half sent: the frame is padded and fails its check
     force usb_txe_n = 1'b1;
@@ -455,30 +468,27 @@ module host_bridge_tb;
     // a result that arrives after its call timed out is dropped, and the
     // port's next call gets its own result
     late_results = 1'b1;
-    host_call_send(14, 4'd0, 4'd0, 128'd6, 64'd7, 8'hD4);
+    host_call_send(4, 4'd0, 4'd0, 128'd6, 64'd7, 8'hD4);
     expect_reply(RSP_ERROR, 8'hD4, "call answered after the timeout");
     check(reply[1] == ERR_CALL_TIMEOUT, "late call reason");
     late_results = 1'b0;
     repeat (6000) @(posedge clk_eng);
-    check(pending_head[10] == pending_tail[10], "late result taken");
-    host_call_send(14, 4'd2, 4'd0, 128'd20, 64'd30, 8'hD5);
+    check(pending_head == pending_tail, "late result taken");
+    host_call_send(4, 4'd2, 4'd0, 128'd20, 64'd30, 8'hD5);
     expect_reply(CMD_HOST_CALL | RSP_FLAG, 8'hD5, "call after a late result");
-    check({reply_word(5), reply_word(1)} == 64'd20 + 64'd30 + 64'd14, "call after a late result value");
+    check({reply_word(5), reply_word(1)} == 64'd20 + 64'd30 + 64'd4, "call after a late result value");
 
     // a port that takes no call, and one that never answers, end in an error;
     // the engine never loses a result outside a reset, so this runs last
     refuse_calls = 1'b1;
-    host_call_send(15, 4'd0, 4'd0, 128'd1, 64'd0, 8'hD0);
+    host_call_send(4, 4'd0, 4'd0, 128'd1, 64'd0, 8'hD0);
     expect_reply(RSP_ERROR, 8'hD0, "call to a port that takes none");
     check(reply[0] == CMD_HOST_CALL && reply[1] == ERR_CALL_TIMEOUT, "refused call reason");
     refuse_calls = 1'b0;
     drop_results = 1'b1;
-    host_call_send(14, 4'd0, 4'd0, 128'd2, 64'd0, 8'hD1);
-    host_call_send(5, 4'd1, 4'd0, 128'd3, 64'd4, 8'hD2);
+    host_call_send(4, 4'd0, 4'd0, 128'd2, 64'd0, 8'hD1);
     expect_reply(RSP_ERROR, 8'hD1, "call that is never answered");
     check(reply[1] == ERR_CALL_TIMEOUT, "unanswered call reason");
-    expect_reply(CMD_HOST_CALL | RSP_FLAG, 8'hD2, "call after the unanswered one");
-    check({reply_word(5), reply_word(1)} == 64'd3 + 64'd4 + 64'd5, "call after the unanswered one value");
     drop_results = 1'b0;
     expect_read(16'h0034, 32'h600D_0003, 8'hD3);
 

@@ -25,15 +25,22 @@ seq-icarus: $(SEQ_RTL)
 	@echo "PASS seq-icarus"
 
 # SYNTHESIS
+# Sequencer 0 is built with host mode and the other eleven without it.
 $(SEQ_BUILD)/stat.txt: $(SEQ_RTL)
 	@mkdir -p $(SEQ_BUILD)
 	TMPDIR=/tmp yosys -q -l $(SEQ_BUILD)/synth.log -p "read_slang -DFPGA_MACROS --top port_sequencer $(SEQ_RTL); \
 		synth_ecp5 -nowidelut -top port_sequencer -json $(SEQ_BUILD)/port_sequencer.json; tee -o $@ stat" \
 		|| { echo "FAIL seq-synth"; exit 1; }
 
-seq-synth: $(SEQ_BUILD)/stat.txt
-	@grep -E "LUT4|CCU2C|DP16KD|TRELLIS_DPR16X4|TRELLIS_FF" $<
-	@if [ "$$(awk '/DP16KD/ {print $$1}' $<)" != 1 ]; then echo "FAIL seq-synth: the call table is not one EBR"; exit 1; fi
+$(SEQ_BUILD)/plain/stat.txt: $(SEQ_RTL)
+	@mkdir -p $(@D)
+	TMPDIR=/tmp yosys -q -l $(@D)/synth.log -p "read_slang -DFPGA_MACROS -G HOST_CALLS=0 --top port_sequencer $(SEQ_RTL); \
+		synth_ecp5 -nowidelut -top port_sequencer -json $(@D)/port_sequencer.json; tee -o $@ stat" \
+		|| { echo "FAIL seq-synth"; exit 1; }
+
+seq-synth: $(SEQ_BUILD)/stat.txt $(SEQ_BUILD)/plain/stat.txt
+	@for variant in $^; do echo "$$variant"; grep -E "LUT4|CCU2C|DP16KD|TRELLIS_DPR16X4|TRELLIS_FF" $$variant; \
+		if [ "$$(awk '/DP16KD/ {print $$1}' $$variant)" != 1 ]; then echo "FAIL seq-synth: the call table is not one EBR"; exit 1; fi; done
 	@echo "PASS seq-synth"
 
 # SIMULATION
@@ -47,9 +54,15 @@ $(SEQ_BUILD)/fpga/Vport_sequencer: $(SEQ_RTL) tb/seq/seq_test.cpp $(SEQ_MODEL) $
 	verilator $(SEQ_VERILATOR_FLAGS) -DFPGA_MACROS -Mdir $(SEQ_BUILD)/fpga $(SEQ_RTL) tb/seq/seq_test.cpp $(addprefix $(CURDIR)/,$(SEQ_MODEL)) > $(SEQ_BUILD)/fpga.log \
 		|| { echo "FAIL seq-sim: fpga build"; exit 1; }
 
-seq-sim: $(SEQ_BUILD)/asic/Vport_sequencer $(SEQ_BUILD)/fpga/Vport_sequencer
-	@status=0; for gate in asic fpga; do for seed in $(SEQ_SEEDS); do \
-		if $(SEQ_BUILD)/$$gate/Vport_sequencer $$seed > $(SEQ_BUILD)/$$gate-$$seed.log; then \
+# The build without host mode keeps the ASIC gate model and runs its own
+# set of tests.
+$(SEQ_BUILD)/plain/Vport_sequencer: $(SEQ_RTL) tb/seq/seq_test.cpp $(SEQ_MODEL) $(SEQ_MODEL_HEADERS)
+	verilator $(SEQ_VERILATOR_FLAGS) -GHOST_CALLS=0 -Mdir $(SEQ_BUILD)/plain $(SEQ_RTL) tb/seq/seq_test.cpp $(addprefix $(CURDIR)/,$(SEQ_MODEL)) > $(SEQ_BUILD)/plain.log \
+		|| { echo "FAIL seq-sim: plain build"; exit 1; }
+
+seq-sim: $(SEQ_BUILD)/asic/Vport_sequencer $(SEQ_BUILD)/fpga/Vport_sequencer $(SEQ_BUILD)/plain/Vport_sequencer
+	@status=0; for gate in asic fpga plain; do for seed in $(SEQ_SEEDS); do \
+		if $(SEQ_BUILD)/$$gate/Vport_sequencer $$seed $$gate > $(SEQ_BUILD)/$$gate-$$seed.log; then \
 			echo "PASS seq-sim $$gate seed $$seed"; \
 		else \
 			grep -E "^(BAD|FAIL)" $(SEQ_BUILD)/$$gate-$$seed.log | head -20 | sed "s/^/    /"; \
@@ -67,13 +80,14 @@ seq-sim: $(SEQ_BUILD)/asic/Vport_sequencer $(SEQ_BUILD)/fpga/Vport_sequencer
 # the acknowledge, an unexpected count that wraps, a key-space mask that a
 # reset leaves open, an order count that wraps, host key words taken in the
 # wrong order, a withdrawn host call that leaves its key half loaded, a gate
-# that closes on a half loaded host key, and a rate credit that keeps its
-# part when it reaches a full call.
+# that closes on a half loaded host key, a rate credit that keeps its part
+# when it reaches a full call, and a sequencer without host mode that still
+# takes the mode request.
 SEQ_PLANTS := key_offset gate_enable mode_switch mask_wait count_clear \
 	operand_slot operand_index results_mode read_idle error_wrap mask_reset \
-	order_wrap host_word_order host_withdraw host_step_gate credit_cap
+	order_wrap host_word_order host_withdraw host_step_gate credit_cap host_absent
 SEQ_PLANT_key_offset := s/32'h85A308D3/32'h85A308D2/
-SEQ_PLANT_gate_enable := s/|| rsp_valid || host_call_valid/|| rsp_valid/
+SEQ_PLANT_gate_enable := s/ || (HOST_CALLS \&\& host_call_valid)//
 SEQ_PLANT_mode_switch := s/gated_enable \&\& mode_pending \&\& idle/gated_enable \&\& mode_pending/
 SEQ_PLANT_mask_wait := s/mask_ready \&\& (step/(step/
 SEQ_PLANT_count_clear := s/ || clear_counts;/;/
@@ -88,6 +102,9 @@ SEQ_PLANT_host_word_order := s/host_key_words\[step\]/host_key_words[~step]/
 SEQ_PLANT_host_withdraw := s/(stop \&\& !host_word)/(stop \&\& !host_mode \&\& !host_word)/
 SEQ_PLANT_host_step_gate := s/ || (host_mode \&\& step != 2'd0)//
 SEQ_PLANT_credit_cap := s/ || (credit_update \&\& credit_sum\[8\]))/)/
+SEQ_PLANT_host_absent := s/HOST_CALLS \&\& bus_wdata\[CONTROL_HOST\]/bus_wdata[CONTROL_HOST]/
+SEQ_PLANT_FLAGS_host_absent := -GHOST_CALLS=0
+SEQ_PLANT_ARGS_host_absent := plain
 
 .PHONY: seq-plant $(addprefix seq-plant-,$(SEQ_PLANTS))
 
@@ -98,10 +115,10 @@ $(addprefix seq-plant-,$(SEQ_PLANTS)): seq-plant-%: $(SEQ_RTL) tb/seq/seq_test.c
 	sed -e "$(SEQ_PLANT_$*)" rtl/shell/port_sequencer.sv > $(SEQ_BUILD)/plant/$*/port_sequencer.sv
 	@if cmp -s rtl/shell/port_sequencer.sv $(SEQ_BUILD)/plant/$*/port_sequencer.sv; then \
 		echo "FAIL seq-plant $*: the fault was not planted"; exit 1; fi
-	verilator $(SEQ_VERILATOR_FLAGS) -Mdir $(SEQ_BUILD)/plant/$*/obj rtl/engine/engine_pkg.sv rtl/lib/clock_gate.sv \
+	verilator $(SEQ_VERILATOR_FLAGS) $(SEQ_PLANT_FLAGS_$*) -Mdir $(SEQ_BUILD)/plant/$*/obj rtl/engine/engine_pkg.sv rtl/lib/clock_gate.sv \
 		$(SEQ_BUILD)/plant/$*/port_sequencer.sv tb/seq/seq_test.cpp $(addprefix $(CURDIR)/,$(SEQ_MODEL)) > $(SEQ_BUILD)/plant/$*/build.log \
 		|| { echo "FAIL seq-plant $*: build"; exit 1; }
-	@if $(SEQ_BUILD)/plant/$*/obj/Vport_sequencer 1 > $(SEQ_BUILD)/plant/$*/run.log; then \
+	@if $(SEQ_BUILD)/plant/$*/obj/Vport_sequencer 1 $(SEQ_PLANT_ARGS_$*) > $(SEQ_BUILD)/plant/$*/run.log; then \
 		echo "FAIL seq-plant $*: the test passed on a planted fault"; exit 1; fi
 	@grep -m 3 -E "^(BAD|FAIL)" $(SEQ_BUILD)/plant/$*/run.log | sed "s/^/    /"
 	@echo "PASS seq-plant $*"

@@ -245,6 +245,7 @@ public:
   std::vector<Result> host_expected;        // stand-in answers to host-mode calls
   std::vector<Result> host_received;
   unsigned host_sent = 0;
+  uint64_t host_ready_cycles = 0;           // cycles with host_call_ready high
   bool host_mode_calls = false;             // calls at the port come from the host path
   uint64_t cycle = 0;
   uint64_t access_cycle = 0;                // select cycle of the last acknowledged access
@@ -308,6 +309,8 @@ private:
       read_data_fault_ = true;
     }
 
+    if (t.host_call_ready)
+      host_ready_cycles++;
     if (t.host_call_valid && t.host_call_ready) {
       host_taken.push_back(host_queue.front());
       host_queue.pop_front();
@@ -839,23 +842,70 @@ void test_reset_in_run(Bench& bench)
 
 }
 
+// A sequencer built without host mode ignores the mode request and never
+// takes a host call, and runs as usual with host calls offered.
+void test_without_host_mode(Bench& bench)
+{
+  bench.write(REG_CONTROL, CONTROL_HOST);
+  bench.expect(bench.read(REG_CONTROL) == 0, "host mode request reads as zero");
+  bench.expect((bench.read(REG_STATUS) & (STATUS_HOST | STATUS_PENDING)) == 0, "host mode neither pending nor in force");
+
+  for (unsigned n = 0; n < 4; n++) {
+    Call call{};
+    call.op = LOOKUP;
+    call.map = MAP_FLOWS;
+    key_from_index(2000 + n, call.key);
+    bench.host_queue.push_back(call);
+  }
+  bench.host_offer_probability = 1.0;
+  size_t generated_before = bench.generated_calls.size();
+  bench.run(200);
+  bench.expect(bench.host_sent == 0 && bench.host_issued.empty() && bench.generated_calls.size() == generated_before,
+               "host calls offered to an idle sequencer are never taken");
+
+  SequencerSettings settings = hash_and_array_settings(0xB0B);
+  program(bench, settings, 800, 256);
+  bench.ready_probability = 0.7;
+  bench.max_delay = 30;
+  Engine before = bench.engine;
+  size_t first = bench.generated_calls.size();
+  bench.write(REG_CONTROL, CONTROL_HOST | CONTROL_START);
+  bench.expect((bench.read(REG_STATUS) & STATUS_RUNNING) != 0, "START with the host bit set starts a run");
+  bench.expect(bench.wait_status(STATUS_DONE, STATUS_DONE, 20000), "run with host calls offered reaches done");
+  check_run(bench, "run with host calls offered", before, settings, first);
+  char text[120];
+  std::snprintf(text, sizeof text, "host_call_ready high in %" PRIu64 " cycles, %u host calls taken",
+                bench.host_ready_cycles, bench.host_sent);
+  bench.expect(bench.host_ready_cycles == 0 && bench.host_sent == 0 && bench.host_received.empty(), text);
+  bench.host_queue.clear();
+}
+
 int main(int argc, char** argv)
 {
   uint64_t seed = argc > 1 ? std::strtoull(argv[1], nullptr, 0) : 1;
+  bool host_calls = !(argc > 2 && std::string(argv[2]) == "plain");
   Bench bench(seed);
   load_maps(bench);
 
   test_reset_and_registers(bench);
-  test_counted_run(bench);
-  test_lpm_run(bench);
-  test_full_rate(bench);
-  test_rate(bench);
-  test_stop(bench);
-  test_host_mode(bench);
-  test_errors(bench);
-  test_reset_in_run(bench);
+  if (host_calls) {
+    test_counted_run(bench);
+    test_lpm_run(bench);
+    test_full_rate(bench);
+    test_rate(bench);
+    test_stop(bench);
+    test_host_mode(bench);
+    test_errors(bench);
+    test_reset_in_run(bench);
+  } else {
+    test_without_host_mode(bench);
+    test_counted_run(bench);
+    test_full_rate(bench);
+    test_reset_in_run(bench);
+  }
 
-  std::printf("%s sequencer test, seed %" PRIu64 ", %" PRIu64 " cycles, %d failures\n",
-              bench.failures ? "FAIL" : "PASS", seed, bench.cycle, bench.failures);
+  std::printf("%s sequencer test%s, seed %" PRIu64 ", %" PRIu64 " cycles, %d failures\n",
+              bench.failures ? "FAIL" : "PASS", host_calls ? "" : " without host mode", seed, bench.cycle,
+              bench.failures);
   return bench.failures ? 1 : 0;
 }

@@ -958,6 +958,22 @@ void test_host_sequencer(Bench& b, unsigned length) {
     b.board.reg_write(sequencer(index, 0x38), uint32_t(s.compare));
     b.board.reg_write(sequencer(index, 0x3C), uint32_t(s.compare >> 32));
   };
+  // Only sequencer 0 has host mode. Another sequencer reads its mode request
+  // as zero, and a host call to its port is refused with reason 5.
+  b.board.reg_write(sequencer(3, 0x04), 0x100);
+  uint32_t control = b.board.reg_read(sequencer(3, 0x04));
+  uint32_t status = b.board.reg_read(sequencer(3, 0x08));
+  b.expect(control == 0 && (status & 0xC) == 0, "sequencer 3 control " + hex64(control) + " status " + hex64(status) +
+                                                    " after a host mode request");
+  b.board.host_call_send(7, Bench::make_call(mapmodel::LOOKUP, MAP_SEQ_HASH, Bench::index_key(1)));
+  uint8_t refused_tag = b.board.pending_tags.back();
+  b.board.pending_tags.pop_back();
+  HostResponse refused;
+  bool answered = b.board.raw_response(refused, 200000.0);
+  b.expect(answered && refused.check_good && refused.tag == refused_tag && refused.code == 0xE0 &&
+               refused.payload.size() == 2 && refused.payload[0] == 0x03 && refused.payload[1] == 5,
+           "host call to port 7 refused with reason 5");
+
   program(1, writer, length, 64);
   program(2, reader, length, 32);
   b.board.reg_write(sequencer(1, 0x04), 1);

@@ -257,3 +257,63 @@ Host mode is the largest share that the function does not need in every sequence
 - A host call now waits four cycles for its handshake. The top-level testbench sends its host calls through the real host bridge and passes, but host-call throughput was not measured. The bridge sends one call per USB command, so four cycles should not show.
 - The host load relies on the host bridge holding `host_call` stable while `host_call_valid` is high, which `host_command` does. A source that changed the call under a high valid would get a mixed key.
 - The steps marked "not placed" were only synthesized.
+
+## Fourth round: host mode in sequencer 0 only
+
+After the third round the whole image synthesized to 64,936 LUTs, with the twelve sequencers at 11,207 against 8,400 and the host bridge at 2,530 against 1,500, and full-size routing did not converge. Host mode was the largest share of a sequencer that the function does not need twelve times, because one host-mode port is enough to build the LPM tries. We added the parameter `HOST_CALLS`. Sequencer 0 (request port 4) keeps host mode and the other eleven are built with `HOST_CALLS = 0`, in which the mode request is never stored. Synthesis then removes the host key load, the host word choice, the result routing and the mode change logic. The host bridge now carries host calls for port 4 only and answers a call to any other port with reason 5 (bad argument). Its side of the change is recorded in `runs/shell_area.md`.
+
+Commands (the "before" column is the committed design at the start of this round, seeds 1 to 3 side by side):
+
+```
+make -f tb/seq/seq.mk seq-synth
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --json build/seq/plain/port_sequencer.json --freq 66.7 --seed 1 --placer static
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --json build/seq/port_sequencer.json --freq 66.7 --seed 1 --placer static
+make synth
+make -f tb/seq/seq.mk seq-test
+```
+
+### Results
+
+| Figure | Before, each | After, sequencer 0 | After, sequencers 1 to 11 |
+|---|---|---|---|
+| LUT4 | 703 | 706 | 547 |
+| CCU2C | 75 | 75 | 75 |
+| TRELLIS_FF | 588 | 588 | 522 |
+| LUT4 + 2 x CCU2C + 6 x DPR16X4 | 859 | 862 | 703 |
+| TRELLIS_COMB in nextpnr | 893 | 896 | 737 |
+| Fmax after routing, seeds 1, 2, 3 | 122.74, 119.72, 114.89 MHz | 125.00, 127.32, 126.26 MHz | 127.34, 136.76, 122.82 MHz |
+
+Sequencer 0 is the same design as before. Its 3 extra LUT4 come from a different mapping by ABC, not from new logic. The Fmax figures before are those of the third round, which placed without `--placer static`.
+
+In the whole image (`make synth`, `flow/synth_report.py`):
+
+```
+unit                   LUT  budget      FF   EBR  budget
+sequencers            9101    8400    7377    12      12
+host bridge           1268    1500     985     2       2
+total                62320   55000   39608   174     150
+```
+
+| Unit | LUT before | LUT after | FF before | FF after |
+|---|---|---|---|---|
+| sequencers | 11,207 | 9,101 | 8,163 | 7,377 |
+| host bridge | 2,530 | 1,268 | 1,085 | 985 |
+| whole image | 64,936 | 62,320 | 40,400 | 39,608 |
+
+The report assigns each cell to a unit by the name of its output net, so cells on the boundary of two units can move between them from one run to the next. In this run the engine data path rose by 1,216 LUTs and the banks fell by 379 with no change to the engine, so only the total of 2,616 LUTs saved should be read as the gain. The sequencers still sit 701 LUTs over their budget.
+
+`make -f tb/seq/seq.mk seq-test` passes (lint, Icarus, synthesis of both kinds, three seeds on each of three builds, seventeen planted faults). The new planted fault stores the mode request in a sequencer without host mode, and the test on that build fails with
+
+```
+    BAD  host mode request reads as zero
+    BAD  host mode neither pending nor in force
+PASS seq-plant host_absent
+```
+
+`make top-test` passes (13 passed, 0 failed) with a new check in `host_sequencer` that sequencer 3 reads a host mode request as zero and that a host call to port 7 is answered with reason 5. `make top-xcheck`, `make model-test`, `make lint`, `make docs` and `make pins` pass.
+
+### Not checked
+
+- The whole image was not placed or routed with these sequencers.
+- The top-level check of a refused host call was not seen to fail on a faulty copy of the bridge. The host bridge testbench was, as `runs/shell_area.md` records.
+- The model (`model/src/sequencer_model.cpp`) has no host mode, so it needed no change.

@@ -65,3 +65,51 @@ All of these passed on the final sources, each with its own build folder under `
 | `make top-test` | 13 passed, 0 failed |
 
 We did not measure the engine register block alone, because its synthesis outside the engine failed to elaborate, and we did not place and route the packet port or the whole image. The packet port unit testbench never writes COUNTER_CLEAR, so the clear path of the counter RAM is covered only by the device reset at the start of each run.
+
+## Host bridge with one host-mode port
+
+Only sequencer 0 keeps host mode now (see `runs/sequencer_area.md`, fourth round), so the bridge carries host calls for request port 4 alone. The executor answers a host call to any other port with reason 5 (bad argument) before it raises `host_call_valid`. With one port the bridge lost:
+
+- the one-hot select of the head entry's port over twelve results of 67 bits,
+- the twelve five-bit late-result counts, now one,
+- the port field of the order queue, which keeps only the tag of each call.
+
+Commands:
+
+```
+make host-synth
+make host-pnr
+make synth
+make host-test
+make host-test-verilator
+```
+
+`make host-pnr` now places `clk_usb` at 80 MHz instead of 60 MHz, so the USB side keeps a third of margin out of context, as the engine side does at 66.7 MHz.
+
+### Results
+
+| Figure | Before | After |
+|---|---|---|
+| LUT4 (`make host-synth`) | 1,849 | 1,174 |
+| CCU2C | 136 | 100 |
+| TRELLIS_DPR16X4 | 7 | 4 |
+| TRELLIS_FF | 1,036 | 970 |
+| LUT4 + 2 x CCU2C + 6 x DPR16X4 | 2,163 | 1,398 |
+| `host bridge` in the whole image (`make synth`) | 2,530 | 1,268 |
+
+The bridge is now inside its budget of 1,500 on both counts. The image figure was above the bridge alone before and is below it after. The report assigns each cell to a unit by the name of its output net, and logic at the bridge's inputs (the read-data OR, the host call and result wires) can be merged with the slaves' logic in the image, but we did not trace which cells moved.
+
+### Checks
+
+`make host-test` passes with 146 checks, and so does `make host-test-verilator`. The testbench now drives one call port for port 4, which answers in issue order after 10 to 87 cycles. It sends host calls to ports 5 and 15 between the calls to port 4 and expects reason 5 for each, with no call offered to the port. With the earlier port test (4 to 15) in a copy of `host_command` under `build/host_bad`, the run fails:
+
+```
+FAIL: call to port 5: code 83 tag 7a, expected e0 7a (payload 00 09)
+FAIL: call to port 15: code 83 tag 7b, expected e0 7b (payload 00 09)
+FAIL: refused calls never reach the port
+host_bridge_tb: 146 checks, 5 failures, 1 frames failed their check byte, 62 send-immediate pulses
+```
+
+The stand-in port first moved its queue by blocking updates. That passed in Icarus but failed every call result under Verilator, because the bridge sampled the next entry's result when the stand-in's block ran first. The queue now moves by nonblocking updates.
+
+Two cases of the earlier testbench could not be kept as they were. Calls pipelined to twelve ports with different latencies are now calls to one port with a latency drawn per call. The case of a port that never answers followed by a call to another port is now followed by a register read, because a later call to the same port would have its result dropped as the late result of the first.
