@@ -262,7 +262,7 @@ Host mode is the largest share that the function does not need in every sequence
 
 After the third round the whole image synthesized to 64,936 LUTs, with the twelve sequencers at 11,207 against 8,400 and the host bridge at 2,530 against 1,500, and full-size routing did not converge. Host mode was the largest share of a sequencer that the function does not need twelve times, because one host-mode port is enough to build the LPM tries. We added the parameter `HOST_CALLS`. Sequencer 0 (request port 4) keeps host mode and the other eleven are built with `HOST_CALLS = 0`, in which the mode request is never stored. Synthesis then removes the host key load, the host word choice, the result routing and the mode change logic. The host bridge now carries host calls for port 4 only and answers a call to any other port with reason 5 (bad argument). Its side of the change is recorded in `runs/shell_area.md`.
 
-Commands (the "before" column is the committed design at the start of this round, seeds 1 to 3 side by side):
+Commands, run at commit e703a01 (the "before" column is commit 1703409, seeds 1 to 3 side by side):
 
 ```
 make -f tb/seq/seq.mk seq-synth

@@ -74,7 +74,7 @@ Only sequencer 0 keeps host mode now (see `runs/sequencer_area.md`, fourth round
 - the twelve five-bit late-result counts, now one,
 - the port field of the order queue, which keeps only the tag of each call.
 
-Commands:
+Commands, run at commit e703a01 against commit 1703409 before:
 
 ```
 make host-synth
