@@ -193,7 +193,7 @@ Crossings
 
 The trace readout stream arrives in ``clk_usb`` from the trace store, so it
 does not cross here. In the out-of-context run of ``make host-pnr`` the worst
-cross-domain paths are 1.17 ns from ``clk_eng`` to ``clk_usb`` and 1.13 ns
+cross-domain paths are 1.15 ns from ``clk_eng`` to ``clk_usb`` and 1.25 ns
 the other way, far inside the 16.7 ns bound.
 
 Pin timing
@@ -231,7 +231,7 @@ Resources and timing
 The figures come from ``make host-pnr``, which synthesizes the bridge alone
 with ``synth_ecp5 -nowidelut`` and places and routes it out of context with
 ``clk_eng`` at 66.7 MHz and ``clk_usb`` at 80 MHz, a third above their
-clocks (seed 1, static placer), at commit ``e703a01``.
+clocks (seed 1, static placer).
 
 .. list-table::
    :header-rows: 1
@@ -240,30 +240,34 @@ clocks (seed 1, static placer), at commit ``e703a01``.
      - Result
      - Budget
    * - LUT4 (nextpnr total, carry and RAM included)
-     - 1,398
+     - 1,343
      - 1,500
    * - logic cells placed (``TRELLIS_COMB``)
-     - 1,472
+     - 1,417
      -
    * - flip-flops
-     - 970
+     - 960
      -
    * - EBR
      - 2
      - 2
    * - ``clk_usb`` Fmax after routing
-     - 92.3 MHz
+     - 93.3 MHz
      - 80 MHz
    * - ``clk_eng`` Fmax after routing
-     - 105.3 MHz
+     - 99.9 MHz
      - 66.7 MHz
 
 The OR of the register read data took 216 LUT4 out of the synthesized
-bridge (1,964 to 1,748 LUT4 in ``stat``), and the cut to one host port a
-further 765 of the count above (2,163 to 1,398). Synthesized with the
-hierarchy kept (``read_slang --keep-hierarchy``, ``synth_ecp5 -noflatten``),
-the engine side (``host_command``) counts 838, the USB framer 368, each
-async FIFO 82 and the pin interface 70.
+bridge (1,964 to 1,748 LUT4 in ``stat``), the cut to one host port a
+further 765 of the count above (2,163 to 1,398), and a response writer that
+shifts its bytes out instead of selecting them, with a seven-bit receive
+count in the framer, another 55. Synthesized with the hierarchy kept
+(``read_slang --keep-hierarchy``, ``synth_ecp5 -noflatten``), the engine
+side (``host_command``) counts 855, the USB framer 341, each async FIFO 82
+and the pin interface 70. These counts add up to more than the flat
+synthesis, and ABC moves them by a few tens of LUTs from one run to the
+next.
 
 Verification
 ~~~~~~~~~~~~

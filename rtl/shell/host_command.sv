@@ -144,16 +144,12 @@ module host_command import engine_pkg::*; import host_pkg::*; #(
   logic        writer_busy;
   logic [3:0]  writer_index;
   logic [3:0]  writer_last;
-  logic [7:0]  writer_code;
-  logic [7:0]  writer_tag;
-  logic [15:0] writer_length;
-  logic [71:0] writer_payload;
+  logic [103:0] writer_bytes;   // {payload, length, tag, code}, sent from the bottom
   logic        writer_load_result;
   logic        writer_load_command;
   logic [7:0]  command_response_code;
   logic [15:0] command_response_length;
   logic [71:0] command_response_payload;
-  logic [7:0]  writer_byte;
 
   // A result that never comes, for example because the sequencer left host
   // mode, would block every later command. After the timeout the call is
@@ -192,55 +188,35 @@ module host_command import engine_pkg::*; import host_pkg::*; #(
 
   assign host_result_ready = writer_load_result || late_take;
 
-  always_comb begin
-    case (writer_index)
-      4'd0:    writer_byte = writer_code;
-      4'd1:    writer_byte = writer_tag;
-      4'd2:    writer_byte = writer_length[7:0];
-      4'd3:    writer_byte = writer_length[15:8];
-      default: writer_byte = writer_payload[8*(writer_index - 4'd4) +: 8];
-    endcase
-  end
-
   assign response_valid = writer_busy;
-  assign response_data  = {writer_index == 4'd0, writer_byte};
+  assign response_data  = {writer_index == 4'd0, writer_bytes[7:0]};
 
+  // Header and payload shift out a byte a cycle, so no byte select is needed.
   always_ff @(posedge clk_eng or negedge eng_rst_n) begin
     if (!eng_rst_n) begin
-      writer_busy    <= 1'b0;
-      writer_index   <= '0;
-      writer_last    <= '0;
-      writer_code    <= '0;
-      writer_tag     <= '0;
-      writer_length  <= '0;
-      writer_payload <= '0;
+      writer_busy  <= 1'b0;
+      writer_index <= '0;
+      writer_last  <= '0;
+      writer_bytes <= '0;
     end else if (writer_load_result) begin
-      writer_busy    <= 1'b1;
-      writer_index   <= '0;
-      writer_last    <= 4'd12;
-      writer_code    <= CMD_HOST_CALL | RSP_FLAG;
-      writer_tag     <= head_tag;
-      writer_length  <= 16'd9;
-      writer_payload <= {host_result_value, 5'd0, host_result_status};
+      writer_busy  <= 1'b1;
+      writer_index <= '0;
+      writer_last  <= 4'd12;
+      writer_bytes <= {host_result_value, 5'd0, host_result_status, 16'd9, head_tag, CMD_HOST_CALL | RSP_FLAG};
     end else if (writer_load_timeout) begin
-      writer_busy    <= 1'b1;
-      writer_index   <= '0;
-      writer_last    <= 4'd5;
-      writer_code    <= RSP_ERROR;
-      writer_tag     <= head_tag;
-      writer_length  <= 16'd2;
-      writer_payload <= {56'd0, ERR_CALL_TIMEOUT, CMD_HOST_CALL};
+      writer_busy  <= 1'b1;
+      writer_index <= '0;
+      writer_last  <= 4'd5;
+      writer_bytes <= {56'd0, ERR_CALL_TIMEOUT, CMD_HOST_CALL, 16'd2, head_tag, RSP_ERROR};
     end else if (writer_load_command) begin
-      writer_busy    <= 1'b1;
-      writer_index   <= '0;
+      writer_busy  <= 1'b1;
+      writer_index <= '0;
       // a trace read header is followed by readout words from the USB side
-      writer_last    <= command_response_code == RSP_TRACE_READ ? 4'd3 : 4'(command_response_length + 16'd3);
-      writer_code    <= command_response_code;
-      writer_tag     <= tag;
-      writer_length  <= command_response_length;
-      writer_payload <= command_response_payload;
+      writer_last  <= command_response_code == RSP_TRACE_READ ? 4'd3 : 4'(command_response_length + 16'd3);
+      writer_bytes <= {command_response_payload, command_response_length, tag, command_response_code};
     end else if (writer_busy && response_ready) begin
       writer_index <= writer_index + 1'b1;
+      writer_bytes <= {8'd0, writer_bytes[103:8]};
       if (writer_index == writer_last)
         writer_busy <= 1'b0;
     end

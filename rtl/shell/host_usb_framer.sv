@@ -39,7 +39,7 @@ module host_usb_framer import host_pkg::*; #(
   rx_state_t   rx_state;
   logic [1:0]  rx_index;
   logic [7:0]  rx_length_low;
-  logic [16:0] rx_remaining;
+  logic [6:0]  rx_remaining;     // payload bytes still to pass, at most 64
   logic        rx_forward;
 
   assign rx_forward    = rx_state != RX_HUNT;
@@ -71,7 +71,7 @@ module host_usb_framer import host_pkg::*; #(
               rx_state <= RX_HUNT;
             else begin
               rx_state     <= RX_BODY;
-              rx_remaining <= {1'b0, rx_data, rx_length_low};
+              rx_remaining <= 7'({rx_data, rx_length_low});
             end
           end
         end

@@ -317,3 +317,24 @@ PASS seq-plant host_absent
 - The whole image was not placed or routed with these sequencers.
 - The top-level check of a refused host call was not seen to fail on a faulty copy of the bridge. The host bridge testbench was, as `runs/shell_area.md` records.
 - The model (`model/src/sequencer_model.cpp`) has no host mode, so it needed no change.
+
+## Fifth round: tries after the host mode cut
+
+With host mode gone, a sequencer without it is 703 LUTs in synthesis (LUT4 + 2 x CCU2C + 6 x DPR16X4), about the 700 aimed for. We looked for more on that build, since every LUT saved there counts eleven times. Commands: a copy of `rtl/shell/port_sequencer.sv` under `build/exp` for each try, synthesized as `seq-synth` does for the build without host mode (`read_slang -DFPGA_MACROS -G HOST_CALLS=0`, `synth_ecp5 -nowidelut`).
+
+Three parts were measured by taking them out of a copy, none of which can go without a change of the register map or the key forms:
+
+| Part taken out | LUT4 + 2 x CCU2C + 6 x DPR16X4 | Saved |
+|---|---|---|
+| none | 703 | |
+| `ISSUED` subtractor for `RESULTS` | 667 | 36 |
+| `CALL_COUNT` zero test and compare | 666 | 37 |
+| byte swap of an address key | 669 | 34 |
+
+`RESULTS` is the only one that the host could do without. At `done` it always equals `ISSUED`, and during a run `ISSUED` less the outstanding count in `STATUS` gives it, though not in one read. Removing it would save about 430 LUTs over the twelve sequencers, and it is left for a decision because the top-level testbench and the register map use it.
+
+One change was tried and dropped. `CALL_COUNT` was tested for zero at its write, into a flag, in the hope that the zero test of `bus_wdata` would be merged across the twelve sequencers in the image. Alone the sequencer grew from 703 to 715. The image (`make synth`) with this change and the host bridge's shift-register writer gave 51,215 LUT4 against 51,070 at commit e703a01. Its unit split moved far more than the change could explain: the sequencers fell from 9,101 to 8,789 while the banks, which did not change, rose from 26,950 to 27,360. `flow/synth_report.py` assigns cells by the name of their output net, and after flattening ABC names many LUTs after nets of another unit. In that run 800 LUT4 and 195 CCU2C carried names of `sequencer[1].seq.start`, far more than sequencer 1 holds. Changes of a few hundred LUTs must therefore be judged on the unit alone or on the image total, not on the image's unit split.
+
+### Not checked
+
+- None of these tries was simulated, and none is committed.

@@ -113,3 +113,24 @@ host_bridge_tb: 146 checks, 5 failures, 1 frames failed their check byte, 62 sen
 The stand-in port first moved its queue by blocking updates. That passed in Icarus but failed every call result under Verilator, because the bridge sampled the next entry's result when the stand-in's block ran first. The queue now moves by nonblocking updates.
 
 Two cases of the earlier testbench could not be kept as they were. Calls pipelined to twelve ports with different latencies are now calls to one port with a latency drawn per call. The case of a port that never answers followed by a call to another port is now followed by a register read, because a later call to the same port would have its result dropped as the late result of the first.
+
+### Response writer and receive count
+
+Two smaller cuts followed. The response writer kept code, tag, length and a 72-bit payload in separate registers and picked each byte with a twelve-way select. It now loads header and payload into one 104-bit register and shifts it down a byte for each byte sent, so the response symbol is the register's low byte. The framer's receive count had 17 bits, but it is loaded only with lengths up to 64, so it now has 7.
+
+| Step | LUT4 | CCU2C | FF | LUT4 + 2 x CCU2C + 6 x DPR16X4 |
+|---|---|---|---|---|
+| one host port (commit e703a01) | 1,174 | 100 | 970 | 1,398 |
+| writer as a shift register | 1,139 | 100 | 970 | 1,363 |
+| seven-bit receive count | 1,129 | 95 | 960 | 1,343 |
+
+`make host-pnr` on the last step gives
+
+```
+Info:     Total LUT4s:      1343/83640     1%
+Info: 	        TRELLIS_COMB:    1417/  83640     1%
+Info: Max frequency for clock 'clk_usb': 93.31 MHz (PASS at 80.00 MHz)
+Info: Max frequency for clock 'clk_eng': 99.88 MHz (PASS at 66.70 MHz)
+```
+
+Two other tries were dropped. Comparing the payload count with a six-bit last index, or with the expected length of the code, instead of with the 16-bit length less one, gave 11 and 22 LUTs more. `make host-test` (146 checks), `make host-test-verilator`, `make top-test` (13 passed) and `make top-xcheck` pass on the last step. The whole image was not synthesized again for these two steps alone (see the fifth round in `runs/sequencer_area.md` for why an image run cannot resolve a change of this size).
