@@ -102,6 +102,10 @@ address outside them reads ``0xDEADBEEF`` and ignores writes.
 The host call response carries the status code in bits 2:0 of its first
 byte (bits 7:3 are zero) and the 64-bit value in the next eight bytes.
 
+Only sequencer 0 is built with host mode, so request port 4 is the only
+port that takes host calls. A host call to any other port, 5 to 15
+included, never reaches a sequencer and is answered with reason 5.
+
 A trace read streams ``N`` words of the readout that the host has set up in
 the trace registers (``READOUT_ADDRESS`` and ``READOUT_LENGTH``). Each word is
 sent as four bytes, least significant first. When no readout word has arrived
@@ -156,10 +160,6 @@ or 0 when the frame ended before its tag.
 
 Between frames the bridge discards every byte until the next ``0xA5``.
 
-Only sequencer 0 is built with host mode, so request port 4 is the only
-port that takes host calls. A host call to any other port, 5 to 15
-included, never reaches a sequencer and is answered with reason 5.
-
 Ordering
 ~~~~~~~~
 
@@ -168,7 +168,8 @@ order. Host calls are pipelined, and up to 16 may be outstanding. Port 4
 answers in issue order, so their results leave in command order. A register
 access, echo, trace read or error response waits until every earlier call
 has returned. Host calls follow the ordering rules of the engine, so a call
-that another port must see is sent only after its response has been read.
+of another port is sure to see a host call only if it is issued after that
+host call's response has been read.
 
 Resets
 ~~~~~~

@@ -3,9 +3,9 @@ Sequencer registers
 
 Sequencer ``i`` answers at ``0x1000 + 0x100 * i`` on the register bus and
 drives request port ``4 + i``. Only sequencer 0 has host mode. Its
-behaviour is described under *Port sequencers*. Offsets are byte offsets of 32-bit registers. Setting registers
-are write-only and read as zero. An offset not listed reads as zero and
-ignores writes.
+behaviour is described under *Port sequencers*. Offsets are byte offsets of
+32-bit registers. Setting registers are write-only and read as zero. An
+offset not listed reads as zero and ignores writes.
 
 Ports
 ~~~~~

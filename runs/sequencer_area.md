@@ -300,6 +300,8 @@ total                62320   55000   39608   174     150
 | host bridge | 2,530 | 1,268 | 1,085 | 985 |
 | whole image | 64,936 | 62,320 | 40,400 | 39,608 |
 
+Packed for the device (`make pack`), the image went from 66,206 to 63,542 logic cells (`TRELLIS_COMB`), or from 79 % to 75 % of the device. After the host bridge's later cuts (commit 4f273dc) the image synthesized to 62,331 LUTs and packed to 63,553 logic cells, the same within the noise described in the fifth round.
+
 The report assigns each cell to a unit by the name of its output net, so cells on the boundary of two units can move between them from one run to the next. In this run the engine data path rose by 1,216 LUTs and the banks fell by 379 with no change to the engine, so only the total of 2,616 LUTs saved should be read as the gain. The sequencers still sit 701 LUTs over their budget.
 
 `make -f tb/seq/seq.mk seq-test` passes (lint, Icarus, synthesis of both kinds, three seeds on each of three builds, seventeen planted faults). The new planted fault stores the mode request in a sequencer without host mode, and the test on that build fails with
@@ -310,12 +312,17 @@ The report assigns each cell to a unit by the name of its output net, so cells o
 PASS seq-plant host_absent
 ```
 
-`make top-test` passes (13 passed, 0 failed) with a new check in `host_sequencer` that sequencer 3 reads a host mode request as zero and that a host call to port 7 is answered with reason 5. `make top-xcheck`, `make model-test`, `make lint`, `make docs` and `make pins` pass.
+`make top-test` passes (13 passed, 0 failed) with a new check in `host_sequencer` that sequencer 3 reads a host mode request as zero and that a host call to port 7 is answered with reason 5. Built with a copy of `host_command` that still takes ports 4 to 15 (commit 4f273dc with the port test changed, `build/top_bad`), the top-level testbench fails that check:
+
+```
+FAIL host_sequencer/9/1500: host call to port 7 refused with reason 5
+0 passed, 1 failed
+```
+ `make top-xcheck`, `make model-test`, `make lint`, `make docs` and `make pins` pass.
 
 ### Not checked
 
 - The whole image was not placed or routed with these sequencers.
-- The top-level check of a refused host call was not seen to fail on a faulty copy of the bridge. The host bridge testbench was, as `runs/shell_area.md` records.
 - The model (`model/src/sequencer_model.cpp`) has no host mode, so it needed no change.
 
 ## Fifth round: tries after the host mode cut
