@@ -311,7 +311,7 @@ module top
 
   // SEQUENCERS
   // Only sequencer 0 (request port 4) is built with host mode. The others
-  // never take a host call, so their host outputs are left open.
+  // never take a host call, and their host outputs are not read.
   logic              host_call_valid;
   logic              host_call_ready;
   call_t             host_call;
