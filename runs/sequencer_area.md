@@ -257,3 +257,91 @@ Host mode is the largest share that the function does not need in every sequence
 - A host call now waits four cycles for its handshake. The top-level testbench sends its host calls through the real host bridge and passes, but host-call throughput was not measured. The bridge sends one call per USB command, so four cycles should not show.
 - The host load relies on the host bridge holding `host_call` stable while `host_call_valid` is high, which `host_command` does. A source that changed the call under a high valid would get a mixed key.
 - The steps marked "not placed" were only synthesized.
+
+## Fourth round: host mode in sequencer 0 only
+
+After the third round the whole image synthesized to 64,936 LUTs, with the twelve sequencers at 11,207 against 8,400 and the host bridge at 2,530 against 1,500, and full-size routing did not converge. Host mode was the largest share of a sequencer that the function does not need twelve times, because one host-mode port is enough to build the LPM tries. We added the parameter `HOST_CALLS`. Sequencer 0 (request port 4) keeps host mode and the other eleven are built with `HOST_CALLS = 0`, in which the mode request is never stored. Synthesis then removes the host key load, the host word choice, the result routing and the mode change logic. The host bridge now carries host calls for port 4 only and answers a call to any other port with reason 5 (bad argument). Its side of the change is recorded in `runs/shell_area.md`.
+
+Commands, run at commit e703a01 (the "before" column is commit 1703409, seeds 1 to 3 side by side):
+
+```
+make -f tb/seq/seq.mk seq-synth
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --json build/seq/plain/port_sequencer.json --freq 66.7 --seed 1 --placer static
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --json build/seq/port_sequencer.json --freq 66.7 --seed 1 --placer static
+make synth
+make -f tb/seq/seq.mk seq-test
+```
+
+### Results
+
+| Figure | Before, each | After, sequencer 0 | After, sequencers 1 to 11 |
+|---|---|---|---|
+| LUT4 | 703 | 706 | 547 |
+| CCU2C | 75 | 75 | 75 |
+| TRELLIS_FF | 588 | 588 | 522 |
+| LUT4 + 2 x CCU2C + 6 x DPR16X4 | 859 | 862 | 703 |
+| TRELLIS_COMB in nextpnr | 893 | 896 | 737 |
+| Fmax after routing, seeds 1, 2, 3 | 122.74, 119.72, 114.89 MHz | 125.00, 127.32, 126.26 MHz | 127.34, 136.76, 122.82 MHz |
+
+Sequencer 0 is the same design as before. Its 3 extra LUT4 come from a different mapping by ABC, not from new logic. The Fmax figures before are those of the third round, which placed without `--placer static`.
+
+In the whole image (`make synth`, `flow/synth_report.py`):
+
+```
+unit                   LUT  budget      FF   EBR  budget
+sequencers            9101    8400    7377    12      12
+host bridge           1268    1500     985     2       2
+total                62320   55000   39608   174     150
+```
+
+| Unit | LUT before | LUT after | FF before | FF after |
+|---|---|---|---|---|
+| sequencers | 11,207 | 9,101 | 8,163 | 7,377 |
+| host bridge | 2,530 | 1,268 | 1,085 | 985 |
+| whole image | 64,936 | 62,320 | 40,400 | 39,608 |
+
+Packed for the device (`make pack`), the image went from 66,206 to 63,542 logic cells (`TRELLIS_COMB`), or from 79 % to 75 % of the device. After the host bridge's later cuts (commit 4f273dc) the image synthesized to 62,331 LUTs and packed to 63,553 logic cells, the same within the noise described in the fifth round.
+
+The report assigns each cell to a unit by the name of its output net, so cells on the boundary of two units can move between them from one run to the next. In this run the engine data path rose by 1,216 LUTs and the banks fell by 379 with no change to the engine, so only the total of 2,616 LUTs saved should be read as the gain. The sequencers still sit 701 LUTs over their budget.
+
+`make -f tb/seq/seq.mk seq-test` passes (lint, Icarus, synthesis of both kinds, three seeds on each of three builds, seventeen planted faults). The new planted fault stores the mode request in a sequencer without host mode, and the test on that build fails with
+
+```
+    BAD  host mode request reads as zero
+    BAD  host mode neither pending nor in force
+PASS seq-plant host_absent
+```
+
+`make top-test` passes (13 passed, 0 failed) with a new check in `host_sequencer` that sequencer 3 reads a host mode request as zero and that a host call to port 7 is answered with reason 5. Built with a copy of `host_command` that still takes ports 4 to 15 (commit 4f273dc with the port test changed, `build/top_bad`), the top-level testbench fails that check:
+
+```
+FAIL host_sequencer/9/1500: host call to port 7 refused with reason 5
+0 passed, 1 failed
+```
+ `make top-xcheck`, `make model-test`, `make lint`, `make docs` and `make pins` pass.
+
+### Not checked
+
+- The whole image was not placed or routed with these sequencers.
+- The model (`model/src/sequencer_model.cpp`) has no host mode, so it needed no change.
+
+## Fifth round: tries after the host mode cut
+
+With host mode gone, a sequencer without it is 703 LUTs in synthesis (LUT4 + 2 x CCU2C + 6 x DPR16X4), about the 700 aimed for. We looked for more on that build, since every LUT saved there counts eleven times. Commands: a copy of `rtl/shell/port_sequencer.sv` under `build/exp` for each try, synthesized as `seq-synth` does for the build without host mode (`read_slang -DFPGA_MACROS -G HOST_CALLS=0`, `synth_ecp5 -nowidelut`).
+
+Three parts were measured by taking them out of a copy, none of which can go without a change of the register map or the key forms:
+
+| Part taken out | LUT4 + 2 x CCU2C + 6 x DPR16X4 | Saved |
+|---|---|---|
+| none | 703 | |
+| `ISSUED` subtractor for `RESULTS` | 667 | 36 |
+| `CALL_COUNT` zero test and compare | 666 | 37 |
+| byte swap of an address key | 669 | 34 |
+
+`RESULTS` is the only one that the host could do without. At `done` it always equals `ISSUED`, and during a run `ISSUED` less the outstanding count in `STATUS` gives it, though not in one read. Removing it would save about 430 LUTs over the twelve sequencers, and it is left for a decision because the top-level testbench and the register map use it.
+
+One change was tried and dropped. `CALL_COUNT` was tested for zero at its write, into a flag, in the hope that the zero test of `bus_wdata` would be merged across the twelve sequencers in the image. Alone the sequencer grew from 703 to 715. The image (`make synth`) with this change and the host bridge's shift-register writer gave 51,215 LUT4 against 51,070 at commit e703a01. Its unit split moved far more than the change could explain: the sequencers fell from 9,101 to 8,789 while the banks, which did not change, rose from 26,950 to 27,360. `flow/synth_report.py` assigns cells by the name of their output net, and after flattening ABC names many LUTs after nets of another unit. In that run 800 LUT4 and 195 CCU2C carried names of `sequencer[1].seq.start`, far more than sequencer 1 holds. Changes of a few hundred LUTs must therefore be judged on the unit alone or on the image total, not on the image's unit split.
+
+### Not checked
+
+- None of these tries was simulated, and none is committed.
