@@ -1,18 +1,25 @@
 #!/bin/sh
-set -e
 seed=$1
 lpf=$2
 out=build/pnr/seed$seed
 mkdir -p $out
+rm -f $out/placed.json $out/routed.json $out/report.json
 
-nextpnr-ecp5 -q --85k --package CABGA381 --speed 8 --lpf "$lpf" --json build/synth/top.json \
-    --placer static --seed "$seed" \
+# Router1 made no headway on the full image, so router2 runs with four threads.
+# A run that has not routed after PNR_TIMEOUT seconds counts as failed.
+PLACEMENT_JSON=$out/placed.json timeout ${PNR_TIMEOUT:-14400} \
+  nextpnr-ecp5 -q --85k --package CABGA381 --speed 8 --lpf "$lpf" --json build/synth/top.json \
+    --placer static --router router2 --threads 4 --seed "$seed" \
+    --pre-route flow/dump_placement.py \
     --textcfg $out/top.config --report $out/report.json --write $out/routed.json \
     --log $out/nextpnr.log
+echo "nextpnr exit status $?" >> $out/nextpnr.log
 
-python3 flow/placement_png.py $out/routed.json $out/placement.png
+if [ -f $out/placed.json ]; then
+  python3 flow/placement_png.py $out/placed.json $out/placement.png
+fi
 
 python3 flow/timing_report.py --log $out/nextpnr.log --report $out/report.json \
     --routed $out/routed.json --lpf "$lpf" --iodb "$TRELLIS_DB/iodb.json" \
-    --crossings doc/spec/crossings.rst > $out/timing.txt || true
+    --crossings doc/spec/crossings.rst > $out/timing.txt
 cat $out/timing.txt

@@ -58,6 +58,24 @@ class Report:
         self.lines.append("FAIL " + text)
 
 
+def placement_section(report, log_text):
+    # Estimates after placement, shown only when the design did not route.
+    report.section("Placement estimates (not a timing result)")
+    marker = log_text.rfind("Routing globals")
+    placed = log_text[:marker] if marker >= 0 else log_text
+    estimates = re.findall(r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((?:PASS|FAIL) at ([\d.]+) MHz\)",
+                           placed)
+    latest = {}
+    for name, fmax, target in estimates:
+        latest[plain(name)] = (float(fmax), float(target))
+    for name, (fmax, target) in sorted(latest.items()):
+        report.add(f"{name:<18}{fmax:>10.2f}{target:>8.1f}")
+    overuse = re.findall(r"iter=(\d+) wires=(\d+) overused=(\d+)", log_text)
+    if overuse:
+        iteration, wires, overused = overuse[-1]
+        report.add(f"router2 iteration {iteration}: {overused} of {wires} wires overused")
+
+
 def clock_section(report, block):
     report.section("Clocks")
     found = {}
@@ -92,6 +110,9 @@ def clock_section(report, block):
 
 def hold_section(report, block):
     report.section("Hold")
+    if not block:
+        report.fail("no routed design, so hold is not checked")
+        return
     violations = re.findall(r"(\d+) Hold/min time violations", block)
     if violations:
         report.fail(f"{violations[-1]} hold violations after routing")
@@ -135,6 +156,9 @@ def utilization_section(report, timing):
 
 def crossing_section(report, block, timing, crossings_doc):
     report.section("Clock crossings")
+    if not block:
+        report.fail("no routed design, so no crossing is checked")
+        return
     pairs = re.findall(r"Max delay (\S+ \S+|<async>)\s*-> (\S+ \S+|<async>)\s*: ([\d.]+) ns", block)
     if not os.path.exists(crossings_doc):
         report.fail(f"{crossings_doc} is missing, so no crossing can be checked against its bound")
@@ -283,14 +307,24 @@ def main():
         report.fail("the log has no routed timing section")
     if "Device utilisation" not in log_text:
         report.fail("the log has no utilization section")
-    timing = json.load(open(args.report))
-    routed = json.load(open(args.routed))
+    timing, routed = {}, None
+    if os.path.exists(args.report):
+        timing = json.load(open(args.report))
+    else:
+        report.fail(f"{args.report} is missing")
+    if os.path.exists(args.routed):
+        routed = json.load(open(args.routed))
+    else:
+        report.fail(f"{args.routed} is missing")
+    if not block:
+        placement_section(report, log_text)
 
     clock_section(report, block)
     hold_section(report, block)
     worst_paths_section(report, timing)
     crossing_section(report, block, timing, args.crossings)
-    sdram_section(report, routed, read_sites(args.lpf, args.iodb))
+    if routed is not None:
+        sdram_section(report, routed, read_sites(args.lpf, args.iodb))
     utilization_section(report, timing)
 
     report.section("Result")
