@@ -322,7 +322,7 @@ FAIL host_sequencer/9/1500: host call to port 7 refused with reason 5
 
 ### Not checked
 
-- The whole image was not placed or routed with these sequencers.
+- The whole image was placed but not routed with these sequencers (see "Placement of the whole image" below).
 - The model (`model/src/sequencer_model.cpp`) has no host mode, so it needed no change.
 
 ## Fifth round: tries after the host mode cut
@@ -345,3 +345,21 @@ One change was tried and dropped. `CALL_COUNT` was tested for zero at its write,
 ### Not checked
 
 - None of these tries was simulated, and none is committed.
+
+## Placement of the whole image
+
+The netlist of commit 4f273dc (`make synth`, 62,331 LUTs, packed to 63,553 logic cells or 75 %) was placed with `make pnr SEED=1` (static placer) and, by hand, with the default HeAP placer on seed 2 and otherwise the same options as `flow/pnr.sh`. Both placements finished, which no earlier image had done (`runs/first_pnr.md` records runs at 87 % that stopped in legalization).
+
+| Run | Placement | Estimated Fmax after placement | Routing |
+|---|---|---|---|
+| static, seed 1 | finished, SA refinement 606 s | `clk_eng` 37.9 MHz, `clk_sdram` 66.3, `clk_tx` 109.1, `rgmii3_rxc` 87.2 (all FAIL) | router1 still had 80,353 of 308,348 arcs after 5,264 s and slowed to about ten arcs a second. Stopped |
+| HeAP, seed 2 | finished in 866 s | `clk_eng` 37.3 MHz, `clk_sdram` 73.0, `clk_tx` 62.3, `rgmii2_rxc` 99.0, `rgmii3_rxc` 78.7 (all FAIL) | 243,627 arcs left after 1,781 s. Stopped |
+
+```
+Info: SA placement time 605.80s
+Info: Max frequency for clock                  '$glbnet$clk_eng': 37.88 MHz (FAIL at 50.00 MHz)
+Info: Routing 308348 arcs.
+Info:     781000 |   210010     566985 |  409   591 |     80353|      34.80    5264.00|
+```
+
+The Fmax figures are nextpnr's estimates before routing, so they only show that the engine clock is far from closed. No critical path was reported, because nextpnr prints those after routing. We did not find which paths limit `clk_eng`.
