@@ -231,7 +231,7 @@ Resources and timing
 The figures come from ``make host-pnr``, which synthesizes the bridge alone
 with ``synth_ecp5 -nowidelut`` and places and routes it out of context with
 ``clk_eng`` at 66.7 MHz and ``clk_usb`` at 80 MHz, a third above their
-clocks (seed 1, static placer).
+clocks (seed 1, static placer), at commit ``4f273dc``.
 
 .. list-table::
    :header-rows: 1
@@ -277,7 +277,7 @@ Verification
 divided clock and a stand-in for port 4 that answers each call in issue order
 after 10 to 87 cycles.
 
-.. list-table:: Last run (``make host-test`` at commit ``e703a01``)
+.. list-table:: Last run (``make host-test`` at commit ``05e30ea``)
    :header-rows: 1
 
    * - Case
