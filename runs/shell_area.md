@@ -133,4 +133,4 @@ Info: Max frequency for clock 'clk_usb': 93.31 MHz (PASS at 80.00 MHz)
 Info: Max frequency for clock 'clk_eng': 99.88 MHz (PASS at 66.70 MHz)
 ```
 
-Two other tries were dropped. Comparing the payload count with a six-bit last index, or with the expected length of the code, instead of with the 16-bit length less one, gave 11 and 22 LUTs more. `make host-test` (146 checks), `make host-test-verilator`, `make top-test` (13 passed) and `make top-xcheck` pass on the last step. The whole image was not synthesized again for these two steps alone (see the fifth round in `runs/sequencer_area.md` for why an image run cannot resolve a change of this size).
+Two other tries were dropped. Comparing the payload count with a six-bit last index, or with the expected length of the code, instead of with the 16-bit length less one, gave 11 and 22 LUTs more. `make host-test` (146 checks), `make host-test-verilator`, `make top-test` (13 passed) and `make top-xcheck` pass on the last step. The whole image at commit 4f273dc synthesized to 62,331 LUTs against 62,320 at commit e703a01. A change of this size is below the run-to-run movement of the image count, as the fifth round in `runs/sequencer_area.md` shows.
