@@ -188,9 +188,11 @@ whether that test has run on the design as it stands.
        next call to that port takes it, so later results of that port are
        off by one until an engine reset.
      - minor
-     - The bridge counts, per port, the results owed for timed-out calls
-       and drops that many results of the port before it answers a later
-       call. The engine reset clears the counts.
+     - The bridge counts the results owed for timed-out calls and drops
+       that many results before it answers a later call. The engine reset
+       clears the count. Since only port 4 takes host calls, there is one
+       count, and a call after a timeout waits until the late result has
+       been dropped.
      - ``make host-test`` (a result held past the timeout, then a new call
        to the same port)
      - fixed
@@ -217,11 +219,14 @@ whether that test has run on the design as it stands.
      - Four hash pipelines take about 6,380 logic cells against 3,600 LUTs in
        the requirements' table, 1,080 more than with the merged registers.
      - medium
-     - None in this change, which trades these LUTs for about 11,000
-       flip-flops so that the image places. Listed with the other size
-       overruns.
-     - ``make synth``
-     - open, listed in the known issues
+     - The key mask moved into the key select, the descriptor read narrowed
+       to its 20 used bits and the byte enables became a registered key
+       length. Each pipeline went from 1,596 to 1,330 logic cells (synthesis
+       alone, ``runs/hash_area.md``). About 840 cells of each pipeline are
+       the port select and the route and park select, which the caller
+       contract and the park register need.
+     - ``make synth``, ``runs/hash_area.md``
+     - open, 5,320 cells against 3,600, listed in the known issues
    * - D3
      - The interface said the engine selects a call exactly one cycle before
        it accepts it and made no exception for a reset. Under a stall the
