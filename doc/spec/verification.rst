@@ -450,7 +450,7 @@ the release rule. ``make coverage COVERAGE_MIN=0`` only reports.
 Results
 ~~~~~~~
 
-These figures come from ``make -j4 coverage`` at commit 9da070a. Every file not listed is at 100 %.
+These figures come from ``make coverage`` at commit 2da8496. Every file not listed is at 100 %.
 
 .. list-table::
    :header-rows: 1
@@ -472,9 +472,9 @@ These figures come from ``make -j4 coverage`` at commit 9da070a. Every file not 
      - 46
      - 93.5
    * - ``host_command``
-     - 268
-     - 280
-     - 95.7
+     - 241
+     - 253
+     - 95.3
    * - ``trace_window``
      - 45
      - 47
@@ -495,20 +495,16 @@ These figures come from ``make -j4 coverage`` at commit 9da070a. Every file not 
      - 75
      - 76
      - 98.7
-   * - ``port_sequencer``
-     - 206
-     - 208
-     - 99.0
    * - ``trace_store``
      - 227
      - 229
      - 99.1
-   * - total, 38 files
-     - 2,610
-     - 2,664
+   * - total, 41 files
+     - 2,582
+     - 2,634
      - 98.0
 
-The top-level testbench alone covers 93.5 % (2,491 lines). The engine
+At commit 9da070a the top-level testbench alone covered 93.5 % (2,491 lines). The engine
 testbench alone covers 802 of the 803 lines it compiles. The one it misses is
 the read of an unused index among the engine's own registers, which the
 top-level runs make.
@@ -523,10 +519,9 @@ The lines that never ran:
   ``TX_GAP``, ``TX_FIELD`` or the transmit template, clears the counters or
   sends a counted burst, so the field insertion and the frame count of the
   generator are untested.
-- ``shell_status``, ``trace_store`` and ``port_sequencer``. A few registers
-  are never read (``ID``, ``RESET_STATE`` and ``PINS`` of the shell,
-  ``WRITE_ROW`` and ``FILL`` of the trace store, ``CONTROL`` of a
-  sequencer).
+- ``shell_status`` and ``trace_store``. A few registers are never read
+  (``ID``, ``RESET_STATE`` and ``PINS`` of the shell, ``WRITE_ROW`` and
+  ``FILL`` of the trace store).
 - ``host_command``. The error paths for a command cut short by a new start
   symbol (``ERR_TRUNCATED``, in the header and in the arguments) and for a
   trace read of zero or too many words (``ERR_BAD_ARGUMENT``).
@@ -537,8 +532,8 @@ The lines that never ran:
 - ``async_fifo``. A second flush round, asked for when a read-side reset
   cuts the flush handshake short.
 - The ``default`` arms of the state machines in ``host_command``,
-  ``host_usb_framer``, ``host_ft245`` and of the sequencer's register read.
-  Every state is named, so these are unreachable.
+  ``host_usb_framer`` and ``host_ft245``. Every state is named, so these are
+  unreachable.
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
