@@ -6,6 +6,7 @@
 #include <set>
 #include <sstream>
 
+#include "Vmap_engine.h"
 #include "bench.h"
 
 using namespace bench;
@@ -790,6 +791,65 @@ bool test_bucket_full(TestContext& t) {
   return !bench.failed();
 }
 
+// A descriptor write that lands while a call is offered. The model takes the new descriptor from the edge that
+// writes the register, so a call accepted in that cycle or later must be routed with it. The pipeline reads the
+// descriptor when it selects the call, so this test fails and is kept out of the CI set.
+bool test_descriptor_window(TestContext& t) {
+  Bench& bench = t.bench;
+  standard_maps(bench);
+  const uint32_t before = descriptor(mapmodel::MAP_HASH, 3, 2, 288);
+  const uint32_t after = descriptor(mapmodel::MAP_HASH, 3, 2, 304);
+  const unsigned port = 5;
+  const uint8_t address = uint8_t(kRegDescriptor + 4 * kMapSmall);
+  const unsigned offer_at = 8;
+  char text[160];
+
+  for (unsigned d = 0; d < 16 && !bench.failed(); d++) {
+    bench.set_descriptor(kMapSmall, before);
+    bench.run(8 + (d & 1));
+    if (bench.failed()) break;
+
+    uint64_t start = bench.cycle;
+    int64_t written = -1;
+    bool requested = false;
+    bool done = false;
+    for (unsigned i = 0; i < 80 && !done && !bench.failed(); i++) {
+      if (i == offer_at) bench.queue(port, make_call(mapmodel::LOOKUP, kMapSmall, index_key(d)));
+      if (i == d) {
+        bench.top->bus_req = 1;
+        bench.top->bus_write = 1;
+        bench.top->bus_addr = address;
+        bench.top->bus_wdata = after;
+        requested = true;
+      }
+      bench.step();
+      if (requested && bench.top->bus_ack && written < 0) {
+        written = int64_t(bench.cycle);
+        bench.model.set_descriptor(kMapSmall, after);
+      }
+      if (written >= 0 && bench.top->bus_phase && bench.top->bus_ack) {
+        bench.top->bus_req = 0;
+        bench.top->bus_write = 0;
+      }
+      done = written >= 0 && i > offer_at && bench.ports[port].last_issued &&
+             bench.ports[port].last_issued->issue_cycle >= start + offer_at;
+    }
+    bench.top->bus_req = 0;
+    bench.top->bus_write = 0;
+    if (written < 0 && !bench.failed()) bench.fail("descriptor write not acknowledged");
+    bench.drain(2000);
+
+    PendingRef call = bench.ports[port].last_issued;
+    if (call) {
+      std::snprintf(text, sizeof text, "DESC start=%u written=%" PRId64 " offered=%u accepted=%" PRId64 " bucket=%u %s",
+                    d, written - int64_t(start), offer_at, int64_t(call->issue_cycle) - int64_t(start),
+                    call->accept_bucket, bench.failed() ? "stale" : "ok");
+      std::printf("%s\n", text);
+    }
+  }
+  return !bench.failed();
+}
+
 bool test_reset(TestContext& t) {
   Bench& bench = t.bench;
   standard_maps(bench);
@@ -1032,6 +1092,7 @@ int main(int argc, char** argv) {
       {"r3_reuse", [](TestContext& t) { return test_reuse(t, true); }},
       {"r3_nofence", [](TestContext& t) { return test_reuse(t, false); }},
       {"bucket_full", test_bucket_full},
+      {"descriptor_window", test_descriptor_window},
       {"reset", test_reset},
       {"rate_uniform", [](TestContext& t) { return test_rate(t, false); }},
       {"rate_hotkey", [](TestContext& t) { return test_rate(t, true); }},
