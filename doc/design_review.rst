@@ -12,7 +12,10 @@ documents, which gave rows C1 to C5. The front end was changed again to
 carry one copy of each call (no port input registers, one holding register per
 crossbar pair, wide selects on the slice multiplexers) and reviewed in the
 same way, given the requirements, the changed documents and the change, which
-gave rows D1 to D4. Each row gives the failing case, its
+gave rows D1 to D4. The parts changed by the later area work (one host-call
+port, the bank's entry compare in the accept cycle and its table copies, the
+narrower hash pipeline) were read in the same way, given the requirements and
+the documents, which gave rows E1 to E6. Each row gives the failing case, its
 severity, the fix and the test or run that covers it. The status column says
 whether that test has run on the design as it stands.
 
@@ -36,7 +39,7 @@ whether that test has run on the design as it stands.
        built.
      - Engine testbench latency tests of a four-way hash miss and a
        four-level LPM lookup, each at most 24 cycles.
-     - passes, ``make engine-test`` (17 and 20 cycles)
+     - passes, ``make engine-test`` (15 and 18 cycles from acceptance)
    * - R2
      - A one-sided reset cleared a Gray write pointer while the reader ran,
        so the reader sampled a mixed pointer and read stale descriptors,
@@ -191,8 +194,8 @@ whether that test has run on the design as it stands.
      - The bridge counts the results owed for timed-out calls and drops
        that many results before it answers a later call. The engine reset
        clears the count. Since only port 4 takes host calls, there is one
-       count, and a call after a timeout waits until the late result has
-       been dropped.
+       count, and the response of a call after a timeout waits until the
+       late result has been dropped.
      - ``make host-test`` (a result held past the timeout, then a new call
        to the same port)
      - fixed
@@ -244,4 +247,60 @@ whether that test has run on the design as it stands.
        first offer (16 and 19). Rates and widths were brought up to date.
      - ``make engine-test``, ``make engine-rates``
      - fixed
-
+   * - E1
+     - A host call whose result times out (reason 7) has been taken by port
+       4 and may run, but the protocol said that a command answered with an
+       error never takes effect. A host that repeats a fetch-add after such
+       a timeout adds twice, and a register access after it could land while
+       the call is still in the engine.
+     - minor
+     - The protocol now says that the effect of a call whose result timed
+       out is unknown, and that the host reads the entry back before it
+       repeats a call that changes it or writes a descriptor behind it.
+     - ``make host-test`` (a result held past the timeout)
+     - fixed in the documents
+   * - E2
+     - After an engine reset sequencer 0 is back in generate mode, and every
+       host call the host repeats waits 4,096 cycles for reason 7. The reset
+       row of the protocol did not say so.
+     - minor
+     - The reset row says to write ``CONTROL`` bit 8 again and wait for
+       ``STATUS`` bit 2 before the next host call.
+     - ``make top-test`` (``r8_engine_reset`` makes no host call after the
+       reset)
+     - fixed in the documents, not tested
+   * - E3
+     - A descriptor written in the cycle before a port accepts a call is
+       not seen by that call, because the pipeline reads the descriptor when
+       it selects the call, a cycle or more before acceptance. The interface
+       allowed the write up to issue.
+     - minor
+     - The interface now keeps the write away from the first cycle in which
+       a call of the map is offered.
+     - engine test ``descriptor_window``, which writes the descriptor while
+       a call is offered and still fails, because it tests the earlier rule
+     - documents fixed, test listed as a miss
+   * - E4
+     - The bank's slot-state table said that a call parked as new always
+       becomes park same or park other. A call behind a predecessor that
+       executes in that cycle becomes a follower at once, and one behind a
+       predecessor in write-back becomes read wait, as the chain text says.
+     - minor
+     - The table gives all three exits.
+     - ``make engine-test`` (``r6_forward``, ``hotkey``)
+     - fixed in the documents
+   * - E5
+     - The specification forbade overlapping map regions, while the host
+       writes trie words through an array map that covers the LPM region.
+     - minor
+     - The specification names this one exception and what orders walks
+       against these writes.
+     - ``make engine-test`` (``lpm``, ``r3_reuse``)
+     - fixed in the documents
+   * - E6
+     - Row R1 and the README gave the latencies from before the front-end
+       change (17 and 20 cycles), and the README gave old unit sizes.
+     - minor
+     - Figures brought up to date.
+     - ``make engine-test`` (R1 at 15 and 18 cycles)
+     - fixed

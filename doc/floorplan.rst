@@ -57,30 +57,30 @@ owns most of its cells.
 What nextpnr did
 ----------------
 
-No full-size design has been placed yet (``runs/first_pnr.md``). The image
-now fits the device at 87 % of the logic cells, but the legalizer finds no
-site for flops of the hash pipelines' port select registers and the
-crossbar's holding registers. The picture in
-``runs/reduced_placement.png`` comes from a copy in which the bank
-controllers and the sequencers were replaced by small stand-ins with the same
-block RAMs, placed with ``nextpnr-ecp5 --placer static --no-route`` on seed 1.
-From it:
+The image places with the static placer in about fifteen minutes, but no
+run has routed it yet (``runs/second_pnr.md``). The picture in
+``runs/second_placement.png`` is the placement of commit 2da8496 on seed 1,
+written by ``flow/dump_placement.py`` before routing. From it:
 
-- The packet ports settle along the left and right edges next to their
-  pins, and the trace store under the top edge next to the SDRAM, as
-  planned. The host bridge sits at the right edge beside bank 3, with part
-  of it pulled towards the middle where its register bus meets the
-  sequencers.
-- The rest of the engine fills the lower two thirds of the die across its
-  full width, rather than a block in the middle.
-- The stand-in banks use the two lower RAM rows, with the RAMs of different
-  banks interleaved along each row instead of grouped by bank. nextpnr has
-  no reason to keep a bank's RAMs together, so the real banks will need
-  placement constraints (a pre-place script that fixes each bank's RAMs to
-  a run of sites) if their logic is to stay local.
+- Each bank's logic forms one patch next to block RAM. Banks 0, 1, 5, 6 and
+  7 sit around the two lower RAM rows, banks 2 and 3 at the right edge
+  around row 46, and bank 4 at the left edge. Banks 2, 5 and 7 are split in
+  two patches, because nextpnr has no reason to keep a bank's RAMs
+  together.
+- The rest of the engine forms a band across the full width of the die
+  between the sequencers and the banks, rather than a block in the middle.
+- The sequencers fill the upper left and middle of the die around the two
+  upper RAM rows.
+- The trace store sits under the top edge at the right, next to the SDRAM
+  pins, and the host bridge at the right edge, as planned. The packet ports
+  sit at the top left and top right near their pins, with part of their
+  logic among the sequencers.
 
-The reduced design did not route in reasonable time at 42 % of the LUTs.
-Its congestion came from the request crossbar of the time, whose 4-to-1
-selects led the list of congested nets. That crossbar has since been
-replaced, but the design that replaced it is what the legalizer now fails
-on.
+router2's congestion map puts the worst area around the trace store, where
+the engine's return lanes were pulled next to it because the trace window
+taps their results, and a second one along RAM row 46, around banks 2 and 3
+and the sequencers next to them. The engine alone, placed out of context at
+about half of the device, does not route either, so the plan above needs
+more than a smaller image. Fixing each bank's RAMs to a run of sites and
+keeping the crossbars next to the banks they serve, through a pre-place
+script, is the next step.

@@ -134,8 +134,12 @@ block.
      - reserved
      - written as zero
 
-Regions of different maps must not overlap. Word addresses wrap modulo 1,024.
-The engine does not check either rule.
+Regions of different maps must not overlap, with one exception: an array map
+may cover the region of an LPM map, which is how the host writes trie words
+(see below). Walks and these writes are ordered by the walker's start rule
+and by the node read taking the write data, not by the chain rules of a
+bucket. Word addresses wrap modulo 1,024. The engine does not check either
+rule.
 
 Key hash
 ~~~~~~~~

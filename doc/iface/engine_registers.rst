@@ -79,8 +79,10 @@ Descriptor changes
 ~~~~~~~~~~~~~~~~~~
 
 The hash pipelines read the descriptors in every cycle. A descriptor may be
-written only while no call to its map is in flight, from issue at a request
-port until its result is taken. Every call reads the whole descriptor in one
+written only while no call to its map is in flight, from the first cycle in
+which the call is offered at a request port until its result is taken. A
+pipeline reads the descriptor when it selects a call, at least one cycle
+before the port accepts it. Every call reads the whole descriptor in one
 cycle, but a call in flight across such a write can be routed with either the
 old or the new descriptor, and the outcome is then undefined. The engine does
 not detect this.

@@ -121,8 +121,9 @@ Errors
 
 A command that cannot be carried out is answered with response code
 ``0xE0`` and a two-byte payload (the command code as received, then the
-reason). The command itself never takes effect. The tag is the one received,
-or 0 when the frame ended before its tag.
+reason). The command itself never takes effect, except after a call timeout
+on the result (reason 7), where the call was taken by the port and may have
+run. The tag is the one received, or 0 when the frame ended before its tag.
 
 .. list-table:: Error reasons
    :header-rows: 1
@@ -155,8 +156,11 @@ or 0 when the frame ended before its tag.
      - call timeout
      - the port did not take the call within 4,096 engine cycles (it is
        not in host mode), or the result did not come within 65,536 engine
-       cycles (1.3 ms). A result that arrives after its timeout is dropped,
-       and the port's later calls get their own results
+       cycles (1.3 ms). In the second case the call's effect is unknown, so
+       the host reads the entry back before it repeats a call that changes
+       it, and issues another fence after a fence that timed out. A result
+       that arrives after its timeout is dropped, and the port's later calls
+       get their own results
 
 Between frames the bridge discards every byte until the next ``0xA5``.
 
@@ -167,7 +171,9 @@ Commands run in the order they arrive and their responses leave in the same
 order. Host calls are pipelined, and up to 16 may be outstanding. Port 4
 answers in issue order, so their results leave in command order. A register
 access, echo, trace read or error response waits until every earlier call
-has returned. Host calls follow the ordering rules of the engine, so a call
+has returned or timed out. A call whose result timed out can still be in the
+engine, so a descriptor write that must follow it waits for a read-back of
+its entry. Host calls follow the ordering rules of the engine, so a call
 of another port is sure to see a host call only if it is issued after that
 host call's response has been read.
 
@@ -195,4 +201,6 @@ Resets
        bytes to the length in its header and closed with an inverted check
        byte, so the framing stays intact and the frame fails its check. The
        host repeats what it still needs, and sees the registers as the
-       engine reset left them
+       engine reset left them. The reset returns sequencer 0 to generate
+       mode, so the host writes ``CONTROL`` bit 8 again and waits for
+       ``STATUS`` bit 2 before its next host call

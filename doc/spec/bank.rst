@@ -87,7 +87,10 @@ bad) and a first state.
      - it executes
    * - park new
      - chained in the last cycle, entry compare registered
-     - always, after one cycle, as park same or park other
+     - always, after one cycle: as pipe (a follower) if the predecessor
+       executes in that cycle and the entry is the same, as read wait if the
+       predecessor is in write-back and the entry differs, and otherwise as
+       park same or park other
    * - park same
      - same map and key (array: same word) as its chain predecessor
      - the predecessor executes, then it becomes pipe as a follower
