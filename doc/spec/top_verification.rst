@@ -165,13 +165,24 @@ while that side is in reset, or once the far side has been in reset for three
 cycles of the near clock, which is as long as its synchronizers need to see
 it.
 
+A probe (``tb/top/host_probe.sv``) is bound into the harness for the host-call
+tests. At every engine clock edge it counts the calls taken and the results
+given at each request port, the host calls that the bridge offers and passes
+to sequencer 0, the results it takes back, and every cycle in which a host pin
+of sequencers 1 to 11 is high. It keeps the peak of calls outstanding at port
+4 and in the bridge. On request it forces both ends of the port 4 result
+handshake low, so the engine keeps the result in its reorder buffer. That is
+the only way the testbench alters the design, and only ``host_late_result``
+uses it, because no traffic the host can send holds a result for 65,536
+cycles.
+
 Tests
 ~~~~~
 
 Every run prints ``PASS <name>`` or ``FAIL <name>: <reason>``, and the
 program ends with ``N passed, N failed`` and exits non-zero on a failure. A
-run is named ``test/seed/length``, where the length is in frames per port,
-or in calls for ``host_sequencer``. Every test also fails on a host link
+run is named ``test/seed/length``, where the length is in frames per port
+unless the table gives another unit. Every test also fails on a host link
 fault, an FT232H or SDRAM model error and a reset-rule fault.
 
 .. list-table::
@@ -236,6 +247,48 @@ fault, an FT232H or SDRAM model error and a reset-rule fault.
        runs, sequencer 3 must read a host mode request as 0 and a host call
        to port 7 must be answered with reason 5
      - 1,500 calls
+   * - ``host_port_rule``
+     - under packet traffic, host calls to ports 0 to 3, 5 to 16 and to
+       ``0x14``, ``0x24``, ``0x84``, ``0xF4`` and ``0xFF``, each behind a port 4
+       fetch-add on the element that the refused update would overwrite. The
+       batch is sent 12 ahead and again one at a time, with three refusals in
+       a row behind an LPM lookup. Every refusal is answered ``0xE0`` with
+       reason 5 and its own tag in its place in the command order, the bridge
+       offers port 4 exactly its own calls, ports 5 to 15 take nothing, no
+       host pin of sequencers 1 to 11 rises and their ``STATUS``, ``ISSUED``
+       and ``ERRORS`` stay 0. The elements read back as in the model, and the
+       trace is exact
+     - 40
+   * - ``sequencer_no_host``
+     - each of sequencers 1 to 11 reads its ``ID`` and reads a host mode
+       request as 0 in ``CONTROL`` and ``STATUS``. All eleven start on a
+       ``CONTROL`` write of ``0x101`` and must show running, keep running
+       through a later write of ``0x100``, and have a host call to their port
+       refused during the run. Sequencer 11 writes maps 4 and 5, the others
+       read maps 0 to 2 at ``RATE`` 16. ``ISSUED``, ``RESULTS``, ``ERRORS``
+       and ``SIGNATURE`` match ``run_sequencer``, each port takes exactly its
+       run, and the bridge offers port 4 nothing
+     - 600 calls a sequencer
+   * - ``host_pipeline``
+     - with ``TXE#`` held high, host calls (fetch-adds on one element, LPM
+       lookups, hash updates) are sent back to back. Port 4 must reach
+       exactly 16 outstanding calls and the bridge at most 16. Once ``TXE#``
+       is released every response must leave in command order and equal the
+       model. Three prefixes (two new nodes) are then added to the trie
+       through port 4, and the LPM records of frames to eight addresses must
+       equal the trie builder's own search, with every frame to a routed
+       address a hit. Exact trace
+     - 64 calls
+   * - ``host_late_result``
+     - with sequencer 0 in generate mode, a host call must be answered with
+       reason 7 after more than 81 us and never reach port 4. Back in host
+       mode, the probe holds the port 4 results while two fetch-adds on one
+       element are sent. Each must be answered with reason 7, the first after
+       more than 1,300 us. A third call is sent before the hold ends and must get
+       its own result, with the two held calls counted as done. The calls that
+       follow and a register read are answered as usual, and the bridge takes
+       every result, the two late ones included
+     - 8 calls after
    * - ``top-xcheck`` (Icarus)
      - from reset, with three UDP frames on each port and an echo on the host
        link. No pin output, no request port valid or ready, no bus select or
@@ -307,8 +360,8 @@ The figures below come from ``make top-test``, ``make top-full`` and
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
 
-Each was run once on a copy of the RTL under ``build/top_tb/plant/`` with one
-fault planted.
+Each was run once on a copy of the RTL under ``build/top_tb/plant/`` (the
+last five under ``build/plant/``) with one fault planted.
 
 .. list-table::
    :header-rows: 1
@@ -322,6 +375,20 @@ fault planted.
      - ``r8_engine_reset``, engine-port reset rule
    * - ``req_valid`` of the speed bridge loses its reset
      - ``top-xcheck``, unknown ``req_valid`` and ``req_ready``
+   * - the bridge compares only bits 3:0 of the host call port with 4
+     - ``host_port_rule``, the calls to ``0x14``, ``0x24``, ``0x84`` and
+       ``0xF4`` are answered ``0x83`` and overwrite the counted element
+   * - every sequencer gets the bridge's ``host_call_valid``
+     - ``host_port_rule``, a host pin of sequencers 1 to 11 high in 176
+       cycles
+   * - every sequencer is built with ``HOST_CALLS = 1``
+     - ``sequencer_no_host``, ``CONTROL`` reads ``0x100`` and ``STATUS``
+       reads 4 after a host mode request
+   * - the engine takes a call with 15 outstanding only
+     - ``host_pipeline``, port 4 peaks at 15 outstanding calls
+   * - the bridge never counts a result owed for a timed-out call
+     - ``host_late_result``, the call after the timeouts is answered with
+       the first timed-out call's result
 
 Contract notes
 ~~~~~~~~~~~~~~
@@ -351,5 +418,11 @@ Limits
 - After an engine reset the test cannot tell which calls of the frame at a
   bridge head took effect before the reset, because the clear erases them.
   It checks that the counters equal the frames from one bridge head onwards.
+- The bridge keeps at most 16 host calls outstanding, so ``host_pipeline``
+  cannot tell the engine's own limit of 16 at port 4 from the bridge's. A
+  copy of the engine without that limit passes it.
+- ``host_late_result`` holds results by forcing the port 4 handshake in the
+  probe, which no host traffic can do. The timeouts of the bridge are
+  otherwise seen only in ``make host-test``.
 - The Icarus run covers about 28 us and sends three frames a port. It does
   not cover the SDRAM after its 200 us power-up wait.

@@ -9,6 +9,7 @@
 
 #include "Vtop_harness.h"
 #include "bench.h"
+#include "host_probe.h"
 #include "sequencer_model.h"
 #include "verilated.h"
 
@@ -1024,6 +1025,8 @@ void test_host_sequencer(Bench& b, unsigned length) {
   b.check_trace_exact(b.read_trace(records));
 }
 
+#include "host_tests.h"
+
 struct TestEntry {
   const char* name;
   TestFunction run;
@@ -1042,6 +1045,10 @@ const TestEntry tests[] = {
     {"r8_engine_reset", test_r8_engine_reset},
     {"r4_sdram_reset", test_r4_sdram_reset},
     {"host_sequencer", test_host_sequencer},
+    {"host_port_rule", test_host_port_rule},
+    {"sequencer_no_host", test_sequencer_no_host},
+    {"host_pipeline", test_host_pipeline},
+    {"host_late_result", test_host_late_result},
 };
 
 }
