@@ -172,9 +172,9 @@ to sequencer 0, the results it takes back, and every cycle in which a host pin
 of sequencers 1 to 11 is high. It keeps the peak of calls outstanding at port
 4 and in the bridge. On request it forces both ends of the port 4 result
 handshake low, so the engine keeps the result in its reorder buffer. That is
-the only way the testbench alters the design, and only ``host_late_result``
-uses it, because no traffic the host can send holds a result for 65,536
-cycles.
+the only way the testbench alters the design. ``host_port_rule`` holds the
+results for 20 us, and ``host_late_result`` past the result timeout, because
+no traffic the host can send keeps a result back for 65,536 cycles.
 
 Tests
 ~~~~~
@@ -252,7 +252,9 @@ fault, an FT232H or SDRAM model error and a reset-rule fault.
        ``0x14``, ``0x24``, ``0x84``, ``0xF4`` and ``0xFF``, each behind a port 4
        fetch-add on the element that the refused update would overwrite. The
        batch is sent 12 ahead and again one at a time, with three refusals in
-       a row behind an LPM lookup. Every refusal is answered ``0xE0`` with
+       a row behind an LPM lookup. Three refusals sent among two port 4 calls
+       whose results the probe holds for 20 us must not be answered before
+       those results. Every refusal is answered ``0xE0`` with
        reason 5 and its own tag in its place in the command order, the bridge
        offers port 4 exactly its own calls, ports 5 to 15 take nothing, no
        host pin of sequencers 1 to 11 rises and their ``STATUS``, ``ISSUED``
@@ -284,10 +286,13 @@ fault, an FT232H or SDRAM model error and a reset-rule fault.
        reason 7 after more than 81 us and never reach port 4. Back in host
        mode, the probe holds the port 4 results while two fetch-adds on one
        element are sent. Each must be answered with reason 7, the first after
-       more than 1,300 us. A third call is sent before the hold ends and must get
-       its own result, with the two held calls counted as done. The calls that
-       follow and a register read are answered as usual, and the bridge takes
-       every result, the two late ones included
+       more than 1,300 us. A third call, a call to port 9 and a register read
+       are sent before the hold ends. Nothing may be answered while the
+       third call is held. After the hold the third call must get its own
+       result, with the two held calls counted as done, followed by the
+       refusal with reason 5 and the read. The calls that follow are
+       answered as usual, and the bridge takes every result, the two late
+       ones included
      - 8 calls after
    * - ``top-xcheck`` (Icarus)
      - from reset, with three UDP frames on each port and an echo on the host
@@ -374,7 +379,7 @@ Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
 
 Each was run once on a copy of the RTL under ``build/top_tb/plant/`` (the
-last five under ``build/plant/``) with one fault planted.
+last six under ``build/plant/``) with one fault planted.
 
 .. list-table::
    :header-rows: 1
@@ -399,6 +404,10 @@ last five under ``build/plant/``) with one fault planted.
        reads 4 after a host mode request
    * - the engine takes a call with 15 outstanding only
      - ``host_pipeline``, port 4 peaks at 15 outstanding calls
+   * - the bridge writes an error or register response without waiting for
+       earlier host calls
+     - ``host_port_rule`` and ``host_late_result``, a refusal answered while
+       the port 4 results are held
    * - the bridge never counts a result owed for a timed-out call
      - ``host_late_result``, the call after the timeouts is answered with
        the first timed-out call's result
@@ -434,8 +443,9 @@ Limits
 - The bridge keeps at most 16 host calls outstanding, so ``host_pipeline``
   cannot tell the engine's own limit of 16 at port 4 from the bridge's. A
   copy of the engine without that limit passes it.
-- ``host_late_result`` holds results by forcing the port 4 handshake in the
-  probe, which no host traffic can do. The timeouts of the bridge are
-  otherwise seen only in ``make host-test``.
+- ``host_port_rule`` and ``host_late_result`` hold results by forcing the
+  port 4 handshake in the probe, which no host traffic can do. Without the
+  hold, port 4 answers so fast that a bridge whose error responses do not
+  wait for earlier calls still passes the rest of ``host_port_rule``.
 - The Icarus run covers about 28 us and sends three frames a port. It does
   not cover the SDRAM after its 200 us power-up wait.

@@ -23,10 +23,26 @@ struct HostCommand {
 
 // Sends a batch with up to ahead commands in flight and checks each response
 // in command order: port 4 calls against the model, every other port against
-// the refusal with reason 5.
-void run_host_batch(Bench& b, const std::vector<HostCommand>& batch, size_t ahead, const std::string& label) {
+// the refusal with reason 5. With a hold, the port 4 results are held while
+// the first commands are sent, and no response may come before they return.
+void run_host_batch(Bench& b, const std::vector<HostCommand>& batch, size_t ahead, const std::string& label,
+                    double hold_ns = 0.0) {
   std::deque<uint8_t> tags;
   size_t sent = 0, taken = 0;
+  if (hold_ns > 0.0) {
+    host_probe.hold_port4 = true;
+    for (; sent < batch.size() && sent < ahead; sent++) {
+      b.board.host_call_send(batch[sent].port, batch[sent].call);
+      tags.push_back(b.board.pending_tags.back());
+      b.board.pending_tags.pop_back();
+    }
+    HostResponse early;
+    bool answered = b.board.raw_response(early, hold_ns);
+    b.expect(!answered, label + ": response while the port 4 results were held: " + (answered ? describe(early) : ""));
+    host_probe.hold_port4 = false;
+    if (answered)
+      return;
+  }
   while (taken < batch.size()) {
     while (sent < batch.size() && sent - taken < ahead) {
       b.board.host_call_send(batch[sent].port, batch[sent].call);
@@ -150,6 +166,16 @@ void test_host_port_rule(Bench& b, unsigned length) {
   run_host_batch(b, batch, 1, "one at a time");
   port4_calls *= 2;
 
+  // A refusal behind a held port 4 call waits for its result.
+  std::vector<HostCommand> held = {
+      {4, Bench::make_call(mapmodel::FETCH_ADD, MAP_SEQ_ARRAY, Bench::index_key(10), 0x40)},
+      {5, Bench::make_call(mapmodel::UPDATE, MAP_SEQ_ARRAY, Bench::index_key(10), 0xBAD00005u)},
+      {0x84, Bench::make_call(mapmodel::UPDATE, MAP_SEQ_ARRAY, Bench::index_key(10), 0xBAD00084u)},
+      {4, Bench::make_call(mapmodel::FETCH_ADD, MAP_SEQ_ARRAY, Bench::index_key(10), 0x80)},
+      {15, Bench::make_call(mapmodel::UPDATE, MAP_SEQ_ARRAY, Bench::index_key(10), 0xBAD0000Fu)}};
+  run_host_batch(b, held, 12, "held", 20000.0);
+  port4_calls += 2;
+
   // nothing reached a sequencer port
   b.board.run_ns(2000);
   HostProbe d = probe_since(before);
@@ -177,7 +203,7 @@ void test_host_port_rule(Bench& b, unsigned length) {
   for (unsigned port : {5u, 15u, 0u})
     reads.push_back(Bench::make_call(mapmodel::LOOKUP, MAP_SEQ_HASH, Bench::index_key(port)));
   b.host_calls(reads);
-  std::printf("PORT %u refused calls, %u port 4 calls, port 4 took %llu\n", unsigned(2 * batch.size() - port4_calls),
+  std::printf("PORT %u refused calls, %u port 4 calls, port 4 took %llu\n", unsigned(2 * batch.size() + held.size() - port4_calls),
               port4_calls, (unsigned long long)d.accepts[4]);
 
   if (!b.drain())
@@ -505,16 +531,39 @@ void test_host_late_result(Bench& b, unsigned length) {
   b.expect(d.accepts[4] == 2 && d.results[4] == 0, "port 4 took " + std::to_string(d.accepts[4]) +
                                                        " calls and gave " + std::to_string(d.results[4]) + " results during the hold");
 
-  // A third call is sent while the results are still held, then the hold
-  // ends. The two late results must be dropped, not given to the third.
+  // A third call, a refused call and a register read are sent while the
+  // results are still held. The refusal and the read wait for the third
+  // call, and the two late results must be dropped, not given to the third.
   Call third = Bench::make_call(mapmodel::FETCH_ADD, MAP_SEQ_ARRAY, element, 0x900);
   b.board.host_call_send(4, third);
-  b.board.run_ns(5000);
+  uint8_t third_tag = b.board.pending_tags.back();
+  b.board.host_call_send(9, third);
+  uint8_t refused_late_tag = b.board.pending_tags.back();
+  b.board.send_command(0x02, {uint8_t(ENGINE_ID), uint8_t(ENGINE_ID >> 8)});
+  uint8_t read_tag = b.board.pending_tags.back();
+  b.board.pending_tags.clear();
+  answered = b.board.raw_response(r, 10000.0);
+  b.expect(!answered, "response during the hold: " + (answered ? describe(r) : std::string()));
   host_probe.hold_port4 = false;
-  Result got = b.board.host_call_take();
+
   Result want = b.model.execute(third);
-  b.expect(got == want, "call after the timeouts: status " + std::to_string(got.status) + " value " + hex64(got.value) +
-                            ", own result " + std::to_string(want.status) + " " + hex64(want.value));
+  answered = b.board.raw_response(r, 400000.0);
+  Result got{0xFF, 0};
+  if (answered && r.check_good && r.tag == third_tag && r.code == 0x83 && r.payload.size() == 9) {
+    got.status = r.payload[0];
+    got.value = 0;
+    for (int i = 0; i < 8; i++)
+      got.value |= uint64_t(r.payload[1 + i]) << (8 * i);
+  }
+  b.expect(got == want, "call after the timeouts: " + (answered ? describe(r) : std::string("no response")) + " value " +
+                            hex64(got.value) + ", own result " + std::to_string(want.status) + " " + hex64(want.value));
+  answered = b.board.raw_response(r, 400000.0);
+  b.expect(answered && refused_with(r, refused_late_tag, 5),
+           "call to port 9 after the held call: " + (answered ? describe(r) : std::string("no response")));
+  answered = b.board.raw_response(r, 400000.0);
+  b.expect(answered && r.check_good && r.tag == read_tag && r.code == 0x82 && r.payload.size() == 4 &&
+               r.payload[0] == 0x45 && r.payload[3] == 0x4D,
+           "register read after the held call: " + (answered ? describe(r) : std::string("no response")));
 
   // later calls and other commands run as usual
   std::vector<Call> calls;
