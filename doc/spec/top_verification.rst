@@ -344,14 +344,15 @@ The figures below come from ``make top-test``, ``make top-full`` and
 
    * - Check
      - Figure
-   * - CI set, 17 runs (``make top-test`` at ``3cfa24d``)
-     - all pass, 1 min 52 s wall clock for the runs after the build
+   * - CI set, 17 runs (``make top-test`` at ``8aa9192``)
+     - all pass, 2 min 0 s wall clock for the runs after the build
    * - full set, the 13 runs before the host-call tests
      - all pass, 2 min 55 s wall clock
-   * - full lengths of the four host-call runs at ``3cfa24d``, each run alone
-       (``host_port_rule/118/300``, ``sequencer_no_host/119/3000``,
-       ``host_pipeline/120/200``, ``host_late_result/121/200``)
-     - all pass, 17 s, 16 s, 8 s and 28 s. ``make top-full`` as a whole was
+   * - full lengths of the four host-call runs, each run alone:
+       ``host_port_rule/118/300`` and ``host_late_result/121/200`` at
+       ``8aa9192``, ``sequencer_no_host/119/3000`` and
+       ``host_pipeline/120/200`` at ``3cfa24d`` (unchanged since)
+     - all pass in 17 s, 29 s, 16 s and 8 s. ``make top-full`` as a whole was
        not run
    * - ``min_rate``, 2,000 frames a port at +100 ppm (full set)
      - 1.488 Mframe/s a port, no bridge drops, every record exact
@@ -365,7 +366,7 @@ The figures below come from ``make top-test``, ``make top-full`` and
    * - ``host_sequencer``
      - both signatures equal the model's, 1,500 and 20,000 calls
    * - ``host_port_rule``
-     - 50 refusals with reason 5, port 4 took exactly its own 44 calls
+     - 53 refusals with reason 5, port 4 took exactly its own 46 calls
    * - ``host_pipeline``
      - with ``TXE#`` high the bridge took 56 of 64 calls, port 4 and the
        bridge peaked at 16 outstanding, 84 packet LPM lookups hit a route
