@@ -74,6 +74,10 @@ def placement_section(report, log_text):
     if overuse:
         iteration, wires, overused = overuse[-1]
         report.add(f"router2 iteration {iteration}: {overused} of {wires} wires overused")
+    arcs = re.findall(r"Info:\s+(\d+) \|\s+\d+\s+\d+ \|\s+-?\d+\s+-?\d+ \|\s+(\d+)\|\s+[\d.]+\s+([\d.]+)\|", log_text)
+    if arcs:
+        iterations, remaining, seconds = arcs[-1]
+        report.add(f"router1 after {iterations} iterations and {float(seconds):.0f} s: {remaining} arcs left")
 
 
 def clock_section(report, block):
