@@ -3,14 +3,15 @@ Floorplan
 
 The LFE5U-85F is a grid of 126 by 95 tiles. Its 208 block RAMs sit in four
 horizontal rows at tile rows 22, 46, 70 and 82, 52 to a row, and the I/O
-banks run around the edge. The engine needs 96 of those RAMs for its banks,
+banks run around the edge. The engine needs 120 of those RAMs for its banks,
 so the bank controllers decide most of the floorplan.
 
 Intended placement
 ------------------
 
-- Two bank controllers share each RAM row. A bank's 12 block RAMs (three
-  1024 x 72 macros of four RAMs each) take a run of 12 sites, and its
+- Up to three bank controllers share a RAM row. A bank's 15 block RAMs
+  (three 1024 x 72 macros of four RAMs each and three for its output queue)
+  take a run of 15 sites, and its
   hazard check, ALU and forwarding sit in the logic directly above and below
   them. The ALU-to-ALU loop is the only single-cycle path of the ALU, so it
   must not stretch across the die.
@@ -80,7 +81,8 @@ router2's congestion map puts the worst area around the trace store, where
 the engine's return lanes were pulled next to it because the trace window
 taps their results, and a second one along RAM row 46, around banks 2 and 3
 and the sequencers next to them. The engine alone, placed out of context at
-about half of the device, does not route either, so the plan above needs
-more than a smaller image. Fixing each bank's RAMs to a run of sites and
-keeping the crossbars next to the banks they serve, through a pre-place
-script, is the next step.
+about half of the device, routes with router1 at 55.14 MHz, and its worst
+path crosses 66 columns between a bank's block RAM and its capture
+register. ``flow/floorplan.py`` fixes each bank's fifteen block RAMs to a run
+of fifteen sites in one RAM row (banks 5, 6 and 0 on row 82, banks 4, 7 and 1
+on row 70, banks 2 and 3 on row 46) before placement.

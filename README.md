@@ -35,28 +35,32 @@ nextpnr-ecp5 0.11, Verilator 5.046, Icarus Verilog 13, g++ 12 and Python 3.
 | `make ci` | lint, pin check, documents, model tests, engine tests, unit tests, host and trace tests, sequencer tests, top-level tests, four-state run, synthesis and pack, planted bugs |
 | `make engine-rates` | full-length engine rate runs (1,000,000 calls each) |
 | `make engine-equiv` | ASIC against FPGA wrapper sides, cycle for cycle |
+| `make coverage` | line coverage of the RTL over the CI simulations |
 | `make top-full` | longer top-level runs |
 | `make model` | Murphi protocol models (needs Debian's `rumur`) |
-| `make pnr SEED=n`, `make pnr-all` | place and route of the whole image on one or four seeds |
+| `make pnr SEED=n`, `make pnr-all` | place and route of the whole image on one or four seeds (router1, at most four hours a seed) |
 | `make full` | every full-size result from committed files |
 
 The test command for CI is `bash .ci/run`.
 
 ## Status
 
-Figures below come from commit `403e63f` unless a row names another run.
-The full-size place-and-route record is in `runs/first_pnr.md`.
+The RTL figures below come from commit 2da8496 (the engine RTL is the same
+as at 0894df1) unless a row names another run. The full-size place-and-route
+records are `runs/first_pnr.md` and `runs/second_pnr.md`.
 
 ### Targets of the requirements
 
 | Target | Measured | Run | Met |
 |---|---|---|---|
-| Uniform hash keys, 30 % atomics, at least 0.9 calls a cycle | 2.480 calls a cycle | `make engine-rates` (1,000,000 calls) | yes, in simulation |
-| A quarter of all calls on one key, at least 0.5 calls a cycle | 1.846 calls a cycle | `make engine-rates` (1,000,000 calls) | yes, in simulation |
-| Uncontended lookup within 24 cycles | hash miss 17, four-level LPM 20 | `make engine-test` (R1) | yes, in simulation |
-| Results in issue order, bit for bit against the model | no mismatch in 22 engine runs and 13 top-level runs at commit ad38e6c | `make engine-test`, `make top-test` | yes, in simulation |
-| No frame dropped at minimum size | 1.488 Mframe/s a port on four ports, senders 100 ppm fast, no bridge drop | `make top-test`, `make top-full` (2,000 frames a port) | yes, in simulation |
-| Closed at full size on the device, every clock met | the image packs at 87 % of the logic cells, but no placement finished | `make pnr SEED=1`, `runs/first_pnr.md` | no |
+| Uniform hash keys, 30 % atomics, at least 0.9 calls a cycle | 2.472 calls a cycle | `make engine-rates` (1,000,000 calls) at 6130ad7 | yes, in simulation |
+| A quarter of all calls on one key, at least 0.5 calls a cycle | 1.845 calls a cycle | `make engine-rates` (1,000,000 calls) at 6130ad7 | yes, in simulation |
+| Uncontended lookup within 24 cycles | hash miss 15, four-level LPM 18 cycles from acceptance (16 and 19 from the first offer) | `make engine-test` (R1) at 0894df1 | yes, in simulation |
+| Results in issue order, bit for bit against the model | no mismatch in the engine runs and 17 top-level runs | `make engine-test`, `make top-test` | yes, in simulation |
+| No frame dropped at minimum size | 1.488 Mframe/s a port on four ports, senders 100 ppm fast, no bridge drop | `make top-test` | yes, in simulation |
+| About 55,000 LUTs and 142 block RAMs | 55,262 LUTs and 174 block RAMs | `make synth` | no, see the known issues |
+| Closed at full size on the device, every clock met | the image places on four seeds at 67 % of the logic cells, but no run routed. The placer estimates the engine clock at 31 to 39 MHz against 50. The engine alone routes out of context at 55.14 MHz | `make pnr SEED=1`, `runs/second_pnr.md` | no |
+| Line coverage of at least 90 % | 98.0 % (2,582 of 2,634 lines) | `make coverage` | yes |
 
 ### What has run
 
@@ -67,45 +71,54 @@ The full-size place-and-route record is in `runs/first_pnr.md`.
 - The engine testbench: random traffic on all sixteen ports with random
   back-pressure, commit-order replay after the acceptance-order checks, and
   the directed tests R1, R3, R6, R7, bucket full, engine reset,
-  `packet_priority` and `reader_wait` (`make engine-test`); the wrapper equivalence of the ASIC and FPGA sides
-  (`make engine-equiv`).
+  `packet_priority` and `reader_wait` (`make engine-test`); the wrapper
+  equivalence of the ASIC and FPGA sides (`make engine-equiv`).
 - Unit tests of the async FIFO and a packet port, the host bridge and trace
-  store, and a sequencer (`make unit-test host-test seq-test`).
+  store, and a sequencer with and without host mode (`make unit-test
+  host-test seq-test`).
 - The top-level testbench through the pins, and a four-state Icarus run
   after reset (`make top-test top-xcheck`).
 - Both Murphi models with every rule on and each rule switched off
-  (`make model`, about six minutes).
+  (`make model`, about six minutes), last at commit 403e63f.
+- Line coverage over the CI simulations (`make coverage`, 98.0 % at
+  2da8496, `doc/spec/verification.rst`).
 - Synthesis of the whole image and packing for the device (`make synth pack`).
-- Out-of-context timing at 66.7 MHz of a bank (`runs/bank_ooc.md`), the
-  crossbars with the reorder buffers and a hash pipeline
-  (`runs/engine_ooc.md`) and a sequencer (`runs/sequencer_area.md`).
+- Out-of-context timing at 66.7 MHz of each bank, a hash pipeline, the four
+  pipelines with the request crossbar, a sequencer with and without host
+  mode and the host bridge (`runs/bank_area.md`, `runs/hash_area.md`,
+  `runs/sequencer_area.md`, `runs/shell_area.md`).
+- Placement of the whole image on several seeds, with routing attempts by
+  router1 and router2 (`runs/second_pnr.md`).
 - The planted-bug table (`make planted-bugs`, `tests/cases/planted_bugs.tsv`):
   a pin constraint, the async FIFO's reset handshake and the hash
   pipeline's arbitration are each caught by the check named in their row.
   A fault drawn into the reorder buffer's release pointer is equivalent
   (the pointer then steps the other way) and stays listed.
-- `bash .ci/run` in a fresh clone with an empty HOME at commit ad38e6c:
-  101 passed, 0 failed, in about nine minutes on this machine.
+- `bash .ci/run` in a fresh clone with an empty HOME at commit a16d708:
+  120 passed, 0 failed, in 10 minutes on this machine.
 
 ### Resources
 
-From `make synth` and `make pack` at commit 403e63f (Yosys `synth_ecp5
--nowidelut`, nextpnr-ecp5 `--pack-only`). Logic counts a carry cell as two
-LUTs and a distributed RAM as six, as the packer does.
+From `make synth` at commit 2da8496 (Yosys `synth_ecp5 -nowidelut`). LUT
+counts a carry cell as two LUTs and a distributed RAM as six, as the packer
+does. The split by unit follows the names of the cells' output nets, and
+cells at a unit's edge can carry a neighbour's name, so a unit's figure moves
+by up to several hundred LUTs between runs of unchanged RTL. The total and
+the figures of units synthesized alone are the reliable ones.
 
 | Unit | LUT | Budget | FF | Block RAM | Budget |
 |---|---|---|---|---|---|
-| Bank controllers (8) | 35,369 | 17,600 | 18,202 | 120 | 96 |
-| Rest of the engine | 12,017 | 15,600 | 22,757 | 8 | 8 |
-| Packet ports (4) | 6,055 | 8,800 | 5,014 | 16 | 16 |
-| Sequencers (12) | 12,628 | 8,400 | 11,380 | 12 | 12 |
-| Trace store | 3,002 | 3,000 | 1,925 | 16 | 16 |
-| Host bridge | 2,420 | 1,500 | 1,551 | 2 | 2 |
-| Top and shell status | 557 | | 464 | 0 | |
-| Total | 72,048 | 55,000 | 61,293 | 174 | 150 |
+| Bank controllers (8) with both LPM walkers | 21,301 | 17,600 + 3,000 | 8,734 | 120 | 96 |
+| Rest of the engine | 14,490 | 12,600 | 12,913 | 8 | 8 |
+| Packet ports (4) | 6,042 | 8,800 | 5,005 | 16 | 16 |
+| Sequencers (12) | 8,672 | 8,400 | 7,317 | 12 | 12 |
+| Trace store | 2,943 | 3,000 | 1,908 | 16 | 16 |
+| Host bridge | 1,226 | 1,500 | 997 | 2 | 2 |
+| Top and shell status | 588 | | 488 | 0 | |
+| Total | 55,262 | 55,000 | 37,362 | 174 | 150 |
 
-After packing the image takes 73,462 of 83,640 logic cells (87 %), 61,173
-flip-flops (73 %), 174 of 208 block RAMs and all 134 pins. The 24 block RAMs
+After packing the image takes 56,484 of 83,640 logic cells (67 %), 37,242
+flip-flops (44 %), 174 of 208 block RAMs and all 134 pins. The 24 block RAMs
 over the plan hold the banks' output queues, which were moved out of LUT RAM
 to save logic.
 
@@ -117,31 +130,38 @@ each.
 
 ### Closure and size
 
-- The image is not closed. It synthesizes and packs at 87 % of the logic
-  cells and 73 % of the flip-flops, but no placement of it finished: the
-  static placer stays in strict legalization and the default placer with a
-  limit of 10,000 attempts a cell finds no site for a flop of the request
-  crossbar's holding registers (`runs/first_pnr.md`). A copy with stand-in
-  sequencers at 72 % failed the same way on the hash pipeline's port select
-  registers. Both are the OR-merge structures that replaced wide selects to
-  save area. They put about 5,800 more flops into the engine's front end,
-  which already copies each call through several register stages, and the
-  legalizer finds no free flop sites near them. They need a design with far
-  fewer flops, and the image needs to come down to about 75 % of the logic
-  cells. So no clock has a routed Fmax,
-  hold and the crossing bounds are unchecked on the routed design, and no
-  bitstream exists.
-- The image is well over the requirement's size of about 55,000 LUTs. The
-  banks are about 4,600 logic cells each (bank 0 with its walker about
-  5,300) against 2,200, mostly in the capture compares, the follower and
-  call-table read ports and the walker. The sequencers are about 1,030 each
-  against 700, and the host bridge about 1,950 against 1,500, mostly its
-  host-result select.
-- Bank 0 meets 66.7 MHz out of context by as little as 0.01 ns on one of
-  four seeds, and the four hash pipelines placed together with the request
-  crossbar reach 66.47 MHz against the 66.7 MHz unit goal.
-- The four-seed release runs, line coverage, the netlist smoke test and the
-  bitstream of a routed image have not run, because no image has routed.
+- The image is not closed. At commit 2da8496 it places on every seed tried
+  (static placer, about 15 minutes), but no run routed. router2 stalls with
+  25,000 to 40,000 overused wires and then diverges, and router1 slows to a
+  crawl with about 100,000 arcs unrouted after 37 minutes
+  (`runs/second_pnr.md`). The congestion sits around the trace store, which
+  pulls the engine's return lanes up to it through the trace window's tap of
+  the lane results, and along RAM row 46 around banks 2 and 3. So no clock
+  has a routed Fmax, hold and the crossing bounds are unchecked on a routed
+  design, and no bitstream exists.
+- The engine clock is far from its target even before routing. The
+  placer's estimates are 31 to 39 MHz against 50 on the whole image. The
+  engine alone, placed and routed out of context at commit f8d1e74, reaches
+  55.14 MHz against the 66.7 MHz unit goal. Its worst path runs from a block
+  RAM of bank 5 through the arrival compare to the capture register across
+  66 columns, because nothing keeps a bank's block RAMs together.
+  `flow/floorplan.py` fixes them to one run of sites per bank, but it is not
+  yet part of `flow/pnr.sh`.
+- The placer's estimates also miss clk_sdram (78 to 102 MHz against 100),
+  clk_tx (94 to 111 against 125) and two or more of the receive clocks (84
+  to 135 against 125) on every seed. No routed path explains them yet.
+- The image is 262 LUTs over the requirement's size of about 55,000 LUTs
+  and 32 block RAMs over its 142. The banks with their walkers are 21,301
+  against 20,600 (bank 1 alone is 2,524 against about 2,200, held by the two
+  key copies and the execute copy of its call table), the sequencers 8,672
+  against 8,400 and the four hash pipelines about 5,320 logic cells against
+  3,600. About 840 cells of each pipeline are the port select and the route
+  and park select that the caller contract needs, so the rest of the engine
+  is 14,490 against its 12,600.
+- Bank 0 meets 66.7 MHz out of context on seed 1 by 2.4 % (68.30 MHz at
+  commit eb6f662).
+- The four-seed release runs, the netlist smoke test and the bitstream of a
+  routed image have not run, because no image has routed.
 
 ### Engine
 
@@ -159,12 +179,27 @@ each.
 - Pairing banks in the request crossbar lets a call held for one bank of a
   pair block the other. The rate runs fell from 2.80 to 2.57 calls a cycle
   (uniform) and from 2.03 to 1.87 (hot key), still far above the targets.
+- An array write enables only the SRAM macro of its lane. This relies on the
+  chain rules, which keep every other write away from the word between its
+  read and its write. No test can make that case, so it rests on the
+  argument in `doc/spec/bank.rst`.
+- The spare bits of a hash entry are written as zero, and a hash write copies
+  them from the first word read. No call returns them, so no test can tell
+  this from keeping them. A new writer of bank words must revisit it.
 - The FPGA side of the wrapper equivalence test runs on behavioural models
   of DP16KD and PDPW16KD written for the testbench, because Yosys ships
-  both only as black boxes.
+  both only as black boxes. The slice multiplexer wrappers (`mux4`,
+  `mux4_masked`, `mux8`, `mux16`) are checked by that test and by placement
+  alone, not on a routed image.
 
 ### Shell
 
+- Only sequencer 0 (request port 4) has host mode, and the host bridge
+  answers a host call to any other port with reason 5. One port is enough to
+  build the LPM tries, but host calls can no longer run on several ports at
+  once, and after a timed-out host call the response of the next one waits
+  until the late result has been dropped. After an engine reset the host
+  must put sequencer 0 back into host mode (review row E2, not tested).
 - The SDRAM interface timing budget rests on assumed device, board and I/O
   figures, with 0.65 ns of margin, and is not checked against a routed
   design.
@@ -183,6 +218,9 @@ each.
   rate credit is capped at 256, so the issue period is ceil(256 / RATE)
   cycles: RATE 51 gives 42.7 calls per 256 cycles rather than 51 (review
   row C3).
+- A host call waits four cycles for its handshake, since sequencer 0 loads
+  the key a word a cycle. It relies on the bridge holding the call stable
+  while its valid is high, which `host_command` does.
 - Parking a blocked sequencer call in each hash pipeline lets one sequencer
   call per pipeline be in flight, which caps the twelve sequencers at one
   call a cycle in all and cost 3.5 % of the uniform rate.
@@ -191,6 +229,9 @@ each.
   that frame as partial.
 - The crossing check uses the worst routed path of each clock pair. It does
   not check that every synchronizer's first flop is fed by a register.
+- `make pack` straight after `make synth` once failed to parse
+  `build/synth/top.json` ("unexpected end of input"). A second run passed
+  and the failure was not seen again.
 
 ### Verification
 
@@ -206,4 +247,20 @@ each.
   at the end of write-back, while the RTL picks the oldest waiting call and
   frees the slot at execute. Both are allowed, but the model does not check
   the RTL's choice.
-- No line coverage has been measured.
+- The host-call tests (`host_port_rule`, `sequencer_no_host`,
+  `host_pipeline`, `host_late_result`) hold port 4's results through a
+  testbench probe (`tb/top/host_probe.sv`), because from the pins alone port
+  4 answers too fast to show the ordering of error responses, and a
+  65,536-cycle hold is out of reach. The engine's own limit of 16
+  outstanding calls is hidden at port 4 behind the bridge's 16-entry queue,
+  the response-order check of `host_pipeline` has not been seen to fail on a
+  fault of its own, and that a host call never opens the clock gate of
+  sequencers 1 to 11 cannot be seen at the top level.
+- The engine test `descriptor_window` fails and is left out of the CI set.
+  It writes a descriptor while a call of the map is offered, which the
+  interface allowed until review row E3 and now forbids, because the
+  pipeline reads the descriptor when it selects the call. It stays as the
+  record of that case.
+- The lines that no test runs are listed in `doc/spec/verification.rst`:
+  the transmit generator's field insertion and frame count, a few registers
+  that are never read, and some error paths of the host framing.

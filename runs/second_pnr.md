@@ -1,0 +1,84 @@
+# Second full-size place and route
+
+## Result
+
+The image now places on every seed tried, in about fifteen minutes with the static placer, but no run routed it. At commit 2da8496 it synthesizes to 55,262 LUTs and packs into 56,484 of 83,640 logic cells (67 %). router2 stalls with 25,000 to 40,000 overused wires and then diverges. router1 keeps going but slows to a crawl with about 100,000 of its arcs unrouted after 37 minutes. So there is still no routed Fmax, hold or crossing figure for the whole image, and no bitstream. The placer's estimates put the engine clock at 31 to 39 MHz against 50.
+
+The engine alone, placed out of context at 51 % of the device, routed with router1 in 33 minutes and runs at 55.14 MHz, against 66.7 MHz for the unit goal and 50 MHz for the clock. Its worst path runs from a block RAM of bank 5 through the arrival compare to the enable of the capture word, and spends 11.88 of its 18.14 ns in routing, because the bank's block RAMs and logic are spread over 66 columns of the die.
+
+## Runs
+
+Each netlist was made with `make synth` (Yosys `synth_ecp5 -nowidelut`) and placed with nextpnr-ecp5 0.11 `--placer static` unless the row says otherwise. Utilization is the packer's `TRELLIS_COMB` count. The estimate column gives nextpnr's Fmax after placement, before routing. Overuse is router2's count of overused wires at the iteration named, and router1 counts the arcs it has left to route. A placement takes about 15 minutes and 2.3 GB on this machine, and the routed engine took 44 minutes and 1.6 GB in all.
+
+| Netlist | LUT (synthesis) | Logic cells | Placer, router | Estimate clk_eng / clk_sdram / clk_tx | Router outcome |
+|---|---|---|---|---|---|
+| commit 1703409 | 64,936 | 66,206 (79 %) | static seed 1, router2 | 38.22 / 77.59 / 93.83 MHz | 114,237 at iteration 1, 42,591 at 6, 46,240 at 9, stopped |
+| same | | | static seeds 2 and 3, router2 | 33.32 and 38.38 MHz (clk_eng) | 55,988 and 53,047 at iteration 5, stopped |
+| same | | | HeAP with `--placer-heap-beta 0.75`, seed 4, router2 | 35.73 / 70.77 / 75.40 MHz | 85,312 at iteration 3, stopped |
+| commit 1703409 with sequencers 6 to 11 left out (experiment) | 58,771 | 59,801 (71 %) | static seed 1, router2 | 37.73 / 91.18 / 112.87 MHz | 92,792 at iteration 1, 12,453 at 12, 13,407 at 15, stopped |
+| same | | | static seed 1 without timing-driven placement, router2 | 34.51 MHz (clk_eng) | 19,201 at iteration 8, stopped |
+| same | | | HeAP with `--placer-heap-beta 0.7`, router2 | 42.14 MHz (clk_eng) | 65,136 at iteration 4, stopped |
+| same | | | static seed 1, router2 `--router2-alt-weights` | | 16,178 at iteration 18, stopped |
+| same | | | static seed 1, router1 | | 126,792 arcs left after 464 s of routing, stopped |
+| map_engine alone, out of context, at commit f8d1e74 | 42,437 | 42,727 (51 %) | static seed 1 at 66.7 MHz, router2 | 40.07 MHz | 64,303 at iteration 1, 4,020 at 23, stopped |
+| commit 2da8496 | 55,262 | 56,484 (67 %) | static seed 1, router2 with 4 threads (`make pnr SEED=1`) | 33.67 / 79.89 / 94.38 MHz | 94,444 at iteration 1, 27,554 at 8, 34,934 at 13, stopped |
+| same | | | static seeds 2 and 3, router2 | 30.82 / 82.34 / 99.01 and 36.89 / 101.51 / 110.55 MHz | 36,781 and 40,103 at iteration 9, stopped |
+| same | | | static seed 1, router2 `--router2-alt-weights` | | 24,365 at iteration 30, stopped |
+| same | | | static seeds 1 to 4, router1 | 33.67, 30.82, 36.89 and 38.90 MHz (clk_eng) | 94,304, 176,851, 118,223 and 87,656 arcs left after 2,973, 990, 2,999 and 1,089 s of routing, still running when this was written |
+| map_engine alone at commit f8d1e74 | 42,437 | 42,727 (51 %) | static seed 1 at 66.7 MHz, router1 | 40.07 MHz | routed in 1,974 s, 55.14 MHz |
+| commit 2da8496 with `flow/floorplan.py` | 55,262 | 56,484 (67 %) | static seeds 1 and 3, router1 | 37.28 / 85.54 / 112.47 and 38.40 / 77.59 / 112.32 MHz | 172,080 and 167,890 arcs left after 446 and 468 s, still running when this was written |
+| map_engine alone at commit f8d1e74 with `flow/floorplan.py` | 42,437 | 42,727 (51 %) | static seed 1 at 66.7 MHz, router1 | 45.63 MHz | 84,106 arcs left after 724 s, still running when this was written |
+
+The commands were `make synth`, then `flow/pnr.sh SEED constraints/top.lpf` for the committed flow and the same nextpnr command with the options of each row for the others. The experiment without sequencers 6 to 11 tied their request ports idle in a copy of `rtl/top.sv`, which also let synthesis remove part of those ports' engine logic.
+
+## Where the congestion is
+
+router2 writes a congestion map with `--router2-heatmap`. On commit 1703409 (seed 3, iteration 4) the most congested nets were the request crossbar's pair winner selects, the hash pipelines' route and park load enables and the return crossbar's lane winner selects. Summed by unit, nets inside the banks took 30 % of the congestion, the sequencers 15 %, the trace store 8 % and the engine's crossbars, lanes and pipelines together about 25 %. The congestion was spread over most of the die.
+
+With six sequencers left out the router cleared most of the die within a few iterations. What remained at iteration 15 sat in one area in the upper middle of the die, where the engine core meets the trace store, and its most congested nets were again the return crossbar's lane winner selects, the request crossbar's pair winner selects and the trace store's drain select.
+
+```
+engine.return_switch.lane[1].winner[0],90
+engine.return_switch.lane[3].winner[0],78
+engine.return_switch.lane[0].winner[0],77
+trace.drain_port[0],64
+engine.group[0].pipeline.route_load,61
+engine.request_switch.pair[2].winner[0],57
+```
+
+The engine alone, at about half of the device and with the static placer, stopped the same way under router2, with about 4,000 overused wires after 23 iterations, but router1 routed it. The engine's front and back ends are wide selects (a 305-bit four-way select for each crossbar pair, a 99-bit eight-way select for each return lane) whose select nets each reach several hundred LUTs, and the static placer packs them into one dense band. On the whole image, the two worst areas at router2's iteration 11 (seed 1, commit 2da8496) were around the trace store, where 59 % of the cells in the 200 most congested tiles belong to the trace store and 17 % to the engine's return lanes, and along RAM row 46, where 52 % belong to banks 2 and 3 and 25 % to the sequencers beside them. The trace window taps all four lane results, which pulls the return lanes up to the trace store under the top edge.
+
+## Cause and fix
+
+Since the first record the image has come down from 73,462 to 56,484 logic cells and from 61,173 to 37,242 flip-flops. The front end carries one copy of each call, the banks, sequencers, hash pipelines and host bridge were cut in area rounds (`runs/bank_area.md`, `runs/sequencer_area.md`, `runs/hash_area.md`, `runs/shell_area.md`), and only sequencer 0 keeps host mode. That removed the legalization failure of the first record: every seed now places.
+
+| | Commit 403e63f (first record) | Commit 2da8496 |
+|---|---|---|
+| LUTs (synthesis) | 72,048 | 55,262 |
+| Logic cells after packing | 73,462 (87 %) | 56,484 (67 %) |
+| Flip-flops | 61,173 | 37,242 |
+| Block RAMs | 174 | 174 |
+| Placement | no legal placement | legal on seeds 1 to 4, about 15 minutes |
+| Routing | not reached | not finished (router2 stalls, router1 slows near 100,000 arcs) |
+
+For routing, the flow changed twice. `flow/pnr.sh` first moved to router2 with four threads, because router1 had made no headway on the larger image, and then back to router1 when router2 diverged on every seed of this one while router1 routed the engine alone. The script now writes the placement before routing (`flow/dump_placement.py`), so a run that does not route still gives its picture (`runs/second_placement.png`, seed 1), and `flow/timing_report.py` lists the placement estimates and the router's last count for it and fails every section that needs a routed design:
+
+```
+PLACEMENT ESTIMATES (NOT A TIMING RESULT)
+clk_eng                33.67    50.0
+clk_sdram              79.89   100.0
+clk_tx                 94.38   125.0
+rgmii2_rxc             94.38   125.0
+router2 iteration 13: 34934 of 1298654 wires overused
+...
+RESULT FAIL (8 failures)
+```
+
+The worst path of the routed engine points at the first fix. A bank's fifteen block RAMs land anywhere along a RAM row, so its arrival compare spans the die. `flow/floorplan.py` fixes each bank's RAMs to a run of fifteen sites before placement. It raised the engine's estimate after placement from 40.07 to 45.63 MHz out of context, and the whole image's from 33.67 to 37.28 MHz on seed 1 and from 36.89 to 38.40 MHz on seed 3. It is not yet part of `flow/pnr.sh`. The other fixes we judge next are a register stage or a narrower record on the trace window's tap of the lane results, so that the return lanes stay with the engine, and registered copies of the crossbar's pair and lane winner selects, so that no select net reaches several hundred LUTs.
+
+## Not done or not checked
+
+- No routed image of the whole design, so there is no Fmax, hold, crossing or SDRAM pad figure from one, no bitstream and no four-seed release run. The Fmax figures above are nextpnr's estimates after placement, not timing results.
+- The engine alone was placed and routed at commit f8d1e74, before the fourth bank round. The banks of commit 2da8496 were timed alone (`runs/bank_area.md`), but not inside the engine.
+- The congestion figures come from seed 1 (and seed 3 of commit 1703409) only.
+- The runs were stopped by hand once their counts stopped falling. None hit the four-hour limit of `flow/pnr.sh`.
