@@ -56,7 +56,7 @@ records are `runs/first_pnr.md` and `runs/second_pnr.md`.
 | Uniform hash keys, 30 % atomics, at least 0.9 calls a cycle | 2.472 calls a cycle | `make engine-rates` (1,000,000 calls) at 6130ad7 | yes, in simulation |
 | A quarter of all calls on one key, at least 0.5 calls a cycle | 1.845 calls a cycle | `make engine-rates` (1,000,000 calls) at 6130ad7 | yes, in simulation |
 | Uncontended lookup within 24 cycles | hash miss 15, four-level LPM 18 cycles from acceptance (16 and 19 from the first offer) | `make engine-test` (R1) at 0894df1 | yes, in simulation |
-| Results in issue order, bit for bit against the model | no mismatch in the engine runs and 17 top-level runs | `make engine-test`, `make top-test` | yes, in simulation |
+| Results in issue order, bit for bit against the model | no mismatch in the engine runs and 17 top-level runs | `make engine-test`, `make top-test` in the CI run at a16d708 | yes, in simulation |
 | No frame dropped at minimum size | 1.488 Mframe/s a port on four ports, senders 100 ppm fast, no bridge drop | `make top-test` | yes, in simulation |
 | About 55,000 LUTs and 142 block RAMs | 55,262 LUTs and 174 block RAMs | `make synth` | no, see the known issues |
 | Closed at full size on the device, every clock met | the image places on four seeds at 67 % of the logic cells, but no run routed. The placer estimates the engine clock at 31 to 39 MHz against 50. The engine alone routes out of context at 55.14 MHz | `make pnr SEED=1`, `runs/second_pnr.md` | no |
@@ -79,7 +79,7 @@ records are `runs/first_pnr.md` and `runs/second_pnr.md`.
 - The top-level testbench through the pins, and a four-state Icarus run
   after reset (`make top-test top-xcheck`).
 - Both Murphi models with every rule on and each rule switched off
-  (`make model`, about six minutes), last at commit 403e63f.
+  (`make model`, seven minutes at commit 9928b18).
 - Line coverage over the CI simulations (`make coverage`, 98.0 % at
   2da8496, `doc/spec/verification.rst`).
 - Synthesis of the whole image and packing for the device (`make synth pack`).
@@ -243,6 +243,9 @@ each.
   minutes), merges execute and write-back, and reads two trie levels. The
   pipeline model has no liveness property, because rumur's liveness check
   did not finish in five minutes even at three slots.
+- The pipeline model has no park-new state and no entry compare in the
+  accept cycle, which the bank's fourth area round added, so it models the
+  chains as they were before that round.
 - The pipeline model's reader serves calls in queue order and frees a slot
   at the end of write-back, while the RTL picks the oldest waiting call and
   frees the slot at execute. Both are allowed, but the model does not check
