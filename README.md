@@ -145,8 +145,11 @@ each.
   55.14 MHz against the 66.7 MHz unit goal. Its worst path runs from a block
   RAM of bank 5 through the arrival compare to the capture register across
   66 columns, because nothing keeps a bank's block RAMs together.
-  `flow/floorplan.py` fixes them to one run of sites per bank, but it is not
-  yet part of `flow/pnr.sh`.
+  `flow/floorplan.py` fixes them to one run of sites per bank, and with it
+  the engine alone reaches 61.49 MHz. Its worst path is then the return
+  crossbar's lane arbitration, from one bank's return queue through the
+  round-robin and the pop to another bank's queue. The script is not yet
+  part of `flow/pnr.sh`, because no whole image has routed with it either.
 - The placer's estimates also miss clk_sdram (78 to 102 MHz against 100),
   clk_tx (94 to 111 against 125) and two or more of the receive clocks (84
   to 135 against 125) on every seed. No routed path explains them yet.

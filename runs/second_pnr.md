@@ -27,7 +27,7 @@ Each netlist was made with `make synth` (Yosys `synth_ecp5 -nowidelut`) and plac
 | same | | | static seeds 1 to 4, router1 | 33.67, 30.82, 36.89 and 38.90 MHz (clk_eng) | 94,304, 176,851, 118,223 and 87,656 arcs left after 2,973, 990, 2,999 and 1,089 s of routing, still running when this was written |
 | map_engine alone at commit f8d1e74 | 42,437 | 42,727 (51 %) | static seed 1 at 66.7 MHz, router1 | 40.07 MHz | routed in 1,974 s, 55.14 MHz |
 | commit 2da8496 with `flow/floorplan.py` | 55,262 | 56,484 (67 %) | static seeds 1 and 3, router1 | 37.28 / 85.54 / 112.47 and 38.40 / 77.59 / 112.32 MHz | 172,080 and 167,890 arcs left after 446 and 468 s, still running when this was written |
-| map_engine alone at commit f8d1e74 with `flow/floorplan.py` | 42,437 | 42,727 (51 %) | static seed 1 at 66.7 MHz, router1 | 45.63 MHz | 84,106 arcs left after 724 s, still running when this was written |
+| map_engine alone at commit f8d1e74 with `flow/floorplan.py` | 42,437 | 42,727 (51 %) | static seed 1 at 66.7 MHz, router1 | 45.63 MHz | routed in 3,153 s, 61.49 MHz |
 
 The commands were `make synth`, then `flow/pnr.sh SEED constraints/top.lpf` for the committed flow and the same nextpnr command with the options of each row for the others. The experiment without sequencers 6 to 11 tied their request ports idle in a copy of `rtl/top.sv`, which also let synthesis remove part of those ports' engine logic.
 
@@ -74,7 +74,19 @@ router2 iteration 13: 34934 of 1298654 wires overused
 RESULT FAIL (8 failures)
 ```
 
-The worst path of the routed engine points at the first fix. A bank's fifteen block RAMs land anywhere along a RAM row, so its arrival compare spans the die. `flow/floorplan.py` fixes each bank's RAMs to a run of fifteen sites before placement. It raised the engine's estimate after placement from 40.07 to 45.63 MHz out of context, and the whole image's from 33.67 to 37.28 MHz on seed 1 and from 36.89 to 38.40 MHz on seed 3. It is not yet part of `flow/pnr.sh`. The other fixes we judge next are a register stage or a narrower record on the trace window's tap of the lane results, so that the return lanes stay with the engine, and registered copies of the crossbar's pair and lane winner selects, so that no select net reaches several hundred LUTs.
+The worst path of the routed engine points at the first fix. A bank's fifteen block RAMs land anywhere along a RAM row, so its arrival compare spans the die. `flow/floorplan.py` fixes each bank's RAMs to a run of fifteen sites before placement. With it the routed engine alone went from 55.14 to 61.49 MHz, and the whole image's estimates from 33.67 to 37.28 MHz on seed 1 and from 36.89 to 38.40 MHz on seed 3. It is not yet part of `flow/pnr.sh`, because no full image has routed with it either.
+
+The engine's worst path then moved to the return crossbar. It starts at the head register of one bank's return queue, runs through the eight-step round-robin of a lane, its winner and the pop, and ends at the enable of another bank's queue register, 16.26 ns with 13.71 ns of routing:
+
+```
+clk-to-q  0.40  0.40 Source return_switch.bank_queue[5].head_TRELLIS_FF_Q.Q
+routing   2.33  2.72 Net return_switch.queue_head[590] (43,78) -> (84,75)
+...
+2.56 ns logic, 13.71 ns routing
+setup     0.00 16.26 ... return_switch.bank_queue[4].second_TRELLIS_FF_Q_74.CE
+```
+
+The lane arbitration and the queue pops form one combinational loop through all eight banks' queues, which sit at the banks. It needs a register between the lane's choice and the queues, or queues kept together next to the lanes. The other fixes we judge next are a register stage or a narrower record on the trace window's tap of the lane results, so that the return lanes stay with the engine, and registered copies of the crossbar's pair and lane winner selects, so that no select net reaches several hundred LUTs.
 
 ## Not done or not checked
 
