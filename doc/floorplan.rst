@@ -58,8 +58,8 @@ owns most of its cells.
 What nextpnr did
 ----------------
 
-The image places with the static placer in about fifteen minutes, but no
-run has routed it yet (``runs/second_pnr.md``). The picture in
+The image places with the static placer in about fifteen minutes, and it
+routed with router1 on seed 4 (``runs/second_pnr.md``). The picture in
 ``runs/second_placement.png`` is the placement of commit 2da8496 on seed 1,
 written by ``flow/dump_placement.py`` before routing. From it:
 

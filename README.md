@@ -59,7 +59,7 @@ records are `runs/first_pnr.md` and `runs/second_pnr.md`.
 | Results in issue order, bit for bit against the model | no mismatch in the engine runs and 17 top-level runs | `make engine-test`, `make top-test` in the CI run at a16d708 | yes, in simulation |
 | No frame dropped at minimum size | 1.488 Mframe/s a port on four ports, senders 100 ppm fast, no bridge drop | `make top-test` | yes, in simulation |
 | About 55,000 LUTs and 142 block RAMs | 55,262 LUTs and 174 block RAMs | `make synth` | no, see the known issues |
-| Closed at full size on the device, every clock met | the image places on four seeds at 67 % of the logic cells, but no run routed. The placer estimates the engine clock at 31 to 39 MHz against 50. The engine alone routes out of context at 55.14 MHz | `make pnr SEED=1`, `runs/second_pnr.md` | no |
+| Closed at full size on the device, every clock met | routed on seed 4 at 67 % of the logic cells: clk_eng 55.24 MHz (50), clk_sdram 94.79 (100), clk_tx 112.32 (125), receive and USB clocks met, no hold violation, every crossing inside its bound; seeds 1 to 3 did not finish routing | place and route of commit 2da8496 with the options of `flow/pnr.sh`, seed 4, `runs/second_pnr.md` | no |
 | Line coverage of at least 90 % | 98.0 % (2,582 of 2,634 lines) | `make coverage` | yes |
 
 ### What has run
@@ -87,8 +87,9 @@ records are `runs/first_pnr.md` and `runs/second_pnr.md`.
   pipelines with the request crossbar, a sequencer with and without host
   mode and the host bridge (`runs/bank_area.md`, `runs/hash_area.md`,
   `runs/sequencer_area.md`, `runs/shell_area.md`).
-- Placement of the whole image on several seeds, with routing attempts by
-  router1 and router2 (`runs/second_pnr.md`).
+- Placement of the whole image on four seeds, routing by router1 and
+  router2, and a routed image on seed 4 with its timing report and packed
+  bitstream (`runs/second_pnr.md`).
 - The planted-bug table (`make planted-bugs`, `tests/cases/planted_bugs.tsv`):
   a pin constraint, the async FIFO's reset handshake and the hash
   pipeline's arbitration are each caught by the check named in their row.
@@ -130,29 +131,26 @@ each.
 
 ### Closure and size
 
-- The image is not closed. At commit 2da8496 it places on every seed tried
-  (static placer, about 15 minutes), but no run routed. router2 stalls with
-  25,000 to 40,000 overused wires and then diverges, and router1 slows to a
-  crawl with about 100,000 arcs unrouted after 37 minutes
-  (`runs/second_pnr.md`). The congestion sits around the trace store, which
-  pulls the engine's return lanes up to it through the trace window's tap of
-  the lane results, and along RAM row 46 around banks 2 and 3. So no clock
-  has a routed Fmax, hold and the crossing bounds are unchecked on a routed
-  design, and no bitstream exists.
-- The engine clock is far from its target even before routing. The
-  placer's estimates are 31 to 39 MHz against 50 on the whole image. The
-  engine alone, placed and routed out of context at commit f8d1e74, reaches
-  55.14 MHz against the 66.7 MHz unit goal. Its worst path runs from a block
-  RAM of bank 5 through the arrival compare to the capture register across
-  66 columns, because nothing keeps a bank's block RAMs together.
-  `flow/floorplan.py` fixes them to one run of sites per bank, and with it
-  the engine alone reaches 61.49 MHz. Its worst path is then the return
+- The image is not closed. At commit 2da8496 it routed on seed 4 (static
+  placer, router1, 5,690 s of routing) and its bitstream packs, but clk_tx
+  reaches 112.32 MHz against 125 and clk_sdram 94.79 against 100
+  (`runs/second_pnr.md`). Their worst paths are the transmit generator's
+  phase count and the trace store's full flag into its write FIFO's flush
+  request. Seeds 1 to 3 had 68,000 to 98,000 arcs unrouted after about two
+  hours and were stopped, and router2 stalls on every seed, so the release
+  rule (the committed seed and one of three others) is not met.
+  `flow/seed.txt` is now 4, the seed that routed.
+- The engine clock meets 50 MHz at 55.24 MHz, short of the one-third margin
+  that the unit goal (66.7 MHz) keeps. Its worst path is the return
   crossbar's lane arbitration, from one bank's return queue through the
-  round-robin and the pop to another bank's queue. The script is not yet
-  part of `flow/pnr.sh`, because no whole image has routed with it either.
-- The placer's estimates also miss clk_sdram (78 to 102 MHz against 100),
-  clk_tx (94 to 111 against 125) and two or more of the receive clocks (84
-  to 135 against 125) on every seed. No routed path explains them yet.
+  round-robin and the pop to another bank's queue. Placed alone, the engine
+  reaches 55.14 MHz, and 61.49 MHz with `flow/floorplan.py`, which fixes
+  each bank's block RAMs to a run of sites and halves the unrouted arcs of
+  the whole image after 98 minutes. The script is not yet part of
+  `flow/pnr.sh`.
+- Routing congestion sits around the trace store and along RAM row 46
+  around banks 2 and 3, and the wide selects of the crossbars are the most
+  congested nets.
 - The image is 262 LUTs over the requirement's size of about 55,000 LUTs
   and 32 block RAMs over its 142. The banks with their walkers are 21,301
   against 20,600 (bank 1 alone is 2,524 against about 2,200, held by the two
@@ -163,8 +161,8 @@ each.
   is 14,490 against its 12,600.
 - Bank 0 meets 66.7 MHz out of context on seed 1 by 2.4 % (68.30 MHz at
   commit eb6f662).
-- The four-seed release runs, the netlist smoke test and the bitstream of a
-  routed image have not run, because no image has routed.
+- The four-seed release runs and the netlist smoke test have not run, and
+  the bitstream was not loaded on a board.
 
 ### Engine
 

@@ -2,9 +2,31 @@
 
 ## Result
 
-The image now places on every seed tried, in about fifteen minutes with the static placer, but no run routed it. At commit 2da8496 it synthesizes to 55,262 LUTs and packs into 56,484 of 83,640 logic cells (67 %). router2 stalls with 25,000 to 40,000 overused wires and then diverges. router1 keeps going but slows to a crawl with about 100,000 of its arcs unrouted after 37 minutes. So there is still no routed Fmax, hold or crossing figure for the whole image, and no bitstream. The placer's estimates put the engine clock at 31 to 39 MHz against 50.
+The whole image went through place and route for the first time. At commit 2da8496 it synthesizes to 55,262 LUTs and packs into 56,484 of 83,640 logic cells (67 %). With the static placer and router1, seed 4 routed after 5,690 s of routing (1 h 50 min in all, 2.1 GB), and its bitstream packs with `ecppack --compress`. The engine clock meets 50 MHz, but clk_tx and clk_sdram miss theirs, so the image is not closed. Seeds 1 to 3 had not finished routing when the session's runs were stopped, and router2 stalled on every seed.
 
-The engine alone, placed out of context at 51 % of the device, routed with router1 in 33 minutes and runs at 55.14 MHz, against 66.7 MHz for the unit goal and 50 MHz for the clock. Its worst path runs from a block RAM of bank 5 through the arrival compare to the enable of the capture word, and spends 11.88 of its 18.14 ns in routing, because the bank's block RAMs and logic are spread over 66 columns of the die.
+```
+clock               Fmax MHz  target  result
+clk_osc               280.19    25.0  PASS
+clk_tx                112.32   125.0  FAIL
+clk_sdram              94.79   100.0  FAIL
+clk_eng                55.24    50.0  PASS
+rgmii0_rxc            163.40   125.0  PASS
+rgmii1_rxc            162.18   125.0  PASS
+rgmii2_rxc            177.21   125.0  PASS
+rgmii3_rxc            175.72   125.0  PASS
+usb_clkout             87.22    60.0  PASS
+```
+
+nextpnr reported no hold violation. Every crossing between related clocks is inside its bound (the largest is 4.73 ns from clk_eng to clk_tx against 8 ns), all 56 SDRAM pins have their flops in the I/O cell and CLKOS3 lags CLKOS by 5.75 ns, as `flow/timing_report.py` checks. The worst paths by clock:
+
+| Clock | Delay | From | To |
+|---|---|---|---|
+| clk_eng | 18.10 ns | `engine.return_switch.bank_queue[6].head` | `engine.return_switch.bank_queue[7].second` |
+| clk_sdram | 10.55 ns | `trace.store_full` | `trace.cdc_write_fifo.cdc_flush_request` |
+| clk_tx | 8.90 ns | `packet[2].port.mac_tx.field_enable` | `packet[2].port.mac_tx.phase` |
+| usb_clkout | 11.47 ns | `bridge.cdc_response_fifo.storage` | `bridge.framer.symbol_start` |
+
+The engine clock's worst path is the return crossbar's lane arbitration, the same path that limits the engine placed alone with its banks' block RAMs fixed (below). The clk_sdram path runs from the trace store's full flag into the flush request of its write FIFO, and the clk_tx path is the transmit generator's phase count behind its field enable.
 
 ## Runs
 
@@ -24,9 +46,10 @@ Each netlist was made with `make synth` (Yosys `synth_ecp5 -nowidelut`) and plac
 | commit 2da8496 | 55,262 | 56,484 (67 %) | static seed 1, router2 with 4 threads (`make pnr SEED=1`) | 33.67 / 79.89 / 94.38 MHz | 94,444 at iteration 1, 27,554 at 8, 34,934 at 13, stopped |
 | same | | | static seeds 2 and 3, router2 | 30.82 / 82.34 / 99.01 and 36.89 / 101.51 / 110.55 MHz | 36,781 and 40,103 at iteration 9, stopped |
 | same | | | static seed 1, router2 `--router2-alt-weights` | | 24,365 at iteration 30, stopped |
-| same | | | static seeds 1 to 4, router1 | 33.67, 30.82, 36.89 and 38.90 MHz (clk_eng) | 94,304, 176,851, 118,223 and 87,656 arcs left after 2,973, 990, 2,999 and 1,089 s of routing, still running when this was written |
+| same | | | same | | | static seeds 1 to 3, router1 | 33.67, 30.82 and 36.89 MHz (clk_eng) | 67,917, 97,641 and 75,850 arcs left after 8,418, 6,463 and 8,469 s of routing, stopped |
+| same | | | static seed 4, router1 | 38.90 MHz (clk_eng) | routed in 5,690 s: clk_eng 55.24, clk_sdram 94.79, clk_tx 112.32 MHz |
 | map_engine alone at commit f8d1e74 | 42,437 | 42,727 (51 %) | static seed 1 at 66.7 MHz, router1 | 40.07 MHz | routed in 1,974 s, 55.14 MHz |
-| commit 2da8496 with `flow/floorplan.py` | 55,262 | 56,484 (67 %) | static seeds 1 and 3, router1 | 37.28 / 85.54 / 112.47 and 38.40 / 77.59 / 112.32 MHz | 172,080 and 167,890 arcs left after 446 and 468 s, still running when this was written |
+| commit 2da8496 with `flow/floorplan.py` | 55,262 | 56,484 (67 %) | static seeds 1 and 3, router1 | 37.28 / 85.54 / 112.47 and 38.40 / 77.59 / 112.32 MHz | 33,005 and 35,105 arcs left after 5,918 and 5,942 s, stopped |
 | map_engine alone at commit f8d1e74 with `flow/floorplan.py` | 42,437 | 42,727 (51 %) | static seed 1 at 66.7 MHz, router1 | 45.63 MHz | routed in 3,153 s, 61.49 MHz |
 
 The commands were `make synth`, then `flow/pnr.sh SEED constraints/top.lpf` for the committed flow and the same nextpnr command with the options of each row for the others. The experiment without sequencers 6 to 11 tied their request ports idle in a copy of `rtl/top.sv`, which also let synthesis remove part of those ports' engine logic.
@@ -59,7 +82,7 @@ Since the first record the image has come down from 73,462 to 56,484 logic cells
 | Flip-flops | 61,173 | 37,242 |
 | Block RAMs | 174 | 174 |
 | Placement | no legal placement | legal on seeds 1 to 4, about 15 minutes |
-| Routing | not reached | not finished (router2 stalls, router1 slows near 100,000 arcs) |
+| Routing | not reached | routed on seed 4 with router1 in 5,690 s, clk_eng 55.24 MHz, clk_tx and clk_sdram missed |
 
 For routing, the flow changed twice. `flow/pnr.sh` first moved to router2 with four threads, because router1 had made no headway on the larger image, and then back to router1 when router2 diverged on every seed of this one while router1 routed the engine alone. The script now writes the placement before routing (`flow/dump_placement.py`), so a run that does not route still gives its picture (`runs/second_placement.png`, seed 1), and `flow/timing_report.py` lists the placement estimates and the router's last count for it and fails every section that needs a routed design:
 
@@ -74,7 +97,7 @@ router2 iteration 13: 34934 of 1298654 wires overused
 RESULT FAIL (8 failures)
 ```
 
-The worst path of the routed engine points at the first fix. A bank's fifteen block RAMs land anywhere along a RAM row, so its arrival compare spans the die. `flow/floorplan.py` fixes each bank's RAMs to a run of fifteen sites before placement. With it the routed engine alone went from 55.14 to 61.49 MHz, and the whole image's estimates from 33.67 to 37.28 MHz on seed 1 and from 36.89 to 38.40 MHz on seed 3. It is not yet part of `flow/pnr.sh`, because no full image has routed with it either.
+The worst path of the routed engine points at the first fix. A bank's fifteen block RAMs land anywhere along a RAM row, so its arrival compare spans the die. `flow/floorplan.py` fixes each bank's RAMs to a run of fifteen sites before placement. With it the routed engine alone went from 55.14 to 61.49 MHz, and the whole image's estimates from 33.67 to 37.28 MHz on seed 1 and from 36.89 to 38.40 MHz on seed 3. It is not yet part of `flow/pnr.sh`. On the whole image it left about half as many arcs unrouted as the same seeds without it after 98 minutes of routing (33,005 against 67,917 on seed 1), but neither finished.
 
 The engine's worst path then moved to the return crossbar. It starts at the head register of one bank's return queue, runs through the eight-step round-robin of a lane, its winner and the pop, and ends at the enable of another bank's queue register, 16.26 ns with 13.71 ns of routing:
 
@@ -90,7 +113,9 @@ The lane arbitration and the queue pops form one combinational loop through all 
 
 ## Not done or not checked
 
-- No routed image of the whole design, so there is no Fmax, hold, crossing or SDRAM pad figure from one, no bitstream and no four-seed release run. The Fmax figures above are nextpnr's estimates after placement, not timing results.
+- Only seed 4 routed. The release rule asks for every clock met on the committed seed and on one of three others, and clk_tx and clk_sdram miss on the one routed seed. `flow/seed.txt` is now 4, the seed that routed, so `make pnr` repeats this run; seeds 1 to 3 were stopped after about two hours of routing.
+- Routed with `build/exp/run.sh`, which gives nextpnr the options of `flow/pnr.sh` without `-q` and the pre-route dump. `make pnr SEED=4` itself was not run to its end.
+- The bitstream packs but was not loaded on a board. The netlist smoke test was not run.
 - The engine alone was placed and routed at commit f8d1e74, before the fourth bank round. The banks of commit 2da8496 were timed alone (`runs/bank_area.md`), but not inside the engine.
-- The congestion figures come from seed 1 (and seed 3 of commit 1703409) only.
-- The runs were stopped by hand once their counts stopped falling. None hit the four-hour limit of `flow/pnr.sh`.
+- The congestion figures come from seed 1 (and seed 3 of commit 1703409) only. A copy with the trace window's lane tap tied off (seed 4, not routed to the end) had 42,827 arcs left after 2,469 s of routing, against 42,463 after 2,844 s for the real image, so the tap is not the main cause.
+- The placement picture `runs/second_placement.png` is of seed 1, which did not route, not of the routed seed 4.
