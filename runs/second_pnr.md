@@ -114,7 +114,7 @@ The lane arbitration and the queue pops form one combinational loop through all 
 ## Not done or not checked
 
 - Only seed 4 routed. The release rule asks for every clock met on the committed seed and on one of three others, and clk_tx and clk_sdram miss on the one routed seed. `flow/seed.txt` is now 4, the seed that routed, so `make pnr` repeats this run; seeds 1 to 3 were stopped after about two hours of routing.
-- Routed with `build/exp/run.sh`, which gives nextpnr the options of `flow/pnr.sh` without `-q` and the pre-route dump. `make pnr SEED=4` itself was not run to its end.
+- The routed run gave nextpnr the options of `flow/pnr.sh` by hand, without `-q`, the time limit and the pre-route dump, and the timing report and `ecppack` were then run on its outputs. `make pnr SEED=4` itself was not run to its end.
 - The bitstream packs but was not loaded on a board. The netlist smoke test was not run.
 - The engine alone was placed and routed at commit f8d1e74, before the fourth bank round. The banks of commit 2da8496 were timed alone (`runs/bank_area.md`), but not inside the engine.
 - The congestion figures come from seed 1 (and seed 3 of commit 1703409) only. A copy with the trace window's lane tap tied off (seed 4, not routed to the end) had 42,827 arcs left after 2,469 s of routing, against 42,463 after 2,844 s for the real image, so the tap is not the main cause.
