@@ -56,7 +56,7 @@ records are `runs/first_pnr.md` and `runs/second_pnr.md`.
 | Uniform hash keys, 30 % atomics, at least 0.9 calls a cycle | 2.472 calls a cycle | `make engine-rates` (1,000,000 calls) at 6130ad7 | yes, in simulation |
 | A quarter of all calls on one key, at least 0.5 calls a cycle | 1.845 calls a cycle | `make engine-rates` (1,000,000 calls) at 6130ad7 | yes, in simulation |
 | Uncontended lookup within 24 cycles | hash miss 15, four-level LPM 18 cycles from acceptance (16 and 19 from the first offer) | `make engine-test` (R1) at 0894df1 | yes, in simulation |
-| Results in issue order, bit for bit against the model | no mismatch in the engine runs and 17 top-level runs | `make engine-test`, `make top-test` in the CI run at a16d708 | yes, in simulation |
+| Results in issue order, bit for bit against the model | no mismatch in the engine runs and 17 top-level runs | `make engine-test`, `make top-test` in the CI run at 8c5c15e | yes, in simulation |
 | No frame dropped at minimum size | 1.488 Mframe/s a port on four ports, senders 100 ppm fast, no bridge drop | `make top-test` | yes, in simulation |
 | About 55,000 LUTs and 142 block RAMs | 55,262 LUTs and 174 block RAMs | `make synth` | no, see the known issues |
 | Closed at full size on the device, every clock met | routed on seed 4 at 67 % of the logic cells: clk_eng 55.24 MHz (50), clk_sdram 94.79 (100), clk_tx 112.32 (125), receive and USB clocks met, no hold violation, every crossing inside its bound; seeds 1 to 3 did not finish routing | place and route of commit 2da8496 with the options of `flow/pnr.sh`, seed 4, `runs/second_pnr.md` | no |
@@ -95,7 +95,7 @@ records are `runs/first_pnr.md` and `runs/second_pnr.md`.
   pipeline's arbitration are each caught by the check named in their row.
   A fault drawn into the reorder buffer's release pointer is equivalent
   (the pointer then steps the other way) and stays listed.
-- `bash .ci/run` in a fresh clone with an empty HOME at commit a16d708:
+- `bash .ci/run` in a fresh clone with an empty HOME at commit 8c5c15e:
   120 passed, 0 failed, in 10 minutes on this machine.
 
 ### Resources
