@@ -7,11 +7,12 @@ rm -f $out/placed.json $out/routed.json $out/report.json
 
 # Router1, because router2 stalls with thousands of overused wires on this
 # design while router1 keeps going (runs/second_pnr.md). A run that has not
-# routed after PNR_TIMEOUT seconds counts as failed.
+# routed after PNR_TIMEOUT seconds counts as failed. The floorplan fixes each
+# bank's block RAMs to a run of sites (doc/floorplan.rst).
 PLACEMENT_JSON=$out/placed.json timeout ${PNR_TIMEOUT:-14400} \
   nextpnr-ecp5 -q --85k --package CABGA381 --speed 8 --lpf "$lpf" --json build/synth/top.json \
     --placer static --router router1 --seed "$seed" \
-    --pre-route flow/dump_placement.py \
+    --pre-place flow/floorplan.py --pre-route flow/dump_placement.py \
     --textcfg $out/top.config --report $out/report.json --write $out/routed.json \
     --log $out/nextpnr.log
 echo "nextpnr exit status $?" >> $out/nextpnr.log
