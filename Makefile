@@ -33,7 +33,7 @@ export TMPDIR := /tmp
 # FRAGMENTS OF THE UNIT CHECKS
 FRAGMENTS := model/model.mk model/murphi/murphi.mk tests/model/model_tests.mk \
              tb/engine/engine.mk tb/unit/unit.mk tb/host/host.mk tb/seq/seq.mk tb/top/top.mk \
-             tb/coverage.mk
+             tb/coverage.mk tests/flow/flow.mk
 include $(FRAGMENTS)
 
 .PHONY: all ci ci-prep deps docs lint pins synth pack pnr pnr-all bitstream planted-bugs full clean
@@ -75,7 +75,8 @@ SEED        ?= $(shell cat flow/seed.txt)
 OTHER_SEEDS := $(filter-out $(SEED),2 3 4 5)
 PNR_SEEDS   := $(SEED) $(wordlist 1,3,$(OTHER_SEEDS))
 
-build/pnr/seed%/timing.txt: build/synth/top.json $(LPF) flow/pnr.sh flow/timing_report.py
+build/pnr/seed%/timing.txt: build/synth/top.json $(LPF) flow/pnr.sh flow/timing_report.py flow/cdc_check.py \
+                            flow/io_budget.py flow/clock_plan.py flow/dump_pads.py
 	flow/pnr.sh $* $(LPF)
 
 pnr: build/pnr/seed$(SEED)/timing.txt
@@ -102,7 +103,7 @@ docs:
 # Synthesis runs beside the simulations, and each check prints its own
 # PASS or FAIL line for the tally in .ci/run.
 CI_CHECKS := lint pins docs model-test engine-test unit-test host-test seq-test \
-             top-test top-xcheck pack planted-bugs
+             top-test top-xcheck pack planted-bugs flow-test
 
 ci: $(addprefix ci-,$(CI_CHECKS))
 

@@ -5,35 +5,13 @@ import os
 import re
 import sys
 
-# CLOCK PLAN
-# Planned frequency and the net names under which nextpnr may report it.
-CLOCKS = [
-    ("clk_osc", 25.0, ["clk_osc"]),
-    ("clk_tx", 125.0, ["clk_tx", "pll.feedback"]),
-    ("clk_sdram", 100.0, ["clk_sdram"]),
-    ("clk_eng", 50.0, ["clk_eng"]),
-    ("clk_sdram_shift", 100.0, ["clk_sdram_shift"]),
-    ("rgmii0_rxc", 125.0, ["rgmii0_rxc", "rx_clk[0]"]),
-    ("rgmii1_rxc", 125.0, ["rgmii1_rxc", "rx_clk[1]"]),
-    ("rgmii2_rxc", 125.0, ["rgmii2_rxc", "rx_clk[2]"]),
-    ("rgmii3_rxc", 125.0, ["rgmii3_rxc", "rx_clk[3]"]),
-    ("usb_clkout", 60.0, ["usb_clkout", "clk_usb"]),
-]
+import cdc_check
+import io_budget
+from clock_plan import CLOCKS, plain, planned_clock
 
 SDRAM_PRESET = re.compile(r"^sdram_(cs_n|ras_n|cas_n|we_n|dqm\[\d+\])$")
 SDRAM_SHIFT_NS = 5.75
 VCO_NS = 2.0
-
-
-def plain(name):
-    return name.replace("$glbnet$", "").replace("$TRELLIS_IO_IN", "")
-
-
-def planned_clock(name):
-    for clock, mhz, aliases in CLOCKS:
-        if plain(name) in aliases:
-            return clock, mhz
-    return None, None
 
 
 def final_block(log_text):
@@ -49,6 +27,11 @@ class Report:
 
     def section(self, title):
         self.lines += ["", title.upper(), ""]
+
+    def verdict(self, name, start):
+        # Closing line of a section, from the failures it added
+        failed = len(self.failures) - start
+        self.lines.append(f"FAIL {name} ({failed} failures)" if failed else f"PASS {name}")
 
     def add(self, text):
         self.lines.append(text)
@@ -112,16 +95,69 @@ def clock_section(report, block):
             report.fail(f"clock '{name}' is not in the clock plan")
 
 
-def hold_section(report, block):
+# Arrival that nextpnr leaves in place of a minimum when it times setup only
+UNTIMED_NS = 1.0e5
+
+
+def hold_section(report, block, timing):
+    # nextpnr 0.11 prints nothing about hold when no path violates it, so a
+    # clean log alone proves nothing. The minimum arrivals in the detailed
+    # report are filled in only by the min-delay analysis.
     report.section("Hold")
+    start = len(report.failures)
     if not block:
         report.fail("no routed design, so hold is not checked")
+        report.verdict("hold", start)
         return
+
     violations = re.findall(r"(\d+) Hold/min time violations", block)
     if violations:
-        report.fail(f"{violations[-1]} hold violations after routing")
+        worst = hold_figure(block)
+        figure = f", worst {worst[0]:.2f} ns at {worst[1]}" if worst else ", worst figure not parsed"
+        report.fail(f"{violations[-1]} hold violations after routing{figure}")
+
+    if "detailed_net_timings" not in timing:
+        report.fail("the timing report has no detailed net timings, so there is no sign that "
+                    "nextpnr ran its min-delay analysis")
+        report.verdict("hold", start)
+        return
+    timed, untimed, shortest = 0, 0, None
+    for net in timing["detailed_net_timings"]:
+        for sink in net["endpoints"]:
+            if sink["event"] != net["event"] or cdc_check.ASYNC in (sink["event"], net["event"]):
+                continue
+            low, high = sink["delay"]
+            if low >= UNTIMED_NS or low > high:
+                untimed += 1
+                continue
+            timed += 1
+            if shortest is None or low < shortest[0]:
+                shortest = (low, f"{sink['cell']}.{sink['port']}")
+    if timed == 0 or untimed:
+        report.fail(f"min-delay analysis did not run: {untimed} same-clock inputs without a minimum "
+                    f"arrival, {timed} with one")
     else:
-        report.add("nextpnr reported no hold/min-delay violation after routing")
+        report.add(f"min-delay analysis ran on {timed} same-clock inputs, shortest arrival "
+                   f"{shortest[0]:.2f} ns at {shortest[1]}")
+        if not violations:
+            report.add("nextpnr reported no hold violation after routing (it prints no hold slack "
+                       "unless a path fails)")
+    report.verdict("hold", start)
+
+
+def hold_figure(block):
+    # Slack of the first violation that nextpnr lists, which is its worst
+    marker = block.find("Hold/min time violation for")
+    if marker < 0:
+        return None
+    total, sink = None, None
+    for line in block[marker:].splitlines()[1:]:
+        step = re.match(r"Info:\s+([\w-]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+\S+\s+(\S+)", line)
+        if step:
+            total, sink = float(step.group(3)), step.group(4)
+        elif re.search(r"ns logic, .* ns routing", line):
+            break
+    return (total, sink) if total is not None else None
 
 
 def path_summary(path):
@@ -158,10 +194,12 @@ def utilization_section(report, timing):
             report.add(f"{kind:<14}{used:>8} / {available:<8}{100 * used / available:>5.1f} %")
 
 
-def crossing_section(report, block, timing, crossings_doc):
+def crossing_section(report, block, timing, crossings_doc, netlist_path, pads):
     report.section("Clock crossings")
+    first = len(report.failures)
     if not block:
         report.fail("no routed design, so no crossing is checked")
+        report.verdict("crossings", first)
         return
     pairs = re.findall(r"Max delay (\S+ \S+|<async>)\s*-> (\S+ \S+|<async>)\s*: ([\d.]+) ns", block)
     if not os.path.exists(crossings_doc):
@@ -185,13 +223,28 @@ def crossing_section(report, block, timing, crossings_doc):
         verdict = "PASS" if delay < bound else "FAIL"
         report.add(f"{names}: {delay:.2f} ns against {bound:.2f} ns  {verdict}")
         if (start, end) in details:
-            _, first, last = details[(start, end)]
-            report.add(f"    from {first}")
-            report.add(f"    to   {last}")
+            _, source, sink = details[(start, end)]
+            report.add(f"    from {source}")
+            report.add(f"    to   {sink}")
         if verdict == "FAIL":
             report.fail(f"crossing {names} takes {delay:.2f} ns, bound {bound:.2f} ns")
     if not pairs:
         report.add("no path between different clocks was reported")
+
+    # Every listed crossing against its own bound
+    report.add("")
+    try:
+        entries = cdc_check.read_crossings(crossings_doc)
+        netlist = cdc_check.Netlist(netlist_path, cdc_check.clock_plan.aliases(CLOCKS))
+        owned, endpoints = cdc_check.netlist_checks(netlist, entries, report)
+        if "detailed_net_timings" not in timing:
+            raise ValueError("the timing report has no detailed net timings")
+        if pads is None:
+            raise ValueError("no pad and clock pin delays (pads.json)")
+        cdc_check.routed_checks(netlist, entries, owned, endpoints, timing, pads["clock_pins"], report)
+    except (OSError, ValueError, KeyError) as error:
+        report.fail(f"crossing instances not checked: {error}")
+    report.verdict("crossings", first)
 
 
 def read_sites(lpf_path, iodb_path):
@@ -271,6 +324,20 @@ def sdram_section(report, routed, sites):
         report.fail(f"CLKOS3 lags CLKOS by {shift:.2f} ns, {SDRAM_SHIFT_NS} ns planned")
 
 
+def budget_section(report, title, doc, table, timing, pads):
+    report.section(title)
+    start = len(report.failures)
+    try:
+        if "detailed_net_timings" not in timing:
+            raise ValueError("the timing report has no detailed net timings")
+        if pads is None:
+            raise ValueError("no pad and clock pin delays (pads.json)")
+        io_budget.check_budget(doc, table, pads, timing, report)
+    except (OSError, ValueError, KeyError) as error:
+        report.fail(f"{table} not checked: {error}")
+    report.verdict(title.lower(), start)
+
+
 def summary(committed, folders):
     passed = {}
     for folder in folders:
@@ -290,6 +357,16 @@ def summary(committed, folders):
     return 0 if ok else 1
 
 
+SECTIONS = ["clocks", "hold", "paths", "crossings", "sdram", "budgets", "utilization"]
+
+
+def load(path, report, what):
+    if path and os.path.exists(path):
+        return json.load(open(path))
+    report.fail(f"{what} {path or '(not given)'} is missing")
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser(description="Summarize a nextpnr run and check it against the clock plan.")
     parser.add_argument("--log")
@@ -298,6 +375,11 @@ def main():
     parser.add_argument("--lpf")
     parser.add_argument("--iodb")
     parser.add_argument("--crossings")
+    parser.add_argument("--netlist", help="synthesized netlist that was placed and routed")
+    parser.add_argument("--pads", help="pad and clock pin delays written by flow/dump_pads.py")
+    parser.add_argument("--sdram-doc", default="doc/spec/sdram_timing.rst")
+    parser.add_argument("--usb-doc", default="doc/spec/host_bridge.rst")
+    parser.add_argument("--only", nargs="+", choices=SECTIONS, help="run these sections alone")
     parser.add_argument("--summary", nargs="+", metavar=("SEED", "FOLDER"))
     args = parser.parse_args()
 
@@ -305,31 +387,36 @@ def main():
         sys.exit(summary(args.summary[0], args.summary[1:]))
 
     report = Report()
-    log_text = open(args.log).read()
+    sections = args.only or SECTIONS
+    log_text = open(args.log).read() if os.path.exists(args.log or "") else ""
     block = final_block(log_text)
     if not block:
         report.fail("the log has no routed timing section")
-    if "Device utilisation" not in log_text:
+    if "utilization" in sections and "Device utilisation" not in log_text:
         report.fail("the log has no utilization section")
-    timing, routed = {}, None
-    if os.path.exists(args.report):
-        timing = json.load(open(args.report))
-    else:
-        report.fail(f"{args.report} is missing")
-    if os.path.exists(args.routed):
-        routed = json.load(open(args.routed))
-    else:
-        report.fail(f"{args.routed} is missing")
-    if not block:
+    timing = load(args.report, report, "timing report") or {}
+    pads = load(args.pads, report, "pad delays") if {"crossings", "budgets"} & set(sections) else None
+    if not block and not args.only:
         placement_section(report, log_text)
 
-    clock_section(report, block)
-    hold_section(report, block)
-    worst_paths_section(report, timing)
-    crossing_section(report, block, timing, args.crossings)
-    if routed is not None:
-        sdram_section(report, routed, read_sites(args.lpf, args.iodb))
-    utilization_section(report, timing)
+    if "clocks" in sections:
+        clock_section(report, block)
+    if "hold" in sections:
+        hold_section(report, block, timing)
+    if "paths" in sections:
+        worst_paths_section(report, timing)
+    if "sdram" in sections:
+        routed = load(args.routed, report, "routed netlist")
+        if routed is not None:
+            sdram_section(report, routed, read_sites(args.lpf, args.iodb))
+        del routed
+    if "crossings" in sections:
+        crossing_section(report, block, timing, args.crossings, args.netlist, pads)
+    if "budgets" in sections:
+        budget_section(report, "SDRAM budget", args.sdram_doc, "SDRAM routed figures", timing, pads)
+        budget_section(report, "FT232H budget", args.usb_doc, "FT232H routed figures", timing, pads)
+    if "utilization" in sections:
+        utilization_section(report, timing)
 
     report.section("Result")
     if report.failures:

@@ -148,32 +148,205 @@ Crossings
 
 The ``async_fifo`` pointer and flush signals listed in the handshake above
 are crossings in every FIFO of the design, and the other units' FIFOs add
-their own rows to this table.
+their own rows to this table. Every instance is listed under *Crossing
+instances*.
 
-Routed-delay rule
-~~~~~~~~~~~~~~~~~
+Crossing instances
+~~~~~~~~~~~~~~~~~~
+
+The table below names every crossing structure of the image by its
+hierarchical instance, as Yosys flattens it. ``sync_bit`` and
+``reset_sync`` rows name the synchronizer itself. An ``async_fifo`` row
+covers the block RAM that is written on one clock and read on the other,
+and its five synchronizers have rows of their own. A ``handshake`` row
+covers the words that a handshake holds steady for the far side, and a
+``quasi-static`` row a memory written only while its reader is stopped. The
+``reset_release`` rows are the clock monitors' dividers, which are reset by
+the oscillator domain without a synchronizer (see below).
+
+From and To are clocks of the clock plan. ``async`` stands for a pad or the
+PLL lock output, which belong to no clock, and a reset synchronizer lists
+every clock that can assert its reset. The bound is one period of the faster
+clock of the pair. Match names the registers that tie a path to the row:
+for synchronizers and reset releases these are the row's own flops, for the
+other kinds the registers or memories that the path starts from, with ``.``
+for everything inside the instance.
+
+.. csv-table:: Crossing instances
+   :header: "Instance", "Kind", "From", "To", "Bound (ns)", "Match"
+
+   "osc_reset", reset_sync, async, clk_osc, 40.0, capture stable
+   "cfg_reset", reset_sync, clk_osc, clk_eng, 20.0, capture stable
+   "eng_reset", reset_sync, clk_osc, clk_eng, 20.0, capture stable
+   "sdram_reset", reset_sync, clk_osc clk_eng, clk_sdram, 10.0, capture stable
+   "usb_reset", reset_sync, clk_osc clk_eng, usb_clkout, 16.67, capture stable
+   "tx_reset", reset_sync, clk_osc clk_eng, clk_tx, 8.0, capture stable
+   "rx_reset[0].sync", reset_sync, clk_osc clk_eng, rgmii0_rxc, 8.0, capture stable
+   "rx_reset[0].monitor.cdc_toggle", sync_bit, rgmii0_rxc, clk_osc, 8.0, capture stable
+   "rx_reset[0].monitor", reset_release, clk_osc, rgmii0_rxc, 8.0, .
+   "rx_reset[1].sync", reset_sync, clk_osc clk_eng, rgmii1_rxc, 8.0, capture stable
+   "rx_reset[1].monitor.cdc_toggle", sync_bit, rgmii1_rxc, clk_osc, 8.0, capture stable
+   "rx_reset[1].monitor", reset_release, clk_osc, rgmii1_rxc, 8.0, .
+   "rx_reset[2].sync", reset_sync, clk_osc clk_eng, rgmii2_rxc, 8.0, capture stable
+   "rx_reset[2].monitor.cdc_toggle", sync_bit, rgmii2_rxc, clk_osc, 8.0, capture stable
+   "rx_reset[2].monitor", reset_release, clk_osc, rgmii2_rxc, 8.0, .
+   "rx_reset[3].sync", reset_sync, clk_osc clk_eng, rgmii3_rxc, 8.0, capture stable
+   "rx_reset[3].monitor.cdc_toggle", sync_bit, rgmii3_rxc, clk_osc, 8.0, capture stable
+   "rx_reset[3].monitor", reset_release, clk_osc, rgmii3_rxc, 8.0, .
+   "packet[0].port.bridge.descriptors", async_fifo, rgmii0_rxc, clk_eng, 8.0, storage
+   "packet[0].port.bridge.descriptors.cdc_write_pointer", sync_bit, rgmii0_rxc, clk_eng, 8.0, capture stable
+   "packet[0].port.bridge.descriptors.cdc_flush_request", sync_bit, rgmii0_rxc, clk_eng, 8.0, capture stable
+   "packet[0].port.bridge.descriptors.cdc_read_pointer", sync_bit, clk_eng, rgmii0_rxc, 8.0, capture stable
+   "packet[0].port.bridge.descriptors.cdc_flush_ack", sync_bit, clk_eng, rgmii0_rxc, 8.0, capture stable
+   "packet[0].port.bridge.descriptors.cdc_read_reset", sync_bit, clk_eng, rgmii0_rxc, 8.0, capture stable
+   "packet[0].port.cdc_event_counts", sync_bit, rgmii0_rxc, clk_eng, 8.0, capture stable
+   "packet[0].port.cdc_clock_lost", sync_bit, clk_osc, clk_eng, 20.0, capture stable
+   "packet[0].port.cdc_rx_running", sync_bit, rgmii0_rxc, rgmii0_rxc, 8.0, capture stable
+   "packet[0].port.cdc_rx_bridge_reset", reset_sync, clk_osc clk_eng, rgmii0_rxc, 8.0, capture stable
+   "packet[0].port.cdc_config_reset", reset_sync, clk_osc clk_eng, clk_eng, 20.0, capture stable
+   "packet[0].port", handshake, clk_eng, clk_tx, 8.0, .
+   "packet[0].port.mac_tx.cdc_launch_request", sync_bit, clk_eng, clk_tx, 8.0, capture stable
+   "packet[0].port.cdc_launch_ack", sync_bit, clk_tx, clk_eng, 8.0, capture stable
+   "packet[0].port.cdc_tx_busy", sync_bit, clk_tx, clk_eng, 8.0, capture stable
+   "packet[0].port.template_words", quasi-static, clk_eng, clk_tx, 8.0, .
+   "packet[1].port.bridge.descriptors", async_fifo, rgmii1_rxc, clk_eng, 8.0, storage
+   "packet[1].port.bridge.descriptors.cdc_write_pointer", sync_bit, rgmii1_rxc, clk_eng, 8.0, capture stable
+   "packet[1].port.bridge.descriptors.cdc_flush_request", sync_bit, rgmii1_rxc, clk_eng, 8.0, capture stable
+   "packet[1].port.bridge.descriptors.cdc_read_pointer", sync_bit, clk_eng, rgmii1_rxc, 8.0, capture stable
+   "packet[1].port.bridge.descriptors.cdc_flush_ack", sync_bit, clk_eng, rgmii1_rxc, 8.0, capture stable
+   "packet[1].port.bridge.descriptors.cdc_read_reset", sync_bit, clk_eng, rgmii1_rxc, 8.0, capture stable
+   "packet[1].port.cdc_event_counts", sync_bit, rgmii1_rxc, clk_eng, 8.0, capture stable
+   "packet[1].port.cdc_clock_lost", sync_bit, clk_osc, clk_eng, 20.0, capture stable
+   "packet[1].port.cdc_rx_running", sync_bit, rgmii1_rxc, rgmii1_rxc, 8.0, capture stable
+   "packet[1].port.cdc_rx_bridge_reset", reset_sync, clk_osc clk_eng, rgmii1_rxc, 8.0, capture stable
+   "packet[1].port.cdc_config_reset", reset_sync, clk_osc clk_eng, clk_eng, 20.0, capture stable
+   "packet[1].port", handshake, clk_eng, clk_tx, 8.0, .
+   "packet[1].port.mac_tx.cdc_launch_request", sync_bit, clk_eng, clk_tx, 8.0, capture stable
+   "packet[1].port.cdc_launch_ack", sync_bit, clk_tx, clk_eng, 8.0, capture stable
+   "packet[1].port.cdc_tx_busy", sync_bit, clk_tx, clk_eng, 8.0, capture stable
+   "packet[1].port.template_words", quasi-static, clk_eng, clk_tx, 8.0, .
+   "packet[2].port.bridge.descriptors", async_fifo, rgmii2_rxc, clk_eng, 8.0, storage
+   "packet[2].port.bridge.descriptors.cdc_write_pointer", sync_bit, rgmii2_rxc, clk_eng, 8.0, capture stable
+   "packet[2].port.bridge.descriptors.cdc_flush_request", sync_bit, rgmii2_rxc, clk_eng, 8.0, capture stable
+   "packet[2].port.bridge.descriptors.cdc_read_pointer", sync_bit, clk_eng, rgmii2_rxc, 8.0, capture stable
+   "packet[2].port.bridge.descriptors.cdc_flush_ack", sync_bit, clk_eng, rgmii2_rxc, 8.0, capture stable
+   "packet[2].port.bridge.descriptors.cdc_read_reset", sync_bit, clk_eng, rgmii2_rxc, 8.0, capture stable
+   "packet[2].port.cdc_event_counts", sync_bit, rgmii2_rxc, clk_eng, 8.0, capture stable
+   "packet[2].port.cdc_clock_lost", sync_bit, clk_osc, clk_eng, 20.0, capture stable
+   "packet[2].port.cdc_rx_running", sync_bit, rgmii2_rxc, rgmii2_rxc, 8.0, capture stable
+   "packet[2].port.cdc_rx_bridge_reset", reset_sync, clk_osc clk_eng, rgmii2_rxc, 8.0, capture stable
+   "packet[2].port.cdc_config_reset", reset_sync, clk_osc clk_eng, clk_eng, 20.0, capture stable
+   "packet[2].port", handshake, clk_eng, clk_tx, 8.0, .
+   "packet[2].port.mac_tx.cdc_launch_request", sync_bit, clk_eng, clk_tx, 8.0, capture stable
+   "packet[2].port.cdc_launch_ack", sync_bit, clk_tx, clk_eng, 8.0, capture stable
+   "packet[2].port.cdc_tx_busy", sync_bit, clk_tx, clk_eng, 8.0, capture stable
+   "packet[2].port.template_words", quasi-static, clk_eng, clk_tx, 8.0, .
+   "packet[3].port.bridge.descriptors", async_fifo, rgmii3_rxc, clk_eng, 8.0, storage
+   "packet[3].port.bridge.descriptors.cdc_write_pointer", sync_bit, rgmii3_rxc, clk_eng, 8.0, capture stable
+   "packet[3].port.bridge.descriptors.cdc_flush_request", sync_bit, rgmii3_rxc, clk_eng, 8.0, capture stable
+   "packet[3].port.bridge.descriptors.cdc_read_pointer", sync_bit, clk_eng, rgmii3_rxc, 8.0, capture stable
+   "packet[3].port.bridge.descriptors.cdc_flush_ack", sync_bit, clk_eng, rgmii3_rxc, 8.0, capture stable
+   "packet[3].port.bridge.descriptors.cdc_read_reset", sync_bit, clk_eng, rgmii3_rxc, 8.0, capture stable
+   "packet[3].port.cdc_event_counts", sync_bit, rgmii3_rxc, clk_eng, 8.0, capture stable
+   "packet[3].port.cdc_clock_lost", sync_bit, clk_osc, clk_eng, 20.0, capture stable
+   "packet[3].port.cdc_rx_running", sync_bit, rgmii3_rxc, rgmii3_rxc, 8.0, capture stable
+   "packet[3].port.cdc_rx_bridge_reset", reset_sync, clk_osc clk_eng, rgmii3_rxc, 8.0, capture stable
+   "packet[3].port.cdc_config_reset", reset_sync, clk_osc clk_eng, clk_eng, 20.0, capture stable
+   "packet[3].port", handshake, clk_eng, clk_tx, 8.0, .
+   "packet[3].port.mac_tx.cdc_launch_request", sync_bit, clk_eng, clk_tx, 8.0, capture stable
+   "packet[3].port.cdc_launch_ack", sync_bit, clk_tx, clk_eng, 8.0, capture stable
+   "packet[3].port.cdc_tx_busy", sync_bit, clk_tx, clk_eng, 8.0, capture stable
+   "packet[3].port.template_words", quasi-static, clk_eng, clk_tx, 8.0, .
+   "bridge.cdc_command_fifo", async_fifo, usb_clkout, clk_eng, 16.67, storage
+   "bridge.cdc_command_fifo.cdc_write_pointer", sync_bit, usb_clkout, clk_eng, 16.67, capture stable
+   "bridge.cdc_command_fifo.cdc_flush_request", sync_bit, usb_clkout, clk_eng, 16.67, capture stable
+   "bridge.cdc_command_fifo.cdc_read_pointer", sync_bit, clk_eng, usb_clkout, 16.67, capture stable
+   "bridge.cdc_command_fifo.cdc_flush_ack", sync_bit, clk_eng, usb_clkout, 16.67, capture stable
+   "bridge.cdc_command_fifo.cdc_read_reset", sync_bit, clk_eng, usb_clkout, 16.67, capture stable
+   "bridge.cdc_response_fifo", async_fifo, clk_eng, usb_clkout, 16.67, storage
+   "bridge.cdc_response_fifo.cdc_write_pointer", sync_bit, clk_eng, usb_clkout, 16.67, capture stable
+   "bridge.cdc_response_fifo.cdc_flush_request", sync_bit, clk_eng, usb_clkout, 16.67, capture stable
+   "bridge.cdc_response_fifo.cdc_read_pointer", sync_bit, usb_clkout, clk_eng, 16.67, capture stable
+   "bridge.cdc_response_fifo.cdc_flush_ack", sync_bit, usb_clkout, clk_eng, 16.67, capture stable
+   "bridge.cdc_response_fifo.cdc_read_reset", sync_bit, usb_clkout, clk_eng, 16.67, capture stable
+   "bridge.framer.cdc_engine_reset", sync_bit, clk_eng, usb_clkout, 16.67, capture stable
+   "trace.cdc_write_fifo", async_fifo, clk_eng, clk_sdram, 10.0, storage
+   "trace.cdc_write_fifo.cdc_write_pointer", sync_bit, clk_eng, clk_sdram, 10.0, capture stable
+   "trace.cdc_write_fifo.cdc_flush_request", sync_bit, clk_eng, clk_sdram, 10.0, capture stable
+   "trace.cdc_write_fifo.cdc_read_pointer", sync_bit, clk_sdram, clk_eng, 10.0, capture stable
+   "trace.cdc_write_fifo.cdc_flush_ack", sync_bit, clk_sdram, clk_eng, 10.0, capture stable
+   "trace.cdc_write_fifo.cdc_read_reset", sync_bit, clk_sdram, clk_eng, 10.0, capture stable
+   "trace.cdc_readout_fifo", async_fifo, clk_sdram, usb_clkout, 10.0, storage
+   "trace.cdc_readout_fifo.cdc_write_pointer", sync_bit, clk_sdram, usb_clkout, 10.0, capture stable
+   "trace.cdc_readout_fifo.cdc_flush_request", sync_bit, clk_sdram, usb_clkout, 10.0, capture stable
+   "trace.cdc_readout_fifo.cdc_read_pointer", sync_bit, usb_clkout, clk_sdram, 10.0, capture stable
+   "trace.cdc_readout_fifo.cdc_flush_ack", sync_bit, usb_clkout, clk_sdram, 10.0, capture stable
+   "trace.cdc_readout_fifo.cdc_read_reset", sync_bit, usb_clkout, clk_sdram, 10.0, capture stable
+   "trace.cdc_readout_request", handshake, clk_eng, clk_sdram, 10.0, held
+   "trace.cdc_readout_request.cdc_request", sync_bit, clk_eng, clk_sdram, 10.0, capture stable
+   "trace.cdc_readout_request.cdc_acknowledge", sync_bit, clk_sdram, clk_eng, 10.0, capture stable
+   "trace.cdc_status", handshake, clk_sdram, clk_eng, 10.0, held
+   "trace.cdc_status.cdc_request", sync_bit, clk_sdram, clk_eng, 10.0, capture stable
+   "trace.cdc_status.cdc_acknowledge", sync_bit, clk_eng, clk_sdram, 10.0, capture stable
+   "trace.cdc_trace_enable", sync_bit, clk_eng, clk_sdram, 10.0, capture stable
+   "trace.cdc_ring_mode", sync_bit, clk_eng, clk_sdram, 10.0, capture stable
+   "trace.cdc_usb_reset", sync_bit, usb_clkout, clk_sdram, 10.0, capture stable
+   "status.cdc_locked", sync_bit, async, clk_eng, 20.0, capture stable
+   "status.rx_sync[0].cdc_lost", sync_bit, clk_osc, clk_eng, 20.0, capture stable
+   "status.rx_sync[0].cdc_mdio", sync_bit, async, clk_eng, 20.0, capture stable
+   "status.rx_sync[1].cdc_lost", sync_bit, clk_osc, clk_eng, 20.0, capture stable
+   "status.rx_sync[1].cdc_mdio", sync_bit, async, clk_eng, 20.0, capture stable
+   "status.rx_sync[2].cdc_lost", sync_bit, clk_osc, clk_eng, 20.0, capture stable
+   "status.rx_sync[2].cdc_mdio", sync_bit, async, clk_eng, 20.0, capture stable
+   "status.rx_sync[3].cdc_lost", sync_bit, clk_osc, clk_eng, 20.0, capture stable
+   "status.rx_sync[3].cdc_mdio", sync_bit, async, clk_eng, 20.0, capture stable
+   "status.domain_sync[0].cdc_reset_state", sync_bit, clk_eng, clk_eng, 20.0, capture stable
+   "status.domain_sync[1].cdc_reset_state", sync_bit, clk_sdram, clk_eng, 10.0, capture stable
+   "status.domain_sync[2].cdc_reset_state", sync_bit, usb_clkout, clk_eng, 16.67, capture stable
+   "status.domain_sync[3].cdc_reset_state", sync_bit, clk_tx, clk_eng, 8.0, capture stable
+   "status.domain_sync[4].cdc_reset_state", sync_bit, rgmii0_rxc, clk_eng, 8.0, capture stable
+   "status.domain_sync[5].cdc_reset_state", sync_bit, rgmii1_rxc, clk_eng, 8.0, capture stable
+   "status.domain_sync[6].cdc_reset_state", sync_bit, rgmii2_rxc, clk_eng, 8.0, capture stable
+   "status.domain_sync[7].cdc_reset_state", sync_bit, rgmii3_rxc, clk_eng, 8.0, capture stable
+
+Checks on the netlist and the routed design
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The first flop of every synchronizer is fed directly by one register in the
-source domain, with no logic between them. The routed delay of every path
-that starts in one clock domain and ends in another must stay under one
-period of the faster of the two clocks (8 ns for any pair that includes a
-125 MHz clock, 10 ns for 100 MHz, 16.7 ns for the USB clock and 20 ns
-between clk_eng and clk_osc). The bound covers the Gray pointers, whose bits
-must not arrive more than one sampling period apart, and the handshake buses,
-which must settle before the synchronized request is seen.
+source domain, with no logic between them, and the first flop of a reset
+synchronizer takes a constant 1. The routed delay of every path that starts
+in one clock domain and ends in another must stay under the bound of its
+row. The bound covers the Gray pointers, whose bits must not arrive more
+than one sampling period apart, and the handshake words, which must settle
+before the synchronized request is seen.
 
-The top-level flow checks the rule on the routed design. Synchronizers are
-instantiated under names that start with ``cdc_`` and their first flop is
-the register ``capture``, so its netlist cell is named
-``<path>.cdc_<name>.capture_TRELLIS_FF_Q...``. Paths that are bounded by the
-rule but end elsewhere are the FIFO read data (``read_data`` of each
-``async_fifo``), the template read (``template_word``) and the transmitter
-settings captured in ``mac_tx``. nextpnr reports the worst path of every
-clock pair, and every pair must meet the bound above.
+``flow/cdc_check.py`` checks both, and ``flow/timing_report.py`` runs it on
+every place and route. On the synthesized netlist it follows each clock
+forward through the logic and marks every clocked input that sees a
+register of another clock, and every block RAM whose two ports run on
+different clocks. Each such input must belong to exactly one row, the
+innermost whose clocks match and whose Match registers hold it, and every
+row must be found. Yosys renames many flops after the nets they touch, so a
+name is taken up to its first cell suffix (``_TRELLIS_FF``, ``_LUT4`` and
+the like) before it is compared.
+
+The routed figure of each input is its arrival in nextpnr's detailed timing
+report (``--detailed-timing-report``), which is clock-to-output, routing and
+logic from the launching register. The launching register's clock pin delay
+is subtracted when the post-route dump (``flow/dump_pads.py``) has it,
+although nextpnr gives 0 ns for every pin on the global clock network. The
+report names the launch clock once per net, so where an input also sees its
+own clock through the same logic, the larger of the two arrivals is taken.
+Each row is reported with its worst input against its own bound. Crossings
+inside a block RAM have no routed path and are listed as such, as are
+synchronizers whose source is a pad, the PLL lock output or their own
+clock. A path that nextpnr times between two clocks but that the netlist
+analysis did not find fails the check.
 
 The clock monitor's divider is reset by the oscillator domain without a
 synchronizer. A disturbed first count only delays the first toggle, so that
-release path is exempt from the rule.
+release is listed as a ``reset_release`` and bounded, but it needs no
+synchronizer.
 
 Out-of-context figures
 ^^^^^^^^^^^^^^^^^^^^^^

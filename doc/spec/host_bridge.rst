@@ -199,31 +199,104 @@ the other way, far inside the 16.7 ns bound.
 Pin timing
 ~~~~~~~~~~
 
-The FT232H figures below are assumed for this budget and are not taken from a
-checked device datasheet. The 60 MHz period is 16.67 ns.
+Every USB-side register runs on ``CLKOUT`` through a global clock, so the
+FPGA's edge at a register comes later than the edge at the ``CLKOUT`` pin by
+the clock insertion. The insertion delays the capture of the inputs, which
+helps setup and hurts hold, and it delays the launch of the outputs. The
+60 MHz period is 16.67 ns. The FT232H figures are assumed and not taken from
+a checked device datasheet, and so are the FPGA figures that nextpnr does
+not model (it gives 0 ns on the global clock network and has no pad buffer
+delay).
 
 .. list-table::
    :header-rows: 1
 
-   * - Path
-     - Figure (assumed)
-     - Budget
-   * - chip output valid after ``CLKOUT``
-     - 7.2 ns max, 1.0 ns min
-     - leaves 9.5 ns for the pad, the ``CLKOUT`` global clock insertion and
-       setup at the FPGA input register
-   * - chip input setup and hold
-     - 8.0 ns and 0 ns
-     - the FPGA output (clock insertion plus register to pad) must stay
-       under 8.7 ns
-   * - bus release after ``OE#`` high
-     - within one period
-     - one idle cycle before ``usb_data_oe`` rises
+   * - Symbol
+     - Figure
+     - Meaning
+     - Source
+   * - t_chip_out
+     - 1.0 to 7.2 ns
+     - FT232H output valid after ``CLKOUT``
+     - assumed
+   * - t_chip_su, t_chip_h
+     - 8.0 ns, 0 ns
+     - FT232H input setup and hold to ``CLKOUT``
+     - assumed
+   * - t_ins
+     - 1.5 to 3.5 ns
+     - ``CLKOUT`` pin to a register's clock pin (input buffer, primary
+       clock network)
+     - assumed
+   * - t_ibuf, t_obuf
+     - 0.5 to 1.5 ns, 2.0 ns
+     - input and output buffer
+     - assumed
+   * - t_su, t_h
+     - 0.5 ns, 0.5 ns
+     - setup and hold of the first register
+     - assumed
+   * - t_reg_pad
+     - routed
+     - register clock-to-output, logic and routing to the pad
+     - nextpnr
+   * - t_pad_reg
+     - routed
+     - pad to the first register, routing and logic
+     - nextpnr
 
-``CLKOUT`` clocks every USB-side register through a global clock, so the
-insertion delay appears in both the input and the output path. The top-level
-flow must place the data, strobe and flag registers in the I/O cells and check
-the two budgets above against the routed delays.
+Outputs must reach the chip ``t_chip_su`` before the next edge:
+
+::
+
+   t_ins(max) + t_reg_pad + t_obuf + t_chip_su <= 16.67
+   ->  t_reg_pad <= 16.67 - 3.5 - 2.0 - 8.0 = 3.17 ns
+
+The chip's hold of 0 ns is met by any positive delay. Inputs must be stable
+``t_su`` before the FPGA edge and ``t_h`` after it:
+
+::
+
+   setup:  t_chip_out(max) + t_ibuf(max) + t_pad_reg + t_su <= 16.67 + t_ins(min)
+           ->  t_pad_reg <= 16.67 + 1.5 - 7.2 - 1.5 - 0.5 = 8.97 ns
+   hold:   t_chip_out(min) + t_ibuf(min) + t_pad_reg >= t_ins(max) + t_h
+           ->  t_pad_reg >= 3.5 + 0.5 - 1.0 - 0.5 = 2.50 ns
+
+The hold limit follows from the clock insertion. An input register in the
+I/O cell with its input delay set, or a clock that does not pass the
+global network, would change the derivation. The data, strobe and flag
+registers belong in the I/O cells.
+
+``flow/timing_report.py`` checks these rows on every place and route and
+fails on a row whose figure breaks its limit or cannot be found. The
+figures come from nextpnr's detailed timing report: arrival at the pad for
+the outputs, arrival from a pad at the first ``usb_clkout`` register for the
+inputs. The longest input path is the worst path that nextpnr lists from a
+pad into ``usb_clkout``. The shortest leaves out any register input that the
+same net also reaches from a register, because the report does not tell the
+two arrivals apart. The I/O cell row reads the routed netlist's connections
+at each pad (``pads.json``).
+
+.. csv-table:: FT232H routed figures
+   :header: "Quantity", "Pins", "Clock", "Measure", "Reference", "Limit (ns)"
+
+   "Registers in the I/O cells", "``usb_(data\[\d\]|rd_n|wr_n|oe_n|siwu_n|rxf_n|txe_n)``", "``usb_clkout``", "``io_register``", "", "-"
+   "Register to pad, outputs", "``usb_(data\[\d\]|rd_n|wr_n|oe_n|siwu_n)``", "``usb_clkout``", "``register_to_pad``", "", "<= 3.17"
+   "Register to pad, data output enable", "``usb_data\[\d\]``", "``usb_clkout``", "``enable_to_pad``", "", "<= 3.17"
+   "Pad to register, longest", "``usb_.*``", "``usb_clkout``", "``pad_to_register_max``", "", "<= 8.97"
+   "Pad to register, shortest", "``usb_.*``", "``usb_clkout``", "``pad_to_register_min``", "", ">= 2.50"
+
+On the routed image of ``runs/second_pnr.md``, timed again with the detailed
+report, the outputs take 2.65 ns and the output enable 3.02 ns, inside the
+budget, but the inputs break it both ways:
+
+- no USB pin is registered in its I/O cell. The outputs come from fabric
+  flops, the output enable passes an inverter LUT, and the data inputs are
+  written straight into the receive skid buffer's LUT RAM,
+- ``TXE#`` reaches the framer's ``symbol_start`` through the response FIFO's
+  read pointer logic in 9.77 ns, over the 8.97 ns setup limit,
+- the shortest input path, from ``usb_data`` to the skid buffer's write
+  data, is 1.42 ns, under the 2.50 ns hold limit.
 
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~

@@ -29,10 +29,11 @@ on exactly these two stages. A READ loaded into its command register at edge
 Assumed figures
 ~~~~~~~~~~~~~~~
 
-No figure below has been checked against a device datasheet or the routed
-design. Each is marked assumed and must be confirmed before the budget is
-relied on. Device figures are those of a common 32-bit SDR SDRAM of the
-143 MHz grade at CAS latency 3.
+No figure below has been checked against a device datasheet. Each is marked
+assumed and must be confirmed before the budget is relied on. Device figures
+are those of a common 32-bit SDR SDRAM of the 143 MHz grade at CAS latency
+3. The parts of ``t_out`` and of the skew that nextpnr models are checked
+against the routed design (*Routed figures* below).
 
 .. list-table::
    :header-rows: 1
@@ -144,6 +145,49 @@ and with zero delays, which gives the same cycle counts as the budget above.
 The model therefore checks the cycle timing of the commands but not this
 budget.
 
+Routed figures
+~~~~~~~~~~~~~~
+
+nextpnr models only part of ``t_out`` and of the input path. Its delay model
+gives the routing between an I/O register and its pad, but it puts 0 ns on
+every pin of the global clock network and has no delay inside the I/O
+register. ``flow/dump_pads.py`` runs after routing and writes, from
+nextpnr's own delay model, the routed delay of every net at a pad and of
+every clock net at each clock pin (``pads.json`` beside the routed design).
+The clock network, the I/O register's clock-to-output and the buffers stay
+inside the assumed ``t_out`` above.
+
+We therefore bound what nextpnr does give. The pad routing takes at most
+0.3 ns of ``t_out``, and the I/O cell share of the skew (1.0 ns) together
+with the PLL and clock network share (0.3 ns) bounds the difference between
+the clock pin and any other pin, which is clock pin delay plus pad routing.
+``flow/timing_report.py`` checks the rows below on every place and route and
+fails on a row whose figure exceeds its limit or cannot be found.
+
+.. csv-table:: SDRAM routed figures
+   :header: "Quantity", "Pins", "Clock", "Measure", "Reference", "Limit (ns)"
+
+   "I/O register to pad, routing", "``sdram_.*``", "``clk_sdram``", "``pad_route_out``", "", "<= 0.30"
+   "Output enable to pad, routing", "``sdram_dq\[\d+\]``", "``clk_sdram``", "``pad_route_enable``", "", "<= 0.30"
+   "Pad to input register, routing", "``sdram_dq\[\d+\]``", "``clk_sdram``", "``pad_route_in``", "", "<= 0.30"
+   "Clock pin delay at the pad registers", "``sdram_.*``", "``clk_sdram``", "``clock_insertion``", "", "-"
+   "Clock pin and pad routing, against the clock pin", "``sdram_.*``", "``clk_sdram``", "``skew_out``", "``sdram_clk``", "<= 1.30"
+
+Pins is a regular expression on the port name. The measures are:
+
+- ``pad_route_out``, ``pad_route_enable`` and ``pad_route_in``: routed delay
+  of the net between the I/O register (output, output enable or input) and
+  the pad, worst pin,
+- ``clock_insertion``: routed delay of the clock net at the clock pin of the
+  register that drives the pad, reported without a limit because nextpnr
+  gives 0 ns on the global network,
+- ``skew_out``: the largest difference of clock pin delay plus pad routing
+  between any pin and the reference pin.
+
+On the routed image of ``runs/second_pnr.md``, timed again with the detailed
+report, the pad routing is 0.10 ns at the outputs, 0.05 ns at the output
+enables and inputs, the clock pin delay 0.00 ns and the difference 0.00 ns.
+
 Checks for the top-level flow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -157,4 +201,7 @@ Checks for the top-level flow
 - nothing else is clocked by ``clk_sdram_shift``,
 - the paths from the controller registers to the output I/O registers and
   from the input I/O registers to the controller meet 100 MHz, which
-  nextpnr reports as ordinary ``clk_sdram`` paths.
+  nextpnr reports as ordinary ``clk_sdram`` paths (the detailed report
+  lists the I/O registers' ``TXDATA0``, ``TSDATA0`` and ``LSR`` inputs as
+  ``clk_sdram`` endpoints),
+- the routed figures above stay within their limits.

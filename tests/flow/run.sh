@@ -1,0 +1,91 @@
+#!/bin/sh
+# Each case runs one section of flow/timing_report.py on a small routed block
+# and must give the verdict named with it. Faults are planted in copies under
+# build/flow_test, never in the committed inputs.
+out=build/flow_test
+cases=tests/cases/flow
+mkdir -p $out
+export TMPDIR=/tmp
+failures=0
+
+expect() {
+  verdict=$1
+  name=$2
+  shift 2
+  "$@" > $out/$name.txt 2>&1
+  if grep -q "^RESULT $verdict" $out/$name.txt; then
+    echo "PASS flow-test $name (report says $verdict)"
+  else
+    echo "FAIL flow-test $name (expected $verdict)"
+    sed 's/^/  | /' $out/$name.txt | tail -15
+    failures=$((failures + 1))
+  fi
+}
+
+# SYNTHESIS
+library="rtl/shell/sync_bit.sv rtl/shell/reset_sync.sv rtl/shell/async_fifo.sv rtl/shell/trace_handshake.sv"
+yosys -q -p "read_slang --top cdc_top $library $cases/cdc_top.sv; synth_ecp5 -nowidelut -top cdc_top -json $out/cdc.json" || exit 1
+yosys -q -p "read_slang -DPLANT_LOGIC --top cdc_top $library $cases/cdc_top.sv; synth_ecp5 -nowidelut -top cdc_top -json $out/planted.json" || exit 1
+yosys -q -p "read_slang --top hold_top $cases/hold_top.sv; synth_ecp5 -nowidelut -top hold_top -json $out/hold.json" || exit 1
+
+# PLACE AND ROUTE
+# The options of flow/pnr.sh without the image's floorplan. nextpnr exits
+# with an error on the hold design, which is the point of that case.
+for design in cdc planted hold; do
+  mkdir -p $out/$design
+  lpf=$cases/cdc_top.lpf
+  [ $design = hold ] && lpf=$cases/hold_top.lpf
+  PAD_DELAYS_JSON=$out/$design/pads.json nextpnr-ecp5 -q --85k --package CABGA381 --speed 8 \
+    --lpf $lpf --json $out/$design.json --placer static --router router1 --seed 1 \
+    --post-route flow/dump_pads.py --report $out/$design/report.json --detailed-timing-report \
+    --log $out/$design/nextpnr.log > /dev/null 2>&1
+done
+mkdir -p $out/plain
+nextpnr-ecp5 -q --85k --package CABGA381 --speed 8 --lpf $cases/cdc_top.lpf --json $out/cdc.json \
+  --placer static --router router1 --seed 1 --report $out/plain/report.json \
+  --log $out/plain/nextpnr.log > /dev/null 2>&1
+
+report() {
+  design=$1
+  shift
+  python3 flow/timing_report.py --log $out/$design/nextpnr.log --report $out/$design/report.json \
+    --pads $out/$design/pads.json --netlist $out/$design.json "$@"
+}
+
+# HOLD
+expect PASS hold_clean report cdc --only hold
+expect FAIL hold_violation report hold --only hold
+python3 - $out/cdc/report.json $out/untimed.json <<'PY'
+import json, sys
+timing = json.load(open(sys.argv[1]))
+for net in timing["detailed_net_timings"]:
+    for sink in net["endpoints"]:
+        sink["delay"][0] = 2147483.647
+json.dump(timing, open(sys.argv[2], "w"))
+PY
+expect FAIL hold_without_minimum report cdc --only hold --report $out/untimed.json
+expect FAIL hold_without_detail python3 flow/timing_report.py --only hold \
+  --log $out/plain/nextpnr.log --report $out/plain/report.json
+
+# CROSSINGS
+expect PASS crossings_clean report cdc --only crossings --crossings $cases/crossings.rst
+expect FAIL crossings_gate report planted --only crossings --crossings $cases/crossings.rst
+grep -v '"cdc_toggle"' $cases/crossings.rst > $out/unlisted.rst
+expect FAIL crossings_unlisted report cdc --only crossings --crossings $out/unlisted.rst
+sed 's/^   "cdc_toggle", .*/&\n   "cdc_missing", sync_bit, usb_clkout, clk_eng, 16.67, capture stable/' \
+  $cases/crossings.rst > $out/missing.rst
+expect FAIL crossings_not_found report cdc --only crossings --crossings $out/missing.rst
+sed 's/^\(   "cdc_fifo.cdc_write_pointer", sync_bit, usb_clkout, clk_eng\), 16.67/\1, 0.30/' \
+  $cases/crossings.rst > $out/tight.rst
+expect FAIL crossings_bound report cdc --only crossings --crossings $out/tight.rst
+expect FAIL crossings_without_pads report cdc --only crossings --crossings $cases/crossings.rst \
+  --pads $out/absent.json
+
+# BUDGETS
+expect PASS budgets_clean report cdc --only budgets --sdram-doc $cases/budget.rst --usb-doc $cases/budget.rst
+sed 's/"<= 8.00"$/"<= 0.50"/' $cases/budget.rst > $out/budget_tight.rst
+expect FAIL budgets_exceeded report cdc --only budgets --sdram-doc $cases/budget.rst --usb-doc $out/budget_tight.rst
+sed 's/``usb_wr_n``/``usb_absent``/' $cases/budget.rst > $out/budget_absent.rst
+expect FAIL budgets_no_figure report cdc --only budgets --sdram-doc $cases/budget.rst --usb-doc $out/budget_absent.rst
+
+[ $failures = 0 ] && echo "PASS flow-test" || { echo "FAIL flow-test ($failures cases)"; exit 1; }
