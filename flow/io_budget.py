@@ -87,8 +87,8 @@ def critical_delay(timing, launch, capture):
 
 
 # MEASURES
-# Each returns (value, where, source) with the worst pin, or raises
-# LookupError when a figure is missing.
+# Each returns the worst value, where it is, where the figure comes from and
+# the figures by pin, or raises LookupError when a figure is missing.
 def measure(name, pins, pads, timing, clock, reference):
     if not pins:
         raise LookupError("no pad matches the pin pattern")
@@ -159,8 +159,8 @@ def measure(name, pins, pads, timing, clock, reference):
                 return worst[0], worst[1], "worst path from a pad, critical paths of the timing report", None
             if not found:
                 raise LookupError(f"no timed path from a pad into {clock}")
-            cell, port, delay = max(found, key=lambda f: f[2])
-            return delay, f"{cell}.{port}", "arrival from a pad, detailed timing report", None
+            cell, port, longest, _ = max(found, key=lambda f: f[2])
+            return longest, f"{cell}.{port}", "arrival from a pad, detailed timing report", None
         if not found:
             raise LookupError(f"no timed path from a pad into {clock}")
         cell, port, _, shortest = min(found, key=lambda f: f[3])
