@@ -117,7 +117,7 @@ def measure(name, pins, pads, timing, clock, reference):
         pin = max(figures, key=figures.get)
         return figures[pin], pin, "routed net out of the pad (pads.json)", figures
 
-    if name in ("clock_insertion", "skew_out"):
+    if name in ("clock_insertion", "clock_output", "skew_out"):
         figures = {}
         for pin, (_, pad) in pins.items():
             delay, driver = route_into(pad, ("IOLDO", "I"))
@@ -133,6 +133,9 @@ def measure(name, pins, pads, timing, clock, reference):
         if name == "clock_insertion":
             pin = max(figures, key=figures.get)
             return figures[pin], pin, "clock net to the pad register's clock pin (pads.json)", figures
+        if name == "clock_output":
+            pin = max(figures, key=figures.get)
+            return figures[pin], pin, "clock pin delay plus pad routing (pads.json)", figures
         if reference not in figures:
             raise LookupError(f"reference pin {reference} has no figure")
         skews = {pin: abs(value - figures[reference]) for pin, value in figures.items()}

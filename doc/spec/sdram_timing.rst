@@ -171,6 +171,7 @@ fails on a row whose figure exceeds its limit or cannot be found.
    "Output enable to pad, routing", "``sdram_dq\[\d+\]``", "``clk_sdram``", "``pad_route_enable``", "", "<= 0.30"
    "Pad to input register, routing", "``sdram_dq\[\d+\]``", "``clk_sdram``", "``pad_route_in``", "", "<= 0.30"
    "Clock pin delay at the pad registers", "``sdram_.*``", "``clk_sdram``", "``clock_insertion``", "", "-"
+   "Clock output, clock pin delay and pad routing", "``sdram_clk``", "``clk_sdram_shift``", "``clock_output``", "", "<= 0.30"
    "Clock pin and pad routing, against the clock pin", "``sdram_.*``", "``clk_sdram``", "``skew_out``", "``sdram_clk``", "<= 1.30"
 
 Pins is a regular expression on the port name. The measures are:
@@ -181,12 +182,15 @@ Pins is a regular expression on the port name. The measures are:
 - ``clock_insertion``: routed delay of the clock net at the clock pin of the
   register that drives the pad, reported without a limit because nextpnr
   gives 0 ns on the global network,
+- ``clock_output``: the same clock pin delay plus the pad routing, which is
+  nextpnr's part of ``t_out`` at the clock pin's ``ODDRX1F``,
 - ``skew_out``: the largest difference of clock pin delay plus pad routing
   between any pin and the reference pin.
 
 On the routed image of ``runs/second_pnr.md``, timed again with the detailed
-report, the pad routing is 0.10 ns at the outputs, 0.05 ns at the output
-enables and inputs, the clock pin delay 0.00 ns and the difference 0.00 ns.
+report, the pad routing is 0.10 ns at the outputs and at the clock pin,
+0.05 ns at the output enables and inputs, the clock pin delay 0.00 ns and the
+difference 0.00 ns.
 
 Checks for the top-level flow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -46,7 +46,7 @@ The other two failures are clk_tx and clk_sdram, as before.
 | Hold | pass, no violation line in the log | pass, 122,459 minimum arrivals and no violation |
 | Crossings | 28 clock pairs, worst path of each under one period | 133 listed instances and 960 crossing inputs, worst of each instance under its own bound (largest 5.49 ns of 8 ns, the transmitter settings of port 3) |
 | Synchronizer first flops | not checked | 317 flops, each fed straight from a register of its source clock |
-| SDRAM pads | flops in the I/O cells, 5.75 ns phase | also pad routing at most 0.10 ns and no difference between the clock pin and the other pins |
+| SDRAM pads | flops in the I/O cells, 5.75 ns phase | also pad routing at most 0.10 ns, clock output 0.10 ns and no difference between the clock pin and the other pins |
 | FT232H pads | not checked | outputs 2.65 ns and output enable 3.02 ns against 3.17 ns; inputs fail both ways; no pin registered in its I/O cell |
 
 The FT232H failures are in the RTL. `TXE#` passes through the framer and the response FIFO's read logic before its first register, and the data inputs are written straight into the skid buffer's LUT RAM, so the longest input path breaks the setup limit and the shortest the hold limit. Registering every USB pin in its I/O cell, and using only the registered flags, would remove both.
