@@ -328,7 +328,10 @@ different clocks. Each such input must belong to exactly one row, the
 innermost whose clocks match and whose Match registers hold it, and every
 row must be found. Yosys renames many flops after the nets they touch, so a
 name is taken up to its first cell suffix (``_TRELLIS_FF``, ``_LUT4`` and
-the like) before it is compared.
+the like) before it is compared. Such a name can point into a neighbouring
+instance, so a synchronizer row owns only flops whose source attribute is
+its own module file (``sync_bit.sv``, ``reset_sync.sv``), and no other row
+owns those.
 
 The routed figure of each input is its arrival in nextpnr's detailed timing
 report (``--detailed-timing-report``), which is clock-to-output, routing and
@@ -347,6 +350,18 @@ The clock monitor's divider is reset by the oscillator domain without a
 synchronizer. A disturbed first count only delays the first toggle, so that
 release is listed as a ``reset_release`` and bounded, but it needs no
 synchronizer.
+
+The transmitter settings row of each packet port covers more than the
+capture registers of ``mac_tx``. The frame generator loads ``launch_count``
+and ``launch_field_start`` straight from ``clk_eng`` when it restarts,
+which is safe because the handshake holds them until the acknowledge, and
+its frame counters compare against them. The row's Match is ``.`` because
+synthesis does not keep the settings registers' names.
+
+On the seed 4 image of ``runs/second_pnr.md`` the netlist has 960 crossing
+inputs, all owned by a row, and 317 synchronizer first flops, all fed
+straight from their source. The largest routed figure is 5.49 ns, the
+transmitter settings of port 3 against 8 ns (``runs/routed_checks.md``).
 
 Out-of-context figures
 ^^^^^^^^^^^^^^^^^^^^^^
