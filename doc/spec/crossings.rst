@@ -352,11 +352,12 @@ release is listed as a ``reset_release`` and bounded, but it needs no
 synchronizer.
 
 The transmitter settings row of each packet port covers more than the
-capture registers of ``mac_tx``. The frame generator loads ``launch_count``
-and ``launch_field_start`` straight from ``clk_eng`` when it restarts,
-which is safe because the handshake holds them until the acknowledge, and
-its frame counters compare against them. The row's Match is ``.`` because
-synthesis does not keep the settings registers' names.
+capture registers of ``mac_tx``. When the frame generator restarts, it loads
+``launch_count`` into its frame counter and ``launch_field_start`` into its
+field value straight from ``clk_eng``, which is safe because the handshake
+holds both until the acknowledge. The row's 85 inputs per port are the 37
+capture bits and these 48. Its Match is ``.`` because synthesis does not
+keep the settings registers' names.
 
 On the seed 4 image of ``runs/second_pnr.md`` the netlist has 960 crossing
 inputs, all owned by a row, and 317 synchronizer first flops, all fed
