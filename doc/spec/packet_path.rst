@@ -266,6 +266,13 @@ minimum frames at line rate (no drop allowed), 40 frames into a bridge that
 is never served (32 kept, 8 dropped) and five frames from the transmitter
 looped back into the receiver with the field stepping the UDP source port.
 
+The transmitter has two checks of its own outside ``unit-test``. ``make
+tx-equiv`` runs it in lockstep with the revision named by ``TX_REFERENCE``
+(taken from git) under random launches and compares every pin, the template
+address, busy and the launch acknowledge on both clock edges. ``make tx-ooc``
+places it alone at 166 MHz with a fabric stand-in for ODDRX1F
+(``tb/unit/oddr_ooc.v``) and fails when nextpnr misses the clock.
+
 ``make unit-planted`` builds two broken FIFOs and requires the FIFO
 testbench to fail on both. One clears the write pointer on its own reset
 without waiting for the reader. The other reloads it from the synchronized

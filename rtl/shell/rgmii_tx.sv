@@ -153,10 +153,15 @@ module rgmii_tx (
   end
 
   // BYTE SELECT
+  // The source of each data byte is decoded from the position a cycle ahead,
+  // so the byte and CRC stage is left with an AND-OR of registered selects.
+  // The field value itself is still read in the byte cycle because a launch
+  // can reload it in the middle of a frame.
   logic [2:0]  byte_phase;
-  logic [10:0] byte_position;
   logic        byte_last;
-  logic [7:0]  template_byte;
+  logic [3:0]  take_template;      // one-hot template lane, low when a field byte
+  logic        take_field_high;
+  logic        take_field_low;
   logic [7:0]  data_byte;
   logic [31:0] crc;
   logic        line_enable;
@@ -166,24 +171,27 @@ module rgmii_tx (
 
   always_ff @(posedge clk_tx or negedge tx_rst_n) begin
     if (!tx_rst_n) begin
-      byte_phase    <= IDLE;
-      byte_position <= '0;
-      byte_last     <= 1'b0;
+      byte_phase      <= IDLE;
+      byte_last       <= 1'b0;
+      take_template   <= '0;
+      take_field_high <= 1'b0;
+      take_field_low  <= 1'b0;
     end else begin
-      byte_phase    <= phase;
-      byte_position <= position;
-      byte_last     <= remaining == '0;
+      byte_phase      <= phase;
+      byte_last       <= remaining == '0;
+      take_field_high <= frame_field_enable && position == {3'd0, frame_field_first};
+      take_field_low  <= frame_field_enable && position == {3'd0, frame_field_second};
+      for (int lane = 0; lane < 4; lane++)
+        take_template[lane] <= position[10:7] == '0 && position[1:0] == 2'(lane)
+                               && !(frame_field_enable && (position == {3'd0, frame_field_first}
+                                                           || position == {3'd0, frame_field_second}));
     end
   end
 
-  assign template_byte = template_word[8 * byte_position[1:0] +: 8];
-
   always_comb begin
-    data_byte = byte_position[10:7] == '0 ? template_byte : 8'd0;
-    if (frame_field_enable && byte_position == {3'd0, frame_field_first})
-      data_byte = field_value[15:8];
-    else if (frame_field_enable && byte_position == {3'd0, frame_field_second})
-      data_byte = field_value[7:0];
+    data_byte = ({8{take_field_high}} & field_value[15:8]) | ({8{take_field_low}} & field_value[7:0]);
+    for (int lane = 0; lane < 4; lane++)
+      data_byte |= {8{take_template[lane]}} & template_word[8 * lane +: 8];
   end
 
   always_ff @(posedge clk_tx or negedge tx_rst_n) begin

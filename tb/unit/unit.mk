@@ -12,7 +12,7 @@ UNIT_PACKET_RTL   := rtl/engine/engine_pkg.sv $(UNIT_CROSSING_RTL) rtl/shell/rgm
 UNIT_WAIVERS      := tb/unit/waivers.vlt
 UNIT_CLOCK_PAIRS  := 8:20 20:8 16.6:10 8:8.1
 
-.PHONY: unit-test unit-lint unit-synth unit-planted
+.PHONY: unit-test unit-lint unit-synth unit-planted tx-equiv tx-ooc
 
 unit-lint:
 	mkdir -p $(UNIT_BUILD)
@@ -58,3 +58,37 @@ unit-synth:
 	  synth_ecp5 -nowidelut -top packet_port -json $(PACKET_BUILD)/packet_port.json; \
 	  tee -o $(PACKET_BUILD)/stat.txt stat"
 	grep -E "LUT4|CCU2C|DPR16X4|TRELLIS_FF|DP16KD" $(PACKET_BUILD)/stat.txt
+
+# TRANSMITTER AGAINST AN EARLIER REVISION
+# The revision named by TX_REFERENCE is taken from git under another module
+# name and run in lockstep with the working copy. Any difference on the pins,
+# the template address, busy or the launch acknowledge fails.
+TX_REFERENCE ?= 5f533af
+
+tx-equiv:
+	mkdir -p $(UNIT_BUILD)
+	git show $(TX_REFERENCE):rtl/shell/rgmii_tx.sv \
+	  | sed 's/^module rgmii_tx (/module rgmii_tx_reference (/' > $(UNIT_BUILD)/rgmii_tx_reference.sv
+	grep -q '^module rgmii_tx_reference' $(UNIT_BUILD)/rgmii_tx_reference.sv
+	iverilog -g2012 -o $(UNIT_BUILD)/tx_equiv_tb.vvp rtl/shell/sync_bit.sv rtl/shell/rgmii_tx.sv \
+	  $(UNIT_BUILD)/rgmii_tx_reference.sv tb/unit/tx_equiv_tb.sv
+	vvp -n $(UNIT_BUILD)/tx_equiv_tb.vvp > $(UNIT_BUILD)/tx_equiv.log
+	tail -3 $(UNIT_BUILD)/tx_equiv.log
+	grep -qx PASS $(UNIT_BUILD)/tx_equiv.log
+
+# TRANSMITTER ALONE, OUT OF CONTEXT
+# Placed and routed at 166 MHz, a third above clk_tx. nextpnr fails the run
+# when the clock misses.
+TX_OOC_BUILD := $(UNIT_BUILD)/tx_ooc
+TX_OOC_SEED  ?= 1
+
+tx-ooc: $(ECP5_CELLS)
+	mkdir -p $(TX_OOC_BUILD)
+	yosys -q -l $(TX_OOC_BUILD)/yosys.log -p "\
+	  read_verilog -lib +/ecp5/cells_ff.vh +/ecp5/cells_io.vh; \
+	  read_slang -DFPGA_MACROS --top rgmii_tx rtl/shell/sync_bit.sv rtl/shell/rgmii_tx.sv $(ECP5_CELLS); \
+	  hierarchy -top rgmii_tx; techmap -autoproc -map tb/unit/oddr_ooc.v t:ODDRX1F; \
+	  synth_ecp5 -nowidelut -top rgmii_tx -json $(TX_OOC_BUILD)/rgmii_tx.json"
+	nextpnr-ecp5 -q --85k --package CABGA381 --speed 8 --out-of-context --freq 166 --seed $(TX_OOC_SEED) \
+	  --json $(TX_OOC_BUILD)/rgmii_tx.json --report $(TX_OOC_BUILD)/report.json --log $(TX_OOC_BUILD)/nextpnr.log
+	grep "Max frequency" $(TX_OOC_BUILD)/nextpnr.log | tail -1
