@@ -183,9 +183,15 @@ whether that test has run on the design as it stands.
      - The sequencer's rate credit is capped at 256, so the period is
        ceil(256 / RATE) cycles. RATE 51 gives 42.7 calls per 256 cycles.
      - minor
-     - None in this release. The register table states the period.
-     - ``make seq-test`` (RATE 37)
-     - open, listed in the known issues
+     - The credit keeps its fraction when it reaches a whole call and stops
+       growing while that call waits. Call ``n`` comes
+       ``max(4n, ceil(256n / RATE))`` cycles after the first plus the
+       hold-offs, and no 256 cycles carry more than ``RATE`` calls. The
+       sequencer specification gives the rules and their derivation.
+     - ``make seq-test`` (RATE 37 and 63 without hold-offs, 51 and 100
+       held off at random, every call at its offset, and a planted credit
+       that drops its fraction)
+     - fixed, ``make seq-test``
    * - C4
      - A host call that times out leaves its result outstanding, and the
        next call to that port takes it, so later results of that port are

@@ -204,21 +204,67 @@ from the sequencer therefore succeeds only on an element that holds zero.
 Rate
 ^^^^
 
-A credit counter sets the pace. ``START`` sets it to 256. Every cycle it
-grows by ``RATE`` (values above 256 count as 256) and an issued call takes
-256 from it. It never exceeds 256, and a generated call is offered only while
-it is at 256. No 256 consecutive cycles therefore ever carry more than
-``RATE`` calls, even right after the engine has held the port off. When the
-engine keeps up, the calls come every ``ceil(256 / RATE)`` cycles (every 7
-cycles for a ``RATE`` of 37), so any ``RATE`` of 64 or more gives the
-generator's own limit of one call every four cycles. A ``RATE`` of 0 issues
-the first call only. The rate does not apply in host mode.
+A credit counter, in units of 1/256 of a call, sets the pace. ``START`` sets
+it to one call (256). In every cycle in which the credit is below one call it
+grows by ``RATE`` (values above 256 count as 256). A generated call is
+offered only while the credit holds a whole call, and an issued call takes
+256 from it, so the fraction left over is kept for the next call. While a
+whole call is waiting the credit does not grow. The fraction is therefore
+always below ``RATE`` when a call is issued, which is what bounds the
+bursts below. The rate does not apply in host mode.
 
-The credit is kept as a full flag and the eight bits below it. The bits
-below are cleared whenever the flag is set, so an issue starts the credit
-again at ``RATE`` without a select, and the cap is the flops' synchronous
-clear. A ``RATE`` write of 256 or more clears the low bits of the setting
-in the same way, so the credit adds the setting as it stands.
+We write ``R`` for the setting (1 to 256), ``r = min(R, 64)`` for the rate
+that the generator can reach, and call a cycle in which ``req_valid`` is
+high in generate mode and ``req_ready`` is low a hold-off. The rules below
+hold for every run whose ``RATE`` is not written during the run. They are
+what a test at the top level checks.
+
+.. list-table:: Rate rules
+   :header-rows: 1
+
+   * - Rule
+     - Condition
+   * - Call ``n`` of a run (``n = 0`` for the first) is issued
+       ``max(4n, ceil(256n / R)) + H`` cycles after the first call, where
+       ``H`` is the number of hold-offs between the two
+     - always
+   * - Any ``W`` consecutive cycles carry at most ``ceil(W * R / 256)``
+       generated calls, so no 256 cycles carry more than ``R``
+     - always, whatever the back-pressure
+   * - A window of ``W`` cycles that lies between the first and the last
+       call of a run carries at least ``floor((W - H) * r / 256)`` calls,
+       where ``H`` is the number of hold-offs in the window
+     - always
+   * - The same window carries ``floor(W * r / 256)`` or
+       ``ceil(W * r / 256)`` calls, so every 256 cycles carry exactly ``r``
+     - no hold-off in the window
+
+So a top-level test that counts one port's calls over a window knows the
+count to within one call when it sees no hold-off, and otherwise has the
+two bounds. A ``RATE`` of 37 gives gaps of 6 and 7 cycles and 37 calls in
+every 256 cycles, and any ``RATE`` of 64 or more gives the generator's own
+limit of one call every four cycles.
+
+The upper bound follows from the credit. Let a window hold ``N`` calls, the
+first at cycle ``f`` and the last at cycle ``l``. From ``f`` to ``l`` the
+credit loses 256 for each call after the first and gains at most ``R`` a
+cycle. At ``f`` the fraction is below ``R``, and after ``l`` it is not
+negative, so ``256 (N - 1) < R + (l - f) R <= W * R``. The other rules
+follow because the credit stops only during hold-offs (and, for ``R`` above
+64, while the generator finishes a call), so hold-offs shift every later
+call by one cycle each.
+
+A ``RATE`` of 0 issues the first call only, on the credit that ``START``
+gives. ``RATE`` may be written during a run. The bounds then hold again for
+windows that begin after the first call issued after the write, because
+the fraction left from the earlier setting is used up by that call.
+``sequencer_call_offset`` in the model gives the offsets of the first rule.
+
+The credit is kept as a full flag and the eight bits below it. An issue
+clears the flag and adds ``RATE`` to the bits below in the same adder that
+serves every other cycle, so no select is needed. A ``RATE`` write of 256 or
+more clears the low bits of the setting, so the credit adds the setting as it
+stands.
 
 Runs
 ~~~~
@@ -270,17 +316,33 @@ Each result taken in generate mode updates the 32-bit signature register
 
 ::
 
-   fold = value[31:0] ^ rotl(value[63:32], 8) ^ status
+   fold = value[31:0] ^ value[63:32] ^ (status << 18) ^ (status << 29) ^ parity
    s    = (s << 1) ^ (s[31] ? 0x04C11DB7 : 0) ^ fold
 
-This is a multiple-input signature register on the CRC-32 polynomial. It
-depends on the order of the results, and a single wrong result changes it
-unless its error cancels in the fold. We chose it over a CRC-32 of the nine bytes of each result
-because a 67-bit parallel CRC costs about 400 LUTs in each sequencer (a
-measured difference of 395 LUT4), which the budget cannot carry twelve times.
-Two errors in one result that flip bits ``n`` of the low half and
-``n - 8`` (mod 32) of the high half cancel. We accept this for a test
-signature.
+``parity`` holds the parity of each nibble ``j`` of the high word
+(``value[35 + 4j : 32 + 4j]``) at bit ``b[j]``, with ``b`` = 6, 9, 13, 17,
+21, 24, 28 and 3 for ``j`` = 0 to 7.
+
+This is a multiple-input signature register on the CRC-32 polynomial, and
+it depends on the order of the results. Each bit of the low word enters the
+fold at one bit, each bit of the high word at two (its own and ``b[j]`` of
+its nibble) and each status bit at two (``18 + k`` and ``29 + k``). No two
+of the 67 result bits enter at the same set of bits, so no error of one or
+two bits in one result leaves the fold unchanged. The shift is invertible,
+because the polynomial's constant term is 1, so the difference stays in the
+signature through every later result that is correct.
+
+- A three-bit error in one result can cancel (35 of the 47,905 patterns,
+  for example value bits 0, 6 and 32).
+- Errors in two results can cancel each other, as in any 32-bit signature.
+
+We chose this fold over a CRC-32 of the nine bytes of each result because a
+67-bit parallel CRC costs about 400 LUTs in each sequencer (a measured
+difference of 395 LUT4), which the budget cannot carry twelve times. The
+nibble parities land on bits that carry no polynomial tap, so most signature
+bits still take one LUT. Synthesized on its own, the fold costs 5 LUT4 more
+than the earlier fold (a rotate of the high word) without host mode and 3
+more with it.
 
 Checks
 ^^^^^^
@@ -431,6 +493,9 @@ model library.
        calls, results, signature and order errors
    * - ``sequencer_signature``, ``sequencer_result_allowed``
      - one signature step and the result check
+   * - ``sequencer_call_offset``
+     - cycles from the first call of a run to call ``n`` at a port with no
+       hold-off, as in the rate rules
 
 ``run_sequencer`` gives the signature that the RTL reports when the maps that
 the run writes are written by no other port during the run. Calls of one
@@ -464,8 +529,8 @@ with host mode and eleven without. The figures below are from commit
      - ``HOST_CALLS = 1``
      - ``HOST_CALLS = 0``
    * - LUT4
-     - 706
-     - 547
+     - 714
+     - 549
    * - CCU2C
      - 75
      - 75
@@ -479,11 +544,11 @@ with host mode and eleven without. The figures below are from commit
      - 588
      - 522
    * - LUT4 + 2 x CCU2C + 6 x DPR16X4
-     - 862
-     - 703
+     - 870
+     - 705
    * - logic cells placed (``TRELLIS_COMB``)
-     - 896
-     - 737
+     - 904
+     - 739
 
 The twelve sequencers therefore take about 9,000 logic cells against 8,400
 in the budget. nextpnr adds two carry cells at the ends of every carry
@@ -501,14 +566,14 @@ clock rates below.
      - ``HOST_CALLS = 1``
      - ``HOST_CALLS = 0``
    * - 1
-     - 125.0 MHz
-     - 127.3 MHz
+     - 123.2 MHz
+     - 127.8 MHz
    * - 2
-     - 127.3 MHz
-     - 136.8 MHz
+     - 129.2 MHz
+     - 127.9 MHz
    * - 3
-     - 126.3 MHz
-     - 122.8 MHz
+     - 127.5 MHz
+     - 132.3 MHz
 
 How the area was cut is recorded in ``runs/sequencer_area.md``.
 
@@ -522,9 +587,8 @@ structures are unusual and rely on the flops' synchronous reset:
   than selected,
 - the next index is cleared in step 3 unless the entry asks for the index
   in the operand, so in step 0 it is the operand index and the operand
-  needs no select.
-- the low bits of the rate credit clear when it reaches a full call, and
-  the low bits of ``RATE`` clear at a write of 256 or more.
+  needs no select,
+- the low bits of ``RATE`` clear at a write of 256 or more.
 
 Verification
 ~~~~~~~~~~~~
@@ -551,13 +615,22 @@ seeds.
    * - ``seq-synth``
      - the synthesis figures above, and that the table is one EBR in both
        kinds
+   * - ``seq-signature``
+     - ``tb/seq/signature_check.cpp`` reads the 32 state columns and 67
+       result columns of ``sequencer_signature``, confirms on 200,000
+       random states and results that the step is the sum of its columns,
+       shows that the shift has rank 32, and applies every one- and two-bit
+       error (67 and 2,211) to four results from four states. It passes
+       only if none of them leaves the signature unchanged
    * - ``seq-sim``
      - register and table readback, an access in the first cycle after
        reset, a 3,000-call hash and array run with a quarter hot calls, an
        LPM run with fences and seed 0 started right after a ``KEY_SPACE``
-       write, a full-rate run (1,000 calls in 3,997 cycles), ``RATE`` 37 (at
-       most 37 calls in any 256 cycles and one call every 7 cycles),
-       ``RATE`` 0 with a stop, an unlimited run ended by ``STOP``, changes to
+       write, a full-rate run (1,000 calls in 3,997 cycles), 400-call runs at
+       ``RATE`` 37 and 63 with no hold-off and at 51 and 100 with the port
+       held off at random (every call at the offset of the first rate rule,
+       at most ``RATE`` calls in any 256 cycles, and exactly 37 and 63 in
+       every 256 cycles without hold-offs), ``RATE`` 0 with a stop, an unlimited run ended by ``STOP``, changes to
        host mode and back with calls outstanding, a host call withdrawn after
        two key words while the port is idle, 300 cycles of host calls with
        some withdrawn, ``RESULTS`` read while host calls are outstanding, a
@@ -565,7 +638,10 @@ seeds.
        255, a run with every lookup corrupted that holds the order count at
        255, a reset in mid-run followed by a read of ``SIGNATURE`` in the
        first cycle and of the counts, an unexpected result in the third
-       cycle after a reset, and a run after reset that relies on
+       cycle after a reset, all 2,278 one- and two-bit results offered with
+       no call outstanding (each signature step equals the model's and
+       differs from the step of a zero result), and a run after reset that
+       relies on
        ``HOT_INDEX`` and ``OPERAND`` kept through it and on ``KEY_SPACE``
        back at 0. The first call of the full-rate run comes exactly ten
        cycles after the ``START`` access, read data is zero in every cycle
@@ -577,10 +653,10 @@ seeds.
        and 3 at 0, host calls offered for 200 idle cycles and through a run
        without ``host_call_ready`` ever rising, a run started by a
        ``CONTROL`` write with both ``START`` and the host bit, a 3,000-call
-       run, the full-rate run and the reset in mid-run, all matching the
-       model
+       run, the full-rate run, the 2,278 one- and two-bit results and the
+       reset in mid-run, all matching the model
    * - ``seq-plant``
-     - the test fails on each of seventeen planted faults: a wrong key
+     - the test fails on each of nineteen planted faults: a wrong key
        constant, a gate enable without ``host_call_valid``, a mode change
        that does not wait for an empty port, a generator that does not wait
        for the key-space mask, a gate enable without ``clear_counts``, the
@@ -590,6 +666,9 @@ seeds.
        mask that a reset leaves open, an order count that wraps, host key
        words taken in the wrong order, a withdrawn host call that leaves the
        step count behind, a gate that closes on a partly loaded host key,
-       a rate credit that keeps its low bits at a full call, and a
+       a rate credit that drops its fraction at a full call, a credit that
+       grows while a full call waits, the earlier signature fold, and a
        sequencer without host mode that still stores the mode request (run
-       on the build without host mode)
+       on the build without host mode). The signature check fails on a copy
+       of the model with the earlier fold, in which 38 two-bit errors
+       cancel

@@ -47,6 +47,12 @@ constexpr uint32_t SEQ_SIGNATURE_POLY = 0x04C11DB7u;
 uint32_t sequencer_signature(uint32_t signature, const Result& result);
 bool sequencer_result_allowed(unsigned op, const Result& result);
 
+// Cycles from the first call of a run to its n-th call (n = 0 for the first)
+// on a port that never holds an offered call off. Each cycle in which the port
+// holds a call off delays every later call by one cycle. A rate of 0 issues
+// the first call only.
+uint64_t sequencer_call_offset(uint32_t rate, uint64_t n);
+
 struct SequencerRun {
   std::vector<Call> calls;
   std::vector<Result> results;

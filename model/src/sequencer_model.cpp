@@ -62,8 +62,16 @@ Call SequencerStream::next()
 // SIGNATURE
 uint32_t sequencer_signature(uint32_t signature, const Result& result)
 {
+  static const unsigned nibble_parity_bits[8] = {6, 9, 13, 17, 21, 24, 28, 3};
+
   uint32_t high = uint32_t(result.value >> 32);
-  uint32_t fold = uint32_t(result.value) ^ (high << 8 | high >> 24) ^ (result.status & 0x7u);
+  uint32_t status = result.status & 0x7u;
+  uint32_t fold = uint32_t(result.value) ^ high ^ status << 29 ^ status << 18;
+  for (unsigned j = 0; j < 8; j++) {
+    uint32_t nibble = high >> (4 * j) & 0xF;
+    uint32_t parity = (nibble ^ nibble >> 1 ^ nibble >> 2 ^ nibble >> 3) & 1;
+    fold ^= parity << nibble_parity_bits[j];
+  }
   return (signature << 1) ^ (signature >> 31 ? SEQ_SIGNATURE_POLY : 0) ^ fold;
 }
 
@@ -95,6 +103,18 @@ bool sequencer_result_allowed(unsigned op, const Result& result)
     break;
   }
   return allowed >> result.status & 1;
+}
+
+// RATE
+uint64_t sequencer_call_offset(uint32_t rate, uint64_t n)
+{
+  uint64_t credit = rate >= 256 ? 256 : rate;
+  if (n == 0)
+    return 0;
+  if (credit == 0)
+    return UINT64_MAX;
+  uint64_t paced = (256 * n + credit - 1) / credit;
+  return paced > 4 * n ? paced : 4 * n;
 }
 
 // RUN

@@ -408,9 +408,11 @@ module port_sequencer
   assign key_word  = bypass ? index : mix_w ^ (mix_w >> 11);
 
   // RATE CREDIT
-  // The credit is held as a full flag (256) and the part below it, which is
-  // zero while the flag is set. An issue therefore restarts the credit at
-  // RATE without a select, and the cap at one call is a synchronous clear.
+  // The credit is a full flag (one call, 256) and the fraction below it,
+  // which keeps its remainder when the flag is set. The credit holds while a
+  // full call waits, so the remainder stays below RATE and no 256 cycles can
+  // carry more than RATE calls. An issue takes the flag and adds RATE in the
+  // same sum as any other cycle.
   logic       credit_full;
   logic [7:0] credit_part;
   logic [8:0] credit_sum;
@@ -426,7 +428,7 @@ module port_sequencer
       credit_full <= credit_sum[8];
 
   always_ff @(posedge gated_clk)
-    if (clear_counts || start || (credit_update && credit_sum[8]))
+    if (clear_counts || start)
       credit_part <= '0;
     else if (credit_update)
       credit_part <= credit_sum[7:0];
@@ -548,15 +550,25 @@ module port_sequencer
 
   // SIGNATURE AND COUNTS
   // The signature shifts like a CRC-32 register and takes a whole result a
-  // cycle, folded to 32 bits, because a 67-bit parallel CRC would cost about
-  // 400 LUTs in each of the twelve sequencers.
+  // cycle through a fold to 32 bits, because a 67-bit parallel CRC would cost
+  // about 400 LUTs in each of the twelve sequencers. Every result bit enters
+  // the fold at its own set of one or two bits, so no error of one or two bits
+  // in a result cancels. The nibble parities land on bits that carry no
+  // polynomial tap, where the XOR still fits in one LUT.
   localparam logic [31:0] SIGNATURE_POLY  = 32'h04C11DB7;
   localparam logic [31:0] SIGNATURE_START = 32'hFFFFFFFF;
+  localparam logic [39:0] NIBBLE_PARITY_BITS = {5'd3, 5'd28, 5'd24, 5'd21, 5'd17, 5'd13, 5'd9, 5'd6};
+
+  function automatic logic [31:0] fold_result(input logic [63:0] value, input logic [2:0] status);
+    fold_result = value[31:0] ^ value[63:32] ^ {status, 29'd0} ^ {11'd0, status, 18'd0};
+    for (int j = 0; j < 8; j++)
+      fold_result[NIBBLE_PARITY_BITS[5*j +: 5]] = fold_result[NIBBLE_PARITY_BITS[5*j +: 5]] ^ (^value[32 + 4*j +: 4]);
+  endfunction
 
   logic [31:0] result_fold;
   logic [31:0] signature;
 
-  assign result_fold = rsp_value[31:0] ^ rotl32(rsp_value[63:32], 8) ^ {29'd0, rsp_status};
+  assign result_fold = fold_result(rsp_value, rsp_status);
 
   // Each error count saturates on its own incrementer's carry.
   logic [7:0] order_errors;

@@ -6,9 +6,9 @@ SEQ_SEEDS := 1 2 3
 SEQ_VERILATOR_FLAGS := --cc --exe --build -j 4 -Wno-fatal --top-module port_sequencer -GINDEX=5 \
 	-CFLAGS "-O1 -std=c++17 -I$(CURDIR)/model/include" -LDFLAGS "-O1"
 
-.PHONY: seq-test seq-lint seq-icarus seq-synth seq-sim
+.PHONY: seq-test seq-lint seq-icarus seq-synth seq-sim seq-signature
 
-seq-test: seq-lint seq-icarus seq-synth seq-sim seq-plant
+seq-test: seq-lint seq-icarus seq-synth seq-signature seq-sim seq-plant
 
 # LINT
 seq-lint: $(SEQ_RTL)
@@ -42,6 +42,19 @@ seq-synth: $(SEQ_BUILD)/stat.txt $(SEQ_BUILD)/plain/stat.txt
 	@for variant in $^; do echo "$$variant"; grep -E "LUT4|CCU2C|DP16KD|TRELLIS_DPR16X4|TRELLIS_FF" $$variant; \
 		if [ "$$(awk '/DP16KD/ {print $$1}' $$variant)" != 1 ]; then echo "FAIL seq-synth: the call table is not one EBR"; exit 1; fi; done
 	@echo "PASS seq-synth"
+
+# SIGNATURE
+# Every one- and two-bit error of one result must change the model's signature.
+SEQ_CHECK_FLAGS := -std=c++17 -O2 -Wall -Wextra -Imodel/include
+
+$(SEQ_BUILD)/signature_check: tb/seq/signature_check.cpp $(SEQ_MODEL) $(SEQ_MODEL_HEADERS)
+	@mkdir -p $(@D)
+	$(CXX) $(SEQ_CHECK_FLAGS) tb/seq/signature_check.cpp $(SEQ_MODEL) -o $@ || { echo "FAIL seq-signature: build"; exit 1; }
+
+seq-signature: $(SEQ_BUILD)/signature_check
+	@$< > $(SEQ_BUILD)/signature_check.log; status=$$?; sed "s/^/    /" $(SEQ_BUILD)/signature_check.log; \
+		tail -n 1 $(SEQ_BUILD)/signature_check.log | grep -q '^PASS signature check' || status=1; \
+		if [ $$status = 0 ]; then echo "PASS seq-signature"; else echo "FAIL seq-signature"; exit 1; fi
 
 # SIMULATION
 # One build keeps the ASIC clock gate model (latch and gated clock), the other
@@ -80,12 +93,14 @@ seq-sim: $(SEQ_BUILD)/asic/Vport_sequencer $(SEQ_BUILD)/fpga/Vport_sequencer $(S
 # the acknowledge, an unexpected count that wraps, a key-space mask that a
 # reset leaves open, an order count that wraps, host key words taken in the
 # wrong order, a withdrawn host call that leaves its key half loaded, a gate
-# that closes on a half loaded host key, a rate credit that keeps its part
-# when it reaches a full call, and a sequencer without host mode that still
-# takes the mode request.
+# that closes on a half loaded host key, a rate credit that drops its
+# remainder when it reaches a full call, a credit that grows while a full
+# call waits, the earlier signature fold that lets two-bit errors cancel, and
+# a sequencer without host mode that still takes the mode request.
 SEQ_PLANTS := key_offset gate_enable mode_switch mask_wait count_clear \
 	operand_slot operand_index results_mode read_idle error_wrap mask_reset \
-	order_wrap host_word_order host_withdraw host_step_gate credit_cap host_absent
+	order_wrap host_word_order host_withdraw host_step_gate credit_remainder credit_hold \
+	signature_fold host_absent
 SEQ_PLANT_key_offset := s/32'h85A308D3/32'h85A308D2/
 SEQ_PLANT_gate_enable := s/ || (HOST_CALLS \&\& host_call_valid)//
 SEQ_PLANT_mode_switch := s/gated_enable \&\& mode_pending \&\& idle/gated_enable \&\& mode_pending/
@@ -101,7 +116,9 @@ SEQ_PLANT_order_wrap := s/order_error \&\& !order_errors_next\[8\])/order_error)
 SEQ_PLANT_host_word_order := s/host_key_words\[step\]/host_key_words[~step]/
 SEQ_PLANT_host_withdraw := s/(stop \&\& !host_word)/(stop \&\& !host_mode \&\& !host_word)/
 SEQ_PLANT_host_step_gate := s/ || (host_mode \&\& step != 2'd0)//
-SEQ_PLANT_credit_cap := s/ || (credit_update \&\& credit_sum\[8\]))/)/
+SEQ_PLANT_credit_remainder := s/credit_part <= credit_sum\[7:0\];/credit_part <= credit_sum[8] ? 8'd0 : credit_sum[7:0];/
+SEQ_PLANT_credit_hold := s/assign credit_update = gated_enable \&\& (!credit_full || issue);/assign credit_update = gated_enable;/
+SEQ_PLANT_signature_fold := s/assign result_fold = fold_result(rsp_value, rsp_status);/assign result_fold = rsp_value[31:0] ^ rotl32(rsp_value[63:32], 8) ^ {29'd0, rsp_status};/
 SEQ_PLANT_host_absent := s/HOST_CALLS \&\& bus_wdata\[CONTROL_HOST\]/bus_wdata[CONTROL_HOST]/
 SEQ_PLANT_FLAGS_host_absent := -GHOST_CALLS=0
 SEQ_PLANT_ARGS_host_absent := plain
@@ -122,3 +139,24 @@ $(addprefix seq-plant-,$(SEQ_PLANTS)): seq-plant-%: $(SEQ_RTL) tb/seq/seq_test.c
 		echo "FAIL seq-plant $*: the test passed on a planted fault"; exit 1; fi
 	@grep -m 3 -E "^(BAD|FAIL)" $(SEQ_BUILD)/plant/$*/run.log | sed "s/^/    /"
 	@echo "PASS seq-plant $*"
+
+# The proof check must fail on the earlier fold, in which bit n of the low
+# word and bit n - 8 of the high word cancel.
+.PHONY: seq-plant-signature_model
+seq-plant: seq-plant-signature_model
+
+seq-plant-signature_model: tb/seq/signature_check.cpp $(SEQ_MODEL) $(SEQ_MODEL_HEADERS)
+	@mkdir -p $(SEQ_BUILD)/plant/signature_model
+	sed -e 's/uint32_t(result.value) ^ high ^ status << 29 ^ status << 18;/uint32_t(result.value) ^ (high << 8 | high >> 24) ^ status;/' \
+		-e 's/fold ^= parity << nibble_parity_bits\[j\];/(void)parity;/' \
+		model/src/sequencer_model.cpp > $(SEQ_BUILD)/plant/signature_model/sequencer_model.cpp
+	@if cmp -s model/src/sequencer_model.cpp $(SEQ_BUILD)/plant/signature_model/sequencer_model.cpp; then \
+		echo "FAIL seq-plant signature_model: the fault was not planted"; exit 1; fi
+	$(CXX) $(SEQ_CHECK_FLAGS) -Wno-unused tb/seq/signature_check.cpp $(SEQ_BUILD)/plant/signature_model/sequencer_model.cpp \
+		$(filter-out model/src/sequencer_model.cpp,$(SEQ_MODEL)) -o $(SEQ_BUILD)/plant/signature_model/signature_check \
+		|| { echo "FAIL seq-plant signature_model: build"; exit 1; }
+	@if $(SEQ_BUILD)/plant/signature_model/signature_check > $(SEQ_BUILD)/plant/signature_model/run.log; then \
+		echo "FAIL seq-plant signature_model: the check passed on the earlier fold"; exit 1; fi
+	@grep -m 2 "^     " $(SEQ_BUILD)/plant/signature_model/run.log | sed "s/^/    /"
+	@grep -E "^(BAD|FAIL)" $(SEQ_BUILD)/plant/signature_model/run.log | sed "s/^/    /"
+	@echo "PASS seq-plant signature_model"

@@ -234,10 +234,12 @@ public:
   int corrupt_lookup = -1;                  // turns the nth generated lookup result into exists
   bool corrupt_every_lookup = false;
   unsigned spurious_results = 0;            // results still to offer with no call outstanding
+  std::deque<Result> stray_results;         // chosen results to offer with no call outstanding
 
   // RECORDS
   std::vector<Call> generated_calls;
   std::vector<uint64_t> generated_cycles;
+  std::vector<uint64_t> generated_holdoffs; // cycles with a generated call held off before each call
   std::deque<Call> host_queue;
   std::vector<Call> host_taken;             // host calls in the order of their handshake
   std::vector<Call> host_issued;            // host-mode calls at the port
@@ -247,6 +249,7 @@ public:
   unsigned host_sent = 0;
   uint64_t host_ready_cycles = 0;           // cycles with host_call_ready high
   bool host_mode_calls = false;             // calls at the port come from the host path
+  uint64_t holdoffs = 0;
   uint64_t cycle = 0;
   uint64_t access_cycle = 0;                // select cycle of the last acknowledged access
   int failures = 0;
@@ -259,7 +262,11 @@ private:
     t.req_ready = outstanding_ < 16 && uniform() < ready_probability;
 
     bool offer = !answers_.empty() && answers_.front().ready_cycle <= cycle;
-    if (spurious_results > 0 && answers_.empty() && outstanding_ == 0) {
+    if (!stray_results.empty() && answers_.empty() && outstanding_ == 0) {
+      answers_.push_back({stray_results.front(), cycle, false});
+      stray_results.pop_front();
+      offer = true;
+    } else if (spurious_results > 0 && answers_.empty() && outstanding_ == 0) {
       answers_.push_back({{EXISTS, 0x5A5A}, cycle, false});
       spurious_results--;
       offer = true;
@@ -329,6 +336,9 @@ private:
         fail("result routed to the wrong side");
     }
 
+    if (t.req_valid && !t.req_ready && !host_mode_calls)
+      holdoffs++;
+
     if (t.req_valid && t.req_ready) {
       if (outstanding_ >= 16)
         fail("call accepted with 16 outstanding");
@@ -343,6 +353,7 @@ private:
       } else {
         generated_calls.push_back(call);
         generated_cycles.push_back(cycle);
+        generated_holdoffs.push_back(holdoffs);
         if (call.op == LOOKUP && (corrupt_every_lookup || (corrupt_lookup >= 0 && corrupt_lookup-- == 0)))
           result.status = EXISTS;
       }
@@ -587,44 +598,78 @@ void test_full_rate(Bench& bench)
                    std::to_string(SEQ_ISSUE_INTERVAL));
 }
 
+// Checks the issue cycles of the calls from first on against the model's
+// pacing, less the cycles in which the port held a call off, and counts the
+// calls in every 256-cycle window of the run.
+void check_pacing(Bench& bench, const std::string& name, uint32_t rate, size_t first)
+{
+  const std::vector<uint64_t>& at = bench.generated_cycles;
+  const std::vector<uint64_t>& held = bench.generated_holdoffs;
+
+  size_t late = 0;
+  for (size_t n = first + 1; n < at.size(); n++) {
+    uint64_t offset = at[n] - at[first] - (held[n] - held[first]);
+    uint64_t expected = sequencer_call_offset(rate, n - first);
+    if (offset != expected && late++ == 0)
+      std::printf("     call %zu at offset %" PRIu64 ", model %" PRIu64 "\n", n - first, offset, expected);
+  }
+  char text[200];
+  std::snprintf(text, sizeof text, "%s: %zu calls at the model's offsets, %" PRIu64 " cycles held off, %zu differ",
+                name.c_str(), at.size() - first, held.back() - held[first], late);
+  bench.expect(late == 0, text);
+
+  // Windows that start at a cycle of the run and lie wholly inside it.
+  size_t most = 0, fewest = SIZE_MAX;
+  size_t head = first, tail = first;
+  for (uint64_t begin = at[first]; begin + 256 <= at.back() + 1; begin++) {
+    while (tail < at.size() && at[tail] < begin)
+      tail++;
+    while (head < at.size() && at[head] < begin + 256)
+      head++;
+    most = std::max(most, head - tail);
+    fewest = std::min(fewest, head - tail);
+  }
+  uint32_t limit = std::min(rate, 256u);
+  std::snprintf(text, sizeof text, "%s: %zu to %zu calls in every 256 cycles, at most %u", name.c_str(), fewest, most,
+                limit);
+  bench.expect(most <= limit, text);
+  if (held.back() == held[first]) {
+    uint32_t paced = std::min(limit, 64u);
+    std::snprintf(text, sizeof text, "%s: without hold-offs exactly %u calls in every 256 cycles", name.c_str(), paced);
+    bench.expect(most == paced && fewest == paced, text);
+  }
+}
+
 void test_rate(Bench& bench)
 {
-  const uint32_t rate = 37;
-  SequencerSettings settings = hash_and_array_settings(77);
-  program(bench, settings, 400, rate);
-  bench.ready_probability = 1.0;
-  bench.max_delay = 4;
+  struct Pace {
+    uint32_t rate;
+    double ready;
+  };
+  const Pace paces[] = {{37, 1.0}, {51, 0.6}, {100, 0.7}, {63, 1.0}};
 
+  // RATE 37 without hold-offs gives 37 calls in every 256 cycles, with the
+  // gaps between calls at 6 and 7 cycles. The others are held off at random.
+  for (const Pace& pace : paces) {
+    std::string name = "rate " + std::to_string(pace.rate);
+    SequencerSettings settings = hash_and_array_settings(77 + pace.rate);
+    program(bench, settings, 400, pace.rate);
+    bench.ready_probability = pace.ready;
+    bench.max_delay = 4;
+
+    Engine before = bench.engine;
+    size_t first = bench.generated_calls.size();
+    start_run(bench);
+    bench.expect(bench.wait_status(STATUS_DONE, STATUS_DONE, 40000), name + ": run reaches done");
+    check_run(bench, name, before, settings, first);
+    check_pacing(bench, name, pace.rate, first);
+  }
+
+  SequencerSettings settings = hash_and_array_settings(77);
+  program(bench, settings, 0, 0);
+  bench.ready_probability = 1.0;
   Engine before = bench.engine;
   size_t first = bench.generated_calls.size();
-  start_run(bench);
-  bench.expect(bench.wait_status(STATUS_DONE, STATUS_DONE, 20000), "rate-limited run reaches done");
-  check_run(bench, "rate 37", before, settings, first);
-
-  const std::vector<uint64_t>& at = bench.generated_cycles;
-  size_t most = 0;
-  for (size_t n = first, m = first; n < at.size(); n++) {
-    while (at[n] - at[m] >= 256)
-      m++;
-    most = std::max(most, n - m + 1);
-  }
-  double span = double(at.back() - at[first]);
-  double per_window = double(at.size() - first - 1) * 256.0 / span;
-  char text[160];
-  std::snprintf(text, sizeof text, "rate 37: at most %zu calls in any 256 cycles, %.2f on average", most,
-                per_window);
-  bench.expect(most <= rate && per_window > rate - 1.0, text);
-
-  // The cap drops the credit above one call, so the calls come exactly every
-  // ceil(256 / 37) = 7 cycles rather than at 37 in every 256.
-  bool steady = true;
-  for (size_t n = first + 1; n < at.size(); n++)
-    steady = steady && at[n] - at[n - 1] == 7;
-  bench.expect(steady, "rate 37: one call every 7 cycles");
-
-  program(bench, settings, 0, 0);
-  before = bench.engine;
-  first = bench.generated_calls.size();
   start_run(bench);
   bench.run(500);
   bench.expect(bench.read(REG_ISSUED) == 1, "rate 0: only the first call, on the start credit");
@@ -842,6 +887,47 @@ void test_reset_in_run(Bench& bench)
 
 }
 
+// Every one- and two-bit result is offered with no call outstanding, which
+// still enters the signature. Each step must equal the model's and must
+// differ from the step of an all-zero result.
+void test_signature_step(Bench& bench)
+{
+  auto flip = [](Result& result, unsigned bit) {
+    if (bit < 64)
+      result.value ^= uint64_t(1) << bit;
+    else
+      result.status = uint8_t(result.status ^ (1u << (bit - 64)));
+  };
+
+  std::vector<Result> errors;
+  for (unsigned first = 0; first < 67; first++)
+    for (unsigned second = first; second < 67; second++) {
+      Result error{0, 0};
+      flip(error, first);
+      if (second != first)
+        flip(error, second);
+      errors.push_back(error);
+    }
+
+  uint32_t signature = bench.read(REG_SIGNATURE);
+  size_t wrong = 0, unchanged = 0;
+  for (const Result& error : errors) {
+    bench.stray_results.push_back(error);
+    bench.run(2);
+    uint32_t next = bench.read(REG_SIGNATURE);
+    if (next != sequencer_signature(signature, error) && wrong++ == 0)
+      std::printf("     result %u/%016" PRIx64 ": signature %08x, model %08x\n", error.status, error.value, next,
+                  sequencer_signature(signature, error));
+    if (next == sequencer_signature(signature, Result{0, 0}))
+      unchanged++;
+    signature = next;
+  }
+  char text[160];
+  std::snprintf(text, sizeof text, "signature step on %zu one- and two-bit results: %zu differ from the model, %zu "
+                "equal the step of a zero result", errors.size(), wrong, unchanged);
+  bench.expect(errors.size() == 67 + 67 * 66 / 2 && wrong == 0 && unchanged == 0, text);
+}
+
 // A sequencer built without host mode ignores the mode request and never
 // takes a host call, and runs as usual with host calls offered.
 void test_without_host_mode(Bench& bench)
@@ -896,11 +982,13 @@ int main(int argc, char** argv)
     test_stop(bench);
     test_host_mode(bench);
     test_errors(bench);
+    test_signature_step(bench);
     test_reset_in_run(bench);
   } else {
     test_without_host_mode(bench);
     test_counted_run(bench);
     test_full_rate(bench);
+    test_signature_step(bench);
     test_reset_in_run(bench);
   }
 
