@@ -520,7 +520,7 @@ Resources and timing
 ``make -f tb/seq/seq.mk seq-synth`` synthesizes one sequencer of each kind
 (Yosys ``synth_ecp5 -nowidelut`` with ``FPGA_MACROS``). The image has one
 with host mode and eleven without. The figures below are from commit
-``e703a01``.
+``23f34bd``.
 
 .. list-table::
    :header-rows: 1
