@@ -216,8 +216,8 @@ bursts below. The rate does not apply in host mode.
 We write ``R`` for the setting (1 to 256), ``r = min(R, 64)`` for the rate
 that the generator can reach, and call a cycle in which ``req_valid`` is
 high in generate mode and ``req_ready`` is low a hold-off. The rules below
-hold for every run whose ``RATE`` is not written during the run. They are
-what a test at the top level checks.
+hold for the calls and windows of one run whose ``RATE`` is not written
+during the run. They are what a test at the top level checks.
 
 .. list-table:: Rate rules
    :header-rows: 1
@@ -246,13 +246,15 @@ every 256 cycles, and any ``RATE`` of 64 or more gives the generator's own
 limit of one call every four cycles.
 
 The upper bound follows from the credit. Let a window hold ``N`` calls, the
-first at cycle ``f`` and the last at cycle ``l``. From ``f`` to ``l`` the
-credit loses 256 for each call after the first and gains at most ``R`` a
-cycle. At ``f`` the fraction is below ``R``, and after ``l`` it is not
-negative, so ``256 (N - 1) < R + (l - f) R <= W * R``. The other rules
-follow because the credit stops only during hold-offs (and, for ``R`` above
-64, while the generator finishes a call), so hold-offs shift every later
-call by one cycle each.
+first at cycle ``f`` and the last at cycle ``l``. From cycle ``f`` to cycle
+``l`` the credit gives up 256 for each of the ``N - 1`` calls issued before
+``l`` and gains at most ``R`` in each of the ``l - f`` cycles. It holds a
+whole call at both ends, and its fraction at ``f`` is below ``R``, so
+``256 (N - 1) < R + (l - f) R <= W * R``. The other rules follow because
+the credit stops only during hold-offs (and, for ``R`` above 64, while the
+generator finishes a call), so each hold-off shifts every later call by one
+cycle. The unit testbench checks all four rules for every ``R`` from 1 to
+256 (see *Verification*).
 
 A ``RATE`` of 0 issues the first call only, on the credit that ``START``
 gives. ``RATE`` may be written during a run. The bounds then hold again for
@@ -628,9 +630,10 @@ seeds.
        LPM run with fences and seed 0 started right after a ``KEY_SPACE``
        write, a full-rate run (1,000 calls in 3,997 cycles), 400-call runs at
        ``RATE`` 37 and 63 with no hold-off and at 51 and 100 with the port
-       held off at random (every call at the offset of the first rate rule,
-       at most ``RATE`` calls in any 256 cycles, and exactly 37 and 63 in
-       every 256 cycles without hold-offs), ``RATE`` 0 with a stop, an unlimited run ended by ``STOP``, changes to
+       held off at random, a run of 24 to 77 calls at every ``RATE`` from 1
+       to 256 with every odd setting held off at random (in each run every
+       call at the offset of the first rate rule, and every window of 7, 100
+       and 256 cycles within the other three rules), ``RATE`` 0 with a stop, an unlimited run ended by ``STOP``, changes to
        host mode and back with calls outstanding, a host call withdrawn after
        two key words while the port is idle, 300 cycles of host calls with
        some withdrawn, ``RESULTS`` read while host calls are outstanding, a

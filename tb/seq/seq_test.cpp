@@ -240,6 +240,7 @@ public:
   std::vector<Call> generated_calls;
   std::vector<uint64_t> generated_cycles;
   std::vector<uint64_t> generated_holdoffs; // cycles with a generated call held off before each call
+  std::vector<uint64_t> holdoff_cycles;
   std::deque<Call> host_queue;
   std::vector<Call> host_taken;             // host calls in the order of their handshake
   std::vector<Call> host_issued;            // host-mode calls at the port
@@ -336,8 +337,10 @@ private:
         fail("result routed to the wrong side");
     }
 
-    if (t.req_valid && !t.req_ready && !host_mode_calls)
+    if (t.req_valid && !t.req_ready && !host_mode_calls) {
       holdoffs++;
+      holdoff_cycles.push_back(cycle);
+    }
 
     if (t.req_valid && t.req_ready) {
       if (outstanding_ >= 16)
@@ -598,46 +601,91 @@ void test_full_rate(Bench& bench)
                    std::to_string(SEQ_ISSUE_INTERVAL));
 }
 
-// Checks the issue cycles of the calls from first on against the model's
-// pacing, less the cycles in which the port held a call off, and counts the
-// calls in every 256-cycle window of the run.
-void check_pacing(Bench& bench, const std::string& name, uint32_t rate, size_t first)
+// PACING
+// The rate rules of the specification, applied to the calls of one run from
+// first on: each call at its model offset plus the hold-offs before it, and
+// windows of 7, 100 and 256 cycles within the bounds.
+struct Pacing {
+  size_t calls = 0;
+  uint64_t held = 0;
+  size_t late = 0;          // calls off their offset
+  size_t windows = 0;
+  size_t over = 0;          // windows above ceil(W R / 256)
+  size_t under = 0;         // windows below floor((W - H) r / 256)
+  size_t uneven = 0;        // windows without hold-offs outside floor and ceil of W r / 256
+  size_t fewest = SIZE_MAX, most = 0;   // calls in 256 cycles inside the run
+};
+
+Pacing measure_pacing(const Bench& bench, uint32_t rate, size_t first)
 {
   const std::vector<uint64_t>& at = bench.generated_cycles;
   const std::vector<uint64_t>& held = bench.generated_holdoffs;
+  Pacing pacing;
+  pacing.calls = at.size() - first;
+  pacing.held = held.back() - held[first];
 
-  size_t late = 0;
   for (size_t n = first + 1; n < at.size(); n++) {
     uint64_t offset = at[n] - at[first] - (held[n] - held[first]);
     uint64_t expected = sequencer_call_offset(rate, n - first);
-    if (offset != expected && late++ == 0)
-      std::printf("     call %zu at offset %" PRIu64 ", model %" PRIu64 "\n", n - first, offset, expected);
+    if (offset != expected && pacing.late++ == 0)
+      std::printf("     rate %u call %zu at offset %" PRIu64 ", model %" PRIu64 "\n", rate, n - first, offset,
+                  expected);
   }
-  char text[200];
-  std::snprintf(text, sizeof text, "%s: %zu calls at the model's offsets, %" PRIu64 " cycles held off, %zu differ",
-                name.c_str(), at.size() - first, held.back() - held[first], late);
-  bench.expect(late == 0, text);
 
-  // Windows that start at a cycle of the run and lie wholly inside it.
-  size_t most = 0, fewest = SIZE_MAX;
-  size_t head = first, tail = first;
-  for (uint64_t begin = at[first]; begin + 256 <= at.back() + 1; begin++) {
-    while (tail < at.size() && at[tail] < begin)
-      tail++;
-    while (head < at.size() && at[head] < begin + 256)
-      head++;
-    most = std::max(most, head - tail);
-    fewest = std::min(fewest, head - tail);
+  // Calls and hold-offs a cycle, from 256 cycles before the first call.
+  const uint64_t origin = at[first] - 256;
+  const uint64_t span = at.back() - origin + 1;
+  std::vector<unsigned> calls(span + 1, 0), holds(span + 1, 0);
+  for (size_t n = first; n < at.size(); n++)
+    calls[at[n] - origin + 1]++;
+  for (uint64_t cycle : bench.holdoff_cycles)
+    if (cycle >= origin && cycle <= at.back())
+      holds[cycle - origin + 1]++;
+  for (uint64_t c = 1; c <= span; c++) {
+    calls[c] += calls[c - 1];
+    holds[c] += holds[c - 1];
   }
-  uint32_t limit = std::min(rate, 256u);
-  std::snprintf(text, sizeof text, "%s: %zu to %zu calls in every 256 cycles, at most %u", name.c_str(), fewest, most,
-                limit);
-  bench.expect(most <= limit, text);
-  if (held.back() == held[first]) {
-    uint32_t paced = std::min(limit, 64u);
-    std::snprintf(text, sizeof text, "%s: without hold-offs exactly %u calls in every 256 cycles", name.c_str(), paced);
-    bench.expect(most == paced && fewest == paced, text);
+
+  const uint64_t limit = std::min(rate, 256u);
+  const uint64_t paced = std::min<uint64_t>(limit, 64);
+  for (uint64_t width : {7, 100, 256}) {
+    for (uint64_t begin = at[first] + 1 - width - origin; begin + width <= span; begin++) {
+      uint64_t count = calls[begin + width] - calls[begin];
+      pacing.windows++;
+      if (count > (width * limit + 255) / 256)
+        pacing.over++;
+      if (begin < at[first] - origin)
+        continue;
+      uint64_t hold = holds[begin + width] - holds[begin];
+      if (count < (width - hold) * paced / 256)
+        pacing.under++;
+      if (hold == 0 && (count < width * paced / 256 || count > (width * paced + 255) / 256))
+        pacing.uneven++;
+      if (width == 256) {
+        pacing.fewest = std::min<size_t>(pacing.fewest, count);
+        pacing.most = std::max<size_t>(pacing.most, count);
+      }
+    }
   }
+  return pacing;
+}
+
+bool pacing_holds(const Pacing& pacing)
+{
+  return pacing.late == 0 && pacing.over == 0 && pacing.under == 0 && pacing.uneven == 0;
+}
+
+void check_pacing(Bench& bench, const std::string& name, uint32_t rate, size_t first)
+{
+  Pacing pacing = measure_pacing(bench, rate, first);
+  char text[240];
+  std::snprintf(text, sizeof text, "%s: %zu calls, %" PRIu64 " cycles held off, %zu off their offsets", name.c_str(),
+                pacing.calls, pacing.held, pacing.late);
+  bench.expect(pacing.late == 0, text);
+  std::snprintf(text, sizeof text, "%s: %zu windows, %zu above the bound, %zu below it, %zu uneven without hold-offs, "
+                "%zu to %zu calls in 256 cycles", name.c_str(), pacing.windows, pacing.over, pacing.under,
+                pacing.uneven, pacing.fewest, pacing.most);
+  bench.expect(pacing.over == 0 && pacing.under == 0 && pacing.uneven == 0 && pacing.windows > 0, text);
 }
 
 void test_rate(Bench& bench)
@@ -665,7 +713,36 @@ void test_rate(Bench& bench)
     check_pacing(bench, name, pace.rate, first);
   }
 
-  SequencerSettings settings = hash_and_array_settings(77);
+  // Every setting, with each run long enough for windows of 256 cycles and
+  // every other one held off at random. The stream is not compared here.
+  SequencerSettings settings = hash_and_array_settings(78);
+  program(bench, settings, 0, 0);
+  size_t runs = 0, failed = 0, calls = 0, windows = 0;
+  uint64_t held = 0;
+  for (uint32_t rate = 1; rate <= 256; rate++) {
+    uint32_t count = std::max<uint32_t>(24, 300 * std::min(rate, 64u) / 256 + 2);
+    bench.ready_probability = rate % 2 ? 0.75 : 1.0;
+    bench.write(REG_RATE, rate);
+    bench.write(REG_CALL_COUNT, count);
+    size_t first = bench.generated_calls.size();
+    start_run(bench);
+    bool done = bench.wait_status(STATUS_DONE, STATUS_DONE, 40000);
+    Pacing pacing = measure_pacing(bench, rate, first);
+    runs++;
+    calls += pacing.calls;
+    windows += pacing.windows;
+    held += pacing.held;
+    if (!done || pacing.calls != count || !pacing_holds(pacing)) {
+      if (failed++ < 5)
+        std::printf("     rate %u: %zu calls, %zu late, %zu over, %zu under, %zu uneven\n", rate, pacing.calls,
+                    pacing.late, pacing.over, pacing.under, pacing.uneven);
+    }
+  }
+  char text[200];
+  std::snprintf(text, sizeof text, "RATE 1 to 256: %zu runs, %zu calls, %" PRIu64 " cycles held off, %zu windows, "
+                "%zu runs break a rate rule", runs, calls, held, windows, failed);
+  bench.expect(failed == 0, text);
+
   program(bench, settings, 0, 0);
   bench.ready_probability = 1.0;
   Engine before = bench.engine;

@@ -54,7 +54,7 @@ error in result bits 0 and 56 leaves the signature unchanged
 BAD  67 one-bit and 2211 two-bit errors of one result, 38 leave the signature unchanged
 ```
 
-`make seq-test` passes with all 20 planted faults caught, among them the old rate credit (`credit_remainder`: 387 of 400 calls at `RATE` 37 off their offsets). `make model-test` (30 passed), `make lint`, `make docs` and `make top-test` (17 passed, sequencer signatures equal to the model's) pass.
+`make seq-test` passes with all 20 planted faults caught. Its unit testbench checks the four rate rules for every `RATE` from 1 to 256 (17,522 calls, every odd setting held off at random). With the old rate credit planted back (`credit_remainder`), 387 of 400 calls at `RATE` 37 are off their offsets and 57 of the 256 settings break a rule. `make model-test` (30 passed), `make lint`, `make docs` and `make top-test` (17 passed, sequencer signatures equal to the model's) pass.
 
 ## Not checked
 
