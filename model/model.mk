@@ -1,5 +1,5 @@
 MODEL_CXXFLAGS := -std=c++17 -O2 -Wall -Wextra -Imodel/include
-MODEL_HEADERS := model/include/mapmodel.h
+MODEL_HEADERS := model/include/mapmodel.h model/include/sequencer_model.h
 MODEL_OBJECTS := $(patsubst model/src/%.cpp,build/model/obj/%.o,$(wildcard model/src/*.cpp))
 MODEL_LIB := build/model/libmapmodel.a
 MODEL_VECTORS := tests/cases/hash_vectors.txt
