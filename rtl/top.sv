@@ -232,6 +232,24 @@ module top
     .commit_event ()
   );
 
+  // WINDOW TAP
+  // The trace window's copy of the four lane results is registered here,
+  // beside the engine, so the lanes are not pulled towards the trace store.
+  logic          tap_rst_n;
+  logic [3:0]    tap_valid;
+  result_t [3:0] tap_result;
+
+  reset_stage tap_reset (.clk(clk_eng), .rst_n(eng_rst_n), .stage_rst_n(tap_rst_n));
+
+  always_ff @(posedge clk_eng or negedge tap_rst_n)
+    if (!tap_rst_n)
+      tap_valid <= '0;
+    else
+      tap_valid <= lane_valid;
+
+  always_ff @(posedge clk_eng)
+    tap_result <= lane_result;
+
   // PACKET PORTS
   logic [3:0][3:0] rgmii_rxd;
   logic [3:0]      rgmii_rx_ctl;
@@ -456,8 +474,8 @@ module top
     .usb_rst_n     (usb_rst_n),
     .record_valid  (record_valid),
     .record_data   (record_data),
-    .lane_valid    (lane_valid),
-    .lane_result   (lane_result),
+    .lane_valid    (tap_valid),
+    .lane_result   (tap_result),
     .bus_sel       (trace_sel),
     .bus_write     (bus_write),
     .bus_addr      (bus_addr[7:0]),

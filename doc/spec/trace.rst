@@ -9,6 +9,13 @@ through a readout FIFO into the USB domain. Beside this the on-chip window
 keeps the last results of all sixteen ports as they leave the return lanes.
 Registers are listed under *Trace registers*.
 
+The window's copy of the four lane results passes a register stage in the
+top level, placed beside the engine (``tap_valid``, ``tap_result``), and then
+the window's own input register. A row is therefore written two cycles after
+its results leave the lanes. The rows, their order and the trigger are as
+they would be without the stage, and the stamps of any two rows differ by
+the same number of cycles.
+
 .. list-table:: Units and block RAM
    :header-rows: 1
 
@@ -32,7 +39,10 @@ Merge
 ~~~~~
 
 Each packet port has a 16-entry queue in distributed RAM. One record a
-cycle leaves the queues in round-robin order for the write FIFO. The engine
+cycle leaves the queues in round-robin order for the write FIFO. The port
+to drain is chosen a cycle ahead from the queue counts of the next cycle,
+and the choice is held in three register copies that each select 32 of the
+96 data bits, so no select net has more than about 64 loads. The engine
 is never held. A record that finds its queue full, because the write FIFO is
 full, halted by a reset handshake or simply behind, is dropped and counted in
 ``DROP_COUNT``. At four records a cycle the queues fill by three records a

@@ -38,9 +38,12 @@ module async_fifo #(
   logic                write_full;
 
   // READ SIDE
-  logic [DEPTH_LOG2:0] read_bin;
-  logic [DEPTH_LOG2:0] read_bin_next;
+  logic [DEPTH_LOG2-1:0] read_bin;         // address part only
+  logic [DEPTH_LOG2-1:0] read_address;
   logic [DEPTH_LOG2:0] read_gray;
+  logic [DEPTH_LOG2:0] read_bin_ahead;     // read_bin + 1
+  logic [DEPTH_LOG2:0] read_gray_ahead;
+  logic                read_pop;
   logic [DEPTH_LOG2:0] write_gray_seen;
   logic                read_open;
   logic                read_reset_pending; // to write side, set by a read reset
@@ -140,28 +143,42 @@ module async_fifo #(
   assign read_clear = !flush_ack && flush_request_seen;
 
   // READ POINTER
-  assign read_bin_next = read_bin + {{DEPTH_LOG2{1'b0}}, read_valid && read_ready};
+  // Both successors of the pointer are held in registers, so read_ready only
+  // selects between them. It never passes through an adder or the empty
+  // compare, which keeps the consumer's take logic off a long path.
+  assign read_pop      = read_valid && read_ready;
+  assign read_address  = read_pop ? read_bin_ahead[DEPTH_LOG2-1:0] : read_bin;
 
   always_ff @(posedge read_clk) begin
     if (read_clear) begin
-      read_bin  <= '0;
-      read_gray <= '0;
-    end else begin
-      read_bin  <= read_bin_next;
-      read_gray <= to_gray(read_bin_next);
+      read_bin        <= '0;
+      read_gray       <= '0;
+      read_bin_ahead  <= (DEPTH_LOG2 + 1)'(1);
+      read_gray_ahead <= to_gray((DEPTH_LOG2 + 1)'(1));
+    end else if (read_pop) begin
+      read_bin        <= read_bin_ahead[DEPTH_LOG2-1:0];
+      read_gray       <= read_gray_ahead;
+      read_bin_ahead  <= read_bin_ahead + 1'b1;
+      read_gray_ahead <= to_gray(read_bin_ahead + 1'b1);
     end
   end
+
+  logic empty_after_hold;
+  logic empty_after_pop;
+
+  assign empty_after_hold = read_gray == write_gray_seen;
+  assign empty_after_pop  = read_gray_ahead == write_gray_seen;
 
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n)
       read_valid <= 1'b0;
     else
-      read_valid <= read_open && !flush_request_seen && to_gray(read_bin_next) != write_gray_seen;
+      read_valid <= read_open && !flush_request_seen && !(read_pop ? empty_after_pop : empty_after_hold);
   end
 
   // The head entry is read again every cycle, so read_data follows the pointer.
   always_ff @(posedge read_clk) begin
-    read_data <= storage[read_bin_next[DEPTH_LOG2-1:0]];
+    read_data <= storage[read_address];
   end
 
 endmodule

@@ -74,16 +74,24 @@ module trace_store import engine_pkg::*; #(
   // Each port has a 16-entry queue and one queue drains a cycle into the
   // write FIFO. A record that finds its queue full is dropped and counted.
   // Sixteen entries cost no more distributed RAM than four.
+  localparam int DRAIN_COPIES = 3;     // 32 data bits each
+
   logic [3:0][95:0] queue_head;
   logic [3:0][3:0] queue_write;
   logic [3:0][3:0] queue_read;
   logic [3:0][4:0] queue_count;
+  logic [3:0][4:0] queue_count_next;
   logic [3:0]      queue_push;
   logic [3:0]      queue_pop;
   logic [3:0]      queue_drop;
+  logic [3:0]      queue_filled;
+  logic            drain_valid;
   logic [1:0]      drain_port;
-  logic            drain_found;
+  logic [DRAIN_COPIES-1:0][1:0] drain_select;
+  logic [1:0]      next_port;
+  logic            next_found;
   logic [1:0]      last_port;
+  logic [1:0]      last_port_next;
   logic            fifo_in_valid;
   logic            fifo_in_ready;
   logic [95:0]     fifo_in_data;
@@ -94,23 +102,31 @@ module trace_store import engine_pkg::*; #(
   assign stage_load = !fifo_in_valid || fifo_in_ready;
 
   always_comb begin
-    drain_found = 1'b0;
-    drain_port  = last_port;
-    for (int k = 1; k <= 4; k++) begin
-      if (!drain_found && queue_count[2'(last_port + k)] != 5'd0) begin
-        drain_found = 1'b1;
-        drain_port  = 2'(last_port + k);
-      end
+    queue_pop = '0;
+    if (drain_valid && stage_load)
+      queue_pop[drain_port] = 1'b1;
+    for (int p = 0; p < 4; p++) begin
+      queue_push[p]       = trace_enable && record_valid[p] && (queue_count[p] != 5'd16 || queue_pop[p]);
+      queue_drop[p]       = trace_enable && record_valid[p] && !queue_push[p];
+      queue_count_next[p] = queue_count[p] + {4'd0, queue_push[p]} - {4'd0, queue_pop[p]};
+      queue_filled[p]     = queue_count_next[p] != 5'd0;
     end
   end
 
+  // NEXT DRAIN CHOICE
+  // The port to drain is chosen a cycle ahead from the queue counts after
+  // this cycle, so the data select comes straight from registers. It is kept
+  // in several copies because one select net would reach all 96 data bits.
+  assign last_port_next = |queue_pop ? drain_port : last_port;
+
   always_comb begin
-    queue_pop = '0;
-    if (drain_found && stage_load)
-      queue_pop[drain_port] = 1'b1;
-    for (int p = 0; p < 4; p++) begin
-      queue_push[p] = trace_enable && record_valid[p] && (queue_count[p] != 5'd16 || queue_pop[p]);
-      queue_drop[p] = trace_enable && record_valid[p] && !queue_push[p];
+    next_found = 1'b0;
+    next_port  = last_port_next;
+    for (int k = 1; k <= 4; k++) begin
+      if (!next_found && queue_filled[2'(last_port_next + k)]) begin
+        next_found = 1'b1;
+        next_port  = 2'(last_port_next + k);
+      end
     end
   end
 
@@ -120,6 +136,8 @@ module trace_store import engine_pkg::*; #(
       queue_read    <= '0;
       queue_count   <= '0;
       last_port     <= '0;
+      drain_valid   <= 1'b0;
+      drain_port    <= '0;
       fifo_in_valid <= 1'b0;
       engine_drops  <= '0;
     end else begin
@@ -128,13 +146,13 @@ module trace_store import engine_pkg::*; #(
           queue_write[p] <= queue_write[p] + 1'b1;
         if (queue_pop[p])
           queue_read[p] <= queue_read[p] + 1'b1;
-        queue_count[p] <= queue_count[p] + {4'd0, queue_push[p]} - {4'd0, queue_pop[p]};
       end
-      if (stage_load) begin
-        fifo_in_valid <= drain_found;
-        if (drain_found)
-          last_port <= drain_port;
-      end
+      queue_count  <= queue_count_next;
+      last_port    <= last_port_next;
+      drain_valid  <= next_found;
+      drain_port   <= next_port;
+      if (stage_load)
+        fifo_in_valid <= drain_valid;
       if (run_start)
         engine_drops <= '0;
       else
@@ -154,9 +172,24 @@ module trace_store import engine_pkg::*; #(
     assign queue_head[p] = entries[queue_read[p]];
   end
 
-  always_ff @(posedge clk_eng) begin
-    if (stage_load && drain_found)
-      fifo_in_data <= queue_head[drain_port];
+  for (genvar c = 0; c < DRAIN_COPIES; c++) begin : drain_copy
+    logic [3:0][31:0] part;
+
+    (* keep *)
+    always_ff @(posedge clk_eng or negedge eng_rst_n)
+      if (!eng_rst_n)
+        drain_select[c] <= '0;
+      else
+        drain_select[c] <= next_port;
+
+    for (genvar p = 0; p < 4; p++) begin : port_part
+      assign part[p] = queue_head[p][32*c +: 32];
+    end
+
+    always_ff @(posedge clk_eng) begin
+      if (stage_load && drain_valid)
+        fifo_in_data[32*c +: 32] <= part[drain_select[c]];
+    end
   end
 
   // STATUS FROM THE SDRAM SIDE
@@ -424,8 +457,33 @@ module trace_store import engine_pkg::*; #(
   assign flush_now = !hold_valid && word_free != 5'd0 && word_free < 5'd8 &&
                      (restart_pending || store_full || (!sdram_enable && idle_count == 4'hF));
 
-  assign write_request = init_done && (word_free >= 5'd8 || flush_now);
-  assign write_beats   = word_free >= 5'd8 ? 4'd8 : word_free[3:0];
+  // BURST REQUEST
+  // The request is registered so that the queue arithmetic stays out of the
+  // controller's ACTIVE decision. The registered free count can only be low,
+  // except in the cycle after an accept, when the request is held off. The
+  // controller never accepts in two cycles in a row (tRRD), so no burst is
+  // delayed by it.
+  logic       burst_ready;
+  logic       flush_ready;
+  logic       accept_seen;
+  logic [3:0] burst_beats;
+
+  always_ff @(posedge clk_sdram or negedge sdram_rst_n) begin
+    if (!sdram_rst_n) begin
+      burst_ready <= 1'b0;
+      flush_ready <= 1'b0;
+      accept_seen <= 1'b0;
+      burst_beats <= '0;
+    end else begin
+      burst_ready <= word_free >= 5'd8;
+      flush_ready <= flush_now;
+      accept_seen <= write_accept;
+      burst_beats <= word_free >= 5'd8 ? 4'd8 : word_free[3:0];
+    end
+  end
+
+  assign write_request = init_done && !accept_seen && (burst_ready || (flush_ready && !hold_valid));
+  assign write_beats   = burst_beats;
   assign write_burst   = 21'(write_pointer >> 3);
   assign write_word    = words[word_read];
 
@@ -515,6 +573,7 @@ module trace_store import engine_pkg::*; #(
   logic [AW:0]   fetch_left;       // words still to be covered by bursts
   logic [2:0]    skip_left;
   logic [AW-1:0] deliver_left;
+  logic          delivering;       // deliver_left is not zero
   logic          read_in_flight;
   logic [2:0]    beats_seen;
   logic          request_held;
@@ -533,9 +592,25 @@ module trace_store import engine_pkg::*; #(
   logic [4:0]    landing_count;
   logic          landing_push;
 
-  assign read_request  = fetch_left != '0 && !read_in_flight && landing_count <= 5'd8 && !request_held;
+  // The read request is registered like the write request. It allows one
+  // word less in the landing buffer because the last beat of a burst can land
+  // in the cycle after the flag was formed.
+  logic read_ready;
+  logic read_accept_seen;
+
+  always_ff @(posedge clk_sdram or negedge sdram_rst_n) begin
+    if (!sdram_rst_n) begin
+      read_ready       <= 1'b0;
+      read_accept_seen <= 1'b0;
+    end else begin
+      read_ready       <= fetch_left != '0 && !read_in_flight && landing_count <= 5'd7 && !request_held && !request_valid;
+      read_accept_seen <= read_accept;
+    end
+  end
+
+  assign read_request  = read_ready && !read_accept_seen && !readout_abort;
   assign read_burst    = fetch_burst;
-  assign landing_push  = read_beat_valid && skip_left == 3'd0 && deliver_left != '0 && !readout_abort;
+  assign landing_push  = read_beat_valid && skip_left == 3'd0 && delivering && !readout_abort;
   assign landing_valid = landing_count != 5'd0;
   assign landing_head  = landing[landing_read];
 
@@ -550,6 +625,7 @@ module trace_store import engine_pkg::*; #(
       fetch_left     <= '0;
       skip_left      <= '0;
       deliver_left   <= '0;
+      delivering     <= 1'b0;
       read_in_flight <= 1'b0;
       beats_seen     <= '0;
       request_held   <= 1'b0;
@@ -568,12 +644,14 @@ module trace_store import engine_pkg::*; #(
         fetch_left   <= '0;
         skip_left    <= '0;
         deliver_left <= '0;
+        delivering   <= 1'b0;
       end else if (request_held && !read_in_flight && !read_accept) begin
         request_held <= request_valid;
         fetch_burst  <= 21'(request_copy[AW-1:0] >> 3);
         skip_left    <= request_copy[2:0];
         fetch_left   <= {1'b0, request_copy[2*AW-1:AW]} + (AW + 1)'(request_copy[2:0]);
         deliver_left <= request_copy[2*AW-1:AW];
+        delivering   <= request_copy[2*AW-1:AW] != '0;
       end else begin
         if (read_accept) begin
           read_in_flight <= 1'b1;
@@ -586,8 +664,10 @@ module trace_store import engine_pkg::*; #(
             read_in_flight <= 1'b0;
           if (skip_left != 3'd0)
             skip_left <= skip_left - 1'b1;
-          else if (deliver_left != '0)
+          else if (delivering) begin
             deliver_left <= deliver_left - 1'b1;
+            delivering   <= deliver_left != AW'(1);
+          end
         end
       end
 
@@ -605,7 +685,7 @@ module trace_store import engine_pkg::*; #(
   end
 
   // STATUS TO THE ENGINE SIDE
-  assign status_source = {deliver_left != '0, wrapped, store_full, init_done,
+  assign status_source = {delivering, wrapped, store_full, init_done,
                           sdram_drops, record_count, 24'(write_pointer)};
 
   sdram_ctrl #(.INIT_CYCLES(SDRAM_INIT_CYCLES)) controller (

@@ -1,4 +1,4 @@
-targets = {"clk_eng": 66.7, "clk_sdram": 100.0, "clk_usb": 80.0}
+targets = {"clk_eng": 66.7, "clk_sdram": 133.3, "clk_usb": 80.0}
 for name, megahertz in targets.items():
     if name in ctx.nets:
         ctx.addClock(name, megahertz)
