@@ -2,12 +2,13 @@ Trace store
 -----------
 
 The trace store keeps every packet-path call and its result. Up to four
-96-bit records a cycle arrive from the packet ports on ``clk_eng``. They are
-merged into one stream, cross to the SDRAM domain in a write FIFO and are
-written into the 64 MB SDRAM as 12-byte records. The host reads them back
-through a readout FIFO into the USB domain. Beside this the on-chip window
-keeps the last results of all sixteen ports as they leave the return lanes.
-Registers are listed under *Trace registers*.
+96-bit records a cycle arrive from the packet ports on ``clk_eng``. Each
+port's records cross to the SDRAM domain in the port's own FIFO, are merged
+there into one stream and are written into the 64 MB SDRAM as 12-byte
+records. The host reads them back through a readout FIFO into the USB
+domain. Beside this the on-chip window keeps the last results of all sixteen
+ports as they leave the return lanes. Registers are listed under *Trace
+registers*.
 
 The window's copy of the four lane results passes a register stage in the
 top level, placed beside the engine (``tap_valid``, ``tap_result``), and then
@@ -22,43 +23,155 @@ the same number of cycles.
    * - Unit
      - Clock
      - EBR
-   * - merge queues, registers, window (``trace_window``)
+   * - registers, window (``trace_window``)
      - ``clk_eng``
      - 11
-   * - write FIFO, 96 bits by 512
+   * - four port FIFOs, 96 bits by 512 each
      - ``clk_eng`` to ``clk_sdram``
-     - 3
-   * - record splitter, burst writer, readout, ``sdram_ctrl``
+     - 12
+   * - merge, record splitter, burst writer, readout, ``sdram_ctrl``
      - ``clk_sdram``
      - 0
    * - readout FIFO, 32 bits by 1,024
      - ``clk_sdram`` to ``clk_usb``
      - 2
 
-Merge
-~~~~~
+The store takes 25 block RAMs, nine more than with the single write FIFO it
+replaces, so the image goes from 174 to 183 of the device's 208.
 
-Each packet port has a 16-entry queue in distributed RAM. One record a
-cycle leaves the queues in round-robin order for the write FIFO. The port
-to drain is chosen a cycle ahead from the queue counts of the next cycle,
-and the choice is held in three register copies that each select 32 of the
-96 data bits, so no select net has more than about 64 loads. The engine
-is never held. A record that finds its queue full, because the write FIFO is
-full, halted by a reset handshake or simply behind, is dropped and counted in
-``DROP_COUNT``. At four records a cycle the queues fill by three records a
-cycle in all, so they absorb a burst of about 20 cycles. Minimum frames give
-three records per port in about 34 cycles, far inside that. A longer run, as
-after an engine reset when the speed bridges send their waiting frames at
-full speed, loses records and counts them, because the write FIFO takes one
-record a cycle.
+Port FIFOs and merge
+~~~~~~~~~~~~~~~~~~~~
+
+Each packet port writes its records straight into an ``async_fifo`` of 512
+entries (``port_fifo[p].cdc_record_fifo``), so all four ports can deliver a
+record in the same cycle and the engine is never held. A record is written
+while tracing is enabled. One that finds its FIFO closed or full is dropped
+and counted in ``DROP_COUNT``.
+
+On ``clk_sdram`` the merge takes one record at a time from the four FIFOs in
+round-robin order. The port to take from next is chosen a cycle ahead, and
+the choice is held in three register copies that each select 32 of the 96
+data bits, so no select net has more than about 64 loads. Records of one
+port are stored in the order the port delivered them. Records of different
+ports are interleaved in round-robin order, with no fixed relation to the
+cycles in which they arrived.
+
+Burst size
+^^^^^^^^^^
+
+The longest bursts come from the speed bridges. The figures below are taken
+from the RTL and from *Packet path*.
+
+.. list-table:: Record sources of one packet port
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - descriptors held in the speed bridge
+     - 32
+     - ``speed_bridge``, ``async_fifo`` with ``DEPTH_LOG2`` 5
+   * - records per descriptor
+     - 3
+     - flow, counter and LPM call, one record per result
+   * - calls outstanding in the engine
+     - at most 16
+     - request port limit (*Reorder buffers*)
+   * - calls issued
+     - at most one every 2 cycles
+     - each call is offered for at least one cycle and cleared after it is
+       taken
+   * - records delivered
+     - at most one a cycle
+     - one result port per packet port
+   * - records at line rate with minimum frames
+     - 3 per 33.6 cycles, 0.0893 a cycle
+     - 84 byte times per frame at 1 Gb/s
+
+A port therefore has at most 32 x 3 + 16 = 112 records waiting. After an
+engine reset the bridge may hold all 32 frames (96 records) with none in the
+engine. Behind a hot key up to 16 calls may wait in the engine while the
+bridge fills behind them. Either way the four ports together hold at most
+448 records when the burst starts. In any n cycles a port delivers at most
+17 + n/2 records (the 16 outstanding results and the calls it can issue) and
+at most 112 + 0.0893 n (its backlog and the frames that keep arriving).
+
+The SDRAM side takes a record every three ``clk_sdram`` cycles when nothing
+else uses the device, 0.67 records per engine cycle. With refresh and the
+fastest host readout we size with the 280 MB/s of the requirements, a little
+below the 288 MB/s derived under *Efficiency*. That is 23.3 M records/s or
+0.467 records per engine cycle, against the 0.357 that the four ports need at
+line rate.
+
+The records waiting in the store after n cycles of a burst are then at most
+4 min(17 + n/2, 112 + 0.0893 n) - 0.467 n. The two bounds meet at n = 231
+cycles, where the ports have delivered 531 records and the SDRAM side has
+taken 108, so at most 423 records wait, 106 per port. The merge serves every
+non-empty FIFO at least once in four takes, 0.117 records a cycle, which is
+more than the 0.0893 that a port delivers at line rate, so no FIFO grows past
+its own backlog. A refresh or a read burst holds the SDRAM side for up to 30
+``clk_sdram`` cycles, which adds at most 2 records a port.
+
+.. list-table:: Sizing
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - largest backlog of the four packet ports
+     - 448 records, 112 a port
+   * - largest number of records waiting in the store
+     - 423, at most 108 in one port FIFO
+   * - port FIFO depth
+     - 512 records (three EBR, the least that holds 96 bits)
+   * - margin
+     - 4.7 times the largest FIFO fill
+   * - longest burst of four records a cycle from empty FIFOs
+     - 580 cycles (512 / (1 - 0.117))
+   * - longest stop of the SDRAM side at line rate with a full backlog
+     - 4,480 engine cycles, 90 us ((512 - 112) / 0.0893)
+
+A 96-bit FIFO takes three block RAMs at any depth up to 512, so the depth
+costs nothing beyond the width.
+
+Drop rule
+^^^^^^^^^
+
+While tracing is enabled and the SDRAM side is running, no record is
+dropped, and a run holds every record that the packet ports delivered, each
+port's records in order. Records are dropped and counted only in these
+cases:
+
+- The SDRAM side is in reset. The port FIFOs are closed from the reset until
+  about ten engine cycles after its release.
+- The SDRAM side is in the power-up sequence that follows its reset. The
+  FIFOs take records during the 200 us wait, but at line rate they are full
+  after 5,734 engine cycles (115 us), and later records are dropped until the
+  SDRAM is ready.
+- The store is full in stop mode.
+
+Records that are inside the FIFOs when a reset clears them are lost without
+being counted. An engine reset ends the run and clears the enable, so these
+records belonged to it. An SDRAM reset loses the stored run anyway.
+
+A run started with a rising enable takes the records that the FIFOs still
+hold from the run before, so a new run is started once ``RECORD_COUNT`` has
+stopped moving. The largest backlog drains in 423 / 0.467 = 906 engine cycles
+(18 us).
+
+For an engine reset in the middle of traffic at minimum frames on all four
+ports, the host enables tracing again after the reset. Records delivered
+before that write are not traced and are not counted. Every record from the
+first one stored on must then be present, each port in order, and
+``DROP_COUNT`` must read 0. Enabling tracing before the engine's bank clear
+ends (512 cycles) captures the whole burst in which the bridges empty.
 
 SDRAM side
 ~~~~~~~~~~
 
-The splitter copies the head record out of the write FIFO and pushes its
-three words into a 16-word queue, one a cycle. It takes no record until the
-SDRAM has finished its power-up sequence, so records wait in the FIFO
-meanwhile. The burst writer asks for a burst when the queue holds eight words
+The splitter copies the record chosen by the merge out of its port FIFO and
+pushes its three words into a 16-word queue, one a cycle. It takes no record
+until the SDRAM has finished its power-up sequence, so records wait in the
+port FIFOs meanwhile. The burst writer asks for a burst when the queue holds eight words
 that no earlier burst has claimed. Burst ``n`` of a run goes to word address
 ``8n``, and the word address maps to the device as follows.
 
@@ -155,9 +268,27 @@ cycles, 288 MB/s, against 214 MB/s needed. With no readout they keep 98.3 %,
 393 MB/s, which the testbench measured with the store saturated
 (19,662 words in 20,000 cycles, refresh included).
 
-A record that waits for a refresh or a read burst waits in the write FIFO.
-At the trace rate its 512 records hold 28.7 us, against at most 30 cycles
+A record that waits for a refresh or a read burst waits in its port FIFO.
+At line rate a port's 512 records hold 115 us, against at most 30 cycles
 (0.3 us) of delay from either.
+
+Readout
+~~~~~~~
+
+A write of ``READOUT_LENGTH`` sends the address and length to the SDRAM
+side. It reads bursts from the aligned word at or below the address and
+passes exactly the requested words through the landing buffer into the
+readout FIFO.
+
+Every readout starts from an empty readout FIFO. When the SDRAM side takes a
+new request it empties the landing buffer and holds the write side of
+``cdc_readout_fifo`` in reset for one cycle. The FIFO's flush handshake then
+discards every word still in it, and the words of the new readout follow
+once the FIFO has reopened, about 0.2 us later. A request
+that arrives while a readout runs replaces it between two bursts in the same
+way. A trace read that timed out therefore leaves no word behind for the
+next one, provided the host sets up a new readout first. A readout that is
+not replaced still hands its late words to the next trace read.
 
 Resets
 ~~~~~~
@@ -171,17 +302,19 @@ Resets
      - The command outputs go to DESELECT and DQM goes high at once, so the
        rest of a burst that was being written is masked and the device
        never writes a floating bus. Refresh stops for as long as the reset
-       is held, so the contents are taken as lost. The write FIFO and the
-       readout FIFO discard what they hold. After release the controller
+       is held, so the contents are taken as lost. The readout FIFO
+       discards what it holds. After release the controller
        waits 200 us, then gives PRECHARGE ALL as its first command, eight
        refreshes and the mode register. Tracing that is still enabled
-       starts a new run at word 0. Records offered while the write FIFO is
-       halted or full are counted as dropped, and the records discarded from
-       the FIFO (up to 512) are not counted
+       starts a new run at word 0. The port FIFOs discard what they hold
+       and stay closed until about ten engine cycles after the release.
+       Records offered while a port FIFO is closed or full are counted as
+       dropped (*Drop rule*), and the records discarded from the FIFOs (up
+       to 4 x 512) are not counted
    * - ``clk_eng`` domain
      - Trace enable, the window and the counters are cleared, so the run
-       ends and its last burst is written with masked beats. The write FIFO
-       discards what it holds. A readout already started goes on
+       ends and its last burst is written with masked beats. The port FIFOs
+       discard what they hold. A readout already started goes on
    * - ``clk_usb`` domain
      - The readout FIFO discards what it holds. The SDRAM side sees the
        reset through a synchronizer and drops the rest of the readout, so
@@ -200,12 +333,13 @@ Crossings
      - Kind
    * - ``clk_eng``
      - ``clk_sdram``
-     - ``cdc_write_fifo``
-     - ``async_fifo``, 96 bits, 512 deep
+     - ``port_fifo[0..3].cdc_record_fifo``
+     - ``async_fifo``, 96 bits, 512 deep, one per packet port
    * - ``clk_sdram``
      - ``clk_usb``
      - ``cdc_readout_fifo``
-     - ``async_fifo``, 32 bits, 1,024 deep
+     - ``async_fifo``, 32 bits, 1,024 deep, flushed at the start of every
+       readout
    * - ``clk_eng``
      - ``clk_sdram``
      - ``cdc_trace_enable``, ``cdc_ring_mode``
@@ -247,24 +381,25 @@ clock.
      - Worst delay
    * - ``clk_eng``
      - ``clk_sdram``
-     - 1.38 ns
+     - 1.20 ns
    * - ``clk_sdram``
      - ``clk_eng``
      - 1.21 ns
    * - ``clk_sdram``
      - ``clk_usb``
-     - 0.96 ns
+     - 1.17 ns
    * - ``clk_usb``
      - ``clk_sdram``
-     - 1.11 ns
+     - 1.13 ns
 
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
 
 The figures come from ``make host-pnr``, which synthesizes the trace store
 alone with ``synth_ecp5 -nowidelut`` and places and routes it out of context
-with ``clk_eng`` at 66.7 MHz, ``clk_sdram`` at 100 MHz and ``clk_usb`` at
-60 MHz (seed 1).
+(seed 1). ``tb/host/ooc_clocks.py`` constrains every clock a third above its
+frequency in the image: ``clk_eng`` at 66.7 MHz, ``clk_sdram`` at 133.3 MHz
+and ``clk_usb`` at 80 MHz, so nextpnr fails the run if one is missed.
 
 .. list-table::
    :header-rows: 1
@@ -272,24 +407,41 @@ with ``clk_eng`` at 66.7 MHz, ``clk_sdram`` at 100 MHz and ``clk_usb`` at
    * - Item
      - Result
      - Budget
-   * - LUT4 (nextpnr total, carry and RAM included)
-     - 2,953
+   * - LUT4 (nextpnr ``TRELLIS_COMB``, carry and RAM included)
+     - 2,811
      - 3,000
    * - flip-flops
-     - 1,937
+     - 2,182
      -
    * - EBR
-     - 16
-     - 16
+     - 25
+     - 8 in the unit table of the requirements, exceeded (see below)
    * - ``clk_sdram`` Fmax after routing
-     - 115.5 MHz
-     - 100 MHz
+     - 140.5 MHz
+     - 133.3 MHz
    * - ``clk_eng`` Fmax after routing
-     - 92.9 MHz
+     - 109.4 MHz
      - 66.7 MHz
    * - ``clk_usb`` Fmax after routing
-     - 121.2 MHz
-     - 60 MHz
+     - 256.3 MHz
+     - 80 MHz
+
+The window alone needs 11 block RAMs for four 96-bit results a cycle, so the
+unit table's 8 could not be met even before the port FIFOs. ``make
+host-synth`` fails if the store synthesizes to more than 25.
+
+The ``clk_sdram`` paths were shortened in three places. The read side of
+``async_fifo`` holds the read pointer plus one and its Gray code in
+registers, so ``read_ready`` only selects between held values instead of
+running through an incrementer and the empty compare. Before that change the
+routed image's worst ``clk_sdram`` path (10.55 ns) ran from the record take
+through the write FIFO's read pointer. The write and read burst requests to
+``sdram_ctrl`` are registered and held off in the cycle after an accept,
+which costs nothing because the controller never accepts in two cycles in a
+row (tRRD). The flag that the readout still owes words is registered beside
+its 24-bit count. With these the store reached 141.7 MHz with the single
+write FIFO and reaches 140.5 MHz with the port FIFOs. Before them it reached
+118.0 MHz in the same flow with ``clk_sdram`` constrained at 100 MHz.
 
 The window memory carries ``no_rw_check``. Without it Yosys added a bypass
 of about 400 LUT4 and 400 flip-flops around the block RAMs to define a read
@@ -315,13 +467,17 @@ port's records are whole and in order.
        readback of every word
      - 7,182 records, none dropped, all read back whole and in order, 61
        refreshes
-   * - bursts of four records a cycle for 20 and for 100 cycles
-     - 80 of 80 stored, then 163 stored and 237 counted as dropped, each
-       read back in order
+   * - bursts of four records a cycle for 20, 100 and 200 cycles (the last
+       is 800 records, nearly twice the largest backlog of the ports)
+     - 80, 400 and 800 records stored, none dropped, each run read back
+       whole and in order
    * - readout from an unaligned word (address 5, 27 words)
      - pass
+   * - readout of 40 words left unread in the readout FIFO, then a new
+       readout of 20 words from word 16
+     - exactly the 20 new words arrive, each matching the store
    * - readout of 6,000 words while tracing at the full rate
-     - readout in order, 8,283 records traced with none dropped
+     - readout in order, 8,175 records traced with none dropped
    * - store saturated in ring mode
      - 393.2 MB/s measured, wrapped flag set
    * - store saturated in stop mode
@@ -330,10 +486,10 @@ port's records are whole and in order.
    * - SDRAM reset three beats into a write burst, held 2,000 cycles, under
        traffic
      - no write after the reset, PRECHARGE ALL first after release, the new
-       run read back in order, 345 records counted as dropped
+       run read back in order, 362 records counted as dropped
    * - engine reset after 2,000 cycles of traffic, register read in the
        first cycle after it
-     - trace found disabled, the next run of 1,075 records read back in
+     - trace found disabled, the next run of 1,077 records read back in
        order with none dropped
    * - USB reset with a 3,000-word readout stalled in the readout FIFO
      - readout ended with no stale word, a fresh readout matches
@@ -345,7 +501,11 @@ port's records are whole and in order.
    * - SDRAM model checks
      - no error
 
-The run made 91 checks with no failure. With DQM held low and the bus
+The run made 117 checks with no failure. Run against the store with the
+single write FIFO, the same testbench fails the 100-cycle burst (163 stored,
+237 dropped). With the readout FIFO's write side left on the SDRAM reset
+alone, the new readout delivers 60 words, the 40 stale ones first, and the
+testbench fails. With DQM held low and the bus
 driven during reset (a copy of ``sdram_ctrl`` under ``build/host/planted``)
 the model flags the three remaining beats of the interrupted burst on all
 four byte lanes and the testbench fails. With the USB reset synchronizer tied

@@ -70,126 +70,32 @@ module trace_store import engine_pkg::*; #(
   logic        readout_load_busy;
   logic        readout_pending;
 
-  // MERGE QUEUES
-  // Each port has a 16-entry queue and one queue drains a cycle into the
-  // write FIFO. A record that finds its queue full is dropped and counted.
-  // Sixteen entries cost no more distributed RAM than four.
-  localparam int DRAIN_COPIES = 3;     // 32 data bits each
+  // PORT FIFOS
+  // Every packet port writes into its own block RAM FIFO, so four records a
+  // cycle are taken without a merge on this side. A record that finds its
+  // FIFO closed or full is dropped and counted.
+  localparam int PORT_DEPTH_LOG2 = 9;
 
-  logic [3:0][95:0] queue_head;
-  logic [3:0][3:0] queue_write;
-  logic [3:0][3:0] queue_read;
-  logic [3:0][4:0] queue_count;
-  logic [3:0][4:0] queue_count_next;
-  logic [3:0]      queue_push;
-  logic [3:0]      queue_pop;
-  logic [3:0]      queue_drop;
-  logic [3:0]      queue_filled;
-  logic            drain_valid;
-  logic [1:0]      drain_port;
-  logic [DRAIN_COPIES-1:0][1:0] drain_select;
-  logic [1:0]      next_port;
-  logic            next_found;
-  logic [1:0]      last_port;
-  logic [1:0]      last_port_next;
-  logic            fifo_in_valid;
-  logic            fifo_in_ready;
-  logic [95:0]     fifo_in_data;
-  logic            stage_load;
-  logic [31:0]     engine_drops;
-  logic            run_start;          // enable written from 0 to 1
+  logic [3:0]       port_offer;
+  logic [3:0]       port_space;
+  logic [3:0]       port_drop;
+  logic [3:0]       port_valid;        // clk_sdram
+  logic [3:0]       port_take;
+  logic [3:0][95:0] port_record;
+  logic [31:0]      engine_drops;
+  logic             run_start;          // enable written from 0 to 1
 
-  assign stage_load = !fifo_in_valid || fifo_in_ready;
-
-  always_comb begin
-    queue_pop = '0;
-    if (drain_valid && stage_load)
-      queue_pop[drain_port] = 1'b1;
-    for (int p = 0; p < 4; p++) begin
-      queue_push[p]       = trace_enable && record_valid[p] && (queue_count[p] != 5'd16 || queue_pop[p]);
-      queue_drop[p]       = trace_enable && record_valid[p] && !queue_push[p];
-      queue_count_next[p] = queue_count[p] + {4'd0, queue_push[p]} - {4'd0, queue_pop[p]};
-      queue_filled[p]     = queue_count_next[p] != 5'd0;
-    end
-  end
-
-  // NEXT DRAIN CHOICE
-  // The port to drain is chosen a cycle ahead from the queue counts after
-  // this cycle, so the data select comes straight from registers. It is kept
-  // in several copies because one select net would reach all 96 data bits.
-  assign last_port_next = |queue_pop ? drain_port : last_port;
-
-  always_comb begin
-    next_found = 1'b0;
-    next_port  = last_port_next;
-    for (int k = 1; k <= 4; k++) begin
-      if (!next_found && queue_filled[2'(last_port_next + k)]) begin
-        next_found = 1'b1;
-        next_port  = 2'(last_port_next + k);
-      end
-    end
-  end
+  assign port_offer = trace_enable ? record_valid : 4'd0;
+  assign port_drop  = port_offer & ~port_space;
 
   always_ff @(posedge clk_eng or negedge eng_rst_n) begin
-    if (!eng_rst_n) begin
-      queue_write   <= '0;
-      queue_read    <= '0;
-      queue_count   <= '0;
-      last_port     <= '0;
-      drain_valid   <= 1'b0;
-      drain_port    <= '0;
-      fifo_in_valid <= 1'b0;
-      engine_drops  <= '0;
-    end else begin
-      for (int p = 0; p < 4; p++) begin
-        if (queue_push[p])
-          queue_write[p] <= queue_write[p] + 1'b1;
-        if (queue_pop[p])
-          queue_read[p] <= queue_read[p] + 1'b1;
-      end
-      queue_count  <= queue_count_next;
-      last_port    <= last_port_next;
-      drain_valid  <= next_found;
-      drain_port   <= next_port;
-      if (stage_load)
-        fifo_in_valid <= drain_valid;
-      if (run_start)
-        engine_drops <= '0;
-      else
-        engine_drops <= engine_drops + 32'({1'b0, queue_drop[0]} + {1'b0, queue_drop[1]}) +
-                        32'({1'b0, queue_drop[2]} + {1'b0, queue_drop[3]});
-    end
-  end
-
-  for (genvar p = 0; p < 4; p++) begin : port_queue
-    logic [95:0] entries [16];
-
-    always_ff @(posedge clk_eng) begin
-      if (queue_push[p])
-        entries[queue_write[p]] <= record_data[p];
-    end
-
-    assign queue_head[p] = entries[queue_read[p]];
-  end
-
-  for (genvar c = 0; c < DRAIN_COPIES; c++) begin : drain_copy
-    logic [3:0][31:0] part;
-
-    (* keep *)
-    always_ff @(posedge clk_eng or negedge eng_rst_n)
-      if (!eng_rst_n)
-        drain_select[c] <= '0;
-      else
-        drain_select[c] <= next_port;
-
-    for (genvar p = 0; p < 4; p++) begin : port_part
-      assign part[p] = queue_head[p][32*c +: 32];
-    end
-
-    always_ff @(posedge clk_eng) begin
-      if (stage_load && drain_valid)
-        fifo_in_data[32*c +: 32] <= part[drain_select[c]];
-    end
+    if (!eng_rst_n)
+      engine_drops <= '0;
+    else if (run_start)
+      engine_drops <= '0;
+    else
+      engine_drops <= engine_drops + 32'({1'b0, port_drop[0]} + {1'b0, port_drop[1]}) +
+                      32'({1'b0, port_drop[2]} + {1'b0, port_drop[3]});
   end
 
   // STATUS FROM THE SDRAM SIDE
@@ -370,30 +276,29 @@ module trace_store import engine_pkg::*; #(
     .dest_data   (status_word)
   );
 
-  logic        record_valid_s;
-  logic        record_ready_s;
-  logic [95:0] record_data_s;
-
-  async_fifo #(.WIDTH(96), .DEPTH_LOG2(9)) cdc_write_fifo (
-    .write_clk  (clk_eng),
-    .write_rst_n(eng_rst_n),
-    .write_valid(fifo_in_valid),
-    .write_ready(fifo_in_ready),
-    .write_data (fifo_in_data),
-    .read_clk   (clk_sdram),
-    .read_rst_n (sdram_rst_n),
-    .read_valid (record_valid_s),
-    .read_ready (record_ready_s),
-    .read_data  (record_data_s)
-  );
+  for (genvar p = 0; p < 4; p++) begin : port_fifo
+    async_fifo #(.WIDTH(96), .DEPTH_LOG2(PORT_DEPTH_LOG2), .RAM_STYLE("block")) cdc_record_fifo (
+      .write_clk  (clk_eng),
+      .write_rst_n(eng_rst_n),
+      .write_valid(port_offer[p]),
+      .write_ready(port_space[p]),
+      .write_data (record_data[p]),
+      .read_clk   (clk_sdram),
+      .read_rst_n (sdram_rst_n),
+      .read_valid (port_valid[p]),
+      .read_ready (port_take[p]),
+      .read_data  (port_record[p])
+    );
+  end
 
   logic        landing_valid;
   logic        landing_ready;
   logic [31:0] landing_head;
+  logic        readout_fifo_rst_n;
 
   async_fifo #(.WIDTH(32), .DEPTH_LOG2(10)) cdc_readout_fifo (
     .write_clk  (clk_sdram),
-    .write_rst_n(sdram_rst_n),
+    .write_rst_n(readout_fifo_rst_n),
     .write_valid(landing_valid),
     .write_ready(landing_ready),
     .write_data (landing_head),
@@ -428,8 +333,54 @@ module trace_store import engine_pkg::*; #(
   logic [31:0]   sdram_drops;
   logic [3:0]    idle_count;
 
+  // RECORD MERGE
+  // The next port is chosen a cycle ahead in round-robin order and held in
+  // several copies, so the record select comes from registers and no select
+  // net reaches all 96 data bits. A take checks that the chosen FIFO still
+  // holds a record, because a choice made in the cycle of a take can name
+  // the FIFO that was just emptied.
+  localparam int MERGE_COPIES = 3;     // 32 data bits each
+
+  logic [3:0]       merge_port;        // one-hot
+  logic [1:0]       merge_last;
+  logic [1:0]       merge_next;
+  logic             merge_found;
+  logic             merge_ready;
+  logic [MERGE_COPIES-1:0][1:0] merge_select;
+  logic [95:0]      merge_record;
+
+  always_comb begin
+    merge_found = 1'b0;
+    merge_next  = merge_last;
+    for (int k = 1; k <= 4; k++) begin
+      if (!merge_found && port_valid[2'(merge_last + k)]) begin
+        merge_found = 1'b1;
+        merge_next  = 2'(merge_last + k);
+      end
+    end
+  end
+
+  assign merge_ready = |(merge_port & port_valid);
+
+  for (genvar c = 0; c < MERGE_COPIES; c++) begin : merge_copy
+    logic [3:0][31:0] part;
+
+    (* keep *)
+    always_ff @(posedge clk_sdram or negedge sdram_rst_n)
+      if (!sdram_rst_n)
+        merge_select[c] <= '0;
+      else
+        merge_select[c] <= merge_next;
+
+    for (genvar p = 0; p < 4; p++) begin : port_part
+      assign part[p] = port_record[p][32*c +: 32];
+    end
+
+    assign merge_record[32*c +: 32] = part[merge_select[c]];
+  end
+
   // WORD QUEUE
-  // The head record is copied out of the FIFO whole, so a flush of the FIFO
+  // The head record is copied out of its FIFO whole, so a flush of the FIFO
   // by a reset on the engine side can never splice two records.
   logic [31:0]   words [16];
   logic [3:0]    word_write;
@@ -451,8 +402,8 @@ module trace_store import engine_pkg::*; #(
   assign word_push   = hold_valid && word_count != 5'd16;
   assign hold_last   = word_push && phase == 2'd2;
   assign record_keep = sdram_ring || store_room;
-  assign record_take = init_done && record_valid_s && !restart_pending && (!hold_valid || hold_last);
-  assign record_ready_s = record_take;
+  assign record_take = init_done && merge_ready && !restart_pending && (!hold_valid || hold_last);
+  assign port_take   = record_take ? merge_port : 4'd0;
 
   assign flush_now = !hold_valid && word_free != 5'd0 && word_free < 5'd8 &&
                      (restart_pending || store_full || (!sdram_enable && idle_count == 4'hF));
@@ -491,7 +442,7 @@ module trace_store import engine_pkg::*; #(
     if (word_push)
       words[word_write] <= hold_record[32*phase +: 32];
     if (record_take && record_keep)
-      hold_record <= record_data_s;
+      hold_record <= merge_record;
   end
 
   always_ff @(posedge clk_sdram or negedge sdram_rst_n) begin
@@ -512,8 +463,15 @@ module trace_store import engine_pkg::*; #(
       hold_valid      <= 1'b0;
       phase           <= '0;
       store_room      <= 1'b1;
+      merge_port      <= '0;
+      merge_last      <= '0;
     end else begin
       enable_seen <= sdram_enable;
+
+      // merge choice
+      merge_port <= merge_found ? 4'(1) << merge_next : 4'd0;
+      if (record_take)
+        merge_last <= merge_select[0];
 
       // Registered to keep the compare out of the take path. Takes are at
       // least three cycles apart, so the flag is current at every take.
@@ -521,7 +479,7 @@ module trace_store import engine_pkg::*; #(
       if (sdram_enable && !enable_seen)
         restart_pending <= 1'b1;
 
-      if (record_valid_s || hold_valid)
+      if (|port_valid || hold_valid)
         idle_count <= '0;
       else if (idle_count != 4'hF)
         idle_count <= idle_count + 1'b1;
@@ -586,6 +544,21 @@ module trace_store import engine_pkg::*; #(
 
   assign readout_abort = !usb_running;
 
+  // READOUT FIFO FLUSH
+  // Every readout starts from an empty readout FIFO and landing buffer. The
+  // FIFO's write side is reset for one cycle when a request is taken, and its
+  // flush handshake then discards any words that an earlier readout left
+  // behind, for instance after the host gave up waiting for them.
+  logic          readout_start;
+
+  assign readout_start = !readout_abort && request_held && !read_in_flight && !read_accept;
+
+  always_ff @(posedge clk_sdram or negedge sdram_rst_n)
+    if (!sdram_rst_n)
+      readout_fifo_rst_n <= 1'b0;
+    else
+      readout_fifo_rst_n <= !readout_start;
+
   logic [31:0]   landing [16];
   logic [3:0]    landing_write;
   logic [3:0]    landing_read;
@@ -645,7 +618,7 @@ module trace_store import engine_pkg::*; #(
         skip_left    <= '0;
         deliver_left <= '0;
         delivering   <= 1'b0;
-      end else if (request_held && !read_in_flight && !read_accept) begin
+      end else if (readout_start) begin
         request_held <= request_valid;
         fetch_burst  <= 21'(request_copy[AW-1:0] >> 3);
         skip_left    <= request_copy[2:0];
@@ -671,7 +644,7 @@ module trace_store import engine_pkg::*; #(
         end
       end
 
-      if (readout_abort) begin
+      if (readout_abort || readout_start) begin
         landing_read  <= landing_write;
         landing_count <= '0;
       end else begin

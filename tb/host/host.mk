@@ -47,7 +47,7 @@ host-synth:
 	TMPDIR=/tmp yosys -q -l $(HOST_BUILD)/synth_trace_store.log \
 	  -p "read_slang -DFPGA_MACROS $(TRACE_STORE_RTL) --top trace_store; synth_ecp5 -nowidelut -top trace_store; tee -o $(HOST_BUILD)/synth_trace_store.txt stat"
 	python3 tb/host/synth_budget.py $(HOST_BUILD)/synth_host_bridge.txt 2
-	python3 tb/host/synth_budget.py $(HOST_BUILD)/synth_trace_store.txt 16
+	python3 tb/host/synth_budget.py $(HOST_BUILD)/synth_trace_store.txt 25
 
 .PHONY: host-pnr
 

@@ -222,6 +222,7 @@ module trace_store_tb;
   // TEST SEQUENCE
   logic [31:0] value, records, drops, pointer, status;
   int          burst_waits;
+  int          burst_lengths [3] = '{20, 100, 200};
 
   initial begin
     bus_sel = 1'b0;
@@ -267,8 +268,11 @@ module trace_store_tb;
     read_back(0, 3 * int'(records));
     check_records(int'(records), 1'b0, "full-rate readback");
 
-    // bursts of four records a cycle: 20 cycles fit the merge queues, 100 do not
-    for (int length = 20; length <= 100; length += 80) begin
+    // bursts of four records a cycle, the longest nearly twice the largest
+    // burst that the packet ports can deliver
+    foreach (burst_lengths[b]) begin
+      int length;
+      length = burst_lengths[b];
       generated = 0;
       reg_write(8'h00, 32'h1);
       repeat (20) @(posedge clk_eng);
@@ -278,17 +282,16 @@ module trace_store_tb;
       repeat (length) @(negedge clk_eng);
       source_on = 1'b0;
       source_saturate = 1'b0;
-      repeat (300) @(posedge clk_eng);
+      repeat (6 * length + 300) @(posedge clk_eng);   // the SDRAM side takes a record every 1.5 cycles
       reg_write(8'h00, 32'h0);
       repeat (200) @(posedge clk_eng);
       reg_read(8'h0C, records);
       reg_read(8'h10, drops);
       $display("burst of %0d cycles at four records a cycle: %0d generated, %0d stored, %0d dropped",
                length, generated, records, drops);
-      check(records + drops == 32'(generated) && (length > 20 || drops == 0),
-            $sformatf("burst of %0d cycles accounted for", length));
+      check(records == 32'(generated) && drops == 0, $sformatf("burst of %0d cycles stored whole", length));
       read_back(0, 3 * int'(records));
-      check_records(int'(records), length > 20, $sformatf("burst of %0d cycles", length));
+      check_records(int'(records), 1'b0, $sformatf("burst of %0d cycles", length));
     end
 
     // readout from an unaligned word
@@ -299,6 +302,29 @@ module trace_store_tb;
       read_back(5, 27);
       for (int i = 0; i < 27; i++)
         check(words[i] == reference[5 + i], $sformatf("unaligned readout word %0d", i));
+    end
+
+    // readout abandoned with words left in the readout FIFO, then a fresh
+    // readout from another address must deliver only its own words
+    begin
+      logic [31:0] reference [0:63];
+      read_back(0, 64);
+      for (int i = 0; i < 64; i++)
+        reference[i] = words[i];
+      sink_on = 1'b0;
+      reg_write(8'h14, 32'd0);
+      reg_write(8'h18, 32'd40);
+      repeat (400) @(posedge clk_sdram);
+      check(readout_valid, "abandoned readout left words in the readout FIFO");
+      reg_write(8'h14, 32'd16);
+      reg_write(8'h18, 32'd20);
+      repeat (400) @(posedge clk_sdram);
+      word_count = 0;
+      sink_on = 1'b1;
+      repeat (400) @(posedge clk_usb);
+      check(word_count == 20, $sformatf("fresh readout gave %0d words, expected 20", word_count));
+      for (int i = 0; i < 20; i++)
+        check(words[i] == reference[16 + i], $sformatf("fresh readout word %0d", i));
     end
 
     // readout while tracing at the full rate
