@@ -113,8 +113,8 @@ for 65,536 cycles of the 60 MHz clock (1.1 ms) the bridge stops waiting and
 sends zeros for the rest of the frame. The two bytes after the data give how
 many words came from the trace store, so a host can tell a short readout from
 data that happens to be zero. Words that arrive after such a timeout stay in
-the readout FIFO and are taken by the next trace read, so the host should set
-up a fresh readout after one.
+the readout FIFO until the host sets up the next readout, which discards
+them. A trace read without a fresh readout would take them.
 
 Errors
 ~~~~~~

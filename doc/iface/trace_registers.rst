@@ -34,7 +34,8 @@ about ten engine cycles.
    * - ``0x10``
      - ``DROP_COUNT``
      - ro
-     - records dropped in this run
+     - records dropped in this run (only while the SDRAM side is in reset or
+       powering up, or once a stop-mode store is full)
    * - ``0x14``
      - ``READOUT_ADDRESS``
      - rw
@@ -113,10 +114,11 @@ Writing ``READOUT_LENGTH`` sends ``READOUT_ADDRESS`` and the length to the
 SDRAM side, which reads bursts from the aligned word at or below the address
 and passes exactly the requested words into the readout FIFO. Addresses wrap
 at the end of the store. The host then collects the words with trace read
-commands. A new readout must not be started while ``STATUS`` shows readout
-busy or while words of the last one are still unread, because the readout FIFO
-is not flushed between readouts. Readout may run while tracing is on. It
-takes the SDRAM only when no write burst is waiting.
+commands. Every readout starts from an empty readout FIFO, so words that a
+timed-out trace read left behind are discarded when the next readout is set
+up. A readout set up while another runs replaces it between two bursts.
+Readout may run while tracing is on. It takes the SDRAM only when no write
+burst is waiting.
 
 Window
 ~~~~~~
