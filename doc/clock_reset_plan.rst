@@ -6,7 +6,8 @@ The image has ten clocks. One PLL makes the four internal clocks from the
 and the USB bridge. Every clock has its own reset, asserted asynchronously
 and released by a ``reset_sync`` in its own domain, and every crossing
 between domains is an async FIFO, a handshake or a two-flop synchronizer of a
-quasi-static signal.
+quasi-static signal. The receive logic of a packet port is the exception:
+its soft reset is synchronized again and acts at a receive clock edge.
 
 Clocks
 ~~~~~~
@@ -120,7 +121,9 @@ through the domain's own ``reset_sync``.
    * - ``rx_rst_n[p]``
      - ``rgmii<p>_rxc``
      - device reset, soft reset bit 4 + p, clock lost
-     - receive side of packet port p
+     - receive side of packet port p, through its own synchronizer
+       (``rx_hold``), and asynchronously only for the device reset and
+       clock loss
 
 Note that ``cfg_rst_n`` and ``eng_rst_n`` share a clock but not a source.
 The engine reset leaves the map descriptors, the shell status registers and
@@ -155,8 +158,14 @@ The outcome of each reset alone is specified by its units. In short:
   progress ends. The engine side and the register bus are untouched.
 - Transmit. The test-frame generators stop and restart from their
   registers.
-- Receive side p. The partial frame is dropped and counted, and nothing
-  outside the port stalls. The bridge pointers stay out of this reset.
+- Receive side p. The port synchronizes ``rx_rst_n[p]`` into ``rx_hold``,
+  which resets the MAC and parser at a receive clock edge two edges after
+  ``rx_rst_n[p]`` is first sampled low. A frame whose end was registered
+  before that edge is finished and counted as usual. A frame whose SFD was
+  registered and whose end was not is dropped and counted once in
+  PARTIAL_FRAMES. A frame on the line at the release is skipped whole.
+  Nothing outside the port stalls, and the bridge pointers stay out of this
+  reset. The cycle-exact cases are in the packet path document.
 
 A receive clock that stops is flagged by its ``clock_monitor`` after 2 us
 without a toggle, and the flag holds the receive side in reset until the

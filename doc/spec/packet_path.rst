@@ -93,7 +93,8 @@ Each frame that reaches its end has exactly one outcome, taken in this order:
      - descriptor written, counted in GOOD_FRAMES
 
 A frame that is cut off by a reset of the receive side, clock loss included,
-has no end and is counted in PARTIAL_FRAMES instead.
+has no end and is counted in PARTIAL_FRAMES instead (see the receive reset
+below for the exact boundary).
 
 Speed bridge
 ~~~~~~~~~~~~
@@ -179,11 +180,100 @@ counted. The flag clears after 500 cycles (20 us) in which no gap between
 changes exceeded 4 cycles. The top holds the receive domain in reset while
 the flag is set.
 
-The receive logic loses its state in that reset. A small tracker on the
-device reset remembers that a frame had started, sees the receive reset
-through a synchronizer once the clock runs again and counts the frame in
-PARTIAL_FRAMES. Its partial descriptor was never written. The engine side,
-the bridge contents and the other ports keep running throughout.
+The flag resets the MAC and parser state asynchronously, which is safe
+because the clock has had no edge for 2 us by then. The end strobe, the
+result of the last frame and the parser outcome are on the device reset and
+keep their values while the clock is away. The first edge of the returned
+clock is the first edge of the receive reset in the sense of the rule below,
+so a frame whose end was registered before the clock stopped is finished
+then, and a frame cut off by the stop is counted in PARTIAL_FRAMES. The
+engine side, the bridge contents and the other ports keep running throughout.
+
+Receive reset
+~~~~~~~~~~~~~
+
+Every port of the packet path follows one rule: it accepts no transfer while
+the logic behind it is in reset. On the receive side the logic that feeds
+the bridge is the MAC and the parser, and the bridge write side, the partial
+frame tracker and the receive event counts run on the device reset. A receive
+reset must therefore never change a signal that those units sample at an
+arbitrary time.
+
+We meet this as follows:
+
+- ``rx_rst_n`` arrives from the top asserted asynchronously (soft reset,
+  device reset or clock loss). ``packet_port`` takes it through a two-flop
+  synchronizer (``cdc_rx_reset``) and the MAC and parser see it as
+  ``rx_hold``, a synchronous reset. Only the device reset and the clock-loss
+  flag reach their flops asynchronously, through ``cdc_rx_loss_reset``. The
+  device reset also resets every unit that samples them, and the clock-loss
+  flag rises only after the clock has stopped.
+- The MAC's end strobe and frame result (``frame_end``, ``frame_error``,
+  ``fcs_good``, ``frame_length``), the parser's header fields and its outcome
+  strobes are on the device reset. A frame whose end was registered before
+  ``rx_hold`` acted is carried through the parser and the bridge write as if
+  no reset had come.
+- The tracker counts a partial frame at the first edge of ``rx_hold`` when
+  the frame's SFD was registered and its end was not.
+- The MAC leaves reset in its discard state and waits for RX_DV low, so a
+  frame that is on the line when the reset is released is skipped whole.
+- The bridge write side is not part of the receive reset. Its descriptors
+  and its Gray pointer are untouched, and the engine side sees no reset.
+
+Let R be the first receive clock edge at which ``rx_hold`` is high (the MAC
+and parser state take their reset values at R), and E the edge at which the
+MAC registers ``frame_end``, the first edge at which it sees RX_DV low after
+the frame's last byte. Then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+     - Counters
+   * - E before R
+     - complete, classified and written as usual
+     - exactly one of the outcome counters above (GOOD_FRAMES with three
+       calls and three trace records, BRIDGE_FULL, or a drop counter).
+       PARTIAL_FRAMES unchanged
+   * - SFD registered before R, E not before R
+     - partial, no descriptor, no call
+     - PARTIAL_FRAMES + 1, no other counter
+   * - SFD while ``rx_hold`` is high, or frame on the line when it falls
+     - skipped whole
+     - none
+
+Seen from the pins and the top's ``rx_rst_n[p]``, let L be the last rising
+edge of RXC at which RX_CTL is high (it samples the low nibble of the
+frame's last FCS byte), and A the first rising edge at which ``rx_rst_n[p]``
+is low. With the behavioural DDR capture of the testbenches, R = A + 2 (two
+synchronizer flops) and E = L + 4 (pin flop, capture flop, line decode, MAC
+state). The frame is therefore partial for A - L of 2 or less and complete
+for A - L of 3 or more:
+
+.. list-table:: Receive reset near the end of a frame, behavioural capture
+   :header-rows: 1
+
+   * - A - L
+     - Frame
+     - PARTIAL_FRAMES
+     - Its outcome counter
+   * - 2 or less, with the SFD registered before R
+     - partial
+     - + 1
+     - unchanged
+   * - 3 or more
+     - complete
+     - unchanged
+     - + 1
+
+In hardware the first synchronizer flop can take one more cycle when
+``rx_rst_n`` falls inside its setup window, so A - L = 2 can also end
+complete. The IDDRX1F latency has not been compared with the behavioural
+capture. The counter steps reach the register bus after the Gray crossing
+and the shared adder, a few engine cycles after the event. ``rx_hold``
+falls two receive clock edges after ``rx_rst_n[p]`` rises. The RESET_STATE
+bit of the shell status block shows ``rx_rst_n[p]``, not ``rx_hold``.
 
 Resets of one domain
 ~~~~~~~~~~~~~~~~~~~~
@@ -194,8 +284,10 @@ Resets of one domain
    * - Reset
      - Effect on the port
    * - receive (``rx_rst_n``, also clock loss)
-     - MAC and parser restart. A frame in progress is counted as partial.
-       Bridge, counters and the engine side are untouched
+     - MAC and parser restart at a receive clock edge. A frame in progress
+       is counted as partial and a frame that has ended is finished (see
+       the receive reset). Bridge, counters and the engine side are
+       untouched
    * - engine (``eng_rst_n``)
      - call issue, result pairing, trace stamp and bus slave restart, and
        the bus is not acknowledged during the reset. Descriptors stay in the
@@ -256,7 +348,7 @@ checks every call, every trace record and every counter.
    * - ``async_fifo_tb``, write 8 ns, read 8.1 ns
      - 62,481 written, 60,377 read, 2,091 discarded, no error
    * - ``packet_port_tb``
-     - 110 frames called, 330 calls and trace records, 8 bridge drops,
+     - 114 frames called, 342 calls and trace records, 8 bridge drops,
        every counter as expected, no error
 
 The port testbench sends 25 good frames of all classes (with IP options, a
@@ -265,6 +357,12 @@ receive-clock stops in the middle of a frame, an engine reset during 40
 minimum frames at line rate (no drop allowed), 40 frames into a bridge that
 is never served (32 kept, 8 dropped) and five frames from the transmitter
 looped back into the receiver with the field stepping the UDP source port.
+It also raises a receive reset with the clock running at each A - L from -4
+to 6 and checks every counter step against the receive reset table
+(partial up to 2, complete from 3), and releases a reset in the middle of a
+frame whose SFD came during it, which must change no counter. The RTL from
+before the synchronous receive reset fails that part: frames at 3 to 5 count
+as partial, and the frame at 6 is lost without a count.
 
 The transmitter has two checks of its own outside ``unit-test``. ``make
 tx-equiv`` runs it in lockstep with the revision named by ``TX_REFERENCE``
@@ -299,3 +397,6 @@ Not checked
   a frame count of five. Long frames and continuous mode were not run.
 - No port checks a full bridge during an engine reset, or a device reset in
   the middle of traffic.
+- The receive reset table was checked in the port testbench only, with the
+  soft reset of one port and the behavioural capture. A clock stop exactly
+  at the end of a frame was not run.

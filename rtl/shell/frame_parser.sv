@@ -1,7 +1,9 @@
 // Ethernet II and IPv4 header parser that sorts each received frame into one outcome.
 module frame_parser (
   input  logic        rx_clk,
-  input  logic        rx_rst_n,
+  input  logic        rx_rst_n,        // clock loss or device reset, asynchronous
+  input  logic        rx_hold,         // receive reset, synchronous
+  input  logic        rx_device_rst_n,
   input  logic        byte_valid,
   input  logic [7:0]  byte_data,
   input  logic        frame_end,
@@ -43,7 +45,7 @@ module frame_parser (
     if (!rx_rst_n) begin
       index  <= '0;
       recent <= '0;
-    end else if (frame_end) begin
+    end else if (rx_hold || frame_end) begin
       index <= '0;
     end else if (byte_valid) begin
       recent <= current[23:0];
@@ -53,6 +55,8 @@ module frame_parser (
   end
 
   // HEADER FIELDS
+  // The fields and the outcome sit on the device reset, so a frame that ended
+  // before the receive reset acted still leaves with its own fields.
   logic [15:0] ethertype;
   logic [3:0]  version;
   logic [3:0]  header_words;
@@ -61,8 +65,8 @@ module frame_parser (
   logic        ports_seen;
   logic [31:0] ports;
 
-  always_ff @(posedge rx_clk or negedge rx_rst_n) begin
-    if (!rx_rst_n) begin
+  always_ff @(posedge rx_clk or negedge rx_device_rst_n) begin
+    if (!rx_device_rst_n) begin
       ethertype           <= '0;
       version             <= '0;
       header_words        <= '0;
@@ -102,8 +106,8 @@ module frame_parser (
   assign is_ipv4   = ethertype == 16'h0800 && version == 4'd4 && header_words >= 4'd5;
   assign has_ports = ports_seen && fragment_offset == '0 && (protocol == PROTO_TCP || protocol == PROTO_UDP);
 
-  always_ff @(posedge rx_clk or negedge rx_rst_n) begin
-    if (!rx_rst_n) begin
+  always_ff @(posedge rx_clk or negedge rx_device_rst_n) begin
+    if (!rx_device_rst_n) begin
       good_ipv4        <= 1'b0;
       drop_rx_error    <= 1'b0;
       drop_runt        <= 1'b0;

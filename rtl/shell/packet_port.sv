@@ -60,6 +60,23 @@ module packet_port import engine_pkg::*; #(parameter int PORT = 0) (
   reset_sync cdc_config_reset (
     .clk(clk_eng), .async_rst_n(bridge_rst_n), .sync_rst_n(config_rst_n));
 
+  // RECEIVE RESET
+  // rx_rst_n can fall at any time, so it is taken through a synchronizer and
+  // the MAC and parser see it as rx_hold at a clock edge. Only the device
+  // reset and a lost clock reach them asynchronously, and a lost clock has
+  // had no edge for 2 us when its flag rises.
+  logic rx_loss_rst_n;
+  logic rx_running;
+  logic rx_hold;
+
+  reset_sync cdc_rx_loss_reset (
+    .clk(rx_clk), .async_rst_n(bridge_rst_n && !rx_clock_lost), .sync_rst_n(rx_loss_rst_n));
+
+  sync_bit cdc_rx_reset (
+    .clk(rx_clk), .rst_n(rx_loss_rst_n), .d(rx_rst_n), .q(rx_running));
+
+  assign rx_hold = !rx_running;
+
   // RECEIVE MAC AND PARSER
   logic        byte_valid;
   logic [7:0]  byte_data;
@@ -70,8 +87,9 @@ module packet_port import engine_pkg::*; #(parameter int PORT = 0) (
   logic [10:0] frame_length;
 
   rgmii_rx mac_rx (
-    .rx_clk, .rx_rst_n, .rgmii_rxd, .rgmii_rx_ctl,
-    .byte_valid, .byte_data, .frame_end, .frame_error, .fcs_good, .frame_length, .frame_start);
+    .rx_clk, .rx_rst_n(rx_loss_rst_n), .rx_hold, .rx_device_rst_n(rx_bridge_rst_n),
+    .rgmii_rxd, .rgmii_rx_ctl, .byte_valid, .byte_data, .frame_end, .frame_error, .fcs_good,
+    .frame_length, .frame_start);
 
   logic        good_ipv4;
   logic        drop_rx_error;
@@ -88,7 +106,8 @@ module packet_port import engine_pkg::*; #(parameter int PORT = 0) (
   logic [10:0] length;
 
   frame_parser parser (
-    .rx_clk, .rx_rst_n, .byte_valid, .byte_data, .frame_end, .frame_error, .fcs_good, .frame_length,
+    .rx_clk, .rx_rst_n(rx_loss_rst_n), .rx_hold, .rx_device_rst_n(rx_bridge_rst_n),
+    .byte_valid, .byte_data, .frame_end, .frame_error, .fcs_good, .frame_length,
     .good_ipv4, .drop_rx_error, .drop_runt, .drop_oversize, .drop_bad_fcs, .drop_non_ipv4,
     .source_address, .destination_address, .source_port, .destination_port, .protocol,
     .traffic_class, .length);
@@ -110,15 +129,12 @@ module packet_port import engine_pkg::*; #(parameter int PORT = 0) (
     .call_issued, .trace_valid, .trace_record);
 
   // PARTIAL FRAMES
-  // The receive logic loses its state in the clock-loss reset, so a frame in
-  // progress is tracked here on the device reset and counted once the reset
-  // is seen, which is after the clock has returned.
-  logic rx_running;
+  // A frame is open from its SFD until its end is registered. The receive
+  // logic loses it at the first edge of rx_hold, which counts it here on the
+  // device reset. After a clock loss that edge is the first one of the
+  // returned clock.
   logic frame_open;
   logic partial_frame;
-
-  sync_bit cdc_rx_running (
-    .clk(rx_clk), .rst_n(rx_bridge_rst_n), .d(rx_rst_n), .q(rx_running));
 
   always_ff @(posedge rx_clk or negedge rx_bridge_rst_n) begin
     if (!rx_bridge_rst_n) begin
@@ -126,8 +142,8 @@ module packet_port import engine_pkg::*; #(parameter int PORT = 0) (
       partial_frame <= 1'b0;
     end else begin
       partial_frame <= 1'b0;
-      if (!rx_running) begin
-        partial_frame <= frame_open;
+      if (rx_hold) begin
+        partial_frame <= (frame_open || frame_start) && !frame_end;
         frame_open    <= 1'b0;
       end else if (frame_start) begin
         frame_open <= 1'b1;

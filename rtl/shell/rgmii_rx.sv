@@ -1,7 +1,9 @@
 // RGMII receive MAC: DDR capture, preamble strip, FCS check and frame length.
 module rgmii_rx (
   input  logic        rx_clk,
-  input  logic        rx_rst_n,
+  input  logic        rx_rst_n,        // clock loss or device reset, asynchronous
+  input  logic        rx_hold,         // receive reset, synchronous
+  input  logic        rx_device_rst_n,
   input  logic [3:0]  rgmii_rxd,
   input  logic        rgmii_rx_ctl,
   output logic        byte_valid,      // frame byte after the SFD, FCS included
@@ -79,6 +81,9 @@ module rgmii_rx (
   end
 
   // FRAME STATE
+  // The receive reset acts through rx_hold at a clock edge, and the state
+  // leaves it in DISCARD, so a frame already on the line at the release is
+  // skipped whole.
   localparam logic [1:0] IDLE     = 2'd0;
   localparam logic [1:0] PREAMBLE = 2'd1;
   localparam logic [1:0] FRAME    = 2'd2;
@@ -87,22 +92,26 @@ module rgmii_rx (
   logic [1:0]  state;
   logic [31:0] crc;
   logic        error_seen;
+  logic        frame_closing;
+
+  assign frame_closing = state == FRAME && !line_valid;
 
   always_ff @(posedge rx_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
-      state        <= IDLE;
-      crc          <= '1;
-      error_seen   <= 1'b0;
-      byte_valid   <= 1'b0;
-      byte_data    <= '0;
-      frame_end    <= 1'b0;
-      frame_error  <= 1'b0;
-      fcs_good     <= 1'b0;
-      frame_length <= '0;
-      frame_start  <= 1'b0;
+      state       <= DISCARD;
+      crc         <= '1;
+      error_seen  <= 1'b0;
+      byte_valid  <= 1'b0;
+      byte_data   <= '0;
+      frame_start <= 1'b0;
+    end else if (rx_hold) begin
+      state       <= DISCARD;
+      crc         <= '1;
+      error_seen  <= 1'b0;
+      byte_valid  <= 1'b0;
+      frame_start <= 1'b0;
     end else begin
       byte_valid  <= 1'b0;
-      frame_end   <= 1'b0;
       frame_start <= 1'b0;
 
       case (state)
@@ -117,10 +126,7 @@ module rgmii_rx (
             state <= PREAMBLE;
           else
             state <= DISCARD;
-          if (line_valid && line_byte == 8'hD5) begin
-            frame_length <= '0;
-            frame_start  <= 1'b1;
-          end
+          frame_start <= line_valid && line_byte == 8'hD5;
         end
 
         FRAME: begin
@@ -129,13 +135,8 @@ module rgmii_rx (
             byte_data  <= line_byte;
             crc        <= crc_next(crc, line_byte);
             error_seen <= error_seen || line_error;
-            if (frame_length != '1)
-              frame_length <= frame_length + 1'b1;
           end else begin
-            frame_end    <= 1'b1;
-            frame_error  <= error_seen;
-            fcs_good     <= crc == CRC_RESIDUE;
-            state        <= IDLE;
+            state <= IDLE;
           end
         end
 
@@ -144,6 +145,30 @@ module rgmii_rx (
             state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // FRAME END
+  // The end strobe and the frame's result sit on the device reset. A frame
+  // whose end was registered before the receive reset acted is therefore
+  // finished by the parser and the bridge, and a clock loss keeps it until
+  // the clock returns.
+  always_ff @(posedge rx_clk or negedge rx_device_rst_n) begin
+    if (!rx_device_rst_n) begin
+      frame_end    <= 1'b0;
+      frame_error  <= 1'b0;
+      fcs_good     <= 1'b0;
+      frame_length <= '0;
+    end else begin
+      frame_end <= frame_closing && !rx_hold;
+      if (frame_closing && !rx_hold) begin
+        frame_error <= error_seen;
+        fcs_good    <= crc == CRC_RESIDUE;
+      end
+      if (state != FRAME)
+        frame_length <= '0;
+      else if (line_valid && frame_length != '1)
+        frame_length <= frame_length + 1'b1;
     end
   end
 

@@ -44,7 +44,10 @@ module packet_port_tb;
   reset_sync osc_reset (.clk(clk_osc), .async_rst_n(device_rst_n), .sync_rst_n(osc_rst_n));
   reset_sync tx_reset  (.clk(clk_tx), .async_rst_n(device_rst_n), .sync_rst_n(tx_rst_n));
   reset_sync eng_reset (.clk(clk_eng), .async_rst_n(device_rst_n && eng_hold_n), .sync_rst_n(eng_rst_n));
-  reset_sync rx_reset  (.clk(rx_clk), .async_rst_n(device_rst_n && !rx_clock_lost), .sync_rst_n(rx_rst_n));
+  logic rx_soft_reset = 1'b0;
+
+  reset_sync rx_reset  (.clk(rx_clk), .async_rst_n(device_rst_n && !rx_soft_reset && !rx_clock_lost),
+                        .sync_rst_n(rx_rst_n));
 
   clock_monitor monitor (
     .clk_osc, .osc_rst_n, .monitored_clk(rx_clk), .clock_lost(rx_clock_lost), .loss_count);
@@ -411,6 +414,91 @@ module packet_port_tb;
                                           frame_bytes[4 * w + 1], frame_bytes[4 * w]});
   endtask
 
+  // RECEIVE RESET AT THE END OF A FRAME
+  // The reset is raised just later a source clock edge, so rx_rst_n is first
+  // sampled low offset edges later the edge that samples the frame's last
+  // byte. Offsets up to 2 lose the frame as partial, later ones keep it.
+  localparam int LAST_PARTIAL_OFFSET = 2;
+
+  typedef logic [9:0][31:0] counters_t;
+
+  task automatic read_counters(output counters_t values);
+    logic [31:0] value;
+    for (int c = 0; c < 10; c++) begin
+      bus_access(1'b0, 8'h20 + 8'(4 * c), 32'd0, value);
+      values[c] = value;
+    end
+  endtask
+
+  task automatic check_counter_steps(input string label, input counters_t earlier,
+                                     input int good, input int partial);
+    counters_t   later;
+    int          step;
+    int          wanted;
+    read_counters(later);
+    for (int c = 0; c < 10; c++) begin
+      step   = int'(later[c] - earlier[c]);
+      wanted = c == 0 ? good : c == 1 ? 3 * good : c == 8 ? partial : 0;
+      if (step != wanted)
+        fail($sformatf("%s: counter %0d stepped by %0d, expected %0d", label, c, step, wanted));
+    end
+  endtask
+
+  task automatic reset_at_frame_end(input int offset, output bit kept);
+    counters_t   earlier;
+    logic [31:0] source;
+    logic [31:0] destination;
+    logic [15:0] source_port;
+    int          length;
+    read_counters(earlier);
+    source      = $urandom;
+    destination = $urandom;
+    source_port = 16'($urandom);
+    length      = $urandom_range(64, 100);
+    build_frame(length, 16'h0800, 8'h45, 8'd17, source, destination, source_port, 16'd53, 13'd0);
+    append_fcs(1'b0);
+    kept = offset > LAST_PARTIAL_OFFSET;
+    if (kept)
+      expected.push_back(fields(source, destination, source_port, 16'd53, 8'd17, length));
+    @(posedge source_clk);
+    #1;
+    fork
+      send_frame(-1, -1);
+      begin
+        repeat (8 + frame_size + offset - 1) @(posedge source_clk);
+        #1 rx_soft_reset = 1'b1;
+        repeat (40) @(posedge source_clk);
+        rx_soft_reset = 1'b0;
+      end
+    join
+    repeat (20) @(posedge source_clk);
+    wait_idle();
+    check_counter_steps($sformatf("reset at offset %0d", offset), earlier, kept ? 1 : 0, kept ? 0 : 1);
+    $display("  reset at offset %2d: frame %s", offset, kept ? "kept" : "partial");
+  endtask
+
+  // The reset is released in the middle of a frame whose SFD came while it
+  // was held. The frame is skipped whole and counted nowhere.
+  task automatic release_in_frame();
+    counters_t   earlier;
+    read_counters(earlier);
+    build_frame(200, 16'h0800, 8'h45, 8'd17, 32'h0C000001, 32'h0C000002, 16'd5, 16'd6, 13'd0);
+    append_fcs(1'b0);
+    @(posedge source_clk);
+    #1 rx_soft_reset = 1'b1;
+    fork
+      send_frame(-1, -1);
+      begin
+        repeat (8 + 30) @(posedge source_clk);
+        rx_soft_reset = 1'b0;
+      end
+    join
+    repeat (20) @(posedge source_clk);
+    wait_idle();
+    check_counter_steps("release in a frame", earlier, 0, 0);
+    $display("  release in a frame: skipped");
+  endtask
+
   // SEQUENCE
   int good_frames = 0;
   int skipped_before;
@@ -529,6 +617,17 @@ module packet_port_tb;
       fail("the full bridge dropped nothing");
     if (frames_called != good_frames - frames_skipped)
       fail($sformatf("%0d frames called, expected %0d", frames_called, good_frames - frames_skipped));
+
+    // receive reset with the clock running, at each of a frame's last edges
+    $display("%0t: receive reset at the end of a frame", $time);
+    for (int offset = -4; offset <= 6; offset++) begin
+      bit kept;
+      reset_at_frame_end(offset, kept);
+      good_frames += int'(kept);
+    end
+    release_in_frame();
+    if (expected.size() != 0)
+      fail($sformatf("%0d frames kept over a receive reset made no call", expected.size()));
 
     // transmitter looped back into the receiver
     loopback = 1'b1;

@@ -3,9 +3,6 @@
 // The package is shared with the engine, which uses the rest of it.
 lint_off -rule UNUSEDPARAM -file "*rtl/engine/engine_pkg.sv"
 
-// The receive reset is also sampled as data to count partial frames.
-lint_off -rule SYNCASYNCNET -file "*rtl/shell/packet_port.sv" -match "*'rx_rst_n'*"
-
 // RAM_STYLE is read only by synthesis, through an attribute.
 lint_off -rule UNUSEDPARAM -file "*rtl/shell/async_fifo.sv" -match "*'RAM_STYLE'*"
 
