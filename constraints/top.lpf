@@ -6,19 +6,20 @@ LOCATE COMP "btn_reset_n" SITE "B20";
 IOBUF PORT "btn_reset_n" IO_TYPE=LVCMOS33 PULLMODE=UP;
 
 # RGMII PHY 0
+# No pull on the receive pins, which can carry the PHY strap levels during its reset.
 LOCATE COMP "rgmii0_rxc" SITE "F2";
-IOBUF PORT "rgmii0_rxc" IO_TYPE=LVCMOS25;
+IOBUF PORT "rgmii0_rxc" IO_TYPE=LVCMOS25 PULLMODE=NONE;
 FREQUENCY PORT "rgmii0_rxc" 125 MHZ;
 LOCATE COMP "rgmii0_rx_ctl" SITE "E2";
-IOBUF PORT "rgmii0_rx_ctl" IO_TYPE=LVCMOS25;
+IOBUF PORT "rgmii0_rx_ctl" IO_TYPE=LVCMOS25 PULLMODE=NONE;
 LOCATE COMP "rgmii0_rxd[0]" SITE "G3";
-IOBUF PORT "rgmii0_rxd[0]" IO_TYPE=LVCMOS25;
+IOBUF PORT "rgmii0_rxd[0]" IO_TYPE=LVCMOS25 PULLMODE=NONE;
 LOCATE COMP "rgmii0_rxd[1]" SITE "F3";
-IOBUF PORT "rgmii0_rxd[1]" IO_TYPE=LVCMOS25;
+IOBUF PORT "rgmii0_rxd[1]" IO_TYPE=LVCMOS25 PULLMODE=NONE;
 LOCATE COMP "rgmii0_rxd[2]" SITE "H4";
-IOBUF PORT "rgmii0_rxd[2]" IO_TYPE=LVCMOS25;
+IOBUF PORT "rgmii0_rxd[2]" IO_TYPE=LVCMOS25 PULLMODE=NONE;
 LOCATE COMP "rgmii0_rxd[3]" SITE "G5";
-IOBUF PORT "rgmii0_rxd[3]" IO_TYPE=LVCMOS25;
+IOBUF PORT "rgmii0_rxd[3]" IO_TYPE=LVCMOS25 PULLMODE=NONE;
 LOCATE COMP "rgmii0_txc" SITE "H5";
 IOBUF PORT "rgmii0_txc" IO_TYPE=LVCMOS25;
 LOCATE COMP "rgmii0_tx_ctl" SITE "H3";
@@ -40,18 +41,18 @@ IOBUF PORT "phy0_reset_n" IO_TYPE=LVCMOS25;
 
 # RGMII PHY 1
 LOCATE COMP "rgmii1_rxc" SITE "H2";
-IOBUF PORT "rgmii1_rxc" IO_TYPE=LVCMOS25;
+IOBUF PORT "rgmii1_rxc" IO_TYPE=LVCMOS25 PULLMODE=NONE;
 FREQUENCY PORT "rgmii1_rxc" 125 MHZ;
 LOCATE COMP "rgmii1_rx_ctl" SITE "G1";
-IOBUF PORT "rgmii1_rx_ctl" IO_TYPE=LVCMOS25;
+IOBUF PORT "rgmii1_rx_ctl" IO_TYPE=LVCMOS25 PULLMODE=NONE;
 LOCATE COMP "rgmii1_rxd[0]" SITE "G2";
-IOBUF PORT "rgmii1_rxd[0]" IO_TYPE=LVCMOS25;
+IOBUF PORT "rgmii1_rxd[0]" IO_TYPE=LVCMOS25 PULLMODE=NONE;
 LOCATE COMP "rgmii1_rxd[1]" SITE "F1";
-IOBUF PORT "rgmii1_rxd[1]" IO_TYPE=LVCMOS25;
+IOBUF PORT "rgmii1_rxd[1]" IO_TYPE=LVCMOS25 PULLMODE=NONE;
 LOCATE COMP "rgmii1_rxd[2]" SITE "J4";
-IOBUF PORT "rgmii1_rxd[2]" IO_TYPE=LVCMOS25;
+IOBUF PORT "rgmii1_rxd[2]" IO_TYPE=LVCMOS25 PULLMODE=NONE;
 LOCATE COMP "rgmii1_rxd[3]" SITE "J5";
-IOBUF PORT "rgmii1_rxd[3]" IO_TYPE=LVCMOS25;
+IOBUF PORT "rgmii1_rxd[3]" IO_TYPE=LVCMOS25 PULLMODE=NONE;
 LOCATE COMP "rgmii1_txc" SITE "J3";
 IOBUF PORT "rgmii1_txc" IO_TYPE=LVCMOS25;
 LOCATE COMP "rgmii1_tx_ctl" SITE "K3";
@@ -73,18 +74,18 @@ IOBUF PORT "phy1_reset_n" IO_TYPE=LVCMOS25;
 
 # RGMII PHY 2
 LOCATE COMP "rgmii2_rxc" SITE "J20";
-IOBUF PORT "rgmii2_rxc" IO_TYPE=LVCMOS25;
+IOBUF PORT "rgmii2_rxc" IO_TYPE=LVCMOS25 PULLMODE=NONE;
 FREQUENCY PORT "rgmii2_rxc" 125 MHZ;
 LOCATE COMP "rgmii2_rx_ctl" SITE "K20";
-IOBUF PORT "rgmii2_rx_ctl" IO_TYPE=LVCMOS25;
+IOBUF PORT "rgmii2_rx_ctl" IO_TYPE=LVCMOS25 PULLMODE=NONE;
 LOCATE COMP "rgmii2_rxd[0]" SITE "G19";
-IOBUF PORT "rgmii2_rxd[0]" IO_TYPE=LVCMOS25;
+IOBUF PORT "rgmii2_rxd[0]" IO_TYPE=LVCMOS25 PULLMODE=NONE;
 LOCATE COMP "rgmii2_rxd[1]" SITE "H20";
-IOBUF PORT "rgmii2_rxd[1]" IO_TYPE=LVCMOS25;
+IOBUF PORT "rgmii2_rxd[1]" IO_TYPE=LVCMOS25 PULLMODE=NONE;
 LOCATE COMP "rgmii2_rxd[2]" SITE "J18";
-IOBUF PORT "rgmii2_rxd[2]" IO_TYPE=LVCMOS25;
+IOBUF PORT "rgmii2_rxd[2]" IO_TYPE=LVCMOS25 PULLMODE=NONE;
 LOCATE COMP "rgmii2_rxd[3]" SITE "K18";
-IOBUF PORT "rgmii2_rxd[3]" IO_TYPE=LVCMOS25;
+IOBUF PORT "rgmii2_rxd[3]" IO_TYPE=LVCMOS25 PULLMODE=NONE;
 LOCATE COMP "rgmii2_txc" SITE "E20";
 IOBUF PORT "rgmii2_txc" IO_TYPE=LVCMOS25;
 LOCATE COMP "rgmii2_tx_ctl" SITE "F19";
@@ -106,18 +107,18 @@ IOBUF PORT "phy2_reset_n" IO_TYPE=LVCMOS25;
 
 # RGMII PHY 3
 LOCATE COMP "rgmii3_rxc" SITE "J19";
-IOBUF PORT "rgmii3_rxc" IO_TYPE=LVCMOS25;
+IOBUF PORT "rgmii3_rxc" IO_TYPE=LVCMOS25 PULLMODE=NONE;
 FREQUENCY PORT "rgmii3_rxc" 125 MHZ;
 LOCATE COMP "rgmii3_rx_ctl" SITE "K19";
-IOBUF PORT "rgmii3_rx_ctl" IO_TYPE=LVCMOS25;
+IOBUF PORT "rgmii3_rx_ctl" IO_TYPE=LVCMOS25 PULLMODE=NONE;
 LOCATE COMP "rgmii3_rxd[0]" SITE "H18";
-IOBUF PORT "rgmii3_rxd[0]" IO_TYPE=LVCMOS25;
+IOBUF PORT "rgmii3_rxd[0]" IO_TYPE=LVCMOS25 PULLMODE=NONE;
 LOCATE COMP "rgmii3_rxd[1]" SITE "H17";
-IOBUF PORT "rgmii3_rxd[1]" IO_TYPE=LVCMOS25;
+IOBUF PORT "rgmii3_rxd[1]" IO_TYPE=LVCMOS25 PULLMODE=NONE;
 LOCATE COMP "rgmii3_rxd[2]" SITE "J17";
-IOBUF PORT "rgmii3_rxd[2]" IO_TYPE=LVCMOS25;
+IOBUF PORT "rgmii3_rxd[2]" IO_TYPE=LVCMOS25 PULLMODE=NONE;
 LOCATE COMP "rgmii3_rxd[3]" SITE "J16";
-IOBUF PORT "rgmii3_rxd[3]" IO_TYPE=LVCMOS25;
+IOBUF PORT "rgmii3_rxd[3]" IO_TYPE=LVCMOS25 PULLMODE=NONE;
 LOCATE COMP "rgmii3_txc" SITE "F17";
 IOBUF PORT "rgmii3_txc" IO_TYPE=LVCMOS25;
 LOCATE COMP "rgmii3_tx_ctl" SITE "G18";

@@ -60,7 +60,10 @@ I/O cells
 ---------
 
 - The RGMII DDR flops (``IDDRX1F``, ``ODDRX1F``) are instantiated inside
-  ``packet_port`` and take 44 ``IOLOGIC`` sites.
+  ``packet_port`` and take 44 ``IOLOGIC`` sites. The 20 receive data and
+  control pins also use their ``IOLOGIC`` input delay (``DELAYG``, 8 steps),
+  and the 24 receive pins have no pull, so that PHY strap resistors on them
+  are not overridden.
 - Every SDRAM pin except the clock has its flops in its own I/O cell. We
   instantiate ``OFS1P3DX``, ``OFS1P3BX`` and ``IFS1P3DX`` directly, and their
   ``syn_useioff`` attribute makes nextpnr pack each into the pad's
@@ -79,7 +82,9 @@ Open pins
 
 MDIO is not driven in this release. The four MDIO pins are released with a
 weak pull-up, and their levels can be read in the shell status register
-``PINS``. Every other top-level port is driven by its unit.
+``PINS``. The PHY mode (RGMII with internal delay on both clocks) must
+therefore come from the board's straps. Every other top-level port is driven
+by its unit.
 
 Generated tables
 ----------------

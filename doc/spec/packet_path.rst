@@ -18,8 +18,9 @@ The five receive pins are captured on both clock edges, by IDDRX1F under
 ``FPGA_MACROS`` and by a behavioural model otherwise. We take ``Q0`` as the
 rising-edge sample (data bits 3:0 and RX_DV) and ``Q1`` as the following
 falling-edge sample (bits 7:4 and RX_DV xor RX_ER). The PHY is assumed to
-centre RXC in the data eye (RGMII with internal delay), so no input delay is
-set.
+centre RXC in the data eye (RGMII with internal delay). RXD and RX_CTL pass a
+DELAYG of 8 steps ahead of their IDDRX1F, which the interface timing budget
+below derives.
 
 A frame starts at RX_DV with any number of 0x55 bytes followed by 0xD5.
 RX_DV rising on any other byte makes the MAC ignore the burst until RX_DV
@@ -265,7 +266,7 @@ for A - L of 3 or more:
    * - 3 or more
      - complete
      - unchanged
-     - + 1
+     - + 1, and CALLS_ISSUED + 3 for a good frame
 
 In hardware the first synchronizer flop can take one more cycle when
 ``rx_rst_n`` falls inside its setup window, so A - L = 2 can also end
@@ -312,13 +313,187 @@ rate at the minimum frame size. The field is a 16-bit value written high byte
 first at TX_FIELD's offset. It starts at the value in TX_FIELD and steps by
 one every frame, so a field placed on a port number gives each frame its own
 flow. Data, TX_EN and the forwarded clock leave through ODDRX1F (``D0`` in
-the first half of the cycle), and the PHY adds the RGMII clock delay.
+the first half of the cycle), and the PHY adds the RGMII clock delay (see the
+interface timing below).
 
 Settings reach the transmit clock through a handshake (crossings document),
 and a launch with a nonzero TX_COUNT stops after that many frames. A frame on
 the line when a launch arrives keeps its length and field offset, but its
 field bytes can already carry the new start value. Its FCS still covers the
 bytes sent, and it counts toward the new TX_COUNT.
+
+RGMII interface timing
+~~~~~~~~~~~~~~~~~~~~~~
+
+Both directions run at 125 MHz with data on both clock edges, so each nibble
+has a 4 ns slot. We assume that every PHY is strapped for RGMII with internal
+delay on both clocks (RGMII-ID). The PHY then shifts RXC into the middle of
+the receive data eye, and it delays the TXC that we send edge-aligned with
+the transmit data by itself. The image does not drive MDIO (``mdc`` is tied
+low and the MDIO pins are released), so it cannot set the PHY mode. The mode
+must come from the board's strap resistors, which the PHY latches when
+``phy<p>_reset_n`` rises. A PHY that needs an MDIO register write for either
+clock delay cannot be used with this image, because that write is missing.
+The receive pins carry no FPGA pull (``PULLMODE=NONE``), because the default
+input pull-down can override a strap resistor on RXD or RX_CTL. We also
+assume that the board holds each PHY in reset until the FPGA is configured.
+
+Figures
+^^^^^^^
+
+The clock insertion figures come from nextpnr, read from the routed full
+image of commit 2da8496 (seed 4, ``runs/second_pnr.md``) with
+``flow/clock_insertion.py``::
+
+   nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json routed.json \
+       --run flow/clock_insertion.py
+
+The script prints nextpnr's route delay of each clock and data net to every
+RGMII I/O register, and the sum of nextpnr's pip delays along the routed
+branch. The cell figures come from the Trellis timing database for grade 8
+(``timing/speed_8/cells.json``). Neither source has a figure for the DCCA or
+for the global network: nextpnr gives a global net no route delay and every
+pip a flat 0.05 ns. Figures marked assumed are not from either source.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Symbol
+     - Figure
+     - Meaning
+     - Source
+   * - t_pad
+     - 0.826 to 0.876 ns
+     - LVCMOS25 input buffer, pad to ``PADDI``, clock and data pins alike
+     - Trellis
+   * - r_pclk
+     - 0.25 ns
+     - RXC ``PADDI`` through the PCLK wiring to the DCCA (5 pips), every port
+     - nextpnr route
+   * - r_glb
+     - 0 ns (pip sum 0.10 ns)
+     - DCCA output through the global network to each IDDRX1F and ODDRX1F
+       clock (2 pips), every RGMII I/O register
+     - nextpnr route
+   * - r_data
+     - 0.05 ns
+     - RXD or RX_CTL ``PADDI`` to its IOLOGIC
+     - nextpnr route
+   * - t_su, t_h
+     - 0.305 ns, 0.197 ns
+     - IDDRX1F setup and hold at its clock
+     - Trellis
+   * - t_oddr
+     - 0.739 to 0.743 ns
+     - ODDRX1F clock to output
+     - Trellis
+   * - t_out
+     - 1.736 to 1.766 ns
+     - LVCMOS25 output buffer, ``PADDO`` to pad
+     - Trellis
+   * - r_pll
+     - 0.15 ns
+     - PLL ``CLKOP`` to the ``clk_tx`` DCCA
+     - nextpnr route
+   * - step
+     - 25 ps
+     - one DELAYG step, with no fixed delay at step 0
+     - assumed
+   * - TsetupR, TholdR
+     - 1.0 ns, 1.0 ns
+     - receive data valid at the FPGA pins before and after each RXC edge,
+       PHY in RGMII-ID mode, board included (RGMII v2.0 receiver figures)
+     - assumed
+   * - TskewT
+     - -0.5 to 0.5 ns
+     - TXD and TX_CTL against TXC at the PHY pins that a PHY in RGMII-ID mode
+       accepts (RGMII v2.0)
+     - assumed
+   * - J
+     - 0.1 ns
+     - clock jitter and duty-cycle distortion in the FPGA clock network, each
+       edge
+     - assumed
+   * - s_glb
+     - 0.1 ns
+     - clock arrival difference between the six I/O registers of one port,
+       beyond nextpnr's model
+     - assumed
+   * - s_board
+     - 0.1 ns
+     - trace length mismatch inside one RGMII group
+     - assumed
+
+Receive
+^^^^^^^
+
+Data and RXC enter through the same input buffer type. The data reach their
+IDDRX1F directly, while RXC goes through the PCLK wiring, the DCCA and the
+global network. The clock therefore reaches the register later than the data
+by
+
+::
+
+   delta = (t_pad,clk - t_pad,data) + r_pclk + r_glb - r_data
+         = +-0.05 + 0.25 + (0 to 0.10) - 0.05  =  0.15 to 0.35 ns
+
+where the range takes nextpnr's route delay and its pip sum as the two ends
+for the global network. A data delay ``D`` moves the data later. The margins
+at the IDDRX1F, for either clock edge, are
+
+::
+
+   setup:  TsetupR + delta(min) - D - t_su - J  =  0.745 - D
+   hold:   TholdR - delta(max) + D - t_h - J   =  0.353 + D
+
+They are equal for D = 0.196 ns, which rounds to 8 steps (0.200 ns).
+
+.. list-table:: Receive margins with 8 DELAYG steps
+   :header-rows: 1
+
+   * - Check
+     - Margin
+   * - setup at the IDDRX1F
+     - 0.545 ns
+   * - hold at the IDDRX1F
+     - 0.553 ns
+
+Without the delay the hold margin is 0.353 ns. The step count is a
+localparam in ``rgmii_rx`` (``DATA_DELAY_STEPS``). With 8 steps the capture
+holds for any clock-over-data delay from -0.395 to 0.903 ns. nextpnr has no
+figure for the global network, so that range is what the real clock tree may
+add before the step count has to change.
+
+Transmit
+^^^^^^^^
+
+TXC is an ODDRX1F with its inputs tied to 1 and 0, in the same kind of I/O
+cell as TXD and TX_CTL and on the same ``clk_tx`` global net. All six pins of
+a port therefore leave the FPGA edge-aligned, and the PLL output reaches the
+pads after
+
+::
+
+   r_pll + r_glb + t_oddr + t_out
+       =  0.15 + (0 to 0.10) + (0.739 to 0.743) + (1.736 to 1.766)
+       =  2.63 to 2.76 ns
+
+That delay is common to the clock and the data and does not enter the
+budget. The skew between TXC and any data pin at the PHY is
+
+::
+
+   |skew| <= (t_oddr spread) + (t_out spread) + s_glb + s_board
+          =  0.004 + 0.030 + 0.1 + 0.1  =  0.234 ns
+
+against 0.5 ns for TskewT, a margin of 0.266 ns. No shifted clock is needed
+while the PHY adds the TXC delay.
+
+A PHY strapped without internal delay would need about 2 ns of clock delay
+on each side. On the receive side a data delay of about 2 ns would put each
+edge into the eye of the previous nibble, so the MAC would also have to swap
+the roles of ``Q0`` and ``Q1``. On the transmit side TXC would need a PLL
+output 90 degrees after ``clk_tx``. Neither is in the design.
 
 Verification
 ~~~~~~~~~~~~
@@ -379,13 +554,16 @@ read pointer, as in the trace FIFO case of the design review. They fail with
 side is in reset`` followed by wrong data.
 
 Synthesis of one port (``make unit-synth``, Yosys ``synth_ecp5 -nowidelut``
-with ``-DFPGA_MACROS``) gives 1,275 LUT4, 263 CCU2C, 16 TRELLIS_DPR16X4,
-1,592 flip-flops and 4 DP16KD. Placed and routed out of context with
-behavioural DDR (``nextpnr-ecp5 --85k --package CABGA381 --speed 8
---out-of-context --json build/packet/packet_port_ooc.json --freq 125``) it
-uses 2,016 LUTs (TRELLIS_COMB), 1,626 flip-flops and 4 EBR. With every clock
-constrained at 125 MHz the receive clock reaches 185 MHz, the transmit clock
-154 MHz and ``clk_eng`` 145 MHz.
+with ``-DFPGA_MACROS``) gives 1,158 LUT4, 122 CCU2C, 24 TRELLIS_DPR16X4,
+1,286 flip-flops, 4 DP16KD, 5 DELAYG, 5 IDDRX1F and 6 ODDRX1F. Synthesized
+without ``FPGA_MACROS``, so with behavioural DDR, and placed and routed out
+of context (``nextpnr-ecp5 --85k --package
+CABGA381 --speed 8 --out-of-context --json build/packet/packet_port_ooc.json
+--freq 125``, seed 1) it uses 1,636 LUTs (TRELLIS_COMB), 1,320 flip-flops
+and 4 EBR. With every clock constrained at 125 MHz the receive clock reaches
+182.58 MHz, the transmit clock 171.88 MHz and ``clk_eng`` 96.84 MHz, against
+193.24, 129.85 and 96.49 MHz for the port of commit 5f533af in the same run.
+The transmitter alone is in ``runs/tx_timing.md``.
 
 Not checked
 ^^^^^^^^^^^
@@ -397,6 +575,10 @@ Not checked
   a frame count of five. Long frames and continuous mode were not run.
 - No port checks a full bridge during an engine reset, or a device reset in
   the middle of traffic.
+- The RGMII budget rests on nextpnr's clock network model, which gives the
+  global network no delay, and on assumed PHY figures. The DELAYG step size
+  and its delay at step 0 are assumed, the PHY straps were not checked
+  against a board, and nothing was measured.
 - The receive reset table was checked in the port testbench only, with the
   soft reset of one port and the behavioural capture. A clock stop exactly
   at the end of a frame was not run.

@@ -32,13 +32,28 @@ module rgmii_rx (
   logic       fall_ctl;
 
 `ifdef FPGA_MACROS
+  // The data pins pass a fixed input delay that centres the capture window
+  // on the clock's extra path through the clock network. The step count is
+  // derived in the RGMII timing budget of the packet path document.
+  localparam int DATA_DELAY_STEPS = 8;
+
+  logic [4:0] pin;
+  logic [4:0] pin_delayed;
+
+  assign pin = {rgmii_rx_ctl, rgmii_rxd};
+
+  for (genvar i = 0; i < 5; i++) begin : gen_pin_delay
+    DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(DATA_DELAY_STEPS)) pin_delay (
+      .A(pin[i]), .Z(pin_delayed[i]));
+  end
+
   for (genvar i = 0; i < 4; i++) begin : gen_data_iddr
     IDDRX1F data_iddr (
-      .D(rgmii_rxd[i]), .SCLK(rx_clk), .RST(1'b0), .Q0(rise_data[i]), .Q1(fall_data[i]));
+      .D(pin_delayed[i]), .SCLK(rx_clk), .RST(1'b0), .Q0(rise_data[i]), .Q1(fall_data[i]));
   end
 
   IDDRX1F ctl_iddr (
-    .D(rgmii_rx_ctl), .SCLK(rx_clk), .RST(1'b0), .Q0(rise_ctl), .Q1(fall_ctl));
+    .D(pin_delayed[4]), .SCLK(rx_clk), .RST(1'b0), .Q0(rise_ctl), .Q1(fall_ctl));
 `else
   logic [3:0] rise_data_pin;
   logic [3:0] fall_data_pin;

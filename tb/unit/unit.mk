@@ -50,11 +50,12 @@ unit-planted:
 	  grep -qx FAIL $(UNIT_BUILD)/planted/$$bug.log || exit 1; \
 	done
 
-unit-synth:
+unit-synth: $(ECP5_CELLS)
 	mkdir -p $(PACKET_BUILD)
 	TMPDIR=/tmp yosys -q -l $(PACKET_BUILD)/synth.log -p "\
-	  read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v; \
-	  read_slang -DFPGA_MACROS $(filter-out rtl/shell/clock_monitor.sv,$(UNIT_PACKET_RTL)) --top packet_port; \
+	  read_verilog -lib +/ecp5/cells_ff.vh +/ecp5/cells_io.vh; \
+	  read_slang -DFPGA_MACROS $(filter-out rtl/shell/clock_monitor.sv,$(UNIT_PACKET_RTL)) $(ECP5_CELLS) \
+	    --top packet_port; \
 	  synth_ecp5 -nowidelut -top packet_port -json $(PACKET_BUILD)/packet_port.json; \
 	  tee -o $(PACKET_BUILD)/stat.txt stat"
 	grep -E "LUT4|CCU2C|DPR16X4|TRELLIS_FF|DP16KD" $(PACKET_BUILD)/stat.txt
