@@ -110,10 +110,12 @@ Crossings
      - device reset
    * - receive reset
      - rx_clk
-     - ``rx_rst_n`` sampled as data for the partial-frame count
-     - two-flop synchronizer on the device reset
+     - ``rx_rst_n``, which becomes ``rx_hold``, the synchronous reset of the
+       MAC and parser and the partial-frame count
+     - two-flop synchronizer (``cdc_rx_reset``)
      - the level itself
-     - device reset
+     - device reset and clock loss (``cdc_rx_loss_reset``), which hold
+       ``rx_hold`` high
    * - clk_eng
      - clk_tx
      - transmitter settings (run, length, gap, count, field)
@@ -142,7 +144,8 @@ Crossings
    * - any
      - any
      - domain resets
-     - ``reset_sync``, asynchronous assertion
+     - ``reset_sync``, asynchronous assertion, except the receive reset of a
+       packet port, which acts through ``rx_hold``
      -
      -
 
@@ -181,8 +184,9 @@ Out-of-context figures
 One ``packet_port`` placed and routed on its own (behavioural DDR, all
 clocks constrained at 125 MHz) gave these worst cross-domain delays, all well
 under 8 ns. The run was ``nextpnr-ecp5 --85k --package CABGA381 --speed 8
---out-of-context --json build/packet/packet_port_ooc.json --freq 125``. The
-transmit clock appears under the name of its forwarded pin.
+--out-of-context --json build/packet/packet_port_ooc.json --freq 125`` with
+seed 1 on the port of the receive reset and DELAYG changes. The transmit
+clock appears under the name of its forwarded pin.
 
 .. list-table::
    :header-rows: 1
@@ -192,13 +196,13 @@ transmit clock appears under the name of its forwarded pin.
      - Worst delay
    * - clk_eng
      - clk_tx
-     - 4.50 ns (launch count into the frame counter)
+     - 4.55 ns (launch settings into the transmitter)
    * - clk_eng
      - rx_clk
-     - 0.97 ns
+     - 1.14 ns
    * - clk_tx
      - clk_eng
-     - 0.92 ns
+     - 0.91 ns
    * - rx_clk
      - clk_eng
-     - 1.35 ns
+     - 1.38 ns
