@@ -11,7 +11,7 @@ module hash_pipeline
   input  logic [3:0][3:0]   port_slot,
   output logic [3:0]        port_grant,
   input  logic [15:0][31:0] descriptors,
-  output logic              out_valid,      // route register holds a call
+  output logic [3:0]        out_pair,       // one-hot bank pair of out_call, zero when empty
   input  logic              out_ready,      // crossbar takes out_call this cycle
   output bank_call_t        out_call
 );
@@ -31,11 +31,15 @@ module hash_pipeline
   // A sequencer call that waits in the route register with a call behind it steps
   // aside into the park register, so only a packet call can stop the pipeline. It
   // goes back into the route register when the mix stage is empty.
+  localparam int COPIES = 5;                    // stage enable copies
+  localparam int CALL_W = $bits(bank_call_t);
+
   bank_call_t route_call, park_call;
   logic       route_sequencer;
   logic       advance;           // select and mix stages move
   logic       route_load;        // route register takes the mix stage or the park register
   logic       park_load, park_return;
+  logic [COPIES-1:0] advance_copy;   // per slice, see the load enable copies
 
   assign route_sequencer = route_call.port[3:2] != 2'd0;
   assign advance         = !mix_valid || !route_valid || route_sequencer || out_ready;
@@ -206,20 +210,24 @@ module hash_pipeline
     else if (gated_enable && advance)
       mix_valid <= select_valid;
 
-  always_ff @(posedge gated_clk)
-    if (gated_enable && advance) begin
-      mix_type    <= select_type;
-      mix_size    <= select_size;
-      mix_base    <= select_base;
-      mix_sum     <= mix_c;
-      mix_op      <= select_op;
-      mix_map     <= select_map;
-      mix_port    <= {select_winner, 2'(GROUP)};
-      mix_slot    <= select_slot;
-      mix_key     <= select_key;
-      mix_operand <= select_operand;
-      mix_compare <= select_compare;
-    end
+  // The mix register loads in slices, each on its own copy of the stage enable.
+  localparam int MIX_W = 320;
+
+  logic [MIX_W-1:0] mix_next, mix_state;
+
+  assign mix_next = {select_type, select_size, select_base, mix_c, select_op, select_map, select_winner, 2'(GROUP),
+                     select_slot, select_key, select_operand, select_compare};
+  assign {mix_type, mix_size, mix_base, mix_sum, mix_op, mix_map, mix_port, mix_slot, mix_key, mix_operand,
+          mix_compare} = mix_state;
+
+  for (genvar c = 0; c < COPIES; c++) begin : mix_slice
+    localparam int LSB = c * MIX_W / COPIES;
+    localparam int MSB = (c + 1) * MIX_W / COPIES - 1;
+
+    always_ff @(posedge gated_clk)
+      if (gated_enable && advance_copy[c])
+        mix_state[MSB:LSB] <= mix_next[MSB:LSB];
+  end
 
   // SECOND HASH HALF AND ROUTE
   logic [31:0] hash_d, hash_e, hash;
@@ -271,28 +279,87 @@ module hash_pipeline
         route_valid <= 1'b0;
     end
 
-  // Bad calls go to bank 0 at word 0 and carry their digest unchanged. The source is
-  // chosen by the registered mix valid, so the crossbar grant reaches only the enable.
-  always_ff @(posedge gated_clk)
-    if (gated_enable && route_load && mix_valid) begin
-      route_call.port     <= mix_port;
-      route_call.slot     <= mix_slot;
-      route_call.op       <= mix_op;
-      route_call.map      <= mix_map;
-      route_call.map_type <= mix_type;
-      route_call.bad      <= !op_ok;
-      route_call.key      <= mix_key;
-      route_call.operand  <= mix_operand;
-      route_call.compare  <= mix_compare;
-      route_call.bank     <= op_ok ? bank : 3'd0;
-      route_call.word     <= op_ok ? word : 10'd0;
-      route_call.lane     <= op_ok && lane;
-      route_call.digest   <= digest;
-    end else if (gated_enable && route_load)
-      route_call <= park_call;
+  // Bad calls go to bank 0 at word 0 and carry their digest unchanged.
+  bank_call_t mix_route;
 
-  assign out_call  = route_call;
-  assign out_valid = route_valid;
+  always_comb begin
+    mix_route.port     = mix_port;
+    mix_route.slot     = mix_slot;
+    mix_route.op       = mix_op;
+    mix_route.map      = mix_map;
+    mix_route.map_type = mix_type;
+    mix_route.bad      = !op_ok;
+    mix_route.key      = mix_key;
+    mix_route.operand  = mix_operand;
+    mix_route.compare  = mix_compare;
+    mix_route.bank     = op_ok ? bank : 3'd0;
+    mix_route.word     = op_ok ? word : 10'd0;
+    mix_route.lane     = op_ok && lane;
+    mix_route.digest   = digest;
+  end
+
+  // The crossbar reads the pair from its own flags rather than decoding the bank.
+  always_ff @(posedge gated_clk or negedge rst_n)
+    if (!rst_n)
+      out_pair <= '0;
+    else if (gated_enable) begin
+      if (route_load)
+        out_pair <= 4'b0001 << (mix_valid ? mix_route.bank[2:1] : park_call.bank[2:1]);
+      else if (out_ready)
+        out_pair <= '0;
+    end
+
+  // LOAD ENABLE COPIES
+  // Each slice of the route and park registers has its own copy of the stage state
+  // and so its own load enable, which bounds the fanout of the enable nets. The keep
+  // attribute stops synthesis from merging the copies. A load needs a call in the mix
+  // stage or the park register, which keeps the clock gate open, so the enables leave
+  // gated_enable out.
+  logic [COPIES-1:0] mix_copy, route_copy, sequencer_copy, park_copy;
+  logic [COPIES-1:0] route_load_copy, park_load_copy;
+
+  for (genvar c = 0; c < COPIES; c++) begin : enable_copy
+    localparam int LSB = c * CALL_W / COPIES;
+    localparam int MSB = (c + 1) * CALL_W / COPIES - 1;
+
+    logic return_copy;
+
+    (* keep *) always_ff @(posedge gated_clk or negedge rst_n)
+      if (!rst_n) begin
+        mix_copy[c]       <= 1'b0;
+        route_copy[c]     <= 1'b0;
+        sequencer_copy[c] <= 1'b0;
+        park_copy[c]      <= 1'b0;
+      end else if (gated_enable) begin
+        if (advance)
+          mix_copy[c] <= select_valid;
+        if (route_load)
+          route_copy[c] <= 1'b1;
+        else if (out_ready)
+          route_copy[c] <= 1'b0;
+        if (route_load)
+          sequencer_copy[c] <= mix_valid ? mix_port[3:2] != 2'd0 : park_call.port[3:2] != 2'd0;
+        if (park_load)
+          park_copy[c] <= 1'b1;
+        else if (park_return)
+          park_copy[c] <= 1'b0;
+      end
+
+    assign advance_copy[c]    = !mix_copy[c] || !route_copy[c] || sequencer_copy[c] || out_ready;
+    assign return_copy        = park_copy[c] && !mix_copy[c] && (!route_copy[c] || out_ready);
+    assign route_load_copy[c] = mix_copy[c] ? advance_copy[c] : return_copy;
+    assign park_load_copy[c]  = mix_copy[c] && route_copy[c] && sequencer_copy[c] && !out_ready;
+
+    always_ff @(posedge gated_clk)
+      if (route_load_copy[c])
+        route_call[MSB:LSB] <= mix_copy[c] ? mix_route[MSB:LSB] : park_call[MSB:LSB];
+
+    always_ff @(posedge gated_clk)
+      if (park_load_copy[c])
+        park_call[MSB:LSB] <= route_call[MSB:LSB];
+  end
+
+  assign out_call = route_call;
 
   // PARK REGISTER
   always_ff @(posedge gated_clk or negedge rst_n)
@@ -304,10 +371,6 @@ module hash_pipeline
       else if (park_return)
         park_valid <= 1'b0;
     end
-
-  always_ff @(posedge gated_clk)
-    if (gated_enable && park_load)
-      park_call <= route_call;
 
 `ifndef SYNTHESIS
   // SPLIT HASH CHECK
@@ -330,6 +393,16 @@ module hash_pipeline
   always @(posedge clk)
     if (park_load && park_valid)
       $error("hash_pipeline %0d: sequencer call parked over a full park register", GROUP);
+
+  // COPY CHECK
+  always @(posedge clk)
+    if (route_load_copy != {COPIES{route_load}} || park_load_copy != {COPIES{park_load}}
+        || advance_copy != {COPIES{advance}})
+      $error("hash_pipeline %0d: a load enable copy differs from its original", GROUP);
+
+  always @(posedge clk)
+    if (out_pair != (route_valid ? 4'b0001 << route_call.bank[2:1] : 4'b0000))
+      $error("hash_pipeline %0d: pair flags differ from the route register", GROUP);
 `endif
 
 endmodule

@@ -110,7 +110,8 @@ module map_engine
   );
 
   // HASH PIPELINES
-  logic [3:0]       hash_valid, hash_ready;
+  logic [3:0][3:0]  hash_pair;
+  logic [3:0]       hash_ready;
   bank_call_t [3:0] hash_call;
 
   for (genvar g = 0; g < NUM_GROUPS; g++) begin : group
@@ -134,7 +135,7 @@ module map_engine
       .port_slot   (slot),
       .port_grant  (grant),
       .descriptors (descriptors),
-      .out_valid   (hash_valid[g]),
+      .out_pair    (hash_pair[g]),
       .out_ready   (hash_ready[g]),
       .out_call    (hash_call[g])
     );
@@ -147,7 +148,7 @@ module map_engine
   request_crossbar request_switch (
     .clk       (clk),
     .rst_n     (request_rst_n),
-    .in_valid  (hash_valid),
+    .in_pair   (hash_pair),
     .in_ready  (hash_ready),
     .in_call   (hash_call),
     .out_valid (bank_in_valid),

@@ -4,18 +4,46 @@ module request_crossbar
 (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic [3:0]       in_valid,
-  output logic [3:0]       in_ready,     // depends on in_valid, in_call and out_ready
+  input  logic [3:0][3:0]  in_pair,      // [pipeline] one-hot bank pair, zero when empty
+  output logic [3:0]       in_ready,     // depends on in_pair and the pair state
   input  bank_call_t [3:0] in_call,
   output logic [7:0]       out_valid,
   input  logic [7:0]       out_ready,
   output bank_call_t [7:0] out_call
 );
 
-  logic [3:0][3:0] grant;          // [pair][pipeline]
-  logic [7:0]      input_valid;
-  logic [7:0]      bank_free;      // bank input register can load this cycle
+  localparam int COPIES = 10;                   // select copies a pair, 30 or 31 bits each
+  localparam int CALL_W = $bits(bank_call_t);
 
+  // Each pick is a flat function of the four requests and the pointer rather than a
+  // chain of steps, to keep the grant shallow.
+  function automatic logic [3:0] round_robin(input logic [3:0] request, input logic [1:0] last);
+    logic passed;
+    for (int g = 0; g < 4; g++) begin
+      round_robin[g] = request[g];
+      passed         = 1'b0;
+      for (int k = 1; k < 4; k++) begin
+        if (2'(g - k) == last)
+          passed = 1'b1;
+        if (!passed && request[2'(g - k)])
+          round_robin[g] = 1'b0;
+      end
+    end
+  endfunction
+
+  function automatic logic [1:0] encode(input logic [3:0] pick);
+    encode = 2'd0;
+    for (int g = 0; g < 4; g++)
+      if (pick[g])
+        encode = 2'(g);
+  endfunction
+
+  logic [3:0][CALL_W-1:0] in_bits;
+  logic [3:0][3:0]        grant;          // [pair][pipeline]
+  logic [7:0]             input_valid;
+  logic [7:0]             bank_free;      // bank input register can load this cycle
+
+  assign in_bits   = in_call;
   assign bank_free = ~input_valid | out_ready;
 
   always_comb begin
@@ -40,31 +68,11 @@ module request_crossbar
     logic       open;
 
     for (genvar g = 0; g < 4; g++) begin : source
-      assign request[g] = in_valid[g] && in_call[g].bank[2:1] == 2'(q);
+      assign request[g] = in_pair[g][q];
     end
 
-    // Each pick is a flat function of the four requests and the pointer rather than a
-    // chain of steps, to keep the grant shallow.
-    always_comb begin
-      logic passed;
-      for (int g = 0; g < 4; g++) begin
-        pick[g] = request[g];
-        passed  = 1'b0;
-        for (int k = 1; k < 4; k++) begin
-          if (2'(g - k) == last)
-            passed = 1'b1;
-          if (!passed && request[2'(g - k)])
-            pick[g] = 1'b0;
-        end
-      end
-    end
-
-    always_comb begin
-      winner = 2'd0;
-      for (int g = 0; g < 4; g++)
-        if (pick[g])
-          winner = 2'(g);
-    end
+    assign pick   = round_robin(request, last);
+    assign winner = encode(pick);
 
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n)
@@ -76,11 +84,11 @@ module request_crossbar
     // Two entries, so the pair is open whenever one is free at the start of the
     // cycle. The grant then never waits for a bank's in_ready, which keeps the
     // banks out of the pipelines' stall and the ports' req_ready.
-    bank_call_t [1:0] held_call;
-    logic [1:0]       held;
-    logic [1:0]       high;        // entry's call is for bank 2q+1
-    logic             write_entry, read_entry;
-    bank_call_t       incoming;
+    bank_call_t [1:0]  held_call;
+    logic [1:0]        held;
+    logic [1:0]        high;       // entry's call is for bank 2q+1
+    logic              write_entry, read_entry;
+    logic [CALL_W-1:0] incoming;
 
     assign pair_call[q] = held_call[read_entry];
     assign pair_high[q] = high[read_entry];
@@ -107,12 +115,46 @@ module request_crossbar
         end
       end
 
-    // The select uses the pick, not the grant, so the pair state reaches only the enable.
-    mux4 #(.WIDTH($bits(bank_call_t))) source_select (
-      .data_in  (in_call),
-      .select   (winner),
-      .data_out (incoming)
-    );
+    // SELECT COPIES
+    // The select uses the pick, not the grant, so the pair state reaches only the
+    // enable. Each slice of the call has its own copy of the pointer and so its own
+    // select, which keeps every select net near 64 loads. The keep attribute stops
+    // synthesis from merging the pointer copies.
+    for (genvar c = 0; c < COPIES; c++) begin : select_copy
+      localparam int LSB = c * CALL_W / COPIES;
+      localparam int MSB = (c + 1) * CALL_W / COPIES - 1;
+
+      logic [1:0]              last_copy;
+      logic [1:0]              winner_copy;
+      logic [3:0][MSB - LSB:0] slice_in;
+      logic [MSB - LSB:0]      slice_out;
+
+      (* keep *) always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
+          last_copy <= 2'd3;
+        else if (open && (|request))
+          last_copy <= winner;
+
+      assign winner_copy = encode(round_robin(request, last_copy));
+
+      for (genvar g = 0; g < 4; g++) begin : slice_source
+        assign slice_in[g] = in_bits[g][MSB:LSB];
+      end
+
+      mux4 #(.WIDTH(MSB - LSB + 1)) source_select (
+        .data_in  (slice_in),
+        .select   (winner_copy),
+        .data_out (slice_out)
+      );
+
+      assign incoming[MSB:LSB] = slice_out;
+
+`ifndef SYNTHESIS
+      always @(posedge clk)
+        if (last_copy != last)
+          $error("request_crossbar pair %0d: pointer copy %0d differs from its original", q, c);
+`endif
+    end
 
     always_ff @(posedge clk)
       if (|grant[q])

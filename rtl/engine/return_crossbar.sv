@@ -11,35 +11,185 @@ module return_crossbar
   output result_t [3:0] out_result
 );
 
-  // RETURN QUEUES
-  logic [7:0]    queue_valid;
-  result_t [7:0] queue_head;
-  logic [7:0]    pop;
+  // A result holds its credit from the bank handshake until the cycle after its pop,
+  // at least three cycles, and longer while its lane is busy. Four credits keep a bank
+  // at one result a cycle with a cycle of lane contention to spare.
+  localparam int DEPTH = 4;
+  localparam int WIDTH = $bits(result_t);
+  localparam int LOW   = WIDTH / 2;       // select copies split the word here
 
-  for (genvar b = 0; b < 8; b++) begin : bank_queue
-    logic [1:0] count;
+  // Each pick bit is a flat function of the requests and the pointer.
+  function automatic logic [7:0] round_robin(input logic [7:0] request, input logic [2:0] last);
+    logic passed;
+    for (int b = 0; b < 8; b++) begin
+      round_robin[b] = request[b];
+      passed         = 1'b0;
+      for (int k = 1; k < 8; k++) begin
+        if (3'(b - k) == last)
+          passed = 1'b1;
+        if (!passed && request[3'(b - k)])
+          round_robin[b] = 1'b0;
+      end
+    end
+  endfunction
+
+  function automatic logic [2:0] encode(input logic [7:0] pick);
+    encode = 3'd0;
+    for (int b = 0; b < 8; b++)
+      if (pick[b])
+        encode = 3'(b);
+  endfunction
+
+  logic [7:0]            pop;
+  logic [7:0]            credit_return;
+  logic [7:0][1:0][3:0]  request_lane;    // [bank][copy] one-hot lane of the head, zero when none
+  logic [7:0][WIDTH-1:0] head;
+
+  // BANK STAGES
+  // The stage register sits between the bank and the queues, and the bank is paced by
+  // credits, so no path runs from the lanes back to a bank in one cycle.
+  logic [7:0]      stage_valid;
+  result_t [7:0]   stage_result;
+  logic [7:0][3:0] stage_lane;            // zero when the stage is empty
+
+  for (genvar b = 0; b < 8; b++) begin : bank_stage
+    logic [2:0] credit;
     logic       push;
-    result_t    head, second;
 
-    // Ready comes from the count alone, so the bank never sees the lane arbitration.
-    assign in_ready[b]    = count != 2'd2;
-    assign push           = in_valid[b] && in_ready[b];
-    assign queue_valid[b] = count != 2'd0;
-    assign queue_head[b]  = head;
+    assign in_ready[b] = credit != 3'd0;
+    assign push        = in_valid[b] && in_ready[b];
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) begin
+        credit         <= 3'(DEPTH);
+        stage_valid[b] <= 1'b0;
+        stage_lane[b]  <= '0;
+      end else begin
+        credit         <= credit - {2'd0, push} + {2'd0, credit_return[b]};
+        stage_valid[b] <= push;
+        stage_lane[b]  <= push ? 4'b0001 << in_result[b].port[1:0] : 4'b0000;
+      end
+
+    always_ff @(posedge clk)
+      stage_result[b] <= in_result[b];
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+      if (4'(credit) + {3'd0, credit_return[b]} > 4'(DEPTH))
+        $error("return_crossbar bank %0d: credit above the queue depth", b);
+`endif
+  end
+
+  // RETURN QUEUES
+  // The queues sit with the lanes. Every staged result is written at the tail, and
+  // while its queue is empty the stage itself is the head, so a result that meets no
+  // contention is taken straight from the stage and its entry is freed in the same
+  // cycle.
+  for (genvar b = 0; b < 8; b++) begin : bank_queue
+    result_t [DEPTH-1:0]   entry;
+    logic [DEPTH-1:0][3:0] entry_lane;
+    logic [DEPTH-1:0]      full;
+    logic [DEPTH-1:0]      write_at, read_at;      // one-hot pointers
+    logic [DEPTH-1:0]      filled;                 // full after this cycle's write
+    logic [DEPTH-1:0][3:0] lane_after;
+    logic [DEPTH-1:0]      next_read_at;
+
+    assign next_read_at = {read_at[DEPTH-2:0], read_at[DEPTH-1]};
+
+    always_comb
+      for (int e = 0; e < DEPTH; e++) begin
+        filled[e]     = full[e] || (stage_valid[b] && write_at[e]);
+        lane_after[e] = (stage_valid[b] && write_at[e]) ? stage_lane[b] : entry_lane[e];
+      end
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) begin
+        full     <= '0;
+        write_at <= DEPTH'(1);
+        read_at  <= DEPTH'(1);
+      end else begin
+        full <= filled & ~(read_at & {DEPTH{pop[b]}});
+        if (stage_valid[b])
+          write_at <= {write_at[DEPTH-2:0], write_at[DEPTH-1]};
+        if (pop[b])
+          read_at <= next_read_at;
+      end
+
+    always_ff @(posedge clk)
+      for (int e = 0; e < DEPTH; e++)
+        if (stage_valid[b] && write_at[e]) begin
+          entry[e]      <= stage_result[b];
+          entry_lane[e] <= stage_lane[b];
+        end
+
+    // HEAD STATE
+    // The head's lane, its entry and the empty flag are flops, and both of their next
+    // values are formed before the pop arrives.
+    logic [DEPTH-1:0] source_stay, source_next;
+    logic [3:0]       lane_stay, lane_next;
+    logic             empty_stay, empty_next;
+
+    assign source_stay = read_at & filled;
+    assign source_next = next_read_at & filled;
+    assign empty_stay  = !(|filled);
+    assign empty_next  = !(|(filled & ~read_at));
+
+    always_comb begin
+      lane_stay = '0;
+      lane_next = '0;
+      for (int e = 0; e < DEPTH; e++) begin
+        lane_stay = lane_stay | (lane_after[e] & {4{source_stay[e]}});
+        lane_next = lane_next | (lane_after[e] & {4{source_next[e]}});
+      end
+    end
+
+    // One copy of the head state serves each half of the word, so that every select
+    // net of the lanes stays near 50 loads. The keep attribute stops synthesis from
+    // merging the copies.
+    logic [1:0][DEPTH-1:0] source;
+    logic [1:0][3:0]       head_lane;
+    logic [1:0]            empty;
+
+    for (genvar k = 0; k < 2; k++) begin : head_copy
+      (* keep *) always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+          source[k]    <= '0;
+          head_lane[k] <= '0;
+          empty[k]     <= 1'b1;
+        end else begin
+          source[k]    <= pop[b] ? source_next : source_stay;
+          head_lane[k] <= pop[b] ? lane_next : lane_stay;
+          empty[k]     <= pop[b] ? empty_next : empty_stay;
+        end
+
+      assign request_lane[b][k] = head_lane[k] | (stage_lane[b] & {4{empty[k]}});
+    end
+
+    logic [WIDTH-1:0] head_word;
+
+    always_comb begin
+      head_word = stage_result[b] & {{(WIDTH - LOW){empty[1]}}, {LOW{empty[0]}}};
+      for (int e = 0; e < DEPTH; e++)
+        head_word = head_word | (entry[e] & {{(WIDTH - LOW){source[1][e]}}, {LOW{source[0][e]}}});
+    end
+
+    assign head[b] = head_word;
 
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n)
-        count <= 2'd0;
+        credit_return[b] <= 1'b0;
       else
-        count <= count + {1'b0, push} - {1'b0, pop[b]};
+        credit_return[b] <= pop[b];
 
-    always_ff @(posedge clk)
-      case ({push, pop[b]})
-        2'b10: if (count == 2'd0) head <= in_result[b]; else second <= in_result[b];
-        2'b01: head <= second;
-        2'b11: head <= in_result[b];
-        default: ;
-      endcase
+`ifndef SYNTHESIS
+    always @(posedge clk) begin
+      if (stage_valid[b] && |(full & write_at))
+        $error("return_crossbar bank %0d: write into a full return queue entry", b);
+      if (source[0] != (read_at & full) || empty[0] != !(|full) || source[1] != source[0]
+          || head_lane[1] != head_lane[0] || empty[1] != empty[0])
+        $error("return_crossbar bank %0d: head state differs from the queue", b);
+    end
+`endif
   end
 
   // LANE ARBITRATION
@@ -51,63 +201,57 @@ module return_crossbar
       pop = pop | grant[l];
   end
 
+  // Each lane has two copies of its round robin, one for each half of the word, fed
+  // by their own copies of the head state and the pointer. Copy 0 also pops the queues.
   for (genvar l = 0; l < 4; l++) begin : lane
-    logic [7:0] request;
-    logic [2:0] last;
-    logic [2:0] winner;
-    logic       winner_valid;
+    logic [1:0][7:0] request;
+    logic [1:0][7:0] pick;
+    logic [1:0][2:0] last;
 
-    for (genvar b = 0; b < 8; b++) begin : source
-      assign request[b] = queue_valid[b] && queue_head[b].port[1:0] == 2'(l);
-    end
-
-    always_comb begin
-      logic [2:0] candidate;
-      winner       = 3'd0;
-      winner_valid = 1'b0;
-      candidate    = last + 3'd1;
-      for (int step = 0; step < 8; step++) begin
-        if (!winner_valid && request[candidate]) begin
-          winner       = candidate;
-          winner_valid = 1'b1;
-        end
-        candidate = candidate + 3'd1;
+    for (genvar k = 0; k < 2; k++) begin : arbiter
+      for (genvar b = 0; b < 8; b++) begin : source
+        assign request[k][b] = request_lane[b][k][l];
       end
+
+      assign pick[k] = round_robin(request[k], last[k]);
+
+      (* keep *) always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
+          last[k] <= 3'd7;
+        else if (|request[k])
+          last[k] <= encode(pick[k]);
     end
 
-    always_comb begin
-      grant[l] = '0;
-      if (winner_valid)
-        grant[l][winner] = 1'b1;
-    end
-
-    result_t selected;
-
-    mux8 #(.WIDTH($bits(result_t))) bank_select (
-      .data_in  (queue_head),
-      .select   (winner),
-      .data_out (selected)
-    );
+    assign grant[l] = pick[0];
 
     // LANE REGISTER
-    logic    lane_valid;
-    result_t lane_result;
+    logic [WIDTH-1:0] selected;
+    logic             lane_valid;
+    result_t          lane_result;
+
+    always_comb begin
+      selected = '0;
+      for (int b = 0; b < 8; b++)
+        selected = selected | (head[b] & {{(WIDTH - LOW){pick[1][b]}}, {LOW{pick[0][b]}}});
+    end
 
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n) begin
         lane_valid  <= 1'b0;
         lane_result <= '0;
-        last        <= 3'd7;
       end else begin
-        lane_valid <= winner_valid;
-        if (winner_valid) begin
-          lane_result <= selected;
-          last        <= winner;
-        end
+        lane_valid  <= |request[0];
+        lane_result <= selected;
       end
 
     assign out_valid[l]  = lane_valid;
     assign out_result[l] = lane_result;
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+      if (pick[0] != pick[1])
+        $error("return_crossbar lane %0d: the two copies of the round robin differ", l);
+`endif
   end
 
 endmodule
