@@ -264,7 +264,7 @@ sequencer ports 0 to 11. Hash pipeline ``g`` serves ports ``g``, ``4+g``,
        select, execute
    * - return crossbar
      - 2
-     - bank output queue, lane register
+     - stage register, lane register
    * - reorder buffer
      - 2
      - write, release

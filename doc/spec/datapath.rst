@@ -5,8 +5,8 @@ A call waits in the caller's own output register until its hash pipeline
 takes it, and the port accepts it in that cycle. The pipeline selects it one
 cycle ahead, then hashes and routes it in two further stages and hands it to the request crossbar, which holds it for its pair of
 banks and then loads it into the input register of its bank. The result
-leaves the bank's output queue through a return queue and a lane register to
-the reorder buffer of the port's group, which releases every port's results
+leaves the bank's output queue through a stage register, a return queue
+beside the lanes and a lane register to the reorder buffer of the port's group, which releases every port's results
 in issue order. Outside the banks every unit moves at most one call a cycle
 per pipeline, bank or lane. ``req_ready`` never depends on ``req_valid`` in
 the same cycle. A hash pipeline stalls on the crossbar grant of
@@ -58,11 +58,12 @@ high, as given in the bank section.
      - bank output queue
    * - 4 + B
      - return crossbar
-     - bank output queue to return queue
-     - return queue
+     - bank output queue to stage, credit taken
+     - stage register
    * - 5 + B
      - return crossbar
-     - round robin over banks per lane
+     - round robin over banks per lane, the stage standing in for an empty
+       return queue
      - lane register
    * - 6 + B
      - reorder buffer
@@ -145,6 +146,17 @@ cycle, or it holds a sequencer call. A pipeline whose route register holds a
 packet call that waits on its bank pair stops at once. Its four ports then
 stop being granted, and their callers keep their calls.
 
+The grant arrives late in the cycle, and the mix, route and park registers
+each carry about 300 bits. Each of the three is therefore loaded in five
+slices, and every slice has its own copy of the mix, route, park and
+sequencer state flops, from which it forms its own enable. An enable net then
+reaches about 64 flip-flops, and the grant itself reaches only the small
+logic of the copies. A route or park load needs a call in the mix stage or in
+the park register, which keeps the clock gate open, so those enables leave
+the gate's enable out. The copies carry the keep attribute, because synthesis
+would otherwise merge them, and in simulation every copy is compared with its
+original.
+
 Park register
 ~~~~~~~~~~~~~
 
@@ -176,7 +188,10 @@ is selected from the four ports before the select stage. Of the descriptor
 only type, key length, size and base (20 bits) are read. The select
 registers hold the winner and these fields, not the call. The first hash
 stage selects the winner's call from the four port inputs, and the key
-select clears the bytes past the key length in the same LUTs.
+select clears the bytes past the key length in the same LUTs. This select is
+cut into four key slices of 32 bits and five slices of 28 bits for the other
+fields, each driven by its own copy of the winner register, so no select net
+has more than about 64 loads.
 
 The key is masked to the map's key length and hashed only for hash maps. The
 hash is split after ``c = a + rotl(b, 5) + map``, which leaves the two
@@ -250,10 +265,19 @@ grants one of the route registers addressed to it, in round robin over the
 pipelines, and the holding register loads the winner's call and its word
 address. Each holding register has two flags, set on a grant, that say
 whether it is full and which bank of the pair its call is for, so the bank
-column load never waits for the held call. The round robin forms a one-hot
-grant for each pipeline directly from the four requests and the pointer, and
-the holding register's select is taken from the requests, so the pair state
-reaches only its load enable. A pair passes one call a cycle, so a bank that
+column load never waits for the held call. A pipeline requests a pair with a
+one-hot pair flag that it loads together with its route register, so the
+crossbar decodes no bank number. The round robin forms a one-hot grant for
+each pipeline directly from the four requests and the pointer, and the
+holding register's select is taken from the requests, so the pair state
+reaches only its load enable.
+
+The 305-bit call of each pair is cut into ten slices of 30 or 31 bits. Each
+slice has its own copy of the pointer and of the holding register state (full
+and bank flags, write and read entry) and its own round robin. It therefore
+forms its own select, holding register enables, read select and bank input
+register enables, and none of these nets has more than about 64 loads. A bank's
+``in_ready`` reaches the ten slices of its pair and the bank's valid bit. A pair passes one call a cycle, so a bank that
 takes a call every cycle (a chain of atomics on one entry) is fed at full
 rate. The bank input register's call has no reset, only its valid bit.
 
@@ -269,17 +293,38 @@ sequencer call every fourth cycle per pipeline.
 Return crossbar
 ~~~~~~~~~~~~~~~
 
-Each bank output queue drains into a two-entry return queue of the crossbar.
-The bank sees ``out_ready`` high while its return queue holds fewer than two
-results, which is a function of the queue count alone, so the lane
-arbitration never reaches back to the bank in the same cycle. Each lane takes
-the head of one return queue a cycle, in round robin over the banks whose
-head result belongs to the lane (result port bits 1:0). A bank's results for
-one lane leave in the order of its output queue.
+Each bank output queue drains into a stage register of the crossbar, and
+from there into a four-entry return queue. The eight return queues sit
+together beside the lanes, while the banks are spread over the die, so the
+stage register takes the long route from the bank in a cycle of its own. The
+bank is paced by credits. Its ``out_ready`` is high while its credit count is
+above zero, the count falls when the bank hands over a result and rises in
+the cycle after the result leaves its return queue. The count starts at four,
+the queue depth, so no result is ever refused, and neither the lane
+arbitration nor a queue pop reaches back to a bank in the same cycle.
+
+Every staged result is written at the tail of its return queue. While the
+queue is empty the stage itself is the head, so an uncontended result goes
+from the stage straight into the lane register and its entry is freed in the
+same cycle. A result holds its credit for at least three cycles (stage, pop,
+registered return), so four credits keep a bank at one result a cycle with
+one cycle of lane contention to spare.
+
+Each lane takes the head of one queue a cycle, in round robin over the banks
+whose head result belongs to the lane (result port bits 1:0). A bank's
+results for one lane leave in the order of its output queue. The head's lane
+(one-hot), its entry and the empty flag are flops with both next values formed
+before the pop, so a request is a single LUT and the loop from the head
+through the round robin and back to the queue state stays among the queues.
+The head word is a one-hot AND-OR of the four entries and the stage. Each
+half of the entries is written through its own copy of the write pointer.
 
 The lane register always loads, because every result has a reserved slot in
-its reorder buffer. The lane registers also drive ``lane_valid`` and
-``lane_result``.
+its reorder buffer. It is a one-hot AND-OR of the eight heads. Every lane has
+two copies of its round robin, each with its own pointer and its own copy of
+the head state, and each copy drives the selects of one half of the word, so
+no select net has more than about 50 loads. Copy 0 also pops the queues. The
+lane registers also drive ``lane_valid`` and ``lane_result``.
 
 Reorder buffers
 ~~~~~~~~~~~~~~~
@@ -314,8 +359,8 @@ Back-pressure
   the crossbar, the holding register of its pair and the route register of
   every pipeline with a call for that pair. A sequencer call among them moves
   into its pipeline's park register once a call waits behind it.
-- A return queue that is full holds its bank's output queue, which the bank
-  accounts for when it accepts calls.
+- A bank without credit holds its output queue, which the bank accounts for
+  when it accepts calls.
 
 Resets and clocks
 ~~~~~~~~~~~~~~~~~

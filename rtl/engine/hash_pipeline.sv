@@ -172,21 +172,68 @@ module hash_pipeline
       key_enable[8*i +: 8] = {8{select_type != MAP_HASH || 4'(i) <= select_key_length}};
 
   // The mask takes the spare LUT input of the key select rather than a LUT of its own.
-  mux4_masked #(.WIDTH(128)) key_select (
-    .data_in  ({port_call[3].key, port_call[2].key, port_call[1].key, port_call[0].key}),
-    .select   (select_winner),
-    .enable   (key_enable),
-    .data_out (select_key)
-  );
+  // Both selects are cut into slices of 32 and 28 bits, each on its own copy of the
+  // select register, so a select net reaches about 64 LUTs. The keep attribute stops
+  // synthesis from merging the copies.
+  logic [3:0][127:0] port_key;
+  logic [3:0][139:0] port_fields;
 
-  mux4 #(.WIDTH(140)) field_select (
-    .data_in  ({{port_call[3].op, port_call[3].map, port_call[3].operand, port_call[3].compare, port_slot[3]},
-                {port_call[2].op, port_call[2].map, port_call[2].operand, port_call[2].compare, port_slot[2]},
-                {port_call[1].op, port_call[1].map, port_call[1].operand, port_call[1].compare, port_slot[1]},
-                {port_call[0].op, port_call[0].map, port_call[0].operand, port_call[0].compare, port_slot[0]}}),
-    .select   (select_winner),
-    .data_out ({select_op, select_map, select_operand, select_compare, select_slot})
-  );
+  for (genvar j = 0; j < 4; j++) begin : port_input
+    assign port_key[j]    = port_call[j].key;
+    assign port_fields[j] = {port_call[j].op, port_call[j].map, port_call[j].operand, port_call[j].compare,
+                             port_slot[j]};
+  end
+
+  logic [139:0] select_fields;
+
+  for (genvar c = 0; c < 9; c++) begin : select_slice
+    localparam bit KEY   = c < 4;
+    localparam int WIDTH = KEY ? 32 : 28;
+    localparam int LSB   = KEY ? 32 * c : 28 * (c - 4);
+
+    logic [1:0]            winner_copy;
+    logic [3:0][WIDTH-1:0] slice_in;
+    logic [WIDTH-1:0]      slice_out;
+
+    (* keep *) always_ff @(posedge gated_clk)
+      if (gated_enable && advance)
+        winner_copy <= winner;
+
+    if (KEY) begin : key
+      for (genvar j = 0; j < 4; j++) begin : slice_source
+        assign slice_in[j] = port_key[j][LSB +: WIDTH];
+      end
+
+      mux4_masked #(.WIDTH(WIDTH)) key_select (
+        .data_in  (slice_in),
+        .select   (winner_copy),
+        .enable   (key_enable[LSB +: WIDTH]),
+        .data_out (slice_out)
+      );
+
+      assign select_key[LSB +: WIDTH] = slice_out;
+    end else begin : field
+      for (genvar j = 0; j < 4; j++) begin : slice_source
+        assign slice_in[j] = port_fields[j][LSB +: WIDTH];
+      end
+
+      mux4 #(.WIDTH(WIDTH)) field_select (
+        .data_in  (slice_in),
+        .select   (winner_copy),
+        .data_out (slice_out)
+      );
+
+      assign select_fields[LSB +: WIDTH] = slice_out;
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+      if (select_valid && winner_copy != select_winner)
+        $error("hash_pipeline %0d: select copy %0d differs from its original", GROUP, c);
+`endif
+  end
+
+  assign {select_op, select_map, select_operand, select_compare, select_slot} = select_fields;
 
   // FIRST HASH HALF
   logic [31:0] k0, k1, k2, k3, mix_a, mix_b, mix_c;

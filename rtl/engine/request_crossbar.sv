@@ -52,9 +52,9 @@ module request_crossbar
       in_ready = in_ready | grant[q];
   end
 
-  // Banks 2q and 2q+1 form pair q. Each pair has one holding register, loaded from
+  // Banks 2q and 2q+1 form pair q. Each pair has two holding registers, loaded from
   // the pipeline that wins the pair.
-  bank_call_t [3:0] pair_call;
+  bank_call_t [7:0] input_call;      // loaded in slices by the pairs
   logic [3:0]       pair_move;
   logic [3:0]       pair_high;
 
@@ -84,13 +84,11 @@ module request_crossbar
     // Two entries, so the pair is open whenever one is free at the start of the
     // cycle. The grant then never waits for a bank's in_ready, which keeps the
     // banks out of the pipelines' stall and the ports' req_ready.
-    bank_call_t [1:0]  held_call;
-    logic [1:0]        held;
-    logic [1:0]        high;       // entry's call is for bank 2q+1
-    logic              write_entry, read_entry;
-    logic [CALL_W-1:0] incoming;
+    bank_call_t [1:0] held_call;
+    logic [1:0]       held;
+    logic [1:0]       high;        // entry's call is for bank 2q+1
+    logic             write_entry, read_entry;
 
-    assign pair_call[q] = held_call[read_entry];
     assign pair_high[q] = high[read_entry];
 
     assign pair_move[q] = held[read_entry] && (high[read_entry] ? bank_free[2*q + 1] : bank_free[2*q]);
@@ -115,27 +113,49 @@ module request_crossbar
         end
       end
 
-    // SELECT COPIES
-    // The select uses the pick, not the grant, so the pair state reaches only the
-    // enable. Each slice of the call has its own copy of the pointer and so its own
-    // select, which keeps every select net near 64 loads. The keep attribute stops
-    // synthesis from merging the pointer copies.
-    for (genvar c = 0; c < COPIES; c++) begin : select_copy
+    // SLICES
+    // The call is cut into ten slices of 30 or 31 bits. Each slice has its own copy of
+    // the pointer and of the holding register state, and so its own select, holding
+    // register enables and bank input register enables, which keeps every such net
+    // near 64 loads. The select uses the pick, not the grant, so the pair state
+    // reaches only the enables. The keep attribute stops synthesis from merging the
+    // copies.
+    for (genvar c = 0; c < COPIES; c++) begin : slice
       localparam int LSB = c * CALL_W / COPIES;
       localparam int MSB = (c + 1) * CALL_W / COPIES - 1;
 
       logic [1:0]              last_copy;
+      logic [1:0]              held_copy, high_copy;
+      logic                    write_copy, read_copy;
       logic [1:0]              winner_copy;
+      logic                    take, move;
       logic [3:0][MSB - LSB:0] slice_in;
-      logic [MSB - LSB:0]      slice_out;
-
-      (* keep *) always_ff @(posedge clk or negedge rst_n)
-        if (!rst_n)
-          last_copy <= 2'd3;
-        else if (open && (|request))
-          last_copy <= winner;
+      logic [MSB - LSB:0]      slice_out, slice_held;
 
       assign winner_copy = encode(round_robin(request, last_copy));
+      assign take        = !held_copy[write_copy] && (|request);
+      assign move        = held_copy[read_copy]
+                           && (high_copy[read_copy] ? bank_free[2*q + 1] : bank_free[2*q]);
+
+      (* keep *) always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+          last_copy  <= 2'd3;
+          held_copy  <= '0;
+          high_copy  <= '0;
+          write_copy <= 1'b0;
+          read_copy  <= 1'b0;
+        end else begin
+          if (take) begin
+            last_copy              <= winner_copy;
+            held_copy[write_copy]  <= 1'b1;
+            high_copy[write_copy]  <= in_call[winner_copy].bank[0];
+            write_copy             <= !write_copy;
+          end
+          if (move) begin
+            held_copy[read_copy] <= 1'b0;
+            read_copy            <= !read_copy;
+          end
+        end
 
       for (genvar g = 0; g < 4; g++) begin : slice_source
         assign slice_in[g] = in_bits[g][MSB:LSB];
@@ -147,18 +167,33 @@ module request_crossbar
         .data_out (slice_out)
       );
 
-      assign incoming[MSB:LSB] = slice_out;
+      always_ff @(posedge clk)
+        if (take && !write_copy)
+          held_call[0][MSB:LSB] <= slice_out;
+
+      always_ff @(posedge clk)
+        if (take && write_copy)
+          held_call[1][MSB:LSB] <= slice_out;
+
+      assign slice_held = read_copy ? held_call[1][MSB:LSB] : held_call[0][MSB:LSB];
+
+      // The bank input register's call has no reset, which keeps 305 flops a bank off
+      // the engine reset net.
+      always_ff @(posedge clk)
+        if (move && !high_copy[read_copy])
+          input_call[2*q][MSB:LSB] <= slice_held;
+
+      always_ff @(posedge clk)
+        if (move && high_copy[read_copy])
+          input_call[2*q + 1][MSB:LSB] <= slice_held;
 
 `ifndef SYNTHESIS
       always @(posedge clk)
-        if (last_copy != last)
-          $error("request_crossbar pair %0d: pointer copy %0d differs from its original", q, c);
+        if (last_copy != last || held_copy != held || high_copy != high || write_copy != write_entry
+            || read_copy != read_entry)
+          $error("request_crossbar pair %0d: slice %0d state differs from its original", q, c);
 `endif
     end
-
-    always_ff @(posedge clk)
-      if (|grant[q])
-        held_call[write_entry] <= incoming;
 
 `ifndef SYNTHESIS
     // FLAG CHECK
@@ -171,8 +206,7 @@ module request_crossbar
 
   // BANK INPUT REGISTERS
   for (genvar b = 0; b < 8; b++) begin : bank_column
-    logic       load;
-    bank_call_t input_call;
+    logic load;
 
     assign load = pair_move[b / 2] && pair_high[b / 2] == 1'(b % 2);
 
@@ -184,13 +218,8 @@ module request_crossbar
       else if (out_ready[b])
         input_valid[b] <= 1'b0;
 
-    // The call has no reset, which keeps 305 flops a bank off the engine reset net.
-    always_ff @(posedge clk)
-      if (load)
-        input_call <= pair_call[b / 2];
-
     assign out_valid[b] = input_valid[b];
-    assign out_call[b]  = input_call;
+    assign out_call[b]  = input_call[b];
   end
 
 endmodule

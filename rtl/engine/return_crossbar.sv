@@ -115,12 +115,32 @@ module return_crossbar
           read_at <= next_read_at;
       end
 
-    always_ff @(posedge clk)
-      for (int e = 0; e < DEPTH; e++)
-        if (stage_valid[b] && write_at[e]) begin
-          entry[e]      <= stage_result[b];
-          entry_lane[e] <= stage_lane[b];
+    // Each half of the entries is written through its own copy of the write pointer.
+    logic [DEPTH-1:0] write_low_at, write_high_at;
+
+    (* keep *) always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        write_low_at <= DEPTH'(1);
+      else if (stage_valid[b])
+        write_low_at <= {write_low_at[DEPTH-2:0], write_low_at[DEPTH-1]};
+
+    (* keep *) always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        write_high_at <= DEPTH'(1);
+      else if (stage_valid[b])
+        write_high_at <= {write_high_at[DEPTH-2:0], write_high_at[DEPTH-1]};
+
+    for (genvar e = 0; e < DEPTH; e++) begin : write_entry
+      always_ff @(posedge clk)
+        if (stage_valid[b] && write_low_at[e])
+          entry[e][LOW-1:0] <= stage_result[b][LOW-1:0];
+
+      always_ff @(posedge clk)
+        if (stage_valid[b] && write_high_at[e]) begin
+          entry[e][WIDTH-1:LOW] <= stage_result[b][WIDTH-1:LOW];
+          entry_lane[e]         <= stage_lane[b];
         end
+    end
 
     // HEAD STATE
     // The head's lane, its entry and the empty flag are flops, and both of their next
@@ -186,7 +206,8 @@ module return_crossbar
       if (stage_valid[b] && |(full & write_at))
         $error("return_crossbar bank %0d: write into a full return queue entry", b);
       if (source[0] != (read_at & full) || empty[0] != !(|full) || source[1] != source[0]
-          || head_lane[1] != head_lane[0] || empty[1] != empty[0])
+          || head_lane[1] != head_lane[0] || empty[1] != empty[0] || write_low_at != write_at
+          || write_high_at != write_at)
         $error("return_crossbar bank %0d: head state differs from the queue", b);
     end
 `endif
