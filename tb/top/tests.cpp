@@ -1,5 +1,6 @@
 #include <algorithm>
 #include <chrono>
+#include <cmath>
 #include <cstdio>
 #include <cstring>
 #include <functional>
@@ -9,6 +10,7 @@
 
 #include "Vtop_harness.h"
 #include "bench.h"
+#include "engine_probe.h"
 #include "host_probe.h"
 #include "sequencer_model.h"
 #include "verilated.h"
@@ -1026,6 +1028,10 @@ void test_host_sequencer(Bench& b, unsigned length) {
 }
 
 #include "host_tests.h"
+#include "probe_tests.h"
+#include "contention_tests.h"
+#include "trace_tests.h"
+#include "sequencer_tests.h"
 
 struct TestEntry {
   const char* name;
@@ -1049,6 +1055,12 @@ const TestEntry tests[] = {
     {"sequencer_no_host", test_sequencer_no_host},
     {"host_pipeline", test_host_pipeline},
     {"host_late_result", test_host_late_result},
+    {"trace_window", test_trace_window},
+    {"window_reset", test_window_reset},
+    {"trace_lossless", test_trace_lossless},
+    {"contention", test_contention},
+    {"sequencer_rate", test_sequencer_rate},
+    {"sequencer_signature", test_sequencer_signature},
 };
 
 }
