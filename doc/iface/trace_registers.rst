@@ -152,3 +152,10 @@ more rows and then stops with done set, so the 512 rows from
 ``TRIGGER_ROW - PRETRIGGER`` (modulo 512) hold the results in order. When
 ``FILL`` is below 512 only the rows written since arming are new. Reading a
 row while the window is still armed may return a row being overwritten.
+
+An engine reset disarms the window and clears ``WINDOW_STATUS``,
+``TRIGGER_ROW``, ``WRITE_ROW``, ``FILL``, ``PRETRIGGER``, ``MATCH``, ``MASK``
+and ``WINDOW_ADDRESS``, so they all read 0 after it and the window writes no
+row until it is armed again. The rows themselves keep their old contents. The
+window can be set up and armed while the banks clear after the reset, and it
+then captures the first result that follows.

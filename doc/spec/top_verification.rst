@@ -171,10 +171,49 @@ given at each request port, the host calls that the bridge offers and passes
 to sequencer 0, the results it takes back, and every cycle in which a host pin
 of sequencers 1 to 11 is high. It keeps the peak of calls outstanding at port
 4 and in the bridge. On request it forces both ends of the port 4 result
-handshake low, so the engine keeps the result in its reorder buffer. That is
-the only way the testbench alters the design. ``host_port_rule`` holds the
-results for 20 us, and ``host_late_result`` past the result timeout, because
-no traffic the host can send keeps a result back for 65,536 cycles.
+handshake low, so the engine keeps the result in its reorder buffer.
+``host_port_rule`` holds the results for 20 us, and ``host_late_result`` past
+the result timeout, because no traffic the host can send keeps a result back
+for 65,536 cycles.
+
+Commit-order replay
+^^^^^^^^^^^^^^^^^^^
+
+Where ports write the same entries, the expected results depend on the order
+in which the banks execute the calls, so the serial model of each port is no
+longer exact. The tests that make such traffic use a second probe
+(``tb/top/engine_probe.sv``), which reads the request ports, the banks'
+accept and commit events, the return lanes and the result ports inside
+``top`` at every engine clock edge. Its scoreboard (``engine_probe.cpp``)
+follows each call from its handshake to its result and checks the rules of
+the engine testbench:
+
+- a call is accepted at the bank and bucket that the model routes it to, with
+  its op, and a bank accepts the calls of one port in issue order,
+- the commits of a bucket follow its acceptance order,
+- a forwarded commit follows a commit of the same entry (the same key, or the
+  same array word) in the cycle before,
+- every lane result and port result equals the result of replaying the
+  commits on the model, bit for bit, and a port result equals its lane
+  result.
+
+Because the order is checked against acceptance before the model sees it, a
+bank that executed two calls of one bucket in the wrong order cannot be
+hidden by a replay of that wrong order. The scoreboard starts from a copy of
+the host's model while no call is in flight, and at an engine reset it drops
+the calls in flight, restarts the slot count of every port and clears its
+maps. It keeps each port's checked results, the cycles of every call taken and
+every hold-off (a cycle in which a port offers a call and the engine does not
+take it), and the model's record of the four lanes in every cycle with a
+valid lane. The tests compare these with the trace records, the trace window,
+the host responses and the sequencer registers.
+
+On request the probe replaces one result at a sequencer port. From the falling
+clock edge before the rising edge that takes the result to the falling edge
+after it, ``rsp_value`` and ``rsp_status`` of that port are forced to the
+result with the chosen bits inverted, so the next result is never touched.
+Only ``sequencer_signature`` uses this. The result hold of the host-call
+probe and this replacement are the only ways the testbench alters the design.
 
 Tests
 ~~~~~
@@ -294,6 +333,65 @@ fault, an FT232H or SDRAM model error and a reset-rule fault.
        answered as usual, and the bridge takes every result, the two late
        ones included
      - 8 calls after
+   * - ``trace_window``
+     - under packet traffic on ports 0 to 3, host calls on port 4 and three
+       sequencers on ports 5 to 7 (every lane busy), the window is armed
+       with ``PRETRIGGER`` of 0 and 511 (0, 1, 2, 100, 137, 255, 256, 384,
+       509, 510 and 511 in the long run), fills, and triggers on a host
+       fetch-add matched on port, op, map and key digest. ``WINDOW_STATUS``,
+       ``FILL``, ``TRIGGER_ROW`` and ``WRITE_ROW`` must agree, and all 512
+       rows read through the bridge must equal the model's record of the
+       lanes from ``PRETRIGGER`` rows before the model's trigger on, with
+       stamps that step as the cycles do. Commit-order replay
+     - 2 depths
+   * - ``window_reset``
+     - a window armed on a value that never comes is cleared by an engine
+       reset in traffic: ``WINDOW_CONTROL``, ``WINDOW_STATUS``, ``FILL``,
+       ``WRITE_ROW``, ``TRIGGER_ROW``, ``PRETRIGGER``, ``MATCH``, ``MASK``
+       and ``WINDOW_ADDRESS`` read 0 after it, while the traffic goes on.
+       Armed with a mask of zero during the bank clear of a second reset, it
+       triggers on the first result after the reset, ``FILL`` is 512 less
+       the depth, and the rows from the trigger row on equal the model's
+       record from that first result. Commit-order replay
+     - depth 137
+   * - ``trace_lossless``
+     - an engine reset in minimum-frame traffic on all four ports, with the
+       trace enabled again during the bank clear, so the bridges empty at
+       full speed into a running trace. The calls after the reset must be
+       the frames from one bridge head on, the records of each port must be
+       exactly its results after the reset in order, with their frame
+       numbers, and ``DROP_COUNT`` must be 0. Commit-order replay
+     - 150
+   * - ``contention``
+     - sequencers 1 to 6 with hot shares of 64 to 256 aim at the flow entries
+       of four tuples and at the counter elements, while half the frames of
+       each port carry those tuples and the host rewrites the entries and
+       adds to the counters in batches of six. Every result is checked by
+       commit-order replay, each host response must equal the port 4 result,
+       each port's calls must be its frames' calls, the trace must equal the
+       port results, the sequencers' calls must be the model stream and
+       ``SIGNATURE`` and ``ERRORS`` the model's over the replayed results.
+       At least four entries must see packet, host and sequencer calls, and
+       more than 100 calls must be accepted behind a call of their bucket
+     - 60, sequencers 240 calls
+   * - ``sequencer_rate``
+     - sequencer 1 runs array lookups alone at ``RATE`` 51, 16, 37, 63, 64,
+       100, 255 and 256. At the port, call ``n`` must come
+       ``sequencer_call_offset(RATE, n)`` cycles after the first plus the
+       hold-offs between them, no window of ``W`` cycles may hold more than
+       ``ceil(W * RATE / 256)`` calls, and each 256-cycle window inside the
+       run at least ``floor((256 - H) * r / 256)`` with ``H`` hold-offs in it
+       (the rate rules of the sequencer)
+     - 300 calls a rate
+   * - ``sequencer_signature``
+     - sequencer 1 runs eight calls (writes of maps 4 and 5) again and again.
+       In each run one result is changed at the port in every single bit of
+       the 67, in the pairs that cancel in a fold of the high word rotated
+       by 8 and of the status, and in 40 random pairs (every one of the
+       2,211 pairs in the long run). ``SIGNATURE`` must equal the model's
+       signature over the changed result and differ from the clean one. A
+       last clean run must equal the model
+     - 145 errors
    * - ``top-xcheck`` (Icarus)
      - from reset, with three UDP frames on each port and an echo on the host
        link. No pin output, no request port valid or ready, no bus select or
@@ -433,11 +531,28 @@ Limits
 
 - The transmit pins are counted, not decoded, so the test frames' FCS and
   stepping field are not checked at the top level.
-- The trace window is not read. Packet results are checked through the SDRAM
-  store only.
-- The engine's accept and commit events are left unconnected in ``top``, so
-  the top-level run does not replay commits. This is exact here because no
-  two ports write one map entry.
+- The engine's accept and commit events are left unconnected in ``top``. The
+  engine probe reads them inside ``map_engine`` by hierarchical name, so only
+  the tests that use it (``trace_window``, ``window_reset``,
+  ``trace_lossless``, ``contention``) replay commits. The other tests rely on
+  no two ports writing one entry.
+- The window is compared on the lanes that the model has valid in full, and
+  on the others in the valid bit only, because the rest of an idle lane's
+  record is not specified. Its stamps are compared by their steps, not by
+  their value.
+- ``window_reset`` arms the window during the bank clear of an engine reset,
+  so it triggers on the first result after the reset (the head frame's flow
+  lookup, issued in the first cycle after ``ready``). No result can reach a
+  lane in the first cycles after the reset ends, because the banks clear for
+  512 cycles.
+- ``contention`` aims sequencers at the flow entries through tuples built from
+  ``key_from_index``, whose byte 12 is 6 or 17. Their other calls land on
+  random keys near the hot index, and the flow map's buckets are shared at the
+  bucket level, not on one key. The count of entries that saw packet, host and
+  sequencer calls is taken per bucket (hash) or per element (array).
+- ``sequencer_signature`` changes one result at the port, where the sequencer
+  takes it. It does not show what happens to an error that arises inside the
+  engine, which the replay checks of the other tests catch instead.
 - After an engine reset the test cannot tell which calls of the frame at a
   bridge head took effect before the reset, because the clear erases them.
   It checks that the counters equal the frames from one bridge head onwards.

@@ -296,7 +296,14 @@ void EngineProbe::on_result(unsigned port, unsigned status, uint64_t value) {
     results[port].push_back({call->call, got, cycle_});
 }
 
+void EngineProbe::on_holdoffs(unsigned ports) {
+  for (unsigned p = 0; p < 16; p++)
+    if ((ports >> p) & 1u)
+      holdoff_cycles[p].push_back(cycle_);
+}
+
 // DPI
+void engine_probe_holdoffs(int ports) { engine_probe.on_holdoffs(unsigned(ports)); }
 void engine_probe_reset() { engine_probe.on_reset(); }
 void engine_probe_cycle(long long cycle) { engine_probe.on_cycle(uint64_t(cycle)); }
 void engine_probe_call(int port, const svBitVecVal* call) { engine_probe.on_call(unsigned(port), call); }

@@ -79,12 +79,14 @@ public:
   void on_commit(unsigned bank, uint32_t fields);
   void on_lanes(unsigned valid, const uint32_t* words);
   void on_result(unsigned port, unsigned status, uint64_t value);
+  void on_holdoffs(unsigned ports);
 
   mapmodel::Engine model;
   std::vector<std::string> faults;
   unsigned fault_count = 0;
   std::vector<PortResult> results[16];         // taken while checking
   std::vector<uint64_t> call_cycles[16];       // every call taken, by cycle
+  std::vector<uint64_t> holdoff_cycles[16];    // cycles with a call offered and not taken
   std::vector<LaneRow> rows;                   // lane-valid cycles while checking
   uint64_t results_taken[16] = {};             // since the last clear
   uint64_t resets = 0;

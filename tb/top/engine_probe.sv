@@ -6,6 +6,7 @@ import "DPI-C" function void engine_probe_accept(input int bank, input int field
 import "DPI-C" function void engine_probe_commit(input int bank, input int fields);
 import "DPI-C" function void engine_probe_lanes(input int valid, input bit [395:0] lanes);
 import "DPI-C" function void engine_probe_result(input int port, input int status, input longint value);
+import "DPI-C" function void engine_probe_holdoffs(input int ports);
 import "DPI-C" function int engine_probe_corrupt_port();
 import "DPI-C" function longint engine_probe_corrupt_value(input longint value);
 import "DPI-C" function int engine_probe_corrupt_status(input int status);
@@ -15,6 +16,7 @@ module engine_probe;
   // EVENTS OF ONE ENGINE CYCLE
   logic [15:0] call_taken;
   logic [15:0] result_taken;
+  logic [15:0] held_off;                       // call offered and not taken
   logic [7:0]  accepted;
   logic [7:0]  committed;
   logic [3:0]  lanes_valid;
@@ -24,6 +26,7 @@ module engine_probe;
 
   assign call_taken   = top_harness.dut.req_valid & top_harness.dut.req_ready;
   assign result_taken = top_harness.dut.rsp_valid & top_harness.dut.rsp_ready;
+  assign held_off     = top_harness.dut.req_valid & ~top_harness.dut.req_ready;
   assign accepted     = top_harness.dut.engine.accept_valid;
   assign committed    = top_harness.dut.engine.commit_valid;
   assign lanes_valid  = top_harness.dut.lane_valid;
@@ -45,6 +48,8 @@ module engine_probe;
       in_reset <= 1'b1;
     end else begin
       in_reset <= 1'b0;
+      if (|held_off)
+        engine_probe_holdoffs(int'(held_off));
       if (|{call_taken, result_taken, accepted, committed, lanes_valid}) begin
         for (int p = 0; p < 16; p++)
           if (call_taken[p])

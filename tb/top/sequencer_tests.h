@@ -13,47 +13,90 @@ mapmodel::SequencerSettings counter_reader(uint32_t seed) {
 }
 
 // Calls of one run at several RATE values, counted at the port by the
-// probe. With the engine keeping up, a run must average RATE calls per 256
-// cycles (64 at most, the generator's limit) to within one call over the
-// run, and no 256 consecutive cycles may carry more than RATE calls.
+// probe, against the rate rules of the sequencer. A hold-off is a cycle in
+// which the port offers a call and the engine does not take it. Call n must
+// come sequencer_call_offset(RATE, n) cycles after the first plus the
+// hold-offs between them, any W cycles may carry at most ceil(W R / 256)
+// calls, and a 256-cycle window inside the run at least
+// floor((256 - H) r / 256) with H hold-offs in it (r = min(R, 64)), or
+// exactly r give or take one call when H is zero.
 void test_sequencer_rate(Bench& b, unsigned length) {
   probe_begin();
   if (!b.setup())
     return;
   const unsigned index = 1, port = 5;
-  const unsigned rates[] = {51, 16, 37, 64, 100, 255, 256};
+  const unsigned rates[] = {51, 16, 37, 63, 64, 100, 255, 256};
   mapmodel::SequencerSettings s = counter_reader(0xC0FFEEu + b.below(1000));
   for (unsigned rate : rates) {
     std::vector<std::pair<uint16_t, uint32_t>> writes;
     program_sequencer(writes, index, s, length, rate);
     write_batch(b, writes);
     size_t before = engine_probe.call_cycles[port].size();
+    size_t holds_before = engine_probe.holdoff_cycles[port].size();
     start_sequencers(b, {index});
     if (!wait_sequencers(b, {index}, 2e6))
       return;
     const auto& all = engine_probe.call_cycles[port];
+    const auto& all_holds = engine_probe.holdoff_cycles[port];
     std::vector<uint64_t> cycles(all.begin() + long(before), all.end());
+    std::vector<uint64_t> holds(all_holds.begin() + long(holds_before), all_holds.end());
     std::string label = "RATE " + std::to_string(rate);
     if (cycles.size() != length) {
       b.log.fail(label + ": " + std::to_string(cycles.size()) + " calls at the port, run of " + std::to_string(length));
       continue;
     }
-    unsigned limit = std::min(rate, 64u);
-    size_t most = 0;
-    for (size_t i = 0, j = 0; i < cycles.size(); i++) {
-      while (cycles[i] - cycles[j] >= 256)
-        j++;
-      most = std::max(most, i - j + 1);
+    // hold-offs in the cycles from first to last, inclusive
+    auto held = [&](uint64_t first, uint64_t last) {
+      return uint64_t(std::upper_bound(holds.begin(), holds.end(), last) - std::lower_bound(holds.begin(), holds.end(), first));
+    };
+    unsigned r = std::min(rate, 64u);
+    unsigned timing = 0, bursts = 0, short_windows = 0;
+    std::string first_late, first_burst, first_short;
+    auto note = [&](unsigned& count, std::string& first, const std::string& text) {
+      if (count++ == 0)
+        first = text;
+    };
+
+    // issue times
+    for (size_t n = 1; n < cycles.size(); n++) {
+      uint64_t want = mapmodel::sequencer_call_offset(rate, n) + held(cycles[0] + 1, cycles[n] - 1);
+      if (cycles[n] - cycles[0] != want)
+        note(timing, first_late, "call " + std::to_string(n) + " after " + std::to_string(cycles[n] - cycles[0]) + " cycles, rule gives " +
+                         std::to_string(want));
     }
-    double span = double(cycles.back() - cycles.front());
-    double want = span * limit / 256.0 + 1.0;
-    double per_256 = (cycles.size() - 1) * 256.0 / span;
-    b.expect(most <= rate, label + ": " + std::to_string(most) + " calls in 256 consecutive cycles");
-    b.expect(std::abs(double(cycles.size()) - want) <= 1.0,
-             label + ": " + std::to_string(cycles.size()) + " calls in " + std::to_string(uint64_t(span) + 1) +
-                 " cycles, " + std::to_string(want) + " expected (" + std::to_string(per_256) + " per 256 cycles)");
-    std::printf("RATE %u: %zu calls in %llu cycles, %.2f per 256 cycles, at most %zu in any 256 cycles\n", rate,
-                cycles.size(), (unsigned long long)(span + 1), per_256, most);
+
+    // upper bound on every window that starts and ends on a call
+    size_t most = 0;
+    for (size_t i = 0; i < cycles.size(); i++)
+      for (size_t j = i; j < cycles.size(); j++) {
+        uint64_t w = cycles[j] - cycles[i] + 1;
+        if (j - i + 1 > (w * rate + 255) / 256)
+          note(bursts, first_burst, std::to_string(j - i + 1) + " calls in " + std::to_string(w) + " cycles");
+        if (w <= 256)
+          most = std::max(most, j - i + 1);
+      }
+
+    // lower bound on 256-cycle windows inside the run
+    double per_256 = 0.0;
+    unsigned windows = 0;
+    for (size_t i = 0; i < cycles.size() && cycles[i] + 255 <= cycles.back(); i++) {
+      uint64_t from = cycles[i], to = cycles[i] + 255;
+      uint64_t count = uint64_t(std::upper_bound(cycles.begin(), cycles.end(), to) - (cycles.begin() + long(i)));
+      uint64_t h = held(from, to);
+      uint64_t low = h >= 256 ? 0 : (256 - h) * r / 256;
+      if (count < low || (h == 0 && count > r + 1))
+        note(short_windows, first_short, std::to_string(count) + " calls in the 256 cycles from call " + std::to_string(i) + " with " +
+                                std::to_string(h) + " hold-offs");
+      per_256 += double(count);
+      windows++;
+    }
+    if (windows)
+      per_256 /= windows;
+    b.expect(timing == 0, label + ": " + std::to_string(timing) + " calls off their issue time, first " + first_late);
+    b.expect(bursts == 0, label + ": " + std::to_string(bursts) + " windows over ceil(W R / 256), first " + first_burst);
+    b.expect(short_windows == 0, label + ": " + std::to_string(short_windows) + " windows under the bound, first " + first_short);
+    std::printf("RATE %u: %zu calls in %llu cycles, %zu hold-offs, %.2f calls per 256 cycles on average, at most %zu\n", rate,
+                cycles.size(), (unsigned long long)(cycles.back() - cycles.front() + 1), holds.size(), per_256, most);
   }
 }
 
