@@ -471,6 +471,38 @@ The figures below come from ``make top-test``, ``make top-full`` and
    * - ``host_late_result``
      - reason 7 after 83.2 us outside host mode, and after 1,312 us and
        2,623 us for the two held calls
+   * - CI set, 23 runs (``make top-test`` at ``1927811``)
+     - all pass, 3 min 14 s wall clock for the runs after the build, of which
+       the six engine-probe runs take 1 min 7 s
+   * - long runs of the engine-probe tests, each alone
+     - ``trace_window/151/11`` 180 s, ``window_reset/152/0`` and
+       ``/153/511`` 19 s and 6 s, ``trace_lossless/154/600`` 23 s at
+       ``1927811``; ``contention/155/400`` 17 s, ``sequencer_rate/156/2000``
+       21 s and ``sequencer_signature/157/2211`` 80 s at ``9201fba``, all pass
+   * - ``trace_window``
+     - all 512 rows match at each of the 11 depths, with 577 to 609 rows
+       written between arming and the trigger
+   * - ``window_reset``
+     - the first result after the reset reaches the window 593 cycles after
+       the reset began and is written at row 0. ``FILL`` is 512, 375 and 1
+       for depths 0, 137 and 511
+   * - ``trace_lossless``
+     - 900 records after the reset (3,600 in the long run), every one stored
+       in order, none dropped. The trace store before commit 45573a9 dropped
+       10 (12)
+   * - ``contention``
+     - 2,216 commits, 266 of them forwarded, 272 calls accepted behind a call
+       of their bucket, 18 entries with packet, host and sequencer calls and
+       36 host calls (14,666, 1,764, 1,776, 19 and 246 in the long run), no
+       replay mismatch
+   * - ``sequencer_rate``
+     - every call of the engine port sees one hold-off, so at the top level
+       ``RATE`` 16 gives 16 calls per 256 cycles, 37 gives 33, 51 gives 43, 63
+       gives 51 and 64 or more gives 52, each within the rate rules
+   * - ``sequencer_signature``
+     - 145 errors (2,316 in the long run, every pair of the 67 bits) all
+       change the signature, and every signature equals the model's over the
+       changed result
    * - ``top-xcheck``
      - no unknown value
 
@@ -478,7 +510,8 @@ Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
 
 Each was run once on a copy of the RTL under ``build/top_tb/plant/`` (the
-last six under ``build/plant/``) with one fault planted.
+others under ``build/plant/``) with one fault planted, except the last two
+rows, which are the design before a change.
 
 .. list-table::
    :header-rows: 1
@@ -510,6 +543,30 @@ last six under ``build/plant/``) with one fault planted.
    * - the bridge never counts a result owed for a timed-out call
      - ``host_late_result``, the call after the timeouts is answered with
        the first timed-out call's result
+   * - the window writes the records of lanes 2 and 3 into each other's
+       place
+     - ``trace_window``, lane 2 of the first row differs at both depths
+   * - the engine reset does not disarm the window
+     - ``window_reset``, ``WINDOW_CONTROL`` reads 1, ``WINDOW_STATUS`` 3 and
+       ``FILL`` 205 after the reset
+   * - a forwarded call executes on the select register's view of the entry
+       instead of the write-back register's
+     - ``contention``, a delete on the flow map returns not found where the
+       replay gives ok (``min_rate`` and ``host_sequencer`` fail too)
+   * - the sequencer's rate credit drops its fraction at each issue
+     - ``sequencer_rate``, 298 of 300 calls at ``RATE`` 51 come later than
+       the rule gives, and 263 windows fall under the lower bound
+   * - the sequencer fold without its nibble parities
+     - ``sequencer_signature``, all 146 signatures differ from the model's
+       over the changed result
+   * - the trace store with 16-entry merge queues and one write FIFO (before
+       commit 45573a9)
+     - ``trace_lossless``, 10 of 900 records after the reset dropped
+   * - the sequencer signature folding the high word rotated by 8 onto the
+       low word (before commit 23f34bd)
+     - ``sequencer_signature``, 38 of 145 errors leave the signature
+       unchanged, exactly the 32 high and low word pairs and the 6 status
+       pairs that cancel in that fold
 
 Contract notes
 ~~~~~~~~~~~~~~
