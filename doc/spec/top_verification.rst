@@ -471,14 +471,17 @@ The figures below come from ``make top-test``, ``make top-full`` and
    * - ``host_late_result``
      - reason 7 after 83.2 us outside host mode, and after 1,312 us and
        2,623 us for the two held calls
-   * - CI set, 23 runs (``make top-test`` at ``1927811``)
-     - all pass, 3 min 14 s wall clock for the runs after the build, of which
-       the six engine-probe runs take 1 min 7 s
-   * - long runs of the engine-probe tests, each alone
-     - ``trace_window/151/11`` 180 s, ``window_reset/152/0`` and
-       ``/153/511`` 19 s and 6 s, ``trace_lossless/154/600`` 23 s at
-       ``1927811``; ``contention/155/400`` 17 s, ``sequencer_rate/156/2000``
-       21 s and ``sequencer_signature/157/2211`` 80 s at ``9201fba``, all pass
+   * - CI set, 23 runs (``make top-test`` at ``0479884``)
+     - all pass, 3 min 42 s wall clock for the runs after the build, of which
+       the six engine-probe runs take 1 min 13 s (3 min 14 s in all at
+       ``1927811`` on a less loaded machine)
+   * - long runs of the engine-probe tests at ``0479884``, each alone
+     - all pass, in 163 s (``trace_window/151/11``), 17 s and 5 s
+       (``window_reset/152/0`` and ``/153/511``), 20 s
+       (``trace_lossless/154/600``), 31 s (``contention/155/400``), 36 s
+       (``sequencer_rate/156/2000``) and 112 s
+       (``sequencer_signature/157/2211``) with two runs beside them. ``make
+       top-full`` as a whole was not run
    * - ``trace_window``
      - all 512 rows match at each of the 11 depths, with 577 to 609 rows
        written between arming and the trigger
