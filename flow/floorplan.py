@@ -30,3 +30,31 @@ for bank, (row, first) in PLAN.items():
     for (name, cell), site in zip(cells, rows[row][first:first + 15]):
         cell.setAttr("BEL", site[2])
     print(f"floorplan: bank {bank} on row {row}, sites {first} to {first + len(cells) - 1}")
+
+# UNIT REGIONS
+# The shell units keep to the band above RAM row 46, each near its pins, so
+# that no sequencer or packet port spreads into the bank rows. The reorder
+# lanes stay in the middle of the die with the crossbars, away from the trace
+# store under the top edge. Regions are (x0, y0, x1, y1) in tiles, inclusive.
+REGIONS = {
+    "sequencers": ((4, 2, 62, 40), r"sequencer\["),
+    "trace": ((48, 1, 125, 30), r"trace\."),
+    "bridge": ((80, 10, 125, 60), r"bridge\."),
+    "ports_left": ((1, 2, 44, 60), r"packet\[[01]\]\."),
+    "ports_right": ((78, 2, 125, 50), r"packet\[[23]\]\."),
+    "lanes": ((24, 40, 104, 80), r"engine\.lane\["),
+}
+
+counts = {}
+for region, (box, _) in REGIONS.items():
+    ctx.createRectangularRegion(region, *box)
+for name, cell in ctx.cells:
+    for region, (_, pattern) in REGIONS.items():
+        if re.match(pattern, name):
+            ctx.constrainCellToRegion(name, region)
+            counts[region] = counts.get(region, 0) + 1
+            break
+for region in REGIONS:
+    if not counts.get(region):
+        raise RuntimeError(f"floorplan: no cell matches region {region}")
+    print(f"floorplan: {counts[region]} cells in region {region} {REGIONS[region][0]}")
