@@ -202,7 +202,7 @@ module return_crossbar
         credit_return[b] <= pop[b];
 
 `ifndef SYNTHESIS
-    always @(posedge clk) begin
+    always @(posedge clk) if (rst_n) begin
       if (stage_valid[b] && |(full & write_at))
         $error("return_crossbar bank %0d: write into a full return queue entry", b);
       if (source[0] != (read_at & full) || empty[0] != !(|full) || source[1] != source[0]
