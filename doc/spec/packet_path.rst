@@ -228,6 +228,13 @@ the line when a launch arrives keeps its length and field offset, but its
 field bytes can already carry the new start value. Its FCS still covers the
 bytes sent, and it counts toward the new TX_COUNT.
 
+A transmit reset cuts the frame on the line. TX_EN falls at the next
+transmit clock edge, and every byte sent before it is the frame's own, so the
+far end sees a short frame with a bad FCS and never a wrong byte. A
+TX_CONTROL write made while the transmit side is held in reset waits in the
+handshake and is taken once the reset ends. Its first frame starts within
+eight byte times of the release.
+
 Verification
 ~~~~~~~~~~~~
 

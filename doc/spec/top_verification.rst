@@ -176,6 +176,13 @@ the only way the testbench alters the design. ``host_port_rule`` holds the
 results for 20 us, and ``host_late_result`` past the result timeout, because
 no traffic the host can send keeps a result back for 65,536 cycles.
 
+The transmit pins are decoded in C++ at every edge of ``TXC``. A byte is
+complete at the falling edge, with the low nibble and ``TX_EN`` shown while
+``TXC`` is high and the high nibble and ``TX_EN ^ TX_ER`` while it is low, as
+a PHY that adds the clock delay samples them. The rising edges count the byte
+times, so gaps and frame spacing are exact. The expected frame is built from
+the template the host loaded, the field value and a CRC-32 over the data.
+
 Tests
 ~~~~~
 
@@ -294,6 +301,28 @@ fault, an FT232H or SDRAM model error and a reset-rule fault.
        answered as usual, and the bridge takes every result, the two late
        ones included
      - 8 calls after
+   * - ``transmit``
+     - the four transmitters send minimum test frames at once, each with its
+       own template and a stepping field that wraps past ``0xFFFF``. Every
+       frame is decoded at the pins: preamble and SFD, every data byte against
+       the template and the field, the FCS, ``TX_ER`` low, a gap of exactly
+       ``TX_GAP`` byte times, exactly ``TX_COUNT`` frames and ``STATUS`` bit 1
+       clear afterwards. ``TXC`` must run at 125 MHz within 200 ppm and the
+       four runs must overlap. A second launch sends 200-byte frames with the
+       field's low byte at 128, 128-byte frames with the field at byte 0,
+       61-byte frames with a gap of 13 and a continuous run that a
+       ``TX_CONTROL`` write stops, after which at most the frame that had
+       begun may follow
+     - 200
+   * - ``transmit_reset``
+     - continuous minimum frames on all four ports while the transmit domain
+       is pulsed, again until the reset lands inside a frame. Earlier frames
+       are whole, the frame on the line is a prefix of its own frame with at
+       most one byte after the reset, and nothing follows. Launches are then
+       written to every port while the domain is held in reset. Nothing is
+       sent during the hold, and after the release every port sends its run
+       whole, starting within eight byte times of the release
+     - 60
    * - ``top-xcheck`` (Icarus)
      - from reset, with three UDP frames on each port and an echo on the host
        link. No pin output, no request port valid or ready, no bus select or
@@ -380,7 +409,8 @@ Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
 
 Each was run once on a copy of the RTL under ``build/top_tb/plant/`` (the
-last six under ``build/plant/``) with one fault planted.
+rows from the bridge's port compare on under ``build/plant/``) with one fault
+planted.
 
 .. list-table::
    :header-rows: 1
@@ -412,6 +442,17 @@ last six under ``build/plant/``) with one fault planted.
    * - the bridge never counts a result owed for a timed-out call
      - ``host_late_result``, the call after the timeouts is answered with
        the first timed-out call's result
+   * - the transmitter puts the field's second byte two bytes after its
+       first
+     - ``transmit``, byte 43 of the first frame on port 0 is ``0xBF``
+       against ``0x9B``, and likewise on every port
+   * - the transmitter's ``TX_EN`` register keeps its value through the
+       transmit reset
+     - ``transmit_reset``, the cut frames run on for 164 zero bytes
+   * - the transmitter acknowledges a launch seen in its first three cycles
+       after a reset and drops it
+     - ``transmit_reset``, every port sends 0 of its 60 frames after a
+       launch written during the reset
 
 Contract notes
 ~~~~~~~~~~~~~~
@@ -431,8 +472,10 @@ Contract notes
 Limits
 ~~~~~~
 
-- The transmit pins are counted, not decoded, so the test frames' FCS and
-  stepping field are not checked at the top level.
+- The transmit pins are decoded only in ``transmit`` and ``transmit_reset``.
+  ``reset_tx`` still counts ``TX_EN`` edges. A launch that arrives while a
+  frame is on the line, whose field may then carry the new start value, is
+  not tested, nor a transmit reset during the launch handshake.
 - The trace window is not read. Packet results are checked through the SDRAM
   store only.
 - The engine's accept and commit events are left unconnected in ``top``, so

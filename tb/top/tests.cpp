@@ -1,5 +1,6 @@
 #include <algorithm>
 #include <chrono>
+#include <cmath>
 #include <cstdio>
 #include <cstring>
 #include <functional>
@@ -1026,6 +1027,7 @@ void test_host_sequencer(Bench& b, unsigned length) {
 }
 
 #include "host_tests.h"
+#include "transmit_tests.h"
 
 struct TestEntry {
   const char* name;
@@ -1049,6 +1051,8 @@ const TestEntry tests[] = {
     {"sequencer_no_host", test_sequencer_no_host},
     {"host_pipeline", test_host_pipeline},
     {"host_late_result", test_host_late_result},
+    {"transmit", test_transmit},
+    {"transmit_reset", test_transmit_reset},
 };
 
 }
