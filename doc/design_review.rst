@@ -197,8 +197,10 @@ whether that test has run on the design as it stands.
        count, and the response of a call after a timeout waits until the
        late result has been dropped.
      - ``make host-test`` (a result held past the timeout, then a new call
-       to the same port)
-     - fixed
+       to the same port), ``make top-test`` (``host_late_result``, and
+       ``host_engine_reset`` with calls sent back to back after a late
+       result and an owed result cleared by an engine reset)
+     - fixed, both top-level tests pass
    * - C5
      - The bank note gave 21 cycles for an LPM lookup and the rate table
        gave figures from before the paired crossbar.
@@ -266,9 +268,10 @@ whether that test has run on the design as it stands.
      - minor
      - The reset row says to write ``CONTROL`` bit 8 again and wait for
        ``STATUS`` bit 2 before the next host call.
-     - ``make top-test`` (``r8_engine_reset`` makes no host call after the
-       reset)
-     - fixed in the documents, not tested
+     - ``make top-test`` (``host_engine_reset``: a call after the reset is
+       answered with reason 7 and never reaches port 4, and calls after the
+       host sets host mode again get their own results)
+     - fixed in the documents, passes ``make top-test``
    * - E3
      - A descriptor written in the cycle before a port accepts a call is
        not seen by that call, because the pipeline reads the descriptor when

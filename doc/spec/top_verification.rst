@@ -323,6 +323,14 @@ fault, an FT232H or SDRAM model error and a reset-rule fault.
        sent during the hold, and after the release every port sends its run
        whole, starting within eight byte times of the release
      - 60
+   * - ``host_engine_reset``
+     - a port 4 result is held past the result timeout, and calls sent back
+       to back after the hold must get their own results. A second held
+       result is still owed when the engine is reset. Sequencer 0 must then
+       read generate mode, and a call must be answered with reason 7 after
+       more than 81 us without reaching port 4. Once host mode is set again
+       the calls must match the cleared model, so the owed count was cleared
+     - 12 calls in each batch
    * - ``top-xcheck`` (Icarus)
      - from reset, with three UDP frames on each port and an echo on the host
        link. No pin output, no request port valid or ready, no bus select or
@@ -453,6 +461,13 @@ planted.
        after a reset and drops it
      - ``transmit_reset``, every port sends 0 of its 60 frames after a
        launch written during the reset
+   * - the bridge keeps its count of owed results through an engine reset
+     - ``host_engine_reset``, the first call after the reset gets the result
+       of the next one and the calls after it get no response
+   * - sequencer 0 keeps host mode through an engine reset
+     - ``host_engine_reset``, ``CONTROL`` reads ``0x100`` and ``STATUS`` 4
+       after the reset, and a call before host mode is set again is answered
+       after 1.8 us with a result
 
 Contract notes
 ~~~~~~~~~~~~~~

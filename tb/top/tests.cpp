@@ -1028,6 +1028,7 @@ void test_host_sequencer(Bench& b, unsigned length) {
 
 #include "host_tests.h"
 #include "transmit_tests.h"
+#include "host_reset_tests.h"
 
 struct TestEntry {
   const char* name;
@@ -1053,6 +1054,7 @@ const TestEntry tests[] = {
     {"host_late_result", test_host_late_result},
     {"transmit", test_transmit},
     {"transmit_reset", test_transmit_reset},
+    {"host_engine_reset", test_host_engine_reset},
 };
 
 }
