@@ -323,6 +323,17 @@ fault, an FT232H or SDRAM model error and a reset-rule fault.
        sent during the hold, and after the release every port sends its run
        whole, starting within eight byte times of the release
      - 60
+   * - ``rx_reset_end``
+     - one good frame at a time on one port, with a receive-reset pulse timed
+       to land between four cycles before the frame's last byte and ten
+       cycles after it, on every port in turn while the others receive. The
+       offset from the last byte's cycle to the reset is measured at the
+       pins, and each offset from -3 to 8 must occur on every port. Each
+       frame must give exactly one of a good frame with three calls, a
+       partial frame or another outcome. It must be partial at offset 0 or
+       earlier and good from offset 10, and may change from partial to good
+       only once as the offset grows. Exact trace
+     - 16 timed frames a port, and retries for missed offsets
    * - ``host_engine_reset``
      - a port 4 result is held past the result timeout, and calls sent back
        to back after the hold must get their own results. A second held
@@ -468,6 +479,9 @@ planted.
      - ``host_engine_reset``, ``CONTROL`` reads ``0x100`` and ``STATUS`` 4
        after the reset, and a call before host mode is set again is answered
        after 1.8 us with a result
+   * - the partial-frame tracker never marks a frame as started
+     - ``rx_reset_end``, a frame cut at offset 0 or earlier is counted
+       nowhere, on every port
 
 Contract notes
 ~~~~~~~~~~~~~~
@@ -483,6 +497,13 @@ Contract notes
 - A write that pulses the engine or USB domain may get no response. The
   tests send it without waiting and resynchronize as the host protocol
   describes.
+- The packet path says that every frame that reaches its end has exactly
+  one outcome and that a frame cut by a receive reset has no end and counts
+  as partial. ``rx_reset_end`` reads this as one count per frame, with the
+  three calls exactly when it counts as good. The specification does not
+  name the cycle at which a frame counts as ended, so the test requires
+  partial only up to the cycle of the last byte and good only from ten cycles
+  after it, and in between only that the outcome changes once.
 
 Limits
 ~~~~~~
@@ -491,6 +512,11 @@ Limits
   ``reset_tx`` still counts ``TX_EN`` edges. A launch that arrives while a
   frame is on the line, whose field may then carry the new start value, is
   not tested, nor a transmit reset during the launch handshake.
+- ``rx_reset_end`` times each reset from the host link, so the offsets are
+  reached by stepping the frame against a measured latency, and the jitter of
+  the engine and USB clocks spreads them. Missed offsets are tried again up
+  to twelve times. The reset reaches the receive side asynchronously, so
+  where inside a receive cycle it lands is not controlled.
 - The trace window is not read. Packet results are checked through the SDRAM
   store only.
 - The engine's accept and commit events are left unconnected in ``top``, so

@@ -1028,6 +1028,7 @@ void test_host_sequencer(Bench& b, unsigned length) {
 
 #include "host_tests.h"
 #include "transmit_tests.h"
+#include "receive_end_tests.h"
 #include "host_reset_tests.h"
 
 struct TestEntry {
@@ -1054,6 +1055,7 @@ const TestEntry tests[] = {
     {"host_late_result", test_host_late_result},
     {"transmit", test_transmit},
     {"transmit_reset", test_transmit_reset},
+    {"rx_reset_end", test_rx_reset_end},
     {"host_engine_reset", test_host_engine_reset},
 };
 

@@ -227,7 +227,9 @@ each.
   call a cycle in all and cost 3.5 % of the uniform rate.
 - In a packet port, a receive reset asserted while the clock runs can meet a
   bridge write asynchronously, and a reset in a frame's last cycle can count
-  that frame as partial.
+  that frame as partial. `rx_reset_end` in `make top-test` fails on it: a
+  receive reset asserted five receive cycles after a frame's last byte loses
+  the frame, which is counted nowhere and makes no calls.
 - The crossing check uses the worst routed path of each clock pair. It does
   not check that every synchronizer's first flop is fed by a register.
 - `make pack` straight after `make synth` once failed to parse
