@@ -176,6 +176,13 @@ the only way the testbench alters the design. ``host_port_rule`` holds the
 results for 20 us, and ``host_late_result`` past the result timeout, because
 no traffic the host can send keeps a result back for 65,536 cycles.
 
+A second probe (``tb/top/readout_probe.sv``) counts the words that pass on the
+trace readout stream between the trace store and the host bridge and, on
+request, forces both ends of that stream low once a given number of words has
+passed. ``readout_flush`` uses it to make a trace read time out in the middle
+of a readout, because the SDRAM is never kept from the readout for the
+65,536 cycles of the USB clock that the bridge waits.
+
 The transmit pins are decoded in C++ at every edge of ``TXC``. A byte is
 complete at the falling edge, with the low nibble and ``TX_EN`` shown while
 ``TXC`` is high and the high nibble and ``TX_EN ^ TX_ER`` while it is low, as
@@ -342,6 +349,13 @@ fault, an FT232H or SDRAM model error and a reset-rule fault.
        more than 81 us without reaching port 4. Once host mode is set again
        the calls must match the cleared model, so the owed count was cleared
      - 12 calls in each batch
+   * - ``readout_flush``
+     - after traffic the trace is read with one trace read whose stream the
+       probe holds after a fifth of its words, so the bridge times out and
+       pads the response. The hold ends, and a second readout of the whole
+       trace, set up once the first has left the SDRAM side or after 200 us,
+       must repeat the words that the first delivered and give an exact trace
+     - 40
    * - ``top-xcheck`` (Icarus)
      - from reset, with three UDP frames on each port and an echo on the host
        link. No pin output, no request port valid or ready, no bus select or
@@ -504,6 +518,10 @@ Contract notes
   name the cycle at which a frame counts as ended, so the test requires
   partial only up to the cycle of the last byte and good only from ten cycles
   after it, and in between only that the outcome changes once.
+- ``readout_flush`` checks that a readout set up after a timed-out one
+  delivers only its own words. The host protocol still says that words
+  arriving after a timeout are taken by the next trace read, so the test
+  fails on the current design and is listed in the known issues.
 
 Limits
 ~~~~~~
@@ -517,6 +535,8 @@ Limits
   the engine and USB clocks spreads them. Missed offsets are tried again up
   to twelve times. The reset reaches the receive side asynchronously, so
   where inside a receive cycle it lands is not controlled.
+- ``readout_flush`` holds the readout stream in the probe, which no host
+  traffic can do.
 - The trace window is not read. Packet results are checked through the SDRAM
   store only.
 - The engine's accept and commit events are left unconnected in ``top``, so

@@ -11,6 +11,7 @@
 #include "Vtop_harness.h"
 #include "bench.h"
 #include "host_probe.h"
+#include "readout_probe.h"
 #include "sequencer_model.h"
 #include "verilated.h"
 
@@ -1030,6 +1031,7 @@ void test_host_sequencer(Bench& b, unsigned length) {
 #include "transmit_tests.h"
 #include "receive_end_tests.h"
 #include "host_reset_tests.h"
+#include "readout_tests.h"
 
 struct TestEntry {
   const char* name;
@@ -1057,6 +1059,7 @@ const TestEntry tests[] = {
     {"transmit_reset", test_transmit_reset},
     {"rx_reset_end", test_rx_reset_end},
     {"host_engine_reset", test_host_engine_reset},
+    {"readout_flush", test_readout_flush},
 };
 
 }

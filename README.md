@@ -200,7 +200,8 @@ each.
   build the LPM tries, but host calls can no longer run on several ports at
   once, and after a timed-out host call the response of the next one waits
   until the late result has been dropped. After an engine reset the host
-  must put sequencer 0 back into host mode (review row E2, not tested).
+  must put sequencer 0 back into host mode (review row E2, tested by
+  `host_engine_reset`).
 - The SDRAM interface timing budget rests on assumed device, board and I/O
   figures, with 0.65 ns of margin, and is not checked against a routed
   design.
@@ -212,7 +213,9 @@ each.
   arrive for more than about 20 cycles, as after an engine reset when the
   bridges empty. A 100-cycle burst stored 163 and dropped 237.
 - The readout FIFO is not flushed between trace readouts, so a timed-out
-  readout leaves words for the next one.
+  readout leaves words for the next one. `readout_flush` in `make top-test`
+  fails on it: the second readout starts with the words that the first left
+  behind.
 - The sequencer signature folds each 67-bit result to 32 bits before the
   signature register, so some two-bit errors within one result cancel.
 - A sequencer issues at most one generated call every four cycles, and its
@@ -238,8 +241,10 @@ each.
 
 ### Verification
 
-- The top-level testbench counts the transmit pins' activity but does not
-  decode the frames, does not read the trace window, and does not replay the
+- The top-level testbench decodes the transmit frames only in `transmit`
+  and `transmit_reset` (`reset_tx` counts them), does not test a launch
+  that meets a frame on the line, does not read the trace window, and does
+  not replay the
   engine's commit events (results are exact there because no two ports write
   one entry).
 - The Murphi message model holds one hash call per port (two ran past five
