@@ -406,6 +406,10 @@ The figures below come from ``make top-test``, ``make top-full`` and
 
    * - Check
      - Figure
+   * - CI set, 22 runs (``make top-test`` at ``52efc05``)
+     - 20 pass, and ``rx_reset_end`` and ``readout_flush`` fail as listed in
+       the known issues. The runs take 3 min 0 s after the build, 65 s of it
+       in the five runs that start at ``transmit``
    * - CI set, 17 runs (``make top-test`` at ``8aa9192``)
      - all pass, 2 min 0 s wall clock for the runs after the build
    * - full set, the 13 runs before the host-call tests
@@ -435,6 +439,24 @@ The figures below come from ``make top-test``, ``make top-full`` and
    * - ``host_late_result``
      - reason 7 after 83.2 us outside host mode, and after 1,312 us and
        2,623 us for the two held calls
+   * - ``transmit``
+     - 200 minimum frames on each port at 1.4881 Mframe/s, every byte, FCS
+       and gap as expected
+   * - ``transmit_reset``
+     - frames cut after 45, 29 and 13 bytes on ports 0 to 2 (port 3 was in
+       its gap), and the runs launched during the hold start 8 byte times
+       after the release
+   * - ``rx_reset_end``
+     - every offset from -3 to 8 reached on every port, -5 to 12 in all.
+       Partial up to offset 4 and good from offset 6. At offset 5 the frame
+       is counted nowhere and makes no calls, on all four ports
+   * - ``host_engine_reset``
+     - reason 7 after 1,312 us for both held calls and after 83.2 us before
+       host mode was set again, every later call matches the model
+   * - ``readout_flush``
+     - 287 of 1,440 words valid in the timed-out read (after 1,198 us), and
+       the first readout still busy 200 us after the hold. The second readout
+       starts with a word left from the first
    * - ``top-xcheck``
      - no unknown value
 
