@@ -70,93 +70,32 @@ module trace_store import engine_pkg::*; #(
   logic        readout_load_busy;
   logic        readout_pending;
 
-  // MERGE QUEUES
-  // Each port has a 16-entry queue and one queue drains a cycle into the
-  // write FIFO. A record that finds its queue full is dropped and counted.
-  // Sixteen entries cost no more distributed RAM than four.
-  logic [3:0][95:0] queue_head;
-  logic [3:0][3:0] queue_write;
-  logic [3:0][3:0] queue_read;
-  logic [3:0][4:0] queue_count;
-  logic [3:0]      queue_push;
-  logic [3:0]      queue_pop;
-  logic [3:0]      queue_drop;
-  logic [1:0]      drain_port;
-  logic            drain_found;
-  logic [1:0]      last_port;
-  logic            fifo_in_valid;
-  logic            fifo_in_ready;
-  logic [95:0]     fifo_in_data;
-  logic            stage_load;
-  logic [31:0]     engine_drops;
-  logic            run_start;          // enable written from 0 to 1
+  // PORT FIFOS
+  // Every packet port writes into its own block RAM FIFO, so four records a
+  // cycle are taken without a merge on this side. A record that finds its
+  // FIFO closed or full is dropped and counted.
+  localparam int PORT_DEPTH_LOG2 = 9;
 
-  assign stage_load = !fifo_in_valid || fifo_in_ready;
+  logic [3:0]       port_offer;
+  logic [3:0]       port_space;
+  logic [3:0]       port_drop;
+  logic [3:0]       port_valid;        // clk_sdram
+  logic [3:0]       port_take;
+  logic [3:0][95:0] port_record;
+  logic [31:0]      engine_drops;
+  logic             run_start;          // enable written from 0 to 1
 
-  always_comb begin
-    drain_found = 1'b0;
-    drain_port  = last_port;
-    for (int k = 1; k <= 4; k++) begin
-      if (!drain_found && queue_count[2'(last_port + k)] != 5'd0) begin
-        drain_found = 1'b1;
-        drain_port  = 2'(last_port + k);
-      end
-    end
-  end
-
-  always_comb begin
-    queue_pop = '0;
-    if (drain_found && stage_load)
-      queue_pop[drain_port] = 1'b1;
-    for (int p = 0; p < 4; p++) begin
-      queue_push[p] = trace_enable && record_valid[p] && (queue_count[p] != 5'd16 || queue_pop[p]);
-      queue_drop[p] = trace_enable && record_valid[p] && !queue_push[p];
-    end
-  end
+  assign port_offer = trace_enable ? record_valid : 4'd0;
+  assign port_drop  = port_offer & ~port_space;
 
   always_ff @(posedge clk_eng or negedge eng_rst_n) begin
-    if (!eng_rst_n) begin
-      queue_write   <= '0;
-      queue_read    <= '0;
-      queue_count   <= '0;
-      last_port     <= '0;
-      fifo_in_valid <= 1'b0;
-      engine_drops  <= '0;
-    end else begin
-      for (int p = 0; p < 4; p++) begin
-        if (queue_push[p])
-          queue_write[p] <= queue_write[p] + 1'b1;
-        if (queue_pop[p])
-          queue_read[p] <= queue_read[p] + 1'b1;
-        queue_count[p] <= queue_count[p] + {4'd0, queue_push[p]} - {4'd0, queue_pop[p]};
-      end
-      if (stage_load) begin
-        fifo_in_valid <= drain_found;
-        if (drain_found)
-          last_port <= drain_port;
-      end
-      if (run_start)
-        engine_drops <= '0;
-      else
-        engine_drops <= engine_drops + 32'({1'b0, queue_drop[0]} + {1'b0, queue_drop[1]}) +
-                        32'({1'b0, queue_drop[2]} + {1'b0, queue_drop[3]});
-    end
-  end
-
-  for (genvar p = 0; p < 4; p++) begin : port_queue
-    logic [95:0] entries [16];
-
-    always_ff @(posedge clk_eng) begin
-      if (queue_push[p])
-        entries[queue_write[p]] <= record_data[p];
-    end
-
-    assign queue_head[p] = entries[queue_read[p]];
-  end
-
-  always_ff @(posedge clk_eng) begin
-    if (stage_load && drain_found)
-      fifo_in_data <= queue_head[drain_port];
+    if (!eng_rst_n)
+      engine_drops <= '0;
+    else if (run_start)
+      engine_drops <= '0;
+    else
+      engine_drops <= engine_drops + 32'({1'b0, port_drop[0]} + {1'b0, port_drop[1]}) +
+                      32'({1'b0, port_drop[2]} + {1'b0, port_drop[3]});
   end
 
   // STATUS FROM THE SDRAM SIDE
@@ -337,30 +276,29 @@ module trace_store import engine_pkg::*; #(
     .dest_data   (status_word)
   );
 
-  logic        record_valid_s;
-  logic        record_ready_s;
-  logic [95:0] record_data_s;
-
-  async_fifo #(.WIDTH(96), .DEPTH_LOG2(9)) cdc_write_fifo (
-    .write_clk  (clk_eng),
-    .write_rst_n(eng_rst_n),
-    .write_valid(fifo_in_valid),
-    .write_ready(fifo_in_ready),
-    .write_data (fifo_in_data),
-    .read_clk   (clk_sdram),
-    .read_rst_n (sdram_rst_n),
-    .read_valid (record_valid_s),
-    .read_ready (record_ready_s),
-    .read_data  (record_data_s)
-  );
+  for (genvar p = 0; p < 4; p++) begin : port_fifo
+    async_fifo #(.WIDTH(96), .DEPTH_LOG2(PORT_DEPTH_LOG2), .RAM_STYLE("block")) cdc_record_fifo (
+      .write_clk  (clk_eng),
+      .write_rst_n(eng_rst_n),
+      .write_valid(port_offer[p]),
+      .write_ready(port_space[p]),
+      .write_data (record_data[p]),
+      .read_clk   (clk_sdram),
+      .read_rst_n (sdram_rst_n),
+      .read_valid (port_valid[p]),
+      .read_ready (port_take[p]),
+      .read_data  (port_record[p])
+    );
+  end
 
   logic        landing_valid;
   logic        landing_ready;
   logic [31:0] landing_head;
+  logic        readout_fifo_rst_n;
 
   async_fifo #(.WIDTH(32), .DEPTH_LOG2(10)) cdc_readout_fifo (
     .write_clk  (clk_sdram),
-    .write_rst_n(sdram_rst_n),
+    .write_rst_n(readout_fifo_rst_n),
     .write_valid(landing_valid),
     .write_ready(landing_ready),
     .write_data (landing_head),
@@ -395,8 +333,54 @@ module trace_store import engine_pkg::*; #(
   logic [31:0]   sdram_drops;
   logic [3:0]    idle_count;
 
+  // RECORD MERGE
+  // The next port is chosen a cycle ahead in round-robin order and held in
+  // several copies, so the record select comes from registers and no select
+  // net reaches all 96 data bits. A take checks that the chosen FIFO still
+  // holds a record, because a choice made in the cycle of a take can name
+  // the FIFO that was just emptied.
+  localparam int MERGE_COPIES = 3;     // 32 data bits each
+
+  logic [3:0]       merge_port;        // one-hot
+  logic [1:0]       merge_last;
+  logic [1:0]       merge_next;
+  logic             merge_found;
+  logic             merge_ready;
+  logic [MERGE_COPIES-1:0][1:0] merge_select;
+  logic [95:0]      merge_record;
+
+  always_comb begin
+    merge_found = 1'b0;
+    merge_next  = merge_last;
+    for (int k = 1; k <= 4; k++) begin
+      if (!merge_found && port_valid[2'(merge_last + k)]) begin
+        merge_found = 1'b1;
+        merge_next  = 2'(merge_last + k);
+      end
+    end
+  end
+
+  assign merge_ready = |(merge_port & port_valid);
+
+  for (genvar c = 0; c < MERGE_COPIES; c++) begin : merge_copy
+    logic [3:0][31:0] part;
+
+    (* keep *)
+    always_ff @(posedge clk_sdram or negedge sdram_rst_n)
+      if (!sdram_rst_n)
+        merge_select[c] <= '0;
+      else
+        merge_select[c] <= merge_next;
+
+    for (genvar p = 0; p < 4; p++) begin : port_part
+      assign part[p] = port_record[p][32*c +: 32];
+    end
+
+    assign merge_record[32*c +: 32] = part[merge_select[c]];
+  end
+
   // WORD QUEUE
-  // The head record is copied out of the FIFO whole, so a flush of the FIFO
+  // The head record is copied out of its FIFO whole, so a flush of the FIFO
   // by a reset on the engine side can never splice two records.
   logic [31:0]   words [16];
   logic [3:0]    word_write;
@@ -418,14 +402,39 @@ module trace_store import engine_pkg::*; #(
   assign word_push   = hold_valid && word_count != 5'd16;
   assign hold_last   = word_push && phase == 2'd2;
   assign record_keep = sdram_ring || store_room;
-  assign record_take = init_done && record_valid_s && !restart_pending && (!hold_valid || hold_last);
-  assign record_ready_s = record_take;
+  assign record_take = init_done && merge_ready && !restart_pending && (!hold_valid || hold_last);
+  assign port_take   = record_take ? merge_port : 4'd0;
 
   assign flush_now = !hold_valid && word_free != 5'd0 && word_free < 5'd8 &&
                      (restart_pending || store_full || (!sdram_enable && idle_count == 4'hF));
 
-  assign write_request = init_done && (word_free >= 5'd8 || flush_now);
-  assign write_beats   = word_free >= 5'd8 ? 4'd8 : word_free[3:0];
+  // BURST REQUEST
+  // The request is registered so that the queue arithmetic stays out of the
+  // controller's ACTIVE decision. The registered free count can only be low,
+  // except in the cycle after an accept, when the request is held off. The
+  // controller never accepts in two cycles in a row (tRRD), so no burst is
+  // delayed by it.
+  logic       burst_ready;
+  logic       flush_ready;
+  logic       accept_seen;
+  logic [3:0] burst_beats;
+
+  always_ff @(posedge clk_sdram or negedge sdram_rst_n) begin
+    if (!sdram_rst_n) begin
+      burst_ready <= 1'b0;
+      flush_ready <= 1'b0;
+      accept_seen <= 1'b0;
+      burst_beats <= '0;
+    end else begin
+      burst_ready <= word_free >= 5'd8;
+      flush_ready <= flush_now;
+      accept_seen <= write_accept;
+      burst_beats <= word_free >= 5'd8 ? 4'd8 : word_free[3:0];
+    end
+  end
+
+  assign write_request = init_done && !accept_seen && (burst_ready || (flush_ready && !hold_valid));
+  assign write_beats   = burst_beats;
   assign write_burst   = 21'(write_pointer >> 3);
   assign write_word    = words[word_read];
 
@@ -433,7 +442,7 @@ module trace_store import engine_pkg::*; #(
     if (word_push)
       words[word_write] <= hold_record[32*phase +: 32];
     if (record_take && record_keep)
-      hold_record <= record_data_s;
+      hold_record <= merge_record;
   end
 
   always_ff @(posedge clk_sdram or negedge sdram_rst_n) begin
@@ -454,8 +463,15 @@ module trace_store import engine_pkg::*; #(
       hold_valid      <= 1'b0;
       phase           <= '0;
       store_room      <= 1'b1;
+      merge_port      <= '0;
+      merge_last      <= '0;
     end else begin
       enable_seen <= sdram_enable;
+
+      // merge choice
+      merge_port <= merge_found ? 4'(1) << merge_next : 4'd0;
+      if (record_take)
+        merge_last <= merge_select[0];
 
       // Registered to keep the compare out of the take path. Takes are at
       // least three cycles apart, so the flag is current at every take.
@@ -463,7 +479,7 @@ module trace_store import engine_pkg::*; #(
       if (sdram_enable && !enable_seen)
         restart_pending <= 1'b1;
 
-      if (record_valid_s || hold_valid)
+      if (|port_valid || hold_valid)
         idle_count <= '0;
       else if (idle_count != 4'hF)
         idle_count <= idle_count + 1'b1;
@@ -515,6 +531,7 @@ module trace_store import engine_pkg::*; #(
   logic [AW:0]   fetch_left;       // words still to be covered by bursts
   logic [2:0]    skip_left;
   logic [AW-1:0] deliver_left;
+  logic          delivering;       // deliver_left is not zero
   logic          read_in_flight;
   logic [2:0]    beats_seen;
   logic          request_held;
@@ -527,15 +544,46 @@ module trace_store import engine_pkg::*; #(
 
   assign readout_abort = !usb_running;
 
+  // READOUT FIFO FLUSH
+  // Every readout starts from an empty readout FIFO and landing buffer. The
+  // FIFO's write side is reset for one cycle when a request is taken, and its
+  // flush handshake then discards any words that an earlier readout left
+  // behind, for instance after the host gave up waiting for them.
+  logic          readout_start;
+
+  assign readout_start = !readout_abort && request_held && !read_in_flight && !read_accept;
+
+  always_ff @(posedge clk_sdram or negedge sdram_rst_n)
+    if (!sdram_rst_n)
+      readout_fifo_rst_n <= 1'b0;
+    else
+      readout_fifo_rst_n <= !readout_start;
+
   logic [31:0]   landing [16];
   logic [3:0]    landing_write;
   logic [3:0]    landing_read;
   logic [4:0]    landing_count;
   logic          landing_push;
 
-  assign read_request  = fetch_left != '0 && !read_in_flight && landing_count <= 5'd8 && !request_held;
+  // The read request is registered like the write request. It allows one
+  // word less in the landing buffer because the last beat of a burst can land
+  // in the cycle after the flag was formed.
+  logic read_ready;
+  logic read_accept_seen;
+
+  always_ff @(posedge clk_sdram or negedge sdram_rst_n) begin
+    if (!sdram_rst_n) begin
+      read_ready       <= 1'b0;
+      read_accept_seen <= 1'b0;
+    end else begin
+      read_ready       <= fetch_left != '0 && !read_in_flight && landing_count <= 5'd7 && !request_held && !request_valid;
+      read_accept_seen <= read_accept;
+    end
+  end
+
+  assign read_request  = read_ready && !read_accept_seen && !readout_abort;
   assign read_burst    = fetch_burst;
-  assign landing_push  = read_beat_valid && skip_left == 3'd0 && deliver_left != '0 && !readout_abort;
+  assign landing_push  = read_beat_valid && skip_left == 3'd0 && delivering && !readout_abort;
   assign landing_valid = landing_count != 5'd0;
   assign landing_head  = landing[landing_read];
 
@@ -550,6 +598,7 @@ module trace_store import engine_pkg::*; #(
       fetch_left     <= '0;
       skip_left      <= '0;
       deliver_left   <= '0;
+      delivering     <= 1'b0;
       read_in_flight <= 1'b0;
       beats_seen     <= '0;
       request_held   <= 1'b0;
@@ -568,12 +617,14 @@ module trace_store import engine_pkg::*; #(
         fetch_left   <= '0;
         skip_left    <= '0;
         deliver_left <= '0;
-      end else if (request_held && !read_in_flight && !read_accept) begin
+        delivering   <= 1'b0;
+      end else if (readout_start) begin
         request_held <= request_valid;
         fetch_burst  <= 21'(request_copy[AW-1:0] >> 3);
         skip_left    <= request_copy[2:0];
         fetch_left   <= {1'b0, request_copy[2*AW-1:AW]} + (AW + 1)'(request_copy[2:0]);
         deliver_left <= request_copy[2*AW-1:AW];
+        delivering   <= request_copy[2*AW-1:AW] != '0;
       end else begin
         if (read_accept) begin
           read_in_flight <= 1'b1;
@@ -586,12 +637,14 @@ module trace_store import engine_pkg::*; #(
             read_in_flight <= 1'b0;
           if (skip_left != 3'd0)
             skip_left <= skip_left - 1'b1;
-          else if (deliver_left != '0)
+          else if (delivering) begin
             deliver_left <= deliver_left - 1'b1;
+            delivering   <= deliver_left != AW'(1);
+          end
         end
       end
 
-      if (readout_abort) begin
+      if (readout_abort || readout_start) begin
         landing_read  <= landing_write;
         landing_count <= '0;
       end else begin
@@ -605,7 +658,7 @@ module trace_store import engine_pkg::*; #(
   end
 
   // STATUS TO THE ENGINE SIDE
-  assign status_source = {deliver_left != '0, wrapped, store_full, init_done,
+  assign status_source = {delivering, wrapped, store_full, init_done,
                           sdram_drops, record_count, 24'(write_pointer)};
 
   sdram_ctrl #(.INIT_CYCLES(SDRAM_INIT_CYCLES)) controller (
