@@ -332,14 +332,12 @@ fault, an FT232H or SDRAM model error and a reset-rule fault.
      - 60
    * - ``rx_reset_end``
      - one good frame at a time on one port, with a receive-reset pulse timed
-       to land between four cycles before the frame's last byte and ten
-       cycles after it, on every port in turn while the others receive. The
-       offset from the last byte's cycle to the reset is measured at the
-       pins, and each offset from -3 to 8 must occur on every port. Each
-       frame must give exactly one of a good frame with three calls, a
-       partial frame or another outcome. It must be partial at offset 0 or
-       earlier and good from offset 10, and may change from partial to good
-       only once as the offset grows. Exact trace
+       to land around the frame's end, on every port in turn while the others
+       receive. At the pins A - L is measured (the packet path's first edge
+       at which the reset is low, less the edge that samples the last byte),
+       and each value from -2 to 7 must occur on every port. Each frame must
+       count exactly once, partial for A - L of 2 or less and good with its
+       three calls from 3 on. Exact trace
      - 16 timed frames a port, and retries for missed offsets
    * - ``host_engine_reset``
      - a port 4 result is held past the result timeout, and calls sent back
@@ -406,6 +404,9 @@ The figures below come from ``make top-test``, ``make top-full`` and
 
    * - Check
      - Figure
+   * - CI set, 22 runs (``make top-test`` at ``198019a``)
+     - 21 pass, and ``rx_reset_end`` fails as listed in the known issues.
+       The runs take 3 min 9 s after the build
    * - CI set, 22 runs (``make top-test`` at ``52efc05``)
      - 20 pass, and ``rx_reset_end`` and ``readout_flush`` fail as listed in
        the known issues. The runs take 3 min 0 s after the build, 65 s of it
@@ -455,8 +456,9 @@ The figures below come from ``make top-test``, ``make top-full`` and
        host mode was set again, every later call matches the model
    * - ``readout_flush``
      - 287 of 1,440 words valid in the timed-out read (after 1,198 us), and
-       the first readout still busy 200 us after the hold. The second readout
-       starts with a word left from the first
+       the first readout still busy 200 us after the hold. At ``52efc05``
+       the second readout started with a word left from the first. At
+       ``198019a`` it repeats the 287 words and the trace is exact
    * - ``top-xcheck``
      - no unknown value
 
@@ -516,8 +518,18 @@ planted.
        after the reset, and a call before host mode is set again is answered
        after 1.8 us with a result
    * - the partial-frame tracker never marks a frame as started
-     - ``rx_reset_end``, a frame cut at offset 0 or earlier is counted
+     - ``rx_reset_end``, every frame with A - L of 2 or less is counted
        nowhere, on every port
+   * - the MAC's end strobe ignores the receive reset
+     - ``rx_reset_end``, frames with A - L of 2 count both as good and as
+       partial
+   * - the receive reset reaches the MAC through a third synchronizer flop
+     - ``rx_reset_end``, frames with A - L of 2 count as good
+   * - the readout FIFO is not flushed when a readout starts
+     - ``readout_flush``, the second readout starts with a word left from
+       the first
+   * - the landing buffer keeps its words when a readout starts
+     - ``readout_flush``, the second readout starts with a stale word of 0
 
 Contract notes
 ~~~~~~~~~~~~~~
@@ -533,17 +545,14 @@ Contract notes
 - A write that pulses the engine or USB domain may get no response. The
   tests send it without waiting and resynchronize as the host protocol
   describes.
-- The packet path says that every frame that reaches its end has exactly
-  one outcome and that a frame cut by a receive reset has no end and counts
-  as partial. ``rx_reset_end`` reads this as one count per frame, with the
-  three calls exactly when it counts as good. The specification does not
-  name the cycle at which a frame counts as ended, so the test requires
-  partial only up to the cycle of the last byte and good only from ten cycles
-  after it, and in between only that the outcome changes once.
-- ``readout_flush`` checks that a readout set up after a timed-out one
-  delivers only its own words. The host protocol still says that words
-  arriving after a timeout are taken by the next trace read, so the test
-  fails on the current design and is listed in the known issues.
+- ``rx_reset_end`` uses the boundary that the packet path gives for the
+  behavioural capture (partial for A - L of 2 or less). With IDDRX1F, or a
+  synchronizer that takes an extra cycle in hardware, the boundary can move
+  by one edge, which the test does not cover.
+- ``readout_flush`` checks the host protocol's rule that setting up a
+  readout discards the words that a timed-out trace read left behind. Before
+  the readout FIFO was flushed at each readout, the second readout started
+  with such a word.
 
 Limits
 ~~~~~~

@@ -2,24 +2,22 @@
 // after its Bench class.
 
 // Outcome of one frame whose receive side was reset near its end. The offset
-// counts receive clock cycles from the cycle of the frame's last byte on the
-// pins (0) to the cycle in which the receive reset was asserted, so -1 is the
-// next-to-last byte and 1 the cycle after the frame.
+// is A - L in rising edges of RXC, with L the edge that samples the frame's
+// last byte and A the first edge at which the top's receive reset is low.
 struct EndTrial {
   unsigned port = 0;
   int offset = 0;
   unsigned good = 0, partial = 0, other = 0;
 };
 
-// Complete below this offset is impossible, and partial at or above the
-// second one, because the frame has long left the receive pipeline by then.
-constexpr int END_ALWAYS_PARTIAL = 0;
-constexpr int END_ALWAYS_COMPLETE = 10;
+// The packet path makes a frame partial for A - L of 2 or less and complete
+// from 3 on, with the behavioural DDR capture of this testbench.
+constexpr int END_LAST_PARTIAL = 2;
 
 // Offsets that each port must see at least once: the last four cycles of the
-// frame, the cycle after it and the receive pipeline up to the bridge write.
-constexpr int END_FIRST_REQUIRED = -3;
-constexpr int END_LAST_REQUIRED = 8;
+// frame, the boundary and the cycles after it up to the bridge write.
+constexpr int END_FIRST_REQUIRED = -2;
+constexpr int END_LAST_REQUIRED = 7;
 
 void test_rx_reset_end(Bench& b, unsigned length) {
   if (!b.setup())
@@ -27,7 +25,8 @@ void test_rx_reset_end(Bench& b, unsigned length) {
 
   // RECEIVE CLOCK WATCH
   // Rising edges are counted per port. The trial frame's last byte is the one
-  // sampled at the rising edge where the sender shows its last position.
+  // sampled at the rising edge where the sender shows its last position. The
+  // reset falls between two edges, so the next edge is the first to see it.
   struct Watch {
     uint64_t edges = 0, rising = 0;
     bool armed = false;
@@ -51,7 +50,7 @@ void test_rx_reset_end(Bench& b, unsigned length) {
       }
       bool reset_n = (b.board.domain_reset_n() >> (4 + p)) & 1;
       if (w.armed && !reset_n && w.last_reset_n && w.reset_at < 0) {
-        w.reset_at = int64_t(w.rising);
+        w.reset_at = int64_t(w.rising) + 1;
         w.reset_ps = b.board.now_ps();
       }
       w.last_reset_n = reset_n;
@@ -104,7 +103,7 @@ void test_rx_reset_end(Bench& b, unsigned length) {
     // The last byte is sampled about 8 * (8 + length) ns after the frame is
     // queued, so the frame is queued to put the reset at the target offset.
     double frame_ns = 8.0 * (8.0 + frame.bytes.size());
-    double lead = latency_ns - frame_ns - 8.0 * target;
+    double lead = latency_ns - frame_ns - 8.0 * (target - 1.0);
     w.armed = true;
     w.last_byte = w.reset_at = -1;
     w.last_position = 8 + frame.bytes.size() - 1;
@@ -151,16 +150,16 @@ void test_rx_reset_end(Bench& b, unsigned length) {
       t.other += after[n] - before[n];
     trials.push_back(t);
 
-    std::string where = "port " + std::to_string(port) + " reset at offset " + std::to_string(t.offset) + ": ";
+    std::string where = "port " + std::to_string(port) + " reset at A - L = " + std::to_string(t.offset) + ": ";
     b.expect(t.good + t.partial + t.other == 1, where + "good " + std::to_string(t.good) + ", partial " +
                                                     std::to_string(t.partial) + ", other " + std::to_string(t.other) +
                                                     ", expected exactly one outcome");
     b.expect(after[CALLS] - before[CALLS] == 3 * t.good, where + std::to_string(after[CALLS] - before[CALLS]) +
                                                              " calls for " + std::to_string(t.good) + " good frames");
-    if (t.offset <= END_ALWAYS_PARTIAL)
-      b.expect(t.partial == 1, where + "a frame cut before its end was not counted as partial");
-    if (t.offset >= END_ALWAYS_COMPLETE)
-      b.expect(t.good == 1, where + "a frame that had ended was not counted as good");
+    if (t.offset <= END_LAST_PARTIAL)
+      b.expect(t.partial == 1 && t.good == 0, where + "the frame must be partial");
+    else
+      b.expect(t.good == 1 && t.partial == 0, where + "the frame must be complete");
     b.expect(after[CLOCK_LOSS] == before[CLOCK_LOSS], where + "clock loss counted");
 
     if (t.good == 1) {
@@ -178,7 +177,7 @@ void test_rx_reset_end(Bench& b, unsigned length) {
     if (!calibrate(port))
       return;
     for (unsigned i = 0; i < length; i++) {
-      double target = END_FIRST_REQUIRED - 1.0 + (END_ALWAYS_COMPLETE - END_FIRST_REQUIRED + 3.0) * (i + 0.5) / length;
+      double target = END_FIRST_REQUIRED - 1.0 + (END_LAST_REQUIRED - END_FIRST_REQUIRED + 2.0) * (i + 0.5) / length;
       if (!run_trial(port, target))
         return;
     }
@@ -194,9 +193,7 @@ void test_rx_reset_end(Bench& b, unsigned length) {
       }
   }
 
-  // COVERAGE AND ORDER
-  // The outcome may change only once from partial to complete as the reset
-  // moves later.
+  // COVERAGE
   for (unsigned port = 0; port < 4; port++) {
     std::map<int, std::pair<unsigned, unsigned>> by_offset;
     for (const auto& t : trials)
@@ -206,18 +203,10 @@ void test_rx_reset_end(Bench& b, unsigned length) {
       }
     for (int offset = END_FIRST_REQUIRED; offset <= END_LAST_REQUIRED; offset++)
       b.expect(by_offset.count(offset) != 0, "port " + std::to_string(port) + ": no reset landed at offset " + std::to_string(offset));
-    int last_complete_seen = 1 << 30;
-    for (const auto& [offset, outcome] : by_offset) {
-      if (outcome.second && last_complete_seen == (1 << 30))
-        last_complete_seen = offset;
-      if (outcome.first && offset > last_complete_seen)
-        b.log.fail("port " + std::to_string(port) + ": partial at offset " + std::to_string(offset) +
-                   " after a complete frame at offset " + std::to_string(last_complete_seen));
-    }
     std::printf("RXEND port %u:", port);
     for (const auto& [offset, outcome] : by_offset)
       std::printf(" %d:%u/%u", offset, outcome.first, outcome.second);
-    std::printf("  (offset:partial/complete)\n");
+    std::printf("  (A - L:partial/complete)\n");
   }
   b.board.after_eval = nullptr;
 

@@ -213,10 +213,6 @@ each.
 - The trace store drops (and counts) records when four records a cycle
   arrive for more than about 20 cycles, as after an engine reset when the
   bridges empty. A 100-cycle burst stored 163 and dropped 237.
-- The readout FIFO is not flushed between trace readouts, so a timed-out
-  readout leaves words for the next one. `readout_flush` in `make top-test`
-  fails on it: the second readout starts with the words that the first left
-  behind.
 - The sequencer signature folds each 67-bit result to 32 bits before the
   signature register, so some two-bit errors within one result cancel.
 - A sequencer issues at most one generated call every four cycles, and its
@@ -229,11 +225,6 @@ each.
 - Parking a blocked sequencer call in each hash pipeline lets one sequencer
   call per pipeline be in flight, which caps the twelve sequencers at one
   call a cycle in all and cost 3.5 % of the uniform rate.
-- In a packet port, a receive reset asserted while the clock runs can meet a
-  bridge write asynchronously, and a reset in a frame's last cycle can count
-  that frame as partial. `rx_reset_end` in `make top-test` fails on it: a
-  receive reset asserted five receive cycles after a frame's last byte loses
-  the frame, which is counted nowhere and makes no calls.
 - The crossing check uses the worst routed path of each clock pair. It does
   not check that every synchronizer's first flop is fed by a register.
 - `make pack` straight after `make synth` once failed to parse
