@@ -404,13 +404,12 @@ The figures below come from ``make top-test``, ``make top-full`` and
 
    * - Check
      - Figure
-   * - CI set, 22 runs (``make top-test`` at ``198019a``)
-     - 21 pass, and ``rx_reset_end`` fails as listed in the known issues.
-       The runs take 3 min 9 s after the build
-   * - CI set, 22 runs (``make top-test`` at ``52efc05``)
-     - 20 pass, and ``rx_reset_end`` and ``readout_flush`` fail as listed in
-       the known issues. The runs take 3 min 0 s after the build, 65 s of it
-       in the five runs that start at ``transmit``
+   * - CI set, 22 runs (``make top-test`` at ``8882fbb``)
+     - all pass, 2 min 58 s for the runs after the build, 61 s of it in the
+       five runs from ``transmit`` on
+   * - CI set, 22 runs (``make top-test`` at ``52efc05``, before the
+       receive reset rule and the readout flush)
+     - 20 pass, and ``rx_reset_end`` and ``readout_flush`` fail
    * - CI set, 17 runs (``make top-test`` at ``8aa9192``)
      - all pass, 2 min 0 s wall clock for the runs after the build
    * - full set, the 13 runs before the host-call tests
@@ -448,9 +447,11 @@ The figures below come from ``make top-test``, ``make top-full`` and
        its gap), and the runs launched during the hold start 8 byte times
        after the release
    * - ``rx_reset_end``
-     - every offset from -3 to 8 reached on every port, -5 to 12 in all.
-       Partial up to offset 4 and good from offset 6. At offset 5 the frame
-       is counted nowhere and makes no calls, on all four ports
+     - every A - L from -2 to 7 reached on every port, -5 to 9 in all. Up to
+       2 every frame is partial and from 3 on every frame is good, as the
+       packet path states. At ``52efc05``, before the receive reset was taken
+       at a clock edge, a frame whose reset came 6 edges after its last byte
+       was counted nowhere and made no calls, on all four ports
    * - ``host_engine_reset``
      - reason 7 after 1,312 us for both held calls and after 83.2 us before
        host mode was set again, every later call matches the model
@@ -525,6 +526,8 @@ planted.
        partial
    * - the receive reset reaches the MAC through a third synchronizer flop
      - ``rx_reset_end``, frames with A - L of 2 count as good
+   * - the receive reset reaches the MAC from the synchronizer's first flop
+     - ``rx_reset_end``, frames with A - L of 3 count as partial
    * - the readout FIFO is not flushed when a readout starts
      - ``readout_flush``, the second readout starts with a word left from
        the first
