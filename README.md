@@ -234,11 +234,15 @@ each.
 ### Verification
 
 - The top-level testbench decodes the transmit frames only in `transmit`
-  and `transmit_reset` (`reset_tx` counts them), does not test a launch
-  that meets a frame on the line, does not read the trace window, and does
-  not replay the
-  engine's commit events (results are exact there because no two ports write
-  one entry).
+  and `transmit_reset` (`reset_tx` counts them) and does not test a launch
+  that meets a frame on the line. Only the tests that use the engine probe
+  read the trace window and replay the engine's commit events. The others
+  are exact because no two ports write one entry.
+- `rx_reset_end` times the receive reset from the host link against a
+  measured latency, so where inside a receive cycle it lands is not
+  controlled. `readout_flush` holds the trace readout stream through a
+  probe (`tb/top/readout_probe.sv`), as the host-call tests hold port 4
+  results, because no host traffic keeps the readout back for 1.1 ms.
 - The Murphi message model holds one hash call per port (two ran past five
   minutes), merges execute and write-back, and reads two trie levels. The
   pipeline model has no liveness property, because rumur's liveness check
