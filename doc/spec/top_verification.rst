@@ -502,6 +502,11 @@ The figures below come from ``make top-test``, ``make top-full`` and
 
    * - Check
      - Figure
+   * - CI set, 28 runs (``make top-test`` at ``2cbd85d``)
+     - stops at 18 ns: the return crossbar's check that its copies agree
+       fires before the first reset press, while the flops still hold zero.
+       In a copy with that check held off for the first 10 us all 28 runs
+       pass, in 5 min 23 s of runs after the build
    * - CI set, 22 runs (``make top-test`` at ``8882fbb``)
      - all pass, 2 min 58 s for the runs after the build, 61 s of it in the
        five runs from ``transmit`` on
