@@ -206,7 +206,7 @@ whether that test has run on the design as it stands.
        to the same port), ``make top-test`` (``host_late_result``, and
        ``host_engine_reset`` with calls sent back to back after a late
        result and an owed result cleared by an engine reset)
-     - fixed, both top-level tests pass
+     - fixed, both top-level tests pass at ``8882fbb``
    * - C5
      - The bank note gave 21 cycles for an LPM lookup and the rate table
        gave figures from before the paired crossbar.
@@ -277,7 +277,7 @@ whether that test has run on the design as it stands.
      - ``make top-test`` (``host_engine_reset``: a call after the reset is
        answered with reason 7 and never reaches port 4, and calls after the
        host sets host mode again get their own results)
-     - fixed in the documents, passes ``make top-test``
+     - fixed in the documents, ``host_engine_reset`` passes at ``8882fbb``
    * - E3
      - A descriptor written in the cycle before a port accepts a call is
        not seen by that call, because the pipeline reads the descriptor when

@@ -238,7 +238,6 @@ each.
   runs before the first reset, and the top-level testbench starts every
   flop at zero. With the check held off for the first 10 us (a copy of the
   RTL) all 28 top-level runs pass.
-
 - The top-level testbench decodes the transmit frames only in `transmit`
   and `transmit_reset` (`reset_tx` counts them) and does not test a launch
   that meets a frame on the line. Only the tests that use the engine probe
