@@ -215,6 +215,20 @@ result with the chosen bits inverted, so the next result is never touched.
 Only ``sequencer_signature`` uses this. The result hold of the host-call
 probe and this replacement are the only ways the testbench alters the design.
 
+A second probe (``tb/top/readout_probe.sv``) counts the words that pass on the
+trace readout stream between the trace store and the host bridge and, on
+request, forces both ends of that stream low once a given number of words has
+passed. ``readout_flush`` uses it to make a trace read time out in the middle
+of a readout, because the SDRAM is never kept from the readout for the
+65,536 cycles of the USB clock that the bridge waits.
+
+The transmit pins are decoded in C++ at every edge of ``TXC``. A byte is
+complete at the falling edge, with the low nibble and ``TX_EN`` shown while
+``TXC`` is high and the high nibble and ``TX_EN ^ TX_ER`` while it is low, as
+a PHY that adds the clock delay samples them. The rising edges count the byte
+times, so gaps and frame spacing are exact. The expected frame is built from
+the template the host loaded, the field value and a CRC-32 over the data.
+
 Tests
 ~~~~~
 
@@ -392,6 +406,52 @@ fault, an FT232H or SDRAM model error and a reset-rule fault.
        signature over the changed result and differ from the clean one. A
        last clean run must equal the model
      - 145 errors
+   * - ``transmit``
+     - the four transmitters send minimum test frames at once, each with its
+       own template and a stepping field that wraps past ``0xFFFF``. Every
+       frame is decoded at the pins: preamble and SFD, every data byte against
+       the template and the field, the FCS, ``TX_ER`` low, a gap of exactly
+       ``TX_GAP`` byte times, exactly ``TX_COUNT`` frames and ``STATUS`` bit 1
+       clear afterwards. ``TXC`` must run at 125 MHz within 200 ppm and the
+       four runs must overlap. A second launch sends 200-byte frames with the
+       field's low byte at 128, 128-byte frames with the field at byte 0,
+       61-byte frames with a gap of 13 and a continuous run that a
+       ``TX_CONTROL`` write stops, after which at most the frame that had
+       begun may follow
+     - 200
+   * - ``transmit_reset``
+     - continuous minimum frames on all four ports while the transmit domain
+       is pulsed, again until the reset lands inside a frame. Earlier frames
+       are whole, the frame on the line is a prefix of its own frame with at
+       most one byte after the reset, and nothing follows. Launches are then
+       written to every port while the domain is held in reset. Nothing is
+       sent during the hold, and after the release every port sends its run
+       whole, starting within eight byte times of the release
+     - 60
+   * - ``rx_reset_end``
+     - one good frame at a time on one port, with a receive-reset pulse timed
+       to land around the frame's end, on every port in turn while the others
+       receive. At the pins A - L is measured (the packet path's first edge
+       at which the reset is low, less the edge that samples the last byte),
+       and each value from -2 to 7 must occur on every port. Each frame must
+       count exactly once, partial for A - L of 2 or less and good with its
+       three calls from 3 on. Exact trace
+     - 16 timed frames a port, and retries for missed offsets
+   * - ``host_engine_reset``
+     - a port 4 result is held past the result timeout, and calls sent back
+       to back after the hold must get their own results. A second held
+       result is still owed when the engine is reset. Sequencer 0 must then
+       read generate mode, and a call must be answered with reason 7 after
+       more than 81 us without reaching port 4. Once host mode is set again
+       the calls must match the cleared model, so the owed count was cleared
+     - 12 calls in each batch
+   * - ``readout_flush``
+     - after traffic the trace is read with one trace read whose stream the
+       probe holds after a fifth of its words, so the bridge times out and
+       pads the response. The hold ends, and a second readout of the whole
+       trace, set up once the first has left the SDRAM side or after 200 us,
+       must repeat the words that the first delivered and give an exact trace
+     - 40
    * - ``top-xcheck`` (Icarus)
      - from reset, with three UDP frames on each port and an echo on the host
        link. No pin output, no request port valid or ready, no bus select or
@@ -442,6 +502,17 @@ The figures below come from ``make top-test``, ``make top-full`` and
 
    * - Check
      - Figure
+   * - CI set, 28 runs (``make top-test`` at ``2cbd85d``)
+     - stops at 18 ns: the return crossbar's check that its copies agree
+       fires before the first reset press, while the flops still hold zero.
+       In a copy with that check held off for the first 10 us all 28 runs
+       pass, in 5 min 23 s of runs after the build
+   * - CI set, 22 runs (``make top-test`` at ``8882fbb``)
+     - all pass, 2 min 58 s for the runs after the build, 61 s of it in the
+       five runs from ``transmit`` on
+   * - CI set, 22 runs (``make top-test`` at ``52efc05``, before the
+       receive reset rule and the readout flush)
+     - 20 pass, and ``rx_reset_end`` and ``readout_flush`` fail
    * - CI set, 17 runs (``make top-test`` at ``8aa9192``)
      - all pass, 2 min 0 s wall clock for the runs after the build
    * - full set, the 13 runs before the host-call tests
@@ -506,6 +577,27 @@ The figures below come from ``make top-test``, ``make top-full`` and
      - 145 errors (2,316 in the long run, every pair of the 67 bits) all
        change the signature, and every signature equals the model's over the
        changed result
+   * - ``transmit``
+     - 200 minimum frames on each port at 1.4881 Mframe/s, every byte, FCS
+       and gap as expected
+   * - ``transmit_reset``
+     - frames cut after 45, 29 and 13 bytes on ports 0 to 2 (port 3 was in
+       its gap), and the runs launched during the hold start 8 byte times
+       after the release
+   * - ``rx_reset_end``
+     - every A - L from -2 to 7 reached on every port, -5 to 9 in all. Up to
+       2 every frame is partial and from 3 on every frame is good, as the
+       packet path states. At ``52efc05``, before the receive reset was taken
+       at a clock edge, a frame whose reset came 6 edges after its last byte
+       was counted nowhere and made no calls, on all four ports
+   * - ``host_engine_reset``
+     - reason 7 after 1,312 us for both held calls and after 83.2 us before
+       host mode was set again, every later call matches the model
+   * - ``readout_flush``
+     - 287 of 1,440 words valid in the timed-out read (after 1,198 us), and
+       the first readout still busy 200 us after the hold. At ``52efc05``
+       the second readout started with a word left from the first. At
+       ``198019a`` it repeats the 287 words and the trace is exact
    * - ``top-xcheck``
      - no unknown value
 
@@ -546,6 +638,39 @@ rows, which are the design before a change.
    * - the bridge never counts a result owed for a timed-out call
      - ``host_late_result``, the call after the timeouts is answered with
        the first timed-out call's result
+   * - the transmitter puts the field's second byte two bytes after its
+       first
+     - ``transmit``, byte 43 of the first frame on port 0 is ``0xBF``
+       against ``0x9B``, and likewise on every port
+   * - the transmitter's ``TX_EN`` register keeps its value through the
+       transmit reset
+     - ``transmit_reset``, the cut frames run on for 164 zero bytes
+   * - the transmitter acknowledges a launch seen in its first three cycles
+       after a reset and drops it
+     - ``transmit_reset``, every port sends 0 of its 60 frames after a
+       launch written during the reset
+   * - the bridge keeps its count of owed results through an engine reset
+     - ``host_engine_reset``, the first call after the reset gets the result
+       of the next one and the calls after it get no response
+   * - sequencer 0 keeps host mode through an engine reset
+     - ``host_engine_reset``, ``CONTROL`` reads ``0x100`` and ``STATUS`` 4
+       after the reset, and a call before host mode is set again is answered
+       after 1.8 us with a result
+   * - the partial-frame tracker never marks a frame as started
+     - ``rx_reset_end``, every frame with A - L of 2 or less is counted
+       nowhere, on every port
+   * - the MAC's end strobe ignores the receive reset
+     - ``rx_reset_end``, frames with A - L of 2 count both as good and as
+       partial
+   * - the receive reset reaches the MAC through a third synchronizer flop
+     - ``rx_reset_end``, frames with A - L of 2 count as good
+   * - the receive reset reaches the MAC from the synchronizer's first flop
+     - ``rx_reset_end``, frames with A - L of 3 count as partial
+   * - the readout FIFO is not flushed when a readout starts
+     - ``readout_flush``, the second readout starts with a word left from
+       the first
+   * - the landing buffer keeps its words when a readout starts
+     - ``readout_flush``, the second readout starts with a stale word of 0
    * - the window writes the records of lanes 2 and 3 into each other's
        place
      - ``trace_window``, lane 2 of the first row differs at both depths
@@ -585,12 +710,29 @@ Contract notes
 - A write that pulses the engine or USB domain may get no response. The
   tests send it without waiting and resynchronize as the host protocol
   describes.
+- ``rx_reset_end`` uses the boundary that the packet path gives for the
+  behavioural capture (partial for A - L of 2 or less). With IDDRX1F, or a
+  synchronizer that takes an extra cycle in hardware, the boundary can move
+  by one edge, which the test does not cover.
+- ``readout_flush`` checks the host protocol's rule that setting up a
+  readout discards the words that a timed-out trace read left behind. Before
+  the readout FIFO was flushed at each readout, the second readout started
+  with such a word.
 
 Limits
 ~~~~~~
 
-- The transmit pins are counted, not decoded, so the test frames' FCS and
-  stepping field are not checked at the top level.
+- The transmit pins are decoded only in ``transmit`` and ``transmit_reset``.
+  ``reset_tx`` still counts ``TX_EN`` edges. A launch that arrives while a
+  frame is on the line, whose field may then carry the new start value, is
+  not tested, nor a transmit reset during the launch handshake.
+- ``rx_reset_end`` times each reset from the host link, so the offsets are
+  reached by stepping the frame against a measured latency, and the jitter of
+  the engine and USB clocks spreads them. Missed offsets are tried again up
+  to twelve times. The reset reaches the receive side asynchronously, so
+  where inside a receive cycle it lands is not controlled.
+- ``readout_flush`` holds the readout stream in the probe, which no host
+  traffic can do.
 - The engine's accept and commit events are left unconnected in ``top``. The
   engine probe reads them inside ``map_engine`` by hierarchical name, so only
   the tests that use it (``trace_window``, ``window_reset``,

@@ -12,6 +12,7 @@
 #include "bench.h"
 #include "engine_probe.h"
 #include "host_probe.h"
+#include "readout_probe.h"
 #include "sequencer_model.h"
 #include "verilated.h"
 
@@ -1032,6 +1033,10 @@ void test_host_sequencer(Bench& b, unsigned length) {
 #include "contention_tests.h"
 #include "trace_tests.h"
 #include "sequencer_tests.h"
+#include "transmit_tests.h"
+#include "receive_end_tests.h"
+#include "host_reset_tests.h"
+#include "readout_tests.h"
 
 struct TestEntry {
   const char* name;
@@ -1061,6 +1066,11 @@ const TestEntry tests[] = {
     {"contention", test_contention},
     {"sequencer_rate", test_sequencer_rate},
     {"sequencer_signature", test_sequencer_signature},
+    {"transmit", test_transmit},
+    {"transmit_reset", test_transmit_reset},
+    {"rx_reset_end", test_rx_reset_end},
+    {"host_engine_reset", test_host_engine_reset},
+    {"readout_flush", test_readout_flush},
 };
 
 }
