@@ -370,15 +370,46 @@ module top
   assign host_result_value  = sequencer[0].result_value;
 
   // HOST BRIDGE
+  // Every FT232H pin has its flops in the I/O cell, inside the bridge. The
+  // data buffers and the input delays are here, so that the bridge can also
+  // be placed out of context.
   logic [7:0]  usb_data_in;
   logic [7:0]  usb_data_out;
-  logic        usb_data_oe;
+  logic [7:0]  usb_data_hiz;
+  logic        usb_rxf_in;
+  logic        usb_txe_in;
   logic        readout_valid;
   logic        readout_ready;
   logic [31:0] readout_data;
 
-  assign usb_data    = usb_data_oe ? usb_data_out : 8'hzz;
+`ifdef FPGA_MACROS
+
+  // Each input passes the I/O cell's delay line ahead of its flop. The
+  // 127 taps (about 3.2 ns) give the hold margin that the FT232H budget
+  // derives for a flop clocked through the primary clock network.
+  localparam int USB_INPUT_DELAY_TAPS = 127;
+
+  for (genvar i = 0; i < 8; i++) begin : usb_data_pad
+    logic pad_in;
+
+    BB     pad   (.I(usb_data_out[i]), .T(usb_data_hiz[i]), .O(pad_in), .B(usb_data[i]));
+    DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(USB_INPUT_DELAY_TAPS)) delay (.A(pad_in), .Z(usb_data_in[i]));
+  end
+
+  DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(USB_INPUT_DELAY_TAPS)) usb_rxf_delay (.A(usb_rxf_n), .Z(usb_rxf_in));
+  DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(USB_INPUT_DELAY_TAPS)) usb_txe_delay (.A(usb_txe_n), .Z(usb_txe_in));
+
+`else
+
+  for (genvar i = 0; i < 8; i++) begin : usb_data_pad
+    assign usb_data[i] = usb_data_hiz[i] ? 1'bz : usb_data_out[i];
+  end
+
   assign usb_data_in = usb_data;
+  assign usb_rxf_in  = usb_rxf_n;
+  assign usb_txe_in  = usb_txe_n;
+
+`endif
 
   logic bridge_eng_rst_n;
 
@@ -391,9 +422,9 @@ module top
     .eng_rst_n          (bridge_eng_rst_n),
     .usb_data_in        (usb_data_in),
     .usb_data_out       (usb_data_out),
-    .usb_data_oe        (usb_data_oe),
-    .usb_rxf_n          (usb_rxf_n),
-    .usb_txe_n          (usb_txe_n),
+    .usb_data_hiz       (usb_data_hiz),
+    .usb_rxf_n          (usb_rxf_in),
+    .usb_txe_n          (usb_txe_in),
     .usb_rd_n           (usb_rd_n),
     .usb_wr_n           (usb_wr_n),
     .usb_oe_n           (usb_oe_n),

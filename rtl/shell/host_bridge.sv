@@ -7,7 +7,7 @@ module host_bridge import engine_pkg::*; (
   // FT232H synchronous FIFO pins
   input  logic [7:0]  usb_data_in,
   output logic [7:0]  usb_data_out,
-  output logic        usb_data_oe,
+  output logic [7:0]  usb_data_hiz,
   input  logic        usb_rxf_n,
   input  logic        usb_txe_n,
   output logic        usb_rd_n,
@@ -57,7 +57,7 @@ module host_bridge import engine_pkg::*; (
 
   host_ft245 pins (
     .clk_usb, .usb_rst_n,
-    .usb_data_in, .usb_data_out, .usb_data_oe,
+    .usb_data_in, .usb_data_out, .usb_data_hiz,
     .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_siwu_n,
     .rx_valid, .rx_ready, .rx_data,
     .tx_valid, .tx_ready, .tx_data, .tx_flush

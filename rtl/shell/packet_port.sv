@@ -372,8 +372,24 @@ module packet_port import engine_pkg::*; #(parameter int PORT = 0) (
     endcase
   end
 
-  assign phy_reset_n = config_rst_n && !phy_reset;
-  assign mdc         = 1'b0;
+  assign mdc = 1'b0;
+
+  // PHY RESET PIN
+  // The pin is driven straight from a flop, in its I/O cell on the FPGA, so
+  // that it cannot glitch. The device reset clears it at once.
+`ifdef FPGA_MACROS
+  logic phy_reset_clear;
+
+  assign phy_reset_clear = !config_rst_n;
+
+  OFS1P3DX phy_reset_reg (.SCLK(clk_eng), .SP(1'b1), .CD(phy_reset_clear), .D(!phy_reset), .Q(phy_reset_n));
+`else
+  always_ff @(posedge clk_eng or negedge config_rst_n)
+    if (!config_rst_n)
+      phy_reset_n <= 1'b0;
+    else
+      phy_reset_n <= !phy_reset;
+`endif
 
   // TRANSMIT LAUNCH
   // Settings are copied into the launch set a cycle before the request rises

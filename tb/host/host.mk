@@ -43,7 +43,7 @@ $(HOST_BUILD)/trace_store_tb.log: $(TRACE_STORE_RTL) $(TRACE_STORE_TB)
 host-synth:
 	mkdir -p $(HOST_BUILD)
 	TMPDIR=/tmp yosys -q -l $(HOST_BUILD)/synth_host_bridge.log \
-	  -p "read_slang -DFPGA_MACROS $(HOST_BRIDGE_RTL) --top host_bridge; synth_ecp5 -nowidelut -top host_bridge; tee -o $(HOST_BUILD)/synth_host_bridge.txt stat"
+	  -p "read_verilog -lib +/ecp5/cells_ff.vh +/ecp5/cells_io.vh; read_slang -DFPGA_MACROS $(HOST_BRIDGE_RTL) --top host_bridge; synth_ecp5 -nowidelut -top host_bridge; tee -o $(HOST_BUILD)/synth_host_bridge.txt stat"
 	TMPDIR=/tmp yosys -q -l $(HOST_BUILD)/synth_trace_store.log \
 	  -p "read_slang -DFPGA_MACROS $(TRACE_STORE_RTL) --top trace_store; synth_ecp5 -nowidelut -top trace_store; tee -o $(HOST_BUILD)/synth_trace_store.txt stat"
 	python3 tb/host/synth_budget.py $(HOST_BUILD)/synth_host_bridge.txt 2
@@ -55,7 +55,7 @@ host-pnr: $(HOST_BUILD)/pnr_host_bridge.log $(HOST_BUILD)/pnr_trace_store.log
 
 $(HOST_BUILD)/pnr_host_bridge.log: $(HOST_BRIDGE_RTL) tb/host/ooc_clocks.py
 	mkdir -p $(HOST_BUILD)
-	TMPDIR=/tmp yosys -q -p "read_slang -DFPGA_MACROS $(HOST_BRIDGE_RTL) --top host_bridge; synth_ecp5 -nowidelut -top host_bridge -json $(HOST_BUILD)/host_bridge.json"
+	TMPDIR=/tmp yosys -q -p "read_verilog -lib +/ecp5/cells_ff.vh +/ecp5/cells_io.vh; read_slang -DFPGA_MACROS $(HOST_BRIDGE_RTL) --top host_bridge; synth_ecp5 -nowidelut -top host_bridge -json $(HOST_BUILD)/host_bridge.json"
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static --seed 1 \
 	  --json $(HOST_BUILD)/host_bridge.json --pre-pack tb/host/ooc_clocks.py -l $(HOST_BUILD)/pnr_host_bridge.out
 	mv $(HOST_BUILD)/pnr_host_bridge.out $@

@@ -13,15 +13,15 @@ module host_bridge_tb;
   always #10 clk_eng = ~clk_eng;
 
   // PINS
-  logic [7:0] usb_data_in, usb_data_out;
-  logic       usb_data_oe, usb_rxf_n, usb_txe_n, usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n;
-  int         model_errors, siwu_pulses;
+  logic [7:0] usb_data_in, usb_data_out, usb_data_hiz;
+  logic       usb_rxf_n, usb_txe_n, usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n;
+  int         model_errors, siwu_pulses, refused_writes;
 
   ft232h_model #(.STALL_PERCENT(10), .SEED(7)) ft232h (
     .clkout        (clk_usb),
     .data_to_fpga  (usb_data_in),
     .data_from_fpga(usb_data_out),
-    .fpga_drives   (usb_data_oe),
+    .fpga_drives   (!usb_data_hiz[0]),
     .rxf_n         (usb_rxf_n),
     .txe_n         (usb_txe_n),
     .rd_n          (usb_rd_n),
@@ -29,7 +29,8 @@ module host_bridge_tb;
     .oe_n          (usb_oe_n),
     .siwu_n        (usb_siwu_n),
     .error_count   (model_errors),
-    .siwu_pulses   (siwu_pulses)
+    .siwu_pulses   (siwu_pulses),
+    .refused_writes(refused_writes)
   );
 
   // BUS
@@ -199,24 +200,32 @@ module host_bridge_tb;
     ft232h.host_send(corrupt ? ~crc : crc);
   endtask
 
+  // A byte that does not come within the wait ends the reply, and the
+  // check of the awaited reply then fails.
+  logic reply_missing = 1'b0;
+
   task next_byte(output logic [7:0] value);
     int waited;
     waited = 0;
-    while (ft232h.host_available() == 0 && waited < 200000) begin
+    value = 8'd0;
+    while (ft232h.host_available() == 0 && waited < 200000 && !reply_missing) begin
       @(posedge clk_usb);
       waited++;
     end
-    if (waited >= 200000) begin
-      $display("%t FAIL: no response byte", $time);
-      $finish;
+    if (ft232h.host_available() == 0) begin
+      if (!reply_missing)
+        $display("%t no response byte", $time);
+      reply_missing = 1'b1;
+    end else begin
+      ft232h.host_receive(value);
     end
-    ft232h.host_receive(value);
   endtask
 
   // Reads one response frame, skipping bytes until the sync byte.
   task get_reply();
     logic [7:0] value, crc;
-    do next_byte(value); while (value != SYNC_RESPONSE);
+    reply_missing = 1'b0;
+    do next_byte(value); while (value != SYNC_RESPONSE && !reply_missing);
     next_byte(reply_code);
     next_byte(reply_tag);
     next_byte(value);
@@ -241,8 +250,8 @@ module host_bridge_tb;
       if (!reply_check_ok)
         bad_frames++;
       tries++;
-    end while ((!reply_check_ok || reply_tag != tag) && tries < 8);
-    check(reply_check_ok && reply_tag == tag && reply_code == code,
+    end while ((!reply_check_ok || reply_tag != tag) && tries < 8 && !reply_missing);
+    check(!reply_missing && reply_check_ok && reply_tag == tag && reply_code == code,
           $sformatf("%s: code %h tag %h, expected %h %h (payload %h %h)", what, reply_code, reply_tag, code, tag, reply[0], reply[1]));
   endtask
 
@@ -279,6 +288,120 @@ module host_bridge_tb;
           $sformatf("read %h gave %h, expected %h", address, reply_word(0), value));
   endtask
 
+  // PIN FLOW CONTROL CASES
+  // The flags reach the bridge a cycle late. Each case holds a flag high in
+  // the middle of a burst, at a chosen offset from the first strobe.
+  task wait_for_strobe(input logic is_write);
+    int waited;
+    waited = 0;
+    while ((is_write ? usb_wr_n : usb_rd_n) && waited < 100000) begin
+      @(negedge clk_usb);
+      waited++;
+    end
+  endtask
+
+  task txe_rise_case(input int words, input int delay, input int hold, input logic [7:0] tag);
+    int refused_before, first;
+    refused_before = refused_writes;
+    first = readout_limit;
+    readout_limit = readout_limit + words;
+    frame[0] = 8'(words); frame[1] = 8'd0;
+    send_frame(CMD_TRACE_READ, tag, LEN_TRACE_READ, 1'b0);
+    wait_for_strobe(1'b1);
+    repeat (delay) @(negedge clk_usb);
+    ft232h.hold_txe = 1'b1;
+    repeat (hold) @(negedge clk_usb);
+    ft232h.hold_txe = 1'b0;
+    expect_reply(RSP_TRACE_READ, tag, $sformatf("TXE# high after %0d cycles of a burst", delay));
+    begin
+      logic words_good;
+      words_good = reply_length == 4 * words + 2 && reply[4 * words] == 8'(words);
+      for (int w = 0; w < words; w++)
+        words_good &= reply_word(4 * w) == 32'hC0DE_0000 + 32'(first + w);
+      check(words_good, $sformatf("TXE# high after %0d cycles: response payload", delay));
+    end
+    check(refused_writes > refused_before,
+          $sformatf("TXE# high after %0d cycles: no byte refused", delay));
+    $display("%t TXE# held high for %0d cycles from cycle %0d of a burst: %0d offers refused by the model",
+             $time, hold, delay, refused_writes - refused_before);
+  endtask
+
+  task rxf_rise_case(input int delay, input int hold, input logic [7:0] tag);
+    logic [127:0] key;
+    key = {64'(tag), 64'h0BAD_F00D_0000_0000 + 64'(delay)};
+    host_call_send(4, 4'd2, 4'd1, key, 64'(hold), tag);
+    wait_for_strobe(1'b0);
+    repeat (delay) @(negedge clk_usb);
+    ft232h.hold_rxf = 1'b1;
+    repeat (hold) @(negedge clk_usb);
+    ft232h.hold_rxf = 1'b0;
+    expect_reply(CMD_HOST_CALL | RSP_FLAG, tag, $sformatf("RXF# high after %0d cycles of a read", delay));
+    check(reply_length == 9 && {reply_word(5), reply_word(1)} == key[63:0] + 64'(hold) + 64'd4,
+          $sformatf("RXF# high after %0d cycles: call result", delay));
+  endtask
+
+  task pin_cases();
+    // TXE# rising inside a response burst, at several offsets and lengths,
+    // with the random stalls off so that every refused byte comes from the case
+    ft232h.stalls_off = 1'b1;
+    for (int c = 0; c < 6; c++)
+      txe_rise_case(24, c, 1 + c % 3, 8'(8'h84 + c));
+
+    // RXF# rising inside a command read
+    for (int c = 0; c < 6; c++)
+      rxf_rise_case(c * 3, 1 + c % 3, 8'(8'h8A + c));
+    ft232h.stalls_off = 1'b0;
+
+    // back-to-back frames in both directions while TXE# pulses every few cycles
+    begin
+      int refused_before;
+      refused_before = refused_writes;
+      fork
+        begin
+          for (int e = 0; e < 8; e++) begin
+            for (int k = 0; k < 4; k++)
+              frame[k] = 8'(8'h11 * (k + 1) + 8'(e));
+            send_frame(CMD_ECHO, 8'(8'hE0 + e), LEN_ECHO, 1'b0);
+          end
+          reg_read(16'h5004, 8'hE8);
+          reg_read(16'h2404, 8'hE9);
+        end
+        begin
+          wait_for_strobe(1'b1);
+          for (int p = 0; p < 40; p++) begin
+            repeat (2 + p % 4) @(negedge clk_usb);
+            ft232h.hold_txe = 1'b1;
+            repeat (1 + p % 2) @(negedge clk_usb);
+            ft232h.hold_txe = 1'b0;
+          end
+        end
+      join_any
+      for (int e = 0; e < 8; e++) begin
+        expect_reply(CMD_ECHO | RSP_FLAG, 8'(8'hE0 + e), $sformatf("back-to-back echo %0d", e));
+        check(reply_word(0) == {8'(8'h44 + e), 8'(8'h33 + e), 8'(8'h22 + e), 8'(8'h11 + e)},
+              $sformatf("back-to-back echo %0d payload", e));
+      end
+      expect_reply(CMD_REG_READ | RSP_FLAG, 8'hE8, "back-to-back read 1");
+      check(reply_word(0) == 32'hDEADBEEF, "back-to-back read 1 value");
+      expect_reply(CMD_REG_READ | RSP_FLAG, 8'hE9, "back-to-back read 2");
+      check(reply_word(0) == 32'hDEADBEEF, "back-to-back read 2 value");
+      wait fork;
+      check(refused_writes > refused_before, "back-to-back: no byte refused");
+    end
+  endtask
+
+  task finish_run();
+    repeat (100) @(posedge clk_usb);
+    check(model_errors == 0, $sformatf("FT232H model flagged %0d protocol errors", model_errors));
+    $display("host_bridge_tb: %0d checks, %0d failures, %0d frames failed their check byte, %0d send-immediate pulses",
+             checks, failures, bad_frames, siwu_pulses);
+    if (failures == 0)
+      $display("PASS host_bridge_tb");
+    else
+      $display("FAIL host_bridge_tb");
+    $finish;
+  endtask
+
   // TEST SEQUENCE
   logic [15:0] addresses [8];
   logic [127:0] call_key [24];
@@ -299,9 +422,17 @@ module host_bridge_tb;
     @(posedge clk_usb);
     usb_rst_n = 1'b1;
     repeat (20) @(posedge clk_eng);
-    check(!$isunknown({usb_data_oe, usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n, bus_req, engine_sel,
-                       sequencer_sel, packet_sel, trace_sel, status_sel, host_call_valid,
-                       host_result_ready, readout_ready}), "control outputs known after reset");
+    // Icarus 13 gives $isunknown as 1 for a known vector wider than 32 bits, so the reduction is tested.
+    check((^{usb_data_hiz, usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n, bus_req, engine_sel,
+             sequencer_sel, packet_sel, trace_sel, status_sel, host_call_valid,
+             host_result_ready, readout_ready}) !== 1'bx, "control outputs known after reset");
+
+    // +pin_cases runs the flag cases alone, without random stalls
+    if ($test$plusargs("pin_cases")) begin
+      ft232h.stalls_off = 1'b1;
+      pin_cases();
+      finish_run();
+    end
 
     // echo
     frame[0] = 8'h11; frame[1] = 8'h22; frame[2] = 8'h33; frame[3] = 8'h44;
@@ -405,6 +536,8 @@ module host_bridge_tb;
     check(reply_word(8) == 32'hC0DE_000C && reply_word(12) == 32'h0 && reply[20] == 8'd3,
           "short trace read padding");
 
+    pin_cases();
+
     // USB reset in the middle of a command
     frame[0] = 8'h30; frame[1] = 8'h00; frame[2] = 8'hEE; frame[3] = 8'hEE; frame[4] = 8'hEE; frame[5] = 8'hEE;
     ft232h.host_send(SYNC_COMMAND);
@@ -492,15 +625,7 @@ module host_bridge_tb;
     drop_results = 1'b0;
     expect_read(16'h0034, 32'h600D_0003, 8'hD3);
 
-    repeat (100) @(posedge clk_usb);
-    check(model_errors == 0, $sformatf("FT232H model flagged %0d protocol errors", model_errors));
-    $display("host_bridge_tb: %0d checks, %0d failures, %0d frames failed their check byte, %0d send-immediate pulses",
-             checks, failures, bad_frames, siwu_pulses);
-    if (failures == 0)
-      $display("PASS host_bridge_tb");
-    else
-      $display("FAIL host_bridge_tb");
-    $finish;
+    finish_run();
   end
 
   initial begin

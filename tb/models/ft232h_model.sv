@@ -4,6 +4,7 @@ module ft232h_model #(
   parameter real CLOCK_PERIOD_NS = 16.667,
   parameter int  BUFFER_LOG2     = 14,
   parameter int  STALL_PERCENT   = 0,     // chance a cycle shows RXF# or TXE# high with work pending
+  parameter int  TXE_HIGH_MIN    = 2,     // edges that TXE# stays high once it rises
   parameter int  SEED            = 1,
   parameter bit  VERBOSE         = 1'b1
 ) (
@@ -18,7 +19,8 @@ module ft232h_model #(
   input  logic       oe_n,
   input  logic       siwu_n,
   output int         error_count,
-  output int         siwu_pulses
+  output int         siwu_pulses,
+  output int         refused_writes      // edges with WR# low while TXE# was high
 );
 
   localparam int BUFFER = 1 << BUFFER_LOG2;
@@ -30,6 +32,12 @@ module ft232h_model #(
   int         from_fpga_head, from_fpga_tail;
   int         random_state;
   logic       oe_was_low;
+  int         txe_high_edges;
+  logic       hold_rxf;          // set by the testbench to show RXF# high
+  logic       hold_txe;          // set by the testbench to show TXE# high
+  logic       stalls_off;        // set by the testbench to stop the random stalls
+  logic       refused_pending;
+  logic [7:0] refused_byte;
 
   initial begin
     clkout = 1'b0;
@@ -38,6 +46,13 @@ module ft232h_model #(
     random_state = SEED;
     error_count = 0;
     siwu_pulses = 0;
+    refused_writes = 0;
+    txe_high_edges = 0;
+    hold_rxf = 1'b0;
+    hold_txe = 1'b0;
+    stalls_off = 1'b0;
+    refused_pending = 1'b0;
+    refused_byte = 8'd0;
     rxf_n = 1'b1;
     txe_n = 1'b1;
     oe_was_low = 1'b0;
@@ -67,7 +82,7 @@ module ft232h_model #(
 
   function automatic logic stall();
     random_state = random_state * 1103515245 + 12345;
-    stall = STALL_PERCENT != 0 && ((random_state >>> 16) & 32'h7FFF) % 100 < STALL_PERCENT;
+    stall = STALL_PERCENT != 0 && !stalls_off && ((random_state >>> 16) & 32'h7FFF) % 100 < STALL_PERCENT;
   endfunction
 
   // The chip drives D while OE# is low.
@@ -91,11 +106,23 @@ module ft232h_model #(
     to_fpga_head <= next_head;
 
     // transmit direction, FPGA to host
+    // A byte offered while TXE# is high is not taken, so the FPGA must offer
+    // it again before any later byte.
+    if (!wr_n && txe_n) begin
+      refused_writes++;
+      if (!refused_pending) begin
+        refused_pending = 1'b1;
+        refused_byte    = data_from_fpga;
+      end
+    end
     if (!wr_n && !txe_n) begin
       if (!fpga_drives)
         flag("WR# low without the FPGA driving D");
       if (!oe_n)
         flag("WR# low while OE# is low");
+      if (refused_pending && data_from_fpga != refused_byte)
+        flag($sformatf("byte %h taken before the refused byte %h", data_from_fpga, refused_byte));
+      refused_pending = 1'b0;
       from_fpga[from_fpga_tail % BUFFER] = data_from_fpga;
       from_fpga_tail++;
     end
@@ -104,8 +131,10 @@ module ft232h_model #(
       siwu_pulses++;
 
     oe_was_low = !oe_n;
-    rxf_n <= next_head == to_fpga_tail || stall();
-    txe_n <= from_fpga_tail - from_fpga_head >= BUFFER - 1 || stall();
+    txe_high_edges = txe_n ? txe_high_edges + 1 : 0;
+    rxf_n <= next_head == to_fpga_tail || hold_rxf || stall();
+    txe_n <= from_fpga_tail - from_fpga_head >= BUFFER - 1 || hold_txe || stall() ||
+             (txe_n && txe_high_edges < TXE_HIGH_MIN);
   end
 
 endmodule

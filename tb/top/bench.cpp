@@ -274,17 +274,36 @@ void Board::usb_after_edge() {
     chip.to_fpga.pop_front();
 
   // TRANSMIT DIRECTION
+  // A refused byte must be the next one taken, unless the FPGA's USB side
+  // has been reset since, which drops it. Before power-up the flops hold
+  // zero, so WR# is low then.
+  if (!chip_checks || top_->usb_resets != chip.resets_seen) {
+    chip.refused_pending = false;
+    chip.resets_seen = top_->usb_resets;
+  }
+  if (!chip.wr_n && chip.txe_n) {
+    chip.refused_writes++;
+    if (!chip.refused_pending) {
+      chip.refused_pending = true;
+      chip.refused_byte = chip.bus;
+    }
+  }
   if (!chip.wr_n && !chip.txe_n) {
     if (!chip.fpga_drives)
       flag("WR# low without the FPGA driving D");
     if (!chip.oe_n)
       flag("WR# low while OE# is low");
+    if (chip.refused_pending && chip.bus != chip.refused_byte)
+      flag("byte taken before the refused byte");
+    chip.refused_pending = false;
     chip.from_fpga.push_back(chip.bus);
   }
 
   chip.oe_was_low = !chip.oe_n;
+  chip.txe_high_edges = chip.txe_n ? chip.txe_high_edges + 1 : 0;
   chip.rxf_n = chip.to_fpga.empty() || chip.stall();
-  chip.txe_n = chip.from_fpga.size() >= chip.buffer_limit - 1 || chip.stall();
+  chip.txe_n = chip.from_fpga.size() >= chip.buffer_limit - 1 || chip.stall() ||
+               (chip.txe_n && chip.txe_high_edges < 2);
   top_->usb_rxf_n = chip.rxf_n;
   top_->usb_txe_n = chip.txe_n;
   top_->usb_chip_data = chip.to_fpga.empty() ? 0 : chip.to_fpga.front();

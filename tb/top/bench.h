@@ -58,6 +58,11 @@ struct UsbChip {
   bool rxf_n = true;
   bool txe_n = true;
   bool oe_was_low = false;
+  unsigned txe_high_edges = 0;     // TXE# stays high for two edges once it rises
+  bool refused_pending = false;
+  uint8_t refused_byte = 0;
+  uint64_t refused_writes = 0;
+  int resets_seen = 0;
   size_t buffer_limit = 16384;
   // pins sampled before the edge
   bool rd_n = true, wr_n = true, oe_n = true, fpga_drives = false;

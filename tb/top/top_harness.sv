@@ -60,7 +60,7 @@ module top_harness (
   // The FT232H drives D while OE# is low.
   assign usb_data        = usb_oe_n ? 8'hzz : usb_chip_data;
   assign usb_bus         = usb_data;
-  assign usb_fpga_drives = dut.usb_data_oe;
+  assign usb_fpga_drives = !dut.usb_data_hiz[0];
 
   assign sdram_dq = device_drives ? device_dq : 32'hzzzz_zzzz;
 

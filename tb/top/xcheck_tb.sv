@@ -48,9 +48,9 @@ module xcheck_tb;
   );
 
   ft232h_model #(.VERBOSE(1'b1)) chip (
-    .clkout(usb_clkout), .data_to_fpga(chip_data), .data_from_fpga(usb_data), .fpga_drives(dut.usb_data_oe),
+    .clkout(usb_clkout), .data_to_fpga(chip_data), .data_from_fpga(usb_data), .fpga_drives(!dut.usb_data_hiz[0]),
     .rxf_n(usb_rxf_n), .txe_n(usb_txe_n), .rd_n(usb_rd_n), .wr_n(usb_wr_n), .oe_n(usb_oe_n), .siwu_n(usb_siwu_n),
-    .error_count(), .siwu_pulses());
+    .error_count(), .siwu_pulses(), .refused_writes());
 
   // The pads hold CKE low in reset, which the model does not support.
   sdram_model #(.VERBOSE(1'b0)) sdram (
@@ -166,8 +166,8 @@ module xcheck_tb;
   end
 
   always @(posedge usb_clkout) if (checking) begin
-    check_known("USB strobes", {usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n, dut.usb_data_oe}, 5);
-    if (dut.usb_data_oe)
+    check_known("USB strobes", {usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n, dut.usb_data_hiz}, 12);
+    if (!dut.usb_data_hiz[0])
       check_known("USB data", usb_data, 8);
     check_known("readout ready", dut.readout_ready, 1);
   end
