@@ -69,10 +69,17 @@ I/O cells
   configuration and while the SDRAM domain is in reset.
 - The SDRAM clock pin is an ``ODDRX1F`` on ``clk_sdram_shift`` with its data
   inputs tied to 1 and 0.
-- The FT232H data bus is inferred as a tri-state buffer from
-  ``usb_data_oe``. The MDIO pins are ``BB`` cells held released.
+- Every FT232H pin has its flops in its own I/O cell on ``clk_usb``,
+  instantiated in ``host_ft245`` in the same way, and each FT232H input
+  passes the cell's delay line (``DELAYG``, 127 steps) first. The data pins
+  are ``BB`` cells driven from their output and output enable flops. The
+  timing budget is in the host bridge specification.
+- Each PHY reset leaves an ``OFS1P3DX`` on ``clk_eng`` in its I/O cell,
+  cleared by the device reset, so the pin never passes a LUT.
+- The MDIO pins are ``BB`` cells held released.
 
-``flow/timing_report.py`` checks the SDRAM pad cells in every routed design.
+``flow/timing_report.py`` checks the SDRAM, FT232H and PHY reset pad cells in
+every routed design.
 
 Open pins
 ---------

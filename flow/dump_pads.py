@@ -15,6 +15,21 @@ def reference(cell, port):
     return {"cell": cell.name, "type": cell.type, "port": port}
 
 
+def input_delay_taps(pad):
+    # Delay line setting of the I/O logic that reads the pad, 0 when there is none
+    for port_name, port in pad.ports:
+        if port_name != "O" or port.net is None:
+            continue
+        for user in port.net.users:
+            if user.cell.type not in ("IOLOGIC", "SIOLOGIC"):
+                continue
+            for key, value in user.cell.params:
+                if key == "DELAY.DEL_VALUE":
+                    value = str(value)
+                    return int(value, 2) if set(value) <= {"0", "1"} else int(value)
+    return 0
+
+
 # PADS
 pads = {}
 for name, cell in ctx.cells:
@@ -34,7 +49,7 @@ for name, cell in ctx.cells:
                 sink["delay"] = nanoseconds(ctx.getNetinfoRouteDelay(net, user))
                 entry["users"].append(sink)
         ports[port_name] = entry
-    pads[name] = {"bel": str(cell.bel), "ports": ports}
+    pads[name] = {"bel": str(cell.bel), "ports": ports, "input_delay_taps": input_delay_taps(cell)}
 
 # CLOCK PINS
 clock_pins = {}

@@ -9,6 +9,9 @@ from cdc_check import ASYNC, Report, table_rows
 
 IO_LOGIC = ("IOLOGIC", "SIOLOGIC")
 
+# Step of the I/O cell's input delay line, an assumed figure of the FT232H budget
+DELAY_TAP_NS = 0.025
+
 
 def pin_of(pad):
     bidirectional = pad["ports"].get("B", {})
@@ -116,6 +119,21 @@ def measure(name, pins, pads, timing, clock, reference):
             raise LookupError("no routed net out of these pads")
         pin = max(figures, key=figures.get)
         return figures[pin], pin, "routed net out of the pad (pads.json)", figures
+
+    if name in ("input_delay_min", "input_delay_max"):
+        pick = min if name.endswith("min") else max
+        figures = {}
+        for pin, (_, pad) in pins.items():
+            users = route_out_of(pad)
+            if not users:
+                continue
+            if "input_delay_taps" not in pad:
+                raise LookupError("pads.json has no input delay settings")
+            figures[pin] = pick(user["delay"] for user in users) + pad["input_delay_taps"] * DELAY_TAP_NS
+        if not figures:
+            raise LookupError("no routed net out of these pads")
+        pin = pick(figures, key=figures.get)
+        return figures[pin], pin, "pad routing plus the I/O cell's input delay (pads.json)", figures
 
     if name in ("clock_insertion", "clock_output", "skew_out"):
         figures = {}

@@ -259,16 +259,21 @@ def read_sites(lpf_path, iodb_path):
     return sites
 
 
-def sdram_section(report, routed, sites):
-    report.section("SDRAM pads")
-    cells = routed["modules"]["top"]["cells"]
-    netnames = routed["modules"]["top"]["netnames"]
+def io_logic_by_site(cells):
     logic = {}
-    for name, cell in cells.items():
+    for cell in cells.values():
         if cell["type"] in ("IOLOGIC", "SIOLOGIC"):
             match = re.match(r"X(\d+)/Y(\d+)/S?IOLOGIC([A-D])", cell["attributes"].get("NEXTPNR_BEL", ""))
             if match:
                 logic[(int(match.group(1)), int(match.group(2)), match.group(3))] = cell
+    return logic
+
+
+def sdram_section(report, routed, sites):
+    report.section("SDRAM pads")
+    cells = routed["modules"]["top"]["cells"]
+    netnames = routed["modules"]["top"]["netnames"]
+    logic = io_logic_by_site(cells)
 
     shift_bits = set()
     for name, net in netnames.items():
@@ -324,6 +329,55 @@ def sdram_section(report, routed, sites):
         report.fail(f"CLKOS3 lags CLKOS by {shift:.2f} ns, {SDRAM_SHIFT_NS} ns planned")
 
 
+USB_INPUTS = re.compile(r"^usb_(data\[\d\]|rxf_n|txe_n)$")
+USB_OUTPUTS = re.compile(r"^usb_(data\[\d\]|rd_n|wr_n|oe_n|siwu_n)$")
+USB_STROBES = re.compile(r"^usb_(rd_n|wr_n|oe_n|siwu_n)$")
+PHY_RESET = re.compile(r"^phy\d_reset_n$")
+
+
+def pin_flop_section(report, routed, sites):
+    # Every FT232H pin and PHY reset has its flops in its own I/O cell, the
+    # inputs behind the delay line. The strobes and the data release come up
+    # high, the PHY resets low.
+    report.section("FT232H and PHY reset pads")
+    start = len(report.failures)
+    logic = io_logic_by_site(routed["modules"]["top"]["cells"])
+    pins = sorted(p for p in sites if USB_INPUTS.match(p) or USB_OUTPUTS.match(p) or PHY_RESET.match(p))
+    if not pins:
+        report.fail("no FT232H or PHY reset pin in the constraints")
+    registered = 0
+    for pin in pins:
+        cell = logic.get(sites[pin])
+        if cell is None:
+            report.fail(f"{pin}: no I/O logic at its pad")
+            continue
+        params = cell["parameters"]
+        used = lambda port: bool(cell["connections"].get(port))
+        problems = []
+        if (USB_OUTPUTS.match(pin) or PHY_RESET.match(pin)) and not used("TXDATA0"):
+            problems.append("output flop not in the I/O cell")
+        if USB_INPUTS.match(pin):
+            if not used("INFF"):
+                problems.append("input flop not in the I/O cell")
+            taps = str(params.get("DELAY.DEL_VALUE", "0"))
+            if int(taps, 2 if set(taps) <= {"0", "1"} else 10) == 0:
+                problems.append("input delay not set")
+        if pin.startswith("usb_data[") and not used("TSDATA0"):
+            problems.append("output enable flop not in the I/O cell")
+        if pin.startswith("usb_data[") and params.get("TSREG.REGSET") != "SET":
+            problems.append("output enable does not come up off")
+        if USB_STROBES.match(pin) and params.get("OUTREG.REGSET") != "SET":
+            problems.append("output flop does not come up high")
+        if PHY_RESET.match(pin) and params.get("OUTREG.REGSET") != "RESET":
+            problems.append("output flop does not come up low")
+        if problems:
+            report.fail(f"{pin}: {', '.join(problems)}")
+        else:
+            registered += 1
+    report.add(f"{registered} of {len(pins)} FT232H and PHY reset pins have their flops in the I/O cell")
+    report.verdict("pin flops", start)
+
+
 def budget_section(report, title, doc, table, timing, pads):
     report.section(title)
     start = len(report.failures)
@@ -357,7 +411,7 @@ def summary(committed, folders):
     return 0 if ok else 1
 
 
-SECTIONS = ["clocks", "hold", "paths", "crossings", "sdram", "budgets", "utilization"]
+SECTIONS = ["clocks", "hold", "paths", "crossings", "sdram", "pins", "budgets", "utilization"]
 
 
 def load(path, report, what):
@@ -405,10 +459,14 @@ def main():
         hold_section(report, block, timing)
     if "paths" in sections:
         worst_paths_section(report, timing)
-    if "sdram" in sections:
+    if {"sdram", "pins"} & set(sections):
         routed = load(args.routed, report, "routed netlist")
         if routed is not None:
-            sdram_section(report, routed, read_sites(args.lpf, args.iodb))
+            sites = read_sites(args.lpf, args.iodb)
+            if "sdram" in sections:
+                sdram_section(report, routed, sites)
+            if "pins" in sections:
+                pin_flop_section(report, routed, sites)
         del routed
     if "crossings" in sections:
         crossing_section(report, block, timing, args.crossings, args.netlist, pads)

@@ -46,8 +46,9 @@ an engine reset.
      - RW
      - 0
      - 0
-     - 1 holds the PHY in reset. ``phy_reset_n`` is also low during the
-       device reset
+     - 1 holds the PHY in reset, from one ``clk_eng`` cycle after the
+       write. ``phy_reset_n`` leaves an I/O cell flop, and the device reset
+       clears it at once
    * - 0x10
      - STATUS
      - RO

@@ -16,7 +16,8 @@ format and the commands are given in *Host protocol*.
      - Work
    * - ``host_ft245``
      - ``clk_usb``
-     - FT232H pins, bus direction, four-byte receive skid buffer
+     - FT232H pin flops, bus direction, four-byte receive skid buffer,
+       four-byte transmit replay buffer
    * - ``host_usb_framer``
      - ``clk_usb``
      - finds command frames, builds response frames, adds trace readout
@@ -29,27 +30,103 @@ format and the commands are given in *Host protocol*.
 FT232H pins
 ~~~~~~~~~~~
 
-All pin outputs are registered and all pin inputs are sampled at the rising
-edge of ``clk_usb``. A byte is received at an edge where ``RD#`` (as driven
-in the cycle before) and ``RXF#`` are both low, and sent at an edge where
-``WR#`` and ``TXE#`` are both low.
+Every FT232H pin has its flops in its own I/O cell, all on ``clk_usb`` and
+all cleared or preset by the USB reset. ``host_ft245`` instantiates them, and
+``top`` adds the data buffers and the input delay lines.
 
-- Reading: ``OE#`` goes low one cycle before ``RD#``. ``RD#`` stays low while
-  ``RXF#`` is low and the skid buffer can take the byte of the next edge.
-  The buffer keeps a free entry for it, because ``RD#`` rises one edge after
-  the decision to stop.
-- Writing: the byte waits in the output register and ``WR#`` is driven low
-  only in the cycle after ``TXE#`` was seen low. A byte that was not taken is
-  held and offered again.
-- Turnaround: ``OE#`` is high and ``usb_data_oe`` is low for at least one
-  cycle between directions, so the chip and the FPGA never drive ``D``
-  together.
-- Fairness: a direction keeps the bus for at most 64 bytes while the other
-  has work, and writing gives way at once when ``TXE#`` is high and a byte
-  waits to be read.
-- ``SIWU#`` is pulsed low for one cycle after the last byte of a response
-  frame has left with nothing queued behind it, so short responses go out
-  without waiting for the chip's latency timer.
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - I/O cell flops
+     - After reset
+   * - ``D[7:0]``
+     - input behind a 127-tap delay line, output, output enable
+     - released
+   * - ``RXF#``, ``TXE#``
+     - input behind a 127-tap delay line
+     - high
+   * - ``RD#``, ``WR#``, ``OE#``, ``SIWU#``
+     - output
+     - high
+
+The bridge therefore learns of ``RXF#``, ``TXE#`` and ``D`` one cycle after
+the edge at which the chip showed them. It keeps fabric copies of the strobes
+it drove at that edge (``rd_seen``, ``wr_seen``) and counts a transfer from
+the pair, as the FT232H datasheet's description of the FT245 synchronous FIFO
+interface mode defines it. The chip moves a byte only at a rising edge of
+``CLKOUT`` at which both its flag and the FPGA's strobe are low:
+
+- a byte is read at an edge where ``RXF#`` and ``RD#`` were both low,
+- a byte is written at an edge where ``TXE#`` and ``WR#`` were both low.
+
+A strobe decided in one cycle reaches the pin at the next edge, so each
+decision rests on the flags of the edge before the one it acts on.
+
+Reading
+^^^^^^^
+
+``OE#`` goes low one cycle before ``RD#``, and ``RD#`` stays low while the
+last ``RXF#`` seen was low and the skid buffer has two free entries after the
+byte now arriving, because the bytes of the next two edges can still come.
+``RD#`` low while ``RXF#`` has risen moves nothing, and that edge is not
+counted. When ``RXF#`` is seen high the bus is released and opened again
+once it is seen low.
+
+::
+
+   edge      1  2  3  4  5  6  7  8  9  10
+   RXF#      L  L  L  H  H  L  L  L  L  L
+   OE#       L  L  L  L  L  H  H  L  L  L
+   RD#       L  L  L  L  L  H  H  H  L  L
+   D         a  b  c  d  d  .  .  d  d  e
+   taken     a  b  c  -  -  -  -  -  d  e
+
+Writing
+^^^^^^^
+
+A byte taken from the framer waits in a four-entry replay buffer until an
+edge has moved it. ``WR#`` is driven low for the next byte only while the
+last ``TXE#`` seen was low. A byte offered at an edge where ``TXE#`` was high
+is refused, and when the bridge sees the refusal it offers again from the
+oldest byte not yet moved.
+
+::
+
+   edge      1  2  3  4  5  6  7  8  9
+   TXE#      L  L  H  H  L  L  L  L  L
+   WR#       L  L  L  L  H  H  L  L  L
+   D         A  B  C  D  .  .  C  D  E
+   taken     A  B  -  -  -  -  C  D  E
+
+Byte ``D`` was put on the pins before ``C`` was seen refused. It can only be
+refused too if ``TXE#``, once risen, stays high for the following edge, so
+we assume that of the chip (``t_txe_high`` below). A single-edge ``TXE#``
+pulse would let ``D`` through ahead of ``C`` and corrupt the frame, which the
+host then sees as a failed check byte. The FT232H models keep ``TXE#`` high
+for two edges and flag any byte taken ahead of a refused one.
+
+Turnaround and send-immediate
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+- ``OE#`` is high and the data pins are released for at least one cycle
+  between directions, so the chip and the FPGA never drive ``D`` together.
+  A byte still waiting for its result when the bus turns is kept in the
+  replay buffer and offered again if it was refused.
+- A direction keeps the bus for at most 64 bytes while the other has work,
+  and writing gives way at once when ``TXE#`` is high and a byte waits to be
+  read.
+- ``SIWU#`` is pulsed low for one cycle once the last byte of a response
+  frame has been moved with nothing queued behind it, so short responses go
+  out without waiting for the chip's latency timer.
+
+Each flag seen a cycle late adds one ``clk_usb`` cycle to a command and one
+to its response, so a host call takes two cycles (33 ns) longer than with
+flags used straight from the pins. The host testbench run with ``+latency``
+(``vvp -n build/host/host_bridge_tb.vvp +latency``, no random stalls) gives
+717 ns for an echo from its first command byte to its last response byte,
+against 683 ns with the same run patched into the bridge of commit
+``5800774``.
 
 Framing on the USB side
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -199,14 +276,14 @@ the other way, far inside the 16.7 ns bound.
 Pin timing
 ~~~~~~~~~~
 
-Every USB-side register runs on ``CLKOUT`` through a global clock, so the
-FPGA's edge at a register comes later than the edge at the ``CLKOUT`` pin by
-the clock insertion. The insertion delays the capture of the inputs, which
-helps setup and hurts hold, and it delays the launch of the outputs. The
-60 MHz period is 16.67 ns. The FT232H figures are assumed and not taken from
-a checked device datasheet, and so are the FPGA figures that nextpnr does
-not model (it gives 0 ns on the global clock network and has no pad buffer
-delay).
+Every pin flop runs on ``CLKOUT`` through the primary clock network, so the
+FPGA's edge at a flop comes later than the edge at the ``CLKOUT`` pin by the
+clock insertion. The insertion delays the capture of the inputs, which helps
+setup and hurts hold, and it delays the launch of the outputs. The 60 MHz
+period is 16.67 ns. The FT232H figures are assumed and not taken from a
+checked device datasheet, and so are the FPGA figures that nextpnr does not
+model (it gives 0 ns on the global clock network, has no pad buffer delay
+and no delay inside the I/O cell).
 
 .. list-table::
    :header-rows: 1
@@ -223,80 +300,89 @@ delay).
      - 8.0 ns, 0 ns
      - FT232H input setup and hold to ``CLKOUT``
      - assumed
+   * - t_txe_high
+     - 2 periods at least
+     - time ``TXE#`` stays high once it rises
+     - assumed
    * - t_ins
      - 1.5 to 3.5 ns
-     - ``CLKOUT`` pin to a register's clock pin (input buffer, primary
-       clock network)
+     - ``CLKOUT`` pin to a flop's clock pin (input buffer, primary clock
+       network)
      - assumed
    * - t_ibuf, t_obuf
      - 0.5 to 1.5 ns, 2.0 ns
      - input and output buffer
      - assumed
+   * - t_co
+     - 0.5 ns
+     - I/O cell output flop, clock to output
+     - assumed
    * - t_su, t_h
      - 0.5 ns, 0.5 ns
-     - setup and hold of the first register
+     - setup and hold of the I/O cell input flop
      - assumed
-   * - t_reg_pad
+   * - t_tap
+     - 25 ps
+     - step of the input delay line, 127 steps set
+     - assumed
+   * - t_route_out, t_route_in
      - routed
-     - register clock-to-output, logic and routing to the pad
-     - nextpnr
-   * - t_pad_reg
-     - routed
-     - pad to the first register, routing and logic
+     - routing between an I/O cell flop and its pad
      - nextpnr
 
-Outputs must reach the chip ``t_chip_su`` before the next edge:
+Outputs must reach the chip ``t_chip_su`` before the next edge. The chip's
+hold of 0 ns is met by any positive delay.
 
 ::
 
-   t_ins(max) + t_reg_pad + t_obuf + t_chip_su <= 16.67
-   ->  t_reg_pad <= 16.67 - 3.5 - 2.0 - 8.0 = 3.17 ns
+   t_ins(max) + t_co + t_route_out + t_obuf + t_chip_su <= 16.67
+   ->  t_route_out <= 16.67 - 3.5 - 0.5 - 2.0 - 8.0 = 2.67 ns
 
-The chip's hold of 0 ns is met by any positive delay. Inputs must be stable
-``t_su`` before the FPGA edge and ``t_h`` after it:
+Inputs must be stable ``t_su`` before the FPGA edge and ``t_h`` after it.
+With ``t_in = t_route_in + 127 t_tap``:
 
 ::
 
-   setup:  t_chip_out(max) + t_ibuf(max) + t_pad_reg + t_su <= 16.67 + t_ins(min)
-           ->  t_pad_reg <= 16.67 + 1.5 - 7.2 - 1.5 - 0.5 = 8.97 ns
-   hold:   t_chip_out(min) + t_ibuf(min) + t_pad_reg >= t_ins(max) + t_h
-           ->  t_pad_reg >= 3.5 + 0.5 - 1.0 - 0.5 = 2.50 ns
+   setup:  t_chip_out(max) + t_ibuf(max) + t_in + t_su <= 16.67 + t_ins(min)
+           ->  t_in <= 16.67 + 1.5 - 7.2 - 1.5 - 0.5 = 8.97 ns
+   hold:   t_chip_out(min) + t_ibuf(min) + t_in >= t_ins(max) + t_h
+           ->  t_in >= 3.5 + 0.5 - 1.0 - 0.5 = 2.50 ns
 
-The hold limit follows from the clock insertion. An input register in the
-I/O cell with its input delay set, or a clock that does not pass the
-global network, would change the derivation. The data, strobe and flag
-registers belong in the I/O cells.
+The hold limit follows from the clock insertion, and the delay line meets
+it. At 127 steps (3.18 ns) the hold margin is about 0.7 ns and the setup
+margin about 5.7 ns, with the 0.05 ns of routing that nextpnr gives between
+the pad and its I/O cell. If the delay line's step were smaller than
+assumed, hold would be lost first, so the step is the figure to confirm
+before the budget is relied on.
 
 ``flow/timing_report.py`` checks these rows on every place and route and
-fails on a row whose figure breaks its limit or cannot be found. The
-figures come from nextpnr's detailed timing report: arrival at the pad for
-the outputs, arrival from a pad at the first ``usb_clkout`` register for the
-inputs. The longest input path is the worst path that nextpnr lists from a
-pad into ``usb_clkout``. The shortest leaves out any register input that the
-same net also reaches from a register, because the report does not tell the
-two arrivals apart. The I/O cell row reads the routed netlist's connections
-at each pad (``pads.json``).
+fails on a row whose figure breaks its limit or cannot be found. The I/O
+cell row and the routing rows read the routed delays at each pad
+(``pads.json``), and the input rows add the delay line setting of the I/O
+cell that reads the pad. Its pins section also checks in the routed netlist
+that every FT232H pin and PHY reset has its flops in the I/O cell at its
+site, with the delay line set on each input and the reset values of the
+table above.
 
 .. csv-table:: FT232H routed figures
    :header: "Quantity", "Pins", "Clock", "Measure", "Reference", "Limit (ns)"
 
    "Registers in the I/O cells", "``usb_(data\[\d\]|rd_n|wr_n|oe_n|siwu_n|rxf_n|txe_n)``", "``usb_clkout``", "``io_register``", "", "-"
-   "Register to pad, outputs", "``usb_(data\[\d\]|rd_n|wr_n|oe_n|siwu_n)``", "``usb_clkout``", "``register_to_pad``", "", "<= 3.17"
-   "Register to pad, data output enable", "``usb_data\[\d\]``", "``usb_clkout``", "``enable_to_pad``", "", "<= 3.17"
-   "Pad to register, longest", "``usb_.*``", "``usb_clkout``", "``pad_to_register_max``", "", "<= 8.97"
-   "Pad to register, shortest", "``usb_.*``", "``usb_clkout``", "``pad_to_register_min``", "", ">= 2.50"
+   "I/O cell flop to pad, routing", "``usb_(data\[\d\]|rd_n|wr_n|oe_n|siwu_n)``", "``usb_clkout``", "``pad_route_out``", "", "<= 2.67"
+   "Output enable to pad, routing", "``usb_data\[\d\]``", "``usb_clkout``", "``pad_route_enable``", "", "<= 2.67"
+   "Pad to input flop with the delay line, longest", "``usb_(data\[\d\]|rxf_n|txe_n)``", "``usb_clkout``", "``input_delay_max``", "", "<= 8.97"
+   "Pad to input flop with the delay line, shortest", "``usb_(data\[\d\]|rxf_n|txe_n)``", "``usb_clkout``", "``input_delay_min``", "", ">= 2.50"
 
-On the routed image of ``runs/second_pnr.md``, timed again with the detailed
-report, the outputs take 2.65 ns and the output enable 3.02 ns, inside the
-budget, but the inputs break it both ways:
-
-- no USB pin is registered in its I/O cell. The outputs come from fabric
-  flops, the output enable passes an inverter LUT, and the data inputs are
-  written straight into the receive skid buffer's LUT RAM,
-- ``TXE#`` reaches the framer's ``symbol_start`` through the response FIFO's
-  read pointer logic in 9.77 ns, over the 8.97 ns setup limit,
-- the shortest input path, from ``usb_data`` to the skid buffer's write
-  data, is 1.42 ns, under the 2.50 ns hold limit.
+Before the pins had their flops in the I/O cells, the routed image of
+``runs/second_pnr.md`` broke the input budget both ways. ``TXE#`` reached the
+framer's ``symbol_start`` through the response FIFO's read pointer logic in
+9.77 ns against 8.97 ns, and ``usb_data`` reached the skid buffer's LUT RAM
+in 1.42 ns against 2.50 ns. No pin flop now has logic in front of it, and
+the delay line sets the shortest input path. The full image has not been
+placed and routed again since, so the rows above have been checked only on
+the small block of ``make flow-test`` and the flops only in the packed
+netlist of the image (all 14 FT232H pins and the four PHY resets in
+``IOLOGIC`` sites, each input with 127 delay steps).
 
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
@@ -304,32 +390,48 @@ Resources and timing
 The figures come from ``make host-pnr``, which synthesizes the bridge alone
 with ``synth_ecp5 -nowidelut`` and places and routes it out of context with
 ``clk_eng`` at 66.7 MHz and ``clk_usb`` at 80 MHz, a third above their
-clocks (seed 1, static placer), at commit ``4f273dc``.
+clocks (seed 1, static placer). Out of context the pin flops lose their
+``syn_useioff`` attribute and are placed in the fabric. The first column is
+the bridge before its pin flops moved into the I/O cells (commit
+``5800774``).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Result
+     - Before
+     - Now
      - Budget
    * - LUT4 (nextpnr total, carry and RAM included)
      - 1,343
+     - 1,410
      - 1,500
    * - logic cells placed (``TRELLIS_COMB``)
      - 1,417
+     - 1,484
      -
    * - flip-flops
      - 960
+     - 991
      -
    * - EBR
      - 2
      - 2
+     - 2
    * - ``clk_usb`` Fmax after routing
      - 93.3 MHz
+     - 90.7 MHz
      - 80 MHz
    * - ``clk_eng`` Fmax after routing
      - 99.9 MHz
+     - 100.9 MHz
      - 66.7 MHz
+
+The replay buffer, the fabric copies of the strobes and the separate output
+decode cost 55 LUT4 and 31 flip-flops in the synthesized bridge (1,129 to
+1,184 LUT4 in ``stat``). The worst ``clk_usb`` path (11.0 ns) runs from the
+response FIFO's block RAM output through the framer's ``symbol_start`` and
+the FIFO's read pointer increment, as before. No pin flag is on it any more.
 
 The OR of the register read data took 216 LUT4 out of the synthesized
 bridge (1,964 to 1,748 LUT4 in ``stat``), the cut to one host port a
@@ -338,9 +440,9 @@ shifts its bytes out instead of selecting them, with a seven-bit receive
 count in the framer, another 55. Synthesized with the hierarchy kept
 (``read_slang --keep-hierarchy``, ``synth_ecp5 -noflatten``), the engine
 side (``host_command``) counts 855, the USB framer 341, each async FIFO 82
-and the pin interface 70. These counts add up to more than the flat
-synthesis, and ABC moves them by a few tens of LUTs from one run to the
-next.
+and the pin interface 70, all before the pin flops moved. These counts add
+up to more than the flat synthesis, and ABC moves them by a few tens of
+LUTs from one run to the next.
 
 Verification
 ~~~~~~~~~~~~
@@ -350,7 +452,7 @@ Verification
 divided clock and a stand-in for port 4 that answers each call in issue order
 after 10 to 87 cycles.
 
-.. list-table:: Last run (``make host-test`` at commit ``05e30ea``)
+.. list-table:: Last run (``make host-test`` at commit ``d323aab``)
    :header-rows: 1
 
    * - Case
@@ -385,10 +487,21 @@ after 10 to 87 cycles.
      - none unknown
    * - read data of every slave outside its acknowledge
      - always zero
-   * - FT232H protocol checks of the model
+   * - ``TXE#`` held high for 1 to 3 cycles from cycle 0 to 5 of the
+       response to a read of 24 trace words, random stalls off
+     - pass, one or two offers refused by the model each time and offered
+       again, every word in place
+   * - ``RXF#`` held high for 1 to 3 cycles from cycle 0 to 15 of the read
+       of a 40-byte host call, random stalls off
+     - pass, every result right
+   * - eight echoes and two register reads back to back while ``TXE#``
+       rises every 3 to 7 cycles, random stalls on
+     - pass, all answered in order with their payloads
+   * - FT232H protocol checks of the model, a byte taken ahead of a refused
+       one included
      - no error
 
-The run made 146 checks with no failure, and the testbench also passes under
+The run made 197 checks with no failure, and the testbench also passes under
 Verilator 5.046 with ``make host-test-verilator``, which is not part of
 ``make host-test``. With the check byte test removed
 from ``host_command`` (a copy under ``build/host/planted``) the same
@@ -398,3 +511,24 @@ data after the acknowledge, the read data check stops the run at the first
 stale word (sequencer 3 holding ``0x10030001``). With the earlier port test
 (4 to 15) in a copy of ``host_command``, the calls to ports 5 and 15 are
 answered ``0x83`` and the testbench fails five checks.
+
+The flag cases run alone with ``+pin_cases``. Each new check was seen to
+fail on a fault planted in a copy of ``host_ft245``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - What failed
+   * - offers not started again after a refusal
+     - the first ``TXE#`` case gets no valid response, the model flags
+       byte ``0x62`` taken ahead of the refused ``0x84``, and later cases
+       see no refusal
+   * - a read counted without ``RXF#``
+     - the first ``RXF#`` case gets no response
+   * - the replay buffer taking bytes when full
+     - the ``TXE#`` case at cycle 2 returns a wrong payload, and the model
+       flags a byte out of order
+   * - a refusal dropped once the bus has turned
+     - the ``TXE#`` and ``RXF#`` cases pass, the back-to-back echoes fail
+       from the first one, and the model flags a byte out of order

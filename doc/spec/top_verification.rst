@@ -51,9 +51,12 @@ and transmit clocks drift with the oscillator.
   delay would. It can stop its clock, abandon the frame on the wire and hold
   its next frame until its receive side leaves reset.
 - The FT232H pin model is C++. It follows the rules of
-  ``tb/models/ft232h_model.sv`` and flags the same five errors, but its clock
+  ``tb/models/ft232h_model.sv`` and flags the same six errors, but its clock
   is one of the drifting sources above. The SystemVerilog model makes its own
   fixed-period clock, so the Verilator run cannot use it. The Icarus run does.
+  Its out-of-order check forgets a refused byte when the FPGA's USB domain
+  is reset, which drops it by design, and before the first power-up, when
+  the flops still hold zero and ``WR#`` is low.
 - ``tb/models/sdram_model.sv`` sits in the harness on the controller clock,
   with a 256K-word store so that the long runs do not alias.
 
@@ -276,7 +279,8 @@ fault, an FT232H or SDRAM model error and a reset-rule fault.
        lookups, hash updates) are sent back to back. Port 4 must reach
        exactly 16 outstanding calls and the bridge at most 16. Once ``TXE#``
        is released every response must leave in command order and equal the
-       model. Three prefixes (two new nodes) are then added to the trie
+       model, with the flags stalled on a tenth of the edges so that bytes
+       are refused and offered again. Three prefixes (two new nodes) are then added to the trie
        through port 4, and the LPM records of frames to eight addresses must
        equal the trie builder's own search, with every frame to a routed
        address a hit. Exact trace
@@ -369,7 +373,9 @@ The figures below come from ``make top-test``, ``make top-full`` and
      - 53 refusals with reason 5, port 4 took exactly its own 46 calls
    * - ``host_pipeline``
      - with ``TXE#`` high the bridge took 56 of 64 calls, port 4 and the
-       bridge peaked at 16 outstanding, 84 packet LPM lookups hit a route
+       bridge peaked at 16 outstanding, 84 packet LPM lookups hit a route.
+       The held results left with 187 offers refused (at ``d323aab`` with
+       the stalls added)
    * - ``host_late_result``
      - reason 7 after 83.2 us outside host mode, and after 1,312 us and
        2,623 us for the two held calls
@@ -380,7 +386,8 @@ Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
 
 Each was run once on a copy of the RTL under ``build/top_tb/plant/`` (the
-last six under ``build/plant/``) with one fault planted.
+next six under ``build/plant/``, the last under ``build/top_plant/``) with
+one fault planted.
 
 .. list-table::
    :header-rows: 1
@@ -412,6 +419,9 @@ last six under ``build/plant/``) with one fault planted.
    * - the bridge never counts a result owed for a timed-out call
      - ``host_late_result``, the call after the timeouts is answered with
        the first timed-out call's result
+   * - the FT232H pins never offer a refused byte again
+     - ``host_pipeline``, the held results are wrong from the first one,
+       and the chip model flags a byte taken ahead of a refused one
 
 Contract notes
 ~~~~~~~~~~~~~~

@@ -39,12 +39,22 @@ chip's clock-to-output delay.
    * - ``error_count``, ``siwu_pulses``
      - out
      - protocol errors found, ``SIWU#`` pulses seen
+   * - ``refused_writes``
+     - out
+     - edges with ``WR#`` low while ``TXE#`` was high
 
 The testbench calls ``host_send(byte)`` to queue a byte for the FPGA,
 ``host_available()`` to see how many bytes the FPGA has sent, and
 ``host_receive(byte)`` to take one. ``STALL_PERCENT`` shows ``RXF#`` or
 ``TXE#`` high on that share of cycles even when there is work, to exercise
-flow control. ``BUFFER_LOG2`` sets the size of each queue.
+flow control. ``BUFFER_LOG2`` sets the size of each queue. The testbench can
+also set ``hold_rxf`` or ``hold_txe`` to show a flag high from the next edge
+on, and ``stalls_off`` to stop the random stalls.
+
+A byte moves only at an edge where ``RD#`` and ``RXF#``, or ``WR#`` and
+``TXE#``, are both low. A byte offered while ``TXE#`` is high is refused and
+counted, and it must be the next byte taken. Once ``TXE#`` rises it stays
+high for ``TXE_HIGH_MIN`` edges (2), which the bridge's replay relies on.
 
 .. list-table:: Errors flagged
    :header-rows: 1
@@ -61,6 +71,9 @@ flow control. ``BUFFER_LOG2`` sets the size of each queue.
      - ``WR#`` and ``TXE#`` low while the FPGA does not drive D
    * - write during read
      - ``WR#`` and ``TXE#`` low while ``OE#`` is low
+   * - byte taken out of order
+     - ``WR#`` and ``TXE#`` low with a byte other than the first one refused
+       since the last byte taken
 
 SDR SDRAM
 ~~~~~~~~~

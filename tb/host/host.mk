@@ -53,9 +53,11 @@ host-synth:
 
 host-pnr: $(HOST_BUILD)/pnr_host_bridge.log $(HOST_BUILD)/pnr_trace_store.log
 
+# Out of context the pin flops have no I/O cell to go to, so they lose their
+# syn_useioff attribute and are placed in the fabric.
 $(HOST_BUILD)/pnr_host_bridge.log: $(HOST_BRIDGE_RTL) tb/host/ooc_clocks.py
 	mkdir -p $(HOST_BUILD)
-	TMPDIR=/tmp yosys -q -p "read_verilog -lib +/ecp5/cells_ff.vh +/ecp5/cells_io.vh; read_slang -DFPGA_MACROS $(HOST_BRIDGE_RTL) --top host_bridge; synth_ecp5 -nowidelut -top host_bridge -json $(HOST_BUILD)/host_bridge.json"
+	TMPDIR=/tmp yosys -q -p "read_verilog -lib +/ecp5/cells_ff.vh +/ecp5/cells_io.vh; read_slang -DFPGA_MACROS $(HOST_BRIDGE_RTL) --top host_bridge; synth_ecp5 -nowidelut -top host_bridge; setattr -unset syn_useioff t:TRELLIS_FF; write_json $(HOST_BUILD)/host_bridge.json"
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static --seed 1 \
 	  --json $(HOST_BUILD)/host_bridge.json --pre-pack tb/host/ooc_clocks.py -l $(HOST_BUILD)/pnr_host_bridge.out
 	mv $(HOST_BUILD)/pnr_host_bridge.out $@

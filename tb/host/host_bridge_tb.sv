@@ -375,7 +375,7 @@ module host_bridge_tb;
             ft232h.hold_txe = 1'b0;
           end
         end
-      join_any
+      join
       for (int e = 0; e < 8; e++) begin
         expect_reply(CMD_ECHO | RSP_FLAG, 8'(8'hE0 + e), $sformatf("back-to-back echo %0d", e));
         check(reply_word(0) == {8'(8'h44 + e), 8'(8'h33 + e), 8'(8'h22 + e), 8'(8'h11 + e)},
@@ -385,7 +385,6 @@ module host_bridge_tb;
       check(reply_word(0) == 32'hDEADBEEF, "back-to-back read 1 value");
       expect_reply(CMD_REG_READ | RSP_FLAG, 8'hE9, "back-to-back read 2");
       check(reply_word(0) == 32'hDEADBEEF, "back-to-back read 2 value");
-      wait fork;
       check(refused_writes > refused_before, "back-to-back: no byte refused");
     end
   endtask
@@ -426,6 +425,25 @@ module host_bridge_tb;
     check((^{usb_data_hiz, usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n, bus_req, engine_sel,
              sequencer_sel, packet_sel, trace_sel, status_sel, host_call_valid,
              host_result_ready, readout_ready}) !== 1'bx, "control outputs known after reset");
+
+    // +latency times an echo and a host call from the first command byte
+    // to the last response byte, without random stalls
+    if ($test$plusargs("latency")) begin
+      realtime start;
+      ft232h.stalls_off = 1'b1;
+      frame[0] = 8'h01; frame[1] = 8'h02; frame[2] = 8'h03; frame[3] = 8'h04;
+      @(posedge clk_usb);
+      start = $realtime;
+      send_frame(CMD_ECHO, 8'h02, LEN_ECHO, 1'b0);
+      expect_reply(CMD_ECHO | RSP_FLAG, 8'h02, "timed echo");
+      $display("LATENCY echo %0.0f ns", $realtime - start);
+      @(posedge clk_usb);
+      start = $realtime;
+      host_call_send(4, 4'd2, 4'd0, 128'd3, 64'd4, 8'h03);
+      expect_reply(CMD_HOST_CALL | RSP_FLAG, 8'h03, "timed host call");
+      $display("LATENCY host call %0.0f ns", $realtime - start);
+      finish_run();
+    end
 
     // +pin_cases runs the flag cases alone, without random stalls
     if ($test$plusargs("pin_cases")) begin

@@ -393,7 +393,11 @@ void test_host_pipeline(Bench& b, unsigned length) {
   std::printf("PIPE with TXE# high: %llu of %u calls taken, port 4 peak %u, bridge peak %u\n",
               (unsigned long long)held.host_taken, length, host_probe.port4_peak, host_probe.bridge_peak);
 
+  // The held results leave with TXE# and RXF# stalled on a tenth of the
+  // edges, so bytes are refused and offered again through the pins' flops.
   b.board.chip.buffer_limit = 16384;
+  b.board.chip.stall_percent = 10;
+  uint64_t refused_before = b.board.chip.refused_writes;
   for (size_t i = 0; i < calls.size(); i++) {
     Result got = b.board.host_call_take();
     Result want = b.model.execute(calls[i]);
@@ -404,6 +408,10 @@ void test_host_pipeline(Bench& b, unsigned length) {
       break;
     }
   }
+  b.board.chip.stall_percent = 0;
+  b.expect(b.board.chip.refused_writes > refused_before, "no byte refused while the results left");
+  std::printf("PIPE held results sent with flag stalls: %llu offers refused by the chip model\n",
+              (unsigned long long)(b.board.chip.refused_writes - refused_before));
   b.link_clean();
   HostProbe d = probe_since(before);
   b.expect(d.accepts[4] == length && d.results[4] == length, "port 4 took " + std::to_string(d.accepts[4]) +

@@ -40,6 +40,19 @@ for design in cdc planted hold; do
     --post-route flow/dump_pads.py --report $out/$design/report.json --detailed-timing-report \
     --log $out/$design/nextpnr.log > /dev/null 2>&1
 done
+# The pad block has its FT232H and PHY reset flops in the I/O cells, and its
+# planted copy takes TXE# past the delay line and the PHY reset into the fabric.
+pads_library="rtl/shell/sync_bit.sv rtl/shell/reset_sync.sv rtl/shell/host_ft245.sv $ECP5_CELLS"
+for design in pads pads_planted; do
+  plant=""
+  [ $design = pads_planted ] && plant=-DPLANT_PADS
+  yosys -q -p "read_verilog -lib +/ecp5/cells_ff.vh +/ecp5/cells_io.vh; read_slang -DFPGA_MACROS $plant --top pads_top $pads_library $cases/pads_top.sv; synth_ecp5 -nowidelut -top pads_top -json $out/$design.json" || exit 1
+  mkdir -p $out/$design
+  PAD_DELAYS_JSON=$out/$design/pads.json nextpnr-ecp5 -q --85k --package CABGA381 --speed 8 \
+    --lpf $cases/pads_top.lpf --json $out/$design.json --placer static --router router1 --seed 1 \
+    --post-route flow/dump_pads.py --report $out/$design/report.json --detailed-timing-report \
+    --write $out/$design/routed.json --log $out/$design/nextpnr.log > /dev/null 2>&1
+done
 mkdir -p $out/plain
 nextpnr-ecp5 -q --85k --package CABGA381 --speed 8 --lpf $cases/cdc_top.lpf --json $out/cdc.json \
   --placer static --router router1 --seed 1 --report $out/plain/report.json \
@@ -87,5 +100,18 @@ sed 's/"<= 8.00"$/"<= 0.50"/' $cases/budget.rst > $out/budget_tight.rst
 expect FAIL budgets_exceeded report cdc --only budgets --sdram-doc $cases/budget.rst --usb-doc $out/budget_tight.rst
 sed 's/``usb_wr_n``/``usb_absent``/' $cases/budget.rst > $out/budget_absent.rst
 expect FAIL budgets_no_figure report cdc --only budgets --sdram-doc $cases/budget.rst --usb-doc $out/budget_absent.rst
+
+# PIN FLOPS
+pad_report() {
+  design=$1
+  shift
+  report $design --routed $out/$design/routed.json --lpf $cases/pads_top.lpf --iodb "$TRELLIS_DB/iodb.json" "$@"
+}
+expect PASS pins_clean pad_report pads --only pins
+expect FAIL pins_planted pad_report pads_planted --only pins
+expect PASS pin_budget_clean report pads --only budgets --sdram-doc $cases/pads_budget.rst \
+  --usb-doc doc/spec/host_bridge.rst
+expect FAIL pin_budget_no_delay report pads_planted --only budgets --sdram-doc $cases/pads_budget.rst \
+  --usb-doc doc/spec/host_bridge.rst
 
 [ $failures = 0 ] && echo "PASS flow-test" || { echo "FAIL flow-test ($failures cases)"; exit 1; }
