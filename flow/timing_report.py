@@ -260,10 +260,12 @@ def read_sites(lpf_path, iodb_path):
 
 
 def io_logic_by_site(cells):
+    # A packed netlist names the site in BEL, a placed one in NEXTPNR_BEL
     logic = {}
     for cell in cells.values():
         if cell["type"] in ("IOLOGIC", "SIOLOGIC"):
-            match = re.match(r"X(\d+)/Y(\d+)/S?IOLOGIC([A-D])", cell["attributes"].get("NEXTPNR_BEL", ""))
+            bel = cell["attributes"].get("NEXTPNR_BEL") or cell["attributes"].get("BEL", "")
+            match = re.match(r"X(\d+)/Y(\d+)/S?IOLOGIC([A-D])", bel)
             if match:
                 logic[(int(match.group(1)), int(match.group(2)), match.group(3))] = cell
     return logic

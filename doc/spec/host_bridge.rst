@@ -380,9 +380,10 @@ framer's ``symbol_start`` through the response FIFO's read pointer logic in
 in 1.42 ns against 2.50 ns. No pin flop now has logic in front of it, and
 the delay line sets the shortest input path. The full image has not been
 placed and routed again since, so the rows above have been checked only on
-the small block of ``make flow-test`` and the flops only in the packed
-netlist of the image (all 14 FT232H pins and the four PHY resets in
-``IOLOGIC`` sites, each input with 127 delay steps).
+the small block of ``make flow-test``. The pins section was run on the
+packed netlist of the image (``nextpnr-ecp5 --pack-only --write``), where
+all 14 FT232H pins and the four PHY resets have their flops in the
+``IOLOGIC`` at their sites, each input with 127 delay steps.
 
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
@@ -426,6 +427,10 @@ the bridge before its pin flops moved into the I/O cells (commit
      - 99.9 MHz
      - 100.9 MHz
      - 66.7 MHz
+   * - ``clk_usb`` on seeds 2 and 3
+     - 90.1, 93.4 MHz
+     - 90.2, 92.2 MHz
+     - 80 MHz
 
 The replay buffer, the fabric copies of the strobes and the separate output
 decode cost 55 LUT4 and 31 flip-flops in the synthesized bridge (1,129 to

@@ -12,7 +12,15 @@ The routed checks of the seed 4 image (`runs/routed_checks.md`) failed the FT232
 
 ## Result
 
-Packed image (`nextpnr-ecp5 --pack-only --write` on the synthesized image of commit d323aab): the 14 FT232H pins and the four PHY resets each have an `IOLOGIC` at their site. The data pins use the input, output and output enable flops (`INFF`, `TXDATA0`, `TSDATA0`), the flags the input flop, the strobes and PHY resets the output flop, and every FT232H input has `DELAY.DEL_VALUE` 127.
+Packed image (`nextpnr-ecp5 --pack-only --write` on the synthesized image of commit d323aab): the 14 FT232H pins and the four PHY resets each have an `IOLOGIC` at their site. The data pins use the input, output and output enable flops (`INFF`, `TXDATA0`, `TSDATA0`), the flags the input flop, the strobes and PHY resets the output flop, and every FT232H input has `DELAY.DEL_VALUE` 127. The pins section of `flow/timing_report.py --only pins sdram` on that netlist gives
+
+```
+56 of 56 SDRAM pins have their flops in the I/O cell
+18 of 18 FT232H and PHY reset pins have their flops in the I/O cell
+PASS pin flops
+```
+
+(the run's overall result is FAIL only because a packed netlist has no timing report or routed log).
 
 `make flow-test` places and routes a small block with the same pads (`tests/cases/flow/pads_top.sv`):
 
@@ -37,6 +45,7 @@ The bridge alone (`make host-pnr`, seed 1, out of context, pin flops in the fabr
 | LUT4 | 1,343 | 1,410 |
 | flip-flops | 960 | 991 |
 | `clk_usb` Fmax (80 MHz target) | 93.31 MHz | 90.74 MHz |
+| `clk_usb` Fmax, seeds 2 and 3 | 90.07, 93.41 MHz | 90.17, 92.22 MHz |
 | `clk_eng` Fmax (66.7 MHz target) | 99.88 MHz | 100.92 MHz |
 | echo, first command byte to last response byte | 683 ns | 717 ns |
 
