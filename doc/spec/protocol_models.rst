@@ -146,46 +146,54 @@ Switches
 Bank pipeline model
 ~~~~~~~~~~~~~~~~~~~
 
-``bank_pipeline.m`` is one bank stepped once a cycle. One input register
-offers a fetch-add or a lookup on one of three keys in any cycle. K0 is in
-way 0 and K1 in way 3 of bucket A, and K2 is in way 0 of bucket B. The bank
-has 4 call slots (a scalarset, so rumur folds states that differ only in the
-slot numbers), a reader queue, the capture, compare, select and write-back
-stages, and the SRAM as one 2-bit value per key. The walker is reduced to a
-port-slot that it may take in any cycle.
+``bank_pipeline.m`` is one ``bank_controller`` stepped once a cycle, written
+from the RTL register by register. One rule is one clock edge. It computes
+every select of the cycle from the registers, as the RTL's combinational
+logic does, and then loads the registers. The model holds the following.
 
-.. list-table:: Stages of a call
+.. list-table:: Registers and tables
    :header-rows: 1
 
-   * - State
-     - Cycle of an uncontended call
-     - Leaves when
-   * - reader queue
-     - 1 and 2
-     - the reader has issued the bucket's four words
-   * - capture
-     - 3
-     - always, next cycle
-   * - compare
-     - 4
-     - always, into the select register
-   * - selected
-     - 5
-     - it executes, unless a follower takes execute
-   * - write-back
-     - 6
-     - always, the slot is freed at the end of the cycle
-   * - parked
-     - behind its tail, with the same-key flag
-     - same key: it executes in the tail's write-back cycle. Other key: it
-       joins the reader queue at the end of that cycle
+   * - Part
+     - Model
+   * - call table
+     - state, predecessor, tail flag, key, op and kind of each slot, and the
+       age of every pair of held slots
+   * - entry compare
+     - the registered result of a call parked as new (``pending_same``)
+   * - reader
+     - ``reader_active``, ``reader_slot``, ``reader_next``
+   * - read data
+     - ``arrive_valid``, ``arrive_first``, ``arrive_last``, ``arrive_b``,
+       ``arrive_slot``, ``arrive_index``, with the key compare folded into a
+       hit flag and the value of the hit way
+   * - capture view
+     - valid, complete, slot, hit flag and value
+   * - select register
+     - valid, slot, bad flag and value
+   * - follower
+     - ``follow_any``, ``follow_slot``
+   * - write-back register
+     - valid, write, slot, key and value
+   * - reader wait limit
+     - ``reader_wait_count``, ``reader_overdue``
+   * - SRAM
+     - one value per key
 
-In each cycle two port-slots are shared out. Write-back of a fetch-add takes
-one, the walker may take one, and the reader issues the words of the call at
-the head of its queue on what is left, two a cycle. A read returns the SRAM
-word after any write of the same cycle. A new call is compared with every
-held call that is not in write-back. Acceptance needs a free slot and is
-held off while the select register waits behind a follower.
+Two buckets hold the keys. K0 is in way 0 and K1 in way 3 of bucket A, and K2
+is in way 0 of bucket B. A third bucket C with K3 in way 0 is offered only
+where a run says so. In any cycle the crossbar may offer a fetch-add of 1 or a
+lookup on one key, or a bad call, and the walker may hold port B. The bank
+has 4 slots in a scalarset, so rumur folds states that differ only in slot
+numbers, and a new call may take any free slot (the RTL takes the lowest).
+Values are one bit, so a fetch-add toggles its entry.
+
+The stalls are those of the specification. ``in_ready`` is low while the
+select register waits behind a follower, while ``reader_overdue`` is set and
+while every slot is held. The output queue limit and a refused walker result
+only hold acceptance back, which the free choice of offers already covers.
+The bypasses are the follower's word from the write-back register and the
+follower accepted behind the executing call.
 
 Checks
 ^^^^^^
@@ -196,90 +204,182 @@ Checks
    * - Kind
      - Check
    * - data
-     - Every executed call sees the word of a serial run in acceptance order
+     - Every hash call executes on the word that a serial run in acceptance
+       order gives, and an idle bank holds the serial words
+   * - data
+     - A follower takes the write-back word of its own entry, and the reader
+       never reads a word in the cycle in which it is written
    * - order
-     - A call executes only when no older call of its bucket is still waiting
+     - A hash call executes only when no older call of its bucket holds a
+       slot
    * - ownership
-     - At most one call in each of capture, compare, select and write-back,
-       the reader queue holds exactly the queued slots once each, a parked
-       call points at a held slot of its bucket, and every parked chain ends
-       at a call in the pipeline
+     - Every register that holds a call holds one in the pipe state, every
+       call in the pipe state is held by a register, and capture, select,
+       follower and read data never hold one call twice
    * - ownership
-     - A same-key follower executes in its tail's write-back cycle, and the
-       compare stage never finds the select register still full
+     - Read data never lands on a complete capture view that is not moving
+       (the RTL's own check), and a follower never loses execute to the
+       select register
+   * - ownership
+     - A parked call points at an older held call of its bucket (of its
+       entry for park same) or at the call in write-back, each bucket has
+       one tail and it is the youngest call of the bucket, and no two
+       parked calls follow one call
    * - deadlock
      - A state whose every successor is itself is an error (rumur's default
-       detection), and the select register never waits more than four
-       cycles in a row
+       detection), the select register never waits 4 cycles in a row,
+       acceptance is never stopped by ``reader_overdue`` for 9 cycles in a
+       row, and without the wait limit a call never waits 17 cycles
+   * - all
+     - Reading a register or table field that the RTL leaves stale (the
+       model keeps such fields undefined) is an error
 
 Switches
 ^^^^^^^^
+
+Each switch turns off one rule of the RTL. The runs that are meant to fail
+also turn off ``WALKER_READS``, so that their traces can be replayed on the
+engine (see below).
 
 .. list-table::
    :header-rows: 1
 
    * - Constant
      - Rule that it turns off
+   * - ``WALKER_READS``
+     - the walker's hold on port B
    * - ``FOLLOWER_PRIORITY``
      - a follower takes execute ahead of the select register
    * - ``ACCEPT_STALL``
      - no acceptance while the select register waits
-   * - ``WALKER_READS``
-     - the walker's port-slot
+   * - ``ACCEPT_FOLLOW``
+     - a call accepted behind the executing call with the same entry becomes
+       a follower at once
+   * - ``START_RULE``
+     - the reader starts a call only when capture and select will be free
+   * - ``WAIT_LIMIT``
+     - acceptance stops once a call has waited ``READER_WAIT_LIMIT`` cycles
+   * - ``WAIT_FOR_FOLLOWER``
+     - the reader starts nothing while a parked call of the executing call
+       exists
+   * - ``RELEASE_AFTER_WRITE``
+     - park other becomes read wait in its predecessor's write-back cycle
+       (off, it does so in the execute cycle)
+
+Replay on the engine
+^^^^^^^^^^^^^^^^^^^^
+
+``model/murphi/trace_case.py`` turns the trace of a failing run into a test
+case. It takes the calls that the trace accepts, with their cycles, and runs
+them through the model with every switch on and 8 slots, each call offered
+from its own cycle and after the call before it. The accept and execute
+cycles of that run, and whether each call executes as a follower, are
+written into ``tests/cases/murphi_bank_NAME.txt``. ``make model-cases``
+rebuilds the cases from the logs of ``make model``.
+
+The engine testbench runs every such case as test ``murphi_bank_NAME``. It
+takes four keys of one bucket of bank 0 and one key of each of two other
+buckets, and inserts them so that K0 lands in way 0 and K1 in way 3. It then
+offers the calls from ports 0 and 1 in turn. These are the packet ports of
+groups 0 and 1, whose calls reach the bank at the same delay, and the
+crossbar's round robin keeps them in order behind a stalled bank. The test
+fails unless every accept and execute cycle and every forwarded flag, counted
+from the first acceptance, equal those of the model. The usual bench checks
+(results against the C++ model, bucket order, forwarded commits) run as well.
+A case with one execute cycle changed by hand failed as it should.
+
+Three more cases (``murphi_bank_random_1`` to ``_3``) replay random offers
+instead of a trace, 40 to 60 calls of every kind on K0 to K3 with same-key
+runs. They hold no counterexample and check the model against the RTL beyond
+the traces. All nine cases run in the CI set of ``make engine-test``, and in
+all nine the RTL matched the model in every cycle.
 
 Results
 ~~~~~~~
 
-All figures come from ``make model`` (rumur 2025.02.02, verifiers built with
-``cc -O2 -mcx16``, 15 threads). The state counts of runs that stop on an error
-depend on thread timing. Logs and traces are written to ``build/murphi``.
+All figures come from the runs of ``make model`` (rumur 2025.02.02, verifiers
+built with ``cc -O2 -mcx16``). The bank runs and the message pass run had 3
+threads (``MURPHI_THREADS=3``), and the three failing message runs had 2. The
+state counts of runs that stop on an error depend on thread timing. Logs and
+traces are written to ``build/murphi``.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Switches off
+     - Switches off, sizes
      - Outcome
      - States
      - Time
    * - ``messages``
      - none
-     - no error
-     - 32,050,511
-     - 115 s
+     - timed out (see below)
+     - about 25,500,000
+     - 300 s
    * - ``messages_no_fence``
      - ``USE_FENCE``
      - walk returned a route that no trie version held
-     - 8,160,301
-     - 17 s
+     - 1,681,380
+     - 26 s
    * - ``messages_early_link``
      - ``LINK_AFTER_CHILD``
      - walk returned a route that no trie version held
-     - 989,497
-     - 2 s
+     - 168,982
+     - 3 s
    * - ``messages_early_fence``
      - ``FENCE_AFTER_UNLINK``, ``WALK_WAITS_OWN_PORT``
      - walk returned a route that no trie version held
-     - 516,090
-     - 1 s
+     - 4,225,535
+     - 78 s
    * - ``bank_pipeline``
      - none
      - no error
-     - 5,376,448
-     - 67 s
+     - 2,087,400
+     - 186 s
+   * - ``bank_pipeline_no_follower_wait``
+     - ``WAIT_FOR_FOLLOWER``
+     - no error
+     - 2,126,760
+     - 187 s
    * - ``bank_pipeline_no_priority``
-     - ``FOLLOWER_PRIORITY``
+     - ``FOLLOWER_PRIORITY``, ``WALKER_READS``
      - same-key follower missed the write-back register
-     - 82,509
-     - 0 s
+     - 9,930
+     - 1 s
    * - ``bank_pipeline_no_accept_stall``
-     - ``ACCEPT_STALL``
+     - ``ACCEPT_STALL``, ``WALKER_READS``
      - select register starved by a same-key chain
-     - 480,375
-     - 3 s
+     - 101,927
+     - 4 s
+   * - ``bank_pipeline_no_accept_follow``
+     - ``ACCEPT_FOLLOW``, ``WALKER_READS``
+     - parked calls point at an older held call of their bucket
+     - 3,117
+     - 0 s
+   * - ``bank_pipeline_no_wait_limit``
+     - ``WAIT_LIMIT``, ``WALKER_READS``
+     - reader starved by a same-key chain
+     - 596,488
+     - 38 s
+   * - ``bank_pipeline_early_release``
+     - ``RELEASE_AFTER_WRITE``, ``WALKER_READS``
+     - reader read a word in its write cycle
+     - 1,191
+     - 0 s
+   * - ``bank_pipeline_no_start_rule``
+     - ``START_RULE``, ``WALKER_READS``, 5 slots, K3 offered
+     - read data landed on a held capture
+     - 172,841
+     - 5 s
 
-We also ran the message model with one host rule off at a time, through
-``sh model/murphi/check_model.sh messages NAME pass SWITCH``.
+The message model did not change with the bank. With 3 threads its pass run
+had explored about 25.5 million of its states when the 300 s limit stopped
+it, so ``make model`` fails there unless the verifier gets more threads
+(``MURPHI_THREADS=0`` takes every hardware thread). An earlier run with 15
+threads ended without error after 32,050,511 states and 115 s.
+
+We also ran the bank pipeline model once with ``START_RULE`` off and with
+``WALKER_READS`` off, both at the sizes of ``bank_pipeline``.
 
 .. list-table::
    :header-rows: 1
@@ -288,17 +388,20 @@ We also ran the message model with one host rule off at a time, through
      - Outcome
      - States
      - Time
-   * - ``FENCE_AFTER_UNLINK``
+   * - ``START_RULE``
      - no error
-     - 34,443,198
-     - 110 s
-   * - ``WALK_WAITS_OWN_PORT``
+     - 2,087,400
+     - 210 s
+   * - ``WALKER_READS``
      - no error
-     - 38,538,209
-     - 193 s
+     - 659,160
+     - 33 s
 
 Counterexamples
 ~~~~~~~~~~~~~~~
+
+Cycles are counted from the first acceptance at the bank, and every replay
+below matched the RTL in every accept cycle, execute cycle and forwarded flag.
 
 .. list-table::
    :header-rows: 1
@@ -324,14 +427,55 @@ Counterexamples
        it reads the old root and then the reused node
      - ``tests/cases/murphi_early_fence.txt``
    * - ``bank_pipeline_no_priority``
-     - Two same-key followers of K0 and a call of bucket B meet at execute.
-       If the select register wins, the second follower loses the write-back
-       word it depends on
-     - ``tests/cases/murphi_follower_priority.txt``
+     - A lookup of K2 executes in cycle 5 and a fetch-add of K2 accepted in
+       that cycle follows it. A bad call loaded into the select register in
+       the same cycle meets the follower at execute in cycle 6. If the select
+       register wins, the follower loses the write-back word
+     - ``tests/cases/murphi_bank_follower_priority.txt``
    * - ``bank_pipeline_no_accept_stall``
-     - Fetch-adds on K0 arrive every cycle and each follows the one before,
-       so the call of bucket B in the select register never executes
-     - ``tests/cases/murphi_accept_stall.txt``
+     - A bad call waits in the select register behind a chain of K1
+       followers. Without the stall a new follower is accepted in every cycle
+       and the bad call never executes. As built, the calls offered in
+       cycles 6 to 8 are accepted in cycles 7 to 9 and the bad call executes
+       in cycle 7
+     - ``tests/cases/murphi_bank_accept_stall.txt``
+   * - ``bank_pipeline_no_accept_follow``
+     - A fetch-add of K0 is accepted in cycle 6, while the K0 call before it
+       executes as a follower. Without the compare in the accept cycle it is
+       parked as new and then as park same, behind a call that has already
+       executed and will never release it. As built, it executes in cycle 7
+       as a follower
+     - ``tests/cases/murphi_bank_accept_follow.txt``
+   * - ``bank_pipeline_no_wait_limit``
+     - Fetch-adds on K2 arrive one a cycle from cycle 6, each parked behind
+       the one before, and a fetch-add of K1, parked behind K0 in cycle 2,
+       waits in read wait from cycle 7. The reader starts nothing while a
+       follower is parked, so without the limit it never starts K1. As built,
+       acceptance stops from cycle 15 to 17, the chain drains and K1 executes
+       in cycle 21
+     - ``tests/cases/murphi_bank_wait_limit.txt``
+   * - ``bank_pipeline_early_release``
+     - A lookup of K1 is parked behind a fetch-add of K0, which executes in
+       cycle 5. If the lookup became read wait in that cycle, the reader would
+       read word 0 of bucket A in cycle 6, in which write-back writes it. As
+       built, it becomes read wait in cycle 6 and reads from cycle 7
+     - ``tests/cases/murphi_bank_early_release.txt``
+   * - ``bank_pipeline_no_start_rule``
+     - In cycle 5 a fetch-add of K1 executes from the select register, a bad
+       call is loaded into it, the last words of a fetch-add of K2 land and a
+       second fetch-add of K1, accepted in that cycle, will follow the first.
+       If the
+       reader started the waiting fetch-add of K3 in that cycle, its words
+       would land in cycle 6 on the complete K2 view, which cannot move while
+       the bad call waits behind the follower. As built, K3 starts later and
+       executes in cycle 11
+     - ``tests/cases/murphi_bank_start_rule.txt``
+
+The cases of the message model are written as steps for a reader, and no
+engine test replays them one for one. The engine tests ``r3_reuse`` and
+``r3_nofence`` exercise node reuse with and without the fence. The cases
+``murphi_follower_priority.txt`` and ``murphi_accept_stall.txt`` came from an
+earlier bank pipeline model and are replaced by the bank cases above.
 
 Decisions
 ~~~~~~~~~
@@ -351,57 +495,55 @@ differently, it is noted.
   version that the host published while the walk ran. This is stronger than
   "each word wholly before or after each write", which alone would accept
   the early link case.
-- A call parked behind another key joins the reader queue at the end of its
-  tail's write-back cycle and reads from the next cycle. The bank reader
-  therefore never reads a word in the cycle it is written. A variant that
-  returned wrong data for such a read passed as well (5,376,448 states), so
-  same-cycle forwarding is needed only for walker reads.
-- A lookup passes write-back without writing and leaves both port-slots to
-  the reader and the walker.
-- The reader issues the words of one call a cycle and starts the next call
-  in the following cycle, even when a port-slot is left over.
-- Calls released from a chain enter the reader queue ahead of a call accepted
-  in the same cycle, and the queue is served in order of entry. The bank RTL
-  serves the oldest waiting call instead. Both keep a bucket's reads behind
-  its chain, but the model does not cover the RTL's order.
-- The model frees a slot at the end of its write-back cycle. The bank RTL
-  frees it one cycle earlier, when the result enters the output queue at
-  execute, which the specification allows.
+- The bank pipeline model keeps no copy of a call's fields in the reader,
+  capture, select or follower registers. It reads them from the call table
+  at the register's slot, which is what the RTL's copies hold, because a
+  slot's fields do not change while the call is in the pipe.
+- A new call may take any free slot. The RTL takes the lowest one, which the
+  model then covers, and the scalarset folds the choices.
+- Ages are kept as the relation of every pair of held slots and cleared when
+  a slot is freed. The RTL keeps one bit a pair and leaves stale bits of free
+  slots, which every use masks.
+- The slot is freed at execute, as in the RTL, so the write-back register
+  may name a slot that is free or already holds a new call. The release of
+  park other compares its predecessor with that slot only in the write-back
+  cycle, and the ownership invariant shows that the name never points at the
+  wrong call.
+- Values are one bit. A read that misses one write is caught, and so is a
+  lost fetch-add, but a read that is two writes out of date is not.
 
-The specification states one stall for a waiting select register, the
-acceptance stall. It does not say what happens to a call that finishes
-compare in a cycle in which the select register waits, or to the read data
-behind it. Because the reader spends at least two cycles on each call, the
-call in compare is blocked only when the select register waits for two
-cycles in a row. With the acceptance stall that needs a call in write-back,
-three followers of one key, a call of a second bucket in select and a call
-of a third bucket in compare, so at least six slots and three buckets. At
-four slots the model shows that it never occurs (the compare assertion
-holds, and the select register never waits for more than one cycle). A
-one-off variant with five slots, a fourth key in a third bucket and
-fetch-adds only passed too (10,645,760 states, 334 s). The RTL holds back the
-reader's next call until capture and select will be free, which closes the
-gap, and the specification should state that stall.
+Two of the reader's rules are not needed at four slots. With
+``WAIT_FOR_FOLLOWER`` off the model still passes, so no check depends on it,
+and the specification keeps the rule for the issue order and the measured
+figures. With ``START_RULE`` off the model passes with the same state count,
+so the rule never acts at four slots. It acts only when a bad call is loaded
+into the select register in the cycle in which a follower is accepted behind
+the executing call, while the last words of another call land and a call of
+a third bucket waits to be read. That needs five slots and three buckets,
+which ``bank_pipeline_no_start_rule`` uses.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Bucket ways are fixed. Inserts, deletes, bucket full and compare-exchange
-  are not modelled, and neither are bad calls or array lanes.
+- Bucket ways are fixed. Inserts, deletes, updates, bucket full, misses and
+  compare-exchange are not modelled, and neither are array calls, whose
+  entry compare uses word bits 1:0.
 - The message model issues one hash call a port. With two a port it ran past
   five minutes (more than 120 million states after 300 s).
 - The message model merges execute and write-back into one step. The cycle
-  timing of chains, forwarding and port-slots is left to the bank pipeline
+  timing of chains, forwarding and port slots is left to the bank pipeline
   model.
-- The bank pipeline model has no source ports and no output queue. The
-  source port changes nothing in a bank outside the walker start rule, and
-  the output queue only holds acceptance back, which the free choice of
-  offers already covers.
-- The bank pipeline model has two buckets and four slots, so the stall behind
-  a waiting select register is not exercised (see above). We did not run
-  six slots, because five slots with fetch-adds only already took 334 s.
-- Progress is checked through deadlock detection, the chain invariant and the
-  select-wait bound. Rumur's liveness check did not finish within five
-  minutes even at three slots, so no liveness property is part of the runs.
+- The bank pipeline model has no source ports, no walks and no output queue.
+  Walk slots, the walker queue, walker results and the clear are left out.
+  The walker holds port B in any cycle it likes, without its same-cycle
+  forwarding, and the output queue limit and refused walker results only
+  hold acceptance back, which the free choice of offers covers.
+- The bank pipeline model has four slots against the RTL's eight, and two
+  buckets. The full run was not tried at five slots. The five-slot run with a
+  third bucket only searches for the start rule counterexample.
+- Progress is checked through deadlock detection, the chain invariants and
+  the bounds on the select wait, the acceptance stop and the read wait.
+  Rumur's liveness check did not finish within five minutes even at three
+  slots in an earlier model, so no liveness property is part of the runs.
 - Each walk in the message model reads two levels. Deeper tries, the
   walker's two-cycle read spacing and its port-slot choice are not modelled.

@@ -4,10 +4,11 @@ set -eu
 model=$1
 variant=$2
 expect=$3          # "pass" or the assertion text the run must stop on
-shift 3            # the rest are switches this variant turns off
+shift 3            # the rest are switches this variant turns off, or NAME=VALUE for a size
 
 src=model/murphi/$model.m
 out=build/murphi
+threads=${MURPHI_THREADS:-0}   # 0 takes every hardware thread
 mkdir -p "$out"
 
 command -v rumur >/dev/null || { echo "rumur is not installed (apt-get install rumur)"; exit 1; }
@@ -15,8 +16,18 @@ command -v rumur >/dev/null || { echo "rumur is not installed (apt-get install r
 # VARIANT SOURCE
 cp "$src" "$out/$variant.m"
 for switch in "$@"; do
-  sed -i "s/^  $switch: true;/  $switch: false;/" "$out/$variant.m"
-  grep -q "^  $switch: false;" "$out/$variant.m" || { echo "$variant: no switch $switch in $src"; exit 1; }
+  case $switch in
+    *=*)
+      name=${switch%%=*}
+      value=${switch#*=}
+      sed -i "s/^  $name: [0-9]*;/  $name: $value;/" "$out/$variant.m"
+      grep -q "^  $name: $value;" "$out/$variant.m" || { echo "$variant: no size $name in $src"; exit 1; }
+      ;;
+    *)
+      sed -i "s/^  $switch: true;/  $switch: false;/" "$out/$variant.m"
+      grep -q "^  $switch: false;" "$out/$variant.m" || { echo "$variant: no switch $switch in $src"; exit 1; }
+      ;;
+  esac
 done
 
 # The message model ends in a quiet state, so only a state without any rule is a deadlock.
@@ -24,7 +35,7 @@ deadlock=stuttering
 [ "$model" = messages ] && deadlock=stuck
 
 # BUILD
-rumur --quiet --deadlock-detection "$deadlock" --output "$out/$variant.c" "$out/$variant.m"
+rumur --quiet --threads "$threads" --deadlock-detection "$deadlock" --output "$out/$variant.c" "$out/$variant.m"
 cc -O2 -mcx16 -o "$out/$variant" "$out/$variant.c" -lpthread
 
 # RUN

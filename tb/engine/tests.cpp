@@ -1027,6 +1027,146 @@ bool test_rate(TestContext& t, bool hot) {
   return !bench.failed();
 }
 
+// MURPHI REPLAY
+// A case of the bank pipeline model, a counterexample or random offers, replayed on bank 0. A port's call blocks its pipeline's select
+// for a cycle, so the calls alternate between the packet ports of groups 0 and 1, which reach the bank at the
+// same delay. The crossbar's round robin then keeps them in order behind a stalled bank. Cycles are counted
+// from the first acceptance at the bank.
+struct ReplayRow {
+  unsigned offer, accept, execute;
+  bool forwarded;
+  Call call;
+};
+
+bool test_murphi(TestContext& t, const std::string& name) {
+  Bench& bench = t.bench;
+  standard_maps(bench);
+  const std::string path = "tests/cases/" + name + ".txt";
+  std::ifstream file(path);
+  if (!file) {
+    bench.fail("cannot read " + path);
+    return false;
+  }
+
+  // keys of bank 0, four sharing bucket A, one in bucket B and one in bucket C
+  std::map<unsigned, std::vector<uint32_t>> words;
+  std::vector<uint32_t> bucket_a;
+  for (uint32_t i = 0; i < 100000 && bucket_a.empty(); i++) {
+    mapmodel::Route route = bench.model.route(make_call(mapmodel::LOOKUP, kMapHash, index_key(i)));
+    if (route.bank != 0) continue;
+    auto& group = words[route.word];
+    group.push_back(i);
+    if (group.size() == 4) bucket_a = group;
+  }
+  if (bucket_a.empty()) {
+    bench.fail("no four keys of bank 0 share a bucket");
+    return false;
+  }
+  unsigned word_a = bench.model.route(make_call(mapmodel::LOOKUP, kMapHash, index_key(bucket_a[0]))).word;
+  std::vector<uint32_t> others;
+  for (const auto& group : words)
+    if (group.first != word_a && others.size() < 2) others.push_back(group.second.front());
+  if (others.size() != 2) {
+    bench.fail("no three buckets in bank 0");
+    return false;
+  }
+  const Key keys[4] = {index_key(bucket_a[0]), index_key(bucket_a[3]), index_key(others[0]), index_key(others[1])};
+
+  // script
+  std::vector<ReplayRow> rows;
+  std::string line;
+  bool in_replay = false;
+  while (std::getline(file, line)) {
+    if (line == "replay") {
+      in_replay = true;
+      continue;
+    }
+    if (!in_replay || line.find_first_not_of(' ') == std::string::npos || line.find('#') != std::string::npos) continue;
+    std::istringstream fields(line);
+    std::string op, key, flag;
+    ReplayRow row{};
+    if (!(fields >> row.offer >> op >> key >> row.accept >> row.execute)) {
+      bench.fail("unparsed replay line in " + path + ": " + line);
+      return false;
+    }
+    if (fields >> flag && flag != "f") {
+      bench.fail("unparsed replay line in " + path + ": " + line);
+      return false;
+    }
+    row.forwarded = flag == "f";
+    int index = key.size() == 2 && key[0] == 'K' && key[1] >= '0' && key[1] <= '3' ? key[1] - '0' : -1;
+    // a call on a map without a type is bad and goes to bank 0
+    if (op == "bad") {
+      row.call = make_call(mapmodel::LOOKUP, kMapNone, keys[0]);
+    } else if (index < 0 || (op != "fetch_add" && op != "lookup")) {
+      bench.fail("unknown call in " + path + ": " + line);
+      return false;
+    } else if (op == "fetch_add") {
+      row.call = make_call(mapmodel::FETCH_ADD, kMapHash, keys[index], 1);
+    } else {
+      row.call = make_call(mapmodel::LOOKUP, kMapHash, keys[index]);
+    }
+    rows.push_back(row);
+  }
+  if (rows.empty()) {
+    bench.fail("no replay lines in " + path);
+    return false;
+  }
+
+  // K0 in way 0, two other keys, K1 in way 3, K2 and K3 in way 0 of their buckets
+  for (uint32_t index : {bucket_a[0], bucket_a[1], bucket_a[2], bucket_a[3], others[0], others[1]}) {
+    PendingRef insert = bench.call_and_wait(4, make_call(mapmodel::INSERT, kMapHash, index_key(index), 0));
+    if (bench.failed()) return false;
+    if (insert->actual.status != mapmodel::OK) {
+      bench.fail("setup insert returned " + describe(insert->actual));
+      return false;
+    }
+  }
+  bench.run(20);
+
+  // offers
+  std::vector<PendingRef> returned[2];
+  bench.on_complete = [&](const PendingRef& call) {
+    if (call->port < 2) returned[call->port].push_back(call);
+  };
+  uint64_t start = bench.cycle;
+  size_t next = 0;
+  while (!bench.failed() && next < rows.size()) {
+    while (next < rows.size() && rows[next].offer <= bench.cycle - start) {
+      bench.queue(unsigned(next % 2), rows[next].call);
+      next++;
+    }
+    bench.step();
+  }
+  if (!bench.drain(5000)) return false;
+  bench.on_complete = nullptr;
+  if (returned[0].size() + returned[1].size() != rows.size()) {
+    bench.fail(std::to_string(returned[0].size() + returned[1].size()) + " of " + std::to_string(rows.size()) +
+               " replayed calls returned");
+    return false;
+  }
+  std::vector<PendingRef> done;
+  for (size_t i = 0; i < rows.size(); i++) done.push_back(returned[i % 2][i / 2]);
+
+  // cycles against the model
+  int64_t first = done[0]->accept_cycle;
+  unsigned forwarded = 0;
+  for (size_t i = 0; i < rows.size() && !bench.failed(); i++) {
+    int64_t accept = done[i]->accept_cycle - first;
+    int64_t execute = done[i]->commit_cycle - first;
+    forwarded += done[i]->forwarded;
+    if (accept != rows[i].accept || execute != rows[i].execute || done[i]->forwarded != rows[i].forwarded) {
+      char text[200];
+      std::snprintf(text, sizeof text, "call %zu (%s): accept %" PRId64 " execute %" PRId64 "%s, the model gives %u %u%s",
+                    i, describe(rows[i].call).c_str(), accept, execute, done[i]->forwarded ? " forwarded" : "",
+                    rows[i].accept, rows[i].execute, rows[i].forwarded ? " forwarded" : "");
+      bench.fail(text);
+    }
+  }
+  t.note = std::to_string(rows.size()) + " calls, " + std::to_string(forwarded) + " forwarded";
+  return !bench.failed();
+}
+
 // DUMP COMPARISON
 int compare_dumps(const char* first, const char* second) {
   std::ifstream a(first), b(second);
@@ -1099,8 +1239,14 @@ int main(int argc, char** argv) {
       {"packet_priority", test_packet_priority},
       {"reader_wait", test_reader_wait},
   };
+  // Every tests/cases/murphi_NAME.txt with a replay section runs as test murphi_NAME
+  std::function<bool(TestContext&)> run;
   auto test = tests.find(name);
-  if (test == tests.end()) {
+  if (test != tests.end())
+    run = test->second;
+  else if (name.rfind("murphi_", 0) == 0)
+    run = [name](TestContext& t) { return test_murphi(t, name); };
+  if (!run) {
     std::printf("FAIL %s: no such test\n", name.c_str());
     return 1;
   }
@@ -1109,7 +1255,7 @@ int main(int argc, char** argv) {
   if (!dump.empty()) bench.open_dump(dump);
   bench.timeout = timeout;
   TestContext context{bench, length, target, offer, ""};
-  if (bench.power_up()) test->second(context);
+  if (bench.power_up()) run(context);
   if (!bench.failed()) {
     for (const auto& port : bench.ports)
       if (!port.outstanding.empty()) bench.fail("calls left outstanding at the end");
