@@ -275,7 +275,9 @@ them through the model with every switch on and 8 slots, each call offered
 from its own cycle and after the call before it. The accept and execute
 cycles of that run, and whether each call executes as a follower, are
 written into ``tests/cases/murphi_bank_NAME.txt``. ``make model-cases``
-rebuilds the cases from the logs of ``make model``.
+rebuilds the cases from the logs of ``make model``. A multithreaded run may
+stop on another trace, so a rebuilt case can differ from the committed one,
+which comes from the runs in the results below.
 
 The engine testbench runs every such case as test ``murphi_bank_NAME``. It
 takes four keys of one bucket of bank 0 and one key of each of two other
@@ -378,16 +380,21 @@ it, so ``make model`` fails there unless the verifier gets more threads
 (``MURPHI_THREADS=0`` takes every hardware thread). An earlier run with 15
 threads ended without error after 32,050,511 states and 115 s.
 
-We also ran the bank pipeline model once with ``START_RULE`` off and with
-``WALKER_READS`` off, both at the sizes of ``bank_pipeline``.
+We also ran the bank pipeline model outside ``make model``, with the options
+of ``check_model.sh`` and 3 threads. The five-slot run took 266 s and 290 s in
+two runs, too close to the limit for ``make model``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Switch off
+   * - Switches off, sizes
      - Outcome
      - States
      - Time
+   * - ``WALKER_READS``, 5 slots
+     - no error
+     - 3,916,776
+     - 290 s
    * - ``START_RULE``
      - no error
      - 2,087,400
@@ -539,8 +546,9 @@ What the models leave out
   forwarding, and the output queue limit and refused walker results only
   hold acceptance back, which the free choice of offers covers.
 - The bank pipeline model has four slots against the RTL's eight, and two
-  buckets. The full run was not tried at five slots. The five-slot run with a
-  third bucket only searches for the start rule counterexample.
+  buckets. At five slots it passes without the walker's port B, but takes
+  nearly five minutes and is not part of ``make model``. The five-slot run
+  with a third bucket only searches for the start rule counterexample.
 - Progress is checked through deadlock detection, the chain invariants and
   the bounds on the select wait, the acceptance stop and the read wait.
   Rumur's liveness check did not finish within five minutes even at three
