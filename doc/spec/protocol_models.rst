@@ -299,11 +299,10 @@ all nine the RTL matched the model in every cycle.
 Results
 ~~~~~~~
 
-All figures come from the runs of ``make model`` (rumur 2025.02.02, verifiers
-built with ``cc -O2 -mcx16``). The bank runs and the message pass run had 3
-threads (``MURPHI_THREADS=3``), and the three failing message runs had 2. The
-state counts of runs that stop on an error depend on thread timing. Logs and
-traces are written to ``build/murphi``.
+All figures come from one run of ``MURPHI_THREADS=3 make -k model`` (rumur
+2025.02.02, verifiers built with ``cc -O2 -mcx16``, 3 threads). The state
+counts of runs that stop on an error depend on thread timing. Logs and traces
+are written to ``build/murphi``.
 
 .. list-table::
    :header-rows: 1
@@ -316,66 +315,66 @@ traces are written to ``build/murphi``.
    * - ``messages``
      - none
      - timed out (see below)
-     - about 25,500,000
+     - about 23,840,000
      - 300 s
    * - ``messages_no_fence``
      - ``USE_FENCE``
      - walk returned a route that no trie version held
-     - 1,681,380
-     - 26 s
+     - 227,727
+     - 2 s
    * - ``messages_early_link``
      - ``LINK_AFTER_CHILD``
      - walk returned a route that no trie version held
-     - 168,982
-     - 3 s
+     - 100,487
+     - 0 s
    * - ``messages_early_fence``
      - ``FENCE_AFTER_UNLINK``, ``WALK_WAITS_OWN_PORT``
      - walk returned a route that no trie version held
-     - 4,225,535
-     - 78 s
+     - 318,574
+     - 4 s
    * - ``bank_pipeline``
      - none
      - no error
      - 2,087,400
-     - 186 s
+     - 158 s
    * - ``bank_pipeline_no_follower_wait``
      - ``WAIT_FOR_FOLLOWER``
      - no error
      - 2,126,760
-     - 187 s
+     - 169 s
    * - ``bank_pipeline_no_priority``
      - ``FOLLOWER_PRIORITY``, ``WALKER_READS``
      - same-key follower missed the write-back register
-     - 9,930
-     - 1 s
+     - 8,943
+     - 0 s
    * - ``bank_pipeline_no_accept_stall``
      - ``ACCEPT_STALL``, ``WALKER_READS``
      - select register starved by a same-key chain
-     - 101,927
-     - 4 s
+     - 80,321
+     - 2 s
    * - ``bank_pipeline_no_accept_follow``
      - ``ACCEPT_FOLLOW``, ``WALKER_READS``
      - parked calls point at an older held call of their bucket
-     - 3,117
+     - 6,423
      - 0 s
    * - ``bank_pipeline_no_wait_limit``
      - ``WAIT_LIMIT``, ``WALKER_READS``
      - reader starved by a same-key chain
-     - 596,488
-     - 38 s
+     - 391,496
+     - 18 s
    * - ``bank_pipeline_early_release``
      - ``RELEASE_AFTER_WRITE``, ``WALKER_READS``
      - reader read a word in its write cycle
-     - 1,191
-     - 0 s
+     - 36,111
+     - 1 s
    * - ``bank_pipeline_no_start_rule``
      - ``START_RULE``, ``WALKER_READS``, 5 slots, K3 offered
      - read data landed on a held capture
-     - 172,841
-     - 5 s
+     - 102,129
+     - 3 s
 
 The message model did not change with the bank. With 3 threads its pass run
-had explored about 25.5 million of its states when the 300 s limit stopped
+had explored about 23.8 million of its states when the 300 s limit stopped
 it, so ``make model`` fails there unless the verifier gets more threads
 (``MURPHI_THREADS=0`` takes every hardware thread). An earlier run with 15
 threads ended without error after 32,050,511 states and 115 s.
@@ -434,9 +433,9 @@ below matched the RTL in every accept cycle, execute cycle and forwarded flag.
        it reads the old root and then the reused node
      - ``tests/cases/murphi_early_fence.txt``
    * - ``bank_pipeline_no_priority``
-     - A lookup of K2 executes in cycle 5 and a fetch-add of K2 accepted in
-       that cycle follows it. A bad call loaded into the select register in
-       the same cycle meets the follower at execute in cycle 6. If the select
+     - A fetch-add of K2 executes in cycle 5 and a second fetch-add of K2,
+       accepted in that cycle, follows it. A bad call loaded into the select
+       register in the same cycle meets the follower at execute in cycle 6. If the select
        register wins, the follower loses the write-back word
      - ``tests/cases/murphi_bank_follower_priority.txt``
    * - ``bank_pipeline_no_accept_stall``
@@ -447,35 +446,34 @@ below matched the RTL in every accept cycle, execute cycle and forwarded flag.
        in cycle 7
      - ``tests/cases/murphi_bank_accept_stall.txt``
    * - ``bank_pipeline_no_accept_follow``
-     - A fetch-add of K0 is accepted in cycle 6, while the K0 call before it
-       executes as a follower. Without the compare in the accept cycle it is
-       parked as new and then as park same, behind a call that has already
-       executed and will never release it. As built, it executes in cycle 7
-       as a follower
+     - A fetch-add of K2 is accepted in cycle 5, while the K2 call before it
+       executes. Without the compare in the accept cycle it is parked as new
+       and then as park same, behind a call that has already executed and
+       will never release it. As built, it executes in cycle 6 as a follower
      - ``tests/cases/murphi_bank_accept_follow.txt``
    * - ``bank_pipeline_no_wait_limit``
-     - Fetch-adds on K2 arrive one a cycle from cycle 6, each parked behind
-       the one before, and a fetch-add of K1, parked behind K0 in cycle 2,
-       waits in read wait from cycle 7. The reader starts nothing while a
-       follower is parked, so without the limit it never starts K1. As built,
-       acceptance stops from cycle 15 to 17, the chain drains and K1 executes
-       in cycle 21
+     - Fetch-adds on K2 arrive one a cycle from cycle 12, each parked behind
+       the one before, and a fetch-add of K0, parked behind a lookup of K1 in
+       cycle 4, waits in read wait from cycle 13. The reader starts nothing
+       while a follower is parked, so without the limit it never starts K0.
+       As built, acceptance stops from cycle 21 to 23, the chain drains and
+       K0 executes in cycle 27
      - ``tests/cases/murphi_bank_wait_limit.txt``
    * - ``bank_pipeline_early_release``
-     - A lookup of K1 is parked behind a fetch-add of K0, which executes in
-       cycle 5. If the lookup became read wait in that cycle, the reader would
-       read word 0 of bucket A in cycle 6, in which write-back writes it. As
-       built, it becomes read wait in cycle 6 and reads from cycle 7
+     - A fetch-add of K1 is parked behind a fetch-add of K0 in cycle 4, and
+       K0 executes in cycle 5. If K1 became read wait in that cycle, the
+       reader would read word 0 of bucket A in cycle 6, in which write-back
+       writes it. As built, the reader starts K1 in cycle 7, and K1 executes
+       in cycle 11
      - ``tests/cases/murphi_bank_early_release.txt``
    * - ``bank_pipeline_no_start_rule``
-     - In cycle 5 a fetch-add of K1 executes from the select register, a bad
-       call is loaded into it, the last words of a fetch-add of K2 land and a
-       second fetch-add of K1, accepted in that cycle, will follow the first.
-       If the
-       reader started the waiting fetch-add of K3 in that cycle, its words
-       would land in cycle 6 on the complete K2 view, which cannot move while
-       the bad call waits behind the follower. As built, K3 starts later and
-       executes in cycle 11
+     - In cycle 5 a fetch-add of K2 executes from the select register, a bad
+       call is loaded into it, the last words of a fetch-add of K0 land and a
+       second fetch-add of K2, accepted in that cycle, will follow the first.
+       If the reader started the waiting fetch-add of K3 in that cycle, its
+       words would land in cycle 6 on the complete K0 view, which cannot move
+       while the bad call waits behind the follower. As built, K3 starts later
+       and executes in cycle 11
      - ``tests/cases/murphi_bank_start_rule.txt``
 
 The cases of the message model are written as steps for a reader, and no

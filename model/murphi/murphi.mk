@@ -2,22 +2,44 @@
 MURPHI_CHECK := sh model/murphi/check_model.sh
 ROUTE_NEVER_HELD := walk returned a route that no trie version held
 
-.PHONY: model model-cases
-model:
+MURPHI_RUNS := messages messages_no_fence messages_early_link messages_early_fence \
+               bank_pipeline bank_pipeline_no_follower_wait bank_pipeline_no_priority \
+               bank_pipeline_no_accept_stall bank_pipeline_no_accept_follow bank_pipeline_no_wait_limit \
+               bank_pipeline_early_release bank_pipeline_no_start_rule
+
+.PHONY: model model-cases $(addprefix murphi-,$(MURPHI_RUNS))
+
+# Each run is a target of its own, so make -k reports every run. They go one at a time, because each
+# verifier takes every thread it is given.
+.NOTPARALLEL: model
+model: $(addprefix murphi-,$(MURPHI_RUNS))
+
+murphi-messages:
 	$(MURPHI_CHECK) messages messages pass
+murphi-messages_no_fence:
 	$(MURPHI_CHECK) messages messages_no_fence "$(ROUTE_NEVER_HELD)" USE_FENCE
+murphi-messages_early_link:
 	$(MURPHI_CHECK) messages messages_early_link "$(ROUTE_NEVER_HELD)" LINK_AFTER_CHILD
+murphi-messages_early_fence:
 	$(MURPHI_CHECK) messages messages_early_fence "$(ROUTE_NEVER_HELD)" FENCE_AFTER_UNLINK WALK_WAITS_OWN_PORT
+murphi-bank_pipeline:
 	$(MURPHI_CHECK) bank_pipeline bank_pipeline pass
+murphi-bank_pipeline_no_follower_wait:
 	$(MURPHI_CHECK) bank_pipeline bank_pipeline_no_follower_wait pass WAIT_FOR_FOLLOWER
+murphi-bank_pipeline_no_priority:
 	$(MURPHI_CHECK) bank_pipeline bank_pipeline_no_priority "follower missed the write-back register" \
 	    FOLLOWER_PRIORITY WALKER_READS
+murphi-bank_pipeline_no_accept_stall:
 	$(MURPHI_CHECK) bank_pipeline bank_pipeline_no_accept_stall "select register starved" ACCEPT_STALL WALKER_READS
+murphi-bank_pipeline_no_accept_follow:
 	$(MURPHI_CHECK) bank_pipeline bank_pipeline_no_accept_follow "parked calls point at an older held call" \
 	    ACCEPT_FOLLOW WALKER_READS
+murphi-bank_pipeline_no_wait_limit:
 	$(MURPHI_CHECK) bank_pipeline bank_pipeline_no_wait_limit "reader starved" WAIT_LIMIT WALKER_READS
+murphi-bank_pipeline_early_release:
 	$(MURPHI_CHECK) bank_pipeline bank_pipeline_early_release "reader read a word in its write cycle" \
 	    RELEASE_AFTER_WRITE WALKER_READS
+murphi-bank_pipeline_no_start_rule:
 	$(MURPHI_CHECK) bank_pipeline bank_pipeline_no_start_rule "read data landed on a held capture" \
 	    START_RULE WALKER_READS SLOTS=5 OFFERS=9
 
