@@ -183,15 +183,20 @@ whether that test has run on the design as it stands.
      - The sequencer's rate credit is capped at 256, so the period is
        ceil(256 / RATE) cycles. RATE 51 gives 42.7 calls per 256 cycles.
      - minor
-     - The credit keeps its fraction when it reaches a whole call and stops
-       growing while that call waits. Call ``n`` comes
-       ``max(4n, ceil(256n / RATE))`` cycles after the first plus the
-       hold-offs, and no 256 cycles carry more than ``RATE`` calls. The
-       sequencer specification gives the rules and their derivation.
-     - ``make seq-test`` (RATE 37 and 63 without hold-offs, 51 and 100
-       held off at random, every call at its offset, and a planted credit
-       that drops its fraction)
-     - fixed, ``make seq-test``
+     - The credit keeps its fraction when it reaches a whole call and goes
+       on growing while a built call waits, up to 511, so the cycle in which
+       the engine takes a call costs no rate. Up to RATE 51 that hold-off is
+       free and call ``n`` is offered ``ceil(256n / RATE)`` cycles after the
+       first, as with no hold-off. 256 cycles carry at most ``RATE`` calls,
+       or ``RATE + 1`` after a hold-off. Above RATE 51 the generator's
+       four-cycle round and the hold-off allow 51.2. The sequencer
+       specification gives the rules and their derivation.
+     - ``make seq-test`` (every offer at the model's offset for every RATE
+       with random and one-cycle hold-offs, and planted credits that drop
+       the fraction, stop while a call is held off or wrap) and ``make
+       top-test`` (``sequencer_rate``: RATE 37, 51 and 64 give 37, 51 and
+       51.2 calls per 256 cycles at the engine port)
+     - fixed, ``make seq-test`` and ``make top-test``
    * - C4
      - A host call that times out leaves its result outstanding, and the
        next call to that port takes it, so later results of that port are

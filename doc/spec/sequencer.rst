@@ -205,68 +205,139 @@ Rate
 ^^^^
 
 A credit counter, in units of 1/256 of a call, sets the pace. ``START`` sets
-it to one call (256). In every cycle in which the credit is below one call it
-grows by ``RATE`` (values above 256 count as 256). A generated call is
-offered only while the credit holds a whole call, and an issued call takes
-256 from it, so the fraction left over is kept for the next call. While a
-whole call is waiting the credit does not grow. The fraction is therefore
-always below ``RATE`` when a call is issued, which is what bounds the
-bursts below. The rate does not apply in host mode.
+it to one call (256). It grows by ``RATE`` in every cycle (values above 256
+count as 256), except while it holds a whole call and no call is built. A
+generated call is offered only while the credit holds a whole call, and an
+issued call takes 256 from it, so the fraction left over is kept for the
+next call. While a built call waits for the port, the credit goes on
+growing, except that a step which would carry it past 511 is not taken, so
+it stays below a second whole call. A short hold-off therefore costs no
+rate, and only a long one loses credit. The rate does not apply in host
+mode.
 
-We write ``R`` for the setting (1 to 256), ``r = min(R, 64)`` for the rate
-that the generator can reach, and call a cycle in which ``req_valid`` is
-high in generate mode and ``req_ready`` is low a hold-off. The rules below
-hold for the calls and windows of one run whose ``RATE`` is not written
+A call is offered in the first cycle in which ``req_valid`` is high for it,
+and every later cycle until it is taken is a hold-off. We write
+
+- ``R`` for the setting (1 to 256) and ``r = min(R, 64)`` for the rate that
+  the generator can reach,
+- ``e_n`` for the offer cycle of call ``n`` of a run (``n = 0`` for the
+  first) and ``h_n`` for its hold-offs, so it is issued in cycle
+  ``e_n + h_n``,
+- ``F = floor(256 / r) - 4`` for the hold-offs that a call can take for free,
+  and ``X`` for the hold-offs beyond ``F`` of each call, summed over a set of
+  calls.
+
+``F`` is 12 at ``RATE`` 16, 2 at 37, 1 at 51 and 0 from 52 on. The rules
+below hold for the calls and windows of one run whose ``RATE`` is not written
 during the run. They are what a test at the top level checks.
 
 .. list-table:: Rate rules
    :header-rows: 1
 
    * - Rule
-     - Condition
-   * - Call ``n`` of a run (``n = 0`` for the first) is issued
-       ``max(4n, ceil(256n / R)) + H`` cycles after the first call, where
-       ``H`` is the number of hold-offs between the two
-     - always
-   * - Any ``W`` consecutive cycles carry at most ``ceil(W * R / 256)``
-       generated calls, so no 256 cycles carry more than ``R``
-     - always, whatever the back-pressure
-   * - A window of ``W`` cycles that lies between the first and the last
-       call of a run carries at least ``floor((W - H) * r / 256)`` calls,
-       where ``H`` is the number of hold-offs in the window
-     - always
-   * - The same window carries ``floor(W * r / 256)`` or
-       ``ceil(W * r / 256)`` calls, so every 256 cycles carry exactly ``r``
-     - no hold-off in the window
+     - Bound
+   * - Offer of call ``n``
+     - ``ceil(256n / r) <= e_n - e_0 <= ceil(256n / r) + X``, with ``X`` over
+       calls 0 to ``n - 1``. The lower end is exact when none of them has
+       more than ``F`` hold-offs
+   * - Issued calls in any ``W`` consecutive cycles
+     - at most ``ceil((W + h) * R / 256)`` and at most
+       ``1 + ceil((W - 1) * R / 256)``, where ``h`` is the hold-offs of the
+       first call issued in them
+   * - Offers in any ``W`` consecutive cycles
+     - at most ``ceil(W * R / 256)``
+   * - Offers in ``W`` consecutive cycles from the first to the last offer
+       of a run
+     - at least ``floor((W - X) * r / 256)``, with ``X`` over the calls from
+       the last one offered before the window to the last one offered in
+       it, and at most ``ceil(W * r / 256)`` when that ``X`` is 0
 
-So a top-level test that counts one port's calls over a window knows the
-count to within one call when it sees no hold-off, and otherwise has the
-two bounds. A ``RATE`` of 37 gives gaps of 6 and 7 cycles and 37 calls in
-every 256 cycles, and any ``RATE`` of 64 or more gives the generator's own
-limit of one call every four cycles.
+With no hold-offs the first rule gives the earlier issue times,
+``max(4n, ceil(256n / R))`` cycles after the first call. ``RATE`` 37 then
+gives gaps of 6 and 7 cycles and 37 calls in every 256 cycles, and any
+``RATE`` of 64 or more gives the generator's own limit of one call every
+four cycles. From ``RATE`` 64 on, calls follow the generator exactly, and
+call ``n`` is offered ``4n`` cycles after the first plus every hold-off of
+the calls before it.
 
-The upper bound follows from the credit. Let a window hold ``N`` calls, the
-first at cycle ``f`` and the last at cycle ``l``. From cycle ``f`` to cycle
-``l`` the credit gives up 256 for each of the ``N - 1`` calls issued before
-``l`` and gains at most ``R`` in each of the ``l - f`` cycles. It holds a
-whole call at both ends, and its fraction at ``f`` is below ``R``, so
-``256 (N - 1) < R + (l - f) R <= W * R``. The other rules follow because
-the credit stops only during hold-offs (and, for ``R`` above 64, while the
-generator finishes a call), so each hold-off shifts every later call by one
-cycle. The unit testbench checks all four rules for every ``R`` from 1 to
-256 (see *Verification*).
+The bound on issued calls is one call higher than before. A call that waited
+``h`` cycles brings up to ``h * R`` of extra credit (511 in all) into the
+window that begins with it, so after a long hold-off a window can hold the
+late call and a window's worth of calls behind it. So 256 cycles carry at
+most ``R`` calls when the first of them was taken at its offer, and at most
+``R + 1`` otherwise. Offers keep the earlier bound.
+
+The engine takes a call in the cycle after it is offered, so at the top level
+every call has one hold-off. Up to ``RATE`` 51 that hold-off is free, every
+offer comes at its hold-off-free time and every call is issued a cycle
+later. A count of issued calls at the port over any 256 cycles inside a run
+in which no call had more than ``F`` hold-offs must be between ``r - 1`` and
+``r + 1`` (``r`` exactly when every call has the same number of
+hold-offs), and the offers in those 256 cycles must number exactly ``r``.
+From ``RATE`` 52 on, the four-cycle round and the hold-off give a call every
+five cycles, 51 or 52 in 256 cycles, as the first rule gives with one
+excess hold-off a call.
+
+Derivation
+""""""""""
+
+We write ``C`` for the credit, counted from 0 to 511.
+
+- At an offer ``C < 256 + R``, because the credit either reached a whole
+  call by adding ``R`` to less than 256, or is what an issue left,
+  ``C + R - 256`` with ``C <= 511``. During the hold-offs of the call it
+  grows to less than ``256 + (h + 1) R`` and at most 511.
+- Upper bound. Let a window of ``W`` cycles issue ``N`` calls, the first
+  in cycle ``f`` with ``h`` hold-offs and the last in cycle ``l``. From
+  ``f`` to ``l`` the credit gives up 256 for each of the ``N - 1`` calls
+  issued before ``l`` and gains at most ``R`` a cycle, and it holds a whole
+  call at ``l``. So ``256 (N - 1) < (h + 1) R + (l - f) R <= (W + h) R``,
+  and from ``C <= 511`` at ``f``, ``256 (N - 1) <= 255 + (W - 1) R``. For
+  offers the same count with ``h = 0`` gives ``ceil(W * R / 256)``.
+- Lost credit. The credit misses a step only in a hold-off in which the
+  step would pass 511, and in the three cycles after an issue in which it
+  already holds a whole call while the next call is being built. Let call
+  ``n`` be offered with ``C = 256 + u``. If the call grows through all its
+  hold-offs, the credit holds a whole call again
+  ``ceil((256 - u) / R) - h_n`` cycles after the issue, and
+  ``ceil((256 - u) / R) >= floor(256 / R)``, so it misses at most
+  ``max(0, h_n - F)`` steps. Otherwise it grows through
+  ``k = floor((255 - u) / R) >= floor(256 / R) - 1`` hold-offs, misses the
+  other ``h_n - k`` and then all three cycles after the issue, which is
+  again at most ``h_n - F`` steps.
+- Offers. Between the offers of calls ``m`` and ``n`` the credit gains
+  ``R`` in every cycle but the missed steps and gives up ``256 (n - m)``,
+  so an offer that waits for the credit comes at most
+  ``ceil(256 (n - m) / R) + X`` cycles after ``e_m``. An offer that waits
+  for the generator comes ``4 + h_(n-1)`` cycles after the one before,
+  which is within the same bound because ``ceil(256n / r)`` grows by at
+  least ``floor(256 / r)`` a call. From the first offer, where ``C`` is
+  exactly 256, the credit needs ``256n / R`` cycles and the generator
+  ``4n``, which gives the lower end. For ``R`` of 64 or more the credit
+  always holds a whole call by the time the next call is built.
+- Windows of offers. With ``p`` the last call offered before a window and
+  ``q`` the first after it, ``e_q - e_p > W`` and
+  ``e_q - e_p <= ceil(256 (q - p) / r) + X``, which gives the lower bound.
+
+``sequencer_offer_offsets`` in the model steps the credit from one offer to
+the next for given hold-offs and gives every ``e_n - e_0`` exactly. The unit
+testbench checks every offer against it and the closed forms of the rules
+for every ``R`` from 1 to 256 (see *Verification*), and ``make model-test``
+checks the closed forms against the model for ``R`` from 0 to 300 and eight
+patterns of hold-offs.
 
 A ``RATE`` of 0 issues the first call only, on the credit that ``START``
-gives. ``RATE`` may be written during a run. The bounds then hold again for
-windows that begin after the first call issued after the write, because
-the fraction left from the earlier setting is used up by that call.
-``sequencer_call_offset`` in the model gives the offsets of the first rule.
+gives. ``RATE`` may be written during a run. The rules then hold again for
+windows and offsets that begin at the second offer after the write, because
+the credit at an offer is below one call plus the rate that was added in
+the cycle before it.
 
 The credit is kept as a full flag and the eight bits below it. An issue
 clears the flag and adds ``RATE`` to the bits below in the same adder that
-serves every other cycle, so no select is needed. A ``RATE`` write of 256 or
-more clears the low bits of the setting, so the credit adds the setting as it
-stands.
+serves every other cycle, so no select is needed. While a call waits, the
+carry out of that adder disables the update, so the credit never wraps.
+A ``RATE`` write of 256 or more clears the low bits of the setting, so the
+credit adds the setting as it stands.
 
 Runs
 ~~~~
@@ -496,8 +567,13 @@ model library.
    * - ``sequencer_signature``, ``sequencer_result_allowed``
      - one signature step and the result check
    * - ``sequencer_call_offset``
-     - cycles from the first call of a run to call ``n`` at a port with no
-       hold-off, as in the rate rules
+     - ``ceil(256n / r)``, the offer of call ``n`` when no call before it
+       has more than ``F`` hold-offs
+   * - ``sequencer_free_holdoffs``
+     - ``F``
+   * - ``sequencer_offer_offsets``
+     - the offer of every call of a run for given hold-offs, from the rate
+       credit
 
 ``run_sequencer`` gives the signature that the RTL reports when the maps that
 the run writes are written by no other port during the run. Calls of one
@@ -630,10 +706,14 @@ seeds.
        LPM run with fences and seed 0 started right after a ``KEY_SPACE``
        write, a full-rate run (1,000 calls in 3,997 cycles), 400-call runs at
        ``RATE`` 37 and 63 with no hold-off and at 51 and 100 with the port
-       held off at random, a run of 24 to 77 calls at every ``RATE`` from 1
-       to 256 with every odd setting held off at random (in each run every
-       call at the offset of the first rate rule, and every window of 7, 100
-       and 256 cycles within the other three rules), ``RATE`` 0 with a stop, an unlimited run ended by ``STOP``, changes to
+       held off at random, 300-call runs at ``RATE`` 37, 51 and 64 with
+       every call taken in the cycle after its offer (37, 51, and 51 or 52
+       calls in every 256 cycles), a run of 24 to 77 calls at every ``RATE``
+       from 1 to 256 with every odd setting held off at random, every fourth
+       held off long enough to reach the 511 limit and the rest not at all
+       (in each run every offer at the model's offset and within the first
+       rate rule, and every window of 7, 100 and 256 cycles within the other
+       three), ``RATE`` 0 with a stop, an unlimited run ended by ``STOP``, changes to
        host mode and back with calls outstanding, a host call withdrawn after
        two key words while the port is idle, 300 cycles of host calls with
        some withdrawn, ``RESULTS`` read while host calls are outstanding, a
@@ -659,7 +739,7 @@ seeds.
        run, the full-rate run, the 2,278 one- and two-bit results and the
        reset in mid-run, all matching the model
    * - ``seq-plant``
-     - the test fails on each of nineteen planted faults: a wrong key
+     - the test fails on each of 21 planted faults: a wrong key
        constant, a gate enable without ``host_call_valid``, a mode change
        that does not wait for an empty port, a generator that does not wait
        for the key-space mask, a gate enable without ``clear_counts``, the
@@ -670,7 +750,9 @@ seeds.
        words taken in the wrong order, a withdrawn host call that leaves the
        step count behind, a gate that closes on a partly loaded host key,
        a rate credit that drops its fraction at a full call, a credit that
-       grows while a full call waits, the earlier signature fold, and a
+       grows while no call is built, the earlier credit that stops growing
+       while a call is held off, a credit that wraps past a second whole
+       call, the earlier signature fold, and a
        sequencer without host mode that still stores the mode request (run
        on the build without host mode). The signature check fails on a copy
        of the model with the earlier fold, in which 38 two-bit errors

@@ -376,12 +376,13 @@ fault, an FT232H or SDRAM model error and a reset-rule fault.
      - 60, sequencers 240 calls
    * - ``sequencer_rate``
      - sequencer 1 runs array lookups alone at ``RATE`` 51, 16, 37, 63, 64,
-       100, 255 and 256. At the port, call ``n`` must come
-       ``sequencer_call_offset(RATE, n)`` cycles after the first plus the
-       hold-offs between them, no window of ``W`` cycles may hold more than
-       ``ceil(W * RATE / 256)`` calls, and each 256-cycle window inside the
-       run at least ``floor((256 - H) * r / 256)`` with ``H`` hold-offs in it
-       (the rate rules of the sequencer)
+       100, 255 and 256. At the port, every call must be offered at
+       ``sequencer_offer_offsets`` for the hold-offs seen and within the
+       closed form, every window that starts and ends on an issue or an
+       offer must keep its upper bound, and the 256 cycles from each offer
+       must carry the lower bound of offers (the rate rules of the
+       sequencer). Where no call has more than ``F`` hold-offs, the 256
+       cycles from each call must carry ``r - 1`` to ``r + 1`` calls
      - 300 calls a rate
    * - ``sequencer_signature``
      - sequencer 1 runs eight calls (writes of maps 4 and 5) again and again.
@@ -499,9 +500,11 @@ The figures below come from ``make top-test``, ``make top-full`` and
        36 host calls (14,666, 1,764, 1,776, 19 and 246 in the long run), no
        replay mismatch
    * - ``sequencer_rate``
-     - every call of the engine port sees one hold-off, so at the top level
-       ``RATE`` 16 gives 16 calls per 256 cycles, 37 gives 33, 51 gives 43, 63
-       gives 51 and 64 or more gives 52, each within the rate rules
+     - every call of the engine port sees one hold-off, which is free up to
+       ``RATE`` 51. ``RATE`` 16, 37 and 51 give 16, 37 and 51 calls in the
+       256 cycles from every call, and 63 or more one call every five
+       cycles (52 in the 256 cycles from a call). Before the credit grew
+       through a hold-off, 37 gave 33, 51 gave 43 and 63 gave 51
    * - ``sequencer_signature``
      - 145 errors (2,316 in the long run, every pair of the 67 bits) all
        change the signature, and every signature equals the model's over the
@@ -557,8 +560,14 @@ rows, which are the design before a change.
      - ``contention``, a delete on the flow map returns not found where the
        replay gives ok (``min_rate`` and ``host_sequencer`` fail too)
    * - the sequencer's rate credit drops its fraction at each issue
-     - ``sequencer_rate``, 298 of 300 calls at ``RATE`` 51 come later than
-       the rule gives, and 263 windows fall under the lower bound
+     - ``sequencer_rate`` as it was before the credit grew through a
+       hold-off, 298 of 300 calls at ``RATE`` 51 come later than the rule
+       gives, and 263 windows fall under the lower bound
+   * - the sequencer's rate credit stops growing while a call is held off,
+       as at commit 9776cdc
+     - ``sequencer_rate``, 299 of 300 calls at ``RATE`` 51 are offered later
+       than the model gives, and the 256 cycles from 257 calls carry 43
+       calls against 50 to 52
    * - the sequencer fold without its nibble parities
      - ``sequencer_signature``, all 146 signatures differ from the model's
        over the changed result

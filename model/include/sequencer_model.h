@@ -47,11 +47,23 @@ constexpr uint32_t SEQ_SIGNATURE_POLY = 0x04C11DB7u;
 uint32_t sequencer_signature(uint32_t signature, const Result& result);
 bool sequencer_result_allowed(unsigned op, const Result& result);
 
-// Cycles from the first call of a run to its n-th call (n = 0 for the first)
-// on a port that never holds an offered call off. Each cycle in which the port
-// holds a call off delays every later call by one cycle. A rate of 0 issues
-// the first call only.
+// RATE
+// A call is offered in the first cycle in which req_valid is high for it, and
+// issued after the cycles in which the port holds it off. Offsets count
+// cycles from the offer of the first call of a run.
+
+// Offer of call n (n = 0 for the first) when no call before it has more than
+// sequencer_free_holdoffs(rate) hold-offs, ceil(256 n / min(rate, 64)). A
+// rate of 0 offers the first call only.
 uint64_t sequencer_call_offset(uint32_t rate, uint64_t n);
+
+// Hold-offs that a call can take without delaying any later call.
+uint64_t sequencer_free_holdoffs(uint32_t rate);
+
+// Offer of every call of a run whose call n is held off holdoffs[n] cycles,
+// from the rate credit step by step. Calls that are never offered (rate 0)
+// get UINT64_MAX.
+std::vector<uint64_t> sequencer_offer_offsets(uint32_t rate, const std::vector<uint64_t>& holdoffs);
 
 struct SequencerRun {
   std::vector<Call> calls;

@@ -1,5 +1,7 @@
 #include "sequencer_model.h"
 
+#include <algorithm>
+
 namespace mapmodel {
 
 namespace {
@@ -108,13 +110,47 @@ bool sequencer_result_allowed(unsigned op, const Result& result)
 // RATE
 uint64_t sequencer_call_offset(uint32_t rate, uint64_t n)
 {
-  uint64_t credit = rate >= 256 ? 256 : rate;
+  uint64_t step = std::min<uint32_t>(rate, 64);
   if (n == 0)
     return 0;
-  if (credit == 0)
+  if (step == 0)
     return UINT64_MAX;
-  uint64_t paced = (256 * n + credit - 1) / credit;
-  return paced > 4 * n ? paced : 4 * n;
+  return (256 * n + step - 1) / step;
+}
+
+uint64_t sequencer_free_holdoffs(uint32_t rate)
+{
+  uint64_t step = std::min<uint32_t>(rate, 64);
+  return step == 0 ? UINT64_MAX : 256 / step - 4;
+}
+
+// The credit is kept in 1/256 of a call. It holds one call at the first offer,
+// grows by the rate in every hold-off cycle while it stays within 511, gives
+// up a call at the issue, and then grows until it holds a whole call again. It
+// stops growing once it holds one while the next call is still being built,
+// which takes the four cycles from the issue.
+std::vector<uint64_t> sequencer_offer_offsets(uint32_t rate, const std::vector<uint64_t>& holdoffs)
+{
+  const uint64_t whole = 256, most = 511;
+  const uint64_t step = std::min<uint32_t>(rate, 256);
+  std::vector<uint64_t> offers(holdoffs.size(), UINT64_MAX);
+  uint64_t credit = whole;
+  uint64_t offer = 0;
+
+  for (size_t n = 0; n < holdoffs.size(); n++) {
+    offers[n] = offer;
+    if (step == 0)
+      break;
+
+    credit += std::min(holdoffs[n], (most - credit) / step) * step;
+    uint64_t issue = offer + holdoffs[n];
+    credit = credit + step - whole;
+
+    uint64_t growth = credit >= whole ? 0 : (whole - credit + step - 1) / step;
+    credit += growth * step;
+    offer = issue + std::max<uint64_t>(4, 1 + growth);
+  }
+  return offers;
 }
 
 // RUN

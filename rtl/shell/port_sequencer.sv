@@ -408,24 +408,26 @@ module port_sequencer
   assign key_word  = bypass ? index : mix_w ^ (mix_w >> 11);
 
   // RATE CREDIT
-  // The credit is a full flag (one call, 256) and the fraction below it,
-  // which keeps its remainder when the flag is set. The credit holds while a
-  // full call waits, so the remainder stays below RATE and no 256 cycles can
-  // carry more than RATE calls. An issue takes the flag and adds RATE in the
-  // same sum as any other cycle.
+  // A full flag (one call, 256) and the fraction below it. The credit stops
+  // only while it holds a whole call and no call is built, so a call held off
+  // at the port goes on earning credit for the next one. While a call waits,
+  // a step that would carry it past 511 is skipped, which keeps it below a
+  // second whole call.
   logic       credit_full;
   logic [7:0] credit_part;
   logic [8:0] credit_sum;
+  logic       credit_wait;          // whole call held, no issue
   logic       credit_update;
 
   assign credit_sum    = {1'b0, credit_part} + {rate_full, rate_part};
-  assign credit_update = gated_enable && (!credit_full || issue);
+  assign credit_wait   = credit_full && !issue;
+  assign credit_update = gated_enable && (!credit_full || call_full) && !(credit_wait && credit_sum[8]);
 
   always_ff @(posedge gated_clk)
     if (clear_counts || start)
       credit_full <= 1'b1;
     else if (credit_update)
-      credit_full <= credit_sum[8];
+      credit_full <= credit_sum[8] || credit_wait;
 
   always_ff @(posedge gated_clk)
     if (clear_counts || start)

@@ -94,13 +94,15 @@ seq-sim: $(SEQ_BUILD)/asic/Vport_sequencer $(SEQ_BUILD)/fpga/Vport_sequencer $(S
 # reset leaves open, an order count that wraps, host key words taken in the
 # wrong order, a withdrawn host call that leaves its key half loaded, a gate
 # that closes on a half loaded host key, a rate credit that drops its
-# remainder when it reaches a full call, a credit that grows while a full
-# call waits, the earlier signature fold that lets two-bit errors cancel, and
-# a sequencer without host mode that still takes the mode request.
+# remainder when it reaches a full call, a credit that grows while no call is
+# built, the earlier credit that stops while a call is held off, a credit
+# that wraps past a second whole call, the earlier signature fold that
+# lets two-bit errors cancel, and a sequencer without host mode that still
+# takes the mode request.
 SEQ_PLANTS := key_offset gate_enable mode_switch mask_wait count_clear \
 	operand_slot operand_index results_mode read_idle error_wrap mask_reset \
-	order_wrap host_word_order host_withdraw host_step_gate credit_remainder credit_hold \
-	signature_fold host_absent
+	order_wrap host_word_order host_withdraw host_step_gate credit_remainder credit_hold credit_stop \
+	credit_wrap signature_fold host_absent
 SEQ_PLANT_key_offset := s/32'h85A308D3/32'h85A308D2/
 SEQ_PLANT_gate_enable := s/ || (HOST_CALLS \&\& host_call_valid)//
 SEQ_PLANT_mode_switch := s/gated_enable \&\& mode_pending \&\& idle/gated_enable \&\& mode_pending/
@@ -116,8 +118,10 @@ SEQ_PLANT_order_wrap := s/order_error \&\& !order_errors_next\[8\])/order_error)
 SEQ_PLANT_host_word_order := s/host_key_words\[step\]/host_key_words[~step]/
 SEQ_PLANT_host_withdraw := s/(stop \&\& !host_word)/(stop \&\& !host_mode \&\& !host_word)/
 SEQ_PLANT_host_step_gate := s/ || (host_mode \&\& step != 2'd0)//
-SEQ_PLANT_credit_remainder := s/credit_part <= credit_sum\[7:0\];/credit_part <= credit_sum[8] ? 8'd0 : credit_sum[7:0];/
-SEQ_PLANT_credit_hold := s/assign credit_update = gated_enable \&\& (!credit_full || issue);/assign credit_update = gated_enable;/
+SEQ_PLANT_credit_remainder := s/credit_part <= credit_sum\[7:0\];/credit_part <= (credit_sum[8] \&\& !credit_wait) ? 8'd0 : credit_sum[7:0];/
+SEQ_PLANT_credit_hold := s/assign credit_update = gated_enable \&\& (!credit_full || call_full)/assign credit_update = gated_enable/
+SEQ_PLANT_credit_stop := s/assign credit_update = gated_enable \&\& (!credit_full || call_full)/assign credit_update = gated_enable \&\& (!credit_full || issue)/
+SEQ_PLANT_credit_wrap := s/ \&\& !(credit_wait \&\& credit_sum\[8\]);/;/
 SEQ_PLANT_signature_fold := s/assign result_fold = fold_result(rsp_value, rsp_status);/assign result_fold = rsp_value[31:0] ^ rotl32(rsp_value[63:32], 8) ^ {29'd0, rsp_status};/
 SEQ_PLANT_host_absent := s/HOST_CALLS \&\& bus_wdata\[CONTROL_HOST\]/bus_wdata[CONTROL_HOST]/
 SEQ_PLANT_FLAGS_host_absent := -GHOST_CALLS=0

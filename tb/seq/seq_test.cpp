@@ -1,4 +1,6 @@
+#include <algorithm>
 #include <cinttypes>
+#include <cstdint>
 #include <cstdio>
 #include <cstdlib>
 #include <deque>
@@ -226,6 +228,7 @@ public:
   // PORT STAND-IN SETTINGS
   Engine engine;
   double ready_probability = 1.0;
+  bool accept_after_offer = false;          // req_ready only in the cycle after a call is first offered
   unsigned max_delay = 1;
   double host_offer_probability = 1.0;
   double host_withdraw_probability = 0.0;   // an offered host call is dropped before it is taken
@@ -260,7 +263,7 @@ private:
   {
     Vport_sequencer& t = *top_;
 
-    t.req_ready = outstanding_ < 16 && uniform() < ready_probability;
+    t.req_ready = outstanding_ < 16 && (accept_after_offer ? waiting_ : uniform() < ready_probability);
 
     bool offer = !answers_.empty() && answers_.front().ready_cycle <= cycle;
     if (!stray_results.empty() && answers_.empty() && outstanding_ == 0) {
@@ -337,6 +340,7 @@ private:
         fail("result routed to the wrong side");
     }
 
+    waiting_ = t.req_valid && !t.req_ready;
     if (t.req_valid && !t.req_ready && !host_mode_calls) {
       holdoffs++;
       holdoff_cycles.push_back(cycle);
@@ -374,6 +378,7 @@ private:
   std::deque<Answer> answers_;
   unsigned outstanding_ = 0;
   bool offering_host_ = false;
+  bool waiting_ = false;
   unsigned offer_cycles_ = 0;
   bool bus_pending_ = false;
   bool read_data_fault_ = false;
@@ -603,65 +608,93 @@ void test_full_rate(Bench& bench)
 
 // PACING
 // The rate rules of the specification, applied to the calls of one run from
-// first on: each call at its model offset plus the hold-offs before it, and
-// windows of 7, 100 and 256 cycles within the bounds.
+// first on. A call is offered in the first cycle in which it is valid and
+// issued after its hold-offs. Every offer must be the model's, and windows of
+// 7, 100 and 256 cycles must keep the bounds.
 struct Pacing {
   size_t calls = 0;
   uint64_t held = 0;
-  size_t late = 0;          // calls off their offset
+  size_t late = 0;          // offers off the model
+  size_t outside = 0;       // offers outside ceil(256 n / r) plus the excess hold-offs before them
   size_t windows = 0;
-  size_t over = 0;          // windows above ceil(W R / 256)
-  size_t under = 0;         // windows below floor((W - H) r / 256)
-  size_t uneven = 0;        // windows without hold-offs outside floor and ceil of W r / 256
-  size_t fewest = SIZE_MAX, most = 0;   // calls in 256 cycles inside the run
+  size_t over = 0;          // windows of issues or offers above their upper bound
+  size_t under = 0;         // windows of offers below floor((W - X) r / 256)
+  size_t fewest = SIZE_MAX, most = 0;   // calls issued in 256 cycles inside the run
 };
 
 Pacing measure_pacing(const Bench& bench, uint32_t rate, size_t first)
 {
   const std::vector<uint64_t>& at = bench.generated_cycles;
   const std::vector<uint64_t>& held = bench.generated_holdoffs;
+  const size_t calls = at.size() - first;
   Pacing pacing;
-  pacing.calls = at.size() - first;
-  pacing.held = held.back() - held[first];
+  pacing.calls = calls;
 
-  for (size_t n = first + 1; n < at.size(); n++) {
-    uint64_t offset = at[n] - at[first] - (held[n] - held[first]);
-    uint64_t expected = sequencer_call_offset(rate, n - first);
-    if (offset != expected && pacing.late++ == 0)
-      std::printf("     rate %u call %zu at offset %" PRIu64 ", model %" PRIu64 "\n", rate, n - first, offset,
-                  expected);
+  // Hold-offs and offer of each call
+  std::vector<uint64_t> holds(calls), offers(calls);
+  for (size_t n = 0; n < calls; n++) {
+    holds[n] = held[first + n] - (first + n > 0 ? held[first + n - 1] : 0);
+    offers[n] = at[first + n] - holds[n];
+    pacing.held += holds[n];
+  }
+  const uint64_t free = sequencer_free_holdoffs(rate);
+  std::vector<uint64_t> excess(calls + 1, 0);   // hold-offs beyond the free ones, of the calls before n
+  for (size_t n = 0; n < calls; n++)
+    excess[n + 1] = excess[n] + (holds[n] > free ? holds[n] - free : 0);
+
+  // Offers
+  std::vector<uint64_t> model = sequencer_offer_offsets(rate, holds);
+  for (size_t n = 1; n < calls; n++) {
+    uint64_t offset = offers[n] - offers[0];
+    if (offset != model[n] && pacing.late++ == 0)
+      std::printf("     rate %u call %zu offered at %" PRIu64 ", model %" PRIu64 "\n", rate, n, offset, model[n]);
+    uint64_t base = sequencer_call_offset(rate, n);
+    if (offset < base || offset > base + excess[n] || (excess[n] == 0 && offset != base))
+      pacing.outside++;
   }
 
-  // Calls and hold-offs a cycle, from 256 cycles before the first call.
-  const uint64_t origin = at[first] - 256;
+  // Issues and offers a cycle, from 256 cycles before the first offer
+  const uint64_t origin = offers[0] - 256;
   const uint64_t span = at.back() - origin + 1;
-  std::vector<unsigned> calls(span + 1, 0), holds(span + 1, 0);
-  for (size_t n = first; n < at.size(); n++)
-    calls[at[n] - origin + 1]++;
-  for (uint64_t cycle : bench.holdoff_cycles)
-    if (cycle >= origin && cycle <= at.back())
-      holds[cycle - origin + 1]++;
+  std::vector<unsigned> issued(span + 1, 0), offered(span + 1, 0);
+  for (size_t n = 0; n < calls; n++) {
+    issued[at[first + n] - origin + 1]++;
+    offered[offers[n] - origin + 1]++;
+  }
   for (uint64_t c = 1; c <= span; c++) {
-    calls[c] += calls[c - 1];
-    holds[c] += holds[c - 1];
+    issued[c] += issued[c - 1];
+    offered[c] += offered[c - 1];
   }
 
+  // Windows
   const uint64_t limit = std::min(rate, 256u);
-  const uint64_t paced = std::min<uint64_t>(limit, 64);
+  const uint64_t paced = std::min(rate, 64u);
   for (uint64_t width : {7, 100, 256}) {
-    for (uint64_t begin = at[first] + 1 - width - origin; begin + width <= span; begin++) {
-      uint64_t count = calls[begin + width] - calls[begin];
+    for (uint64_t begin = 257 - width; begin + width <= span; begin++) {
+      const uint64_t end = begin + width;
       pacing.windows++;
-      if (count > (width * limit + 255) / 256)
+
+      // upper bounds, one call higher if the first call issued was held off
+      uint64_t count = issued[end] - issued[begin];
+      if (count > 0) {
+        uint64_t hold = holds[issued[begin]];
+        uint64_t bound = std::min((width + hold) * limit + 255, 256 + (width - 1) * limit + 255) / 256;
+        if (count > bound)
+          pacing.over++;
+      }
+      uint64_t offer_count = offered[end] - offered[begin];
+      if (offer_count > (width * limit + 255) / 256)
         pacing.over++;
-      if (begin < at[first] - origin)
-        continue;
-      uint64_t hold = holds[begin + width] - holds[begin];
-      if (count < (width - hold) * paced / 256)
-        pacing.under++;
-      if (hold == 0 && (count < width * paced / 256 || count > (width * paced + 255) / 256))
-        pacing.uneven++;
-      if (width == 256) {
+
+      // lower bound inside the run, over the calls from the last offered before the window
+      if (begin + origin >= offers[0] && end - 1 + origin <= offers.back()) {
+        size_t from = offered[begin] > 0 ? offered[begin] - 1 : 0;
+        uint64_t x = excess[offered[end]] - excess[from];
+        uint64_t low = width > x ? (width - x) * paced / 256 : 0;
+        if (offer_count < low || (x == 0 && offer_count > (width * paced + 255) / 256))
+          pacing.under++;
+      }
+      if (width == 256 && begin + origin >= at[first] && end - 1 + origin <= at.back()) {
         pacing.fewest = std::min<size_t>(pacing.fewest, count);
         pacing.most = std::max<size_t>(pacing.most, count);
       }
@@ -672,20 +705,19 @@ Pacing measure_pacing(const Bench& bench, uint32_t rate, size_t first)
 
 bool pacing_holds(const Pacing& pacing)
 {
-  return pacing.late == 0 && pacing.over == 0 && pacing.under == 0 && pacing.uneven == 0;
+  return pacing.late == 0 && pacing.outside == 0 && pacing.over == 0 && pacing.under == 0;
 }
 
 void check_pacing(Bench& bench, const std::string& name, uint32_t rate, size_t first)
 {
   Pacing pacing = measure_pacing(bench, rate, first);
   char text[240];
-  std::snprintf(text, sizeof text, "%s: %zu calls, %" PRIu64 " cycles held off, %zu off their offsets", name.c_str(),
-                pacing.calls, pacing.held, pacing.late);
-  bench.expect(pacing.late == 0, text);
-  std::snprintf(text, sizeof text, "%s: %zu windows, %zu above the bound, %zu below it, %zu uneven without hold-offs, "
-                "%zu to %zu calls in 256 cycles", name.c_str(), pacing.windows, pacing.over, pacing.under,
-                pacing.uneven, pacing.fewest, pacing.most);
-  bench.expect(pacing.over == 0 && pacing.under == 0 && pacing.uneven == 0 && pacing.windows > 0, text);
+  std::snprintf(text, sizeof text, "%s: %zu calls, %" PRIu64 " cycles held off, %zu offers off the model, %zu outside "
+                "the closed form", name.c_str(), pacing.calls, pacing.held, pacing.late, pacing.outside);
+  bench.expect(pacing.late == 0 && pacing.outside == 0, text);
+  std::snprintf(text, sizeof text, "%s: %zu windows, %zu above a bound, %zu below it, %zu to %zu calls in 256 cycles",
+                name.c_str(), pacing.windows, pacing.over, pacing.under, pacing.fewest, pacing.most);
+  bench.expect(pacing.over == 0 && pacing.under == 0 && pacing.windows > 0, text);
 }
 
 void test_rate(Bench& bench)
@@ -713,15 +745,41 @@ void test_rate(Bench& bench)
     check_pacing(bench, name, pace.rate, first);
   }
 
-  // Every setting, with each run long enough for windows of 256 cycles and
-  // every other one held off at random. The stream is not compared here.
+  // Every call taken in the cycle after its offer, as the engine's select
+  // stage does. Up to RATE 51 that hold-off is free, so every 256 cycles
+  // carry exactly RATE calls. Above it the four-cycle round and the hold-off
+  // give one call every five cycles.
+  for (uint32_t rate : {37u, 51u, 64u}) {
+    std::string name = "rate " + std::to_string(rate) + " taken a cycle late";
+    SequencerSettings settings = hash_and_array_settings(91 + rate);
+    program(bench, settings, 300, rate);
+    bench.accept_after_offer = true;
+    bench.max_delay = 4;
+
+    Engine before = bench.engine;
+    size_t first = bench.generated_calls.size();
+    start_run(bench);
+    bench.expect(bench.wait_status(STATUS_DONE, STATUS_DONE, 40000), name + ": run reaches done");
+    bench.accept_after_offer = false;
+    check_run(bench, name, before, settings, first);
+    check_pacing(bench, name, rate, first);
+    Pacing pacing = measure_pacing(bench, rate, first);
+    size_t want = rate <= 51 ? rate : 51;
+    bench.expect(pacing.held == pacing.calls && pacing.fewest >= want && pacing.most <= (rate <= 51 ? rate : 52),
+                 name + ": " + std::to_string(pacing.fewest) + " to " + std::to_string(pacing.most) +
+                     " calls in 256 cycles, " + std::to_string(pacing.held) + " hold-offs");
+  }
+
+  // Every setting, with each run long enough for windows of 256 cycles. Odd
+  // settings are held off at random, every fourth long enough for the credit
+  // to reach 511, and the rest not at all. The stream is not compared here.
   SequencerSettings settings = hash_and_array_settings(78);
   program(bench, settings, 0, 0);
   size_t runs = 0, failed = 0, calls = 0, windows = 0;
   uint64_t held = 0;
   for (uint32_t rate = 1; rate <= 256; rate++) {
     uint32_t count = std::max<uint32_t>(24, 300 * std::min(rate, 64u) / 256 + 2);
-    bench.ready_probability = rate % 2 ? 0.75 : 1.0;
+    bench.ready_probability = rate % 2 ? 0.75 : rate % 4 == 2 ? 0.1 : 1.0;
     bench.write(REG_RATE, rate);
     bench.write(REG_CALL_COUNT, count);
     size_t first = bench.generated_calls.size();
@@ -734,8 +792,8 @@ void test_rate(Bench& bench)
     held += pacing.held;
     if (!done || pacing.calls != count || !pacing_holds(pacing)) {
       if (failed++ < 5)
-        std::printf("     rate %u: %zu calls, %zu late, %zu over, %zu under, %zu uneven\n", rate, pacing.calls,
-                    pacing.late, pacing.over, pacing.under, pacing.uneven);
+        std::printf("     rate %u: %zu calls, %zu late, %zu outside, %zu over, %zu under\n", rate, pacing.calls,
+                    pacing.late, pacing.outside, pacing.over, pacing.under);
     }
   }
   char text[200];

@@ -12,14 +12,15 @@ mapmodel::SequencerSettings counter_reader(uint32_t seed) {
   return s;
 }
 
-// Calls of one run at several RATE values, counted at the port by the
-// probe, against the rate rules of the sequencer. A hold-off is a cycle in
-// which the port offers a call and the engine does not take it. Call n must
-// come sequencer_call_offset(RATE, n) cycles after the first plus the
-// hold-offs between them, any W cycles may carry at most ceil(W R / 256)
-// calls, and a 256-cycle window inside the run at least
-// floor((256 - H) r / 256) with H hold-offs in it (r = min(R, 64)), or
-// exactly r give or take one call when H is zero.
+// Calls of one run at several RATE values, seen at the port by the probe,
+// against the rate rules of the sequencer. A hold-off is a cycle in which the
+// port offers a call and the engine does not take it, and a call is offered
+// in the first cycle of its hold-offs or else in its issue cycle. Each offer
+// must be the model's for the hold-offs seen, issues and offers must keep
+// their upper bounds in every window that starts and ends on one, and every
+// 256 cycles from an offer must carry the lower bound of offers. Where no
+// call waits more than sequencer_free_holdoffs(RATE) cycles, every 256 cycles
+// inside the run must carry r - 1 to r + 1 issued calls (r = min(RATE, 64)).
 void test_sequencer_rate(Bench& b, unsigned length) {
   probe_begin();
   if (!b.setup())
@@ -49,54 +50,79 @@ void test_sequencer_rate(Bench& b, unsigned length) {
     auto held = [&](uint64_t first, uint64_t last) {
       return uint64_t(std::upper_bound(holds.begin(), holds.end(), last) - std::lower_bound(holds.begin(), holds.end(), first));
     };
-    unsigned r = std::min(rate, 64u);
-    unsigned timing = 0, bursts = 0, short_windows = 0;
-    std::string first_late, first_burst, first_short;
+    const unsigned r = std::min(rate, 64u), limit = std::min(rate, 256u);
+    const uint64_t free = mapmodel::sequencer_free_holdoffs(rate);
+
+    // hold-offs and offer of each call
+    std::vector<uint64_t> waits(length), offers(length), excess(length + 1, 0);
+    for (size_t n = 0; n < length; n++) {
+      waits[n] = held(n ? cycles[n - 1] + 1 : 0, cycles[n] - 1);
+      offers[n] = cycles[n] - waits[n];
+      excess[n + 1] = excess[n] + (waits[n] > free ? waits[n] - free : 0);
+    }
+    const uint64_t longest = *std::max_element(waits.begin(), waits.end());
+
+    unsigned timing = 0, bursts = 0, short_windows = 0, spread = 0;
+    std::string first_late, first_burst, first_short, first_spread;
     auto note = [&](unsigned& count, std::string& first, const std::string& text) {
       if (count++ == 0)
         first = text;
     };
 
-    // issue times
-    for (size_t n = 1; n < cycles.size(); n++) {
-      uint64_t want = mapmodel::sequencer_call_offset(rate, n) + held(cycles[0] + 1, cycles[n] - 1);
-      if (cycles[n] - cycles[0] != want)
-        note(timing, first_late, "call " + std::to_string(n) + " after " + std::to_string(cycles[n] - cycles[0]) + " cycles, rule gives " +
-                         std::to_string(want));
+    // offers
+    std::vector<uint64_t> model = mapmodel::sequencer_offer_offsets(rate, waits);
+    for (size_t n = 1; n < length; n++) {
+      uint64_t offset = offers[n] - offers[0];
+      uint64_t base = mapmodel::sequencer_call_offset(rate, n);
+      if (offset != model[n] || offset < base || offset > base + excess[n])
+        note(timing, first_late, "call " + std::to_string(n) + " offered after " + std::to_string(offset) + " cycles, model " +
+                         std::to_string(model[n]) + ", closed form " + std::to_string(base) + " to " + std::to_string(base + excess[n]));
     }
 
-    // upper bound on every window that starts and ends on a call
+    // upper bounds on every window that starts and ends on an issue or on an offer
     size_t most = 0;
-    for (size_t i = 0; i < cycles.size(); i++)
-      for (size_t j = i; j < cycles.size(); j++) {
-        uint64_t w = cycles[j] - cycles[i] + 1;
-        if (j - i + 1 > (w * rate + 255) / 256)
-          note(bursts, first_burst, std::to_string(j - i + 1) + " calls in " + std::to_string(w) + " cycles");
+    for (size_t i = 0; i < length; i++)
+      for (size_t j = i; j < length; j++) {
+        uint64_t w = cycles[j] - cycles[i] + 1, n = j - i + 1;
+        if (n > std::min((w + waits[i]) * limit + 255, 256 + (w - 1) * limit + 255) / 256)
+          note(bursts, first_burst, std::to_string(n) + " calls in " + std::to_string(w) + " cycles");
+        uint64_t v = offers[j] - offers[i] + 1;
+        if (n > (v * limit + 255) / 256)
+          note(bursts, first_burst, std::to_string(n) + " offers in " + std::to_string(v) + " cycles");
         if (w <= 256)
           most = std::max(most, j - i + 1);
       }
 
-    // lower bound on 256-cycle windows inside the run
+    // lower bound on the 256 cycles from each offer, over the calls from the one before
+    for (size_t i = 0; i < length && offers[i] + 255 <= offers.back(); i++) {
+      size_t last = size_t(std::upper_bound(offers.begin(), offers.end(), offers[i] + 255) - offers.begin());
+      uint64_t count = last - i, x = excess[last] - excess[i ? i - 1 : 0];
+      uint64_t low = x >= 256 ? 0 : (256 - x) * r / 256;
+      if (count < low || (x == 0 && count > r))
+        note(short_windows, first_short, std::to_string(count) + " offers in the 256 cycles from call " + std::to_string(i) + " with " +
+                                std::to_string(x) + " excess hold-offs");
+    }
+
+    // calls issued in 256 cycles
     double per_256 = 0.0;
     unsigned windows = 0;
-    for (size_t i = 0; i < cycles.size() && cycles[i] + 255 <= cycles.back(); i++) {
-      uint64_t from = cycles[i], to = cycles[i] + 255;
-      uint64_t count = uint64_t(std::upper_bound(cycles.begin(), cycles.end(), to) - (cycles.begin() + long(i)));
-      uint64_t h = held(from, to);
-      uint64_t low = h >= 256 ? 0 : (256 - h) * r / 256;
-      if (count < low || (h == 0 && count > r + 1))
-        note(short_windows, first_short, std::to_string(count) + " calls in the 256 cycles from call " + std::to_string(i) + " with " +
-                                std::to_string(h) + " hold-offs");
+    for (size_t i = 0; i < length && cycles[i] + 255 <= cycles.back(); i++) {
+      uint64_t count = uint64_t(std::upper_bound(cycles.begin(), cycles.end(), cycles[i] + 255) - (cycles.begin() + long(i)));
+      if (longest <= free && (count + 1 < r || count > r + 1))
+        note(spread, first_spread, std::to_string(count) + " calls in the 256 cycles from call " + std::to_string(i));
       per_256 += double(count);
       windows++;
     }
     if (windows)
       per_256 /= windows;
-    b.expect(timing == 0, label + ": " + std::to_string(timing) + " calls off their issue time, first " + first_late);
-    b.expect(bursts == 0, label + ": " + std::to_string(bursts) + " windows over ceil(W R / 256), first " + first_burst);
+    b.expect(timing == 0, label + ": " + std::to_string(timing) + " calls off their offer time, first " + first_late);
+    b.expect(bursts == 0, label + ": " + std::to_string(bursts) + " windows over an upper bound, first " + first_burst);
     b.expect(short_windows == 0, label + ": " + std::to_string(short_windows) + " windows under the bound, first " + first_short);
-    std::printf("RATE %u: %zu calls in %llu cycles, %zu hold-offs, %.2f calls per 256 cycles on average, at most %zu\n", rate,
-                cycles.size(), (unsigned long long)(cycles.back() - cycles.front() + 1), holds.size(), per_256, most);
+    b.expect(spread == 0, label + ": " + std::to_string(spread) + " windows outside r - 1 to r + 1 calls, first " + first_spread);
+    b.expect(windows > 0, label + ": the run spans 256 cycles");
+    std::printf("RATE %u: %zu calls in %llu cycles, %zu hold-offs, at most %llu a call, %.2f calls per 256 cycles on average, at most %zu\n",
+                rate, cycles.size(), (unsigned long long)(cycles.back() - cycles.front() + 1), holds.size(),
+                (unsigned long long)longest, per_256, most);
   }
 }
 

@@ -1,5 +1,7 @@
 #include "mapmodel.h"
+#include "sequencer_model.h"
 
+#include <algorithm>
 #include <cstdarg>
 #include <cstdio>
 #include <cstring>
@@ -399,6 +401,97 @@ static void test_sequencer_key() {
     EXPECT(key == key_of_words(words[0], words[1], words[2], words[3]), "index 0x%08x k0 0x%08x, formula 0x%08x",
            index, key_word(key, 0), words[0]);
   }
+}
+
+// Offers from the rate credit against the closed forms of the rate rules:
+// each offer within the excess hold-offs before it of ceil(256 n / r), every
+// window of issues within the upper bound and every window of offers within
+// both bounds, for every RATE and several hold-off patterns.
+static void test_sequencer_rate_rules() {
+  std::mt19937_64 rng(16);
+  const size_t calls = 120;
+  unsigned windows = 0;
+  for (uint32_t rate = 0; rate <= 300; rate++) {
+    const uint64_t r = std::min<uint32_t>(rate, 64), limit = std::min<uint32_t>(rate, 256);
+    const uint64_t free = sequencer_free_holdoffs(rate);
+    for (int pattern = 0; pattern < 8; pattern++) {
+      std::vector<uint64_t> holds(calls, 0);
+      for (uint64_t& h : holds) {
+        switch (pattern) {
+        case 1: h = 1; break;
+        case 2: h = std::min<uint64_t>(free, 40); break;
+        case 3: h = std::min<uint64_t>(free, 40) + 1; break;
+        case 4: h = rng() % 4; break;
+        case 5: h = rng() % 8 == 0 ? 10 + rng() % 300 : 0; break;
+        case 6: h = rng() % (std::min<uint64_t>(free, 40) + 1); break;
+        case 7: while (rng() % 4 == 0) h++; break;
+        default: break;
+        }
+      }
+      std::vector<uint64_t> offers = sequencer_offer_offsets(rate, holds);
+      if (rate == 0) {
+        EXPECT(offers[0] == 0 && offers[1] == UINT64_MAX && offers.back() == UINT64_MAX, "rate 0 offers a second call");
+        continue;
+      }
+
+      // offers against the closed form
+      std::vector<uint64_t> excess(calls + 1, 0);   // excess hold-offs of the calls before n
+      for (size_t n = 0; n < calls; n++)
+        excess[n + 1] = excess[n] + (holds[n] > free ? holds[n] - free : 0);
+      unsigned off = 0;
+      for (size_t n = 0; n < calls; n++) {
+        uint64_t base = sequencer_call_offset(rate, n);
+        if (offers[n] < base || offers[n] > base + excess[n] || (excess[n] == 0 && offers[n] != base))
+          off++;
+      }
+      EXPECT(off == 0, "rate %u pattern %d: %u offers outside the closed form", rate, pattern, off);
+
+      // calls and offers a cycle
+      std::vector<uint64_t> issues(calls);
+      for (size_t n = 0; n < calls; n++)
+        issues[n] = offers[n] + holds[n];
+      const uint64_t span = issues.back() + 1;
+      std::vector<uint64_t> issued(span + 1, 0), offered(span + 1, 0);
+      for (size_t n = 0; n < calls; n++) {
+        issued[issues[n] + 1]++;
+        offered[offers[n] + 1]++;
+      }
+      for (uint64_t c = 1; c <= span; c++) {
+        issued[c] += issued[c - 1];
+        offered[c] += offered[c - 1];
+      }
+
+      unsigned over = 0, under = 0;
+      for (uint64_t width : {7, 100, 256}) {
+        for (uint64_t a = 0; a + width <= span; a++) {
+          uint64_t b = a + width;   // one past the window
+          uint64_t count = issued[b] - issued[a];
+          if (count > 0) {
+            size_t first = issued[a];
+            uint64_t h = holds[first];
+            uint64_t bound = std::min((width + h) * limit + 255, 256 + (width - 1) * limit + 255) / 256;
+            if (count > bound)
+              over++;
+          }
+          uint64_t offer_count = offered[b] - offered[a];
+          if (offer_count > (width * limit + 255) / 256)
+            over++;
+          if (b - 1 <= offers.back()) {
+            // calls from the last one offered before the window to the last one offered in it
+            size_t from = offered[a] > 0 ? offered[a] - 1 : 0, to = offered[b];
+            uint64_t x = excess[to] - excess[from];
+            uint64_t low = width > x ? (width - x) * r / 256 : 0;
+            if (offer_count < low || (x == 0 && offer_count > (width * r + 255) / 256))
+              under++;
+          }
+          windows++;
+        }
+      }
+      EXPECT(over == 0 && under == 0, "rate %u pattern %d: %u windows above a bound, %u below", rate, pattern, over,
+             under);
+    }
+  }
+  std::printf("     rate rules: 301 settings, 8 hold-off patterns, %u windows\n", windows);
 }
 
 static void test_lpm_key() {
@@ -1368,6 +1461,7 @@ static const TestCase tests[] = {
     {"hash_vectors", test_hash_vectors},
     {"key_mask", test_key_mask},
     {"sequencer_key", test_sequencer_key},
+    {"sequencer_rate_rules", test_sequencer_rate_rules},
     {"lpm_key", test_lpm_key},
     {"word_bits", test_word_bits},
     {"descriptors", test_descriptors},
