@@ -202,7 +202,12 @@ module return_crossbar
         credit_return[b] <= pop[b];
 
 `ifndef SYNTHESIS
-    always @(posedge clk) if (rst_n) begin
+    // Flops start at random values in simulation, so the copies are compared
+    // only after the first reset.
+    bit reset_seen = 1'b0;
+    always @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
+
+    always @(posedge clk) if (rst_n && reset_seen) begin
       if (stage_valid[b] && |(full & write_at))
         $error("return_crossbar bank %0d: write into a full return queue entry", b);
       if (source[0] != (read_at & full) || empty[0] != !(|full) || source[1] != source[0]
