@@ -36,19 +36,24 @@ for bank, (row, first) in PLAN.items():
 # that no sequencer or packet port spreads into the bank rows. The reorder
 # lanes stay in the middle of the die with the crossbars, away from the trace
 # store under the top edge. Regions are (x0, y0, x1, y1) in tiles, inclusive.
+# Only logic and block RAM cells are constrained, because the I/O cells of a
+# unit are fixed at its pins and a region that misses them stalls legalisation.
 REGIONS = {
     "sequencers": ((4, 2, 62, 40), r"sequencer\["),
-    "trace": ((48, 1, 125, 30), r"trace\."),
-    "bridge": ((80, 10, 125, 60), r"bridge\."),
-    "ports_left": ((1, 2, 44, 60), r"packet\[[01]\]\."),
-    "ports_right": ((78, 2, 125, 50), r"packet\[[23]\]\."),
+    "trace": ((48, 0, 126, 30), r"trace\."),
+    "bridge": ((80, 10, 126, 60), r"bridge\."),
+    "ports_left": ((0, 2, 44, 60), r"packet\[[01]\]\."),
+    "ports_right": ((78, 2, 126, 50), r"packet\[[23]\]\."),
     "lanes": ((24, 40, 104, 80), r"engine\.lane\["),
 }
 
 counts = {}
 for region, (box, _) in REGIONS.items():
     ctx.createRectangularRegion(region, *box)
+PLACEABLE = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD"}
 for name, cell in ctx.cells:
+    if cell.type not in PLACEABLE:
+        continue
     for region, (_, pattern) in REGIONS.items():
         if re.match(pattern, name):
             ctx.constrainCellToRegion(name, region)
