@@ -31,6 +31,19 @@ PLL_INPUT = re.compile(r"^[UL][LR]C_GPLL\dT_IN$")
 
 OPEN_SIGNALS = {f"phy{p}_mdio": "tristated, level read back in shell status" for p in range(4)}
 
+# PULLS
+# The RGMII receive pins carry the PHY strap levels while the PHY is in
+# reset, so they must have no pull. MDIO and the button rely on a pull-up.
+PULL_DEFAULT = "default"
+
+
+def planned_pull(signal):
+    if re.match(r"^rgmii\d_rx", signal):
+        return "NONE"
+    if re.match(r"^phy\d_mdio$", signal) or signal == "btn_reset_n":
+        return "UP"
+    return None
+
 
 def expected_banks(signal):
     match = re.match(r"^(?:rgmii|phy)(\d)_", signal)
@@ -68,6 +81,7 @@ def read_ports(path):
 def read_lpf(path):
     locates = defaultdict(list)
     io_types = defaultdict(list)
+    pulls = {}
     frequencies = {}
     for number, raw in enumerate(open(path), 1):
         line = re.sub(r"(#|//).*", "", raw).strip()
@@ -81,13 +95,15 @@ def read_lpf(path):
         if match:
             fields = dict(item.split("=", 1) for item in match.group(2).split())
             io_types[match.group(1)].append((fields.get("IO_TYPE"), number))
+            if "PULLMODE" in fields:
+                pulls[match.group(1)] = fields["PULLMODE"]
             continue
         match = re.match(r'^FREQUENCY\s+PORT\s+"([^"]+)"\s+([\d.]+)\s+MHZ\s*;$', line)
         if match:
             frequencies[match.group(1)] = float(match.group(2))
             continue
         sys.exit(f"{path}:{number}: statement not understood: {line}")
-    return locates, io_types, frequencies
+    return locates, io_types, pulls, frequencies
 
 
 def read_sites(path):
@@ -100,7 +116,7 @@ def read_sites(path):
     return sites
 
 
-def check(ports, locates, io_types, frequencies, sites):
+def check(ports, locates, io_types, pulls, frequencies, sites):
     errors = []
     for name in sorted(set(locates) - set(ports)):
         errors.append(f"{name}: located but not a port of top")
@@ -134,11 +150,17 @@ def check(ports, locates, io_types, frequencies, sites):
                 errors.append(f"{name}: I/O standard {standard} not used on this board")
             elif bank in VCCIO and volts != VCCIO[bank]:
                 errors.append(f"{name}: {standard} in bank {bank} at VCCIO {VCCIO[bank]} V")
+        pull = pulls.get(name, PULL_DEFAULT)
+        if pull not in ("UP", "DOWN", "NONE", PULL_DEFAULT):
+            errors.append(f"{name}: PULLMODE {pull} not used on this board")
+        wanted_pull = planned_pull(name)
+        if wanted_pull is not None and pull != wanted_pull:
+            errors.append(f"{name}: pull {pull}, planned {wanted_pull}")
         if name in CLOCK_FUNCTION and function != CLOCK_FUNCTION[name]:
             errors.append(f"{name}: site {site} is {function or 'general I/O'}, needs {CLOCK_FUNCTION[name]}")
         if name == "clk_osc" and not PLL_INPUT.match(function):
             errors.append(f"{name}: site {site} is {function or 'general I/O'}, needs a PLL input")
-        rows.append((name, direction, site, bank, standard, function))
+        rows.append((name, direction, site, bank, standard, pull, function))
 
     for clock in list(CLOCK_FUNCTION) + ["clk_osc"]:
         if clock in ports and clock not in frequencies:
@@ -183,12 +205,12 @@ def write_doc(path, rows, totals, sites):
 
     lines += ["", "Signals", "~~~~~~~", ""]
     order = sorted(rows, key=lambda r: (r[3], r[0]))
-    lines += rst_table(["Signal", "Dir", "Site", "Bank", "I/O standard", "Pin function"],
-                       [(f"``{n}``", d, s, b, t, f or "") for n, d, s, b, t, f in order])
+    lines += rst_table(["Signal", "Dir", "Site", "Bank", "I/O standard", "Pull", "Pin function"],
+                       [(f"``{n}``", d, s, b, t, u, f or "") for n, d, s, b, t, u, f in order])
 
     lines += ["", "Open signals", "~~~~~~~~~~~~", ""]
     lines += rst_table(["Signal", "Site", "State"],
-                       [(f"``{n}``", s, OPEN_SIGNALS[n]) for n, _, s, _, _, _ in order if n in OPEN_SIGNALS])
+                       [(f"``{n}``", s, OPEN_SIGNALS[n]) for n, _, s, _, _, _, _ in order if n in OPEN_SIGNALS])
 
     used_sites = {row[2] for row in rows}
     spare = defaultdict(list)
@@ -213,9 +235,9 @@ def main():
     args = parser.parse_args()
 
     ports = read_ports(args.top)
-    locates, io_types, frequencies = read_lpf(args.lpf)
+    locates, io_types, pulls, frequencies = read_lpf(args.lpf)
     sites = read_sites(args.iodb)
-    errors, rows, totals = check(ports, locates, io_types, frequencies, sites)
+    errors, rows, totals = check(ports, locates, io_types, pulls, frequencies, sites)
 
     for error in errors:
         print(f"check_pins: {error}", file=sys.stderr)
