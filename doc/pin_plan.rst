@@ -82,7 +82,7 @@ pack each into the pad's ``IOLOGIC`` or ``SIOLOGIC``. The preset flavour
    * - ``rgmii<p>_txd[3:0]``, ``rgmii<p>_tx_ctl``
      - ``ODDRX1F`` in ``rgmii_tx``
      - ``clk_tx``
-     - low from the second ``clk_tx`` edge after the transmit reset
+     - low within two ``clk_tx`` cycles of the transmit reset
      -
    * - ``rgmii<p>_txc``
      - ``ODDRX1F`` with D0 = 1, D1 = 0
