@@ -26,15 +26,18 @@ Clocks
    * - ``clk_tx``
      - PLL ``CLKOP``
      - 125
-     - the four RGMII transmit sides
+     - the four RGMII transmit sides and their output DDR cells
    * - ``clk_sdram``
      - PLL ``CLKOS``
      - 100
-     - SDRAM controller, its I/O cell flops, trace write and readout side
+     - SDRAM controller, its I/O cell flops, trace port FIFO read sides,
+       merge, burst writer and readout
    * - ``clk_eng``
      - PLL ``CLKOS2``
      - 50
-     - engine, sequencers, trace window, register bus, shell status
+     - engine, sequencers, trace window and its tap, trace port FIFO write
+       sides, register bus, shell status, packet-port registers and
+       counters, PHY reset pin flops
    * - ``clk_sdram_shift``
      - PLL ``CLKOS3``
      - 100, 5.75 ns after ``clk_sdram``
@@ -42,11 +45,12 @@ Clocks
    * - ``rgmii0_rxc`` to ``rgmii3_rxc``
      - PHY RXC on a PCLK pin
      - 125
-     - RGMII receive, parser, speed bridge write side
+     - RGMII input DDR cells, receive MAC, parser, speed bridge write side
    * - ``usb_clkout``
      - FT232H CLKOUT on PCLKT3_0
      - 60
-     - USB FIFO bridge, trace readout output
+     - USB FIFO bridge and its I/O cell flops, trace readout FIFO read
+       side
 
 The PLL runs its VCO at 500 MHz with the feedback taken from ``CLKOP``
 (reference divide 1, feedback divide 5). The output dividers are 4, 5, 10 and
@@ -70,11 +74,46 @@ Clock crossings and timing
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 nextpnr treats the PLL outputs as unrelated clocks, as it does the pin
-clocks, so it times every path inside a domain and reports paths between
-domains without a constraint. ``flow/timing_report.py`` lists every
-reported clock pair with its worst routed delay and fails the run if a
-delay is not below one period of the faster clock. ``set_false_path`` has no
-effect in nextpnr, so no exception is written.
+clocks, so it times every path inside a domain and reports the paths between
+domains without a constraint. ``set_false_path`` has no effect in nextpnr,
+so no exception is written, and the crossings are checked by our own
+scripts. ``flow/timing_report.py`` runs two checks on every routed design:
+
+- Clock pairs. Every pair of clocks that nextpnr reports with a path between
+  them is listed with its worst routed delay, and the run fails if that
+  delay is not below one period of the faster clock. Paths that start or end
+  at a pad or the PLL lock output (``<async>``) are listed but not bounded.
+- Crossing instances. ``flow/cdc_check.py`` checks every crossing structure
+  by its hierarchical instance against the table *Crossing instances* of the
+  crossings section, as described below.
+
+The per-instance check starts from the synthesized netlist. It follows each
+clock forward through the logic from every flop, block RAM and LUT RAM, and
+marks every clocked input whose fan-in holds a register of another clock,
+and every block RAM whose two ports run on different clocks. Each marked
+input must belong to exactly one listed instance, the innermost whose clocks
+match and whose named registers hold it:
+
+- A ``sync_bit`` or ``reset_sync`` row owns only flops of its own module.
+  The first flop of each must be fed straight from one register of the
+  listed source clock, or from a pad or the PLL lock output where the source
+  is ``async``. The first flop of a ``reset_sync`` must take a constant 1.
+- An ``async_fifo``, ``handshake`` or ``quasi-static`` row owns an input when
+  every foreign register in its fan-in lies inside the row's named registers
+  (the FIFO storage, the words a handshake holds, or the memory that is
+  written only while its reader is stopped).
+- A ``reset_release`` row owns the flops that a reset from another clock
+  releases without a synchronizer (the clock monitors' dividers).
+
+An input that no row owns fails the run as an unlisted crossing, and so does
+a row that owns nothing in the netlist. On the routed design each row is
+then bounded on its own. The worst arrival over every input it owns, taken
+from nextpnr's detailed timing report less the launching clock pin's delay,
+must stay below the row's bound, which is one period of the faster clock of
+the pair. A path that nextpnr times between two clocks but that the netlist
+analysis did not find fails as well. ``flow/cdc_check.py --netlist
+build/synth/top.json --crossings doc/spec/crossings.rst`` runs the netlist
+half alone, without a place and route.
 
 Resets
 ~~~~~~
@@ -100,30 +139,37 @@ through the domain's own ``reset_sync``.
    * - ``cfg_rst_n``
      - ``clk_eng``
      - device reset
-     - engine descriptors, shell status, packet-port bridge pointers
+     - engine descriptors, shell status, packet-port registers, counters,
+       bridge pointers and PHY reset pins. Each packet port takes its own
+       copies through ``reset_sync`` on ``clk_eng`` and on its receive
+       clock
    * - ``eng_rst_n``
      - ``clk_eng``
      - device reset, soft reset bit 0
-     - engine, sequencers, host bridge and trace engine sides, packet-port
-       engine sides
+     - engine, sequencers, host bridge engine side, trace store engine side
+       (registers, window and its tap, port FIFO write sides), packet-port
+       request sides
    * - ``sdram_rst_n``
      - ``clk_sdram``
      - device reset, soft reset bit 1
-     - SDRAM controller, its I/O cell flops
+     - SDRAM controller, its I/O cell flops, trace port FIFO read sides,
+       merge, burst writer, readout and readout FIFO write side
    * - ``usb_rst_n``
      - ``usb_clkout``
      - device reset, soft reset bit 2
-     - host bridge USB side, trace readout FIFO
+     - host bridge USB side, FT232H I/O cell flops, trace readout FIFO
+       read side
    * - ``tx_rst_n``
      - ``clk_tx``
      - device reset, soft reset bit 3
-     - the four transmitters
+     - the four transmitters and their launch synchronizers
    * - ``rx_rst_n[p]``
      - ``rgmii<p>_rxc``
      - device reset, soft reset bit 4 + p, clock lost
-     - receive side of packet port p, through its own synchronizer
-       (``rx_hold``), and asynchronously only for the device reset and
-       clock loss
+     - receive MAC and parser of packet port p, through a second
+       synchronizer (``cdc_rx_reset``) as ``rx_hold`` at a clock edge. Only
+       the device reset and clock loss reach them asynchronously, through
+       ``cdc_rx_loss_reset``
 
 Note that ``cfg_rst_n`` and ``eng_rst_n`` share a clock but not a source.
 The engine reset leaves the map descriptors, the shell status registers and
@@ -133,7 +179,8 @@ lives in a block that it does not reset.
 The engine reset drives about 11,000 flops. Each unit on ``clk_eng`` therefore
 takes its own registered copy (``reset_stage``): every bank, hash pipeline and
 reorder lane, both crossbars and the request ports inside the engine, and
-every sequencer, packet port, the host bridge and the trace store outside it.
+every sequencer, packet port, the host bridge, the trace store and the trace
+window tap outside it.
 A copy is asserted asynchronously with ``eng_rst_n`` and released one cycle
 after it, so every unit leaves reset in the same cycle. The copies keep the
 long reset net down to about 40 loads and let the placer put each copy beside
@@ -146,26 +193,39 @@ The outcome of each reset alone is specified by its units. In short:
 
 - Engine. Calls and results in flight are lost, the banks clear all words in
   512 cycles and every request port stays not ready until ``ready`` rises.
-  Descriptors survive. Sequencers end their runs and keep their call tables.
-  The host bridge drops every unanswered command without a response. The
-  trace run ends and the window and counters clear. Frames wait in the speed
-  bridges, whose 32 descriptors cover 1,075 engine cycles.
+  Descriptors, packet-port registers and counters survive. Sequencers end
+  their runs and keep their call tables. The host bridge drops every
+  unanswered command without a response. The trace enable clears, so the run
+  ends and the SDRAM side writes out its last burst. Records still in the
+  trace port FIFOs are discarded without being counted, and the window and
+  its tap clear while the window rows keep their contents. Frames wait in
+  the speed bridges, whose 32 descriptors cover 1,075 engine cycles.
 - SDRAM. The pads go to deselect with DQM high and the bus released at once,
   refresh stops while the reset is held (the trace contents are then lost),
-  and after release the controller starts with PRECHARGE ALL.
-- USB. The host bridge's FIFOs flush through their handshake, a partly
-  received command is rejected and no command runs twice. A readout in
-  progress ends. The engine side and the register bus are untouched.
-- Transmit. The test-frame generators stop and restart from their
-  registers.
+  and after release the controller starts with PRECHARGE ALL. The trace port
+  FIFOs close, so records are dropped and counted in ``DROP_COUNT`` during
+  the reset and, once the FIFOs are full, during the power-up that follows.
+  If tracing is still enabled the store then starts again at word 0. A
+  readout in progress ends.
+- USB. The FT232H strobes go high and the data pins are released at once.
+  The host bridge's FIFOs flush through their handshake, a partly received
+  command is rejected and no command runs twice. A readout in progress ends.
+  The engine side and the register bus are untouched.
+- Transmit. The frame on the line is cut and the test-frame generators stop.
+  They send again after the next ``TX_CONTROL`` write, and a write made
+  while the domain is held in reset is taken once it ends.
 - Receive side p. The port synchronizes ``rx_rst_n[p]`` into ``rx_hold``,
   which resets the MAC and parser at a receive clock edge two edges after
   ``rx_rst_n[p]`` is first sampled low. A frame whose end was registered
   before that edge is finished and counted as usual. A frame whose SFD was
   registered and whose end was not is dropped and counted once in
-  PARTIAL_FRAMES. A frame on the line at the release is skipped whole.
+  ``PARTIAL_FRAMES``. A frame on the line at the release is skipped whole.
   Nothing outside the port stalls, and the bridge pointers stay out of this
   reset. The cycle-exact cases are in the packet path document.
+- Device (button or PLL lock loss). Every domain above is reset, and with
+  ``cfg_rst_n`` the descriptors, the packet-port registers and counters,
+  the shell status and the speed bridges are cleared. The PHY reset pins go
+  low at once and stay low until the device reset is released.
 
 A receive clock that stops is flagged by its ``clock_monitor`` after 2 us
 without a toggle, and the flag holds the receive side in reset until the
