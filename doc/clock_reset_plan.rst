@@ -95,9 +95,10 @@ input must belong to exactly one listed instance, the innermost whose clocks
 match and whose named registers hold it:
 
 - A ``sync_bit`` or ``reset_sync`` row owns only flops of its own module.
-  The first flop of each must be fed straight from one register of the
-  listed source clock, or from a pad or the PLL lock output where the source
-  is ``async``. The first flop of a ``reset_sync`` must take a constant 1.
+  The first flop of a ``sync_bit`` must be fed straight from one register of
+  the listed source clock, or from a pad or the PLL lock output where the
+  source is ``async``. The first flop of a ``reset_sync`` must take a
+  constant 1.
 - An ``async_fifo``, ``handshake`` or ``quasi-static`` row owns an input when
   every foreign register in its fan-in lies inside the row's named registers
   (the FIFO storage, the words a handshake holds, or the memory that is
