@@ -4,7 +4,8 @@ Map engine prototype: interfaces
 This document gives every port and register of the engine and of the shell,
 and the outcome wherever requests can meet on one address or resource. Field
 encodings (operations, status codes, descriptors, word formats) are in
-``specification.rst``.
+``specification.rst``, and the pins with their sites, standards and I/O
+cells in ``pin_plan.rst``.
 
 Engine ports
 ------------
@@ -133,6 +134,117 @@ Where calls meet
      - The lookup sees the write, because a walk waits for every older call
        of its own port in the bank.
 
+Shell pins
+----------
+
+The top level's pins are the four RGMII ports, the SDRAM and the FT232H.
+The table gives what each group shows while the logic behind it is in
+reset, so that no transfer is offered then. Cycle timing and the budgets of
+each interface are in the specification sections named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Protocol
+     - While the domain behind them is in reset
+     - Specified in
+   * - ``rgmii<p>_rxc``, ``rgmii<p>_rxd``, ``rgmii<p>_rx_ctl``
+     - RGMII receive, 125 MHz DDR
+     - ignored. A frame on the line at the release is skipped whole
+     - *Packet path*, RGMII interface timing
+   * - ``rgmii<p>_txc``, ``rgmii<p>_txd``, ``rgmii<p>_tx_ctl``
+     - RGMII transmit, 125 MHz DDR, test frames only
+     - ``TX_CTL`` and ``TXD`` low within two ``clk_tx`` cycles, ``TXC``
+       keeps running
+     - *Packet path*, Transmitter
+   * - ``phy<p>_reset_n``
+     - PHY reset, active low
+     - low during the device reset, and while ``PHY_CONTROL`` bit 0 is set
+     - packet port registers below
+   * - ``phy<p>_mdc``, ``phy<p>_mdio``
+     - not used in this release
+     - ``MDC`` low, ``MDIO`` released with a pull-up
+     - ``pin_plan.rst``
+   * - ``sdram_*``
+     - SDR SDRAM, 100 MHz, bursts of eight with auto-precharge
+     - CS#, RAS#, CAS#, WE# and DQM high, CKE, A and BA low, DQ released,
+       all at once
+     - *SDRAM interface timing*
+   * - ``usb_*``
+     - FT232H 245 synchronous FIFO, 60 MHz
+     - RD#, WR#, OE# and SIWU# high, D released, all at once
+     - *Host bridge*, FT232H pins
+
+Register bus
+------------
+
+The host bridge is the only master of the 32-bit register bus and carries
+out one access at a time, in command order. Addresses are 16-bit byte
+addresses of 32-bit registers. Each slave acknowledges its own accesses, and
+an access that is not acknowledged within 4,096 engine cycles is answered
+with a bus timeout (host protocol below).
+
+.. list-table:: Address map
+   :header-rows: 1
+
+   * - Addresses
+     - Slave
+   * - ``0x0000`` to ``0x00FF``
+     - engine registers
+   * - ``0x1000 + 0x100 i`` to ``0x10FF + 0x100 i``, i = 0 to 11
+     - sequencer ``i``, request port ``4 + i``
+   * - ``0x2000 + 0x100 p`` to ``0x20FF + 0x100 p``, p = 0 to 3
+     - packet port ``p``, request port ``p``
+   * - ``0x3000`` to ``0x30FF``
+     - trace store
+   * - ``0x4000`` to ``0x40FF``
+     - shell status
+   * - every other address
+     - none. A read returns ``0xDEADBEEF`` and a write has no effect
+
+Where shell requests meet
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Trace records of several packet ports arrive together
+     - Every port's records are stored in the order the port delivered
+       them. The order between ports is free (round-robin merge).
+   * - A trace write burst and a readout burst wait for the SDRAM together
+     - The write burst goes first. A readout burst starts only when no
+       write burst waits.
+   * - A readout is set up while another runs
+     - The new readout replaces the old one between two bursts. The readout
+       FIFO is emptied first, so later trace reads return words of the new
+       readout only.
+   * - Several return lanes carry a result in one cycle
+     - One window row holds them all. The row is the trigger row if any of
+       its lanes matches.
+   * - A bus read of a packet-port counter meets a counter update
+     - The read goes first and the update waits a cycle. No step is lost.
+   * - ``COUNTER_CLEAR`` is written while counter steps are pending
+     - The clear drops every step already seen on ``clk_eng``. Receive
+       events still in the synchronizer (about four cycles) are counted
+       after the clear.
+   * - ``TX_CONTROL`` is written again before the last launch has reached
+       the transmitter
+     - The writes made while a launch is in its handshake are merged into
+       one further launch, which carries the settings as they stand when it
+       is loaded.
+   * - A template word is written while the transmitter runs
+     - Not allowed. The frame bytes sent are then undefined.
+   * - A host call meets generated calls at request port 4
+     - A mode change waits until the port has no call or result
+       outstanding, so the two never mix. ``START`` in host mode is ignored.
+   * - ``RESET_PULSE`` is written during a pulse
+     - The new bits are added and the 64 cycles start again.
+   * - A descriptor is written while a call to its map is in flight
+     - Not allowed (engine registers below).
+
 .. include:: iface/engine_registers.rst
 
 .. include:: iface/sequencer_registers.rst
@@ -140,5 +252,7 @@ Where calls meet
 .. include:: iface/packet_registers.rst
 
 .. include:: iface/trace_registers.rst
+
+.. include:: iface/status_registers.rst
 
 .. include:: iface/host_protocol.rst
