@@ -4,8 +4,9 @@ Packet port registers and trace records
 Each RGMII port has a ``packet_port`` slave on the register bus at
 ``0x2000 + 0x100 * p``. Offsets below are byte offsets within that window.
 Every access is acknowledged one ``clk_eng`` cycle after ``bus_sel`` is
-seen, and no access is acknowledged while ``eng_rst_n`` is asserted. Offsets
-that are not listed read as zero and ignore writes.
+seen. No access is taken while the engine reset is asserted, nor in the
+first cycle after it ends, and an access held over that time is carried out
+afterwards. Offsets that are not listed read as zero and ignore writes.
 
 Registers
 ~~~~~~~~~
@@ -46,9 +47,10 @@ an engine reset.
      - RW
      - 0
      - 0
-     - 1 holds the PHY in reset, from one ``clk_eng`` cycle after the
-       write. ``phy_reset_n`` leaves an I/O cell flop, and the device reset
-       clears it at once
+     - 1 holds the PHY in reset. The bit is stored at the end of the
+       access cycle, and ``phy_reset_n`` follows it at the next ``clk_eng``
+       edge, at the end of the acknowledge cycle. The pin's flop is cleared
+       (PHY in reset) at once by the device reset
    * - 0x10
      - STATUS
      - RO
@@ -170,9 +172,14 @@ Transmitter settings
 ^^^^^^^^^^^^^^^^^^^^
 
 TX_LENGTH, TX_GAP, TX_COUNT and TX_FIELD are held in the engine domain and
-reach the transmitter only when TX_CONTROL is written. A launch with run set
-restarts the frame count and the field value, and a launch with run clear
-stops after the frame on the line. The new settings apply from the next frame
+reach the transmitter only when TX_CONTROL is written. Each write starts a
+launch, which copies all settings as they stand when it leaves the engine
+domain. Writes made while an earlier launch is still in its handshake are
+merged into one further launch. A launch with run set restarts the frame
+count and the field value, and a launch with run clear stops after the frame
+on the line. A transmit reset stops the transmitter, which then waits for
+the next launch, and a TX_CONTROL write made during that reset is taken once
+it ends. The new settings apply from the next frame
 start. The field is sent high byte first at the offset and steps by one every
 frame, and it replaces the template bytes it covers. The template must be
 written while STATUS bit 1 is clear, because it is read on the transmit clock

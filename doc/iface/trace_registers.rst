@@ -34,8 +34,9 @@ about ten engine cycles.
    * - ``0x10``
      - ``DROP_COUNT``
      - ro
-     - records dropped in this run (only while the SDRAM side is in reset or
-       powering up, or once a stop-mode store is full)
+     - records dropped in this run: records that found their port FIFO
+       closed or full (SDRAM side in reset or powering up), and records
+       refused by a full store in stop mode
    * - ``0x14``
      - ``READOUT_ADDRESS``
      - rw
@@ -47,8 +48,9 @@ about ten engine cycles.
    * - ``0x20``
      - ``WINDOW_CONTROL``
      - rw
-     - 0 arm. Writing 1 arms the window and clears triggered, done and
-       fill. Writing 0 stops it. Reads give the armed flag
+     - 0 arm. Every write clears triggered, done and fill, and then
+       writing 1 arms the window and writing 0 disarms it. Reads give the
+       armed flag
    * - ``0x24``
      - ``WINDOW_STATUS``
      - ro
@@ -60,7 +62,8 @@ about ten engine cycles.
    * - ``0x2C``
      - ``MATCH``
      - rw
-     - 31:1 trigger value in the layout of record word 0
+     - 31:1 trigger value in the layout of record word 0. Bit 0 is stored
+       and read back but not compared
    * - ``0x30``
      - ``MASK``
      - rw
@@ -88,7 +91,7 @@ about ten engine cycles.
    * - ``0x74``
      - ``WINDOW_STAMP``
      - ro
-     - 11:0 engine cycle stamp of the row
+     - 11:0 cycle stamp of the row
 
 Trace control
 ~~~~~~~~~~~~~
@@ -99,6 +102,13 @@ store begins again at word 0 and ``RECORD_COUNT``, ``DROP_COUNT``,
 the run. Records already taken are still written, and the last burst is
 written with its unused words masked once the input has been idle for 16
 SDRAM cycles.
+
+Each packet port writes its records into its own FIFO of 512 records,
+which the SDRAM side empties in round-robin order. A record is dropped and
+counted only when its FIFO is closed or full, which happens while the SDRAM
+side is in reset or in its power-up sequence, or when the store is full in
+stop mode. Records still in the FIFOs when a run starts are stored in the
+new run, so a run is started once ``RECORD_COUNT`` has stopped moving.
 
 Records are stored from word 0 as a stream of 12-byte records, record ``i``
 in words ``3i`` to ``3i + 2`` modulo the store size, word ``3i`` holding
@@ -124,8 +134,13 @@ Window
 ~~~~~~
 
 Each row of the window holds the four return-lane results of one engine
-cycle in which at least one lane was valid, and a 12-bit cycle stamp. Word 0
-of a lane record carries the fields that the trigger compares.
+cycle in which at least one lane was valid, and a 12-bit cycle stamp. The
+window takes the lanes through a register beside the engine and registers
+them again itself, so a row is written two cycles after its results left the
+lanes. The stamp counts engine cycles from the end of the engine reset, and
+the stamps of two rows differ by the cycles between their results (modulo
+4,096). Word 0 of a lane record carries the fields that the trigger
+compares.
 
 .. list-table:: Window record (96 bits a lane)
    :header-rows: 1
