@@ -111,7 +111,9 @@ Register map
      - ``RATE``
      - W
      - 256
-     - bits 8:0, calls in every 256 cycles, 256 and above for every cycle
+     - bits 8:0, calls in every 256 cycles, 256 and above for every cycle.
+       A call held off at the port keeps earning credit up to 511/256 of a
+       call, so a short hold-off costs no rate (*Port sequencers*, Rate)
    * - 0x18
      - ``KEY_SPACE``
      - W
@@ -159,7 +161,9 @@ Register map
      - ``SIGNATURE``
      - R
      - ``0xFFFFFFFF``
-     - result signature of the current or last run
+     - signature of the generated results of the current or last run, on
+       the CRC-32 polynomial with each result folded to 32 bits
+       (*Port sequencers*, Signature)
    * - 0x54
      - ``RESULTS``
      - R
