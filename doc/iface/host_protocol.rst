@@ -2,7 +2,9 @@ Host protocol
 -------------
 
 The host talks to the image through the FT232H in 245 synchronous FIFO mode.
-Every transfer in either direction is a frame. A command frame starts with
+The pin protocol, with the bus turnaround and the replay of bytes that the
+chip refused, is given under *FT232H pins* in the host bridge section of the
+specification. Every transfer in either direction is a frame. A command frame starts with
 the sync byte ``0xA5`` and a response frame with ``0x5A``. Both have the same
 layout, and all multi-byte fields are little-endian.
 
@@ -186,7 +188,8 @@ Resets
    * - Event
      - Outcome seen by the host
    * - USB-domain reset alone
-     - Bytes already in the command FIFO are discarded. A command whose
+     - The FT232H strobes go high and the data pins are released at once.
+       Bytes already in the command FIFO are discarded. A command whose
        frame had already reached the engine side in part is answered with
        reason 4 once the next frame starts. A command that had been fully
        received still runs once. Its response is sent if the engine side
