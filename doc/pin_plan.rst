@@ -154,8 +154,8 @@ The other pins have no I/O cell logic:
 Pulls
 -----
 
-The constraints set a pull only where the board relies on it. The 24 RGMII
-receive pins have none (``PULLMODE=NONE``), so the PHY's strap resistors
+The constraints name a pull mode only where it matters. The 24 RGMII
+receive pins have no pull (``PULLMODE=NONE``), so the PHY's strap resistors
 set the levels on them while the PHY is in reset. The four MDIO pins and the
 reset button have the weak pull-up. Every other pin has no ``PULLMODE`` in
 the constraints and keeps the tool's default, shown as ``default`` in the
