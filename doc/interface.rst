@@ -222,8 +222,9 @@ Where shell requests meet
        FIFO is emptied first, so later trace reads return words of the new
        readout only.
    * - Several return lanes carry a result in one cycle
-     - One window row holds them all. The row is the trigger row if any of
-       its lanes matches.
+     - One window row holds them all. While the window is armed and not yet
+       triggered, the first row in which any lane matches is the trigger
+       row.
    * - A bus read of a packet-port counter meets a counter update
      - The read goes first and the update waits a cycle. No step is lost.
    * - ``COUNTER_CLEAR`` is written while counter steps are pending
