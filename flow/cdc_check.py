@@ -26,7 +26,9 @@ SEQUENTIAL = {
     "IDDRX1F": {"SCLK": (r"D|RST", r"Q\d")},
     "ODDRX1F": {"SCLK": (r"D\d|RST", r"$^")},
 }
-COMBINATIONAL = {"LUT4", "PFUMX", "L6MUX21", "CCU2C", "$_TBUF_"}
+# A DELAYG sits between a pad and its input flop, so it passes the pad's
+# asynchronous launch on like a buffer.
+COMBINATIONAL = {"LUT4", "PFUMX", "L6MUX21", "CCU2C", "$_TBUF_", "DELAYG"}
 ASYNC_SOURCES = {"TRELLIS_IO": "O", "EHXPLLL": "LOCK"}
 CLOCK_CELLS = {"EHXPLLL", "DCCA"}
 SYNCHRONIZERS = ("sync_bit", "reset_sync")
