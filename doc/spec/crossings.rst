@@ -204,7 +204,8 @@ for everything inside the instance.
    "packet[0].port.bridge.descriptors.cdc_read_reset", sync_bit, clk_eng, rgmii0_rxc, 8.0, capture stable
    "packet[0].port.cdc_event_counts", sync_bit, rgmii0_rxc, clk_eng, 8.0, capture stable
    "packet[0].port.cdc_clock_lost", sync_bit, clk_osc, clk_eng, 20.0, capture stable
-   "packet[0].port.cdc_rx_running", sync_bit, rgmii0_rxc, rgmii0_rxc, 8.0, capture stable
+   "packet[0].port.cdc_rx_reset", sync_bit, rgmii0_rxc, rgmii0_rxc, 8.0, capture stable
+   "packet[0].port.cdc_rx_loss_reset", reset_sync, clk_osc clk_eng, rgmii0_rxc, 8.0, capture stable
    "packet[0].port.cdc_rx_bridge_reset", reset_sync, clk_osc clk_eng, rgmii0_rxc, 8.0, capture stable
    "packet[0].port.cdc_config_reset", reset_sync, clk_osc clk_eng, clk_eng, 20.0, capture stable
    "packet[0].port", handshake, clk_eng, clk_tx, 8.0, .
@@ -220,7 +221,8 @@ for everything inside the instance.
    "packet[1].port.bridge.descriptors.cdc_read_reset", sync_bit, clk_eng, rgmii1_rxc, 8.0, capture stable
    "packet[1].port.cdc_event_counts", sync_bit, rgmii1_rxc, clk_eng, 8.0, capture stable
    "packet[1].port.cdc_clock_lost", sync_bit, clk_osc, clk_eng, 20.0, capture stable
-   "packet[1].port.cdc_rx_running", sync_bit, rgmii1_rxc, rgmii1_rxc, 8.0, capture stable
+   "packet[1].port.cdc_rx_reset", sync_bit, rgmii1_rxc, rgmii1_rxc, 8.0, capture stable
+   "packet[1].port.cdc_rx_loss_reset", reset_sync, clk_osc clk_eng, rgmii1_rxc, 8.0, capture stable
    "packet[1].port.cdc_rx_bridge_reset", reset_sync, clk_osc clk_eng, rgmii1_rxc, 8.0, capture stable
    "packet[1].port.cdc_config_reset", reset_sync, clk_osc clk_eng, clk_eng, 20.0, capture stable
    "packet[1].port", handshake, clk_eng, clk_tx, 8.0, .
@@ -236,7 +238,8 @@ for everything inside the instance.
    "packet[2].port.bridge.descriptors.cdc_read_reset", sync_bit, clk_eng, rgmii2_rxc, 8.0, capture stable
    "packet[2].port.cdc_event_counts", sync_bit, rgmii2_rxc, clk_eng, 8.0, capture stable
    "packet[2].port.cdc_clock_lost", sync_bit, clk_osc, clk_eng, 20.0, capture stable
-   "packet[2].port.cdc_rx_running", sync_bit, rgmii2_rxc, rgmii2_rxc, 8.0, capture stable
+   "packet[2].port.cdc_rx_reset", sync_bit, rgmii2_rxc, rgmii2_rxc, 8.0, capture stable
+   "packet[2].port.cdc_rx_loss_reset", reset_sync, clk_osc clk_eng, rgmii2_rxc, 8.0, capture stable
    "packet[2].port.cdc_rx_bridge_reset", reset_sync, clk_osc clk_eng, rgmii2_rxc, 8.0, capture stable
    "packet[2].port.cdc_config_reset", reset_sync, clk_osc clk_eng, clk_eng, 20.0, capture stable
    "packet[2].port", handshake, clk_eng, clk_tx, 8.0, .
@@ -252,7 +255,8 @@ for everything inside the instance.
    "packet[3].port.bridge.descriptors.cdc_read_reset", sync_bit, clk_eng, rgmii3_rxc, 8.0, capture stable
    "packet[3].port.cdc_event_counts", sync_bit, rgmii3_rxc, clk_eng, 8.0, capture stable
    "packet[3].port.cdc_clock_lost", sync_bit, clk_osc, clk_eng, 20.0, capture stable
-   "packet[3].port.cdc_rx_running", sync_bit, rgmii3_rxc, rgmii3_rxc, 8.0, capture stable
+   "packet[3].port.cdc_rx_reset", sync_bit, rgmii3_rxc, rgmii3_rxc, 8.0, capture stable
+   "packet[3].port.cdc_rx_loss_reset", reset_sync, clk_osc clk_eng, rgmii3_rxc, 8.0, capture stable
    "packet[3].port.cdc_rx_bridge_reset", reset_sync, clk_osc clk_eng, rgmii3_rxc, 8.0, capture stable
    "packet[3].port.cdc_config_reset", reset_sync, clk_osc clk_eng, clk_eng, 20.0, capture stable
    "packet[3].port", handshake, clk_eng, clk_tx, 8.0, .
@@ -273,12 +277,30 @@ for everything inside the instance.
    "bridge.cdc_response_fifo.cdc_flush_ack", sync_bit, usb_clkout, clk_eng, 16.67, capture stable
    "bridge.cdc_response_fifo.cdc_read_reset", sync_bit, usb_clkout, clk_eng, 16.67, capture stable
    "bridge.framer.cdc_engine_reset", sync_bit, clk_eng, usb_clkout, 16.67, capture stable
-   "trace.cdc_write_fifo", async_fifo, clk_eng, clk_sdram, 10.0, storage
-   "trace.cdc_write_fifo.cdc_write_pointer", sync_bit, clk_eng, clk_sdram, 10.0, capture stable
-   "trace.cdc_write_fifo.cdc_flush_request", sync_bit, clk_eng, clk_sdram, 10.0, capture stable
-   "trace.cdc_write_fifo.cdc_read_pointer", sync_bit, clk_sdram, clk_eng, 10.0, capture stable
-   "trace.cdc_write_fifo.cdc_flush_ack", sync_bit, clk_sdram, clk_eng, 10.0, capture stable
-   "trace.cdc_write_fifo.cdc_read_reset", sync_bit, clk_sdram, clk_eng, 10.0, capture stable
+   "trace.port_fifo[0].cdc_record_fifo", async_fifo, clk_eng, clk_sdram, 10.0, storage
+   "trace.port_fifo[0].cdc_record_fifo.cdc_write_pointer", sync_bit, clk_eng, clk_sdram, 10.0, capture stable
+   "trace.port_fifo[0].cdc_record_fifo.cdc_flush_request", sync_bit, clk_eng, clk_sdram, 10.0, capture stable
+   "trace.port_fifo[0].cdc_record_fifo.cdc_read_pointer", sync_bit, clk_sdram, clk_eng, 10.0, capture stable
+   "trace.port_fifo[0].cdc_record_fifo.cdc_flush_ack", sync_bit, clk_sdram, clk_eng, 10.0, capture stable
+   "trace.port_fifo[0].cdc_record_fifo.cdc_read_reset", sync_bit, clk_sdram, clk_eng, 10.0, capture stable
+   "trace.port_fifo[1].cdc_record_fifo", async_fifo, clk_eng, clk_sdram, 10.0, storage
+   "trace.port_fifo[1].cdc_record_fifo.cdc_write_pointer", sync_bit, clk_eng, clk_sdram, 10.0, capture stable
+   "trace.port_fifo[1].cdc_record_fifo.cdc_flush_request", sync_bit, clk_eng, clk_sdram, 10.0, capture stable
+   "trace.port_fifo[1].cdc_record_fifo.cdc_read_pointer", sync_bit, clk_sdram, clk_eng, 10.0, capture stable
+   "trace.port_fifo[1].cdc_record_fifo.cdc_flush_ack", sync_bit, clk_sdram, clk_eng, 10.0, capture stable
+   "trace.port_fifo[1].cdc_record_fifo.cdc_read_reset", sync_bit, clk_sdram, clk_eng, 10.0, capture stable
+   "trace.port_fifo[2].cdc_record_fifo", async_fifo, clk_eng, clk_sdram, 10.0, storage
+   "trace.port_fifo[2].cdc_record_fifo.cdc_write_pointer", sync_bit, clk_eng, clk_sdram, 10.0, capture stable
+   "trace.port_fifo[2].cdc_record_fifo.cdc_flush_request", sync_bit, clk_eng, clk_sdram, 10.0, capture stable
+   "trace.port_fifo[2].cdc_record_fifo.cdc_read_pointer", sync_bit, clk_sdram, clk_eng, 10.0, capture stable
+   "trace.port_fifo[2].cdc_record_fifo.cdc_flush_ack", sync_bit, clk_sdram, clk_eng, 10.0, capture stable
+   "trace.port_fifo[2].cdc_record_fifo.cdc_read_reset", sync_bit, clk_sdram, clk_eng, 10.0, capture stable
+   "trace.port_fifo[3].cdc_record_fifo", async_fifo, clk_eng, clk_sdram, 10.0, storage
+   "trace.port_fifo[3].cdc_record_fifo.cdc_write_pointer", sync_bit, clk_eng, clk_sdram, 10.0, capture stable
+   "trace.port_fifo[3].cdc_record_fifo.cdc_flush_request", sync_bit, clk_eng, clk_sdram, 10.0, capture stable
+   "trace.port_fifo[3].cdc_record_fifo.cdc_read_pointer", sync_bit, clk_sdram, clk_eng, 10.0, capture stable
+   "trace.port_fifo[3].cdc_record_fifo.cdc_flush_ack", sync_bit, clk_sdram, clk_eng, 10.0, capture stable
+   "trace.port_fifo[3].cdc_record_fifo.cdc_read_reset", sync_bit, clk_sdram, clk_eng, 10.0, capture stable
    "trace.cdc_readout_fifo", async_fifo, clk_sdram, usb_clkout, 10.0, storage
    "trace.cdc_readout_fifo.cdc_write_pointer", sync_bit, clk_sdram, usb_clkout, 10.0, capture stable
    "trace.cdc_readout_fifo.cdc_flush_request", sync_bit, clk_sdram, usb_clkout, 10.0, capture stable
