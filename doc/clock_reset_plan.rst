@@ -116,6 +116,13 @@ analysis did not find fails as well. ``flow/cdc_check.py --netlist
 build/synth/top.json --crossings doc/spec/crossings.rst`` runs the netlist
 half alone, without a place and route.
 
+On the synthesized netlist of the current RTL the netlist half finds 1,046
+crossing inputs, every one owned by one of the 155 listed rows, and 390
+synchronizer first flops, each fed straight from its source. The routed half
+has not been run on this netlist. Note that the clocks of a block RAM are
+compared as a set, so a FIFO row listed with its two clocks swapped still
+owns its storage, and only its five synchronizer rows catch the direction.
+
 Resets
 ~~~~~~
 
