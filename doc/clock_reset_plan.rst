@@ -188,9 +188,9 @@ The engine reset drives about 11,000 flops. Each unit on ``clk_eng`` therefore
 takes its own registered copy (``reset_stage``): every bank, hash pipeline and
 reorder lane, both crossbars and the request ports inside the engine, and
 every sequencer, packet port, the host bridge, the trace store and the trace
-window tap outside it.
-A copy is asserted asynchronously with ``eng_rst_n`` and released one cycle
-after it, so every unit leaves reset in the same cycle. The copies keep the
+window tap outside it. A copy is asserted asynchronously with ``eng_rst_n``
+and released one cycle after it, so every unit leaves reset in the same
+cycle. The copies keep the
 long reset net down to about 40 loads and let the placer put each copy beside
 its unit.
 
