@@ -522,6 +522,7 @@ module trace_store import engine_pkg::*; #(
         write_pointer   <= '0;
         accepted_words  <= '0;
         record_count    <= '0;
+        sdram_drops     <= '0;
       end
     end
   end
