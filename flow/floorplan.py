@@ -39,11 +39,11 @@ for bank, (row, first) in PLAN.items():
 # Only logic and block RAM cells are constrained, because the I/O cells of a
 # unit are fixed at its pins and a region that misses them stalls legalisation.
 REGIONS = {
-    "sequencers": ((4, 2, 62, 40), r"sequencer\["),
-    "trace": ((48, 0, 126, 30), r"trace\."),
-    "bridge": ((80, 10, 126, 60), r"bridge\."),
+    "sequencers": ((4, 2, 70, 40), r"sequencer\["),
+    "trace": ((40, 0, 126, 30), r"trace\."),
+    "bridge": ((76, 10, 126, 60), r"bridge\."),
     "ports_left": ((0, 2, 44, 60), r"packet\[[01]\]\."),
-    "ports_right": ((78, 2, 126, 50), r"packet\[[23]\]\."),
+    "ports_right": ((76, 2, 126, 50), r"packet\[[23]\]\."),
     "lanes": ((24, 40, 104, 80), r"engine\.lane\["),
 }
 
