@@ -318,3 +318,135 @@ whether that test has run on the design as it stands.
      - Figures brought up to date.
      - ``make engine-test`` (R1 at 15 and 18 cycles)
      - fixed
+
+Shell changes after E6
+----------------------
+
+The shell changes that followed rows E1 to E6 were read in the same way,
+given the requirements, the documents and the change. They are the per-port
+trace FIFOs with their drop rule, the readout flush, the ``clk_sdram`` path
+fixes, the merge select copies and the window tap register, the receive
+reset taken at a receive clock edge with ``DELAYG`` on the receive inputs,
+the transmit byte select, the sequencer's rate credit and signature fold, and
+the FT232H pins and PHY resets in their I/O cells. This gave rows F1 to F7,
+each worked from the RTL at ``f73ac1f`` or run as its row states. The trace
+burst and FIFO sizing, the SDRAM efficiency, the RGMII and FT232H budgets, the
+replay depth against the ``TXE#`` timing, the rate rules at one hold-off a
+call and the signature fold were recomputed and hold. No row has a fix yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - F1
+     - The crossing check cannot run on the image. ``flow/cdc_check.py``
+       has no timing class for ``DELAYG``, which now sits on the 20 receive
+       inputs and the 10 FT232H inputs. On the netlist of ``make synth`` it
+       stops with ``packet[0].port.mac_rx.gen_pin_delay[0].pin_delay: cell
+       type DELAYG has no timing class here``. ``flow/timing_report.py``
+       runs the same code, so every place and route fails its crossings
+       section. CI does not see this, because the block of the flow test's
+       crossing cases (``cdc_top``) has no delay line.
+     - major
+     - Pass ``DELAYG`` through from ``A`` to ``Z`` in ``cdc_check.py``, as
+       for ``LUT4``, and give ``cdc_top`` a delay line.
+     - ``python3 flow/cdc_check.py --netlist build/synth/top.json
+       --crossings doc/spec/crossings.rst`` after ``make synth``, and the
+       crossings section of ``make pnr``
+     - open
+   * - F2
+     - With ``DELAYG`` passed through, the same check gives 46 failures.
+       The crossings table still lists ``trace.cdc_write_fifo`` and its five
+       synchronizers, which the port FIFOs replaced, and
+       ``packet[p].port.cdc_rx_running``, which became ``cdc_rx_reset``. It
+       does not list the four ``trace.port_fifo[p].cdc_record_fifo``
+       (``clk_eng`` to ``clk_sdram``, storage and five synchronizers each) or
+       the four ``packet[p].port.cdc_rx_loss_reset`` (device reset and
+       clock-loss flag into the receive clock). No routed delay of these
+       crossings is bounded.
+     - major
+     - Rows for the four port FIFOs at the 10 ns bound of the old trace
+       FIFO, ``cdc_rx_loss_reset`` as a ``reset_sync`` from ``clk_osc`` and
+       ``clk_eng``, and ``cdc_rx_reset`` in place of ``cdc_rx_running``. The
+       rows of ``trace.cdc_write_fifo`` go.
+     - as F1
+     - open
+   * - F3
+     - The trace registers say that once ``STATUS`` shows wrapped, the newest
+       ``RECORD_COUNT`` modulo 5,592,405 records are valid. Record ``i`` sits
+       at word ``3i`` modulo 2^24, so after a wrap the store holds exactly
+       the newest 5,592,405 whole records. A ring run of 5,600,000 records
+       keeps records 7,595 to 5,599,999, while the rule names the newest
+       7,595 only. A short testbench run of the trace store with a 512-word
+       store (170 whole records) and 200 records in ring mode read back the
+       newest 170 intact and in place, where the rule gives 30.
+     - minor
+     - The valid records are the newest ``min(RECORD_COUNT, 5,592,405)``,
+       the oldest of them at word ``3 (RECORD_COUNT - 5,592,405)`` modulo
+       2^24 after a wrap.
+     - A ring-mode case in ``trace_store_tb`` that wraps its 32K-word store
+       and reads back exactly the records the rule names (not written yet)
+     - open
+   * - F4
+     - The trace reset table says that an engine reset clears the counters.
+       Only the engine side's copies are cleared. ``RECORD_COUNT``,
+       ``WRITE_POINTER``, the flags and the SDRAM part of ``DROP_COUNT``
+       return through ``cdc_status`` a few cycles later, and the drops
+       counted on the engine side are lost. A stop-mode run that stored 170
+       records read ``RECORD_COUNT`` 0 in the first access after the engine
+       reset and 170 one microsecond later (short testbench run). A test of
+       the first access after the reset has no stated value to check.
+     - minor
+     - The reset row states that the SDRAM side's counts and flags read 0
+       until the status copy returns and then show the ended run, and that
+       ``DROP_COUNT`` then holds the SDRAM side's drops only.
+     - The engine reset case of ``trace_store_tb``, reading the counts in
+       the first access after the reset and 1 us later (not written yet)
+     - open
+   * - F5
+     - The window tap register moves every arm and disarm boundary one lane
+       cycle earlier, while the trace specification says the rows are as
+       they would be without the stage. An arm write in cycle ``t`` sets
+       ``armed`` for cycle ``t + 1``, whose row comes from ``lane_record_q``,
+       loaded at the end of ``t`` from ``tap_result``, which holds the lane
+       results of cycle ``t - 1``. Without the stage that row held cycle
+       ``t``. The trigger, the order and the stamps are unchanged.
+     - note
+     - The specification says which lane cycle the first and the last row
+       come from.
+     - ``trace_window`` compares the rows from the trigger on only, so no
+       test sees the boundary
+     - open
+   * - F6
+     - The packet path calls the asynchronous clock-loss reset of the MAC
+       safe because the clock has had no edge for 2 us when the flag rises.
+       A receive clock that restarts just as the flag rises breaks this. With
+       the MAC in ``FRAME``, ``line_valid`` and ``state`` clear on the same
+       event and ``frame_closing`` can pulse high while ``rx_hold`` is still
+       low. An edge in that window registers ``frame_end`` in the
+       device-reset flops with the CRC preset, so the cut frame is counted
+       as a runt or a bad FCS, and the tracker, which then sees
+       ``frame_end``, does not count it as partial.
+     - note
+     - None in the RTL, because the assertion has to be asynchronous while
+       the clock is stopped. The window is a fraction of a nanosecond once
+       per clock loss. The packet path should state the case rather than
+       call the reset safe.
+     - None, it needs gate timing at the reset edge
+     - open
+   * - F7
+     - The sequencer specification says that twelve sequencers at one call
+       every four cycles offer three calls a cycle. At the top level the
+       engine takes each call a cycle after its offer, so a sequencer issues
+       one call every five cycles (51.2 per 256 at ``RATE`` 64, as
+       ``sequencer_rate`` measures) and the twelve offer 2.4 calls a cycle.
+     - note
+     - State 2.4 calls a cycle at the top level and three on bare ports.
+     - ``make top-test`` (``sequencer_rate``)
+     - open
