@@ -332,7 +332,7 @@ the FT232H pins and PHY resets in their I/O cells. This gave rows F1 to F7,
 each worked from the RTL at ``f73ac1f`` or run as its row states. The trace
 burst and FIFO sizing, the SDRAM efficiency, the RGMII and FT232H budgets, the
 replay depth against the ``TXE#`` timing, the rate rules at one hold-off a
-call and the signature fold were recomputed and hold. No row has a fix yet.
+call and the signature fold were recomputed and hold.
 
 .. list-table::
    :header-rows: 1
@@ -354,12 +354,12 @@ call and the signature fold were recomputed and hold. No row has a fix yet.
        section. CI does not see this, because the block of the flow test's
        crossing cases (``cdc_top``) has no delay line.
      - major
-     - Pass ``DELAYG`` through from ``A`` to ``Z`` in ``cdc_check.py``, as
-       for ``LUT4``, and give ``cdc_top`` a delay line.
+     - ``DELAYG`` is passed through from ``A`` to ``Z`` in ``cdc_check.py``.
+       The flow test's ``cdc_top`` still has no delay line.
      - ``python3 flow/cdc_check.py --netlist build/synth/top.json
-       --crossings doc/spec/crossings.rst`` after ``make synth``, and the
-       crossings section of ``make pnr``
-     - open
+       --crossings doc/spec/crossings.rst`` after ``make synth`` (passes on
+       the netlist of ``f73ac1f``), and the crossings section of ``make pnr``
+     - fixed
    * - F2
      - With ``DELAYG`` passed through, the same check gives 46 failures.
        The crossings table still lists ``trace.cdc_write_fifo`` and its five
@@ -376,7 +376,7 @@ call and the signature fold were recomputed and hold. No row has a fix yet.
        ``clk_eng``, and ``cdc_rx_reset`` in place of ``cdc_rx_running``. The
        rows of ``trace.cdc_write_fifo`` go.
      - as F1
-     - open
+     - fixed
    * - F3
      - The trace registers say that once ``STATUS`` shows wrapped, the newest
        ``RECORD_COUNT`` modulo 5,592,405 records are valid. Record ``i`` sits
@@ -387,12 +387,11 @@ call and the signature fold were recomputed and hold. No row has a fix yet.
        store (170 whole records) and 200 records in ring mode read back the
        newest 170 intact and in place, where the rule gives 30.
      - minor
-     - The valid records are the newest ``min(RECORD_COUNT, 5,592,405)``,
-       the oldest of them at word ``3 (RECORD_COUNT - 5,592,405)`` modulo
-       2^24 after a wrap.
+     - The trace registers page now gives the newest 5,592,405 records and
+       the word of the oldest after a wrap.
      - A ring-mode case in ``trace_store_tb`` that wraps its 32K-word store
        and reads back exactly the records the rule names (not written yet)
-     - open
+     - fixed in the documents, no test
    * - F4
      - The trace reset table says that an engine reset clears the counters.
        Only the engine side's copies are cleared. ``RECORD_COUNT``,
@@ -403,12 +402,12 @@ call and the signature fold were recomputed and hold. No row has a fix yet.
        reset and 170 one microsecond later (short testbench run). A test of
        the first access after the reset has no stated value to check.
      - minor
-     - The reset row states that the SDRAM side's counts and flags read 0
-       until the status copy returns and then show the ended run, and that
-       ``DROP_COUNT`` then holds the SDRAM side's drops only.
+     - The trace reset table states that the SDRAM side's counts and flags
+       read 0 until the status copy returns and then show the ended run,
+       and that ``DROP_COUNT`` then holds the SDRAM side's drops only.
      - The engine reset case of ``trace_store_tb``, reading the counts in
        the first access after the reset and 1 us later (not written yet)
-     - open
+     - fixed in the documents, no test
    * - F5
      - The window tap register moves every arm and disarm boundary one lane
        cycle earlier, while the trace specification says the rows are as
@@ -418,11 +417,11 @@ call and the signature fold were recomputed and hold. No row has a fix yet.
        results of cycle ``t - 1``. Without the stage that row held cycle
        ``t``. The trigger, the order and the stamps are unchanged.
      - note
-     - The specification says which lane cycle the first and the last row
-       come from.
+     - The trace specification says which lane cycle the first and the
+       last row come from.
      - ``trace_window`` compares the rows from the trigger on only, so no
        test sees the boundary
-     - open
+     - fixed in the documents, no test
    * - F6
      - The packet path calls the asynchronous clock-loss reset of the MAC
        safe because the clock has had no edge for 2 us when the flag rises.
@@ -435,11 +434,10 @@ call and the signature fold were recomputed and hold. No row has a fix yet.
        ``frame_end``, does not count it as partial.
      - note
      - None in the RTL, because the assertion has to be asynchronous while
-       the clock is stopped. The window is a fraction of a nanosecond once
-       per clock loss. The packet path should state the case rather than
-       call the reset safe.
+       the clock is stopped. The packet path now states the case instead of
+       calling the reset safe.
      - None, it needs gate timing at the reset edge
-     - open
+     - documented, not fixed
    * - F7
      - The sequencer specification says that twelve sequencers at one call
        every four cycles offer three calls a cycle. At the top level the
@@ -447,6 +445,7 @@ call and the signature fold were recomputed and hold. No row has a fix yet.
        one call every five cycles (51.2 per 256 at ``RATE`` 64, as
        ``sequencer_rate`` measures) and the twelve offer 2.4 calls a cycle.
      - note
-     - State 2.4 calls a cycle at the top level and three on bare ports.
+     - The sequencer specification states 2.4 calls a cycle at the top
+       level and three on bare ports.
      - ``make top-test`` (``sequencer_rate``)
-     - open
+     - fixed in the documents

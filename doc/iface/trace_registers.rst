@@ -114,8 +114,10 @@ Records are stored from word 0 as a stream of 12-byte records, record ``i``
 in words ``3i`` to ``3i + 2`` modulo the store size, word ``3i`` holding
 record bits 31:0. In stop mode the store takes at most 5,592,405 records
 (the whole records that fit in 2^24 words) and drops every later one. In ring
-mode the oldest records are overwritten, and once ``STATUS`` shows wrapped
-the newest ``RECORD_COUNT`` modulo 5,592,405 records are the valid ones.
+mode the oldest records are overwritten. Once ``STATUS`` shows wrapped the
+store holds the newest 5,592,405 records, the oldest of them starting at word
+``3 (RECORD_COUNT - 5,592,405)`` modulo 2^24. Before the wrap the valid
+records are the first ``RECORD_COUNT``.
 
 Readout
 ~~~~~~~

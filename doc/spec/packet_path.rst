@@ -181,8 +181,12 @@ counted. The flag clears after 500 cycles (20 us) in which no gap between
 changes exceeded 4 cycles. The top holds the receive domain in reset while
 the flag is set.
 
-The flag resets the MAC and parser state asynchronously, which is safe
-because the clock has had no edge for 2 us by then. The end strobe, the
+The flag resets the MAC and parser state asynchronously. The clock has
+normally had no edge for 2 us by then. A clock that restarts within a
+fraction of a nanosecond of the flag rising can meet the reset edge, and a
+frame cut off that way may be counted as a runt or a bad FCS instead of as
+partial. No RTL guards this case, because the reset has to act while the
+clock is stopped. The end strobe, the
 result of the last frame and the parser outcome are on the device reset and
 keep their values while the clock is away. The first edge of the returned
 clock is the first edge of the receive reset in the sense of the rule below,

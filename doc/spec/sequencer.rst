@@ -59,8 +59,10 @@ the cycle in which the ``START`` write is selected. A stall of the engine
 port never skips or repeats a draw, and the ``n``-th call at the port is
 always the ``n``-th call of the model stream, whatever the back-pressure.
 
-Twelve sequencers at this rate still offer three calls a cycle to the
-engine, far above what it serves. The engine's own rate targets are measured
+Twelve sequencers at this rate offer three calls a cycle on bare engine
+ports. At the top level the engine takes each call a cycle after its
+offer, so a sequencer issues one call every five cycles and the twelve
+offer 2.4 calls a cycle, still far above what the engine serves. The engine's own rate targets are measured
 by the engine testbench on its bare ports.
 
 Random numbers

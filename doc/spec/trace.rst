@@ -13,9 +13,12 @@ registers*.
 The window's copy of the four lane results passes a register stage in the
 top level, placed beside the engine (``tap_valid``, ``tap_result``), and then
 the window's own input register. A row is therefore written two cycles after
-its results leave the lanes. The rows, their order and the trigger are as
-they would be without the stage, and the stamps of any two rows differ by
-the same number of cycles.
+its results leave the lanes. The trigger, the order of the rows and the
+steps between their stamps are as they would be without the stage. The arm
+and disarm boundaries move one lane cycle earlier: after an arm write in
+cycle ``t`` the first row holds the lane results of cycle ``t - 1``, and a
+disarm write in cycle ``t`` leaves the results of cycle ``t - 1`` as the
+last row.
 
 .. list-table:: Units and block RAM
    :header-rows: 1
@@ -312,9 +315,14 @@ Resets
        dropped (*Drop rule*), and the records discarded from the FIFOs (up
        to 4 x 512) are not counted
    * - ``clk_eng`` domain
-     - Trace enable, the window and the counters are cleared, so the run
-       ends and its last burst is written with masked beats. The port FIFOs
-       discard what they hold. A readout already started goes on
+     - Trace enable, the window and the engine side's copies of the counters
+       are cleared, so the run ends and its last burst is written with
+       masked beats. ``RECORD_COUNT``, ``WRITE_POINTER`` and the flags read 0
+       in the first access after the reset and show the ended run again
+       once the SDRAM side's status copy returns, within about 1 us. The
+       drops counted on the engine side are lost, so ``DROP_COUNT`` then
+       holds the SDRAM side's drops only. The port FIFOs discard what they
+       hold. A readout already started goes on
    * - ``clk_usb`` domain
      - The readout FIFO discards what it holds. The SDRAM side sees the
        reset through a synchronizer and drops the rest of the readout, so
