@@ -204,8 +204,11 @@ module return_crossbar
 `ifndef SYNTHESIS
     // Flops start at random values in simulation, so the copies are compared
     // only after the first reset.
-    bit reset_seen = 1'b0;
+    bit reset_seen;
+    initial reset_seen = 1'b0;
+    /* verilator lint_off SYNCASYNCNET */
     always @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
+    /* verilator lint_on SYNCASYNCNET */
 
     always @(posedge clk) if (rst_n && reset_seen) begin
       if (stage_valid[b] && |(full & write_at))
