@@ -185,15 +185,21 @@ module return_crossbar
       assign request_lane[b][k] = head_lane[k] | (stage_lane[b] & {4{empty[k]}});
     end
 
-    logic [WIDTH-1:0] head_word;
+    logic [DEPTH:0][WIDTH-1:0] head_in, head_select;
 
-    always_comb begin
-      head_word = stage_result[b] & {{(WIDTH - LOW){empty[1]}}, {LOW{empty[0]}}};
-      for (int e = 0; e < DEPTH; e++)
-        head_word = head_word | (entry[e] & {{(WIDTH - LOW){source[1][e]}}, {LOW{source[0][e]}}});
+    for (genvar e = 0; e < DEPTH; e++) begin : head_source
+      assign head_in[e]     = entry[e];
+      assign head_select[e] = {{(WIDTH - LOW){source[1][e]}}, {LOW{source[0][e]}}};
     end
 
-    assign head[b] = head_word;
+    assign head_in[DEPTH]     = stage_result[b];
+    assign head_select[DEPTH] = {{(WIDTH - LOW){empty[1]}}, {LOW{empty[0]}}};
+
+    onehot_mux #(.WIDTH(WIDTH), .SOURCES(DEPTH + 1)) head_select_mux (
+      .data_in  (head_in),
+      .select   (head_select),
+      .data_out (head[b])
+    );
 
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n)
@@ -250,11 +256,17 @@ module return_crossbar
     logic             lane_valid;
     result_t          lane_result;
 
-    always_comb begin
-      selected = '0;
-      for (int b = 0; b < 8; b++)
-        selected = selected | (head[b] & {{(WIDTH - LOW){pick[1][b]}}, {LOW{pick[0][b]}}});
+    logic [7:0][WIDTH-1:0] bank_select;
+
+    for (genvar b = 0; b < 8; b++) begin : bank_source
+      assign bank_select[b] = {{(WIDTH - LOW){pick[1][b]}}, {LOW{pick[0][b]}}};
     end
+
+    onehot_mux #(.WIDTH(WIDTH), .SOURCES(8)) lane_select (
+      .data_in  (head),
+      .select   (bank_select),
+      .data_out (selected)
+    );
 
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n) begin
