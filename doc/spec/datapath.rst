@@ -386,7 +386,7 @@ which saves multiplexer LUTs but needs four times the flip-flops. With about
 11,000 more flip-flops in the front end, nextpnr could not legalize a
 placement of the whole image (``runs/first_pnr.md``). The data path now
 keeps one register per call position and selects with the ``mux4``,
-``mux4_masked``, ``mux8`` and ``mux16`` wrappers.
+``mux4_masked``, ``mux16`` and ``onehot_mux`` wrappers.
 
 - The request ports have no call register. The hash pipeline selects the
   winner's call from the four callers' output registers (268 bits with the
@@ -396,12 +396,17 @@ keeps one register per call position and selects with the ``mux4``,
   (``mux16``, eight LUT4 a bit).
 - Each bank pair of the crossbar has two 305-bit holding registers, loaded
   through a four-way select of the route registers (about 610 LUT4 a pair),
-  and a two-way select in front of its bank input registers.
+  and a two-way select in front of its bank input registers. The copies of
+  the pair state in its ten slices add about 220 LUT4 a pair.
 - The route register of each pipeline loads either from the mix stage or from
   the park register, a two-way multiplexer of about 300 LUTs. The park
   register itself is about 300 flip-flops.
-- Each lane of the return crossbar selects a 99-bit result from eight return
-  queues, four LUT4 a bit.
+- Each return queue has four 99-bit entries and a stage register, and its
+  head is a one-hot select of the five (``onehot_mux``, three LUT4 a bit).
+  Each lane selects a 99-bit result from the eight heads, five LUT4 a bit.
+  The queues beside the lanes cost about 2,700 LUT4 and 2,900 flip-flops
+  more than the two-entry queues at the banks with an eight-way ``mux8``
+  select that they replace.
 
 .. list-table:: Synthesis of each unit alone (synth_ecp5 -nowidelut)
    :header-rows: 1
@@ -415,24 +420,24 @@ keeps one register per call position and selects with the ``mux4``,
      - EBR each
    * - hash_pipeline
      - 4
-     - 1,262
+     - 1,292
      - 348
      - 34
-     - 957
+     - 994
      - 0
    * - request_crossbar
      - 1
-     - 3,824
+     - 4,703
      - 1,220
      - 0
-     - 4,920
+     - 5,248
      - 0
    * - return_crossbar
      - 1
-     - 2,743
-     - 792
+     - 5,459
      - 0
-     - 2,012
+     - 0
+     - 4,888
      - 0
    * - reorder_buffer
      - 4
@@ -449,12 +454,12 @@ keeps one register per call position and selects with the ``mux4``,
      - 419
      - 0
 
-The return crossbar also has 396 L6MUX21 and each hash pipeline 60. The
-units add up to about 14,260 LUT4 and 13,700 flip-flops, against about
-12,360 LUT4 and 24,820 flip-flops for the form with merged registers and
-port input registers. Each unit was read with ``read_slang -DFPGA_MACROS
+Each hash pipeline also has 60 L6MUX21. The units add up to about 17,970
+LUT4 and 17,050 flip-flops. Before the select copies and the return queues
+beside the lanes they took about 14,260 LUT4 and 13,700 flip-flops, and the
+form with merged registers and port input registers about 12,360 LUT4 and
+24,820 flip-flops. Each unit was read with ``read_slang -DFPGA_MACROS
 -DSYNTHESIS`` together with the primitive declarations of
 ``build/cells/ecp5_blackboxes.v`` and synthesized with ``synth_ecp5
--nowidelut``. The hash pipeline row comes from its area run record
-(``runs/hash_area.md``), which gives the commit and commands. The timing of
+-nowidelut``, the first three rows at commit 7bdd890. The timing of
 these units is in the engine's out-of-context run record.

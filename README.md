@@ -53,9 +53,9 @@ records are `runs/first_pnr.md` and `runs/second_pnr.md`.
 
 | Target | Measured | Run | Met |
 |---|---|---|---|
-| Uniform hash keys, 30 % atomics, at least 0.9 calls a cycle | 2.472 calls a cycle | `make engine-rates` (1,000,000 calls) at 6130ad7 | yes, in simulation |
-| A quarter of all calls on one key, at least 0.5 calls a cycle | 1.845 calls a cycle | `make engine-rates` (1,000,000 calls) at 6130ad7 | yes, in simulation |
-| Uncontended lookup within 24 cycles | hash miss 15, four-level LPM 18 cycles from acceptance (16 and 19 from the first offer) | `make engine-test` (R1) at 0894df1 | yes, in simulation |
+| Uniform hash keys, 30 % atomics, at least 0.9 calls a cycle | 2.472 calls a cycle | `make engine-rates` (1,000,000 calls) at 7bdd890 | yes, in simulation |
+| A quarter of all calls on one key, at least 0.5 calls a cycle | 1.845 calls a cycle | `make engine-rates` (1,000,000 calls) at 7bdd890 | yes, in simulation |
+| Uncontended lookup within 24 cycles | hash miss 15, four-level LPM 18 cycles from acceptance (16 and 19 from the first offer) | `make engine-test` (R1) at 7bdd890 | yes, in simulation |
 | Results in issue order, bit for bit against the model | no mismatch in the engine runs and 17 top-level runs | `make engine-test`, `make top-test` in the CI run at 8c5c15e | yes, in simulation |
 | No frame dropped at minimum size | 1.488 Mframe/s a port on four ports, senders 100 ppm fast, no bridge drop | `make top-test` | yes, in simulation |
 | About 55,000 LUTs and 142 block RAMs | 55,262 LUTs and 174 block RAMs | `make synth` | no, see the known issues |
@@ -86,7 +86,8 @@ records are `runs/first_pnr.md` and `runs/second_pnr.md`.
 - Out-of-context timing at 66.7 MHz of each bank, a hash pipeline, the four
   pipelines with the request crossbar, a sequencer with and without host
   mode and the host bridge (`runs/bank_area.md`, `runs/hash_area.md`,
-  `runs/sequencer_area.md`, `runs/shell_area.md`).
+  `runs/sequencer_area.md`, `runs/shell_area.md`), and of the whole engine
+  with its block RAMs floorplanned (`runs/engine_ooc.md`).
 - Placement of the whole image on four seeds, routing by router1 and
   router2, and a routed image on seed 4 with its timing report and packed
   bitstream (`runs/second_pnr.md`).
@@ -147,7 +148,18 @@ each.
   reaches 55.14 MHz, and 61.49 MHz with `flow/floorplan.py`, which fixes
   each bank's block RAMs to a run of sites and halves the unrouted arcs of
   the whole image after 98 minutes. The script is not yet part of
-  `flow/pnr.sh`.
+  `flow/pnr.sh`. The return queues now sit beside the lanes behind a
+  credit-paced stage register, and the wide selects and load enables of the
+  crossbars and pipelines run on copies of their state flops, none above 69
+  loads apart from a pipeline's descriptor select (160). The full image has
+  not been placed with this change. Placed alone, the engine now misses
+  66.7 MHz at about 51.5 MHz, against 56.95 MHz on one seed before the
+  change, and on both its worst path is bank 7's acceptance logic, which the
+  placer splits between the bank's RAM row and an area 40 rows away
+  (`runs/engine_ooc.md`).
+- The return queues and the select copies add about 3,800 LUT4 and 3,350
+  flip-flops to the engine (`runs/engine_ooc.md`). The image figures above
+  were taken before them.
 - Routing congestion sits around the trace store and along RAM row 46
   around banks 2 and 3, and the wide selects of the crossbars are the most
   congested nets.

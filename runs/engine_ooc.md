@@ -125,3 +125,92 @@ The four pipelines with the request crossbar were placed again after each pipeli
 | Fmax, seed 2 | 67.90 MHz | 62.67 MHz |
 
 Both still leave more than 4 ns of slack at the 50 MHz engine clock.
+
+## Return queues beside the lanes
+
+The routed full image (`runs/second_pnr.md`) had its worst engine path in the return crossbar. A lane's round robin read the heads of all eight return queues, and its pop went back to the queue registers, which sat at their banks across the die (18.10 ns, 13.71 ns of it routing). The congestion maps also named the wide select nets of both crossbars and the pipelines' load enables, each with several hundred loads.
+
+We made three changes, each cycle for cycle equal to the design before it at the ports.
+
+- Each bank result now goes into a free-running stage register and from there into a four-entry return queue, and the eight queues sit with the lanes. The bank is paced by a credit count, so no path runs from a lane back to a bank in one cycle. While its queue is empty the stage is the head, so the latency does not change. The head's lane (one-hot), entry and empty flag are flops whose two candidate next values are formed before the pop.
+- Every wide select or load enable is split into slices with their own copies of the state flops that drive it: two copies of the round robin and head state per return lane, ten slices of each request crossbar pair with their own pointer and holding register state, five slices of the mix, route and park registers and nine of the port select in each pipeline. The copies carry the keep attribute, and in simulation each copy is compared with its original. The crossbar takes a one-hot pair flag from each pipeline instead of decoding the bank number.
+- The one-hot selects of the return crossbar use a new `onehot_mux` wrapper, which instantiates two sources a LUT4 on the FPGA, because synthesis packed the AND-OR trees into 655 more LUT4.
+
+`flow/fanout_report.py` lists the nets with the most loads in a Yosys netlist, clock and reset pins left out. On `map_engine` synthesized alone:
+
+| Loads of the largest net | Commit 5f533af | Commit 7bdd890 |
+|---|---|---|
+| return_crossbar | 405 (lane select) | 56 (queue empty flag) |
+| request_crossbar | 607 (pair select) | 65 (pair select slice) |
+| request_crossbar, bank input register enable | 307 | at most 65 |
+| hash_pipeline 0, apart from the descriptor select | 545 (port select register) | 69 (route load enable copy) |
+| hash_pipeline 0, descriptor select (combinational, unchanged) | 160 | 160 |
+
+Run on the netlist of 5f533af with a limit of 70 loads, the script fails with 17 nets of the return crossbar and 24 of the request crossbar above it. It also fails on a prefix that matches no cell. The simulation checks of the copies were each seen to fail once with a fault planted behind a plusarg (credit return, head copy, round robin copy, pair pointer copy, stage enable copy, pair flag, pair slice state, port select copy and write pointer copy) and pass without it.
+
+| `make engine-rates`, R1 (Verilator) | Commit 5f533af | Commit 7bdd890 |
+|---|---|---|
+| rate_uniform, 1,000,000 calls | 2.472 (404,519 cycles) | 2.472 (404,519 cycles) |
+| rate_hotkey, 1,000,000 calls | 1.845 (541,974 cycles) | 1.845 (541,974 cycles) |
+| hash lookup latency, four-way miss | 15 | 15 |
+| LPM lookup latency, four levels | 18 | 18 |
+
+A first form of the queue with a registered lane choice cost two cycles and brought rate_uniform down to 2.470, and a form with only the stage register cost one cycle and gave 2.471 (404,765 cycles). The port's outstanding limit binds under full offer, so every added cycle shows in the rate, and the stage now stands in for an empty queue instead.
+
+| Synthesis (synth_ecp5 -nowidelut) | Commit 5f533af | Commit 7bdd890 |
+|---|---|---|
+| map_engine LUT4 | 29,296 | 33,095 |
+| map_engine PFUMX, L6MUX21 | 4,080, 716 | 3,288, 320 |
+| map_engine TRELLIS_FF | 22,517 | 25,869 |
+| map_engine DP16KD, PDPW16KD | 96, 32 | 96, 32 |
+| return_crossbar LUT4, TRELLIS_FF | 2,743, 2,012 | 5,459, 4,888 |
+| request_crossbar LUT4, TRELLIS_FF | 3,824, 4,920 | 4,703, 5,248 |
+| hash_pipeline LUT4, TRELLIS_FF (each of four) | 1,262, 957 | 1,292, 994 |
+
+Most of the growth is the return queues: four entries and a stage per bank, with a five-way head select, in place of two entries with a two-way input select.
+
+Commands (Yosys 0.69 with read_slang, nextpnr-ecp5 0.11):
+
+```
+yosys -p "read_verilog -lib +/ecp5/cells_ff.vh +/ecp5/cells_io.vh; read_slang -DFPGA_MACROS -DSYNTHESIS --top map_engine build/cells/ecp5_blackboxes.v rtl/engine/engine_pkg.sv rtl/lib/*.sv <other rtl/engine files>; hierarchy -top map_engine; synth_ecp5 -nowidelut -top map_engine -json map_engine.json; stat"
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --json map_engine.json --freq 66.7 --placer static --router router1 --pre-place flow/floorplan.py --seed N --report report.json --log pnr.log
+python3 flow/fanout_report.py map_engine.json --top map_engine --limit 70 --prefix return_switch. --prefix request_switch. --prefix 'group[0].pipeline.'
+```
+
+### Timing
+
+The engine alone misses 66.7 MHz on every run, before and after the change. Its worst path is no longer in the crossbars. On every run, the commit before the change included, it is the acceptance logic of bank 7, from the crossbar's bank input register through the hazard compare against the call table (LUT RAM) and the follow chain, 18 to 19 LUT levels. nextpnr splits that logic between the bank's block RAM row and an area about 40 rows lower, so three nets of the path cross the die:
+
+```
+clk-to-q  0.40  0.40 Source request_switch.input_call_TRELLIS_FF_Q_...Q
+routing   1.95  2.35 Net accept_event[155] (53,59) -> (53,27)
+routing   2.41 10.07 Net bank[7].controller.tail_..._Z[1] (57,36) -> (56,74)
+routing   2.42 18.03 Net bank[7].controller.tail_... (58,65) -> (50,23)
+setup     0.00 19.32 Source bank[7].controller.follow_any_TRELLIS_FF_Q.DI
+ERROR: Max frequency for clock 'clk': 51.76 MHz (FAIL at 66.70 MHz)
+```
+
+| map_engine out of context at 66.7 MHz, static placer, router1, `flow/floorplan.py` | Seed 1 | Seed 2 | Worst path |
+|---|---|---|---|
+| commit 5f533af (before) | 56.95 MHz | not run | bank 7 acceptance, 17.56 ns |
+| commit 2a5b5e7 (queues beside the lanes, first copies) | 49.64 MHz | stopped | bank 7 acceptance, 20.15 ns |
+| commit 3808e80 (all copies) | 51.76 MHz | 51.42 MHz | bank 7 acceptance, 19.32 and 19.45 ns |
+
+The four pipelines with the request crossbar, in the wrapper of the park register section (default placer, router1, seed 1), reach 98.37 MHz at commit 3808e80, against 63.21 MHz before. Commit 7bdd890 changes neither unit. Their worst path now runs from a pair slice's state through the pair's grant and a pipeline's stage enable to the clock enable of a select register:
+
+```
+clk-to-q  0.40  0.40 Source request_switch.pair[3].slice[8]...Q
+routing   1.77  6.56 Net request_switch.pair_move_... (54,30) -> (37,17)
+setup     0.00 10.17 Source group[3].pipeline.select_type_TRELLIS_FF_Q.CE
+1.65 ns logic, 8.51 ns routing
+Info: Max frequency for clock 'clk': 98.37 MHz (PASS at 66.70 MHz)
+```
+
+The return crossbar and the pipelines' load enables no longer appear on the engine's worst path, but the engine as a whole lost about 5 MHz on the bank 7 path. The cause is not settled. The change adds about 3,800 LUT4 around the banks, and the commit before it was placed on seed 1 only. The next step is the bank's acceptance logic itself, either a register between the bank input register and the hazard compare or a floorplan region that keeps each bank's logic beside its block RAMs.
+
+### Not done or not checked
+
+- The full image has not been placed or routed with this change, so its congestion and the engine clock in the image are not known.
+- The engine alone misses 66.7 MHz on every seed run, and the commit before the change ran on one seed only.
+- The pipeline wrapper ran on seed 1 only, and hold timing was not checked (out-of-context runs have no I/O).
+- The ASIC side was simulated only. The keep attribute was checked in the Yosys netlist through the fanout report, not in any other tool.
