@@ -153,10 +153,10 @@ each.
   crossbars and pipelines run on copies of their state flops, none above 69
   loads apart from a pipeline's descriptor select (160). The full image has
   not been placed with this change. Placed alone, the engine now misses
-  66.7 MHz at about 51.5 MHz, against 56.95 MHz on one seed before the
-  change, and on both its worst path is bank 7's acceptance logic, which the
-  placer splits between the bank's RAM row and an area 40 rows away
-  (`runs/engine_ooc.md`).
+  66.7 MHz at 52.19 and 53.44 MHz (seeds 1 and 2), against 56.95 MHz on
+  seed 1 before the change, and on all of these runs its worst path is bank
+  7's acceptance logic, which the placer splits between the bank's RAM row
+  and an area 40 rows away (`runs/engine_ooc.md`).
 - The return queues and the select copies add about 3,800 LUT4 and 3,350
   flip-flops to the engine (`runs/engine_ooc.md`). The image figures above
   were taken before them.

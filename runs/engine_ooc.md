@@ -195,6 +195,7 @@ ERROR: Max frequency for clock 'clk': 51.76 MHz (FAIL at 66.70 MHz)
 | commit 5f533af (before) | 56.95 MHz | not run | bank 7 acceptance, 17.56 ns |
 | commit 2a5b5e7 (queues beside the lanes, first copies) | 49.64 MHz | stopped | bank 7 acceptance, 20.15 ns |
 | commit 3808e80 (all copies) | 51.76 MHz | 51.42 MHz | bank 7 acceptance, 19.32 and 19.45 ns |
+| commit 7bdd890 (one-hot select macros) | 52.19 MHz | 53.44 MHz | bank 7 acceptance, 19.16 and 18.71 ns |
 
 The four pipelines with the request crossbar, in the wrapper of the park register section (default placer, router1, seed 1), reach 98.37 MHz at commit 3808e80, against 63.21 MHz before. Commit 7bdd890 changes neither unit. Their worst path now runs from a pair slice's state through the pair's grant and a pipeline's stage enable to the clock enable of a select register:
 
@@ -206,7 +207,7 @@ setup     0.00 10.17 Source group[3].pipeline.select_type_TRELLIS_FF_Q.CE
 Info: Max frequency for clock 'clk': 98.37 MHz (PASS at 66.70 MHz)
 ```
 
-The return crossbar and the pipelines' load enables no longer appear on the engine's worst path, but the engine as a whole lost about 5 MHz on the bank 7 path. The cause is not settled. The change adds about 3,800 LUT4 around the banks, and the commit before it was placed on seed 1 only. The next step is the bank's acceptance logic itself, either a register between the bank input register and the hazard compare or a floorplan region that keeps each bank's logic beside its block RAMs.
+The return crossbar and the pipelines' load enables no longer appear on the engine's worst path, but the engine as a whole lost 3.5 to 5 MHz on the bank 7 path. The cause is not settled. The change adds about 3,800 LUT4 around the banks, and the commit before it was placed on seed 1 only. The next step is the bank's acceptance logic itself, either a register between the bank input register and the hazard compare or a floorplan region that keeps each bank's logic beside its block RAMs.
 
 ### Not done or not checked
 
