@@ -22,10 +22,12 @@ module request_crossbar
     for (int g = 0; g < 4; g++) begin
       round_robin[g] = request[g];
       passed         = 1'b0;
+      // The index is kept non-negative, because read_slang reads a select
+      // by a negative constant as out of range even inside a cast.
       for (int k = 1; k < 4; k++) begin
-        if (2'(g - k) == last)
+        if (2'((g + 4 - k) % 4) == last)
           passed = 1'b1;
-        if (!passed && request[2'(g - k)])
+        if (!passed && request[(g + 4 - k) % 4])
           round_robin[g] = 1'b0;
       end
     end

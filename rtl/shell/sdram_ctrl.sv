@@ -139,6 +139,7 @@ module sdram_ctrl #(
       sdram_dq_out <= '0;
       sdram_dq_oe  <= 1'b0;
     end else begin
+      sdram_cke   <= 1'b1;
       {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= SD_NOP;
       sdram_dqm   <= 4'h0;
       sdram_dq_oe <= 1'b0;
