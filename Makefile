@@ -32,7 +32,7 @@ export TMPDIR := /tmp
 
 # FRAGMENTS OF THE UNIT CHECKS
 FRAGMENTS := model/model.mk model/murphi/murphi.mk tests/model/model_tests.mk \
-             tb/engine/engine.mk tb/unit/unit.mk tb/host/host.mk tb/seq/seq.mk tb/top/top.mk \
+             tb/engine/engine.mk tb/unit/unit.mk tb/host/host.mk tb/seq/seq.mk tb/top/top.mk tb/netlist/netlist.mk \
              tb/coverage.mk tests/flow/flow.mk
 include $(FRAGMENTS)
 

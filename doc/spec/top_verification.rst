@@ -450,3 +450,211 @@ Limits
   wait for earlier calls still passes the rest of ``host_port_rule``.
 - The Icarus run covers about 28 us and sends three frames a port. It does
   not cover the SDRAM after its 200 us power-up wait.
+
+Netlist smoke test
+------------------
+
+The netlist smoke test runs the synthesized image rather than the RTL. The
+netlist of ``make synth`` (``build/synth/top.json``) is written out as one flat
+Verilog module by Yosys ``write_verilog`` and placed on the same board as the
+top-level testbench: the four PHY senders, the FT232H pin model and the host
+side of ``tb/top/bench.cpp``, and the SDRAM model. The harness
+(``tb/netlist/netlist_harness.sv``) touches the netlist at its pins only, so
+no check depends on a name that synthesis may change. The test itself is
+``tb/netlist/smoke.cpp``.
+
+Run
+~~~
+
+A single run (seed 1, 6 good frames a port) goes through these steps, and
+every host call is compared with ``mapmodel::Engine`` as its answer returns:
+
+- power-up and button reset, then the engine ``ID``, ``STATUS`` and four map
+  descriptors read over the host link;
+- sequencer 0 into host mode, then the flow map (16 entries), the counter
+  array (16 elements) and a four-prefix trie loaded by host calls through
+  request port 4, and one LPM lookup per tuple, which must also agree with
+  the trie builder's own search;
+- the 200 us SDRAM power-up wait, the trace started and the receive clocks
+  seen good;
+- on each port, 6 IPv4 frames of 64 to 128 bytes (TCP with and without
+  options, UDP, ICMP and protocol 47), a frame with a bad FCS, an ARP frame
+  and a last UDP frame, at line rate;
+- the packet-port counters, whose differences must equal the frames sent of
+  each kind;
+- the trace stopped and read back from the SDRAM, with every port's records
+  equal to the model's, none missing, repeated or added, and no drop;
+- the 16 counter elements read by host lookups, a fetch-add on one of them
+  and its read-back.
+
+The run fails on any mismatch, a host link fault, an FT232H or SDRAM model
+error, or the SDRAM's CKE falling after the controller left reset. It prints
+``PASS netlist-smoke`` or ``FAIL netlist-smoke: <reason>``, and the make
+target fails when the line is missing or the program ends with an error.
+
+``make netlist-smoke-rtl`` runs the same bench on the RTL built with
+``FPGA_MACROS`` and the same cell models, so a failure of the netlist alone
+points at synthesis or at a model of an inferred cell, and a failure of both
+at the bench.
+
+Cell models
+~~~~~~~~~~~
+
+The logic cells come from Yosys's own library, read where it is installed
+(``yosys-config --datdir``, ``ecp5/cells_sim.v`` with its includes, and
+``simcells.v`` for ``$_TBUF_``). Verilator reads both as libraries, so a
+model written for the testbench takes the place of a library cell of the same
+name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Model
+   * - ``LUT4``, ``PFUMX``, ``L6MUX21``, ``CCU2C``, ``TRELLIS_FF``,
+       ``TRELLIS_DPR16X4``
+     - Yosys library
+   * - ``$_TBUF_`` (USB data pins)
+     - Yosys ``simcells.v``
+   * - ``DP16KD``, ``PDPW16KD``
+     - written for the testbench, ``tb/netlist/ecp5_ram_sim.sv``
+   * - ``EHXPLLL``, ``IDDRX1F``, ``ODDRX1F``
+     - written for the testbench, ``tb/netlist/ecp5_clock_io_sim.sv``
+   * - ``TRELLIS_IO`` (SDRAM data and MDIO pads)
+     - written for the testbench, ``tb/netlist/ecp5_clock_io_sim.sv``
+
+- The block RAM models of the engine testbench (``tb/engine/ecp5_ebr_sim.sv``)
+  do not fit the netlist. Synthesis infers block RAMs for the clock-crossing
+  FIFOs in widths 9 and 36 and with ``RESETMODE`` ``ASYNC``, and every
+  instance carries the full parameter list of the library's declaration, pin
+  multiplexers and ``INITVAL`` included. The new models cover widths 9, 18 and
+  36 of ``DP16KD`` and 512 x 36 of ``PDPW16KD``. A pin multiplexer other than
+  its own pin or a non-zero ``INITVAL`` stops the run. The 36-bit ``DP16KD``
+  form is taken as synthesis connects it: port A writes with byte enables on
+  address bits 3 to 0, port B reads, and the word is ``DIB`` above ``DIA``.
+- ``EHXPLLL`` computes each output from the divider parameters and places it
+  by its coarse and fine phase relative to ``CLKOP``, as the feedback path
+  does. With the parameters of ``pll_main`` it gives 125 MHz on ``CLKOP``,
+  100 MHz on ``CLKOS``, 50 MHz on ``CLKOS2`` and 100 MHz on ``CLKOS3`` lagging
+  by 23 steps of 250 ps (5.75 ns). Like the behavioural PLL of the RTL, it
+  follows the measured oscillator period and locks after 16 oscillator edges.
+- ``IDDRX1F`` and ``ODDRX1F`` follow the edge order of the RTL's own
+  non-macro branches in ``rgmii_rx`` and ``rgmii_tx``.
+- The library's ``TRELLIS_IO`` tests ``T`` against ``z``, which Verilator
+  cannot compile, so a plain tristate buffer replaces it.
+
+Board at the pins
+~~~~~~~~~~~~~~~~~
+
+The RTL harness takes three things from inside ``top`` that the netlist
+harness derives from the pins instead.
+
+- The SDRAM model runs on the ``sdram_clk`` pin, which lags the controller
+  clock by 5.75 ns, so it sees each command in the cycle that sent it rather
+  than one edge later. Its read data and drive are delayed by 9.25 ns, to the
+  middle of the following controller cycle, which puts every read beat on the
+  same controller edge as in the RTL run.
+- The controller's drive of DQ (and the FPGA's drive of the USB data pins)
+  is seen as the pin not being ``z`` while the far side is off the bus.
+- The pads hold CKE low exactly while the controller is in reset and for one
+  cycle after, so CKE stands for the controller reset at the model, and a
+  CKE fall after the first rise fails the run.
+
+Neither the engine's ``ready`` nor the domain resets are visible at the pins.
+The test polls ``ENGINE_STATUS`` over the host link, and its senders never
+wait for a receive reset.
+
+Results
+~~~~~~~
+
+The netlist was synthesized from commit ``7120ebf``. ``make netlist-tb``
+builds the bench in 21 min of wall time on three jobs (Verilator peaks at
+4.0 GB), and one run then takes about 30 s for 345 us of simulated time.
+The RTL build of ``make netlist-smoke-rtl`` takes 1.6 min and its run 5 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``make netlist-smoke-rtl``
+     - pass. 87 host calls and 84 trace records equal to the model
+   * - ``make netlist-smoke`` on the netlist of ``make synth``
+     - fail. Ports 0 to 2 stop getting results, so the engine answers 37 of
+       the 84 packet calls and port 0 issues 17 of its 21. The SDRAM model
+       flags 528 commands and write beats while CKE is low
+   * - the same run on a netlist synthesized from a copy of the RTL with the
+       two lines of the findings below rewritten
+     - FIXED_RESULT
+
+The run on the netlist of ``make synth`` stays failing until the findings
+below are resolved.
+
+Findings
+~~~~~~~~
+
+Both mismatches come from the way Yosys ``read_slang`` reads two RTL
+constructs. Neither shows in any RTL simulation.
+
+- ``request_crossbar.sv`` line 56 reads ``request[2'(g - k)]`` with the loop
+  constants ``g`` and ``k``. Where ``g - k`` is negative (6 of the 12 terms
+  of each pair's pick), ``read_slang`` takes the select as out of range and
+  gives ``1'hx``, although the comparison ``2'(g - k) == last`` on the line
+  before is read correctly. Synthesis is then free to give those terms any
+  value, the round robin can pick two pipelines or none, and calls taken at a
+  request port never reach a bank. The engine testbench run on a netlist of
+  ``map_engine`` alone fails ``regs``, ``uniform``, ``array``, ``lpm`` and
+  ``packet_priority`` with calls "never accepted by a bank". The output of
+  ``read_slang`` and ``proc`` alone fails the same way. It passes, with the
+  RTL's cycle counts, when ``request_crossbar`` alone is taken from the RTL,
+  and when the index is written ``(g - k + 4) % 4``. Side by side in Icarus,
+  the ``read_slang`` crossbar gives a pick of ``000x`` where the RTL gives
+  ``0001`` (request ``0001``, last ``01``).
+- ``sdram_ctrl.sv`` assigns ``sdram_cke`` in the reset branch only, which
+  makes it a flop that holds 1 after the reset. ``read_slang`` replaces it by
+  ``1'hx`` (``read_verilog`` keeps the flop), so the D input of the CKE pad
+  flop ``cke_reg`` is ``1'hx`` in the netlist. In the run CKE stays low after
+  the reset. On the device it takes whatever value the unconnected input
+  gives, and the SDRAM would see its clock disabled if that is 0.
+
+A search of the RTL for other constant-cast selects found one more,
+``queue_count[2'(last_port + k)]`` in ``trace_store.sv``. Its index is not a
+constant, and ``read_slang`` reads it correctly (2,000 random vectors
+against the RTL in Icarus). In the output of ``read_slang`` and ``proc`` for
+the whole design, ``sdram_cke`` is the only net set to a constant ``x``, and
+the 24 terms ``&& 1'hx`` are all in the crossbar's pick (four pairs, six terms
+each). The 5,000 or so multiplexers with an ``x`` input that ``proc`` makes
+for unassigned cases and out-of-range selects were not examined one by one.
+
+Simulator choice
+~~~~~~~~~~~~~~~~
+
+Icarus Verilog 13 took 36 min to compile the netlist with the same cell
+models, and then 3 min 15 s, loading included, for 20 us with idle pins. The
+smoke run's 345 us would take close to an hour on top of the compile.
+Verilator with ``--timing`` (for the PLL model and the SDRAM read delay)
+builds in 21 min and runs in half a minute, so the target uses Verilator.
+
+Seen to fail
+~~~~~~~~~~~~
+
+PLANT_RESULT
+
+Not checked
+~~~~~~~~~~~
+
+- Timing. The cells carry no delays, nothing is back-annotated, and the
+  netlist is not the routed one, so the run says nothing about setup, hold,
+  the clock-domain crossings or the I/O budget.
+- Unknown values. Verilator is two-state, block RAM and distributed RAM start
+  at zero, and the flip-flops start at their set or reset value.
+- A clash on the USB data pins while ``OE#`` is low, and on DQ while the
+  SDRAM drives, cannot be seen in a two-state run.
+- The transmit pins, the MDIO pins, ``SIWU#``, the trace window, the
+  sequencers in generate mode, and every reset other than the button.
+- The block RAM, PLL and DDR models are written for the testbench from our
+  reading of the documentation and of the netlist's connections. A fault
+  shared by a model and the synthesis mapping would pass, and a fault of a
+  model alone would show as a netlist mismatch.
+- One seed and one short run. The 36-bit and 9-bit block RAMs of the
+  crossing FIFOs are exercised only at the depths this traffic reaches.

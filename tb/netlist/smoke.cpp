@@ -1,0 +1,439 @@
+#include <chrono>
+#include <cstdio>
+#include <cstdlib>
+#include <string>
+#include <vector>
+
+#include "Vtop_harness.h"
+#include "bench.h"
+#include "verilated.h"
+
+using mapmodel::Call;
+using mapmodel::Engine;
+using mapmodel::Result;
+
+namespace {
+
+// MAP LAYOUT
+constexpr unsigned MAP_FLOW = 0;
+constexpr unsigned MAP_COUNTER = 1;
+constexpr unsigned MAP_LPM = 2;
+constexpr unsigned MAP_TRIE = 3;
+constexpr unsigned TRIE_BASE = 128;
+constexpr unsigned TRIE_NODES = 12;
+constexpr unsigned HOST_PORT = 4;
+const unsigned packet_maps[3] = {MAP_FLOW, MAP_COUNTER, MAP_LPM};
+
+// REGISTERS
+constexpr uint16_t ENGINE_ID = 0x0000;
+constexpr uint16_t ENGINE_STATUS = 0x0004;
+constexpr uint16_t ENGINE_CALLS = 0x000C;
+constexpr uint16_t SEQUENCER_CONTROL = 0x1004;
+constexpr uint16_t SEQUENCER_STATUS = 0x1008;
+constexpr uint16_t TRACE_CONTROL = 0x3000;
+constexpr uint16_t TRACE_STATUS = 0x3004;
+constexpr uint16_t TRACE_RECORDS = 0x300C;
+constexpr uint16_t TRACE_DROPS = 0x3010;
+constexpr uint16_t SHELL_STATUS = 0x4004;
+uint16_t engine_descriptor(unsigned m) { return uint16_t(0x40 + 4 * m); }
+uint16_t packet(unsigned p, unsigned offset) { return uint16_t(0x2000 + 0x100 * p + offset); }
+
+// packet port counters at 0x20 + 4 n, in this order
+enum Counter { GOOD, CALLS, BAD_FCS, RUNT, OVERSIZE, NON_IPV4, RX_ERROR, BRIDGE_FULL, PARTIAL, CLOCK_LOSS, COUNTERS };
+const char* counter_names[COUNTERS] = {"good", "calls", "bad FCS", "runt", "oversize", "non-IPv4", "RX error",
+                                       "bridge full", "partial", "clock loss"};
+
+struct Record {
+  unsigned port = 0, kind = 0, status = 0, seq = 0;
+  uint64_t value = 0;
+  bool operator==(const Record& o) const {
+    return port == o.port && kind == o.kind && status == o.status && seq == o.seq && value == o.value;
+  }
+};
+
+std::string hex(uint64_t v) {
+  char text[24];
+  std::snprintf(text, sizeof(text), "%llx", (unsigned long long)v);
+  return text;
+}
+
+std::string describe(const Record& r) {
+  static const char* kinds[4] = {"flow", "counter", "lpm", "?"};
+  return "frame " + std::to_string(r.seq) + " " + kinds[r.kind & 3] + " status " + std::to_string(r.status) +
+         " value " + hex(r.value);
+}
+
+Call make_call(unsigned op, unsigned map, const mapmodel::Key& key, uint64_t operand = 0) {
+  Call c{};
+  c.op = uint8_t(op);
+  c.map = uint8_t(map);
+  c.key = key;
+  c.operand = operand;
+  return c;
+}
+
+mapmodel::Key index_key(uint32_t index) {
+  mapmodel::Key k{};
+  for (int i = 0; i < 4; i++)
+    k.bytes[i] = uint8_t(index >> (8 * i));
+  return k;
+}
+
+class Smoke {
+public:
+  Smoke(uint32_t seed, unsigned frames) : board(seed), tuples(seed, 12), random(seed * 7919u + 1), frames(frames) {}
+
+  Board board;
+  TupleSource tuples;
+  std::mt19937 random;
+  unsigned frames;
+  Engine model;
+  std::vector<std::string> failures;
+  std::vector<Frame> sent[4];
+  uint32_t counters_before[4][COUNTERS] = {};
+  unsigned host_calls_checked = 0;
+  unsigned records_checked = 0;
+  uint32_t engine_results = 0;
+  uint32_t records_stored = 0;
+
+  void fail(const std::string& reason) { failures.push_back(reason); }
+
+  void expect(bool condition, const std::string& reason) {
+    if (!condition)
+      fail(reason);
+  }
+
+  bool link_clean() {
+    if (board.link_faults == 0)
+      return true;
+    for (auto& m : board.link_messages)
+      fail("host link: " + m);
+    board.link_faults = 0;
+    board.link_messages.clear();
+    return false;
+  }
+
+  bool poll(uint16_t address, uint32_t mask, uint32_t want, unsigned tries, double gap_ns) {
+    for (unsigned i = 0; i < tries; i++) {
+      if ((board.reg_read(address) & mask) == want)
+        return true;
+      board.run_ns(gap_ns);
+    }
+    return false;
+  }
+
+  // Host calls go out up to 12 ahead and come back in command order, which
+  // is also the order in which the model applies them.
+  bool host_calls(const std::vector<Call>& calls, const char* what) {
+    size_t sent_count = 0;
+    bool ok = true;
+    for (size_t taken = 0; taken < calls.size(); taken++) {
+      while (sent_count < calls.size() && sent_count - taken < 12)
+        board.host_call_send(HOST_PORT, calls[sent_count++]);
+      Result got = board.host_call_take();
+      Result want = model.execute(calls[taken]);
+      host_calls_checked++;
+      if (!(got == want) && ok) {
+        fail(std::string(what) + " host call " + std::to_string(taken) + " " + mapmodel::op_name(calls[taken].op) +
+             " map " + std::to_string(calls[taken].map) + ": status " + std::to_string(got.status) + " value " +
+             hex(got.value) + ", model " + std::to_string(want.status) + " " + hex(want.value));
+        ok = false;
+      }
+    }
+    return link_clean() && ok;
+  }
+
+  // SETUP
+  bool setup() {
+    board.power_up();
+    board.run_ns(10000);
+    if (!poll(ENGINE_STATUS, 1, 1, 40, 2000)) {
+      fail("engine STATUS never shows ready");
+      return false;
+    }
+    expect(board.reg_read(ENGINE_ID) == 0x4D415045u, "engine ID");
+
+    const uint32_t descriptors[4] = {
+        mapmodel::make_descriptor(mapmodel::MAP_HASH, 12, 4, 0),
+        mapmodel::make_descriptor(mapmodel::MAP_ARRAY, 0, 0, 64),
+        mapmodel::make_descriptor(mapmodel::MAP_LPM, 0, 0, TRIE_BASE),
+        mapmodel::make_descriptor(mapmodel::MAP_ARRAY, 0, 9, TRIE_BASE),
+    };
+    for (unsigned m = 0; m < 4; m++) {
+      board.reg_write(engine_descriptor(m), descriptors[m]);
+      model.set_descriptor(m, descriptors[m]);
+    }
+    for (unsigned m = 0; m < 4; m++)
+      expect(board.reg_read(engine_descriptor(m)) == descriptors[m], "descriptor read-back of map " + std::to_string(m));
+    for (unsigned p = 0; p < 4; p++)
+      for (unsigned k = 0; k < 3; k++)
+        board.reg_write(packet(p, 4 * k), packet_maps[k]);
+
+    board.reg_write(SEQUENCER_CONTROL, 0x100);
+    if (!poll(SEQUENCER_STATUS, 4, 4, 20, 1000)) {
+      fail("sequencer 0 does not enter host mode");
+      return false;
+    }
+    if (!load_maps() || !link_clean())
+      return false;
+
+    // The SDRAM takes its 200 us power-up wait while the tables load.
+    if (!poll(TRACE_STATUS, 1, 1, 100, 5000)) {
+      fail("SDRAM not ready");
+      return false;
+    }
+    board.reg_write(TRACE_CONTROL, 1);
+    if (!poll(SHELL_STATUS, 0xF0, 0, 40, 2000)) {
+      fail("receive clocks still flagged lost");
+      return false;
+    }
+    for (unsigned p = 0; p < 4; p++)
+      for (unsigned n = 0; n < COUNTERS; n++)
+        counters_before[p][n] = board.reg_read(packet(p, 0x20 + 4 * n));
+    return link_clean();
+  }
+
+  bool load_maps() {
+    std::vector<Call> calls;
+
+    // flow entries for two thirds of the tuples
+    const auto& pool = tuples.pool();
+    for (size_t i = 0; i < pool.size(); i++) {
+      if (i % 3 == 2)
+        continue;
+      for (uint8_t protocol : {uint8_t(6), uint8_t(17)}) {
+        FiveTuple t = pool[i];
+        t.protocol = protocol;
+        Frame probe = make_frame(protocol == 6 ? FrameKind::TCP : FrameKind::UDP, 64, t);
+        Call c[3];
+        frame_calls(probe, 0, packet_maps, c);
+        calls.push_back(make_call(mapmodel::UPDATE, MAP_FLOW, c[0].key, 0x1000 + 16 * i + protocol));
+      }
+    }
+
+    // counters start away from zero
+    for (uint32_t index = 0; index < 16; index++)
+      calls.push_back(make_call(mapmodel::UPDATE, MAP_COUNTER, index_key(index), 100000ull * index));
+
+    // routes
+    mapmodel::TrieBuilder trie(TRIE_BASE, TRIE_NODES);
+    trie.add(0x0A000000u, 8, 1);
+    trie.add(0xC0A80000u, 16, 3);
+    trie.add(0xAC100000u, 12, 5);
+    trie.add(0x64400000u, 10, 7);
+    for (const auto& w : trie.build()) {
+      uint32_t element = ((w.word - TRIE_BASE) * 2 + w.lane) * 8;
+      calls.push_back(make_call(mapmodel::UPDATE, MAP_TRIE, index_key(element), w.value));
+    }
+    if (!host_calls(calls, "table load"))
+      return false;
+
+    // one LPM lookup per tuple, each checked against the builder as well
+    std::vector<Call> lookups;
+    for (const auto& t : pool)
+      lookups.push_back(make_call(mapmodel::LPM_LOOKUP, MAP_LPM, mapmodel::lpm_key(t.destination)));
+    Engine before = model;
+    bool ok = host_calls(lookups, "route");
+    for (const auto& t : pool) {
+      uint16_t route = trie.reference_lookup(t.destination);
+      Result r = before.execute(make_call(mapmodel::LPM_LOOKUP, MAP_LPM, mapmodel::lpm_key(t.destination)));
+      if ((route == 0 && r.status != mapmodel::NOT_FOUND) || (route != 0 && r.value != route)) {
+        fail("model walk differs from the trie builder");
+        return false;
+      }
+    }
+    return ok;
+  }
+
+  // TRAFFIC
+  // Good frames of every IPv4 kind, and one frame each that is only counted.
+  void send_traffic() {
+    static const FrameKind good[4] = {FrameKind::TCP, FrameKind::UDP, FrameKind::ICMP, FrameKind::OTHER_IPV4};
+    static const uint8_t protocols[4] = {6, 17, 1, 47};
+    for (unsigned p = 0; p < 4; p++) {
+      for (unsigned i = 0; i < frames; i++) {
+        unsigned kind = (i + p) % 4;
+        unsigned length = 64 + 8 * unsigned(random() % 9);
+        queue(p, make_frame(good[kind], length, tuples.draw(protocols[kind]), kind == 0 && i % 3 == 0 ? 1 : 0));
+      }
+      queue(p, make_frame(FrameKind::BAD_FCS, 72, tuples.draw(6)));
+      queue(p, make_frame(FrameKind::NON_IPV4, 64, tuples.draw(0)));
+      queue(p, make_frame(FrameKind::UDP, 64, tuples.draw(17)));
+    }
+  }
+
+  void queue(unsigned port, const Frame& frame) {
+    sent[port].push_back(frame);
+    board.phy[port].queue.push_back({frame.bytes, frame.error, 12});
+  }
+
+  bool drain() {
+    auto idle = [&] {
+      for (const auto& s : board.phy)
+        if (!s.idle())
+          return false;
+      return true;
+    };
+    if (!board.run_until(idle, 1e6)) {
+      fail("frames still queued at the PHYs");
+      return false;
+    }
+    board.run_ns(20000);
+    return true;
+  }
+
+  // COUNTERS
+  void check_counters() {
+    for (unsigned p = 0; p < 4; p++) {
+      uint32_t want[COUNTERS] = {};
+      for (const Frame& f : sent[p]) {
+        if (f.kind == FrameKind::BAD_FCS) want[BAD_FCS]++;
+        else if (f.kind == FrameKind::NON_IPV4) want[NON_IPV4]++;
+        else { want[GOOD]++; want[CALLS] += 3; }
+      }
+      for (unsigned n = 0; n < COUNTERS; n++) {
+        uint32_t delta = board.reg_read(packet(p, 0x20 + 4 * n)) - counters_before[p][n];
+        if (delta != want[n])
+          fail("port " + std::to_string(p) + " " + counter_names[n] + " counter " + std::to_string(delta) +
+               ", expected " + std::to_string(want[n]));
+      }
+    }
+  }
+
+  // TRACE
+  std::vector<Record> read_trace() {
+    board.reg_write(TRACE_CONTROL, 0);
+    board.run_ns(5000);
+    uint32_t records = board.reg_read(TRACE_RECORDS);
+    records_stored = records;
+    board.run_ns(2000);
+    if (board.reg_read(TRACE_RECORDS) != records)
+      fail("record count still moving after the trace was stopped");
+    expect(board.reg_read(TRACE_DROPS) == 0, "trace dropped records");
+
+    std::vector<uint32_t> words = board.trace_read(0, records * 3);
+    std::vector<Record> out;
+    if (words.size() != size_t(records) * 3) {
+      fail("trace read returned " + std::to_string(words.size()) + " of " + std::to_string(records * 3) + " words");
+      return out;
+    }
+    for (size_t i = 0; i + 2 < words.size(); i += 3) {
+      Record r;
+      r.value = words[i] | (uint64_t(words[i + 1]) << 32);
+      uint32_t top = words[i + 2];
+      r.status = top & 7;
+      r.kind = (top >> 3) & 3;
+      r.port = (top >> 5) & 3;
+      r.seq = (top >> 7) & 0x1FF;
+      out.push_back(r);
+    }
+    return out;
+  }
+
+  // Calls of different ports meet only at the counter array, where their
+  // indices differ, so each port's records follow from its own frame order.
+  void check_trace(const std::vector<Record>& records) {
+    for (unsigned p = 0; p < 4; p++) {
+      std::vector<Record> want;
+      unsigned seq = 0;
+      for (const Frame& f : sent[p]) {
+        if (!f.calls)
+          continue;
+        Call calls[3];
+        frame_calls(f, p, packet_maps, calls);
+        for (unsigned k = 0; k < 3; k++) {
+          Result r = model.execute(calls[k]);
+          Record rec;
+          rec.port = p;
+          rec.kind = k;
+          rec.status = r.status;
+          rec.value = r.value;
+          rec.seq = seq & 0x1FF;
+          want.push_back(rec);
+        }
+        seq++;
+      }
+      std::vector<Record> got;
+      for (const auto& r : records)
+        if (r.port == p)
+          got.push_back(r);
+      size_t i = 0;
+      while (i < want.size() && i < got.size() && got[i] == want[i])
+        i++;
+      records_checked += unsigned(i);
+      if (i != want.size() || got.size() != want.size())
+        fail("port " + std::to_string(p) + ": " + std::to_string(got.size()) + " records, expected " +
+             std::to_string(want.size()) + ", first difference at " + std::to_string(i) + " (" +
+             (i < got.size() ? describe(got[i]) : std::string("none")) + " against " +
+             (i < want.size() ? describe(want[i]) : std::string("none")) + ")");
+    }
+  }
+
+  // The counter array after the traffic, then a fetch-add and its read-back.
+  void check_counter_array() {
+    std::vector<Call> calls;
+    for (uint32_t index = 0; index < 16; index++)
+      calls.push_back(make_call(mapmodel::LOOKUP, MAP_COUNTER, index_key(index)));
+    calls.push_back(make_call(mapmodel::FETCH_ADD, MAP_COUNTER, index_key(5), 0x123456789ull));
+    calls.push_back(make_call(mapmodel::LOOKUP, MAP_COUNTER, index_key(5)));
+    host_calls(calls, "counter array");
+  }
+
+  void finish() {
+    link_clean();
+    for (auto& m : board.chip.messages)
+      fail("FT232H: " + m);
+    if (board.sdram_errors())
+      fail("SDRAM model flagged " + std::to_string(board.sdram_errors()) + " errors");
+    for (auto& m : board.rule_messages())
+      fail("pin rule: " + m);
+  }
+
+  void run() {
+    if (setup()) {
+      send_traffic();
+      if (drain()) {
+        engine_results = board.reg_read(ENGINE_CALLS);
+        check_counters();
+        check_trace(read_trace());
+        check_counter_array();
+      }
+    }
+    finish();
+  }
+};
+
+}
+
+int main(int argc, char** argv) {
+  Verilated::commandArgs(argc, argv);
+  unsigned seed = 1, frames = 6;
+  for (int a = 1; a < argc; a++) {
+    if (argv[a][0] == '+')
+      continue;
+    if (std::sscanf(argv[a], "%u/%u", &seed, &frames) != 2) {
+      std::printf("FAIL netlist-smoke: argument %s is not seed/frames\n", argv[a]);
+      return 1;
+    }
+  }
+
+  auto start = std::chrono::steady_clock::now();
+  Smoke smoke(seed, frames);
+  smoke.run();
+  double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
+  std::printf("SMOKE %.1f us simulated in %.1f s, %u host calls and %u trace records matched the model\n",
+              smoke.board.now_ps() / 1e6, wall, smoke.host_calls_checked, smoke.records_checked);
+  Vtop_harness* pins = smoke.board.top();
+  std::printf("SMOKE engine results %u after the traffic, %u records stored, SDRAM %d words written, %d read, "
+              "%d refreshes\n", smoke.engine_results, smoke.records_stored, pins->sdram_write_words,
+              pins->sdram_read_words, pins->sdram_refreshes);
+
+  if (smoke.failures.empty()) {
+    std::printf("PASS netlist-smoke\n");
+    return 0;
+  }
+  std::printf("FAIL netlist-smoke: %s\n", smoke.failures[0].c_str());
+  for (size_t i = 1; i < smoke.failures.size() && i < 10; i++)
+    std::printf("  %s\n", smoke.failures[i].c_str());
+  return 1;
+}
