@@ -466,26 +466,26 @@ no check depends on a name that synthesis may change. The test itself is
 Run
 ~~~
 
-A single run (seed 1, 6 good frames a port) goes through these steps, and
-every host call is compared with ``mapmodel::Engine`` as its answer returns:
+A single run (seed 1, 6 good frames a port) takes these steps, and every host
+call is compared with ``mapmodel::Engine`` as its answer returns.
 
-- power-up and button reset, then the engine ``ID``, ``STATUS`` and four map
-  descriptors read over the host link;
-- sequencer 0 into host mode, then the flow map (16 entries), the counter
-  array (16 elements) and a four-prefix trie loaded by host calls through
-  request port 4, and one LPM lookup per tuple, which must also agree with
-  the trie builder's own search;
-- the 200 us SDRAM power-up wait, the trace started and the receive clocks
-  seen good;
-- on each port, 6 IPv4 frames of 64 to 128 bytes (TCP with and without
+- Power-up and button reset, then the engine ``ID``, ``STATUS`` and four map
+  descriptors are read over the host link.
+- Sequencer 0 enters host mode. The flow map (16 entries), the counter array
+  (16 elements) and a four-prefix trie are loaded by host calls through
+  request port 4, followed by one LPM lookup per tuple, which must also agree
+  with the trie builder's own search.
+- The SDRAM finishes its 200 us power-up wait, the trace is started and the
+  receive clocks are seen good.
+- Each port receives 6 IPv4 frames of 64 to 128 bytes (TCP with and without
   options, UDP, ICMP and protocol 47), a frame with a bad FCS, an ARP frame
-  and a last UDP frame, at line rate;
-- the packet-port counters, whose differences must equal the frames sent of
-  each kind;
-- the trace stopped and read back from the SDRAM, with every port's records
-  equal to the model's, none missing, repeated or added, and no drop;
-- the 16 counter elements read by host lookups, a fetch-add on one of them
-  and its read-back.
+  and a last UDP frame, at line rate.
+- The differences of the packet-port counters must equal the frames sent of
+  each kind.
+- The trace is stopped and read back from the SDRAM. Every port's records
+  must equal the model's, with none missing, repeated or added, and no drop.
+- The 16 counter elements are read by host lookups, followed by a fetch-add
+  on one of them and its read-back.
 
 The run fails on any mismatch, a host link fault, an FT232H or SDRAM model
 error, or the SDRAM's CKE falling after the controller left reset. It prints
@@ -569,8 +569,9 @@ Results
 
 The netlist was synthesized from commit ``7120ebf``. ``make netlist-tb``
 builds the bench in 21 min of wall time on three jobs (Verilator peaks at
-4.0 GB), and one run then takes about 30 s for 345 us of simulated time.
-The RTL build of ``make netlist-smoke-rtl`` takes 1.6 min and its run 5 s.
+4.0 GB), and one run then takes 35 to 45 s for about 350 us of simulated
+time. The RTL build of ``make netlist-smoke-rtl`` takes 1.6 min and its run
+6 s.
 
 .. list-table::
    :header-rows: 1
@@ -578,17 +579,21 @@ The RTL build of ``make netlist-smoke-rtl`` takes 1.6 min and its run 5 s.
    * - Run
      - Result
    * - ``make netlist-smoke-rtl``
-     - pass. 87 host calls and 84 trace records equal to the model
+     - pass. 87 host calls and 84 trace records equal to the model, no SDRAM
+       model error
    * - ``make netlist-smoke`` on the netlist of ``make synth``
-     - fail. Ports 0 to 2 stop getting results, so the engine answers 37 of
-       the 84 packet calls and port 0 issues 17 of its 21. The SDRAM model
-       flags 528 commands and write beats while CKE is low
+     - fail. Ports 0 to 2 stop getting results. The engine answers 37 of the
+       84 packet calls expected, and port 0 issues only 17 of its 21. The
+       SDRAM model flags 528 commands and write beats while CKE is low
    * - the same run on a netlist synthesized from a copy of the RTL with the
        two lines of the findings below rewritten
-     - FIXED_RESULT
+     - pass. 87 host calls and 84 trace records equal to the model, no SDRAM
+       model error
 
-The run on the netlist of ``make synth`` stays failing until the findings
-below are resolved.
+The copy's netlist was written straight after ``synth_ecp5`` rather than
+through the JSON file. The run on the netlist of ``make synth`` stays failing
+until the findings below are resolved. The engine-level runs quoted below were
+made by hand and are not kept as a make target.
 
 Findings
 ~~~~~~~~
@@ -607,9 +612,10 @@ constructs. Neither shows in any RTL simulation.
   ``packet_priority`` with calls "never accepted by a bank". The output of
   ``read_slang`` and ``proc`` alone fails the same way. It passes, with the
   RTL's cycle counts, when ``request_crossbar`` alone is taken from the RTL,
-  and when the index is written ``(g - k + 4) % 4``. Side by side in Icarus,
-  the ``read_slang`` crossbar gives a pick of ``000x`` where the RTL gives
-  ``0001`` (request ``0001``, last ``01``).
+  and when the index is written ``(g - k + 4) % 4``. Run side by side with
+  the RTL crossbar in Icarus on random inputs, the ``read_slang`` crossbar
+  differs in 1,996 of 2,000 cycles, the first time with a pick of ``000x``
+  where the RTL gives ``0001`` (request ``0001``, last ``01``).
 - ``sdram_ctrl.sv`` assigns ``sdram_cke`` in the reset branch only, which
   makes it a flop that holds 1 after the reset. ``read_slang`` replaces it by
   ``1'hx`` (``read_verilog`` keeps the flop), so the D input of the CKE pad
@@ -633,12 +639,28 @@ Icarus Verilog 13 took 36 min to compile the netlist with the same cell
 models, and then 3 min 15 s, loading included, for 20 us with idle pins. The
 smoke run's 345 us would take close to an hour on top of the compile.
 Verilator with ``--timing`` (for the PLL model and the SDRAM read delay)
-builds in 21 min and runs in half a minute, so the target uses Verilator.
+builds in 21 min and runs in under a minute, so the target uses Verilator.
 
 Seen to fail
 ~~~~~~~~~~~~
 
-PLANT_RESULT
+The test was run once on a copy of the passing netlist above (the RTL copy
+with the two lines rewritten) under ``build/netlist_tb/plant/``, with one
+LUT's ``INIT`` changed from ``16'hf000`` to ``16'hf010``. The LUT gives bit 3
+of the frame length in the receive MAC of port 1, and the change sets that
+bit while the length counts. The run was made with ``make netlist-smoke
+NETLIST_TB=build/netlist_tb/plant``.
+
+.. code-block:: text
+
+   FAIL netlist-smoke: port 1: 21 records, expected 21, first difference at 13
+   (frame 4 counter status 0 value 7a1f8 against frame 4 counter status 0
+   value 7a188)
+     counter array host call 4 lookup map 1: status 0 value 61b88, model 0 61b00
+
+The packet-port counters still matched, because the frames stayed good and
+only their lengths changed. The counter fetch-adds of port 1 and the element
+read back caught it.
 
 Not checked
 ~~~~~~~~~~~

@@ -91,7 +91,7 @@ public:
   std::vector<std::string> failures;
   std::vector<Frame> sent[4];
   uint32_t counters_before[4][COUNTERS] = {};
-  unsigned host_calls_checked = 0;
+  unsigned host_calls_matched = 0;
   unsigned records_checked = 0;
   uint32_t engine_results = 0;
   uint32_t records_stored = 0;
@@ -132,8 +132,9 @@ public:
         board.host_call_send(HOST_PORT, calls[sent_count++]);
       Result got = board.host_call_take();
       Result want = model.execute(calls[taken]);
-      host_calls_checked++;
-      if (!(got == want) && ok) {
+      if (got == want)
+        host_calls_matched++;
+      else if (ok) {
         fail(std::string(what) + " host call " + std::to_string(taken) + " " + mapmodel::op_name(calls[taken].op) +
              " map " + std::to_string(calls[taken].map) + ": status " + std::to_string(got.status) + " value " +
              hex(got.value) + ", model " + std::to_string(want.status) + " " + hex(want.value));
@@ -422,7 +423,7 @@ int main(int argc, char** argv) {
   smoke.run();
   double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
   std::printf("SMOKE %.1f us simulated in %.1f s, %u host calls and %u trace records matched the model\n",
-              smoke.board.now_ps() / 1e6, wall, smoke.host_calls_checked, smoke.records_checked);
+              smoke.board.now_ps() / 1e6, wall, smoke.host_calls_matched, smoke.records_checked);
   Vtop_harness* pins = smoke.board.top();
   std::printf("SMOKE engine results %u after the traffic, %u records stored, SDRAM %d words written, %d read, "
               "%d refreshes\n", smoke.engine_results, smoke.records_stored, pins->sdram_write_words,
