@@ -183,9 +183,20 @@ whether that test has run on the design as it stands.
      - The sequencer's rate credit is capped at 256, so the period is
        ceil(256 / RATE) cycles. RATE 51 gives 42.7 calls per 256 cycles.
      - minor
-     - None in this release. The register table states the period.
-     - ``make seq-test`` (RATE 37)
-     - open, listed in the known issues
+     - The credit keeps its fraction when it reaches a whole call and goes
+       on growing while a built call waits, up to 511, so the cycle in which
+       the engine takes a call costs no rate. Up to RATE 51 that hold-off is
+       free and call ``n`` is offered ``ceil(256n / RATE)`` cycles after the
+       first, as with no hold-off. 256 cycles carry at most ``RATE`` calls,
+       or ``RATE + 1`` after a hold-off. Above RATE 51 the generator's
+       four-cycle round and the hold-off allow 51.2. The sequencer
+       specification gives the rules and their derivation.
+     - ``make seq-test`` (every offer at the model's offset for every RATE
+       with random and one-cycle hold-offs, and planted credits that drop
+       the fraction, stop while a call is held off or wrap) and ``make
+       top-test`` (``sequencer_rate``: RATE 37, 51 and 64 give 37, 51 and
+       51.2 calls per 256 cycles at the engine port)
+     - fixed, ``make seq-test`` and ``make top-test``
    * - C4
      - A host call that times out leaves its result outstanding, and the
        next call to that port takes it, so later results of that port are
@@ -197,8 +208,10 @@ whether that test has run on the design as it stands.
        count, and the response of a call after a timeout waits until the
        late result has been dropped.
      - ``make host-test`` (a result held past the timeout, then a new call
-       to the same port)
-     - fixed
+       to the same port), ``make top-test`` (``host_late_result``, and
+       ``host_engine_reset`` with calls sent back to back after a late
+       result and an owed result cleared by an engine reset)
+     - fixed, both top-level tests pass at ``8882fbb``
    * - C5
      - The bank note gave 21 cycles for an LPM lookup and the rate table
        gave figures from before the paired crossbar.
@@ -266,9 +279,10 @@ whether that test has run on the design as it stands.
      - minor
      - The reset row says to write ``CONTROL`` bit 8 again and wait for
        ``STATUS`` bit 2 before the next host call.
-     - ``make top-test`` (``r8_engine_reset`` makes no host call after the
-       reset)
-     - fixed in the documents, not tested
+     - ``make top-test`` (``host_engine_reset``: a call after the reset is
+       answered with reason 7 and never reaches port 4, and calls after the
+       host sets host mode again get their own results)
+     - fixed in the documents, ``host_engine_reset`` passes at ``8882fbb``
    * - E3
      - A descriptor written in the cycle before a port accepts a call is
        not seen by that call, because the pipeline reads the descriptor when

@@ -232,6 +232,24 @@ module top
     .commit_event ()
   );
 
+  // WINDOW TAP
+  // The trace window's copy of the four lane results is registered here,
+  // beside the engine, so the lanes are not pulled towards the trace store.
+  logic          tap_rst_n;
+  logic [3:0]    tap_valid;
+  result_t [3:0] tap_result;
+
+  reset_stage tap_reset (.clk(clk_eng), .rst_n(eng_rst_n), .stage_rst_n(tap_rst_n));
+
+  always_ff @(posedge clk_eng or negedge tap_rst_n)
+    if (!tap_rst_n)
+      tap_valid <= '0;
+    else
+      tap_valid <= lane_valid;
+
+  always_ff @(posedge clk_eng)
+    tap_result <= lane_result;
+
   // PACKET PORTS
   logic [3:0][3:0] rgmii_rxd;
   logic [3:0]      rgmii_rx_ctl;
@@ -370,15 +388,46 @@ module top
   assign host_result_value  = sequencer[0].result_value;
 
   // HOST BRIDGE
+  // Every FT232H pin has its flops in the I/O cell, inside the bridge. The
+  // data buffers and the input delays are here, so that the bridge can also
+  // be placed out of context.
   logic [7:0]  usb_data_in;
   logic [7:0]  usb_data_out;
-  logic        usb_data_oe;
+  logic [7:0]  usb_data_hiz;
+  logic        usb_rxf_in;
+  logic        usb_txe_in;
   logic        readout_valid;
   logic        readout_ready;
   logic [31:0] readout_data;
 
-  assign usb_data    = usb_data_oe ? usb_data_out : 8'hzz;
+`ifdef FPGA_MACROS
+
+  // Each input passes the I/O cell's delay line ahead of its flop. The
+  // 127 taps (about 3.2 ns) give the hold margin that the FT232H budget
+  // derives for a flop clocked through the primary clock network.
+  localparam int USB_INPUT_DELAY_TAPS = 127;
+
+  for (genvar i = 0; i < 8; i++) begin : usb_data_pad
+    logic pad_in;
+
+    BB     pad   (.I(usb_data_out[i]), .T(usb_data_hiz[i]), .O(pad_in), .B(usb_data[i]));
+    DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(USB_INPUT_DELAY_TAPS)) delay (.A(pad_in), .Z(usb_data_in[i]));
+  end
+
+  DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(USB_INPUT_DELAY_TAPS)) usb_rxf_delay (.A(usb_rxf_n), .Z(usb_rxf_in));
+  DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(USB_INPUT_DELAY_TAPS)) usb_txe_delay (.A(usb_txe_n), .Z(usb_txe_in));
+
+`else
+
+  for (genvar i = 0; i < 8; i++) begin : usb_data_pad
+    assign usb_data[i] = usb_data_hiz[i] ? 1'bz : usb_data_out[i];
+  end
+
   assign usb_data_in = usb_data;
+  assign usb_rxf_in  = usb_rxf_n;
+  assign usb_txe_in  = usb_txe_n;
+
+`endif
 
   logic bridge_eng_rst_n;
 
@@ -391,9 +440,9 @@ module top
     .eng_rst_n          (bridge_eng_rst_n),
     .usb_data_in        (usb_data_in),
     .usb_data_out       (usb_data_out),
-    .usb_data_oe        (usb_data_oe),
-    .usb_rxf_n          (usb_rxf_n),
-    .usb_txe_n          (usb_txe_n),
+    .usb_data_hiz       (usb_data_hiz),
+    .usb_rxf_n          (usb_rxf_in),
+    .usb_txe_n          (usb_txe_in),
     .usb_rd_n           (usb_rd_n),
     .usb_wr_n           (usb_wr_n),
     .usb_oe_n           (usb_oe_n),
@@ -456,8 +505,8 @@ module top
     .usb_rst_n     (usb_rst_n),
     .record_valid  (record_valid),
     .record_data   (record_data),
-    .lane_valid    (lane_valid),
-    .lane_result   (lane_result),
+    .lane_valid    (tap_valid),
+    .lane_result   (tap_result),
     .bus_sel       (trace_sel),
     .bus_write     (bus_write),
     .bus_addr      (bus_addr[7:0]),

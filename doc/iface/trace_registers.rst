@@ -34,7 +34,8 @@ about ten engine cycles.
    * - ``0x10``
      - ``DROP_COUNT``
      - ro
-     - records dropped in this run
+     - records dropped in this run (only while the SDRAM side is in reset or
+       powering up, or once a stop-mode store is full)
    * - ``0x14``
      - ``READOUT_ADDRESS``
      - rw
@@ -113,10 +114,11 @@ Writing ``READOUT_LENGTH`` sends ``READOUT_ADDRESS`` and the length to the
 SDRAM side, which reads bursts from the aligned word at or below the address
 and passes exactly the requested words into the readout FIFO. Addresses wrap
 at the end of the store. The host then collects the words with trace read
-commands. A new readout must not be started while ``STATUS`` shows readout
-busy or while words of the last one are still unread, because the readout FIFO
-is not flushed between readouts. Readout may run while tracing is on. It
-takes the SDRAM only when no write burst is waiting.
+commands. Every readout starts from an empty readout FIFO, so words that a
+timed-out trace read left behind are discarded when the next readout is set
+up. A readout set up while another runs replaces it between two bursts.
+Readout may run while tracing is on. It takes the SDRAM only when no write
+burst is waiting.
 
 Window
 ~~~~~~
@@ -152,3 +154,10 @@ more rows and then stops with done set, so the 512 rows from
 ``TRIGGER_ROW - PRETRIGGER`` (modulo 512) hold the results in order. When
 ``FILL`` is below 512 only the rows written since arming are new. Reading a
 row while the window is still armed may return a row being overwritten.
+
+An engine reset disarms the window and clears ``WINDOW_STATUS``,
+``TRIGGER_ROW``, ``WRITE_ROW``, ``FILL``, ``PRETRIGGER``, ``MATCH``, ``MASK``
+and ``WINDOW_ADDRESS``, so they all read 0 after it and the window writes no
+row until it is armed again. The rows themselves keep their old contents. The
+window can be set up and armed while the banks clear after the reset, and it
+then captures the first result that follows.

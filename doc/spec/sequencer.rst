@@ -204,21 +204,140 @@ from the sequencer therefore succeeds only on an element that holds zero.
 Rate
 ^^^^
 
-A credit counter sets the pace. ``START`` sets it to 256. Every cycle it
-grows by ``RATE`` (values above 256 count as 256) and an issued call takes
-256 from it. It never exceeds 256, and a generated call is offered only while
-it is at 256. No 256 consecutive cycles therefore ever carry more than
-``RATE`` calls, even right after the engine has held the port off. When the
-engine keeps up, the calls come every ``ceil(256 / RATE)`` cycles (every 7
-cycles for a ``RATE`` of 37), so any ``RATE`` of 64 or more gives the
-generator's own limit of one call every four cycles. A ``RATE`` of 0 issues
-the first call only. The rate does not apply in host mode.
+A credit counter, in units of 1/256 of a call, sets the pace. ``START`` sets
+it to one call (256). It grows by ``RATE`` in every cycle (values above 256
+count as 256), except while it holds a whole call and no call is built. A
+generated call is offered only while the credit holds a whole call, and an
+issued call takes 256 from it, so the fraction left over is kept for the
+next call. While a built call waits for the port, the credit goes on
+growing, except that a step which would carry it past 511 is not taken, so
+it stays below a second whole call. A short hold-off therefore costs no
+rate, and only a long one loses credit. The rate does not apply in host
+mode.
 
-The credit is kept as a full flag and the eight bits below it. The bits
-below are cleared whenever the flag is set, so an issue starts the credit
-again at ``RATE`` without a select, and the cap is the flops' synchronous
-clear. A ``RATE`` write of 256 or more clears the low bits of the setting
-in the same way, so the credit adds the setting as it stands.
+A call is offered in the first cycle in which ``req_valid`` is high for it,
+and every later cycle until it is taken is a hold-off. We write
+
+- ``R`` for the setting (1 to 256) and ``r = min(R, 64)`` for the rate that
+  the generator can reach,
+- ``e_n`` for the offer cycle of call ``n`` of a run (``n = 0`` for the
+  first) and ``h_n`` for its hold-offs, so it is issued in cycle
+  ``e_n + h_n``,
+- ``F = floor(256 / r) - 4`` for the hold-offs that a call can take for free,
+  and ``X`` for the hold-offs beyond ``F`` of each call, summed over a set of
+  calls.
+
+``F`` is 12 at ``RATE`` 16, 2 at 37, 1 at 51 and 0 from 52 on. The rules
+below hold for the calls and windows of one run whose ``RATE`` is not written
+during the run. They are what a test at the top level checks.
+
+.. list-table:: Rate rules
+   :header-rows: 1
+
+   * - Rule
+     - Bound
+   * - Offer of call ``n``
+     - ``ceil(256n / r) <= e_n - e_0 <= ceil(256n / r) + X``, with ``X`` over
+       calls 0 to ``n - 1``. The lower end is exact when none of them has
+       more than ``F`` hold-offs
+   * - Issued calls in any ``W`` consecutive cycles
+     - at most ``ceil((W + h) * R / 256)`` and at most
+       ``1 + ceil((W - 1) * R / 256)``, where ``h`` is the hold-offs of the
+       first call issued in them
+   * - Offers in any ``W`` consecutive cycles
+     - at most ``ceil(W * R / 256)``
+   * - Offers in ``W`` consecutive cycles from the first to the last offer
+       of a run
+     - at least ``floor((W - X) * r / 256)``, with ``X`` over the calls from
+       the last one offered before the window to the last one offered in
+       it, and at most ``ceil(W * r / 256)`` when that ``X`` is 0
+
+With no hold-offs the first rule gives the earlier issue times,
+``max(4n, ceil(256n / R))`` cycles after the first call. ``RATE`` 37 then
+gives gaps of 6 and 7 cycles and 37 calls in every 256 cycles, and any
+``RATE`` of 64 or more gives the generator's own limit of one call every
+four cycles. From ``RATE`` 64 on, calls follow the generator exactly, and
+call ``n`` is offered ``4n`` cycles after the first plus every hold-off of
+the calls before it.
+
+The bound on issued calls is one call higher than before. A call that waited
+``h`` cycles brings up to ``h * R`` of extra credit (511 in all) into the
+window that begins with it, so after a long hold-off a window can hold the
+late call and a window's worth of calls behind it. So 256 cycles carry at
+most ``R`` calls when the first of them was taken at its offer, and at most
+``R + 1`` otherwise. Offers keep the earlier bound.
+
+The engine takes a call in the cycle after it is offered, so at the top level
+every call has one hold-off. Up to ``RATE`` 51 that hold-off is free, every
+offer comes at its hold-off-free time and every call is issued a cycle
+later. A count of issued calls at the port over any 256 cycles inside a run
+in which no call had more than ``F`` hold-offs must be between ``r - 1`` and
+``r + 1`` (``r`` exactly when every call has the same number of
+hold-offs), and the offers in those 256 cycles must number exactly ``r``.
+From ``RATE`` 52 on, the four-cycle round and the hold-off give a call every
+five cycles, 51 or 52 in 256 cycles, as the first rule gives with one
+excess hold-off a call.
+
+Derivation
+""""""""""
+
+We write ``C`` for the credit, counted from 0 to 511.
+
+- At an offer ``C < 256 + R``, because the credit either reached a whole
+  call by adding ``R`` to less than 256, or is what an issue left,
+  ``C + R - 256`` with ``C <= 511``. During the hold-offs of the call it
+  grows to less than ``256 + (h + 1) R`` and at most 511.
+- Upper bound. Let a window of ``W`` cycles issue ``N`` calls, the first
+  in cycle ``f`` with ``h`` hold-offs and the last in cycle ``l``. From
+  ``f`` to ``l`` the credit gives up 256 for each of the ``N - 1`` calls
+  issued before ``l`` and gains at most ``R`` a cycle, and it holds a whole
+  call at ``l``. So ``256 (N - 1) < (h + 1) R + (l - f) R <= (W + h) R``,
+  and from ``C <= 511`` at ``f``, ``256 (N - 1) <= 255 + (W - 1) R``. For
+  offers the same count with ``h = 0`` gives ``ceil(W * R / 256)``.
+- Lost credit. The credit misses a step only in a hold-off in which the
+  step would pass 511, and in the three cycles after an issue in which it
+  already holds a whole call while the next call is being built. Let call
+  ``n`` be offered with ``C = 256 + u``. If the call grows through all its
+  hold-offs, the credit holds a whole call again
+  ``ceil((256 - u) / R) - h_n`` cycles after the issue, and
+  ``ceil((256 - u) / R) >= floor(256 / R)``, so it misses at most
+  ``max(0, h_n - F)`` steps. Otherwise it grows through
+  ``k = floor((255 - u) / R) >= floor(256 / R) - 1`` hold-offs, misses the
+  other ``h_n - k`` and then all three cycles after the issue, which is
+  again at most ``h_n - F`` steps.
+- Offers. Between the offers of calls ``m`` and ``n`` the credit gains
+  ``R`` in every cycle but the missed steps and gives up ``256 (n - m)``,
+  so an offer that waits for the credit comes at most
+  ``ceil(256 (n - m) / R) + X`` cycles after ``e_m``. An offer that waits
+  for the generator comes ``4 + h_(n-1)`` cycles after the one before,
+  which is within the same bound because ``ceil(256n / r)`` grows by at
+  least ``floor(256 / r)`` a call. From the first offer, where ``C`` is
+  exactly 256, the credit needs ``256n / R`` cycles and the generator
+  ``4n``, which gives the lower end. For ``R`` of 64 or more the credit
+  always holds a whole call by the time the next call is built.
+- Windows of offers. With ``p`` the last call offered before a window and
+  ``q`` the first after it, ``e_q - e_p > W`` and
+  ``e_q - e_p <= ceil(256 (q - p) / r) + X``, which gives the lower bound.
+
+``sequencer_offer_offsets`` in the model steps the credit from one offer to
+the next for given hold-offs and gives every ``e_n - e_0`` exactly. The unit
+testbench checks every offer against it and the closed forms of the rules
+for every ``R`` from 1 to 256 (see *Verification*), and ``make model-test``
+checks the closed forms against the model for ``R`` from 0 to 300 and eight
+patterns of hold-offs.
+
+A ``RATE`` of 0 issues the first call only, on the credit that ``START``
+gives. ``RATE`` may be written during a run. The rules then hold again for
+windows and offsets that begin at the second offer after the write, because
+the credit at an offer is below one call plus the rate that was added in
+the cycle before it.
+
+The credit is kept as a full flag and the eight bits below it. An issue
+clears the flag and adds ``RATE`` to the bits below in the same adder that
+serves every other cycle, so no select is needed. While a call waits, the
+carry out of that adder disables the update, so the credit never wraps.
+A ``RATE`` write of 256 or more clears the low bits of the setting, so the
+credit adds the setting as it stands.
 
 Runs
 ~~~~
@@ -270,17 +389,33 @@ Each result taken in generate mode updates the 32-bit signature register
 
 ::
 
-   fold = value[31:0] ^ rotl(value[63:32], 8) ^ status
+   fold = value[31:0] ^ value[63:32] ^ (status << 18) ^ (status << 29) ^ parity
    s    = (s << 1) ^ (s[31] ? 0x04C11DB7 : 0) ^ fold
 
-This is a multiple-input signature register on the CRC-32 polynomial. It
-depends on the order of the results, and a single wrong result changes it
-unless its error cancels in the fold. We chose it over a CRC-32 of the nine bytes of each result
-because a 67-bit parallel CRC costs about 400 LUTs in each sequencer (a
-measured difference of 395 LUT4), which the budget cannot carry twelve times.
-Two errors in one result that flip bits ``n`` of the low half and
-``n - 8`` (mod 32) of the high half cancel. We accept this for a test
-signature.
+``parity`` holds the parity of each nibble ``j`` of the high word
+(``value[35 + 4j : 32 + 4j]``) at bit ``b[j]``, with ``b`` = 6, 9, 13, 17,
+21, 24, 28 and 3 for ``j`` = 0 to 7.
+
+This is a multiple-input signature register on the CRC-32 polynomial, and
+it depends on the order of the results. Each bit of the low word enters the
+fold at one bit, each bit of the high word at two (its own and ``b[j]`` of
+its nibble) and each status bit at two (``18 + k`` and ``29 + k``). No two
+of the 67 result bits enter at the same set of bits, so no error of one or
+two bits in one result leaves the fold unchanged. The shift is invertible,
+because the polynomial's constant term is 1, so the difference stays in the
+signature through every later result that is correct.
+
+- A three-bit error in one result can cancel (35 of the 47,905 patterns,
+  for example value bits 0, 6 and 32).
+- Errors in two results can cancel each other, as in any 32-bit signature.
+
+We chose this fold over a CRC-32 of the nine bytes of each result because a
+67-bit parallel CRC costs about 400 LUTs in each sequencer (a measured
+difference of 395 LUT4), which the budget cannot carry twelve times. The
+nibble parities land on bits that carry no polynomial tap, so most signature
+bits still take one LUT. Synthesized on its own, the fold costs 5 LUT4 more
+than the earlier fold (a rotate of the high word) without host mode and 3
+more with it.
 
 Checks
 ^^^^^^
@@ -431,6 +566,14 @@ model library.
        calls, results, signature and order errors
    * - ``sequencer_signature``, ``sequencer_result_allowed``
      - one signature step and the result check
+   * - ``sequencer_call_offset``
+     - ``ceil(256n / r)``, the offer of call ``n`` when no call before it
+       has more than ``F`` hold-offs
+   * - ``sequencer_free_holdoffs``
+     - ``F``
+   * - ``sequencer_offer_offsets``
+     - the offer of every call of a run for given hold-offs, from the rate
+       credit
 
 ``run_sequencer`` gives the signature that the RTL reports when the maps that
 the run writes are written by no other port during the run. Calls of one
@@ -455,7 +598,7 @@ Resources and timing
 ``make -f tb/seq/seq.mk seq-synth`` synthesizes one sequencer of each kind
 (Yosys ``synth_ecp5 -nowidelut`` with ``FPGA_MACROS``). The image has one
 with host mode and eleven without. The figures below are from commit
-``e703a01``.
+``23f34bd``.
 
 .. list-table::
    :header-rows: 1
@@ -464,8 +607,8 @@ with host mode and eleven without. The figures below are from commit
      - ``HOST_CALLS = 1``
      - ``HOST_CALLS = 0``
    * - LUT4
-     - 706
-     - 547
+     - 714
+     - 549
    * - CCU2C
      - 75
      - 75
@@ -479,11 +622,11 @@ with host mode and eleven without. The figures below are from commit
      - 588
      - 522
    * - LUT4 + 2 x CCU2C + 6 x DPR16X4
-     - 862
-     - 703
+     - 870
+     - 705
    * - logic cells placed (``TRELLIS_COMB``)
-     - 896
-     - 737
+     - 904
+     - 739
 
 The twelve sequencers therefore take about 9,000 logic cells against 8,400
 in the budget. nextpnr adds two carry cells at the ends of every carry
@@ -501,14 +644,14 @@ clock rates below.
      - ``HOST_CALLS = 1``
      - ``HOST_CALLS = 0``
    * - 1
-     - 125.0 MHz
-     - 127.3 MHz
+     - 123.2 MHz
+     - 127.8 MHz
    * - 2
-     - 127.3 MHz
-     - 136.8 MHz
+     - 129.2 MHz
+     - 127.9 MHz
    * - 3
-     - 126.3 MHz
-     - 122.8 MHz
+     - 127.5 MHz
+     - 132.3 MHz
 
 How the area was cut is recorded in ``runs/sequencer_area.md``.
 
@@ -522,9 +665,8 @@ structures are unusual and rely on the flops' synchronous reset:
   than selected,
 - the next index is cleared in step 3 unless the entry asks for the index
   in the operand, so in step 0 it is the operand index and the operand
-  needs no select.
-- the low bits of the rate credit clear when it reaches a full call, and
-  the low bits of ``RATE`` clear at a write of 256 or more.
+  needs no select,
+- the low bits of ``RATE`` clear at a write of 256 or more.
 
 Verification
 ~~~~~~~~~~~~
@@ -551,13 +693,27 @@ seeds.
    * - ``seq-synth``
      - the synthesis figures above, and that the table is one EBR in both
        kinds
+   * - ``seq-signature``
+     - ``tb/seq/signature_check.cpp`` reads the 32 state columns and 67
+       result columns of ``sequencer_signature``, confirms on 200,000
+       random states and results that the step is the sum of its columns,
+       shows that the shift has rank 32, and applies every one- and two-bit
+       error (67 and 2,211) to four results from four states. It passes
+       only if none of them leaves the signature unchanged
    * - ``seq-sim``
      - register and table readback, an access in the first cycle after
        reset, a 3,000-call hash and array run with a quarter hot calls, an
        LPM run with fences and seed 0 started right after a ``KEY_SPACE``
-       write, a full-rate run (1,000 calls in 3,997 cycles), ``RATE`` 37 (at
-       most 37 calls in any 256 cycles and one call every 7 cycles),
-       ``RATE`` 0 with a stop, an unlimited run ended by ``STOP``, changes to
+       write, a full-rate run (1,000 calls in 3,997 cycles), 400-call runs at
+       ``RATE`` 37 and 63 with no hold-off and at 51 and 100 with the port
+       held off at random, 300-call runs at ``RATE`` 37, 51 and 64 with
+       every call taken in the cycle after its offer (37, 51, and 51 or 52
+       calls in every 256 cycles), a run of 24 to 77 calls at every ``RATE``
+       from 1 to 256 with every odd setting held off at random, every fourth
+       held off long enough to reach the 511 limit and the rest not at all
+       (in each run every offer at the model's offset and within the first
+       rate rule, and every window of 7, 100 and 256 cycles within the other
+       three), ``RATE`` 0 with a stop, an unlimited run ended by ``STOP``, changes to
        host mode and back with calls outstanding, a host call withdrawn after
        two key words while the port is idle, 300 cycles of host calls with
        some withdrawn, ``RESULTS`` read while host calls are outstanding, a
@@ -565,7 +721,10 @@ seeds.
        255, a run with every lookup corrupted that holds the order count at
        255, a reset in mid-run followed by a read of ``SIGNATURE`` in the
        first cycle and of the counts, an unexpected result in the third
-       cycle after a reset, and a run after reset that relies on
+       cycle after a reset, all 2,278 one- and two-bit results offered with
+       no call outstanding (each signature step equals the model's and
+       differs from the step of a zero result), and a run after reset that
+       relies on
        ``HOT_INDEX`` and ``OPERAND`` kept through it and on ``KEY_SPACE``
        back at 0. The first call of the full-rate run comes exactly ten
        cycles after the ``START`` access, read data is zero in every cycle
@@ -577,10 +736,10 @@ seeds.
        and 3 at 0, host calls offered for 200 idle cycles and through a run
        without ``host_call_ready`` ever rising, a run started by a
        ``CONTROL`` write with both ``START`` and the host bit, a 3,000-call
-       run, the full-rate run and the reset in mid-run, all matching the
-       model
+       run, the full-rate run, the 2,278 one- and two-bit results and the
+       reset in mid-run, all matching the model
    * - ``seq-plant``
-     - the test fails on each of seventeen planted faults: a wrong key
+     - the test fails on each of 21 planted faults: a wrong key
        constant, a gate enable without ``host_call_valid``, a mode change
        that does not wait for an empty port, a generator that does not wait
        for the key-space mask, a gate enable without ``clear_counts``, the
@@ -590,6 +749,11 @@ seeds.
        mask that a reset leaves open, an order count that wraps, host key
        words taken in the wrong order, a withdrawn host call that leaves the
        step count behind, a gate that closes on a partly loaded host key,
-       a rate credit that keeps its low bits at a full call, and a
+       a rate credit that drops its fraction at a full call, a credit that
+       grows while no call is built, the earlier credit that stops growing
+       while a call is held off, a credit that wraps past a second whole
+       call, the earlier signature fold, and a
        sequencer without host mode that still stores the mode request (run
-       on the build without host mode)
+       on the build without host mode). The signature check fails on a copy
+       of the model with the earlier fold, in which 38 two-bit errors
+       cancel

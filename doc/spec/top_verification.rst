@@ -51,9 +51,12 @@ and transmit clocks drift with the oscillator.
   delay would. It can stop its clock, abandon the frame on the wire and hold
   its next frame until its receive side leaves reset.
 - The FT232H pin model is C++. It follows the rules of
-  ``tb/models/ft232h_model.sv`` and flags the same five errors, but its clock
+  ``tb/models/ft232h_model.sv`` and flags the same six errors, but its clock
   is one of the drifting sources above. The SystemVerilog model makes its own
   fixed-period clock, so the Verilator run cannot use it. The Icarus run does.
+  Its out-of-order check forgets a refused byte when the FPGA's USB domain
+  is reset, which drops it by design, and before the first power-up, when
+  the flops still hold zero and ``WR#`` is low.
 - ``tb/models/sdram_model.sv`` sits in the harness on the controller clock,
   with a 256K-word store so that the long runs do not alias.
 
@@ -171,10 +174,63 @@ given at each request port, the host calls that the bridge offers and passes
 to sequencer 0, the results it takes back, and every cycle in which a host pin
 of sequencers 1 to 11 is high. It keeps the peak of calls outstanding at port
 4 and in the bridge. On request it forces both ends of the port 4 result
-handshake low, so the engine keeps the result in its reorder buffer. That is
-the only way the testbench alters the design. ``host_port_rule`` holds the
-results for 20 us, and ``host_late_result`` past the result timeout, because
-no traffic the host can send keeps a result back for 65,536 cycles.
+handshake low, so the engine keeps the result in its reorder buffer.
+``host_port_rule`` holds the results for 20 us, and ``host_late_result`` past
+the result timeout, because no traffic the host can send keeps a result back
+for 65,536 cycles.
+
+Commit-order replay
+^^^^^^^^^^^^^^^^^^^
+
+Where ports write the same entries, the expected results depend on the order
+in which the banks execute the calls, so the serial model of each port is no
+longer exact. The tests that make such traffic use a second probe
+(``tb/top/engine_probe.sv``), which reads the request ports, the banks'
+accept and commit events, the return lanes and the result ports inside
+``top`` at every engine clock edge. Its scoreboard (``engine_probe.cpp``)
+follows each call from its handshake to its result and checks the rules of
+the engine testbench:
+
+- a call is accepted at the bank and bucket that the model routes it to, with
+  its op, and a bank accepts the calls of one port in issue order,
+- the commits of a bucket follow its acceptance order,
+- a forwarded commit follows a commit of the same entry (the same key, or the
+  same array word) in the cycle before,
+- every lane result and port result equals the result of replaying the
+  commits on the model, bit for bit, and a port result equals its lane
+  result.
+
+Because the order is checked against acceptance before the model sees it, a
+bank that executed two calls of one bucket in the wrong order cannot be
+hidden by a replay of that wrong order. The scoreboard starts from a copy of
+the host's model while no call is in flight, and at an engine reset it drops
+the calls in flight, restarts the slot count of every port and clears its
+maps. It keeps each port's checked results, the cycles of every call taken and
+every hold-off (a cycle in which a port offers a call and the engine does not
+take it), and the model's record of the four lanes in every cycle with a
+valid lane. The tests compare these with the trace records, the trace window,
+the host responses and the sequencer registers.
+
+On request the probe replaces one result at a sequencer port. From the falling
+clock edge before the rising edge that takes the result to the falling edge
+after it, ``rsp_value`` and ``rsp_status`` of that port are forced to the
+result with the chosen bits inverted, so the next result is never touched.
+Only ``sequencer_signature`` uses this. The result hold of the host-call
+probe and this replacement are the only ways the testbench alters the design.
+
+A second probe (``tb/top/readout_probe.sv``) counts the words that pass on the
+trace readout stream between the trace store and the host bridge and, on
+request, forces both ends of that stream low once a given number of words has
+passed. ``readout_flush`` uses it to make a trace read time out in the middle
+of a readout, because the SDRAM is never kept from the readout for the
+65,536 cycles of the USB clock that the bridge waits.
+
+The transmit pins are decoded in C++ at every edge of ``TXC``. A byte is
+complete at the falling edge, with the low nibble and ``TX_EN`` shown while
+``TXC`` is high and the high nibble and ``TX_EN ^ TX_ER`` while it is low, as
+a PHY that adds the clock delay samples them. The rising edges count the byte
+times, so gaps and frame spacing are exact. The expected frame is built from
+the template the host loaded, the field value and a CRC-32 over the data.
 
 Tests
 ~~~~~
@@ -276,7 +332,8 @@ fault, an FT232H or SDRAM model error and a reset-rule fault.
        lookups, hash updates) are sent back to back. Port 4 must reach
        exactly 16 outstanding calls and the bridge at most 16. Once ``TXE#``
        is released every response must leave in command order and equal the
-       model. Three prefixes (two new nodes) are then added to the trie
+       model, with the flags stalled on a tenth of the edges so that bytes
+       are refused and offered again. Three prefixes (two new nodes) are then added to the trie
        through port 4, and the LPM records of frames to eight addresses must
        equal the trie builder's own search, with every frame to a routed
        address a hit. Exact trace
@@ -294,6 +351,112 @@ fault, an FT232H or SDRAM model error and a reset-rule fault.
        answered as usual, and the bridge takes every result, the two late
        ones included
      - 8 calls after
+   * - ``trace_window``
+     - under packet traffic on ports 0 to 3, host calls on port 4 and three
+       sequencers on ports 5 to 7 (every lane busy), the window is armed
+       with ``PRETRIGGER`` of 0 and 511 (0, 1, 2, 100, 137, 255, 256, 384,
+       509, 510 and 511 in the long run), fills, and triggers on a host
+       fetch-add matched on port, op, map and key digest. ``WINDOW_STATUS``,
+       ``FILL``, ``TRIGGER_ROW`` and ``WRITE_ROW`` must agree, and all 512
+       rows read through the bridge must equal the model's record of the
+       lanes from ``PRETRIGGER`` rows before the model's trigger on, with
+       stamps that step as the cycles do. Commit-order replay
+     - 2 depths
+   * - ``window_reset``
+     - a window armed on a value that never comes is cleared by an engine
+       reset in traffic: ``WINDOW_CONTROL``, ``WINDOW_STATUS``, ``FILL``,
+       ``WRITE_ROW``, ``TRIGGER_ROW``, ``PRETRIGGER``, ``MATCH``, ``MASK``
+       and ``WINDOW_ADDRESS`` read 0 after it, while the traffic goes on.
+       Armed with a mask of zero during the bank clear of a second reset, it
+       triggers on the first result after the reset, ``FILL`` is 512 less
+       the depth, and the rows from the trigger row on equal the model's
+       record from that first result. Commit-order replay
+     - depth 137
+   * - ``trace_lossless``
+     - an engine reset in minimum-frame traffic on all four ports, with the
+       trace enabled again during the bank clear, so the bridges empty at
+       full speed into a running trace. The calls after the reset must be
+       the frames from one bridge head on, the records of each port must be
+       exactly its results after the reset in order, with their frame
+       numbers, and ``DROP_COUNT`` must be 0. Commit-order replay
+     - 150
+   * - ``contention``
+     - sequencers 1 to 6 with hot shares of 64 to 256 aim at the flow entries
+       of four tuples and at the counter elements, while half the frames of
+       each port carry those tuples and the host rewrites the entries and
+       adds to the counters in batches of six. Every result is checked by
+       commit-order replay, each host response must equal the port 4 result,
+       each port's calls must be its frames' calls, the trace must equal the
+       port results, the sequencers' calls must be the model stream and
+       ``SIGNATURE`` and ``ERRORS`` the model's over the replayed results.
+       At least four entries must see packet, host and sequencer calls, and
+       more than 100 calls must be accepted behind a call of their bucket
+     - 60, sequencers 240 calls
+   * - ``sequencer_rate``
+     - sequencer 1 runs array lookups alone at ``RATE`` 51, 16, 37, 63, 64,
+       100, 255 and 256. At the port, every call must be offered at
+       ``sequencer_offer_offsets`` for the hold-offs seen and within the
+       closed form, every window that starts and ends on an issue or an
+       offer must keep its upper bound, and the 256 cycles from each offer
+       must carry the lower bound of offers (the rate rules of the
+       sequencer). Where no call has more than ``F`` hold-offs, the 256
+       cycles from each call must carry ``r - 1`` to ``r + 1`` calls
+     - 300 calls a rate
+   * - ``sequencer_signature``
+     - sequencer 1 runs eight calls (writes of maps 4 and 5) again and again.
+       In each run one result is changed at the port in every single bit of
+       the 67, in the pairs that cancel in a fold of the high word rotated
+       by 8 and of the status, and in 40 random pairs (every one of the
+       2,211 pairs in the long run). ``SIGNATURE`` must equal the model's
+       signature over the changed result and differ from the clean one. A
+       last clean run must equal the model
+     - 145 errors
+   * - ``transmit``
+     - the four transmitters send minimum test frames at once, each with its
+       own template and a stepping field that wraps past ``0xFFFF``. Every
+       frame is decoded at the pins: preamble and SFD, every data byte against
+       the template and the field, the FCS, ``TX_ER`` low, a gap of exactly
+       ``TX_GAP`` byte times, exactly ``TX_COUNT`` frames and ``STATUS`` bit 1
+       clear afterwards. ``TXC`` must run at 125 MHz within 200 ppm and the
+       four runs must overlap. A second launch sends 200-byte frames with the
+       field's low byte at 128, 128-byte frames with the field at byte 0,
+       61-byte frames with a gap of 13 and a continuous run that a
+       ``TX_CONTROL`` write stops, after which at most the frame that had
+       begun may follow
+     - 200
+   * - ``transmit_reset``
+     - continuous minimum frames on all four ports while the transmit domain
+       is pulsed, again until the reset lands inside a frame. Earlier frames
+       are whole, the frame on the line is a prefix of its own frame with at
+       most one byte after the reset, and nothing follows. Launches are then
+       written to every port while the domain is held in reset. Nothing is
+       sent during the hold, and after the release every port sends its run
+       whole, starting within eight byte times of the release
+     - 60
+   * - ``rx_reset_end``
+     - one good frame at a time on one port, with a receive-reset pulse timed
+       to land around the frame's end, on every port in turn while the others
+       receive. At the pins A - L is measured (the packet path's first edge
+       at which the reset is low, less the edge that samples the last byte),
+       and each value from -2 to 7 must occur on every port. Each frame must
+       count exactly once, partial for A - L of 2 or less and good with its
+       three calls from 3 on. Exact trace
+     - 16 timed frames a port, and retries for missed offsets
+   * - ``host_engine_reset``
+     - a port 4 result is held past the result timeout, and calls sent back
+       to back after the hold must get their own results. A second held
+       result is still owed when the engine is reset. Sequencer 0 must then
+       read generate mode, and a call must be answered with reason 7 after
+       more than 81 us without reaching port 4. Once host mode is set again
+       the calls must match the cleared model, so the owed count was cleared
+     - 12 calls in each batch
+   * - ``readout_flush``
+     - after traffic the trace is read with one trace read whose stream the
+       probe holds after a fifth of its words, so the bridge times out and
+       pads the response. The hold ends, and a second readout of the whole
+       trace, set up once the first has left the SDRAM side or after 200 us,
+       must repeat the words that the first delivered and give an exact trace
+     - 40
    * - ``top-xcheck`` (Icarus)
      - from reset, with three UDP frames on each port and an echo on the host
        link. No pin output, no request port valid or ready, no bus select or
@@ -344,6 +507,17 @@ The figures below come from ``make top-test``, ``make top-full`` and
 
    * - Check
      - Figure
+   * - CI set, 28 runs (``make top-test`` at ``2cbd85d``)
+     - stops at 18 ns: the return crossbar's check that its copies agree
+       fires before the first reset press, while the flops still hold zero.
+       In a copy with that check held off for the first 10 us all 28 runs
+       pass, in 5 min 23 s of runs after the build
+   * - CI set, 22 runs (``make top-test`` at ``8882fbb``)
+     - all pass, 2 min 58 s for the runs after the build, 61 s of it in the
+       five runs from ``transmit`` on
+   * - CI set, 22 runs (``make top-test`` at ``52efc05``, before the
+       receive reset rule and the readout flush)
+     - 20 pass, and ``rx_reset_end`` and ``readout_flush`` fail
    * - CI set, 17 runs (``make top-test`` at ``8aa9192``)
      - all pass, 2 min 0 s wall clock for the runs after the build
    * - full set, the 13 runs before the host-call tests
@@ -369,10 +543,70 @@ The figures below come from ``make top-test``, ``make top-full`` and
      - 53 refusals with reason 5, port 4 took exactly its own 46 calls
    * - ``host_pipeline``
      - with ``TXE#`` high the bridge took 56 of 64 calls, port 4 and the
-       bridge peaked at 16 outstanding, 84 packet LPM lookups hit a route
+       bridge peaked at 16 outstanding, 84 packet LPM lookups hit a route.
+       The held results left with 187 offers refused (at ``d323aab`` with
+       the stalls added)
    * - ``host_late_result``
      - reason 7 after 83.2 us outside host mode, and after 1,312 us and
        2,623 us for the two held calls
+   * - CI set, 23 runs (``make top-test`` at ``0479884``)
+     - all pass, 3 min 42 s wall clock for the runs after the build, of which
+       the six engine-probe runs take 1 min 13 s (3 min 14 s in all at
+       ``1927811`` on a less loaded machine)
+   * - long runs of the engine-probe tests at ``0479884``, each alone
+     - all pass, in 163 s (``trace_window/151/11``), 17 s and 5 s
+       (``window_reset/152/0`` and ``/153/511``), 20 s
+       (``trace_lossless/154/600``), 31 s (``contention/155/400``), 36 s
+       (``sequencer_rate/156/2000``) and 112 s
+       (``sequencer_signature/157/2211``) with two runs beside them. ``make
+       top-full`` as a whole was not run
+   * - ``trace_window``
+     - all 512 rows match at each of the 11 depths, with 577 to 609 rows
+       written between arming and the trigger
+   * - ``window_reset``
+     - the first result after the reset reaches the window 593 cycles after
+       the reset began and is written at row 0. ``FILL`` is 512, 375 and 1
+       for depths 0, 137 and 511
+   * - ``trace_lossless``
+     - 900 records after the reset (3,600 in the long run), every one stored
+       in order, none dropped. The trace store before commit 45573a9 dropped
+       10 (12)
+   * - ``contention``
+     - 2,216 commits, 266 of them forwarded, 272 calls accepted behind a call
+       of their bucket, 18 entries with packet, host and sequencer calls and
+       36 host calls (14,666, 1,764, 1,776, 19 and 246 in the long run), no
+       replay mismatch
+   * - ``sequencer_rate``
+     - every call of the engine port sees one hold-off, which is free up to
+       ``RATE`` 51. ``RATE`` 16, 37 and 51 give 16, 37 and 51 calls in the
+       256 cycles from every call, and 63 or more one call every five
+       cycles (52 in the 256 cycles from a call). Before the credit grew
+       through a hold-off, 37 gave 33, 51 gave 43 and 63 gave 51
+   * - ``sequencer_signature``
+     - 145 errors (2,316 in the long run, every pair of the 67 bits) all
+       change the signature, and every signature equals the model's over the
+       changed result
+   * - ``transmit``
+     - 200 minimum frames on each port at 1.4881 Mframe/s, every byte, FCS
+       and gap as expected
+   * - ``transmit_reset``
+     - frames cut after 45, 29 and 13 bytes on ports 0 to 2 (port 3 was in
+       its gap), and the runs launched during the hold start 8 byte times
+       after the release
+   * - ``rx_reset_end``
+     - every A - L from -2 to 7 reached on every port, -5 to 9 in all. Up to
+       2 every frame is partial and from 3 on every frame is good, as the
+       packet path states. At ``52efc05``, before the receive reset was taken
+       at a clock edge, a frame whose reset came 6 edges after its last byte
+       was counted nowhere and made no calls, on all four ports
+   * - ``host_engine_reset``
+     - reason 7 after 1,312 us for both held calls and after 83.2 us before
+       host mode was set again, every later call matches the model
+   * - ``readout_flush``
+     - 287 of 1,440 words valid in the timed-out read (after 1,198 us), and
+       the first readout still busy 200 us after the hold. At ``52efc05``
+       the second readout started with a word left from the first. At
+       ``198019a`` it repeats the 287 words and the trace is exact
    * - ``top-xcheck``
      - no unknown value
 
@@ -380,7 +614,8 @@ Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
 
 Each was run once on a copy of the RTL under ``build/top_tb/plant/`` (the
-last six under ``build/plant/``) with one fault planted.
+others under ``build/plant/`` or ``build/top_plant/``) with one fault
+planted, except the last two rows, which are the design before a change.
 
 .. list-table::
    :header-rows: 1
@@ -412,6 +647,72 @@ last six under ``build/plant/``) with one fault planted.
    * - the bridge never counts a result owed for a timed-out call
      - ``host_late_result``, the call after the timeouts is answered with
        the first timed-out call's result
+   * - the transmitter puts the field's second byte two bytes after its
+       first
+     - ``transmit``, byte 43 of the first frame on port 0 is ``0xBF``
+       against ``0x9B``, and likewise on every port
+   * - the transmitter's ``TX_EN`` register keeps its value through the
+       transmit reset
+     - ``transmit_reset``, the cut frames run on for 164 zero bytes
+   * - the transmitter acknowledges a launch seen in its first three cycles
+       after a reset and drops it
+     - ``transmit_reset``, every port sends 0 of its 60 frames after a
+       launch written during the reset
+   * - the bridge keeps its count of owed results through an engine reset
+     - ``host_engine_reset``, the first call after the reset gets the result
+       of the next one and the calls after it get no response
+   * - sequencer 0 keeps host mode through an engine reset
+     - ``host_engine_reset``, ``CONTROL`` reads ``0x100`` and ``STATUS`` 4
+       after the reset, and a call before host mode is set again is answered
+       after 1.8 us with a result
+   * - the partial-frame tracker never marks a frame as started
+     - ``rx_reset_end``, every frame with A - L of 2 or less is counted
+       nowhere, on every port
+   * - the MAC's end strobe ignores the receive reset
+     - ``rx_reset_end``, frames with A - L of 2 count both as good and as
+       partial
+   * - the receive reset reaches the MAC through a third synchronizer flop
+     - ``rx_reset_end``, frames with A - L of 2 count as good
+   * - the receive reset reaches the MAC from the synchronizer's first flop
+     - ``rx_reset_end``, frames with A - L of 3 count as partial
+   * - the readout FIFO is not flushed when a readout starts
+     - ``readout_flush``, the second readout starts with a word left from
+       the first
+   * - the landing buffer keeps its words when a readout starts
+     - ``readout_flush``, the second readout starts with a stale word of 0
+   * - the window writes the records of lanes 2 and 3 into each other's
+       place
+     - ``trace_window``, lane 2 of the first row differs at both depths
+   * - the engine reset does not disarm the window
+     - ``window_reset``, ``WINDOW_CONTROL`` reads 1, ``WINDOW_STATUS`` 3 and
+       ``FILL`` 205 after the reset
+   * - a forwarded call executes on the select register's view of the entry
+       instead of the write-back register's
+     - ``contention``, a delete on the flow map returns not found where the
+       replay gives ok (``min_rate`` and ``host_sequencer`` fail too)
+   * - the sequencer's rate credit drops its fraction at each issue
+     - ``sequencer_rate`` as it was before the credit grew through a
+       hold-off, 298 of 300 calls at ``RATE`` 51 come later than the rule
+       gives, and 263 windows fall under the lower bound
+   * - the sequencer's rate credit stops growing while a call is held off,
+       as at commit 9776cdc
+     - ``sequencer_rate``, 299 of 300 calls at ``RATE`` 51 are offered later
+       than the model gives, and the 256 cycles from 257 calls carry 43
+       calls against 50 to 52
+   * - the sequencer fold without its nibble parities
+     - ``sequencer_signature``, all 146 signatures differ from the model's
+       over the changed result
+   * - the FT232H pins never offer a refused byte again
+     - ``host_pipeline``, the held results are wrong from the first one,
+       and the chip model flags a byte taken ahead of a refused one
+   * - the trace store with 16-entry merge queues and one write FIFO (before
+       commit 45573a9)
+     - ``trace_lossless``, 10 of 900 records after the reset dropped
+   * - the sequencer signature folding the high word rotated by 8 onto the
+       low word (before commit 23f34bd)
+     - ``sequencer_signature``, 38 of 145 errors leave the signature
+       unchanged, exactly the 32 high and low word pairs and the 6 status
+       pairs that cancel in that fold
 
 Contract notes
 ~~~~~~~~~~~~~~
@@ -427,17 +728,51 @@ Contract notes
 - A write that pulses the engine or USB domain may get no response. The
   tests send it without waiting and resynchronize as the host protocol
   describes.
+- ``rx_reset_end`` uses the boundary that the packet path gives for the
+  behavioural capture (partial for A - L of 2 or less). With IDDRX1F, or a
+  synchronizer that takes an extra cycle in hardware, the boundary can move
+  by one edge, which the test does not cover.
+- ``readout_flush`` checks the host protocol's rule that setting up a
+  readout discards the words that a timed-out trace read left behind. Before
+  the readout FIFO was flushed at each readout, the second readout started
+  with such a word.
 
 Limits
 ~~~~~~
 
-- The transmit pins are counted, not decoded, so the test frames' FCS and
-  stepping field are not checked at the top level.
-- The trace window is not read. Packet results are checked through the SDRAM
-  store only.
-- The engine's accept and commit events are left unconnected in ``top``, so
-  the top-level run does not replay commits. This is exact here because no
-  two ports write one map entry.
+- The transmit pins are decoded only in ``transmit`` and ``transmit_reset``.
+  ``reset_tx`` still counts ``TX_EN`` edges. A launch that arrives while a
+  frame is on the line, whose field may then carry the new start value, is
+  not tested, nor a transmit reset during the launch handshake.
+- ``rx_reset_end`` times each reset from the host link, so the offsets are
+  reached by stepping the frame against a measured latency, and the jitter of
+  the engine and USB clocks spreads them. Missed offsets are tried again up
+  to twelve times. The reset reaches the receive side asynchronously, so
+  where inside a receive cycle it lands is not controlled.
+- ``readout_flush`` holds the readout stream in the probe, which no host
+  traffic can do.
+- The engine's accept and commit events are left unconnected in ``top``. The
+  engine probe reads them inside ``map_engine`` by hierarchical name, so only
+  the tests that use it (``trace_window``, ``window_reset``,
+  ``trace_lossless``, ``contention``) replay commits. The other tests rely on
+  no two ports writing one entry.
+- The window is compared on the lanes that the model has valid in full, and
+  on the others in the valid bit only, because the rest of an idle lane's
+  record is not specified. Its stamps are compared by their steps, not by
+  their value.
+- ``window_reset`` arms the window during the bank clear of an engine reset,
+  so it triggers on the first result after the reset (the head frame's flow
+  lookup, issued in the first cycle after ``ready``). No result can reach a
+  lane in the first cycles after the reset ends, because the banks clear for
+  512 cycles.
+- ``contention`` aims sequencers at the flow entries through tuples built from
+  ``key_from_index``, whose byte 12 is 6 or 17. Their other calls land on
+  random keys near the hot index, and the flow map's buckets are shared at the
+  bucket level, not on one key. The count of entries that saw packet, host and
+  sequencer calls is taken per bucket (hash) or per element (array).
+- ``sequencer_signature`` changes one result at the port, where the sequencer
+  takes it. It does not show what happens to an error that arises inside the
+  engine, which the replay checks of the other tests catch instead.
 - After an engine reset the test cannot tell which calls of the frame at a
   bridge head took effect before the reset, because the clear erases them.
   It checks that the counters equal the frames from one bridge head onwards.

@@ -1,5 +1,6 @@
 #include <algorithm>
 #include <chrono>
+#include <cmath>
 #include <cstdio>
 #include <cstring>
 #include <functional>
@@ -9,7 +10,9 @@
 
 #include "Vtop_harness.h"
 #include "bench.h"
+#include "engine_probe.h"
 #include "host_probe.h"
+#include "readout_probe.h"
 #include "sequencer_model.h"
 #include "verilated.h"
 
@@ -1026,6 +1029,14 @@ void test_host_sequencer(Bench& b, unsigned length) {
 }
 
 #include "host_tests.h"
+#include "probe_tests.h"
+#include "contention_tests.h"
+#include "trace_tests.h"
+#include "sequencer_tests.h"
+#include "transmit_tests.h"
+#include "receive_end_tests.h"
+#include "host_reset_tests.h"
+#include "readout_tests.h"
 
 struct TestEntry {
   const char* name;
@@ -1049,6 +1060,17 @@ const TestEntry tests[] = {
     {"sequencer_no_host", test_sequencer_no_host},
     {"host_pipeline", test_host_pipeline},
     {"host_late_result", test_host_late_result},
+    {"trace_window", test_trace_window},
+    {"window_reset", test_window_reset},
+    {"trace_lossless", test_trace_lossless},
+    {"contention", test_contention},
+    {"sequencer_rate", test_sequencer_rate},
+    {"sequencer_signature", test_sequencer_signature},
+    {"transmit", test_transmit},
+    {"transmit_reset", test_transmit_reset},
+    {"rx_reset_end", test_rx_reset_end},
+    {"host_engine_reset", test_host_engine_reset},
+    {"readout_flush", test_readout_flush},
 };
 
 }

@@ -32,13 +32,14 @@ nextpnr-ecp5 0.11, Verilator 5.046, Icarus Verilog 13, g++ 12 and Python 3.
 | Command | What it runs |
 |---|---|
 | `bash .ci/run` | the CI set below, ending with `N passed, N failed` |
-| `make ci` | lint, pin check, documents, model tests, engine tests, unit tests, host and trace tests, sequencer tests, top-level tests, four-state run, synthesis and pack, planted bugs |
+| `make ci` | lint, pin check, documents, model tests, engine tests, unit tests, host and trace tests, sequencer tests, top-level tests, four-state run, synthesis and pack, planted bugs, checks of the place-and-route report |
 | `make engine-rates` | full-length engine rate runs (1,000,000 calls each) |
 | `make engine-equiv` | ASIC against FPGA wrapper sides, cycle for cycle |
 | `make coverage` | line coverage of the RTL over the CI simulations |
 | `make top-full` | longer top-level runs |
 | `make model` | Murphi protocol models (needs Debian's `rumur`) |
 | `make pnr SEED=n`, `make pnr-all` | place and route of the whole image on one or four seeds (router1, at most four hours a seed) |
+| `make flow-test` | the hold, crossing and I/O budget sections of `flow/timing_report.py` on small routed blocks, clean and with planted faults (in CI) |
 | `make full` | every full-size result from committed files |
 
 The test command for CI is `bash .ci/run`.
@@ -200,7 +201,8 @@ each.
   build the LPM tries, but host calls can no longer run on several ports at
   once, and after a timed-out host call the response of the next one waits
   until the late result has been dropped. After an engine reset the host
-  must put sequencer 0 back into host mode (review row E2, not tested).
+  must put sequencer 0 back into host mode (review row E2, tested by
+  `host_engine_reset`).
 - The SDRAM interface timing budget rests on assumed device, board and I/O
   figures, with 0.65 ns of margin, and is not checked against a routed
   design.
@@ -211,8 +213,6 @@ each.
 - The trace store drops (and counts) records when four records a cycle
   arrive for more than about 20 cycles, as after an engine reset when the
   bridges empty. A 100-cycle burst stored 163 and dropped 237.
-- The readout FIFO is not flushed between trace readouts, so a timed-out
-  readout leaves words for the next one.
 - The sequencer signature folds each 67-bit result to 32 bits before the
   signature register, so some two-bit errors within one result cancel.
 - A sequencer issues at most one generated call every four cycles, and its
@@ -225,9 +225,6 @@ each.
 - Parking a blocked sequencer call in each hash pipeline lets one sequencer
   call per pipeline be in flight, which caps the twelve sequencers at one
   call a cycle in all and cost 3.5 % of the uniform rate.
-- In a packet port, a receive reset asserted while the clock runs can meet a
-  bridge write asynchronously, and a reset in a frame's last cycle can count
-  that frame as partial.
 - The crossing check uses the worst routed path of each clock pair. It does
   not check that every synchronizer's first flop is fed by a register.
 - `make pack` straight after `make synth` once failed to parse
@@ -236,10 +233,21 @@ each.
 
 ### Verification
 
-- The top-level testbench counts the transmit pins' activity but does not
-  decode the frames, does not read the trace window, and does not replay the
-  engine's commit events (results are exact there because no two ports write
-  one entry).
+- At commit 2cbd85d `make top-test` stops at 18 ns, because the return
+  crossbar's simulation check that its head copies agree with the queue
+  runs before the first reset, and the top-level testbench starts every
+  flop at zero. With the check held off for the first 10 us (a copy of the
+  RTL) all 28 top-level runs pass.
+- The top-level testbench decodes the transmit frames only in `transmit`
+  and `transmit_reset` (`reset_tx` counts them) and does not test a launch
+  that meets a frame on the line. Only the tests that use the engine probe
+  read the trace window and replay the engine's commit events. The others
+  are exact because no two ports write one entry.
+- `rx_reset_end` times the receive reset from the host link against a
+  measured latency, so where inside a receive cycle it lands is not
+  controlled. `readout_flush` holds the trace readout stream through a
+  probe (`tb/top/readout_probe.sv`), as the host-call tests hold port 4
+  results, because no host traffic keeps the readout back for 1.1 ms.
 - The Murphi message model holds one hash call per port (two ran past five
   minutes), merges execute and write-back, and reads two trie levels. The
   pipeline model has no liveness property, because rumur's liveness check
