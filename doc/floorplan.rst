@@ -29,8 +29,9 @@ Intended placement
 - The twelve sequencers, one block RAM each, take what is left of the bottom
   RAM row and the logic around it.
 
-nextpnr reads no region constraints from the LPF, so this plan is not
-enforced. We compare each routed design with it using
+nextpnr reads no region constraints from the LPF. ``flow/floorplan.py``
+enforces the plan before placement instead, as described under Regions
+below. We compare each routed design with it using
 ``flow/placement_png.py``, which colours every used tile by the unit that
 owns most of its cells.
 
@@ -86,3 +87,52 @@ path crosses 66 columns between a bank's block RAM and its capture
 register. ``flow/floorplan.py`` fixes each bank's fifteen block RAMs to a run
 of fifteen sites in one RAM row (banks 5, 6 and 0 on row 82, banks 4, 7 and 1
 on row 70, banks 2 and 3 on row 46) before placement.
+
+Regions
+-------
+
+``flow/floorplan.py`` runs as nextpnr's pre-place script. It fixes the block
+RAMs of every bank to its run of sites, and then constrains logic and block
+RAM cells (``TRELLIS_COMB``, ``TRELLIS_FF``, ``TRELLIS_RAMW``, ``DP16KD``) to
+rectangular regions. I/O cells are never constrained, because they are fixed
+at their pins and a region that misses one stalls legalisation.
+
+Each bank has a region around its run of block RAM sites, four columns wider
+than the run on each side. It holds the bank controller with its LPM walker,
+the request crossbar's bank input register for that bank and the return
+crossbar's bank stage. The crossbar cells carry no bank index in their names
+after synthesis, so the script gives a crossbar cell to a bank when its nets
+reach the cells of exactly one bank. The path from the pair holding registers
+to the bank input register, and from the bank stage to the return queues,
+then crosses the die between registers.
+
+.. list-table:: Bank regions (tiles, inclusive)
+   :header-rows: 1
+
+   * - Banks
+     - RAM row
+     - Rows of the region
+     - Columns
+   * - 5, 6, 0
+     - 82
+     - 77 to 93
+     - 2 to 39, 40 to 82, 85 to 124
+   * - 4, 7, 1
+     - 70
+     - 61 to 76
+     - 2 to 39, 40 to 82, 85 to 124
+   * - 2, 3
+     - 46
+     - 37 to 55
+     - 40 to 82, 85 to 124
+
+The shell units, and the engine's reorder lanes in the whole image, keep
+their own regions near their pins. These regions match no cell when the
+engine is placed alone, and the script skips them only in that case. It
+prints the cells and sites of every region and of the union of all regions,
+and it fails when a region holds more cells of a type than it has sites.
+
+A core region for the crossbars, hash pipelines, reorder lanes and registers
+between the bank rows was also tried on the engine alone. The static placer
+did not converge with it (``runs/engine_floorplan.md``), so it is not part
+of the floorplan.

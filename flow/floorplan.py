@@ -17,9 +17,11 @@ for bel in ctx.getBels():
 for sites in rows.values():
     sites.sort()
 
+BANK = re.compile(r"(?:engine\.)?bank\[(\d)\]\.")
+
 banks = {}
 for name, cell in ctx.cells:
-    match = re.match(r"(?:engine\.)?bank\[(\d)\]\.", name)
+    match = BANK.match(name)
     if match and cell.type == "DP16KD":
         banks.setdefault(int(match.group(1)), []).append((name, cell))
 
@@ -30,6 +32,52 @@ for bank, (row, first) in PLAN.items():
     for (name, cell), site in zip(cells, rows[row][first:first + 15]):
         cell.setAttr("BEL", site[2])
     print(f"floorplan: bank {bank} on row {row}, sites {first} to {first + len(cells) - 1}")
+
+# BANK REGIONS
+# A bank's logic stays in a band around its run of RAM sites. The band of a
+# row 82 bank reaches the bottom edge, and a row 70 bank takes the rows
+# between 61 and 76. The request crossbar's bank input register and the
+# return crossbar's bank stage of each bank go with the bank, so the long
+# wires of the engine run between registers of the crossbars.
+BANK_BANDS = {82: (77, 93), 70: (61, 76), 46: (37, 55)}
+BANK_MARGIN = 4
+
+PLACEABLE = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD"}
+boxes = {}
+for bank, (row, first) in PLAN.items():
+    left = rows[row][first][0] - BANK_MARGIN
+    right = rows[row][first + 14][0] + BANK_MARGIN
+    boxes[f"bank{bank}"] = (max(left, 2), BANK_BANDS[row][0], min(right, 124), BANK_BANDS[row][1])
+
+# Cells of the crossbars that belong to one bank are told apart by the bank
+# cells on their nets, because the flattened names of the bank input
+# registers and stage registers carry no bank index.
+CROSSBAR_BANK = re.compile(r"(?:engine\.)?(?:request_switch\.(?:input_call|bank_column\[)|"
+                           r"return_switch\.(?:stage_|bank_stage\[))")
+
+bank_nets = {}
+owner = {}
+for name, cell in ctx.cells:
+    match = BANK.match(name)
+    if match:
+        owner[name] = int(match.group(1))
+        for _, port in cell.ports:
+            if port.net is not None:
+                bank_nets.setdefault(port.net.name, set()).add(int(match.group(1)))
+
+unresolved = 0
+for name, cell in ctx.cells:
+    if cell.type not in PLACEABLE or not CROSSBAR_BANK.match(name):
+        continue
+    near = set()
+    for _, port in cell.ports:
+        if port.net is not None and len(bank_nets.get(port.net.name, ())) == 1:
+            near |= bank_nets[port.net.name]
+    if len(near) == 1:
+        owner[name] = near.pop()
+    else:
+        unresolved += 1
+print(f"floorplan: {unresolved} crossbar cells with no single bank left unconstrained")
 
 # UNIT REGIONS
 # The shell units keep to the band above RAM row 46, each near its pins, so
@@ -46,20 +94,72 @@ REGIONS = {
     "ports_right": ((78, 2, 126, 50), r"packet\[[23]\]\."),
     "lanes": ((24, 40, 104, 80), r"engine\.lane\["),
 }
+WHOLE_IMAGE = {"sequencers", "trace", "bridge", "ports_left", "ports_right", "lanes"}
 
-counts = {}
+for region, box in boxes.items():
+    ctx.createRectangularRegion(region, *box)
 for region, (box, _) in REGIONS.items():
     ctx.createRectangularRegion(region, *box)
-PLACEABLE = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD"}
+    boxes[region] = box
+
+members = {region: {} for region in boxes}
 for name, cell in ctx.cells:
     if cell.type not in PLACEABLE:
         continue
-    for region, (_, pattern) in REGIONS.items():
-        if re.match(pattern, name):
-            ctx.constrainCellToRegion(name, region)
-            counts[region] = counts.get(region, 0) + 1
-            break
-for region in REGIONS:
-    if not counts.get(region):
+    if name in owner:
+        region = f"bank{owner[name]}"
+    else:
+        region = next((region for region, (_, pattern) in REGIONS.items() if re.match(pattern, name)), None)
+        if region is None:
+            continue
+    ctx.constrainCellToRegion(name, region)
+    members[region][cell.type] = members[region].get(cell.type, 0) + 1
+
+# CAPACITY
+capacity = {region: {} for region in boxes}
+union = {}
+for bel in ctx.getBels():
+    kind = ctx.getBelType(bel)
+    if kind not in PLACEABLE:
+        continue
+    location = ctx.getBelLocation(bel)
+    inside = False
+    for region, (x0, y0, x1, y1) in boxes.items():
+        if x0 <= location.x <= x1 and y0 <= location.y <= y1 and members[region]:
+            capacity[region][kind] = capacity[region].get(kind, 0) + 1
+            inside = True
+    if inside:
+        union[kind] = union.get(kind, 0) + 1
+
+# The engine placed alone has no shell and no engine prefix, so the regions of
+# the whole image stay empty there.
+engine_alone = True
+for name, _ in ctx.cells:
+    if name.startswith("engine."):
+        engine_alone = False
+        break
+for region, box in boxes.items():
+    if not members[region]:
+        if engine_alone and region in WHOLE_IMAGE:
+            print(f"floorplan: region {region} {box} skipped in the engine alone")
+            continue
         raise RuntimeError(f"floorplan: no cell matches region {region}")
-    print(f"floorplan: {counts[region]} cells in region {region} {REGIONS[region][0]}")
+    usage = ", ".join(f"{kind} {count}/{capacity[region].get(kind, 0)}"
+                      for kind, count in sorted(members[region].items()))
+    print(f"floorplan: region {region} {box}: {usage}")
+    for kind, count in members[region].items():
+        if count > capacity[region].get(kind, 0):
+            raise RuntimeError(f"floorplan: region {region} holds {count} {kind} cells in "
+                               f"{capacity[region].get(kind, 0)} sites")
+
+# Regions may overlap, so the cells of all regions are also checked against
+# the sites of their union.
+total = {}
+for region in boxes:
+    for kind, count in members[region].items():
+        total[kind] = total.get(kind, 0) + count
+print("floorplan: all regions: " + ", ".join(f"{kind} {count}/{union.get(kind, 0)}"
+                                            for kind, count in sorted(total.items())))
+for kind, count in total.items():
+    if count > union.get(kind, 0):
+        raise RuntimeError(f"floorplan: regions hold {count} {kind} cells in {union.get(kind, 0)} sites")
