@@ -104,7 +104,10 @@ crossbar's bank stage. The crossbar cells carry no bank index in their names
 after synthesis, so the script gives a crossbar cell to a bank when its nets
 reach the cells of exactly one bank. The path from the pair holding registers
 to the bank input register, and from the bank stage to the return queues,
-then crosses the die between registers.
+then crosses the die between registers. ``FLOORPLAN_BANK_REGIONS=0`` in the
+environment leaves out the bank regions and keeps only the fixed block RAM
+sites, because the engine with bank regions routes more slowly than without
+them.
 
 .. list-table:: Bank regions (tiles, inclusive)
    :header-rows: 1

@@ -1,3 +1,4 @@
+import os
 import re
 
 # BANK BLOCK RAM SITES
@@ -39,12 +40,17 @@ for bank, (row, first) in PLAN.items():
 # between 61 and 76. The request crossbar's bank input register and the
 # return crossbar's bank stage of each bank go with the bank, so the long
 # wires of the engine run between registers of the crossbars.
+# FLOORPLAN_BANK_REGIONS=0 leaves the banks free around their fixed block RAMs,
+# because the bank regions route more slowly than the free banks.
 BANK_BANDS = {82: (77, 93), 70: (61, 76), 46: (37, 55)}
 BANK_MARGIN = 4
+bank_regions = os.environ.get("FLOORPLAN_BANK_REGIONS", "1") != "0"
 
 PLACEABLE = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD"}
 boxes = {}
 for bank, (row, first) in PLAN.items():
+    if not bank_regions:
+        break
     left = rows[row][first][0] - BANK_MARGIN
     right = rows[row][first + 14][0] + BANK_MARGIN
     boxes[f"bank{bank}"] = (max(left, 2), BANK_BANDS[row][0], min(right, 124), BANK_BANDS[row][1])
@@ -59,7 +65,7 @@ bank_nets = {}
 owner = {}
 for name, cell in ctx.cells:
     match = BANK.match(name)
-    if match:
+    if match and bank_regions:
         owner[name] = int(match.group(1))
         for _, port in cell.ports:
             if port.net is not None:
@@ -67,7 +73,7 @@ for name, cell in ctx.cells:
 
 unresolved = 0
 for name, cell in ctx.cells:
-    if cell.type not in PLACEABLE or not CROSSBAR_BANK.match(name):
+    if cell.type not in PLACEABLE or not CROSSBAR_BANK.match(name) or not bank_regions:
         continue
     near = set()
     for _, port in cell.ports:
@@ -77,7 +83,8 @@ for name, cell in ctx.cells:
         owner[name] = near.pop()
     else:
         unresolved += 1
-print(f"floorplan: {unresolved} crossbar cells with no single bank left unconstrained")
+if bank_regions:
+    print(f"floorplan: {unresolved} crossbar cells with no single bank left unconstrained")
 
 # UNIT REGIONS
 # The shell units keep to the band above RAM row 46, each near its pins, so

@@ -28,7 +28,7 @@ yosys -q -p "read_verilog -lib +/ecp5/cells_ff.vh +/ecp5/cells_io.vh; read_slang
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --json engine.json --freq 66.7 --placer static --router router1 --pre-place <floorplan variant> --seed 1 --report <variant>.report.json --log <variant>.log
 ```
 
-The estimate is nextpnr's Fmax after placement. The first row is the floorplan of the previous commit (block RAM sites only) on the same netlist.
+The estimate is nextpnr's Fmax after placement. The first row uses only the block RAM part of the previous floorplan, on the same netlist.
 
 | Variant | Estimate after placement | After routing | Outcome |
 |---|---|---|---|
@@ -68,8 +68,8 @@ The second variant added a region (2, 34, 124, 74) for the hash pipelines, both 
 
 ## Not done or not checked
 
-- Neither the committed floorplan nor the run without regions had finished routing when this record was written, so the gain is shown only by the placement estimate (43.97 to 51.69 MHz). Routing with the bank regions runs slower than without them (37,647 arcs left after 2,099 s, against 29,840 after 1,155 s), because each bank's logic is packed at 50 to 70 % into its region.
-
+- Neither the committed floorplan nor the run without regions had finished routing when this record was written, so the gain is shown only by the placement estimate (43.97 to 51.69 MHz). Routing with the bank regions runs slower than without them (37,647 arcs left after 2,099 s, against 29,840 after 1,155 s). The likely reason is that each bank's logic now fills 41 to 68 % of its region's TRELLIS_COMB sites.
+- `FLOORPLAN_BANK_REGIONS=0` turns the bank regions off and keeps the block RAM sites and the shell regions. It was run only up to the script's own output on the engine alone.
 - One seed per variant. The whole image was not placed with the new regions, so the bank regions have not been checked against the shell regions they overlap (banks 2 and 3 with the host bridge and packet ports 2 and 3).
 - The capacity check compares each region, and all regions together, with the sites inside them. Overlapping regions are not checked area by area.
 - Hold timing is not checked out of context.
