@@ -13,6 +13,8 @@ setup     0.00 19.32 Source bank[7].controller.follow_any_TRELLIS_FF_Q.DI
 3.28 ns logic, 16.05 ns routing
 ```
 
+The same run on the netlist of this commit, without regions, routed at 52.19 MHz with the same path (bank 7, 19.16 ns, 15.89 ns routing).
+
 The bank input register sat with the crossbar, and it pulled half of bank 7's accept logic up to rows 23 to 36, while the bank's call table and block RAMs stayed around row 70. The path went up and down the die three times.
 
 ## Fix
@@ -32,8 +34,8 @@ The estimate is nextpnr's Fmax after placement. The first row uses only the bloc
 
 | Variant | Estimate after placement | After routing | Outcome |
 |---|---|---|---|
-| block RAM sites only | 43.97 MHz | not finished | 29,840 arcs left after 1,155 s of routing |
-| bank regions (committed) | 51.69 MHz | not finished | 37,647 arcs left after 2,099 s of routing |
+| block RAM sites only | 43.97 MHz | 52.19 MHz | routed in 2,538 s, same worst path as above (19.16 ns, 15.89 ns routing) |
+| bank regions (committed) | 51.69 MHz | not finished | 22,883 arcs left after 3,531 s of routing |
 | narrower bank regions (two columns of margin, rows 77 to 90, 62 to 76, 39 to 54) | 50.29 MHz | not reached | stopped with 94,858 arcs left after 940 s of routing, to free a core for the checks |
 | bank regions and core region | none | not reached | strict legalisation unfinished after 12 minutes, stopped |
 | narrower bank regions and core region | none | not reached | placer spreading stuck at 24 % overlap, stopped after 13 minutes |
@@ -68,7 +70,7 @@ The second variant added a region (2, 34, 124, 74) for the hash pipelines, both 
 
 ## Not done or not checked
 
-- Neither the committed floorplan nor the run without regions had finished routing when this record was written, so the gain is shown only by the placement estimate (43.97 to 51.69 MHz). Routing with the bank regions runs slower than without them (37,647 arcs left after 2,099 s, against 29,840 after 1,155 s). The likely reason is that each bank's logic now fills 41 to 68 % of its region's TRELLIS_COMB sites.
+- The committed floorplan had not finished routing when this record was written, so its gain is shown only by the placement estimate (43.97 to 51.69 MHz), and its routed Fmax and worst path are unknown. Routing with the bank regions runs much slower than without them (22,883 arcs left after 3,531 s, while the run without regions routed in 2,538 s). The likely reason is that each bank's logic now fills 41 to 68 % of its region's TRELLIS_COMB sites. On the whole image, where routing is already the longest step, this may cost more than the regions gain.
 - `FLOORPLAN_BANK_REGIONS=0` turns the bank regions off and keeps the block RAM sites and the shell regions. It was run only up to the script's own output on the engine alone.
 - One seed per variant. The whole image was not placed with the new regions, so the bank regions have not been checked against the shell regions they overlap (banks 2 and 3 with the host bridge and packet ports 2 and 3).
 - The capacity check compares each region, and all regions together, with the sites inside them. Overlapping regions are not checked area by area.
