@@ -104,10 +104,12 @@ crossbar's bank stage. The crossbar cells carry no bank index in their names
 after synthesis, so the script gives a crossbar cell to a bank when its nets
 reach the cells of exactly one bank. The path from the pair holding registers
 to the bank input register, and from the bank stage to the return queues,
-then crosses the die between registers. ``FLOORPLAN_BANK_REGIONS=0`` in the
-environment leaves out the bank regions and keeps only the fixed block RAM
-sites, because the engine with bank regions routes more slowly than without
-them.
+then crosses the die between registers. The bank regions are used only with
+``FLOORPLAN_BANK_REGIONS=1`` in the environment, and the shell regions below
+only with ``FLOORPLAN_SHELL_REGIONS=1``. By default the script fixes the
+block RAM sites alone, because the engine with bank regions routed more
+slowly than without them, and no whole image has yet been routed with the
+shell regions.
 
 .. list-table:: Bank regions (tiles, inclusive)
    :header-rows: 1

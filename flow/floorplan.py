@@ -40,11 +40,11 @@ for bank, (row, first) in PLAN.items():
 # between 61 and 76. The request crossbar's bank input register and the
 # return crossbar's bank stage of each bank go with the bank, so the long
 # wires of the engine run between registers of the crossbars.
-# FLOORPLAN_BANK_REGIONS=0 leaves the banks free around their fixed block RAMs,
-# because the bank regions route more slowly than the free banks.
+# They are off unless FLOORPLAN_BANK_REGIONS=1, because with them the engine
+# placed alone routed more slowly than with free banks (runs/engine_floorplan.md).
 BANK_BANDS = {82: (77, 93), 70: (61, 76), 46: (37, 55)}
 BANK_MARGIN = 4
-bank_regions = os.environ.get("FLOORPLAN_BANK_REGIONS", "1") != "0"
+bank_regions = os.environ.get("FLOORPLAN_BANK_REGIONS", "0") == "1"
 
 PLACEABLE = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD"}
 boxes = {}
@@ -93,6 +93,9 @@ if bank_regions:
 # store under the top edge. Regions are (x0, y0, x1, y1) in tiles, inclusive.
 # Only logic and block RAM cells are constrained, because the I/O cells of a
 # unit are fixed at its pins and a region that misses them stalls legalisation.
+# They are off unless FLOORPLAN_SHELL_REGIONS=1, because no whole image has
+# been routed with them yet and the static placer's strict legalisation took
+# more than fifteen minutes with them.
 REGIONS = {
     "sequencers": ((4, 2, 70, 40), r"sequencer\["),
     "trace": ((40, 0, 126, 30), r"trace\."),
@@ -102,6 +105,8 @@ REGIONS = {
     "lanes": ((24, 40, 104, 80), r"engine\.lane\["),
 }
 WHOLE_IMAGE = {"sequencers", "trace", "bridge", "ports_left", "ports_right", "lanes"}
+if os.environ.get("FLOORPLAN_SHELL_REGIONS", "0") != "1":
+    REGIONS = {}
 
 for region, box in boxes.items():
     ctx.createRectangularRegion(region, *box)

@@ -71,7 +71,7 @@ The second variant added a region (2, 34, 124, 74) for the hash pipelines, both 
 ## Not done or not checked
 
 - The committed floorplan had not finished routing when this record was written, so its gain is shown only by the placement estimate (43.97 to 51.69 MHz), and its routed Fmax and worst path are unknown. Routing with the bank regions runs much slower than without them (22,883 arcs left after 3,531 s, while the run without regions routed in 2,538 s). The likely reason is that each bank's logic now fills 41 to 68 % of its region's TRELLIS_COMB sites. On the whole image, where routing is already the longest step, this may cost more than the regions gain.
-- `FLOORPLAN_BANK_REGIONS=0` turns the bank regions off and keeps the block RAM sites and the shell regions. It was run only up to the script's own output on the engine alone.
+- The bank regions are now off unless `FLOORPLAN_BANK_REGIONS=1` is set, and the shell regions unless `FLOORPLAN_SHELL_REGIONS=1`, so the default flow fixes the block RAM sites only. Both settings were run up to the script's own output on the whole image's netlist.
 - One seed per variant. The whole image was not placed with the new regions, so the bank regions have not been checked against the shell regions they overlap (banks 2 and 3 with the host bridge and packet ports 2 and 3).
 - The capacity check compares each region, and all regions together, with the sites inside them. Overlapping regions are not checked area by area.
 - Hold timing is not checked out of context.
