@@ -121,7 +121,8 @@ ci-%: ci-prep
 # FULL-SIZE RUNS
 # Everything that is too long for CI, rebuilt from committed files.
 full: deps
-	@$(MAKE) --no-print-directory -k engine-rates engine-equiv top-full model pnr-all bitstream
+	@$(MAKE) --no-print-directory -k engine-rates engine-equiv top-full top-xcheck coverage model \
+	    netlist-smoke pnr-all bitstream
 
 # The Murphi models need Debian's rumur, which the machine image lacks.
 deps:
