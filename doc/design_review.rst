@@ -449,3 +449,92 @@ call and the signature fold were recomputed and hold.
        level and three on bare ports.
      - ``make top-test`` (``sequencer_rate``)
      - fixed in the documents
+
+Engine pipeline and floorplan changes after F7
+----------------------------------------------
+
+The engine changes that followed rows F1 to F7 were read in the same way,
+given the requirements, the documents and the change from ``8e5644f``. They
+are the return crossbar with its bank stage registers, four-entry return
+queues beside the lanes, credit pacing, the stage standing in for an empty
+queue, the one-hot head state and the two round-robin copies per lane, the
+``onehot_mux`` wrapper with its LUT4 form, the slice copies of the request
+crossbar's pair state and its round-robin index, the hash pipeline's copies
+of the stage enables and of the port select, and the bank block RAM sites
+and optional regions of ``flow/floorplan.py``. This gave rows G1 and G2.
+
+We ran the cases on the RTL at ``95949ce``. A testbench of the return
+crossbar alone, kept in the build folder, checked every lane result against
+a queue of each bank's results for 20,000 cycles per case: random traffic on
+all lanes, all eight banks offering to one lane, one bank sending to one lane
+every cycle while the others are idle, and an engine reset with 30 results
+held in the stages and queues, followed by a result in the first cycle after
+it. No result was lost, duplicated or reordered within a bank, and the
+simulation checks of the credit count and the copies stayed silent. The
+credit arithmetic holds: a result holds its credit for three cycles, so one
+bank sustains a result a cycle (shown by that case), and the four credits
+bound the stage and queue together at four. An uncontended result takes two
+cycles from the bank handshake to the lane register, as before the change,
+and with eight banks on one lane the longest wait was 31 cycles. Every copy
+(head state, round-robin pointer, pair state, winner register, stage enable)
+is loaded under the same condition as its original. ``make engine-test``
+passes (R1 at 15 and 18 cycles against 24), and ``make engine-equiv`` finds
+the ASIC and FPGA forms identical. The LUT4 values ``F888``, ``FFF8`` and
+``FFFE`` give the stated functions. The floorplan's column table was
+recomputed from the device's four block RAM rows (22, 46, 70 and 82, 52
+sites each) and matches, and the bank bands lie within logic rows 2 to 93.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - G1
+     - The synthesized return crossbar does not arbitrate as the RTL does.
+       Its round robin reads ``request[3'(b - k)]`` with the loop constants
+       ``b`` and ``k``, the construct that ``read_slang`` reads as out of
+       range where ``b - k`` is negative (28 of the 56 terms of each pick).
+       The output of ``read_slang`` and ``proc`` for the image, as
+       ``make synth`` reads it, holds 224 terms ``&& 1'hx`` (4 lanes, 2
+       copies, 28 terms), and the request crossbar and hash pipeline alone
+       hold none. On the return crossbar synthesized alone, bank 5 sends one
+       result to lane 0, and five cycles later banks 7 and 0 each send one
+       result to lane 0 in the same cycle. The RTL passes bank 7 and then
+       bank 0. The netlist picks both in one cycle, pops both queues and
+       loads the OR of the two heads, and bank 0's result is lost. With that
+       netlist in place of ``return_crossbar.sv``, the engine testbench fails
+       ``regs`` (lane event at bank 0 for port 8 slot 4, which holds no
+       call), ``uniform`` (wrong digest), ``mixed`` and ``reset``, while
+       ``r1_latency`` passes. The out-of-context runs of the return queues
+       beside the lanes and the floorplan runs were made on such netlists,
+       and the netlist smoke test's search for such selects predates the
+       change.
+     - major
+     - The index is written ``(b + 8 - k) % 8``, as in the request crossbar.
+       The out-of-context runs are repeated. A check that the output of
+       ``read_slang`` and ``proc`` for the image has no constant ``x`` term
+       would catch the construct in CI in under a minute.
+     - ``make netlist-smoke`` (outside CI, not run on this RTL), and the
+       engine testbench on a netlist of ``map_engine`` (not a make target)
+     - open
+   * - G2
+     - The floorplan's capacity check counts block RAM sites that the bank
+       RAMs already hold. The script fixes the 120 bank block RAMs to their
+       sites but counts every ``DP16KD`` site in a region's box as free. On
+       the netlist of ``make synth`` with ``FLOORPLAN_SHELL_REGIONS=1`` it
+       prints ``lanes (24, 40, 104, 80): DP16KD 8/70`` and ``all regions:
+       DP16KD 63/139``, where 20 and 81 sites are free. The committed boxes
+       still fit. With the lanes box planted as (44, 40, 78, 80), whose 30
+       sites all hold bank RAMs, the script prints ``DP16KD 8/30`` and
+       passes, although the lane RAMs have no legal site.
+     - minor
+     - Sites that hold a fixed cell are left out of the count of each
+       region and of the union.
+     - The planted box above, run to the script's output on the netlist of
+       ``make synth``
+     - open
