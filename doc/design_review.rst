@@ -516,7 +516,8 @@ sites each) and matches, and the bank bands lie within logic rows 2 to 93.
        change.
      - major
      - The index is written ``(b + 8 - k) % 8``, as in the request crossbar.
-       The out-of-context runs are repeated. A check that the output of
+       A copy so written gives no ``x`` term, and its netlist passes the
+       cases above. The out-of-context runs are repeated. A check that the output of
        ``read_slang`` and ``proc`` for the image has no constant ``x`` term
        would catch the construct in CI in under a minute.
      - ``make netlist-smoke`` (outside CI, not run on this RTL), and the
