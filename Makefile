@@ -36,13 +36,24 @@ FRAGMENTS := model/model.mk model/murphi/murphi.mk tests/model/model_tests.mk \
              tb/coverage.mk tests/flow/flow.mk
 include $(FRAGMENTS)
 
-.PHONY: all ci ci-prep deps docs lint pins synth pack pnr pnr-all bitstream planted-bugs full clean
+.PHONY: all ci ci-prep deps docs lint elab-xcheck pins synth pack pnr pnr-all bitstream planted-bugs full clean
 
 all: lint pins synth pack
 
 # LINT
 lint: $(ECP5_CELLS)
 	@flow/lint.sh $(RTL_FILES) && echo "PASS lint" || { echo "FAIL lint"; exit 1; }
+
+# UNKNOWN CONSTANTS AFTER ELABORATION
+# read_slang gives an out-of-range select the value x, and synthesis may then
+# pick any value for it, so the elaborated design is checked before synthesis.
+elab-xcheck: $(ECP5_CELLS)
+	@mkdir -p build/xcheck
+	@printf '%s\n' $(RTL_FILES) $(ECP5_CELLS) > build/xcheck/files.f
+	@yosys -q -l build/xcheck/yosys.log -p "read_verilog -lib +/ecp5/cells_ff.vh +/ecp5/cells_io.vh; \
+	    read_slang -DFPGA_MACROS --top top -f build/xcheck/files.f; hierarchy -top top; proc; \
+	    write_verilog -noattr build/xcheck/proc.v" > /dev/null || { echo "FAIL elab-xcheck: Yosys"; exit 1; }
+	@python3 flow/elab_xcheck.py build/xcheck/proc.v
 
 # PINS
 pins:
@@ -102,7 +113,7 @@ docs:
 # CONTINUOUS INTEGRATION
 # Synthesis runs beside the simulations, and each check prints its own
 # PASS or FAIL line for the tally in .ci/run.
-CI_CHECKS := lint pins docs model-test engine-test unit-test host-test seq-test \
+CI_CHECKS := lint elab-xcheck pins docs model-test engine-test unit-test host-test seq-test \
              top-test top-xcheck pack planted-bugs flow-test
 
 ci: $(addprefix ci-,$(CI_CHECKS))

@@ -520,9 +520,10 @@ sites each) and matches, and the bank bands lie within logic rows 2 to 93.
        cases above. The out-of-context runs are repeated. A check that the output of
        ``read_slang`` and ``proc`` for the image has no constant ``x`` term
        would catch the construct in CI in under a minute.
-     - ``make netlist-smoke`` (outside CI, not run on this RTL), and the
-       engine testbench on a netlist of ``map_engine`` (not a make target)
-     - open
+     - ``make elab-xcheck`` in CI, which fails on the old return crossbar
+       with 224 ``&& 1'hx`` terms and passes now, and ``make netlist-smoke``
+       (outside CI)
+     - fixed
    * - G2
      - The floorplan's capacity check counts block RAM sites that the bank
        RAMs already hold. The script fixes the 120 bank block RAMs to their
@@ -537,5 +538,7 @@ sites each) and matches, and the bank bands lie within logic rows 2 to 93.
      - Sites that hold a fixed cell are left out of the count of each
        region and of the union.
      - The planted box above, run to the script's output on the netlist of
-       ``make synth``
-     - open
+       ``make synth`` (not repeated after the fix). With the fix the script
+       prints ``lanes (24, 40, 104, 80): DP16KD 8/20`` and ``all regions:
+       DP16KD 63/87``
+     - fixed

@@ -26,12 +26,15 @@ for name, cell in ctx.cells:
     if match and cell.type == "DP16KD":
         banks.setdefault(int(match.group(1)), []).append((name, cell))
 
+fixed_cells, fixed_sites = set(), set()
 for bank, (row, first) in PLAN.items():
     cells = sorted(banks[bank])
     if len(cells) > 15:
         raise RuntimeError(f"bank {bank} has {len(cells)} block RAMs, the plan gives it 15")
     for (name, cell), site in zip(cells, rows[row][first:first + 15]):
         cell.setAttr("BEL", site[2])
+        fixed_cells.add(name)
+        fixed_sites.add(site[2])
     print(f"floorplan: bank {bank} on row {row}, sites {first} to {first + len(cells) - 1}")
 
 # BANK REGIONS
@@ -125,14 +128,17 @@ for name, cell in ctx.cells:
         if region is None:
             continue
     ctx.constrainCellToRegion(name, region)
-    members[region][cell.type] = members[region].get(cell.type, 0) + 1
+    if name not in fixed_cells:
+        members[region][cell.type] = members[region].get(cell.type, 0) + 1
 
 # CAPACITY
+# The fixed bank block RAMs and their sites are left out of the counts, so a
+# region is checked against the sites that are still free.
 capacity = {region: {} for region in boxes}
 union = {}
 for bel in ctx.getBels():
     kind = ctx.getBelType(bel)
-    if kind not in PLACEABLE:
+    if kind not in PLACEABLE or str(bel) in fixed_sites:
         continue
     location = ctx.getBelLocation(bel)
     inside = False

@@ -857,6 +857,9 @@ name.
      - written for the testbench, ``tb/netlist/ecp5_clock_io_sim.sv``
    * - ``TRELLIS_IO`` (SDRAM data and MDIO pads)
      - written for the testbench, ``tb/netlist/ecp5_clock_io_sim.sv``
+   * - ``DELAYG`` (RGMII receive and FT232H inputs), passed through with no
+       delay
+     - written for the testbench, ``tb/netlist/ecp5_clock_io_sim.sv``
 
 - The block RAM models of the engine testbench (``tb/engine/ecp5_ebr_sim.sv``)
   do not fit the netlist. Synthesis infers block RAMs for the clock-crossing

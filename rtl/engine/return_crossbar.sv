@@ -24,10 +24,12 @@ module return_crossbar
     for (int b = 0; b < 8; b++) begin
       round_robin[b] = request[b];
       passed         = 1'b0;
+      // The index is kept non-negative, because read_slang reads a select
+      // by a negative constant as out of range even inside a cast.
       for (int k = 1; k < 8; k++) begin
-        if (3'(b - k) == last)
+        if (3'((b + 8 - k) % 8) == last)
           passed = 1'b1;
-        if (!passed && request[3'(b - k)])
+        if (!passed && request[(b + 8 - k) % 8])
           round_robin[b] = 1'b0;
       end
     end

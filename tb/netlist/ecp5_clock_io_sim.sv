@@ -218,3 +218,17 @@ module TRELLIS_IO (
   end
 
 endmodule
+
+// The input delay line is timing only, so the model passes its input through
+// at once whatever the step count.
+module DELAYG (
+  input  A,
+  output Z
+);
+
+  parameter DEL_MODE  = "USER_DEFINED";
+  parameter DEL_VALUE = 0;
+
+  assign Z = A;
+
+endmodule
