@@ -39,7 +39,8 @@ module netlist_harness (
 
   // NOT VISIBLE AT THE PINS
   output logic            engine_ready,
-  output logic [7:0]      domain_rst_n
+  output logic [7:0]      domain_rst_n,
+  output int              usb_resets
 );
 
   // The smoke test reads the engine status over the host link and never
@@ -166,5 +167,13 @@ module netlist_harness (
     .refresh_count (sdram_refreshes),
     .initialized   (sdram_initialized)
   );
+
+  // USB RESETS
+  // Only the button resets the USB side of the netlist, so its presses stand
+  // in for the resets that the chip model counts.
+  initial usb_resets = 0;
+
+  always @(negedge btn_reset_n)
+    usb_resets = usb_resets + 1;
 
 endmodule

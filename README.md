@@ -32,14 +32,15 @@ nextpnr-ecp5 0.11, Verilator 5.046, Icarus Verilog 13, g++ 12 and Python 3.
 | Command | What it runs |
 |---|---|
 | `bash .ci/run` | the CI set below, ending with `N passed, N failed` |
-| `make ci` | lint, pin check, documents, model tests, engine tests, unit tests, host and trace tests, sequencer tests, top-level tests, four-state run, synthesis and pack, planted bugs, checks of the place-and-route report |
+| `make ci` | lint, the check of the elaborated image for unknown constants, pin check, documents, model tests, engine tests, unit tests, host and trace tests, sequencer tests, top-level tests, four-state run, synthesis and pack, planted bugs, the checks of the place-and-route report on small blocks |
 | `make engine-rates` | full-length engine rate runs (1,000,000 calls each) |
 | `make engine-equiv` | ASIC against FPGA wrapper sides, cycle for cycle |
 | `make coverage` | line coverage of the RTL over the CI simulations |
 | `make top-full` | longer top-level runs |
-| `make model` | Murphi protocol models (needs Debian's `rumur`) |
+| `make model` | Murphi protocol models (needs Debian's `rumur`, which `make deps` installs) |
+| `make netlist-smoke` | the top-level smoke test on the synthesized netlist through the pins (about 25 minutes, outside CI) |
+| `make tx-equiv`, `make tx-ooc` | the transmitter against an earlier revision, and alone at 166 MHz |
 | `make pnr SEED=n`, `make pnr-all` | place and route of the whole image on one or four seeds (router1, at most four hours a seed) |
-| `make flow-test` | the hold, crossing and I/O budget sections of `flow/timing_report.py` on small routed blocks, clean and with planted faults (in CI) |
 | `make full` | every full-size result from committed files |
 
 The test command for CI is `bash .ci/run`.
