@@ -59,34 +59,30 @@ owns most of its cells.
 What nextpnr did
 ----------------
 
-The image places with the static placer in about fifteen minutes, and it
-routed with router1 on seed 4 (``runs/second_pnr.md``). The picture in
-``runs/second_placement.png`` is the placement of commit 2da8496 on seed 1,
-written by ``flow/dump_placement.py`` before routing. From it:
+With the bank block RAM sites fixed, the image places with the static
+placer in about half an hour and routes with router1 in about three hours
+(``runs/third_pnr.md``). The picture in ``runs/third_placement.png`` is the
+routed committed seed 4 of commit 475ff13. From it:
 
-- Each bank's logic forms one patch next to block RAM. Banks 0, 1, 5, 6 and
-  7 sit around the two lower RAM rows, banks 2 and 3 at the right edge
-  around row 46, and bank 4 at the left edge. Banks 2, 5 and 7 are split in
-  two patches, because nextpnr has no reason to keep a bank's RAMs
-  together.
-- The rest of the engine forms a band across the full width of the die
-  between the sequencers and the banks, rather than a block in the middle.
-- The sequencers fill the upper left and middle of the die around the two
-  upper RAM rows.
+- Each bank's logic forms one patch around its run of sites: banks 5, 6 and
+  0 along the bottom edge, banks 4, 7 and 1 above them around row 70, and
+  banks 2 and 3 around row 46 in the middle and at the right.
+- The crossbars, hash pipelines and reorder lanes (dark grey) fill the rows
+  between the bank patches and a band under row 46, rather than one block in
+  the middle.
+- The sequencers fill the upper left and middle of the die and reach down
+  into the rows between banks 2 and 7. The request handshake between a
+  hash pipeline and a sequencer crosses the die, and it is the engine
+  clock's worst path on this image.
 - The trace store sits under the top edge at the right, next to the SDRAM
-  pins, and the host bridge at the right edge, as planned. The packet ports
-  sit at the top left and top right near their pins, with part of their
-  logic among the sequencers.
+  pins, with the host bridge at the right edge. The packet ports sit at the
+  top left and top right near their pins, with part of their logic among
+  the sequencers.
 
-router2's congestion map puts the worst area around the trace store, where
-the engine's return lanes were pulled next to it because the trace window
-taps their results, and a second one along RAM row 46, around banks 2 and 3
-and the sequencers next to them. The engine alone, placed out of context at
-about half of the device, routes with router1 at 55.14 MHz, and its worst
-path crosses 66 columns between a bank's block RAM and its capture
-register. ``flow/floorplan.py`` fixes each bank's fifteen block RAMs to a run
-of fifteen sites in one RAM row (banks 5, 6 and 0 on row 82, banks 4, 7 and 1
-on row 70, banks 2 and 3 on row 46) before placement.
+On the earlier image of commit 2da8496 router2's congestion map put the
+worst areas around the trace store, where the return lanes were pulled next
+to it by the window tap, and along RAM row 46 around banks 2 and 3. The
+window tap now has a register stage beside the engine (``runs/trace_ooc.md``).
 
 Regions
 -------

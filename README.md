@@ -47,84 +47,111 @@ The test command for CI is `bash .ci/run`.
 
 ## Status
 
-The RTL figures below come from commit 2da8496 (the engine RTL is the same
-as at 0894df1) unless a row names another run. The full-size place-and-route
-records are `runs/first_pnr.md` and `runs/second_pnr.md`.
+Release 1.0 is not cut: the image is not closed at full size. The figures
+below name the commit and command of the run that made them. The design as
+it stands is commit bcec14d for the RTL, and later commits change only
+documents, test harnesses and run records.
 
 ### Targets of the requirements
 
 | Target | Measured | Run | Met |
 |---|---|---|---|
-| Uniform hash keys, 30 % atomics, at least 0.9 calls a cycle | 2.472 calls a cycle | `make engine-rates` (1,000,000 calls) at 7bdd890 | yes, in simulation |
-| A quarter of all calls on one key, at least 0.5 calls a cycle | 1.845 calls a cycle | `make engine-rates` (1,000,000 calls) at 7bdd890 | yes, in simulation |
+| Uniform hash keys, 30 % atomics, at least 0.9 calls a cycle | 2.472 calls a cycle | `make engine-rates` (1,000,000 calls) at 390999a | yes, in simulation |
+| A quarter of all calls on one key, at least 0.5 calls a cycle | 1.845 calls a cycle | `make engine-rates` (1,000,000 calls) at 390999a | yes, in simulation |
 | Uncontended lookup within 24 cycles | hash miss 15, four-level LPM 18 cycles from acceptance (16 and 19 from the first offer) | `make engine-test` (R1) at 7bdd890 | yes, in simulation |
-| Results in issue order, bit for bit against the model | no mismatch in the engine runs and 17 top-level runs | `make engine-test`, `make top-test` in the CI run at 8c5c15e | yes, in simulation |
-| No frame dropped at minimum size | 1.488 Mframe/s a port on four ports, senders 100 ppm fast, no bridge drop | `make top-test` | yes, in simulation |
-| About 55,000 LUTs and 142 block RAMs | 55,262 LUTs and 174 block RAMs | `make synth` | no, see the known issues |
-| Closed at full size on the device, every clock met | routed on seed 4 at 67 % of the logic cells: clk_eng 55.24 MHz (50), clk_sdram 94.79 (100), clk_tx 112.32 (125), receive and USB clocks met, no hold violation, every crossing inside its bound; seeds 1 to 3 did not finish routing | place and route of commit 2da8496 with the options of `flow/pnr.sh`, seed 4, `runs/second_pnr.md` | no |
-| Line coverage of at least 90 % | 98.0 % (2,582 of 2,634 lines) | `make coverage` | yes |
+| Results in issue order, bit for bit against the model | no mismatch in the engine runs and the 28 top-level runs | `make engine-test`, `make top-test` (CI_RUN_LINE) | yes, in simulation |
+| No frame dropped at minimum size | 1.488 Mframe/s a port on four ports, no bridge drop | `make top-test` | yes, in simulation |
+| Every packet-path call in the trace | 900 of 900 records after an engine reset in mid-traffic, none dropped | `make top-test` (`trace_lossless`) | yes, in simulation |
+| About 55,000 LUTs and 142 block RAMs | 59,138 LUTs and 183 block RAMs | `make synth` at bcec14d | over the estimates, see *Resources* |
+| Closed at full size, every clock met on the committed seed and one other | committed seed 4 at commit 475ff13: every clock but clk_eng met (clk_tx 125.44, clk_sdram 111.97 MHz, clk_eng 41.49 MHz), hold met; seed 2: clk_eng 44.47, clk_tx 124.05 MHz | `flow/pnr.sh` on the netlist of `make synth` at 475ff13, seeds 4 and 2, `runs/third_pnr.md` | no |
+| Line coverage of at least 90 % | 98.7 % (2,784 of 2,821 lines) | `make coverage` at 390999a | yes |
+| Smoke test on the synthesized netlist | 87 host calls and 84 trace records through the pins match the model | `make netlist-smoke` at bcec14d (harness fixed at 9b52b76) | yes |
+
+The latest routed images are recorded in `runs/third_pnr.md`. The
+committed seed of commit 475ff13 meets every clock but the engine clock,
+whose worst path is now the handshake from a hash pipeline's grant to a
+sequencer. The design as it stands (bcec14d) was being placed and routed on
+all four seeds under `make pnr-all` in a clean clone when these figures were
+written.
 
 ### What has run
 
-- Lint of the whole design in Verilator (`-Wall`) and Icarus 13, and
-  elaboration in Yosys `read_slang` (`make lint`).
-- The reference model's 30 unit tests, written from the specification
-  (`make model-test`).
+- Lint of the whole design in Verilator (`-Wall`) and Icarus 13, elaboration
+  in Yosys `read_slang`, and a check that the elaborated image uses no
+  unknown constant outside a multiplexer arm (`make lint elab-xcheck`).
+- The reference model's unit tests, with the sequencer rate rules checked
+  against the model (`make model-test`).
 - The engine testbench: random traffic on all sixteen ports with random
-  back-pressure, commit-order replay after the acceptance-order checks, and
-  the directed tests R1, R3, R6, R7, bucket full, engine reset,
-  `packet_priority` and `reader_wait` (`make engine-test`); the wrapper
-  equivalence of the ASIC and FPGA sides (`make engine-equiv`).
-- Unit tests of the async FIFO and a packet port, the host bridge and trace
-  store, and a sequencer with and without host mode (`make unit-test
-  host-test seq-test`).
-- The top-level testbench through the pins, and a four-state Icarus run
-  after reset (`make top-test top-xcheck`).
-- Both Murphi models with every rule on and each rule switched off
-  (`make model`, seven minutes at commit 9928b18).
-- Line coverage over the CI simulations (`make coverage`, 98.0 % at
-  2da8496, `doc/spec/verification.rst`).
-- Synthesis of the whole image and packing for the device (`make synth pack`).
-- Out-of-context timing at 66.7 MHz of each bank, a hash pipeline, the four
-  pipelines with the request crossbar, a sequencer with and without host
-  mode and the host bridge (`runs/bank_area.md`, `runs/hash_area.md`,
-  `runs/sequencer_area.md`, `runs/shell_area.md`), and of the whole engine
-  with its block RAMs floorplanned (`runs/engine_ooc.md`).
-- Placement of the whole image on four seeds, routing by router1 and
-  router2, and a routed image on seed 4 with its timing report and packed
-  bitstream (`runs/second_pnr.md`).
-- The planted-bug table (`make planted-bugs`, `tests/cases/planted_bugs.tsv`):
-  a pin constraint, the async FIFO's reset handshake and the hash
-  pipeline's arbitration are each caught by the check named in their row.
-  A fault drawn into the reorder buffer's release pointer is equivalent
-  (the pointer then steps the other way) and stays listed.
-- `bash .ci/run` in a fresh clone with an empty HOME at commit 8c5c15e:
-  120 passed, 0 failed, in 10 minutes on this machine.
+  back-pressure, commit-order replay after the acceptance-order checks, the
+  directed tests and nine replays of Murphi traces (`make engine-test`), and
+  the wrapper equivalence of the ASIC and FPGA sides (`make engine-equiv`).
+- Unit tests of the async FIFO, a packet port with the receive reset swept
+  over a frame's end, the host bridge with the FT232H flags rising in mid
+  burst, the trace store with four-record bursts and the readout flush, and
+  a sequencer with its rate rules for every `RATE` and every one- and
+  two-bit result error (`make unit-test host-test seq-test`).
+- The top-level testbench through the pins (28 runs in CI): frames, minimum
+  rate, clock stop, each reset alone, host calls, decoded transmit frames,
+  the receive reset at a frame's end, the trace window read through the
+  bridge, the lossless trace, same-key contention with the commit-order
+  replay, the sequencer rate and signature, and the readout flush. A
+  four-state Icarus run after reset (`make top-test top-xcheck`).
+- Both Murphi models (`make -k model` with `MURPHI_THREADS=3` at commit
+  2b54b63, `doc/spec/protocol_models.rst`). The bank pipeline model, now
+  the bank as built, passes in 158 s, and each rule switched off gives its
+  counterexample. The message model's passing run was cut at five minutes
+  with three threads, and took 115 s with every hardware thread in an
+  earlier run. `make model` was not run at the final commit.
+- Line coverage over the CI simulations (`make coverage`, 98.7 % at
+  390999a).
+- The netlist smoke test (`make netlist-smoke`, `doc/spec/top_verification.rst`).
+- Out-of-context timing of the transmitter, the trace store, the host
+  bridge, a sequencer and the engine (`runs/tx_timing.md`,
+  `runs/trace_ooc.md`, `runs/usb_pin_flops.md`,
+  `runs/sequencer_rate_signature.md`, `runs/engine_ooc.md`,
+  `runs/engine_floorplan.md`).
+- The checks of the routed report (hold with evidence that the min-delay
+  analysis ran, every crossing instance by name, the SDRAM and FT232H
+  budgets, the I/O-cell registers) on small routed blocks with planted
+  faults (`make flow-test`, in CI) and on the routed seed 4 image of
+  2da8496 (`runs/routed_checks.md`).
+- Place and route of the whole image (`runs/third_pnr.md`).
+- The planted-bug table (`make planted-bugs`).
+- `bash .ci/run` in a fresh clone with an empty HOME: CI_RUN_LINE.
 
 ### Resources
 
-From `make synth` at commit 2da8496 (Yosys `synth_ecp5 -nowidelut`). LUT
+From `make synth` at commit bcec14d (Yosys `synth_ecp5 -nowidelut`). LUT
 counts a carry cell as two LUTs and a distributed RAM as six, as the packer
-does. The split by unit follows the names of the cells' output nets, and
-cells at a unit's edge can carry a neighbour's name, so a unit's figure moves
-by up to several hundred LUTs between runs of unchanged RTL. The total and
-the figures of units synthesized alone are the reliable ones.
+does. The split by unit follows the names of the cells' output nets, so a
+unit's figure moves by up to several hundred LUTs between runs of unchanged
+RTL. The total and the figures of units synthesized alone are the reliable
+ones. The LUT and block RAM figures of the requirements are estimates, and
+no function was cut to meet them.
 
-| Unit | LUT | Budget | FF | Block RAM | Budget |
+| Unit | LUT | Estimate | FF | Block RAM | Estimate |
 |---|---|---|---|---|---|
-| Bank controllers (8) with both LPM walkers | 21,301 | 17,600 + 3,000 | 8,734 | 120 | 96 |
-| Rest of the engine | 14,490 | 12,600 | 12,913 | 8 | 8 |
-| Packet ports (4) | 6,042 | 8,800 | 5,005 | 16 | 16 |
-| Sequencers (12) | 8,672 | 8,400 | 7,317 | 12 | 12 |
-| Trace store | 2,943 | 3,000 | 1,908 | 16 | 16 |
-| Host bridge | 1,226 | 1,500 | 997 | 2 | 2 |
-| Top and shell status | 588 | | 488 | 0 | |
-| Total | 55,262 | 55,000 | 37,362 | 174 | 150 |
+| Bank controllers (8) with both LPM walkers | 21,229 | 17,600 + 3,000 | 8,716 | 120 | 96 |
+| Rest of the engine | 19,593 | 9,000 + 3,600 | 17,274 | 8 | 8 |
+| Packet ports (4) | 6,126 | 8,800 | 5,062 | 16 | 16 |
+| Sequencers (12) | 7,647 | 8,400 | 6,337 | 12 | 12 |
+| Trace store | 2,637 | 3,000 | 2,148 | 25 | 8 |
+| Host bridge | 1,357 | 1,500 | 1,065 | 2 | 2 |
+| Top and shell status | 549 | | 851 | 0 | |
+| Total | 59,138 | 55,000 | 41,453 | 183 | 142 |
 
-After packing the image takes 56,484 of 83,640 logic cells (67 %), 37,242
-flip-flops (44 %), 174 of 208 block RAMs and all 134 pins. The 24 block RAMs
-over the plan hold the banks' output queues, which were moved out of LUT RAM
-to save logic.
+The 41 block RAMs over the estimate are:
+
+- 24 in the banks, whose output queues (three a bank) moved from LUT RAM to
+  block RAM to save logic: 8 x (12 + 3) = 120 against 8 x 12 = 96.
+- 17 in the trace store: the window takes 11 (four 96-bit lane results a
+  cycle), the four per-port record FIFOs 12 (96 bits by 512 each, sized for
+  the largest burst without a drop) and the readout FIFO 2, so 25 against 8.
+
+The rest of the engine is 19,593 LUTs against 12,600 because the return
+queues, the select copies of the crossbars and pipelines and the slices of
+the crossbar added about 3,800 LUT4 and 3,350 flip-flops to bound the
+fanout of the select nets (`runs/engine_ooc.md`).
 
 ## Known issues
 
@@ -134,52 +161,51 @@ each.
 
 ### Closure and size
 
-- The image is not closed. At commit 2da8496 it routed on seed 4 (static
-  placer, router1, 5,690 s of routing) and its bitstream packs, but clk_tx
-  reaches 112.32 MHz against 125 and clk_sdram 94.79 against 100
-  (`runs/second_pnr.md`). Their worst paths are the transmit generator's
-  phase count and the trace store's full flag into its write FIFO's flush
-  request. Seeds 1 to 3 had 68,000 to 98,000 arcs unrouted after about two
-  hours and were stopped, and router2 stalls on every seed, so the release
-  rule (the committed seed and one of three others) is not met.
-  `flow/seed.txt` is now 4, the seed that routed.
-- The engine clock meets 50 MHz at 55.24 MHz, short of the one-third margin
-  that the unit goal (66.7 MHz) keeps. Its worst path is the return
-  crossbar's lane arbitration, from one bank's return queue through the
-  round-robin and the pop to another bank's queue. Placed alone, the engine
-  reaches 55.14 MHz, and 61.49 MHz with `flow/floorplan.py`, which fixes
-  each bank's block RAMs to a run of sites and halves the unrouted arcs of
-  the whole image after 98 minutes. The script is not yet part of
-  `flow/pnr.sh`. The return queues now sit beside the lanes behind a
-  credit-paced stage register, and the wide selects and load enables of the
-  crossbars and pipelines run on copies of their state flops, none above 69
-  loads apart from a pipeline's descriptor select (160). The full image has
-  not been placed with this change. Placed alone, the engine now misses
-  66.7 MHz at 52.19 and 53.44 MHz (seeds 1 and 2), against 56.95 MHz on
-  seed 1 before the change, and on all of these runs its worst path is bank
-  7's acceptance logic, which the placer splits between the bank's RAM row
-  and an area 40 rows away (`runs/engine_ooc.md`).
-- The return queues and the select copies add about 3,800 LUT4 and 3,350
-  flip-flops to the engine (`runs/engine_ooc.md`). The image figures above
-  were taken before them.
-- Routing congestion sits around the trace store and along RAM row 46
-  around banks 2 and 3, and the wide selects of the crossbars are the most
-  congested nets.
-- The image is 262 LUTs over the requirement's size of about 55,000 LUTs
-  and 32 block RAMs over its 142. The banks with their walkers are 21,301
-  against 20,600 (bank 1 alone is 2,524 against about 2,200, held by the two
-  key copies and the execute copy of its call table), the sequencers 8,672
-  against 8,400 and the four hash pipelines about 5,320 logic cells against
-  3,600. About 840 cells of each pipeline are the port select and the route
-  and park select that the caller contract needs, so the rest of the engine
-  is 14,490 against its 12,600.
-- Bank 0 meets 66.7 MHz out of context on seed 1 by 2.4 % (68.30 MHz at
-  commit eb6f662).
-- The four-seed release runs and the netlist smoke test have not run, and
-  the bitstream was not loaded on a board.
+- The image is not closed. At commit 475ff13 the committed seed 4 meets
+  every clock (clk_tx 125.44 MHz, clk_sdram 111.97, the receive clocks
+  129.12 and up, usb_clkout 86.73) and hold, but clk_eng reaches 41.49 MHz
+  against 50, and seed 2 44.47 MHz with clk_tx at 124.05 (`runs/third_pnr.md`).
+  The worst path of both runs from the request crossbar's pair acceptance
+  through a hash pipeline's grant, which is the port's ready, into a
+  sequencer's rate credit and output register, with 21 ns of its 24 ns in
+  routing across the die. The next fix is a registered grant to the
+  sequencer ports with a second sequencer output register, or the
+  sequencers placed beside the pipelines. The release rule (every clock on
+  the committed seed and one other, all four seeds reported) is not met, and
+  no seed of commit bcec14d had finished routing when this was written.
+- The netlists of the routed runs (475ff13 and earlier) carry the unknown
+  selects described under *Engine*, so their timing is for slightly
+  different logic than the RTL.
+- The engine placed alone out of context reaches 52.19 and 53.44 MHz
+  (seeds 1 and 2, commit 7bdd890) against the unit goal of 66.7 MHz, with
+  its worst path in bank 7's acceptance logic, which the placer splits
+  between the bank's RAM row and an area 40 rows away. Regions around each
+  bank (`FLOORPLAN_BANK_REGIONS=1`) raised the placement estimate from 43.97
+  to 51.69 MHz but routed more slowly, so they are off by default
+  (`runs/engine_floorplan.md`). These runs were made on netlists in which
+  the return crossbar's round robin was wrong (review row G1), so their
+  figures are for a slightly different circuit.
+- The shell regions of the floorplan (`FLOORPLAN_SHELL_REGIONS=1`), which
+  keep the sequencers, trace store, bridge and packet ports near their pins,
+  stalled the static placer's strict legalisation for more than fifteen
+  minutes on two tries and are off by default.
+- The image is 4,138 LUTs and 41 block RAMs over the requirements'
+  estimates (*Resources*).
+- Router1 needs about three hours for this image (10,423 s for the routed
+  seed 3 below), close to the flow's four-hour limit, and router2 diverges
+  on it.
 
 ### Engine
 
+- Yosys's `read_slang` reads a select by a negative constant, even inside a
+  cast, as out of range and gives it the value x. This broke the request
+  crossbar's and the return crossbar's round robins in the synthesized
+  netlist (found by the netlist smoke test and review row G1), and an
+  assignment in the reset branch alone made the SDRAM CKE flop unknown. The
+  RTL now avoids both constructs and `make elab-xcheck` fails on an unknown
+  constant outside a multiplexer arm. The check lets any constant through
+  that is an argument of a parallel case, so an unresolved case select
+  would pass it.
 - The key hash depends on the key only through two 32-bit XOR folds, so
   structured key sets can collide (the all-ones key hashes like the all-zeros
   key). The model shares the hash, so results still match.
@@ -201,91 +227,108 @@ each.
 - The spare bits of a hash entry are written as zero, and a hash write copies
   them from the first word read. No call returns them, so no test can tell
   this from keeping them. A new writer of bank words must revisit it.
+- The select copies are compared with their originals by simulation checks
+  only, and whether synthesis kept them was checked through the fanout of
+  the nets (`flow/fanout_report.py`), since Yosys renames many flops. A
+  pipeline's descriptor select still reaches 160 loads.
 - The FPGA side of the wrapper equivalence test runs on behavioural models
   of DP16KD and PDPW16KD written for the testbench, because Yosys ships
-  both only as black boxes. The slice multiplexer wrappers (`mux4`,
-  `mux4_masked`, `mux8`, `mux16`) are checked by that test and by placement
-  alone, not on a routed image.
+  both only as black boxes.
 
 ### Shell
 
 - Only sequencer 0 (request port 4) has host mode, and the host bridge
-  answers a host call to any other port with reason 5. One port is enough to
-  build the LPM tries, but host calls can no longer run on several ports at
-  once, and after a timed-out host call the response of the next one waits
-  until the late result has been dropped. After an engine reset the host
-  must put sequencer 0 back into host mode (review row E2, tested by
-  `host_engine_reset`).
-- The SDRAM interface timing budget rests on assumed device, board and I/O
-  figures, with 0.65 ns of margin, and is not checked against a routed
-  design.
+  answers a host call to any other port with reason 5. After an engine
+  reset the host must put sequencer 0 back into host mode (review row E2,
+  tested by `host_engine_reset`).
+- At the top level a sequencer issues at most one call every five cycles
+  (the generator's four and the engine's acceptance one cycle after the
+  offer), so `RATE` values of 52 and above give 51.2 calls per 256 cycles.
+  A second output register (about 200 flip-flops a sequencer) would lift
+  this. Up to 51 the rate is exact. A `RATE` written during a run is not
+  tested, and the rate bounds across two runs are argued, not simulated.
+- The signature keeps every one- and two-bit error of one result, but 35 of
+  the 47,905 three-bit errors of one result cancel, and errors spread over
+  two results can cancel. Its linearity is checked on 200,000 random
+  inputs, not proved.
+- The trace drops and counts records while the SDRAM side is in reset and
+  in its 200 us power-up wait after it, when the port FIFOs fill in about
+  115 us at line rate. An engine reset ends the trace run, so the host
+  enables tracing again within the 512-cycle bank clear to keep the burst
+  that follows. A run started while the port FIFOs still hold records of
+  the last run takes them. The lossless test covers the burst after an
+  engine reset, not the backlog behind a hot key.
+- The fix that clears the SDRAM side's drop count when a run starts has no
+  test, which would need a full stop-mode store (5.6 million records).
+- The RGMII budgets rest on nextpnr's clock network model, which gives the
+  global network no delay and every pip a flat 0.05 ns, and on assumed
+  figures: the DELAYG step (25 ps) with no fixed delay, the PHY's setup and
+  hold of 1.0 ns, internal delay on both PHY clocks set by straps, and jitter
+  and skew of 0.1 ns each. The image has no MDIO master, so a PHY that needs
+  a register write for its delay mode cannot work with it.
+- The FT232H pins have their flops in the I/O cells with a 127-step delay
+  line on every input. The hold margin of 0.7 ns rests on the 25 ps step
+  and an assumed clock insertion of 3.5 ns, and the replay of refused bytes
+  assumes TXE# stays high for at least two edges. A host call takes two
+  more `clk_usb` cycles than before (717 against 683 ns for an echo).
+- The receive reset rule (a frame whose last byte was sampled three edges
+  before the reset counts as good, two or fewer as partial) is checked with
+  the simulation's capture model. In the device the boundary can move by
+  one edge. A receive clock that restarts within a fraction of a nanosecond
+  of the clock-loss flag can count a cut frame as a runt or bad FCS (review
+  row F6).
+- The SDRAM pad check tests only that each I/O cell is in its registered
+  mode. The FT232H and PHY reset pins are checked by their flop connections.
 - The IDDRX1F and ODDRX1F edge order, the FT232H protocol details (the
   SIWU# pulse in particular) and the PLL fine-phase direction are taken from
   our reading of the documentation and were not checked on hardware or a
   vendor model.
-- The trace store drops (and counts) records when four records a cycle
-  arrive for more than about 20 cycles, as after an engine reset when the
-  bridges empty. A 100-cycle burst stored 163 and dropped 237.
-- The sequencer signature folds each 67-bit result to 32 bits before the
-  signature register, so some two-bit errors within one result cancel.
-- A sequencer issues at most one generated call every four cycles, and its
-  rate credit is capped at 256, so the issue period is ceil(256 / RATE)
-  cycles: RATE 51 gives 42.7 calls per 256 cycles rather than 51 (review
-  row C3).
-- A host call waits four cycles for its handshake, since sequencer 0 loads
-  the key a word a cycle. It relies on the bridge holding the call stable
-  while its valid is high, which `host_command` does.
 - Parking a blocked sequencer call in each hash pipeline lets one sequencer
   call per pipeline be in flight, which caps the twelve sequencers at one
   call a cycle in all and cost 3.5 % of the uniform rate.
-- The crossing check uses the worst routed path of each clock pair. It does
-  not check that every synchronizer's first flop is fed by a register.
-- `make pack` straight after `make synth` once failed to parse
-  `build/synth/top.json` ("unexpected end of input"). A second run passed
-  and the failure was not seen again.
+- The crossing check compares a FIFO memory's two clocks as a set, so a FIFO
+  row with its direction swapped passes and only its synchronizer rows catch
+  it. It ties flops to rows by name prefixes, and a new crossing inside a
+  packet port would be absorbed by that port's handshake row. Synchronizers
+  fed from a pad or the PLL lock have no routed bound. nextpnr gives every
+  pin on the global clock network 0 ns, so the clock insertion and skew
+  figures of the budgets pass by default.
 
 ### Verification
 
-- At commit 2cbd85d `make top-test` stops at 18 ns, because the return
-  crossbar's simulation check that its head copies agree with the queue
-  runs before the first reset, and the top-level testbench starts every
-  flop at zero. With the check held off for the first 10 us (a copy of the
-  RTL) all 28 top-level runs pass.
-- The top-level testbench decodes the transmit frames only in `transmit`
-  and `transmit_reset` (`reset_tx` counts them) and does not test a launch
-  that meets a frame on the line. Only the tests that use the engine probe
-  read the trace window and replay the engine's commit events. The others
-  are exact because no two ports write one entry.
+- The tests that use the engine probe (`tb/top/engine_probe.sv`) replay the
+  engine's commit events. The older top-level tests are exact because no
+  two ports write one entry. The probe depends on hierarchical names inside
+  the engine, and its planted fault in `contention` is also caught by
+  `min_rate` and `host_sequencer`.
+- The trace window test compares idle lanes by their valid bit and stamps
+  by their steps. No test sees the arm and disarm boundary that the tap
+  register moved by one lane cycle (review row F5).
 - `rx_reset_end` times the receive reset from the host link against a
   measured latency, so where inside a receive cycle it lands is not
-  controlled. `readout_flush` holds the trace readout stream through a
-  probe (`tb/top/readout_probe.sv`), as the host-call tests hold port 4
-  results, because no host traffic keeps the readout back for 1.1 ms.
-- The Murphi message model holds one hash call per port (two ran past five
-  minutes), merges execute and write-back, and reads two trie levels. The
-  pipeline model has no liveness property, because rumur's liveness check
-  did not finish in five minutes even at three slots.
-- The pipeline model has no park-new state and no entry compare in the
-  accept cycle, which the bank's fourth area round added, so it models the
-  chains as they were before that round.
-- The pipeline model's reader serves calls in queue order and frees a slot
-  at the end of write-back, while the RTL picks the oldest waiting call and
-  frees the slot at execute. Both are allowed, but the model does not check
-  the RTL's choice.
-- The host-call tests (`host_port_rule`, `sequencer_no_host`,
-  `host_pipeline`, `host_late_result`) hold port 4's results through a
-  testbench probe (`tb/top/host_probe.sv`), because from the pins alone port
-  4 answers too fast to show the ordering of error responses, and a
-  65,536-cycle hold is out of reach. The engine's own limit of 16
-  outstanding calls is hidden at port 4 behind the bridge's 16-entry queue,
-  the response-order check of `host_pipeline` has not been seen to fail on a
-  fault of its own, and that a host call never opens the clock gate of
-  sequencers 1 to 11 cannot be seen at the top level.
+  controlled. `readout_flush` and the host-call tests hold the readout
+  stream and port 4's results through probes that force signals inside the
+  design, because no host traffic can hold them. The timed-out read of
+  `readout_flush` reports 287 valid words where the probe counted 288
+  handed over, which is not explained.
+- The transmitter is not tested for a launch that meets a frame on the
+  line, a transmit reset during the launch handshake, or a launch in the
+  first cycle after a reset pulse. The bound of eight byte times after the
+  reset in `transmit_reset` equals the measured latency.
+- The Murphi pipeline model runs at four slots where the RTL has eight,
+  with one-bit values, and leaves out inserts, deletes, updates, a full
+  bucket, misses, compare-exchange and array calls, and the walker's
+  internals. Neither model has a liveness property. The message model's
+  passing run takes 115 s with every hardware thread and ran past five
+  minutes with three.
+- The netlist smoke test checks function only, in two-state Verilator, on
+  behavioural models of the block RAMs, PLL, DDR cells and delay lines
+  written for the testbench. It covers short frames, host calls and a trace
+  readout, not the transmit pins, MDIO, the trace window, sequencers in
+  generate mode or any reset but the button.
 - The engine test `descriptor_window` fails and is left out of the CI set.
-  It writes a descriptor while a call of the map is offered, which the
-  interface allowed until review row E3 and now forbids, because the
-  pipeline reads the descriptor when it selects the call. It stays as the
-  record of that case.
-- The lines that no test runs are listed in `doc/spec/verification.rst`:
-  the transmit generator's field insertion and frame count, a few registers
-  that are never read, and some error paths of the host framing.
+  It writes a descriptor while a call of the map is offered, which review
+  row E3 forbids. It stays as the record of that case.
+- Review rows F3 and F4 (trace ring-mode rule, counts after an engine reset)
+  are fixed in the documents without a test.
+- The lines that no test runs are listed in `doc/spec/verification.rst`.
