@@ -59,7 +59,7 @@ documents, test harnesses and run records.
 | Uniform hash keys, 30 % atomics, at least 0.9 calls a cycle | 2.472 calls a cycle | `make engine-rates` (1,000,000 calls) at 390999a | yes, in simulation |
 | A quarter of all calls on one key, at least 0.5 calls a cycle | 1.845 calls a cycle | `make engine-rates` (1,000,000 calls) at 390999a | yes, in simulation |
 | Uncontended lookup within 24 cycles | hash miss 15, four-level LPM 18 cycles from acceptance (16 and 19 from the first offer) | `make engine-test` (R1) at 7bdd890 | yes, in simulation |
-| Results in issue order, bit for bit against the model | no mismatch in the engine runs and the 28 top-level runs | `make engine-test`, `make top-test` (CI_RUN_LINE) | yes, in simulation |
+| Results in issue order, bit for bit against the model | no mismatch in the engine runs and the 28 top-level runs | `make engine-test`, `make top-test` in `bash .ci/run` at 9b52b76 | yes, in simulation |
 | No frame dropped at minimum size | 1.488 Mframe/s a port on four ports, no bridge drop | `make top-test` | yes, in simulation |
 | Every packet-path call in the trace | 900 of 900 records after an engine reset in mid-traffic, none dropped | `make top-test` (`trace_lossless`) | yes, in simulation |
 | About 55,000 LUTs and 142 block RAMs | 59,138 LUTs and 183 block RAMs | `make synth` at bcec14d | over the estimates, see *Resources* |
@@ -117,7 +117,8 @@ written.
   2da8496 (`runs/routed_checks.md`).
 - Place and route of the whole image (`runs/third_pnr.md`).
 - The planted-bug table (`make planted-bugs`).
-- `bash .ci/run` in a fresh clone with an empty HOME: CI_RUN_LINE.
+- `bash .ci/run` in a fresh clone with an empty HOME at commit 9b52b76:
+  168 passed, 0 failed, in 11 minutes on this machine.
 
 ### Resources
 
