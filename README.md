@@ -96,12 +96,11 @@ written.
   bridge, the lossless trace, same-key contention with the commit-order
   replay, the sequencer rate and signature, and the readout flush. A
   four-state Icarus run after reset (`make top-test top-xcheck`).
-- Both Murphi models (`make -k model` with `MURPHI_THREADS=3` at commit
-  2b54b63, `doc/spec/protocol_models.rst`). The bank pipeline model, now
-  the bank as built, passes in 158 s, and each rule switched off gives its
-  counterexample. The message model's passing run was cut at five minutes
-  with three threads, and took 115 s with every hardware thread in an
-  earlier run. `make model` was not run at the final commit.
+- Both Murphi models (`make model` at commit ec94be8, every hardware thread,
+  `doc/spec/protocol_models.rst`). The message model passes in 98 s and the
+  bank pipeline model, now the bank as built, in 41 s, and each rule
+  switched off gives its counterexample. With three threads the message
+  model's passing run goes past five minutes.
 - Line coverage over the CI simulations (`make coverage`, 98.7 % at
   390999a).
 - The netlist smoke test (`make netlist-smoke`, `doc/spec/top_verification.rst`).
@@ -320,7 +319,7 @@ each.
   with one-bit values, and leaves out inserts, deletes, updates, a full
   bucket, misses, compare-exchange and array calls, and the walker's
   internals. Neither model has a liveness property. The message model's
-  passing run takes 115 s with every hardware thread and ran past five
+  passing run takes 98 s with every hardware thread and runs past five
   minutes with three.
 - The netlist smoke test checks function only, in two-state Verilator, on
   behavioural models of the block RAMs, PLL, DDR cells and delay lines
