@@ -95,7 +95,8 @@ written.
   the receive reset at a frame's end, the trace window read through the
   bridge, the lossless trace, same-key contention with the commit-order
   replay, the sequencer rate and signature, and the readout flush. A
-  four-state Icarus run after reset (`make top-test top-xcheck`).
+  four-state Icarus run after reset (`make top-test top-xcheck`). The
+  longer runs pass too (`make top-full` at 06bf365, 29 passed, 0 failed).
 - Both Murphi models (`make model` at commit ec94be8, every hardware thread,
   `doc/spec/protocol_models.rst`). The message model passes in 98 s and the
   bank pipeline model, now the bank as built, in 41 s, and each rule
