@@ -70,8 +70,11 @@ documents, test harnesses and run records.
 The latest routed images are recorded in `runs/third_pnr.md`. The
 committed seed of commit 475ff13 meets every clock but the engine clock,
 whose worst path is now the handshake from a hash pipeline's grant to a
-sequencer. The design as it stands (bcec14d) was being placed and routed on
-all four seeds under `make pnr-all` in a clean clone when these figures were
+sequencer. Seed 2 of commit b69b241, which differs from the RTL as it
+stands only in review row G1, passes hold, the crossing, pin and both I/O
+budget sections, and misses clk_eng at 47.78 MHz and clk_tx at 124.55 MHz.
+The design as it stands (bcec14d) was being placed and routed on all four
+seeds under `make pnr-all` in a clean clone when these figures were
 written.
 
 ### What has run
