@@ -166,9 +166,10 @@ each.
 ### Closure and size
 
 - The image is not closed. At commit 475ff13 the committed seed 4 meets
-  every clock (clk_tx 125.44 MHz, clk_sdram 111.97, the receive clocks
-  129.12 and up, usb_clkout 86.73) and hold, but clk_eng reaches 41.49 MHz
-  against 50, and seed 2 44.47 MHz with clk_tx at 124.05 (`runs/third_pnr.md`).
+  hold and every clock but clk_eng (clk_tx 125.44 MHz, clk_sdram 111.97, the
+  receive clocks 129.12 and up, usb_clkout 86.73), and clk_eng reaches 41.49
+  MHz against 50. Seed 2 reaches 44.47 MHz with clk_tx at 124.05, and seed 2
+  of commit b69b241 47.78 MHz with clk_tx at 124.55 (`runs/third_pnr.md`).
   The worst path of both runs from the request crossbar's pair acceptance
   through a hash pipeline's grant, which is the port's ready, into a
   sequencer's rate credit and output register, with 21 ns of its 24 ns in
@@ -177,7 +178,7 @@ each.
   sequencers placed beside the pipelines. The release rule (every clock on
   the committed seed and one other, all four seeds reported) is not met, and
   no seed of commit bcec14d had finished routing when this was written.
-- The netlists of the routed runs (475ff13 and earlier) carry the unknown
+- The netlists of the routed runs (b69b241 and earlier) carry the unknown
   selects described under *Engine*, so their timing is for slightly
   different logic than the RTL.
 - The engine placed alone out of context reaches 52.19 and 53.44 MHz
@@ -195,9 +196,9 @@ each.
   minutes on two tries and are off by default.
 - The image is 4,138 LUTs and 41 block RAMs over the requirements'
   estimates (*Resources*).
-- Router1 needs about three hours for this image (10,423 s for the routed
-  seed 3 below), close to the flow's four-hour limit, and router2 diverges
-  on it.
+- Router1 needs between 6,001 and 11,127 s of routing for this image, the
+  longer runs close to the flow's four-hour limit, and router2 diverges on
+  it.
 
 ### Engine
 
