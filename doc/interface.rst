@@ -28,7 +28,7 @@ arrays indexed by port number.
    * - ``req_ready``
      - out
      - 1
-     - call accepted in a cycle with both high
+     - call accepted in the cycle before, from a flop
    * - ``req_call``
      - in
      - 264
@@ -50,13 +50,18 @@ arrays indexed by port number.
      - 64
      - value
 
-A port accepts at most one call a cycle. ``req_ready`` is low while the
-engine is in reset, while the banks clear after a reset, and while the port
-has 16 calls outstanding. ``req_ready`` never depends on ``req_valid`` in the
-same cycle. The engine has no input register at a port, so a caller must hold
-``req_valid`` high and ``req_call`` unchanged from the first cycle it offers a
-call until the call is accepted. The engine selects a call at least one cycle
-before it accepts it. A withdrawn or changed call is an error, which a
+A port accepts at most one call every second cycle. ``req_ready`` comes from a
+flop and is high for one cycle, in the cycle after the engine took the call,
+so the handshake is the usual one: the call is issued in a cycle in which
+``req_valid`` and ``req_ready`` are both high, and the caller may offer the
+next call in the cycle after. The engine does not look at the port while
+``req_ready`` is high. No call is taken while the engine is in reset, while
+the banks clear after a reset, or while the port has 16 calls outstanding.
+``req_ready`` never depends on ``req_valid`` in the same cycle. The engine
+has no input register at a port, so a caller must hold ``req_valid`` high
+and ``req_call`` unchanged from the first cycle it offers a call until
+``req_ready`` is high. The engine selects a call at least one cycle before
+it takes it, and takes it at least one cycle before ``req_ready``. A withdrawn or changed call is an error, which a
 simulation check in the hash pipeline reports. An engine reset releases the
 caller from this rule, because it also clears the selection. Results leave each port in issue order, and ``rsp_ready`` may be
 held low for any time without losing a result.

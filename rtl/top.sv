@@ -356,12 +356,29 @@ module top
 
     reset_stage sequencer_reset (.clk(clk_eng), .rst_n(eng_rst_n), .stage_rst_n(sequencer_rst_n));
 
+    // The slice keeps the engine's ready out of the sequencer's credit and
+    // output register logic.
+    logic  slice_valid;
+    logic  slice_ready;
+    call_t slice_call;
+
+    request_slice slice (
+      .clk       (clk_eng),
+      .rst_n     (sequencer_rst_n),
+      .in_valid  (slice_valid),
+      .in_ready  (slice_ready),
+      .in_call   (slice_call),
+      .out_valid (req_valid[4 + i]),
+      .out_ready (req_ready[4 + i]),
+      .out_call  (req_call[4 + i])
+    );
+
     port_sequencer #(.INDEX(i), .HOST_CALLS(i == 0)) seq (
       .clk_eng            (clk_eng),
       .eng_rst_n          (sequencer_rst_n),
-      .req_valid          (req_valid[4 + i]),
-      .req_ready          (req_ready[4 + i]),
-      .req_call           (req_call[4 + i]),
+      .req_valid          (slice_valid),
+      .req_ready          (slice_ready),
+      .req_call           (slice_call),
       .rsp_valid          (rsp_valid[4 + i]),
       .rsp_ready          (rsp_ready[4 + i]),
       .rsp_status         (rsp_status[4 + i]),

@@ -113,15 +113,20 @@ Request ports
 A port has no register for the call. The caller's output register holds it,
 and the caller must keep ``req_valid`` high and ``req_call`` unchanged until
 ``req_ready`` is high, because the pipeline selects the call a cycle before
-it takes it. Each port has a four-bit slot counter and a five-bit count of
-outstanding calls. A call is outstanding from its acceptance until its result
-is taken at the port. The port offers its call to the arbitration while the
-engine is ready and fewer than 16 calls are outstanding. ``req_ready`` is high
-in the cycle in which the mix stage takes the port's selected call. It
-depends on the select registers and the pipeline's stall only, never on
-``req_valid``. A port is not eligible while its own call waits in the select
-stage, so it gets at most one call every second cycle, which still keeps its
-pipeline busy when two or more of the group's ports offer.
+it takes it. Each port has a four-bit slot counter, a five-bit count of
+outstanding calls and a ``taken`` flop. A call is outstanding from its
+acceptance until its result is taken at the port. The port offers its call
+to the arbitration while the engine is ready, fewer than 16 calls are
+outstanding and ``taken`` is low. The port accepts the call in the cycle in
+which the mix stage takes it, and ``taken`` carries that acceptance to
+``req_ready`` in the next cycle. The grant follows the crossbar and the
+pipeline's stall, and the callers are placed away from the pipelines, so
+the grant reaches them from a flop. The caller still holds the accepted call
+in the ``req_ready`` cycle, which is why ``taken`` masks the port then.
+A port is not eligible while its own call waits in the select stage or
+while ``taken`` is high, so it gets at most one call every second cycle.
+This still keeps its pipeline busy when two or more of the group's ports
+offer.
 
 Slots are taken in issue order, and the port's results are released in slot
 order. The outstanding count keeps a new call from reusing a slot whose

@@ -59,10 +59,10 @@ the cycle in which the ``START`` write is selected. A stall of the engine
 port never skips or repeats a draw, and the ``n``-th call at the port is
 always the ``n``-th call of the model stream, whatever the back-pressure.
 
-Twelve sequencers at this rate offer three calls a cycle on bare engine
-ports. At the top level the engine takes each call a cycle after its
-offer, so a sequencer issues one call every five cycles and the twelve
-offer 2.4 calls a cycle, still far above what the engine serves. The engine's own rate targets are measured
+Twelve sequencers at this rate offer three calls a cycle, far above what
+the engine serves. At the top level each sequencer drives a request slice
+(below) instead of the engine port, so its port sees no hold-off while the
+engine keeps up, and a call still leaves every fourth cycle. The engine's own rate targets are measured
 by the engine testbench on its bare ports.
 
 Random numbers
@@ -269,16 +269,57 @@ late call and a window's worth of calls behind it. So 256 cycles carry at
 most ``R`` calls when the first of them was taken at its offer, and at most
 ``R + 1`` otherwise. Offers keep the earlier bound.
 
-The engine takes a call in the cycle after it is offered, so at the top level
-every call has one hold-off. Up to ``RATE`` 51 that hold-off is free, every
-offer comes at its hold-off-free time and every call is issued a cycle
-later. A count of issued calls at the port over any 256 cycles inside a run
-in which no call had more than ``F`` hold-offs must be between ``r - 1`` and
-``r + 1`` (``r`` exactly when every call has the same number of
-hold-offs), and the offers in those 256 cycles must number exactly ``r``.
-From ``RATE`` 52 on, the four-cycle round and the hold-off give a call every
-five cycles, 51 or 52 in 256 cycles, as the first rule gives with one
-excess hold-off a call.
+At the top level the sequencer's port is the input of its request slice.
+The slice is empty again four cycles after it took a call when the engine
+takes the call at its first offer, so a sequencer that runs alone in its
+port group sees no hold-off at any ``RATE``. A count of issued calls at the
+port over any 256 cycles inside a run in which no call had more than ``F``
+hold-offs must be between ``r - 1`` and ``r + 1`` (``r`` exactly when every
+call has the same number of hold-offs), and the offers in those 256 cycles
+must number exactly ``r``. From ``RATE`` 64 on this is one call every four
+cycles, 64 in 256 cycles. Sequencers that share a hash pipeline take turns
+there, and their hold-offs then follow the first rule.
+
+Request slice
+^^^^^^^^^^^^^
+
+Between each sequencer and its engine port, the top level places a
+one-call register (``request_slice``). It keeps the engine's grant out of
+the sequencer's credit and output register logic, because the sequencers
+are placed far from the hash pipelines. The slice takes a call while it is
+empty, and its ``in_ready`` is the inverse of its full flop, so it never
+depends on ``in_valid`` or on the engine in the same cycle. Its
+``out_valid`` is the full flop and ``out_call`` its register. It empties in
+the cycle in which the engine's ``req_ready`` is high and takes the next
+call one cycle later at the earliest.
+
+.. list-table:: Request slice timing with the engine taking a call at its first offer
+   :header-rows: 1
+
+   * - Cycle
+     - Sequencer port
+     - Engine port
+   * - 0
+     - call issued (``in_valid`` and ``in_ready``)
+     -
+   * - 1
+     - next call being built
+     - call offered, selected
+   * - 2
+     -
+     - call taken by the mix stage
+   * - 3
+     -
+     - ``req_ready``, slice empties
+   * - 4
+     - next call issued
+     -
+
+Every sequencer call therefore reaches the engine one cycle later than at
+the sequencer port, and the port sees a call take three cycles to leave the
+slice. A call in the slice is counted as outstanding by the sequencer, so a
+mode change and ``done`` still wait for its result. An engine reset also
+resets the slice.
 
 Derivation
 """"""""""

@@ -66,24 +66,30 @@ module map_engine
   assign delivered = rsp_valid & rsp_ready;
 
   // The caller's own output register holds a call until the hash pipeline takes it,
-  // so the port has no register of its own and req_ready is the pipeline's grant.
+  // so the port has no register of its own. The grant reaches the caller as
+  // req_ready one cycle late, from a flop, because the grant depends on the
+  // crossbar and the callers sit across the die. The caller still holds the call
+  // in that cycle, so the port is masked while taken is high.
   for (genvar p = 0; p < NUM_PORTS; p++) begin : request_port
     logic [3:0] tail;          // reorder slot of the next call
     logic [4:0] outstanding;   // accepted and not yet taken at the result port
     logic       accept;
+    logic       taken;         // accepted in the cycle before
 
-    assign port_valid[p] = req_valid[p] && ready && outstanding != 5'(ROB_SLOTS);
-    assign req_ready[p]  = port_grant[p];
+    assign port_valid[p] = req_valid[p] && !taken && ready && outstanding != 5'(ROB_SLOTS);
+    assign req_ready[p]  = taken;
     assign accept        = port_grant[p];
 
     always_ff @(posedge clk or negedge port_rst_n)
       if (!port_rst_n) begin
         tail        <= '0;
         outstanding <= '0;
+        taken       <= 1'b0;
       end else begin
         if (accept)
           tail <= tail + 4'd1;
         outstanding <= outstanding + {4'd0, accept} - {4'd0, delivered[p]};
+        taken       <= accept;
       end
 
     assign port_call[p] = req_call[p];

@@ -1028,9 +1028,9 @@ bool test_rate(TestContext& t, bool hot) {
 }
 
 // MURPHI REPLAY
-// A case of the bank pipeline model, a counterexample or random offers, replayed on bank 0. A port's call blocks its pipeline's select
-// for a cycle, so the calls alternate between the packet ports of groups 0 and 1, which reach the bank at the
-// same delay. The crossbar's round robin then keeps them in order behind a stalled bank. Cycles are counted
+// A case of the bank pipeline model, a counterexample or random offers, replayed on bank 0. A port takes at most
+// one call every third cycle, so the calls rotate over the packet ports of groups 0 to 2, which reach the bank at
+// the same delay. The crossbar's round robin then keeps them in order behind a stalled bank. Cycles are counted
 // from the first acceptance at the bank.
 struct ReplayRow {
   unsigned offer, accept, execute;
@@ -1125,28 +1125,30 @@ bool test_murphi(TestContext& t, const std::string& name) {
   bench.run(20);
 
   // offers
-  std::vector<PendingRef> returned[2];
+  const unsigned replay_ports = 3;
+  std::vector<PendingRef> returned[replay_ports];
   bench.on_complete = [&](const PendingRef& call) {
-    if (call->port < 2) returned[call->port].push_back(call);
+    if (call->port < replay_ports) returned[call->port].push_back(call);
   };
   uint64_t start = bench.cycle;
   size_t next = 0;
   while (!bench.failed() && next < rows.size()) {
     while (next < rows.size() && rows[next].offer <= bench.cycle - start) {
-      bench.queue(unsigned(next % 2), rows[next].call);
+      bench.queue(unsigned(next % replay_ports), rows[next].call);
       next++;
     }
     bench.step();
   }
   if (!bench.drain(5000)) return false;
   bench.on_complete = nullptr;
-  if (returned[0].size() + returned[1].size() != rows.size()) {
-    bench.fail(std::to_string(returned[0].size() + returned[1].size()) + " of " + std::to_string(rows.size()) +
-               " replayed calls returned");
+  size_t returned_count = 0;
+  for (const auto& port_calls : returned) returned_count += port_calls.size();
+  if (returned_count != rows.size()) {
+    bench.fail(std::to_string(returned_count) + " of " + std::to_string(rows.size()) + " replayed calls returned");
     return false;
   }
   std::vector<PendingRef> done;
-  for (size_t i = 0; i < rows.size(); i++) done.push_back(returned[i % 2][i / 2]);
+  for (size_t i = 0; i < rows.size(); i++) done.push_back(returned[i % replay_ports][i / replay_ports]);
 
   // cycles against the model
   int64_t first = done[0]->accept_cycle;
