@@ -65,9 +65,9 @@ pins:
 # list or the synthesis script changes, never because of a newer date.
 build/synth/inputs.sha: $(ECP5_CELLS) FORCE
 	@mkdir -p $(@D)
-	@printf '%s\n' $(RTL_FILES) $(ECP5_CELLS) > $(@D)/files.f
-	@cat $(@D)/files.f $(RTL_FILES) $(ECP5_CELLS) flow/synth.ys | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@printf '%s\n' $(RTL_FILES) $(ECP5_CELLS) > $(@D)/files.f.$$$$ && mv $(@D)/files.f.$$$$ $(@D)/files.f
+	@cat $(@D)/files.f $(RTL_FILES) $(ECP5_CELLS) flow/synth.ys | sha256sum > $@.new.$$$$ && \
+	  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 build/synth/top.json: build/synth/inputs.sha
 	@flow/synth.sh || { echo "FAIL synth"; exit 1; }
@@ -130,10 +130,15 @@ ci-%: ci-prep
 	    else tail -20 build/ci-$*.log | sed 's/^/  | /'; echo "FAIL make $*"; exit 1; fi
 
 # FULL-SIZE RUNS
-# Everything that is too long for CI, rebuilt from committed files.
+# Everything that is too long for CI, rebuilt from committed files. The
+# netlist is built first, beside the Murphi models, so that no two makes
+# build it at once. The bitstream waits for the place-and-route runs.
 full: deps
-	@$(MAKE) --no-print-directory -k engine-rates engine-equiv top-full top-xcheck coverage model \
-	    netlist-smoke pnr-all bitstream
+	@$(MAKE) --no-print-directory -k -j2 model synth; status=$$?; \
+	$(MAKE) --no-print-directory -k -j5 engine-rates engine-equiv top-full top-xcheck coverage \
+	    netlist-smoke pnr-all || status=1; \
+	$(MAKE) --no-print-directory bitstream || status=1; \
+	exit $$status
 
 # The Murphi models need Debian's rumur, which the machine image lacks.
 deps:

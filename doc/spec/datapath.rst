@@ -52,35 +52,40 @@ high, as given in the bank section.
      - request crossbar
      - holding register to its bank
      - bank input register
-   * - 4 to 3 + B
+   * - 4
+     - bank stage
+     - none, the call crosses to the bank's own logic
+     - bank stage register
+   * - 5 to 4 + B
      - bank
      - as the bank section
      - bank output queue
-   * - 4 + B
+   * - 5 + B
      - return crossbar
      - bank output queue to stage, credit taken
      - stage register
-   * - 5 + B
+   * - 6 + B
      - return crossbar
      - round robin over banks per lane, the stage standing in for an empty
        return queue
      - lane register
-   * - 6 + B
+   * - 7 + B
      - reorder buffer
      - result written, slot marked done
      - result store
-   * - 7 + B
+   * - 8 + B
      - reorder buffer
      - release, store read
      - none (store read data)
-   * - 8 + B
+   * - 9 + B
      - port output
      - result to the port
      - port output register
 
-``rsp_valid`` is high from cycle ``9 + B``, so the latency of an uncontended
-call is ``9 + B`` cycles from its acceptance, and ``10 + B`` from the first
-cycle in which it is offered to an idle pipeline.
+``req_ready`` is high in cycle 1. ``rsp_valid`` is high from cycle ``10 + B``,
+so the latency of an uncontended call is ``10 + B`` cycles from its
+acceptance, and ``11 + B`` from the first cycle in which it is offered to an
+idle pipeline.
 
 .. list-table:: Latency by call type
    :header-rows: 1
@@ -91,21 +96,27 @@ cycle in which it is offered to an idle pipeline.
      - Bound
    * - hash lookup, miss in all four ways
      - 6
-     - 15
+     - 16
      - 24
    * - array lookup
      - at most 6
-     - at most 15
+     - at most 16
      - 24
    * - LPM lookup, four levels
      - 9
-     - 18
+     - 19
      - 24
 
 The word address is added in the second hash stage, so the route register
-holds the final address and the crossbar only selects. Wrappers add no
-cycle. The bound leaves nine cycles for hash and array lookups and six for
-LPM lookups, or one fewer each when counted from the first offer.
+holds the final address and the crossbar only selects. The bank stage is
+there for placement only. The crossbar's bank input register sits with the
+holding registers that feed it, the bank's accept logic sits with the
+bank's block RAMs, and without the stage the accept cycle's hazard compare
+ran across the die. The stage empties in the cycle in which the bank takes
+its call, and the crossbar sees it free when it is empty or being emptied.
+Wrappers add no cycle. The bound leaves eight cycles for hash and array
+lookups and five for LPM lookups, or one fewer each when counted from the
+first offer.
 
 Request ports
 ~~~~~~~~~~~~~

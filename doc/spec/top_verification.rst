@@ -283,7 +283,7 @@ fault, an FT232H or SDRAM model error and a reset-rule fault.
    * - ``r8_engine_reset``
      - an engine reset in traffic of minimum frames. No frame is dropped at
        a bridge, the first packet call is taken within one cycle of
-       ``ready``, the counter array matches exactly the frames from one bridge
+       ``ready`` (the pipeline's grant, a cycle ahead of ``req_ready``), the counter array matches exactly the frames from one bridge
        head onwards on each port, and the records after the reset match the
        cleared model in order, with no more gaps than ``DROP_COUNT``
      - 150

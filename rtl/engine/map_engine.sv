@@ -167,12 +167,33 @@ module map_engine
   result_t [7:0] bank_out_result;
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : bank
+    // BANK STAGE
+    // The crossbar's bank input register sits with the holding registers it
+    // selects from, while the accept logic behind it sits with the bank's
+    // block RAMs. A stage of plain flops lets each be placed beside its own
+    // logic, at one cycle of latency.
+    logic       stage_valid;
+    bank_call_t stage_call;
+    logic       controller_ready;
+
+    assign bank_in_ready[b] = !stage_valid || controller_ready;
+
+    always_ff @(posedge clk or negedge bank_rst_n[b])
+      if (!bank_rst_n[b])
+        stage_valid <= 1'b0;
+      else if (bank_in_ready[b])
+        stage_valid <= bank_in_valid[b];
+
+    always_ff @(posedge clk)
+      if (bank_in_ready[b] && bank_in_valid[b])
+        stage_call <= bank_in_call[b];
+
     bank_controller #(.BANK(b)) controller (
       .clk          (clk),
       .rst_n        (bank_rst_n[b]),
-      .in_valid     (bank_in_valid[b]),
-      .in_ready     (bank_in_ready[b]),
-      .in_call      (bank_in_call[b]),
+      .in_valid     (stage_valid),
+      .in_ready     (controller_ready),
+      .in_call      (stage_call),
       .out_valid    (bank_out_valid[b]),
       .out_ready    (bank_out_ready[b]),
       .out_result   (bank_out_result[b]),

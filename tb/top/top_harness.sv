@@ -159,7 +159,7 @@ module top_harness (
       waiting_for_call   <= 1'b1;
       cycles_since_ready <= 0;
     end else if (waiting_for_call) begin
-      if (|(dut.req_valid[3:0] & dut.req_ready[3:0])) begin
+      if (|dut.engine.port_grant[3:0]) begin
         waiting_for_call    <= 1'b0;
         first_accept_cycles <= cycles_since_ready;
       end else begin
