@@ -81,73 +81,98 @@ module rgmii_tx (
 
   logic [2:0]  phase;
   logic [15:0] remaining;          // bytes left in this phase, minus one
+  logic        remaining_zero;     // remaining == 0
   logic [10:0] position;           // data byte number
   logic [31:0] frames_left;
+  logic        frames_pending;     // frames_left != 0
   logic [15:0] field_value;
-  logic [10:0] frame_length;
+  logic [10:0] frame_data_last;    // number of the last data byte
+  logic        frame_empty;        // no data bytes
+  logic        frame_single;       // one data byte
   logic        frame_field_enable;
   logic [7:0]  frame_field_first;
   logic [7:0]  frame_field_second;
   logic        more_frames;
   logic        frame_begins;
 
-  assign more_frames  = run && (continuous || frames_left != '0);
-  assign frame_begins = more_frames && (phase == IDLE || (phase == GAP && remaining == '0));
+  // The start decision and the preamble exit read only flags. remaining_zero
+  // and frames_pending are loaded together with their counters, and the data
+  // length is decoded at the frame start, so no wide compare or subtraction
+  // sits in front of the phase and count loads.
+  assign more_frames  = run && (continuous || frames_pending);
+  assign frame_begins = more_frames && (phase == IDLE || (phase == GAP && remaining_zero));
 
   always_ff @(posedge clk_tx or negedge tx_rst_n) begin
     if (!tx_rst_n) begin
       phase              <= IDLE;
       remaining          <= '0;
+      remaining_zero     <= 1'b1;
       position           <= '0;
       frames_left        <= '0;
+      frames_pending     <= 1'b0;
       field_value        <= '0;
-      frame_length       <= '0;
+      frame_data_last    <= '0;
+      frame_empty        <= 1'b1;
+      frame_single       <= 1'b0;
       frame_field_enable <= 1'b0;
       frame_field_first  <= '0;
       frame_field_second <= '0;
       busy               <= 1'b0;
     end else begin
-      busy      <= phase != IDLE || more_frames;
-      remaining <= remaining - 1'b1;
+      busy           <= phase != IDLE || more_frames;
+      remaining      <= remaining - 1'b1;
+      remaining_zero <= remaining == 16'd1;
 
       case (phase)
-        PREAMBLE: if (remaining == '0) begin
-          phase     <= frame_length == '0 ? FCS : DATA;
-          remaining <= frame_length == '0 ? 16'd3 : {5'd0, frame_length} - 1'b1;
-          position  <= '0;
+        PREAMBLE: if (remaining_zero) begin
+          phase          <= frame_empty ? FCS : DATA;
+          remaining      <= frame_empty ? 16'd3 : {5'd0, frame_data_last};
+          remaining_zero <= frame_single;
+          position       <= '0;
         end
         DATA: begin
           position <= position + 1'b1;
-          if (remaining == '0) begin
-            phase     <= FCS;
-            remaining <= 16'd3;
+          if (remaining_zero) begin
+            phase          <= FCS;
+            remaining      <= 16'd3;
+            remaining_zero <= 1'b0;
           end
         end
-        FCS: if (remaining == '0) begin
-          phase       <= GAP;
-          remaining   <= gap_last;
-          field_value <= field_value + 1'b1;
-          if (!continuous)
-            frames_left <= frames_left - 1'b1;
+        FCS: if (remaining_zero) begin
+          phase          <= GAP;
+          remaining      <= gap_last;
+          remaining_zero <= gap_last == '0;
+          field_value    <= field_value + 1'b1;
+          if (!continuous) begin
+            frames_left    <= frames_left - 1'b1;
+            frames_pending <= frames_left != 32'd1;
+          end
         end
-        GAP: if (remaining == '0)
+        GAP: if (remaining_zero)
           phase <= IDLE;
-        default: remaining <= '0;
+        default: begin
+          remaining      <= '0;
+          remaining_zero <= 1'b1;
+        end
       endcase
 
       // New settings take effect at the next frame start.
       if (frame_begins) begin
         phase              <= PREAMBLE;
         remaining          <= 16'd7;
-        frame_length       <= length;
+        remaining_zero     <= 1'b0;
+        frame_data_last    <= length - 1'b1;
+        frame_empty        <= length == '0;
+        frame_single       <= length == 11'd1;
         frame_field_enable <= field_enable;
         frame_field_first  <= {1'b0, field_offset};
         frame_field_second <= {1'b0, field_offset} + 1'b1;
       end
 
       if (restart) begin
-        frames_left <= launch_count;
-        field_value <= launch_field_start;
+        frames_left    <= launch_count;
+        frames_pending <= launch_count != '0;
+        field_value    <= launch_field_start;
       end
     end
   end
@@ -178,7 +203,7 @@ module rgmii_tx (
       take_field_low  <= 1'b0;
     end else begin
       byte_phase      <= phase;
-      byte_last       <= remaining == '0;
+      byte_last       <= remaining_zero;
       take_field_high <= frame_field_enable && position == {3'd0, frame_field_first};
       take_field_low  <= frame_field_enable && position == {3'd0, frame_field_second};
       for (int lane = 0; lane < 4; lane++)

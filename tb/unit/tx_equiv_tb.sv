@@ -73,6 +73,22 @@ module tx_equiv_tb;
     end
   end
 
+  // COUNTER FLAGS
+  // The start decision reads registered copies of two counter compares. Each
+  // copy must match its counter at every clock, whether or not it shows on the pins.
+  int unsigned flag_errors = 0;
+
+  always @(posedge clk_tx) begin
+    #1.0;
+    if (tx_rst_n && (dut.remaining_zero !== (dut.remaining == '0)
+                     || dut.frames_pending !== (dut.frames_left != '0))) begin
+      flag_errors++;
+      if (flag_errors <= 5)
+        $display("ERROR at %0t: remaining %0d with remaining_zero %b, frames_left %0d with frames_pending %b",
+                 $time, dut.remaining, dut.remaining_zero, dut.frames_left, dut.frames_pending);
+    end
+  end
+
   // STIMULUS
   task automatic launch(input bit run);
     logic [10:0] aim;
@@ -125,8 +141,9 @@ module tx_equiv_tb;
     launch(1'b0);
     repeat (2000) @(posedge clk_tx);
 
-    $display("%0d half cycles compared, %0d with TX_CTL high, %0d mismatches", compared, active, errors);
-    if (errors == 0 && active > 10000)
+    $display("%0d half cycles compared, %0d with TX_CTL high, %0d mismatches, %0d flag errors",
+             compared, active, errors, flag_errors);
+    if (errors == 0 && flag_errors == 0 && active > 10000)
       $display("PASS");
     else
       $display("FAIL");
