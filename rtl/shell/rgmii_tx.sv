@@ -179,7 +179,7 @@ module rgmii_tx (
 
   // BYTE SELECT
   // The source of each data byte is decoded from the position a cycle ahead,
-  // so the byte and CRC stage is left with an AND-OR of registered selects.
+  // so the byte stage is left with an AND-OR of registered selects.
   // The field value itself is still read in the byte cycle because a launch
   // can reload it in the middle of a frame.
   logic [2:0]  byte_phase;
@@ -188,8 +188,10 @@ module rgmii_tx (
   logic        take_field_high;
   logic        take_field_low;
   logic [7:0]  data_byte;
-  logic [31:0] crc;
+  logic [31:0] crc;                // CRC up to, not including, a data byte in line_byte
+  logic [31:0] crc_folded;
   logic        line_enable;
+  logic        line_data;          // line_byte holds a data byte
   logic [7:0]  line_byte;
 
   assign template_address = position[6:2];
@@ -219,13 +221,21 @@ module rgmii_tx (
       data_byte |= {8{take_template[lane]}} & template_word[8 * lane +: 8];
   end
 
+  // LINE BYTE AND CRC
+  // The CRC takes each data byte from line_byte, one cycle after the byte is
+  // selected, to keep the template lane select out of the CRC update. The
+  // first FCS byte folds in the last data byte on the way out.
+  assign crc_folded = line_data ? crc_next(crc, line_byte) : crc;
+
   always_ff @(posedge clk_tx or negedge tx_rst_n) begin
     if (!tx_rst_n) begin
       crc         <= '1;
       line_enable <= 1'b0;
+      line_data   <= 1'b0;
       line_byte   <= '0;
     end else begin
       line_enable <= byte_phase == PREAMBLE || byte_phase == DATA || byte_phase == FCS;
+      line_data   <= byte_phase == DATA;
       case (byte_phase)
         PREAMBLE: begin
           line_byte <= byte_last ? 8'hD5 : 8'h55;
@@ -233,11 +243,11 @@ module rgmii_tx (
         end
         DATA: begin
           line_byte <= data_byte;
-          crc       <= crc_next(crc, data_byte);
+          crc       <= crc_folded;
         end
         FCS: begin
-          line_byte <= ~crc[7:0];
-          crc       <= {8'hFF, crc[31:8]};
+          line_byte <= ~crc_folded[7:0];
+          crc       <= {8'hFF, crc_folded[31:8]};
         end
         default: line_byte <= '0;
       endcase

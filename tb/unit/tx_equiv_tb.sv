@@ -93,7 +93,11 @@ module tx_equiv_tb;
   task automatic launch(input bit run);
     logic [10:0] aim;
     launch_run          = run;
-    launch_length       = $urandom_range(3) == 0 ? 11'($urandom_range(2047)) : 11'($urandom_range(160));
+    // Frames with no data byte or a single one take their own exits from the preamble.
+    if ($urandom_range(15) == 0)
+      launch_length = 11'($urandom_range(1));
+    else
+      launch_length = $urandom_range(3) == 0 ? 11'($urandom_range(2047)) : 11'($urandom_range(160));
     launch_gap          = 16'($urandom_range(20));
     launch_count        = $urandom_range(3) == 0 ? 32'd0 : 32'($urandom_range(4));
     launch_field_enable = $urandom_range(3) != 0;
