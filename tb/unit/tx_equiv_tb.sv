@@ -73,11 +73,31 @@ module tx_equiv_tb;
     end
   end
 
+  // COUNTER FLAGS
+  // The start decision reads registered copies of two counter compares. Each
+  // copy must match its counter at every clock, whether or not it shows on the pins.
+  int unsigned flag_errors = 0;
+
+  always @(posedge clk_tx) begin
+    #1.0;
+    if (tx_rst_n && (dut.remaining_zero !== (dut.remaining == '0)
+                     || dut.frames_pending !== (dut.frames_left != '0))) begin
+      flag_errors++;
+      if (flag_errors <= 5)
+        $display("ERROR at %0t: remaining %0d with remaining_zero %b, frames_left %0d with frames_pending %b",
+                 $time, dut.remaining, dut.remaining_zero, dut.frames_left, dut.frames_pending);
+    end
+  end
+
   // STIMULUS
   task automatic launch(input bit run);
     logic [10:0] aim;
     launch_run          = run;
-    launch_length       = $urandom_range(3) == 0 ? 11'($urandom_range(2047)) : 11'($urandom_range(160));
+    // Frames with no data byte or a single one take their own exits from the preamble.
+    if ($urandom_range(15) == 0)
+      launch_length = 11'($urandom_range(1));
+    else
+      launch_length = $urandom_range(3) == 0 ? 11'($urandom_range(2047)) : 11'($urandom_range(160));
     launch_gap          = 16'($urandom_range(20));
     launch_count        = $urandom_range(3) == 0 ? 32'd0 : 32'($urandom_range(4));
     launch_field_enable = $urandom_range(3) != 0;
@@ -125,8 +145,9 @@ module tx_equiv_tb;
     launch(1'b0);
     repeat (2000) @(posedge clk_tx);
 
-    $display("%0d half cycles compared, %0d with TX_CTL high, %0d mismatches", compared, active, errors);
-    if (errors == 0 && active > 10000)
+    $display("%0d half cycles compared, %0d with TX_CTL high, %0d mismatches, %0d flag errors",
+             compared, active, errors, flag_errors);
+    if (errors == 0 && flag_errors == 0 && active > 10000)
       $display("PASS");
     else
       $display("FAIL");
