@@ -39,7 +39,8 @@ whether that test has run on the design as it stands.
        built.
      - Engine testbench latency tests of a four-way hash miss and a
        four-level LPM lookup, each at most 24 cycles.
-     - passes, ``make engine-test`` (15 and 18 cycles from acceptance)
+     - passes, ``make engine-test`` (17 and 20 cycles from the first offer
+       since the bank stage)
    * - R2
      - A one-sided reset cleared a Gray write pointer while the reader ran,
        so the reader sampled a mixed pointer and read stale descriptors,
@@ -316,7 +317,8 @@ whether that test has run on the design as it stands.
        change (17 and 20 cycles), and the README gave old unit sizes.
      - minor
      - Figures brought up to date.
-     - ``make engine-test`` (R1 at 15 and 18 cycles)
+     - ``make engine-test`` (R1 at 17 and 20 cycles from the first offer
+       since the bank stage)
      - fixed
 
 Shell changes after E6
@@ -446,7 +448,9 @@ call and the signature fold were recomputed and hold.
        ``sequencer_rate`` measures) and the twelve offer 2.4 calls a cycle.
      - note
      - The sequencer specification states 2.4 calls a cycle at the top
-       level and three on bare ports.
+       level and three on bare ports. Since the request slice, a sequencer
+       at the top level issues one call every four cycles again, and the
+       specification says so.
      - ``make top-test`` (``sequencer_rate``)
      - fixed in the documents
 

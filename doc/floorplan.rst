@@ -95,8 +95,8 @@ at their pins and a region that misses one stalls legalisation.
 
 Each bank has a region around its run of block RAM sites, four columns wider
 than the run on each side. It holds the bank controller with its LPM walker,
-the request crossbar's bank input register for that bank and the return
-crossbar's bank stage. The crossbar cells carry no bank index in their names
+the request crossbar's bank input register and the engine's bank stage for
+that bank, and the return crossbar's bank stage. The crossbar cells carry no bank index in their names
 after synthesis, so the script gives a crossbar cell to a bank when its nets
 reach the cells of exactly one bank. The path from the pair holding registers
 to the bank input register, and from the bank stage to the return queues,

@@ -50,7 +50,7 @@ arrays indexed by port number.
      - 64
      - value
 
-A port accepts at most one call every second cycle. ``req_ready`` comes from a
+A port accepts at most one call every third cycle. ``req_ready`` comes from a
 flop and is high for one cycle, in the cycle after the engine took the call,
 so the handshake is the usual one: the call is issued in a cycle in which
 ``req_valid`` and ``req_ready`` are both high, and the caller may offer the

@@ -258,6 +258,9 @@ sequencer ports 0 to 11. Hash pipeline ``g`` serves ports ``g``, ``4+g``,
    * - request crossbar
      - 2
      - pair holding register, bank input register
+   * - bank stage
+     - 1
+     - bank stage register, placed beside the bank
    * - bank
      - 6
      - accept and hazard check, two read cycles, capture, compare and
@@ -272,13 +275,13 @@ sequencer ports 0 to 11. Hash pipeline ``g`` serves ports ``g``, ``4+g``,
      - 1
      - result register
    * - total
-     - 15
+     - 16
      - bound 24, counted from acceptance
 
 An LPM lookup replaces the two read cycles, capture, select and execute with
-four levels of two cycles and a decode, which gives 18 cycles. A call offered
+four levels of two cycles and a decode, which gives 19 cycles. A call offered
 to an idle pipeline is selected one cycle before it is accepted, so from its
-first offer the two figures are 16 and 19. The stage
+first offer the two figures are 17 and 20. The stage
 detail and the latency of every call type are in the data path section. Wrappers add no cycle, because
 each SRAM macro is read in one cycle on both sides.
 

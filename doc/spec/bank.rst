@@ -430,5 +430,5 @@ Latency is counted from the accepting cycle to the first cycle with
 
 A four-level walk spends 8 cycles on its reads and enters the output queue
 from its last decode without passing through execute. It therefore adds 3
-cycles to the 15 of a hash lookup, which gives the 18 cycles of the
+cycles to the 16 of a hash lookup, which gives the 19 cycles of the
 specification (both counted from acceptance at the port).

@@ -135,7 +135,7 @@ pipeline's stall, and the callers are placed away from the pipelines, so
 the grant reaches them from a flop. The caller still holds the accepted call
 in the ``req_ready`` cycle, which is why ``taken`` masks the port then.
 A port is not eligible while its own call waits in the select stage or
-while ``taken`` is high, so it gets at most one call every second cycle.
+while ``taken`` is high, so it gets at most one call every third cycle.
 This still keeps its pipeline busy when two or more of the group's ports
 offer.
 
@@ -143,8 +143,8 @@ Slots are taken in issue order, and the port's results are released in slot
 order. The outstanding count keeps a new call from reusing a slot whose
 result has not yet been taken.
 
-Sixteen slots cover the latency. At one call every second cycle and 15
-cycles of latency, an uncontended port holds about eight calls at once.
+Sixteen slots cover the latency. At one call every third cycle and 16
+cycles of latency, an uncontended port holds about six calls at once.
 
 Hash pipelines
 ~~~~~~~~~~~~~~

@@ -301,9 +301,9 @@ These figures come from ``make engine-test``, ``make engine-rates`` and
    * - CI set (19 runs, three initialization runs)
      - all pass in under a minute
    * - R1 four-way hash miss
-     - 15 cycles from acceptance (bound 24)
+     - 16 cycles from acceptance (bound 24)
    * - R1 four-level walk, both walkers
-     - 18 cycles from acceptance (bound 24)
+     - 19 cycles from acceptance (bound 24)
    * - R6 fetch-adds on one entry
      - 128 commits, 127 forwarded, one run of 128 cycles
    * - R7 write then lookup

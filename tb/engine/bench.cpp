@@ -175,11 +175,13 @@ void Bench::drive() {
         port.offer = port.script.front();
         port.script.pop_front();
         port.offering = true;
+        port.offer_cycle = cycle;
       } else if (source) {
         mapmodel::Call call;
         if (source(p, call)) {
           port.offer = call;
           port.offering = true;
+          port.offer_cycle = cycle;
         }
       }
     }
@@ -247,6 +249,7 @@ void Bench::take_requests(uint16_t valid, uint16_t ready) {
     call->ordered = !call->route.bad && (call->map_type == mapmodel::MAP_HASH || call->map_type == mapmodel::MAP_ARRAY);
     call->windowed = lpm_window && !call->route.bad && call->call.op == mapmodel::LPM_LOOKUP;
     call->issue_cycle = cycle;
+    call->offer_cycle = port.offer_cycle;
     if (port.slots[call->slot]) fail("port " + std::to_string(p) + " reused a busy reorder slot");
     port.slots[call->slot] = call;
     port.outstanding.push_back(call);

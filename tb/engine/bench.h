@@ -80,7 +80,8 @@ struct Pending {
   unsigned map_type = 0;
   bool ordered = false;          // hash or array call that joins a bucket chain
   bool windowed = false;         // LPM walk checked against every trie state it overlapped
-  uint64_t issue_cycle = 0;
+  uint64_t issue_cycle = 0;      // cycle of req_ready, one after the engine took the call
+  uint64_t offer_cycle = 0;      // first cycle with req_valid high for the call
   int64_t accept_cycle = -1;
   int accept_bank = -1;
   unsigned accept_bucket = 0;
@@ -109,6 +110,7 @@ struct PortState {
   std::deque<mapmodel::Call> script;
   bool offering = false;
   mapmodel::Call offer{};
+  uint64_t offer_cycle = 0;
   std::deque<PendingRef> outstanding;
   PendingRef slots[kSlots];
   uint64_t next_seq = 0;

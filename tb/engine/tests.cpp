@@ -455,17 +455,19 @@ bool test_latency(TestContext& t) {
     return false;
   }
   for (unsigned i = 0; i < 4; i++) bench.call_and_wait(3, make_call(mapmodel::INSERT, kMapHash, index_key(keys[i]), i + 1));
-  int64_t hash_worst = 0;
+  // Latency is counted from the first offer, and from req_ready for the record.
+  int64_t hash_worst = 0, hash_ready = 0;
   for (unsigned port : {0u, 5u, 10u, 15u}) {
     bench.run(40);
     PendingRef call = bench.call_and_wait(port, make_call(mapmodel::LOOKUP, kMapHash, index_key(keys[4])));
     if (bench.failed()) return false;
     if (call->actual.status != mapmodel::NOT_FOUND) bench.fail("the miss lookup returned " + describe(call->actual));
-    hash_worst = std::max(hash_worst, call->first_valid_cycle - int64_t(call->issue_cycle));
+    hash_worst = std::max(hash_worst, call->first_valid_cycle - int64_t(call->offer_cycle));
+    hash_ready = std::max(hash_ready, call->first_valid_cycle - int64_t(call->issue_cycle));
   }
 
   // four-level walk on each walker
-  int64_t lpm_worst = 0;
+  int64_t lpm_worst = 0, lpm_ready = 0;
   const uint32_t address = ip(10, 1, 2, 3);
   for (unsigned bank : {0u, 4u}) {
     unsigned base = bank == 0 ? kTrieBase0 : kTrieBase4;
@@ -480,11 +482,14 @@ bool test_latency(TestContext& t) {
       if (bench.failed()) return false;
       if (call->actual.status != mapmodel::OK || call->actual.value != 77)
         bench.fail("the four-level walk returned " + describe(call->actual));
-      lpm_worst = std::max(lpm_worst, call->first_valid_cycle - int64_t(call->issue_cycle));
+      lpm_worst = std::max(lpm_worst, call->first_valid_cycle - int64_t(call->offer_cycle));
+      lpm_ready = std::max(lpm_ready, call->first_valid_cycle - int64_t(call->issue_cycle));
     }
   }
-  std::snprintf(text, sizeof text, "R1 hash_miss_latency=%" PRId64 " lpm_latency=%" PRId64 " bound=%u", hash_worst,
-                lpm_worst, kLatencyBound);
+  std::snprintf(text, sizeof text,
+                "R1 from the first offer hash_miss_latency=%" PRId64 " lpm_latency=%" PRId64 " bound=%u"
+                ", from req_ready %" PRId64 " and %" PRId64,
+                hash_worst, lpm_worst, kLatencyBound, hash_ready, lpm_ready);
   std::printf("%s\n", text);
   if (hash_worst > kLatencyBound || lpm_worst > kLatencyBound) bench.fail(text);
   return !bench.failed();
