@@ -9,6 +9,7 @@ UNIT_CROSSING_RTL := rtl/shell/sync_bit.sv rtl/shell/reset_sync.sv rtl/shell/asy
 UNIT_PACKET_RTL   := rtl/engine/engine_pkg.sv $(UNIT_CROSSING_RTL) rtl/shell/rgmii_rx.sv \
                      rtl/shell/frame_parser.sv rtl/shell/speed_bridge.sv rtl/shell/rgmii_tx.sv \
                      rtl/shell/packet_port.sv
+UNIT_SLICE_RTL    := rtl/engine/engine_pkg.sv rtl/shell/request_slice.sv
 UNIT_WAIVERS      := tb/unit/waivers.vlt
 UNIT_CLOCK_PAIRS  := 8:20 20:8 16.6:10 8:8.1
 
@@ -19,6 +20,7 @@ unit-lint:
 	for top in packet_port async_fifo clock_monitor reset_sync sync_bit; do \
 	  verilator --lint-only -Wall $(UNIT_WAIVERS) $(UNIT_PACKET_RTL) --top-module $$top || exit 1; \
 	done
+	verilator --lint-only -Wall $(UNIT_WAIVERS) $(UNIT_SLICE_RTL) --top-module request_slice
 	iverilog -g2012 -o $(UNIT_BUILD)/rtl_compile.vvp $(UNIT_PACKET_RTL)
 
 unit-test: unit-lint
@@ -33,6 +35,10 @@ unit-test: unit-lint
 	vvp -n $(UNIT_BUILD)/packet_port_tb.vvp +loss_frames=2 > $(UNIT_BUILD)/packet_port.log
 	tail -16 $(UNIT_BUILD)/packet_port.log
 	grep -qx PASS $(UNIT_BUILD)/packet_port.log
+	iverilog -g2012 -o $(UNIT_BUILD)/request_slice_tb.vvp $(UNIT_SLICE_RTL) tb/unit/request_slice_tb.sv
+	vvp -n $(UNIT_BUILD)/request_slice_tb.vvp > $(UNIT_BUILD)/request_slice.log
+	tail -2 $(UNIT_BUILD)/request_slice.log
+	grep -qx PASS $(UNIT_BUILD)/request_slice.log
 
 # Two broken FIFOs that the FIFO testbench must reject: a write pointer that
 # clears on its own reset, and one reloaded from the synchronized read pointer.
@@ -48,6 +54,29 @@ unit-planted:
 	  vvp -n $(UNIT_BUILD)/planted/$$bug.vvp +rounds=40 > $(UNIT_BUILD)/planted/$$bug.log; \
 	  grep -m1 ERROR $(UNIT_BUILD)/planted/$$bug.log; \
 	  grep -qx FAIL $(UNIT_BUILD)/planted/$$bug.log || exit 1; \
+	done
+	$(MAKE) --no-print-directory slice-planted
+
+# Three broken request slices that its testbench must reject: in_ready through
+# the engine's ready, a register that loads while full, and a full flop
+# that a reset leaves alone. The last one starts empty, so only the resets in
+# mid-traffic can show it.
+.PHONY: slice-planted
+slice-planted:
+	mkdir -p $(UNIT_BUILD)/planted
+	sed 's/assign in_ready  = !full;/assign in_ready  = !full || out_ready;/' rtl/shell/request_slice.sv \
+	  > $(UNIT_BUILD)/planted/request_slice_ready_path.sv
+	sed 's/^    if (in_valid && !full)$$/    if (in_valid)/' rtl/shell/request_slice.sv \
+	  > $(UNIT_BUILD)/planted/request_slice_overwrite.sv
+	sed -e "0,/full <= 1'b0;/s//full <= full;/" -e "s/^  logic full;/  logic full = 1'b0;/" rtl/shell/request_slice.sv \
+	  > $(UNIT_BUILD)/planted/request_slice_no_reset.sv
+	for bug in ready_path overwrite no_reset; do \
+	  ! cmp -s rtl/shell/request_slice.sv $(UNIT_BUILD)/planted/request_slice_$$bug.sv || exit 1; \
+	  iverilog -g2012 -o $(UNIT_BUILD)/planted/slice_$$bug.vvp rtl/engine/engine_pkg.sv \
+	    $(UNIT_BUILD)/planted/request_slice_$$bug.sv tb/unit/request_slice_tb.sv || exit 1; \
+	  vvp -n $(UNIT_BUILD)/planted/slice_$$bug.vvp > $(UNIT_BUILD)/planted/slice_$$bug.log; \
+	  echo "$$bug: $$(grep -m1 ERROR $(UNIT_BUILD)/planted/slice_$$bug.log)"; \
+	  grep -qx FAIL $(UNIT_BUILD)/planted/slice_$$bug.log || exit 1; \
 	done
 
 unit-synth: $(ECP5_CELLS)
