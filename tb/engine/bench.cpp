@@ -216,6 +216,7 @@ void Bench::sample() {
   }
 
   // SCOREBOARD
+  check_port_contract(req_valid, req_ready);
   take_requests(req_valid, req_ready);
   take_accepts();
   take_commits();
@@ -230,6 +231,20 @@ void Bench::sample() {
   }
 
   if (dump_) dump_cycle();
+}
+
+// req_ready is the taken flop, so the call it grants was offered in the cycle
+// before and is still held. Each grant becomes one call in take_requests, and
+// take_accepts and check_timeouts see that this call reaches exactly one bank.
+void Bench::check_port_contract(uint16_t valid, uint16_t ready) {
+  for (unsigned p = 0; p < kPorts; p++) {
+    if (!(ready >> p & 1u)) continue;
+    if (!(valid >> p & 1u) || !(last_req_valid_ >> p & 1u))
+      fail("port " + std::to_string(p) + " req_ready without req_valid in this and the cycle before");
+    if (last_req_ready_ >> p & 1u) fail("port " + std::to_string(p) + " req_ready in two cycles in a row");
+  }
+  last_req_valid_ = valid;
+  last_req_ready_ = ready;
 }
 
 void Bench::take_requests(uint16_t valid, uint16_t ready) {
@@ -442,6 +457,10 @@ void Bench::check_timeouts() {
   for (unsigned p = 0; p < kPorts; p++) {
     const auto& outstanding = ports[p].outstanding;
     if (outstanding.empty()) continue;
+    for (const auto& granted : outstanding)
+      if (granted->accept_bank < 0 && cycle - granted->issue_cycle > timeout)
+        fail("port " + std::to_string(p) + " call " + std::to_string(granted->seq) + " granted by req_ready and not accepted by a bank in " +
+             std::to_string(timeout) + " cycles");
     const Pending& call = *outstanding.front();
     if (cycle - call.issue_cycle > timeout) {
       fail("port " + std::to_string(p) + " call " + std::to_string(call.seq) + " (" + describe(call.call) +

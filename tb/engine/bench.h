@@ -181,6 +181,7 @@ public:
 private:
   void drive();
   void sample();
+  void check_port_contract(uint16_t valid, uint16_t ready);
   void take_requests(uint16_t valid, uint16_t ready);
   void take_accepts();
   void take_commits();
@@ -194,6 +195,10 @@ private:
   std::mt19937_64 rng_;
   std::string failure_;
   FILE* dump_ = nullptr;
+
+  // request ports in the cycle before
+  uint16_t last_req_valid_ = 0;
+  uint16_t last_req_ready_ = 0;
 
   // acceptance and commit order per bank
   int64_t last_accept_seq_[kBanks][kPorts];
