@@ -302,8 +302,18 @@ void EngineProbe::on_holdoffs(unsigned ports) {
       holdoff_cycles[p].push_back(cycle_);
 }
 
+void EngineProbe::on_sequencer_ports(unsigned taken, unsigned held) {
+  for (unsigned i = 0; i < 12; i++) {
+    if ((taken >> i) & 1u)
+      sequencer_call_cycles[i].push_back(cycle_);
+    if ((held >> i) & 1u)
+      sequencer_holdoff_cycles[i].push_back(cycle_);
+  }
+}
+
 // DPI
 void engine_probe_holdoffs(int ports) { engine_probe.on_holdoffs(unsigned(ports)); }
+void engine_probe_sequencer_ports(int taken, int held) { engine_probe.on_sequencer_ports(unsigned(taken), unsigned(held)); }
 void engine_probe_reset() { engine_probe.on_reset(); }
 void engine_probe_cycle(long long cycle) { engine_probe.on_cycle(uint64_t(cycle)); }
 void engine_probe_call(int port, const svBitVecVal* call) { engine_probe.on_call(unsigned(port), call); }

@@ -80,6 +80,7 @@ public:
   void on_lanes(unsigned valid, const uint32_t* words);
   void on_result(unsigned port, unsigned status, uint64_t value);
   void on_holdoffs(unsigned ports);
+  void on_sequencer_ports(unsigned taken, unsigned held);
 
   mapmodel::Engine model;
   std::vector<std::string> faults;
@@ -87,6 +88,8 @@ public:
   std::vector<PortResult> results[16];         // taken while checking
   std::vector<uint64_t> call_cycles[16];       // every call taken, by cycle
   std::vector<uint64_t> holdoff_cycles[16];    // cycles with a call offered and not taken
+  std::vector<uint64_t> sequencer_call_cycles[12];     // at the sequencer's own port, the slice input
+  std::vector<uint64_t> sequencer_holdoff_cycles[12];
   std::vector<LaneRow> rows;                   // lane-valid cycles while checking
   uint64_t results_taken[16] = {};             // since the last clear
   uint64_t resets = 0;

@@ -7,6 +7,7 @@ import "DPI-C" function void engine_probe_commit(input int bank, input int field
 import "DPI-C" function void engine_probe_lanes(input int valid, input bit [395:0] lanes);
 import "DPI-C" function void engine_probe_result(input int port, input int status, input longint value);
 import "DPI-C" function void engine_probe_holdoffs(input int ports);
+import "DPI-C" function void engine_probe_sequencer_ports(input int taken, input int held);
 import "DPI-C" function int engine_probe_corrupt_port();
 import "DPI-C" function longint engine_probe_corrupt_value(input longint value);
 import "DPI-C" function int engine_probe_corrupt_status(input int status);
@@ -31,6 +32,15 @@ module engine_probe;
   assign committed    = top_harness.dut.engine.commit_valid;
   assign lanes_valid  = top_harness.dut.lane_valid;
 
+  // Each sequencer drives a request slice, so its own port is the slice input.
+  logic [11:0] sequencer_taken;
+  logic [11:0] sequencer_held;
+
+  for (genvar i = 0; i < 12; i++) begin : sequencer_port
+    assign sequencer_taken[i] = top_harness.dut.sequencer[i].slice_valid && top_harness.dut.sequencer[i].slice_ready;
+    assign sequencer_held[i]  = top_harness.dut.sequencer[i].slice_valid && !top_harness.dut.sequencer[i].slice_ready;
+  end
+
   initial begin
     cycle        = 0;
     in_reset     = 1'b0;
@@ -50,6 +60,8 @@ module engine_probe;
       in_reset <= 1'b0;
       if (|held_off)
         engine_probe_holdoffs(int'(held_off));
+      if (|{sequencer_taken, sequencer_held})
+        engine_probe_sequencer_ports(int'(sequencer_taken), int'(sequencer_held));
       if (|{call_taken, result_taken, accepted, committed, lanes_valid}) begin
         for (int p = 0; p < 16; p++)
           if (call_taken[p])

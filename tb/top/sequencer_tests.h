@@ -12,33 +12,35 @@ mapmodel::SequencerSettings counter_reader(uint32_t seed) {
   return s;
 }
 
-// Calls of one run at several RATE values, seen at the port by the probe,
-// against the rate rules of the sequencer. A hold-off is a cycle in which the
-// port offers a call and the engine does not take it, and a call is offered
-// in the first cycle of its hold-offs or else in its issue cycle. Each offer
-// must be the model's for the hold-offs seen, issues and offers must keep
-// their upper bounds in every window that starts and ends on one, and every
-// 256 cycles from an offer must carry the lower bound of offers. Where no
-// call waits more than sequencer_free_holdoffs(RATE) cycles, every 256 cycles
-// inside the run must carry r - 1 to r + 1 issued calls (r = min(RATE, 64)).
+// Calls of one run at several RATE values, seen at the sequencer's own port
+// (the input of its request slice), against the rate rules of the sequencer.
+// A hold-off is a cycle in which the port offers a call and the slice does
+// not take it, and a call is offered in the first cycle of its hold-offs or
+// else in its issue cycle. Each offer must be the model's for the hold-offs
+// seen, issues and offers must keep their upper bounds in every window that
+// starts and ends on one, and every 256 cycles from an offer must carry the
+// lower bound of offers. The sequencer runs alone in its port group, so it
+// must see no hold-off at all, and every 256 cycles inside the run must then
+// carry exactly r issued calls (r = min(RATE, 64)), one every four cycles
+// from RATE 64 on.
 void test_sequencer_rate(Bench& b, unsigned length) {
   probe_begin();
   if (!b.setup())
     return;
-  const unsigned index = 1, port = 5;
+  const unsigned index = 1;
   const unsigned rates[] = {51, 16, 37, 63, 64, 100, 255, 256};
   mapmodel::SequencerSettings s = counter_reader(0xC0FFEEu + b.below(1000));
   for (unsigned rate : rates) {
     std::vector<std::pair<uint16_t, uint32_t>> writes;
     program_sequencer(writes, index, s, length, rate);
     write_batch(b, writes);
-    size_t before = engine_probe.call_cycles[port].size();
-    size_t holds_before = engine_probe.holdoff_cycles[port].size();
+    size_t before = engine_probe.sequencer_call_cycles[index].size();
+    size_t holds_before = engine_probe.sequencer_holdoff_cycles[index].size();
     start_sequencers(b, {index});
     if (!wait_sequencers(b, {index}, 2e6))
       return;
-    const auto& all = engine_probe.call_cycles[port];
-    const auto& all_holds = engine_probe.holdoff_cycles[port];
+    const auto& all = engine_probe.sequencer_call_cycles[index];
+    const auto& all_holds = engine_probe.sequencer_holdoff_cycles[index];
     std::vector<uint64_t> cycles(all.begin() + long(before), all.end());
     std::vector<uint64_t> holds(all_holds.begin() + long(holds_before), all_holds.end());
     std::string label = "RATE " + std::to_string(rate);
@@ -61,6 +63,7 @@ void test_sequencer_rate(Bench& b, unsigned length) {
       excess[n + 1] = excess[n] + (waits[n] > free ? waits[n] - free : 0);
     }
     const uint64_t longest = *std::max_element(waits.begin(), waits.end());
+    const bool even = longest == *std::min_element(waits.begin(), waits.end());
 
     unsigned timing = 0, bursts = 0, short_windows = 0, spread = 0;
     std::string first_late, first_burst, first_short, first_spread;
@@ -108,17 +111,29 @@ void test_sequencer_rate(Bench& b, unsigned length) {
     unsigned windows = 0;
     for (size_t i = 0; i < length && cycles[i] + 255 <= cycles.back(); i++) {
       uint64_t count = uint64_t(std::upper_bound(cycles.begin(), cycles.end(), cycles[i] + 255) - (cycles.begin() + long(i)));
-      if (longest <= free && (count + 1 < r || count > r + 1))
+      if (longest <= free && (even ? count != r : (count + 1 < r || count > r + 1)))
         note(spread, first_spread, std::to_string(count) + " calls in the 256 cycles from call " + std::to_string(i));
       per_256 += double(count);
       windows++;
     }
     if (windows)
       per_256 /= windows;
+
+    // generator limit
+    unsigned gaps = 0;
+    std::string first_gap;
+    if (rate >= 64)
+      for (size_t n = 1; n < length; n++)
+        if (cycles[n] - cycles[n - 1] != 4)
+          note(gaps, first_gap, "call " + std::to_string(n) + " issued " + std::to_string(cycles[n] - cycles[n - 1]) +
+                                    " cycles after the one before");
     b.expect(timing == 0, label + ": " + std::to_string(timing) + " calls off their offer time, first " + first_late);
     b.expect(bursts == 0, label + ": " + std::to_string(bursts) + " windows over an upper bound, first " + first_burst);
     b.expect(short_windows == 0, label + ": " + std::to_string(short_windows) + " windows under the bound, first " + first_short);
-    b.expect(spread == 0, label + ": " + std::to_string(spread) + " windows outside r - 1 to r + 1 calls, first " + first_spread);
+    b.expect(holds.empty(), label + ": " + std::to_string(holds.size()) + " hold-offs at the port of a sequencer alone in its group");
+    b.expect(spread == 0, label + ": " + std::to_string(spread) + " windows outside " +
+                              (even ? std::string("exactly r") : std::string("r - 1 to r + 1")) + " calls, first " + first_spread);
+    b.expect(gaps == 0, label + ": " + std::to_string(gaps) + " calls off the four-cycle round, first " + first_gap);
     b.expect(windows > 0, label + ": the run spans 256 cycles");
     std::printf("RATE %u: %zu calls in %llu cycles, %zu hold-offs, at most %llu a call, %.2f calls per 256 cycles on average, at most %zu\n",
                 rate, cycles.size(), (unsigned long long)(cycles.back() - cycles.front() + 1), holds.size(),
