@@ -318,8 +318,10 @@ call one cycle later at the earliest.
 Every sequencer call therefore reaches the engine one cycle later than at
 the sequencer port, and the port sees a call take three cycles to leave the
 slice. A call in the slice is counted as outstanding by the sequencer, so a
-mode change and ``done`` still wait for its result. An engine reset also
-resets the slice.
+mode change and ``done`` still wait for its result. The slice shares the
+sequencer's reset, which follows the engine reset, so it is never offered a
+call while in reset. Its ``in_ready`` is high then, because the full flop is
+cleared, and a caller on another reset would have to wait for the release.
 
 Derivation
 """"""""""

@@ -394,7 +394,8 @@ fault, an FT232H or SDRAM model error and a reset-rule fault.
      - 60, sequencers 240 calls
    * - ``sequencer_rate``
      - sequencer 1 runs array lookups alone at ``RATE`` 51, 16, 37, 63, 64,
-       100, 255 and 256. At the port, every call must be offered at
+       100, 255 and 256. At the sequencer's own port (the input of its
+       request slice), no call may see a hold-off, every call must be offered at
        ``sequencer_offer_offsets`` for the hold-offs seen and within the
        closed form, every window that starts and ends on an issue or an
        offer must keep its upper bound, and the 256 cycles from each offer
@@ -577,11 +578,12 @@ The figures below come from ``make top-test``, ``make top-full`` and
        36 host calls (14,666, 1,764, 1,776, 19 and 246 in the long run), no
        replay mismatch
    * - ``sequencer_rate``
-     - every call of the engine port sees one hold-off, which is free up to
-       ``RATE`` 51. ``RATE`` 16, 37 and 51 give 16, 37 and 51 calls in the
-       256 cycles from every call, and 63 or more one call every five
-       cycles (52 in the 256 cycles from a call). Before the credit grew
-       through a hold-off, 37 gave 33, 51 gave 43 and 63 gave 51
+     - no call at the sequencer's port sees a hold-off. ``RATE`` 16, 37, 51
+       and 63 give 16, 37, 51 and 63 calls in the 256 cycles from every
+       call, and 64 or more one call every four cycles (64 in 256 cycles).
+       Before the request slice each call saw one hold-off at the engine
+       port and 63 or more gave one call every five cycles. Before the
+       credit grew through a hold-off, 37 gave 33, 51 gave 43 and 63 gave 51
    * - ``sequencer_signature``
      - 145 errors (2,316 in the long run, every pair of the 67 bits) all
        change the signature, and every signature equals the model's over the
