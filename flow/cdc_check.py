@@ -328,7 +328,7 @@ def assign(netlist, entries, endpoints):
 def synchronizer_check(netlist, entry):
     # The first flop of a synchronizer takes its input straight from one
     # register of the source clock. A reset synchronizer's first flop takes a
-    # constant.
+    # constant 0, because it holds the reset active high.
     problems, flops = [], 0
     capture = f"{entry['instance']}.capture"
     own_name = re.compile(re.escape(capture) + r"_TRELLIS_FF_Q(_\d+)?")
@@ -344,8 +344,8 @@ def synchronizer_check(netlist, entry):
             problems.append(f"{cell_name} is clocked by {clock}, listed {entry['to']}")
         data = cell["connections"]["DI"][0]
         if entry["kind"] == "reset_sync":
-            if data != "1":
-                problems.append(f"{cell_name} takes {data} instead of a constant 1")
+            if data != "0":
+                problems.append(f"{cell_name} takes {data} instead of a constant 0")
             continue
         if not isinstance(data, int) or data not in netlist.driver:
             problems.append(f"{cell_name} has no driven input")

@@ -26,6 +26,7 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/shell/shell_status.sv" -match "*'bus_wda
 // Every released domain reset is also read back as status through a
 // two-flop synchronizer in the shell status block.
 lint_off -rule SYNCASYNCNET -file "*rtl/shell/reset_sync.sv" -match "*'top.*.stable'*"
+lint_off -rule SYNCASYNCNET -file "*rtl/shell/sync_bit.sv" -match "*'top.status.*cdc_reset_state__d'*"
 
 // The FIFO's storage style reaches Yosys only through an attribute.
 lint_off -rule UNUSEDPARAM -file "*rtl/shell/async_fifo.sv" -match "*'RAM_STYLE'*"

@@ -24,7 +24,9 @@ Library
    * - ``reset_sync``
      - none
      - ``clk``, ``async_rst_n``, ``sync_rst_n``
-     - asserts with ``async_rst_n``, releases on the second rising edge
+     - asserts with ``async_rst_n``, releases on the second rising edge.
+       ``capture`` and ``stable`` hold the reset active high, so the loads'
+       reset pins take ``stable`` without an inverter
    * - ``async_fifo``
      - ``WIDTH`` (32), ``DEPTH_LOG2`` (4), ``RAM_STYLE`` ("auto")
      - as the shell port list

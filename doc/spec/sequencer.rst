@@ -318,7 +318,12 @@ call one cycle later at the earliest.
 Every sequencer call therefore reaches the engine one cycle later than at
 the sequencer port, and the port sees a call take three cycles to leave the
 slice. A call in the slice is counted as outstanding by the sequencer, so a
-mode change and ``done`` still wait for its result. The slice shares the
+mode change and ``done`` still wait for its result. The engine port takes up
+to 16 calls, so with the slice a sequencer could have 17 issued calls
+without a result, one more than its table of issued ops holds. The port
+therefore does not offer a call while 16 are outstanding. This happens only
+when results come back more than about 64 cycles after their calls, and the
+rate rules above hold for runs in which it does not. The slice shares the
 sequencer's reset, which follows the engine reset, so it is never offered a
 call while in reset. Its ``in_ready`` is high then, because the full flop is
 cleared, and a caller on another reset would have to wait for the release.

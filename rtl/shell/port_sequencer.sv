@@ -451,7 +451,9 @@ module port_sequencer
   logic [3:0][31:0] host_key_words;
   logic [31:0]      host_key_word;
 
-  assign req_valid       = call_full && (host_mode || credit_full);
+  // The request slice holds one issued call beyond the engine's 16, so the
+  // port itself stops at 16 outstanding to keep the issued-op table exact.
+  assign req_valid       = call_full && (host_mode || credit_full) && outstanding != 5'd16;
   assign host_word       = host_mode && !mode_pending && host_call_valid && output_free;
   assign host_call_ready = host_mode && !mode_pending && output_free && step == 2'd3;
   assign load_host       = host_call_valid && host_call_ready;
@@ -464,7 +466,7 @@ module port_sequencer
     else if (gated_enable) begin
       if (load_host || (build_last && !priming))
         call_full <= 1'b1;
-      else if (issue || (stop && !host_mode && !req_valid))
+      else if (issue || (stop && !host_mode && !credit_full))
         call_full <= 1'b0;
     end
 

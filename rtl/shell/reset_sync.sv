@@ -5,19 +5,22 @@ module reset_sync (
   output logic sync_rst_n
 );
 
+  // Both flops hold the reset as active high. The ECP5 flop resets on a high
+  // LSR, so stable then drives the reset pins of its loads without an
+  // inverter LUT that the placer could put far from it.
   logic capture;
   logic stable;
 
   always_ff @(posedge clk or negedge async_rst_n) begin
     if (!async_rst_n) begin
-      capture <= 1'b0;
-      stable  <= 1'b0;
-    end else begin
       capture <= 1'b1;
+      stable  <= 1'b1;
+    end else begin
+      capture <= 1'b0;
       stable  <= capture;
     end
   end
 
-  assign sync_rst_n = stable;
+  assign sync_rst_n = !stable;
 
 endmodule
