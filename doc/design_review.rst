@@ -542,3 +542,130 @@ sites each) and matches, and the bank bands lie within logic rows 2 to 93.
        prints ``lanes (24, 40, 104, 80): DP16KD 8/20`` and ``all regions:
        DP16KD 63/87``
      - fixed
+
+Registered grant, request slice, bank stage and transmit CRC after G2
+---------------------------------------------------------------------
+
+The changes from ``87383e4`` to ``2fb6f04`` were read in the same way, given
+the requirements, the documents and the change. They are the registered
+``req_ready`` (the ``taken`` flop, which masks the port in its grant cycle),
+the ``request_slice`` between each sequencer and its engine port, the bank
+stage in front of each bank controller, and the transmitter's registered
+frame start flags with the CRC taking each data byte from the line register.
+This gave rows H1 to H4.
+
+We worked the handshake and reset cases from the RTL at ``2fb6f04`` and ran
+``make engine-test``, ``make engine-equiv``, ``make top-test`` and
+``make tx-equiv`` there. Place and route was not run, so the timing that
+the changes aim at is not checked here. Note that the bank controller's
+``in_ready`` still reaches the crossbar's move and load enables in the same
+cycle, through the stage's ready. The cases that held are:
+
+- A port is not eligible while its call waits in the select stage or while
+  ``taken`` is high, so no call is taken twice, and a caller that changes its
+  call in the ``req_ready`` cycle is ignored.
+- An engine reset clears ``taken``, the select stage, the slices and the
+  bank stages together. A call that was taken but whose ``req_ready`` was
+  cut off by the reset is offered again afterwards as a new call.
+- The bank stage is a one-entry queue on the only path of calls into its
+  bank, so the acceptance order of each port at a bank is kept, and with it
+  R3, R6 and R7. It is reset with its bank and stays empty through the
+  clear, because no port takes a call before ``ready``. The order checks,
+  the Murphi replays, ``r3_reuse``, ``r6_forward`` and ``r7_write_lookup``
+  pass, and ``make engine-equiv`` finds the ASIC and FPGA forms identical.
+- An uncontended hash miss and a four-level LPM lookup take 17 and 20 cycles
+  from the first offer against 24 (H3 covers how the test counts them).
+- At the top level a copy of the harness, kept in the build folder, watches
+  each sequencer at the input of its slice. There ``sequencer_rate`` (seed
+  55, 300 calls at each ``RATE``) passes with no hold-off at any ``RATE`` and
+  64 calls in 256 cycles from ``RATE`` 64 on, as the sequencer specification
+  states. Worked from the RTL, a mode change or STOP with a call in the
+  slice waits for that call's result, because the sequencer counts it as
+  outstanding, and ``host_sequencer``, ``host_pipeline`` and
+  ``host_engine_reset`` pass with host calls through the slice of
+  sequencer 0.
+- We found no fault in the transmitter. ``make tx-equiv`` passes as
+  committed and at 4,000 rounds. A copy of its testbench that launches only
+  frames of 0 to 3 data bytes ran 1,500 rounds in lockstep with the earlier
+  revision without a mismatch, and it fails at once on a copy of the
+  transmitter that loads ``remaining_zero`` as 0 at the preamble exit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - H1
+     - The slice lets a sequencer hold 17 calls outstanding, 16 in the engine
+       and one in the slice, while its table of issued ops (``issued_ops``)
+       has 16 entries. The 17th issue overwrites the op of the oldest
+       outstanding call, so that call's result is checked against the wrong
+       op. It is counted in ``ERRORS`` when the two ops allow different
+       statuses, and a wrong status can pass. This needs a generated call
+       whose result comes more than about 64 cycles after the engine takes
+       it. A testbench of ``port_sequencer`` and ``request_slice``, with a
+       port stand-in that keeps the 16-call limit and answers 100 cycles
+       after each take (400 calls, table slots alternating lookup and
+       insert), counts 201 order errors with 17 calls outstanding, in the
+       ASIC and the FPGA clock gate form. With the sequencer on the port
+       directly, or with answers after 60 cycles, it counts none.
+     - major
+     - The sequencer holds its call while 16 are outstanding, which its own
+       pointers decide, so no engine path comes back. Otherwise
+       ``issued_ops`` grows to 32 entries, which the five-bit pointers
+       already address.
+     - A ``seq-test`` case with a slice in front of the port stand-in and
+       results later than 64 cycles (not written yet). No top-level run
+       reaches the case (in ``contention`` a sequencer holds at most 5)
+     - open
+   * - H2
+     - ``sequencer_rate`` still watches the engine side of the slice, where
+       every call shows two hold-offs. The model then expects an offer every
+       six cycles from ``RATE`` 64 on, and ``make top-test`` fails with 298
+       or 299 of 300 calls off their offer time at ``RATE`` 51, 63, 64, 100,
+       255 and 256. Because two hold-offs exceed ``F`` from ``RATE`` 51 on,
+       the check of ``r - 1`` to ``r + 1`` calls in 256 cycles is skipped
+       there as well. The README's known issues do not list the failure and
+       still give one call every five cycles (51.2 in 256) at the top level.
+     - minor
+     - The probe takes ports 4 to 15 from the slice inputs
+       (``sequencer[i].slice_valid``, ``slice_ready`` and ``slice_call``),
+       as in the copy above, and the README's rate item is brought up to
+       date.
+     - ``make top-test`` (``sequencer_rate``)
+     - open
+   * - H3
+     - ``r1_latency`` counts from the cycle in which ``req_valid`` and
+       ``req_ready`` are both high. With the registered ``req_ready`` that is
+       one cycle after acceptance and two after the first offer. The test
+       prints 15 and 18 where the datapath specification gives 16 and 19
+       from acceptance and 17 and 20 from the first offer, and it would pass
+       a lookup answered 26 cycles after its first offer. Row R1 still gives
+       15 and 18 from acceptance.
+     - minor
+     - The test counts from the first cycle in which the call is offered and
+       compares that with 24. Row R1 gives the new figures.
+     - ``make engine-test`` (``r1_latency``)
+     - open
+   * - H4
+     - The interface and the datapath specification say that a port takes
+       at most one call every second cycle and that this keeps the pipeline
+       busy when two or more ports of its group offer. A call taken in cycle
+       ``t`` raises ``req_ready`` in ``t + 1``, the next call is offered in
+       ``t + 2`` and taken in ``t + 3``, so a port takes one call every third
+       cycle. In a 20,000-call ``rate_uniform`` run the shortest gap between
+       ``req_ready`` pulses on ports 0 to 3 is three cycles (3,169 times on
+       port 0), never two. With one sequencer call of a group between select
+       and crossbar at a time, one every four cycles, a pipeline takes at
+       most 1/3 + 1/4 = 7/12 of a call a cycle.
+     - note
+     - None in the RTL, because the rates stay far above the targets (2.07
+       and 1.79 calls a cycle against 0.9 and 0.5). The two documents give
+       one call every third cycle and the pipeline's limit.
+     - ``make engine-test`` (``rate_uniform``, ``rate_hotkey``)
+     - open
