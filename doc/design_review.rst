@@ -624,9 +624,9 @@ cycle, through the stage's ready. The cases that held are:
        ``issued_ops`` grows to 32 entries, which the five-bit pointers
        already address.
      - A ``seq-test`` case with a slice in front of the port stand-in and
-       results later than 64 cycles (not written yet). No top-level run
-       reaches the case (in ``contention`` a sequencer holds at most 5)
-     - open
+       results later than 64 cycles. No top-level run reaches the case (in
+       ``contention`` a sequencer holds at most 5)
+     - fixed, the port holds its call at 16 outstanding
    * - H2
      - ``sequencer_rate`` still watches the engine side of the slice, where
        every call shows two hold-offs. The model then expects an offer every
@@ -642,7 +642,7 @@ cycle, through the stage's ready. The cases that held are:
        as in the copy above, and the README's rate item is brought up to
        date.
      - ``make top-test`` (``sequencer_rate``)
-     - open
+     - fixed, the probe watches the slice inputs
    * - H3
      - ``r1_latency`` counts from the cycle in which ``req_valid`` and
        ``req_ready`` are both high. With the registered ``req_ready`` that is
@@ -655,7 +655,7 @@ cycle, through the stage's ready. The cases that held are:
      - The test counts from the first cycle in which the call is offered and
        compares that with 24. Row R1 gives the new figures.
      - ``make engine-test`` (``r1_latency``)
-     - open
+     - fixed, 17 and 20 cycles from the first offer
    * - H4
      - The interface and the datapath specification say that a port takes
        at most one call every second cycle and that this keeps the pipeline
@@ -672,4 +672,4 @@ cycle, through the stage's ready. The cases that held are:
        and 1.79 calls a cycle against 0.9 and 0.5). The two documents give
        one call every third cycle and the pipeline's limit.
      - ``make engine-test`` (``rate_uniform``, ``rate_hotkey``)
-     - open
+     - fixed in the documents

@@ -136,8 +136,9 @@ the grant reaches them from a flop. The caller still holds the accepted call
 in the ``req_ready`` cycle, which is why ``taken`` masks the port then.
 A port is not eligible while its own call waits in the select stage or
 while ``taken`` is high, so it gets at most one call every third cycle.
-This still keeps its pipeline busy when two or more of the group's ports
-offer.
+With one sequencer call of a group between select and crossbar at a time,
+a pipeline then takes at most 1/3 + 1/4 = 7/12 of a call a cycle, which is
+far above the engine's rate targets.
 
 Slots are taken in issue order, and the port's results are released in slot
 order. The outstanding count keeps a new call from reusing a slot whose
