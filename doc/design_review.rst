@@ -624,7 +624,8 @@ cycle, through the stage's ready. The cases that held are:
        ``issued_ops`` grows to 32 entries, which the five-bit pointers
        already address.
      - A ``seq-test`` case with a slice in front of the port stand-in and
-       results later than 64 cycles. No top-level run reaches the case (in
+       results later than 64 cycles, which fails on the earlier ``req_valid``
+       (planted fault ``issue_limit``). No top-level run reaches the case (in
        ``contention`` a sequencer holds at most 5)
      - fixed, the port holds its call at 16 outstanding
    * - H2

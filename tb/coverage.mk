@@ -80,27 +80,27 @@ coverage-host: $(COVERAGE)/host/bridge/Vhost_bridge_tb $(COVERAGE)/host/trace/Vt
 
 # SEQUENCER
 # seq_test.cpp never calls final(), so the model is renamed and wrapped by
-# verif/coverage/Vport_sequencer.h, whose destructor calls it.
+# verif/coverage/Vseq_harness.h, whose destructor calls it.
 COVERAGE_SEQ_FLAGS = $(SEQ_VERILATOR_FLAGS) --coverage-line -DCOVERAGE_TOP=port_sequencer \
-	--prefix Vport_sequencer_counted -o Vport_sequencer -CFLAGS -I$(CURDIR)/verif/coverage
+	--prefix Vseq_harness_counted -o Vseq_harness -CFLAGS -I$(CURDIR)/verif/coverage
 
-$(COVERAGE)/seq/asic/Vport_sequencer: $(SEQ_RTL) tb/seq/seq_test.cpp $(SEQ_MODEL) $(SEQ_MODEL_HEADERS) \
-		$(COVERAGE_DEPENDS) verif/coverage/Vport_sequencer.h
+$(COVERAGE)/seq/asic/Vseq_harness: $(SEQ_RTL) $(SEQ_HARNESS) tb/seq/seq_test.cpp $(SEQ_MODEL) $(SEQ_MODEL_HEADERS) \
+		$(COVERAGE_DEPENDS) verif/coverage/Vseq_harness.h
 	@mkdir -p $(@D)
-	verilator $(COVERAGE_SEQ_FLAGS) -Mdir $(@D) $(SEQ_RTL) $(COVERAGE_SHIM) tb/seq/seq_test.cpp \
+	verilator $(COVERAGE_SEQ_FLAGS) -Mdir $(@D) $(SEQ_RTL) $(SEQ_HARNESS) $(COVERAGE_SHIM) tb/seq/seq_test.cpp \
 		$(COVERAGE_SHIM_CPP) $(addprefix $(CURDIR)/,$(SEQ_MODEL)) > $(@D)/build.log
 
-$(COVERAGE)/seq/fpga/Vport_sequencer: $(SEQ_RTL) tb/seq/seq_test.cpp $(SEQ_MODEL) $(SEQ_MODEL_HEADERS) \
-		$(COVERAGE_DEPENDS) verif/coverage/Vport_sequencer.h
+$(COVERAGE)/seq/fpga/Vseq_harness: $(SEQ_RTL) $(SEQ_HARNESS) tb/seq/seq_test.cpp $(SEQ_MODEL) $(SEQ_MODEL_HEADERS) \
+		$(COVERAGE_DEPENDS) verif/coverage/Vseq_harness.h
 	@mkdir -p $(@D)
-	verilator $(COVERAGE_SEQ_FLAGS) -DFPGA_MACROS -Mdir $(@D) $(SEQ_RTL) $(COVERAGE_SHIM) tb/seq/seq_test.cpp \
+	verilator $(COVERAGE_SEQ_FLAGS) -DFPGA_MACROS -Mdir $(@D) $(SEQ_RTL) $(SEQ_HARNESS) $(COVERAGE_SHIM) tb/seq/seq_test.cpp \
 		$(COVERAGE_SHIM_CPP) $(addprefix $(CURDIR)/,$(SEQ_MODEL)) > $(@D)/build.log
 
-coverage-seq: $(COVERAGE)/seq/asic/Vport_sequencer $(COVERAGE)/seq/fpga/Vport_sequencer
+coverage-seq: $(COVERAGE)/seq/asic/Vseq_harness $(COVERAGE)/seq/fpga/Vseq_harness
 	@rm -rf $(COVERAGE_DATA)/seq && mkdir -p $(COVERAGE_DATA)/seq
 	@status=0; \
 	for gate in asic fpga; do for seed in $(SEQ_SEEDS); do \
-	  COVERAGE_FILE=$(COVERAGE_DATA)/seq/$${gate}_$$seed $(COVERAGE)/seq/$$gate/Vport_sequencer $$seed \
+	  COVERAGE_FILE=$(COVERAGE_DATA)/seq/$${gate}_$$seed $(COVERAGE)/seq/$$gate/Vseq_harness $$seed \
 	    > $(COVERAGE)/seq/$$gate-$$seed.log || status=1; \
 	done; done; \
 	if [ $$status = 0 ]; then echo "PASS coverage-seq"; else echo "FAIL coverage-seq"; exit 1; fi

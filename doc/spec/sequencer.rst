@@ -725,7 +725,10 @@ Verification
 Verilator testbench (``tb/seq/seq_test.cpp``) in which a port stand-in
 executes each accepted call on ``mapmodel::Engine`` at once and returns the
 result after a random delay of up to 60 cycles, in order, with random
-``req_ready`` and at most 16 calls outstanding. With host mode it is built
+``req_ready`` and at most 16 calls outstanding. Its top is
+``tb/seq/seq_harness.sv``, which puts a ``request_slice`` between the
+sequencer and the stand-in when the testbench selects it and otherwise
+connects the sequencer straight to the stand-in. With host mode it is built
 twice, with the ASIC clock gate model (latch and gated clock) and with the
 FPGA clock enable. A third build has ``HOST_CALLS = 0`` and the ASIC gate
 model, and runs its own shorter set. Each build runs on three testbench
@@ -776,20 +779,30 @@ seeds.
        differs from the step of a zero result), and a run after reset that
        relies on
        ``HOT_INDEX`` and ``OPERAND`` kept through it and on ``KEY_SPACE``
-       back at 0. The first call of the full-rate run comes exactly ten
+       back at 0. Two 400-call runs go through the request slice to a
+       stand-in that keeps the engine's handshake (a take at the earliest
+       one cycle after the first offer, ``req_ready`` one cycle after the
+       take, at most 16 outstanding) and answers 100 cycles after each take,
+       or 65 to 124 cycles after a take with chance 0.6 a cycle. Their
+       tables mix lookups, inserts, updates on a map of one bucket a bank,
+       deletes, compare-exchanges, fetch-adds and code 9, so a result
+       checked against the op of another call is counted in ``ERRORS``.
+       These runs must end with ``ERRORS`` at 0 and reach exactly 16 calls
+       issued without a result. The first call of the full-rate run comes exactly ten
        cycles after the ``START`` access, read data is zero in every cycle
-       without an acknowledge, every call at the port equals the model
-       stream, every host call at the port equals the call taken, and every
+       without an acknowledge, no call offered by the sequencer is withdrawn,
+       every call at the port equals the model stream, every host call at the port equals the call taken, and every
        signature equals the model's
    * - ``seq-sim``, without host mode
      - a host mode request that reads back as 0 and leaves ``STATUS`` bits 2
        and 3 at 0, host calls offered for 200 idle cycles and through a run
        without ``host_call_ready`` ever rising, a run started by a
        ``CONTROL`` write with both ``START`` and the host bit, a 3,000-call
-       run, the full-rate run, the 2,278 one- and two-bit results and the
-       reset in mid-run, all matching the model
+       run, the full-rate run, the two runs through the request slice, the
+       2,278 one- and two-bit results and the reset in mid-run, all matching
+       the model
    * - ``seq-plant``
-     - the test fails on each of 21 planted faults: a wrong key
+     - the test fails on each of 22 planted faults: a wrong key
        constant, a gate enable without ``host_call_valid``, a mode change
        that does not wait for an empty port, a generator that does not wait
        for the key-space mask, a gate enable without ``clear_counts``, the
@@ -802,8 +815,9 @@ seeds.
        a rate credit that drops its fraction at a full call, a credit that
        grows while no call is built, the earlier credit that stops growing
        while a call is held off, a credit that wraps past a second whole
-       call, the earlier signature fold, and a
+       call, the earlier signature fold, a
        sequencer without host mode that still stores the mode request (run
-       on the build without host mode). The signature check fails on a copy
+       on the build without host mode), and a port that still offers a call
+       with 16 outstanding. The signature check fails on a copy
        of the model with the earlier fold, in which 38 two-bit errors
        cancel

@@ -429,7 +429,7 @@ themselves, and they delete the model right after ``final()``. The coverage
 builds therefore bind ``verif/coverage/coverage_dump.sv`` into the top module,
 whose final block writes the counts through a DPI call. The sequencer
 testbench never calls ``final()``, so its coverage build renames the model and
-``verif/coverage/Vport_sequencer.h`` calls it from the destructor. The host
+``verif/coverage/Vseq_harness.h`` calls it from the destructor. The host
 testbenches run on Verilator's own ``main``, which writes the counts.
 
 Command and checks

@@ -1,9 +1,10 @@
 SEQ_BUILD := build/seq
 SEQ_RTL := rtl/engine/engine_pkg.sv rtl/lib/clock_gate.sv rtl/shell/port_sequencer.sv
+SEQ_HARNESS := rtl/shell/request_slice.sv tb/seq/seq_harness.sv
 SEQ_MODEL := $(wildcard model/src/*.cpp)
 SEQ_MODEL_HEADERS := model/include/mapmodel.h model/include/sequencer_model.h
 SEQ_SEEDS := 1 2 3
-SEQ_VERILATOR_FLAGS := --cc --exe --build -j 4 -Wno-fatal --top-module port_sequencer -GINDEX=5 \
+SEQ_VERILATOR_FLAGS := --cc --exe --build -j 4 -Wno-fatal --top-module seq_harness -GINDEX=5 \
 	-CFLAGS "-O1 -std=c++17 -I$(CURDIR)/model/include" -LDFLAGS "-O1"
 
 .PHONY: seq-test seq-lint seq-icarus seq-synth seq-sim seq-signature
@@ -59,23 +60,23 @@ seq-signature: $(SEQ_BUILD)/signature_check
 # SIMULATION
 # One build keeps the ASIC clock gate model (latch and gated clock), the other
 # the FPGA clock enable, so a missing term in the gate enable fails either way.
-$(SEQ_BUILD)/asic/Vport_sequencer: $(SEQ_RTL) tb/seq/seq_test.cpp $(SEQ_MODEL) $(SEQ_MODEL_HEADERS)
-	verilator $(SEQ_VERILATOR_FLAGS) -Mdir $(SEQ_BUILD)/asic $(SEQ_RTL) tb/seq/seq_test.cpp $(addprefix $(CURDIR)/,$(SEQ_MODEL)) > $(SEQ_BUILD)/asic.log \
+$(SEQ_BUILD)/asic/Vseq_harness: $(SEQ_RTL) $(SEQ_HARNESS) tb/seq/seq_test.cpp $(SEQ_MODEL) $(SEQ_MODEL_HEADERS)
+	verilator $(SEQ_VERILATOR_FLAGS) -Mdir $(SEQ_BUILD)/asic $(SEQ_RTL) $(SEQ_HARNESS) tb/seq/seq_test.cpp $(addprefix $(CURDIR)/,$(SEQ_MODEL)) > $(SEQ_BUILD)/asic.log \
 		|| { echo "FAIL seq-sim: asic build"; exit 1; }
 
-$(SEQ_BUILD)/fpga/Vport_sequencer: $(SEQ_RTL) tb/seq/seq_test.cpp $(SEQ_MODEL) $(SEQ_MODEL_HEADERS)
-	verilator $(SEQ_VERILATOR_FLAGS) -DFPGA_MACROS -Mdir $(SEQ_BUILD)/fpga $(SEQ_RTL) tb/seq/seq_test.cpp $(addprefix $(CURDIR)/,$(SEQ_MODEL)) > $(SEQ_BUILD)/fpga.log \
+$(SEQ_BUILD)/fpga/Vseq_harness: $(SEQ_RTL) $(SEQ_HARNESS) tb/seq/seq_test.cpp $(SEQ_MODEL) $(SEQ_MODEL_HEADERS)
+	verilator $(SEQ_VERILATOR_FLAGS) -DFPGA_MACROS -Mdir $(SEQ_BUILD)/fpga $(SEQ_RTL) $(SEQ_HARNESS) tb/seq/seq_test.cpp $(addprefix $(CURDIR)/,$(SEQ_MODEL)) > $(SEQ_BUILD)/fpga.log \
 		|| { echo "FAIL seq-sim: fpga build"; exit 1; }
 
 # The build without host mode keeps the ASIC gate model and runs its own
 # set of tests.
-$(SEQ_BUILD)/plain/Vport_sequencer: $(SEQ_RTL) tb/seq/seq_test.cpp $(SEQ_MODEL) $(SEQ_MODEL_HEADERS)
-	verilator $(SEQ_VERILATOR_FLAGS) -GHOST_CALLS=0 -Mdir $(SEQ_BUILD)/plain $(SEQ_RTL) tb/seq/seq_test.cpp $(addprefix $(CURDIR)/,$(SEQ_MODEL)) > $(SEQ_BUILD)/plain.log \
+$(SEQ_BUILD)/plain/Vseq_harness: $(SEQ_RTL) $(SEQ_HARNESS) tb/seq/seq_test.cpp $(SEQ_MODEL) $(SEQ_MODEL_HEADERS)
+	verilator $(SEQ_VERILATOR_FLAGS) -GHOST_CALLS=0 -Mdir $(SEQ_BUILD)/plain $(SEQ_RTL) $(SEQ_HARNESS) tb/seq/seq_test.cpp $(addprefix $(CURDIR)/,$(SEQ_MODEL)) > $(SEQ_BUILD)/plain.log \
 		|| { echo "FAIL seq-sim: plain build"; exit 1; }
 
-seq-sim: $(SEQ_BUILD)/asic/Vport_sequencer $(SEQ_BUILD)/fpga/Vport_sequencer $(SEQ_BUILD)/plain/Vport_sequencer
+seq-sim: $(SEQ_BUILD)/asic/Vseq_harness $(SEQ_BUILD)/fpga/Vseq_harness $(SEQ_BUILD)/plain/Vseq_harness
 	@status=0; for gate in asic fpga plain; do for seed in $(SEQ_SEEDS); do \
-		if $(SEQ_BUILD)/$$gate/Vport_sequencer $$seed $$gate > $(SEQ_BUILD)/$$gate-$$seed.log; then \
+		if $(SEQ_BUILD)/$$gate/Vseq_harness $$seed $$gate > $(SEQ_BUILD)/$$gate-$$seed.log; then \
 			echo "PASS seq-sim $$gate seed $$seed"; \
 		else \
 			grep -E "^(BAD|FAIL)" $(SEQ_BUILD)/$$gate-$$seed.log | head -20 | sed "s/^/    /"; \
@@ -97,12 +98,13 @@ seq-sim: $(SEQ_BUILD)/asic/Vport_sequencer $(SEQ_BUILD)/fpga/Vport_sequencer $(S
 # remainder when it reaches a full call, a credit that grows while no call is
 # built, the earlier credit that stops while a call is held off, a credit
 # that wraps past a second whole call, the earlier signature fold that
-# lets two-bit errors cancel, and a sequencer without host mode that still
-# takes the mode request.
+# lets two-bit errors cancel, a sequencer without host mode that still
+# takes the mode request, and a port that offers a 17th call to the request
+# slice while 16 are outstanding.
 SEQ_PLANTS := key_offset gate_enable mode_switch mask_wait count_clear \
 	operand_slot operand_index results_mode read_idle error_wrap mask_reset \
 	order_wrap host_word_order host_withdraw host_step_gate credit_remainder credit_hold credit_stop \
-	credit_wrap signature_fold host_absent
+	credit_wrap signature_fold host_absent issue_limit
 SEQ_PLANT_key_offset := s/32'h85A308D3/32'h85A308D2/
 SEQ_PLANT_gate_enable := s/ || (HOST_CALLS \&\& host_call_valid)//
 SEQ_PLANT_mode_switch := s/gated_enable \&\& mode_pending \&\& idle/gated_enable \&\& mode_pending/
@@ -124,6 +126,7 @@ SEQ_PLANT_credit_stop := s/assign credit_update = gated_enable \&\& (!credit_ful
 SEQ_PLANT_credit_wrap := s/ \&\& !(credit_wait \&\& credit_sum\[8\]);/;/
 SEQ_PLANT_signature_fold := s/assign result_fold = fold_result(rsp_value, rsp_status);/assign result_fold = rsp_value[31:0] ^ rotl32(rsp_value[63:32], 8) ^ {29'd0, rsp_status};/
 SEQ_PLANT_host_absent := s/HOST_CALLS \&\& bus_wdata\[CONTROL_HOST\]/bus_wdata[CONTROL_HOST]/
+SEQ_PLANT_issue_limit := s/ \&\& outstanding != 5'd16;/;/
 SEQ_PLANT_FLAGS_host_absent := -GHOST_CALLS=0
 SEQ_PLANT_ARGS_host_absent := plain
 
@@ -131,15 +134,15 @@ SEQ_PLANT_ARGS_host_absent := plain
 
 seq-plant: $(addprefix seq-plant-,$(SEQ_PLANTS))
 
-$(addprefix seq-plant-,$(SEQ_PLANTS)): seq-plant-%: $(SEQ_RTL) tb/seq/seq_test.cpp $(SEQ_MODEL) $(SEQ_MODEL_HEADERS)
+$(addprefix seq-plant-,$(SEQ_PLANTS)): seq-plant-%: $(SEQ_RTL) $(SEQ_HARNESS) tb/seq/seq_test.cpp $(SEQ_MODEL) $(SEQ_MODEL_HEADERS)
 	@mkdir -p $(SEQ_BUILD)/plant/$*
 	sed -e "$(SEQ_PLANT_$*)" rtl/shell/port_sequencer.sv > $(SEQ_BUILD)/plant/$*/port_sequencer.sv
 	@if cmp -s rtl/shell/port_sequencer.sv $(SEQ_BUILD)/plant/$*/port_sequencer.sv; then \
 		echo "FAIL seq-plant $*: the fault was not planted"; exit 1; fi
 	verilator $(SEQ_VERILATOR_FLAGS) $(SEQ_PLANT_FLAGS_$*) -Mdir $(SEQ_BUILD)/plant/$*/obj rtl/engine/engine_pkg.sv rtl/lib/clock_gate.sv \
-		$(SEQ_BUILD)/plant/$*/port_sequencer.sv tb/seq/seq_test.cpp $(addprefix $(CURDIR)/,$(SEQ_MODEL)) > $(SEQ_BUILD)/plant/$*/build.log \
+		$(SEQ_BUILD)/plant/$*/port_sequencer.sv $(SEQ_HARNESS) tb/seq/seq_test.cpp $(addprefix $(CURDIR)/,$(SEQ_MODEL)) > $(SEQ_BUILD)/plant/$*/build.log \
 		|| { echo "FAIL seq-plant $*: build"; exit 1; }
-	@if $(SEQ_BUILD)/plant/$*/obj/Vport_sequencer 1 $(SEQ_PLANT_ARGS_$*) > $(SEQ_BUILD)/plant/$*/run.log; then \
+	@if $(SEQ_BUILD)/plant/$*/obj/Vseq_harness 1 $(SEQ_PLANT_ARGS_$*) > $(SEQ_BUILD)/plant/$*/run.log; then \
 		echo "FAIL seq-plant $*: the test passed on a planted fault"; exit 1; fi
 	@grep -m 3 -E "^(BAD|FAIL)" $(SEQ_BUILD)/plant/$*/run.log | sed "s/^/    /"
 	@echo "PASS seq-plant $*"

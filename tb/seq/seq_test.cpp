@@ -9,7 +9,7 @@
 #include <string>
 #include <vector>
 
-#include "Vport_sequencer.h"
+#include "Vseq_harness.h"
 #include "verilated.h"
 
 #include "mapmodel.h"
@@ -143,7 +143,7 @@ public:
   explicit Bench(uint64_t seed) : rng_(seed)
   {
     context_ = std::make_unique<VerilatedContext>();
-    top_ = std::make_unique<Vport_sequencer>(context_.get());
+    top_ = std::make_unique<Vseq_harness>(context_.get());
   }
 
   // CLOCK
@@ -174,6 +174,10 @@ public:
     top_->eval();
     answers_.clear();
     outstanding_ = 0;
+    sequencer_outstanding_ = 0;
+    sequencer_waiting_ = false;
+    selected_ = false;
+    taken_ = false;
     offering_host_ = false;
     for (unsigned n = 0; n < cycles; n++)
       step();
@@ -229,6 +233,9 @@ public:
   Engine engine;
   double ready_probability = 1.0;
   bool accept_after_offer = false;          // req_ready only in the cycle after a call is first offered
+  bool engine_take = false;                 // select, then take with ready_probability, then req_ready
+  bool slice = false;                       // request slice between the sequencer and the port
+  unsigned min_delay = 1;                   // cycles from the take to the result, plus below(max_delay)
   unsigned max_delay = 1;
   double host_offer_probability = 1.0;
   double host_withdraw_probability = 0.0;   // an offered host call is dropped before it is taken
@@ -254,6 +261,7 @@ public:
   uint64_t host_ready_cycles = 0;           // cycles with host_call_ready high
   bool host_mode_calls = false;             // calls at the port come from the host path
   uint64_t holdoffs = 0;
+  unsigned most_outstanding = 0;            // calls issued by the sequencer without a result
   uint64_t cycle = 0;
   uint64_t access_cycle = 0;                // select cycle of the last acknowledged access
   int failures = 0;
@@ -261,9 +269,13 @@ public:
 private:
   void drive()
   {
-    Vport_sequencer& t = *top_;
+    Vseq_harness& t = *top_;
 
-    t.req_ready = outstanding_ < 16 && (accept_after_offer ? waiting_ : uniform() < ready_probability);
+    t.slice_select = slice;
+    if (engine_take)
+      t.req_ready = taken_;
+    else
+      t.req_ready = outstanding_ < 16 && (accept_after_offer ? waiting_ : uniform() < ready_probability);
 
     bool offer = !answers_.empty() && answers_.front().ready_cycle <= cycle;
     if (!stray_results.empty() && answers_.empty() && outstanding_ == 0) {
@@ -308,7 +320,7 @@ private:
 
   void sample()
   {
-    Vport_sequencer& t = *top_;
+    Vseq_harness& t = *top_;
 
     if (t.bus_ack && bus_pending_) {
       bus_read_data_ = t.bus_rdata;
@@ -334,11 +346,20 @@ private:
       answers_.pop_front();
       if (outstanding_ > 0)
         outstanding_--;
+      if (sequencer_outstanding_ > 0)
+        sequencer_outstanding_--;
       if (answer.host)
         host_received.push_back({t.host_result_status, t.host_result_value});
       if (t.host_result_valid != (answer.host ? 1 : 0))
         fail("result routed to the wrong side");
     }
+
+    // Sequencer side of the slice, or the port itself without it
+    if (sequencer_waiting_ && !t.sequencer_valid)
+      fail("call withdrawn at the sequencer port");
+    sequencer_waiting_ = t.sequencer_valid && !t.sequencer_ready;
+    if (t.sequencer_valid && t.sequencer_ready)
+      most_outstanding = std::max(most_outstanding, ++sequencer_outstanding_);
 
     waiting_ = t.req_valid && !t.req_ready;
     if (t.req_valid && !t.req_ready && !host_mode_calls) {
@@ -364,19 +385,44 @@ private:
         if (call.op == LOOKUP && (corrupt_every_lookup || (corrupt_lookup >= 0 && corrupt_lookup-- == 0)))
           result.status = EXISTS;
       }
-      uint64_t ready = cycle + 1 + below(max_delay);
+      uint64_t ready = (engine_take ? take_cycle_ : cycle) + min_delay + below(max_delay);
       if (!answers_.empty() && answers_.back().ready_cycle > ready)
         ready = answers_.back().ready_cycle;
       answers_.push_back({result, ready, host_mode_calls});
       outstanding_++;
     }
+
+    // The engine selects a call in its first offer cycle and takes it at the
+    // earliest in the next, with fewer than 16 outstanding. req_ready follows
+    // the take by one cycle.
+    if (engine_take) {
+      if (taken_) {
+        if (!t.req_valid)
+          fail("call withdrawn at the engine port after its take");
+        taken_ = false;
+        selected_ = false;
+      } else if (t.req_valid) {
+        if (selected_ && outstanding_ < 16 && uniform() < ready_probability) {
+          taken_ = true;
+          take_cycle_ = cycle;
+        }
+        selected_ = true;
+      } else {
+        selected_ = false;
+      }
+    }
   }
 
   std::mt19937_64 rng_;
   std::unique_ptr<VerilatedContext> context_;
-  std::unique_ptr<Vport_sequencer> top_;
+  std::unique_ptr<Vseq_harness> top_;
   std::deque<Answer> answers_;
   unsigned outstanding_ = 0;
+  unsigned sequencer_outstanding_ = 0;
+  bool sequencer_waiting_ = false;
+  bool selected_ = false;
+  bool taken_ = false;
+  uint64_t take_cycle_ = 0;
   bool offering_host_ = false;
   bool waiting_ = false;
   unsigned offer_cycles_ = 0;
@@ -1020,6 +1066,65 @@ void test_reset_in_run(Bench& bench)
   check_run(bench, "run after reset", before, settings, first);
 }
 
+// The request slice in front of an engine port that takes up to 16 calls.
+// Results come back long after the take, so the engine port fills and the
+// slice could hold a 17th call. Lookups, inserts, updates on a map of one
+// bucket a bank and calls of code 9 accept different statuses, so a check
+// against the op of another call shows up in ERRORS.
+void test_slice_late_results(Bench& bench)
+{
+  SequencerSettings settings;
+  settings.key_space = 7;
+  settings.hot_share = 32;
+  settings.hot_index = 3;
+  settings.maps[0] = MAP_FLOWS;
+  settings.maps[1] = MAP_TINY;
+  settings.maps[2] = MAP_COUNTERS;
+  settings.maps[3] = MAP_UNUSED;
+  settings.operand = 0x0000000500000011ull;
+  fill_table(settings, {
+      {20, sequencer_entry(LOOKUP, 0, SEQ_KEY_HASHED)},
+      {20, sequencer_entry(INSERT, 0, SEQ_KEY_HASHED, true)},
+      {8, sequencer_entry(UPDATE, 1, SEQ_KEY_HASHED, true)},
+      {4, sequencer_entry(DELETE, 0, SEQ_KEY_HASHED)},
+      {4, sequencer_entry(CMPXCHG, 2, SEQ_KEY_INDEX, true)},
+      {4, sequencer_entry(FETCH_ADD, 2, SEQ_KEY_INDEX)},
+      {4, sequencer_entry(AND, 0, SEQ_KEY_HASHED)},
+  });
+
+  struct Latency {
+    const char* name;
+    unsigned min_delay, max_delay;
+    double take;
+  };
+  const Latency latencies[] = {{"results 100 cycles after the take", 100, 1, 1.0},
+                               {"results 65 to 124 cycles after a random take", 65, 60, 0.6}};
+
+  bench.slice = true;
+  bench.engine_take = true;
+  for (const Latency& latency : latencies) {
+    std::string name = std::string("slice, ") + latency.name;
+    settings.seed = 0x5111CE + latency.min_delay;
+    program(bench, settings, 400, 256);
+    bench.min_delay = latency.min_delay;
+    bench.max_delay = latency.max_delay;
+    bench.ready_probability = latency.take;
+    bench.most_outstanding = 0;
+
+    Engine before = bench.engine;
+    size_t first = bench.generated_calls.size();
+    start_run(bench);
+    bench.expect(bench.wait_status(STATUS_DONE, STATUS_DONE, 40000), name + ": run reaches done");
+    check_run(bench, name, before, settings, first);
+    bench.expect(bench.most_outstanding == 16,
+                 name + ": up to " + std::to_string(bench.most_outstanding) + " calls issued without a result, "
+                 "limit 16");
+  }
+  bench.slice = false;
+  bench.engine_take = false;
+  bench.min_delay = 1;
+}
+
 }
 
 // Every one- and two-bit result is offered with no call outstanding, which
@@ -1117,12 +1222,14 @@ int main(int argc, char** argv)
     test_stop(bench);
     test_host_mode(bench);
     test_errors(bench);
+    test_slice_late_results(bench);
     test_signature_step(bench);
     test_reset_in_run(bench);
   } else {
     test_without_host_mode(bench);
     test_counted_run(bench);
     test_full_rate(bench);
+    test_slice_late_results(bench);
     test_signature_step(bench);
     test_reset_in_run(bench);
   }
