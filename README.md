@@ -222,6 +222,14 @@ each.
   because a walk reads its next level at once and the reused node is written
   at least a round trip after the unlink. The R3 hazard is shown in the
   Murphi model only.
+- The engine takes a call at a port one cycle before it raises `req_ready`,
+  from a flop, and ignores the port in the `req_ready` cycle, so a port takes
+  one call every third cycle. The rate runs fell from 2.47 to 2.07 calls a
+  cycle (uniform) and from 1.85 to 1.79 (hot key), still far above the
+  targets (`make engine-test` rate runs of 100,000 calls). The fault of a
+  missing mask is caught by the engine testbench's port contract check and
+  by the hash pipeline's own hold check, in scratch builds only. It is not
+  a row of the planted-bug table, whose rows come from its own operators.
 - Pairing banks in the request crossbar lets a call held for one bank of a
   pair block the other. The rate runs fell from 2.80 to 2.57 calls a cycle
   (uniform) and from 2.03 to 1.87 (hot key), still far above the targets.
@@ -246,12 +254,21 @@ each.
   answers a host call to any other port with reason 5. After an engine
   reset the host must put sequencer 0 back into host mode (review row E2,
   tested by `host_engine_reset`).
-- At the top level a sequencer issues at most one call every five cycles
-  (the generator's four and the engine's acceptance one cycle after the
-  offer), so `RATE` values of 52 and above give 51.2 calls per 256 cycles.
-  A second output register (about 200 flip-flops a sequencer) would lift
-  this. Up to 51 the rate is exact. A `RATE` written during a run is not
-  tested, and the rate bounds across two runs are argued, not simulated.
+- At the top level each sequencer drives a one-call request slice, so its
+  port sees no hold-off while the engine keeps up and `RATE` is exact up to
+  64 calls per 256 cycles, the generator's own limit of one call every four
+  cycles (`sequencer_rate`). The port holds its call while 16 calls are
+  outstanding, so that the slice's extra call cannot overflow the issued-op
+  table (review row H1). The rate rules hold only for runs in which that
+  never happens, which needs results more than about 64 cycles after their
+  calls. Host mode is held at 16 too, and no test covers that. A `RATE`
+  written during a run is not tested, and the rate bounds across two runs
+  are argued, not simulated.
+- The slice's `in_ready` is high while the slice is in reset. It shares the
+  sequencer's reset, so no call is lost, but a caller on another reset
+  would have to wait for the release. The unit test checks that `in_ready`
+  never follows `in_valid` or `out_ready` by changing them between clock
+  edges in simulation, with one random seed, not by a structural proof.
 - The signature keeps every one- and two-bit error of one result, but 35 of
   the 47,905 three-bit errors of one result cancel, and errors spread over
   two results can cancel. Its linearity is checked on 200,000 random
@@ -288,6 +305,14 @@ each.
   SIWU# pulse in particular) and the PLL fine-phase direction are taken from
   our reading of the documentation and were not checked on hardware or a
   vendor model.
+- The trace store's 25 block RAMs share RAM row 22 with the sequencers, the
+  reorder lanes and the bridge FIFOs, and nothing keeps them beside the
+  trace logic. On seed 2 of commit b69b241 the worst clk_sdram path ended at
+  the read address of a port FIFO RAM 70 columns from its logic (9.70 ns
+  against 10). A FIFO read gap that drives those pins from a flop was tried
+  and held back, because it changes the drop count seen in stop mode
+  (`runs/io_margin.md`). The worst rgmii2_rxc path of that run is a frame
+  parser split across the die, not changed.
 - Parking a blocked sequencer call in each hash pipeline lets one sequencer
   call per pipeline be in flight, which caps the twelve sequencers at one
   call a cycle in all and cost 3.5 % of the uniform rate.
@@ -316,6 +341,10 @@ each.
   design, because no host traffic can hold them. The timed-out read of
   `readout_flush` reports 287 valid words where the probe counted 288
   handed over, which is not explained.
+- `make tx-equiv` compares the transmitter with an earlier revision of
+  itself (commit 5f533af) in lockstep under one fixed random seed, not with
+  a frame model. It sent no frame of length 0 until the frame start flags
+  were added. The top-level `transmit` test decodes the frames on the pins.
 - The transmitter is not tested for a launch that meets a frame on the
   line, a transmit reset during the launch handshake, or a launch in the
   first cycle after a reset pulse. The bound of eight byte times after the
