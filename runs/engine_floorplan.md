@@ -75,3 +75,25 @@ The second variant added a region (2, 34, 124, 74) for the hash pipelines, both 
 - One seed per variant. The whole image was not placed with the new regions, so the bank regions have not been checked against the shell regions they overlap (banks 2 and 3 with the host bridge and packet ports 2 and 3).
 - The capacity check compares each region, and all regions together, with the sites inside them. Overlapping regions are not checked area by area.
 - Hold timing is not checked out of context.
+
+## Bank stage
+
+The engine now has a stage of plain flops in front of each bank controller (commit 76fd3c8), so that the crossbar's bank input register and the bank's accept logic can each be placed beside their own logic. We placed the engine alone again on the netlist of commit 2fb6f04, with the same commands and the default floorplan (block RAM sites only), on three seeds side by side.
+
+| Seed | Estimate after placement | After routing | Router1 time | Worst path |
+|---|---|---|---|---|
+| 1 | 40.13 MHz | 49.17 MHz | 3,289 s | 20.34 ns, 17.42 ns routing |
+| 2 | 43.83 MHz | 52.48 MHz | 2,954 s | 19.06 ns, 15.96 ns routing |
+| 3 | 39.15 MHz | 50.23 MHz | 2,932 s | 19.91 ns, 16.99 ns routing |
+
+The netlist has 33,397 LUT4, 28,309 flip-flops, 932 TRELLIS_DPR16X4, 96 DP16KD and 32 PDPW16KD. The stage did not raise the engine's Fmax alone: the crossbar no longer appears in the worst path, but the path now starts at bank 7's stage register and stays inside bank 7. It runs through the accept cycle's bucket compare and tail select, the read of the call table's key copy (LUT RAM) at the tail, the 16-bit key part compares and the follow decision, into the bank's enables, in 31 to 33 steps:
+
+```
+routing   2.30  bank[7].stage_call -> bank[7].controller.tail logic
+routing   3.23  bank[7].controller.tail -> bank[7].controller.call_key LUT RAM
+routing   1.24  bank[7].controller.entry_part -> call_entry read
+routing   2.60  call_entry read -> bank[7].controller.commit_slot logic
+setup           bank[7].controller.bank_enable ... TRELLIS_FF.DI   (seed 2, 19.06 ns)
+```
+
+Only 2.5 to 2.7 ns of each path is logic. The bank's accept logic and its 32 LUT RAM cells of key copy are spread over the area around its block RAM run, and the hazard compare of the accept cycle crosses it several times. The unit goal of 66.7 MHz is missed by about a quarter. A shorter accept cycle needs the compare split over two cycles with a bypass for the call accepted in between, which was not done. Not checked here: the bank regions with the stage, and hold (no I/O out of context).
