@@ -98,7 +98,8 @@ match and whose named registers hold it:
   The first flop of a ``sync_bit`` must be fed straight from one register of
   the listed source clock, or from a pad or the PLL lock output where the
   source is ``async``. The first flop of a ``reset_sync`` must take a
-  constant 1.
+  constant 0, because both of its flops hold the reset active high and the
+  second drives its loads' reset pins without an inverter.
 - An ``async_fifo``, ``handshake`` or ``quasi-static`` row owns an input when
   every foreign register in its fan-in lies inside the row's named registers
   (the FIFO storage, the words a handshake holds, or the memory that is

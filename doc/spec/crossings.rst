@@ -341,7 +341,7 @@ Checks on the netlist and the routed design
 
 The first flop of every synchronizer is fed directly by one register in the
 source domain, with no logic between them, and the first flop of a reset
-synchronizer takes a constant 1. The routed delay of every path that starts
+synchronizer takes a constant 0 (it holds the reset active high). The routed delay of every path that starts
 in one clock domain and ends in another must stay under the bound of its
 row. The bound covers the Gray pointers, whose bits must not arrive more
 than one sampling period apart, and the handshake words, which must settle
