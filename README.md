@@ -91,23 +91,26 @@ written.
 - Unit tests of the async FIFO, a packet port with the receive reset swept
   over a frame's end, the host bridge with the FT232H flags rising in mid
   burst, the trace store with four-record bursts and the readout flush, and
-  a sequencer with its rate rules for every `RATE` and every one- and
-  two-bit result error (`make unit-test host-test seq-test`).
+  the request slice, and a sequencer with its rate rules for every `RATE`,
+  every one- and two-bit result error and late results behind a slice
+  (`make unit-test host-test seq-test`).
 - The top-level testbench through the pins (28 runs in CI): frames, minimum
   rate, clock stop, each reset alone, host calls, decoded transmit frames,
   the receive reset at a frame's end, the trace window read through the
   bridge, the lossless trace, same-key contention with the commit-order
-  replay, the sequencer rate and signature, and the readout flush. A
-  four-state Icarus run after reset (`make top-test top-xcheck`). The
-  longer runs pass too (`make top-full` at 06bf365, 29 passed, 0 failed).
-- Both Murphi models (`make model` at commit ec94be8, every hardware thread,
-  `doc/spec/protocol_models.rst`). The message model passes in 98 s and the
-  bank pipeline model, now the bank as built, in 41 s, and each rule
+  replay, the sequencer rate at the slice input and the signature, and the
+  readout flush. A four-state Icarus run after reset (`make top-test
+  top-xcheck`). The longer runs pass too (`make top-full` at ce6cc13, 29
+  passed, 0 failed).
+- Both Murphi models (`make model` at commit ce6cc13 beside synthesis,
+  `doc/spec/protocol_models.rst`). The message model passes in 140 s and
+  the bank pipeline model, the bank as built, in 58 s, and each rule
   switched off gives its counterexample. With three threads the message
   model's passing run goes past five minutes.
-- Line coverage over the CI simulations (`make coverage`, 98.7 % at
-  390999a).
-- The netlist smoke test (`make netlist-smoke`, `doc/spec/top_verification.rst`).
+- Line coverage over the CI simulations (`make coverage`, 98.7 %, 2,824 of
+  2,861 lines, at ce6cc13).
+- The netlist smoke test (`make netlist-smoke` at ce6cc13, 87 host calls
+  and 84 trace records matched the model, `doc/spec/top_verification.rst`).
 - Out-of-context timing of the transmitter, the trace store, the host
   bridge, a sequencer and the engine (`runs/tx_timing.md`,
   `runs/trace_ooc.md`, `runs/usb_pin_flops.md`,
@@ -120,29 +123,32 @@ written.
   2da8496 (`runs/routed_checks.md`).
 - Place and route of the whole image (`runs/third_pnr.md`).
 - The planted-bug table (`make planted-bugs`).
-- `bash .ci/run` in a fresh clone with an empty HOME at commit 9b52b76:
-  168 passed, 0 failed, in 11 minutes on this machine.
+- `bash .ci/run` in a fresh clone with an empty HOME at commit c71d554:
+  169 passed, 0 failed, in 13 minutes on this machine beside four
+  place-and-route runs.
 
 ### Resources
 
-From `make synth` at commit bcec14d (Yosys `synth_ecp5 -nowidelut`). LUT
+From `make synth` at commit ce6cc13 (Yosys `synth_ecp5 -nowidelut`, run by
+`make full` in a clean clone). LUT
 counts a carry cell as two LUTs and a distributed RAM as six, as the packer
 does. The split by unit follows the names of the cells' output nets, so a
 unit's figure moves by up to several hundred LUTs between runs of unchanged
 RTL. The total and the figures of units synthesized alone are the reliable
 ones. The LUT and block RAM figures of the requirements are estimates, and
-no function was cut to meet them.
+no function was cut to meet them. The image packs into 60,499 of 83,640
+logic cells (72 %).
 
 | Unit | LUT | Estimate | FF | Block RAM | Estimate |
 |---|---|---|---|---|---|
-| Bank controllers (8) with both LPM walkers | 21,229 | 17,600 + 3,000 | 8,716 | 120 | 96 |
-| Rest of the engine | 19,593 | 9,000 + 3,600 | 17,274 | 8 | 8 |
-| Packet ports (4) | 6,126 | 8,800 | 5,062 | 16 | 16 |
-| Sequencers (12) | 7,647 | 8,400 | 6,337 | 12 | 12 |
-| Trace store | 2,637 | 3,000 | 2,148 | 25 | 8 |
-| Host bridge | 1,357 | 1,500 | 1,065 | 2 | 2 |
-| Top and shell status | 549 | | 851 | 0 | |
-| Total | 59,138 | 55,000 | 41,453 | 183 | 142 |
+| Bank controllers (8) with both LPM walkers and the bank stages | 21,264 | 17,600 + 3,000 | 11,150 | 120 | 96 |
+| Rest of the engine | 19,091 | 9,000 + 3,600 | 17,017 | 8 | 8 |
+| Packet ports (4) | 6,356 | 8,800 | 5,081 | 16 | 16 |
+| Sequencers (12) with their request slices | 8,118 | 8,400 | 9,084 | 12 | 12 |
+| Trace store | 2,671 | 3,000 | 2,166 | 25 | 8 |
+| Host bridge | 1,252 | 1,500 | 1,041 | 2 | 2 |
+| Top and shell status | 525 | | 850 | 0 | |
+| Total | 59,277 | 55,000 | 46,389 | 183 | 142 |
 
 The 41 block RAMs over the estimate are:
 
@@ -152,10 +158,11 @@ The 41 block RAMs over the estimate are:
   cycle), the four per-port record FIFOs 12 (96 bits by 512 each, sized for
   the largest burst without a drop) and the readout FIFO 2, so 25 against 8.
 
-The rest of the engine is 19,593 LUTs against 12,600 because the return
+The rest of the engine is 19,091 LUTs against 12,600 because the return
 queues, the select copies of the crossbars and pipelines and the slices of
 the crossbar added about 3,800 LUT4 and 3,350 flip-flops to bound the
-fanout of the select nets (`runs/engine_ooc.md`).
+fanout of the select nets (`runs/engine_ooc.md`). The bank stages add 2,424
+flip-flops and the request slices about 2,460, both without logic.
 
 ## Known issues
 
