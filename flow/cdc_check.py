@@ -325,10 +325,31 @@ def assign(netlist, entries, endpoints):
     return owned, unlisted
 
 
+def live_inputs(cell):
+    # Inputs of a LUT4 on whose value its output depends, with the constant
+    # inputs folded into the table.
+    table = int(str(cell["parameters"]["INIT"]), 2)
+    pins = [cell["connections"][name][0] for name in "ABCD"]
+    live = []
+    for index, bit in enumerate(pins):
+        if not isinstance(bit, int):
+            continue
+        for row in range(16):
+            if row >> index & 1:
+                continue
+            fixed = all(isinstance(b, int) or (row >> i & 1) == int(b) for i, b in enumerate(pins) if i != index)
+            if fixed and (row >> index & 1) == 0 and (table >> row & 1) != (table >> (row | 1 << index) & 1):
+                live.append(bit)
+                break
+    return live
+
+
 def synchronizer_check(netlist, entry):
-    # The first flop of a synchronizer takes its input straight from one
-    # register of the source clock. A reset synchronizer's first flop takes a
-    # constant 0, because it holds the reset active high.
+    # The first flop of a synchronizer takes its input from one register of
+    # the source clock, straight or through a LUT whose output follows that
+    # register alone (an inverter or buffer, which cannot glitch). A reset
+    # synchronizer's first flop takes a constant 0, because it holds the
+    # reset active high.
     problems, flops = [], 0
     capture = f"{entry['instance']}.capture"
     own_name = re.compile(re.escape(capture) + r"_TRELLIS_FF_Q(_\d+)?")
@@ -356,6 +377,14 @@ def synchronizer_check(netlist, entry):
             if ASYNC_SOURCES.get(kind) != port:
                 problems.append(f"{cell_name} is fed by {kind} {source}, not straight from a pad or PLL output")
             continue
+        if kind == "LUT4":
+            live = live_inputs(netlist.cells[source])
+            if len(live) != 1 or live[0] not in netlist.driver:
+                problems.append(f"{cell_name} is fed by LUT4 {source} with {len(live)} live inputs, "
+                                f"not by a register")
+                continue
+            source, port = netlist.driver[live[0]]
+            kind = netlist.cells[source]["type"]
         if kind != "TRELLIS_FF":
             problems.append(f"{cell_name} is fed by {kind} {source}, not by a register")
             continue
@@ -396,7 +425,7 @@ def netlist_checks(netlist, entries, report):
                 report.fail(f"{entry['instance']}: {problem}")
         elif not owned.get(entry["instance"]):
             report.fail(f"{entry['instance']} ({entry['kind']}): listed, but no crossing found in the netlist")
-    report.add(f"{checked} synchronizer first flops checked for a direct feed from their source")
+    report.add(f"{checked} synchronizer first flops checked for a feed from one register of their source")
 
     groups = defaultdict(list)
     for endpoint in unlisted:

@@ -48,6 +48,7 @@ module cdc_top (
   logic [7:0] handshake_word;
   logic       toggle_seen;
   logic       toggle_source;
+  logic       usb_running;
 
 `ifdef PLANT_LOGIC
   // A gate in front of the synchronizer, for the self-test
@@ -69,12 +70,16 @@ module cdc_top (
 
   sync_bit cdc_toggle (.clk(clk_eng), .rst_n(eng_rst_n), .d(toggle_source), .q(toggle_seen));
 
+  // The reset state reaches its synchronizer through the inverter after the
+  // reset synchronizer's active-high flop.
+  sync_bit cdc_usb_state (.clk(clk_eng), .rst_n(eng_rst_n), .d(usb_rst_n), .q(usb_running));
+
   // ENGINE SIDE
   always_ff @(posedge clk_eng or negedge eng_rst_n) begin
     if (!eng_rst_n)
       result <= '0;
     else if (word_valid)
-      result <= word ^ handshake_word[3:0] ^ {3'd0, toggle_seen};
+      result <= word ^ handshake_word[3:0] ^ {2'd0, usb_running, toggle_seen};
     else if (handshake_valid)
       result <= handshake_word[7:4];
   end
