@@ -135,8 +135,9 @@ pack each into the pad's ``IOLOGIC`` or ``SIOLOGIC``. The preset flavour
 
 The SDRAM flops are reset by the SDRAM domain reset and the FT232H flops by
 the USB domain reset, so a reset of either domain alone puts its pins in the
-state shown at once, without waiting for a clock edge. The RGMII cells take
-44 sites and the SDRAM, FT232H and PHY reset cells 76, 120 in all. The step
+state shown at once, without waiting for a clock edge. The RGMII DDR cells
+take 44 sites, and the SDRAM (57 with the clock's ``ODDRX1F``), FT232H (14)
+and PHY reset (4) cells 75, so 119 pins have I/O cell logic. The step
 counts of the delay lines come from the RGMII and FT232H timing budgets in
 the packet path and host bridge specifications. ``flow/timing_report.py``
 checks in every routed design that the SDRAM, FT232H and PHY reset flops did
