@@ -117,12 +117,17 @@ analysis did not find fails as well. ``flow/cdc_check.py --netlist
 build/synth/top.json --crossings doc/spec/crossings.rst`` runs the netlist
 half alone, without a place and route.
 
-On the synthesized netlist of the current RTL the netlist half finds 1,046
-crossing inputs, every one owned by one of the 155 listed rows, and 390
-synchronizer first flops, each fed straight from its source. The routed half
-has not been run on this netlist. Note that the clocks of a block RAM are
-compared as a set, so a FIFO row listed with its two clocks swapped still
-owns its storage, and only its five synchronizer rows catch the direction.
+On the ``make synth`` netlist of commit 010d6b0, whose RTL is that of
+ce6cc13, the netlist half finds 1,050 crossing inputs, every one owned by one
+of the 155 listed rows, and checks 390 synchronizer first flops. It fails 13
+rows. The four ``cdc_rx_reset``, ``trace.cdc_usb_reset`` and the eight
+``status.domain_sync[d].cdc_reset_state`` synchronizers take a domain reset
+from a ``reset_sync`` as data. Because ``sync_rst_n`` is the inverse of
+``stable``, their first flop is fed through an inverter LUT instead of
+straight from the register. The routed half has not been run on this netlist.
+Note that the clocks of a block RAM are compared as a set, so a FIFO row
+listed with its two clocks swapped still owns its storage, and only its five
+synchronizer rows catch the direction.
 
 Resets
 ~~~~~~
@@ -155,7 +160,8 @@ through the domain's own ``reset_sync``.
    * - ``eng_rst_n``
      - ``clk_eng``
      - device reset, soft reset bit 0
-     - engine, sequencers, host bridge engine side, trace store engine side
+     - engine, sequencers and their request slices, host bridge engine side,
+       trace store engine side
        (registers, window and its tap, port FIFO write sides), packet-port
        request sides
    * - ``sdram_rst_n``
@@ -185,23 +191,23 @@ The engine reset leaves the map descriptors, the shell status registers and
 the speed bridge pointers alone, and the soft-reset pulse that asserts it
 lives in a block that it does not reset.
 
-The engine reset drives about 11,000 flops. Each unit on ``clk_eng`` therefore
-takes its own registered copy (``reset_stage``): every bank, hash pipeline and
-reorder lane, both crossbars and the request ports inside the engine, and
-every sequencer, packet port, the host bridge, the trace store and the trace
-window tap outside it. A copy is asserted asynchronously with ``eng_rst_n``
-and released one cycle after it, so every unit leaves reset in the same
-cycle. The copies keep the
-long reset net down to about 40 loads and let the placer put each copy beside
-its unit.
+The engine reset drives about 11,000 flops. Each unit on ``clk_eng``
+therefore takes its own registered copy (``reset_stage``): every bank, hash
+pipeline and reorder lane, both crossbars and the request ports inside the
+engine, and every sequencer (with its request slice), packet port, the host
+bridge, the trace store and the trace window tap outside it. A copy is
+asserted asynchronously with ``eng_rst_n`` and released one cycle after it,
+so every unit leaves reset in the same cycle. The copies keep the long reset
+net down to about 40 loads and let the placer put each copy beside its unit.
 
 What a reset of one domain does
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The outcome of each reset alone is specified by its units. In short:
 
-- Engine. Calls and results in flight are lost, the banks clear all words in
-  512 cycles and every request port stays not ready until ``ready`` rises.
+- Engine. Calls and results in flight are lost, including a call waiting in
+  a request slice. The banks clear all words in 512 cycles and every request
+  port stays not ready until ``ready`` rises.
   Descriptors, packet-port registers and counters survive. Sequencers end
   their runs and keep their call tables. The host bridge drops every
   unanswered command without a response. The trace enable clears, so the run
