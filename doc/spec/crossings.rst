@@ -380,16 +380,18 @@ synchronizer.
 
 The transmitter settings row of each packet port covers more than the
 capture registers of ``mac_tx``. When the frame generator restarts, it loads
-``launch_count`` into its frame counter and ``launch_field_start`` into its
-field value straight from ``clk_eng``, which is safe because the handshake
-holds both until the acknowledge. The row's 85 inputs per port are the 37
-capture bits and these 48. Its Match is ``.`` because synthesis does not
-keep the settings registers' names.
+``launch_count`` into its frame counter and its pending flag and
+``launch_field_start`` into its field value straight from ``clk_eng``, which
+is safe because the handshake holds both until the acknowledge. The row's 86
+inputs per port are the 37 capture bits and these 49. Its Match is ``.``
+because synthesis does not keep the settings registers' names.
 
-On the seed 4 image of ``runs/second_pnr.md`` the netlist has 960 crossing
-inputs, all owned by a row, and 317 synchronizer first flops, all fed
-straight from their source. The largest routed figure is 5.49 ns, the
-transmitter settings of port 3 against 8 ns (``runs/routed_checks.md``).
+On the seed 4 image of commit 2da8496 (``runs/second_pnr.md``) the netlist
+has 960 crossing inputs, all owned by a row, and 317 synchronizer first
+flops, all fed straight from their source. The largest routed figure is 5.49
+ns, the transmitter settings of port 3 against 8 ns
+(``runs/routed_checks.md``). The netlist of ce6cc13 fails the first-flop
+rule on 13 rows, as the clock and reset plan records.
 
 Out-of-context figures
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -398,8 +400,9 @@ One ``packet_port`` placed and routed on its own (behavioural DDR, all
 clocks constrained at 125 MHz) gave these worst cross-domain delays, all well
 under 8 ns. The run was ``nextpnr-ecp5 --85k --package CABGA381 --speed 8
 --out-of-context --json build/packet/packet_port_ooc.json --freq 125`` with
-seed 1 on the port of the receive reset and DELAYG changes. The transmit
-clock appears under the name of its forwarded pin.
+seed 1 on the ``packet_port`` of commit 56930a4. The transmitter, the PHY
+reset pin and ``reset_sync`` have changed since, and the run has not been
+repeated. The transmit clock appears under the name of its forwarded pin.
 
 .. list-table::
    :header-rows: 1
