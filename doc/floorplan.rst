@@ -17,23 +17,25 @@ Intended placement
   must not stretch across the die.
 - The request and return crossbars, the four hash pipelines and the reorder
   buffers sit in the middle of the die, between rows 46 and 70. Every bank is
-  then at most about 40 tiles from the crossbar, and the two register stages
-  of each crossbar direction split that distance.
+  then at most about 40 tiles from the crossbar. Registers split that
+  distance: the request crossbar's holding and bank input registers and the
+  bank stage in front of each bank on the way out, and the return crossbar's
+  stage and lane registers on the way back.
 - The two LPM walkers stay beside banks 0 and 4.
-- Packet ports 0 and 1 sit at the left edge next to banks 7 and 6, and ports
-  2 and 3 at the right edge next to bank 2. Their speed bridges hand over to
-  the engine clock there, so only engine-clock calls cross the die.
-- The host bridge sits at the right edge beside bank 3. The SDRAM controller
-  sits under the top edge next to banks 0 and 1, and the trace window near
-  the return lanes in the middle.
-- The twelve sequencers, one block RAM each, take what is left of the bottom
-  RAM row and the logic around it.
+- Packet ports 0 and 1 sit at the left edge and ports 2 and 3 at the right
+  edge, above RAM row 46 and near their pins. Their speed bridges hand over
+  to the engine clock there, so only engine-clock calls cross the die.
+- The host bridge sits at the right edge near its pins. The trace store,
+  with the SDRAM controller and the window, sits under the top edge next to
+  the SDRAM pins, and the window's tap register beside the engine.
+- The twelve sequencers, one block RAM each, take the upper left and middle
+  of the die, with the free sites of RAM row 22.
 
-nextpnr reads no region constraints from the LPF. ``flow/floorplan.py``
-enforces the plan before placement instead, as described under Regions
-below. We compare each routed design with it using
-``flow/placement_png.py``, which colours every used tile by the unit that
-owns most of its cells.
+nextpnr reads no region constraints from the LPF. ``flow/floorplan.py`` fixes
+each bank's block RAMs to its run of sites before placement instead, and can
+hold the other units in regions (Regions below). We compare each routed
+design with the plan using ``flow/placement_png.py``, which colours every
+used tile by the unit that owns most of its cells.
 
 .. list-table:: Colours of the placement picture
    :header-rows: 1
@@ -59,10 +61,11 @@ owns most of its cells.
 What nextpnr did
 ----------------
 
-With the bank block RAM sites fixed, the image places with the static
-placer in about half an hour and routes with router1 in about three hours
-(``runs/third_pnr.md``). The picture in ``runs/third_placement.png`` is the
-routed committed seed 4 of commit 475ff13. From it:
+At commit 475ff13, with the bank block RAM sites fixed, the image placed
+with the static placer in about half an hour and routed with router1 in
+about three hours (``runs/third_pnr.md``). The picture in
+``runs/third_placement.png`` is the routed committed seed 4 of that commit.
+From it:
 
 - Each bank's logic forms one patch around its run of sites: banks 5, 6 and
   0 along the bottom edge, banks 4, 7 and 1 above them around row 70, and
@@ -73,7 +76,9 @@ routed committed seed 4 of commit 475ff13. From it:
 - The sequencers fill the upper left and middle of the die and reach down
   into the rows between banks 2 and 7. The request handshake between a
   hash pipeline and a sequencer crosses the die, and it is the engine
-  clock's worst path on this image.
+  clock's worst path on this image. The registered grant and the request
+  slices came after this image to cut that path, and no image of the RTL as
+  it stands (ce6cc13) had finished routing when this was written.
 - The trace store sits under the top edge at the right, next to the SDRAM
   pins, with the host bridge at the right edge. The packet ports sit at the
   top left and top right near their pins, with part of their logic among
@@ -88,24 +93,25 @@ Regions
 -------
 
 ``flow/floorplan.py`` runs as nextpnr's pre-place script. It fixes the block
-RAMs of every bank to its run of sites, and then constrains logic and block
-RAM cells (``TRELLIS_COMB``, ``TRELLIS_FF``, ``TRELLIS_RAMW``, ``DP16KD``) to
-rectangular regions. I/O cells are never constrained, because they are fixed
-at their pins and a region that misses one stalls legalisation.
+RAMs of every bank to its run of sites and, when the regions are switched on,
+constrains logic and block RAM cells (``TRELLIS_COMB``, ``TRELLIS_FF``,
+``TRELLIS_RAMW``, ``DP16KD``) to rectangular regions. I/O cells are never
+constrained, because they are fixed at their pins and a region that misses
+one stalls legalisation.
 
 Each bank has a region around its run of block RAM sites, four columns wider
 than the run on each side. It holds the bank controller with its LPM walker,
 the request crossbar's bank input register and the engine's bank stage for
-that bank, and the return crossbar's bank stage. The crossbar cells carry no bank index in their names
-after synthesis, so the script gives a crossbar cell to a bank when its nets
-reach the cells of exactly one bank. The path from the pair holding registers
-to the bank input register, and from the bank stage to the return queues,
-then crosses the die between registers. The bank regions are used only with
-``FLOORPLAN_BANK_REGIONS=1`` in the environment, and the shell regions below
-only with ``FLOORPLAN_SHELL_REGIONS=1``. By default the script fixes the
-block RAM sites alone, because the engine with bank regions routed more
-slowly than without them, and no whole image has yet been routed with the
-shell regions.
+that bank, and the return crossbar's bank stage. The crossbar cells carry no
+bank index in their names after synthesis, so the script gives a crossbar
+cell to a bank when its nets reach the cells of exactly one bank. The path
+from the pair holding registers to the bank input register, and from the bank
+stage to the return queues, then crosses the die between registers. The bank
+regions are used only with ``FLOORPLAN_BANK_REGIONS=1`` in the environment,
+and the shell regions below only with ``FLOORPLAN_SHELL_REGIONS=1``. By
+default the script fixes the block RAM sites alone, because the engine with
+bank regions routed more slowly than without them, and no whole image has yet
+been routed with the shell regions.
 
 .. list-table:: Bank regions (tiles, inclusive)
    :header-rows: 1
@@ -127,11 +133,46 @@ shell regions.
      - 37 to 55
      - 40 to 82, 85 to 124
 
-The shell units, and the engine's reorder lanes in the whole image, keep
-their own regions near their pins. These regions match no cell when the
-engine is placed alone, and the script skips them only in that case. It
-prints the cells and sites of every region and of the union of all regions,
-and it fails when a region holds more cells of a type than it has sites.
+With ``FLOORPLAN_SHELL_REGIONS=1`` the shell units, and the engine's reorder
+lanes in the whole image, keep their own regions near their pins. These
+regions match no cell when the engine is placed alone, and the script skips
+them only in that case.
+
+.. list-table:: Shell regions (tiles, inclusive)
+   :header-rows: 1
+
+   * - Region
+     - Cells
+     - Columns
+     - Rows
+   * - sequencers
+     - ``sequencer[i]``
+     - 4 to 70
+     - 2 to 40
+   * - trace
+     - ``trace``
+     - 40 to 126
+     - 0 to 30
+   * - bridge
+     - ``bridge``
+     - 76 to 126
+     - 10 to 60
+   * - ports_left
+     - ``packet[0]``, ``packet[1]``
+     - 0 to 44
+     - 2 to 60
+   * - ports_right
+     - ``packet[2]``, ``packet[3]``
+     - 76 to 126
+     - 2 to 50
+   * - lanes
+     - ``engine.lane[l]``
+     - 24 to 104
+     - 40 to 80
+
+The script prints the cells and sites of every region and of the union of
+all regions. It fails when a region holds more cells of a type than it has
+free sites, and when a region that is not skipped matches no cell.
 
 A core region for the crossbars, hash pipelines, reorder lanes and registers
 between the bank rows was also tried on the engine alone. The static placer
