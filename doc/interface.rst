@@ -11,7 +11,8 @@ Engine ports
 ------------
 
 ``map_engine`` runs on ``clk_eng`` (50 MHz). Its reset ``rst_n`` is asserted
-asynchronously and released synchronously by the shell. Port vectors are packed
+asynchronously and released synchronously by the shell, and ``cfg_rst_n``,
+the device reset, clears only the map descriptors. Port vectors are packed
 arrays indexed by port number.
 
 .. list-table:: Request and result ports (one set per port, 16 ports)
@@ -73,6 +74,10 @@ held low for any time without losing a result.
      - Dir
      - Width
      - Meaning
+   * - ``clk``, ``rst_n``, ``cfg_rst_n``
+     - in
+     - 1, 1, 1
+     - ``clk_eng``, engine reset and device reset, both active low
    * - ``bus_req``, ``bus_write``, ``bus_addr``, ``bus_wdata``
      - in
      - 1, 1, 8, 32
@@ -142,7 +147,8 @@ Where calls meet
 Shell pins
 ----------
 
-The top level's pins are the four RGMII ports, the SDRAM and the FT232H.
+The top level's pins are the oscillator, the reset button, the four RGMII
+ports, the SDRAM and the FT232H.
 The table gives what each group shows while the logic behind it is in
 reset, so that no transfer is offered then. Cycle timing and the budgets of
 each interface are in the specification sections named.
@@ -154,6 +160,10 @@ each interface are in the specification sections named.
      - Protocol
      - While the domain behind them is in reset
      - Specified in
+   * - ``clk_osc``, ``btn_reset_n``
+     - 25 MHz oscillator, reset button (active low, pulled up)
+     - inputs only
+     - ``clock_reset_plan.rst``
    * - ``rgmii<p>_rxc``, ``rgmii<p>_rxd``, ``rgmii<p>_rx_ctl``
      - RGMII receive, 125 MHz DDR
      - ignored. A frame on the line at the release is skipped whole

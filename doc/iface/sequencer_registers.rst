@@ -37,7 +37,8 @@ Ports
    * - ``req_valid``, ``req_ready``, ``req_call``
      - out, in, out
      - 1, 1, 264
-     - call to the engine port, held until accepted
+     - call to request port ``4 + i`` through its request slice, held until
+       accepted
    * - ``rsp_valid``, ``rsp_ready``, ``rsp_status``, ``rsp_value``
      - in, out, in, in
      - 1, 1, 3, 64
@@ -67,6 +68,32 @@ Ports
      - 1, 1, 3, 64
      - host-mode result, taken from the port without a register.
        ``host_result_valid`` is always low with ``HOST_CALLS = 0``
+
+The top level puts a ``request_slice`` between each sequencer's call port
+and its engine port. The slice's timing is given under *Port sequencers*,
+Request slice.
+
+.. list-table:: Request slice signals
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - ``clk_eng`` and the sequencer's copy of the engine reset
+   * - ``in_valid``, ``in_ready``, ``in_call``
+     - in, out, in
+     - 1, 1, 264
+     - call from the sequencer. ``in_ready`` is the inverse of the full
+       flop
+   * - ``out_valid``, ``out_ready``, ``out_call``
+     - out, in, out
+     - 1, 1, 264
+     - call to the engine port, from the slice register. ``out_valid`` is
+       the full flop
 
 Register map
 ~~~~~~~~~~~~

@@ -68,8 +68,9 @@ side is reset with it. The same holds for a USB pulse, which flushes the
 bridge's USB side before the response can leave. The host must resynchronize
 its framing after either.
 
-Every status input crosses into ``clk_eng`` through a two-flop synchronizer,
-so a bit follows its source two or three cycles late. A loss is counted on
+Every status input but the engine ready bit, which is on ``clk_eng``
+already, crosses into ``clk_eng`` through a two-flop synchronizer, so such a
+bit follows its source two or three cycles late. A loss is counted on
 the rising edge of the synchronized flag, which stays set for at least
 20 us. ``RESET_STATE`` reads back the released reset of each domain, so a bit
 clears only once the domain's own synchronizer has released it.
