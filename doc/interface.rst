@@ -58,13 +58,14 @@ so the handshake is the usual one: the call is issued in a cycle in which
 next call in the cycle after. The engine does not look at the port while
 ``req_ready`` is high. No call is taken while the engine is in reset, while
 the banks clear after a reset, or while the port has 16 calls outstanding.
-``req_ready`` never depends on ``req_valid`` in the same cycle. The engine
-has no input register at a port, so a caller must hold ``req_valid`` high
-and ``req_call`` unchanged from the first cycle it offers a call until
-``req_ready`` is high. The engine selects a call at least one cycle before
-it takes it, and takes it at least one cycle before ``req_ready``. A withdrawn or changed call is an error, which a
-simulation check in the hash pipeline reports. An engine reset releases the
-caller from this rule, because it also clears the selection. Results leave each port in issue order, and ``rsp_ready`` may be
+``req_ready`` never depends on ``req_valid`` in the same cycle. The engine has
+no input register at a port, so a caller must hold ``req_valid`` high and
+``req_call`` unchanged from the first cycle it offers a call until
+``req_ready`` is high. The engine selects a call at least one cycle before it
+takes it, and takes it one cycle before ``req_ready``. A withdrawn or changed
+call is an error, which a simulation check in the hash pipeline reports. An
+engine reset releases the caller from this rule, because it also clears the
+selection. Results leave each port in issue order, and ``rsp_ready`` may be
 held low for any time without losing a result.
 
 .. list-table:: Other engine ports
