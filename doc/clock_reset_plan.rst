@@ -95,8 +95,9 @@ input must belong to exactly one listed instance, the innermost whose clocks
 match and whose named registers hold it:
 
 - A ``sync_bit`` or ``reset_sync`` row owns only flops of its own module.
-  The first flop of a ``sync_bit`` must be fed straight from one register of
-  the listed source clock, or from a pad or the PLL lock output where the
+  The first flop of a ``sync_bit`` must be fed by one register of the listed
+  source clock, straight or through one LUT that follows that register alone
+  (an inverter or buffer), or from a pad or the PLL lock output where the
   source is ``async``. The first flop of a ``reset_sync`` must take a
   constant 0, because both of its flops hold the reset active high and the
   second drives its loads' reset pins without an inverter.
@@ -119,12 +120,12 @@ half alone, without a place and route.
 
 On the ``make synth`` netlist of commit 010d6b0, whose RTL is that of
 ce6cc13, the netlist half finds 1,050 crossing inputs, every one owned by one
-of the 155 listed rows, and checks 390 synchronizer first flops. It fails 13
-rows. The four ``cdc_rx_reset``, ``trace.cdc_usb_reset`` and the eight
+of the 155 listed rows, and checks 390 synchronizer first flops. All pass.
+The four ``cdc_rx_reset``, ``trace.cdc_usb_reset`` and the eight
 ``status.domain_sync[d].cdc_reset_state`` synchronizers take a domain reset
-from a ``reset_sync`` as data. Because ``sync_rst_n`` is the inverse of
-``stable``, their first flop is fed through an inverter LUT instead of
-straight from the register. The routed half has not been run on this netlist.
+from a ``reset_sync`` as data through the inverter of ``sync_rst_n``, which
+the rule allows (commit 77c8dd4, ``flow/cdc_check.py`` on that netlist). The
+routed half has not been run on this netlist.
 Note that the clocks of a block RAM are compared as a set, so a FIFO row
 listed with its two clocks swapped still owns its storage, and only its five
 synchronizer rows catch the direction.
