@@ -99,12 +99,12 @@ seq-sim: $(SEQ_BUILD)/asic/Vseq_harness $(SEQ_BUILD)/fpga/Vseq_harness $(SEQ_BUI
 # built, the earlier credit that stops while a call is held off, a credit
 # that wraps past a second whole call, the earlier signature fold that
 # lets two-bit errors cancel, a sequencer without host mode that still
-# takes the mode request, and a port that offers a 17th call to the request
-# slice while 16 are outstanding.
+# takes the mode request, a port that offers a 17th call to the request
+# slice while 16 are outstanding, and one that does so in host mode only.
 SEQ_PLANTS := key_offset gate_enable mode_switch mask_wait count_clear \
 	operand_slot operand_index results_mode read_idle error_wrap mask_reset \
 	order_wrap host_word_order host_withdraw host_step_gate credit_remainder credit_hold credit_stop \
-	credit_wrap signature_fold host_absent issue_limit
+	credit_wrap signature_fold host_absent issue_limit host_limit
 SEQ_PLANT_key_offset := s/32'h85A308D3/32'h85A308D2/
 SEQ_PLANT_gate_enable := s/ || (HOST_CALLS \&\& host_call_valid)//
 SEQ_PLANT_mode_switch := s/gated_enable \&\& mode_pending \&\& idle/gated_enable \&\& mode_pending/
@@ -127,6 +127,7 @@ SEQ_PLANT_credit_wrap := s/ \&\& !(credit_wait \&\& credit_sum\[8\]);/;/
 SEQ_PLANT_signature_fold := s/assign result_fold = fold_result(rsp_value, rsp_status);/assign result_fold = rsp_value[31:0] ^ rotl32(rsp_value[63:32], 8) ^ {29'd0, rsp_status};/
 SEQ_PLANT_host_absent := s/HOST_CALLS \&\& bus_wdata\[CONTROL_HOST\]/bus_wdata[CONTROL_HOST]/
 SEQ_PLANT_issue_limit := s/ \&\& outstanding != 5'd16;/;/
+SEQ_PLANT_host_limit := s/ \&\& outstanding != 5'd16;/ \&\& (host_mode || outstanding != 5'd16);/
 SEQ_PLANT_FLAGS_host_absent := -GHOST_CALLS=0
 SEQ_PLANT_ARGS_host_absent := plain
 

@@ -175,6 +175,7 @@ public:
     answers_.clear();
     outstanding_ = 0;
     sequencer_outstanding_ = 0;
+    sequencer_host_issued_ = host_sent;
     sequencer_waiting_ = false;
     selected_ = false;
     taken_ = false;
@@ -201,6 +202,24 @@ public:
 
   uint32_t read(uint8_t address) { return access(false, address, 0); }
   void write(uint8_t address, uint32_t data) { access(true, address, data); }
+
+  // HOST SIDE
+  // An offer still up from an earlier test is withdrawn, and valid stays low
+  // for the next cycle, as after a bridge timeout.
+  void drop_host_calls()
+  {
+    if (offering_host_)
+      host_withdrawn++;
+    offering_host_ = false;
+    host_queue.clear();
+  }
+
+  bool host_port_empty() const
+  {
+    return host_queue.empty() && !offering_host_ && host_sent == sequencer_host_issued_ && sequencer_outstanding_ == 0;
+  }
+
+  unsigned sequencer_outstanding() const { return sequencer_outstanding_; }
 
   bool wait_status(uint32_t mask, uint32_t value, uint64_t limit)
   {
@@ -262,6 +281,11 @@ public:
   bool host_mode_calls = false;             // calls at the port come from the host path
   uint64_t holdoffs = 0;
   unsigned most_outstanding = 0;            // calls issued by the sequencer without a result
+  bool watch_limit = false;                 // check the host-mode hold at 16 outstanding in every cycle
+  uint64_t limit_cycles = 0;                // cycles with 16 outstanding
+  uint64_t limit_holds = 0;                 // of those, cycles with a built host call held back
+  uint64_t limit_offers = 0;                // offers with 16 or more outstanding
+  uint64_t late_offers = 0;                 // cycles with a built host call, fewer than 16 outstanding and no offer
   uint64_t cycle = 0;
   uint64_t access_cycle = 0;                // select cycle of the last acknowledged access
   int failures = 0;
@@ -322,6 +346,21 @@ private:
   {
     Vseq_harness& t = *top_;
 
+    // A host call taken at host_call is offered from the next cycle until
+    // the port issues it, unless 16 calls are outstanding.
+    if (watch_limit) {
+      bool built = host_sent > sequencer_host_issued_;
+      if (sequencer_outstanding_ >= 16) {
+        limit_cycles++;
+        if (built)
+          limit_holds++;
+        if (t.sequencer_valid && limit_offers++ == 0)
+          fail("call offered with " + std::to_string(sequencer_outstanding_) + " outstanding");
+      } else if (built && !t.sequencer_valid && late_offers++ == 0) {
+        fail("host call held with " + std::to_string(sequencer_outstanding_) + " outstanding");
+      }
+    }
+
     if (t.bus_ack && bus_pending_) {
       bus_read_data_ = t.bus_rdata;
       bus_pending_ = false;
@@ -358,8 +397,11 @@ private:
     if (sequencer_waiting_ && !t.sequencer_valid)
       fail("call withdrawn at the sequencer port");
     sequencer_waiting_ = t.sequencer_valid && !t.sequencer_ready;
-    if (t.sequencer_valid && t.sequencer_ready)
+    if (t.sequencer_valid && t.sequencer_ready) {
       most_outstanding = std::max(most_outstanding, ++sequencer_outstanding_);
+      if (host_mode_calls)
+        sequencer_host_issued_++;
+    }
 
     waiting_ = t.req_valid && !t.req_ready;
     if (t.req_valid && !t.req_ready && !host_mode_calls) {
@@ -419,6 +461,7 @@ private:
   std::deque<Answer> answers_;
   unsigned outstanding_ = 0;
   unsigned sequencer_outstanding_ = 0;
+  unsigned sequencer_host_issued_ = 0;      // host-mode calls issued at the sequencer side of the slice
   bool sequencer_waiting_ = false;
   bool selected_ = false;
   bool taken_ = false;
@@ -1125,6 +1168,146 @@ void test_slice_late_results(Bench& bench)
   bench.min_delay = 1;
 }
 
+// Host calls through the request slice while their results are held back,
+// first by a port that answers late and then by a host that takes no result.
+// The port must hold its call while 16 are outstanding and offer it in every
+// other cycle, and each host call must reach the port once and be answered
+// in order. Fetch-adds on two counters make every result of theirs distinct.
+void test_host_limit(Bench& bench)
+{
+  bench.drop_host_calls();
+  bench.write(REG_CONTROL, CONTROL_HOST);
+  bench.expect(bench.wait_status(STATUS_HOST | STATUS_PENDING, STATUS_HOST, 5000), "host limit: host mode in force");
+
+  uint32_t errors = bench.read(REG_ERRORS);
+  size_t taken_from = bench.host_taken.size();
+  size_t issued_from = bench.host_issued.size();
+  size_t answered_from = bench.host_received.size();
+  size_t expected_from = bench.host_expected.size();
+  size_t generated_from = bench.generated_calls.size();
+  unsigned withdrawn_from = bench.host_withdrawn;
+  unsigned queued = 0;
+
+  auto queue_calls = [&](unsigned count) {
+    for (unsigned n = 0; n < count; n++, queued++) {
+      Call call{};
+      switch (queued % 4) {
+      case 0:
+      case 3:
+        call.op = FETCH_ADD;
+        call.map = MAP_COUNTERS;
+        call.key = array_key(queued % 4 ? 41 : 40);
+        call.operand = queued % 4 ? 1 : queued + 1;
+        break;
+      default:
+        call.op = uint8_t(queued % 4 == 1 ? INSERT : LOOKUP);
+        call.map = MAP_FLOWS;
+        key_from_index(3000 + queued % 24, call.key);
+        call.operand = 0x1000 + queued;
+      }
+      bench.host_queue.push_back(call);
+    }
+  };
+
+  auto drain = [&](const std::string& name) {
+    for (unsigned n = 0; n < 40000 && !bench.host_port_empty(); n++)
+      bench.run(1);
+    bench.expect(bench.host_port_empty(), "host limit, " + name + ": every host call issued and answered");
+  };
+
+  bench.slice = true;
+  bench.engine_take = true;
+  bench.host_mode_calls = true;
+  bench.host_withdraw_probability = 0.0;
+  bench.host_withdraw_after = 0;
+  bench.most_outstanding = 0;
+  bench.limit_cycles = bench.limit_holds = bench.limit_offers = bench.late_offers = 0;
+  bench.watch_limit = true;
+
+  // LATE ANSWERS
+  bench.min_delay = 150;
+  bench.max_delay = 1;
+  bench.ready_probability = 1.0;
+  bench.host_offer_probability = 1.0;
+  bench.host_ready_probability = 1.0;
+  queue_calls(48);
+  drain("answers 150 cycles after the take");
+  uint64_t late_holds = bench.limit_holds;
+
+  // RESULTS HELD BY THE HOST
+  bench.min_delay = 2;
+  bench.max_delay = 4;
+  bench.host_ready_probability = 0.0;
+  queue_calls(40);
+  bench.run(400);
+  uint32_t status = bench.read(REG_STATUS);
+  char text[200];
+  std::snprintf(text, sizeof text, "host limit, no result taken for 400 cycles: STATUS %08x, %u outstanding at the "
+                "sequencer, %zu host calls queued", status, bench.sequencer_outstanding(), bench.host_queue.size());
+  bench.expect((status >> 8 & 0x1F) == 16 && bench.sequencer_outstanding() == 16 && !bench.host_queue.empty(), text);
+  uint64_t host_holds = bench.limit_holds - late_holds;
+  bench.host_ready_probability = 0.5;
+  drain("results taken again");
+
+  // RANDOM
+  bench.min_delay = 40;
+  bench.max_delay = 100;
+  bench.ready_probability = 0.6;
+  bench.host_offer_probability = 0.7;
+  bench.host_ready_probability = 0.6;
+  bench.host_withdraw_probability = 0.03;
+  queue_calls(120);
+  drain("answers 40 to 139 cycles after a random take");
+  bench.host_withdraw_probability = 0.0;
+  bench.watch_limit = false;
+
+  // ACCOUNTING
+  std::snprintf(text, sizeof text, "host limit: %" PRIu64 " cycles at 16 outstanding, %" PRIu64 " with a built call "
+                "held (%" PRIu64 " behind late answers, %" PRIu64 " behind the host), %" PRIu64 " offers at the limit, %"
+                PRIu64 " cycles a built call was not offered below it", bench.limit_cycles, bench.limit_holds,
+                late_holds, host_holds, bench.limit_offers, bench.late_offers);
+  bench.expect(late_holds > 0 && host_holds > 0 && bench.limit_offers == 0 && bench.late_offers == 0, text);
+  bench.expect(bench.most_outstanding == 16, "host limit: up to " + std::to_string(bench.most_outstanding) +
+                                                 " host calls issued without a result, limit 16");
+
+  size_t taken = bench.host_taken.size() - taken_from;
+  size_t issued = bench.host_issued.size() - issued_from;
+  unsigned withdrawn = bench.host_withdrawn - withdrawn_from;
+  bool calls_match = taken == issued && taken + withdrawn == queued;
+  for (size_t n = 0; calls_match && n < issued; n++)
+    if (!same_call(bench.host_taken[taken_from + n], bench.host_issued[issued_from + n])) {
+      calls_match = false;
+      std::printf("     host call %zu: port saw %s\n", n, describe(bench.host_issued[issued_from + n]).c_str());
+      std::printf("     host call %zu: offered %s\n", n, describe(bench.host_taken[taken_from + n]).c_str());
+    }
+  std::snprintf(text, sizeof text, "host limit: %u calls queued, %zu taken, %u withdrawn, %zu at the port, each once "
+                "and in order", queued, taken, withdrawn, issued);
+  bench.expect(calls_match && withdrawn > 0, text);
+
+  size_t answered = bench.host_received.size() - answered_from;
+  bool results_match = answered == issued && bench.host_expected.size() - expected_from == issued;
+  for (size_t n = 0; results_match && n < answered; n++)
+    if (!(bench.host_received[answered_from + n] == bench.host_expected[expected_from + n])) {
+      results_match = false;
+      std::printf("     host result %zu: status %u value %#" PRIx64 ", model status %u value %#" PRIx64 "\n", n,
+                  bench.host_received[answered_from + n].status, bench.host_received[answered_from + n].value,
+                  bench.host_expected[expected_from + n].status, bench.host_expected[expected_from + n].value);
+    }
+  bench.expect(results_match, "host limit: " + std::to_string(answered) + " results in issue order, equal to the model");
+  bench.expect(bench.generated_calls.size() == generated_from && bench.read(REG_ERRORS) == errors,
+               "host limit: no generated call and no unexpected result");
+
+  bench.write(REG_CONTROL, 0);
+  bench.expect(bench.wait_status(STATUS_HOST | STATUS_PENDING, 0, 5000), "host limit: generate mode back in force");
+  bench.host_mode_calls = false;
+  bench.slice = false;
+  bench.engine_take = false;
+  bench.min_delay = 1;
+  bench.max_delay = 1;
+  bench.ready_probability = 1.0;
+  bench.host_ready_probability = 1.0;
+}
+
 }
 
 // Every one- and two-bit result is offered with no call outstanding, which
@@ -1223,6 +1406,7 @@ int main(int argc, char** argv)
     test_host_mode(bench);
     test_errors(bench);
     test_slice_late_results(bench);
+    test_host_limit(bench);
     test_signature_step(bench);
     test_reset_in_run(bench);
   } else {
