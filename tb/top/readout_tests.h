@@ -39,7 +39,11 @@ void test_readout_flush(Bench& b, unsigned length) {
            "timed-out trace read: " + (answered ? describe(r) : std::string("no response")));
   b.expect(valid > 0 && valid < words, "timed-out trace read gave " + std::to_string(valid) + " valid words of " +
                                           std::to_string(words));
-  std::printf("READOUT first read: %u of %u words valid after %.0f us\n", valid, words, waited_us);
+  b.expect(valid == readout_probe.words, "timed-out trace read counts " + std::to_string(valid) +
+                                             " valid words, the probe saw " + std::to_string(readout_probe.words) +
+                                             " handed over");
+  std::printf("READOUT first read: %u of %u words valid after %.0f us, %llu handed over\n", valid, words, waited_us,
+              (unsigned long long)readout_probe.words);
   std::vector<uint32_t> first;
   for (unsigned i = 0; i < valid; i++)
     first.push_back(r.payload[4 * i] | (r.payload[4 * i + 1] << 8) | (r.payload[4 * i + 2] << 16) |
