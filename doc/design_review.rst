@@ -625,7 +625,9 @@ cycle, through the stage's ready. The cases that held are:
        already address.
      - A ``seq-test`` case with a slice in front of the port stand-in and
        results later than 64 cycles, which fails on the earlier ``req_valid``
-       (planted fault ``issue_limit``). No top-level run reaches the case (in
+       (planted fault ``issue_limit``), and a host-mode case with results
+       held back, which fails on a port not held in host mode
+       (``host_limit``). No top-level run reaches the case (in
        ``contention`` a sequencer holds at most 5)
      - fixed, the port holds its call at 16 outstanding
    * - H2

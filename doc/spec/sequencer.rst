@@ -788,7 +788,17 @@ seeds.
        deletes, compare-exchanges, fetch-adds and code 9, so a result
        checked against the op of another call is counted in ``ERRORS``.
        These runs must end with ``ERRORS`` at 0 and reach exactly 16 calls
-       issued without a result. The first call of the full-rate run comes exactly ten
+       issued without a result. A host-mode run sends 208 host calls through
+       the slice to the same stand-in, which answers 150 cycles after each
+       take, then with ``host_result_ready`` low for 400 cycles, and then
+       40 to 139 cycles after a take with chance 0.6 a cycle while the host
+       withdraws calls at random. The port must offer no call in a cycle
+       with 16 outstanding and must offer a host call that it has taken in
+       every cycle with fewer. ``STATUS`` must show 16 outstanding while the
+       host holds its results, every host call taken must reach the port
+       exactly once and in order, and its result must reach the host in issue
+       order and equal the model's. Fetch-adds on two counters give these
+       results distinct values. The first call of the full-rate run comes exactly ten
        cycles after the ``START`` access, read data is zero in every cycle
        without an acknowledge, no call offered by the sequencer is withdrawn,
        every call at the port equals the model stream, every host call at the port equals the call taken, and every
@@ -802,7 +812,7 @@ seeds.
        2,278 one- and two-bit results and the reset in mid-run, all matching
        the model
    * - ``seq-plant``
-     - the test fails on each of 22 planted faults: a wrong key
+     - the test fails on each of 23 planted faults: a wrong key
        constant, a gate enable without ``host_call_valid``, a mode change
        that does not wait for an empty port, a generator that does not wait
        for the key-space mask, a gate enable without ``clear_counts``, the
@@ -817,7 +827,36 @@ seeds.
        while a call is held off, a credit that wraps past a second whole
        call, the earlier signature fold, a
        sequencer without host mode that still stores the mode request (run
-       on the build without host mode), and a port that still offers a call
-       with 16 outstanding. The signature check fails on a copy
-       of the model with the earlier fold, in which 38 two-bit errors
-       cancel
+       on the build without host mode), a port that still offers a call
+       with 16 outstanding, and one that does so in host mode only. The
+       signature check fails on a copy of the model with the earlier fold, in
+       which 38 two-bit errors cancel
+
+Hold at 16 outstanding in host mode
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The host-mode run through the slice was seen to fail on three copies of
+``port_sequencer`` with seed 1 at commit ``300a6fc``. The first is the
+``host_limit`` row of ``seq-plant``. The other two were built once under
+``build/seq/plant/`` through the same rule, with the fault given on the
+command line, for example::
+
+   make SEQ_PLANTS=hold17 "SEQ_PLANT_hold17=s/ \&\& outstanding != 5'd16;/ \&\& outstanding != 5'd17;/" seq-plant-hold17
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault in ``req_valid``
+     - What failed
+   * - no hold in host mode (``host_limit``)
+     - 731 offers with 16 outstanding, 17 host calls outstanding, ``STATUS``
+       showing 17 while the host held its results. Every generate-mode run
+       passed
+   * - hold at 17 in both modes
+     - 83 offers with 16 outstanding in the host-mode run, and both
+       generate-mode slice runs (17 outstanding, ``ERRORS`` ``0x7E`` and
+       ``0x1F``)
+   * - hold at 15 in host mode only
+     - 913 cycles in which a taken host call was not offered with fewer than
+       16 outstanding, at most 15 outstanding. Every generate-mode run
+       passed

@@ -225,6 +225,18 @@ passed. ``readout_flush`` uses it to make a trace read time out in the middle
 of a readout, because the SDRAM is never kept from the readout for the
 65,536 cycles of the USB clock that the bridge waits.
 
+The probe counts words at the rising edge of ``clk_usb`` and applies and
+releases the hold at the falling edge. Up to commit ``010d6b0`` it forced the
+stream in the time step of the rising edge. Verilator ran that force after
+the readout FIFO had sampled its pop and before the framer sampled its take,
+so the word counted last left the FIFO and never reached the framer. The
+timed-out read then reported 287 valid words where the probe had counted
+288. A monitor of the FIFO's read pointer and the framer's word register,
+built once in a scratch copy of the testbench, showed the pointer step past
+word 288 while the framer's held flag stayed low. The word was lost in the
+testbench only, because nothing in the design forces the stream, and the
+second readout discards the rest of the first in any case.
+
 The transmit pins are decoded in C++ at every edge of ``TXC``. A byte is
 complete at the falling edge, with the low nibble and ``TX_EN`` shown while
 ``TXC`` is high and the high nibble and ``TX_EN ^ TX_ER`` while it is low, as
@@ -454,7 +466,8 @@ fault, an FT232H or SDRAM model error and a reset-rule fault.
    * - ``readout_flush``
      - after traffic the trace is read with one trace read whose stream the
        probe holds after a fifth of its words, so the bridge times out and
-       pads the response. The hold ends, and a second readout of the whole
+       pads the response. Its count of valid words must equal the words that
+       the probe counted. The hold ends, and a second readout of the whole
        trace, set up once the first has left the SDRAM side or after 200 us,
        must repeat the words that the first delivered and give an exact trace
      - 40
@@ -605,10 +618,13 @@ The figures below come from ``make top-test``, ``make top-full`` and
      - reason 7 after 1,312 us for both held calls and after 83.2 us before
        host mode was set again, every later call matches the model
    * - ``readout_flush``
-     - 287 of 1,440 words valid in the timed-out read (after 1,198 us), and
-       the first readout still busy 200 us after the hold. At ``52efc05``
-       the second readout started with a word left from the first. At
-       ``198019a`` it repeats the 287 words and the trace is exact
+     - 288 of 1,440 words valid in the timed-out read (after 1,194 us), the
+       288 that the probe counted, and the first readout still busy 201 us
+       after the hold (``readout_flush/45/40`` alone at ``e62d27a``). With
+       the hold at the rising edge the read gave 287 (after 1,194 us at
+       ``010d6b0``). At ``52efc05`` the second readout started with a word
+       left from the first. At ``198019a`` it repeats the words of the first
+       and the trace is exact
    * - ``top-xcheck``
      - no unknown value
 
@@ -617,7 +633,8 @@ Checks seen to fail
 
 Each was run once on a copy of the RTL under ``build/top_tb/plant/`` (the
 others under ``build/plant/`` or ``build/top_plant/``) with one fault
-planted, except the last two rows, which are the design before a change.
+planted, except the last three rows, which are the design or the testbench
+before a change.
 
 .. list-table::
    :header-rows: 1
@@ -715,6 +732,10 @@ planted, except the last two rows, which are the design before a change.
      - ``sequencer_signature``, 38 of 145 errors leave the signature
        unchanged, exactly the 32 high and low word pairs and the 6 status
        pairs that cancel in that fold
+   * - the readout probe of commit ``010d6b0``, which holds the stream at the
+       rising edge, with the test of ``e62d27a``
+     - ``readout_flush``, the timed-out read counts 287 valid words against
+       288 handed over
 
 Contract notes
 ~~~~~~~~~~~~~~
@@ -753,6 +774,11 @@ Limits
   where inside a receive cycle it lands is not controlled.
 - ``readout_flush`` holds the readout stream in the probe, which no host
   traffic can do.
+- The result hold of the host-call probe is still applied and released at
+  the rising edge of ``clk_eng``, as the readout hold was. A change of the
+  hold in a cycle in which port 4 hands over a result could let the engine
+  and the sequencer disagree on that handshake. Whether any host test
+  changes the hold in such a cycle was not checked.
 - The engine's accept and commit events are left unconnected in ``top``. The
   engine probe reads them inside ``map_engine`` by hierarchical name, so only
   the tests that use it (``trace_window``, ``window_reset``,
