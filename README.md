@@ -92,8 +92,8 @@ written.
   over a frame's end, the host bridge with the FT232H flags rising in mid
   burst, the trace store with four-record bursts and the readout flush, and
   the request slice, and a sequencer with its rate rules for every `RATE`,
-  every one- and two-bit result error and late results behind a slice
-  (`make unit-test host-test seq-test`).
+  every one- and two-bit result error and late results behind a slice, in
+  generate and in host mode (`make unit-test host-test seq-test`).
 - The top-level testbench through the pins (28 runs in CI): frames, minimum
   rate, clock stop, each reset alone, host calls, decoded transmit frames,
   the receive reset at a frame's end, the trace window read through the
@@ -268,9 +268,10 @@ each.
   outstanding, so that the slice's extra call cannot overflow the issued-op
   table (review row H1). The rate rules hold only for runs in which that
   never happens, which needs results more than about 64 cycles after their
-  calls. Host mode is held at 16 too, and no test covers that. A `RATE`
-  written during a run is not tested, and the rate bounds across two runs
-  are argued, not simulated.
+  calls. Host mode is held at 16 too, which only the sequencer unit test
+  checks (planted fault `host_limit`). A `RATE` written during a run is
+  not tested, and the rate bounds across two runs are argued, not
+  simulated.
 - The slice's `in_ready` is high while the slice is in reset. It shares the
   sequencer's reset, so no call is lost, but a caller on another reset
   would have to wait for the release. The unit test checks that `in_ready`
@@ -345,9 +346,11 @@ each.
   measured latency, so where inside a receive cycle it lands is not
   controlled. `readout_flush` and the host-call tests hold the readout
   stream and port 4's results through probes that force signals inside the
-  design, because no host traffic can hold them. The timed-out read of
-  `readout_flush` reports 287 valid words where the probe counted 288
-  handed over, which is not explained.
+  design, because no host traffic can hold them. The readout probe now
+  changes its hold at the falling clock edge. At the rising edge it lost
+  one word between the readout FIFO and the framer in Verilator, which is
+  why the timed-out read reported 287 valid words against 288 counted. The
+  host-call probe still changes its hold at the rising edge.
 - `make tx-equiv` compares the transmitter with an earlier revision of
   itself (commit 5f533af) in lockstep under one fixed random seed, not with
   a frame model. It sent no frame of length 0 until the frame start flags
