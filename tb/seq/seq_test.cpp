@@ -204,8 +204,9 @@ public:
   void write(uint8_t address, uint32_t data) { access(true, address, data); }
 
   // HOST SIDE
-  // An offer still up from an earlier test is withdrawn, and valid stays low
-  // for the next cycle, as after a bridge timeout.
+  // test_host_mode can leave a host call offered over an empty queue. The
+  // caller must keep valid low for a cycle before the next call, as the
+  // bridge does after a timeout.
   void drop_host_calls()
   {
     if (offering_host_)
@@ -282,7 +283,7 @@ public:
   uint64_t holdoffs = 0;
   unsigned most_outstanding = 0;            // calls issued by the sequencer without a result
   bool watch_limit = false;                 // check the host-mode hold at 16 outstanding in every cycle
-  uint64_t limit_cycles = 0;                // cycles with 16 outstanding
+  uint64_t limit_cycles = 0;                // cycles with 16 or more outstanding
   uint64_t limit_holds = 0;                 // of those, cycles with a built host call held back
   uint64_t limit_offers = 0;                // offers with 16 or more outstanding
   uint64_t late_offers = 0;                 // cycles with a built host call, fewer than 16 outstanding and no offer
