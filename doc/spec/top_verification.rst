@@ -174,7 +174,10 @@ given at each request port, the host calls that the bridge offers and passes
 to sequencer 0, the results it takes back, and every cycle in which a host pin
 of sequencers 1 to 11 is high. It keeps the peak of calls outstanding at port
 4 and in the bridge. On request it forces both ends of the port 4 result
-handshake low, so the engine keeps the result in its reorder buffer.
+handshake low, so the engine keeps the result in its reorder buffer. The
+request is sampled at the rising engine clock edge and the force applied and
+released at the falling edge, for the reason given under the readout flush
+below.
 ``host_port_rule`` holds the results for 20 us, and ``host_late_result`` past
 the result timeout, because no traffic the host can send keeps a result back
 for 65,536 cycles.
@@ -774,11 +777,6 @@ Limits
   where inside a receive cycle it lands is not controlled.
 - ``readout_flush`` holds the readout stream in the probe, which no host
   traffic can do.
-- The result hold of the host-call probe is still applied and released at
-  the rising edge of ``clk_eng``, as the readout hold was. A change of the
-  hold in a cycle in which port 4 hands over a result could let the engine
-  and the sequencer disagree on that handshake. Whether any host test
-  changes the hold in such a cycle was not checked.
 - The engine's accept and commit events are left unconnected in ``top``. The
   engine probe reads them inside ``map_engine`` by hierarchical name, so only
   the tests that use it (``trace_window``, ``window_reset``,

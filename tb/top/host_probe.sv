@@ -41,19 +41,27 @@ module host_probe;
 
   // RESULT HOLD ON PORT 4
   // Both ends of the port 4 result handshake are forced low, so the engine
-  // keeps the result in its reorder buffer and the sequencer sees none.
-  // The hold changes only at an engine clock edge, after the flops have
-  // sampled, so both sides always agree on a handshake.
+  // keeps the result in its reorder buffer and the sequencer sees none. The
+  // request is sampled at the rising engine clock edge and the hold changes
+  // at the falling edge. A force in the time step of the rising edge could
+  // reach one side of the handshake before it samples and the other after.
+  logic hold_request;
   logic held;
 
-  initial held = 1'b0;
+  initial begin
+    hold_request = 1'b0;
+    held         = 1'b0;
+  end
 
-  always @(posedge top_harness.dut.clk_eng) begin
-    if (probe_hold_request() != 0 && !held) begin
+  always @(posedge top_harness.dut.clk_eng)
+    hold_request = probe_hold_request() != 0;
+
+  always @(negedge top_harness.dut.clk_eng) begin
+    if (hold_request && !held) begin
       force top_harness.dut.rsp_valid[4] = 1'b0;
       force top_harness.dut.rsp_ready[4] = 1'b0;
       held = 1'b1;
-    end else if (probe_hold_request() == 0 && held) begin
+    end else if (!hold_request && held) begin
       release top_harness.dut.rsp_valid[4];
       release top_harness.dut.rsp_ready[4];
       held = 1'b0;

@@ -350,7 +350,8 @@ each.
   changes its hold at the falling clock edge. At the rising edge it lost
   one word between the readout FIFO and the framer in Verilator, which is
   why the timed-out read reported 287 valid words against 288 counted. The
-  host-call probe still changes its hold at the rising edge.
+  host-call probe's result hold was moved to the falling edge in the same
+  way.
 - `make tx-equiv` compares the transmitter with an earlier revision of
   itself (commit 5f533af) in lockstep under one fixed random seed, not with
   a frame model. It sent no frame of length 0 until the frame start flags
