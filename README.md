@@ -331,6 +331,14 @@ each.
   fed from a pad or the PLL lock have no routed bound. nextpnr gives every
   pin on the global clock network 0 ns, so the clock insertion and skew
   figures of the budgets pass by default.
+- The 13 synchronizers that carry a domain's reset state take it through
+  the inverter LUT behind a `reset_sync`, whose output is the inverse of its
+  active-high flop. The crossing check accepts a first flop fed through one
+  LUT that depends on a single register and rejects any LUT with two live
+  inputs (`make flow-test`, cases `crossings_clean` and `crossings_gate`).
+  The LUT is argued to be glitch-free from its table, not from a timing
+  model, and the placer may put it away from both flops, which only the
+  routed bound of each row limits.
 
 ### Verification
 
