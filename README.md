@@ -47,35 +47,36 @@ The test command for CI is `bash .ci/run`.
 
 ## Status
 
-Release 1.0 is not cut: the image is not closed at full size. The figures
-below name the commit and command of the run that made them. The design as
-it stands is commit bcec14d for the RTL, and later commits change only
-documents, test harnesses and run records.
+Release 1.0 is not cut: no image of the design as it stands has been
+routed at full size yet.
+
+The figures below come from `make full` run in a clean clone with an empty
+`build/` at commit 8c7772b (started 12:15 UTC on 2026-12-21), unless a row
+names another run. The RTL there is that of ce6cc13. Later commits change
+only testbenches, documents and run records, and `bash .ci/run` passes at
+the last of them (see *What has run*).
 
 ### Targets of the requirements
 
 | Target | Measured | Run | Met |
 |---|---|---|---|
-| Uniform hash keys, 30 % atomics, at least 0.9 calls a cycle | 2.472 calls a cycle | `make engine-rates` (1,000,000 calls) at 390999a | yes, in simulation |
-| A quarter of all calls on one key, at least 0.5 calls a cycle | 1.845 calls a cycle | `make engine-rates` (1,000,000 calls) at 390999a | yes, in simulation |
-| Uncontended lookup within 24 cycles | hash miss 15, four-level LPM 18 cycles from acceptance (16 and 19 from the first offer) | `make engine-test` (R1) at 7bdd890 | yes, in simulation |
-| Results in issue order, bit for bit against the model | no mismatch in the engine runs and the 28 top-level runs | `make engine-test`, `make top-test` in `bash .ci/run` at 9b52b76 | yes, in simulation |
-| No frame dropped at minimum size | 1.488 Mframe/s a port on four ports, no bridge drop | `make top-test` | yes, in simulation |
+| Uniform hash keys, 30 % atomics, at least 0.9 calls a cycle | 2.065 calls a cycle | `make engine-rates` (1,000,000 calls) in `make full` at 8c7772b | yes, in simulation |
+| A quarter of all calls on one key, at least 0.5 calls a cycle | 1.800 calls a cycle | `make engine-rates` (1,000,000 calls) in `make full` at 8c7772b | yes, in simulation |
+| Uncontended lookup within 24 cycles | hash miss 17, four-level LPM 20 cycles from the first offer (15 and 18 from `req_ready`) | `make engine-test` (`r1_latency`) in `make full` at 8c7772b | yes, in simulation |
+| Results in issue order, bit for bit against the model | no mismatch in the engine runs, the 28 top-level runs of CI and the 29 longer runs | `make engine-test top-full` in `make full` at 8c7772b, `make top-test` in `bash .ci/run` at ff47265 | yes, in simulation |
+| No frame dropped at minimum size | 1.488 Mframe/s a port on four ports, no bridge drop | `make top-test` (`min_rate`) | yes, in simulation |
 | Every packet-path call in the trace | 900 of 900 records after an engine reset in mid-traffic, none dropped | `make top-test` (`trace_lossless`) | yes, in simulation |
-| About 55,000 LUTs and 142 block RAMs | 59,138 LUTs and 183 block RAMs | `make synth` at bcec14d | over the estimates, see *Resources* |
-| Closed at full size, every clock met on the committed seed and one other | committed seed 4 at commit 475ff13: every clock but clk_eng met (clk_tx 125.44, clk_sdram 111.97 MHz, clk_eng 41.49 MHz), hold met; seed 2: clk_eng 44.47, clk_tx 124.05 MHz | `flow/pnr.sh` on the netlist of `make synth` at 475ff13, seeds 4 and 2, `runs/third_pnr.md` | no |
-| Line coverage of at least 90 % | 98.7 % (2,784 of 2,821 lines) | `make coverage` at 390999a | yes |
-| Smoke test on the synthesized netlist | 87 host calls and 84 trace records through the pins match the model | `make netlist-smoke` at bcec14d (harness fixed at 9b52b76) | yes |
+| About 55,000 LUTs and 142 block RAMs | 59,277 LUTs and 183 block RAMs | `make synth` in `make full` at 8c7772b | over the estimates, see *Resources* |
+| Closed at full size, every clock met on the committed seed and one other | not yet known: the four seeds of `make pnr-all` at 8c7772b were still routing when this was written; the nearest routed images are in `runs/third_pnr.md` | `make pnr-all` in `make full` at 8c7772b, `runs/release_1.0.md` | not shown |
+| Line coverage of at least 90 % | 98.7 % (2,824 of 2,861 lines) | `make coverage` in `make full` at 8c7772b | yes |
+| Smoke test on the synthesized netlist | 87 host calls and 84 trace records through the pins match the model | `make netlist-smoke` in `make full` at 8c7772b | yes |
 
-The latest routed images are recorded in `runs/third_pnr.md`. The
-committed seed of commit 475ff13 meets every clock but the engine clock,
-whose worst path is now the handshake from a hash pipeline's grant to a
-sequencer. Seed 2 of commit b69b241, which differs from the RTL as it
-stands only in review row G1, passes hold, the crossing, pin and both I/O
-budget sections, and misses clk_eng at 47.78 MHz and clk_tx at 124.55 MHz.
-The design as it stands (bcec14d) was being placed and routed on all four
-seeds under `make pnr-all` in a clean clone when these figures were
-written.
+The four seeds of `make pnr-all` at commit 8c7772b were still routing
+when this was written, with 43,000 to 49,000 arcs left after 7,500 s of
+routing. The latest routed images are those of `runs/third_pnr.md`, made
+on netlists before the registered grant, the request slices and the bank
+stage.
+
 
 ### What has run
 
@@ -100,16 +101,16 @@ written.
   bridge, the lossless trace, same-key contention with the commit-order
   replay, the sequencer rate at the slice input and the signature, and the
   readout flush. A four-state Icarus run after reset (`make top-test
-  top-xcheck`). The longer runs pass too (`make top-full` at ce6cc13, 29
+  top-xcheck`). The longer runs pass too (`make top-full` at 8c7772b, 29
   passed, 0 failed).
-- Both Murphi models (`make model` at commit ce6cc13 beside synthesis,
-  `doc/spec/protocol_models.rst`). The message model passes in 140 s and
-  the bank pipeline model, the bank as built, in 58 s, and each rule
+- Both Murphi models (`make model` at commit 8c7772b beside synthesis,
+  `doc/spec/protocol_models.rst`). The message model passes in 163 s and
+  the bank pipeline model, the bank as built, in 46 s, and each rule
   switched off gives its counterexample. With three threads the message
   model's passing run goes past five minutes.
 - Line coverage over the CI simulations (`make coverage`, 98.7 %, 2,824 of
-  2,861 lines, at ce6cc13).
-- The netlist smoke test (`make netlist-smoke` at ce6cc13, 87 host calls
+  2,861 lines, at 8c7772b).
+- The netlist smoke test (`make netlist-smoke` at 8c7772b, 87 host calls
   and 84 trace records matched the model, `doc/spec/top_verification.rst`).
 - Out-of-context timing of the transmitter, the trace store, the host
   bridge, a sequencer and the engine (`runs/tx_timing.md`,
@@ -123,14 +124,15 @@ written.
   2da8496 (`runs/routed_checks.md`).
 - Place and route of the whole image (`runs/third_pnr.md`).
 - The planted-bug table (`make planted-bugs`).
-- `bash .ci/run` in a fresh clone with an empty HOME at commit c71d554:
-  169 passed, 0 failed, in 13 minutes on this machine beside four
+- `bash .ci/run` in a fresh clone with an empty HOME at commit ff47265:
+  170 passed, 0 failed, in 13 minutes on this machine beside eight
   place-and-route runs.
 
 ### Resources
 
-From `make synth` at commit ce6cc13 (Yosys `synth_ecp5 -nowidelut`, run by
-`make full` in a clean clone). LUT
+From `make synth` at commit 8c7772b (Yosys `synth_ecp5 -nowidelut`, run by
+`make full` in a clean clone), whose netlist is byte for byte that of the
+same run at 010d6b0. LUT
 counts a carry cell as two LUTs and a distributed RAM as six, as the packer
 does. The split by unit follows the names of the cells' output nets, so a
 unit's figure moves by up to several hundred LUTs between runs of unchanged
@@ -172,40 +174,32 @@ each.
 
 ### Closure and size
 
-- The image is not closed. At commit 475ff13 the committed seed 4 meets
-  hold and every clock but clk_eng (clk_tx 125.44 MHz, clk_sdram 111.97, the
-  receive clocks 129.12 and up, usb_clkout 86.73), and clk_eng reaches 41.49
-  MHz against 50. Seed 2 reaches 44.47 MHz with clk_tx at 124.05, and seed 2
-  of commit b69b241 47.78 MHz with clk_tx at 124.55 (`runs/third_pnr.md`).
-  The worst path of both runs from the request crossbar's pair acceptance
-  through a hash pipeline's grant, which is the port's ready, into a
-  sequencer's rate credit and output register, with 21 ns of its 24 ns in
-  routing across the die. The next fix is a registered grant to the
-  sequencer ports with a second sequencer output register, or the
-  sequencers placed beside the pipelines. The release rule (every clock on
-  the committed seed and one other, all four seeds reported) is not met, and
-  no seed of commit bcec14d had finished routing when this was written.
-- The netlists of the routed runs (b69b241 and earlier) carry the unknown
-  selects described under *Engine*, so their timing is for slightly
-  different logic than the RTL.
-- The engine placed alone out of context reaches 52.19 and 53.44 MHz
-  (seeds 1 and 2, commit 7bdd890) against the unit goal of 66.7 MHz, with
-  its worst path in bank 7's acceptance logic, which the placer splits
-  between the bank's RAM row and an area 40 rows away. Regions around each
-  bank (`FLOORPLAN_BANK_REGIONS=1`) raised the placement estimate from 43.97
-  to 51.69 MHz but routed more slowly, so they are off by default
-  (`runs/engine_floorplan.md`). These runs were made on netlists in which
-  the return crossbar's round robin was wrong (review row G1), so their
-  figures are for a slightly different circuit.
+- The image is not shown closed. `make pnr-all` at commit 8c7772b was
+  still routing all four seeds when this was written. After placement
+  nextpnr estimated clk_eng at 39.83 to 41.88 MHz, and the routed figure
+  of earlier runs came out 8 to 14 MHz above their estimate. The last
+  routed images are older: at 475ff13 the committed seed 4 met every clock
+  but clk_eng (41.49 MHz), and seed 2 of b69b241 reached 47.78 MHz
+  (`runs/third_pnr.md`). Three fixes aimed at clk_eng have gone in since
+  the first full-size run: return queues beside the lanes and registered
+  select copies (475ff13), the registered grant with the request slices
+  (676faa8) and the bank stage (76fd3c8).
+- The engine placed alone out of context reaches 49.17 to 52.48 MHz on
+  three seeds at 2fb6f04 against the unit goal of 66.7 MHz. Its worst path
+  is inside bank 7's accept cycle, from the bank stage through the bucket
+  compare and the key compare to the bank enable, about 20 ns with 16 to
+  17 ns of routing (`runs/engine_floorplan.md`). Splitting that compare
+  over two cycles with a bypass is the next step and has not been tried.
 - The shell regions of the floorplan (`FLOORPLAN_SHELL_REGIONS=1`), which
   keep the sequencers, trace store, bridge and packet ports near their pins,
   stalled the static placer's strict legalisation for more than fifteen
-  minutes on two tries and are off by default.
-- The image is 4,138 LUTs and 41 block RAMs over the requirements'
+  minutes on two tries and are off by default. The bank regions
+  (`FLOORPLAN_BANK_REGIONS=1`) raised the engine's placement estimate but
+  routed more slowly, and are off too.
+- Router1 needs two to more than three hours of routing for this image,
+  close to the flow's four-hour limit, and router2 diverges on it.
+- The image is 4,277 LUTs and 41 block RAMs over the requirements'
   estimates (*Resources*).
-- Router1 needs between 6,001 and 11,127 s of routing for this image, the
-  longer runs close to the flow's four-hour limit, and router2 diverges on
-  it.
 
 ### Engine
 
