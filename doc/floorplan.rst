@@ -61,28 +61,30 @@ used tile by the unit that owns most of its cells.
 What nextpnr did
 ----------------
 
-At commit 475ff13, with the bank block RAM sites fixed, the image placed
-with the static placer in about half an hour and routed with router1 in
-about three hours (``runs/third_pnr.md``). The picture in
-``runs/third_placement.png`` is the routed committed seed 4 of that commit.
-From it:
+At commit 8c7772b, with the registered grant, the request slices and the
+bank stage, the image placed in about 19 minutes a seed and did not route
+within the flow's four hours (``runs/fourth_pnr.md``). The picture in
+``runs/fourth_placement.png`` is the placement of the committed seed 4 of
+that run, which router1 was still routing at the limit. From it:
 
-- Each bank's logic forms one patch around its run of sites: banks 5, 6 and
-  0 along the bottom edge, banks 4, 7 and 1 above them around row 70, and
-  banks 2 and 3 around row 46 in the middle and at the right.
-- The crossbars, hash pipelines and reorder lanes (dark grey) fill the rows
-  between the bank patches and a band under row 46, rather than one block in
-  the middle.
-- The sequencers fill the upper left and middle of the die and reach down
-  into the rows between banks 2 and 7. The request handshake between a
-  hash pipeline and a sequencer crosses the die, and it is the engine
-  clock's worst path on this image. The registered grant and the request
-  slices came after this image to cut that path, and no image of the RTL as
-  it stands (ce6cc13) had finished routing when this was written.
-- The trace store sits under the top edge at the right, next to the SDRAM
-  pins, with the host bridge at the right edge. The packet ports sit at the
-  top left and top right near their pins, with part of their logic among
-  the sequencers.
+- Each bank's logic forms one patch around its run of sites: banks 4, 5, 6,
+  7 and 0 along the bottom, bank 1 above bank 0 at the right, and banks 2
+  and 3 around RAM row 46 in the middle and at the right.
+- The crossbars, hash pipelines, reorder lanes and bank stages (dark grey)
+  fill the rows between the bank patches and most of the band between RAM
+  rows 22 and 46 on the right half.
+- The sequencers fill the left half of the die from the top edge down to
+  bank 4, and spread in among the engine's logic in the upper middle.
+- The packet ports sit at the top left and along the top edge near their
+  pins, with part of their logic among the sequencers. The trace store sits
+  under the top edge at the right, next to the SDRAM pins, with the host
+  bridge at the right edge.
+
+At commit 475ff13 the image routed with router1 in about three hours
+(``runs/third_pnr.md``), with a similar arrangement. There the request
+handshake between a hash pipeline and a sequencer crossed the die and was
+the engine clock's worst path, which the registered grant and the request
+slices now cut.
 
 On the earlier image of commit 2da8496 router2's congestion map put the
 worst areas around the trace store, where the return lanes were pulled next

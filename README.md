@@ -47,8 +47,8 @@ The test command for CI is `bash .ci/run`.
 
 ## Status
 
-Release 1.0 is not cut: no image of the design as it stands has been
-routed at full size yet.
+Release 1.0 is not cut: the image of the design as it stands did not route
+at full size within the flow's time limit.
 
 The figures below come from `make full` run in a clean clone with an empty
 `build/` at commit 8c7772b (started 12:15 UTC on 2026-12-21), unless a row
@@ -67,16 +67,16 @@ the last of them (see *What has run*).
 | No frame dropped at minimum size | 1.488 Mframe/s a port on four ports, no bridge drop | `make top-test` (`min_rate`) | yes, in simulation |
 | Every packet-path call in the trace | 900 of 900 records after an engine reset in mid-traffic, none dropped | `make top-test` (`trace_lossless`) | yes, in simulation |
 | About 55,000 LUTs and 142 block RAMs | 59,277 LUTs and 183 block RAMs | `make synth` in `make full` at 8c7772b | over the estimates, see *Resources* |
-| Closed at full size, every clock met on the committed seed and one other | not yet known: the four seeds of `make pnr-all` at 8c7772b were still routing when this was written; the nearest routed images are in `runs/third_pnr.md` | `make pnr-all` in `make full` at 8c7772b, `runs/release_1.0.md` | not shown |
+| Closed at full size, every clock met on the committed seed and one other | no seed routed within the flow's 14,400 s: 18,153 to 24,151 arcs left after 13,181 to 13,241 s of routing; clk_eng estimated at 39.83 to 41.88 MHz after placement | `make pnr-all` in `make full` at 8c7772b, `runs/fourth_pnr.md` | no |
 | Line coverage of at least 90 % | 98.7 % (2,824 of 2,861 lines) | `make coverage` in `make full` at 8c7772b | yes |
 | Smoke test on the synthesized netlist | 87 host calls and 84 trace records through the pins match the model | `make netlist-smoke` in `make full` at 8c7772b | yes |
 
-The four seeds of `make pnr-all` at commit 8c7772b were still routing
-when this was written, with 43,000 to 49,000 arcs left after 7,500 s of
-routing. The latest routed images are those of `runs/third_pnr.md`, made
-on netlists before the registered grant, the request slices and the bank
-stage.
-
+`make pnr-all` at commit 8c7772b placed all four seeds and routed none
+within the flow's limit of four hours a seed, so no clock of the design as
+it stands has a routed figure and `make bitstream` fails
+(`runs/fourth_pnr.md`). The latest routed images are those of
+`runs/third_pnr.md`, made on netlists before the registered grant, the
+request slices and the bank stage.
 
 ### What has run
 
@@ -122,7 +122,9 @@ stage.
   budgets, the I/O-cell registers) on small routed blocks with planted
   faults (`make flow-test`, in CI) and on the routed seed 4 image of
   2da8496 (`runs/routed_checks.md`).
-- Place and route of the whole image (`runs/third_pnr.md`).
+- Place and route of the whole image (`runs/third_pnr.md`, and
+  `runs/fourth_pnr.md` for the design as it stands, which did not route
+  within the limit).
 - The planted-bug table (`make planted-bugs`).
 - `bash .ci/run` in a fresh clone with an empty HOME at commit ff47265:
   170 passed, 0 failed, in 13 minutes on this machine beside eight
@@ -174,16 +176,23 @@ each.
 
 ### Closure and size
 
-- The image is not shown closed. `make pnr-all` at commit 8c7772b was
-  still routing all four seeds when this was written. After placement
-  nextpnr estimated clk_eng at 39.83 to 41.88 MHz, and the routed figure
-  of earlier runs came out 8 to 14 MHz above their estimate. The last
+- The image is not closed. `make pnr-all` at commit 8c7772b routed no seed
+  within the flow's limit of 14,400 s a seed: router1 had 18,153 to 24,151
+  arcs left after about 13,200 s (`runs/fourth_pnr.md`). The flip-flops
+  added since 475ff13 by the bank stage and the request slices (about
+  5,100) lie on the longest wires of the engine front end, and routing has
+  grown from 6,001 s (b69b241) and about 11,000 s (475ff13) to more than
+  13,200 s. After placement nextpnr estimated clk_eng at 39.83 to 41.88
+  MHz, against 29.54 to 38.40 for earlier netlists whose routed figure came
+  out 8 to 14 MHz above the estimate, but no routed figure exists. The last
   routed images are older: at 475ff13 the committed seed 4 met every clock
   but clk_eng (41.49 MHz), and seed 2 of b69b241 reached 47.78 MHz
   (`runs/third_pnr.md`). Three fixes aimed at clk_eng have gone in since
   the first full-size run: return queues beside the lanes and registered
   select copies (475ff13), the registered grant with the request slices
-  (676faa8) and the bank stage (76fd3c8).
+  (676faa8) and the bank stage (76fd3c8). The next step is to take wire out
+  of the front end, by carrying a handle instead of the 264-bit call
+  through the request crossbar and the bank stage.
 - The engine placed alone out of context reaches 49.17 to 52.48 MHz on
   three seeds at 2fb6f04 against the unit goal of 66.7 MHz. Its worst path
   is inside bank 7's accept cycle, from the bank stage through the bucket
@@ -196,8 +205,9 @@ each.
   minutes on two tries and are off by default. The bank regions
   (`FLOORPLAN_BANK_REGIONS=1`) raised the engine's placement estimate but
   routed more slowly, and are off too.
-- Router1 needs two to more than three hours of routing for this image,
-  close to the flow's four-hour limit, and router2 diverges on it.
+- Router1 needed 6,001 s (b69b241) and about 11,000 s (475ff13) of routing
+  for earlier netlists and more than 13,200 s for this one, and router2
+  diverges on the image.
 - The image is 4,277 LUTs and 41 block RAMs over the requirements'
   estimates (*Resources*).
 

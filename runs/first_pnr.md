@@ -47,5 +47,5 @@ We also timed the first HeAP iteration on two part-stubbed copies of the image, 
 ## Not done or not checked
 
 - No routed image, so `flow/timing_report.py`, the crossing check and the SDRAM pad check have not run on this design, no bitstream was packed, and the four-seed release runs were not made.
-- The placement picture `runs/reduced_placement.png` is of the reduced design, not of the full image.
+- The placement picture of the reduced design was `runs/reduced_placement.png` up to commit 874909c. It is not of the full image.
 - The next step is to redesign the two OR-merge structures (hash pipeline port selects and crossbar holding registers) with far fewer flops, and to bring the image to about 75 % of the logic cells or less (the banks are still about twice their budget), before another full run.

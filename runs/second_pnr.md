@@ -84,7 +84,7 @@ Since the first record the image has come down from 73,462 to 56,484 logic cells
 | Placement | no legal placement | legal on seeds 1 to 4, about 15 minutes |
 | Routing | not reached | routed on seed 4 with router1 in 5,690 s, clk_eng 55.24 MHz, clk_tx and clk_sdram missed |
 
-For routing, the flow changed twice. `flow/pnr.sh` first moved to router2 with four threads, because router1 had made no headway on the larger image, and then back to router1 when router2 diverged on every seed of this one while router1 routed the engine alone. The script now writes the placement before routing (`flow/dump_placement.py`), so a run that does not route still gives its picture (`runs/second_placement.png`, seed 1), and `flow/timing_report.py` lists the placement estimates and the router's last count for it and fails every section that needs a routed design:
+For routing, the flow changed twice. `flow/pnr.sh` first moved to router2 with four threads, because router1 had made no headway on the larger image, and then back to router1 when router2 diverged on every seed of this one while router1 routed the engine alone. The script now writes the placement before routing (`flow/dump_placement.py`), so a run that does not route still gives its picture (seed 1, kept as `runs/second_placement.png` up to commit 874909c), and `flow/timing_report.py` lists the placement estimates and the router's last count for it and fails every section that needs a routed design:
 
 ```
 PLACEMENT ESTIMATES (NOT A TIMING RESULT)
@@ -118,4 +118,4 @@ The lane arbitration and the queue pops form one combinational loop through all 
 - The bitstream packs but was not loaded on a board. The netlist smoke test was not run.
 - The engine alone was placed and routed at commit f8d1e74, before the fourth bank round. The banks of commit 2da8496 were timed alone (`runs/bank_area.md`), but not inside the engine.
 - The congestion figures come from seed 1 (and seed 3 of commit 1703409) only. A copy with the trace window's lane tap tied off (seed 4, not routed to the end) had 42,827 arcs left after 2,469 s of routing, against 42,463 after 2,844 s for the real image, so the tap is not the main cause.
-- The placement picture `runs/second_placement.png` is of seed 1, which did not route, not of the routed seed 4.
+- The placement picture of seed 1, which did not route, was `runs/second_placement.png` up to commit 874909c. It is not of the routed seed 4.

@@ -101,5 +101,5 @@ The FT232H budget and the pin flop section fail on that netlist, because its USB
 - No seed of the design as it stands (bcec14d) had finished routing when this record was written. Its four seeds run under `make pnr-all` in a clean clone.
 - The release rule is not met: the committed seed misses clk_eng, and no seed meets every clock.
 - Router1 takes about three hours a seed, close to the flow's four-hour limit.
-- The placement picture `runs/third_placement.png` is of the committed seed 4 of commit 475ff13, routed. It is not of the design as it stands.
+- The placement picture of the committed seed 4 of commit 475ff13, routed, was `runs/third_placement.png` up to commit 874909c. It is not of the design as it stands.
 - The bitstream of these runs was not packed, and none was loaded on a board.

@@ -1,0 +1,58 @@
+# Fourth full-size place and route
+
+## Result
+
+The image is not closed. `make pnr-all` at commit 8c7772b placed all four seeds but routed none of them inside the flow's limit of 14,400 s a seed. When the limit came, router1 had 18,153 (seed 5) to 24,151 (seed 3) arcs left after 13,181 to 13,241 s of routing, so the report of every seed fails for want of a routed design, and `make bitstream` fails with it. No clock of this netlist has a routed figure yet. The estimate for clk_eng after placement is 39.83 to 41.88 MHz on the four seeds, against 29.54 to 38.40 MHz for the netlists of `runs/third_pnr.md`.
+
+```
+seed 4: router1 after 1139000 iterations and 13215 s: 18538 arcs left
+seed 4: FAIL
+seed 2: FAIL
+seed 3: FAIL
+seed 5: FAIL
+RESULT FAIL: committed seed 4 misses timing, 0 of 3 other seeds meet it
+FAIL pnr seed 4
+```
+
+For information, each nextpnr was left running past the limit, outside the flow, by ending its `timeout` process at 16:24 UTC. They were still routing when this record was written, and their outcome counts for nothing in the release rule.
+
+## Runs
+
+`make full` ran in a clean clone of commit 8c7772b with an empty `build/`, started at 12:15 UTC. Synthesis and packing gave 59,277 LUTs, 46,389 flip-flops and 183 of 208 block RAMs, packed into 60,499 of 83,640 logic cells (72 %). The RTL is that of ce6cc13: the registered grant, the request slices and the bank stage are in. `make pnr-all` then ran seeds 4 (committed), 2, 3 and 5 side by side with the options of `flow/pnr.sh` (static placer, router1, the bank block RAM sites of `flow/floorplan.py`, a limit of 14,400 s a seed). Placement took about 19 minutes a seed, routing began at 12:44.
+
+Estimates after placement (MHz):
+
+| Seed | clk_eng | clk_sdram | clk_tx | rgmii0 | rgmii1 | rgmii2 | rgmii3 | usb_clkout | clk_osc |
+|---|---|---|---|---|---|---|---|---|---|
+| 4 | 39.83 | 94.54 | 136.69 | 137.57 | 166.03 | 120.37 | 117.83 | 68.13 | 310.27 |
+| 2 | 40.30 | 89.81 | 129.03 | 153.26 | 182.78 | 107.53 | 117.50 | 59.06 | 218.01 |
+| 3 | 41.88 | 72.75 | 98.30 | 145.12 | 173.16 | 105.42 | 108.05 | 92.22 | 268.89 |
+| 5 | 41.46 | 84.01 | 121.27 | 135.37 | 155.40 | 108.25 | 109.52 | 58.71 | 201.65 |
+
+Arcs left in router1's queue by routing time:
+
+| Seed | 2,000 s | 4,000 s | 6,000 s | 8,000 s | 10,000 s |
+|---|---|---|---|---|---|
+| 4 | 106,345 | 65,324 | 51,779 | 40,971 | 30,773 |
+| 2 | 120,465 | 81,768 | 57,384 | 46,160 | 36,819 |
+| 3 | 112,362 | 75,327 | 53,015 | 43,431 | 35,899 |
+| 5 | 115,530 | 67,792 | 52,963 | 41,191 | 31,084 |
+
+A second `make full` of commit 010d6b0, whose `make synth` netlist is byte for byte the same, had started 32 minutes earlier. It was stopped after about 6,000 s of routing (49,500 to 55,800 arcs left) to leave the cores to the run of 8c7772b, whose report carries the crossing rule of 77c8dd4. nextpnr followed the same route on both, iteration for iteration.
+
+## Routing time
+
+Routing, not placement, is what the limit now catches. The image routed in 6,001 s at b69b241 and in about 11,000 s at 475ff13, and this netlist has not routed in 13,200 s. Since 475ff13 the flip-flop count grew from 41,298 to 46,389 while the logic cells stayed at 72 %. The bank stage (2,424 flops carrying each bank's call) and the request slices (about 2,460) account for nearly all of it, and both lie on the long wires between the sequencers, the crossbar and the banks. The router's queue shrinks at 4 to 6 arcs a second in the second half of the run, so a seed needs roughly 15,000 to 17,000 s here.
+
+The machine matters as well. An earlier `make full` of ce6cc13, whose synthesis gave the same counts, ran on another machine of this workplace and had 41,000 to 45,000 arcs left after about 6,000 s of routing, where this run had 51,800 to 57,400. Its logs were lost with that machine, so the comparison rests on figures noted during the run.
+
+The fixes we judge next are the ones that take wire out rather than time: carry a handle instead of the 264-bit call through the request crossbar and the bank stage (payload kept beside its hash pipeline), and split bank 7's accept compare over two cycles, which is the worst path of the engine placed alone (`runs/engine_floorplan.md`). Raising the limit would not close the image by itself and was not done.
+
+## Checks of the netlist
+
+The netlist half of the crossing check passes on this netlist: 1,050 crossing inputs, each owned by one of the 155 listed rows, and 390 synchronizer first flops, each fed by one register of its source clock. The 13 synchronizers that carry a domain's reset state take it through the inverter behind a `reset_sync`, which the rule of commit 77c8dd4 accepts (`doc/spec/crossings.rst`). The rest of `make full` at 8c7772b passed: the Murphi models, `make engine-rates` (2.065 and 1.800 calls a cycle), `make engine-equiv`, `make top-full` (29 of 29), `make top-xcheck`, `make coverage` (98.7 %) and `make netlist-smoke`.
+
+## Not run
+
+- No routed check ran on this netlist inside the limit: hold, the routed crossing bounds, the SDRAM and FT232H budgets, the pin flops and the bitstream.
+- The placement picture of seed 4 (`runs/fourth_placement.png`) is of the placement that router1 was working on, not of a routed image.
