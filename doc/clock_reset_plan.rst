@@ -125,7 +125,9 @@ The four ``cdc_rx_reset``, ``trace.cdc_usb_reset`` and the eight
 ``status.domain_sync[d].cdc_reset_state`` synchronizers take a domain reset
 from a ``reset_sync`` as data through the inverter of ``sync_rst_n``, which
 the rule allows (commit 77c8dd4, ``flow/cdc_check.py`` on that netlist). The
-routed half has not been run on this netlist.
+routed half passes on seeds 4 and 5 of that netlist, which routed only
+beyond the flow's limit (``runs/fourth_pnr.md``), with every row under its
+bound.
 Note that the clocks of a block RAM are compared as a set, so a FIFO row
 listed with its two clocks swapped still owns its storage, and only its five
 synchronizer rows catch the direction.

@@ -63,9 +63,10 @@ What nextpnr did
 
 At commit 8c7772b, with the registered grant, the request slices and the
 bank stage, the image placed in about 19 minutes a seed and did not route
-within the flow's four hours (``runs/fourth_pnr.md``). The picture in
-``runs/fourth_placement.png`` is the placement of the committed seed 4 of
-that run, which router1 was still routing at the limit. From it:
+within the flow's four hours. Left running past the limit, the committed
+seed 4 routed after 16,466 s of routing and met every clock
+(``runs/fourth_pnr.md``). The picture in ``runs/fourth_placement.png`` is
+that image. From it:
 
 - Each bank's logic forms one patch around its run of sites: banks 4, 5, 6,
   7 and 0 along the bottom, bank 1 above bank 0 at the right, and banks 2

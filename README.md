@@ -47,8 +47,9 @@ The test command for CI is `bash .ci/run`.
 
 ## Status
 
-Release 1.0 is not cut: the image of the design as it stands did not route
-at full size within the flow's time limit.
+Release 1.0 is not cut: the image of the design as it stands meets every
+clock once routed, but router1 needs about 16,300 s for it, more than the
+flow's limit of 14,400 s.
 
 The figures below come from `make full` run in a clean clone with an empty
 `build/` at commit 8c7772b (started 12:15 UTC on 2026-12-21), unless a row
@@ -67,16 +68,19 @@ the last of them (see *What has run*).
 | No frame dropped at minimum size | 1.488 Mframe/s a port on four ports, no bridge drop | `make top-test` (`min_rate`) | yes, in simulation |
 | Every packet-path call in the trace | 900 of 900 records after an engine reset in mid-traffic, none dropped | `make top-test` (`trace_lossless`) | yes, in simulation |
 | About 55,000 LUTs and 142 block RAMs | 59,277 LUTs and 183 block RAMs | `make synth` in `make full` at 8c7772b | over the estimates, see *Resources* |
-| Closed at full size, every clock met on the committed seed and one other | no seed routed within the flow's 14,400 s: 18,153 to 24,151 arcs left after 13,181 to 13,241 s of routing; clk_eng estimated at 39.83 to 41.88 MHz after placement | `make pnr-all` in `make full` at 8c7772b, `runs/fourth_pnr.md` | no |
+| Closed at full size, every clock met on the committed seed and one other | no seed routed within the flow's 14,400 s (18,153 to 24,151 arcs left after about 13,200 s of routing). Routed beyond the limit for information, seeds 4 and 5 meet every clock and every section of the report (clk_eng 51.10 and 52.58 MHz, hold met) | `make pnr-all` in `make full` at 8c7772b, then `flow/timing_report.py` by hand on the runs left going, `runs/fourth_pnr.md` | no, routing time |
 | Line coverage of at least 90 % | 98.7 % (2,824 of 2,861 lines) | `make coverage` in `make full` at 8c7772b | yes |
 | Smoke test on the synthesized netlist | 87 host calls and 84 trace records through the pins match the model | `make netlist-smoke` in `make full` at 8c7772b | yes |
 
 `make pnr-all` at commit 8c7772b placed all four seeds and routed none
-within the flow's limit of four hours a seed, so no clock of the design as
-it stands has a routed figure and `make bitstream` fails
-(`runs/fourth_pnr.md`). The latest routed images are those of
-`runs/third_pnr.md`, made on netlists before the registered grant, the
-request slices and the bank stage.
+within the flow's limit of four hours a seed, so `make bitstream` fails
+(`runs/fourth_pnr.md`). Left running past the limit, outside the flow, the
+committed seed 4 and seed 5 routed after 16,466 and 16,231 s of routing,
+and their reports pass every section: clk_eng 51.10 and 52.58 MHz, clk_sdram
+125.39 and 117.77, clk_tx 178.83 and 173.52, the receive clocks 136.61 and
+up, usb_clkout 75.37 and 73.88, hold, the crossings and both budgets. The
+design meets its clocks, and routing time is what keeps the release rule
+unmet.
 
 ### What has run
 
@@ -123,8 +127,8 @@ request slices and the bank stage.
   faults (`make flow-test`, in CI) and on the routed seed 4 image of
   2da8496 (`runs/routed_checks.md`).
 - Place and route of the whole image (`runs/third_pnr.md`, and
-  `runs/fourth_pnr.md` for the design as it stands, which did not route
-  within the limit).
+  `runs/fourth_pnr.md` for the design as it stands, which routed only
+  beyond the flow's limit).
 - The planted-bug table (`make planted-bugs`).
 - `bash .ci/run` in a fresh clone with an empty HOME at commit ff47265:
   170 passed, 0 failed, in 13 minutes on this machine beside eight
@@ -176,23 +180,21 @@ each.
 
 ### Closure and size
 
-- The image is not closed. `make pnr-all` at commit 8c7772b routed no seed
-  within the flow's limit of 14,400 s a seed: router1 had 18,153 to 24,151
-  arcs left after about 13,200 s (`runs/fourth_pnr.md`). The flip-flops
-  added since 475ff13 by the bank stage and the request slices (about
-  5,100) lie on the longest wires of the engine front end, and routing has
-  grown from 6,001 s (b69b241) and about 11,000 s (475ff13) to more than
-  13,200 s. After placement nextpnr estimated clk_eng at 39.83 to 41.88
-  MHz, against 29.54 to 38.40 for earlier netlists whose routed figure came
-  out 8 to 14 MHz above the estimate, but no routed figure exists. The last
-  routed images are older: at 475ff13 the committed seed 4 met every clock
-  but clk_eng (41.49 MHz), and seed 2 of b69b241 reached 47.78 MHz
-  (`runs/third_pnr.md`). Three fixes aimed at clk_eng have gone in since
-  the first full-size run: return queues beside the lanes and registered
-  select copies (475ff13), the registered grant with the request slices
-  (676faa8) and the bank stage (76fd3c8). The next step is to take wire out
-  of the front end, by carrying a handle instead of the 264-bit call
-  through the request crossbar and the bank stage.
+- The image is not closed within the flow's limit. `make pnr-all` at
+  commit 8c7772b routed no seed within 14,400 s a seed: router1 had 18,153
+  to 24,151 arcs left after about 13,200 s (`runs/fourth_pnr.md`). Left
+  running outside the flow, seeds 4 and 5 routed after 16,466 and 16,231 s
+  and pass every section of the report, with clk_eng at 51.10 and 52.58
+  MHz, so the engine clock has 2 to 5 % of margin. The flip-flops added
+  since 475ff13 by the bank stage and the request slices (about 5,100) lie
+  on the longest wires of the engine front end, and routing has grown from
+  6,001 s (b69b241) and about 11,000 s (475ff13) to about 16,300 s. The
+  worst clk_eng paths (19.57 and 19.02 ns, 16.1 to 16.5 ns of it routing)
+  run from a request port's accept flop through pipeline 0's winner, and
+  inside bank 2's accept cycle. The next step is to take wire out of the
+  front end, by carrying a handle instead of the 264-bit call through the
+  request crossbar and the bank stage, and to split the bank's accept
+  compare over two cycles.
 - The engine placed alone out of context reaches 49.17 to 52.48 MHz on
   three seeds at 2fb6f04 against the unit goal of 66.7 MHz. Its worst path
   is inside bank 7's accept cycle, from the bank stage through the bucket
@@ -206,8 +208,8 @@ each.
   (`FLOORPLAN_BANK_REGIONS=1`) raised the engine's placement estimate but
   routed more slowly, and are off too.
 - Router1 needed 6,001 s (b69b241) and about 11,000 s (475ff13) of routing
-  for earlier netlists and more than 13,200 s for this one, and router2
-  diverges on the image.
+  for earlier netlists and 16,231 to 16,466 s for this one on the seeds
+  that finished, and router2 diverges on the image.
 - The image is 4,277 LUTs and 41 block RAMs over the requirements'
   estimates (*Resources*).
 

@@ -14,7 +14,25 @@ RESULT FAIL: committed seed 4 misses timing, 0 of 3 other seeds meet it
 FAIL pnr seed 4
 ```
 
-For information, each nextpnr was left running past the limit, outside the flow, by ending its `timeout` process at 16:24 UTC. They were still routing when this record was written, and their outcome counts for nothing in the release rule.
+For information, each nextpnr was left running past the limit, outside the flow, by ending its `timeout` process at 16:24 UTC, and the report of `flow/timing_report.py` at 8c7772b was run by hand on what it wrote. These runs count for nothing in the release rule. Seeds 4 and 5 routed after 16,466 and 16,231 s of routing, and both reports pass every section: every clock, hold (min-delay analysis on 137,721 same-clock inputs, no violation), the pin flops, all 155 crossing rows (worst 5.06 ns against 8 ns, the transmitter settings of port 3 on seed 4), and the SDRAM and FT232H budgets. Seeds 2 and 3 were still routing when this record was written. `ecppack --compress` packed the configuration of seed 4 into a bitstream, which is not kept.
+
+```
+clock               seed 4 (committed)   seed 5     target  (beyond the limit)
+clk_osc               266.67             217.20      25.0
+clk_tx                178.83             173.52     125.0
+clk_sdram             125.39             117.77     100.0
+clk_eng                51.10              52.58      50.0
+rgmii0_rxc            170.94             163.88     125.0
+rgmii1_rxc            162.52             176.90     125.0
+rgmii2_rxc            143.66             164.91     125.0
+rgmii3_rxc            136.61             151.56     125.0
+usb_clkout             75.37              73.88      60.0
+RESULT PASS on both
+```
+
+So the design as it stands meets every clock on the committed seed and one other once it is routed, and the time router1 needs is the one part of the release rule it misses.
+
+The worst clk_eng paths are 19.57 ns on seed 4 (3.11 ns logic, 16.46 ns routing), from request port 2's accept flop through pipeline 0's winner to its select register, and 19.02 ns on seed 5 (2.92 ns logic, 16.10 ns routing), from bank 2's stage register through its tail and call-entry RAM to its free slot flop. Both cross most of the die's width: the longest wires run from column 42 to 98 and from 7 to 69.
 
 ## Runs
 
@@ -42,7 +60,7 @@ A second `make full` of commit 010d6b0, whose `make synth` netlist is byte for b
 
 ## Routing time
 
-Routing, not placement, is what the limit now catches. The image routed in 6,001 s at b69b241 and in about 11,000 s at 475ff13, and this netlist has not routed in 13,200 s. Since 475ff13 the flip-flop count grew from 41,298 to 46,389 while the logic cells stayed at 72 %. The bank stage (2,424 flops carrying each bank's call) and the request slices (about 2,460) account for nearly all of it, and both lie on the long wires between the sequencers, the crossbar and the banks. The router's queue shrinks at 4 to 6 arcs a second in the second half of the run, so a seed needs roughly 15,000 to 17,000 s here.
+Routing time, not timing, is what the limit now catches. The image routed in 6,001 s at b69b241 and in about 11,000 s at 475ff13, and this netlist has not routed in 13,200 s. Since 475ff13 the flip-flop count grew from 41,298 to 46,389 while the logic cells stayed at 72 %. The bank stage (2,424 flops carrying each bank's call) and the request slices (about 2,460) account for nearly all of it, and both lie on the long wires between the sequencers, the crossbar and the banks. The router's queue shrinks at 4 to 6 arcs a second in the second half of the run, so a seed needs roughly 15,000 to 17,000 s here.
 
 The machine matters as well. An earlier `make full` of ce6cc13, whose synthesis gave the same counts, ran on another machine of this workplace and had 41,000 to 45,000 arcs left after about 6,000 s of routing, where this run had 51,800 to 57,400. Its logs were lost with that machine, so the comparison rests on figures noted during the run.
 
@@ -54,5 +72,5 @@ The netlist half of the crossing check passes on this netlist: 1,050 crossing in
 
 ## Not run
 
-- No routed check ran on this netlist inside the limit: hold, the routed crossing bounds, the SDRAM and FT232H budgets, the pin flops and the bitstream.
-- The placement picture of seed 4 (`runs/fourth_placement.png`) is of the placement that router1 was working on, not of a routed image.
+- No routed check ran on this netlist inside the limit, and `make full` made no bitstream. The routed checks above ran by hand on the two seeds that routed beyond it.
+- The placement picture of seed 4 (`runs/fourth_placement.png`) is of the image that routed beyond the limit.
