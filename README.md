@@ -54,8 +54,8 @@ flow's limit of 14,400 s.
 The figures below come from `make full` run in a clean clone with an empty
 `build/` at commit 8c7772b (started 12:15 UTC on 2026-12-21), unless a row
 names another run. The RTL there is that of ce6cc13. Later commits change
-only testbenches, documents and run records, and `bash .ci/run` passes at
-the last of them (see *What has run*).
+only testbenches, documents and run records. `bash .ci/run` passes at
+ff47265, the last commit that changed a testbench (see *What has run*).
 
 ### Targets of the requirements
 
@@ -65,8 +65,8 @@ the last of them (see *What has run*).
 | A quarter of all calls on one key, at least 0.5 calls a cycle | 1.800 calls a cycle | `make engine-rates` (1,000,000 calls) in `make full` at 8c7772b | yes, in simulation |
 | Uncontended lookup within 24 cycles | hash miss 17, four-level LPM 20 cycles from the first offer (15 and 18 from `req_ready`) | `make engine-test` (`r1_latency`) in `make full` at 8c7772b | yes, in simulation |
 | Results in issue order, bit for bit against the model | no mismatch in the engine runs, the 28 top-level runs of CI and the 29 longer runs | `make engine-test top-full` in `make full` at 8c7772b, `make top-test` in `bash .ci/run` at ff47265 | yes, in simulation |
-| No frame dropped at minimum size | 1.488 Mframe/s a port on four ports, no bridge drop | `make top-test` (`min_rate`) | yes, in simulation |
-| Every packet-path call in the trace | 900 of 900 records after an engine reset in mid-traffic, none dropped | `make top-test` (`trace_lossless`) | yes, in simulation |
+| No frame dropped at minimum size | 1.488 Mframe/s a port on four ports, no bridge drop | `make top-test` (`min_rate`) in `bash .ci/run` at ff47265 | yes, in simulation |
+| Every packet-path call in the trace | 900 of 900 records after an engine reset in mid-traffic, none dropped | `make top-test` (`trace_lossless`) in `bash .ci/run` at ff47265 | yes, in simulation |
 | About 55,000 LUTs and 142 block RAMs | 59,277 LUTs and 183 block RAMs | `make synth` in `make full` at 8c7772b | over the estimates, see *Resources* |
 | Closed at full size, every clock met on the committed seed and one other | no seed routed within the flow's 14,400 s (18,153 to 24,151 arcs left after about 13,200 s of routing). Routed beyond the limit for information, seeds 4 and 5 meet every clock and every section of the report (clk_eng 51.10 and 52.58 MHz, hold met) | `make pnr-all` in `make full` at 8c7772b, then `flow/timing_report.py` by hand on the runs left going, `runs/fourth_pnr.md` | no, routing time |
 | Line coverage of at least 90 % | 98.7 % (2,824 of 2,861 lines) | `make coverage` in `make full` at 8c7772b | yes |
