@@ -183,9 +183,9 @@ each.
 - The image is not closed within the flow's limit. `make pnr-all` at
   commit 8c7772b routed no seed within 14,400 s a seed: router1 had 18,153
   to 24,151 arcs left after about 13,200 s (`runs/fourth_pnr.md`). Left
-  running outside the flow, seeds 4 and 5 routed after 16,466 and 16,231 s
-  and pass every section of the report, with clk_eng at 51.10 and 52.58
-  MHz, so the engine clock has 2 to 5 % of margin. The flip-flops added
+  running outside the flow, seeds 4, 5 and 2 routed after 16,466, 16,231
+  and 18,293 s and pass every section of the report, with clk_eng at 51.10,
+  52.58 and 53.45 MHz, so the engine clock has 2 to 7 % of margin. The flip-flops added
   since 475ff13 by the bank stage and the request slices (about 5,100) lie
   on the longest wires of the engine front end, and routing has grown from
   6,001 s (b69b241) and about 11,000 s (475ff13) to about 16,300 s. The
@@ -208,7 +208,7 @@ each.
   (`FLOORPLAN_BANK_REGIONS=1`) raised the engine's placement estimate but
   routed more slowly, and are off too.
 - Router1 needed 6,001 s (b69b241) and about 11,000 s (475ff13) of routing
-  for earlier netlists and 16,231 to 16,466 s for this one on the seeds
+  for earlier netlists and 16,231 to 18,293 s for this one on the seeds
   that finished, and router2 diverges on the image.
 - The image is 4,277 LUTs and 41 block RAMs over the requirements'
   estimates (*Resources*).
