@@ -68,15 +68,15 @@ ff47265, the last commit that changed a testbench (see *What has run*).
 | No frame dropped at minimum size | 1.488 Mframe/s a port on four ports, no bridge drop | `make top-test` (`min_rate`) in `bash .ci/run` at ff47265 | yes, in simulation |
 | Every packet-path call in the trace | 900 of 900 records after an engine reset in mid-traffic, none dropped | `make top-test` (`trace_lossless`) in `bash .ci/run` at ff47265 | yes, in simulation |
 | About 55,000 LUTs and 142 block RAMs | 59,277 LUTs and 183 block RAMs | `make synth` in `make full` at 8c7772b | over the estimates, see *Resources* |
-| Closed at full size, every clock met on the committed seed and one other | no seed routed within the flow's 14,400 s (18,153 to 24,151 arcs left after about 13,200 s of routing). Routed beyond the limit for information, seeds 4 and 5 meet every clock and every section of the report (clk_eng 51.10 and 52.58 MHz, hold met) | `make pnr-all` in `make full` at 8c7772b, then `flow/timing_report.py` by hand on the runs left going, `runs/fourth_pnr.md` | no, routing time |
+| Closed at full size, every clock met on the committed seed and one other | no seed routed within the flow's 14,400 s (18,153 to 24,151 arcs left after about 13,200 s of routing). Routed beyond the limit for information, all four seeds meet every clock and every section of the report (clk_eng 51.10 on the committed seed 4, 52.58, 53.45 and 52.63 MHz, hold met) | `make pnr-all` in `make full` at 8c7772b, then `flow/timing_report.py` by hand on the runs left going, `runs/fourth_pnr.md` | no, routing time |
 | Line coverage of at least 90 % | 98.7 % (2,824 of 2,861 lines) | `make coverage` in `make full` at 8c7772b | yes |
 | Smoke test on the synthesized netlist | 87 host calls and 84 trace records through the pins match the model | `make netlist-smoke` in `make full` at 8c7772b | yes |
 
 `make pnr-all` at commit 8c7772b placed all four seeds and routed none
 within the flow's limit of four hours a seed, so `make bitstream` fails
-(`runs/fourth_pnr.md`). Left running past the limit, outside the flow, the
-committed seed 4 and seed 5 routed after 16,466 and 16,231 s of routing,
-and their reports pass every section: clk_eng 51.10 and 52.58 MHz, clk_sdram
+(`runs/fourth_pnr.md`). Left running past the limit, outside the flow, all four
+seeds routed after 16,231 to 19,787 s of routing and their reports pass
+every section. On the committed seed 4 and on seed 5: clk_eng 51.10 and 52.58 MHz, clk_sdram
 125.39 and 117.77, clk_tx 178.83 and 173.52, the receive clocks 136.61 and
 up, usb_clkout 75.37 and 73.88, hold, the crossings and both budgets. The
 design meets its clocks, and routing time is what keeps the release rule
@@ -183,9 +183,9 @@ each.
 - The image is not closed within the flow's limit. `make pnr-all` at
   commit 8c7772b routed no seed within 14,400 s a seed: router1 had 18,153
   to 24,151 arcs left after about 13,200 s (`runs/fourth_pnr.md`). Left
-  running outside the flow, seeds 4, 5 and 2 routed after 16,466, 16,231
-  and 18,293 s and pass every section of the report, with clk_eng at 51.10,
-  52.58 and 53.45 MHz, so the engine clock has 2 to 7 % of margin. The flip-flops added
+  running outside the flow, all four seeds routed after 16,231 to 19,787 s
+  and pass every section of the report, with clk_eng at 51.10 (seed 4),
+  52.58, 53.45 and 52.63 MHz, so the engine clock has 2 to 7 % of margin. The flip-flops added
   since 475ff13 by the bank stage and the request slices (about 5,100) lie
   on the longest wires of the engine front end, and routing has grown from
   6,001 s (b69b241) and about 11,000 s (475ff13) to about 16,300 s. The
@@ -208,8 +208,8 @@ each.
   (`FLOORPLAN_BANK_REGIONS=1`) raised the engine's placement estimate but
   routed more slowly, and are off too.
 - Router1 needed 6,001 s (b69b241) and about 11,000 s (475ff13) of routing
-  for earlier netlists and 16,231 to 18,293 s for this one on the seeds
-  that finished, and router2 diverges on the image.
+  for earlier netlists and 16,231 to 19,787 s for this one, and router2
+  diverges on the image.
 - The image is 4,277 LUTs and 41 block RAMs over the requirements'
   estimates (*Resources*).
 

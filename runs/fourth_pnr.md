@@ -14,7 +14,7 @@ RESULT FAIL: committed seed 4 misses timing, 0 of 3 other seeds meet it
 FAIL pnr seed 4
 ```
 
-For information, each nextpnr was left running past the limit, outside the flow, by ending its `timeout` process at 16:24 UTC, and the report of `flow/timing_report.py` at 8c7772b was run by hand on what it wrote. These runs count for nothing in the release rule. Seeds 4 and 5 routed after 16,466 and 16,231 s of routing, and both reports pass every section: every clock, hold (min-delay analysis on 137,721 same-clock inputs, no violation), the pin flops, all 155 crossing rows (worst 5.06 ns against 8 ns, the transmitter settings of port 3 on seed 4), and the SDRAM and FT232H budgets. Seed 2 routed after 18,293 s with every section passing as well (clk_eng 53.45, clk_sdram 119.83, clk_tx 179.86, receive clocks 145.94 to 195.39, usb_clkout 75.56 MHz). Seed 3 was still routing when this record was written. `ecppack --compress` packed the configuration of seed 4 into a bitstream, which is not kept.
+For information, each nextpnr was left running past the limit, outside the flow, by ending its `timeout` process at 16:24 UTC, and the report of `flow/timing_report.py` at 8c7772b was run by hand on what it wrote. These runs count for nothing in the release rule. Seeds 4 and 5 routed after 16,466 and 16,231 s of routing, and both reports pass every section: every clock, hold (min-delay analysis on 137,721 same-clock inputs, no violation), the pin flops, all 155 crossing rows (worst 5.06 ns against 8 ns, the transmitter settings of port 3 on seed 4), and the SDRAM and FT232H budgets. Seed 2 routed after 18,293 s with every section passing as well (clk_eng 53.45, clk_sdram 119.83, clk_tx 179.86, receive clocks 145.94 to 195.39, usb_clkout 75.56 MHz). Seed 3 routed after 19,787 s and passes every section too (clk_eng 52.63, clk_sdram 104.56, clk_tx 145.90, receive clocks 136.44 to 191.57, usb_clkout 93.55 MHz). All four seeds therefore meet every clock once routed, between 16,231 and 19,787 s of routing. `ecppack --compress` packed the configuration of seed 4 into a bitstream, which is not kept.
 
 ```
 clock               seed 4 (committed)   seed 5     target  (beyond the limit)
