@@ -16,7 +16,9 @@ module engine_regs
   output logic              bus_phase,
   input  logic              ready,
   input  logic [15:0]       delivered,     // results taken at each port this cycle
-  output logic [NUM_MAPS-1:0][31:0] descriptors
+  output logic              descriptor_write,
+  output logic [3:0]        descriptor_index,
+  output logic [19:0]       descriptor_fields   // base, size, key length, type
 );
 
   localparam logic [31:0] ENGINE_ID = 32'h4D41_5045;
@@ -55,6 +57,7 @@ module engine_regs
   logic [1:0]  register_page;
   logic [3:0]  register_index;
   logic [31:0] status_value, read_value;
+  logic [NUM_MAPS-1:0][31:0] descriptors;
 
   assign register_page  = bus_addr[7:6];
   assign register_index = bus_addr[5:2];
@@ -98,10 +101,24 @@ module engine_regs
   // DESCRIPTORS
   localparam logic [31:0] DESCRIPTOR_FIELDS = 32'h03FF_0FF3;   // reserved bits read as zero
 
+  logic descriptor_access;
+
+  assign descriptor_access = access && bus_write && register_page == 2'b01;
+
   always_ff @(posedge div_clk or negedge cfg_rst_n)
     if (!cfg_rst_n)
       descriptors <= '0;
-    else if (div_enable && access && bus_write && register_page == 2'b01)
+    else if (div_enable && descriptor_access)
       descriptors[register_index] <= bus_wdata & DESCRIPTOR_FIELDS;
+
+  // DESCRIPTOR WRITE PORT
+  // The hash pipelines write their copies on clk, not on the divided clock.
+  // The divided edge is the clk edge that ends a cycle with bus_phase high, on
+  // the latch gate and on the clock enable alike, so the strobe is qualified
+  // with bus_phase and the copies change at the same edge as the register.
+  assign descriptor_write  = bus_phase && descriptor_access;
+  assign descriptor_index  = register_index;
+  assign descriptor_fields = {bus_wdata[DESC_BASE_LSB +: 10], bus_wdata[DESC_SIZE_LSB +: 4],
+                              bus_wdata[DESC_KEYLEN_LSB +: 4], bus_wdata[DESC_TYPE_LSB +: 2]};
 
 endmodule

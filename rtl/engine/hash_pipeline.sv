@@ -6,11 +6,14 @@ module hash_pipeline
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              cfg_rst_n,
   input  logic [3:0]        port_valid,     // local port j is engine port 4*j + GROUP
   input  call_t [3:0]       port_call,
   input  logic [3:0][3:0]   port_slot,
   output logic [3:0]        port_grant,
-  input  logic [15:0][31:0] descriptors,
+  input  logic              descriptor_write,   // on clk, at the register's own edge
+  input  logic [3:0]        descriptor_index,
+  input  logic [19:0]       descriptor_fields,
   output logic [3:0]        out_pair,       // one-hot bank pair of out_call, zero when empty
   input  logic              out_ready,      // crossbar takes out_call this cycle
   output bank_call_t        out_call
@@ -103,22 +106,22 @@ module hash_pipeline
   end
 
   // DESCRIPTOR
-  // Only the type, key length, size and base fields are read.
-  logic [15:0][19:0] map_fields;
-  logic [19:0]       winner_fields;
-  logic [1:0]        winner_type;
-  logic [3:0]        winner_key_length, winner_size;
-  logic [9:0]        winner_base;
+  // Only the type, key length, size and base fields are kept. The copy is
+  // written on the ungated clock, because a write that lands while the
+  // pipeline is idle would be lost on gated_clk.
+  logic [19:0] winner_fields;
+  logic [1:0]  winner_type;
+  logic [3:0]  winner_key_length, winner_size;
+  logic [9:0]  winner_base;
 
-  for (genvar m = 0; m < 16; m++) begin : map_field
-    assign map_fields[m] = {descriptors[m][DESC_BASE_LSB +: 10], descriptors[m][DESC_SIZE_LSB +: 4],
-                            descriptors[m][DESC_KEYLEN_LSB +: 4], descriptors[m][DESC_TYPE_LSB +: 2]};
-  end
-
-  mux16 #(.WIDTH(20)) descriptor_select (
-    .data_in  (map_fields),
-    .select   (winner_map),
-    .data_out (winner_fields)
+  descriptor_copy descriptor_table (
+    .clk          (clk),
+    .cfg_rst_n    (cfg_rst_n),
+    .write        (descriptor_write),
+    .write_index  (descriptor_index),
+    .write_fields (descriptor_fields),
+    .read_index   (winner_map),
+    .read_fields  (winner_fields)
   );
 
   assign {winner_base, winner_size, winner_key_length, winner_type} = winner_fields;

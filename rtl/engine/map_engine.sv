@@ -97,22 +97,26 @@ module map_engine
   end
 
   // ENGINE REGISTERS
-  logic [15:0][31:0] descriptors;
+  logic        descriptor_write;
+  logic [3:0]  descriptor_index;
+  logic [19:0] descriptor_fields;
 
   engine_regs registers (
-    .clk         (clk),
-    .rst_n       (port_rst_n),
-    .cfg_rst_n   (cfg_rst_n),
-    .bus_req     (bus_req),
-    .bus_write   (bus_write),
-    .bus_addr    (bus_addr),
-    .bus_wdata   (bus_wdata),
-    .bus_ack     (bus_ack),
-    .bus_rdata   (bus_rdata),
-    .bus_phase   (bus_phase),
-    .ready       (ready),
-    .delivered   (delivered),
-    .descriptors (descriptors)
+    .clk               (clk),
+    .rst_n             (port_rst_n),
+    .cfg_rst_n         (cfg_rst_n),
+    .bus_req           (bus_req),
+    .bus_write         (bus_write),
+    .bus_addr          (bus_addr),
+    .bus_wdata         (bus_wdata),
+    .bus_ack           (bus_ack),
+    .bus_rdata         (bus_rdata),
+    .bus_phase         (bus_phase),
+    .ready             (ready),
+    .delivered         (delivered),
+    .descriptor_write  (descriptor_write),
+    .descriptor_index  (descriptor_index),
+    .descriptor_fields (descriptor_fields)
   );
 
   // HASH PIPELINES
@@ -135,17 +139,50 @@ module map_engine
 
     hash_pipeline #(.GROUP(g)) pipeline (
       .clk         (clk),
-      .rst_n       (pipeline_rst_n[g]),
-      .port_valid  (valid),
-      .port_call   (call),
-      .port_slot   (slot),
-      .port_grant  (grant),
-      .descriptors (descriptors),
-      .out_pair    (hash_pair[g]),
-      .out_ready   (hash_ready[g]),
-      .out_call    (hash_call[g])
+      .rst_n             (pipeline_rst_n[g]),
+      .cfg_rst_n         (cfg_rst_n),
+      .port_valid        (valid),
+      .port_call         (call),
+      .port_slot         (slot),
+      .port_grant        (grant),
+      .descriptor_write  (descriptor_write),
+      .descriptor_index  (descriptor_index),
+      .descriptor_fields (descriptor_fields),
+      .out_pair          (hash_pair[g]),
+      .out_ready         (hash_ready[g]),
+      .out_call          (hash_call[g])
     );
   end
+
+`ifndef SYNTHESIS
+  // DESCRIPTOR COPY CHECK
+  // Every entry of every pipeline's copy must equal the fields of the
+  // register in engine_regs in every cycle. The check is armed by the first
+  // device reset, because before it both hold arbitrary values.
+  logic copy_check_armed;
+
+  initial copy_check_armed = 1'b0;
+
+  always @(posedge clk or negedge cfg_rst_n)
+    if (!cfg_rst_n)
+      copy_check_armed <= 1'b1;
+
+  for (genvar g = 0; g < NUM_GROUPS; g++) begin : copy_check
+    for (genvar m = 0; m < NUM_MAPS; m++) begin : entry
+      logic [19:0] expected, copied;
+
+      assign expected = {registers.descriptors[m][DESC_BASE_LSB +: 10], registers.descriptors[m][DESC_SIZE_LSB +: 4],
+                         registers.descriptors[m][DESC_KEYLEN_LSB +: 4], registers.descriptors[m][DESC_TYPE_LSB +: 2]};
+      assign copied   = group[g].pipeline.descriptor_table.written[m]
+                      ? group[g].pipeline.descriptor_table.entries[m] : 20'd0;
+
+      always @(posedge clk)
+        if (copy_check_armed && copied != expected)
+          $error("map_engine: descriptor copy of pipeline %0d reads %05x for map %0d, the register holds %05x",
+                 g, copied, m, expected);
+    end
+  end
+`endif
 
   // REQUEST CROSSBAR
   logic [7:0]       bank_in_valid, bank_in_ready;

@@ -1,0 +1,30 @@
+// Local copy of the sixteen map descriptor fields, read in the same cycle as its index.
+module descriptor_copy (
+  input  logic        clk,
+  input  logic        cfg_rst_n,
+  input  logic        write,
+  input  logic [3:0]  write_index,
+  input  logic [19:0] write_fields,
+  input  logic [3:0]  read_index,
+  output logic [19:0] read_fields
+);
+
+  // The entries have no reset, so they map to distributed RAM. The written
+  // mask takes the device reset instead and reads an entry as zero until it
+  // is written again, as the register in engine_regs does.
+  logic [19:0] entries [16];
+  logic [15:0] written;
+
+  always_ff @(posedge clk)
+    if (write)
+      entries[write_index] <= write_fields;
+
+  always_ff @(posedge clk or negedge cfg_rst_n)
+    if (!cfg_rst_n)
+      written <= '0;
+    else if (write)
+      written[write_index] <= 1'b1;
+
+  assign read_fields = written[read_index] ? entries[read_index] : 20'd0;
+
+endmodule
