@@ -156,7 +156,8 @@ through the domain's own ``reset_sync``.
    * - ``cfg_rst_n``
      - ``clk_eng``
      - device reset
-     - engine descriptors, shell status, packet-port registers, counters,
+     - engine descriptors and the written masks of their copies in the
+       hash pipelines, shell status, packet-port registers, counters,
        bridge pointers and PHY reset pins. Each packet port takes its own
        copies through ``reset_sync`` on ``clk_eng`` and on its receive
        clock

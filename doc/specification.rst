@@ -389,13 +389,15 @@ ports. Its FPGA side instantiates four DP16KD as 1024 x 18 true dual port,
 without output registers. Both sides flag a read and a write of one address
 in one cycle.
 
-The wide selects of the data path (``mux4``, ``mux8`` and ``mux16``) are
-wrappers too. The ASIC model is a plain multiplexer. Synthesis for the FPGA
-runs without wide LUTs, because wide LUTs cost more logic cells over the whole
-image, and then a four-way select takes three LUT4 a bit. The FPGA side
-therefore instantiates the slice's own multiplexers, two LUT4 and a PFUMX a
-bit for four inputs and four LUT4, two PFUMX and an L6MUX21 for eight, and
-eight LUT4, four PFUMX and three L6MUX21 for sixteen. ``mux4_masked`` is the
+The wide selects of the data path (``mux4`` and ``mux8``) are wrappers too.
+The ASIC model is a plain multiplexer. Synthesis for the FPGA runs without
+wide LUTs, because wide LUTs cost more logic cells over the whole image, and
+then a four-way select takes three LUT4 a bit. The FPGA side therefore
+instantiates the slice's own multiplexers, two LUT4 and a PFUMX a bit for
+four inputs and four LUT4, two PFUMX and an L6MUX21 for eight. The library's
+``mux16`` (eight LUT4, four PFUMX and three L6MUX21 a bit) is no longer
+instantiated, since the hash pipelines read their own descriptor copies.
+``mux4_masked`` is the
 four-way select with a clear for each bit, which takes the LUT input that
 ``mux4`` ties low. The engine equivalence run compares the two sides cycle for
 cycle.

@@ -78,7 +78,10 @@ CALLS adds up to sixteen results a cycle.
 Descriptor changes
 ~~~~~~~~~~~~~~~~~~
 
-The hash pipelines read the descriptors in every cycle. A descriptor may be
+The hash pipelines read the descriptors in every cycle. Each reads its own
+copy of the used fields, and every copy takes a write at the same
+``clk_eng`` edge as the register, so a write reaches all four pipelines
+together and a read-back returns what they use. A descriptor may be
 written only while no call to its map is in flight, from the first cycle in
 which the call is offered at a request port until its result is taken. A
 pipeline reads the descriptor when it selects a call, at least one cycle

@@ -203,7 +203,48 @@ full 3 calls per 33.6 cycles (see the ``packet_priority`` test).
 The arbitration cycle reads the winner's descriptor, so only the map field
 is selected from the four ports before the select stage. Of the descriptor
 only type, key length, size and base (20 bits) are read. The select
-registers hold the winner and these fields, not the call. The first hash
+registers hold the winner and these fields, not the call.
+
+Each pipeline reads these fields from its own copy (``descriptor_copy``), a
+16 x 20 table that is read in the same cycle as its index. The engine
+register block keeps the full register for the bus read-back and exports a
+narrow write port to the four copies, so 25 nets cross the die instead of
+320.
+
+.. list-table:: Descriptor write port of ``engine_regs``
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``descriptor_write``
+     - 1
+     - a descriptor is written at the next ``clk_eng`` edge
+   * - ``descriptor_index``
+     - 4
+     - map id of the write
+   * - ``descriptor_fields``
+     - 20
+     - base, size, key length and type of the written value, from most
+       significant down
+
+The strobe is the register's own write condition qualified with
+``bus_phase``. The divided edge is the ``clk_eng`` edge that ends a cycle
+with ``bus_phase`` high, both for the latch gate of the ASIC model and for
+the clock enable of the FPGA side. Every copy therefore changes at the same
+edge and to the same value as the register, and a call selected in any cycle
+reads the same descriptor in all four pipelines. The copies are written on
+``clk_eng`` with this enable, never on the pipeline's gated clock, because
+the gate is closed while the pipeline is idle and such a write would be
+lost.
+
+The table has no reset, so it maps to distributed RAM (five
+``TRELLIS_DPR16X4`` a pipeline). A 16-bit mask beside it, cleared by
+``cfg_rst_n`` and set by each write, reads an entry as zero until it has been
+written since the device reset, which is what the register reads. A
+simulation check in ``map_engine`` compares every entry of every copy with
+the register in every cycle from the first device reset on and stops the
+run at the first difference. The first hash
 stage selects the winner's call from the four port inputs, and the key
 select clears the bytes past the key length in the same LUTs. This select is
 cut into four key slices of 32 bits and five slices of 28 bits for the other
@@ -385,9 +426,10 @@ Resets and clocks
 The engine reset clears every valid bit, slot counter, outstanding count,
 done bit and round-robin pointer, and the calls and results in flight are
 lost. ``ready`` is the registered AND of the banks' ``clear_done``, and every
-``req_ready`` is low until it is set. The descriptors are cleared only by the
-device reset. The request ports, crossbars and reorder buffers run on
-``clk_eng`` without a gate.
+``req_ready`` is low until it is set. The descriptors and the written masks
+of their copies are cleared only by the device reset. The request ports,
+crossbars and reorder buffers run on ``clk_eng`` without a gate, and so do
+the descriptor copies inside the gated hash pipelines.
 
 Resources
 ~~~~~~~~~
@@ -403,14 +445,16 @@ which saves multiplexer LUTs but needs four times the flip-flops. With about
 11,000 more flip-flops in the front end, nextpnr could not legalize a
 placement of the whole image (``runs/first_pnr.md``). The data path now
 keeps one register per call position and selects with the ``mux4``,
-``mux4_masked``, ``mux16`` and ``onehot_mux`` wrappers.
+``mux4_masked`` and ``onehot_mux`` wrappers.
 
 - The request ports have no call register. The hash pipeline selects the
   winner's call from the four callers' output registers (268 bits with the
   slot), two LUT4 a bit. The key bits use ``mux4_masked``, whose fourth LUT
   input clears a byte past the key length, so the key mask costs no LUT.
-- The descriptor read of each pipeline is a sixteen-way select of 20 bits
-  (``mux16``, eight LUT4 a bit).
+- The descriptor read of each pipeline is its own copy in five
+  ``TRELLIS_DPR16X4`` and a 16-bit written mask. The sixteen-way select of
+  20 bits (``mux16``, eight LUT4 a bit) that read the broadcast descriptors
+  is gone.
 - Each bank pair of the crossbar has two 305-bit holding registers, loaded
   through a four-way select of the route registers (about 610 LUT4 a pair),
   and a two-way select in front of its bank input registers. The copies of
@@ -437,10 +481,10 @@ keeps one register per call position and selects with the ``mux4``,
      - EBR each
    * - hash_pipeline
      - 4
-     - 1,292
-     - 348
+     - 1,175
+     - 268
      - 34
-     - 994
+     - 1,010
      - 0
    * - request_crossbar
      - 1
@@ -465,18 +509,23 @@ keeps one register per call position and selects with the ``mux4``,
      - 2
    * - engine_regs
      - 1
-     - 398
+     - 395
      - 0
      - 32
      - 419
      - 0
 
-Each hash pipeline also has 60 L6MUX21. The units add up to about 17,970
-LUT4 and 17,050 flip-flops. Before the select copies and the return queues
-beside the lanes they took about 14,260 LUT4 and 13,700 flip-flops, and the
-form with merged registers and port input registers about 12,360 LUT4 and
-24,820 flip-flops. Each unit was read with ``read_slang -DFPGA_MACROS
--DSYNTHESIS`` together with the primitive declarations of
-``build/cells/ecp5_blackboxes.v`` and synthesized with ``synth_ecp5
--nowidelut``, the first three rows at commit 7bdd890. The timing of
-these units is in the engine's out-of-context run record.
+Each hash pipeline also has five TRELLIS_DPR16X4 for its descriptor copy.
+The units add up to about 17,500 LUT4 and 17,110 flip-flops. With the
+sixteen-way descriptor select instead of the copies, each hash pipeline took
+1,292 LUT4, 348 PFUMX, 60 L6MUX21 and 994 flip-flops (at fd041f4), and the
+units about 17,970 LUT4 and 17,050 flip-flops. Before the select copies and
+the return queues beside the lanes they took about 14,260 LUT4 and 13,700
+flip-flops, and the form with merged registers and port input registers
+about 12,360 LUT4 and 24,820 flip-flops. Each unit was read with
+``read_slang -DFPGA_MACROS -DSYNTHESIS`` together with the primitive
+declarations of ``build/cells/ecp5_blackboxes.v`` and synthesized with
+``synth_ecp5 -nowidelut``, the hash_pipeline and engine_regs rows at commit
+698ccdf and the two crossbar rows at 7bdd890. The timing of these units is
+in the engine's out-of-context run record, which predates the descriptor
+copies.
