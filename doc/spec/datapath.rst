@@ -243,8 +243,8 @@ The table has no reset, so it maps to distributed RAM (five
 ``cfg_rst_n`` and set by each write, reads an entry as zero until it has been
 written since the device reset, which is what the register reads. A
 simulation check in ``map_engine`` compares every entry of every copy with
-the register in every cycle from the first device reset on and stops the
-run at the first difference. The first hash
+the register in every cycle from the first device reset on. A difference
+is reported with ``$error``, which stops the Verilator testbenches. The first hash
 stage selects the winner's call from the four port inputs, and the key
 select clears the bytes past the key length in the same LUTs. This select is
 cut into four key slices of 32 bits and five slices of 28 bits for the other
