@@ -26,6 +26,8 @@ sequencers            8663    8400    9101    12      12
 total                58908   55000   46453   183     150
 ```
 
+`make pack` at 698ccdf packs the netlist into 60,130 of 83,640 logic cells, against 60,499 for the same synthesis totals at 8c7772b (`runs/fourth_pnr.md`).
+
 The 20 new DPR16X4 are the five of each copy, and the netlist holds 384 flip-flops enabled from the descriptor strobe, which are the 320 register bits and the four written masks of 16. Synthesis of the whole image moves other units as well (the sequencers by +545 LUTs, the engine data path by -939), so only the hash pipeline figures below belong to this change alone.
 
 ## Hash pipeline alone
@@ -46,9 +48,21 @@ The worst path of the copy build no longer passes the descriptor read. It runs f
 
 ## Checks
 
-`make lint`, `make elab-xcheck`, `make engine-test` (every run PASS, both initialization compares identical), `make engine-equiv` (`mixed` and `reset` identical between the ASIC and FPGA builds) and `flow/cdc_check.py` on the synthesized netlist (PASS, 155 crossings listed) passed at 698ccdf. The new simulation check was seen to fail once: with pipeline 2's write index inverted in bit 0 in a scratch copy of `hash_pipeline.sv`, the `regs` run stopped at cycle 536 with "descriptor copy of pipeline 2 reads 00000 for map 0, the register holds da3d8".
+These passed at 698ccdf:
+
+- `make lint`, `make elab-xcheck` and `make docs`
+- `make engine-test`, every run PASS and both initialization compares identical
+- `make engine-equiv`, with `mixed` (15,041 cycles) and `reset` (10,790 cycles) identical between the ASIC and FPGA builds
+- `make top-test`, 28 passed and 0 failed
+- `make top-xcheck`, the Icarus four-state run, with no copy error in its log
+- `make pack`
+- `flow/cdc_check.py` on the synthesized netlist, 155 crossings listed and no failure
+
+The copy check was seen to fail on two scratch builds of the engine testbench, each made from a changed copy of one file and never committed. In the first, pipeline 2 wrote its copy at the map id with bit 0 inverted. The `regs` run stopped at cycle 536 with "descriptor copy of pipeline 2 reads 00000 for map 0, the register holds da3d8". In the second, the strobe was left without `bus_phase`, so every copy was written one `clk_eng` cycle ahead of the register. The `regs` run stopped at cycle 535 with "descriptor copy of pipeline 0 reads da3d8 for map 0, the register holds 00000", and the same for pipelines 1, 2 and 3.
 
 ## Not run
 
 - Place and route of the whole image with the copies, so the effect on long wires and routing time is not measured.
 - The out-of-context run of the whole engine, coverage and the netlist smoke test.
+- `make unit-test`, `host-test`, `seq-test`, `model-test` and `flow-test`, whose sources do not include the changed files.
+- `make top-xcheck` passes on its own PASS line and does not search its log for `$error` messages, so the log was searched for the copy message by hand.
