@@ -855,6 +855,198 @@ bool test_descriptor_window(TestContext& t) {
   return !bench.failed();
 }
 
+// Ports p, p + 4, p + 8 and p + 12 share hash pipeline p % 4, so every round of calls below goes out on the four
+// ports of one row, one call a pipeline. Each call waits for its result, so no call is in flight at a rewrite.
+Key flow_key(unsigned index) { return index_key(0x5000 + index); }
+
+Key short_key(unsigned index, bool tail) {
+  Key key = word_key(index);
+  if (tail)
+    for (unsigned i = 4; i < 8; i++) key.bytes[i] = uint8_t(0x80 | (index + i));
+  return key;
+}
+
+bool test_descriptor_copies(TestContext& t) {
+  Bench& bench = t.bench;
+  const unsigned flows_map = 9, counters_map = 10, short_map = 14, spare_map = 15;
+  unsigned checked = 0;
+  auto port = [](unsigned row, unsigned pipeline) { return 4 * (row % 4) + pipeline; };
+
+  auto expect = [&](unsigned at, const Call& call, uint8_t status, uint64_t value) {
+    if (bench.failed()) return;
+    PendingRef done = bench.call_and_wait(at, call);
+    if (bench.failed()) return;
+    checked++;
+    if (done->actual.status != status || done->actual.value != value)
+      bench.fail("port " + std::to_string(at) + " (pipeline " + std::to_string(at % 4) + ") " + describe(call) +
+                 " returned " + describe(done->actual) + ", expected " + describe(Result{status, value}));
+  };
+
+  auto rewrite = [&](unsigned map, uint32_t value) {
+    if (!bench.failed() && !bench.idle()) bench.fail("calls in flight at the rewrite of descriptor " + std::to_string(map));
+    bench.set_descriptor(map, value);
+  };
+
+  // A call offered through a reset is the first that its port issues after it.
+  auto expect_first = [&](unsigned at, const char* reset, uint8_t status, uint64_t value) {
+    if (bench.failed() || !bench.settle(at, 2000)) return;
+    PendingRef first = bench.ports[at].last_issued;
+    checked++;
+    if (!first || first->seq != 0 || first->actual.status != status || first->actual.value != value)
+      bench.fail("port " + std::to_string(at) + " first call after the " + reset + " returned " +
+                 (first ? describe(first->actual) : std::string("nothing")) + ", expected " +
+                 describe(Result{status, value}));
+  };
+
+  auto all_ports = [&](const std::function<Call(unsigned)>& make, const std::function<Result(unsigned)>& wanted) {
+    if (bench.failed()) return;
+    bench.on_complete = [&](const PendingRef& call) {
+      Result result = wanted(call->port);
+      checked++;
+      if (!(call->actual == result))
+        bench.fail("port " + std::to_string(call->port) + " " + describe(call->call) + " returned " +
+                   describe(call->actual) + ", expected " + describe(result));
+    };
+    for (unsigned p = 0; p < kPorts; p++) bench.queue(p, make(p));
+    bench.drain(5000);
+    bench.on_complete = nullptr;
+  };
+
+  auto expect_registers = [&](const char* when) {
+    for (unsigned map : {flows_map, counters_map, short_map, spare_map}) {
+      if (bench.failed()) return;
+      uint32_t back = bench.bus_read(uint8_t(kRegDescriptor + 4 * map));
+      if (back != bench.model.descriptor(map)) {
+        char text[120];
+        std::snprintf(text, sizeof text, "descriptor %u reads %08x %s, expected %08x", map, back, when,
+                      bench.model.descriptor(map));
+        bench.fail(text);
+      }
+    }
+  };
+
+  // PROGRAMMED
+  const uint32_t flows = descriptor(mapmodel::MAP_HASH, 15, 3, 400);
+  const uint32_t counters = descriptor(mapmodel::MAP_ARRAY, 0, 0, 440);
+  bench.set_descriptor(flows_map, flows);
+  bench.set_descriptor(counters_map, counters);
+  bench.set_descriptor(short_map, descriptor(mapmodel::MAP_HASH, 3, 2, 448));
+
+  // Every pipeline finds the keys that the others inserted.
+  for (unsigned g = 0; g < 4; g++) expect(port(0, g), make_call(mapmodel::INSERT, flows_map, flow_key(g), 100 + g), mapmodel::OK, 0);
+  for (unsigned g = 0; g < 4; g++)
+    for (unsigned h = 0; h < 4; h++)
+      expect(port(1, g), make_call(mapmodel::LOOKUP, flows_map, flow_key(h)), mapmodel::OK, 100 + h);
+
+  uint64_t total = 0;
+  for (unsigned g = 0; g < 4; g++) {
+    expect(port(2, g), make_call(mapmodel::FETCH_ADD, counters_map, word_key(3), 1u << g), mapmodel::OK, total);
+    total += 1u << g;
+  }
+  for (unsigned g = 0; g < 4; g++) {
+    expect(port(3, g), make_call(mapmodel::LOOKUP, counters_map, word_key(3)), mapmodel::OK, total);
+    expect(port(3, g), make_call(mapmodel::LOOKUP, counters_map, word_key(16 + g)), mapmodel::BAD_CALL, 0);
+  }
+
+  // bytes 4 to 7 lie past a 4-byte key
+  for (unsigned g = 0; g < 4; g++)
+    expect(port(0, g), make_call(mapmodel::INSERT, short_map, short_key(g, true), 300 + g), mapmodel::OK, 0);
+  for (unsigned g = 0; g < 4; g++)
+    expect(port(1, g), make_call(mapmodel::LOOKUP, short_map, short_key((g + 1) % 4, false)), mapmodel::OK, 300 + (g + 1) % 4);
+
+  // sixteen ports at once
+  all_ports([&](unsigned p) { return make_call(mapmodel::LOOKUP, flows_map, flow_key(p % 4)); },
+            [&](unsigned p) { return Result{mapmodel::OK, 100 + p % 4}; });
+
+  // REWRITTEN WHILE IDLE
+  // base moved to an empty region and back
+  rewrite(flows_map, descriptor(mapmodel::MAP_HASH, 15, 3, 600));
+  for (unsigned g = 0; g < 4; g++) expect(port(1, g), make_call(mapmodel::LOOKUP, flows_map, flow_key(g)), mapmodel::NOT_FOUND, 0);
+  for (unsigned g = 0; g < 4; g++) expect(port(2, g), make_call(mapmodel::INSERT, flows_map, flow_key(g), 200 + g), mapmodel::OK, 0);
+  for (unsigned g = 0; g < 4; g++)
+    expect(port(3, g), make_call(mapmodel::LOOKUP, flows_map, flow_key((g + 1) % 4)), mapmodel::OK, 200 + (g + 1) % 4);
+  rewrite(flows_map, flows);
+  for (unsigned g = 0; g < 4; g++)
+    expect(port(0, g), make_call(mapmodel::LOOKUP, flows_map, flow_key((g + 2) % 4)), mapmodel::OK, 100 + (g + 2) % 4);
+
+  // key length from 4 to 8 bytes
+  rewrite(short_map, descriptor(mapmodel::MAP_HASH, 7, 2, 448));
+  for (unsigned g = 0; g < 4; g++) expect(port(1, g), make_call(mapmodel::LOOKUP, short_map, short_key(g, true)), mapmodel::NOT_FOUND, 0);
+  for (unsigned g = 0; g < 4; g++) expect(port(2, g), make_call(mapmodel::LOOKUP, short_map, short_key(g, false)), mapmodel::OK, 300 + g);
+  for (unsigned g = 0; g < 4; g++) expect(port(3, g), make_call(mapmodel::INSERT, short_map, short_key(g, true), 400 + g), mapmodel::OK, 0);
+  for (unsigned g = 0; g < 4; g++)
+    expect(port(0, g), make_call(mapmodel::LOOKUP, short_map, short_key((g + 3) % 4, true)), mapmodel::OK, 400 + (g + 3) % 4);
+
+  // type none and back to hash
+  rewrite(flows_map, descriptor(mapmodel::MAP_NONE, 15, 3, 400));
+  for (unsigned g = 0; g < 4; g++) {
+    expect(port(1, g), make_call(mapmodel::LOOKUP, flows_map, flow_key(g)), mapmodel::BAD_CALL, 0);
+    expect(port(2, g), make_call(mapmodel::INSERT, flows_map, flow_key(8 + g), 500), mapmodel::BAD_CALL, 0);
+    expect(port(3, g), make_call(mapmodel::FETCH_ADD, flows_map, flow_key(g), 1), mapmodel::BAD_CALL, 0);
+  }
+  rewrite(flows_map, flows);
+  for (unsigned g = 0; g < 4; g++) {
+    expect(port(0, g), make_call(mapmodel::LOOKUP, flows_map, flow_key(g)), mapmodel::OK, 100 + g);
+    expect(port(1, g), make_call(mapmodel::LOOKUP, flows_map, flow_key(8 + g)), mapmodel::NOT_FOUND, 0);
+  }
+
+  // array from 16 to 32 elements
+  rewrite(counters_map, descriptor(mapmodel::MAP_ARRAY, 0, 1, 440));
+  for (unsigned g = 0; g < 4; g++) {
+    expect(port(1, g), make_call(mapmodel::FETCH_ADD, counters_map, word_key(16 + g), 7), mapmodel::OK, 0);
+    expect(port(2, g), make_call(mapmodel::LOOKUP, counters_map, word_key(3)), mapmodel::OK, total);
+    expect(port(3, g), make_call(mapmodel::LOOKUP, counters_map, word_key(32 + g)), mapmodel::BAD_CALL, 0);
+  }
+
+  // ENGINE RESET
+  for (unsigned g = 0; g < 4; g++) bench.queue(port(2, g), make_call(mapmodel::FETCH_ADD, counters_map, word_key(20 + g), 9));
+  if (!bench.failed()) bench.engine_reset(3);
+  for (unsigned g = 0; g < 4; g++) expect_first(port(2, g), "engine reset", mapmodel::OK, 0);
+  expect_registers("after the engine reset");
+
+  for (unsigned g = 0; g < 4; g++) expect(port(3, g), make_call(mapmodel::LOOKUP, flows_map, flow_key(g)), mapmodel::NOT_FOUND, 0);
+  for (unsigned g = 0; g < 4; g++) expect(port(0, g), make_call(mapmodel::INSERT, flows_map, flow_key(g), 600 + g), mapmodel::OK, 0);
+  for (unsigned g = 0; g < 4; g++)
+    expect(port(1, g), make_call(mapmodel::LOOKUP, flows_map, flow_key((g + 1) % 4)), mapmodel::OK, 600 + (g + 1) % 4);
+  for (unsigned g = 0; g < 4; g++) {
+    expect(port(2, g), make_call(mapmodel::INSERT, short_map, short_key(g, false), 700 + g), mapmodel::OK, 0);
+    expect(port(3, g), make_call(mapmodel::LOOKUP, short_map, short_key(g, true)), mapmodel::NOT_FOUND, 0);
+    expect(port(0, g), make_call(mapmodel::LOOKUP, counters_map, word_key(32 + g)), mapmodel::BAD_CALL, 0);
+    expect(port(1, g), make_call(mapmodel::LOOKUP, spare_map, flow_key(g)), mapmodel::BAD_CALL, 0);
+  }
+
+  // DEVICE RESET
+  for (unsigned g = 0; g < 4; g++) bench.queue(port(3, g), make_call(mapmodel::LOOKUP, flows_map, flow_key(g)));
+  if (!bench.failed()) bench.device_reset(3);
+  for (unsigned g = 0; g < 4; g++) expect_first(port(3, g), "device reset", mapmodel::BAD_CALL, 0);
+  expect_registers("after the device reset");
+
+  for (unsigned g = 0; g < 4; g++) {
+    expect(port(0, g), make_call(mapmodel::INSERT, flows_map, flow_key(g), 1), mapmodel::BAD_CALL, 0);
+    expect(port(1, g), make_call(mapmodel::FETCH_ADD, counters_map, word_key(3), 1), mapmodel::BAD_CALL, 0);
+    expect(port(2, g), make_call(mapmodel::LOOKUP, short_map, short_key(g, false)), mapmodel::BAD_CALL, 0);
+  }
+
+  // reprogrammed with other values, the short map left cleared
+  bench.set_descriptor(flows_map, descriptor(mapmodel::MAP_HASH, 7, 2, 700));
+  bench.set_descriptor(counters_map, descriptor(mapmodel::MAP_ARRAY, 0, 2, 720));
+  for (unsigned g = 0; g < 4; g++) expect(port(3, g), make_call(mapmodel::INSERT, flows_map, flow_key(g), 800 + g), mapmodel::OK, 0);
+  for (unsigned g = 0; g < 4; g++) {
+    unsigned h = (g + 1) % 4;
+    expect(port(0, g), make_call(mapmodel::LOOKUP, flows_map, noisy(bench, flow_key(h), 8)), mapmodel::OK, 800 + h);
+    expect(port(1, g), make_call(mapmodel::FETCH_ADD, counters_map, word_key(40 + g), 5), mapmodel::OK, 0);
+    expect(port(2, g), make_call(mapmodel::LOOKUP, counters_map, word_key(64 + g)), mapmodel::BAD_CALL, 0);
+    expect(port(3, g), make_call(mapmodel::LOOKUP, short_map, short_key(g, false)), mapmodel::BAD_CALL, 0);
+  }
+  expect_registers("after reprogramming");
+
+  all_ports([&](unsigned p) { return make_call(mapmodel::LOOKUP, flows_map, noisy(bench, flow_key(p % 4), 8)); },
+            [&](unsigned p) { return Result{mapmodel::OK, 800 + p % 4}; });
+
+  t.note = std::to_string(checked) + " results checked";
+  return !bench.failed();
+}
+
 bool test_reset(TestContext& t) {
   Bench& bench = t.bench;
   standard_maps(bench);
@@ -1240,6 +1432,7 @@ int main(int argc, char** argv) {
       {"r3_nofence", [](TestContext& t) { return test_reuse(t, false); }},
       {"bucket_full", test_bucket_full},
       {"descriptor_window", test_descriptor_window},
+      {"descriptor_copies", test_descriptor_copies},
       {"reset", test_reset},
       {"rate_uniform", [](TestContext& t) { return test_rate(t, false); }},
       {"rate_hotkey", [](TestContext& t) { return test_rate(t, true); }},
