@@ -196,6 +196,15 @@ Tests
      - Five keys in one bucket of four ways, a freed way taken again, and six
        ports racing for four ways (exactly two find the bucket full)
      -
+   * - ``descriptor_copies``
+     - Calls from one port of each hash pipeline after the descriptors are
+       programmed, after a hash map's base and key length, its type (none and
+       back) and an array's length are rewritten while the engine is idle,
+       after an engine reset and after a device reset and reprogramming.
+       Every result must equal the model and the status and value that the
+       specification gives. A call offered through each reset must follow the
+       kept or cleared descriptor (bad call after the device reset)
+     -
    * - ``reset``
      - Engine resets in mixed traffic. A call offered during the reset is
        accepted when ``req_ready`` first rises and misses a key written before
