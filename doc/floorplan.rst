@@ -22,6 +22,13 @@ Intended placement
   bank stage in front of each bank on the way out, and the return crossbar's
   stage and lane registers on the way back.
 - The two LPM walkers stay beside banks 0 and 4.
+- Each reorder lane's store (two block RAMs) takes a pair of free sites
+  between the bank runs: lane 0 on row 46 and lane 1 on row 70, beside the
+  return crossbar, and lanes 2 and 3 on row 82. Left free, the placer put all
+  four stores under the top edge beside the trace store, and the reorder logic
+  followed them across the most congested part of the die. Sites 33 and 34 of
+  rows 46 and 70 stay free, because packet port 3's speed bridge uses them and
+  its receive logic follows that bridge's block RAMs.
 - Packet ports 0 and 1 sit at the left edge and ports 2 and 3 at the right
   edge, above RAM row 46 and near their pins. Their speed bridges hand over
   to the engine clock there, so only engine-clock calls cross the die.
@@ -32,7 +39,8 @@ Intended placement
   of the die, with the free sites of RAM row 22.
 
 nextpnr reads no region constraints from the LPF. ``flow/floorplan.py`` fixes
-each bank's block RAMs to its run of sites before placement instead, and can
+each bank's block RAMs to its run of sites, and each reorder lane's block RAMs
+to its pair of sites, before placement instead, and can
 hold the other units in regions (Regions below). We compare each routed
 design with the plan using ``flow/placement_png.py``, which colours every
 used tile by the unit that owns most of its cells.

@@ -37,6 +37,33 @@ for bank, (row, first) in PLAN.items():
         fixed_sites.add(site[2])
     print(f"floorplan: bank {bank} on row {row}, sites {first} to {first + len(cells) - 1}")
 
+# REORDER BLOCK RAMS
+# Left free, the static placer put the reorder stores of all four lanes under
+# the top edge beside the trace store, and the reorder logic followed them,
+# far from the return crossbar and across the most congested part of the die.
+# Each lane's two block RAMs take a pair of free sites between the bank runs
+# instead. The sites between banks 2 and 3 stay free for packet port 3, whose
+# receive logic follows its speed bridge's block RAMs.
+LANE_PLAN = {0: (46, 35), 1: (70, 35), 2: (82, 33), 3: (82, 35)}
+LANE = re.compile(r"(?:engine\.)?lane\[(\d)\]\.reorder\.")
+
+lanes = {}
+for name, cell in ctx.cells:
+    match = LANE.match(name)
+    if match and cell.type == "DP16KD":
+        lanes.setdefault(int(match.group(1)), []).append((name, cell))
+for lane, (row, first) in LANE_PLAN.items():
+    cells = sorted(lanes.get(lane, []))
+    if len(cells) != 2:
+        raise RuntimeError(f"lane {lane} has {len(cells)} block RAMs, the plan gives it 2")
+    for (name, cell), site in zip(cells, rows[row][first:first + 2]):
+        if site[2] in fixed_sites:
+            raise RuntimeError(f"floorplan: lane {lane} site {site[2]} is taken")
+        cell.setAttr("BEL", site[2])
+        fixed_cells.add(name)
+        fixed_sites.add(site[2])
+    print(f"floorplan: lane {lane} on row {row}, sites {first} to {first + 1}")
+
 # BANK REGIONS
 # A bank's logic stays in a band around its run of RAM sites. The band of a
 # row 82 bank reaches the bottom edge, and a row 70 bank takes the rows
