@@ -676,3 +676,203 @@ cycle, through the stage's ready. The cases that held are:
        one call every third cycle and the pipeline's limit.
      - ``make engine-test`` (``rate_uniform``, ``rate_hotkey``)
      - fixed in the documents
+
+Descriptor copies and reorder block RAM sites after H4
+------------------------------------------------------
+
+The per-pipeline descriptor copies (the change from ``fd041f4`` to
+``258a66e``, with the ``descriptor_copies`` test of ``b55b5aa`` and
+``runs/descriptor_copy.md``) and the reorder lane block RAM sites of
+``flow/floorplan.py`` (``14af190`` to ``d002551``) were read in the same
+way, given the requirements, the documents and the change, together with
+the clock gate and divider wrappers, the register bus master and the whole
+of ``flow/floorplan.py``. This gave rows I1 to I8.
+
+We worked the cases from the RTL and scripts at ``d002551`` and ran
+``make lint``, ``make elab-xcheck``, ``make engine-test``, ``make
+engine-equiv`` and ``make top-xcheck`` there, all passing. Two scratch
+builds of the engine testbench were made in the build folder and never
+committed: one of ``fd041f4`` and one of ``d002551`` whose copy reads an
+entry without its written mask. The block RAM site coordinates were read
+from nextpnr-ecp5's device database by a pre-pack script on a one-gate
+design, and ``flow/floorplan.py`` was run against a stand-in for nextpnr's
+context holding the block RAM names of the whole image. The block RAM
+placements of seeds 3 and 4 of the 8c7772b run (``runs/fourth_pnr.md``)
+were read from their placement dumps. Place and route was not run, so the
+timing of the new write port and the effect of the lane sites on placement
+and routing are not checked here. The cases that held are:
+
+- Every copy loads at the edge where ``engine_regs`` loads its register, in
+  both forms. The ASIC gate's latch is open while ``clk_eng`` is low, so
+  ``div_clk`` rises at the end of exactly the cycles in which the toggle
+  (``bus_phase``) is high. The FPGA form loads on ``clk_eng`` with
+  ``div_enable`` equal to the toggle. The register loads under
+  ``div_enable && descriptor_access`` and the copies under ``bus_phase &&
+  descriptor_access``, the same term. The copy check stayed silent in
+  ``make engine-test`` (ASIC form) and in ``make engine-equiv``, whose
+  ``mixed`` (15,041 cycles) and ``reset`` (10,790 cycles) runs are identical
+  between the two forms.
+- No write lands during an engine reset. The register bus master in
+  ``host_command`` is held in the engine reset too, and ``engine_regs``
+  holds ``running``, ``bus_ack`` and the toggle in reset, so neither the
+  register nor a copy is written. The copies and their masks take only the
+  device reset and keep their contents, which ``descriptor_copies`` checks
+  with a call offered through the reset.
+- The device reset clears the register and all four written masks
+  asynchronously. The engine reset comes from the same source through its
+  own synchronizer and one more register stage, so it is released no
+  earlier, and no write reaches a copy while its mask is held. The entries
+  keep their old values behind a zero mask, and every map reads as zero
+  until it is written, as the register does.
+- A write that lands while a call is in the select stage is seen alike in
+  every pipeline. The select registers hold the fields read in the
+  arbitration cycle, so a write at the edge that ends that cycle is not seen
+  by the call, as with the broadcast register. The interface's rule (no
+  write while a call of the map is in flight, row E3) is unchanged. The
+  listed miss ``descriptor_window`` prints the same eight lines at
+  ``fd041f4`` and ``d002551`` and fails on the same case (start 7, bucket 75
+  where 79 is expected).
+- In two-state simulation the entries start at random values behind the
+  mask. The three runs of ``make engine-test`` from all-zero, all-one and
+  random initial state compare identical over 14,918 cycles.
+- The lane sites are free. Sites 33 to 36 of rows 46, 70 and 82 sit at
+  columns 80, 82, 84 and 87, and the bank runs take sites 0 to 14 (columns 4
+  to 35), 18 to 32 (44 to 78) and 37 to 51 (89 to 120). The stand-in run
+  fixes the lane RAMs at X84/Y46, X87/Y46, X84/Y70, X87/Y70, X80/Y82,
+  X82/Y82, X84/Y82 and X87/Y82, with the ``engine.`` prefix of the whole
+  image and without it (the engine placed alone). The script's own check
+  stops on a site that a bank holds.
+- A netlist whose lane RAMs are named otherwise stops the script with
+  ``lane 0 has 0 block RAMs, the plan gives it 2``. A renamed bank still
+  stops it with a bare ``KeyError``, as before the change.
+- The lane sites do not clash with the bank regions. With
+  ``FLOORPLAN_BANK_REGIONS=1``, the lane RAMs at columns 80, 82 and 87 lie
+  inside the boxes of banks 6, 3, 1 and 0, but they are not constrained to
+  those regions, and fixed sites are left out of every capacity count. Only
+  ``flow/pnr.sh`` and the engine's out-of-context command in
+  ``runs/engine_ooc.md`` use the script.
+- At 8c7772b the placer put all eight lane block RAMs on row 22 on seeds 3
+  and 4, as the floorplan document says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - I1
+     - The copy check in ``map_engine`` rebuilds each entry from the copy's
+       ``entries`` and ``written`` rather than watching ``read_fields``, so
+       a fault on the read side (read index, mask select, field order) is
+       never reported by it. In a scratch build whose copy reads
+       ``entries[read_index]`` without the mask, the check stays silent,
+       ``regs`` and ``reset`` pass, and only ``descriptor_copies`` fails
+       (port 14 call 0 accepted at bank 1, routed to 0, cycle 4014).
+     - minor
+     - The check compares each pipeline's ``read_fields`` with the
+       register's entry at its read index in every cycle, beside the entry
+       comparison.
+     - The scratch build above, which the check must then stop
+     - open
+   * - I2
+     - The four-state run cannot show an unknown descriptor copy. It writes
+       no descriptor, so the copies are read only through a zero mask. The
+       check compares with ``!=``, which is unknown rather than true when
+       either side holds an ``x``, so it never fires on one. Icarus does
+       not stop at ``$error``, and ``make top-xcheck`` passes on its PASS
+       line without searching its log (as ``runs/descriptor_copy.md`` notes).
+     - minor
+     - The check compares with ``!==``, ``make top-xcheck`` fails on any
+       error message in its log, and the four-state run programs one
+       descriptor and makes one call to that map.
+     - ``make top-xcheck``
+     - open
+   * - I3
+     - The write port is a new single-cycle path of ``clk_eng`` that
+       crosses the die. It runs from the bus registers of ``host_command``
+       (host bridge, right edge) through the decode in ``engine_regs``
+       (``running``, ``bus_ack``, ``bus_phase``, page) to the write enables
+       of five ``TRELLIS_DPR16X4`` and sixteen mask flops in each of the
+       four pipelines. A write can land at the first edge after
+       ``bus_req`` rises, so no multicycle relation applies. Before the
+       change the register split this path in two. At 8c7772b the worst
+       routed ``clk_eng`` path, which also crosses the die, took 19.57 ns
+       (3.11 ns logic, 16.46 ns routing) against 20 ns. The new path has
+       not been routed.
+     - minor
+     - None until measured. If the next full run shows it short, the
+       strobe, index and fields are registered once, and the register in
+       ``engine_regs`` loads from the same registered strobe, so that the
+       copies and the register still change at one edge.
+     - ``make pnr-all``, the routed slack of the write port
+     - open
+   * - I4
+     - The ASIC cost is larger than the FPGA figures suggest. The register
+       keeps its 320 bits for the read-back, and each of the four copies
+       adds 16 x 20 bits, so the design holds 1,280 more storage bits and
+       64 mask flops (1,344 flops, since the ASIC has no LUT RAM). Each copy
+       still needs a sixteen-way select of 20 bits, the logic that
+       ``mux16`` was, and a write decoder, so the ASIC saves wires (25 nets
+       in place of 320) and no logic. All 1,344 flops are clocked by the
+       ungated ``clk_eng``, while the rest of each hash pipeline is behind
+       its clock gate.
+     - note
+     - A ``clock_gate`` for each copy, enabled by ``descriptor_write``,
+       which is a clock enable on the FPGA and changes nothing there. The
+       datapath specification states the ASIC cost beside the FPGA figures.
+     - ``make engine-equiv``
+     - open
+   * - I5
+     - With ``FLOORPLAN_SHELL_REGIONS=1`` every ``DP16KD`` named
+       ``engine.lane[l]`` is constrained to region ``lanes`` (rows 40 to
+       80), while lanes 2 and 3 are fixed on RAM row 82, outside it. The
+       capacity check leaves fixed cells out, so the script reports
+       nothing. What nextpnr does with a fixed cell outside its region was
+       not run.
+     - minor
+     - The lanes region reaches row 82, or fixed cells are left out of
+       every region.
+     - A pre-place run of ``flow/floorplan.py`` with the shell regions on
+     - open
+   * - I6
+     - ``doc/floorplan.rst`` said that the reorder buffers sit between rows
+       46 and 70 and that the script fixes only the bank block RAMs, and it
+       kept sites 33 and 34 of rows 46 and 70 free because packet port 3's
+       bridge uses them. At 8c7772b port 3's bridge took row 70 sites 33
+       and 34 on seeds 3 and 4, with site 33 of row 46 on seed 4 and site
+       35 of row 70 (now lane 1's) on seed 3, and sequencers 11 and 7 held
+       row 46 sites 33 and 34 on seed 3.
+     - minor
+     - The document places lanes 2 and 3 on row 82, names the lane sites
+       among what the script fixes, and gives the placements above. The
+       comment in ``flow/pnr.sh`` still names only the bank block RAMs.
+     - ``make docs``
+     - fixed in the documents, ``flow/pnr.sh`` comment open
+   * - I7
+     - The place-and-route rule does not depend on ``flow/floorplan.py``
+       (nor on ``flow/dump_placement.py``). A build folder that holds the
+       reports of a run from before ``d002551`` is not placed again by
+       ``make pnr`` or ``make pnr-all``, and those reports pass as the
+       current floorplan's.
+     - minor
+     - Both scripts are prerequisites of ``build/pnr/seed%/timing.txt``.
+     - ``make -n pnr`` after a change to ``flow/floorplan.py``
+     - open
+   * - I8
+     - The floorplan change has no run record. The placed wirelengths that
+       its commit gives (574,000 and 582,000 on seeds 4 and 3, against
+       611,000 and 605,000) are in no file under ``runs/``, and the change
+       was not routed, so its effect on the routing time and on
+       ``clk_eng`` is unknown. The recorded routed runs of 8c7772b used the
+       earlier floorplan, and the engine's out-of-context command in
+       ``runs/engine_ooc.md`` now fixes the lane block RAMs as well, so a
+       new figure from it is not comparable with that table.
+     - minor
+     - A run record with the placement figures of both floorplans on the
+       same netlist and seeds, and a routed run with the lane sites.
+     - ``make pnr-all``
+     - open

@@ -16,7 +16,8 @@ Intended placement
   them. The ALU-to-ALU loop is the only single-cycle path of the ALU, so it
   must not stretch across the die.
 - The request and return crossbars, the four hash pipelines and the reorder
-  buffers sit in the middle of the die, between rows 46 and 70. Every bank is
+  buffers sit in the middle of the die, between rows 46 and 70, except the
+  stores of reorder lanes 2 and 3, which are fixed on row 82. Every bank is
   then at most about 40 tiles from the crossbar. Registers split that
   distance: the request crossbar's holding and bank input registers and the
   bank stage in front of each bank on the way out, and the return crossbar's
@@ -27,8 +28,11 @@ Intended placement
   return crossbar, and lanes 2 and 3 on row 82. Left free, the placer put all
   four stores under the top edge beside the trace store, and the reorder logic
   followed them across the most congested part of the die. Sites 33 and 34 of
-  rows 46 and 70 stay free, because packet port 3's speed bridge uses them and
-  its receive logic follows that bridge's block RAMs.
+  rows 46 and 70 are left to the placer. In the placements of seeds 3 and 4
+  at 8c7772b, packet port 3's speed bridge took sites 33 and 34 of row 70 on
+  both seeds, with site 33 of row 46 on seed 4 and site 35 of row 70 on
+  seed 3, and sequencers 11 and 7 held sites 33 and 34 of row 46 on seed 3.
+  Which unit uses these sites therefore depends on the seed.
 - Packet ports 0 and 1 sit at the left edge and ports 2 and 3 at the right
   edge, above RAM row 46 and near their pins. Their speed bridges hand over
   to the engine clock there, so only engine-clock calls cross the die.
@@ -104,9 +108,10 @@ Regions
 -------
 
 ``flow/floorplan.py`` runs as nextpnr's pre-place script. It fixes the block
-RAMs of every bank to its run of sites and, when the regions are switched on,
-constrains logic and block RAM cells (``TRELLIS_COMB``, ``TRELLIS_FF``,
-``TRELLIS_RAMW``, ``DP16KD``) to rectangular regions. I/O cells are never
+RAMs of every bank to its run of sites and those of every reorder lane to its
+pair of sites. When the regions are switched on, it also constrains logic and
+block RAM cells (``TRELLIS_COMB``, ``TRELLIS_FF``, ``TRELLIS_RAMW``,
+``DP16KD``) to rectangular regions. I/O cells are never
 constrained, because they are fixed at their pins and a region that misses
 one stalls legalisation.
 
@@ -120,9 +125,9 @@ from the pair holding registers to the bank input register, and from the bank
 stage to the return queues, then crosses the die between registers. The bank
 regions are used only with ``FLOORPLAN_BANK_REGIONS=1`` in the environment,
 and the shell regions below only with ``FLOORPLAN_SHELL_REGIONS=1``. By
-default the script fixes the block RAM sites alone, because the engine with
-bank regions routed more slowly than without them, and no whole image has yet
-been routed with the shell regions.
+default the script fixes the bank and lane block RAM sites alone, because
+the engine with bank regions routed more slowly than without them, and no
+whole image has yet been routed with the shell regions.
 
 .. list-table:: Bank regions (tiles, inclusive)
    :header-rows: 1
