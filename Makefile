@@ -87,7 +87,8 @@ OTHER_SEEDS := $(filter-out $(SEED),2 3 4 5)
 PNR_SEEDS   := $(SEED) $(wordlist 1,3,$(OTHER_SEEDS))
 
 build/pnr/seed%/timing.txt: build/synth/top.json $(LPF) flow/pnr.sh flow/timing_report.py flow/cdc_check.py \
-                            flow/io_budget.py flow/clock_plan.py flow/dump_pads.py
+                            flow/io_budget.py flow/clock_plan.py flow/dump_pads.py flow/floorplan.py \
+                            flow/dump_placement.py
 	flow/pnr.sh $* $(LPF)
 
 pnr: build/pnr/seed$(SEED)/timing.txt

@@ -8,8 +8,9 @@ rm -f $out/placed.json $out/routed.json $out/report.json $out/pads.json
 # Router1, because router2 stalls with thousands of overused wires on this
 # design while router1 keeps going (runs/second_pnr.md). A run that has not
 # routed after PNR_TIMEOUT seconds counts as failed. The floorplan fixes each
-# bank's block RAMs to a run of sites, and puts the banks and shell units in
-# regions only when asked (doc/floorplan.rst). The detailed
+# bank's block RAMs to a run of sites and each reorder lane's block RAMs to a
+# pair of sites, and puts the banks and shell units in regions only when asked
+# (doc/floorplan.rst). The detailed
 # timing report carries the minimum arrivals that show the hold analysis ran
 # and the per-input arrivals of the crossing and I/O checks. The post-route
 # dump adds the pad and clock pin delays.
