@@ -10,15 +10,16 @@ TILE_WIRES = 64
 SUFFIX = re.compile(r"_(TRELLIS|LUT4|CCU2|DPR|L6MUX|PFUMX).*")
 
 
-def unit_of(name, depth):
-    parts = SUFFIX.sub("", name).split(".")
-    return re.sub(r"\[\d+\]", "[]", ".".join(parts[:depth]))
+def unit_of(name, depth, indices):
+    unit = ".".join(SUFFIX.sub("", name).split(".")[:depth])
+    return unit if indices else re.sub(r"\[\d+\]", "[]", unit)
 
 
 parser = argparse.ArgumentParser(description="Routed wire use by tile and by unit")
 parser.add_argument("routed", help="routed.json written by nextpnr")
 parser.add_argument("--depth", type=int, default=3, help="name levels that make a unit")
 parser.add_argument("--hot", type=int, default=58, help="wires a tile must use to count as hot")
+parser.add_argument("--indices", action="store_true", help="keep instance indices apart")
 parser.add_argument("--top", type=int, default=25)
 args = parser.parse_args()
 
@@ -56,7 +57,7 @@ print(f"general wires {total}, {len(tiles)} tiles used, mean {total / (width * h
 everywhere = collections.Counter()
 in_hot = collections.Counter()
 for name, used in nets:
-    unit = unit_of(name, args.depth)
+    unit = unit_of(name, args.depth, args.indices)
     everywhere[unit] += len(used)
     in_hot[unit] += sum(1 for tile in used if tile in hot)
 hot_total = max(sum(in_hot.values()), 1)
