@@ -47,40 +47,38 @@ The test command for CI is `bash .ci/run`.
 
 ## Status
 
-Release 1.0 is not cut: the image of the design as it stands meets every
-clock once routed, but router1 needs about 16,300 s for it, more than the
-flow's limit of 14,400 s.
+Release 1.0 is not cut. Every clock was met on all four seeds of the
+previous netlist once routed, but router1 needs more than the flow's limit
+of 14,400 s a seed for the image (*Known issues*, `runs/fifth_pnr.md`).
 
 The figures below come from `make full` run in a clean clone with an empty
-`build/` at commit 8c7772b (started 12:15 UTC on 2026-12-21), unless a row
-names another run. The RTL there is that of ce6cc13. Later commits change
-only testbenches, documents and run records. `bash .ci/run` passes at
-ff47265, the last commit that changed a testbench (see *What has run*).
+`build/` at commit d002551 (started 20:18 UTC on 2026-12-21), unless a row
+names another run. Later commits change only run records, documents, review
+rows, a comment in `flow/pnr.sh`, the dependencies of the place-and-route
+rule and the diagnostic script `flow/wire_usage.py`, which no make target
+runs. `bash .ci/run` passes at d002551 (see *What has run*).
 
 ### Targets of the requirements
 
 | Target | Measured | Run | Met |
 |---|---|---|---|
-| Uniform hash keys, 30 % atomics, at least 0.9 calls a cycle | 2.065 calls a cycle | `make engine-rates` (1,000,000 calls) in `make full` at 8c7772b | yes, in simulation |
-| A quarter of all calls on one key, at least 0.5 calls a cycle | 1.800 calls a cycle | `make engine-rates` (1,000,000 calls) in `make full` at 8c7772b | yes, in simulation |
-| Uncontended lookup within 24 cycles | hash miss 17, four-level LPM 20 cycles from the first offer (15 and 18 from `req_ready`) | `make engine-test` (`r1_latency`) in `make full` at 8c7772b | yes, in simulation |
-| Results in issue order, bit for bit against the model | no mismatch in the engine runs, the 28 top-level runs of CI and the 29 longer runs | `make engine-test top-full` in `make full` at 8c7772b, `make top-test` in `bash .ci/run` at ff47265 | yes, in simulation |
-| No frame dropped at minimum size | 1.488 Mframe/s a port on four ports, no bridge drop | `make top-test` (`min_rate`) in `bash .ci/run` at ff47265 | yes, in simulation |
-| Every packet-path call in the trace | 900 of 900 records after an engine reset in mid-traffic, none dropped | `make top-test` (`trace_lossless`) in `bash .ci/run` at ff47265 | yes, in simulation |
-| About 55,000 LUTs and 142 block RAMs | 59,277 LUTs and 183 block RAMs | `make synth` in `make full` at 8c7772b | over the estimates, see *Resources* |
-| Closed at full size, every clock met on the committed seed and one other | no seed routed within the flow's 14,400 s (18,153 to 24,151 arcs left after about 13,200 s of routing). Routed beyond the limit for information, all four seeds meet every clock and every section of the report (clk_eng 51.10 on the committed seed 4, 52.58, 53.45 and 52.63 MHz, hold met) | `make pnr-all` in `make full` at 8c7772b, then `flow/timing_report.py` by hand on the runs left going, `runs/fourth_pnr.md` | no, routing time |
-| Line coverage of at least 90 % | 98.7 % (2,824 of 2,861 lines) | `make coverage` in `make full` at 8c7772b | yes |
-| Smoke test on the synthesized netlist | 87 host calls and 84 trace records through the pins match the model | `make netlist-smoke` in `make full` at 8c7772b | yes |
+| Uniform hash keys, 30 % atomics, at least 0.9 calls a cycle | 2.065 calls a cycle | `make engine-rates` (1,000,000 calls) in `make full` at d002551 | yes, in simulation |
+| A quarter of all calls on one key, at least 0.5 calls a cycle | 1.800 calls a cycle | `make engine-rates` (1,000,000 calls) in `make full` at d002551 | yes, in simulation |
+| Uncontended lookup within 24 cycles | hash miss 17, four-level LPM 20 cycles from the first offer (15 and 18 from `req_ready`) | `make engine-test` (`r1_latency`) in `make full` at d002551 | yes, in simulation |
+| Results in issue order, bit for bit against the model | no mismatch in the engine runs, the 28 top-level runs of CI and the 29 longer runs | `make engine-test top-full` in `make full` at d002551, `make top-test` in `bash .ci/run` at d002551 | yes, in simulation |
+| No frame dropped at minimum size | 1.488 Mframe/s a port on four ports, no bridge drop | `make top-test` (`min_rate`) in `bash .ci/run` at d002551 | yes, in simulation |
+| Every packet-path call in the trace | 900 of 900 records after an engine reset in mid-traffic, none dropped | `make top-test` (`trace_lossless`) in `bash .ci/run` at d002551 | yes, in simulation |
+| About 55,000 LUTs and 142 block RAMs | 58,908 LUTs and 183 block RAMs | `make synth` in `make full` at d002551 | over the estimates, see *Resources* |
+| Closed at full size, every clock met on the committed seed and one other | running at the time of writing: after about 9,400 s of routing, router1 had 13,099 (seed 5), 19,238 (seed 4), 23,195 (seed 3) and 36,053 (seed 2) arcs left, where the same seeds of 8c7772b had 30,790 to 36,942 after 10,000 s. The earlier netlist met every clock on all four seeds once routed beyond the limit (clk_eng 51.10 to 53.45 MHz) | `make pnr-all` in `make full` at d002551, `runs/fifth_pnr.md` (8c7772b: `runs/fourth_pnr.md`) | no, routing time |
+| Line coverage of at least 90 % | 98.7 % (2,833 of 2,870 lines) | `make coverage` in `make full` at d002551 | yes |
+| Smoke test on the synthesized netlist | 87 host calls and 84 trace records through the pins match the model | `make netlist-smoke` in `make full` at d002551 | yes |
 
-`make pnr-all` at commit 8c7772b placed all four seeds and routed none
-within the flow's limit of four hours a seed, so `make bitstream` fails
-(`runs/fourth_pnr.md`). Left running past the limit, outside the flow, all four
-seeds routed after 16,231 to 19,787 s of routing and their reports pass
-every section. On the committed seed 4 and on seed 5: clk_eng 51.10 and 52.58 MHz, clk_sdram
-125.39 and 117.77, clk_tx 178.83 and 173.52, the receive clocks 136.61 and
-up, usb_clkout 75.37 and 73.88, hold, the crossings and both budgets. The
-design meets its clocks, and routing time is what keeps the release rule
-unmet.
+`make pnr-all` at commit d002551 placed all four seeds and was routing when
+this was written, with the flow's limit still to come (`runs/fifth_pnr.md`).
+Seeds 2 and 3 are behind the pace they would need to route within it. At
+8c7772b no seed routed within the limit, and left running past it, outside
+the flow, all four routed after 16,231 to 19,787 s and passed every section
+of the report (`runs/fourth_pnr.md`).
 
 ### What has run
 
@@ -105,16 +103,16 @@ unmet.
   bridge, the lossless trace, same-key contention with the commit-order
   replay, the sequencer rate at the slice input and the signature, and the
   readout flush. A four-state Icarus run after reset (`make top-test
-  top-xcheck`). The longer runs pass too (`make top-full` at 8c7772b, 29
+  top-xcheck`). The longer runs pass too (`make top-full` at d002551, 29
   passed, 0 failed).
-- Both Murphi models (`make model` at commit 8c7772b beside synthesis,
-  `doc/spec/protocol_models.rst`). The message model passes in 163 s and
-  the bank pipeline model, the bank as built, in 46 s, and each rule
+- Both Murphi models (`make model` at commit d002551 beside synthesis,
+  `doc/spec/protocol_models.rst`). The message model passes in 109 s and
+  the bank pipeline model, the bank as built, in 56 s, and each rule
   switched off gives its counterexample. With three threads the message
   model's passing run goes past five minutes.
-- Line coverage over the CI simulations (`make coverage`, 98.7 %, 2,824 of
-  2,861 lines, at 8c7772b).
-- The netlist smoke test (`make netlist-smoke` at 8c7772b, 87 host calls
+- Line coverage over the CI simulations (`make coverage`, 98.7 %, 2,833 of
+  2,870 lines, at d002551).
+- The netlist smoke test (`make netlist-smoke` at d002551, 87 host calls
   and 84 trace records matched the model, `doc/spec/top_verification.rst`).
 - Out-of-context timing of the transmitter, the trace store, the host
   bridge, a sequencer and the engine (`runs/tx_timing.md`,
@@ -130,33 +128,32 @@ unmet.
   `runs/fourth_pnr.md` for the design as it stands, which routed only
   beyond the flow's limit).
 - The planted-bug table (`make planted-bugs`).
-- `bash .ci/run` in a fresh clone with an empty HOME at commit ff47265:
-  170 passed, 0 failed, in 13 minutes on this machine beside eight
-  place-and-route runs.
+- `bash .ci/run` in a fresh clone with an empty HOME at commit d002551:
+  171 passed, 0 failed, in 16 minutes on this machine beside the
+  synthesis and simulations of a `make full`.
 
 ### Resources
 
-From `make synth` at commit 8c7772b (Yosys `synth_ecp5 -nowidelut`, run by
-`make full` in a clean clone), whose netlist is byte for byte that of the
-same run at 010d6b0. LUT
+From `make synth` at commit d002551 (Yosys `synth_ecp5 -nowidelut`, run by
+`make full` in a clean clone). LUT
 counts a carry cell as two LUTs and a distributed RAM as six, as the packer
 does. The split by unit follows the names of the cells' output nets, so a
 unit's figure moves by up to several hundred LUTs between runs of unchanged
 RTL. The total and the figures of units synthesized alone are the reliable
 ones. The LUT and block RAM figures of the requirements are estimates, and
-no function was cut to meet them. The image packs into 60,499 of 83,640
+no function was cut to meet them. The image packs into 60,130 of 83,640
 logic cells (72 %).
 
 | Unit | LUT | Estimate | FF | Block RAM | Estimate |
 |---|---|---|---|---|---|
-| Bank controllers (8) with both LPM walkers and the bank stages | 21,264 | 17,600 + 3,000 | 11,150 | 120 | 96 |
-| Rest of the engine | 19,091 | 9,000 + 3,600 | 17,017 | 8 | 8 |
-| Packet ports (4) | 6,356 | 8,800 | 5,081 | 16 | 16 |
-| Sequencers (12) with their request slices | 8,118 | 8,400 | 9,084 | 12 | 12 |
-| Trace store | 2,671 | 3,000 | 2,166 | 25 | 8 |
-| Host bridge | 1,252 | 1,500 | 1,041 | 2 | 2 |
-| Top and shell status | 525 | | 850 | 0 | |
-| Total | 59,277 | 55,000 | 46,389 | 183 | 142 |
+| Bank controllers (8) with both LPM walkers and the bank stages | 21,244 | 17,600 + 3,000 | 11,156 | 120 | 96 |
+| Rest of the engine | 18,152 | 9,000 + 3,600 | 17,010 | 8 | 8 |
+| Packet ports (4) | 6,293 | 8,800 | 5,080 | 16 | 16 |
+| Sequencers (12) with their request slices | 8,663 | 8,400 | 9,101 | 12 | 12 |
+| Trace store | 2,741 | 3,000 | 2,192 | 25 | 8 |
+| Host bridge | 1,291 | 1,500 | 1,065 | 2 | 2 |
+| Top and shell status | 524 | | 849 | 0 | |
+| Total | 58,908 | 55,000 | 46,453 | 183 | 142 |
 
 The 41 block RAMs over the estimate are:
 
@@ -166,11 +163,14 @@ The 41 block RAMs over the estimate are:
   cycle), the four per-port record FIFOs 12 (96 bits by 512 each, sized for
   the largest burst without a drop) and the readout FIFO 2, so 25 against 8.
 
-The rest of the engine is 19,091 LUTs against 12,600 because the return
+The rest of the engine is 18,152 LUTs against 12,600 because the return
 queues, the select copies of the crossbars and pipelines and the slices of
 the crossbar added about 3,800 LUT4 and 3,350 flip-flops to bound the
 fanout of the select nets (`runs/engine_ooc.md`). The bank stages add 2,424
-flip-flops and the request slices about 2,460, both without logic.
+flip-flops and the request slices about 2,460, both without logic. The
+descriptor copies of the hash pipelines take 20 distributed RAMs and 64
+flip-flops and save 369 LUTs against the broadcast they replace
+(`runs/descriptor_copy.md`).
 
 ## Known issues
 
@@ -181,20 +181,22 @@ each.
 ### Closure and size
 
 - The image is not closed within the flow's limit. `make pnr-all` at
-  commit 8c7772b routed no seed within 14,400 s a seed: router1 had 18,153
-  to 24,151 arcs left after about 13,200 s (`runs/fourth_pnr.md`). Left
-  running outside the flow, all four seeds routed after 16,231 to 19,787 s
-  and pass every section of the report, with clk_eng at 51.10 (seed 4),
-  52.58, 53.45 and 52.63 MHz, so the engine clock has 2 to 7 % of margin. The flip-flops added
-  since 475ff13 by the bank stage and the request slices (about 5,100) lie
-  on the longest wires of the engine front end, and routing has grown from
-  6,001 s (b69b241) and about 11,000 s (475ff13) to about 16,300 s. The
-  worst clk_eng paths (19.57 and 19.02 ns, 16.1 to 16.5 ns of it routing)
-  run from a request port's accept flop through pipeline 0's winner, and
-  inside bank 2's accept cycle. The next step is to take wire out of the
-  front end, by carrying a handle instead of the 264-bit call through the
-  request crossbar and the bank stage, and to split the bank's accept
-  compare over two cycles.
+  commit 8c7772b routed no seed within 14,400 s a seed, and left running
+  outside the flow all four seeds routed after 16,231 to 19,787 s and
+  passed every section of the report, with clk_eng at 51.10 (seed 4),
+  52.58, 53.45 and 52.63 MHz (`runs/fourth_pnr.md`). The routed wire of that
+  image fills the middle of the die, 42.3 of 64 general wires a tile on
+  average and 852 tiles at 58 or more, mostly along RAM rows 22, 46 and 70
+  (`flow/wire_usage.py`). Commit d002551 takes out the descriptor broadcast
+  and gives the reorder stores fixed sites between the bank runs, which
+  cuts the placed wirelength by 6 to 8 % (573,769 to 582,102 on the four
+  seeds against 612,957 to 633,656). `make pnr-all` at d002551 was still routing when this was written, and
+  seeds 2 and 3 are behind the pace that the limit needs. Router2 on the new netlist
+  still stalls at about 26,000 overused wires (`runs/fifth_pnr.md`). The
+  next steps are to carry a handle instead of the 264-bit call through the
+  request crossbar and the bank stage, whose pair slices are now the largest
+  single share of the long wires, and to split the bank's accept compare
+  over two cycles.
 - The engine placed alone out of context reaches 49.17 to 52.48 MHz on
   three seeds at 2fb6f04 against the unit goal of 66.7 MHz. Its worst path
   is inside bank 7's accept cycle, from the bank stage through the bucket
@@ -206,15 +208,41 @@ each.
   stalled the static placer's strict legalisation for more than fifteen
   minutes on two tries and are off by default. The bank regions
   (`FLOORPLAN_BANK_REGIONS=1`) raised the engine's placement estimate but
-  routed more slowly, and are off too.
+  routed more slowly, and are off too. With the shell regions on, the
+  reorder block RAMs of lanes 2 and 3, fixed on row 82, lie outside the
+  `lanes` region (rows 40 to 80), and the script does not report it (review
+  row I5).
+- Which block RAM sites near the engine are left free moves the placement
+  of the right-hand packet ports' receive logic. With the reorder stores on
+  sites 33 to 36 of rows 46 and 70, packet port 3's speed bridge RAMs went
+  to three rows far from its pins and the estimate of rgmii3_rxc fell to 84
+  to 91 MHz. The committed sites avoid that on seeds 4 and 5, but seed 3
+  still estimates rgmii2_rxc at 96.48 MHz and seed 2 rgmii3_rxc at 98.47
+  MHz after placement (`runs/fifth_pnr.md`).
 - Router1 needed 6,001 s (b69b241) and about 11,000 s (475ff13) of routing
-  for earlier netlists and 16,231 to 19,787 s for this one, and router2
-  diverges on the image.
-- The image is 4,277 LUTs and 41 block RAMs over the requirements'
+  for earlier netlists and 16,231 to 19,787 s for that of 8c7772b, and
+  router2 stalls on every netlist so far, d002551 included.
+- The image is 3,908 LUTs and 41 block RAMs over the requirements'
   estimates (*Resources*).
 
 ### Engine
 
+- The descriptor copies of the hash pipelines (`runs/descriptor_copy.md`)
+  cost the ASIC form 4 x 320 storage bits and 64 mask flops on the ungated
+  `clk_eng`, beside the register that the bus reads back, and save no logic
+  there. They take wire out of the FPGA image only (review row I4).
+- The simulation check of those copies rebuilds each entry from the copy's
+  own array and written mask instead of watching its read output, so a
+  fault on the read side escapes it. The engine test `descriptor_copies`
+  fails on a read that ignores the written mask (review row I1).
+- The four-state run writes no descriptor and the copy check compares with
+  `!=`, so an unknown copy entry would not show there, and `make top-xcheck`
+  passes on its own PASS line without searching its log for `$error`
+  (review row I2).
+- The copies' write port is a new single-cycle `clk_eng` path from the host
+  bridge's bus registers through the decode in `engine_regs` to all four
+  pipelines. No routed image of this netlist has been timed yet (review
+  row I3).
 - Yosys's `read_slang` reads a select by a negative constant, even inside a
   cast, as out of range and gives it the value x. This broke the request
   crossbar's and the return crossbar's round robins in the synthesized

@@ -1,0 +1,143 @@
+# Fifth full-size place and route
+
+## Result
+
+The descriptor copies and fixed sites for the reorder stores cut the placed
+wirelength of the image by 6 to 8 % on all four seeds, and router1 moves
+faster on three of them. When this record was written, `make pnr-all` at
+d002551 had routed for about 9,400 s of the roughly 13,400 s that the
+flow's limit of 14,400 s leaves after placement, and had 13,099 (seed 5) to
+36,053 (seed 2) arcs left. Seeds 2 and 3 are behind the pace they would need
+to route within the limit, which the release rule asks of all four seeds.
+
+## Where the router spent its time
+
+The four seeds of 8c7772b (`runs/fourth_pnr.md`) needed 16,231 to 19,787 s
+of router1, and nextpnr's own wirelength after placement ranks them in nearly
+the same order, from 612,957 on seed 5, the quickest, to 633,656 on seed 3,
+the slowest. `flow/wire_usage.py` on the routed seed 4 of that run counts
+506,301 general routing wires, a mean of 42.3 of the 64 that start in a
+tile, and 852 tiles with 58 or more (`--depth 3`, rows picked from its list):
+
+```
+general wires 506301, 11689 tiles used, mean 42.3 of 64 a tile, 90th percentile 57, hot tiles (>= 58) 852
+   wires  share  in hot  share  unit
+  115375  22.8%   15039  29.7%  engine.bank[].controller
+   29822   5.9%    3890   7.7%  engine.group[].pipeline
+   33104   6.5%    3191   6.3%  engine.request_switch.pair[]
+   28172   5.6%    2764   5.5%  engine.lane[].reorder
+    8250   1.6%    1312   2.6%  engine.descriptors[]
+```
+
+The hot tiles lie along RAM rows 22, 46 and 70 and in the band between rows
+40 and 50 across the middle of the die. Bank 2, whose run of block RAMs is in
+the middle of row 46, has half of its 16,984 wires in them, against a tenth
+or less for most other banks. Two causes were plain in the placement:
+
+- The static placer had put the reorder stores of all four lanes (two block
+  RAMs each) on row 22 under the top edge, between the trace store's RAMs,
+  with the two RAMs of one lane up to 31 columns apart. The reorder logic
+  followed them to rows 15 to 30, while the return crossbar's lanes sat
+  around row 46.
+- The sixteen descriptors went from `engine_regs` to four pipelines spread
+  over the die, 320 used bits to each.
+
+## Fixes
+
+- Each hash pipeline keeps its own distributed-RAM copy of the descriptor
+  fields, written from a port of 25 nets at the register's own edge
+  (`runs/descriptor_copy.md`, merged at 258a66e). Synthesis gives 58,908
+  LUTs, 369 fewer.
+- `flow/floorplan.py` fixes each lane's reorder store to a pair of free sites
+  between the bank runs: lane 0 on row 46, lane 1 on row 70, lanes 2 and 3
+  on row 82 (d002551).
+
+## Placement runs
+
+Each row was placed with the options of `flow/pnr.sh` and a copy of
+`flow/floorplan.py` changed as the row says. The wirelength is nextpnr's own
+figure at the end of placement. The Fmax figures (MHz) are its estimates
+after placement, which the routed designs of 8c7772b beat by 16 to 33 %.
+
+| Netlist | Block RAM sites fixed beyond the banks | Seed | Wirelength | clk_eng | rgmii2_rxc | rgmii3_rxc |
+|---|---|---|---|---|---|---|
+| 8c7772b | none (as committed) | 4 | 624,926 | 39.83 | 120.37 | 117.83 |
+| | | 3 | 633,656 | 41.88 | 105.42 | 108.05 |
+| 8c7772b | none, bank 2 moved to the left end of row 46 | 4 | 626,604 | 47.03 | 140.04 | 118.44 |
+| | | 3 | 647,831 | 45.56 | 134.32 | 125.93 |
+| 8c7772b | lanes on rows 46 and 70, sites 33 to 36 | 4 | 600,392 | 41.58 | 119.42 | 84.10 |
+| | | 3 | 605,233 | 41.46 | 136.69 | 86.30 |
+| 8c7772b | lanes as above, packet ports' RAMs near their pins | 4 | 633,412 (iteration 15, stopped) | | | |
+| | | 3 | 643,961 (iteration 15, stopped) | | | |
+| 8c7772b | every memory in a run of adjacent sites | 4 | 624,286 (iteration 26, stopped) | | | |
+| 258a66e (copies) | none | 4 | 610,870 | 43.72 | 150.65 | 109.52 |
+| | | 3 | 604,790 | 47.87 | 144.01 | 106.11 |
+| 258a66e | lanes on rows 46 and 70, sites 33 to 36 | 4 | 584,353 | 42.58 | 121.27 | 108.05 |
+| | | 3 | 580,055 | 44.20 | 118.60 | 90.72 |
+| 258a66e | lanes as committed at d002551 | 4 | 573,769 | 40.23 | 119.47 | 122.96 |
+| | | 3 | 581,662 | 38.41 | 96.48 | 111.32 |
+| 258a66e | all four lanes on row 22, sites 33 to 40 | 4 | 608,407 (iteration 15) | | | |
+| 258a66e | lanes 0 and 1 on row 46, 2 and 3 on row 22 | 4 | 596,831 (iteration 15) | | | |
+
+The shell regions (`FLOORPLAN_SHELL_REGIONS=1`) were tried once more on
+8c7772b and were still in strict legalisation after 40 minutes, so they were
+stopped. With the lanes on sites 33 to 36 of rows 46 and 70, packet port 3's
+speed bridge lost the sites it had taken there, its block RAMs went to three
+rows 40 to 55 columns from its pins, and the estimate of rgmii3_rxc fell to
+84 to 91 MHz. The committed plan leaves sites 33 and 34 of those rows free.
+
+## Runs
+
+`make full` ran in a clean clone of d002551 with an empty `build/`, started
+at 20:18 UTC. The netlist is byte for byte the one placed in the table above
+(58,908 LUTs, 46,453 flip-flops, 183 block RAMs). Placement took about
+17 minutes a seed, with these results:
+
+| Seed | Wirelength | clk_eng | clk_sdram | clk_tx | rgmii2_rxc | rgmii3_rxc | usb_clkout |
+|---|---|---|---|---|---|---|---|
+| 4 | 573,769 | 40.23 | 91.80 | 121.27 | 119.47 | 122.96 | 95.19 |
+| 2 | 582,102 | 39.26 | 106.19 | 130.07 | 119.47 | 98.47 | 100.75 |
+| 3 | 581,662 | 38.41 | 114.64 | 127.00 | 96.48 | 111.32 | 90.85 |
+| 5 | 580,342 | 41.26 | 99.75 | 133.30 | 131.13 | 110.63 | 78.65 |
+
+Arcs left in router1's queue by routing time, against the same seeds of
+8c7772b:
+
+| Seed | Netlist | 2,000 s | 4,000 s | 6,000 s | 8,000 s |
+|---|---|---|---|---|---|
+| 4 | 8c7772b | 106,482 | 65,000 | 51,812 | 41,026 |
+| | d002551 | 105,814 | 60,018 | 43,991 | 28,388 |
+| 2 | 8c7772b | 120,685 | 81,719 | 57,486 | 46,278 |
+| | d002551 | 162,776 | 88,390 | 59,622 | 45,069 |
+| 3 | 8c7772b | 111,988 | 75,561 | 53,096 | 43,430 |
+| | d002551 | 104,652 | 60,913 | 48,008 | 32,466 |
+| 5 | 8c7772b | 115,830 | 67,935 | 52,959 | 41,268 |
+| | d002551 | 83,130 | 51,537 | 36,788 | 23,737 |
+
+The runs of 8c7772b shared the machine with a second `make full` for their
+first 6,000 s. These shared it with the rest of `make full`, a CI run, a
+router2 run with six threads and four placement experiments at various times,
+so the times are not strictly comparable. Counted in routed arcs, which do
+not depend on the machine's load, the new netlist had 7 to 23 % fewer arcs
+left after 300,000 and 400,000 of them.
+
+Seed 2 lost about 1,000 s early on, in two batches of 1,000 arcs that took
+196 and 792 s, and has been behind its 8c7772b run since.
+
+## Router2 on the new netlist
+
+Router2 with six threads, on the same placement of seed 4 (wirelength
+573,769), brought the overused wires from
+100,908 at iteration 1 to 27,310 at iteration 6 and then stalled at 25,739 to
+26,337 through iteration 9, as it did on earlier netlists, so it was stopped.
+Its congestion map puts nearly all the overuse in one band from column 24 to
+105 and row 15 to 75. The nets it names first are the constant-zero net of
+the packer, bank 2's free-slot and execute-valid nets, the request
+crossbar's bank input valid logic and the return crossbar's grants.
+
+## Not run
+
+- The report, the routed checks and the bitstream of d002551 wait for the
+  routing to end.
+- The two experiments that were stopped in placement and the shell regions
+  give no wirelength at the end of placement.
