@@ -73,25 +73,31 @@ used tile by the unit that owns most of its cells.
 What nextpnr did
 ----------------
 
-At commit 8c7772b, with the registered grant, the request slices and the
-bank stage, the image placed in about 19 minutes a seed and did not route
-within the flow's four hours. Left running past the limit, the committed
-seed 4 routed after 16,466 s of routing and met every clock
-(``runs/fourth_pnr.md``). The picture in ``runs/fourth_placement.png`` is
-that image. From it:
+At commit d002551, with the descriptor copies and the reorder stores on
+fixed sites, the image placed in about 17 minutes a seed and the committed
+seed 4 routed within the flow's limit after 11,348 s of routing, meeting
+every clock (``runs/fifth_pnr.md``). The picture in
+``runs/fifth_placement.png`` is that image. From it and the placement dump:
 
-- Each bank's logic forms one patch around its run of sites: banks 4, 5, 6,
-  7 and 0 along the bottom, bank 1 above bank 0 at the right, and banks 2
-  and 3 around RAM row 46 in the middle and at the right.
-- The crossbars, hash pipelines, reorder lanes and bank stages (dark grey)
-  fill the rows between the bank patches and most of the band between RAM
-  rows 22 and 46 on the right half.
-- The sequencers fill the left half of the die from the top edge down to
-  bank 4, and spread in among the engine's logic in the upper middle.
+- Each bank's logic forms one patch around its run of sites: banks 5, 6 and
+  0 along the bottom, banks 4, 7 and 1 around RAM row 70, and banks 2 and 3
+  around RAM row 46 in the middle and at the right.
+- The crossbars, hash pipelines and bank stages (dark grey) fill the rows
+  between the bank patches and the band between RAM rows 22 and 46 on the
+  right half.
+- The reorder logic of all four lanes still sits in the upper right, with
+  its centres between rows 23 and 46, near the trace window and the transmitters of ports 2 and
+  3, so the stores of lanes 2 and 3 on row 82 are reached over most of the
+  die's height.
+- Nine tenths of the sequencers' cells lie between rows 4 and 56 and
+  columns 13 and 75, the upper left and middle of the die, in among the
+  engine's logic.
 - The packet ports sit at the top left and along the top edge near their
-  pins, with part of their logic among the sequencers. The trace store sits
-  under the top edge at the right, next to the SDRAM pins, with the host
+  pins. The trace store sits under the top edge at the right, with the host
   bridge at the right edge.
+
+At commit 8c7772b, before those two changes, the committed seed routed only
+beyond the limit, after 16,466 s (``runs/fourth_pnr.md``).
 
 At commit 475ff13 the image routed with router1 in about three hours
 (``runs/third_pnr.md``), with a similar arrangement. There the request

@@ -69,16 +69,17 @@ runs. `bash .ci/run` passes at d002551 (see *What has run*).
 | No frame dropped at minimum size | 1.488 Mframe/s a port on four ports, no bridge drop | `make top-test` (`min_rate`) in `bash .ci/run` at d002551 | yes, in simulation |
 | Every packet-path call in the trace | 900 of 900 records after an engine reset in mid-traffic, none dropped | `make top-test` (`trace_lossless`) in `bash .ci/run` at d002551 | yes, in simulation |
 | About 55,000 LUTs and 142 block RAMs | 58,908 LUTs and 183 block RAMs | `make synth` in `make full` at d002551 | over the estimates, see *Resources* |
-| Closed at full size, every clock met on the committed seed and one other | running at the time of writing: after about 9,400 s of routing, router1 had 13,099 (seed 5), 19,238 (seed 4), 23,195 (seed 3) and 36,053 (seed 2) arcs left, where the same seeds of 8c7772b had 30,790 to 36,942 after 10,000 s. The earlier netlist met every clock on all four seeds once routed beyond the limit (clk_eng 51.10 to 53.45 MHz) | `make pnr-all` in `make full` at d002551, `runs/fifth_pnr.md` (8c7772b: `runs/fourth_pnr.md`) | no, routing time |
+| Closed at full size, every clock met on the committed seed and one other | the committed seed 4 and seed 5 routed within the flow's limit (11,348 and 10,214 s of routing) and pass every section of the report: clk_eng 51.46 and 51.13 MHz, clk_sdram 119.36 and 130.45, clk_tx 184.30 and 165.37, receive clocks 146.67 and up, usb_clkout 92.96 and 90.06, hold met. Seeds 2 and 3 were still routing 1,600 s before the limit, with 26,212 and 8,556 arcs left | `make pnr-all` in `make full` at d002551, `runs/fifth_pnr.md` | no, all four seeds must route within the limit |
 | Line coverage of at least 90 % | 98.7 % (2,833 of 2,870 lines) | `make coverage` in `make full` at d002551 | yes |
 | Smoke test on the synthesized netlist | 87 host calls and 84 trace records through the pins match the model | `make netlist-smoke` in `make full` at d002551 | yes |
 
-`make pnr-all` at commit d002551 placed all four seeds and was routing when
-this was written, with the flow's limit still to come (`runs/fifth_pnr.md`).
-Seeds 2 and 3 are behind the pace they would need to route within it. At
-8c7772b no seed routed within the limit, and left running past it, outside
-the flow, all four routed after 16,231 to 19,787 s and passed every section
-of the report (`runs/fourth_pnr.md`).
+`make pnr-all` at commit d002551 routed the committed seed 4 and seed 5
+within the flow's limit of 14,400 s a seed, and both reports pass every
+section: every clock, hold, the pin flops, every crossing instance (worst
+4.82 and 4.89 ns against 8 ns) and the SDRAM and FT232H budgets. The
+release rule also asks that all four seeds route within the limit, and
+1,600 s before it seed 2 still had 26,212 arcs to route and seed 3 had
+8,556, so seed 2 will not make it (`runs/fifth_pnr.md`).
 
 ### What has run
 
@@ -190,8 +191,10 @@ each.
   (`flow/wire_usage.py`). Commit d002551 takes out the descriptor broadcast
   and gives the reorder stores fixed sites between the bank runs, which
   cuts the placed wirelength by 6 to 8 % (573,769 to 582,102 on the four
-  seeds against 612,957 to 633,656). `make pnr-all` at d002551 was still routing when this was written, and
-  seeds 2 and 3 are behind the pace that the limit needs. Router2 on the new netlist
+  seeds against 612,957 to 633,656). At d002551 the committed seed 4 and seed 5 route within the limit
+  (11,348 and 10,214 s) and meet every clock, clk_eng at 51.46 and 51.13
+  MHz, so the engine clock keeps only 2 to 3 % of margin. Seed 2 lost about 1,000 s to two slow batches early on and
+  had 26,212 arcs left 1,600 s before the limit, and seed 3 8,556. Router2 on the new netlist
   still stalls at about 26,000 overused wires (`runs/fifth_pnr.md`). The
   next steps are to carry a handle instead of the 264-bit call through the
   request crossbar and the bank stage, whose pair slices are now the largest

@@ -3,12 +3,37 @@
 ## Result
 
 The descriptor copies and fixed sites for the reorder stores cut the placed
-wirelength of the image by 6 to 8 % on all four seeds, and router1 moves
-faster on three of them. When this record was written, `make pnr-all` at
-d002551 had routed for about 9,400 s of the roughly 13,400 s that the
-flow's limit of 14,400 s leaves after placement, and had 13,099 (seed 5) to
-36,053 (seed 2) arcs left. Seeds 2 and 3 are behind the pace they would need
-to route within the limit, which the release rule asks of all four seeds.
+wirelength of the image by 6 to 8 % on all four seeds. `make pnr-all` at
+d002551 routed the committed seed 4 in 11,348 s and seed 5 in 10,214 s,
+within the flow's limit, against 16,466 and 16,231 s for the same seeds of
+8c7772b. Both reports pass every section:
+
+```
+clock               seed 4 (committed)   seed 5     target
+clk_osc               263.71             251.13      25.0
+clk_tx                184.30             165.37     125.0
+clk_sdram             119.36             130.45     100.0
+clk_eng                51.46              51.13      50.0
+rgmii0_rxc            184.23             183.08     125.0
+rgmii1_rxc            171.64             191.98     125.0
+rgmii2_rxc            158.83             162.92     125.0
+rgmii3_rxc            150.56             146.67     125.0
+usb_clkout             92.96              90.06      60.0
+hold: min-delay analysis on 138,473 same-clock inputs, no violation
+crossings: worst instance 4.82 ns (seed 4) and 4.89 ns (seed 5) against 8 ns
+SDRAM and FT232H budgets: PASS
+RESULT PASS on both
+```
+
+The worst clk_eng path on both is inside bank 2, from its stage register to
+its free-slot flop (19.43 and 19.56 ns), so the engine clock keeps 2 to 3 %
+of margin. The descriptor write port of the copies is a clk_eng path like any
+other and meets 20 ns on both seeds.
+
+When this record was written, about 1,600 s before the limit, seed 3 had
+8,556 arcs left and seed 2 had 26,212. Seed 2 lost about 1,000 s early on
+and cannot route within the limit, so the release rule, which asks it of all
+four seeds, is not met.
 
 ## Where the router spent its time
 
@@ -137,7 +162,6 @@ crossbar's bank input valid logic and the return crossbar's grants.
 
 ## Not run
 
-- The report, the routed checks and the bitstream of d002551 wait for the
-  routing to end.
-- The two experiments that were stopped in placement and the shell regions
-  give no wirelength at the end of placement.
+- The reports of seeds 2 and 3 wait for the limit.
+- The experiments that were stopped in placement and the shell regions give
+  no wirelength at the end of placement.
