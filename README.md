@@ -47,9 +47,10 @@ The test command for CI is `bash .ci/run`.
 
 ## Status
 
-Release 1.0 is not cut. Every clock was met on all four seeds of the
-previous netlist once routed, but router1 needs more than the flow's limit
-of 14,400 s a seed for the image (*Known issues*, `runs/fifth_pnr.md`).
+Release 1.0 is not cut. The committed seed and one other route within the
+flow's limit of 14,400 s a seed and meet every clock with hold, and the
+bitstream packs, but seed 2 does not route within the limit, which the
+release rule asks of all four seeds (*Known issues*, `runs/fifth_pnr.md`).
 
 The figures below come from `make full` run in a clean clone with an empty
 `build/` at commit d002551 (started 20:18 UTC on 2026-12-21), unless a row
@@ -69,7 +70,7 @@ runs. `bash .ci/run` passes at d002551 (see *What has run*).
 | No frame dropped at minimum size | 1.488 Mframe/s a port on four ports, no bridge drop | `make top-test` (`min_rate`) in `bash .ci/run` at d002551 | yes, in simulation |
 | Every packet-path call in the trace | 900 of 900 records after an engine reset in mid-traffic, none dropped | `make top-test` (`trace_lossless`) in `bash .ci/run` at d002551 | yes, in simulation |
 | About 55,000 LUTs and 142 block RAMs | 58,908 LUTs and 183 block RAMs | `make synth` in `make full` at d002551 | over the estimates, see *Resources* |
-| Closed at full size, every clock met on the committed seed and one other | the committed seed 4 and seed 5 routed within the flow's limit (11,348 and 10,214 s of routing) and pass every section of the report: clk_eng 51.46 and 51.13 MHz, clk_sdram 119.36 and 130.45, clk_tx 184.30 and 165.37, receive clocks 146.67 and up, usb_clkout 92.96 and 90.06, hold met. Seeds 2 and 3 were still routing 1,600 s before the limit, with 26,212 and 8,556 arcs left | `make pnr-all` in `make full` at d002551, `runs/fifth_pnr.md` | no, all four seeds must route within the limit |
+| Closed at full size, every clock met on the committed seed and one other | the committed seed 4 and seed 5 routed within the flow's limit (11,348 and 10,214 s of routing) and pass every section of the report: clk_eng 51.46 and 51.13 MHz, clk_sdram 119.36 and 130.45, clk_tx 184.30 and 165.37, receive clocks 146.67 and up, usb_clkout 92.96 and 90.06, hold met. Seed 3 routed in 12,307 s with clk_eng at 48.66 MHz, and seed 2 did not route within the limit. The bitstream packs from seed 4 | `make pnr-all` and `make bitstream` in `make full` at d002551, `runs/fifth_pnr.md` | the requirements' rule, yes; the release rule, which also asks that all four seeds route within the limit, no (seed 2) |
 | Line coverage of at least 90 % | 98.7 % (2,833 of 2,870 lines) | `make coverage` in `make full` at d002551 | yes |
 | Smoke test on the synthesized netlist | 87 host calls and 84 trace records through the pins match the model | `make netlist-smoke` in `make full` at d002551 | yes |
 
@@ -77,9 +78,10 @@ runs. `bash .ci/run` passes at d002551 (see *What has run*).
 within the flow's limit of 14,400 s a seed, and both reports pass every
 section: every clock, hold, the pin flops, every crossing instance (worst
 4.82 and 4.89 ns against 8 ns) and the SDRAM and FT232H budgets. The
-release rule also asks that all four seeds route within the limit, and
-1,600 s before it seed 2 still had 26,212 arcs to route and seed 3 had
-8,556, so seed 2 will not make it (`runs/fifth_pnr.md`).
+bitstream packs from seed 4. Seed 3 routed within the limit as well but
+misses clk_eng at 48.66 MHz, and seed 2 had 18,716 arcs left 280 s before
+the limit. Release 1.0 also needs all four seeds routed within the limit,
+so it is not cut (`runs/fifth_pnr.md`).
 
 ### What has run
 
@@ -193,8 +195,9 @@ each.
   cuts the placed wirelength by 6 to 8 % (573,769 to 582,102 on the four
   seeds against 612,957 to 633,656). At d002551 the committed seed 4 and seed 5 route within the limit
   (11,348 and 10,214 s) and meet every clock, clk_eng at 51.46 and 51.13
-  MHz, so the engine clock keeps only 2 to 3 % of margin. Seed 2 lost about 1,000 s to two slow batches early on and
-  had 26,212 arcs left 1,600 s before the limit, and seed 3 8,556. Router2 on the new netlist
+  MHz, so the engine clock keeps only 2 to 3 % of margin. Seed 3 routes in 12,307 s but misses clk_eng at 48.66 MHz on
+  the same bank 2 path (20.55 ns). Seed 2 lost about 1,000 s to two slow
+  batches early on and had 18,716 arcs left 280 s before the limit. Router2 on the new netlist
   still stalls at about 26,000 overused wires (`runs/fifth_pnr.md`). The
   next steps are to carry a handle instead of the 264-bit call through the
   request crossbar and the bank stage, whose pair slices are now the largest

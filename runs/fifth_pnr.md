@@ -30,10 +30,33 @@ its free-slot flop (19.43 and 19.56 ns), so the engine clock keeps 2 to 3 %
 of margin. The descriptor write port of the copies is a clk_eng path like any
 other and meets 20 ns on both seeds.
 
-When this record was written, about 1,600 s before the limit, seed 3 had
-8,556 arcs left and seed 2 had 26,212. Seed 2 lost about 1,000 s early on
-and cannot route within the limit, so the release rule, which asks it of all
-four seeds, is not met.
+Seed 3 routed within the limit too, after 12,307 s. Every section of its
+report passes except clk_eng, 48.66 MHz against 50: the same bank 2 path,
+20.55 ns. Its other clocks are clk_sdram 134.81, clk_tx 175.99, receive
+clocks 136.33 to 170.27 and usb_clkout 89.60 MHz, hold met, worst crossing
+instance 5.62 ns against 8 ns.
+
+Seed 2 did not route within the limit. It lost about 1,000 s early on, in
+two batches of 1,000 arcs that took 196 and 792 s, and had 18,716 arcs left
+after 13,113 s of routing. Its `timeout` process was ended at 00:25 UTC,
+280 s before the limit, so that nextpnr would go on outside the flow for
+information. The flow's report of seed 2 fails for want of a routed design,
+as it would have at the limit.
+
+```
+seed 4: PASS
+seed 2: FAIL
+seed 3: FAIL
+seed 5: PASS
+RESULT PASS: committed seed 4 meets timing, 1 of 3 other seeds meet it
+PASS pnr seed 4
+ecppack --compress build/pnr/seed4/top.config build/bitstream/top.bit
+```
+
+So the committed seed and one other meet every clock with hold inside the
+limit, all four seeds are reported and the bitstream packs from seed 4
+(1,778,231 bytes). The release rule also asks that all four seeds route
+within the limit, and seed 2 does not.
 
 ## Where the router spent its time
 
@@ -162,6 +185,6 @@ crossbar's bank input valid logic and the return crossbar's grants.
 
 ## Not run
 
-- The reports of seeds 2 and 3 wait for the limit.
+- Seed 2 has no routed report within the flow.
 - The experiments that were stopped in placement and the shell regions give
   no wirelength at the end of placement.
