@@ -183,7 +183,8 @@ each.
 
 ### Closure and size
 
-- The image is not closed within the flow's limit. `make pnr-all` at
+- Seed 2 of the image does not route within the flow's limit, which the
+  release rule asks of all four seeds. `make pnr-all` at
   commit 8c7772b routed no seed within 14,400 s a seed, and left running
   outside the flow all four seeds routed after 16,231 to 19,787 s and
   passed every section of the report, with clk_eng at 51.10 (seed 4),
@@ -199,10 +200,10 @@ each.
   the same bank 2 path (20.55 ns). Seed 2 lost about 1,000 s to two slow
   batches early on and had 18,716 arcs left 280 s before the limit. Router2 on the new netlist
   still stalls at about 26,000 overused wires (`runs/fifth_pnr.md`). The
-  next steps are to carry a handle instead of the 264-bit call through the
-  request crossbar and the bank stage, whose pair slices are now the largest
-  single share of the long wires, and to split the bank's accept compare
-  over two cycles.
+  worst clk_eng path of every routed seed runs from bank 2's stage register
+  to its free-slot flop. The next steps are to split the bank's accept
+  compare over two cycles, and to carry a handle instead of the 264-bit call
+  through the request crossbar and the bank stage.
 - The engine placed alone out of context reaches 49.17 to 52.48 MHz on
   three seeds at 2fb6f04 against the unit goal of 66.7 MHz. Its worst path
   is inside bank 7's accept cycle, from the bank stage through the bucket
