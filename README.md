@@ -125,11 +125,13 @@ so it is not cut (`runs/fifth_pnr.md`).
 - The checks of the routed report (hold with evidence that the min-delay
   analysis ran, every crossing instance by name, the SDRAM and FT232H
   budgets, the I/O-cell registers) on small routed blocks with planted
-  faults (`make flow-test`, in CI) and on the routed seed 4 image of
-  2da8496 (`runs/routed_checks.md`).
-- Place and route of the whole image (`runs/third_pnr.md`, and
-  `runs/fourth_pnr.md` for the design as it stands, which routed only
-  beyond the flow's limit).
+  faults (`make flow-test`, in CI), on the routed seed 4 image of 2da8496
+  (`runs/routed_checks.md`), and on seeds 4, 5 and 3 of d002551 in
+  `make pnr-all`.
+- Place and route of the whole image (`runs/third_pnr.md`,
+  `runs/fourth_pnr.md`, and `runs/fifth_pnr.md` for the design as it
+  stands), and the bitstream from the committed seed (`make bitstream` at
+  d002551).
 - The planted-bug table (`make planted-bugs`).
 - `bash .ci/run` in a fresh clone with an empty HOME at commit d002551:
   171 passed, 0 failed, in 16 minutes on this machine beside the
