@@ -118,19 +118,87 @@ analysis did not find fails as well. ``flow/cdc_check.py --netlist
 build/synth/top.json --crossings doc/spec/crossings.rst`` runs the netlist
 half alone, without a place and route.
 
-On the ``make synth`` netlist of commit 010d6b0, whose RTL is that of
-ce6cc13, the netlist half finds 1,050 crossing inputs, every one owned by one
-of the 155 listed rows, and checks 390 synchronizer first flops. All pass.
-The four ``cdc_rx_reset``, ``trace.cdc_usb_reset`` and the eight
-``status.domain_sync[d].cdc_reset_state`` synchronizers take a domain reset
-from a ``reset_sync`` as data through the inverter of ``sync_rst_n``, which
-the rule allows (commit 77c8dd4, ``flow/cdc_check.py`` on that netlist). The
-routed half passes on seeds 4 and 5 of that netlist, which routed only
-beyond the flow's limit (``runs/fourth_pnr.md``), with every row under its
-bound.
 Note that the clocks of a block RAM are compared as a set, so a FIFO row
 listed with its two clocks swapped still owns its storage, and only its five
 synchronizer rows catch the direction.
+
+The netlist that ``make full`` synthesized at commit d002551 in a clean
+clone passes the netlist half. It has 1,050 crossing inputs, each owned by
+one of the 155 listed rows, and 390 synchronizer first flops are checked.
+The 1,050 are 1,018 flop inputs and 32 block RAMs written and read on
+different clocks. Counted row by row with the functions of
+``flow/cdc_check.py``, every row owns as many inputs as on the netlist of
+8c7772b, and none of the 64 clocked cells of the descriptor copies in the
+hash pipelines is a crossing input (all are on ``clk_eng``). The four
+``cdc_rx_reset``, ``trace.cdc_usb_reset`` and the eight
+``status.domain_sync[d].cdc_reset_state`` synchronizers take a domain reset
+from a ``reset_sync`` as data through the inverter of ``sync_rst_n``, which
+the rule allows.
+
+Routed results
+^^^^^^^^^^^^^^
+
+The figures below are from ``make pnr-all`` at commit d002551, run by
+``make full`` in a clean clone (``flow/timing_report.py``, sections CLOCKS,
+HOLD and CLOCK CROSSINGS of ``build/pnr/seed<N>/timing.txt``). The committed
+seed 4 and seed 5 routed within the flow's limit and pass every section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Target (MHz)
+     - Seed 4 (MHz)
+     - Seed 5 (MHz)
+   * - ``clk_osc``
+     - 25
+     - 263.71
+     - 251.13
+   * - ``clk_tx``
+     - 125
+     - 184.30
+     - 165.37
+   * - ``clk_sdram``
+     - 100
+     - 119.36
+     - 130.45
+   * - ``clk_eng``
+     - 50
+     - 51.46
+     - 51.13
+   * - ``rgmii0_rxc``
+     - 125
+     - 184.23
+     - 183.08
+   * - ``rgmii1_rxc``
+     - 125
+     - 171.64
+     - 191.98
+   * - ``rgmii2_rxc``
+     - 125
+     - 158.83
+     - 162.92
+   * - ``rgmii3_rxc``
+     - 125
+     - 150.56
+     - 146.67
+   * - ``usb_clkout``
+     - 60
+     - 92.96
+     - 90.06
+
+``clk_sdram_shift`` has no path inside its domain. The min-delay analysis
+ran on 138,473 same-clock inputs on both seeds with no hold violation. The
+shortest arrival is 0.41 ns on seed 4 (a block RAM address pin in bank 2)
+and 0.60 ns on seed 5 (the ``rgmii3_rx_ctl`` input register). All 28 clock
+pairs with a path between them stay under their bound, the worst being
+``clk_eng`` to ``clk_tx`` at 4.82 ns (seed 4) and 4.89 ns (seed 5) against
+8 ns, and so do all 155 crossing rows (*Crossing instances* in the
+crossings section gives the worst figure of each kind).
+
+Seed 3 of the same run routed but misses ``clk_eng`` at 48.66 MHz, with its
+other clocks, hold and crossings passing. Seed 2 did not route within the
+flow's limit, so its report fails every routed section.
 
 Resets
 ~~~~~~
@@ -203,6 +271,8 @@ bridge, the trace store and the trace window tap outside it. A copy is
 asserted asynchronously with ``eng_rst_n`` and released one cycle after it,
 so every unit leaves reset in the same cycle. The copies keep the long reset
 net down to about 40 loads and let the placer put each copy beside its unit.
+In the netlist of d002551 the ``stable`` flop of ``eng_reset`` drives the 38
+copies and one LUT, and the copies drive 10,656 flop reset pins.
 
 What a reset of one domain does
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
