@@ -391,12 +391,181 @@ is safe because the handshake holds both until the acknowledge. The row's 86
 inputs per port are the 37 capture bits and these 49. Its Match is ``.``
 because synthesis does not keep the settings registers' names.
 
-On the seed 4 image of commit 2da8496 (``runs/second_pnr.md``) the netlist
-has 960 crossing inputs, all owned by a row, and 317 synchronizer first
-flops, all fed straight from their source. The largest routed figure is 5.49
-ns, the transmitter settings of port 3 against 8 ns
-(``runs/routed_checks.md``). The netlist of ce6cc13 has 1,050 crossing
-inputs and 390 synchronizer first flops, as the clock and reset plan records.
+The figures below are from ``make pnr-all`` at commit d002551, run by
+``make full`` in a clean clone, and are read from the CLOCK CROSSINGS section
+of ``build/pnr/seed<N>/timing.txt``. On the committed seed 4 and on seed 5
+the report lists one row for each of the 155 instances in the table above,
+with the same names, and every row passes. The netlist has 1,050 crossing
+inputs, all owned by a row, and 390 synchronizer first flops, each fed from
+one register of its source. The descriptor copies in the hash pipelines run
+on ``clk_eng`` like the register block that writes them, so they add no row.
+Each line of the table gives the worst input over the rows it names. A row
+with no routed path has its source at a pad, at the PLL lock output or in
+its own clock.
+
+.. list-table:: Worst routed input of each kind of row, commit d002551
+   :header-rows: 1
+
+   * - Rows
+     - Count
+     - Bound (ns)
+     - Seed 4 (ns)
+     - Seed 5 (ns)
+   * - ``osc_reset``
+     - 1
+     - 40
+     - no routed path
+     - no routed path
+   * - ``cfg_reset``, ``eng_reset``
+     - 2
+     - 20
+     - 2.90
+     - 2.38
+   * - ``sdram_reset``
+     - 1
+     - 10
+     - 2.97
+     - 2.52
+   * - ``usb_reset``
+     - 1
+     - 16.67
+     - 3.48
+     - 2.51
+   * - ``tx_reset``, ``rx_reset[p].sync``
+     - 5
+     - 8
+     - 3.90
+     - 3.54
+   * - ``rx_reset[p].monitor.cdc_toggle``
+     - 4
+     - 8
+     - 1.11
+     - 0.92
+   * - ``rx_reset[p].monitor``
+     - 4
+     - 8
+     - 2.88
+     - 2.86
+   * - ``packet[p].port.bridge.descriptors``
+     - 4
+     - 8
+     - inside the block RAM
+     - inside the block RAM
+   * - its five synchronizers
+     - 20
+     - 8
+     - 1.37
+     - 1.61
+   * - ``packet[p].port.cdc_event_counts``
+     - 4
+     - 8
+     - 1.26
+     - 1.38
+   * - ``packet[p].port.cdc_clock_lost``
+     - 4
+     - 20
+     - 1.83
+     - 1.98
+   * - ``packet[p].port.cdc_rx_reset``
+     - 4
+     - 8
+     - no routed path
+     - no routed path
+   * - ``packet[p].port.cdc_rx_loss_reset``, ``cdc_rx_bridge_reset``
+     - 8
+     - 8
+     - 3.06
+     - 2.75
+   * - ``packet[p].port.cdc_config_reset``
+     - 4
+     - 20
+     - no routed path
+     - no routed path
+   * - ``packet[p].port`` (transmitter settings)
+     - 4
+     - 8
+     - 4.82 (port 0)
+     - 4.89 (port 2)
+   * - ``cdc_launch_request``, ``cdc_launch_ack``, ``cdc_tx_busy``
+     - 12
+     - 8
+     - 1.43
+     - 1.71
+   * - ``packet[p].port.template_words``
+     - 4
+     - 8
+     - 3.94
+     - 4.23
+   * - ``bridge.cdc_command_fifo``, ``bridge.cdc_response_fifo``
+     - 2
+     - 16.67
+     - inside the block RAM
+     - inside the block RAM
+   * - their synchronizers and ``bridge.framer.cdc_engine_reset``
+     - 11
+     - 16.67
+     - 1.59
+     - 1.69
+   * - ``trace.port_fifo[p].cdc_record_fifo``, ``trace.cdc_readout_fifo``
+     - 5
+     - 10
+     - inside the block RAM
+     - inside the block RAM
+   * - their synchronizers
+     - 25
+     - 10
+     - 1.60
+     - 1.66
+   * - ``trace.cdc_readout_request``, ``trace.cdc_status``
+     - 2
+     - 10
+     - 1.58
+     - 1.58
+   * - their synchronizers, ``trace.cdc_trace_enable``, ``trace.cdc_ring_mode``
+     - 6
+     - 10
+     - 1.13
+     - 1.37
+   * - ``trace.cdc_usb_reset``
+     - 1
+     - 10
+     - 4.25
+     - 4.11
+   * - ``status.cdc_locked``, ``status.rx_sync[p].cdc_mdio``
+     - 5
+     - 20
+     - no routed path
+     - no routed path
+   * - ``status.rx_sync[p].cdc_lost``
+     - 4
+     - 20
+     - 1.99
+     - 1.82
+   * - ``status.domain_sync[0].cdc_reset_state``
+     - 1
+     - 20
+     - no routed path
+     - no routed path
+   * - ``status.domain_sync[1].cdc_reset_state``
+     - 1
+     - 10
+     - 1.71
+     - 1.42
+   * - ``status.domain_sync[2].cdc_reset_state``
+     - 1
+     - 16.67
+     - 3.83
+     - 3.65
+   * - ``status.domain_sync[3]`` to ``[7]``
+     - 5
+     - 8
+     - 2.59
+     - 2.47
+
+The transmitter settings of the packet ports are the closest to their bound
+on both seeds, with 3.18 ns (seed 4) and 3.11 ns (seed 5) of margin. Seed 3
+of the same run, which misses ``clk_eng``, also passes every crossing row,
+with its worst at 5.62 ns on the transmitter settings of port 3.
 
 Out-of-context figures
 ^^^^^^^^^^^^^^^^^^^^^^
