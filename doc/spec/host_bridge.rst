@@ -373,17 +373,42 @@ table above.
    "Pad to input flop with the delay line, longest", "``usb_(data\[\d\]|rxf_n|txe_n)``", "``usb_clkout``", "``input_delay_max``", "", "<= 8.97"
    "Pad to input flop with the delay line, shortest", "``usb_(data\[\d\]|rxf_n|txe_n)``", "``usb_clkout``", "``input_delay_min``", "", ">= 2.50"
 
+In ``make pnr-all`` at commit d002551 (run by ``make full`` in a clean
+clone) every row passes on seeds 3, 4 and 5 with the same figures, and the
+pins section finds all 14 FT232H pins and the four PHY resets with their
+flops in the I/O cell. Seed 2 did not route within the flow's limit and has
+no figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Worst pin
+     - Figure
+     - Limit
+   * - I/O cell flop to pad, routing
+     - ``usb_data[0]``
+     - 0.10 ns
+     - <= 2.67 ns
+   * - Output enable to pad, routing
+     - ``usb_data[0]``
+     - 0.05 ns
+     - <= 2.67 ns
+   * - Pad to input flop with the delay line, longest
+     - ``usb_data[0]``
+     - 3.23 ns
+     - <= 8.97 ns
+   * - Pad to input flop with the delay line, shortest
+     - ``usb_data[0]``
+     - 3.23 ns
+     - >= 2.50 ns
+
 Before the pins had their flops in the I/O cells, the routed image of
 ``runs/second_pnr.md`` broke the input budget both ways. ``TXE#`` reached the
 framer's ``symbol_start`` through the response FIFO's read pointer logic in
 9.77 ns against 8.97 ns, and ``usb_data`` reached the skid buffer's LUT RAM
 in 1.42 ns against 2.50 ns. No pin flop now has logic in front of it, and
-the delay line sets the shortest input path. The full image has not been
-placed and routed again since, so the rows above have been checked only on
-the small block of ``make flow-test``. The pins section was run on the
-packed netlist of the image (``nextpnr-ecp5 --pack-only --write``), where
-all 14 FT232H pins and the four PHY resets have their flops in the
-``IOLOGIC`` at their sites, each input with 127 delay steps.
+the delay line sets the shortest input path.
 
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~

@@ -187,10 +187,13 @@ Pins is a regular expression on the port name. The measures are:
 - ``skew_out``: the largest difference of clock pin delay plus pad routing
   between any pin and the reference pin.
 
-On the routed image of ``runs/second_pnr.md``, timed again with the detailed
-report, the pad routing is 0.10 ns at the outputs and at the clock pin,
-0.05 ns at the output enables and inputs, the clock pin delay 0.00 ns and the
-difference 0.00 ns.
+In ``make pnr-all`` at commit d002551 (run by ``make full`` in a clean
+clone) every row passes on seeds 3, 4 and 5 with the same figures. The pad
+routing is 0.10 ns at the outputs and at the clock pin and 0.05 ns at the
+output enables and inputs, the clock pin delay is 0.00 ns and the difference
+0.00 ns. All 56 SDRAM pins other than the clock have their flops in the I/O
+cell, and ``CLKOS3`` lags ``CLKOS`` by 5.75 ns. Seed 2 did not route within
+the flow's limit and has no figures.
 
 Checks for the top-level flow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
