@@ -352,12 +352,13 @@ assume that the board holds each PHY in reset until the FPGA is configured.
 Figures
 ^^^^^^^
 
-The clock insertion figures come from nextpnr, read from the routed full
-image of commit 2da8496 (seed 4, ``runs/second_pnr.md``) with
-``flow/clock_insertion.py``::
+The clock insertion figures come from nextpnr, read with
+``flow/clock_insertion.py`` from the routed seeds 4 and 5 of ``make pnr-all``
+at commit d002551 (run by ``make full`` in a clean clone), which give the
+same figures::
 
-   nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json routed.json \
-       --run flow/clock_insertion.py
+   nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+       --json build/pnr/seed4/routed.json --run flow/clock_insertion.py
 
 The script prints nextpnr's route delay of each clock and data net to every
 RGMII I/O register, and the sum of nextpnr's pip delays along the routed
@@ -387,8 +388,8 @@ pip a flat 0.05 ns. Figures marked assumed are not from either source.
        clock (2 pips), every RGMII I/O register
      - nextpnr route
    * - r_data
-     - 0.05 ns
-     - RXD or RX_CTL ``PADDI`` to its IOLOGIC
+     - 0.10 ns
+     - RXD or RX_CTL ``PADDI`` to its IOLOGIC (2 pips)
      - nextpnr route
    * - t_su, t_h
      - 0.305 ns, 0.197 ns
@@ -446,7 +447,7 @@ by
 ::
 
    delta = (t_pad,clk - t_pad,data) + r_pclk + r_glb - r_data
-         = +-0.05 + 0.25 + (0 to 0.10) - 0.05  =  0.15 to 0.35 ns
+         = +-0.05 + 0.25 + (0 to 0.10) - 0.10  =  0.10 to 0.30 ns
 
 where the range takes nextpnr's route delay and its pip sum as the two ends
 for the global network. A data delay ``D`` moves the data later. The margins
@@ -454,10 +455,13 @@ at the IDDRX1F, for either clock edge, are
 
 ::
 
-   setup:  TsetupR + delta(min) - D - t_su - J  =  0.745 - D
-   hold:   TholdR - delta(max) + D - t_h - J   =  0.353 + D
+   setup:  TsetupR + delta(min) - D - t_su - J  =  0.695 - D
+   hold:   TholdR - delta(max) + D - t_h - J   =  0.403 + D
 
-They are equal for D = 0.196 ns, which rounds to 8 steps (0.200 ns).
+They are equal for D = 0.146 ns, or 6 steps (0.150 ns). The design uses 8
+steps (0.200 ns), which balanced the margins when nextpnr gave 0.05 ns for
+r_data (routed seed 4 of commit 2da8496). Both margins stay positive with
+8 steps, and the step count has not been changed.
 
 .. list-table:: Receive margins with 8 DELAYG steps
    :header-rows: 1
@@ -465,11 +469,11 @@ They are equal for D = 0.196 ns, which rounds to 8 steps (0.200 ns).
    * - Check
      - Margin
    * - setup at the IDDRX1F
-     - 0.545 ns
+     - 0.495 ns
    * - hold at the IDDRX1F
-     - 0.553 ns
+     - 0.603 ns
 
-Without the delay the hold margin is 0.353 ns. The step count is a
+Without the delay the hold margin is 0.403 ns. The step count is a
 localparam in ``rgmii_rx`` (``DATA_DELAY_STEPS``). With 8 steps the capture
 holds for any clock-over-data delay from -0.395 to 0.903 ns. nextpnr has no
 figure for the global network, so that range is what the real clock tree may
