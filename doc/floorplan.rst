@@ -28,11 +28,14 @@ Intended placement
   return crossbar, and lanes 2 and 3 on row 82. Left free, the placer put all
   four stores under the top edge beside the trace store, and the reorder logic
   followed them across the most congested part of the die. Sites 33 and 34 of
-  rows 46 and 70 are left to the placer. In the placements of seeds 3 and 4
-  at 8c7772b, packet port 3's speed bridge took sites 33 and 34 of row 70 on
-  both seeds, with site 33 of row 46 on seed 4 and site 35 of row 70 on
-  seed 3, and sequencers 11 and 7 held sites 33 and 34 of row 46 on seed 3.
-  Which unit uses these sites therefore depends on the seed.
+  rows 46 and 70 are left to the placer. In the placements of the four seeds
+  of ``make pnr-all`` at d002551, sites 33 and 34 of row 46 hold trace
+  window RAMs on every seed. On row 70 the window took both sites on seed 2
+  and site 34 on seed 3, and they stayed empty on seeds 4 and 5. Packet port
+  3's speed bridge took none of them. On seeds 4 and 5 its RAMs sit on sites
+  15 to 17 of row 46 (columns 37 to 42), on site 24 of row 22 and, on seed 4,
+  on site 17 of row 70. Which unit uses these sites therefore depends on the
+  seed.
 - Packet ports 0 and 1 sit at the left edge and ports 2 and 3 at the right
   edge, above RAM row 46 and near their pins. Their speed bridges hand over
   to the engine clock there, so only engine-clock calls cross the die.
@@ -74,10 +77,13 @@ What nextpnr did
 ----------------
 
 At commit d002551, with the descriptor copies and the reorder stores on
-fixed sites, the image placed in about 17 minutes a seed and the committed
-seed 4 routed within the flow's limit after 11,348 s of routing, meeting
-every clock (``runs/fifth_pnr.md``). The picture in
-``runs/fifth_placement.png`` is that image. From it and the placement dump:
+fixed sites, ``make pnr-all`` (run by ``make full`` in a clean clone) placed
+the image in about 17 minutes a seed. The committed seed 4 routed within the
+flow's limit after 11,348 s of routing and seed 5 after 10,214 s, and both
+meet every clock with hold. Seed 3 routed after 12,307 s but misses
+``clk_eng`` at 48.66 MHz, and seed 2 did not route within the limit
+(``runs/fifth_pnr.md``). The picture in ``runs/fifth_placement.png`` is
+seed 4. From it and the placement dump:
 
 - Each bank's logic forms one patch around its run of sites: banks 5, 6 and
   0 along the bottom, banks 4, 7 and 1 around RAM row 70, and banks 2 and 3
