@@ -953,10 +953,16 @@ time. The RTL build of ``make netlist-smoke-rtl`` takes 1.6 min and its run
        two lines of the findings below rewritten
      - pass. 87 host calls and 84 trace records equal to the model, no SDRAM
        model error
+   * - ``make netlist-smoke`` on the netlist of ``make synth`` at commit
+       d002551, run by ``make full`` in a clean clone
+     - pass. 354.8 us simulated in 43.9 s, 87 host calls and 84 trace
+       records equal to the model, 153 engine results, 252 SDRAM words
+       written, 256 read and 27 refreshes
 
 The copy's netlist was written straight after ``synth_ecp5`` rather than
-through the JSON file. The run on the netlist of ``make synth`` stays failing
-until the findings below are resolved. The engine-level runs quoted below were
+through the JSON file. The RTL constructs of the findings below were removed
+at commit bcec14d (``runs/third_pnr.md``), so the netlist of ``make synth``
+passes at d002551 (last row). The engine-level runs quoted below were
 made by hand and are not kept as a make target.
 
 Findings
