@@ -42,8 +42,9 @@ for bank, (row, first) in PLAN.items():
 # the top edge beside the trace store, and the reorder logic followed them,
 # far from the return crossbar and across the most congested part of the die.
 # Each lane's two block RAMs take a pair of free sites between the bank runs
-# instead. The sites between banks 2 and 3 stay free for packet port 3, whose
-# receive logic follows its speed bridge's block RAMs.
+# instead. Sites 33 and 34 of rows 46 and 70 are left to the placer, because
+# with lanes on them packet port 3's speed bridge RAMs, and its receive logic
+# with them, moved far from its pins (runs/fifth_pnr.md).
 LANE_PLAN = {0: (46, 35), 1: (70, 35), 2: (82, 33), 3: (82, 35)}
 LANE = re.compile(r"(?:engine\.)?lane\[(\d)\]\.reorder\.")
 

@@ -228,6 +228,15 @@ each.
   to 91 MHz. The committed sites avoid that on seeds 4 and 5, but seed 3
   still estimates rgmii2_rxc at 96.48 MHz and seed 2 rgmii3_rxc at 98.47
   MHz after placement (`runs/fifth_pnr.md`).
+- On the routed seeds 4 and 5 of d002551 the data-pin routing into the
+  receive I/O cells is 0.10 ns, so the eight delay steps of `rgmii_rx` no
+  longer sit at the balance point of setup and hold (six would). Both
+  margins stay positive, 0.495 ns setup and 0.603 ns hold
+  (`doc/spec/packet_path.rst`).
+- The speed bridge RAMs of packet ports 2 and 3 sit on rows 46 and 22,
+  33 to 42 columns and more from their pins at the right edge, against the
+  floorplan's aim of keeping the bridges near their pins. Both receive
+  clocks still meet 125 MHz on seeds 4 and 5 (146.67 MHz and up).
 - Router1 needed 6,001 s (b69b241) and about 11,000 s (475ff13) of routing
   for earlier netlists and 16,231 to 19,787 s for that of 8c7772b, and
   router2 stalls on every netlist so far, d002551 included.
