@@ -233,8 +233,9 @@ each.
   longer sit at the balance point of setup and hold (six would). Both
   margins stay positive, 0.495 ns setup and 0.603 ns hold
   (`doc/spec/packet_path.rst`).
-- The speed bridge RAMs of packet ports 2 and 3 sit on rows 46 and 22,
-  33 to 42 columns and more from their pins at the right edge, against the
+- The speed bridge RAMs of packet ports 2 and 3 sit at columns 33 to 42 of
+  row 46 and on row 22, some 85 columns from their pins at the right edge,
+  against the
   floorplan's aim of keeping the bridges near their pins. Both receive
   clocks still meet 125 MHz on seeds 4 and 5 (146.67 MHz and up).
 - Router1 needed 6,001 s (b69b241) and about 11,000 s (475ff13) of routing
