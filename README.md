@@ -200,7 +200,10 @@ each.
   (11,348 and 10,214 s) and meet every clock, clk_eng at 51.46 and 51.13
   MHz, so the engine clock keeps only 2 to 3 % of margin. Seed 3 routes in 12,307 s but misses clk_eng at 48.66 MHz on
   the same bank 2 path (20.55 ns). Seed 2 lost about 1,000 s to two slow
-  batches early on and had 18,716 arcs left 280 s before the limit. Router2 on the new netlist
+  batches early on and had 18,716 arcs left 280 s before the limit. Left
+  running outside the flow it routed after 15,686 s and its report, run by
+  hand, passes every section, with rgmii3_rxc at 125.33 MHz, only just
+  over its target. Router2 on the new netlist
   still stalls at about 26,000 overused wires (`runs/fifth_pnr.md`). The
   worst clk_eng path of every routed seed runs from bank 2's stage register
   to its free-slot flop. The next steps are to split the bank's accept

@@ -53,6 +53,13 @@ PASS pnr seed 4
 ecppack --compress build/pnr/seed4/top.config build/bitstream/top.bit
 ```
 
+For information, nextpnr of seed 2 finished routing outside the flow after
+15,686 s, and `flow/timing_report.py` at d002551, run by hand on what it
+wrote, passes every section: clk_eng 51.19, clk_sdram 139.28, clk_tx
+176.40, receive clocks 125.33 (rgmii3_rxc) to 176.74 and usb_clkout
+99.73 MHz, hold on 138,473 inputs, worst crossing instance 5.28 ns against
+8 ns. This counts for nothing in the release rule.
+
 So the committed seed and one other meet every clock with hold inside the
 limit, all four seeds are reported and the bitstream packs from seed 4
 (1,778,231 bytes). The release rule also asks that all four seeds route
@@ -185,6 +192,7 @@ crossbar's bank input valid logic and the return crossbar's grants.
 
 ## Not run
 
-- Seed 2 has no routed report within the flow.
+- Seed 2 has no routed report within the flow; its report above was run by
+  hand after the limit.
 - The experiments that were stopped in placement and the shell regions give
   no wirelength at the end of placement.
