@@ -809,7 +809,10 @@ and routing are not checked here. The cases that held are:
        ``engine_regs`` loads from the same registered strobe, so that the
        copies and the register still change at one edge.
      - ``make pnr-all``, the routed slack of the write port
-     - open
+     - closed without a change. ``make pnr-all`` at d002551 met clk_eng on
+       seeds 4, 5 and 2 (the last routed beyond the limit), so every
+       clk_eng path, the write port included, fits 20 ns there. The worst
+       path of every seed runs inside bank 2's accept cycle instead
    * - I4
      - The ASIC cost is larger than the FPGA figures suggest. The register
        keeps its 320 bits for the read-back, and each of the four copies

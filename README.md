@@ -261,10 +261,12 @@ each.
   `!=`, so an unknown copy entry would not show there, and `make top-xcheck`
   passes on its own PASS line without searching its log for `$error`
   (review row I2).
-- The copies' write port is a new single-cycle `clk_eng` path from the host
+- The copies' write port is a single-cycle `clk_eng` path from the host
   bridge's bus registers through the decode in `engine_regs` to all four
-  pipelines. No routed image of this netlist has been timed yet (review
-  row I3).
+  pipelines. It meets 20 ns on seeds 4, 5 and 2 of d002551 (seed 2 routed
+  beyond the limit), where the worst
+  `clk_eng` path lies inside bank 2, but the path has no margin of its own
+  reported (review row I3).
 - Yosys's `read_slang` reads a select by a negative constant, even inside a
   cast, as out of range and gives it the value x. This broke the request
   crossbar's and the return crossbar's round robins in the synthesized
