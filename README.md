@@ -135,7 +135,8 @@ so it is not cut (`runs/fifth_pnr.md`).
 - The planted-bug table (`make planted-bugs`).
 - `bash .ci/run` in a fresh clone with an empty HOME at commit d002551:
   171 passed, 0 failed, in 16 minutes on this machine beside the
-  synthesis and simulations of a `make full`.
+  synthesis and simulations of a `make full`, and again at 8aa8683, after
+  which only documents changed: 171 passed, 0 failed.
 
 ### Resources
 
