@@ -47,41 +47,41 @@ The test command for CI is `bash .ci/run`.
 
 ## Status
 
-Release 1.0 is not cut. The committed seed and one other route within the
-flow's limit of 14,400 s a seed and meet every clock with hold, and the
-bitstream packs, but seed 2 does not route within the limit, which the
-release rule asks of all four seeds (*Known issues*, `runs/fifth_pnr.md`).
+Release 1.0 is commit de4fbfb (`runs/release_1.0.md`). `make full` ran
+there in a clean clone with an empty `build/`, started at 01:41 UTC on
+2026-12-22. All four seeds placed and routed within the flow's limit of
+14,400 s a seed, the committed seed 4 and seeds 5 and 2 meet every clock
+with hold, seed 3 misses clk_eng at 48.66 MHz, and the bitstream packs from
+seed 4.
 
-The figures below come from `make full` run in a clean clone with an empty
-`build/` at commit d002551 (started 20:18 UTC on 2026-12-21), unless a row
-names another run. Later commits change only run records, documents, review
-rows, a comment in `flow/pnr.sh`, the dependencies of the place-and-route
-rule and the diagnostic script `flow/wire_usage.py`, which no make target
-runs. `bash .ci/run` passes at d002551 (see *What has run*).
+The figures below come from that run unless a row names another. Its RTL,
+constraints and flow scripts are those of d002551, and it gave the same
+netlist, placements and reports as the `make full` of d002551
+(`runs/fifth_pnr.md`), so the records of that run describe the release too.
+`bash .ci/run` passes at 8aa8683, after which only documents changed up to
+the release (see *What has run*).
 
 ### Targets of the requirements
 
 | Target | Measured | Run | Met |
 |---|---|---|---|
-| Uniform hash keys, 30 % atomics, at least 0.9 calls a cycle | 2.065 calls a cycle | `make engine-rates` (1,000,000 calls) in `make full` at d002551 | yes, in simulation |
-| A quarter of all calls on one key, at least 0.5 calls a cycle | 1.800 calls a cycle | `make engine-rates` (1,000,000 calls) in `make full` at d002551 | yes, in simulation |
-| Uncontended lookup within 24 cycles | hash miss 17, four-level LPM 20 cycles from the first offer (15 and 18 from `req_ready`) | `make engine-test` (`r1_latency`) in `make full` at d002551 | yes, in simulation |
-| Results in issue order, bit for bit against the model | no mismatch in the engine runs, the 28 top-level runs of CI and the 29 longer runs | `make engine-test top-full` in `make full` at d002551, `make top-test` in `bash .ci/run` at d002551 | yes, in simulation |
+| Uniform hash keys, 30 % atomics, at least 0.9 calls a cycle | 2.065 calls a cycle | `make engine-rates` (1,000,000 calls) in `make full` at de4fbfb | yes, in simulation |
+| A quarter of all calls on one key, at least 0.5 calls a cycle | 1.800 calls a cycle | `make engine-rates` (1,000,000 calls) in `make full` at de4fbfb | yes, in simulation |
+| Uncontended lookup within 24 cycles | hash miss 17, four-level LPM 20 cycles from the first offer (15 and 18 from `req_ready`) | `make engine-test` (`r1_latency`) in `make full` at de4fbfb | yes, in simulation |
+| Results in issue order, bit for bit against the model | no mismatch in the engine runs, the 28 top-level runs of CI and the 29 longer runs | `make engine-test top-full` in `make full` at de4fbfb, `make top-test` in `bash .ci/run` at d002551 | yes, in simulation |
 | No frame dropped at minimum size | 1.488 Mframe/s a port on four ports, no bridge drop | `make top-test` (`min_rate`) in `bash .ci/run` at d002551 | yes, in simulation |
 | Every packet-path call in the trace | 900 of 900 records after an engine reset in mid-traffic, none dropped | `make top-test` (`trace_lossless`) in `bash .ci/run` at d002551 | yes, in simulation |
-| About 55,000 LUTs and 142 block RAMs | 58,908 LUTs and 183 block RAMs | `make synth` in `make full` at d002551 | over the estimates, see *Resources* |
-| Closed at full size, every clock met on the committed seed and one other | the committed seed 4 and seed 5 routed within the flow's limit (11,348 and 10,214 s of routing) and pass every section of the report: clk_eng 51.46 and 51.13 MHz, clk_sdram 119.36 and 130.45, clk_tx 184.30 and 165.37, receive clocks 146.67 and up, usb_clkout 92.96 and 90.06, hold met. Seed 3 routed in 12,307 s with clk_eng at 48.66 MHz, and seed 2 did not route within the limit. The bitstream packs from seed 4 | `make pnr-all` and `make bitstream` in `make full` at d002551, `runs/fifth_pnr.md` | the requirements' rule, yes; the release rule, which also asks that all four seeds route within the limit, no (seed 2) |
-| Line coverage of at least 90 % | 98.7 % (2,833 of 2,870 lines) | `make coverage` in `make full` at d002551 | yes |
-| Smoke test on the synthesized netlist | 87 host calls and 84 trace records through the pins match the model | `make netlist-smoke` in `make full` at d002551 | yes |
+| About 55,000 LUTs and 142 block RAMs | 58,908 LUTs and 183 block RAMs | `make synth` in `make full` at de4fbfb | over the estimates, see *Resources* |
+| Closed at full size, every clock met on the committed seed and one other | all four seeds routed within the flow's limit (7,802 to 12,754 s of routing). The committed seed 4 and seeds 5 and 2 pass every section of the report: clk_eng 51.46, 51.13 and 51.19 MHz, clk_sdram 119.36 and up, clk_tx 165.37 and up, receive clocks 125.33 and up, usb_clkout 90.06 and up, hold met. Seed 3 misses clk_eng at 48.66 MHz. The bitstream packs from seed 4 | `make pnr-all` and `make bitstream` in `make full` at de4fbfb, `runs/release_1.0.md` | yes, by the requirements' rule and the release rule |
+| Line coverage of at least 90 % | 98.7 % (2,833 of 2,870 lines) | `make coverage` in `make full` at de4fbfb | yes |
+| Smoke test on the synthesized netlist | 87 host calls and 84 trace records through the pins match the model | `make netlist-smoke` in `make full` at de4fbfb | yes |
 
-`make pnr-all` at commit d002551 routed the committed seed 4 and seed 5
-within the flow's limit of 14,400 s a seed, and both reports pass every
-section: every clock, hold, the pin flops, every crossing instance (worst
-4.82 and 4.89 ns against 8 ns) and the SDRAM and FT232H budgets. The
-bitstream packs from seed 4. Seed 3 routed within the limit as well but
-misses clk_eng at 48.66 MHz, and seed 2 had 18,716 arcs left 280 s before
-the limit. Release 1.0 also needs all four seeds routed within the limit,
-so it is not cut (`runs/fifth_pnr.md`).
+`make pnr-all` at de4fbfb routed all four seeds within the flow's limit of
+14,400 s a seed. The reports of seeds 4, 5 and 2 pass every section: every
+clock, hold, the pin flops, every crossing instance (worst 4.82 to 5.28 ns
+against 8 ns) and the SDRAM and FT232H budgets. Seed 3 passes every section
+but clk_eng, on bank 2's accept cycle (20.55 ns). Seed 2 finished about
+740 s before its limit (`runs/release_1.0.md`).
 
 ### What has run
 
@@ -106,16 +106,16 @@ so it is not cut (`runs/fifth_pnr.md`).
   bridge, the lossless trace, same-key contention with the commit-order
   replay, the sequencer rate at the slice input and the signature, and the
   readout flush. A four-state Icarus run after reset (`make top-test
-  top-xcheck`). The longer runs pass too (`make top-full` at d002551, 29
+  top-xcheck`). The longer runs pass too (`make top-full` at de4fbfb, 29
   passed, 0 failed).
-- Both Murphi models (`make model` at commit d002551 beside synthesis,
-  `doc/spec/protocol_models.rst`). The message model passes in 109 s and
-  the bank pipeline model, the bank as built, in 56 s, and each rule
+- Both Murphi models (`make model` at commit de4fbfb beside synthesis,
+  `doc/spec/protocol_models.rst`). The message model passes in 86 s and
+  the bank pipeline model, the bank as built, in 39 s, and each rule
   switched off gives its counterexample. With three threads the message
   model's passing run goes past five minutes.
 - Line coverage over the CI simulations (`make coverage`, 98.7 %, 2,833 of
-  2,870 lines, at d002551).
-- The netlist smoke test (`make netlist-smoke` at d002551, 87 host calls
+  2,870 lines, at de4fbfb).
+- The netlist smoke test (`make netlist-smoke` at de4fbfb, 87 host calls
   and 84 trace records matched the model, `doc/spec/top_verification.rst`).
 - Out-of-context timing of the transmitter, the trace store, the host
   bridge, a sequencer and the engine (`runs/tx_timing.md`,
@@ -126,12 +126,12 @@ so it is not cut (`runs/fifth_pnr.md`).
   analysis ran, every crossing instance by name, the SDRAM and FT232H
   budgets, the I/O-cell registers) on small routed blocks with planted
   faults (`make flow-test`, in CI), on the routed seed 4 image of 2da8496
-  (`runs/routed_checks.md`), and on seeds 4, 5 and 3 of d002551 in
+  (`runs/routed_checks.md`), and on all four seeds of de4fbfb in
   `make pnr-all`.
 - Place and route of the whole image (`runs/third_pnr.md`,
-  `runs/fourth_pnr.md`, and `runs/fifth_pnr.md` for the design as it
-  stands), and the bitstream from the committed seed (`make bitstream` at
-  d002551).
+  `runs/fourth_pnr.md`, `runs/fifth_pnr.md`, and `runs/release_1.0.md`
+  for release 1.0), and the bitstream from the committed seed (`make
+  bitstream` at de4fbfb).
 - The planted-bug table (`make planted-bugs`).
 - `bash .ci/run` in a fresh clone with an empty HOME at commit d002551:
   171 passed, 0 failed, in 16 minutes on this machine beside the
@@ -186,30 +186,21 @@ each.
 
 ### Closure and size
 
-- Seed 2 of the image does not route within the flow's limit, which the
-  release rule asks of all four seeds. `make pnr-all` at
-  commit 8c7772b routed no seed within 14,400 s a seed, and left running
-  outside the flow all four seeds routed after 16,231 to 19,787 s and
-  passed every section of the report, with clk_eng at 51.10 (seed 4),
-  52.58, 53.45 and 52.63 MHz (`runs/fourth_pnr.md`). The routed wire of that
-  image fills the middle of the die, 42.3 of 64 general wires a tile on
-  average and 852 tiles at 58 or more, mostly along RAM rows 22, 46 and 70
-  (`flow/wire_usage.py`). Commit d002551 takes out the descriptor broadcast
-  and gives the reorder stores fixed sites between the bank runs, which
-  cuts the placed wirelength by 6 to 8 % (573,769 to 582,102 on the four
-  seeds against 612,957 to 633,656). At d002551 the committed seed 4 and seed 5 route within the limit
-  (11,348 and 10,214 s) and meet every clock, clk_eng at 51.46 and 51.13
-  MHz, so the engine clock keeps only 2 to 3 % of margin. Seed 3 routes in 12,307 s but misses clk_eng at 48.66 MHz on
-  the same bank 2 path (20.55 ns). Seed 2 lost about 1,000 s to two slow
-  batches early on and had 18,716 arcs left 280 s before the limit. Left
-  running outside the flow it routed after 15,686 s and its report, run by
-  hand, passes every section, with rgmii3_rxc at 125.33 MHz, only just
-  over its target. Router2 on the new netlist
-  still stalls at about 26,000 overused wires (`runs/fifth_pnr.md`). The
-  worst clk_eng path of every routed seed runs from bank 2's stage register
-  to its free-slot flop. The next steps are to split the bank's accept
-  compare over two cycles, and to carry a handle instead of the 264-bit call
-  through the request crossbar and the bank stage.
+- The engine clock keeps little margin and the routing time little room.
+  At de4fbfb (release 1.0) clk_eng is 51.13 to 51.46 MHz on the three
+  passing seeds, and seed 3 misses it at 48.66 MHz. The worst clk_eng path
+  of every seed runs inside bank 2's accept cycle, from its stage register
+  through the tail match, the call table read and the key compare to its
+  free-slot flop (19.43 to 20.55 ns, about 17 ns of it routing). Seed 2
+  routed in 12,754 s and ended about 740 s before the flow's limit on a
+  machine that ran nothing else. The same routes took 15,686 s in the
+  d002551 run, which shared the machine, and missed the limit. Its
+  rgmii3_rxc is 125.33 MHz, only just over the target. The routed wire
+  fills the middle of the die (42.3 of 64 general wires a tile on average
+  at 8c7772b, `flow/wire_usage.py`), and router2 still stalls at about
+  26,000 overused wires (`runs/fifth_pnr.md`). The next step for the
+  routing is to carry a handle instead of the 264-bit call through the
+  request crossbar and the bank stage.
 - The engine placed alone out of context reaches 49.17 to 52.48 MHz on
   three seeds at 2fb6f04 against the unit goal of 66.7 MHz. Its worst path
   is inside bank 7's accept cycle, from the bank stage through the bucket
@@ -243,8 +234,9 @@ each.
   floorplan's aim of keeping the bridges near their pins. Both receive
   clocks still meet 125 MHz on seeds 4 and 5 (146.67 MHz and up).
 - Router1 needed 6,001 s (b69b241) and about 11,000 s (475ff13) of routing
-  for earlier netlists and 16,231 to 19,787 s for that of 8c7772b, and
-  router2 stalls on every netlist so far, d002551 included.
+  for earlier netlists, 16,231 to 19,787 s for that of 8c7772b and 7,802
+  to 12,754 s for that of de4fbfb (10,214 to 15,686 s for the same routes
+  on a shared machine), and router2 stalls on every netlist so far.
 - The image is 3,908 LUTs and 41 block RAMs over the requirements'
   estimates (*Resources*).
 
