@@ -33,7 +33,7 @@ export TMPDIR := /tmp
 # FRAGMENTS OF THE UNIT CHECKS
 FRAGMENTS := model/model.mk model/murphi/murphi.mk tests/model/model_tests.mk \
              tb/engine/engine.mk tb/unit/unit.mk tb/host/host.mk tb/seq/seq.mk tb/top/top.mk tb/netlist/netlist.mk \
-             tb/coverage.mk tests/flow/flow.mk
+             tb/coverage.mk tests/flow/flow.mk tb/lockstep/lockstep.mk
 include $(FRAGMENTS)
 
 .PHONY: all ci ci-prep deps docs lint elab-xcheck pins synth pack pnr pnr-all bitstream planted-bugs full clean

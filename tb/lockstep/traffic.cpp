@@ -1,0 +1,397 @@
+#include "traffic.h"
+
+#include <algorithm>
+#include <cstring>
+
+namespace lockstep {
+
+// CALLS
+void pack(const Call& call, unsigned port, uint32_t* req_call) {
+  unsigned lsb = port * kCallBits;
+  set_field(req_call, lsb + kCallOp, 4, call.op);
+  set_field(req_call, lsb + kCallMap, 4, call.map);
+  for (unsigned i = 0; i < 16; i++) set_field(req_call, lsb + kCallKey + 8 * i, 8, call.key[i]);
+  set_field(req_call, lsb + kCallOperand, 64, call.operand);
+  set_field(req_call, lsb + kCallCompare, 64, call.compare);
+}
+
+bool Entry::operator==(const Entry& other) const {
+  return map == other.map && word == other.word && std::memcmp(key, other.key, sizeof key) == 0;
+}
+
+static uint32_t index_of(const Call& call) {
+  return uint32_t(call.key[0]) | uint32_t(call.key[1]) << 8 | uint32_t(call.key[2]) << 16 |
+         uint32_t(call.key[3]) << 24;
+}
+
+static unsigned array_elements(uint32_t descriptor) {
+  unsigned size = std::min((descriptor >> 8) & 15u, 10u);
+  return 1u << (size + 4);
+}
+
+Kind classify(const Call& call, uint32_t descriptor) {
+  if (call.op > FENCE) return KIND_BAD;
+  switch (descriptor & 3u) {
+    case MAP_HASH:
+      return call.op <= CMPXCHG ? KIND_HASH : KIND_BAD;
+    case MAP_ARRAY:
+      if (call.op > CMPXCHG || call.op == DELETE) return KIND_BAD;
+      return index_of(call) < array_elements(descriptor) ? KIND_ARRAY : KIND_BAD;
+    case MAP_LPM:
+      return call.op == LPM_LOOKUP ? KIND_WALK : call.op == FENCE ? KIND_FENCE : KIND_BAD;
+    default:
+      return KIND_BAD;
+  }
+}
+
+Entry entry_of(const Call& call, uint32_t descriptor) {
+  Entry entry;
+  entry.map = call.map;
+  if ((descriptor & 3u) == MAP_ARRAY) {
+    entry.word = uint16_t(((descriptor >> 16) + (index_of(call) >> 4)) & 1023u);
+  } else {
+    unsigned length = ((descriptor >> 4) & 15u) + 1;
+    std::memcpy(entry.key, call.key, length);
+  }
+  return entry;
+}
+
+// MAP LAYOUT
+// Every map keeps to its own region of words, so that a rewritten descriptor never overlaps another map. Map 7
+// covers both tries, which is the one overlap the specification allows.
+namespace {
+
+struct Region {
+  unsigned type;
+  unsigned first;
+  unsigned words;
+};
+
+const Region kRegions[kMaps] = {
+    {MAP_HASH, 0, 4},     {MAP_HASH, 4, 12},   {MAP_HASH, 16, 32},     {MAP_ARRAY, 48, 4},
+    {MAP_ARRAY, 52, 12},  {MAP_LPM, 512, 256}, {MAP_LPM, 768, 256},    {MAP_ARRAY, 512, 512},
+    {MAP_HASH, 64, 256},  {MAP_NONE, 0, 0},    {MAP_HASH, 320, 128},   {MAP_ARRAY, 448, 64},
+    {MAP_NONE, 0, 0},     {MAP_NONE, 0, 0},    {MAP_NONE, 0, 0},       {MAP_NONE, 0, 0},
+};
+
+const std::vector<unsigned> kHotMaps = {kMapTiny, kMapSmall, kMapShort, kMapTwoByte};
+const std::vector<unsigned> kArrayMaps = {kMapWord, kMapWords, kMapArray};
+const std::vector<unsigned> kTrieMaps = {kMapTrie0, kMapTrie4};
+const std::vector<unsigned> kHashMaps = {kMapTiny, kMapSmall, kMapShort, kMapWide, kMapTwoByte};
+const std::vector<unsigned> kUnusedMaps = {kMapNone, 12, 13, 14, 15};
+
+}
+
+uint32_t descriptor(unsigned type, unsigned key_bytes, unsigned size, unsigned base) {
+  return type | (key_bytes - 1) << 4 | size << 8 | base << 16;
+}
+
+uint32_t initial_descriptor(unsigned map) {
+  switch (map) {
+    case kMapTiny: return descriptor(MAP_HASH, 4, 0, 0);
+    case kMapSmall: return descriptor(MAP_HASH, 16, 1, 4);
+    case kMapShort: return descriptor(MAP_HASH, 8, 2, 16);
+    case kMapWord: return descriptor(MAP_ARRAY, 1, 0, 48);
+    case kMapWords: return descriptor(MAP_ARRAY, 1, 2, 52);
+    case kMapTrie0: return descriptor(MAP_LPM, 1, 0, kTrieBase0);
+    case kMapTrie4: return descriptor(MAP_LPM, 1, 1, kTrieBase4);
+    case kMapTrieWords: return descriptor(MAP_ARRAY, 1, 9, kTrieBase0);
+    case kMapWide: return descriptor(MAP_HASH, 16, 6, 64);
+    case kMapTwoByte: return descriptor(MAP_HASH, 2, 3, 320);
+    case kMapArray: return descriptor(MAP_ARRAY, 1, 5, 448);
+    default: return 0;
+  }
+}
+
+bool programmable(unsigned map) { return kRegions[map].type != MAP_NONE; }
+
+uint32_t Traffic::rewrite(unsigned map) {
+  const Region& region = kRegions[map];
+  if (map == kMapTrieWords || region.type == MAP_NONE) return initial_descriptor(map);
+  if (below(10) == 0) return 0;
+  static const unsigned key_bytes[] = {1, 2, 3, 4, 8, 12, 16};
+  switch (region.type) {
+    case MAP_HASH: {
+      unsigned largest = 0;
+      while (largest < 8 && (4u << (largest + 1)) <= region.words) largest++;
+      unsigned size = below(largest + 1);
+      unsigned base = region.first + 4 * below((region.words - (4u << size)) / 4 + 1);
+      return descriptor(MAP_HASH, key_bytes[below(7)], size, base);
+    }
+    case MAP_ARRAY: {
+      unsigned largest = 0;
+      while (largest < 10 && (1u << (largest + 1)) <= region.words) largest++;
+      unsigned size = below(largest + 1);
+      unsigned base = region.first + below(region.words - (1u << size) + 1);
+      return descriptor(MAP_ARRAY, 1, size, base);
+    }
+    default:
+      return descriptor(MAP_LPM, 1, below(2), region.first);
+  }
+}
+
+// BURSTS
+Traffic::Traffic(uint64_t seed) : rng_(seed) {
+  for (unsigned level = 0; level < 4; level++)
+    for (unsigned i = 0; i < (level ? 3u : 5u); i++) octets_[level].push_back(uint8_t(random()));
+  for (unsigned p = 0; p < kPorts; p++) {
+    offer[p] = 1.0;
+    ready[p] = 1.0;
+  }
+  new_burst();
+}
+
+// Each burst leans on one part of the engine and draws its own offer and back-pressure pattern.
+void Traffic::new_burst() {
+  static const unsigned base[CATEGORIES] = {20, 10, 15, 6, 3, 12, 2, 6};
+  std::copy(base, base + CATEGORIES, weight_);
+  switch (below(6)) {
+    case 1: weight_[HOT_HASH] = 80; break;
+    case 2: weight_[ARRAY] = 60; break;
+    case 3: weight_[WALK] = 50; weight_[TRIE_WRITE] = 15; weight_[FENCE_CALL] = 6; break;
+    case 4: weight_[BAD] = 40; break;
+    case 5: weight_[WIDE_HASH] = 60; break;
+    default: break;
+  }
+  repeat_ = std::vector<double>{0.0, 0.2, 0.5, 0.8}[below(4)];
+  noise_ = below(2) ? 0.5 : 0.0;
+  atomic_ = 0.3 + 0.6 * uniform();
+
+  // KEY POOLS
+  // Near misses differ from the first key of their pool in one byte only, to reach every part of the key
+  // compares.
+  unsigned hot = std::vector<unsigned>{1, 2, 3, 6, 12, 40}[below(6)];
+  bool near_misses = below(2);
+  for (unsigned map = 0; map < kMaps; map++) {
+    keys_[map].clear();
+    unsigned count = map == kMapWide ? 256 : hot;
+    for (unsigned i = 0; i < count; i++) {
+      std::vector<uint8_t> key(16);
+      for (auto& byte : key) byte = uint8_t(random());
+      if (near_misses && i > 0) {
+        key = keys_[map][0];
+        key[below(16)] ^= uint8_t(1 + below(255));
+      }
+      keys_[map].push_back(key);
+    }
+    indices_[map].clear();
+    uint32_t first = below(1024);
+    for (uint32_t step : {0u, 8u, 16u, 1u, 24u, 9u, 32u}) indices_[map].push_back(first + step);
+  }
+
+  // OFFERS AND BACK-PRESSURE
+  unsigned offer_mode = below(4);
+  unsigned ready_mode = below(4);
+  for (unsigned p = 0; p < kPorts; p++) {
+    switch (offer_mode) {
+      case 0: offer[p] = 1.0; break;
+      case 1: offer[p] = 0.1 + 0.9 * uniform(); break;
+      case 2: offer[p] = 0.02 + 0.2 * uniform(); break;
+      default: offer[p] = below(2) ? 1.0 : 0.3 * uniform(); break;
+    }
+    switch (ready_mode) {
+      case 0: ready[p] = 1.0; break;
+      case 1: ready[p] = 0.2 + 0.8 * uniform(); break;
+      case 2: ready[p] = below(4) == 0 ? 0.02 : 0.5 + 0.5 * uniform(); break;
+      default: ready[p] = 0.1 + 0.4 * uniform(); break;
+    }
+  }
+}
+
+// CALL SELECTION
+bool Traffic::pick_map(const std::vector<unsigned>& maps, const bool* open, unsigned& map) {
+  std::vector<unsigned> choices;
+  for (unsigned m : maps)
+    if (open[m]) choices.push_back(m);
+  if (choices.empty()) return false;
+  map = choices[below(unsigned(choices.size()))];
+  return true;
+}
+
+void Traffic::add_noise(Call& call, unsigned from) {
+  if (uniform() >= noise_) return;
+  for (unsigned i = from; i < 16; i++) call.key[i] = uint8_t(random());
+}
+
+// Operands stay small and the compare is often the port's last result, so compare-exchange succeeds on a hot
+// key as often as it fails.
+void Traffic::hash_call(unsigned map, uint32_t descriptor, uint64_t last_value, Call& call) {
+  static const uint8_t plain[] = {LOOKUP, LOOKUP, LOOKUP, UPDATE, INSERT, INSERT, REPLACE, DELETE, DELETE};
+  const auto& pool = keys_[map];
+  const auto& key = pool[below(unsigned(pool.size()))];
+  unsigned length = ((descriptor >> 4) & 15u) + 1;
+  call.map = uint8_t(map);
+  std::memset(call.key, 0, sizeof call.key);
+  std::memcpy(call.key, key.data(), length);
+  add_noise(call, length);
+  call.op = uniform() < atomic_ ? (below(2) ? FETCH_ADD : CMPXCHG) : plain[below(sizeof plain)];
+  call.operand = below(16) == 0 ? random() : below(8);
+  call.compare = below(2) ? last_value : below(8);
+}
+
+void Traffic::array_call(unsigned map, uint32_t descriptor, uint64_t last_value, Call& call) {
+  static const uint8_t ops[] = {LOOKUP, LOOKUP, UPDATE, INSERT, REPLACE, FETCH_ADD, FETCH_ADD, CMPXCHG};
+  unsigned elements = array_elements(descriptor);
+  uint32_t index = below(4) ? indices_[map][below(unsigned(indices_[map].size()))] % elements : below(elements);
+  call.map = uint8_t(map);
+  std::memset(call.key, 0, sizeof call.key);
+  for (unsigned i = 0; i < 4; i++) call.key[i] = uint8_t(index >> (8 * i));
+  add_noise(call, 4);
+  call.op = ops[below(sizeof ops)];
+  call.operand = below(4) == 0 ? random() : below(8);
+  call.compare = below(2) ? last_value : below(8);
+}
+
+uint8_t Traffic::octet(unsigned level) {
+  if (below(8) == 0) return uint8_t(random());
+  return octets_[level][below(unsigned(octets_[level].size()))];
+}
+
+// Trie words are written through map 7 as array updates of element ((word - 512) * 2 + lane) * 8 + bank. Child
+// entries name nodes 0 to 7 only, so every walk stays inside its own 256 words.
+void Traffic::trie_word(Call& call) {
+  unsigned bank = below(2) ? 4 : 0;
+  unsigned base = below(2) ? kTrieBase4 : kTrieBase0;
+  unsigned level = below(4);
+  unsigned word = base + 32 * below(kTrieNodes) + (octet(level) >> 3);
+  unsigned lane = below(2);
+  uint32_t element = ((word - kTrieBase0) * 2 + lane) * 8 + bank;
+  uint64_t value = 0;
+  for (unsigned e = 0; e < 4; e++) {
+    uint64_t entry = below(5) < 2 ? 0x8000u | below(kTrieNodes) : below(4) == 0 ? 0 : 1 + below(0x7FFF);
+    value |= entry << (16 * e);
+  }
+  call.map = kMapTrieWords;
+  std::memset(call.key, 0, sizeof call.key);
+  for (unsigned i = 0; i < 4; i++) call.key[i] = uint8_t(element >> (8 * i));
+  call.op = UPDATE;
+  call.operand = value;
+  call.compare = 0;
+}
+
+void Traffic::walk_call(unsigned map, Call& call) {
+  call.map = uint8_t(map);
+  std::memset(call.key, 0, sizeof call.key);
+  for (unsigned level = 0; level < 4; level++) call.key[level] = octet(level);
+  add_noise(call, 4);
+  call.op = LPM_LOOKUP;
+  call.operand = 0;
+  call.compare = 0;
+}
+
+bool Traffic::bad_call(const bool* open, const uint32_t* descriptors, Call& call) {
+  unsigned map = 0;
+  std::memset(call.key, 0, sizeof call.key);
+  for (unsigned i = 0; i < 16; i++) call.key[i] = uint8_t(random());
+  call.operand = below(8);
+  call.compare = 0;
+  switch (below(6)) {
+    case 0:
+      map = below(kMaps);
+      if (!open[map]) return false;
+      call.op = uint8_t(9 + below(7));
+      break;
+    case 1:
+      if (!pick_map(kHashMaps, open, map)) return false;
+      call.op = uint8_t(LPM_LOOKUP + below(2));
+      break;
+    case 2:
+      if (!pick_map(kTrieMaps, open, map)) return false;
+      call.op = uint8_t(below(7));
+      break;
+    case 3:
+      pick_map(kUnusedMaps, open, map);
+      call.op = uint8_t(below(16));
+      break;
+    case 4:
+      if (!pick_map(kArrayMaps, open, map)) return false;
+      call.op = DELETE;
+      break;
+    default: {
+      if (!pick_map(kArrayMaps, open, map)) return false;
+      uint32_t index = array_elements(descriptors[map]) + below(64);
+      for (unsigned i = 0; i < 4; i++) call.key[i] = uint8_t(index >> (8 * i));
+      call.op = UPDATE;
+      break;
+    }
+  }
+  call.map = uint8_t(map);
+  return true;
+}
+
+bool Traffic::make(unsigned port, const bool* open, const uint32_t* descriptors, uint64_t last_value, Call& call) {
+  // same map and key as the port's last call
+  if (has_last_[port] && uniform() < repeat_ && open[last_[port].map]) {
+    Category category = last_category_[port];
+    call = last_[port];
+    if (category == HOT_HASH || category == WIDE_HASH) {
+      Call fresh;
+      hash_call(call.map, descriptors[call.map], last_value, fresh);
+      call.op = fresh.op;
+      call.operand = fresh.operand;
+      call.compare = fresh.compare;
+    } else if (category == ARRAY) {
+      call.operand = below(8);
+      call.compare = last_value;
+    }
+    return true;
+  }
+
+  unsigned total = 0;
+  for (unsigned c = 0; c < CATEGORIES; c++) total += weight_[c];
+  for (unsigned attempt = 0; attempt < 4; attempt++) {
+    unsigned draw = below(total);
+    unsigned c = 0;
+    while (draw >= weight_[c]) draw -= weight_[c++];
+    Category category = Category(c);
+    unsigned map = 0;
+    bool made = true;
+    switch (category) {
+      case HOT_HASH:
+        made = pick_map(kHotMaps, open, map);
+        if (made) hash_call(map, descriptors[map], last_value, call);
+        break;
+      case WIDE_HASH:
+        made = open[kMapWide];
+        if (made) hash_call(kMapWide, descriptors[kMapWide], last_value, call);
+        break;
+      case ARRAY:
+        made = pick_map(kArrayMaps, open, map);
+        if (made) array_call(map, descriptors[map], last_value, call);
+        break;
+      case TRIE_WRITE:
+        made = open[kMapTrieWords];
+        if (made) trie_word(call);
+        break;
+      case TRIE_READ:
+        made = open[kMapTrieWords];
+        if (made) {
+          trie_word(call);
+          call.op = LOOKUP;
+        }
+        break;
+      case WALK:
+        made = pick_map(kTrieMaps, open, map);
+        if (made) walk_call(map, call);
+        break;
+      case FENCE_CALL:
+        made = pick_map(kTrieMaps, open, map);
+        if (made) {
+          walk_call(map, call);
+          call.op = FENCE;
+        }
+        break;
+      default:
+        made = bad_call(open, descriptors, call);
+        break;
+    }
+    if (!made) continue;
+    last_[port] = call;
+    last_category_[port] = category;
+    has_last_[port] = true;
+    return true;
+  }
+  return false;
+}
+
+}
