@@ -74,7 +74,11 @@ engine-lockstep: $(LOCKSTEP_RUNS)
 	@cat $(LOCKSTEP_RUNS)
 	@status=0; \
 	for seed in $(LOCKSTEP_SEEDS); do \
-	  test "$$(cat $(LOCKSTEP)/seed$$seed.status 2>/dev/null)" = 0 || status=1; \
+	  code=$$(cat $(LOCKSTEP)/seed$$seed.status 2>/dev/null); \
+	  test "$$code" = 0 && continue; \
+	  status=1; \
+	  grep -q '^FAIL' $(LOCKSTEP)/seed$$seed.log 2>/dev/null \
+	    || echo "FAIL lockstep seed $$seed: exit status $${code:-unknown} (124 is the time-out of $(LOCKSTEP_TIMEOUT) s)"; \
 	done; \
 	if [ $$status = 0 ]; then \
 	  echo "PASS engine-lockstep: $(LOCKSTEP_RTL) against $$(cut -c1-7 $(LOCKSTEP)/ref.commit), $(words $(LOCKSTEP_SEEDS)) seeds"; \
