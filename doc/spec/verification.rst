@@ -281,6 +281,207 @@ model, so the FPGA build uses our own behavioural models of both primitives
 1024 x 18 and 512 x 36, with the write modes, chip selects, byte enables and
 output register of the primitive, and stop the run on any other shape.
 
+Lockstep against a reference commit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A timing change in the engine, such as a compare moved a cycle earlier
+behind a bypass, must leave every cycle at the ports as it was. ``make
+engine-lockstep`` checks this against a reference commit. It extracts
+``rtl/engine`` and ``rtl/lib`` of ``REF`` (de4fbfb unless given) with ``git
+archive``, verilates ``map_engine`` from that tree and from the working tree
+with ``--prefix Vref`` and ``--prefix Vwork``, both in the ASIC form with
+the flags of the engine testbench, and links the two models into one C++
+harness (``tb/lockstep/``). ``LOCKSTEP_RTL`` points the working side at
+another tree.
+
+Both models get the same inputs. Every output port is compared in every
+cycle, after the inputs have settled and before the rising edge. The data
+fields (``rsp_status``, ``rsp_value``, ``bus_rdata``, ``lane_result`` and
+the accept and commit events) are compared while their valid is high, and
+differences under a low valid are counted and printed. The first difference
+ends the seed with the cycle, the port and both values. The stimulus reacts
+to the reference model's outputs, which equal the working model's up to that
+point. Both models start from all-zero state.
+
+Each seed runs bursts of 1,000 to 6,000 cycles until 150,000 cycles have
+passed. Every burst draws a mix and, for each port, an offer and a
+``rsp_ready`` probability, from all sixteen ports offering in every cycle to
+sparse offers, and from results always taken to ports that take one result
+in fifty cycles. The maps are small, so calls meet in a bucket all the time.
+The table gives their layout at power-up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Map
+     - Type
+     - Size
+     - Words
+   * - 0
+     - hash, 4-byte keys
+     - 1 bucket a bank
+     - 0 to 3
+   * - 1
+     - hash, 16-byte keys
+     - 2 buckets a bank
+     - 4 to 11
+   * - 2
+     - hash, 8-byte keys
+     - 4 buckets a bank
+     - 16 to 31
+   * - 3, 4
+     - array
+     - 1 and 4 words a bank
+     - 48, 52 to 55
+   * - 5, 6
+     - LPM, walkers of banks 0 and 4
+     - 8 nodes each
+     - 512 to 767, 768 to 1023
+   * - 7
+     - array over both tries
+     - 512 words a bank
+     - 512 to 1023
+   * - 8
+     - hash, 16-byte keys
+     - 64 buckets a bank
+     - 64 to 319
+   * - 10
+     - hash, 2-byte keys
+     - 8 buckets a bank
+     - 320 to 351
+   * - 11
+     - array
+     - 32 words a bank
+     - 448 to 479
+   * - 9, 12 to 15
+     - none
+     -
+     -
+
+- Hash keys come from pools of 1 to 40 keys a map, drawn again for every
+  burst. In half the bursts the keys of a pool differ from its first key in
+  one byte only. In half the bursts, half the calls carry noise in the
+  bytes past the key length. A port repeats its last map and key with a probability of up to 0.8.
+  Fetch-add and compare-exchange are 30 to 90 % of hash calls, and the
+  compare is often the port's last result.
+- Three in four array calls go to seven indices near a random one, which
+  are the other lane of its word, the next words of its bank and the next
+  bank.
+- Trie words are written through map 7 under walks on both walkers. Child
+  entries name nodes 0 to 7 only, and the address octets of each level come
+  from a small set, so walks read the written words. Fences go to both
+  tries.
+- Bad calls are codes 9 to 15, LPM calls on hash maps, hash calls on tries,
+  calls on maps of type none, array deletes and array indices past the end.
+- A map picked for a new descriptor takes no new call. Its descriptor is
+  written once its last call has been answered, while the other maps keep
+  their traffic, and it reopens when the write is acknowledged. Between
+  bursts the engine is also drained and descriptors are written into it
+  idle. Each map stays in its own words, and its type may become none.
+- Half the bursts assert the engine reset in mid-traffic for 1 to 8 cycles,
+  and a quarter of those assert it again within about 500 cycles of the
+  release, mostly during the bank clear. One in ten is a device
+  reset, after which every map is written again. While the reset is
+  asserted a port may withdraw or change its offer. The other offers are
+  held and taken when ``req_ready`` first rises.
+- Reads of every engine register and of unlisted offsets, and writes to a
+  read-only and an unlisted offset, run in the background.
+
+The harness counts the accepted calls of each kind, the hash and array calls
+accepted while a call of their bucket is still in the bank (behind the same
+entry or another one), the forwarded commits and the result statuses. A
+seed that reaches no same-entry chain, other-entry chain, forwarded commit,
+walk on each walker, walk that finds a route, fence, bad call, bucket
+full result, reset with calls in flight, descriptor write with calls in
+flight or port with 16 calls outstanding fails. The target also fails when
+``REF`` is not in the local history (a shallow clone, or a tree without
+``.git``), when the extraction or a build fails, when either RTL reports an
+error, when nothing is issued or answered for 20,000 cycles, and when a
+seed runs past 600 s.
+
+These figures come from ``make -j3 engine-lockstep`` at 6f373a8, with six
+seeds. ``REF=HEAD`` at the same commit gives the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lowest seed
+     - Highest seed
+   * - Cycles compared
+     - 150,802
+     - 153,955
+   * - Calls issued
+     - 188,242
+     - 209,839
+   * - Accepted behind the same entry
+     - 25,721
+     - 41,328
+   * - Accepted behind another entry of the bucket
+     - 4,192
+     - 6,665
+   * - Forwarded commits
+     - 25,702
+     - 41,312
+   * - Longest run of forwarded commits in a bank
+     - 21
+     - 79
+   * - Walks on bank 0, on bank 4
+     - 8,939, 7,166
+     - 21,806, 17,492
+   * - Walks that found a route
+     - 2,371
+     - 7,014
+   * - Fences, bad calls
+     - 3,890, 20,924
+     - 4,810, 41,963
+   * - Bucket full results
+     - 189
+     - 2,299
+   * - Engine resets, of them during the clear, device resets
+     - 21, 4, 0
+     - 33, 6, 2
+   * - Calls in flight dropped by a reset
+     - 664
+     - 1,394
+   * - Descriptor writes with calls in flight
+     - 47
+     - 80
+   * - Cycles with all sixteen ports offering
+     - 42,007
+     - 71,886
+   * - Port-cycles with 16 calls outstanding
+     - 75,291
+     - 162,451
+   * - Data differences under a low valid
+     - 0
+     - 0
+
+The whole target took 2 min 11 s from an empty ``build/lockstep`` with
+``-j3``, beside four place-and-route runs, and the six seeds about 24 s of
+it, so it runs in CI. Each one-line change below was made in a copy of the
+RTL under ``build/`` and run against de4fbfb at caae1c0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change in ``bank_controller.sv``
+     - Seeds failing
+     - First difference
+   * - The entry compare of a chained hash call ignores key bits 127:112
+       (``entry_part[6:0] == 7'h7F``)
+     - 3 of 6
+     - seed 5, cycle 11,176, ``commit_valid[7]`` 0x0 in the reference and
+       0x1 in the copy
+   * - ``READER_WAIT_LIMIT`` is 9 instead of 8
+     - 6 of 6
+     - seed 4, cycle 3,345, ``accept_valid[2]`` 0x0 in the reference and
+       0x1 in the copy
+
+A ``REF`` that does not resolve fails at the first step, as does a tree
+unpacked without ``.git``, and ``LOCKSTEP_TIMEOUT=1`` fails every seed with
+exit status 124.
+
 Make targets
 ~~~~~~~~~~~~
 
@@ -295,6 +496,8 @@ Make targets
      - both rate runs at 1,000,000 calls with the targets enforced
    * - ``engine-equiv``
      - the ASIC and FPGA builds side by side
+   * - ``engine-lockstep``
+     - the working tree against ``REF`` cycle for cycle, six seeds, in CI
 
 Results
 ~~~~~~~
