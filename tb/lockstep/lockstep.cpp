@@ -215,7 +215,7 @@ void Lockstep::step() {
 }
 
 // An engine reset drops every call in flight. A port may withdraw or change its offer while the reset is
-// asserted, because the reset also clears the pipelines' selection. A device reset clears the descriptors, so
+// asserted, because the reset also clears the pipelines' selection. A device reset clears the descriptors, and
 // every map stays closed until it has been written again.
 void Lockstep::engine_reset(unsigned hold, bool device) {
   bool in_clear = !ref_out_.ready[0];
@@ -396,8 +396,8 @@ void Lockstep::idle_rewrites() {
 }
 
 // OBSERVATION
-// The stimulus follows the reference model's outputs. Until the first difference the two models agree, so
-// both see the same inputs.
+// The stimulus follows the reference model's outputs, which equal the working model's until the first
+// difference.
 void Lockstep::observe() {
   uint16_t taken = in_.req_valid & uint16_t(ref_out_.req_ready[0]);
   uint16_t answered = uint16_t(ref_out_.rsp_valid[0]) & in_.rsp_ready;
@@ -548,7 +548,7 @@ void Lockstep::report() const {
               " events without a matching call\n", seed_, hidden_, s.unmatched);
 }
 
-// A seed that never reached a hazard path has not tested it, so it fails.
+// A seed fails when it reaches no call of a hazard path, because it has not tested that path.
 void Lockstep::check_reach() {
   const Stats& s = stats_;
   uint64_t bad = 0;

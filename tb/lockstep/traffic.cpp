@@ -57,7 +57,7 @@ Entry entry_of(const Call& call, uint32_t descriptor) {
 }
 
 // MAP LAYOUT
-// Every map keeps to its own region of words, so that a rewritten descriptor never overlaps another map. Map 7
+// Every map keeps to its own region of words, and a rewritten descriptor never overlaps another map. Map 7
 // covers both tries, which is the one overlap the specification allows.
 namespace {
 
@@ -141,7 +141,7 @@ Traffic::Traffic(uint64_t seed) : rng_(seed) {
   new_burst();
 }
 
-// Each burst leans on one part of the engine and draws its own offer and back-pressure pattern.
+// Most bursts lean on one part of the engine, and each draws its own offer and back-pressure pattern.
 void Traffic::new_burst() {
   static const unsigned base[CATEGORIES] = {20, 10, 15, 6, 3, 12, 2, 6};
   std::copy(base, base + CATEGORIES, weight_);
@@ -213,8 +213,8 @@ void Traffic::add_noise(Call& call, unsigned from) {
   for (unsigned i = from; i < 16; i++) call.key[i] = uint8_t(random());
 }
 
-// Operands stay small and the compare is often the port's last result, so compare-exchange succeeds on a hot
-// key as often as it fails.
+// Operands stay small and the compare is often the port's last result, to let compare-exchange succeed on a
+// hot key.
 void Traffic::hash_call(unsigned map, uint32_t descriptor, uint64_t last_value, Call& call) {
   static const uint8_t plain[] = {LOOKUP, LOOKUP, LOOKUP, UPDATE, INSERT, INSERT, REPLACE, DELETE, DELETE};
   const auto& pool = keys_[map];
@@ -248,7 +248,7 @@ uint8_t Traffic::octet(unsigned level) {
 }
 
 // Trie words are written through map 7 as array updates of element ((word - 512) * 2 + lane) * 8 + bank. Child
-// entries name nodes 0 to 7 only, so every walk stays inside its own 256 words.
+// entries name nodes 0 to 7 only, which keeps every walk inside its own 256 words.
 void Traffic::trie_word(Call& call) {
   unsigned bank = below(2) ? 4 : 0;
   unsigned base = below(2) ? kTrieBase4 : kTrieBase0;
