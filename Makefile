@@ -33,7 +33,7 @@ export TMPDIR := /tmp
 # FRAGMENTS OF THE UNIT CHECKS
 FRAGMENTS := model/model.mk model/murphi/murphi.mk tests/model/model_tests.mk \
              tb/engine/engine.mk tb/unit/unit.mk tb/host/host.mk tb/seq/seq.mk tb/top/top.mk tb/netlist/netlist.mk \
-             tb/coverage.mk tests/flow/flow.mk
+             tb/coverage.mk tests/flow/flow.mk tb/lockstep/lockstep.mk
 include $(FRAGMENTS)
 
 .PHONY: all ci ci-prep deps docs lint elab-xcheck pins synth pack pnr pnr-all bitstream planted-bugs full clean
@@ -114,7 +114,7 @@ docs:
 # CONTINUOUS INTEGRATION
 # Synthesis runs beside the simulations, and each check prints its own
 # PASS or FAIL line for the tally in .ci/run.
-CI_CHECKS := lint elab-xcheck pins docs model-test engine-test unit-test host-test seq-test \
+CI_CHECKS := lint elab-xcheck pins docs model-test engine-test engine-lockstep unit-test host-test seq-test \
              top-test top-xcheck pack planted-bugs flow-test
 
 ci: $(addprefix ci-,$(CI_CHECKS))
