@@ -156,10 +156,13 @@ module map_engine
 
 `ifndef SYNTHESIS
   // DESCRIPTOR COPY CHECK
-  // Every entry of every pipeline's copy must equal the fields of the
-  // register in engine_regs in every cycle. The check is armed by the first
-  // device reset, because before it both hold arbitrary values.
+  // Every entry of every pipeline's copy, and the fields that each pipeline
+  // reads at its read index, must equal the register in engine_regs in every
+  // cycle. The check is armed by the first device reset, because before it
+  // both hold arbitrary values. It compares with !==, so that an unknown bit
+  // in a copy is reported in four-state simulation.
   logic copy_check_armed;
+  logic [NUM_MAPS-1:0][19:0] register_fields;
 
   initial copy_check_armed = 1'b0;
 
@@ -167,19 +170,35 @@ module map_engine
     if (!cfg_rst_n)
       copy_check_armed <= 1'b1;
 
-  for (genvar g = 0; g < NUM_GROUPS; g++) begin : copy_check
-    for (genvar m = 0; m < NUM_MAPS; m++) begin : entry
-      logic [19:0] expected, copied;
+  for (genvar m = 0; m < NUM_MAPS; m++) begin : register_entry
+    assign register_fields[m] = {registers.descriptors[m][DESC_BASE_LSB +: 10],
+                                 registers.descriptors[m][DESC_SIZE_LSB +: 4],
+                                 registers.descriptors[m][DESC_KEYLEN_LSB +: 4],
+                                 registers.descriptors[m][DESC_TYPE_LSB +: 2]};
+  end
 
-      assign expected = {registers.descriptors[m][DESC_BASE_LSB +: 10], registers.descriptors[m][DESC_SIZE_LSB +: 4],
-                         registers.descriptors[m][DESC_KEYLEN_LSB +: 4], registers.descriptors[m][DESC_TYPE_LSB +: 2]};
-      assign copied   = group[g].pipeline.descriptor_table.written[m]
-                      ? group[g].pipeline.descriptor_table.entries[m] : 20'd0;
+  for (genvar g = 0; g < NUM_GROUPS; g++) begin : copy_check
+    logic [3:0]  read_index;
+    logic [19:0] read_fields;
+
+    assign read_index  = group[g].pipeline.descriptor_table.read_index;
+    assign read_fields = group[g].pipeline.descriptor_table.read_fields;
+
+    always @(posedge clk)
+      if (copy_check_armed && read_fields !== register_fields[read_index])
+        $error("map_engine: pipeline %0d reads %05x for map %0d, the register holds %05x",
+               g, read_fields, read_index, register_fields[read_index]);
+
+    for (genvar m = 0; m < NUM_MAPS; m++) begin : entry
+      logic [19:0] copied;
+
+      assign copied = group[g].pipeline.descriptor_table.written[m]
+                    ? group[g].pipeline.descriptor_table.entries[m] : 20'd0;
 
       always @(posedge clk)
-        if (copy_check_armed && copied != expected)
+        if (copy_check_armed && copied !== register_fields[m])
           $error("map_engine: descriptor copy of pipeline %0d reads %05x for map %0d, the register holds %05x",
-                 g, copied, m, expected);
+                 g, copied, m, register_fields[m]);
     end
   end
 `endif
