@@ -68,6 +68,15 @@ $(TOP_TB)/xcheck.vvp: $(TOP_TB_RTL) tb/top/xcheck_tb.sv tb/models/ft232h_model.s
 		tb/models/sdram_model.sv tb/top/xcheck_tb.sv 2> $(TOP_TB)/xcheck_build.log \
 		|| { grep -v sorry $(TOP_TB)/xcheck_build.log; echo "FAIL top-xcheck: Icarus compile"; exit 1; }
 
+# Icarus prints $error and $fatal messages and runs on, so a run passes only
+# when its log holds the PASS line and no error or fatal message.
 top-xcheck: $(TOP_TB)/xcheck.vvp
-	@vvp -n $< > $(TOP_TB)/xcheck.log 2>&1; grep -E '^(PASS|FAIL) |unknown' $(TOP_TB)/xcheck.log | head -20
-	@grep -q '^PASS top-xcheck' $(TOP_TB)/xcheck.log
+	@vvp -n $< > $(TOP_TB)/xcheck.log 2>&1; \
+	grep -iwE 'error|fatal' $(TOP_TB)/xcheck.log > $(TOP_TB)/xcheck_errors.log; \
+	if [ -s $(TOP_TB)/xcheck_errors.log ]; then \
+	  head -20 $(TOP_TB)/xcheck_errors.log; \
+	  echo "FAIL top-xcheck: $$(wc -l < $(TOP_TB)/xcheck_errors.log) error lines in $(TOP_TB)/xcheck.log"; exit 1; \
+	fi; \
+	grep -E '^(PASS|FAIL) |unknown' $(TOP_TB)/xcheck.log | head -20; \
+	grep -q '^PASS top-xcheck' $(TOP_TB)/xcheck.log || { \
+	  grep -q '^FAIL top-xcheck' $(TOP_TB)/xcheck.log || echo "FAIL top-xcheck: the run ended without a verdict"; exit 1; }

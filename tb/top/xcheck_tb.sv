@@ -122,6 +122,59 @@ module xcheck_tb;
     chip.host_send(crc);
   endtask
 
+  // HOST RESPONSE
+  logic [7:0] response [72];
+  int         failures = 0;
+
+  // Icarus 13 crashes when a task that waits writes an element of a module
+  // array through an output argument, so each byte goes through a local first.
+  task automatic take_byte(output logic [7:0] value);
+    while (chip.host_available() == 0)
+      @(posedge usb_clkout);
+    chip.host_receive(value);
+  endtask
+
+  // Sync, code, tag and length, then the payload and its check byte.
+  task automatic take_response();
+    logic [7:0] value;
+    int         length;
+    for (int i = 0; i < 5; i++) begin
+      take_byte(value);
+      response[i] = value;
+    end
+    length = (response[3] > 8'd66) ? 66 : int'(response[3]);
+    for (int i = 0; i <= length; i++) begin
+      take_byte(value);
+      response[5 + i] = value;
+    end
+  endtask
+
+  task automatic register_write(input logic [15:0] address, input logic [31:0] data);
+    logic [7:0] payload [];
+    payload = new[6];
+    payload[0] = address[7:0]; payload[1] = address[15:8];
+    for (int i = 0; i < 4; i++) payload[2 + i] = data[8*i +: 8];
+    host_frame(host_pkg::CMD_REG_WRITE, payload, 6);
+    take_response();
+    if (response[1] !== 8'h81) begin
+      $display("FAIL top-xcheck: write of %h answered with code %h", address, response[1]);
+      failures++;
+    end
+  endtask
+
+  task automatic register_read(input logic [15:0] address, output logic [31:0] data);
+    logic [7:0] payload [];
+    payload = new[2];
+    payload[0] = address[7:0]; payload[1] = address[15:8];
+    host_frame(host_pkg::CMD_REG_READ, payload, 2);
+    take_response();
+    if (response[1] !== 8'h82) begin
+      $display("FAIL top-xcheck: read of %h answered with code %h", address, response[1]);
+      failures++;
+    end
+    data = {response[8], response[7], response[6], response[5]};
+  endtask
+
   // UNKNOWN CHECKS
   int unknowns = 0;
   logic checking = 1'b0;
@@ -178,8 +231,13 @@ module xcheck_tb;
   end
 
   // RUN
-  logic [7:0] echo [];
-  logic [7:0] reply [10];
+  // Map 5 is an array map of 64 words at bank word 672. The packet ports call
+  // map 0, so the fetch-add below is the only call to it.
+  localparam logic [31:0] ARRAY_DESCRIPTOR = 32'h02A0_0202;
+
+  logic [7:0]  echo [];
+  logic [7:0]  call [];
+  logic [31:0] status;
 
   initial begin
     #1000 btn_reset_n = 1'b1;
@@ -191,7 +249,23 @@ module xcheck_tb;
 
     echo = new[4];
     echo[0] = 8'hC3; echo[1] = 8'h3C; echo[2] = 8'h5A; echo[3] = 8'hA5;
-    host_frame(8'h00, echo, 4);
+    host_frame(host_pkg::CMD_ECHO, echo, 4);
+    take_response();
+    if (response[0] !== 8'h5A || response[1] !== 8'h80 || response[5] !== 8'hC3 || response[8] !== 8'hA5) begin
+      $display("FAIL top-xcheck: echo over the host link came back wrong");
+      failures++;
+    end
+
+    // descriptor and host mode
+    register_write(16'h0054, ARRAY_DESCRIPTOR);
+    register_write(16'h1004, 32'h0000_0100);
+    status = '0;
+    for (int poll = 0; poll < 20 && status[2] !== 1'b1; poll++)
+      register_read(16'h1008, status);
+    if (status[2] !== 1'b1) begin
+      $display("FAIL top-xcheck: sequencer 0 does not enter host mode");
+      failures++;
+    end
 
     wait (dut.domain_rst_n === 8'hFF);
     $display("%t receive sides out of reset", $time);
@@ -203,22 +277,32 @@ module xcheck_tb;
     join
     #5000;
 
-    for (int i = 0; i < 10; i++)
-      if (chip.host_available() > 0)
-        chip.host_receive(reply[i]);
-    if (reply[0] !== 8'h5A || reply[1] !== 8'h80 || reply[5] !== 8'hC3 || reply[8] !== 8'hA5) begin
-      $display("FAIL top-xcheck: echo over the host link came back wrong");
-      unknowns++;
+    // one call to map 5, a fetch-add of 5 at index 3
+    call = new[34];
+    for (int i = 0; i < 34; i++) call[i] = 8'd0;
+    call[0] = 8'd4;
+    call[1] = {4'd5, engine_pkg::OP_FETCH_ADD};
+    call[2] = 8'd3;
+    call[18] = 8'd5;
+    host_frame(host_pkg::CMD_HOST_CALL, call, 34);
+    take_response();
+    if (response[1] !== 8'h83 || response[5] !== {5'd0, engine_pkg::ST_OK}
+        || {response[13], response[12], response[11], response[10], response[9], response[8], response[7],
+            response[6]} !== 64'd0) begin
+      $display("FAIL top-xcheck: fetch-add on map 5 answered code %h status %h", response[1], response[5]);
+      failures++;
     end
+    $display("%t call to map 5 answered", $time);
+
     if (dut.packet[0].port.counter_ram[0] !== 32'd3) begin
       $display("FAIL top-xcheck: port 0 counted %0d good frames, expected 3", dut.packet[0].port.counter_ram[0]);
-      unknowns++;
+      failures++;
     end
 
-    if (unknowns == 0)
+    if (unknowns == 0 && failures == 0)
       $display("PASS top-xcheck");
     else
-      $display("FAIL top-xcheck: %0d unknown control values or failed checks", unknowns);
+      $display("FAIL top-xcheck: %0d unknown control values, %0d failed checks", unknowns, failures);
     $finish;
   end
 
