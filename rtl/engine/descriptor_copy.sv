@@ -9,20 +9,32 @@ module descriptor_copy (
   output logic [19:0] read_fields
 );
 
+  // CLOCK GATE
+  // The gate opens only in a write cycle, so an ASIC copy is clocked at the
+  // register's edge and never in between. On the FPGA it is the write enable.
+  logic gated_clk, gated_enable;
+
+  clock_gate gate (
+    .clk          (clk),
+    .enable       (write),
+    .gated_clk    (gated_clk),
+    .gated_enable (gated_enable)
+  );
+
   // The entries have no reset, so they map to distributed RAM. The written
   // mask takes the device reset instead and reads an entry as zero until it
   // is written again, as the register in engine_regs does.
   logic [19:0] entries [16];
   logic [15:0] written;
 
-  always_ff @(posedge clk)
-    if (write)
+  always_ff @(posedge gated_clk)
+    if (gated_enable)
       entries[write_index] <= write_fields;
 
-  always_ff @(posedge clk or negedge cfg_rst_n)
+  always_ff @(posedge gated_clk or negedge cfg_rst_n)
     if (!cfg_rst_n)
       written <= '0;
-    else if (write)
+    else if (gated_enable)
       written[write_index] <= 1'b1;
 
   assign read_fields = written[read_index] ? entries[read_index] : 20'd0;

@@ -106,9 +106,9 @@ module hash_pipeline
   end
 
   // DESCRIPTOR
-  // Only the type, key length, size and base fields are kept. The copy is
-  // written on the ungated clock, because a write that lands while the
-  // pipeline is idle would be lost on gated_clk.
+  // Only the type, key length, size and base fields are kept. The copy takes
+  // the ungated clock and has its own gate, opened by the write, because a
+  // write that lands while the pipeline is idle would be lost on gated_clk.
   logic [19:0] winner_fields;
   logic [1:0]  winner_type;
   logic [3:0]  winner_key_length, winner_size;
