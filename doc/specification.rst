@@ -377,8 +377,9 @@ outstanding, so the return path never blocks on a reorder buffer.
 Clock gates and dividers
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every bank, hash pipeline, walker and sequencer has a clock gate, and the
-engine register block runs on a divide-by-two clock. Each wrapper gives a
+Every bank, hash pipeline, walker and sequencer has a clock gate, as does
+each hash pipeline's descriptor copy, and the engine register block runs on
+a divide-by-two clock. Each wrapper gives a
 clock and an enable. The ASIC model gates the clock with a latch and holds the
 enable high. The FPGA side passes ``clk_eng`` through and drives the enable,
 so every flop and block RAM behind it sees the same edges. The register

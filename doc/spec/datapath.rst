@@ -233,18 +233,27 @@ The strobe is the register's own write condition qualified with
 with ``bus_phase`` high, both for the latch gate of the ASIC model and for
 the clock enable of the FPGA side. Every copy therefore changes at the same
 edge and to the same value as the register, and a call selected in any cycle
-reads the same descriptor in all four pipelines. The copies are written on
-``clk_eng`` with this enable, never on the pipeline's gated clock, because
-the gate is closed while the pipeline is idle and such a write would be
-lost.
+reads the same descriptor in all four pipelines.
+
+Each copy has its own ``clock_gate`` on ``clk_eng``, enabled by
+``descriptor_write``. It must not sit behind the pipeline's gate, because that
+gate is closed while the pipeline is idle and a write would be lost. The
+latch of the ASIC gate is open while ``clk_eng`` is low, so the copy's clock
+rises at the end of exactly the cycle in which the strobe is high, which is
+the edge at which the register loads. On the FPGA the gate passes
+``clk_eng`` through and its enable is the RAM's write enable, so the netlist
+does the same as without the gate.
 
 The table has no reset, so it maps to distributed RAM (five
 ``TRELLIS_DPR16X4`` a pipeline). A 16-bit mask beside it, cleared by
 ``cfg_rst_n`` and set by each write, reads an entry as zero until it has been
 written since the device reset, which is what the register reads. A
-simulation check in ``map_engine`` compares every entry of every copy with
-the register in every cycle from the first device reset on. A difference
-is reported with ``$error``, which stops the Verilator testbenches. The first hash
+simulation check in ``map_engine`` compares every entry of every copy, and
+the fields that each pipeline reads at its read index, with the register in
+every cycle from the first device reset on. It compares with ``!==``, so an
+unknown bit in a copy is reported in the four-state run. A difference is
+reported with ``$error``, which stops the Verilator testbenches and fails
+``make top-xcheck`` through its log. The first hash
 stage selects the winner's call from the four port inputs, and the key
 select clears the bytes past the key length in the same LUTs. This select is
 cut into four key slices of 32 bits and five slices of 28 bits for the other
@@ -428,8 +437,9 @@ done bit and round-robin pointer, and the calls and results in flight are
 lost. ``ready`` is the registered AND of the banks' ``clear_done``, and every
 ``req_ready`` is low until it is set. The descriptors and the written masks
 of their copies are cleared only by the device reset. The request ports,
-crossbars and reorder buffers run on ``clk_eng`` without a gate, and so do
-the descriptor copies inside the gated hash pipelines.
+crossbars and reorder buffers run on ``clk_eng`` without a gate. The
+descriptor copies inside the hash pipelines have gates of their own, which
+open only for a descriptor write.
 
 Resources
 ~~~~~~~~~
@@ -529,3 +539,53 @@ declarations of ``build/cells/ecp5_blackboxes.v`` and synthesized with
 698ccdf and the two crossbar rows at 7bdd890. The timing of these units is
 in the engine's out-of-context run record, which predates the descriptor
 copies.
+
+Cost of the descriptor copies
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The copies pay on the FPGA and cost more on the ASIC. The register in
+``engine_regs`` keeps its 320 bits for the bus read-back, and each of the four
+copies adds 16 x 20 bits beside it. On the FPGA these bits sit in LUT RAM,
+whose read port replaces the sixteen-way select of each pipeline. The ASIC
+has no LUT RAM, so the copies become flops, and each copy still needs its own
+sixteen-way select of 20 bits (the logic that ``mux16`` was) and a write
+decoder. The ASIC therefore saves wires and no logic.
+
+.. list-table:: Four descriptor copies against the broadcast register
+   :header-rows: 1
+
+   * - Item
+     - FPGA
+     - ASIC
+   * - Copy storage
+     - 20 ``TRELLIS_DPR16X4`` more
+     - 1,280 flops more
+   * - Written masks
+     - 64 flip-flops more
+     - 64 flops more
+   * - Read select in each pipeline
+     - the RAM's read port, in place of a sixteen-way select of 20 bits
+     - a sixteen-way select of 20 bits, as before
+   * - Write decode in each copy
+     - inside the RAM
+     - a decoder of 16, added
+   * - Nets from ``engine_regs`` to the pipelines
+     - 25 in place of 320
+     - 25 in place of 320
+   * - Clock of the copy
+     - ``clk_eng``, with ``descriptor_write`` as the write enable
+     - the copy's own gated clock, which rises only at a write
+
+On the FPGA each hash pipeline alone took 117 LUT4, 80 PFUMX and 60 L6MUX21
+fewer and five ``TRELLIS_DPR16X4`` and 16 flip-flops more (the synthesis
+above, 698ccdf against fd041f4), so the four save 468 LUT4, 320 PFUMX and 240
+L6MUX21. On the ASIC the 1,344 added flops are clocked only at a descriptor
+write, through the copy's own gate.
+
+With that gate (commit 8f054f2) the synthesis of ``hash_pipeline`` alone
+described above gives 1,170 LUT4, and its other counts are those of the
+table. The gate changes no logic on the FPGA. Yosys proves the FPGA side of
+``descriptor_copy`` at 8f054f2 equal to the form without the gate (``proc``,
+``flatten`` and ``memory_map`` of both, then ``equiv_make``, ``equiv_simple
+-seq 2``, ``equiv_induct`` and ``equiv_status -assert``, 356 of 356 cells
+proven), so the five LUT4 fewer come from the mapping of the same logic.
