@@ -476,9 +476,14 @@ fault, an FT232H or SDRAM model error and a reset-rule fault.
      - 40
    * - ``top-xcheck`` (Icarus)
      - from reset, with three UDP frames on each port and an echo on the host
-       link. No pin output, no request port valid or ready, no bus select or
-       acknowledge and no reset is unknown once checking starts (2 us after
-       ``ready``), and port 0 counts its three frames
+       link. Before the frames the host writes the descriptor of map 5 (an
+       array map of 64 words at bank word 672) and sets host mode, and after
+       them it makes one fetch-add on map 5, the only call to that map, which
+       must be answered ok with the value 0. No pin output, no request port
+       valid or ready, no bus select or acknowledge and no reset is unknown
+       once checking starts (2 us after ``ready``), and port 0 counts its
+       three frames. Icarus runs on after ``$error``, so the run also fails
+       on any error or fatal message in its log
      -
 
 ``make top-test`` runs the CI set and ``make top-full`` the same tests at
@@ -629,7 +634,8 @@ The figures below come from ``make top-test``, ``make top-full`` and
        left from the first. At ``198019a`` it repeats the words of the first
        and the trace is exact
    * - ``top-xcheck``
-     - no unknown value
+     - no unknown value and no error message. The fetch-add on map 5 is
+       answered at 29.96 us (at ``8f054f2``)
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
@@ -651,6 +657,14 @@ before a change.
      - ``r8_engine_reset``, engine-port reset rule
    * - ``req_valid`` of the speed bridge loses its reset
      - ``top-xcheck``, unknown ``req_valid`` and ``req_ready``
+   * - every descriptor copy writes bit 0 of its entry as x
+     - ``top-xcheck``, 37,093 error lines of the copy check, and the call
+       to map 5 is never answered. With the check's earlier ``!=`` the log
+       holds no error line
+   * - ``descriptor_copy`` reports an ``$error`` at every write and does
+       nothing else
+     - ``top-xcheck``, four error lines, while the bench itself prints its
+       PASS line
    * - the bridge compares only bits 3:0 of the host call port with 4
      - ``host_port_rule``, the calls to ``0x14``, ``0x24``, ``0x84`` and
        ``0xF4`` are answered ``0x83`` and overwrite the counted element

@@ -366,6 +366,12 @@ Each check was run once against a copy of the RTL with one fault planted
      - the pipeline's park check, in ``packet_priority`` and ``mixed``
    * - a pair's bank flag stuck at the lower bank
      - the crossbar's flag check, in ``packet_priority`` and ``mixed``
+   * - every descriptor copy reads its entry without the written mask
+     - the copy check's comparison of the read fields, in ``regs`` (cycle
+       1,961) and ``descriptor_copies`` (cycle 3,492)
+   * - the clock gate of every descriptor copy opens one cycle after the
+       write
+     - the copy check, in ``regs`` (cycle 536)
 
 Contract notes
 ~~~~~~~~~~~~~~
