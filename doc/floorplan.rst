@@ -125,7 +125,9 @@ pair of sites. When the regions are switched on, it also constrains logic and
 block RAM cells (``TRELLIS_COMB``, ``TRELLIS_FF``, ``TRELLIS_RAMW``,
 ``DP16KD``) to rectangular regions. I/O cells are never
 constrained, because they are fixed at their pins and a region that misses
-one stalls legalisation.
+one stalls legalisation. The block RAMs that the script fixes are left out of
+every region as well, because a region need not hold their sites. The stores
+of lanes 2 and 3 sit on row 82, below the lanes region.
 
 Each bank has a region around its run of block RAM sites, four columns wider
 than the run on each side. It holds the bank controller with its LPM walker,
@@ -199,8 +201,9 @@ them only in that case.
      - 40 to 80
 
 The script prints the cells and sites of every region and of the union of
-all regions. It fails when a region holds more cells of a type than it has
-free sites, and when a region that is not skipped matches no cell.
+all regions, counting neither the fixed block RAMs nor their sites. It fails
+when a region holds more cells of a type than it has free sites, and when a
+region that is not skipped matches no cell.
 
 A core region for the crossbars, hash pipelines, reorder lanes and registers
 between the bank rows was also tried on the engine alone. The static placer

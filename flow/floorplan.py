@@ -145,9 +145,11 @@ for region, (box, _) in REGIONS.items():
     ctx.createRectangularRegion(region, *box)
     boxes[region] = box
 
+# Fixed cells are left out of every region, because a region need not hold
+# their sites (lanes 2 and 3 sit on row 82, below the lanes region).
 members = {region: {} for region in boxes}
 for name, cell in ctx.cells:
-    if cell.type not in PLACEABLE:
+    if cell.type not in PLACEABLE or name in fixed_cells:
         continue
     if name in owner:
         region = f"bank{owner[name]}"
@@ -156,12 +158,11 @@ for name, cell in ctx.cells:
         if region is None:
             continue
     ctx.constrainCellToRegion(name, region)
-    if name not in fixed_cells:
-        members[region][cell.type] = members[region].get(cell.type, 0) + 1
+    members[region][cell.type] = members[region].get(cell.type, 0) + 1
 
 # CAPACITY
-# The fixed bank block RAMs and their sites are left out of the counts, so a
-# region is checked against the sites that are still free.
+# The fixed sites are left out of the counts, so a region is checked against
+# the sites that are still free.
 capacity = {region: {} for region in boxes}
 union = {}
 for bel in ctx.getBels():
