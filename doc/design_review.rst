@@ -777,7 +777,9 @@ and routing are not checked here. The cases that held are:
        register's entry at its read index in every cycle, beside the entry
        comparison.
      - The scratch build above, which the check must then stop
-     - open
+     - fixed. At f1bd551 the check stops that build in ``regs`` at cycle
+       1,961 and in ``descriptor_copies`` at cycle 3,492, and ``make
+       engine-test`` passes
    * - I2
      - The four-state run cannot show an unknown descriptor copy. It writes
        no descriptor, so the copies are read only through a zero mask. The
@@ -789,8 +791,12 @@ and routing are not checked here. The cases that held are:
      - The check compares with ``!==``, ``make top-xcheck`` fails on any
        error message in its log, and the four-state run programs one
        descriptor and makes one call to that map.
-     - ``make top-xcheck``
-     - open
+     - ``make top-xcheck``, and a planted ``$error`` that it must fail on
+     - fixed. The run writes the descriptor of map 5 and makes one fetch-add
+       on it, answered ok at 29.96 us, and passes at 8f054f2. It failed on
+       a planted ``$error`` (four error lines, while the bench printed its
+       PASS line), and on copies that write bit 0 as x (37,093 error lines,
+       none with ``!=``)
    * - I3
      - The write port is a new single-cycle path of ``clk_eng`` that
        crosses the die. It runs from the bus registers of ``host_command``
@@ -828,7 +834,10 @@ and routing are not checked here. The cases that held are:
        which is a clock enable on the FPGA and changes nothing there. The
        datapath specification states the ASIC cost beside the FPGA figures.
      - ``make engine-equiv``
-     - open
+     - fixed at 8f054f2. ``make engine-equiv`` is identical between the two
+       forms (``mixed`` 15,041 and ``reset`` 10,790 cycles), Yosys proves
+       the FPGA side of the copy equal to the form without the gate, and a
+       gate that opens one cycle late stops ``regs`` at cycle 536
    * - I5
      - With ``FLOORPLAN_SHELL_REGIONS=1`` every ``DP16KD`` named
        ``engine.lane[l]`` is constrained to region ``lanes`` (rows 40 to
@@ -840,7 +849,14 @@ and routing are not checked here. The cases that held are:
      - The lanes region reaches row 82, or fixed cells are left out of
        every region.
      - A pre-place run of ``flow/floorplan.py`` with the shell regions on
-     - open
+     - fixed, fixed cells are left out of every region. The script of
+       cbfe3a9 and that of de4fbfb were run on the packed image of d002551
+       (``nextpnr-ecp5 --run``, no placement) through a context that
+       records the constraints. With the shell regions the earlier script
+       constrained the eight lane block RAMs, four of them outside
+       ``lanes``, and the new one constrains none of the 128 fixed cells.
+       Both fix the same 128 cells on the same sites with the regions off,
+       shell, bank or both on
    * - I6
      - ``doc/floorplan.rst`` said that the reorder buffers sit between rows
        46 and 70 and that the script fixes only the bank block RAMs, and it
