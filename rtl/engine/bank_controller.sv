@@ -11,6 +11,8 @@ module bank_controller
   /* verilator lint_off UNUSEDSIGNAL */
   input  bank_call_t  in_call,        // the bank field is this bank's own number
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        next_load,      // in_call takes a new call at the coming edge
+  input  logic [7:0]  next_bucket,    // bucket of that call
   output logic        out_valid,
   input  logic        out_ready,
   output result_t     out_result,
@@ -222,6 +224,25 @@ module bank_controller
   assign exec_operand = call_operand[exec_slot];
   assign exec_compare = call_compare[exec_slot];
 
+  // BUCKET MATCH
+  // The bucket compare of the accept cycle is made one cycle ahead, against the call that in_call will hold,
+  // and registered. A slot taken by this cycle's accept is compared with its new bucket. The register runs on
+  // the ungated clk, like the bank stage in front of in_call, so that bucket_match[s] equals
+  // slot_bucket[s] == in_bucket in every cycle after the first edge out of reset.
+  logic [7:0] bucket_match, slot_taken, hold_match, load_match;
+  logic       accept;
+  logic [2:0] free_slot;
+
+  always_comb
+    for (int s = 0; s < 8; s++) begin
+      slot_taken[s] = accept && free_slot == 3'(s);
+      hold_match[s] = slot_taken[s] || slot_bucket[s] == in_bucket;
+      load_match[s] = slot_taken[s] ? in_bucket == next_bucket : slot_bucket[s] == next_bucket;
+    end
+
+  always_ff @(posedge clk)
+    bucket_match <= next_load ? load_match : hold_match;
+
   // ACCEPT AND HAZARD CHECK
   // A new call is compared with its chain predecessor in the accept cycle, with the fields read from the
   // entry copy of the call table at the tail. The same compare serves a call accepted behind the executing
@@ -229,9 +250,9 @@ module bank_controller
   // registered.
   logic         walker_stalled, walker_grant;
   logic [1:0]   in_kind;
-  logic         in_chain, chained, follow_here, accept, accept_follow, entry_same;
+  logic         in_chain, chained, follow_here, accept_follow, entry_same;
   logic [7:0]   chain_match;
-  logic [2:0]   free_slot, tail;
+  logic [2:0]   tail;
   logic [2:0]   accept_state;
   call_entry_t  pred_entry;
   logic [127:0] pred_key;
@@ -257,7 +278,7 @@ module bank_controller
     in_chain = in_kind == KIND_HASH || in_kind == KIND_ARRAY;
 
     for (int s = 0; s < 8; s++)
-      chain_match[s] = slot_tail[s] && used[s] && slot_bucket[s] == in_bucket;
+      chain_match[s] = slot_tail[s] && used[s] && bucket_match[s];
     chained = in_chain && chain_match != 8'd0;
     tail    = first_one(chain_match);
 
@@ -1029,6 +1050,10 @@ module bank_controller
         $error("bank %0d: read data landed on a held capture", BANK);
       if (push && !(out_valid && out_ready) && queue_count == 5'(BANK_OUT_DEPTH))
         $error("bank %0d: output queue overflow", BANK);
+      if (in_valid)
+        for (int s = 0; s < 8; s++)
+          if (slot_tail[s] && used[s] && bucket_match[s] != (slot_bucket[s] == in_bucket))
+            $error("bank %0d: registered bucket match of tail slot %0d differs from the compare", BANK, s);
     end
 `endif
 

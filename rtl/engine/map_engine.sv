@@ -209,11 +209,12 @@ module map_engine
     // selects from, while the accept logic behind it sits with the bank's
     // block RAMs. A stage of plain flops lets each be placed beside its own
     // logic, at one cycle of latency.
-    logic       stage_valid;
+    logic       stage_valid, stage_load;
     bank_call_t stage_call;
     logic       controller_ready;
 
     assign bank_in_ready[b] = !stage_valid || controller_ready;
+    assign stage_load       = bank_in_ready[b] && bank_in_valid[b];
 
     always_ff @(posedge clk or negedge bank_rst_n[b])
       if (!bank_rst_n[b])
@@ -222,7 +223,7 @@ module map_engine
         stage_valid <= bank_in_valid[b];
 
     always_ff @(posedge clk)
-      if (bank_in_ready[b] && bank_in_valid[b])
+      if (stage_load)
         stage_call <= bank_in_call[b];
 
     bank_controller #(.BANK(b)) controller (
@@ -231,6 +232,8 @@ module map_engine
       .in_valid     (stage_valid),
       .in_ready     (controller_ready),
       .in_call      (stage_call),
+      .next_load    (stage_load),
+      .next_bucket  (bank_in_call[b].word[9:2]),
       .out_valid    (bank_out_valid[b]),
       .out_ready    (bank_out_ready[b]),
       .out_result   (bank_out_result[b]),
