@@ -363,7 +363,8 @@ module bank_controller
     for (int s = 0; s < 8; s++)
       if ((park_same[s] || park_new[s]) && slot_pred[s] == exec_slot)
         follow_soon = exec_valid;
-    if (accept && in_chain && exec_valid && slot_tail[exec_slot] && bucket_of(exec_word) == in_bucket)
+    // An executing tail's word lies in its slot's bucket, so its chain match stands for a compare with exec_word
+    if (accept && in_chain && exec_valid && chain_match[exec_slot])
       follow_soon = 1'b1;
 
     select_held = capture_move || (select_valid && follow_any) || bad_load;
@@ -1054,6 +1055,8 @@ module bank_controller
         for (int s = 0; s < 8; s++)
           if (slot_tail[s] && used[s] && bucket_match[s] != (slot_bucket[s] == in_bucket))
             $error("bank %0d: registered bucket match of tail slot %0d differs from the compare", BANK, s);
+      if (exec_valid && slot_tail[exec_slot] && bucket_of(exec_word) != slot_bucket[exec_slot])
+        $error("bank %0d: executing tail slot %0d has a word outside its bucket", BANK, exec_slot);
     end
 `endif
 
