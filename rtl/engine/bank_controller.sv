@@ -224,24 +224,33 @@ module bank_controller
   assign exec_operand = call_operand[exec_slot];
   assign exec_compare = call_compare[exec_slot];
 
-  // BUCKET MATCH
-  // The bucket compare of the accept cycle is made one cycle ahead, against the call that in_call will hold,
-  // and registered. A slot taken by this cycle's accept is compared with its new bucket. The register runs on
-  // the ungated clk, like the bank stage in front of in_call, so that bucket_match[s] equals
-  // slot_bucket[s] == in_bucket in every cycle after the first edge out of reset.
-  logic [7:0] bucket_match, slot_taken, hold_match, load_match;
-  logic       accept;
-  logic [2:0] free_slot;
+  // CHAIN MATCH
+  // The tail match of the accept cycle is formed one cycle ahead, from the slots as this edge leaves them and
+  // the call that in_call will then hold, and registered. The register runs on the ungated clk like the bank
+  // stage, so chain_match[s] equals slot_tail[s] && used[s] && slot_bucket[s] == in_bucket in every cycle
+  // from the first edge after reset. While the gate is off no slot is used and none is taken.
+  logic [7:0] chain_match, chain_next, tail_next, slot_taken, hold_match, load_match;
+  logic       accept, in_chain, chained;
+  logic [2:0] free_slot, tail;
 
   always_comb
     for (int s = 0; s < 8; s++) begin
       slot_taken[s] = accept && free_slot == 3'(s);
+
+      if (slot_taken[s])
+        tail_next[s] = in_chain;
+      else if ((exec_valid && exec_slot == 3'(s)) || (accept && chained && tail == 3'(s)))
+        tail_next[s] = 1'b0;
+      else
+        tail_next[s] = slot_tail[s] && used[s];
+
       hold_match[s] = slot_taken[s] || slot_bucket[s] == in_bucket;
       load_match[s] = slot_taken[s] ? in_bucket == next_bucket : slot_bucket[s] == next_bucket;
+      chain_next[s] = tail_next[s] && (next_load ? load_match[s] : hold_match[s]);
     end
 
   always_ff @(posedge clk)
-    bucket_match <= next_load ? load_match : hold_match;
+    chain_match <= chain_next;
 
   // ACCEPT AND HAZARD CHECK
   // A new call is compared with its chain predecessor in the accept cycle, with the fields read from the
@@ -250,9 +259,7 @@ module bank_controller
   // registered.
   logic         walker_stalled, walker_grant;
   logic [1:0]   in_kind;
-  logic         in_chain, chained, follow_here, accept_follow, entry_same;
-  logic [7:0]   chain_match;
-  logic [2:0]   tail;
+  logic         follow_here, accept_follow, entry_same;
   logic [2:0]   accept_state;
   call_entry_t  pred_entry;
   logic [127:0] pred_key;
@@ -277,10 +284,9 @@ module bank_controller
       endcase
     in_chain = in_kind == KIND_HASH || in_kind == KIND_ARRAY;
 
-    for (int s = 0; s < 8; s++)
-      chain_match[s] = slot_tail[s] && used[s] && bucket_match[s];
+    // A bucket has one tail, so chain_match is zero or one-hot
     chained = in_chain && chain_match != 8'd0;
-    tail    = first_one(chain_match);
+    tail    = {|(chain_match & 8'hF0), |(chain_match & 8'hCC), |(chain_match & 8'hAA)};
 
     // The call and its predecessor share the bucket, so two array words differ at most in bits 1:0
     entry_same  = pred_entry.kind == in_kind && pred_entry.map == in_map
@@ -1053,8 +1059,12 @@ module bank_controller
         $error("bank %0d: output queue overflow", BANK);
       if (in_valid)
         for (int s = 0; s < 8; s++)
-          if (slot_tail[s] && used[s] && bucket_match[s] != (slot_bucket[s] == in_bucket))
-            $error("bank %0d: registered bucket match of tail slot %0d differs from the compare", BANK, s);
+          if (chain_match[s] != (slot_tail[s] && used[s] && slot_bucket[s] == in_bucket))
+            $error("bank %0d: registered chain match of slot %0d differs from the compare", BANK, s);
+      if (in_valid && (chain_match & (chain_match - 8'd1)) != 8'd0)
+        $error("bank %0d: two tails match the bucket of the offered call", BANK);
+      if (walker_grant && slot_tail[walker_slot])
+        $error("bank %0d: a walk result frees tail slot %0d", BANK, walker_slot);
       if (exec_valid && slot_tail[exec_slot] && bucket_of(exec_word) != slot_bucket[exec_slot])
         $error("bank %0d: executing tail slot %0d has a word outside its bucket", BANK, exec_slot);
     end
