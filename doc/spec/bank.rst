@@ -4,10 +4,11 @@ Bank pipeline
 Each ``bank_controller`` holds eight call slots, the hazard chains, a reader,
 the capture and select views, the atomic ALU, a write-back register and a
 16-entry output queue in front of three ``sram_dp_1024x72`` macros. Banks 0
-and 4 also contain an ``lpm_walker``. Every flop runs behind the bank's own
-clock gate, which is enabled while the clear runs, while a call is offered or
-held, while the output queue is not empty and while the write-back register
-is full.
+and 4 also contain an ``lpm_walker``, which has a clock gate of its own. The
+chain match register runs on the ungated clock (see Chains). Every other flop
+runs behind the bank's own clock gate, which is enabled while the clear runs,
+while a call is offered or held, while the output queue is not empty and
+while the write-back register is full.
 
 Port B of the SRAM serves walker reads, and write-back whenever the walker
 leaves it. Port A serves write-back while port B is held for the walker. The
@@ -31,7 +32,8 @@ cycle in which ``in_valid`` and ``in_ready`` are both high.
      - Work
    * - 0
      - accept
-     - bucket check against every held slot, call written into a free slot
+     - tail taken from the registered chain match, entry compare with the
+       tail, call written into a free slot
    * - 1
      - read 1
      - reader issues words 0 and 1 of the bucket on ports A and B, and
@@ -170,9 +172,44 @@ The bucket (``word[9:2]``) is the unit of every hazard. A new hash or array
 call whose bucket matches a held tail is placed behind that tail. Bad calls,
 LPM lookups and fences never join a chain.
 
+The bucket compare is made one cycle before the accept cycle. The bank stage
+in front of the bank tells the bank whether it loads a call at the coming
+edge, and the bucket of that call.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Meaning
+   * - ``next_load``
+     - 1
+     - the bank stage loads a new call at the coming edge
+   * - ``next_bucket``
+     - 8
+     - bucket of the call that the stage loads
+
+From these, and from the slot registers as the coming edge will leave them,
+the bank forms the next value of ``chain_match`` and registers it. In every
+cycle from the first clock edge after reset is asserted, for every slot
+``s``::
+
+   chain_match[s] == slot_tail[s] && used[s] && slot_bucket[s] == in_bucket
+
+The slot written by an accept is compared with its new bucket before the
+register, so a call of the same bucket right behind it finds it as the tail.
+The register runs on the ungated clock, like the bank stage, so it sees every
+edge at which ``in_call`` can change. While the bank's gate is off no slot is
+used and none is taken, so the register loads zero, as the compare gives.
+
+A bucket has at most one tail, so ``chain_match`` is zero or one-hot and the
+tail is an OR of its bits. The testbench stops when ``chain_match`` differs
+from the compare above on any slot while ``in_valid`` is high, when two of
+its bits are set, or when a walk result frees a tail.
+
 In the accept cycle the kind, map and key (array: word bits 1:0) of a
 chained call are compared with those of its predecessor, read from the entry
-copy of the call table at the tail that the bucket compare found. Unless it
+copy of the call table at the tail that the chain match gives. Unless it
 follows at once (below), the call is parked as new with the result
 registered, and in the next cycle it becomes park same or park other. If the
 predecessor executes in that cycle and the entry is the same, the call
@@ -260,7 +297,7 @@ in the next cycle. The select register counts as free unless it will hold a
 call and a follower may execute in the next cycle. A follower is assumed
 possible when a parked call (park same or park new) of the executing call
 exists, or when a call of the executing call's bucket is accepted while the
-executing call is a tail. The check is conservative on the second case and costs at most a cycle
+executing call is a tail (its bit of ``chain_match``). The check is conservative on the second case and costs at most a cycle
 of reading.
 
 Reader wait limit

@@ -228,7 +228,7 @@ module bank_controller
   // The tail match of the accept cycle is formed one cycle ahead, from the slots as this edge leaves them and
   // the call that in_call will then hold, and registered. The register runs on the ungated clk like the bank
   // stage, so chain_match[s] equals slot_tail[s] && used[s] && slot_bucket[s] == in_bucket in every cycle
-  // from the first edge after reset. While the gate is off no slot is used and none is taken.
+  // from the first edge after reset is asserted. While the gate is off no slot is used and none is taken.
   logic [7:0] chain_match, chain_next, tail_next, slot_taken, hold_match, load_match;
   logic       accept, in_chain, chained;
   logic [2:0] free_slot, tail;
