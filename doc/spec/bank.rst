@@ -205,7 +205,10 @@ used and none is taken, so the register loads zero, as the compare gives.
 A bucket has at most one tail, so ``chain_match`` is zero or one-hot and the
 tail is an OR of its bits. The testbench stops when ``chain_match`` differs
 from the compare above on any slot while ``in_valid`` is high, when two of
-its bits are set, or when a walk result frees a tail.
+its bits are set, when a walk result frees a tail, or when an executing
+tail's word lies outside its slot's bucket (the reader's start rule reads
+the executing slot's bit of ``chain_match`` in place of a compare with
+``exec_word``).
 
 In the accept cycle the kind, map and key (array: word bits 1:0) of a
 chained call are compared with those of its predecessor, read from the entry
