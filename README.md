@@ -32,9 +32,10 @@ nextpnr-ecp5 0.11, Verilator 5.046, Icarus Verilog 13, g++ 12 and Python 3.
 | Command | What it runs |
 |---|---|
 | `bash .ci/run` | the CI set below, ending with `N passed, N failed` |
-| `make ci` | lint, the check of the elaborated image for unknown constants, pin check, documents, model tests, engine tests, unit tests, host and trace tests, sequencer tests, top-level tests, four-state run, synthesis and pack, planted bugs, the checks of the place-and-route report on small blocks |
+| `make ci` | lint, the check of the elaborated image for unknown constants, pin check, documents, model tests, engine tests, the engine lockstep check, unit tests, host and trace tests, sequencer tests, top-level tests, four-state run, synthesis and pack, planted bugs, the checks of the place-and-route report on small blocks |
 | `make engine-rates` | full-length engine rate runs (1,000,000 calls each) |
 | `make engine-equiv` | ASIC against FPGA wrapper sides, cycle for cycle |
+| `make engine-lockstep` | the engine against the RTL of a reference commit (`REF`, default de4fbfb), every output in every cycle (in CI) |
 | `make coverage` | line coverage of the RTL over the CI simulations |
 | `make top-full` | longer top-level runs |
 | `make model` | Murphi protocol models (needs Debian's `rumur`, which `make deps` installs) |
@@ -60,6 +61,13 @@ netlist, placements and reports as the `make full` of d002551
 (`runs/fifth_pnr.md`), so the records of that run describe the release too.
 `bash .ci/run` passes at 8aa8683, after which only documents changed up to
 the release (see *What has run*).
+
+The commits after release 1.0 add `make engine-lockstep`, close review rows
+I1, I2, I4 and I5, and register the bank's chain match one cycle ahead of
+the accept cycle (`runs/bank_accept.md`). The engine runs cycle for cycle as
+at de4fbfb (`make engine-lockstep`, six seeds of about 152,000 cycles). These
+commits have not been placed and routed at full size, and the figures of
+the tables below are those of the release.
 
 ### Targets of the requirements
 
@@ -205,17 +213,21 @@ each.
   three seeds at 2fb6f04 against the unit goal of 66.7 MHz. Its worst path
   is inside bank 7's accept cycle, from the bank stage through the bucket
   compare and the key compare to the bank enable, about 20 ns with 16 to
-  17 ns of routing (`runs/engine_floorplan.md`). Splitting that compare
-  over two cycles with a bypass is the next step and has not been tried.
+  17 ns of routing (`runs/engine_floorplan.md`). Since release 1.0 the
+  bank registers its chain match one cycle ahead with a bypass, cycle for
+  cycle as before, and the engine alone on seed 1 goes from 53.34 to
+  57.22 MHz, still short of 66.7 MHz and still limited by bank 7's accept
+  cycle, 17.48 ns with 14.38 ns of routing (`runs/bank_accept.md`). The
+  change has not been placed and routed in the full image, so its effect
+  on bank 2's routed path there is not known.
 - The shell regions of the floorplan (`FLOORPLAN_SHELL_REGIONS=1`), which
   keep the sequencers, trace store, bridge and packet ports near their pins,
   stalled the static placer's strict legalisation for more than fifteen
   minutes on two tries and are off by default. The bank regions
   (`FLOORPLAN_BANK_REGIONS=1`) raised the engine's placement estimate but
-  routed more slowly, and are off too. With the shell regions on, the
-  reorder block RAMs of lanes 2 and 3, fixed on row 82, lie outside the
-  `lanes` region (rows 40 to 80), and the script does not report it (review
-  row I5).
+  routed more slowly, and are off too. Cells with a fixed site are left
+  out of every region (review row I5). No committed test runs
+  `flow/floorplan.py`.
 - Which block RAM sites near the engine are left free moves the placement
   of the right-hand packet ports' receive logic. With the reorder stores on
   sites 33 to 36 of rows 46 and 70, packet port 3's speed bridge RAMs went
@@ -243,21 +255,29 @@ each.
 ### Engine
 
 - The descriptor copies of the hash pipelines (`runs/descriptor_copy.md`)
-  cost the ASIC form 4 x 320 storage bits and 64 mask flops on the ungated
-  `clk_eng`, beside the register that the bus reads back, and save no logic
-  there. They take wire out of the FPGA image only (review row I4).
-- The simulation check of those copies rebuilds each entry from the copy's
-  own array and written mask instead of watching its read output, so a
-  fault on the read side escapes it. The engine test `descriptor_copies`
-  fails on a read that ignores the written mask (review row I1).
-- The four-state run writes no descriptor and the copy check compares with
-  `!=`, so an unknown copy entry would not show there, and `make top-xcheck`
-  passes on its own PASS line without searching its log for `$error`
-  (review row I2).
+  cost the ASIC form 1,280 storage bits and 64 mask flops beside the
+  register that the bus reads back, and save no logic there. Since release
+  1.0 each copy has its own clock gate, opened by the write (review row
+  I4). They take wire out of the FPGA image only.
+- The copy check compares each pipeline's read fields with the register
+  (review row I1). In four-state simulation it passes when the read index
+  itself is unknown, because an unknown value matches an unknown one under
+  `!==`.
+- `make top-xcheck` now fails on any log line with the word "error" or
+  "fatal" (review row I2), so a harmless message with either word will
+  fail it too. Icarus 13 crashed on a waiting task that writes an element
+  of a module array through an output argument, which the four-state
+  bench avoids.
+- `make engine-lockstep` compares the data fields of each output only
+  while its valid is high, runs the ASIC form only from an all-zero start,
+  and never rewrites the descriptor of map 7, programs maps 12 to 15 or
+  pulses the device reset alone. A planted fault in the key compare of
+  the accept cycle was caught by three of its six seeds. The reference
+  commit (`REF`, de4fbfb) must be moved on when a change alters a cycle on
+  purpose.
 - The copies' write port is a single-cycle `clk_eng` path from the host
   bridge's bus registers through the decode in `engine_regs` to all four
-  pipelines. It meets 20 ns on seeds 4, 5 and 2 of d002551 (seed 2 routed
-  beyond the limit), where the worst
+  pipelines. It meets 20 ns on seeds 4, 5 and 2 of de4fbfb, where the worst
   `clk_eng` path lies inside bank 2, but the path has no margin of its own
   reported (review row I3).
 - Yosys's `read_slang` reads a select by a negative constant, even inside a
