@@ -67,7 +67,9 @@ I1, I2, I4 and I5, and register the bank's chain match one cycle ahead of
 the accept cycle (`runs/bank_accept.md`). The engine runs cycle for cycle as
 at de4fbfb (`make engine-lockstep`, six seeds of about 152,000 cycles). These
 commits have not been placed and routed at full size, and the figures of
-the tables below are those of the release.
+the tables below are those of the release. `make synth` at 98d8370, whose
+RTL is that of the head, gives 59,254 LUTs, 46,517 flip-flops and 183 block
+RAMs (346 LUTs and 64 flip-flops more than the release).
 
 ### Targets of the requirements
 
