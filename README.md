@@ -146,7 +146,10 @@ but clk_eng, on bank 2's accept cycle (20.55 ns). Seed 2 finished about
 - `bash .ci/run` in a fresh clone with an empty HOME at commit d002551:
   171 passed, 0 failed, in 16 minutes on this machine beside the
   synthesis and simulations of a `make full`, and again at 8aa8683, after
-  which only documents changed: 171 passed, 0 failed.
+  which only documents changed: 171 passed, 0 failed. At f165d18, the
+  record of release 1.0: 171 passed, 0 failed. At d330994, with the
+  commits after the release and the lockstep check: 179 passed, 0 failed,
+  in about 16 minutes.
 
 ### Resources
 
