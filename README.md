@@ -224,7 +224,10 @@ each.
   57.22 MHz, still short of 66.7 MHz and still limited by bank 7's accept
   cycle, 17.48 ns with 14.38 ns of routing (`runs/bank_accept.md`). The
   change has not been placed and routed in the full image, so its effect
-  on bank 2's routed path there is not known.
+  on bank 2's routed path there is not known. The engine alone took
+  2,020 s of routing against 1,455 s before it, on one seed, so the change
+  may lengthen the routing of the image, whose seed 2 already ends within
+  about 740 s of the flow's limit.
 - The shell regions of the floorplan (`FLOORPLAN_SHELL_REGIONS=1`), which
   keep the sequencers, trace store, bridge and packet ports near their pins,
   stalled the static placer's strict legalisation for more than fifteen
