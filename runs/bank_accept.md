@@ -133,6 +133,25 @@ Info: 3.10 ns logic, 14.38 ns routing
 
 The accept cycle still sets the engine's Fmax alone. On both netlists the placer puts bank 7's slot registers and accept logic around rows 33 to 49 and its call table beside its block RAMs on row 70. The path crosses that gap twice, 3.61 ns from the tail to the key copy and 2.56 ns from `entry_same` back, so the remaining fix lies in placement more than in logic. Every path into `chain_match` is at most 11.03 ns (from `clearing` through the accept decision), and no path through the crossbar's bank input register is longer than 11.22 ns (11.61 ns on de4fbfb), so the look-ahead from the crossbar is far from the limit here. Routing took 2,020 s against 1,455 s.
 
+## Whole image placed
+
+The whole image of 98d8370 (the head RTL after release 1.0, `make synth`)
+was placed on seeds 4 and 3 with the options of `flow/pnr.sh` and
+`--no-route`, against the same seeds of release 1.0. The wirelength is
+nextpnr's own at the end of placement, and the Fmax figures are its
+estimates after placement, which routing beat by 16 to 33 % on earlier
+netlists.
+
+| RTL | Seed | Wirelength | clk_eng | rgmii2_rxc | rgmii3_rxc | usb_clkout |
+|---|---|---|---|---|---|---|
+| de4fbfb (release) | 4 | 573,769 | 40.23 | 119.47 | 122.96 | 95.19 |
+| 98d8370 | 4 | 582,044 | 44.03 | 126.01 | 125.87 | 68.03 |
+| de4fbfb (release) | 3 | 581,662 | 38.41 | 96.48 | 111.32 | 90.85 |
+| 98d8370 | 3 | 576,738 | 47.76 | 122.19 | 113.68 | 98.29 |
+
+Neither placement was routed, so the routed clk_eng and the routing time
+of the new netlist are not known.
+
 ## Not run or not checked
 
 - No full-size place and route, so the figure that matters (bank 2 in the routed image) is not known. The engine alone was run on one seed.
