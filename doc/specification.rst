@@ -69,10 +69,21 @@ Every call returns a status and a 64-bit value.
      - bad call
      - bad call
      - ok, once every earlier walk of the walker has finished
-   * - 9 to 15
-     - and, or, xor, fetch-and, fetch-or, fetch-xor, exchange
-     - bad call in this release
-     - bad call in this release
+   * - 9, 10, 11
+     - and, or, xor
+     - applies the operation to the value with the operand and returns 0,
+       else not found
+     - as hash, never not found
+     - bad call
+   * - 12, 13, 14
+     - fetch-and, fetch-or, fetch-xor
+     - as and, or and xor, but returns the old value
+     - as hash, never not found
+     - bad call
+   * - 15
+     - exchange
+     - writes the operand and returns the old value, else not found
+     - as hash, never not found
      - bad call
 
 .. list-table:: Status codes
@@ -102,6 +113,78 @@ Every call returns a status and a 64-bit value.
 
 A call is also a bad call when its map's type is none, or when an array index
 is at or past the array's length. A bad call changes nothing.
+
+Atomic codes
+~~~~~~~~~~~~
+
+Fetch-add, compare-exchange and codes 9 to 15 are the atomic codes. They
+follow the 64-bit atomic operations of the BPF Instruction Set Architecture
+(RFC 9669, section 5.3, Atomic Operations), with the map entry's value in
+place of the memory word and the operand in place of the source register.
+
+- Without the fetch flag there, the source register is left unchanged, so
+  and, or and xor return ok with value 0.
+- The fetch codes, exchange and compare-exchange return the value as it was
+  before the call.
+- Exchange writes the operand whatever the old value was.
+- Only compare-exchange reads the compare field. The other codes ignore it.
+- Every atomic code except a failed compare-exchange writes the entry, even
+  where the value does not change (an and with all ones, an exchange with the
+  same value).
+- The instructions act on an element that exists, so an atomic code on an
+  absent hash key returns not found with value 0 and inserts nothing. Only
+  update and insert create a hash entry.
+
+.. list-table:: Atomic codes on a present entry, value ``v`` and operand ``x``
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - New value
+     - Returned value
+   * - 5
+     - fetch-add
+     - ``v + x`` modulo 2^64
+     - ``v``
+   * - 6
+     - compare-exchange
+     - ``x`` if ``v`` equals the compare field, else unchanged
+     - ``v``, with status compare failed when unchanged
+   * - 9
+     - and
+     - ``v & x``
+     - 0
+   * - 10
+     - or
+     - ``v | x``
+     - 0
+   * - 11
+     - xor
+     - ``v ^ x``
+     - 0
+   * - 12
+     - fetch-and
+     - ``v & x``
+     - ``v``
+   * - 13
+     - fetch-or
+     - ``v | x``
+     - ``v``
+   * - 14
+     - fetch-xor
+     - ``v ^ x``
+     - ``v``
+   * - 15
+     - exchange
+     - ``x``
+     - ``v``
+
+A worked case: a hash entry holds ``0x0000_0000_0000_0110``. Fetch-xor with
+operand ``0x0000_0000_0000_0011`` returns ok with ``0x110`` and leaves
+``0x101``. A following or with operand ``0xF000_0000_0000_0000`` returns ok
+with 0 and leaves ``0xF000_0000_0000_0101``, and an exchange with operand 7
+then returns ``0xF000_0000_0000_0101`` and leaves 7. The same calls on a
+missing key return not found with 0 each and change no word.
 
 Map descriptors
 ~~~~~~~~~~~~~~~

@@ -109,8 +109,9 @@ bad) and a first state.
 Each slot also keeps its predecessor, a tail flag that marks the youngest call
 of its bucket, and its age against every other slot. A call is a bad
 call when ``bad`` is set, when the map type is none, when the op is not valid
-for the map type (array delete included), when the code is 9 or more, or when
-an LPM call reaches a bank without a walker.
+for the map type in the operation table (array delete, LPM lookup and fence
+on hash and array maps, every other code on an LPM map), or when an LPM call
+reaches a bank without a walker.
 
 The age of each pair of slots is one register bit (28 in all). A new call is
 written as younger than every other slot, so the bit of a pair with a free
@@ -383,10 +384,99 @@ takes the lowest free way and writes the call's key, map id, valid bit and
 value. Delete
 clears only the valid bit. A successful insert (update of an absent key, or
 insert) returns ok with value 0. Array calls write only their lane and keep
-the rest of the word. Fetch-add wraps modulo 2^64. Only calls that change a
-word take the write-back slot. The ALU loop from the write-back register
+the rest of the word. Fetch-add wraps modulo 2^64. Only calls that write a
+word take the write-back slot, and every atomic code but a failed
+compare-exchange writes. The ALU loop from the write-back register
 through the follower's execute back into the write-back register is the only
 single-cycle path through the ALU.
+
+The decisions of execute are made in ``bank_alu``, a combinational block with
+no state, so that they can be proved on their own. The lane select in front of
+it and the write-back register behind it stay in the bank.
+
+.. list-table:: ``bank_alu`` ports
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Meaning
+   * - ``hash_call``
+     - 1
+     - in
+     - the executing call is a hash call
+   * - ``array_call``
+     - 1
+     - in
+     - the executing call is an array call (never with ``hash_call``)
+   * - ``op``
+     - 4
+     - in
+     - call code
+   * - ``found``
+     - 1
+     - in
+     - hash: a valid way holds the call's map and key
+   * - ``hit_way``
+     - 2
+     - in
+     - hash: the way that holds it
+   * - ``valid_ways``
+     - 4
+     - in
+     - hash: valid bits of the bucket's four ways
+   * - ``current``
+     - 64
+     - in
+     - value of the hit way (hash) or of the call's lane (array)
+   * - ``operand``, ``compare``
+     - 64 each
+     - in
+     - the call's operands
+   * - ``status``
+     - 3
+     - out
+     - result status
+   * - ``value_shown``
+     - 1
+     - out
+     - the result value is ``current``, else it is 0
+   * - ``write``
+     - 1
+     - out
+     - a word is written (before the bank's own ``exec_valid`` is applied)
+   * - ``insert``
+     - 1
+     - out
+     - hash: the call makes a new entry in the lowest free way
+   * - ``target_way``
+     - 2
+     - out
+     - hash: the way written, ``hit_way`` or the lowest free way
+   * - ``new_valid``
+     - 1
+     - out
+     - hash: valid bit of the written way (0 for delete)
+   * - ``take_new``
+     - 1
+     - out
+     - the value field of the entry or lane is loaded with ``new_value``,
+       else it keeps ``current``
+   * - ``new_value``
+     - 64
+     - out
+     - the operand, ``current`` plus the operand, or ``current`` and, or or
+       exclusive or the operand
+
+A call that is neither a hash nor an array call answers bad call with no
+write. Wherever the entry exists before or after the call (every array call,
+a hash call with ``found`` or ``insert``), the value that the write-back
+register keeps for it (``new_value`` when ``take_new``, else ``current``) is
+the value after the call. A follower reads that value, so ``take_new`` may be
+set without ``write`` only on a hash call that finds nothing and inserts
+nothing. The logic codes add one LUT level beside the adder, in front of the
+same two-way select into the write-back register, so the loop through the
+adder is as long as before.
 
 Execute takes the kind, map and word of its call from registers that move
 with the view, and the key of a hash call from the view's word. Op, lane,

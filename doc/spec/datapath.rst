@@ -300,10 +300,9 @@ result with ``key_hash`` of ``engine_pkg`` for every hash call.
      - key bits 15:0
      - none
 
-A call whose operation is not taken by its map type, including codes 9 to 15,
-is a bad call. It is sent to bank 0 with word 0 and lane 0 and the ``bad``
-bit set, so its accept event shows bucket 0. Its port, slot, operation, map
-and digest are kept.
+A call whose operation is not taken by its map type is a bad call. It is
+sent to bank 0 with word 0 and lane 0 and the ``bad`` bit set, so its accept
+event shows bucket 0. Its port, slot, operation, map and digest are kept.
 
 The specification leaves three points open, and we settled them as follows:
 

@@ -76,6 +76,7 @@ public:
 private:
   Result execute_hash(const Call& call, const Route& where);
   Result execute_array(const Call& call, const Route& where);
+  Result atomic(Word& w, unsigned lsb, unsigned op, uint64_t operand);
   Result walk(const Call& call, const Route& where) const;
 
   std::vector<Word> words_;                             // bank * 1024 + address

@@ -102,7 +102,7 @@ Route Engine::route(const Call& call) const
     where.digest = uint16_t(h >> 16);
     where.bank = h & 0x7;
     where.word = ((desc.base & ~3u) + 4 * bucket) & WORD_MASK;
-    valid = op <= CMPXCHG;
+    valid = op != LPM_LOOKUP && op != FENCE;
     break;
   }
 
@@ -112,7 +112,7 @@ Route Engine::route(const Call& call) const
     where.bank = index & 0x7;
     where.word = (desc.base + (index >> 4)) & WORD_MASK;
     where.lane = (index >> 3) & 0x1;
-    valid = op <= CMPXCHG && op != DELETE && (index >> (size + 4)) == 0;
+    valid = op != LPM_LOOKUP && op != FENCE && op != DELETE && (index >> (size + 4)) == 0;
     break;
   }
 
@@ -204,14 +204,13 @@ Result Engine::execute_hash(const Call& call, const Route& where)
   case DELETE:
     set_bits(w, WORD_VALID_BIT, 1, 0);
     return {OK, old};
-  case FETCH_ADD:
-    set_bits(w, WORD_VALUE_LSB, 64, old + call.operand);
-    return {OK, old};
-  default:
+  case CMPXCHG:
     if (old != call.compare)
       return {CMP_FAILED, old};
     set_bits(w, WORD_VALUE_LSB, 64, call.operand);
     return {OK, old};
+  default:
+    return atomic(w, WORD_VALUE_LSB, op, call.operand);
   }
 }
 
@@ -230,15 +229,38 @@ Result Engine::execute_array(const Call& call, const Route& where)
   case REPLACE:
     set_bits(w, lsb, 64, call.operand);
     return {OK, old};
-  case FETCH_ADD:
-    set_bits(w, lsb, 64, old + call.operand);
-    return {OK, old};
-  default:
+  case CMPXCHG:
     if (old != call.compare)
       return {CMP_FAILED, old};
     set_bits(w, lsb, 64, call.operand);
     return {OK, old};
+  default:
+    return atomic(w, lsb, call.op & 0xF, call.operand);
   }
+}
+
+// Fetch-add, and, or, xor, their fetch forms and exchange on a value that exists. The codes without fetch
+// return 0, as the BPF atomic instructions without BPF_FETCH leave the source register alone.
+Result Engine::atomic(Word& w, unsigned lsb, unsigned op, uint64_t operand)
+{
+  uint64_t old = get_bits(w, lsb, 64);
+  uint64_t value = old;
+  bool fetch = true;
+
+  switch (op) {
+  case FETCH_ADD: value = old + operand; break;
+  case AND:       value = old & operand; fetch = false; break;
+  case OR:        value = old | operand; fetch = false; break;
+  case XOR:       value = old ^ operand; fetch = false; break;
+  case FETCH_AND: value = old & operand; break;
+  case FETCH_OR:  value = old | operand; break;
+  case FETCH_XOR: value = old ^ operand; break;
+  case EXCHANGE:  value = operand; break;
+  default:        return {BAD_CALL, 0};
+  }
+
+  set_bits(w, lsb, 64, value);
+  return {OK, fetch ? old : 0};
 }
 
 // LPM WALK
