@@ -143,7 +143,7 @@ the 64 slots with equal chance.
      - Meaning
    * - 3:0
      - op
-     - call code of ``engine_pkg``, codes 9 to 15 included
+     - call code of ``engine_pkg``
    * - 5:4
      - map select
      - which of the four map ids in ``MAPS`` the call uses
@@ -478,7 +478,8 @@ reorder slot of the port) and checks each result against the op at the head.
 
    * - Op
      - Accepted statuses
-   * - lookup, replace, delete, fetch-add, LPM lookup
+   * - lookup, replace, delete, fetch-add, LPM lookup, and, or, xor,
+       fetch-and, fetch-or, fetch-xor, exchange
      - ok, not found, bad call
    * - update
      - ok, bucket full, bad call
@@ -488,8 +489,6 @@ reorder slot of the port) and checks each result against the op at the head.
      - ok, not found, compare failed, bad call
    * - fence
      - ok, bad call
-   * - codes 9 to 15
-     - bad call
 
 A result with a status that its op may not return counts as an order error,
 because a result of another call is the usual way to break the rule. The

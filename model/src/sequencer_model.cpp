@@ -81,13 +81,6 @@ bool sequencer_result_allowed(unsigned op, const Result& result)
 {
   unsigned allowed;
   switch (op & 0xF) {
-  case LOOKUP:
-  case REPLACE:
-  case DELETE:
-  case FETCH_ADD:
-  case LPM_LOOKUP:
-    allowed = 1u << OK | 1u << NOT_FOUND | 1u << BAD_CALL;
-    break;
   case UPDATE:
     allowed = 1u << OK | 1u << BUCKET_FULL | 1u << BAD_CALL;
     break;
@@ -101,7 +94,7 @@ bool sequencer_result_allowed(unsigned op, const Result& result)
     allowed = 1u << OK | 1u << BAD_CALL;
     break;
   default:
-    allowed = 1u << BAD_CALL;
+    allowed = 1u << OK | 1u << NOT_FOUND | 1u << BAD_CALL;
     break;
   }
   return allowed >> result.status & 1;

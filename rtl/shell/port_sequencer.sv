@@ -80,13 +80,11 @@ module port_sequencer
   // Statuses that a call of this op may return on some map type, one bit per status code.
   function automatic logic [5:0] allowed_statuses(input logic [3:0] op);
     case (op)
-      OP_LOOKUP, OP_REPLACE, OP_DELETE,
-      OP_FETCH_ADD, OP_LPM_LOOKUP: allowed_statuses = 6'b100011;
-      OP_UPDATE:                   allowed_statuses = 6'b101001;
-      OP_INSERT:                   allowed_statuses = 6'b101101;
-      OP_CMPXCHG:                  allowed_statuses = 6'b110011;
-      OP_FENCE:                    allowed_statuses = 6'b100001;
-      default:                     allowed_statuses = 6'b100000;
+      OP_UPDATE:  allowed_statuses = 6'b101001;
+      OP_INSERT:  allowed_statuses = 6'b101101;
+      OP_CMPXCHG: allowed_statuses = 6'b110011;
+      OP_FENCE:   allowed_statuses = 6'b100001;
+      default:    allowed_statuses = 6'b100011;
     endcase
   endfunction
 
