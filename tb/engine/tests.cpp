@@ -1194,6 +1194,117 @@ bool test_packet_priority(TestContext& t) {
   return !bench.failed();
 }
 
+// PORT WAIT
+// One port of group 0 (the packet port) and one of group 1 (sequencer port 1) offer hash lookups for bank pair 0 in
+// every cycle, while the other ports of both groups offer lookups on all banks. Every port of groups 2 and 3, the
+// packet ports included, offers four-level walks on walker 0 in every cycle, which keeps bank 0 and so pair 0
+// saturated. A port's wait runs from the first cycle in which its call is eligible (offered, fewer than 16 calls
+// outstanding, taken low) to its acceptance, and counts the calls that the other ports of its group have accepted
+// in that time.
+bool test_port_wait(TestContext& t) {
+  Bench& bench = t.bench;
+  standard_maps(bench);
+  const unsigned packet_bound = 2;
+  const unsigned sequencer_bound = 12;
+
+  Tries tries;
+  for (auto* builder : {&tries.bank0, &tries.bank4}) {
+    builder->add(ip(10, 0, 0, 0), 8, 5);
+    builder->add(ip(10, 1, 2, 0), 24, 6);
+    for (unsigned host = 0; host < 16; host++) builder->add(ip(10, 1, 2, 16 * host + 1), 32, uint16_t(100 + host));
+  }
+  if (!write_trie(bench, 15, 0, kTrieBase0, tries.bank0.build()) ||
+      !write_trie(bench, 15, 4, kTrieBase4, tries.bank4.build()))
+    return false;
+  check_routes(bench, tries);
+
+  // keys of pair 0
+  std::vector<uint32_t> pair_keys;
+  for (uint32_t i = 0; pair_keys.size() < 256; i++)
+    if (bench.model.route(make_call(mapmodel::LOOKUP, kMapHash, index_key(i))).bank < 2) pair_keys.push_back(i);
+
+  const unsigned heavy[2] = {0, 5};
+  bool sources_on = true;
+  bench.set_ready_probability(1.0);
+  bench.set_offer_probability(1.0);
+  bench.source = [&](unsigned port, Call& call) {
+    if (!sources_on) return false;
+    if (port % 4 >= 2)
+      call = make_call(mapmodel::LPM_LOOKUP, kMapTrie0, address_key(ip(10, 1, 2, bench.below(256))));
+    else if (port == heavy[0] || port == heavy[1])
+      call = make_call(mapmodel::LOOKUP, kMapHash, index_key(pair_keys[bench.below(256)]));
+    else
+      call = make_call(mapmodel::LOOKUP, kMapHash, index_key(bench.below(4096)));
+    return true;
+  };
+  bench.run(2000);
+
+  struct Wait {
+    int64_t since = -1;
+    uint64_t others = 0;
+    uint64_t worst_calls = 0, worst_cycles = 0, calls = 0;
+    uint64_t last_seq = 0;
+    size_t last_outstanding = 0;
+  };
+  Wait waits[kPorts];
+  for (unsigned p = 0; p < kPorts; p++) {
+    waits[p].last_seq = bench.ports[p].next_seq;
+    waits[p].last_outstanding = bench.ports[p].outstanding.size();
+  }
+
+  uint64_t start = bench.cycle;
+  while (!bench.failed() && bench.cycle - start < t.length) {
+    bench.step();
+    int64_t now = int64_t(bench.cycle) - 1;
+    unsigned accepted[kPorts];
+    for (unsigned p = 0; p < kPorts; p++) {
+      PortState& port = bench.ports[p];
+      accepted[p] = unsigned(port.next_seq - waits[p].last_seq);
+      // The port's own count of outstanding calls drops a cycle after the bench sees the result taken.
+      size_t delivered = waits[p].last_outstanding + accepted[p] - port.outstanding.size();
+      waits[p].last_seq = port.next_seq;
+      waits[p].last_outstanding = port.outstanding.size();
+      // a call accepted in the cycle before
+      if (accepted[p] && waits[p].since >= 0) {
+        waits[p].worst_cycles = std::max<uint64_t>(waits[p].worst_cycles, uint64_t(now - 1 - waits[p].since));
+        waits[p].worst_calls = std::max(waits[p].worst_calls, waits[p].others);
+        waits[p].calls++;
+      }
+      if (accepted[p]) waits[p].since = -1, waits[p].others = 0;
+      if (port.offering && port.outstanding.size() + delivered < kSlots && waits[p].since < 0) waits[p].since = now;
+    }
+    for (unsigned p = 0; p < kPorts; p++) {
+      if (waits[p].since < 0 || waits[p].since > now - 1) continue;
+      for (unsigned q = p % 4; q < kPorts; q += 4)
+        if (q != p) waits[p].others += accepted[q];
+    }
+  }
+  // waits still open at the end of the window
+  for (unsigned p = 0; p < kPorts; p++) {
+    if (waits[p].since < 0) continue;
+    waits[p].worst_cycles = std::max<uint64_t>(waits[p].worst_cycles, bench.cycle - 1 - uint64_t(waits[p].since));
+    waits[p].worst_calls = std::max(waits[p].worst_calls, waits[p].others);
+  }
+  sources_on = false;
+  bench.drain(60000);
+
+  bool over = false;
+  std::string summary;
+  for (unsigned p = 0; p < kPorts; p++) {
+    unsigned bound = p < kPacketPorts ? packet_bound : sequencer_bound;
+    char text[160];
+    std::snprintf(text, sizeof text, "WAIT port=%u calls=%" PRIu64 " worst_grants=%" PRIu64 " bound=%u worst_cycles=%" PRIu64,
+                  p, waits[p].calls, waits[p].worst_calls, bound, waits[p].worst_cycles);
+    std::printf("%s\n", text);
+    if (waits[p].worst_calls > bound || waits[p].calls == 0) {
+      if (!over) summary = text;
+      over = true;
+    }
+  }
+  if (!bench.failed() && over) bench.fail(summary);
+  return !bench.failed();
+}
+
 // RATES
 bool test_rate(TestContext& t, bool hot) {
   Bench& bench = t.bench;
@@ -1437,6 +1548,7 @@ int main(int argc, char** argv) {
       {"rate_uniform", [](TestContext& t) { return test_rate(t, false); }},
       {"rate_hotkey", [](TestContext& t) { return test_rate(t, true); }},
       {"packet_priority", test_packet_priority},
+      {"port_wait", test_port_wait},
       {"reader_wait", test_reader_wait},
   };
   // Every tests/cases/murphi_NAME.txt with a replay section runs as test murphi_NAME
