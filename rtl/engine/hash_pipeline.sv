@@ -51,26 +51,35 @@ module hash_pipeline
   assign route_load      = mix_valid ? advance : park_return;
 
   // PORT ARBITRATION
+  // The packet port wins over the sequencer ports, but only PACKET_RUN times in a
+  // row while a sequencer port waits. It is then masked until a sequencer port
+  // wins, which also lets the mix stage drain so that a parked call can return.
+  localparam int PACKET_RUN = 3;
+
   logic [1:0] last_sequencer;   // local index 1 to 3
   logic [1:0] winner;
   logic       winner_valid;
   logic [1:0] select_winner;
   logic       sequencer_busy;   // a sequencer call is between select and crossbar
+  logic [1:0] packet_run;       // packet wins since a sequencer port last won, up to PACKET_RUN
+  logic       packet_limit;     // packet port masked until a sequencer port wins
+  logic       packet_masked;    // packet_limit, or the packet call is in the select stage
 
   function automatic logic [1:0] next_sequencer(input logic [1:0] index);
     next_sequencer = (index == 2'd3) ? 2'd1 : index + 2'd1;
   endfunction
 
   // A call stays in its port's own register until the mix stage takes it, so the
-  // port whose call sits in the select stage is not eligible again.
+  // port whose call sits in the select stage is not eligible again. The one-hot
+  // selected flags and the packet mask are flops, so every eligibility is a
+  // single gate after its port_valid.
   logic [3:0] eligible;
-  logic       packet_valid;
+  logic [3:0] selected;   // port whose call is in the select stage
+  logic       packet_valid, sequencer_waiting;
 
-  always_comb
-    for (int j = 0; j < 4; j++)
-      eligible[j] = port_valid[j] && !(select_valid && select_winner == 2'(j));
-
-  assign packet_valid = eligible[0];
+  assign eligible          = port_valid & ~selected;
+  assign packet_valid      = port_valid[0] && !packet_masked;
+  assign sequencer_waiting = |eligible[3:1];
 
   always_comb begin
     logic [1:0] candidate;
@@ -85,6 +94,36 @@ module hash_pipeline
       candidate = next_sequencer(candidate);
     end
   end
+
+  // PACKET LIMIT
+  // The run count has no hold term of its own, so synthesis keeps the stage
+  // enable alone on its clock enable, off the winner logic.
+  logic packet_wins, sequencer_wins, limit_next;
+
+  assign packet_wins    = winner_valid && winner == 2'd0;
+  assign sequencer_wins = winner_valid && winner != 2'd0;
+  assign limit_next     = !sequencer_wins && sequencer_waiting
+                          && (packet_limit || (packet_wins && packet_run == 2'(PACKET_RUN - 1)));
+
+  always_ff @(posedge gated_clk or negedge rst_n)
+    if (!rst_n) begin
+      packet_run    <= '0;
+      packet_limit  <= 1'b0;
+      packet_masked <= 1'b0;
+    end else if (gated_enable && advance) begin
+      if (sequencer_wins || !sequencer_waiting)
+        packet_run <= '0;
+      else
+        packet_run <= packet_run + 2'(packet_wins);
+      packet_limit  <= limit_next;
+      packet_masked <= limit_next || packet_wins;
+    end
+
+  always_ff @(posedge gated_clk or negedge rst_n)
+    if (!rst_n)
+      selected <= '0;
+    else if (gated_enable && advance)
+      selected <= winner_valid ? 4'b0001 << winner : 4'b0000;
 
   logic select_take;   // the mix stage takes the selected call from its port
 
@@ -453,6 +492,66 @@ module hash_pipeline
   always @(posedge clk)
     if (out_pair != (route_valid ? 4'b0001 << route_call.bank[2:1] : 4'b0000))
       $error("hash_pipeline %0d: pair flags differ from the route register", GROUP);
+
+  // SELECTED FLAG CHECK
+  always @(posedge clk)
+    for (int j = 0; j < 4; j++)
+      if (selected[j] != (select_valid && select_winner == 2'(j)))
+        $error("hash_pipeline %0d: selected flag of port %0d differs from the select stage", GROUP, j);
+
+  // WAIT CHECK
+  // From the first cycle in which a port offers a call to its acceptance, count
+  // the calls of the other ports that are accepted, and the cycles. The cycle
+  // limits apply only where the route register waited for the crossbar in none
+  // of those cycles nor in the 16 before them.
+  localparam int PACKET_WAIT_CALLS     = 2;
+  localparam int SEQUENCER_WAIT_CALLS  = 3 * PACKET_RUN + 3;
+  localparam int PACKET_WAIT_CYCLES    = 1;
+  localparam int SEQUENCER_WAIT_CYCLES = 15;
+
+  logic route_held;
+  int   free_cycles;
+
+  assign route_held = route_valid && !out_ready;
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      free_cycles <= 0;
+    else if (route_held)
+      free_cycles <= 0;
+    else if (free_cycles < 16)
+      free_cycles <= free_cycles + 1;
+
+  for (genvar j = 0; j < 4; j++) begin : wait_check
+    localparam int CALLS  = j == 0 ? PACKET_WAIT_CALLS : SEQUENCER_WAIT_CALLS;
+    localparam int CYCLES = j == 0 ? PACKET_WAIT_CYCLES : SEQUENCER_WAIT_CYCLES;
+
+    int   calls, cycles;
+    logic free;
+    logic others;
+
+    assign others = |(port_grant & ~(4'b0001 << j));
+
+    always @(posedge clk or negedge rst_n)
+      if (!rst_n) begin
+        calls  <= 0;
+        cycles <= 0;
+        free   <= 1'b0;
+      end else if (!port_valid[j] || port_grant[j]) begin
+        if (port_grant[j] && free && cycles > CYCLES)
+          $error("hash_pipeline %0d: port %0d waited %0d cycles in a free pipeline, limit %0d", GROUP, j, cycles,
+                 CYCLES);
+        calls  <= 0;
+        cycles <= 0;
+      end else begin
+        if (calls + int'(others) > CALLS)
+          $error("hash_pipeline %0d: port %0d saw %0d calls of other ports accepted while it waited, limit %0d",
+                 GROUP, j, calls + int'(others), CALLS);
+        calls  <= calls + int'(others);
+        cycles <= cycles + 1;
+        free   <= (cycles == 0 ? free_cycles == 16 : free) && !route_held;
+      end
+  end
 `endif
 
 endmodule
