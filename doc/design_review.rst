@@ -75,8 +75,10 @@ whether that test has run on the design as it stands.
      - The window takes four 96-bit records a cycle, which needs 11 block
        RAMs, while the trace unit was given 8 in all.
      - serious
-     - The trace unit is budgeted at 16 block RAMs, 150 in the design as
-       planned. The image now holds 174, with the banks' output queues.
+     - The trace unit takes the block RAMs the window needs, above the
+       requirements' 8. The synthesis report keeps the requirements' 8 for
+       the trace unit and 142 in all as its estimate column, and the README
+       lists the block RAMs over the estimate with their reasons.
      - Full-size resource report, and a window test at four records a cycle
        that loses none.
      - passes, ``make host-test``. ``make synth`` gives 16 block RAMs for the trace store, 174 in the image

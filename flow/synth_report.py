@@ -10,7 +10,7 @@ UNITS = [
     ("engine datapath", r"^engine\.", 15600, 8),
     ("packet ports", r"^packet\[", 8800, 16),
     ("sequencers", r"^sequencer\[", 8400, 12),
-    ("trace store", r"^trace\.", 3000, 16),
+    ("trace store", r"^trace\.", 3000, 8),
     ("host bridge", r"^bridge\.", 1500, 2),
     ("top and status", r"", 0, 0),
 ]
@@ -56,8 +56,10 @@ def main():
     for unit, _, lut_budget, ebr_budget in UNITS:
         use = per_unit[unit]
         print(f"{unit:<18}{use['LUT']:>8}{lut_budget or '':>8}{use['FF']:>8}{use['EBR']:>6}{ebr_budget or '':>8}")
-    print(f"{'total':<18}{lut_total:>8}{'55000':>8}{sum(per_unit[u]['FF'] for u in per_unit):>8}"
-          f"{ebr_total:>6}{'150':>8}")
+    lut_budget_total = sum(unit[2] for unit in UNITS)
+    ebr_budget_total = sum(unit[3] for unit in UNITS)
+    print(f"{'total':<18}{lut_total:>8}{lut_budget_total:>8}{sum(per_unit[u]['FF'] for u in per_unit):>8}"
+          f"{ebr_total:>6}{ebr_budget_total:>8}")
     print(f"{'device':<18}{'83640':>8}{'':>8}{'83640':>8}{'208':>6}")
 
 
