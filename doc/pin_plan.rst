@@ -78,7 +78,7 @@ pack each into the pad's ``IOLOGIC`` or ``SIOLOGIC``. The preset flavour
      - ``IDDRX1F`` in ``rgmii_rx``
      - ``rgmii<p>_rxc``
      - not reset
-     - ``DELAYG``, 8 steps
+     - ``DELAYG``, 6 steps
    * - ``rgmii<p>_txd[3:0]``, ``rgmii<p>_tx_ctl``
      - ``ODDRX1F`` in ``rgmii_tx``
      - ``clk_tx``

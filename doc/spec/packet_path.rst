@@ -19,7 +19,7 @@ The five receive pins are captured on both clock edges, by IDDRX1F under
 rising-edge sample (data bits 3:0 and RX_DV) and ``Q1`` as the following
 falling-edge sample (bits 7:4 and RX_DV xor RX_ER). The PHY is assumed to
 centre RXC in the data eye (RGMII with internal delay). RXD and RX_CTL pass a
-DELAYG of 8 steps ahead of their IDDRX1F, which the interface timing budget
+DELAYG of 6 steps ahead of their IDDRX1F, which the interface timing budget
 below derives.
 
 A frame starts at RX_DV with any number of 0x55 bytes followed by 0xD5.
@@ -458,24 +458,26 @@ at the IDDRX1F, for either clock edge, are
    setup:  TsetupR + delta(min) - D - t_su - J  =  0.695 - D
    hold:   TholdR - delta(max) + D - t_h - J   =  0.403 + D
 
-They are equal for D = 0.146 ns, or 6 steps (0.150 ns). The design uses 8
-steps (0.200 ns), which balanced the margins when nextpnr gave 0.05 ns for
-r_data (routed seed 4 of commit 2da8496). Both margins stay positive with
-8 steps, and the step count has not been changed.
+They are equal for D = 0.146 ns, so the design uses 6 steps (0.150 ns).
+The figure of 0.10 ns for r_data is the data-pin routing into the receive
+I/O cells on the routed seeds 4 and 5 of commit d002551, whose
+configurations release 1.0 repeats bit for bit. Release 1.0 had 8 steps, which balanced the margins when
+nextpnr gave 0.05 ns for r_data (routed seed 4 of commit 2da8496), and
+margins of 0.495 ns for setup and 0.603 ns for hold.
 
-.. list-table:: Receive margins with 8 DELAYG steps
+.. list-table:: Receive margins with 6 DELAYG steps
    :header-rows: 1
 
    * - Check
      - Margin
    * - setup at the IDDRX1F
-     - 0.495 ns
+     - 0.545 ns
    * - hold at the IDDRX1F
-     - 0.603 ns
+     - 0.553 ns
 
 Without the delay the hold margin is 0.403 ns. The step count is a
-localparam in ``rgmii_rx`` (``DATA_DELAY_STEPS``). With 8 steps the capture
-holds for any clock-over-data delay from -0.395 to 0.903 ns. nextpnr has no
+localparam in ``rgmii_rx`` (``DATA_DELAY_STEPS``). With 6 steps the capture
+holds for any clock-over-data delay from -0.445 to 0.853 ns. nextpnr has no
 figure for the global network, so that range is what the real clock tree may
 add before the step count has to change.
 
