@@ -58,22 +58,26 @@ struct BusAccess {
 struct Stats {
   uint64_t issued = 0, answered = 0;
   uint64_t accepted[KINDS][16] = {};
-  uint64_t walks[2] = {}, routes = 0;
+  uint64_t map_calls[kMaps] = {};
+  uint64_t walks[2] = {}, routes = 0, node_routes = 0;
   uint64_t chained = 0, chained_same = 0, chained_other = 0;
   uint64_t forwarded = 0, longest_run = 0;
   uint64_t status[8] = {};
   uint64_t resets = 0, reset_in_clear = 0, device_resets = 0, dropped = 0, withdrawn = 0;
   uint64_t descriptor_writes = 0, busy_writes = 0, register_accesses = 0;
+  uint64_t map_busy_writes[kMaps] = {};
   uint64_t all_offering = 0, held_results = 0, full_ports = 0;
   uint64_t unmatched = 0;
 };
 
-const char* const kOpNames[] = {"lookup", "update", "insert", "replace", "delete", "fetch-add", "cmpxchg"};
+const char* const kOpNames[] = {"lookup", "update", "insert",    "replace",   "delete",    "fetch-add", "cmpxchg",
+                                "",       "",       "and",       "or",        "xor",       "fetch-and", "fetch-or",
+                                "fetch-xor", "exchange"};
 const char* const kStatusNames[] = {"ok", "not found", "exists", "bucket full", "compare failed", "bad call"};
 
 class Lockstep {
 public:
-  Lockstep(uint64_t seed, uint64_t cycles);
+  Lockstep(uint64_t seed, uint64_t cycles, bool new_codes);
   ~Lockstep();
   bool run();
 
@@ -107,6 +111,7 @@ private:
 
   uint64_t seed_;
   uint64_t cycles_;
+  bool new_codes_;
   Traffic traffic_;
   std::unique_ptr<VerilatedContext> ref_context_, work_context_;
   std::unique_ptr<Vref> ref_;
@@ -119,7 +124,6 @@ private:
   uint64_t last_progress_ = 0;
   unsigned burst_ = 0;
   std::string failure_;
-  uint64_t hidden_ = 0;
 
   Port ports_[kPorts];
   uint32_t descriptors_[kMaps] = {};
@@ -140,8 +144,8 @@ private:
   Stats stats_;
 };
 
-Lockstep::Lockstep(uint64_t seed, uint64_t cycles)
-    : seed_(seed), cycles_(cycles), traffic_(seed),
+Lockstep::Lockstep(uint64_t seed, uint64_t cycles, bool new_codes)
+    : seed_(seed), cycles_(cycles), new_codes_(new_codes), traffic_(seed, new_codes),
       ref_context_(new VerilatedContext), work_context_(new VerilatedContext) {
   for (auto* context : {ref_context_.get(), work_context_.get()}) {
     context->fatalOnError(false);
@@ -149,7 +153,6 @@ Lockstep::Lockstep(uint64_t seed, uint64_t cycles)
   }
   ref_.reset(new Vref(ref_context_.get(), "reference"));
   work_.reset(new Vwork(work_context_.get(), "working"));
-  for (unsigned m = 0; m < kMaps; m++) open_[m] = !programmable(m);
   for (auto& last : last_forward_) last = -2;
 }
 
@@ -199,7 +202,7 @@ void Lockstep::step() {
   capture(*ref_, ref_out_);
   capture(*work_, work_out_);
   Mismatch mismatch;
-  if (!compare(ref_out_, work_out_, mismatch, hidden_)) {
+  if (!compare(ref_out_, work_out_, mismatch)) {
     char text[512];
     std::snprintf(text, sizeof text,
                   "cycle %" PRIu64 ", port %s: reference %s, working %s (burst %u, %" PRIu64
@@ -244,7 +247,7 @@ void Lockstep::engine_reset(unsigned hold, bool device) {
   if (device) {
     for (unsigned m = 0; m < kMaps; m++) {
       descriptors_[m] = 0;
-      if (programmable(m)) open_[m] = false;
+      open_[m] = false;
     }
     stats_.device_resets++;
   }
@@ -259,7 +262,7 @@ void Lockstep::engine_reset(unsigned hold, bool device) {
   if (device) {
     rewrites_.clear();
     for (unsigned m = 0; m < kMaps; m++)
-      if (programmable(m)) bus_queue_.push_back({true, uint8_t(kRegDescriptor + 4 * m), traffic_.rewrite(m), int(m)});
+      bus_queue_.push_back({true, uint8_t(kRegDescriptor + 4 * m), traffic_.rewrite(m), int(m)});
   }
 }
 
@@ -356,7 +359,7 @@ void Lockstep::burst() {
     if (i == rewrite_at) {
       for (unsigned count = 1 + traffic_.below(3); count > 0; count--) {
         unsigned map = traffic_.below(kMaps);
-        if (!programmable(map) || !open_[map]) continue;
+        if (!open_[map]) continue;
         open_[map] = false;
         rewrites_.push_back(map);
       }
@@ -388,7 +391,6 @@ void Lockstep::idle_rewrites() {
   quiesce();
   for (unsigned count = 1 + traffic_.below(3); count > 0; count--) {
     unsigned map = traffic_.below(kMaps);
-    if (!programmable(map)) continue;
     open_[map] = false;
     bus_queue_.push_back({true, uint8_t(kRegDescriptor + 4 * map), traffic_.rewrite(map), int(map)});
   }
@@ -421,7 +423,10 @@ void Lockstep::observe() {
       descriptors_[bus_access_.map] = bus_access_.data;
       open_[bus_access_.map] = true;
       stats_.descriptor_writes++;
-      if (busy()) stats_.busy_writes++;
+      if (busy()) {
+        stats_.busy_writes++;
+        stats_.map_busy_writes[bus_access_.map]++;
+      }
     } else {
       stats_.register_accesses++;
     }
@@ -441,7 +446,11 @@ void Lockstep::issue(unsigned p) {
   Issued& issued = port.slots[port.next_slot];
   if (issued.live) stats_.unmatched++;
   issued.call = port.offer;
-  issued.kind = classify(port.offer, descriptors_[port.offer.map]);
+  issued.kind = classify(port.offer, descriptors_[port.offer.map], new_codes_);
+  unsigned type = descriptors_[port.offer.map] & 3u;
+  if (!new_codes_ && port.offer.op >= AND && (type == MAP_HASH || type == MAP_ARRAY))
+    fail("the stimulus issued code " + std::to_string(port.offer.op) + " to hash or array map " +
+         std::to_string(port.offer.map) + " without --new-codes (cycle " + std::to_string(cycle_) + ")");
   issued.entry = entry_of(port.offer, descriptors_[port.offer.map]);
   issued.live = true;
   port.outstanding.push_back(port.next_slot);
@@ -462,6 +471,7 @@ void Lockstep::accept(unsigned bank) {
     return;
   }
   stats_.accepted[issued.kind][issued.call.op & 15u]++;
+  stats_.map_calls[issued.call.map]++;
   if (issued.kind == KIND_WALK) stats_.walks[bank == 0 ? 0 : 1]++;
   if (issued.kind != KIND_HASH && issued.kind != KIND_ARRAY) return;
 
@@ -507,7 +517,10 @@ void Lockstep::answer(unsigned p) {
   issued.live = false;
   unsigned status = unsigned(get_field(ref_out_.rsp_status, 3 * p, 3));
   stats_.status[status]++;
-  if (issued.kind == KIND_WALK && status == 0) stats_.routes++;
+  if (issued.kind == KIND_WALK && status == 0) {
+    stats_.routes++;
+    if (issued.call.map == kMapNode) stats_.node_routes++;
+  }
   port.last_value = get_field(ref_out_.rsp_value, 64 * p, 64);
   stats_.answered++;
 }
@@ -519,15 +532,20 @@ void Lockstep::report() const {
               " answered\n", seed_, cycle_, burst_, s.issued, s.answered);
   for (Kind kind : {KIND_HASH, KIND_ARRAY}) {
     std::printf("LOCKSTEP seed %" PRIu64 " accepted %s:", seed_, kind == KIND_HASH ? "hash" : "array");
-    for (unsigned op = 0; op <= CMPXCHG; op++)
-      if (kind == KIND_HASH || op != DELETE) std::printf(" %s %" PRIu64, kOpNames[op], s.accepted[kind][op]);
+    for (unsigned op = 0; op <= EXCHANGE; op++) {
+      if ((op > CMPXCHG && op < AND) || (op >= AND && !new_codes_) || (kind == KIND_ARRAY && op == DELETE)) continue;
+      std::printf(" %s %" PRIu64, kOpNames[op], s.accepted[kind][op]);
+    }
     std::printf("\n");
   }
+  std::printf("LOCKSTEP seed %" PRIu64 " accepted by map:", seed_);
+  for (unsigned m = 0; m < kMaps; m++) std::printf(" %u %" PRIu64, m, s.map_calls[m]);
+  std::printf("\n");
   uint64_t bad = 0;
   for (auto count : s.accepted[KIND_BAD]) bad += count;
   std::printf("LOCKSTEP seed %" PRIu64 " accepted walks: bank 0 %" PRIu64 ", bank 4 %" PRIu64 " (%" PRIu64
-              " found a route), fences %" PRIu64 ", bad calls %" PRIu64 "\n",
-              seed_, s.walks[0], s.walks[1], s.routes, s.accepted[KIND_FENCE][FENCE], bad);
+              " found a route, %" PRIu64 " of them on map 15), fences %" PRIu64 ", bad calls %" PRIu64 "\n",
+              seed_, s.walks[0], s.walks[1], s.routes, s.node_routes, s.accepted[KIND_FENCE][FENCE], bad);
   std::printf("LOCKSTEP seed %" PRIu64 " hazards: %" PRIu64 " chained (%" PRIu64 " same entry, %" PRIu64
               " other entry), %" PRIu64 " forwarded, longest forwarded run %" PRIu64 "\n",
               seed_, s.chained, s.chained_same, s.chained_other, s.forwarded, s.longest_run);
@@ -539,13 +557,12 @@ void Lockstep::report() const {
               " device), %" PRIu64 " calls dropped, %" PRIu64 " offers withdrawn\n",
               seed_, s.resets, s.reset_in_clear, s.device_resets, s.dropped, s.withdrawn);
   std::printf("LOCKSTEP seed %" PRIu64 " registers: %" PRIu64 " descriptor writes (%" PRIu64
-              " with calls in flight), %" PRIu64 " other accesses\n",
-              seed_, s.descriptor_writes, s.busy_writes, s.register_accesses);
+              " with calls in flight, %" PRIu64 " of them to map 7), %" PRIu64 " other accesses\n",
+              seed_, s.descriptor_writes, s.busy_writes, s.map_busy_writes[kMapTrieWords], s.register_accesses);
   std::printf("LOCKSTEP seed %" PRIu64 " ports: %" PRIu64 " cycles with all 16 offering, %" PRIu64
               " port-cycles holding a result, %" PRIu64 " port-cycles with 16 outstanding\n",
               seed_, s.all_offering, s.held_results, s.full_ports);
-  std::printf("LOCKSTEP seed %" PRIu64 " masked: %" PRIu64 " data fields differed under a low valid, %" PRIu64
-              " events without a matching call\n", seed_, hidden_, s.unmatched);
+  std::printf("LOCKSTEP seed %" PRIu64 " events without a matching call: %" PRIu64 "\n", seed_, s.unmatched);
 }
 
 // A seed fails when it reaches no call of a hazard path, because it has not tested that path.
@@ -562,16 +579,20 @@ void Lockstep::check_reach() {
       {"engine reset with calls in flight", s.dropped},
       {"descriptor write with calls in flight", s.busy_writes},
       {"port with 16 calls outstanding", s.full_ports},
+      {"walk on map 15 that found a route", s.node_routes},
+      {"descriptor write to map 7 with calls in flight", s.map_busy_writes[kMapTrieWords]},
   };
   for (const auto& item : reached)
     if (item.second == 0) fail(std::string("the stimulus reached no ") + item.first);
+  for (unsigned m = 0; m < kMaps; m++)
+    if (s.map_calls[m] == 0) fail("the stimulus reached no call accepted on map " + std::to_string(m));
 }
 
 // PROGRAM
 bool Lockstep::run() {
   power_up();
   for (unsigned m = 0; m < kMaps; m++)
-    if (programmable(m)) bus_queue_.push_back({true, uint8_t(kRegDescriptor + 4 * m), initial_descriptor(m), int(m)});
+    bus_queue_.push_back({true, uint8_t(kRegDescriptor + 4 * m), initial_descriptor(m), int(m)});
 
   while (failure_.empty() && cycle_ < cycles_) {
     burst();
@@ -585,19 +606,21 @@ bool Lockstep::run() {
     return false;
   }
   report();
-  std::printf("PASS lockstep seed %" PRIu64 ": %" PRIu64 " cycles identical\n", seed_, cycle_);
+  std::printf("PASS lockstep seed %" PRIu64 ": %" PRIu64 " cycles identical%s\n", seed_, cycle_,
+              new_codes_ ? ", codes 9 to 15 on hash and array maps" : "");
   return true;
 }
 
 }
 
 int main(int argc, char** argv) {
-  if (argc != 3) {
-    std::fprintf(stderr, "usage: %s SEED CYCLES\n", argv[0]);
+  bool new_codes = argc == 4 && std::string(argv[3]) == "--new-codes";
+  if (argc != 3 && !new_codes) {
+    std::fprintf(stderr, "usage: %s SEED CYCLES [--new-codes]\n", argv[0]);
     return 2;
   }
   uint64_t seed = std::strtoull(argv[1], nullptr, 0);
   uint64_t cycles = std::strtoull(argv[2], nullptr, 0);
-  Lockstep lockstep(seed, cycles);
+  Lockstep lockstep(seed, cycles, new_codes);
   return lockstep.run() ? 0 : 1;
 }

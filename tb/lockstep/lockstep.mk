@@ -4,6 +4,8 @@ LOCKSTEP_RTL     ?= rtl
 LOCKSTEP_SEEDS   := 1 2 3 4 5 6
 LOCKSTEP_CYCLES  := 150000
 LOCKSTEP_TIMEOUT := 600
+NEW_CODES        ?= 0
+LOCKSTEP_FLAGS   := $(if $(filter 1,$(NEW_CODES)),--new-codes)
 LOCKSTEP_SOURCES := tb/lockstep/lockstep.cpp tb/lockstep/signals.cpp tb/lockstep/traffic.cpp
 LOCKSTEP_HEADERS := tb/lockstep/signals.h tb/lockstep/traffic.h
 
@@ -67,7 +69,7 @@ $(LOCKSTEP)/work/Vlockstep: $(LOCKSTEP)/work/Vwork__ALL.a $(LOCKSTEP)/ref/Vref__
 # Each seed leaves its exit status beside its log, so that a failing seed cannot stop the others.
 $(LOCKSTEP)/seed%.log: $(LOCKSTEP)/work/Vlockstep FORCE
 	@rm -f $(LOCKSTEP)/seed$*.status
-	@timeout $(LOCKSTEP_TIMEOUT) $< $* $(LOCKSTEP_CYCLES) > $@.run 2>&1; echo $$? > $(LOCKSTEP)/seed$*.status; \
+	@timeout $(LOCKSTEP_TIMEOUT) $< $* $(LOCKSTEP_CYCLES) $(LOCKSTEP_FLAGS) > $@.run 2>&1; echo $$? > $(LOCKSTEP)/seed$*.status; \
 	  mv $@.run $@
 
 engine-lockstep: $(LOCKSTEP_RUNS)
@@ -81,5 +83,5 @@ engine-lockstep: $(LOCKSTEP_RUNS)
 	    || echo "FAIL lockstep seed $$seed: exit status $${code:-unknown} (124 is the time-out of $(LOCKSTEP_TIMEOUT) s)"; \
 	done; \
 	if [ $$status = 0 ]; then \
-	  echo "PASS engine-lockstep: $(LOCKSTEP_RTL) against $$(cut -c1-7 $(LOCKSTEP)/ref.commit), $(words $(LOCKSTEP_SEEDS)) seeds"; \
+	  echo "PASS engine-lockstep: $(LOCKSTEP_RTL) against $$(cut -c1-7 $(LOCKSTEP)/ref.commit), $(words $(LOCKSTEP_SEEDS)) seeds$(if $(LOCKSTEP_FLAGS), with codes 9 to 15 on hash and array maps)"; \
 	else echo "FAIL engine-lockstep: $(LOCKSTEP_RTL) against $$(cut -c1-7 $(LOCKSTEP)/ref.commit)"; exit 1; fi

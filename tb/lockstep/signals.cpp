@@ -43,7 +43,7 @@ struct Field {
   const uint32_t* (*view)(const Outputs&);
   unsigned count;
   unsigned width;
-  const uint32_t* (*qualifier)(const Outputs&);
+  const uint32_t* (*valid)(const Outputs&);   // for the message only
 };
 
 #define VIEW(member) [](const Outputs& o) -> const uint32_t* { return o.member; }
@@ -81,18 +81,15 @@ bool same(const uint32_t* a, const uint32_t* b, unsigned lsb, unsigned width) {
 
 }
 
-bool compare(const Outputs& reference, const Outputs& working, Mismatch& mismatch, uint64_t& hidden) {
+bool compare(const Outputs& reference, const Outputs& working, Mismatch& mismatch) {
   for (const Field& field : fields()) {
     const uint32_t* a = field.view(reference);
     const uint32_t* b = field.view(working);
     for (unsigned i = 0; i < field.count; i++) {
       unsigned lsb = i * field.width;
       if (same(a, b, lsb, field.width)) continue;
-      if (field.qualifier && !get_field(field.qualifier(reference), i, 1)) {
-        hidden++;
-        continue;
-      }
       mismatch.port = std::string(field.name) + (field.count > 1 ? "[" + std::to_string(i) + "]" : "");
+      if (field.valid) mismatch.port += get_field(field.valid(reference), i, 1) ? " (valid high)" : " (valid low)";
       mismatch.reference = hex(a, lsb, field.width);
       mismatch.working = hex(b, lsb, field.width);
       return false;

@@ -110,8 +110,7 @@ struct Mismatch {
   std::string working;
 };
 
-// Returns false at the first difference. A data field is compared only where its valid is high, and every
-// difference under a low valid is counted in hidden.
-bool compare(const Outputs& reference, const Outputs& working, Mismatch& mismatch, uint64_t& hidden);
+// Returns false at the first difference. Every field is compared whatever its valid.
+bool compare(const Outputs& reference, const Outputs& working, Mismatch& mismatch);
 
 }

@@ -29,13 +29,13 @@ static unsigned array_elements(uint32_t descriptor) {
   return 1u << (size + 4);
 }
 
-Kind classify(const Call& call, uint32_t descriptor) {
-  if (call.op > FENCE) return KIND_BAD;
+Kind classify(const Call& call, uint32_t descriptor, bool new_codes) {
+  bool atomic = call.op <= CMPXCHG || (new_codes && call.op >= AND);
   switch (descriptor & 3u) {
     case MAP_HASH:
-      return call.op <= CMPXCHG ? KIND_HASH : KIND_BAD;
+      return atomic ? KIND_HASH : KIND_BAD;
     case MAP_ARRAY:
-      if (call.op > CMPXCHG || call.op == DELETE) return KIND_BAD;
+      if (!atomic || call.op == DELETE) return KIND_BAD;
       return index_of(call) < array_elements(descriptor) ? KIND_ARRAY : KIND_BAD;
     case MAP_LPM:
       return call.op == LPM_LOOKUP ? KIND_WALK : call.op == FENCE ? KIND_FENCE : KIND_BAD;
@@ -57,8 +57,9 @@ Entry entry_of(const Call& call, uint32_t descriptor) {
 }
 
 // MAP LAYOUT
-// Every map keeps to its own region of words, and a rewritten descriptor never overlaps another map. Map 7
-// covers both tries, which is the one overlap the specification allows.
+// Every map keeps to its own region of words, and a rewritten descriptor never overlaps another map. Maps 7
+// and 13 cover the tries, which is the one overlap the specification allows. The region of map 9 is only
+// ever named by a descriptor of type none.
 namespace {
 
 struct Region {
@@ -70,15 +71,29 @@ struct Region {
 const Region kRegions[kMaps] = {
     {MAP_HASH, 0, 4},     {MAP_HASH, 4, 12},   {MAP_HASH, 16, 32},     {MAP_ARRAY, 48, 4},
     {MAP_ARRAY, 52, 12},  {MAP_LPM, 512, 256}, {MAP_LPM, 768, 256},    {MAP_ARRAY, 512, 512},
-    {MAP_HASH, 64, 256},  {MAP_NONE, 0, 0},    {MAP_HASH, 320, 128},   {MAP_ARRAY, 448, 64},
-    {MAP_NONE, 0, 0},     {MAP_NONE, 0, 0},    {MAP_NONE, 0, 0},       {MAP_NONE, 0, 0},
+    {MAP_HASH, 64, 128},  {MAP_NONE, 0, 1024}, {MAP_HASH, 320, 128},   {MAP_ARRAY, 448, 64},
+    {MAP_HASH, 192, 64},  {MAP_ARRAY, 288, 32}, {MAP_ARRAY, 256, 32},  {MAP_LPM, 288, 32},
 };
 
-const std::vector<unsigned> kHotMaps = {kMapTiny, kMapSmall, kMapShort, kMapTwoByte};
-const std::vector<unsigned> kArrayMaps = {kMapWord, kMapWords, kMapArray};
-const std::vector<unsigned> kTrieMaps = {kMapTrie0, kMapTrie4};
-const std::vector<unsigned> kHashMaps = {kMapTiny, kMapSmall, kMapShort, kMapWide, kMapTwoByte};
-const std::vector<unsigned> kUnusedMaps = {kMapNone, 12, 13, 14, 15};
+// Trie nodes are written through the array map that covers them. Child entries name only the trie's own
+// nodes, which keeps every walk inside its region.
+struct Trie {
+  unsigned map;
+  unsigned words_map;
+  unsigned nodes;
+};
+
+// The one-node trie fills quickly, so it gets a fifth of the trie words and of the walks.
+const Trie kTries[] = {{kMapTrie0, kMapTrieWords, 8}, {kMapTrie4, kMapTrieWords, 8}, {kMapTrie0, kMapTrieWords, 8},
+                       {kMapTrie4, kMapTrieWords, 8}, {kMapNode, kMapNodeWords, 1}};
+
+const std::vector<unsigned> kHotMaps = {kMapTiny, kMapSmall, kMapShort, kMapTwoByte, kMapUpperHash};
+const std::vector<unsigned> kArrayMaps = {kMapWord, kMapWords, kMapArray, kMapUpperArray};
+const std::vector<unsigned> kTrieMaps = {kMapTrie0, kMapTrie4, kMapNode};
+const std::vector<unsigned> kWalkMaps = {kMapTrie0, kMapTrie4, kMapTrie0, kMapTrie4, kMapNode};
+const std::vector<unsigned> kHashMaps = {kMapTiny, kMapSmall, kMapShort, kMapWide, kMapTwoByte, kMapUpperHash};
+
+unsigned type_of(uint32_t descriptor) { return descriptor & 3u; }
 
 }
 
@@ -96,20 +111,38 @@ uint32_t initial_descriptor(unsigned map) {
     case kMapTrie0: return descriptor(MAP_LPM, 1, 0, kTrieBase0);
     case kMapTrie4: return descriptor(MAP_LPM, 1, 1, kTrieBase4);
     case kMapTrieWords: return descriptor(MAP_ARRAY, 1, 9, kTrieBase0);
-    case kMapWide: return descriptor(MAP_HASH, 16, 6, 64);
+    case kMapWide: return descriptor(MAP_HASH, 16, 5, 64);
+    case kMapNone: return descriptor(MAP_NONE, 8, 3, 192);
     case kMapTwoByte: return descriptor(MAP_HASH, 2, 3, 320);
     case kMapArray: return descriptor(MAP_ARRAY, 1, 5, 448);
+    case kMapUpperHash: return descriptor(MAP_HASH, 12, 2, 192);
+    case kMapNodeWords: return descriptor(MAP_ARRAY, 1, 5, 288);
+    case kMapUpperArray: return descriptor(MAP_ARRAY, 1, 3, 256);
+    case kMapNode: return descriptor(MAP_LPM, 1, 1, 288);
     default: return 0;
   }
 }
 
-bool programmable(unsigned map) { return kRegions[map].type != MAP_NONE; }
-
 uint32_t Traffic::rewrite(unsigned map) {
   const Region& region = kRegions[map];
-  if (map == kMapTrieWords || region.type == MAP_NONE) return initial_descriptor(map);
-  if (below(10) == 0) return 0;
   static const unsigned key_bytes[] = {1, 2, 3, 4, 8, 12, 16};
+  if (region.type == MAP_NONE) return descriptor(MAP_NONE, key_bytes[below(7)], below(16), below(1024));
+  if (below(10) == 0) return 0;
+
+  // A map that covers tries mostly covers one whole trie or its whole region, so that trie words keep being
+  // written.
+  if (below(8) != 0) {
+    std::vector<std::pair<unsigned, unsigned>> windows;
+    for (const Trie& trie : kTries)
+      if (trie.words_map == map) windows.push_back({kRegions[trie.map].first, 32 * trie.nodes});
+    if (!windows.empty()) {
+      windows.push_back({region.first, region.words});
+      auto window = windows[below(unsigned(windows.size()))];
+      unsigned size = 0;
+      while ((1u << size) < window.second) size++;
+      return descriptor(MAP_ARRAY, 1, size, window.first);
+    }
+  }
   switch (region.type) {
     case MAP_HASH: {
       unsigned largest = 0;
@@ -131,7 +164,7 @@ uint32_t Traffic::rewrite(unsigned map) {
 }
 
 // BURSTS
-Traffic::Traffic(uint64_t seed) : rng_(seed) {
+Traffic::Traffic(uint64_t seed, bool new_codes) : rng_(seed), new_codes_(new_codes) {
   for (unsigned level = 0; level < 4; level++)
     for (unsigned i = 0; i < (level ? 3u : 5u); i++) octets_[level].push_back(uint8_t(random()));
   for (unsigned p = 0; p < kPorts; p++) {
@@ -143,12 +176,12 @@ Traffic::Traffic(uint64_t seed) : rng_(seed) {
 
 // Most bursts lean on one part of the engine, and each draws its own offer and back-pressure pattern.
 void Traffic::new_burst() {
-  static const unsigned base[CATEGORIES] = {20, 10, 15, 6, 3, 12, 2, 6};
+  static const unsigned base[CATEGORIES] = {20, 10, 15, 9, 3, 12, 2, 6};
   std::copy(base, base + CATEGORIES, weight_);
   switch (below(6)) {
     case 1: weight_[HOT_HASH] = 80; break;
     case 2: weight_[ARRAY] = 60; break;
-    case 3: weight_[WALK] = 50; weight_[TRIE_WRITE] = 15; weight_[FENCE_CALL] = 6; break;
+    case 3: weight_[WALK] = 50; weight_[TRIE_WRITE] = 20; weight_[FENCE_CALL] = 6; break;
     case 4: weight_[BAD] = 40; break;
     case 5: weight_[WIDE_HASH] = 60; break;
     default: break;
@@ -224,7 +257,12 @@ void Traffic::hash_call(unsigned map, uint32_t descriptor, uint64_t last_value, 
   std::memset(call.key, 0, sizeof call.key);
   std::memcpy(call.key, key.data(), length);
   add_noise(call, length);
-  call.op = uniform() < atomic_ ? (below(2) ? FETCH_ADD : CMPXCHG) : plain[below(sizeof plain)];
+  if (uniform() >= atomic_)
+    call.op = plain[below(sizeof plain)];
+  else if (new_codes_ && below(2))
+    call.op = uint8_t(AND + below(7));
+  else
+    call.op = below(2) ? FETCH_ADD : CMPXCHG;
   call.operand = below(16) == 0 ? random() : below(8);
   call.compare = below(2) ? last_value : below(8);
 }
@@ -237,7 +275,7 @@ void Traffic::array_call(unsigned map, uint32_t descriptor, uint64_t last_value,
   std::memset(call.key, 0, sizeof call.key);
   for (unsigned i = 0; i < 4; i++) call.key[i] = uint8_t(index >> (8 * i));
   add_noise(call, 4);
-  call.op = ops[below(sizeof ops)];
+  call.op = new_codes_ && below(3) == 0 ? uint8_t(AND + below(7)) : ops[below(sizeof ops)];
   call.operand = below(4) == 0 ? random() : below(8);
   call.compare = below(2) ? last_value : below(8);
 }
@@ -247,26 +285,31 @@ uint8_t Traffic::octet(unsigned level) {
   return octets_[level][below(unsigned(octets_[level].size()))];
 }
 
-// Trie words are written through map 7 as array updates of element ((word - 512) * 2 + lane) * 8 + bank. Child
-// entries name nodes 0 to 7 only, which keeps every walk inside its own 256 words.
-void Traffic::trie_word(Call& call) {
+// Trie words are written as array updates of element ((word - base) * 2 + lane) * 8 + bank, with the base of
+// the covering map's current descriptor. A word outside that map's array is not written.
+bool Traffic::trie_word(const bool* open, const uint32_t* descriptors, Call& call) {
+  const Trie& trie = kTries[below(sizeof kTries / sizeof kTries[0])];
+  uint32_t words = descriptors[trie.words_map];
+  if (!open[trie.words_map] || type_of(words) != MAP_ARRAY) return false;
   unsigned bank = below(2) ? 4 : 0;
-  unsigned base = below(2) ? kTrieBase4 : kTrieBase0;
   unsigned level = below(4);
-  unsigned word = base + 32 * below(kTrieNodes) + (octet(level) >> 3);
+  unsigned word = kRegions[trie.map].first + 32 * below(trie.nodes) + (octet(level) >> 3);
   unsigned lane = below(2);
-  uint32_t element = ((word - kTrieBase0) * 2 + lane) * 8 + bank;
+  unsigned array_base = (words >> 16) & 1023u;
+  if (word < array_base || word - array_base >= array_elements(words) / 16) return false;
+  uint32_t element = ((word - array_base) * 2 + lane) * 8 + bank;
   uint64_t value = 0;
   for (unsigned e = 0; e < 4; e++) {
-    uint64_t entry = below(5) < 2 ? 0x8000u | below(kTrieNodes) : below(4) == 0 ? 0 : 1 + below(0x7FFF);
+    uint64_t entry = below(5) < 2 ? 0x8000u | below(trie.nodes) : below(4) == 0 ? 0 : 1 + below(0x7FFF);
     value |= entry << (16 * e);
   }
-  call.map = kMapTrieWords;
+  call.map = uint8_t(trie.words_map);
   std::memset(call.key, 0, sizeof call.key);
   for (unsigned i = 0; i < 4; i++) call.key[i] = uint8_t(element >> (8 * i));
   call.op = UPDATE;
   call.operand = value;
   call.compare = 0;
+  return true;
 }
 
 void Traffic::walk_call(unsigned map, Call& call) {
@@ -288,8 +331,9 @@ bool Traffic::bad_call(const bool* open, const uint32_t* descriptors, Call& call
   switch (below(6)) {
     case 0:
       map = below(kMaps);
-      if (!open[map]) return false;
-      call.op = uint8_t(9 + below(7));
+      if (!open[map] || type_of(descriptors[map]) == MAP_HASH || type_of(descriptors[map]) == MAP_ARRAY)
+        return false;
+      call.op = uint8_t(AND + below(7));
       break;
     case 1:
       if (!pick_map(kHashMaps, open, map)) return false;
@@ -299,10 +343,14 @@ bool Traffic::bad_call(const bool* open, const uint32_t* descriptors, Call& call
       if (!pick_map(kTrieMaps, open, map)) return false;
       call.op = uint8_t(below(7));
       break;
-    case 3:
-      pick_map(kUnusedMaps, open, map);
+    case 3: {
+      std::vector<unsigned> none;
+      for (unsigned m = 0; m < kMaps; m++)
+        if (type_of(descriptors[m]) == MAP_NONE) none.push_back(m);
+      if (!pick_map(none, open, map)) return false;
       call.op = uint8_t(below(16));
       break;
+    }
     case 4:
       if (!pick_map(kArrayMaps, open, map)) return false;
       call.op = DELETE;
@@ -321,7 +369,15 @@ bool Traffic::bad_call(const bool* open, const uint32_t* descriptors, Call& call
 
 bool Traffic::make(unsigned port, const bool* open, const uint32_t* descriptors, uint64_t last_value, Call& call) {
   // same map and key as the port's last call
-  if (has_last_[port] && uniform() < repeat_ && open[last_[port].map]) {
+  // A repeat keeps its code, so it is dropped where the map has since become a hash or array map and the code is
+  // one of 9 to 15.
+  const Call& last = last_[port];
+  bool repeat = has_last_[port] && uniform() < repeat_ && open[last.map];
+  if (repeat && !new_codes_ && last.op >= AND) {
+    unsigned type = type_of(descriptors[last.map]);
+    repeat = type != MAP_HASH && type != MAP_ARRAY;
+  }
+  if (repeat) {
     Category category = last_category_[port];
     call = last_[port];
     if (category == HOT_HASH || category == WIDE_HASH) {
@@ -360,22 +416,18 @@ bool Traffic::make(unsigned port, const bool* open, const uint32_t* descriptors,
         if (made) array_call(map, descriptors[map], last_value, call);
         break;
       case TRIE_WRITE:
-        made = open[kMapTrieWords];
-        if (made) trie_word(call);
+        made = trie_word(open, descriptors, call);
         break;
       case TRIE_READ:
-        made = open[kMapTrieWords];
-        if (made) {
-          trie_word(call);
-          call.op = LOOKUP;
-        }
+        made = trie_word(open, descriptors, call);
+        if (made) call.op = LOOKUP;
         break;
       case WALK:
-        made = pick_map(kTrieMaps, open, map);
+        made = pick_map(kWalkMaps, open, map);
         if (made) walk_call(map, call);
         break;
       case FENCE_CALL:
-        made = pick_map(kTrieMaps, open, map);
+        made = pick_map(kWalkMaps, open, map);
         if (made) {
           walk_call(map, call);
           call.op = FENCE;

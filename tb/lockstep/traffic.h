@@ -10,7 +10,7 @@ namespace lockstep {
 
 // CALL CODES
 enum Op : uint8_t { LOOKUP = 0, UPDATE = 1, INSERT = 2, REPLACE = 3, DELETE = 4, FETCH_ADD = 5, CMPXCHG = 6,
-                    LPM_LOOKUP = 7, FENCE = 8 };
+                    LPM_LOOKUP = 7, FENCE = 8, AND = 9, EXCHANGE = 15 };
 enum MapType : unsigned { MAP_NONE = 0, MAP_HASH = 1, MAP_ARRAY = 2, MAP_LPM = 3 };
 enum Kind : unsigned { KIND_HASH, KIND_ARRAY, KIND_WALK, KIND_FENCE, KIND_BAD, KINDS };
 
@@ -33,7 +33,8 @@ struct Entry {
   bool operator==(const Entry& other) const;
 };
 
-Kind classify(const Call& call, uint32_t descriptor);
+// Codes 9 to 15 are atomics on hash and array maps only where new_codes is set, and bad calls otherwise.
+Kind classify(const Call& call, uint32_t descriptor, bool new_codes);
 Entry entry_of(const Call& call, uint32_t descriptor);
 
 // MAP LAYOUT
@@ -46,26 +47,28 @@ enum : unsigned {
   kMapTrie0 = 5,       // LPM, walker of bank 0
   kMapTrie4 = 6,       // LPM, walker of bank 4
   kMapTrieWords = 7,   // array over both tries
-  kMapWide = 8,        // hash, 64 buckets a bank
-  kMapNone = 9,
+  kMapWide = 8,        // hash, 32 buckets a bank
+  kMapNone = 9,        // type none over a live region
   kMapTwoByte = 10,    // hash, 2-byte keys
   kMapArray = 11,      // array, 32 words a bank
+  kMapUpperHash = 12,  // hash, 12-byte keys
+  kMapNodeWords = 13,  // array over the one-node trie
+  kMapUpperArray = 14, // array, 8 words a bank
+  kMapNode = 15,       // LPM, one node
 };
 
 constexpr unsigned kTrieBase0 = 512;
 constexpr unsigned kTrieBase4 = 768;
-constexpr unsigned kTrieNodes = 8;
 
 uint32_t descriptor(unsigned type, unsigned key_bytes, unsigned size, unsigned base);
 uint32_t initial_descriptor(unsigned map);
-bool programmable(unsigned map);
 
 // TRAFFIC
 enum Category { HOT_HASH, WIDE_HASH, ARRAY, TRIE_WRITE, TRIE_READ, WALK, FENCE_CALL, BAD, CATEGORIES };
 
 class Traffic {
 public:
-  explicit Traffic(uint64_t seed);
+  Traffic(uint64_t seed, bool new_codes);
 
   void new_burst();
   bool make(unsigned port, const bool* open, const uint32_t* descriptors, uint64_t last_value, Call& call);
@@ -82,13 +85,14 @@ private:
   bool pick_map(const std::vector<unsigned>& maps, const bool* open, unsigned& map);
   void hash_call(unsigned map, uint32_t descriptor, uint64_t last_value, Call& call);
   void array_call(unsigned map, uint32_t descriptor, uint64_t last_value, Call& call);
-  void trie_word(Call& call);
+  bool trie_word(const bool* open, const uint32_t* descriptors, Call& call);
   void walk_call(unsigned map, Call& call);
   bool bad_call(const bool* open, const uint32_t* descriptors, Call& call);
   uint8_t octet(unsigned level);
   void add_noise(Call& call, unsigned from);
 
   std::mt19937_64 rng_;
+  bool new_codes_;
   unsigned weight_[CATEGORIES];
   double repeat_ = 0;
   double noise_ = 0;
