@@ -77,7 +77,7 @@ const char* const kStatusNames[] = {"ok", "not found", "exists", "bucket full", 
 
 class Lockstep {
 public:
-  Lockstep(uint64_t seed, uint64_t cycles, bool new_codes);
+  Lockstep(uint64_t seed, uint64_t cycles, bool new_codes, bool random_start);
   ~Lockstep();
   bool run();
 
@@ -100,6 +100,7 @@ private:
   bool busy() const;
 
   // OBSERVATION
+  void show_defined();
   void observe();
   void issue(unsigned port);
   void accept(unsigned bank);
@@ -112,6 +113,7 @@ private:
   uint64_t seed_;
   uint64_t cycles_;
   bool new_codes_;
+  bool random_start_;
   Traffic traffic_;
   std::unique_ptr<VerilatedContext> ref_context_, work_context_;
   std::unique_ptr<Vref> ref_;
@@ -138,19 +140,31 @@ private:
   BusAccess bus_access_{};
   unsigned bus_gap_ = 0;
 
+  // RANDOM START
+  Defined defined_;
+  uint64_t defined_at_[2][kBanks] = {};
+  uint64_t unshown_[kBanks] = {};     // cycles with commit_event left out after it was first compared
+  bool bank_accepted_[kBanks] = {};
+  unsigned walker_pushes_[kBanks] = {};
+  unsigned most_pushes_[kBanks] = {};
+
   std::vector<Accepted> in_bank_[kBanks];
   int64_t last_forward_[kBanks];
   uint64_t run_[kBanks] = {};
   Stats stats_;
 };
 
-Lockstep::Lockstep(uint64_t seed, uint64_t cycles, bool new_codes)
-    : seed_(seed), cycles_(cycles), new_codes_(new_codes), traffic_(seed, new_codes),
+Lockstep::Lockstep(uint64_t seed, uint64_t cycles, bool new_codes, bool random_start)
+    : seed_(seed), cycles_(cycles), new_codes_(new_codes), random_start_(random_start), traffic_(seed, new_codes),
       ref_context_(new VerilatedContext), work_context_(new VerilatedContext) {
+  // A random start gives the two models different seeds, so that a flop left without reset differs between them.
+  int salt = 1;
   for (auto* context : {ref_context_.get(), work_context_.get()}) {
     context->fatalOnError(false);
-    context->randReset(0);
+    context->randReset(random_start ? 2 : 0);
+    context->randSeed(int(seed % 100000) * 2 + salt++);
   }
+  if (random_start) defined_ = Defined{0, 0};
   ref_.reset(new Vref(ref_context_.get(), "reference"));
   work_.reset(new Vwork(work_context_.get(), "working"));
   for (auto& last : last_forward_) last = -2;
@@ -201,8 +215,9 @@ void Lockstep::step() {
   eval_both(false);
   capture(*ref_, ref_out_);
   capture(*work_, work_out_);
+  show_defined();
   Mismatch mismatch;
-  if (!compare(ref_out_, work_out_, mismatch)) {
+  if (!compare(ref_out_, work_out_, defined_, mismatch)) {
     char text[512];
     std::snprintf(text, sizeof text,
                   "cycle %" PRIu64 ", port %s: reference %s, working %s (burst %u, %" PRIu64
@@ -244,6 +259,7 @@ void Lockstep::engine_reset(unsigned hold, bool device) {
     }
   }
   for (auto& bank : in_bank_) bank.clear();
+  for (auto& pushes : walker_pushes_) pushes = 0;
   if (device) {
     for (unsigned m = 0; m < kMaps; m++) {
       descriptors_[m] = 0;
@@ -398,6 +414,34 @@ void Lockstep::idle_rewrites() {
 }
 
 // OBSERVATION
+// The event fields come from flops without reset. accept_event is the bank stage register, which holds a call
+// from the first acceptance on. Under a low commit_valid, commit_event reads the call tag and code of the select
+// register's slot, which is reset to slot 0 and loaded only with slots in use, and the bank's first acceptance
+// writes slot 0. In banks 0 and 4 it reads the slot at the walker queue's head instead, which is an unwritten
+// LUT-RAM entry only while the queue is empty and its pointer has never before passed that entry. The harness
+// sees no queue pointer, so it leaves such a bank out whenever the walks and fences pushed since the engine reset
+// equal the most ever pushed, below eight.
+void Lockstep::show_defined() {
+  if (!random_start_) return;
+  for (unsigned b = 0; b < kBanks; b++) {
+    uint8_t bit = uint8_t(1u << b);
+    if (!(defined_.accept_event & bit) && (ref_out_.accept_valid[0] >> b & 1u)) {
+      defined_.accept_event |= bit;
+      defined_at_[0][b] = cycle_;
+    }
+    bool walker = b == 0 || b == 4;
+    bool head_written = !walker || most_pushes_[b] >= 8 || walker_pushes_[b] < most_pushes_[b];
+    bool was_compared = defined_at_[1][b] != 0;
+    if (bank_accepted_[b] && head_written) {
+      defined_.commit_event |= bit;
+      if (!was_compared) defined_at_[1][b] = cycle_;
+    } else {
+      defined_.commit_event &= uint8_t(~bit);
+      if (was_compared) unshown_[b]++;
+    }
+  }
+}
+
 // The stimulus follows the reference model's outputs, which equal the working model's until the first
 // difference.
 void Lockstep::observe() {
@@ -408,6 +452,7 @@ void Lockstep::observe() {
   for (unsigned b = 0; b < kBanks; b++) {
     if (ref_out_.accept_valid[0] >> b & 1u) accept(b);
     if (ref_out_.commit_valid[0] >> b & 1u) commit(b);
+    if (ref_out_.accept_valid[0] >> b & 1u) bank_accepted_[b] = true;
   }
   for (unsigned p = 0; p < kPorts; p++) {
     if (answered >> p & 1u) answer(p);
@@ -469,6 +514,10 @@ void Lockstep::accept(unsigned bank) {
   if (!issued.live) {
     stats_.unmatched++;
     return;
+  }
+  if (issued.kind == KIND_WALK || issued.kind == KIND_FENCE) {
+    walker_pushes_[bank]++;
+    most_pushes_[bank] = std::max(most_pushes_[bank], walker_pushes_[bank]);
   }
   stats_.accepted[issued.kind][issued.call.op & 15u]++;
   stats_.map_calls[issued.call.map]++;
@@ -563,6 +612,14 @@ void Lockstep::report() const {
               " port-cycles holding a result, %" PRIu64 " port-cycles with 16 outstanding\n",
               seed_, s.all_offering, s.held_results, s.full_ports);
   std::printf("LOCKSTEP seed %" PRIu64 " events without a matching call: %" PRIu64 "\n", seed_, s.unmatched);
+  if (!random_start_) return;
+  for (unsigned e = 0; e < 2; e++) {
+    std::printf("LOCKSTEP seed %" PRIu64 " %s compared from cycle:", seed_, e ? "commit_event" : "accept_event");
+    for (unsigned b = 0; b < kBanks; b++) std::printf(" %" PRIu64, defined_at_[e][b]);
+    std::printf("\n");
+  }
+  std::printf("LOCKSTEP seed %" PRIu64 " commit_event left out after that: %" PRIu64 " cycles in bank 0, %" PRIu64
+              " in bank 4\n", seed_, unshown_[0], unshown_[4]);
 }
 
 // A seed fails when it reaches no call of a hazard path, because it has not tested that path.
@@ -586,6 +643,10 @@ void Lockstep::check_reach() {
     if (item.second == 0) fail(std::string("the stimulus reached no ") + item.first);
   for (unsigned m = 0; m < kMaps; m++)
     if (s.map_calls[m] == 0) fail("the stimulus reached no call accepted on map " + std::to_string(m));
+  for (unsigned b = 0; random_start_ && b < kBanks; b++) {
+    if (defined_at_[0][b] == 0) fail("accept_event[" + std::to_string(b) + "] was never shown defined");
+    if (defined_at_[1][b] == 0) fail("commit_event[" + std::to_string(b) + "] was never shown defined");
+  }
 }
 
 // PROGRAM
@@ -606,21 +667,30 @@ bool Lockstep::run() {
     return false;
   }
   report();
-  std::printf("PASS lockstep seed %" PRIu64 ": %" PRIu64 " cycles identical%s\n", seed_, cycle_,
-              new_codes_ ? ", codes 9 to 15 on hash and array maps" : "");
+  std::printf("PASS lockstep seed %" PRIu64 ": %" PRIu64 " cycles identical%s%s\n", seed_, cycle_,
+              new_codes_ ? ", codes 9 to 15 on hash and array maps" : "", random_start_ ? ", random start" : "");
   return true;
 }
 
 }
 
 int main(int argc, char** argv) {
-  bool new_codes = argc == 4 && std::string(argv[3]) == "--new-codes";
-  if (argc != 3 && !new_codes) {
-    std::fprintf(stderr, "usage: %s SEED CYCLES [--new-codes]\n", argv[0]);
+  bool new_codes = false, random_start = false, usage = argc < 3;
+  for (int i = 3; i < argc; i++) {
+    std::string option = argv[i];
+    if (option == "--new-codes")
+      new_codes = true;
+    else if (option == "--random-start")
+      random_start = true;
+    else
+      usage = true;
+  }
+  if (usage) {
+    std::fprintf(stderr, "usage: %s SEED CYCLES [--new-codes] [--random-start]\n", argv[0]);
     return 2;
   }
   uint64_t seed = std::strtoull(argv[1], nullptr, 0);
   uint64_t cycles = std::strtoull(argv[2], nullptr, 0);
-  Lockstep lockstep(seed, cycles, new_codes);
+  Lockstep lockstep(seed, cycles, new_codes, random_start);
   return lockstep.run() ? 0 : 1;
 }

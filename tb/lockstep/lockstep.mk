@@ -5,7 +5,9 @@ LOCKSTEP_SEEDS   := 1 2 3 4 5 6
 LOCKSTEP_CYCLES  := 150000
 LOCKSTEP_TIMEOUT := 600
 NEW_CODES        ?= 0
-LOCKSTEP_FLAGS   := $(if $(filter 1,$(NEW_CODES)),--new-codes)
+LOCKSTEP_START   ?= zero
+$(if $(filter-out zero random,$(LOCKSTEP_START)),$(error LOCKSTEP_START is zero or random, not $(LOCKSTEP_START)))
+LOCKSTEP_FLAGS   := $(if $(filter 1,$(NEW_CODES)),--new-codes) $(if $(filter random,$(LOCKSTEP_START)),--random-start)
 LOCKSTEP_SOURCES := tb/lockstep/lockstep.cpp tb/lockstep/signals.cpp tb/lockstep/traffic.cpp
 LOCKSTEP_HEADERS := tb/lockstep/signals.h tb/lockstep/traffic.h
 
@@ -83,5 +85,5 @@ engine-lockstep: $(LOCKSTEP_RUNS)
 	    || echo "FAIL lockstep seed $$seed: exit status $${code:-unknown} (124 is the time-out of $(LOCKSTEP_TIMEOUT) s)"; \
 	done; \
 	if [ $$status = 0 ]; then \
-	  echo "PASS engine-lockstep: $(LOCKSTEP_RTL) against $$(cut -c1-7 $(LOCKSTEP)/ref.commit), $(words $(LOCKSTEP_SEEDS)) seeds$(if $(LOCKSTEP_FLAGS), with codes 9 to 15 on hash and array maps)"; \
+	  echo "PASS engine-lockstep: $(LOCKSTEP_RTL) against $$(cut -c1-7 $(LOCKSTEP)/ref.commit), $(words $(LOCKSTEP_SEEDS)) seeds$(if $(filter 1,$(NEW_CODES)), with codes 9 to 15 on hash and array maps)$(if $(filter random,$(LOCKSTEP_START)), from a random start)"; \
 	else echo "FAIL engine-lockstep: $(LOCKSTEP_RTL) against $$(cut -c1-7 $(LOCKSTEP)/ref.commit)"; exit 1; fi

@@ -44,6 +44,7 @@ struct Field {
   unsigned count;
   unsigned width;
   const uint32_t* (*valid)(const Outputs&);   // for the message only
+  uint8_t Defined::*defined;
 };
 
 #define VIEW(member) [](const Outputs& o) -> const uint32_t* { return o.member; }
@@ -62,9 +63,9 @@ const std::vector<Field>& fields() {
       {"lane_valid", VIEW(lane_valid), kLanes, 1, nullptr},
       {"lane_result", VIEW(lane_result), kLanes, kResultBits, VIEW(lane_valid)},
       {"accept_valid", VIEW(accept_valid), kBanks, 1, nullptr},
-      {"accept_event", VIEW(accept_event), kBanks, kEventBits, VIEW(accept_valid)},
+      {"accept_event", VIEW(accept_event), kBanks, kEventBits, VIEW(accept_valid), &Defined::accept_event},
       {"commit_valid", VIEW(commit_valid), kBanks, 1, nullptr},
-      {"commit_event", VIEW(commit_event), kBanks, kEventBits, VIEW(commit_valid)},
+      {"commit_event", VIEW(commit_event), kBanks, kEventBits, VIEW(commit_valid), &Defined::commit_event},
   };
   return list;
 }
@@ -81,13 +82,14 @@ bool same(const uint32_t* a, const uint32_t* b, unsigned lsb, unsigned width) {
 
 }
 
-bool compare(const Outputs& reference, const Outputs& working, Mismatch& mismatch) {
+bool compare(const Outputs& reference, const Outputs& working, const Defined& defined, Mismatch& mismatch) {
   for (const Field& field : fields()) {
     const uint32_t* a = field.view(reference);
     const uint32_t* b = field.view(working);
     for (unsigned i = 0; i < field.count; i++) {
       unsigned lsb = i * field.width;
       if (same(a, b, lsb, field.width)) continue;
+      if (field.defined && !((defined.*field.defined >> i) & 1u)) continue;
       mismatch.port = std::string(field.name) + (field.count > 1 ? "[" + std::to_string(i) + "]" : "");
       if (field.valid) mismatch.port += get_field(field.valid(reference), i, 1) ? " (valid high)" : " (valid low)";
       mismatch.reference = hex(a, lsb, field.width);

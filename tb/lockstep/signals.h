@@ -104,13 +104,20 @@ void capture(const Model& model, Outputs& out) {
   std::memcpy(out.commit_event, model.commit_event.data(), sizeof out.commit_event);
 }
 
+// Event fields shown to be defined, one bit a bank. From an all-zero start every bit is set.
+struct Defined {
+  uint8_t accept_event = 0xFF;
+  uint8_t commit_event = 0xFF;
+};
+
 struct Mismatch {
   std::string port;
   std::string reference;
   std::string working;
 };
 
-// Returns false at the first difference. Every field is compared whatever its valid.
-bool compare(const Outputs& reference, const Outputs& working, Mismatch& mismatch);
+// Returns false at the first difference. Every field is compared whatever its valid, and an event field from the
+// cycle in which it is shown to be defined.
+bool compare(const Outputs& reference, const Outputs& working, const Defined& defined, Mismatch& mismatch);
 
 }
