@@ -294,21 +294,46 @@ the flags of the engine testbench, and links the two models into one C++
 harness (``tb/lockstep/``). ``LOCKSTEP_RTL`` points the working side at
 another tree.
 
-Both models get the same inputs. Every output port is compared in every
-cycle, after the inputs have settled and before the rising edge. The data
-fields (``rsp_status``, ``rsp_value``, ``bus_rdata``, ``lane_result`` and
-the accept and commit events) are compared while their valid is high, and
-differences under a low valid are counted and printed. The first difference
-ends the seed with the cycle, the port and both values. The stimulus reacts
-to the reference model's outputs, which equal the working model's up to that
-point. Both models start from all-zero state.
+Both models get the same inputs. Every field of every output port is
+compared in every cycle, after the inputs have settled and before the rising
+edge, whatever the state of its valid. The first difference ends the seed
+with the cycle, the port, whether its valid was high and both values. The
+stimulus reacts to the reference model's outputs, which equal the working
+model's up to that point.
+
+Both models start from all-zero state unless ``LOCKSTEP_START=random`` is
+given, so every field is defined in both from the first cycle. A random
+start gives each model its own random initial state, and the fields that
+come from flops without reset then differ under a low valid until a call
+has overwritten them. We ran seeds 1 and 2 from a random start with no such
+rule and found two such fields, ``accept_event`` and ``commit_event``, which
+differed up to cycle 1,508. The response, lane and bus fields come from flops with reset. The
+harness compares each event field from the cycle in which it can show the
+field to be defined:
+
+- ``accept_event[b]`` is the bank stage register, from the first cycle in
+  which ``accept_valid[b]`` is high.
+- ``commit_event[b]`` under a low ``commit_valid[b]`` reads the call tag and
+  code of the select register's slot. That register is reset to slot 0 and
+  loaded only with slots in use, and the bank's first acceptance writes slot
+  0, so the field is compared from the cycle after that acceptance.
+- In banks 0 and 4 it reads the slot at the walker queue's head instead. The
+  queue entries sit in LUT-RAM without reset, and the head names an
+  unwritten entry only while the queue is empty and its pointer has never
+  before passed that entry. The harness cannot see the pointer, so it leaves
+  these banks out in every cycle in which the walks and fences pushed since
+  the last engine reset equal the most ever pushed, below eight.
+
+A seed from a random start fails when an event field of any bank is never
+shown to be defined. The random start is not part of CI.
 
 Each seed runs bursts of 1,000 to 6,000 cycles until 150,000 cycles have
 passed. Every burst draws a mix and, for each port, an offer and a
 ``rsp_ready`` probability, from all sixteen ports offering in every cycle to
 sparse offers, and from results always taken to ports that take one result
 in fifty cycles. The maps are small, so calls meet in a bucket all the time.
-The table gives their layout at power-up.
+All sixteen descriptors are written after power-up, and the table gives
+their layout.
 
 .. list-table::
    :header-rows: 1
@@ -338,13 +363,17 @@ The table gives their layout at power-up.
      - 8 nodes each
      - 512 to 767, 768 to 1023
    * - 7
-     - array over both tries
+     - array over tries 5 and 6
      - 512 words a bank
      - 512 to 1023
    * - 8
      - hash, 16-byte keys
-     - 64 buckets a bank
-     - 64 to 319
+     - 32 buckets a bank
+     - 64 to 191
+   * - 9
+     - none, with 8-byte keys, 8 buckets and base 192 in its fields
+     -
+     -
    * - 10
      - hash, 2-byte keys
      - 8 buckets a bank
@@ -353,10 +382,22 @@ The table gives their layout at power-up.
      - array
      - 32 words a bank
      - 448 to 479
-   * - 9, 12 to 15
-     - none
-     -
-     -
+   * - 12
+     - hash, 12-byte keys
+     - 4 buckets a bank
+     - 192 to 207
+   * - 13
+     - array over trie 15
+     - 32 words a bank
+     - 288 to 319
+   * - 14
+     - array
+     - 8 words a bank
+     - 256 to 263
+   * - 15
+     - LPM, walker of bank 4
+     - 1 node
+     - 288 to 319
 
 - Hash keys come from pools of 1 to 40 keys a map, drawn again for every
   burst. In half the bursts the keys of a pool differ from its first key in
@@ -367,17 +408,27 @@ The table gives their layout at power-up.
 - Three in four array calls go to seven indices near a random one, which
   are the other lane of its word, the next words of its bank and the next
   bank.
-- Trie words are written through map 7 under walks on both walkers. Child
-  entries name nodes 0 to 7 only, and the address octets of each level come
-  from a small set, so walks read the written words. Fences go to both
-  tries.
-- Bad calls are codes 9 to 15, LPM calls on hash maps, hash calls on tries,
-  calls on maps of type none, array deletes and array indices past the end.
+- Trie words are written under walks, through map 7 for tries 5 and 6 and
+  through map 13 for trie 15, as array updates placed by the covering map's
+  current descriptor. A word outside that map's array is not written. Child
+  entries name only the trie's own nodes, and the address octets of each
+  level come from a small set, so walks read the written words. Trie 15 gets
+  a fifth of the trie words and of the walks. Fences go to all three tries.
+- Bad calls are codes 9 to 15 on LPM maps and on maps of type none, LPM
+  calls on hash maps, hash calls on tries, any code on maps of type none,
+  array deletes and array indices past the end. The stimulus holds no code
+  from 9 to 15 on a hash or array map, and a seed that issues one fails.
+  ``NEW_CODES=1`` mixes codes 9 to 15 into half the atomic hash calls and a
+  third of the array calls, for a reference that has them. Release 1.0
+  answers them with a bad call.
 - A map picked for a new descriptor takes no new call. Its descriptor is
   written once its last call has been answered, while the other maps keep
   their traffic, and it reopens when the write is acknowledged. Between
   bursts the engine is also drained and descriptors are written into it
-  idle. Each map stays in its own words, and its type may become none.
+  idle. Every map, map 7 included, may be picked. Each map stays in its own
+  words, and its type may become none. Maps 7 and 13 cover a whole trie or
+  their whole region in seven of eight rewrites. Map 9 gets a random key
+  length, size and base with type none.
 - Half the bursts assert the engine reset in mid-traffic for 1 to 8 cycles,
   and a quarter of those assert it again within about 500 cycles of the
   release, mostly during the bank clear. One in ten is a device
@@ -387,20 +438,24 @@ The table gives their layout at power-up.
 - Reads of every engine register and of unlisted offsets, and writes to a
   read-only and an unlisted offset, run in the background.
 
-The harness counts the accepted calls of each kind, the hash and array calls
-accepted while a call of their bucket is still in the bank (behind the same
-entry or another one), the forwarded commits and the result statuses. A
-seed that reaches no same-entry chain, other-entry chain, forwarded commit,
-walk on each walker, walk that finds a route, fence, bad call, bucket
-full result, reset with calls in flight, descriptor write with calls in
-flight or port with 16 calls outstanding fails. The target also fails when
+The harness counts the accepted calls of each kind and of each map, the hash
+and array calls accepted while a call of their bucket is still in the bank
+(behind the same entry or another one), the forwarded commits and the result
+statuses. A seed fails when it reaches none of any of these: a same-entry
+chain, an other-entry chain, a forwarded commit, a walk on each walker, a
+walk that finds a route, one on map 15 that does, a fence, a bad call, a
+bucket full result, a reset with calls in flight, a descriptor write with
+calls in flight, such a write to map 7, a port with 16 calls outstanding and
+an accepted call on each of the sixteen maps. The target also fails when
 ``REF`` is not in the local history (a shallow clone, or a tree without
 ``.git``), when the extraction or a build fails, when either RTL reports an
 error, when nothing is issued or answered for 20,000 cycles, and when a
 seed runs past 600 s.
 
-These figures come from ``make -j3 engine-lockstep`` at 6f373a8, with six
-seeds. ``REF=HEAD`` at the same commit gives the same figures.
+These figures come from ``make -j2 engine-lockstep`` at 99c6b4a, with six
+seeds. The fewest calls accepted on a map other than map 9 were 4,183, on
+map 13. Each figure is the lowest and the highest over the seeds, which need
+not be the same seed for the parts of one row.
 
 .. list-table::
    :header-rows: 1
@@ -409,74 +464,111 @@ seeds. ``REF=HEAD`` at the same commit gives the same figures.
      - Lowest seed
      - Highest seed
    * - Cycles compared
-     - 150,802
-     - 153,955
+     - 150,061
+     - 154,632
    * - Calls issued
-     - 188,242
-     - 209,839
+     - 192,631
+     - 202,475
+   * - Accepted calls on one map (map 9, all bad calls)
+     - 1,269
+     - 3,168
    * - Accepted behind the same entry
-     - 25,721
-     - 41,328
+     - 27,687
+     - 39,380
    * - Accepted behind another entry of the bucket
-     - 4,192
-     - 6,665
+     - 2,546
+     - 5,808
    * - Forwarded commits
-     - 25,702
-     - 41,312
+     - 27,673
+     - 39,352
    * - Longest run of forwarded commits in a bank
-     - 21
-     - 79
+     - 48
+     - 159
    * - Walks on bank 0, on bank 4
-     - 8,939, 7,166
-     - 21,806, 17,492
-   * - Walks that found a route
-     - 2,371
-     - 7,014
+     - 5,810, 4,767
+     - 22,941, 24,143
+   * - Walks that found a route, on tries 5 and 6, on trie 15
+     - 519, 1,370
+     - 2,980, 2,076
    * - Fences, bad calls
-     - 3,890, 20,924
-     - 4,810, 41,963
+     - 3,911, 20,476
+     - 4,995, 45,720
    * - Bucket full results
-     - 189
-     - 2,299
+     - 89
+     - 1,265
    * - Engine resets, of them during the clear, device resets
-     - 21, 4, 0
-     - 33, 6, 2
+     - 24, 5, 1
+     - 34, 7, 3
    * - Calls in flight dropped by a reset
-     - 664
-     - 1,394
-   * - Descriptor writes with calls in flight
-     - 47
-     - 80
+     - 763
+     - 1,393
+   * - Descriptor writes with calls in flight, of them to map 7
+     - 76, 3
+     - 125, 7
    * - Cycles with all sixteen ports offering
-     - 42,007
-     - 71,886
+     - 40,827
+     - 69,139
    * - Port-cycles with 16 calls outstanding
-     - 75,291
-     - 162,451
-   * - Data differences under a low valid
-     - 0
-     - 0
+     - 74,651
+     - 188,179
 
-The whole target took 2 min 11 s from an empty ``build/lockstep`` with
-``-j3``, beside four place-and-route runs, and the six seeds about 24 s of
-it, so it runs in CI. Each one-line change below was made in a copy of the
-RTL under ``build/`` and run against de4fbfb at caae1c0.
+From a random start the event fields were first compared between cycles 528
+and 1,509, and no cycle of banks 0 and 4 was left out after that.
+``NEW_CODES=1`` also passes against de4fbfb, because the working RTL of
+99c6b4a still answers codes 9 to 15 with a bad call. That run has not been
+made against a reference that has the codes.
+
+The whole target took 96 s from an empty ``build/lockstep`` with ``-j2``,
+beside a place-and-route run, and the six seeds 23 s of it, so it runs in
+CI. The random start and ``NEW_CODES=1`` take as long. Each one-line change
+below was made in a copy of the RTL under ``build/`` and run against de4fbfb.
+The first two were run at caae1c0. The last two were run at 99c6b4a, and the
+harness of d2829fd, which compared data fields only under a high valid and
+had no trie at a base with bit 5 set, passed both on all six seeds.
 
 .. list-table::
    :header-rows: 1
 
-   * - Change in ``bank_controller.sv``
+   * - Change
      - Seeds failing
      - First difference
-   * - The entry compare of a chained hash call ignores key bits 127:112
-       (``entry_part[6:0] == 7'h7F``)
+   * - ``bank_controller.sv``: the entry compare of a chained hash call
+       ignores key bits 127:112 (``entry_part[6:0] == 7'h7F``)
      - 3 of 6
      - seed 5, cycle 11,176, ``commit_valid[7]`` 0x0 in the reference and
        0x1 in the copy
-   * - ``READER_WAIT_LIMIT`` is 9 instead of 8
+   * - ``bank_controller.sv``: ``READER_WAIT_LIMIT`` is 9 instead of 8
      - 6 of 6
      - seed 4, cycle 3,345, ``accept_valid[2]`` 0x0 in the reference and
        0x1 in the copy
+   * - ``engine_regs.sv``: ``bus_rdata`` is loaded without ``access``, so
+       read data shows while ``bus_ack`` is low
+     - 6 of 6
+     - seed 2, cycle 17, ``bus_rdata`` under a low valid, 0x00000000 in the
+       reference and 0x4d415045 in the copy
+   * - ``bank_controller.sv``: the walk root is kept without word bit 5
+       (``in_call.word[9:6], 1'b0``), which moves only trie 15
+     - 6 of 6
+     - seed 5, cycle 1,090, ``lane_result[1]`` under a high valid, a route
+       of map 15 in the reference and not found in the copy
+
+The stimulus check was seen to fail on all six seeds, each at its first
+code from 9 to 15 on a hash or array map, with the type test of those bad
+calls removed from ``traffic.cpp``.
+
+The comparison still has these gaps:
+
+- From the all-zero start a flop whose reset the working RTL drops, or a
+  value that depends on the initial state, stays unseen. The random start
+  shows these, but it is not run in CI.
+- From a random start the event fields are not compared before they are
+  shown to be defined, and the rule for banks 0 and 4 counts pushes from the
+  harness's own classification of each call, not from the walker.
+- Each map keeps its own words, so a bucket never holds entries of two maps,
+  and a fault in the map id compare of a hash entry stays unseen.
+- Trie 15 has one node, and walks on tries 5 and 6 found 519 to 2,980
+  routes a seed against 2,371 to 7,014 when they were the only tries.
+- The device reset is asserted only together with the engine reset.
 
 A ``REF`` that does not resolve fails at the first step, as does a tree
 unpacked without ``.git``, and ``LOCKSTEP_TIMEOUT=1`` fails every seed with
