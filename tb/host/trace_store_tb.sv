@@ -219,8 +219,75 @@ module trace_store_tb;
     end
   end
 
+  // RECORDS LEAVING THE PORT FIFOS
+  // Every record that the SDRAM side takes, stored or dropped, is read from
+  // a port FIFO.
+  int fifo_reads = 0;
+
+  always @(posedge clk_sdram)
+    fifo_reads <= fifo_reads
+                + int'(dut.port_fifo[0].cdc_record_fifo.read_valid && dut.port_fifo[0].cdc_record_fifo.read_ready)
+                + int'(dut.port_fifo[1].cdc_record_fifo.read_valid && dut.port_fifo[1].cdc_record_fifo.read_ready)
+                + int'(dut.port_fifo[2].cdc_record_fifo.read_valid && dut.port_fifo[2].cdc_record_fifo.read_ready)
+                + int'(dut.port_fifo[3].cdc_record_fifo.read_valid && dut.port_fifo[3].cdc_record_fifo.read_ready);
+
+  function automatic logic fifos_empty();
+    fifos_empty = !dut.port_fifo[0].cdc_record_fifo.read_valid && !dut.port_fifo[1].cdc_record_fifo.read_valid &&
+                  !dut.port_fifo[2].cdc_record_fifo.read_valid && !dut.port_fifo[3].cdc_record_fifo.read_valid;
+  endfunction
+
+  // An engine reset of four cycles, with a register read in the first
+  // cycle after it.
+  task engine_reset_read(input logic [7:0] address, output logic [31:0] value);
+    @(negedge clk_eng);
+    eng_rst_n = 1'b0;
+    repeat (4) @(negedge clk_eng);
+    eng_rst_n = 1'b1;
+    bus_sel   = 1'b1;
+    bus_write = 1'b0;
+    bus_addr  = address;
+    do @(posedge clk_eng); while (!bus_ack);
+    value = bus_rdata;
+    @(negedge clk_eng);
+    bus_sel = 1'b0;
+  endtask
+
+  // The counts and flags read 0 in the first access after an engine reset,
+  // and once the status copy has returned, within 1 us, they show the run
+  // again with the drops of the SDRAM side only. Each register is read
+  // first after its own reset.
+  task reset_counts_check(input string what, input int sdram_drops, input int drops_before);
+    logic [31:0] count, pointer, flags, first_count, first_pointer, first_flags;
+    logic [31:0] later_count, later_pointer, later_flags, later_drops;
+    reg_read(8'h0C, count);
+    reg_read(8'h08, pointer);
+    reg_read(8'h04, flags);
+    engine_reset_read(8'h0C, first_count);
+    repeat (50) @(posedge clk_eng);
+    engine_reset_read(8'h08, first_pointer);
+    repeat (50) @(posedge clk_eng);
+    engine_reset_read(8'h04, first_flags);
+    repeat (50) @(posedge clk_eng);
+    reg_read(8'h0C, later_count);
+    reg_read(8'h08, later_pointer);
+    reg_read(8'h04, later_flags);
+    reg_read(8'h10, later_drops);
+    $display("engine reset after the %s: first access count %0d pointer %0d status %b, 1 us later count %0d pointer %0d status %b drops %0d of %0d (SDRAM side %0d)",
+             what, first_count, first_pointer, first_flags[3:0], later_count, later_pointer, later_flags[3:0],
+             later_drops, drops_before, sdram_drops);
+    check(first_count == 0 && first_pointer == 0 && first_flags == 0,
+          $sformatf("%s: RECORD_COUNT, WRITE_POINTER and STATUS read 0 in the first access after the engine reset", what));
+    check(later_count == count && later_pointer == pointer && later_flags[2:0] == flags[2:0],
+          $sformatf("%s: RECORD_COUNT, WRITE_POINTER and the flags show the run 1 us after the engine reset", what));
+    check(later_drops == 32'(sdram_drops), $sformatf("%s: DROP_COUNT holds the SDRAM side's drops only", what));
+  endtask
+
   // TEST SEQUENCE
+  localparam int STORE_RECORDS = (1 << 15) / 3;     // whole records of the 32K-word store
+
   logic [31:0] value, records, drops, pointer, status;
+  int          fifo_taken;
+  logic [31:0] ring_words [0:32767];
   int          burst_waits;
   int          burst_lengths [3] = '{20, 100, 200};
 
@@ -371,7 +438,73 @@ module trace_store_tb;
       check(status[2], "ring mode wrapped");
     end
 
+    // ring mode past the end of the store, then the newest whole records
+    // from the word that the trace registers name
+    begin
+      int oldest_word, last_number [4], expected_last [4], bad;
+      do @(posedge clk_eng); while (!fifos_empty());
+      repeat (200) @(posedge clk_eng);
+      generated = 0;
+      reg_write(8'h00, 32'h3);
+      repeat (20) @(posedge clk_eng);
+      source_on = 1'b1;
+      while (generated < STORE_RECORDS + 1500)
+        @(posedge clk_eng);
+      source_on = 1'b0;
+      repeat (10) @(posedge clk_eng);
+      reg_write(8'h00, 32'h2);
+      repeat (200) @(posedge clk_eng);
+      reg_read(8'h04, status);
+      reg_read(8'h0C, records);
+      reg_read(8'h10, drops);
+      oldest_word = (3 * (int'(records) - STORE_RECORDS)) % (1 << 15);
+      $display("ring mode: %0d records generated, %0d stored, %0d dropped, status %b, oldest record at word %0d",
+               generated, records, drops, status[3:0], oldest_word);
+      check(status[2] && records == 32'(generated) && drops == 0, "ring run wrapped with every record stored");
+      for (int p = 0; p < 4; p++)
+        expected_last[p] = sequence_number[p] - 1;
+
+      // the record before the oldest has lost its first word to the newest
+      read_back((oldest_word + (1 << 15) - 3) % (1 << 15), 3);
+      begin
+        logic [95:0] record;
+        record = {words[2], words[1], words[0]};
+        check(int'(record[23:16]) > 3 || record != make_record(int'(record[23:16]), int'(record[63:32])),
+              "the record before the oldest is overwritten");
+      end
+      // The readout address wraps at 2^24 words, not at the end of this
+      // smaller store, so the newest records are read in two parts.
+      begin
+        int tail;
+        tail = (1 << 15) - oldest_word;
+        read_back(oldest_word, tail);
+        for (int i = 0; i < tail; i++)
+          ring_words[i] = words[i];
+        read_back(0, 3 * STORE_RECORDS - tail);
+        for (int i = 3 * STORE_RECORDS - tail - 1; i >= 0; i--)
+          words[tail + i] = words[i];
+        for (int i = 0; i < tail; i++)
+          words[i] = ring_words[i];
+      end
+      check_records(STORE_RECORDS, 1'b0, "newest records after the wrap");
+
+      // each port's newest record is the last one it generated
+      for (int p = 0; p < 4; p++)
+        last_number[p] = -1;
+      for (int r = 0; r < STORE_RECORDS; r++)
+        if (words[3 * r][23:16] < 4)
+          last_number[words[3 * r][23:16]] = int'(words[3 * r + 1]);
+      bad = 0;
+      for (int p = 0; p < 4; p++)
+        bad += int'(last_number[p] != expected_last[p]);
+      check(bad == 0, $sformatf("newest record of each port after the wrap (%0d ports differ)", bad));
+      reset_counts_check("wrapped ring", 0, 0);
+    end
+
     // stop mode stops when the store is full and counts the rest
+    do @(posedge clk_eng); while (!fifos_empty());
+    repeat (200) @(posedge clk_eng);
+    fifo_taken = fifo_reads;
     reg_write(8'h00, 32'h1);
     source_saturate = 1'b1;
     source_on = 1'b1;
@@ -389,6 +522,14 @@ module trace_store_tb;
           "stop mode holds a full store, counts drops and never wraps");
     read_back(3 * (int'(records) - 50), 150);
     check_records(50, 1'b1, "last records of the full store");
+
+    // engine reset after the full store, with drops on both sides
+    do @(posedge clk_eng); while (!fifos_empty());
+    repeat (200) @(posedge clk_eng);
+    reg_read(8'h10, drops);
+    check(fifo_reads - fifo_taken - int'(records) > 0 && int'(drops) > fifo_reads - fifo_taken - int'(records),
+          "the full store has drops on both sides before the engine reset");
+    reset_counts_check("full store in stop mode", fifo_reads - fifo_taken - int'(records), int'(drops));
 
     // SDRAM reset in the middle of a write burst
     generated = 0;
