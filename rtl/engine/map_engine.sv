@@ -160,7 +160,11 @@ module map_engine
   // reads at its read index, must equal the register in engine_regs in every
   // cycle. The check is armed by the first device reset, because before it
   // both hold arbitrary values. It compares with !==, so that an unknown bit
-  // in a copy is reported in four-state simulation.
+  // in a copy is reported in four-state simulation. An unknown read index
+  // reads unknown fields on both sides, which !== takes as equal, so in the
+  // cycles whose read the select registers keep, the index and the fields
+  // must also be known. In other cycles the index follows idle ports and may
+  // be unknown.
   logic copy_check_armed;
   logic [NUM_MAPS-1:0][19:0] register_fields;
 
@@ -180,14 +184,22 @@ module map_engine
   for (genvar g = 0; g < NUM_GROUPS; g++) begin : copy_check
     logic [3:0]  read_index;
     logic [19:0] read_fields;
+    logic        read_used;
 
     assign read_index  = group[g].pipeline.descriptor_table.read_index;
     assign read_fields = group[g].pipeline.descriptor_table.read_fields;
+    assign read_used   = group[g].pipeline.gated_enable && group[g].pipeline.advance &&
+                         group[g].pipeline.winner_valid;
 
     always @(posedge clk)
-      if (copy_check_armed && read_fields !== register_fields[read_index])
-        $error("map_engine: pipeline %0d reads %05x for map %0d, the register holds %05x",
-               g, read_fields, read_index, register_fields[read_index]);
+      if (copy_check_armed) begin
+        if (read_used !== 1'b0 && $isunknown({read_index, read_fields}))
+          $error("map_engine: pipeline %0d selects a call with read index %b and fields %b",
+                 g, read_index, read_fields);
+        else if (!$isunknown(read_index) && read_fields !== register_fields[read_index])
+          $error("map_engine: pipeline %0d reads %05x for map %0d, the register holds %05x",
+                 g, read_fields, read_index, register_fields[read_index]);
+      end
 
     for (genvar m = 0; m < NUM_MAPS; m++) begin : entry
       logic [19:0] copied;
