@@ -10,6 +10,7 @@
 
 #include "Vtop_harness.h"
 #include "bench.h"
+#include "boundary_probe.h"
 #include "engine_probe.h"
 #include "host_probe.h"
 #include "readout_probe.h"
@@ -1037,6 +1038,7 @@ void test_host_sequencer(Bench& b, unsigned length) {
 #include "receive_end_tests.h"
 #include "host_reset_tests.h"
 #include "readout_tests.h"
+#include "boundary_tests.h"
 
 struct TestEntry {
   const char* name;
@@ -1071,6 +1073,10 @@ const TestEntry tests[] = {
     {"rx_reset_end", test_rx_reset_end},
     {"host_engine_reset", test_host_engine_reset},
     {"readout_flush", test_readout_flush},
+    {"hot_backlog", test_hot_backlog},
+    {"launch_frame", test_launch_frame},
+    {"window_arm", test_window_arm},
+    {"window_disarm", test_window_disarm},
 };
 
 }
