@@ -272,7 +272,8 @@ module trace_store_tb;
     reg_read(8'h08, later_pointer);
     reg_read(8'h04, later_flags);
     reg_read(8'h10, later_drops);
-    $display("engine reset after the %s: first access count %0d pointer %0d status %b, 1 us later count %0d pointer %0d status %b drops %0d of %0d (SDRAM side %0d)",
+    $display({"engine reset after the %s: first access count %0d pointer %0d status %b, ",
+              "1 us later count %0d pointer %0d status %b drops %0d of %0d (SDRAM side %0d)"},
              what, first_count, first_pointer, first_flags[3:0], later_count, later_pointer, later_flags[3:0],
              later_drops, drops_before, sdram_drops);
     check(first_count == 0 && first_pointer == 0 && first_flags == 0,

@@ -580,8 +580,8 @@ void window_boundary_runs(Bench& b, unsigned length, bool arm_cases, bool disarm
           for (uint64_t back = 0; back <= 5; back++) {
             long row = row_of_cycle(t - back);
             if (row >= long(WINDOW_CHECK_ROWS) && words0_match(window, size_t(row) + 1 - WINDOW_CHECK_ROWS))
-              std::printf("WINDOW disarm: word 0 of every lane of the last rows matches lane cycle t - %llu on\n",
-                          (unsigned long long)back);
+              std::printf("WINDOW disarm: word 0 of every lane of the last rows matches the lanes up to "
+                          "cycle t - %llu\n", (unsigned long long)back);
           }
           return;
         }
