@@ -391,9 +391,13 @@ call and the signature fold were recomputed and hold.
      - minor
      - The trace registers page now gives the newest 5,592,405 records and
        the word of the oldest after a wrap.
-     - A ring-mode case in ``trace_store_tb`` that wraps its 32K-word store
-       and reads back exactly the records the rule names (not written yet)
-     - fixed in the documents, no test
+     - The ring-mode case of ``trace_store_tb``, which wraps its 32K-word
+       store with 12,422 records and reads back the newest 10,922 from word
+       ``3 (RECORD_COUNT - 10,922)`` modulo 2^15
+     - fixed. ``make host-test`` passes: all 10,922 records whole and in
+       order with each port's last record the newest, and the record
+       before the oldest overwritten. A copy of ``trace_store`` whose ring
+       pointer skips the last burst of the store fails it
    * - F4
      - The trace reset table says that an engine reset clears the counters.
        Only the engine side's copies are cleared. ``RECORD_COUNT``,
@@ -407,9 +411,14 @@ call and the signature fold were recomputed and hold.
      - The trace reset table states that the SDRAM side's counts and flags
        read 0 until the status copy returns and then show the ended run,
        and that ``DROP_COUNT`` then holds the SDRAM side's drops only.
-     - The engine reset case of ``trace_store_tb``, reading the counts in
-       the first access after the reset and 1 us later (not written yet)
-     - fixed in the documents, no test
+     - The engine reset cases of ``trace_store_tb``, after the wrapped ring
+       run and after the full store in stop mode, reading each count in the
+       first access after its own reset and all of them 1 us later
+     - fixed. ``make host-test`` passes: ``RECORD_COUNT``,
+       ``WRITE_POINTER`` and ``STATUS`` read 0 first and the ended run 1 us
+       later, and ``DROP_COUNT`` falls from 69,078 to the SDRAM side's 8,717.
+       Copies of ``trace_store`` that keep the record count or the engine
+       side's drops through the reset fail it
    * - F5
      - The window tap register moves every arm and disarm boundary one lane
        cycle earlier, while the trace specification says the rows are as
@@ -421,9 +430,16 @@ call and the signature fold were recomputed and hold.
      - note
      - The trace specification says which lane cycle the first and the
        last row come from.
-     - ``trace_window`` compares the rows from the trigger on only, so no
-       test sees the boundary
-     - fixed in the documents, no test
+     - Top-level tests ``window_arm`` and ``window_disarm``, which arm and
+       disarm the window with every lane busy in the cycles ``t - 2`` to
+       ``t`` and compare the first and the last rows with the lanes
+     - arm fixed, disarm open. ``window_arm`` passes in ``make top-test``
+       (first row from lane cycle ``t - 1``), and fails on a copy of
+       ``top`` without the tap register. ``window_disarm`` fails, because
+       the last row holds lane cycle ``t - 3``, not ``t - 1``. The disarm
+       write takes priority over the row write in its own cycle, and the
+       row written in cycle ``t - 1`` holds the lanes of ``t - 3``. It is
+       left out of the CI set as a listed miss
    * - F6
      - The packet path calls the asynchronous clock-loss reset of the MAC
        safe because the clock has had no edge for 2 us when the flag rises.

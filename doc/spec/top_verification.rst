@@ -218,8 +218,9 @@ On request the probe replaces one result at a sequencer port. From the falling
 clock edge before the rising edge that takes the result to the falling edge
 after it, ``rsp_value`` and ``rsp_status`` of that port are forced to the
 result with the chosen bits inverted, so the next result is never touched.
-Only ``sequencer_signature`` uses this. The result hold of the host-call
-probe and this replacement are the only ways the testbench alters the design.
+Only ``sequencer_signature`` uses this. The result holds of the host-call
+probe and of the boundary probe below, and this replacement, are the only ways
+the testbench alters the design.
 
 A second probe (``tb/top/readout_probe.sv``) counts the words that pass on the
 trace readout stream between the trace store and the host bridge and, on
@@ -239,6 +240,15 @@ built once in a scratch copy of the testbench, showed the pointer step past
 word 288 while the framer's held flag stayed low. The word was lost in the
 testbench only, because nothing in the design forces the stream, and the
 second readout discards the rest of the first in any case.
+
+A boundary probe (``tb/top/boundary_probe.sv``) reports the engine cycle of
+every sequencer ``START`` and every ``WINDOW_CONTROL`` write, numbered as the
+engine probe numbers its lane rows, and the fill of each trace port FIFO,
+counted as records written on ``clk_eng`` less records read on
+``clk_sdram``. On request it holds the results of ports 0 to 3 in the
+engine's reorder buffers by forcing both ends of their result handshakes low,
+sampled at the rising and applied at the falling engine clock edge as in the
+host-call probe. Only ``hot_backlog`` uses the hold.
 
 The transmit pins are decoded in C++ at every edge of ``TXC``. A byte is
 complete at the falling edge, with the low nibble and ``TX_EN`` shown while
@@ -474,6 +484,45 @@ fault, an FT232H or SDRAM model error and a reset-rule fault.
        trace, set up once the first has left the SDRAM side or after 200 us,
        must repeat the words that the first delivered and give an exact trace
      - 40
+   * - ``hot_backlog``
+     - sequencers 1 to 11 run fetch-adds, lookups, compare-exchanges and
+       replaces at full rate on the counter elements of the ports' TCP and
+       UDP frames (every call hot for eight of them), while 64-byte frames
+       arrive at line rate on all four ports. In a second phase the probe
+       holds the packet results for 18 us, so each reorder buffer keeps 16
+       results and the bridges fill behind them. No frame may be lost at a
+       bridge, the records of each port must be exactly its results in
+       order with ``DROP_COUNT`` 0, no port FIFO may hold more than the 108
+       records of the trace specification, each must hold more than 16
+       after the hold, and every ``SIGNATURE`` must be the model's over the
+       replayed results. Commit-order replay
+     - 150 a phase
+   * - ``launch_frame``
+     - the ``START`` of sequencer 4, 1, 2 or 3 is written through the bridge
+       so that it lands while a frame is received on packet port 0, 1, 2 or
+       3 (the same port group): in the preamble, in the middle of the frame,
+       at its last byte, and where the sequencer's first call comes within
+       two cycles of the frame's first call. The byte on the line is taken
+       at the engine edge of the ``START``. Each point must be reached on
+       every port within 16 tries. The sequencers add to the counter element
+       of the port's UDP frames. Every run of 24 calls must be the model
+       stream with ``ISSUED``, ``RESULTS``, ``ERRORS`` and ``SIGNATURE``
+       the model's, the packet calls must be the frames', and the counters,
+       the trace and the counter array must match. Commit-order replay
+     - each point once a port
+   * - ``window_arm``
+     - with every lane busy the window is armed with a mask of zero, so it
+       triggers on its first row. After an arm write in cycle ``t`` the
+       first row and the seven after it must equal the lanes from cycle
+       ``t - 1`` on. A case counts only if the lanes were valid in cycles
+       ``t - 2``, ``t - 1`` and ``t`` with rows that differ
+     - 2 cases
+   * - ``window_disarm``
+     - as ``window_arm`` for a disarm write in cycle ``t`` while the window
+       is armed on a value that never comes: the last row and the seven
+       before it must end with the lanes of cycle ``t - 1``. Listed miss,
+       not in the CI set
+     -
    * - ``top-xcheck`` (Icarus)
      - from reset, with three UDP frames on each port and an echo on the host
        link. Before the frames the host writes the descriptor of map 5 (an
@@ -636,14 +685,40 @@ The figures below come from ``make top-test``, ``make top-full`` and
    * - ``top-xcheck``
      - no unknown value and no error message. The fetch-add on map 5 is
        answered at 29.96 us (at ``8f054f2``)
+   * - CI set, 31 runs (``make top-test`` with the boundary tests)
+     - all pass, 2 min 39 s for the runs after the build, of which
+       ``hot_backlog``, ``launch_frame`` and ``window_arm`` take 8.2 s,
+       4.2 s and 2.5 s
+   * - long runs ``hot_backlog/161/600``, ``launch_frame/162/3`` and
+       ``window_arm/163/8``, one after another
+     - all pass, in 22.7 s, 6.7 s and 12.1 s. 14,400 records with none
+       dropped and port FIFO peaks of 48, every point reached three times a
+       port, and 8 arm cases in 81 tries
+   * - ``hot_backlog``
+     - 3,600 records in order, none dropped, 11,758 sequencer calls and
+       6,843 accepted behind a call of their bucket. With the hot key alone
+       the packet results take 16.1 cycles on average and 26 at most, and
+       the port FIFOs peak at 3 records. With the results held for 900
+       cycles they peak at 47 to 48 records, against the bound of 108
+   * - ``launch_frame``
+     - every point reached on every port in 38 trials, the ``START`` 435 ns
+       after its write. The first packet call comes 44 to 52 cycles after
+       the sequencer's first call for a ``START`` in the preamble, 11 to 22
+       in the middle of the frame and 1 cycle before it at the last byte
+   * - ``window_arm``
+     - the first row holds lane cycle ``t - 1`` in both cases, the 2 cases
+       in 4 tries
+   * - ``window_disarm``
+     - fails. For a disarm written in cycle 18,679 the last row holds the
+       lanes of cycle 18,676 (``t - 3``), not 18,678
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
 
 Each was run once on a copy of the RTL under ``build/top_tb/plant/`` (the
-others under ``build/plant/`` or ``build/top_plant/``) with one fault
-planted, except the last three rows, which are the design or the testbench
-before a change.
+others under ``build/plant/``, ``build/top_plant/`` or
+``build/planted_copy/``) with one fault planted, except the last three rows,
+which are the design or the testbench before a change.
 
 .. list-table::
    :header-rows: 1
@@ -741,6 +816,22 @@ before a change.
    * - the FT232H pins never offer a refused byte again
      - ``host_pipeline``, the held results are wrong from the first one,
        and the chip model flags a byte taken ahead of a refused one
+   * - port FIFOs of the trace store 32 records deep
+     - ``hot_backlog``, 64 records dropped after the result hold, and every
+       port's trace 16 records short
+   * - the sequencer seeds its state from ``SEED`` with bit 1 inverted
+     - ``launch_frame``, the calls of every run differ from the model
+       stream from the first or second call on
+   * - ``top`` without the window's tap register
+     - ``window_arm``, the first row holds the lanes of cycle ``t``
+   * - the read index of every pipeline's descriptor copy is x in bit 3
+       while a call is selected
+     - ``top-xcheck``, 35,612 error lines of the copy check. With the check
+       before it required a known index, no line of the check, and the run
+       ends at its time limit
+   * - ``descriptor_copy`` reads bit 0 of a written entry as x
+     - ``top-xcheck``, one error line of the copy check, at the call to map
+       5
    * - the trace store with 16-entry merge queues and one write FIFO (before
        commit 45573a9)
      - ``trace_lossless``, 10 of 900 records after the reset dropped
@@ -791,6 +882,17 @@ Limits
   where inside a receive cycle it lands is not controlled.
 - ``readout_flush`` holds the readout stream in the probe, which no host
   traffic can do.
+- A hot key alone does not make the packet results late. With sequencers 1
+  to 11 on the packet counters the packet results took 16 cycles on average
+  and 26 at most, and no port FIFO held more than 3 records, because a
+  packet call wins its pipeline and a pipeline lets one sequencer call in at
+  a time. The backlog of ``hot_backlog`` comes from the result hold, which
+  no traffic can make, and it stays below the largest backlog of the trace
+  specification (16 results and a full bridge a port).
+- ``launch_frame`` places the ``START`` against the frame by a latency
+  measured from the host link, as ``rx_reset_end`` places its resets, so a
+  point is reached by retries. The last byte is a single byte time and
+  needs about three tries a port.
 - The engine's accept and commit events are left unconnected in ``top``. The
   engine probe reads them inside ``map_engine`` by hierarchical name, so only
   the tests that use it (``trace_window``, ``window_reset``,
