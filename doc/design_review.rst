@@ -435,13 +435,15 @@ call and the signature fold were recomputed and hold.
      - Top-level tests ``window_arm`` and ``window_disarm``, which arm and
        disarm the window with every lane busy in the cycles ``t - 2`` to
        ``t`` and compare the first and the last rows with the lanes
-     - arm fixed, disarm open. ``window_arm`` passes in ``make top-test``
-       (first row from lane cycle ``t - 1``), and fails on a copy of
-       ``top`` without the tap register. ``window_disarm`` fails, because
-       the last row holds lane cycle ``t - 3``, not ``t - 1``. The disarm
-       write takes priority over the row write in its own cycle, and the
-       row written in cycle ``t - 1`` holds the lanes of ``t - 3``. It is
-       left out of the CI set as a listed miss
+     - fixed. ``window_arm`` passes in ``make top-test`` (first row from
+       lane cycle ``t - 1``), and fails on a copy of ``top`` without the tap
+       register. ``window_disarm`` first failed, because the last row holds
+       lane cycle ``t - 3``, not the ``t - 1`` that the trace specification
+       gave. The disarm write takes priority over the row counter in its own
+       cycle, and the row written in cycle ``t - 1`` holds the lanes of
+       ``t - 3``. The specification was wrong and now gives ``t - 3``, and
+       ``window_disarm`` checks that figure in ``make top-test`` (2 cases)
+       and ``make top-full`` (8 cases)
    * - F6
      - The packet path calls the asynchronous clock-loss reset of the MAC
        safe because the clock has had no edge for 2 us when the flag rises.

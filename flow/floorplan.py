@@ -65,6 +65,36 @@ for lane, (row, first) in LANE_PLAN.items():
         fixed_sites.add(site[2])
     print(f"floorplan: lane {lane} on row {row}, sites {first} to {first + 1}")
 
+# SPEED BRIDGE BLOCK RAMS
+# Left free, the right-hand ports' bridge RAMs went to the middle of row 46 and
+# to row 22, some 85 columns from their pins, and seed 2's rgmii3_rxc fell to
+# 125.33 MHz (runs/release_1.0.md). Each port's four RAMs take the free sites
+# nearest its pins: the right end of row 22 for ports 2 and 3, whose pins sit
+# on the right edge between rows 14 and 44, and the left end of row 46 for
+# ports 0 and 1, between rows 38 and 53 on the left edge.
+BRIDGE_PLAN = {0: (46, 4), 1: (46, 0), 2: (22, 44), 3: (22, 48)}
+BRIDGE = re.compile(r"packet\[(\d)\]\.port\.bridge\.")
+
+bridges = {}
+for name, cell in ctx.cells:
+    match = BRIDGE.match(name)
+    if match and cell.type == "DP16KD":
+        bridges.setdefault(int(match.group(1)), []).append((name, cell))
+for port, (row, first) in BRIDGE_PLAN.items():
+    cells = sorted(bridges.get(port, []))
+    if not cells:
+        # the engine placed alone has no packet ports
+        continue
+    if len(cells) != 4:
+        raise RuntimeError(f"packet port {port} has {len(cells)} bridge block RAMs, the plan gives it 4")
+    for (name, cell), site in zip(cells, rows[row][first:first + 4]):
+        if site[2] in fixed_sites:
+            raise RuntimeError(f"floorplan: packet port {port} site {site[2]} is taken")
+        cell.setAttr("BEL", site[2])
+        fixed_cells.add(name)
+        fixed_sites.add(site[2])
+    print(f"floorplan: packet port {port} bridge on row {row}, sites {first} to {first + 3}")
+
 # BANK REGIONS
 # A bank's logic stays in a band around its run of RAM sites. The band of a
 # row 82 bank reaches the bottom edge, and a row 70 bank takes the rows

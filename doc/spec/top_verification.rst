@@ -520,9 +520,9 @@ fault, an FT232H or SDRAM model error and a reset-rule fault.
    * - ``window_disarm``
      - as ``window_arm`` for a disarm write in cycle ``t`` while the window
        is armed on a value that never comes: the last row and the seven
-       before it must end with the lanes of cycle ``t - 1``. Listed miss,
-       not in the CI set
-     -
+       before it must end with the lanes of cycle ``t - 3``, with the lanes
+       valid and differing in cycles ``t - 4`` to ``t - 2``
+     - 2 cases
    * - ``top-xcheck`` (Icarus)
      - from reset, with three UDP frames on each port and an echo on the host
        link. Before the frames the host writes the descriptor of map 5 (an

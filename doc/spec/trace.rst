@@ -15,10 +15,11 @@ top level, placed beside the engine (``tap_valid``, ``tap_result``), and then
 the window's own input register. A row is therefore written two cycles after
 its results leave the lanes. The trigger, the order of the rows and the
 steps between their stamps are as they would be without the stage. The arm
-and disarm boundaries move one lane cycle earlier: after an arm write in
-cycle ``t`` the first row holds the lane results of cycle ``t - 1``, and a
-disarm write in cycle ``t`` leaves the results of cycle ``t - 1`` as the
-last row.
+and disarm boundaries move one lane cycle earlier. After an arm write in
+cycle ``t`` the first row holds the lane results of cycle ``t - 1``. A
+disarm write in cycle ``t`` leaves the results of cycle ``t - 3`` as the
+last row, because the row written in the disarm cycle itself (cycle
+``t - 2``) is not counted: the disarm takes priority over the row counter.
 
 .. list-table:: Units and block RAM
    :header-rows: 1

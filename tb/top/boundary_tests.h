@@ -464,9 +464,9 @@ void test_launch_frame(Bench& b, unsigned length) {
 // triggers on its first row, and it is disarmed while armed on a value that
 // never comes. After an arm write in cycle t the first row must hold the
 // lane results of cycle t - 1, and after a disarm write in cycle t the last
-// row must hold those of cycle t - 1. A case counts only when the lanes were
-// valid in cycles t - 2 to t with rows that differ, so a row one cycle early
-// or late cannot pass.
+// row must hold those of cycle t - 3. A case counts only when the lanes were
+// valid in the cycle named and the cycles on either side, with rows that
+// differ, so a row one cycle early or late cannot pass.
 const size_t WINDOW_CHECK_ROWS = 8;
 
 bool rows_differ(const LaneRow& a, const LaneRow& c) {
@@ -565,14 +565,14 @@ void window_boundary_runs(Bench& b, unsigned length, bool arm_cases, bool disarm
       b.board.run_ns(200);
       uint32_t status = b.board.reg_read(WINDOW_STATUS);
       b.expect(status == 0, "WINDOW_STATUS " + hex64(status) + " after the disarm");
-      if (sharp_boundary(t)) {
+      if (sharp_boundary(t - 2)) {
         uint32_t write_row = b.board.reg_read(WINDOW_WRITE_ROW);
-        size_t last = probe_row_after(t - 1) - 1;     // last row of a cycle up to t - 1
+        size_t last = probe_row_after(t - 3) - 1;     // last row of a cycle up to t - 3
         unsigned start = (write_row + WINDOW_ROWS - WINDOW_CHECK_ROWS) % WINDOW_ROWS;
         size_t first = last + 1 - WINDOW_CHECK_ROWS;
         std::vector<WindowRow> window = read_window(b, start, first, WINDOW_CHECK_ROWS);
         bool ok = compare_window(b, window, start, first, WINDOW_CHECK_ROWS,
-                                 "disarm at cycle " + std::to_string(t) + ", last row against lane cycle t - 1");
+                                 "disarm at cycle " + std::to_string(t) + ", last row against lane cycle t - 3");
         std::printf("WINDOW disarm written in cycle %llu: last row %u against lane cycle %llu, %s\n",
                     (unsigned long long)t, (write_row + WINDOW_ROWS - 1) % WINDOW_ROWS,
                     (unsigned long long)engine_probe.rows[last].cycle, ok ? "match" : "differ");

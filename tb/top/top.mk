@@ -31,15 +31,14 @@ TOP_VERILATOR = verilator --cc --exe --build -j 8 --timing --timescale 1ns/1ps -
 # RATE value and of sequencer_signature the two-bit errors drawn (2211 or
 # more tries every pair). The length of hot_backlog is frames per port in
 # each phase, of launch_frame the rounds in which every START point is
-# reached on every port, and of window_arm the cases. window_disarm fails on
-# the last row of a disarm and is left out of both sets.
+# reached on every port, and of window_arm and window_disarm the cases.
 TOP_CI_RUNS := frames/1/60 frames/21/60 min_rate/2/200 clock_stop/3/60 reset_rx0/4/60 reset_rx1/14/60 \
 	reset_rx2/24/60 reset_rx3/34/60 reset_tx/5/60 reset_usb/6/60 r8_engine_reset/7/150 r4_sdram_reset/8/60 \
 	host_sequencer/9/1500 host_port_rule/15/40 sequencer_no_host/16/600 host_pipeline/17/64 host_late_result/18/8 \
 	trace_window/51/2 window_reset/52/137 trace_lossless/53/150 contention/54/60 sequencer_rate/55/300 \
 	sequencer_signature/56/40 \
 	transmit/41/200 transmit_reset/42/60 rx_reset_end/43/16 host_engine_reset/44/12 readout_flush/45/40 \
-	hot_backlog/61/150 launch_frame/62/1 window_arm/63/2
+	hot_backlog/61/150 launch_frame/62/1 window_arm/63/2 window_disarm/64/2
 TOP_FULL_RUNS := frames/101/400 frames/102/400 min_rate/103/2000 clock_stop/104/400 reset_rx0/105/300 \
 	reset_rx1/106/300 reset_rx2/107/300 reset_rx3/108/300 reset_tx/109/300 reset_usb/110/300 \
 	r8_engine_reset/111/600 r4_sdram_reset/112/400 host_sequencer/113/20000 host_port_rule/118/300 \
@@ -47,7 +46,7 @@ TOP_FULL_RUNS := frames/101/400 frames/102/400 min_rate/103/2000 clock_stop/104/
 	window_reset/152/0 window_reset/153/511 trace_lossless/154/600 contention/155/400 sequencer_rate/156/2000 \
 	sequencer_signature/157/2211 \
 	transmit/141/2000 transmit_reset/142/400 rx_reset_end/143/48 host_engine_reset/144/100 readout_flush/145/300 \
-	hot_backlog/161/600 launch_frame/162/3 window_arm/163/8
+	hot_backlog/161/600 launch_frame/162/3 window_arm/163/8 window_disarm/164/8
 
 top-tb: $(TOP_TB_BIN)
 
