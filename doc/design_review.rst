@@ -75,8 +75,10 @@ whether that test has run on the design as it stands.
      - The window takes four 96-bit records a cycle, which needs 11 block
        RAMs, while the trace unit was given 8 in all.
      - serious
-     - The trace unit is budgeted at 16 block RAMs, 150 in the design as
-       planned. The image now holds 174, with the banks' output queues.
+     - The trace unit takes the block RAMs the window needs, above the
+       requirements' 8. The synthesis report keeps the requirements' 8 for
+       the trace unit and 142 in all as its estimate column, and the README
+       lists the block RAMs over the estimate with their reasons.
      - Full-size resource report, and a window test at four records a cycle
        that loses none.
      - passes, ``make host-test``. ``make synth`` gives 16 block RAMs for the trace store, 174 in the image
@@ -391,9 +393,13 @@ call and the signature fold were recomputed and hold.
      - minor
      - The trace registers page now gives the newest 5,592,405 records and
        the word of the oldest after a wrap.
-     - A ring-mode case in ``trace_store_tb`` that wraps its 32K-word store
-       and reads back exactly the records the rule names (not written yet)
-     - fixed in the documents, no test
+     - The ring-mode case of ``trace_store_tb``, which wraps its 32K-word
+       store with 12,422 records and reads back the newest 10,922 from word
+       ``3 (RECORD_COUNT - 10,922)`` modulo 2^15
+     - fixed. ``make host-test`` passes: all 10,922 records whole and in
+       order with each port's last record the newest, and the record
+       before the oldest overwritten. A copy of ``trace_store`` whose ring
+       pointer skips the last burst of the store fails it
    * - F4
      - The trace reset table says that an engine reset clears the counters.
        Only the engine side's copies are cleared. ``RECORD_COUNT``,
@@ -407,9 +413,14 @@ call and the signature fold were recomputed and hold.
      - The trace reset table states that the SDRAM side's counts and flags
        read 0 until the status copy returns and then show the ended run,
        and that ``DROP_COUNT`` then holds the SDRAM side's drops only.
-     - The engine reset case of ``trace_store_tb``, reading the counts in
-       the first access after the reset and 1 us later (not written yet)
-     - fixed in the documents, no test
+     - The engine reset cases of ``trace_store_tb``, after the wrapped ring
+       run and after the full store in stop mode, reading each count in the
+       first access after its own reset and all of them 1 us later
+     - fixed. ``make host-test`` passes: ``RECORD_COUNT``,
+       ``WRITE_POINTER`` and ``STATUS`` read 0 first and the ended run 1 us
+       later, and ``DROP_COUNT`` falls from 69,078 to the SDRAM side's 8,717.
+       Copies of ``trace_store`` that keep the record count or the engine
+       side's drops through the reset fail it
    * - F5
      - The window tap register moves every arm and disarm boundary one lane
        cycle earlier, while the trace specification says the rows are as
@@ -421,9 +432,18 @@ call and the signature fold were recomputed and hold.
      - note
      - The trace specification says which lane cycle the first and the
        last row come from.
-     - ``trace_window`` compares the rows from the trigger on only, so no
-       test sees the boundary
-     - fixed in the documents, no test
+     - Top-level tests ``window_arm`` and ``window_disarm``, which arm and
+       disarm the window with every lane busy in the cycles ``t - 2`` to
+       ``t`` and compare the first and the last rows with the lanes
+     - fixed. ``window_arm`` passes in ``make top-test`` (first row from
+       lane cycle ``t - 1``), and fails on a copy of ``top`` without the tap
+       register. ``window_disarm`` first failed, because the last row holds
+       lane cycle ``t - 3``, not the ``t - 1`` that the trace specification
+       gave. The disarm write takes priority over the row counter in its own
+       cycle, and the row written in cycle ``t - 1`` holds the lanes of
+       ``t - 3``. The specification was wrong and now gives ``t - 3``, and
+       ``window_disarm`` checks that figure in ``make top-test`` (2 cases)
+       and ``make top-full`` (8 cases)
    * - F6
      - The packet path calls the asynchronous clock-loss reset of the MAC
        safe because the clock has had no edge for 2 us when the flag rises.
