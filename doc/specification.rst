@@ -335,8 +335,9 @@ sequencer ports 0 to 11. Hash pipeline ``g`` serves ports ``g``, ``4+g``,
      - Work
    * - arbitration and hash pipeline
      - 2
-     - selected in the cycle before acceptance (packet port first, then
-       round robin over the three sequencers, descriptor), then accepted
+     - selected in the cycle before acceptance (packet port first, at most
+       three times in a row while a sequencer port waits, round robin over
+       the three sequencers, descriptor), then accepted
        with its reorder slot, key mask and hash, bank and word
    * - request crossbar
      - 2
@@ -367,6 +368,15 @@ to an idle pipeline is selected one cycle before it is accepted, so from its
 first offer the two figures are 17 and 20. The stage
 detail and the latency of every call type are in the data path section. Wrappers add no cycle, because
 each SRAM macro is read in one cycle on both sides.
+
+Every request port has a bounded wait. From the first cycle in which a port
+offers a call to the cycle in which it accepts it, the other three ports of
+its group have at most 2 calls accepted if it is a packet port and at most 12
+if it is a sequencer port. The bound holds however long the banks hold the
+pipeline. In a pipeline whose route register has not waited for the crossbar
+in that time nor in the 16 cycles before it, a packet port accepts its call
+in the cycle after the first offer and a sequencer port within 15 cycles of
+it.
 
 Bank controller
 ~~~~~~~~~~~~~~~

@@ -31,8 +31,8 @@ high, as given in the bank section.
      - Register loaded at the end
    * - -1
      - arbitration
-     - packet port first, then round robin over the sequencer ports,
-       descriptor read
+     - packet port first within its run limit, then round robin over the
+       sequencer ports, descriptor read
      - select registers (winner and descriptor fields)
    * - 0
      - hash 1
@@ -151,10 +151,14 @@ Hash pipelines
 ~~~~~~~~~~~~~~
 
 Pipeline ``g`` serves ports ``g``, ``4+g``, ``8+g`` and ``12+g``. The packet
-port ``g`` wins whenever it offers an eligible call, so a sequencer
-call never takes a cycle that a packet call could use. The three sequencer ports
-share the remaining cycles in round robin, and the pointer moves only when a
-sequencer port wins.
+port ``g`` wins whenever it offers an eligible call, unless it has won three
+times in a row while a sequencer port was eligible. It is then masked until a
+sequencer port wins. The run of three lets the calls of a minimum-size frame
+through together. The three sequencer ports share the remaining cycles in
+round robin, and the pointer moves only when a sequencer port wins. The run
+count, the mask and a one-hot flag for the port whose call waits in the
+select stage are flops loaded with the select stage, so every port's
+eligibility is a single gate after its ``port_valid``.
 
 The select and mix stages move together. The route register empties straight
 into the crossbar, and the stages behind it advance whenever the mix stage is
@@ -314,6 +318,58 @@ The specification leaves three points open, and we settled them as follows:
 
 Each pipeline has its own clock gate, enabled while any of its four ports
 offers a call or any of its registers, the park register included, holds one.
+
+Port wait
+~~~~~~~~~
+
+A port's wait runs from the first cycle in which it offers a call to the
+cycle in which it accepts it. The other ports of its group can have calls
+accepted during the wait, up to the limits below. A held pipeline accepts no
+call at all, so the counts hold however long the banks hold it. The cycle
+limits apply where the route register has not waited for the crossbar during
+the wait nor in the 16 cycles before it.
+
+.. list-table:: Longest wait of a port
+   :header-rows: 1
+
+   * - Port
+     - Calls of other ports accepted
+     - Cycles, route register never waiting
+   * - packet
+     - 2
+     - 1
+   * - sequencer
+     - 12
+     - 15
+
+A packet port can find one call in the select stage at its first offer and a
+run limit that a sequencer win must end. A sequencer port can find one call
+in the select stage and two other sequencer ports ahead of it in the round
+robin, and each of the three sequencer wins up to its own can follow three
+packet wins. This gives 1 + 2 + 3 x 3 = 12.
+
+Where the route register never waits, a sequencer call leaves the pipeline
+three cycles after it wins, so the sequencer gate lets a sequencer port win
+at most every fourth cycle. A packet win can put the next sequencer win off
+by one cycle, because the packet port is not eligible in the cycle after it
+wins. Three sequencer wins therefore come at most 4, 9 and 14 cycles after the
+first offer, and the call is accepted a cycle later. Between two such
+sequencer wins the packet port, which wins at most every third cycle, wins
+at most twice. It never reaches its run limit, and its call is selected in
+the cycle of its offer.
+
+The run limit also bounds the stay of a parked call. Once it masks the packet
+port, and with the sequencer gate closed, no call enters the pipeline, the
+mix stage empties and the parked call returns to the route register. Without
+the limit, a packet port that offered in every cycle kept the mix stage full
+behind a held packet call, so the parked call never returned and the gate
+stayed closed to the group's three sequencer ports (``port_wait`` test).
+
+In simulation each pipeline counts, for every port, the calls of the other
+ports accepted during its wait, and reports with ``$error`` when the count
+passes the table. It counts the cycles of the wait as well and checks them
+where the route register has not waited for the crossbar in the 16 cycles
+before the first offer nor since.
 
 Request crossbar
 ~~~~~~~~~~~~~~~~
