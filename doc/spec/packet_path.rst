@@ -156,8 +156,10 @@ arrives while the engine is not taking calls. The longest such time is an
 engine reset followed by the 512-cycle bank clear, plus the reset pulse and
 its two-cycle release, about 520 cycles or 16 frames. 32 descriptors cover
 32 x 33.6 = 1,075 cycles, so a port drops no frame through an engine reset
-at line rate, with a margin of two. Because packet ports win arbitration at
-their hash pipeline, sequencer load does not add to this time.
+at line rate, with a margin of two. Packet ports win arbitration at their
+hash pipeline, apart from one sequencer call after every three packet calls
+while a sequencer port waits, and under full sequencer load they keep line
+rate (``packet_priority`` test).
 
 Drop rules
 ^^^^^^^^^^

@@ -226,10 +226,10 @@ between levels, which the RTL never does. The Murphi message model covers
 that order.
 
 Where one bank is saturated (R3 and R7), the packet ports offer at 0.09 calls
-a cycle, about their share at minimum frames. A packet port wins its hash
-pipeline outright, so a packet port that offers in every cycle into a full
-bank starves the three sequencer ports of its group. We saw no acceptance
-for 6,000 cycles in a first R3 run that loaded every port alike.
+a cycle, about their share at minimum frames. Before the hash pipelines had
+their packet run limit, a packet port that offered in every cycle into a
+full bank starved the three sequencer ports of its group, and a first R3 run
+that loaded every port alike saw no acceptance for 6,000 cycles.
 
 Packet priority
 ~~~~~~~~~~~~~~~
