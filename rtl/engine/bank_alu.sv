@@ -51,104 +51,126 @@ module bank_alu
   assign new_value = take_sum ? sum : logic_value;
 
   // DECISIONS
-  logic       full, compare_equal;
-  logic [1:0] free_way;
+  // Each decision is made for both outcomes of the compare, and the compare selects between them last. It
+  // sits behind the follower's value select, so this keeps it one LUT away from the write-back register.
+  typedef struct packed {
+    logic [2:0] status;
+    logic       value_shown;
+    logic       write;
+    logic       take_new;
+  } decision_t;
 
-  always_comb begin
-    full          = valid_ways == 4'hF;
-    compare_equal = current == compare;
-    free_way      = 2'd0;
-    for (int i = 3; i >= 0; i--)
-      if (!valid_ways[i])
-        free_way = 2'(i);
-
-    status      = ST_BAD_CALL;
-    value_shown = 1'b0;
-    write       = 1'b0;
-    insert      = 1'b0;
-    take_new    = 1'b0;
-    new_valid   = 1'b1;
+  function automatic decision_t decide(input logic is_hash, input logic is_array, input logic [3:0] code,
+                                       input logic hit, input logic bucket_full, input logic equal);
+    decide        = '0;
+    decide.status = ST_BAD_CALL;
 
     // hash entry
-    if (hash_call)
-      case (op)
+    if (is_hash)
+      case (code)
         OP_LOOKUP: begin
-          status      = found ? ST_OK : ST_NOT_FOUND;
-          value_shown = found;
+          decide.status      = hit ? ST_OK : ST_NOT_FOUND;
+          decide.value_shown = hit;
         end
         OP_UPDATE, OP_INSERT:
-          if (found && op == OP_INSERT) begin
-            status      = ST_EXISTS;
-            value_shown = 1'b1;
-          end else if (found) begin
-            status      = ST_OK;
-            value_shown = 1'b1;
-            write       = 1'b1;
-            take_new    = 1'b1;
-          end else if (!full) begin
-            status   = ST_OK;
-            insert   = 1'b1;
-            take_new = 1'b1;
+          if (hit && code == OP_INSERT) begin
+            decide.status      = ST_EXISTS;
+            decide.value_shown = 1'b1;
+          end else if (hit) begin
+            decide.status      = ST_OK;
+            decide.value_shown = 1'b1;
+            decide.write       = 1'b1;
+            decide.take_new    = 1'b1;
+          end else if (!bucket_full) begin
+            decide.status   = ST_OK;
+            decide.write    = 1'b1;
+            decide.take_new = 1'b1;
           end else
-            status = ST_BUCKET_FULL;
+            decide.status = ST_BUCKET_FULL;
         OP_LPM_LOOKUP, OP_FENCE: ;
         default: begin
           // A hash call that finds nothing may still load the new value, which nothing reads without a hit
-          status      = found ? ST_OK : ST_NOT_FOUND;
-          value_shown = found;
-          write       = found;
-          case (op)
-            OP_DELETE:
-              new_valid = 1'b0;
+          decide.status      = hit ? ST_OK : ST_NOT_FOUND;
+          decide.value_shown = hit;
+          decide.write       = hit;
+          case (code)
+            OP_DELETE: ;
             OP_CMPXCHG:
-              if (compare_equal)
-                take_new = 1'b1;
-              else if (found) begin
-                status = ST_CMP_FAILED;
-                write  = 1'b0;
+              if (equal)
+                decide.take_new = 1'b1;
+              else if (hit) begin
+                decide.status = ST_CMP_FAILED;
+                decide.write  = 1'b0;
               end
             OP_AND, OP_OR, OP_XOR: begin
-              value_shown = 1'b0;
-              take_new    = 1'b1;
+              decide.value_shown = 1'b0;
+              decide.take_new    = 1'b1;
             end
             default:
-              take_new = 1'b1;
+              decide.take_new = 1'b1;
           endcase
         end
       endcase
 
     // array lane
-    else if (array_call) begin
-      status      = ST_OK;
-      value_shown = 1'b1;
-      case (op)
+    else if (is_array) begin
+      decide.status      = ST_OK;
+      decide.value_shown = 1'b1;
+      case (code)
         OP_LOOKUP: ;
         OP_INSERT:
-          status = ST_EXISTS;
+          decide.status = ST_EXISTS;
         OP_CMPXCHG:
-          if (compare_equal) begin
-            write    = 1'b1;
-            take_new = 1'b1;
+          if (equal) begin
+            decide.write    = 1'b1;
+            decide.take_new = 1'b1;
           end else
-            status = ST_CMP_FAILED;
+            decide.status = ST_CMP_FAILED;
         OP_DELETE, OP_LPM_LOOKUP, OP_FENCE: begin
-          status      = ST_BAD_CALL;
-          value_shown = 1'b0;
+          decide.status      = ST_BAD_CALL;
+          decide.value_shown = 1'b0;
         end
         OP_AND, OP_OR, OP_XOR: begin
-          value_shown = 1'b0;
-          write       = 1'b1;
-          take_new    = 1'b1;
+          decide.value_shown = 1'b0;
+          decide.write       = 1'b1;
+          decide.take_new    = 1'b1;
         end
         default: begin
-          write    = 1'b1;
-          take_new = 1'b1;
+          decide.write    = 1'b1;
+          decide.take_new = 1'b1;
         end
       endcase
     end
+  endfunction
 
-    target_way = insert ? free_way : hit_way;
-    write      = write || insert;
+  // The compare is kept in 2-bit pairs. Left whole, synthesis built it about 30 LUT4 larger.
+  (* keep *) logic [31:0] equal_pair;
+  (* keep *) logic        compare_equal;
+  logic                   full;
+  logic [1:0]             free_way;
+  decision_t              if_equal, if_differ;
+
+  for (genvar i = 0; i < 32; i++) begin : g_equal_pair
+    assign equal_pair[i] = current[2 * i +: 2] == compare[2 * i +: 2];
   end
+
+  assign compare_equal = &equal_pair;
+  assign full          = valid_ways == 4'hF;
+  assign if_equal      = decide(hash_call, array_call, op, found, full, 1'b1);
+  assign if_differ     = decide(hash_call, array_call, op, found, full, 1'b0);
+
+  assign {status, value_shown, write, take_new} = compare_equal ? if_equal : if_differ;
+
+  // insert and target way
+  always_comb begin
+    free_way = 2'd0;
+    for (int i = 3; i >= 0; i--)
+      if (!valid_ways[i])
+        free_way = 2'(i);
+  end
+
+  assign insert     = hash_call && !found && !full && (op == OP_UPDATE || op == OP_INSERT);
+  assign target_way = insert ? free_way : hit_way;
+  assign new_valid  = !(hash_call && op == OP_DELETE);
 
 endmodule

@@ -78,13 +78,6 @@ module bank_controller
         first_one = 3'(i);
   endfunction
 
-  function automatic logic [1:0] first_one4(input logic [3:0] bits);
-    first_one4 = 2'd0;
-    for (int i = 3; i >= 0; i--)
-      if (bits[i])
-        first_one4 = 2'(i);
-  endfunction
-
   function automatic logic [7:0] bucket_of(input logic [9:0] word);
     bucket_of = 8'(word >> 2);
   endfunction
@@ -277,8 +270,8 @@ module bank_controller
     in_kind = KIND_BAD;
     if (!in_bad)
       case (in_map_type)
-        MAP_HASH:  if (in_op <= OP_CMPXCHG) in_kind = KIND_HASH;
-        MAP_ARRAY: if (in_op <= OP_CMPXCHG && in_op != OP_DELETE) in_kind = KIND_ARRAY;
+        MAP_HASH:  if (in_op != OP_LPM_LOOKUP && in_op != OP_FENCE) in_kind = KIND_HASH;
+        MAP_ARRAY: if (in_op != OP_LPM_LOOKUP && in_op != OP_FENCE && in_op != OP_DELETE) in_kind = KIND_ARRAY;
         MAP_LPM:   if (HAS_WALKER && (in_op == OP_LPM_LOOKUP || in_op == OP_FENCE)) in_kind = KIND_WALK;
         default:   in_kind = KIND_BAD;
       endcase
@@ -458,23 +451,20 @@ module bank_controller
   assign bad_load     = bad_wait != 8'd0 && (!select_valid || !follow_any) && !capture_move;
 
   // ATOMIC ALU
-  logic             exec_hit;
-  logic [1:0]       exec_way;
-  logic [3:0]       exec_valid_bits;
-  logic [63:0]  current, sum, new_value;
-  logic         take_operand, take_sum;   // the lane gets a new value
+  logic         array_exec, lane1_exec;
+  logic [63:0]  current, new_value;
   logic [2:0]   exec_status;
-  logic         exec_write, new_valid, found, full, insert, array_exec, lane1_exec, value_shown;
-  logic [1:0]   free_way, target_way;
+  logic         alu_write, exec_write, new_valid, value_shown, take_new;
+  logic [1:0]   target_way;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic         insert;            // already in write and target_way
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [9:0]   exec_addr;
   logic [3:0]   next_valid_bits;
   view_t        next_view;
 
-  assign exec_hit        = exec_view.hit;
-  assign exec_way        = exec_view.way;
-  assign exec_valid_bits = exec_view.valid;
-  assign array_exec      = exec_kind == KIND_ARRAY;
-  assign lane1_exec      = array_exec && exec_lane;
+  assign array_exec = exec_kind == KIND_ARRAY;
+  assign lane1_exec = array_exec && exec_lane;
 
   // The lane of a follower comes from the write-back register, else from the select register. The four-way
   // select uses the slice multiplexer, and the write-back register takes its lanes without this select.
@@ -484,104 +474,33 @@ module bank_controller
     .data_out (current)
   );
 
-  always_comb begin
-    sum      = current + exec_operand;
-    found    = exec_hit;
-    full     = exec_valid_bits == 4'hF;
-    free_way = first_one4(~exec_valid_bits);
+  bank_alu alu (
+    .hash_call   (exec_kind == KIND_HASH),
+    .array_call  (array_exec),
+    .op          (exec_op),
+    .found       (exec_view.hit),
+    .hit_way     (exec_view.way),
+    .valid_ways  (exec_view.valid),
+    .current     (current),
+    .operand     (exec_operand),
+    .compare     (exec_compare),
+    .status      (exec_status),
+    .value_shown (value_shown),
+    .write       (alu_write),
+    .insert      (insert),
+    .target_way  (target_way),
+    .new_valid   (new_valid),
+    .take_new    (take_new),
+    .new_value   (new_value)
+  );
 
-    exec_status  = ST_BAD_CALL;
-    value_shown  = 1'b0;
-    exec_write   = 1'b0;
-    insert       = 1'b0;
-    take_operand = 1'b0;
-    take_sum     = 1'b0;
-    new_valid    = 1'b1;
-
-    // hash entry
-    if (exec_kind == KIND_HASH)
-      case (exec_op)
-        OP_LOOKUP: begin
-          exec_status = found ? ST_OK : ST_NOT_FOUND;
-          value_shown = found;
-        end
-        OP_UPDATE, OP_INSERT: begin
-          if (found && exec_op == OP_INSERT) begin
-            exec_status = ST_EXISTS;
-            value_shown = 1'b1;
-          end else if (found) begin
-            exec_status = ST_OK;
-            value_shown = 1'b1;
-            exec_write  = 1'b1;
-            take_operand = 1'b1;
-          end else if (!full) begin
-            exec_status = ST_OK;
-            insert      = 1'b1;
-            take_operand = 1'b1;
-          end else begin
-            exec_status = ST_BUCKET_FULL;
-          end
-        end
-        OP_REPLACE, OP_DELETE, OP_FETCH_ADD, OP_CMPXCHG: begin
-          exec_status = found ? ST_OK : ST_NOT_FOUND;
-          value_shown = found;
-          exec_write  = found;
-          case (exec_op)
-            OP_REPLACE:   take_operand = 1'b1;
-            OP_DELETE:    new_valid = 1'b0;
-            OP_FETCH_ADD: take_sum = 1'b1;
-            default:
-              if (current == exec_compare)
-                take_operand = 1'b1;
-              else if (found) begin
-                exec_status = ST_CMP_FAILED;
-                exec_write  = 1'b0;
-              end
-          endcase
-        end
-        default: ;
-      endcase
-
-    // array word
-    if (array_exec) begin
-      exec_status = ST_OK;
-      value_shown = 1'b1;
-      case (exec_op)
-        OP_LOOKUP: ;
-        OP_UPDATE, OP_REPLACE: begin
-          exec_write = 1'b1;
-          take_operand = 1'b1;
-        end
-        OP_INSERT:
-          exec_status = ST_EXISTS;
-        OP_FETCH_ADD: begin
-          exec_write = 1'b1;
-          take_sum = 1'b1;
-        end
-        OP_CMPXCHG:
-          if (current == exec_compare) begin
-            exec_write = 1'b1;
-            take_operand = 1'b1;
-          end else
-            exec_status = ST_CMP_FAILED;
-        default: begin
-          exec_status = ST_BAD_CALL;
-          value_shown = 1'b0;
-        end
-      endcase
-    end
-
-    target_way = insert ? free_way : exec_way;
-    exec_write = exec_valid && (exec_write || insert);
-  end
+  assign exec_write = exec_valid && alu_write;
 
   // new word and the view a follower will see
-  logic take_new, take_lane0, take_lane1;
+  logic take_lane0, take_lane1;
 
-  assign take_new   = take_operand || take_sum;
   assign take_lane0 = take_new && !lane1_exec;
   assign take_lane1 = take_new && lane1_exec;
-  assign new_value  = take_sum ? sum : exec_operand;
 
   // The key and map of a hash entry already sit in the view's word, so only the value and the valid bit
   // change. Bits 215:200 and 71:69 of a hash entry are copied from the first word of the bucket. No write
@@ -592,7 +511,7 @@ module bank_controller
     next_view       = exec_view;
     if (!array_exec)
       next_view.word[WORD_VALID_BIT] = new_valid;
-    next_valid_bits = exec_valid_bits;
+    next_valid_bits = exec_view.valid;
     if (array_exec)
       exec_addr = exec_word;
     else begin

@@ -26,7 +26,7 @@ package engine_pkg;
   localparam logic [3:0] OP_CMPXCHG    = 4'd6;
   localparam logic [3:0] OP_LPM_LOOKUP = 4'd7;
   localparam logic [3:0] OP_FENCE      = 4'd8;
-  // 9 to 15 are held for the second release and answer BAD_CALL here
+  // logic codes, their fetch forms and exchange, on hash and array maps
   localparam logic [3:0] OP_AND        = 4'd9;
   localparam logic [3:0] OP_OR         = 4'd10;
   localparam logic [3:0] OP_XOR        = 4'd11;

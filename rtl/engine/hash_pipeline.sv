@@ -307,8 +307,8 @@ module hash_pipeline
   assign is_array = mix_type == MAP_ARRAY;
   assign is_trie  = mix_type == MAP_LPM;
 
-  assign op_ok = is_hash  ? mix_op <= OP_CMPXCHG
-               : is_array ? mix_op <= OP_CMPXCHG && mix_op != OP_DELETE && in_range
+  assign op_ok = is_hash  ? mix_op != OP_LPM_LOOKUP && mix_op != OP_FENCE
+               : is_array ? mix_op != OP_LPM_LOOKUP && mix_op != OP_FENCE && mix_op != OP_DELETE && in_range
                : is_trie  ? mix_op == OP_LPM_LOOKUP || mix_op == OP_FENCE
                : 1'b0;
 
