@@ -444,7 +444,8 @@ it and the write-back register behind it stay in the bank.
    * - ``write``
      - 1
      - out
-     - a word is written (before the bank's own ``exec_valid`` is applied)
+     - a word is written, also on an insert (before the bank's own
+       ``exec_valid`` is applied)
    * - ``insert``
      - 1
      - out
@@ -474,9 +475,18 @@ a hash call with ``found`` or ``insert``), the value that the write-back
 register keeps for it (``new_value`` when ``take_new``, else ``current``) is
 the value after the call. A follower reads that value, so ``take_new`` may be
 set without ``write`` only on a hash call that finds nothing and inserts
-nothing. The logic codes add one LUT level beside the adder, in front of the
-same two-way select into the write-back register, so the loop through the
-adder is as long as before.
+nothing.
+
+The logic codes add one LUT4 a bit beside the adder, in front of the same
+two-way select into the write-back register, so the loop through the adder
+keeps its length. The selects of this value path (sum or logic result, and
+which logic function) are decoded from ``op`` alone, one LUT level behind the
+call table read. Every other decision is formed for both outcomes of the
+compare of ``current`` with ``compare``, and the compare picks one of the two
+last. The compare lies behind the lane select on the loop, and this leaves
+two LUT levels from it to the enables of the write-back register. The
+compare is kept in 2-bit pairs, because synthesis builds it larger when it
+is left whole.
 
 Execute takes the kind, map and word of its call from registers that move
 with the view, and the key of a hash call from the view's word. Op, lane,
