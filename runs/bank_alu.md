@@ -39,6 +39,11 @@ Its stimulus is not free of the new codes. One bad call in six of `Traffic::bad_
 | R1 (`r1_latency`) | hash miss 17 and four-level walk 20 cycles from the first offer, bound 24, the specification's figures |
 | `make engine-lockstep REF=de4fbfb` | FAIL on six of six seeds |
 | the same with codes 9 to 15 only on LPM and none maps | PASS, six seeds |
+| `make engine-rates` | PASS, 1,000,000 calls in 484,225 cycles uniform (2.065 a cycle) and 555,635 hot-key (1.800), the cycle counts of de4fbfb in the bank accept record |
+| `make engine-equiv` | PASS, ASIC and FPGA forms identical over 14,843 (`mixed`) and 10,757 (`reset`) cycles |
+| `make top-test` | PASS, 28 passed, 0 failed, 3 min 16 s |
+| `make planted-bugs` | PASS, rows 1, 2 and 4 caught, row 3 listed as equivalent |
+| `make top-xcheck` | PASS |
 
 No engine test expects bad call for codes 9 to 15 on hash or array maps any more, so none fails. `badcall` and `mixed` compare these calls with the model and pass now.
 
@@ -106,4 +111,4 @@ fa7bb3d 8.62 ns: wb_view, lane select (2), alu.equal_pair, 2 compare LUTs, alu.c
 - The committed engine tests send codes 9 to 15 to hash maps only, as bad-call traffic. The array and forwarded cases were run only with the scratch tests.
 - No formal proof of `bank_alu` against its port table was run here.
 - Timing was run out of context only. Nextpnr does not time the bank's input ports there, so `op_ok` in the hash pipeline and the path from the bank stage into the accept cycle were not timed. Neither the engine alone nor the whole image was placed.
-- `make engine-rates`, `make engine-equiv`, `make top-test`, `make top-xcheck`, `make unit-test`, coverage, the netlist smoke test and `make planted-bugs` were not run. The planted-bug table has no row in the files changed here.
+- `make unit-test` (other than through the planted-bug run), `make top-full`, coverage and the netlist smoke test were not run.
