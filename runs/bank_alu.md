@@ -110,5 +110,5 @@ fa7bb3d 8.62 ns: wb_view, lane select (2), alu.equal_pair, 2 compare LUTs, alu.c
 - `make engine-lockstep REF=de4fbfb` as committed fails, for the reason above. The pass comes from a scratch stimulus.
 - The committed engine tests send codes 9 to 15 to hash maps only, as bad-call traffic. The array and forwarded cases were run only with the scratch tests.
 - No formal proof of `bank_alu` against its port table was run here.
-- Timing was run out of context only. Nextpnr does not time the bank's input ports there, so `op_ok` in the hash pipeline and the path from the bank stage into the accept cycle were not timed. Neither the engine alone nor the whole image was placed.
+- Timing was run out of context only. Nextpnr does not time the bank's input ports there, so `op_ok` in the hash pipeline and the path from the bank stage into the accept cycle were not timed. In the synthesized netlists the longest path from `in_call` (op, map type and bad flag included) to a flop or RAM input is 10 and 9 LUT levels on banks 0 and 1, against 11 and 11 at d2829fd. Neither the engine alone nor the whole image was placed.
 - `make unit-test` (other than through the planted-bug run), `make top-full`, coverage and the netlist smoke test were not run.
