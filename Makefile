@@ -33,7 +33,7 @@ export TMPDIR := /tmp
 # FRAGMENTS OF THE UNIT CHECKS
 FRAGMENTS := model/model.mk model/murphi/murphi.mk tests/model/model_tests.mk \
              tb/engine/engine.mk tb/unit/unit.mk tb/host/host.mk tb/seq/seq.mk tb/top/top.mk tb/netlist/netlist.mk \
-             tb/coverage.mk tests/flow/flow.mk tb/lockstep/lockstep.mk
+             tb/coverage.mk tests/flow/flow.mk tb/lockstep/lockstep.mk verif/formal/formal.mk
 include $(FRAGMENTS)
 
 .PHONY: all ci ci-prep deps docs lint elab-xcheck pins synth pack pnr pnr-all bitstream planted-bugs full clean
@@ -115,7 +115,7 @@ docs:
 # Synthesis runs beside the simulations, and each check prints its own
 # PASS or FAIL line for the tally in .ci/run.
 CI_CHECKS := lint elab-xcheck pins docs model-test engine-test engine-lockstep unit-test host-test seq-test \
-             top-test top-xcheck pack planted-bugs flow-test
+             top-test top-xcheck pack planted-bugs flow-test alu-proof
 
 ci: $(addprefix ci-,$(CI_CHECKS))
 
