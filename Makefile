@@ -115,7 +115,7 @@ docs:
 # Synthesis runs beside the simulations, and each check prints its own
 # PASS or FAIL line for the tally in .ci/run.
 CI_CHECKS := lint elab-xcheck pins docs model-test engine-test engine-lockstep unit-test host-test seq-test \
-             top-test top-xcheck pack planted-bugs flow-test alu-proof
+             top-test top-xcheck pack planted-bugs flow-test alu-proof alu-proof-planted
 
 ci: $(addprefix ci-,$(CI_CHECKS))
 

@@ -2,7 +2,7 @@ FORMAL            := build/formal
 ALU_RTL           ?= rtl/engine
 ALU_PROOF_TIMEOUT := 600
 
-.PHONY: alu-proof
+.PHONY: alu-proof alu-proof-planted
 
 # BANK ALU AGAINST THE SPECIFICATION
 # Anything but a finished proof fails, an undecided one and a time-out included.
@@ -19,8 +19,11 @@ alu-proof:
 	  elif [ $$status = 124 ]; then \
 	    echo "FAIL alu-proof: no answer within $(ALU_PROOF_TIMEOUT) s"; exit 1; \
 	  else \
-	    grep -E 'failed assertion|ERROR' $(FORMAL)/alu.log | uniq | sed 's/^/  /'; \
+	    grep -E 'failed assertion|ERROR' $(FORMAL)/alu.log | awk '!seen[$$0]++' | sed 's/^/  /'; \
 	    echo "FAIL alu-proof: sby ended with status $$status ($$(cat $(FORMAL)/alu/status 2>/dev/null || echo no status)),"\
 	         "log in $(FORMAL)/alu.log"; exit 1; \
 	  fi
 
+# PLANTED FAULTS
+alu-proof-planted:
+	@python3 verif/formal/alu_planted.py --rtl $(ALU_RTL) --work $(FORMAL)/planted --timeout $(ALU_PROOF_TIMEOUT)
