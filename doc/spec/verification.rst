@@ -772,3 +772,91 @@ Each was run once on a good build folder and then put back.
      - ``FAIL coverage-engine``, and the report then fails on the missing files
    * - ``COVERAGE_MIN=99``
      - ``FAIL coverage: 98.0 % of the RTL lines covered, below 99 %``
+
+Bank ALU proof
+--------------
+
+``make alu-proof`` proves with SymbiYosys that ``bank_alu`` gives the results
+of the operation table, the status table and the atomic code table for every
+call kind, every code from 0 to 15 and every value of ``found``,
+``hit_way``, ``valid_ways`` and the three 64-bit words. The reference is
+``verif/formal/alu_spec.sv``, written from those tables alone. It takes its
+codes from the tables rather than from ``engine_pkg``, so a wrong constant in
+the package fails the proof as well. The harness ``alu_check.sv`` drives both
+blocks from the same free inputs and asserts the properties below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Holds for
+   * - ``status`` equals the specification's
+     - every call
+   * - the returned value (``current`` when ``value_shown``, else 0) equals
+       the specification's
+     - every call
+   * - ``write`` equals the specification's
+     - every call
+   * - ``insert`` equals the specification's
+     - hash calls
+   * - ``target_way`` and ``new_valid`` equal the way and valid bit written
+     - hash calls that write
+   * - the kept value (``new_value`` when ``take_new``, else ``current``)
+       equals the value after the call
+     - array calls, and hash calls that find or insert
+   * - ``take_new`` is set only with ``write``
+     - every call but a hash call that neither finds nor inserts
+
+The one assumption is that ``hash_call`` and ``array_call`` are never both
+set, as the port table states. We do not assume that the hit way is among
+``valid_ways``, so the proof also holds for inputs that the bank never
+gives.
+
+The ALU has no state, and the script stops with an error if Yosys finds a
+flip-flop, latch or memory in the design. Each step of the unrolled model
+therefore sees every input combination, and the proof at depth 1 (``mode
+prove``, smtbmc with Yices) is complete. The whole target took 0.8 s beside a
+place-and-route run, so it runs in CI. A
+deadline of 600 s (``ALU_PROOF_TIMEOUT``) applies, and a missing ``sby``, an
+error, a time-out or an undecided proof each print ``FAIL alu-proof``. The
+same proof with Z3 also passes.
+
+The proof does not cover the following:
+
+- the lane select in front of the ALU and the write-back register behind it,
+  which stay in the bank, nor the choice of ``found`` and ``hit_way`` by the
+  key compare
+- the loop that forwards the kept value into a follower's execute, which is
+  outside the ALU
+- the bad calls that the data path marks before the bank (a code that the
+  map type does not take, an array index past the array's length)
+- whether the bank uses ``bank_alu`` at all, since the proof reads the block
+  alone
+
+``make alu-proof-planted`` copies ``bank_alu.sv`` to ``build/formal/planted``,
+applies one edit at a time with a pattern that must match exactly once, and
+requires the proof to end in FAIL with a named assertion. It first requires
+the unmodified copy to pass. It runs in CI in about 5 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Planted fault
+     - Failed assertion
+   * - or in place of xor
+     - kept value
+   * - fetch-or on a hash entry returns 0, as or does
+     - returned value
+   * - exchange on a hash entry does not write
+     - ``write``, ``take_new`` without ``write``
+   * - an insert takes the highest free way
+     - ``target_way``
+   * - delete leaves the valid bit set
+     - ``new_valid``
+   * - an array lookup loads the operand into the kept value
+     - ``take_new`` without ``write``
+
+A fetch code that returns its new value cannot be planted in ``bank_alu``
+itself, because its ports can only return ``current`` or 0. The nearest fault
+at these ports, a fetch code that returns 0, is the second row. Rows 5 to 7 of
+``tests/cases/planted_bugs.tsv`` also name ``alu-proof``, and each is caught.
