@@ -242,8 +242,24 @@ struct SpecEngine {
     }
   }
 
+  // New value and returned value of an atomic code on a present value
+  static bool atomic(unsigned op, uint64_t old, uint64_t operand, uint64_t& value, uint64_t& returned) {
+    returned = old;
+    switch (op) {
+      case FETCH_ADD: value = old + operand; return true;
+      case AND: value = old & operand; returned = 0; return true;
+      case OR: value = old | operand; returned = 0; return true;
+      case XOR: value = old ^ operand; returned = 0; return true;
+      case FETCH_AND: value = old & operand; return true;
+      case FETCH_OR: value = old | operand; return true;
+      case FETCH_XOR: value = old ^ operand; return true;
+      case EXCHANGE: value = operand; return true;
+      default: return false;
+    }
+  }
+
   Result hash(unsigned op, unsigned map, uint32_t descriptor, const Call& call) {
-    if (op > CMPXCHG)
+    if (op == LPM_LOOKUP || op == FENCE)
       return {BAD_CALL, 0};
     Key key = masked(call.key, (descriptor >> 4) & 15);
     HashPlace place = hash_place(call.key, map, descriptor);
@@ -268,18 +284,22 @@ struct SpecEngine {
     }
 
     Word& w = at(place.bank, place.first_word + found);
-    uint64_t old = field(w, 0, 64);
+    uint64_t old = field(w, 0, 64), value = old, returned = old;
     switch (op) {
       case LOOKUP: return {OK, old};
       case INSERT: return {EXISTS, old};
       case DELETE: put_field(w, 64, 1, 0); return {OK, old};
-      case FETCH_ADD: put_field(w, 0, 64, old + call.operand); return {OK, old};
+      case UPDATE:
+      case REPLACE: put_field(w, 0, 64, call.operand); return {OK, old};
       case CMPXCHG:
         if (old != call.compare)
           return {CMP_FAILED, old};
         put_field(w, 0, 64, call.operand);
         return {OK, old};
-      default: put_field(w, 0, 64, call.operand); return {OK, old};
+      default:
+        atomic(op, old, call.operand, value, returned);
+        put_field(w, 0, 64, value);
+        return {OK, returned};
     }
   }
 
@@ -288,21 +308,25 @@ struct SpecEngine {
     if (size > 10)
       size = 10;
     uint32_t index = key_word(call.key, 0);
-    if (op > CMPXCHG || op == DELETE || index >= (1u << (size + 4)))
+    if (op == LPM_LOOKUP || op == FENCE || op == DELETE || index >= (1u << (size + 4)))
       return {BAD_CALL, 0};
     Word& w = at(index & 7, ((descriptor >> 16) & 1023) + (index >> 4));
     unsigned lsb = (index & 8) ? 72 : 0;
-    uint64_t old = field(w, lsb, 64);
+    uint64_t old = field(w, lsb, 64), value = old, returned = old;
     switch (op) {
       case LOOKUP: return {OK, old};
       case INSERT: return {EXISTS, old};
-      case FETCH_ADD: put_field(w, lsb, 64, old + call.operand); return {OK, old};
+      case UPDATE:
+      case REPLACE: put_field(w, lsb, 64, call.operand); return {OK, old};
       case CMPXCHG:
         if (old != call.compare)
           return {CMP_FAILED, old};
         put_field(w, lsb, 64, call.operand);
         return {OK, old};
-      default: put_field(w, lsb, 64, call.operand); return {OK, old};
+      default:
+        atomic(op, old, call.operand, value, returned);
+        put_field(w, lsb, 64, value);
+        return {OK, returned};
     }
   }
 
@@ -922,7 +946,8 @@ static void test_array_bounds() {
       EXPECT_RESULT(engine.execute(make_call(UPDATE, 10, index_key(index), 5)), OK, 0, "write inside the array");
     auto before = snapshot(engine);
     for (uint32_t index : outside)
-      for (unsigned op : {LOOKUP, UPDATE, INSERT, REPLACE, FETCH_ADD, CMPXCHG}) {
+      for (unsigned op : {LOOKUP, UPDATE, INSERT, REPLACE, FETCH_ADD, CMPXCHG, AND, OR, XOR, FETCH_AND, FETCH_OR,
+                          FETCH_XOR, EXCHANGE}) {
         Result result = engine.execute(make_call(op, 10, index_key(index), 1, 0));
         EXPECT(result.status == BAD_CALL && result.value == 0,
                "size field %u index %u op %u gave status %u value 0x%llx", size, index, op, unsigned(result.status),
@@ -1308,6 +1333,254 @@ static void test_trie_builder_limits() {
          "reference_lookup of hand cases");
 }
 
+// OPERATION TABLE AND ATOMIC CODES
+struct TableRow {
+  unsigned op;
+  uint8_t status;
+  uint64_t value;
+  uint64_t after;   // value field or lane after the call
+  bool valid;       // hash entry still valid after the call
+};
+
+constexpr uint64_t kTableValue = 0x0000FFFF00FF0F0Full;
+constexpr uint64_t kTableOperand = 0x00FF00FF0F0F3333ull;
+constexpr uint64_t kTableCompareMiss = 0x5A5A5A5A5A5A5A5Aull;
+constexpr uint64_t kOnes = ~uint64_t(0);
+
+// v = 0x0000_FFFF_00FF_0F0F and x = 0x00FF_00FF_0F0F_3333, worked by hand
+static const TableRow kHashPresent[16] = {
+    {LOOKUP, OK, kTableValue, kTableValue, true},
+    {UPDATE, OK, kTableValue, kTableOperand, true},
+    {INSERT, EXISTS, kTableValue, kTableValue, true},
+    {REPLACE, OK, kTableValue, kTableOperand, true},
+    {DELETE, OK, kTableValue, kTableValue, false},
+    {FETCH_ADD, OK, kTableValue, 0x010000FE100E4242ull, true},
+    {CMPXCHG, OK, kTableValue, kTableOperand, true},
+    {LPM_LOOKUP, BAD_CALL, 0, kTableValue, true},
+    {FENCE, BAD_CALL, 0, kTableValue, true},
+    {AND, OK, 0, 0x000000FF000F0303ull, true},
+    {OR, OK, 0, 0x00FFFFFF0FFF3F3Full, true},
+    {XOR, OK, 0, 0x00FFFF000FF03C3Cull, true},
+    {FETCH_AND, OK, kTableValue, 0x000000FF000F0303ull, true},
+    {FETCH_OR, OK, kTableValue, 0x00FFFFFF0FFF3F3Full, true},
+    {FETCH_XOR, OK, kTableValue, 0x00FFFF000FF03C3Cull, true},
+    {EXCHANGE, OK, kTableValue, kTableOperand, true},
+};
+
+// The array column differs from the hash column in insert and delete only.
+static TableRow array_row(unsigned op) {
+  if (op == DELETE)
+    return {DELETE, BAD_CALL, 0, kTableValue, true};
+  return kHashPresent[op];
+}
+
+// Every compare but the one of a successful compare-exchange must leave the result as it is.
+static std::vector<std::pair<uint64_t, TableRow>> table_cases(const TableRow& row) {
+  if (row.op != CMPXCHG)
+    return {{kTableValue, row}, {kTableCompareMiss, row}};
+  return {{kTableValue, row}, {kTableCompareMiss, {CMPXCHG, CMP_FAILED, kTableValue, kTableValue, true}}};
+}
+
+static void test_operation_table() {
+  const unsigned hash_map = 5, array_map = 1, lpm_map = 2, none_map = 7;
+  const uint32_t hash_descriptor = descriptor_of(MAP_HASH, 15, 4, 64);
+  std::mt19937_64 rng(51);
+  auto bucket = keys_of_one_bucket(hash_map, hash_descriptor, 2, 51);
+  const Key present = bucket[0], absent = bucket[1];
+  const HashPlace place = hash_place(present, hash_map, hash_descriptor);
+
+  // Hash, present key, noise in the unused bits
+  Word entry = noise_word(rng);
+  put_hash_entry(entry, true, hash_map, present, kTableValue);
+  for (const TableRow& table_row : kHashPresent)
+    for (const auto& item : table_cases(table_row)) {
+      const TableRow& row = item.second;
+      Engine engine;
+      engine.set_descriptor(hash_map, hash_descriptor);
+      engine.set_word(place.bank, place.first_word, entry);
+      auto before = snapshot(engine);
+      char what[96];
+      std::snprintf(what, sizeof what, "hash code %u on a present key, compare 0x%llx", row.op, (ull)item.first);
+      EXPECT_RESULT(engine.execute(make_call(row.op, hash_map, present, kTableOperand, item.first)), row.status,
+                    row.value, what);
+      Word expected = entry;
+      put_field(expected, 0, 64, row.after);
+      put_field(expected, 64, 1, row.valid);
+      EXPECT(same_word(engine.word(place.bank, place.first_word), expected), "%s left the wrong word", what);
+      auto changed = changed_words(before, snapshot(engine));
+      EXPECT(changed.size() <= 1, "%s changed %zu words", what, changed.size());
+    }
+
+  // Hash, absent key beside a present one of the same bucket
+  for (unsigned op = 0; op < 16; op++)
+    for (uint64_t compare : {uint64_t(0), kTableCompareMiss}) {
+      Engine engine;
+      engine.set_descriptor(hash_map, hash_descriptor);
+      engine.set_word(place.bank, place.first_word, entry);
+      auto before = snapshot(engine);
+      char what[96];
+      std::snprintf(what, sizeof what, "hash code %u on an absent key, compare 0x%llx", op, (ull)compare);
+      bool inserts = op == UPDATE || op == INSERT;
+      uint8_t status = inserts ? OK : (op == LPM_LOOKUP || op == FENCE) ? BAD_CALL : NOT_FOUND;
+      EXPECT_RESULT(engine.execute(make_call(op, hash_map, absent, kTableOperand, compare)), status, 0, what);
+      auto changed = changed_words(before, snapshot(engine));
+      if (!inserts) {
+        EXPECT(changed.empty(), "%s changed a word", what);
+        continue;
+      }
+      Word expected{};
+      put_hash_entry(expected, true, hash_map, absent, kTableOperand);
+      EXPECT(changed.size() == 1 && same_word(engine.word(place.bank, place.first_word + 1), expected),
+             "%s did not insert into way 1 alone", what);
+    }
+
+  // Array, each lane of one word with noise in the other lane and the unused bits
+  const uint32_t array_descriptor = descriptor_of(MAP_ARRAY, 0, 5, 256);
+  for (uint32_t index : {69u, 77u}) {   // bank 5, word 260, lanes 0 and 1
+    unsigned lsb = (index & 8) ? 72 : 0;
+    Word word = noise_word(rng);
+    put_field(word, lsb, 64, kTableValue);
+    for (unsigned op = 0; op < 16; op++)
+      for (const auto& item : table_cases(array_row(op))) {
+        const TableRow& row = item.second;
+        Engine engine;
+        engine.set_descriptor(array_map, array_descriptor);
+        engine.set_word(5, 260, word);
+        char what[96];
+        std::snprintf(what, sizeof what, "array code %u on lane %u, compare 0x%llx", row.op, lsb ? 1 : 0,
+                      (ull)item.first);
+        auto before = snapshot(engine);
+        EXPECT_RESULT(engine.execute(make_call(row.op, array_map, index_key(index, uint32_t(rng())), kTableOperand,
+                                               item.first)),
+                      row.status, row.value, what);
+        Word expected = word;
+        put_field(expected, lsb, 64, row.after);
+        EXPECT(same_word(engine.word(5, 260), expected), "%s left the wrong word", what);
+        EXPECT(changed_words(before, snapshot(engine)).size() <= 1, "%s changed another word", what);
+      }
+  }
+
+  // LPM and none maps
+  for (unsigned op = 0; op < 16; op++) {
+    Engine engine;
+    engine.set_descriptor(lpm_map, descriptor_of(MAP_LPM, 0, 0, 512));
+    engine.set_descriptor(none_map, descriptor_of(MAP_NONE, 15, 4, 64));
+    set_entry(engine, 0, 512, 10, 0x99);
+    engine.set_word(place.bank, place.first_word, entry);
+    auto before = snapshot(engine);
+    char what[64];
+    std::snprintf(what, sizeof what, "LPM code %u", op);
+    uint8_t status = op == LPM_LOOKUP || op == FENCE ? OK : BAD_CALL;
+    EXPECT_RESULT(engine.execute(make_call(op, lpm_map, address_key(0x0A000001u), kTableOperand, kTableValue)), status,
+                  op == LPM_LOOKUP ? 0x99 : 0, what);
+    std::snprintf(what, sizeof what, "none code %u", op);
+    EXPECT_RESULT(engine.execute(make_call(op, none_map, present, kTableOperand, kTableValue)), BAD_CALL, 0, what);
+    EXPECT(changed_words(before, snapshot(engine)).empty(), "code %u on an LPM or none map changed a word", op);
+  }
+}
+
+static void test_atomic_cases() {
+  Engine engine;
+  const unsigned map = 6, array_map = 1;
+  const uint32_t descriptor = descriptor_of(MAP_HASH, 7, 3, 128);
+  engine.set_descriptor(map, descriptor);
+  engine.set_descriptor(array_map, descriptor_of(MAP_ARRAY, 0, 5, 256));
+  std::mt19937_64 rng(52);
+  auto keys = keys_of_one_bucket(map, descriptor, 2, 52);
+  const Key key = keys[0], missing = keys[1];
+  auto call = [&](unsigned op, uint64_t operand, uint64_t compare = 0) {
+    return engine.execute(make_call(op, map, with_noise(key, 7, rng), operand, compare));
+  };
+  auto value = [&]() { return engine.execute(make_call(LOOKUP, map, key)); };
+
+  // Worked case of the specification
+  EXPECT_RESULT(call(INSERT, 0x110), OK, 0, "insert of 0x110");
+  EXPECT_RESULT(call(FETCH_XOR, 0x11), OK, 0x110, "fetch-xor 0x11");
+  EXPECT_RESULT(value(), OK, 0x101, "value after fetch-xor");
+  EXPECT_RESULT(call(OR, 0xF000000000000000ull), OK, 0, "or 0xF000_0000_0000_0000");
+  EXPECT_RESULT(value(), OK, 0xF000000000000101ull, "value after or");
+  EXPECT_RESULT(call(EXCHANGE, 7), OK, 0xF000000000000101ull, "exchange 7");
+  EXPECT_RESULT(value(), OK, 7, "value after exchange");
+  auto before = snapshot(engine);
+  EXPECT_RESULT(engine.execute(make_call(FETCH_XOR, map, missing, 0x11)), NOT_FOUND, 0, "fetch-xor of a missing key");
+  EXPECT_RESULT(engine.execute(make_call(OR, map, missing, 0xF000000000000000ull)), NOT_FOUND, 0,
+                "or of a missing key");
+  EXPECT_RESULT(engine.execute(make_call(EXCHANGE, map, missing, 7)), NOT_FOUND, 0, "exchange of a missing key");
+  EXPECT(changed_words(before, snapshot(engine)).empty(), "atomics on a missing key changed a word");
+  EXPECT_RESULT(engine.execute(make_call(LOOKUP, map, missing)), NOT_FOUND, 0, "missing key after atomics");
+
+  // Fetch-add across 2^64
+  EXPECT_RESULT(call(EXCHANGE, 0xFFFFFFFFFFFFFFFEull), OK, 7, "exchange to 2^64 - 2");
+  EXPECT_RESULT(call(FETCH_ADD, 3), OK, 0xFFFFFFFFFFFFFFFEull, "fetch-add 3 that wraps");
+  EXPECT_RESULT(value(), OK, 1, "value after the wrap");
+  EXPECT_RESULT(call(FETCH_ADD, kOnes), OK, 1, "fetch-add of minus one");
+  EXPECT_RESULT(value(), OK, 0, "value after adding minus one");
+
+  // Compare-exchange
+  EXPECT_RESULT(call(CMPXCHG, 0x8000000000000001ull, 1), CMP_FAILED, 0, "compare-exchange against 1");
+  EXPECT_RESULT(call(CMPXCHG, 0x8000000000000001ull, 0), OK, 0, "compare-exchange against 0");
+  EXPECT_RESULT(value(), OK, 0x8000000000000001ull, "value after compare-exchange");
+
+  // And, or and xor with 0 and all ones
+  EXPECT_RESULT(call(AND, kOnes, 0x8000000000000001ull), OK, 0, "and with all ones");
+  EXPECT_RESULT(value(), OK, 0x8000000000000001ull, "value after and with all ones");
+  EXPECT_RESULT(call(OR, 0, 0x8000000000000001ull), OK, 0, "or with 0");
+  EXPECT_RESULT(value(), OK, 0x8000000000000001ull, "value after or with 0");
+  EXPECT_RESULT(call(AND, 0), OK, 0, "and with 0");
+  EXPECT_RESULT(value(), OK, 0, "and with 0 leaves the entry at 0");
+  EXPECT_RESULT(call(OR, kOnes), OK, 0, "or with all ones");
+  EXPECT_RESULT(value(), OK, kOnes, "value after or with all ones");
+  EXPECT_RESULT(call(XOR, kOnes), OK, 0, "xor with all ones");
+  EXPECT_RESULT(value(), OK, 0, "value after xor with all ones");
+  EXPECT_RESULT(call(XOR, 0x00000000FFFF0000ull), OK, 0, "xor of a field");
+  EXPECT_RESULT(value(), OK, 0x00000000FFFF0000ull, "value after xor of a field");
+
+  // Fetch forms
+  EXPECT_RESULT(call(UPDATE, 0x0123456789ABCDEFull), OK, 0x00000000FFFF0000ull, "update");
+  EXPECT_RESULT(call(FETCH_AND, 0xFF00FF00FF00FF00ull), OK, 0x0123456789ABCDEFull, "fetch-and of alternate bytes");
+  EXPECT_RESULT(call(FETCH_OR, 0xFF), OK, 0x010045008900CD00ull, "fetch-or 0xFF");
+  EXPECT_RESULT(call(FETCH_XOR, 0x010045008900CDFFull), OK, 0x010045008900CDFFull, "fetch-xor with the value");
+  EXPECT_RESULT(call(FETCH_OR, 0), OK, 0, "fetch-or 0 on 0");
+  EXPECT_RESULT(call(FETCH_OR, kOnes), OK, 0, "fetch-or with all ones");
+  EXPECT_RESULT(call(FETCH_AND, kOnes), OK, kOnes, "fetch-and with all ones");
+  EXPECT_RESULT(call(FETCH_AND, 0), OK, kOnes, "fetch-and with 0");
+  EXPECT_RESULT(call(FETCH_XOR, 5), OK, 0, "fetch-xor 5 on 0");
+
+  // Exchange with the same value, then with 0, and the entry stays
+  EXPECT_RESULT(call(EXCHANGE, 5), OK, 5, "exchange with the same value");
+  EXPECT_RESULT(call(EXCHANGE, 0), OK, 5, "exchange with 0");
+  EXPECT_RESULT(value(), OK, 0, "entry after an exchange with 0");
+
+  // Deleted entry
+  EXPECT_RESULT(call(DELETE, 0), OK, 0, "delete");
+  for (unsigned op : {FETCH_ADD, CMPXCHG, AND, OR, XOR, FETCH_AND, FETCH_OR, FETCH_XOR, EXCHANGE})
+    EXPECT_RESULT(call(op, 9, 0), NOT_FOUND, 0, "atomic on a deleted key");
+  EXPECT_RESULT(value(), NOT_FOUND, 0, "atomics inserted a deleted key");
+
+  // Array, lanes of one word (elements 21 and 29, bank 5 word 257)
+  auto lane = [&](uint32_t index, unsigned op, uint64_t operand, uint64_t compare = 0) {
+    return engine.execute(make_call(op, array_map, index_key(index, uint32_t(rng())), operand, compare));
+  };
+  EXPECT_RESULT(lane(21, UPDATE, 0x110), OK, 0, "lane 0 update");
+  EXPECT_RESULT(lane(29, UPDATE, 0xAAAA), OK, 0, "lane 1 update");
+  EXPECT_RESULT(lane(21, FETCH_XOR, 0x11), OK, 0x110, "lane 0 fetch-xor");
+  EXPECT_RESULT(lane(21, OR, 0xF000000000000000ull), OK, 0, "lane 0 or");
+  EXPECT_RESULT(lane(29, LOOKUP, 0), OK, 0xAAAA, "lane 1 after lane 0 atomics");
+  EXPECT_RESULT(lane(21, EXCHANGE, 7), OK, 0xF000000000000101ull, "lane 0 exchange");
+  EXPECT_RESULT(lane(29, XOR, 0xFFFF), OK, 0, "lane 1 xor");
+  EXPECT_RESULT(lane(29, AND, 0xFF0F), OK, 0, "lane 1 and");
+  EXPECT_RESULT(lane(29, FETCH_AND, kOnes), OK, 0x5505, "lane 1 fetch-and with all ones");
+  EXPECT_RESULT(lane(21, LOOKUP, 0), OK, 7, "lane 0 after lane 1 atomics");
+  EXPECT_RESULT(lane(29, EXCHANGE, 0xFFFFFFFFFFFFFFFFull), OK, 0x5505, "lane 1 exchange to all ones");
+  EXPECT_RESULT(lane(29, FETCH_ADD, 2), OK, kOnes, "lane 1 fetch-add that wraps");
+  EXPECT_RESULT(lane(29, FETCH_OR, 0x8000000000000000ull), OK, 1, "lane 1 fetch-or");
+  EXPECT_RESULT(lane(29, CMPXCHG, 3, 0x8000000000000001ull), OK, 0x8000000000000001ull, "lane 1 compare-exchange");
+  EXPECT_RESULT(lane(21, AND, 0), OK, 0, "lane 0 and with 0");
+  const Word& w = engine.word(5, 257);
+  EXPECT(field(w, 0, 64) == 0 && field(w, 72, 64) == 3, "bank 5 word 257 holds 0x%llx and 0x%llx",
+         (ull)field(w, 0, 64), (ull)field(w, 72, 64));
+}
+
 // BAD CALLS
 static void test_bad_call_matrix() {
   Engine engine;
@@ -1326,8 +1599,8 @@ static void test_bad_call_matrix() {
 
   const bool good[4][16] = {
       {},
-      {1, 1, 1, 1, 1, 1, 1},
-      {1, 1, 1, 1, 0, 1, 1},
+      {1, 1, 1, 1, 1, 1, 1, 0, 0, 1, 1, 1, 1, 1, 1, 1},
+      {1, 1, 1, 1, 0, 1, 1, 0, 0, 1, 1, 1, 1, 1, 1, 1},
       {0, 0, 0, 0, 0, 0, 0, 1, 1},
   };
   const unsigned maps[4] = {none_map, hash_map, array_map, lpm_map};
@@ -1421,6 +1694,7 @@ static void test_random_calls() {
   }
 
   unsigned statuses[8] = {};
+  unsigned atomics_ok[2][16] = {};
   for (int n = 0; n < 40000; n++) {
     unsigned which = rng() % 7;
     const Setup& setup = setups[which];
@@ -1429,8 +1703,10 @@ static void test_random_calls() {
     if ((setup.descriptor & 3) == MAP_ARRAY)
       for (int i = 4; i < 16; i++)
         key.bytes[i] = uint8_t(rng());
-    unsigned op = (rng() % 10 == 0) ? rng() % 16 : rng() % 7;
+    unsigned op = (rng() % 10 == 0) ? rng() % 16 : (rng() % 3 == 0) ? AND + rng() % 7 : rng() % 7;
     uint64_t operand = (rng() % 4 == 0) ? rng() : rng() % 100;
+    if (rng() % 8 == 0)
+      operand = (rng() % 2) ? ~uint64_t(0) : 0;
     Call call = make_call(op, setup.map, key, operand, 0);
     Result peek = spec.execute(make_call(LOOKUP, setup.map, key));
     call.compare = (rng() % 2) ? peek.value : peek.value + 1;
@@ -1438,6 +1714,8 @@ static void test_random_calls() {
     Result want = spec.execute(call);
     Result got = engine.execute(call);
     statuses[want.status & 7]++;
+    if (want.status == OK && ((setup.descriptor & 3) == MAP_HASH || (setup.descriptor & 3) == MAP_ARRAY))
+      atomics_ok[(setup.descriptor & 3) == MAP_ARRAY][op]++;
     EXPECT(got.status == want.status && got.value == want.value,
            "call %d op %u map %u gave status %u value 0x%llx, expected status %u value 0x%llx", n, op, setup.map,
            unsigned(got.status), (ull)got.value, unsigned(want.status), (ull)want.value);
@@ -1449,6 +1727,10 @@ static void test_random_calls() {
   }
   for (unsigned status = OK; status <= BAD_CALL; status++)
     EXPECT(statuses[status] > 100, "status %u seen only %u times", status, statuses[status]);
+  for (unsigned type = 0; type < 2; type++)
+    for (unsigned op : {FETCH_ADD, CMPXCHG, AND, OR, XOR, FETCH_AND, FETCH_OR, FETCH_XOR, EXCHANGE})
+      EXPECT(atomics_ok[type][op] > 50, "%s code %u returned ok only %u times", type ? "array" : "hash", op,
+             atomics_ok[type][op]);
 }
 
 // MAIN
@@ -1485,6 +1767,8 @@ static const TestCase tests[] = {
     {"lpm_through_array", test_lpm_through_array},
     {"trie_builder_random", test_trie_builder_random},
     {"trie_builder_limits", test_trie_builder_limits},
+    {"operation_table", test_operation_table},
+    {"atomic_cases", test_atomic_cases},
     {"bad_call_matrix", test_bad_call_matrix},
     {"code_high_bits", test_code_high_bits},
     {"engine_reset", test_engine_reset},
