@@ -361,6 +361,7 @@ void Bench::take_commits() {
 
     // replay
     call->expected = model.execute(call->call);
+    replayed[call->map_type][call->call.op & 15u][call->expected.status & 7u]++;
     call->commit_cycle = int64_t(cycle);
     call->forwarded = event.forwarded;
     in_flight_[b]--;

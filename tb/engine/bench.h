@@ -178,6 +178,7 @@ public:
   bool lpm_window = false;
   bool log_commits = false;
   std::vector<CommitRecord> commits;
+  uint64_t replayed[4][16][8] = {};  // commits by map type, op and expected status
   std::function<void(const PendingRef&)> on_complete;
 
 private:

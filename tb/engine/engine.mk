@@ -35,9 +35,9 @@ MURPHI_REPLAYS := $(patsubst tests/cases/%.txt,%/1/0,$(sort $(wildcard tests/cas
 # Each run is test/seed/length. The rate runs here only print their figure. The last runs start the engine
 # from all-zero, all-one and random state, and any difference in the valid outputs fails.
 ENGINE_CI_RUNS := regs/1/300 hash_vectors/1/0 uniform/1/200000 hotkey/2/200000 array/3/50000 lpm/4/50000 \
-	badcall/5/50000 mixed/6/100000 mixed/16/100000 r1_latency/1/0 r6_forward/1/8 r7_write_lookup/1/100 \
-	r3_reuse/1/20 bucket_full/1/0 descriptor_copies/1/0 reset/7/30000 rate_uniform/1/100000 rate_hotkey/1/100000 \
-	packet_priority/1/20000 reader_wait/1/200 $(MURPHI_REPLAYS)
+	badcall/5/50000 mixed/6/100000 mixed/16/100000 r1_latency/1/0 r6_forward/1/8 contention_codes/1/50000 \
+	r7_write_lookup/1/100 r3_reuse/1/20 bucket_full/1/0 descriptor_copies/1/0 reset/7/30000 rate_uniform/1/100000 \
+	rate_hotkey/1/100000 packet_priority/1/20000 reader_wait/1/200 $(MURPHI_REPLAYS)
 
 engine-test: $(ENGINE_ASIC_BIN)
 	@status=0; \

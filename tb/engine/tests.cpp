@@ -72,6 +72,40 @@ Key noisy(Bench& bench, Key key, unsigned length) {
 uint32_t ip(unsigned a, unsigned b, unsigned c, unsigned d) { return a << 24 | b << 16 | c << 8 | d; }
 
 // TRAFFIC
+const uint8_t kAtomicCodes[] = {mapmodel::FETCH_ADD, mapmodel::CMPXCHG,  mapmodel::AND,
+                                mapmodel::OR,        mapmodel::XOR,      mapmodel::FETCH_AND,
+                                mapmodel::FETCH_OR,  mapmodel::FETCH_XOR, mapmodel::EXCHANGE};
+constexpr unsigned kAtomicCount = sizeof kAtomicCodes;
+
+// Operands where the operation matters: small values, one bit set or clear, random bits, 0 and all ones.
+uint64_t atomic_operand(Bench& bench, unsigned op) {
+  uint64_t small = bench.below(8);
+  if (op == mapmodel::FETCH_ADD) return bench.below(16) == 0 ? bench.random() : small + 1;
+  switch (bench.below(8)) {
+    case 0: return uint64_t(1) << bench.below(64);
+    case 1: return ~(uint64_t(1) << bench.below(64));
+    case 2: return bench.random();
+    case 3: return 0;
+    case 4: return ~uint64_t(0);
+    default: return small;
+  }
+}
+
+// One of the nine atomic codes, each as likely. The compare field holds the current value half the time, which
+// only a compare-exchange may act on.
+Call atomic_call(Bench& bench, unsigned map, const Key& key) {
+  unsigned op = kAtomicCodes[bench.below(kAtomicCount)];
+  uint64_t compare = bench.below(2) ? bench.model.execute(make_call(mapmodel::LOOKUP, map, key)).value
+                                    : op == mapmodel::CMPXCHG ? bench.below(8) : bench.random();
+  return make_call(op, map, key, atomic_operand(bench, op), compare);
+}
+
+// Codes of hash and array maps, 0 to 6 and 9 to 15
+unsigned map_code(Bench& bench) {
+  unsigned code = bench.below(14);
+  return code < 7 ? code : code + 2;
+}
+
 Call hash_call(Bench& bench, unsigned map, const Key& key) {
   unsigned pick = bench.below(100);
   uint64_t operand = bench.below(8);
@@ -80,37 +114,41 @@ Call hash_call(Bench& bench, unsigned map, const Key& key) {
   if (pick < 57) return make_call(mapmodel::INSERT, map, key, operand);
   if (pick < 62) return make_call(mapmodel::REPLACE, map, key, operand);
   if (pick < 70) return make_call(mapmodel::DELETE, map, key);
-  if (pick < 85) {
-    uint64_t add = bench.below(16) == 0 ? bench.random() : operand + 1;
-    return make_call(mapmodel::FETCH_ADD, map, key, add);
-  }
-  uint64_t compare = bench.below(8);
-  if (bench.below(2)) compare = bench.model.execute(make_call(mapmodel::LOOKUP, map, key)).value;
-  return make_call(mapmodel::CMPXCHG, map, key, operand, compare);
+  return atomic_call(bench, map, key);
 }
 
 Call array_call(Bench& bench, unsigned map, unsigned elements) {
   uint32_t index = bench.below(elements + elements / 32);
   Key key = noisy(bench, word_key(index), 4);
-  static const uint8_t ops[] = {mapmodel::LOOKUP, mapmodel::LOOKUP, mapmodel::UPDATE, mapmodel::INSERT,
-                                mapmodel::REPLACE, mapmodel::DELETE, mapmodel::FETCH_ADD, mapmodel::FETCH_ADD,
-                                mapmodel::CMPXCHG};
+  if (bench.below(3) == 0) return atomic_call(bench, map, key);
+  static const uint8_t ops[] = {mapmodel::LOOKUP,  mapmodel::LOOKUP,  mapmodel::UPDATE,
+                                mapmodel::INSERT,  mapmodel::REPLACE, mapmodel::DELETE};
   unsigned op = ops[bench.below(sizeof ops)];
   uint64_t operand = bench.below(4) == 0 ? bench.random() : bench.below(8);
-  uint64_t compare = bench.below(2) ? bench.model.execute(make_call(mapmodel::LOOKUP, map, key)).value : bench.below(8);
-  return make_call(op, map, key, operand, compare);
+  return make_call(op, map, key, operand);
 }
 
 Call bad_call(Bench& bench) {
   Key key = index_key(bench.below(64));
+  unsigned trie = bench.below(2) ? kMapTrie0 : kMapTrie4;
   switch (bench.below(6)) {
-    case 0: return make_call(9 + bench.below(7), kMapHash, key, 1);
-    case 1: return make_call(mapmodel::LPM_LOOKUP + bench.below(2), kMapHash, key);
-    case 2: return make_call(bench.below(7), bench.below(2) ? kMapTrie0 : kMapTrie4, key, 3);
-    case 3: return make_call(bench.below(9), kMapNone, key, 5);
+    case 0: return make_call(mapmodel::LPM_LOOKUP + bench.below(2), bench.below(2) ? kMapHash : kMapArray, key);
+    case 1: return make_call(map_code(bench), trie, key, 3);
+    case 2: return make_call(mapmodel::AND + bench.below(7), trie, key, 3);
+    case 3: return make_call(bench.below(16), kMapNone, key, 5);
     case 4: return make_call(mapmodel::DELETE, kMapArray, word_key(bench.below(kArrayElements)));
-    default: return make_call(mapmodel::UPDATE, kMapArray, word_key(kArrayElements + bench.below(1000)), 9);
+    default: return make_call(map_code(bench), kMapArray, word_key(kArrayElements + bench.below(1000)), 9);
   }
+}
+
+// Every atomic code must have executed on an entry of each given map type. A run that lost a code to a change of
+// the traffic would otherwise still pass.
+void require_codes(Bench& bench, std::initializer_list<unsigned> types) {
+  for (unsigned type : types)
+    for (unsigned op : kAtomicCodes)
+      if (!bench.failed() && bench.replayed[type][op][mapmodel::OK] == 0)
+        bench.fail(std::string(mapmodel::op_name(op)) + " never returned ok on a " +
+                   (type == mapmodel::MAP_HASH ? "hash" : "array") + " map");
 }
 
 bool run_traffic(Bench& bench, uint64_t calls, const std::function<Call(unsigned)>& make) {
@@ -335,7 +373,9 @@ bool test_uniform(TestContext& t) {
   standard_maps(bench);
   bench.set_offer_probability(0.75);
   bench.set_ready_probability(0.6);
-  return run_traffic(bench, t.length, [&](unsigned) { return hash_call(bench, kMapHash, index_key(bench.below(1024))); });
+  run_traffic(bench, t.length, [&](unsigned) { return hash_call(bench, kMapHash, index_key(bench.below(1024))); });
+  require_codes(bench, {mapmodel::MAP_HASH});
+  return !bench.failed();
 }
 
 bool test_hotkey(TestContext& t) {
@@ -343,10 +383,12 @@ bool test_hotkey(TestContext& t) {
   standard_maps(bench);
   bench.set_offer_probability(0.8);
   bench.set_ready_probability(0.7);
-  return run_traffic(bench, t.length, [&](unsigned) {
+  run_traffic(bench, t.length, [&](unsigned) {
     uint32_t index = bench.uniform() < 0.25 ? 0 : 1 + bench.below(1023);
     return hash_call(bench, kMapHash, index_key(index));
   });
+  require_codes(bench, {mapmodel::MAP_HASH});
+  return !bench.failed();
 }
 
 bool test_array(TestContext& t) {
@@ -354,9 +396,11 @@ bool test_array(TestContext& t) {
   standard_maps(bench);
   bench.set_offer_probability(0.7);
   bench.set_ready_probability(0.6);
-  return run_traffic(bench, t.length, [&](unsigned) {
+  run_traffic(bench, t.length, [&](unsigned) {
     return bench.below(8) == 0 ? array_call(bench, kMapArray, 16) : array_call(bench, kMapArray, kArrayElements);
   });
+  require_codes(bench, {mapmodel::MAP_ARRAY});
+  return !bench.failed();
 }
 
 struct Tries {
@@ -409,10 +453,20 @@ bool test_badcall(TestContext& t) {
   standard_maps(bench);
   bench.set_offer_probability(0.7);
   bench.set_ready_probability(0.7);
-  return run_traffic(bench, t.length, [&](unsigned) {
+  run_traffic(bench, t.length, [&](unsigned) {
     if (bench.below(3) == 0) return bad_call(bench);
+    if (bench.below(2)) return array_call(bench, kMapArray, kArrayElements);
     return hash_call(bench, kMapHash, index_key(bench.below(256)));
   });
+  require_codes(bench, {mapmodel::MAP_HASH, mapmodel::MAP_ARRAY});
+
+  // codes 9 to 15 stay bad on tries and on maps without a type
+  for (unsigned type : {mapmodel::MAP_NONE, mapmodel::MAP_LPM})
+    for (unsigned op = mapmodel::AND; op <= mapmodel::EXCHANGE; op++)
+      if (!bench.failed() && bench.replayed[type][op][mapmodel::BAD_CALL] == 0)
+        bench.fail(std::string(mapmodel::op_name(op)) + " never went as a bad call to a map of type " +
+                   std::to_string(type));
+  return !bench.failed();
 }
 
 Call mixed_call(Bench& bench, const Tries& tries) {
@@ -439,7 +493,9 @@ bool test_mixed(TestContext& t) {
   check_routes(bench, tries);
   bench.set_offer_probability(0.8);
   bench.set_ready_probability(0.75);
-  return run_traffic(bench, t.length, [&](unsigned) { return mixed_call(bench, tries); });
+  run_traffic(bench, t.length, [&](unsigned) { return mixed_call(bench, tries); });
+  require_codes(bench, {mapmodel::MAP_HASH, mapmodel::MAP_ARRAY});
+  return !bench.failed();
 }
 
 // R1
@@ -533,6 +589,110 @@ bool test_forward(TestContext& t) {
   std::snprintf(text, sizeof text, "R6 fetch_adds=%u forwarded=%u longest_run=%u", total, forwarded, longest);
   std::printf("%s\n", text);
   if (longest < 8) bench.fail(std::string(text) + ", expected a run of at least 8 one a cycle");
+  return !bench.failed();
+}
+
+// A call on a present entry as the operation table gives it, independent of the model
+Result table_result(const Call& call, uint64_t& value) {
+  const uint64_t old = value, x = call.operand;
+  switch (call.op) {
+    case mapmodel::LOOKUP: return {mapmodel::OK, old};
+    case mapmodel::FETCH_ADD: value = old + x; return {mapmodel::OK, old};
+    case mapmodel::CMPXCHG:
+      if (old != call.compare) return {mapmodel::CMP_FAILED, old};
+      value = x;
+      return {mapmodel::OK, old};
+    case mapmodel::AND: value = old & x; return {mapmodel::OK, 0};
+    case mapmodel::OR: value = old | x; return {mapmodel::OK, 0};
+    case mapmodel::XOR: value = old ^ x; return {mapmodel::OK, 0};
+    case mapmodel::FETCH_AND: value = old & x; return {mapmodel::OK, old};
+    case mapmodel::FETCH_OR: value = old | x; return {mapmodel::OK, old};
+    case mapmodel::FETCH_XOR: value = old ^ x; return {mapmodel::OK, old};
+    case mapmodel::EXCHANGE: value = x; return {mapmodel::OK, old};
+    default: return {mapmodel::BAD_CALL, 0};
+  }
+}
+
+// All sixteen ports offer lookups and the nine atomic codes on one hash key and one array lane in every cycle.
+// Besides the scoreboard, every result and both final values are replayed here in commit order from the
+// operation table, and the other lane of the array word must keep its value.
+bool test_contention_codes(TestContext& t) {
+  Bench& bench = t.bench;
+  standard_maps(bench);
+  const Key hot = index_key(7);
+  const unsigned hash_bank = bench.model.route(make_call(mapmodel::LOOKUP, kMapHash, hot)).bank;
+  const uint32_t element = 8 + (hash_bank + 1) % 8;   // lane 1 of word 256 in the next bank
+  const uint32_t mate = element - 8;
+  const uint64_t start[2] = {0x0123456789ABCDEFull, 0xFEDCBA9876543210ull};
+  const uint64_t mate_value = 0xC0FFEE;
+  auto target_key = [&](unsigned target) { return target ? noisy(bench, word_key(element), 4) : hot; };
+  auto target_map = [](unsigned target) { return target ? unsigned(kMapArray) : unsigned(kMapHash); };
+
+  bench.call_and_wait(0, make_call(mapmodel::UPDATE, kMapHash, hot, start[0]));
+  bench.call_and_wait(0, make_call(mapmodel::UPDATE, kMapArray, word_key(element), start[1]));
+  bench.call_and_wait(0, make_call(mapmodel::UPDATE, kMapArray, word_key(mate), mate_value));
+  if (bench.failed()) return false;
+
+  bench.commits.clear();
+  bench.log_commits = true;
+  bench.set_offer_probability(1.0);
+  bench.set_ready_probability(1.0);
+  run_traffic(bench, t.length, [&](unsigned) {
+    unsigned target = bench.below(2);
+    if (bench.below(4) == 0) return make_call(mapmodel::LOOKUP, target_map(target), target_key(target));
+    return atomic_call(bench, target_map(target), target_key(target));
+  });
+  bench.log_commits = false;
+  if (bench.failed()) return false;
+
+  // replay in commit order
+  uint64_t values[2] = {start[0], start[1]};
+  uint64_t ok[2][16] = {}, commits[2] = {}, forwarded[2] = {}, compare_failed = 0;
+  unsigned run[2] = {}, longest[2] = {};
+  uint64_t previous[2] = {};
+  for (const auto& commit : bench.commits) {
+    const Pending& call = *commit.call;
+    unsigned target = call.call.map == kMapArray ? 1 : 0;
+    Result want = table_result(call.call, values[target]);
+    if (!call.done || !(call.actual == want)) {
+      bench.fail("port " + std::to_string(call.port) + " call " + std::to_string(call.seq) + " (" +
+                 describe(call.call) + ") returned " + describe(call.actual) + ", the replay gives " + describe(want));
+      return false;
+    }
+    commits[target]++;
+    ok[target][call.call.op & 15u] += want.status == mapmodel::OK;
+    compare_failed += want.status == mapmodel::CMP_FAILED;
+    forwarded[target] += commit.forwarded;
+    run[target] = (commit.forwarded && run[target] && commit.cycle == previous[target] + 1) ? run[target] + 1 : 1;
+    longest[target] = std::max(longest[target], run[target]);
+    previous[target] = commit.cycle;
+  }
+
+  // final values
+  const Call finals[3] = {make_call(mapmodel::LOOKUP, kMapHash, hot),
+                          make_call(mapmodel::LOOKUP, kMapArray, word_key(element)),
+                          make_call(mapmodel::LOOKUP, kMapArray, word_key(mate))};
+  const uint64_t wanted[3] = {values[0], values[1], mate_value};
+  for (unsigned i = 0; i < 3 && !bench.failed(); i++) {
+    PendingRef done = bench.call_and_wait(5, finals[i]);
+    if (!bench.failed() && (done->actual.status != mapmodel::OK || done->actual.value != wanted[i]))
+      bench.fail(describe(finals[i]) + " returned " + describe(done->actual) + " after the run, the replay gives " +
+                 describe(Result{mapmodel::OK, wanted[i]}));
+  }
+
+  char text[240];
+  std::snprintf(text, sizeof text,
+                "CONTENTION commits=%" PRIu64 "/%" PRIu64 " forwarded=%" PRIu64 "/%" PRIu64
+                " longest_run=%u/%u compare_failed=%" PRIu64 " (hash/array)",
+                commits[0], commits[1], forwarded[0], forwarded[1], longest[0], longest[1], compare_failed);
+  std::printf("%s\n", text);
+  for (unsigned target = 0; target < 2 && !bench.failed(); target++) {
+    if (longest[target] < 8) bench.fail(std::string(text) + ", expected runs of at least 8 one a cycle");
+    for (unsigned op : kAtomicCodes)
+      if (!bench.failed() && ok[target][op] == 0)
+        bench.fail(std::string(mapmodel::op_name(op)) + " never returned ok on the " +
+                   (target ? "array lane" : "hash key"));
+  }
   return !bench.failed();
 }
 
@@ -1208,6 +1368,11 @@ bool test_rate(TestContext& t, bool hot) {
     call = hash_call(bench, 0, index_key(index));
     return true;
   };
+  const Key hot_key = index_key(0);
+  uint64_t hot_ok[16] = {};
+  bench.on_complete = [&](const PendingRef& call) {
+    if (call->actual.status == mapmodel::OK && call->call.key == hot_key) hot_ok[call->call.op & 15u]++;
+  };
   while (!bench.failed() && bench.completed < warm) bench.step();
   window_start_cycle = bench.cycle;
   start_count = bench.completed;
@@ -1221,6 +1386,11 @@ bool test_rate(TestContext& t, bool hot) {
                 hot ? "hotkey" : "uniform", t.length, window_end_cycle - window_start_cycle, rate, target);
   std::printf("%s\n", text);
   if (t.target && rate < target) bench.fail(std::string(text) + " below target");
+  require_codes(bench, {mapmodel::MAP_HASH});
+  for (unsigned op : kAtomicCodes)
+    if (hot && !bench.failed() && hot_ok[op] == 0)
+      bench.fail(std::string(mapmodel::op_name(op)) + " never returned ok on the hot key");
+  bench.on_complete = nullptr;
   return !bench.failed();
 }
 
@@ -1427,6 +1597,7 @@ int main(int argc, char** argv) {
       {"mixed", test_mixed},
       {"r1_latency", test_latency},
       {"r6_forward", test_forward},
+      {"contention_codes", test_contention_codes},
       {"r7_write_lookup", test_write_lookup},
       {"r3_reuse", [](TestContext& t) { return test_reuse(t, true); }},
       {"r3_nofence", [](TestContext& t) { return test_reuse(t, false); }},
