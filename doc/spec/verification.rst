@@ -100,7 +100,11 @@ Every cycle the testbench handles, in this order:
   equal the expected result and the lane result bit for bit. A result offered
   and not taken must stay unchanged until it is taken.
 
-Bad calls, LPM lookups and fences are left out of the bucket queues. A call
+Bad calls, LPM lookups and fences are left out of the bucket queues.
+The testbench counts the commits by map type, code and expected status.
+``uniform``, ``hotkey``, ``array``, ``badcall``, ``mixed`` and both rate
+runs fail when one of the nine atomic codes never returned ok on the map
+types they drive, so a change of the traffic cannot drop a code unseen. A call
 still outstanding 6,000 cycles after issue fails the test, as does a test that
 does not drain within its limit. In engine reset, ``req_ready``, ``rsp_valid``,
 ``ready`` and every event must be low, and ``req_ready`` must stay low until
@@ -153,22 +157,28 @@ Tests
        as the engine routes it. A missing or empty table fails
      - all vectors
    * - ``uniform``
-     - Hash calls on 1,024 keys, 30 % fetch-add and compare-exchange
+     - Hash calls on 1,024 keys, 30 % of them atomic, spread evenly over
+       the nine atomic codes
      - 200,000
    * - ``hotkey``
-     - As ``uniform`` with a quarter of the calls on one key
+     - As ``uniform`` with a quarter of the calls on one key, so the codes
+       meet on that key
      - 200,000
    * - ``array``
-     - Array calls, some past the end of the array, one in eight on the
-       two lanes of the first word of each bank
+     - Array calls, a third of them atomic over the nine codes, some past
+       the end of the array, one in eight on the two lanes of the first
+       word of each bank
      - 50,000
    * - ``lpm``
      - Lookups and fences on two random tries, also checked against the
        builder's own longest-prefix search
      - 50,000
    * - ``badcall``
-     - One call in three is bad: codes 9 to 15, LPM calls on hash maps, hash
-       calls on LPM maps, map type none, array delete, index out of range
+     - One call in three is bad: LPM calls on hash and array maps, codes 0
+       to 6 and 9 to 15 on tries, any code on map type none, array delete,
+       index out of range with any array code. The others are hash and
+       array calls. Each of codes 9 to 15 must have gone as a bad call to
+       a trie and to a map of type none
      - 50,000
    * - ``mixed``
      - Three hash maps, the array, both tries, trie-word reads, fences and bad
@@ -183,6 +193,14 @@ Tests
      - Sixteen ports add to one entry. The commits form runs one a cycle with
        ``forwarded`` set, at least eight long, and the final value is the sum
      - 8 rounds
+   * - ``contention_codes``
+     - Sixteen ports offer in every cycle on one hash key and one array lane,
+       a quarter lookups and the rest the nine atomic codes. Every result
+       and both final values must also match the test's own replay of the
+       commits from the operation table, the other lane of the array word
+       keeps its value, and each entry needs a run of eight forwarded
+       commits and an ok result of every atomic code
+     - 50,000
    * - ``r7_write_lookup``
      - One port writes a trie word and looks up through it in the next call
        while the other ports keep bank 0 busy. Every lookup sees its write
@@ -263,7 +281,9 @@ results) we count results over a window of the given length and divide by its
 cycles. The scoreboard stays on, so the run also checks every result. The
 full-length runs use 1,000,000 calls and fail below the targets of 0.9 calls
 a cycle for uniform keys with 30 % atomics and 0.5 with a quarter of the
-calls on one key. They print one line in this form.
+calls on one key. The atomics are spread evenly over the nine atomic codes,
+and the hot-key run fails unless every one of them returned ok on the hot
+key. They print one line in this form.
 
 ::
 
