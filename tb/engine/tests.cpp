@@ -1379,11 +1379,12 @@ bool test_rate(TestContext& t, bool hot) {
   while (!bench.failed() && bench.completed - start_count < t.length) bench.step();
   window_end_cycle = bench.cycle;
   bench.drain(20000);
-  double rate = double(bench.completed - start_count) / double(window_end_cycle - window_start_cycle);
+  uint64_t window = window_end_cycle - window_start_cycle;
+  double rate = window ? double(bench.completed - start_count) / double(window) : 0.0;
   double target = hot ? 0.5 : 0.9;
   char text[200];
   std::snprintf(text, sizeof text, "RATE %s calls=%" PRIu64 " cycles=%" PRIu64 " rate=%.3f target=%.2f",
-                hot ? "hotkey" : "uniform", t.length, window_end_cycle - window_start_cycle, rate, target);
+                hot ? "hotkey" : "uniform", t.length, window, rate, target);
   std::printf("%s\n", text);
   if (t.target && rate < target) bench.fail(std::string(text) + " below target");
   require_codes(bench, {mapmodel::MAP_HASH});
