@@ -558,6 +558,32 @@ These figures come from ``make engine-test``, ``make engine-rates`` and
    * - ASIC and FPGA builds
      - ``mixed`` 14,090 cycles and ``reset`` 10,577 cycles identical
 
+With codes 9 to 15 in the traffic and in ``bank_alu``, we ran the same
+targets at commit 7a803fa. Rows not listed did not change from the table
+above, apart from the cycle counts of the runs whose traffic changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - CI set (21 tests, nine Murphi replays, three initialization runs and
+       their two comparisons)
+     - 35 of 35 pass, 13 s of runs after a 45 s build with ``-j 2``
+   * - ``contention_codes``, 50,000 calls
+     - 25,020 hash and 24,980 array commits, 97 % of them forwarded, longest
+       runs 198 and 176, 3,942 failed compares
+   * - Uniform keys, 30 % atomics over nine codes, 1,000,000 calls
+     - 2.065 calls a cycle (target 0.9)
+   * - A quarter of calls on one key, same mix, 1,000,000 calls
+     - 1.796 calls a cycle (target 0.5). The earlier traffic, with
+       fetch-add and compare-exchange only, gives 1.800 on the same RTL
+   * - Long runs, one seed each
+     - ``uniform`` and ``hotkey`` 2,000,000 calls, ``array``, ``badcall``,
+       ``mixed`` and ``contention_codes`` 1,000,000 calls, all pass
+   * - ASIC and FPGA builds
+     - ``mixed`` 14,960 cycles and ``reset`` 10,763 cycles identical
+
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
 
@@ -595,6 +621,33 @@ Each check was run once against a copy of the RTL with one fault planted
    * - the clock gate of every descriptor copy opens one cycle after the
        write
      - the copy check, in ``regs`` (cycle 536)
+   * - codes 9 to 15 answered as bad calls on hash and array maps (the RTL
+       before ``bank_alu``, d2829fd, unchanged)
+     - the bank check of the accept event, in ``regs``, ``uniform``,
+       ``hotkey``, ``array``, ``badcall``, ``mixed``, ``contention_codes``,
+       ``r7_write_lookup``, ``reset`` and both rate runs
+   * - and, or and xor on an array lane leave the lane unwritten
+       (``bank_alu``)
+     - replay, in ``array``, ``badcall``, ``mixed``, ``contention_codes``
+       and ``reset``
+   * - xor returns the old value, planted in ``bank_alu`` and in the model
+       alike
+     - the operation-table replay of ``contention_codes``, alone among the
+       engine tests, and ``make model-test``
+
+Not covered
+~~~~~~~~~~~
+
+- The specification has every atomic code except a failed compare-exchange
+  write its entry even where the value stays the same (an and with all
+  ones, an exchange with the same value). Such a write cannot be seen at
+  the ports, so no engine test checks it.
+- ``contention_codes`` takes every result at once, so atomic codes behind
+  result back-pressure run only in the random tests, where ports take a
+  result in 60 to 75 % of cycles.
+- The stimulus of ``make engine-lockstep`` still sends codes 9 to 15 to
+  hash and array maps. The reference commit answers them as bad calls, so
+  the check fails against de4fbfb until that stimulus changes.
 
 Contract notes
 ~~~~~~~~~~~~~~
