@@ -100,7 +100,11 @@ Every cycle the testbench handles, in this order:
   equal the expected result and the lane result bit for bit. A result offered
   and not taken must stay unchanged until it is taken.
 
-Bad calls, LPM lookups and fences are left out of the bucket queues. A call
+Bad calls, LPM lookups and fences are left out of the bucket queues.
+The testbench counts the commits by map type, code and expected status.
+``uniform``, ``hotkey``, ``array``, ``badcall``, ``mixed`` and both rate
+runs fail when one of the nine atomic codes never returned ok on the map
+types they drive, so a change of the traffic cannot drop a code unseen. A call
 still outstanding 6,000 cycles after issue fails the test, as does a test that
 does not drain within its limit. In engine reset, ``req_ready``, ``rsp_valid``,
 ``ready`` and every event must be low, and ``req_ready`` must stay low until
@@ -153,22 +157,28 @@ Tests
        as the engine routes it. A missing or empty table fails
      - all vectors
    * - ``uniform``
-     - Hash calls on 1,024 keys, 30 % fetch-add and compare-exchange
+     - Hash calls on 1,024 keys, 30 % of them atomic, spread evenly over
+       the nine atomic codes
      - 200,000
    * - ``hotkey``
-     - As ``uniform`` with a quarter of the calls on one key
+     - As ``uniform`` with a quarter of the calls on one key, so the codes
+       meet on that key
      - 200,000
    * - ``array``
-     - Array calls, some past the end of the array, one in eight on the
-       two lanes of the first word of each bank
+     - Array calls, a third of them atomic over the nine codes, some past
+       the end of the array, one in eight on the two lanes of the first
+       word of each bank
      - 50,000
    * - ``lpm``
      - Lookups and fences on two random tries, also checked against the
        builder's own longest-prefix search
      - 50,000
    * - ``badcall``
-     - One call in three is bad: codes 9 to 15, LPM calls on hash maps, hash
-       calls on LPM maps, map type none, array delete, index out of range
+     - One call in three is bad: LPM calls on hash and array maps, codes 0
+       to 6 and 9 to 15 on tries, any code on map type none, array delete,
+       index out of range with any array code. The others are hash and
+       array calls. Each of codes 9 to 15 must have gone as a bad call to
+       a trie and to a map of type none
      - 50,000
    * - ``mixed``
      - Three hash maps, the array, both tries, trie-word reads, fences and bad
@@ -183,6 +193,14 @@ Tests
      - Sixteen ports add to one entry. The commits form runs one a cycle with
        ``forwarded`` set, at least eight long, and the final value is the sum
      - 8 rounds
+   * - ``contention_codes``
+     - Sixteen ports offer in every cycle on one hash key and one array lane,
+       a quarter lookups and the rest the nine atomic codes. Every result
+       and both final values must also match the test's own replay of the
+       commits from the operation table, the other lane of the array word
+       keeps its value, and each entry needs a run of eight forwarded
+       commits and an ok result of every atomic code
+     - 50,000
    * - ``r7_write_lookup``
      - One port writes a trie word and looks up through it in the next call
        while the other ports keep bank 0 busy. Every lookup sees its write
@@ -263,7 +281,9 @@ results) we count results over a window of the given length and divide by its
 cycles. The scoreboard stays on, so the run also checks every result. The
 full-length runs use 1,000,000 calls and fail below the targets of 0.9 calls
 a cycle for uniform keys with 30 % atomics and 0.5 with a quarter of the
-calls on one key. They print one line in this form.
+calls on one key. The atomics are spread evenly over the nine atomic codes,
+and the hot-key run fails unless every one of them returned ok on the hot
+key. They print one line in this form.
 
 ::
 
@@ -630,6 +650,32 @@ These figures come from ``make engine-test``, ``make engine-rates`` and
    * - ASIC and FPGA builds
      - ``mixed`` 14,090 cycles and ``reset`` 10,577 cycles identical
 
+With codes 9 to 15 in the traffic and in ``bank_alu``, we ran the same
+targets at commit 7a803fa. Rows not listed did not change from the table
+above, apart from the cycle counts of the runs whose traffic changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - CI set (21 tests, nine Murphi replays, three initialization runs and
+       their two comparisons)
+     - 35 of 35 pass, 13 s of runs after a 45 s build with ``-j 2``
+   * - ``contention_codes``, 50,000 calls
+     - 25,020 hash and 24,980 array commits, 97 % of them forwarded, longest
+       runs 198 and 176, 3,942 failed compares
+   * - Uniform keys, 30 % atomics over nine codes, 1,000,000 calls
+     - 2.065 calls a cycle (target 0.9)
+   * - A quarter of calls on one key, same mix, 1,000,000 calls
+     - 1.796 calls a cycle (target 0.5). The earlier traffic, with
+       fetch-add and compare-exchange only, gives 1.800 on the same RTL
+   * - Long runs, one seed each
+     - ``uniform`` and ``hotkey`` 2,000,000 calls, ``array``, ``badcall``,
+       ``mixed`` and ``contention_codes`` 1,000,000 calls, all pass
+   * - ASIC and FPGA builds
+     - ``mixed`` 14,960 cycles and ``reset`` 10,763 cycles identical
+
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
 
@@ -667,6 +713,33 @@ Each check was run once against a copy of the RTL with one fault planted
    * - the clock gate of every descriptor copy opens one cycle after the
        write
      - the copy check, in ``regs`` (cycle 536)
+   * - codes 9 to 15 answered as bad calls on hash and array maps (the RTL
+       before ``bank_alu``, d2829fd, unchanged)
+     - the bank check of the accept event, in ``regs``, ``uniform``,
+       ``hotkey``, ``array``, ``badcall``, ``mixed``, ``contention_codes``,
+       ``r7_write_lookup``, ``reset`` and both rate runs
+   * - and, or and xor on an array lane leave the lane unwritten
+       (``bank_alu``)
+     - replay, in ``array``, ``badcall``, ``mixed``, ``contention_codes``
+       and ``reset``
+   * - xor returns the old value, planted in ``bank_alu`` and in the model
+       alike
+     - the operation-table replay of ``contention_codes``, alone among the
+       engine tests, and ``make model-test``
+
+Not covered
+~~~~~~~~~~~
+
+- The specification has every atomic code except a failed compare-exchange
+  write its entry even where the value stays the same (an and with all
+  ones, an exchange with the same value). Such a write cannot be seen at
+  the ports, so no engine test checks it.
+- ``contention_codes`` takes every result at once, so atomic codes behind
+  result back-pressure run only in the random tests, where ports take a
+  result in 60 to 75 % of cycles.
+- The stimulus of ``make engine-lockstep`` still sends codes 9 to 15 to
+  hash and array maps. The reference commit answers them as bad calls, so
+  the check fails against de4fbfb until that stimulus changes.
 
 Contract notes
 ~~~~~~~~~~~~~~
