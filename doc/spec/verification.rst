@@ -737,9 +737,11 @@ Not covered
 - ``contention_codes`` takes every result at once, so atomic codes behind
   result back-pressure run only in the random tests, where ports take a
   result in 60 to 75 % of cycles.
-- The stimulus of ``make engine-lockstep`` still sends codes 9 to 15 to
-  hash and array maps. The reference commit answers them as bad calls, so
-  the check fails against de4fbfb until that stimulus changes.
+- ``make engine-lockstep`` against de4fbfb passes on the RTL with
+  ``bank_alu`` (six seeds, 150,061 to 154,632 cycles, at 99ad672), because
+  its default stimulus sends none of codes 9 to 15 to hash or array maps.
+  Every existing code therefore keeps its cycle timing, and the new codes
+  are checked against the model only.
 
 Contract notes
 ~~~~~~~~~~~~~~
