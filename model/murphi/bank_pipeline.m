@@ -8,24 +8,36 @@ const
   WAIT_LIMIT: true;            -- acceptance stops once a call has waited READER_WAIT_LIMIT cycles
   WAIT_FOR_FOLLOWER: true;     -- reader starts nothing while a parked call of the executing call exists
   RELEASE_AFTER_WRITE: true;   -- park other becomes read wait in its predecessor's write-back cycle, not execute
+  FORWARD_NEW_CODES: true;     -- a follower takes the word that a code 9 to 15 left in write-back
 
 -- SIZES
   SLOTS: 4;
   READER_WAIT_LIMIT: 8;
   OVERDUE_BOUND: 9;            -- cycles that acceptance may stay stopped by the wait limit
   STARVED: 17;                 -- wait count at which a call counts as starved without the limit
-  OFFERS: 7;                   -- 9 lets K3 into the offers
+  KEYS: 3;                     -- 4 lets K3 into the offers
+  CODES: 11;                   -- ops offered, the first CODES of op_at (2: fetch-add and lookup)
+  ADD_OPERAND: 1;
+
+-- OPERANDS
+  AND_OPERAND: 1;
+  OR_OPERAND: 2;
+  XOR_OPERAND: 3;
+  XCHG_OPERAND: 2;
 
 type
   Slot: scalarset(SLOTS);
-  Value: 0..1;
+  Value: 0..3;
   WordIndex: 0..3;
   WaitCount: 0..STARVED;
 
   -- K0 sits in way 0 and K1 in way 3 of bucket A, K2 in way 0 of bucket B, K3 in way 0 of bucket C
   Key: enum { K0, K1, K2, K3 };
   Bucket: enum { BUCKET_A, BUCKET_B, BUCKET_C };
-  Op: enum { FETCH_ADD, LOOKUP };
+  -- CMPXCHG_0 compares with 0 and writes 2, CMPXCHG_2 compares with 2 and writes 1
+  Op: enum { FETCH_ADD, LOOKUP, CMPXCHG_0, CMPXCHG_2, AND, OR, XOR, FETCH_AND, FETCH_OR, FETCH_XOR, XCHG };
+  CodeKind: enum { KIND_LOOKUP, KIND_ADD, KIND_LOGIC, KIND_FETCH_LOGIC, KIND_XCHG, KIND_CMPXCHG_OK,
+                   KIND_CMPXCHG_FAILED };
   Kind: enum { HASH, BAD };
 
   State: enum { FREE, READ_WAIT, PIPE, PARK_SAME, PARK_OTHER, PARK_NEW, BAD_WAIT };
@@ -83,6 +95,7 @@ var
   wb_slot: Slot;
   wb_key: Key;
   wb_value: Value;
+  wb_op: Op;
 
   -- reader wait limit
   wait_count: WaitCount;
@@ -143,6 +156,117 @@ begin
   return found;
 end;
 
+-- OFFERS
+-- Keys and ops are numbered, so that a run can offer the first KEYS keys and the first CODES ops.
+function key_at(index: 0..3): Key;
+begin
+  switch index
+    case 0: return K0;
+    case 1: return K1;
+    case 2: return K2;
+  else
+    return K3;
+  end;
+end;
+
+function op_at(code: 0..10): Op;
+begin
+  switch code
+    case 0: return FETCH_ADD;
+    case 1: return LOOKUP;
+    case 2: return CMPXCHG_0;
+    case 3: return CMPXCHG_2;
+    case 4: return AND;
+    case 5: return OR;
+    case 6: return XOR;
+    case 7: return FETCH_AND;
+    case 8: return FETCH_OR;
+    case 9: return FETCH_XOR;
+  else
+    return XCHG;
+  end;
+end;
+
+-- ATOMIC ALU
+function new_code(op: Op): boolean;
+begin
+  return !(op = FETCH_ADD | op = LOOKUP | op = CMPXCHG_0 | op = CMPXCHG_2);
+end;
+
+function compare_of(op: Op): Value;
+begin
+  if op = CMPXCHG_2 then return 2; end;
+  return 0;
+end;
+
+function swaps(op: Op; v: Value): boolean;
+begin
+  return (op = CMPXCHG_0 | op = CMPXCHG_2) & v = compare_of(op);
+end;
+
+function writes_word(op: Op; v: Value): boolean;
+begin
+  return op != LOOKUP & !((op = CMPXCHG_0 | op = CMPXCHG_2) & !swaps(op, v));
+end;
+
+function bits_and(a: Value; b: Value): Value;
+begin
+  return (a % 2) * (b % 2) + 2 * ((a / 2) * (b / 2));
+end;
+
+-- value of the entry after the call
+function after(op: Op; v: Value): Value;
+begin
+  switch op
+    case FETCH_ADD:          return (v + ADD_OPERAND) % 4;
+    case AND, FETCH_AND:     return bits_and(v, AND_OPERAND);
+    case OR, FETCH_OR:       return v + OR_OPERAND - bits_and(v, OR_OPERAND);
+    case XOR, FETCH_XOR:     return v + XOR_OPERAND - 2 * bits_and(v, XOR_OPERAND);
+    case XCHG:               return XCHG_OPERAND;
+    case CMPXCHG_0:          if swaps(op, v) then return 2; end;
+    case CMPXCHG_2:          if swaps(op, v) then return 1; end;
+  else
+  end;
+  return v;
+end;
+
+function kind_of(op: Op; swapped: boolean): CodeKind;
+begin
+  switch op
+    case LOOKUP:                        return KIND_LOOKUP;
+    case FETCH_ADD:                     return KIND_ADD;
+    case AND, OR, XOR:                  return KIND_LOGIC;
+    case FETCH_AND, FETCH_OR, FETCH_XOR: return KIND_FETCH_LOGIC;
+    case XCHG:                          return KIND_XCHG;
+  else
+    if swapped then return KIND_CMPXCHG_OK; end;
+    return KIND_CMPXCHG_FAILED;
+  end;
+end;
+
+function kind_offered(kind: CodeKind): boolean;
+begin
+  switch kind
+    case KIND_ADD:                             return true;
+    case KIND_LOOKUP:                          return CODES > 1;
+    case KIND_CMPXCHG_OK, KIND_CMPXCHG_FAILED: return CODES > 2;
+    case KIND_LOGIC:                           return CODES > 4;
+    case KIND_FETCH_LOGIC:                     return CODES > 7;
+  else
+    return CODES > 10;
+  end;
+end;
+
+-- The follower of the next cycle takes the word of a call of kind before, now in write-back. Pairs of
+-- kinds that the run does not offer count as covered.
+function forwards(before: CodeKind; follower: CodeKind): boolean;
+begin
+  return (follow_any & wb_valid & !isundefined(wb_op) &
+          kind_of(wb_op, wb_write) = before &
+          kind_of(slot[follow_slot].op, swaps(slot[follow_slot].op, wb_value)) = follower) |
+         !kind_offered(before) | !kind_offered(follower);
+end;
+
 -- START STATE
 startstate "after clear"
 begin
@@ -178,6 +302,7 @@ begin
   undefine wb_slot;
   undefine wb_key;
   undefine wb_value;
+  undefine wb_op;
 
   wait_count := 0;
   overdue := false;
@@ -190,12 +315,11 @@ begin
 end;
 
 -- CLOCK
-procedure clock(offer: 0..OFFERS; n: Slot; claim: boolean);
+procedure clock(offer: boolean; in_kind: Kind; in_key: Key; in_op: Op; n: Slot; claim: boolean);
 var
   old: array[Slot] of Entry;
   exec_valid: boolean; exec_slot: Slot; exec_follower: boolean; exec_bad: boolean;
-  current: Value; result: Value; writes: boolean;
-  in_kind: Kind; in_key: Key; in_op: Op; code: 0..7;
+  op: Op; current: Value; result: Value; writes: boolean;
   accept: boolean; chained: boolean; tail: Slot; entry_same: boolean; follow_here: boolean;
   accept_follow: boolean; accept_state: State;
   successor_any: boolean; successor: Slot; successor_same: boolean;
@@ -229,25 +353,10 @@ begin
   end;
 
   -- hazard check of the offered call
-  accept := offer != 0;
+  accept := offer;
   if accept then
     assert !full() "acceptance without a free slot";
     assert old[n].state = FREE "call written into a held slot";
-    -- codes 1 to 6 and 8 to 9 are a fetch-add and a lookup on each key, 7 is a bad call
-    if offer = 7 then
-      in_kind := BAD;
-    else
-      in_kind := HASH;
-      if offer > 7 then code := offer - 2; else code := offer - 1; end;
-      switch code / 2
-        case 0: in_key := K0;
-        case 1: in_key := K1;
-        case 2: in_key := K2;
-      else
-        in_key := K3;
-      end;
-      if code % 2 = 0 then in_op := FETCH_ADD; else in_op := LOOKUP; end;
-    end;
 
     chained := false;
     if in_kind = HASH then
@@ -382,19 +491,22 @@ begin
       assert wb_valid "follower executed without a word in write-back";
       assert !isundefined(wb_key) "follower took the word of a bad call";
       assert wb_key = old[exec_slot].key "follower took the word of another entry";
-      current := wb_value;
+      if FORWARD_NEW_CODES | !new_code(wb_op) then
+        current := wb_value;
+      else
+        -- the word as the SRAM holds it before this cycle's write lands
+        current := sram[wb_key];
+      end;
     else
       current := select_value;
     end;
+
+    -- The returned value is the word or 0, chosen by the op alone, so it is right whenever the word is.
     assert current = serial[old[exec_slot].key] "execute saw a word that no serial order gives";
 
-    if old[exec_slot].op = FETCH_ADD then
-      result := (current + 1) % 2;
-      writes := true;
-    else
-      result := current;
-      writes := false;
-    end;
+    op := old[exec_slot].op;
+    result := after(op, current);
+    writes := writes_word(op, current);
     serial[old[exec_slot].key] := result;
   end;
 
@@ -413,16 +525,19 @@ begin
       wb_write := false;
       undefine wb_key;
       undefine wb_value;
+      undefine wb_op;
     else
       wb_write := writes;
       wb_key := old[exec_slot].key;
       wb_value := result;
+      wb_op := op;
     end;
   else
     wb_write := false;
     undefine wb_slot;
     undefine wb_key;
     undefine wb_value;
+    undefine wb_op;
   end;
 
   -- select wait bound
@@ -597,24 +712,44 @@ begin
   end;
 end;
 
+-- RULES
+function accept_ready(): boolean;
+begin
+  return !overdue & !(ACCEPT_STALL & select_valid & follow_any);
+end;
+
 ruleset claim: boolean do
   rule "cycle"
     claim -> WALKER_READS
   ==>
-  var n: Slot;
+  var kind: Kind; key: Key; op: Op; n: Slot;
   begin
+    undefine kind;
+    undefine key;
+    undefine op;
     undefine n;
-    clock(0, n, claim);
+    clock(false, kind, key, op, n, claim);
   end;
 end;
 
-ruleset offer: 1..OFFERS; n: Slot; claim: boolean do
+ruleset key: 0..KEYS - 1; code: 0..CODES - 1; n: Slot; claim: boolean do
   rule "accept"
-    (claim -> WALKER_READS) &
-    slot[n].state = FREE & !overdue & !(ACCEPT_STALL & select_valid & follow_any)
+    (claim -> WALKER_READS) & slot[n].state = FREE & accept_ready()
   ==>
   begin
-    clock(offer, n, claim);
+    clock(true, HASH, key_at(key), op_at(code), n, claim);
+  end;
+end;
+
+ruleset n: Slot; claim: boolean do
+  rule "accept bad"
+    (claim -> WALKER_READS) & slot[n].state = FREE & accept_ready()
+  ==>
+  var key: Key; op: Op;
+  begin
+    undefine key;
+    undefine op;
+    clock(true, BAD, key, op, n, claim);
   end;
 end;
 
@@ -658,3 +793,54 @@ invariant "one tail in each bucket, the youngest call of the bucket"
 
 invariant "idle bank holds the serial words"
   (forall s: Slot do !used(s) end & !wb_valid) -> forall k: Key do sram[k] = serial[k] end;
+
+-- FORWARDING COVER
+cover "lookup behind lookup" forwards(KIND_LOOKUP, KIND_LOOKUP);
+cover "fetch-add behind lookup" forwards(KIND_LOOKUP, KIND_ADD);
+cover "logic behind lookup" forwards(KIND_LOOKUP, KIND_LOGIC);
+cover "fetch logic behind lookup" forwards(KIND_LOOKUP, KIND_FETCH_LOGIC);
+cover "exchange behind lookup" forwards(KIND_LOOKUP, KIND_XCHG);
+cover "swapping cmpxchg behind lookup" forwards(KIND_LOOKUP, KIND_CMPXCHG_OK);
+cover "failing cmpxchg behind lookup" forwards(KIND_LOOKUP, KIND_CMPXCHG_FAILED);
+cover "lookup behind fetch-add" forwards(KIND_ADD, KIND_LOOKUP);
+cover "fetch-add behind fetch-add" forwards(KIND_ADD, KIND_ADD);
+cover "logic behind fetch-add" forwards(KIND_ADD, KIND_LOGIC);
+cover "fetch logic behind fetch-add" forwards(KIND_ADD, KIND_FETCH_LOGIC);
+cover "exchange behind fetch-add" forwards(KIND_ADD, KIND_XCHG);
+cover "swapping cmpxchg behind fetch-add" forwards(KIND_ADD, KIND_CMPXCHG_OK);
+cover "failing cmpxchg behind fetch-add" forwards(KIND_ADD, KIND_CMPXCHG_FAILED);
+cover "lookup behind logic" forwards(KIND_LOGIC, KIND_LOOKUP);
+cover "fetch-add behind logic" forwards(KIND_LOGIC, KIND_ADD);
+cover "logic behind logic" forwards(KIND_LOGIC, KIND_LOGIC);
+cover "fetch logic behind logic" forwards(KIND_LOGIC, KIND_FETCH_LOGIC);
+cover "exchange behind logic" forwards(KIND_LOGIC, KIND_XCHG);
+cover "swapping cmpxchg behind logic" forwards(KIND_LOGIC, KIND_CMPXCHG_OK);
+cover "failing cmpxchg behind logic" forwards(KIND_LOGIC, KIND_CMPXCHG_FAILED);
+cover "lookup behind fetch logic" forwards(KIND_FETCH_LOGIC, KIND_LOOKUP);
+cover "fetch-add behind fetch logic" forwards(KIND_FETCH_LOGIC, KIND_ADD);
+cover "logic behind fetch logic" forwards(KIND_FETCH_LOGIC, KIND_LOGIC);
+cover "fetch logic behind fetch logic" forwards(KIND_FETCH_LOGIC, KIND_FETCH_LOGIC);
+cover "exchange behind fetch logic" forwards(KIND_FETCH_LOGIC, KIND_XCHG);
+cover "swapping cmpxchg behind fetch logic" forwards(KIND_FETCH_LOGIC, KIND_CMPXCHG_OK);
+cover "failing cmpxchg behind fetch logic" forwards(KIND_FETCH_LOGIC, KIND_CMPXCHG_FAILED);
+cover "lookup behind exchange" forwards(KIND_XCHG, KIND_LOOKUP);
+cover "fetch-add behind exchange" forwards(KIND_XCHG, KIND_ADD);
+cover "logic behind exchange" forwards(KIND_XCHG, KIND_LOGIC);
+cover "fetch logic behind exchange" forwards(KIND_XCHG, KIND_FETCH_LOGIC);
+cover "exchange behind exchange" forwards(KIND_XCHG, KIND_XCHG);
+cover "swapping cmpxchg behind exchange" forwards(KIND_XCHG, KIND_CMPXCHG_OK);
+cover "failing cmpxchg behind exchange" forwards(KIND_XCHG, KIND_CMPXCHG_FAILED);
+cover "lookup behind swapping cmpxchg" forwards(KIND_CMPXCHG_OK, KIND_LOOKUP);
+cover "fetch-add behind swapping cmpxchg" forwards(KIND_CMPXCHG_OK, KIND_ADD);
+cover "logic behind swapping cmpxchg" forwards(KIND_CMPXCHG_OK, KIND_LOGIC);
+cover "fetch logic behind swapping cmpxchg" forwards(KIND_CMPXCHG_OK, KIND_FETCH_LOGIC);
+cover "exchange behind swapping cmpxchg" forwards(KIND_CMPXCHG_OK, KIND_XCHG);
+cover "swapping cmpxchg behind swapping cmpxchg" forwards(KIND_CMPXCHG_OK, KIND_CMPXCHG_OK);
+cover "failing cmpxchg behind swapping cmpxchg" forwards(KIND_CMPXCHG_OK, KIND_CMPXCHG_FAILED);
+cover "lookup behind failing cmpxchg" forwards(KIND_CMPXCHG_FAILED, KIND_LOOKUP);
+cover "fetch-add behind failing cmpxchg" forwards(KIND_CMPXCHG_FAILED, KIND_ADD);
+cover "logic behind failing cmpxchg" forwards(KIND_CMPXCHG_FAILED, KIND_LOGIC);
+cover "fetch logic behind failing cmpxchg" forwards(KIND_CMPXCHG_FAILED, KIND_FETCH_LOGIC);
+cover "exchange behind failing cmpxchg" forwards(KIND_CMPXCHG_FAILED, KIND_XCHG);
+cover "swapping cmpxchg behind failing cmpxchg" forwards(KIND_CMPXCHG_FAILED, KIND_CMPXCHG_OK);
+cover "failing cmpxchg behind failing cmpxchg" forwards(KIND_CMPXCHG_FAILED, KIND_CMPXCHG_FAILED);

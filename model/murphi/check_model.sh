@@ -44,19 +44,22 @@ status=0
 timeout 300 "$out/$variant" > "$out/$variant.log" 2>&1 || status=$?
 seconds=$(( $(date +%s) - start ))
 states=$(grep -o '[0-9]* states, [0-9]* rules fired' "$out/$variant.log" | tail -n 1 || true)
+covers=$(grep -c '^\s*cover ".*" hit' "$out/$variant.log" || true)
 
 # VERDICT
+# A cover that no state reaches counts as an error in the verifier, so it fails a pass run.
 if [ "$status" -eq 124 ]; then
   echo "$variant: FAIL, timed out after 300 s"
   exit 1
 fi
 if [ "$expect" = pass ]; then
   if [ "$status" -eq 0 ] && grep -q "No error found" "$out/$variant.log"; then
-    echo "$variant: pass, $states, ${seconds} s"
+    echo "$variant: pass, $states, $covers covers hit, ${seconds} s"
     exit 0
   fi
   echo "$variant: FAIL, see $out/$variant.log"
   grep -m 1 -A 1 "error trace for" "$out/$variant.log" || true
+  grep "not hit" "$out/$variant.log" || true
   exit 1
 fi
 if [ "$status" -ne 0 ] && grep -q "End of the error trace" "$out/$variant.log" &&

@@ -7,8 +7,11 @@ import re
 import subprocess
 import sys
 
-OP_NAMES = {"FETCH_ADD": "fetch_add", "LOOKUP": "lookup"}
+# ops in the order of op_at in the model, each with the operands that the model fixes for it
+CODES = ["fetch_add", "lookup", "cmpxchg_0_2", "cmpxchg_2_1", "and_1", "or_2", "xor_3",
+         "fetch_and_1", "fetch_or_2", "fetch_xor_3", "xchg_2"]
 KEYS = ["K0", "K1", "K2", "K3"]
+BAD = None              # a bad call in a schedule
 BANK_SLOTS = 8          # the replay runs at the size of the bank
 
 
@@ -17,11 +20,11 @@ def fail(text):
     sys.exit(1)
 
 
-def offer_call(code):
-    if code == 7:
+def offer_call(call):
+    if call is BAD:
         return ("bad", "-")
-    index = code - 1 if code < 7 else code - 2
-    return ("fetch_add" if index % 2 == 0 else "lookup", KEYS[index // 2])
+    key, code = call
+    return (CODES[code], KEYS[key])
 
 
 # TRACE
@@ -58,15 +61,19 @@ def read_trace(path):
 
 
 def schedule_of(steps):
-    """Accepted calls as (cycle, code), cycle 0 being the first acceptance, and the walker read cycles."""
+    """Accepted calls as (cycle, call), cycle 0 being the first acceptance, and the walker read cycles."""
     cycles = [step for step in steps if step[0] != "start"]
-    first = next((i for i, step in enumerate(cycles) if step[0] == "accept"), None)
+    first = next((i for i, step in enumerate(cycles) if step[0].startswith("accept")), None)
     if first is None:
         fail("the counterexample accepts no call")
     calls, claims = [], []
     for i, (name, params, _) in enumerate(cycles[first:]):
         if name == "accept":
-            calls.append((i, int(params["offer"])))
+            calls.append((i, (int(params["key"]), int(params["code"]))))
+        elif name == "accept bad":
+            calls.append((i, BAD))
+        elif name != "cycle":
+            fail(f"unexpected rule {name}")
         if params.get("claim") == "true":
             claims.append(i)
     return calls, claims
@@ -97,7 +104,9 @@ def timing_of(steps, count):
 # REPLAY MODEL
 def replay_model(source, calls):
     times = [cycle for cycle, _ in calls]
-    codes = [code for _, code in calls]
+    bad = ["true" if call is BAD else "false" for _, call in calls]
+    keys = [0 if call is BAD else call[0] for _, call in calls]
+    codes = [0 if call is BAD else call[1] for _, call in calls]
     last = max(times) + 1
 
     def table(name, values, result):
@@ -106,7 +115,6 @@ def replay_model(source, calls):
                 f"  else\n    return {values[-1]};\n  end;\nend;\n\n")
 
     # The committed model has every switch on. Each call is offered from its own cycle, after the one before.
-    source = re.sub(r"^  OFFERS: \d+;", f"  OFFERS: {max(codes + [7])};", source, count=1, flags=re.M)
     count = len(calls)
     declarations = (f"var\n  replay_cycle: 0..{last};\n  replay_next: 0..{count};\n"
                     f"  replay_id: array[Slot] of 0..{count - 1};\n  replay_exec: 0..{count};\n"
@@ -119,21 +127,28 @@ def replay_model(source, calls):
 
     rules_start = source.index("ruleset claim: boolean do")
     rules_end = source.index("-- OWNERSHIP")
-    rules = (table("replay_time", times, f"0..{last}") + table("replay_offer", codes, "1..OFFERS") +
+    rules = (table("replay_time", times, f"0..{last}") + table("replay_bad", bad, "boolean") +
+             table("replay_key", keys, "0..3") + table("replay_code", codes, "0..10") +
              "function replay_due(): boolean;\nbegin\n"
              f"  return replay_next < {count} & replay_time(replay_next) <= replay_cycle &\n"
              "         !overdue & !(ACCEPT_STALL & select_valid & follow_any) & !full();\nend;\n\n"
-             "procedure replay_step(offer: 0..OFFERS; n: Slot);\nvar following: boolean;\nbegin\n"
-             "  following := follow_any;\n  clock(offer, n, false);\n"
-             "  if offer != 0 then\n    replay_id[n] := replay_next;\n    replay_next := replay_next + 1;\n  end;\n"
+             "procedure replay_step(offer: boolean; kind: Kind; key: Key; op: Op; n: Slot);\n"
+             "var following: boolean;\nbegin\n"
+             "  following := follow_any;\n  clock(offer, kind, key, op, n, false);\n"
+             "  if offer then\n    replay_id[n] := replay_next;\n    replay_next := replay_next + 1;\n  end;\n"
              "  if wb_valid then\n    replay_exec := replay_id[wb_slot];\n    replay_forwarded := following;\n"
              "    undefine replay_id[wb_slot];\n"
              f"  else\n    replay_exec := {count};\n    replay_forwarded := false;\n  end;\n"
              f"  if replay_cycle < {last} then replay_cycle := replay_cycle + 1; end;\nend;\n\n"
              "ruleset n: Slot do\n  rule \"replay\"\n    replay_due() & slot[n].state = FREE\n  ==>\n"
-             "  begin\n    replay_step(replay_offer(replay_next), n);\n  end;\nend;\n\n"
-             "rule \"idle\"\n  !replay_due()\n==>\nvar n: Slot;\nbegin\n  undefine n;\n"
-             "  replay_step(0, n);\nend;\n\n")
+             "  var key: Key; op: Op;\n  begin\n"
+             "    if replay_bad(replay_next) then\n      undefine key;\n      undefine op;\n"
+             "      replay_step(true, BAD, key, op, n);\n    else\n"
+             "      replay_step(true, HASH, key_at(replay_key(replay_next)), op_at(replay_code(replay_next)), n);\n"
+             "    end;\n  end;\nend;\n\n"
+             "rule \"idle\"\n  !replay_due()\n==>\nvar kind: Kind; key: Key; op: Op; n: Slot;\nbegin\n"
+             "  undefine kind;\n  undefine key;\n  undefine op;\n  undefine n;\n"
+             "  replay_step(false, kind, key, op, n);\nend;\n\n")
     source = source[:rules_start] + rules + source[rules_end:]
     source += ("\ninvariant \"replay finished\"\n"
                f"  !(replay_next = {count} & forall s: Slot do !used(s) end & !wb_valid);\n")
@@ -175,7 +190,9 @@ def random_schedule(seed, count):
     for _ in range(count):
         if rng.random() >= 0.4:
             code = rng.randint(1, 9)
-        calls.append((cycle, code))
+        # 7 is a bad call, the others a fetch-add or a lookup of K0 to K3 in turn
+        index = code - 1 if code < 7 else code - 2
+        calls.append((cycle, BAD if code == 7 else (index // 2, index % 2)))
         cycle += rng.choice([1, 1, 1, 2, 3])
     return calls
 
@@ -233,8 +250,8 @@ def main():
         "  # accept, execute: cycles of the bank as built, f: executes as a follower",
         "  # offer  op         key  accept  execute",
     ]
-    for i, (cycle, code) in enumerate(calls):
-        op, key = offer_call(code)
+    for i, (cycle, call) in enumerate(calls):
+        op, key = offer_call(call)
         flag = "  f" if forwarded[i] else ""
         lines.append(f"  {cycle:<6} {op:<10} {key:<4} {accept[i]:<7} {execute[i]}{flag}".rstrip())
     with open(args.output, "w") as handle:
