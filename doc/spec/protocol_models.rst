@@ -174,7 +174,7 @@ logic does, and then loads the registers. The model holds the following.
    * - follower
      - ``follow_any``, ``follow_slot``
    * - write-back register
-     - valid, write, slot, key and value
+     - valid, write, slot, key, value and op
    * - reader wait limit
      - ``reader_wait_count``, ``reader_overdue``
    * - SRAM
@@ -182,11 +182,56 @@ logic does, and then loads the registers. The model holds the following.
 
 Two buckets hold the keys. K0 is in way 0 and K1 in way 3 of bucket A, and K2
 is in way 0 of bucket B. A third bucket C with K3 in way 0 is offered only
-where a run says so. In any cycle the crossbar may offer a fetch-add of 1 or a
-lookup on one key, or a bad call, and the walker may hold port B. The bank
-has 4 slots in a scalarset, so rumur folds states that differ only in slot
-numbers, and a new call may take any free slot (the RTL takes the lowest).
-Values are one bit, so a fetch-add toggles its entry.
+where a run says so. In any cycle the crossbar may offer one hash call on one
+key, or a bad call, and the walker may hold port B. The bank has 4 slots in a
+scalarset, so rumur folds states that differ only in slot numbers, and a new
+call may take any free slot (the RTL takes the lowest).
+
+Values are two bits and every entry starts at 0. Each op has fixed operands,
+chosen so that the kinds of code act differently on two bits and every pair
+of kinds below can meet. Compare-exchange is offered with two compare fields,
+so that a failed one can be followed by one that succeeds.
+
+.. list-table:: Ops of the model, value ``v``
+   :header-rows: 1
+
+   * - Op
+     - Code
+     - Operands
+     - Value after the call
+   * - lookup
+     - 0
+     - none
+     - ``v``, no write
+   * - fetch-add
+     - 5
+     - ``ADD_OPERAND`` (1, or 2 in the control runs)
+     - ``v`` plus the operand, modulo 4
+   * - compare-exchange
+     - 6
+     - compare 0 and new value 2, or compare 2 and new value 1
+     - the new value if ``v`` equals the compare field, else ``v`` and no write
+   * - and, fetch-and
+     - 9, 12
+     - 1
+     - ``v & 1``
+   * - or, fetch-or
+     - 10, 13
+     - 2
+     - ``v | 2``
+   * - xor, fetch-xor
+     - 11, 14
+     - 3
+     - ``v ^ 3``
+   * - exchange
+     - 15
+     - 2
+     - 2
+
+The value after the call is what the write-back register holds and a follower
+takes. The returned value is ``v`` or 0, chosen by the op alone, so it is
+right whenever the word that execute sees is right. The model therefore
+checks the word and does not keep the returned value.
 
 The stalls are those of the specification. ``in_ready`` is low while the
 select register waits behind a follower, while ``reader_overdue`` is set and
@@ -194,6 +239,18 @@ while every slot is held. The output queue limit and a refused walker result
 only hold acceptance back, which the free choice of offers already covers.
 The bypasses are the follower's word from the write-back register and the
 follower accepted behind the executing call.
+
+For the forwarding check each call falls into one of seven kinds: lookup,
+fetch-add, logic (and, or, xor), fetch logic (fetch-and, fetch-or,
+fetch-xor), exchange, compare-exchange that swaps and compare-exchange that
+fails. Whether a compare-exchange swaps is decided on the word that it
+executes on, which for a follower is the forwarded word. A cover property for
+each of the 49 pairs of kinds holds in a state in which the call in
+write-back is of the first kind and the follower that executes in the next
+cycle is of the second. rumur counts a cover that no state reaches as an
+error, so a pass run shows that every pair was reached and that each
+follower then saw the serial word. Pairs with a kind that a run does not
+offer count as hit in that run.
 
 Checks
 ^^^^^^
@@ -209,6 +266,9 @@ Checks
    * - data
      - A follower takes the write-back word of its own entry, and the reader
        never reads a word in the cycle in which it is written
+   * - data
+     - Every pair of kinds (predecessor in write-back, follower) is reached
+       by a cover property, in the runs that offer both kinds
    * - order
      - A hash call executes only when no older call of its bucket holds a
        slot
@@ -265,6 +325,23 @@ engine (see below).
    * - ``RELEASE_AFTER_WRITE``
      - park other becomes read wait in its predecessor's write-back cycle
        (off, it does so in the execute cycle)
+   * - ``FORWARD_NEW_CODES``
+     - a follower takes the word that a call of codes 9 to 15 left in the
+       write-back register (off, it takes the word as the SRAM holds it
+       before that write lands)
+
+The sizes are set for each run. ``KEYS`` offers K0 to K3 in turn (3 by
+default), ``CODES`` offers the first ops of the model's ``op_at`` list
+(fetch-add, lookup, the two compare-exchanges, and, or, xor, the fetch forms
+and exchange, 11 by default) and ``ADD_OPERAND`` is the fetch-add operand.
+
+No run at full size ends within five minutes on 2 threads, so ``make model``
+runs two cut-down sets. The control runs offer fetch-add and lookup only,
+with ``ADD_OPERAND`` 2, so every word stays 0 or 2 and their state space is
+that of the earlier one-bit model, state for state. The code runs offer all
+11 ops, either on K0 and K1 at 3 slots without the walker
+(``bank_pipeline_codes``), or on K0 alone at 4 slots with the walker
+(``bank_pipeline_codes_one_key``).
 
 Replay on the engine
 ^^^^^^^^^^^^^^^^^^^^
@@ -276,19 +353,35 @@ from its own cycle and after the call before it. The accept and execute
 cycles of that run, and whether each call executes as a follower, are
 written into ``tests/cases/murphi_bank_NAME.txt``. ``make model-cases``
 rebuilds the cases from the logs of ``make model``. A multithreaded run may
-stop on another trace, so a rebuilt case can differ from the committed one,
-which comes from the runs in the results below.
+stop on another trace, so a rebuilt case can differ from the committed one
+(see *Counterexamples*).
 
 The engine testbench runs every such case as test ``murphi_bank_NAME``. It
 takes four keys of one bucket of bank 0 and one key of each of two other
 buckets, and inserts them so that K0 lands in way 0 and K1 in way 3. It then
-offers the calls from ports 0 and 1 in turn. These are the packet ports of
-groups 0 and 1, whose calls reach the bank at the same delay, and the
-crossbar's round robin keeps them in order behind a stalled bank. The test
+offers the calls from the packet ports of groups 0 to 2 in turn, because a
+port takes at most one call every third cycle. These ports reach the bank at
+the same delay, and the crossbar's round robin keeps their calls in order
+behind a stalled bank. The test skips the setup lines of a case file, which
+name ports 0 and 1. The test
 fails unless every accept and execute cycle and every forwarded flag, counted
 from the first acceptance, equal those of the model. The usual bench checks
 (results against the C++ model, bucket order, forwarded commits) run as well.
 A case with one execute cycle changed by hand failed as it should.
+
+The cases of the control runs hold fetch-adds and lookups only. The engine
+test offers a fetch-add of 1 where those runs add 2, which changes no cycle
+and no forwarded flag, the only things compared with the model.
+
+The trace of ``bank_pipeline_no_code_forward`` holds codes 9 to 15, and it is
+not an engine case. The engine test reads fetch-add, lookup and bad calls
+only, and stops on any other op with "unknown call", and the bank RTL decodes
+codes 9 to 15 as bad calls. ``make model-cases`` writes the replay to
+``build/murphi/murphi_bank_code_forward.txt`` instead, with each op named
+with its operands as in the table above (``and_1``, ``or_2``,
+``cmpxchg_0_2``). To run it the test must read these names into calls of
+their codes with those operands (fetch-add with operand 1), and the RTL must
+execute the codes.
 
 Three more cases (``murphi_bank_random_1`` to ``_3``) replay random offers
 instead of a trace, 40 to 60 calls of every kind on K0 to K3 with same-key
@@ -299,8 +392,9 @@ all nine the RTL matched the model in every cycle.
 Results
 ~~~~~~~
 
-All figures come from one run of ``MURPHI_THREADS=3 make -k model`` (rumur
-2025.02.02, verifiers built with ``cc -O2 -mcx16``, 3 threads). The state
+All figures come from one run of ``MURPHI_THREADS=2 make -k model`` (rumur
+2025.02.02, verifiers built with ``cc -O2 -mcx16``, 2 threads). The control
+sizes are fetch-add and lookup only, with a fetch-add operand of 2. The state
 counts of runs that stop on an error depend on thread timing. Logs and traces
 are written to ``build/murphi``.
 
@@ -315,73 +409,98 @@ are written to ``build/murphi``.
    * - ``messages``
      - none
      - timed out (see below)
-     - about 23,840,000
+     - about 28,170,000
      - 300 s
    * - ``messages_no_fence``
      - ``USE_FENCE``
      - walk returned a route that no trie version held
-     - 227,727
-     - 2 s
+     - 1,893,878
+     - 17 s
    * - ``messages_early_link``
      - ``LINK_AFTER_CHILD``
      - walk returned a route that no trie version held
-     - 100,487
-     - 0 s
+     - 429,148
+     - 4 s
    * - ``messages_early_fence``
      - ``FENCE_AFTER_UNLINK``, ``WALK_WAITS_OWN_PORT``
      - walk returned a route that no trie version held
-     - 318,574
-     - 4 s
+     - 19,507,641
+     - 188 s
    * - ``bank_pipeline``
-     - none
-     - no error
+     - control sizes
+     - no error, 49 covers
      - 2,087,400
-     - 158 s
+     - 160 s
    * - ``bank_pipeline_no_follower_wait``
-     - ``WAIT_FOR_FOLLOWER``
-     - no error
+     - ``WAIT_FOR_FOLLOWER``, control sizes
+     - no error, 49 covers
      - 2,126,760
-     - 169 s
+     - 174 s
    * - ``bank_pipeline_no_priority``
-     - ``FOLLOWER_PRIORITY``, ``WALKER_READS``
+     - ``FOLLOWER_PRIORITY``, ``WALKER_READS``, control sizes
      - same-key follower missed the write-back register
-     - 8,943
-     - 0 s
+     - 10,141
+     - 1 s
    * - ``bank_pipeline_no_accept_stall``
-     - ``ACCEPT_STALL``, ``WALKER_READS``
+     - ``ACCEPT_STALL``, ``WALKER_READS``, control sizes
      - select register starved by a same-key chain
-     - 80,321
-     - 2 s
+     - 98,193
+     - 3 s
    * - ``bank_pipeline_no_accept_follow``
-     - ``ACCEPT_FOLLOW``, ``WALKER_READS``
+     - ``ACCEPT_FOLLOW``, ``WALKER_READS``, control sizes
      - parked calls point at an older held call of their bucket
-     - 6,423
+     - 5,720
      - 0 s
    * - ``bank_pipeline_no_wait_limit``
-     - ``WAIT_LIMIT``, ``WALKER_READS``
+     - ``WAIT_LIMIT``, ``WALKER_READS``, control sizes
      - reader starved by a same-key chain
-     - 391,496
-     - 18 s
+     - 670,312
+     - 33 s
    * - ``bank_pipeline_early_release``
-     - ``RELEASE_AFTER_WRITE``, ``WALKER_READS``
+     - ``RELEASE_AFTER_WRITE``, ``WALKER_READS``, control sizes
      - reader read a word in its write cycle
-     - 36,111
-     - 1 s
+     - 3,913
+     - 0 s
    * - ``bank_pipeline_no_start_rule``
-     - ``START_RULE``, ``WALKER_READS``, 5 slots, K3 offered
+     - ``START_RULE``, ``WALKER_READS``, control sizes, 5 slots, K3 offered
      - read data landed on a held capture
-     - 102,129
+     - 132,019
      - 3 s
+   * - ``bank_pipeline_codes``
+     - ``WALKER_READS``, 3 slots, K0 and K1 offered
+     - no error, 49 covers
+     - 2,174,432
+     - 117 s
+   * - ``bank_pipeline_codes_one_key``
+     - K0 offered
+     - no error, 49 covers
+     - 857,772
+     - 91 s
+   * - ``bank_pipeline_no_code_forward``
+     - ``FORWARD_NEW_CODES``, ``WALKER_READS``, 3 slots, K0 and K1 offered
+     - execute saw a word that no serial order gives
+     - 50,949
+     - 1 s
 
-The message model did not change with the bank. With 3 threads its pass run
-had explored about 23.8 million of its states when the 300 s limit stopped
+Every bank pipeline run that passes reports all 49 covers hit. In the
+control runs the 45 pairs with a kind other than fetch-add and lookup count
+as hit without a state.
+
+The message model did not change with the bank. With 2 threads its pass run
+had explored about 28.2 million of its states when the 300 s limit stopped
 it, so ``make model`` fails there unless the verifier gets more threads
 (``MURPHI_THREADS=0`` takes every hardware thread). An earlier run with 15
-threads ended without error after 32,050,511 states and 115 s.
+threads ended without error after 32,050,511 states and 115 s. The early
+fence counterexample took 188 s on 2 threads, against 4 s in an earlier run
+with 3, because the threads reach the failing state in a different order.
 
 We also ran the bank pipeline model outside ``make model``, with the options
-of ``check_model.sh`` and 3 threads. The five-slot run took 266 s and 290 s in
-two runs, too close to the limit for ``make model``.
+of ``check_model.sh``. The first three rows come from 3 threads and the
+one-bit model that the control sizes reproduce state for state (the
+``WALKER_READS`` row gives 659,160 states with both, 34 s on 2 threads). The
+five-slot run took 266 s and 290 s in two runs, too close to the limit for
+``make model``. The code rows show why the code runs are cut down, and the
+last row is the cover check failing on purpose.
 
 .. list-table::
    :header-rows: 1
@@ -402,12 +521,31 @@ two runs, too close to the limit for ``make model``.
      - no error
      - 659,160
      - 33 s
+   * - ``WALKER_READS``, fetch-add and lookup with a fetch-add of 1
+     - timed out
+     - not finished
+     - 300 s
+   * - ``WALKER_READS``, all codes, 3 slots, K0 to K2 offered
+     - timed out
+     - not finished
+     - 300 s
+   * - all codes, 3 slots, K0 and K1 offered (walker on)
+     - timed out
+     - about 4,020,000 explored
+     - 300 s
+   * - ``WALKER_READS``, all codes, 3 slots, K0 offered, exchange operand 1
+     - cover "swapping cmpxchg behind exchange" not hit
+     - 49,708
+     - 2 s
 
 Counterexamples
 ~~~~~~~~~~~~~~~
 
-Cycles are counted from the first acceptance at the bank, and every replay
-below matched the RTL in every accept cycle, execute cycle and forwarded flag.
+Cycles are counted from the first acceptance at the bank. The bank cases come
+from an earlier run of the same switches with 3 threads and the one-bit
+model. Each of the nine committed cases replays through the present model to
+the same accept cycles, execute cycles and forwarded flags, and every replay
+below matched the RTL in all three.
 
 .. list-table::
    :header-rows: 1
@@ -476,6 +614,15 @@ below matched the RTL in every accept cycle, execute cycle and forwarded flag.
        and executes in cycle 11
      - ``tests/cases/murphi_bank_start_rule.txt``
 
+   * - ``bank_pipeline_no_code_forward``
+     - A fetch-add of K0 executes in cycle 5 and leaves 1. An or of K0,
+       accepted in that cycle, follows it in cycle 6 and leaves 3, and a
+       second fetch-add of K0, accepted in cycle 6, follows the or in cycle
+       7. Without the bypass for codes 9 to 15 the fetch-add takes 1 from the
+       SRAM, because the or's write lands only at the end of cycle 7. As
+       built it takes 3 from the write-back register
+     - none, see *Replay on the engine*
+
 The cases of the message model are written as steps for a reader, and no
 engine test replays them one for one. The engine tests ``r3_reuse`` and
 ``r3_nofence`` exercise node reuse with and without the fence. The cases
@@ -514,8 +661,24 @@ differently, it is noted.
   park other compares its predecessor with that slot only in the write-back
   cycle, and the ownership invariant shows that the name never points at the
   wrong call.
-- Values are one bit. A read that misses one write is caught, and so is a
-  lost fetch-add, but a read that is two writes out of date is not.
+- Values are two bits, and each op has fixed operands. With a fetch-add of
+  1 a read that misses up to three fetch-adds is caught. A logic code or an
+  exchange that leaves the word as it was cannot show a missed write in that
+  state, but every such code changes the word in some reachable state, where
+  the serial check then sees the difference. The control runs add 2, so a
+  read that is two writes out of date is not caught there.
+- Compare-exchange comes with two compare fields (0 and 2). With one, a
+  failed compare-exchange could never be followed by one that swaps, and
+  after an exchange only one outcome could occur.
+- With ``FORWARD_NEW_CODES`` off, a follower of a call of codes 9 to 15
+  takes the word as the SRAM holds it in the execute cycle. This is the word
+  that a missing bypass gives, since the predecessor's write lands at the
+  end of that cycle. The follower still executes in the same cycle, so the
+  run isolates the data path from the timing.
+- The forwarding pairs are cover properties on states, not on transitions,
+  because the follower and the call in write-back are both visible in the
+  state before the follower executes, and a cover of a transition would
+  need the predecessor's op after its slot was freed.
 
 Two of the reader's rules are not needed at four slots. With
 ``WAIT_FOR_FOLLOWER`` off the model still passes, so no check depends on it,
@@ -530,9 +693,17 @@ which ``bank_pipeline_no_start_rule`` uses.
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Bucket ways are fixed. Inserts, deletes, updates, bucket full, misses and
-  compare-exchange are not modelled, and neither are array calls, whose
-  entry compare uses word bits 1:0.
+- Bucket ways are fixed. Inserts, deletes, updates, bucket full and misses
+  are not modelled, and neither are array calls, whose entry compare uses
+  word bits 1:0. An atomic code on a missing key is therefore not checked.
+- Values are two bits with fixed operands. The 64-bit adder, the lane select
+  and the bits of the word beside the value are not modelled.
+- The code runs leave out K2 and K3 and, with two keys, the walker's hold on
+  port B and a fourth slot. All codes on K0 to K2 at 3 slots without the
+  walker, and on K0 and K1 at 3 slots with the walker, each ran past five
+  minutes on 2 threads. The cases in which the start rule and the wait limit
+  act (a third bucket, five slots, long same-key chains beside a waiting
+  call) are therefore reached with fetch-add and lookup only.
 - The message model issues one hash call a port. With two a port it ran past
   five minutes (more than 120 million states after 300 s).
 - The message model merges execute and write-back into one step. The cycle
