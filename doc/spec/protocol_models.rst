@@ -375,13 +375,13 @@ and no forwarded flag, the only things compared with the model.
 
 The trace of ``bank_pipeline_no_code_forward`` holds codes 9 to 15, and it is
 not an engine case. The engine test reads fetch-add, lookup and bad calls
-only, and stops on any other op with "unknown call", and the bank RTL decodes
-codes 9 to 15 as bad calls. ``make model-cases`` writes the replay to
-``build/murphi/murphi_bank_code_forward.txt`` instead, with each op named
-with its operands as in the table above (``and_1``, ``or_2``,
-``cmpxchg_0_2``). To run it the test must read these names into calls of
-their codes with those operands (fetch-add with operand 1), and the RTL must
-execute the codes.
+only, and stops on any other op with "unknown call". ``make model-cases``
+writes the replay to ``build/murphi/murphi_bank_code_forward.txt`` instead,
+with each op named with its operands as in the table above (``and_1``,
+``or_2``, ``cmpxchg_0_2``). To run it the test must read these names into
+calls of their codes with those operands, compare fields included, and give
+a fetch-add of such a case the operand 1. The case could then move to
+``tests/cases``.
 
 Three more cases (``murphi_bank_random_1`` to ``_3``) replay random offers
 instead of a trace, 40 to 60 calls of every kind on K0 to K3 with same-key
