@@ -18,13 +18,13 @@ FAULTS = [
     ("fetch-or-hides-old", "fetch-or on a hash entry returns 0 like or",
      r"(?m)^( {12}OP_AND, OP_OR, OP_XOR): begin$", r"\1, OP_FETCH_OR: begin"),
     ("exchange-no-write", "exchange does not write a hash entry",
-     r"write       = found;", "write       = found && op != OP_EXCHANGE;"),
+     r"decide\.write       = hit;", "decide.write       = hit && code != OP_EXCHANGE;"),
     ("highest-free-way", "an insert takes the highest free way",
      r"for \(int i = 3; i >= 0; i--\)", "for (int i = 0; i <= 3; i++)"),
     ("delete-keeps-valid", "delete leaves the valid bit set",
-     r"new_valid = 1'b0;", "new_valid = 1'b1;"),
+     r"new_valid  = !\(hash_call && op == OP_DELETE\);", "new_valid  = 1'b1;"),
     ("lookup-takes-operand", "an array lookup loads the operand into the kept value",
-     r"(?m)^( {8}OP_LOOKUP): ;$", r"\1: take_new = 1'b1;"),
+     r"(?m)^( {8}OP_LOOKUP): ;$", r"\1: decide.take_new = 1'b1;"),
 ]
 
 
@@ -45,6 +45,34 @@ def prove(rtl, work, timeout):
     status = open(os.path.join(work, "status")).read().split() if os.path.exists(os.path.join(work, "status")) else []
     failed = sorted(set(re.findall(r"failed assertion alu_check\.(\w+)", text)))
     return code, (status[0] if status else "none"), failed, seconds
+
+
+def edit_changes_logic(original, copy, work):
+    # An edit that passes is compared with the original under a miter, because
+    # read_slang drops some edits without a warning (a function that writes a
+    # module variable) and such an edit says nothing about the proof.
+    script = "\n".join([
+        f"read_slang --top bank_alu {original}/engine_pkg.sv {original}/bank_alu.sv",
+        "prep -top bank_alu", "rename bank_alu original", "design -stash original",
+        f"read_slang --top bank_alu {copy}/engine_pkg.sv {copy}/bank_alu.sv",
+        "prep -top bank_alu", "rename bank_alu edited", "design -stash edited",
+        "design -copy-from original -as original original",
+        "design -copy-from edited -as edited edited",
+        "miter -equiv -flatten -make_assert original edited miter",
+        "hierarchy -top miter",
+        "sat -prove-asserts miter",
+    ])
+    open(work + ".ys", "w").write(script + "\n")
+    result = subprocess.run(["yosys", "-q", "-l", work + ".miter.log", "-s", work + ".ys"], cwd=ROOT,
+                            capture_output=True, text=True)
+    text = open(work + ".miter.log").read() if os.path.exists(work + ".miter.log") else ""
+    if result.returncode != 0:
+        return None
+    if "SAT proof finished - no model found: SUCCESS!" in text:
+        return False
+    if "SAT proof finished - model found: FAIL!" in text:
+        return True
+    return None
 
 
 def main():
@@ -92,7 +120,11 @@ def main():
             print(f"FAIL alu-proof-planted {name}: {meaning}, no answer within {args.timeout} s")
             misses += 1
         else:
-            print(f"FAIL alu-proof-planted {name}: {meaning}, not caught (sby exit {code}, status {status})")
+            changed = edit_changes_logic(args.rtl, os.path.relpath(copy, ROOT), os.path.join(work, name))
+            verdict = {True: "the edit changes the logic and the proof does not see it",
+                       False: "the edited copy is equivalent to the original, so the edit has no effect",
+                       None: "the comparison with the original did not finish"}[changed]
+            print(f"FAIL alu-proof-planted {name}: {meaning}, not caught (sby exit {code}, status {status}), {verdict}")
             misses += 1
     return 1 if misses else 0
 
