@@ -980,11 +980,12 @@ gives.
 The ALU has no state, and the script stops with an error if Yosys finds a
 flip-flop, latch or memory in the design. Each step of the unrolled model
 therefore sees every input combination, and the proof at depth 1 (``mode
-prove``, smtbmc with Yices) is complete. The whole target took 0.8 s beside a
-place-and-route run, so it runs in CI. A
+prove``, smtbmc with Yices) is complete. The whole target took 0.7 s on the
+final ``bank_alu.sv``, beside a place-and-route run, so it runs in CI. A
 deadline of 600 s (``ALU_PROOF_TIMEOUT``) applies, and a missing ``sby``, an
 error, a time-out or an undecided proof each print ``FAIL alu-proof``. The
-same proof with Z3 also passes.
+same proof with Z3 also passes (0.9 s). ``.ci/run`` stops at its tool check
+when ``sby``, ``yosys-smtbmc`` or ``yices-smt2`` is missing.
 
 The proof does not cover the following:
 
@@ -997,31 +998,86 @@ The proof does not cover the following:
   map type does not take, an array index past the array's length)
 - whether the bank uses ``bank_alu`` at all, since the proof reads the block
   alone
+- the way fields on array calls, which the bank is taken to ignore
+- the structure that the RTL keeps for timing (both decisions made ahead of
+  the compare, the compare in 2-bit pairs), since the proof compares function
+  only
+
+Planted faults
+~~~~~~~~~~~~~~
 
 ``make alu-proof-planted`` copies ``bank_alu.sv`` to ``build/formal/planted``,
 applies one edit at a time with a pattern that must match exactly once, and
 requires the proof to end in FAIL with a named assertion. It first requires
-the unmodified copy to pass. It runs in CI in about 5 s.
+the unmodified copy to pass. The six faults took 4 s in all.
 
 .. list-table::
    :header-rows: 1
 
    * - Planted fault
+     - Edit in ``bank_alu.sv``
      - Failed assertion
    * - or in place of xor
+     - the xor arm of the logic value
      - kept value
    * - fetch-or on a hash entry returns 0, as or does
+     - fetch-or joins the and, or and xor arm of the hash decision
      - returned value
    * - exchange on a hash entry does not write
+     - the hash ``write`` is cleared for exchange
      - ``write``, ``take_new`` without ``write``
    * - an insert takes the highest free way
+     - the free-way search runs upwards
      - ``target_way``
    * - delete leaves the valid bit set
+     - ``new_valid`` is tied to 1
      - ``new_valid``
    * - an array lookup loads the operand into the kept value
+     - the array lookup arm sets ``take_new``
      - ``take_new`` without ``write``
+
+The solver names only the assertions that its first counterexample breaks.
+With ``take_new`` without ``write`` removed from a copy of the harness, the
+array lookup fault fails the kept value instead.
 
 A fetch code that returns its new value cannot be planted in ``bank_alu``
 itself, because its ports can only return ``current`` or 0. The nearest fault
-at these ports, a fetch code that returns 0, is the second row. Rows 5 to 7 of
-``tests/cases/planted_bugs.tsv`` also name ``alu-proof``, and each is caught.
+at these ports, a fetch code that returns 0, is the second row.
+
+The edits are written against the text of ``bank_alu.sv``, so a
+restructuring of the block fails this check until they are rewritten. An
+edit must also reach the logic. Inside the ``decide`` function a bare
+``take_new`` names the module's port rather than the function's result, and
+read_slang drops such an assignment without a warning. Icarus rejects it,
+because the port would then be driven both continuously and from a
+procedure. An array lookup edit written that way left the copy equal to the
+original, and the proof passed. A Yosys ``eval`` of that copy with an array
+lookup, ``current`` 5 and ``operand`` 9 gave ``take_new`` 0, and a miter
+against the original found no difference. The edit now sets
+``decide.take_new``. When a fault passes, the script compares the copy with
+the original in a Yosys miter and reports whether the edit had no effect or
+the proof did not see it.
+
+Planted-bug rows 6, 8, 9 and 10 of ``tests/cases/planted_bugs.tsv`` name
+``alu-proof``, and each is caught (about 1 s each). Rows 5 and 7 were retired
+with ``verif/plant.py retire`` when their lines left ``bank_alu.sv``, and
+their ids are kept in the table's comments.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Line
+     - Failed assertion
+   * - 6, fetch-add subtracts
+     - ``sum``
+     - kept value
+   * - 8, a hash compare-exchange negates its compare
+     - ``if (equal)`` in the hash decision
+     - ``status``, ``write``
+   * - 9, the valid bit is cleared for every hash code but delete
+     - ``new_valid``
+     - ``new_valid``
+   * - 10, the free-way search takes a used way
+     - ``if (!valid_ways[i])``
+     - ``target_way``
