@@ -61,8 +61,7 @@ murphi-bank_pipeline_no_code_forward:
 # ENGINE TEST CASES
 # Each counterexample run above leaves out the walker, whose reads the engine test cannot place, and its
 # trace is turned into tests/cases/murphi_bank_NAME.txt. Run after make model. Three cases of random
-# offers check the model against the bank beyond the counterexamples. The forwarding case holds codes 9 to
-# 15, which the engine test does not read, so it is written to build/murphi only.
+# offers check the model against the bank beyond the counterexamples.
 MURPHI_CASE := python3 model/murphi/trace_case.py
 comma := ,
 murphi_case = $(MURPHI_CASE) build/murphi/bank_pipeline_$(1).log --name bank_$(2) \
@@ -79,5 +78,5 @@ model-cases:
 	$(MURPHI_CASE) --random 2 --calls 60 --name bank_random_2 --output tests/cases/murphi_bank_random_2.txt
 	$(MURPHI_CASE) --random 3 --calls 60 --name bank_random_3 --output tests/cases/murphi_bank_random_3.txt
 	$(MURPHI_CASE) build/murphi/bank_pipeline_no_code_forward.log --name bank_code_forward \
-	    --run bank_pipeline_no_code_forward --output build/murphi/murphi_bank_code_forward.txt \
+	    --run bank_pipeline_no_code_forward --output tests/cases/murphi_bank_code_forward.txt \
 	    --switches "FORWARD_NEW_CODES and WALKER_READS false$(comma) 3 slots and K0 and K1 offered"

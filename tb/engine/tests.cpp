@@ -1,8 +1,10 @@
 #include <algorithm>
+#include <array>
 #include <cinttypes>
 #include <cstdlib>
 #include <cstring>
 #include <fstream>
+#include <map>
 #include <set>
 #include <sstream>
 
@@ -1466,14 +1468,24 @@ bool test_murphi(TestContext& t, const std::string& name) {
     // a call on a map without a type is bad and goes to bank 0
     if (op == "bad") {
       row.call = make_call(mapmodel::LOOKUP, kMapNone, keys[0]);
-    } else if (index < 0 || (op != "fetch_add" && op != "lookup")) {
+      rows.push_back(row);
+      continue;
+    }
+
+    // op names of the model: the code and its fixed operands
+    static const std::map<std::string, std::array<unsigned, 3>> kReplayOps = {
+        {"lookup", {mapmodel::LOOKUP, 0, 0}},        {"fetch_add", {mapmodel::FETCH_ADD, 1, 0}},
+        {"cmpxchg_0_2", {mapmodel::CMPXCHG, 2, 0}},  {"cmpxchg_2_1", {mapmodel::CMPXCHG, 1, 2}},
+        {"and_1", {mapmodel::AND, 1, 0}},            {"or_2", {mapmodel::OR, 2, 0}},
+        {"xor_3", {mapmodel::XOR, 3, 0}},            {"fetch_and_1", {mapmodel::FETCH_AND, 1, 0}},
+        {"fetch_or_2", {mapmodel::FETCH_OR, 2, 0}},  {"fetch_xor_3", {mapmodel::FETCH_XOR, 3, 0}},
+        {"xchg_2", {mapmodel::EXCHANGE, 2, 0}}};
+    auto known = kReplayOps.find(op);
+    if (index < 0 || known == kReplayOps.end()) {
       bench.fail("unknown call in " + path + ": " + line);
       return false;
-    } else if (op == "fetch_add") {
-      row.call = make_call(mapmodel::FETCH_ADD, kMapHash, keys[index], 1);
-    } else {
-      row.call = make_call(mapmodel::LOOKUP, kMapHash, keys[index]);
     }
+    row.call = make_call(known->second[0], kMapHash, keys[index], known->second[1], known->second[2]);
     rows.push_back(row);
   }
   if (rows.empty()) {
