@@ -27,18 +27,16 @@ Intended placement
   between the bank runs: lane 0 on row 46 and lane 1 on row 70, beside the
   return crossbar, and lanes 2 and 3 on row 82. Left free, the placer put all
   four stores under the top edge beside the trace store, and the reorder logic
-  followed them across the most congested part of the die. Sites 33 and 34 of
-  rows 46 and 70 are left to the placer. In the placements of the four seeds
-  of ``make pnr-all`` at d002551, sites 33 and 34 of row 46 hold trace
-  window RAMs on every seed. On row 70 the window took both sites on seed 2
-  and site 34 on seed 3, and they stayed empty on seeds 4 and 5. Packet port
-  3's speed bridge took none of them. On seeds 4 and 5 its RAMs sit on sites
-  15 to 17 of row 46 (columns 37 to 42), on site 24 of row 22 and, on seed 4,
-  on site 17 of row 70. Which unit uses these sites therefore depends on the
-  seed.
+  followed them across the most congested part of the die.
 - Packet ports 0 and 1 sit at the left edge and ports 2 and 3 at the right
-  edge, above RAM row 46 and near their pins. Their speed bridges hand over
-  to the engine clock there, so only engine-clock calls cross the die.
+  edge, around RAM row 46 and near their pins. The four block RAMs of each
+  speed bridge are fixed at the end of row 46 beside the port's pins (sites
+  0 to 3 for port 1, 4 to 7 for port 0, 44 to 47 for port 2 and 48 to 51
+  for port 3), so the bridges hand over to the engine clock there and only
+  engine-clock calls cross the die. Banks 2 and 3 and lane 0 therefore take
+  sites 10 to 41 of that row. Left free in release 1.0, the right-hand
+  bridges went to the middle of the row and to row 22, some 85 columns from
+  their pins (``runs/bridge_sites.md``).
 - The host bridge sits at the right edge near its pins. The trace store,
   with the SDRAM controller and the window, sits under the top edge next to
   the SDRAM pins, and the window's tap register beside the engine.
@@ -46,8 +44,9 @@ Intended placement
   of the die, with the free sites of RAM row 22.
 
 nextpnr reads no region constraints from the LPF. ``flow/floorplan.py`` fixes
-each bank's block RAMs to its run of sites, and each reorder lane's block RAMs
-to its pair of sites, before placement instead, and can
+each bank's block RAMs to its run of sites, each reorder lane's block RAMs to
+its pair of sites and each speed bridge's block RAMs to its four sites, before
+placement instead, and can
 hold the other units in regions (Regions below). We compare each routed
 design with the plan using ``flow/placement_png.py``, which colours every
 used tile by the unit that owns most of its cells.
@@ -161,7 +160,7 @@ whole image has yet been routed with the shell regions.
    * - 2, 3
      - 46
      - 37 to 55
-     - 40 to 82, 85 to 124
+     - 22 to 62, 60 to 102
 
 With ``FLOORPLAN_SHELL_REGIONS=1`` the shell units, and the engine's reorder
 lanes in the whole image, keep their own regions near their pins. These

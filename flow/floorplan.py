@@ -7,7 +7,7 @@ import re
 PLAN = {
     5: (82, 0), 6: (82, 18), 0: (82, 37),
     4: (70, 0), 7: (70, 18), 1: (70, 37),
-    2: (46, 18), 3: (46, 37),
+    2: (46, 10), 3: (46, 27),
 }
 
 rows = {}
@@ -42,10 +42,8 @@ for bank, (row, first) in PLAN.items():
 # the top edge beside the trace store, and the reorder logic followed them,
 # far from the return crossbar and across the most congested part of the die.
 # Each lane's two block RAMs take a pair of free sites between the bank runs
-# instead. Sites 33 and 34 of rows 46 and 70 are left to the placer, because
-# with lanes on them packet port 3's speed bridge RAMs, and its receive logic
-# with them, moved far from its pins (runs/fifth_pnr.md).
-LANE_PLAN = {0: (46, 35), 1: (70, 35), 2: (82, 33), 3: (82, 35)}
+# instead.
+LANE_PLAN = {0: (46, 25), 1: (70, 35), 2: (82, 33), 3: (82, 35)}
 LANE = re.compile(r"(?:engine\.)?lane\[(\d)\]\.reorder\.")
 
 lanes = {}
@@ -68,11 +66,12 @@ for lane, (row, first) in LANE_PLAN.items():
 # SPEED BRIDGE BLOCK RAMS
 # Left free, the right-hand ports' bridge RAMs went to the middle of row 46 and
 # to row 22, some 85 columns from their pins, and seed 2's rgmii3_rxc fell to
-# 125.33 MHz (runs/release_1.0.md). Each port's four RAMs take the free sites
-# nearest its pins: the right end of row 22 for ports 2 and 3, whose pins sit
-# on the right edge between rows 14 and 44, and the left end of row 46 for
-# ports 0 and 1, between rows 38 and 53 on the left edge.
-BRIDGE_PLAN = {0: (46, 4), 1: (46, 0), 2: (22, 44), 3: (22, 48)}
+# 125.33 MHz (runs/release_1.0.md). Each port's four RAMs take the sites at the
+# end of row 46 beside its pins, which sit between rows 14 and 53 of the left
+# and right edges, so banks 2 and 3 and lane 0 sit further left on that row.
+# The right end of row 22 is left to the trace store, which lost its SDRAM
+# timing when the bridges took it (runs/bridge_sites.md).
+BRIDGE_PLAN = {0: (46, 4), 1: (46, 0), 2: (46, 44), 3: (46, 48)}
 BRIDGE = re.compile(r"packet\[(\d)\]\.port\.bridge\.")
 
 bridges = {}
