@@ -100,7 +100,11 @@ Every cycle the testbench handles, in this order:
   equal the expected result and the lane result bit for bit. A result offered
   and not taken must stay unchanged until it is taken.
 
-Bad calls, LPM lookups and fences are left out of the bucket queues. A call
+Bad calls, LPM lookups and fences are left out of the bucket queues.
+The testbench counts the commits by map type, code and expected status.
+``uniform``, ``hotkey``, ``array``, ``badcall``, ``mixed`` and both rate
+runs fail when one of the nine atomic codes never returned ok on the map
+types they drive, so a change of the traffic cannot drop a code unseen. A call
 still outstanding 6,000 cycles after issue fails the test, as does a test that
 does not drain within its limit. In engine reset, ``req_ready``, ``rsp_valid``,
 ``ready`` and every event must be low, and ``req_ready`` must stay low until
@@ -153,22 +157,28 @@ Tests
        as the engine routes it. A missing or empty table fails
      - all vectors
    * - ``uniform``
-     - Hash calls on 1,024 keys, 30 % fetch-add and compare-exchange
+     - Hash calls on 1,024 keys, 30 % of them atomic, spread evenly over
+       the nine atomic codes
      - 200,000
    * - ``hotkey``
-     - As ``uniform`` with a quarter of the calls on one key
+     - As ``uniform`` with a quarter of the calls on one key, so the codes
+       meet on that key
      - 200,000
    * - ``array``
-     - Array calls, some past the end of the array, one in eight on the
-       two lanes of the first word of each bank
+     - Array calls, a third of them atomic over the nine codes, some past
+       the end of the array, one in eight on the two lanes of the first
+       word of each bank
      - 50,000
    * - ``lpm``
      - Lookups and fences on two random tries, also checked against the
        builder's own longest-prefix search
      - 50,000
    * - ``badcall``
-     - One call in three is bad: codes 9 to 15, LPM calls on hash maps, hash
-       calls on LPM maps, map type none, array delete, index out of range
+     - One call in three is bad: LPM calls on hash and array maps, codes 0
+       to 6 and 9 to 15 on tries, any code on map type none, array delete,
+       index out of range with any array code. The others are hash and
+       array calls. Each of codes 9 to 15 must have gone as a bad call to
+       a trie and to a map of type none
      - 50,000
    * - ``mixed``
      - Three hash maps, the array, both tries, trie-word reads, fences and bad
@@ -183,6 +193,14 @@ Tests
      - Sixteen ports add to one entry. The commits form runs one a cycle with
        ``forwarded`` set, at least eight long, and the final value is the sum
      - 8 rounds
+   * - ``contention_codes``
+     - Sixteen ports offer in every cycle on one hash key and one array lane,
+       a quarter lookups and the rest the nine atomic codes. Every result
+       and both final values must also match the test's own replay of the
+       commits from the operation table, the other lane of the array word
+       keeps its value, and each entry needs a run of eight forwarded
+       commits and an ok result of every atomic code
+     - 50,000
    * - ``r7_write_lookup``
      - One port writes a trie word and looks up through it in the next call
        while the other ports keep bank 0 busy. Every lookup sees its write
@@ -263,7 +281,9 @@ results) we count results over a window of the given length and divide by its
 cycles. The scoreboard stays on, so the run also checks every result. The
 full-length runs use 1,000,000 calls and fail below the targets of 0.9 calls
 a cycle for uniform keys with 30 % atomics and 0.5 with a quarter of the
-calls on one key. They print one line in this form.
+calls on one key. The atomics are spread evenly over the nine atomic codes,
+and the hot-key run fails unless every one of them returned ok on the hot
+key. They print one line in this form.
 
 ::
 
@@ -630,6 +650,32 @@ These figures come from ``make engine-test``, ``make engine-rates`` and
    * - ASIC and FPGA builds
      - ``mixed`` 14,090 cycles and ``reset`` 10,577 cycles identical
 
+With codes 9 to 15 in the traffic and in ``bank_alu``, we ran the same
+targets at commit 7a803fa. Rows not listed did not change from the table
+above, apart from the cycle counts of the runs whose traffic changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - CI set (21 tests, nine Murphi replays, three initialization runs and
+       their two comparisons)
+     - 35 of 35 pass, 13 s of runs after a 45 s build with ``-j 2``
+   * - ``contention_codes``, 50,000 calls
+     - 25,020 hash and 24,980 array commits, 97 % of them forwarded, longest
+       runs 198 and 176, 3,942 failed compares
+   * - Uniform keys, 30 % atomics over nine codes, 1,000,000 calls
+     - 2.065 calls a cycle (target 0.9)
+   * - A quarter of calls on one key, same mix, 1,000,000 calls
+     - 1.796 calls a cycle (target 0.5). The earlier traffic, with
+       fetch-add and compare-exchange only, gives 1.800 on the same RTL
+   * - Long runs, one seed each
+     - ``uniform`` and ``hotkey`` 2,000,000 calls, ``array``, ``badcall``,
+       ``mixed`` and ``contention_codes`` 1,000,000 calls, all pass
+   * - ASIC and FPGA builds
+     - ``mixed`` 14,960 cycles and ``reset`` 10,763 cycles identical
+
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
 
@@ -667,6 +713,35 @@ Each check was run once against a copy of the RTL with one fault planted
    * - the clock gate of every descriptor copy opens one cycle after the
        write
      - the copy check, in ``regs`` (cycle 536)
+   * - codes 9 to 15 answered as bad calls on hash and array maps (the RTL
+       before ``bank_alu``, d2829fd, unchanged)
+     - the bank check of the accept event, in ``regs``, ``uniform``,
+       ``hotkey``, ``array``, ``badcall``, ``mixed``, ``contention_codes``,
+       ``r7_write_lookup``, ``reset`` and both rate runs
+   * - and, or and xor on an array lane leave the lane unwritten
+       (``bank_alu``)
+     - replay, in ``array``, ``badcall``, ``mixed``, ``contention_codes``
+       and ``reset``
+   * - xor returns the old value, planted in ``bank_alu`` and in the model
+       alike
+     - the operation-table replay of ``contention_codes``, alone among the
+       engine tests, and ``make model-test``
+
+Not covered
+~~~~~~~~~~~
+
+- The specification has every atomic code except a failed compare-exchange
+  write its entry even where the value stays the same (an and with all
+  ones, an exchange with the same value). Such a write cannot be seen at
+  the ports, so no engine test checks it.
+- ``contention_codes`` takes every result at once, so atomic codes behind
+  result back-pressure run only in the random tests, where ports take a
+  result in 60 to 75 % of cycles.
+- ``make engine-lockstep`` against de4fbfb passes on the RTL with
+  ``bank_alu`` (six seeds, 150,061 to 154,632 cycles, at 99ad672), because
+  its default stimulus sends none of codes 9 to 15 to hash or array maps.
+  Every existing code therefore keeps its cycle timing, and the new codes
+  are checked against the model only.
 
 Contract notes
 ~~~~~~~~~~~~~~
@@ -864,3 +939,147 @@ Each was run once on a good build folder and then put back.
      - ``FAIL coverage-engine``, and the report then fails on the missing files
    * - ``COVERAGE_MIN=99``
      - ``FAIL coverage: 98.0 % of the RTL lines covered, below 99 %``
+
+Bank ALU proof
+--------------
+
+``make alu-proof`` proves with SymbiYosys that ``bank_alu`` gives the results
+of the operation table, the status table and the atomic code table for every
+call kind, every code from 0 to 15 and every value of ``found``,
+``hit_way``, ``valid_ways`` and the three 64-bit words. The reference is
+``verif/formal/alu_spec.sv``, written from those tables alone. It takes its
+codes from the tables rather than from ``engine_pkg``, so a wrong constant in
+the package fails the proof as well. The harness ``alu_check.sv`` drives both
+blocks from the same free inputs and asserts the properties below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Holds for
+   * - ``status`` equals the specification's
+     - every call
+   * - the returned value (``current`` when ``value_shown``, else 0) equals
+       the specification's
+     - every call
+   * - ``write`` equals the specification's
+     - every call
+   * - ``insert`` equals the specification's
+     - hash calls
+   * - ``target_way`` and ``new_valid`` equal the way and valid bit written
+     - hash calls that write
+   * - the kept value (``new_value`` when ``take_new``, else ``current``)
+       equals the value after the call
+     - array calls, and hash calls that find or insert
+   * - ``take_new`` is set only with ``write``
+     - every call but a hash call that neither finds nor inserts
+
+The one assumption is that ``hash_call`` and ``array_call`` are never both
+set, as the port table states. We do not assume that the hit way is among
+``valid_ways``, so the proof also holds for inputs that the bank never
+gives.
+
+The ALU has no state, and the script stops with an error if Yosys finds a
+flip-flop, latch or memory in the design. Each step of the unrolled model
+therefore sees every input combination, and the proof at depth 1 (``mode
+prove``, smtbmc with Yices) is complete. The whole target took 0.7 s on the
+final ``bank_alu.sv``, beside a place-and-route run, so it runs in CI. A
+deadline of 600 s (``ALU_PROOF_TIMEOUT``) applies, and a missing ``sby``, an
+error, a time-out or an undecided proof each print ``FAIL alu-proof``. The
+same proof with Z3 also passes (0.9 s). ``.ci/run`` stops at its tool check
+when ``sby``, ``yosys-smtbmc`` or ``yices-smt2`` is missing.
+
+The proof does not cover the following:
+
+- the lane select in front of the ALU and the write-back register behind it,
+  which stay in the bank, nor the choice of ``found`` and ``hit_way`` by the
+  key compare
+- the loop that forwards the kept value into a follower's execute, which is
+  outside the ALU
+- the bad calls that the data path marks before the bank (a code that the
+  map type does not take, an array index past the array's length)
+- whether the bank uses ``bank_alu`` at all, since the proof reads the block
+  alone
+- the way fields on array calls, which the bank is taken to ignore
+- the structure that the RTL keeps for timing (both decisions made ahead of
+  the compare, the compare in 2-bit pairs), since the proof compares function
+  only
+
+Planted faults
+~~~~~~~~~~~~~~
+
+``make alu-proof-planted`` copies ``bank_alu.sv`` to ``build/formal/planted``,
+applies one edit at a time with a pattern that must match exactly once, and
+requires the proof to end in FAIL with a named assertion. It first requires
+the unmodified copy to pass. The six faults took 4 s in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Planted fault
+     - Edit in ``bank_alu.sv``
+     - Failed assertion
+   * - or in place of xor
+     - the xor arm of the logic value
+     - kept value
+   * - fetch-or on a hash entry returns 0, as or does
+     - fetch-or joins the and, or and xor arm of the hash decision
+     - returned value
+   * - exchange on a hash entry does not write
+     - the hash ``write`` is cleared for exchange
+     - ``write``, ``take_new`` without ``write``
+   * - an insert takes the highest free way
+     - the free-way search runs upwards
+     - ``target_way``
+   * - delete leaves the valid bit set
+     - ``new_valid`` is tied to 1
+     - ``new_valid``
+   * - an array lookup loads the operand into the kept value
+     - the array lookup arm sets ``take_new``
+     - ``take_new`` without ``write``
+
+The solver names only the assertions that its first counterexample breaks.
+With ``take_new`` without ``write`` removed from a copy of the harness, the
+array lookup fault fails the kept value instead.
+
+A fetch code that returns its new value cannot be planted in ``bank_alu``
+itself, because its ports can only return ``current`` or 0. The nearest fault
+at these ports, a fetch code that returns 0, is the second row.
+
+The edits are written against the text of ``bank_alu.sv``, so a
+restructuring of the block fails this check until they are rewritten. An
+edit must also reach the logic. Inside the ``decide`` function a bare
+``take_new`` names the module's port rather than the function's result, and
+read_slang drops such an assignment without a warning. Icarus rejects it,
+because the port would then be driven both continuously and from a
+procedure. An array lookup edit written that way left the copy equal to the
+original, and the proof passed. A Yosys ``eval`` of that copy with an array
+lookup, ``current`` 5 and ``operand`` 9 gave ``take_new`` 0, and a miter
+against the original found no difference. The edit now sets
+``decide.take_new``. When a fault passes, the script compares the copy with
+the original in a Yosys miter and reports whether the edit had no effect or
+the proof did not see it.
+
+Planted-bug rows 6, 8, 9 and 10 of ``tests/cases/planted_bugs.tsv`` name
+``alu-proof``, and each is caught (about 1 s each). Rows 5 and 7 were retired
+with ``verif/plant.py retire`` when their lines left ``bank_alu.sv``, and
+their ids are kept in the table's comments.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Line
+     - Failed assertion
+   * - 6, fetch-add subtracts
+     - ``sum``
+     - kept value
+   * - 8, a hash compare-exchange negates its compare
+     - ``if (equal)`` in the hash decision
+     - ``status``, ``write``
+   * - 9, the valid bit is cleared for every hash code but delete
+     - ``new_valid``
+     - ``new_valid``
+   * - 10, the free-way search takes a used way
+     - ``if (!valid_ways[i])``
+     - ``target_way``
