@@ -6,7 +6,7 @@ Each hash pipeline gave its packet port the win whenever the port offered an eli
 
 The new `port_wait` test shows this. Packet port 0 (group 0) and sequencer port 1 (engine port 5, group 1) offer hash lookups for bank pair 0 in every cycle, and the other ports of both groups offer lookups on all banks. Every port of groups 2 and 3 offers four-level walks on walker 0, which keeps bank 0 saturated. For every port the test measures each wait from the first cycle in which the call is offered to the arbitration (fewer than 16 calls outstanding, `taken` low) to its acceptance, and counts the calls that the other ports of the group had accepted in that time. It fails when a count passes the bound of the specification (2 for a packet port, 12 for a sequencer port) or when a port has no call accepted in the window.
 
-On the RTL before the change (d2829fd) the run stops at cycle 8,256, because the parked call of sequencer port 6 was granted by `req_ready` and not accepted by a bank within the testbench's 6,000 cycles. With that timeout raised (`--timeout 1000000`), nine of the twelve sequencer ports had no call accepted in the 20,000-cycle window, while their packet ports had 2,360 calls each accepted. These are the three sequencer ports of group 0 and those of groups 2 and 3, whose packet ports also offer in every cycle into the saturated bank. In group 1 the sequencer ports waited for up to 53 calls and 201 cycles.
+On the RTL before the change (main at 70b201d) the run stops at cycle 8,256, because the parked call of sequencer port 6 was granted by `req_ready` and not accepted by a bank within the testbench's 6,000 cycles. With that timeout raised (`--timeout 1000000`), nine of the twelve sequencer ports had no call accepted in the 20,000-cycle window, while their packet ports had 2,360 calls each accepted. These are the three sequencer ports of group 0 and those of groups 2 and 3, whose packet ports also offer in every cycle into the saturated bank. In group 1 the sequencer ports waited for up to 53 calls and 201 cycles.
 
 ## Fix
 
@@ -20,7 +20,7 @@ The specification and the data path section give the bound and its derivation.
 
 ## Results
 
-Both columns were run with the same testbench. The before column is the RTL at d2829fd, and the after column changes only `hash_pipeline.sv`.
+Both columns were run with the same testbench, after merging main at 70b201d, which brings codes 9 to 15 into the bank. The before column is the RTL of 70b201d, and the after column changes only `hash_pipeline.sv`.
 
 ```
 build/engine_tb/asic/Vmap_engine port_wait 1 20000
@@ -34,8 +34,9 @@ make engine-rates
 
 | Run | Before | After |
 |---|---|---|
-| `port_wait` 20,000, worst wait of a packet port | 0 calls, 15 cycles | 1 call, 38 cycles |
+| `port_wait` 20,000, worst wait of a packet port | 1 call, 17 cycles | 1 call, 38 cycles |
 | `port_wait` 20,000, worst wait of a sequencer port | no acceptance in 20,000 cycles (9 ports) | 11 calls, 122 cycles |
+| `port_wait` 20,000, seeds 2 to 5 | fail at cycle 8,256 | worst 1 and 11 calls, 129 cycles |
 | `port_wait` 20,000, calls accepted at the least served port | 0 | 199 |
 | `packet_priority` 20,000, worst backlog over four ports | 3 calls | 3 calls |
 | `packet_priority` 20,000, lowest packet port rate | 0.0893 | 0.0893 |
@@ -44,24 +45,24 @@ make engine-rates
 | `packet_priority`, sequencer ports together | 0.246 calls a cycle | 0.246 calls a cycle |
 | `r1_latency`, four-way hash miss and four-level walk from the first offer | 17 and 20 | 17 and 20 |
 | `rate_uniform`, 1,000,000 calls | 2.065 | 2.063 |
-| `rate_hotkey`, 1,000,000 calls | 1.800 | 1.786 |
+| `rate_hotkey`, 1,000,000 calls | 1.796 | 1.784 |
 
-The run limit does act in `packet_priority`. A build with counters added to the simulation checks (in the build folder, RTL otherwise unchanged) counted 1,235 limits set over the four pipelines in the 20,000-cycle run, and the packet ports still keep their rate and a backlog of at most four calls. The hot-key rate drops by 0.8 %, and both rates stay far above their targets of 0.9 and 0.5.
+The run limit does act in `packet_priority`. A build with counters added to the simulation checks (in the build folder, RTL otherwise unchanged, before the merge of main) counted 1,235 limits set over the four pipelines in the 20,000-cycle run, and the packet ports still keep their rate and a backlog of at most four calls. The hot-key rate drops by 0.7 %, and both rates stay far above their targets of 0.9 and 0.5.
 
 The cycle check found no wait over its limit in `make engine-test`. With the same counters, `rate_uniform` and `rate_hotkey` (100,000 calls each), `uniform` and `hotkey` (200,000) had 3,858 sequencer waits in a free pipeline, the longest of 12 cycles against the limit of 15, and 22,729 packet waits there, each of 1 cycle. Over all their waits the most calls of other ports accepted were 1 for a packet port and 11 for a sequencer port, against 2 and 12.
 
-`make engine-test` passes 28 runs and fails 7 after the change (`badcall`, `mixed` 6 and 16, `reset` and the three runs from random initial state, each on a call with a code from 9 to 15, which the model takes and the hash pipeline still rejects). The same 7 fail on main. Before the change `port_wait` failed as well.
+`make engine-test` prints 37 PASS lines and no FAIL after the change. The same list on the RTL of 70b201d gives 36 PASS lines and fails `port_wait`. Before the merge of main, the change passed 28 runs and failed the 7 runs with calls of codes 9 to 15 that main failed as well at d2829fd.
 
 ## Checks seen to fail
 
-- `port_wait` on the RTL at d2829fd fails as described above, at cycle 8,256 with the default timeout and on the bound with the timeout raised.
+- `port_wait` on the RTL at d2829fd and at 70b201d fails as described above, at cycle 8,256 with the default timeout and on the bound with the timeout raised.
 - With the limit tied off in a copy of `hash_pipeline.sv` under the build folder (`limit_next` held low), the wait check stops `port_wait` with `$error`.
 - With the sequencer cycle limit lowered from 15 to 11 in another copy, the cycle check stops `rate_uniform` (a wait of 12 cycles).
 - With the selected flag of port 3 never set in a third copy, the flag check stops `uniform`.
 
 ## Area and timing
 
-Units alone, read with `read_slang -DFPGA_MACROS -DSYNTHESIS` together with `build/cells/ecp5_blackboxes.v` and synthesized with `synth_ecp5 -nowidelut`:
+The area and timing runs compare the RTL at d2829fd with the change before the merge of main (1264371), so they differ in nothing else. Units alone, read with `read_slang -DFPGA_MACROS -DSYNTHESIS` together with `build/cells/ecp5_blackboxes.v` and synthesized with `synth_ecp5 -nowidelut`:
 
 | Unit | Before | After |
 |---|---|---|
@@ -111,14 +112,14 @@ In this wrapper synthesis merges the written masks of the four descriptor copies
 
 ## Lockstep against release 1.0
 
-`make -j2 engine-lockstep` (reference de4fbfb, six seeds) fails on every seed after the change, as expected. Each seed first differs at a packet port's `req_ready`, which the reference raises and the changed RTL does not, between cycles 594 and 2,329:
+`make -j2 engine-lockstep` (reference de4fbfb, six seeds) fails on every seed after the change, as expected, so the CI check `engine-lockstep` fails until its reference moves past the change. Each seed first differs at a packet port's `req_ready`, which the reference raises and the changed RTL does not, between cycles 594 and 2,329:
 
 ```
 FAIL lockstep seed 1: cycle 631, port req_ready[1]: reference 0x1, working 0x0 (burst 1, 623 cycles after the last reset release)
 FAIL lockstep seed 6: cycle 2253, port req_ready[0]: reference 0x1, working 0x0 (burst 2, 2141 cycles after the last reset release)
 ```
 
-The RTL at d2829fd, run the same way with `LOCKSTEP_RTL` pointing at a copy of it, passes all six seeds (seed 1 151,777 cycles identical).
+The RTL of 70b201d, run the same way with `LOCKSTEP_RTL` pointing at a copy of it, passes all six seeds, as did the RTL of d2829fd before the merge (seed 1 151,777 cycles identical).
 
 ## Not checked
 
