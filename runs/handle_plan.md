@@ -165,6 +165,7 @@ Only the operand beat takes out a large part of the long wire, and it gives up t
 | A sequencer compare-exchange has its first beat granted, a packet call waits in the mix stage, and the pair stays closed | no park of the half-sent call, and the packet call is delayed no longer than behind any call for a closed pair |
 | Engine reset with a first beat in a holding register, in a bank input register and in a bank stage, then a call in the first cycle after the clear | nothing half assembled survives, and the first call is accepted whole |
 | The stage waits for a second beat while the bank holds a tail of the same bucket | `chain_match` equals its defining compare in every cycle (the existing simulation check), and `next_load` is raised for first beats only |
+| The packet priority test with the sequencers issuing compare-exchange calls to the packet calls' bank pairs | every packet port keeps its 3 calls per 33.6 cycles, with a pair lock delaying a packet call by at most one grant |
 | Hot-key rate run with the rate mix's 15 % compare-exchange on the hot key | the hot pair stays below one beat a cycle, and the 0.5 calls a cycle target is met |
 | R6 directed test and R1 latency test | a run of at least eight forwarded fetch-adds one a cycle, 17 and 20 cycles from the first offer |
 | A bad compare-exchange (on a map of type none or on an LPM map) | one beat, answered bad call |
