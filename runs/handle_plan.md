@@ -179,5 +179,5 @@ Only the operand beat takes out a large part of the long wire, and it gives up t
 - No RTL was written, nothing was synthesized and nextpnr was not run. The placements are those of the netlist's own place-and-route run.
 - Because nothing was built, the cycles, rates and area of the proposal are estimates from the RTL and the widths. The rate effect of the compare beat needs `make engine-rates`, and its claim of no change to the bank pipeline model needs the replays of `make engine-test`.
 - The wire figures are half-perimeters of one netlist on four static placements, not routed wire. The hypothetical bus and write port nets are estimated from placement medians.
-- The routed run of this netlist had not written a `routed.json` when this note was finished (seed 4 had about 58,000 arcs left after 1,730 s of routing), so `flow/wire_usage.py` was not run on it.
+- The place-and-route run of this netlist was stopped after about 2,600 s of routing, with 32,000 to 41,000 arcs left on the four seeds, and wrote no `routed.json`. `flow/wire_usage.py` was therefore not run, and no routed wire figure of the crossbar or the bank stage is given here.
 - The script was seen to fail on a copy of the seed 4 placement with one bank input register flop removed (`net_length: cell engine.request_switch.input_call_TRELLIS_FF_Q_999 on net engine.request_switch.input_call[1707] has no placement`), on a copy with one stage flop's BEL garbled (`has an unreadable BEL 'X96Y48SLICEA'`), on a pattern that matches no net, on a record width that does not divide the nets, on a malformed field and on a netlist that is not JSON.
