@@ -32,7 +32,7 @@ A key that arrived one cycle after acceptance would take away the follower accep
 
 ### Compare as a second beat
 
-- The crossbar word is `bank_call_t` without compare and digest, plus a `more` flag. That is 226 bits instead of 305. Compare-exchange calls that are not bad set `more` and send a second beat with the compare in the operand field. Every other call is one beat. In the rate runs' hash mix (15 % compare-exchange) this is 1.15 beats a call, and the packet calls never take a second beat.
+- The crossbar word is `bank_call_t` without compare and digest, plus a `more` flag. That is 226 bits instead of 305. Compare-exchange calls that are not bad set `more` and send a second beat with the compare in the operand field. Every other call is one beat, the atomic codes 9 to 15 included, since they read only the operand. The rate runs' hash mix at 5143995 (15 % compare-exchange) gives 1.15 beats a call, the mix with codes 9 to 15 (3.3 % compare-exchange) about 1.03, and the packet calls never take a second beat.
 - The hash pipeline keeps the compare in a 64-bit register beside the route register, loaded with it. When the crossbar takes a first beat with `more` set, the route register stays valid, loads the compare into its operand field and clears `more`. A route register whose first beat has been taken never parks, so the park register keeps its full width. The sequencer gate opens only after the last beat.
 - Each pair locks its round robin to the pipeline whose first beat it granted until it grants the second, so no other call enters the pair between the two beats. Every slice copy holds its own lock flag, and the simulation check that compares each copy with its original must include it.
 - The bank stage in `map_engine` assembles the call. It holds the first beat, takes the second into a 64-bit compare register in the next load, and offers the call to the bank (`stage_valid` to `in_valid`) only when it is complete. `next_load` is raised for a first beat only, because the second beat does not change `in_call`'s bucket. The bank controller sees the same complete call as today, so its accept logic, hazard chains and the bank pipeline model do not change.
@@ -166,7 +166,7 @@ Only the operand beat takes out a large part of the long wire, and it gives up t
 | Engine reset with a first beat in a holding register, in a bank input register and in a bank stage, then a call in the first cycle after the clear | nothing half assembled survives, and the first call is accepted whole |
 | The stage waits for a second beat while the bank holds a tail of the same bucket | `chain_match` equals its defining compare in every cycle (the existing simulation check), and `next_load` is raised for first beats only |
 | The packet priority test with the sequencers issuing compare-exchange calls to the packet calls' bank pairs | every packet port keeps its 3 calls per 33.6 cycles, with a pair lock delaying a packet call by at most one grant |
-| Hot-key rate run with the rate mix's 15 % compare-exchange on the hot key | the hot pair stays below one beat a cycle, and the 0.5 calls a cycle target is met |
+| Hot-key rate run with 15 % compare-exchange or more in the mix | the hot pair stays below one beat a cycle, and the 0.5 calls a cycle target is met |
 | R6 directed test and R1 latency test | a run of at least eight forwarded fetch-adds one a cycle, 17 and 20 cycles from the first offer |
 | A bad compare-exchange (on a map of type none or on an LPM map) | one beat, answered bad call |
 | A port with 16 calls outstanding reissues a slot in the cycle after its result is taken | the lane read its digest before the pipeline writes the new one |
