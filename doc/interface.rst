@@ -122,6 +122,12 @@ Where calls meet
      - The calls take effect in the order the bank accepts them. The order is
        free. Every result equals the result of some serial order that keeps
        each port's issue order.
+   * - Atomic codes of several ports on one entry
+     - As for two ports on one bucket. Each call reads the value that the
+       call accepted before it left, so the fetched values and the final
+       value are those of a serial run in acceptance order, whatever the mix
+       of codes (every code but lookup writes the entry, a failed
+       compare-exchange excepted).
    * - One port calls one bucket twice
      - Issue order.
    * - One port calls two buckets
