@@ -126,7 +126,7 @@ Where calls meet
      - As for two ports on one bucket. Each call reads the value that the
        call accepted before it left, so the fetched values and the final
        value are those of a serial run in acceptance order, whatever the mix
-       of codes (every code but lookup writes the entry, a failed
+       of codes (each atomic code writes the entry, a failed
        compare-exchange excepted).
    * - One port calls one bucket twice
      - Issue order.
