@@ -915,3 +915,174 @@ and routing are not checked here. The cases that held are:
        same netlist and seeds, and a routed run with the lane sites.
      - ``make pnr-all``
      - open
+
+Atomic codes 9 to 15 after I8
+-----------------------------
+
+The second release's atomic codes (the change from ``5b1d3ee`` to
+``cb8e246``) were read in the same way, given the requirements, the
+documents and the change. They are ``bank_alu`` and its place in the bank
+controller, ``op_ok`` of the hash pipeline, the statuses that the port
+sequencer and its model accept, the model's execute step, the operation,
+status and atomic code tables of the specification, the bank specification
+and ``runs/bank_alu.md``. This gave rows J1 to J5.
+
+We worked the cases from the RTL at ``cb8e246`` and ran ``make lint``,
+``make model-test`` (33 of 33), ``make alu-proof`` (under a second),
+``make engine-test`` (35 of 35, 22 s of runs), ``make seq-test`` and
+``make engine-lockstep`` (six seeds identical to de4fbfb, 87 s with
+``-j2``) there, all passing, and ``make synth`` there and at ``98d8370``.
+Three scratch tests were added to a copy of the engine bench in the build
+folder and never committed. The first sets one hash key present, absent,
+absent in a full bucket, or present in way 2 behind two free ways (or sets
+both lanes of one array word), then offers three to eight random calls on
+that key or word from ports 0 to 7 in one cycle, so that most of them
+follow from the write-back register. The second runs the specification's
+worked case. The third makes every code at array indices 0, 8, 503 and 511,
+past the end at 512 and 600, on both tries and on map 7 (type none). All
+three check every result against the model replay as the bench does. Place
+and route was not run. The cases that held are:
+
+- Every code on a hash map with the key present, absent with a free way and
+  absent in a full bucket, on both lanes of an array word, at the last
+  index of map 1 (511), past the end, and on LPM maps and maps of type
+  none. ``alu-proof`` holds ``bank_alu`` to the tables for every input, and
+  ``badcall``, ``array`` and the random tests agree with the model on the
+  route and the result of the rest.
+- A follower of each of the fourteen hash codes behind every kind of
+  predecessor: a write to a present entry, a lookup or insert that finds
+  it, a failed compare-exchange, a delete, an insert into a free way, a
+  miss and a full bucket. Three seeds of 8,000 rounds gave 108,306
+  forwarded commits, every one of the 176 pairs at least 14 times in each
+  seed, and every result and every later read matched the model.
+- A follower on an array lane behind a write, a read and a failed
+  compare-exchange on the same lane and on the other lane of the word, for
+  each of the thirteen array codes, in the same runs. The write-back
+  register keeps the other lane as its predecessor left it, and the write
+  enables only the follower's macro. A copy of the bank that loads lane 1
+  from the select register behind every follower fails this test at cycle
+  684 (a replace on map 1 returns ``ece194db6cdc2e33`` where the model has
+  ``ece194db6cdc2e35``), while the worked case still passes on it.
+- The worked case returns ok ``0x110``, ok 0 and ok
+  ``0xF000_0000_0000_0101`` and leaves 7, one call at a time and as a chain
+  with two forwarded calls. Its three calls on a missing key return not
+  found with 0.
+- Codes 9 to 15 on a map whose descriptor changes, by reading. The
+  descriptor is read at selection and travels with the call as ``map_type`` and ``bad``, so
+  ``op_ok`` and the bank's call kind decide alike. The interface still
+  forbids a descriptor write while a call of the map is in flight (row E3).
+- The sequencer's status check accepts ok, not found and bad call for codes
+  9 to 15, which covers their hash, array, LPM and none outcomes, and the
+  RTL, the model and ``doc/spec/sequencer.rst`` agree on all sixteen codes.
+- The interface's rule for two ports on one bucket covers the two lanes of
+  an array word. An atomic write to a trie word through a covering array
+  map is a word write like any other for a walk.
+- The area figures of ``runs/bank_alu.md`` reproduce with its own command
+  at ``cb8e246``, whose bank is that of ``fa7bb3d`` (2,420 and 1,944 LUT4
+  on banks 0 and 1), and its growth arithmetic against the share holds. In
+  those netlists the loop from the write-back register back into it is 9
+  and 8 LUT levels, the compare is two levels from the write-back enables
+  and ``in_call`` is 10 and 9 levels from any flop or block RAM input, as
+  the record and the bank specification say. From the record's timing
+  table, every ``fa7bb3d`` run meets 66.7 MHz (73.16 MHz and up), every
+  accept, write-back and loop range lies below that of de4fbfb, and against
+  d2829fd only the write-back path of bank 1 is longer in the worst seed.
+  The per-seed claims (the adder path 0.18 and 0.04 ns longer, 0.7 ns or
+  more below the loop, seven of 32 figures longer) cannot be recomputed,
+  because the table gives ranges only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - J1
+     - The table *Routing by map type* of ``doc/spec/datapath.rst`` still
+       gives the operations taken as 0 to 6 on hash maps and 0 to 3, 5 and
+       6 on array maps, and the text under it makes every other code a bad
+       call at bank 0, word 0. By that section a fetch-xor (code 14) on
+       hash map 0 is a bad call with bucket 0 in its accept event, while
+       the operation table, ``op_ok`` and ``bank_alu`` route it to bank
+       ``h[2:0]`` and execute it, as ``badcall`` and ``mixed`` check. A
+       testbench or model written from the data path section fails at the
+       first such call.
+     - minor
+     - The table gives 0 to 6 and 9 to 15 for hash maps and 0 to 3, 5, 6
+       and 9 to 15 for array maps.
+     - ``make docs`` and a reading of the table against ``op_ok``
+     - open
+   * - J2
+     - The engine test notes of ``doc/spec/verification.rst`` (*Not
+       covered*) say that the stimulus of ``make engine-lockstep`` still
+       sends codes 9 to 15 to hash and array maps and fails against
+       de4fbfb. At ``cb8e246`` it keeps them off those maps and passes on
+       all six seeds (151,670 cycles identical on seed 6). The README still
+       says that the engine runs cycle for cycle as at de4fbfb, which now
+       holds only for traffic without those calls: ``make engine-lockstep
+       NEW_CODES=1`` fails on all six seeds between cycles 527 and 1,155,
+       as it must against a reference without the codes, so no lockstep
+       run covers them.
+     - minor
+     - The bullet is dropped, and both places say that the lockstep check
+       leaves codes 9 to 15 on hash and array maps to the model replay of
+       the engine tests and to ``alu-proof``.
+     - ``make engine-lockstep``
+     - open
+   * - J3
+     - The requirements say that the second release grows the bank ALUs
+       by under a tenth. ``runs/bank_alu.md`` measures the whole bank
+       against its share of 2,200 LUTs (7.9 and 8.6 % from de4fbfb, 6.4
+       and 4.8 % from d2829fd) and does not say why. Against the measured
+       LUT4 of de4fbfb, bank 1 grows by 190 of 1,754 (10.8 %) and the
+       eight banks by 1,488 of 15,016 (9.9 %), although that includes the
+       registered chain match. From d2829fd, which adds only the ALU
+       change, the banks grow by 6.2 and 5.7 % (912 of 15,592 over eight
+       banks). The ALU alone, synthesized with ``synth_ecp5 -nowidelut``
+       beside a copy of the d2829fd execute logic with the same ports,
+       goes from 154 to 278 LUT4 (81 % more), with 32 ``CCU2C`` in both.
+       In the whole image ``make synth`` gives the banks 850 LUTs more at
+       ``cb8e246`` than at ``98d8370`` (3.9 %), but the sequencers and the
+       engine data path move by 455 and 466 LUTs there with little RTL
+       change, so the unit split carries that much noise.
+     - note
+     - The record and the README name the unit of the requirements' table
+       (bank controller with atomic ALU) as what grows, with the d2829fd
+       baseline and the measured size, and give the ALU-alone figure
+       beside it. If the ALU alone is meant, the target is missed and is
+       listed among the known issues.
+     - The area table of ``runs/bank_alu.md``
+     - open
+   * - J4
+     - The *Atomic ALU* section of ``doc/spec/bank.rst`` says that every
+       atomic code but a failed compare-exchange writes. A fetch-add or any
+       code 9 to 15 on an absent hash key writes nothing and takes no
+       write-back slot (``write`` follows ``found``), as the atomic code
+       section of the specification and ``alu-proof`` require. A port-slot
+       count taken from the bank section is one slot too high for each
+       such call.
+     - note
+     - The sentence reads "every atomic code that finds its entry, except
+       a failed compare-exchange, writes".
+     - ``make alu-proof`` (``write_matches``)
+     - open
+   * - J5
+     - The second release must close the image again on the same pins and
+       prove it against the extended model. At ``cb8e246`` ``make synth``
+       gives 60,107 LUTs and 183 block RAMs, 853 LUTs more than
+       ``98d8370``, whose RTL differs only by the change under review, one
+       receive delay setting and simulation code. Nothing with
+       ``bank_alu`` has been placed and routed (``runs/bank_alu.md`` times
+       one bank out of context, without its input ports), and no
+       top-level test issues a code from 9 to 15, through a sequencer table
+       or a host call. The README names neither target.
+     - minor
+     - A full place-and-route run of the head with its record, top-level
+       tests that put codes 9 to 15 into sequencer tables and host calls,
+       and README rows for both targets of the second release.
+     - ``make pnr-all`` and ``make top-test``
+     - open
