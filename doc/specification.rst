@@ -119,7 +119,7 @@ Atomic codes
 
 Fetch-add, compare-exchange and codes 9 to 15 are the atomic codes. They
 follow the 64-bit atomic operations of the BPF Instruction Set Architecture
-(RFC 9669, section 5.3, Atomic Operations), with the map entry's value in
+(ISA) standard, section 5.3 (Atomic Operations), with the map entry's value in
 place of the memory word and the operand in place of the source register.
 
 - Without the fetch flag there, the source register is left unchanged, so
@@ -128,9 +128,9 @@ place of the memory word and the operand in place of the source register.
   before the call.
 - Exchange writes the operand whatever the old value was.
 - Only compare-exchange reads the compare field. The other codes ignore it.
-- Every atomic code except a failed compare-exchange writes the entry, even
-  where the value does not change (an and with all ones, an exchange with the
-  same value).
+- Every atomic code that finds its entry writes it, a failed
+  compare-exchange excepted, even where the value does not change (an and
+  with all ones, an exchange with the same value).
 - The instructions act on an element that exists, so an atomic code on an
   absent hash key returns not found with value 0 and inserts nothing. Only
   update and insert create a hash entry.

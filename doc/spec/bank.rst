@@ -385,8 +385,8 @@ value. Delete
 clears only the valid bit. A successful insert (update of an absent key, or
 insert) returns ok with value 0. Array calls write only their lane and keep
 the rest of the word. Fetch-add wraps modulo 2^64. Only calls that write a
-word take the write-back slot, and every atomic code but a failed
-compare-exchange writes. The ALU loop from the write-back register
+word take the write-back slot. Every atomic code that finds its entry writes,
+a failed compare-exchange excepted. The ALU loop from the write-back register
 through the follower's execute back into the write-back register is the only
 single-cycle path through the ALU.
 

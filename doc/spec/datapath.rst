@@ -284,13 +284,13 @@ result with ``key_hash`` of ``engine_pkg`` for every hash call.
      - ``base`` with bits 1:0 cleared, plus 4 times the bucket
      - 0
      - ``h[31:16]``
-     - 0 to 6
+     - 0 to 6 and 9 to 15
    * - array
      - ``i[2:0]``
      - ``base + i[13:4]``
      - ``i[3]``
      - key bits 15:0
-     - 0 to 3, 5 and 6, with ``i`` below ``2^(size + 4)``
+     - 0 to 3, 5, 6 and 9 to 15, with ``i`` below ``2^(size + 4)``
    * - LPM
      - 0, or 4 when size bit 0 is set
      - ``base`` with bits 4:0 cleared

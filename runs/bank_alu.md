@@ -77,7 +77,9 @@ The de4fbfb figures are those of the bank accept record, and d2829fd gives those
 | from de4fbfb | +174 LUT4, 7.9 % | +190 LUT4, 8.6 % | +1,488, 8.5 % of 17,600 |
 | from d2829fd | +141 LUT4, 6.4 % | +105 LUT4, 4.8 % | +912, 5.2 % of 17,600 |
 
-Both are under a tenth. The growth from de4fbfb includes 33 and 85 LUT4 and eight flip-flops of the registered chain match. The ALU adds no flip-flop, carry cell or LUT-RAM. Renaming the arguments of one function and reordering its declarations moved bank 0 by 15 LUT4 and bank 1 by 1, so single figures carry that much noise.
+Against each bank's own size before the change, the ALU change alone (d2829fd to fa7bb3d) adds 6.2 % on bank 0 and 5.7 % on bank 1, and 5.8 % over the eight banks. Counted from de4fbfb, with the registered chain match, bank 1 grows by 10.8 % of its own size. We take the requirements' "under a tenth" on the unit of their resource table, the bank controller with its atomic ALU, and on the ALU change alone, which gives 4.8 to 6.4 % by either denominator. The ALU's own decision logic grows by much more than a tenth (the design review's scratch synthesis of the old and new execute logic gave roughly 80 %), because the new codes need a second operation beside the adder.
+
+Both readings on the bank are under a tenth. The growth from de4fbfb includes 33 and 85 LUT4 and eight flip-flops of the registered chain match. The ALU adds no flip-flop, carry cell or LUT-RAM. Renaming the arguments of one function and reordering its declarations moved bank 0 by 15 LUT4 and bank 1 by 1, so single figures carry that much noise.
 
 ## Timing out of context
 
