@@ -307,12 +307,18 @@ Lockstep against a reference commit
 A timing change in the engine, such as a compare moved a cycle earlier
 behind a bypass, must leave every cycle at the ports as it was. ``make
 engine-lockstep`` checks this against a reference commit. It extracts
-``rtl/engine`` and ``rtl/lib`` of ``REF`` (de4fbfb unless given) with ``git
-archive``, verilates ``map_engine`` from that tree and from the working tree
+``rtl/engine`` and ``rtl/lib`` of ``REF`` with ``git archive``, verilates ``map_engine`` from that tree and from the working tree
 with ``--prefix Vref`` and ``--prefix Vwork``, both in the ASIC form with
 the flags of the engine testbench, and links the two models into one C++
 harness (``tb/lockstep/``). ``LOCKSTEP_RTL`` points the working side at
 another tree.
+
+``REF`` is 653b284 unless given, the first commit with the bounded port
+wait, which changes the cycles at the request ports on purpose. The bank
+ALU with codes 9 to 15 before it was checked against de4fbfb (release 1.0)
+with the default stimulus and passed on all six seeds. The reference moves
+on only with a change that alters a cycle on purpose, and the commit that
+moves it names the run that shows the change.
 
 Both models get the same inputs. Every field of every output port is
 compared in every cycle, after the inputs have settled and before the rising

@@ -1,5 +1,5 @@
 LOCKSTEP         := build/lockstep
-REF              ?= de4fbfb
+REF              ?= 653b284
 LOCKSTEP_RTL     ?= rtl
 LOCKSTEP_SEEDS   := 1 2 3 4 5 6
 LOCKSTEP_CYCLES  := 150000
