@@ -15,10 +15,11 @@ COVERAGE_HOST_FILES   := $(COVERAGE_DATA)/host/host_bridge.dat $(COVERAGE_DATA)/
 COVERAGE_SEQ_FILES    := $(foreach gate,asic fpga,$(foreach seed,$(SEQ_SEEDS),$(COVERAGE_DATA)/seq/$(gate)_$(seed)_0.dat))
 COVERAGE_FILES        := $(COVERAGE_ENGINE_FILES) $(COVERAGE_TOP_FILES) $(COVERAGE_HOST_FILES) $(COVERAGE_SEQ_FILES)
 
-.PHONY: coverage coverage-report coverage-engine coverage-top coverage-host coverage-seq
+.PHONY: coverage coverage-report coverage-engine coverage-top coverage-host coverage-seq coverage-every-line
 
 coverage: coverage-engine coverage-top coverage-host coverage-seq
 	@$(MAKE) --no-print-directory coverage-report
+	@$(MAKE) --no-print-directory coverage-every-line
 
 # ENGINE
 $(COVERAGE)/engine/Vmap_engine: $(ENGINE_TB_DEPENDS) $(COVERAGE_DEPENDS)
@@ -121,3 +122,23 @@ coverage-report:
 	@verilator_coverage --annotate $(COVERAGE)/annotated --annotate-min 1 $(COVERAGE)/merged.dat > /dev/null
 	@python3 verif/coverage/summary.py --info $(COVERAGE)/merged.info --output $(COVERAGE)/summary.txt \
 	  --minimum $(COVERAGE_MIN) rtl/top.sv $(sort $(wildcard rtl/*/*.sv))
+
+# FILES COVERED IN FULL
+# Every counted line of these files must run at least once, and a file with
+# no counts at all fails too. A line listed in several records keeps its
+# highest count, as in the summary.
+COVERAGE_EVERY_LINE ?= rtl/engine/bank_alu.sv
+COVERAGE_INFO       ?= $(COVERAGE)/merged.info
+
+coverage-every-line:
+	@[ -s $(COVERAGE_INFO) ] || { echo "FAIL coverage: $(COVERAGE_INFO) is missing"; exit 1; }
+	@status=0; for file in $(COVERAGE_EVERY_LINE); do \
+	  awk -F'[:,]' -v file=$$file ' \
+	    $$1 == "SF" { name = $$2; sub(/^\.\//, "", name); keep = name == file } \
+	    keep && $$1 == "DA" { seen[$$2] = 1; if ($$3 > count[$$2]) count[$$2] = $$3 } \
+	    END { \
+	      for (line in seen) { lines++; if (count[line] == 0) { missed++; print "  never run: " file " line " line } } \
+	      if (!lines) { print "FAIL coverage: no counts for " file; exit 1 } \
+	      if (missed) { print "FAIL coverage: " missed " of " lines " lines of " file " never run"; exit 1 } \
+	      print "PASS coverage of every line of " file " (" lines " lines)" }' $(COVERAGE_INFO) || status=1; \
+	done; exit $$status

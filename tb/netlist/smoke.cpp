@@ -35,6 +35,15 @@ constexpr uint16_t TRACE_STATUS = 0x3004;
 constexpr uint16_t TRACE_RECORDS = 0x300C;
 constexpr uint16_t TRACE_DROPS = 0x3010;
 constexpr uint16_t SHELL_STATUS = 0x4004;
+constexpr uint16_t WINDOW_CONTROL = 0x3020;
+constexpr uint16_t WINDOW_STATUS = 0x3024;
+constexpr uint16_t WINDOW_PRETRIGGER = 0x3028;
+constexpr uint16_t WINDOW_MATCH = 0x302C;
+constexpr uint16_t WINDOW_MASK = 0x3030;
+constexpr uint16_t WINDOW_TRIGGER_ROW = 0x3034;
+constexpr uint16_t WINDOW_FILL = 0x303C;
+constexpr uint16_t WINDOW_ADDRESS = 0x3040;
+constexpr uint16_t WINDOW_DATA = 0x3044;
 uint16_t engine_descriptor(unsigned m) { return uint16_t(0x40 + 4 * m); }
 uint16_t packet(unsigned p, unsigned offset) { return uint16_t(0x2000 + 0x100 * p + offset); }
 
@@ -93,6 +102,7 @@ public:
   uint32_t counters_before[4][COUNTERS] = {};
   unsigned host_calls_matched = 0;
   unsigned records_checked = 0;
+  unsigned window_rows_checked = 0;
   uint32_t engine_results = 0;
   uint32_t records_stored = 0;
 
@@ -380,6 +390,107 @@ public:
     host_calls(calls, "counter array");
   }
 
+  // NEW CODES AND THE WINDOW
+  // With the ports idle, the host's calls are the only results, so each one
+  // fills one window row with lane 0 alone. The window triggers on the first
+  // call (an and from port 4) and keeps the rows from there on.
+  void check_new_codes() {
+    const FiveTuple present = tuples.pool()[0], absent = tuples.pool()[2];
+    Call flow[3], missing[3];
+    FiveTuple t = present;
+    t.protocol = 6;
+    frame_calls(make_frame(FrameKind::TCP, 64, t), 0, packet_maps, flow);
+    t = absent;
+    t.protocol = 6;
+    frame_calls(make_frame(FrameKind::TCP, 64, t), 0, packet_maps, missing);
+    const mapmodel::Key flow_key = flow[0].key, missing_key = missing[0].key;
+
+    std::vector<Call> calls = {
+        make_call(mapmodel::AND, MAP_COUNTER, index_key(5), 0xFFFF0000FFFF00FFull),
+        make_call(mapmodel::LOOKUP, MAP_COUNTER, index_key(5)),
+        make_call(mapmodel::OR, MAP_FLOW, flow_key, 0xA5ull << 32),
+        make_call(mapmodel::FETCH_OR, MAP_FLOW, missing_key, 1),
+        make_call(mapmodel::XOR, MAP_COUNTER, index_key(6), 0x8000000000000001ull),
+        make_call(mapmodel::FETCH_AND, MAP_FLOW, flow_key, 0xFFFFFFFFFFFFF0FFull),
+        make_call(mapmodel::FETCH_XOR, MAP_COUNTER, index_key(7), 0x0F0F0F0F0F0F0F0Full),
+        make_call(mapmodel::FETCH_XOR, MAP_COUNTER, index_key(7), 0x0F0F0F0F0F0F0F0Full),
+        make_call(mapmodel::EXCHANGE, MAP_FLOW, flow_key, 0x1234),
+        make_call(mapmodel::LOOKUP, MAP_FLOW, flow_key),
+        make_call(mapmodel::EXCHANGE, MAP_LPM, mapmodel::lpm_key(0x0A000001u), 9),
+        make_call(mapmodel::FETCH_AND, MAP_COUNTER, index_key(16), 0),
+    };
+    struct Row {
+      uint32_t word0;
+      uint64_t value;
+      bool digest_known;
+    };
+    std::vector<Row> want;
+    Engine copy = model;
+    for (const Call& c : calls) {
+      mapmodel::Route route = copy.route(c);
+      Result r = copy.execute(c);
+      want.push_back({1u | HOST_PORT << 1 | unsigned(c.op) << 5 | unsigned(c.map) << 9 | unsigned(r.status) << 13 |
+                          uint32_t(route.digest) << 16,
+                      r.value, !route.bad});
+    }
+
+    board.reg_write(WINDOW_PRETRIGGER, 0);
+    board.reg_write(WINDOW_MATCH, 1u | HOST_PORT << 1 | unsigned(mapmodel::AND) << 5);
+    board.reg_write(WINDOW_MASK, 0x1FE);
+    board.reg_write(WINDOW_CONTROL, 1);
+    if (!host_calls(calls, "new code"))
+      return;
+
+    uint32_t status = board.reg_read(WINDOW_STATUS);
+    uint32_t trigger_row = board.reg_read(WINDOW_TRIGGER_ROW);
+    uint32_t fill = board.reg_read(WINDOW_FILL);
+    expect(status == 3, "WINDOW_STATUS " + hex(status) + " after the new-code calls, expected armed and triggered");
+    expect(fill == calls.size(), "window FILL " + std::to_string(fill) + " for " + std::to_string(calls.size()) +
+                                     " host calls");
+
+    // Per row: the address write, the three words of lane 0, word 0 of the
+    // other lanes and the stamp.
+    const unsigned words[] = {0, 1, 2, 3, 6, 9, 12};
+    for (size_t i = 0; i < calls.size(); i++) {
+      unsigned row = (trigger_row + unsigned(i)) & 511;
+      board.send_command(0x01, {uint8_t(WINDOW_ADDRESS), uint8_t(WINDOW_ADDRESS >> 8), uint8_t(row), uint8_t(row >> 8), 0, 0});
+      for (unsigned w : words) {
+        uint16_t address = uint16_t(WINDOW_DATA + 4 * w);
+        board.send_command(0x02, {uint8_t(address), uint8_t(address >> 8)});
+      }
+    }
+    uint32_t last_stamp = 0;
+    for (size_t i = 0; i < calls.size(); i++) {
+      HostResponse r;
+      uint32_t got[7] = {};
+      bool answered = board.take_response(r, 200000.0) && r.code == 0x81;
+      for (unsigned k = 0; k < 7 && answered; k++) {
+        answered = board.take_response(r, 200000.0) && r.code == 0x82 && r.payload.size() == 4;
+        if (answered)
+          got[k] = r.payload[0] | r.payload[1] << 8 | r.payload[2] << 16 | uint32_t(r.payload[3]) << 24;
+      }
+      if (!answered) {
+        fail("window row read not answered");
+        return;
+      }
+      uint32_t mask = want[i].digest_known ? 0xFFFFFFFFu : 0x0000FFFFu;
+      uint64_t value = got[1] | uint64_t(got[2]) << 32;
+      bool same = ((got[0] ^ want[i].word0) & mask) == 0 && value == want[i].value &&
+                  (got[3] & 1) == 0 && (got[4] & 1) == 0 && (got[5] & 1) == 0;
+      bool stepped = i == 0 || ((got[6] - last_stamp) & 0xFFF) != 0;
+      last_stamp = got[6];
+      if (!same || !stepped) {
+        fail("window row " + std::to_string(i) + " after the trigger (" + mapmodel::op_name(calls[i].op) + "): lane 0 " +
+             hex(got[0]) + " value " + hex(value) + ", model " + hex(want[i].word0) + " value " + hex(want[i].value) +
+             (stepped ? "" : ", stamp did not step"));
+        return;
+      }
+      window_rows_checked++;
+    }
+    board.reg_write(WINDOW_CONTROL, 0);
+    link_clean();
+  }
+
   void finish() {
     link_clean();
     for (auto& m : board.chip.messages)
@@ -398,6 +509,7 @@ public:
         check_counters();
         check_trace(read_trace());
         check_counter_array();
+        check_new_codes();
       }
     }
     finish();
@@ -422,8 +534,9 @@ int main(int argc, char** argv) {
   Smoke smoke(seed, frames);
   smoke.run();
   double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
-  std::printf("SMOKE %.1f us simulated in %.1f s, %u host calls and %u trace records matched the model\n",
-              smoke.board.now_ps() / 1e6, wall, smoke.host_calls_matched, smoke.records_checked);
+  std::printf("SMOKE %.1f us simulated in %.1f s, %u host calls, %u trace records and %u window rows matched the "
+              "model\n", smoke.board.now_ps() / 1e6, wall, smoke.host_calls_matched, smoke.records_checked,
+              smoke.window_rows_checked);
   Vtop_harness* pins = smoke.board.top();
   std::printf("SMOKE engine results %u after the traffic, %u records stored, SDRAM %d words written, %d read, "
               "%d refreshes\n", smoke.engine_results, smoke.records_stored, pins->sdram_write_words,

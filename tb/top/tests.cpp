@@ -1037,6 +1037,7 @@ void test_host_sequencer(Bench& b, unsigned length) {
 #include "receive_end_tests.h"
 #include "host_reset_tests.h"
 #include "readout_tests.h"
+#include "atomic_tests.h"
 
 struct TestEntry {
   const char* name;
@@ -1071,6 +1072,10 @@ const TestEntry tests[] = {
     {"rx_reset_end", test_rx_reset_end},
     {"host_engine_reset", test_host_engine_reset},
     {"readout_flush", test_readout_flush},
+    {"host_atomics", test_host_atomics},
+    {"sequencer_atomics", test_sequencer_atomics},
+    {"atomic_window", test_atomic_window},
+    {"hot_atomics", test_hot_atomics},
 };
 
 }

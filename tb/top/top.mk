@@ -7,6 +7,7 @@ TOP_TB_DEPENDS = $(TOP_TB_RTL) tb/top/top_harness.sv tb/models/sdram_model.sv $(
 	tb/top/engine_probe.h tb/top/engine_probe.sv tb/top/probe_tests.h tb/top/contention_tests.h tb/top/trace_tests.h \
 	tb/top/sequencer_tests.h \
 	tb/top/transmit_tests.h tb/top/receive_end_tests.h tb/top/host_reset_tests.h tb/top/readout_tests.h tb/top/readout_probe.h tb/top/readout_probe.sv \
+	tb/top/atomic_tests.h \
 	build/model/libmapmodel.a
 TOP_TB_BIN := $(TOP_TB)/obj/Vtop_harness
 
@@ -24,6 +25,10 @@ TOP_VERILATOR = verilator --cc --exe --build -j 8 --timing --timescale 1ns/1ps -
 # for host_sequencer, sequencer_no_host, host_pipeline, host_late_result and
 # host_engine_reset, in frames sent by each transmitter for transmit and
 # transmit_reset, and in timed frames a port for rx_reset_end.
+# The length of host_atomics is the host calls of its random mix, of
+# sequencer_atomics the calls of each sequencer, of atomic_window the number
+# of pre-trigger depths (2 or 6) and of hot_atomics frames per port (each
+# sequencer runs four times as many calls).
 # The length of trace_window is the number of pre-trigger depths (2 or 11),
 # of window_reset the pre-trigger depth, of contention frames per port (the
 # sequencers run four times as many calls), of sequencer_rate calls per
@@ -34,14 +39,16 @@ TOP_CI_RUNS := frames/1/60 frames/21/60 min_rate/2/200 clock_stop/3/60 reset_rx0
 	host_sequencer/9/1500 host_port_rule/15/40 sequencer_no_host/16/600 host_pipeline/17/64 host_late_result/18/8 \
 	trace_window/51/2 window_reset/52/137 trace_lossless/53/150 contention/54/60 sequencer_rate/55/300 \
 	sequencer_signature/56/40 \
-	transmit/41/200 transmit_reset/42/60 rx_reset_end/43/16 host_engine_reset/44/12 readout_flush/45/40
+	transmit/41/200 transmit_reset/42/60 rx_reset_end/43/16 host_engine_reset/44/12 readout_flush/45/40 \
+	host_atomics/61/200 sequencer_atomics/62/2000 atomic_window/63/2 hot_atomics/64/60
 TOP_FULL_RUNS := frames/101/400 frames/102/400 min_rate/103/2000 clock_stop/104/400 reset_rx0/105/300 \
 	reset_rx1/106/300 reset_rx2/107/300 reset_rx3/108/300 reset_tx/109/300 reset_usb/110/300 \
 	r8_engine_reset/111/600 r4_sdram_reset/112/400 host_sequencer/113/20000 host_port_rule/118/300 \
 	sequencer_no_host/119/3000 host_pipeline/120/200 host_late_result/121/200 trace_window/151/11 \
 	window_reset/152/0 window_reset/153/511 trace_lossless/154/600 contention/155/400 sequencer_rate/156/2000 \
 	sequencer_signature/157/2211 \
-	transmit/141/2000 transmit_reset/142/400 rx_reset_end/143/48 host_engine_reset/144/100 readout_flush/145/300
+	transmit/141/2000 transmit_reset/142/400 rx_reset_end/143/48 host_engine_reset/144/100 readout_flush/145/300 \
+	host_atomics/161/2000 sequencer_atomics/162/20000 atomic_window/163/6 hot_atomics/164/400
 
 top-tb: $(TOP_TB_BIN)
 
@@ -53,11 +60,11 @@ $(TOP_TB_BIN): $(TOP_TB_DEPENDS)
 
 top-test: $(TOP_TB_BIN)
 	@$(TOP_TB_BIN) $(TOP_CI_RUNS) > $(TOP_TB)/top_test.log 2>&1; status=$$?; \
-	grep -E '^(PASS|FAIL|  |RATE|R4|R8|SEQ|USB|TX|PORT|PIPE|LATE|WINDOW|LOSSLESS|CONTENTION|SIGNATURE|RXEND|HOSTRESET|READOUT)' $(TOP_TB)/top_test.log; tail -1 $(TOP_TB)/top_test.log; exit $$status
+	grep -E '^(PASS|FAIL|  |RATE|R4|R8|SEQ|USB|TX|PORT|PIPE|LATE|WINDOW|LOSSLESS|CONTENTION|SIGNATURE|RXEND|HOSTRESET|READOUT|HOSTATOMIC|HOTATOMIC)' $(TOP_TB)/top_test.log; tail -1 $(TOP_TB)/top_test.log; exit $$status
 
 top-full: $(TOP_TB_BIN)
 	@$(TOP_TB_BIN) $(TOP_FULL_RUNS) > $(TOP_TB)/top_full.log 2>&1; status=$$?; \
-	grep -E '^(PASS|FAIL|  |RATE|R4|R8|SEQ|USB|TX|PORT|PIPE|LATE|WINDOW|LOSSLESS|CONTENTION|SIGNATURE|RXEND|HOSTRESET|READOUT)' $(TOP_TB)/top_full.log; tail -1 $(TOP_TB)/top_full.log; exit $$status
+	grep -E '^(PASS|FAIL|  |RATE|R4|R8|SEQ|USB|TX|PORT|PIPE|LATE|WINDOW|LOSSLESS|CONTENTION|SIGNATURE|RXEND|HOSTRESET|READOUT|HOSTATOMIC|HOTATOMIC)' $(TOP_TB)/top_full.log; tail -1 $(TOP_TB)/top_full.log; exit $$status
 
 # FOUR-STATE RUN
 # Icarus reports every constant select inside an always_comb as a "sorry"
