@@ -128,6 +128,20 @@ Map layout
      - array, 64 elements
      - written by sequencer 1 only
      - 672 to 675
+   * - 6, 8, 10, 12
+     - hash, keys of 8, 4, 16 and 12 bytes, 4, 4, 8 and 2 buckets a bank
+     - codes 9 to 15 in ``host_atomics`` and ``sequencer_atomics``
+     - 676 to 691, 696 to 711, 716 to 747, 752 to 759
+   * - 7, 9, 11, 13
+     - array, 32, 64, 16 and 128 elements
+     - as maps 6, 8, 10 and 12
+     - 692 to 693, 712 to 715, 748, 760 to 767
+   * - 14
+     - none
+     - a map whose calls are all bad calls
+     -
+
+Maps 6 to 14 are set up by the tests of codes 9 to 15 alone.
 
 Host calls go through sequencer 0 in host mode (request port 4). The host
 sends up to 12 calls ahead, applies each to the model as its result returns
@@ -154,6 +168,11 @@ back from the SDRAM.
   or SDRAM reset). Each record must equal the expected record of its frame
   number and kind, and the records of a port must follow the expected order.
 - The counter array is read through host lookups and compared with the model.
+- The SDRAM trace carries packet-path calls only, and the requirements fix
+  their ops as the flow lookup, the counter fetch-add and the LPM lookup. The
+  results of codes 9 to 15 therefore reach the host through its own
+  responses, the sequencer signatures and the trace window, never through a
+  trace record.
 - The packet-port counters (good frames, calls, bad FCS, runts, oversize,
   non-IPv4, RX errors, bridge full, partial frames, clock losses) are read
   before and after the traffic, and their differences must equal the frames
@@ -474,6 +493,50 @@ fault, an FT232H or SDRAM model error and a reset-rule fault.
        trace, set up once the first has left the SDRAM side or after 200 us,
        must repeat the words that the first delivered and give an exact trace
      - 40
+   * - ``host_atomics``
+     - the worked case of the specification (fetch-xor, or and exchange on
+       a hash entry, on an array element and on a missing key) one call at a
+       time, checked against the specification's figures. Then every code
+       from 9 to 15 with operands of all ones, zero and two patterns, on two
+       present hash keys, a missing key, two array elements, an element past
+       the array's end, the LPM map and a map of type none, each followed by
+       a lookup, and a random mix of all codes on six keys of two hash maps
+       and eight elements of two arrays, 40 calls 12 ahead and 40 one at a
+       time by turns. Every response equals the model, every new code gives
+       ok on a hash and an array map, not found and bad call, the entries
+       read back as in the model, and the packet trace beside it is exact
+     - 200 calls
+   * - ``sequencer_atomics``
+     - sequencers 1 to 5 run tables that hold every code from 9 to 15 on a
+       hash and on an array map of their own (maps 4 to 13), with updates,
+       inserts, deletes, lookups and an and to the LPM map, at full rate
+       beside packet traffic. ``ISSUED``, ``RESULTS``, ``ERRORS`` and
+       ``SIGNATURE`` equal ``run_sequencer`` on the serial model, every
+       result equals the commit-order replay, the serial and the replayed
+       models hold the same words in maps 4 to 13, and every new code gives
+       ok on both map types, not found and bad call. Entries are read back
+       through the host
+     - 2,000 calls a sequencer
+   * - ``atomic_window``
+     - sequencers 1 to 3 send codes 9 to 15 to maps 4 and 5 on lanes 1 to 3
+       under packet traffic, and the host sends each new code once, to a key
+       that the sequencers share, to a missing key and to an array element.
+       The window triggers on the host's first new code at a pre-trigger
+       depth below 256 and on its last from 256 on. All 512 rows equal the
+       model's record of the lanes, the rows hold every new code both from
+       the host and from the sequencers, each host response equals the port
+       4 result, and the signatures match. Commit-order replay
+     - 2 depths (0 and 511)
+   * - ``hot_atomics``
+     - all sixteen ports on one counter element: the twelve sequencers
+       (sequencer 0 taken out of host mode) at a hot share of 256 with
+       fetch-add, compare-exchange and codes 9 to 15, and port 0's counter
+       fetch-adds, with UDP frames of one tuple on all four packet ports.
+       Every fetched value and the final counters equal the commit-order
+       replay, the signatures equal the model's over the replayed results,
+       the element's commits come from ports 0 and 4 to 15, and the forwarded
+       commits outnumber half the sequencer calls
+     - 60, sequencers 240 calls
    * - ``top-xcheck`` (Icarus)
      - from reset, with three UDP frames on each port and an echo on the host
        link. Before the frames the host writes the descriptor of map 5 (an
@@ -488,7 +551,7 @@ fault, an FT232H or SDRAM model error and a reset-rule fault.
 
 ``make top-test`` runs the CI set and ``make top-full`` the same tests at
 greater lengths (400 frames a port, 2,000 at minimum size, 20,000 sequencer
-calls). ``make top-xcheck`` compiles and runs the Icarus bench. Outputs are in
+calls, six window depths and 2,000 calls in the host's random mix). ``make top-xcheck`` compiles and runs the Icarus bench. Outputs are in
 ``build/top_tb/``.
 
 Power-up in simulation
@@ -810,6 +873,18 @@ Limits
   random keys near the hot index, and the flow map's buckets are shared at the
   bucket level, not on one key. The count of entries that saw packet, host and
   sequencer calls is taken per bucket (hash) or per element (array).
+- ``hot_atomics`` cannot put all four packet ports on one entry. The counter
+  index is ``4 p + class`` and an array's bank is the index's low three bits,
+  so ports 1 and 3 always add in another bank than ports 0 and 2. With every
+  frame UDP, port 0 adds to the sequencers' element 1, port 2 to element 9 on
+  the other lane of the same word, and ports 1 and 3 to elements 5 and 13 in
+  bank 5. All four look up one flow entry.
+- The compare field of a sequencer call is zero, so the sequencers'
+  compare-exchanges in ``hot_atomics`` succeed only on a zero value and
+  nearly all give compare failed.
+- The tests of codes 9 to 15 see an entry's value only through results.
+  That every code but a failed compare-exchange writes the entry, even with
+  an unchanged value, shows nowhere at the pins.
 - ``sequencer_signature`` changes one result at the port, where the sequencer
   takes it. It does not show what happens to an error that arises inside the
   engine, which the replay checks of the other tests catch instead.
@@ -861,6 +936,16 @@ call is compared with ``mapmodel::Engine`` as its answer returns.
   must equal the model's, with none missing, repeated or added, and no drop.
 - The 16 counter elements are read by host lookups, followed by a fetch-add
   on one of them and its read-back.
+- With the ports idle, the window is armed to trigger on an and from port 4,
+  and 12 host calls follow: and, xor, fetch-xor (twice) and fetch-and on
+  counter elements, or, fetch-and and exchange on a flow entry, fetch-or on
+  a missing flow key, exchange on the LPM map and fetch-and past the end of
+  the counter array, with two lookups among them. Each answer must equal the
+  model. ``WINDOW_STATUS`` must show armed and triggered with ``FILL`` at 12,
+  and each of the 12 rows from ``TRIGGER_ROW`` on must hold its call's result
+  on lane 0 (port, op, map, status, key digest and value as the model gives
+  them, the digest left out for a bad call), lanes 1 to 3 not valid, and a
+  stamp that steps.
 
 The run fails on any mismatch, a host link fault, an FT232H or SDRAM model
 error, or the SDRAM's CKE falling after the controller left reset. It prints
@@ -1056,8 +1141,9 @@ Not checked
   at zero, and the flip-flops start at their set or reset value.
 - A clash on the USB data pins while ``OE#`` is low, and on DQ while the
   SDRAM drives, cannot be seen in a two-state run.
-- The transmit pins, the MDIO pins, ``SIWU#``, the trace window, the
-  sequencers in generate mode, and every reset other than the button.
+- The transmit pins, the MDIO pins, ``SIWU#``, the trace window under
+  traffic (only rows of single host calls are read), the sequencers in
+  generate mode, and every reset other than the button.
 - The block RAM, PLL and DDR models are written for the testbench from our
   reading of the documentation and of the netlist's connections. A fault
   shared by a model and the synthesis mapping would pass, and a fault of a

@@ -635,7 +635,7 @@ void test_hot_atomics(Bench& b, unsigned length) {
   mapmodel::Route hot = engine_probe.model.route(Bench::make_call(mapmodel::FETCH_ADD, MAP_COUNTER, Bench::index_key(hot_element)));
   uint32_t ports = engine_probe.entry_ports[hot.bank << 16 | hot.word << 1 | hot.lane];
   b.expect(ports == 0xFFF1u, "ports that committed on the hot element " + hex64(ports) + ", expected fff1");
-  b.expect(engine_probe.forwarded * 4 > sequencer_calls, "only " + std::to_string(engine_probe.forwarded) +
+  b.expect(engine_probe.forwarded * 2 > sequencer_calls, "only " + std::to_string(engine_probe.forwarded) +
                                                             " forwarded commits for " + std::to_string(sequencer_calls) +
                                                             " sequencer calls on one entry");
   // A sequencer's compare field is zero, so its compare-exchange succeeds
