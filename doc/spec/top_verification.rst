@@ -699,13 +699,39 @@ The figures below come from ``make top-test``, ``make top-full`` and
    * - ``top-xcheck``
      - no unknown value and no error message. The fetch-add on map 5 is
        answered at 29.96 us (at ``8f054f2``)
+   * - CI set, 32 runs (``make top-test`` at ``a19be9a``, the first with
+       the bank ALU of codes 9 to 15)
+     - all pass, 4 min 37 s wall clock with the build on one core, of
+       which 165 s are runs. The four tests of the new codes take 5.4 s,
+       4.6 s, 17.0 s and 4.2 s
+   * - the same 32 runs on the RTL of ``d2829fd``, whose banks answer codes
+       9 to 15 with bad call
+     - the 28 earlier runs pass and the four new ones fail, each on its
+       first new-code result (see *Checks seen to fail*)
+   * - ``host_atomics``
+     - 24 to 31 ok results a code (9 to 13 of them on a hash map), 7 to 13
+       not found and 12 or 13 bad calls, every one equal to the model and
+       the worked case equal to the specification's figures
+   * - ``sequencer_atomics``
+     - 10,000 calls, with 876 to 990 ok results a code (374 to 442 of them
+       on a hash map), 209 to 243 not found and 90 to 269 bad calls. All five
+       signatures equal the serial model's, and the serial and replayed
+       models hold the same words 640 to 767 in every bank (maps 4 to 13)
+   * - ``atomic_window``
+     - 7 host and 347 sequencer results of codes 9 to 15 among the 512 rows
+       at depth 0, 7 and 365 at depth 511, every row as in the model
+   * - ``hot_atomics``
+     - 2,880 sequencer calls on element 1 and 3,617 commits in all, of
+       which 2,996 forwarded and 2,996 accepted behind a call of their
+       bucket. Ports 0 and 4 to 15 committed on the element, no frame
+       dropped at a bridge
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
 
 Each was run once on a copy of the RTL under ``build/top_tb/plant/`` (the
 others under ``build/plant/`` or ``build/top_plant/``) with one fault
-planted, except the last three rows, which are the design or the testbench
+planted, except the last four rows, which are the design or the testbench
 before a change.
 
 .. list-table::
@@ -804,6 +830,15 @@ before a change.
    * - the FT232H pins never offer a refused byte again
      - ``host_pipeline``, the held results are wrong from the first one,
        and the chip model flags a byte taken ahead of a refused one
+   * - ``bank_alu`` shows the old value for and, or and xor on a hash entry
+     - ``host_atomics`` (the worked case's or returns ``0x101`` against 0),
+       ``sequencer_atomics`` (every signature, 2,216 replay faults) and
+       ``atomic_window``. ``hot_atomics`` passes, because its element is an
+       array element
+   * - ``bank_alu`` leaves an array lane unwritten for and, or and xor
+     - all four tests. ``host_atomics`` at the worked case's exchange
+       (``0x101`` against ``0xF000_0000_0000_0101``), ``hot_atomics`` with
+       190 replay faults from the first fetch after such a call
    * - the trace store with 16-entry merge queues and one write FIFO (before
        commit 45573a9)
      - ``trace_lossless``, 10 of 900 records after the reset dropped
@@ -816,6 +851,13 @@ before a change.
        rising edge, with the test of ``e62d27a``
      - ``readout_flush``, the timed-out read counts 287 valid words against
        288 handed over
+   * - the banks of ``d2829fd``, before the bank ALU, which answer codes 9
+       to 15 with bad call
+     - ``host_atomics`` at the worked case's fetch-xor (bad call against the
+       specification's ok ``0x110``), ``sequencer_atomics`` on all five
+       signatures against the serial model, ``atomic_window`` on lane 0 of
+       the trigger row (status bad call), and ``hot_atomics`` on the counter
+       elements read back and on every replayed new code
 
 Contract notes
 ~~~~~~~~~~~~~~
@@ -1057,6 +1099,16 @@ time. The RTL build of ``make netlist-smoke-rtl`` takes 1.6 min and its run
      - pass. 354.8 us simulated in 43.9 s, 87 host calls and 84 trace
        records equal to the model, 153 engine results, 252 SDRAM words
        written, 256 read and 27 refreshes
+   * - ``make netlist-smoke-rtl`` at ``d2829fd`` with the new-code step,
+       before the bank ALU
+     - fail. ``new code host call 0 and map 1: status 5 value 0, model 0 0``,
+       the bad call of the RTL against the model's ok
+   * - ``make netlist-smoke`` on the netlist of ``make synth`` at
+       ``a19be9a``, the first commit with the bank ALU
+     - pass. 404.8 us simulated in 25.3 s, 99 host calls, 84 trace records
+       and 12 window rows equal to the model, 153 engine results, 252 SDRAM
+       words written, 256 read and 34 refreshes. The bench built in 13 min
+       34 s on two cores (Verilator peaks at 4.7 GB)
 
 The copy's netlist was written straight after ``synth_ecp5`` rather than
 through the JSON file. The RTL constructs of the findings below were removed

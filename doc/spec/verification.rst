@@ -661,7 +661,10 @@ folder, most of it in the two large Verilator builds. It is not part of CI.
 
 The target fails when any run fails, when a run leaves no count file or an
 unknown file is found among them, and when the total is below 90 %, which is
-the release rule. ``make coverage COVERAGE_MIN=0`` only reports.
+the release rule. ``make coverage COVERAGE_MIN=0`` only reports. Files
+named in ``COVERAGE_EVERY_LINE`` (``bank_alu``) must have every coverable
+line run, and a file with no counts fails too (``make
+coverage-every-line``, which ``make coverage`` runs last).
 ``make coverage-report`` merges and checks the counts already in
 ``build/coverage/data/`` without running anything.
 
