@@ -704,6 +704,9 @@ The figures below come from ``make top-test``, ``make top-full`` and
      - all pass, 4 min 37 s wall clock with the build on one core, of
        which 165 s are runs. The four tests of the new codes take 5.4 s,
        4.6 s, 17.0 s and 4.2 s
+   * - full set, 33 runs (``make top-full`` at ``a19be9a``)
+     - all pass, 8 min 3 s wall clock on one core (484 s of runs). The four
+       tests of the new codes take 17.3 s, 18.7 s, 47.9 s and 11.1 s
    * - the same 32 runs on the RTL of ``d2829fd``, whose banks answer codes
        9 to 15 with bad call
      - the 28 earlier runs pass and the four new ones fail, each on its
@@ -713,18 +716,21 @@ The figures below come from ``make top-test``, ``make top-full`` and
        not found and 12 or 13 bad calls, every one equal to the model and
        the worked case equal to the specification's figures
    * - ``sequencer_atomics``
-     - 10,000 calls, with 876 to 990 ok results a code (374 to 442 of them
+     - 10,000 calls (100,000 in the full set), with 876 to 990 ok results a
+       code (374 to 442 of them
        on a hash map), 209 to 243 not found and 90 to 269 bad calls. All five
        signatures equal the serial model's, and the serial and replayed
        models hold the same words 640 to 767 in every bank (maps 4 to 13)
    * - ``atomic_window``
      - 7 host and 347 sequencer results of codes 9 to 15 among the 512 rows
-       at depth 0, 7 and 365 at depth 511, every row as in the model
+       at depth 0, 7 and 365 at depth 511, every row as in the model. The
+       six depths of the full set hold 7 host and 336 to 348 sequencer
+       results each
    * - ``hot_atomics``
      - 2,880 sequencer calls on element 1 and 3,617 commits in all, of
        which 2,996 forwarded and 2,996 accepted behind a call of their
-       bucket. Ports 0 and 4 to 15 committed on the element, no frame
-       dropped at a bridge
+       bucket (19,200, 24,017, 19,827 and 19,827 in the full set). Ports 0
+       and 4 to 15 committed on the element, no frame dropped at a bridge
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
@@ -979,8 +985,8 @@ call is compared with ``mapmodel::Engine`` as its answer returns.
 - The 16 counter elements are read by host lookups, followed by a fetch-add
   on one of them and its read-back.
 - With the ports idle, the window is armed to trigger on an and from port 4,
-  and 12 host calls follow: and, xor, fetch-xor (twice) and fetch-and on
-  counter elements, or, fetch-and and exchange on a flow entry, fetch-or on
+  and 12 host calls follow: and, xor and fetch-xor (twice) on counter
+  elements, or, fetch-and and exchange on a flow entry, fetch-or on
   a missing flow key, exchange on the LPM map and fetch-and past the end of
   the counter array, with two lookups among them. Each answer must equal the
   model. ``WINDOW_STATUS`` must show armed and triggered with ``FILL`` at 12,

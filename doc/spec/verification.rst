@@ -725,6 +725,10 @@ These figures come from ``make coverage`` at commit 2da8496. Every file not list
      - 2,634
      - 98.0
 
+At commit a19be9a, with the bank ALU of codes 9 to 15, ``make coverage``
+gives 98.7 % (2,850 of 2,887 lines) and all 83 lines of ``bank_alu``, which
+the top-level runs and the engine runs each cover alone.
+
 At commit 9da070a the top-level testbench alone covered 93.5 % (2,491 lines). The engine
 testbench alone covers 802 of the 803 lines it compiles. The one it misses is
 the read of an unused index among the engine's own registers, which the
@@ -775,3 +779,9 @@ Each was run once on a good build folder and then put back.
      - ``FAIL coverage-engine``, and the report then fails on the missing files
    * - ``COVERAGE_MIN=99``
      - ``FAIL coverage: 98.0 % of the RTL lines covered, below 99 %``
+   * - a copy of ``merged.info`` with the count of ``bank_alu`` line 106
+       set to 0 (``COVERAGE_INFO`` pointed at it)
+     - ``make coverage-every-line`` names line 106 and fails with 1 of 83
+       lines never run
+   * - a file without counts in ``COVERAGE_EVERY_LINE``
+     - ``FAIL coverage: no counts for`` the file
