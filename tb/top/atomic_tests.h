@@ -532,15 +532,37 @@ void test_atomic_window(Bench& b, unsigned length) {
 
 // SAME ENTRY FROM ALL SIXTEEN PORTS
 // The twelve sequencers, sequencer 0 taken out of host mode, send every call
-// to counter element 1 with a mix of the atomic codes. Every frame on the
-// four packet ports is UDP of one tuple, so all four look up one flow entry,
-// and the counter fetch-add of port p goes to element 4 p + 1: port 0 on the
-// sequencers' element, port 2 on the other lane of its word, ports 1 and 3 on
-// one word of bank 5. Every fetched value, each signature and the final
-// counters must equal the commit-order replay.
-void test_hot_atomics(Bench& b, unsigned length) {
+// to one entry with a mix of the atomic codes, while every frame on the four
+// packet ports carries one tuple, so all four look up one flow entry.
+//
+// On the counter element (element 1), every frame is UDP and the counter
+// fetch-add of port p goes to element 4 p + 1: port 0 on the sequencers'
+// element, port 2 on the other lane of its word, ports 1 and 3 on one word of
+// bank 5. On the flow entry, the sequencers' key is the frames' flow key, so
+// all sixteen ports meet on one hash entry. Every fetched value, each
+// signature and the final entries must equal the commit-order replay.
+void hot_atomic_run(Bench& b, unsigned length, bool flow_entry) {
   probe_begin();
-  if (!b.setup() || !probe_start(b))
+  if (!b.setup())
+    return;
+
+  // HOT ENTRY
+  FiveTuple tuple = b.tuples.pool()[0];
+  tuple.protocol = 17;
+  uint32_t hot_index = 1;
+  if (flow_entry) {
+    hot_index = flow_indices(1)[0];
+    tuple = tuple_of_index(hot_index);
+  }
+  const FrameKind kind = tuple.protocol == 6 ? FrameKind::TCP : FrameKind::UDP;
+  Call flow[3];
+  frame_calls(make_frame(kind, 64, tuple), 0, packet_maps, flow);
+  if (flow_entry) {
+    std::vector<Call> insert = {Bench::make_call(mapmodel::UPDATE, MAP_FLOW, flow[0].key, 0x0123456789ABCDEFull)};
+    if (!b.host_calls(insert))
+      return;
+  }
+  if (!probe_start(b))
     return;
 
   b.board.reg_write(sequencer(0, 0x04), 0);
@@ -550,7 +572,6 @@ void test_hot_atomics(Bench& b, unsigned length) {
   }
 
   // SEQUENCERS
-  const uint32_t hot_element = 1;
   const unsigned mix[9] = {mapmodel::FETCH_ADD, mapmodel::CMPXCHG,  mapmodel::AND,      mapmodel::OR,
                            mapmodel::XOR,       mapmodel::FETCH_AND, mapmodel::FETCH_OR, mapmodel::FETCH_XOR,
                            mapmodel::EXCHANGE};
@@ -562,22 +583,21 @@ void test_hot_atomics(Bench& b, unsigned length) {
     s.seed = 0x0DDBA11u * (i + 1) + b.below(100000);
     s.key_space = 0;
     s.hot_share = 256;
-    s.hot_index = hot_element;
-    s.maps[0] = MAP_COUNTER;
+    s.hot_index = hot_index;
+    s.maps[0] = uint8_t(flow_entry ? MAP_FLOW : MAP_COUNTER);
     s.operand = ~(0x0000000000FF0000ull << (4 * i)) ^ (uint64_t(i) << 8 | (1ull << i));
+    unsigned form = flow_entry ? mapmodel::SEQ_KEY_HASHED : mapmodel::SEQ_KEY_INDEX;
     for (unsigned t = 0; t < 64; t++)
-      s.table[t] = mapmodel::sequencer_entry(mix[(t + i) % 9], 0, mapmodel::SEQ_KEY_INDEX, (t + i) % 4 == 1);
+      s.table[t] = mapmodel::sequencer_entry(mix[(t + i) % 9], 0, form, (t + i) % 4 == 1);
     program_sequencer(writes, i, s, length * 4, 64);
     running.push_back(i);
   }
   write_batch(b, writes);
 
   // FRAMES
-  FiveTuple tuple = b.tuples.pool()[0];
-  tuple.protocol = 17;
   for (unsigned p = 0; p < 4; p++)
     for (unsigned i = 0; i < length; i++)
-      b.send(p, make_frame(FrameKind::UDP, 64 + b.below(64), tuple));
+      b.send(p, make_frame(kind, 64 + b.below(64), tuple));
   b.board.run_ns(2000);
   start_sequencers(b, running);
   if (!wait_sequencers(b, running, 4e6) || !b.drain())
@@ -618,8 +638,6 @@ void test_hot_atomics(Bench& b, unsigned length) {
   std::vector<Call> reads;
   for (uint32_t index = 0; index < 16; index++)
     reads.push_back(Bench::make_call(mapmodel::LOOKUP, MAP_COUNTER, Bench::index_key(index)));
-  Call flow[3];
-  frame_calls(make_frame(FrameKind::UDP, 64, tuple), 0, packet_maps, flow);
   reads.push_back(Bench::make_call(mapmodel::LOOKUP, MAP_FLOW, flow[0].key));
   b.host_calls(reads);
 
@@ -632,9 +650,13 @@ void test_hot_atomics(Bench& b, unsigned length) {
   b.expect(b.board.reg_read(TRACE_DROPS) == 0, "trace dropped records");
 
   // every port on the hot entry
-  mapmodel::Route hot = engine_probe.model.route(Bench::make_call(mapmodel::FETCH_ADD, MAP_COUNTER, Bench::index_key(hot_element)));
+  // The probe keeps a hash entry's ports by bucket, which the flow entry has
+  // to itself here.
+  Call hot_call = flow_entry ? flow[0] : Bench::make_call(mapmodel::FETCH_ADD, MAP_COUNTER, Bench::index_key(hot_index));
+  mapmodel::Route hot = engine_probe.model.route(hot_call);
   uint32_t ports = engine_probe.entry_ports[hot.bank << 16 | hot.word << 1 | hot.lane];
-  b.expect(ports == 0xFFF1u, "ports that committed on the hot element " + hex64(ports) + ", expected fff1");
+  uint32_t want_ports = flow_entry ? 0xFFFFu : 0xFFF1u;
+  b.expect(ports == want_ports, "ports that committed on the hot entry " + hex64(ports) + ", expected " + hex64(want_ports));
   b.expect(engine_probe.forwarded * 2 > sequencer_calls, "only " + std::to_string(engine_probe.forwarded) +
                                                             " forwarded commits for " + std::to_string(sequencer_calls) +
                                                             " sequencer calls on one entry");
@@ -642,11 +664,14 @@ void test_hot_atomics(Bench& b, unsigned length) {
   // only on a zero value and is left out here.
   for (unsigned op : mix)
     if (op != mapmodel::CMPXCHG)
-      b.expect(tally.of(op, mapmodel::OK) > 0, std::string(mapmodel::op_name(op)) + " never gave ok on the hot element");
-  std::printf("HOTATOMIC %llu sequencer calls on one element, %llu commits, %llu forwarded, %llu accepted behind "
-              "their bucket, ports %04x on the element\n",
+      b.expect(tally.of(op, mapmodel::OK) > 0, std::string(mapmodel::op_name(op)) + " never gave ok on the hot entry");
+  std::printf("HOTATOMIC %s: %llu sequencer calls on one entry, %llu commits, %llu forwarded, %llu accepted behind "
+              "their bucket, ports %04x on the entry\n", flow_entry ? "flow entry" : "counter element",
               (unsigned long long)sequencer_calls, (unsigned long long)engine_probe.commits,
               (unsigned long long)engine_probe.forwarded, (unsigned long long)engine_probe.same_bucket_waits, ports);
   tally.print("HOTATOMIC");
   probe_report(b);
 }
+
+void test_hot_atomics(Bench& b, unsigned length) { hot_atomic_run(b, length, false); }
+void test_hot_flow_atomics(Bench& b, unsigned length) { hot_atomic_run(b, length, true); }

@@ -1076,6 +1076,7 @@ const TestEntry tests[] = {
     {"sequencer_atomics", test_sequencer_atomics},
     {"atomic_window", test_atomic_window},
     {"hot_atomics", test_hot_atomics},
+    {"hot_flow_atomics", test_hot_flow_atomics},
 };
 
 }

@@ -27,8 +27,8 @@ TOP_VERILATOR = verilator --cc --exe --build -j 8 --timing --timescale 1ns/1ps -
 # transmit_reset, and in timed frames a port for rx_reset_end.
 # The length of host_atomics is the host calls of its random mix, of
 # sequencer_atomics the calls of each sequencer, of atomic_window the number
-# of pre-trigger depths (2 or 6) and of hot_atomics frames per port (each
-# sequencer runs four times as many calls).
+# of pre-trigger depths (2 or 6) and of hot_atomics and hot_flow_atomics
+# frames per port (each sequencer runs four times as many calls).
 # The length of trace_window is the number of pre-trigger depths (2 or 11),
 # of window_reset the pre-trigger depth, of contention frames per port (the
 # sequencers run four times as many calls), of sequencer_rate calls per
@@ -40,7 +40,7 @@ TOP_CI_RUNS := frames/1/60 frames/21/60 min_rate/2/200 clock_stop/3/60 reset_rx0
 	trace_window/51/2 window_reset/52/137 trace_lossless/53/150 contention/54/60 sequencer_rate/55/300 \
 	sequencer_signature/56/40 \
 	transmit/41/200 transmit_reset/42/60 rx_reset_end/43/16 host_engine_reset/44/12 readout_flush/45/40 \
-	host_atomics/61/200 sequencer_atomics/62/2000 atomic_window/63/2 hot_atomics/64/60
+	host_atomics/61/200 sequencer_atomics/62/2000 atomic_window/63/2 hot_atomics/64/60 hot_flow_atomics/65/60
 TOP_FULL_RUNS := frames/101/400 frames/102/400 min_rate/103/2000 clock_stop/104/400 reset_rx0/105/300 \
 	reset_rx1/106/300 reset_rx2/107/300 reset_rx3/108/300 reset_tx/109/300 reset_usb/110/300 \
 	r8_engine_reset/111/600 r4_sdram_reset/112/400 host_sequencer/113/20000 host_port_rule/118/300 \
@@ -48,7 +48,7 @@ TOP_FULL_RUNS := frames/101/400 frames/102/400 min_rate/103/2000 clock_stop/104/
 	window_reset/152/0 window_reset/153/511 trace_lossless/154/600 contention/155/400 sequencer_rate/156/2000 \
 	sequencer_signature/157/2211 \
 	transmit/141/2000 transmit_reset/142/400 rx_reset_end/143/48 host_engine_reset/144/100 readout_flush/145/300 \
-	host_atomics/161/2000 sequencer_atomics/162/20000 atomic_window/163/6 hot_atomics/164/400
+	host_atomics/161/2000 sequencer_atomics/162/20000 atomic_window/163/6 hot_atomics/164/400 hot_flow_atomics/165/400
 
 top-tb: $(TOP_TB_BIN)
 
