@@ -537,6 +537,14 @@ fault, an FT232H or SDRAM model error and a reset-rule fault.
        the element's commits come from ports 0 and 4 to 15, and the forwarded
        commits outnumber half the sequencer calls
      - 60, sequencers 240 calls
+   * - ``hot_flow_atomics``
+     - as ``hot_atomics``, with the sequencers' key made from the hot index
+       by ``key_from_index`` and every frame carrying the five-tuple that
+       key spells, so all sixteen ports meet on one flow entry: four packet
+       ports' flow lookups and twelve sequencers' atomics. The entry's
+       bucket sees commits from every port, and the flow entry reads back
+       as in the replay
+     - 60, sequencers 240 calls
    * - ``top-xcheck`` (Icarus)
      - from reset, with three UDP frames on each port and an echo on the host
        link. Before the frames the host writes the descriptor of map 5 (an
@@ -707,6 +715,12 @@ The figures below come from ``make top-test``, ``make top-full`` and
    * - full set, 33 runs (``make top-full`` at ``a19be9a``)
      - all pass, 8 min 3 s wall clock on one core (484 s of runs). The four
        tests of the new codes take 17.3 s, 18.7 s, 47.9 s and 11.1 s
+   * - CI set, 33 runs (``make top-test`` at ``b3d6e54``, with
+       ``hot_flow_atomics``)
+     - all pass, 196 s of runs. ``hot_flow_atomics`` takes 5.0 s
+   * - full set, 34 runs (``make top-full`` at ``b3d6e54``)
+     - all pass, 776 s of runs beside a coverage run on a loaded machine.
+       ``hot_flow_atomics/165/400`` takes 15.1 s
    * - the same 32 runs on the RTL of ``d2829fd``, whose banks answer codes
        9 to 15 with bad call
      - the 28 earlier runs pass and the four new ones fail, each on its
@@ -731,6 +745,10 @@ The figures below come from ``make top-test``, ``make top-full`` and
        which 2,996 forwarded and 2,996 accepted behind a call of their
        bucket (19,200, 24,017, 19,827 and 19,827 in the full set). Ports 0
        and 4 to 15 committed on the element, no frame dropped at a bridge
+   * - ``hot_flow_atomics``
+     - 2,880 sequencer calls on the flow entry, 3,617 commits, 3,120 of them
+       forwarded (19,200, 24,017 and 20,833 in the full set). All sixteen
+       ports committed on the entry's bucket, no frame dropped at a bridge
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
@@ -838,9 +856,9 @@ before a change.
        and the chip model flags a byte taken ahead of a refused one
    * - ``bank_alu`` shows the old value for and, or and xor on a hash entry
      - ``host_atomics`` (the worked case's or returns ``0x101`` against 0),
-       ``sequencer_atomics`` (every signature, 2,216 replay faults) and
-       ``atomic_window``. ``hot_atomics`` passes, because its element is an
-       array element
+       ``sequencer_atomics`` (every signature, 2,216 replay faults),
+       ``atomic_window`` and ``hot_flow_atomics`` (1,992 replay faults).
+       ``hot_atomics`` passes, because its element is an array element
    * - ``bank_alu`` leaves an array lane unwritten for and, or and xor
      - all four tests. ``host_atomics`` at the worked case's exchange
        (``0x101`` against ``0xF000_0000_0000_0101``), ``hot_atomics`` with
@@ -862,8 +880,9 @@ before a change.
      - ``host_atomics`` at the worked case's fetch-xor (bad call against the
        specification's ok ``0x110``), ``sequencer_atomics`` on all five
        signatures against the serial model, ``atomic_window`` on lane 0 of
-       the trigger row (status bad call), and ``hot_atomics`` on the counter
-       elements read back and on every replayed new code
+       the trigger row (status bad call), and ``hot_atomics`` and
+       ``hot_flow_atomics`` on the entries read back, on every replayed new
+       code and on too few forwarded commits
 
 Contract notes
 ~~~~~~~~~~~~~~
@@ -921,15 +940,17 @@ Limits
   random keys near the hot index, and the flow map's buckets are shared at the
   bucket level, not on one key. The count of entries that saw packet, host and
   sequencer calls is taken per bucket (hash) or per element (array).
-- ``hot_atomics`` cannot put all four packet ports on one entry. The counter
-  index is ``4 p + class`` and an array's bank is the index's low three bits,
-  so ports 1 and 3 always add in another bank than ports 0 and 2. With every
-  frame UDP, port 0 adds to the sequencers' element 1, port 2 to element 9 on
-  the other lane of the same word, and ports 1 and 3 to elements 5 and 13 in
-  bank 5. All four look up one flow entry.
+- ``hot_atomics`` cannot put all four packet ports' counter fetch-adds on
+  one entry. The counter index is ``4 p + class`` and an array's bank is the
+  index's low three bits, so ports 1 and 3 always add in another bank than
+  ports 0 and 2. With every frame UDP, port 0 adds to the sequencers'
+  element 1, port 2 to element 9 on the other lane of the same word, and
+  ports 1 and 3 to elements 5 and 13 in bank 5. ``hot_flow_atomics`` puts
+  all sixteen ports on one entry instead, but the packet ports' calls there
+  are lookups, which the requirements fix.
 - The compare field of a sequencer call is zero, so the sequencers'
-  compare-exchanges in ``hot_atomics`` succeed only on a zero value and
-  nearly all give compare failed.
+  compare-exchanges in ``hot_atomics`` and ``hot_flow_atomics`` succeed only
+  on a zero value and nearly all give compare failed.
 - The tests of codes 9 to 15 see an entry's value only through results.
   That every code but a failed compare-exchange writes the entry, even with
   an unchanged value, shows nowhere at the pins.

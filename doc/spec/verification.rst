@@ -725,9 +725,9 @@ These figures come from ``make coverage`` at commit 2da8496. Every file not list
      - 2,634
      - 98.0
 
-At commit a19be9a, with the bank ALU of codes 9 to 15, ``make coverage``
-gives 98.7 % (2,850 of 2,887 lines) and all 83 lines of ``bank_alu``, which
-the top-level runs and the engine runs each cover alone.
+At commits a19be9a and b3d6e54, with the bank ALU of codes 9 to 15,
+``make coverage`` gives 98.7 % (2,850 of 2,887 lines) and all 83 lines of
+``bank_alu``, which the top-level runs and the engine runs each cover alone.
 
 At commit 9da070a the top-level testbench alone covered 93.5 % (2,491 lines). The engine
 testbench alone covers 802 of the 803 lines it compiles. The one it misses is
