@@ -128,6 +128,20 @@ Map layout
      - array, 64 elements
      - written by sequencer 1 only
      - 672 to 675
+   * - 6, 8, 10, 12
+     - hash, keys of 8, 4, 16 and 12 bytes, 4, 4, 8 and 2 buckets a bank
+     - codes 9 to 15 in ``host_atomics`` and ``sequencer_atomics``
+     - 676 to 691, 696 to 711, 716 to 747, 752 to 759
+   * - 7, 9, 11, 13
+     - array, 32, 64, 16 and 128 elements
+     - as maps 6, 8, 10 and 12
+     - 692 to 693, 712 to 715, 748, 760 to 767
+   * - 14
+     - none
+     - a map whose calls are all bad calls
+     -
+
+Maps 6 to 14 are set up by the tests of codes 9 to 15 alone.
 
 Host calls go through sequencer 0 in host mode (request port 4). The host
 sends up to 12 calls ahead, applies each to the model as its result returns
@@ -154,6 +168,11 @@ back from the SDRAM.
   or SDRAM reset). Each record must equal the expected record of its frame
   number and kind, and the records of a port must follow the expected order.
 - The counter array is read through host lookups and compared with the model.
+- The SDRAM trace carries packet-path calls only, and the requirements fix
+  their ops as the flow lookup, the counter fetch-add and the LPM lookup. The
+  results of codes 9 to 15 therefore reach the host through its own
+  responses, the sequencer signatures and the trace window, never through a
+  trace record.
 - The packet-port counters (good frames, calls, bad FCS, runts, oversize,
   non-IPv4, RX errors, bridge full, partial frames, clock losses) are read
   before and after the traffic, and their differences must equal the frames
@@ -523,6 +542,58 @@ fault, an FT232H or SDRAM model error and a reset-rule fault.
        before it must end with the lanes of cycle ``t - 3``, with the lanes
        valid and differing in cycles ``t - 4`` to ``t - 2``
      - 2 cases
+   * - ``host_atomics``
+     - the worked case of the specification (fetch-xor, or and exchange on
+       a hash entry, on an array element and on a missing key) one call at a
+       time, checked against the specification's figures. Then every code
+       from 9 to 15 with operands of all ones, zero and two patterns, on two
+       present hash keys, a missing key, two array elements, an element past
+       the array's end, the LPM map and a map of type none, each followed by
+       a lookup, and a random mix of all codes on six keys of two hash maps
+       and eight elements of two arrays, 40 calls 12 ahead and 40 one at a
+       time by turns. Every response equals the model, every new code gives
+       ok on a hash and an array map, not found and bad call, the entries
+       read back as in the model, and the packet trace beside it is exact
+     - 200 calls
+   * - ``sequencer_atomics``
+     - sequencers 1 to 5 run tables that hold every code from 9 to 15 on a
+       hash and on an array map of their own (maps 4 to 13), with updates,
+       inserts, deletes, lookups and an and to the LPM map, at full rate
+       beside packet traffic. ``ISSUED``, ``RESULTS``, ``ERRORS`` and
+       ``SIGNATURE`` equal ``run_sequencer`` on the serial model, every
+       result equals the commit-order replay, the serial and the replayed
+       models hold the same words in maps 4 to 13, and every new code gives
+       ok on both map types, not found and bad call. Entries are read back
+       through the host
+     - 2,000 calls a sequencer
+   * - ``atomic_window``
+     - sequencers 1 to 3 send codes 9 to 15 to maps 4 and 5 on lanes 1 to 3
+       under packet traffic, and the host sends each new code once, to a key
+       that the sequencers share, to a missing key and to an array element.
+       The window triggers on the host's first new code at a pre-trigger
+       depth below 256 and on its last from 256 on. All 512 rows equal the
+       model's record of the lanes, the rows hold every new code both from
+       the host and from the sequencers, each host response equals the port
+       4 result, and the signatures match. Commit-order replay
+     - 2 depths (0 and 511)
+   * - ``hot_atomics``
+     - all sixteen ports on one counter element: the twelve sequencers
+       (sequencer 0 taken out of host mode) at a hot share of 256 with
+       fetch-add, compare-exchange and codes 9 to 15, and port 0's counter
+       fetch-adds, with UDP frames of one tuple on all four packet ports.
+       Every fetched value and the final counters equal the commit-order
+       replay, the signatures equal the model's over the replayed results,
+       the element's commits come from ports 0 and 4 to 15, and the forwarded
+       commits outnumber half the sequencer calls
+     - 60, sequencers 240 calls
+   * - ``hot_flow_atomics``
+     - as ``hot_atomics``, with the sequencers' key made from the hot index
+       by ``key_from_index`` and every frame carrying the five-tuple that
+       key spells, so all sixteen ports meet on one flow entry: four packet
+       ports' flow lookups and twelve sequencers' atomics. The entry's
+       bucket sees commits from every port, and the flow entry reads back
+       as in the replay
+     - 60, sequencers 240 calls
    * - ``top-xcheck`` (Icarus)
      - from reset, with three UDP frames on each port and an echo on the host
        link. Before the frames the host writes the descriptor of map 5 (an
@@ -537,7 +608,7 @@ fault, an FT232H or SDRAM model error and a reset-rule fault.
 
 ``make top-test`` runs the CI set and ``make top-full`` the same tests at
 greater lengths (400 frames a port, 2,000 at minimum size, 20,000 sequencer
-calls). ``make top-xcheck`` compiles and runs the Icarus bench. Outputs are in
+calls, six window depths and 2,000 calls in the host's random mix). ``make top-xcheck`` compiles and runs the Icarus bench. Outputs are in
 ``build/top_tb/``.
 
 Power-up in simulation
@@ -685,7 +756,8 @@ The figures below come from ``make top-test``, ``make top-full`` and
    * - ``top-xcheck``
      - no unknown value and no error message. The fetch-add on map 5 is
        answered at 29.96 us (at ``8f054f2``)
-   * - CI set, 31 runs (``make top-test`` with the boundary tests)
+   * - CI set, 31 runs (``make top-test`` with the boundary tests, before
+       ``window_disarm`` checked ``t - 3``)
      - all pass, 2 min 39 s for the runs after the build, of which
        ``hot_backlog``, ``launch_frame`` and ``window_arm`` take 8.2 s,
        4.2 s and 2.5 s
@@ -709,15 +781,59 @@ The figures below come from ``make top-test``, ``make top-full`` and
      - the first row holds lane cycle ``t - 1`` in both cases, the 2 cases
        in 4 tries
    * - ``window_disarm``
-     - fails. For a disarm written in cycle 18,679 the last row holds the
-       lanes of cycle 18,676 (``t - 3``), not 18,678
+     - checked against ``t - 1`` at first, it failed: for a disarm written
+       in cycle 18,679 the last row held the lanes of cycle 18,676. Against
+       ``t - 3``, which the trace specification now gives, both cases
+       match (18,676 for 18,679 and 21,180 for 21,183, in 6 tries)
+   * - CI set, 32 runs (``make top-test`` at ``a19be9a``, the first with
+       the bank ALU of codes 9 to 15)
+     - all pass, 4 min 37 s wall clock with the build on one core, of
+       which 165 s are runs. The four tests of the new codes take 5.4 s,
+       4.6 s, 17.0 s and 4.2 s
+   * - full set, 33 runs (``make top-full`` at ``a19be9a``)
+     - all pass, 8 min 3 s wall clock on one core (484 s of runs). The four
+       tests of the new codes take 17.3 s, 18.7 s, 47.9 s and 11.1 s
+   * - CI set, 33 runs (``make top-test`` at ``b3d6e54``, with
+       ``hot_flow_atomics``)
+     - all pass, 196 s of runs. ``hot_flow_atomics`` takes 5.0 s
+   * - full set, 34 runs (``make top-full`` at ``b3d6e54``)
+     - all pass, 776 s of runs beside a coverage run on a loaded machine.
+       ``hot_flow_atomics/165/400`` takes 15.1 s
+   * - the same 32 runs on the RTL of ``d2829fd``, whose banks answer codes
+       9 to 15 with bad call
+     - the 28 earlier runs pass and the four new ones fail, each on its
+       first new-code result (see *Checks seen to fail*)
+   * - ``host_atomics``
+     - 24 to 31 ok results a code (9 to 13 of them on a hash map), 7 to 13
+       not found and 12 or 13 bad calls, every one equal to the model and
+       the worked case equal to the specification's figures
+   * - ``sequencer_atomics``
+     - 10,000 calls (100,000 in the full set), with 876 to 990 ok results a
+       code (374 to 442 of them
+       on a hash map), 209 to 243 not found and 90 to 269 bad calls. All five
+       signatures equal the serial model's, and the serial and replayed
+       models hold the same words 640 to 767 in every bank (maps 4 to 13)
+   * - ``atomic_window``
+     - 7 host and 347 sequencer results of codes 9 to 15 among the 512 rows
+       at depth 0, 7 and 365 at depth 511, every row as in the model. The
+       six depths of the full set hold 7 host and 336 to 348 sequencer
+       results each
+   * - ``hot_atomics``
+     - 2,880 sequencer calls on element 1 and 3,617 commits in all, of
+       which 2,996 forwarded and 2,996 accepted behind a call of their
+       bucket (19,200, 24,017, 19,827 and 19,827 in the full set). Ports 0
+       and 4 to 15 committed on the element, no frame dropped at a bridge
+   * - ``hot_flow_atomics``
+     - 2,880 sequencer calls on the flow entry, 3,617 commits, 3,120 of them
+       forwarded (19,200, 24,017 and 20,833 in the full set). All sixteen
+       ports committed on the entry's bucket, no frame dropped at a bridge
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
 
 Each was run once on a copy of the RTL under ``build/top_tb/plant/`` (the
 others under ``build/plant/``, ``build/top_plant/`` or
-``build/planted_copy/``) with one fault planted, except the last three rows,
+``build/planted_copy/``) with one fault planted, except the last four rows,
 which are the design or the testbench before a change.
 
 .. list-table::
@@ -832,6 +948,15 @@ which are the design or the testbench before a change.
    * - ``descriptor_copy`` reads bit 0 of a written entry as x
      - ``top-xcheck``, one error line of the copy check, at the call to map
        5
+   * - ``bank_alu`` shows the old value for and, or and xor on a hash entry
+     - ``host_atomics`` (the worked case's or returns ``0x101`` against 0),
+       ``sequencer_atomics`` (every signature, 2,216 replay faults),
+       ``atomic_window`` and ``hot_flow_atomics`` (1,992 replay faults).
+       ``hot_atomics`` passes, because its element is an array element
+   * - ``bank_alu`` leaves an array lane unwritten for and, or and xor
+     - all four tests. ``host_atomics`` at the worked case's exchange
+       (``0x101`` against ``0xF000_0000_0000_0101``), ``hot_atomics`` with
+       190 replay faults from the first fetch after such a call
    * - the trace store with 16-entry merge queues and one write FIFO (before
        commit 45573a9)
      - ``trace_lossless``, 10 of 900 records after the reset dropped
@@ -844,6 +969,14 @@ which are the design or the testbench before a change.
        rising edge, with the test of ``e62d27a``
      - ``readout_flush``, the timed-out read counts 287 valid words against
        288 handed over
+   * - the banks of ``d2829fd``, before the bank ALU, which answer codes 9
+       to 15 with bad call
+     - ``host_atomics`` at the worked case's fetch-xor (bad call against the
+       specification's ok ``0x110``), ``sequencer_atomics`` on all five
+       signatures against the serial model, ``atomic_window`` on lane 0 of
+       the trigger row (status bad call), and ``hot_atomics`` and
+       ``hot_flow_atomics`` on the entries read back, on every replayed new
+       code and on too few forwarded commits
 
 Contract notes
 ~~~~~~~~~~~~~~
@@ -912,6 +1045,20 @@ Limits
   random keys near the hot index, and the flow map's buckets are shared at the
   bucket level, not on one key. The count of entries that saw packet, host and
   sequencer calls is taken per bucket (hash) or per element (array).
+- ``hot_atomics`` cannot put all four packet ports' counter fetch-adds on
+  one entry. The counter index is ``4 p + class`` and an array's bank is the
+  index's low three bits, so ports 1 and 3 always add in another bank than
+  ports 0 and 2. With every frame UDP, port 0 adds to the sequencers'
+  element 1, port 2 to element 9 on the other lane of the same word, and
+  ports 1 and 3 to elements 5 and 13 in bank 5. ``hot_flow_atomics`` puts
+  all sixteen ports on one entry instead, but the packet ports' calls there
+  are lookups, which the requirements fix.
+- The compare field of a sequencer call is zero, so the sequencers'
+  compare-exchanges in ``hot_atomics`` and ``hot_flow_atomics`` succeed only
+  on a zero value and nearly all give compare failed.
+- The tests of codes 9 to 15 see an entry's value only through results.
+  That every code but a failed compare-exchange writes the entry, even with
+  an unchanged value, shows nowhere at the pins.
 - ``sequencer_signature`` changes one result at the port, where the sequencer
   takes it. It does not show what happens to an error that arises inside the
   engine, which the replay checks of the other tests catch instead.
@@ -963,6 +1110,16 @@ call is compared with ``mapmodel::Engine`` as its answer returns.
   must equal the model's, with none missing, repeated or added, and no drop.
 - The 16 counter elements are read by host lookups, followed by a fetch-add
   on one of them and its read-back.
+- With the ports idle, the window is armed to trigger on an and from port 4,
+  and 12 host calls follow: and, xor and fetch-xor (twice) on counter
+  elements, or, fetch-and and exchange on a flow entry, fetch-or on
+  a missing flow key, exchange on the LPM map and fetch-and past the end of
+  the counter array, with two lookups among them. Each answer must equal the
+  model. ``WINDOW_STATUS`` must show armed and triggered with ``FILL`` at 12,
+  and each of the 12 rows from ``TRIGGER_ROW`` on must hold its call's result
+  on lane 0 (port, op, map, status, key digest and value as the model gives
+  them, the digest left out for a bad call), lanes 1 to 3 not valid, and a
+  stamp that steps.
 
 The run fails on any mismatch, a host link fault, an FT232H or SDRAM model
 error, or the SDRAM's CKE falling after the controller left reset. It prints
@@ -1074,6 +1231,16 @@ time. The RTL build of ``make netlist-smoke-rtl`` takes 1.6 min and its run
      - pass. 354.8 us simulated in 43.9 s, 87 host calls and 84 trace
        records equal to the model, 153 engine results, 252 SDRAM words
        written, 256 read and 27 refreshes
+   * - ``make netlist-smoke-rtl`` at ``d2829fd`` with the new-code step,
+       before the bank ALU
+     - fail. ``new code host call 0 and map 1: status 5 value 0, model 0 0``,
+       the bad call of the RTL against the model's ok
+   * - ``make netlist-smoke`` on the netlist of ``make synth`` at
+       ``a19be9a``, the first commit with the bank ALU
+     - pass. 404.8 us simulated in 25.3 s, 99 host calls, 84 trace records
+       and 12 window rows equal to the model, 153 engine results, 252 SDRAM
+       words written, 256 read and 34 refreshes. The bench built in 13 min
+       34 s on two cores (Verilator peaks at 4.7 GB)
 
 The copy's netlist was written straight after ``synth_ecp5`` rather than
 through the JSON file. The RTL constructs of the findings below were removed
@@ -1158,8 +1325,9 @@ Not checked
   at zero, and the flip-flops start at their set or reset value.
 - A clash on the USB data pins while ``OE#`` is low, and on DQ while the
   SDRAM drives, cannot be seen in a two-state run.
-- The transmit pins, the MDIO pins, ``SIWU#``, the trace window, the
-  sequencers in generate mode, and every reset other than the button.
+- The transmit pins, the MDIO pins, ``SIWU#``, the trace window under
+  traffic (only rows of single host calls are read), the sequencers in
+  generate mode, and every reset other than the button.
 - The block RAM, PLL and DDR models are written for the testbench from our
   reading of the documentation and of the netlist's connections. A fault
   shared by a model and the synthesis mapping would pass, and a fault of a

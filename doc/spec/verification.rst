@@ -834,7 +834,10 @@ folder, most of it in the two large Verilator builds. It is not part of CI.
 
 The target fails when any run fails, when a run leaves no count file or an
 unknown file is found among them, and when the total is below 90 %, which is
-the release rule. ``make coverage COVERAGE_MIN=0`` only reports.
+the release rule. ``make coverage COVERAGE_MIN=0`` only reports. Files
+named in ``COVERAGE_EVERY_LINE`` (``bank_alu``) must have every coverable
+line run, and a file with no counts fails too (``make
+coverage-every-line``, which ``make coverage`` runs last).
 ``make coverage-report`` merges and checks the counts already in
 ``build/coverage/data/`` without running anything.
 
@@ -895,6 +898,10 @@ These figures come from ``make coverage`` at commit 2da8496. Every file not list
      - 2,634
      - 98.0
 
+At commits a19be9a and b3d6e54, with the bank ALU of codes 9 to 15,
+``make coverage`` gives 98.7 % (2,850 of 2,887 lines) and all 83 lines of
+``bank_alu``, which the top-level runs and the engine runs each cover alone.
+
 At commit 9da070a the top-level testbench alone covered 93.5 % (2,491 lines). The engine
 testbench alone covers 802 of the 803 lines it compiles. The one it misses is
 the read of an unused index among the engine's own registers, which the
@@ -945,6 +952,12 @@ Each was run once on a good build folder and then put back.
      - ``FAIL coverage-engine``, and the report then fails on the missing files
    * - ``COVERAGE_MIN=99``
      - ``FAIL coverage: 98.0 % of the RTL lines covered, below 99 %``
+   * - a copy of ``merged.info`` with the count of ``bank_alu`` line 106
+       set to 0 (``COVERAGE_INFO`` pointed at it)
+     - ``make coverage-every-line`` names line 106 and fails with 1 of 83
+       lines never run
+   * - a file without counts in ``COVERAGE_EVERY_LINE``
+     - ``FAIL coverage: no counts for`` the file
 
 Bank ALU proof
 --------------

@@ -1039,6 +1039,7 @@ void test_host_sequencer(Bench& b, unsigned length) {
 #include "host_reset_tests.h"
 #include "readout_tests.h"
 #include "boundary_tests.h"
+#include "atomic_tests.h"
 
 struct TestEntry {
   const char* name;
@@ -1077,6 +1078,11 @@ const TestEntry tests[] = {
     {"launch_frame", test_launch_frame},
     {"window_arm", test_window_arm},
     {"window_disarm", test_window_disarm},
+    {"host_atomics", test_host_atomics},
+    {"sequencer_atomics", test_sequencer_atomics},
+    {"atomic_window", test_atomic_window},
+    {"hot_atomics", test_hot_atomics},
+    {"hot_flow_atomics", test_hot_flow_atomics},
 };
 
 }
