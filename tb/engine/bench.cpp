@@ -459,6 +459,10 @@ void Bench::take_results(uint16_t valid, uint16_t ready) {
 
 void Bench::check_timeouts() {
   for (unsigned p = 0; p < kPorts; p++) {
+    // A port that never raises req_ready would otherwise hold a test in its traffic loop for ever.
+    if (ports[p].offering && cycle - ports[p].offer_cycle > timeout)
+      fail("port " + std::to_string(p) + " offered " + describe(ports[p].offer) + " for " + std::to_string(timeout) +
+           " cycles without taking it");
     const auto& outstanding = ports[p].outstanding;
     if (outstanding.empty()) continue;
     for (const auto& granted : outstanding)
