@@ -1015,7 +1015,7 @@ and route was not run. The cases that held are:
      - The table gives 0 to 6 and 9 to 15 for hash maps and 0 to 3, 5, 6
        and 9 to 15 for array maps.
      - ``make docs`` and a reading of the table against ``op_ok``
-     - open
+     - fixed in the documents, ``make docs`` passes
    * - J2
      - The engine test notes of ``doc/spec/verification.rst`` (*Not
        covered*) say that the stimulus of ``make engine-lockstep`` still
@@ -1032,7 +1032,9 @@ and route was not run. The cases that held are:
        leaves codes 9 to 15 on hash and array maps to the model replay of
        the engine tests and to ``alu-proof``.
      - ``make engine-lockstep``
-     - open
+     - fixed. The verification notes and the README say so, and the README
+       says that ``NEW_CODES=1`` has not been run against a reference with
+       the codes
    * - J3
      - The requirements say that the second release grows the bank ALUs
        by under a tenth. ``runs/bank_alu.md`` measures the whole bank
@@ -1056,7 +1058,8 @@ and route was not run. The cases that held are:
        beside it. If the ALU alone is meant, the target is missed and is
        listed among the known issues.
      - The area table of ``runs/bank_alu.md``
-     - open
+     - fixed in the documents. The record gives each reading, and the README
+       lists the growth of the ALU's own logic among the known issues
    * - J4
      - The *Atomic ALU* section of ``doc/spec/bank.rst`` says that every
        atomic code but a failed compare-exchange writes. A fetch-add or any
@@ -1069,7 +1072,7 @@ and route was not run. The cases that held are:
      - The sentence reads "every atomic code that finds its entry, except
        a failed compare-exchange, writes".
      - ``make alu-proof`` (``write_matches``)
-     - open
+     - fixed in the documents, ``make alu-proof`` passes
    * - J5
      - The second release must close the image again on the same pins and
        prove it against the extended model. At ``cb8e246`` ``make synth``

@@ -35,7 +35,8 @@ nextpnr-ecp5 0.11, Verilator 5.046, Icarus Verilog 13, g++ 12 and Python 3.
 | `make ci` | lint, the check of the elaborated image for unknown constants, pin check, documents, model tests, engine tests, the engine lockstep check, unit tests, host and trace tests, sequencer tests, top-level tests, four-state run, synthesis and pack, planted bugs, the checks of the place-and-route report on small blocks |
 | `make engine-rates` | full-length engine rate runs (1,000,000 calls each) |
 | `make engine-equiv` | ASIC against FPGA wrapper sides, cycle for cycle |
-| `make engine-lockstep` | the engine against the RTL of a reference commit (`REF`, default de4fbfb), every output in every cycle (in CI) |
+| `make engine-lockstep` | the engine against the RTL of a reference commit (`REF`, default 653b284), every output field in every cycle (in CI) |
+| `make alu-proof`, `make alu-proof-planted` | the SymbiYosys proof of `bank_alu` against the specification, and the same proof on six planted faults (in CI) |
 | `make coverage` | line coverage of the RTL over the CI simulations |
 | `make top-full` | longer top-level runs |
 | `make model` | Murphi protocol models (needs Debian's `rumur`, which `make deps` installs) |
@@ -62,22 +63,64 @@ netlist, placements and reports as the `make full` of d002551
 `bash .ci/run` passes at 8aa8683, after which only documents changed up to
 the release (see *What has run*).
 
-The commits after release 1.0 add `make engine-lockstep`, close review rows
-I1, I2, I4 and I5, and register the bank's chain match one cycle ahead of
-the accept cycle (`runs/bank_accept.md`). The engine runs cycle for cycle as
-at de4fbfb (`make engine-lockstep`, six seeds of about 152,000 cycles). These
-commits have not been placed and routed at full size, and the figures of
-the tables below are those of the release. `make synth` at 98d8370, whose
-RTL is that of the head, gives 59,254 LUTs, 46,517 flip-flops and 183 block
-RAMs (346 LUTs and 64 flip-flops more than the release).
+### Second release
+
+The second release adds and, or, xor, fetch-and, fetch-or, fetch-xor and
+exchange (codes 9 to 15) to the bank ALUs, and gives every request port a
+bounded wait. Release 2.0 is not cut, because its image has not been closed
+at full size again (*Closure and size* below). What has landed since release
+1.0:
+
+- The codes follow the BPF Instruction Set Architecture (ISA) standard,
+  section 5.3 (Atomic Operations), as `doc/specification.rst` (*Atomic
+  codes*) sets out. The reference model has them, and its unit tests check
+  every code on every map type against typed-in values (`make model-test`,
+  33 tests).
+- The bank's execute decisions are in `bank_alu`, a combinational block. The
+  logic codes take one LUT level beside the adder, and the forwarding loop is
+  9 and 8 LUT levels on banks 0 and 1 against 12 at release 1.0
+  (`runs/bank_alu.md`). `make alu-proof` proves it equal to a function
+  written from the specification for every code and every 64-bit operand, at
+  depth 1, which is complete because the block has no state. The same proof
+  fails on each of six planted faults (`make alu-proof-planted`).
+- The Murphi bank pipeline model has every code kind on two-bit values and
+  covers all 49 pairs of a predecessor in write-back and a follower. With the
+  forwarding of codes 9 to 15 switched off it gives a counterexample, which
+  the engine test `murphi_bank_code_forward` replays.
+- Right after the ALU change (99ad672) `make engine-lockstep` against
+  de4fbfb passed on six seeds with a stimulus that holds none of codes 9 to
+  15, so every existing code kept its cycle timing. The lockstep stimulus now
+  programs all sixteen maps, rewrites map 7 and compares every output field
+  in every cycle.
+- A packet port wins its pipeline at most three times in a row while a
+  sequencer port of its group waits. From a port's first offer to its
+  acceptance the other ports of its group get at most 2 calls accepted
+  (packet port) or 12 (sequencer port), which `port_wait` checks with one port
+  of each kind offering into a saturated bank (`runs/port_wait.md`). This
+  changes cycles on purpose, so the lockstep reference moved to 653b284.
+- The engine tests, `make top-test` and `make top-full` run every new code:
+  sequencer programs, host calls through the bridge, the trace window's rows,
+  and contention from all sixteen ports on one entry with commit-order replay
+  (`contention_codes` in the engine bench, `hot_flow_atomics` through the
+  pins). The netlist smoke test makes 12 host calls of the new codes and reads
+  their window rows. New tests also cover the trace backlog behind a hot
+  key, a sequencer launch that meets a frame, the window's arm and disarm
+  boundaries, and the trace ring and reset rules of review rows F3 and F4.
+- The RGMII receive delay is 6 steps, the balance point for the routed
+  data-pin delay (`doc/spec/packet_path.rst`), and each speed bridge's block
+  RAMs are fixed at the end of RAM row 46 beside the port's pins
+  (`runs/bridge_sites.md`).
+- Review rows J1 to J5 (`doc/design_review.rst`) cover the new codes.
+
+The targets below give both releases' figures. A row's run names its commit.
 
 ### Targets of the requirements
 
 | Target | Measured | Run | Met |
 |---|---|---|---|
-| Uniform hash keys, 30 % atomics, at least 0.9 calls a cycle | 2.065 calls a cycle | `make engine-rates` (1,000,000 calls) in `make full` at de4fbfb | yes, in simulation |
-| A quarter of all calls on one key, at least 0.5 calls a cycle | 1.800 calls a cycle | `make engine-rates` (1,000,000 calls) in `make full` at de4fbfb | yes, in simulation |
-| Uncontended lookup within 24 cycles | hash miss 17, four-level LPM 20 cycles from the first offer (15 and 18 from `req_ready`) | `make engine-test` (`r1_latency`) in `make full` at de4fbfb | yes, in simulation |
+| Uniform hash keys, 30 % atomics, at least 0.9 calls a cycle | 2.065 calls a cycle at release 1.0. With the atomics spread over all nine atomic codes and the bounded port wait, 2.063 | `make engine-rates` (1,000,000 calls) in `make full` at de4fbfb, and by hand at 2f5ca62 | yes, in simulation |
+| A quarter of all calls on one key, at least 0.5 calls a cycle | 1.800 calls a cycle at release 1.0. With the nine atomic codes mixed on the hot key and the bounded port wait, 1.784 | `make engine-rates` (1,000,000 calls) in `make full` at de4fbfb, and by hand at 2f5ca62 | yes, in simulation |
+| Uncontended lookup within 24 cycles | hash miss 17, four-level LPM 20 cycles from the first offer (15 and 18 from `req_ready`), at both commits | `make engine-test` (`r1_latency`) in `make full` at de4fbfb, and by hand at 2f5ca62 | yes, in simulation |
 | Results in issue order, bit for bit against the model | no mismatch in the engine runs, the 28 top-level runs of CI and the 29 longer runs | `make engine-test top-full` in `make full` at de4fbfb, `make top-test` in `bash .ci/run` at d002551 | yes, in simulation |
 | No frame dropped at minimum size | 1.488 Mframe/s a port on four ports, no bridge drop | `make top-test` (`min_rate`) in `bash .ci/run` at d002551 | yes, in simulation |
 | Every packet-path call in the trace | 900 of 900 records after an engine reset in mid-traffic, none dropped | `make top-test` (`trace_lossless`) in `bash .ci/run` at d002551 | yes, in simulation |
@@ -211,9 +254,16 @@ each.
   rgmii3_rxc is 125.33 MHz, only just over the target. The routed wire
   fills the middle of the die (42.3 of 64 general wires a tile on average
   at 8c7772b, `flow/wire_usage.py`), and router2 still stalls at about
-  26,000 overused wires (`runs/fifth_pnr.md`). The next step for the
-  routing is to carry a handle instead of the 264-bit call through the
-  request crossbar and the bank stage.
+  26,000 overused wires (`runs/fifth_pnr.md`). Carrying a handle instead
+  of the whole call through the request crossbar and the bank stage would
+  add wire, because the bank reads the key in its accept cycle and a
+  follower's operand one cycle later. The placed half-perimeter of the
+  current netlist puts the crossbar's six hops at 19 % of the design's,
+  mostly in the pair selects, and a compare beat for compare-exchange with
+  the digest kept beside the lanes would take out about 4 % of it
+  (`runs/handle_plan.md`, not built). Where the pipelines are placed
+  against the banks they feed looks as large a lever and has not been
+  tried.
 - The engine placed alone out of context reaches 49.17 to 52.48 MHz on
   three seeds at 2fb6f04 against the unit goal of 66.7 MHz. Its worst path
   is inside bank 7's accept cycle, from the bank stage through the bucket
@@ -236,23 +286,13 @@ each.
   routed more slowly, and are off too. Cells with a fixed site are left
   out of every region (review row I5). No committed test runs
   `flow/floorplan.py`.
-- Which block RAM sites near the engine are left free moves the placement
-  of the right-hand packet ports' receive logic. With the reorder stores on
-  sites 33 to 36 of rows 46 and 70, packet port 3's speed bridge RAMs went
-  to three rows far from its pins and the estimate of rgmii3_rxc fell to 84
-  to 91 MHz. The committed sites avoid that on seeds 4 and 5, but seed 3
-  still estimates rgmii2_rxc at 96.48 MHz and seed 2 rgmii3_rxc at 98.47
-  MHz after placement (`runs/fifth_pnr.md`).
-- On the routed seeds 4 and 5 of d002551 the data-pin routing into the
-  receive I/O cells is 0.10 ns, so the eight delay steps of `rgmii_rx` no
-  longer sit at the balance point of setup and hold (six would). Both
-  margins stay positive, 0.495 ns setup and 0.603 ns hold
-  (`doc/spec/packet_path.rst`).
-- The speed bridge RAMs of packet ports 2 and 3 sit at columns 33 to 42 of
-  row 46 and on row 22, some 85 columns from their pins at the right edge,
-  against the
-  floorplan's aim of keeping the bridges near their pins. Both receive
-  clocks still meet 125 MHz on seeds 4 and 5 (146.67 MHz and up).
+- The speed bridges' block RAMs are fixed beside their pins since 70b201d.
+  On three placed seeds this raised every receive clock estimate to 144 MHz
+  or more and the placed wirelength by 1.7 to 2.0 %. Taking the right end of
+  RAM row 22 instead pushed the trace store away from the SDRAM pins
+  (`runs/bridge_sites.md`). The receive delay of 6 steps rests on the data-pin
+  routing of 0.10 ns seen at d002551 (margins 0.545 ns setup and 0.553 ns
+  hold, `doc/spec/packet_path.rst`).
 - Router1 needed 6,001 s (b69b241) and about 11,000 s (475ff13) of routing
   for earlier netlists, 16,231 to 19,787 s for that of 8c7772b and 7,802
   to 12,754 s for that of de4fbfb (10,214 to 15,686 s for the same routes
@@ -267,22 +307,25 @@ each.
   register that the bus reads back, and save no logic there. Since release
   1.0 each copy has its own clock gate, opened by the write (review row
   I4). They take wire out of the FPGA image only.
-- The copy check compares each pipeline's read fields with the register
-  (review row I1). In four-state simulation it passes when the read index
-  itself is unknown, because an unknown value matches an unknown one under
-  `!==`.
+- The copy check (review row I1) requires a known read index and known
+  fields in four-state simulation in every cycle whose read the select
+  registers keep. In other cycles the index follows idle ports, and an
+  unknown index there is not reported.
 - `make top-xcheck` now fails on any log line with the word "error" or
   "fatal" (review row I2), so a harmless message with either word will
   fail it too. Icarus 13 crashed on a waiting task that writes an element
   of a module array through an output argument, which the four-state
   bench avoids.
-- `make engine-lockstep` compares the data fields of each output only
-  while its valid is high, runs the ASIC form only from an all-zero start,
-  and never rewrites the descriptor of map 7, programs maps 12 to 15 or
-  pulses the device reset alone. A planted fault in the key compare of
-  the accept cycle was caught by three of its six seeds. The reference
-  commit (`REF`, de4fbfb) must be moved on when a change alters a cycle on
-  purpose.
+- `make engine-lockstep` compares every field of every output in every
+  cycle on all sixteen maps, but runs the ASIC form only, from an all-zero
+  start in CI (the random start, `LOCKSTEP_START=random`, is outside CI), and
+  never pulses the device reset alone. Each map keeps its own words, so a
+  fault in the map-id part of the hash entry compare is not seen. Its
+  default stimulus holds none of codes 9 to 15 on hash or array maps.
+  `NEW_CODES=1` mixes them in but has not been run against a reference that
+  has them, so the new codes are checked against the model and the proof
+  only. The reference commit (`REF`, 653b284) must be moved on when a change
+  alters a cycle on purpose.
 - The copies' write port is a single-cycle `clk_eng` path from the host
   bridge's bus registers through the decode in `engine_regs` to all four
   pipelines. It meets 20 ns on seeds 4, 5 and 2 of de4fbfb, where the worst
@@ -300,10 +343,13 @@ each.
 - The key hash depends on the key only through two 32-bit XOR folds, so
   structured key sets can collide (the all-ones key hashes like the all-zeros
   key). The model shares the hash, so results still match.
-- Packet ports win arbitration at their pipeline without a bound on the
-  sequencers' wait. With a packet port offering every cycle into a saturated
-  bank, its three sequencer ports saw no ready for 6,000 cycles. At line
-  rate a packet port offers 0.09 calls a cycle, which the tests keep to.
+- The port wait bound is counted in calls of the other ports of a group. In
+  cycles it is 1 (packet port) and 15 (sequencer port) only while the route
+  register does not wait for the crossbar. Under a saturated bank the wait in
+  cycles follows the bank, and `port_wait` prints it but does not bound it.
+  The pipelines and request crossbar alone lost up to 7.8 MHz on one of five
+  seeds out of context (84.61 to 76.78 MHz, still above 66.7,
+  `runs/port_wait.md`).
 - The engine test of node reuse without a fence does not fail on the RTL,
   because a walk reads its next level at once and the reused node is written
   at least a round trip after the unlink. The R3 hazard is shown in the
@@ -365,8 +411,16 @@ each.
   115 us at line rate. An engine reset ends the trace run, so the host
   enables tracing again within the 512-cycle bank clear to keep the burst
   that follows. A run started while the port FIFOs still hold records of
-  the last run takes them. The lossless test covers the burst after an
-  engine reset, not the backlog behind a hot key.
+  the last run takes them.
+- A hot key alone builds no trace backlog. With sequencers 1 to 11 at full
+  rate on the packet counters, packet results took at most 26 cycles and no
+  port FIFO held more than 3 records, because a packet call wins its
+  pipeline. `hot_backlog` makes the sized backlog by holding the packet
+  results for 900 cycles through a probe, which no traffic can do. The FIFOs
+  then peak at 48 records against the specification's 108.
+- The trace readout wraps only at 2^24 words, because its burst counter is
+  21 bits for every store size. No test reads across the end of the
+  full-size store in one readout.
 - The fix that clears the SDRAM side's drop count when a run starts has no
   test, which would need a full stop-mode store (5.6 million records).
 - The RGMII budgets rest on nextpnr's clock network model, which gives the
@@ -427,8 +481,13 @@ each.
   the engine, and its planted fault in `contention` is also caught by
   `min_rate` and `host_sequencer`.
 - The trace window test compares idle lanes by their valid bit and stamps
-  by their steps. No test sees the arm and disarm boundary that the tap
-  register moved by one lane cycle (review row F5).
+  by their steps. The trace specification first gave lane cycle `t - 1` for
+  the last row after a disarm in cycle `t`. The design gives `t - 3`,
+  because the disarm takes priority over the row counter in its own cycle,
+  and the specification now says so (`window_disarm`, review row F5).
+- `launch_frame` was seen to fail on a generic fault (a sequencer seed bit),
+  not on one that only a launch meeting a frame would show. No such fault
+  was found.
 - `rx_reset_end` times the receive reset from the host link against a
   measured latency, so where inside a receive cycle it lands is not
   controlled. `readout_flush` and the host-call tests hold the readout
@@ -447,12 +506,14 @@ each.
   line, a transmit reset during the launch handshake, or a launch in the
   first cycle after a reset pulse. The bound of eight byte times after the
   reset in `transmit_reset` equals the measured latency.
-- The Murphi pipeline model runs at four slots where the RTL has eight,
-  with one-bit values, and leaves out inserts, deletes, updates, a full
-  bucket, misses, compare-exchange and array calls, and the walker's
-  internals. Neither model has a liveness property. The message model's
-  passing run takes 98 s with every hardware thread and runs past five
-  minutes with three.
+- The Murphi pipeline model runs at three or four slots where the RTL has
+  eight, with two-bit values and fixed operands, and leaves out inserts,
+  deletes, updates, a full bucket, misses, array calls and the walker's
+  internals. The runs with every code offer two keys at three slots without
+  the walker, or one key at four slots with it. The start-rule and wait-limit
+  cases are reached with fetch-add and lookup only. Neither model has a
+  liveness property. The message model's passing run takes 86 to 98 s with
+  every hardware thread and runs past five minutes with two or three.
 - The netlist smoke test checks function only, in two-state Verilator, on
   behavioural models of the block RAMs, PLL, DDR cells and delay lines
   written for the testbench. It covers short frames, host calls and a trace
@@ -461,6 +522,24 @@ each.
 - The engine test `descriptor_window` fails and is left out of the CI set.
   It writes a descriptor while a call of the map is offered, which review
   row E3 forbids. It stays as the record of that case.
-- Review rows F3 and F4 (trace ring-mode rule, counts after an engine reset)
-  are fixed in the documents without a test.
+- The ALU proof covers `bank_alu` alone. The lane select in front of it,
+  the write-back register behind it and how `found` and `hit_way` are chosen
+  are covered by the engine tests and the Murphi model, not by a proof. Its
+  way outputs are not checked on array calls, which the bank ignores. A
+  fetch code that returns the new value cannot be planted in `bank_alu`,
+  whose result is `current` or 0, so the nearest fault planted is a fetch
+  code that returns 0.
+- No test can see that an atomic code writes its entry when the value does
+  not change, as the specification says it does. A sequencer's compare field
+  is always zero, so its compare-exchanges almost always fail.
+- The four packet ports' counter fetch-adds never land on one entry, because
+  the counter index is four times the port plus the class and an array's
+  bank comes from the index's low bits. The sixteen-port contention through
+  the pins therefore runs on the flow entry that all four ports look up
+  (`hot_flow_atomics`), where the packet calls are lookups.
+- The bank ALU's own decision logic grows by much more than a tenth with the
+  new codes. The requirements' figure of under a tenth is met on the bank
+  controller with its ALU, the unit of their resource table: 6.2 and 5.7 %
+  for the ALU change on banks 0 and 1 synthesized alone (`runs/bank_alu.md`,
+  review row J3).
 - The lines that no test runs are listed in `doc/spec/verification.rst`.
