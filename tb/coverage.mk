@@ -47,7 +47,7 @@ coverage-engine: $(COVERAGE)/engine/Vmap_engine
 $(COVERAGE)/top/Vtop_harness: $(TOP_TB_DEPENDS) $(COVERAGE_DEPENDS)
 	@mkdir -p $(@D)
 	$(TOP_VERILATOR) --coverage-line -DCOVERAGE_TOP=top_harness --Mdir $(@D) $(TOP_TB_RTL) \
-		tb/models/sdram_model.sv tb/top/top_harness.sv tb/top/host_probe.sv tb/top/engine_probe.sv tb/top/readout_probe.sv \
+		tb/models/sdram_model.sv tb/top/top_harness.sv tb/top/host_probe.sv tb/top/engine_probe.sv tb/top/readout_probe.sv tb/top/boundary_probe.sv \
 		$(COVERAGE_SHIM) \
 		$(TOP_TB_SOURCES) $(COVERAGE_SHIM_CPP) \
 		$(abspath build/model/libmapmodel.a) > $(@D)/build.log
