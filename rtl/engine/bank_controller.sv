@@ -430,7 +430,7 @@ module bank_controller
   // COMPARE ON ARRIVAL
   // Each word is compared as it leaves the macro, so capture keeps one view instead of four words. Port A
   // always carries the lower way when both ports land, so a hit on A wins.
-  logic reader_array, entry_a, entry_b, hit_new, take_word, take_a;
+  logic reader_array, entry_a, entry_b, way_enable, value_enable, take_a;
   (* keep *) logic hit_a, hit_b;
 
   assign reader_array = reader_call.kind == KIND_ARRAY;
@@ -456,9 +456,22 @@ module bank_controller
   assign entry_b = arrive_b && !reader_array && rdata_b[WORD_VALID_BIT] && rdata_b[WORD_MAP_LSB +: 4] == reader_call.map;
   assign hit_a   = entry_a && key_half_a == 2'b11;
   assign hit_b   = entry_b && key_half_b == 2'b11;
-  assign hit_new   = (hit_a || hit_b) && (arrive_first || !capture_hit);
-  assign take_word = arrive_valid && (reader_array || hit_new);
-  assign take_a    = reader_array || hit_a;
+  // The enable of the value bits is one LUT level behind the hits. Its other terms, the bank enable among
+  // them, go into two kept nets first. Left to synthesis, the hits entered the bank enable's cone at its
+  // bottom, four LUT levels from the flops, and with the kept nets alone synthesis still spent three levels
+  // on take_array | take_open & (hit_a | hit_b), so the FPGA form instantiates that LUT4 (INIT EEEA).
+  (* keep *) logic take_array, take_open;
+
+  assign take_array = bank_enable && arrive_valid && reader_array;
+  assign take_open  = bank_enable && arrive_valid && (arrive_first || !capture_hit);
+  assign way_enable = take_open && (hit_a || hit_b);
+  assign take_a     = reader_array || hit_a;
+
+`ifdef FPGA_MACROS
+  LUT4 #(.INIT(16'hEEEA)) value_enable_lut (.A(take_array), .B(take_open), .C(hit_a), .D(hit_b), .Z(value_enable));
+`else
+  assign value_enable = take_array || way_enable;
+`endif
 
   assign capture_move = capture_valid && capture_complete && (!select_valid || !follow_any);
   assign bad_load     = bad_wait != 8'd0 && (!select_valid || !follow_any) && !capture_move;
@@ -754,17 +767,17 @@ module bank_controller
       end
   end
 
-  always_ff @(posedge bank_clk)
+  always_ff @(posedge bank_clk) begin
+    if (way_enable)
+      capture_way <= hit_a ? arrive_index : arrive_b_index;
+    if (value_enable)
+      capture_word[63:0] <= take_a ? rdata_a[63:0] : rdata_b[63:0];
+
     if (bank_enable && arrive_valid) begin
       if (arrive_first)
         capture_hit <= hit_a || hit_b;
       else if (hit_a || hit_b)
         capture_hit <= 1'b1;
-      if (hit_new)
-        capture_way <= hit_a ? arrive_index : arrive_b_index;
-
-      if (take_word)
-        capture_word[63:0] <= take_a ? rdata_a[63:0] : rdata_b[63:0];
 
       // An array has only a first arrival. Above the value a hash view holds the call's own key and map, so
       // these bits never wait for the compare.
@@ -779,6 +792,7 @@ module bank_controller
         end
       end
     end
+  end
 
   always_ff @(posedge bank_clk)
     if (bank_enable && arrive_valid && arrive_first)
