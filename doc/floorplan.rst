@@ -142,6 +142,11 @@ default the script fixes the bank and lane block RAM sites alone, because
 the engine with bank regions routed more slowly than without them, and no
 whole image has yet been routed with the shell regions.
 
+With ``FLOORPLAN_BANK_REGIONS=alone`` the engine placed alone gets bank
+regions that hold only the bank controller and the bank stage, in bands
+three rows wider on each side (rows 74 to 93, 58 to 79 and 34 to 58). The
+whole image ignores this setting. Its runs are in ``runs/engine_alone.md``.
+
 .. list-table:: Bank regions (tiles, inclusive)
    :header-rows: 1
 

@@ -94,17 +94,34 @@ for port, (row, first) in BRIDGE_PLAN.items():
         fixed_sites.add(site[2])
     print(f"floorplan: packet port {port} bridge on row {row}, sites {first} to {first + 3}")
 
+# The engine placed alone has no shell and no engine prefix.
+engine_alone = True
+for name, _ in ctx.cells:
+    if name.startswith("engine."):
+        engine_alone = False
+        break
+
 # BANK REGIONS
 # A bank's logic stays in a band around its run of RAM sites. The band of a
 # row 82 bank reaches the bottom edge, and a row 70 bank takes the rows
-# between 61 and 76. The request crossbar's bank input register and the
-# return crossbar's bank stage of each bank go with the bank, so the long
-# wires of the engine run between registers of the crossbars.
-# They are off unless FLOORPLAN_BANK_REGIONS=1, because with them the engine
-# placed alone routed more slowly than with free banks (runs/engine_floorplan.md).
+# between 61 and 76. With FLOORPLAN_BANK_REGIONS=1 the request crossbar's bank
+# input register and the return crossbar's bank stage of each bank go with
+# the bank as well, which routed more slowly than free banks
+# (runs/engine_floorplan.md). With FLOORPLAN_BANK_REGIONS=alone the engine
+# placed alone gets regions that hold the bank's own cells only (controller
+# and bank stage), in bands three rows wider on each side that overlap their
+# neighbours, so that no region is much more than half full. This kept every
+# bank path under 15 ns, but the return crossbar's round robin then crossed
+# the die and set a lower Fmax than without regions (runs/engine_alone.md).
 BANK_BANDS = {82: (77, 93), 70: (61, 76), 46: (37, 55)}
+ALONE_BANDS = {82: (74, 93), 70: (58, 79), 46: (34, 58)}
 BANK_MARGIN = 4
-bank_regions = os.environ.get("FLOORPLAN_BANK_REGIONS", "0") == "1"
+bank_setting = os.environ.get("FLOORPLAN_BANK_REGIONS", "0")
+if bank_setting == "alone" and not engine_alone:
+    print("floorplan: FLOORPLAN_BANK_REGIONS=alone applies to the engine placed alone, no bank regions")
+bank_regions = bank_setting == "1" or (bank_setting == "alone" and engine_alone)
+crossbar_regions = bank_setting == "1"
+bands = BANK_BANDS if crossbar_regions else ALONE_BANDS
 
 PLACEABLE = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD"}
 boxes = {}
@@ -113,7 +130,7 @@ for bank, (row, first) in PLAN.items():
         break
     left = rows[row][first][0] - BANK_MARGIN
     right = rows[row][first + 14][0] + BANK_MARGIN
-    boxes[f"bank{bank}"] = (max(left, 2), BANK_BANDS[row][0], min(right, 124), BANK_BANDS[row][1])
+    boxes[f"bank{bank}"] = (max(left, 2), bands[row][0], min(right, 124), bands[row][1])
 
 # Cells of the crossbars that belong to one bank are told apart by the bank
 # cells on their nets, because the flattened names of the bank input
@@ -133,7 +150,7 @@ for name, cell in ctx.cells:
 
 unresolved = 0
 for name, cell in ctx.cells:
-    if cell.type not in PLACEABLE or not CROSSBAR_BANK.match(name) or not bank_regions:
+    if cell.type not in PLACEABLE or not CROSSBAR_BANK.match(name) or not crossbar_regions:
         continue
     near = set()
     for _, port in cell.ports:
@@ -143,7 +160,7 @@ for name, cell in ctx.cells:
         owner[name] = near.pop()
     else:
         unresolved += 1
-if bank_regions:
+if crossbar_regions:
     print(f"floorplan: {unresolved} crossbar cells with no single bank left unconstrained")
 
 # UNIT REGIONS
@@ -207,13 +224,7 @@ for bel in ctx.getBels():
     if inside:
         union[kind] = union.get(kind, 0) + 1
 
-# The engine placed alone has no shell and no engine prefix, so the regions of
-# the whole image stay empty there.
-engine_alone = True
-for name, _ in ctx.cells:
-    if name.startswith("engine."):
-        engine_alone = False
-        break
+# The regions of the whole image stay empty in the engine placed alone.
 for region, box in boxes.items():
     if not members[region]:
         if engine_alone and region in WHOLE_IMAGE:
