@@ -121,13 +121,13 @@ The targets below give both releases' figures. A row's run names its commit.
 | Uniform hash keys, 30 % atomics, at least 0.9 calls a cycle | 2.065 calls a cycle at release 1.0. With the atomics spread over all nine atomic codes and the bounded port wait, 2.063 | `make engine-rates` (1,000,000 calls) in `make full` at de4fbfb, and by hand at 2f5ca62 | yes, in simulation |
 | A quarter of all calls on one key, at least 0.5 calls a cycle | 1.800 calls a cycle at release 1.0. With the nine atomic codes mixed on the hot key and the bounded port wait, 1.784 | `make engine-rates` (1,000,000 calls) in `make full` at de4fbfb, and by hand at 2f5ca62 | yes, in simulation |
 | Uncontended lookup within 24 cycles | hash miss 17, four-level LPM 20 cycles from the first offer (15 and 18 from `req_ready`), at both commits | `make engine-test` (`r1_latency`) in `make full` at de4fbfb, and by hand at 2f5ca62 | yes, in simulation |
-| Results in issue order, bit for bit against the model | no mismatch in the engine runs, the 28 top-level runs of CI and the 29 longer runs | `make engine-test top-full` in `make full` at de4fbfb, `make top-test` in `bash .ci/run` at d002551 | yes, in simulation |
-| No frame dropped at minimum size | 1.488 Mframe/s a port on four ports, no bridge drop | `make top-test` (`min_rate`) in `bash .ci/run` at d002551 | yes, in simulation |
-| Every packet-path call in the trace | 900 of 900 records after an engine reset in mid-traffic, none dropped | `make top-test` (`trace_lossless`) in `bash .ci/run` at d002551 | yes, in simulation |
-| About 55,000 LUTs and 142 block RAMs | 58,908 LUTs and 183 block RAMs | `make synth` in `make full` at de4fbfb | over the estimates, see *Resources* |
+| Results in issue order, bit for bit against the model | release 1.0: no mismatch in the engine runs, the 28 top-level runs of CI and the 29 longer runs. Second release: no mismatch in the 32 engine runs and 37 top-level runs of CI and the 38 longer top-level runs, every new code included | `make engine-test top-full` in `make full` at de4fbfb, `make top-test` in `bash .ci/run` at d002551; `bash .ci/run` and `make top-full` at c122c50 | yes, in simulation |
+| No frame dropped at minimum size | 1.488 Mframe/s a port on four ports, no bridge drop, at both releases' RTL | `make top-test` (`min_rate`) in `bash .ci/run` at d002551 and at c122c50 | yes, in simulation |
+| Every packet-path call in the trace | 900 of 900 records after an engine reset in mid-traffic, none dropped, at both releases' RTL | `make top-test` (`trace_lossless`) in `bash .ci/run` at d002551 and at c122c50 | yes, in simulation |
+| About 55,000 LUTs and 142 block RAMs | 58,908 LUTs and 183 block RAMs at release 1.0, 60,074 LUTs and 183 block RAMs with the new codes | `make synth` in `make full` at de4fbfb, and by hand at c122c50 | over the estimates, see *Resources* |
 | Closed at full size, every clock met on the committed seed and one other | all four seeds routed within the flow's limit (7,802 to 12,754 s of routing). The committed seed 4 and seeds 5 and 2 pass every section of the report: clk_eng 51.46, 51.13 and 51.19 MHz, clk_sdram 119.36 and up, clk_tx 165.37 and up, receive clocks 125.33 and up, usb_clkout 90.06 and up, hold met. Seed 3 misses clk_eng at 48.66 MHz. The bitstream packs from seed 4 | `make pnr-all` and `make bitstream` in `make full` at de4fbfb, `runs/release_1.0.md` | yes, by the requirements' rule and the release rule |
-| Line coverage of at least 90 % | 98.7 % (2,833 of 2,870 lines) | `make coverage` in `make full` at de4fbfb | yes |
-| Smoke test on the synthesized netlist | 87 host calls and 84 trace records through the pins match the model | `make netlist-smoke` in `make full` at de4fbfb | yes |
+| Line coverage of at least 90 % | 98.7 % (2,833 of 2,870 lines) at release 1.0, 98.7 % (2,863 of 2,900) with every line of `bank_alu` covered | `make coverage` in `make full` at de4fbfb, and by hand at c122c50 | yes |
+| Smoke test on the synthesized netlist | 87 host calls and 84 trace records at release 1.0. With the new codes, 99 host calls (12 of codes 9 to 15), 84 trace records and 12 window rows through the pins match the model | `make netlist-smoke` in `make full` at de4fbfb, and by hand at c122c50 | yes |
 
 `make pnr-all` at de4fbfb routed all four seeds within the flow's limit of
 14,400 s a seed. The reports of seeds 4, 5 and 2 pass every section: every
@@ -186,6 +186,17 @@ but clk_eng, on bank 2's accept cycle (20.55 ns). Seed 2 finished about
   for release 1.0), and the bitstream from the committed seed (`make
   bitstream` at de4fbfb).
 - The planted-bug table (`make planted-bugs`).
+- For the second release, at c122c50: `bash .ci/run` in a fresh clone with
+  an empty HOME, 206 passed, 0 failed, in 11 minutes beside a
+  place-and-route run; `make top-full`, 38 passed, 0 failed; `make
+  coverage`; `make synth` and `make netlist-smoke`; `make engine-rates`
+  (at 2f5ca62, same RTL). `make engine-lockstep` against de4fbfb at
+  99ad672 (six seeds, 150,061 to 154,632 cycles). `make -k model` with two
+  threads at dcba82a, whose models the head keeps: every bank pipeline run
+  passes or gives its counterexample (the runs with every code take 117 and
+  91 s), and the message model's passing run went past five minutes, as it
+  does with fewer than all threads (`doc/spec/protocol_models.rst`). `make
+  pnr-all` at 70b201d (`runs/sixth_pnr.md`).
 - `bash .ci/run` in a fresh clone with an empty HOME at commit d002551:
   171 passed, 0 failed, in 16 minutes on this machine beside the
   synthesis and simulations of a `make full`, and again at 8aa8683, after
@@ -264,20 +275,16 @@ each.
   (`runs/handle_plan.md`, not built). Where the pipelines are placed
   against the banks they feed looks as large a lever and has not been
   tried.
-- The engine placed alone out of context reaches 49.17 to 52.48 MHz on
-  three seeds at 2fb6f04 against the unit goal of 66.7 MHz. Its worst path
-  is inside bank 7's accept cycle, from the bank stage through the bucket
-  compare and the key compare to the bank enable, about 20 ns with 16 to
-  17 ns of routing (`runs/engine_floorplan.md`). Since release 1.0 the
-  bank registers its chain match one cycle ahead with a bypass, cycle for
-  cycle as before, and the engine alone on seed 1 goes from 53.34 to
-  57.22 MHz, still short of 66.7 MHz and still limited by bank 7's accept
-  cycle, 17.48 ns with 14.38 ns of routing (`runs/bank_accept.md`). The
-  change has not been placed and routed in the full image, so its effect
-  on bank 2's routed path there is not known. The engine alone took
-  2,020 s of routing against 1,455 s before it, on one seed, so the change
-  may lengthen the routing of the image, whose seed 2 already ends within
-  about 740 s of the flow's limit.
+- The engine placed alone out of context misses its unit goal of 66.7 MHz.
+  At 70b201d, with the new bank ALU, it reaches 64.13 and 64.42 MHz on seeds
+  1 and 2 (57.22 MHz on seed 1 at 7310dd0), limited by bank 1's key compare
+  as words leave the block RAM, no longer by the accept cycle. Three
+  attempts (`runs/engine_alone.md`) shortened the accept and arrival paths
+  and gave 66.22 MHz at best on one seed and 63.47 to 63.74 MHz on the
+  others, where the return crossbar's lane round robin (about 13.5 ns of
+  routing) or bank 0's walker path set the limit. Their RTL is held back
+  from the main line until the bank pipeline model follows it. The next
+  step is the return crossbar's grant.
 - The shell regions of the floorplan (`FLOORPLAN_SHELL_REGIONS=1`), which
   keep the sequencers, trace store, bridge and packet ports near their pins,
   stalled the static placer's strict legalisation for more than fifteen
