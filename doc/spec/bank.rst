@@ -88,11 +88,12 @@ bad) and a first state.
      - in the reader, capture or select register, or a follower
      - it executes
    * - park new
-     - chained in the last cycle, entry compare registered
+     - chained in the last cycle, entry compare registered, or a follower
+       accepted at once in its execute cycle
      - always, after one cycle: as pipe (a follower) if the predecessor
        executes in that cycle and the entry is the same, as read wait if the
        predecessor is in write-back and the entry differs, and otherwise as
-       park same or park other
+       park same or park other (a follower accepted at once is freed)
    * - park same
      - same map and key (array: same word) as its chain predecessor
      - the predecessor executes, then it becomes pipe as a follower
@@ -203,8 +204,10 @@ The register runs on the ungated clock, like the bank stage, so it sees every
 edge at which ``in_call`` can change. While the bank's gate is off no slot is
 used and none is taken, so the register loads zero, as the compare gives.
 
-A bucket has at most one tail, so ``chain_match`` is zero or one-hot and the
-tail is an OR of its bits. The testbench stops when ``chain_match`` differs
+A bucket has at most one tail, so ``chain_match`` is zero or one-hot. The
+tail's slot number (an OR of the one-hot bits) and a hit flag (any bit set)
+are formed from the same next value and registered beside it, so the read of
+the entry copy at the tail starts at a flop. The testbench stops when ``chain_match`` differs
 from the compare above on any slot while ``in_valid`` is high, when two of
 its bits are set, when a walk result frees a tail, or when an executing
 tail's word lies outside its slot's bucket (the reader's start rule reads
@@ -227,8 +230,12 @@ most one call is parked as new.
   ``forwarded`` set. Back-to-back atomics on one entry therefore execute one
   a cycle.
 - If the predecessor executes in the cycle in which the follower is
-  accepted and the entry compare finds the same entry, the follower is
-  written straight into the pipe state and executes in the next cycle.
+  accepted and the entry compare finds the same entry, the follower executes
+  in the next cycle. Its slot is written as park new all the same, so the
+  entry compare drives only the follower register and not the slot states.
+  In its execute cycle park new is read only for slots whose predecessor
+  executes, which this slot's predecessor no longer does, and the slot is
+  freed at the end of that cycle.
 - A call with another key (park other) becomes ready to read in the cycle
   after its predecessor's write-back cycle, so its first read is issued at
   least one cycle after the write. The reader never meets a write of its own
@@ -289,6 +296,13 @@ its words from the fields copy at the issuing slot. When it starts a call it
 registers the call's kind, map and word, which then move with the call into
 capture and select. The key that the words are compared with is read from
 the call table at the slot whose words land, so no stage holds a copy of it.
+The compare is built from 16-bit parts joined in two halves, all kept
+through synthesis. The hit of each port is the two halves and a term of
+valid bit and map. The enable of the capture value bits is a single LUT4 of
+the two hits and two kept terms that hold everything else (the bank enable,
+``arrive_valid``, the array case and the first-hit rule), and the FPGA form
+instantiates that LUT4. The enable is therefore three LUT levels behind the
+parts, where synthesis left to itself built seven.
 The reader starts no call in a cycle in which a parked call (park same or
 park new) of the executing call exists. No read port requires this, but the
 issue order, the reader wait limit and the measured latencies and rates all

@@ -223,7 +223,7 @@ module bank_controller
   // stage, so chain_match[s] equals slot_tail[s] && used[s] && slot_bucket[s] == in_bucket in every cycle
   // from the first edge after reset is asserted. While the gate is off no slot is used and none is taken.
   logic [7:0] chain_match, chain_next, tail_next, slot_taken, hold_match, load_match;
-  logic       accept, in_chain, chained;
+  logic       accept, in_chain, chained, chain_hit;
   logic [2:0] free_slot, tail;
 
   always_comb
@@ -242,8 +242,13 @@ module bank_controller
       chain_next[s] = tail_next[s] && (next_load ? load_match[s] : hold_match[s]);
     end
 
-  always_ff @(posedge clk)
+  // The tail number and the hit flag are registered beside the match, so the call table read at the tail
+  // starts at a flop. A bucket has at most one tail, so the number is an OR of the one-hot bits.
+  always_ff @(posedge clk) begin
     chain_match <= chain_next;
+    chain_hit   <= chain_next != 8'd0;
+    tail        <= {|(chain_next & 8'hF0), |(chain_next & 8'hCC), |(chain_next & 8'hAA)};
+  end
 
   // ACCEPT AND HAZARD CHECK
   // A new call is compared with its chain predecessor in the accept cycle, with the fields read from the
@@ -277,9 +282,7 @@ module bank_controller
       endcase
     in_chain = in_kind == KIND_HASH || in_kind == KIND_ARRAY;
 
-    // A bucket has one tail, so chain_match is zero or one-hot
-    chained = in_chain && chain_match != 8'd0;
-    tail    = {|(chain_match & 8'hF0), |(chain_match & 8'hCC), |(chain_match & 8'hAA)};
+    chained = in_chain && chain_hit;
 
     // The call and its predecessor share the bucket, so two array words differ at most in bits 1:0
     entry_same  = pred_entry.kind == in_kind && pred_entry.map == in_map
@@ -292,12 +295,13 @@ module bank_controller
                 && !(select_valid && follow_any) && !walker_stalled && !reader_overdue;
     accept = in_valid && in_ready;
 
+    // A follower accepted at once is written as park new all the same, which keeps the entry compare off the
+    // slot states. It executes in the next cycle, in which park new is read only for slots whose predecessor
+    // executes, and is then freed.
     if (in_kind == KIND_BAD)
       accept_state = SLOT_BAD_WAIT;
     else if (in_kind == KIND_WALK)
       accept_state = SLOT_WALK;
-    else if (follow_here)
-      accept_state = SLOT_PIPE;
     else if (!chained)
       accept_state = SLOT_READ_WAIT;
     else
@@ -426,7 +430,8 @@ module bank_controller
   // COMPARE ON ARRIVAL
   // Each word is compared as it leaves the macro, so capture keeps one view instead of four words. Port A
   // always carries the lower way when both ports land, so a hit on A wins.
-  logic reader_array, hit_a, hit_b, hit_new, take_word, take_a;
+  logic reader_array, entry_a, entry_b, way_enable, value_enable, take_a;
+  (* keep *) logic hit_a, hit_b;
 
   assign reader_array = reader_call.kind == KIND_ARRAY;
   // The key compares are kept in 16-bit parts. Left whole, synthesis folds each compare into the logic behind
@@ -439,13 +444,34 @@ module bank_controller
     assign key_part_b[i] = rdata_b[WORD_KEY_LSB + 16 * i +: 16] == reader_key[16 * i +: 16];
   end
 
-  assign hit_a = arrive_valid && !reader_array && rdata_a[WORD_VALID_BIT] && rdata_a[WORD_MAP_LSB +: 4] == reader_call.map
-                 && key_part_a == 8'hFF;
-  assign hit_b = arrive_b && !reader_array && rdata_b[WORD_VALID_BIT] && rdata_b[WORD_MAP_LSB +: 4] == reader_call.map
-                 && key_part_b == 8'hFF;
-  assign hit_new   = (hit_a || hit_b) && (arrive_first || !capture_hit);
-  assign take_word = arrive_valid && (reader_array || hit_new);
-  assign take_a    = reader_array || hit_a;
+  // The parts are joined in two kept halves, and the valid bit and map compare go in beside them, so each hit
+  // is two LUT levels behind the parts. Left to synthesis, the hits were merged into the take decision and
+  // the path to the capture enables was seven LUT levels behind the parts.
+  (* keep *) logic [1:0] key_half_a, key_half_b;
+
+  assign key_half_a = {&key_part_a[7:4], &key_part_a[3:0]};
+  assign key_half_b = {&key_part_b[7:4], &key_part_b[3:0]};
+
+  assign entry_a = arrive_valid && !reader_array && rdata_a[WORD_VALID_BIT] && rdata_a[WORD_MAP_LSB +: 4] == reader_call.map;
+  assign entry_b = arrive_b && !reader_array && rdata_b[WORD_VALID_BIT] && rdata_b[WORD_MAP_LSB +: 4] == reader_call.map;
+  assign hit_a   = entry_a && key_half_a == 2'b11;
+  assign hit_b   = entry_b && key_half_b == 2'b11;
+  // The enable of the value bits is one LUT level behind the hits. Its other terms, the bank enable among
+  // them, go into two kept nets first. Left to synthesis, the hits entered the bank enable's cone at its
+  // bottom, four LUT levels from the flops, and with the kept nets alone synthesis still spent three levels
+  // on take_array | take_open & (hit_a | hit_b), so the FPGA form instantiates that LUT4 (INIT EEEA).
+  (* keep *) logic take_array, take_open;
+
+  assign take_array = bank_enable && arrive_valid && reader_array;
+  assign take_open  = bank_enable && arrive_valid && (arrive_first || !capture_hit);
+  assign way_enable = take_open && (hit_a || hit_b);
+  assign take_a     = reader_array || hit_a;
+
+`ifdef FPGA_MACROS
+  LUT4 #(.INIT(16'hEEEA)) value_enable_lut (.A(take_array), .B(take_open), .C(hit_a), .D(hit_b), .Z(value_enable));
+`else
+  assign value_enable = take_array || way_enable;
+`endif
 
   assign capture_move = capture_valid && capture_complete && (!select_valid || !follow_any);
   assign bad_load     = bad_wait != 8'd0 && (!select_valid || !follow_any) && !capture_move;
@@ -741,17 +767,17 @@ module bank_controller
       end
   end
 
-  always_ff @(posedge bank_clk)
+  always_ff @(posedge bank_clk) begin
+    if (way_enable)
+      capture_way <= hit_a ? arrive_index : arrive_b_index;
+    if (value_enable)
+      capture_word[63:0] <= take_a ? rdata_a[63:0] : rdata_b[63:0];
+
     if (bank_enable && arrive_valid) begin
       if (arrive_first)
         capture_hit <= hit_a || hit_b;
       else if (hit_a || hit_b)
         capture_hit <= 1'b1;
-      if (hit_new)
-        capture_way <= hit_a ? arrive_index : arrive_b_index;
-
-      if (take_word)
-        capture_word[63:0] <= take_a ? rdata_a[63:0] : rdata_b[63:0];
 
       // An array has only a first arrival. Above the value a hash view holds the call's own key and map, so
       // these bits never wait for the compare.
@@ -766,6 +792,7 @@ module bank_controller
         end
       end
     end
+  end
 
   always_ff @(posedge bank_clk)
     if (bank_enable && arrive_valid && arrive_first)

@@ -1,7 +1,5 @@
 # Engine placed alone
 
-The RTL changes of attempts 1 and 3 (e4e3c7f, 31fb187) are held back from the main line: they were merged and then taken out again with their text in `doc/spec/bank.rst`, because the Murphi bank pipeline model still writes a follower accepted at once as pipe where that RTL writes park new, and the model must describe the bank as built. The floorplan option of attempt 2 stays (off by default). The figures below are those of the runs on the branch, based on 70b201d.
-
 ## Cause
 
 We placed and routed `map_engine` alone at 70b201d on seeds 1 and 2, one core each, side by side. Neither seed meets 66.7 MHz, and the accept cycle no longer sets the Fmax. Both runs are limited by bank 1's compare on arrival, from a block RAM output through the 16-bit key parts and the hit logic into the clock enable of the capture value bits. Seed 1:
