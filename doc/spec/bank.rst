@@ -88,11 +88,12 @@ bad) and a first state.
      - in the reader, capture or select register, or a follower
      - it executes
    * - park new
-     - chained in the last cycle, entry compare registered
+     - chained in the last cycle, entry compare registered, or a follower
+       accepted at once in its execute cycle
      - always, after one cycle: as pipe (a follower) if the predecessor
        executes in that cycle and the entry is the same, as read wait if the
        predecessor is in write-back and the entry differs, and otherwise as
-       park same or park other
+       park same or park other (a follower accepted at once is freed)
    * - park same
      - same map and key (array: same word) as its chain predecessor
      - the predecessor executes, then it becomes pipe as a follower
@@ -213,13 +214,13 @@ the executing slot's bit of ``chain_match`` in place of a compare with
 
 In the accept cycle the kind, map and key (array: word bits 1:0) of a
 chained call are compared with those of its predecessor, read from the entry
-copy of the call table at the tail that the chain match gives. Unless it
-follows at once (below), the call is parked as new with the result
-registered, and in the next cycle it becomes park same or park other. If the
-predecessor executes in that cycle and the entry is the same, the call
-becomes a follower at once. If the predecessor is in write-back and the entry
-differs, it becomes read wait at once. Acceptance is one call a cycle, so at
-most one call is parked as new.
+copy of the call table at the tail that the chain match gives. The call is
+parked as new with the result registered. In the next cycle it becomes park
+same or park other, unless it was accepted as a follower at once (below).
+If the predecessor executes in that cycle and the entry is the same, the
+call goes straight to pipe as a follower. If the predecessor is in write-back
+and the entry differs, it goes straight to read wait. Acceptance is one call a cycle,
+so at most one call is parked as new.
 
 - A follower (park same) executes in the cycle after its predecessor and
   takes the predecessor's word, way and valid bits from the write-back
@@ -227,8 +228,12 @@ most one call is parked as new.
   ``forwarded`` set. Back-to-back atomics on one entry therefore execute one
   a cycle.
 - If the predecessor executes in the cycle in which the follower is
-  accepted and the entry compare finds the same entry, the follower is
-  written straight into the pipe state and executes in the next cycle.
+  accepted and the entry compare finds the same entry, the follower executes
+  in the next cycle. Its slot is written as park new all the same, so the
+  entry compare drives only the follower register and not the slot states.
+  In its execute cycle park new is read only for slots whose predecessor
+  executes, which this slot's predecessor no longer does, and the slot is
+  freed at the end of that cycle.
 - A call with another key (park other) becomes ready to read in the cycle
   after its predecessor's write-back cycle, so its first read is issued at
   least one cycle after the write. The reader never meets a write of its own

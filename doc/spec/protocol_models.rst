@@ -160,7 +160,8 @@ logic does, and then loads the registers. The model holds the following.
      - state, predecessor, tail flag, key, op and kind of each slot, and the
        age of every pair of held slots
    * - entry compare
-     - the registered result of a call parked as new (``pending_same``)
+     - the registered result of a call parked as new (``pending_same``),
+       kept in the call's row
    * - reader
      - ``reader_active``, ``reader_slot``, ``reader_next``
    * - read data
@@ -238,7 +239,11 @@ select register waits behind a follower, while ``reader_overdue`` is set and
 while every slot is held. The output queue limit and a refused walker result
 only hold acceptance back, which the free choice of offers already covers.
 The bypasses are the follower's word from the write-back register and the
-follower accepted behind the executing call.
+follower accepted behind the executing call. As in the RTL, that follower is
+written as park new like any chained call and executes from park new in the
+next cycle, when its predecessor has left for write-back. Park new is read
+only for a slot whose predecessor executes, which this one's no longer does,
+and the slot is freed at the end of that cycle.
 
 For the forwarding check each call falls into one of seven kinds: lookup,
 fetch-add, logic (and, or, xor), fetch logic (fetch-and, fetch-or,
@@ -275,7 +280,13 @@ Checks
    * - ownership
      - Every register that holds a call holds one in the pipe state, every
        call in the pipe state is held by a register, and capture, select,
-       follower and read data never hold one call twice
+       follower and read data never hold one call twice. The one exception
+       is a follower accepted at once, which the follower register holds in
+       park new, with the entry compare set and the call in write-back as
+       its predecessor
+   * - ownership
+     - At most one call is parked as new, so the RTL's single
+       ``pending_same`` register suffices
    * - ownership
      - Read data never lands on a complete capture view that is not moving
        (the RTL's own check), and a follower never loses execute to the

@@ -50,7 +50,7 @@ type
     op: Op;
     pred: Slot;
     tail: boolean;
-    same: boolean;                   -- registered entry compare of a call parked as new
+    same: boolean;                   -- registered entry compare of a call parked as new (pending_same)
     older: array[Slot] of boolean;   -- accepted before this call, held pairs only
   end;
 
@@ -349,7 +349,10 @@ begin
       exec_slot := select_slot;
       exec_bad := select_bad;
     end;
-    assert old[exec_slot].state = PIPE "executing call is not in the pipe";
+    -- A follower accepted at once executes from park new, one cycle after its predecessor
+    assert old[exec_slot].state = PIPE |
+           exec_follower & old[exec_slot].state = PARK_NEW & wb_held & wb_held_slot = old[exec_slot].pred
+      "executing call is not in the pipe";
   end;
 
   -- hazard check of the offered call
@@ -371,10 +374,10 @@ begin
     entry_same := chained & old[tail].key = in_key;
     follow_here := ACCEPT_FOLLOW & chained & exec_valid & tail = exec_slot & entry_same;
 
+    -- A follower accepted at once is parked as new too, so the entry compare sets no slot state. It
+    -- executes in the next cycle, in which park new is read only for slots whose predecessor executes.
     if in_kind = BAD then
       accept_state := BAD_WAIT;
-    elsif follow_here then
-      accept_state := PIPE;
     elsif !chained then
       accept_state := READ_WAIT;
     else
@@ -759,7 +762,18 @@ invariant "pipeline registers hold calls in the pipe state"
   (arrive_valid -> slot[arrive_slot].state = PIPE) &
   (capture_valid -> slot[capture_slot].state = PIPE) &
   (select_valid -> slot[select_slot].state = PIPE) &
-  (follow_any -> slot[follow_slot].state = PIPE);
+  (follow_any -> slot[follow_slot].state = PIPE | slot[follow_slot].state = PARK_NEW);
+
+invariant "a follower in park new was accepted behind the call in write-back"
+  follow_any & slot[follow_slot].state = PARK_NEW ->
+  (slot[follow_slot].same & wb_valid & wb_slot = slot[follow_slot].pred & !used(slot[follow_slot].pred) &
+   wb_key = slot[follow_slot].key);
+
+-- The RTL keeps one pending_same register
+invariant "at most one call parked as new"
+  forall s: Slot do
+    slot[s].state = PARK_NEW -> forall j: Slot do j != s -> slot[j].state != PARK_NEW end
+  end;
 
 invariant "every call in the pipe state is in one pipeline register"
   forall s: Slot do
