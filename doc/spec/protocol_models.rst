@@ -349,7 +349,8 @@ and exchange, 11 by default) and ``ADD_OPERAND`` is the fetch-add operand.
 No run at full size ends within five minutes on 2 threads, so ``make model``
 runs two cut-down sets. The control runs offer fetch-add and lookup only,
 with ``ADD_OPERAND`` 2, so every word stays 0 or 2 and their state space is
-that of the earlier one-bit model, state for state. The code runs offer all
+that of the earlier one-bit model, except for the follower state described
+under *Results*. The code runs offer all
 11 ops, either on K0 and K1 at 3 slots without the walker
 (``bank_pipeline_codes``), or on K0 alone at 4 slots with the walker
 (``bank_pipeline_codes_one_key``).
@@ -384,30 +385,30 @@ The cases of the control runs hold fetch-adds and lookups only. The engine
 test offers a fetch-add of 1 where those runs add 2, which changes no cycle
 and no forwarded flag, the only things compared with the model.
 
-The trace of ``bank_pipeline_no_code_forward`` holds codes 9 to 15, and it is
-not an engine case. The engine test reads fetch-add, lookup and bad calls
-only, and stops on any other op with "unknown call". ``make model-cases``
-writes the replay to ``build/murphi/murphi_bank_code_forward.txt`` instead,
-with each op named with its operands as in the table above (``and_1``,
-``or_2``, ``cmpxchg_0_2``). To run it the test must read these names into
-calls of their codes with those operands, compare fields included, and give
-a fetch-add of such a case the operand 1. The case could then move to
-``tests/cases``.
+The trace of ``bank_pipeline_no_code_forward`` holds codes 9 to 15. Its case
+names each op with its operands as in the table above (``and_1``, ``or_2``,
+``cmpxchg_0_2``), and the engine test reads these names into calls of their
+codes with those operands, compare fields included. A fetch-add there adds 1
+as well.
 
 Three more cases (``murphi_bank_random_1`` to ``_3``) replay random offers
 instead of a trace, 40 to 60 calls of every kind on K0 to K3 with same-key
 runs. They hold no counterexample and check the model against the RTL beyond
-the traces. All nine cases run in the CI set of ``make engine-test``, and in
-all nine the RTL matched the model in every cycle.
+the traces. All ten cases run in the CI set of ``make engine-test``, and in
+all ten the RTL matched the model in every cycle. So did the seven other
+traces that ``make model-cases`` gave on the present model (see
+*Counterexamples*), each run once on the engine.
 
 Results
 ~~~~~~~
 
-All figures come from one run of ``MURPHI_THREADS=2 make -k model`` (rumur
-2025.02.02, verifiers built with ``cc -O2 -mcx16``, 2 threads). The control
-sizes are fetch-add and lookup only, with a fetch-add operand of 2. The state
-counts of runs that stop on an error depend on thread timing. Logs and traces
-are written to ``build/murphi``.
+All figures come from ``MURPHI_THREADS=2 make -k model`` (rumur 2025.02.02,
+verifiers built with ``cc -O2 -mcx16``, 2 threads). The bank pipeline rows
+come from a run of the bank pipeline targets alone on the model that writes a
+follower accepted at once as park new, and the message rows from an earlier
+run of the whole set. The control sizes are fetch-add and lookup only, with a
+fetch-add operand of 2. The state counts of runs that stop on an error depend
+on thread timing. Logs and traces are written to ``build/murphi``.
 
 .. list-table::
    :header-rows: 1
@@ -440,62 +441,72 @@ are written to ``build/murphi``.
    * - ``bank_pipeline``
      - control sizes
      - no error, 49 covers
-     - 2,087,400
-     - 160 s
+     - 2,097,960
+     - 211 s
    * - ``bank_pipeline_no_follower_wait``
      - ``WAIT_FOR_FOLLOWER``, control sizes
      - no error, 49 covers
-     - 2,126,760
-     - 174 s
+     - 2,142,056
+     - 177 s
    * - ``bank_pipeline_no_priority``
      - ``FOLLOWER_PRIORITY``, ``WALKER_READS``, control sizes
      - same-key follower missed the write-back register
-     - 10,141
-     - 1 s
+     - 6,471
+     - 0 s
    * - ``bank_pipeline_no_accept_stall``
      - ``ACCEPT_STALL``, ``WALKER_READS``, control sizes
      - select register starved by a same-key chain
-     - 98,193
+     - 98,145
      - 3 s
    * - ``bank_pipeline_no_accept_follow``
      - ``ACCEPT_FOLLOW``, ``WALKER_READS``, control sizes
      - parked calls point at an older held call of their bucket
-     - 5,720
+     - 5,209
      - 0 s
    * - ``bank_pipeline_no_wait_limit``
      - ``WAIT_LIMIT``, ``WALKER_READS``, control sizes
      - reader starved by a same-key chain
-     - 670,312
-     - 33 s
+     - 679,792
+     - 34 s
    * - ``bank_pipeline_early_release``
      - ``RELEASE_AFTER_WRITE``, ``WALKER_READS``, control sizes
      - reader read a word in its write cycle
-     - 3,913
+     - 11,332
      - 0 s
    * - ``bank_pipeline_no_start_rule``
      - ``START_RULE``, ``WALKER_READS``, control sizes, 5 slots, K3 offered
      - read data landed on a held capture
-     - 132,019
+     - 132,158
      - 3 s
    * - ``bank_pipeline_codes``
      - ``WALKER_READS``, 3 slots, K0 and K1 offered
      - no error, 49 covers
-     - 2,174,432
-     - 117 s
+     - 2,182,176
+     - 135 s
    * - ``bank_pipeline_codes_one_key``
      - K0 offered
      - no error, 49 covers
-     - 857,772
-     - 91 s
+     - 858,740
+     - 105 s
    * - ``bank_pipeline_no_code_forward``
      - ``FORWARD_NEW_CODES``, ``WALKER_READS``, 3 slots, K0 and K1 offered
      - execute saw a word that no serial order gives
-     - 50,949
+     - 49,323
      - 1 s
 
 Every bank pipeline run that passes reports all 49 covers hit. In the
 control runs the 45 pairs with a kind other than fetch-add and lookup count
 as hit without a state.
+
+The pass runs count 0.1 to 0.7 % more states than the model that wrote a
+follower accepted at once as pipe (``bank_pipeline`` 2,087,400 before). We
+take this to be the split of one state in two, because a follower accepted
+at once is now in park new and one released from park is in pipe, and the
+rest of the state can be the same. Exhaustive symmetry reduction gives the
+same picture, so the growth does not come from rumur's heuristic canonical
+form. The walker-free control run with ``--symmetry-reduction exhaustive``
+reaches 658,008 states before the change and 660,760 after it, both without
+error.
 
 The message model did not change with the bank. With 2 threads its pass run
 had explored about 28.2 million of its states when the 300 s limit stopped
@@ -506,7 +517,8 @@ fence counterexample took 188 s on 2 threads, against 4 s in an earlier run
 with 3, because the threads reach the failing state in a different order.
 
 We also ran the bank pipeline model outside ``make model``, with the options
-of ``check_model.sh``. The first three rows come from 3 threads and the
+of ``check_model.sh``, on the model before the follower change. The first
+three rows come from 3 threads and the
 one-bit model that the control sizes reproduce state for state (the
 ``WALKER_READS`` row gives 659,160 states with both, 34 s on 2 threads). The
 five-slot run took 266 s and 290 s in two runs, too close to the limit for
@@ -554,9 +566,11 @@ Counterexamples
 
 Cycles are counted from the first acceptance at the bank. The bank cases come
 from an earlier run of the same switches with 3 threads and the one-bit
-model. Each of the nine committed cases replays through the present model to
+model. Each of the ten committed cases replays through the present model to
 the same accept cycles, execute cycles and forwarded flags, and every replay
-below matched the RTL in all three.
+below matched the RTL in all three. ``make model-cases`` on the logs of the
+present model's runs gives other traces of the same failures for seven of
+them (the three random cases are unchanged). The committed cases were kept.
 
 .. list-table::
    :header-rows: 1
@@ -596,9 +610,10 @@ below matched the RTL in all three.
      - ``tests/cases/murphi_bank_accept_stall.txt``
    * - ``bank_pipeline_no_accept_follow``
      - A fetch-add of K2 is accepted in cycle 5, while the K2 call before it
-       executes. Without the compare in the accept cycle it is parked as new
-       and then as park same, behind a call that has already executed and
-       will never release it. As built, it executes in cycle 6 as a follower
+       executes. It is parked as new, and without the follow flag set in the
+       accept cycle it then becomes park same, behind a call that has already
+       executed and will never release it. As built, it executes in cycle 6
+       as a follower, still in park new
      - ``tests/cases/murphi_bank_accept_follow.txt``
    * - ``bank_pipeline_no_wait_limit``
      - Fetch-adds on K2 arrive one a cycle from cycle 12, each parked behind
@@ -632,7 +647,7 @@ below matched the RTL in all three.
        7. Without the bypass for codes 9 to 15 the fetch-add takes 1 from the
        SRAM, because the or's write lands only at the end of cycle 7. As
        built it takes 3 from the write-back register
-     - none, see *Replay on the engine*
+     - ``tests/cases/murphi_bank_code_forward.txt``
 
 The cases of the message model are written as steps for a reader, and no
 engine test replays them one for one. The engine tests ``r3_reuse`` and
