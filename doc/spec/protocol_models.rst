@@ -709,8 +709,9 @@ differently, it is noted.
 Two of the reader's rules are not needed at four slots. With
 ``WAIT_FOR_FOLLOWER`` off the model still passes, so no check depends on it,
 and the specification keeps the rule for the issue order and the measured
-figures. With ``START_RULE`` off the model passes with the same state count,
-so the rule never acts at four slots. It acts only when a bad call is loaded
+figures. With ``START_RULE`` off the model passes with the same state count
+(2,097,960 at the control sizes, 181 s), so the rule never acts at four
+slots. It acts only when a bad call is loaded
 into the select register in the cycle in which a follower is accepted behind
 the executing call, while the last words of another call land and a call of
 a third bucket waits to be read. That needs five slots and three buckets,
