@@ -216,13 +216,13 @@ the executing slot's bit of ``chain_match`` in place of a compare with
 
 In the accept cycle the kind, map and key (array: word bits 1:0) of a
 chained call are compared with those of its predecessor, read from the entry
-copy of the call table at the tail that the chain match gives. Unless it
-follows at once (below), the call is parked as new with the result
-registered, and in the next cycle it becomes park same or park other. If the
-predecessor executes in that cycle and the entry is the same, the call
-becomes a follower at once. If the predecessor is in write-back and the entry
-differs, it becomes read wait at once. Acceptance is one call a cycle, so at
-most one call is parked as new.
+copy of the call table at the tail that the chain match gives. The call is
+parked as new with the result registered. In the next cycle it becomes park
+same or park other, unless it was accepted as a follower at once (below).
+If the predecessor executes in that cycle and the entry is the same, the
+call goes straight to pipe as a follower. If the predecessor is in write-back
+and the entry differs, it goes straight to read wait. Acceptance is one call a cycle,
+so at most one call is parked as new.
 
 - A follower (park same) executes in the cycle after its predecessor and
   takes the predecessor's word, way and valid bits from the write-back
