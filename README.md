@@ -110,6 +110,9 @@ at full size again (*Closure and size* below). What has landed since release
   data-pin delay (`doc/spec/packet_path.rst`), and each speed bridge's block
   RAMs are fixed at the end of RAM row 46 beside the port's pins
   (`runs/bridge_sites.md`).
+- The bank's accept cycle and its key compare on arrival are shorter,
+  cycle for cycle as before, with the bank pipeline model brought to the
+  same follower states (`runs/engine_alone.md`).
 - Review rows J1 to J5 (`doc/design_review.rst`) cover the new codes.
 
 The targets below give both releases' figures. A row's run names its commit.
@@ -125,7 +128,7 @@ The targets below give both releases' figures. A row's run names its commit.
 | No frame dropped at minimum size | 1.488 Mframe/s a port on four ports, no bridge drop, at both releases' RTL | `make top-test` (`min_rate`) in `bash .ci/run` at d002551 and at c122c50 | yes, in simulation |
 | Every packet-path call in the trace | 900 of 900 records after an engine reset in mid-traffic, none dropped, at both releases' RTL | `make top-test` (`trace_lossless`) in `bash .ci/run` at d002551 and at c122c50 | yes, in simulation |
 | About 55,000 LUTs and 142 block RAMs | 58,908 LUTs and 183 block RAMs at release 1.0, 60,074 LUTs and 183 block RAMs with the new codes | `make synth` in `make full` at de4fbfb, and by hand at c122c50 | over the estimates, see *Resources* |
-| Closed at full size, every clock met on the committed seed and one other | all four seeds routed within the flow's limit (7,802 to 12,754 s of routing). The committed seed 4 and seeds 5 and 2 pass every section of the report: clk_eng 51.46, 51.13 and 51.19 MHz, clk_sdram 119.36 and up, clk_tx 165.37 and up, receive clocks 125.33 and up, usb_clkout 90.06 and up, hold met. Seed 3 misses clk_eng at 48.66 MHz. The bitstream packs from seed 4 | `make pnr-all` and `make bitstream` in `make full` at de4fbfb, `runs/release_1.0.md` | yes, by the requirements' rule and the release rule |
+| Closed at full size, every clock met on the committed seed and one other | Release 1.0: all four seeds routed within the flow's limit (7,802 to 12,754 s of routing). The committed seed 4 and seeds 5 and 2 pass every section of the report: clk_eng 51.46, 51.13 and 51.19 MHz, clk_sdram 119.36 and up, clk_tx 165.37 and up, receive clocks 125.33 and up, usb_clkout 90.06 and up, hold met. Seed 3 misses clk_eng at 48.66 MHz. The bitstream packs from seed 4. Second release, at 70b201d (bank ALU, without the bounded port wait and the engine-alone changes): seed 5 routed in 13,490 s and passes every section (clk_eng 59.54 MHz, clk_sdram 127.42, clk_tx 156.15, receive clocks 177.71 and up, usb_clkout 89.64, hold met). Seeds 4, 2 and 3 did not route within the limit on a shared machine | `make pnr-all` and `make bitstream` in `make full` at de4fbfb, `runs/release_1.0.md`; `make pnr-all` in a clean clone of 70b201d, `runs/sixth_pnr.md` | release 1.0: yes, by the requirements' rule and the release rule. Second release: no, the committed seed did not route |
 | Line coverage of at least 90 % | 98.7 % (2,833 of 2,870 lines) at release 1.0, 98.7 % (2,863 of 2,900) with every line of `bank_alu` covered | `make coverage` in `make full` at de4fbfb, and by hand at c122c50 | yes |
 | Smoke test on the synthesized netlist | 87 host calls and 84 trace records at release 1.0. With the new codes, 99 host calls (12 of codes 9 to 15), 84 trace records and 12 window rows through the pins match the model | `make netlist-smoke` in `make full` at de4fbfb, and by hand at c122c50 | yes |
 
@@ -253,8 +256,20 @@ each.
 
 ### Closure and size
 
-- The engine clock keeps little margin and the routing time little room.
-  At de4fbfb (release 1.0) clk_eng is 51.13 to 51.46 MHz on the three
+- The second release's image is not closed. In `make pnr-all` at 70b201d
+  (`runs/sixth_pnr.md`) seed 5 routed in 13,490 s and passes every section
+  with clk_eng at 59.54 MHz (51.13 at release 1.0), but seeds 4, 2 and 3
+  reached the flow's limit with 12,420 to 31,515 arcs left. The machine ran
+  simulations and CI beside it. The placed wirelength grew by 3.5 to 6.1 %
+  over 941828c, most of it in the banks (the ALU), the return crossbar and
+  the reorder lanes, and the speed bridges, after the floorplan moved banks 2
+  and 3 and lane 0 to free the ends of RAM row 46 for the bridges. None of
+  the aims of the second release (all four seeds, clk_eng 52.5 MHz on the
+  committed seed, each seed under 10,000 s) is met yet, and the bounded port
+  wait and the engine-alone changes of the bank have not been placed and
+  routed in the whole image.
+- The engine clock kept little margin and the routing time little room at
+  release 1.0. At de4fbfb clk_eng is 51.13 to 51.46 MHz on the three
   passing seeds, and seed 3 misses it at 48.66 MHz. The worst clk_eng path
   of every seed runs inside bank 2's accept cycle, from its stage register
   through the tail match, the call table read and the key compare to its
@@ -282,9 +297,12 @@ each.
   attempts (`runs/engine_alone.md`) shortened the accept and arrival paths
   and gave 66.22 MHz at best on one seed and 63.47 to 63.74 MHz on the
   others, where the return crossbar's lane round robin (about 13.5 ns of
-  routing) or bank 0's walker path set the limit. Their RTL is held back
-  from the main line until the bank pipeline model follows it. The next
-  step is the return crossbar's grant.
+  routing) or bank 0's walker path set the limit. Their RTL is in the main
+  line, cycle for cycle as before (`make engine-lockstep` against 653b284),
+  with the bank pipeline model brought to it, but it has not been placed
+  and routed in the whole image, and the capture enable change of the third
+  attempt was timed in bank 1 alone only. The next step is the return
+  crossbar's grant.
 - The shell regions of the floorplan (`FLOORPLAN_SHELL_REGIONS=1`), which
   keep the sequencers, trace store, bridge and packet ports near their pins,
   stalled the static placer's strict legalisation for more than fifteen
