@@ -189,6 +189,9 @@ but clk_eng, on bank 2's accept cycle (20.55 ns). Seed 2 finished about
   for release 1.0), and the bitstream from the committed seed (`make
   bitstream` at de4fbfb).
 - The planted-bug table (`make planted-bugs`).
+- `bash .ci/run` in a fresh clone with an empty HOME at 95a5bab, with the
+  engine-alone changes of the bank and their model: 206 passed, 0 failed, in
+  7 minutes.
 - For the second release, at c122c50: `bash .ci/run` in a fresh clone with
   an empty HOME, 206 passed, 0 failed, in 11 minutes beside a
   place-and-route run; `make top-full`, 38 passed, 0 failed; `make
