@@ -132,12 +132,16 @@ ci-%: ci-prep
 
 # FULL-SIZE RUNS
 # Everything that is too long for CI, rebuilt from committed files. The
-# netlist is built first, beside the Murphi models, so that no two makes
-# build it at once. The bitstream waits for the place-and-route runs.
+# netlist is built first, beside the Murphi models and the ALU proofs, so that
+# no two makes build it at once. The simulations then run at a lower priority
+# beside place and route, whose limit counts wall-clock time. The bitstream
+# waits for the place-and-route runs.
 full: deps
-	@$(MAKE) --no-print-directory -k -j2 model synth; status=$$?; \
-	$(MAKE) --no-print-directory -k -j5 engine-rates engine-equiv top-full top-xcheck coverage \
-	    netlist-smoke pnr-all || status=1; \
+	@$(MAKE) --no-print-directory -k -j2 model alu-proof alu-proof-planted synth; status=$$?; \
+	$(MAKE) --no-print-directory pnr-all > build/pnr-all.log 2>&1 & pnr=$$!; \
+	nice -n 10 $(MAKE) --no-print-directory -k -j4 engine-rates engine-equiv top-full top-xcheck coverage \
+	    netlist-smoke || status=1; \
+	wait $$pnr || status=1; cat build/pnr-all.log; \
 	$(MAKE) --no-print-directory bitstream || status=1; \
 	exit $$status
 
