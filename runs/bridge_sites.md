@@ -42,7 +42,7 @@ None of these placements was routed. The routed figures of this floorplan come f
 
 ## Row 46 at 7699888
 
-The sixth place and route (`runs/sixth_pnr.md`) suggested that moving banks 2 and 3 and lane 0 left had pulled the return path apart. Two other layouts of row 46 were placed with the netlist of 7699888 (`make synth`, 48,878 LUT4 after packing of the bank ALU and the engine-alone changes), with the same command as above on a machine that ran nothing else:
+The sixth place and route (`runs/sixth_pnr.md`) suggested that moving banks 2 and 3 and lane 0 left had pulled the return path apart. Two other layouts of row 46 were placed with the netlist of 7699888 (`make synth`), with the same command as above on a machine that ran nothing else:
 
 | Variant | Row 46 sites | Wirelength, seeds 4 / 2 / 3 | clk_eng estimate (MHz) | clk_sdram | Lowest receive clock |
 |---|---|---|---|---|---|
@@ -50,4 +50,4 @@ The sixth place and route (`runs/sixth_pnr.md`) suggested that moving banks 2 an
 | lane 0 to row 70 sites 33-34 | bank 2 11-25, bank 3 29-43 | 614,570 / 621,209 / 614,982 | 45.50 / 43.16 / 44.27 | 94.38 / 106.89 / 104.81 | 150.76 / 135.56 / 155.26 |
 | all three two sites right | bank 2 12-26, lane 0 27-28, bank 3 29-43 | 612,058 / 609,460 / 607,492 | 46.55 / 46.35 / 46.04 | 105.70 / 101.00 / 105.70 | 166.47 / 146.78 / 155.11 |
 
-Both other layouts cost 2.6 to 3.9 % of wirelength on every seed, so the committed sites stay. The committed layout places 1 to 2 % shorter at 7699888 than at 70b201d (602,268 / 608,023 / 600,748), which the engine-alone changes of the bank account for, since the floorplan is the same. None of these placements was routed.
+Both other layouts cost 2.6 to 3.9 % of wirelength on every seed, so the committed sites stay. The committed layout places 1 to 2 % shorter at 7699888 than at 70b201d (602,268 / 608,023 / 600,748), with the same floorplan, so the RTL changes between the two (the bounded port wait and the engine-alone changes of the bank) make the difference. None of these placements was routed.
