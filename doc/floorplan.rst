@@ -86,7 +86,8 @@ seed 4. From it and the placement dump:
 
 - Each bank's logic forms one patch around its run of sites: banks 5, 6 and
   0 along the bottom, banks 4, 7 and 1 around RAM row 70, and banks 2 and 3
-  around RAM row 46 in the middle and at the right.
+  around RAM row 46 in the middle and at the right. Their sites there were
+  18 to 32 and 37 to 51, before the speed bridges took the ends of that row.
 - The crossbars, hash pipelines and bank stages (dark grey) fill the rows
   between the bank patches and the band between RAM rows 22 and 46 on the
   right half.
@@ -119,8 +120,9 @@ Regions
 -------
 
 ``flow/floorplan.py`` runs as nextpnr's pre-place script. It fixes the block
-RAMs of every bank to its run of sites and those of every reorder lane to its
-pair of sites. When the regions are switched on, it also constrains logic and
+RAMs of every bank to its run of sites, those of every reorder lane to its
+pair of sites and those of every speed bridge to its four sites at the end of
+RAM row 46. When the regions are switched on, it also constrains logic and
 block RAM cells (``TRELLIS_COMB``, ``TRELLIS_FF``, ``TRELLIS_RAMW``,
 ``DP16KD``) to rectangular regions. I/O cells are never
 constrained, because they are fixed at their pins and a region that misses
@@ -138,9 +140,9 @@ from the pair holding registers to the bank input register, and from the bank
 stage to the return queues, then crosses the die between registers. The bank
 regions are used only with ``FLOORPLAN_BANK_REGIONS=1`` in the environment,
 and the shell regions below only with ``FLOORPLAN_SHELL_REGIONS=1``. By
-default the script fixes the bank and lane block RAM sites alone, because
-the engine with bank regions routed more slowly than without them, and no
-whole image has yet been routed with the shell regions.
+default the script fixes the bank, lane and bridge block RAM sites alone,
+because the engine with bank regions routed more slowly than without them,
+and no whole image has yet been routed with the shell regions.
 
 With ``FLOORPLAN_BANK_REGIONS=alone`` the engine placed alone gets bank
 regions that hold only the bank controller and the bank stage, in bands

@@ -118,6 +118,13 @@ Where calls meet
 
    * - Case
      - Outcome
+   * - Ports of one hash pipeline (``g``, ``4 + g``, ``8 + g``, ``12 + g``)
+       offer calls in the same cycle
+     - The packet port ``g`` is taken first, but at most three times in a
+       row while a sequencer port of the pipeline waits. The sequencer ports
+       take turns. The wait of every port is bounded in calls of the other
+       three ports (*Engine data path* in the specification), so no port is
+       starved.
    * - Two ports call one bucket
      - The calls take effect in the order the bank accepts them. The order is
        free. Every result equals the result of some serial order that keeps

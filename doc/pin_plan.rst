@@ -9,6 +9,11 @@ follows the bank's VCCIO (LVCMOS25 on banks 2, 6 and 7, LVCMOS33 on banks 0,
 1 and 3). Banks 4 and 5 have no balls in this package, and bank 8 holds the
 configuration pins, which we leave alone.
 
+The second release keeps every site, I/O standard and pull of release 1.0
+(``constraints/top.lpf`` has not changed since commit de4fbfb). Only the
+delay lines of the RGMII receive data and control pins changed, from 8 to 6
+steps, and those are set in the RTL.
+
 Clock pins
 ----------
 

@@ -397,11 +397,13 @@ of ``build/pnr/seed<N>/timing.txt``. On the committed seed 4 and on seed 5
 the report lists one row for each of the 155 instances in the table above,
 with the same names, and every row passes. The netlist has 1,050 crossing
 inputs, all owned by a row, and 390 synchronizer first flops, each fed from
-one register of its source. The descriptor copies in the hash pipelines run
-on ``clk_eng`` like the register block that writes them, so they add no row.
-Each line of the table gives the worst input over the rows it names. A row
-with no routed path has its source at a pad, at the PLL lock output or in
-its own clock.
+one register of its source. The second release adds no crossing, and the
+netlist of commit 7699888 gives the same counts against this table
+(``flow/cdc_check.py --netlist``). The descriptor copies in the hash
+pipelines run on ``clk_eng`` like the register block that writes them, so
+they add no row. Each line of the table gives the worst input over the rows
+it names. A row with no routed path has its source at a pad, at the PLL lock
+output or in its own clock.
 
 .. list-table:: Worst routed input of each kind of row, commit d002551
    :header-rows: 1
