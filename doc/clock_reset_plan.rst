@@ -138,7 +138,7 @@ the rule allows.
 The second release changes no clock, reset or crossing. Codes 9 to 15, the
 bounded port wait and the shorter bank accept cycle are engine logic on
 ``clk_eng``, and the descriptor copies' own clock gates pass ``clk_eng``
-through on the FPGA like every other gate. The netlist half gives the same
+through on the FPGA like every other gate. The netlist check gives the same
 counts on the netlist of commit 7699888 (``make synth``, then
 ``flow/cdc_check.py --netlist``): 1,050 crossing inputs owned by the 155
 rows, and 390 synchronizer first flops.
