@@ -146,10 +146,11 @@ rows, and 390 synchronizer first flops.
 Routed results
 ^^^^^^^^^^^^^^
 
-The figures below are from ``make pnr-all`` at commit d002551, run by
-``make full`` in a clean clone (``flow/timing_report.py``, sections CLOCKS,
-HOLD and CLOCK CROSSINGS of ``build/pnr/seed<N>/timing.txt``). The committed
-seed 4 and seed 5 routed within the flow's limit and pass every section.
+The figures below are from ``make pnr-all`` at commit 90198ba, run by
+``make full`` in a clean clone for release 2.0 (``flow/timing_report.py``,
+sections CLOCKS, HOLD and CLOCK CROSSINGS of
+``build/pnr/seed<N>/timing.txt``, and ``runs/release_2.0.md``). All four
+seeds routed within the flow's limit and pass every section.
 
 .. list-table::
    :header-rows: 1
@@ -157,56 +158,80 @@ seed 4 and seed 5 routed within the flow's limit and pass every section.
    * - Clock
      - Target (MHz)
      - Seed 4 (MHz)
+     - Seed 2 (MHz)
+     - Seed 3 (MHz)
      - Seed 5 (MHz)
    * - ``clk_osc``
      - 25
-     - 263.71
-     - 251.13
+     - 201.29
+     - 196.12
+     - 214.68
+     - 186.78
    * - ``clk_tx``
      - 125
-     - 184.30
-     - 165.37
+     - 162.05
+     - 166.58
+     - 162.18
+     - 169.18
    * - ``clk_sdram``
      - 100
-     - 119.36
-     - 130.45
+     - 126.50
+     - 116.71
+     - 125.63
+     - 132.84
    * - ``clk_eng``
      - 50
-     - 51.46
-     - 51.13
+     - 61.23
+     - 62.76
+     - 61.14
+     - 63.48
    * - ``rgmii0_rxc``
      - 125
-     - 184.23
-     - 183.08
+     - 187.34
+     - 191.98
+     - 186.05
+     - 188.43
    * - ``rgmii1_rxc``
      - 125
-     - 171.64
-     - 191.98
+     - 180.12
+     - 195.12
+     - 189.75
+     - 207.08
    * - ``rgmii2_rxc``
      - 125
-     - 158.83
-     - 162.92
+     - 172.74
+     - 178.35
+     - 187.20
+     - 173.01
    * - ``rgmii3_rxc``
      - 125
-     - 150.56
-     - 146.67
+     - 181.26
+     - 182.22
+     - 203.96
+     - 183.15
    * - ``usb_clkout``
      - 60
-     - 92.96
-     - 90.06
+     - 91.43
+     - 91.53
+     - 89.29
+     - 95.13
 
 ``clk_sdram_shift`` has no path inside its domain. The min-delay analysis
-ran on 138,473 same-clock inputs on both seeds with no hold violation. The
-shortest arrival is 0.41 ns on seed 4 (a block RAM address pin in bank 2)
-and 0.60 ns on seed 5 (the ``rgmii3_rx_ctl`` input register). All 28 clock
-pairs with a path between them stay under their bound, the worst being
-``clk_eng`` to ``clk_tx`` at 4.82 ns (seed 4) and 4.89 ns (seed 5) against
-8 ns, and so do all 155 crossing rows (*Crossing instances* in the
-crossings section gives the worst figure of each kind).
+ran on 138,653 same-clock inputs on every seed with no hold violation. The
+shortest arrival is 0.41 ns on seed 2 (a block RAM address pin of the trace
+readout FIFO) and 0.60 ns on the others (an input register or a reset
+pin of packet port 0). All 28 clock pairs with a path between them stay
+under their bound. The worst is ``clk_osc`` to a receive clock, the device
+reset into the receive reset synchronizer of port 0 or 1: 6.67 ns on seed
+4 and 6.55 to 7.12 ns on the others, against 8 ns. All 155 crossing rows
+pass (*Crossing instances* in the crossings section gives the worst figure
+of each kind on seeds 4 and 5).
 
-Seed 3 of the same run routed but misses ``clk_eng`` at 48.66 MHz, with its
-other clocks, hold and crossings passing. Seed 2 did not route within the
-flow's limit, so its report fails every routed section.
+At release 1.0 (``make pnr-all`` at d002551 and de4fbfb,
+``runs/release_1.0.md``) clk_eng was 51.46 MHz on seed 4 and 51.13 on seed
+5, the lowest receive clock 125.33 MHz (seed 2), the worst clock pair
+``clk_eng`` to ``clk_tx`` at 4.82 ns (seed 4), and seed 3 missed
+``clk_eng`` at 48.66 MHz.
 
 Resets
 ~~~~~~

@@ -1088,9 +1088,10 @@ and route was not run. The cases that held are:
        tests that put codes 9 to 15 into sequencer tables and host calls,
        and README rows for both targets of the second release.
      - ``make pnr-all`` and ``make top-test``
-     - open for closure. The top-level tests with codes 9 to 15 in sequencer
+     - closed. The top-level tests with codes 9 to 15 in sequencer
        tables and host calls pass in ``make top-test`` at c122c50, and the
-       README gives both releases' figures. ``make pnr-all`` at 70b201d
-       routed seed 5 only, which passes every section with clk_eng at
-       59.54 MHz, and seeds 4, 2 and 3 reached the flow's limit
-       (``runs/sixth_pnr.md``)
+       README gives both releases' figures. ``make full`` at 90198ba routed
+       all four seeds within the flow's limit, each passing every section
+       of its report with clk_eng at 61.14 to 63.48 MHz, and packed the
+       bitstream from seed 4 (``runs/release_2.0.md``). ``make pnr-all`` at
+       70b201d had routed seed 5 only (``runs/sixth_pnr.md``)

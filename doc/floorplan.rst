@@ -75,6 +75,19 @@ used tile by the unit that owns most of its cells.
 What nextpnr did
 ----------------
 
+At commit 90198ba, the run of release 2.0, with the speed bridges' block
+RAMs fixed beside their pins and banks 2 and 3 and lane 0's store moved
+left on RAM row 46, ``make pnr-all`` (run by ``make full`` in a clean
+clone) placed the image in 486 to 599 s a seed and routed all four seeds
+within the flow's limit, after 6,873 to 9,483 s of routing. Every seed
+meets every clock with hold (``runs/release_2.0.md``). The picture in
+``runs/release_2.0_placement.png`` is seed 4. The routed wire averages
+41.2 to 41.9 of 64 general wires a tile (``flow/wire_usage.py``), and the
+bank controllers hold about a quarter of it.
+
+The rest of this section describes the placement of release 1.0, which
+we read in more detail.
+
 At commit d002551, with the descriptor copies and the reorder stores on
 fixed sites, ``make pnr-all`` (run by ``make full`` in a clean clone) placed
 the image in about 17 minutes a seed. The committed seed 4 routed within the

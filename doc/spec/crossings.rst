@@ -391,11 +391,12 @@ is safe because the handshake holds both until the acknowledge. The row's 86
 inputs per port are the 37 capture bits and these 49. Its Match is ``.``
 because synthesis does not keep the settings registers' names.
 
-The figures below are from ``make pnr-all`` at commit d002551, run by
-``make full`` in a clean clone, and are read from the CLOCK CROSSINGS section
-of ``build/pnr/seed<N>/timing.txt``. On the committed seed 4 and on seed 5
+The figures below are from ``make pnr-all`` at commit 90198ba, run by
+``make full`` in a clean clone for release 2.0, and are read from the CLOCK
+CROSSINGS section of ``build/pnr/seed<N>/timing.txt``. On all four seeds
 the report lists one row for each of the 155 instances in the table above,
-with the same names, and every row passes. The netlist has 1,050 crossing
+with the same names, and every row passes. The table gives the committed
+seed 4 and seed 5. The netlist has 1,050 crossing
 inputs, all owned by a row, and 390 synchronizer first flops, each fed from
 one register of its source. The second release adds no crossing, and the
 netlist of commit 7699888 gives the same counts against this table
@@ -405,7 +406,7 @@ they add no row. Each line of the table gives the worst input over the rows
 it names. A row with no routed path has its source at a pad, at the PLL lock
 output or in its own clock.
 
-.. list-table:: Worst routed input of each kind of row, commit d002551
+.. list-table:: Worst routed input of each kind of row, commit 90198ba
    :header-rows: 1
 
    * - Rows
@@ -421,33 +422,33 @@ output or in its own clock.
    * - ``cfg_reset``, ``eng_reset``
      - 2
      - 20
-     - 2.90
-     - 2.38
+     - 4.71
+     - 4.34
    * - ``sdram_reset``
      - 1
      - 10
-     - 2.97
-     - 2.52
+     - 3.78
+     - 4.09
    * - ``usb_reset``
      - 1
      - 16.67
-     - 3.48
-     - 2.51
+     - 4.82
+     - 3.52
    * - ``tx_reset``, ``rx_reset[p].sync``
      - 5
      - 8
-     - 3.90
-     - 3.54
+     - 6.38
+     - 6.74
    * - ``rx_reset[p].monitor.cdc_toggle``
      - 4
      - 8
-     - 1.11
-     - 0.92
+     - 0.94
+     - 0.94
    * - ``rx_reset[p].monitor``
      - 4
      - 8
-     - 2.88
-     - 2.86
+     - 4.80
+     - 4.89
    * - ``packet[p].port.bridge.descriptors``
      - 4
      - 8
@@ -456,18 +457,18 @@ output or in its own clock.
    * - its five synchronizers
      - 20
      - 8
-     - 1.37
-     - 1.61
+     - 1.63
+     - 1.63
    * - ``packet[p].port.cdc_event_counts``
      - 4
      - 8
-     - 1.26
-     - 1.38
+     - 1.40
+     - 1.59
    * - ``packet[p].port.cdc_clock_lost``
      - 4
      - 20
-     - 1.83
-     - 1.98
+     - 2.30
+     - 2.47
    * - ``packet[p].port.cdc_rx_reset``
      - 4
      - 8
@@ -476,8 +477,8 @@ output or in its own clock.
    * - ``packet[p].port.cdc_rx_loss_reset``, ``cdc_rx_bridge_reset``
      - 8
      - 8
-     - 3.06
-     - 2.75
+     - 3.98
+     - 5.13
    * - ``packet[p].port.cdc_config_reset``
      - 4
      - 20
@@ -486,18 +487,18 @@ output or in its own clock.
    * - ``packet[p].port`` (transmitter settings)
      - 4
      - 8
-     - 4.82 (port 0)
-     - 4.89 (port 2)
+     - 4.78 (port 0)
+     - 4.79 (port 0)
    * - ``cdc_launch_request``, ``cdc_launch_ack``, ``cdc_tx_busy``
      - 12
      - 8
-     - 1.43
-     - 1.71
+     - 1.38
+     - 1.54
    * - ``packet[p].port.template_words``
      - 4
      - 8
-     - 3.94
-     - 4.23
+     - 4.22
+     - 4.62
    * - ``bridge.cdc_command_fifo``, ``bridge.cdc_response_fifo``
      - 2
      - 16.67
@@ -506,8 +507,8 @@ output or in its own clock.
    * - their synchronizers and ``bridge.framer.cdc_engine_reset``
      - 11
      - 16.67
-     - 1.59
-     - 1.69
+     - 1.37
+     - 1.42
    * - ``trace.port_fifo[p].cdc_record_fifo``, ``trace.cdc_readout_fifo``
      - 5
      - 10
@@ -516,23 +517,23 @@ output or in its own clock.
    * - their synchronizers
      - 25
      - 10
-     - 1.60
-     - 1.66
+     - 1.43
+     - 1.37
    * - ``trace.cdc_readout_request``, ``trace.cdc_status``
      - 2
      - 10
-     - 1.58
-     - 1.58
+     - 1.53
+     - 1.59
    * - their synchronizers, ``trace.cdc_trace_enable``, ``trace.cdc_ring_mode``
      - 6
      - 10
-     - 1.13
-     - 1.37
+     - 1.30
+     - 1.16
    * - ``trace.cdc_usb_reset``
      - 1
      - 10
-     - 4.25
-     - 4.11
+     - 2.00
+     - 1.75
    * - ``status.cdc_locked``, ``status.rx_sync[p].cdc_mdio``
      - 5
      - 20
@@ -541,8 +542,8 @@ output or in its own clock.
    * - ``status.rx_sync[p].cdc_lost``
      - 4
      - 20
-     - 1.99
-     - 1.82
+     - 2.31
+     - 2.36
    * - ``status.domain_sync[0].cdc_reset_state``
      - 1
      - 20
@@ -551,23 +552,26 @@ output or in its own clock.
    * - ``status.domain_sync[1].cdc_reset_state``
      - 1
      - 10
-     - 1.71
-     - 1.42
+     - 1.24
+     - 1.70
    * - ``status.domain_sync[2].cdc_reset_state``
      - 1
      - 16.67
-     - 3.83
-     - 3.65
+     - 1.76
+     - 1.50
    * - ``status.domain_sync[3]`` to ``[7]``
      - 5
      - 8
-     - 2.59
-     - 2.47
+     - 1.72
+     - 2.26
 
-The transmitter settings of the packet ports are the closest to their bound
-on both seeds, with 3.18 ns (seed 4) and 3.11 ns (seed 5) of margin. Seed 3
-of the same run, which misses ``clk_eng``, also passes every crossing row,
-with its worst at 5.62 ns on the transmitter settings of port 3.
+The reset synchronizers of the transmit and receive clocks are the closest
+to their bound, with 1.62 ns (seed 4) and 1.26 ns (seed 5) of margin, on
+the device reset from ``clk_osc`` into ``rx_reset[p].sync``. At release 1.0
+(commit d002551) the closest were the transmitter settings of the packet
+ports, 4.82 ns on seed 4 and 4.89 ns on seed 5, and the reset synchronizers
+had 3.90 and 3.54 ns. Seeds 2 and 3 of the release 2.0 run pass every
+crossing row too.
 
 Out-of-context figures
 ^^^^^^^^^^^^^^^^^^^^^^

@@ -49,27 +49,34 @@ The test command for CI is `bash .ci/run`.
 
 ## Status
 
-Release 1.0 is commit de4fbfb (`runs/release_1.0.md`). `make full` ran
+Release 2.0 is tag v2.0 (`runs/release_2.0.md`). It adds codes 9 to 15 to the bank ALUs and
+a bounded wait for every request port. `make full` ran at 90198ba in a
+clean clone with an empty `build/` and an empty HOME, started at 21:18 UTC
+on 2026-12-22, and every target passed. All four seeds placed and routed
+within the flow's limit of 14,400 s a seed (routing 6,873 to 9,483 s), all
+four meet every clock with hold and every section of the report, clk_eng is
+61.14 to 63.48 MHz (61.23 on the committed seed 4), and the bitstream packs
+from seed 4. The commits after 90198ba up to the release change documents
+only. `bash .ci/run` passes at 90198ba (206 passed, 0 failed).
+
+Release 1.0 is commit de4fbfb, tag v1.0 (`runs/release_1.0.md`). `make full` ran
 there in a clean clone with an empty `build/`, started at 01:41 UTC on
 2026-12-22. All four seeds placed and routed within the flow's limit of
 14,400 s a seed, the committed seed 4 and seeds 5 and 2 meet every clock
 with hold, seed 3 misses clk_eng at 48.66 MHz, and the bitstream packs from
-seed 4.
+seed 4. Its RTL, constraints and flow scripts are those of d002551, and it
+gave the same netlist, placements and reports as the `make full` of d002551
+(`runs/fifth_pnr.md`). `bash .ci/run` passes at 8aa8683, after which only
+documents changed up to that release.
 
-The figures below come from that run unless a row names another. Its RTL,
-constraints and flow scripts are those of d002551, and it gave the same
-netlist, placements and reports as the `make full` of d002551
-(`runs/fifth_pnr.md`), so the records of that run describe the release too.
-`bash .ci/run` passes at 8aa8683, after which only documents changed up to
-the release (see *What has run*).
+The figures below give both releases where they differ. A row's run names
+its commit.
 
 ### Second release
 
 The second release adds and, or, xor, fetch-and, fetch-or, fetch-xor and
 exchange (codes 9 to 15) to the bank ALUs, and gives every request port a
-bounded wait. Release 2.0 is not cut, because its image has not been closed
-at full size again (*Closure and size* below). What has landed since release
-1.0:
+bounded wait. What release 2.0 adds to release 1.0:
 
 - The codes follow the BPF Instruction Set Architecture (ISA) standard,
   section 5.3 (Atomic Operations), as `doc/specification.rst` (*Atomic
@@ -114,33 +121,43 @@ at full size again (*Closure and size* below). What has landed since release
   cycle for cycle as before, with the bank pipeline model brought to the
   same follower states (`runs/engine_alone.md`).
 - Review rows J1 to J5 (`doc/design_review.rst`) cover the new codes.
-
-The targets below give both releases' figures. A row's run names its commit.
+- The image closes at full size again on the same pins: `make full` at
+  90198ba routed all four seeds, each meeting every clock, with clk_eng at
+  61.14 to 63.48 MHz and routing times of 6,873 to 9,483 s
+  (`runs/release_2.0.md`).
 
 ### Targets of the requirements
 
 | Target | Measured | Run | Met |
 |---|---|---|---|
-| Uniform hash keys, 30 % atomics, at least 0.9 calls a cycle | 2.065 calls a cycle at release 1.0. With the atomics spread over all nine atomic codes and the bounded port wait, 2.063 | `make engine-rates` (1,000,000 calls) in `make full` at de4fbfb, and by hand at 2f5ca62 | yes, in simulation |
-| A quarter of all calls on one key, at least 0.5 calls a cycle | 1.800 calls a cycle at release 1.0. With the nine atomic codes mixed on the hot key and the bounded port wait, 1.784 | `make engine-rates` (1,000,000 calls) in `make full` at de4fbfb, and by hand at 2f5ca62 | yes, in simulation |
-| Uncontended lookup within 24 cycles | hash miss 17, four-level LPM 20 cycles from the first offer (15 and 18 from `req_ready`), at both commits | `make engine-test` (`r1_latency`) in `make full` at de4fbfb, and by hand at 2f5ca62 | yes, in simulation |
-| Results in issue order, bit for bit against the model | release 1.0: no mismatch in the engine runs, the 28 top-level runs of CI and the 29 longer runs. Second release: no mismatch in the 32 engine runs and 37 top-level runs of CI and the 38 longer top-level runs, every new code included | `make engine-test top-full` in `make full` at de4fbfb, `make top-test` in `bash .ci/run` at d002551; `bash .ci/run` and `make top-full` at c122c50 | yes, in simulation |
+| Uniform hash keys, 30 % atomics, at least 0.9 calls a cycle | 2.065 calls a cycle at release 1.0. With the atomics spread over all nine atomic codes and the bounded port wait, 2.063 | `make engine-rates` (1,000,000 calls) in `make full` at de4fbfb and at 90198ba | yes, in simulation |
+| A quarter of all calls on one key, at least 0.5 calls a cycle | 1.800 calls a cycle at release 1.0. With the nine atomic codes mixed on the hot key and the bounded port wait, 1.784 | `make engine-rates` (1,000,000 calls) in `make full` at de4fbfb and at 90198ba | yes, in simulation |
+| Uncontended lookup within 24 cycles | hash miss 17, four-level LPM 20 cycles from the first offer (15 and 18 from `req_ready`), at both commits | `make engine-test` (`r1_latency`) in `make full` at de4fbfb and at 90198ba | yes, in simulation |
+| Results in issue order, bit for bit against the model | release 1.0: no mismatch in the engine runs, the 28 top-level runs of CI and the 29 longer runs. Second release: no mismatch in the 32 engine runs and 37 top-level runs of CI and the 38 longer top-level runs, every new code included | `make engine-test top-full` in `make full` at de4fbfb, `make top-test` in `bash .ci/run` at d002551; `bash .ci/run` at c122c50 and 90198ba, `make top-full` in `make full` at 90198ba | yes, in simulation |
 | No frame dropped at minimum size | 1.488 Mframe/s a port on four ports, no bridge drop, at both releases' RTL | `make top-test` (`min_rate`) in `bash .ci/run` at d002551 and at c122c50 | yes, in simulation |
 | Every packet-path call in the trace | 900 of 900 records after an engine reset in mid-traffic, none dropped, at both releases' RTL | `make top-test` (`trace_lossless`) in `bash .ci/run` at d002551 and at c122c50 | yes, in simulation |
-| About 55,000 LUTs and 142 block RAMs | 58,908 LUTs and 183 block RAMs at release 1.0, 60,074 LUTs and 183 block RAMs with the new codes | `make synth` in `make full` at de4fbfb, and by hand at c122c50 | over the estimates, see *Resources* |
-| Closed at full size, every clock met on the committed seed and one other | Release 1.0: all four seeds routed within the flow's limit (7,802 to 12,754 s of routing). The committed seed 4 and seeds 5 and 2 pass every section of the report: clk_eng 51.46, 51.13 and 51.19 MHz, clk_sdram 119.36 and up, clk_tx 165.37 and up, receive clocks 125.33 and up, usb_clkout 90.06 and up, hold met. Seed 3 misses clk_eng at 48.66 MHz. The bitstream packs from seed 4. Second release, at 70b201d (bank ALU, without the bounded port wait and the engine-alone changes): seed 5 routed in 13,490 s and passes every section (clk_eng 59.54 MHz, clk_sdram 127.42, clk_tx 156.15, receive clocks 177.71 and up, usb_clkout 89.64, hold met). Seeds 4, 2 and 3 did not route within the limit on a shared machine | `make pnr-all` and `make bitstream` in `make full` at de4fbfb, `runs/release_1.0.md`; `make pnr-all` in a clean clone of 70b201d, `runs/sixth_pnr.md` | release 1.0: yes, by the requirements' rule and the release rule. Second release: no, the committed seed did not route |
-| Line coverage of at least 90 % | 98.7 % (2,833 of 2,870 lines) at release 1.0, 98.7 % (2,863 of 2,900) with every line of `bank_alu` covered | `make coverage` in `make full` at de4fbfb, and by hand at c122c50 | yes |
-| Smoke test on the synthesized netlist | 87 host calls and 84 trace records at release 1.0. With the new codes, 99 host calls (12 of codes 9 to 15), 84 trace records and 12 window rows through the pins match the model | `make netlist-smoke` in `make full` at de4fbfb, and by hand at c122c50 | yes |
+| About 55,000 LUTs and 142 block RAMs | 58,908 LUTs and 183 block RAMs at release 1.0, 60,106 LUTs and 183 block RAMs at release 2.0 | `make synth` in `make full` at de4fbfb and at 90198ba | over the estimates, see *Resources* |
+| Closed at full size, every clock met on the committed seed and one other | Release 2.0: all four seeds routed within the flow's limit (6,873 to 9,483 s of routing) and pass every section of the report: clk_eng 61.23 MHz on the committed seed 4 and 61.14 to 63.48 on the others, clk_sdram 116.71 and up, clk_tx 162.05 and up, receive clocks 172.74 and up, usb_clkout 89.29 and up, hold met. The bitstream packs from seed 4. Release 1.0: all four seeds routed (7,802 to 12,754 s); seeds 4, 5 and 2 pass every section with clk_eng 51.13 to 51.46 MHz, and seed 3 misses clk_eng at 48.66 MHz | `make pnr-all` and `make bitstream` in `make full` at 90198ba, `runs/release_2.0.md`, and at de4fbfb, `runs/release_1.0.md` | yes at both releases, by the requirements' rule and the release rule |
+| Line coverage of at least 90 % | 98.7 % (2,833 of 2,870 lines) at release 1.0, 98.7 % at release 2.0 with every line of `bank_alu` covered | `make coverage` in `make full` at de4fbfb and at 90198ba | yes |
+| Smoke test on the synthesized netlist | 87 host calls and 84 trace records at release 1.0. With the new codes, 99 host calls (12 of codes 9 to 15), 84 trace records and 12 window rows through the pins match the model | `make netlist-smoke` in `make full` at de4fbfb and at 90198ba | yes |
 
-`make pnr-all` at de4fbfb routed all four seeds within the flow's limit of
-14,400 s a seed. The reports of seeds 4, 5 and 2 pass every section: every
-clock, hold, the pin flops, every crossing instance (worst 4.82 to 5.28 ns
-against 8 ns) and the SDRAM and FT232H budgets. Seed 3 passes every section
-but clk_eng, on bank 2's accept cycle (20.55 ns). Seed 2 finished about
-740 s before its limit (`runs/release_1.0.md`).
+`make pnr-all` at 90198ba routed all four seeds within the flow's limit of
+14,400 s a seed. Every seed's report passes every section: every clock,
+hold, the pin flops, every crossing instance (worst 6.55 to 7.12 ns against
+8 ns) and the SDRAM and FT232H budgets. The worst clk_eng path of every seed
+runs through the request crossbar into a pipeline's wait-limit counter
+(15.75 to 16.36 ns), no longer in a bank (`runs/release_2.0.md`).
 
 ### What has run
 
+- `make full` at 90198ba in a clean clone with an empty `build/` and an
+  empty HOME, the run of release 2.0: `make model`, `make alu-proof`,
+  `make alu-proof-planted`, `make synth`, `make pnr-all` (four seeds),
+  `make engine-rates`, `make engine-equiv`, `make top-full` (38 passed, 0
+  failed), `make top-xcheck`, `make coverage`, `make netlist-smoke` and
+  `make bitstream`, all passing (`runs/release_2.0.md`). `bash .ci/run` in
+  a fresh clone with an empty HOME at 90198ba after routing ended: 206
+  passed, 0 failed, in about 9 minutes.
 - Lint of the whole design in Verilator (`-Wall`) and Icarus 13, elaboration
   in Yosys `read_slang`, and a check that the elaborated image uses no
   unknown constant outside a multiplexer arm (`make lint elab-xcheck`).
@@ -213,26 +230,29 @@ but clk_eng, on bank 2's accept cycle (20.55 ns). Seed 2 finished about
 
 ### Resources
 
-From `make synth` at commit d002551 (Yosys `synth_ecp5 -nowidelut`, run by
-`make full` in a clean clone). LUT
+From `make synth` in the `make full` runs of release 2.0 (90198ba) and
+release 1.0 (d002551, the RTL of de4fbfb), Yosys `synth_ecp5 -nowidelut`
+in a clean clone. LUT
 counts a carry cell as two LUTs and a distributed RAM as six, as the packer
 does. The split by unit follows the names of the cells' output nets, so a
-unit's figure moves by up to several hundred LUTs between runs of unchanged
-RTL. The total and the figures of units synthesized alone are the reliable
-ones. The LUT and block RAM figures of the requirements are estimates, and
-no function was cut to meet them. The image packs into 60,130 of 83,640
-logic cells (72 %).
+unit's figure moves by up to several hundred LUTs between runs, and by
+more where a unit's names changed (the sequencers and the host bridge
+between the releases). The total and the figures of units synthesized
+alone are the reliable ones. The LUT and block RAM figures of the
+requirements are estimates, and no function was cut to meet them. The
+image packs into 61,328 of 83,640 logic cells (73.3 %) at release 2.0 and
+60,130 (72 %) at release 1.0.
 
-| Unit | LUT | Estimate | FF | Block RAM | Estimate |
-|---|---|---|---|---|---|
-| Bank controllers (8) with both LPM walkers and the bank stages | 21,244 | 17,600 + 3,000 | 11,156 | 120 | 96 |
-| Rest of the engine | 18,152 | 9,000 + 3,600 | 17,010 | 8 | 8 |
-| Packet ports (4) | 6,293 | 8,800 | 5,080 | 16 | 16 |
-| Sequencers (12) with their request slices | 8,663 | 8,400 | 9,101 | 12 | 12 |
-| Trace store | 2,741 | 3,000 | 2,192 | 25 | 8 |
-| Host bridge | 1,291 | 1,500 | 1,065 | 2 | 2 |
-| Top and shell status | 524 | | 849 | 0 | |
-| Total | 58,908 | 55,000 | 46,453 | 183 | 142 |
+| Unit | LUT, 2.0 | LUT, 1.0 | Estimate | FF, 2.0 | Block RAM | Estimate |
+|---|---|---|---|---|---|---|
+| Bank controllers (8) with both LPM walkers and the bank stages | 22,410 | 21,244 | 17,600 + 3,000 | 11,253 | 120 | 96 |
+| Rest of the engine | 18,364 | 18,152 | 9,000 + 3,600 | 16,708 | 8 | 8 |
+| Packet ports (4) | 6,269 | 6,293 | 8,800 | 5,077 | 16 | 16 |
+| Sequencers (12) with their request slices | 7,557 | 8,663 | 8,400 | 9,327 | 12 | 12 |
+| Trace store | 2,700 | 2,741 | 3,000 | 2,168 | 25 | 8 |
+| Host bridge | 2,283 | 1,291 | 1,500 | 1,194 | 2 | 2 |
+| Top and shell status | 523 | 524 | | 850 | 0 | |
+| Total | 60,106 | 58,908 | 55,000 | 46,577 | 183 | 142 |
 
 The 41 block RAMs over the estimate are:
 
@@ -242,7 +262,7 @@ The 41 block RAMs over the estimate are:
   cycle), the four per-port record FIFOs 12 (96 bits by 512 each, sized for
   the largest burst without a drop) and the readout FIFO 2, so 25 against 8.
 
-The rest of the engine is 18,152 LUTs against 12,600 because the return
+The rest of the engine is 18,364 LUTs (18,152 at release 1.0) against 12,600 because the return
 queues, the select copies of the crossbars and pipelines and the slices of
 the crossbar added about 3,800 LUT4 and 3,350 flip-flops to bound the
 fanout of the select nets (`runs/engine_ooc.md`). The bank stages add 2,424
@@ -259,40 +279,40 @@ each.
 
 ### Closure and size
 
-- The second release's image is not closed. In `make pnr-all` at 70b201d
-  (`runs/sixth_pnr.md`) seed 5 routed in 13,490 s and passes every section
-  with clk_eng at 59.54 MHz (51.13 at release 1.0), but seeds 4, 2 and 3
-  reached the flow's limit with 12,420 to 31,515 arcs left. The machine ran
-  simulations and CI beside it. The placed wirelength grew by 3.5 to 6.1 %
-  over 941828c, most of it in the banks (the ALU), the return crossbar and
-  the reorder lanes, and the speed bridges, after the floorplan moved banks 2
-  and 3 and lane 0 to free the ends of RAM row 46 for the bridges. None of
-  the aims of the second release (all four seeds, clk_eng 52.5 MHz on the
-  committed seed, each seed under 10,000 s) is met yet, and the bounded port
-  wait and the engine-alone changes of the bank have not been placed and
-  routed in the whole image.
-- The engine clock kept little margin and the routing time little room at
-  release 1.0. At de4fbfb clk_eng is 51.13 to 51.46 MHz on the three
-  passing seeds, and seed 3 misses it at 48.66 MHz. The worst clk_eng path
-  of every seed runs inside bank 2's accept cycle, from its stage register
-  through the tail match, the call table read and the key compare to its
-  free-slot flop (19.43 to 20.55 ns, about 17 ns of it routing). Seed 2
-  routed in 12,754 s and ended about 740 s before the flow's limit on a
-  machine that ran nothing else. The same routes took 15,686 s in the
-  d002551 run, which shared the machine, and missed the limit. Its
-  rgmii3_rxc is 125.33 MHz, only just over the target. The routed wire
-  fills the middle of the die (42.3 of 64 general wires a tile on average
-  at 8c7772b, `flow/wire_usage.py`), and router2 still stalls at about
-  26,000 overused wires (`runs/fifth_pnr.md`). Carrying a handle instead
-  of the whole call through the request crossbar and the bank stage would
-  add wire, because the bank reads the key in its accept cycle and a
-  follower's operand one cycle later. The placed half-perimeter of the
-  current netlist puts the crossbar's six hops at 19 % of the design's,
-  mostly in the pair selects, and a compare beat for compare-exchange with
-  the digest kept beside the lanes would take out about 4 % of it
-  (`runs/handle_plan.md`, not built). Where the pipelines are placed
-  against the banks they feed looks as large a lever and has not been
-  tried.
+- The routed wire in the middle of the die is hardly less than at release
+  1.0. At 90198ba it averages 41.2 to 41.9 of 64 general wires a tile on
+  the four routed seeds (42.3 at 8c7772b, `flow/wire_usage.py`), with 903
+  to 1,050 tiles at 58 or more, and the bank controllers hold about a
+  quarter of it. Carrying a handle instead of the whole call through the
+  request crossbar and the bank stage was not built: it would add wire,
+  because the bank reads the key in its accept cycle and a follower's
+  operand one cycle later. A compare beat for compare-exchange with the
+  digest kept beside the lanes would take out about 4 % of the placed
+  half-perimeter (`runs/handle_plan.md`, not built). Where the pipelines
+  are placed against the banks they feed looks as large a lever and has
+  not been tried. Release 2.0 meets its routing time aim without these.
+- The routing times of release 2.0 (6,873 to 9,483 s, `runs/release_2.0.md`)
+  were taken on a machine that ran nothing else during routing. Seed 4's
+  whole nextpnr run, placement included, took about 10,010 s. At 70b201d,
+  whose netlist lacked the bounded port wait and the engine-alone changes,
+  three of four seeds missed the 14,400 s limit on a shared machine
+  (`runs/sixth_pnr.md`), and how much of the difference comes from the
+  netlist and how much from the load has not been measured. Router1
+  needed 6,001 s (b69b241) and about 11,000 s (475ff13) of routing for
+  earlier netlists, 16,231 to 19,787 s for that of 8c7772b and 7,802 to
+  12,754 s for that of de4fbfb (10,214 to 15,686 s for the same routes on
+  a shared machine). router2 stalls at about 26,000 overused wires on every
+  netlist so far (`runs/fifth_pnr.md`).
+- The worst clk_eng path of release 2.0 runs from a hash pipeline's select
+  register through the request crossbar's pair move and a port's accept
+  into another pipeline's wait-limit counter of the bounded port wait, 15.75
+  to 16.36 ns with about 13 ns of routing. clk_eng has about 20 % of room
+  at 61.14 MHz and more.
+- The tightest crossing of release 2.0 is the device reset from the
+  `clk_osc` domain into the reset synchronizer of receive port 0 or 1, 6.55
+  to 7.12 ns against its bound of 8 ns (4.82 to 5.62 ns was the worst
+  crossing at release 1.0). It passes on every seed with 0.88 ns of room
+  at least.
 - The engine placed alone out of context misses its unit goal of 66.7 MHz.
   At 70b201d, with the new bank ALU, it reaches 64.13 and 64.42 MHz on seeds
   1 and 2 (57.22 MHz on seed 1 at 7310dd0), limited by bank 1's key compare
@@ -300,12 +320,10 @@ each.
   attempts (`runs/engine_alone.md`) shortened the accept and arrival paths
   and gave 66.22 MHz at best on one seed and 63.47 to 63.74 MHz on the
   others, where the return crossbar's lane round robin (about 13.5 ns of
-  routing) or bank 0's walker path set the limit. Their RTL is in the main
-  line, cycle for cycle as before (`make engine-lockstep` against 653b284),
-  with the bank pipeline model brought to it, but it has not been placed
-  and routed in the whole image, and the capture enable change of the third
-  attempt was timed in bank 1 alone only. The next step is the return
-  crossbar's grant.
+  routing) or bank 0's walker path set the limit. Their RTL is in release
+  2.0, cycle for cycle as before (`make engine-lockstep` against 653b284).
+  The capture enable change of the third attempt was timed out of context
+  in bank 1 alone only. The next step is the return crossbar's grant.
 - The shell regions of the floorplan (`FLOORPLAN_SHELL_REGIONS=1`), which
   keep the sequencers, trace store, bridge and packet ports near their pins,
   stalled the static placer's strict legalisation for more than fifteen
@@ -318,15 +336,12 @@ each.
   On three placed seeds this raised every receive clock estimate to 144 MHz
   or more and the placed wirelength by 1.7 to 2.0 %. Taking the right end of
   RAM row 22 instead pushed the trace store away from the SDRAM pins
-  (`runs/bridge_sites.md`). The receive delay of 6 steps rests on the data-pin
-  routing of 0.10 ns seen at d002551 (margins 0.545 ns setup and 0.553 ns
-  hold, `doc/spec/packet_path.rst`).
-- Router1 needed 6,001 s (b69b241) and about 11,000 s (475ff13) of routing
-  for earlier netlists, 16,231 to 19,787 s for that of 8c7772b and 7,802
-  to 12,754 s for that of de4fbfb (10,214 to 15,686 s for the same routes
-  on a shared machine), and router2 stalls on every netlist so far.
-- The image is 3,908 LUTs and 41 block RAMs over the requirements'
-  estimates (*Resources*).
+  (`runs/bridge_sites.md`). In release 2.0 the receive clocks are 172.74 MHz
+  and up on all four seeds (125.33 MHz at worst at release 1.0). The receive
+  delay of 6 steps rests on the data-pin routing of 0.10 ns seen at d002551
+  (margins 0.545 ns setup and 0.553 ns hold, `doc/spec/packet_path.rst`).
+- The image is 5,106 LUTs (3,908 at release 1.0) and 41 block RAMs over
+  the requirements' estimates (*Resources*).
 
 ### Engine
 
