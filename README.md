@@ -157,7 +157,8 @@ runs through the request crossbar into a pipeline's wait-limit counter
   failed), `make top-xcheck`, `make coverage`, `make netlist-smoke` and
   `make bitstream`, all passing (`runs/release_2.0.md`). `bash .ci/run` in
   a fresh clone with an empty HOME at 90198ba after routing ended: 206
-  passed, 0 failed, in about 9 minutes.
+  passed, 0 failed, in about 9 minutes, and again at 48bdf20 (tag v2.0),
+  206 passed, 0 failed.
 - Lint of the whole design in Verilator (`-Wall`) and Icarus 13, elaboration
   in Yosys `read_slang`, and a check that the elaborated image uses no
   unknown constant outside a multiplexer arm (`make lint elab-xcheck`).

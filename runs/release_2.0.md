@@ -175,4 +175,5 @@ From the same `make full`:
   been routed beside other work.
 - `bash .ci/run` ran at 90198ba in a fresh clone with an empty HOME after
   routing ended: 206 passed, 0 failed, in about 9 minutes. The commits
-  after it change documents only.
+  after it change documents only. At 48bdf20, the commit of this record
+  and of tag v2.0: 206 passed, 0 failed, in about 9 minutes.
