@@ -219,8 +219,8 @@ with a bus timeout (host protocol below).
 
    * - Addresses
      - Slave
-   * - ``0x0000`` to ``0x00FF``
-     - engine registers
+   * - ``0x0000`` to ``0x03FF``
+     - engine registers and event counters
    * - ``0x1000 + 0x100 i`` to ``0x10FF + 0x100 i``, i = 0 to 11
      - sequencer ``i``, request port ``4 + i``
    * - ``0x2000 + 0x100 p`` to ``0x20FF + 0x100 p``, p = 0 to 3

@@ -502,6 +502,8 @@ cycle.
 
 .. include:: spec/bank.rst
 
+.. include:: spec/counters.rst
+
 .. include:: spec/sequencer.rst
 
 .. include:: spec/packet_path.rst

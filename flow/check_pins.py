@@ -29,7 +29,7 @@ CLOCK_FUNCTION = {
 }
 PLL_INPUT = re.compile(r"^[UL][LR]C_GPLL\dT_IN$")
 
-OPEN_SIGNALS = {f"phy{p}_mdio": "tristated, level read back in shell status" for p in range(4)}
+OPEN_SIGNALS = {}
 
 # PULLS
 # The RGMII receive pins carry the PHY strap levels while the PHY is in
@@ -58,7 +58,7 @@ def expected_banks(signal):
 
 def read_ports(path):
     text = open(path).read()
-    header = re.search(r"\bmodule\s+top\b(?:\s+import\s+[\w:*]+\s*;)?\s*\((.*?)\);", text, re.S)
+    header = re.search(r"\bmodule\s+top\b(?:\s+import\s+[\w:*]+\s*;)?\s*(?:#\s*\(.*?\)\s*)?\((.*?)\);", text, re.S)
     if not header:
         sys.exit(f"{path}: no module top header found")
     ports = {}
@@ -208,9 +208,10 @@ def write_doc(path, rows, totals, sites):
     lines += rst_table(["Signal", "Dir", "Site", "Bank", "I/O standard", "Pull", "Pin function"],
                        [(f"``{n}``", d, s, b, t, u, f or "") for n, d, s, b, t, u, f in order])
 
-    lines += ["", "Open signals", "~~~~~~~~~~~~", ""]
-    lines += rst_table(["Signal", "Site", "State"],
-                       [(f"``{n}``", s, OPEN_SIGNALS[n]) for n, _, s, _, _, _, _ in order if n in OPEN_SIGNALS])
+    open_rows = [(f"``{n}``", s, OPEN_SIGNALS[n]) for n, _, s, _, _, _, _ in order if n in OPEN_SIGNALS]
+    if open_rows:
+        lines += ["", "Open signals", "~~~~~~~~~~~~", ""]
+        lines += rst_table(["Signal", "Site", "State"], open_rows)
 
     used_sites = {row[2] for row in rows}
     spare = defaultdict(list)

@@ -4,9 +4,9 @@
 lint_off -rule ZERODLY -file "*rtl/shell/pll_main.sv"
 
 // Each slave has its own select, so the bridge's common request and the
-// upper address byte are not needed at the top.
+// upper address bits are not needed at the top.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top.sv" -match "*'bus_req'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/top.sv" -match "*'bus_addr'[15:8]*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top.sv" -match "*'bus_addr'[15:10]*"
 
 // The engine's accept and commit events serve the testbench only, and the
 // shell status counts clock losses from the synchronized flags rather than
@@ -19,9 +19,6 @@ lint_off -rule PINCONNECTEMPTY -file "*rtl/top.sv" -match "*'loss_count'*"
 // every one is used in the design.
 lint_off -rule UNUSEDPARAM -file "*rtl/engine/engine_pkg.sv"
 lint_off -rule UNUSEDPARAM -file "*rtl/shell/host_pkg.sv"
-
-// The shell status registers are eight bits wide.
-lint_off -rule UNUSEDSIGNAL -file "*rtl/shell/shell_status.sv" -match "*'bus_wdata'[31:8]*"
 
 // Every released domain reset is also read back as status through a
 // two-flop synchronizer in the shell status block.

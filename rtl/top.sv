@@ -1,7 +1,9 @@
 // FPGA top level of the map engine prototype with its pins, clocks, resets and shell.
 module top
   import engine_pkg::*;
-(
+#(
+  parameter int TRACE_STORE_WORDS_LOG2 = 24
+) (
   input  logic        clk_osc,
   input  logic        btn_reset_n,
 
@@ -218,7 +220,7 @@ module top
     .rsp_value    (rsp_value),
     .bus_req      (engine_sel),
     .bus_write    (bus_write),
-    .bus_addr     (bus_addr[7:0]),
+    .bus_addr     (bus_addr[9:0]),
     .bus_wdata    (bus_wdata),
     .bus_ack      (engine_ack),
     .bus_rdata    (engine_rdata),
@@ -258,6 +260,7 @@ module top
   logic [3:0]      rgmii_tx_clk;
   logic [3:0]      phy_reset_n;
   logic [3:0]      phy_mdc;
+  logic [3:0]      phy_held;
   logic [3:0]      record_valid;
   logic [3:0][95:0] record_data;
 
@@ -284,7 +287,10 @@ module top
       .rgmii_tx_ctl  (rgmii_tx_ctl[p]),
       .rgmii_tx_clk  (rgmii_tx_clk[p]),
       .phy_reset_n   (phy_reset_n[p]),
-      .mdc           (phy_mdc[p]),
+      .phy_held      (phy_held[p]),
+      /* verilator lint_off PINCONNECTEMPTY */
+      .mdc           (),
+      /* verilator lint_on PINCONNECTEMPTY */
       .req_valid     (req_valid[p]),
       .req_ready     (req_ready[p]),
       .req_call      (req_call[p]),
@@ -310,20 +316,22 @@ module top
   assign {phy3_mdc, phy2_mdc, phy1_mdc, phy0_mdc}                 = phy_mdc;
 
   // MDIO
-  // No management in this release. The pins stay released with their
-  // pull-ups, and their levels are read back in the shell status registers.
+  // The management master in the shell status block drives every MDC pin
+  // and the data and enable of every MDIO pad from its own flops.
   logic [3:0] mdio_level;
+  logic [3:0] mdio_out;
+  logic [3:0] mdio_release;
 
 `ifdef FPGA_MACROS
-  BB mdio0_pad (.I(1'b0), .T(1'b1), .O(mdio_level[0]), .B(phy0_mdio));
-  BB mdio1_pad (.I(1'b0), .T(1'b1), .O(mdio_level[1]), .B(phy1_mdio));
-  BB mdio2_pad (.I(1'b0), .T(1'b1), .O(mdio_level[2]), .B(phy2_mdio));
-  BB mdio3_pad (.I(1'b0), .T(1'b1), .O(mdio_level[3]), .B(phy3_mdio));
+  BB mdio0_pad (.I(mdio_out[0]), .T(mdio_release[0]), .O(mdio_level[0]), .B(phy0_mdio));
+  BB mdio1_pad (.I(mdio_out[1]), .T(mdio_release[1]), .O(mdio_level[1]), .B(phy1_mdio));
+  BB mdio2_pad (.I(mdio_out[2]), .T(mdio_release[2]), .O(mdio_level[2]), .B(phy2_mdio));
+  BB mdio3_pad (.I(mdio_out[3]), .T(mdio_release[3]), .O(mdio_level[3]), .B(phy3_mdio));
 `else
-  assign phy0_mdio  = 1'bz;
-  assign phy1_mdio  = 1'bz;
-  assign phy2_mdio  = 1'bz;
-  assign phy3_mdio  = 1'bz;
+  assign phy0_mdio  = mdio_release[0] ? 1'bz : mdio_out[0];
+  assign phy1_mdio  = mdio_release[1] ? 1'bz : mdio_out[1];
+  assign phy2_mdio  = mdio_release[2] ? 1'bz : mdio_out[2];
+  assign phy3_mdio  = mdio_release[3] ? 1'bz : mdio_out[3];
   assign mdio_level = {phy3_mdio, phy2_mdio, phy1_mdio, phy0_mdio};
 `endif
 
@@ -513,7 +521,7 @@ module top
 
   reset_stage trace_reset (.clk(clk_eng), .rst_n(eng_rst_n), .stage_rst_n(trace_eng_rst_n));
 
-  trace_store trace (
+  trace_store #(.STORE_WORDS_LOG2(TRACE_STORE_WORDS_LOG2)) trace (
     .clk_eng       (clk_eng),
     .eng_rst_n     (trace_eng_rst_n),
     .clk_sdram     (clk_sdram),
@@ -648,6 +656,10 @@ module top
     .rx_clock_lost (rx_clock_lost),
     .domain_rst_n  (domain_rst_n),
     .mdio_level    (mdio_level),
+    .phy_held      (phy_held),
+    .mdc           (phy_mdc),
+    .mdio_out      (mdio_out),
+    .mdio_release  (mdio_release),
     .soft_reset    (soft_reset)
   );
 

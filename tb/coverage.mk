@@ -24,7 +24,7 @@ coverage: coverage-engine coverage-top coverage-host coverage-seq
 # ENGINE
 $(COVERAGE)/engine/Vmap_engine: $(ENGINE_TB_DEPENDS) $(COVERAGE_DEPENDS)
 	@mkdir -p $(@D)
-	$(ENGINE_VERILATOR) --coverage-line -DCOVERAGE_TOP=map_engine --Mdir $(@D) $(ENGINE_RTL) $(COVERAGE_SHIM) \
+	$(ENGINE_VERILATOR) --coverage-line -DCOVERAGE_TOP=map_engine --Mdir $(@D) $(ENGINE_RTL) $(ENGINE_PROBE) $(COVERAGE_SHIM) \
 		$(ENGINE_TB_SOURCES) $(COVERAGE_SHIM_CPP) $(abspath build/model/libmapmodel.a) > $(@D)/build.log
 
 coverage-engine: $(COVERAGE)/engine/Vmap_engine
@@ -47,7 +47,7 @@ coverage-engine: $(COVERAGE)/engine/Vmap_engine
 $(COVERAGE)/top/Vtop_harness: $(TOP_TB_DEPENDS) $(COVERAGE_DEPENDS)
 	@mkdir -p $(@D)
 	$(TOP_VERILATOR) --coverage-line -DCOVERAGE_TOP=top_harness --Mdir $(@D) $(TOP_TB_RTL) \
-		tb/models/sdram_model.sv tb/top/top_harness.sv tb/top/host_probe.sv tb/top/engine_probe.sv tb/top/readout_probe.sv tb/top/boundary_probe.sv \
+		tb/models/sdram_model.sv tb/top/top_harness.sv tb/top/host_probe.sv tb/top/engine_probe.sv tb/top/readout_probe.sv tb/top/boundary_probe.sv tb/top/marker_probe.sv \
 		$(COVERAGE_SHIM) \
 		$(TOP_TB_SOURCES) $(COVERAGE_SHIM_CPP) \
 		$(abspath build/model/libmapmodel.a) > $(@D)/build.log

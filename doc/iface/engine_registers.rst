@@ -2,7 +2,7 @@ Engine registers
 ----------------
 
 The engine register block sits on the divide-by-two register clock and answers
-the bus of ``map_engine``. Registers are 32 bits wide at word-aligned byte
+the bus of ``map_engine`` at ``0x0000`` to ``0x03FF``. Registers are 32 bits wide at word-aligned byte
 offsets, and ``bus_addr[1:0]`` is ignored. A read of an offset that is not
 listed returns zero, and a write to it or to a read-only register is
 acknowledged and has no effect.
@@ -37,6 +37,12 @@ acknowledged and has no effect.
      - 0
      - results taken at all sixteen result ports since the engine reset
        ended, wrapping at 2^32
+   * - 0x10
+     - SNAPSHOT
+     - WO
+     -
+     - any write copies every event counter into its snapshot register
+       (*Event counters*). Reads as zero
    * - 0x40 + 4m
      - DESC[m]
      - RW
@@ -44,12 +50,18 @@ acknowledged and has no effect.
      - descriptor of map ``m`` (m = 0 to 15) in the format of the
        specification's descriptor table. Reserved bits are not stored and
        read as zero
+   * - 0x200 + 4i
+     - COUNT[i]
+     - RO
+     - 0
+     - snapshot of event counter ``i`` (i = 0 to 127, *Event counters*)
 
 Resets
 ~~~~~~
 
 ID, STATUS, CYCLE and CALLS are cleared by the engine reset ``rst_n``. The
-descriptors are cleared only by the device reset ``cfg_rst_n``, so the maps
+descriptors, the event counters and their snapshots are cleared only by the
+device reset ``cfg_rst_n``, so the maps
 keep their layout over an engine reset while the banks clear their words.
 The bus does not acknowledge an access while ``rst_n`` is low, nor in the
 first divided cycle after it is released. An access held over that time is
@@ -89,3 +101,77 @@ before the port accepts it. Every call reads the whole descriptor in one
 cycle, but a call in flight across such a write can be routed with either the
 old or the new descriptor, and the outcome is then undefined. The engine does
 not detect this.
+
+Event counters
+~~~~~~~~~~~~~~
+
+The event counter block sits beside the register block on ``clk_eng`` and is
+reset by the device reset only, so an engine reset neither clears nor stops
+it. Each counter is 32 bits and wraps, except the cycle count, which is 64
+bits. The host reads only the snapshot registers. A write to ``SNAPSHOT`` is
+carried out at a divided edge, and at that same ``clk_eng`` edge every
+counter is copied into its snapshot, so one set of reads is consistent.
+
+.. list-table:: Counter index
+   :header-rows: 1
+
+   * - Index ``i``
+     - Name
+     - Counts
+   * - 0, 1
+     - ``CYCLE_LOW``, ``CYCLE_HIGH``
+     - ``clk_eng`` cycles since the device reset ended, bits 31:0 and 63:32
+   * - 2
+     - ``ENGINE_RESETS``
+     - releases of the engine reset since the device reset ended
+   * - 16 + p
+     - ``PORT_ACCEPTED[p]``
+     - cycles with ``req_ready[p]`` high (calls taken at request port p)
+   * - 32 + p
+     - ``PORT_WAITING[p]``
+     - cycles with ``req_valid[p]`` high and ``req_ready[p]`` low
+   * - 48 + b
+     - ``BANK_ACCEPTED[b]``
+     - calls taken by bank b from the request crossbar
+   * - 56 + b
+     - ``BANK_PARKED[b]``
+     - calls taken by bank b that are parked as followers behind an earlier
+       call in flight to the same key or bucket, counted once a call
+   * - 64 + b
+     - ``BANK_WAITING[b]``
+     - cycles in which a call is offered at bank b's input and not taken
+   * - 72 + p
+     - ``RESULT_HELD[p]``
+     - cycles in which the reorder buffer holds a result of port p while
+       the result of the port's oldest undelivered call has not arrived
+   * - 88 + w
+     - ``WALKS[w]``
+     - LPM walks started by walker w (w = 0, 1)
+   * - 90 + w
+     - ``NODE_READS[w]``
+     - trie node reads issued by walker w
+   * - others
+     -
+     - read as zero
+
+Here p is a request port (0 to 15) and b a bank (0 to 7). Every event is
+taken as a registered one-bit strobe from the unit that sees it, and the
+counter adds the strobe one cycle later, so an event counts two edges after
+the cycle in which it happened. A snapshot copied at edge ``E`` therefore
+holds every event of the cycles that ended at edge ``E - 2`` or earlier, and
+``CYCLE`` in the snapshot is the number of those cycles since the device
+reset ended. A counter steps by at most one a cycle.
+
+The engine reset clears the strobe flops, so no event is counted while the
+engine reset is asserted. ``CYCLE`` goes on counting through it, and
+``ENGINE_RESETS`` steps once at each release, the first release after the
+device reset included, so it reads 1 once the engine has started. The bank
+clear that follows an engine reset takes no call, so the bank and result
+counters stay still, while ``PORT_WAITING`` counts every cycle in which a
+caller already offers a call. A bus access is not acknowledged during the
+engine reset, so no snapshot can be taken then.
+
+The difference of two snapshots of a counter, modulo 2^32, is exact as
+long as the difference of their ``CYCLE`` values is below 2^32 (85.9 s at
+50 MHz). A host compares ``ENGINE_RESETS`` too, because an engine reset
+between two snapshots changes how the calls of that interval were counted.

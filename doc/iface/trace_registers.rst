@@ -30,13 +30,13 @@ about ten engine cycles.
    * - ``0x0C``
      - ``RECORD_COUNT``
      - ro
-     - records stored in this run
+     - records stored in this run, markers included
    * - ``0x10``
      - ``DROP_COUNT``
      - ro
-     - records dropped in this run: records that found their port FIFO
+     - call records dropped in this run: records that found their port FIFO
        closed or full (SDRAM side in reset or powering up), and records
-       refused by a full store in stop mode
+       refused by a full store in stop mode. Markers are not counted
    * - ``0x14``
      - ``READOUT_ADDRESS``
      - rw
@@ -112,12 +112,53 @@ new run, so a run is started once ``RECORD_COUNT`` has stopped moving.
 
 Records are stored from word 0 as a stream of 12-byte records, record ``i``
 in words ``3i`` to ``3i + 2`` modulo the store size, word ``3i`` holding
-record bits 31:0. In stop mode the store takes at most 5,592,405 records
-(the whole records that fit in 2^24 words) and drops every later one. In ring
+record bits 31:0. The store holds 5,592,405 records (the whole records that
+fit in 2^24 words). In stop mode it takes call records and markers from the
+ports while fewer than 5,592,401 are stored and drops every later one, and
+keeps the last four places for the store-full markers below. In ring
 mode the oldest records are overwritten. Once ``STATUS`` shows wrapped the
 store holds the newest 5,592,405 records, the oldest of them starting at word
 ``3 (RECORD_COUNT - 5,592,405)`` modulo 2^24. Before the wrap the valid
 records are the first ``RECORD_COUNT``.
+
+Markers
+~~~~~~~
+
+The trace unit marks every place where it dropped records with a marker
+record (call kind 3, *Packet port registers and trace records*), so a reader
+can tell a complete stream from one with gaps without comparing counts.
+
+- FIFO marker. Each port keeps a count of its call records dropped at a
+  closed or full FIFO. Once the FIFO is open with room again, the port's
+  next write into it is a marker with that count, cause bit 64 and the stamp
+  of the cycle it is written, and the count starts again from zero. A record
+  that arrives in the cycle of the marker is written in the cycle after, and
+  every later record of the port one cycle late until the port has a cycle
+  with no record. While the FIFO is full, and while it drains after a
+  closed spell, each place that frees up can go to the marker of the
+  records dropped meanwhile, so markers can follow each other with no
+  record between them, and a record that would have found the place is
+  dropped and counted in the next marker.
+- Store-full marker. In stop mode the SDRAM side counts, for each port, the
+  call records it refused because the store was full, and keeps the stamp of
+  the first of them. A refused marker adds its count and causes. When the
+  run ends (the enable bit cleared, or an engine reset), it stores one marker
+  for each port with a nonzero count, in port order, with cause bit 65, the
+  count and that stamp, in the places kept free for them, and then writes
+  the last masked burst.
+
+The engine reset clears the engine side's counts, and counts that are
+still waiting when a run ends have no marker, though ``DROP_COUNT`` holds
+them. An SDRAM-domain reset starts the store again at word 0. It clears the
+SDRAM side's share of ``DROP_COUNT`` (the store-full drops) but not the
+engine side's, so engine-side drops from before it are in ``DROP_COUNT``
+and in no stored marker. ``DROP_COUNT`` wraps at 2^32 while a marker's
+count saturates, so the two part after 2^32 drops in one run (about 240 s
+of a full store at line rate on four ports). The dropped counts of the markers of a run add up to
+``DROP_COUNT`` otherwise. A store-full marker is written only for a port
+with a nonzero count, so a clock-loss marker refused by the full store
+leaves no trace of its cause. A store made smaller for a test keeps the same four places at
+its end.
 
 Readout
 ~~~~~~~

@@ -92,7 +92,7 @@ Crossings
      - Reset of the destination side
    * - rx_clk
      - clk_eng
-     - bridge descriptors (126 bits)
+     - bridge descriptors (135 bits)
      - async FIFO, 32 entries
      - device reset only: flush handshake. The clock-loss reset does not
        reach the FIFO
@@ -120,7 +120,7 @@ Crossings
        ``rx_hold`` high
    * - clk_eng
      - clk_tx
-     - transmitter settings (run, length, gap, count, field)
+     - transmitter settings (run, length, gap, count, field, identification)
      - four-phase handshake, settings loaded a cycle before the request
      - request drops, the transmit side sees no new launch
      - transmitter stops. The settings come with the next launch

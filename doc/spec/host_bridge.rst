@@ -410,6 +410,213 @@ framer's ``symbol_start`` through the response FIFO's read pointer logic in
 in 1.42 ns against 2.50 ns. No pin flop now has logic in front of it, and
 the delay line sets the shortest input path.
 
+Status block
+~~~~~~~~~~~~
+
+``shell_status`` answers at ``0x4000`` on ``clk_eng`` and is reset by
+``cfg_rst_n`` only. Besides the reset and status registers it holds the PHY
+management master (``mdio_master``) and the build identification. Its
+registers are given in *Shell status registers*.
+
+PHY management
+^^^^^^^^^^^^^^
+
+A write to ``MDIO_COMMAND`` is taken in its access cycle if the master is
+idle, no start is pending and ``phy_held[p]`` of the chosen port is low.
+``phy_held`` is ``PHY_CONTROL`` bit 0 of each packet port, on ``clk_eng``
+under the same device reset, so it needs no synchronizer. A taken command is
+stored and raises ``mdio_start`` for one cycle, which the master sees in the
+acknowledge cycle. A refused command writes nothing but the two refusal
+bits. Each bit records its own cause for that command, so a command sent
+while a frame runs to a held PHY sets both.
+
+The master keeps a five-bit phase and a six-bit period count. MDC, the MDIO
+data and the MDIO release of every port come from its own flops, and the
+pads take them without logic in between (``BB`` with ``I`` from
+``mdio_out``, ``T`` from ``mdio_release``). The four MDC pins are driven by
+the status block, and the packet ports' own ``mdc`` outputs are left open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle of a period
+     - Action
+   * - phase 0
+     - MDC rises, and in periods 48 to 63 of a read the synchronized MDIO
+       level is shifted into the read data
+   * - end of phase 15
+     - MDC falls, and the next frame bit goes onto MDIO. A read releases
+       MDIO from bit 46 on
+   * - end of phase 30
+     - the first flop of the MDIO synchronizer takes the pad level
+   * - end of phase 31
+     - the next period starts, or after period 63 MDIO is released and
+       ``busy`` clears
+
+Read data go through the existing two-flop synchronizer of the ``PINS``
+register (``status.rx_sync[p].cdc_mdio``). Its first flop samples the pad at
+the end of phase 30, 620 ns after the MDC rise that launched the bit, and the
+master takes the synchronizer output two cycles later in phase 0. The budget
+below keeps the pad level stable around that edge, so the first flop does
+not go metastable in a read, and no new crossing is added. The read data
+register is loaded in the last cycle of a read frame.
+
+The first preamble bit is sampled by the PHY at the first MDC rise, in the
+same cycle in which the master starts to drive MDIO. The pull-up already
+holds the line at 1 there, so the level does not change.
+
+Management timing
+^^^^^^^^^^^^^^^^^
+
+The MDC and MDIO outputs are fabric flops on ``clk_eng`` (20 ns). Every
+figure below is assumed. The PHY figures are not taken from a checked PHY
+datasheet, and the FPGA figures are generous bounds on a fabric flop anywhere
+on the die, not routed delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Symbol
+     - Figure
+     - Meaning
+     - Source
+   * - f_mdc
+     - 2.5 MHz at most
+     - MDC frequency the PHY accepts
+     - assumed
+   * - t_phy_su, t_phy_h
+     - 10 ns, 10 ns
+     - MDIO setup and hold to the MDC rise at the PHY
+     - assumed
+   * - t_phy_out
+     - 0 to 300 ns
+     - PHY drives read data after the MDC rise at the PHY
+     - assumed
+   * - t_pin
+     - 0 to 15 ns
+     - ``clk_eng`` edge to an MDC or MDIO pad (clock insertion, flop,
+       routing, output buffer)
+     - assumed
+   * - t_in
+     - 0 to 10 ns
+     - MDIO pad to the synchronizer's first flop (input buffer, routing)
+     - assumed
+   * - t_board
+     - 0 to 2 ns
+     - trace between the FPGA and the PHY, each way
+     - assumed
+   * - t_ins, t_su, t_h
+     - 1.5 to 3.5 ns, 0.5 ns, 0.5 ns
+     - clock insertion at the first flop, its setup and hold
+     - assumed
+
+MDC is 640 ns (1.5625 MHz) with 320 ns high and low, inside f_mdc. A written
+bit leaves its flop at the MDC fall and is sampled at the next rise, 320 ns
+later, and changes again 320 ns after that rise. Skew between the two pads
+can take at most ``t_pin(max) + t_board(max)`` from either side:
+
+::
+
+   write setup:  320 - (15 + 2) = 303 ns  >= 10 ns
+   write hold:   320 - (15 + 2) = 303 ns  >= 10 ns
+
+Read data launched by an MDC rise must reach the first flop before the edge
+that ends phase 30, 620 ns later. The PHY may change it again right after
+the next rise at 640 ns, whose MDC can reach the PHY with no delay:
+
+::
+
+   read setup:   t_pin + 2 t_board + t_phy_out + t_in + t_su
+                 = 15 + 4 + 300 + 10 + 0.5 = 329.5 ns  <= 620 + t_ins(min) = 621.5 ns
+   read hold:    640 + 0 + 0 + 0  >=  620 + t_ins(max) + t_h = 624 ns,  16 ns spare
+
+Read hold is the tight side, because the sample is one ``clk_eng`` cycle
+ahead of the rise that lets the PHY change the line. It holds for every
+``t_phy_out`` down to 0 ns. A sample one cycle later would depend on the
+PHY's shortest output delay.
+
+The budget is arithmetic only. ``flow/timing_report.py`` does not read the
+MDC and MDIO pads from the routed image, because the margins are tens to
+hundreds of nanoseconds against pad delays of a few, and a routed check would
+need its own section and test designs. The routed delays of these pads were
+not looked at.
+
+In ``make synth`` the status block with the master grows from 523 to 775
+LUT4 and from 850 to 1,023 flip-flops (the "top and status" row of
+``build/synth/report.txt``, against the image of release 2.0). About 100 of
+the flip-flops are the command and the frame shift register, and most of the
+LUTs are the read multiplexer of the three new registers. The netlist drives
+every MDC pin and the ``I`` and ``T`` inputs of every MDIO pad straight from
+a ``TRELLIS_FF``.
+
+Build identification
+^^^^^^^^^^^^^^^^^^^^
+
+``BUILD_ID`` reads the constant of ``build_id_pkg``, which
+``flow/build_id.py`` writes to ``build/gen/build_id_pkg.sv`` as the page
+defines. The Makefile runs the script each time it is read and puts the
+package first in ``RTL_FILES``, so lint, ``elab-xcheck``, synthesis and every
+testbench that compiles ``RTL_FILES`` carry the same value. The script
+writes the file only when its text changes, and the synthesis input digest
+(``build/synth/inputs.sha``) hashes file content, so a change to a document
+rebuilds nothing. Unit testbenches that compile the status block take the
+package from the same place. ``verif/plant.py`` copies the checkout without
+``build``, and the copy makes its own package.
+
+Verification of the status block
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make mdio-test`` (part of ``make unit-test``) runs
+``tb/unit/mdio_master_tb.sv`` on the status block with four PHY models, one
+per port, each with its own PHY address and 32 registers. Each model checks
+every frame it sees: 32 ones of preamble, start ``01``, a read or write
+opcode, ``10`` in a write's turnaround, the master's drive on every bit up to
+the register address and none after it in a read, 64 rises with no gap (a
+missing rise more than 40 ns late is a short frame), a 640 ns period, 320 ns
+high, and every change of the master's drive exactly 320 ns after a rise
+(the drive at the first rise and the release a period after the last are
+the only exceptions). It answers reads of its own address with a launch
+delay of 300 ns and 1 ns in turn. The testbench also checks ``BUILD_ID``
+against the package, the first MDC rise in the cycle after the acknowledge,
+``busy`` for exactly 64 periods, that no other port's MDC moves, and the
+value of ``MDIO_COMMAND``.
+
+.. list-table:: Last run (``make mdio-test``)
+   :header-rows: 1
+
+   * - Case
+     - Result
+   * - a write and three reads on each port, read data against the model
+     - pass
+   * - a read of PHY address 17, which no model answers
+     - pass, 0xFFFF
+   * - two commands during a write on port 2
+     - pass, status ``011``, the frame unchanged and the commands lost
+   * - a write to port 3 while its PHY is held, then a read on port 2
+     - pass, status ``100`` and no frame, then both bits clear
+   * - a read on port 3 once it is released
+     - pass
+
+The run makes 20 frames with no error. ``make mdio-planted`` builds three
+faulty copies under ``build/unit/planted`` and expects each to fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - First error
+   * - preamble of 31 ones
+     - preamble bit is not 1 (bit 32)
+   * - frame of 63 periods
+     - ``busy`` for 40,320 ns, not 40,960
+   * - command taken while the PHY is held
+     - status ``001`` after a command to a held PHY
+
+Not covered by this testbench: a device reset during a frame, the MDIO
+sample one cycle late (the model's shortest launch delay of 1 ns does not
+catch it), and the pads of the top level. The management frames through the
+pins of the whole design are left to the top-level testbench.
+
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
 

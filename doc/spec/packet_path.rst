@@ -47,6 +47,8 @@ version is 4 and the header length (IHL) is at least 5.
      - 12, 13
    * - version, IHL
      - 14
+   * - identification
+     - 18, 19
    * - fragment offset
      - 20 bits 4:0, 21
    * - protocol
@@ -100,11 +102,12 @@ below for the exact boundary).
 Speed bridge
 ~~~~~~~~~~~~
 
-The descriptor holds the five-tuple, the class, the frame length and a 9-bit
-frame number (126 bits). It is written into a 32-entry ``async_fifo`` in the
-cycle after the frame ends, only when the frame passed every check above, so
-a partial or bad frame never enters the bridge. The storage takes four
-DP16KD in 512 x 36 mode (144 bits, of which 126 are used).
+The descriptor holds the five-tuple, the class, the frame length, the 9-bit
+count of good IPv4 frames and bits 8:0 of the IPv4 identification (135
+bits). It is written into a 32-entry ``async_fifo`` in the cycle after the
+frame ends, only when the frame passed every check above, so a partial or
+bad frame never enters the bridge. The storage takes four DP16KD in 512 x 36
+mode (144 bits, of which 135 are used).
 
 The engine side issues the three calls of the head descriptor in this order:
 
@@ -142,6 +145,25 @@ call kind and an eight-entry queue of frame numbers (enough for the 16 calls
 a port may have outstanding) gives the frame. Each result makes one trace
 record in the next cycle.
 
+Frame number source
+^^^^^^^^^^^^^^^^^^^
+
+The receive side counts good IPv4 frames modulo 512 on the device reset and
+writes the count into every descriptor beside the identification bits, so
+both numbers cross with the frame. A frame dropped at a full bridge still
+steps the count. The parser takes the identification at frame byte 19, in
+the same way as the other header fields, and holds it on the device reset.
+
+The frame number queue is written when the flow lookup is accepted, and
+the source is read in that cycle to pick one of the two numbers. The
+counter and LPM calls take nothing from it, so the three records of a frame
+always carry the same number. RX_CONTROL is stored at the end of the access
+cycle and reaches the bridge through one more flop (``issue_ident_number``),
+so a flow lookup accepted in the access cycle or in the acknowledge cycle
+keeps the old source and one accepted in any later cycle takes the new one.
+An engine reset empties the queue, and the head frame's flow lookup, issued
+again after the bank clear, reads the source afresh.
+
 The descriptor leaves the bridge in the cycle its third call is accepted. An
 engine reset between the calls of a frame therefore issues all three again
 after the bank clear. No count is doubled, because the engine reset has
@@ -171,6 +193,31 @@ Drop rules
   engine reset reaches it, so descriptors wait through both.
 - While a device reset flushes the bridge, its write port is closed and good
   frames are counted as bridge drops.
+
+Clock-loss marker
+^^^^^^^^^^^^^^^^^
+
+The port writes one marker record after every counted clock loss. Its
+trigger is the synchronized flag that STATUS bit 0 shows. A rising edge of
+that flag, the event that CLOCK_LOSSES counts, opens a loss. The first cycle
+in which the flag reads clear again (cycle F) raises ``clock_returned`` for
+one cycle. The flag comes out of the device reset set and clears once the
+clock has been seen, and that first clear opens no loss, so no marker
+follows a device reset.
+
+The marker is loaded into the trace register at the end of cycle F, or of
+the first later cycle in which no result is taken (``rsp_ready`` high and
+``rsp_valid`` low). It therefore leaves in the first cycle after F in which
+no call record leaves, and it is stamped with that cycle, one more than the
+stamp counter at the loading edge. A call record is never held back by a
+marker.
+
+The request is kept on the device reset and cleared only when the marker is
+seen on ``trace_valid``. An engine reset can fall just after the loading
+edge and clear the trace register before the record has been taken, and the
+request then loads the marker again after the reset. While the engine side
+is in reset no marker leaves, and a marker that is due then is loaded once
+``rsp_ready`` has risen again.
 
 Clock loss
 ~~~~~~~~~~
@@ -298,14 +345,15 @@ Resets of one domain
    * - engine (``eng_rst_n``)
      - call issue, result pairing, trace stamp and bus slave restart, and
        the bus is not acknowledged during the reset. Descriptors stay in the
-       bridge and the head frame is issued again from its flow lookup.
-       Registers and counters are kept
+       bridge and the head frame is issued again from its flow lookup, with
+       the frame number source read again. Registers, counters and a due
+       clock-loss marker are kept
    * - transmit (``tx_rst_n``)
      - the transmitter stops and forgets its launch. The host starts it with
        a new TX_CONTROL write. The template is kept
    * - device (``bridge_rst_n``)
      - everything above, and the bridge is flushed, registers and counters
-       are cleared and the PHY is held in reset
+       are cleared, a due marker is dropped and the PHY is held in reset
 
 Transmitter
 ~~~~~~~~~~~
@@ -322,11 +370,25 @@ flow. Data, TX_EN and the forwarded clock leave through ODDRX1F (``D0`` in
 the first half of the cycle), and the PHY adds the RGMII clock delay (see the
 interface timing below).
 
+A second stepping value, the IPv4 identification, goes into data bytes 18
+and 19 while TX_IDENT bit 16 is set, which it is after the device reset.
+Each data byte is taken from exactly one source, decoded from the position
+a cycle ahead: the field where it covers the byte, otherwise the
+identification at bytes 18 and 19, otherwise the template. A field at offset
+17, 18 or 19 therefore replaces one or both identification bytes. The
+identification steps with the field at the end of every frame and wraps at
+2^16. Its start value and its enable are taken only from a launch with run
+set, so a launch that stops the transmitter leaves the frame on the line
+alone. The default changes bytes 18 and 19 of every frame against the
+template, and a host that needs the template sent unchanged must clear
+TX_IDENT bit 16.
+
 Settings reach the transmit clock through a handshake (crossings document),
 and a launch with a nonzero TX_COUNT stops after that many frames. A frame on
-the line when a launch arrives keeps its length and field offset, but its
-field bytes can already carry the new start value. Its FCS still covers the
-bytes sent, and it counts toward the new TX_COUNT.
+the line when a launch arrives keeps its length, field offset and
+identification enable, but its field and identification bytes can already
+carry the new start values. Its FCS still covers the bytes sent, and it
+counts toward the new TX_COUNT.
 
 A transmit reset cuts the frame on the line. TX_EN falls at the next
 transmit clock edge, and every byte sent before it is the frame's own, so the
@@ -342,11 +404,11 @@ Both directions run at 125 MHz with data on both clock edges, so each nibble
 has a 4 ns slot. We assume that every PHY is strapped for RGMII with internal
 delay on both clocks (RGMII-ID). The PHY then shifts RXC into the middle of
 the receive data eye, and it delays the TXC that we send edge-aligned with
-the transmit data by itself. The image does not drive MDIO (``mdc`` is tied
-low and the MDIO pins are released), so it cannot set the PHY mode. The mode
-must come from the board's strap resistors, which the PHY latches when
-``phy<p>_reset_n`` rises. A PHY that needs an MDIO register write for either
-clock delay cannot be used with this image, because that write is missing.
+the transmit data by itself. The mode comes from the board's strap
+resistors, which the PHY latches when ``phy<p>_reset_n`` rises. A PHY that
+needs a register write for either clock delay gets it from the host through
+the management master of the shell status block (``MDIO_COMMAND``), after
+its reset and before traffic starts.
 The receive pins carry no FPGA pull (``PULLMODE=NONE``), because the default
 input pull-down can override a strap resistor on RXD or RX_CTL. We also
 assume that the board holds each PHY in reset until the FPGA is configured.
@@ -526,7 +588,8 @@ is cleared, so a lost, repeated or invented entry fails, and each port is
 checked to be closed while its own side is in reset and within three cycles
 of a reset on the far side. The port testbench drives RGMII frames on a
 drifting clock, models the engine with random back-pressure and latency, and
-checks every call, every trace record and every counter.
+checks every call, every trace record with its frame number and stamp, every
+marker, every byte on the transmit pins and every counter.
 
 .. list-table:: Unit results (``make unit-test``)
    :header-rows: 1
@@ -542,21 +605,50 @@ checks every call, every trace record and every counter.
    * - ``async_fifo_tb``, write 8 ns, read 8.1 ns
      - 62,481 written, 60,377 read, 2,091 discarded, no error
    * - ``packet_port_tb``
-     - 114 frames called, 342 calls and trace records, 8 bridge drops,
-       every counter as expected, no error
+     - 132 frames called, 397 calls and trace records, 8 bridge drops,
+       2 clock-loss markers (one held 5 cycles behind results), 17 frames
+       transmitted, every counter as expected, no error
 
 The port testbench sends 25 good frames of all classes (with IP options, a
 later fragment and lengths up to 1,522), one frame of each drop kind, two
 receive-clock stops in the middle of a frame, an engine reset during 40
 minimum frames at line rate (no drop allowed), 40 frames into a bridge that
-is never served (32 kept, 8 dropped) and five frames from the transmitter
-looped back into the receiver with the field stepping the UDP source port.
-It also raises a receive reset with the clock running at each A - L from -4
-to 6 and checks every counter step against the receive reset table
-(partial up to 2, complete from 3), and releases a reset in the middle of a
-frame whose SFD came during it, which must change no counter. The RTL from
+is never served (32 kept, 8 dropped) and 17 frames from the transmitter
+looped back into the receiver. It also raises a receive reset with the
+clock running at each A - L from -4 to 6 and checks every counter step
+against the receive reset table (partial up to 2, complete from 3), and
+releases a reset in the middle of a frame whose SFD came during it, which
+must change no counter. The RTL from
 before the synchronous receive reset fails that part: frames at 3 to 5 count
 as partial, and the frame at 6 is lost without a count.
+
+Every trace record is compared with the frame number that its frame should
+carry under the source in force when its flow lookup was accepted. The
+model applies a write to RX_CONTROL from the cycle after its acknowledge.
+The source is switched half-way through the first good frames and 30 times
+at random during the engine reset test, and one frame has its flow lookup
+accepted under the frame count, then an engine reset and a switch to the
+identification, so its four records must show both numbers. Three more
+frames have their flow lookup accepted exactly in the access cycle, in the
+acknowledge cycle and in the cycle after the acknowledge of an RX_CONTROL
+write that changes the source. The first two must keep the old source and
+the third must take the new one. Call records must carry the cycle before
+the one they leave in, and markers the cycle they leave in.
+
+In the first clock stop the results of two frames are held back and released
+in a burst as the flag clears, so the marker must wait for a free cycle. In
+the second an engine reset covers the clearing of the flag. The testbench
+predicts the exact cycle of each marker from the flag and the result
+handshake and fails a marker that is missing, early, late, extra or wrong
+in any field.
+
+The transmit pins are decoded and every frame is compared byte for byte,
+FCS included, with the template, the field and the identification. The five
+launches are the field on the UDP source port with TX_IDENT at its reset
+value (identification 0 to 4), the identification wrapping from 0xFFFE, the
+field at offset 17 (covering byte 18), the field at offset 18 (covering both
+bytes) and the identification disabled. Each received frame must also carry
+bits 8:0 of its transmitted identification in its three records.
 
 The transmitter has two checks of its own outside ``unit-test``. ``make
 tx-equiv`` runs it in lockstep with the revision named by ``TX_REFERENCE``
@@ -565,7 +657,27 @@ address, busy and the launch acknowledge on both clock edges. ``make tx-ooc``
 places it alone at 166 MHz with a fabric stand-in for ODDRX1F
 (``tb/unit/oddr_ooc.v``) and fails when nextpnr misses the clock.
 
-``make unit-planted`` builds two broken FIFOs and requires the FIFO
+``make port-planted`` (also run by ``make unit-planted``) builds five broken
+ports with ``tb/unit/plant_port.py`` and requires the port testbench to fail
+on each. They fail as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - First error
+   * - identification taken from byte 20
+     - ``kind 0 record: frame number 0, expected 296``
+   * - identification sent where the field covers byte 18
+     - ``sent frame 0 byte 18: ff, expected f0``
+   * - marker stamped with its loading cycle
+     - ``marker stamp 6504, expected 6505``
+   * - RX_CONTROL reaching the flow lookups in the acknowledge cycle
+     - ``kind 0 record: frame number 114, expected 11``
+   * - TX_IDENT disabled after the device reset
+     - ``TX_IDENT = 0, expected 65536``
+
+``make unit-planted`` also builds two broken FIFOs and requires the FIFO
 testbench to fail on both. One clears the write pointer on its own reset
 without waiting for the reader. The other reloads it from the synchronized
 read pointer, as in the trace FIFO case of the design review. They fail with
@@ -573,8 +685,13 @@ read pointer, as in the trace FIFO case of the design review. They fail with
 side is in reset`` followed by wrong data.
 
 Synthesis of one port (``make unit-synth``, Yosys ``synth_ecp5 -nowidelut``
-with ``-DFPGA_MACROS``) gives 1,158 LUT4, 122 CCU2C, 24 TRELLIS_DPR16X4,
-1,286 flip-flops, 4 DP16KD, 5 DELAYG, 5 IDDRX1F and 6 ODDRX1F. Synthesized
+with ``-DFPGA_MACROS``) gives 1,397 LUT4, 130 CCU2C, 24 TRELLIS_DPR16X4,
+1,370 flip-flops, 4 DP16KD, 5 DELAYG, 5 IDDRX1F and 6 ODDRX1F. The same run
+on the port without the frame number source, the transmitted identification
+and the marker gives 1,220 LUT4, 122 CCU2C and 1,303 flip-flops, so the
+three cost 177 LUT4, 8 CCU2C and 67 flip-flops a port. The 135-bit
+descriptor still fits the four DP16KD. The out-of-context placement below was
+made before these three were added and has not been repeated. Synthesized
 without ``FPGA_MACROS``, so with behavioural DDR, and placed and routed out
 of context (``nextpnr-ecp5 --85k --package
 CABGA381 --speed 8 --out-of-context --json build/packet/packet_port_ooc.json
@@ -582,11 +699,22 @@ CABGA381 --speed 8 --out-of-context --json build/packet/packet_port_ooc.json
 and 4 EBR. With every clock constrained at 125 MHz the receive clock reaches
 182.58 MHz, the transmit clock 171.88 MHz and ``clk_eng`` 96.84 MHz, against
 193.24, 129.85 and 96.49 MHz for the port of commit 5f533af in the same run.
-The transmitter alone is in ``runs/tx_timing.md``.
+The transmitter alone is in ``runs/tx_timing.md``. With the identification
+added, ``make tx-ooc`` at seeds 1, 2 and 3 reaches 236.13, 245.64 and
+237.36 MHz against 166 MHz, with 420 LUT4 and 230 flip-flops. The
+transmitter without it gives 255.56, 256.08 and 234.36 MHz with 362 LUT4 and
+210 flip-flops in the same nextpnr version.
 
 Not checked
 ^^^^^^^^^^^
 
+- The marker and the transmitted identification were checked in the port
+  testbench only. The top-level testbench expects no marker after a clock
+  loss and compares transmitted frames with the template at bytes 18 and 19,
+  so its ``clock_stop``, ``transmit`` and ``transmit_reset`` runs fail
+  against this port.
+- ``make tx-equiv`` compares the transmitter with the identification
+  disabled only, because the earlier revision has none.
 - The IDDRX1F and ODDRX1F edge order is taken from the primitive
   descriptions and has not been tried on a board or in a vendor model.
 - The testbenches run in Icarus with the behavioural DDR only.

@@ -59,6 +59,24 @@ and transmit clocks drift with the oscillator.
   the flops still hold zero and ``WR#`` is low.
 - ``tb/models/sdram_model.sv`` sits in the harness on the controller clock,
   with a 256K-word store so that the long runs do not alias.
+- A PHY register model (``tb/models/phy_mdio_model.cpp``, plain C++ with no
+  simulator in it) sits on the ``phy<p>_mdc`` and ``phy<p>_mdio`` pins of
+  each port, at PHY address 1, 3, 5 and 7. It holds 32 registers of 16 bits
+  (register 0 resets to 0x1140, register 1 to 0x796D, registers 2 and 3 to
+  0x0A5E and 0x0C31, which are read only) and is reset while its
+  ``phy<p>_reset_n`` is low. It samples MDIO at each MDC rising edge and
+  checks every frame: 32 ones of preamble, start ``01``, opcode ``10`` or
+  ``01``, ``10`` in the turnaround of a write and a released line in that of
+  a read, 64 bits with no gap of more than two MDC periods, MDIO setup and
+  hold of 10 ns around the rising edge, MDC at least 400 ns a period and
+  160 ns a half, and no edge while the PHY is held in reset. It answers a
+  read 290 ns after the rising edges, pulling low for a zero and releasing
+  for a one. The harness gives each line a pull-up and resolves drivers as
+  Verilator does (a driven one wins), so the master driving a level against
+  the model shows up as a wrong level at the next sample. While register 0
+  bit 14 is set, the model decodes the port's transmit pins and hands each
+  whole frame to the port's receive sender, which sends it with the usual
+  12-byte gap. Every message of a model fails the run.
 
 Frames
 ~~~~~~
@@ -177,6 +195,16 @@ back from the SDRAM.
   non-IPv4, RX errors, bridge full, partial frames, clock losses) are read
   before and after the traffic, and their differences must equal the frames
   sent of each kind.
+- Marker records (call kind 3) are part of the expected list. A test that
+  loses a receive clock expects a clock-loss marker (cause bit 66, every other
+  field zero but the stamp) between the records of the frames before and
+  after the loss, and a port whose ``RX_CONTROL`` is set for the whole test
+  expects bits 8:0 of each frame's identification as its frame number. The
+  tests of the markers build the FIFO and store-full markers themselves.
+- Stamps are not compared by the exact check. The marker tests take the
+  engine probe's cycle of each packet result, and every call record of a run
+  must carry that cycle plus one constant, which is 0 or 1 for the first
+  cycle after the packet ports' own engine reset ends.
 
 The harness adds checks on internal signals, reported to the C++ side through
 a DPI call. No request port of the engine may take a call while the engine is
@@ -268,6 +296,13 @@ counted as records written on ``clk_eng`` less records read on
 engine's reorder buffers by forcing both ends of their result handshakes low,
 sampled at the rising and applied at the falling engine clock edge as in the
 host-call probe. Only ``hot_backlog`` uses the hold.
+
+A marker probe (``tb/top/marker_probe.sv``) reports, in the engine probe's
+numbering, the first cycle of every packet port select, the acknowledge
+cycle of every packet port write, the first cycle after each engine reset
+(of ``top`` and of the packet ports' own reset stage), and the first cycle in
+which each port's lost flag (``STATUS`` bit 0) is clear again. It forces
+nothing.
 
 The transmit pins are decoded in C++ at every edge of ``TXC``. A byte is
 complete at the falling edge, with the low nibble and ``TX_EN`` shown while
@@ -594,6 +629,137 @@ fault, an FT232H or SDRAM model error and a reset-rule fault.
        bucket sees commits from every port, and the flow entry reads back
        as in the replay
      - 60, sequencers 240 calls
+   * - ``mdio_access``
+     - ``MDIO_STATUS`` and ``MDIO_COMMAND`` read 0 after reset and ``PINS``
+       reads 0xF. Registers 0 to 3 of every PHY are read, registers 4 and 31
+       written and read back, and a read of an absent address gives 0xFFFF. Then random reads and writes of
+       registers 4 to 31 on random ports. Each command must read busy at once,
+       end with bits 1 and 2 clear and read back, give exactly one frame of
+       64 MDC rising edges with its fields on its own port and none on the
+       others, and a read must return what the model holds
+     - 20 accesses
+   * - ``mdio_refusal``
+     - a write to port 3 while a read of port 1 runs is refused with bit 1,
+       leaves ``MDIO_COMMAND`` and the running frame as they were and never
+       reaches port 3. The next accepted command clears bit 1. With
+       ``PHY_CONTROL`` of port 2 set, a command to port 2 is refused with bit
+       2 and port 2's MDC stays still for 50 us, a command to port 0 is still
+       served and clears bit 2, and a command to port 2 while busy is
+       refused. Once released, port 2 answers with its reset values
+     -
+   * - ``mdio_engine_pulse``
+     - an engine pulse lands one to ten bits into the data of a write of
+       0x0140 or 0x1140 to register 0 of PHY 1, and of a read of register 3
+       of PHY 2 (the case of review row R12). The host waits for the engine,
+       resynchronizes and polls ``MDIO_STATUS``: each frame ran to its end,
+       the model saw it whole with no short frame, the register holds the
+       written value, and the read data equals the model's
+     - 2 rounds
+   * - ``mdio_reset_edge``
+     - a USB pulse, an engine pulse and a button reset, in turn. While each
+       reset is asserted four commands are queued in the FT232H model, so
+       they reach the image as soon as it takes them: a status read, a
+       command read, a read of register 2 and a second status read. Before the
+       USB and engine resets a refused command leaves bit 1 set, and both
+       resets must keep it with the last command and read data. After the
+       button the first reads give 0. The new read must read busy, finish
+       with the model's value and make exactly one frame
+     -
+   * - ``mdio_loopback``
+     - loopback is set on PHY 2 (register 0 written 0x5140), and the
+       transmitter of port 2 sends 40 copies of a 64-byte UDP frame with the
+       IPv4 identification stepping, while the other ports receive traffic.
+       Each copy must come back through the model and make the calls of its
+       template, so the packet counters and the trace are exact with the
+       copies in place of line frames. Loopback is then cleared, nothing
+       more is looped, and line frames on port 2 are received and traced
+     - 40 frames
+   * - ``event_counters``
+     - a host's reading of the event counters (write ``SNAPSHOT``, read all
+       128 ``COUNT`` registers) after set-up, after an interval of frames and
+       host calls, and after an interval with an engine pulse in the middle
+       of traffic at minimum frames (the case of review row R13). Before the
+       first ``SNAPSHOT`` the registers read 0, a snapshot holds still, the
+       unlisted indices read 0, and ``ENGINE_RESETS`` reads 1 after set-up.
+       Over each interval ``CYCLE`` advances by the time between the
+       ``SNAPSHOT`` writes (within 500 ppm) and ``ENGINE_RESETS`` by 0 or 1,
+       and no counter by more than ``CYCLE``. Without a reset each
+       ``PORT_ACCEPTED`` equals the calls that the host probe saw accepted at
+       its port and, for the packet ports, ``CALLS_ISSUED``, the banks took
+       as many calls as the ports, the walks equal the LPM lookups, ports
+       without calls show no waiting or held results, ``PORT_WAITING`` is at
+       least ``PORT_ACCEPTED``, ``BANK_PARKED`` at most ``BANK_ACCEPTED`` and
+       the node reads at least the walks. Across the pulse the bounds below
+       apply, and the engine's own ``CYCLE`` register must show that it
+       restarted
+     - 60 a port in each interval, three seeds
+   * - ``build_id``
+     - ``BUILD_ID`` read through the pins, before and after an engine pulse,
+       equals the one 32-bit literal of ``build/gen/build_id_pkg.sv`` as
+       generated for the build. A missing package, or one with no literal or
+       more than one, fails the run
+     -
+   * - ``store_full``
+     - minimum frames on all four ports fill a store of 4,096 words (1,365
+       places, small-store build) in stop mode, and the run ends with the
+       enable cleared. The first 1,361 places must hold each port's records
+       exactly and in order, and the last four the store-full markers of the
+       ports with refused records in port order, each with the count of its
+       refused records and the stamp of the first. ``RECORD_COUNT`` is 1,365
+       and ``DROP_COUNT`` the sum of the counts
+     - 150
+   * - ``store_full_reset``
+     - as ``store_full``, with the run ended by an engine reset after the
+       traffic. The enable reads 0 afterwards, and the markers and
+       ``DROP_COUNT`` are as before
+     - 150
+   * - ``sdram_reset_marker``
+     - ``RESET_PULSE`` bit 1 in minimum-frame traffic. The new run of each
+       port starts with a FIFO marker (cause bit 64) whose count is the
+       port's results between the reset and the FIFO's opening, stamped 0 to
+       40 cycles after the reset ends and no later than the cycle after the
+       result behind it. The port's records follow exactly to the end, any
+       later gap is announced by a marker counting it exactly, and
+       ``DROP_COUNT`` is the sum of the counts. In the long run the FIFOs fill
+       during the power-up wait, and 511 records must lie between the first
+       and the second marker
+     - 60
+   * - ``clock_loss_marker``
+     - port 2 loses its clock 40 bytes into a frame for 600 minimum frames
+       (1,000 in the long run) while the other ports receive, and the frames
+       after the loss carry identifications stepped past the lost ones.
+       Ports 2 and 3 number frames by identification, ports 0 and 1 by count.
+       Exact trace with the clock-loss marker between the frames before and
+       after the loss, the marker stamped at least 20 us after the stop, after
+       the clock returned, between the results around it, and in the first
+       cycle after the lost flag clears (that cycle or the next) in which no
+       port 2 record leaves
+     - 60
+   * - ``frame_source``
+     - frames with stepping identifications, ports 1 and 3 numbered by
+       identification and ports 0 and 2 by count, and ``RX_CONTROL`` written
+       again on the four ports in turn every 0.5 to 3 us in the second half.
+       A frame whose flow lookup is taken after the write's acknowledge cycle
+       must carry the new source, one taken before the access cycle the old
+       one, and one taken in either cycle may carry either. The three records
+       of a frame agree
+     - 120
+   * - ``rx_control_release``
+     - an ``RX_CONTROL`` write sent 200 ns and more (in steps of 20 ns) after
+       the write that pulses the engine reset. An unanswered write must not
+       reach the port, and an answered one is acknowledged once, one cycle
+       after its select but never before the second cycle after the packet
+       ports' reset ends, and reads back. The test fails unless a select
+       comes by the first cycle after the reset
+     - 16 resets at most
+   * - ``transmit_ident``
+     - ``TX_IDENT`` reads ``0x10000`` after reset. The four transmitters send
+       at once with the identification as reset left it, from a start that
+       wraps at 2^16, and with ``TX_FIELD`` over bytes 18 and 19, over byte
+       18 and (second launch) over byte 19, and once disabled. Every frame is
+       checked byte for byte at the pins with the field winning where the two
+       overlap
+     - 40
    * - ``top-xcheck`` (Icarus)
      - from reset, with three UDP frames on each port and an echo on the host
        link. Before the frames the host writes the descriptor of map 5 (an
@@ -610,6 +776,38 @@ fault, an FT232H or SDRAM model error and a reset-rule fault.
 greater lengths (400 frames a port, 2,000 at minimum size, 20,000 sequencer
 calls, six window depths and 2,000 calls in the host's random mix). ``make top-xcheck`` compiles and runs the Icarus bench. Outputs are in
 ``build/top_tb/``.
+
+Before its runs ``make top-test`` builds and runs ``mdio-model-check``
+(``tb/top/mdio_model_check.cpp``), which drives the PHY register model from
+a master written in C++ at the testbench's 4 ns evaluation step. A write
+read back, a read of an absent address, the loopback bit and a PHY reset
+between frames must pass without a message. Fifteen faulty masters must each
+be flagged: preambles of 31 and 33 ones, start ``00``, opcode ``11``, a write
+turnaround of ``11``, the master driving the second turnaround bit and a
+data bit of either level in a read, a write cut after four data bits with a
+gap and with a new preamble at once, a read cut in its data, MDIO set up 8 ns
+before and changed 4 ns after the rising edge, MDC high for 100 ns, a
+320 ns MDC period and a frame while the PHY is held in reset.
+
+The bounds of ``event_counters`` across the engine pulse come from the
+counting rules of the engine register page and the bridge rule of the packet
+path. The engine reset clears the strobe flops, so each counter can miss the
+one event of the cycle before the reset, and ``PORT_ACCEPTED`` may lie one
+below the probe's count and ``CALLS_ISSUED``. A call in flight at the reset
+may never reach its bank or walker, and a frame whose three calls were all
+taken has left its bridge and is not issued again. The banks may therefore
+take fewer calls than the ports, and the walks may fall short of the LPM
+lookups of the good frames and host calls, by at most 16 outstanding calls
+on each of the five busy ports and the missed strobes. The walks are at most
+the lookups that ``CALLS_ISSUED`` allows for when frames at a bridge are
+issued again. A seeded delay of up to 672 ns (one minimum frame) before the
+pulse decides where in the frames' calls it lands.
+
+Both targets also build the testbench a second time with
+``TRACE_STORE_WORDS_LOG2`` at 12, defined for Verilator and the C++ side
+alike, under ``build/top_tb/small/``. Only ``store_full`` and
+``store_full_reset`` run on it, and they fail on the main build. The second
+build takes 1 min 33 s on two cores.
 
 Power-up in simulation
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -649,6 +847,53 @@ The figures below come from ``make top-test``, ``make top-full`` and
 
    * - Check
      - Figure
+   * - CI set, 44 runs (``make top-test`` at ``8523808``, with the
+       management master and the event counters merged)
+     - all pass in 5 min 15 s of runs after the build, 37 s of it in the
+       seven new runs. ``mdio-model-check`` passes its 20 cases first. At
+       ``297bea5``, with the counter read select of the mux wrappers merged,
+       all 44 pass again in 4 min 40 s. At ``c2eabf3``, with the seeded pulse
+       delay and two more ``event_counters`` seeds, all 46 pass in 5 min
+       21 s. At ``27076d3``, with the marker, frame number source and
+       transmit identification tests beside them, the 50 runs and the two
+       small-store runs all pass (8 min 26 s with both builds)
+   * - ``mdio_access``, ``mdio_refusal``, ``mdio_engine_pulse``
+     - 60 frames on four ports with no model message. Each engine pulse
+       lands 1 to 3 bits after it is sent (bits 48 to 59 over the 12 rounds
+       of the full length), and every frame completes
+   * - ``mdio_reset_edge``
+     - the first MDC edge of the queued read comes 49 engine cycles after
+       the USB domain leaves reset, 53 after the engine pulse and 52 after
+       the button reset. Bit 1 and the read data survive the USB and engine
+       pulses
+   * - ``mdio_loopback``
+     - 40 frames looped and 504 records traced, every one exact. 400 frames
+       in the full length
+   * - ``event_counters``
+     - first interval 6,290 cycles with 760 calls at the ports, 760 at the
+       banks, 8 parked and 260 walks. Across the pulse of seed 86 (27 frames
+       left on port 0, 2 calls in flight) 7,280 cycles, 760 calls at the
+       ports and the banks, 46 parked, 8 cycles of held results. The
+       engine's ``CYCLE`` register reads 25,181 before the pulse and 2,937
+       after it, 3,050 cycles later, while the snapshot ``CYCLE`` goes from
+       20,995 to 28,275 and ``ENGINE_RESETS`` from 1 to 2. With seed 92 the
+       pulse cuts a frame on each port after its first call, the probe and
+       ``PORT_ACCEPTED`` both count 764 calls and the banks 760. With seed 5,
+       12 calls in flight, each packet port's ``PORT_ACCEPTED`` lies one below
+       the probe (756 against 760), the banks took 752 and the walkers 256
+       of 260 lookups, all within the bounds
+   * - ``build_id``
+     - ``BUILD_ID`` 0x8FF56E16 through the pins, as in the package (0x5523AE88
+       at ``297bea5``)
+   * - full lengths of the seven new runs at ``297bea5``, run alone
+       (``make top-full`` as a whole was not run)
+     - all pass in 1 min 40 s: 200 random accesses in ``mdio_access``, 12
+       rounds of ``mdio_engine_pulse``, 400 looped frames. In
+       ``event_counters/186/400`` 4,840 calls at the ports and at the banks in
+       each interval, 1,620 walks, 359 parked calls and 57 cycles of held
+       results across the pulse. The three full-length ``event_counters``
+       runs of the seeded pulse delay pass in the same way, seed 189 with 8
+       calls issued again (768 at the ports, 763 at the banks)
    * - CI set, 28 runs (``make top-test`` at ``2cbd85d``)
      - stops at 18 ns: the return crossbar's check that its copies agree
        fires before the first reset press, while the flops still hold zero.
@@ -827,14 +1072,57 @@ The figures below come from ``make top-test``, ``make top-full`` and
      - 2,880 sequencer calls on the flow entry, 3,617 commits, 3,120 of them
        forwarded (19,200, 24,017 and 20,833 in the full set). All sixteen
        ports committed on the entry's bucket, no frame dropped at a bridge
+   * - CI set, 42 runs and the 2 of the small-store build (``make
+       top-test`` at ``622e21b``, with the trace store and packet port of
+       the marker records merged)
+     - 43 pass and ``rx_control_release`` fails (*Limits*). 305 s of runs on
+       a loaded machine, of which the seven new runs take 38 s
+       (``clock_loss_marker`` 13.8 s). The small-store build takes 1 min 33 s
+       on two cores beside the main build's 1 min 29 s to 1 min 53 s
+   * - full set, 43 runs and 2 (``make top-full`` at ``2654701``)
+     - 44 pass and ``rx_control_release`` fails. 742 s of runs
+   * - ``store_full``, ``store_full_reset``
+     - 1,361 records in order, then four store-full markers counting 109 to
+       111 refused records each (439 in all, 5,839 in the long runs), each
+       stamped with its port's first refused result, and ``DROP_COUNT`` the
+       same sum. The stamps of all 1,361 records are their result cycles,
+       with stamp 0 for the first cycle after the packet ports' reset
+   * - ``sdram_reset_marker``
+     - a reset of 65 cycles. Each port's first marker counts 6 or 7 records,
+       whose results came 5 to 10 and 68 to 73 cycles after the reset began,
+       and is stamped 10 cycles after the release. In the long run every
+       FIFO holds 511 records behind that marker, then a marker counting 383
+       or 384, then one or two markers of 1 or 2 with no record between them
+       as the FIFO drains, then the rest of the traffic. ``DROP_COUNT`` is
+       25 (1,570)
+   * - ``clock_loss_marker``
+     - the marker leaves 1,014 cycles after the clock returns (the clock
+       monitor's 20 us of steady clock), 1 cycle after the lost flag clears
+       and 21,213 (34,653) after the stop, with 78 records of port 2 before
+       it and 99 after (453 and 744)
+   * - ``frame_source``
+     - 16 writes (79), 243 frames numbered by count and 236 by
+       identification (1,212 and 1,180), 1 flow lookup taken in a write's
+       access or acknowledge cycle (8, of which 6 took the new source)
+   * - ``rx_control_release``
+     - fails. The writes sent 200 to 380 ns after the pulse are dropped
+       without reaching the port, and the first one answered (400 ns) is
+       selected 27 cycles after the packet ports' reset ends and
+       acknowledged in cycle 28
+   * - ``transmit_ident``
+     - 40 (2,000) frames a port in each of two launches, every byte as
+       expected. Port 1 wraps to 0 after frame 20 (1,000)
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
 
 Each was run once on a copy of the RTL under ``build/top_tb/plant/`` (the
 others under ``build/plant/``, ``build/top_plant/`` or
-``build/planted_copy/``) with one fault planted, except the last four rows,
-which are the design or the testbench before a change.
+``build/planted_copy/``) with one fault planted, except the last nine rows,
+which are the design or the testbench before a change, the main build, and
+expectations planted in the testbench. The faults of the build
+identification package and of the PHY register model were planted in copies
+of those files.
 
 .. list-table::
    :header-rows: 1
@@ -957,6 +1245,54 @@ which are the design or the testbench before a change.
      - all four tests. ``host_atomics`` at the worked case's exchange
        (``0x101`` against ``0xF000_0000_0000_0101``), ``hot_atomics`` with
        190 replay faults from the first fetch after such a call
+   * - the management master reset by the engine domain's released reset as
+       well as the device reset (the fault of review row R12)
+     - ``mdio_engine_pulse``, the PHY model flags the write of 0x0140 as cut
+       and register 0 keeps 0x1140, and every read pulsed in its data is
+       lost. ``mdio_reset_edge``, the read data of ``MDIO_STATUS`` cleared by
+       the engine pulse (first status 0x2 against 0x0C310002)
+   * - the master moves MDIO with the MDC rising edge instead of half a period
+       after it
+     - ``mdio_access``, ``mdio_refusal`` and ``mdio_engine_pulse``, the PHY
+       models see the start bit one edge late, take 33 ones of preamble and
+       record no frame (7 to 16 model messages a run)
+   * - a command is taken while the master is busy
+     - ``mdio_refusal``, ``MDIO_STATUS`` 0x1 and ``MDIO_COMMAND`` 0xB0E4BEEF
+       after the command sent while busy. ``mdio_reset_edge``, bit 1 not set
+       before any of the three resets
+   * - the event counters (not the cycle count) cleared by the engine reset
+     - ``event_counters``, 35 counters move backwards across the engine pulse
+       (``COUNT[16]`` advanced 4,294,967,203 in 7,280 cycles)
+   * - ``build/gen/build_id_pkg.sv`` with the last digit of the value raised
+       by one, and with its literal not marked as 32 bits (the bench run from
+       a directory holding only that file)
+     - ``build_id``, ``BUILD_ID reads 8ff56e16, the package holds 8ff56e17``,
+       and ``0 32-bit literals in build/gen/build_id_pkg.sv``
+   * - the PHY register model counting a preamble as too long from 34 ones
+     - ``mdio-model-check``, the case of 33 ones passes unflagged
+   * - the store-full marker stamped one cycle late
+     - ``store_full`` and ``store_full_reset``, place 1,361 holds stamp
+       18,462 against 18,461, and likewise on every port
+   * - the FIFO marker counts one record more than it dropped
+     - ``sdram_reset_marker``, ``DROP_COUNT`` 25 against markers counting 29
+   * - the frame parser takes identification bits 9:1
+     - ``frame_source`` (port 0 frame 60 numbered 434 against 356) and
+       ``clock_loss_marker`` (the first record of port 2 numbered 498
+       against 484)
+   * - the clock-loss marker carries cause bit 64 instead of 66
+     - ``clock_loss_marker`` and ``clock_stop``, the marker of port 2 with
+       causes 1 against 4
+   * - the store keeps three places for the store-full markers
+     - ``store_full``, ``RECORD_COUNT`` 1,366 in a store of 1,365 places and
+       ``DROP_COUNT`` 438 against markers that should count 1,350
+   * - ``RX_CONTROL`` reaches the speed bridge four cycles late
+     - ``frame_source`` in the CI and the long run, frames whose flow
+       lookup is taken one or two cycles after the acknowledge keep the old
+       source
+   * - the transmitter writes the high identification byte under
+       ``TX_FIELD``
+     - ``transmit_ident``, byte 26 on the pins (frame byte 18) ``0xB2``
+       against ``0xA0`` on port 2, and likewise on port 3
    * - the trace store with 16-entry merge queues and one write FIFO (before
        commit 45573a9)
      - ``trace_lossless``, 10 of 900 records after the reset dropped
@@ -977,6 +1313,37 @@ which are the design or the testbench before a change.
        the trigger row (status bad call), and ``hot_atomics`` and
        ``hot_flow_atomics`` on the entries read back, on every replayed new
        code and on too few forwarded commits
+   * - the RTL of ``6a0c7a4``, before the management master, the build
+       identification and the event counters
+     - ``mdio_access`` and ``mdio_loopback``, no frame on any PHY model and
+       ``MDIO_STATUS`` 0 after each command. ``event_counters``, every
+       ``COUNT`` register reads 0xDEADBEEF. ``build_id``, the package cannot
+       be opened
+   * - the RTL of ``6a0c7a4``, before the markers, ``RX_CONTROL`` and
+       ``TX_IDENT``
+     - ``clock_stop`` (port 2 record 114 where the marker belongs),
+       ``transmit`` and ``transmit_reset`` (byte 26 of the first frame),
+       ``sdram_reset_marker`` (no port starts its run with a marker),
+       ``clock_loss_marker``, ``frame_source`` and ``transmit_ident``
+       (``RX_CONTROL`` and ``TX_IDENT`` read 0)
+   * - ``frame_source`` counting a lookup as issued when it is offered,
+       two cycles before it is taken
+     - seeds 83, 5, 7, 9 and 11 each fail on a frame offered two cycles
+       before a write's acknowledge that carries the new source
+   * - ``store_full`` on the main build
+     - fails at once, because the store holds 5,592,405 records
+   * - expectations planted in a scratch copy of the testbench: five
+       kept places, port 1 stamps one cycle late, 510 records between the
+       first two FIFO markers, the first marker's records from 20 cycles
+       into the reset, a lost flag of 30,000 cycles, the clock-loss marker
+       only in the flag's first clear cycle, and no free choice in a write's
+       access and acknowledge cycles
+     - ``store_full`` (``RECORD_COUNT``, places 1,360 to 1,363, the stamps
+       and ``DROP_COUNT``), ``sdram_reset_marker`` (the 511 records and the
+       window on ports 0, 2 and 3, the stamps of port 1),
+       ``clock_loss_marker`` (the stamps, the marker 21,213 cycles after
+       the stop, and 1 cycle after the flag cleared) and ``frame_source`` (port 2 frame 65, taken in the
+       acknowledge cycle with the new source)
 
 Contract notes
 ~~~~~~~~~~~~~~
@@ -1000,9 +1367,44 @@ Contract notes
   readout discards the words that a timed-out trace read left behind. Before
   the readout FIFO was flushed at each readout, the second readout started
   with such a word.
+- ``frame_source`` takes a flow lookup as issued in the cycle in which the
+  engine takes it, which is what ``CALLS_ISSUED`` counts. Every packet flow
+  lookup is offered two cycles before it is taken, and a lookup taken in
+  the write's acknowledge cycle carries the new source. Counted from the
+  offer, that lookup was issued before the access cycle and should have kept
+  the old source, which is how the test failed on seeds 83, 5, 7, 9 and 11
+  before it counted from the take. The register pages leave the source of a
+  lookup issued in the access or acknowledge cycle open, so the test takes
+  either there.
+- A FIFO marker takes the first free place of a FIFO that drains from
+  full, so the next record finds the FIFO full again, and one or two more
+  markers of 1 or 2 records follow with no record between them. We read
+  "no record is dropped for the marker's sake" as the one-cycle delay of a
+  record that meets the marker, so the test accepts such markers, although
+  each of them takes a place that a record could have had.
+- A FIFO marker is written as soon as its FIFO is open with room, not with
+  the port's next record. The test first expected the marker in the cycle
+  in which the next record arrived and failed, with markers stamped 2 to 25
+  cycles before the result of the record behind them. The register pages
+  allow both readings. The rule that a record meeting the marker is written
+  a cycle late is the reason we now read it as the former.
 
 Limits
 ~~~~~~
+
+- No host command can reach a packet port in the first cycle after the
+  engine reset ends. The engine reset discards the command bytes that wait
+  in the bridge, and a write sent later is selected 27 cycles after the
+  packet ports' reset ends at the earliest. ``rx_control_release`` therefore
+  fails, and the packet port rule for that cycle is not tested at this level.
+- The store-full tests see no FIFO marker refused by the full store, so a
+  store-full marker that takes over another marker's causes and count is
+  not exercised. Counts waiting when an engine reset ends a run, and a frame
+  that chooses its source again after an engine reset, are not tested here.
+- The windows of ``sdram_reset_marker`` (records of the first marker from 4
+  cycles before the reset to 40 after it, the marker 0 to 40 cycles after
+  the reset) are our tolerance on the "about ten engine cycles" of the trace
+  specification.
 
 - The transmit pins are decoded only in ``transmit`` and ``transmit_reset``.
   ``reset_tx`` still counts ``TX_EN`` edges. A launch that arrives while a
@@ -1053,6 +1455,31 @@ Limits
   ports 1 and 3 to elements 5 and 13 in bank 5. ``hot_flow_atomics`` puts
   all sixteen ports on one entry instead, but the packet ports' calls there
   are lookups, which the requirements fix.
+- The PHY register model pulls low and releases, and a line resolves to one
+  when any driver drives one. A master that drives a one where it should
+  release, or a zero against the model's zero, leaves the level as it would
+  be and goes unseen. Every clash that changes the level is flagged.
+- Loopback in the model is store and forward. A transmit frame reaches the
+  receive pins only once it has ended, on the port's own receive clock
+  with its own offset, rather than on the transmit clock as a PHY's
+  loopback would. The test shows the frames and their calls, not the timing
+  of a looped line.
+- ``mdio_reset_edge`` queues its commands while the reset is asserted, as
+  ``reset_usb`` does, and prints how many engine cycles after the domain's
+  release the first MDC edge came. The command reaches the status block
+  when the host bridge delivers it, so the access is the first that the
+  bridge can make, not one placed in a chosen cycle. The status block itself
+  is on the device reset only.
+- A command sent while the master is busy to a PHY that is held in reset may
+  set bit 1, bit 2 or both. The register page does not say which, and
+  ``mdio_refusal`` accepts either.
+- The packet ports of ``event_counters`` run in step, so the seeded delay
+  before the pulse sets where it lands for all four at once. Of 31 seeds
+  tried at 60 frames a port, 4 cut the four ports' frames between their
+  calls, and 9 others found 8 to 12 calls in flight. The CI and full sets each hold one seed of either kind.
+- The interval of 2^32 cycles (85.9 s) after which a snapshot difference is
+  no longer exact is far beyond a simulation, so only the engine pulse half
+  of review row R13 is run.
 - The compare field of a sequencer call is zero, so the sequencers'
   compare-exchanges in ``hot_atomics`` and ``hot_flow_atomics`` succeed only
   on a zero value and nearly all give compare failed.
@@ -1121,8 +1548,18 @@ call is compared with ``mapmodel::Engine`` as its answer returns.
   them, the digest left out for a bad call), lanes 1 to 3 not valid, and a
   stamp that steps.
 
-The run fails on any mismatch, a host link fault, an FT232H or SDRAM model
-error, or the SDRAM's CKE falling after the controller left reset. It prints
+- Between a ``SNAPSHOT`` at the end of set-up and one after the counter
+  array, ``ENGINE_RESETS`` reads 1 in both, ``CYCLE`` advances, each packet
+  port's ``PORT_ACCEPTED`` equals its ``CALLS_ISSUED`` and port 4's equals
+  the host calls sent in between.
+- ``BUILD_ID`` equals the literal of ``build/gen/build_id_pkg.sv``,
+  ``MDIO_STATUS`` reads 0, and three management frames follow through the PHY
+  register models (a read of register 2 of PHY 0, a write of register 4 of
+  PHY 3 and its read-back), each seen whole by the model with the right data.
+
+The run fails on any mismatch, a host link fault, an FT232H, SDRAM or PHY
+register model error, or the SDRAM's CKE falling after the controller left
+reset. It prints
 ``PASS netlist-smoke`` or ``FAIL netlist-smoke: <reason>``, and the make
 target fails when the line is missing or the program ends with an error.
 
@@ -1241,6 +1678,17 @@ time. The RTL build of ``make netlist-smoke-rtl`` takes 1.6 min and its run
        and 12 window rows equal to the model, 153 engine results, 252 SDRAM
        words written, 256 read and 34 refreshes. The bench built in 13 min
        34 s on two cores (Verilator peaks at 4.7 GB)
+   * - ``make netlist-smoke`` on the netlist of ``make synth`` at
+       ``8523808``, the first commit with the management master, the event
+       counters and the bench kit reads
+     - pass. 553.0 us simulated in 31.1 s, 99 host calls, 84 trace records
+       and 12 window rows equal to the model, ``BUILD_ID`` 0x8FF56E16 as in
+       the package, the counter snapshot as stated and 3 management frames
+       seen whole by the PHY models. The bench built in 15 min 35 s on two
+       jobs
+   * - the same at ``297bea5``
+     - pass with the same figures, ``BUILD_ID`` 0x5523AE88, 553.0 us in
+       32.7 s, built in 16 min 0 s
 
 The copy's netlist was written straight after ``synth_ecp5`` rather than
 through the JSON file. The RTL constructs of the findings below were removed
@@ -1315,6 +1763,13 @@ The packet-port counters still matched, because the frames stayed good and
 only their lengths changed. The counter fetch-adds of port 1 and the element
 read back caught it.
 
+The bench kit reads were seen to fail by running the passing bench of
+``8523808`` from a directory whose ``build/gen/build_id_pkg.sv`` holds
+0x8FF56E17, which stops it at ``FAIL netlist-smoke: BUILD_ID 8ff56e16,
+package 8ff56e17``. The counter and management checks on the netlist share
+their code with the RTL tests, whose planted faults are listed with those
+tests, but were not run on a planted netlist.
+
 Not checked
 ~~~~~~~~~~~
 
@@ -1325,7 +1780,7 @@ Not checked
   at zero, and the flip-flops start at their set or reset value.
 - A clash on the USB data pins while ``OE#`` is low, and on DQ while the
   SDRAM drives, cannot be seen in a two-state run.
-- The transmit pins, the MDIO pins, ``SIWU#``, the trace window under
+- The transmit pins, ``SIWU#``, the trace window under
   traffic (only rows of single host calls are read), the sequencers in
   generate mode, and every reset other than the button.
 - The block RAM, PLL and DDR models are written for the testbench from our

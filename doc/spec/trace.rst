@@ -50,7 +50,8 @@ Each packet port writes its records straight into an ``async_fifo`` of 512
 entries (``port_fifo[p].cdc_record_fifo``), so all four ports can deliver a
 record in the same cycle and the engine is never held. A record is written
 while tracing is enabled. One that finds its FIFO closed or full is dropped
-and counted in ``DROP_COUNT``.
+and counted in ``DROP_COUNT``, and the gap is marked in the stream by a
+marker record (*Markers*).
 
 On ``clk_sdram`` the merge takes one record at a time from the four FIFOs in
 round-robin order. The port to take from next is chosen a cycle ahead, and
@@ -155,7 +156,18 @@ cases:
 
 Records that are inside the FIFOs when a reset clears them are lost without
 being counted. An engine reset ends the run and clears the enable, so these
-records belonged to it. An SDRAM reset loses the stored run anyway.
+records belonged to it. An SDRAM reset loses the stored run anyway. A FIFO
+marker discarded in this way takes its count with it, so after an SDRAM
+reset the markers of the new run cover only the drops from the reset on.
+``DROP_COUNT`` is not cleared by an SDRAM reset, so when a run had dropped
+records before such a reset (an earlier SDRAM reset, for example) the
+markers stored after it add up to less than ``DROP_COUNT``.
+
+The FIFO depth argument above is not changed by the markers. A FIFO marker
+is written only after something was dropped, which happens only in the
+cases listed here, and never while the SDRAM side runs with a port at or
+below the sizing figures. The skid register delays a port's records by one
+cycle and holds one record, so it adds nothing to the largest FIFO fill.
 
 A run started with a rising enable takes the records that the FIFOs still
 hold from the run before, so a new run is started once ``RECORD_COUNT`` has
@@ -168,6 +180,98 @@ before that write are not traced and are not counted. Every record from the
 first one stored on must then be present, each port in order, and
 ``DROP_COUNT`` must read 0. Enabling tracing before the engine's bank clear
 ends (512 cycles) captures the whole burst in which the bridges empty.
+
+Markers
+~~~~~~~
+
+Every place where the trace unit lost records is marked by a marker record
+(call kind 3) in the stream of the port concerned. The layout and the cause
+bits are given under *Packet port registers and trace records*. There are
+two kinds.
+
+- A FIFO marker is written on the engine side, into the port's own FIFO,
+  after records were dropped at the closed or full FIFO.
+- A store-full marker is written on the SDRAM side when a stop-mode run ends
+  after the full store refused records.
+
+A dropped marker adds its causes (and its count) to the next marker of its
+port. The dropped counts of the stored markers of a run therefore add up to
+``DROP_COUNT``, except for drops that no marker could follow (below) and
+drops before an SDRAM reset (*Drop rule*).
+
+FIFO markers
+^^^^^^^^^^^^
+
+Each port keeps, beside its FIFO, a count of the call records dropped since
+its last marker (32 bits, saturating) and the causes collected from dropped
+markers. Bit 64 (FIFO) is set with the first drop and also serves as the
+flag that a marker is due. In the first cycle in which tracing is enabled,
+a marker is due and the FIFO takes a write, the marker is written with the
+count, the causes and the stamp of that cycle, and the count and causes are
+cleared. The stamp comes from a 16-bit cycle counter in the trace store on
+the trace store's copy of the engine reset. The speed bridges count their
+stamps on their own copies, which are released in the same cycle, so the
+stamps of markers and records can be compared.
+
+The marker does not wait for a record. A record that arrives in the
+marker's cycle is held in a skid register of 96 bits and written in the next
+cycle. Every later record of the port then passes through the skid register
+too, until a cycle brings no record. The write into the FIFO selects the
+marker, the skid register or the arriving record, in that order.
+
+If the FIFO is full or closed while the skid register holds a record, that
+record and the one arriving in the same cycle are both dropped and counted,
+and the skid register is emptied. A marker is therefore never due while the
+skid register holds a record, and it always comes before every record that
+arrived after the records it counts. The cost is that at most one record
+that would have found room a cycle later is dropped with its predecessor.
+The packet ports' own markers (clock loss) carry a count of zero, so a
+dropped one passes on its cause bit 66 only.
+
+An engine reset clears the counts, the causes and the skid register. A
+rising enable (run start) clears the counts and the causes, because
+``DROP_COUNT`` restarts with the run. Counts that are still waiting when the
+run ends get no marker but stay in ``DROP_COUNT``. While the enable is
+clear no record is offered, so no marker is needed.
+
+While a FIFO stays full under an input that is faster than the SDRAM side
+takes from it, every place that opens is filled by a marker, because
+something is dropped before each one. The stop-mode test at four records a
+cycle per port shows this (8,471 of the 10,922 stored records are markers).
+Traffic at line rate never keeps a FIFO full, so this is seen only in the
+power-up wait after an SDRAM reset and in overload tests.
+
+Store-full markers
+^^^^^^^^^^^^^^^^^^
+
+In stop mode the store takes records and FIFO markers while fewer than the
+capacity minus four are stored, that is while the accepted words plus 15 fit
+in the store. The last four record places stay free for the store-full
+markers. A full-size store therefore takes 5,592,401 entries from the ports,
+and a store made smaller for a test (``STORE_WORDS_LOG2``, passed down from
+``TRACE_STORE_WORDS_LOG2`` in the top level) keeps the same four places.
+
+A record or marker refused by the full store is registered, with its port,
+count, causes and stamp, and counted a cycle later, which keeps the 33-bit
+adder off the FIFO read data. Takes are at least three cycles apart, so the
+count is always current for the next refusal. Each port keeps a saturating
+count (call records count 1, markers their own count), the causes of
+refused markers, and the stamp of its first refused entry. ``DROP_COUNT``
+counts only refused call records on this side.
+
+The run ends when the enable has fallen and the port FIFOs have been idle
+for 16 cycles, or when a rising enable waits to start the next run. At that
+point one marker is loaded for each port with a nonzero count, in port
+order, with cause bit 65, the collected causes, the count and the stamp.
+Each marker waits in a register of its own while its three words enter the
+word queue, and is counted in ``RECORD_COUNT``. Only then is the last burst written with
+its unused words masked, and only then can a new run begin at word 0. A
+record refused after this point has no marker, though ``DROP_COUNT`` holds
+it. A port whose refused entries were all clock-loss markers has a count of
+zero and gets no store-full marker.
+
+The partial burst that is left when the store fills therefore waits for
+the end of the run and is written after the store-full markers.
 
 SDRAM side
 ~~~~~~~~~~
@@ -196,10 +300,13 @@ that no earlier burst has claimed. Burst ``n`` of a run goes to word address
 Consecutive bursts therefore cycle through the four banks, and each bank
 sees a new row every 32 cycles at most, far outside its own recovery time.
 
-In stop mode a record is taken only while its three words still fit in the
-store. Later records are dropped and counted, and the words left in the queue
-are written as a last burst with the unused beats masked by DQM. In ring mode
-the pointer wraps. A run ends with the same masked final burst.
+In stop mode a record is taken only while its three words and the four
+reserved places still fit in the store. Later records are refused and
+counted, and the store-full markers and the words left in the queue are
+written at the end of the run, the last burst with the unused beats masked
+by DQM (*Store-full markers*). In ring mode the pointer wraps, nothing is
+reserved and no record is refused. A run ends with the same masked final
+burst.
 
 Controller
 ~~~~~~~~~~
@@ -314,7 +421,10 @@ Resets
        and stay closed until about ten engine cycles after the release.
        Records offered while a port FIFO is closed or full are counted as
        dropped (*Drop rule*), and the records discarded from the FIFOs (up
-       to 4 x 512) are not counted
+       to 4 x 512) are not counted. A port that dropped records while its
+       FIFO was closed writes a FIFO marker as the FIFO reopens, so its
+       stream in the new run begins with one. The store-full counts are
+       cleared
    * - ``clk_eng`` domain
      - Trace enable, the window and the engine side's copies of the counters
        are cleared, so the run ends and its last burst is written with
@@ -322,8 +432,10 @@ Resets
        in the first access after the reset and show the ended run again
        once the SDRAM side's status copy returns, within about 1 us. The
        drops counted on the engine side are lost, so ``DROP_COUNT`` then
-       holds the SDRAM side's drops only. The port FIFOs discard what they
-       hold. A readout already started goes on
+       holds the SDRAM side's drops only. The FIFO marker counts and the skid
+       register are cleared. The port FIFOs discard what they hold. The
+       SDRAM side sees the enable fall, stores its store-full markers and
+       writes the last burst. A readout already started goes on
    * - ``clk_usb`` domain
      - The readout FIFO discards what it holds. The SDRAM side sees the
        reset through a synchronizer and drops the rest of the readout, so
@@ -390,16 +502,16 @@ clock.
      - Worst delay
    * - ``clk_eng``
      - ``clk_sdram``
-     - 1.20 ns
+     - 1.32 ns
    * - ``clk_sdram``
      - ``clk_eng``
-     - 1.21 ns
+     - 1.14 ns
    * - ``clk_sdram``
      - ``clk_usb``
-     - 1.17 ns
+     - 1.15 ns
    * - ``clk_usb``
      - ``clk_sdram``
-     - 1.13 ns
+     - 1.16 ns
 
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
@@ -417,23 +529,37 @@ and ``clk_usb`` at 80 MHz, so nextpnr fails the run if one is missed.
      - Result
      - Budget
    * - LUT4 (nextpnr ``TRELLIS_COMB``, carry and RAM included)
-     - 2,811
-     - 3,000
+     - 4,397
+     - 3,000, exceeded (see below)
    * - flip-flops
-     - 2,182
+     - 3,048
      -
    * - EBR
      - 25
      - 8 in the unit table of the requirements, exceeded (see below)
    * - ``clk_sdram`` Fmax after routing
-     - 140.5 MHz
+     - 134.1 MHz
      - 133.3 MHz
    * - ``clk_eng`` Fmax after routing
-     - 109.4 MHz
+     - 102.8 MHz
      - 66.7 MHz
    * - ``clk_usb`` Fmax after routing
-     - 256.3 MHz
+     - 225.7 MHz
      - 80 MHz
+
+The markers cost 1,583 of these LUT4 and 866 flip-flops. The same flow on
+the store without markers gives 2,814 LUT4, 2,182 flip-flops and
+140.2 MHz on ``clk_sdram``. On the engine side each port has a 96-bit skid
+register, a three-way select in front of its FIFO and a 33-bit count. On
+the SDRAM side there are the four store-full counts with their stamps and
+causes, and the marker register. The unit's LUT budget of 3,000 is
+therefore exceeded by about 1,400 and no cheaper form of the select has
+been found. The first versions of the store-full logic reached only
+105.6 MHz on ``clk_sdram``, limited by the compare of four 32-bit counts on
+the way to the record take and by a select in front of ``hold_record`` on
+the path from the FIFO read data. The counts now have registered nonzero
+flags, the refused entry is registered before it is counted, and a marker
+waits in its own register and is selected at the word queue instead.
 
 The window alone needs 11 block RAMs for four 96-bit results a cycle, so the
 unit table's 8 could not be met even before the port FIFOs. ``make
@@ -464,8 +590,19 @@ Verification
 
 ``make host-test`` runs ``tb/host/trace_store_tb.sv`` against the SDRAM model
 with a 32K-word store and a 2,000-cycle power-up wait. Its records carry the
-port, a sequence number and a check field, so the readback checks that every
-port's records are whole and in order.
+port, a sequence number and a check field, with a call kind of 0 to 2 like
+the packet ports' records, so the readback checks that every port's records
+are whole and in order.
+
+For the marker cases the testbench logs every write into each port FIFO. A
+FIFO marker is checked in the cycle it is written: its count must equal the
+gap in the port's sequence numbers between the records written before and
+after it, its stamp must equal a cycle count kept by the testbench from the
+end of the engine reset, and a record that arrived in the marker's cycle
+must be the port's next write unless the FIFO is full. The stored stream of
+each port is then compared with the log, and each store-full marker with
+the log entries that the store refused (count, causes, and the stamp of the
+first of them).
 
 .. list-table:: Last run (``make host-test``)
    :header-rows: 1
@@ -489,13 +626,26 @@ port's records are whole and in order.
      - readout in order, 8,175 records traced with none dropped
    * - store saturated in ring mode
      - 393.2 MB/s measured, wrapped flag set
-   * - store saturated in stop mode
-     - 10,922 records kept (the whole records of 32K words), the rest
-       counted as dropped, the last 50 read back whole
+   * - store saturated in stop mode at four records a cycle, then
+       readback of the whole store
+     - 10,922 records kept (the whole records of 32K words), 10,918 from
+       the ports and four store-full markers in port order at the end, every
+       port's stream equal to its FIFO writes, 77,549 dropped and the 8,471
+       stored markers counting exactly 77,549, no marker error
    * - SDRAM reset three beats into a write burst, held 2,000 cycles, under
        traffic
      - no write after the reset, PRECHARGE ALL first after release, the new
-       run read back in order, 362 records counted as dropped
+       run read back in order with four FIFO markers, 360 records counted as
+       dropped
+   * - SDRAM reset held 1,000 engine cycles under four records a cycle,
+       with a clock-loss marker offered on port 2 while its FIFO is closed,
+       then the power-up wait with the FIFOs full
+     - every port's new run starts with a FIFO marker, port 2's with causes
+       FIFO and clock loss, every port writes a second marker after its FIFO
+       filled, 4 records of a marker's cycle written a cycle late, on every
+       port a skid record dropped together with the next record as the FIFO
+       filled, 11 stored markers counting exactly the 4,870 of
+       ``DROP_COUNT``, the stored stream equal to the FIFO writes
    * - engine reset after 2,000 cycles of traffic, register read in the
        first cycle after it
      - trace found disabled, the next run of 1,077 records read back in
@@ -510,7 +660,7 @@ port's records are whole and in order.
    * - SDRAM model checks
      - no error
 
-The run made 117 checks with no failure. Run against the store with the
+The run made 144 checks with no failure. Run against the store with the
 single write FIFO, the same testbench fails the 100-cycle burst (163 stored,
 237 dropped). With the readout FIFO's write side left on the SDRAM reset
 alone, the new readout delivers 60 words, the 40 stale ones first, and the
@@ -519,5 +669,16 @@ driven during reset (a copy of ``sdram_ctrl`` under ``build/host/planted``)
 the model flags the three remaining beats of the interrupted burst on all
 four byte lanes and the testbench fails. With the USB reset synchronizer tied
 off, the USB reset case fails because stale words of the old readout arrive.
-The same testbench also passes under Verilator 5.046 with
-``make host-test-verilator``, which is not part of ``make host-test``.
+Three faults planted in copies of the trace store under
+``build/host/planted`` each make the testbench fail. With the skid register
+never loaded, the record of a marker's cycle is lost and the marker checks
+report 6,681 errors in the stop-mode case. With the skid record left out of
+the dropped count, the gap checks report 3,341 errors. In both the
+``DROP_COUNT`` comparison still passes, because the register and the
+markers count the same drops, so only the gap check catches a miscount.
+With a reserve of three places instead of four the full store holds 10,923
+records, more than fit, and seven checks fail.
+The same testbench also passes under Verilator 5.046 with ``make
+host-test-verilator``, which is not part of ``make host-test``. Its timing
+differs slightly, so it stores 9 markers counting 4,871 in the SDRAM reset
+case.

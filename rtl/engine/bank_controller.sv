@@ -20,7 +20,12 @@ module bank_controller
   output logic        accept_valid,   // a call was accepted this cycle
   output bank_event_t accept_event,
   output logic        commit_valid,   // a call executed (hash/array/bad) or a walk/fence finished this cycle
-  output bank_event_t commit_event
+  output bank_event_t commit_event,
+  output logic        accept_strobe,  // event strobes, each one cycle after its event
+  output logic        park_strobe,
+  output logic        wait_strobe,
+  output logic        walk_strobe,
+  output logic        node_read_strobe
 );
 
   localparam bit HAS_WALKER = BANK == 0 || BANK == 4;
@@ -597,8 +602,10 @@ module bank_controller
       .result_slot    (walker_slot),
       .result_status  (walker_status),
       .result_route   (walker_route),
-      .result_grant   (walker_grant),
-      .result_stalled (walker_stalled)
+      .result_grant     (walker_grant),
+      .result_stalled   (walker_stalled),
+      .walk_strobe      (walk_strobe),
+      .node_read_strobe (node_read_strobe)
     );
   end else begin : g_no_walker
     assign walker_read      = 1'b0;
@@ -610,6 +617,8 @@ module bank_controller
     assign walker_status    = ST_OK;
     assign walker_route     = 15'd0;
     assign walker_stalled   = 1'b0;
+    assign walk_strobe      = 1'b0;
+    assign node_read_strobe = 1'b0;
   end
 
   // Execute owns the output queue write, a walk result takes the cycles it leaves
@@ -994,6 +1003,20 @@ module bank_controller
   assign commit_valid = push;
   assign commit_event = {commit_tag.port, commit_tag.slot, commit_op, commit_tag.bucket,
                          exec_valid && exec_forwarded};
+
+  // EVENT STROBES
+  // The strobes run on the ungated clock, so each falls again while the gate is off. A chained call is
+  // counted as parked even when it follows at once, because it is written as park new all the same.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      accept_strobe <= 1'b0;
+      park_strobe   <= 1'b0;
+      wait_strobe   <= 1'b0;
+    end else begin
+      accept_strobe <= accept;
+      park_strobe   <= accept && chained;
+      wait_strobe   <= in_valid && !in_ready;
+    end
 
   // SIMULATION CHECKS
 `ifndef SYNTHESIS

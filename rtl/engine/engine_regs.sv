@@ -8,7 +8,7 @@ module engine_regs
   input  logic              bus_req,
   input  logic              bus_write,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [7:0]        bus_addr,      // word aligned, bits 1:0 ignored
+  input  logic [9:0]        bus_addr,      // word aligned, bits 1:0 ignored
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [31:0]       bus_wdata,
   output logic              bus_ack,
@@ -18,7 +18,10 @@ module engine_regs
   input  logic [15:0]       delivered,     // results taken at each port this cycle
   output logic              descriptor_write,
   output logic [3:0]        descriptor_index,
-  output logic [19:0]       descriptor_fields   // base, size, key length, type
+  output logic [19:0]       descriptor_fields,  // base, size, key length, type
+  output logic              snapshot_write,     // copy the event counters at this clk edge
+  output logic [6:0]        count_index,
+  input  logic [31:0]       count_value         // snapshot of event counter count_index
 );
 
   localparam logic [31:0] ENGINE_ID = 32'h4D41_5045;
@@ -33,7 +36,7 @@ module engine_regs
     .phase      (bus_phase)
   );
 
-  // EVENT COUNTERS
+  // CYCLE AND CALL COUNTS
   logic [31:0] cycle_count, call_count;
   logic [4:0]  delivered_count;
 
@@ -54,29 +57,36 @@ module engine_regs
     end
 
   // READ MUX
-  logic [1:0]  register_page;
+  // Pages of 64 bytes below 0x200, the counter snapshots from 0x200 up
+  logic        count_page;
+  logic [2:0]  register_page;
   logic [3:0]  register_index;
   logic [31:0] status_value, read_value;
   logic [NUM_MAPS-1:0][31:0] descriptors;
 
-  assign register_page  = bus_addr[7:6];
+  assign count_page     = bus_addr[9];
+  assign register_page  = bus_addr[8:6];
   assign register_index = bus_addr[5:2];
+  assign count_index    = bus_addr[8:2];
   assign status_value   = {31'd0, ready};
 
   always_comb begin
     read_value = '0;
-    case (register_page)
-      2'b00:
-        case (register_index)
-          4'h0: read_value = ENGINE_ID;
-          4'h1: read_value = status_value;
-          4'h2: read_value = cycle_count;
-          4'h3: read_value = call_count;
-          default: ;
-        endcase
-      2'b01: read_value = descriptors[register_index];
-      default: ;
-    endcase
+    if (count_page)
+      read_value = count_value;
+    else
+      case (register_page)
+        3'd0:
+          case (register_index)
+            4'h0: read_value = ENGINE_ID;
+            4'h1: read_value = status_value;
+            4'h2: read_value = cycle_count;
+            4'h3: read_value = call_count;
+            default: ;
+          endcase
+        3'd1: read_value = descriptors[register_index];
+        default: ;
+      endcase
   end
 
   // BUS ACCESS
@@ -103,7 +113,7 @@ module engine_regs
 
   logic descriptor_access;
 
-  assign descriptor_access = access && bus_write && register_page == 2'b01;
+  assign descriptor_access = access && bus_write && !count_page && register_page == 3'd1;
 
   always_ff @(posedge div_clk or negedge cfg_rst_n)
     if (!cfg_rst_n)
@@ -120,5 +130,12 @@ module engine_regs
   assign descriptor_index  = register_index;
   assign descriptor_fields = {bus_wdata[DESC_BASE_LSB +: 10], bus_wdata[DESC_SIZE_LSB +: 4],
                               bus_wdata[DESC_KEYLEN_LSB +: 4], bus_wdata[DESC_TYPE_LSB +: 2]};
+
+  // SNAPSHOT
+  // Qualified with bus_phase like the descriptor write, so the counters are copied at the divided edge
+  localparam logic [3:0] REG_SNAPSHOT = 4'h4;
+
+  assign snapshot_write = bus_phase && access && bus_write && !count_page && register_page == 3'd0
+                          && register_index == REG_SNAPSHOT;
 
 endmodule

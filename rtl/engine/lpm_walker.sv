@@ -33,7 +33,11 @@ module lpm_walker
   output logic [2:0]   result_status,
   output logic [14:0]  result_route,
   input  logic         result_grant,
-  output logic         result_stalled   // a result was refused in the last cycle
+  output logic         result_stalled,  // a result was refused in the last cycle
+
+  // event strobes
+  output logic         walk_strobe,     // a walk started in the last cycle
+  output logic         node_read_strobe // a node read was issued in the last cycle
 );
 
   localparam logic [1:0] WALK_IDLE = 2'd0;
@@ -209,6 +213,17 @@ module lpm_walker
         if (walk_state[e] == WALK_DONE && present_held && held_engine == e[0] && result_grant)
           walk_state[e] <= WALK_IDLE;
       end
+    end
+
+  // EVENT STROBES
+  // On the ungated clock, so each strobe falls again while the gate is off
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      walk_strobe      <= 1'b0;
+      node_read_strobe <= 1'b0;
+    end else begin
+      walk_strobe      <= start;
+      node_read_strobe <= read_valid;
     end
 
 endmodule

@@ -14,7 +14,7 @@ module map_engine
   output logic [15:0][63:0]  rsp_value,
   input  logic               bus_req,
   input  logic               bus_write,
-  input  logic [7:0]         bus_addr,
+  input  logic [9:0]         bus_addr,
   input  logic [31:0]        bus_wdata,
   output logic               bus_ack,
   output logic [31:0]        bus_rdata,
@@ -62,6 +62,7 @@ module map_engine
   logic [15:0][3:0] port_slot;
   logic [15:0]      port_grant;
   logic [15:0]      delivered;
+  logic [15:0]      port_accepted, port_waiting;   // event strobes
 
   assign delivered = rsp_valid & rsp_ready;
 
@@ -92,6 +93,17 @@ module map_engine
         taken       <= accept;
       end
 
+    // The strobes are cleared by rst_n itself rather than the port's copy, so a caller that offers a call is
+    // counted as waiting from the first cycle after the engine reset ends.
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) begin
+        port_accepted[p] <= 1'b0;
+        port_waiting[p]  <= 1'b0;
+      end else begin
+        port_accepted[p] <= req_ready[p];
+        port_waiting[p]  <= req_valid[p] && !req_ready[p];
+      end
+
     assign port_call[p] = req_call[p];
     assign port_slot[p] = tail;
   end
@@ -100,6 +112,9 @@ module map_engine
   logic        descriptor_write;
   logic [3:0]  descriptor_index;
   logic [19:0] descriptor_fields;
+  logic        snapshot_write;
+  logic [6:0]  count_index;
+  logic [31:0] count_value;
 
   engine_regs registers (
     .clk               (clk),
@@ -116,7 +131,10 @@ module map_engine
     .delivered         (delivered),
     .descriptor_write  (descriptor_write),
     .descriptor_index  (descriptor_index),
-    .descriptor_fields (descriptor_fields)
+    .descriptor_fields (descriptor_fields),
+    .snapshot_write    (snapshot_write),
+    .count_index       (count_index),
+    .count_value       (count_value)
   );
 
   // HASH PIPELINES
@@ -233,6 +251,10 @@ module map_engine
   // BANKS
   logic [7:0]    bank_out_valid, bank_out_ready;
   result_t [7:0] bank_out_result;
+  logic [7:0]    bank_accepted, bank_parked, bank_waiting;   // event strobes
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [7:0]    bank_walks, bank_node_reads;                 // zero outside banks 0 and 4
+  /* verilator lint_on UNUSEDSIGNAL */
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : bank
     // BANK STAGE
@@ -258,21 +280,26 @@ module map_engine
         stage_call <= bank_in_call[b];
 
     bank_controller #(.BANK(b)) controller (
-      .clk          (clk),
-      .rst_n        (bank_rst_n[b]),
-      .in_valid     (stage_valid),
-      .in_ready     (controller_ready),
-      .in_call      (stage_call),
-      .next_load    (stage_load),
-      .next_bucket  (bank_in_call[b].word[9:2]),
-      .out_valid    (bank_out_valid[b]),
-      .out_ready    (bank_out_ready[b]),
-      .out_result   (bank_out_result[b]),
-      .clear_done   (clear_done[b]),
-      .accept_valid (accept_valid[b]),
-      .accept_event (accept_event[b]),
-      .commit_valid (commit_valid[b]),
-      .commit_event (commit_event[b])
+      .clk              (clk),
+      .rst_n            (bank_rst_n[b]),
+      .in_valid         (stage_valid),
+      .in_ready         (controller_ready),
+      .in_call          (stage_call),
+      .next_load        (stage_load),
+      .next_bucket      (bank_in_call[b].word[9:2]),
+      .out_valid        (bank_out_valid[b]),
+      .out_ready        (bank_out_ready[b]),
+      .out_result       (bank_out_result[b]),
+      .clear_done       (clear_done[b]),
+      .accept_valid     (accept_valid[b]),
+      .accept_event     (accept_event[b]),
+      .commit_valid     (commit_valid[b]),
+      .commit_event     (commit_event[b]),
+      .accept_strobe    (bank_accepted[b]),
+      .park_strobe      (bank_parked[b]),
+      .wait_strobe      (bank_waiting[b]),
+      .walk_strobe      (bank_walks[b]),
+      .node_read_strobe (bank_node_reads[b])
     );
   end
 
@@ -288,20 +315,23 @@ module map_engine
   );
 
   // REORDER BUFFERS
+  logic [15:0] result_held;   // event strobes
+
   for (genvar l = 0; l < NUM_GROUPS; l++) begin : lane
-    logic [3:0]       valid, taken;
+    logic [3:0]       valid, taken, held;
     logic [3:0][2:0]  status;
     logic [3:0][63:0] value;
 
     reorder_buffer reorder (
-      .clk        (clk),
-      .rst_n      (lane_rst_n[l]),
-      .in_valid   (lane_valid[l]),
-      .in_result  (lane_result[l]),
-      .rsp_valid  (valid),
-      .rsp_ready  (taken),
-      .rsp_status (status),
-      .rsp_value  (value)
+      .clk         (clk),
+      .rst_n       (lane_rst_n[l]),
+      .in_valid    (lane_valid[l]),
+      .in_result   (lane_result[l]),
+      .rsp_valid   (valid),
+      .rsp_ready   (taken),
+      .rsp_status  (status),
+      .rsp_value   (value),
+      .held_strobe (held)
     );
 
     for (genvar j = 0; j < PORTS_PER_GROUP; j++) begin : member
@@ -309,7 +339,26 @@ module map_engine
       assign taken[j]                     = rsp_ready[NUM_GROUPS*j + l];
       assign rsp_status[NUM_GROUPS*j + l] = status[j];
       assign rsp_value[NUM_GROUPS*j + l]  = value[j];
+      assign result_held[NUM_GROUPS*j + l] = held[j];
     end
   end
+
+  // EVENT COUNTERS
+  event_counters counters (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .cfg_rst_n     (cfg_rst_n),
+    .port_accepted (port_accepted),
+    .port_waiting  (port_waiting),
+    .bank_accepted (bank_accepted),
+    .bank_parked   (bank_parked),
+    .bank_waiting  (bank_waiting),
+    .result_held   (result_held),
+    .walks         ({bank_walks[4], bank_walks[0]}),
+    .node_reads    ({bank_node_reads[4], bank_node_reads[0]}),
+    .snapshot      (snapshot_write),
+    .read_index    (count_index),
+    .read_count    (count_value)
+  );
 
 endmodule

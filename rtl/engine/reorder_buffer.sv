@@ -11,7 +11,8 @@ module reorder_buffer
   output logic [3:0]       rsp_valid,      // local port j is engine port 4*j + lane
   input  logic [3:0]       rsp_ready,
   output logic [3:0][2:0]  rsp_status,
-  output logic [3:0][63:0] rsp_value
+  output logic [3:0][63:0] rsp_value,
+  output logic [3:0]       held_strobe     // a result waited behind the port's head in the last cycle
 );
 
   // RESULT STORE
@@ -130,5 +131,21 @@ module reorder_buffer
     assign rsp_status[j]  = status;
     assign rsp_value[j]   = value;
   end
+
+  // HELD RESULTS
+  // A port's result is held when the store has one of its results but not its head, and nothing older is on
+  // its way out. The output register or a read in flight always carries the oldest result of the port.
+  logic [3:0] held;
+
+  always_comb
+    for (int j = 0; j < 4; j++)
+      held[j] = done[16*j +: 16] != 16'd0 && !done[{2'(j), head[j]}] && !out_valid[j]
+                && !(read_valid && read_port == 2'(j));
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      held_strobe <= '0;
+    else
+      held_strobe <= held;
 
 endmodule

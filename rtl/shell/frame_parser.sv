@@ -23,6 +23,7 @@ module frame_parser (
   output logic [15:0] source_port,
   output logic [15:0] destination_port,
   output logic [7:0]  protocol,
+  output logic [8:0]  identification,  // IPv4 identification bits 8:0
   output logic [1:0]  traffic_class,
   output logic [10:0] length
 );
@@ -72,6 +73,7 @@ module frame_parser (
       header_words        <= '0;
       fragment_offset     <= '0;
       protocol            <= '0;
+      identification      <= '0;
       source_address      <= '0;
       destination_address <= '0;
       ports_index         <= '1;
@@ -86,6 +88,7 @@ module frame_parser (
           ports_index  <= 11'd17 + {5'd0, byte_data[3:0], 2'b00};
           ports_seen   <= 1'b0;
         end
+        11'd19: identification      <= current[8:0];
         11'd21: fragment_offset     <= current[12:0];
         11'd23: protocol            <= byte_data;
         11'd29: source_address      <= current;

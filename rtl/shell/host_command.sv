@@ -233,7 +233,7 @@ module host_command import engine_pkg::*; import host_pkg::*; #(
   assign access_address = code == CMD_REG_WRITE ? write_address : short_argument;
 
   always_comb begin
-    decode_engine    = access_address[15:8] == 8'h00;
+    decode_engine    = access_address[15:10] == 6'd0;
     decode_sequencer = '0;
     if (access_address[15:12] == 4'h1 && access_address[11:8] < 4'd12)
       decode_sequencer[access_address[11:8]] = 1'b1;

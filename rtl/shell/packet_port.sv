@@ -16,6 +16,7 @@ module packet_port import engine_pkg::*; #(parameter int PORT = 0) (
   output logic        rgmii_tx_clk,
   output logic        phy_reset_n,
   output logic        mdc,
+  output logic        phy_held,
   // engine request port
   output logic        req_valid,
   input  logic        req_ready,
@@ -102,6 +103,7 @@ module packet_port import engine_pkg::*; #(parameter int PORT = 0) (
   logic [15:0] source_port;
   logic [15:0] destination_port;
   logic [7:0]  protocol;
+  logic [8:0]  identification;
   logic [1:0]  traffic_class;
   logic [10:0] length;
 
@@ -110,12 +112,15 @@ module packet_port import engine_pkg::*; #(parameter int PORT = 0) (
     .byte_valid, .byte_data, .frame_end, .frame_error, .fcs_good, .frame_length,
     .good_ipv4, .drop_rx_error, .drop_runt, .drop_oversize, .drop_bad_fcs, .drop_non_ipv4,
     .source_address, .destination_address, .source_port, .destination_port, .protocol,
-    .traffic_class, .length);
+    .identification, .traffic_class, .length);
 
   // SPEED BRIDGE
   logic [3:0] flow_map;
   logic [3:0] counter_map;
   logic [3:0] lpm_map;
+  logic       rx_ident_number;     // RX_CONTROL bit 0
+  logic       issue_ident_number;  // as seen by the flow lookups
+  logic       clock_returned;
   logic       frame_written;
   logic       frame_dropped;
   logic       call_issued;
@@ -123,8 +128,9 @@ module packet_port import engine_pkg::*; #(parameter int PORT = 0) (
   speed_bridge #(.PORT(PORT)) bridge (
     .rx_clk, .rx_bridge_rst_n, .frame_good(good_ipv4),
     .source_address, .destination_address, .source_port, .destination_port, .protocol,
-    .traffic_class, .frame_length(length), .frame_written, .frame_dropped,
+    .identification, .traffic_class, .frame_length(length), .frame_written, .frame_dropped,
     .clk_eng, .eng_rst_n, .eng_bridge_rst_n(config_rst_n), .flow_map, .counter_map, .lpm_map,
+    .number_from_identification(issue_ident_number), .clock_returned,
     .req_valid, .req_ready, .req_call, .rsp_valid, .rsp_ready, .rsp_status, .rsp_value,
     .call_issued, .trace_valid, .trace_record);
 
@@ -195,6 +201,7 @@ module packet_port import engine_pkg::*; #(parameter int PORT = 0) (
   logic [NUM_EVENTS-1:0][2:0]     event_last;
   logic [4:0]                     calls_pending;       // calls not yet in CALLS_ISSUED
   logic                           loss_pending;
+  logic                           loss_open;           // loss counted, flag still set
   logic [NUM_COUNTERS-1:0]        counter_zero;        // cleared and not yet written
   logic [NUM_COUNTERS-1:0]        counter_due;
   logic [NUM_COUNTERS-1:0][4:0]   counter_step;
@@ -246,9 +253,14 @@ module packet_port import engine_pkg::*; #(parameter int PORT = 0) (
       clock_lost_last <= 1'b1;
       calls_pending   <= '0;
       loss_pending    <= 1'b0;
+      loss_open       <= 1'b0;
       counter_zero    <= '1;
     end else begin
       clock_lost_last <= clock_lost_seen;
+      if (clock_lost_seen && !clock_lost_last)
+        loss_open <= 1'b1;
+      else if (!clock_lost_seen)
+        loss_open <= 1'b0;
       if (counter_clear) begin
         event_last    <= event_now;
         calls_pending <= '0;
@@ -272,6 +284,10 @@ module packet_port import engine_pkg::*; #(parameter int PORT = 0) (
     end
   end
 
+  // The flag starts set after the device reset, and that first clear is no
+  // loss, so it writes no marker.
+  assign clock_returned = loss_open && !clock_lost_seen;
+
   // REGISTER BUS
   localparam logic [7:0] REG_FLOW_MAP      = 8'h00;
   localparam logic [7:0] REG_COUNTER_MAP   = 8'h04;
@@ -279,11 +295,13 @@ module packet_port import engine_pkg::*; #(parameter int PORT = 0) (
   localparam logic [7:0] REG_PHY_CONTROL   = 8'h0C;
   localparam logic [7:0] REG_STATUS        = 8'h10;
   localparam logic [7:0] REG_COUNTER_CLEAR = 8'h14;
+  localparam logic [7:0] REG_RX_CONTROL    = 8'h18;
   localparam logic [7:0] REG_TX_CONTROL    = 8'h50;
   localparam logic [7:0] REG_TX_LENGTH     = 8'h54;
   localparam logic [7:0] REG_TX_GAP        = 8'h58;
   localparam logic [7:0] REG_TX_COUNT      = 8'h5C;
   localparam logic [7:0] REG_TX_FIELD      = 8'h60;
+  localparam logic [7:0] REG_TX_IDENT      = 8'h64;
 
   logic        bus_open;
   logic        bus_access;
@@ -296,6 +314,8 @@ module packet_port import engine_pkg::*; #(parameter int PORT = 0) (
   logic        tx_field_enable;
   logic [6:0]  tx_field_offset;
   logic [15:0] tx_field_start;
+  logic        tx_ident_enable;
+  logic [15:0] tx_ident_start;
   logic        tx_busy_seen;
   logic [31:0] read_value;
   logic [3:0]  counter_index;
@@ -328,6 +348,7 @@ module packet_port import engine_pkg::*; #(parameter int PORT = 0) (
       counter_map     <= '0;
       lpm_map         <= '0;
       phy_reset       <= 1'b0;
+      rx_ident_number <= 1'b0;
       tx_run          <= 1'b0;
       tx_length       <= 11'd60;
       tx_gap          <= 16'd12;
@@ -335,12 +356,15 @@ module packet_port import engine_pkg::*; #(parameter int PORT = 0) (
       tx_field_enable <= 1'b0;
       tx_field_offset <= '0;
       tx_field_start  <= '0;
+      tx_ident_enable <= 1'b1;
+      tx_ident_start  <= '0;
     end else if (bus_store) begin
       case (bus_addr)
         REG_FLOW_MAP:    flow_map    <= bus_wdata[3:0];
         REG_COUNTER_MAP: counter_map <= bus_wdata[3:0];
         REG_LPM_MAP:     lpm_map     <= bus_wdata[3:0];
         REG_PHY_CONTROL: phy_reset   <= bus_wdata[0];
+        REG_RX_CONTROL:  rx_ident_number <= bus_wdata[0];
         REG_TX_CONTROL:  tx_run      <= bus_wdata[0];
         REG_TX_LENGTH:   tx_length   <= bus_wdata[10:0];
         REG_TX_GAP:      tx_gap      <= bus_wdata[15:0];
@@ -350,12 +374,25 @@ module packet_port import engine_pkg::*; #(parameter int PORT = 0) (
           tx_field_enable <= bus_wdata[8];
           tx_field_start  <= bus_wdata[31:16];
         end
+        REG_TX_IDENT: begin
+          tx_ident_start  <= bus_wdata[15:0];
+          tx_ident_enable <= bus_wdata[16];
+        end
         default: ;
       endcase
     end
   end
 
   assign counter_index = bus_addr[5:2] - 4'd8;
+
+  // The frame number source reaches the flow lookups a cycle after the
+  // register, so a lookup accepted in the acknowledge cycle of the write
+  // still keeps the old source.
+  always_ff @(posedge clk_eng or negedge config_rst_n)
+    if (!config_rst_n)
+      issue_ident_number <= 1'b0;
+    else
+      issue_ident_number <= rx_ident_number;
 
   // COUNTER RAM
   // The RAM has one read port. A bus read takes it for its cycle and the
@@ -376,11 +413,13 @@ module packet_port import engine_pkg::*; #(parameter int PORT = 0) (
       REG_LPM_MAP:     read_value[3:0]  = lpm_map;
       REG_PHY_CONTROL: read_value[0]    = phy_reset;
       REG_STATUS:      read_value[1:0]  = {tx_busy_seen, clock_lost_seen};
+      REG_RX_CONTROL:  read_value[0]    = rx_ident_number;
       REG_TX_CONTROL:  read_value[0]    = tx_run;
       REG_TX_LENGTH:   read_value[10:0] = tx_length;
       REG_TX_GAP:      read_value[15:0] = tx_gap;
       REG_TX_COUNT:    read_value       = tx_count;
       REG_TX_FIELD:    read_value       = {tx_field_start, 7'd0, tx_field_enable, 1'b0, tx_field_offset};
+      REG_TX_IDENT:    read_value[16:0] = {tx_ident_enable, tx_ident_start};
       default: begin
         if (counter_read)
           read_value = ram_word;
@@ -389,6 +428,7 @@ module packet_port import engine_pkg::*; #(parameter int PORT = 0) (
   end
 
   assign mdc = 1'b0;
+  assign phy_held = phy_reset;
 
   // PHY RESET PIN
   // The pin is driven straight from a flop, in its I/O cell on the FPGA, so
@@ -422,6 +462,8 @@ module packet_port import engine_pkg::*; #(parameter int PORT = 0) (
   logic        launch_field_enable;
   logic [6:0]  launch_field_offset;
   logic [15:0] launch_field_start;
+  logic        launch_ident_enable;
+  logic [15:0] launch_ident_start;
   logic        tx_busy;
 
   sync_bit cdc_launch_ack (
@@ -442,6 +484,8 @@ module packet_port import engine_pkg::*; #(parameter int PORT = 0) (
       launch_field_enable <= 1'b0;
       launch_field_offset <= '0;
       launch_field_start  <= '0;
+      launch_ident_enable <= 1'b0;
+      launch_ident_start  <= '0;
     end else begin
       if (bus_store && bus_addr == REG_TX_CONTROL)
         launch_pending <= 1'b1;
@@ -462,6 +506,8 @@ module packet_port import engine_pkg::*; #(parameter int PORT = 0) (
         launch_field_enable <= tx_field_enable;
         launch_field_offset <= tx_field_offset;
         launch_field_start  <= tx_field_start;
+        launch_ident_enable <= tx_ident_enable;
+        launch_ident_start  <= tx_ident_start;
       end
     end
   end
@@ -487,6 +533,7 @@ module packet_port import engine_pkg::*; #(parameter int PORT = 0) (
     .clk_tx, .tx_rst_n,
     .launch_request, .launch_ack, .launch_run, .launch_length, .launch_gap, .launch_count,
     .launch_field_enable, .launch_field_offset, .launch_field_start,
+    .launch_ident_enable, .launch_ident_start,
     .template_address, .template_word, .busy(tx_busy),
     .rgmii_txd, .rgmii_tx_ctl, .rgmii_tx_clk);
 

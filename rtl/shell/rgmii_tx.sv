@@ -1,4 +1,4 @@
-// Test-frame transmitter: sends the host template with a stepping field and a fresh FCS.
+// Test-frame transmitter: sends the host template with stepping fields and a fresh FCS.
 module rgmii_tx (
   input  logic        clk_tx,
   input  logic        tx_rst_n,
@@ -12,6 +12,8 @@ module rgmii_tx (
   input  logic        launch_field_enable,
   input  logic [6:0]  launch_field_offset,
   input  logic [15:0] launch_field_start,
+  input  logic        launch_ident_enable,
+  input  logic [15:0] launch_ident_start,
   // template, written on the engine clock while stopped
   output logic [4:0]  template_address,
   input  logic [31:0] template_word,
@@ -23,6 +25,10 @@ module rgmii_tx (
 );
 
   localparam logic [15:0] MIN_GAP = 16'd12;
+
+  // IPv4 identification of an untagged frame
+  localparam logic [10:0] IDENT_HIGH = 11'd18;
+  localparam logic [10:0] IDENT_LOW  = 11'd19;
 
   function automatic logic [31:0] crc_next(input logic [31:0] crc, input logic [7:0] data);
     logic [31:0] c;
@@ -40,6 +46,7 @@ module rgmii_tx (
   logic [15:0] gap_last;
   logic        field_enable;
   logic [6:0]  field_offset;
+  logic        ident_enable;
   logic        restart;
 
   sync_bit cdc_launch_request (
@@ -54,6 +61,7 @@ module rgmii_tx (
       gap_last     <= MIN_GAP - 1'b1;
       field_enable <= 1'b0;
       field_offset <= '0;
+      ident_enable <= 1'b0;
       restart      <= 1'b0;
     end else begin
       restart <= 1'b0;
@@ -65,6 +73,8 @@ module rgmii_tx (
         gap_last     <= (launch_gap < MIN_GAP ? MIN_GAP : launch_gap) - 1'b1;
         field_enable <= launch_field_enable;
         field_offset <= launch_field_offset;
+        if (launch_run)
+          ident_enable <= launch_ident_enable;
         restart      <= 1'b1;
       end else if (!request_seen) begin
         launch_ack <= 1'b0;
@@ -86,12 +96,14 @@ module rgmii_tx (
   logic [31:0] frames_left;
   logic        frames_pending;     // frames_left != 0
   logic [15:0] field_value;
+  logic [15:0] ident_value;
   logic [10:0] frame_data_last;    // number of the last data byte
   logic        frame_empty;        // no data bytes
   logic        frame_single;       // one data byte
   logic        frame_field_enable;
   logic [7:0]  frame_field_first;
   logic [7:0]  frame_field_second;
+  logic        frame_ident_enable;
   logic        more_frames;
   logic        frame_begins;
 
@@ -111,12 +123,14 @@ module rgmii_tx (
       frames_left        <= '0;
       frames_pending     <= 1'b0;
       field_value        <= '0;
+      ident_value        <= '0;
       frame_data_last    <= '0;
       frame_empty        <= 1'b1;
       frame_single       <= 1'b0;
       frame_field_enable <= 1'b0;
       frame_field_first  <= '0;
       frame_field_second <= '0;
+      frame_ident_enable <= 1'b0;
       busy               <= 1'b0;
     end else begin
       busy           <= phase != IDLE || more_frames;
@@ -143,6 +157,7 @@ module rgmii_tx (
           remaining      <= gap_last;
           remaining_zero <= gap_last == '0;
           field_value    <= field_value + 1'b1;
+          ident_value    <= ident_value + 1'b1;
           if (!continuous) begin
             frames_left    <= frames_left - 1'b1;
             frames_pending <= frames_left != 32'd1;
@@ -167,12 +182,15 @@ module rgmii_tx (
         frame_field_enable <= field_enable;
         frame_field_first  <= {1'b0, field_offset};
         frame_field_second <= {1'b0, field_offset} + 1'b1;
+        frame_ident_enable <= ident_enable;
       end
 
       if (restart) begin
         frames_left    <= launch_count;
         frames_pending <= launch_count != '0;
         field_value    <= launch_field_start;
+        if (run)
+          ident_value <= launch_ident_start;
       end
     end
   end
@@ -187,6 +205,10 @@ module rgmii_tx (
   logic [3:0]  take_template;      // one-hot template lane, low when a field byte
   logic        take_field_high;
   logic        take_field_low;
+  logic        take_ident_high;
+  logic        take_ident_low;
+  logic        field_here;
+  logic        ident_here;
   logic [7:0]  data_byte;
   logic [31:0] crc;                // CRC up to, not including, a data byte in line_byte
   logic [31:0] crc_folded;
@@ -203,20 +225,28 @@ module rgmii_tx (
       take_template   <= '0;
       take_field_high <= 1'b0;
       take_field_low  <= 1'b0;
+      take_ident_high <= 1'b0;
+      take_ident_low  <= 1'b0;
     end else begin
       byte_phase      <= phase;
       byte_last       <= remaining_zero;
       take_field_high <= frame_field_enable && position == {3'd0, frame_field_first};
       take_field_low  <= frame_field_enable && position == {3'd0, frame_field_second};
+      take_ident_high <= frame_ident_enable && !field_here && position == IDENT_HIGH;
+      take_ident_low  <= frame_ident_enable && !field_here && position == IDENT_LOW;
       for (int lane = 0; lane < 4; lane++)
-        take_template[lane] <= position[10:7] == '0 && position[1:0] == 2'(lane)
-                               && !(frame_field_enable && (position == {3'd0, frame_field_first}
-                                                           || position == {3'd0, frame_field_second}));
+        take_template[lane] <= position[10:7] == '0 && position[1:0] == 2'(lane) && !field_here && !ident_here;
     end
   end
 
+  // The field wins where it covers an identification byte.
+  assign field_here = frame_field_enable && (position == {3'd0, frame_field_first}
+                                             || position == {3'd0, frame_field_second});
+  assign ident_here = frame_ident_enable && (position == IDENT_HIGH || position == IDENT_LOW);
+
   always_comb begin
-    data_byte = ({8{take_field_high}} & field_value[15:8]) | ({8{take_field_low}} & field_value[7:0]);
+    data_byte = ({8{take_field_high}} & field_value[15:8]) | ({8{take_field_low}} & field_value[7:0])
+              | ({8{take_ident_high}} & ident_value[15:8]) | ({8{take_ident_low}} & ident_value[7:0]);
     for (int lane = 0; lane < 4; lane++)
       data_byte |= {8{take_template[lane]}} & template_word[8 * lane +: 8];
   end

@@ -1,5 +1,7 @@
 // Shell status and soft-reset registers at 0x4000 on the register bus.
-module shell_status #(
+module shell_status
+  import build_id_pkg::*;
+#(
   parameter int PULSE_CYCLES = 64    // clk_eng cycles of a soft-reset pulse
 ) (
   input  logic        clk_eng,
@@ -17,18 +19,26 @@ module shell_status #(
   input  logic [3:0]  rx_clock_lost,   // clk_osc flops
   input  logic [7:0]  domain_rst_n,    // each domain's own released reset
   input  logic [3:0]  mdio_level,
+  input  logic [3:0]  phy_held,        // PHY_CONTROL bit 0 of each packet port
+  // management pins
+  output logic [3:0]  mdc,
+  output logic [3:0]  mdio_out,
+  output logic [3:0]  mdio_release,
   // soft resets, one bit per domain
   output logic [7:0]  soft_reset
 );
 
   // REGISTER OFFSETS
-  localparam logic [7:0] REG_ID          = 8'h00;
-  localparam logic [7:0] REG_STATUS      = 8'h04;
-  localparam logic [7:0] REG_RESET_STATE = 8'h08;
-  localparam logic [7:0] REG_RESET_HOLD  = 8'h0C;
-  localparam logic [7:0] REG_RESET_PULSE = 8'h10;
-  localparam logic [7:0] REG_PINS        = 8'h14;
-  localparam logic [7:0] REG_LOSS_COUNT  = 8'h20;   // 0x20 to 0x2C, one per receive clock
+  localparam logic [7:0] REG_ID           = 8'h00;
+  localparam logic [7:0] REG_STATUS       = 8'h04;
+  localparam logic [7:0] REG_RESET_STATE  = 8'h08;
+  localparam logic [7:0] REG_RESET_HOLD   = 8'h0C;
+  localparam logic [7:0] REG_RESET_PULSE  = 8'h10;
+  localparam logic [7:0] REG_PINS         = 8'h14;
+  localparam logic [7:0] REG_BUILD_ID     = 8'h18;
+  localparam logic [7:0] REG_LOSS_COUNT   = 8'h20;   // 0x20 to 0x2C, one per receive clock
+  localparam logic [7:0] REG_MDIO_COMMAND = 8'h30;
+  localparam logic [7:0] REG_MDIO_STATUS  = 8'h34;
 
   localparam logic [31:0] SHELL_ID = 32'h5348_454C;
 
@@ -134,6 +144,57 @@ module shell_status #(
     else
       soft_reset <= reset_hold | pulse_mask;
 
+  // PHY MANAGEMENT
+  // A command is taken only while the master is idle and the chosen PHY is
+  // out of reset. A refused one never reaches the master, so a frame in
+  // progress is never changed.
+  logic [31:0] mdio_command;
+  logic        mdio_start;
+  logic        mdio_busy;
+  logic        refused_busy;
+  logic        refused_held;
+  logic [15:0] mdio_read_data;
+  logic        command_write;
+  logic        command_taken;
+
+  assign command_write = access && bus_write && bus_addr == REG_MDIO_COMMAND;
+  assign command_taken = command_write && !mdio_busy && !mdio_start && !phy_held[bus_wdata[29:28]];
+
+  always_ff @(posedge clk_eng or negedge cfg_rst_n)
+    if (!cfg_rst_n) begin
+      mdio_command <= '0;
+      mdio_start   <= 1'b0;
+      refused_busy <= 1'b0;
+      refused_held <= 1'b0;
+    end else begin
+      mdio_start <= command_taken;
+      if (command_taken) begin
+        mdio_command <= bus_wdata;
+        refused_busy <= 1'b0;
+        refused_held <= 1'b0;
+      end else if (command_write) begin
+        refused_busy <= mdio_busy || mdio_start;
+        refused_held <= phy_held[bus_wdata[29:28]];
+      end
+    end
+
+  mdio_master management (
+    .clk              (clk_eng),
+    .rst_n            (cfg_rst_n),
+    .start            (mdio_start),
+    .port             (mdio_command[29:28]),
+    .write            (mdio_command[31]),
+    .phy_address      (mdio_command[25:21]),
+    .register_address (mdio_command[20:16]),
+    .write_data       (mdio_command[15:0]),
+    .busy             (mdio_busy),
+    .read_data        (mdio_read_data),
+    .mdio_in          (mdio_sync),
+    .mdc              (mdc),
+    .mdio_out         (mdio_out),
+    .mdio_release     (mdio_release)
+  );
+
   // READ DATA
   // The read data is zero whenever bus_ack is low, because the host bridge
   // ORs the read data of every slave.
@@ -144,16 +205,20 @@ module shell_status #(
       bus_rdata <= '0;
     else begin
       case (bus_addr)
-        REG_ID:          bus_rdata <= SHELL_ID;
-        REG_STATUS:      bus_rdata <= {24'd0, lost_sync, 2'd0, engine_ready, locked_sync};
-        REG_RESET_STATE: bus_rdata <= {24'd0, ~domain_rst_sync};
-        REG_RESET_HOLD:  bus_rdata <= {24'd0, reset_hold};
-        REG_PINS:        bus_rdata <= {28'd0, mdio_sync};
+        REG_ID:           bus_rdata <= SHELL_ID;
+        REG_STATUS:       bus_rdata <= {24'd0, lost_sync, 2'd0, engine_ready, locked_sync};
+        REG_RESET_STATE:  bus_rdata <= {24'd0, ~domain_rst_sync};
+        REG_RESET_HOLD:   bus_rdata <= {24'd0, reset_hold};
+        REG_PINS:         bus_rdata <= {28'd0, mdio_sync};
+        REG_BUILD_ID:     bus_rdata <= BUILD_ID;
+        REG_MDIO_COMMAND: bus_rdata <= mdio_command;
+        REG_MDIO_STATUS:  bus_rdata <= {mdio_read_data, 13'd0, refused_held, refused_busy,
+                                        mdio_busy || mdio_start};
         REG_LOSS_COUNT,
         REG_LOSS_COUNT + 8'h04,
         REG_LOSS_COUNT + 8'h08,
         REG_LOSS_COUNT + 8'h0C: bus_rdata <= loss_count[bus_addr[3:2]];
-        default:         bus_rdata <= '0;
+        default:          bus_rdata <= '0;
       endcase
     end
 

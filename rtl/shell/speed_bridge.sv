@@ -11,6 +11,7 @@ module speed_bridge import engine_pkg::*; #(
   input  logic [15:0] source_port,
   input  logic [15:0] destination_port,
   input  logic [7:0]  protocol,
+  input  logic [8:0]  identification,
   input  logic [1:0]  traffic_class,
   input  logic [10:0] frame_length,
   output logic        frame_written,
@@ -22,6 +23,8 @@ module speed_bridge import engine_pkg::*; #(
   input  logic [3:0]  flow_map,
   input  logic [3:0]  counter_map,
   input  logic [3:0]  lpm_map,
+  input  logic        number_from_identification,
+  input  logic        clock_returned,    // receive clock flag cleared after a loss
   output logic        req_valid,
   input  logic        req_ready,
   output call_t       req_call,
@@ -37,9 +40,11 @@ module speed_bridge import engine_pkg::*; #(
   localparam logic [1:0] CALL_FLOW    = 2'd0;
   localparam logic [1:0] CALL_COUNTER = 2'd1;
   localparam logic [1:0] CALL_LPM     = 2'd2;
+  localparam logic [1:0] CALL_MARKER  = 2'd3;
   localparam int         TAG_DEPTH    = 8;
 
   typedef struct packed {
+    logic [8:0]  identification;
     logic [8:0]  sequence_number;
     logic [10:0] length;
     logic [1:0]  traffic_class;
@@ -65,7 +70,7 @@ module speed_bridge import engine_pkg::*; #(
   logic        head_pop;
   logic [8:0]  frame_sequence;
 
-  assign write_descriptor = {frame_sequence, frame_length, traffic_class, protocol,
+  assign write_descriptor = {identification, frame_sequence, frame_length, traffic_class, protocol,
                              destination_port, source_port, destination_address, source_address};
 
   assign frame_written = frame_good && write_ready;
@@ -159,8 +164,9 @@ module speed_bridge import engine_pkg::*; #(
 
   // FRAME TAGS
   // Results return in issue order, three per frame, so a short queue of
-  // sequence numbers pairs each result with its frame.
-  logic [TAG_DEPTH-1:0][8:0] tag_sequence;
+  // frame numbers pairs each result with its frame. The number source is
+  // read once, when the flow lookup is accepted.
+  logic [TAG_DEPTH-1:0][8:0] tag_number;
   logic [2:0]                tag_write;
   logic [2:0]                tag_read;
   logic [1:0]                result_kind;
@@ -172,15 +178,15 @@ module speed_bridge import engine_pkg::*; #(
 
   always_ff @(posedge clk_eng or negedge eng_rst_n) begin
     if (!eng_rst_n) begin
-      tag_sequence <= '0;
-      tag_write    <= '0;
-      tag_read     <= '0;
-      tags_held    <= '0;
-      result_kind  <= CALL_FLOW;
+      tag_number  <= '0;
+      tag_write   <= '0;
+      tag_read    <= '0;
+      tags_held   <= '0;
+      result_kind <= CALL_FLOW;
     end else begin
       if (tag_push) begin
-        tag_sequence[tag_write] <= head.sequence_number;
-        tag_write               <= tag_write + 1'b1;
+        tag_number[tag_write] <= number_from_identification ? head.identification : head.sequence_number;
+        tag_write             <= tag_write + 1'b1;
       end
       if (tag_pop)
         tag_read <= tag_read + 1'b1;
@@ -190,7 +196,31 @@ module speed_bridge import engine_pkg::*; #(
     end
   end
 
+  // CLOCK-LOSS MARKER
+  // The request waits on the device reset and is dropped only once the
+  // marker has been seen on the output, because an engine reset that falls
+  // just after the loading edge clears the trace register.
+  logic marker_due;
+  logic marker_wanted;
+  logic marker_leaving;
+  logic marker_load;
+
+  assign marker_wanted  = (marker_due || clock_returned) && !marker_leaving;
+  assign marker_leaving = trace_valid && trace_record[68:67] == CALL_MARKER;
+  assign marker_load    = marker_wanted && rsp_ready && !rsp_valid;
+
+  always_ff @(posedge clk_eng or negedge eng_bridge_rst_n) begin
+    if (!eng_bridge_rst_n)
+      marker_due <= 1'b0;
+    else if (clock_returned)
+      marker_due <= 1'b1;
+    else if (marker_leaving)
+      marker_due <= 1'b0;
+  end
+
   // TRACE RECORDS
+  // A marker takes only a cycle in which no result record leaves, and it is
+  // stamped with the cycle in which it leaves, one after the loading edge.
   logic [15:0] cycle_stamp;
 
   always_ff @(posedge clk_eng or negedge eng_rst_n) begin
@@ -202,9 +232,11 @@ module speed_bridge import engine_pkg::*; #(
     end else begin
       rsp_ready   <= 1'b1;
       cycle_stamp <= cycle_stamp + 1'b1;
-      trace_valid <= rsp_valid && rsp_ready;
+      trace_valid <= (rsp_valid && rsp_ready) || marker_load;
       if (rsp_valid && rsp_ready)
-        trace_record <= {cycle_stamp, tag_sequence[tag_read], 2'(PORT), result_kind, rsp_status, rsp_value};
+        trace_record <= {cycle_stamp, tag_number[tag_read], 2'(PORT), result_kind, rsp_status, rsp_value};
+      else if (marker_load)
+        trace_record <= {cycle_stamp + 1'b1, 9'd0, 2'(PORT), CALL_MARKER, 3'b100, 64'd0};
     end
   end
 

@@ -75,18 +75,85 @@ module trace_store import engine_pkg::*; #(
   // cycle are taken without a merge on this side. A record that finds its
   // FIFO closed or full is dropped and counted.
   localparam int PORT_DEPTH_LOG2 = 9;
+  localparam logic [1:0] KIND_MARKER = 2'd3;
 
-  logic [3:0]       port_offer;
+  logic [3:0]       port_write;
+  logic [3:0][95:0] port_data;
   logic [3:0]       port_space;
-  logic [3:0]       port_drop;
+  logic [3:0][1:0]  port_drops;        // call records dropped this cycle
   logic [3:0]       port_valid;        // clk_sdram
   logic [3:0]       port_take;
   logic [3:0][95:0] port_record;
   logic [31:0]      engine_drops;
   logic             run_start;          // enable written from 0 to 1
 
-  assign port_offer = trace_enable ? record_valid : 4'd0;
-  assign port_drop  = port_offer & ~port_space;
+  // Counts engine cycles from the end of the engine reset, as the record
+  // stamps of the packet ports do.
+  logic [15:0] cycle_stamp;
+
+  always_ff @(posedge clk_eng or negedge eng_rst_n)
+    if (!eng_rst_n)
+      cycle_stamp <= '0;
+    else
+      cycle_stamp <= cycle_stamp + 1'b1;
+
+  // FIFO MARKERS
+  // A marker is written in the first cycle that the FIFO takes a write once
+  // something was dropped. The record that arrives in that cycle waits in the
+  // skid register, and the port's records stay one cycle late until a cycle
+  // brings none. A closed or full FIFO drops the skid record and the arriving
+  // one together, so a marker never has to pass a waiting record.
+  for (genvar p = 0; p < 4; p++) begin : port_write_side
+    logic        arrive;
+    logic        blocked;
+    logic        marker_write;
+    logic        skid_valid;
+    logic [95:0] skid_record;
+    logic [32:0] lost;                // call records dropped since the last marker, bit 32 saturated
+    logic [2:0]  lost_causes;         // bit 0 also means a marker is due
+    logic        skid_is_marker, arrive_is_marker;
+    logic [2:0]  causes_now;
+
+    assign arrive           = trace_enable && record_valid[p];
+    assign blocked          = !port_space[p];
+    assign marker_write     = trace_enable && lost_causes[0] && port_space[p];
+    assign skid_is_marker   = skid_record[68:67] == KIND_MARKER;
+    assign arrive_is_marker = record_data[p][68:67] == KIND_MARKER;
+
+    assign port_write[p] = marker_write || skid_valid || arrive;
+    assign port_data[p]  = marker_write ? {cycle_stamp, 9'd0, 2'(p), KIND_MARKER, lost_causes, 32'd0, lost[31:0] | {32{lost[32]}}} :
+                           skid_valid   ? skid_record : record_data[p];
+
+    // The packet port's own markers carry a count of zero, so a dropped one
+    // passes on its causes only.
+    assign port_drops[p] = blocked ? 2'({1'b0, skid_valid && !skid_is_marker} + {1'b0, arrive && !arrive_is_marker})
+                                   : 2'd0;
+    assign causes_now    = (skid_valid && skid_is_marker ? skid_record[66:64] : 3'd0) |
+                           (arrive && arrive_is_marker ? record_data[p][66:64] : 3'd0);
+
+    always_ff @(posedge clk_eng)
+      if (arrive)
+        skid_record <= record_data[p];
+
+    always_ff @(posedge clk_eng or negedge eng_rst_n) begin
+      if (!eng_rst_n) begin
+        skid_valid  <= 1'b0;
+        lost        <= '0;
+        lost_causes <= '0;
+      end else begin
+        skid_valid <= arrive && (marker_write || (skid_valid && !blocked));
+
+        if (run_start || marker_write) begin
+          lost        <= '0;
+          lost_causes <= '0;
+        end else if (blocked && (skid_valid || arrive)) begin
+          if (!lost[32])
+            lost <= lost + 33'(port_drops[p]);
+          lost_causes <= lost_causes | causes_now | 3'b001;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk_eng or negedge eng_rst_n) begin
     if (!eng_rst_n)
@@ -94,8 +161,8 @@ module trace_store import engine_pkg::*; #(
     else if (run_start)
       engine_drops <= '0;
     else
-      engine_drops <= engine_drops + 32'({1'b0, port_drop[0]} + {1'b0, port_drop[1]}) +
-                      32'({1'b0, port_drop[2]} + {1'b0, port_drop[3]});
+      engine_drops <= engine_drops + 32'(3'(port_drops[0]) + 3'(port_drops[1])) +
+                      32'(3'(port_drops[2]) + 3'(port_drops[3]));
   end
 
   // STATUS FROM THE SDRAM SIDE
@@ -280,9 +347,9 @@ module trace_store import engine_pkg::*; #(
     async_fifo #(.WIDTH(96), .DEPTH_LOG2(PORT_DEPTH_LOG2), .RAM_STYLE("block")) cdc_record_fifo (
       .write_clk  (clk_eng),
       .write_rst_n(eng_rst_n),
-      .write_valid(port_offer[p]),
+      .write_valid(port_write[p]),
       .write_ready(port_space[p]),
-      .write_data (record_data[p]),
+      .write_data (port_data[p]),
       .read_clk   (clk_sdram),
       .read_rst_n (sdram_rst_n),
       .read_valid (port_valid[p]),
@@ -330,8 +397,10 @@ module trace_store import engine_pkg::*; #(
   logic [AW-1:0] write_pointer;
   logic [AW:0]   accepted_words;
   logic [31:0]   record_count;
+  logic          record_counted;
   logic [31:0]   sdram_drops;
   logic [3:0]    idle_count;
+  logic          run_closed;       // store-full markers of the run are stored
 
   // RECORD MERGE
   // The next port is chosen a cycle ahead in round-robin order and held in
@@ -395,7 +464,7 @@ module trace_store import engine_pkg::*; #(
   logic          hold_last;
   logic          record_take;
   logic          record_keep;
-  logic          store_room;       // three more words fit in stop mode
+  logic          store_room;       // a record fits in stop mode beside the reserve
   logic          flush_now;
 
   assign word_free   = word_count - word_reserved;
@@ -405,8 +474,80 @@ module trace_store import engine_pkg::*; #(
   assign record_take = init_done && merge_ready && !restart_pending && (!hold_valid || hold_last);
   assign port_take   = record_take ? merge_port : 4'd0;
 
-  assign flush_now = !hold_valid && word_free != 5'd0 && word_free < 5'd8 &&
-                     (restart_pending || store_full || (!sdram_enable && idle_count == 4'hF));
+  // STORE-FULL MARKERS
+  // In stop mode the last four record places are kept for one marker a port.
+  // A refused record is registered before it is counted, to keep the adder
+  // off the FIFO read data. Takes are three cycles apart, so the count is
+  // current before the next refusal.
+  localparam int RESERVE_WORDS = 12;
+
+  logic             refuse_valid;
+  logic [1:0]       refuse_port;
+  logic [1:0]       refuse_kind;
+  logic             refuse_marker;
+  logic [31:0]      refuse_lost;
+  logic [2:0]       refuse_causes;
+  logic [15:0]      refuse_stamp;
+  logic [3:0][31:0] full_lost;
+  logic [3:0][2:0]  full_causes;
+  logic [3:0][15:0] full_stamp;
+  logic [3:0]       full_seen;
+  logic [3:0]       full_due;          // count not zero
+  logic [32:0]      full_sum;
+  logic             run_ending;
+  logic             marker_load;
+  logic             hold_load;         // a record or a marker enters the hold register
+  logic             hold_marker;       // the hold register stands for marker_record
+  logic [95:0]      marker_record;
+  logic [1:0]       marker_port;
+  logic             marker_found;
+  logic [95:0]      full_marker;
+
+  assign refuse_marker = refuse_kind == KIND_MARKER;
+  assign full_sum      = {1'b0, full_lost[refuse_port]} + {1'b0, refuse_marker ? refuse_lost : 32'd1};
+
+  always_ff @(posedge clk_sdram or negedge sdram_rst_n) begin
+    if (!sdram_rst_n) begin
+      refuse_valid  <= 1'b0;
+      refuse_port   <= '0;
+      refuse_kind   <= '0;
+      refuse_lost   <= '0;
+      refuse_causes <= '0;
+      refuse_stamp  <= '0;
+    end else begin
+      // Loaded in every cycle, so the take drives only the valid flag.
+      refuse_valid  <= record_take && !record_keep;
+      refuse_port   <= merge_select[0];
+      refuse_kind   <= merge_record[68:67];
+      refuse_lost   <= merge_record[31:0];
+      refuse_causes <= merge_record[66:64];
+      refuse_stamp  <= merge_record[95:80];
+    end
+  end
+
+  // The nonzero counts are kept as flags, so the run end does not wait on
+  // four 32-bit compares.
+  always_comb begin
+    marker_found = |full_due;
+    marker_port  = '0;
+    for (int p = 3; p >= 0; p--)
+      if (full_due[p])
+        marker_port = 2'(p);
+  end
+
+  assign full_marker = {full_stamp[marker_port], 9'd0, marker_port, KIND_MARKER,
+                        full_causes[marker_port] | 3'b010, 32'd0, full_lost[marker_port]};
+
+  // The run ends on a falling enable once the FIFOs have been idle, or when a
+  // new run is waiting to start. No record is taken in such a cycle, because
+  // the merge found no record in the cycle before, or a restart holds takes.
+  assign run_ending  = !run_closed && !hold_valid && !refuse_valid &&
+                       (restart_pending || (!sdram_enable && idle_count == 4'hF));
+  assign marker_load = run_ending && marker_found;
+  assign hold_load   = (record_take && record_keep) || marker_load;
+
+  assign flush_now = !hold_valid && word_free != 5'd0 && word_free < 5'd8 && run_closed &&
+                     (restart_pending || (!sdram_enable && idle_count == 4'hF));
 
   // BURST REQUEST
   // The request is registered so that the queue arithmetic stays out of the
@@ -440,9 +581,11 @@ module trace_store import engine_pkg::*; #(
 
   always_ff @(posedge clk_sdram) begin
     if (word_push)
-      words[word_write] <= hold_record[32*phase +: 32];
+      words[word_write] <= hold_marker ? marker_record[32*phase +: 32] : hold_record[32*phase +: 32];
     if (record_take && record_keep)
       hold_record <= merge_record;
+    if (marker_load)
+      marker_record <= full_marker;
   end
 
   always_ff @(posedge clk_sdram or negedge sdram_rst_n) begin
@@ -454,8 +597,16 @@ module trace_store import engine_pkg::*; #(
       write_pointer   <= '0;
       accepted_words  <= '0;
       record_count    <= '0;
+      record_counted  <= 1'b0;
+      hold_marker     <= 1'b0;
       sdram_drops     <= '0;
       idle_count      <= '0;
+      run_closed      <= 1'b1;
+      full_lost       <= '0;
+      full_causes     <= '0;
+      full_stamp      <= '0;
+      full_seen       <= '0;
+      full_due        <= '0;
       word_write      <= '0;
       word_read       <= '0;
       word_count      <= '0;
@@ -475,7 +626,7 @@ module trace_store import engine_pkg::*; #(
 
       // Registered to keep the compare out of the take path. Takes are at
       // least three cycles apart, so the flag is current at every take.
-      store_room <= accepted_words + (AW + 1)'(3) <= (AW + 1)'(1 << AW);
+      store_room <= accepted_words + (AW + 1)'(3 + RESERVE_WORDS) <= (AW + 1)'(1 << AW);
       if (sdram_enable && !enable_seen)
         restart_pending <= 1'b1;
 
@@ -494,17 +645,44 @@ module trace_store import engine_pkg::*; #(
       word_count    <= word_count + {4'd0, word_push} - {4'd0, write_pop};
       word_reserved <= word_reserved + (write_accept ? {1'b0, write_beats} : 5'd0) - {4'd0, write_pop};
 
+      // The count follows a cycle late, which keeps it off the take path.
+      record_counted <= hold_load;
+      if (record_counted)
+        record_count <= record_count + 1'b1;
+
       // records
       if (hold_last)
         hold_valid <= 1'b0;
-      if (record_take && record_keep) begin
+      if (hold_load) begin
+        hold_marker    <= marker_load;
         hold_valid     <= 1'b1;
         accepted_words <= accepted_words + (AW + 1)'(3);
-        record_count   <= record_count + 1'b1;
       end
-      if (record_take && !record_keep) begin
-        sdram_drops <= sdram_drops + 1'b1;
-        store_full  <= 1'b1;
+      if (record_take && !record_keep)
+        store_full <= 1'b1;
+
+      // store-full counts
+      if (refuse_valid) begin
+        if (!refuse_marker)
+          sdram_drops <= sdram_drops + 1'b1;
+        full_lost[refuse_port]   <= full_sum[32] ? '1 : full_sum[31:0];
+        full_causes[refuse_port] <= full_causes[refuse_port] | (refuse_marker ? refuse_causes : 3'd0);
+        full_seen[refuse_port]   <= 1'b1;
+        if (!refuse_marker || refuse_lost != '0)
+          full_due[refuse_port] <= 1'b1;
+        if (!full_seen[refuse_port])
+          full_stamp[refuse_port] <= refuse_stamp;
+      end
+
+      // One marker is loaded for each port with a count, in port order. The
+      // hold register is busy for three cycles after each.
+      if (run_ending && !marker_found)
+        run_closed <= 1'b1;
+      if (marker_load) begin
+        full_lost[marker_port]    <= '0;
+        full_causes[marker_port]  <= '0;
+        full_seen[marker_port]    <= 1'b0;
+        full_due[marker_port]     <= 1'b0;
       end
 
       // bursts
@@ -514,8 +692,13 @@ module trace_store import engine_pkg::*; #(
           wrapped <= 1'b1;
       end
 
-      if (restart_pending && word_count == 5'd0 && !hold_valid) begin
+      if (restart_pending && run_closed && word_count == 5'd0 && !hold_valid) begin
         restart_pending <= 1'b0;
+        run_closed      <= 1'b0;
+        full_lost       <= '0;
+        full_causes     <= '0;
+        full_seen       <= '0;
+        full_due        <= '0;
         store_room      <= 1'b1;
         store_full      <= 1'b0;
         wrapped         <= 1'b0;

@@ -232,6 +232,7 @@ void Bench::sample() {
     bus_data_ = top->bus_rdata;
   }
 
+  if (on_sample) on_sample();
   if (dump_) dump_cycle();
 }
 
@@ -544,6 +545,7 @@ bool Bench::engine_reset(unsigned hold_cycles) {
   run(hold_cycles);
   top->rst_n = 1;
   uint64_t release = cycle;
+  if (on_release) on_release();
   bool ready = wait_ready(mapmodel::BANK_WORDS);
   clear_cycles = cycle - release;
   return ready;
@@ -563,10 +565,10 @@ bool Bench::device_reset(unsigned hold_cycles) {
 }
 
 // REGISTER BUS
-uint32_t Bench::bus_read(uint8_t address) {
+uint32_t Bench::bus_read(uint16_t address) {
   top->bus_req = 1;
   top->bus_write = 0;
-  top->bus_addr = address;
+  top->bus_addr = decltype(top->bus_addr)(address);
   top->bus_wdata = 0;
   bus_done_ = false;
   for (unsigned i = 0; i < 64 && !bus_done_ && !failed(); i++) step();
@@ -576,10 +578,10 @@ uint32_t Bench::bus_read(uint8_t address) {
   return bus_data_;
 }
 
-void Bench::bus_write(uint8_t address, uint32_t data) {
+void Bench::bus_write(uint16_t address, uint32_t data) {
   top->bus_req = 1;
   top->bus_write = 1;
-  top->bus_addr = address;
+  top->bus_addr = decltype(top->bus_addr)(address);
   top->bus_wdata = data;
   bus_done_ = false;
   for (unsigned i = 0; i < 64 && !bus_done_ && !failed(); i++) step();

@@ -140,8 +140,8 @@ public:
   bool wait_ready(unsigned limit);
 
   // REGISTER BUS
-  uint32_t bus_read(uint8_t address);
-  void bus_write(uint8_t address, uint32_t data);
+  uint32_t bus_read(uint16_t address);   // engine offsets 0x000 to 0x3FC
+  void bus_write(uint16_t address, uint32_t data);
   void set_descriptor(unsigned map, uint32_t descriptor);
 
   // CALLS
@@ -180,6 +180,8 @@ public:
   std::vector<CommitRecord> commits;
   uint64_t replayed[4][16][8] = {};  // commits by map type, op and expected status
   std::function<void(const PendingRef&)> on_complete;
+  std::function<void()> on_sample;   // once a cycle, after the scoreboard
+  std::function<void()> on_release;  // after an engine reset is released, before the bank clear ends
 
 private:
   void drive();

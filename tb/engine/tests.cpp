@@ -5,11 +5,13 @@
 #include <cstring>
 #include <fstream>
 #include <map>
+#include <memory>
 #include <set>
 #include <sstream>
 
 #include "Vmap_engine.h"
 #include "bench.h"
+#include "monitor.h"
 
 using namespace bench;
 using mapmodel::Call;
@@ -262,6 +264,7 @@ struct TestContext {
   bool target;
   double offer;       // background offer rate where a test lets it be set
   std::string note;
+  CounterMonitor* monitor = nullptr;
 };
 
 // TESTS
@@ -1255,6 +1258,286 @@ bool test_reset(TestContext& t) {
   return !bench.failed();
 }
 
+// EVENT COUNTERS
+// Four keys of one bucket in every bank, so that calls park behind other keys and wait for write-back.
+std::vector<std::vector<uint32_t>> crowded_buckets(Bench& bench) {
+  std::vector<std::vector<uint32_t>> crowds(kBanks);
+  std::map<unsigned, std::vector<uint32_t>> groups;
+  unsigned found = 0;
+  for (uint32_t i = 0; i < 100000 && found < kBanks; i++) {
+    mapmodel::Route route = bench.model.route(make_call(mapmodel::LOOKUP, kMapHash, index_key(i)));
+    if (!crowds[route.bank].empty()) continue;
+    auto& group = groups[route.bank << 16 | route.word];
+    group.push_back(i);
+    if (group.size() == 4) {
+      crowds[route.bank] = group;
+      found++;
+    }
+  }
+  if (found < kBanks) bench.fail("no crowded bucket found in every bank");
+  return crowds;
+}
+
+// Hot keys on the hash and array maps chain atomics behind each other, crowded buckets park calls behind other
+// keys, and the mixed traffic keeps both walkers busy. A sequencer port has few calls in flight, so only a call
+// delayed in a crowded bucket lets a later one overtake it into the reorder buffer.
+Call counter_call(Bench& bench, const Tries& tries, const std::vector<std::vector<uint32_t>>& crowds) {
+  unsigned pick = bench.below(100);
+  if (pick < 6) return atomic_call(bench, kMapHash, index_key(bench.below(4)));
+  if (pick < 9) return hash_call(bench, kMapHash, index_key(bench.below(4)));
+  if (pick < 13) return atomic_call(bench, kMapArray, word_key(bench.below(4)));
+  if (pick < 33) {
+    const auto& crowd = crowds[bench.below(kBanks)];
+    Key key = index_key(crowd[bench.below(unsigned(crowd.size()))]);
+    return bench.below(2) ? atomic_call(bench, kMapHash, key) : hash_call(bench, kMapHash, key);
+  }
+  return mixed_call(bench, tries);
+}
+
+// While focus names a bank, half of the calls go to its crowded bucket, which fills the bank's slots.
+Source counter_source(Bench& bench, const Tries& tries, const std::vector<std::vector<uint32_t>>& crowds,
+                      const int& focus) {
+  return [&bench, &tries, &crowds, &focus](unsigned, Call& call) {
+    if (focus >= 0 && bench.below(2)) {
+      const auto& crowd = crowds[unsigned(focus)];
+      call = atomic_call(bench, kMapHash, index_key(crowd[bench.below(unsigned(crowd.size()))]));
+    } else {
+      call = counter_call(bench, tries, crowds);
+    }
+    return true;
+  };
+}
+
+// Every listed counter but CYCLE_HIGH must have moved, so that no part of the comparison passes on zeros.
+void require_counts(Bench& bench, const CounterMonitor& monitor) {
+  for (unsigned i = 0; i < kCounters && !bench.failed(); i++)
+    if (counter_listed(i) && i != kCountCycleHigh && monitor.count(i) == 0)
+      bench.fail(counter_name(i) + " never counted");
+}
+
+// A counter's event in the cycle that ends at the snapshot edge E, at E - 1 or at E - 2 tells the E - 2 rule from
+// its neighbours. Each must have met enough counters, and enough counter kinds, in the run.
+void require_boundaries(Bench& bench, const CounterMonitor& monitor, unsigned least) {
+  const struct {
+    const char* name;
+    const uint64_t* events;
+  } kinds[] = {{"the snapshot cycle", monitor.own_events},
+               {"the cycle before the snapshot", monitor.late_events},
+               {"the last cycle counted", monitor.edge_events}};
+  for (const auto& kind : kinds) {
+    unsigned counters = 0;
+    std::set<std::string> families;
+    for (unsigned i = 0; i < kCounters; i++) {
+      if (!kind.events[i]) continue;
+      counters++;
+      std::string name = counter_name(i);
+      families.insert(name.substr(0, name.find('[')));
+    }
+    if (bench.failed()) return;
+    std::printf("COUNTERS events in %s: %u counters of %zu kinds\n", kind.name, counters, families.size());
+    if (counters < least || families.size() < 8)
+      bench.fail("snapshots met an event in " + std::string(kind.name) + " on " + std::to_string(counters) +
+                 " counters of " + std::to_string(families.size()) + " kinds");
+  }
+}
+
+bool test_counter_snapshots(TestContext& t) {
+  Bench& bench = t.bench;
+  CounterMonitor& monitor = *t.monitor;
+  standard_maps(bench);
+  auto crowds = crowded_buckets(bench);
+  Tries tries;
+  if (!build_tries(bench, tries, 30)) return false;
+  check_routes(bench, tries);
+  monitor.snapshot();
+  monitor.check("after the map setup");
+
+  bench.set_offer_probability(0.8);
+  bench.set_ready_probability(0.7);
+  packet_load(bench);
+
+  int focus = -1;
+  Source traffic = counter_source(bench, tries, crowds, focus);
+  bench.source = traffic;
+  unsigned rounds = 0;
+  while (!bench.failed() && bench.cycle < t.length) {
+    focus = rounds % 2 ? int(rounds / 2 % kBanks) : -1;
+    bench.run(1 + bench.below(rounds % 5 == 0 ? 1500 : 150));
+    switch (bench.below(5)) {
+      case 0:
+        monitor.snapshot_burst(2 + bench.below(3));
+        monitor.check("after back-to-back snapshots");
+        break;
+      case 1: {
+        // a partial read, then a new snapshot must replace every value
+        std::vector<unsigned> some;
+        for (unsigned i = 0; i < 12; i++) some.push_back(bench.below(kCounters));
+        monitor.snapshot();
+        monitor.check("partial read", some);
+        monitor.snapshot();
+        monitor.check("after a second snapshot");
+        break;
+      }
+      default:
+        monitor.snapshot();
+        monitor.check("in traffic");
+    }
+    if (++rounds % 8 == 0 && !bench.failed()) {
+      bench.drain(60000);
+      monitor.snapshot();
+      monitor.check("with the engine idle");
+      bench.set_ready_probability(0.7);
+      bench.source = traffic;
+    }
+  }
+  bench.drain(60000);
+  monitor.snapshot();
+  monitor.check("at the end");
+  require_codes(bench, {mapmodel::MAP_HASH, mapmodel::MAP_ARRAY});
+  require_counts(bench, monitor);
+  require_boundaries(bench, monitor, 40);
+
+  // The monitor's own sum against the scoreboard, which sees the same handshakes independently.
+  uint64_t accepted = 0;
+  for (unsigned p = 0; p < kPorts; p++) accepted += monitor.count(kCountPortAccepted + p);
+  if (!bench.failed() && accepted != bench.issued)
+    bench.fail("monitor counts " + std::to_string(accepted) + " accepted calls, the scoreboard " +
+               std::to_string(bench.issued));
+  if (!bench.failed() && monitor.burst_snapshots == 0) bench.fail("no back-to-back snapshot was carried out");
+  t.note = std::to_string(monitor.snapshots) + " snapshots (" + std::to_string(monitor.burst_snapshots) +
+           " back to back), " + std::to_string(monitor.reads) + " counter reads, last CYCLE_HIGH " +
+           std::to_string(monitor.expected(kCountCycleHigh));
+  return !bench.failed();
+}
+
+// Port 2 offers from inside each reset, so PORT_WAITING must stay still in reset and count during the bank clear.
+// One snapshot is taken during the clear, one after it.
+bool test_counter_reset(TestContext& t) {
+  Bench& bench = t.bench;
+  CounterMonitor& monitor = *t.monitor;
+  standard_maps(bench);
+  auto crowds = crowded_buckets(bench);
+  Tries tries;
+  if (!build_tries(bench, tries, 20)) return false;
+  bench.set_offer_probability(0.8);
+  bench.set_ready_probability(0.7);
+  const unsigned rounds = 4;
+  uint64_t clear_snapshots = 0;
+  // In odd rounds the SNAPSHOT write is raised before the reset and held through it, so the engine carries it
+  // out once the bus runs again.
+  bool held_write = false;
+  uint64_t held_snapshots = 0;
+  bench.on_release = [&]() {
+    if (held_write) {
+      uint64_t before = monitor.snapshots;
+      for (unsigned i = 0; i < 64 && monitor.snapshots == before && !bench.failed(); i++) bench.step();
+      bench.top->bus_req = 0;
+      bench.top->bus_write = 0;
+      if (monitor.snapshots == before) bench.fail("SNAPSHOT write held over the engine reset not carried out");
+      held_snapshots++;
+      bench.run(2);
+    } else {
+      monitor.snapshot();
+    }
+    if (!bench.top->ready) clear_snapshots++;
+    monitor.check("during the bank clear");
+  };
+  for (unsigned r = 0; r < rounds && !bench.failed(); r++) {
+    bench.source = [&](unsigned port, Call& call) {
+      if (port == 2) return false;
+      call = counter_call(bench, tries, crowds);
+      return true;
+    };
+    bench.run(200 + bench.below(t.length / rounds));
+    monitor.snapshot();
+    monitor.check("before the engine reset");
+    bench.run(bench.below(6));
+
+    bench.queue(2, make_call(mapmodel::LOOKUP, kMapHash, index_key(7)));
+    bench.ports[2].offer_probability = 1.0;
+    uint64_t resets = monitor.count(kCountEngineResets);
+    uint64_t cycles = monitor.count(kCountCycleLow);
+    held_write = r % 2 == 1;
+    if (held_write) {
+      bench.top->bus_req = 1;
+      bench.top->bus_write = 1;
+      bench.top->bus_addr = decltype(bench.top->bus_addr)(kRegSnapshot);
+    }
+    if (!bench.engine_reset(1 + bench.below(40))) break;
+    if (monitor.count(kCountEngineResets) != resets + 1)
+      bench.fail("the monitor took " + std::to_string(monitor.count(kCountEngineResets) - resets) +
+                 " releases from one reset");
+    if (monitor.count(kCountCycleLow) <= cycles) bench.fail("the monitor stopped CYCLE in the engine reset");
+    monitor.snapshot();
+    monitor.check("after the bank clear");
+    bench.run(100 + bench.below(500));
+    monitor.snapshot();
+    monitor.check("in traffic after the engine reset");
+    bench.drain(20000);
+  }
+  if (!bench.failed() && monitor.count(kCountEngineResets) != rounds + 1)
+    bench.fail("monitor counts " + std::to_string(monitor.count(kCountEngineResets)) + " engine resets");
+  if (!bench.failed() && (monitor.reset_offers == 0 || monitor.clear_waits == 0 || monitor.lost_strobes == 0 ||
+                          clear_snapshots < rounds))
+    bench.fail("no offer met the reset or the bank clear, no strobe was cleared, or a snapshot missed the clear");
+  t.note = std::to_string(monitor.reset_offers) + " reset cycles with an offer, " +
+           std::to_string(monitor.lost_strobes) + " strobes cleared by a reset, " +
+           std::to_string(monitor.clear_waits) + " waits counted during the clear, " +
+           std::to_string(clear_snapshots) + " snapshots during the clear (" + std::to_string(held_snapshots) +
+           " written from inside the reset)";
+  return !bench.failed();
+}
+
+// After a device reset the snapshots read zero until the next SNAPSHOT, and CYCLE starts again.
+bool test_counter_device_reset(TestContext& t) {
+  Bench& bench = t.bench;
+  CounterMonitor& monitor = *t.monitor;
+  for (unsigned r = 0; r < 2 && !bench.failed(); r++) {
+    standard_maps(bench);
+    auto crowds = crowded_buckets(bench);
+    bench.set_offer_probability(0.8);
+    bench.set_ready_probability(0.7);
+    packet_load(bench);
+    Tries tries;
+    int focus = -1;
+    bench.source = counter_source(bench, tries, crowds, focus);
+    for (unsigned b = 0; b < kBanks && !bench.failed(); b++) {
+      focus = int(b);
+      bench.run(t.length / 2 / kBanks);
+    }
+    focus = -1;
+    monitor.snapshot();
+    monitor.check("before the device reset");
+
+    // every counter is to be seen cleared
+    for (unsigned i = 0; i < kCounters && !bench.failed(); i++)
+      if (counter_listed(i) && i != kCountCycleHigh && monitor.expected(i) == 0)
+        bench.fail(counter_name(i) + " still zero before the device reset");
+
+    // the first round resets in mid-traffic, the second with one port offering
+    if (r == 1) {
+      bench.drain(60000);
+      bench.queue(5, make_call(mapmodel::LOOKUP, kMapHash, index_key(3)));
+      bench.run(3);
+    }
+    if (!bench.device_reset(1 + bench.below(30))) break;
+    for (unsigned m = 0; m < kMaps && !bench.failed(); m++)
+      if (bench.bus_read(uint16_t(kRegDescriptor + 4 * m)) != 0) bench.fail("descriptor kept over a device reset");
+    monitor.check("after the device reset, before a snapshot");
+    for (unsigned i = 0; i < kCounters && !bench.failed(); i++)
+      if (monitor.expected(i) != 0) bench.fail("monitor kept " + counter_name(i) + " over a device reset");
+    monitor.snapshot();
+    monitor.check("first snapshot after the device reset");
+    if (!bench.failed() && monitor.expected(kCountEngineResets) != 1)
+      bench.fail("monitor after the device reset: ENGINE_RESETS " +
+                 std::to_string(monitor.expected(kCountEngineResets)) + ", CYCLE " +
+                 std::to_string(monitor.expected(kCountCycleLow)));
+    bench.drain(60000);
+  }
+  t.note = std::to_string(monitor.snapshots) + " snapshots";
+  return !bench.failed();
+}
+
 // PACKET PRIORITY
 // Frames of each packet port arrive 33.6 cycles apart, three calls each, into a queue of the port's own. The
 // window ends where the next frame would arrive, so a port that keeps up has no backlog left at its end.
@@ -1693,7 +1976,7 @@ int compare_dumps(const char* first, const char* second) {
 int main(int argc, char** argv) {
   if (argc >= 4 && std::string(argv[1]) == "compare") return compare_dumps(argv[2], argv[3]);
   if (argc < 4) {
-    std::fprintf(stderr, "usage: %s TEST SEED LENGTH [--target] [--dump FILE] [--timeout CYCLES] [--offer P] [+verilator+...]\n", argv[0]);
+    std::fprintf(stderr, "usage: %s TEST SEED LENGTH [--target] [--dump FILE] [--timeout CYCLES] [--offer P] [--plant-count INDEX] [+cycle_start=N] [+verilator+...]\n", argv[0]);
     return 2;
   }
   std::string name = argv[1];
@@ -1703,11 +1986,15 @@ int main(int argc, char** argv) {
   std::string dump;
   uint64_t timeout = 6000;
   double offer = 0.02;   // fourteen lookup ports near the walker's 0.25 walks a cycle
+  int plant = -1;        // counter whose expectation takes every event twice
+  uint64_t cycle_start = 0;   // also read by the counter copy of engine-counter-plants
   for (int i = 4; i < argc; i++) {
     if (std::string(argv[i]) == "--target") target = true;
     if (std::string(argv[i]) == "--dump" && i + 1 < argc) dump = argv[++i];
     if (std::string(argv[i]) == "--timeout" && i + 1 < argc) timeout = std::strtoull(argv[++i], nullptr, 0);
     if (std::string(argv[i]) == "--offer" && i + 1 < argc) offer = std::strtod(argv[++i], nullptr);
+    if (std::string(argv[i]) == "--plant-count" && i + 1 < argc) plant = std::atoi(argv[++i]);
+    if (std::string(argv[i]).rfind("+cycle_start=", 0) == 0) cycle_start = std::strtoull(argv[i] + 13, nullptr, 0);
   }
 
   static const std::map<std::string, std::function<bool(TestContext&)>> tests = {
@@ -1734,6 +2021,9 @@ int main(int argc, char** argv) {
       {"packet_priority", test_packet_priority},
       {"port_wait", test_port_wait},
       {"reader_wait", test_reader_wait},
+      {"counter_snapshots", test_counter_snapshots},
+      {"counter_reset", test_counter_reset},
+      {"counter_device_reset", test_counter_device_reset},
   };
   // Every tests/cases/murphi_NAME.txt with a replay section runs as test murphi_NAME
   std::function<bool(TestContext&)> run;
@@ -1751,7 +2041,19 @@ int main(int argc, char** argv) {
   if (!dump.empty()) bench.open_dump(dump);
   bench.timeout = timeout;
   TestContext context{bench, length, target, offer, ""};
+
+  // The monitor must see the device reset, so it starts before power-up.
+  std::unique_ptr<CounterMonitor> monitor;
+  if (name.rfind("counter_", 0) == 0) {
+    monitor = std::make_unique<CounterMonitor>(bench);
+    monitor->plant_index = plant;
+    monitor->plant_from = 5000;
+    monitor->cycle_start = cycle_start;
+    context.monitor = monitor.get();
+  }
   if (bench.power_up()) run(context);
+  if (!bench.failed() && monitor && plant >= 0 && monitor->plant_hits == 0)
+    bench.fail("the planted miscount of " + counter_name(unsigned(plant)) + " never acted");
   if (!bench.failed()) {
     for (const auto& port : bench.ports)
       if (!port.outstanding.empty()) bench.fail("calls left outstanding at the end");

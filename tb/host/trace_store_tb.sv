@@ -105,10 +105,23 @@ module trace_store_tb;
   longint      eng_cycle = 0;
   int          generated = 0;
 
+  // Call kind (bits 68:67) and port (70:69) are set as the packet ports set
+  // them, so that no test record is taken for a marker.
   function logic [95:0] make_record(input int port, input int number);
     logic [31:0] mix;
     mix = 32'(number) * 32'h9E37_79B9 ^ 32'(port) * 32'h85EB_CA6B;
     make_record = {mix, 32'(number), 8'hA5, 8'(port), 16'(number)};
+    make_record[68:67] = 2'(number % 3);
+    make_record[70:69] = 2'(port);
+  endfunction
+
+  // A clock-loss marker as a packet port writes it.
+  function logic [95:0] make_clock_marker(input int port);
+    make_clock_marker = {16'd0, 9'd0, 2'(port), 2'd3, 3'b100, 32'd0, 32'd0};
+  endfunction
+
+  function automatic logic is_marker(input logic [95:0] record);
+    is_marker = record[68:67] == 2'd3;
   endfunction
 
   initial
@@ -118,11 +131,17 @@ module trace_store_tb;
       frame_left[p] = 0;
     end
 
+  int clock_marker_port = -1;          // set to send one clock-loss marker
+
   always @(posedge clk_eng) begin
     eng_cycle <= eng_cycle + 1;
     for (int p = 0; p < 4; p++) begin
       record_valid[p] <= 1'b0;
-      if (source_on) begin
+      if (clock_marker_port == p) begin
+        record_valid[p]   <= 1'b1;
+        record_data[p]    <= make_clock_marker(p);
+        clock_marker_port = -1;
+      end else if (source_on) begin
         source_seed = source_seed * 1103515245 + 12345;
         if (eng_cycle >= next_frame[p] && frame_left[p] == 0) begin
           frame_left[p] = 3;
@@ -179,6 +198,14 @@ module trace_store_tb;
       logic [95:0] record;
       int port, number;
       record = {words[3 * r + 2], words[3 * r + 1], words[3 * r]};
+      if (is_marker(record)) begin
+        if (!gaps_allowed) begin
+          if (bad < 5)
+            $display("%t %s: record %0d is a marker: %h", $time, what, r, record);
+          bad++;
+        end
+        continue;
+      end
       port   = int'(record[23:16]);
       number = int'(record[63:32]);
       if (port > 3 || record != make_record(port, number)) begin
@@ -219,22 +246,219 @@ module trace_store_tb;
     end
   end
 
-  // RECORDS LEAVING THE PORT FIFOS
-  // Every record that the SDRAM side takes, stored or dropped, is read from
-  // a port FIFO.
-  int fifo_reads = 0;
-
-  always @(posedge clk_sdram)
-    fifo_reads <= fifo_reads
-                + int'(dut.port_fifo[0].cdc_record_fifo.read_valid && dut.port_fifo[0].cdc_record_fifo.read_ready)
-                + int'(dut.port_fifo[1].cdc_record_fifo.read_valid && dut.port_fifo[1].cdc_record_fifo.read_ready)
-                + int'(dut.port_fifo[2].cdc_record_fifo.read_valid && dut.port_fifo[2].cdc_record_fifo.read_ready)
-                + int'(dut.port_fifo[3].cdc_record_fifo.read_valid && dut.port_fifo[3].cdc_record_fifo.read_ready);
-
   function automatic logic fifos_empty();
     fifos_empty = !dut.port_fifo[0].cdc_record_fifo.read_valid && !dut.port_fifo[1].cdc_record_fifo.read_valid &&
                   !dut.port_fifo[2].cdc_record_fifo.read_valid && !dut.port_fifo[3].cdc_record_fifo.read_valid;
   endfunction
+
+  // RECORDS ENTERING THE PORT FIFOS
+  // Every write into a port FIFO is logged per port. Each FIFO marker is
+  // checked in the cycle it is written. Its count must close the gap in the
+  // port's numbers between the records around it, its stamp must be the
+  // engine cycle since the engine reset, and a record that arrives in its
+  // cycle must be the port's next write (the skid).
+  localparam int LOG_DEPTH = 65536;
+
+  logic [95:0] fifo_log [0:4*LOG_DEPTH-1];
+  int          log_length [4];
+  int          reopen_index [4];       // first write after the FIFO was last closed
+  logic [3:0]  port_closed;
+  logic        log_on = 1'b0;
+  int          stamp_model = 0;
+  int          last_number [4];
+  longint      gap_expected [4];
+  logic [3:0]  marker_before;
+  logic [3:0]  arrival_before;
+  logic [95:0] arrival_record [4];
+  int          marker_errors = 0;
+  int          fifo_markers = 0;
+  int          skid_writes = 0;
+  int          skid_drops = 0;
+  int          double_drops = 0;         // skid record and arriving record dropped together
+
+  always @(posedge clk_eng or negedge eng_rst_n)
+    if (!eng_rst_n)
+      stamp_model <= 0;
+    else
+      stamp_model <= stamp_model + 1;
+
+  task log_start();
+    for (int p = 0; p < 4; p++) begin
+      log_length[p]   = 0;
+      reopen_index[p] = 0;
+      last_number[p]  = -1;
+      gap_expected[p] = 0;
+    end
+    port_closed    = '0;
+    fifo_markers   = 0;
+    skid_writes    = 0;
+    skid_drops     = 0;
+    double_drops   = 0;
+    marker_before  = '0;
+    arrival_before = '0;
+    log_on         = 1'b1;
+  endtask
+
+  function automatic logic fifo_write_open(input int p);
+    case (p)
+      0: fifo_write_open = dut.port_fifo[0].cdc_record_fifo.write_open;
+      1: fifo_write_open = dut.port_fifo[1].cdc_record_fifo.write_open;
+      2: fifo_write_open = dut.port_fifo[2].cdc_record_fifo.write_open;
+      default: fifo_write_open = dut.port_fifo[3].cdc_record_fifo.write_open;
+    endcase
+  endfunction
+
+  function automatic logic fifo_write_ready(input int p);
+    case (p)
+      0: fifo_write_ready = dut.port_fifo[0].cdc_record_fifo.write_ready;
+      1: fifo_write_ready = dut.port_fifo[1].cdc_record_fifo.write_ready;
+      2: fifo_write_ready = dut.port_fifo[2].cdc_record_fifo.write_ready;
+      default: fifo_write_ready = dut.port_fifo[3].cdc_record_fifo.write_ready;
+    endcase
+  endfunction
+
+  // Sampled at the falling edge, when the cycle's write is settled.
+  always @(negedge clk_eng) begin
+    if (log_on) begin
+      for (int p = 0; p < 4; p++) begin
+        logic        write;
+        logic [95:0] data;
+        write = dut.port_write[p] && fifo_write_ready(p);
+        data  = dut.port_data[p];
+
+        if (!fifo_write_open(p))
+          port_closed[p] = 1'b1;
+        if (dut.port_drops[p] == 2'd2)
+          double_drops++;
+
+        // skid
+        if (marker_before[p] && arrival_before[p]) begin
+          if (fifo_write_ready(p)) begin
+            skid_writes++;
+            if (!write || data != arrival_record[p]) begin
+              marker_errors++;
+              $display("%t port %0d: record of the marker's cycle not written next", $time, p);
+            end
+          end else
+            skid_drops++;
+        end
+
+        if (write) begin
+          if (port_closed[p]) begin
+            reopen_index[p] = log_length[p];
+            port_closed[p]  = 1'b0;
+          end
+          if (log_length[p] < LOG_DEPTH) begin
+            fifo_log[p * LOG_DEPTH + log_length[p]] = data;
+            log_length[p]++;
+          end
+          if (is_marker(data)) begin
+            gap_expected[p] += longint'(data[31:0]);
+            if (data[64]) begin
+              fifo_markers++;
+              if (data[95:80] != 16'(stamp_model) || data[70:69] != 2'(p) || data[63:32] != 32'd0 ||
+                  data[79:71] != 9'd0) begin
+                marker_errors++;
+                $display("%t port %0d: FIFO marker %h, expected stamp %h", $time, p, data, 16'(stamp_model));
+              end
+            end
+          end else begin
+            if (last_number[p] >= 0 && longint'(data[63:32]) - longint'(last_number[p]) - 1 != gap_expected[p]) begin
+              marker_errors++;
+              $display("%t port %0d: record %0d after %0d with markers counting %0d", $time, p,
+                       data[63:32], last_number[p], gap_expected[p]);
+            end
+            last_number[p]  = int'(data[63:32]);
+            gap_expected[p] = 0;
+          end
+        end
+
+        marker_before[p]  = write && is_marker(data) && data[64];
+        arrival_before[p] = record_valid[p] && dut.trace_enable;
+        arrival_record[p] = record_data[p];
+      end
+    end
+  end
+
+  // Compares the stored records of every port with the port's FIFO writes,
+  // from its first write after the last closure or from the run start. In
+  // stop mode the store-full markers at the end must account for every
+  // write that the store refused.
+  int stored_markers;
+  longint marker_sum;
+  int refused_calls;
+
+  task check_against_log(input int count, input logic from_reopen, input string what);
+    int next [4];
+    int bad, full_seen, full_first;
+    stored_markers = 0;
+    marker_sum     = 0;
+    refused_calls  = 0;
+    bad            = 0;
+    full_seen      = 0;
+    full_first     = -1;
+    for (int p = 0; p < 4; p++)
+      next[p] = from_reopen ? reopen_index[p] : 0;
+    for (int r = 0; r < count; r++) begin
+      logic [95:0] record;
+      int port;
+      record = {words[3 * r + 2], words[3 * r + 1], words[3 * r]};
+      port   = is_marker(record) ? int'(record[70:69]) : int'(record[23:16]);
+      if (is_marker(record)) begin
+        stored_markers++;
+        marker_sum += longint'(record[31:0]);
+      end
+      if (port > 3) begin
+        if (bad < 5)
+          $display("%t %s: record %0d has no port: %h", $time, what, r, record);
+        bad++;
+      end else if (is_marker(record) && record[65]) begin
+        // store-full marker, checked against the refused writes
+        logic [31:0] lost;
+        logic [2:0]  causes;
+        lost   = 0;
+        causes = 3'b010;
+        for (int i = next[port]; i < log_length[port]; i++) begin
+          logic [95:0] refused;
+          refused = fifo_log[port * LOG_DEPTH + i];
+          if (is_marker(refused)) begin
+            lost   += refused[31:0];
+            causes |= refused[66:64];
+          end else begin
+            lost += 1;
+            refused_calls++;
+          end
+        end
+        if (full_first < 0)
+          full_first = r;
+        if (next[port] >= log_length[port] || record[31:0] != lost || record[66:64] != causes ||
+            record[95:80] != fifo_log[port * LOG_DEPTH + next[port]][95:80] || port < full_seen) begin
+          if (bad < 5)
+            $display("%t %s: store-full marker %0d of port %0d is %h, expected count %0d causes %b", $time, what,
+                     r, port, record, lost, causes);
+          bad++;
+        end
+        full_seen = port + 1;
+        next[port] = log_length[port];
+      end else if (full_first >= 0 || next[port] >= log_length[port] ||
+                   record != fifo_log[port * LOG_DEPTH + next[port]]) begin
+        if (bad < 5)
+          $display("%t %s: record %0d of port %0d is %h, FIFO write %0d", $time, what, r, port, record, next[port]);
+        bad++;
+      end else
+        next[port]++;
+    end
+    // every write that has no store-full marker was stored
+    for (int p = 0; p < 4; p++)
+      if (next[p] != log_length[p]) begin
+        if (bad < 5)
+          $display("%t %s: port %0d stored %0d of %0d FIFO writes", $time, what, p, next[p], log_length[p]);
+        bad++;
+      end
+    check(bad == 0, $sformatf("%s: stored records match the FIFO writes of every port (%0d bad)", what, bad));
+    if (full_first >= 0)
+      check(full_first == (1 << 15) / 3 - 4, $sformatf("%s: store-full markers start at record %0d", what, full_first));
+  endtask
 
   // An engine reset of four cycles, with a register read in the first
   // cycle after it.
@@ -272,8 +496,7 @@ module trace_store_tb;
     reg_read(8'h08, later_pointer);
     reg_read(8'h04, later_flags);
     reg_read(8'h10, later_drops);
-    $display({"engine reset after the %s: first access count %0d pointer %0d status %b, ",
-              "1 us later count %0d pointer %0d status %b drops %0d of %0d (SDRAM side %0d)"},
+    $display("engine reset after the %s: first access count %0d pointer %0d status %b, 1 us later count %0d pointer %0d status %b drops %0d of %0d (SDRAM side %0d)",
              what, first_count, first_pointer, first_flags[3:0], later_count, later_pointer, later_flags[3:0],
              later_drops, drops_before, sdram_drops);
     check(first_count == 0 && first_pointer == 0 && first_flags == 0,
@@ -287,7 +510,6 @@ module trace_store_tb;
   localparam int STORE_RECORDS = (1 << 15) / 3;     // whole records of the 32K-word store
 
   logic [31:0] value, records, drops, pointer, status;
-  int          fifo_taken;
   logic [31:0] ring_words [0:32767];
   int          burst_waits;
   int          burst_lengths [3] = '{20, 100, 200};
@@ -502,35 +724,41 @@ module trace_store_tb;
       reset_counts_check("wrapped ring", 0, 0);
     end
 
-    // stop mode stops when the store is full and counts the rest
+    // stop mode stops when the store is full, counts the rest and stores
+    // one store-full marker a port in the places kept for them
     do @(posedge clk_eng); while (!fifos_empty());
     repeat (200) @(posedge clk_eng);
-    fifo_taken = fifo_reads;
+    log_start();
     reg_write(8'h00, 32'h1);
     source_saturate = 1'b1;
     source_on = 1'b1;
     repeat (40000) @(posedge clk_sdram);
     source_on = 1'b0;
     source_saturate = 1'b0;
-    repeat (10) @(posedge clk_eng);
+    repeat (50) @(posedge clk_eng);
     reg_write(8'h00, 32'h0);
+    log_on = 1'b0;
+    do @(posedge clk_eng); while (!fifos_empty());
     repeat (200) @(posedge clk_eng);
     reg_read(8'h04, status);
     reg_read(8'h0C, records);
     reg_read(8'h10, drops);
-    $display("stop mode: %0d records stored, %0d dropped, status %b", records, drops, status[3:0]);
+    $display("stop mode: %0d records stored, %0d dropped, status %b, %0d FIFO markers written, skid %0d written %0d dropped",
+             records, drops, status[3:0], fifo_markers, skid_writes, skid_drops);
     check(status[2:1] == 2'b01 && records == 32'((1 << 15) / 3) && drops != 0,
           "stop mode holds a full store, counts drops and never wraps");
-    read_back(3 * (int'(records) - 50), 150);
-    check_records(50, 1'b1, "last records of the full store");
+    read_back(0, 3 * int'(records));
+    check_records(int'(records), 1'b1, "full store");
+    check_against_log(int'(records), 1'b0, "full store");
+    $display("full store: %0d markers stored with counts adding up to %0d, %0d call records refused by the store",
+             stored_markers, marker_sum, refused_calls);
+    check(marker_sum == longint'(drops), "DROP_COUNT equals the counts of the stored markers");
+    check(marker_errors == 0, $sformatf("%0d FIFO marker errors", marker_errors));
 
     // engine reset after the full store, with drops on both sides
-    do @(posedge clk_eng); while (!fifos_empty());
-    repeat (200) @(posedge clk_eng);
-    reg_read(8'h10, drops);
-    check(fifo_reads - fifo_taken - int'(records) > 0 && int'(drops) > fifo_reads - fifo_taken - int'(records),
+    check(refused_calls > 0 && int'(drops) > refused_calls,
           "the full store has drops on both sides before the engine reset");
-    reset_counts_check("full store in stop mode", fifo_reads - fifo_taken - int'(records), int'(drops));
+    reset_counts_check("full store in stop mode", refused_calls, int'(drops));
 
     // SDRAM reset in the middle of a write burst
     generated = 0;
@@ -555,12 +783,89 @@ module trace_store_tb;
     repeat (200) @(posedge clk_eng);
     reg_read(8'h0C, records);
     reg_read(8'h10, drops);
-    $display("run with an SDRAM reset: %0d generated, %0d stored in the new run, %0d dropped", generated, records, drops);
-    check(drops != 0, "records offered while the FIFO was full or halted are counted as dropped");
-    check(records + drops <= 32'(generated) && records + drops + 32'd1100 >= 32'(generated),
-          "records stored and dropped account for all but the old run and the flushed FIFO");
     read_back(0, 3 * int'(records));
     check_records(int'(records), 1'b1, "readback after the SDRAM reset");
+    stored_markers = 0;
+    for (int r = 0; r < int'(records); r++)
+      stored_markers += int'(words[3 * r + 2][4:3] == 2'd3);
+    $display("run with an SDRAM reset: %0d generated, %0d stored in the new run (%0d markers), %0d dropped",
+             generated, records, stored_markers, drops);
+    check(drops != 0, "records offered while the FIFO was full or halted are counted as dropped");
+    check(records - stored_markers + drops <= 32'(generated) && records - stored_markers + drops + 32'd1100 >= 32'(generated),
+          "records stored and dropped account for all but the old run and the flushed FIFO");
+
+    // FIFO markers across an SDRAM reset under four records a cycle. The
+    // FIFOs reopen while records arrive every cycle, fill during the
+    // power-up wait and drop again with the skid in use. Port 2 offers a
+    // clock-loss marker while its FIFO is closed.
+    do @(posedge clk_eng); while (!fifos_empty());
+    repeat (200) @(posedge clk_eng);
+    log_start();
+    generated = 0;
+    reg_write(8'h00, 32'h1);
+    source_on = 1'b1;
+    repeat (1000) @(posedge clk_eng);
+    source_saturate = 1'b1;
+    repeat (20) @(posedge clk_eng);
+    #2;
+    sdram_rst_n = 1'b0;
+    repeat (300) @(posedge clk_eng);
+    clock_marker_port = 2;
+    repeat (700) @(posedge clk_eng);
+    #2;
+    sdram_rst_n = 1'b1;
+    repeat (700) @(posedge clk_eng);
+    source_saturate = 1'b0;
+    repeat (3000) @(posedge clk_eng);
+    source_on = 1'b0;
+    repeat (50) @(posedge clk_eng);
+    reg_write(8'h00, 32'h0);
+    log_on = 1'b0;
+    do @(posedge clk_eng); while (!fifos_empty());
+    repeat (200) @(posedge clk_eng);
+    reg_read(8'h0C, records);
+    reg_read(8'h10, drops);
+    read_back(0, 3 * int'(records));
+    check_records(int'(records), 1'b1, "run across an SDRAM reset");
+    check_against_log(int'(records), 1'b1, "run across an SDRAM reset");
+    begin
+      int heads, two_markers;
+      logic [2:0] port2_causes;
+      logic [3:0] seen;
+      heads = 0;
+      two_markers = 0;
+      seen = '0;
+      port2_causes = '0;
+      for (int r = 0; r < int'(records); r++) begin
+        logic [95:0] record;
+        int port;
+        record = {words[3 * r + 2], words[3 * r + 1], words[3 * r]};
+        port   = is_marker(record) ? int'(record[70:69]) : int'(record[23:16]);
+        if (port < 4 && !seen[port]) begin
+          heads += int'(is_marker(record) && record[64] && record[31:0] != 0);
+          if (port == 2)
+            port2_causes = record[66:64];
+        end
+        if (port < 4)
+          seen[port] = 1'b1;
+      end
+      for (int p = 0; p < 4; p++) begin
+        int markers;
+        markers = 0;
+        for (int i = reopen_index[p]; i < log_length[p]; i++)
+          markers += int'(is_marker(fifo_log[p * LOG_DEPTH + i]));
+        two_markers += int'(markers >= 2);
+      end
+      $display("run across an SDRAM reset: %0d stored, %0d markers counting %0d, %0d dropped, %0d FIFO markers written, skid %0d written, %0d double drops",
+               records, stored_markers, marker_sum, drops, fifo_markers, skid_writes, double_drops);
+      check(heads == 4, $sformatf("every port's stored records start with a FIFO marker (%0d ports)", heads));
+      check(port2_causes == 3'b101, $sformatf("port 2's first marker passes on the clock-loss cause (%b)", port2_causes));
+      check(two_markers == 4, "every port wrote a marker again after the FIFO filled in the power-up wait");
+      check(skid_writes > 0 && double_drops >= 4,
+            "records of a marker's cycle were written a cycle late, and every port dropped a skid record with the next");
+      check(marker_errors == 0, $sformatf("%0d FIFO marker errors", marker_errors));
+      check(marker_sum == longint'(drops), "DROP_COUNT equals the counts of the stored markers");
+    end
 
     // engine reset in mid-traffic, register access in the first cycle after it
     reg_write(8'h00, 32'h1);

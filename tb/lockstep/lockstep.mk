@@ -1,10 +1,10 @@
-LOCKSTEP         := build/lockstep
-REF              ?= 653b284
+REF              ?= 48bdf20
 LOCKSTEP_RTL     ?= rtl
 LOCKSTEP_SEEDS   := 1 2 3 4 5 6
 LOCKSTEP_CYCLES  := 150000
 LOCKSTEP_TIMEOUT := 600
 NEW_CODES        ?= 0
+LOCKSTEP         := build/lockstep$(if $(filter 1,$(NEW_CODES)),_new_codes)
 LOCKSTEP_START   ?= zero
 $(if $(filter-out zero random,$(LOCKSTEP_START)),$(error LOCKSTEP_START is zero or random, not $(LOCKSTEP_START)))
 LOCKSTEP_FLAGS   := $(if $(filter 1,$(NEW_CODES)),--new-codes) $(if $(filter random,$(LOCKSTEP_START)),--random-start)
@@ -21,7 +21,12 @@ LOCKSTEP_WORK_FILES := $(LOCKSTEP_RTL)/engine/engine_pkg.sv $(sort $(wildcard $(
 	$(filter-out $(LOCKSTEP_RTL)/engine/engine_pkg.sv,$(sort $(wildcard $(LOCKSTEP_RTL)/engine/*.sv)))
 LOCKSTEP_RUNS := $(foreach seed,$(LOCKSTEP_SEEDS),$(LOCKSTEP)/seed$(seed).log)
 
-.PHONY: engine-lockstep
+.PHONY: engine-lockstep engine-lockstep-new-codes
+
+# The same check with codes 9 to 15 mixed in, in its own build folder so that
+# CI can run both side by side.
+engine-lockstep-new-codes:
+	@$(MAKE) --no-print-directory engine-lockstep NEW_CODES=1
 
 # REFERENCE MODEL
 # The commit is resolved on every run, and its stamp changes only when the commit does.

@@ -33,6 +33,7 @@ module sdram_model #(
   output int          write_words,
   output int          read_words,
   output int          unknown_reads,
+  output int          overwritten_reads,   // of the unknown reads, words a later write aliased
   output int          refresh_count,
   output logic        initialized
 );
@@ -105,7 +106,7 @@ module sdram_model #(
     end
     for (int i = 0; i < MEMORY_WORDS; i++)
       memory_written[i] = 1'b0;
-    error_count = 0; write_words = 0; read_words = 0; unknown_reads = 0; refresh_count = 0;
+    error_count = 0; write_words = 0; read_words = 0; unknown_reads = 0; overwritten_reads = 0; refresh_count = 0;
     initialized = 1'b0; reset_seen = 1'b0; expect_precharge = 1'b0;
     dq_out = '0; dq_out_drive = 1'b0;
   end
@@ -257,6 +258,8 @@ module sdram_model #(
             else begin
               return_data[cas_latency - 2 + i] = 32'hBAD0_0000 | 32'(index);
               unknown_reads++;
+              if (memory_written[index])
+                overwritten_reads++;
             end
             read_words++;
           end

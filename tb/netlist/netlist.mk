@@ -1,6 +1,6 @@
 NETLIST_TB := build/netlist_tb
 NETLIST_V  := $(NETLIST_TB)/top_netlist.v
-NETLIST_TB_SOURCES := tb/top/bench.cpp tb/top/frames.cpp tb/netlist/smoke.cpp
+NETLIST_TB_SOURCES := tb/top/bench.cpp tb/top/frames.cpp tb/netlist/smoke.cpp tb/models/phy_mdio_model.cpp
 NETLIST_TB_MODELS := tb/netlist/ecp5_clock_io_sim.sv tb/netlist/ecp5_ram_sim.sv tb/models/sdram_model.sv tb/netlist/netlist_harness.sv
 NETLIST_TB_BIN := $(NETLIST_TB)/obj/Vtop_harness
 NETLIST_RTL_BIN := $(NETLIST_TB)/rtl/Vtop_harness
@@ -23,13 +23,13 @@ NETLIST_VERILATOR = verilator --cc --exe --build -j 3 --timing --timescale 1ns/1
 	--top-module netlist_harness --prefix Vtop_harness -o Vtop_harness \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-SPECIFYIGN --x-assign unique --x-initial unique \
 	+incdir+$(YOSYS_ECP5) -v $(YOSYS_ECP5)/cells_sim.v -v $(YOSYS_ECP5)/../simcells.v \
-	-CFLAGS "-O1 -std=c++17 -I$(abspath model/include) -I$(abspath tb/top)" \
+	-CFLAGS "-O1 -std=c++17 -I$(abspath model/include) -I$(abspath tb/top) -I$(abspath tb/models)" \
 	-MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1"
 
 netlist-tb: $(NETLIST_TB_BIN)
 
 $(NETLIST_TB_BIN): $(NETLIST_V) $(NETLIST_TB_MODELS) $(NETLIST_TB_SOURCES) tb/top/bench.h tb/top/frames.h \
-                   tb/netlist/netlist.mk build/model/libmapmodel.a
+                   tb/top/build_id_file.h tb/models/phy_mdio_model.h tb/netlist/netlist.mk build/model/libmapmodel.a
 	@mkdir -p $(@D)
 	@$(NETLIST_VERILATOR) --Mdir $(NETLIST_TB)/obj $(NETLIST_TB_MODELS) $(NETLIST_V) $(NETLIST_TB_SOURCES) \
 		$(abspath build/model/libmapmodel.a) > $(NETLIST_TB)/build.log 2>&1 \
@@ -38,7 +38,7 @@ $(NETLIST_TB_BIN): $(NETLIST_V) $(NETLIST_TB_MODELS) $(NETLIST_TB_SOURCES) tb/to
 # The same bench on the RTL with the FPGA macros and the same cell models,
 # to tell a netlist fault from a fault of the bench.
 $(NETLIST_RTL_BIN): $(RTL_FILES) $(NETLIST_TB_MODELS) $(NETLIST_TB_SOURCES) tb/top/bench.h tb/top/frames.h \
-                    tb/netlist/netlist.mk build/model/libmapmodel.a
+                    tb/top/build_id_file.h tb/models/phy_mdio_model.h tb/netlist/netlist.mk build/model/libmapmodel.a
 	@mkdir -p $(@D)
 	@$(NETLIST_VERILATOR) -DFPGA_MACROS --Mdir $(@D) $(NETLIST_TB_MODELS) $(RTL_FILES) $(NETLIST_TB_SOURCES) \
 		$(abspath build/model/libmapmodel.a) > $(NETLIST_TB)/build_rtl.log 2>&1 \

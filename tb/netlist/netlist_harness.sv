@@ -16,9 +16,14 @@ module netlist_harness (
   output logic [3:0]      phy_tx_ctl,
   output logic [3:0]      phy_reset_n,
   output logic [3:0]      phy_mdc,
+  input  logic [3:0]      phy_mdio_pull_low,
+  output logic [3:0]      phy_mdio_level,
 
   // FT232H SIDE
   input  logic            usb_clkout,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic            usb_reset_force,   // the simulation server's pulse, not used on the netlist
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [7:0]      usb_chip_data,
   input  logic            usb_rxf_n,
   input  logic            usb_txe_n,
@@ -63,6 +68,14 @@ module netlist_harness (
   assign usb_data        = usb_oe_n ? 8'hzz : usb_chip_data;
   assign usb_bus         = usb_data;
   assign usb_fpga_drives = usb_oe_n && usb_data[0] !== 1'bz;
+
+  // MDIO LINES
+  // The PHY models pull low or release, and each line has its pull-up.
+  for (genvar p = 0; p < 4; p++) begin : mdio_line
+    assign phy_mdio[p] = phy_mdio_pull_low[p] ? 1'b0 : 1'bz;
+    pullup (phy_mdio[p]);
+  end
+  assign phy_mdio_level = phy_mdio;
 
   top dut (
     .clk_osc       (clk_osc),

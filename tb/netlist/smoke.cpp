@@ -6,6 +6,7 @@
 
 #include "Vtop_harness.h"
 #include "bench.h"
+#include "build_id_file.h"
 #include "verilated.h"
 
 using mapmodel::Call;
@@ -28,6 +29,7 @@ const unsigned packet_maps[3] = {MAP_FLOW, MAP_COUNTER, MAP_LPM};
 constexpr uint16_t ENGINE_ID = 0x0000;
 constexpr uint16_t ENGINE_STATUS = 0x0004;
 constexpr uint16_t ENGINE_CALLS = 0x000C;
+constexpr uint16_t ENGINE_SNAPSHOT = 0x0010;
 constexpr uint16_t SEQUENCER_CONTROL = 0x1004;
 constexpr uint16_t SEQUENCER_STATUS = 0x1008;
 constexpr uint16_t TRACE_CONTROL = 0x3000;
@@ -35,6 +37,9 @@ constexpr uint16_t TRACE_STATUS = 0x3004;
 constexpr uint16_t TRACE_RECORDS = 0x300C;
 constexpr uint16_t TRACE_DROPS = 0x3010;
 constexpr uint16_t SHELL_STATUS = 0x4004;
+constexpr uint16_t SHELL_BUILD_ID = 0x4018;
+constexpr uint16_t MDIO_COMMAND = 0x4030;
+constexpr uint16_t MDIO_STATUS = 0x4034;
 constexpr uint16_t WINDOW_CONTROL = 0x3020;
 constexpr uint16_t WINDOW_STATUS = 0x3024;
 constexpr uint16_t WINDOW_PRETRIGGER = 0x3028;
@@ -46,6 +51,12 @@ constexpr uint16_t WINDOW_ADDRESS = 0x3040;
 constexpr uint16_t WINDOW_DATA = 0x3044;
 uint16_t engine_descriptor(unsigned m) { return uint16_t(0x40 + 4 * m); }
 uint16_t packet(unsigned p, unsigned offset) { return uint16_t(0x2000 + 0x100 * p + offset); }
+uint16_t engine_count(unsigned i) { return uint16_t(0x200 + 4 * i); }
+
+// event counters read here: cycle count, engine resets, PORT_ACCEPTED of
+// ports 0 to 4
+const unsigned smoke_counters[] = {0, 1, 2, 16, 17, 18, 19, 20};
+constexpr unsigned SMOKE_COUNTERS = sizeof(smoke_counters) / sizeof(smoke_counters[0]);
 
 // packet port counters at 0x20 + 4 n, in this order
 enum Counter { GOOD, CALLS, BAD_FCS, RUNT, OVERSIZE, NON_IPV4, RX_ERROR, BRIDGE_FULL, PARTIAL, CLOCK_LOSS, COUNTERS };
@@ -101,10 +112,16 @@ public:
   std::vector<Frame> sent[4];
   uint32_t counters_before[4][COUNTERS] = {};
   unsigned host_calls_matched = 0;
+  unsigned host_calls_sent = 0;
   unsigned records_checked = 0;
   unsigned window_rows_checked = 0;
   uint32_t engine_results = 0;
   uint32_t records_stored = 0;
+  uint32_t build_id = 0;
+  unsigned mdio_frames = 0;
+  uint32_t snapshot_before[SMOKE_COUNTERS] = {};
+  uint32_t calls_before[4] = {};
+  unsigned host_calls_before = 0;
 
   void fail(const std::string& reason) { failures.push_back(reason); }
 
@@ -138,8 +155,10 @@ public:
     size_t sent_count = 0;
     bool ok = true;
     for (size_t taken = 0; taken < calls.size(); taken++) {
-      while (sent_count < calls.size() && sent_count - taken < 12)
+      while (sent_count < calls.size() && sent_count - taken < 12) {
         board.host_call_send(HOST_PORT, calls[sent_count++]);
+        host_calls_sent++;
+      }
       Result got = board.host_call_take();
       Result want = model.execute(calls[taken]);
       if (got == want)
@@ -201,7 +220,81 @@ public:
     for (unsigned p = 0; p < 4; p++)
       for (unsigned n = 0; n < COUNTERS; n++)
         counters_before[p][n] = board.reg_read(packet(p, 0x20 + 4 * n));
+    snapshot(snapshot_before);
+    for (unsigned p = 0; p < 4; p++)
+      calls_before[p] = counters_before[p][CALLS];
+    host_calls_before = host_calls_sent;
     return link_clean();
+  }
+
+  // BENCH KIT REGISTERS
+  void snapshot(uint32_t* out) {
+    board.reg_write(ENGINE_SNAPSHOT, 1);
+    for (unsigned k = 0; k < SMOKE_COUNTERS; k++)
+      out[k] = board.reg_read(engine_count(smoke_counters[k]));
+  }
+
+  // The counters between the snapshot after setup and one after the traffic:
+  // no engine reset, CYCLE advanced, and each port's calls as its own
+  // CALLS_ISSUED and the host calls sent in between.
+  void check_event_counters() {
+    uint32_t after[SMOKE_COUNTERS];
+    snapshot(after);
+    expect(snapshot_before[2] == 1 && after[2] == 1, "ENGINE_RESETS " + std::to_string(snapshot_before[2]) + " then " +
+                                                         std::to_string(after[2]) + ", expected 1");
+    uint64_t cycle_before = snapshot_before[0] | uint64_t(snapshot_before[1]) << 32;
+    uint64_t cycle_after = after[0] | uint64_t(after[1]) << 32;
+    expect(cycle_after > cycle_before && cycle_after < uint64_t(board.now_ps() / 19990),
+           "CYCLE " + std::to_string(cycle_before) + " then " + std::to_string(cycle_after));
+    for (unsigned p = 0; p < 4; p++) {
+      uint32_t accepted = after[3 + p] - snapshot_before[3 + p];
+      uint32_t issued = board.reg_read(packet(p, 0x20 + 4 * CALLS)) - calls_before[p];
+      expect(accepted == issued, "PORT_ACCEPTED[" + std::to_string(p) + "] " + std::to_string(accepted) +
+                                     ", CALLS_ISSUED " + std::to_string(issued));
+    }
+    uint32_t host = after[7] - snapshot_before[7];
+    expect(host == host_calls_sent - host_calls_before, "PORT_ACCEPTED[4] " + std::to_string(host) + ", host calls " +
+                                                            std::to_string(host_calls_sent - host_calls_before));
+  }
+
+  // BUILD_ID against the generated package, then a read of PHY 0 register 2
+  // and a write and read-back of PHY 3 register 4 through the master.
+  void check_management() {
+    std::string problem;
+    uint32_t want = 0;
+    if (!package_build_id(want, problem))
+      fail("build identification: " + problem);
+    build_id = board.reg_read(SHELL_BUILD_ID);
+    expect(build_id == want, "BUILD_ID " + hex(build_id) + ", package " + hex(want));
+
+    uint32_t status = board.reg_read(MDIO_STATUS);
+    expect(status == 0, "MDIO_STATUS " + hex(status) + " before any command");
+    struct Access {
+      unsigned port;
+      bool write;
+      unsigned reg;
+      uint16_t data;
+    };
+    const Access accesses[] = {{0, false, 2, 0}, {3, true, 4, 0x0DE1}, {3, false, 4, 0}};
+    for (const Access& a : accesses) {
+      PhyMdioModel& phy = board.mdio[a.port];
+      size_t frames_before = phy.frames.size();
+      uint16_t want_data = a.write ? a.data : phy.reg[a.reg];
+      board.reg_write(MDIO_COMMAND, uint32_t(a.write) << 31 | a.port << 28 | phy.address << 21 | a.reg << 16 | a.data);
+      if (!poll(MDIO_STATUS, 7, 0, 30, 5000)) {
+        fail("MDIO_STATUS stays busy or refused: " + hex(board.reg_read(MDIO_STATUS)));
+        return;
+      }
+      status = board.reg_read(MDIO_STATUS);
+      bool seen = phy.frames.size() == frames_before + 1;
+      expect(seen, "PHY model of port " + std::to_string(a.port) + " saw " +
+                       std::to_string(phy.frames.size() - frames_before) + " frames");
+      if (a.write)
+        expect(phy.reg[a.reg] == a.data, "PHY register " + std::to_string(a.reg) + " holds " + hex(phy.reg[a.reg]));
+      else
+        expect((status >> 16) == want_data, "MDIO read data " + hex(status >> 16) + ", PHY " + hex(want_data));
+      mdio_frames += seen;
+    }
   }
 
   bool load_maps() {
@@ -499,6 +592,9 @@ public:
       fail("SDRAM model flagged " + std::to_string(board.sdram_errors()) + " errors");
     for (auto& m : board.rule_messages())
       fail("pin rule: " + m);
+    for (auto& phy : board.mdio)
+      for (auto& m : phy.messages)
+        fail("PHY model: " + m);
   }
 
   void run() {
@@ -509,7 +605,9 @@ public:
         check_counters();
         check_trace(read_trace());
         check_counter_array();
+        check_event_counters();
         check_new_codes();
+        check_management();
       }
     }
     finish();
@@ -541,6 +639,7 @@ int main(int argc, char** argv) {
   std::printf("SMOKE engine results %u after the traffic, %u records stored, SDRAM %d words written, %d read, "
               "%d refreshes\n", smoke.engine_results, smoke.records_stored, pins->sdram_write_words,
               pins->sdram_read_words, pins->sdram_refreshes);
+  std::printf("SMOKE BUILD_ID %08x, %u MDIO frames checked by the PHY models\n", smoke.build_id, smoke.mdio_frames);
 
   if (smoke.failures.empty()) {
     std::printf("PASS netlist-smoke\n");

@@ -104,6 +104,10 @@ Board::Board(uint32_t seed) : context_(new VerilatedContext) {
     rx[p].next_edge = phase(rx[p].nominal_ps);
   }
   chip.random_state = seed | 1;
+  for (unsigned p = 0; p < 4; p++) {
+    mdio[p].name = "PHY " + std::to_string(p);
+    mdio[p].address = 2 * p + 1;
+  }
 
   top_->clk_osc = 0;
   top_->btn_reset_n = 1;
@@ -112,9 +116,11 @@ Board::Board(uint32_t seed) : context_(new VerilatedContext) {
   top_->phy_rxd = 0;
   top_->phy_rx_ctl = 0;
   top_->usb_clkout = 0;
+  top_->usb_reset_force = 0;
   top_->usb_chip_data = 0;
   top_->usb_rxf_n = 1;
   top_->usb_txe_n = 1;
+  top_->phy_mdio_pull_low = 0;
   context_->time(0);
   top_->eval();
 }
@@ -210,6 +216,7 @@ void Board::step_to(uint64_t limit_ps) {
     for (int p = 0; p < 4; p++)
       if (rx_due[p])
         phy_after_edge(p, rx[p].level);
+    management_after_eval(t);
     if (after_eval)
       after_eval();
   }
@@ -244,6 +251,30 @@ void Board::phy_after_edge(unsigned port, bool rising) {
   ctl = uint8_t((ctl & ~(1u << port)) | (unsigned(line) << port));
   top_->phy_rxd = rxd;
   top_->phy_rx_ctl = ctl;
+}
+
+// PHY REGISTER MODELS
+// Frames that a model loops back go out on the port's receive pins with the
+// usual 12-byte gap.
+void Board::management_after_eval(uint64_t now) {
+  uint8_t mdc = top_->phy_mdc;
+  uint8_t level = top_->phy_mdio_level;
+  uint8_t reset_n = top_->phy_reset_n;
+  uint8_t txc = top_->phy_txc;
+  uint16_t txd = top_->phy_txd;
+  uint8_t tx_ctl = top_->phy_tx_ctl;
+  uint8_t pull = 0;
+  for (unsigned p = 0; p < 4; p++) {
+    PhyMdioModel& m = mdio[p];
+    m.step(now, (mdc >> p) & 1, (level >> p) & 1, (reset_n >> p) & 1);
+    m.transmit(now, (txc >> p) & 1, (txd >> (4 * p)) & 0xF, (tx_ctl >> p) & 1);
+    while (!m.looped.empty()) {
+      phy[p].queue.push_back({m.looped.front().bytes, m.looped.front().error, 12});
+      m.looped.pop_front();
+    }
+    pull |= uint8_t(m.pulls_low() << p);
+  }
+  top_->phy_mdio_pull_low = pull;
 }
 
 void Board::usb_before_edge() {

@@ -10,6 +10,7 @@
 
 #include "frames.h"
 #include "mapmodel.h"
+#include "phy_mdio_model.h"
 
 class VerilatedContext;
 class Vtop_harness;
@@ -96,6 +97,7 @@ public:
 
   // PINS AND MODELS
   PhySender phy[4];
+  PhyMdioModel mdio[4];
   UsbChip chip;
   void power_up();
   void press_reset(double ns);
@@ -132,6 +134,7 @@ private:
   void usb_before_edge();
   void usb_after_edge();
   void phy_after_edge(unsigned port, bool rising);
+  void management_after_eval(uint64_t now);
   void parse_link();
 
   std::unique_ptr<VerilatedContext> context_;

@@ -1,4 +1,5 @@
 #include <algorithm>
+#include <cctype>
 #include <chrono>
 #include <cmath>
 #include <cstdio>
@@ -11,8 +12,10 @@
 #include "Vtop_harness.h"
 #include "bench.h"
 #include "boundary_probe.h"
+#include "build_id_file.h"
 #include "engine_probe.h"
 #include "host_probe.h"
+#include "marker_probe.h"
 #include "readout_probe.h"
 #include "sequencer_model.h"
 #include "verilated.h"
@@ -64,7 +67,13 @@ unsigned reset_rx(unsigned p) { return 0x10u << p; }
 struct Record {
   unsigned port = 0, kind = 0, status = 0, seq = 0;
   uint64_t value = 0;
+  unsigned stamp = 0;                          // not compared by Bench::same
 };
+
+constexpr unsigned KIND_MARKER = 3;
+constexpr unsigned CAUSE_FIFO = 1;             // status bits of a marker
+constexpr unsigned CAUSE_STORE_FULL = 2;
+constexpr unsigned CAUSE_CLOCK_LOSS = 4;
 
 std::string hex64(uint64_t v) {
   char text[24];
@@ -73,7 +82,11 @@ std::string hex64(uint64_t v) {
 }
 
 std::string describe(const Record& r) {
-  static const char* kinds[4] = {"flow", "counter", "lpm", "?"};
+  static const char* kinds[4] = {"flow", "counter", "lpm", "marker"};
+  if (r.kind == KIND_MARKER)
+    return std::string("marker causes ") + std::to_string(r.status) + " dropped " + std::to_string(r.value & 0xFFFFFFFFu) +
+           (r.value >> 32 ? " high word " + hex64(r.value >> 32) : std::string()) +
+           (r.seq ? " frame field " + std::to_string(r.seq) : std::string()) + " stamp " + std::to_string(r.stamp);
   return "seq " + std::to_string(r.seq) + " " + kinds[r.kind & 3] + " status " + std::to_string(r.status) +
          " value " + hex64(r.value);
 }
@@ -387,6 +400,7 @@ public:
       r.kind = (top >> 3) & 3;
       r.port = (top >> 5) & 3;
       r.seq = (top >> 7) & 0x1FF;
+      r.stamp = top >> 16;
       out.push_back(r);
     }
     return out;
@@ -397,7 +411,11 @@ public:
   std::vector<Record> expected_records(unsigned port, Engine& engine, const std::vector<bool>& skip, unsigned first_seq = 0) {
     std::vector<Record> out;
     unsigned seq = first_seq;
-    for (size_t i = 0; i < sent[port].size(); i++) {
+    for (size_t i = 0; i <= sent[port].size(); i++) {
+      if (std::find(loss_markers[port].begin(), loss_markers[port].end(), i) != loss_markers[port].end())
+        out.push_back(loss_marker(port));
+      if (i == sent[port].size())
+        break;
       const Frame& f = sent[port][i];
       if (!f.calls || skip[i])
         continue;
@@ -410,12 +428,28 @@ public:
         rec.kind = k;
         rec.status = r.status;
         rec.value = r.value;
-        rec.seq = seq & 0x1FF;
+        rec.seq = identification_numbers[port] ? frame_identification(f) & 0x1FF : seq & 0x1FF;
         out.push_back(rec);
       }
       seq++;
     }
     return out;
+  }
+
+  // MARKERS AND FRAME NUMBERS
+  // A clock-loss marker is expected before the records of each frame listed
+  // (a frame index equal to the number sent puts it at the end).
+  std::vector<size_t> loss_markers[4];
+  bool identification_numbers[4] = {};         // RX_CONTROL bit 0 set for the whole test
+
+  static uint16_t frame_identification(const Frame& f) { return uint16_t(f.bytes[18] << 8 | f.bytes[19]); }
+
+  static Record loss_marker(unsigned port) {
+    Record m;
+    m.port = port;
+    m.kind = KIND_MARKER;
+    m.status = CAUSE_CLOCK_LOSS;
+    return m;
   }
 
   static bool same(const Record& a, const Record& b) {
@@ -512,6 +546,9 @@ public:
       log.fail("SDRAM model flagged " + std::to_string(board.sdram_errors()) + " errors");
     for (auto& m : board.rule_messages())
       log.fail("reset rule: " + m);
+    for (auto& phy : board.mdio)
+      for (auto& m : phy.messages)
+        log.fail("PHY model: " + m);
   }
 
   // Marks the frame near a cut as optional: the one on the wire, or the last
@@ -634,6 +671,7 @@ void test_clock_stop(Bench& b, unsigned length) {
     return;
   b.sent[port][cut].calls = false;
   b.optional_frames[port][cut] = false;
+  b.loss_markers[port].push_back(cut + 1);
   b.check_trace_exact(b.read_trace(records));
   b.check_counter_array();
 }
@@ -895,10 +933,14 @@ void test_r4_sdram_reset(Bench& b, unsigned length) {
     std::vector<bool> skip(b.sent[p].size(), false);
     Engine trial = b.model;
     std::vector<Record> want = b.expected_records(p, trial, skip);
+    // FIFO markers of the drops in the reset are checked by sdram_reset_marker
     std::vector<Record> got;
     for (const auto& r : all)
-      if (r.port == p)
+      if (r.port == p && r.kind != KIND_MARKER)
         got.push_back(r);
+      else if (r.port == p)
+        b.expect(r.status == CAUSE_FIFO && r.seq == 0 && r.value >> 32 == 0,
+                 "port " + std::to_string(p) + ": " + describe(r) + " after the SDRAM reset");
     size_t skipped = 0;
     b.match_in_order(got, want, p, skipped);
     b.expect(got.size() >= 3 * length, "port " + std::to_string(p) + " has " + std::to_string(got.size()) +
@@ -1040,6 +1082,9 @@ void test_host_sequencer(Bench& b, unsigned length) {
 #include "readout_tests.h"
 #include "boundary_tests.h"
 #include "atomic_tests.h"
+#include "counter_tests.h"
+#include "management_tests.h"
+#include "marker_tests.h"
 
 struct TestEntry {
   const char* name;
@@ -1083,13 +1128,32 @@ const TestEntry tests[] = {
     {"atomic_window", test_atomic_window},
     {"hot_atomics", test_hot_atomics},
     {"hot_flow_atomics", test_hot_flow_atomics},
+    {"mdio_access", test_mdio_access},
+    {"mdio_refusal", test_mdio_refusal},
+    {"mdio_engine_pulse", test_mdio_engine_pulse},
+    {"mdio_reset_edge", test_mdio_reset_edge},
+    {"mdio_loopback", test_mdio_loopback},
+    {"event_counters", test_event_counters},
+    {"build_id", test_build_id},
+    {"store_full", test_store_full},
+    {"store_full_reset", test_store_full_reset},
+    {"sdram_reset_marker", test_sdram_reset_marker},
+    {"clock_loss_marker", test_clock_loss_marker},
+    {"frame_source", test_frame_source},
+    {"rx_control_release", test_rx_control_release},
+    {"transmit_ident", test_transmit_ident},
 };
 
 }
 
-// Runs name/seed/length triples, for example frames/1/60.
+#include "serve.h"
+
+// Runs name/seed/length triples, for example frames/1/60, or serves the host
+// program with "serve" and its options.
 int main(int argc, char** argv) {
   Verilated::commandArgs(argc, argv);
+  if (argc > 1 && std::string(argv[1]) == "serve")
+    return serve_main(argc, argv);
   unsigned passed = 0, failed = 0;
   for (int a = 1; a < argc; a++) {
     if (argv[a][0] == '+')

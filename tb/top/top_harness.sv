@@ -15,9 +15,12 @@ module top_harness (
   output logic [3:0]      phy_tx_ctl,
   output logic [3:0]      phy_reset_n,
   output logic [3:0]      phy_mdc,
+  input  logic [3:0]      phy_mdio_pull_low,
+  output logic [3:0]      phy_mdio_level,
 
   // FT232H SIDE
   input  logic            usb_clkout,
+  input  logic            usb_reset_force,
   input  logic [7:0]      usb_chip_data,
   input  logic            usb_rxf_n,
   input  logic            usb_txe_n,
@@ -33,6 +36,7 @@ module top_harness (
   output int              sdram_write_words,
   output int              sdram_read_words,
   output int              sdram_unknown_reads,
+  output int              sdram_overwritten_reads,
   output int              sdram_refreshes,
   output logic            sdram_initialized,
 
@@ -64,7 +68,29 @@ module top_harness (
 
   assign sdram_dq = device_drives ? device_dq : 32'hzzzz_zzzz;
 
+  // MDIO LINES
+  // The PHY models pull low or release, and each line has its pull-up.
+  for (genvar p = 0; p < 4; p++) begin : mdio_line
+    assign phy_mdio[p] = phy_mdio_pull_low[p] ? 1'b0 : 1'bz;
+    pullup (phy_mdio[p]);
+  end
+  assign phy_mdio_level = phy_mdio;
+
+  // USB-DOMAIN PULSE FROM OUTSIDE
+  // The simulation server cuts a readout with it where no host command could,
+  // since commands run in order.
+  always @(usb_reset_force)
+    if (usb_reset_force)
+      force dut.usb_rst_n = 1'b0;
+    else
+      release dut.usb_rst_n;
+
+  // The small-store build of the testbench gives the store its own size.
+`ifdef TRACE_STORE_WORDS_LOG2
+  top #(.TRACE_STORE_WORDS_LOG2(`TRACE_STORE_WORDS_LOG2)) dut (
+`else
   top dut (
+`endif
     .clk_osc       (clk_osc),
     .btn_reset_n   (btn_reset_n),
     .rgmii0_rxc    (phy_rxc[0]), .rgmii0_rxd (phy_rxd[0]), .rgmii0_rx_ctl (phy_rx_ctl[0]),
@@ -137,6 +163,7 @@ module top_harness (
     .write_words   (sdram_write_words),
     .read_words    (sdram_read_words),
     .unknown_reads (sdram_unknown_reads),
+    .overwritten_reads (sdram_overwritten_reads),
     .refresh_count (sdram_refreshes),
     .initialized   (sdram_initialized)
   );

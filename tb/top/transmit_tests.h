@@ -70,14 +70,26 @@ struct TxSettings {
   bool field = false;
   unsigned offset = 0;
   uint16_t start = 0;
+  bool ident = true;                           // TX_IDENT as after reset, enabled from 0
+  uint16_t ident_start = 0;
   std::vector<uint8_t> template_bytes = std::vector<uint8_t>(128, 0);
 };
 
-// The frame that the pins must carry for one field value.
-std::vector<uint8_t> expected_tx_frame(const TxSettings& s, uint16_t value) {
+// The frame that the pins must carry as frame number index of its launch.
+// The identification goes into bytes 18 and 19 first, so that the field
+// wins where the two overlap.
+std::vector<uint8_t> expected_tx_frame(const TxSettings& s, uint32_t index) {
   std::vector<uint8_t> data(s.length, 0);
   for (unsigned i = 0; i < s.length && i < 128; i++)
     data[i] = s.template_bytes[i];
+  uint16_t value = uint16_t(s.start + index);
+  uint16_t ident = uint16_t(s.ident_start + index);
+  if (s.ident) {
+    if (18 < s.length)
+      data[18] = uint8_t(ident >> 8);
+    if (19 < s.length)
+      data[19] = uint8_t(ident);
+  }
   if (s.field) {
     if (s.offset < s.length)
       data[s.offset] = uint8_t(value >> 8);
@@ -128,7 +140,7 @@ struct TxBench {
   }
 
   // Template and settings, written while the transmitter is stopped.
-  void load(unsigned port, const TxSettings& s) {
+  void load(unsigned port, const TxSettings& s, bool write_ident = true) {
     b.expect((b.board.reg_read(packet(port, 0x10)) & 2) == 0, "port " + std::to_string(port) + " transmitter busy before loading");
     for (unsigned w = 0; w < 32; w++) {
       uint32_t word = 0;
@@ -140,6 +152,8 @@ struct TxBench {
     b.board.reg_write(packet(port, 0x58), s.gap);
     b.board.reg_write(packet(port, 0x5C), s.count);
     b.board.reg_write(packet(port, 0x60), s.offset | (s.field ? 0x100u : 0u) | (uint32_t(s.start) << 16));
+    if (write_ident)
+      b.board.reg_write(packet(port, 0x64), (s.ident ? 0x10000u : 0u) | s.ident_start);
     settings[port] = s;
   }
 
@@ -173,7 +187,7 @@ struct TxBench {
     unsigned faults = 0;
     for (size_t i = 0; i < count && faults < 3; i++) {
       const TxFrame& f = frames[first_frame[port] + i];
-      std::vector<uint8_t> want = expected_tx_frame(s, uint16_t(s.start + i));
+      std::vector<uint8_t> want = expected_tx_frame(s, uint32_t(i));
       std::string frame = where + " frame " + std::to_string(i);
       if (f.bytes != want) {
         b.log.fail(frame + ": " + tx_difference(f.bytes, want));
@@ -363,9 +377,9 @@ void test_transmit_reset(Bench& b, unsigned length) {
 
     // frames before the cut are whole
     for (size_t i = tx.first_frame[p]; i < cut_frame[p] && i < frames.size(); i++)
-      if (frames[i].bytes != expected_tx_frame(s, uint16_t(s.start + i - tx.first_frame[p]))) {
+      if (frames[i].bytes != expected_tx_frame(s, uint32_t(i - tx.first_frame[p]))) {
         b.log.fail(where + " frame " + std::to_string(i - tx.first_frame[p]) + " before the reset: " +
-                   tx_difference(frames[i].bytes, expected_tx_frame(s, uint16_t(s.start + i - tx.first_frame[p]))));
+                   tx_difference(frames[i].bytes, expected_tx_frame(s, uint32_t(i - tx.first_frame[p]))));
         break;
       }
 
@@ -378,7 +392,7 @@ void test_transmit_reset(Bench& b, unsigned length) {
         continue;
       }
       const TxFrame& cut = frames[cut_frame[p]];
-      std::vector<uint8_t> want = expected_tx_frame(s, uint16_t(s.start + cut_frame[p] - tx.first_frame[p]));
+      std::vector<uint8_t> want = expected_tx_frame(s, uint32_t(cut_frame[p] - tx.first_frame[p]));
       b.expect(cut.bytes.size() < want.size() && std::equal(cut.bytes.begin(), cut.bytes.end(), want.begin()),
                where + " frame cut by the reset: " + tx_difference(cut.bytes, want));
       b.expect(cut.bytes.size() <= cut_bytes[p] + 1, where + ": " + std::to_string(cut.bytes.size() - cut_bytes[p]) +

@@ -40,6 +40,7 @@ module tx_equiv_tb;
   rgmii_tx dut (
     .clk_tx, .tx_rst_n, .launch_request, .launch_ack(ack_new), .launch_run, .launch_length,
     .launch_gap, .launch_count, .launch_field_enable, .launch_field_offset, .launch_field_start,
+    .launch_ident_enable(1'b0), .launch_ident_start(16'd0),
     .template_address(address_new), .template_word(word_new), .busy(busy_new),
     .rgmii_txd(txd_new), .rgmii_tx_ctl(ctl_new), .rgmii_tx_clk(clk_new));
 

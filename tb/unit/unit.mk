@@ -10,10 +10,11 @@ UNIT_PACKET_RTL   := rtl/engine/engine_pkg.sv $(UNIT_CROSSING_RTL) rtl/shell/rgm
                      rtl/shell/frame_parser.sv rtl/shell/speed_bridge.sv rtl/shell/rgmii_tx.sv \
                      rtl/shell/packet_port.sv
 UNIT_SLICE_RTL    := rtl/engine/engine_pkg.sv rtl/shell/request_slice.sv
+UNIT_MDIO_RTL     := $(BUILD_ID_PKG) rtl/shell/sync_bit.sv rtl/shell/mdio_master.sv rtl/shell/shell_status.sv
 UNIT_WAIVERS      := tb/unit/waivers.vlt
 UNIT_CLOCK_PAIRS  := 8:20 20:8 16.6:10 8:8.1
 
-.PHONY: unit-test unit-lint unit-synth unit-planted tx-equiv tx-ooc
+.PHONY: unit-test unit-lint unit-synth unit-planted tx-equiv tx-ooc mdio-test mdio-planted
 
 unit-lint:
 	mkdir -p $(UNIT_BUILD)
@@ -21,6 +22,7 @@ unit-lint:
 	  verilator --lint-only -Wall $(UNIT_WAIVERS) $(UNIT_PACKET_RTL) --top-module $$top || exit 1; \
 	done
 	verilator --lint-only -Wall $(UNIT_WAIVERS) $(UNIT_SLICE_RTL) --top-module request_slice
+	verilator --lint-only -Wall $(UNIT_WAIVERS) rtl/shell/mdio_master.sv --top-module mdio_master
 	iverilog -g2012 -o $(UNIT_BUILD)/rtl_compile.vvp $(UNIT_PACKET_RTL)
 
 unit-test: unit-lint
@@ -39,6 +41,39 @@ unit-test: unit-lint
 	vvp -n $(UNIT_BUILD)/request_slice_tb.vvp > $(UNIT_BUILD)/request_slice.log
 	tail -2 $(UNIT_BUILD)/request_slice.log
 	grep -qx PASS $(UNIT_BUILD)/request_slice.log
+	$(MAKE) --no-print-directory mdio-test
+
+mdio-test:
+	mkdir -p $(UNIT_BUILD)
+	iverilog -g2012 -o $(UNIT_BUILD)/mdio_master_tb.vvp $(UNIT_MDIO_RTL) tb/unit/mdio_master_tb.sv
+	vvp -n $(UNIT_BUILD)/mdio_master_tb.vvp > $(UNIT_BUILD)/mdio_master.log
+	tail -2 $(UNIT_BUILD)/mdio_master.log
+	grep -qx PASS $(UNIT_BUILD)/mdio_master.log
+
+# Three broken management masters that the MDIO testbench must reject: a
+# preamble of 31 ones, a frame one period short, and a refusal that ignores
+# the PHY reset.
+mdio-planted:
+	mkdir -p $(UNIT_BUILD)/planted
+	sed "s/32'hFFFF_FFFF, 2'b01/32'hFFFF_FFFE, 2'b01/" rtl/shell/mdio_master.sv \
+	  > $(UNIT_BUILD)/planted/mdio_master_preamble.sv
+	sed 's/localparam int PERIODS     = 64;/localparam int PERIODS     = 63;/' rtl/shell/mdio_master.sv \
+	  > $(UNIT_BUILD)/planted/mdio_master_short.sv
+	sed 's/ && !phy_held\[bus_wdata\[29:28\]\];/;/' rtl/shell/shell_status.sv \
+	  > $(UNIT_BUILD)/planted/shell_status_held.sv
+	! cmp -s rtl/shell/mdio_master.sv $(UNIT_BUILD)/planted/mdio_master_preamble.sv
+	! cmp -s rtl/shell/mdio_master.sv $(UNIT_BUILD)/planted/mdio_master_short.sv
+	! cmp -s rtl/shell/shell_status.sv $(UNIT_BUILD)/planted/shell_status_held.sv
+	for bug in preamble short held; do \
+	  master=rtl/shell/mdio_master.sv; status=rtl/shell/shell_status.sv; \
+	  [ $$bug = held ] && status=$(UNIT_BUILD)/planted/shell_status_held.sv || \
+	    master=$(UNIT_BUILD)/planted/mdio_master_$$bug.sv; \
+	  iverilog -g2012 -o $(UNIT_BUILD)/planted/mdio_$$bug.vvp $(BUILD_ID_PKG) rtl/shell/sync_bit.sv \
+	    $$master $$status tb/unit/mdio_master_tb.sv || exit 1; \
+	  vvp -n $(UNIT_BUILD)/planted/mdio_$$bug.vvp > $(UNIT_BUILD)/planted/mdio_$$bug.log; \
+	  echo "$$bug: $$(grep -m1 ERROR $(UNIT_BUILD)/planted/mdio_$$bug.log)"; \
+	  grep -qx FAIL $(UNIT_BUILD)/planted/mdio_$$bug.log || exit 1; \
+	done
 
 # Two broken FIFOs that the FIFO testbench must reject: a write pointer that
 # clears on its own reset, and one reloaded from the synchronized read pointer.
@@ -56,6 +91,25 @@ unit-planted:
 	  grep -qx FAIL $(UNIT_BUILD)/planted/$$bug.log || exit 1; \
 	done
 	$(MAKE) --no-print-directory slice-planted
+	$(MAKE) --no-print-directory port-planted
+	$(MAKE) --no-print-directory mdio-planted
+
+# Five broken packet ports that the port testbench must reject: the
+# identification taken one byte late, the identification sent over the
+# stepping field, a marker stamped a cycle early, RX_CONTROL acting a cycle
+# early and TX_IDENT disabled after the device reset.
+.PHONY: port-planted
+port-planted:
+	mkdir -p $(UNIT_BUILD)/planted
+	for bug in $$(python3 tb/unit/plant_port.py); do \
+	  unit=$$(python3 tb/unit/plant_port.py $$bug $(UNIT_BUILD)/planted/port_$$bug.sv) || exit 1; \
+	  iverilog -g2012 -o $(UNIT_BUILD)/planted/port_$$bug.vvp \
+	    $$(echo $(UNIT_PACKET_RTL) | sed "s|$$unit|$(UNIT_BUILD)/planted/port_$$bug.sv|") \
+	    tb/unit/packet_port_tb.sv 2> /dev/null || exit 1; \
+	  vvp -n $(UNIT_BUILD)/planted/port_$$bug.vvp +loss_frames=2 > $(UNIT_BUILD)/planted/port_$$bug.log; \
+	  echo "$$bug: $$(grep -m1 "^ERROR" $(UNIT_BUILD)/planted/port_$$bug.log)"; \
+	  grep -qx FAIL $(UNIT_BUILD)/planted/port_$$bug.log || exit 1; \
+	done
 
 # Three broken request slices that its testbench must reject: in_ready through
 # the engine's ready, a register that loads while full, and a full flop

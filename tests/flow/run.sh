@@ -114,4 +114,36 @@ expect PASS pin_budget_clean report pads --only budgets --sdram-doc $cases/pads_
 expect FAIL pin_budget_no_delay report pads_planted --only budgets --sdram-doc $cases/pads_budget.rst \
   --usb-doc doc/spec/host_bridge.rst
 
+# FLOORPLAN
+# The floorplan script runs before placement of a design that has the image's
+# block RAM names only. A floorplan error stops nextpnr, and the checker reads
+# the sites of the placed block RAMs.
+yosys -q -p "read_slang --top floorplan_top $cases/floorplan_top.sv $ECP5_CELLS; synth_ecp5 -nowidelut -top floorplan_top -json $out/floorplan.json" || exit 1
+yosys -q -p "read_slang -DPLANT_BANK_RAMS --top floorplan_top $cases/floorplan_top.sv $ECP5_CELLS; synth_ecp5 -nowidelut -top floorplan_top -json $out/floorplan_extra.json" || exit 1
+sed 's/^LANE_PLAN = {0: (46, 25)/LANE_PLAN = {0: (46, 10)/' flow/floorplan.py > $out/floorplan_overlap.py
+floorplan() {
+  design=$1
+  script=$2
+  refusal=$3
+  place=""
+  [ "$script" != none ] && place="--pre-place $script"
+  if ! FLOORPLAN_DUMP=$out/$design.dump.json nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+      --json $out/$design.json --placer static --seed 1 $place --pre-route tests/flow/floorplan_dump.py \
+      --log $out/$design.log > $out/$design.out 2>&1; then
+    reason=$(grep -m1 "^RuntimeError" $out/$design.out)
+    echo "$reason"
+    if [ -n "$refusal" ] && echo "$reason" | grep -q "$refusal"; then
+      echo "RESULT FAIL floorplan refused the design"
+    else
+      echo "RESULT ERROR nextpnr stopped for another reason"
+    fi
+    return
+  fi
+  python3 tests/flow/floorplan_check.py $out/$design.dump.json
+}
+expect PASS floorplan_sites floorplan floorplan flow/floorplan.py
+expect FAIL floorplan_unplanned floorplan floorplan none
+expect FAIL floorplan_extra_ram floorplan floorplan_extra flow/floorplan.py "bank 3 has 16 block RAMs"
+expect FAIL floorplan_overlap floorplan floorplan $out/floorplan_overlap.py "site .* is taken"
+
 [ $failures = 0 ] && echo "PASS flow-test" || { echo "FAIL flow-test ($failures cases)"; exit 1; }
