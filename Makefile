@@ -1,9 +1,19 @@
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 
+# BUILD IDENTIFICATION
+# The package is brought up to date whenever make reads this file, so every
+# target sees the value of the files as they are now. The script rewrites it
+# only when the value changes, so a change to documents alone rebuilds nothing.
+BUILD_ID_PKG := build/gen/build_id_pkg.sv
+BUILD_ID     := $(shell python3 flow/build_id.py --out $(BUILD_ID_PKG))
+ifneq ($(.SHELLSTATUS),0)
+  $(error flow/build_id.py could not write $(BUILD_ID_PKG))
+endif
+
 # DESIGN FILES
 # Packages come first because the other files import them.
-RTL_PACKAGES := $(sort $(wildcard rtl/*/*_pkg.sv))
+RTL_PACKAGES := $(BUILD_ID_PKG) $(sort $(wildcard rtl/*/*_pkg.sv))
 RTL_FILES    := $(RTL_PACKAGES) \
                 $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/lib/*.sv rtl/engine/*.sv rtl/shell/*.sv))) \
                 rtl/top.sv
@@ -33,10 +43,11 @@ export TMPDIR := /tmp
 # FRAGMENTS OF THE UNIT CHECKS
 FRAGMENTS := model/model.mk model/murphi/murphi.mk tests/model/model_tests.mk \
              tb/engine/engine.mk tb/unit/unit.mk tb/host/host.mk tb/seq/seq.mk tb/top/top.mk tb/netlist/netlist.mk \
-             tb/coverage.mk tests/flow/flow.mk tb/lockstep/lockstep.mk verif/formal/formal.mk
+             tb/coverage.mk tests/flow/flow.mk tests/flow/ooc.mk tb/lockstep/lockstep.mk verif/formal/formal.mk host/host.mk \
+             tests/host/host_e2e.mk
 include $(FRAGMENTS)
 
-.PHONY: all ci ci-prep deps docs lint elab-xcheck pins synth pack pnr pnr-all bitstream planted-bugs full clean
+.PHONY: all ci ci-prep deps docs lint elab-xcheck pins synth pack pnr pnr-all bitstream bitstream-seed planted-bugs full clean
 
 all: lint pins synth pack
 
@@ -98,7 +109,13 @@ pnr-all:
 	-@$(MAKE) --no-print-directory -k -j4 $(foreach s,$(PNR_SEEDS),build/pnr/seed$(s)/timing.txt)
 	@python3 flow/timing_report.py --summary $(SEED) $(foreach s,$(PNR_SEEDS),build/pnr/seed$(s))
 
-bitstream: pnr
+# BUILD_ID digests flow/seed.txt, so an image of another seed would carry the
+# committed seed's identification.
+bitstream-seed:
+	@test "$(SEED)" = "$$(cat flow/seed.txt)" || { echo "FAIL bitstream: SEED=$(SEED) is not the committed seed $$(cat flow/seed.txt)"; exit 1; }
+
+bitstream: bitstream-seed
+	@$(MAKE) --no-print-directory pnr
 	@mkdir -p build/bitstream
 	ecppack --compress build/pnr/seed$(SEED)/top.config build/bitstream/top.bit
 
@@ -114,8 +131,8 @@ docs:
 # CONTINUOUS INTEGRATION
 # Synthesis runs beside the simulations, and each check prints its own
 # PASS or FAIL line for the tally in .ci/run.
-CI_CHECKS := lint elab-xcheck pins docs model-test engine-test engine-lockstep unit-test host-test seq-test \
-             top-test top-xcheck pack planted-bugs flow-test alu-proof alu-proof-planted
+CI_CHECKS := lint elab-xcheck pins docs model-test engine-test engine-lockstep engine-lockstep-new-codes unit-test host-test seq-test \
+             top-test top-xcheck pack planted-bugs flow-test alu-proof alu-proof-planted host-prog-test host-e2e
 
 ci: $(addprefix ci-,$(CI_CHECKS))
 
@@ -139,7 +156,7 @@ ci-%: ci-prep
 full: deps
 	@$(MAKE) --no-print-directory -k -j2 model alu-proof alu-proof-planted synth; status=$$?; \
 	$(MAKE) --no-print-directory pnr-all > build/pnr-all.log 2>&1 & pnr=$$!; \
-	nice -n 10 $(MAKE) --no-print-directory -k -j4 engine-rates engine-equiv top-full top-xcheck coverage \
+	nice -n 10 $(MAKE) --no-print-directory -k -j4 engine-rates engine-equiv top-full top-xcheck coverage host-e2e-long \
 	    netlist-smoke || status=1; \
 	wait $$pnr || status=1; cat build/pnr-all.log; \
 	$(MAKE) --no-print-directory bitstream || status=1; \
