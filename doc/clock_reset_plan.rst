@@ -258,7 +258,8 @@ through the domain's own ``reset_sync``.
      - ``clk_eng``
      - device reset
      - engine descriptors and the written masks of their copies in the
-       hash pipelines, shell status, packet-port registers, counters,
+       hash pipelines, the engine's event counters and snapshots, shell
+       status with the management master, packet-port registers, counters,
        bridge pointers and PHY reset pins. Each packet port takes its own
        copies through ``reset_sync`` on ``clk_eng`` and on its receive
        clock
@@ -345,8 +346,12 @@ The outcome of each reset alone is specified by its units. In short:
   Nothing outside the port stalls, and the bridge pointers stay out of this
   reset. The cycle-exact cases are in the packet path document.
 - Device (button or PLL lock loss). Every domain above is reset, and with
-  ``cfg_rst_n`` the descriptors, the packet-port registers and counters,
-  the shell status and the speed bridges are cleared. The PHY reset pins go
+  ``cfg_rst_n`` the descriptors, the engine's event counters, the
+  packet-port registers and counters, the shell status with its management
+  master and the speed bridges are cleared. The event counters and the
+  management master see no other reset, so an engine pulse neither clears
+  the counts nor cuts a management frame. The counter block takes the
+  engine reset only to clear the strobes that feed it. The PHY reset pins go
   low at once and stay low until the device reset is released.
 
 A receive clock that stops is flagged by its ``clock_monitor`` after 2 us

@@ -15,9 +15,13 @@ same way, given the requirements, the changed documents and the change, which
 gave rows D1 to D4. The parts changed by the later area work (one host-call
 port, the bank's entry compare in the accept cycle and its table copies, the
 narrower hash pipeline) were read in the same way, given the requirements and
-the documents, which gave rows E1 to E6. Each row gives the failing case, its
-severity, the fix and the test or run that covers it. The status column says
-whether that test has run on the design as it stands.
+the documents, which gave rows E1 to E6. The later changes were read in the
+same way, each in its own section below, and so was the bench kit of the third
+release. Its rows R9 to R13 restate the cases of the plan's own review of
+that release as the design now has them, and rows K1 to K8 are new. Each row
+gives the failing case, its severity, the fix and the test or run that covers
+it. The status column says whether that test has run on the design as it
+stands.
 
 .. list-table::
    :header-rows: 1
@@ -1095,3 +1099,353 @@ and route was not run. The cases that held are:
        of its report with clk_eng at 61.14 to 63.48 MHz, and packed the
        bitstream from seed 4 (``runs/release_2.0.md``). ``make pnr-all`` at
        70b201d had routed seed 5 only (``runs/sixth_pnr.md``)
+
+Bench kit after J5
+------------------
+
+The bench kit of the third release was read in the same way, given the
+requirements, the documents and the change. It covers the marker records of
+the packet ports and the trace store, the frame number source and the
+transmitted identification, the PHY management master in the shell status
+block, the build identification, and the event counters with their strobes.
+Rows R9 to R13 are the five cases of the plan's own review of this release,
+restated as the design now has them with their figures worked again. Rows K1
+to K8 are new.
+
+We worked the cases from the RTL of ``cb4b45f``, which holds the whole bench
+kit, and ran there:
+
+- ``make unit-test`` (with ``make mdio-test``), ``make build-id-test`` and
+  ``make host-test``, all passing (``trace_store_tb`` 144 checks,
+  ``host_bridge_tb`` 197 checks, seven build identification cases and three
+  planted faults caught).
+- ``make top-test``, whose 48 runs and two small-store runs pass after the
+  20 cases of ``mdio-model-check``.
+- The full-length runs of ``sdram_reset_marker``, ``clock_loss_marker``,
+  ``frame_source``, ``event_counters``, ``store_full`` and
+  ``store_full_reset``, which pass. ``mdio_engine_pulse`` fails in its round
+  11 (row K7), and ``rx_control_release`` fails as its page states. At
+  ``4b8e98c``, whose test moves the pulse, ``mdio_engine_pulse``,
+  ``mdio_refusal``, ``mdio_reset_edge`` and ``event_counters`` pass at full
+  length.
+- The engine testbench's counter monitor, where ``counter_snapshots``,
+  ``counter_reset`` and ``counter_device_reset`` pass.
+- ``make lint``, ``make elab-xcheck``, ``make synth`` and ``make pack`` on a
+  copy with the same RTL, constraints and flow files, which pass (row K4
+  gives the figures).
+- ``make host-e2e`` at ``59b2a72``, whose RTL is that of ``cb4b45f``.
+  ``calls``, ``usb_pulse``, ``outage``, ``selftest`` and ``errors`` pass.
+  ``sdram_reset`` and ``small_store`` fail in ``check`` (row K1), and
+  ``traffic``, ``sdram_reset`` and ``small_store`` fail the simulation
+  server's count of reads of words that the SDRAM model does not hold
+  (row K8).
+
+Place and route of the image and the long end-to-end run were not made. The
+cases that held are:
+
+- Store sizing. The 2^24 words hold 5,592,405 whole records. Stop mode takes
+  5,592,401 from the ports and keeps 12 words for four store-full markers.
+  The registered room flag is current at every take, because takes of kept
+  records are three cycles apart and a refused take does not move the
+  accepted word count.
+- FIFO depth across an SDRAM pulse. A port at minimum frames gives a record
+  every 11.2 engine cycles, so its 512-record FIFO fills 115 us into the
+  200 us power-up wait, and a pulse of 1.3 us drops about 384 records a port
+  in the wait. ``sdram_reset_marker`` at full length gives 383 or 384.
+- Marker order. A FIFO marker is due only after a drop, and every drop
+  empties the skid register, so no record that arrived after the counted
+  ones can be written ahead of the marker. The 33-bit count stops at
+  2^32 - 1, which one port reaches after 962 s of drops at minimum frames.
+- Clock-loss marker order. The flag rises after 2 us without an edge and
+  clears after 20 us of steady clock, so it clears at least 22 us after the
+  last edge. Even a full bridge served only at line rate drains its 32
+  frames in 1,075 cycles (21.5 us), and their results follow within about
+  20 cycles, so the records of every frame received before the loss come
+  ahead of the marker with about 0.1 us to spare. This assumes that the
+  engine serves the port at least at line rate, as the no-drop target
+  requires. An engine reset in the outage does not matter to the trace,
+  because it ends the run.
+- Frame numbers. The count of good IPv4 frames runs on the device reset, so a
+  clock loss no longer restarts it, and frames dropped at a full bridge step
+  it. The source is read when the flow lookup is accepted and travels with
+  the frame's tag, so the three records of a frame agree.
+- Management timing. MDC is ``clk_eng`` divided by 32 (1.5625 MHz) and a frame
+  is 64 periods (40.96 us). A read releases MDIO from bit 46, the first
+  turnaround bit, and shifts bits 48 to 63 from the synchronizer in phase 0
+  of the next period. The write margins (303 ns) and the read margins of
+  the host bridge document were recomputed from its assumed figures and
+  hold. The constraints are unchanged since ``v2.0``, and the image packs
+  134 I/O, as before.
+- Counters. The 76 strobes are 32 of the request ports, 24 of the banks, 16
+  of the result ports and 4 of the walkers. The block holds 79 counters with
+  their snapshots, 5,056 flip-flops. Every counter rises at most once a
+  cycle, so a difference is exact below 2^32 cycles (85.9 s). R13's case
+  now reads a ``CYCLE`` difference of 500,000,000 (10 s) and an
+  ``ENGINE_RESETS`` step of one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R9
+     - Four ports at minimum frames give 17,857,143 records a second
+       (214 MB/s), so the 5,592,405-record store fills in 0.313 s, and a
+       readout at 60 MB/s takes 1.1 s. A one-second stop-mode run drops
+       12,264,742 records. Each counter chain in the trace then ends at its
+       0.31 s value while the entry read back holds a full second of adds,
+       so ``check`` fails a correct engine. A 10 us SDRAM-domain pulse
+       leaves a gap of about 45 records (15 frames) a port while the FIFOs
+       are closed, and about 381 more (127 frames) once they are full in the
+       power-up wait, with no drop in any packet port counter.
+     - serious
+     - Call kind 3 is a marker record. The trace store writes a FIFO marker
+       into a port's FIFO as soon as it is open with room after a drop,
+       with the count of dropped call records, and in stop mode it keeps
+       the last four places of the store for one store-full marker a port,
+       written when the run ends with the count and the stamp of the first
+       refused record. ``check`` compares only the traced records, restarts
+       a counter chain after a marker and compares a chain with the value
+       read back only when nothing was dropped.
+     - Top-level ``store_full`` and ``store_full_reset`` on the 2^12-word
+       build and ``sdram_reset_marker``, the trace store testbench (stop
+       mode at four records a cycle, SDRAM reset under load), and the bench
+       program's ``small_store`` (``make host-e2e``) and long run with an
+       SDRAM-domain pulse (``make host-e2e-long``)
+     - passes. The three top-level tests pass at ``cb4b45f``, also at full
+       length, and so does ``make host-test``. ``small_store`` and
+       ``sdram_reset`` pass in ``make host-e2e`` at ``2ffda4a``, after the fix
+       of row K1, and ``make host-e2e-long`` passes at ``2ffda4a`` (100,000
+       frames, SDRAM-domain reset at frame 300, 97,507 paired, 0
+       mismatches)
+   * - R10
+     - Port 2 at line rate loses its receive clock for 1 ms in frame ``k``.
+       The bridge drops frame ``k``, and the 1,488 frames sent in the outage
+       and about 30 sent in the 20 us before the flag clears are never
+       received. A frame count that restarted with the receive side would
+       number the next frame 0 where the pcap has about frame
+       ``k + 1,519``, and every later record would be paired with the wrong
+       frame.
+     - serious
+     - The count runs on the device reset and ``RX_CONTROL`` can choose bits
+       8:0 of the IPv4 identification instead, which the image's
+       transmitters (``TX_IDENT``, on by default) and most generators step.
+       The port writes a clock-loss marker (cause bit 66) after each counted
+       loss. ``check`` pairs by identification and names any span it cannot
+       pair, which needs more than 512 frames lost in one outage, as in
+       this case.
+     - Top-level ``clock_loss_marker`` (600 frames lost, numbered by
+       identification and by count) and ``frame_source``, the packet port
+       testbench, and the bench program's long run with a loss of 700 frame
+       times and one unpaired span (``make host-e2e-long``)
+     - passes. ``clock_loss_marker`` and ``frame_source`` pass at
+       ``cb4b45f``, also at full length, and so does the packet port
+       testbench in ``make unit-test``. ``outage`` passes in ``make
+       host-e2e`` at ``2ffda4a``, and ``make host-e2e-long`` passes there
+       with a loss of 701 frames on port 1 paired across (0 unpaired)
+   * - R11
+     - A USB-domain pulse comes after 2,000 words of a 16,383-word trace
+       read. Without more, the SDRAM side goes on filling the readout FIFO
+       with the old readout, and a program that reads on from word
+       ``A + 2,000`` receives up to 1,024 stale words (4,096 bytes) under a
+       good CRC, so every later read is out of step.
+     - serious
+     - The SDRAM side sees the USB reset through a synchronizer and ends
+       the readout, and every readout starts from an empty readout FIFO. After
+       any resynchronization the program sets up a new readout from the
+       next word it has not received.
+     - Bench program ``usb_pulse`` (``make host-e2e``, the read across the
+       pulse equal to the store word for word), top-level ``readout_flush``
+       and ``reset_usb``
+     - passes. ``readout_flush`` and ``reset_usb`` pass at ``cb4b45f``,
+       and ``usb_pulse`` at ``59b2a72`` and ``2ffda4a``
+   * - R12
+     - An engine pulse cuts a write of 0x1140 to register 0 of PHY 1 after
+       four data bits. The ones of the next preamble complete it as
+       0x1FFF, which sets power-down and isolate, and the port stays dead. A
+       read cut in its data leaves the PHY driving MDIO into the next
+       preamble.
+     - serious
+     - The management master sits in the shell status block on the device
+       reset only, so no other reset cuts a frame. A command that arrives
+       while a frame runs or while the chosen PHY is held in reset is
+       dropped and reported in ``MDIO_STATUS`` bits 1 and 2. The device
+       reset puts the PHYs in reset at once, so the PHY's own reset discards
+       a frame that it cuts.
+     - Top-level ``mdio_engine_pulse`` (the pulse lands one to ten bits
+       into the data of 0x0140 and 0x1140 writes and of a read, with the PHY
+       register model checking every frame), ``mdio_refusal`` and
+       ``mdio_reset_edge``, and ``make mdio-test``
+     - passes. The three top-level tests pass at ``4b8e98c`` at full
+       length, ``mdio_engine_pulse`` with its pulses at frame bits 48 to 59
+       in 12 rounds, and ``make mdio-test`` passes at ``cb4b45f``
+   * - R13
+     - A snapshot at cycle 1,000,000,000, an engine pulse and a snapshot
+       10 s later at cycle 500,000,000 give a difference modulo 2^32 of
+       3,794,967,296 cycles, read as 75.9 s. Snapshots more than 85.9 s
+       apart fail the same way.
+     - minor
+     - The counter block is on the device reset only, with a 64-bit cycle
+       count and a count of engine resets. ``perf`` flags an interval of
+       2^32 cycles or more and an interval with an engine reset. The block
+       costs 4,109 LUTs and 5,136 flip-flops in ``make synth`` against about
+       4,200 and 5,000 planned.
+     - Top-level ``event_counters`` (a snapshot across an engine pulse at
+       minimum frames), and the engine testbench's counter monitor
+       (``counter_snapshots``, ``counter_reset``, ``counter_device_reset``)
+     - passes. ``event_counters`` passes at ``cb4b45f`` and ``4b8e98c``
+       with 60 and 400 frames a port, and so do the three monitor runs at
+       ``cb4b45f``
+   * - K1
+     - ``check`` reports a mismatch for every frame that a marker of its port
+       cuts, and markers cut frames in the very cases of R9. The store and
+       the FIFOs take or refuse single records, so a stop-mode store fills,
+       and a FIFO fills or reopens, at any record of a frame. With the
+       harness and program of ``cb4b45f``, ``small_store`` fills the
+       2^12-word store (1,365 places) from four ports at minimum frames. The
+       last stored frame of each port kept
+       only its flow lookup (records 1,356 to 1,359) and its other two
+       records were refused. ``check`` reports "three records a frame, cut by
+       a marker" on each, four mismatches and exit status 1, on a correct
+       image. Records of a frame that follow a marker fail its frame order
+       rule in the same way. The bench program's ``sdram_reset`` scenario
+       fails the same way with six mismatches, on frames cut by the FIFO
+       markers of ports 0 to 3 around the power-up wait.
+     - serious
+     - ``check`` takes the records of a frame that end at a marker of the
+       port, or begin after one, as a frame cut by that marker. It compares
+       the records that are there and counts the frame as partly traced. The
+       trace store is left as it is, because it could keep frames whole only
+       by reserving room for three records at every flow lookup.
+     - Bench program ``small_store`` and ``sdram_reset`` (``make
+       host-e2e``) and the long run with an SDRAM-domain pulse (``make
+       host-e2e-long``)
+     - fixed. ``check`` compares the records of a frame cut by a marker
+       and names the missing ones (``a55fa2d``). ``small_store`` and
+       ``sdram_reset`` pass at ``2ffda4a``, the reset now after frame 600
+   * - K2
+     - The trace registers page says that markers follow each other, and
+       take places that records could have had, while a FIFO keeps filling
+       faster than the SDRAM side empties it. It happens while a FIFO drains
+       as well. A FIFO marker takes the first place that opens after a
+       drop. When that is the only free place, a record that arrives in the
+       marker's cycle waits in the skid register and finds the FIFO full in
+       the next cycle, and so does one that arrives before the next place
+       opens. Both are dropped where without the marker the first would
+       have been stored. In ``sdram_reset_marker`` at full length, as each
+       FIFO drains from full after the power-up wait, the marker counting
+       383 or 384 is followed by two more markers counting one or two
+       records with no record between them, 11 records over the four ports.
+     - note
+     - No RTL change, because a marker that waited for two free places
+       could be passed by records while the FIFO stays nearly full, and it
+       must come before them. The register page and the trace specification
+       state that any marker written into a FIFO with one free place can
+       cost the next record, which is then counted in the next marker. The
+       counts stay exact.
+     - ``sdram_reset_marker`` in ``make top-full`` and ``make docs``
+     - fixed in the trace register page, which now says that markers can
+       come back to back while a FIFO is full and while it drains.
+       ``sdram_reset_marker`` at full length passes at ``cb4b45f``
+   * - K3
+     - A device reset between two snapshots is not seen. The host saves a
+       snapshot at cycle 1,000,000,000 with ``ENGINE_RESETS`` 1, the button
+       is pressed, and 30 s later ``perf --since`` reads cycle 1,500,000,000
+       and ``ENGINE_RESETS`` 1. It reports an interval of 500,000,000 cycles
+       with no flag, and every difference is the count of the last 30 s less
+       the count of the first 20 s. A loss of PLL lock gives the same.
+     - minor
+     - The engine register page states that a device reset clears the
+       counters and shows only as a ``CYCLE`` that is lower, or lower than
+       the time elapsed. The program keeps its own time with each saved
+       snapshot and flags an interval whose ``CYCLE`` difference falls short
+       of that time by more than the oscillator tolerance.
+     - None yet. It needs a ``perf`` pair across a button reset in the
+       bench program's end-to-end runs
+     - open. ``perf`` flags a cycle count that went back as a device reset,
+       and the guide says when such a reset cannot be seen. The time kept
+       by the program was not built
+   * - K4
+     - The plan puts the image at about 78 % of the logic cells with the
+       counters, and the counters alone give 65,749 (78.6 %). The merged
+       image of the bench kit packs 68,344 ``TRELLIS_COMB`` of 83,640
+       (81.7 %), 52,845 flip-flops and 183 block RAMs. The difference is the
+       trace store's markers (1,583 LUT4 and 866 flip-flops out of context),
+       the packet ports' frame number source, identification and clock-loss
+       marker (177 LUT4 and 8 ``CCU2C`` a port) and the management master
+       (252 LUT4), none of them in the plan's budget. The trace store
+       synthesizes to 4,188 LUTs against its share of 3,000. Release 2.0 was
+       placed and routed at 73.3 %, and nothing at this size has been.
+     - minor
+     - Place and route the merged image on the four seeds before the
+       release. The counters' shift-chain read path (about 1,477 LUT4 of
+       read select) is the first saving if the placement needs it.
+     - ``make synth``, ``make pack`` and ``make pnr-all`` on the merged
+       image
+     - open. ``make synth`` and ``make pack`` pass on the RTL of
+       ``cb4b45f``. ``make pnr-all`` at ``55413e8`` (the same RTL) placed
+       every seed at 694,783 to 736,548 and routed none within the limit,
+       and without the counter block seed 4 places at 619,053
+       (``runs/bench_kit_pnr.md``)
+   * - K5
+     - The trace pages say that the dropped counts of the markers of a run
+       add up to ``DROP_COUNT``, and that an SDRAM reset does not clear
+       ``DROP_COUNT``. ``DROP_COUNT`` wraps at 2^32 while each port's
+       marker count saturates at 2^32 - 1, so a stop-mode run at minimum
+       frames on four ports breaks the sum 240.5 s after the store fills.
+       The SDRAM reset clears the SDRAM side's share, so after a pulse that
+       follows a full store ``DROP_COUNT`` falls to the engine side's drops.
+     - note
+     - The pages give the sum modulo 2^32 and state that an SDRAM reset
+       clears the store-full part of ``DROP_COUNT`` with the store-full
+       counts.
+     - ``make docs``
+     - fixed in the trace register page
+   * - K6
+     - ``make bitstream SEED=3`` builds an image from seed 3 whose
+       ``BUILD_ID`` is that of the committed seed 4, because the digest
+       takes ``flow/seed.txt`` and the Makefile takes ``SEED`` from the
+       command line. Two different routed images then report the same
+       identification, and the program reports a match for both.
+     - note
+     - The ``bitstream`` target refuses a ``SEED`` that differs from
+       ``flow/seed.txt``. Place and route of other seeds is unchanged.
+     - ``make bitstream SEED=3``
+     - fixed. ``make bitstream SEED=3`` stops with "SEED=3 is not the
+       committed seed 4" before any place and route (``2ffda4a``)
+   * - K7
+     - ``mdio_engine_pulse`` means to land its engine pulse one to ten bits
+       into the data of each frame (frame bits 49 to 58). At ``cb4b45f`` the
+       CI length lands it at bits 51 to 54, but at full length it lands
+       later from round to round, at bits 59 to 63 in rounds 9 and 10 and
+       at bit 64 of the write in round 11, after the frame. That run then
+       fails its own check that the pulse fell inside the frame, and the
+       rounds before it no longer cut the data where R12's case lies.
+     - minor
+     - The test now sends the pulse one bit later each round from the
+       first data bit, up to ten bits in, so that it lands one or two bits
+       after it is sent and inside the data.
+     - ``mdio_engine_pulse`` in ``make top-full``
+     - fixed. Passes at ``4b8e98c`` in 12 rounds, the pulses landing at
+       frame bits 48 to 59
+   * - K8
+     - The simulation server fails a run on any read of a word that the
+       SDRAM model does not hold, and the model counts a word that was never
+       written as such. A readout reads whole bursts of eight words, so the
+       unwritten words after the last record are read and counted. The
+       ``traffic`` trace of 1,030 records ends two words into a burst and
+       gives six such reads, and the ``small_store`` trace of 1,365 records
+       ends seven words in and gives one. Both fail on a correct image.
+     - minor
+     - The model counts apart a read of a word never written, and the
+       server fails only on a word whose place holds another address's
+       data.
+     - ``make host-e2e``
+     - fixed. The model counts reads of words a later write aliased apart
+       from words never written, and the server fails only on the first.
+       All eight scenarios pass at ``2ffda4a``

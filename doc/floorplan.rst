@@ -143,6 +143,14 @@ one stalls legalisation. The block RAMs that the script fixes are left out of
 every region as well, because a region need not hold their sites. The stores
 of lanes 2 and 3 sit on row 82, below the lanes region.
 
+``make flow-test`` places a design that holds only block RAMs named as the
+image's banks, reorder lanes and speed bridges, with the script as its
+pre-place step, and checks that every one lands on its planned row and
+sites. The same test gives the script a bank with sixteen block RAMs and a
+copy whose lane 0 overlaps bank 2, and requires the script to refuse both,
+and places the design without the script to show that the site check fails.
+The regions are not exercised by it.
+
 Each bank has a region around its run of block RAM sites, four columns wider
 than the run on each side. It holds the bank controller with its LPM walker,
 the request crossbar's bank input register and the engine's bank stage for

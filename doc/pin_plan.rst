@@ -157,9 +157,10 @@ The other pins have no I/O cell logic:
 - The receive clocks and ``usb_clkout`` go from their PCLK pins straight to
   the clock network, and ``clk_osc`` to the PLL.
 - ``btn_reset_n`` feeds the oscillator domain's ``reset_sync``.
-- The MDIO pins are ``BB`` cells held released, and their input levels are
-  synchronized into the shell status block.
-- ``phy<p>_mdc`` is driven low.
+- The MDIO pins are ``BB`` cells whose output and output enable come from
+  flops of the management master in the shell status block, and whose input
+  levels are synchronized into that block.
+- ``phy<p>_mdc`` is driven from a flop of the management master.
 
 Pulls
 -----
@@ -171,14 +172,15 @@ reset button have the weak pull-up. Every other pin has no ``PULLMODE`` in
 the constraints and keeps the tool's default, shown as ``default`` in the
 table below.
 
-Open pins
+MDIO pins
 ---------
 
-MDIO is not driven in this release. The four MDIO pins are released with a
-weak pull-up, and their levels can be read in the shell status register
-``PINS``. The PHY mode (RGMII with internal delay on both clocks) must
-therefore come from the board's straps. Every other top-level port is driven
-by its unit.
+Every top-level port is driven by its unit. The four MDIO pins are driven
+only during a management frame and are otherwise released to their weak
+pull-up, and their levels can be read in the shell status register
+``PINS``. The PHY mode (RGMII with internal delay on both clocks) comes from
+the board's straps after a PHY reset, and the host can change it through
+the management master.
 
 Generated tables
 ----------------
@@ -349,18 +351,6 @@ Signal             Dir     Site  Bank  I/O standard  Pull     Pin function
 ``rgmii0_txd[2]``  output  D2    7     LVCMOS25      default
 ``rgmii0_txd[3]``  output  E1    7     LVCMOS25      default
 =================  ======  ====  ====  ============  =======  =============
-
-Open signals
-~~~~~~~~~~~~
-
-=============  ====  ==========================================
-Signal         Site  State
-=============  ====  ==========================================
-``phy2_mdio``  K16   tristated, level read back in shell status
-``phy3_mdio``  F18   tristated, level read back in shell status
-``phy1_mdio``  L4    tristated, level read back in shell status
-``phy0_mdio``  B1    tristated, level read back in shell status
-=============  ====  ==========================================
 
 Spare sites
 ~~~~~~~~~~~

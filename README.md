@@ -35,7 +35,7 @@ nextpnr-ecp5 0.11, Verilator 5.046, Icarus Verilog 13, g++ 12 and Python 3.
 | `make ci` | lint, the check of the elaborated image for unknown constants, pin check, documents, model tests, engine tests, the engine lockstep check, unit tests, host and trace tests, sequencer tests, top-level tests, four-state run, synthesis and pack, planted bugs, the checks of the place-and-route report on small blocks |
 | `make engine-rates` | full-length engine rate runs (1,000,000 calls each) |
 | `make engine-equiv` | ASIC against FPGA wrapper sides, cycle for cycle |
-| `make engine-lockstep` | the engine against the RTL of a reference commit (`REF`, default 653b284), every output field in every cycle (in CI) |
+| `make engine-lockstep`, `make engine-lockstep-new-codes` | the engine against the RTL of a reference commit (`REF`, default 48bdf20, release 2.0), every output field in every cycle, the second with codes 9 to 15 mixed in (both in CI) |
 | `make alu-proof`, `make alu-proof-planted` | the SymbiYosys proof of `bank_alu` against the specification, and the same proof on six planted faults (in CI) |
 | `make coverage` | line coverage of the RTL over the CI simulations |
 | `make top-full` | longer top-level runs |
@@ -45,9 +45,42 @@ nextpnr-ecp5 0.11, Verilator 5.046, Icarus Verilog 13, g++ 12 and Python 3.
 | `make pnr SEED=n`, `make pnr-all` | place and route of the whole image on one or four seeds (router1, at most four hours a seed) |
 | `make full` | every full-size result from committed files |
 
+| `make host` | the bench program `build/host/mapbench` (`doc/bench_guide.rst`) |
+| `make host-prog-test`, `make host-e2e` | the bench program's unit tests, and its end-to-end scenarios through the simulation server (both in CI) |
+| `make host-e2e-long` | the long check run: 100,000 minimum frames over four ports with a receive clock loss of 700 frames and an SDRAM-domain reset, checked against the model (outside CI, in `make full`) |
+| `make ooc-units` | the bank, hash pipeline and request crossbar placed and routed alone at 66.7 MHz |
+
 The test command for CI is `bash .ci/run`.
 
 ## Status
+
+The bench kit (marker records, frame number source and transmit
+identification, PHY management, build identification, event counters, and
+the bench program `mapbench` with its simulation server and guide) is on
+main, but release 3.0 is not cut. `make pnr-all` of the bench kit image
+(55413e8, whose RTL, constraints and flow settings are those of the head)
+routed too slowly on every seed to finish: the flow's limit of 14,400 s a
+seed ended all four with 45,000 to 101,000 arcs still to route, at a pace
+of a few thousand arcs an hour (`runs/bench_kit_pnr.md`).
+The image packs 68,344 logic cells of 83,640 (81.7 %) against 73.3 % at release 2.0, and without the event counter block
+it places seed 4 at 619,053 instead of 736,548, so that block is the first
+thing to rebuild. Release 2.0 remains the last release.
+
+The runs of the bench kit, each in a clean clone with an empty `build/`:
+
+| Run | Commit | Result |
+|---|---|---|
+| `bash .ci/run`, empty HOME | 94f1400, 0b03022, 14de12a | 261 passed, 0 failed each, about 14 min |
+| `make model alu-proof alu-proof-planted synth` | a277ecc | pass; `top.json` identical to 55413e8's, `BUILD_ID` 0xC2167545 |
+| `make engine-rates` | a277ecc | 2.060 calls a cycle uniform, 1.782 with a hot key |
+| `make engine-equiv`, `make top-xcheck` | a277ecc | pass (14,969 and 10,799 cycles identical) |
+| `make top-full` | a277ecc | 51 passed, 1 failed (`rx_control_release`, listed below), small store 2 passed |
+| `make coverage` | ae0beae | 98.9 % of the lines (3,130 of 3,165); every line of `bank_alu` (its own check) and of `event_counters`, `mdio_master` and `trace_store` |
+| `make netlist-smoke` | ae0beae | pass, `BUILD_ID` 0xC2167545, 3 management frames |
+| `make host-e2e-long` | 2ffda4a | pass, 100,000 frames, 97,507 paired, 0 mismatches, 598 s |
+| `make pnr-all` | 55413e8 | FAIL: every seed stopped by the 14,400 s limit with 45,000 to 101,000 arcs left (`runs/bench_kit_pnr.md`) |
+
+The commits after 55413e8 change no RTL, constraint or flow setting.
 
 Release 2.0 is tag v2.0 (`runs/release_2.0.md`). It adds codes 9 to 15 to the bank ALUs and
 a bounded wait for every request port. `make full` ran at 90198ba in a
@@ -331,8 +364,9 @@ each.
   minutes on two tries and are off by default. The bank regions
   (`FLOORPLAN_BANK_REGIONS=1`) raised the engine's placement estimate but
   routed more slowly, and are off too. Cells with a fixed site are left
-  out of every region (review row I5). No committed test runs
-  `flow/floorplan.py`.
+  out of every region (review row I5). `make flow-test` runs
+  `flow/floorplan.py` on a design with the image's block RAM names only, so
+  the regions and the crossbar cell ownership are not exercised by a test.
 - The speed bridges' block RAMs are fixed beside their pins since 70b201d.
   On three placed seeds this raised every receive clock estimate to 144 MHz
   or more and the placed wirelength by 1.7 to 2.0 %. Taking the right end of
@@ -365,11 +399,11 @@ each.
   start in CI (the random start, `LOCKSTEP_START=random`, is outside CI), and
   never pulses the device reset alone. Each map keeps its own words, so a
   fault in the map-id part of the hash entry compare is not seen. Its
-  default stimulus holds none of codes 9 to 15 on hash or array maps.
-  `NEW_CODES=1` mixes them in but has not been run against a reference that
-  has them, so the new codes are checked against the model and the proof
-  only. The reference commit (`REF`, 653b284) must be moved on when a change
-  alters a cycle on purpose.
+  default stimulus holds none of codes 9 to 15 on hash or array maps, and
+  `make engine-lockstep-new-codes` (`NEW_CODES=1`) mixes them in. Both run
+  in CI against release 2.0 (`REF`, 48bdf20), which has the codes. The
+  reference commit must be moved on when a change alters a cycle on
+  purpose.
 - The copies' write port is a single-cycle `clk_eng` path from the host
   bridge's bus registers through the decode in `engine_regs` to all four
   pipelines. It meets 20 ns on seeds 4, 5 and 2 of de4fbfb, where the worst
@@ -471,8 +505,8 @@ each.
   global network no delay and every pip a flat 0.05 ns, and on assumed
   figures: the DELAYG step (25 ps) with no fixed delay, the PHY's setup and
   hold of 1.0 ns, internal delay on both PHY clocks set by straps, and jitter
-  and skew of 0.1 ns each. The image has no MDIO master, so a PHY that needs
-  a register write for its delay mode cannot work with it.
+  and skew of 0.1 ns each. A PHY whose delay mode must be set by a register
+  write can be set up through the management master (`mapbench phy`).
 - The FT232H pins have their flops in the I/O cells with a 127-step delay
   line on every input. The hold margin of 0.7 ns rests on the 25 ps step
   and an assumed clock insertion of 3.5 ns, and the replay of refused bytes
@@ -516,6 +550,63 @@ each.
   The LUT is argued to be glitch-free from its table, not from a timing
   model, and the placer may put it away from both flops, which only the
   routed bound of each row limits.
+
+### Bench kit
+
+- The top-level run `rx_control_release` fails on every run and stays in
+  the full set as a listed miss. No host command reaches a packet port in
+  the first cycle after an engine reset, because the engine reset discards
+  the command bytes waiting in the bridge and the earliest select comes 27
+  cycles after the ports' reset ends. The packet port testbench checks the
+  rule instead (a write held over the reset is acknowledged two edges after
+  it ends, and a copy that takes it in the first cycle fails).
+- The management interface's timing budget (`doc/spec/host_bridge.rst`) is
+  arithmetic with assumed FPGA and board figures. It is not checked against
+  the routed pad delays, as the RGMII, SDRAM and FT232H budgets are. Read
+  hold is the tight side at 16 ns.
+- The engine counter monitor derives the bank and walker counts from the
+  same internal signals that the strobes are taken from, so a fault in
+  those signals would not be seen. The port and result counts are derived
+  from the port signals and the reorder buffer's inputs independently.
+- The trace store is 4,188 LUTs against its 3,000 share, about 1,500 of them
+  the skid registers and selects of the markers. Under sustained overload
+  a freed FIFO place goes to a marker, so markers can follow each other
+  with no record between them. A clock-loss marker refused by a full store
+  in stop mode leaves no store-full marker, because it carries no count.
+- A device reset between two counter snapshots is not visible to `perf`
+  once the cycle count has passed its earlier value again (review row K3).
+- `BUILD_ID` digests `flow/seed.txt`, so a `SEED` given on the make command
+  line builds a different image with the same identification (review row
+  K6), and changing the committed seed changes the netlist of every seed.
+- The FT232H transport of `mapbench` was never run: there is no board or
+  FT232H here. Only the simulation transport was run.
+- The top-level testbench's SDRAM model keeps 2^18 words (87,381 records).
+  The simulation server fails its run when a readout returns a word that a
+  later write aliased, and the long check run builds its own server with a
+  model of 2^20 words.
+
+### Bench program
+
+- The bench program's guide was followed on the simulation server as a new
+  user would. It found eight defects, and six are fixed. Still open:
+  `trace read` of a wrapped ring-mode store on the small-store image hangs
+  without `--store-records`, and with it returns words the SDRAM model had
+  overwritten, so `check` reports mismatches there. Whether the image's
+  readout or the program's start address is at fault was not found. An LPM
+  map's node count of 33 is refused as "not a number from 0 to 32",
+  although 0 is refused as well.
+- `LOSS_COUNT` of every port reads 1 after power-on, because the status
+  block's edge detector starts from 0 while the loss flag comes out of the
+  device reset set. The crossing list says the first release is not
+  counted, which holds only for the clock monitor's own count.
+- `check` assumes that a trace that starts without a marker starts the run,
+  that nothing else was in the banks (`load --reset`), and that no engine
+  reset happened in the run. Its memory grows with the frames, about 500 MB
+  for a full store. Sequencer signatures match the model only when each
+  sequencer runs alone on its entries after a bank clear.
+- A response cut by a USB pulse is found by an echo probe after one
+  twentieth of the time-out, which is in wall-clock time and was not tried
+  on a board.
 
 ### Verification
 
