@@ -8,7 +8,8 @@ case "$unit" in
   bank1)            top=bank_controller;  parameter=BANK=1 ;;
   hash)             top=hash_pipeline;    parameter=GROUP=0 ;;
   request_crossbar) top=request_crossbar; parameter= ;;
-  *) echo "FAIL ooc $unit: unknown unit (bank0, bank1, hash or request_crossbar)"; exit 2 ;;
+  counters)         top=event_counters;   parameter= ;;
+  *) echo "FAIL ooc $unit: unknown unit (bank0, bank1, hash, request_crossbar or counters)"; exit 2 ;;
 esac
 case "$seed" in
   ''|*[!0-9]*) echo "FAIL ooc $unit: seed must be a number, got '$seed'"; exit 2 ;;

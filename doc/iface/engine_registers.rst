@@ -79,6 +79,12 @@ with ``bus_phase`` high and drops ``bus_req`` after it. An access therefore
 takes four ``clk_eng`` cycles when the request is raised just before a
 divided edge, and back-to-back accesses run at one every four cycles.
 
+Two accesses of the event counters wait longer (*Event counters*): a
+SNAPSHOT write and a read of the counter page are not carried out while a
+counter copy is going round, and a read of the counter page is carried out
+no earlier than the second divided edge after its address is raised. The
+requester keeps ``bus_req`` high until ``bus_ack``.
+
 Counters
 ~~~~~~~~
 
@@ -109,8 +115,17 @@ The event counter block sits beside the register block on ``clk_eng`` and is
 reset by the device reset only, so an engine reset neither clears nor stops
 it. Each counter is 32 bits and wraps, except the cycle count, which is 64
 bits. The host reads only the snapshot registers. A write to ``SNAPSHOT`` is
-carried out at a divided edge, and at that same ``clk_eng`` edge every
-counter is copied into its snapshot, so one set of reads is consistent.
+carried out at a divided edge, and the snapshot holds the value of every
+counter at that same ``clk_eng`` edge, so one set of reads is consistent.
+
+The counts are kept in block RAM and written into the snapshot in turn
+after that edge, which takes 78 cycles. During this copy, and during the
+clear that takes 78 cycles after the device reset ends, a SNAPSHOT write or
+a read of the counter page waits. A SNAPSHOT write held over a copy is
+therefore carried out 80 cycles after the previous one, and a read just
+after a SNAPSHOT write is acknowledged about 80 cycles after it. Host
+accesses wait for the acknowledgement up to the bus timeout of the host
+bridge, 4,096 ``clk_eng`` cycles.
 
 .. list-table:: Counter index
    :header-rows: 1

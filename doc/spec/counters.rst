@@ -89,12 +89,36 @@ is not counted. The condition uses only flops of the reorder buffer.
 Counter block
 ~~~~~~~~~~~~~
 
-The block runs on ``clk`` and is reset by ``cfg_rst_n`` only. Each counter
-adds its strobe in every cycle, so an event counts at the second edge after
-its cycle, and a snapshot copied at edge ``E`` holds the events of every
-cycle that ended at edge ``E - 2`` or earlier. The cycle count is one 64-bit
-counter of ``cycle_strobe``, so ``CYCLE`` follows the same rule. Indices 3
-to 15 and 92 to 127 have no counter and read as zero.
+The block runs on ``clk`` and is reset by ``cfg_rst_n`` only. It holds the
+cycle count (64 bits) and the engine reset count (32 bits) in flip-flops,
+and the 76 event counts (indices 16 to 91) in two SRAMs of the
+``sram_1r1w_512x36`` wrapper: the live counts and the snapshot counts, at
+the address of the counter index. Indices 3 to 15 and 92 to 127 have no
+counter and read as zero.
+
+Each event has a 7-bit accumulator that adds its strobe in every cycle. A
+one-hot turn goes round the 76 events, one step at every edge except a
+snapshot edge. The edge at which an event has its turn (the flush edge
+``F``) registers its accumulator for the flush and restarts the
+accumulator from the strobe at ``F``, and the live SRAM registers the read
+of its count. At ``F + 1`` the count read and the accumulator are
+registered, and at ``F + 2`` the sum is written back to the live SRAM. The
+next read of the same count comes a whole turn later, 76 or more edges
+after ``F``. The turn comes round at least every 77 edges, so an
+accumulator holds at most 77 strobes and never wraps. A simulation check in
+the RTL fails on a strobe into a full accumulator.
+
+The value of a counter at an edge is its live count, plus any flush in
+flight, plus its accumulator: the same value as a 32-bit counter that adds
+its strobe at every edge. An event therefore counts at the second edge
+after its cycle, and a snapshot copied at edge ``E`` holds the events of
+every cycle that ended at edge ``E - 2`` or earlier. ``CYCLE`` and
+``ENGINE_RESETS`` follow the same rule.
+
+After the device reset the first round of the turn writes zero plus the
+accumulator under every live count and zero under every snapshot count, so
+the SRAMs need no reset. This clear round ends 78 cycles after the first
+edge that finds ``cfg_rst_n`` high.
 
 The engine reset clears ``engine_started`` and ``release_strobe``.
 ``release_strobe`` loads ``!engine_started``, so it is high for one cycle
@@ -115,78 +139,78 @@ Snapshot and read path
 ``engine_regs`` decodes the SNAPSHOT write like a descriptor write and
 qualifies it with ``bus_phase``, so ``snapshot_write`` is high in the
 ``clk_eng`` cycle that ends at the divided edge of the access. At that edge
-every counter is loaded into its snapshot register. The snapshot registers
-change only at divided edges, so the read path from them to ``bus_rdata``
-is a normal path of the divided register clock.
+every accumulator moves into its snapshot part and sets its pending flag,
+the accumulator restarts from the strobe of that edge, and the cycle and
+engine reset counts are copied into their snapshot flops. The turn does not
+step at a snapshot edge. The values of the snapshot are therefore fixed at
+that one edge, as the issue of a copy in one cycle requires, and the copy
+into the snapshot SRAM follows: when a pending event has its turn, the
+flush adds the snapshot part to the count read, writes that sum to the
+snapshot SRAM, and writes it with the accumulator to the live SRAM.
+
+``busy`` is high during the clear round and from the snapshot edge until
+the last pending event has been written, 78 edges after the snapshot edge.
+While it is high, ``engine_regs`` does not carry out a SNAPSHOT write or a
+read of the counter page: the access waits, as it waits during the engine
+reset, and the requester keeps ``bus_req`` high. A SNAPSHOT write held over
+the copy is carried out 80 cycles after the previous snapshot edge, at the
+first divided edge after ``busy`` falls. A simulation check in the RTL fails
+on a snapshot while ``busy`` is high.
+
+The snapshot SRAM registers ``bus_addr[8:2]`` as its read address in every
+cycle with ``busy`` low, and the block raises ``read_valid`` while the
+registered index equals the present one and no copy is going round. A read
+of the counter page is carried out only at a divided edge with
+``read_valid`` high, so it takes at most one divided cycle more than a
+register read when the address has just been raised. The read data pass
+from the SRAM through a select of the cycle, engine reset and SRAM words to
+``bus_rdata``, a path of one ``clk_eng`` cycle.
 
 ``bus_addr`` is 10 bits wide. Bit 9 selects the counter page, and bits 8:2
-are the counter index, which ``event_counters`` uses to select a snapshot
-(128 entries, 79 of them registers and the rest zero). Below ``0x200``,
-bits 8:6 select a page of 16 registers as before, so the descriptors stay at
-``0x40`` and ``0x80`` to ``0x1FC`` read as zero. The host bridge decodes the
-engine at ``0x0000`` to ``0x03FF``.
+are the counter index. Below ``0x200``, bits 8:6 select a page of 16
+registers as before, so the descriptors stay at ``0x40`` and ``0x80`` to
+``0x1FC`` read as zero. The host bridge decodes the engine at ``0x0000`` to
+``0x03FF``.
 
 Cost
 ~~~~
 
-The block holds 79 counters of 32 bits (the cycle count as two) and as many
-snapshot registers, 5,056 flip-flops, and three flops of its own strobes.
-The units hold the other 76 strobe flops. A counter is a carry chain of 16
-``CCU2C`` cells, and the snapshot load is a clock enable. Synthesis runs
-without wide LUTs, so the read select is built from the ``mux16`` and
-``mux8`` wrappers, which place the slice multiplexers by hand. It selects
-among the 16 indices of a group first and then among the groups, which
-takes the block's 1,477 ``LUT4``. With the select left to synthesis the
-block took 2,171.
+The block holds 76 accumulators of 7 bits and their 76 snapshot parts, 76
+pending flags, the one-hot turn of 76 flops, the flush pipeline, the cycle
+and engine reset counts with their snapshots (192 flip-flops), and three
+strobe flops of its own. The units hold the other 76 strobe flops. An
+accumulator is a carry chain of four ``CCU2C`` cells, the snapshot part is a
+clock enable, and the turn select is built from the ``mux16`` wrapper.
 
 .. list-table:: Synthesis of ``event_counters`` alone (``synth_ecp5 -nowidelut``)
    :header-rows: 1
 
    * - Cell
-     - Count
-     - LUTs
+     - With the counts in flip-flops
+     - With the counts in block RAM
    * - ``CCU2C``
      - 1,264
-     - 2,528
+     - 391
    * - ``LUT4``
      - 1,477
-     - 1,477
+     - 948
    * - ``PFUMX``, ``L6MUX21``
      - 704, 512
-     -
+     - 300, 225
    * - ``TRELLIS_FF``
      - 5,059
-     -
-
-.. list-table:: Whole image against release 2.0 (``make synth``, ``make pack``)
-   :header-rows: 1
-
-   * - Figure
-     - Release 2.0
-     - With the counters
-     - Change
-   * - LUTs (``CCU2C`` as two)
-     - 60,106
-     - 64,215
-     - +4,109
-   * - flip-flops
-     - 46,577
-     - 51,713
-     - +5,136
-   * - block RAMs
-     - 183
-     - 183
+     - 1,501
+   * - ``PDPW16KD``
      - 0
-   * - packed logic cells (``TRELLIS_COMB`` of 83,640)
-     - 61,328 (73.3 %)
-     - 65,749 (78.6 %)
-     - +4,421
+     - 2
 
-The plan allowed about 4,200 LUTs and 5,000 flip-flops. The flip-flops are
-136 over, because every one of the 79 counters needs its own snapshot and
-the strobes add 79 flops. The LUT change includes a spread of about 100 in
-units whose RTL did not change, because the mapping varies from run to run.
-The image has not been placed and routed with the counters.
+Counting each ``CCU2C`` as two LUTs, the block takes 1,730 LUTs against
+4,005 with the counts in flip-flops. The first form of the block, with 79
+counters of 32 bits and as many snapshot registers, placed at a wirelength
+16 to 23 % above release 2.0 and did not route within the flow's limit on
+any seed (``runs/bench_kit_pnr.md``); the form above replaced it.
+
+WHOLE_IMAGE_TABLE
 
 Timing
 ~~~~~~

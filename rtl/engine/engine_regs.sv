@@ -20,11 +20,14 @@ module engine_regs
   output logic [3:0]        descriptor_index,
   output logic [19:0]       descriptor_fields,  // base, size, key length, type
   output logic              snapshot_write,     // copy the event counters at this clk edge
+  input  logic              count_busy,         // a counter copy is going round
   output logic [6:0]        count_index,
-  input  logic [31:0]       count_value         // snapshot of event counter count_index
+  input  logic              count_valid,        // count_value is the snapshot of count_index
+  input  logic [31:0]       count_value
 );
 
-  localparam logic [31:0] ENGINE_ID = 32'h4D41_5045;
+  localparam logic [31:0] ENGINE_ID    = 32'h4D41_5045;
+  localparam logic [3:0]  REG_SNAPSHOT = 4'h4;
 
   logic div_clk, div_enable;
 
@@ -93,9 +96,14 @@ module engine_regs
   // The read data is zero whenever bus_ack is low, because the host bridge
   // ORs the read data of every slave.
   logic running;   // first divided cycle after reset has passed
-  logic access;
+  logic access, count_wait;
 
-  assign access = running && bus_req && !bus_ack;
+  // A counter read waits until the counter block presents the snapshot of its index, and a SNAPSHOT write
+  // until the previous copy has gone round.
+  assign count_wait = bus_write ? !count_page && register_page == 3'd0 && register_index == REG_SNAPSHOT
+                                  && count_busy
+                                : count_page && !count_valid;
+  assign access     = running && bus_req && !bus_ack && !count_wait;
 
   always_ff @(posedge div_clk or negedge rst_n)
     if (!rst_n) begin
@@ -133,8 +141,6 @@ module engine_regs
 
   // SNAPSHOT
   // Qualified with bus_phase like the descriptor write, so the counters are copied at the divided edge
-  localparam logic [3:0] REG_SNAPSHOT = 4'h4;
-
   assign snapshot_write = bus_phase && access && bus_write && !count_page && register_page == 3'd0
                           && register_index == REG_SNAPSHOT;
 

@@ -115,6 +115,7 @@ module map_engine
   logic        snapshot_write;
   logic [6:0]  count_index;
   logic [31:0] count_value;
+  logic        count_busy, count_valid;
 
   engine_regs registers (
     .clk               (clk),
@@ -133,7 +134,9 @@ module map_engine
     .descriptor_index  (descriptor_index),
     .descriptor_fields (descriptor_fields),
     .snapshot_write    (snapshot_write),
+    .count_busy        (count_busy),
     .count_index       (count_index),
+    .count_valid       (count_valid),
     .count_value       (count_value)
   );
 
@@ -357,7 +360,9 @@ module map_engine
     .walks         ({bank_walks[4], bank_walks[0]}),
     .node_reads    ({bank_node_reads[4], bank_node_reads[0]}),
     .snapshot      (snapshot_write),
+    .busy          (count_busy),
     .read_index    (count_index),
+    .read_valid    (count_valid),
     .read_count    (count_value)
   );
 

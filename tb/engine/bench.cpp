@@ -571,7 +571,7 @@ uint32_t Bench::bus_read(uint16_t address) {
   top->bus_addr = decltype(top->bus_addr)(address);
   top->bus_wdata = 0;
   bus_done_ = false;
-  for (unsigned i = 0; i < 64 && !bus_done_ && !failed(); i++) step();
+  for (unsigned i = 0; i < 256 && !bus_done_ && !failed(); i++) step();
   top->bus_req = 0;
   if (!bus_done_) fail("register read of " + std::to_string(address) + " not acknowledged");
   run(2);
@@ -584,7 +584,7 @@ void Bench::bus_write(uint16_t address, uint32_t data) {
   top->bus_addr = decltype(top->bus_addr)(address);
   top->bus_wdata = data;
   bus_done_ = false;
-  for (unsigned i = 0; i < 64 && !bus_done_ && !failed(); i++) step();
+  for (unsigned i = 0; i < 256 && !bus_done_ && !failed(); i++) step();
   top->bus_req = 0;
   top->bus_write = 0;
   if (!bus_done_) fail("register write of " + std::to_string(address) + " not acknowledged");

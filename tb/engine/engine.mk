@@ -74,7 +74,9 @@ engine-equiv: $(ENGINE_ASIC_BIN) $(ENGINE_FPGA_BIN)
 
 # PLANTED COUNTER FAULTS
 # A copy of the counter block takes its fault from a plusarg: one counter adds its strobe twice, every snapshot
-# copies its counter one edge early, or PORT_WAITING[2] counts while the engine reset is asserted. The copy can
+# takes the events of its own edge, PORT_WAITING[2] counts while the engine reset is asserted, the turn steps
+# only every fourth cycle (the strobes-between-turns check must stop the run), or busy stays low so that a
+# snapshot is taken while a copy goes round (the snapshot check must stop the run). The copy can
 # also start CYCLE near 2^32 at the device reset, which carries into CYCLE_HIGH within a run. The copy is made at build time and must show every planted line, so it
 # cannot fall behind the RTL unnoticed. The runs must fail, the unplanted run of the copy must pass.
 ENGINE_PLANT_BIN := $(ENGINE_TB)/plant/Vmap_engine
@@ -83,7 +85,7 @@ ENGINE_PLANT_COPY := $(ENGINE_TB)/plant/event_counters.sv
 $(ENGINE_PLANT_COPY): rtl/engine/event_counters.sv tb/engine/plant_counters.sed
 	@mkdir -p $(@D)
 	sed -f tb/engine/plant_counters.sed $< > $@
-	@test $$(grep -c 'plant_twice\|plant_early\|plant_reset\|cycle_start' $@) -eq 12 || \
+	@test $$(grep -c 'plant_twice\|plant_early\|plant_reset\|cycle_start\|plant_stall\|plant_no_wait' $@) -eq 18 || \
 	  { echo "FAIL engine-counter-plants: plant_counters.sed no longer matches event_counters.sv"; rm -f $@; exit 1; }
 
 $(ENGINE_PLANT_BIN): $(ENGINE_TB_DEPENDS) $(ENGINE_PLANT_COPY)
@@ -95,6 +97,8 @@ ENGINE_PLANTS := "$(ENGINE_PLANT_BIN) counter_snapshots 21 20000 +plant_twice=60
 	"$(ENGINE_PLANT_BIN) counter_reset 22 6000 +plant_twice=33" \
 	"$(ENGINE_PLANT_BIN) counter_reset 22 6000 +plant_reset" \
 	"$(ENGINE_PLANT_BIN) counter_device_reset 23 8000 +plant_twice=81" \
+	"$(ENGINE_PLANT_BIN) counter_snapshots 21 20000 +plant_stall" \
+	"$(ENGINE_PLANT_BIN) counter_snapshots 21 20000 +plant_no_wait" \
 	"$(ENGINE_ASIC_BIN) counter_snapshots 21 20000 --plant-count 60"
 
 engine-counter-plants: $(ENGINE_ASIC_BIN) $(ENGINE_PLANT_BIN)

@@ -157,7 +157,7 @@ void CounterMonitor::sample() {
     std::memcpy(candidate_counts_, counts_, sizeof counts_);
     candidate_cycles_ = cycles_;
     candidate_cycle_ = bench_.cycle;
-    candidate_burst_ = int64_t(bench_.cycle) - last_snapshot_edge_ == 4;
+    candidate_burst_ = int64_t(bench_.cycle) - last_snapshot_edge_ <= kSnapshotSpacing;
     for (unsigned i = 0; i < kCounters; i++) {
       candidate_edge_[i] = added_[i];
       candidate_late_[i] = rst_n && strobe_[i];
@@ -204,7 +204,7 @@ void CounterMonitor::snapshot_burst(unsigned count) {
   top->bus_write = 1;
   top->bus_addr = decltype(top->bus_addr)(kRegSnapshot);
   top->bus_wdata = 1;
-  for (unsigned i = 0; i < 16 * count && snapshots - start < count && !bench_.failed(); i++) bench_.step();
+  for (unsigned i = 0; i < 128 * count && snapshots - start < count && !bench_.failed(); i++) bench_.step();
   top->bus_req = 0;
   top->bus_write = 0;
   if (snapshots - start != count)

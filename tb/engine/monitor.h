@@ -23,6 +23,9 @@ constexpr unsigned kCountWalks = 88;
 constexpr unsigned kCountNodeReads = 90;
 constexpr unsigned kWalkers = 2;
 constexpr uint16_t kRegSnapshot = 0x10;
+// A SNAPSHOT write held over a copy is carried out at most this many cycles after the previous snapshot edge
+// (register page, Event counters).
+constexpr int64_t kSnapshotSpacing = 80;
 constexpr uint16_t kRegCount = 0x200;
 
 bool counter_listed(unsigned index);

@@ -1430,7 +1430,7 @@ bool test_counter_reset(TestContext& t) {
   bench.on_release = [&]() {
     if (held_write) {
       uint64_t before = monitor.snapshots;
-      for (unsigned i = 0; i < 64 && monitor.snapshots == before && !bench.failed(); i++) bench.step();
+      for (unsigned i = 0; i < 256 && monitor.snapshots == before && !bench.failed(); i++) bench.step();
       bench.top->bus_req = 0;
       bench.top->bus_write = 0;
       if (monitor.snapshots == before) bench.fail("SNAPSHOT write held over the engine reset not carried out");
