@@ -210,7 +210,37 @@ counters of 32 bits and as many snapshot registers, placed at a wirelength
 16 to 23 % above release 2.0 and did not route within the flow's limit on
 any seed (``runs/bench_kit_pnr.md``); the form above replaced it.
 
-WHOLE_IMAGE_TABLE
+.. list-table:: Whole image against release 2.0 (``make synth`` at d2a8bc2; packed cells from the placement log of seed 4)
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Bench kit, counts in flip-flops (55413e8)
+     - Bench kit, counts in block RAM (d2a8bc2)
+   * - LUTs (``CCU2C`` as two)
+     - 60,106
+     - 66,754
+     - 64,443
+   * - flip-flops
+     - 46,577
+     - 52,999
+     - 49,441
+   * - block RAMs
+     - 183
+     - 183
+     - 185
+   * - packed logic cells (``TRELLIS_COMB`` of 83,640)
+     - 61,328 (73.3 %)
+     - 68,344 (81.7 %)
+     - 66,057 (79.0 %)
+
+The plan allowed the counters about 4,200 LUTs and 5,000 flip-flops. The
+block in block RAM takes 1,730 LUTs, 1,501 flip-flops and two block RAMs,
+and the units' strobes 76 flip-flops. The rest of the growth over release
+2.0 is the other parts of the bench kit (marker records, frame number
+source and identification, management master, build identification). The
+LUT counts vary by about 100 from run to run in units whose RTL did not
+change, because the mapping varies.
 
 Timing
 ~~~~~~
