@@ -39,7 +39,7 @@ ENGINE_CI_RUNS := regs/1/300 hash_vectors/1/0 uniform/1/200000 hotkey/2/200000 a
 	badcall/5/50000 mixed/6/100000 mixed/16/100000 r1_latency/1/0 r6_forward/1/8 contention_codes/1/50000 \
 	r7_write_lookup/1/100 r3_reuse/1/20 bucket_full/1/0 descriptor_copies/1/0 reset/7/30000 rate_uniform/1/100000 \
 	rate_hotkey/1/100000 packet_priority/1/20000 port_wait/1/20000 reader_wait/1/200 counter_snapshots/21/60000 \
-	counter_reset/22/6000 counter_device_reset/23/8000 $(MURPHI_REPLAYS)
+	counter_reset/22/6000 counter_device_reset/23/8000 counter_corners/31/20000 $(MURPHI_REPLAYS)
 
 engine-test: $(ENGINE_ASIC_BIN)
 	@status=0; \

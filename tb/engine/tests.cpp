@@ -10,6 +10,10 @@
 #include <sstream>
 
 #include "Vmap_engine.h"
+#include "Vmap_engine___024root.h"
+#if __has_include("Vmap_engine_sram_1r1w_512x36.h")
+#include "Vmap_engine_sram_1r1w_512x36.h"
+#endif
 #include "bench.h"
 #include "monitor.h"
 
@@ -1792,6 +1796,228 @@ bool test_rate(TestContext& t, bool hot) {
 }
 
 // MURPHI REPLAY
+// COUNTER CORNERS
+// The live count words, in the behavioural wrapper or in the block RAM model of the FPGA build. A build that has
+// neither cannot run the wrap part and fails it.
+template <typename Root>
+auto live_counts(Root* root, int) -> decltype(&root->map_engine__DOT__counters__DOT__live_counts__DOT__memory) {
+  return &root->map_engine__DOT__counters__DOT__live_counts__DOT__memory;
+}
+template <typename Root>
+auto live_counts(Root* root, long)
+    -> decltype(&root->__PVT__map_engine__DOT__counters__DOT__live_counts->__PVT__ebr__DOT__memory) {
+  return &root->__PVT__map_engine__DOT__counters__DOT__live_counts->__PVT__ebr__DOT__memory;
+}
+template <typename Root>
+std::nullptr_t live_counts(Root*, ...) {
+  return nullptr;
+}
+
+bool copy_going_round(Vmap_engine___024root* root) {
+  const auto& pending = root->map_engine__DOT__counters__DOT__pending;
+  return root->map_engine__DOT__counters__DOT__clearing || pending[0] || pending[1] || pending[2] ||
+         root->map_engine__DOT__counters__DOT__s1_copy || root->map_engine__DOT__counters__DOT__s2_copy;
+}
+
+// Cycles from raising bus_req to the acknowledge of a counter access.
+uint64_t timed_read(Bench& bench, unsigned index, uint32_t& value) {
+  uint64_t start = bench.cycle;
+  value = bench.bus_read(uint16_t(kRegCount + 4 * index));
+  return bench.cycle - 2 - start;
+}
+
+// Cases the traffic runs do not reach: accesses inside the clear round, an engine reset and a device reset that
+// land inside a copy, a count carried past 2^32 in the SRAM, and an accumulator that wraps between the snapshot
+// edge and the flush of its event.
+bool test_counter_corners(TestContext& t) {
+  Bench& bench = t.bench;
+  CounterMonitor& monitor = *t.monitor;
+  Vmap_engine___024root* root = bench.top->rootp;
+  uint64_t worst_wait = 0, split_wraps = 0, copies = 0;
+  auto observe = bench.on_sample;
+  bench.on_sample = [&]() {
+    observe();
+    if (root->map_engine__DOT__counters__DOT__s2_copy && !root->map_engine__DOT__counters__DOT__clearing) {
+      copies++;
+      split_wraps += root->map_engine__DOT__counters__DOT__s2_live_wrap != root->map_engine__DOT__counters__DOT__s2_snap_wrap;
+    }
+  };
+
+  // CLEAR ROUND
+  // No call has been made since power-up, so the device reset needs no scoreboard flush. Port 2 offers from
+  // inside the reset, so PORT_WAITING[2] counts during the clear round and must reach the live SRAM.
+  bench.top->cfg_rst_n = 0;
+  bench.top->rst_n = 0;
+  bench.top->eval();
+  bench.queue(2, make_call(mapmodel::LOOKUP, kMapHash, index_key(7)));
+  bench.ports[2].offer_probability = 1.0;
+  bench.run(3 + bench.below(8));
+  bench.top->cfg_rst_n = 1;
+  bench.top->rst_n = 1;
+  uint64_t release = bench.cycle;
+  uint32_t value = 0;
+  uint64_t wait = timed_read(bench, kCountPortWaiting + 2, value);
+  worst_wait = std::max(worst_wait, wait);
+  if (!bench.failed() && (wait < 78 || value != 0))
+    bench.fail("read in the clear round acknowledged after " + std::to_string(wait) + " cycles with " +
+               std::to_string(value));
+  bench.top->cfg_rst_n = 0;
+  bench.top->rst_n = 0;
+  bench.top->eval();
+  bench.run(3 + bench.below(8));
+  bench.top->cfg_rst_n = 1;
+  bench.top->rst_n = 1;
+  release = bench.cycle;
+  monitor.snapshot();
+  uint64_t snapshot_wait = monitor.snapshot_cycle - release;
+  if (!bench.failed() && snapshot_wait < 78)
+    bench.fail("SNAPSHOT in the clear round carried out " + std::to_string(snapshot_wait) + " cycles after release");
+  monitor.check("SNAPSHOT held over the clear round");
+  if (!bench.failed() && monitor.expected(kCountPortWaiting + 2) == 0)
+    bench.fail("PORT_WAITING[2] did not count during the clear round");
+  std::printf("CORNERS clear round: read waited %" PRIu64 " cycles, SNAPSHOT carried out %" PRIu64
+              " cycles after release, PORT_WAITING[2] %u\n", wait, snapshot_wait,
+              monitor.expected(kCountPortWaiting + 2));
+  bench.wait_ready(mapmodel::BANK_WORDS);
+  bench.drain(20000);
+
+  // RESETS INSIDE A COPY
+  standard_maps(bench);
+  auto crowds = crowded_buckets(bench);
+  Tries tries;
+  if (!build_tries(bench, tries, 20)) return false;
+  bench.set_offer_probability(0.8);
+  bench.set_ready_probability(0.7);
+  int focus = -1;
+  bench.source = counter_source(bench, tries, crowds, focus);
+  for (unsigned r = 0; r < 6 && !bench.failed(); r++) {
+    bench.run(300 + bench.below(unsigned(t.length / 8)));
+    monitor.snapshot();
+    bench.run(bench.below(70));
+    uint64_t inside = bench.cycle - monitor.snapshot_cycle;
+    if (!copy_going_round(root)) bench.fail("the engine reset missed the copy");
+    if (!bench.engine_reset(1 + bench.below(20))) break;
+    monitor.check("engine reset " + std::to_string(inside) + " cycles into the copy");
+  }
+  for (unsigned r = 0; r < 2 && !bench.failed(); r++) {
+    bench.run(300 + bench.below(unsigned(t.length / 8)));
+    monitor.snapshot();
+    bench.run(bench.below(70));
+    if (!copy_going_round(root)) bench.fail("the device reset missed the copy");
+    if (!bench.device_reset(1 + bench.below(20))) break;
+    monitor.check("device reset inside the copy");
+    bench.drain(60000);
+    standard_maps(bench);
+    bench.set_ready_probability(0.7);
+    bench.source = counter_source(bench, tries, crowds, focus);
+    bench.run(300 + bench.below(unsigned(t.length / 8)));
+    monitor.snapshot();
+    monitor.check("first snapshot after a device reset inside a copy");
+  }
+
+  // BACK-TO-BACK WAITS
+  for (unsigned r = 0; r < 4 && !bench.failed(); r++) {
+    bench.run(100 + bench.below(400));
+    monitor.snapshot();
+    worst_wait = std::max(worst_wait, timed_read(bench, kCountPortAccepted + bench.below(76), value));
+    uint64_t start = bench.cycle;
+    monitor.snapshot();
+    worst_wait = std::max(worst_wait, bench.cycle - 2 - start);
+    monitor.check("after a read and a SNAPSHOT inside a copy");
+  }
+
+  // ADDRESS RAISED OR CHANGED
+  // A counter read with a new address against an ID read raised in the same phase. Then a read whose address
+  // changes in the cycle before the divided edge that would carry it out must return the new index.
+  bench.drain(60000);
+  monitor.snapshot();
+  bench.run(80);
+  unsigned first_edge = 0, second_edge = 0, changed = 0;
+  for (unsigned r = 0; r < 32 && !bench.failed(); r++) {
+    bool phase = r % 2;
+    while (bool(bench.top->bus_phase) != phase) bench.step();
+    uint64_t start = bench.cycle;
+    bench.bus_read(0);
+    uint64_t plain = bench.cycle - start;
+    while (bool(bench.top->bus_phase) != phase) bench.step();
+    unsigned index = 16 + bench.below(76);
+    start = bench.cycle;
+    uint32_t read = bench.bus_read(uint16_t(kRegCount + 4 * index));
+    uint64_t counted = bench.cycle - start;
+    if (read != monitor.expected(index)) bench.fail("read of " + counter_name(index) + " with a new address");
+    if (counted == plain) first_edge++;
+    else if (counted == plain + 2) second_edge++;
+    else bench.fail("counter read took " + std::to_string(counted) + " cycles against " + std::to_string(plain));
+
+    unsigned from = 16 + bench.below(76), to = 16 + (from - 16 + 1 + bench.below(75)) % 76;
+    bench.top->bus_req = 1;
+    bench.top->bus_write = 0;
+    bench.top->bus_addr = uint16_t(kRegCount + 4 * from);
+    for (unsigned i = 0; i < 8 && !(bench.top->bus_phase && root->map_engine__DOT__counters__DOT__read_index_q == from); i++)
+      bench.step();
+    if (bench.top->bus_ack || !bench.top->bus_phase) bench.fail("read of " + counter_name(from) + " not held at its edge");
+    bench.top->bus_addr = uint16_t(kRegCount + 4 * to);
+    for (unsigned i = 0; i < 16 && !bench.top->bus_ack; i++) bench.step();
+    read = bench.top->bus_rdata;
+    if (!bench.top->bus_ack) bench.fail("changed read not acknowledged");
+    bench.top->bus_req = 0;
+    bench.run(4);
+    if (!bench.failed() && read != monitor.expected(to))
+      bench.fail("read changed from " + counter_name(from) + " to " + counter_name(to) + " returned " +
+                 std::to_string(read) + ", expected " + std::to_string(monitor.expected(to)));
+    changed++;
+  }
+  std::printf("CORNERS counter reads with a new address at the first divided edge %u, at the second %u, "
+              "%u changed before their edge\n", first_edge, second_edge, changed);
+
+  // COUNT WRAP
+  // Every event count but one is moved to within 128 of 2^32 by setting its upper bits, away from its flush.
+  bench.drain(60000);
+  monitor.snapshot();
+  monitor.check("before the wrap");
+  auto memory = live_counts(root, 0);
+  uint64_t offset[kCounters] = {};
+  if constexpr (std::is_same_v<decltype(memory), std::nullptr_t>) {
+    bench.fail("the live count SRAM cannot be reached in this build");
+  } else {
+    for (unsigned poked = 0; poked < 75 && !bench.failed();) {
+      if (copy_going_round(root)) bench.fail("a copy is going round before the wrap");
+      unsigned busy_one = root->map_engine__DOT__counters__DOT__s1_valid ? root->map_engine__DOT__counters__DOT__s1_index : 0;
+      unsigned busy_two = root->map_engine__DOT__counters__DOT__s2_valid ? root->map_engine__DOT__counters__DOT__s2_index : 0;
+      for (unsigned i = 16; i < 92; i++) {
+        if (i == busy_one || i == busy_two || offset[i] || i == 91) continue;
+        uint64_t word = (*memory)[i];
+        uint64_t upper = word >> 7 & 0x1FFFFFFu;
+        offset[i] = (0x1FFFFFFu - upper) << 7;
+        (*memory)[i] = (word & 0x7Fu) | uint64_t(0x1FFFFFFu) << 7;
+        poked++;
+      }
+      bench.step();
+    }
+    bench.source = counter_source(bench, tries, crowds, focus);
+    bench.run(t.length / 4);
+    monitor.snapshot();
+    unsigned wrapped = 0;
+    for (unsigned i = 16; i < 92 && !bench.failed(); i++) {
+      uint32_t read = bench.bus_read(uint16_t(kRegCount + 4 * i));
+      uint32_t expected = uint32_t(monitor.expected(i) + offset[i]);
+      if (read != expected)
+        bench.fail(counter_name(i) + " past 2^32: expected " + std::to_string(expected) + " read " +
+                   std::to_string(read));
+      if (offset[i] && read < 0x80000000u) wrapped++;
+    }
+    if (!bench.failed() && wrapped < 40) bench.fail("only " + std::to_string(wrapped) + " counts wrapped at 2^32");
+    std::printf("CORNERS %u counts carried past 2^32\n", wrapped);
+  }
+  bench.drain(60000);
+  if (!bench.failed() && split_wraps == 0)
+    bench.fail("no accumulator wrapped between a snapshot edge and its flush in " + std::to_string(copies) + " copies");
+  t.note = std::to_string(monitor.snapshots) + " snapshots, " + std::to_string(split_wraps) + " of " +
+           std::to_string(copies) + " copied words with the accumulator wrapped after the snapshot edge, worst wait " +
+           std::to_string(worst_wait) + " cycles";
+  return !bench.failed();
+}
+
 // A case of the bank pipeline model, a counterexample or random offers, replayed on bank 0. A port takes at most
 // one call every third cycle, so the calls rotate over the packet ports of groups 0 to 2, which reach the bank at
 // the same delay. The crossbar's round robin then keeps them in order behind a stalled bank. Cycles are counted
@@ -2024,6 +2250,7 @@ int main(int argc, char** argv) {
       {"counter_snapshots", test_counter_snapshots},
       {"counter_reset", test_counter_reset},
       {"counter_device_reset", test_counter_device_reset},
+      {"counter_corners", test_counter_corners},
   };
   // Every tests/cases/murphi_NAME.txt with a replay section runs as test murphi_NAME
   std::function<bool(TestContext&)> run;
