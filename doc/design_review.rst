@@ -1177,8 +1177,10 @@ cases that held are:
   hold. The constraints are unchanged since ``v2.0``, and the image packs
   134 I/O, as before.
 - Counters. The 76 strobes are 32 of the request ports, 24 of the banks, 16
-  of the result ports and 4 of the walkers. The block holds 79 counters with
-  their snapshots, 5,056 flip-flops. Every counter rises at most once a
+  of the result ports and 4 of the walkers. The block first held 79
+  counters with their snapshots in 5,056 flip-flops, and now holds the 76
+  event counts in two block RAMs beside 7-bit accumulators (1,501
+  flip-flops in all). Every counter rises at most once a
   cycle, so a difference is exact below 2^32 cycles (85.9 s). R13's case
   now reads a ``CYCLE`` difference of 500,000,000 (10 s) and an
   ``ENGINE_RESETS`` step of one.
@@ -1293,14 +1295,17 @@ cases that held are:
      - The counter block is on the device reset only, with a 64-bit cycle
        count and a count of engine resets. ``perf`` flags an interval of
        2^32 cycles or more and an interval with an engine reset. The block
-       costs 4,109 LUTs and 5,136 flip-flops in ``make synth`` against about
-       4,200 and 5,000 planned.
+       with its counts in block RAM costs 1,730 LUTs, 1,501 flip-flops and
+       two block RAMs synthesized alone, against about 4,200 LUTs and 5,000
+       flip-flops planned (4,005 and 5,059 in the first, flip-flop form).
      - Top-level ``event_counters`` (a snapshot across an engine pulse at
        minimum frames), and the engine testbench's counter monitor
        (``counter_snapshots``, ``counter_reset``, ``counter_device_reset``)
      - passes. ``event_counters`` passes at ``cb4b45f`` and ``4b8e98c``
        with 60 and 400 frames a port, and so do the three monitor runs at
-       ``cb4b45f``
+       ``cb4b45f``. With the counts in block RAM, ``make top-test`` (with
+       ``event_counters`` at 60 frames a port) and the three monitor runs
+       pass at ``d2a8bc2``
    * - K1
      - ``check`` reports a mismatch for every frame that a marker of its port
        cuts, and markers cut frames in the very cases of R9. The store and
@@ -1383,8 +1388,9 @@ cases that held are:
        placed and routed at 73.3 %, and nothing at this size has been.
      - minor
      - Place and route the merged image on the four seeds before the
-       release. The counters' shift-chain read path (about 1,477 LUT4 of
-       read select) is the first saving if the placement needs it.
+       release. Keep the event counts in block RAM (``d2a8bc2``), which
+       takes the image to 66,057 packed cells (79.0 %), and keep the
+       counter block in a region beside its block RAMs.
      - ``make synth``, ``make pack`` and ``make pnr-all`` on the merged
        image
      - open. ``make synth`` and ``make pack`` pass on the RTL of
@@ -1449,3 +1455,54 @@ cases that held are:
      - fixed. The model counts reads of words a later write aliased apart
        from words never written, and the server fails only on the first.
        All eight scenarios pass at ``2ffda4a``
+   * - K9
+     - The engine register page said that a counter read is carried out no
+       earlier than the second divided edge after its address is raised.
+       When the address is raised in a cycle with ``bus_phase`` low, the
+       block RAM has registered it before the next divided edge and the
+       read is carried out there. In ``counter_corners 31 20000``, 16 of 32
+       reads take the 6 cycles of an ID read and 16 take 8. The data is
+       right in both.
+     - note
+     - The page says "at the first or the second divided edge", as the
+       counter specification does.
+     - ``counter_corners`` prints the split
+     - fixed in the register page
+   * - K10
+     - The simulation check on the strobes between two turns of an event
+       cleared its count at the turn edge, but the strobe of that edge
+       enters the accumulator after the value taken for the flush, so it
+       belongs to the next step. A turn of 128 edges with a strobe at every
+       edge would lose 128 counts with no error. The turn is at most 77
+       edges, so only a broken turn can reach this.
+     - note
+     - The check starts the next step from the strobe of the turn edge.
+     - ``engine-counter-plants`` (``+plant_stall`` stops the run)
+     - fixed. Found by reading, not by a run
+   * - K11
+     - The counter specification kept a placeholder for the whole-image
+       table and the figure of 2,528 snapshot flops behind
+       ``snapshot_write``, and R13 and K4 still gave the figures of the
+       flip-flop form of the block.
+     - minor
+     - Bring them to the block RAM form (1,730 LUTs, 1,501 flip-flops and
+       two block RAMs alone).
+     - ``make docs``
+     - fixed
+   * - K12
+     - No counter run reached an access inside the 78-cycle clear round,
+       an engine or device reset inside a snapshot copy, a count past 2^32
+       in the block RAM, an accumulator that wraps between the snapshot
+       edge and its flush, a read whose address changes at its edge, or the
+       FPGA build's ``PDPW16KD`` model.
+     - note
+     - A directed engine test, ``counter_corners``, in the CI set on the
+       ASIC build and run on the FPGA build as well.
+     - ``counter_corners 31 20000`` (ASIC and FPGA builds)
+     - passes at ``582c3f8``. A read in the clear round waits 83 cycles and
+       reads 0, a SNAPSHOT held over the clear is carried out 78 cycles
+       after the release, 6 engine and 2 device resets 0 to 72 cycles into
+       a copy match, 55 of 75 counts moved near the 2^32 wrap match, 126 of
+       1,655 copied words wrapped after their edge, and 32 reads with a
+       changed address return the new index. The test fails on a dropped
+       upper carry and on a read select without the index compare

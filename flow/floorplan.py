@@ -181,9 +181,19 @@ REGIONS = {
     "ports_right": ((76, 2, 126, 50), r"packet\[[23]\]\."),
     "lanes": ((24, 40, 104, 80), r"engine\.lane\["),
 }
-WHOLE_IMAGE = {"sequencers", "trace", "bridge", "ports_left", "ports_right", "lanes"}
+WHOLE_IMAGE = {"sequencers", "trace", "bridge", "ports_left", "ports_right", "lanes", "counters"}
 if os.environ.get("FLOORPLAN_SHELL_REGIONS", "0") != "1":
     REGIONS = {}
+
+# COUNTER REGION
+# Left free, the event counter block spread over some 40 by 40 tiles under
+# the top edge, and the accumulator and snapshot part of each event, 14 wires,
+# ran across that spread to the turn select (about 24,000 of the block's
+# 29,000 tiles of placed wire on seed 4). In a box beside the register block
+# and its two block RAM sites on row 22 only the 76 strobes travel. On by
+# default; FLOORPLAN_COUNTER_REGION=0 leaves the block free.
+if os.environ.get("FLOORPLAN_COUNTER_REGION", "1") == "1":
+    REGIONS["counters"] = ((34, 4, 60, 24), r"engine\.counters\.")
 
 for region, box in boxes.items():
     ctx.createRectangularRegion(region, *box)

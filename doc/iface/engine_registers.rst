@@ -82,7 +82,7 @@ divided edge, and back-to-back accesses run at one every four cycles.
 Two accesses of the event counters wait longer (*Event counters*): a
 SNAPSHOT write and a read of the counter page are not carried out while a
 counter copy is going round, and a read of the counter page is carried out
-no earlier than the second divided edge after its address is raised. The
+at the first or the second divided edge after its address is raised. The
 requester keeps ``bus_req`` high until ``bus_ack``.
 
 Counters

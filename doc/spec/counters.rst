@@ -287,7 +287,10 @@ longest chain from a ``tail`` flop to ``follow_any`` is 10 cells deep
 without the strobes, and 9 (bank 0) or 10 (bank 1) with them, counting each
 ``LUT4`` and call-table read.
 
-The hash pipeline and the request crossbar are unchanged. The whole image
-with the counters has not been placed and routed, so the load of
-``snapshot_write`` (the clock enable of 2,528 snapshot flops) and the read
-select on the divided clock are not yet timed in place.
+The hash pipeline and the request crossbar are unchanged. The counter block
+alone (``make ooc-units OOC_UNITS=counters``, seeds 1 and 2, both forms)
+runs at 133.2 MHz. Its worst path, 7.40 to 7.51 ns, runs from a block RAM
+read to the flush register (5.42 ns of logic), and the ring form's output
+leg from the snapshot block RAM is 5.62 to 5.74 ns. The whole image with the
+counters in block RAM has been placed but not routed, so the strobes and the
+read path are not yet timed in place.

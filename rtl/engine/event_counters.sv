@@ -288,8 +288,10 @@ module event_counters (
 
   always @(posedge clk or negedge cfg_rst_n)
     for (int i = 0; i < NUM_EVENTS; i++)
-      if (!cfg_rst_n || (advance && turn[i])) begin
+      if (!cfg_rst_n) begin
         since_turn[i] <= 0;
+      end else if (advance && turn[i]) begin
+        since_turn[i] <= int'(events[i]);   // the strobe of the turn edge counts in the next step
       end else begin
         since_turn[i] <= since_turn[i] + int'(events[i]);
         if (since_turn[i] + int'(events[i]) >= (1 << ACC_BITS))
