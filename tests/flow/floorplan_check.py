@@ -14,6 +14,10 @@ GROUPS = [
     ("bridge", re.compile(r"packet\[(\d)\]\.port\.bridge\."), BRIDGES, 4),
 ]
 
+# The counter block's block RAMs are not fixed, but stay in its region (x0, y0, x1, y1)
+COUNTER_REGION = (34, 4, 60, 24)
+COUNTERS = re.compile(r"(?:engine\.)?counters\.")
+
 dump = json.load(open(sys.argv[1]))
 rows = {}
 for x, y, z in dump["sites"]:
@@ -23,7 +27,14 @@ for sites in rows.values():
 
 errors = []
 members = {}
+counter_rams = 0
 for name, location in dump["cells"].items():
+    if COUNTERS.match(name):
+        counter_rams += 1
+        x0, y0, x1, y1 = COUNTER_REGION
+        if not (x0 <= location[0] <= x1 and y0 <= location[1] <= y1):
+            errors.append(f"{name} placed at {tuple(location)}, outside the counter region {COUNTER_REGION}")
+        continue
     for kind, pattern, _, _ in GROUPS:
         match = pattern.match(name)
         if match:
@@ -44,6 +55,11 @@ for kind, _, plan, count in GROUPS:
                           f"planned row {row} sites {first} to {first + count - 1}")
         else:
             print(f"{kind} {index}: row {row}, sites {first} to {first + count - 1}")
+
+if counter_rams != 2:
+    errors.append(f"counter block: {counter_rams} block RAMs, expected 2")
+else:
+    print(f"counters: 2 block RAMs inside {COUNTER_REGION}")
 
 used = [tuple(location) for location in dump["cells"].values()]
 if len(set(used)) != len(used):

@@ -121,6 +121,9 @@ expect FAIL pin_budget_no_delay report pads_planted --only budgets --sdram-doc $
 yosys -q -p "read_slang --top floorplan_top $cases/floorplan_top.sv $ECP5_CELLS; synth_ecp5 -nowidelut -top floorplan_top -json $out/floorplan.json" || exit 1
 yosys -q -p "read_slang -DPLANT_BANK_RAMS --top floorplan_top $cases/floorplan_top.sv $ECP5_CELLS; synth_ecp5 -nowidelut -top floorplan_top -json $out/floorplan_extra.json" || exit 1
 sed 's/^LANE_PLAN = {0: (46, 25)/LANE_PLAN = {0: (46, 10)/' flow/floorplan.py > $out/floorplan_overlap.py
+sed 's/REGIONS\["counters"\] = ((34, 4, 60, 24)/REGIONS["counters"] = ((80, 60, 110, 80)/' flow/floorplan.py \
+  > $out/floorplan_counters_moved.py
+grep -q '(80, 60, 110, 80)' $out/floorplan_counters_moved.py || { echo "FAIL flow-test: counter region not found in flow/floorplan.py"; exit 1; }
 floorplan() {
   design=$1
   script=$2
@@ -145,5 +148,6 @@ expect PASS floorplan_sites floorplan floorplan flow/floorplan.py
 expect FAIL floorplan_unplanned floorplan floorplan none
 expect FAIL floorplan_extra_ram floorplan floorplan_extra flow/floorplan.py "bank 3 has 16 block RAMs"
 expect FAIL floorplan_overlap floorplan floorplan $out/floorplan_overlap.py "site .* is taken"
+expect FAIL floorplan_counters_moved floorplan floorplan $out/floorplan_counters_moved.py
 
 [ $failures = 0 ] && echo "PASS flow-test" || { echo "FAIL flow-test ($failures cases)"; exit 1; }

@@ -45,7 +45,11 @@ module fake_engine (
     ram_group #(.COUNT(2)) reorder (.clk, .address, .folded(lane_bits[l]));
   end
 
-  assign folded = ^{bank_bits, lane_bits};
+  logic counter_bits;
+
+  ram_group #(.COUNT(2)) counters (.clk, .address, .folded(counter_bits));
+
+  assign folded = ^{bank_bits, lane_bits, counter_bits};
 
 endmodule
 
