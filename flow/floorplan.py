@@ -190,9 +190,11 @@ if os.environ.get("FLOORPLAN_SHELL_REGIONS", "0") != "1":
 # the top edge, and the accumulator and snapshot part of each event, 14 wires,
 # ran across that spread to the turn select (about 24,000 of the block's
 # 29,000 tiles of placed wire on seed 4). In a box beside the register block
-# and its two block RAM sites on row 22 only the 76 strobes travel. On by
-# default; FLOORPLAN_COUNTER_REGION=0 leaves the block free.
-if os.environ.get("FLOORPLAN_COUNTER_REGION", "1") == "1":
+# and its two block RAM sites on row 22 only the 76 strobes travel. Off
+# unless FLOORPLAN_COUNTER_REGION=1, because with it the static placer's
+# strict legalisation of the whole image ran for more than 20 minutes
+# (runs/bench_kit_pnr.md).
+if os.environ.get("FLOORPLAN_COUNTER_REGION", "0") == "1":
     REGIONS["counters"] = ((34, 4, 60, 24), r"engine\.counters\.")
 
 for region, box in boxes.items():

@@ -144,10 +144,12 @@ floorplan() {
   fi
   python3 tests/flow/floorplan_check.py $out/$design.dump.json
 }
+export FLOORPLAN_COUNTER_REGION=1
 expect PASS floorplan_sites floorplan floorplan flow/floorplan.py
 expect FAIL floorplan_unplanned floorplan floorplan none
 expect FAIL floorplan_extra_ram floorplan floorplan_extra flow/floorplan.py "bank 3 has 16 block RAMs"
 expect FAIL floorplan_overlap floorplan floorplan $out/floorplan_overlap.py "site .* is taken"
 expect FAIL floorplan_counters_moved floorplan floorplan $out/floorplan_counters_moved.py
+unset FLOORPLAN_COUNTER_REGION
 
 [ $failures = 0 ] && echo "PASS flow-test" || { echo "FAIL flow-test ($failures cases)"; exit 1; }
