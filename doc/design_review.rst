@@ -1389,15 +1389,17 @@ cases that held are:
      - minor
      - Place and route the merged image on the four seeds before the
        release. Keep the event counts in block RAM (``d2a8bc2``), which
-       takes the image to 66,057 packed cells (79.0 %), and keep the
-       counter block in a region beside its block RAMs.
+       takes the image to 66,057 packed cells (79.0 %), and bring the
+       placed wire down further before the release.
      - ``make synth``, ``make pack`` and ``make pnr-all`` on the merged
        image
      - open. ``make synth`` and ``make pack`` pass on the RTL of
        ``cb4b45f``. ``make pnr-all`` at ``55413e8`` (the same RTL) placed
        every seed at 694,783 to 736,548 and routed none within the limit,
-       and without the counter block seed 4 places at 619,053
-       (``runs/bench_kit_pnr.md``)
+       and without the counter block seed 4 places at 619,053. With the
+       counts in block RAM the seeds place at 651,739 to 692,225, and
+       ``make pnr-all`` at ``9bfeb8a``, stopped about 5,500 s into routing,
+       had 38,000 to 59,000 arcs left (``runs/bench_kit_pnr.md``)
    * - K5
      - The trace pages say that the dropped counts of the markers of a run
        add up to ``DROP_COUNT``, and that an SDRAM reset does not clear

@@ -57,14 +57,15 @@ The test command for CI is `bash .ci/run`.
 The bench kit (marker records, frame number source and transmit
 identification, PHY management, build identification, event counters, and
 the bench program `mapbench` with its simulation server and guide) is on
-main, but release 3.0 is not cut. `make pnr-all` of the bench kit image
-(55413e8, whose RTL, constraints and flow settings are those of the head)
-routed too slowly on every seed to finish: the flow's limit of 14,400 s a
-seed ended all four with 45,000 to 101,000 arcs still to route, at a pace
-of a few thousand arcs an hour (`runs/bench_kit_pnr.md`).
-The image packs 68,344 logic cells of 83,640 (81.7 %) against 73.3 % at release 2.0, and without the event counter block
-it places seed 4 at 619,053 instead of 736,548, so that block is the first
-thing to rebuild. Release 2.0 remains the last release.
+main, but release 3.0 is not cut. The event counter block now keeps its
+76 counts in two block RAMs beside 7-bit accumulators (d2a8bc2): alone it
+takes 1,730 LUTs and 1,501 flip-flops instead of 4,005 and 5,059, and the
+image packs 66,057 logic cells of 83,640 (79.0 %, 73.3 % at release 2.0).
+It places at 651,739 to 692,225 on the four seeds (release 2.0 590,095 to
+606,007, 55413e8 694,783 to 736,548). `make pnr-all` at 9bfeb8a was stopped
+by hand about 5,500 s into routing with 38,000 (seed 4) and 55,000 to
+59,000 arcs left, faster than 55413e8 but too slow for seeds 2, 3 and 5 to
+finish within the limit (`runs/bench_kit_pnr.md`). Release 2.0 remains the last release.
 
 The runs of the bench kit, each in a clean clone with an empty `build/`:
 
@@ -79,8 +80,16 @@ The runs of the bench kit, each in a clean clone with an empty `build/`:
 | `make netlist-smoke` | ae0beae | pass, `BUILD_ID` 0xC2167545, 3 management frames |
 | `make host-e2e-long` | 2ffda4a | pass, 100,000 frames, 97,507 paired, 0 mismatches, 598 s |
 | `make pnr-all` | 55413e8 | FAIL: every seed stopped by the 14,400 s limit with 45,000 to 101,000 arcs left (`runs/bench_kit_pnr.md`) |
+| `bash .ci/run`, empty HOME | 9bfeb8a | 263 passed, 0 failed (counts in block RAM, `counter_corners`, counter region check) |
+| `make coverage` | cf00bcb (working tree) | 99.0 % of the lines (3,199 of 3,232); `event_counters` 101 of 101, `engine_regs` 42 of 42 |
+| `make engine-counter-plants` | d2a8bc2 | every planted counter fault fails, including a slow turn and a snapshot during a copy |
+| `make ooc-units OOC_UNITS=counters` | d2a8bc2 | 133.2 MHz alone, worst path 7.40 to 7.51 ns |
+| `make pnr-all` | 9bfeb8a | stopped by hand about 5,500 s into routing, 38,000 to 59,000 arcs left; no result |
 
-The commits after 55413e8 change no RTL, constraint or flow setting.
+The rows above 9bfeb8a's were run on the flip-flop form of the counter
+block and have not been repeated on the block RAM form: `engine-rates`,
+`engine-equiv`, `top-xcheck`, `top-full`, `netlist-smoke` and
+`host-e2e-long`.
 
 Release 2.0 is tag v2.0 (`runs/release_2.0.md`). It adds codes 9 to 15 to the bank ALUs and
 a bounded wait for every request port. `make full` ran at 90198ba in a
@@ -306,6 +315,19 @@ flip-flops and save 369 LUTs against the broadcast they replace
 (`runs/descriptor_copy.md`).
 
 ## Known issues
+
+- The bench kit image does not yet route within the flow's limit. With the
+  event counts in block RAM it places at 651,739 to 692,225 (release 2.0
+  590,095 to 606,007), and `make pnr-all` at 9bfeb8a, stopped about 5,500 s
+  into routing, still had 38,000 to 59,000 arcs left. The counter block's
+  accumulators spread over about 40 by 40 tiles and their 14 bits each run
+  to the turn select (about 24,000 of placed wire on seed 4); a region for
+  the block (`FLOORPLAN_COUNTER_REGION=1`) made the static placer's strict
+  legalisation run for more than 20 minutes and is off. The trace window and
+  host bridge nets also grew. Release 3.0 is not cut.
+- Event counter reads of the counter page and SNAPSHOT writes wait up to
+  80 cycles while a copy goes round (register page); the host bus timeout is
+  4,096 cycles.
 
 Each item is a missed target, a part not built, a check not run, or a
 weakness found by a test, a model or by reading. The reason is given with

@@ -134,3 +134,74 @@ Next:
 
 Not run: `flow/wire_usage.py` on a routed seed, and any place and route of a
 narrower counter block.
+
+## Counts in block RAM
+
+The counter block was rebuilt at d2a8bc2 with the 76 event counts in two
+block RAMs beside 7-bit accumulators (`doc/spec/counters.rst`). Alone it
+takes 1,730 LUTs, 1,501 flip-flops and two block RAMs against 4,005 and
+5,059, and the image synthesizes to 64,443 LUTs and 49,441 flip-flops and
+packs 66,057 logic cells (79.0 %). The netlist of d2a8bc2 was placed with
+the flow's options and `--no-route` on each seed, one core each, and seed 4
+of release 2.0 (`make synth` in a clone of 48bdf20) beside it:
+
+| Seed | Release 2.0 | 55413e8 (counts in flip-flops) | d2a8bc2 (counts in block RAM) | clk_eng estimate, d2a8bc2 |
+|---|---|---|---|---|
+| 4 | 597,075 (reproduced here) | 736,548 | 651,739 | 46.74 MHz |
+| 2 | 597,710 | 733,493 | 692,225 | 47.37 MHz |
+| 3 | 590,095 | 694,783 | 687,784 | 49.65 MHz |
+| 5 | 606,007 | 701,439 | 663,576 | 47.79 MHz |
+
+Seed 4 came down by 85,000 and seed 3 by only 7,000, so the placed wire is
+still 9 to 16 % over release 2.0. A half-perimeter sum by the unit that
+drives each net (a scratch script over the placed netlists written with
+`--write`, not committed; its totals equal the placer's figures) puts the
+largest rises of seed 4 in the counter block itself (29,254 over 3,018
+nets), the trace window (21,149 against 16,881), the host bridge's command
+executor (22,638 against 21,526) and the hash groups, while the request
+crossbar fell by 5,100:
+
+| Nets driven by | Release 2.0, seed 4 | d2a8bc2, seed 4 |
+|---|---|---|
+| `engine.request_switch` | 76,227 | 71,116 |
+| `engine.return_switch` | 64,993 | 63,490 |
+| `engine.counters` | | 29,254 |
+| `bridge.executor` | 21,526 | 22,638 |
+| `trace.window` | 16,881 | 21,149 |
+| all nets | 597,075 | 651,739 |
+
+Inside the counter block, 13,455 of its wire is the 532 accumulator bits
+and 10,252 the 608 bits of snapshot parts and pending flags, each running
+to the turn select across a spread of about 40 by 40 tiles (columns 18 to
+57, rows 3 to 43), while its two block RAMs sat at X53 and X58 of row 22.
+A region of 27 by 21 tiles around those sites for the block's cells
+(`FLOORPLAN_COUNTER_REGION=1`) was tried on seeds 4 and 2: the static
+placer's strict legalisation of the image had not finished after more than
+20 minutes, while the whole placement without it took 16 to 20 minutes, so
+the region is off by default and its wirelength is not known.
+
+## Place and route with the counts in block RAM
+
+`make pnr-all` ran in a clean clone of 9bfeb8a (counter region off) with an
+empty `build/` and an empty HOME, started at 13:11 UTC on 2026-12-23 beside
+CI, coverage and placement runs. It was stopped by hand at 15:00 UTC, about
+5,500 s into routing, before the session ended, so no seed has a result and
+none of the routed checks ran. Arcs still to route (thousands, from the
+router's progress lines):
+
+| Run | about 4,000 s | about 5,500 s |
+|---|---|---|
+| release 2.0, seed 4 | 35 | 30 (routed at 9,483 s) |
+| 55413e8, seed 4 / 2 / 3 / 5 | 199 / 131 / 75 / 74 | |
+| 9bfeb8a, seed 4 | 48.4 | 38.2 |
+| 9bfeb8a, seed 2 | 63.7 | 59.0 |
+| 9bfeb8a, seed 3 | 64.2 | 57.1 |
+| 9bfeb8a, seed 5 | 60.5 | 55.4 |
+
+Every seed routes faster than at 55413e8, and seed 4 is close to release
+2.0's pace, but seeds 2, 3 and 5 took off only 4,700 to 7,100 arcs in their
+last 1,500 s. At that pace they would not finish within the limit, and the
+release rule of four routed seeds would not be met. The placed wire has to
+come down further: the counter block's own spread (a region needs a faster
+legaliser or a chained read of the accumulators that keeps each link short),
+and the growth of the trace window and host bridge nets.
