@@ -3,8 +3,9 @@ Clock and reset plan
 
 The image has ten clocks. One PLL makes the four internal clocks from the
 25 MHz oscillator, and the five others arrive on their own pins from the PHYs
-and the USB bridge. Every clock has its own reset, asserted asynchronously
-and released by a ``reset_sync`` in its own domain, and every crossing
+and the USB bridge. Every clock has its own reset. The device reset asserts
+it asynchronously and a ``reset_sync`` in its own domain releases it, while a
+soft reset acts at a clock edge of the domain. Every crossing
 between domains is an async FIFO, a handshake or a two-flop synchronizer of a
 quasi-static signal. The receive logic of a packet port is the exception:
 its soft reset is synchronized again and acts at a receive clock edge.
@@ -239,9 +240,21 @@ Resets
 The button and the PLL lock together make the device reset. The button is
 released through a ``reset_sync`` on ``clk_osc``, and the device reset is
 that output ANDed with the PLL lock, so any lock loss resets every PLL
-domain. Each domain reset is then the device reset ANDed with its own
-soft-reset bit (and, for a receive side, with the clock-loss flag), brought
-through the domain's own ``reset_sync``.
+domain. The device reset (and, for a receive side, the clock-loss flag)
+reaches each domain through the domain's own ``reset_sync``. Each domain
+reset is a flop that this synchronizer clears asynchronously and that
+otherwise takes the inverse of the domain's soft-reset bit. The bit crosses
+to the domain through a ``sync_bit`` (``cdc_sdram_soft_reset``,
+``cdc_usb_soft_reset``, ``cdc_tx_soft_reset``,
+``rx_reset[p].cdc_soft_reset``), except the engine's, which is already on
+``clk_eng``. Every flop
+that a soft reset clears takes its reset synchronously, so the reset's
+assertion is an ordinary timed path. An asynchronous clear that a soft reset
+started would ripple through the unit flops in the same cycle, with no timing
+arc from a flop's reset to its output, into registers that the reset does
+not clear, such as the speed bridges' FIFO read pointers. Only the device
+reset, the button and a receive clock's loss act asynchronously, and only on
+the reset synchronizers and on flops that no soft reset reaches.
 
 .. list-table::
    :header-rows: 1
@@ -265,7 +278,7 @@ through the domain's own ``reset_sync``.
        clock
    * - ``eng_rst_n``
      - ``clk_eng``
-     - device reset, soft reset bit 0
+     - device reset, soft reset bit 0 (flop after ``cfg_reset``)
      - engine, sequencers and their request slices, host bridge engine side,
        trace store engine side
        (registers, window and its tap, port FIFO write sides), packet-port
@@ -295,15 +308,17 @@ through the domain's own ``reset_sync``.
 Note that ``cfg_rst_n`` and ``eng_rst_n`` share a clock but not a source.
 The engine reset leaves the map descriptors, the shell status registers and
 the speed bridge pointers alone, and the soft-reset pulse that asserts it
-lives in a block that it does not reset.
+lives in a block that it does not reset. The engine reset reaches its units
+two clock edges after the pulse (the ``eng_rst_n`` flop, then the unit's
+copy).
 
 The engine reset drives about 11,000 flops. Each unit on ``clk_eng``
 therefore takes its own registered copy (``reset_stage``): every bank, hash
 pipeline and reorder lane, both crossbars and the request ports inside the
 engine, and every sequencer (with its request slice), packet port, the host
-bridge, the trace store and the trace window tap outside it. A copy is
-asserted asynchronously with ``eng_rst_n`` and released one cycle after it,
-so every unit leaves reset in the same cycle. The copies keep the long reset
+bridge, the trace store and the trace window tap outside it. A copy is a
+flop that follows ``eng_rst_n`` one cycle later, so every unit enters and
+leaves reset in the same cycle. The copies keep the long reset
 net down to about 40 loads and let the placer put each copy beside its unit.
 In the netlist of d002551 the ``stable`` flop of ``eng_reset`` drives the 38
 copies and one LUT, and the copies drive 10,656 flop reset pins.

@@ -25,6 +25,15 @@ lint_off -rule UNUSEDPARAM -file "*rtl/shell/host_pkg.sv"
 lint_off -rule SYNCASYNCNET -file "*rtl/shell/reset_sync.sv" -match "*'top.*.stable'*"
 lint_off -rule SYNCASYNCNET -file "*rtl/shell/sync_bit.sv" -match "*'top.status.*cdc_reset_state__d'*"
 
+// The device reset and a receive clock's loss clear asynchronously the
+// logic that keeps its state through a soft reset. The synchronizers and the
+// FIFO handshakes on the same nets take them at a clock edge.
+lint_off -rule SYNCASYNCNET -file "*rtl/shell/packet_port.sv" -match "*_rst_n'*"
+lint_off -rule SYNCASYNCNET -file "*rtl/top.sv" -match "*'top.cfg_rst_n'*"
+lint_off -rule SYNCASYNCNET -file "*rtl/top.sv" -match "*'top.osc_rst_n'*"
+lint_off -rule SYNCASYNCNET -file "*rtl/top.sv" -match "*_device_rst_n'*"
+lint_off -rule SYNCASYNCNET -file "*rtl/top.sv" -match "*device_lost_rst_n'*"
+
 // The FIFO's storage style reaches Yosys only through an attribute.
 lint_off -rule UNUSEDPARAM -file "*rtl/shell/async_fifo.sv" -match "*'RAM_STYLE'*"
 

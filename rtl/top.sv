@@ -126,29 +126,76 @@ module top
     .sync_rst_n  (cfg_rst_n)
   );
 
-  reset_sync eng_reset (
-    .clk         (clk_eng),
-    .async_rst_n (device_rst_n && !soft_reset[DOMAIN_ENG]),
-    .sync_rst_n  (eng_rst_n)
-  );
+  // DOMAIN RESETS
+  // The device reset asserts each domain reset at once through the domain's
+  // reset_sync. A soft reset is taken in at a clock edge of its domain, and
+  // every flop that it clears is reset synchronously, so its assertion is a
+  // timed path like any other.
+`ifndef SYNTHESIS
+  initial begin
+    eng_rst_n   = 1'b0;
+    sdram_rst_n = 1'b0;
+    usb_rst_n   = 1'b0;
+    tx_rst_n    = 1'b0;
+  end
+`endif
+
+  always_ff @(posedge clk_eng or negedge cfg_rst_n)
+    if (!cfg_rst_n)
+      eng_rst_n <= 1'b0;
+    else
+      eng_rst_n <= !soft_reset[DOMAIN_ENG];
+
+  logic sdram_device_rst_n, sdram_soft_reset;
 
   reset_sync sdram_reset (
     .clk         (clk_sdram),
-    .async_rst_n (device_rst_n && !soft_reset[DOMAIN_SDRAM]),
-    .sync_rst_n  (sdram_rst_n)
+    .async_rst_n (device_rst_n),
+    .sync_rst_n  (sdram_device_rst_n)
   );
+
+  sync_bit #(.RESET_VALUE(1'b1)) cdc_sdram_soft_reset (
+    .clk(clk_sdram), .rst_n(sdram_device_rst_n), .d(soft_reset[DOMAIN_SDRAM]), .q(sdram_soft_reset));
+
+  always_ff @(posedge clk_sdram or negedge sdram_device_rst_n)
+    if (!sdram_device_rst_n)
+      sdram_rst_n <= 1'b0;
+    else
+      sdram_rst_n <= !sdram_soft_reset;
+
+  logic usb_device_rst_n, usb_soft_reset;
 
   reset_sync usb_reset (
     .clk         (clk_usb),
-    .async_rst_n (device_rst_n && !soft_reset[DOMAIN_USB]),
-    .sync_rst_n  (usb_rst_n)
+    .async_rst_n (device_rst_n),
+    .sync_rst_n  (usb_device_rst_n)
   );
+
+  sync_bit #(.RESET_VALUE(1'b1)) cdc_usb_soft_reset (
+    .clk(clk_usb), .rst_n(usb_device_rst_n), .d(soft_reset[DOMAIN_USB]), .q(usb_soft_reset));
+
+  always_ff @(posedge clk_usb or negedge usb_device_rst_n)
+    if (!usb_device_rst_n)
+      usb_rst_n <= 1'b0;
+    else
+      usb_rst_n <= !usb_soft_reset;
+
+  logic tx_device_rst_n, tx_soft_reset;
 
   reset_sync tx_reset (
     .clk         (clk_tx),
-    .async_rst_n (device_rst_n && !soft_reset[DOMAIN_TX]),
-    .sync_rst_n  (tx_rst_n)
+    .async_rst_n (device_rst_n),
+    .sync_rst_n  (tx_device_rst_n)
   );
+
+  sync_bit #(.RESET_VALUE(1'b1)) cdc_tx_soft_reset (
+    .clk(clk_tx), .rst_n(tx_device_rst_n), .d(soft_reset[DOMAIN_TX]), .q(tx_soft_reset));
+
+  always_ff @(posedge clk_tx or negedge tx_device_rst_n)
+    if (!tx_device_rst_n)
+      tx_rst_n <= 1'b0;
+    else
+      tx_rst_n <= !tx_soft_reset;
 
   for (genvar p = 0; p < 4; p++) begin : rx_reset
     clock_monitor monitor (
@@ -159,11 +206,29 @@ module top
       .loss_count    ()
     );
 
+    logic device_lost_rst_n, soft_seen, domain_rst_n;
+
     reset_sync sync (
       .clk         (rx_clk[p]),
-      .async_rst_n (device_rst_n && !soft_reset[DOMAIN_RX + p] && !rx_clock_lost[p]),
-      .sync_rst_n  (rx_rst_n[p])
+      .async_rst_n (device_rst_n && !rx_clock_lost[p]),
+      .sync_rst_n  (device_lost_rst_n)
     );
+
+    sync_bit #(.RESET_VALUE(1'b1)) cdc_soft_reset (
+      .clk(rx_clk[p]), .rst_n(device_lost_rst_n), .d(soft_reset[DOMAIN_RX + p]), .q(soft_seen));
+
+`ifndef SYNTHESIS
+    initial
+      domain_rst_n = 1'b0;
+`endif
+
+    always_ff @(posedge rx_clk[p] or negedge device_lost_rst_n)
+      if (!device_lost_rst_n)
+        domain_rst_n <= 1'b0;
+      else
+        domain_rst_n <= !soft_seen;
+
+    assign rx_rst_n[p] = domain_rst_n;
   end
 
   // REGISTER BUS
@@ -243,7 +308,7 @@ module top
 
   reset_stage tap_reset (.clk(clk_eng), .rst_n(eng_rst_n), .stage_rst_n(tap_rst_n));
 
-  always_ff @(posedge clk_eng or negedge tap_rst_n)
+  always_ff @(posedge clk_eng)
     if (!tap_rst_n)
       tap_valid <= '0;
     else
@@ -567,34 +632,34 @@ module top
 
 `ifdef FPGA_MACROS
 
-  // The I/O cell flops are instantiated as IFS1P3DX, OFS1P3DX and OFS1P3BX,
+  // The I/O cell flops are instantiated as IFS1P3IX, OFS1P3IX and OFS1P3JX,
   // whose syn_useioff attribute makes nextpnr pack each into the PIO's own
   // IOLOGIC. Inferred flops would stay in the fabric.
-  OFS1P3DX cke_reg (.SCLK(clk_sdram), .SP(1'b1), .CD(pad_reset), .D(sdram_cke_d), .Q(sdram_cke));
-  OFS1P3BX cs_reg  (.SCLK(clk_sdram), .SP(1'b1), .PD(pad_reset), .D(sdram_cs_n_d), .Q(sdram_cs_n));
-  OFS1P3BX ras_reg (.SCLK(clk_sdram), .SP(1'b1), .PD(pad_reset), .D(sdram_ras_n_d), .Q(sdram_ras_n));
-  OFS1P3BX cas_reg (.SCLK(clk_sdram), .SP(1'b1), .PD(pad_reset), .D(sdram_cas_n_d), .Q(sdram_cas_n));
-  OFS1P3BX we_reg  (.SCLK(clk_sdram), .SP(1'b1), .PD(pad_reset), .D(sdram_we_n_d), .Q(sdram_we_n));
+  OFS1P3IX cke_reg (.SCLK(clk_sdram), .SP(1'b1), .CD(pad_reset), .D(sdram_cke_d), .Q(sdram_cke));
+  OFS1P3JX cs_reg  (.SCLK(clk_sdram), .SP(1'b1), .PD(pad_reset), .D(sdram_cs_n_d), .Q(sdram_cs_n));
+  OFS1P3JX ras_reg (.SCLK(clk_sdram), .SP(1'b1), .PD(pad_reset), .D(sdram_ras_n_d), .Q(sdram_ras_n));
+  OFS1P3JX cas_reg (.SCLK(clk_sdram), .SP(1'b1), .PD(pad_reset), .D(sdram_cas_n_d), .Q(sdram_cas_n));
+  OFS1P3JX we_reg  (.SCLK(clk_sdram), .SP(1'b1), .PD(pad_reset), .D(sdram_we_n_d), .Q(sdram_we_n));
 
   for (genvar i = 0; i < 2; i++) begin : ba_pad
-    OFS1P3DX out_reg (.SCLK(clk_sdram), .SP(1'b1), .CD(pad_reset), .D(sdram_ba_d[i]), .Q(sdram_ba[i]));
+    OFS1P3IX out_reg (.SCLK(clk_sdram), .SP(1'b1), .CD(pad_reset), .D(sdram_ba_d[i]), .Q(sdram_ba[i]));
   end
 
   for (genvar i = 0; i < 13; i++) begin : a_pad
-    OFS1P3DX out_reg (.SCLK(clk_sdram), .SP(1'b1), .CD(pad_reset), .D(sdram_a_d[i]), .Q(sdram_a[i]));
+    OFS1P3IX out_reg (.SCLK(clk_sdram), .SP(1'b1), .CD(pad_reset), .D(sdram_a_d[i]), .Q(sdram_a[i]));
   end
 
   for (genvar i = 0; i < 4; i++) begin : dqm_pad
-    OFS1P3BX out_reg (.SCLK(clk_sdram), .SP(1'b1), .PD(pad_reset), .D(sdram_dqm_d[i]), .Q(sdram_dqm[i]));
+    OFS1P3JX out_reg (.SCLK(clk_sdram), .SP(1'b1), .PD(pad_reset), .D(sdram_dqm_d[i]), .Q(sdram_dqm[i]));
   end
 
   for (genvar i = 0; i < 32; i++) begin : dq_pad
     logic pad_in;
 
-    OFS1P3DX out_reg (.SCLK(clk_sdram), .SP(1'b1), .CD(pad_reset), .D(sdram_dq_out[i]), .Q(dq_out_q[i]));
-    OFS1P3BX hiz_reg (.SCLK(clk_sdram), .SP(1'b1), .PD(pad_reset), .D(!sdram_dq_oe), .Q(dq_hiz_q[i]));
+    OFS1P3IX out_reg (.SCLK(clk_sdram), .SP(1'b1), .CD(pad_reset), .D(sdram_dq_out[i]), .Q(dq_out_q[i]));
+    OFS1P3JX hiz_reg (.SCLK(clk_sdram), .SP(1'b1), .PD(pad_reset), .D(!sdram_dq_oe), .Q(dq_hiz_q[i]));
     BB       pad     (.I(dq_out_q[i]), .T(dq_hiz_q[i]), .O(pad_in), .B(sdram_dq[i]));
-    IFS1P3DX in_reg  (.SCLK(clk_sdram), .SP(1'b1), .CD(pad_reset), .D(pad_in), .Q(sdram_dq_in[i]));
+    IFS1P3IX in_reg  (.SCLK(clk_sdram), .SP(1'b1), .CD(pad_reset), .D(pad_in), .Q(sdram_dq_in[i]));
   end
 
   // The clock pin is driven through an ODDRX1F so that its delay matches the
@@ -603,7 +668,7 @@ module top
 
 `else
 
-  always_ff @(posedge clk_sdram or posedge pad_reset)
+  always_ff @(posedge clk_sdram)
     if (pad_reset) begin
       sdram_cke   <= 1'b0;
       sdram_cs_n  <= 1'b1;

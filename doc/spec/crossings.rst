@@ -182,20 +182,26 @@ for everything inside the instance.
 
    "osc_reset", reset_sync, async, clk_osc, 40.0, capture stable
    "cfg_reset", reset_sync, clk_osc, clk_eng, 20.0, capture stable
-   "eng_reset", reset_sync, clk_osc, clk_eng, 20.0, capture stable
-   "sdram_reset", reset_sync, clk_osc clk_eng, clk_sdram, 10.0, capture stable
-   "usb_reset", reset_sync, clk_osc clk_eng, usb_clkout, 16.67, capture stable
-   "tx_reset", reset_sync, clk_osc clk_eng, clk_tx, 8.0, capture stable
-   "rx_reset[0].sync", reset_sync, clk_osc clk_eng, rgmii0_rxc, 8.0, capture stable
+   "sdram_reset", reset_sync, clk_osc, clk_sdram, 10.0, capture stable
+   "cdc_sdram_soft_reset", sync_bit, clk_eng, clk_sdram, 10.0, capture stable
+   "usb_reset", reset_sync, clk_osc, usb_clkout, 16.67, capture stable
+   "cdc_usb_soft_reset", sync_bit, clk_eng, usb_clkout, 16.67, capture stable
+   "tx_reset", reset_sync, clk_osc, clk_tx, 8.0, capture stable
+   "cdc_tx_soft_reset", sync_bit, clk_eng, clk_tx, 8.0, capture stable
+   "rx_reset[0].sync", reset_sync, clk_osc, rgmii0_rxc, 8.0, capture stable
+   "rx_reset[0].cdc_soft_reset", sync_bit, clk_eng, rgmii0_rxc, 8.0, capture stable
    "rx_reset[0].monitor.cdc_toggle", sync_bit, rgmii0_rxc, clk_osc, 8.0, capture stable
    "rx_reset[0].monitor", reset_release, clk_osc, rgmii0_rxc, 8.0, .
-   "rx_reset[1].sync", reset_sync, clk_osc clk_eng, rgmii1_rxc, 8.0, capture stable
+   "rx_reset[1].sync", reset_sync, clk_osc, rgmii1_rxc, 8.0, capture stable
+   "rx_reset[1].cdc_soft_reset", sync_bit, clk_eng, rgmii1_rxc, 8.0, capture stable
    "rx_reset[1].monitor.cdc_toggle", sync_bit, rgmii1_rxc, clk_osc, 8.0, capture stable
    "rx_reset[1].monitor", reset_release, clk_osc, rgmii1_rxc, 8.0, .
-   "rx_reset[2].sync", reset_sync, clk_osc clk_eng, rgmii2_rxc, 8.0, capture stable
+   "rx_reset[2].sync", reset_sync, clk_osc, rgmii2_rxc, 8.0, capture stable
+   "rx_reset[2].cdc_soft_reset", sync_bit, clk_eng, rgmii2_rxc, 8.0, capture stable
    "rx_reset[2].monitor.cdc_toggle", sync_bit, rgmii2_rxc, clk_osc, 8.0, capture stable
    "rx_reset[2].monitor", reset_release, clk_osc, rgmii2_rxc, 8.0, .
-   "rx_reset[3].sync", reset_sync, clk_osc clk_eng, rgmii3_rxc, 8.0, capture stable
+   "rx_reset[3].sync", reset_sync, clk_osc, rgmii3_rxc, 8.0, capture stable
+   "rx_reset[3].cdc_soft_reset", sync_bit, clk_eng, rgmii3_rxc, 8.0, capture stable
    "rx_reset[3].monitor.cdc_toggle", sync_bit, rgmii3_rxc, clk_osc, 8.0, capture stable
    "rx_reset[3].monitor", reset_release, clk_osc, rgmii3_rxc, 8.0, .
    "packet[0].port.bridge.descriptors", async_fifo, rgmii0_rxc, clk_eng, 8.0, storage
@@ -318,6 +324,7 @@ for everything inside the instance.
    "trace.cdc_trace_enable", sync_bit, clk_eng, clk_sdram, 10.0, capture stable
    "trace.cdc_ring_mode", sync_bit, clk_eng, clk_sdram, 10.0, capture stable
    "trace.cdc_usb_reset", sync_bit, usb_clkout, clk_sdram, 10.0, capture stable
+   "trace.cdc_sdram_running", sync_bit, clk_sdram, clk_eng, 10.0, capture stable
    "status.cdc_locked", sync_bit, async, clk_eng, 20.0, capture stable
    "status.rx_sync[0].cdc_lost", sync_bit, clk_osc, clk_eng, 20.0, capture stable
    "status.rx_sync[0].cdc_mdio", sync_bit, async, clk_eng, 20.0, capture stable
@@ -342,10 +349,12 @@ Checks on the netlist and the routed design
 The first flop of every synchronizer is fed by one register in the source
 domain, either directly or through a single LUT whose output depends on that
 register alone. Such a LUT is an inverter or a buffer and cannot glitch. The
-13 synchronizers that carry a domain's reset state (``cdc_rx_reset``,
-``trace.cdc_usb_reset`` and ``status.domain_sync[d].cdc_reset_state``) take
-it through the inverter behind a ``reset_sync``, whose output is the inverse
-of its active-high ``stable`` flop. The first flop of a reset synchronizer
+14 synchronizers that carry a domain's reset state (``cdc_rx_reset``,
+``trace.cdc_usb_reset``, ``trace.cdc_sdram_running`` and
+``status.domain_sync[d].cdc_reset_state``) take it straight from the domain
+reset flop, or for a receive side through the inverter behind a
+``reset_sync``, whose output is the inverse of its active-high ``stable``
+flop. The first flop of a reset synchronizer
 takes a constant 0 (it holds the reset active high). The routed delay of every path that starts
 in one clock domain and ends in another must stay under the bound of its
 row. The bound covers the Gray pointers, whose bits must not arrive more

@@ -410,7 +410,8 @@ Resets
    * - Reset alone
      - Outcome
    * - ``clk_sdram`` domain
-     - The command outputs go to DESELECT and DQM goes high at once, so the
+     - The command outputs go to DESELECT and DQM goes high at the first
+       clock edge of the reset, so the
        rest of a burst that was being written is masked and the device
        never writes a floating bus. Refresh stops for as long as the reset
        is held, so the contents are taken as lost. The readout FIFO
@@ -424,7 +425,9 @@ Resets
        to 4 x 512) are not counted. A port that dropped records while its
        FIFO was closed writes a FIFO marker as the FIFO reopens, so its
        stream in the new run begins with one. The store-full counts are
-       cleared
+       cleared. While the domain is held, ``STATUS``, ``WRITE_POINTER``,
+       ``RECORD_COUNT`` and the SDRAM side's part of ``DROP_COUNT`` read
+       their reset values (0)
    * - ``clk_eng`` domain
      - Trace enable, the window and the engine side's copies of the counters
        are cleared, so the run ends and its last burst is written with
@@ -477,6 +480,10 @@ Crossings
      - ``clk_eng``
      - ``cdc_status``
      - ``trace_handshake`` of pointer, counts and flags (92 bits)
+   * - ``clk_sdram``
+     - ``clk_eng``
+     - ``cdc_sdram_running``
+     - ``sync_bit`` of the SDRAM reset, which holds the status copies
 
 ``trace_handshake`` holds its word in a source register and toggles a
 request that crosses through ``sync_bit``. The destination copies the word
@@ -484,9 +491,16 @@ when it sees the toggle change, and the word stays unchanged until the
 acknowledge toggle has come back. The only multi-bit paths are therefore
 from the held register to the destination copy, and the routed delay of each
 must stay under one period of the faster clock, like every other crossing.
-After a reset each side takes the far toggle as its own for three cycles
-before it joins in, so a reset of one side neither repeats nor invents a
-transfer. For the routed-delay check of *Clock crossings*, the paths that
+A reset of the source side leaves the request toggle and the held word
+alone, so a transfer in flight completes with its own word and the
+destination never sees a toggle that the source did not make. The source then
+waits three cycles for its acknowledge copy before it loads again. A reset of
+the destination side takes the request toggle as its own for three cycles,
+so a transfer in flight at that reset is dropped rather than taken. The
+engine side also takes the SDRAM reset through its own ``sync_bit``
+(``cdc_sdram_running``) and holds the status copies at the SDRAM side's
+reset state (all zero) while that reset lasts, because the SDRAM side sends
+no status while it is held. For the routed-delay check of *Clock crossings*, the paths that
 end in ``dest_data`` of ``cdc_readout_request`` and ``cdc_status`` are
 bounded like the FIFO read data.
 

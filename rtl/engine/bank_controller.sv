@@ -5,7 +5,7 @@ module bank_controller
   parameter int BANK = 0
 ) (
   input  logic        clk,            // ungated clk_eng
-  input  logic        rst_n,          // engine reset, async assert, sync release
+  input  logic        rst_n,          // engine reset, synchronous
   input  logic        in_valid,
   output logic        in_ready,       // must not depend on in_valid in the same cycle
   /* verilator lint_off UNUSEDSIGNAL */
@@ -163,7 +163,7 @@ module bank_controller
 
   clock_gate gate (
     .clk          (clk),
-    .enable       (in_valid || clearing || used != 8'd0 || queue_count != 5'd0 || wb_valid),
+    .enable       (in_valid || clearing || used != 8'd0 || queue_count != 5'd0 || wb_valid || !rst_n),
     .gated_clk    (bank_clk),
     .gated_enable (bank_enable)
   );
@@ -416,7 +416,7 @@ module bank_controller
   // which keeps the reader's pick logic out of it, and in_ready sees only the registered flag.
   localparam logic [3:0] READER_WAIT_LIMIT = 4'd8;
 
-  always_ff @(posedge bank_clk or negedge rst_n)
+  always_ff @(posedge bank_clk)
     if (!rst_n) begin
       reader_wait_count <= '0;
       reader_overdue    <= 1'b0;
@@ -633,7 +633,7 @@ module bank_controller
     end
   end
 
-  always_ff @(posedge bank_clk or negedge rst_n)
+  always_ff @(posedge bank_clk)
     if (!rst_n) begin
       slot_state      <= '0;
       slot_pred       <= '0;
@@ -703,7 +703,7 @@ module bank_controller
     end
 
   // READER, CAPTURE AND SELECT REGISTERS
-  always_ff @(posedge bank_clk or negedge rst_n)
+  always_ff @(posedge bank_clk)
     if (!rst_n) begin
       reader_active    <= 1'b0;
       reader_slot      <= '0;
@@ -821,7 +821,7 @@ module bank_controller
   // word of the call before it and changes only its lane and the valid bit, so the word bits are loaded from
   // the select register or the new value, and a follower keeps the rest. This keeps the execute view select
   // off them.
-  always_ff @(posedge bank_clk or negedge rst_n)
+  always_ff @(posedge bank_clk)
     if (!rst_n) begin
       wb_valid <= 1'b0;
       wb_write <= 1'b0;
@@ -852,7 +852,7 @@ module bank_controller
     end
 
   // CLEAR
-  always_ff @(posedge bank_clk or negedge rst_n)
+  always_ff @(posedge bank_clk)
     if (!rst_n) begin
       clearing    <= 1'b1;
       clear_count <= '0;
@@ -941,7 +941,7 @@ module bank_controller
   assign queue_next = queue_rd + {3'd0, pop};
   assign queue_read = bank_enable && queue_left != 5'd0;
 
-  always_ff @(posedge bank_clk or negedge rst_n)
+  always_ff @(posedge bank_clk)
     if (!rst_n) begin
       queue_rd     <= '0;
       queue_wr     <= '0;
@@ -1007,7 +1007,7 @@ module bank_controller
   // EVENT STROBES
   // The strobes run on the ungated clock, so each falls again while the gate is off. A chained call is
   // counted as parked even when it follows at once, because it is written as park new all the same.
-  always_ff @(posedge clk or negedge rst_n)
+  always_ff @(posedge clk)
     if (!rst_n) begin
       accept_strobe <= 1'b0;
       park_strobe   <= 1'b0;
@@ -1021,7 +1021,7 @@ module bank_controller
   // SIMULATION CHECKS
 `ifndef SYNTHESIS
   always @(posedge bank_clk)
-    if (bank_enable) begin
+    if (bank_enable && rst_n) begin
       if (arrive_valid && capture_valid && capture_complete && !capture_move && arrive_slot != capture_slot)
         $error("bank %0d: read data landed on a held capture", BANK);
       if (push && !(out_valid && out_ready) && queue_count == 5'(BANK_OUT_DEPTH))

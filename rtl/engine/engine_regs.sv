@@ -50,7 +50,7 @@ module engine_regs
   end
 
   // The counters see every engine cycle, so they stay on clk rather than the divided clock.
-  always_ff @(posedge clk or negedge rst_n)
+  always_ff @(posedge clk)
     if (!rst_n) begin
       cycle_count <= '0;
       call_count  <= '0;
@@ -105,7 +105,7 @@ module engine_regs
                                 : count_page && !count_valid;
   assign access     = running && bus_req && !bus_ack && !count_wait;
 
-  always_ff @(posedge div_clk or negedge rst_n)
+  always_ff @(posedge div_clk)
     if (!rst_n) begin
       running   <= 1'b0;
       bus_ack   <= 1'b0;

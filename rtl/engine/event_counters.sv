@@ -43,7 +43,7 @@ module event_counters (
   // the strobe never falls close to an edge of the counter that samples it.
   logic engine_started, release_strobe;
 
-  always_ff @(posedge clk or negedge rst_n)
+  always_ff @(posedge clk)
     if (!rst_n) begin
       engine_started <= 1'b0;
       release_strobe <= 1'b0;

@@ -25,7 +25,7 @@ module hash_pipeline
 
   clock_gate gate (
     .clk          (clk),
-    .enable       ((|port_valid) | select_valid | mix_valid | route_valid | park_valid),
+    .enable       ((|port_valid) | select_valid | mix_valid | route_valid | park_valid | !rst_n),
     .gated_clk    (gated_clk),
     .gated_enable (gated_enable)
   );
@@ -105,7 +105,7 @@ module hash_pipeline
   assign limit_next     = !sequencer_wins && sequencer_waiting
                           && (packet_limit || (packet_wins && packet_run == 2'(PACKET_RUN - 1)));
 
-  always_ff @(posedge gated_clk or negedge rst_n)
+  always_ff @(posedge gated_clk)
     if (!rst_n) begin
       packet_run    <= '0;
       packet_limit  <= 1'b0;
@@ -119,7 +119,7 @@ module hash_pipeline
       packet_masked <= limit_next || packet_wins;
     end
 
-  always_ff @(posedge gated_clk or negedge rst_n)
+  always_ff @(posedge gated_clk)
     if (!rst_n)
       selected <= '0;
     else if (gated_enable && advance)
@@ -172,7 +172,7 @@ module hash_pipeline
   logic [3:0] select_key_length, select_size;
   logic [9:0] select_base;
 
-  always_ff @(posedge gated_clk or negedge rst_n)
+  always_ff @(posedge gated_clk)
     if (!rst_n) begin
       select_valid   <= 1'b0;
       last_sequencer <= 2'd3;
@@ -184,7 +184,7 @@ module hash_pipeline
 
   // Only one sequencer call of the group is in flight at a time. It therefore never
   // finds the park register full, and the next call of its port cannot pass it.
-  always_ff @(posedge gated_clk or negedge rst_n)
+  always_ff @(posedge gated_clk)
     if (!rst_n)
       sequencer_busy <= 1'b0;
     else if (gated_enable) begin
@@ -270,7 +270,7 @@ module hash_pipeline
 
 `ifndef SYNTHESIS
     always @(posedge clk)
-      if (select_valid && winner_copy != select_winner)
+      if (rst_n) if (select_valid && winner_copy != select_winner)
         $error("hash_pipeline %0d: select copy %0d differs from its original", GROUP, c);
 `endif
   end
@@ -293,7 +293,7 @@ module hash_pipeline
   logic [127:0] mix_key;
   logic [63:0]  mix_operand, mix_compare;
 
-  always_ff @(posedge gated_clk or negedge rst_n)
+  always_ff @(posedge gated_clk)
     if (!rst_n)
       mix_valid <= 1'b0;
     else if (gated_enable && advance)
@@ -358,7 +358,7 @@ module hash_pipeline
   assign digest        = is_hash ? hash[31:16] : mix_key[15:0];
   assign word          = region_base + region_offset;
 
-  always_ff @(posedge gated_clk or negedge rst_n)
+  always_ff @(posedge gated_clk)
     if (!rst_n)
       route_valid <= 1'b0;
     else if (gated_enable) begin
@@ -388,7 +388,7 @@ module hash_pipeline
   end
 
   // The crossbar reads the pair from its own flags rather than decoding the bank.
-  always_ff @(posedge gated_clk or negedge rst_n)
+  always_ff @(posedge gated_clk)
     if (!rst_n)
       out_pair <= '0;
     else if (gated_enable) begin
@@ -413,7 +413,7 @@ module hash_pipeline
 
     logic return_copy;
 
-    (* keep *) always_ff @(posedge gated_clk or negedge rst_n)
+    (* keep *) always_ff @(posedge gated_clk)
       if (!rst_n) begin
         mix_copy[c]       <= 1'b0;
         route_copy[c]     <= 1'b0;
@@ -451,7 +451,7 @@ module hash_pipeline
   assign out_call = route_call;
 
   // PARK REGISTER
-  always_ff @(posedge gated_clk or negedge rst_n)
+  always_ff @(posedge gated_clk)
     if (!rst_n)
       park_valid <= 1'b0;
     else if (gated_enable) begin
@@ -464,38 +464,38 @@ module hash_pipeline
 `ifndef SYNTHESIS
   // SPLIT HASH CHECK
   always @(posedge clk)
-    if (mix_valid && mix_type == MAP_HASH && hash != key_hash(mix_key, mix_map))
+    if (rst_n) if (mix_valid && mix_type == MAP_HASH && hash != key_hash(mix_key, mix_map))
       $error("hash_pipeline %0d: split hash differs from key_hash", GROUP);
 
   // PORT HOLD CHECK
   call_t selected_copy;
 
   always @(posedge clk)
-    if (advance && winner_valid)
+    if (rst_n) if (advance && winner_valid)
       selected_copy <= port_call[winner];
 
   always @(posedge clk)
-    if (select_take && (!port_valid[select_winner] || port_call[select_winner] != selected_copy))
+    if (rst_n) if (select_take && (!port_valid[select_winner] || port_call[select_winner] != selected_copy))
       $error("hash_pipeline %0d: port %0d withdrew or changed a selected call", GROUP, select_winner);
 
   // PARK CHECK
   always @(posedge clk)
-    if (park_load && park_valid)
+    if (rst_n) if (park_load && park_valid)
       $error("hash_pipeline %0d: sequencer call parked over a full park register", GROUP);
 
   // COPY CHECK
   always @(posedge clk)
-    if (route_load_copy != {COPIES{route_load}} || park_load_copy != {COPIES{park_load}}
+    if (rst_n) if (route_load_copy != {COPIES{route_load}} || park_load_copy != {COPIES{park_load}}
         || advance_copy != {COPIES{advance}})
       $error("hash_pipeline %0d: a load enable copy differs from its original", GROUP);
 
   always @(posedge clk)
-    if (out_pair != (route_valid ? 4'b0001 << route_call.bank[2:1] : 4'b0000))
+    if (rst_n) if (out_pair != (route_valid ? 4'b0001 << route_call.bank[2:1] : 4'b0000))
       $error("hash_pipeline %0d: pair flags differ from the route register", GROUP);
 
   // SELECTED FLAG CHECK
   always @(posedge clk)
-    for (int j = 0; j < 4; j++)
+    if (rst_n) for (int j = 0; j < 4; j++)
       if (selected[j] != (select_valid && select_winner == 2'(j)))
         $error("hash_pipeline %0d: selected flag of port %0d differs from the select stage", GROUP, j);
 
@@ -514,7 +514,7 @@ module hash_pipeline
 
   assign route_held = route_valid && !out_ready;
 
-  always @(posedge clk or negedge rst_n)
+  always @(posedge clk)
     if (!rst_n)
       free_cycles <= 0;
     else if (route_held)
@@ -532,7 +532,7 @@ module hash_pipeline
 
     assign others = |(port_grant & ~(4'b0001 << j));
 
-    always @(posedge clk or negedge rst_n)
+    always @(posedge clk)
       if (!rst_n) begin
         calls  <= 0;
         cycles <= 0;

@@ -50,7 +50,7 @@ module lpm_walker
 
   clock_gate gate (
     .clk          (clk),
-    .enable       (busy || push),
+    .enable       (busy || push || !rst_n),
     .gated_clk    (walk_clk),
     .gated_enable (walk_enable)
   );
@@ -69,7 +69,7 @@ module lpm_walker
     if (walk_enable && push)
       queue_entry[queue_tail] <= {push_fence, push_slot};
 
-  always_ff @(posedge walk_clk or negedge rst_n)
+  always_ff @(posedge walk_clk)
     if (!rst_n) begin
       queue_head  <= '0;
       queue_tail  <= '0;
@@ -161,7 +161,7 @@ module lpm_walker
   assign busy = head_valid || idle != 2'b11 || result_stalled;
 
   // WALK ENGINES
-  always_ff @(posedge walk_clk or negedge rst_n)
+  always_ff @(posedge walk_clk)
     if (!rst_n) begin
       walk_state         <= '0;
       walk_slot          <= '0;
@@ -217,7 +217,7 @@ module lpm_walker
 
   // EVENT STROBES
   // On the ungated clock, so each strobe falls again while the gate is off
-  always_ff @(posedge clk or negedge rst_n)
+  always_ff @(posedge clk)
     if (!rst_n) begin
       walk_strobe      <= 1'b0;
       node_read_strobe <= 1'b0;

@@ -49,12 +49,19 @@ module map_engine
 
   // BANK CLEAR STATUS
   logic [7:0] clear_done;
+  logic       banks_clear;
 
-  always_ff @(posedge clk or negedge port_rst_n)
+  always_ff @(posedge clk)
     if (!port_rst_n)
-      ready <= 1'b0;
+      banks_clear <= 1'b0;
     else
-      ready <= &clear_done;
+      banks_clear <= &clear_done;
+
+  // The port outputs close in the cycle that rst_n falls, one edge before the
+  // units take their copies of it, so no call or result crosses a port then.
+  // A call that a pipeline takes in that cycle is dropped by the reset and
+  // stays with its caller.
+  assign ready = banks_clear && rst_n;
 
   // REQUEST PORTS
   logic [15:0]      port_valid;
@@ -77,11 +84,11 @@ module map_engine
     logic       accept;
     logic       taken;         // accepted in the cycle before
 
-    assign port_valid[p] = req_valid[p] && !taken && ready && outstanding != 5'(ROB_SLOTS);
-    assign req_ready[p]  = taken;
+    assign port_valid[p] = req_valid[p] && !taken && banks_clear && outstanding != 5'(ROB_SLOTS);
+    assign req_ready[p]  = taken && rst_n;
     assign accept        = port_grant[p];
 
-    always_ff @(posedge clk or negedge port_rst_n)
+    always_ff @(posedge clk)
       if (!port_rst_n) begin
         tail        <= '0;
         outstanding <= '0;
@@ -95,7 +102,7 @@ module map_engine
 
     // The strobes are cleared by rst_n itself rather than the port's copy, so a caller that offers a call is
     // counted as waiting from the first cycle after the engine reset ends.
-    always_ff @(posedge clk or negedge rst_n)
+    always_ff @(posedge clk)
       if (!rst_n) begin
         port_accepted[p] <= 1'b0;
         port_waiting[p]  <= 1'b0;
@@ -272,7 +279,7 @@ module map_engine
     assign bank_in_ready[b] = !stage_valid || controller_ready;
     assign stage_load       = bank_in_ready[b] && bank_in_valid[b];
 
-    always_ff @(posedge clk or negedge bank_rst_n[b])
+    always_ff @(posedge clk)
       if (!bank_rst_n[b])
         stage_valid <= 1'b0;
       else if (bank_in_ready[b])
@@ -338,8 +345,8 @@ module map_engine
     );
 
     for (genvar j = 0; j < PORTS_PER_GROUP; j++) begin : member
-      assign rsp_valid[NUM_GROUPS*j + l]  = valid[j];
-      assign taken[j]                     = rsp_ready[NUM_GROUPS*j + l];
+      assign rsp_valid[NUM_GROUPS*j + l]  = valid[j] && rst_n;
+      assign taken[j]                     = rsp_ready[NUM_GROUPS*j + l] && rst_n;
       assign rsp_status[NUM_GROUPS*j + l] = status[j];
       assign rsp_value[NUM_GROUPS*j + l]  = value[j];
       assign result_held[NUM_GROUPS*j + l] = held[j];

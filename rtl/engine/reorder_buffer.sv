@@ -70,7 +70,7 @@ module reorder_buffer
   assign read_enable = winner_valid;
   assign read_addr   = {3'd0, winner, head[winner]};
 
-  always_ff @(posedge clk or negedge rst_n)
+  always_ff @(posedge clk)
     if (!rst_n) begin
       done       <= '0;
       head       <= '0;
@@ -99,7 +99,7 @@ module reorder_buffer
     assign arrive = read_valid && read_port == 2'(j);
     assign take   = full && rsp_ready[j];
 
-    always_ff @(posedge clk or negedge rst_n)
+    always_ff @(posedge clk)
       if (!rst_n) begin
         full   <= 1'b0;
         spare  <= 1'b0;
@@ -142,7 +142,7 @@ module reorder_buffer
       held[j] = done[16*j +: 16] != 16'd0 && !done[{2'(j), head[j]}] && !out_valid[j]
                 && !(read_valid && read_port == 2'(j));
 
-  always_ff @(posedge clk or negedge rst_n)
+  always_ff @(posedge clk)
     if (!rst_n)
       held_strobe <= '0;
     else

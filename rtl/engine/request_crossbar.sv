@@ -76,7 +76,7 @@ module request_crossbar
     assign pick   = round_robin(request, last);
     assign winner = encode(pick);
 
-    always_ff @(posedge clk or negedge rst_n)
+    always_ff @(posedge clk)
       if (!rst_n)
         last <= 2'd3;
       else if (open && (|request))
@@ -97,7 +97,7 @@ module request_crossbar
     assign open         = !held[write_entry];
     assign grant[q]     = pick & {4{open}};
 
-    always_ff @(posedge clk or negedge rst_n)
+    always_ff @(posedge clk)
       if (!rst_n) begin
         held        <= '0;
         high        <= '0;
@@ -139,7 +139,7 @@ module request_crossbar
       assign move        = held_copy[read_copy]
                            && (high_copy[read_copy] ? bank_free[2*q + 1] : bank_free[2*q]);
 
-      (* keep *) always_ff @(posedge clk or negedge rst_n)
+      (* keep *) always_ff @(posedge clk)
         if (!rst_n) begin
           last_copy  <= 2'd3;
           held_copy  <= '0;
@@ -191,7 +191,7 @@ module request_crossbar
 
 `ifndef SYNTHESIS
       always @(posedge clk)
-        if (last_copy != last || held_copy != held || high_copy != high || write_copy != write_entry
+        if (rst_n) if (last_copy != last || held_copy != held || high_copy != high || write_copy != write_entry
             || read_copy != read_entry)
           $error("request_crossbar pair %0d: slice %0d state differs from its original", q, c);
 `endif
@@ -200,7 +200,7 @@ module request_crossbar
 `ifndef SYNTHESIS
     // FLAG CHECK
     always @(posedge clk)
-      for (int k = 0; k < 2; k++)
+      if (rst_n) for (int k = 0; k < 2; k++)
         if (held[k] && high[k] != held_call[k].bank[0])
           $error("request_crossbar pair %0d: bank flag differs from holding register %0d", q, k);
 `endif
@@ -212,7 +212,7 @@ module request_crossbar
 
     assign load = pair_move[b / 2] && pair_high[b / 2] == 1'(b % 2);
 
-    always_ff @(posedge clk or negedge rst_n)
+    always_ff @(posedge clk)
       if (!rst_n)
         input_valid[b] <= 1'b0;
       else if (load)

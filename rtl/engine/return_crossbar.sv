@@ -61,7 +61,7 @@ module return_crossbar
     assign in_ready[b] = credit != 3'd0;
     assign push        = in_valid[b] && in_ready[b];
 
-    always_ff @(posedge clk or negedge rst_n)
+    always_ff @(posedge clk)
       if (!rst_n) begin
         credit         <= 3'(DEPTH);
         stage_valid[b] <= 1'b0;
@@ -77,7 +77,7 @@ module return_crossbar
 
 `ifndef SYNTHESIS
     always @(posedge clk)
-      if (4'(credit) + {3'd0, credit_return[b]} > 4'(DEPTH))
+      if (rst_n) if (4'(credit) + {3'd0, credit_return[b]} > 4'(DEPTH))
         $error("return_crossbar bank %0d: credit above the queue depth", b);
 `endif
   end
@@ -104,7 +104,7 @@ module return_crossbar
         lane_after[e] = (stage_valid[b] && write_at[e]) ? stage_lane[b] : entry_lane[e];
       end
 
-    always_ff @(posedge clk or negedge rst_n)
+    always_ff @(posedge clk)
       if (!rst_n) begin
         full     <= '0;
         write_at <= DEPTH'(1);
@@ -120,13 +120,13 @@ module return_crossbar
     // Each half of the entries is written through its own copy of the write pointer.
     logic [DEPTH-1:0] write_low_at, write_high_at;
 
-    (* keep *) always_ff @(posedge clk or negedge rst_n)
+    (* keep *) always_ff @(posedge clk)
       if (!rst_n)
         write_low_at <= DEPTH'(1);
       else if (stage_valid[b])
         write_low_at <= {write_low_at[DEPTH-2:0], write_low_at[DEPTH-1]};
 
-    (* keep *) always_ff @(posedge clk or negedge rst_n)
+    (* keep *) always_ff @(posedge clk)
       if (!rst_n)
         write_high_at <= DEPTH'(1);
       else if (stage_valid[b])
@@ -173,7 +173,7 @@ module return_crossbar
     logic [1:0]            empty;
 
     for (genvar k = 0; k < 2; k++) begin : head_copy
-      (* keep *) always_ff @(posedge clk or negedge rst_n)
+      (* keep *) always_ff @(posedge clk)
         if (!rst_n) begin
           source[k]    <= '0;
           head_lane[k] <= '0;
@@ -203,7 +203,7 @@ module return_crossbar
       .data_out (head[b])
     );
 
-    always_ff @(posedge clk or negedge rst_n)
+    always_ff @(posedge clk)
       if (!rst_n)
         credit_return[b] <= 1'b0;
       else
@@ -252,7 +252,7 @@ module return_crossbar
 
       assign pick[k] = round_robin(request[k], last[k]);
 
-      (* keep *) always_ff @(posedge clk or negedge rst_n)
+      (* keep *) always_ff @(posedge clk)
         if (!rst_n)
           last[k] <= 3'd7;
         else if (|request[k])
@@ -278,7 +278,7 @@ module return_crossbar
       .data_out (selected)
     );
 
-    always_ff @(posedge clk or negedge rst_n)
+    always_ff @(posedge clk)
       if (!rst_n) begin
         lane_valid  <= 1'b0;
         lane_result <= '0;
@@ -292,7 +292,7 @@ module return_crossbar
 
 `ifndef SYNTHESIS
     always @(posedge clk)
-      if (pick[0] != pick[1])
+      if (rst_n) if (pick[0] != pick[1])
         $error("return_crossbar lane %0d: the two copies of the round robin differ", l);
 `endif
   end

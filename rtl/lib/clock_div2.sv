@@ -9,7 +9,7 @@ module clock_div2 (
 
   logic toggle;
 
-  always_ff @(posedge clk or negedge rst_n)
+  always_ff @(posedge clk)
     if (!rst_n)
       toggle <= 1'b0;
     else
@@ -18,7 +18,7 @@ module clock_div2 (
   // Divided edges fall at the end of every cycle with the toggle high
   clock_gate gate (
     .clk          (clk),
-    .enable       (toggle),
+    .enable       (toggle || !rst_n),
     .gated_clk    (div_clk),
     .gated_enable (div_enable)
   );

@@ -1,4 +1,4 @@
-// Registered copy of a reset, asserted asynchronously and released one cycle later.
+// Copy of a reset, asserted with its source and released one cycle later.
 module reset_stage (
   input  logic clk,
   input  logic rst_n,
@@ -7,18 +7,21 @@ module reset_stage (
 
   // Each unit takes its own copy, so a reset net of thousands of flops is split
   // into local nets. The attribute keeps synthesis from merging the copies.
+  // The source is a flop on the same clock, so the AND keeps the assertion on
+  // a timed path and the units take it at the first edge.
+  logic held_rst_n;
+
 `ifndef SYNTHESIS
-  // Simulation starts the copy released, so the first fall of rst_n reaches every
-  // unit as an edge, the clock-gated ones included, whatever the initial state.
+  // Simulation starts the copy asserted, so a unit's checks stay off until
+  // its first reset edge has cleared the random initial state.
   initial
-    stage_rst_n = 1'b1;
+    held_rst_n = 1'b0;
 `endif
 
   (* keep *)
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      stage_rst_n <= 1'b0;
-    else
-      stage_rst_n <= 1'b1;
+  always_ff @(posedge clk)
+    held_rst_n <= rst_n;
+
+  assign stage_rst_n = held_rst_n && rst_n;
 
 endmodule

@@ -161,8 +161,18 @@ module sram_1r1w_512x72 (
 
   // PORT COLLISIONS
 `ifndef SYNTHESIS
+  // Off for the first edge, at which the callers' synchronous reset clears
+  // their random initial state.
+  logic checks_on;
+
+  initial
+    checks_on = 1'b0;
+
   always @(posedge clk)
-    if (write_enable && read_enable && write_addr == read_addr)
+    checks_on <= 1'b1;
+
+  always @(posedge clk)
+    if (checks_on && write_enable && read_enable && write_addr == read_addr)
       $error("sram_1r1w_512x72: read and write of address %0d in one cycle", read_addr);
 `endif
 

@@ -184,8 +184,18 @@ module sram_dp_1024x72 (
 
   // PORT COLLISIONS
 `ifndef SYNTHESIS
+  // Off for the first edge, at which the callers' synchronous reset clears
+  // their random initial state.
+  logic checks_on;
+
+  initial
+    checks_on = 1'b0;
+
   always @(posedge clk)
-    if (a_enable && b_enable && a_addr == b_addr && (a_write || b_write))
+    checks_on <= 1'b1;
+
+  always @(posedge clk)
+    if (checks_on && a_enable && b_enable && a_addr == b_addr && (a_write || b_write))
       $error("sram_dp_1024x72: port A %s and port B %s of address %0d in one cycle",
              a_write ? "write" : "read", b_write ? "write" : "read", a_addr);
 `endif

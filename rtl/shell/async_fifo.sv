@@ -72,7 +72,7 @@ module async_fifo #(
   // A reset leaves the pointers alone and only raises the request. They are
   // cleared once the reader has acknowledged, so no Gray pointer ever jumps
   // under a running far side.
-  always_ff @(posedge write_clk or negedge write_rst_n) begin
+  always_ff @(posedge write_clk) begin
     if (!write_rst_n) begin
       write_open    <= 1'b0;
       flush_request <= 1'b1;
@@ -115,7 +115,7 @@ module async_fifo #(
   end
 
   // READ HANDSHAKE
-  always_ff @(posedge read_clk or negedge read_rst_n) begin
+  always_ff @(posedge read_clk) begin
     if (!read_rst_n) begin
       read_open          <= 1'b0;
       read_reset_pending <= 1'b1;
@@ -169,7 +169,7 @@ module async_fifo #(
   assign empty_after_hold = read_gray == write_gray_seen;
   assign empty_after_pop  = read_gray_ahead == write_gray_seen;
 
-  always_ff @(posedge read_clk or negedge read_rst_n) begin
+  always_ff @(posedge read_clk) begin
     if (!read_rst_n)
       read_valid <= 1'b0;
     else

@@ -138,7 +138,7 @@ module host_bridge import engine_pkg::*; (
   // on its bus outside its acknowledge corrupts another slave's read.
   logic check_running;
 
-  always @(posedge clk_eng or negedge eng_rst_n)
+  always @(posedge clk_eng)
     if (!eng_rst_n)
       check_running <= 1'b0;
     else

@@ -123,7 +123,7 @@ module host_command import engine_pkg::*; import host_pkg::*; #(
   assign head_tag    = order_tag[order_read[ORDER_DEPTH_LOG2-1:0]];
   assign head_valid  = !order_empty && host_result_valid && !late;
 
-  always_ff @(posedge clk_eng or negedge eng_rst_n) begin
+  always_ff @(posedge clk_eng) begin
     if (!eng_rst_n) begin
       order_write <= '0;
       order_read  <= '0;
@@ -170,13 +170,13 @@ module host_command import engine_pkg::*; import host_pkg::*; #(
   assign late      = late_count != 5'd0;
   assign late_take = host_result_valid && late;
 
-  always_ff @(posedge clk_eng or negedge eng_rst_n)
+  always_ff @(posedge clk_eng)
     if (!eng_rst_n)
       late_count <= '0;
     else
       late_count <= late_count + {4'd0, writer_load_timeout} - {4'd0, late_take};
 
-  always_ff @(posedge clk_eng or negedge eng_rst_n) begin
+  always_ff @(posedge clk_eng) begin
     if (!eng_rst_n)
       result_wait <= '0;
     else if (order_empty || order_pop)
@@ -192,7 +192,7 @@ module host_command import engine_pkg::*; import host_pkg::*; #(
   assign response_data  = {writer_index == 4'd0, writer_bytes[7:0]};
 
   // Header and payload shift out a byte a cycle, so no byte select is needed.
-  always_ff @(posedge clk_eng or negedge eng_rst_n) begin
+  always_ff @(posedge clk_eng) begin
     if (!eng_rst_n) begin
       writer_busy  <= 1'b0;
       writer_index <= '0;
@@ -308,7 +308,7 @@ module host_command import engine_pkg::*; import host_pkg::*; #(
     end
   end
 
-  always_ff @(posedge clk_eng or negedge eng_rst_n) begin
+  always_ff @(posedge clk_eng) begin
     if (!eng_rst_n) begin
       state           <= PARSE_HUNT;
       header_index    <= '0;

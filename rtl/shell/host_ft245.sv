@@ -52,22 +52,22 @@ module host_ft245 #(
   // Instantiated so that nextpnr packs each flop into the pin's IOLOGIC. The
   // flops of one pin share its set and reset, so every one of them takes
   // pad_reset. The strobes and the bus release come up high.
-  IFS1P3BX rxf_reg  (.SCLK(clk_usb), .SP(1'b1), .PD(pad_reset), .D(usb_rxf_n), .Q(rxf_q));
-  IFS1P3BX txe_reg  (.SCLK(clk_usb), .SP(1'b1), .PD(pad_reset), .D(usb_txe_n), .Q(txe_q));
-  OFS1P3BX rd_reg   (.SCLK(clk_usb), .SP(1'b1), .PD(pad_reset), .D(rd_d), .Q(usb_rd_n));
-  OFS1P3BX wr_reg   (.SCLK(clk_usb), .SP(1'b1), .PD(pad_reset), .D(wr_d), .Q(usb_wr_n));
-  OFS1P3BX oe_reg   (.SCLK(clk_usb), .SP(1'b1), .PD(pad_reset), .D(oe_d), .Q(usb_oe_n));
-  OFS1P3BX siwu_reg (.SCLK(clk_usb), .SP(1'b1), .PD(pad_reset), .D(siwu_d), .Q(usb_siwu_n));
+  IFS1P3JX rxf_reg  (.SCLK(clk_usb), .SP(1'b1), .PD(pad_reset), .D(usb_rxf_n), .Q(rxf_q));
+  IFS1P3JX txe_reg  (.SCLK(clk_usb), .SP(1'b1), .PD(pad_reset), .D(usb_txe_n), .Q(txe_q));
+  OFS1P3JX rd_reg   (.SCLK(clk_usb), .SP(1'b1), .PD(pad_reset), .D(rd_d), .Q(usb_rd_n));
+  OFS1P3JX wr_reg   (.SCLK(clk_usb), .SP(1'b1), .PD(pad_reset), .D(wr_d), .Q(usb_wr_n));
+  OFS1P3JX oe_reg   (.SCLK(clk_usb), .SP(1'b1), .PD(pad_reset), .D(oe_d), .Q(usb_oe_n));
+  OFS1P3JX siwu_reg (.SCLK(clk_usb), .SP(1'b1), .PD(pad_reset), .D(siwu_d), .Q(usb_siwu_n));
 
   for (genvar i = 0; i < 8; i++) begin : data_pad
-    IFS1P3DX in_reg  (.SCLK(clk_usb), .SP(1'b1), .CD(pad_reset), .D(usb_data_in[i]), .Q(data_q[i]));
-    OFS1P3DX out_reg (.SCLK(clk_usb), .SP(1'b1), .CD(pad_reset), .D(data_d[i]), .Q(usb_data_out[i]));
-    OFS1P3BX hiz_reg (.SCLK(clk_usb), .SP(1'b1), .PD(pad_reset), .D(hiz_d), .Q(usb_data_hiz[i]));
+    IFS1P3IX in_reg  (.SCLK(clk_usb), .SP(1'b1), .CD(pad_reset), .D(usb_data_in[i]), .Q(data_q[i]));
+    OFS1P3IX out_reg (.SCLK(clk_usb), .SP(1'b1), .CD(pad_reset), .D(data_d[i]), .Q(usb_data_out[i]));
+    OFS1P3JX hiz_reg (.SCLK(clk_usb), .SP(1'b1), .PD(pad_reset), .D(hiz_d), .Q(usb_data_hiz[i]));
   end
 
 `else
 
-  always_ff @(posedge clk_usb or posedge pad_reset)
+  always_ff @(posedge clk_usb)
     if (pad_reset) begin
       rxf_q        <= 1'b1;
       txe_q        <= 1'b1;
@@ -121,7 +121,7 @@ module host_ft245 #(
   assign rx_data  = skid[skid_read];
   assign skid_count_next = skid_count + {2'd0, rx_take} - {2'd0, rx_pop};
 
-  always_ff @(posedge clk_usb or negedge usb_rst_n) begin
+  always_ff @(posedge clk_usb) begin
     if (!usb_rst_n) begin
       skid_write <= '0;
       skid_read  <= '0;
@@ -170,7 +170,7 @@ module host_ft245 #(
   assign offer_waiting = offer_from != replay_tail;
   assign offer         = state == BUS_WRITE && !wr_d;
 
-  always_ff @(posedge clk_usb or negedge usb_rst_n) begin
+  always_ff @(posedge clk_usb) begin
     if (!usb_rst_n) begin
       replay_head <= '0;
       replay_next <= '0;
@@ -198,7 +198,7 @@ module host_ft245 #(
   assign siwu_pulse = flush_pending && !tx_valid && replay_head == replay_tail && state == BUS_IDLE;
   assign siwu_d     = !siwu_pulse;
 
-  always_ff @(posedge clk_usb or negedge usb_rst_n) begin
+  always_ff @(posedge clk_usb) begin
     if (!usb_rst_n)
       flush_pending <= 1'b0;
     else if (tx_load && tx_flush)
@@ -269,7 +269,7 @@ module host_ft245 #(
     endcase
   end
 
-  always_ff @(posedge clk_usb or negedge usb_rst_n) begin
+  always_ff @(posedge clk_usb) begin
     if (!usb_rst_n) begin
       state       <= BUS_IDLE;
       rd_n        <= 1'b1;

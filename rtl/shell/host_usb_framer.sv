@@ -47,7 +47,7 @@ module host_usb_framer import host_pkg::*; #(
   assign command_data  = {rx_state == RX_HEADER && rx_index == 2'd0, rx_data};
   assign rx_ready      = rx_forward ? command_ready : 1'b1;
 
-  always_ff @(posedge clk_usb or negedge usb_rst_n) begin
+  always_ff @(posedge clk_usb) begin
     if (!usb_rst_n) begin
       rx_state      <= RX_HUNT;
       rx_index      <= '0;
@@ -168,7 +168,7 @@ module host_usb_framer import host_pkg::*; #(
     endcase
   end
 
-  always_ff @(posedge clk_usb or negedge usb_rst_n) begin
+  always_ff @(posedge clk_usb) begin
     if (!usb_rst_n) begin
       tx_valid          <= 1'b0;
       tx_data           <= '0;

@@ -324,7 +324,7 @@ module packet_port import engine_pkg::*; #(parameter int PORT = 0) (
   assign bus_store     = bus_access && bus_write;
   assign counter_clear = bus_store && bus_addr == REG_COUNTER_CLEAR && bus_wdata[0];
 
-  always_ff @(posedge clk_eng or negedge eng_rst_n) begin
+  always_ff @(posedge clk_eng) begin
     if (!eng_rst_n) begin
       bus_open <= 1'b0;
       bus_ack  <= 1'b0;
@@ -336,7 +336,7 @@ module packet_port import engine_pkg::*; #(parameter int PORT = 0) (
 
   // The read data is zero whenever bus_ack is low, because the host bridge
   // ORs the read data of every slave.
-  always_ff @(posedge clk_eng or negedge eng_rst_n)
+  always_ff @(posedge clk_eng)
     if (!eng_rst_n)
       bus_rdata <= 32'd0;
     else

@@ -110,7 +110,7 @@ module port_sequencer
 
   clock_gate gate (
     .clk          (clk_eng),
-    .enable       (bus_sel | bus_ack | busy),
+    .enable       (bus_sel | bus_ack | busy | !eng_rst_n),
     .gated_clk    (gated_clk),
     .gated_enable (gated_enable)
   );
@@ -121,7 +121,7 @@ module port_sequencer
   // gate open through reset so the counts are cleared before reset ends.
   logic clear_counts;
 
-  always_ff @(posedge gated_clk or negedge eng_rst_n)
+  always_ff @(posedge gated_clk)
     if (!eng_rst_n)
       clear_counts <= 1'b1;
     else if (gated_enable)
@@ -133,7 +133,7 @@ module port_sequencer
   assign access       = bus_sel && !bus_ack;
   assign write_access = access && bus_write;
 
-  always_ff @(posedge gated_clk or negedge eng_rst_n)
+  always_ff @(posedge gated_clk)
     if (!eng_rst_n)
       bus_ack <= 1'b0;
     else if (gated_enable)
@@ -153,7 +153,7 @@ module port_sequencer
   logic table_access;
   assign table_access = access && bus_addr == REG_TABLE_DATA;
 
-  always_ff @(posedge gated_clk or negedge eng_rst_n)
+  always_ff @(posedge gated_clk)
     if (!eng_rst_n) begin
       call_count   <= '0;
       rate_full    <= 1'b1;
@@ -197,7 +197,7 @@ module port_sequencer
   assign mask_ready      = mask_fill == 6'd0;
   assign key_space_write = write_access && bus_addr == REG_KEY_SPACE;
 
-  always_ff @(posedge gated_clk or negedge eng_rst_n)
+  always_ff @(posedge gated_clk)
     if (!eng_rst_n)
       mask_fill <= '0;
     else if (gated_enable && key_space_write)
@@ -230,7 +230,7 @@ module port_sequencer
   assign respond      = rsp_valid && rsp_ready;
 
   // A mode change waits for an empty port, so no call or result can cross between modes.
-  always_ff @(posedge gated_clk or negedge eng_rst_n)
+  always_ff @(posedge gated_clk)
     if (!eng_rst_n)
       host_mode <= 1'b0;
     else if (gated_enable && mode_pending && idle)
@@ -355,7 +355,7 @@ module port_sequencer
   assign issued_next = issued + 32'd1;
   assign last_call   = call_count != 32'd0 && issued_next == call_count;
 
-  always_ff @(posedge gated_clk or negedge eng_rst_n)
+  always_ff @(posedge gated_clk)
     if (!eng_rst_n) begin
       step    <= '0;
       seeding <= 1'b0;
@@ -458,7 +458,7 @@ module port_sequencer
 
   // A stop drops a generated call that is still waiting for credit, because
   // with a low or zero rate it could otherwise hold the port for good.
-  always_ff @(posedge gated_clk or negedge eng_rst_n)
+  always_ff @(posedge gated_clk)
     if (!eng_rst_n)
       call_full <= 1'b0;
     else if (gated_enable) begin
@@ -527,7 +527,7 @@ module port_sequencer
   assign head_op     = issued_ops[result_pointer[3:0]];
   assign outstanding = issue_pointer - result_pointer;
 
-  always_ff @(posedge gated_clk or negedge eng_rst_n)
+  always_ff @(posedge gated_clk)
     if (!eng_rst_n) begin
       issue_pointer  <= '0;
       result_pointer <= '0;

@@ -23,7 +23,7 @@ module request_slice
   assign in_ready  = !full;
   assign out_valid = full;
 
-  always_ff @(posedge clk or negedge rst_n)
+  always_ff @(posedge clk)
     if (!rst_n)
       full <= 1'b0;
     else if (in_valid && !full)

@@ -52,7 +52,7 @@ module rgmii_tx (
   sync_bit cdc_launch_request (
     .clk(clk_tx), .rst_n(tx_rst_n), .d(launch_request), .q(request_seen));
 
-  always_ff @(posedge clk_tx or negedge tx_rst_n) begin
+  always_ff @(posedge clk_tx) begin
     if (!tx_rst_n) begin
       launch_ack   <= 1'b0;
       run          <= 1'b0;
@@ -114,7 +114,7 @@ module rgmii_tx (
   assign more_frames  = run && (continuous || frames_pending);
   assign frame_begins = more_frames && (phase == IDLE || (phase == GAP && remaining_zero));
 
-  always_ff @(posedge clk_tx or negedge tx_rst_n) begin
+  always_ff @(posedge clk_tx) begin
     if (!tx_rst_n) begin
       phase              <= IDLE;
       remaining          <= '0;
@@ -188,9 +188,12 @@ module rgmii_tx (
       if (restart) begin
         frames_left    <= launch_count;
         frames_pending <= launch_count != '0;
-        field_value    <= launch_field_start;
-        if (run)
+        // A launch with run clear stops after the frame on the line and
+        // leaves both of its stepping values alone.
+        if (run) begin
+          field_value <= launch_field_start;
           ident_value <= launch_ident_start;
+        end
       end
     end
   end
@@ -218,7 +221,7 @@ module rgmii_tx (
 
   assign template_address = position[6:2];
 
-  always_ff @(posedge clk_tx or negedge tx_rst_n) begin
+  always_ff @(posedge clk_tx) begin
     if (!tx_rst_n) begin
       byte_phase      <= IDLE;
       byte_last       <= 1'b0;
@@ -257,7 +260,7 @@ module rgmii_tx (
   // first FCS byte folds in the last data byte on the way out.
   assign crc_folded = line_data ? crc_next(crc, line_byte) : crc;
 
-  always_ff @(posedge clk_tx or negedge tx_rst_n) begin
+  always_ff @(posedge clk_tx) begin
     if (!tx_rst_n) begin
       crc         <= '1;
       line_enable <= 1'b0;

@@ -129,7 +129,7 @@ module sdram_ctrl #(
   // COMMAND REGISTER
   // Reset deselects the device and raises DQM, so the rest of a burst that
   // was running is masked and writes nothing.
-  always_ff @(posedge clk_sdram or negedge sdram_rst_n) begin
+  always_ff @(posedge clk_sdram) begin
     if (!sdram_rst_n) begin
       sdram_cke    <= 1'b1;
       {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= SD_DESELECT;
@@ -187,7 +187,7 @@ module sdram_ctrl #(
   end
 
   // INIT SEQUENCE
-  always_ff @(posedge clk_sdram or negedge sdram_rst_n) begin
+  always_ff @(posedge clk_sdram) begin
     if (!sdram_rst_n) begin
       init_state     <= INIT_WAIT;
       init_count     <= 16'(INIT_CYCLES - 1);
@@ -226,7 +226,7 @@ module sdram_ctrl #(
   end
 
   // SCHEDULE
-  always_ff @(posedge clk_sdram or negedge sdram_rst_n) begin
+  always_ff @(posedge clk_sdram) begin
     if (!sdram_rst_n) begin
       open_valid      <= 1'b0;
       open_write      <= 1'b0;
@@ -297,7 +297,7 @@ module sdram_ctrl #(
   end
 
   // READ RETURN
-  always_ff @(posedge clk_sdram or negedge sdram_rst_n) begin
+  always_ff @(posedge clk_sdram) begin
     if (!sdram_rst_n) begin
       read_delay      <= '0;
       read_beats_left <= '0;

@@ -60,7 +60,9 @@ module shell_status
   );
 
   for (genvar p = 0; p < 4; p++) begin : rx_sync
-    sync_bit #(.RESET_VALUE(1'b0)) cdc_lost (
+    // The lost flag leaves the device reset set, so its copy and lost_last
+    // reset to 1 and the flag's first clear opens no loss.
+    sync_bit #(.RESET_VALUE(1'b1)) cdc_lost (
       .clk   (clk_eng),
       .rst_n (cfg_rst_n),
       .d     (rx_clock_lost[p]),
@@ -103,7 +105,7 @@ module shell_status
 
   always_ff @(posedge clk_eng or negedge cfg_rst_n)
     if (!cfg_rst_n) begin
-      lost_last  <= '0;
+      lost_last  <= '1;
       loss_count <= '0;
     end else begin
       lost_last <= lost_sync;

@@ -144,7 +144,7 @@ module speed_bridge import engine_pkg::*; #(
   assign call_issued = req_valid && req_ready;
   assign head_pop    = call_issued && call_kind == CALL_LPM;
 
-  always_ff @(posedge clk_eng or negedge eng_rst_n) begin
+  always_ff @(posedge clk_eng) begin
     if (!eng_rst_n) begin
       req_valid <= 1'b0;
       req_call  <= '0;
@@ -176,7 +176,7 @@ module speed_bridge import engine_pkg::*; #(
   assign tag_push = call_issued && call_kind == CALL_FLOW;
   assign tag_pop  = rsp_valid && rsp_ready && result_kind == CALL_LPM;
 
-  always_ff @(posedge clk_eng or negedge eng_rst_n) begin
+  always_ff @(posedge clk_eng) begin
     if (!eng_rst_n) begin
       tag_number  <= '0;
       tag_write   <= '0;
@@ -223,7 +223,7 @@ module speed_bridge import engine_pkg::*; #(
   // stamped with the cycle in which it leaves, one after the loading edge.
   logic [15:0] cycle_stamp;
 
-  always_ff @(posedge clk_eng or negedge eng_rst_n) begin
+  always_ff @(posedge clk_eng) begin
     if (!eng_rst_n) begin
       rsp_ready    <= 1'b0;
       cycle_stamp  <= '0;

@@ -12,7 +12,7 @@ module sync_bit #(
   logic [WIDTH-1:0] capture;   // only flop that may go metastable
   logic [WIDTH-1:0] stable;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       capture <= {WIDTH{RESET_VALUE}};
       stable  <= {WIDTH{RESET_VALUE}};

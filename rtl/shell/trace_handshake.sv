@@ -15,35 +15,45 @@ module trace_handshake #(
 );
 
   // SOURCE
-  // After a reset each side copies the far toggle before it takes part,
-  // so a reset of one side alone neither replays nor invents a transfer.
+  // The request toggle and the held word are kept through a reset of the
+  // source side, so the destination never sees a toggle change that the
+  // source did not make, and a transfer in flight completes with its own
+  // word. After the reset the source waits until its copy of the acknowledge
+  // is valid again before it loads.
   logic             request_toggle;
   logic             acknowledge_seen;
   logic [1:0]       source_prime;
   logic [WIDTH-1:0] held;
 
-  always_ff @(posedge source_clk or negedge source_rst_n) begin
-    if (!source_rst_n) begin
-      request_toggle <= 1'b0;
-      source_prime   <= 2'd3;
-      held           <= '0;
-    end else if (source_prime != 2'd0) begin
-      source_prime   <= source_prime - 1'b1;
-      request_toggle <= acknowledge_seen;
-    end else if (source_load && !source_busy) begin
+`ifndef SYNTHESIS
+  initial begin
+    request_toggle = 1'b0;
+    held           = '0;
+  end
+`endif
+
+  always_ff @(posedge source_clk)
+    if (!source_rst_n)
+      source_prime <= 2'd3;
+    else if (source_prime != 2'd0)
+      source_prime <= source_prime - 1'b1;
+
+  always_ff @(posedge source_clk)
+    if (source_rst_n && source_load && !source_busy) begin
       held           <= source_data;
       request_toggle <= ~request_toggle;
     end
-  end
 
   assign source_busy = source_prime != 2'd0 || request_toggle != acknowledge_seen;
 
   // DESTINATION
+  // A reset of the destination copies the request toggle, so a transfer in
+  // flight at that reset is dropped rather than taken.
   logic       acknowledge_toggle;
   logic       request_seen;
   logic [1:0] dest_prime;
 
-  always_ff @(posedge dest_clk or negedge dest_rst_n) begin
+  always_ff @(posedge dest_clk) begin
     if (!dest_rst_n) begin
       acknowledge_toggle <= 1'b0;
       dest_prime         <= 2'd3;

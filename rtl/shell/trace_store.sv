@@ -91,7 +91,7 @@ module trace_store import engine_pkg::*; #(
   // stamps of the packet ports do.
   logic [15:0] cycle_stamp;
 
-  always_ff @(posedge clk_eng or negedge eng_rst_n)
+  always_ff @(posedge clk_eng)
     if (!eng_rst_n)
       cycle_stamp <= '0;
     else
@@ -135,7 +135,7 @@ module trace_store import engine_pkg::*; #(
       if (arrive)
         skid_record <= record_data[p];
 
-    always_ff @(posedge clk_eng or negedge eng_rst_n) begin
+    always_ff @(posedge clk_eng) begin
       if (!eng_rst_n) begin
         skid_valid  <= 1'b0;
         lost        <= '0;
@@ -155,7 +155,7 @@ module trace_store import engine_pkg::*; #(
     end
   end
 
-  always_ff @(posedge clk_eng or negedge eng_rst_n) begin
+  always_ff @(posedge clk_eng) begin
     if (!eng_rst_n)
       engine_drops <= '0;
     else if (run_start)
@@ -172,9 +172,14 @@ module trace_store import engine_pkg::*; #(
   logic [31:0]   seen_records;
   logic [31:0]   seen_sdram_drops;
   logic [3:0]    seen_flags;             // {readout busy, wrapped, full, ready}
+  logic          sdram_running;
 
-  always_ff @(posedge clk_eng or negedge eng_rst_n) begin
-    if (!eng_rst_n) begin
+  // The SDRAM side sends no status while it is in reset, so its reset is
+  // taken across on its own and holds the copies at the reset state.
+  sync_bit cdc_sdram_running (.clk(clk_eng), .rst_n(eng_rst_n), .d(sdram_rst_n), .q(sdram_running));
+
+  always_ff @(posedge clk_eng) begin
+    if (!eng_rst_n || !sdram_running) begin
       seen_write_pointer <= '0;
       seen_records       <= '0;
       seen_sdram_drops   <= '0;
@@ -235,7 +240,7 @@ module trace_store import engine_pkg::*; #(
       window_word = {20'd0, window_data[395:384]};
   end
 
-  always_ff @(posedge clk_eng or negedge eng_rst_n) begin
+  always_ff @(posedge clk_eng) begin
     if (!eng_rst_n) begin
       bus_ack           <= 1'b0;
       trace_enable      <= 1'b0;
@@ -276,7 +281,7 @@ module trace_store import engine_pkg::*; #(
 
   // The read data is zero whenever bus_ack is low, because the host bridge
   // ORs the read data of every slave.
-  always_ff @(posedge clk_eng or negedge eng_rst_n)
+  always_ff @(posedge clk_eng)
     if (!eng_rst_n)
       bus_rdata <= 32'd0;
     else if (!access)
@@ -435,7 +440,7 @@ module trace_store import engine_pkg::*; #(
     logic [3:0][31:0] part;
 
     (* keep *)
-    always_ff @(posedge clk_sdram or negedge sdram_rst_n)
+    always_ff @(posedge clk_sdram)
       if (!sdram_rst_n)
         merge_select[c] <= '0;
       else
@@ -506,7 +511,7 @@ module trace_store import engine_pkg::*; #(
   assign refuse_marker = refuse_kind == KIND_MARKER;
   assign full_sum      = {1'b0, full_lost[refuse_port]} + {1'b0, refuse_marker ? refuse_lost : 32'd1};
 
-  always_ff @(posedge clk_sdram or negedge sdram_rst_n) begin
+  always_ff @(posedge clk_sdram) begin
     if (!sdram_rst_n) begin
       refuse_valid  <= 1'b0;
       refuse_port   <= '0;
@@ -560,7 +565,7 @@ module trace_store import engine_pkg::*; #(
   logic       accept_seen;
   logic [3:0] burst_beats;
 
-  always_ff @(posedge clk_sdram or negedge sdram_rst_n) begin
+  always_ff @(posedge clk_sdram) begin
     if (!sdram_rst_n) begin
       burst_ready <= 1'b0;
       flush_ready <= 1'b0;
@@ -588,7 +593,7 @@ module trace_store import engine_pkg::*; #(
       marker_record <= full_marker;
   end
 
-  always_ff @(posedge clk_sdram or negedge sdram_rst_n) begin
+  always_ff @(posedge clk_sdram) begin
     if (!sdram_rst_n) begin
       enable_seen     <= 1'b0;
       restart_pending <= 1'b0;
@@ -711,7 +716,7 @@ module trace_store import engine_pkg::*; #(
   end
 
   // READOUT
-  logic [20:0]   fetch_burst;
+  logic [AW-4:0] fetch_burst;      // wraps at the end of the store
   logic [AW:0]   fetch_left;       // words still to be covered by bursts
   logic [2:0]    skip_left;
   logic [AW-1:0] deliver_left;
@@ -737,7 +742,7 @@ module trace_store import engine_pkg::*; #(
 
   assign readout_start = !readout_abort && request_held && !read_in_flight && !read_accept;
 
-  always_ff @(posedge clk_sdram or negedge sdram_rst_n)
+  always_ff @(posedge clk_sdram)
     if (!sdram_rst_n)
       readout_fifo_rst_n <= 1'b0;
     else
@@ -755,7 +760,7 @@ module trace_store import engine_pkg::*; #(
   logic read_ready;
   logic read_accept_seen;
 
-  always_ff @(posedge clk_sdram or negedge sdram_rst_n) begin
+  always_ff @(posedge clk_sdram) begin
     if (!sdram_rst_n) begin
       read_ready       <= 1'b0;
       read_accept_seen <= 1'b0;
@@ -766,7 +771,7 @@ module trace_store import engine_pkg::*; #(
   end
 
   assign read_request  = read_ready && !read_accept_seen && !readout_abort;
-  assign read_burst    = fetch_burst;
+  assign read_burst    = 21'(fetch_burst);
   assign landing_push  = read_beat_valid && skip_left == 3'd0 && delivering && !readout_abort;
   assign landing_valid = landing_count != 5'd0;
   assign landing_head  = landing[landing_read];
@@ -776,7 +781,7 @@ module trace_store import engine_pkg::*; #(
       landing[landing_write] <= read_beat_data;
   end
 
-  always_ff @(posedge clk_sdram or negedge sdram_rst_n) begin
+  always_ff @(posedge clk_sdram) begin
     if (!sdram_rst_n) begin
       fetch_burst    <= '0;
       fetch_left     <= '0;
@@ -804,7 +809,7 @@ module trace_store import engine_pkg::*; #(
         delivering   <= 1'b0;
       end else if (readout_start) begin
         request_held <= request_valid;
-        fetch_burst  <= 21'(request_copy[AW-1:0] >> 3);
+        fetch_burst  <= request_copy[AW-1:3];
         skip_left    <= request_copy[2:0];
         fetch_left   <= {1'b0, request_copy[2*AW-1:AW]} + (AW + 1)'(request_copy[2:0]);
         deliver_left <= request_copy[2*AW-1:AW];

@@ -40,7 +40,7 @@ module trace_window import engine_pkg::*; (
   logic [3:0][95:0]  lane_record_q;
   logic [11:0]       stamp;
 
-  always_ff @(posedge clk_eng or negedge eng_rst_n) begin
+  always_ff @(posedge clk_eng) begin
     if (!eng_rst_n) begin
       lane_valid_q <= '0;
       stamp        <= '0;
@@ -69,7 +69,7 @@ module trace_window import engine_pkg::*; (
 
   assign row_write = armed && |lane_valid_q;
 
-  always_ff @(posedge clk_eng or negedge eng_rst_n) begin
+  always_ff @(posedge clk_eng) begin
     if (!eng_rst_n) begin
       armed       <= 1'b0;
       triggered   <= 1'b0;

@@ -19,6 +19,7 @@ namespace bench {
 
 // SIZES
 constexpr unsigned kPorts = 16;
+constexpr unsigned kResetEdges = 1;  // rst_n to the units' reset, in clock edges
 constexpr unsigned kLanes = 4;
 constexpr unsigned kBanks = 8;
 constexpr unsigned kSlots = 16;
@@ -171,6 +172,8 @@ public:
   PortState ports[kPorts];
   Source source;
   uint64_t cycle = 0;
+  unsigned reset_edges = 0;      // rising edges since rst_n fell, up to kResetEdges
+  bool low_at_last_edge = false;
   uint64_t issued = 0;
   uint64_t completed = 0;
   uint64_t timeout = 6000;

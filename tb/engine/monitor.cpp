@@ -166,7 +166,7 @@ void CounterMonitor::sample() {
   }
 
   // COUNTERS AT THE COMING EDGE
-  // The engine reset clears the strobe flops at once, so the strobe of the cycle before the reset is lost too.
+  // The engine reset clears the strobe flops at its first edge, which still adds the strobe of the cycle before.
   bool planting = plant_index >= 0 && bench_.cycle >= plant_from;
   cycles_ += cycle_strobe_;
   if (planting && plant_index <= int(kCountCycleHigh) && cycle_strobe_) {
@@ -176,7 +176,7 @@ void CounterMonitor::sample() {
   cycle_strobe_ = true;
   for (unsigned i = 0; i < kCounters; i++) {
     lost_strobes += !rst_n && strobe_[i];
-    added_[i] = rst_n && strobe_[i];
+    added_[i] = strobe_[i];
     if (added_[i]) counts_[i]++;
     if (added_[i] && planting && int(i) == plant_index) {
       counts_[i]++;

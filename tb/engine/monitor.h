@@ -71,7 +71,7 @@ public:
   uint64_t own_events[kCounters] = {};     // event in the cycle ending at E, left out
   uint64_t clear_waits = 0;          // PORT_WAITING events between release and ready
   uint64_t reset_offers = 0;         // req_valid cycles with rst_n low, never counted
-  uint64_t lost_strobes = 0;         // events of the cycle before an engine reset, cleared with the strobes
+  uint64_t lost_strobes = 0;         // strobes in flight at the fall of the engine reset, still added
 
 private:
   void clear();

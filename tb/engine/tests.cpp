@@ -1485,7 +1485,7 @@ bool test_counter_reset(TestContext& t) {
                           clear_snapshots < rounds))
     bench.fail("no offer met the reset or the bank clear, no strobe was cleared, or a snapshot missed the clear");
   t.note = std::to_string(monitor.reset_offers) + " reset cycles with an offer, " +
-           std::to_string(monitor.lost_strobes) + " strobes cleared by a reset, " +
+           std::to_string(monitor.lost_strobes) + " strobes in flight at a reset, " +
            std::to_string(monitor.clear_waits) + " waits counted during the clear, " +
            std::to_string(clear_snapshots) + " snapshots during the clear (" + std::to_string(held_snapshots) +
            " written from inside the reset)";

@@ -43,9 +43,16 @@ module trace_store_tb;
   int          model_errors, model_writes, model_reads, model_unknown, model_refreshes;
   logic        model_ready;
 
+  // The command, address, DQM and bus release flops take the SDRAM reset
+  // synchronously, as the I/O cell flops of the image do.
   always @(posedge clk_sdram) begin
-    {pin_cke, pin_cs_n, pin_ras_n, pin_cas_n, pin_we_n} <= {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n};
-    {pin_ba, pin_a, pin_dqm, pin_dq, pin_dq_oe} <= {sdram_ba, sdram_a, sdram_dqm, sdram_dq_out, sdram_dq_oe};
+    if (!sdram_rst_n) begin
+      {pin_cke, pin_cs_n, pin_ras_n, pin_cas_n, pin_we_n} <= 5'b11111;
+      {pin_ba, pin_a, pin_dqm, pin_dq, pin_dq_oe} <= {2'd0, 13'd0, 4'hF, 32'd0, 1'b0};
+    end else begin
+      {pin_cke, pin_cs_n, pin_ras_n, pin_cas_n, pin_we_n} <= {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n};
+      {pin_ba, pin_a, pin_dqm, pin_dq, pin_dq_oe} <= {sdram_ba, sdram_a, sdram_dqm, sdram_dq_out, sdram_dq_oe};
+    end
     pin_rst_n   <= sdram_rst_n;
     sdram_dq_in <= model_dq;
   end

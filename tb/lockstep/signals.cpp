@@ -82,7 +82,8 @@ bool same(const uint32_t* a, const uint32_t* b, unsigned lsb, unsigned width) {
 
 }
 
-bool compare(const Outputs& reference, const Outputs& working, const Defined& defined, Mismatch& mismatch) {
+bool compare(const Outputs& reference, const Outputs& working, const Defined& defined, bool valid_low_data,
+             Mismatch& mismatch) {
   for (const Field& field : fields()) {
     const uint32_t* a = field.view(reference);
     const uint32_t* b = field.view(working);
@@ -90,6 +91,7 @@ bool compare(const Outputs& reference, const Outputs& working, const Defined& de
       unsigned lsb = i * field.width;
       if (same(a, b, lsb, field.width)) continue;
       if (field.defined && !((defined.*field.defined >> i) & 1u)) continue;
+      if (!valid_low_data && field.valid && !get_field(field.valid(reference), i, 1)) continue;
       mismatch.port = std::string(field.name) + (field.count > 1 ? "[" + std::to_string(i) + "]" : "");
       if (field.valid) mismatch.port += get_field(field.valid(reference), i, 1) ? " (valid high)" : " (valid low)";
       mismatch.reference = hex(a, lsb, field.width);

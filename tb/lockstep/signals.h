@@ -118,6 +118,7 @@ struct Mismatch {
 
 // Returns false at the first difference. Every field is compared whatever its valid, and an event field from the
 // cycle in which it is shown to be defined.
-bool compare(const Outputs& reference, const Outputs& working, const Defined& defined, Mismatch& mismatch);
+bool compare(const Outputs& reference, const Outputs& working, const Defined& defined, bool valid_low_data,
+             Mismatch& mismatch);
 
 }
