@@ -47,7 +47,7 @@ FRAGMENTS := model/model.mk model/murphi/murphi.mk tests/model/model_tests.mk \
              tests/host/host_e2e.mk
 include $(FRAGMENTS)
 
-.PHONY: all ci ci-prep deps docs lint elab-xcheck pins synth pack pnr pnr-all bitstream bitstream-seed planted-bugs full clean
+.PHONY: all ci ci-prep deps docs lint elab-xcheck pins synth pack reset-paths pnr pnr-all bitstream bitstream-seed planted-bugs full clean
 
 all: lint pins synth pack
 
@@ -92,6 +92,15 @@ pack: build/synth/top.json
 	@mkdir -p build/pack
 	@flow/pack.sh $(LPF) && echo "PASS pack" || { echo "FAIL pack"; exit 1; }
 
+# SOFT RESET PATHS
+# No soft reset may reach a flop through its asynchronous reset. The report
+# also lists the registers outside each reset that such a path reaches.
+reset-paths: build/synth/top.json
+	@python3 flow/reset_paths.py --netlist $< > build/synth/reset_paths.txt; status=$$?; \
+	  cat build/synth/reset_paths.txt; \
+	  if [ $$status = 0 ] && grep -q "^RESULT PASS" build/synth/reset_paths.txt; then echo "PASS reset-paths"; \
+	  else echo "FAIL reset-paths: $$(grep -m1 '^RESULT' build/synth/reset_paths.txt || echo 'no result')"; exit 1; fi
+
 # PLACE AND ROUTE
 SEED        ?= $(shell cat flow/seed.txt)
 OTHER_SEEDS := $(filter-out $(SEED),2 3 4 5)
@@ -132,9 +141,13 @@ docs:
 # Synthesis runs beside the simulations, and each check prints its own
 # PASS or FAIL line for the tally in .ci/run.
 CI_CHECKS := lint elab-xcheck pins docs model-test engine-test engine-lockstep engine-lockstep-new-codes unit-test host-test seq-test \
-             top-test top-xcheck pack planted-bugs flow-test alu-proof alu-proof-planted host-prog-test host-e2e
+             top-test top-xcheck pack reset-paths planted-bugs flow-test alu-proof alu-proof-planted host-prog-test host-e2e
 
 ci: $(addprefix ci-,$(CI_CHECKS))
+
+# The reset path check reads the netlist that the pack check synthesizes, so
+# it waits for it rather than start a second synthesis beside it.
+ci-reset-paths: ci-pack
 
 # Shared products are built once before the checks run side by side.
 ci-prep: $(ECP5_CELLS)

@@ -114,6 +114,43 @@ expect PASS pin_budget_clean report pads --only budgets --sdram-doc $cases/pads_
 expect FAIL pin_budget_no_delay report pads_planted --only budgets --sdram-doc $cases/pads_budget.rst \
   --usb-doc doc/spec/host_bridge.rst
 
+# SOFT RESET PATHS
+# The clean block takes each soft reset into its domain's reset synchronizer
+# at a clock edge and resets every unit synchronously. The planted blocks give
+# the soft resets the synchronizers' asynchronous input as the image does,
+# keep the units on an asynchronous reset below a clocked entry, or gate a
+# divider's clock with a reset. Copies of the script that know no reset
+# synchronizer or expect a clock that is absent must fail as well.
+reset_cases=$cases/reset_paths
+for design in clean async_soft async_units clock_gate; do
+  files="$reset_cases/reset_sync.sv $reset_cases/reset_stage.sv"
+  define=""
+  case $design in
+    async_soft)  files="rtl/shell/reset_sync.sv rtl/lib/reset_stage.sv"; define=-DPLANT_ASYNC_SOFT ;;
+    async_units) files="$reset_cases/reset_sync.sv rtl/lib/reset_stage.sv"; define=-DPLANT_ASYNC_UNITS ;;
+    clock_gate)  define=-DPLANT_CLOCK_GATE ;;
+  esac
+  yosys -q -p "read_slang $define --top reset_paths_top $files $reset_cases/reset_paths_top.sv; synth_ecp5 -nowidelut -top reset_paths_top -json $out/reset_$design.json" || exit 1
+done
+sed 's/^SYNCHRONIZER_SOURCES = ("reset_sync.sv",)/SYNCHRONIZER_SOURCES = ("absent.sv",)/' flow/reset_paths.py \
+  > $out/reset_paths_no_sync.py
+sed 's/^    (7, "receive 3", "rgmii3_rxc"),/    (7, "receive 3", "clk_absent"),/' flow/reset_paths.py \
+  > $out/reset_paths_no_domain.py
+grep -q '"absent.sv"' $out/reset_paths_no_sync.py && grep -q '"clk_absent"' $out/reset_paths_no_domain.py \
+  || { echo "FAIL flow-test: reset path plants not made in flow/reset_paths.py"; exit 1; }
+reset_paths() {
+  script=$1
+  shift
+  PYTHONPATH=flow python3 $script --register-source $reset_cases/reset_paths_top.sv --netlist "$@"
+}
+expect PASS reset_paths_clean reset_paths flow/reset_paths.py $out/reset_clean.json
+expect FAIL reset_paths_async_soft reset_paths flow/reset_paths.py $out/reset_async_soft.json
+expect FAIL reset_paths_async_units reset_paths flow/reset_paths.py $out/reset_async_units.json
+expect FAIL reset_paths_clock_gate reset_paths flow/reset_paths.py $out/reset_clock_gate.json
+expect FAIL reset_paths_no_register reset_paths flow/reset_paths.py $out/reset_clean.json --register status.absent
+expect FAIL reset_paths_no_synchronizer reset_paths $out/reset_paths_no_sync.py $out/reset_clean.json
+expect FAIL reset_paths_no_domain reset_paths $out/reset_paths_no_domain.py $out/reset_clean.json
+
 # FLOORPLAN
 # The floorplan script runs before placement of a design that has the image's
 # block RAM names only. A floorplan error stops nextpnr, and the checker reads
