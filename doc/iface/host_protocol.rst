@@ -200,10 +200,13 @@ Resets
    * - Engine-domain reset alone
      - Every command not yet answered is dropped without a response,
        including host calls in flight. Command bytes waiting in the command
-       FIFO are discarded. A response cut by the reset is padded with zero
-       bytes to the length in its header and closed with an inverted check
-       byte, so the framing stays intact and the frame fails its check. The
-       host repeats what it still needs, and sees the registers as the
-       engine reset left them. The reset returns sequencer 0 to generate
-       mode, so the host writes ``CONTROL`` bit 8 again and waits for
-       ``STATUS`` bit 2 before its next host call
+       FIFO are discarded. A response cut by the reset is completed with
+       zero bytes. Header bytes not yet sent go out as zeros, the frame is
+       padded to the length that the header then gives, and it is closed
+       with an inverted check byte, so the framing stays intact and the
+       frame fails its check. A cut between the sync byte and the code byte
+       can instead leave that sync byte to the next response, which then
+       follows whole. The host repeats what it still needs, and sees the
+       registers as the engine reset left them. The reset returns sequencer
+       0 to generate mode, so the host writes ``CONTROL`` bit 8 again and
+       waits for ``STATUS`` bit 2 before its next host call

@@ -158,10 +158,10 @@ an engine reset.
    * - 0x60
      - TX_FIELD
      - RW
-     - 31:0
+     - 31:16, 8, 6:0
      - 0
      - bits 6:0 byte offset of the stepping field, bit 8 enable, bits 31:16
-       value in the first frame
+       value in the first frame. The other bits read as zero
    * - 0x64
      - TX_IDENT
      - RW
@@ -246,8 +246,9 @@ Frame number source
 ^^^^^^^^^^^^^^^^^^^
 
 With RX_CONTROL bit 0 clear the frame number is the count of good IPv4
-frames that the receive side has passed to the bridge since the device
-reset, modulo 512, frames dropped at a full bridge included. That count
+frames that the receive side has passed to the bridge since the device reset
+and before this frame, modulo 512, frames dropped at a full bridge included.
+The first frame after the device reset is number 0. That count
 does not see frames lost on the wire, nor frames cut off by a receive clock
 loss, so after a loss it no longer matches the frames sent. With the bit set
 the frame number is bits 8:0 of the frame's IPv4 identification (frame bytes

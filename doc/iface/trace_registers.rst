@@ -67,7 +67,8 @@ about ten engine cycles.
    * - ``0x30``
      - ``MASK``
      - rw
-     - 31:1 bits of ``MATCH`` that must agree, 0 for don't care
+     - 31:1 bits of ``MATCH`` that must agree, 0 for don't care. Bit 0 is
+       stored and read back but not used
    * - ``0x34``
      - ``TRIGGER_ROW``
      - ro
@@ -180,10 +181,11 @@ Each row of the window holds the four return-lane results of one engine
 cycle in which at least one lane was valid, and a 12-bit cycle stamp. The
 window takes the lanes through a register beside the engine and registers
 them again itself, so a row is written two cycles after its results left the
-lanes. The stamp counts engine cycles from the end of the engine reset, and
-the stamps of two rows differ by the cycles between their results (modulo
-4,096). Word 0 of a lane record carries the fields that the trigger
-compares.
+lanes. The stamp gives the cycle in which the row is written, on the same
+count from the end of the engine reset as the cycle stamps of the trace
+records, modulo 4,096. A packet-path result that its port's reorder buffer
+does not hold back has a record stamp one above its row stamp. Word 0 of a
+lane record carries the fields that the trigger compares.
 
 .. list-table:: Window record (96 bits a lane)
    :header-rows: 1

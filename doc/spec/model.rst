@@ -99,19 +99,8 @@ Not modelled
 Sequencer key function
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A sequencer makes the key of index ``i`` from four 32-bit words ``k0`` to
-``k3``, placed little-endian in the 16 key bytes (byte 0 is bits 7:0 of
-``k0``, byte 4 is bits 7:0 of ``k1``). For ``j`` from 0 to 3, with all sums
-modulo 2^32:
-
-::
-
-   C  = {0x243F6A88, 0x85A308D3, 0x13198A2E, 0x03707344}
-   u  = i + C[j]
-   v  = u ^ (u >> 13)
-   w  = v + (v << 8)
-   kj = w ^ (w >> 11)
-
+``key_from_index`` makes the form 0 key of a sequencer from its index, with
+the words ``k0`` to ``k3`` given under *Index and key* in *Port sequencers*.
 The RTL and ``key_from_index`` must agree on every index. The key is masked
 to the map's key length after it is made, like any other key.
 

@@ -137,13 +137,15 @@ The engine side issues the three calls of the head descriptor in this order:
      - bytes 0 to 3 destination address, first octet first
      - 0
 
-Each call is offered for at least one cycle and takes two cycles when the
-engine accepts at once, so a frame needs six cycles against the 33.6 cycles
-between minimum frames. ``rsp_ready`` is high whenever the engine domain is
-out of reset. Results return in issue order, so a result counter gives the
-call kind and an eight-entry queue of frame numbers (enough for the 16 calls
-a port may have outstanding) gives the frame. Each result makes one trace
-record in the next cycle.
+The bridge holds ``req_valid`` until ``req_ready``, which is three cycles
+when the engine takes the call at once, and then leaves one cycle idle
+before it offers the next call. A call therefore takes four cycles and a
+frame twelve, against the 33.6 cycles between minimum frames.
+``rsp_ready`` is high whenever the engine domain is out of reset. Results
+return in issue order, so a result counter gives the call kind and an
+eight-entry queue of frame numbers (enough for the 16 calls a port may have
+outstanding) gives the frame. Each result makes one trace record in the
+next cycle.
 
 Frame number source
 ^^^^^^^^^^^^^^^^^^^

@@ -112,8 +112,8 @@ is safe. The table entry picks one of four key forms.
      - Key
      - Use
    * - 0
-     - ``key_from_index(index)``, the sequencer key function of the reference
-       model
+     - words ``k0`` to ``k3`` below (``key_from_index`` of the reference
+       model)
      - hash maps
    * - 1
      - index in key bits 31:0, the rest zero
@@ -124,6 +124,17 @@ is safe. The table entry picks one of four key forms.
    * - 3
      - all zero
      - fences
+
+Form 0 places word ``kj`` in key bytes ``4j`` to ``4j + 3``, least
+significant byte first. For ``j`` from 0 to 3, in 32-bit arithmetic:
+
+::
+
+   C  = {0x243F6A88, 0x85A308D3, 0x13198A2E, 0x03707344}
+   u  = index + C[j]
+   v  = u ^ (u >> 13)
+   w  = v + (v << 8)
+   kj = w ^ (w >> 11)
 
 The key is masked to the map's key length by the engine, as for any call.
 
