@@ -760,6 +760,44 @@ fault, an FT232H or SDRAM model error and a reset-rule fault.
        checked byte for byte at the pins with the field winning where the two
        overlap
      - 40
+   * - ``transmit_stop``
+     - port 0 sends 127-byte frames without a count, with ``TX_FIELD`` at
+       byte 120 and ``TX_IDENT`` on. While frame k (2 to 5) is on the line,
+       ``TX_CONTROL`` is written with run clear from the pin watcher, 1 to 16
+       bytes into the frame, and the write must be answered before byte 120
+       reaches the pins in at least one round. Frame k must carry field
+       V + k and identification I + k with a good FCS, every frame of the
+       launch is checked byte for byte, and none follows frame k
+     - 6 rounds
+   * - ``loss_count_reset``
+     - power-up with the receive clocks of ports 2 and 3 stopped. Every
+       ``LOSS_COUNT`` and ``CLOCK_LOSSES`` reads 0 from 25 us after the
+       button release, again once the lost flags read ``1100``, and again
+       once clocks 2 and 3 have started and their flags cleared. A later
+       stop of clock 2 must read 1 in both of port 2's counts
+     -
+   * - ``readout_engine_reset``
+     - the run ended with 180 records stored, then four readouts of all 540
+       words from word 0, the first, third and fourth with an engine
+       ``RESET_PULSE`` between the ``READOUT_LENGTH`` write and the trace
+       read. Every trace read must return 540 words with a valid count of
+       540, the same words each time, and the records of the exact check
+     - 15
+   * - ``sdram_hold_status``
+     - minimum frames at line rate on four ports with the trace on, and
+       ``RESET_HOLD`` bit 1 written 0.5 to 3.5 us (with a picosecond part)
+       after the SDRAM was found ready with records stored. 4 us later, with
+       the domain held, ``STATUS``, ``WRITE_POINTER`` and ``RECORD_COUNT``
+       must read 0. The hold is released and the next trial waits for the
+       SDRAM to be ready again
+     - 16 holds
+   * - ``store_wrap_readout``
+     - the small store filled in stop mode as in ``store_full`` and the run
+       ended, then a readout of 24 words from word 4,088. Its words 0 to 7
+       must equal a readout of the last 8 words alone, and words 8 to 23 a
+       readout of the first 16, whose records must be the first records of
+       their ports in the model
+     - 150
    * - ``top-xcheck`` (Icarus)
      - from reset, with three UDP frames on each port and an echo on the host
        link. Before the frames the host writes the descriptor of map 5 (an
@@ -805,8 +843,9 @@ pulse decides where in the frames' calls it lands.
 
 Both targets also build the testbench a second time with
 ``TRACE_STORE_WORDS_LOG2`` at 12, defined for Verilator and the C++ side
-alike, under ``build/top_tb/small/``. Only ``store_full`` and
-``store_full_reset`` run on it, and they fail on the main build. The second
+alike, under ``build/top_tb/small/``. Only ``store_full``,
+``store_full_reset`` and ``store_wrap_readout`` run on it, and they fail on
+the main build. The second
 build takes 1 min 33 s on two cores.
 
 Power-up in simulation
@@ -1118,7 +1157,7 @@ Checks seen to fail
 
 Each was run once on a copy of the RTL under ``build/top_tb/plant/`` (the
 others under ``build/plant/``, ``build/top_plant/`` or
-``build/planted_copy/``) with one fault planted, except the last nine rows,
+``build/planted_copy/``) with one fault planted, except the last ten rows,
 which are the design or the testbench before a change, the main build, and
 expectations planted in the testbench. The faults of the build
 identification package and of the PHY register model were planted in copies
@@ -1326,6 +1365,20 @@ of those files.
        ``sdram_reset_marker`` (no port starts its run with a marker),
        ``clock_loss_marker``, ``frame_source`` and ``transmit_ident``
        (``RX_CONTROL`` and ``TX_IDENT`` read 0)
+   * - the RTL of ``a06504f``, whose stop launch reloads the field, whose
+       loss counts take the flag that leaves the device reset as a loss,
+       whose trace handshake invents a transfer after a reset of its source
+       alone, and whose readout wraps only at 2^24 words
+     - ``transmit_stop``, frame 2 of round 0 carries field ``0x2828``
+       against ``0x282a``, and every round likewise. ``loss_count_reset``,
+       ``LOSS_COUNT`` 1 1 1 1 and ``CLOCK_LOSSES`` 0 0 0 0 after the reset,
+       and 2 against 1 on port 2 after a real loss.
+       ``readout_engine_reset``, rounds 0 and 3 give 0 valid words of 540
+       after 1,129 us. ``sdram_hold_status``, 4 of 16 holds read ``STATUS``
+       1 with the pointer and record count from before the hold.
+       ``store_wrap_readout``, words 8 to 23 all differ from store words 0 to
+       15. Every one of them passes on a scratch copy of that RTL with a
+       mend of each fault
    * - ``frame_source`` counting a lookup as issued when it is offered,
        two cycles before it is taken
      - seeds 83, 5, 7, 9 and 11 each fail on a frame offered two cycles
@@ -1352,10 +1405,11 @@ Contract notes
   the host writes ``TX_CONTROL`` again, because the settings reach the
   transmit side only with that write. We read "restart from their registers"
   in the clock and reset plan in this sense, and ``reset_tx`` checks it.
-- ``LOSS_COUNT`` of the shell status block counts the lost flag that every
-  receive clock shows after the button reset, while ``CLOCK_LOSSES`` of the
-  packet port counts only later rising edges. Both follow their own tables,
-  so the tests compare differences taken after set-up.
+- ``LOSS_COUNT`` of the shell status block and ``CLOCK_LOSSES`` of the
+  packet port count only rising edges of the lost flag after the device
+  reset, which leaves the flag set, so both read 0 after it
+  (``loss_count_reset``). The other tests compare differences taken after
+  set-up.
 - A write that pulses the engine or USB domain may get no response. The
   tests send it without waiting and resynchronize as the host protocol
   describes.
@@ -1406,10 +1460,20 @@ Limits
   the reset) are our tolerance on the "about ten engine cycles" of the trace
   specification.
 
-- The transmit pins are decoded only in ``transmit`` and ``transmit_reset``.
-  ``reset_tx`` still counts ``TX_EN`` edges. A launch that arrives while a
-  frame is on the line, whose field may then carry the new start value, is
-  not tested, nor a transmit reset during the launch handshake.
+- ``reset_tx`` counts ``TX_EN`` edges instead of decoding the transmit
+  pins. A stop launch that arrives while a frame is on the line is tested by
+  ``transmit_stop``, but a launch with run set at that time is not, nor a
+  transmit reset during the launch handshake.
+- ``transmit_stop`` bounds the landing of its stop launch only by the
+  write's answer, about 100 byte times after it was sent, so it sends the
+  write within the first 16 bytes of the frame.
+- ``sdram_hold_status`` finds a left-over copy only when the hold lands
+  with the status handshake in a given phase, about one trial in four on
+  the RTL of ``a06504f``. Its 16 trials make that likely but not certain on
+  another seed.
+- ``transmit_stop``, ``loss_count_reset``, ``readout_engine_reset``,
+  ``sdram_hold_status`` and ``store_wrap_readout`` fail on the RTL of
+  ``a06504f`` (*Checks seen to fail*).
 - ``rx_reset_end`` times each reset from the host link, so the offsets are
   reached by stepping the frame against a measured latency, and the jitter of
   the engine and USB clocks spreads them. Missed offsets are tried again up

@@ -1,5 +1,6 @@
-// Marker records, the frame number source and the transmit identification.
-// Included by tests.cpp after transmit_tests.h and trace_tests.h.
+// Marker records, the frame number source, the transmit identification and
+// a readout over the end of the small store. Included by tests.cpp after
+// transmit_tests.h, trace_tests.h and readout_tests.h.
 
 // The small-store build sets the store size for the compiler and Verilator alike.
 #ifndef TRACE_STORE_WORDS_LOG2
@@ -246,6 +247,86 @@ void store_full_run(Bench& b, unsigned length, bool end_by_reset) {
 
 void test_store_full(Bench& b, unsigned length) { store_full_run(b, length, false); }
 void test_store_full_reset(Bench& b, unsigned length) { store_full_run(b, length, true); }
+
+// READOUT OVER THE END OF THE STORE
+// The small store is filled in stop mode and the run ended. A readout of 24
+// words from 8 words before the end must wrap, so its words 8 to 23 are store
+// words 0 to 15. Those are read again by a readout from word 0, whose records
+// must be the first records of their ports, and words 0 to 7 by a readout of
+// the last 8 words alone.
+void test_store_wrap_readout(Bench& b, unsigned length) {
+  if (TRACE_STORE_WORDS_LOG2 > 16) {
+    b.log.fail("the store holds " + std::to_string(STORE_RECORDS) + " records, so this test needs the small-store build");
+    return;
+  }
+  if (!b.setup())
+    return;
+  b.expect((b.board.reg_read(TRACE_CONTROL) & 2) == 0, "trace not in stop mode");
+  for (unsigned p = 0; p < 4; p++)
+    for (unsigned i = 0; i < length; i++)
+      b.send(p, b.random_frame(64, 64, false));
+  if (!b.drain())
+    return;
+  b.expect((b.board.reg_read(TRACE_STATUS) & 2) != 0, "STATUS does not show the store full");
+  uint32_t records;
+  if (!b.stop_trace(records))
+    return;
+
+  const uint32_t store_words = 1u << TRACE_STORE_WORDS_LOG2;
+  const uint32_t tail_words = 8, wrap_words = 24, head_words = wrap_words - tail_words;
+  const uint32_t address = store_words - tail_words;
+  readout_setup(b, address, wrap_words);
+  Readout wrapped = readout_collect(b, wrap_words);
+  readout_setup(b, 0, head_words);
+  Readout head = readout_collect(b, head_words);
+  readout_setup(b, address, tail_words);
+  Readout tail = readout_collect(b, tail_words);
+  if (!wrapped.answered || !head.answered || !tail.answered) {
+    b.log.fail("a trace read was not answered");
+    return;
+  }
+  b.expect(wrapped.valid == wrap_words && head.valid == head_words && tail.valid == tail_words,
+           "valid counts " + std::to_string(wrapped.valid) + ", " + std::to_string(head.valid) + " and " +
+               std::to_string(tail.valid) + " of " + std::to_string(wrap_words) + ", " + std::to_string(head_words) +
+               " and " + std::to_string(tail_words));
+
+  // the head against the model: each record is the next one of its port
+  std::vector<Record> want[4];
+  size_t taken[4] = {};
+  for (unsigned p = 0; p < 4; p++) {
+    Engine copy = b.model;
+    want[p] = b.expected_records(p, copy, std::vector<bool>(b.sent[p].size(), false));
+  }
+  std::vector<Record> head_records = words_to_records(head.words);
+  for (size_t i = 0; i < head_records.size(); i++) {
+    const Record& r = head_records[i];
+    size_t k = taken[r.port]++;
+    if (k >= want[r.port].size() || !Bench::same(r, want[r.port][k])) {
+      b.log.fail("store record " + std::to_string(i) + ": " + describe(r) + " on port " + std::to_string(r.port) + ", expected " +
+                 (k < want[r.port].size() ? describe(want[r.port][k]) : std::string("none")));
+      break;
+    }
+  }
+
+  unsigned tail_faults = 0, head_faults = 0;
+  std::string first;
+  for (uint32_t i = 0; i < wrap_words; i++) {
+    bool in_tail = i < tail_words;
+    uint32_t want_word = in_tail ? tail.words[i] : head.words[i - tail_words];
+    if (wrapped.words[i] == want_word)
+      continue;
+    (in_tail ? tail_faults : head_faults)++;
+    if (first.empty())
+      first = "readout word " + std::to_string(i) + " is " + hex64(wrapped.words[i]) + ", store word " +
+              std::to_string(in_tail ? address + i : i - tail_words) + " is " + hex64(want_word);
+  }
+  if (tail_faults || head_faults)
+    b.log.fail("readout of " + std::to_string(wrap_words) + " words from word " + std::to_string(address) + ": " +
+               std::to_string(tail_faults) + " of words 0 to 7 and " + std::to_string(head_faults) +
+               " of words 8 to 23 differ from the store, first " + first);
+  std::printf("READOUT wrap from word %u: %u records stored, %u of the last 8 and %u of the first 16 words differ\n",
+              address, records, tail_faults, head_faults);
+}
 
 // SDRAM RESET IN TRAFFIC
 // The port FIFOs are closed through the reset and the records offered then

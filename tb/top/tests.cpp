@@ -1085,6 +1085,7 @@ void test_host_sequencer(Bench& b, unsigned length) {
 #include "counter_tests.h"
 #include "management_tests.h"
 #include "marker_tests.h"
+#include "status_tests.h"
 
 struct TestEntry {
   const char* name;
@@ -1142,6 +1143,11 @@ const TestEntry tests[] = {
     {"frame_source", test_frame_source},
     {"rx_control_release", test_rx_control_release},
     {"transmit_ident", test_transmit_ident},
+    {"transmit_stop", test_transmit_stop},
+    {"loss_count_reset", test_loss_count_reset},
+    {"readout_engine_reset", test_readout_engine_reset},
+    {"sdram_hold_status", test_sdram_hold_status},
+    {"store_wrap_readout", test_store_wrap_readout},
 };
 
 }

@@ -9,7 +9,7 @@ TOP_TB_DEPENDS = $(TOP_TB_RTL) tb/top/top_harness.sv tb/models/sdram_model.sv $(
 	tb/top/transmit_tests.h tb/top/receive_end_tests.h tb/top/host_reset_tests.h tb/top/readout_tests.h tb/top/readout_probe.h tb/top/readout_probe.sv \
 	tb/top/boundary_probe.h tb/top/boundary_probe.sv tb/top/boundary_tests.h \
 	tb/top/atomic_tests.h tb/top/counter_tests.h tb/top/management_tests.h tb/top/build_id_file.h tb/models/phy_mdio_model.h \
-	tb/top/marker_tests.h tb/top/marker_probe.h tb/top/marker_probe.sv \
+	tb/top/marker_tests.h tb/top/marker_probe.h tb/top/marker_probe.sv tb/top/status_tests.h \
 	build/model/libmapmodel.a
 TOP_TB_BIN := $(TOP_TB)/obj/Vtop_harness
 
@@ -44,6 +44,10 @@ TOP_VERILATOR = verilator --cc --exe --build -j 8 --timing --timescale 1ns/1ps -
 # mdio_reset_edge and build_id ignore theirs. The length of
 # rx_control_release is the most engine resets it tries, and of
 # transmit_ident the frames a port in each of its two launches.
+# The length of transmit_stop is its stop rounds, of readout_engine_reset
+# frames per port before its four readouts, of sdram_hold_status the SDRAM
+# holds, and of store_wrap_readout frames per port to fill the small store.
+# loss_count_reset ignores its length.
 # rx_control_release runs in the full set only. It fails on every run,
 # because no host command reaches a packet port in the first cycle after an
 # engine reset (README known issues).
@@ -57,7 +61,8 @@ TOP_CI_RUNS := frames/1/60 frames/21/60 min_rate/2/200 clock_stop/3/60 reset_rx0
 	host_atomics/71/200 sequencer_atomics/72/2000 atomic_window/73/2 hot_atomics/74/60 hot_flow_atomics/75/60 \
 	mdio_access/81/20 mdio_refusal/82/1 mdio_engine_pulse/83/2 mdio_reset_edge/84/1 mdio_loopback/85/40 \
 	event_counters/86/60 event_counters/92/60 event_counters/5/60 build_id/87/1 \
-	sdram_reset_marker/91/60 clock_loss_marker/92/60 frame_source/93/120 transmit_ident/95/40
+	sdram_reset_marker/91/60 clock_loss_marker/92/60 frame_source/93/120 transmit_ident/95/40 \
+	transmit_stop/96/6 loss_count_reset/97/1 readout_engine_reset/98/15 sdram_hold_status/99/16
 TOP_FULL_RUNS := frames/101/400 frames/102/400 min_rate/103/2000 clock_stop/104/400 reset_rx0/105/300 \
 	reset_rx1/106/300 reset_rx2/107/300 reset_rx3/108/300 reset_tx/109/300 reset_usb/110/300 \
 	r8_engine_reset/111/600 r4_sdram_reset/112/400 host_sequencer/113/20000 host_port_rule/118/300 \
@@ -70,16 +75,17 @@ TOP_FULL_RUNS := frames/101/400 frames/102/400 min_rate/103/2000 clock_stop/104/
 	mdio_access/181/200 mdio_refusal/182/1 mdio_engine_pulse/183/12 mdio_reset_edge/184/1 mdio_loopback/185/400 \
 	event_counters/186/400 event_counters/191/400 event_counters/189/60 build_id/187/1 \
 	sdram_reset_marker/191/500 clock_loss_marker/192/400 frame_source/193/600 rx_control_release/194/40 \
-	transmit_ident/195/2000
+	transmit_ident/195/2000 transmit_stop/196/24 loss_count_reset/197/1 readout_engine_reset/198/40 \
+	sdram_hold_status/199/48
 
 # SMALL STORE
 # A second build with a trace store of 2^12 words (1,365 records), so that
-# stop mode fills in a short run. Only the store-full tests run on it.
+# stop mode fills in a short run. Only the store-full and wrap tests run on it.
 TOP_SMALL_TB := $(TOP_TB)/small
 TOP_SMALL_BIN := $(TOP_SMALL_TB)/obj/Vtop_harness
 TOP_SMALL_STORE := TRACE_STORE_WORDS_LOG2=12
-TOP_SMALL_CI_RUNS := store_full/86/150 store_full_reset/87/150
-TOP_SMALL_FULL_RUNS := store_full/186/600 store_full_reset/187/600
+TOP_SMALL_CI_RUNS := store_full/86/150 store_full_reset/87/150 store_wrap_readout/88/150
+TOP_SMALL_FULL_RUNS := store_full/186/600 store_full_reset/187/600 store_wrap_readout/188/600
 
 top-tb: $(TOP_TB_BIN) $(TOP_SMALL_BIN)
 
@@ -107,7 +113,7 @@ $(TOP_SMALL_BIN): $(TOP_TB_DEPENDS)
 	$(TOP_VERILATOR) +define+$(TOP_SMALL_STORE) -CFLAGS -D$(TOP_SMALL_STORE) --Mdir $(TOP_SMALL_TB)/obj \
 		$(TOP_TB_RTL) $(TOP_TB_SV) $(TOP_TB_SOURCES) $(abspath build/model/libmapmodel.a)
 
-TOP_LOG_LINES := '^(PASS|FAIL|  |RATE|R4|R8|SEQ|USB|TX|PORT|PIPE|LATE|WINDOW|LOSSLESS|CONTENTION|SIGNATURE|RXEND|HOSTRESET|READOUT|BACKLOG|LAUNCH|HOSTATOMIC|HOTATOMIC|MDIO|PERF|BUILD_ID|STORE|STAMP|MARKER|SOURCE|RELEASE|IDENT)'
+TOP_LOG_LINES := '^(PASS|FAIL|  |RATE|R4|R8|SEQ|USB|TX|PORT|PIPE|LATE|WINDOW|LOSSLESS|CONTENTION|SIGNATURE|RXEND|HOSTRESET|READOUT|BACKLOG|LAUNCH|HOSTATOMIC|HOTATOMIC|MDIO|PERF|BUILD_ID|STORE|STAMP|MARKER|SOURCE|RELEASE|IDENT|LOSS|HOLD)'
 
 top-test: $(TOP_TB_BIN) $(TOP_SMALL_BIN) mdio-model-check
 	@$(TOP_TB_BIN) $(TOP_CI_RUNS) > $(TOP_TB)/top_test.log 2>&1; status=$$?; \

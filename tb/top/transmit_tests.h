@@ -450,3 +450,108 @@ void test_transmit_reset(Bench& b, unsigned length) {
   }
   b.board.after_eval = nullptr;
 }
+
+// STOP LAUNCH IN A FRAME
+// A continuous run of 127-byte frames with the field at byte 120 and the
+// identification on. While frame k is on the line, TX_CONTROL is written
+// with run clear. Frame k must still carry field V + k and identification
+// I + k under a good FCS, and no frame may follow it. The write is sent early
+// in the frame, at a different byte in each round, because its answer takes
+// about 100 byte times and the case needs the launch to land before byte 120.
+// A round counts as such a case when the answer came before byte 120 reached
+// the pins, which bounds the landing from above.
+void test_transmit_stop(Bench& b, unsigned length) {
+  if (!b.setup(false))
+    return;
+  TxBench tx(b);
+  const unsigned port = 0;
+  TxLine& line = tx.line[port];
+  const uint16_t control = packet(port, 0x50);
+
+  // The write is queued at the FT232H from the pin watcher, so that it
+  // leaves at the byte chosen rather than at the next check of a wait.
+  bool armed = false;
+  size_t armed_frames = 0, send_at = 0, sent_byte = 0;
+  tx.watch([&] {
+    if (armed && line.in_frame && line.frames.size() == armed_frames && line.current.bytes.size() >= send_at) {
+      armed = false;
+      sent_byte = line.current.bytes.size();
+      b.board.send_command(0x01, {uint8_t(control), uint8_t(control >> 8), 0, 0, 0, 0});
+    }
+  });
+  const unsigned field_offset = 120;
+  const unsigned field_byte = 8 + field_offset;          // decoder bytes count the preamble
+  const unsigned send_points[] = {1, 6, 11, 16, 3, 8};
+  unsigned timed = 0;
+
+  for (unsigned round = 0; round < length; round++) {
+    const unsigned frame_k = 2 + round % 4;
+    std::string where = "stop round " + std::to_string(round);
+    TxSettings s;
+    tx.random_template(s);
+    s.length = 127;
+    s.count = 0;
+    s.field = true;
+    s.offset = field_offset;
+    s.start = uint16_t(0x2800 + 0x0B01 * round + 0x28);
+    s.ident = true;
+    s.ident_start = uint16_t(0x7FF0 + 0x0101 * round);
+    tx.load(port, s);
+    tx.launch(port);
+
+    size_t first = tx.first_frame[port];
+    send_at = send_points[round % 6];
+    armed_frames = first + frame_k;
+    armed = true;
+    if (!b.board.run_until([&] { return !armed; }, 20000)) {
+      b.log.fail(where + ": frame " + std::to_string(frame_k) + " never reached byte " + std::to_string(send_at));
+      return;
+    }
+
+    HostResponse response;
+    if (!b.board.take_response(response, 20000) || response.code != 0x81) {
+      b.log.fail(where + ": stop write not answered");
+      return;
+    }
+    size_t frames_then = line.frames.size() - first + (line.in_frame ? 1 : 0);
+    bool in_k = line.frames.size() == first + frame_k && line.in_frame;
+    size_t answered_byte = in_k ? line.current.bytes.size() : 0;
+    if (frames_then > frame_k + 1) {
+      b.log.fail(where + ": stop write sent at byte " + std::to_string(sent_byte) + " of frame " + std::to_string(frame_k) +
+                 " was answered only after the next frame had started");
+      return;
+    }
+    timed += in_k && answered_byte + 4 <= field_byte;
+
+    if (!tx.all_stopped(20000)) {
+      b.log.fail(where + ": transmitter still busy after the stop launch");
+      return;
+    }
+    b.board.run_ns(5000);
+
+    // frame k first, then every byte of every frame of the launch
+    size_t count = line.frames.size() - first;
+    if (count > frame_k) {
+      const std::vector<uint8_t>& got = line.frames[first + frame_k].bytes;
+      std::vector<uint8_t> want = expected_tx_frame(s, frame_k);
+      if (got.size() == want.size() && got != want) {
+        unsigned field = unsigned(got[field_byte]) << 8 | got[field_byte + 1];
+        unsigned field_due = want[field_byte] << 8 | want[field_byte + 1];
+        unsigned ident = unsigned(got[8 + 18]) << 8 | got[8 + 19];
+        b.log.fail(where + ": frame " + std::to_string(frame_k) + " on the line at the stop carries field " + hex64(field) +
+                   ", expected " + hex64(field_due) + " (start " + hex64(s.start) + "), identification " + hex64(ident) +
+                   " against " + hex64(uint16_t(s.ident_start + frame_k)) + ", " + tx_difference(got, want));
+      }
+      std::printf("TX stop round %u: write sent at byte %zu of frame %u, answered at %s %zu, field %02x%02x against "
+                  "%02x%02x, %zu frames sent\n", round, sent_byte, frame_k, in_k ? "byte" : "gap after the frame, byte",
+                  in_k ? answered_byte : size_t(0), got.size() > field_byte + 1 ? got[field_byte] : 0,
+                  got.size() > field_byte + 1 ? got[field_byte + 1] : 0, want[field_byte], want[field_byte + 1], count);
+    }
+    tx.check(port, where, frame_k + 1);
+    b.expect(!line.in_frame && (b.board.reg_read(packet(port, 0x10)) & 2) == 0,
+             where + ": transmitter not stopped after frame " + std::to_string(frame_k));
+  }
+  b.expect(timed > 0, "no stop write of " + std::to_string(length) + " was answered before byte 120 of its frame");
+  std::printf("TX stop %u rounds, %u answered before byte 120\n", length, timed);
+  b.board.after_eval = nullptr;
+}
