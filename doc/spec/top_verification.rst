@@ -1120,6 +1120,19 @@ The figures below come from ``make top-test``, ``make top-full`` and
        on two cores beside the main build's 1 min 29 s to 1 min 53 s
    * - full set, 43 runs and 2 (``make top-full`` at ``2654701``)
      - 44 pass and ``rx_control_release`` fails. 742 s of runs
+   * - CI set, 54 runs and the 3 of the small-store build (``make
+       top-test`` at ``7fe5066``)
+     - 52 pass, and ``transmit_stop``, ``loss_count_reset``,
+       ``readout_engine_reset``, ``sdram_hold_status`` and
+       ``store_wrap_readout`` fail on the present RTL (*Checks seen to
+       fail*). 454 s of runs, of which the five new runs take 59 s
+       (``sdram_hold_status`` 32 s, ``readout_engine_reset`` 19 s with two
+       trace reads waiting out the bridge's 65,536 cycles)
+   * - ``transmit_stop``, ``readout_engine_reset``, ``sdram_hold_status``
+       and ``store_wrap_readout`` at the lengths of the full set, run alone
+     - all fail on the present RTL, in 8, 22, 68 and 5 s. 23 of 24 stop
+       writes are answered before byte 120, and 13 of 48 holds read
+       ``STATUS`` 1
    * - ``store_full``, ``store_full_reset``
      - 1,361 records in order, then four store-full markers counting 109 to
        111 refused records each (439 in all, 5,839 in the long runs), each
@@ -1378,7 +1391,9 @@ of those files.
        1 with the pointer and record count from before the hold.
        ``store_wrap_readout``, words 8 to 23 all differ from store words 0 to
        15. Every one of them passes on a scratch copy of that RTL with a
-       mend of each fault
+       mend of each fault. With the handshake mended and the status copies
+       left to the transfers, ``sdram_hold_status`` reads ``STATUS`` 1 in
+       all 16 holds
    * - ``frame_source`` counting a lookup as issued when it is offered,
        two cycles before it is taken
      - seeds 83, 5, 7, 9 and 11 each fail on a frame offered two cycles
@@ -1468,9 +1483,10 @@ Limits
   write's answer, about 100 byte times after it was sent, so it sends the
   write within the first 16 bytes of the frame.
 - ``sdram_hold_status`` finds a left-over copy only when the hold lands
-  with the status handshake in a given phase, about one trial in four on
-  the RTL of ``a06504f``. Its 16 trials make that likely but not certain on
-  another seed.
+  with the status handshake in a given phase. On the RTL of ``a06504f``
+  that was 28 of 112 trials over seeds 99, 3, 5 and 7 (16 each) and 199
+  (48), and every seed failed, but 16 trials cannot make a failure certain
+  on every seed.
 - ``transmit_stop``, ``loss_count_reset``, ``readout_engine_reset``,
   ``sdram_hold_status`` and ``store_wrap_readout`` fail on the RTL of
   ``a06504f`` (*Checks seen to fail*).
