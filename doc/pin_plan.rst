@@ -12,7 +12,8 @@ configuration pins, which we leave alone.
 The second release keeps every site, I/O standard and pull of release 1.0
 (``constraints/top.lpf`` has not changed since commit de4fbfb). Only the
 delay lines of the RGMII receive data and control pins changed, from 8 to 6
-steps, and those are set in the RTL.
+steps, and those are set in the RTL. Since then they have been brought to
+4 steps.
 
 Clock pins
 ----------
@@ -83,7 +84,7 @@ pack each into the pad's ``IOLOGIC`` or ``SIOLOGIC``. The preset flavour
      - ``IDDRX1F`` in ``rgmii_rx``
      - ``rgmii<p>_rxc``
      - not reset
-     - ``DELAYG``, 6 steps
+     - ``DELAYG``, 4 steps
    * - ``rgmii<p>_txd[3:0]``, ``rgmii<p>_tx_ctl``
      - ``ODDRX1F`` in ``rgmii_tx``
      - ``clk_tx``

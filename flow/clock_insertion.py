@@ -47,6 +47,15 @@ def report(kind, net_name, keep):
         raise RuntimeError("no sink of %s" % net_name)
 
 
+def pad_net(cell_name):
+    # The pad's own net into its I/O logic, which takes the name of the
+    # delay line's output when a DELAYG is packed into the I/O cell
+    for port_name, port in ctx.cells[cell_name].ports:
+        if port_name == "O" and port.net is not None:
+            return port.net.name
+    raise RuntimeError("pad %s drives no net" % cell_name)
+
+
 failures = 0
 for port in range(4):
     pad = "rgmii%d_rxc$TRELLIS_IO_IN" % port
@@ -54,6 +63,7 @@ for port in range(4):
             ("PCLK", pad, lambda u: u.cell.type == "DCCA"),
             ("RXCLK", "$glbnet$" + pad, lambda u, p=port: u.cell.type == "IOLOGIC"
              and u.cell.name.startswith("rgmii%d_" % p)),
+            ("RXPAD", pad_net("rgmii%d_rxd[0]$tr_io" % port), lambda u: u.cell.type == "IOLOGIC"),
             ("RXDATA", "rgmii%d_rxd[0]$TRELLIS_IO_IN" % port, lambda u: u.cell.type == "IOLOGIC"),
             ("RXDATA", "rgmii%d_rx_ctl$TRELLIS_IO_IN" % port, lambda u: u.cell.type == "IOLOGIC"),
             ("TXCLK", "$glbnet$clk_tx", lambda u, p=port: u.cell.type == "IOLOGIC"

@@ -19,7 +19,7 @@ The five receive pins are captured on both clock edges, by IDDRX1F under
 rising-edge sample (data bits 3:0 and RX_DV) and ``Q1`` as the following
 falling-edge sample (bits 7:4 and RX_DV xor RX_ER). The PHY is assumed to
 centre RXC in the data eye (RGMII with internal delay). RXD and RX_CTL pass a
-DELAYG of 6 steps ahead of their IDDRX1F, which the interface timing budget
+DELAYG of 4 steps ahead of their IDDRX1F, which the interface timing budget
 below derives.
 
 A frame starts at RX_DV with any number of 0x55 bytes followed by 0xD5.
@@ -426,7 +426,10 @@ same figures::
 
 The script prints nextpnr's route delay of each clock and data net to every
 RGMII I/O register, and the sum of nextpnr's pip delays along the routed
-branch. The cell figures come from the Trellis timing database for grade 8
+branch. The d002551 reading has the data pin's second leg only (``RXDATA``),
+because the script then printed no ``RXPAD`` line. The first leg is the one
+pip into the I/O logic's ``PADDI`` wire, which has no other pip into it at
+any of the 20 receive sites. The cell figures come from the Trellis timing database for grade 8
 (``timing/speed_8/cells.json``). Neither source has a figure for the DCCA or
 for the global network: nextpnr gives a global net no route delay and every
 pip a flat 0.05 ns. Figures marked assumed are not from either source.
@@ -452,8 +455,10 @@ pip a flat 0.05 ns. Figures marked assumed are not from either source.
        clock (2 pips), every RGMII I/O register
      - nextpnr route
    * - r_data
-     - 0.10 ns
-     - RXD or RX_CTL ``PADDI`` to its IOLOGIC (2 pips)
+     - 0.15 ns
+     - RXD or RX_CTL pad to its IDDRX1F: the pad's ``PADDI`` into the
+       IOLOGIC (0.05 ns, 1 pip), then the delay line's output ``INDD`` back
+       into the register input ``DI`` (0.10 ns, 2 pips)
      - nextpnr route
    * - t_su, t_h
      - 0.305 ns, 0.197 ns
@@ -511,7 +516,7 @@ by
 ::
 
    delta = (t_pad,clk - t_pad,data) + r_pclk + r_glb - r_data
-         = +-0.05 + 0.25 + (0 to 0.10) - 0.10  =  0.10 to 0.30 ns
+         = +-0.05 + 0.25 + (0 to 0.10) - 0.15  =  0.05 to 0.25 ns
 
 where the range takes nextpnr's route delay and its pip sum as the two ends
 for the global network. A data delay ``D`` moves the data later. The margins
@@ -519,17 +524,14 @@ at the IDDRX1F, for either clock edge, are
 
 ::
 
-   setup:  TsetupR + delta(min) - D - t_su - J  =  0.695 - D
-   hold:   TholdR - delta(max) + D - t_h - J   =  0.403 + D
+   setup:  TsetupR + delta(min) - D - t_su - J  =  0.645 - D
+   hold:   TholdR - delta(max) + D - t_h - J   =  0.453 + D
 
-They are equal for D = 0.146 ns, so the design uses 6 steps (0.150 ns).
-The figure of 0.10 ns for r_data is the data-pin routing into the receive
-I/O cells on the routed seeds 4 and 5 of commit d002551, whose
-configurations release 1.0 repeats bit for bit. Release 1.0 had 8 steps, which balanced the margins when
-nextpnr gave 0.05 ns for r_data (routed seed 4 of commit 2da8496), and
-margins of 0.495 ns for setup and 0.603 ns for hold.
+They are equal for D = 0.096 ns, so the design uses 4 steps (0.100 ns).
+The release 2.0 image has 6 steps, which gives 0.495 ns setup and 0.603 ns
+hold with these figures.
 
-.. list-table:: Receive margins with 6 DELAYG steps
+.. list-table:: Receive margins with 4 DELAYG steps
    :header-rows: 1
 
    * - Check
@@ -539,9 +541,9 @@ margins of 0.495 ns for setup and 0.603 ns for hold.
    * - hold at the IDDRX1F
      - 0.553 ns
 
-Without the delay the hold margin is 0.403 ns. The step count is a
-localparam in ``rgmii_rx`` (``DATA_DELAY_STEPS``). With 6 steps the capture
-holds for any clock-over-data delay from -0.445 to 0.853 ns. nextpnr has no
+Without the delay the hold margin is 0.453 ns. The step count is a
+localparam in ``rgmii_rx`` (``DATA_DELAY_STEPS``). With 4 steps the capture
+holds for any clock-over-data delay from -0.495 to 0.803 ns. nextpnr has no
 figure for the global network, so that range is what the real clock tree may
 add before the step count has to change.
 

@@ -35,7 +35,7 @@ module rgmii_rx (
   // The data pins pass a fixed input delay that centres the capture window
   // on the clock's extra path through the clock network. The step count is
   // derived in the RGMII timing budget of the packet path document.
-  localparam int DATA_DELAY_STEPS = 6;
+  localparam int DATA_DELAY_STEPS = 4;
 
   logic [4:0] pin;
   logic [4:0] pin_delayed;

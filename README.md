@@ -395,8 +395,10 @@ each.
   RAM row 22 instead pushed the trace store away from the SDRAM pins
   (`runs/bridge_sites.md`). In release 2.0 the receive clocks are 172.74 MHz
   and up on all four seeds (125.33 MHz at worst at release 1.0). The receive
-  delay of 6 steps rests on the data-pin routing of 0.10 ns seen at d002551
+  delay is 4 steps on main (6 at release 2.0), the balance point for the
+  0.15 ns of routing from a data pad through its delay line to the IDDRX1F
   (margins 0.545 ns setup and 0.553 ns hold, `doc/spec/packet_path.rst`).
+  The 4 steps have not been placed and routed in the image.
 - The image is 5,106 LUTs (3,908 at release 1.0) and 41 block RAMs over
   the requirements' estimates (*Resources*).
 
