@@ -147,7 +147,8 @@ and PHY reset (4) cells 75, so 119 pins have I/O cell logic. The step
 counts of the delay lines come from the RGMII and FT232H timing budgets in
 the packet path and host bridge specifications. ``flow/timing_report.py``
 checks in every routed design that the SDRAM, FT232H and PHY reset flops did
-land in their pads. In ``make pnr-all`` at commit d002551 (run by ``make
+land in their pads, and the RGMII routed figures of the packet path
+specification check the RGMII DDR cells. In ``make pnr-all`` at commit d002551 (run by ``make
 full`` in a clean clone) the routed seeds 3, 4 and 5 all have the 56 SDRAM
 pins other than the clock and the 18 FT232H and PHY reset pins with their
 flops in the I/O cell. They use 134 I/O pads, 62 ``IOLOGIC`` and 57

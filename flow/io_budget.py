@@ -9,7 +9,8 @@ from cdc_check import ASYNC, Report, table_rows
 
 IO_LOGIC = ("IOLOGIC", "SIOLOGIC")
 
-# Step of the I/O cell's input delay line, an assumed figure of the FT232H budget
+# Step of the I/O cell's input delay line, an assumed figure of the FT232H
+# and RGMII budgets
 DELAY_TAP_NS = 0.025
 
 
@@ -89,10 +90,92 @@ def critical_delay(timing, launch, capture):
     return None
 
 
+def lpf_pins(path):
+    # Every port that the constraints place on a site
+    pins = set()
+    for line in open(path):
+        match = re.match(r'\s*LOCATE\s+COMP\s+"([^"]+)"\s+SITE', line)
+        if match:
+            pins.add(match.group(1))
+    return pins
+
+
+def input_cell(pin, pad):
+    # The I/O logic that reads the pad, with the routed delay into it
+    cells = [user for user in route_out_of(pad) if user["type"] in IO_LOGIC]
+    if len(cells) != 1:
+        raise LookupError(f"{pin} is read by {len(cells)} I/O logic cells, not one")
+    return cells[0]
+
+
+def input_route(pin, cell):
+    # Pad to the I/O logic, and through the delay line's loop into the register
+    if cell.get("delay_loop") is None:
+        raise LookupError(f"{pin}: pads.json has no delay line loop figure for {cell['cell']}")
+    return cell["delay"] + cell["delay_loop"]
+
+
+def clock_pin(pads, pin, cell):
+    clocks = pads["clock_pins"].get(cell, {})
+    if len(clocks) != 1:
+        raise LookupError(f"{pin}: {cell} has {len(clocks)} clock pins, not one")
+    clock = next(iter(clocks.values()))
+    if clock.get("pip_delay") is None or "driver" not in clock:
+        raise LookupError(f"{pin}: clock pin of {cell} has no pip sum or driver in pads.json")
+    return clock
+
+
+def clock_source(pads, pin, clock):
+    # The pad that feeds the clock buffer driving this clock pin, and the
+    # routed delay from that pad to the buffer
+    buffer = clock["driver"]
+    if buffer["type"] != "DCCA":
+        raise LookupError(f"{pin}: clock {clock['net']} is driven by {buffer['type']}, not a DCCA")
+    for _, pad in pads["pads"].items():
+        for user in route_out_of(pad):
+            if user["cell"] == buffer["cell"]:
+                return pin_of(pad), user["delay"]
+    raise LookupError(f"{pin}: clock buffer {buffer['cell']} is not fed from a pad")
+
+
+def receive_skew(pins, pads, reference):
+    # Clock after data at each input DDR cell, delay line included, with the
+    # global network at its route delay and at its pip sum
+    early, late = {}, {}
+    for pin, (_, pad) in pins.items():
+        cell = input_cell(pin, pad)
+        clock = clock_pin(pads, pin, cell["cell"])
+        source, pclk = clock_source(pads, pin, clock)
+        expected = reference[pin]
+        if source != expected:
+            raise LookupError(f"{pin} is clocked from {source}, not {expected}")
+        if "input_delay_taps" not in pad:
+            raise LookupError("pads.json has no input delay settings")
+        data = input_route(pin, cell) + pad["input_delay_taps"] * DELAY_TAP_NS
+        early[pin] = round(pclk + clock["delay"] - data, 3)
+        late[pin] = round(pclk + clock["pip_delay"] - data, 3)
+    return early, late
+
+
+def output_arrivals(pin, pad, pads):
+    # Clock pin of the register that drives the pad, plus the pad routing,
+    # by route delay and by pip sum
+    delay, driver = route_into(pad, ("IOLDO", "I"))
+    if driver is None:
+        raise LookupError(f"{pin} has no driver")
+    clocks = pads["clock_pins"].get(driver["cell"], {})
+    if len(clocks) != 1:
+        raise LookupError(f"{pin}: driver {driver['cell']} has {len(clocks)} clock pins, not one")
+    clock = next(iter(clocks.values()))
+    if clock.get("pip_delay") is None:
+        raise LookupError(f"{pin}: clock pin of {driver['cell']} ({driver['type']}) has no pip sum")
+    return clock["delay"] + delay, clock["pip_delay"] + delay
+
+
 # MEASURES
 # Each returns the worst value, where it is, where the figure comes from and
 # the figures by pin, or raises LookupError when a figure is missing.
-def measure(name, pins, pads, timing, clock, reference):
+def measure(name, pins, pads, timing, clock, reference, references=None):
     if not pins:
         raise LookupError("no pad matches the pin pattern")
     cells = {cell: pin for pin, (cell, _) in pins.items()}
@@ -187,7 +270,63 @@ def measure(name, pins, pads, timing, clock, reference):
         cell, port, _, shortest = min(found, key=lambda f: f[3])
         return shortest, f"{cell}.{port}", "arrival from a pad, detailed timing report", None
 
+    if name == "clock_pad_route":
+        figures = {}
+        for pin, (_, pad) in pins.items():
+            buffers = [user for user in route_out_of(pad) if user["type"] == "DCCA"]
+            if len(buffers) != 1:
+                raise LookupError(f"{pin} feeds {len(buffers)} clock buffers, not one")
+            figures[pin] = buffers[0]["delay"]
+        pin = max(figures, key=figures.get)
+        return figures[pin], pin, "routed net from the clock pad to its DCCA (pads.json)", figures
+
+    if name == "input_route":
+        figures = {pin: round(input_route(pin, input_cell(pin, pad)), 3) for pin, (_, pad) in pins.items()}
+        pin = max(figures, key=figures.get)
+        return figures[pin], pin, "pad to the input cell plus the delay line's loop into it (pads.json)", figures
+
+    if name == "clock_network_pips":
+        figures = {}
+        for pin, (_, pad) in pins.items():
+            cell = input_cell(pin, pad)
+            figures[pin] = clock_pin(pads, pin, cell["cell"])["pip_delay"]
+        pin = max(figures, key=figures.get)
+        return figures[pin], pin, "pip sum of the clock net at the input cell's clock pin (pads.json)", figures
+
+    if name in ("receive_skew_min", "receive_skew_max"):
+        early, late = receive_skew(pins, pads, references)
+        if name.endswith("min"):
+            pin = min(early, key=early.get)
+            return early[pin], pin, "clock pad to DCCA plus clock pin route delay, less data routing and " \
+                "delay line (pads.json)", early
+        pin = max(late, key=late.get)
+        return late[pin], pin, "clock pad to DCCA plus clock pin pip sum, less data routing and delay line " \
+            "(pads.json)", late
+
+    if name == "output_skew":
+        arrivals_by_pin = {pin: output_arrivals(pin, pad, pads) for pin, (_, pad) in pins.items()}
+        figures = {}
+        for pin, (route, pip) in arrivals_by_pin.items():
+            expected = references[pin]
+            if expected not in arrivals_by_pin:
+                raise LookupError(f"reference pin {expected} of {pin} has no figure")
+            base_route, base_pip = arrivals_by_pin[expected]
+            figures[pin] = round(max(abs(route - base_route), abs(pip - base_pip)), 3)
+        pin = max(figures, key=figures.get)
+        return figures[pin], pin, "clock pin route delay and pip sum plus pad routing, against the reference " \
+            "pin (pads.json)", figures
+
     raise LookupError(f"unknown measure '{name}'")
+
+
+def spread(pattern, figures):
+    # Range of a row's figures by the pattern's first group, the port
+    groups = {}
+    for pin, value in figures.items():
+        match = re.fullmatch(pattern, pin)
+        key = f"port {match.group(1)}" if match.re.groups else "all pins"
+        groups.setdefault(key, []).append(value)
+    return ", ".join(f"{key} {min(values):.2f} to {max(values):.2f} ns" for key, values in sorted(groups.items()))
 
 
 def io_register_check(pins):
@@ -204,13 +343,27 @@ def io_register_check(pins):
     return outside
 
 
-def check_budget(doc, title, pads, timing, report):
+def check_budget(doc, title, pads, timing, report, expected=None):
+    # With the constraint file's pins as expected, every pin of a row's
+    # pattern must have a pad and a figure.
     rows = table_rows(doc, title)
+    if not rows:
+        raise ValueError(f"csv-table '{title}' in {doc} has no rows")
     for row in rows:
         quantity, pattern, name = row["Quantity"], row["Pins"], row["Measure"]
         limit = row["Limit (ns)"]
         clock = row.get("Clock", "")
         pins = pads_by_pin(pads, pattern)
+        wanted = set()
+        if expected is not None:
+            wanted = {pin for pin in expected if re.fullmatch(pattern, pin)}
+            if not wanted:
+                report.fail(f"{quantity}: no pin of the constraints matches {pattern}")
+                continue
+            absent = sorted(wanted - set(pins))
+            if absent:
+                report.fail(f"{quantity}: no pad for {len(absent)} of {len(wanted)} pins, e.g. {absent[0]}")
+                continue
         if name == "io_register":
             if not pins:
                 report.fail(f"{quantity}: no pad matches {pattern}")
@@ -224,13 +377,26 @@ def check_budget(doc, title, pads, timing, report):
                 report.add(f"{quantity}: all {len(pins)} pins  PASS")
             continue
         try:
-            value, where, source, _ = measure(name, pins, pads, timing, clock, row.get("Reference", ""))
-        except LookupError as error:
+            references = {pin: re.fullmatch(pattern, pin).expand(row.get("Reference", "")) for pin in pins}
+            value, where, source, figures = measure(name, pins, pads, timing, clock, row.get("Reference", ""),
+                                                    references)
+        except (LookupError, re.error) as error:
             report.fail(f"{quantity}: figure not found ({error})")
             continue
+        except (TypeError, KeyError) as error:
+            report.fail(f"{quantity}: figure not readable ({type(error).__name__}: {error})")
+            continue
+        if wanted:
+            unmeasured = sorted(wanted - set(figures or {}))
+            if unmeasured:
+                report.fail(f"{quantity}: no figure for {len(unmeasured)} of {len(wanted)} pins, "
+                            f"e.g. {unmeasured[0]}")
+                continue
         bound = re.fullmatch(r"\s*(<=|>=)\s*([\d.]+)\s*", limit)
         if limit.strip() == "-":
             report.add(f"{quantity}: {value:.2f} ns at {where} ({source}), not bounded")
+            if wanted:
+                report.add("    " + spread(pattern, figures))
             continue
         if not bound:
             report.fail(f"{quantity}: limit '{limit}' is not of the form '<= x' or '>= x'")
@@ -239,6 +405,8 @@ def check_budget(doc, title, pads, timing, report):
         report.add(f"{quantity}: {value:.2f} ns at {where}, limit {bound.group(1)} {bound.group(2)} ns  "
                    f"{'PASS' if ok else 'FAIL'}")
         report.add(f"    from {source}")
+        if wanted:
+            report.add("    " + spread(pattern, figures))
         if not ok:
             report.fail(f"{quantity}: {value:.2f} ns at {where} against {limit.strip()} ns")
 

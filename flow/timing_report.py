@@ -380,7 +380,8 @@ def pin_flop_section(report, routed, sites):
     report.verdict("pin flops", start)
 
 
-def budget_section(report, title, doc, table, timing, pads):
+def budget_section(report, title, doc, table, timing, pads, constraints=None):
+    # With constraints given, every pin that they place must be measured.
     report.section(title)
     start = len(report.failures)
     try:
@@ -388,7 +389,12 @@ def budget_section(report, title, doc, table, timing, pads):
             raise ValueError("the timing report has no detailed net timings")
         if pads is None:
             raise ValueError("no pad and clock pin delays (pads.json)")
-        io_budget.check_budget(doc, table, pads, timing, report)
+        expected = None
+        if constraints is not None:
+            if not constraints:
+                raise ValueError("no constraint file to take the pins from")
+            expected = io_budget.lpf_pins(constraints)
+        io_budget.check_budget(doc, table, pads, timing, report, expected)
     except (OSError, ValueError, KeyError) as error:
         report.fail(f"{table} not checked: {error}")
     report.verdict(title.lower(), start)
@@ -413,7 +419,7 @@ def summary(committed, folders):
     return 0 if ok else 1
 
 
-SECTIONS = ["clocks", "hold", "paths", "crossings", "sdram", "pins", "budgets", "utilization"]
+SECTIONS = ["clocks", "hold", "paths", "crossings", "sdram", "pins", "budgets", "rgmii", "utilization"]
 
 
 def load(path, report, what):
@@ -435,6 +441,7 @@ def main():
     parser.add_argument("--pads", help="pad and clock pin delays written by flow/dump_pads.py")
     parser.add_argument("--sdram-doc", default="doc/spec/sdram_timing.rst")
     parser.add_argument("--usb-doc", default="doc/spec/host_bridge.rst")
+    parser.add_argument("--rgmii-doc", default="doc/spec/packet_path.rst")
     parser.add_argument("--only", nargs="+", choices=SECTIONS, help="run these sections alone")
     parser.add_argument("--summary", nargs="+", metavar=("SEED", "FOLDER"))
     args = parser.parse_args()
@@ -451,7 +458,7 @@ def main():
     if "utilization" in sections and "Device utilisation" not in log_text:
         report.fail("the log has no utilization section")
     timing = load(args.report, report, "timing report") or {}
-    pads = load(args.pads, report, "pad delays") if {"crossings", "budgets"} & set(sections) else None
+    pads = load(args.pads, report, "pad delays") if {"crossings", "budgets", "rgmii"} & set(sections) else None
     if not block and not args.only:
         placement_section(report, log_text)
 
@@ -475,6 +482,9 @@ def main():
     if "budgets" in sections:
         budget_section(report, "SDRAM budget", args.sdram_doc, "SDRAM routed figures", timing, pads)
         budget_section(report, "FT232H budget", args.usb_doc, "FT232H routed figures", timing, pads)
+    if "rgmii" in sections:
+        budget_section(report, "RGMII budget", args.rgmii_doc, "RGMII routed figures", timing, pads,
+                       args.lpf or "")
     if "utilization" in sections:
         utilization_section(report, timing)
 

@@ -578,6 +578,81 @@ edge into the eye of the previous nibble, so the MAC would also have to swap
 the roles of ``Q0`` and ``Q1``. On the transmit side TXC would need a PLL
 output 90 degrees after ``clk_tx``. Neither is in the design.
 
+Routed check
+^^^^^^^^^^^^
+
+The receive margins depend on the routing only through the clock's lead
+over the delayed data at each IDDRX1F,
+
+::
+
+   s = r_pclk + r_glb - r_data - D
+     = 0.25 + (0 to 0.10) - 0.15 - 0.100  =  0.00 to 0.10 ns
+
+and with the fixed figures above they are
+
+::
+
+   setup:  0.545 + s(min)
+   hold:   0.653 - s(max)
+
+Every 0.05 ns (one pip) that ``s`` moves below 0.00 or above 0.10 ns at any
+data pin takes as much off one of the margins in the table above, so the
+range of ``s`` is the routed budget and has no tolerance. On the transmit
+side the skew sum has no routing term. It holds only while the clock pin
+delay plus the pad routing is the same at all six pins of a port.
+
+``flow/timing_report.py`` checks the rows below on every routed image. It
+takes the pins from the constraint file and fails on a row where any pin of
+its pattern has no pad or no figure, or where the figure is outside its
+limit.
+
+.. csv-table:: RGMII routed figures
+   :header: "Quantity", "Pins", "Clock", "Measure", "Reference", "Limit (ns)"
+
+   "Registers in the I/O cells", "``rgmii\d_(rxd\[\d\]|rx_ctl|txd\[\d\]|tx_ctl|txc)``", "", "``io_register``", "", "-"
+   "r_pclk, RXC pad to its DCCA", "``rgmii(\d)_rxc``", "``rgmii<p>_rxc``", "``clock_pad_route``", "", "-"
+   "r_glb, pip sum at the IDDRX1F clock", "``rgmii(\d)_(rxd\[\d\]|rx_ctl)``", "``rgmii<p>_rxc``", "``clock_network_pips``", "", "-"
+   "r_data, data pad to its IDDRX1F", "``rgmii(\d)_(rxd\[\d\]|rx_ctl)``", "``rgmii<p>_rxc``", "``input_route``", "", "-"
+   "Clock after delayed data (s), smallest", "``rgmii(\d)_(rxd\[\d\]|rx_ctl)``", "``rgmii<p>_rxc``", "``receive_skew_min``", "``rgmii\1_rxc``", ">= 0.00"
+   "Clock after delayed data (s), largest", "``rgmii(\d)_(rxd\[\d\]|rx_ctl)``", "``rgmii<p>_rxc``", "``receive_skew_max``", "``rgmii\1_rxc``", "<= 0.10"
+   "Transmit pins against TXC, clock pin and pad routing", "``rgmii(\d)_(txd\[\d\]|tx_ctl|txc)``", "``clk_tx``", "``output_skew``", "``rgmii\1_txc``", "<= 0.00"
+
+Pins is a regular expression on the port name, and Reference names the pin
+of the same port. The figures come from ``pads.json``, which
+``flow/dump_pads.py`` writes from inside nextpnr after routing. The measures
+are:
+
+- ``io_register``: every data pin is read or driven by I/O logic in its own
+  pad and by nothing else,
+- ``clock_pad_route``: routed delay from the RXC pad to the one DCCA that it
+  feeds,
+- ``clock_network_pips``: sum of the pip delays from the DCCA to the clock
+  pin of the data pin's IDDRX1F, worst pin,
+- ``input_route``: routed delay from the data pad into its IOLOGIC plus
+  that from the delay line's output back into the IDDRX1F, worst pin,
+- ``receive_skew_min`` and ``receive_skew_max``: ``s`` at each data pin, with
+  the global network at nextpnr's route delay (0 ns) for the smallest value
+  and at its pip sum for the largest, and ``D`` from the delay line setting
+  of the pin's I/O logic (25 ps a step). The clock is followed from the
+  IDDRX1F's clock pin to the DCCA that drives it and to the pad that feeds
+  the DCCA, which must be the port's own RXC,
+- ``output_skew``: the difference between a pin's clock pin delay plus pad
+  routing and that of the port's TXC, taken with the route delay and with
+  the pip sum, larger of the two.
+
+With 4 steps, the figures of seeds 4 and 5 at commit d002551 give ``s``
+from 0.00 to 0.10 ns at every data pin, the two limits exactly. That reading
+did not include the pad routing of the transmit pins, and the clock pins of
+the transmit DDR cells all had 2 pips. No routed image has been checked
+against the table yet.
+
+``make flow-test`` places and routes the four ports' ``rgmii_rx`` and
+transmit DDR cells alone at the image's sites, and the table passes that
+block with the figures of the Figures table at every pin and 0.10 ns of pad
+routing at every transmit pin. The same block with the 6 steps of release
+2.0 fails the smallest-value row at -0.05 ns.
+
 Verification
 ~~~~~~~~~~~~
 
@@ -727,7 +802,9 @@ Not checked
 - The RGMII budget rests on nextpnr's clock network model, which gives the
   global network no delay, and on assumed PHY figures. The DELAYG step size
   and its delay at step 0 are assumed, the PHY straps were not checked
-  against a board, and nothing was measured.
+  against a board, and nothing was measured. The routed check compares
+  nextpnr's figures with the table only, and the Trellis cell figures and
+  the assumed ones enter it as constants.
 - The receive reset table was checked in the port testbench only, with the
   soft reset of one port and the behavioural capture. A clock stop exactly
   at the end of a frame was not run.

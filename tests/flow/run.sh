@@ -58,6 +58,30 @@ nextpnr-ecp5 -q --85k --package CABGA381 --speed 8 --lpf $cases/cdc_top.lpf --js
   --placer static --router router1 --seed 1 --report $out/plain/report.json \
   --log $out/plain/nextpnr.log > /dev/null 2>&1
 
+# RGMII BLOCK
+# The four ports' receive MACs and transmit DDR cells at the image's sites,
+# clean and with one planted fault each: 1 the delay line of release 2.0
+# (6 steps) in a copy of rgmii_rx, 2 port 2 clocked from port 3's RXC, 3 a
+# transmit pin driven from the fabric.
+grep -E '"(clk_osc|rgmii[0-3]_(rx|tx)[^"]*)"' constraints/top.lpf > $out/rgmii_top.lpf
+[ "$(grep -c LOCATE $out/rgmii_top.lpf)" = 49 ] || { echo "FAIL flow-test: RGMII pins not found in constraints/top.lpf"; exit 1; }
+sed 's/DATA_DELAY_STEPS = [0-9]*;/DATA_DELAY_STEPS = 6;/' rtl/shell/rgmii_rx.sv > $out/rgmii_rx_steps.sv
+grep -q 'DATA_DELAY_STEPS = 6;' $out/rgmii_rx_steps.sv && ! cmp -s rtl/shell/rgmii_rx.sv $out/rgmii_rx_steps.sv \
+  || { echo "FAIL flow-test: step count of rtl/shell/rgmii_rx.sv not planted"; exit 1; }
+for plant in 0 1 2 3; do
+  design=rgmii_plant$plant
+  define=-DPLANT_RGMII=$plant
+  receiver=rtl/shell/rgmii_rx.sv
+  [ $plant = 0 ] && design=rgmii define=""
+  [ $plant = 1 ] && receiver=$out/rgmii_rx_steps.sv
+  yosys -q -p "read_verilog -lib +/ecp5/cells_ff.vh +/ecp5/cells_io.vh; read_slang -DFPGA_MACROS $define --top rgmii_top rtl/shell/pll_main.sv $receiver $ECP5_CELLS $cases/rgmii_top.sv; synth_ecp5 -nowidelut -top rgmii_top -json $out/$design.json" || exit 1
+  mkdir -p $out/$design
+  PAD_DELAYS_JSON=$out/$design/pads.json nextpnr-ecp5 -q --85k --package CABGA381 --speed 8 \
+    --lpf $out/rgmii_top.lpf --json $out/$design.json --placer static --router router1 --seed 1 \
+    --post-route flow/dump_pads.py --report $out/$design/report.json --detailed-timing-report \
+    --log $out/$design/nextpnr.log > /dev/null 2>&1
+done
+
 report() {
   design=$1
   shift
@@ -113,6 +137,79 @@ expect PASS pin_budget_clean report pads --only budgets --sdram-doc $cases/pads_
   --usb-doc doc/spec/host_bridge.rst
 expect FAIL pin_budget_no_delay report pads_planted --only budgets --sdram-doc $cases/pads_budget.rst \
   --usb-doc doc/spec/host_bridge.rst
+
+# RGMII BUDGET
+# The clean block is read against the document's own table, and each fault,
+# planted in the block or in a copy of its pad delays or of the document,
+# must fail with its own line.
+expect_fault() {
+  name=$1
+  fault=$2
+  shift 2
+  "$@" > $out/$name.txt 2>&1
+  line=$(grep "^FAIL " $out/$name.txt | grep -F -m1 "$fault")
+  if grep -q "^RESULT FAIL" $out/$name.txt && [ -n "$line" ]; then
+    echo "PASS flow-test $name (report says ${line#FAIL })"
+  else
+    echo "FAIL flow-test $name (expected a failure naming '$fault')"
+    sed 's/^/  | /' $out/$name.txt | tail -15
+    failures=$((failures + 1))
+  fi
+}
+rgmii_report() {
+  design=$1
+  shift
+  python3 flow/timing_report.py --only rgmii --log $out/$design/nextpnr.log --report $out/$design/report.json \
+    --pads $out/$design/pads.json --lpf $out/rgmii_top.lpf "$@"
+}
+sed 's/csv-table:: RGMII routed figures/csv-table:: RGMII figures/' doc/spec/packet_path.rst > $out/rgmii_untitled.rst
+python3 - $out <<'PY'
+import copy, json, os, sys
+out = sys.argv[1]
+clean = json.load(open(os.path.join(out, "rgmii", "pads.json")))
+
+def reader(pads, pin):
+    pad = next(p for p in pads["pads"].values() if p["ports"].get("B", {}).get("net") == pin)
+    return pad["ports"]["O"]["users"][0]
+
+def write(name, pads):
+    json.dump(pads, open(os.path.join(out, "rgmii", name + ".json"), "w"))
+
+pads = copy.deepcopy(clean)
+reader(pads, "rgmii1_rxd[2]")["delay_loop"] += 0.05
+write("data_longer", pads)
+pads = copy.deepcopy(clean)
+reader(pads, "rgmii3_rxc")["delay"] += 0.05
+write("clock_longer", pads)
+pads = copy.deepcopy(clean)
+pads["pads"] = {cell: p for cell, p in pads["pads"].items() if p["ports"].get("B", {}).get("net") != "rgmii2_rxd[1]"}
+write("no_pad", pads)
+pads = copy.deepcopy(clean)
+for pins in pads["clock_pins"].values():
+    for entry in pins.values():
+        entry.pop("pip_delay", None)
+write("no_pip_sum", pads)
+pads = copy.deepcopy(clean)
+del reader(pads, "rgmii0_rxd[3]")["delay_loop"]
+write("no_loop", pads)
+pads = copy.deepcopy(clean)
+reader(pads, "rgmii0_rxc")["delay"] = "0.25 ns"
+write("unreadable", pads)
+PY
+expect PASS rgmii_clean rgmii_report rgmii
+expect_fault rgmii_release_steps "smallest: -0.05 ns" rgmii_report rgmii_plant1
+expect_fault rgmii_wrong_clock "is clocked from rgmii3_rxc, not rgmii2_rxc" rgmii_report rgmii_plant2
+expect_fault rgmii_fabric_output "rgmii0_txd[1] driven by TRELLIS_FF" rgmii_report rgmii_plant3
+expect_fault rgmii_data_longer "smallest: -0.05 ns at rgmii1_rxd[2]" rgmii_report rgmii --pads $out/rgmii/data_longer.json
+expect_fault rgmii_clock_longer "largest: 0.15 ns at rgmii3_" rgmii_report rgmii --pads $out/rgmii/clock_longer.json
+expect_fault rgmii_no_pad "no pad for 1 of 44 pins, e.g. rgmii2_rxd[1]" rgmii_report rgmii --pads $out/rgmii/no_pad.json
+expect_fault rgmii_no_table "has no csv-table 'RGMII routed figures'" rgmii_report rgmii --rgmii-doc $out/rgmii_untitled.rst
+expect_fault rgmii_no_document "No such file" rgmii_report rgmii --rgmii-doc $out/absent.rst
+expect_fault rgmii_no_pip_sum "has no pip sum" rgmii_report rgmii --pads $out/rgmii/no_pip_sum.json
+expect_fault rgmii_no_loop "no delay line loop figure" rgmii_report rgmii --pads $out/rgmii/no_loop.json
+expect_fault rgmii_unreadable "figure not readable" rgmii_report rgmii --pads $out/rgmii/unreadable.json
+expect_fault rgmii_no_constraints "no constraint file" python3 flow/timing_report.py --only rgmii \
+  --log $out/rgmii/nextpnr.log --report $out/rgmii/report.json --pads $out/rgmii/pads.json
 
 # FLOORPLAN
 # The floorplan script runs before placement of a design that has the image's

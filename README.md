@@ -243,7 +243,8 @@ runs through the request crossbar into a pipeline's wait-limit counter
   budgets, the I/O-cell registers) on small routed blocks with planted
   faults (`make flow-test`, in CI), on the routed seed 4 image of 2da8496
   (`runs/routed_checks.md`), and on all four seeds of de4fbfb in
-  `make pnr-all`.
+  `make pnr-all`. The RGMII budget section has run on a routed block of
+  the four ports only (`make flow-test`, `runs/rgmii_budget.md`).
 - Place and route of the whole image (`runs/third_pnr.md`,
   `runs/fourth_pnr.md`, `runs/fifth_pnr.md`, and `runs/release_1.0.md`
   for release 1.0), and the bitstream from the committed seed (`make
@@ -398,7 +399,10 @@ each.
   delay is 4 steps on main (6 at release 2.0), the balance point for the
   0.15 ns of routing from a data pad through its delay line to the IDDRX1F
   (margins 0.545 ns setup and 0.553 ns hold, `doc/spec/packet_path.rst`).
-  The 4 steps have not been placed and routed in the image.
+  `flow/timing_report.py` checks those figures on every routed image
+  against the RGMII routed figures, with no tolerance. That check has run
+  on the small routed blocks of `make flow-test` only, not on a routed
+  image.
 - The image is 5,106 LUTs (3,908 at release 1.0) and 41 block RAMs over
   the requirements' estimates (*Resources*).
 
