@@ -19,7 +19,7 @@ The five receive pins are captured on both clock edges, by IDDRX1F under
 rising-edge sample (data bits 3:0 and RX_DV) and ``Q1`` as the following
 falling-edge sample (bits 7:4 and RX_DV xor RX_ER). The PHY is assumed to
 centre RXC in the data eye (RGMII with internal delay). RXD and RX_CTL pass a
-DELAYG of 6 steps ahead of their IDDRX1F, which the interface timing budget
+DELAYG of 4 steps ahead of their IDDRX1F, which the interface timing budget
 below derives.
 
 A frame starts at RX_DV with any number of 0x55 bytes followed by 0xD5.
@@ -428,7 +428,10 @@ same figures::
 
 The script prints nextpnr's route delay of each clock and data net to every
 RGMII I/O register, and the sum of nextpnr's pip delays along the routed
-branch. The cell figures come from the Trellis timing database for grade 8
+branch. The d002551 reading has the data pin's second leg only (``RXDATA``),
+because the script then printed no ``RXPAD`` line. The first leg is the one
+pip into the I/O logic's ``PADDI`` wire, which has no other pip into it at
+any of the 20 receive sites. The cell figures come from the Trellis timing database for grade 8
 (``timing/speed_8/cells.json``). Neither source has a figure for the DCCA or
 for the global network: nextpnr gives a global net no route delay and every
 pip a flat 0.05 ns. Figures marked assumed are not from either source.
@@ -454,8 +457,10 @@ pip a flat 0.05 ns. Figures marked assumed are not from either source.
        clock (2 pips), every RGMII I/O register
      - nextpnr route
    * - r_data
-     - 0.10 ns
-     - RXD or RX_CTL ``PADDI`` to its IOLOGIC (2 pips)
+     - 0.15 ns
+     - RXD or RX_CTL pad to its IDDRX1F: the pad's ``PADDI`` into the
+       IOLOGIC (0.05 ns, 1 pip), then the delay line's output ``INDD`` back
+       into the register input ``DI`` (0.10 ns, 2 pips)
      - nextpnr route
    * - t_su, t_h
      - 0.305 ns, 0.197 ns
@@ -513,7 +518,7 @@ by
 ::
 
    delta = (t_pad,clk - t_pad,data) + r_pclk + r_glb - r_data
-         = +-0.05 + 0.25 + (0 to 0.10) - 0.10  =  0.10 to 0.30 ns
+         = +-0.05 + 0.25 + (0 to 0.10) - 0.15  =  0.05 to 0.25 ns
 
 where the range takes nextpnr's route delay and its pip sum as the two ends
 for the global network. A data delay ``D`` moves the data later. The margins
@@ -521,17 +526,14 @@ at the IDDRX1F, for either clock edge, are
 
 ::
 
-   setup:  TsetupR + delta(min) - D - t_su - J  =  0.695 - D
-   hold:   TholdR - delta(max) + D - t_h - J   =  0.403 + D
+   setup:  TsetupR + delta(min) - D - t_su - J  =  0.645 - D
+   hold:   TholdR - delta(max) + D - t_h - J   =  0.453 + D
 
-They are equal for D = 0.146 ns, so the design uses 6 steps (0.150 ns).
-The figure of 0.10 ns for r_data is the data-pin routing into the receive
-I/O cells on the routed seeds 4 and 5 of commit d002551, whose
-configurations release 1.0 repeats bit for bit. Release 1.0 had 8 steps, which balanced the margins when
-nextpnr gave 0.05 ns for r_data (routed seed 4 of commit 2da8496), and
-margins of 0.495 ns for setup and 0.603 ns for hold.
+They are equal for D = 0.096 ns, so the design uses 4 steps (0.100 ns).
+The release 2.0 image has 6 steps, which gives 0.495 ns setup and 0.603 ns
+hold with these figures.
 
-.. list-table:: Receive margins with 6 DELAYG steps
+.. list-table:: Receive margins with 4 DELAYG steps
    :header-rows: 1
 
    * - Check
@@ -541,9 +543,9 @@ margins of 0.495 ns for setup and 0.603 ns for hold.
    * - hold at the IDDRX1F
      - 0.553 ns
 
-Without the delay the hold margin is 0.403 ns. The step count is a
-localparam in ``rgmii_rx`` (``DATA_DELAY_STEPS``). With 6 steps the capture
-holds for any clock-over-data delay from -0.445 to 0.853 ns. nextpnr has no
+Without the delay the hold margin is 0.453 ns. The step count is a
+localparam in ``rgmii_rx`` (``DATA_DELAY_STEPS``). With 4 steps the capture
+holds for any clock-over-data delay from -0.495 to 0.803 ns. nextpnr has no
 figure for the global network, so that range is what the real clock tree may
 add before the step count has to change.
 
@@ -577,6 +579,81 @@ on each side. On the receive side a data delay of about 2 ns would put each
 edge into the eye of the previous nibble, so the MAC would also have to swap
 the roles of ``Q0`` and ``Q1``. On the transmit side TXC would need a PLL
 output 90 degrees after ``clk_tx``. Neither is in the design.
+
+Routed check
+^^^^^^^^^^^^
+
+The receive margins depend on the routing only through the clock's lead
+over the delayed data at each IDDRX1F,
+
+::
+
+   s = r_pclk + r_glb - r_data - D
+     = 0.25 + (0 to 0.10) - 0.15 - 0.100  =  0.00 to 0.10 ns
+
+and with the fixed figures above they are
+
+::
+
+   setup:  0.545 + s(min)
+   hold:   0.653 - s(max)
+
+Every 0.05 ns (one pip) that ``s`` moves below 0.00 or above 0.10 ns at any
+data pin takes as much off one of the margins in the table above, so the
+range of ``s`` is the routed budget and has no tolerance. On the transmit
+side the skew sum has no routing term. It holds only while the clock pin
+delay plus the pad routing is the same at all six pins of a port.
+
+``flow/timing_report.py`` checks the rows below on every routed image. It
+takes the pins from the constraint file and fails on a row where any pin of
+its pattern has no pad or no figure, or where the figure is outside its
+limit.
+
+.. csv-table:: RGMII routed figures
+   :header: "Quantity", "Pins", "Clock", "Measure", "Reference", "Limit (ns)"
+
+   "Registers in the I/O cells", "``rgmii\d_(rxd\[\d\]|rx_ctl|txd\[\d\]|tx_ctl|txc)``", "", "``io_register``", "", "-"
+   "r_pclk, RXC pad to its DCCA", "``rgmii(\d)_rxc``", "``rgmii<p>_rxc``", "``clock_pad_route``", "", "-"
+   "r_glb, pip sum at the IDDRX1F clock", "``rgmii(\d)_(rxd\[\d\]|rx_ctl)``", "``rgmii<p>_rxc``", "``clock_network_pips``", "", "-"
+   "r_data, data pad to its IDDRX1F", "``rgmii(\d)_(rxd\[\d\]|rx_ctl)``", "``rgmii<p>_rxc``", "``input_route``", "", "-"
+   "Clock after delayed data (s), smallest", "``rgmii(\d)_(rxd\[\d\]|rx_ctl)``", "``rgmii<p>_rxc``", "``receive_skew_min``", "``rgmii\1_rxc``", ">= 0.00"
+   "Clock after delayed data (s), largest", "``rgmii(\d)_(rxd\[\d\]|rx_ctl)``", "``rgmii<p>_rxc``", "``receive_skew_max``", "``rgmii\1_rxc``", "<= 0.10"
+   "Transmit pins against TXC, clock pin and pad routing", "``rgmii(\d)_(txd\[\d\]|tx_ctl|txc)``", "``clk_tx``", "``output_skew``", "``rgmii\1_txc``", "<= 0.00"
+
+Pins is a regular expression on the port name, and Reference names the pin
+of the same port. The figures come from ``pads.json``, which
+``flow/dump_pads.py`` writes from inside nextpnr after routing. The measures
+are:
+
+- ``io_register``: every data pin is read or driven by I/O logic in its own
+  pad and by nothing else,
+- ``clock_pad_route``: routed delay from the RXC pad to the one DCCA that it
+  feeds,
+- ``clock_network_pips``: sum of the pip delays from the DCCA to the clock
+  pin of the data pin's IDDRX1F, worst pin,
+- ``input_route``: routed delay from the data pad into its IOLOGIC plus
+  that from the delay line's output back into the IDDRX1F, worst pin,
+- ``receive_skew_min`` and ``receive_skew_max``: ``s`` at each data pin, with
+  the global network at nextpnr's route delay (0 ns) for the smallest value
+  and at its pip sum for the largest, and ``D`` from the delay line setting
+  of the pin's I/O logic (25 ps a step). The clock is followed from the
+  IDDRX1F's clock pin to the DCCA that drives it and to the pad that feeds
+  the DCCA, which must be the port's own RXC,
+- ``output_skew``: the difference between a pin's clock pin delay plus pad
+  routing and that of the port's TXC, taken with the route delay and with
+  the pip sum, larger of the two.
+
+With 4 steps, the figures of seeds 4 and 5 at commit d002551 give ``s``
+from 0.00 to 0.10 ns at every data pin, the two limits exactly. That reading
+did not include the pad routing of the transmit pins, and the clock pins of
+the transmit DDR cells all had 2 pips. No routed image has been checked
+against the table yet.
+
+``make flow-test`` places and routes the four ports' ``rgmii_rx`` and
+transmit DDR cells alone at the image's sites, and the table passes that
+block with the figures of the Figures table at every pin and 0.10 ns of pad
+routing at every transmit pin. The same block with the 6 steps of release
+2.0 fails the smallest-value row at -0.05 ns.
 
 Verification
 ~~~~~~~~~~~~
@@ -727,7 +804,9 @@ Not checked
 - The RGMII budget rests on nextpnr's clock network model, which gives the
   global network no delay, and on assumed PHY figures. The DELAYG step size
   and its delay at step 0 are assumed, the PHY straps were not checked
-  against a board, and nothing was measured.
+  against a board, and nothing was measured. The routed check compares
+  nextpnr's figures with the table only, and the Trellis cell figures and
+  the assumed ones enter it as constants.
 - The receive reset table was checked in the port testbench only, with the
   soft reset of one port and the behavioural capture. A clock stop exactly
   at the end of a frame was not run.
