@@ -22,6 +22,8 @@ DOMAINS = [
 ]
 
 SYNCHRONIZER_SOURCES = ("reset_sync.sv",)
+# A soft reset enters its domain at a synchronizer or at the domain reset flop of the top level.
+ENTRY_SOURCES = ("reset_sync.sv", "sync_bit.sv", "top.sv")
 STAGE_SOURCES = ("reset_stage.sv",)
 FIRST_FLOP_SOURCES = ("sync_bit.sv", "reset_sync.sv")
 
@@ -252,8 +254,9 @@ class Spread:
     # Everything that one soft reset bit reaches. A change launched by a clock
     # edge is timed until it passes a flop's asynchronous reset, after which
     # no arc of the timing analysis follows it.
-    def __init__(self, design, starts):
+    def __init__(self, design, starts, follow_copies=True):
         self.design = design
+        self.follow_copies = follow_copies
         self.seen = defaultdict(set)
         self.asynchronous = defaultdict(set)  # cell -> states arriving at an asynchronous pin
         self.timed_inputs = defaultdict(lambda: defaultdict(set))  # cell -> port -> states
@@ -292,7 +295,7 @@ class Spread:
                         self.visit_ports(name, combinational[port], state)
                     else:
                         self.timed_inputs[name][port].add(state)
-                        if design.copies(name, port):
+                        if self.follow_copies and design.copies(name, port):
                             self.visit_ports(name, ["Q"], TIMED)
                 elif kind == "LUT4":
                     if bit in design.live[name]:
@@ -347,7 +350,7 @@ def register_blocks(path, register):
     return blocks
 
 
-def soft_reset_by_source(design, path, register, synchronizers, report):
+def soft_reset_by_source(design, path, register, entries, report):
     blocks = register_blocks(path, register)
     candidates = []
     for name, cell in design.cells.items():
@@ -359,14 +362,14 @@ def soft_reset_by_source(design, path, register, synchronizers, report):
                f"{path.split('/')[-1]} lines {', '.join(map(str, sorted(blocks)))} taken instead")
     found = defaultdict(set)
     for name in candidates:
-        spread = Spread(design, design.cells[name]["connections"]["Q"])
+        spread = Spread(design, design.cells[name]["connections"]["Q"], follow_copies=False)
         clocks = {design.clock(n) for n in spread.asynchronous.keys() | spread.timed_inputs.keys()
-                  if n in synchronizers}
+                  if n in entries}
         bits = [bit for bit, _, clock in DOMAINS if clock in clocks]
         if len(bits) == 1:
             found[bits[0]].add(name)
         else:
-            report.add(f"  {design.label(name)} reaches reset_sync flops on {len(clocks)} clocks "
+            report.add(f"  {design.label(name)} reaches entry flops on {len(clocks)} clocks "
                        f"({' '.join(sorted(clocks)) or 'none'}), so its bit is not known")
     return found
 
@@ -423,9 +426,12 @@ def check(design, register, register_source, report, groups_shown, names_shown):
     synchronizers = {n for n in design.cells if design.source(n) in SYNCHRONIZER_SOURCES}
     if not synchronizers:
         report.error("no reset_sync flop in the netlist")
+    entries = {n for n, c in design.cells.items() if c["type"] == "TRELLIS_FF" and design.source(n) in ENTRY_SOURCES}
     flops = soft_reset_by_name(design, register)
-    if not flops:
-        flops = soft_reset_by_source(design, register_source, register, synchronizers, report)
+    if len(flops) < len(DOMAINS):
+        by_source = soft_reset_by_source(design, register_source, register, entries, report)
+        for bit, found in by_source.items():
+            flops.setdefault(bit, found)
     missing = [bit for bit, _, _ in DOMAINS if bit not in flops]
     if missing:
         report.error(f"no flop of {register} found for bits {' '.join(map(str, missing))}")
@@ -439,11 +445,12 @@ def check(design, register, register_source, report, groups_shown, names_shown):
         spread = Spread(design, [design.cells[f]["connections"]["Q"][0] for f in sorted(flops[bit])])
 
         entered = sorted({design.label(n) for n in spread.asynchronous.keys() | spread.timed_inputs.keys()
-                          if n in synchronizers and design.clock(n) == expected})
+                          if n in entries and design.clock(n) == expected})
         if entered:
-            report.add(f"  enters reset_sync flops {', '.join(entered)}")
+            report.add(f"  enters its domain at {len(entered)} flops, {', '.join(entered[:4])}"
+                       + (", ..." if len(entered) > 4 else ""))
         else:
-            report.error(f"soft reset {bit} ({domain}) reaches no reset_sync on {expected}")
+            report.error(f"soft reset {bit} ({domain}) reaches no synchronizer or domain reset flop on {expected}")
 
         # Flops whose asynchronous reset the soft reset reaches
         at_synchronizer = sorted(n for n in spread.asynchronous if n in synchronizers)

@@ -528,6 +528,7 @@ module top
     .usb_rst_n          (usb_rst_n),
     .clk_eng            (clk_eng),
     .eng_rst_n          (bridge_eng_rst_n),
+    .eng_state_rst_n    (eng_rst_n),
     .usb_data_in        (usb_data_in),
     .usb_data_out       (usb_data_out),
     .usb_data_hiz       (usb_data_hiz),

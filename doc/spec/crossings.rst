@@ -64,9 +64,11 @@ handshake, while both ports are closed.
    opens.
 #. The write side sees the acknowledge fall and opens.
 
-Everything in the FIFO when the write pointer is cleared is discarded. A side
-learns of a reset on the far side through a synchronizer, so the far port
-closes within three of its own cycles after the reset is asserted, and an
+Everything in the FIFO when the write pointer is cleared is discarded. A
+side's own port closes in the cycle in which its reset is asserted, and its
+handshake flops take the reset at its next clock edge. The far side learns of
+it through a synchronizer, so the far port closes within three of its own
+cycles after that edge, and an
 entry written in those cycles is discarded too. A closing read port may drop
 ``read_valid`` without a transfer. A new reset during the handshake starts it
 again. After both resets have ended the flush takes four synchronizer trips

@@ -97,7 +97,7 @@ module async_fifo #(
 
   // WRITE POINTER
   assign write_full  = write_gray == {~read_gray_seen[DEPTH_LOG2 -: 2], read_gray_seen[DEPTH_LOG2-2:0]};
-  assign write_ready = write_open && !write_full;
+  assign write_ready = write_open && !write_full && write_rst_n;
 
   always_ff @(posedge write_clk) begin
     if (write_clear) begin
@@ -143,10 +143,15 @@ module async_fifo #(
   assign read_clear = !flush_ack && flush_request_seen;
 
   // READ POINTER
+  // Both ports close in the cycle that their reset falls, one edge before
+  // the handshake flops take it.
+  logic head_valid;
+
   // Both successors of the pointer are held in registers, so read_ready only
   // selects between them. It never passes through an adder or the empty
   // compare, which keeps the consumer's take logic off a long path.
   assign read_pop      = read_valid && read_ready;
+  assign read_valid    = head_valid && read_rst_n;
   assign read_address  = read_pop ? read_bin_ahead[DEPTH_LOG2-1:0] : read_bin;
 
   always_ff @(posedge read_clk) begin
@@ -171,9 +176,9 @@ module async_fifo #(
 
   always_ff @(posedge read_clk) begin
     if (!read_rst_n)
-      read_valid <= 1'b0;
+      head_valid <= 1'b0;
     else
-      read_valid <= read_open && !flush_request_seen && !(read_pop ? empty_after_pop : empty_after_hold);
+      head_valid <= read_open && !flush_request_seen && !(read_pop ? empty_after_pop : empty_after_hold);
   end
 
   // The head entry is read again every cycle, so read_data follows the pointer.

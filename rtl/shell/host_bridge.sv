@@ -4,6 +4,7 @@ module host_bridge import engine_pkg::*; (
   input  logic        usb_rst_n,
   input  logic        clk_eng,
   input  logic        eng_rst_n,
+  input  logic        eng_state_rst_n,   // engine reset flop, for the USB side's copy
   // FT232H synchronous FIFO pins
   input  logic [7:0]  usb_data_in,
   output logic [7:0]  usb_data_out,
@@ -69,7 +70,7 @@ module host_bridge import engine_pkg::*; (
   logic [8:0] usb_response_data;
 
   host_usb_framer framer (
-    .clk_usb, .usb_rst_n, .eng_rst_n,
+    .clk_usb, .usb_rst_n, .eng_rst_n(eng_state_rst_n),
     .rx_valid, .rx_ready, .rx_data,
     .command_valid (usb_command_valid),
     .command_ready (usb_command_ready),

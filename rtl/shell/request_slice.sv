@@ -20,8 +20,10 @@ module request_slice
   // later, which is within the sequencer's four-cycle round.
   logic full;
 
-  assign in_ready  = !full;
-  assign out_valid = full;
+  // Both ports close in the cycle that the reset falls, one edge before the
+  // flop takes it.
+  assign in_ready  = !full && rst_n;
+  assign out_valid = full && rst_n;
 
   always_ff @(posedge clk)
     if (!rst_n)

@@ -289,7 +289,13 @@ module rgmii_tx (
 
   // DDR OUTPUT
   // The clock leaves through its own output register with the data so that
-  // both see the same I/O delay. The PHY adds the RGMII clock skew.
+  // both see the same I/O delay. The PHY adds the RGMII clock skew. TX_EN is
+  // closed by the domain reset flop itself, so it falls at the first edge of
+  // a transmit reset rather than one edge after the line register.
+  logic line_enable_out;
+
+  assign line_enable_out = line_enable && tx_rst_n;
+
 `ifdef FPGA_MACROS
   for (genvar i = 0; i < 4; i++) begin : gen_data_oddr
     ODDRX1F data_oddr (
@@ -297,7 +303,7 @@ module rgmii_tx (
   end
 
   ODDRX1F ctl_oddr (
-    .SCLK(clk_tx), .RST(1'b0), .D0(line_enable), .D1(line_enable), .Q(rgmii_tx_ctl));
+    .SCLK(clk_tx), .RST(1'b0), .D0(line_enable_out), .D1(line_enable_out), .Q(rgmii_tx_ctl));
 
   ODDRX1F clock_oddr (
     .SCLK(clk_tx), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(rgmii_tx_clk));
@@ -307,8 +313,8 @@ module rgmii_tx (
   logic [5:0] fall_out;
 
   always_ff @(posedge clk_tx) begin
-    rise_out  <= {1'b1, line_enable, line_byte[3:0]};
-    fall_hold <= {1'b0, line_enable, line_byte[7:4]};
+    rise_out  <= {1'b1, line_enable_out, line_byte[3:0]};
+    fall_hold <= {1'b0, line_enable_out, line_byte[7:4]};
   end
 
   always_ff @(negedge clk_tx) begin

@@ -221,18 +221,23 @@ module speed_bridge import engine_pkg::*; #(
   // TRACE RECORDS
   // A marker takes only a cycle in which no result record leaves, and it is
   // stamped with the cycle in which it leaves, one after the loading edge.
+  // The record is closed with the engine reset itself, so in the cycle that
+  // the reset falls neither the trace store nor the marker flag sees it leave.
   logic [15:0] cycle_stamp;
+  logic        trace_loaded;
+
+  assign trace_valid = trace_loaded && eng_rst_n;
 
   always_ff @(posedge clk_eng) begin
     if (!eng_rst_n) begin
       rsp_ready    <= 1'b0;
       cycle_stamp  <= '0;
-      trace_valid  <= 1'b0;
+      trace_loaded <= 1'b0;
       trace_record <= '0;
     end else begin
       rsp_ready   <= 1'b1;
       cycle_stamp <= cycle_stamp + 1'b1;
-      trace_valid <= (rsp_valid && rsp_ready) || marker_load;
+      trace_loaded <= (rsp_valid && rsp_ready) || marker_load;
       if (rsp_valid && rsp_ready)
         trace_record <= {cycle_stamp, tag_number[tag_read], 2'(PORT), result_kind, rsp_status, rsp_value};
       else if (marker_load)

@@ -8,6 +8,9 @@ module host_bridge_tb;
   logic clk_eng = 1'b0;
   logic usb_rst_n = 1'b1;
   logic eng_rst_n = 1'b1;
+  logic eng_state_rst_n;
+
+  assign eng_state_rst_n = eng_rst_n;
   logic clk_usb;
 
   always #10 clk_eng = ~clk_eng;

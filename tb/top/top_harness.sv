@@ -138,15 +138,14 @@ module top_harness (
   // not their reset values, so the device sees its clock only from then on.
   assign device_clk = dut.clk_sdram && board_powered;
 
-  always_ff @(posedge dut.clk_sdram or negedge dut.sdram_rst_n)
-    if (!dut.sdram_rst_n)
-      pads_released <= 1'b0;
-    else
-      pads_released <= 1'b1;
+  // The pad flops take the SDRAM reset at a clock edge, so the model sees
+  // the reset as the pins do, one edge after the domain reset changes.
+  always_ff @(posedge dut.clk_sdram)
+    pads_released <= dut.sdram_rst_n;
 
   sdram_model #(.MEMORY_WORDS_LOG2(18), .VERBOSE(1'b1)) sdram (
     .clk           (device_clk),
-    .ctrl_rst_n    (dut.sdram_rst_n),
+    .ctrl_rst_n    (pads_released),
     .cke           (sdram_cke || !pads_released),
     .cs_n          (sdram_cs_n),
     .ras_n         (sdram_ras_n),
@@ -203,7 +202,7 @@ module top_harness (
   // The contents are lost in a controller reset and the controller runs the
   // whole power-up sequence again, so the model is put back to uninitialized.
   // It would otherwise count the refreshes missed during the 200 us wait.
-  always @(negedge dut.sdram_rst_n) begin
+  always @(negedge pads_released) begin
     reset_hit_burst = sdram.burst_write && sdram.burst_left > 0;
     if (board_powered && btn_reset_n) begin
       sdram.initialized     = 1'b0;
@@ -215,7 +214,7 @@ module top_harness (
   end
 
   always_ff @(posedge dut.clk_sdram)
-    if (!dut.sdram_rst_n && sdram.burst_write && sdram.burst_left > 0)
+    if (!pads_released && sdram.burst_write && sdram.burst_left > 0)
       beats_after_reset <= beats_after_reset + 1;
 
   // FIRST HOST READ AFTER A USB RESET
@@ -285,8 +284,23 @@ module fifo_reset_rule (
     write_reset_age = 0;
   end
 
+  // Each side takes its reset at its own clock edge, and the far side's
+  // synchronizers count from there.
+  logic read_reset_taken, write_reset_taken;
+
+  initial begin
+    read_reset_taken  = 1'b0;
+    write_reset_taken = 1'b0;
+  end
+
+  always_ff @(posedge read_clk)
+    read_reset_taken <= !read_rst_n;
+
+  always_ff @(posedge write_clk)
+    write_reset_taken <= !write_rst_n;
+
   always_ff @(posedge write_clk) begin
-    read_reset_age <= read_rst_n ? 0 : (read_reset_age < 100 ? read_reset_age + 1 : read_reset_age);
+    read_reset_age <= !read_reset_taken ? 0 : (read_reset_age < 100 ? read_reset_age + 1 : read_reset_age);
     if (write_valid && write_ready && !write_rst_n)
       rule_fault($sformatf("%m: write taken during write reset"));
     if (write_valid && write_ready && read_reset_age >= SEEN_CYCLES)
@@ -294,7 +308,7 @@ module fifo_reset_rule (
   end
 
   always_ff @(posedge read_clk) begin
-    write_reset_age <= write_rst_n ? 0 : (write_reset_age < 100 ? write_reset_age + 1 : write_reset_age);
+    write_reset_age <= !write_reset_taken ? 0 : (write_reset_age < 100 ? write_reset_age + 1 : write_reset_age);
     if (read_valid && read_ready && !read_rst_n)
       rule_fault($sformatf("%m: read taken during read reset"));
     if (read_valid && read_ready && write_reset_age >= SEEN_CYCLES)

@@ -397,6 +397,13 @@ void test_transmit_reset(Bench& b, unsigned length) {
                where + " frame cut by the reset: " + tx_difference(cut.bytes, want));
       b.expect(cut.bytes.size() <= cut_bytes[p] + 1, where + ": " + std::to_string(cut.bytes.size() - cut_bytes[p]) +
                                                          " bytes sent after the reset");
+    } else if (after == 1 && frames[cut_frame[p]].bytes.size() <= 1) {
+      // TX_EN rose at the edge at which the reset was asserted, before the
+      // line monitor could see the frame open, and fell at the next edge.
+      std::vector<uint8_t> want = expected_tx_frame(s, uint32_t(cut_frame[p] - tx.first_frame[p]));
+      const TxFrame& cut = frames[cut_frame[p]];
+      b.expect(std::equal(cut.bytes.begin(), cut.bytes.end(), want.begin()),
+               where + " frame cut in its first byte: " + tx_difference(cut.bytes, want));
     } else {
       b.expect(after == 0, where + ": a frame started during or after the reset");
     }

@@ -93,11 +93,21 @@ module async_fifo_tb;
   end
 
   // PORTS HELD DURING RESET
+  // Each side takes its reset at its own clock edge, and the far side counts
+  // its cycles from there.
   int read_cycles_in_write_reset = 0;
   int write_cycles_in_read_reset = 0;
+  bit write_reset_taken = 1'b0;
+  bit read_reset_taken = 1'b0;
+
+  always @(posedge write_clk)
+    write_reset_taken <= !write_rst_n;
+
+  always @(posedge read_clk)
+    read_reset_taken <= !read_rst_n;
 
   always @(posedge read_clk) begin
-    read_cycles_in_write_reset = write_rst_n ? 0 : read_cycles_in_write_reset + 1;
+    read_cycles_in_write_reset = !write_reset_taken ? 0 : read_cycles_in_write_reset + 1;
     if (!read_rst_n && read_valid)
       fail("read_valid high during read reset");
     if (read_cycles_in_write_reset > 3 && read_valid)
@@ -105,7 +115,7 @@ module async_fifo_tb;
   end
 
   always @(posedge write_clk) begin
-    write_cycles_in_read_reset = read_rst_n ? 0 : write_cycles_in_read_reset + 1;
+    write_cycles_in_read_reset = !read_reset_taken ? 0 : write_cycles_in_read_reset + 1;
     if (!write_rst_n && write_ready)
       fail("write_ready high during write reset");
     if (write_cycles_in_read_reset > 3 && write_ready)
