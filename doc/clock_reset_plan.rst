@@ -308,20 +308,24 @@ the reset synchronizers and on flops that no soft reset reaches.
 Note that ``cfg_rst_n`` and ``eng_rst_n`` share a clock but not a source.
 The engine reset leaves the map descriptors, the shell status registers and
 the speed bridge pointers alone, and the soft-reset pulse that asserts it
-lives in a block that it does not reset. The engine reset reaches its units
-two clock edges after the pulse (the ``eng_rst_n`` flop, then the unit's
-copy).
+lives in a block that it does not reset. The units take the engine reset at
+the clock edge after the one that sets the ``eng_rst_n`` flop, and every port
+that a unit offers to another unit or block closes with that flop in the
+cycle between, so no transfer crosses a port in the cycle before the reset
+acts.
 
 The engine reset drives about 11,000 flops. Each unit on ``clk_eng``
 therefore takes its own registered copy (``reset_stage``): every bank, hash
 pipeline and reorder lane, both crossbars and the request ports inside the
 engine, and every sequencer (with its request slice), packet port, the host
-bridge, the trace store and the trace window tap outside it. A copy is a
-flop that follows ``eng_rst_n`` one cycle later, so every unit enters and
-leaves reset in the same cycle. The copies keep the long reset
-net down to about 40 loads and let the placer put each copy beside its unit.
-In the netlist of d002551 the ``stable`` flop of ``eng_reset`` drives the 38
-copies and one LUT, and the copies drive 10,656 flop reset pins.
+bridge, the trace store and the trace window tap outside it. A copy is the
+AND of ``eng_rst_n`` and a flop that follows it one cycle later, so it asserts
+with ``eng_rst_n`` and releases a cycle after it, and every unit enters and
+leaves reset in the same cycle. Both paths are timed, because the units take
+the copy at a clock edge. The copies keep the long reset net down to about
+150 loads and let the placer put each copy beside its unit. In the netlist
+of fedd020 the ``eng_rst_n`` flop drives the 40 copy flops and 115 LUT
+inputs, and the 35 copy LUTs that drive reset pins drive 8,907 of them.
 
 What a reset of one domain does
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

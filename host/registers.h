@@ -263,7 +263,7 @@ inline const RegisterRow REGISTER_ROWS[] = {
     {"packet", "TX_LENGTH", packet::TX_LENGTH, 1, 4, "RW", "10:0"},
     {"packet", "TX_GAP", packet::TX_GAP, 1, 4, "RW", "15:0"},
     {"packet", "TX_COUNT", packet::TX_COUNT, 1, 4, "RW", "31:0"},
-    {"packet", "TX_FIELD", packet::TX_FIELD, 1, 4, "RW", "31:0"},
+    {"packet", "TX_FIELD", packet::TX_FIELD, 1, 4, "RW", "31:16, 8, 6:0"},
     {"packet", "TX_IDENT", packet::TX_IDENT, 1, 4, "RW", "16:0"},
     {"packet", "TEMPLATE", packet::TEMPLATE, 32, 4, "WO", "31:0"},
 

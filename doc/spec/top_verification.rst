@@ -1124,13 +1124,13 @@ The figures below come from ``make top-test``, ``make top-full`` and
        top-test`` at ``7fe5066``)
      - 52 pass, and ``transmit_stop``, ``loss_count_reset``,
        ``readout_engine_reset``, ``sdram_hold_status`` and
-       ``store_wrap_readout`` fail on the present RTL (*Checks seen to
-       fail*). 454 s of runs, of which the five new runs take 59 s
+       ``store_wrap_readout`` fail on that RTL, before their mends (*Checks
+       seen to fail*). 454 s of runs, of which the five new runs take 59 s
        (``sdram_hold_status`` 32 s, ``readout_engine_reset`` 19 s with two
        trace reads waiting out the bridge's 65,536 cycles)
    * - ``transmit_stop``, ``readout_engine_reset``, ``sdram_hold_status``
        and ``store_wrap_readout`` at the lengths of the full set, run alone
-     - all fail on the present RTL, in 8, 22, 68 and 5 s. 23 of 24 stop
+     - all fail on the RTL of ``a06504f``, in 8, 22, 68 and 5 s. 23 of 24 stop
        writes are answered before byte 120, and 13 of 48 holds read
        ``STATUS`` 1
    * - ``store_full``, ``store_full_reset``
@@ -1487,9 +1487,6 @@ Limits
   that was 28 of 112 trials over seeds 99, 3, 5 and 7 (16 each) and 199
   (48), and every seed failed, but 16 trials cannot make a failure certain
   on every seed.
-- ``transmit_stop``, ``loss_count_reset``, ``readout_engine_reset``,
-  ``sdram_hold_status`` and ``store_wrap_readout`` fail on the RTL of
-  ``a06504f`` (*Checks seen to fail*).
 - ``rx_reset_end`` times each reset from the host link, so the offsets are
   reached by stepping the frame against a measured latency, and the jitter of
   the engine and USB clocks spreads them. Missed offsets are tried again up

@@ -198,7 +198,9 @@ module map_engine
 
   initial copy_check_armed = 1'b0;
 
-  always @(posedge clk or negedge cfg_rst_n)
+  // Armed at a clock edge inside the device reset, so the checks start one
+  // edge later, once the units have taken their synchronous reset.
+  always @(posedge clk)
     if (!cfg_rst_n)
       copy_check_armed <= 1'b1;
 
