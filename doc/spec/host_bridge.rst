@@ -144,9 +144,11 @@ byte, which it computes itself. For a trace read response it takes the
 payload from the readout stream of the trace store instead. When the engine side is reset under a
 frame, the rest of that frame is lost with the response FIFO. The framer
 sees this either from the engine reset, brought over by a synchronizer, or
-from a symbol with bit 8 set inside the frame. It then pads the frame with
-zeros to its length and sends the inverted check byte, so the host never
-waits for bytes that will not come.
+from a symbol with bit 8 set inside the frame. It then sends the header
+bytes not yet sent as zeros, pads the payload to the length that the header
+then gives, and sends the inverted check byte, so the host never waits for
+bytes that will not come (the host protocol's *Resets* table gives the case
+of a cut between the sync byte and the code byte).
 
 Engine side
 ~~~~~~~~~~~

@@ -150,8 +150,9 @@ next cycle.
 Frame number source
 ^^^^^^^^^^^^^^^^^^^
 
-The receive side counts good IPv4 frames modulo 512 on the device reset and
-writes the count into every descriptor beside the identification bits, so
+The receive side counts good IPv4 frames modulo 512 from the device reset
+and writes into every descriptor the count of the frames before it (0 for
+the first frame after the reset) beside the identification bits, so
 both numbers cross with the frame. A frame dropped at a full bridge still
 steps the count. The parser takes the identification at frame byte 19, in
 the same way as the other header fields, and holds it on the device reset.

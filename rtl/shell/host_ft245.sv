@@ -67,6 +67,20 @@ module host_ft245 #(
 
 `else
 
+  // The I/O cell flops come out of configuration at their reset values, and
+  // take a reset only at a clock edge.
+  initial begin
+    rxf_q        = 1'b1;
+    txe_q        = 1'b1;
+    data_q       = '0;
+    usb_rd_n     = 1'b1;
+    usb_wr_n     = 1'b1;
+    usb_oe_n     = 1'b1;
+    usb_siwu_n   = 1'b1;
+    usb_data_out = '0;
+    usb_data_hiz = '1;
+  end
+
   always_ff @(posedge clk_usb)
     if (pad_reset) begin
       rxf_q        <= 1'b1;

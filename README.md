@@ -524,9 +524,6 @@ each.
   pipeline. `hot_backlog` makes the sized backlog by holding the packet
   results for 900 cycles through a probe, which no traffic can do. The FIFOs
   then peak at 48 records against the specification's 108.
-- The trace readout wraps only at 2^24 words, because its burst counter is
-  21 bits for every store size. No test reads across the end of the
-  full-size store in one readout.
 - The fix that clears the SDRAM side's drop count when a run starts has no
   test, which would need a full stop-mode store (5.6 million records).
 - The RGMII budgets rest on nextpnr's clock network model, which gives the
@@ -623,10 +620,6 @@ each.
   readout or the program's start address is at fault was not found. An LPM
   map's node count of 33 is refused as "not a number from 0 to 32",
   although 0 is refused as well.
-- `LOSS_COUNT` of every port reads 1 after power-on, because the status
-  block's edge detector starts from 0 while the loss flag comes out of the
-  device reset set. The crossing list says the first release is not
-  counted, which holds only for the clock monitor's own count.
 - `check` assumes that a trace that starts without a marker starts the run,
   that nothing else was in the banks (`load --reset`), and that no engine
   reset happened in the run. Its memory grows with the frames, about 500 MB
@@ -637,6 +630,29 @@ each.
   on a board.
 
 ### Verification
+
+- Every flop that a soft reset clears takes it at a clock edge, one edge
+  after the domain reset flop changes, and the ports close with that flop in
+  the cycle between. The engine testbench therefore leaves the engine's
+  outputs unchecked in the cycle before the units' first reset edge, and the
+  lockstep check against 48bdf20, whose resets were asynchronous, compares
+  only the port handshakes in the cycle that `rst_n` falls and, from the
+  first engine reset of a run on, a data output only while its valid is
+  high (flops without reset may load once more at that edge). Before the
+  first reset it still compares every output in every cycle.
+- `make tx-equiv` (outside CI and `make full`) fails against its reference
+  5f533af with 66 mismatching half cycles out of 326,954. The reference has
+  asynchronous resets and reloads the stepping field on a stop launch, both
+  changed on purpose here. The mismatches were not examined one by one.
+- `make reset-paths` recognises reset synchronizers, reset copies and the
+  domain reset flops by their source files and shapes, and lists flops whose
+  names synthesis dropped by their `always_ff` line. A reset mixed with
+  other logic before a flop is not followed, and the registers without
+  reset that it lists are for information only.
+- `sdram_hold_status` finds a left-over status copy only when the hold
+  lands with the status handshake in one phase. On the RTL before the mend
+  28 of 112 trials over five seeds found it, and every seed failed, but 16
+  trials cannot make a failure certain on every seed.
 
 - The tests that use the engine probe (`tb/top/engine_probe.sv`) replay the
   engine's commit events. The older top-level tests are exact because no
