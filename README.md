@@ -57,15 +57,41 @@ The test command for CI is `bash .ci/run`.
 The bench kit (marker records, frame number source and transmit
 identification, PHY management, build identification, event counters, and
 the bench program `mapbench` with its simulation server and guide) is on
-main, but release 3.0 is not cut. The event counter block now keeps its
-76 counts in two block RAMs beside 7-bit accumulators (d2a8bc2): alone it
-takes 1,730 LUTs and 1,501 flip-flops instead of 4,005 and 5,059, and the
-image packs 66,057 logic cells of 83,640 (79.0 %, 73.3 % at release 2.0).
-It places at 651,739 to 692,225 on the four seeds (release 2.0 590,095 to
-606,007, 55413e8 694,783 to 736,548). `make pnr-all` at 9bfeb8a was stopped
-by hand about 5,500 s into routing with 38,000 (seed 4) and 55,000 to
-59,000 arcs left, faster than 55413e8 but too slow for seeds 2, 3 and 5 to
-finish within the limit (`runs/bench_kit_pnr.md`). Release 2.0 remains the last release.
+main, but release 3.0 is not cut. Release 2.0 remains the last release.
+
+Six faults of the bench kit image are mended (`runs/fault_mends.md`): a stop
+launch kept the field of the frame on the line, `LOSS_COUNT` counted the
+flag that leaves the device reset, the trace handshake invented a transfer
+after a reset of its source alone and the status copies did not follow an
+SDRAM reset, a readout of the small store did not wrap, a soft reset
+rippled through asynchronous clears into registers outside its reset, and
+the RGMII budget had no check on the routed image. Every soft reset now
+acts at a clock edge, and only the device reset and a receive clock's loss
+clear flops asynchronously. The RGMII receive delay is 4 steps.
+
+The image was placed and routed once after the mends, on the netlist of
+fedd020 (`make pnr-all`, started 02:27 UTC on 2026-12-24). Its placed wire
+is 713,239 to 721,839 on the four seeds, more than at 9bfeb8a (651,739 to
+692,225), and the counter block's spread accounts for about half of the
+growth. No seed has a routed result yet, so no routed check has run on it
+and release 3.0's aims have no figures.
+
+The runs of the fault mends:
+
+| Run | Commit | Result |
+|---|---|---|
+| `bash .ci/run`, clean clone, empty HOME | fedd020 | 286 passed, 4 failed (`top-xcheck` and `host-registers`, mended in 27c528b), about 12 min |
+| `bash .ci/run`, clean clone, empty HOME | 34b5843 | 290 passed, 0 failed, 11 min |
+| `make reset-paths` | fedd020 | pass: no flop below a reset synchronizer has a soft reset on its asynchronous reset (a06504f: 13,319 such flops, `runs/fault_mends.md`) |
+| crossing check, netlist half | fedd020 | 162 rows, 1,127 crossing inputs, 0 failures |
+| `make model alu-proof alu-proof-planted synth`, clean clone | 27c528b | pass |
+| `make engine-rates`, clean clone | 27c528b | 2.063 calls a cycle uniform, 1.784 with a hot key |
+| `make engine-equiv`, `make top-xcheck`, clean clone | 27c528b | pass (14,941, 14,968 and 10,795 cycles identical) |
+| `make top-full`, clean clone | 27c528b | every run passes but `rx_control_release` (listed below) |
+| `make host-e2e-long`, clean clone | 27c528b | pass, 100,000 frames, 97,506 paired, 0 mismatches, 377 s |
+| `make netlist-smoke`, clean clone | 27c528b | pass, `BUILD_ID` 0xA22FB2CC, 3 management frames |
+| `make coverage` | 34b5843 (working tree) | 99.0 % of the lines (3,226 of 3,259); every line of `bank_alu`, `event_counters`, `engine_regs`, `trace_store` and `trace_handshake` |
+| `make pnr-all` | fedd020 | running: at about 3,000 s of routing 94,000 (seed 3) to 122,000 arcs left (`runs/fault_mends.md`) |
 
 The runs of the bench kit, each in a clean clone with an empty `build/`:
 
@@ -317,15 +343,17 @@ flip-flops and save 369 LUTs against the broadcast they replace
 
 ## Known issues
 
-- The bench kit image does not yet route within the flow's limit. With the
-  event counts in block RAM it places at 651,739 to 692,225 (release 2.0
-  590,095 to 606,007), and `make pnr-all` at 9bfeb8a, stopped about 5,500 s
-  into routing, still had 38,000 to 59,000 arcs left. The counter block's
-  accumulators spread over about 40 by 40 tiles and their 14 bits each run
-  to the turn select (about 24,000 of placed wire on seed 4); a region for
-  the block (`FLOORPLAN_COUNTER_REGION=1`) made the static placer's strict
-  legalisation run for more than 20 minutes and is off. The trace window and
-  host bridge nets also grew. Release 3.0 is not cut.
+- The bench kit image has no routed result yet. After the fault mends it
+  places at 713,239 to 721,839 on the four seeds (9bfeb8a 651,739 to
+  692,225, release 2.0 590,095 to 606,007), and `make pnr-all` on the
+  netlist of fedd020 still had 94,000 to 122,000 arcs to route about
+  3,000 s into routing. The counter block's accumulators spread over the die
+  and their bits run to the turn select; on seed 4 the block's placed wire
+  went from 36,307 at 9bfeb8a to 67,048 with one line of its RTL changed,
+  about half of the image's growth. A region for the block
+  (`FLOORPLAN_COUNTER_REGION=1`) made the static placer's strict
+  legalisation run for more than 20 minutes and is off. The trace window
+  and host bridge nets also grew. Release 3.0 is not cut.
 - Event counter reads of the counter page and SNAPSHOT writes wait up to
   80 cycles while a copy goes round (register page); the host bus timeout is
   4,096 cycles.
