@@ -680,8 +680,12 @@ trace
 
 A read takes the valid records from ``RECORD_COUNT`` and ``STATUS``
 wrapped: the first ``RECORD_COUNT`` records before a wrap, and the newest
-``S`` from word ``3 (RECORD_COUNT - S)`` modulo 2^24 after one. ``S`` is the
-store size in records, 5,592,405 unless a test build has a smaller store.
+``S`` from word ``3 (RECORD_COUNT - S)`` modulo the store size after one.
+``S`` is the store size in records, 5,592,405 on the full image. A store
+made smaller for a test keeps only its own address bits of
+``READOUT_ADDRESS``, so after a wrap the program writes 0xFFFFFF there and
+takes the store size from the value read back (0xFFF, 1,365 records, on the
+small-store image). ``--store-records S`` gives the size instead.
 One readout is set up for the whole range and collected with trace reads of
 16,383 words, two of them outstanding, and each word is written to the file
 as it arrives, so at most two reads are held in memory. A read that returns
@@ -695,19 +699,21 @@ store would take about two and a half hours there. The output is
 numbered from 0 at record ``R``, as in the file, not by their place in the
 store.
 
-On the small-store image, ``--store-records 1365`` must be given once the
-store has wrapped. Without it the program takes the full store size and
-reads from the wrong place. In our ring run of 2,076 records it wrote 1,024
-records and then hung without an error until it was stopped, after 30
-minutes and, on the later program, after 240 s. With the option, the same
-run gave 1,365 records of which 711 lines carried the SDRAM model's fill
-pattern (values ``0xbad0...``, some decoded as markers). The server's
-``stats`` counted 4,272 SDRAM reads of unknown words, and ``check`` gave
-478 mismatches, 445 of them ``order``. Whether the image's readout or the
-program's start address is wrong after a wrap of a store smaller than 2^24
-words is not known, so a wrapped ring store of the small-store image cannot
-be read back yet. Its stop-mode runs were read back correctly in the
-end-to-end runs (``small_store`` below).
+A wrapped ring store is read back as the newest records and nothing tells
+the trace file apart from one that starts the run, so it is checked with
+``check --wrapped``. The end-to-end run ``ring_store`` wraps the
+small-store image and compares both forms of the read with the store word
+for word.
+
+Two faults once kept a wrapped small store from being read back. The
+image's readout burst counter wrapped at 2^24 words rather than at the end
+of a small store, so every word after the store's last address came from
+SDRAM that the run had not written (the model's fill pattern ``0xbad0...``).
+The program, without ``--store-records``, asked for 16,777,215 words from
+the full-size start address. The image kept the low 12 bits of both, read
+the same 4,095 words as with the option, and then left the program waiting
+for the rest until it gave up with ``error: timeout`` (status 4) after
+about 200 s.
 
 window
 ~~~~~~
@@ -831,7 +837,7 @@ check
 
 ``check --map FILE --trace FILE --pcap P=FILE... [--frame-source
 ident|count] [--count-base P=N]... [--readback FILE] [--stamp-slack N]
-[--allow-not-traced] [--strict]``
+[--allow-not-traced] [--wrapped] [--strict]``
 
 ``check`` needs no board. Its model starts from the map file alone, so the
 banks must have held nothing else when the traffic ran (``load --reset``).
@@ -879,8 +885,9 @@ frame it expects there is:
   whether the next record still belongs to the frame before the markers.
 
 A trace that starts with a marker (an SDRAM-domain reset starts the store
-again at word 0, in the middle of the traffic), a clock-loss marker and a
-saturated count give no expected frame. The expected frame is taken when
+again at word 0, in the middle of the traffic), a trace read from a wrapped
+ring store (``--wrapped``, taken as starting after a marker of unknown
+count), a clock-loss marker and a saturated count give no expected frame. The expected frame is taken when
 the records of up to 512 frames from there agree with it: flow and LPM
 results, counter status, and frame lengths that continue each counter
 chain. The look goes on across later markers whose counts place the next
@@ -1212,6 +1219,11 @@ readout gave up after ``--retries`` plus 8 attempts.
    * - 8
      - ``device reason 0: sequencer I is running, stop it first``
      - ``seq`` found the sequencer running (``seq stop``)
+   * - 8
+     - ``device reason 0: READOUT_ADDRESS reads 0xV after 0xFFFFFF, not a
+       store size``
+     - ``trace read`` of a wrapped store without ``--store-records`` read
+       back a value that is not 2^k - 1
 
 A failure outside these, such as memory running out, is printed as
 ``error:`` with the library's text and ends with status 2.
@@ -1221,9 +1233,9 @@ Runs
 
 ``make host-prog-test`` runs ``host-registers`` (78 registers, 37 fields,
 11 counter indices and 20 record fields compared with ``doc/iface``) and
-``host-unit`` (104 checks). ``make host-planted`` plants ten faults in the
-program and one moved offset in a copy of the register pages, and each
-must make its check fail (11 caught).
+``host-unit`` (108 checks). ``make host-planted`` plants eleven faults in
+the program and one moved offset in a copy of the register pages, and each
+must make its check fail (12 caught).
 
 We ran the program through the simulation server of the top level on two
 images. The first was built at commit 02856f0, which has the management

@@ -270,6 +270,15 @@ void Checker::port(unsigned p, const std::vector<PcapFrame>& frames)
   std::vector<Event> events;
   Event pending;
   bool open = false;
+
+  // A wrapped ring store has lost its oldest records, so its trace starts as
+  // after a marker whose count is not known
+  if (options_.wrapped) {
+    Event start;
+    start.marker = true;
+    start.exact = false;
+    events.push_back(start);
+  }
   auto order_error = [&](size_t record, const char* what) {
     const Record& r = records_[record];
     mismatch(p, -1, r.frame(), "order", what, "record " + std::to_string(record));

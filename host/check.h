@@ -19,6 +19,7 @@ struct CheckOptions {
   unsigned count_base[4] = {0, 0, 0, 0};
   int stamp_slack = 256;
   bool allow_not_traced = false;                        // frames skipped without a marker are notes
+  bool wrapped = false;                                 // trace of a wrapped ring store, starts inside the run
   bool readback_given = false;
   std::map<std::pair<unsigned, uint32_t>, uint64_t> readback;   // (map, index) to value
 };

@@ -530,10 +530,29 @@ struct StoreRange {
   uint64_t records;
 };
 
+// A store made small for a test keeps only its own address bits of
+// READOUT_ADDRESS, so the bits that read back give its size.
+uint64_t image_store_records(Device& device)
+{
+  device.write(TRACE_BASE + trace::READOUT_ADDRESS, trace::STORE_WORDS - 1);
+  uint32_t kept = device.read(TRACE_BASE + trace::READOUT_ADDRESS);
+  if (kept < 2 || kept >= trace::STORE_WORDS || (kept & (kept + 1)) != 0) {
+    char text[120];
+    std::snprintf(text, sizeof(text), "device reason 0: READOUT_ADDRESS reads 0x%X after 0x%X, not a store size",
+                  kept, trace::STORE_WORDS - 1);
+    throw BenchError(EXIT_DEVICE, text);
+  }
+  return (uint64_t(kept) + 1) / 3;
+}
+
+// Without --store-records (0 here) a wrapped store's size is taken from the image
 StoreRange valid_records(Device& device, uint64_t store_records)
 {
   auto values = device.read_all({TRACE_BASE + trace::RECORD_COUNT, TRACE_BASE + trace::STATUS});
-  if (values[1] & trace::STATUS_WRAPPED)
+  bool wrapped = values[1] & trace::STATUS_WRAPPED;
+  if (store_records == 0)
+    store_records = wrapped ? image_store_records(device) : trace::STORE_RECORDS;
+  if (wrapped)
     return {values[0] - store_records, store_records};
   return {0, std::min<uint64_t>(values[0], store_records)};
 }
@@ -622,9 +641,12 @@ int command_trace(Session& session, const Arguments& arguments)
     std::printf("control 0x%X\nstatus 0x%X\nrecord_count %u\ndrop_count %u\nwrite_pointer %u\n", values[0], values[1],
                 values[2], values[3], values[4]);
   } else if (action == "read" && words.size() == 2) {
-    uint64_t store = arguments.number("--store-records", trace::STORE_RECORDS, trace::STORE_RECORDS);
-    if (store == 0)
-      throw BenchError(EXIT_USAGE, "usage: --store-records must be at least 1");
+    uint64_t store = 0;
+    if (arguments.has("--store-records")) {
+      store = arguments.number("--store-records", 0, trace::STORE_RECORDS);
+      if (store == 0)
+        throw BenchError(EXIT_USAGE, "usage: --store-records must be at least 1");
+    }
     StoreRange range = valid_records(device, store);
     uint64_t skip = arguments.number("--first", 0, range.records);
     uint64_t records = std::min(arguments.number("--records", range.records - skip, UINT32_MAX), range.records - skip);
@@ -922,6 +944,7 @@ int command_check(const Arguments& arguments)
   }
   options.stamp_slack = int(arguments.number("--stamp-slack", 256, 32767));
   options.allow_not_traced = arguments.has("--allow-not-traced");
+  options.wrapped = arguments.has("--wrapped");
   if (arguments.has("--readback")) {
     std::string path = arguments.get("--readback");
     std::ifstream file(path);

@@ -98,7 +98,7 @@ int run(int argc, char** argv)
   if (command == "check")
     return command_check(Arguments(rest, {"--map", "--trace", "--pcap", "--frame-source", "--count-base",
                                           "--readback", "--stamp-slack"},
-                                   {"--strict", "--allow-not-traced"}));
+                                   {"--strict", "--allow-not-traced", "--wrapped"}));
   throw BenchError(EXIT_USAGE, "usage: unknown command '" + command + "'\n" + USAGE);
 }
 

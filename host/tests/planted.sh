@@ -50,6 +50,7 @@ plant no_bucket_full host/mapfile.cpp "if (result.status == BUCKET_FULL)" "if (f
 plant parser_ihl host/frames.cpp "header_words < 5" "header_words < 4"
 plant chain_off_by_one host/check.cpp "uint64_t expected = before.value + before.operand;" \
       "uint64_t expected = before.value + before.operand + (before.operand == 64);"
+plant wrapped_start_ignored host/check.cpp "if (options_.wrapped) {" "if (false) {"
 plant readout_not_set_up_again host/device.cpp $'        resync();\n        restart = true;' "        resync();"
 plant sha256_round host/build_id.cpp "0x428a2f98" "0x428a2f99"
 

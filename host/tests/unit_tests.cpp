@@ -635,6 +635,23 @@ void test_check_markers()
              lines_with(summary, "frame 0 number 388 field fit") == 1,
          "wrong value among alike frames is a fit mismatch: " + first_line(summary));
 
+  // Wrapped ring store: the oldest record left is the counter record of
+  // frame 900, and neither the frame nor the chain starts the run
+  records = frames_of(late, 900, 1500);
+  records.erase(records.begin());
+  summary = run_check(late.maps, late.frames, records, CheckOptions{});
+  expect(summary.mismatches > 0, "wrapped trace read as the run start fails: " + summary_line(summary));
+  CheckOptions wrapped;
+  wrapped.wrapped = true;
+  summary = run_check(late.maps, late.frames, records, wrapped);
+  expect(summary.mismatches == 0 && summary.unpaired_spans == 0 && summary.frames_paired == 600 &&
+             summary.not_traced == 900 && lines_with(summary, "frame 900 number 388 partly traced, flow not traced") == 1,
+         "wrapped trace paired from its oldest record: " + first_line(summary) + ", " + summary_line(summary));
+  records[2] = make_record(77, 0, 0, 0, records[2].frame(), records[2].stamp());
+  summary = run_check(late.maps, late.frames, records, wrapped);
+  expect(summary.mismatches == 1 && lines_with(summary, "frame 901 number 389 field flow.status") == 1,
+         "wrong value in a wrapped trace named: " + first_line(summary));
+
   // FIFO drops of 700 frames in mid-trace, placed by the dropped count
   Scenario dropped = make_scenario(1500);
   records = frames_of(dropped, 0, 100);
