@@ -1393,7 +1393,7 @@ compared with the list under *Error messages* by a search of ``host/``.
 Markers from the image
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``make host-e2e`` runs eight scenarios of the program against the
+``make host-e2e`` runs nine scenarios of the program against the
 simulation server of the top level (``tests/host/e2e.py``), and ``make
 host-e2e-long`` one long run on a copy of the harness with an SDRAM model
 of 2^20 words. Three kinds of run first failed on a correct image:
@@ -1441,6 +1441,30 @@ The simulation server fails its exit status when the readout reads a word
 that the SDRAM model has lost to an aliased write. These runs were made
 with a server that does not count the words never written at the end of
 the last readout burst, which a correct run reads too.
+
+``ring_store`` sends 150 frames a port (1,800 records) into the
+small-store image in ring mode, so the newest 1,365 records start at word
+1,305 and the readout passes the store's end. We ran it on a server whose
+``rtl/shell/trace_store.sv`` was that of a06504f, before the readout burst
+counter took the store size, and on the current one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of ``ring_store``
+     - ``trace_store.sv`` of a06504f
+     - Current
+   * - ``trace read``, with and without ``--store-records 1365``
+     - 4,095 words each, the last 1,304 the fill pattern (store words 0
+       on read from past the end)
+     - 4,095 words each, equal to the store, 1.5 s
+   * - ``check --wrapped``
+     - status 1, 309 paired, 291 mismatches
+     - status 0, 456 paired, 144 not traced, 0 mismatches
+   * - ``check`` without ``--wrapped``
+     - status 1, 317 mismatches
+     - status 1, 26 mismatches (``order``, ``not_traced`` and
+       ``counter.chain`` at the trace start)
 
 Not run: a full store of 5.6 million records read from an image, ``check``
 on the near-full model store again with the longer look, ``perf`` over

@@ -19,7 +19,8 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 CASES = os.path.join(HERE, "..", "cases", "host")
 MAP_FILE = os.path.join(CASES, "bench.map")
 CALL_FILE = os.path.join(CASES, "calls.txt")
-SMALL_STORE_RECORDS = (1 << 12) // 3
+SMALL_STORE_WORDS = 1 << 12
+SMALL_STORE_RECORDS = SMALL_STORE_WORDS // 3
 MISMATCH = re.compile(r"^MISMATCH port (\d) frame (\d+|-) number (\d+) field (\S+) expected (.+) got (.+)$")
 CHECK_SUMMARY = re.compile(r"^check: (\d+) ports, (\d+) frames passed, (\d+) paired, (\d+) not traced, "
                            r"(\d+) unpaired, (?:(\d+) read-backs, )?(\d+) mismatches$")
@@ -528,6 +529,63 @@ def run_small_store(scenario):
                     % (run.returncode, summary[5]))
 
 
+# SMALL STORE THAT WRAPS IN RING MODE
+# The store of 2^12 words keeps the newest 1,365 records, the oldest from
+# word 3 (RECORD_COUNT - 1,365) modulo 4,096, so the readout passes the end
+# of the store. The store is first read in two halves that stay clear of
+# the end, as the reference for both trace reads.
+def run_ring_store(scenario):
+    ports = frames.plain(scenario.options.ring_frames)
+    pcaps = {}
+    for port, stream in enumerate(ports):
+        pcaps[port] = scenario.path("in%d.pcap" % port)
+        frames.write_pcap(pcaps[port], stream)
+    scenario.start_server(binary=scenario.options.small_server, pcaps_in=pcaps)
+    scenario.must(["load", MAP_FILE])
+    scenario.must(["trace", "start", "--ring"])
+    scenario.server.control("play")
+    scenario.server.control("wait-sent")
+    scenario.must(["trace", "stop"])
+    status = dict(line.split() for line in scenario.must(["trace", "status"]).stdout.splitlines())
+    count = int(status["record_count"])
+    scenario.expect(int(status["status"], 0) & 4 and count == 3 * sum(len(stream) for stream in ports),
+                    "ring store wrapped with every record counted: status %s, record_count %d"
+                    % (status["status"], count))
+
+    half = SMALL_STORE_WORDS // 2
+    link = hostlink.Link(scenario.server.link)
+    link.echo()
+    store = link.trace_words(0, half) + link.trace_words(half, half)
+    link.close()
+    oldest = 3 * (count - SMALL_STORE_RECORDS) % SMALL_STORE_WORDS
+    places = [(oldest + word) % SMALL_STORE_WORDS for word in range(3 * SMALL_STORE_RECORDS)]
+    newest = b"".join(store[4 * place:4 * place + 4] for place in places)
+
+    traces = {}
+    for name, extra in (("trace.bin", []), ("trace_sized.bin", ["--store-records", str(SMALL_STORE_RECORDS)])):
+        traces[name] = scenario.path(name)
+        run = scenario.must(["trace", "read", traces[name]] + extra, timeout=300)
+        with open(traces[name], "rb") as source:
+            same = source.read() == newest
+        scenario.expect(same and run.stdout.strip() == "trace: %d records, %d words, 1 readouts"
+                        % (SMALL_STORE_RECORDS, 3 * SMALL_STORE_RECORDS),
+                        "trace read %s gives the newest records from word %d: %s, %s"
+                        % (" ".join(extra) or "without --store-records", oldest, run.stdout.strip(),
+                           "equal to the store" if same else "not equal to the store"))
+    scenario.stop_server()
+
+    passed = sum(len(stream) for stream in ports)
+    run = check_command(scenario, traces["trace.bin"], pcaps, extra=["--wrapped"])
+    summary = summary_of(run)
+    scenario.expect(run.returncode == 0 and summary[5] == 0 and summary[4] == 0 and summary[2] + summary[3] == passed
+                    and summary[2] >= SMALL_STORE_RECORDS // 3 - 4,
+                    "check --wrapped: status %d, %d paired, %d not traced, %d unpaired, %d mismatches"
+                    % (run.returncode, summary[2], summary[3], summary[4], summary[5]))
+    run = check_command(scenario, traces["trace.bin"], pcaps)
+    scenario.expect(run.returncode == 1, "check without --wrapped takes the trace for the run start: status %d, %s"
+                    % (run.returncode, run.stdout.strip().splitlines()[-1:]))
+
+
 # USB PULSE IN THE MIDDLE OF A READOUT
 def run_usb_pulse(scenario):
     ports = frames.plain(scenario.options.pulse_frames)
@@ -679,13 +737,15 @@ SCENARIOS = {
     "outage": run_outage,
     "sdram_reset": run_sdram_reset,
     "small_store": run_small_store,
+    "ring_store": run_ring_store,
     "usb_pulse": run_usb_pulse,
     "selftest": run_selftest,
     "errors": run_errors,
     "long": run_long,
 }
 PLANTS = ["calls", "bad-inputs", "usb-pulse", "outage", "sdram-reset", "selftest", "errors"]
-SETS = {"ci": ["traffic", "calls", "usb_pulse", "outage", "sdram_reset", "small_store", "selftest", "errors"], "long": ["long"]}
+SETS = {"ci": ["traffic", "calls", "usb_pulse", "outage", "sdram_reset", "small_store", "ring_store", "selftest",
+              "errors"], "long": ["long"]}
 
 
 def run_scenario(name, options):
@@ -711,6 +771,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--frames", type=int, default=100, help="frames a port in the traffic run")
     parser.add_argument("--small-frames", type=int, default=150)
+    parser.add_argument("--ring-frames", type=int, default=150)
     parser.add_argument("--outage-frames", type=int, default=1100)
     parser.add_argument("--reset-frames", type=int, default=1400)
     parser.add_argument("--pulse-frames", type=int, default=300)

@@ -1,9 +1,9 @@
 HOST_E2E := build/host_e2e
 
 # SMALL STORE SERVER
-# The store-full run needs a harness with a trace store of 2^12 words. The
-# top-level testbench builds one for its own store-full tests, and that build
-# is shared when it exists.
+# The store-full and ring-wrap runs need a harness with a trace store of 2^12
+# words. The top-level testbench builds one for its own store-full tests, and
+# that build is shared when it exists.
 ifndef TOP_SMALL_BIN
 TOP_SMALL_BIN := $(HOST_E2E)/small/obj/Vtop_harness
 
@@ -40,7 +40,7 @@ HOST_E2E_RUN = python3 tests/host/e2e.py --server $(TOP_TB_BIN) --small-server $
 
 .PHONY: host-e2e host-e2e-long host-e2e-planted ci-host-tools
 
-# Eight scenarios, one server each, two at a time
+# Nine scenarios, one server each, two at a time
 host-e2e: $(HOST_E2E_TOOLS)
 	@$(HOST_E2E_RUN) ci --jobs 2
 
