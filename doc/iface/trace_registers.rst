@@ -174,6 +174,11 @@ up. A readout set up while another runs replaces it between two bursts.
 Readout may run while tracing is on. It takes the SDRAM only when no write
 burst is waiting.
 
+A store made smaller for a test (``TRACE_STORE_WORDS_LOG2`` of k below 24)
+keeps only bits k-1:0 of ``READOUT_ADDRESS`` and ``READOUT_LENGTH``, and
+the bits above read back as 0. The bench program takes the store size from
+this after a wrap.
+
 Window
 ~~~~~~
 
