@@ -641,14 +641,23 @@ each.
 ### Bench program
 
 - The bench program's guide was followed on the simulation server as a new
-  user would. It found eight defects, and six are fixed. Still open:
-  `trace read` of a wrapped ring-mode store on the small-store image hangs
-  without `--store-records`, and with it returns words the SDRAM model had
-  overwritten, so `check` reports mismatches there. Whether the image's
-  readout or the program's start address is at fault was not found. An LPM
+  user would. It found eight defects, and seven are fixed. A wrapped
+  ring-mode store of the small-store image is read back word for word with
+  or without `--store-records`: the readout burst counter now wraps at the
+  store's end, and the program takes the store size from the
+  `READOUT_ADDRESS` bits that the image keeps. `check --wrapped` pairs such a
+  trace with 0 mismatches (`ring_store` in `make host-e2e`, which fails on a
+  server built with the trace store of a06504f). Still open: an LPM
   map's node count of 33 is refused as "not a number from 0 to 32",
   although 0 is refused as well.
-- `check` assumes that a trace that starts without a marker starts the run,
+- The store-size probe of `trace read` (it writes 0xFFFFFF to
+  `READOUT_ADDRESS` and reads back the bits the image keeps) is tested only
+  end to end, and `ring_store` has no planted-fault entry in
+  `host-e2e-planted`. `mapbench selftest` writes 0xFFFFFF to
+  `READOUT_ADDRESS` as a scratch pattern and would report a mismatch on the
+  small-store image; it was not run there.
+- `check` assumes that a trace that starts without a marker starts the run
+  (unless `--wrapped` is given),
   that nothing else was in the banks (`load --reset`), and that no engine
   reset happened in the run. Its memory grows with the frames, about 500 MB
   for a full store. Sequencer signatures match the model only when each

@@ -108,6 +108,20 @@ Arcs still to route (thousands, from the router's progress lines):
 | release 2.0, seed 4 | 83 | 55 | 44 |
 | 9bfeb8a, seeds 4 / 2 / 3 / 5 at about 4,000 s | | | 48 / 64 / 64 / 61 |
 
+Placement picture of seed 4: `runs/fault_mends_placement.png`.
+
+### Ring-mode readout of the small store
+
+With the readout wrapping at the store's end, a wrapped ring-mode store of
+the small-store image reads back word for word. On the trace store of
+a06504f the last 1,304 of 4,095 words read were the SDRAM model's fill
+pattern, starting exactly where the readout should have wrapped to word 0.
+Without `--store-records` the bench program asked for 2^24 words and timed
+out (195 s) after the image had delivered the 4,095 it keeps, so it now
+reads the store size back from `READOUT_ADDRESS`. The `ring_store`
+end-to-end scenario passes here and fails 3 of its 6 checks on a server
+built with the old trace store.
+
 ### Not run or not checked
 
 - `make tx-equiv` fails against 5f533af (66 of 326,954 half cycles), whose
