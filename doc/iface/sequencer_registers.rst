@@ -33,7 +33,7 @@ Ports
    * - ``clk_eng``, ``eng_rst_n``
      - in
      - 1, 1
-     - engine clock and reset, asserted asynchronously
+     - engine clock and reset, taken at a clock edge
    * - ``req_valid``, ``req_ready``, ``req_call``
      - out, in, out
      - 1, 1, 264

@@ -4,8 +4,9 @@ Clock crossings of the packet path and the crossing library
 Every signal that leaves one clock for another passes through one of three
 structures: an ``async_fifo`` with Gray pointers, a four-phase handshake that
 holds a bus steady while the far side samples it, or a ``sync_bit``
-two-flop synchronizer on a quasi-static level or a Gray-coded count. Resets
-are asserted asynchronously and released through ``reset_sync``.
+two-flop synchronizer on a quasi-static level or a Gray-coded count. The
+device reset asserts each domain reset asynchronously through ``reset_sync``,
+which also releases it, and a soft reset acts at a clock edge of its domain.
 
 Library
 ~~~~~~~
@@ -148,8 +149,9 @@ Crossings
    * - any
      - any
      - domain resets
-     - ``reset_sync``, asynchronous assertion, except the receive reset of a
-       packet port, which acts through ``rx_hold``
+     - ``reset_sync`` for the device reset, asynchronous assertion. Soft
+       resets through a ``sync_bit`` into the domain reset flop, and the
+       receive reset of a packet port once more through ``rx_hold``
      -
      -
 

@@ -258,8 +258,9 @@ arbitrary time.
 
 We meet this as follows:
 
-- ``rx_rst_n`` arrives from the top asserted asynchronously (soft reset,
-  device reset or clock loss). ``packet_port`` takes it through a two-flop
+- ``rx_rst_n`` arrives from the top as a flop on the receive clock, which
+  the device reset and clock loss clear asynchronously and the soft reset
+  sets at a clock edge. ``packet_port`` takes it through a two-flop
   synchronizer (``cdc_rx_reset``) and the MAC and parser see it as
   ``rx_hold``, a synchronous reset. Only the device reset and the clock-loss
   flag reach their flops asynchronously, through ``cdc_rx_loss_reset``. The

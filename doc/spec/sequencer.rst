@@ -581,11 +581,11 @@ The signature, ``ISSUED``, ``ERRORS``, the rate credit and the key-space
 mask have no asynchronous reset. They are cleared through the flops'
 synchronous reset or set,
 both at ``START`` and while a flag (``clear_counts``) is set. The flag is set
-asynchronously by the reset and falls at the first clock edge after it. It
-keeps the clock gate open, so the counts are cleared on the edges during the
-reset. This relies on the reset spanning at least one clock edge, which the
-engine's reset synchronizer guarantees (it releases two edges after
-assertion). The synchronous clear saves about 110 LUTs of clear multiplexers
+by the reset at its first clock edge and falls at the first clock edge after
+it. The reset keeps the clock gate open, so the counts are cleared on the
+edges during the reset. This relies on the reset spanning at least two clock
+edges, which the sequencer's reset copy guarantees (it releases one edge
+after ``eng_rst_n``). The synchronous clear saves about 110 LUTs of clear multiplexers
 against the asynchronous form. A bus access opens the gate by itself, so
 read data never shows counts that missed the clear. The ``clear_counts``
 term still matters for a result that arrives before any bus access, which
