@@ -97,16 +97,29 @@ we take its growth to be the static placer's spread of the 76 accumulators
 over the die, which moves by tens of thousands from one netlist to the
 next.
 
-Arcs still to route (thousands, from the router's progress lines):
+Arcs still to route (thousands, from the router's progress lines; seconds
+of routing):
 
-| Run | about 1,000 s | about 2,000 s | about 3,000 s |
-|---|---|---|---|
-| fedd020, seed 4 | 177 | 139 | 117 |
-| fedd020, seed 2 | 175 | 134 | 122 |
-| fedd020, seed 3 | 154 | 109 | 94 |
-| fedd020, seed 5 | 175 | 140 | 122 |
-| release 2.0, seed 4 | 83 | 55 | 44 |
-| 9bfeb8a, seeds 4 / 2 / 3 / 5 at about 4,000 s | | | 48 / 64 / 64 / 61 |
+| Run | 1,000 s | 2,000 s | 3,000 s | 4,000 s | 5,000 s | 6,000 s |
+|---|---|---|---|---|---|---|
+| fedd020, seed 4 | 171.8 | 137.7 | 118.4 | 109.4 | 102.9 | 97.0 |
+| fedd020, seed 2 | 166.9 | 133.5 | 121.6 | 108.5 | 104.0 | 99.9 |
+| fedd020, seed 3 | 141.9 | 108.6 | 93.5 | 84.9 | 78.1 | 74.7 |
+| fedd020, seed 5 | 172.4 | 140.1 | 123.4 | 110.4 | 102.8 | 97.2 |
+| 9bfeb8a, seeds 4 / 2 / 3 / 5 | | | | 48 / 64 / 64 / 61 | | 38 / 59 / 57 / 55 at about 5,500 s |
+| release 2.0, seed 4 | 83 | 55 | 44 | 35 | 30 | routed at 9,483 s |
+
+In their sixth 1,000 s the seeds took off only 3,400 to 6,500 arcs each.
+Placement took about 720 s of the 14,400 s limit, so about 7,700 s of
+routing are left, and at that pace every seed still has tens of thousands of
+arcs to route when the limit stops it. The image therefore does not route
+within the flow's limit, no routed check (timing, hold, crossings, pin
+flops, the SDRAM, FT232H and RGMII budgets) has run on it, and no bitstream
+was made. The RGMII routed figures check has run only on the routed blocks
+of `make flow-test`.
+
+A placement of seed 4 with the counter region (`FLOORPLAN_COUNTER_REGION=1`)
+was started beside the routing runs to time its strict legalisation again.
 
 Placement picture of seed 4: `runs/fault_mends_placement.png`.
 
