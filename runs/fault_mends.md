@@ -100,26 +100,34 @@ next.
 Arcs still to route (thousands, from the router's progress lines; seconds
 of routing):
 
-| Run | 1,000 s | 2,000 s | 3,000 s | 4,000 s | 5,000 s | 6,000 s |
-|---|---|---|---|---|---|---|
-| fedd020, seed 4 | 171.8 | 137.7 | 118.4 | 109.4 | 102.9 | 97.0 |
-| fedd020, seed 2 | 166.9 | 133.5 | 121.6 | 108.5 | 104.0 | 99.9 |
-| fedd020, seed 3 | 141.9 | 108.6 | 93.5 | 84.9 | 78.1 | 74.7 |
-| fedd020, seed 5 | 172.4 | 140.1 | 123.4 | 110.4 | 102.8 | 97.2 |
-| 9bfeb8a, seeds 4 / 2 / 3 / 5 | | | | 48 / 64 / 64 / 61 | | 38 / 59 / 57 / 55 at about 5,500 s |
-| release 2.0, seed 4 | 83 | 55 | 44 | 35 | 30 | routed at 9,483 s |
+| Run | 1,000 s | 2,000 s | 4,000 s | 6,000 s | 8,000 s | 10,000 s | 10,600 s |
+|---|---|---|---|---|---|---|---|
+| fedd020, seed 4 | 171.8 | 137.7 | 109.4 | 97.0 | 89.1 | 83.4 | 81.0 |
+| fedd020, seed 2 | 166.9 | 133.5 | 108.5 | 99.9 | 89.9 | 86.7 | 84.4 |
+| fedd020, seed 3 | 141.9 | 108.6 | 84.9 | 74.7 | 66.6 | 63.2 | 60.9 |
+| fedd020, seed 5 | 172.4 | 140.1 | 110.4 | 97.2 | 91.2 | 86.1 | 84.0 |
+| 9bfeb8a, seeds 4 / 2 / 3 / 5 | | | 48 / 64 / 64 / 61 | 38 / 59 / 57 / 55 at 5,500 s | | | |
+| release 2.0, seed 4 | 83 | 55 | 35 | about 28 | | routed at 9,483 s | |
 
-In their sixth 1,000 s the seeds took off only 3,400 to 6,500 arcs each.
-Placement took about 720 s of the 14,400 s limit, so about 7,700 s of
-routing are left, and at that pace every seed still has tens of thousands of
-arcs to route when the limit stops it. The image therefore does not route
-within the flow's limit, no routed check (timing, hold, crossings, pin
-flops, the SDRAM, FT232H and RGMII budgets) has run on it, and no bitstream
-was made. The RGMII routed figures check has run only on the routed blocks
-of `make flow-test`.
+Between 8,000 s and 10,600 s the seeds took off only 5,500 to 8,200 arcs
+each. Placement took about 720 s of the 14,400 s limit, so about 3,000 s of
+routing were left at 10,600 s, and at that pace every seed still has about
+55,000 to 80,000 arcs to route when the limit stops it. The image therefore
+does not route within the flow's limit, no routed check (timing, hold,
+crossings, pin flops, the SDRAM, FT232H and RGMII budgets) has run on it,
+and no bitstream was made. The RGMII routed figures check has run only on
+the routed blocks of `make flow-test`.
 
 A placement of seed 4 with the counter region (`FLOORPLAN_COUNTER_REGION=1`)
-was started beside the routing runs to time its strict legalisation again.
+ran beside the routing runs to time its strict legalisation again. It was
+still legalising 79,766 cells when its 2,700 s timeout stopped it, as at
+9bfeb8a, so the region stays off.
+
+Next steps: the counter block has to stop spreading over the die, by a read
+of the accumulators whose links stay short (a chain ordered by where the
+events arise) or by a region that the static placer can legalise, and the
+growth of bank 3, the request crossbar and the trace window nets has to be
+taken back before the image can be laid out again.
 
 Placement picture of seed 4: `runs/fault_mends_placement.png`.
 
