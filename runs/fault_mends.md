@@ -107,7 +107,7 @@ of routing):
 | fedd020, seed 3 | 141.9 | 108.6 | 84.9 | 74.7 | 66.6 | 63.2 | 60.9 |
 | fedd020, seed 5 | 172.4 | 140.1 | 110.4 | 97.2 | 91.2 | 86.1 | 84.0 |
 | 9bfeb8a, seeds 4 / 2 / 3 / 5 | | | 48 / 64 / 64 / 61 | 38 / 59 / 57 / 55 at 5,500 s | | | |
-| release 2.0, seed 4 | 83 | 55 | 35 | about 28 | | routed at 9,483 s | |
+| release 2.0, seed 4 | 83 | 55 | 35 | 30 at 5,500 s | | routed at 9,483 s | |
 
 Between 8,000 s and 10,600 s the seeds took off only 5,500 to 8,200 arcs
 each. Placement took about 720 s of the 14,400 s limit, so about 3,000 s of
