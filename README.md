@@ -73,10 +73,9 @@ The image was placed and routed once after the mends, on the netlist of
 fedd020 (`make pnr-all`, started 02:27 UTC on 2026-12-24), and it does not
 route within the flow's limit. Its placed wire is 713,239 to 721,839 on the
 four seeds, more than at 9bfeb8a (651,739 to 692,225), and the counter
-block's spread accounts for about half of the growth. About 10,600 s into
-routing the seeds still had 60,869 to 84,403 arcs to route and took off
-only 5,500 to 8,200 since 8,000 s, so none can finish in the 3,000 s
-left. No routed check has run on the image, no bitstream was made, and
+block's spread accounts for about half of the growth. Every seed was
+stopped by the 14,400 s limit with 58,747 to 77,584 arcs still to route
+(13,488 to 13,702 s into routing). No routed check has run on the image, no bitstream was made, and
 release 3.0's aims have no figures.
 
 The runs of the fault mends:
@@ -94,7 +93,7 @@ The runs of the fault mends:
 | `make host-e2e-long`, clean clone | 27c528b | pass, 100,000 frames, 97,506 paired, 0 mismatches, 377 s |
 | `make netlist-smoke`, clean clone | 27c528b | pass, `BUILD_ID` 0xA22FB2CC, 3 management frames |
 | `make coverage` | 34b5843 (working tree) | 99.0 % of the lines (3,226 of 3,259); every line of `bank_alu`, `event_counters`, `engine_regs`, `trace_store` and `trace_handshake` |
-| `make pnr-all` | fedd020 | does not route: about 10,600 s into routing 60,869 to 84,403 arcs left, 5,500 to 8,200 fewer than at 8,000 s (`runs/fault_mends.md`) |
+| `make pnr-all` | fedd020 | FAIL: every seed stopped by the 14,400 s limit with 58,747 to 77,584 arcs left (`runs/fault_mends.md`) |
 | `bash .ci/run`, clean clone, empty HOME | 1b42f7f | 291 passed, 0 failed (with `ring_store`) |
 
 The runs of the bench kit, each in a clean clone with an empty `build/`:
@@ -350,8 +349,8 @@ flip-flops and save 369 LUTs against the broadcast they replace
 - The bench kit image does not route within the flow's limit. After the
   fault mends it places at 713,239 to 721,839 on the four seeds (9bfeb8a
   651,739 to 692,225, release 2.0 590,095 to 606,007), and `make pnr-all`
-  on the netlist of fedd020 still had 60,869 to 84,403 arcs to route about
-  10,600 s into routing, with 5,500 to 8,200 taken off since 8,000 s.
+  on the netlist of fedd020 stopped every seed at the 14,400 s limit with
+  58,747 to 77,584 arcs still to route.
   No routed check has run on it, so the routed RGMII, SDRAM and FT232H
   budget checks, hold, the crossing bounds and the pin flops have no
   figures for this netlist. The counter block's accumulators spread over the die

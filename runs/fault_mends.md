@@ -109,11 +109,19 @@ of routing):
 | 9bfeb8a, seeds 4 / 2 / 3 / 5 | | | 48 / 64 / 64 / 61 | 38 / 59 / 57 / 55 at 5,500 s | | | |
 | release 2.0, seed 4 | 83 | 55 | 35 | 30 at 5,500 s | | routed at 9,483 s | |
 
-Between 8,000 s and 10,600 s the seeds took off only 5,500 to 8,200 arcs
-each. Placement took about 720 s of the 14,400 s limit, so about 3,000 s of
-routing were left at 10,600 s, and at that pace every seed still has about
-55,000 to 80,000 arcs to route when the limit stops it. The image therefore
-does not route within the flow's limit, no routed check (timing, hold,
+Every seed was stopped by the 14,400 s limit (nextpnr exit status 124).
+Last progress lines:
+
+```
+seed 4: 1167000 |   412145     749876 |  412   588 |     75297|      10.92   13661.54|
+seed 2: 1027000 |   350182     671923 |  410   590 |     77584|      21.20   13636.51|
+seed 3: 1337000 |   498079     833531 |  597   403 |     58747|      27.25   13488.51|
+seed 5: 1179000 |   426571     747465 |  583   417 |     75854|      42.92   13702.76|
+RESULT FAIL: committed seed 4 misses timing, 0 of 3 other seeds meet it
+```
+
+Between 8,000 s and the limit the seeds took off only 7,900 to 15,400
+arcs each. The image therefore does not route within the flow's limit, no routed check (timing, hold,
 crossings, pin flops, the SDRAM, FT232H and RGMII budgets) has run on it,
 and no bitstream was made. The RGMII routed figures check has run only on
 the routed blocks of `make flow-test`.
