@@ -589,8 +589,10 @@ module top
 
   trace_store #(.STORE_WORDS_LOG2(TRACE_STORE_WORDS_LOG2)) trace (
     .clk_eng       (clk_eng),
+    .eng_device_rst_n(cfg_rst_n),
     .eng_rst_n     (trace_eng_rst_n),
     .clk_sdram     (clk_sdram),
+    .sdram_device_rst_n(sdram_device_rst_n),
     .sdram_rst_n   (sdram_rst_n),
     .clk_usb       (clk_usb),
     .usb_rst_n     (usb_rst_n),

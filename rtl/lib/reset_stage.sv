@@ -8,15 +8,10 @@ module reset_stage (
   // Each unit takes its own copy, so a reset net of thousands of flops is split
   // into local nets. The attribute keeps synthesis from merging the copies.
   // The source is a flop on the same clock, so the AND keeps the assertion on
-  // a timed path and the units take it at the first edge.
+  // a timed path and the units take it at the first edge. The held copy has
+  // no start value of its own: while the source is asserted the AND holds the
+  // output asserted, and the first edge clears the copy.
   logic held_rst_n;
-
-`ifndef SYNTHESIS
-  // Simulation starts the copy asserted, so a unit's checks stay off until
-  // its first reset edge has cleared the random initial state.
-  initial
-    held_rst_n = 1'b0;
-`endif
 
   (* keep *)
   always_ff @(posedge clk)

@@ -3,7 +3,8 @@ module trace_handshake #(
   parameter int WIDTH = 32
 ) (
   input  logic             source_clk,
-  input  logic             source_rst_n,
+  input  logic             source_device_rst_n,   // device reset in the source domain
+  input  logic             source_rst_n,          // source domain reset, device or soft
   input  logic             source_load,
   output logic             source_busy,
   input  logic [WIDTH-1:0] source_data,
@@ -15,22 +16,16 @@ module trace_handshake #(
 );
 
   // SOURCE
-  // The request toggle and the held word are kept through a reset of the
-  // source side, so the destination never sees a toggle change that the
-  // source did not make, and a transfer in flight completes with its own
-  // word. After the reset the source waits until its copy of the acknowledge
-  // is valid again before it loads.
+  // The request toggle and the held word are cleared by the device reset
+  // alone, which also resets the destination, and are kept through a soft
+  // reset of the source side, so the destination never sees a toggle change
+  // that the source did not make, and a transfer in flight completes with its
+  // own word. After a reset the source waits until its copy of the
+  // acknowledge is valid again before it loads.
   logic             request_toggle;
   logic             acknowledge_seen;
   logic [1:0]       source_prime;
   logic [WIDTH-1:0] held;
-
-`ifndef SYNTHESIS
-  initial begin
-    request_toggle = 1'b0;
-    held           = '0;
-  end
-`endif
 
   always_ff @(posedge source_clk)
     if (!source_rst_n)
@@ -39,7 +34,10 @@ module trace_handshake #(
       source_prime <= source_prime - 1'b1;
 
   always_ff @(posedge source_clk)
-    if (source_rst_n && source_load && !source_busy) begin
+    if (!source_device_rst_n) begin
+      held           <= '0;
+      request_toggle <= 1'b0;
+    end else if (source_rst_n && source_load && !source_busy) begin
       held           <= source_data;
       request_toggle <= ~request_toggle;
     end

@@ -4,8 +4,10 @@ module trace_store import engine_pkg::*; #(
   parameter int SDRAM_INIT_CYCLES = 20000
 ) (
   input  logic        clk_eng,
+  input  logic        eng_device_rst_n,    // device reset in clk_eng: clears the handshakes' toggles
   input  logic        eng_rst_n,
   input  logic        clk_sdram,
+  input  logic        sdram_device_rst_n,  // device reset in clk_sdram
   input  logic        sdram_rst_n,
   input  logic        clk_usb,
   input  logic        usb_rst_n,
@@ -326,6 +328,7 @@ module trace_store import engine_pkg::*; #(
 
   trace_handshake #(.WIDTH(2 * AW)) cdc_readout_request (
     .source_clk  (clk_eng),
+    .source_device_rst_n(eng_device_rst_n),
     .source_rst_n(eng_rst_n),
     .source_load (readout_load),
     .source_busy (readout_load_busy),
@@ -338,6 +341,7 @@ module trace_store import engine_pkg::*; #(
 
   trace_handshake #(.WIDTH(92)) cdc_status (
     .source_clk  (clk_sdram),
+    .source_device_rst_n(sdram_device_rst_n),
     .source_rst_n(sdram_rst_n),
     .source_load (1'b1),
     .source_busy (status_load_busy),

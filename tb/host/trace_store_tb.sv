@@ -8,6 +8,8 @@ module trace_store_tb;
   // CLOCKS AND RESETS
   logic clk_eng = 1'b0, clk_sdram = 1'b0, clk_usb = 1'b0;
   logic eng_rst_n = 1'b1, sdram_rst_n = 1'b1, usb_rst_n = 1'b1;
+  // The device reset comes once, at the start; the later resets are soft.
+  logic eng_device_rst_n = 1'b1, sdram_device_rst_n = 1'b1;
 
   always #10    clk_eng   = ~clk_eng;
   always #5     clk_sdram = ~clk_sdram;
@@ -528,10 +530,14 @@ module trace_store_tb;
     bus_wdata = '0;
     record_valid = '0;
     #1;
+    eng_device_rst_n = 1'b0;
+    sdram_device_rst_n = 1'b0;
     eng_rst_n = 1'b0;
     sdram_rst_n = 1'b0;
     usb_rst_n = 1'b0;
     #100;
+    eng_device_rst_n = 1'b1;
+    sdram_device_rst_n = 1'b1;
     eng_rst_n = 1'b1;
     sdram_rst_n = 1'b1;
     usb_rst_n = 1'b1;

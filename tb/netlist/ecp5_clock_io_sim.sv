@@ -60,15 +60,21 @@ module EHXPLLL (
   // The VCO runs at CLKOP_DIV times the feedback frequency, and one output
   // period is DIV VCO periods.
   localparam int VCO_PER_REFERENCE = CLKFB_DIV * CLKOP_DIV / CLKI_DIV;
-  localparam int DIVIDE [4] = '{CLKOP_DIV, CLKOS_DIV, CLKOS2_DIV, CLKOS3_DIV};
-  localparam int STEPS [4] = '{8 * CLKOP_CPHASE + CLKOP_FPHASE, 8 * CLKOS_CPHASE + CLKOS_FPHASE,
-                               8 * CLKOS2_CPHASE + CLKOS2_FPHASE, 8 * CLKOS3_CPHASE + CLKOS3_FPHASE};
+  // Functions rather than array parameters, which Icarus does not take.
+  function automatic int divide(input int k);
+    return k == 0 ? CLKOP_DIV : k == 1 ? CLKOS_DIV : k == 2 ? CLKOS2_DIV : CLKOS3_DIV;
+  endfunction
+
+  function automatic int steps(input int k);
+    return k == 0 ? 8 * CLKOP_CPHASE + CLKOP_FPHASE : k == 1 ? 8 * CLKOS_CPHASE + CLKOS_FPHASE :
+           k == 2 ? 8 * CLKOS2_CPHASE + CLKOS2_FPHASE : 8 * CLKOS3_CPHASE + CLKOS3_FPHASE;
+  endfunction
 
   initial begin
     if (FEEDBK_PATH != "CLKOP") $fatal(1, "EHXPLLL model: only FEEDBK_PATH CLKOP is modelled");
     if (CLKFB_DIV * CLKOP_DIV % CLKI_DIV != 0) $fatal(1, "EHXPLLL model: VCO not a whole multiple of CLKI");
     for (int k = 0; k < 4; k++)
-      if (VCO_PER_REFERENCE % DIVIDE[k] != 0)
+      if (VCO_PER_REFERENCE % divide(k) != 0)
         $fatal(1, "EHXPLLL model: output %0d is not a whole multiple of CLKI", k);
   end
 
@@ -98,8 +104,8 @@ module EHXPLLL (
   // A burst may run past the next reference edge when its phase is large,
   // so each one is forked off and bursts may overlap.
   for (genvar k = 0; k < 4; k++) begin : outputs
-    localparam int PERIODS = VCO_PER_REFERENCE / DIVIDE[k];
-    localparam int LAG_STEPS = STEPS[k] - STEPS[0];
+    localparam int PERIODS = VCO_PER_REFERENCE / divide(k);
+    localparam int LAG_STEPS = steps(k) - steps(0);
 
     logic clock;
 

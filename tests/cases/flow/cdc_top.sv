@@ -64,7 +64,7 @@ module cdc_top (
     .read_data(word));
 
   trace_handshake #(.WIDTH(8)) cdc_count (
-    .source_clk(usb_clkout), .source_rst_n(usb_rst_n), .source_load(load), .source_busy(handshake_busy),
+    .source_clk(usb_clkout), .source_device_rst_n(usb_rst_n), .source_rst_n(usb_rst_n), .source_load(load), .source_busy(handshake_busy),
     .source_data(count),
     .dest_clk(clk_eng), .dest_rst_n(eng_rst_n), .dest_valid(handshake_valid), .dest_data(handshake_word));
 
