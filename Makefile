@@ -141,7 +141,8 @@ docs:
 # Synthesis runs beside the simulations, and each check prints its own
 # PASS or FAIL line for the tally in .ci/run.
 CI_CHECKS := lint elab-xcheck pins docs model-test engine-test engine-lockstep engine-lockstep-new-codes unit-test host-test seq-test \
-             top-test top-xcheck pack reset-paths planted-bugs flow-test alu-proof alu-proof-planted host-prog-test host-e2e
+             top-test top-xcheck netlist-xcheck pack reset-paths planted-bugs flow-test alu-proof alu-proof-planted host-prog-test \
+             host-e2e
 
 ci: $(addprefix ci-,$(CI_CHECKS))
 
@@ -169,8 +170,8 @@ ci-%: ci-prep
 full: deps
 	@$(MAKE) --no-print-directory -k -j2 model alu-proof alu-proof-planted synth; status=$$?; \
 	$(MAKE) --no-print-directory pnr-all > build/pnr-all.log 2>&1 & pnr=$$!; \
-	nice -n 10 $(MAKE) --no-print-directory -k -j4 engine-rates engine-equiv top-full top-xcheck coverage host-e2e-long \
-	    netlist-smoke || status=1; \
+	nice -n 10 $(MAKE) --no-print-directory -k -j4 engine-rates engine-equiv top-full top-xcheck netlist-xcheck coverage \
+	    host-e2e-long netlist-smoke || status=1; \
 	wait $$pnr || status=1; cat build/pnr-all.log; \
 	$(MAKE) --no-print-directory bitstream || status=1; \
 	exit $$status

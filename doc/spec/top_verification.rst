@@ -10,7 +10,9 @@ predicted with ``mapmodel::Engine`` and checked through the trace records read
 back from the SDRAM. The testbench is C++ (``tb/top/bench.cpp``,
 ``frames.cpp`` and ``tests.cpp``) around a SystemVerilog harness
 (``tb/top/top_harness.sv``). A second, short run in Icarus
-(``tb/top/xcheck_tb.sv``) looks for unknown control values after reset.
+(``tb/top/xcheck_tb.sv``) looks for unknown control values after reset, and a
+third (``tb/netlist/netlist_xcheck_tb.sv``) does the same at the pins of the
+design as Yosys elaborates it for synthesis.
 
 Board
 ~~~~~
@@ -809,11 +811,29 @@ fault, an FT232H or SDRAM model error and a reset-rule fault.
        three frames. Icarus runs on after ``$error``, so the run also fails
        on any error or fatal message in its log
      -
+   * - ``netlist-xcheck`` (Icarus)
+     - from power-up with the button pressed for 1 us, on the design that
+       Yosys elaborates with ``SYNTHESIS`` and ``FPGA_MACROS`` defined
+       (``proc``, ``flatten``), so none of the RTL's initial blocks is in it
+       and every flop starts unknown, the I/O cell flops included
+       (``tb/netlist/ecp5_io_flop_xsim.sv``). Block RAMs start at zero, as
+       the device's configuration leaves them. The bench sees only the pins:
+       echoes until the host link answers, a trace run with twelve frames
+       during the SDRAM power-up wait and twelve after it, ``STATUS`` polled
+       until the SDRAM is ready, ``RECORD_COUNT`` and ``WRITE_POINTER`` above
+       zero, and a readout of 24 words that must deliver 24. The SDRAM
+       commands, CKE and DQM are checked at every edge of the SDRAM clock pin
+       from the first with CKE high (bank and address under chip select, the
+       data while the FPGA drives it), and the USB, transmit and PHY pins
+       from the first echo answered, to the end of the run
+     -
 
 ``make top-test`` runs the CI set and ``make top-full`` the same tests at
 greater lengths (400 frames a port, 2,000 at minimum size, 20,000 sequencer
 calls, six window depths and 2,000 calls in the host's random mix). ``make top-xcheck`` compiles and runs the Icarus bench. Outputs are in
-``build/top_tb/``.
+``build/top_tb/``. ``make netlist-xcheck`` writes the elaborated design, fails
+if it holds an initial block, and compiles and runs its bench; outputs are
+in ``build/netlist_xcheck/``.
 
 Before its runs ``make top-test`` builds and runs ``mdio-model-check``
 (``tb/top/mdio_model_check.cpp``), which drives the PHY register model from
@@ -858,7 +878,10 @@ therefore lets the PLL lock for 2 us and then presses the reset button for
 1 us, which resets every domain by an edge. Before that press the flops hold
 zero rather than their reset values, so the SDRAM model receives its clock
 only from the press on. Icarus starts from unknown values, where the reset
-asserted at time zero is an edge, so the four-state run needs no such step.
+asserted at time zero is an edge, so the four-state runs need no such step.
+The RTL run still holds the RTL's simulation-only initial blocks (the domain
+reset flops of ``top.sv`` start asserted, and the checks' own state); the
+netlist run holds none of them.
 
 Deviations from the models as documented
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

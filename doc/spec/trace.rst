@@ -491,9 +491,12 @@ when it sees the toggle change, and the word stays unchanged until the
 acknowledge toggle has come back. The only multi-bit paths are therefore
 from the held register to the destination copy, and the routed delay of each
 must stay under one period of the faster clock, like every other crossing.
-A reset of the source side leaves the request toggle and the held word
-alone, so a transfer in flight completes with its own word and the
-destination never sees a toggle that the source did not make. The source then
+The request toggle and the held word are cleared only by the device reset
+of the source domain (``cfg_rst_n`` for ``cdc_readout_request``, the SDRAM
+domain's ``sdram_device_rst_n`` for ``cdc_status``), which also resets the
+destination. A soft reset of the source side leaves them alone, so a transfer
+in flight completes with its own word and the destination never sees a
+toggle that the source did not make. After any reset of its side the source
 waits three cycles for its acknowledge copy before it loads again. A reset of
 the destination side takes the request toggle as its own for three cycles,
 so a transfer in flight at that reset is dropped rather than taken. The

@@ -6,7 +6,7 @@ NETLIST_TB_BIN := $(NETLIST_TB)/obj/Vtop_harness
 NETLIST_RTL_BIN := $(NETLIST_TB)/rtl/Vtop_harness
 NETLIST_SMOKE_RUN ?= 1/6
 
-.PHONY: netlist-tb netlist-smoke netlist-smoke-rtl
+.PHONY: netlist-tb netlist-smoke netlist-smoke-rtl netlist-xcheck
 
 # NETLIST
 $(NETLIST_V): build/synth/top.json
@@ -60,3 +60,48 @@ $(1) $(NETLIST_SMOKE_RUN) > $(NETLIST_TB)/$(2).log 2>&1; status=$$?; \
 	grep -q '^FAIL netlist-smoke' $(NETLIST_TB)/$(2).log || echo "FAIL $(3): run ended with status $$status"; \
 	exit 1
 endef
+
+# FOUR-STATE NETLIST RUN
+# The design as Yosys elaborates it for synthesis (SYNTHESIS and FPGA_MACROS
+# defined, processes lowered, flattened), so no initial block of the RTL is
+# in it and every flop starts unknown. The I/O cell flops take the models of
+# ecp5_io_flop_xsim.sv, which have no power-up value either. LUT4, PFUMX,
+# L6MUX21 and BB come from Yosys's cell library, extracted into the build
+# folder because the library's other cells would clash with the models.
+NETLIST_XCHECK := build/netlist_xcheck
+NETLIST_XCHECK_MODELS := tb/netlist/ecp5_io_flop_xsim.sv tb/netlist/ecp5_clock_io_sim.sv tb/netlist/ecp5_ram_sim.sv \
+                         tb/models/ft232h_model.sv tb/models/sdram_model.sv tb/netlist/netlist_xcheck_tb.sv
+
+$(NETLIST_XCHECK)/top_flat.v: $(RTL_FILES) $(ECP5_CELLS) tb/netlist/netlist.mk
+	@mkdir -p $(@D)
+	@printf '%s\n' $(RTL_FILES) $(ECP5_CELLS) > $(@D)/files.f
+	@yosys -q -l $(@D)/yosys.log -p "read_verilog -lib +/ecp5/cells_ff.vh +/ecp5/cells_io.vh; \
+	    read_slang -DFPGA_MACROS --top top -f $(@D)/files.f; hierarchy -top top; proc; flatten; bwmuxmap; \
+	    opt_clean; write_verilog -noattr $@.tmp" > /dev/null && mv $@.tmp $@ \
+	    || { echo "FAIL netlist-xcheck: Yosys"; exit 1; }
+	@! grep -nE '^\s*initial\b' $@ | head -5 | grep . || { echo "FAIL netlist-xcheck: initial block in the netlist"; exit 1; }
+
+$(NETLIST_XCHECK)/cells.v: $(YOSYS_ECP5)/common_sim.vh $(YOSYS_ECP5)/cells_io.vh
+	@mkdir -p $(@D)
+	@awk '/^module (LUT4|PFUMX|L6MUX21) *\(/ { keep = 1 } keep { print } /^endmodule/ { keep = 0 }' \
+	    $(YOSYS_ECP5)/common_sim.vh > $@.tmp
+	@grep '^module BB ' $(YOSYS_ECP5)/cells_io.vh >> $@.tmp
+	@test "$$(grep -c '^module' $@.tmp)" = 4 || { echo "FAIL netlist-xcheck: cell models not found in $(YOSYS_ECP5)"; exit 1; }
+	@mv $@.tmp $@
+
+$(NETLIST_XCHECK)/xcheck.vvp: $(NETLIST_XCHECK)/top_flat.v $(NETLIST_XCHECK)/cells.v $(NETLIST_XCHECK_MODELS) rtl/shell/host_pkg.sv
+	@iverilog -g2012 -Wno-timescale -o $@ -s netlist_xcheck_tb rtl/shell/host_pkg.sv $(NETLIST_XCHECK)/top_flat.v \
+	    $(NETLIST_XCHECK_MODELS) $(NETLIST_XCHECK)/cells.v 2> $(NETLIST_XCHECK)/build.log \
+	    || { grep -v sorry $(NETLIST_XCHECK)/build.log | head -20; echo "FAIL netlist-xcheck: Icarus compile"; exit 1; }
+
+# Icarus prints $error and $fatal messages and runs on, so a run passes only
+# when its log holds the PASS line and no error or fatal message.
+netlist-xcheck: $(NETLIST_XCHECK)/xcheck.vvp
+	@timeout 1800 vvp -n $< > $(NETLIST_XCHECK)/xcheck.log 2>&1; status=$$?; \
+	grep -iwE 'error|fatal' $(NETLIST_XCHECK)/xcheck.log > $(NETLIST_XCHECK)/errors.log; \
+	grep -E '^(PASS|FAIL) |^unknown |STATUS|COUNT|POINTER|trace read|SDRAM:' $(NETLIST_XCHECK)/xcheck.log | head -40; \
+	if [ -s $(NETLIST_XCHECK)/errors.log ]; then \
+	  echo "FAIL netlist-xcheck: $$(wc -l < $(NETLIST_XCHECK)/errors.log) error lines in $(NETLIST_XCHECK)/xcheck.log"; exit 1; fi; \
+	if [ $$status != 0 ]; then echo "FAIL netlist-xcheck: vvp ended with status $$status"; exit 1; fi; \
+	grep -q '^PASS netlist-xcheck' $(NETLIST_XCHECK)/xcheck.log || { \
+	  grep -q '^FAIL netlist-xcheck' $(NETLIST_XCHECK)/xcheck.log || echo "FAIL netlist-xcheck: the run ended without a verdict"; exit 1; }

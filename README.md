@@ -32,7 +32,7 @@ nextpnr-ecp5 0.11, Verilator 5.046, Icarus Verilog 13, g++ 12 and Python 3.
 | Command | What it runs |
 |---|---|
 | `bash .ci/run` | the CI set below, ending with `N passed, N failed` |
-| `make ci` | lint, the check of the elaborated image for unknown constants, pin check, documents, model tests, engine tests, the engine lockstep check, unit tests, host and trace tests, sequencer tests, top-level tests, four-state run, synthesis and pack, planted bugs, the checks of the place-and-route report on small blocks |
+| `make ci` | lint, the check of the elaborated image for unknown constants, pin check, documents, model tests, engine tests, the engine lockstep check, unit tests, host and trace tests, sequencer tests, top-level tests, four-state runs of the RTL and of the elaborated netlist, synthesis and pack, planted bugs, the checks of the place-and-route report on small blocks |
 | `make engine-rates` | full-length engine rate runs (1,000,000 calls each) |
 | `make engine-equiv` | ASIC against FPGA wrapper sides, cycle for cycle |
 | `make engine-lockstep`, `make engine-lockstep-new-codes` | the engine against the RTL of a reference commit (`REF`, default 48bdf20, release 2.0), every output field in every cycle, the second with codes 9 to 15 mixed in (both in CI) |
