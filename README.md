@@ -44,6 +44,7 @@ nextpnr-ecp5 0.11, Verilator 5.046, Icarus Verilog 13, g++ 12 and Python 3.
 | `make tx-equiv`, `make tx-ooc` | the transmitter against an earlier revision, and alone at 166 MHz |
 | `make pnr SEED=n`, `make pnr-all` | place and route of the whole image on one or four seeds (router1, at most four hours a seed) |
 | `make full` | every full-size result from committed files |
+| `make netlist-xcheck` | four-state run from power-up of the design as Yosys elaborates it for synthesis, checked at the pins (in CI, about 3 minutes) |
 
 | `make host` | the bench program `build/host/mapbench` (`doc/bench_guide.rst`) |
 | `make host-prog-test`, `make host-e2e` | the bench program's unit tests, and its end-to-end scenarios through the simulation server (both in CI) |
@@ -51,6 +52,13 @@ nextpnr-ecp5 0.11, Verilator 5.046, Icarus Verilog 13, g++ 12 and Python 3.
 | `make ooc-units` | the bank, hash pipeline and request crossbar placed and routed alone at 66.7 MHz |
 
 The test command for CI is `bash .ci/run`.
+
+`flow/retime.sh` and `flow/ripup_globals.py` stay in the tree outside the
+build and CI. They time a routed design again for the report sections that
+`flow/pnr.sh` did not yet write when it was routed; they ran at 09f1632 on
+the seed 4 image of 2da8496 (`runs/routed_checks.md`). A layout made by
+today's `flow/pnr.sh` does not need them. The project has no ECO or other
+patch of a routed design.
 
 ## Status
 
@@ -69,8 +77,25 @@ the RGMII budget had no check on the routed image. Every soft reset now
 acts at a clock edge, and only the device reset and a receive clock's loss
 clear flops asynchronously. The RGMII receive delay is 4 steps.
 
-The image was placed and routed once after the mends, on the netlist of
-fedd020 (`make pnr-all`, started 02:27 UTC on 2026-12-24), and it does not
+The trace handshake's request toggle and held word had their start value
+only from a simulation-only initial block, so a four-state run of the
+synthesized logic left every SDRAM command pin unknown from the end of the
+power-up wait. They are now cleared by the device reset of their source
+domain and still kept through a soft reset (37b955b), and the held copy of
+`reset_stage` lost its simulation-only start value too
+(`runs/handshake_device_reset.md`). `make netlist-xcheck` (in CI) runs the
+design as Yosys elaborates it for synthesis, every flop starting unknown,
+from power-up through a trace run and a readout, and checks the pins: it
+passes at 49d6050 and fails with the RTL of 9048f62 (SDRAM commands unknown
+from 201.9 us).
+
+The image is being laid out again after this mend (`make pnr-all` on the
+netlist of 37b955b, `BUILD_ID` 0x380262C5, started 08:51 UTC on
+2026-12-24). It placed at 657,134 to 670,959 on the four seeds, and no seed
+has a routed result yet.
+
+The layout before this mend: the image was placed and routed once after the
+fault mends, on the netlist of fedd020 (`make pnr-all`, started 02:27 UTC on 2026-12-24), and it does not
 route within the flow's limit. Its placed wire is 713,239 to 721,839 on the
 four seeds, more than at 9bfeb8a (651,739 to 692,225), and the counter
 block's spread accounts for about half of the growth. Every seed was
@@ -230,6 +255,9 @@ runs through the request crossbar into a pipeline's wait-limit counter
   a fresh clone with an empty HOME at 90198ba after routing ended: 206
   passed, 0 failed, in about 9 minutes, and again at 48bdf20 (tag v2.0),
   206 passed, 0 failed.
+- The four-state run of the elaborated netlist from power-up (`make
+  netlist-xcheck`): passes at 49d6050, fails with the RTL of 9048f62
+  (`runs/handshake_device_reset.md`).
 - Lint of the whole design in Verilator (`-Wall`) and Icarus 13, elaboration
   in Yosys `read_slang`, and a check that the elaborated image uses no
   unknown constant outside a multiplexer arm (`make lint elab-xcheck`).
@@ -675,6 +703,16 @@ each.
 
 ### Verification
 
+- `make netlist-xcheck` starts every flop unknown but starts the block RAM
+  contents at zero, as the device's configuration leaves them; an SRAM
+  macro would start unknown, and no run starts them so. The I/O DDR and PLL
+  models are the behavioural ones of the netlist benches. The run covers
+  one power-up, one trace run and one readout of 24 words, not a soft reset
+  or a receive clock's loss, and the receive pins carry only twelve frames
+  before and twelve after the SDRAM is ready. `make top-xcheck` still runs
+  the RTL with its simulation-only initial blocks (the domain reset flops
+  of `top.sv` start asserted; the device reset clears them in the
+  synthesized logic).
 - Every flop that a soft reset clears takes it at a clock edge, one edge
   after the domain reset flop changes, and the ports close with that flop in
   the cycle between. The engine testbench therefore leaves the engine's
