@@ -103,10 +103,14 @@ stopped by the 14,400 s limit with 58,747 to 77,584 arcs still to route
 (13,488 to 13,702 s into routing). No routed check has run on the image, no bitstream was made, and
 release 3.0's aims have no figures.
 
-The runs of the fault mends:
+The runs of the fault mends and of the handshake mend:
 
 | Run | Commit | Result |
 |---|---|---|
+| `bash .ci/run`, clean clone, empty HOME | 49d6050 | 293 passed, 0 failed (with `netlist-xcheck`), about 14 min beside place and route |
+| `make netlist-xcheck` | 49d6050; rtl/ of 9048f62 | pass; FAIL with the old RTL (SDRAM commands unknown from 201.9 us) |
+| `make synth`, clean clone | 49d6050 | 64,491 LUT, 49,551 FF, 185 EBR, `BUILD_ID` 0x380262C5 |
+| `make engine-equiv top-xcheck top-full host-e2e-long coverage netlist-smoke`, clean clone | 49d6050 | pass but `rx_control_release` (listed); host-e2e-long 100,000 frames, 0 mismatches; coverage 99.0 % (3,229 of 3,262); netlist-smoke 99 host calls, 84 records, 12 rows |
 | `bash .ci/run`, clean clone, empty HOME | fedd020 | 286 passed, 4 failed (`top-xcheck` and `host-registers`, mended in 27c528b), about 12 min |
 | `bash .ci/run`, clean clone, empty HOME | 34b5843 | 290 passed, 0 failed, 11 min |
 | `make reset-paths` | fedd020 | pass: no flop below a reset synchronizer has a soft reset on its asynchronous reset (a06504f: 13,319 such flops, `runs/fault_mends.md`) |

@@ -76,6 +76,22 @@ Arcs left to route at about 2,000 s of routing: 109,829 / 109,006 / 209,939
 
 Routing is still running at the time of this record; its result follows when the runs end.
 
+### Other runs
+
+In a clean clone of 49d6050 with an empty `build/`: `make -k -j3 top-full
+netlist-smoke host-e2e-long coverage engine-equiv top-xcheck`, beside the
+place-and-route runs.
+
+| Run | Result |
+|---|---|
+| `make synth` (for `netlist-smoke`) | 64,491 LUT, 49,551 FF, 185 EBR, `BUILD_ID` 0x380262C5, the same as the netlist being laid out |
+| `make engine-equiv` | pass, 14,941, 14,968 and 10,795 cycles identical |
+| `make top-xcheck` | pass |
+| `make top-full` | 55 passed, 1 failed (`rx_control_release`, a listed miss); small store 3 passed |
+| `make host-e2e-long` | pass: 100,000 frames, 97,506 paired, 0 mismatches, 403 s |
+| `make coverage` | 99.0 % (3,229 of 3,262 lines); `trace_handshake` 27 of 27, `reset_stage` 2 of 2 |
+| `make netlist-smoke` | pass: 99 host calls, 84 trace records and 12 window rows matched the model |
+
 ### CI
 
 `bash .ci/run` in fresh clones with an empty HOME: 37b955b 291 passed, 0
