@@ -89,10 +89,16 @@ from power-up through a trace run and a readout, and checks the pins: it
 passes at 49d6050 and fails with the RTL of 9048f62 (SDRAM commands unknown
 from 201.9 us).
 
-The image is being laid out again after this mend (`make pnr-all` on the
-netlist of 37b955b, `BUILD_ID` 0x380262C5, started 08:51 UTC on
-2026-12-24). It placed at 657,134 to 670,959 on the four seeds, and no seed
-has a routed result yet.
+The image was laid out once after this mend (`make pnr-all` on the netlist
+of 37b955b, `BUILD_ID` 0x380262C5, started 08:51 UTC on 2026-12-24; the
+later commits change benches, documents and records only), and it does not
+route within the flow's limit. It placed at 657,134 to 670,959 on the four
+seeds (fedd020: 713,239 to 721,839). Every seed was stopped by the 14,400 s
+limit (exit 124): seeds 4, 2 and 5 with 51,571, 46,527 and 46,153 arcs
+still to route at 13,704, 13,776 and 13,638 s of routing, seed 3 with
+194,801 at 13,401 s after it stalled from about 1,300 s on. RESULT FAIL on
+all four; no routed check ran and no bitstream was made
+(`runs/handshake_device_reset.md`).
 
 The layout before this mend: the image was placed and routed once after the
 fault mends, on the netlist of fedd020 (`make pnr-all`, started 02:27 UTC on 2026-12-24), and it does not
@@ -110,6 +116,7 @@ The runs of the fault mends and of the handshake mend:
 | `bash .ci/run`, clean clone, empty HOME | 49d6050 | 293 passed, 0 failed (with `netlist-xcheck`), about 14 min beside place and route |
 | `make netlist-xcheck` | 49d6050; rtl/ of 9048f62 | pass; FAIL with the old RTL (SDRAM commands unknown from 201.9 us) |
 | `make synth`, clean clone | 49d6050 | 64,491 LUT, 49,551 FF, 185 EBR, `BUILD_ID` 0x380262C5 |
+| `make pnr-all` | 37b955b | FAIL: every seed stopped by the 14,400 s limit, 46,153 to 51,571 arcs left on seeds 4, 2, 5 and 194,801 on seed 3 (`runs/handshake_device_reset.md`) |
 | `make engine-equiv top-xcheck top-full host-e2e-long coverage netlist-smoke`, clean clone | 49d6050 | pass but `rx_control_release` (listed); host-e2e-long 100,000 frames, 0 mismatches; coverage 99.0 % (3,229 of 3,262); netlist-smoke 99 host calls, 84 records, 12 rows |
 | `bash .ci/run`, clean clone, empty HOME | fedd020 | 286 passed, 4 failed (`top-xcheck` and `host-registers`, mended in 27c528b), about 12 min |
 | `bash .ci/run`, clean clone, empty HOME | 34b5843 | 290 passed, 0 failed, 11 min |
@@ -379,10 +386,12 @@ flip-flops and save 369 LUTs against the broadcast they replace
 ## Known issues
 
 - The bench kit image does not route within the flow's limit. After the
-  fault mends it places at 713,239 to 721,839 on the four seeds (9bfeb8a
-  651,739 to 692,225, release 2.0 590,095 to 606,007), and `make pnr-all`
-  on the netlist of fedd020 stopped every seed at the 14,400 s limit with
-  58,747 to 77,584 arcs still to route.
+  handshake mend it places at 657,134 to 670,959 on the four seeds (fedd020
+  713,239 to 721,839, 9bfeb8a 651,739 to 692,225, release 2.0 590,095 to
+  606,007), and `make pnr-all` on the netlist of 37b955b stopped every seed
+  at the 14,400 s limit with 46,153 to 51,571 arcs still to route on three
+  seeds and 194,801 on seed 3, whose router stalled (fedd020: 58,747 to
+  77,584 on all four).
   No routed check has run on it, so the routed RGMII, SDRAM and FT232H
   budget checks, hold, the crossing bounds and the pin flops have no
   figures for this netlist. The counter block's accumulators spread over the die

@@ -74,7 +74,24 @@ Placement of seed 4: `handshake_device_reset_placement.png`.
 Arcs left to route at about 2,000 s of routing: 109,829 / 109,006 / 209,939
 / 107,389 (fedd020: 137,686 / 133,508 / 108,580 / 140,105).
 
-Routing is still running at the time of this record; its result follows when the runs end.
+Every seed was stopped by the 14,400 s limit (nextpnr exit status 124):
+
+| Seed | Arcs left | At routing time | fedd020, arcs left at the limit |
+|---|---|---|---|
+| 4 | 51,571 | 13,704 s | 76,818 |
+| 2 | 46,527 | 13,776 s | 77,719 |
+| 3 | 194,801 | 13,401 s | 58,804 |
+| 5 | 46,153 | 13,638 s | 76,182 |
+
+Seeds 4, 2 and 5 took off about 3,000 to 4,000 arcs per 1,000 s in their
+last hours, so at that pace none would have finished within the limit.
+Seed 3's router stalled from about 1,300 s of routing on, near 195,000
+arcs, at up to 790 s per 1,000 iterations. `timing_report.py` gives RESULT
+FAIL on all four (no routed design), so no routed check ran, and no
+bitstream was made. The image therefore still does not route within the
+flow's limit; the counter block's spread and the growth of bank 3, the
+request crossbar and the trace window named in `fault_mends.md` were not
+worked on here.
 
 ### Other runs
 
